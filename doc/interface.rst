@@ -468,6 +468,31 @@ Trigger records from the host have their own sequence space and acknowledge,
 apart from the bulk records, so a lost bulk frame never holds back a
 trigger.
 
+2.7 Traffic Port
+~~~~~~~~~~~~~~~~
+
+Until the crossbar is built, the crossbar ports of every link end in a
+traffic port, which is driven over the register bus (Root Card
+Specification, section 8.3). Its source presents transfers to the link's
+transmit assembler, and its sink takes every transfer that the link's
+receive path presents.
+
+The source keeps one queue per channel. Each entry is a descriptor as in
+section 2.2 and a 32-bit seed, and payload DW k of the transfer is
+(seed + k x 9E37_79B9h) modulo 2^32, as in the stimulus of section 8.1.
+While the hold bit is clear the source presents the head of each queue on
+the port of its channel under the rules of section 2.3, with its data cycles
+back to back. The entry leaves the queue when its last cycle transfers, and
+the order within a queue is the order of the pushes.
+
+The sink asserts every ready bit of both channels while its hold bit is
+clear, and counts the transfers and folds every cycle into a signature. The
+signature is rotated left by one bit each cycle taken and XORed with the
+cycle's content, which is the descriptor folded to 32 bits (bits 31:0 XOR
+63:32 XOR 95:64 XOR 127:96 XOR 145:128) on a descriptor cycle and the data
+DW otherwise. A VC1 transfer taken by the sink releases its source's VC1
+credit at once, as a discard at an egress queue would.
+
 3 Transmit Assembler
 --------------------
 
@@ -599,6 +624,49 @@ fc_header         8      in    HdrFC
 fc_data           12     in    DataFC
 ================  =====  ====  ====================================================
 
+3.5 Lane Unit Data Port
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The link layer exchanges whole columns with the lane unit of its link. A
+column holds the symbols of lanes 0 to 2, lane l in bits 9l + 8 to 9l, each
+as the nine-bit symbol of section 1.1. The signals are listed below, with
+the direction seen from the link layer.
+
+==================  =====  ====  ====================================================
+Signal              Width  Dir   Meaning
+==================  =====  ====  ====================================================
+lk_tx_valid         1      out   a column is offered
+lk_tx_column        27     out   the column
+lk_tx_ready         1      in    the lane unit takes the column in this cycle
+lk_tx_vc1_pending   1      out   a VC1 TLP is granted or due for replay and waits
+                                  for the next packet boundary
+lk_rx_valid         1      in    a received column outside an ordered set
+lk_rx_column        27     in    the column
+lk_rx_error         3      in    per lane, code or disparity error
+lk_link_up          1      in    L0 outside pattern mode
+lk_link_reset       1      in    the link is neither in L0 nor in Recovery, or is in
+                                  pattern mode
+lk_recovery         1      in    Recovery
+lk_retrain_request  1      out   pulse, go to Recovery
+==================  =====  ====  ====================================================
+
+The lane unit takes a column only in L0 outside pattern mode. The rules are:
+
+* The lane unit tracks packets in the columns that it takes. A packet starts
+  with STP or SDP on lane 0 and ends with the column that holds its END or
+  EDB.
+* Inside a packet the lane unit takes a column in every column time, so the
+  link layer must offer the next column of a packet without a gap.
+* At a packet boundary the lane unit sends, in this order, the column offered
+  while lk_tx_vc1_pending is asserted, its own AOS request, a DLLP offered
+  (SDP on lane 0), a requested extended AOS, a due AOS, and any other column
+  offered. When nothing is offered it sends an idle column (PAD on all
+  lanes).
+* lk_tx_ready is asserted only with lk_tx_valid, and depends on lk_tx_valid
+  and on the lane 0 symbol of lk_tx_column in the same cycle.
+* Every received column outside an ordered set is passed on in L0, idle
+  columns and the lane unit's own AOS requests included.
+
 4 Link Layer Rules
 ------------------
 
@@ -630,7 +698,8 @@ bus_rdata         32     in    read data, valid with bus_ack
 ================  =====  ====  ====================================================
 
 A slave acknowledges within 4 cycles of bus_req. The global registers are at
-0000h to 0FFFh and the block of link n at 1000h + 100h x n (n from 0 to 4).
+0000h to 0FFFh, the link block of link n at 1000h + 100h x n and its
+transaction block at 2000h + 100h x n (n from 0 to 4).
 Any other address reads DEADBEEFh and is acknowledged. A slave receives
 bus_req already decoded for its range, and address bits 7:2. Unused
 addresses within a slave's range read 0 and ignore writes.
@@ -748,3 +817,49 @@ to stay open. Transfers to the host bridge go to ``host.tlp``, one line each
 with the channel, the byte count and the header, payload and ECRC bytes in
 hex. The counts of dropped, discarded and unanswered transfers go to
 ``counters.txt``.
+
+8.3 Testbench Script
+~~~~~~~~~~~~~~~~~~~~
+
+The top-level testbench does not route. A script generator runs the
+reference model on a stimulus and writes, for every step, the transfers that
+the crossbar commits at each link output, together with the card's credit
+and link events, as a script of one command a line. The testbench pushes the
+transfers into the traffic ports over JTAG, plays the card's part with its
+slot-card models, and compares what each card receives with ``linkN.tlp``.
+Transfers to the host bridge are not played.
+
+Numbers are decimal, except the descriptor words and seed, which are eight
+hex digits without a prefix. Text after ``#`` is a comment. The commands are
+listed in the next table. The setup commands come before the first step and
+are applied before the links train.
+
+==========================================  =====================================================
+Command                                     Meaning
+==========================================  =====================================================
+``mps PORT BYTES``                          setup: maximum payload 128 or 256 of link PORT
+``initfc PORT VC KIND HDR DATA``            setup: InitFC of the card, KIND 0 P, 1 NP, 2 Cpl,
+                                            0 for infinite
+``weights PORT VC0 VC1``                    setup: channel weights of link PORT
+``step N``                                  start of step N of the stimulus
+``push PORT D4 D3 D2 D1 D0 SEED``           append a transfer to the source of link PORT, D4
+                                            holding descriptor bits 145:128 and D0 bits 31:0
+``credit PORT VC KIND HDR DATA``            the card returns credits, sending an UpdateFC with
+                                            its new limit
+``nak PORT VC AFTER``                       the card takes AFTER more TLPs of sequence space VC,
+                                            then answers the next one with a Nak as if its LCRC
+                                            were bad
+``release``                                 clear the hold bit of every source
+``await_replay PORT``                       wait until the card of link PORT receives a TLP
+                                            again that it has already received
+``trigger PORT LIMIT_NS``                   the next push on link PORT is a VC1 transfer whose
+                                            TLP must reach the card within LIMIT_NS of the push
+``quiet``                                   wait until no card has received a TLP for 10 us,
+                                            then set the hold bit of every source
+``linkdown PORT``                           remove the card of link PORT and wait for Detect
+``linkup PORT``                             insert the card again and wait for L0
+==========================================  =====================================================
+
+A step of the stimulus becomes its credit and link events, its pushes, a
+release and a quiet, in that order, so the order of the transfers at an
+output is the order of its commitments in the model.

@@ -568,7 +568,85 @@ registers within 7 us after scan done (6.5 us in the gear unit testbench).
 After a core reset a word reads 0 until it has arrived.
 A product image sets AOS_INTERVAL to at least 45 us (section 9.2).
 
-8.3 JTAG Access
+8.3 Transaction Registers
+-------------------------
+
+The transaction block of link n starts at 2000h + 100h x n. It holds the
+settings of the link's transmit assembler, the counters of its assembler and
+link layer, and the registers of its traffic port (Root Card Interfaces,
+section 2.7). Its registers are listed in the next table.
+
+==============  =====================  ======  ========================================
+Offset          Name                   Access  Fields
+==============  =====================  ======  ========================================
+00h             TL_CONTROL             RW      [0] maximum payload 256 bytes (reset 1,
+                                               0 for 128 bytes), [1] clear counters
+                                               (write 1, self-clearing)
+04h             TL_WEIGHTS             RW      [7:0] VC0 weight in TLPs (reset 1),
+                                               [15:8] VC1 weight (reset 8)
+08h             TL_STATUS              RO      [0] flow control initialized, [1]
+                                               assembler accepting
+10h             TLPS_VC0               RO      TLPs granted on VC0, 32 bits
+14h             TLPS_VC1               RO      TLPs granted on VC1, 32 bits
+18h             PAYLOAD_DWS            RO      payload DWs granted, 32 bits
+1Ch             ECC_CORRECTED          RO      payload words corrected
+20h             ECC_POISONED           RO      TLPs poisoned for an uncorrectable word
+24h             DISCARDED              RO      transfers discarded at link down
+28h             TLPS_SENT              RO      TLPs sent, replays included
+2Ch             REPLAYS_VC0            RO      replays started in sequence space 0
+30h             REPLAYS_VC1            RO      replays started in sequence space 1
+34h             NAKS_RECEIVED          RO      Naks received
+38h             NAKS_SENT              RO      Naks sent
+3Ch             NULLIFIED              RO      TLPs nullified on transmit
+40h + 4i        RX_COUNT i             RO      receive counter i, i from 0 to 15, in
+                                               the order of the next table
+80h + 4w        SOURCE_DESC w          RW      descriptor bits 32w + 31 to 32w, w from
+                                               0 to 4 (bits 145:128 in word 4)
+94h             SOURCE_SEED            RW      payload seed
+98h             SOURCE_PUSH            WO      any write appends SOURCE_DESC and
+                                               SOURCE_SEED to the source queue of the
+                                               descriptor's channel
+9Ch             SOURCE_CONTROL         RW      [0] hold (reset 1)
+A0h             SOURCE_STATUS          RO      [4:0] VC0 entries, [12:8] VC1 entries,
+                                               [31:16] pushes refused
+A4h             SINK_CONTROL           RW      [0] hold (reset 0)
+A8h             SINK_TRANSFERS         RO      [15:0] VC0 transfers, [31:16] VC1
+                                               transfers, both wrapping
+ACh             SINK_SIGNATURE         RO      signature of the cycles taken
+==============  =====================  ======  ========================================
+
+Counters are 16 bits wide and saturate, unless the table gives 32 bits, and
+then they wrap. They clear on a core reset and on TL_CONTROL[1]. The receive
+counters are those of the receive path, in the order given in the next
+table.
+
+=====  ==========================================================
+Index  Receive counter
+=====  ==========================================================
+0      TLPs accepted into a receive queue or VC1 place
+1      TLPs with a bad LCRC, a code error or broken framing
+2      duplicate TLPs, dropped and acknowledged
+3      TLPs out of sequence, dropped and answered with a Nak
+4      nullified TLPs
+5      ECRC errors
+6      malformed TLPs
+7      TLPs received without room although credited
+8      VC1 TLPs dropped at ingress
+9      VC1 requests answered with Unsupported Request
+10     DLLPs with a bad CRC
+11     DLLPs of an unknown type
+12     framing errors outside a packet
+13     payload words corrected in the receive queues
+14     payload words found uncorrectable in the receive queues
+15     VC1 releases without a VC1 TLP held
+=====  ==========================================================
+
+A register access is acknowledged two cycles after its select. The maximum
+payload is latched by the assembler when the link enters L0, so a write to
+TL_CONTROL[0] takes effect at the next training. A push to a full queue is
+refused and counted. Each queue holds 16 transfers.
+
+8.4 JTAG Access
 ---------------
 
 The register bus is mastered from JTAG through JTAGG with instruction ER1

@@ -25,4 +25,33 @@ rtl/regs/bus_slice.sv
 rtl/regs/jtag_bridge.sv
 rtl/regs/clock_monitor.sv
 rtl/regs/global_regs.sv
+rtl/tl/tx/tx_pkg.sv
+rtl/tl/tx/tx_payload_ram.sv
+rtl/tl/tx/tx_queue.sv
+rtl/tl/tx/tx_ingest.sv
+rtl/tl/tx/tx_arbiter.sv
+rtl/tl/tx/tx_engine.sv
+rtl/tl/tx/tx_assembler.sv
+rtl/tl/link/ll_tx_pkg.sv
+rtl/tl/link/ll_tx_ram.sv
+rtl/tl/link/ll_tx_replay.sv
+rtl/tl/link/ll_tx_dllp.sv
+rtl/tl/link/ll_tx_framer.sv
+rtl/tl/link/ll_tx.sv
+rtl/tl/link/ll_rx_crc_pkg.sv
+rtl/tl/rx/rx_pkg.sv
+rtl/tl/rx/rx_ram.sv
+rtl/tl/rx/rx_ingress.sv
+rtl/tl/rx/rx_queue.sv
+rtl/tl/rx/rx_vc1.sv
+rtl/tl/rx/rx_credits.sv
+rtl/tl/rx/rx_counters.sv
+rtl/tl/rx/rx_path.sv
+rtl/tl/link/ll_rx_frame.sv
+rtl/tl/link/ll_rx_dllp.sv
+rtl/tl/link/ll_rx_seq.sv
+rtl/tl/link/ll_rx.sv
+rtl/tl/link/link_layer.sv
+rtl/tl/top/traffic_port.sv
+rtl/tl/top/tl_link.sv
 rtl/top/rootcard_top.sv

@@ -171,16 +171,24 @@ module rootcard_top #(
   logic [31:0] global_rdata;
   logic [4:0]  link_ack;
   logic [31:0] link_rdata [5];
+  logic [4:0]  tl_sel;
+  logic [4:0]  tl_ack;
+  logic [31:0] tl_rdata [5];
   logic        spare_ack;
 
   always_comb begin
     global_sel = bus_req && bus_addr[15:12] == 4'h0;
     spare_sel  = bus_req && !global_sel;
     link_sel   = '0;
+    tl_sel     = '0;
     for (int link = 0; link < 5; link++) begin
       if (bus_req && bus_addr[15:12] == 4'h1 && 32'(bus_addr[11:8]) == link) begin
         link_sel[link] = 1'b1;
         spare_sel      = 1'b0;
+      end
+      if (bus_req && bus_addr[15:12] == 4'h2 && 32'(bus_addr[11:8]) == link) begin
+        tl_sel[link] = 1'b1;
+        spare_sel    = 1'b0;
       end
     end
   end
@@ -191,9 +199,9 @@ module rootcard_top #(
   end
 
   always_comb begin
-    bus_ack   = global_ack | spare_ack | (|link_ack);
+    bus_ack   = global_ack | spare_ack | (|link_ack) | (|tl_ack);
     bus_rdata = global_rdata | (spare_ack ? 32'hDEAD_BEEF : 32'h0);
-    for (int link = 0; link < 5; link++) bus_rdata |= link_rdata[link];
+    for (int link = 0; link < 5; link++) bus_rdata |= link_rdata[link] | tl_rdata[link];
   end
 
   logic        global_slave_sel;
@@ -364,6 +372,17 @@ module rootcard_top #(
     logic [31:0] slave_wdata;
     logic        slave_ack;
     logic [31:0] slave_rdata;
+    logic        lk_tx_valid;
+    logic [26:0] lk_tx_column;
+    logic        lk_tx_ready;
+    logic        lk_tx_vc1_pending;
+    logic        lk_rx_valid;
+    logic [26:0] lk_rx_column;
+    logic [2:0]  lk_rx_error;
+    logic        lk_link_up;
+    logic        lk_link_reset;
+    logic        lk_recovery;
+    logic        lk_retrain_request;
 
     bus_slice #(.ADDR_BITS(6)) u_slice (
       .core_clk     (core_clk),
@@ -380,6 +399,30 @@ module rootcard_top #(
       .slave_wdata  (slave_wdata),
       .slave_ack    (slave_ack),
       .slave_rdata  (slave_rdata)
+    );
+
+    logic        tl_slave_sel;
+    logic        tl_slave_write;
+    logic [5:0]  tl_slave_addr;
+    logic [31:0] tl_slave_wdata;
+    logic        tl_slave_ack;
+    logic [31:0] tl_slave_rdata;
+
+    bus_slice #(.ADDR_BITS(6)) u_tl_slice (
+      .core_clk     (core_clk),
+      .core_rst_n   (core_rst_n),
+      .master_sel   (tl_sel[link]),
+      .master_write (bus_write),
+      .master_addr  (bus_addr[7:2]),
+      .master_wdata (bus_wdata),
+      .master_ack   (tl_ack[link]),
+      .master_rdata (tl_rdata[link]),
+      .slave_sel    (tl_slave_sel),
+      .slave_write  (tl_slave_write),
+      .slave_addr   (tl_slave_addr),
+      .slave_wdata  (tl_slave_wdata),
+      .slave_ack    (tl_slave_ack),
+      .slave_rdata  (tl_slave_rdata)
     );
 
     sync_bit u_gear_reset (.clk(core_clk), .rst_n(core_rst_n), .d(~gear_rst_n[BANK]),
@@ -450,10 +493,43 @@ module rootcard_top #(
       .reg_wdata        (slave_wdata),
       .reg_ack          (slave_ack),
       .reg_rdata        (slave_rdata),
+      .lk_tx_valid        (lk_tx_valid),
+      .lk_tx_column       (lk_tx_column),
+      .lk_tx_ready        (lk_tx_ready),
+      .lk_tx_vc1_pending  (lk_tx_vc1_pending),
+      .lk_rx_valid        (lk_rx_valid),
+      .lk_rx_column       (lk_rx_column),
+      .lk_rx_error        (lk_rx_error),
+      .lk_link_up         (lk_link_up),
+      .lk_link_reset      (lk_link_reset),
+      .lk_recovery        (lk_recovery),
+      .lk_retrain_request (lk_retrain_request),
       .link_up          (link_up[link]),
       .ltssm_state      ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    tl_link #(.PORT(3'(link))) u_tl_link (
+      .core_clk           (core_clk),
+      .core_rst_n         (core_rst_n),
+      .lk_tx_valid        (lk_tx_valid),
+      .lk_tx_column       (lk_tx_column),
+      .lk_tx_ready        (lk_tx_ready),
+      .lk_tx_vc1_pending  (lk_tx_vc1_pending),
+      .lk_rx_valid        (lk_rx_valid),
+      .lk_rx_column       (lk_rx_column),
+      .lk_rx_error        (lk_rx_error),
+      .lk_link_up         (lk_link_up),
+      .lk_link_reset      (lk_link_reset),
+      .lk_recovery        (lk_recovery),
+      .lk_retrain_request (lk_retrain_request),
+      .reg_sel            (tl_slave_sel),
+      .reg_write          (tl_slave_write),
+      .reg_addr           (tl_slave_addr),
+      .reg_wdata          (tl_slave_wdata),
+      .reg_ack            (tl_slave_ack),
+      .reg_rdata          (tl_slave_rdata)
+    );
   end
 
   // ==========================================================================

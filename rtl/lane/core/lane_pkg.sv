@@ -11,6 +11,8 @@ package lane_pkg;
   localparam logic [7:0] K_SDP = 8'h5C;  // K28.2
   localparam logic [7:0] K_END = 8'hFD;  // K29.7
   localparam logic [7:0] K_PAD = 8'hF7;  // K23.7
+  localparam logic [7:0] K_STP = 8'hFB;  // K27.7
+  localparam logic [7:0] K_EDB = 8'hFE;  // K30.7
 
   // Data symbols
   localparam logic [7:0] TS1_ID = 8'h4A;  // D10.2

@@ -45,6 +45,19 @@ module link_core
   output logic                  reg_ack,
   output logic [31:0]           reg_rdata,
 
+  // Link data port (Root Card Interfaces, section 3.5)
+  input  logic                  lk_tx_valid,
+  input  logic [26:0]           lk_tx_column,
+  output logic                  lk_tx_ready,
+  input  logic                  lk_tx_vc1_pending,
+  output logic                  lk_rx_valid,
+  output logic [26:0]           lk_rx_column,
+  output logic [2:0]            lk_rx_error,
+  output logic                  lk_link_up,
+  output logic                  lk_link_reset,
+  output logic                  lk_recovery,
+  input  logic                  lk_retrain_request,
+
   // Status
   output logic                  link_up,
   output logic [3:0]            ltssm_state
@@ -130,6 +143,7 @@ module link_core
   logic             ts_lanes_ok;
   logic             ts_pattern;
   logic             request_valid;
+  logic             packet_valid;
   logic             com_run;
   logic             error_burst;
 
@@ -140,6 +154,7 @@ module link_core
     .in_symbol (column),
     .data_valid,
     .data_symbol,
+    .packet_valid,
     .ts_valid,
     .ts_second,
     .ts_link_pad,
@@ -171,6 +186,19 @@ module link_core
     );
   end
 
+  // Link data port, receive side
+  assign lk_link_up    = in_l0 && !pattern_active;
+  assign lk_recovery   = ltssm_state == STATE_RECOVERY;
+  assign lk_link_reset = !(in_l0 || lk_recovery) || pattern_active;
+
+  always_comb begin
+    lk_rx_valid = packet_valid && lk_link_up;
+    for (int l = 0; l < 3; l++) begin
+      lk_rx_column[9*l +: 9] = {data_symbol[l].k, data_symbol[l].data};
+      lk_rx_error[l]         = data_symbol[l].error || data_symbol[l].blind;
+    end
+  end
+
   // ==========================================================================
   // Transmit lanes
   // ==========================================================================
@@ -187,8 +215,13 @@ module link_core
   logic          aos_started;
   logic          extended_started;
   logic          request_started;
+  symbol_t [2:0] packet_column;
 
   assign advance = !tx_valid || tx_ready;
+
+  for (genvar l = 0; l < 3; l++) begin : g_packet_lane
+    assign packet_column[l] = '{k: lk_tx_column[9*l + 8], data: lk_tx_column[9*l +: 8]};
+  end
 
   os_tx u_os_tx (
     .core_clk,
@@ -204,6 +237,10 @@ module link_core
     .aos_interval,
     .extension_request (request_valid && in_l0),
     .wrap_wanted,
+    .packet_valid       (lk_tx_valid),
+    .packet_column,
+    .packet_vc1_pending (lk_tx_vc1_pending),
+    .packet_take        (lk_tx_ready),
     .ts_started,
     .ts_started_second,
     .aos_started,
@@ -232,9 +269,12 @@ module link_core
   // ==========================================================================
   logic pattern_request;
   logic retrain;
+  logic retrain_any;
   logic hold_detect;
   logic recovery_entry;
   logic detect_entry;
+
+  assign retrain_any = retrain || lk_retrain_request;
 
   ltssm #(
     .ROOT        (ROOT),
@@ -245,7 +285,7 @@ module link_core
     .present,
     .gear_reset,
     .hold_detect,
-    .retrain,
+    .retrain         (retrain_any),
     .pattern_request,
     .clock_alive,
     .scan_done,

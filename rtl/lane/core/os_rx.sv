@@ -16,6 +16,9 @@ module os_rx
   output logic             data_valid,
   output rx_symbol_t [2:0] data_symbol,
 
+  // Columns outside ordered sets, for the link layer
+  output logic             packet_valid,
+
   // Training sets
   output logic             ts_valid,
   output logic             ts_second,
@@ -86,6 +89,7 @@ module os_rx
       parse         <= IDLE;
       column        <= '0;
       data_valid    <= 1'b0;
+      packet_valid  <= 1'b0;
       data_symbol   <= '0;
       ts_valid      <= 1'b0;
       ts_second     <= 1'b0;
@@ -100,6 +104,7 @@ module os_rx
       crc_high      <= '0;
     end else begin
       data_valid    <= 1'b0;
+      packet_valid  <= in_valid && !com0 && (parse == IDLE || parse == DLLP);
       ts_valid      <= 1'b0;
       request_valid <= 1'b0;
       if (in_valid) begin

@@ -26,6 +26,12 @@ module os_tx
   input  logic            extension_request,
   input  logic [3:0]      wrap_wanted,
 
+  // Link layer columns, used in L0 outside pattern mode
+  input  logic            packet_valid,
+  input  symbol_t [2:0]   packet_column,
+  input  logic            packet_vc1_pending,
+  output logic            packet_take,
+
   // Events, one pulse as each set starts
   output logic            ts_started,
   output logic            ts_started_second,
@@ -44,6 +50,22 @@ module os_tx
   logic       in_l0;
 
   assign in_l0 = tx_mode == TX_DATA;
+
+  // Packet state of the columns taken from the link layer
+  logic in_packet;
+  logic head_dllp;
+  logic packet_starts;
+  logic packet_ends;
+
+  assign head_dllp     = packet_column[0].k && packet_column[0].data == K_SDP;
+  assign packet_starts = packet_column[0].k &&
+                         (packet_column[0].data == K_STP || packet_column[0].data == K_SDP);
+  always_comb begin
+    packet_ends = 1'b0;
+    for (int l = 0; l < 3; l++)
+      if (packet_column[l].k && (packet_column[l].data == K_END || packet_column[l].data == K_EDB))
+        packet_ends = 1'b1;
+  end
 
   // L0 schedule
   localparam int QW = $clog2(CYCLES_PER_US);
@@ -76,9 +98,17 @@ module os_tx
       next_column = '0;
       unique case (tx_mode)
         TX_TS:   next_kind = KIND_TS;
-        TX_DATA: next_kind = extension_pending ? KIND_EXTENDED :
-                             aos_due           ? KIND_AOS :
-                             request_due       ? KIND_DLLP : KIND_DATA;
+        // Packet mode: a packet is never cut, and at a boundary a waiting
+        // VC1 TLP goes first, then a DLLP, the extended AOS, the AOS and
+        // last a VC0 TLP (Root Card Specification, section 5)
+        TX_DATA: next_kind = pattern ? (extension_pending ? KIND_EXTENDED :
+                                        aos_due           ? KIND_AOS :
+                                        request_due       ? KIND_DLLP : KIND_DATA) :
+                             (in_packet || packet_vc1_pending) ? KIND_DATA :
+                             request_due                       ? KIND_DLLP :
+                             (packet_valid && head_dllp)       ? KIND_DATA :
+                             extension_pending                 ? KIND_EXTENDED :
+                             aos_due                           ? KIND_AOS : KIND_DATA;
         default: next_kind = KIND_COM;
       endcase
     end
@@ -148,7 +178,8 @@ module os_tx
             default:  next_out[l] = d_symbol(8'h00);
           endcase
         end
-        KIND_DATA: next_out[l] = pattern ? d_symbol(generator_step[7:0]) : k_symbol(K_PAD);
+        KIND_DATA: next_out[l] = pattern      ? d_symbol(generator_step[7:0]) :
+                                 packet_valid ? packet_column[l] : k_symbol(K_PAD);
         default:   next_out[l] = k_symbol(K_COM);
       endcase
     end
@@ -157,7 +188,14 @@ module os_tx
   // Column register
   logic starting;
 
-  assign starting = advance && last;
+  assign starting    = advance && last;
+  assign packet_take = advance && in_l0 && !pattern && next_kind == KIND_DATA && packet_valid;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)      in_packet <= 1'b0;
+    else if (!in_l0)      in_packet <= 1'b0;
+    else if (packet_take) in_packet <= (in_packet || packet_starts) && !packet_ends;
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

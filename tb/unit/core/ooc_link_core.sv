@@ -12,7 +12,7 @@ module ooc_link_core (
   // Every input of link_core comes from a register of one long shift chain,
   // and every output goes into one folded register, so no logic is trimmed
   // and every path is a register-to-register path in core_clk.
-  localparam int INPUTS = 1 + 3 + 30 + 3 + 3 + 4 + 28 + 32 * 3 + 64 + 1 + 4 + 32 + 2 + 2 + 6 + 32;
+  localparam int INPUTS = 1 + 3 + 30 + 3 + 3 + 4 + 28 + 32 * 3 + 64 + 1 + 4 + 32 + 2 + 2 + 6 + 32 + 30;
 
   logic [INPUTS-1:0] chain;
 
@@ -26,6 +26,13 @@ module ooc_link_core (
   logic [31:0]       reg_rdata;
   logic              link_up;
   logic [3:0]        ltssm_state;
+  logic              lk_tx_ready;
+  logic              lk_rx_valid;
+  logic [26:0]       lk_rx_column;
+  logic [2:0]        lk_rx_error;
+  logic              lk_link_up;
+  logic              lk_link_reset;
+  logic              lk_recovery;
 
   link_core #(.ROOT(1'b1), .LINK_NUMBER(8'd3)) u_core (
     .core_clk,
@@ -58,13 +65,25 @@ module ooc_link_core (
     .reg_wdata        (chain[310:279]),
     .reg_ack,
     .reg_rdata,
+    .lk_tx_valid        (chain[311]),
+    .lk_tx_column       (chain[338:312]),
+    .lk_tx_ready,
+    .lk_tx_vc1_pending  (chain[339]),
+    .lk_rx_valid,
+    .lk_rx_column,
+    .lk_rx_error,
+    .lk_link_up,
+    .lk_link_reset,
+    .lk_recovery,
+    .lk_retrain_request (chain[340]),
     .link_up,
     .ltssm_state
   );
 
   always_ff @(posedge core_clk) begin
     serial_out <= ^{tx_valid, tx_column, rx_ready, gear_mode, reg_ack, reg_rdata, link_up,
-                    ltssm_state};
+                    ltssm_state, lk_tx_ready, lk_rx_valid, lk_rx_column, lk_rx_error,
+                    lk_link_up, lk_link_reset, lk_recovery};
   end
 
 endmodule

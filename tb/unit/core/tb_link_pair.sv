@@ -180,6 +180,17 @@ module tb_link_pair;
     );
   end
 
+  // Link data port, idle in these tests
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        unused_lk_tx_ready   [2];
+  logic        unused_lk_rx_valid   [2];
+  logic [26:0] unused_lk_rx_column  [2];
+  logic [2:0]  unused_lk_rx_error   [2];
+  logic        unused_lk_link_up    [2];
+  logic        unused_lk_link_reset [2];
+  logic        unused_lk_recovery   [2];
+  /* verilator lint_on UNUSEDSIGNAL */
+
   link_core #(.ROOT(1'b1), .LINK_NUMBER(8'd2)) u_root (
     .core_clk         (clk),
     .core_rst_n       (own_rst_n[ROOT]),
@@ -211,6 +222,17 @@ module tb_link_pair;
     .reg_wdata        (reg_wdata[ROOT]),
     .reg_ack          (reg_ack[ROOT]),
     .reg_rdata        (reg_rdata[ROOT]),
+    .lk_tx_valid      (1'b0),
+    .lk_tx_column     ('0),
+    .lk_tx_ready      (unused_lk_tx_ready[ROOT]),
+    .lk_tx_vc1_pending(1'b0),
+    .lk_rx_valid      (unused_lk_rx_valid[ROOT]),
+    .lk_rx_column     (unused_lk_rx_column[ROOT]),
+    .lk_rx_error      (unused_lk_rx_error[ROOT]),
+    .lk_link_up       (unused_lk_link_up[ROOT]),
+    .lk_link_reset    (unused_lk_link_reset[ROOT]),
+    .lk_recovery      (unused_lk_recovery[ROOT]),
+    .lk_retrain_request(1'b0),
     .link_up          (link_up[ROOT]),
     .ltssm_state      (ltssm_state[ROOT])
   );
@@ -246,6 +268,17 @@ module tb_link_pair;
     .reg_wdata        (reg_wdata[CARD]),
     .reg_ack          (reg_ack[CARD]),
     .reg_rdata        (reg_rdata[CARD]),
+    .lk_tx_valid      (1'b0),
+    .lk_tx_column     ('0),
+    .lk_tx_ready      (unused_lk_tx_ready[CARD]),
+    .lk_tx_vc1_pending(1'b0),
+    .lk_rx_valid      (unused_lk_rx_valid[CARD]),
+    .lk_rx_column     (unused_lk_rx_column[CARD]),
+    .lk_rx_error      (unused_lk_rx_error[CARD]),
+    .lk_link_up       (unused_lk_link_up[CARD]),
+    .lk_link_reset    (unused_lk_link_reset[CARD]),
+    .lk_recovery      (unused_lk_recovery[CARD]),
+    .lk_retrain_request(1'b0),
     .link_up          (link_up[CARD]),
     .ltssm_state      (ltssm_state[CARD])
   );

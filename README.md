@@ -136,7 +136,7 @@ each caught) and from the unit and model runs named below.
     link-layer transmit side resends every finite UpdateFC each 30 us; the
     specification does not state this rule yet.
 13. An access in flight when the core domain is reset is lost and must be
-    issued again by the host (doc/specification.rst section 8.3).
+    issued again by the host (doc/specification.rst section 8.4).
 14. Release checks not run: `make release` as a whole, `make model` in this
     form (each model was run alone), and the mutant runs of the units, which
     are outside `make test` for time (each passed when last run by hand).
