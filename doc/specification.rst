@@ -303,7 +303,7 @@ CTRL bit 0 of TS1 and TS2. Without pattern mode an L0 data column is idle.
 These rules apply to the product's link layer.
 
 Each sequence space has its own replay buffer, 8 KB in four EBR for VC0 and
-32 TLPs in LUT RAM for VC1. An Ack or Nak acts on the replay buffer of the
+32 TLPs in one EBR for VC1. An Ack or Nak acts on the replay buffer of the
 space that it names. A Nak or a replay timeout replays the oldest
 unacknowledged TLP of that space and everything after it, byte for byte as
 first sent. The fourth replay of one TLP takes the link to Recovery.

@@ -47,7 +47,9 @@ BUILD_TARGET = "elaborate"
 CHECK_TIMEOUT = 3600
 
 # Stage folders copied into each faulted tree, so that unchanged stages are kept
-SEEDED_STAGES = ("synth", "lint", "lint-slang")
+# The synthesis folder carries the image variant that make was given.
+VARIANT = f"-tl{os.environ['TL_LINKS']}" if os.environ.get("TL_LINKS") else ""
+SEEDED_STAGES = ("synth" + VARIANT, "lint", "lint-slang")
 
 
 class FaultError(Exception):

@@ -1,9 +1,12 @@
 // ============================================================================
-// rootcard_top.sv : chassis root card, bring-up image top level
+// rootcard_top.sv : chassis root card top level
 // ============================================================================
 
 module rootcard_top #(
-  parameter int SLOT_RESET_RELEASE_CYCLES = 72_000
+  parameter int         SLOT_RESET_RELEASE_CYCLES = 72_000,
+  // A link left out here keeps its lane unit and answers its transaction
+  // block with zeros; only partial place-and-route runs clear bits
+  parameter logic [4:0] TL_LINKS                  = 5'b11111
 ) (
   input  logic        ref_clk,
 
@@ -509,27 +512,40 @@ module rootcard_top #(
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    tl_link #(.PORT(3'(link))) u_tl_link (
-      .core_clk           (core_clk),
-      .core_rst_n         (core_rst_n),
-      .lk_tx_valid        (lk_tx_valid),
-      .lk_tx_column       (lk_tx_column),
-      .lk_tx_ready        (lk_tx_ready),
-      .lk_tx_vc1_pending  (lk_tx_vc1_pending),
-      .lk_rx_valid        (lk_rx_valid),
-      .lk_rx_column       (lk_rx_column),
-      .lk_rx_error        (lk_rx_error),
-      .lk_link_up         (lk_link_up),
-      .lk_link_reset      (lk_link_reset),
-      .lk_recovery        (lk_recovery),
-      .lk_retrain_request (lk_retrain_request),
-      .reg_sel            (tl_slave_sel),
-      .reg_write          (tl_slave_write),
-      .reg_addr           (tl_slave_addr),
-      .reg_wdata          (tl_slave_wdata),
-      .reg_ack            (tl_slave_ack),
-      .reg_rdata          (tl_slave_rdata)
-    );
+    if (TL_LINKS[link]) begin : g_tl
+      tl_link #(.PORT(3'(link))) u_tl_link (
+        .core_clk           (core_clk),
+        .core_rst_n         (core_rst_n),
+        .lk_tx_valid        (lk_tx_valid),
+        .lk_tx_column       (lk_tx_column),
+        .lk_tx_ready        (lk_tx_ready),
+        .lk_tx_vc1_pending  (lk_tx_vc1_pending),
+        .lk_rx_valid        (lk_rx_valid),
+        .lk_rx_column       (lk_rx_column),
+        .lk_rx_error        (lk_rx_error),
+        .lk_link_up         (lk_link_up),
+        .lk_link_reset      (lk_link_reset),
+        .lk_recovery        (lk_recovery),
+        .lk_retrain_request (lk_retrain_request),
+        .reg_sel            (tl_slave_sel),
+        .reg_write          (tl_slave_write),
+        .reg_addr           (tl_slave_addr),
+        .reg_wdata          (tl_slave_wdata),
+        .reg_ack            (tl_slave_ack),
+        .reg_rdata          (tl_slave_rdata)
+      );
+    end else begin : g_no_tl
+      assign lk_tx_valid        = 1'b0;
+      assign lk_tx_column       = '0;
+      assign lk_tx_vc1_pending  = 1'b0;
+      assign lk_retrain_request = 1'b0;
+      assign tl_slave_rdata     = '0;
+
+      always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) tl_slave_ack <= 1'b0;
+        else             tl_slave_ack <= tl_slave_sel && !tl_slave_ack;
+      end
+    end
   end
 
   // ==========================================================================

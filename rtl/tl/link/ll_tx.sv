@@ -9,7 +9,7 @@ module ll_tx #(
   parameter int QUIET_US       = 10,
   parameter int REFRESH_US     = 30,
   parameter int INIT_GAP_US    = 2,
-  parameter bit VC1_BLOCK_RAM  = 1'b0
+  parameter bit VC1_BLOCK_RAM  = 1'b1
 ) (
   input  logic                  core_clk,
   input  logic                  core_rst_n,
@@ -144,7 +144,7 @@ module ll_tx #(
     .ecc_poisoned    (poisoned[0])
   );
 
-  // VC1: 32 TLPs of at most six words in LUT RAM
+  // VC1: 32 TLPs of at most six words in one EBR
   ll_tx_replay #(
     .ECC        (1'b0),
     .BLOCK_RAM  (VC1_BLOCK_RAM),

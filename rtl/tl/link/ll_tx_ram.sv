@@ -16,7 +16,7 @@ module ll_tx_ram #(
   output logic [WIDTH-1:0]     read_data
 );
 
-  // Block RAM for the large buffer, LUT RAM for the small one
+  // LUT RAM only where a parameter asks for it
   generate
     if (DISTRIBUTED) begin : g_lut
       // The address is registered and the read is asynchronous, so the LUT

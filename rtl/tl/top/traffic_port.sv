@@ -51,28 +51,34 @@ module traffic_port (
   logic [1:0] refused;
 
   for (genvar vc = 0; vc < 2; vc++) begin : g_source
-    logic [177:0] entries [16];
+    (* ram_style = "block" *) logic [177:0] entries [16];
     logic [3:0]   write_pointer;
     logic [3:0]   read_pointer;
+    logic [3:0]   read_next;
     logic [4:0]   count;
+    logic [4:0]   visible;
     logic         write;
+    logic         written;
     logic         retire;
     logic [177:0] head;
     logic [145:0] head_desc;
     logic [1:0]   head_kind;
     logic [10:0]  head_words;
 
-    assign write      = push && push_desc[DESC_VC] == vc[0] && count != 5'd16;
+    assign write       = push && push_desc[DESC_VC] == vc[0] && count != 5'd16;
     assign refused[vc] = push && push_desc[DESC_VC] == vc[0] && count == 5'd16;
-    assign head       = entries[read_pointer];
-    assign head_desc  = head[177:32];
-    assign head_kind  = head_desc[DESC_KIND +: 2];
-    assign head_words = !head_desc[DESC_WITH_DATA]            ? 11'd0 :
-                        head_desc[DESC_LENGTH +: 10] == 10'd0 ? 11'd1024 :
-                                                                11'(head_desc[DESC_LENGTH +: 10]);
+    assign read_next   = retire ? read_pointer + 1'b1 : read_pointer;
+    assign head_desc   = head[177:32];
+    assign head_kind   = head_desc[DESC_KIND +: 2];
+    assign head_words  = !head_desc[DESC_WITH_DATA]            ? 11'd0 :
+                         head_desc[DESC_LENGTH +: 10] == 10'd0 ? 11'd1024 :
+                                                                 11'(head_desc[DESC_LENGTH +: 10]);
 
+    // The read is registered, so an entry becomes the head two cycles after
+    // its write, and visible counts only entries that far along.
     always_ff @(posedge core_clk) begin
       if (write) entries[write_pointer] <= {push_desc, push_seed};
+      head <= entries[read_next];
     end
 
     // Presentation
@@ -90,6 +96,8 @@ module traffic_port (
         write_pointer <= '0;
         read_pointer  <= '0;
         count         <= '0;
+        visible       <= '0;
+        written       <= 1'b0;
         busy          <= 1'b0;
         words_left    <= '0;
         word          <= '0;
@@ -100,13 +108,14 @@ module traffic_port (
         out_desc[vc]  <= '0;
         out_data[vc]  <= '0;
       end else begin
+        written      <= write;
+        read_pointer <= read_next;
         if (write) write_pointer <= write_pointer + 1'b1;
-        count <= count + 5'(write) - 5'(retire);
-        if (retire) read_pointer <= read_pointer + 1'b1;
+        count   <= count + 5'(write) - 5'(retire);
+        visible <= visible + 5'(written) - 5'(retire);
 
         if (!busy) begin
-          if (!out_valid[vc] && count != '0 && !retire && !source_hold &&
-              out_ready[vc][head_kind]) begin
+          if (visible != '0 && !source_hold && out_ready[vc][head_kind]) begin
             busy          <= 1'b1;
             out_valid[vc] <= 1'b1;
             out_sop[vc]   <= 1'b1;
