@@ -19,125 +19,20 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model" / "python"))
 
-from rootcard_model import egress, stimulus  # noqa: E402
 from rootcard_model.crc import crc32_field  # noqa: E402
 from rootcard_model.framing import END, PAD, STP, sequence_bytes  # noqa: E402
-from rootcard_model.tlp import COMPLETION, NONPOSTED, POSTED, tlp_bytes  # noqa: E402
-
-KIND_CODE = {POSTED: 0, NONPOSTED: 1, COMPLETION: 2}
-FC_KIND_CODE = {"P": 0, "NP": 1, "CPL": 2}
+from rootcard_model.recording import KIND_CODE, ScriptError, descriptor  # noqa: E402
+from rootcard_model.recording import record as record_links  # noqa: E402
+from rootcard_model.tlp import COMPLETION, POSTED, tlp_bytes  # noqa: E402
 
 # Payload rings of the assembler: (memory, first word, words)
 RINGS = {(0, POSTED): (0, 0, 1024), (0, COMPLETION): (1, 0, 1024),
          (1, POSTED): (2, 0, 256), (1, COMPLETION): (2, 256, 256)}
 
 
-class ScriptError(Exception):
-    pass
-
-
-# ============================================================================
-# Descriptor encoding, bit for bit as xb_desc
-# ============================================================================
-FIELDS = (  # name, width, most significant first
-    ("vc", 1), ("kind", 2), ("message", 1), ("with_data", 1), ("poisoned", 1),
-    ("length", 10), ("first_be", 4), ("last_be", 4), ("requester", 16), ("tag", 8),
-    ("address", 64), ("completer", 16), ("status", 3), ("byte_count", 12), ("source", 3))
-
-
-def descriptor(tlp):
-    if tlp.kind == COMPLETION:
-        address = tlp.lower_address & 0x7F
-    else:
-        address = tlp.address
-    values = {
-        "vc": tlp.vc, "kind": KIND_CODE[tlp.kind], "message": int(tlp.message),
-        "with_data": int(tlp.with_data), "poisoned": int(tlp.poisoned),
-        "length": tlp.length & 0x3FF, "first_be": tlp.first_be, "last_be": tlp.last_be,
-        "requester": tlp.requester, "tag": tlp.tag, "address": address,
-        "completer": tlp.completer, "status": tlp.status,
-        "byte_count": tlp.byte_count & 0xFFF, "source": tlp.source & 7,
-    }
-    if tlp.kind != COMPLETION:
-        values["byte_count"] = 0
-    word = 0
-    for name, width in FIELDS:
-        value = values[name]
-        if value < 0 or value >> width:
-            raise ScriptError(f"descriptor field {name} = {value} does not fit {width} bits")
-        word = (word << width) | value
-    return word
-
-
-# ============================================================================
-# Recording the egress link under test
-# ============================================================================
-class Recorder:
-    def __init__(self, link):
-        self.link = link
-        self.steps = []
-        self.transfers = []
-        self.sent_after = []
-
-    def event(self, port, *item):
-        if port == self.link:
-            self.steps[-1].append(item)
-
-
 def record(stimulus_text, link):
-    recorder = Recorder(link)
-    originals = {name: getattr(egress.EgressLink, name)
-                 for name in ("link_up", "link_down", "set_weights", "initialize_credits",
-                              "return_credits", "commit")}
-
-    def link_up(self, max_payload):
-        recorder.event(self.port, "linkup", max_payload)
-        return originals["link_up"](self, max_payload)
-
-    def link_down(self):
-        recorder.event(self.port, "linkdown")
-        return originals["link_down"](self)
-
-    def set_weights(self, vc0, vc1):
-        recorder.event(self.port, "weights", vc0, vc1)
-        return originals["set_weights"](self, vc0, vc1)
-
-    def initialize_credits(self, vc, kind, header, data):
-        recorder.event(self.port, "initfc", vc, kind, header, data)
-        return originals["initialize_credits"](self, vc, kind, header, data)
-
-    def return_credits(self, vc, kind, header, data):
-        recorder.event(self.port, "credit", vc, kind, header, data)
-        return originals["return_credits"](self, vc, kind, header, data)
-
-    def commit(self, transfer):
-        if self.port == recorder.link:
-            transfer = transfer.with_(ident=len(recorder.transfers) + 1)
-            recorder.transfers.append((transfer, self.up))
-            recorder.event(self.port, "transfer", transfer, self.up)
-        return originals["commit"](self, transfer)
-
-    for name, function in (("link_up", link_up), ("link_down", link_down),
-                           ("set_weights", set_weights),
-                           ("initialize_credits", initialize_credits),
-                           ("return_credits", return_credits), ("commit", commit)):
-        setattr(egress.EgressLink, name, function)
-    try:
-        events = stimulus.parse(stimulus_text)
-        crossbar = stimulus.Crossbar()
-        index = 0
-        while index < len(events):
-            cycle = events[index].cycle
-            recorder.steps.append([])
-            while index < len(events) and events[index].cycle == cycle:
-                stimulus.apply(crossbar, events[index])
-                index += 1
-            crossbar.settle()
-            recorder.sent_after.append(len(crossbar.links[link].stream))
-    finally:
-        for name, function in originals.items():
-            setattr(egress.EgressLink, name, function)
-    return recorder, crossbar
+    recording = record_links(stimulus_text)
+    return recording.view(link), recording.crossbar
 
 
 # ============================================================================
@@ -299,7 +194,7 @@ def write_script(path, recorder, injections, link):
             elif name == "initfc":
                 _, vc, kind, header, data = item
                 limits[(vc, kind)] = [header, data, header == 0, data == 0]
-                lines.append(f"F 1 {vc} {FC_KIND_CODE[kind]} {header:x} {data:x}")
+                lines.append(f"F 1 {vc} {KIND_CODE[kind]} {header:x} {data:x}")
             elif name == "credit":
                 _, vc, kind, header, data = item
                 pool = limits.setdefault((vc, kind), [0, 0, False, False])
@@ -307,7 +202,7 @@ def write_script(path, recorder, injections, link):
                     pool[0] = (pool[0] + header) % 256
                 if not pool[3]:
                     pool[1] = (pool[1] + data) % 4096
-                lines.append(f"F 0 {vc} {FC_KIND_CODE[kind]} {pool[0]:x} {pool[1]:x}")
+                lines.append(f"F 0 {vc} {KIND_CODE[kind]} {pool[0]:x} {pool[1]:x}")
         if number in firsts:
             lines.append(f"P {firsts[number]}")
         for item in step:
