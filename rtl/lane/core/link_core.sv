@@ -223,6 +223,8 @@ module link_core
     assign packet_column[l] = '{k: lk_tx_column[9*l + 8], data: lk_tx_column[9*l +: 8]};
   end
 
+  // tx_mode follows the state a cycle late, so the offer is also gated with
+  // the state itself to take nothing in the first cycle after L0
   os_tx u_os_tx (
     .core_clk,
     .core_rst_n,
@@ -237,7 +239,7 @@ module link_core
     .aos_interval,
     .extension_request (request_valid && in_l0),
     .wrap_wanted,
-    .packet_valid       (lk_tx_valid),
+    .packet_valid       (lk_tx_valid && lk_link_up),
     .packet_column,
     .packet_vc1_pending (lk_tx_vc1_pending),
     .packet_take        (lk_tx_ready),

@@ -180,16 +180,18 @@ module tb_link_pair;
     );
   end
 
-  // Link data port, idle in these tests
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic        unused_lk_tx_ready   [2];
-  logic        unused_lk_rx_valid   [2];
-  logic [26:0] unused_lk_rx_column  [2];
-  logic [2:0]  unused_lk_rx_error   [2];
-  logic        unused_lk_link_up    [2];
-  logic        unused_lk_link_reset [2];
-  logic        unused_lk_recovery   [2];
-  /* verilator lint_on UNUSEDSIGNAL */
+  // Link data port
+  logic        lk_tx_valid        [2] = '{default: 1'b0};
+  logic [26:0] lk_tx_column       [2] = '{default: '0};
+  logic        lk_tx_ready        [2];
+  logic        lk_tx_vc1_pending  [2] = '{default: 1'b0};
+  logic        lk_rx_valid        [2];
+  logic [26:0] lk_rx_column       [2];
+  logic [2:0]  lk_rx_error        [2];
+  logic        lk_link_up         [2];
+  logic        lk_link_reset      [2];
+  logic        lk_recovery        [2];
+  logic        lk_retrain_request [2] = '{default: 1'b0};
 
   link_core #(.ROOT(1'b1), .LINK_NUMBER(8'd2)) u_root (
     .core_clk         (clk),
@@ -222,17 +224,17 @@ module tb_link_pair;
     .reg_wdata        (reg_wdata[ROOT]),
     .reg_ack          (reg_ack[ROOT]),
     .reg_rdata        (reg_rdata[ROOT]),
-    .lk_tx_valid      (1'b0),
-    .lk_tx_column     ('0),
-    .lk_tx_ready      (unused_lk_tx_ready[ROOT]),
-    .lk_tx_vc1_pending(1'b0),
-    .lk_rx_valid      (unused_lk_rx_valid[ROOT]),
-    .lk_rx_column     (unused_lk_rx_column[ROOT]),
-    .lk_rx_error      (unused_lk_rx_error[ROOT]),
-    .lk_link_up       (unused_lk_link_up[ROOT]),
-    .lk_link_reset    (unused_lk_link_reset[ROOT]),
-    .lk_recovery      (unused_lk_recovery[ROOT]),
-    .lk_retrain_request(1'b0),
+    .lk_tx_valid      (lk_tx_valid[ROOT]),
+    .lk_tx_column     (lk_tx_column[ROOT]),
+    .lk_tx_ready      (lk_tx_ready[ROOT]),
+    .lk_tx_vc1_pending(lk_tx_vc1_pending[ROOT]),
+    .lk_rx_valid      (lk_rx_valid[ROOT]),
+    .lk_rx_column     (lk_rx_column[ROOT]),
+    .lk_rx_error      (lk_rx_error[ROOT]),
+    .lk_link_up       (lk_link_up[ROOT]),
+    .lk_link_reset    (lk_link_reset[ROOT]),
+    .lk_recovery      (lk_recovery[ROOT]),
+    .lk_retrain_request(lk_retrain_request[ROOT]),
     .link_up          (link_up[ROOT]),
     .ltssm_state      (ltssm_state[ROOT])
   );
@@ -268,17 +270,17 @@ module tb_link_pair;
     .reg_wdata        (reg_wdata[CARD]),
     .reg_ack          (reg_ack[CARD]),
     .reg_rdata        (reg_rdata[CARD]),
-    .lk_tx_valid      (1'b0),
-    .lk_tx_column     ('0),
-    .lk_tx_ready      (unused_lk_tx_ready[CARD]),
-    .lk_tx_vc1_pending(1'b0),
-    .lk_rx_valid      (unused_lk_rx_valid[CARD]),
-    .lk_rx_column     (unused_lk_rx_column[CARD]),
-    .lk_rx_error      (unused_lk_rx_error[CARD]),
-    .lk_link_up       (unused_lk_link_up[CARD]),
-    .lk_link_reset    (unused_lk_link_reset[CARD]),
-    .lk_recovery      (unused_lk_recovery[CARD]),
-    .lk_retrain_request(1'b0),
+    .lk_tx_valid      (lk_tx_valid[CARD]),
+    .lk_tx_column     (lk_tx_column[CARD]),
+    .lk_tx_ready      (lk_tx_ready[CARD]),
+    .lk_tx_vc1_pending(lk_tx_vc1_pending[CARD]),
+    .lk_rx_valid      (lk_rx_valid[CARD]),
+    .lk_rx_column     (lk_rx_column[CARD]),
+    .lk_rx_error      (lk_rx_error[CARD]),
+    .lk_link_up       (lk_link_up[CARD]),
+    .lk_link_reset    (lk_link_reset[CARD]),
+    .lk_recovery      (lk_recovery[CARD]),
+    .lk_retrain_request(lk_retrain_request[CARD]),
     .link_up          (link_up[CARD]),
     .ltssm_state      (ltssm_state[CARD])
   );
@@ -441,6 +443,592 @@ module tb_link_pair;
         if (last_state[s] == STATE_RECOVERY && spent > 150 * US + 2)
           fail($sformatf("%s stayed in Recovery for %0d cycles", side_name(s), spent));
         entered[s] = now;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Link layer models
+  // ==========================================================================
+  localparam int PACKET_AOS_US = 4;
+
+  localparam logic [8:0] S_COM = {1'b1, K_COM};
+  localparam logic [8:0] S_ALN = {1'b1, K_ALN};
+  localparam logic [8:0] S_ALX = {1'b1, K_ALX};
+  localparam logic [8:0] S_STP = {1'b1, K_STP};
+  localparam logic [8:0] S_SDP = {1'b1, K_SDP};
+  localparam logic [8:0] S_END = {1'b1, K_END};
+  localparam logic [8:0] S_EDB = {1'b1, K_EDB};
+  localparam logic [8:0] S_PAD = {1'b1, K_PAD};
+  localparam logic [8:0] S_REQUEST_TYPE = {1'b0, AOS_REQUEST_TYPE};
+
+  // What the link layer offered at the boundary before a packet, weakest first
+  localparam int OFFER_NONE = 0;
+  localparam int OFFER_VC0  = 1;
+  localparam int OFFER_DLLP = 2;
+  localparam int OFFER_VC1  = 3;
+
+  /* verilator lint_off DECLFILENAME */
+  /* verilator lint_off UNUSEDSIGNAL */
+  class packet;
+    int         number;
+    bit         vc1;
+    bit         dllp;
+    int         offer;
+    logic [8:0] symbols [$];
+
+    function logic [26:0] column(input int index);
+      return {symbols[3 * index + 2], symbols[3 * index + 1], symbols[3 * index]};
+    endfunction
+
+    function int columns();
+      return symbols.size() / 3;
+    endfunction
+  endclass
+  /* verilator lint_on UNUSEDSIGNAL */
+  /* verilator lint_on DECLFILENAME */
+
+  bit port_checks = 1'b0;
+  bit traffic_on  = 1'b0;
+
+  // A broken port rule is reported once per end, not in every cycle
+  bit rule_reported [string];
+
+  task automatic port_fault(input int side, input string rule, input string detail);
+    string key;
+    key = {side_name(side), " ", rule};
+    if (!rule_reported.exists(key)) fail({key, detail});
+    rule_reported[key] = 1'b1;
+  endtask
+
+  // Packets as the link layer builds them
+  function automatic packet make_packet(input int number);
+    packet      made;
+    int         pick;
+    int         words;
+    logic [7:0] dllp_type;
+
+    made        = new;
+    made.number = number;
+    pick        = $urandom_range(0, 99);
+    if (pick < 30) begin
+      // Type 30h belongs to the lane unit
+      do dllp_type = 8'($urandom); while (dllp_type == AOS_REQUEST_TYPE);
+      made.dllp = 1'b1;
+      made.symbols.push_back(S_SDP);
+      made.symbols.push_back({1'b0, dllp_type});
+      repeat (5) made.symbols.push_back({1'b0, 8'($urandom)});
+      made.symbols.push_back(S_END);
+    end else begin
+      // Sequence field, 5 to 70 DW of header, payload, ECRC and LCRC
+      made.vc1 = pick >= 80;
+      words    = ($urandom_range(0, 9) < 4) ? $urandom_range(5, 9) : $urandom_range(5, 70);
+      made.symbols.push_back(S_STP);
+      repeat (4 * words + 2) made.symbols.push_back({1'b0, 8'($urandom)});
+      made.symbols.push_back(($urandom_range(0, 19) == 0) ? S_EDB : S_END);
+    end
+    while (made.symbols.size() % 3 != 0) made.symbols.push_back(S_PAD);
+    return made;
+  endfunction
+
+  function automatic int gap_cycles();
+    int pick;
+    pick = $urandom_range(0, 9);
+    if (pick < 5) return 0;
+    if (pick < 8) return $urandom_range(1, 20);
+    return $urandom_range(21, 300);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Sources
+  // --------------------------------------------------------------------------
+  packet  vc0_waiting [2][$];
+  packet  vc1_waiting [2][$];
+  packet  dllp_waiting [2][$];
+  packet  to_far [2][$];
+  packet  to_wire [2][$];
+  packet  current [2];
+  packet  offered [2];
+  bit     sending [2];
+  int     column_index [2];
+  bit     boundary_known [2];
+  int     boundary_offer [2];
+  longint next_arrival [2];
+  int     numbered [2];
+  int     packets_sent [2];
+  int     vc1_sent [2];
+  int     dllps_sent [2];
+
+  function automatic int offer_of(input logic valid, input logic vc1_pending,
+                                  input logic [8:0] lane0);
+    if (!valid)          return OFFER_NONE;
+    if (vc1_pending)     return OFFER_VC1;
+    if (lane0 == S_SDP)  return OFFER_DLLP;
+    return OFFER_VC0;
+  endfunction
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      packet head;
+      int    offer;
+
+      if (lk_tx_ready[s] && !lk_tx_valid[s])
+        port_fault(s, "lk_tx_ready without lk_tx_valid", "");
+      if (lk_tx_ready[s] && !lk_link_up[s])
+        port_fault(s, "lk_tx_ready outside L0", "");
+
+      // Column taken in the cycle that ends
+      offer = offer_of(lk_tx_valid[s], lk_tx_vc1_pending[s], lk_tx_column[s][8:0]);
+      if (!sending[s] && offer < boundary_offer[s]) boundary_offer[s] = offer;
+      if (lk_tx_valid[s] && lk_tx_ready[s]) begin
+        if (!sending[s]) begin
+          if (offered[s].vc1)       current[s] = vc1_waiting[s].pop_front();
+          else if (offered[s].dllp) current[s] = dllp_waiting[s].pop_front();
+          else                      current[s] = vc0_waiting[s].pop_front();
+          if (current[s] != offered[s])
+            fail($sformatf("%s source took a packet it did not offer", side_name(s)));
+          current[s].offer = boundary_known[s] ? boundary_offer[s] : OFFER_NONE;
+          to_far[s].push_back(current[s]);
+          to_wire[s].push_back(current[s]);
+          packets_sent[s]++;
+          if (current[s].vc1) vc1_sent[s]++;
+          if (current[s].dllp) dllps_sent[s]++;
+          sending[s]      = 1'b1;
+          column_index[s] = 0;
+        end
+        column_index[s]++;
+        if (column_index[s] == current[s].columns()) begin
+          sending[s]        = 1'b0;
+          boundary_known[s] = 1'b1;
+          boundary_offer[s] = OFFER_VC1;
+        end
+      end
+
+      if (!own_rst_n[s] || !lk_link_up[s]) begin
+        if (own_rst_n[s] && sending[s])
+          fail($sformatf("%s left L0 inside packet %0d", side_name(s), current[s].number));
+        sending[s]        = 1'b0;
+        boundary_known[s] = 1'b0;
+      end
+      if (!own_rst_n[s]) begin
+        vc0_waiting[s].delete();
+        vc1_waiting[s].delete();
+        dllp_waiting[s].delete();
+      end
+
+      // Arrivals, at most three waiting
+      if (traffic_on && lk_link_up[s] && now >= next_arrival[s] &&
+          vc0_waiting[s].size() + vc1_waiting[s].size() + dllp_waiting[s].size() < 3) begin
+        head = make_packet(numbered[s]++);
+        if (head.vc1)       vc1_waiting[s].push_back(head);
+        else if (head.dllp) dllp_waiting[s].push_back(head);
+        else                vc0_waiting[s].push_back(head);
+        next_arrival[s] = now + longint'(gap_cycles());
+      end
+
+      // Offer for the next cycle: the packet under way, else VC1, DLLP, VC0.
+      // lk_tx_vc1_pending stays up while a VC1 TLP waits behind a packet.
+      head = null;
+      if (!sending[s] && lk_link_up[s]) begin
+        if (vc1_waiting[s].size() > 0)       head = vc1_waiting[s][0];
+        else if (dllp_waiting[s].size() > 0) head = dllp_waiting[s][0];
+        else if (vc0_waiting[s].size() > 0)  head = vc0_waiting[s][0];
+      end
+      offered[s] = head;
+      lk_tx_valid[s]       <= sending[s] || head != null;
+      lk_tx_column[s]      <= sending[s]     ? current[s].column(column_index[s]) :
+                              (head != null) ? head.column(0) : '0;
+      lk_tx_vc1_pending[s] <= lk_link_up[s] && vc1_waiting[s].size() > 0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Wire monitors
+  // --------------------------------------------------------------------------
+  // 8b/10b tables, abcdei and fghj as printed in the standard
+  logic [5:0] six_neg [33] = '{
+    6'b100111, 6'b011101, 6'b101101, 6'b110001, 6'b110101, 6'b101001, 6'b011001, 6'b111000,
+    6'b111001, 6'b100101, 6'b010101, 6'b110100, 6'b001101, 6'b101100, 6'b011100, 6'b010111,
+    6'b011011, 6'b100011, 6'b010011, 6'b110010, 6'b001011, 6'b101010, 6'b011010, 6'b111010,
+    6'b110011, 6'b100110, 6'b010110, 6'b110110, 6'b001110, 6'b101110, 6'b011110, 6'b101011,
+    6'b001111};
+  logic [5:0] six_pos [33] = '{
+    6'b011000, 6'b100010, 6'b010010, 6'b110001, 6'b001010, 6'b101001, 6'b011001, 6'b000111,
+    6'b000110, 6'b100101, 6'b010101, 6'b110100, 6'b001101, 6'b101100, 6'b011100, 6'b101000,
+    6'b100100, 6'b100011, 6'b010011, 6'b110010, 6'b001011, 6'b101010, 6'b011010, 6'b000101,
+    6'b001100, 6'b100110, 6'b010110, 6'b001001, 6'b001110, 6'b010001, 6'b100001, 6'b010100,
+    6'b110000};
+  logic [3:0] four_d_neg [9] = '{4'b1011, 4'b1001, 4'b0101, 4'b1100, 4'b1101, 4'b1010,
+                                 4'b0110, 4'b1110, 4'b0111};
+  logic [3:0] four_d_pos [9] = '{4'b0100, 4'b1001, 4'b0101, 4'b0011, 4'b0010, 4'b1010,
+                                 4'b0110, 4'b0001, 4'b1000};
+  logic [3:0] four_k_neg [8] = '{4'b1011, 4'b0110, 4'b1010, 4'b1100, 4'b1101, 4'b0101,
+                                 4'b1001, 4'b0111};
+  logic [3:0] four_k_pos [8] = '{4'b0100, 4'b1001, 4'b0101, 4'b0011, 4'b0010, 4'b1010,
+                                 4'b0110, 4'b1000};
+
+  function automatic int ones(input logic [5:0] bits);
+    int n;
+    n = 0;
+    for (int i = 0; i < 6; i++) n += int'(bits[i]);
+    return n;
+  endfunction
+
+  // Code group of a symbol for either running disparity, bit 0 = a
+  function automatic logic [9:0] reference_code(input logic k, input logic [7:0] value,
+                                                input logic positive);
+    int         x;
+    int         y;
+    logic [5:0] row;
+    logic [5:0] six;
+    logic [3:0] four;
+    logic       middle;
+
+    x      = int'(value[4:0]);
+    y      = int'(value[7:5]);
+    row    = (k && x == 28) ? 6'd32 : 6'(x);
+    six    = positive ? six_pos[row] : six_neg[row];
+    middle = (ones(six) > 3) ? 1'b1 : (ones(six) < 3) ? 1'b0 : positive;
+    if (k) begin
+      four = middle ? four_k_pos[y] : four_k_neg[y];
+    end else begin
+      row = 6'(y);
+      if (y == 7 && ((!middle && (x == 17 || x == 18 || x == 20)) ||
+                     (middle && (x == 11 || x == 13 || x == 14)))) row = 6'd8;
+      four = middle ? four_d_pos[row[3:0]] : four_d_neg[row[3:0]];
+    end
+    return {four[0], four[1], four[2], four[3], six[0], six[1], six[2], six[3], six[4], six[5]};
+  endfunction
+
+  function automatic logic valid_k(input logic [7:0] value);
+    return value[4:0] == 5'd28 ||
+           (value[7:5] == 3'd7 && (value[4:0] == 5'd23 || value[4:0] == 5'd27 ||
+                                   value[4:0] == 5'd29 || value[4:0] == 5'd30));
+  endfunction
+
+  // Decode table: known flag, then the nine-bit symbol
+  logic [9:0] wire_table [1024];
+
+  initial begin
+    for (int code = 0; code < 1024; code++) wire_table[code] = '0;
+    for (int positive = 0; positive < 2; positive++) begin
+      for (int k = 0; k < 2; k++) begin
+        for (int value = 0; value < 256; value++) begin
+          if (k == 0 || valid_k(8'(value)))
+            wire_table[reference_code(1'(k), 8'(value), 1'(positive))] = {1'b1, 1'(k), 8'(value)};
+        end
+      end
+    end
+  end
+
+  localparam int PARSE_IDLE   = 0;
+  localparam int PARSE_OPENED = 1;
+  localparam int PARSE_SET    = 2;
+  localparam int PARSE_BODY   = 3;
+  localparam int PARSE_PACKET = 4;
+
+  int         wire_parse [2];
+  int         wire_left [2];
+  bit         wire_stopped [2];
+  bit         wire_request [2];
+  packet      wire_packet [2];
+  logic [8:0] wire_symbols [2][$];
+
+  // Columns since the last packet of the link layer
+  int         gap_columns [2];
+  int         gap_idle [2];
+  int         gap_sets [2];
+  bit         gap_training [2];
+  int         last_offer [2];
+
+  int         wire_aos [2];
+  int         wire_extended [2];
+  int         wire_requests [2];
+  int         wire_packets [2];
+  int         vc1_boundaries [2];
+  int         dllp_boundaries [2];
+  int         aos_after_vc1 [2];
+  int         sets_before_vc0 [2];
+
+  task automatic wire_fault(input int side, input string text);
+    fail($sformatf("%s wire: %s", side_name(side), text));
+    wire_stopped[side] = 1'b1;
+  endtask
+
+  task automatic wire_start(input int side, input logic [8:0] symbol [3]);
+    packet expected;
+
+    wire_symbols[side].delete();
+    wire_request[side] = symbol[0] == S_SDP && symbol[1] == S_REQUEST_TYPE;
+    wire_parse[side]   = PARSE_PACKET;
+    if (wire_request[side]) return;
+
+    if (to_wire[side].size() == 0) begin
+      wire_fault(side, "packet that the lane unit never took");
+      return;
+    end
+    expected          = to_wire[side].pop_front();
+    wire_packet[side] = expected;
+
+    // Boundary order: a waiting VC1 TLP goes first, a DLLP follows only the
+    // lane unit's own AOS request, and an offered column is never held by idle
+    if (expected.offer == OFFER_VC1) begin
+      vc1_boundaries[side]++;
+      if (gap_columns[side] != 0)
+        wire_fault(side, $sformatf("VC1 packet %0d behind %0d columns (%0d ordered-set, %0d idle)",
+                                   expected.number, gap_columns[side], gap_sets[side],
+                                   gap_idle[side]));
+    end
+    if (expected.offer == OFFER_DLLP) begin
+      dllp_boundaries[side]++;
+      if (gap_sets[side] != 0 || gap_idle[side] != 0)
+        wire_fault(side, $sformatf("DLLP %0d sent behind %0d ordered-set and %0d idle columns",
+                                   expected.number, gap_sets[side], gap_idle[side]));
+    end
+    if (expected.offer == OFFER_VC0) begin
+      if (gap_sets[side] != 0) sets_before_vc0[side]++;
+      if (gap_idle[side] != 0 || gap_training[side])
+        wire_fault(side, $sformatf("packet %0d sent behind %0d idle columns", expected.number,
+                                   gap_idle[side]));
+    end
+  endtask
+
+  task automatic wire_collect(input int side, input logic [8:0] symbol [3]);
+    bit ended;
+    bit same;
+
+    ended = 1'b0;
+    for (int l = 0; l < 3; l++) begin
+      wire_symbols[side].push_back(symbol[l]);
+      if (symbol[l] == S_END || symbol[l] == S_EDB) ended = 1'b1;
+    end
+
+    if (wire_request[side]) begin
+      gap_columns[side]++;
+      if (wire_symbols[side].size() > 9) wire_fault(side, "AOS request longer than a DLLP");
+      if (ended) begin
+        if (wire_symbols[side].size() != 9 || wire_symbols[side][7] != S_END)
+          wire_fault(side, "malformed AOS request");
+        wire_requests[side]++;
+        wire_parse[side] = PARSE_IDLE;
+      end
+      return;
+    end
+
+    if (wire_symbols[side].size() > wire_packet[side].symbols.size()) begin
+      wire_fault(side, $sformatf("packet %0d longer than sent", wire_packet[side].number));
+      return;
+    end
+    if (ended) begin
+      same = wire_symbols[side].size() == wire_packet[side].symbols.size();
+      for (int i = 0; i < wire_symbols[side].size() && same; i++)
+        if (wire_symbols[side][i] != wire_packet[side].symbols[i]) same = 1'b0;
+      if (!same) wire_fault(side, $sformatf("packet %0d differs from the columns taken",
+                                               wire_packet[side].number));
+      wire_packets[side]++;
+      last_offer[side]   = wire_packet[side].offer;
+      gap_columns[side]  = 0;
+      gap_idle[side]     = 0;
+      gap_sets[side]     = 0;
+      gap_training[side] = 1'b0;
+      wire_parse[side]   = PARSE_IDLE;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      logic [8:0] symbol [3];
+      logic [9:0] entry;
+      bit         known;
+      bit         idle;
+      bit         all_com;
+      bit         any_com;
+
+      known   = 1'b1;
+      idle    = 1'b1;
+      all_com = 1'b1;
+      any_com = 1'b0;
+      for (int l = 0; l < 3; l++) begin
+        entry     = wire_table[wire_column[s][10*l +: 10]];
+        known     = known && entry[9];
+        symbol[l] = entry[8:0];
+        idle      = idle && symbol[l] == S_PAD;
+        all_com   = all_com && symbol[l] == S_COM;
+        any_com   = any_com || symbol[l] == S_COM;
+      end
+
+      if (!port_checks || !own_rst_n[s] || wire_stopped[s] || !wire_strobe[s]) begin
+      end else if (!known) begin
+        wire_fault(s, $sformatf("invalid code group in column %h", wire_column[s]));
+      end else begin
+        unique case (wire_parse[s])
+          PARSE_IDLE: begin
+            if (symbol[0] == S_STP || symbol[0] == S_SDP) begin
+              wire_start(s, symbol);
+              if (!wire_stopped[s]) wire_collect(s, symbol);
+            end else begin
+              gap_columns[s]++;
+              if (idle) begin
+                gap_idle[s]++;
+              end else if (all_com) begin
+                gap_sets[s]++;
+                wire_parse[s] = PARSE_OPENED;
+              end else begin
+                wire_fault(s, $sformatf("column %03h %03h %03h between packets", symbol[0],
+                                        symbol[1], symbol[2]));
+              end
+            end
+          end
+
+          PARSE_OPENED: begin
+            gap_columns[s]++;
+            gap_sets[s]++;
+            if (symbol[0] == S_COM) begin
+              gap_training[s] = 1'b1;
+            end else if (symbol[0] == S_ALN || symbol[0] == S_ALX) begin
+              wire_parse[s] = PARSE_BODY;
+              wire_left[s]  = (symbol[0] == S_ALN) ? AOS_COLUMNS - 2 : EXT_AOS_COLUMNS - 2;
+              if (symbol[0] == S_ALN) wire_aos[s]++;
+              else                    wire_extended[s]++;
+              if (symbol[0] == S_ALN && gap_columns[s] == 2 && last_offer[s] == OFFER_VC1)
+                aos_after_vc1[s]++;
+            end else begin
+              gap_training[s] = 1'b1;
+              wire_parse[s]   = PARSE_SET;
+              wire_left[s]    = TS_COLUMNS - 2;
+            end
+          end
+
+          PARSE_SET, PARSE_BODY: begin
+            gap_columns[s]++;
+            gap_sets[s]++;
+            if (wire_parse[s] == PARSE_BODY && !all_com)
+              wire_fault(s, $sformatf("column %03h %03h %03h inside an AOS body", symbol[0],
+                                      symbol[1], symbol[2]));
+            if (--wire_left[s] == 0) wire_parse[s] = PARSE_IDLE;
+          end
+
+          PARSE_PACKET: begin
+            if (any_com) wire_fault(s, $sformatf("ordered set inside packet %0d",
+                                                 wire_request[s] ? -1 : wire_packet[s].number));
+            else         wire_collect(s, symbol);
+          end
+
+          default: wire_fault(s, "parser lost");
+        endcase
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Receive checkers
+  // --------------------------------------------------------------------------
+  bit         rx_in_packet [2];
+  bit         rx_stopped [2];
+  bit         rx_request [2];
+  packet      rx_packet [2];
+  logic [8:0] rx_symbols [2][$];
+  int         rx_packets [2];
+  int         rx_requests [2];
+
+  task automatic rx_fault(input int side, input string text);
+    fail($sformatf("%s lk_rx: %s", side_name(side), text));
+    rx_stopped[side] = 1'b1;
+  endtask
+
+  task automatic rx_column(input int side);
+    logic [8:0] symbol [3];
+    bit         idle;
+    bit         ended;
+    bit         same;
+
+    idle  = 1'b1;
+    ended = 1'b0;
+    for (int l = 0; l < 3; l++) begin
+      symbol[l] = lk_rx_column[side][9*l +: 9];
+      idle      = idle && symbol[l] == S_PAD;
+    end
+
+    // Start of a packet
+    if (!rx_in_packet[side]) begin
+      if (idle) return;
+      if (symbol[0] != S_STP && symbol[0] != S_SDP) begin
+        rx_fault(side, $sformatf("column %03h %03h %03h between packets", symbol[0], symbol[1],
+                                 symbol[2]));
+        return;
+      end
+      rx_in_packet[side] = 1'b1;
+      rx_symbols[side].delete();
+      rx_request[side] = symbol[0] == S_SDP && symbol[1] == S_REQUEST_TYPE;
+      if (!rx_request[side]) begin
+        if (to_far[1 - side].size() == 0) begin
+          rx_fault(side, "packet that was never sent");
+          return;
+        end
+        rx_packet[side] = to_far[1 - side].pop_front();
+      end
+    end
+
+    // Symbols up to END or EDB
+    for (int l = 0; l < 3; l++) begin
+      if (rx_symbols[side].size() > 0 && symbol[l][8] && symbol[l] != S_END &&
+          symbol[l] != S_EDB && symbol[l] != S_PAD) begin
+        rx_fault(side, $sformatf("control symbol %03h inside packet %0d", symbol[l],
+                                 rx_request[side] ? -1 : rx_packet[side].number));
+        return;
+      end
+      rx_symbols[side].push_back(symbol[l]);
+      if (symbol[l] == S_END || symbol[l] == S_EDB) ended = 1'b1;
+    end
+
+    if (rx_request[side]) begin
+      if (rx_symbols[side].size() > 9) rx_fault(side, "AOS request longer than a DLLP");
+      if (ended) begin
+        rx_requests[side]++;
+        rx_in_packet[side] = 1'b0;
+      end
+      return;
+    end
+
+    if (rx_symbols[side].size() > rx_packet[side].symbols.size()) begin
+      rx_fault(side, $sformatf("packet %0d longer than sent", rx_packet[side].number));
+      return;
+    end
+    if (ended) begin
+      same = rx_symbols[side].size() == rx_packet[side].symbols.size();
+      for (int i = 0; i < rx_symbols[side].size() && same; i++)
+        if (rx_symbols[side][i] != rx_packet[side].symbols[i]) same = 1'b0;
+      if (!same) rx_fault(side, $sformatf("packet %0d differs from the one sent",
+                                             rx_packet[side].number));
+      rx_packets[side]++;
+      rx_in_packet[side] = 1'b0;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (port_checks && own_rst_n[s]) begin
+        // Link state as the link layer sees it, pattern mode being off
+        if (lk_link_up[s] != (ltssm_state[s] == STATE_L0))
+          port_fault(s, "lk_link_up", $sformatf(" %0d in state %0d", lk_link_up[s],
+                                                  ltssm_state[s]));
+        if (lk_recovery[s] != (ltssm_state[s] == STATE_RECOVERY))
+          port_fault(s, "lk_recovery", $sformatf(" %0d in state %0d", lk_recovery[s],
+                                                   ltssm_state[s]));
+        if (lk_link_reset[s] != !(ltssm_state[s] == STATE_L0 || ltssm_state[s] == STATE_RECOVERY))
+          port_fault(s, "lk_link_reset", $sformatf(" %0d in state %0d", lk_link_reset[s],
+                                                     ltssm_state[s]));
+      end
+
+      if (!port_checks || !own_rst_n[s] || rx_stopped[s]) begin
+      end else if (lk_rx_valid[s] && !lk_link_up[s]) begin
+        rx_fault(s, "column outside L0");
+      end else if (!lk_link_up[s] && rx_in_packet[s]) begin
+        rx_fault(s, "link left L0 inside a packet");
+      end else if (lk_rx_valid[s] && lk_rx_error[s] != '0) begin
+        rx_fault(s, $sformatf("error flags %b", lk_rx_error[s]));
+      end else if (lk_rx_valid[s]) begin
+        rx_column(s);
       end
     end
   end
@@ -959,6 +1547,172 @@ module tb_link_pair;
     expect_clean(CARD);
   endtask
 
+  // Link layer traffic both ways until each end has received its share
+  task automatic run_traffic(input string what, input int packets, input int limit_us);
+    int     elapsed_us;
+    int     window_us;
+    longint started;
+    int     earlier [2];
+    int     busy;
+    logic   side;
+
+    for (int s = 0; s < 2; s++) begin
+      clear_counters(s);
+      wire_aos[s]        = 0;
+      wire_extended[s]   = 0;
+      wire_requests[s]   = 0;
+      wire_packets[s]    = 0;
+      vc1_boundaries[s]  = 0;
+      dllp_boundaries[s] = 0;
+      aos_after_vc1[s]   = 0;
+      sets_before_vc0[s] = 0;
+      rx_packets[s]      = 0;
+      rx_requests[s]     = 0;
+      packets_sent[s]    = 0;
+      vc1_sent[s]        = 0;
+      dllps_sent[s]      = 0;
+    end
+    earlier    = drops;
+    started    = now;
+    traffic_on = 1'b1;
+
+    // Wrap requests on random pairs keep extended AOS and requests coming
+    elapsed_us = 0;
+    while ((rx_packets[ROOT] < packets || rx_packets[CARD] < packets) && elapsed_us < limit_us &&
+           errors == 0) begin
+      cycles(US);
+      elapsed_us++;
+      if (elapsed_us % 37 == 0) begin
+        side = 1'($urandom_range(0, 1));
+        want_wrap[side] = 3'b001 << $urandom_range(0, 2);
+        cycles(1);
+        want_wrap[side] = 3'b000;
+      end
+    end
+
+    // Drain
+    traffic_on = 1'b0;
+    busy = 1;
+    for (int i = 0; i < 20 * US && busy != 0; i++) begin
+      cycles(1);
+      busy = 0;
+      for (int s = 0; s < 2; s++)
+        busy += vc0_waiting[s].size() + vc1_waiting[s].size() + dllp_waiting[s].size() +
+                int'(sending[s]) + to_far[s].size() + to_wire[s].size() + int'(rx_in_packet[s]);
+    end
+    if (busy != 0) fail($sformatf("%s: packets still on their way 20 us after the sources stopped",
+                                  what));
+
+    // Outstanding wrap requests are answered within 8 us
+    cycles(30 * US);
+    window_us = int'((now - started) / longint'(US));
+    for (int s = 0; s < 2; s++) begin
+      $display("%s, %s sent %0d packets (%0d VC1, %0d DLLP) in %0d us, far end received %0d",
+               what, side_name(s), packets_sent[s], vc1_sent[s], dllps_sent[s], elapsed_us,
+               rx_packets[1 - s]);
+      $display("%s, %s wire: %0d AOS, %0d extended, %0d requests", what, side_name(s),
+               wire_aos[s], wire_extended[s], wire_requests[s]);
+      $display("%s, %s boundaries: %0d VC1, %0d DLLP, %0d VC0 behind sets, %0d AOS after a VC1",
+               what, side_name(s), vc1_boundaries[s], dllp_boundaries[s], sets_before_vc0[s],
+               aos_after_vc1[s]);
+      if (drops[s] != earlier[s]) fail($sformatf("%s left L0 during %s", side_name(s), what));
+      check_range($sformatf("%s packets received by the %s", what, side_name(1 - s)),
+                  rx_packets[1 - s], packets, packets + 1000);
+      check($sformatf("%s packets on the %s wire", what, side_name(s)), 32'(wire_packets[s]),
+            32'(packets_sent[s]));
+      check_range($sformatf("%s AOS on the %s wire", what, side_name(s)), wire_aos[s],
+                  window_us / (2 * PACKET_AOS_US), window_us / PACKET_AOS_US + 1);
+      check_range($sformatf("%s ordered sets in front of a waiting VC0 TLP on the %s wire", what,
+                            side_name(s)), sets_before_vc0[s], 10, packets);
+      check_range($sformatf("%s VC1 boundaries on the %s wire", what, side_name(s)),
+                  vc1_boundaries[s], 10, packets);
+      check_range($sformatf("%s DLLP boundaries on the %s wire", what, side_name(s)),
+                  dllp_boundaries[s], 10, packets);
+      check_range($sformatf("%s extended AOS on the %s wire", what, side_name(s)),
+                  wire_extended[s], 1, 1000);
+
+      // Registers agree with the wire within the clearing skew
+      expect_reg_range(s, AOS_SENT, wire_aos[s] - 1, wire_aos[s] + 1);
+      expect_reg_range(s, EXT_AOS_SENT, wire_extended[s] - 1, wire_extended[s] + 1);
+      expect_reg_range(s, AOS_REQUESTS_SENT, wire_requests[s] - 1, wire_requests[s] + 1);
+      expect_reg_range(s, AOS_REQUESTS_RECEIVED, rx_requests[s] - 1, rx_requests[s] + 1);
+      check_range($sformatf("%s AOS requests received by the %s", what, side_name(1 - s)),
+                  rx_requests[1 - s], wire_requests[s] - 1, wire_requests[s] + 1);
+      expect_reg(s, RECOVERIES, 0);
+      expect_reg(s, LINK_DOWNS, 0);
+      expect_clean(s);
+    end
+  endtask
+
+  // The link layer's retrain request takes both ends through Recovery
+  task automatic retrain_from(input int side);
+    bit recovered [2];
+    bit reset_seen [2];
+    int entry;
+    int waited;
+
+    for (int s = 0; s < 2; s++) begin
+      clear_counters(s);
+      recovered[s]  = 1'b0;
+      reset_seen[s] = 1'b0;
+    end
+
+    lk_retrain_request[side] = 1'b1;
+    cycles(1);
+    lk_retrain_request[side] = 1'b0;
+    entry = -1;
+    for (waited = 0; waited < 300 * US; waited++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (lk_recovery[s]) recovered[s] = 1'b1;
+        if (lk_link_reset[s]) reset_seen[s] = 1'b1;
+        if (!lk_link_up[s] && !lk_recovery[s]) reset_seen[s] = 1'b1;
+      end
+      if (entry < 0 && lk_recovery[side]) entry = waited;
+      if (recovered[ROOT] && recovered[CARD] && lk_link_up[ROOT] && lk_link_up[CARD]) break;
+      cycles(1);
+    end
+    $display("lk_retrain_request from the %s: Recovery after %0d cycles, L0 again after %0d us",
+             side_name(side), entry, waited / US);
+    check_range($sformatf("%s cycles to Recovery", side_name(side)), entry, 0, US);
+    for (int s = 0; s < 2; s++) begin
+      if (!recovered[s]) fail($sformatf("%s lk_recovery never rose", side_name(s)));
+      if (reset_seen[s]) fail($sformatf("%s lk_link_reset rose during retraining", side_name(s)));
+      if (!lk_link_up[s]) fail($sformatf("%s not back in L0", side_name(s)));
+      expect_reg(s, RECOVERIES, 1);
+      expect_reg(s, LINK_DOWNS, 0);
+    end
+  endtask
+
+  task automatic test_packets();
+    int took;
+
+    rst_n = 1'b0;
+    cycles(5);
+    rst_n = 1'b1;
+    cycles(2);
+    port_checks = 1'b1;
+    for (int s = 0; s < 2; s++) begin
+      write_reg(s, CONTROL, 32'h0);
+      write_reg(s, AOS_INTERVAL, PACKET_AOS_US);
+      expect_reg(s, CONTROL, 32'h0);
+      if (lk_link_up[s] || !lk_link_reset[s])
+        fail($sformatf("%s link data port up before training", side_name(s)));
+    end
+
+    wait_up(300, took);
+    $display("trained in %0d us", took);
+    for (int s = 0; s < 2; s++) begin
+      expect_reg(s, STATUS, 32'h1F3);
+      if (!lk_link_up[s] || lk_link_reset[s] || lk_recovery[s])
+        fail($sformatf("%s link data port not up in L0", side_name(s)));
+    end
+
+    run_traffic("first run", 3000, 8000);
+    retrain_from(ROOT);
+    retrain_from(CARD);
+    run_traffic("after retraining", 1000, 3000);
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -994,6 +1748,7 @@ module tb_link_pair;
       "regs":    test_regs();
       "restart": test_restart();
       "scanfail": test_scanfail();
+      "packets":  test_packets();
       default:   fail($sformatf("unknown test %s", test_name));
     endcase
 
