@@ -5,9 +5,9 @@
 TB_DIR        := tb/top
 TB_BUILD      := $(BUILD)/tb
 TB_TOP        := tb_rootcard
-TB_MODEL      := $(TB_DIR)/link_code_pkg.sv $(TB_DIR)/slot_card_model.sv
-TB_SOURCES    := $(TB_DIR)/link_code_pkg.sv $(TB_DIR)/register_map_pkg.sv $(TB_DIR)/slot_card_model.sv \
-                 $(TB_DIR)/tb_jtag_master.sv $(TB_DIR)/tb_rootcard.sv
+TB_MODEL      := $(TB_DIR)/link_code_pkg.sv $(TB_DIR)/card_link_model.sv $(TB_DIR)/slot_card_model.sv
+TB_SOURCES    := $(TB_DIR)/link_code_pkg.sv $(TB_DIR)/register_map_pkg.sv $(TB_DIR)/card_link_model.sv \
+                 $(TB_DIR)/slot_card_model.sv $(TB_DIR)/tb_jtag_master.sv $(TB_DIR)/tb_rootcard.sv
 TB_LISTS      := rtl/files.f sim/prims/files.f
 TB_DESIGN      = $(shell sed -e 's@//.*@@' $(TB_LISTS) 2>/dev/null | grep -v '^[-+]')
 TB_RUN        := $(PYTHON) $(TB_DIR)/run_sim.py --list $(TB_DIR)/test_list.txt --jobs 2
@@ -20,6 +20,9 @@ TB_VERILATOR  := verilator --binary $(TB_FLAGS) -j 2 -O2 -MAKEFLAGS "OPT_FAST=-O
                  $(TB_DIR)/tb.vlt
 
 .PHONY: sim-build sim-short sim-long sim-lint sim-card-pair sim-gate gate-smoke sim-4state coverage
+
+# The traffic runs of the short suite read the scripts made by traffic-scripts
+include $(TB_DIR)/traffic.mk
 
 # ============================================================================
 # Slot-card model against itself in the root role
@@ -45,7 +48,7 @@ $(TB_BUILD)/rtl/V$(TB_TOP): $(TB_SOURCES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB_DESI
 
 sim-build: $(TB_BUILD)/rtl/V$(TB_TOP)
 
-sim-short: sim-card-pair $(TB_BUILD)/rtl/V$(TB_TOP)
+sim-short: sim-card-pair traffic-scripts $(TB_BUILD)/rtl/V$(TB_TOP)
 	$(TB_RUN) --binary $(TB_BUILD)/rtl/V$(TB_TOP) --suite short --out $(TB_BUILD)/short
 
 sim-long: sim-card-pair $(TB_BUILD)/rtl/V$(TB_TOP)
@@ -70,7 +73,7 @@ $(TB_BUILD)/coverage/V$(TB_TOP): $(TB_SOURCES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB
 	  || { tail -n 40 $(TB_BUILD)/coverage/build.log; exit 1; }
 
 # The coverage is summed even when a test fails, and the target then fails
-coverage: $(TB_BUILD)/coverage/V$(TB_TOP)
+coverage: $(TB_BUILD)/coverage/V$(TB_TOP) traffic-scripts
 	rm -rf $(TB_BUILD)/coverage/runs
 	status=0; \
 	$(TB_RUN) --binary $< --suite $(COVERAGE_SUITE) --out $(TB_BUILD)/coverage/runs --coverage || status=1; \

@@ -147,6 +147,9 @@ module slot_card_model
   int              check_loaded [3];
   int              check_run [3];
 
+  // link layer, used in L0 outside pattern mode
+  card_link_model  link_layer;
+
   assign status = counts;
 
   function automatic string state_name(card_state_e value);
@@ -160,8 +163,20 @@ module slot_card_model
     endcase
   endfunction
 
+  function automatic logic packet_mode();
+    return !ROOT_ROLE && state == CARD_L0 && !pattern_mode;
+  endfunction
+
   task automatic enter(input card_state_e next);
     if (next == state) return;
+
+    // The link layer keeps its state through Recovery only
+    if (!ROOT_ROLE) begin
+      if (next == CARD_L0 && state != CARD_RECOVERY && !pattern_mode) link_layer.link_up($time);
+      else if (next == CARD_RECOVERY) link_layer.abort_packet();
+      else if (next != CARD_L0) link_layer.link_down();
+    end
+
     if (state == CARD_L0) counts.l0_exits++;
     if (next == CARD_DETECT && state != CARD_OFF) counts.detect_entries++;
     if (next == CARD_RECOVERY) counts.recoveries++;
@@ -348,6 +363,11 @@ module slot_card_model
     plan.push_back({PAD, END, {1'b0, bytes[5]}});
   endtask
 
+  // A DLLP goes into the plan whole, so no ordered set can cut it
+  task automatic plan_dllp(input card_link_model::dllp_columns_t columns);
+    for (int i = 0; i < 3; i++) plan.push_back(columns[i]);
+  endtask
+
   task automatic plan_data();
     column_t     column;
     logic [22:0] step;
@@ -409,7 +429,10 @@ module slot_card_model
   endtask
 
   task automatic plan_next_l0();
-    if (extended_aos_pending) begin
+    card_link_model::dllp_columns_t columns;
+    if (packet_mode() && link_layer.take_dllp($time, columns)) begin
+      plan_dllp(columns);
+    end else if (extended_aos_pending) begin
       extended_aos_pending = 1'b0;
       plan_aos(1'b1);
       counts.extended_aos_sent++;
@@ -637,6 +660,12 @@ module slot_card_model
             parse   = OS_SECOND;
             com_run = com_run + 1;
           end
+        end else if (packet_mode()) begin
+          com_run = 0;
+          if (link_layer.receive(column, bad, $time)) begin
+            counts.aos_requests_received++;
+            extended_aos_pending = 1'b1;
+          end
         end else if (column[0] == SDP) begin
           parse       = DLLP;
           parse_index = 1;
@@ -659,6 +688,7 @@ module slot_card_model
           com_run   = 0;
           parse     = BODY;
           body_left = (column[0] == ALX ? EXTENDED_AOS_COLUMNS : AOS_COLUMNS) - 2;
+          if (packet_mode()) link_layer.alignment_set();
           if (column[0] == ALX) begin
             counts.extended_aos_received++;
             request_outstanding = 1'b0;
@@ -844,6 +874,7 @@ module slot_card_model
   endtask
 
   initial begin
+    link_layer      = new(LINK);
     counts          = '0;
     counts.state    = CARD_OFF;
     aligned         = '0;

@@ -120,6 +120,7 @@ module tb_rootcard;
   real           drift [5][4];
   int            drift_offset [5][4];
   card_status_t  card [5];
+  card_link_model link_model [5];
 
   for (genvar link = 0; link < 5; link++) begin : g_card
     slot_card_model #(.LINK(link), .SEED(32'(1 + 7 * link))) u_card (
@@ -137,6 +138,11 @@ module tb_rootcard;
       .drift_offset_ps (drift_offset[link]),
       .status          (card[link])
     );
+
+    initial begin
+      #1;
+      link_model[link] = u_card.link_layer;
+    end
   end
 
   // ==========================================================================
@@ -889,6 +895,513 @@ module tb_rootcard;
     end_test();
   endtask
 
+
+  // ==========================================================================
+  // Traffic: script of Root Card Interfaces, section 8.3
+  // ==========================================================================
+  // Transaction block of link n
+  localparam logic [7:0] TL_CONTROL        = 8'h00;
+  localparam logic [7:0] TL_WEIGHTS        = 8'h04;
+  localparam logic [7:0] TL_STATUS         = 8'h08;
+  localparam logic [7:0] TL_TLPS_VC0       = 8'h10;
+  localparam logic [7:0] TL_TLPS_VC1       = 8'h14;
+  localparam logic [7:0] TL_REPLAYS_VC0    = 8'h2C;
+  localparam logic [7:0] TL_REPLAYS_VC1    = 8'h30;
+  localparam logic [7:0] TL_NAKS_RECEIVED  = 8'h34;
+  localparam logic [7:0] TL_RX_COUNT       = 8'h40;
+  localparam logic [7:0] TL_SOURCE_DESC    = 8'h80;
+  localparam logic [7:0] TL_SOURCE_SEED    = 8'h94;
+  localparam logic [7:0] TL_SOURCE_PUSH    = 8'h98;
+  localparam logic [7:0] TL_SOURCE_CONTROL = 8'h9C;
+  localparam logic [7:0] TL_SOURCE_STATUS  = 8'hA0;
+
+  localparam logic [31:0] TL_CONTROL_CLEAR = 32'h2;
+  localparam logic [31:0] SOURCE_HOLD      = 32'h1;
+
+  // Receive counters that a clean card never moves
+  localparam int RX_DLLP_CRC     = 10;
+  localparam int RX_DLLP_UNKNOWN = 11;
+  localparam int RX_FRAMING      = 12;
+
+  localparam int  TRAFFIC_AOS_INTERVAL_US = 50;
+  localparam time QUIET_TIME              = 10 * US;
+
+  function automatic logic [15:0] tl_register(input int link, input logic [7:0] offset);
+    return 16'h2000 + 16'(link) * 16'h0100 + {8'h00, offset};
+  endfunction
+
+  typedef struct {
+    string  name;
+    int     line;
+    string  text;
+    longint value [7];
+  } command_t;
+
+  command_t commands [$];
+  string    words [$];
+  string    script_path;
+  string    expect_dir;
+  string    log_dir;
+
+  // Commands, their argument count, and how many of them are leading
+  // decimal fields (the rest are eight hex digits)
+  function automatic int arguments(input string name, output int decimal);
+    decimal = 0;
+    case (name)
+      "mps":          decimal = 2;
+      "initfc":       decimal = 5;
+      "weights":      decimal = 3;
+      "step":         decimal = 1;
+      "push":         begin decimal = 1; return 7; end
+      "credit":       decimal = 5;
+      "nak":          decimal = 3;
+      "release":      decimal = 0;
+      "await_replay": decimal = 1;
+      "trigger":      decimal = 2;
+      "quiet":        decimal = 0;
+      "linkdown":     decimal = 1;
+      "linkup":       decimal = 1;
+      default:        return -1;
+    endcase
+    return decimal;
+  endfunction
+
+  function automatic void split_words(input string line);
+    string word;
+    words.delete();
+    word = "";
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == "#") break;
+      if (line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == "\r") begin
+        if (word.len() > 0) words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, line.substr(i, i)};
+      end
+    end
+    if (word.len() > 0) words.push_back(word);
+  endfunction
+
+  function automatic bit digits_only(input string word, input bit hex);
+    if (word.len() == 0 || word.len() > (hex ? 8 : 9) || (hex && word.len() != 8)) return 1'b0;
+    for (int i = 0; i < word.len(); i++) begin
+      if (word[i] >= "0" && word[i] <= "9") continue;
+      if (hex && ((word[i] >= "a" && word[i] <= "f") || (word[i] >= "A" && word[i] <= "F"))) continue;
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Ranges of the decimal fields
+  function automatic bit fields_valid(input command_t command);
+    case (command.name)
+      "mps":     return command.value[1] inside {128, 256};
+      "initfc", "credit":
+                 return command.value[1] <= 1 && command.value[2] <= 2 && command.value[3] <= 255 &&
+                        command.value[4] <= 4095;
+      "weights": return command.value[1] inside {[1:255]} && command.value[2] inside {[1:255]};
+      "nak":     return command.value[1] <= 1;
+      "trigger": return command.value[1] >= 1;
+      default:   return 1'b1;
+    endcase
+  endfunction
+
+  task automatic read_script(output bit ok);
+    int       file;
+    int       number;
+    int       count;
+    int       decimal;
+    string    raw;
+    command_t command;
+
+    ok   = 1'b1;
+    file = $fopen(script_path, "r");
+    if (file == 0) begin
+      test_error($sformatf("cannot open the script %s", script_path));
+      ok = 1'b0;
+      return;
+    end
+    number = 0;
+    while (!$feof(file)) begin
+      raw = "";
+      if ($fgets(raw, file) == 0) break;
+      number++;
+      split_words(raw);
+      if (words.size() == 0) continue;
+      command.name = words[0];
+      command.line = number;
+      command.text = raw.substr(0, raw.len() - (raw[raw.len() - 1] == "\n" ? 2 : 1));
+      count = arguments(command.name, decimal);
+      if (count < 0 || words.size() != count + 1) begin
+        test_error($sformatf("script line %0d not understood: %s", number, command.text));
+        ok = 1'b0;
+        continue;
+      end
+      for (int i = 0; i < 7; i++) command.value[i] = 0;
+      for (int i = 0; i < count; i++) begin
+        if (!digits_only(words[i + 1], i >= decimal)) begin
+          test_error($sformatf("script line %0d, field %0d is not %s: %s", number, i + 1,
+                               i >= decimal ? "eight hex digits" : "a decimal number", command.text));
+          ok = 1'b0;
+          break;
+        end
+        command.value[i] = i >= decimal ? longint'(words[i + 1].atohex()) & 64'hFFFF_FFFF
+                                        : longint'(words[i + 1].atoi());
+      end
+      if (decimal > 0 && command.name != "step" && command.value[0] > 4) begin
+        test_error($sformatf("script line %0d names no link: %s", number, command.text));
+        ok = 1'b0;
+      end else if (!fields_valid(command)) begin
+        test_error($sformatf("script line %0d has a field out of range: %s", number, command.text));
+        ok = 1'b0;
+      end
+      commands.push_back(command);
+    end
+    $fclose(file);
+    if (commands.size() == 0) begin
+      test_error($sformatf("the script %s holds no command", script_path));
+      ok = 1'b0;
+    end
+  endtask
+
+  // Traffic state per link
+  card_status_t traffic_start [5];
+  int           replay_mark [5];
+  bit           trigger_armed [5];
+  int           trigger_limit_ns [5];
+  logic [31:0]  source_words [5][6];
+  bit           source_known [5][6];
+
+  task automatic wait_flow_control(input logic [4:0] mask, output bit ready);
+    logic [31:0] value;
+    time         deadline;
+    deadline = $time + 200 * US;
+    ready    = 1'b0;
+    while ($time < deadline) begin
+      ready = 1'b1;
+      for (int link = 0; link < 5; link++) begin
+        if (!mask[link]) continue;
+        read_register(tl_register(link, TL_STATUS), value);
+        ready &= value[0];
+      end
+      if (ready) return;
+      #(5 * US);
+    end
+  endtask
+
+  task automatic apply_setup(input command_t command);
+    int port;
+    port = int'(command.value[0]);
+    case (command.name)
+      "mps":     write_register(tl_register(port, TL_CONTROL), command.value[1] == 256 ? 32'h1 : 32'h0);
+      "weights": write_register(tl_register(port, TL_WEIGHTS),
+                                {16'h0, 8'(command.value[2]), 8'(command.value[1])});
+      default:   link_model[port].set_initfc(int'(command.value[1]), int'(command.value[2]),
+                                             int'(command.value[3]), int'(command.value[4]));
+    endcase
+  endtask
+
+  // Writes in a row are issued without collecting each one, which halves
+  // their time. A bus write ends within a few cycles of its Update-DR, long
+  // before the next scan, and the full write that closes the row checks
+  // the bridge.
+  task automatic write_sources(input logic [31:0] value);
+    for (int link = 0; link < 4; link++) u_jtag.write_issue(tl_register(link, TL_SOURCE_CONTROL), value);
+    write_register(tl_register(4, TL_SOURCE_CONTROL), value);
+  endtask
+
+  // Descriptor and seed registers keep their values, so only changed words
+  // are written
+  task automatic push(input command_t command);
+    int          port;
+    int          vc1_count;
+    logic [31:0] value;
+    longint      push_end;
+    longint      arrived;
+    time         deadline;
+
+    port = int'(command.value[0]);
+    for (int w = 0; w < 6; w++) begin
+      value = 32'(command.value[w == 5 ? 6 : 5 - w]);
+      if (source_known[port][w] && source_words[port][w] == value) continue;
+      u_jtag.write_issue(tl_register(port, w == 5 ? TL_SOURCE_SEED : TL_SOURCE_DESC + 8'(4 * w)), value);
+      source_words[port][w] = value;
+      source_known[port][w] = 1'b1;
+    end
+    if (!trigger_armed[port]) begin
+      write_register(tl_register(port, TL_SOURCE_PUSH), 32'h0);
+      return;
+    end
+
+    // The push takes effect at the Update-DR of its scan, which ends the
+    // issue. The read that follows confirms the bus.
+    trigger_armed[port] = 1'b0;
+    vc1_count = link_model[port].tlps[1];
+    u_jtag.write_issue(tl_register(port, TL_SOURCE_PUSH), 32'h0);
+    push_end = longint'($time);
+    read_register(tl_register(port, TL_SOURCE_STATUS), value);
+    deadline = $time + time'(trigger_limit_ns[port]) * 1000 + 200 * US;
+    while (link_model[port].vc1_end(vc1_count) < 0 && $time < deadline) #(100ns);
+    arrived = link_model[port].vc1_end(vc1_count);
+    if (arrived < 0) begin
+      test_error($sformatf("trigger on link %0d: no VC1 TLP reached the card", port));
+      return;
+    end
+    $display("%t   trigger on link %0d: %0d ns from the end of the push to END at the card, limit %0d ns",
+             $time, port, (arrived - push_end) / 1000, trigger_limit_ns[port]);
+    expect_true(arrived - push_end <= longint'(trigger_limit_ns[port]) * 1000 && arrived > push_end,
+                $sformatf("trigger on link %0d took %0d ns, limit %0d ns", port, (arrived - push_end) / 1000,
+                          trigger_limit_ns[port]));
+  endtask
+
+  function automatic int repeats_of(input int link);
+    return link_model[link].repeats[0] + link_model[link].repeats[1];
+  endfunction
+
+  task automatic await_replay(input int port);
+    time deadline;
+    deadline = $time + 500 * US;
+    while (repeats_of(port) <= replay_mark[port] && $time < deadline) #(1 * US);
+    expect_true(repeats_of(port) > replay_mark[port],
+                $sformatf("card %0d received no repeated TLP within 500 us", port));
+    replay_mark[port] = repeats_of(port);
+  endtask
+
+  // No TLP at any card for 10 us, counted from the command at the earliest
+  task automatic quiet();
+    time start;
+    time deadline;
+    bit  silent;
+    start    = $time;
+    deadline = $time + 5000 * US;
+    silent   = 1'b0;
+    while (!silent && $time < deadline) begin
+      #(1 * US);
+      silent = $time - start >= QUIET_TIME;
+      for (int link = 0; link < 5; link++) silent &= link_model[link].quiet_for(longint'($time), QUIET_TIME);
+    end
+    expect_true(silent, "the cards still received TLPs after 5 ms");
+    write_sources(SOURCE_HOLD);
+  endtask
+
+  task automatic link_event(input string name, input int port);
+    bit  reached;
+    bit  ready;
+    time deadline;
+    control[port].inserted = name == "linkup";
+    wait_links(5'h01 << port, name == "linkup", name == "linkup" ? 1000 : 100, reached);
+    expect_true(reached, $sformatf("link %0d did not %s", port, name == "linkup" ? "return to L0" : "go down"));
+    if (name == "linkup" && reached) begin
+      wait_flow_control(5'h01 << port, ready);
+      expect_true(ready, $sformatf("link %0d flow control not initialized after its return", port));
+    end else if (name == "linkdown") begin
+      deadline = $time + 100 * US;
+      while (card[port].state != CARD_OFF && card[port].state != CARD_DETECT && $time < deadline) #(1 * US);
+      expect_true(card[port].state == CARD_OFF || card[port].state == CARD_DETECT,
+                  $sformatf("card %0d did not leave L0", port));
+    end
+  endtask
+
+  task automatic run_command(input command_t command);
+    int port;
+    port = int'(command.value[0]);
+    case (command.name)
+      "step":         $display("%t   step %0d", $time, command.value[0]);
+      "mps", "weights", "initfc":
+                      apply_setup(command);
+      "push":         push(command);
+      "credit":       link_model[port].credit(int'(command.value[1]), int'(command.value[2]),
+                                              int'(command.value[3]), int'(command.value[4]));
+      "nak": begin
+        link_model[port].arm_nak(int'(command.value[1]), int'(command.value[2]));
+        replay_mark[port] = repeats_of(port);
+      end
+      "release":      write_sources(32'h0);
+      "await_replay": await_replay(port);
+      "trigger": begin
+        trigger_armed[port]    = 1'b1;
+        trigger_limit_ns[port] = int'(command.value[1]);
+      end
+      "quiet":        quiet();
+      default:        link_event(command.name, port);
+    endcase
+  endtask
+
+  // What the card saw against the root's counters
+  task automatic traffic_results(input int link);
+    logic [15:0]  addresses [16];
+    logic [31:0]  values [16];
+    bit           ok;
+    card_link_model model;
+    card_status_t was;
+    card_status_t is;
+
+    model = link_model[link];
+    model.finish_compare();
+    model.close_log();
+    $display("%t   link %0d: %0d and %0d TLPs on VC0 and VC1, %0d and %0d replays (%0d repeated TLPs), %0d Naks, %0d of %0d and %0d of %0d expected lines, %0d mismatches",
+             $time, link, model.tlps[0], model.tlps[1], model.replays[0], model.replays[1],
+             model.repeats[0] + model.repeats[1], model.naks_sent, model.expected_next[0], model.expected_count(0),
+             model.expected_next[1], model.expected_count(1), model.mismatches);
+    $display("%t   link %0d card: %0d link-ups, %0d Acks, %0d UpdateFCs and %0d InitFCs sent, %0d duplicates, %0d packets cut",
+             $time, link, model.link_ups, model.acks_sent, model.updates_sent, model.initfc_sent,
+             model.duplicates[0] + model.duplicates[1], model.cut_packets);
+    expect_true(model.errors == 0, $sformatf("card %0d link layer counted %0d errors", link, model.errors));
+
+    for (int i = 0; i < 16; i++) addresses[i] = '0;
+    addresses[0] = tl_register(link, TL_TLPS_VC0);
+    addresses[1] = tl_register(link, TL_TLPS_VC1);
+    addresses[2] = tl_register(link, TL_REPLAYS_VC0);
+    addresses[3] = tl_register(link, TL_REPLAYS_VC1);
+    addresses[4] = tl_register(link, TL_NAKS_RECEIVED);
+    addresses[5] = tl_register(link, TL_RX_COUNT + 8'(4 * RX_DLLP_CRC));
+    addresses[6] = tl_register(link, TL_RX_COUNT + 8'(4 * RX_DLLP_UNKNOWN));
+    addresses[7] = tl_register(link, TL_RX_COUNT + 8'(4 * RX_FRAMING));
+    addresses[8] = tl_register(link, TL_SOURCE_STATUS);
+    u_jtag.read_block(addresses, 9, values, ok);
+    expect_true(ok, $sformatf("JTAG reads of link %0d transaction counters did not complete", link));
+    $display("%t   link %0d root: TLPS_VC0 %0d, TLPS_VC1 %0d, REPLAYS_VC0 %0d, REPLAYS_VC1 %0d, NAKS_RECEIVED %0d, SOURCE_STATUS %h",
+             $time, link, values[0], values[1], values[2], values[3], values[4], values[8]);
+    expect_true(values[0] == 32'(model.tlps[0]) && values[1] == 32'(model.tlps[1]),
+                $sformatf("link %0d root granted %0d and %0d TLPs, card received %0d and %0d", link, values[0],
+                          values[1], model.tlps[0], model.tlps[1]));
+    expect_true(values[2] == 32'(model.replays[0]) && values[3] == 32'(model.replays[1]),
+                $sformatf("link %0d root started %0d and %0d replays, card saw %0d and %0d", link, values[2],
+                          values[3], model.replays[0], model.replays[1]));
+    expect_true(values[4] == 32'(model.naks_sent),
+                $sformatf("link %0d root received %0d Naks, card sent %0d", link, values[4], model.naks_sent));
+    expect_true(values[5] == 0 && values[6] == 0 && values[7] == 0,
+                $sformatf("link %0d root counted %0d DLLP CRC errors, %0d unknown DLLPs and %0d framing errors",
+                          link, values[5], values[6], values[7]));
+    expect_true(values[8][31:16] == 16'h0, $sformatf("link %0d refused %0d pushes", link, values[8][31:16]));
+
+    // Lane level, both ends of a clean wire
+    was = traffic_start[link];
+    is  = card[link];
+    expect_true(is.code_errors == was.code_errors && is.deskew_errors == was.deskew_errors &&
+                is.protocol_errors == was.protocol_errors && is.dllp_crc_errors == was.dllp_crc_errors &&
+                is.recoveries == was.recoveries && is.extended_aos_late == was.extended_aos_late,
+                $sformatf("card %0d saw %0d code, %0d deskew, %0d protocol, %0d DLLP CRC errors, %0d recoveries, %0d late extended AOS",
+                          link, is.code_errors - was.code_errors, is.deskew_errors - was.deskew_errors,
+                          is.protocol_errors - was.protocol_errors, is.dllp_crc_errors - was.dllp_crc_errors,
+                          is.recoveries - was.recoveries, is.extended_aos_late - was.extended_aos_late));
+  endtask
+
+  // The root advertises 32 headers per VC0 class, 8 KB for posted data and
+  // completions, and one VC1 posted TLP of one DW (Root Card
+  // Specification, section 6.1)
+  task automatic check_root_initfc(input int link);
+    card_link_model model;
+    string          line;
+    model = link_model[link];
+    line  = $sformatf("link %0d root InitFC (header/data):", link);
+    for (int vc = 0; vc < 2; vc++)
+      for (int kind = 0; kind < 3; kind++)
+        line = {line, $sformatf(" VC%0d %s %0d/%0d", vc, card_link_model::kind_name(kind),
+                                model.root_init_header[vc][kind], model.root_init_data[vc][kind])};
+    $display("%t   %s", $time, line);
+    expect_true(model.root_initfc_complete(), $sformatf("card %0d did not receive every InitFC of the root", link));
+    expect_true(model.root_init_header[0][0] == 32 && model.root_init_header[0][1] == 32 &&
+                model.root_init_header[0][2] == 32 && model.root_init_data[0][0] == 512 &&
+                model.root_init_data[0][2] == 512 && model.root_init_header[1][0] == 1 &&
+                model.root_init_data[1][0] == 1, $sformatf("link %0d root InitFC values differ from the specification", link));
+  endtask
+
+  task automatic test_traffic();
+    bit          ok;
+    bit          read_ok;
+    bit          up;
+    bit          ready;
+    int          first_step;
+    int          expected_lines;
+    logic [31:0] id_value;
+    string       name;
+
+    // Setup before the links train
+    begin_test("traffic bring-up");
+    for (int link = 0; link < 5; link++) wait (link_model[link] != null);
+    expect_true(card_link_model::self_test() == 0, "card link model fails the worked examples");
+    if (!$value$plusargs("script=%s", script_path)) script_path = "";
+    if (!$value$plusargs("expect=%s", expect_dir)) expect_dir = "";
+    if (!$value$plusargs("tlp_log=%s", log_dir)) log_dir = expect_dir;
+    expect_true(script_path != "" && expect_dir != "", "a traffic run needs +script and +expect");
+    ok = 1'b0;
+    if (script_path != "" && expect_dir != "") read_script(ok);
+    expected_lines = 0;
+    for (int link = 0; link < 5 && ok; link++) begin
+      ok &= link_model[link].load_expected($sformatf("%s/link%0d.tlp", expect_dir, link));
+      ok &= link_model[link].open_log($sformatf("%s/card%0d.tlp", log_dir, link));
+      expected_lines += link_model[link].expected_count(0) + link_model[link].expected_count(1);
+    end
+    expect_true(ok, "the traffic run has no valid script or expected streams");
+    expect_true(!ok || expected_lines > 0, "the expected streams hold no TLP");
+    ok &= expected_lines > 0;
+
+    id_value = '0;
+    read_ok  = 1'b0;
+    while (ok && !(read_ok && id_value == ID_VALUE) && $time < 200 * US) begin
+      #(5 * US);
+      u_jtag.read(GLOBAL_ID, id_value, read_ok);
+    end
+    expect_true(!ok || id_value == ID_VALUE, $sformatf("ID register read %h", id_value));
+    ok &= id_value == ID_VALUE;
+
+    first_step = commands.size();
+    for (int i = 0; i < commands.size(); i++) begin
+      if (commands[i].name == "step") begin
+        first_step = i;
+        break;
+      end
+    end
+    up = 1'b0;
+    if (ok) begin
+      for (int link = 0; link < 5; link++) begin
+        write_register(link_register(link, LINK_CONTROL), 32'h0);
+        write_register(link_register(link, LINK_AOS_INTERVAL), 32'(TRAFFIC_AOS_INTERVAL_US));
+        write_register(tl_register(link, TL_CONTROL), 32'h1 | TL_CONTROL_CLEAR);
+        control[link].aos_interval_us = TRAFFIC_AOS_INTERVAL_US;
+        replay_mark[link]   = 0;
+        trigger_armed[link] = 1'b0;
+        for (int w = 0; w < 6; w++) source_known[link][w] = 1'b0;
+      end
+      for (int i = 0; i < first_step; i++) apply_setup(commands[i]);
+      for (int link = 0; link < 5; link++) control[link].inserted = 1'b1;
+      wait_links(5'h1F, 1'b1, 1500, up);
+      expect_true(up, "not every link reached L0 within 1500 us");
+    end
+    if (up) begin
+      wait_flow_control(5'h1F, ready);
+      expect_true(ready, "flow control not initialized on every link within 200 us");
+      up = ready;
+      for (int link = 0; link < 5; link++) begin
+        expect_true(!card[link].pattern_mode, $sformatf("card %0d trained in pattern mode", link));
+        check_root_initfc(link);
+      end
+    end
+    end_test();
+    if (!up) return;
+
+    // Steps
+    name = script_path;
+    for (int i = name.len() - 1; i > 0; i--) begin
+      if (name[i] == "/") begin
+        name = name.substr(0, i - 1);
+        break;
+      end
+    end
+    for (int i = name.len() - 1; i > 0; i--) begin
+      if (name[i] == "/") begin
+        name = name.substr(i + 1, name.len() - 1);
+        break;
+      end
+    end
+    begin_test($sformatf("traffic %s", name));
+    for (int link = 0; link < 5; link++) traffic_start[link] = card[link];
+    for (int i = first_step; i < commands.size(); i++) run_command(commands[i]);
+    for (int link = 0; link < 5; link++) traffic_results(link);
+    end_test();
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -915,30 +1428,43 @@ module tb_rootcard;
     #1;
     for (int link = 0; link < 5; link++) control[link].aos_interval_us = aos_interval_us;
 
-    bring_up(linked);
-    if (linked) begin
-      if (selected("train"))       test_train();
-      if (selected("registers"))   test_registers();
-      if (selected("checkers"))    test_checkers();
-      if (selected("drift"))       test_drift(long_run ? 5'h1F : 5'b10001);
-      if (selected("clocks"))      test_clock_counts();
-      if (selected("lost_clock"))  test_disturb(LOSE_CLOCK, 2);
-      if (selected("pull_card"))   test_disturb(PULL_CARD, 0);
-      if (selected("power_cycle")) test_disturb(POWER_CYCLE, 3);
-      if (selected("retrain"))     test_retrain(1);
-      if (selected("duty")) begin
-        test_duty(4, 0);
-        test_duty(4, 64);
+    // A traffic run trains every link without pattern mode, so the cards
+    // stay out until the setup is written
+    if (tests_option != "all" && selected("traffic")) begin
+      for (int link = 0; link < 5; link++) control[link].inserted = 1'b0;
+      if (tests_option == "traffic") begin
+        test_traffic();
+      end else begin
+        begin_test("traffic");
+        test_error($sformatf("the traffic test runs alone, not with %s", tests_option));
+        end_test();
       end
-      if (selected("core_reset")) test_domain_reset(RESET_CORE, "core");
-      if (selected("resets")) begin
-        test_domain_reset(RESET_ETH_RX, "eth_rx");
-        test_domain_reset(RESET_ETH_TX, "eth_tx");
-        test_domain_reset(RESET_GEAR_B6, "gear bank 6");
-        test_domain_reset(RESET_GEAR_B7, "gear bank 7");
-        test_domain_reset(RESET_GEAR_B2, "gear bank 2");
-        test_domain_reset(RESET_GEAR_B3, "gear bank 3");
-        test_domain_reset(RESET_CORE, "core");
+    end else begin
+      bring_up(linked);
+      if (linked) begin
+        if (selected("train"))       test_train();
+        if (selected("registers"))   test_registers();
+        if (selected("checkers"))    test_checkers();
+        if (selected("drift"))       test_drift(long_run ? 5'h1F : 5'b10001);
+        if (selected("clocks"))      test_clock_counts();
+        if (selected("lost_clock"))  test_disturb(LOSE_CLOCK, 2);
+        if (selected("pull_card"))   test_disturb(PULL_CARD, 0);
+        if (selected("power_cycle")) test_disturb(POWER_CYCLE, 3);
+        if (selected("retrain"))     test_retrain(1);
+        if (selected("duty")) begin
+          test_duty(4, 0);
+          test_duty(4, 64);
+        end
+        if (selected("core_reset")) test_domain_reset(RESET_CORE, "core");
+        if (selected("resets")) begin
+          test_domain_reset(RESET_ETH_RX, "eth_rx");
+          test_domain_reset(RESET_ETH_TX, "eth_tx");
+          test_domain_reset(RESET_GEAR_B6, "gear bank 6");
+          test_domain_reset(RESET_GEAR_B7, "gear bank 7");
+          test_domain_reset(RESET_GEAR_B2, "gear bank 2");
+          test_domain_reset(RESET_GEAR_B3, "gear bank 3");
+          test_domain_reset(RESET_CORE, "core");
+        end
       end
     end
     finish();
