@@ -44,8 +44,11 @@ The findings of the first review are given in the next table.
        space, and a VC1 TLP goes between replayed VC0 TLPs.
      - Top-level test that corrupts a VC0 LCRC on the egress link while a
        trigger waits, and the message model with a lossy link and both spaces.
-     - message model and link-layer unit test pass; top-level test not built
-       yet
+     - message model and link-layer unit test pass; the top-level traffic
+       run top_trigger_replay has the card answer one VC0 TLP with a Nak and
+       times a trigger pushed during the replay, 2759 ns from push to END at
+       the card (limit 3000 ns); the Ethernet side is not built, so it is not
+       measured pin to pin
    * - 3
      - A 256-byte write split at a 128-byte maximum payload lets a later read
        pass its second half and return stale data. A change of the maximum
@@ -57,8 +60,9 @@ The findings of the first review are given in the next table.
      - Ordering model-checked at the smallest colliding size, and a top-level
        case of a write split by payload and by a 4 KB boundary, read back
        with its second half starved of data credits.
-     - both models and the transmit assembler unit test pass; top-level test
-       not built yet
+     - both models and the transmit assembler unit test pass; the top-level
+       traffic run top_split_starved plays this case through the lanes and
+       pins and matches the reference model bit for bit
    * - 4
      - A card is pulled after returning 1 KB of a 4 KB host read while another
        slot's read waits in its queue. Both requesters wait for ever, and the
@@ -157,7 +161,9 @@ in the next table.
        a replay when a trigger arrives, measured pin to pin, and the message
        model with a waiting place per channel.
      - message model passes, and fails with one shared place; link-layer
-       unit test passes; top-level test not built yet
+       unit test passes; top-level run top_trigger_replay times a trigger
+       during a VC0 replay (2759 ns from push to the card), but not with a
+       TLP held in the VC0 place at the moment of the Nak, and not pin to pin
    * - 2
      - Bulk write frames 10, 11 and 12 wait in the bulk FIFO when the host
        sends trigger frame 13, which the bridge reads first. Rejecting it as

@@ -6,18 +6,18 @@ CORE_UNIT_BUILD := build/core/unit
 CORE_UNIT_LIST  := rtl/lane/core/core.f
 CORE_UNIT_RTL   := $(shell grep -v '^//' $(CORE_UNIT_LIST))
 CORE_UNIT_LINT  := -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-SYNCASYNCNET -Wno-UNUSEDPARAM
-CORE_UNIT_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 $(CORE_UNIT_LINT)
+CORE_UNIT_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 -Itb/unit/core $(CORE_UNIT_LINT)
 CORE_UNIT_TESTS := train retrain errors clock present regs restart scanfail packets
 CORE_UNIT_SEEDS := 1 15
 
-$(CORE_UNIT_BUILD)/tb_coding/sim: tb/unit/core/tb_coding.sv $(CORE_UNIT_RTL)
+$(CORE_UNIT_BUILD)/tb_coding/sim: tb/unit/core/tb_coding.sv tb/unit/core/code_tables.svh $(CORE_UNIT_RTL)
 	mkdir -p $(CORE_UNIT_BUILD)
 	verilator $(CORE_UNIT_FLAGS) --top-module tb_coding -Mdir $(CORE_UNIT_BUILD)/tb_coding -o sim \
 	  rtl/lane/core/lane_pkg.sv rtl/lane/core/enc8b10b.sv rtl/lane/core/dec8b10b.sv $< \
 	  > $(CORE_UNIT_BUILD)/tb_coding.build.log 2>&1 \
 	  || { tail -20 $(CORE_UNIT_BUILD)/tb_coding.build.log; exit 1; }
 
-$(CORE_UNIT_BUILD)/tb_link_pair/sim: tb/unit/core/tb_link_pair.sv tb/unit/core/gear_stub.sv \
+$(CORE_UNIT_BUILD)/tb_link_pair/sim: tb/unit/core/tb_link_pair.sv tb/unit/core/gear_stub.sv tb/unit/core/code_tables.svh \
                                      $(CORE_UNIT_RTL)
 	mkdir -p $(CORE_UNIT_BUILD)
 	verilator $(CORE_UNIT_FLAGS) --top-module tb_link_pair -Mdir $(CORE_UNIT_BUILD)/tb_link_pair \
