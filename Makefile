@@ -99,7 +99,9 @@ synth:
 # The heap placer met the core and gear clocks better than the static one, in
 # about the same time, so it stays the default although static used less wire
 PNR_DEVICE     = --85k --package CABGA554 --speed 7
-PNR_OPTIONS    = --placer heap --threads 2
+PLACER        ?= heap
+ROUTER        ?= router1
+PNR_OPTIONS    = --placer $(PLACER) --router $(ROUTER) --threads 2
 PNR_DIR        = $(BUILD)/pnr$(VARIANT)-seed$(SEED)
 PNR_COMMAND    = nextpnr-ecp5 $(PNR_DEVICE) $(PNR_OPTIONS) --lpf $(LPF) --json $(SYNTH_DIR)/rootcard.json \
                  --textcfg $(PNR_DIR)/rootcard.config --write $(PNR_DIR)/routed.json \

@@ -665,7 +665,10 @@ The lane unit takes a column only in L0 outside pattern mode. The rules are:
 * lk_tx_ready is asserted only with lk_tx_valid, and depends on lk_tx_valid
   and on the lane 0 symbol of lk_tx_column in the same cycle.
 * Every received column outside an ordered set is passed on in L0, idle
-  columns and the lane unit's own AOS requests included.
+  columns and the lane unit's own AOS requests included, from the cycle in
+  which lk_link_up is seen asserted.
+* lk_link_up, lk_link_reset and lk_recovery are registered and follow the
+  LTSSM state a cycle late.
 
 4 Link Layer Rules
 ------------------

@@ -13,11 +13,22 @@ module clock_monitor (
   output logic [23:0] count           // core_clk domain, cycles in the last window
 );
 
+  // Local reset release
+  // The domain reset comes from one register, so the monitor, which is
+  // placed wherever its counter fits, releases its own copy of it.
+  logic local_rst_n;
+  logic release_meta;
+
+  always_ff @(posedge mon_clk or negedge mon_rst_n) begin
+    if (!mon_rst_n) {local_rst_n, release_meta} <= 2'b00;
+    else            {local_rst_n, release_meta} <= {release_meta, 1'b1};
+  end
+
   // Window edge into the monitored domain
   logic window_sync;
   logic window_seen;
 
-  sync_bit u_window (.clk(mon_clk), .rst_n(mon_rst_n), .d(window_toggle), .q(window_sync));
+  sync_bit u_window (.clk(mon_clk), .rst_n(local_rst_n), .d(window_toggle), .q(window_sync));
 
   // Count and snapshot
   logic [23:0] running;
@@ -25,8 +36,8 @@ module clock_monitor (
   logic        snapshot_valid;
   logic        snapshot_ready;
 
-  always_ff @(posedge mon_clk or negedge mon_rst_n) begin
-    if (!mon_rst_n) begin
+  always_ff @(posedge mon_clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       window_seen    <= 1'b0;
       running        <= '0;
       snapshot       <= '0;
@@ -50,7 +61,7 @@ module clock_monitor (
 
   cdc_handshake #(.WIDTH(24)) u_count (
     .src_clk   (mon_clk),
-    .src_rst_n (mon_rst_n),
+    .src_rst_n (local_rst_n),
     .src_valid (snapshot_valid),
     .src_data  (snapshot),
     .src_ready (snapshot_ready),

@@ -63,6 +63,19 @@ module link_core
   output logic [3:0]            ltssm_state
 );
 
+  // ==========================================================================
+  // Local reset release
+  // ==========================================================================
+  // The core reset comes from one register for the whole die, so the link
+  // releases its own copy two cycles later and its recovery paths stay short.
+  logic link_rst_n;
+  logic release_meta;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) {link_rst_n, release_meta} <= 2'b00;
+    else             {link_rst_n, release_meta} <= {release_meta, 1'b1};
+  end
+
   logic       tracking;
   logic       in_l0;
   logic       pattern_active;
@@ -89,7 +102,7 @@ module link_core
 
     dec8b10b u_decode (
       .core_clk,
-      .core_rst_n,
+      .core_rst_n (link_rst_n),
       .forget         (!tracking || (taken[l] && rx_blind[l])),
       .advance        (taken[l]),
       .code           (rx_symbol[10*l +: 10]),
@@ -109,8 +122,8 @@ module link_core
   end
 
   // Counted a cycle later, off the decoder's path
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) code_errors <= '0;
+  always_ff @(posedge core_clk or negedge link_rst_n) begin
+    if (!link_rst_n) code_errors <= '0;
     else             code_errors <= 2'(lane_error[0]) + 2'(lane_error[1]) + 2'(lane_error[2]);
   end
 
@@ -122,7 +135,7 @@ module link_core
 
   deskew u_deskew (
     .core_clk,
-    .core_rst_n,
+    .core_rst_n (link_rst_n),
     .enable     (tracking),
     .in_valid   (rx_valid),
     .in_symbol  (decoded),
@@ -149,7 +162,7 @@ module link_core
 
   os_rx u_os_rx (
     .core_clk,
-    .core_rst_n,
+    .core_rst_n (link_rst_n),
     .in_valid  (column_valid),
     .in_symbol (column),
     .data_valid,
@@ -177,7 +190,7 @@ module link_core
   for (genvar l = 0; l < 3; l++) begin : g_check
     prbs_check u_check (
       .core_clk,
-      .core_rst_n,
+      .core_rst_n (link_rst_n),
       .restart (l0_entry),
       .valid   (data_valid && in_l0 && pattern_active),
       .symbol  (data_symbol[l]),
@@ -187,12 +200,28 @@ module link_core
   end
 
   // Link data port, receive side
-  assign lk_link_up    = in_l0 && !pattern_active;
-  assign lk_recovery   = ltssm_state == STATE_RECOVERY;
-  assign lk_link_reset = !(in_l0 || lk_recovery) || pattern_active;
+  // The link state goes out registered, because it fans out to every flush
+  // of the link layer and the assembler.
+  logic data_up;
+  logic in_recovery;
+
+  assign data_up     = in_l0 && !pattern_active;
+  assign in_recovery = ltssm_state == STATE_RECOVERY;
+
+  always_ff @(posedge core_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      lk_link_up    <= 1'b0;
+      lk_recovery   <= 1'b0;
+      lk_link_reset <= 1'b1;
+    end else begin
+      lk_link_up    <= data_up;
+      lk_recovery   <= in_recovery;
+      lk_link_reset <= !(in_l0 || in_recovery) || pattern_active;
+    end
+  end
 
   always_comb begin
-    lk_rx_valid = packet_valid && lk_link_up;
+    lk_rx_valid = packet_valid && data_up && lk_link_up;
     for (int l = 0; l < 3; l++) begin
       lk_rx_column[9*l +: 9] = {data_symbol[l].k, data_symbol[l].data};
       lk_rx_error[l]         = data_symbol[l].error || data_symbol[l].blind;
@@ -227,7 +256,7 @@ module link_core
   // the state itself to take nothing in the first cycle after L0
   os_tx u_os_tx (
     .core_clk,
-    .core_rst_n,
+    .core_rst_n (link_rst_n),
     .advance,
     .column_out        (tx_symbols),
     .tx_mode,
@@ -239,7 +268,7 @@ module link_core
     .aos_interval,
     .extension_request (request_valid && in_l0),
     .wrap_wanted,
-    .packet_valid       (lk_tx_valid && lk_link_up),
+    .packet_valid       (lk_tx_valid && data_up),
     .packet_column,
     .packet_vc1_pending (lk_tx_vc1_pending),
     .packet_take        (lk_tx_ready),
@@ -253,7 +282,7 @@ module link_core
   for (genvar l = 0; l < 3; l++) begin : g_tx_lane
     enc8b10b u_encode (
       .core_clk,
-      .core_rst_n,
+      .core_rst_n (link_rst_n),
       .advance,
       .k    (tx_symbols[l].k),
       .data (tx_symbols[l].data),
@@ -261,8 +290,8 @@ module link_core
     );
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) tx_valid <= 1'b0;
+  always_ff @(posedge core_clk or negedge link_rst_n) begin
+    if (!link_rst_n) tx_valid <= 1'b0;
     else             tx_valid <= 1'b1;
   end
 
@@ -283,7 +312,7 @@ module link_core
     .LINK_NUMBER (LINK_NUMBER)
   ) u_ltssm (
     .core_clk,
-    .core_rst_n,
+    .core_rst_n (link_rst_n),
     .present,
     .gear_reset,
     .hold_detect,
@@ -321,7 +350,7 @@ module link_core
   // ==========================================================================
   link_regs u_regs (
     .core_clk,
-    .core_rst_n,
+    .core_rst_n (link_rst_n),
     .reg_sel,
     .reg_write,
     .reg_addr,

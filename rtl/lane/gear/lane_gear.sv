@@ -42,6 +42,19 @@ module lane_gear #(
   output logic [31:0]       eye_map_word
 );
 
+  // ==========================================================================
+  // Local reset release
+  // ==========================================================================
+  // The bank reset comes from one register for the whole bank, so the link
+  // releases its own copy two cycles later and its recovery paths stay short.
+  logic link_rst_n;
+  logic release_meta;
+
+  always_ff @(posedge gear_clk or negedge gear_rst_n) begin
+    if (!gear_rst_n) {link_rst_n, release_meta} <= 2'b00;
+    else             {link_rst_n, release_meta} <= {release_meta, 1'b1};
+  end
+
   // The gearing cells are reset only by the edge-clock start-up, together
   // with CLKDIVF, so a gear_clk reset alone never disturbs their word phase.
   logic io_reset;
@@ -69,7 +82,7 @@ module lane_gear #(
     .src_data  (gear_mode),
     .src_ready (),
     .dst_clk   (gear_clk),
-    .dst_rst_n (gear_rst_n),
+    .dst_rst_n (link_rst_n),
     .dst_valid (mode_valid),
     .dst_data  (mode_data)
   );
@@ -77,8 +90,8 @@ module lane_gear #(
 
   // Entry into detect or scan restarts the pairs. The decoded mode is
   // registered because it reaches every control register of the pairs.
-  always_ff @(posedge gear_clk or negedge gear_rst_n) begin
-    if (!gear_rst_n) begin
+  always_ff @(posedge gear_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       mode         <= '0;
       start_over   <= 1'b0;
       start_detect <= 1'b0;
@@ -152,8 +165,8 @@ module lane_gear #(
       .Q3      (sample[pair][3])
     );
 
-    always_ff @(posedge gear_clk or negedge gear_rst_n) begin
-      if (!gear_rst_n) word[pair] <= '0;
+    always_ff @(posedge gear_clk or negedge link_rst_n) begin
+      if (!link_rst_n) word[pair] <= '0;
       else             word[pair] <= sample[pair];
     end
   end
@@ -170,7 +183,7 @@ module lane_gear #(
   for (genvar lane = 0; lane < 3; lane++) begin : g_gearbox
     rx_gearbox u_gearbox (
       .gear_clk    (gear_clk),
-      .gear_rst_n  (gear_rst_n),
+      .gear_rst_n  (link_rst_n),
       .word        (word[lane]),
       .word_blind  (lane_blind[lane]),
       .slip_drop   (slip_drop[lane]),
@@ -183,7 +196,7 @@ module lane_gear #(
 
   pair_ctrl u_pair_ctrl (
     .gear_clk        (gear_clk),
-    .gear_rst_n      (gear_rst_n),
+    .gear_rst_n      (link_rst_n),
     .start_over      (start_over),
     .start_detect    (start_detect),
     .start_scan      (start_scan),
@@ -226,7 +239,7 @@ module lane_gear #(
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(.WIDTH(11), .DEPTH_LOG2(3)) u_fifo (
       .wr_clk   (gear_clk),
-      .wr_rst_n (gear_rst_n),
+      .wr_rst_n (link_rst_n),
       .wr_en    (group_valid[lane] && !fifo_full),
       .wr_data  ({group_blind[lane], group[lane]}),
       .wr_full  (fifo_full),
@@ -277,7 +290,7 @@ module lane_gear #(
     .wr_full  (tx_full),
     .wr_level (),
     .rd_clk   (gear_clk),
-    .rd_rst_n (gear_rst_n),
+    .rd_rst_n (link_rst_n),
     .rd_en    (column_take),
     .rd_data  (column),
     .rd_empty (column_empty),
@@ -289,7 +302,7 @@ module lane_gear #(
 
   tx_gearbox #(.PRIME_LEVEL(6)) u_tx_gearbox (
     .gear_clk     (gear_clk),
-    .gear_rst_n   (gear_rst_n),
+    .gear_rst_n   (link_rst_n),
     .column       (column),
     .column_level (column_level),
     .column_empty (column_empty),
@@ -372,15 +385,15 @@ module lane_gear #(
   assign accept     = offer && status_ready;
   assign word_ready = !map_writing && !turn_pending && !map_turn && !map_turning;
 
-  always_ff @(posedge gear_clk or negedge gear_rst_n) begin
-    if (!gear_rst_n)                     hold_off <= '0;
+  always_ff @(posedge gear_clk or negedge link_rst_n) begin
+    if (!link_rst_n)                     hold_off <= '0;
     else if (accept)                     hold_off <= 3'(HOLD_OFF);
     else if (status_ready && !offer)     hold_off <= hold_off - 3'd1;
   end
 
   // The ring turns once the snapshot that took its word has been sampled
-  always_ff @(posedge gear_clk or negedge gear_rst_n) begin
-    if (!gear_rst_n) begin
+  always_ff @(posedge gear_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       turn_pending <= 1'b0;
       map_turn     <= 1'b0;
     end else begin
@@ -401,7 +414,7 @@ module lane_gear #(
 
   cdc_handshake #(.WIDTH($bits(status_t))) u_status (
     .src_clk   (gear_clk),
-    .src_rst_n (gear_rst_n),
+    .src_rst_n (link_rst_n),
     .src_valid (offer),
     .src_data  (snapshot),
     .src_ready (status_ready),
@@ -411,8 +424,8 @@ module lane_gear #(
     .dst_data  (status)
   );
 
-  always_ff @(posedge gear_clk or negedge gear_rst_n) begin
-    if (!gear_rst_n) begin
+  always_ff @(posedge gear_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       held_counts <= '0;
     end else if (accept) begin
       held_counts <= '{
@@ -435,8 +448,8 @@ module lane_gear #(
   // its word frozen. A scan writes a map only after a snapshot that is not
   // frozen has been accepted, which is after every frozen one has been
   // acknowledged.
-  always_ff @(posedge gear_clk or negedge gear_rst_n) begin
-    if (!gear_rst_n)       map_allowed <= 1'b0;
+  always_ff @(posedge gear_clk or negedge link_rst_n) begin
+    if (!link_rst_n)       map_allowed <= 1'b0;
     else if (!map_writing)  map_allowed <= 1'b0;
     else if (accept)        map_allowed <= 1'b1;
   end
@@ -493,8 +506,8 @@ module lane_gear #(
   bit          pending;
 
   always @(posedge gear_clk) begin
-    if (gear_rst_n && u_pair_ctrl.map_step) ring_steps++;
-    if (!gear_rst_n || u_status.src_clear) begin
+    if (link_rst_n && u_pair_ctrl.map_step) ring_steps++;
+    if (!link_rst_n || u_status.src_clear) begin
       pending = 1'b0;
     end else if (accept) begin
       if (pending)

@@ -32,6 +32,19 @@ module tl_link #(
 );
 
   // ==========================================================================
+  // Local reset release
+  // ==========================================================================
+  // The core reset comes from one register for the whole die, so the link
+  // releases its own copy two cycles later and its recovery paths stay short.
+  logic link_rst_n;
+  logic release_meta;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) {link_rst_n, release_meta} <= 2'b00;
+    else             {link_rst_n, release_meta} <= {release_meta, 1'b1};
+  end
+
+  // ==========================================================================
   // Registers
   // ==========================================================================
   localparam logic [5:0] TL_CONTROL     = 6'h00;
@@ -80,8 +93,8 @@ module tl_link #(
   assign write    = start && reg_write;
   assign is_count = reg_addr[5:4] == 2'b01;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       access <= IDLE;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
@@ -100,8 +113,8 @@ module tl_link #(
   end
 
   // Control
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       mps_256        <= 1'b1;
       weight_vc0     <= 8'd1;
       weight_vc1     <= 8'd8;
@@ -145,8 +158,8 @@ module tl_link #(
 
   assign events = {ev_tlp_nullified, ev_nak_sent, ev_nak_received, ev_replay, ev_tlp_sent};
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       event_count <= '0;
     end else begin
       for (int e = 0; e < 6; e++) begin
@@ -173,8 +186,8 @@ module tl_link #(
   logic [1:0][15:0]  sink_transfers;
   logic [31:0]       sink_signature;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       gathered <= '0;
     end else if (access == GATHER && is_count) begin
       gathered <= 32'(count_value);
@@ -235,7 +248,7 @@ module tl_link #(
 
   traffic_port u_traffic (
     .core_clk,
-    .core_rst_n,
+    .core_rst_n (link_rst_n),
     .push           (source_push),
     .push_desc      (source_desc),
     .push_seed      (source_seed),
@@ -282,7 +295,7 @@ module tl_link #(
   /* verilator lint_off PINCONNECTEMPTY */
   tx_assembler u_assembler (
     .core_clk,
-    .core_rst_n,
+    .core_rst_n (link_rst_n),
     .xb_valid            (egress_valid),
     .xb_ready            (egress_ready),
     .xb_sop              (egress_sop),
@@ -327,7 +340,7 @@ module tl_link #(
     .CYCLES_PER_US (CYCLES_PER_US)
   ) u_link_layer (
     .core_clk,
-    .core_rst_n,
+    .core_rst_n (link_rst_n),
     .lk_tx_valid,
     .lk_tx_column,
     .lk_tx_ready,

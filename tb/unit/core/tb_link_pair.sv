@@ -985,20 +985,24 @@ module tb_link_pair;
     end
   endtask
 
+  // The link-state outputs follow the LTSSM state a cycle late
+  logic [3:0] state_before [2];
+
   always @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       if (port_checks && own_rst_n[s]) begin
         // Link state as the link layer sees it, pattern mode being off
-        if (lk_link_up[s] != (ltssm_state[s] == STATE_L0))
-          port_fault(s, "lk_link_up", $sformatf(" %0d in state %0d", lk_link_up[s],
-                                                  ltssm_state[s]));
-        if (lk_recovery[s] != (ltssm_state[s] == STATE_RECOVERY))
-          port_fault(s, "lk_recovery", $sformatf(" %0d in state %0d", lk_recovery[s],
-                                                   ltssm_state[s]));
-        if (lk_link_reset[s] != !(ltssm_state[s] == STATE_L0 || ltssm_state[s] == STATE_RECOVERY))
-          port_fault(s, "lk_link_reset", $sformatf(" %0d in state %0d", lk_link_reset[s],
-                                                     ltssm_state[s]));
+        if (lk_link_up[s] != (state_before[s] == STATE_L0))
+          port_fault(s, "lk_link_up", $sformatf(" %0d after state %0d", lk_link_up[s],
+                                                  state_before[s]));
+        if (lk_recovery[s] != (state_before[s] == STATE_RECOVERY))
+          port_fault(s, "lk_recovery", $sformatf(" %0d after state %0d", lk_recovery[s],
+                                                   state_before[s]));
+        if (lk_link_reset[s] != !(state_before[s] == STATE_L0 || state_before[s] == STATE_RECOVERY))
+          port_fault(s, "lk_link_reset", $sformatf(" %0d after state %0d", lk_link_reset[s],
+                                                     state_before[s]));
       end
+      state_before[s] <= own_rst_n[s] ? ltssm_state[s] : STATE_DETECT;
 
       if (!port_checks || !own_rst_n[s] || rx_stopped[s]) begin
       end else if (lk_rx_valid[s] && !lk_link_up[s]) begin
