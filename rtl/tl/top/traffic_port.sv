@@ -59,7 +59,10 @@ module traffic_port (
     logic [4:0]   visible;
     logic         write;
     logic         written;
+    logic         written_late;
     logic         retire;
+    logic         retired;
+    logic [177:0] head_read;
     logic [177:0] head;
     logic [145:0] head_desc;
     logic [1:0]   head_kind;
@@ -74,11 +77,14 @@ module traffic_port (
                          head_desc[DESC_LENGTH +: 10] == 10'd0 ? 11'd1024 :
                                                                  11'(head_desc[DESC_LENGTH +: 10]);
 
-    // The read is registered, so an entry becomes the head two cycles after
-    // its write, and visible counts only entries that far along.
+    // The read and its output are registered, so an entry becomes the head
+    // three cycles after its write, and visible counts only entries that far
+    // along. A retire holds the next start off for a cycle, until the next
+    // entry has reached the head.
     always_ff @(posedge core_clk) begin
       if (write) entries[write_pointer] <= {push_desc, push_seed};
-      head <= entries[read_next];
+      head_read <= entries[read_next];
+      head      <= head_read;
     end
 
     // Presentation
@@ -98,6 +104,8 @@ module traffic_port (
         count         <= '0;
         visible       <= '0;
         written       <= 1'b0;
+        written_late  <= 1'b0;
+        retired       <= 1'b0;
         busy          <= 1'b0;
         words_left    <= '0;
         word          <= '0;
@@ -109,13 +117,15 @@ module traffic_port (
         out_data[vc]  <= '0;
       end else begin
         written      <= write;
+        written_late <= written;
+        retired      <= retire;
         read_pointer <= read_next;
         if (write) write_pointer <= write_pointer + 1'b1;
         count   <= count + 5'(write) - 5'(retire);
-        visible <= visible + 5'(written) - 5'(retire);
+        visible <= visible + 5'(written_late) - 5'(retire);
 
         if (!busy) begin
-          if (visible != '0 && !source_hold && out_ready[vc][head_kind]) begin
+          if (visible != '0 && !retired && !source_hold && out_ready[vc][head_kind]) begin
             busy          <= 1'b1;
             out_valid[vc] <= 1'b1;
             out_sop[vc]   <= 1'b1;
