@@ -15,11 +15,12 @@ module clock_monitor (
 
   // Local reset release
   // The domain reset comes from one register, so the monitor, which is
-  // placed wherever its counter fits, releases its own copy of it.
+  // placed wherever its counter fits, releases its own copy of it. keep
+  // stops Yosys from merging the copies of different blocks.
   logic local_rst_n;
   logic release_meta;
 
-  always_ff @(posedge mon_clk or negedge mon_rst_n) begin
+  (* keep *) always_ff @(posedge mon_clk or negedge mon_rst_n) begin
     if (!mon_rst_n) {local_rst_n, release_meta} <= 2'b00;
     else            {local_rst_n, release_meta} <= {release_meta, 1'b1};
   end

@@ -47,10 +47,11 @@ module lane_gear #(
   // ==========================================================================
   // The bank reset comes from one register for the whole bank, so the link
   // releases its own copy two cycles later and its recovery paths stay short.
+  // keep stops Yosys from merging the copies of different blocks.
   logic link_rst_n;
   logic release_meta;
 
-  always_ff @(posedge gear_clk or negedge gear_rst_n) begin
+  (* keep *) always_ff @(posedge gear_clk or negedge gear_rst_n) begin
     if (!gear_rst_n) {link_rst_n, release_meta} <= 2'b00;
     else             {link_rst_n, release_meta} <= {release_meta, 1'b1};
   end
