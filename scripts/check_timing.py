@@ -41,6 +41,11 @@ GLOBALS_GRAMMAR = {
     "global": re.compile(r"^Info:\s+routing clock net (?P<net>.+) using global \d+$"),
     "eclk-try": re.compile(r"^Info:\s+trying dedicated routing for edge clock source (?P<net>.+)$"),
     "eclk-fabric": re.compile(r"^Info:\s+no route found, general routing will be used\.$"),
+    # router2 runs inside this section and hands over to router1's legality check
+    "router2-step": re.compile(r"^Info: (?:Running router2|Setting up routing resources|Running main router loop"
+                               r"|Running router1 to check that route is legal)\.\.\.$"),
+    "router2-iteration": re.compile(r"^Info:\s+iter=\d+ wires=\d+ overused=\d+ overuse=\d+ archfail=(?:NA|\d+)$"),
+    "router2-time": re.compile(rf"^Info: Router2 time {NUMBER}s$"),
     "blank": re.compile(r"^(Info:)?\s*$"),
 }
 

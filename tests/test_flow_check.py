@@ -96,6 +96,23 @@ class TimingCheckTest(unittest.TestCase):
                            "Info:     routing clock net x through a new path\n\nInfo: Routing..\n")
         self.assert_only("unrecognized-line")
 
+    # router2 progress lines, typed in from an nextpnr 0.11.1 router2 run
+    ROUTER2 = ("Info: Running router2...\nInfo: Setting up routing resources...\n"
+               "Info: Running main router loop...\n"
+               "Info:     iter=1 wires=1263851 overused=82256 overuse=97236 archfail=NA\n"
+               "Info:     iter=104 wires=1316056 overused=0 overuse=0 archfail=0\n"
+               "Info: Router2 time 504.14s\nInfo: Running router1 to check that route is legal...\n\n"
+               "Info: Routing..\n")
+
+    def test_router2_lines_pass(self):
+        self.run_copy.edit("nextpnr.log", "Info: Routing..\n", self.ROUTER2)
+        self.assertEqual(self.run_copy.check().failures, [])
+
+    def test_broken_router2_line(self):
+        self.run_copy.edit("nextpnr.log", "Info: Routing..\n",
+                           self.ROUTER2.replace("archfail=0", "archfail=0 unexpected"))
+        self.assert_only("unrecognized-line")
+
     # a clock missing from the expected list, or one the list lacks
     def test_listed_clock_missing(self):
         with open(self.run_copy.folder / "clocks.txt", "a") as handle:
