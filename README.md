@@ -8,11 +8,14 @@ links. Each link runs PCIe-style transaction and link layers over
 source-synchronous LVDS: three data pairs and a forwarded clock per direction
 at 480 Mb/s a pair, 8b/10b coded, 144 MB/s per direction.
 
-The present image is the bring-up image: the whole I/O ring with training and
-pattern checkers on all five links, register access over JTAG, and the PHY,
-flash and sideband pins held at safe levels. The transaction datapath
-(transmit assembler, link layer, receive path) exists as units with their own
-tests and is not yet in the top level.
+The top level carries the whole I/O ring with training and pattern checkers
+on all five links, register access over JTAG, and on every link the
+transmit assembler, link layer and receive path. The crossbar, Ethernet MAC,
+host bridge and flash controller are not built yet, so each link's crossbar
+ports end in a traffic port driven over JTAG (doc/interface.rst section 2.7),
+and the PHY, flash and sideband pins are held at safe levels. This image does
+not fit the device yet (run 06), so `make test` places the image without the
+transaction layer.
 
 ## Documents
 
@@ -33,7 +36,7 @@ tests and is not yet in the top level.
 | rtl/top, rtl/regs | top level, JTAG register bridge, register slices, global registers, clock monitors |
 | rtl/clock, rtl/common | PLLs, edge clocks, resets, synchronizers, handshakes and asynchronous FIFOs |
 | rtl/lane/gear, rtl/lane/core | lane unit: gearing and pair controller in gear_clk, coding, deskew and training in core_clk |
-| rtl/tl | transaction and link layer units (not yet in the top level) |
+| rtl/tl | transmit assembler, link layer, receive path and traffic port of each link |
 | sim/prims | behavioural models of the ECP5 primitives for simulation |
 | tb/top, tb/unit | top-level testbench with slot-card models, unit testbenches |
 | model/python, model/murphi | bit-exact reference model, protocol models |
@@ -47,57 +50,74 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It lints the design, runs the Python and unit tests, the short top-level
-testbench, synthesis, place and route of the committed seed with the timing
-check, packing, and the planted faults (tests/cases/faults.tsv), and closes
-with a line `N passed, M failed`. A check listed in flow/known_misses.txt with
-its reason is reported as a known miss instead of a failure; a listed check
-that passes, or fails in another way, fails the run. The list is empty at
-present. `make release` runs the full-size place and route on
-four seeds, the long testbench runs and the other release checks. `make model`
-runs the Murphi models (outside CI). Every stage redoes itself when the
-content of its inputs changes; `build/` holds all results.
+testbench (with the traffic runs against the reference model), synthesis,
+place and route of the committed seed with the timing check, packing, and
+the planted faults (tests/cases/faults.tsv), and closes with a line
+`N passed, M failed`. Synthesis and place and route in `make test` take the
+image without the transaction layer (`TL_LINKS=0`); `make synth TL_LINKS=N`
+builds an image with the transaction layer on the links of the decimal mask
+N into folders of its own. A check listed in flow/known_misses.txt with its
+reason is reported as a known miss instead of a failure; a listed check that
+passes, or fails in another way, fails the run. The list is empty at
+present. `make release` runs place and route of the product image on four
+seeds, the long testbench runs and the other release checks; its place and
+route fails until the image fits (run 06). `make model` runs the Murphi
+models (outside CI). Every stage redoes itself when the content of its
+inputs changes; `build/` holds all results.
 
 ## Status
 
-The place-and-route figures come from the RTL of commit 735520b (run record
-05, `make timing-check-all` on the tree of commit 72abf7f). The test results
-come from `.ci/run` on a clean clone of commit 30e3519 with an empty HOME
-(17 checks passed, 0 failed, no known miss, 528 s; the three planted faults
-each caught) and from the unit and model runs named below.
+The test results and the place-and-route figures of the image that
+`make test` places come from `.ci/run` on a clean clone of commit 172269d
+with an empty HOME (17 checks passed, 0 failed, no known miss, 750 s; the
+three planted faults each caught; sim-short 32 passed), and from the unit
+and model runs named below. The figures of the product image and of the
+image with three transaction layers come from run 06 (RTL of commits
+96611c6 and 172269d). Commit e39326d changed only the timing check and its
+tests after that run.
 
 | requirement | status | evidence |
 |---|---|---|
 | every port has its pin and I/O standard | met | gen_pins.py checks, constraints-check |
-| every clock met, hold too, on the committed seed and one of three others | met on all four seeds | run 05: core_clk 98.4 to 104.5 MHz (72), gear_clk 122.3 to 136.1 MHz (120) |
-| no edge clock through fabric | met | run 05, all 48 edge-clock pins on dedicated routing |
-| bitstream packs | met | `make pack`, seed 1 |
-| every link trains through skew, jitter, drift and wraps with no pattern error | met in simulation | sim-short: links 0 and 4 wrap every pair both ways; sim-long: all links |
+| every clock met, hold too, on the committed seed | met for the image without transaction layers | CI, seed 1: core_clk 99.42 MHz (72), gear_clk 134.61 and 138.64 MHz (120), hold margin at least 0.158 ns; 22,973 logic cells |
+| every clock met with the transaction layers | open | product image does not fit (126% of logic cells, run 06); three of five transaction layers: core_clk 61.50 MHz (72), gear_clk 101.50 and 96.89 MHz (120) |
+| no edge clock through fabric | met | runs 05 and 06, all 48 edge-clock pins on dedicated routing |
+| bitstream packs | met for the image without transaction layers | `make pack`, seed 1 |
+| every link trains through skew, jitter, drift and wraps with no pattern error | met in simulation | sim-short: links 0 and 4 wrap every pair both ways; sim-long: all links (last run before the transaction layers) |
 | lost clock or pulled card retrains that link alone | met in simulation | sim-short disturb run |
 | reset of each clock domain alone in mid-traffic, access in the first cycle after it | met in simulation | sim-short resets run, unit tests of the CDC cells and registers |
 | 55/45 returned clock leaves Detect | met in simulation | sim-short duty run, gear unit test |
-| units out of context a third faster than their clocks | met for the lane units | gear side 175 MHz (160), core side 140 MHz (96), transmit assembler 97.6 MHz (96), link-layer transmit 96.8 MHz (96) |
+| units out of context a third faster than their clocks | met for the lane units and the traffic port | gear side 175 MHz (160), core side 125.9 MHz (96), traffic port 148.7 MHz (96); transmit assembler 97.6 MHz and link layer 95.9 to 97.7 MHz (96) before this image |
 | protocol model-checked before the ordering and replay RTL | partly | both Murphi models pass; the arbiter and replay RTL were written to the interface rules before the model results existed and checked against them after |
-| transmit path of all five links against the Python model at top level | open | unit level only: transmit assembler bit for bit per channel |
-| full-size place and route of the product | open | not run |
-| 85% payload, 5 us trigger bound, card pull mid-transfer | open | budgets only (doc/specification.rst section 9) |
+| transmit path of all five links against the Python model at top level | met in simulation | sim-short: five traffic runs through lanes and pins, every card's TLP stream bit for bit per channel, with credit starvation, Nak and replay, a pulled card and review findings 2 and 3 |
+| full-size place and route of the product | open | run 06: the placer cannot legalize 106,094 logic cells on 83,640 |
+| 85% payload, 5 us trigger bound, card pull mid-transfer | open | budgets (doc/specification.rst section 9); a trigger behind a VC0 replay reaches its card 2759 ns after its push (traffic run, transmit side only) |
 | 90% line coverage, gate-level smoke test, Icarus four-state run | open | see known issues |
 
 ## Known issues
 
-1. The transaction datapath is not in the top level. The transmit assembler,
-   link layer and receive path exist as units with their own tests; the
-   crossbar, Ethernet MAC, host bridge and flash controller are not built. The
-   top-level testbench therefore runs pattern mode only, and there is no
-   top-level comparison with the Python model and no full-size place and route.
-2. The lane unit is far above its estimate. The bring-up image takes 22,977
-   logic cells (run 05), about 3,400 LUT-equivalents per link for the lane unit
-   and its bring-up registers, counters and checkers, against 900 per link in
-   the plan. The transmit assembler (about 5,300 LUT-equivalents per link), the
-   link-layer transmit side (about 3,600) and the receive path (about 3,700)
-   are also above their estimates. The product will not fit the 50,800-LUT
-   estimate, and whether it fits the device is open.
+1. The product image does not fit the device. With the transaction layer on
+   all five links it takes 106,094 logic cells of 83,640 (126%), and the
+   placer stops (run 06). The image without transaction layers takes 22,942,
+   about 4,150 sites a link for the lane unit against 900 in the plan, and
+   each link's transmit assembler, link layer and traffic port about 16,600
+   more. The architecture's estimate of 50,800 LUTs for the whole image,
+   crossbar, MAC, host bridge and flash controller included, is exceeded by
+   the units built so far by about a factor of two. `make test` therefore
+   synthesizes and places the image without transaction layers, and
+   `make release` fails at place and route.
+2. With three of the five transaction layers (87% of the device) the image
+   places and routes but misses timing: core_clk 61.50 MHz against 72 and
+   the gear clocks 101.50 and 96.89 MHz against 120, and the start-up reset
+   crossing from ref_clk into the right gear clock takes 8.44 ns against
+   8.33 (run 06, third run). After the reset fixes of that run the worst
+   paths lie inside the receive framer and the pair controllers, with most
+   of their delay in routing through a congested die, and each transaction
+   layer spreads over a third of the die, away from its lane unit and pins.
+   router2 failed to converge on two of four placements, and router1 was
+   too slow to wait for.
 3. Placement ignores the banks: links 3 and 4 are placed in the middle of the
-   die, away from their right-side pins (placement-seed1.png). A first attempt
+   die, away from their right-side pins (run 05). A first attempt
    at regions per link failed to legalize (run 04). The smallest gear_clk
    margin is 1.9% (seed 11).
 4. The edge-clock bridge is not used, because nextpnr 0.11.1 leaves out the
@@ -137,6 +157,30 @@ each caught) and from the unit and model runs named below.
     specification does not state this rule yet.
 13. An access in flight when the core domain is reset is lost and must be
     issued again by the host (doc/specification.rst section 8.4).
-14. Release checks not run: `make release` as a whole, `make model` in this
+14. Release checks not run: `make release` as a whole (its place and route
+    cannot pass, item 1), sim-long, coverage and the gate-level smoke test
+    since the transaction layers joined the top level, `make model` in this
     form (each model was run alone), and the mutant runs of the units, which
     are outside `make test` for time (each passed when last run by hand).
+15. The top-level traffic runs cover the transmit path only. The cards send
+    DLLPs but no TLPs, so the root's receive path and traffic-port sink are
+    exercised at top level by DLLPs alone (their unit tests carry TLPs). A
+    bad LCRC is played by the card answering a correct TLP with a Nak, not by
+    corrupting symbols on the wire, and the merged order between the two
+    channels is not compared.
+16. The trigger time of the traffic run (2759 ns against a 3000 ns limit) is
+    taken from the end of the JTAG push to the END at the card, not pin to
+    pin, and not with a VC0 TLP held in the waiting place at the moment of
+    the Nak.
+17. The two ends of a link enter L0 about a microsecond apart, so the first
+    columns a link layer receives may be the tail of a packet. The link
+    layer must drop columns until STP or SDP; the specification does not
+    state this, and the traffic runs see no framing error from it. While
+    lk_tx_vc1_pending is asserted with nothing offered, the lane unit sends
+    idle columns and holds its AOS back, so the 8 us bound on the extended
+    AOS relies on short VC1 bursts.
+18. The testbench's card sends InitFC2 until it receives a TLP or UpdateFC,
+    about 108 InitFCs per link-up on an idle link, because the root's first
+    UpdateFC comes with its 30 us refresh. The script generator writes First
+    DW BE Fh into completion and message descriptors, where the crossbar port
+    definition asks for zero; the assembler is not checked for ignoring it.

@@ -27,6 +27,6 @@ Achieved MHz per clock (all constraints met unless marked):
 No hold violation was reported on any seed. Seed 4's worst gear_clk path ran
 from a bank's gear reset synchronizer across the die to a clock monitor's
 synchronizer reset (1.02 ns logic, 7.58 ns routing). The placement picture
-of seed 1 (placement-seed1.png, links 0 to 4 in red, green, blue, orange and
-purple, the rest grey) shows the cause: links 3 and 4, whose pins are on the
-right side, are placed in the middle of the die.
+of seed 1 (since replaced by the picture of run 06) showed the cause: links
+3 and 4, whose pins are on the right side, are placed in the middle of the
+die.

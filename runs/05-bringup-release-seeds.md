@@ -43,9 +43,9 @@ Worst routed clock crossings of seed 1 against the capture period:
     ref_clk    gear_clk_right     7.08      6.52    8.33   reset assertion, start-up
     jtag_tck   core_clk           1.90      1.23   13.89
 
-The placement of seed 1 is placement-seed1.png (links 0 to 4 in red, green,
-blue, orange and purple, the rest grey). Links 3 and 4, whose pins are on the
-right side, are still placed in the middle of the die. The margin on the
+The placement picture of seed 1, since replaced by the picture of run 06,
+showed links 3 and 4, whose pins are on the right side, still placed in the
+middle of the die. The margin on the
 left gear clock is 1.9% on seed 11, the smallest of the four.
 
 ## Not checked
