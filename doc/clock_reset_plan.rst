@@ -171,6 +171,12 @@ eth_tx_rst_n  eth_tx_clk   ref_rst_n, Ethernet PLL not locked, DOMAIN_RESET[6] r
 jtag_rst_n    jtag_tck     JRSTN from the TAP, ref_rst_n
 ============  ===========  ============================================================
 
+Each lane unit side, each transaction layer and each clock monitor releases
+its own copy of its domain reset on two more edges of the domain's clock, so
+that the long net from the one driving flop reaches a few flops per block and
+the release paths inside a block stay short. Synthesis is kept from merging
+these copies, and the synchronizers, by a keep attribute.
+
 A DOMAIN_RESET write in core_clk crosses into ref_clk by a handshake and holds
 each requested reset for 8 ref_clk cycles (320 ns). The crossing runs into
 ref_clk, which no request resets, so a request to reset the core domain itself
