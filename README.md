@@ -68,13 +68,12 @@ inputs changes; `build/` holds all results.
 ## Status
 
 The test results and the place-and-route figures of the image that
-`make test` places come from `.ci/run` on a clean clone of commit 172269d
-with an empty HOME (17 checks passed, 0 failed, no known miss, 750 s; the
+`make test` places come from `.ci/run` on a clean clone of commit 918f051
+with an empty HOME (17 checks passed, 0 failed, no known miss, 772 s; the
 three planted faults each caught; sim-short 32 passed), and from the unit
 and model runs named below. The figures of the product image and of the
 image with three transaction layers come from run 06 (RTL of commits
-96611c6 and 172269d). Commit e39326d changed only the timing check and its
-tests after that run.
+96611c6 and 172269d; the RTL has not changed since 172269d).
 
 | requirement | status | evidence |
 |---|---|---|
