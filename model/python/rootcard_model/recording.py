@@ -41,6 +41,10 @@ def descriptor(tlp):
     }
     if tlp.kind != COMPLETION:
         values["byte_count"] = 0
+    # Byte enables belong to memory requests only (Root Card Interfaces, section 2.2)
+    if tlp.kind == COMPLETION or tlp.message:
+        values["first_be"] = 0
+        values["last_be"] = 0
     word = 0
     for name, width in FIELDS:
         value = values[name]

@@ -91,7 +91,7 @@ image with three transaction layers come from run 06 (RTL of commits
 | transmit path of all five links against the Python model at top level | met in simulation | sim-short: five traffic runs through lanes and pins, every card's TLP stream bit for bit per channel, with credit starvation, Nak and replay, a pulled card and review findings 2 and 3 |
 | full-size place and route of the product | open | run 06: the placer cannot legalize 106,094 logic cells on 83,640 |
 | 85% payload, 5 us trigger bound, card pull mid-transfer | open | budgets (doc/specification.rst section 9); a trigger behind a VC0 replay reaches its card 2759 ns after its push (traffic run, transmit side only) |
-| 90% line coverage, gate-level smoke test, Icarus four-state run | open | see known issues |
+| 90% line coverage, gate-level smoke test, Icarus four-state run | open | coverage 89.5% of the short suite (known issue 19); the others see known issue 8 |
 
 ## Known issues
 
@@ -138,8 +138,7 @@ image with three transaction layers come from run 06 (RTL of commits
    and with edited copies it shows every register unknown after a core reset
    until the JTAG side is clocked, because cdc_handshake's request and held
    data have only a synchronous clear. The gate-level smoke test has not been
-   run. Line coverage was 94.4% over three of the four short runs, before the
-   last RTL changes, and has not been run since.
+   run.
 9. The protocol models cover the smallest colliding sizes and leave out loss
    and link-down together, reads with triggers on a lossy link, and 7 of the 12
    credit pools (doc/protocol_models.rst section 3). The transmit assembler and
@@ -157,8 +156,7 @@ image with three transaction layers come from run 06 (RTL of commits
 13. An access in flight when the core domain is reset is lost and must be
     issued again by the host (doc/specification.rst section 8.4).
 14. Release checks not run: `make release` as a whole (its place and route
-    cannot pass, item 1), sim-long, coverage and the gate-level smoke test
-    since the transaction layers joined the top level, `make model` in this
+    cannot pass, item 1), the gate-level smoke test, `make model` in this
     form (each model was run alone), and the mutant runs of the units, which
     are outside `make test` for time (each passed when last run by hand).
 15. The top-level traffic runs cover the transmit path only. The cards send
@@ -180,6 +178,10 @@ image with three transaction layers come from run 06 (RTL of commits
     AOS relies on short VC1 bursts.
 18. The testbench's card sends InitFC2 until it receives a TLP or UpdateFC,
     about 108 InitFCs per link-up on an idle link, because the root's first
-    UpdateFC comes with its 30 us refresh. The script generator writes First
-    DW BE Fh into completion and message descriptors, where the crossbar port
-    definition asks for zero; the assembler is not checked for ignoring it.
+    UpdateFC comes with its 30 us refresh.
+19. Line coverage of the short suite is 89.5% against the 90% target (make
+    coverage on the RTL of commit 172269d, all nine short runs passing). The
+    misses are mostly in the receive path (ingress checks 51%, receive
+    queues 51%, VC1 places 50%, receive framing 63%), which no top-level run
+    feeds with TLPs (item 15), and in the 8b/10b decoder's error branches
+    (69%).
