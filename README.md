@@ -68,8 +68,8 @@ inputs changes; `build/` holds all results.
 ## Status
 
 The test results and the place-and-route figures of the image that
-`make test` places come from `.ci/run` on a clean clone of commit 918f051
-with an empty HOME (17 checks passed, 0 failed, no known miss, 772 s; the
+`make test` places come from `.ci/run` on a clean clone of commit 420eb72
+with an empty HOME (17 checks passed, 0 failed, no known miss, 696 s; the
 three planted faults each caught; sim-short 32 passed), and from the unit
 and model runs named below. The figures of the product image and of the
 image with three transaction layers come from run 06 (RTL of commits
@@ -82,7 +82,7 @@ image with three transaction layers come from run 06 (RTL of commits
 | every clock met with the transaction layers | open | product image does not fit (126% of logic cells, run 06); three of five transaction layers: core_clk 61.50 MHz (72), gear_clk 101.50 and 96.89 MHz (120) |
 | no edge clock through fabric | met | runs 05 and 06, all 48 edge-clock pins on dedicated routing |
 | bitstream packs | met for the image without transaction layers | `make pack`, seed 1 |
-| every link trains through skew, jitter, drift and wraps with no pattern error | met in simulation | sim-short: links 0 and 4 wrap every pair both ways; sim-long: all links (last run before the transaction layers) |
+| every link trains through skew, jitter, drift and wraps with no pattern error | met in simulation | sim-short: links 0 and 4 wrap every pair both ways; sim-long on the RTL of commit 172269d: all links, 24 passed |
 | lost clock or pulled card retrains that link alone | met in simulation | sim-short disturb run |
 | reset of each clock domain alone in mid-traffic, access in the first cycle after it | met in simulation | sim-short resets run, unit tests of the CDC cells and registers |
 | 55/45 returned clock leaves Detect | met in simulation | sim-short duty run, gear unit test |
