@@ -30,7 +30,7 @@ YOSYS_DATA     = $(shell yosys-config --datdir)
 ECP5_CELLS     = $(YOSYS_DATA)/ecp5/cells_bb.v
 TOOL_VERSIONS  = $(shell yosys -V; nextpnr-ecp5 --version 2>&1; verilator --version)
 
-.PHONY: lint elaborate synth pnr pnr-seeds timing-check timing-check-all constraints-check ooc pack \
+.PHONY: lint elaborate synth pnr pnr-seeds timing-check timing-check-all constraints-check ooc pack path-report \
         test test-python faults release clean
 
 # ============================================================================
@@ -121,6 +121,12 @@ pnr: synth
 timing-check: pnr
 	@$(CHECK_TIMING) $(PNR_DIR) --out $(PNR_DIR)/timing.txt --json-out $(PNR_DIR)/timing.json
 
+# Routed arrival at the register groups of flow/path_groups.txt, which name
+# transaction-layer units, so it runs on images that hold them
+path-report: pnr
+	@$(PYTHON) scripts/path_report.py $(PNR_DIR) --clocks $(CLOCKS) --groups flow/path_groups.txt \
+	  --out $(PNR_DIR)/paths.txt
+
 pnr-seed-%: synth
 	@$(MAKE) --no-print-directory pnr SEED=$*
 
@@ -206,12 +212,12 @@ faults: synth
 # top-level testbench build.
 TEST_CHECKS   := synth sim-short faults lint test-python model-test $(UNIT_TESTS) constraints-check pnr \
                  timing-check pack
-RELEASE_CHECKS := timing-check-all sim-long coverage gate-smoke sim-4state pack
+RELEASE_CHECKS := timing-check-all path-report sim-long coverage gate-smoke sim-4state pack
 TEST_JOBS     ?= 2
 KNOWN_MISSES  := flow/known_misses.txt
 
 check-constraints-check check-pnr check-faults: check-synth
-check-timing-check check-pack check-timing-check-all: check-pnr
+check-timing-check check-pack check-timing-check-all check-path-report: check-pnr
 
 check-%:
 	@mkdir -p $(RESULTS)
