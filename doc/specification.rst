@@ -253,6 +253,11 @@ only inside an AOS body, where it stands for COM.
 In track the clock is lost when the clock pair shows no toggle for 32 cycles
 outside its own moves. A lost clock takes the link to Detect.
 
+The controller counts the wraps in each direction and the centre moves of
+every pair. The four pairs share one set of incrementers, so a count is
+complete 5 gear_clk cycles after its event, and no status snapshot is taken
+in between.
+
 3.2 Parameters
 --------------
 

@@ -26,6 +26,14 @@ module eye_finder #(
 
   localparam logic [6:0] LAST_TAP = 7'd127;
 
+  // Compare with a fixed limit, bit by bit to keep it off a carry chain
+  function automatic logic reaches(logic [7:0] value, logic [7:0] limit);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 8; i++) result = limit[i] ? value[i] && result : value[i] || result;
+    return result;
+  endfunction
+
   // Context of one pair
   // A run of good taps keeps its start, length, centre and the centre's
   // distance from tap 64. The centre moves up one tap on every second tap
@@ -100,7 +108,7 @@ module eye_finder #(
   assign now     = slot[0];
   assign run_end = flushing ? LAST_TAP : tap_before;
   assign closes       = now.in_run && !pending[0];
-  assign wide         = now.length >= 8'(MIN_WIDTH);
+  assign wide         = reaches(now.length, 8'(MIN_WIDTH));
   assign better       = !now.found || now.distance < now.best_distance;
 
   always_comb begin
@@ -192,7 +200,8 @@ module eye_finder #(
     end else begin
       candidate_ready <= busy && length_ready;
       candidate       <= length_seen;
-      believable      <= candidate_ready && candidate >= 7'(BIT_MIN) && candidate <= 7'(BIT_MAX);
+      believable      <= candidate_ready && reaches(8'(candidate), 8'(BIT_MIN))
+                                         && !reaches(8'(candidate), 8'(BIT_MAX + 1));
       believed        <= candidate;
       if (believable && !measured) begin
         measured <= 1'b1;

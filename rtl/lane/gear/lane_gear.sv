@@ -135,6 +135,7 @@ module lane_gear #(
   logic [3:0][7:0]   wraps_up;
   logic [3:0][7:0]   wraps_down;
   logic [3:0][15:0]  probe_moves;
+  logic              counts_moving;
   logic              map_allowed;
 
   assign pin_rx = {pin_rx_clk, pin_rx_data};
@@ -222,6 +223,7 @@ module lane_gear #(
     .wraps_up        (wraps_up),
     .wraps_down      (wraps_down),
     .probe_moves     (probe_moves),
+    .counts_moving   (counts_moving),
     .wrap_wanted     (wanted),
     .done            (done),
     .fail            (fail),
@@ -382,14 +384,15 @@ module lane_gear #(
   logic       word_ready;
   logic       turn_pending;
 
-  assign offer      = hold_off == '0;
+  // No snapshot is offered while the counters turn
+  assign offer      = hold_off == '0 && !counts_moving;
   assign accept     = offer && status_ready;
   assign word_ready = !map_writing && !turn_pending && !map_turn && !map_turning;
 
   always_ff @(posedge gear_clk or negedge link_rst_n) begin
-    if (!link_rst_n)                     hold_off <= '0;
-    else if (accept)                     hold_off <= 3'(HOLD_OFF);
-    else if (status_ready && !offer)     hold_off <= hold_off - 3'd1;
+    if (!link_rst_n)                          hold_off <= '0;
+    else if (accept)                          hold_off <= 3'(HOLD_OFF);
+    else if (status_ready && hold_off != '0)  hold_off <= hold_off - 3'd1;
   end
 
   // The ring turns once the snapshot that took its word has been sampled

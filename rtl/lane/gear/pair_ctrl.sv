@@ -48,6 +48,7 @@ module pair_ctrl #(
   output logic [3:0][7:0]   wraps_up,
   output logic [3:0][7:0]   wraps_down,
   output logic [3:0][15:0]  probe_moves,
+  output logic              counts_moving,
   output logic [3:0]        wrap_wanted,
   output logic              done,
   output logic              fail,
@@ -75,6 +76,16 @@ module pair_ctrl #(
   localparam logic [9:0] ALN_POSITIVE = 10'h343;
   localparam logic [9:0] ALX_NEGATIVE = 10'h13C;
   localparam logic [9:0] ALX_POSITIVE = 10'h2C3;
+
+  // Tap against a fixed limit
+  // Written out bit by bit, because Yosys maps a compare operator to a carry
+  // chain even when one side is constant.
+  function automatic logic at_least(logic [6:0] value, logic [6:0] limit);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 7; i++) result = limit[i] ? value[i] && result : value[i] || result;
+    return result;
+  endfunction
 
   // A timer loaded with wait_for(n) expires n cycles later
   function automatic logic [6:0] wait_for(int cycles);
@@ -434,10 +445,10 @@ module pair_ctrl #(
         guard_high[pair] <= 1'b0;
       end else if (centre_load[pair] && !start_over) begin
         centre[pair]     <= tap[pair];
-        early_room[pair] <= tap[pair] >= 7'(PROBE_OFFSET + 1);
-        late_room[pair]  <= tap[pair] <= 7'(126 - PROBE_OFFSET);
-        guard_low[pair]  <= tap[pair] <= 7'(GUARD_LOW);
-        guard_high[pair] <= tap[pair] >= 7'(GUARD_HIGH);
+        early_room[pair] <=  at_least(tap[pair], 7'(PROBE_OFFSET + 1));
+        late_room[pair]  <= !at_least(tap[pair], 7'(127 - PROBE_OFFSET));
+        guard_low[pair]  <= !at_least(tap[pair], 7'(GUARD_LOW + 1));
+        guard_high[pair] <=  at_least(tap[pair], 7'(GUARD_HIGH));
       end
     end
   end
@@ -501,9 +512,6 @@ module pair_ctrl #(
       wrap_drop    <= '0;
       wrap_hold    <= '0;
       eye_width    <= '0;
-      wraps_up     <= '0;
-      wraps_down   <= '0;
-      probe_moves  <= '0;
       done         <= 1'b0;
       fail         <= 1'b0;
       alive        <= 1'b0;
@@ -796,8 +804,6 @@ module pair_ctrl #(
 
           RETURN: begin
             if (timer[6]) begin
-              for (int pair = 0; pair < 4; pair++)
-                if (extra[pair]) probe_moves[pair] <= probe_moves[pair] + 16'd1;
               if (take[CLOCK]) gap <= 11'(CLOCK_GAP_CYCLES - 1);
               off_centre <= '0;
               take       <= '0;
@@ -815,12 +821,6 @@ module pair_ctrl #(
 
           WRAP_SETTLE: begin
             if (timer[6]) begin
-              for (int pair = 0; pair < 4; pair++) begin
-                if (take[pair]) begin
-                  if (direction[pair]) wraps_down[pair] <= wraps_down[pair] + 8'd1;
-                  else                 wraps_up[pair]   <= wraps_up[pair] + 8'd1;
-                end
-              end
               if (take[CLOCK]) begin
                 gap        <= 11'(CLOCK_GAP_CYCLES - 1);
                 off_centre <= '0;
@@ -852,6 +852,50 @@ module pair_ctrl #(
           default: state <= IDLE;
         endcase
       end
+    end
+  end
+
+  // ==========================================================================
+  // Event counters
+  // ==========================================================================
+  // The counters of the four pairs share one set of incrementers. An event
+  // marks its pairs, and four steps then turn the counters through slot 0,
+  // where each is counted, and back to their own slots. Events are at least
+  // one probe apart, so a turn always ends before the next event.
+  logic [3:0] probe_event;
+  logic [3:0] wrap_event;
+  logic [3:0] count_probe;
+  logic [3:0] count_up;
+  logic [3:0] count_down;
+  logic [1:0] count_step;
+
+  assign probe_event = state == RETURN && timer[6] && !start_over ? extra : 4'b0000;
+  assign wrap_event  = state == WRAP_SETTLE && timer[6] && !start_over ? take : 4'b0000;
+
+  always_ff @(posedge gear_clk or negedge gear_rst_n) begin
+    if (!gear_rst_n) begin
+      counts_moving <= 1'b0;
+      count_step    <= '0;
+      count_probe   <= '0;
+      count_up      <= '0;
+      count_down    <= '0;
+      probe_moves   <= '0;
+      wraps_up      <= '0;
+      wraps_down    <= '0;
+    end else if (counts_moving) begin
+      count_step    <= count_step + 2'd1;
+      counts_moving <= count_step != 2'd3;
+      count_probe   <= {1'b0, count_probe[3:1]};
+      count_up      <= {1'b0, count_up[3:1]};
+      count_down    <= {1'b0, count_down[3:1]};
+      probe_moves   <= {probe_moves[0] + 16'(count_probe[0]), probe_moves[3:1]};
+      wraps_up      <= {wraps_up[0] + 8'(count_up[0]), wraps_up[3:1]};
+      wraps_down    <= {wraps_down[0] + 8'(count_down[0]), wraps_down[3:1]};
+    end else begin
+      counts_moving <= |{probe_event, wrap_event};
+      count_probe   <= probe_event;
+      count_up      <= wrap_event & ~direction;
+      count_down    <= wrap_event & direction;
     end
   end
 
@@ -899,12 +943,17 @@ module pair_ctrl #(
   end
 
 `ifndef SYNTHESIS
-  // The pulse count rests at all ones between moves
+  // The pulse count rests at all ones between moves, and no event comes
+  // while the counters turn
   /* verilator lint_off SYNCASYNCNET */
   always @(posedge gear_clk) begin
     if (gear_rst_n && state == TRACK) begin
       assert (move_left == '1 && !moving)
         else $error("pair_ctrl: pulses left over on centre");
+    end
+    if (gear_rst_n && counts_moving) begin
+      assert (probe_event == '0 && wrap_event == '0)
+        else $error("pair_ctrl: counter event while the counters turn");
     end
   end
   /* verilator lint_on SYNCASYNCNET */
