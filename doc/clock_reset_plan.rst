@@ -189,7 +189,8 @@ clears the state that crosses once the other side has stopped sampling it,
 and runs again after both sides have returned. While a crossing is stopped its
 FIFO reads empty and full and its handshake accepts nothing. What a reset of
 one domain does at the ports is given in the Root Card Specification, section
-7.
+7. The four symbol FIFOs of a link sit between the same two resets and share
+one joint reset.
 
 
 6 Clock Crossings

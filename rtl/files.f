@@ -2,6 +2,7 @@ rtl/common/sync_bit.sv
 rtl/common/cdc_reset_side.sv
 rtl/common/cdc_reset_join.sv
 rtl/common/cdc_handshake.sv
+rtl/common/async_fifo_body.sv
 rtl/common/async_fifo.sv
 rtl/clock/clock_ring.sv
 rtl/clock/reset_ctrl.sv

@@ -231,6 +231,25 @@ module lane_gear #(
   );
 
   // ==========================================================================
+  // Joint reset of the symbol FIFOs
+  // ==========================================================================
+  logic gear_run;
+  logic gear_clear;
+  logic core_run;
+  logic core_clear;
+
+  cdc_reset_join u_fifo_reset (
+    .a_clk   (gear_clk),
+    .a_rst_n (link_rst_n),
+    .a_run   (gear_run),
+    .a_clear (gear_clear),
+    .b_clk   (core_clk),
+    .b_rst_n (core_rst_n),
+    .b_run   (core_run),
+    .b_clear (core_clear)
+  );
+
+  // ==========================================================================
   // Receive FIFOs into core_clk
   // ==========================================================================
   for (genvar lane = 0; lane < 3; lane++) begin : g_rx_fifo
@@ -240,15 +259,19 @@ module lane_gear #(
     logic [10:0] fifo_data;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    async_fifo #(.WIDTH(11), .DEPTH_LOG2(3)) u_fifo (
+    async_fifo_body #(.WIDTH(11), .DEPTH_LOG2(3)) u_fifo (
       .wr_clk   (gear_clk),
       .wr_rst_n (link_rst_n),
+      .wr_run   (gear_run),
+      .wr_clear (gear_clear),
       .wr_en    (group_valid[lane] && !fifo_full),
       .wr_data  ({group_blind[lane], group[lane]}),
       .wr_full  (fifo_full),
       .wr_level (),
       .rd_clk   (core_clk),
       .rd_rst_n (core_rst_n),
+      .rd_run   (core_run),
+      .rd_clear (core_clear),
       .rd_en    (fifo_read),
       .rd_data  (fifo_data),
       .rd_empty (fifo_empty),
@@ -285,15 +308,19 @@ module lane_gear #(
   logic [11:0] lane_word;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  async_fifo #(.WIDTH(30), .DEPTH_LOG2(3)) u_tx_fifo (
+  async_fifo_body #(.WIDTH(30), .DEPTH_LOG2(3)) u_tx_fifo (
     .wr_clk   (core_clk),
     .wr_rst_n (core_rst_n),
+    .wr_run   (core_run),
+    .wr_clear (core_clear),
     .wr_en    (tx_valid && !tx_full),
     .wr_data  (tx_column),
     .wr_full  (tx_full),
     .wr_level (),
     .rd_clk   (gear_clk),
     .rd_rst_n (link_rst_n),
+    .rd_run   (gear_run),
+    .rd_clear (gear_clear),
     .rd_en    (column_take),
     .rd_data  (column),
     .rd_empty (column_empty),

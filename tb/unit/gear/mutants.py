@@ -103,7 +103,7 @@ MUTANTS = {
         "assign column_take = take_first || take_second;",
         "tb_lane_gear", RESETS, "read while empty"),
     "fifo_full_after_write": (
-        "common/async_fifo.sv",
+        "common/async_fifo_body.sv",
         "write_full_flag <= write_accept ? write_step == read_seen_full\n                                      : write_binary == read_seen_full;",
         "write_full_flag <= write_accept ? write_binary == read_seen_full\n                                      : write_step == read_seen_full;",
         "tb_lane_gear", TRACK, "rror"),
