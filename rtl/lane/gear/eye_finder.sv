@@ -35,20 +35,17 @@ module eye_finder #(
   endfunction
 
   // Context of one pair
-  // A run of good taps keeps its start, length, centre and the centre's
-  // distance from tap 64. The centre moves up one tap on every second tap
-  // of the run, and its distance follows it by one, so no run needs an adder
+  // A run of good taps keeps its start, length and centre. The centre moves
+  // up one tap on every second tap of the run, so no run needs an adder
   // wider than an increment.
   typedef struct packed {
     logic       in_run;
     logic [6:0] start;
     logic [7:0] length;
     logic [6:0] middle;
-    logic [6:0] distance;
     logic       found;
     logic [6:0] best_middle;
     logic [7:0] best_length;
-    logic [6:0] best_distance;
     logic       earlier;
     logic [6:0] earlier_first;
     logic [6:0] earlier_last;
@@ -81,8 +78,8 @@ module eye_finder #(
   end
 
   // Step of slot 0
-  logic [6:0] tap_distance;
   logic [6:0] run_end;
+  logic       beyond;
   context_t   now;
   context_t   next;
   logic       closes;
@@ -96,20 +93,20 @@ module eye_finder #(
   logic [6:0] tap_before;
 
   always_ff @(posedge gear_clk or negedge gear_rst_n) begin
-    if (!gear_rst_n) begin
-      tap_distance <= '0;
-      tap_before   <= '0;
-    end else begin
-      tap_distance <= tap[6] ? {1'b0, tap[5:0]} : 7'd64 - tap;
-      tap_before   <= tap - 7'd1;
-    end
+    if (!gear_rst_n) tap_before <= '0;
+    else             tap_before <= tap - 7'd1;
   end
 
   assign now     = slot[0];
   assign run_end = flushing ? LAST_TAP : tap_before;
   assign closes       = now.in_run && !pending[0];
   assign wide         = reaches(now.length, 8'(MIN_WIDTH));
-  assign better       = !now.found || now.distance < now.best_distance;
+
+  // Nearest tap 64
+  // Eyes close in rising tap order, so a later centre is nearer tap 64 than
+  // the best one exactly when the two centres add up to less than 128.
+  assign beyond       = 1'((8'(now.middle) + 8'(now.best_middle)) >> 7);
+  assign better       = !now.found || !beyond;
 
   always_comb begin
     next         = now;
@@ -118,26 +115,21 @@ module eye_finder #(
 
     if (pending[0]) begin
       if (!now.in_run) begin
-        next.in_run   = 1'b1;
-        next.start    = tap;
-        next.length   = 8'd1;
-        next.middle   = tap;
-        next.distance = tap_distance;
+        next.in_run = 1'b1;
+        next.start  = tap;
+        next.length = 8'd1;
+        next.middle = tap;
       end else begin
         next.length = now.length + 8'd1;
-        if (!now.length[0]) begin
-          next.middle   = now.middle + 7'd1;
-          next.distance = now.middle[6] ? now.distance + 7'd1 : now.distance - 7'd1;
-        end
+        if (!now.length[0]) next.middle = now.middle + 7'd1;
       end
     end else if (closes) begin
       next.in_run = 1'b0;
       if (wide) begin
         if (better) begin
-          next.found         = 1'b1;
-          next.best_middle   = now.middle;
-          next.best_length   = now.length;
-          next.best_distance = now.distance;
+          next.found       = 1'b1;
+          next.best_middle = now.middle;
+          next.best_length = now.length;
         end
 
         // Bit length from two eyes
