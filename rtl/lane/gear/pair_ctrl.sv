@@ -338,18 +338,17 @@ module pair_ctrl #(
                      && (!centring || !arrived[pair]);
 
     // loading follows delay_loadn inverted. LOADN acts on the DELAYF without
-    // a clock, so the tap count is cleared from this copy of it.
+    // a clock, so the tap count is cleared from this copy of it. loading is
+    // set by the reset, so the count needs no reset of its own and its clear
+    // goes on the flip-flops' set/reset input.
+    always_ff @(posedge gear_clk) begin
+      if (loading)         tap[pair] <= '0;
+      else if (fire[pair]) tap[pair] <= tap[pair] + {{6{direction[pair]}}, 1'b1};
+    end
+
     always_ff @(posedge gear_clk or negedge gear_rst_n) begin
-      if (!gear_rst_n) begin
-        tap[pair]        <= '0;
-        delay_move[pair] <= 1'b0;
-      end else if (loading) begin
-        tap[pair]        <= '0;
-        delay_move[pair] <= 1'b0;
-      end else begin
-        delay_move[pair] <= fire[pair];
-        if (fire[pair]) tap[pair] <= tap[pair] + {{6{direction[pair]}}, 1'b1};
-      end
+      if (!gear_rst_n) delay_move[pair] <= 1'b0;
+      else             delay_move[pair] <= fire[pair] && !loading;
     end
 
     always_ff @(posedge gear_clk or negedge gear_rst_n) begin
@@ -530,11 +529,11 @@ module pair_ctrl #(
       else if (moving) moving <= 1'b0;
 
       // Loss of the returned clock, counted only while it sits on centre
-      if (loss_watch) begin
+      if (loss_watch || state == WATCH) begin
         if (toggle_seen) quiet <= '0;
         else if (!lost)  quiet <= quiet + 1'b1;
-        if (lost) alive <= 1'b0;
       end
+      if (loss_watch && lost) alive <= 1'b0;
 
       if (start_over) begin
         // Detect and scan start over from tap 0
@@ -649,8 +648,6 @@ module pair_ctrl #(
           end
 
           WATCH: begin
-            if (toggle_seen) quiet <= '0;
-            else if (!lost)  quiet <= quiet + 1'b1;
             if (lost) begin
               alive             <= 1'b0;
               off_centre[CLOCK] <= 1'b1;

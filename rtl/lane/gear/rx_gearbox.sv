@@ -64,6 +64,21 @@ module rx_gearbox (
   end
 
   // Group output
+  // The read is split by the parity of the offset and then by its upper
+  // bits, which shares the first level between output bits.
+  logic [13:0] parity_aligned;
+  logic [9:0]  picked;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 14; bit_index++)
+      parity_aligned[bit_index] = offset[0] && bit_index < 13 ? history[bit_index + 1]
+                                                              : history[bit_index];
+    for (int bit_index = 0; bit_index < 10; bit_index++)
+      picked[bit_index] = offset[2] ? parity_aligned[bit_index + 4]
+                        : offset[1] ? parity_aligned[bit_index + 2]
+                        :             parity_aligned[bit_index];
+  end
+
   always_ff @(posedge gear_clk or negedge gear_rst_n) begin
     if (!gear_rst_n) begin
       group_valid <= 1'b0;
@@ -72,7 +87,7 @@ module rx_gearbox (
     end else begin
       group_valid <= emit;
       if (emit) begin
-        group       <= history[4'(offset) +: 10];
+        group       <= picked;
         group_blind <= |blind_history;
       end
     end

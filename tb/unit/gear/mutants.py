@@ -54,8 +54,8 @@ MUTANTS = {
         "tb_lane_gear", TRACK, "received"),
     "loss_never": (
         "pair_ctrl.sv",
-        "if (lost) alive <= 1'b0;",
-        "if (lost) alive <= alive;",
+        "if (loss_watch && lost) alive <= 1'b0;",
+        "if (loss_watch && lost) alive <= alive;",
         "tb_lane_gear", TRACK, "still set 5 us after"),
     "toggle_between_words": (
         "pair_ctrl.sv",
