@@ -67,28 +67,49 @@ module tx_gearbox #(
   assign column_take = (take_first || take_second) && !column_empty;
   assign whole       = primed && !column_empty;
 
-  // Lane shift registers
-  // Each lane holds its 20 bits for the next five words and sends the low
-  // four, shifting by four every cycle. Both columns enter in phase 4, the
-  // first from its holding register.
+  // Column pair
+  // The first column is held from phase 3 and the second is taken in phase
+  // 4. A pair that is not whole is replaced by COM in phase 4 through the
+  // flip-flops' set/reset input, which needs no multiplexer in front.
   logic [29:0] first;
+  logic [29:0] second;
+  logic        send_com;
+
+  assign send_com = last_phase && !whole;
 
   always_ff @(posedge gear_clk) begin
-    if (take_first) first <= column;
+    if (send_com)        first <= {3{COM_NEGATIVE}};
+    else if (take_first) first <= column;
+  end
+
+  always_ff @(posedge gear_clk) begin
+    if (send_com)        second <= {3{COM_POSITIVE}};
+    else if (last_phase) second <= column;
+  end
+
+  // Lane words
+  // Word k of a lane is bits 4k to 4k + 3 of its 20 bits. The one-hot word
+  // select is zero from reset until the first pair is loaded, so the lanes
+  // send zero until then.
+  logic [4:0] word_select;
+
+  always_ff @(posedge gear_clk or negedge gear_rst_n) begin
+    if (!gear_rst_n)     word_select <= '0;
+    else if (last_phase) word_select <= 5'b00001;
+    else                 word_select <= {word_select[3:0], 1'b0};
   end
 
   for (genvar lane = 0; lane < 3; lane++) begin : g_lane
     logic [19:0] bits;
 
-    always_ff @(posedge gear_clk or negedge gear_rst_n) begin
-      if (!gear_rst_n)     bits <= '0;
-      else if (last_phase) bits <= whole ? {column[10*lane +: 10], first[10*lane +: 10]}
-                                         : {COM_POSITIVE, COM_NEGATIVE};
-      else                 bits <= {4'b0000, bits[19:4]};
-    end
+    assign bits = {second[10*lane +: 10], first[10*lane +: 10]};
 
     // Bit 0 of each lane word is sent first
-    assign lane_word[4*lane +: 4] = bits[3:0];
+    for (genvar position = 0; position < 4; position++) begin : g_bit
+      assign lane_word[4*lane + position] = |(word_select & {bits[16 + position], bits[12 + position],
+                                                             bits[8 + position], bits[4 + position],
+                                                             bits[position]});
+    end
   end
 
 endmodule

@@ -69,8 +69,8 @@ MUTANTS = {
         "tb_lane_gear", DUTY, "clock_alive not seen"),
     "tx_columns_swapped": (
         "tx_gearbox.sv",
-        "whole ? {column[10*lane +: 10], first[10*lane +: 10]}",
-        "whole ? {first[10*lane +: 10], column[10*lane +: 10]}",
+        "assign bits = {second[10*lane +: 10], first[10*lane +: 10]};",
+        "assign bits = {first[10*lane +: 10], second[10*lane +: 10]};",
         "tb_lane_gear", TRACK, "tx lane"),
     "status_no_hold_off": (
         "lane_gear.sv",
