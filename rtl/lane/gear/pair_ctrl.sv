@@ -77,6 +77,12 @@ module pair_ctrl #(
   localparam logic [9:0] ALX_NEGATIVE = 10'h13C;
   localparam logic [9:0] ALX_POSITIVE = 10'h2C3;
 
+  if (COM_POSITIVE != ~COM_NEGATIVE || ALN_POSITIVE != ~ALN_NEGATIVE || ALX_POSITIVE != ~ALX_NEGATIVE
+      || COM_NEGATIVE[5:0] != ALN_NEGATIVE[5:0] || COM_NEGATIVE[5:0] != ALX_NEGATIVE[5:0]
+      || COM_NEGATIVE[0]) begin : g_k28_check
+    $error("pair_ctrl: the K28 groups must fold onto their negative forms");
+  end
+
   // Tap against a fixed limit
   // Written out bit by bit, because Yosys maps a compare operator to a carry
   // chain even when one side is constant.
@@ -87,10 +93,15 @@ module pair_ctrl #(
     return result;
   endfunction
 
-  // A timer loaded with wait_for(n) expires n cycles later
-  function automatic logic [6:0] wait_for(int cycles);
-    return 7'(cycles - 1);
+  // A timer loaded with wait_for(n) expires n cycles later, for n up to 32
+  function automatic logic [5:0] wait_for(int cycles);
+    return 6'(cycles - 1);
   endfunction
+
+  if (SCAN_SETTLE_CYCLES + MOVE_CYCLES > 32 || SCAN_WINDOW_CYCLES > 32 || PROBE_SETTLE_CYCLES > 32
+      || PROBE_WINDOW_CYCLES > 32 || GATHER_CYCLES > 32 || WRAP_ALIGN_CYCLES > 32) begin : g_wait_check
+    $error("pair_ctrl: every wait must be 32 cycles or less");
+  end
 
   typedef enum logic [4:0] {
     IDLE,
@@ -218,20 +229,26 @@ module pair_ctrl #(
   logic [2:0] align_slip;
 
   for (genvar lane = 0; lane < 3; lane++) begin : g_symbol
+    logic [9:0] folded;
+    logic       group_k28;
     logic       group_com;
     logic       group_aln;
     logic       group_alx;
     logic       symbol_aln;
     logic       symbol_alx;
     logic       previous_com;
-    logic [1:0] skip;
-    logic [1:0] commas;
+    logic [2:0] progress;
     logic [3:0] slips;
 
-    // Groups are classified one cycle after the gearbox, for timing
-    assign group_com = group[lane] == COM_NEGATIVE || group[lane] == COM_POSITIVE;
-    assign group_aln = group[lane] == ALN_NEGATIVE || group[lane] == ALN_POSITIVE;
-    assign group_alx = group[lane] == ALX_NEGATIVE || group[lane] == ALX_POSITIVE;
+    // Groups are classified one cycle after the gearbox, for timing. The
+    // positive form of each K28 group is the negative one inverted, and the
+    // negative forms end in 111100, so the group is folded onto its negative
+    // form by its first bit and compared once.
+    assign folded    = group[lane] ^ {10{group[lane][0]}};
+    assign group_k28 = folded[5:0] == COM_NEGATIVE[5:0];
+    assign group_com = group_k28 && folded[9:6] == COM_NEGATIVE[9:6];
+    assign group_aln = group_k28 && folded[9:6] == ALN_NEGATIVE[9:6];
+    assign group_alx = group_k28 && folded[9:6] == ALX_NEGATIVE[9:6];
 
     always_ff @(posedge gear_clk or negedge gear_rst_n) begin
       if (!gear_rst_n) begin
@@ -256,11 +273,11 @@ module pair_ctrl #(
 
     // Aligner
     // Two groups are let pass after every slip, then four COM in a row
-    // confirm the alignment and any other group slips one more bit.
+    // confirm the alignment and any other group slips one more bit. progress
+    // counts the groups let pass and then the COM.
     always_ff @(posedge gear_clk or negedge gear_rst_n) begin
       if (!gear_rst_n) begin
-        skip             <= '0;
-        commas           <= '0;
+        progress         <= '0;
         slips            <= '0;
         aligned[lane]    <= 1'b0;
         exhausted[lane]  <= 1'b0;
@@ -268,22 +285,18 @@ module pair_ctrl #(
       end else begin
         align_slip[lane] <= 1'b0;
         if (align_start[lane]) begin
-          skip            <= 2'd2;
-          commas          <= '0;
+          progress        <= '0;
           slips           <= '0;
           aligned[lane]   <= 1'b0;
           exhausted[lane] <= 1'b0;
         end else if (align_run && symbol_seen[lane] && !aligned[lane] && !exhausted[lane]) begin
-          if (skip != '0) begin
-            skip <= skip - 2'd1;
-          end else if (is_com[lane]) begin
-            commas <= commas + 2'd1;
-            if (commas == 2'd3) aligned[lane] <= 1'b1;
+          if (is_com[lane] || progress < 3'd2) begin
+            progress <= progress + 3'd1;
+            if (progress == 3'd5) aligned[lane] <= 1'b1;
           end else begin
             align_slip[lane] <= 1'b1;
             slips            <= slips + 4'd1;
-            skip             <= 2'd2;
-            commas           <= '0;
+            progress         <= '0;
             if (slips == 4'(ALIGN_SLIPS - 1)) exhausted[lane] <= 1'b1;
           end
         end
@@ -402,7 +415,7 @@ module pair_ctrl #(
   // ==========================================================================
   // timer, gap and quiet expire on their sign or top bit, so no wide compare
   // sits in front of the state logic.
-  logic [6:0]  timer;
+  logic [5:0]  timer;
   logic [10:0] gap;
   logic [QUIET_TOP:0] quiet;
   logic        sweep;
@@ -429,7 +442,7 @@ module pair_ctrl #(
   // they never lag it and no compare sits in front of the state logic.
   logic [3:0] centre_load;
 
-  assign centre_load = !timer[6]                  ? 4'b0000
+  assign centre_load = !timer[5]                  ? 4'b0000
                      : state == CENTRE_SETTLE     ? 4'b1111
                      : (state == RETURN || state == WRAP_SETTLE) ? take
                      : 4'b0000;
@@ -521,7 +534,7 @@ module pair_ctrl #(
       align_start  <= '0;
       wrap_drop    <= '0;
       wrap_hold    <= '0;
-      timer        <= timer - 7'd1;
+      timer        <= timer - 6'd1;
       if (!gap[10]) gap <= gap - 11'd1;
 
       // Pulses
@@ -556,7 +569,7 @@ module pair_ctrl #(
 
           // Scan and detect sweep
           LOAD: begin
-            if (timer[6]) begin
+            if (timer[5]) begin
               delay_loadn <= 1'b1;
               loading     <= 1'b0;
               timer       <= wait_for(SCAN_SETTLE_CYCLES);
@@ -572,7 +585,7 @@ module pair_ctrl #(
           // The window's last word is judged as it arrives, so its timer
           // runs one cycle short
           SETTLE: begin
-            if (timer[6]) begin
+            if (timer[5]) begin
               timer        <= wait_for(SCAN_WINDOW_CYCLES - 1);
               window_start <= 1'b1;
               state        <= JUDGE;
@@ -580,7 +593,7 @@ module pair_ctrl #(
           end
 
           JUDGE: begin
-            if (timer[6]) begin
+            if (timer[5]) begin
               judged_good <= window_good;
               finder_tap  <= tap[0];
               if (!sweep && map_allowed && !finder_busy && !finder_start && !at_last[0]) begin
@@ -687,7 +700,7 @@ module pair_ctrl #(
           end
 
           CENTRE_SETTLE: begin
-            if (timer[6]) begin
+            if (timer[5]) begin
               align_start <= 3'b111;
               state       <= ALIGN;
             end
@@ -738,7 +751,7 @@ module pair_ctrl #(
           GATHER: begin
             gathered <= gathered | aos_seen;
             extended <= extended | (|alx_seen);
-            if (&gathered || timer[6]) begin
+            if (&gathered || timer[5]) begin
               plan_wrap <= extended && |(gathered & wrap_wanted[2:0]);
               for (int pair = 0; pair < 4; pair++) begin
                 if (extended && |(gathered & wrap_wanted[2:0]))
@@ -775,7 +788,7 @@ module pair_ctrl #(
           end
 
           PROBE_SETTLE: begin
-            if (timer[6]) begin
+            if (timer[5]) begin
               timer        <= wait_for(PROBE_WINDOW_CYCLES);
               window_start <= 1'b1;
               state        <= PROBE_CHECK;
@@ -783,7 +796,7 @@ module pair_ctrl #(
           end
 
           PROBE_CHECK: begin
-            if (timer[6]) begin
+            if (timer[5]) begin
               extra     <= take & ~window_good;
               direction <= ~direction;
               gate_last <= 1'b1;
@@ -800,7 +813,7 @@ module pair_ctrl #(
           end
 
           RETURN: begin
-            if (timer[6]) begin
+            if (timer[5]) begin
               if (take[CLOCK]) gap <= 11'(CLOCK_GAP_CYCLES - 1);
               off_centre <= '0;
               take       <= '0;
@@ -817,7 +830,7 @@ module pair_ctrl #(
           end
 
           WRAP_SETTLE: begin
-            if (timer[6]) begin
+            if (timer[5]) begin
               if (take[CLOCK]) begin
                 gap        <= 11'(CLOCK_GAP_CYCLES - 1);
                 off_centre <= '0;
@@ -837,7 +850,7 @@ module pair_ctrl #(
           // Alignment is checked on what is left of the extended AOS body and
           // given up before the body ends, so data is never slipped.
           WRAP_ALIGN: begin
-            if (align_start == '0 && (&(aligned | ~take[2:0]) || timer[6])) begin
+            if (align_start == '0 && (&(aligned | ~take[2:0]) || timer[5])) begin
               off_centre <= '0;
               take       <= '0;
               state      <= TRACK;
@@ -866,8 +879,8 @@ module pair_ctrl #(
   logic [3:0] count_down;
   logic [1:0] count_step;
 
-  assign probe_event = state == RETURN && timer[6] && !start_over ? extra : 4'b0000;
-  assign wrap_event  = state == WRAP_SETTLE && timer[6] && !start_over ? take : 4'b0000;
+  assign probe_event = state == RETURN && timer[5] && !start_over ? extra : 4'b0000;
+  assign wrap_event  = state == WRAP_SETTLE && timer[5] && !start_over ? take : 4'b0000;
 
   always_ff @(posedge gear_clk or negedge gear_rst_n) begin
     if (!gear_rst_n) begin
