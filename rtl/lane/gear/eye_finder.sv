@@ -21,7 +21,7 @@ module eye_finder #(
   output logic [3:0]      found,
   output logic [3:0][6:0] centre,
   output logic [3:0][7:0] width,
-  output logic [6:0]      bit_taps
+  output logic [6:0]      bit_pulses
 );
 
   localparam logic [6:0] LAST_TAP = 7'd127;
@@ -37,7 +37,9 @@ module eye_finder #(
   // Context of one pair
   // A run of good taps keeps its start, length and centre. The centre moves
   // up one tap on every second tap of the run, so no run needs an adder
-  // wider than an increment.
+  // wider than an increment. The first and last taps of the earlier eye are
+  // kept inverted, so that adding one to a tap gives their distance less
+  // one.
   typedef struct packed {
     logic       in_run;
     logic [6:0] start;
@@ -47,8 +49,8 @@ module eye_finder #(
     logic [6:0] best_middle;
     logic [7:0] best_length;
     logic       earlier;
-    logic [6:0] earlier_first;
-    logic [6:0] earlier_last;
+    logic [6:0] earlier_first_inverted;
+    logic [6:0] earlier_last_inverted;
   } context_t;
 
   // The four contexts rotate through slot 0, where each is updated with
@@ -57,19 +59,16 @@ module eye_finder #(
   context_t [3:0] slot;
   logic [3:0] pending;
   logic [1:0] steps;
-  logic       flushing;
 
   always_ff @(posedge gear_clk or negedge gear_rst_n) begin
     if (!gear_rst_n) begin
       busy     <= 1'b0;
       steps    <= '0;
       pending  <= '0;
-      flushing <= 1'b0;
     end else if (start) begin
       busy     <= 1'b1;
       steps    <= '0;
       pending  <= flush ? 4'b0000 : good;
-      flushing <= flush;
     end else if (busy) begin
       steps   <= steps + 2'd1;
       pending <= {1'b0, pending[3:1]};
@@ -88,17 +87,24 @@ module eye_finder #(
   logic       length_ready;
   logic [6:0] length_seen;
 
-  // The tap stays put while the contexts rotate, so its measures are taken
-  // a cycle ahead
-  logic [6:0] tap_before;
+  // Last tap of a closing run
+  // The scan gives the taps one by one from tap 0, so the tap before the
+  // current one is that of the last step and needs no subtracter. A flush
+  // closes at tap 127, which is set through the flip-flops' set/reset
+  // input. Neither register is read before a run has opened, so neither
+  // needs a reset.
+  logic [6:0] tap_latest;
 
-  always_ff @(posedge gear_clk or negedge gear_rst_n) begin
-    if (!gear_rst_n) tap_before <= '0;
-    else             tap_before <= tap - 7'd1;
+  always_ff @(posedge gear_clk) begin
+    if (start && !flush) tap_latest <= tap;
+  end
+
+  always_ff @(posedge gear_clk) begin
+    if (start && flush) run_end <= LAST_TAP;
+    else if (start)     run_end <= tap_latest;
   end
 
   assign now     = slot[0];
-  assign run_end = flushing ? LAST_TAP : tap_before;
   assign closes       = now.in_run && !pending[0];
   assign wide         = reaches(now.length, 8'(MIN_WIDTH));
 
@@ -111,7 +117,7 @@ module eye_finder #(
   always_comb begin
     next         = now;
     length_ready = 1'b0;
-    length_seen  = now.start - now.earlier_first;
+    length_seen  = now.start + now.earlier_first_inverted;
 
     if (pending[0]) begin
       if (!now.in_run) begin
@@ -135,15 +141,15 @@ module eye_finder #(
         // Bit length from two eyes
         // Starts count when the earlier eye does not begin at tap 0, ends
         // when this eye does not end at tap 127.
-        if (now.earlier && now.earlier_first != '0) begin
+        if (now.earlier && now.earlier_first_inverted != '1) begin
           length_ready = 1'b1;
         end else if (now.earlier && run_end != LAST_TAP) begin
           length_ready = 1'b1;
-          length_seen  = run_end - now.earlier_last;
+          length_seen  = run_end + now.earlier_last_inverted;
         end
-        next.earlier       = 1'b1;
-        next.earlier_first = now.start;
-        next.earlier_last  = run_end;
+        next.earlier                = 1'b1;
+        next.earlier_first_inverted = ~now.start;
+        next.earlier_last_inverted  = ~run_end;
       end
     end
   end
@@ -169,7 +175,8 @@ module eye_finder #(
 
   // Link bit length
   // The first believable measure of any pair stands until the next scan. It
-  // is checked two cycles after the step that made it, for timing.
+  // is checked two cycles after the step that made it, for timing. Measures
+  // are kept less one, which is the pulse count of a one-bit move.
   logic       measured;
   logic [6:0] measure;
   logic       candidate_ready;
@@ -177,32 +184,44 @@ module eye_finder #(
   logic       believable;
   logic [6:0] believed;
 
-  always_ff @(posedge gear_clk or negedge gear_rst_n) begin
-    if (!gear_rst_n) begin
-      candidate_ready <= 1'b0;
-      candidate       <= '0;
-      believable      <= 1'b0;
-      believed        <= '0;
-      measured        <= 1'b0;
-      measure         <= '0;
-    end else if (clear) begin
+  // The clear at the start of every scan comes before any measure, so
+  // these need no reset.
+  always_ff @(posedge gear_clk) begin
+    if (clear) begin
       candidate_ready <= 1'b0;
       believable      <= 1'b0;
       measured        <= 1'b0;
     end else begin
       candidate_ready <= busy && length_ready;
       candidate       <= length_seen;
-      believable      <= candidate_ready && reaches(8'(candidate), 8'(BIT_MIN))
-                                         && !reaches(8'(candidate), 8'(BIT_MAX + 1));
+      believable      <= candidate_ready && reaches(8'(candidate), 8'(BIT_MIN - 1))
+                                         && !reaches(8'(candidate), 8'(BIT_MAX));
       believed        <= candidate;
-      if (believable && !measured) begin
-        measured <= 1'b1;
-        measure  <= believed;
-      end
+      if (believable && !measured) measured <= 1'b1;
     end
   end
 
-  assign bit_taps = measured ? measure : 7'(BIT_TAPS);
+  // The measure is preset by the clear at the start of every scan, before
+  // any wrap can use it, so it needs no reset and the preset goes on the
+  // flip-flops' set/reset input.
+  always_ff @(posedge gear_clk) begin
+    if (clear)                         measure <= 7'(BIT_TAPS - 1);
+    else if (believable && !measured)  measure <= believed;
+  end
+
+  assign bit_pulses = measure;
+
+`ifndef SYNTHESIS
+  // Taps come in order, one step each
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge gear_clk) begin
+    if (gear_rst_n && start && !flush && tap != '0) begin
+      assert (tap == tap_latest + 7'd1)
+        else $error("eye_finder: tap %0d follows tap %0d", tap, tap_latest);
+    end
+  end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   // Results
   for (genvar pair = 0; pair < 4; pair++) begin : g_result

@@ -58,11 +58,37 @@ module pair_ctrl #(
   // Pairs 0 to 2 carry data, pair 3 is the returned clock
   localparam int CLOCK = 3;
 
-  // The loss count stops on its top bit
-  localparam int QUIET_TOP = $clog2(LOSS_CYCLES);
+  // Gap, loss and slip counts
+  // They run as LFSRs from an all-ones seed and end on the state a fixed
+  // number of steps later, which is worked out here.
+  function automatic logic [9:0] gap_after(int steps);
+    logic [9:0] state;
+    state = '1;
+    for (int step = 0; step < steps; step++) state = {state[8:0], state[9] ^ state[6]};
+    return state;
+  endfunction
 
-  if (LOSS_CYCLES != 1 << QUIET_TOP) begin : g_loss_check
-    $error("pair_ctrl: LOSS_CYCLES must be a power of two");
+  function automatic logic [5:0] quiet_after(int steps);
+    logic [5:0] state;
+    state = '1;
+    for (int step = 0; step < steps; step++) state = {state[4:0], state[5] ^ state[4]};
+    return state;
+  endfunction
+
+  function automatic logic [3:0] slips_after(int steps);
+    logic [3:0] state;
+    state = '1;
+    for (int step = 0; step < steps; step++) state = {state[2:0], state[3] ^ state[2]};
+    return state;
+  endfunction
+
+  localparam logic [9:0] GAP_LAST   = gap_after(CLOCK_GAP_CYCLES - 1);
+  localparam logic [3:0] SLIPS_LAST = slips_after(ALIGN_SLIPS - 1);
+  localparam logic [5:0] QUIET_LAST = quiet_after(LOSS_CYCLES - 1);
+
+  if (CLOCK_GAP_CYCLES < 2 || CLOCK_GAP_CYCLES > 1023 || LOSS_CYCLES < 2 || LOSS_CYCLES > 63
+      || ALIGN_SLIPS < 1 || ALIGN_SLIPS > 15) begin : g_count_check
+    $error("pair_ctrl: CLOCK_GAP_CYCLES must be 2 to 1023, LOSS_CYCLES 2 to 63, ALIGN_SLIPS 1 to 15");
   end
 
   localparam logic [6:0] LAST_TAP = 7'd127;
@@ -199,11 +225,9 @@ module pair_ctrl #(
     assign window_good[pair] = window_ok[pair] && periodic[pair]
                             && (pair == CLOCK || window_changed[pair] || changed[pair]);
 
-    always_ff @(posedge gear_clk or negedge gear_rst_n) begin
-      if (!gear_rst_n) begin
-        window_ok[pair]      <= 1'b0;
-        window_changed[pair] <= 1'b0;
-      end else if (window_start) begin
+    // A window is read only after its start, so it needs no reset
+    always_ff @(posedge gear_clk) begin
+      if (window_start) begin
         window_ok[pair]      <= 1'b1;
         window_changed[pair] <= 1'b0;
       end else if (window_open) begin
@@ -239,6 +263,9 @@ module pair_ctrl #(
     logic       previous_com;
     logic [2:0] progress;
     logic [3:0] slips;
+    logic       active;
+    logic       advance;
+    logic       slip;
 
     // Groups are classified one cycle after the gearbox, for timing. The
     // positive form of each K28 group is the negative one inverted, and the
@@ -274,31 +301,36 @@ module pair_ctrl #(
     // Aligner
     // Two groups are let pass after every slip, then four COM in a row
     // confirm the alignment and any other group slips one more bit. progress
-    // counts the groups let pass and then the COM.
+    // counts the groups let pass and then the COM, and slips is an LFSR. Both
+    // are cleared by align_start, through the flip-flops' set/reset input,
+    // before any group is looked at, so neither needs a reset.
+    assign active  = align_run && symbol_seen[lane] && !aligned[lane] && !exhausted[lane];
+    assign advance = active && (is_com[lane] || progress < 3'd2);
+    assign slip    = active && !(is_com[lane] || progress < 3'd2);
+
+    always_ff @(posedge gear_clk) begin
+      if (align_start[lane] || slip) progress <= '0;
+      else if (advance)              progress <= progress + 3'd1;
+    end
+
+    always_ff @(posedge gear_clk) begin
+      if (align_start[lane]) slips <= '1;
+      else if (slip)         slips <= {slips[2:0], slips[3] ^ slips[2]};
+    end
+
     always_ff @(posedge gear_clk or negedge gear_rst_n) begin
       if (!gear_rst_n) begin
-        progress         <= '0;
-        slips            <= '0;
         aligned[lane]    <= 1'b0;
         exhausted[lane]  <= 1'b0;
         align_slip[lane] <= 1'b0;
       end else begin
-        align_slip[lane] <= 1'b0;
+        align_slip[lane] <= slip;
         if (align_start[lane]) begin
-          progress        <= '0;
-          slips           <= '0;
           aligned[lane]   <= 1'b0;
           exhausted[lane] <= 1'b0;
-        end else if (align_run && symbol_seen[lane] && !aligned[lane] && !exhausted[lane]) begin
-          if (is_com[lane] || progress < 3'd2) begin
-            progress <= progress + 3'd1;
-            if (progress == 3'd5) aligned[lane] <= 1'b1;
-          end else begin
-            align_slip[lane] <= 1'b1;
-            slips            <= slips + 4'd1;
-            progress         <= '0;
-            if (slips == 4'(ALIGN_SLIPS - 1)) exhausted[lane] <= 1'b1;
-          end
+        end else begin
+          if (advance && progress == 3'd5)   aligned[lane]   <= 1'b1;
+          if (slip && slips == SLIPS_LAST)   exhausted[lane] <= 1'b1;
         end
       end
     end
@@ -389,7 +421,7 @@ module pair_ctrl #(
   logic [3:0]      finder_found;
   logic [3:0][6:0] finder_centre;
   logic [3:0][7:0] finder_width;
-  logic [6:0]      bit_taps;
+  logic [6:0]      bit_pulses;
   logic [6:0]      finder_tap;
 
   eye_finder #(
@@ -407,17 +439,21 @@ module pair_ctrl #(
     .found      (finder_found),
     .centre     (finder_centre),
     .width      (finder_width),
-    .bit_taps   (bit_taps)
+    .bit_pulses (bit_pulses)
   );
 
   // ==========================================================================
   // Sequencer
   // ==========================================================================
-  // timer, gap and quiet expire on their sign or top bit, so no wide compare
-  // sits in front of the state logic.
+  // The timer expires on its sign bit, and the gap and loss counts end on
+  // registered flags, so no wide compare sits in front of the state logic.
   logic [5:0]  timer;
-  logic [10:0] gap;
-  logic [QUIET_TOP:0] quiet;
+  logic [9:0]  gap;
+  logic        gap_restart;
+  logic        gap_over;
+  logic [5:0]  quiet;
+  logic        quiet_clear;
+  logic        quiet_count;
   logic        sweep;
   logic        sweep_up;
   logic        side_late;
@@ -481,7 +517,42 @@ module pair_ctrl #(
     end
   end
 
-  assign lost         = quiet[QUIET_TOP];
+  // Clock probe gap
+  // The gap restarts where the clock pair returns to its centre, and the
+  // seed goes in through the flip-flops' set/reset input. gap_over is set by
+  // the reset and the first restart comes before it is read, so the LFSR
+  // needs no reset.
+  assign gap_restart = !start_over && (state == READY && track_mode
+                                       || (state == RETURN || state == WRAP_SETTLE)
+                                          && timer[5] && take[CLOCK]);
+
+  always_ff @(posedge gear_clk) begin
+    if (gap_restart)   gap <= '1;
+    else if (!gap_over) gap <= {gap[8:0], gap[9] ^ gap[6]};
+  end
+
+  always_ff @(posedge gear_clk or negedge gear_rst_n) begin
+    if (!gear_rst_n) gap_over <= 1'b1;
+    else             gap_over <= !gap_restart && (gap_over || gap == GAP_LAST);
+  end
+
+  // Loss of the returned clock
+  // Counted only while the clock pair sits on centre, in the detect watch
+  // and in tracking, and cleared by a toggle and on entry to either.
+  assign quiet_count = (loss_watch || state == WATCH) && !toggle_seen && !lost;
+  assign quiet_clear = (loss_watch || state == WATCH) && toggle_seen
+                    || !start_over && (state == RECORD && sweep && judged_good[CLOCK]
+                                       || state == READY && track_mode);
+
+  always_ff @(posedge gear_clk) begin
+    if (quiet_clear)      quiet <= '1;
+    else if (quiet_count) quiet <= {quiet[4:0], quiet[5] ^ quiet[4]};
+  end
+
+  always_ff @(posedge gear_clk or negedge gear_rst_n) begin
+    if (!gear_rst_n) lost <= 1'b0;
+    else             lost <= !quiet_clear && (lost || quiet_count && quiet == QUIET_LAST);
+  end
   assign window_open  = state == JUDGE || state == PROBE_CHECK;
   assign finder_clear = state == LOAD;
   assign align_run    = state == ALIGN || state == WRAP_ALIGN;
@@ -492,8 +563,6 @@ module pair_ctrl #(
     if (!gear_rst_n) begin
       state        <= IDLE;
       timer        <= '1;
-      gap          <= '1;
-      quiet        <= '0;
       delay_loadn  <= 1'b0;
       loading      <= 1'b1;
       sweep        <= 1'b0;
@@ -535,17 +604,11 @@ module pair_ctrl #(
       wrap_drop    <= '0;
       wrap_hold    <= '0;
       timer        <= timer - 6'd1;
-      if (!gap[10]) gap <= gap - 11'd1;
 
       // Pulses
       if (pulse)       begin moving <= 1'b1; move_left <= move_left - 8'd1; end
       else if (moving) moving <= 1'b0;
 
-      // Loss of the returned clock, counted only while it sits on centre
-      if (loss_watch || state == WATCH) begin
-        if (toggle_seen) quiet <= '0;
-        else if (!lost)  quiet <= quiet + 1'b1;
-      end
       if (loss_watch && lost) alive <= 1'b0;
 
       if (start_over) begin
@@ -617,7 +680,6 @@ module pair_ctrl #(
               if (judged_good[CLOCK]) begin
                 alive             <= 1'b1;
                 off_centre[CLOCK] <= 1'b0;
-                quiet             <= '0;
                 state             <= WATCH;
               end else begin
                 move_left        <= 8'd0;
@@ -719,8 +781,6 @@ module pair_ctrl #(
 
           READY: begin
             if (track_mode) begin
-              gap   <= 11'(CLOCK_GAP_CYCLES - 1);
-              quiet <= '0;
               state <= TRACK;
             end
           end
@@ -739,7 +799,7 @@ module pair_ctrl #(
               plan_wrap <= 1'b1;
               plan_take <= 4'b1000;
               state     <= LAUNCH;
-            end else if (!(|wrap_wanted[2:0]) && gap[10]) begin
+            end else if (!(|wrap_wanted[2:0]) && gap_over) begin
               plan_wrap <= 1'b0;
               plan_take <= {side_late ? late_room[CLOCK] : early_room[CLOCK], 3'b000};
               state     <= LAUNCH;
@@ -770,7 +830,7 @@ module pair_ctrl #(
             gate_last  <= 1'b0;
             if (plan_wrap) begin
               direction <= guard_high;
-              move_left <= 8'(bit_taps) - 8'd1;
+              move_left <= 8'(bit_pulses);
               state     <= WRAP_MOVE;
             end else begin
               direction <= {4{!side_late}};
@@ -814,7 +874,6 @@ module pair_ctrl #(
 
           RETURN: begin
             if (timer[5]) begin
-              if (take[CLOCK]) gap <= 11'(CLOCK_GAP_CYCLES - 1);
               off_centre <= '0;
               take       <= '0;
               state      <= TRACK;
@@ -832,7 +891,6 @@ module pair_ctrl #(
           WRAP_SETTLE: begin
             if (timer[5]) begin
               if (take[CLOCK]) begin
-                gap        <= 11'(CLOCK_GAP_CYCLES - 1);
                 off_centre <= '0;
                 take       <= '0;
                 state      <= TRACK;

@@ -37,7 +37,7 @@ MUTANTS = {
         "tb_lane_gear", TRACK, "the eye nearest 64 is at"),
     "align_no_slip": (
         "pair_ctrl.sv",
-        "align_slip[lane] <= 1'b1;",
+        "align_slip[lane] <= slip;",
         "align_slip[lane] <= 1'b0;",
         "tb_lane_gear", TRACK, "scan_done not seen"),
     "probe_not_blind": (
