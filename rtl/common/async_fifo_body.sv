@@ -101,21 +101,25 @@ module async_fifo_body #(
     end
   end
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
+  // wr_full is forced while the side is stopped, which the reset does at
+  // once, so the pointer seen and the flag are only cleared while stopped,
+  // through the flip-flops' set/reset input. The level is an output and
+  // keeps its reset.
+  always_ff @(posedge wr_clk) begin
+    if (!wr_run) begin
       read_seen       <= '0;
       write_full_flag <= 1'b0;
-      wr_level        <= '0;
-    end else if (!wr_run) begin
-      read_seen       <= '0;
-      write_full_flag <= 1'b0;
-      wr_level        <= '0;
     end else begin
       read_seen       <= from_gray(read_gray_sync);
       write_full_flag <= write_accept ? write_step == read_seen_full
                                       : write_binary == read_seen_full;
-      wr_level        <= (write_accept ? write_step : write_binary) - read_seen;
     end
+  end
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n)    wr_level <= '0;
+    else if (!wr_run) wr_level <= '0;
+    else              wr_level <= (write_accept ? write_step : write_binary) - read_seen;
   end
 
   assign wr_full = write_full_flag || !wr_run;
@@ -140,20 +144,20 @@ module async_fifo_body #(
     end
   end
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) begin
+  always_ff @(posedge rd_clk) begin
+    if (!rd_run) begin
       write_seen      <= '0;
       read_empty_flag <= 1'b1;
-      rd_level        <= '0;
-    end else if (!rd_run) begin
-      write_seen      <= '0;
-      read_empty_flag <= 1'b1;
-      rd_level        <= '0;
     end else begin
       write_seen      <= from_gray(write_gray_sync);
       read_empty_flag <= read_accept ? write_seen == read_step : write_seen == read_binary;
-      rd_level        <= write_seen - (read_accept ? read_step : read_binary);
     end
+  end
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n)    rd_level <= '0;
+    else if (!rd_run) rd_level <= '0;
+    else              rd_level <= write_seen - (read_accept ? read_step : read_binary);
   end
 
   assign rd_empty = read_empty_flag || !rd_run;
