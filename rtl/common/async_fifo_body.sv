@@ -45,28 +45,31 @@ module async_fifo_body #(
   endfunction
 
   // Storage and pointers
-  // Each side registers the other side's pointer after the synchronizer and
-  // keeps its own pointer plus one in a register too, so both outcomes of
-  // its own access (pointer, Gray code, level and flag) come from registers
-  // only. The enable then picks one of the two in the last LUT before the
-  // flops, so no enable path crosses an adder or a Gray decoder. The extra
-  // register makes each side see the other one cycle later, which only
-  // makes the flags more cautious.
+  // Each side registers the other side's Gray pointer after the synchronizer
+  // and keeps its own pointer plus one in a register too, so both outcomes
+  // of its own access (pointer, Gray code, level and flag) are ready before
+  // the enable, which picks one of the two in the last LUT before the flops.
+  // The flags compare Gray codes, and the other side's pointer is decoded
+  // only for the level, which Yosys removes where the level is not used.
+  // The extra register makes each side see the other one cycle later, which
+  // only makes the flags more cautious.
   logic [WIDTH-1:0] memory [DEPTH];
 
   pointer_t write_binary;
   pointer_t write_gray;
   pointer_t read_gray_sync;
+  pointer_t read_gray_seen;
   pointer_t read_seen;
   pointer_t write_step;
   pointer_t write_gray_step;
-  pointer_t read_seen_full;
+  pointer_t read_gray_full;
   logic     write_full_flag;
   logic     write_accept;
 
   pointer_t read_binary;
   pointer_t read_gray;
   pointer_t write_gray_sync;
+  pointer_t write_gray_seen;
   pointer_t write_seen;
   pointer_t read_step;
   pointer_t read_gray_step;
@@ -83,7 +86,8 @@ module async_fifo_body #(
   // The FIFO is full when the pointers differ in the top bit only
   assign write_accept    = wr_en && !wr_full;
   assign write_gray_step = to_gray(write_step);
-  assign read_seen_full  = read_seen ^ FULL_LEVEL;
+  assign read_gray_full  = read_gray_seen ^ to_gray(FULL_LEVEL);
+  assign read_seen       = from_gray(read_gray_seen);
 
   always_ff @(posedge wr_clk) begin
     if (write_accept) memory[write_binary[DEPTH_LOG2-1:0]] <= wr_data;
@@ -107,12 +111,12 @@ module async_fifo_body #(
   // keeps its reset.
   always_ff @(posedge wr_clk) begin
     if (!wr_run) begin
-      read_seen       <= '0;
+      read_gray_seen  <= '0;
       write_full_flag <= 1'b0;
     end else begin
-      read_seen       <= from_gray(read_gray_sync);
-      write_full_flag <= write_accept ? write_step == read_seen_full
-                                      : write_binary == read_seen_full;
+      read_gray_seen  <= read_gray_sync;
+      write_full_flag <= write_accept ? write_gray_step == read_gray_full
+                                      : write_gray == read_gray_full;
     end
   end
 
@@ -146,11 +150,12 @@ module async_fifo_body #(
 
   always_ff @(posedge rd_clk) begin
     if (!rd_run) begin
-      write_seen      <= '0;
+      write_gray_seen <= '0;
       read_empty_flag <= 1'b1;
     end else begin
-      write_seen      <= from_gray(write_gray_sync);
-      read_empty_flag <= read_accept ? write_seen == read_step : write_seen == read_binary;
+      write_gray_seen <= write_gray_sync;
+      read_empty_flag <= read_accept ? write_gray_seen == read_gray_step
+                                     : write_gray_seen == read_gray;
     end
   end
 
@@ -160,7 +165,8 @@ module async_fifo_body #(
     else              rd_level <= write_seen - (read_accept ? read_step : read_binary);
   end
 
-  assign rd_empty = read_empty_flag || !rd_run;
+  assign rd_empty   = read_empty_flag || !rd_run;
+  assign write_seen = from_gray(write_gray_seen);
 
   // An entry is written at least three rd_clk edges before its pointer is
   // seen on the read side, so the memory to rd_data path is bounded by the

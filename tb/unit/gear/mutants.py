@@ -104,8 +104,8 @@ MUTANTS = {
         "tb_lane_gear", RESETS, "read while empty"),
     "fifo_full_after_write": (
         "common/async_fifo_body.sv",
-        "write_full_flag <= write_accept ? write_step == read_seen_full\n                                      : write_binary == read_seen_full;",
-        "write_full_flag <= write_accept ? write_binary == read_seen_full\n                                      : write_step == read_seen_full;",
+        "write_full_flag <= write_accept ? write_gray_step == read_gray_full\n                                      : write_gray == read_gray_full;",
+        "write_full_flag <= write_accept ? write_gray == read_gray_full\n                                      : write_gray_step == read_gray_full;",
         "tb_lane_gear", TRACK, "rror"),
 }
 
