@@ -285,6 +285,35 @@ Clock loss                32         gear_clk cycles without a toggle
 DELAYF MOVE steps one tap on its rising edge, and DIRECTION 0 increases the
 delay. Section 9.5 derives the sampling window and the delay range.
 
+3.3 Symbol FIFOs
+----------------
+
+Each receive lane crosses into core_clk through an asynchronous FIFO of 8
+groups, and the transmit columns cross into gear_clk through one of 8
+columns. A side sees the other side's pointer after its two synchronizer
+flops, a register and its flag register, so a pointer change is seen at
+most five cycles of the seeing clock after it is made. The depth must hold
+what is written during one round trip of a pointer, which is derived in the
+next table.
+
+==========================================  ==========  ==========
+Item                                        Receive     Transmit
+==========================================  ==========  ==========
+Pointer seen by the reader, 5 cycles        69.4 ns     41.7 ns
+Pointer seen by the writer, 5 cycles        41.7 ns     69.4 ns
+Round trip                                  111.1 ns    111.1 ns
+Rate of the gear side                       1 group     2 columns
+                                            per 20.8    per 41.7
+                                            ns          ns
+Entries moved by the gear side in it        5.3         5.3
+Depth                                       8           8
+==========================================  ==========  ==========
+
+A receive FIFO of 4 would overflow and lose groups, because the gearbox
+writes without waiting. A transmit FIFO of 4 would let the gearbox find
+fewer than two columns and send COM in place of data. The four FIFOs share
+one joint reset (Clock and Reset Plan, section 5).
+
 
 4 Pattern Mode
 ==============
