@@ -21,19 +21,16 @@ module tx_gearbox #(
 
   // Phase of the 5-cycle pattern
   // Two columns make 20 bits on each lane, which is five 4-bit words sent in
-  // phases 0 to 4.
-  logic [2:0] phase;
+  // phases 0 to 4. The phase is a one-hot ring.
+  logic [4:0] phase;
   logic       last_phase;
 
   always_ff @(posedge gear_clk or negedge gear_rst_n) begin
-    if (!gear_rst_n) begin
-      phase      <= '0;
-      last_phase <= 1'b0;
-    end else begin
-      phase      <= last_phase ? 3'd0 : phase + 3'd1;
-      last_phase <= phase == 3'd3;
-    end
+    if (!gear_rst_n) phase <= 5'b00001;
+    else             phase <= {phase[3:0], phase[4]};
   end
+
+  assign last_phase = phase[4];
 
   // Priming
   // Columns are taken in pairs, the first in phase 3 and the second in
@@ -57,10 +54,10 @@ module tx_gearbox #(
       take_first  <= 1'b0;
       take_second <= 1'b0;
     end else begin
-      take_first  <= phase == 3'd2 && (primed ? column_level >= 4'd2
-                                              : column_level >= 4'(PRIME_LEVEL));
+      take_first  <= phase[2] && (primed ? column_level >= 4'd2
+                                          : column_level >= 4'(PRIME_LEVEL));
       take_second <= take_first && !column_empty;
-      if (phase == 3'd3) primed <= take_first && !column_empty;
+      if (phase[3]) primed <= take_first && !column_empty;
     end
   end
 
@@ -94,9 +91,8 @@ module tx_gearbox #(
   logic [4:0] word_select;
 
   always_ff @(posedge gear_clk or negedge gear_rst_n) begin
-    if (!gear_rst_n)     word_select <= '0;
-    else if (last_phase) word_select <= 5'b00001;
-    else                 word_select <= {word_select[3:0], 1'b0};
+    if (!gear_rst_n) word_select <= '0;
+    else             word_select <= {word_select[3:0], last_phase};
   end
 
   for (genvar lane = 0; lane < 3; lane++) begin : g_lane
