@@ -135,6 +135,7 @@ module lane_gear #(
   logic [3:0][7:0]   wraps_up;
   logic [3:0][7:0]   wraps_down;
   logic [3:0][15:0]  probe_moves;
+  logic              counts_moving;
   logic              map_allowed;
 
   assign pin_rx = {pin_rx_clk, pin_rx_data};
@@ -222,10 +223,30 @@ module lane_gear #(
     .wraps_up        (wraps_up),
     .wraps_down      (wraps_down),
     .probe_moves     (probe_moves),
+    .counts_moving   (counts_moving),
     .wrap_wanted     (wanted),
     .done            (done),
     .fail            (fail),
     .alive           (alive)
+  );
+
+  // ==========================================================================
+  // Joint reset of the symbol FIFOs
+  // ==========================================================================
+  logic gear_run;
+  logic gear_clear;
+  logic core_run;
+  logic core_clear;
+
+  cdc_reset_join u_fifo_reset (
+    .a_clk   (gear_clk),
+    .a_rst_n (link_rst_n),
+    .a_run   (gear_run),
+    .a_clear (gear_clear),
+    .b_clk   (core_clk),
+    .b_rst_n (core_rst_n),
+    .b_run   (core_run),
+    .b_clear (core_clear)
   );
 
   // ==========================================================================
@@ -238,15 +259,19 @@ module lane_gear #(
     logic [10:0] fifo_data;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    async_fifo #(.WIDTH(11), .DEPTH_LOG2(3)) u_fifo (
+    async_fifo_body #(.WIDTH(11), .DEPTH_LOG2(3)) u_fifo (
       .wr_clk   (gear_clk),
       .wr_rst_n (link_rst_n),
+      .wr_run   (gear_run),
+      .wr_clear (gear_clear),
       .wr_en    (group_valid[lane] && !fifo_full),
       .wr_data  ({group_blind[lane], group[lane]}),
       .wr_full  (fifo_full),
       .wr_level (),
       .rd_clk   (core_clk),
       .rd_rst_n (core_rst_n),
+      .rd_run   (core_run),
+      .rd_clear (core_clear),
       .rd_en    (fifo_read),
       .rd_data  (fifo_data),
       .rd_empty (fifo_empty),
@@ -283,15 +308,19 @@ module lane_gear #(
   logic [11:0] lane_word;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  async_fifo #(.WIDTH(30), .DEPTH_LOG2(3)) u_tx_fifo (
+  async_fifo_body #(.WIDTH(30), .DEPTH_LOG2(3)) u_tx_fifo (
     .wr_clk   (core_clk),
     .wr_rst_n (core_rst_n),
+    .wr_run   (core_run),
+    .wr_clear (core_clear),
     .wr_en    (tx_valid && !tx_full),
     .wr_data  (tx_column),
     .wr_full  (tx_full),
     .wr_level (),
     .rd_clk   (gear_clk),
     .rd_rst_n (link_rst_n),
+    .rd_run   (gear_run),
+    .rd_clear (gear_clear),
     .rd_en    (column_take),
     .rd_data  (column),
     .rd_empty (column_empty),
@@ -382,14 +411,15 @@ module lane_gear #(
   logic       word_ready;
   logic       turn_pending;
 
-  assign offer      = hold_off == '0;
+  // No snapshot is offered while the counters turn
+  assign offer      = hold_off == '0 && !counts_moving;
   assign accept     = offer && status_ready;
   assign word_ready = !map_writing && !turn_pending && !map_turn && !map_turning;
 
   always_ff @(posedge gear_clk or negedge link_rst_n) begin
-    if (!link_rst_n)                     hold_off <= '0;
-    else if (accept)                     hold_off <= 3'(HOLD_OFF);
-    else if (status_ready && !offer)     hold_off <= hold_off - 3'd1;
+    if (!link_rst_n)                          hold_off <= '0;
+    else if (accept)                          hold_off <= 3'(HOLD_OFF);
+    else if (status_ready && hold_off != '0)  hold_off <= hold_off - 3'd1;
   end
 
   // The ring turns once the snapshot that took its word has been sampled

@@ -48,6 +48,7 @@ module pair_ctrl #(
   output logic [3:0][7:0]   wraps_up,
   output logic [3:0][7:0]   wraps_down,
   output logic [3:0][15:0]  probe_moves,
+  output logic              counts_moving,
   output logic [3:0]        wrap_wanted,
   output logic              done,
   output logic              fail,
@@ -57,11 +58,37 @@ module pair_ctrl #(
   // Pairs 0 to 2 carry data, pair 3 is the returned clock
   localparam int CLOCK = 3;
 
-  // The loss count stops on its top bit
-  localparam int QUIET_TOP = $clog2(LOSS_CYCLES);
+  // Gap, loss and slip counts
+  // They run as LFSRs from an all-ones seed and end on the state a fixed
+  // number of steps later, which is worked out here.
+  function automatic logic [9:0] gap_after(int steps);
+    logic [9:0] state;
+    state = '1;
+    for (int step = 0; step < steps; step++) state = {state[8:0], state[9] ^ state[6]};
+    return state;
+  endfunction
 
-  if (LOSS_CYCLES != 1 << QUIET_TOP) begin : g_loss_check
-    $error("pair_ctrl: LOSS_CYCLES must be a power of two");
+  function automatic logic [5:0] quiet_after(int steps);
+    logic [5:0] state;
+    state = '1;
+    for (int step = 0; step < steps; step++) state = {state[4:0], state[5] ^ state[4]};
+    return state;
+  endfunction
+
+  function automatic logic [3:0] slips_after(int steps);
+    logic [3:0] state;
+    state = '1;
+    for (int step = 0; step < steps; step++) state = {state[2:0], state[3] ^ state[2]};
+    return state;
+  endfunction
+
+  localparam logic [9:0] GAP_LAST   = gap_after(CLOCK_GAP_CYCLES - 1);
+  localparam logic [3:0] SLIPS_LAST = slips_after(ALIGN_SLIPS - 1);
+  localparam logic [5:0] QUIET_LAST = quiet_after(LOSS_CYCLES - 1);
+
+  if (CLOCK_GAP_CYCLES < 2 || CLOCK_GAP_CYCLES > 1023 || LOSS_CYCLES < 2 || LOSS_CYCLES > 63
+      || ALIGN_SLIPS < 1 || ALIGN_SLIPS > 15) begin : g_count_check
+    $error("pair_ctrl: CLOCK_GAP_CYCLES must be 2 to 1023, LOSS_CYCLES 2 to 63, ALIGN_SLIPS 1 to 15");
   end
 
   localparam logic [6:0] LAST_TAP = 7'd127;
@@ -76,10 +103,31 @@ module pair_ctrl #(
   localparam logic [9:0] ALX_NEGATIVE = 10'h13C;
   localparam logic [9:0] ALX_POSITIVE = 10'h2C3;
 
-  // A timer loaded with wait_for(n) expires n cycles later
-  function automatic logic [6:0] wait_for(int cycles);
-    return 7'(cycles - 1);
+  if (COM_POSITIVE != ~COM_NEGATIVE || ALN_POSITIVE != ~ALN_NEGATIVE || ALX_POSITIVE != ~ALX_NEGATIVE
+      || COM_NEGATIVE[5:0] != ALN_NEGATIVE[5:0] || COM_NEGATIVE[5:0] != ALX_NEGATIVE[5:0]
+      || COM_NEGATIVE[0]) begin : g_k28_check
+    $error("pair_ctrl: the K28 groups must fold onto their negative forms");
+  end
+
+  // Tap against a fixed limit
+  // Written out bit by bit, because Yosys maps a compare operator to a carry
+  // chain even when one side is constant.
+  function automatic logic at_least(logic [6:0] value, logic [6:0] limit);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 7; i++) result = limit[i] ? value[i] && result : value[i] || result;
+    return result;
   endfunction
+
+  // A timer loaded with wait_for(n) expires n cycles later, for n up to 32
+  function automatic logic [5:0] wait_for(int cycles);
+    return 6'(cycles - 1);
+  endfunction
+
+  if (SCAN_SETTLE_CYCLES + MOVE_CYCLES > 32 || SCAN_WINDOW_CYCLES > 32 || PROBE_SETTLE_CYCLES > 32
+      || PROBE_WINDOW_CYCLES > 32 || GATHER_CYCLES > 32 || WRAP_ALIGN_CYCLES > 32) begin : g_wait_check
+    $error("pair_ctrl: every wait must be 32 cycles or less");
+  end
 
   typedef enum logic [4:0] {
     IDLE,
@@ -177,11 +225,9 @@ module pair_ctrl #(
     assign window_good[pair] = window_ok[pair] && periodic[pair]
                             && (pair == CLOCK || window_changed[pair] || changed[pair]);
 
-    always_ff @(posedge gear_clk or negedge gear_rst_n) begin
-      if (!gear_rst_n) begin
-        window_ok[pair]      <= 1'b0;
-        window_changed[pair] <= 1'b0;
-      end else if (window_start) begin
+    // A window is read only after its start, so it needs no reset
+    always_ff @(posedge gear_clk) begin
+      if (window_start) begin
         window_ok[pair]      <= 1'b1;
         window_changed[pair] <= 1'b0;
       end else if (window_open) begin
@@ -207,20 +253,29 @@ module pair_ctrl #(
   logic [2:0] align_slip;
 
   for (genvar lane = 0; lane < 3; lane++) begin : g_symbol
+    logic [9:0] folded;
+    logic       group_k28;
     logic       group_com;
     logic       group_aln;
     logic       group_alx;
     logic       symbol_aln;
     logic       symbol_alx;
     logic       previous_com;
-    logic [1:0] skip;
-    logic [1:0] commas;
+    logic [2:0] progress;
     logic [3:0] slips;
+    logic       active;
+    logic       advance;
+    logic       slip;
 
-    // Groups are classified one cycle after the gearbox, for timing
-    assign group_com = group[lane] == COM_NEGATIVE || group[lane] == COM_POSITIVE;
-    assign group_aln = group[lane] == ALN_NEGATIVE || group[lane] == ALN_POSITIVE;
-    assign group_alx = group[lane] == ALX_NEGATIVE || group[lane] == ALX_POSITIVE;
+    // Groups are classified one cycle after the gearbox, for timing. The
+    // positive form of each K28 group is the negative one inverted, and the
+    // negative forms end in 111100, so the group is folded onto its negative
+    // form by its first bit and compared once.
+    assign folded    = group[lane] ^ {10{group[lane][0]}};
+    assign group_k28 = folded[5:0] == COM_NEGATIVE[5:0];
+    assign group_com = group_k28 && folded[9:6] == COM_NEGATIVE[9:6];
+    assign group_aln = group_k28 && folded[9:6] == ALN_NEGATIVE[9:6];
+    assign group_alx = group_k28 && folded[9:6] == ALX_NEGATIVE[9:6];
 
     always_ff @(posedge gear_clk or negedge gear_rst_n) begin
       if (!gear_rst_n) begin
@@ -245,36 +300,37 @@ module pair_ctrl #(
 
     // Aligner
     // Two groups are let pass after every slip, then four COM in a row
-    // confirm the alignment and any other group slips one more bit.
+    // confirm the alignment and any other group slips one more bit. progress
+    // counts the groups let pass and then the COM, and slips is an LFSR. Both
+    // are cleared by align_start, through the flip-flops' set/reset input,
+    // before any group is looked at, so neither needs a reset.
+    assign active  = align_run && symbol_seen[lane] && !aligned[lane] && !exhausted[lane];
+    assign advance = active && (is_com[lane] || progress < 3'd2);
+    assign slip    = active && !(is_com[lane] || progress < 3'd2);
+
+    always_ff @(posedge gear_clk) begin
+      if (align_start[lane] || slip) progress <= '0;
+      else if (advance)              progress <= progress + 3'd1;
+    end
+
+    always_ff @(posedge gear_clk) begin
+      if (align_start[lane]) slips <= '1;
+      else if (slip)         slips <= {slips[2:0], slips[3] ^ slips[2]};
+    end
+
     always_ff @(posedge gear_clk or negedge gear_rst_n) begin
       if (!gear_rst_n) begin
-        skip             <= '0;
-        commas           <= '0;
-        slips            <= '0;
         aligned[lane]    <= 1'b0;
         exhausted[lane]  <= 1'b0;
         align_slip[lane] <= 1'b0;
       end else begin
-        align_slip[lane] <= 1'b0;
+        align_slip[lane] <= slip;
         if (align_start[lane]) begin
-          skip            <= 2'd2;
-          commas          <= '0;
-          slips           <= '0;
           aligned[lane]   <= 1'b0;
           exhausted[lane] <= 1'b0;
-        end else if (align_run && symbol_seen[lane] && !aligned[lane] && !exhausted[lane]) begin
-          if (skip != '0) begin
-            skip <= skip - 2'd1;
-          end else if (is_com[lane]) begin
-            commas <= commas + 2'd1;
-            if (commas == 2'd3) aligned[lane] <= 1'b1;
-          end else begin
-            align_slip[lane] <= 1'b1;
-            slips            <= slips + 4'd1;
-            skip             <= 2'd2;
-            commas           <= '0;
-            if (slips == 4'(ALIGN_SLIPS - 1)) exhausted[lane] <= 1'b1;
-          end
+        end else begin
+          if (advance && progress == 3'd5)   aligned[lane]   <= 1'b1;
+          if (slip && slips == SLIPS_LAST)   exhausted[lane] <= 1'b1;
         end
       end
     end
@@ -327,18 +383,17 @@ module pair_ctrl #(
                      && (!centring || !arrived[pair]);
 
     // loading follows delay_loadn inverted. LOADN acts on the DELAYF without
-    // a clock, so the tap count is cleared from this copy of it.
+    // a clock, so the tap count is cleared from this copy of it. loading is
+    // set by the reset, so the count needs no reset of its own and its clear
+    // goes on the flip-flops' set/reset input.
+    always_ff @(posedge gear_clk) begin
+      if (loading)         tap[pair] <= '0;
+      else if (fire[pair]) tap[pair] <= tap[pair] + {{6{direction[pair]}}, 1'b1};
+    end
+
     always_ff @(posedge gear_clk or negedge gear_rst_n) begin
-      if (!gear_rst_n) begin
-        tap[pair]        <= '0;
-        delay_move[pair] <= 1'b0;
-      end else if (loading) begin
-        tap[pair]        <= '0;
-        delay_move[pair] <= 1'b0;
-      end else begin
-        delay_move[pair] <= fire[pair];
-        if (fire[pair]) tap[pair] <= tap[pair] + {{6{direction[pair]}}, 1'b1};
-      end
+      if (!gear_rst_n) delay_move[pair] <= 1'b0;
+      else             delay_move[pair] <= fire[pair] && !loading;
     end
 
     always_ff @(posedge gear_clk or negedge gear_rst_n) begin
@@ -366,7 +421,7 @@ module pair_ctrl #(
   logic [3:0]      finder_found;
   logic [3:0][6:0] finder_centre;
   logic [3:0][7:0] finder_width;
-  logic [6:0]      bit_taps;
+  logic [6:0]      bit_pulses;
   logic [6:0]      finder_tap;
 
   eye_finder #(
@@ -384,17 +439,21 @@ module pair_ctrl #(
     .found      (finder_found),
     .centre     (finder_centre),
     .width      (finder_width),
-    .bit_taps   (bit_taps)
+    .bit_pulses (bit_pulses)
   );
 
   // ==========================================================================
   // Sequencer
   // ==========================================================================
-  // timer, gap and quiet expire on their sign or top bit, so no wide compare
-  // sits in front of the state logic.
-  logic [6:0]  timer;
-  logic [10:0] gap;
-  logic [QUIET_TOP:0] quiet;
+  // The timer expires on its sign bit, and the gap and loss counts end on
+  // registered flags, so no wide compare sits in front of the state logic.
+  logic [5:0]  timer;
+  logic [9:0]  gap;
+  logic        gap_restart;
+  logic        gap_over;
+  logic [5:0]  quiet;
+  logic        quiet_clear;
+  logic        quiet_count;
   logic        sweep;
   logic        sweep_up;
   logic        side_late;
@@ -419,7 +478,7 @@ module pair_ctrl #(
   // they never lag it and no compare sits in front of the state logic.
   logic [3:0] centre_load;
 
-  assign centre_load = !timer[6]                  ? 4'b0000
+  assign centre_load = !timer[5]                  ? 4'b0000
                      : state == CENTRE_SETTLE     ? 4'b1111
                      : (state == RETURN || state == WRAP_SETTLE) ? take
                      : 4'b0000;
@@ -434,10 +493,10 @@ module pair_ctrl #(
         guard_high[pair] <= 1'b0;
       end else if (centre_load[pair] && !start_over) begin
         centre[pair]     <= tap[pair];
-        early_room[pair] <= tap[pair] >= 7'(PROBE_OFFSET + 1);
-        late_room[pair]  <= tap[pair] <= 7'(126 - PROBE_OFFSET);
-        guard_low[pair]  <= tap[pair] <= 7'(GUARD_LOW);
-        guard_high[pair] <= tap[pair] >= 7'(GUARD_HIGH);
+        early_room[pair] <=  at_least(tap[pair], 7'(PROBE_OFFSET + 1));
+        late_room[pair]  <= !at_least(tap[pair], 7'(127 - PROBE_OFFSET));
+        guard_low[pair]  <= !at_least(tap[pair], 7'(GUARD_LOW + 1));
+        guard_high[pair] <=  at_least(tap[pair], 7'(GUARD_HIGH));
       end
     end
   end
@@ -458,7 +517,42 @@ module pair_ctrl #(
     end
   end
 
-  assign lost         = quiet[QUIET_TOP];
+  // Clock probe gap
+  // The gap restarts where the clock pair returns to its centre, and the
+  // seed goes in through the flip-flops' set/reset input. gap_over is set by
+  // the reset and the first restart comes before it is read, so the LFSR
+  // needs no reset.
+  assign gap_restart = !start_over && (state == READY && track_mode
+                                       || (state == RETURN || state == WRAP_SETTLE)
+                                          && timer[5] && take[CLOCK]);
+
+  always_ff @(posedge gear_clk) begin
+    if (gap_restart)   gap <= '1;
+    else if (!gap_over) gap <= {gap[8:0], gap[9] ^ gap[6]};
+  end
+
+  always_ff @(posedge gear_clk or negedge gear_rst_n) begin
+    if (!gear_rst_n) gap_over <= 1'b1;
+    else             gap_over <= !gap_restart && (gap_over || gap == GAP_LAST);
+  end
+
+  // Loss of the returned clock
+  // Counted only while the clock pair sits on centre, in the detect watch
+  // and in tracking, and cleared by a toggle and on entry to either.
+  assign quiet_count = (loss_watch || state == WATCH) && !toggle_seen && !lost;
+  assign quiet_clear = (loss_watch || state == WATCH) && toggle_seen
+                    || !start_over && (state == RECORD && sweep && judged_good[CLOCK]
+                                       || state == READY && track_mode);
+
+  always_ff @(posedge gear_clk) begin
+    if (quiet_clear)      quiet <= '1;
+    else if (quiet_count) quiet <= {quiet[4:0], quiet[5] ^ quiet[4]};
+  end
+
+  always_ff @(posedge gear_clk or negedge gear_rst_n) begin
+    if (!gear_rst_n) lost <= 1'b0;
+    else             lost <= !quiet_clear && (lost || quiet_count && quiet == QUIET_LAST);
+  end
   assign window_open  = state == JUDGE || state == PROBE_CHECK;
   assign finder_clear = state == LOAD;
   assign align_run    = state == ALIGN || state == WRAP_ALIGN;
@@ -469,8 +563,6 @@ module pair_ctrl #(
     if (!gear_rst_n) begin
       state        <= IDLE;
       timer        <= '1;
-      gap          <= '1;
-      quiet        <= '0;
       delay_loadn  <= 1'b0;
       loading      <= 1'b1;
       sweep        <= 1'b0;
@@ -501,9 +593,6 @@ module pair_ctrl #(
       wrap_drop    <= '0;
       wrap_hold    <= '0;
       eye_width    <= '0;
-      wraps_up     <= '0;
-      wraps_down   <= '0;
-      probe_moves  <= '0;
       done         <= 1'b0;
       fail         <= 1'b0;
       alive        <= 1'b0;
@@ -514,19 +603,13 @@ module pair_ctrl #(
       align_start  <= '0;
       wrap_drop    <= '0;
       wrap_hold    <= '0;
-      timer        <= timer - 7'd1;
-      if (!gap[10]) gap <= gap - 11'd1;
+      timer        <= timer - 6'd1;
 
       // Pulses
       if (pulse)       begin moving <= 1'b1; move_left <= move_left - 8'd1; end
       else if (moving) moving <= 1'b0;
 
-      // Loss of the returned clock, counted only while it sits on centre
-      if (loss_watch) begin
-        if (toggle_seen) quiet <= '0;
-        else if (!lost)  quiet <= quiet + 1'b1;
-        if (lost) alive <= 1'b0;
-      end
+      if (loss_watch && lost) alive <= 1'b0;
 
       if (start_over) begin
         // Detect and scan start over from tap 0
@@ -549,7 +632,7 @@ module pair_ctrl #(
 
           // Scan and detect sweep
           LOAD: begin
-            if (timer[6]) begin
+            if (timer[5]) begin
               delay_loadn <= 1'b1;
               loading     <= 1'b0;
               timer       <= wait_for(SCAN_SETTLE_CYCLES);
@@ -565,7 +648,7 @@ module pair_ctrl #(
           // The window's last word is judged as it arrives, so its timer
           // runs one cycle short
           SETTLE: begin
-            if (timer[6]) begin
+            if (timer[5]) begin
               timer        <= wait_for(SCAN_WINDOW_CYCLES - 1);
               window_start <= 1'b1;
               state        <= JUDGE;
@@ -573,7 +656,7 @@ module pair_ctrl #(
           end
 
           JUDGE: begin
-            if (timer[6]) begin
+            if (timer[5]) begin
               judged_good <= window_good;
               finder_tap  <= tap[0];
               if (!sweep && map_allowed && !finder_busy && !finder_start && !at_last[0]) begin
@@ -597,7 +680,6 @@ module pair_ctrl #(
               if (judged_good[CLOCK]) begin
                 alive             <= 1'b1;
                 off_centre[CLOCK] <= 1'b0;
-                quiet             <= '0;
                 state             <= WATCH;
               end else begin
                 move_left        <= 8'd0;
@@ -641,8 +723,6 @@ module pair_ctrl #(
           end
 
           WATCH: begin
-            if (toggle_seen) quiet <= '0;
-            else if (!lost)  quiet <= quiet + 1'b1;
             if (lost) begin
               alive             <= 1'b0;
               off_centre[CLOCK] <= 1'b1;
@@ -682,7 +762,7 @@ module pair_ctrl #(
           end
 
           CENTRE_SETTLE: begin
-            if (timer[6]) begin
+            if (timer[5]) begin
               align_start <= 3'b111;
               state       <= ALIGN;
             end
@@ -701,8 +781,6 @@ module pair_ctrl #(
 
           READY: begin
             if (track_mode) begin
-              gap   <= 11'(CLOCK_GAP_CYCLES - 1);
-              quiet <= '0;
               state <= TRACK;
             end
           end
@@ -721,7 +799,7 @@ module pair_ctrl #(
               plan_wrap <= 1'b1;
               plan_take <= 4'b1000;
               state     <= LAUNCH;
-            end else if (!(|wrap_wanted[2:0]) && gap[10]) begin
+            end else if (!(|wrap_wanted[2:0]) && gap_over) begin
               plan_wrap <= 1'b0;
               plan_take <= {side_late ? late_room[CLOCK] : early_room[CLOCK], 3'b000};
               state     <= LAUNCH;
@@ -733,7 +811,7 @@ module pair_ctrl #(
           GATHER: begin
             gathered <= gathered | aos_seen;
             extended <= extended | (|alx_seen);
-            if (&gathered || timer[6]) begin
+            if (&gathered || timer[5]) begin
               plan_wrap <= extended && |(gathered & wrap_wanted[2:0]);
               for (int pair = 0; pair < 4; pair++) begin
                 if (extended && |(gathered & wrap_wanted[2:0]))
@@ -752,7 +830,7 @@ module pair_ctrl #(
             gate_last  <= 1'b0;
             if (plan_wrap) begin
               direction <= guard_high;
-              move_left <= 8'(bit_taps) - 8'd1;
+              move_left <= 8'(bit_pulses);
               state     <= WRAP_MOVE;
             end else begin
               direction <= {4{!side_late}};
@@ -770,7 +848,7 @@ module pair_ctrl #(
           end
 
           PROBE_SETTLE: begin
-            if (timer[6]) begin
+            if (timer[5]) begin
               timer        <= wait_for(PROBE_WINDOW_CYCLES);
               window_start <= 1'b1;
               state        <= PROBE_CHECK;
@@ -778,7 +856,7 @@ module pair_ctrl #(
           end
 
           PROBE_CHECK: begin
-            if (timer[6]) begin
+            if (timer[5]) begin
               extra     <= take & ~window_good;
               direction <= ~direction;
               gate_last <= 1'b1;
@@ -795,10 +873,7 @@ module pair_ctrl #(
           end
 
           RETURN: begin
-            if (timer[6]) begin
-              for (int pair = 0; pair < 4; pair++)
-                if (extra[pair]) probe_moves[pair] <= probe_moves[pair] + 16'd1;
-              if (take[CLOCK]) gap <= 11'(CLOCK_GAP_CYCLES - 1);
+            if (timer[5]) begin
               off_centre <= '0;
               take       <= '0;
               state      <= TRACK;
@@ -814,15 +889,8 @@ module pair_ctrl #(
           end
 
           WRAP_SETTLE: begin
-            if (timer[6]) begin
-              for (int pair = 0; pair < 4; pair++) begin
-                if (take[pair]) begin
-                  if (direction[pair]) wraps_down[pair] <= wraps_down[pair] + 8'd1;
-                  else                 wraps_up[pair]   <= wraps_up[pair] + 8'd1;
-                end
-              end
+            if (timer[5]) begin
               if (take[CLOCK]) begin
-                gap        <= 11'(CLOCK_GAP_CYCLES - 1);
                 off_centre <= '0;
                 take       <= '0;
                 state      <= TRACK;
@@ -840,7 +908,7 @@ module pair_ctrl #(
           // Alignment is checked on what is left of the extended AOS body and
           // given up before the body ends, so data is never slipped.
           WRAP_ALIGN: begin
-            if (align_start == '0 && (&(aligned | ~take[2:0]) || timer[6])) begin
+            if (align_start == '0 && (&(aligned | ~take[2:0]) || timer[5])) begin
               off_centre <= '0;
               take       <= '0;
               state      <= TRACK;
@@ -852,6 +920,50 @@ module pair_ctrl #(
           default: state <= IDLE;
         endcase
       end
+    end
+  end
+
+  // ==========================================================================
+  // Event counters
+  // ==========================================================================
+  // The counters of the four pairs share one set of incrementers. An event
+  // marks its pairs, and four steps then turn the counters through slot 0,
+  // where each is counted, and back to their own slots. Events are at least
+  // one probe apart, so a turn always ends before the next event.
+  logic [3:0] probe_event;
+  logic [3:0] wrap_event;
+  logic [3:0] count_probe;
+  logic [3:0] count_up;
+  logic [3:0] count_down;
+  logic [1:0] count_step;
+
+  assign probe_event = state == RETURN && timer[5] && !start_over ? extra : 4'b0000;
+  assign wrap_event  = state == WRAP_SETTLE && timer[5] && !start_over ? take : 4'b0000;
+
+  always_ff @(posedge gear_clk or negedge gear_rst_n) begin
+    if (!gear_rst_n) begin
+      counts_moving <= 1'b0;
+      count_step    <= '0;
+      count_probe   <= '0;
+      count_up      <= '0;
+      count_down    <= '0;
+      probe_moves   <= '0;
+      wraps_up      <= '0;
+      wraps_down    <= '0;
+    end else if (counts_moving) begin
+      count_step    <= count_step + 2'd1;
+      counts_moving <= count_step != 2'd3;
+      count_probe   <= {1'b0, count_probe[3:1]};
+      count_up      <= {1'b0, count_up[3:1]};
+      count_down    <= {1'b0, count_down[3:1]};
+      probe_moves   <= {probe_moves[0] + 16'(count_probe[0]), probe_moves[3:1]};
+      wraps_up      <= {wraps_up[0] + 8'(count_up[0]), wraps_up[3:1]};
+      wraps_down    <= {wraps_down[0] + 8'(count_down[0]), wraps_down[3:1]};
+    end else begin
+      counts_moving <= |{probe_event, wrap_event};
+      count_probe   <= probe_event;
+      count_up      <= wrap_event & ~direction;
+      count_down    <= wrap_event & direction;
     end
   end
 
@@ -899,12 +1011,17 @@ module pair_ctrl #(
   end
 
 `ifndef SYNTHESIS
-  // The pulse count rests at all ones between moves
+  // The pulse count rests at all ones between moves, and no event comes
+  // while the counters turn
   /* verilator lint_off SYNCASYNCNET */
   always @(posedge gear_clk) begin
     if (gear_rst_n && state == TRACK) begin
       assert (move_left == '1 && !moving)
         else $error("pair_ctrl: pulses left over on centre");
+    end
+    if (gear_rst_n && counts_moving) begin
+      assert (probe_event == '0 && wrap_event == '0)
+        else $error("pair_ctrl: counter event while the counters turn");
     end
   end
   /* verilator lint_on SYNCASYNCNET */

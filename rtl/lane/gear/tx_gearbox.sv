@@ -21,19 +21,16 @@ module tx_gearbox #(
 
   // Phase of the 5-cycle pattern
   // Two columns make 20 bits on each lane, which is five 4-bit words sent in
-  // phases 0 to 4.
-  logic [2:0] phase;
+  // phases 0 to 4. The phase is a one-hot ring.
+  logic [4:0] phase;
   logic       last_phase;
 
   always_ff @(posedge gear_clk or negedge gear_rst_n) begin
-    if (!gear_rst_n) begin
-      phase      <= '0;
-      last_phase <= 1'b0;
-    end else begin
-      phase      <= last_phase ? 3'd0 : phase + 3'd1;
-      last_phase <= phase == 3'd3;
-    end
+    if (!gear_rst_n) phase <= 5'b00001;
+    else             phase <= {phase[3:0], phase[4]};
   end
+
+  assign last_phase = phase[4];
 
   // Priming
   // Columns are taken in pairs, the first in phase 3 and the second in
@@ -57,38 +54,58 @@ module tx_gearbox #(
       take_first  <= 1'b0;
       take_second <= 1'b0;
     end else begin
-      take_first  <= phase == 3'd2 && (primed ? column_level >= 4'd2
-                                              : column_level >= 4'(PRIME_LEVEL));
+      take_first  <= phase[2] && (primed ? column_level >= 4'd2
+                                          : column_level >= 4'(PRIME_LEVEL));
       take_second <= take_first && !column_empty;
-      if (phase == 3'd3) primed <= take_first && !column_empty;
+      if (phase[3]) primed <= take_first && !column_empty;
     end
   end
 
   assign column_take = (take_first || take_second) && !column_empty;
   assign whole       = primed && !column_empty;
 
-  // Lane shift registers
-  // Each lane holds its 20 bits for the next five words and sends the low
-  // four, shifting by four every cycle. Both columns enter in phase 4, the
-  // first from its holding register.
+  // Column pair
+  // The first column is held from phase 3 and the second is taken in phase
+  // 4. A pair that is not whole is replaced by COM in phase 4 through the
+  // flip-flops' set/reset input, which needs no multiplexer in front.
   logic [29:0] first;
+  logic [29:0] second;
+  logic        send_com;
+
+  assign send_com = last_phase && !whole;
 
   always_ff @(posedge gear_clk) begin
-    if (take_first) first <= column;
+    if (send_com)        first <= {3{COM_NEGATIVE}};
+    else if (take_first) first <= column;
+  end
+
+  always_ff @(posedge gear_clk) begin
+    if (send_com)        second <= {3{COM_POSITIVE}};
+    else if (last_phase) second <= column;
+  end
+
+  // Lane words
+  // Word k of a lane is bits 4k to 4k + 3 of its 20 bits. The one-hot word
+  // select is zero from reset until the first pair is loaded, so the lanes
+  // send zero until then.
+  logic [4:0] word_select;
+
+  always_ff @(posedge gear_clk or negedge gear_rst_n) begin
+    if (!gear_rst_n) word_select <= '0;
+    else             word_select <= {word_select[3:0], last_phase};
   end
 
   for (genvar lane = 0; lane < 3; lane++) begin : g_lane
     logic [19:0] bits;
 
-    always_ff @(posedge gear_clk or negedge gear_rst_n) begin
-      if (!gear_rst_n)     bits <= '0;
-      else if (last_phase) bits <= whole ? {column[10*lane +: 10], first[10*lane +: 10]}
-                                         : {COM_POSITIVE, COM_NEGATIVE};
-      else                 bits <= {4'b0000, bits[19:4]};
-    end
+    assign bits = {second[10*lane +: 10], first[10*lane +: 10]};
 
     // Bit 0 of each lane word is sent first
-    assign lane_word[4*lane +: 4] = bits[3:0];
+    for (genvar position = 0; position < 4; position++) begin : g_bit
+      assign lane_word[4*lane + position] = |(word_select & {bits[16 + position], bits[12 + position],
+                                                             bits[8 + position], bits[4 + position],
+                                                             bits[position]});
+    end
   end
 
 endmodule

@@ -32,12 +32,12 @@ DUTY = ["+test=duty", "+seed=1", "+ecp5_iddr_setup_ps=20",
 MUTANTS = {
     "centre_farthest": (
         "eye_finder.sv",
-        "now.distance < now.best_distance",
-        "now.distance > now.best_distance",
+        "assign better       = !now.found || !beyond;",
+        "assign better       = !now.found || beyond;",
         "tb_lane_gear", TRACK, "the eye nearest 64 is at"),
     "align_no_slip": (
         "pair_ctrl.sv",
-        "align_slip[lane] <= 1'b1;",
+        "align_slip[lane] <= slip;",
         "align_slip[lane] <= 1'b0;",
         "tb_lane_gear", TRACK, "scan_done not seen"),
     "probe_not_blind": (
@@ -54,8 +54,8 @@ MUTANTS = {
         "tb_lane_gear", TRACK, "received"),
     "loss_never": (
         "pair_ctrl.sv",
-        "if (lost) alive <= 1'b0;",
-        "if (lost) alive <= alive;",
+        "if (loss_watch && lost) alive <= 1'b0;",
+        "if (loss_watch && lost) alive <= alive;",
         "tb_lane_gear", TRACK, "still set 5 us after"),
     "toggle_between_words": (
         "pair_ctrl.sv",
@@ -69,8 +69,8 @@ MUTANTS = {
         "tb_lane_gear", DUTY, "clock_alive not seen"),
     "tx_columns_swapped": (
         "tx_gearbox.sv",
-        "whole ? {column[10*lane +: 10], first[10*lane +: 10]}",
-        "whole ? {first[10*lane +: 10], column[10*lane +: 10]}",
+        "assign bits = {second[10*lane +: 10], first[10*lane +: 10]};",
+        "assign bits = {first[10*lane +: 10], second[10*lane +: 10]};",
         "tb_lane_gear", TRACK, "tx lane"),
     "status_no_hold_off": (
         "lane_gear.sv",
@@ -103,9 +103,9 @@ MUTANTS = {
         "assign column_take = take_first || take_second;",
         "tb_lane_gear", RESETS, "read while empty"),
     "fifo_full_after_write": (
-        "common/async_fifo.sv",
-        "write_full_flag <= write_accept ? write_step == read_seen_full\n                                      : write_binary == read_seen_full;",
-        "write_full_flag <= write_accept ? write_binary == read_seen_full\n                                      : write_step == read_seen_full;",
+        "common/async_fifo_body.sv",
+        "write_full_flag <= write_accept ? write_gray_step == read_gray_full\n                                      : write_gray == read_gray_full;",
+        "write_full_flag <= write_accept ? write_gray == read_gray_full\n                                      : write_gray_step == read_gray_full;",
         "tb_lane_gear", TRACK, "rror"),
 }
 
