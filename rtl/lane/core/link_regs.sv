@@ -153,7 +153,10 @@ module link_regs #(
   // in a small pending count per counter, and the bank visits one counter a
   // cycle: it reads the count and takes the pending count, and on the next
   // cycle writes back their saturated sum. A counter that has not been
-  // written since the last clear reads 0, so a clear takes one cycle.
+  // written since the last clear reads 0, so a clear takes one cycle. The
+  // first pass after a clear visits the entries in order from 0, so an
+  // entry has been written once it lies below the visit and its first sum
+  // is not the one being written.
   // The entry of a counter is its word address bits 4 and 2:0. The visits
   // pause in the cycle an access takes the RAM, so a counter is
   // visited at least once in 17 cycles, while a pending count can hold 17
@@ -179,7 +182,9 @@ module link_regs #(
   localparam entry_t RECEIVED_ENTRY  = entry_of(AOS_REQUESTS_RECEIVED);
 
   logic [COUNT_WIDTH-1:0] count_memory [ENTRIES];
-  logic [ENTRIES-1:0]     count_loaded;
+  logic                   first_pass;
+  logic                   fetched_first;
+  logic                   count_loaded;
   entry_t                 visit;
   entry_t                 count_entry;
   logic [COUNT_WIDTH-1:0] count_value;
@@ -204,7 +209,9 @@ module link_regs #(
 
   assign visiting    = access != GATHER;
   assign count_entry = visiting ? visit : entry_of(reg_addr);
-  assign count_value = count_loaded[count_entry] ? count_memory[count_entry] : '0;
+  assign count_loaded = (!first_pass || count_entry < visit)
+                     && !(fetched_first && count_entry == fetched_entry);
+  assign count_value  = count_memory[count_entry];
   assign count_sum   = {1'b0, fetched_value} + (COUNT_WIDTH + 1)'(fetched_amount);
   assign count_next  = count_sum[COUNT_WIDTH] ? '1 : count_sum[COUNT_WIDTH-1:0];
 
@@ -228,6 +235,12 @@ module link_regs #(
     if (fetched && !clear) count_memory[fetched_entry] <= count_next;
   end
 
+  // Data only, read when fetched is set, so it needs no reset and the
+  // unwritten case maps to the flop's own clear
+  always_ff @(posedge core_clk) begin
+    fetched_value <= count_loaded ? count_value : '0;
+  end
+
   // A pending count restarts from this cycle's events when it is visited
   function automatic logic [6:0] gather(logic [6:0] pending, logic [1:0] amount, logic taken);
     return (taken ? 7'd0 : pending) + 7'(amount);
@@ -244,9 +257,9 @@ module link_regs #(
       visit            <= '0;
       fetched          <= 1'b0;
       fetched_entry    <= '0;
-      fetched_value    <= '0;
       fetched_amount   <= '0;
-      count_loaded     <= '0;
+      first_pass       <= 1'b1;
+      fetched_first    <= 1'b0;
       prbs_pending     <= '0;
       code_pending     <= '0;
       recovery_pending <= '0;
@@ -258,7 +271,8 @@ module link_regs #(
     end else if (clear) begin
       visit            <= '0;
       fetched          <= 1'b0;
-      count_loaded     <= '0;
+      first_pass       <= 1'b1;
+      fetched_first    <= 1'b0;
       prbs_pending     <= '0;
       code_pending     <= '0;
       recovery_pending <= '0;
@@ -270,10 +284,10 @@ module link_regs #(
     end else begin
       fetched        <= visiting;
       fetched_entry  <= visit;
-      fetched_value  <= count_value;
       fetched_amount <= visit_amount;
       if (visiting) visit <= visit + 1'b1;
-      if (fetched)  count_loaded[fetched_entry] <= 1'b1;
+      fetched_first  <= visiting && first_pass;
+      if (visiting && visit == entry_t'(ENTRIES - 1)) first_pass <= 1'b0;
       for (int l = 0; l < 3; l++)
         prbs_pending[l] <= 5'(gather(7'(prbs_pending[l]), 2'(prbs_error[l]),
                                      taken[PRBS_ENTRY + entry_t'(l)]));
@@ -299,27 +313,39 @@ module link_regs #(
   // ==========================================================================
   // Read data
   // ==========================================================================
-  // The first stage picks a word of the control group, reads the eye map,
-  // and picks among the other words. The second stage reads the counter
-  // bank and picks by address.
-  logic [7:0][31:0] control_words;
-  logic [31:0]      control_word;
-  logic [31:0]      other_word;
-  logic [31:0]      eye_word;
-  logic             in_bank;
+  // The first stage picks among the words held in flops and reads the eye
+  // map. The second stage reads the counter bank and merges the three, each
+  // gated by a select worked out once rather than bit by bit.
+  logic [31:0] picked_word;
+  logic [31:0] flop_word;
+  logic [31:0] eye_word;
+  logic        in_bank;
+  logic        in_eye;
+  logic        bank_read;
+  logic        eye_select;
+  logic        bank_select;
 
   always_comb begin
-    control_words                    = '0;
-    control_words[CONTROL[2:0]]      = {29'b0, hold_detect, 1'b0, pattern_request};
-    control_words[STATUS[2:0]]       = {16'b0, wrap_wanted, 2'b0, scan_fail, scan_done,
-                                        deskew_locked, present, clock_alive, link_up, state};
-    control_words[AOS_INTERVAL[2:0]] = {16'b0, aos_interval};
-    for (int p = 0; p < 4; p++)
-      control_words[PAIR_STATUS[2:0] + 3'(p)] = {pair_wraps_down[p], pair_wraps_up[p],
-                                                 pair_eye_width[p], 1'b0, pair_tap[p]};
-  end
+    unique case (reg_addr)
+      CONTROL:            picked_word = {29'b0, hold_detect, 1'b0, pattern_request};
+      STATUS:             picked_word = {16'b0, wrap_wanted, 2'b0, scan_fail, scan_done,
+                                         deskew_locked, present, clock_alive, link_up, state};
+      AOS_INTERVAL:       picked_word = {16'b0, aos_interval};
+      PAIR_STATUS,
+      PAIR_STATUS + 6'd1,
+      PAIR_STATUS + 6'd2,
+      PAIR_STATUS + 6'd3: picked_word = {pair_wraps_down[reg_addr[1:0]],
+                                         pair_wraps_up[reg_addr[1:0]],
+                                         pair_eye_width[reg_addr[1:0]], 1'b0,
+                                         pair_tap[reg_addr[1:0]]};
+      PRBS_CHECKED:       picked_word = prbs_checked_count;
+      PROBE_MOVES,
+      PROBE_MOVES + 6'd1,
+      PROBE_MOVES + 6'd2,
+      PROBE_MOVES + 6'd3: picked_word = 32'(pair_probe_moves[reg_addr[1:0]]);
+      default:            picked_word = '0;
+    endcase
 
-  always_comb begin
     unique case (reg_addr)
       PRBS_ERRORS, PRBS_ERRORS + 6'd1, PRBS_ERRORS + 6'd2, CODE_ERRORS, RECOVERIES, LINK_DOWNS,
       AOS_SENT, EXT_AOS_SENT, AOS_REQUESTS_SENT, AOS_REQUESTS_RECEIVED:
@@ -327,21 +353,25 @@ module link_regs #(
       default:
         in_bank = 1'b0;
     endcase
+
+    in_eye = reg_addr[5:4] == EYE_MAP[5:4];
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      control_word <= '0;
-      other_word   <= '0;
-      eye_word     <= '0;
+      flop_word  <= '0;
+      eye_word   <= '0;
+      eye_select <= 1'b0;
+      bank_read  <= 1'b0;
     end else if (start) begin
-      control_word <= control_words[reg_addr[2:0]];
-      other_word   <= reg_addr == PRBS_CHECKED                ? prbs_checked_count
-                    : reg_addr[5:2] == PROBE_MOVES[5:2]      ? 32'(pair_probe_moves[reg_addr[1:0]])
-                    : '0;
-      eye_word     <= eye_loaded[reg_addr[3:0]] ? eye_memory[reg_addr[3:0]] : '0;
+      flop_word  <= picked_word;
+      eye_word   <= eye_memory[reg_addr[3:0]];
+      eye_select <= in_eye && eye_loaded[reg_addr[3:0]];
+      bank_read  <= in_bank;
     end
   end
+
+  assign bank_select = bank_read && count_loaded;
 
   // The address is held with the select until the acknowledge
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -351,14 +381,9 @@ module link_regs #(
     end else begin
       reg_ack   <= access == GATHER;
       reg_rdata <= '0;
-      if (access == GATHER && !reg_write) begin
-        unique case (reg_addr[5:3])
-          CONTROL[5:3]:        reg_rdata <= control_word;
-          EYE_MAP[5:3],
-          EYE_MAP[5:3] + 3'd1: reg_rdata <= eye_word;
-          default:             reg_rdata <= in_bank ? 32'(count_value) : other_word;
-        endcase
-      end
+      if (access == GATHER && !reg_write)
+        reg_rdata <= flop_word | ({32{eye_select}} & eye_word)
+                   | ({32{bank_select}} & 32'(count_value));
     end
   end
 

@@ -107,12 +107,12 @@ MUTANTS = {
         "regs", "register 8"),
     "eye_words_before_arrival": (
         "link_regs.sv",
-        "eye_word     <= eye_loaded[reg_addr[3:0]] ? eye_memory[reg_addr[3:0]] : '0;",
-        "eye_word     <= eye_memory[reg_addr[3:0]];",
+        "eye_select <= in_eye && eye_loaded[reg_addr[3:0]];",
+        "eye_select <= in_eye;",
         "regs", "register 8"),
     "bank_clear_ignored": (
         "link_regs.sv",
-        "      visit            <= '0;\n      fetched          <= 1'b0;\n      count_loaded     <= '0;",
+        "      visit            <= '0;\n      fetched          <= 1'b0;\n      first_pass       <= 1'b1;",
         "      visit            <= '0;\n      fetched          <= 1'b0;",
         "retrain", "register 30"),
     "bank_adds_one": (
@@ -160,7 +160,8 @@ def build(name, work, test):
         top = "tb_link_pair"
         sources += [str(TESTS / "gear_stub.sv"), str(TESTS / "tb_link_pair.sv")]
     obj = work / "obj"
-    command = VERILATOR + ["--top-module", top, "-Mdir", str(obj), "-o", "sim"] + sources
+    command = (VERILATOR + [f"-I{TESTS}", "--top-module", top, "-Mdir", str(obj), "-o", "sim"]
+               + sources)
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         raise RuntimeError(f"{name}: build failed\n{result.stderr[-2000:]}")
