@@ -18,11 +18,16 @@ module event_counter #(
 
   assign sum = {1'b0, count} + (WIDTH + 1)'(amount);
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n)                 count <= '0;
-    else if (clear)                  count <= '0;
+  // The reset is taken on the clock, together with the clear, so both map
+  // to the flops' own reset input. The local reset is a flop released on
+  // the clock and held for two cycles after the core reset, so the count is
+  // zero when it ends.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || clear)        count <= '0;
     else if (SATURATE && sum[WIDTH]) count <= '1;
     else                             count <= sum[WIDTH-1:0];
   end
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

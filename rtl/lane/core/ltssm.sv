@@ -247,10 +247,7 @@ module ltssm
     if (!core_rst_n) begin
       state          <= STATE_DETECT;
       phase          <= ANNOUNCE;
-      state_time     <= '0;
-      phase_time     <= '0;
       gear_mode      <= GEAR_DETECT;
-      mode_age       <= '0;
       l0_entry       <= 1'b0;
       recovery_entry <= 1'b0;
       detect_entry   <= 1'b0;
@@ -260,18 +257,26 @@ module ltssm
       l0_entry       <= state_change && next_state == STATE_L0;
       recovery_entry <= state_change && next_state == STATE_RECOVERY;
       detect_entry   <= state_change && next_state == STATE_DETECT;
-
-      if (state_change)                           state_time <= '0;
-      else if (state_time != TW'(RECOVERY_LIMIT)) state_time <= state_time + 1'b1;
-
-      if (state_change || phase_change)           phase_time <= '0;
-      else if (phase_time != PW'(T_SCAN_TX))      phase_time <= phase_time + 1'b1;
-
-      gear_mode <= next_gear_mode;
-      if (mode_change)   mode_age <= '0;
-      else if (!settled) mode_age <= mode_age + 1'b1;
+      gear_mode      <= next_gear_mode;
     end
   end
+
+  // Timers
+  // The reset is taken on the clock with the other clears, so that they all
+  // map to the flops' own reset input. The local reset is a flop released on
+  // the clock, so the timers start from zero in the first cycle after it.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || state_change)            state_time <= '0;
+    else if (state_time != TW'(RECOVERY_LIMIT)) state_time <= state_time + 1'b1;
+
+    if (!core_rst_n || state_change || phase_change) phase_time <= '0;
+    else if (phase_time != PW'(T_SCAN_TX))           phase_time <= phase_time + 1'b1;
+
+    if (!core_rst_n || mode_change) mode_age <= '0;
+    else if (!settled)              mode_age <= mode_age + 1'b1;
+  end
+  /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -200,14 +200,14 @@ module os_rx
   // Run of COM columns longer than any ordered set
   logic [$clog2(COM_RUN):0] com_count;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      com_count <= '0;
-    end else if (in_valid) begin
-      if (!com0)          com_count <= '0;
-      else if (!com_run)  com_count <= com_count + 1'b1;
-    end
+  // The reset is taken on the clock with the clear, so both map to the
+  // flops' own reset input
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || (in_valid && !com0)) com_count <= '0;
+    else if (in_valid && !com_run)           com_count <= com_count + 1'b1;
   end
+  /* verilator lint_on SYNCASYNCNET */
 
   assign com_run = com_count[$clog2(COM_RUN)];
 

@@ -150,22 +150,27 @@ module os_tx
   endfunction
 
   symbol_t [2:0] next_out;
+  logic          second_column;
+
+  assign second_column = next_column == 7'd1;
 
   always_comb begin
     for (int l = 0; l < 3; l++) begin
       next_out[l] = k_symbol(K_COM);
       unique case (next_kind)
+        // A training set is eight columns long, so the low bits of the
+        // count pick its column
         KIND_TS: begin
-          unique case (next_column)
-            7'd0:    next_out[l] = k_symbol(K_COM);
-            7'd1:    next_out[l] = held_numbers ? d_symbol(held_link) : k_symbol(K_PAD);
-            7'd2:    next_out[l] = held_numbers ? d_symbol(8'(l)) : k_symbol(K_PAD);
-            7'd3:    next_out[l] = d_symbol(held_control);
+          unique case (next_column[2:0])
+            3'd0:    next_out[l] = k_symbol(K_COM);
+            3'd1:    next_out[l] = held_numbers ? d_symbol(held_link) : k_symbol(K_PAD);
+            3'd2:    next_out[l] = held_numbers ? d_symbol(8'(l)) : k_symbol(K_PAD);
+            3'd3:    next_out[l] = d_symbol(held_control);
             default: next_out[l] = d_symbol(held_second ? TS2_ID : TS1_ID);
           endcase
         end
-        KIND_AOS:      if (next_column == 7'd1) next_out[l] = k_symbol(K_ALN);
-        KIND_EXTENDED: if (next_column == 7'd1) next_out[l] = k_symbol(K_ALX);
+        KIND_AOS:      if (second_column) next_out[l] = k_symbol(K_ALN);
+        KIND_EXTENDED: if (second_column) next_out[l] = k_symbol(K_ALX);
         KIND_DLLP: begin
           unique case ({next_column[1:0], 2'(l)})
             4'b00_00: next_out[l] = k_symbol(K_SDP);
@@ -208,7 +213,6 @@ module os_tx
       held_link         <= '0;
       held_control      <= '0;
       held_mask         <= '0;
-      generator         <= PRBS_SEED;
       ts_started        <= 1'b0;
       ts_started_second <= 1'b0;
       aos_started       <= 1'b0;
@@ -234,42 +238,51 @@ module os_tx
           held_mask    <= wrap_wanted;
         end
       end
-
-      if (!in_l0)                                            generator <= PRBS_SEED;
-      else if (advance && next_kind == KIND_DATA && pattern) generator <= generator_step[22:8];
     end
   end
 
+  // Seeded whenever the link is outside L0, a reset included
+  always_ff @(posedge core_clk) begin
+    if (!in_l0)                                            generator <= PRBS_SEED;
+    else if (advance && next_kind == KIND_DATA && pattern) generator <= generator_step[22:8];
+  end
+
   // Schedule timers
+  // The timers clear whenever the link is outside L0, which holds all
+  // through a reset, so they take that clear in place of a reset of their
+  // own and the clear maps to the flops' own reset input.
+  logic aos_start;
+  logic request_start;
+
+  assign aos_start     = starting && next_kind == KIND_AOS;
+  assign request_start = starting && next_kind == KIND_DLLP;
+
+  always_ff @(posedge core_clk) begin
+    if (!in_l0 || tick) prescale <= '0;
+    else                prescale <= prescale + 1'b1;
+
+    if (!in_l0 || aos_start)                 aos_elapsed <= '0;
+    else if (tick && aos_elapsed != 16'hFFFF) aos_elapsed <= aos_elapsed + 1'b1;
+
+    if (!in_l0 || !(|wrap_wanted))            request_gap <= RW'(REQUEST_REPEAT_US);
+    else if (request_start)                   request_gap <= '0;
+    else if (tick && !request_gap_over)       request_gap <= request_gap + 1'b1;
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      prescale          <= '0;
-      aos_elapsed       <= '0;
-      request_gap       <= RW'(REQUEST_REPEAT_US);
       extension_pending <= 1'b0;
       aos_due           <= 1'b0;
       request_due       <= 1'b0;
     end else if (!in_l0) begin
-      prescale          <= '0;
-      aos_elapsed       <= '0;
-      request_gap       <= RW'(REQUEST_REPEAT_US);
       extension_pending <= 1'b0;
       aos_due           <= 1'b0;
       request_due       <= 1'b0;
     end else begin
       // The due flags are a cycle behind their timers, and are cleared with
       // the set they start so that it is not started twice
-      aos_due     <= aos_elapsed >= aos_interval && !(starting && next_kind == KIND_AOS);
-      request_due <= |wrap_wanted && request_gap_over && !(starting && next_kind == KIND_DLLP);
-
-      prescale <= tick ? '0 : prescale + 1'b1;
-
-      if (starting && next_kind == KIND_AOS) aos_elapsed <= '0;
-      else if (tick && aos_elapsed != 16'hFFFF) aos_elapsed <= aos_elapsed + 1'b1;
-
-      if (!(|wrap_wanted)) request_gap <= RW'(REQUEST_REPEAT_US);
-      else if (starting && next_kind == KIND_DLLP) request_gap <= '0;
-      else if (tick && !request_gap_over) request_gap <= request_gap + 1'b1;
+      aos_due     <= aos_elapsed >= aos_interval && !aos_start;
+      request_due <= |wrap_wanted && request_gap_over && !request_start;
 
       if (extension_request) extension_pending <= 1'b1;
       else if (starting && next_kind == KIND_EXTENDED) extension_pending <= 1'b0;
