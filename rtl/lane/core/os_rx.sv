@@ -212,35 +212,62 @@ module os_rx
   assign com_run = com_count[$clog2(COM_RUN)];
 
   // Four code errors within 64 columns
-  // Ages of the last three errors in columns, 64 meaning out of the window.
-  logic [6:0] age [3];
-  logic [1:0] column_errors;
-  logic [2:0] window_errors;
+  // The last three errors are kept in a ring of three slots, each with the
+  // column count at which it arrived. The errors of a column overwrite the
+  // oldest slots, and a slot lapses as its error turns 64 columns old, so the
+  // count of live slots equals the count of the errors seen in the last 63
+  // columns, up to three.
+  logic [1:0]      column_errors;
+  logic [5:0]      column_count;
+  logic [5:0]      next_count;
+  logic [1:0]      oldest;
+  logic [1:0]      next_oldest;
+  logic [2:0][5:0] arrival;
+  logic [2:0]      live;
+  logic [2:0]      overwrite;
+  logic [2:0]      window_errors;
+
+  assign next_count = column_count + 1'b1;
 
   always_comb begin
     column_errors = '0;
     for (int l = 0; l < 3; l++) column_errors += 2'(in_symbol[l].error && !in_symbol[l].blind);
-    window_errors = 3'(column_errors);
-    for (int i = 0; i < 3; i++) window_errors += 3'(age[i] < 7'd64);
-  end
-
-  logic [6:0] aged [3];
-
-  always_comb begin
-    for (int i = 0; i < 3; i++) aged[i] = (age[i] < 7'd64) ? age[i] + 1'b1 : age[i];
+    window_errors = 3'(column_errors) + 3'(live[0]) + 3'(live[1]) + 3'(live[2]);
+    // Slots from the oldest on, one per error of the column
+    unique case (column_errors)
+      2'd0:    overwrite = 3'b000;
+      2'd1:    overwrite = (oldest == 2'd0) ? 3'b001 : (oldest == 2'd1) ? 3'b010 : 3'b100;
+      2'd2:    overwrite = (oldest == 2'd0) ? 3'b011 : (oldest == 2'd1) ? 3'b110 : 3'b101;
+      default: overwrite = 3'b111;
+    endcase
+    unique case ({column_errors, oldest})
+      4'b01_00, 4'b10_10: next_oldest = 2'd1;
+      4'b01_01, 4'b10_00: next_oldest = 2'd2;
+      4'b01_10, 4'b10_01: next_oldest = 2'd0;
+      default:            next_oldest = oldest;
+    endcase
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      age         <= '{default: 7'd64};
-      error_burst <= 1'b0;
+      column_count <= '0;
+      oldest       <= '0;
+      arrival      <= '0;
+      live         <= '0;
+      error_burst  <= 1'b0;
     end else begin
       error_burst <= 1'b0;
       if (in_valid) begin
-        error_burst <= window_errors >= 3'd4;
-        for (int i = 0; i < 3; i++) begin
-          if (i < int'(column_errors)) age[i] <= 7'd1;
-          else                         age[i] <= aged[i - int'(column_errors)];
+        error_burst  <= window_errors >= 3'd4;
+        column_count <= next_count;
+        oldest       <= next_oldest;
+        for (int j = 0; j < 3; j++) begin
+          if (overwrite[j]) begin
+            arrival[j] <= column_count;
+            live[j]    <= 1'b1;
+          end else if (arrival[j] == next_count) begin
+            live[j]    <= 1'b0;
+          end
         end
       end
     end

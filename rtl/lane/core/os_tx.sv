@@ -149,44 +149,57 @@ module os_tx
     return '{k: 1'b0, data: value};
   endfunction
 
+  // Lanes differ only in DLLPs, link-layer columns and the lane number of a
+  // training set, so one symbol is built for all lanes and those cases are
+  // patched in per lane.
   symbol_t [2:0] next_out;
+  symbol_t       shared_symbol;
   logic          second_column;
+  logic          lane_number_column;
+  logic          packet_column_used;
 
-  assign second_column = next_column == 7'd1;
+  assign second_column      = next_column == 7'd1;
+  assign lane_number_column = next_kind == KIND_TS && next_column[2:0] == 3'd2 && held_numbers;
+  assign packet_column_used = next_kind == KIND_DATA && !pattern && packet_valid;
 
   always_comb begin
+    unique case (next_kind)
+      // A training set is eight columns long, so the low bits of the count
+      // pick its column
+      KIND_TS: begin
+        unique case (next_column[2:0])
+          3'd0:    shared_symbol = k_symbol(K_COM);
+          3'd1:    shared_symbol = held_numbers ? d_symbol(held_link) : k_symbol(K_PAD);
+          3'd2:    shared_symbol = held_numbers ? d_symbol(8'h00) : k_symbol(K_PAD);
+          3'd3:    shared_symbol = d_symbol(held_control);
+          default: shared_symbol = d_symbol(held_second ? TS2_ID : TS1_ID);
+        endcase
+      end
+      KIND_AOS:      shared_symbol = second_column ? k_symbol(K_ALN) : k_symbol(K_COM);
+      KIND_EXTENDED: shared_symbol = second_column ? k_symbol(K_ALX) : k_symbol(K_COM);
+      KIND_DATA:     shared_symbol = pattern ? d_symbol(generator_step[7:0]) : k_symbol(K_PAD);
+      default:       shared_symbol = k_symbol(K_COM);
+    endcase
+
     for (int l = 0; l < 3; l++) begin
-      next_out[l] = k_symbol(K_COM);
-      unique case (next_kind)
-        // A training set is eight columns long, so the low bits of the
-        // count pick its column
-        KIND_TS: begin
-          unique case (next_column[2:0])
-            3'd0:    next_out[l] = k_symbol(K_COM);
-            3'd1:    next_out[l] = held_numbers ? d_symbol(held_link) : k_symbol(K_PAD);
-            3'd2:    next_out[l] = held_numbers ? d_symbol(8'(l)) : k_symbol(K_PAD);
-            3'd3:    next_out[l] = d_symbol(held_control);
-            default: next_out[l] = d_symbol(held_second ? TS2_ID : TS1_ID);
-          endcase
-        end
-        KIND_AOS:      if (second_column) next_out[l] = k_symbol(K_ALN);
-        KIND_EXTENDED: if (second_column) next_out[l] = k_symbol(K_ALX);
-        KIND_DLLP: begin
-          unique case ({next_column[1:0], 2'(l)})
-            4'b00_00: next_out[l] = k_symbol(K_SDP);
-            4'b00_01: next_out[l] = d_symbol(AOS_REQUEST_TYPE);
-            4'b00_10: next_out[l] = d_symbol({4'h0, wrap_wanted});
-            4'b01_10: next_out[l] = d_symbol(request_crc[15:8]);
-            4'b10_00: next_out[l] = d_symbol(request_crc[7:0]);
-            4'b10_01: next_out[l] = k_symbol(K_END);
-            4'b10_10: next_out[l] = k_symbol(K_PAD);
-            default:  next_out[l] = d_symbol(8'h00);
-          endcase
-        end
-        KIND_DATA: next_out[l] = pattern      ? d_symbol(generator_step[7:0]) :
-                                 packet_valid ? packet_column[l] : k_symbol(K_PAD);
-        default:   next_out[l] = k_symbol(K_COM);
-      endcase
+      if (next_kind == KIND_DLLP) begin
+        unique case ({next_column[1:0], 2'(l)})
+          4'b00_00: next_out[l] = k_symbol(K_SDP);
+          4'b00_01: next_out[l] = d_symbol(AOS_REQUEST_TYPE);
+          4'b00_10: next_out[l] = d_symbol({4'h0, wrap_wanted});
+          4'b01_10: next_out[l] = d_symbol(request_crc[15:8]);
+          4'b10_00: next_out[l] = d_symbol(request_crc[7:0]);
+          4'b10_01: next_out[l] = k_symbol(K_END);
+          4'b10_10: next_out[l] = k_symbol(K_PAD);
+          default:  next_out[l] = d_symbol(8'h00);
+        endcase
+      end else if (packet_column_used) begin
+        next_out[l] = packet_column[l];
+      end else if (lane_number_column) begin
+        next_out[l] = d_symbol(8'(l));
+      end else begin
+        next_out[l] = shared_symbol;
+      end
     end
   end
 

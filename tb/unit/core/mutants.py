@@ -82,8 +82,8 @@ MUTANTS = {
         "retrain", "ERROR"),
     "burst_of_three": (
         "os_rx.sv",
-        "error_burst <= window_errors >= 3'd4;",
-        "error_burst <= window_errors >= 3'd3;",
+        "error_burst  <= window_errors >= 3'd4;",
+        "error_burst  <= window_errors >= 3'd3;",
         "errors", "register 30"),
     "clock_loss_ignored": (
         "ltssm.sv",
