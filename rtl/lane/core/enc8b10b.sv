@@ -15,10 +15,8 @@ module enc8b10b
 
   logic positive;
 
-  // Code group for a given running disparity. Both forms are worked out and
-  // the disparity picks one, so the disparity register is not at the start
-  // of a long chain. A code group leaves the disparity as it found it when
-  // it is balanced and flips it otherwise, in both forms alike.
+  // Code group for a given running disparity. A code group leaves the
+  // disparity as it found it when it is balanced and flips it otherwise.
   function automatic logic [10:0] encode(input logic control, input logic [7:0] value,
                                          input logic from_positive);
     logic [4:0] x;
@@ -57,18 +55,12 @@ module enc8b10b
             six_out[0], six_out[1], six_out[2], six_out[3], six_out[4], six_out[5]};
   endfunction
 
-  logic [10:0] after_minus;
-  logic [10:0] after_plus;
-
-  assign after_minus = encode(k, data, 1'b0);
-  assign after_plus  = encode(k, data, 1'b1);
-
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       positive <= 1'b0;
       code     <= '0;
     end else if (advance) begin
-      {positive, code} <= positive ? after_plus : after_minus;
+      {positive, code} <= encode(k, data, positive);
     end
   end
 

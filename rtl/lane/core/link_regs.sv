@@ -252,23 +252,18 @@ module link_regs #(
     for (int e = 0; e < ENTRIES; e++) taken[e] = visiting && visit == entry_t'(e);
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      visit            <= '0;
-      fetched          <= 1'b0;
-      fetched_entry    <= '0;
-      fetched_amount   <= '0;
-      first_pass       <= 1'b1;
-      fetched_first    <= 1'b0;
-      prbs_pending     <= '0;
-      code_pending     <= '0;
-      recovery_pending <= '0;
-      down_pending     <= '0;
-      aos_pending      <= '0;
-      extended_pending <= '0;
-      sent_pending     <= '0;
-      received_pending <= '0;
-    end else if (clear) begin
+  // Entry and amount are data, read only while fetched is set
+  always_ff @(posedge core_clk) begin
+    fetched_entry  <= visit;
+    fetched_amount <= visit_amount;
+  end
+
+  // The reset is taken on the clock with the clear, so both map to the
+  // flops' own reset input. The local reset lasts two cycles after the core
+  // reset, so the bank state is cleared when it ends.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || clear) begin
       visit            <= '0;
       fetched          <= 1'b0;
       first_pass       <= 1'b1;
@@ -282,11 +277,9 @@ module link_regs #(
       sent_pending     <= '0;
       received_pending <= '0;
     end else begin
-      fetched        <= visiting;
-      fetched_entry  <= visit;
-      fetched_amount <= visit_amount;
+      fetched          <= visiting;
+      fetched_first    <= visiting && first_pass;
       if (visiting) visit <= visit + 1'b1;
-      fetched_first  <= visiting && first_pass;
       if (visiting && visit == entry_t'(ENTRIES - 1)) first_pass <= 1'b0;
       for (int l = 0; l < 3; l++)
         prbs_pending[l] <= 5'(gather(7'(prbs_pending[l]), 2'(prbs_error[l]),
@@ -303,6 +296,7 @@ module link_regs #(
                                     taken[RECEIVED_ENTRY]));
     end
   end
+  /* verilator lint_on SYNCASYNCNET */
 
   // Pattern symbols checked, 32 bits and wrapping
   logic [31:0] prbs_checked_count;

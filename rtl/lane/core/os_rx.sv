@@ -71,7 +71,7 @@ module os_rx
       if (in_symbol[l].k || in_symbol[l].error || in_symbol[l].blind) all_data = 1'b0;
     end
     link_fields = link_fields && all_same;
-    id_expected = (column == 7'd4) ? (is_d(lane0, TS2_ID) ? TS2_ID : TS1_ID)
+    id_expected = (column[2:0] == 3'd4) ? (is_d(lane0, TS2_ID) ? TS2_ID : TS1_ID)
                                    : (ts_second ? TS2_ID : TS1_ID);
   end
 
@@ -130,10 +130,10 @@ module os_rx
               parse <= OPENED;
             end else if (is_k(lane0, K_ALN)) begin
               parse  <= BODY;
-              column <= 7'(AOS_COLUMNS - 2);
+              column <= 7'(128 - (AOS_COLUMNS - 2));
             end else if (is_k(lane0, K_ALX)) begin
               parse  <= BODY;
-              column <= 7'(EXT_AOS_COLUMNS - 2);
+              column <= 7'(128 - (EXT_AOS_COLUMNS - 2));
             end else begin
               parse       <= TRAINING;
               column      <= 7'd2;
@@ -143,23 +143,25 @@ module os_rx
             end
           end
 
+          // The count stays below TS_COLUMNS here and below three in DLLP,
+          // so its low bits are compared
           TRAINING: begin
             if (com0) begin
               parse <= OPENED;
             end else begin
               column <= column + 1'b1;
-              case (column)
-                7'd2: begin
+              case (column[2:0])
+                3'd2: begin
                   ts_ok       <= ts_ok && lane_fields;
                   ts_lanes_ok <= lane_numbers;
                 end
-                7'd3: begin
+                3'd3: begin
                   ts_ok      <= ts_ok && all_data && all_same;
                   ts_pattern <= lane0.data[0];
                 end
                 default: begin
-                  if (column == 7'd4) ts_second <= id_expected == TS2_ID;
-                  if (column == 7'(TS_COLUMNS - 1)) begin
+                  if (column[2:0] == 3'd4) ts_second <= id_expected == TS2_ID;
+                  if (column[2:0] == 3'(TS_COLUMNS - 1)) begin
                     parse    <= IDLE;
                     ts_valid <= ts_ok && all_data && all_same && lane0.data == id_expected;
                   end else begin
@@ -170,15 +172,17 @@ module os_rx
             end
           end
 
+          // An AOS body counts up to the top of the count, so it shares the
+          // incrementer of the training sets
           BODY: begin
-            column <= column - 1'b1;
-            if (column == 7'd1) parse <= IDLE;
+            column <= column + 1'b1;
+            if (column == 7'd127) parse <= IDLE;
           end
 
           DLLP: begin
             if (com0) begin
               parse <= OPENED;
-            end else if (column == 7'd1) begin
+            end else if (column[1:0] == 2'd1) begin
               column   <= 7'd2;
               dllp_ok  <= dllp_ok && all_data && in_symbol[0].data == 8'h00 &&
                           in_symbol[1].data == 8'h00;
