@@ -308,16 +308,16 @@ module link_regs #(
   // Read data
   // ==========================================================================
   // The first stage picks among the words held in flops and reads the eye
-  // map. The second stage reads the counter bank and merges the three, each
-  // gated by a select worked out once rather than bit by bit.
+  // map. The second stage reads the counter bank and merges the three words,
+  // each zero unless addressed, so the merge is an OR.
   logic [31:0] picked_word;
   logic [31:0] flop_word;
   logic [31:0] eye_word;
   logic        in_bank;
   logic        in_eye;
+  logic        eye_present;
   logic        bank_read;
-  logic        eye_select;
-  logic        bank_select;
+  logic [31:0] bank_word;
 
   always_comb begin
     unique case (reg_addr)
@@ -348,38 +348,42 @@ module link_regs #(
         in_bank = 1'b0;
     endcase
 
-    in_eye = reg_addr[5:4] == EYE_MAP[5:4];
+    in_eye      = reg_addr[5:4] == EYE_MAP[5:4];
+    eye_present = in_eye && eye_loaded[reg_addr[3:0]];
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      flop_word  <= '0;
-      eye_word   <= '0;
-      eye_select <= 1'b0;
-      bank_read  <= 1'b0;
+      flop_word <= '0;
+      bank_read <= 1'b0;
     end else if (start) begin
-      flop_word  <= picked_word;
-      eye_word   <= eye_memory[reg_addr[3:0]];
-      eye_select <= in_eye && eye_loaded[reg_addr[3:0]];
-      bank_read  <= in_bank;
+      flop_word <= picked_word;
+      bank_read <= in_bank;
     end
   end
 
-  assign bank_select = bank_read && count_loaded;
+  // Read only after a start, so it needs no reset, and a word that has not
+  // arrived maps to the flops' own clear
+  always_ff @(posedge core_clk) begin
+    if (start) eye_word <= eye_present ? eye_memory[reg_addr[3:0]] : '0;
+  end
 
-  // The address is held with the select until the acknowledge
+  assign bank_word = (bank_read && count_loaded) ? 32'(count_value) : '0;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= '0;
-    end else begin
-      reg_ack   <= access == GATHER;
-      reg_rdata <= '0;
-      if (access == GATHER && !reg_write)
-        reg_rdata <= flop_word | ({32{eye_select}} & eye_word)
-                   | ({32{bank_select}} & 32'(count_value));
-    end
+    if (!core_rst_n) reg_ack <= 1'b0;
+    else             reg_ack <= access == GATHER;
   end
+
+  // The read data is zero outside the acknowledge. The reset is taken on the
+  // clock with that clear, so both map to the flops' own reset input. The
+  // address is held with the select until the acknowledge.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || access != GATHER || reg_write) reg_rdata <= '0;
+    else                                              reg_rdata <= flop_word | eye_word | bank_word;
+  end
+  /* verilator lint_on SYNCASYNCNET */
 
 `ifndef SYNTHESIS
   // No pending count may wrap before its visit

@@ -107,8 +107,8 @@ MUTANTS = {
         "regs", "register 8"),
     "eye_words_before_arrival": (
         "link_regs.sv",
-        "eye_select <= in_eye && eye_loaded[reg_addr[3:0]];",
-        "eye_select <= in_eye;",
+        "eye_present = in_eye && eye_loaded[reg_addr[3:0]];",
+        "eye_present = in_eye;",
         "regs", "register 8"),
     "bank_clear_ignored": (
         "link_regs.sv",
