@@ -182,6 +182,7 @@ module link_core
 
   // Pattern checkers
   logic       l0_entry;
+  logic       microsecond;
   // Only lane 0 feeds PRBS_CHECKED
   /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0] prbs_checked;
@@ -259,6 +260,7 @@ module link_core
     .core_clk,
     .core_rst_n (link_rst_n),
     .advance,
+    .tick              (microsecond),
     .column_out        (tx_symbols),
     .tx_mode,
     .ts_second         (tx_second),
@@ -342,6 +344,7 @@ module link_core
     .tx_control,
     .pattern_active,
     .l0_entry,
+    .microsecond,
     .recovery_entry,
     .detect_entry
   );

@@ -47,6 +47,7 @@ module ltssm
   output logic [7:0] tx_control,
   output logic       pattern_active,
   output logic       l0_entry,
+  output logic       microsecond,
   output logic       recovery_entry,
   output logic       detect_entry
 );
@@ -62,13 +63,19 @@ module ltssm
   localparam int RETRY_LAST     = POLL_LIMIT - SCAN_LONGEST;
   localparam int CONFIG_LIMIT   = 100 * CYCLES_PER_US;
   localparam int RECOVERY_LIMIT = 150 * CYCLES_PER_US;
-  localparam int TW             = $clog2(RECOVERY_LIMIT + 1);
+  localparam int CW             = $clog2(CYCLES_PER_US);
+  localparam int TW             = $clog2(RECOVERY_LIMIT / CYCLES_PER_US + 1);
   localparam int PW             = $clog2(T_SCAN_TX + 1);
   localparam int SW             = $clog2(SETTLE + 1);
 
   typedef enum logic [1:0] {ANNOUNCE, RESCANNING, EXCHANGE} phase_t;
 
+  // The state time counts whole microseconds and the cycles within one.
+  // Every state limit is a whole number of microseconds, so a limit is met
+  // in the last cycle of a microsecond.
   phase_t        phase;
+  logic [CW-1:0] state_cycle;
+  logic          state_tick;
   logic [TW-1:0] state_time;
   logic [PW-1:0] phase_time;
   logic [SW-1:0] mode_age;
@@ -240,6 +247,7 @@ module ltssm
 
   // State register and timers
   assign state_change = next_state != state;
+  assign state_tick   = state_cycle == CW'(CYCLES_PER_US - 1);
   assign phase_change = next_phase != phase;
   assign mode_change  = next_gear_mode != gear_mode;
 
@@ -249,12 +257,14 @@ module ltssm
       phase          <= ANNOUNCE;
       gear_mode      <= GEAR_DETECT;
       l0_entry       <= 1'b0;
+      microsecond    <= 1'b0;
       recovery_entry <= 1'b0;
       detect_entry   <= 1'b0;
     end else begin
       state          <= next_state;
       phase          <= next_phase;
       l0_entry       <= state_change && next_state == STATE_L0;
+      microsecond    <= state_tick;
       recovery_entry <= state_change && next_state == STATE_RECOVERY;
       detect_entry   <= state_change && next_state == STATE_DETECT;
       gear_mode      <= next_gear_mode;
@@ -267,8 +277,12 @@ module ltssm
   // the clock, so the timers start from zero in the first cycle after it.
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n || state_change)            state_time <= '0;
-    else if (state_time != TW'(RECOVERY_LIMIT)) state_time <= state_time + 1'b1;
+    if (!core_rst_n || state_change || state_tick) state_cycle <= '0;
+    else                                           state_cycle <= state_cycle + 1'b1;
+
+    if (!core_rst_n || state_change) state_time <= '0;
+    else if (state_tick && state_time != TW'(RECOVERY_LIMIT / CYCLES_PER_US))
+      state_time <= state_time + 1'b1;
 
     if (!core_rst_n || state_change || phase_change) phase_time <= '0;
     else if (phase_time != PW'(T_SCAN_TX))           phase_time <= phase_time + 1'b1;
@@ -277,6 +291,11 @@ module ltssm
     else if (!settled)              mode_age <= mode_age + 1'b1;
   end
   /* verilator lint_on SYNCASYNCNET */
+
+  // Last cycle of a state limit given in cycles
+  function automatic logic at_limit(input int limit);
+    return state_tick && state_time == TW'(limit / CYCLES_PER_US - 1);
+  endfunction
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -293,14 +312,14 @@ module ltssm
     end else begin
       settled <= !mode_change && (settled || mode_age == SW'(SETTLE - 1));
 
-      detect_over   <= !state_change && (detect_over   || state_time == TW'(DETECT_MIN - 1));
-      scan_tx_over  <= !state_change && (scan_tx_over  || state_time == TW'(T_SCAN_TX - 1));
-      retry_over    <= !state_change && (retry_over    || state_time == TW'(RETRY_LAST - 1));
-      poll_over     <= !state_change && (poll_over     || state_time == TW'(POLL_LIMIT - 1));
-      config_over   <= !state_change && (config_over   || state_time == TW'(CONFIG_LIMIT - 1));
-      recovery_over <= !state_change && (recovery_over || state_time == TW'(RECOVERY_LIMIT - 1));
-      rescan_early  <= !state_change && (rescan_early  || state_time == TW'(RESCAN - 1));
-      rescan_late   <= !state_change && (rescan_late   || state_time == TW'(RESCAN_LATE - 1));
+      detect_over   <= !state_change && (detect_over   || at_limit(DETECT_MIN));
+      scan_tx_over  <= !state_change && (scan_tx_over  || at_limit(T_SCAN_TX));
+      retry_over    <= !state_change && (retry_over    || at_limit(RETRY_LAST));
+      poll_over     <= !state_change && (poll_over     || at_limit(POLL_LIMIT));
+      config_over   <= !state_change && (config_over   || at_limit(CONFIG_LIMIT));
+      recovery_over <= !state_change && (recovery_over || at_limit(RECOVERY_LIMIT));
+      rescan_early  <= !state_change && (rescan_early  || at_limit(RESCAN));
+      rescan_late   <= !state_change && (rescan_late   || at_limit(RESCAN_LATE));
 
       phase_scan_over <= !state_change && !phase_change
                       && (phase_scan_over || phase_time == PW'(T_SCAN_TX - 1));

@@ -5,12 +5,12 @@
 module os_tx
   import lane_pkg::*;
 #(
-  parameter int CYCLES_PER_US     = 72,
   parameter int REQUEST_REPEAT_US = 20
 ) (
   input  logic            core_clk,
   input  logic            core_rst_n,
   input  logic            advance,
+  input  logic            tick,
   output symbol_t [2:0]   column_out,
 
   // Training
@@ -68,11 +68,10 @@ module os_tx
   end
 
   // L0 schedule
-  localparam int QW = $clog2(CYCLES_PER_US);
+  // tick marks the last cycle of each microsecond counted from the first
+  // cycle in L0 transmit mode
   localparam int RW = $clog2(REQUEST_REPEAT_US) + 1;
 
-  logic [QW-1:0] prescale;
-  logic          tick;
   logic [15:0]   aos_elapsed;
   logic [RW-1:0] request_gap;
   logic          extension_pending;
@@ -80,7 +79,6 @@ module os_tx
   logic          request_due;
   logic          request_gap_over;
 
-  assign tick             = prescale == QW'(CYCLES_PER_US - 1);
   assign request_gap_over = request_gap >= RW'(REQUEST_REPEAT_US);
 
   // Next column
@@ -271,9 +269,6 @@ module os_tx
   assign request_start = starting && next_kind == KIND_DLLP;
 
   always_ff @(posedge core_clk) begin
-    if (!in_l0 || tick) prescale <= '0;
-    else                prescale <= prescale + 1'b1;
-
     if (!in_l0 || aos_start)                 aos_elapsed <= '0;
     else if (tick && aos_elapsed != 16'hFFFF) aos_elapsed <= aos_elapsed + 1'b1;
 

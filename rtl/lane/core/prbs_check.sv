@@ -16,7 +16,7 @@ module prbs_check
 
   logic [14:0] state;
   logic [1:0]  loaded;
-  logic [3:0]  misses;
+  logic [2:0]  misses;
   logic [22:0] step;
   logic [7:0]  expected;
   logic        mismatch;
@@ -54,7 +54,7 @@ module prbs_check
           error   <= mismatch;
           if (!mismatch) begin
             misses <= '0;
-          end else if (misses == 4'd7) begin
+          end else if (misses == 3'd7) begin
             misses <= '0;
             loaded <= '0;
           end else begin
