@@ -72,7 +72,7 @@ module os_rx
     end
     link_fields = link_fields && all_same;
     id_expected = (column[2:0] == 3'd4) ? (is_d(lane0, TS2_ID) ? TS2_ID : TS1_ID)
-                                   : (ts_second ? TS2_ID : TS1_ID);
+                                        : (ts_second ? TS2_ID : TS1_ID);
   end
 
   // Parser
@@ -209,7 +209,7 @@ module os_rx
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || (in_valid && !com0)) com_count <= '0;
-    else if (in_valid && !com_run)           com_count <= com_count + 1'b1;
+    else if (in_valid && !com_run)          com_count <= com_count + 1'b1;
   end
   /* verilator lint_on SYNCASYNCNET */
 
