@@ -5,12 +5,12 @@
 module os_tx
   import lane_pkg::*;
 #(
-  parameter int CYCLES_PER_US     = 72,
   parameter int REQUEST_REPEAT_US = 20
 ) (
   input  logic            core_clk,
   input  logic            core_rst_n,
   input  logic            advance,
+  input  logic            tick,
   output symbol_t [2:0]   column_out,
 
   // Training
@@ -68,11 +68,10 @@ module os_tx
   end
 
   // L0 schedule
-  localparam int QW = $clog2(CYCLES_PER_US);
+  // tick marks the last cycle of each microsecond counted from the first
+  // cycle in L0 transmit mode
   localparam int RW = $clog2(REQUEST_REPEAT_US) + 1;
 
-  logic [QW-1:0] prescale;
-  logic          tick;
   logic [15:0]   aos_elapsed;
   logic [RW-1:0] request_gap;
   logic          extension_pending;
@@ -80,7 +79,6 @@ module os_tx
   logic          request_due;
   logic          request_gap_over;
 
-  assign tick             = prescale == QW'(CYCLES_PER_US - 1);
   assign request_gap_over = request_gap >= RW'(REQUEST_REPEAT_US);
 
   // Next column
@@ -149,39 +147,57 @@ module os_tx
     return '{k: 1'b0, data: value};
   endfunction
 
+  // Lanes differ only in DLLPs, link-layer columns and the lane number of a
+  // training set, so one symbol is built for all lanes and those cases are
+  // patched in per lane.
   symbol_t [2:0] next_out;
+  symbol_t       shared_symbol;
+  logic          second_column;
+  logic          lane_number_column;
+  logic          packet_column_used;
+
+  assign second_column      = next_column == 7'd1;
+  assign lane_number_column = next_kind == KIND_TS && next_column[2:0] == 3'd2 && held_numbers;
+  assign packet_column_used = next_kind == KIND_DATA && !pattern && packet_valid;
 
   always_comb begin
+    unique case (next_kind)
+      // A training set is eight columns long, so the low bits of the count
+      // pick its column
+      KIND_TS: begin
+        unique case (next_column[2:0])
+          3'd0:    shared_symbol = k_symbol(K_COM);
+          3'd1:    shared_symbol = held_numbers ? d_symbol(held_link) : k_symbol(K_PAD);
+          3'd2:    shared_symbol = held_numbers ? d_symbol(8'h00) : k_symbol(K_PAD);
+          3'd3:    shared_symbol = d_symbol(held_control);
+          default: shared_symbol = d_symbol(held_second ? TS2_ID : TS1_ID);
+        endcase
+      end
+      KIND_AOS:      shared_symbol = second_column ? k_symbol(K_ALN) : k_symbol(K_COM);
+      KIND_EXTENDED: shared_symbol = second_column ? k_symbol(K_ALX) : k_symbol(K_COM);
+      KIND_DATA:     shared_symbol = pattern ? d_symbol(generator_step[7:0]) : k_symbol(K_PAD);
+      default:       shared_symbol = k_symbol(K_COM);
+    endcase
+
     for (int l = 0; l < 3; l++) begin
-      next_out[l] = k_symbol(K_COM);
-      unique case (next_kind)
-        KIND_TS: begin
-          unique case (next_column)
-            7'd0:    next_out[l] = k_symbol(K_COM);
-            7'd1:    next_out[l] = held_numbers ? d_symbol(held_link) : k_symbol(K_PAD);
-            7'd2:    next_out[l] = held_numbers ? d_symbol(8'(l)) : k_symbol(K_PAD);
-            7'd3:    next_out[l] = d_symbol(held_control);
-            default: next_out[l] = d_symbol(held_second ? TS2_ID : TS1_ID);
-          endcase
-        end
-        KIND_AOS:      if (next_column == 7'd1) next_out[l] = k_symbol(K_ALN);
-        KIND_EXTENDED: if (next_column == 7'd1) next_out[l] = k_symbol(K_ALX);
-        KIND_DLLP: begin
-          unique case ({next_column[1:0], 2'(l)})
-            4'b00_00: next_out[l] = k_symbol(K_SDP);
-            4'b00_01: next_out[l] = d_symbol(AOS_REQUEST_TYPE);
-            4'b00_10: next_out[l] = d_symbol({4'h0, wrap_wanted});
-            4'b01_10: next_out[l] = d_symbol(request_crc[15:8]);
-            4'b10_00: next_out[l] = d_symbol(request_crc[7:0]);
-            4'b10_01: next_out[l] = k_symbol(K_END);
-            4'b10_10: next_out[l] = k_symbol(K_PAD);
-            default:  next_out[l] = d_symbol(8'h00);
-          endcase
-        end
-        KIND_DATA: next_out[l] = pattern      ? d_symbol(generator_step[7:0]) :
-                                 packet_valid ? packet_column[l] : k_symbol(K_PAD);
-        default:   next_out[l] = k_symbol(K_COM);
-      endcase
+      if (next_kind == KIND_DLLP) begin
+        unique case ({next_column[1:0], 2'(l)})
+          4'b00_00: next_out[l] = k_symbol(K_SDP);
+          4'b00_01: next_out[l] = d_symbol(AOS_REQUEST_TYPE);
+          4'b00_10: next_out[l] = d_symbol({4'h0, wrap_wanted});
+          4'b01_10: next_out[l] = d_symbol(request_crc[15:8]);
+          4'b10_00: next_out[l] = d_symbol(request_crc[7:0]);
+          4'b10_01: next_out[l] = k_symbol(K_END);
+          4'b10_10: next_out[l] = k_symbol(K_PAD);
+          default:  next_out[l] = d_symbol(8'h00);
+        endcase
+      end else if (packet_column_used) begin
+        next_out[l] = packet_column[l];
+      end else if (lane_number_column) begin
+        next_out[l] = d_symbol(8'(l));
+      end else begin
+        next_out[l] = shared_symbol;
+      end
     end
   end
 
@@ -208,7 +224,6 @@ module os_tx
       held_link         <= '0;
       held_control      <= '0;
       held_mask         <= '0;
-      generator         <= PRBS_SEED;
       ts_started        <= 1'b0;
       ts_started_second <= 1'b0;
       aos_started       <= 1'b0;
@@ -234,42 +249,48 @@ module os_tx
           held_mask    <= wrap_wanted;
         end
       end
-
-      if (!in_l0)                                            generator <= PRBS_SEED;
-      else if (advance && next_kind == KIND_DATA && pattern) generator <= generator_step[22:8];
     end
   end
 
+  // Seeded whenever the link is outside L0, a reset included
+  always_ff @(posedge core_clk) begin
+    if (!in_l0)                                            generator <= PRBS_SEED;
+    else if (advance && next_kind == KIND_DATA && pattern) generator <= generator_step[22:8];
+  end
+
   // Schedule timers
+  // The timers clear whenever the link is outside L0, which holds all
+  // through a reset, so they take that clear in place of a reset of their
+  // own and the clear maps to the flops' own reset input.
+  logic aos_start;
+  logic request_start;
+
+  assign aos_start     = starting && next_kind == KIND_AOS;
+  assign request_start = starting && next_kind == KIND_DLLP;
+
+  always_ff @(posedge core_clk) begin
+    if (!in_l0 || aos_start)                 aos_elapsed <= '0;
+    else if (tick && aos_elapsed != 16'hFFFF) aos_elapsed <= aos_elapsed + 1'b1;
+
+    if (!in_l0 || !(|wrap_wanted))            request_gap <= RW'(REQUEST_REPEAT_US);
+    else if (request_start)                   request_gap <= '0;
+    else if (tick && !request_gap_over)       request_gap <= request_gap + 1'b1;
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      prescale          <= '0;
-      aos_elapsed       <= '0;
-      request_gap       <= RW'(REQUEST_REPEAT_US);
       extension_pending <= 1'b0;
       aos_due           <= 1'b0;
       request_due       <= 1'b0;
     end else if (!in_l0) begin
-      prescale          <= '0;
-      aos_elapsed       <= '0;
-      request_gap       <= RW'(REQUEST_REPEAT_US);
       extension_pending <= 1'b0;
       aos_due           <= 1'b0;
       request_due       <= 1'b0;
     end else begin
       // The due flags are a cycle behind their timers, and are cleared with
       // the set they start so that it is not started twice
-      aos_due     <= aos_elapsed >= aos_interval && !(starting && next_kind == KIND_AOS);
-      request_due <= |wrap_wanted && request_gap_over && !(starting && next_kind == KIND_DLLP);
-
-      prescale <= tick ? '0 : prescale + 1'b1;
-
-      if (starting && next_kind == KIND_AOS) aos_elapsed <= '0;
-      else if (tick && aos_elapsed != 16'hFFFF) aos_elapsed <= aos_elapsed + 1'b1;
-
-      if (!(|wrap_wanted)) request_gap <= RW'(REQUEST_REPEAT_US);
-      else if (starting && next_kind == KIND_DLLP) request_gap <= '0;
-      else if (tick && !request_gap_over) request_gap <= request_gap + 1'b1;
+      aos_due     <= aos_elapsed >= aos_interval && !aos_start;
+      request_due <= |wrap_wanted && request_gap_over && !request_start;
 
       if (extension_request) extension_pending <= 1'b1;
       else if (starting && next_kind == KIND_EXTENDED) extension_pending <= 1'b0;

@@ -82,8 +82,8 @@ MUTANTS = {
         "retrain", "ERROR"),
     "burst_of_three": (
         "os_rx.sv",
-        "error_burst <= window_errors >= 3'd4;",
-        "error_burst <= window_errors >= 3'd3;",
+        "error_burst  <= window_errors >= 3'd4;",
+        "error_burst  <= window_errors >= 3'd3;",
         "errors", "register 30"),
     "clock_loss_ignored": (
         "ltssm.sv",
@@ -107,13 +107,13 @@ MUTANTS = {
         "regs", "register 8"),
     "eye_words_before_arrival": (
         "link_regs.sv",
-        "eye_word     <= eye_loaded[reg_addr[3:0]] ? eye_memory[reg_addr[3:0]] : '0;",
-        "eye_word     <= eye_memory[reg_addr[3:0]];",
+        "eye_present = in_eye && eye_loaded[reg_addr[3:0]];",
+        "eye_present = in_eye;",
         "regs", "register 8"),
     "bank_clear_ignored": (
         "link_regs.sv",
-        "      visit            <= '0;\n      fetched          <= 1'b0;\n      count_loaded     <= '0;",
-        "      visit            <= '0;\n      fetched          <= 1'b0;",
+        "      visit            <= '0;\n      fetched          <= 1'b0;\n      first_pass       <= 1'b1;",
+        "      visit            <= '0;\n      fetched          <= 1'b0;\n      first_pass       <= !core_rst_n;",
         "retrain", "register 30"),
     "bank_adds_one": (
         "link_regs.sv",
@@ -160,7 +160,8 @@ def build(name, work, test):
         top = "tb_link_pair"
         sources += [str(TESTS / "gear_stub.sv"), str(TESTS / "tb_link_pair.sv")]
     obj = work / "obj"
-    command = VERILATOR + ["--top-module", top, "-Mdir", str(obj), "-o", "sim"] + sources
+    command = (VERILATOR + [f"-I{TESTS}", "--top-module", top, "-Mdir", str(obj), "-o", "sim"]
+               + sources)
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         raise RuntimeError(f"{name}: build failed\n{result.stderr[-2000:]}")
