@@ -144,14 +144,15 @@ module ll_tx #(
     .ecc_poisoned    (poisoned[0])
   );
 
-  // VC1: 32 TLPs of at most six words in one EBR
+  // VC1: 32 TLPs of at most six words in one EBR, a slot of eight each
   ll_tx_replay #(
     .ECC        (1'b0),
     .BLOCK_RAM  (VC1_BLOCK_RAM),
     .WORD_BITS  (8),
     .ENTRY_BITS (5),
     .MAX_WORDS  (6),
-    .TIMEOUT    (REPLAY_VC1_US * CYCLES_PER_US)
+    .TIMEOUT    (REPLAY_VC1_US * CYCLES_PER_US),
+    .TABLE_RAM  (1'b0)
   ) u_replay1 (
     .core_clk,
     .core_rst_n,

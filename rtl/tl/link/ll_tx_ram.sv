@@ -32,7 +32,9 @@ module ll_tx_ram #(
 
       assign read_data = memory[address];
     end else begin : g_block
-      (* ram_style = "block" *) logic [WIDTH-1:0] memory [2**ADDR_BITS];
+      // No collision logic is kept, because a read that counts never meets
+      // a write on its word
+      (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] memory [2**ADDR_BITS];
 
       always_ff @(posedge core_clk) begin
         if (write_enable) memory[write_address] <= write_data;

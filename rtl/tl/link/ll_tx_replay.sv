@@ -10,7 +10,8 @@ module ll_tx_replay
   parameter int WORD_BITS  = 10,
   parameter int ENTRY_BITS = 7,
   parameter int MAX_WORDS  = 35,
-  parameter int TIMEOUT    = 2880
+  parameter int TIMEOUT    = 2880,
+  parameter bit TABLE_RAM  = 1'b1
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -59,13 +60,20 @@ module ll_tx_replay
   localparam int PTR_BITS    = WORD_BITS + 1;
   localparam int FIFO_DEPTH  = 8;
   localparam int TIMER_BITS  = $clog2(TIMEOUT + 1);
+  localparam int SLOT_BITS   = WORD_BITS - ENTRY_BITS;
+  localparam int COUNT_BITS  = ENTRY_BITS + 1;
+
+  // With a slot of the largest TLP per sequence number the table keeps
+  // only the beat count, and the room is the sequence window alone
+  localparam bit FIXED_SLOTS = 2 ** SLOT_BITS >= MAX_WORDS;
+  localparam int TABLE_WIDTH = FIXED_SLOTS ? 7 : PTR_BITS + 7;
 
   typedef logic [PTR_BITS-1:0] pointer_t;
 
-  typedef struct packed {
-    pointer_t   start;
-    logic [6:0] beats;
-  } entry_t;
+  function automatic pointer_t next_pointer(input pointer_t pointer);
+    if (FIXED_SLOTS) return {pointer[PTR_BITS-1:SLOT_BITS], SLOT_BITS'(pointer[SLOT_BITS-1:0] + 1'b1)};
+    return pointer + pointer_t'(1);
+  endfunction
 
   function automatic logic [6:0] words_of(input logic [6:0] beats);
     return ECC ? 7'((beats + 7'd1) >> 1) : beats;
@@ -75,14 +83,14 @@ module ll_tx_replay
   // Sequence state
   // ==========================================================================
   logic [11:0] ackd;
-  logic [11:0] write_seq;
+  logic [ENTRY_BITS-1:0] write_seq;
   logic        writing;
   logic        waiting;
-  logic [11:0] unacked;
-  logic [11:0] complete;
+  logic [COUNT_BITS-1:0] unacked;
+  logic [COUNT_BITS-1:0] complete;
 
   // unacked is next_seq - ackd - 1, kept as a register
-  assign complete = unacked - 12'(writing);
+  assign complete = unacked - COUNT_BITS'(writing);
 
   // Ack and Nak, registered, checked in the next cycle and applied in the
   // one after. DLLPs come at least three cycles apart, so a check never
@@ -95,11 +103,11 @@ module ll_tx_replay
   logic        progress;
   logic        progress_nak;
   logic [11:0] progress_seq;
-  logic [11:0] progress_offset;
+  logic [COUNT_BITS-1:0] progress_offset;
   logic        nak_pending;
 
   assign offset   = check_seq - ackd;
-  assign check_ok = check_valid && offset <= complete;
+  assign check_ok = check_valid && offset[11:COUNT_BITS] == '0 && offset[COUNT_BITS-1:0] <= complete;
 
   // Replay initiation
   logic [TIMER_BITS-1:0] timer;
@@ -108,11 +116,18 @@ module ll_tx_replay
   logic [1:0]            replay_count;
   logic                  replay_mode;
   logic [11:0]           rp_seq;
+  logic [COUNT_BITS:0]   rp_distance;
   logic                  rp_behind;
+  logic                  rp_move;
 
   assign timeout   = timer == TIMER_BITS'(TIMEOUT - 1) && link_active;
-  assign initiate  = (nak_pending || (timeout && !replay_mode)) && unacked != 12'd0;
-  assign rp_behind = 12'(rp_seq - ackd - 12'd1) > unacked;
+  assign initiate  = (nak_pending || (timeout && !replay_mode)) && unacked != '0;
+
+  // The window is at most ENTRIES wide, so one bit above the count tells a
+  // replay pointer that an Ack has passed from one still ahead
+  assign rp_distance = (COUNT_BITS + 1)'(rp_seq - ackd - 12'd1);
+  assign rp_behind   = rp_distance > (COUNT_BITS + 1)'(unacked);
+  assign rp_move     = initiate || (replay_mode && rp_behind) || replay_start;
 
   assign replay_seq = rp_seq;
 
@@ -132,20 +147,12 @@ module ll_tx_replay
   logic [WORD_BITS-1:0] ram_read_address;
   logic [WIDTH-1:0]     ram_read_data;
 
-  always_comb begin
-    ram_write      = 1'b0;
-    ram_write_data = '0;
-    if (write_valid) begin
-      if (ECC) begin
-        ram_write = half_valid || write_last;
-        if (half_valid) ram_write_data = WIDTH'({secded_check({write_data, half}), write_data, half});
-        else            ram_write_data = WIDTH'({secded_check({32'h0, write_data}), 32'h0, write_data});
-      end else begin
-        ram_write      = 1'b1;
-        ram_write_data = WIDTH'(write_data);
-      end
-    end
-  end
+  // An odd final beat is stored with a zero upper half
+  logic [63:0] write_word;
+
+  assign write_word     = half_valid ? {write_data, half} : {32'h0, write_data};
+  assign ram_write      = write_valid && (!ECC || half_valid || write_last);
+  assign ram_write_data = ECC ? WIDTH'({secded_check(write_word), write_word}) : WIDTH'(write_data);
 
   ll_tx_ram #(
     .WIDTH       (WIDTH),
@@ -161,18 +168,35 @@ module ll_tx_replay
     .read_data     (ram_read_data)
   );
 
-  // Entry table, written when a TLP has been stored whole
-  entry_t                table_memory [ENTRIES];
-  logic [ENTRY_BITS-1:0] table_index;
-  entry_t                table_entry;
+  // Entry table of start and beat count, written when a TLP has been stored
+  // whole. Its read takes a cycle. An Ack reads the entry of the last TLP it
+  // purges, whose end is the new head, and otherwise the table reads the
+  // entry of the next TLP to replay.
+  logic [ENTRY_BITS-1:0]  table_address;
+  logic [TABLE_WIDTH-1:0] table_read;
+  logic [6:0]             table_beats;
+  pointer_t               table_start;
+  logic                   table_fresh;
 
-  always_ff @(posedge core_clk) begin
-    if (write_valid && write_last)
-      table_memory[write_seq[ENTRY_BITS-1:0]] <= '{start: current_start, beats: write_beats + 7'd1};
-  end
+  assign table_address = (!FIXED_SLOTS && progress) ? progress_seq[ENTRY_BITS-1:0] : rp_seq[ENTRY_BITS-1:0];
 
-  assign table_index = head_dirty ? ENTRY_BITS'(ackd + 12'd1) : rp_seq[ENTRY_BITS-1:0];
-  assign table_entry = table_memory[table_index];
+  ll_tx_ram #(
+    .WIDTH       (TABLE_WIDTH),
+    .ADDR_BITS   (ENTRY_BITS),
+    .DISTRIBUTED (!TABLE_RAM)
+  ) u_table (
+    .core_clk,
+    .write_enable  (write_valid && write_last),
+    .write_address (write_seq),
+    .write_data    (TABLE_WIDTH'({current_start, 7'(write_beats + 7'd1)})),
+    .read_enable   (1'b1),
+    .read_address  (table_address),
+    .read_data     (table_read)
+  );
+
+  assign table_beats = table_read[6:0];
+  assign table_start = FIXED_SLOTS ? pointer_t'({rp_seq[ENTRY_BITS-1:0], SLOT_BITS'(0)})
+                                   : pointer_t'((PTR_BITS + 7)'(table_read) >> 7);
 
   // Room for one more TLP of the largest size
   logic [PTR_BITS-1:0] used;
@@ -189,7 +213,8 @@ module ll_tx_replay
 
   assign used = current_start - head;
   assign need = (PTR_BITS + 2)'(used) + reserve;
-  assign room = enable && need <= (PTR_BITS + 2)'(DEPTH) && unacked + 12'(waiting) < 12'(ENTRIES);
+  assign room = enable && (FIXED_SLOTS || need <= (PTR_BITS + 2)'(DEPTH))
+                && unacked + COUNT_BITS'(waiting) < COUNT_BITS'(ENTRIES);
 
   // ==========================================================================
   // Read pipeline
@@ -334,6 +359,7 @@ module ll_tx_replay
       current_start   <= '0;
       head            <= '0;
       head_dirty      <= 1'b0;
+      table_fresh     <= 1'b0;
       write_beats     <= '0;
       half            <= '0;
       half_valid      <= 1'b0;
@@ -390,6 +416,7 @@ module ll_tx_replay
       current_start   <= '0;
       head            <= '0;
       head_dirty      <= 1'b0;
+      table_fresh     <= 1'b0;
       half_valid      <= 1'b0;
       timer           <= '0;
       replay_count    <= '0;
@@ -419,15 +446,16 @@ module ll_tx_replay
       // First transmission
       if (write_start) begin
         writing     <= 1'b1;
-        write_seq   <= next_seq;
+        write_seq   <= next_seq[ENTRY_BITS-1:0];
         next_seq    <= next_seq + 12'd1;
         write_beats <= '0;
         half_valid  <= 1'b0;
+        if (FIXED_SLOTS) write_pointer <= pointer_t'({next_seq[ENTRY_BITS-1:0], SLOT_BITS'(0)});
       end
       if (write_valid) begin
         write_beats <= write_beats + 7'd1;
         if (ram_write) begin
-          write_pointer <= write_pointer + pointer_t'(1);
+          write_pointer <= next_pointer(write_pointer);
           half_valid    <= 1'b0;
         end else begin
           half       <= write_data;
@@ -435,7 +463,7 @@ module ll_tx_replay
         end
         if (write_last) begin
           writing       <= 1'b0;
-          current_start <= write_pointer + pointer_t'(1);
+          current_start <= next_pointer(write_pointer);
         end
       end
 
@@ -446,9 +474,9 @@ module ll_tx_replay
       progress        <= check_ok && offset != 12'd0;
       progress_nak    <= check_ok && check_nak;
       progress_seq    <= check_seq;
-      progress_offset <= offset;
+      progress_offset <= offset[COUNT_BITS-1:0];
       nak_pending     <= progress_nak;
-      unacked         <= unacked + 12'(write_start) - (progress ? progress_offset : 12'd0);
+      unacked         <= unacked + COUNT_BITS'(write_start) - (progress ? progress_offset : '0);
 
       // Purge
       if (progress) begin
@@ -456,12 +484,12 @@ module ll_tx_replay
         head_dirty <= 1'b1;
       end else if (head_dirty) begin
         head_dirty <= 1'b0;
-        if (ackd + 12'd1 == next_seq || (writing && ackd + 12'd1 == write_seq)) head <= current_start;
-        else head <= table_entry.start;
+        head       <= table_start + pointer_t'(words_of(table_beats));
       end
+      table_fresh <= !progress && !writing && !rp_move;
 
       // Replay timer, held while a replay is under way
-      if (progress || initiate || unacked == 12'd0 || replay_mode) timer <= '0;
+      if (progress || initiate || unacked == '0 || replay_mode) timer <= '0;
       else if (link_active) timer <= timer + TIMER_BITS'(1);
 
       // Replay number, rolled over by the fourth replay of one TLP
@@ -480,10 +508,10 @@ module ll_tx_replay
       // Scan, so a TLP with an uncorrectable word goes out poisoned
       unique case (scan_state)
         SCAN_LOAD: begin
-          if (replay_pending && !head_dirty && !progress && !writing && !scan_in_flight) begin
-            scan_start  <= table_entry.start;
-            scan_odd    <= table_entry.beats[0];
-            scan_words  <= words_of(table_entry.beats);
+          if (replay_pending && table_fresh && !head_dirty && !progress && !writing && !scan_in_flight) begin
+            scan_start  <= table_start;
+            scan_odd    <= table_beats[0];
+            scan_words  <= words_of(table_beats);
             scan_issued <= '0;
             scan_poison <= 1'b0;
             scan_state  <= ECC ? SCAN_READ : SCAN_DONE;
@@ -502,7 +530,7 @@ module ll_tx_replay
       // rp_seq, so the framer's choice does not wait on a sequence compare.
       if (initiate || (replay_mode && rp_behind)) begin
         replay_mode    <= 1'b1;
-        replay_pending <= unacked != 12'd0;
+        replay_pending <= unacked != '0;
         rp_seq         <= ackd + 12'd1;
         scan_state     <= SCAN_LOAD;
       end else if (replay_start) begin

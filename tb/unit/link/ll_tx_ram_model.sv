@@ -18,16 +18,19 @@ module ll_tx_ram #(
   output logic [WIDTH-1:0]     read_data
 );
 
-  logic [WIDTH-1:0] memory [2**ADDR_BITS];
-  int               applied = 0;
+  // Named as in the RTL, so the testbench finds the entry table
+  if (1) begin : g_block
+    logic [WIDTH-1:0] memory [2**ADDR_BITS];
+    int               applied = 0;
 
-  always @(posedge core_clk) begin
-    if (write_enable) memory[write_address] <= write_data;
-    if (read_enable) read_data <= memory[read_address];
-    if (WIDTH == 72 && !DISTRIBUTED && applied < ll_tx_ram_faults::requests) begin
-      memory[ll_tx_ram_faults::address[applied]] <=
-        memory[ll_tx_ram_faults::address[applied]] ^ WIDTH'(ll_tx_ram_faults::mask[applied]);
-      applied <= applied + 1;
+    always @(posedge core_clk) begin
+      if (write_enable) memory[write_address] <= write_data;
+      if (read_enable) read_data <= memory[read_address];
+      if (WIDTH == 72 && !DISTRIBUTED && applied < ll_tx_ram_faults::requests) begin
+        memory[ll_tx_ram_faults::address[applied]] <=
+          memory[ll_tx_ram_faults::address[applied]] ^ WIDTH'(ll_tx_ram_faults::mask[applied]);
+        applied <= applied + 1;
+      end
     end
   end
 

@@ -1352,11 +1352,12 @@ module tb_link;
     while (highest_seq[0][0] < 9 || monitor_in_packet[0]) step();
     run(200);
 
-    // Payload DW 7 of a 3-DW write is beat 10, the low half of word 5
+    // Payload DW 7 of a 3-DW write is beat 10, the low half of word 5. A
+    // table entry holds the start word above the seven-bit beat count.
     double_seq = 6;
-    start_word = int'(g_end[0].u_tx.u_replay0.table_memory[4].start[9:0]);
+    start_word = int'(g_end[0].u_tx.u_replay0.u_table.g_block.memory[4][16:7]);
     ll_tx_ram_faults::flip(start_word + 5, 72'h8);
-    start_word = int'(g_end[0].u_tx.u_replay0.table_memory[6].start[9:0]);
+    start_word = int'(g_end[0].u_tx.u_replay0.u_table.g_block.memory[6][16:7]);
     ll_tx_ram_faults::flip(start_word + 5, 72'h2_0008);
     run(2);
     poison_index[0] = double_seq;
