@@ -58,7 +58,8 @@ module ll_tx_dllp
   localparam int QUIET_CYCLES   = QUIET_US * CYCLES_PER_US;
   localparam int REFRESH_CYCLES = REFRESH_US * CYCLES_PER_US;
   localparam int GAP_CYCLES     = INIT_GAP_US * CYCLES_PER_US;
-  localparam int TIMER_BITS     = $clog2(REFRESH_CYCLES + QUIET_CYCLES + GAP_CYCLES + 1);
+  localparam int QUIET_BITS     = $clog2(QUIET_CYCLES + 1);
+  localparam int TIMER_BITS     = $clog2((REFRESH_CYCLES > GAP_CYCLES ? REFRESH_CYCLES : GAP_CYCLES) + 1);
 
   // Items in priority order: VC1 Nak, Ack, UpdateFCs, then VC0, then InitFC
   localparam int ITEM_NAK1  = 0;
@@ -142,6 +143,7 @@ module ll_tx_dllp
   logic        pick_space;
   logic        pick_nak;
   logic [2:0]  pick_type;
+  logic [2:0]  credit_type;
   logic [31:0] content;
   logic [11:0] pick_seq;
   logic [7:0]  pick_header;
@@ -174,24 +176,23 @@ module ll_tx_dllp
     pick_space  = pick == 4'(ITEM_NAK1) || pick == 4'(ITEM_ACK1);
     pick_nak    = pick == 4'(ITEM_NAK1) || pick == 4'(ITEM_NAK0);
     pick_type   = pick >= 4'(ITEM_UPD0) ? 3'(pick - 4'(ITEM_UPD0)) : 3'(pick - 4'(ITEM_UPD1) + 4'd3);
-    pick_seq    = '0;
-    pick_header = '0;
-    pick_data   = '0;
+    pick_seq    = rx_ack_seq[pick_space];
+
+    // InitFCs read the current limits, which hold the initial values until
+    // the first TLP is accepted, and that ends the InitFC rounds
+    credit_type = pick == 4'(ITEM_INIT) ? init_index : pick_type;
+    pick_header = limit_header[credit_type];
+    pick_data   = limit_data[credit_type];
     content     = '0;
     unique case (pick)
       4'(ITEM_NAK1), 4'(ITEM_ACK1), 4'(ITEM_NAK0), 4'(ITEM_ACK0): begin
-        pick_seq = rx_ack_seq[pick_space];
         content  = {pick_nak ? DLLP_NAK : DLLP_ACK, 8'h00, pick_space, 3'b000, pick_seq};
       end
       4'(ITEM_UPD1), 4'(ITEM_UPD1 + 1), 4'(ITEM_UPD1 + 2),
       4'(ITEM_UPD0), 4'(ITEM_UPD0 + 1), 4'(ITEM_UPD0 + 2): begin
-        pick_header = limit_header[pick_type];
-        pick_data   = limit_data[pick_type];
         content     = {DLLP_UPDATEFC | type_code(pick_type), 2'b00, pick_header, 2'b00, pick_data};
       end
       4'(ITEM_INIT): begin
-        pick_header = init_header[init_index];
-        pick_data   = init_data[init_index];
         content     = {(fc_state == FC_INIT2 ? DLLP_INITFC2 : DLLP_INITFC1) | type_code(init_index),
                        2'b00, pick_header, 2'b00, pick_data};
       end
@@ -212,9 +213,12 @@ module ll_tx_dllp
   // The CRC is taken from the registered choice, off the selection path
   assign dllp_bytes = {chosen_content, dllp_crc(chosen_content)};
 
-  logic [TIMER_BITS-1:0] quiet_timer;
-  logic [TIMER_BITS-1:0] refresh_timer;
-  logic [TIMER_BITS-1:0] gap_timer;
+  logic [QUIET_BITS-1:0] quiet_timer;
+  logic                  init2_done;
+
+  // One counter times the gap between InitFC rounds and then the UpdateFC
+  // refresh, because the two never run at once
+  logic [TIMER_BITS-1:0] interval_timer;
   logic [10:0]           coalesced_bytes;
   logic                  quiet_owed;
   logic                  coalesce_now;
@@ -223,7 +227,7 @@ module ll_tx_dllp
   assign quiet_owed   = (ack_owed[0] && !ack0_flagged) || |(update_owed[2:0] & ~update_flagged[2:0]);
   assign byte_sum     = 14'(coalesced_bytes) + ((rx_tlp_good && !rx_tlp_space) ? 14'(rx_tlp_bytes) : 14'd0);
   assign coalesce_now = byte_sum >= 14'(COALESCE)
-                        || (quiet_owed && quiet_timer == TIMER_BITS'(QUIET_CYCLES - 1));
+                        || (quiet_owed && quiet_timer == QUIET_BITS'(QUIET_CYCLES - 1));
 
   logic [2:0] received_type;
   logic       record;
@@ -231,6 +235,7 @@ module ll_tx_dllp
   assign received_type = 3'(3 * int'(rx_fc_vc) + int'(rx_fc_kind));
   assign record        = rx_fc_valid && rx_fc_init && fc_state == FC_INIT1 && rx_fc_kind != 2'd3
                          && !recorded[received_type];
+  assign init2_done    = (rx_fc_valid && (rx_fc_second || !rx_fc_init)) || rx_tlp_good;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -257,8 +262,7 @@ module ll_tx_dllp
       init_index      <= '0;
       init_round      <= 1'b0;
       quiet_timer     <= '0;
-      refresh_timer   <= '0;
-      gap_timer       <= '0;
+      interval_timer  <= '0;
       coalesced_bytes <= '0;
       fc_valid        <= 1'b0;
       fc_init         <= 1'b0;
@@ -283,8 +287,7 @@ module ll_tx_dllp
       recorded        <= '0;
       init_round      <= 1'b0;
       quiet_timer     <= '0;
-      refresh_timer   <= '0;
-      gap_timer       <= '0;
+      interval_timer  <= '0;
       coalesced_bytes <= '0;
       fc_valid        <= 1'b0;
       nak_sent        <= 1'b0;
@@ -306,11 +309,11 @@ module ll_tx_dllp
             fc_state   <= FC_INIT2;
             init_round <= 1'b1;
             init_index <= '0;
-            gap_timer  <= '0;
+            interval_timer <= '0;
           end
         end
         FC_INIT2: begin
-          if ((rx_fc_valid && (rx_fc_second || !rx_fc_init)) || rx_tlp_good) fc_state <= FC_DONE;
+          if (init2_done) fc_state <= FC_DONE;
         end
         default: ;
       endcase
@@ -318,11 +321,11 @@ module ll_tx_dllp
       // InitFC rounds, repeated after a gap until the state moves on
       if (fc_state == FC_INIT1 || fc_state == FC_INIT2) begin
         if (!init_round) begin
-          gap_timer <= gap_timer + TIMER_BITS'(1);
-          if (gap_timer == TIMER_BITS'(GAP_CYCLES - 1)) begin
-            gap_timer  <= '0;
-            init_round <= 1'b1;
-            init_index <= '0;
+          interval_timer <= interval_timer + TIMER_BITS'(1);
+          if (interval_timer == TIMER_BITS'(GAP_CYCLES - 1)) begin
+            interval_timer <= '0;
+            init_round     <= 1'b1;
+            init_index     <= '0;
           end
         end
       end else begin
@@ -353,18 +356,19 @@ module ll_tx_dllp
         end
       end else begin
         coalesced_bytes <= 11'(byte_sum);
-        quiet_timer     <= quiet_owed ? quiet_timer + TIMER_BITS'(1) : '0;
+        quiet_timer     <= quiet_owed ? quiet_timer + QUIET_BITS'(1) : '0;
       end
 
-      // Periodic UpdateFC, so a lost one cannot hold credits back
+      // Periodic UpdateFC, so a lost one cannot hold credits back. The
+      // refresh count starts from zero in the first cycle of FC_DONE.
       if (dl_up) begin
-        refresh_timer <= refresh_timer + TIMER_BITS'(1);
-        if (refresh_timer == TIMER_BITS'(REFRESH_CYCLES - 1)) begin
-          refresh_timer <= '0;
-          refresh       <= refresh | finite;
+        interval_timer <= interval_timer + TIMER_BITS'(1);
+        if (interval_timer == TIMER_BITS'(REFRESH_CYCLES - 1)) begin
+          interval_timer <= '0;
+          refresh        <= refresh | finite;
         end
-      end else begin
-        refresh_timer <= '0;
+      end else if (fc_state == FC_INIT2 && init2_done) begin
+        interval_timer <= '0;
       end
 
       due_q <= due;
@@ -397,7 +401,7 @@ module ll_tx_dllp
             init_index <= init_index + 3'd1;
             if (init_index == 3'd5) begin
               init_round <= 1'b0;
-              gap_timer  <= '0;
+              if (!dl_up) interval_timer <= '0;
             end
           end
           default: ;
