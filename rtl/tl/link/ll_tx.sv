@@ -96,15 +96,20 @@ module ll_tx #(
   logic [1:0]       replay_ready;
   logic [1:0][11:0] replay_seq;
   logic [1:0]       replay_start;
-  logic [1:0]       read_valid;
-  logic [1:0][31:0] read_data;
-  logic [1:0]       read_last;
-  logic [1:0]       read_error;
-  logic [1:0]       read_ready;
+  logic             read_valid;
+  logic [31:0]      read_data;
+  logic             read_last;
+  logic             read_error;
+  logic             read_ready;
+  logic             vc1_word_valid;
+  logic [31:0]      vc1_word_data;
+  logic             vc1_word_first;
+  logic             vc1_word_last;
   logic [1:0]       retrain;
   logic [1:0]       corrected;
   logic [1:0]       poisoned;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   // VC0: 8 KB in block RAM as 1024 SECDED words, 128 TLPs in the window
   ll_tx_replay #(
     .ECC        (1'b1),
@@ -133,18 +138,28 @@ module ll_tx #(
     .replay_ready    (replay_ready[0]),
     .replay_seq      (replay_seq[0]),
     .replay_start    (replay_start[0]),
-    .read_valid      (read_valid[0]),
-    .read_data       (read_data[0]),
-    .read_last       (read_last[0]),
-    .read_error      (read_error[0]),
-    .read_ready      (read_ready[0]),
+    .read_valid,
+    .read_data,
+    .read_last,
+    .read_error,
+    .read_ready,
+    .guest_start     (replay_start[1]),
+    .guest_valid     (vc1_word_valid),
+    .guest_data      (vc1_word_data),
+    .guest_first     (vc1_word_first),
+    .guest_last      (vc1_word_last),
+    .word_valid      (),
+    .word_data       (),
+    .word_first      (),
+    .word_last       (),
     .retrain_request (retrain[0]),
     .replay_started  (ev_replay[0]),
     .ecc_corrected   (corrected[0]),
     .ecc_poisoned    (poisoned[0])
   );
 
-  // VC1: 32 TLPs of at most six words in one EBR, a slot of eight each
+  // VC1: 32 TLPs of at most six words in one EBR, a slot of eight each. Its
+  // replayed words go through the VC0 read FIFO.
   ll_tx_replay #(
     .ECC        (1'b0),
     .BLOCK_RAM  (VC1_BLOCK_RAM),
@@ -152,7 +167,8 @@ module ll_tx #(
     .ENTRY_BITS (5),
     .MAX_WORDS  (6),
     .TIMEOUT    (REPLAY_VC1_US * CYCLES_PER_US),
-    .TABLE_RAM  (1'b0)
+    .TABLE_RAM  (1'b0),
+    .OWN_FIFO   (1'b0)
   ) u_replay1 (
     .core_clk,
     .core_rst_n,
@@ -173,16 +189,26 @@ module ll_tx #(
     .replay_ready    (replay_ready[1]),
     .replay_seq      (replay_seq[1]),
     .replay_start    (replay_start[1]),
-    .read_valid      (read_valid[1]),
-    .read_data       (read_data[1]),
-    .read_last       (read_last[1]),
-    .read_error      (read_error[1]),
-    .read_ready      (read_ready[1]),
+    .read_valid      (),
+    .read_data       (),
+    .read_last       (),
+    .read_error      (),
+    .read_ready      (1'b0),
+    .guest_start     (1'b0),
+    .guest_valid     (1'b0),
+    .guest_data      (32'h0),
+    .guest_first     (1'b0),
+    .guest_last      (1'b0),
+    .word_valid      (vc1_word_valid),
+    .word_data       (vc1_word_data),
+    .word_first      (vc1_word_first),
+    .word_last       (vc1_word_last),
     .retrain_request (retrain[1]),
     .replay_started  (ev_replay[1]),
     .ecc_corrected   (corrected[1]),
     .ecc_poisoned    (poisoned[1])
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // ==========================================================================
   // DLLP schedule

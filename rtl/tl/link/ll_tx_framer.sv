@@ -30,11 +30,11 @@ module ll_tx_framer
   input  logic [1:0]            replay_ready,
   input  logic [1:0][11:0]      replay_seq,
   output logic [1:0]            replay_start,
-  input  logic [1:0]            read_valid,
-  input  logic [1:0][31:0]      read_data,
-  input  logic [1:0]            read_last,
-  input  logic [1:0]            read_error,
-  output logic [1:0]            read_ready,
+  input  logic                  read_valid,
+  input  logic [31:0]           read_data,
+  input  logic                  read_last,
+  input  logic                  read_error,
+  output logic                  read_ready,
 
   // DLLP schedule
   input  logic                  dllp_valid,
@@ -139,10 +139,10 @@ module ll_tx_framer
 
   always_comb begin
     if (from_replay) begin
-      word_valid = read_valid[space];
-      word       = read_data[space];
-      word_last  = read_last[space];
-      word_error = read_error[space];
+      word_valid = read_valid;
+      word       = read_data;
+      word_last  = read_last;
+      word_error = read_error;
     end else begin
       word_valid = tl_valid[space];
       word       = tl_data[space];
@@ -157,9 +157,9 @@ module ll_tx_framer
 
   always_comb begin
     tl_ready   = '0;
-    read_ready = '0;
+    read_ready = 1'b0;
     if (taking_state && stage_free) begin
-      if (from_replay) read_ready[space] = 1'b1;
+      if (from_replay) read_ready = 1'b1;
       else             tl_ready[space]   = 1'b1;
     end
   end

@@ -11,7 +11,8 @@ module ll_tx_replay
   parameter int ENTRY_BITS = 7,
   parameter int MAX_WORDS  = 35,
   parameter int TIMEOUT    = 2880,
-  parameter bit TABLE_RAM  = 1'b1
+  parameter bit TABLE_RAM  = 1'b1,
+  parameter bit OWN_FIFO   = 1'b1
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -45,6 +46,19 @@ module ll_tx_replay
   output logic        read_last,
   output logic        read_error,
   input  logic        read_ready,
+
+  // Words of the other space's replay, which has no FIFO of its own
+  input  logic        guest_start,
+  input  logic        guest_valid,
+  input  logic [31:0] guest_data,
+  input  logic        guest_first,
+  input  logic        guest_last,
+
+  // Words read here when OWN_FIFO is off
+  output logic        word_valid,
+  output logic [31:0] word_data,
+  output logic        word_first,
+  output logic        word_last,
 
   // Events
   output logic        retrain_request,
@@ -282,8 +296,10 @@ module ll_tx_replay
                            + 3'(stage3_valid && !stage3_scan);
   assign scan_in_flight  = (stage1_valid && stage1_scan) || (stage2_valid && stage2_scan)
                            || (stage3_valid && stage3_scan);
+  // A space without a FIFO replays TLPs shorter than the other space's FIFO,
+  // which is empty when the replay starts, so it never waits for room
   assign fetch_issue     = fetch_active && fetch_left != 7'd0
-                           && 32'(fifo_count) + 32'(fetch_in_flight) < FIFO_DEPTH;
+                           && (!OWN_FIFO || 32'(fifo_count) + 32'(fetch_in_flight) < FIFO_DEPTH);
   assign scan_issue      = ECC && !fetch_issue && scan_state == SCAN_READ && scan_issued != scan_words;
 
   // The RAM reads every cycle; the stage flags say which reads count
@@ -315,6 +331,25 @@ module ll_tx_replay
   end
 
   assign ecc_corrected = stage3_valid && !stage3_scan && stage3_single;
+
+  assign word_valid = stage2_valid && !stage2_scan;
+  assign word_data  = stage2_data[31:0];
+  assign word_first = stage2_first;
+  assign word_last  = stage2_last;
+
+  // The FIFO takes this space's words, or the other space's, never both
+  logic       fifo_push;
+  fifo_word_t fifo_entry;
+
+  assign fifo_push = (stage3_valid && !stage3_scan) || guest_valid;
+
+  // A guest word is one beat, so the upper half is left as it is
+  always_comb begin
+    if (guest_valid) fifo_entry = '{data: {stage3_data[63:32], guest_data}, first: guest_first, last: guest_last,
+                                    beats: 2'd1, error: 1'b0};
+    else             fifo_entry = '{data: stage3_data, first: stage3_first, last: stage3_last, beats: stage3_beats,
+                                    error: stage3_double};
+  end
 
   // Beat stream
   fifo_word_t head_word;
@@ -550,6 +585,8 @@ module ll_tx_replay
         fetch_poison  <= scan_poison;
         fetch_odd     <= scan_odd;
         ecc_poisoned  <= scan_poison;
+      end else if (guest_start) begin
+        fetch_poison  <= 1'b0;
       end else if (fetch_issue) begin
         fetch_address <= fetch_address + pointer_t'(1);
         fetch_left    <= fetch_left - 7'd1;
@@ -574,11 +611,10 @@ module ll_tx_replay
       stage3_beats <= stage2_beats;
 
       // FIFO
-      if (stage3_valid && !stage3_scan) fifo_write <= fifo_write + 1'b1;
+      if (fifo_push) fifo_write <= fifo_write + 1'b1;
       if (read_valid && read_ready) beat_index <= beat_last_of_word ? 1'b0 : 1'b1;
       if (pop) fifo_read <= fifo_read + 1'b1;
-      fifo_count <= fifo_count + ($clog2(FIFO_DEPTH)+1)'(stage3_valid && !stage3_scan)
-                               - ($clog2(FIFO_DEPTH)+1)'(pop);
+      fifo_count <= fifo_count + ($clog2(FIFO_DEPTH)+1)'(fifo_push) - ($clog2(FIFO_DEPTH)+1)'(pop);
     end
   end
 
@@ -587,9 +623,7 @@ module ll_tx_replay
     stage3_data   <= decoded;
     stage3_single <= single_error;
     stage3_double <= double_error;
-    if (stage3_valid && !stage3_scan)
-      fifo[fifo_write] <= '{data: stage3_data, first: stage3_first, last: stage3_last, beats: stage3_beats,
-                            error: stage3_double};
+    if (fifo_push) fifo[fifo_write] <= fifo_entry;
   end
 
 endmodule
