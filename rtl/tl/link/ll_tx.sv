@@ -307,7 +307,6 @@ module ll_tx #(
     if (!core_rst_n) begin
       store_start <= '0;
       store_valid <= '0;
-      store_data  <= '0;
       store_last  <= 1'b0;
     end else if (flush) begin
       store_start <= '0;
@@ -315,9 +314,15 @@ module ll_tx #(
     end else begin
       store_start <= write_start;
       store_valid <= write_valid;
-      store_data  <= write_data;
       store_last  <= write_last;
     end
+  end
+
+  // The data is zero between stored beats, which the replay RAM takes as
+  // the pad of an odd final beat. It is a synchronous clear, so it costs
+  // no LUT.
+  always_ff @(posedge core_clk) begin
+    store_data <= |write_valid ? write_data : '0;
   end
 
   // ==========================================================================

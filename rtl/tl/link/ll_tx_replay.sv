@@ -161,11 +161,14 @@ module ll_tx_replay
   logic [WORD_BITS-1:0] ram_read_address;
   logic [WIDTH-1:0]     ram_read_data;
 
-  // An odd final beat is stored with a zero upper half
+  // An odd final beat waits in the half register and is written in the next
+  // cycle, so the encoder sees no multiplexer. write_data is zero in that
+  // cycle, which pads the upper half.
+  logic        pad;
   logic [63:0] write_word;
 
-  assign write_word     = half_valid ? {write_data, half} : {32'h0, write_data};
-  assign ram_write      = write_valid && (!ECC || half_valid || write_last);
+  assign write_word     = {write_data, half};
+  assign ram_write      = ECC ? (write_valid && half_valid) || pad : write_valid;
   assign ram_write_data = ECC ? WIDTH'({secded_check(write_word), write_word}) : WIDTH'(write_data);
 
   ll_tx_ram #(
@@ -398,6 +401,7 @@ module ll_tx_replay
       write_beats     <= '0;
       half            <= '0;
       half_valid      <= 1'b0;
+      pad             <= 1'b0;
       timer           <= '0;
       replay_count    <= '0;
       replay_mode     <= 1'b0;
@@ -453,6 +457,7 @@ module ll_tx_replay
       head_dirty      <= 1'b0;
       table_fresh     <= 1'b0;
       half_valid      <= 1'b0;
+      pad             <= 1'b0;
       timer           <= '0;
       replay_count    <= '0;
       replay_mode     <= 1'b0;
@@ -489,7 +494,7 @@ module ll_tx_replay
       end
       if (write_valid) begin
         write_beats <= write_beats + 7'd1;
-        if (ram_write) begin
+        if (!ECC || half_valid) begin
           write_pointer <= next_pointer(write_pointer);
           half_valid    <= 1'b0;
         end else begin
@@ -500,6 +505,11 @@ module ll_tx_replay
           writing       <= 1'b0;
           current_start <= next_pointer(write_pointer);
         end
+      end
+      pad <= ECC && write_valid && write_last && !half_valid;
+      if (pad) begin
+        write_pointer <= next_pointer(write_pointer);
+        half_valid    <= 1'b0;
       end
 
       // Ack and Nak pipeline
