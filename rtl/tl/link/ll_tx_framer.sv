@@ -179,36 +179,36 @@ module ll_tx_framer
   assign sequence_field = {space, 3'b000, seq[11:8], seq[7:0]};
   assign lcrc_field     = crc32_field(remainder);
 
+  // Only words, the LCRC and END can meet a residue. Packet and DLLP starts
+  // come with an empty residue and take the column on their own.
+  logic            start_state;
+  logic [2:0][8:0] start_chunk;
+
   always_comb begin
-    chunk        = {4{SYM_PAD}};
     unique case (state)
-      F_HEAD: begin
-        chunk        = {SYM_PAD, {1'b0, sequence_field[7:0]}, {1'b0, sequence_field[15:8]}, SYM_STP};
-      end
-      F_WORDS: begin
-        if (staged_valid) begin
-          chunk        = {{1'b0, staged_word[7:0]}, {1'b0, staged_word[15:8]}, {1'b0, staged_word[23:16]},
-                          {1'b0, staged_word[31:24]}};
-        end
-      end
       F_LCRC: begin
-        chunk        = {{1'b0, lcrc_field[7:0]}, {1'b0, lcrc_field[15:8]}, {1'b0, lcrc_field[23:16]},
-                        {1'b0, lcrc_field[31:24]}};
+        chunk = {{1'b0, lcrc_field[7:0]}, {1'b0, lcrc_field[15:8]}, {1'b0, lcrc_field[23:16]},
+                 {1'b0, lcrc_field[31:24]}};
       end
       F_END: begin
         // END closes the column, the rest is PAD
-        chunk        = {SYM_PAD, SYM_PAD, SYM_PAD, nullify ? SYM_EDB : SYM_END};
+        chunk = {SYM_PAD, SYM_PAD, SYM_PAD, nullify ? SYM_EDB : SYM_END};
       end
-      F_DLLP1: begin
-        chunk        = {SYM_PAD, {1'b0, dllp[39:32]}, {1'b0, dllp[47:40]}, SYM_SDP};
+      default: begin
+        chunk = {{1'b0, staged_word[7:0]}, {1'b0, staged_word[15:8]}, {1'b0, staged_word[23:16]},
+                 {1'b0, staged_word[31:24]}};
       end
-      F_DLLP2: begin
-        chunk        = {SYM_PAD, {1'b0, dllp[15:8]}, {1'b0, dllp[23:16]}, {1'b0, dllp[31:24]}};
-      end
-      F_DLLP3: begin
-        chunk        = {SYM_PAD, SYM_PAD, SYM_END, {1'b0, dllp[7:0]}};
-      end
-      default: ;
+    endcase
+  end
+
+  assign start_state = state == F_HEAD || state == F_DLLP1 || state == F_DLLP2 || state == F_DLLP3;
+
+  always_comb begin
+    unique case (state)
+      F_HEAD:  start_chunk = {{1'b0, sequence_field[7:0]}, {1'b0, sequence_field[15:8]}, SYM_STP};
+      F_DLLP1: start_chunk = {{1'b0, dllp[39:32]}, {1'b0, dllp[47:40]}, SYM_SDP};
+      F_DLLP2: start_chunk = {{1'b0, dllp[15:8]}, {1'b0, dllp[23:16]}, {1'b0, dllp[31:24]}};
+      default: start_chunk = {SYM_PAD, SYM_END, {1'b0, dllp[7:0]}};
     endcase
   end
 
@@ -229,7 +229,7 @@ module ll_tx_framer
       if (lane < int'(residue_count)) column_head[lane] = residue[lane];
       else                            column_head[lane] = chunk[2'(lane - int'(residue_count))];
     end
-    column = {column_head[2], column_head[1], column_head[0]};
+    column = start_state ? start_chunk : {column_head[2], column_head[1], column_head[0]};
   end
 
   // ==========================================================================
