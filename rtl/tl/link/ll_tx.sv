@@ -166,9 +166,7 @@ module ll_tx #(
     .WORD_BITS  (8),
     .ENTRY_BITS (5),
     .MAX_WORDS  (6),
-    .TIMEOUT    (REPLAY_VC1_US * CYCLES_PER_US),
-    .TABLE_RAM  (1'b0),
-    .OWN_FIFO   (1'b0)
+    .TIMEOUT    (REPLAY_VC1_US * CYCLES_PER_US)
   ) u_replay1 (
     .core_clk,
     .core_rst_n,

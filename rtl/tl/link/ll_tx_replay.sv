@@ -10,9 +10,7 @@ module ll_tx_replay
   parameter int WORD_BITS  = 10,
   parameter int ENTRY_BITS = 7,
   parameter int MAX_WORDS  = 35,
-  parameter int TIMEOUT    = 2880,
-  parameter bit TABLE_RAM  = 1'b1,
-  parameter bit OWN_FIFO   = 1'b1
+  parameter int TIMEOUT    = 2880
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -54,7 +52,7 @@ module ll_tx_replay
   input  logic        guest_first,
   input  logic        guest_last,
 
-  // Words read here when OWN_FIFO is off
+  // Words read here when this space has no FIFO
   output logic        word_valid,
   output logic [31:0] word_data,
   output logic        word_first,
@@ -68,7 +66,6 @@ module ll_tx_replay
 );
 
   localparam int BEATS       = ECC ? 2 : 1;
-  localparam int WIDTH       = ECC ? 72 : 32;
   localparam int DEPTH       = 2 ** WORD_BITS;
   localparam int ENTRIES     = 2 ** ENTRY_BITS;
   localparam int PTR_BITS    = WORD_BITS + 1;
@@ -77,10 +74,13 @@ module ll_tx_replay
   localparam int SLOT_BITS   = WORD_BITS - ENTRY_BITS;
   localparam int COUNT_BITS  = ENTRY_BITS + 1;
 
-  // With a slot of the largest TLP per sequence number the table keeps
-  // only the beat count, and the room is the sequence window alone
+  // A buffer with a slot of the largest TLP per sequence number (VC1, no
+  // ECC) keeps no table, because each word carries its TLP's last flag above
+  // the data. Its room is the sequence window alone, and its replayed words
+  // go to the other space's FIFO.
   localparam bit FIXED_SLOTS = 2 ** SLOT_BITS >= MAX_WORDS;
-  localparam int TABLE_WIDTH = FIXED_SLOTS ? 7 : PTR_BITS + 7;
+  localparam int WIDTH       = ECC ? 72 : FIXED_SLOTS ? 33 : 32;
+  localparam int TABLE_WIDTH = PTR_BITS + 7;
 
   typedef logic [PTR_BITS-1:0] pointer_t;
 
@@ -169,7 +169,7 @@ module ll_tx_replay
 
   assign write_word     = {write_data, half};
   assign ram_write      = ECC ? (write_valid && half_valid) || pad : write_valid;
-  assign ram_write_data = ECC ? WIDTH'({secded_check(write_word), write_word}) : WIDTH'(write_data);
+  assign ram_write_data = ECC ? WIDTH'({secded_check(write_word), write_word}) : WIDTH'({write_last, write_data});
 
   ll_tx_ram #(
     .WIDTH       (WIDTH),
@@ -195,25 +195,29 @@ module ll_tx_replay
   pointer_t               table_start;
   logic                   table_fresh;
 
-  assign table_address = (!FIXED_SLOTS && progress) ? progress_seq[ENTRY_BITS-1:0] : rp_seq[ENTRY_BITS-1:0];
+  assign table_address = progress ? progress_seq[ENTRY_BITS-1:0] : rp_seq[ENTRY_BITS-1:0];
 
-  ll_tx_ram #(
-    .WIDTH       (TABLE_WIDTH),
-    .ADDR_BITS   (ENTRY_BITS),
-    .DISTRIBUTED (!TABLE_RAM)
-  ) u_table (
-    .core_clk,
-    .write_enable  (write_valid && write_last),
-    .write_address (write_seq),
-    .write_data    (TABLE_WIDTH'({current_start, 7'(write_beats + 7'd1)})),
-    .read_enable   (1'b1),
-    .read_address  (table_address),
-    .read_data     (table_read)
-  );
+  if (FIXED_SLOTS) begin : g_slots
+    assign table_read = '0;
+  end else begin : g_table
+    ll_tx_ram #(
+      .WIDTH       (TABLE_WIDTH),
+      .ADDR_BITS   (ENTRY_BITS),
+      .DISTRIBUTED (1'b0)
+    ) u_table (
+      .core_clk,
+      .write_enable  (write_valid && write_last),
+      .write_address (write_seq),
+      .write_data    ({current_start, 7'(write_beats + 7'd1)}),
+      .read_enable   (1'b1),
+      .read_address  (table_address),
+      .read_data     (table_read)
+    );
+  end
 
   assign table_beats = table_read[6:0];
   assign table_start = FIXED_SLOTS ? pointer_t'({rp_seq[ENTRY_BITS-1:0], SLOT_BITS'(0)})
-                                   : pointer_t'((PTR_BITS + 7)'(table_read) >> 7);
+                                   : table_read[TABLE_WIDTH-1:7];
 
   // Room for one more TLP of the largest size
   logic [PTR_BITS-1:0] used;
@@ -275,21 +279,8 @@ module ll_tx_replay
   logic        stage3_single;
   logic        stage3_double;
 
-  // Fetch FIFO of memory words
-  typedef struct packed {
-    logic [63:0] data;
-    logic        first;
-    logic        last;
-    logic [1:0]  beats;
-    logic        error;
-  } fifo_word_t;
-
-  fifo_word_t fifo [FIFO_DEPTH];
-  logic [$clog2(FIFO_DEPTH)-1:0] fifo_read;
-  logic [$clog2(FIFO_DEPTH)-1:0] fifo_write;
-  logic [$clog2(FIFO_DEPTH):0]   fifo_count;
-  logic [2:0]                    fetch_in_flight;
-  logic                          beat_index;
+  logic [2:0] fetch_in_flight;
+  logic       fifo_room;
 
   logic fetch_issue;
   logic scan_issue;
@@ -299,10 +290,7 @@ module ll_tx_replay
                            + 3'(stage3_valid && !stage3_scan);
   assign scan_in_flight  = (stage1_valid && stage1_scan) || (stage2_valid && stage2_scan)
                            || (stage3_valid && stage3_scan);
-  // A space without a FIFO replays TLPs shorter than the other space's FIFO,
-  // which is empty when the replay starts, so it never waits for room
-  assign fetch_issue     = fetch_active && fetch_left != 7'd0
-                           && (!OWN_FIFO || 32'(fifo_count) + 32'(fetch_in_flight) < FIFO_DEPTH);
+  assign fetch_issue     = fetch_active && fetch_left != 7'd0 && fifo_room;
   assign scan_issue      = ECC && !fetch_issue && scan_state == SCAN_READ && scan_issued != scan_words;
 
   // The RAM reads every cycle; the stage flags say which reads count
@@ -335,41 +323,110 @@ module ll_tx_replay
 
   assign ecc_corrected = stage3_valid && !stage3_scan && stage3_single;
 
-  assign word_valid = stage2_valid && !stage2_scan;
-  assign word_data  = stage2_data[31:0];
-  assign word_first = stage2_first;
-  assign word_last  = stage2_last;
+  // ==========================================================================
+  // Replay stream
+  // ==========================================================================
+  if (FIXED_SLOTS) begin : g_slot_words
+    // A slot is read whole, and the words after the last are dropped. The
+    // slot is shorter than the other space's FIFO, which is empty when the
+    // replay starts, so the fetch never waits for room.
+    logic fetch_done;
+    logic slot_unused;
 
-  // The FIFO takes this space's words, or the other space's, never both
-  logic       fifo_push;
-  fifo_word_t fifo_entry;
+    assign fifo_room  = 1'b1;
+    assign word_valid = stage2_valid && !stage2_scan && !fetch_done;
+    assign word_data  = stage2_data[31:0];
+    assign word_first = stage2_first;
+    assign word_last  = stage2_data[WIDTH-1];
 
-  assign fifo_push = (stage3_valid && !stage3_scan) || guest_valid;
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n)                   fetch_done <= 1'b0;
+      else if (flush || replay_start)    fetch_done <= 1'b0;
+      else if (word_valid && word_last)  fetch_done <= 1'b1;
+    end
 
-  // A guest word is one beat, so the upper half is left as it is
-  always_comb begin
-    if (guest_valid) fifo_entry = '{data: {stage3_data[63:32], guest_data}, first: guest_first, last: guest_last,
-                                    beats: 2'd1, error: 1'b0};
-    else             fifo_entry = '{data: stage3_data, first: stage3_first, last: stage3_last, beats: stage3_beats,
-                                    error: stage3_double};
-  end
+    assign read_valid = 1'b0;
+    assign read_data  = '0;
+    assign read_last  = 1'b0;
+    assign read_error = 1'b0;
 
-  // Beat stream
-  fifo_word_t head_word;
-  logic       beat_last_of_word;
-  logic       pop;
+    assign slot_unused = ^{read_ready, guest_valid, guest_data, guest_first, guest_last, write_seq, table_address,
+                           fetch_poison, stage3_first, stage3_last, stage3_beats, stage3_data, fetch_in_flight};
+  end else begin : g_fifo
+    typedef struct packed {
+      logic [63:0] data;
+      logic        first;
+      logic        last;
+      logic [1:0]  beats;
+      logic        error;
+    } fifo_word_t;
 
-  assign head_word         = fifo[fifo_read];
-  assign beat_last_of_word = BEATS == 1 || head_word.beats == 2'd1 || beat_index;
-  assign read_valid        = fifo_count != '0;
-  assign read_last         = head_word.last && beat_last_of_word;
-  // A word that failed the scan is already covered by the poisoned header
-  assign read_error        = head_word.error && !fetch_poison;
-  assign pop               = read_valid && read_ready && beat_last_of_word;
+    fifo_word_t fifo [FIFO_DEPTH];
+    logic [$clog2(FIFO_DEPTH)-1:0] fifo_read;
+    logic [$clog2(FIFO_DEPTH)-1:0] fifo_write;
+    logic [$clog2(FIFO_DEPTH):0]   fifo_count;
+    logic                          beat_index;
 
-  always_comb begin
-    read_data = beat_index ? head_word.data[63:32] : head_word.data[31:0];
-    if (head_word.first && !beat_index && fetch_poison) read_data[EP_BIT] = 1'b1;
+    assign fifo_room  = 32'(fifo_count) + 32'(fetch_in_flight) < FIFO_DEPTH;
+    assign word_valid = 1'b0;
+    assign word_data  = '0;
+    assign word_first = 1'b0;
+    assign word_last  = 1'b0;
+
+    // The FIFO takes this space's words, or the other space's, never both
+    logic       fifo_push;
+    fifo_word_t fifo_entry;
+
+    assign fifo_push = (stage3_valid && !stage3_scan) || guest_valid;
+
+    // A guest word is one beat, so the upper half is left as it is
+    always_comb begin
+      if (guest_valid) fifo_entry = '{data: {stage3_data[63:32], guest_data}, first: guest_first, last: guest_last,
+                                      beats: 2'd1, error: 1'b0};
+      else             fifo_entry = '{data: stage3_data, first: stage3_first, last: stage3_last,
+                                      beats: stage3_beats, error: stage3_double};
+    end
+
+    // Beat stream
+    fifo_word_t head_word;
+    logic       beat_last_of_word;
+    logic       pop;
+
+    assign head_word         = fifo[fifo_read];
+    assign beat_last_of_word = BEATS == 1 || head_word.beats == 2'd1 || beat_index;
+    assign read_valid        = fifo_count != '0;
+    assign read_last         = head_word.last && beat_last_of_word;
+    // A word that failed the scan is already covered by the poisoned header
+    assign read_error        = head_word.error && !fetch_poison;
+    assign pop               = read_valid && read_ready && beat_last_of_word;
+
+    always_comb begin
+      read_data = beat_index ? head_word.data[63:32] : head_word.data[31:0];
+      if (head_word.first && !beat_index && fetch_poison) read_data[EP_BIT] = 1'b1;
+    end
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        fifo_read  <= '0;
+        fifo_write <= '0;
+        fifo_count <= '0;
+        beat_index <= 1'b0;
+      end else if (flush) begin
+        fifo_read  <= '0;
+        fifo_write <= '0;
+        fifo_count <= '0;
+        beat_index <= 1'b0;
+      end else begin
+        if (fifo_push) fifo_write <= fifo_write + 1'b1;
+        if (read_valid && read_ready) beat_index <= beat_last_of_word ? 1'b0 : 1'b1;
+        if (pop) fifo_read <= fifo_read + 1'b1;
+        fifo_count <= fifo_count + ($clog2(FIFO_DEPTH)+1)'(fifo_push) - ($clog2(FIFO_DEPTH)+1)'(pop);
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (fifo_push) fifo[fifo_write] <= fifo_entry;
+    end
   end
 
   assign replay_ready = replay_pending && scan_state == SCAN_DONE;
@@ -437,10 +494,6 @@ module ll_tx_replay
       stage3_first    <= 1'b0;
       stage3_last     <= 1'b0;
       stage3_beats    <= '0;
-      fifo_read       <= '0;
-      fifo_write      <= '0;
-      fifo_count      <= '0;
-      beat_index      <= 1'b0;
     end else if (flush) begin
       next_seq        <= '0;
       ackd            <= 12'hFFF;
@@ -470,10 +523,6 @@ module ll_tx_replay
       stage1_valid    <= 1'b0;
       stage2_valid    <= 1'b0;
       stage3_valid    <= 1'b0;
-      fifo_read       <= '0;
-      fifo_write      <= '0;
-      fifo_count      <= '0;
-      beat_index      <= 1'b0;
     end else begin
       retrain_request <= 1'b0;
       replay_started  <= 1'b0;
@@ -553,10 +602,11 @@ module ll_tx_replay
       // Scan, so a TLP with an uncorrectable word goes out poisoned
       unique case (scan_state)
         SCAN_LOAD: begin
-          if (replay_pending && table_fresh && !head_dirty && !progress && !writing && !scan_in_flight) begin
+          if (replay_pending && (FIXED_SLOTS || table_fresh) && !head_dirty && !progress && !writing
+              && !scan_in_flight) begin
             scan_start  <= table_start;
             scan_odd    <= table_beats[0];
-            scan_words  <= words_of(table_beats);
+            scan_words  <= FIXED_SLOTS ? 7'(MAX_WORDS) : words_of(table_beats);
             scan_issued <= '0;
             scan_poison <= 1'b0;
             scan_state  <= ECC ? SCAN_READ : SCAN_DONE;
@@ -620,11 +670,6 @@ module ll_tx_replay
       stage3_last  <= stage2_last;
       stage3_beats <= stage2_beats;
 
-      // FIFO
-      if (fifo_push) fifo_write <= fifo_write + 1'b1;
-      if (read_valid && read_ready) beat_index <= beat_last_of_word ? 1'b0 : 1'b1;
-      if (pop) fifo_read <= fifo_read + 1'b1;
-      fifo_count <= fifo_count + ($clog2(FIFO_DEPTH)+1)'(fifo_push) - ($clog2(FIFO_DEPTH)+1)'(pop);
     end
   end
 
@@ -633,7 +678,6 @@ module ll_tx_replay
     stage3_data   <= decoded;
     stage3_single <= single_error;
     stage3_double <= double_error;
-    if (fifo_push) fifo[fifo_write] <= fifo_entry;
   end
 
 endmodule

@@ -1355,9 +1355,9 @@ module tb_link;
     // Payload DW 7 of a 3-DW write is beat 10, the low half of word 5. A
     // table entry holds the start word above the seven-bit beat count.
     double_seq = 6;
-    start_word = int'(g_end[0].u_tx.u_replay0.u_table.g_block.memory[4][16:7]);
+    start_word = int'(g_end[0].u_tx.u_replay0.g_table.u_table.g_block.memory[4][16:7]);
     ll_tx_ram_faults::flip(start_word + 5, 72'h8);
-    start_word = int'(g_end[0].u_tx.u_replay0.u_table.g_block.memory[6][16:7]);
+    start_word = int'(g_end[0].u_tx.u_replay0.g_table.u_table.g_block.memory[6][16:7]);
     ll_tx_ram_faults::flip(start_word + 5, 72'h2_0008);
     run(2);
     poison_index[0] = double_seq;
