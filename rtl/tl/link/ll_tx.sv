@@ -81,6 +81,22 @@ module ll_tx #(
   assign link_up  = dl_up;
 
   // ==========================================================================
+  // Microsecond tick
+  // ==========================================================================
+  // The replay timers, the InitFC gap and the UpdateFC refresh count it
+  localparam int TICK_BITS = $clog2(CYCLES_PER_US);
+
+  logic [TICK_BITS-1:0] tick_count;
+  logic                 us_tick;
+
+  assign us_tick = tick_count == TICK_BITS'(CYCLES_PER_US - 1);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) tick_count <= '0;
+    else             tick_count <= us_tick ? '0 : tick_count + TICK_BITS'(1);
+  end
+
+  // ==========================================================================
   // Replay buffers
   // ==========================================================================
   logic [1:0][11:0] next_seq;
@@ -117,13 +133,14 @@ module ll_tx #(
     .WORD_BITS  (10),
     .ENTRY_BITS (7),
     .MAX_WORDS  (35),
-    .TIMEOUT    (REPLAY_VC0_US * CYCLES_PER_US)
+    .TIMEOUT_US (REPLAY_VC0_US)
   ) u_replay0 (
     .core_clk,
     .core_rst_n,
     .flush,
     .link_active     (lk_link_up),
     .enable          (dl_up),
+    .us_tick,
     .grant           (tl_grant[0]),
     .room            (tl_room[0]),
     .next_seq        (next_seq[0]),
@@ -166,13 +183,14 @@ module ll_tx #(
     .WORD_BITS  (8),
     .ENTRY_BITS (5),
     .MAX_WORDS  (6),
-    .TIMEOUT    (REPLAY_VC1_US * CYCLES_PER_US)
+    .TIMEOUT_US (REPLAY_VC1_US)
   ) u_replay1 (
     .core_clk,
     .core_rst_n,
     .flush,
     .link_active     (lk_link_up),
     .enable          (dl_up),
+    .us_tick,
     .grant           (tl_grant[1]),
     .room            (tl_room[1]),
     .next_seq        (next_seq[1]),
@@ -225,6 +243,7 @@ module ll_tx #(
     .core_rst_n,
     .flush,
     .link_up         (lk_link_up),
+    .us_tick,
     .rx_ack_seq,
     .rx_ack_now,
     .rx_nak_request,

@@ -15,6 +15,7 @@ module ll_tx_dllp
   input  logic                   core_rst_n,
   input  logic                   flush,
   input  logic                   link_up,
+  input  logic                   us_tick,
 
   // Receive side
   input  logic [1:0][11:0]       rx_ack_seq,
@@ -56,10 +57,8 @@ module ll_tx_dllp
 );
 
   localparam int QUIET_CYCLES   = QUIET_US * CYCLES_PER_US;
-  localparam int REFRESH_CYCLES = REFRESH_US * CYCLES_PER_US;
-  localparam int GAP_CYCLES     = INIT_GAP_US * CYCLES_PER_US;
   localparam int QUIET_BITS     = $clog2(QUIET_CYCLES + 1);
-  localparam int TIMER_BITS     = $clog2((REFRESH_CYCLES > GAP_CYCLES ? REFRESH_CYCLES : GAP_CYCLES) + 1);
+  localparam int TIMER_BITS     = $clog2((REFRESH_US > INIT_GAP_US ? REFRESH_US : INIT_GAP_US) + 1);
 
   // Items in priority order: VC1 Nak, Ack, UpdateFCs, then VC0, then InitFC
   localparam int ITEM_NAK1  = 0;
@@ -216,8 +215,8 @@ module ll_tx_dllp
   logic [QUIET_BITS-1:0] quiet_timer;
   logic                  init2_done;
 
-  // One counter times the gap between InitFC rounds and then the UpdateFC
-  // refresh, because the two never run at once
+  // One counter of microsecond ticks times the gap between InitFC rounds
+  // and then the UpdateFC refresh, because the two never run at once
   logic [TIMER_BITS-1:0] interval_timer;
   logic [10:0]           coalesced_bytes;
   logic                  quiet_owed;
@@ -321,8 +320,8 @@ module ll_tx_dllp
       // InitFC rounds, repeated after a gap until the state moves on
       if (fc_state == FC_INIT1 || fc_state == FC_INIT2) begin
         if (!init_round) begin
-          interval_timer <= interval_timer + TIMER_BITS'(1);
-          if (interval_timer == TIMER_BITS'(GAP_CYCLES - 1)) begin
+          if (us_tick) interval_timer <= interval_timer + TIMER_BITS'(1);
+          if (us_tick && interval_timer == TIMER_BITS'(INIT_GAP_US - 1)) begin
             interval_timer <= '0;
             init_round     <= 1'b1;
             init_index     <= '0;
@@ -362,8 +361,8 @@ module ll_tx_dllp
       // Periodic UpdateFC, so a lost one cannot hold credits back. The
       // refresh count starts from zero in the first cycle of FC_DONE.
       if (dl_up) begin
-        interval_timer <= interval_timer + TIMER_BITS'(1);
-        if (interval_timer == TIMER_BITS'(REFRESH_CYCLES - 1)) begin
+        if (us_tick) interval_timer <= interval_timer + TIMER_BITS'(1);
+        if (us_tick && interval_timer == TIMER_BITS'(REFRESH_US - 1)) begin
           interval_timer <= '0;
           refresh        <= refresh | finite;
         end

@@ -10,13 +10,14 @@ module ll_tx_replay
   parameter int WORD_BITS  = 10,
   parameter int ENTRY_BITS = 7,
   parameter int MAX_WORDS  = 35,
-  parameter int TIMEOUT    = 2880
+  parameter int TIMEOUT_US = 40
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        flush,
   input  logic        link_active,
   input  logic        enable,
+  input  logic        us_tick,
 
   // Waiting place
   input  logic        grant,
@@ -70,7 +71,7 @@ module ll_tx_replay
   localparam int ENTRIES     = 2 ** ENTRY_BITS;
   localparam int PTR_BITS    = WORD_BITS + 1;
   localparam int FIFO_DEPTH  = 8;
-  localparam int TIMER_BITS  = $clog2(TIMEOUT + 1);
+  localparam int TIMER_BITS  = $clog2(TIMEOUT_US + 1);
   localparam int SLOT_BITS   = WORD_BITS - ENTRY_BITS;
   localparam int COUNT_BITS  = ENTRY_BITS + 1;
 
@@ -134,7 +135,9 @@ module ll_tx_replay
   logic                  rp_behind;
   logic                  rp_move;
 
-  assign timeout   = timer == TIMER_BITS'(TIMEOUT - 1) && link_active;
+  // The timer counts microsecond ticks, so it fires between TIMEOUT_US - 1
+  // and TIMEOUT_US after its last restart
+  assign timeout   = timer == TIMER_BITS'(TIMEOUT_US - 1) && link_active && us_tick;
   assign initiate  = (nak_pending || (timeout && !replay_mode)) && unacked != '0;
 
   // The window is at most ENTRIES wide, so one bit above the count tells a
@@ -584,7 +587,7 @@ module ll_tx_replay
 
       // Replay timer, held while a replay is under way
       if (progress || initiate || unacked == '0 || replay_mode) timer <= '0;
-      else if (link_active) timer <= timer + TIMER_BITS'(1);
+      else if (link_active && us_tick) timer <= timer + TIMER_BITS'(1);
 
       // Replay number, rolled over by the fourth replay of one TLP
       if (initiate) begin
