@@ -70,7 +70,7 @@ module ll_tx_replay
   localparam int DEPTH       = 2 ** WORD_BITS;
   localparam int ENTRIES     = 2 ** ENTRY_BITS;
   localparam int PTR_BITS    = WORD_BITS + 1;
-  localparam int FIFO_DEPTH  = 8;
+  localparam int FIFO_DEPTH  = 16;
   localparam int TIMER_BITS  = $clog2(TIMEOUT_US + 1);
   localparam int SLOT_BITS   = WORD_BITS - ENTRY_BITS;
   localparam int COUNT_BITS  = ENTRY_BITS + 1;
@@ -282,15 +282,12 @@ module ll_tx_replay
   logic        stage3_single;
   logic        stage3_double;
 
-  logic [2:0] fetch_in_flight;
   logic       fifo_room;
 
   logic fetch_issue;
   logic scan_issue;
   logic scan_in_flight;
 
-  assign fetch_in_flight = 3'(stage1_valid && !stage1_scan) + 3'(stage2_valid && !stage2_scan)
-                           + 3'(stage3_valid && !stage3_scan);
   assign scan_in_flight  = (stage1_valid && stage1_scan) || (stage2_valid && stage2_scan)
                            || (stage3_valid && stage3_scan);
   assign fetch_issue     = fetch_active && fetch_left != 7'd0 && fifo_room;
@@ -354,58 +351,63 @@ module ll_tx_replay
     assign read_error = 1'b0;
 
     assign slot_unused = ^{read_ready, guest_valid, guest_data, guest_first, guest_last, write_seq, table_address,
-                           fetch_poison, stage3_first, stage3_last, stage3_beats, stage3_data, fetch_in_flight};
+                           fetch_poison, stage3_first, stage3_last, stage3_beats, stage3_data};
   end else begin : g_fifo
+    // The FIFO holds beats. A word of two beats writes its lower half at once
+    // and its upper half from a hold register in the next cycle, so fetches
+    // are issued at most every other cycle, which still gives a beat a cycle.
     typedef struct packed {
-      logic [63:0] data;
+      logic [31:0] data;
       logic        first;
       logic        last;
-      logic [1:0]  beats;
       logic        error;
-    } fifo_word_t;
+    } fifo_beat_t;
 
-    fifo_word_t fifo [FIFO_DEPTH];
+    fifo_beat_t fifo [FIFO_DEPTH];
     logic [$clog2(FIFO_DEPTH)-1:0] fifo_read;
     logic [$clog2(FIFO_DEPTH)-1:0] fifo_write;
     logic [$clog2(FIFO_DEPTH):0]   fifo_count;
-    logic                          beat_index;
+    logic                          hold_valid;
+    logic [31:0]                   hold_data;
+    logic                          hold_last;
+    logic                          hold_error;
 
-    assign fifo_room  = 32'(fifo_count) + 32'(fetch_in_flight) < FIFO_DEPTH;
+    // Up to two words in flight and a held beat can still come, so a fetch
+    // is issued only while nine beats or fewer wait
+    assign fifo_room  = !(stage1_valid && !stage1_scan) && fifo_count <= ($clog2(FIFO_DEPTH)+1)'(FIFO_DEPTH - 7);
     assign word_valid = 1'b0;
     assign word_data  = '0;
     assign word_first = 1'b0;
     assign word_last  = 1'b0;
 
-    // The FIFO takes this space's words, or the other space's, never both
+    // The FIFO takes this space's beats, or the other space's words, never
+    // both
     logic       fifo_push;
-    fifo_word_t fifo_entry;
+    fifo_beat_t fifo_entry;
 
-    assign fifo_push = (stage3_valid && !stage3_scan) || guest_valid;
+    assign fifo_push = hold_valid || (stage3_valid && !stage3_scan) || guest_valid;
 
-    // A guest word is one beat, so the upper half is left as it is
     always_comb begin
-      if (guest_valid) fifo_entry = '{data: {stage3_data[63:32], guest_data}, first: guest_first, last: guest_last,
-                                      beats: 2'd1, error: 1'b0};
-      else             fifo_entry = '{data: stage3_data, first: stage3_first, last: stage3_last,
-                                      beats: stage3_beats, error: stage3_double};
+      if (hold_valid)       fifo_entry = '{data: hold_data, first: 1'b0, last: hold_last, error: hold_error};
+      else if (guest_valid) fifo_entry = '{data: guest_data, first: guest_first, last: guest_last, error: 1'b0};
+      else                  fifo_entry = '{data: stage3_data[31:0], first: stage3_first,
+                                           last: stage3_last && stage3_beats == 2'd1, error: stage3_double};
     end
 
     // Beat stream
-    fifo_word_t head_word;
-    logic       beat_last_of_word;
+    fifo_beat_t head_beat;
     logic       pop;
 
-    assign head_word         = fifo[fifo_read];
-    assign beat_last_of_word = BEATS == 1 || head_word.beats == 2'd1 || beat_index;
-    assign read_valid        = fifo_count != '0;
-    assign read_last         = head_word.last && beat_last_of_word;
+    assign head_beat  = fifo[fifo_read];
+    assign read_valid = fifo_count != '0;
+    assign read_last  = head_beat.last;
     // A word that failed the scan is already covered by the poisoned header
-    assign read_error        = head_word.error && !fetch_poison;
-    assign pop               = read_valid && read_ready && beat_last_of_word;
+    assign read_error = head_beat.error && !fetch_poison;
+    assign pop        = read_valid && read_ready;
 
     always_comb begin
-      read_data = beat_index ? head_word.data[63:32] : head_word.data[31:0];
-      if (head_word.first && !beat_index && fetch_poison) read_data[EP_BIT] = 1'b1;
+      read_data = head_beat.data;
+      if (head_beat.first && fetch_poison) read_data[EP_BIT] = 1'b1;
     end
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -413,22 +415,25 @@ module ll_tx_replay
         fifo_read  <= '0;
         fifo_write <= '0;
         fifo_count <= '0;
-        beat_index <= 1'b0;
+        hold_valid <= 1'b0;
       end else if (flush) begin
         fifo_read  <= '0;
         fifo_write <= '0;
         fifo_count <= '0;
-        beat_index <= 1'b0;
+        hold_valid <= 1'b0;
       end else begin
         if (fifo_push) fifo_write <= fifo_write + 1'b1;
-        if (read_valid && read_ready) beat_index <= beat_last_of_word ? 1'b0 : 1'b1;
         if (pop) fifo_read <= fifo_read + 1'b1;
         fifo_count <= fifo_count + ($clog2(FIFO_DEPTH)+1)'(fifo_push) - ($clog2(FIFO_DEPTH)+1)'(pop);
+        hold_valid <= stage3_valid && !stage3_scan && stage3_beats == 2'd2;
       end
     end
 
     always_ff @(posedge core_clk) begin
       if (fifo_push) fifo[fifo_write] <= fifo_entry;
+      hold_data  <= stage3_data[63:32];
+      hold_last  <= stage3_last;
+      hold_error <= stage3_double;
     end
   end
 
