@@ -179,6 +179,16 @@ module ll_tx_framer
   assign sequence_field = {space, 3'b000, seq[11:8], seq[7:0]};
   assign lcrc_field     = crc32_field(remainder);
 
+  // One word-wide CRC step serves the sequence field and the words. Two
+  // zero bytes from HEAD_SEED leave the all-ones start value, so the field
+  // goes in as the low half of a word.
+  localparam logic [31:0] HEAD_SEED = 32'h09B9_3859;
+
+  logic [31:0] crc_next;
+
+  assign crc_next = crc32_word(state == F_HEAD ? HEAD_SEED : remainder,
+                               state == F_HEAD ? {16'h0, sequence_field} : staged_word);
+
   // Only words, the LCRC and END can meet a residue. Packet and DLLP starts
   // come with an empty residue and take the column on their own.
   logic            start_state;
@@ -340,13 +350,13 @@ module ll_tx_framer
         F_HEAD: begin
           if (consume) begin
             state     <= F_WORDS;
-            remainder <= crc32_bytes(32'hFFFF_FFFF, {sequence_field, 16'h0}, 2);
+            remainder <= crc_next;
           end
         end
         F_WORDS: begin
           if (consume) begin
             // A nullified TLP ends with the LCRC inverted, folded in here
-            remainder <= crc32_word(remainder, staged_word) ^ {32{staged_last && (nullify || staged_error)}};
+            remainder <= crc_next ^ {32{staged_last && (nullify || staged_error)}};
             if (staged_error) nullify <= 1'b1;
             if (staged_last) state <= F_LCRC;
           end
