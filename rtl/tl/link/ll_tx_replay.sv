@@ -142,7 +142,8 @@ module ll_tx_replay
 
   // The window is at most ENTRIES wide, so one bit above the count tells a
   // replay pointer that an Ack has passed from one still ahead
-  assign rp_distance = (COUNT_BITS + 1)'(rp_seq - ackd - 12'd1);
+  // rp_seq + ~ackd is rp_seq - ackd - 1 in one carry chain
+  assign rp_distance = (COUNT_BITS + 1)'(rp_seq + ~ackd);
   assign rp_behind   = rp_distance > (COUNT_BITS + 1)'(unacked);
   assign rp_move     = initiate || (replay_mode && rp_behind) || replay_start;
 
@@ -238,7 +239,7 @@ module ll_tx_replay
   assign used = current_start - head;
   assign need = (PTR_BITS + 2)'(used) + reserve;
   assign room = enable && (FIXED_SLOTS || need <= (PTR_BITS + 2)'(DEPTH))
-                && unacked + COUNT_BITS'(waiting) < COUNT_BITS'(ENTRIES);
+                && (waiting ? unacked < COUNT_BITS'(ENTRIES - 1) : unacked < COUNT_BITS'(ENTRIES));
 
   // ==========================================================================
   // Read pipeline
