@@ -74,10 +74,20 @@ module ll_tx #(
   output logic                  ev_ecc_poisoned
 );
 
+  logic in_reset;
   logic flush;
   logic dl_up;
 
-  assign flush    = lk_link_reset;
+  // The core reset and the link reset clear the link layer as one
+  // synchronous flush, so that no LUT sits in front of a flip-flop for
+  // either. The flush follows core_rst_n asynchronously and lasts to the
+  // first edge after its release.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) in_reset <= 1'b1;
+    else             in_reset <= 1'b0;
+  end
+
+  assign flush    = in_reset || lk_link_reset;
   assign link_up  = dl_up;
 
   // ==========================================================================
@@ -136,7 +146,6 @@ module ll_tx #(
     .TIMEOUT_US (REPLAY_VC0_US)
   ) u_replay0 (
     .core_clk,
-    .core_rst_n,
     .flush,
     .link_active     (lk_link_up),
     .enable          (dl_up),
@@ -186,7 +195,6 @@ module ll_tx #(
     .TIMEOUT_US (REPLAY_VC1_US)
   ) u_replay1 (
     .core_clk,
-    .core_rst_n,
     .flush,
     .link_active     (lk_link_up),
     .enable          (dl_up),
@@ -240,7 +248,6 @@ module ll_tx #(
     .INIT_GAP_US   (INIT_GAP_US)
   ) u_dllp (
     .core_clk,
-    .core_rst_n,
     .flush,
     .link_up         (lk_link_up),
     .us_tick,
@@ -280,7 +287,6 @@ module ll_tx #(
   // ==========================================================================
   ll_tx_framer u_framer (
     .core_clk,
-    .core_rst_n,
     .flush,
     .link_up           (lk_link_up),
     .recovery          (lk_recovery),
@@ -320,12 +326,8 @@ module ll_tx #(
   // Replay store, one cycle behind the framer
   // ==========================================================================
   // The register keeps the framer's take decision off the RAM write enables.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      store_start <= '0;
-      store_valid <= '0;
-      store_last  <= 1'b0;
-    end else if (flush) begin
+  always_ff @(posedge core_clk) begin
+    if (flush) begin
       store_start <= '0;
       store_valid <= '0;
     end else begin

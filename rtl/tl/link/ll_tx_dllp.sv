@@ -12,7 +12,6 @@ module ll_tx_dllp
   parameter int COALESCE      = 1024
 ) (
   input  logic                   core_clk,
-  input  logic                   core_rst_n,
   input  logic                   flush,
   input  logic                   link_up,
   input  logic                   us_tick,
@@ -236,8 +235,8 @@ module ll_tx_dllp
                          && !recorded[received_type];
   assign init2_done    = (rx_fc_valid && (rx_fc_second || !rx_fc_init)) || rx_tlp_good;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (flush) begin
       fc_state        <= FC_IDLE;
       dllp_valid      <= 1'b0;
       chosen_content  <= '0;
@@ -269,26 +268,6 @@ module ll_tx_dllp
       fc_kind         <= '0;
       fc_header       <= '0;
       fc_data         <= '0;
-      nak_sent        <= 1'b0;
-    end else if (flush) begin
-      fc_state        <= FC_IDLE;
-      dllp_valid      <= 1'b0;
-      chosen          <= 4'(ITEMS);
-      due_q           <= '0;
-      taken           <= 1'b0;
-      last_ack        <= {2{12'hFFF}};
-      nak_due         <= '0;
-      now_due         <= '0;
-      ack0_flagged    <= 1'b0;
-      update_owed     <= '0;
-      update_flagged  <= '0;
-      refresh         <= '0;
-      recorded        <= '0;
-      init_round      <= 1'b0;
-      quiet_timer     <= '0;
-      interval_timer  <= '0;
-      coalesced_bytes <= '0;
-      fc_valid        <= 1'b0;
       nak_sent        <= 1'b0;
     end else begin
       nak_sent <= 1'b0;

@@ -6,7 +6,6 @@ module ll_tx_framer
   import ll_tx_pkg::*;
 (
   input  logic                  core_clk,
-  input  logic                  core_rst_n,
   input  logic                  flush,
   input  logic                  link_up,
   input  logic                  recovery,
@@ -245,8 +244,8 @@ module ll_tx_framer
   // ==========================================================================
   // Sequencing
   // ==========================================================================
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (flush) begin
       state             <= F_IDLE;
       from_replay       <= 1'b0;
       space             <= 1'b0;
@@ -264,17 +263,6 @@ module ll_tx_framer
       residue_count     <= '0;
       queue[0]          <= {3{SYM_PAD}};
       queue[1]          <= {3{SYM_PAD}};
-      queue_count       <= '0;
-      lk_tx_vc1_pending <= 1'b0;
-      tlp_sent          <= 1'b0;
-      tlp_nullified     <= 1'b0;
-    end else if (flush) begin
-      state             <= F_IDLE;
-      nullify           <= 1'b0;
-      vc1_granted       <= 1'b0;
-      staged_valid      <= 1'b0;
-      last_taken        <= 1'b0;
-      residue_count     <= '0;
       queue_count       <= '0;
       lk_tx_vc1_pending <= 1'b0;
       tlp_sent          <= 1'b0;

@@ -13,7 +13,6 @@ module ll_tx_replay
   parameter int TIMEOUT_US = 40
 ) (
   input  logic        core_clk,
-  input  logic        core_rst_n,
   input  logic        flush,
   input  logic        link_active,
   input  logic        enable,
@@ -340,10 +339,9 @@ module ll_tx_replay
     assign word_first = stage2_first;
     assign word_last  = stage2_data[WIDTH-1];
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-      if (!core_rst_n)                   fetch_done <= 1'b0;
-      else if (flush || replay_start)    fetch_done <= 1'b0;
-      else if (word_valid && word_last)  fetch_done <= 1'b1;
+    always_ff @(posedge core_clk) begin
+      if (flush || replay_start)        fetch_done <= 1'b0;
+      else if (word_valid && word_last) fetch_done <= 1'b1;
     end
 
     assign read_valid = 1'b0;
@@ -411,13 +409,8 @@ module ll_tx_replay
       if (head_beat.first && fetch_poison) read_data[EP_BIT] = 1'b1;
     end
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        fifo_read  <= '0;
-        fifo_write <= '0;
-        fifo_count <= '0;
-        hold_valid <= 1'b0;
-      end else if (flush) begin
+    always_ff @(posedge core_clk) begin
+      if (flush) begin
         fifo_read  <= '0;
         fifo_write <= '0;
         fifo_count <= '0;
@@ -443,8 +436,8 @@ module ll_tx_replay
   // ==========================================================================
   // Control
   // ==========================================================================
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (flush) begin
       next_seq        <= '0;
       ackd            <= 12'hFFF;
       unacked         <= '0;
@@ -503,35 +496,6 @@ module ll_tx_replay
       stage3_first    <= 1'b0;
       stage3_last     <= 1'b0;
       stage3_beats    <= '0;
-    end else if (flush) begin
-      next_seq        <= '0;
-      ackd            <= 12'hFFF;
-      unacked         <= '0;
-      check_valid     <= 1'b0;
-      progress        <= 1'b0;
-      progress_nak    <= 1'b0;
-      nak_pending     <= 1'b0;
-      writing         <= 1'b0;
-      waiting         <= 1'b0;
-      write_pointer   <= '0;
-      current_start   <= '0;
-      head            <= '0;
-      head_dirty      <= 1'b0;
-      table_fresh     <= 1'b0;
-      half_valid      <= 1'b0;
-      pad             <= 1'b0;
-      timer           <= '0;
-      replay_count    <= '0;
-      replay_mode     <= 1'b0;
-      replay_pending  <= 1'b0;
-      retrain_request <= 1'b0;
-      replay_started  <= 1'b0;
-      ecc_poisoned    <= 1'b0;
-      scan_state      <= SCAN_LOAD;
-      fetch_active    <= 1'b0;
-      stage1_valid    <= 1'b0;
-      stage2_valid    <= 1'b0;
-      stage3_valid    <= 1'b0;
     end else begin
       retrain_request <= 1'b0;
       replay_started  <= 1'b0;
