@@ -303,10 +303,18 @@ CTRL bit 0 of TS1 and TS2. Without pattern mode an L0 data column is idle.
 These rules apply to the product's link layer.
 
 Each sequence space has its own replay buffer, 8 KB in four EBR for VC0 and
-32 TLPs in one EBR for VC1. An Ack or Nak acts on the replay buffer of the
-space that it names. A Nak or a replay timeout replays the oldest
-unacknowledged TLP of that space and everything after it, byte for byte as
-first sent. The fourth replay of one TLP takes the link to Recovery.
+32 TLPs in one EBR for VC1. A fifth EBR holds the start word and length of
+each of the 128 VC0 TLPs that the window can hold. A VC1 TLP has a slot of
+eight words, and each stored word carries a flag that marks the last word of
+its TLP. An Ack or Nak acts on the replay buffer of the space that it names.
+A Nak or a replay timeout replays the oldest unacknowledged TLP of that space
+and everything after it, byte for byte as first sent. The fourth replay of
+one TLP takes the link to Recovery.
+
+The replay timer of a space runs while it has unacknowledged TLPs and no
+replay is under way, and it counts whole microseconds. It fires 39 to 40 us
+after its last restart for VC0 and 11 to 12 us for VC1, which is more than
+twice the Ack round trip of its space (section 9.4).
 
 The transmit assembler hands granted TLPs to the link layer through one
 waiting place per channel (Root Card Interfaces, section 3.4). Each place holds
@@ -331,6 +339,15 @@ Acks of VC1 and UpdateFCs of VC1 are sent at the next packet boundary. Every
 other Ack and UpdateFC is coalesced, one of each per active type for every
 1 KB received, or 10 us after the first unacknowledged byte on a quiet link.
 Section 9.9 gives the reason for the VC1 Ack rule.
+
+InitFC1 and InitFC2 carry the current credit limits of the receive side.
+These equal the initial values until the first TLP is accepted, and that TLP
+ends the InitFC exchange, so every InitFC carries the initial values.
+
+The transmit half of the link layer clears its registers synchronously, on
+every clock edge while the core reset or lk_link_reset is asserted and on the
+first edge after the core reset is released. Its event outputs and its
+microsecond tick keep an asynchronous reset.
 
 
 6 Crossbar, Credit Return and Host Bridge

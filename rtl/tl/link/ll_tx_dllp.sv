@@ -159,17 +159,22 @@ module ll_tx_dllp
     endcase
   endfunction
 
-  // The due items are registered before the choice. Nothing is offered for
-  // two cycles after a take, so a registered item that was just sent cannot
-  // be chosen twice.
-  logic [ITEMS-1:0] due_q;
-  logic             taken;
+  // The highest due item is registered before its content is built.
+  // Nothing is offered for two cycles after a take, so a registered item
+  // that was just sent cannot be chosen twice.
+  logic [3:0] pick_next;
+  logic [3:0] pick_q;
+  logic       taken;
 
   always_comb begin
-    pick = 4'(ITEMS);
+    pick_next = 4'(ITEMS);
     for (int i = ITEMS - 1; i >= 0; i--) begin
-      if (due_q[i]) pick = 4'(i);
+      if (due[i]) pick_next = 4'(i);
     end
+  end
+
+  always_comb begin
+    pick = pick_q;
 
     pick_space  = pick == 4'(ITEM_NAK1) || pick == 4'(ITEM_ACK1);
     pick_nak    = pick == 4'(ITEM_NAK1) || pick == 4'(ITEM_NAK0);
@@ -241,7 +246,7 @@ module ll_tx_dllp
       dllp_valid      <= 1'b0;
       chosen_content  <= '0;
       chosen          <= 4'(ITEMS);
-      due_q           <= '0;
+      pick_q          <= 4'(ITEMS);
       taken           <= 1'b0;
       chosen_space    <= 1'b0;
       chosen_nak      <= 1'b0;
@@ -349,7 +354,7 @@ module ll_tx_dllp
         interval_timer <= '0;
       end
 
-      due_q <= due;
+      pick_q <= pick_next;
       taken <= dllp_take;
 
       // Taking the chosen DLLP
