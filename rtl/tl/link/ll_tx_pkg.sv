@@ -125,7 +125,6 @@ package ll_tx_pkg;
     logic [6:0]  syndrome;
     logic        parity;
     logic [63:0] corrected;
-    logic        hit;
 
     syndrome  = check[7:1];
     for (int i = 0; i < 64; i++) begin
@@ -133,18 +132,15 @@ package ll_tx_pkg;
     end
     parity    = ^data ^ ^check;
     corrected = data;
-    hit       = 1'b0;
     for (int i = 0; i < 64; i++) begin
-      if (parity && syndrome == data_position(i)) begin
-        corrected[i] = ~data[i];
-        hit          = 1'b1;
-      end
+      if (parity && syndrome == data_position(i)) corrected[i] = ~data[i];
     end
 
-    // A check bit in error leaves the data alone; a syndrome outside the
-    // codeword or without a parity error is uncorrectable.
+    // Every syndrome up to 71 names a data or check bit, and a check bit in
+    // error leaves the data alone. A syndrome outside the codeword or
+    // without a parity error is uncorrectable.
     if (!parity && syndrome == '0) return {2'b00, data};
-    if (parity && (hit || (syndrome & (syndrome - 7'd1)) == '0)) return {2'b01, corrected};
+    if (parity && syndrome <= 7'd71) return {2'b01, corrected};
     return {2'b10, data};
   endfunction
 
