@@ -56,6 +56,15 @@ MUTANTS = [
      "progress_nak    <= check_ok && check_nak && offset != 12'd0;", 1, "pair", "+test=bad_lcrc_spaces +seed=1"),
     ("column_queue_skips", "ll_tx_framer.sv", "          if (queue_count == 2'd1) queue[0] <= column;",
      "          if (queue_count == 2'd1) queue[1] <= column;", 1, "pair", "+test=basic +tlps=300 +seed=1"),
+    ("head_seed_all_ones", "ll_tx_framer.sv", "HEAD_SEED = 32'h09B9_3859;", "HEAD_SEED = 32'hFFFF_FFFF;", 1,
+     "format", ""),
+    ("vc1_words_after_last", "ll_tx_replay.sv", "else if (word_valid && word_last) fetch_done <= 1'b1;",
+     "else if (word_valid && word_last) fetch_done <= 1'b0;", 1, "pair",
+     "+test=lossy +tlps=400 +seed=1 +drop=20 +corrupt=30 +slip=3"),
+    ("upper_beat_dropped", "ll_tx_replay.sv", "hold_valid <= stage3_valid && !stage3_scan && stage3_beats == 2'd2;",
+     "hold_valid <= 1'b0;", 1, "pair", "+test=lossy +tlps=400 +seed=1 +drop=20 +corrupt=30 +slip=3"),
+    ("odd_beat_not_padded", "ll_tx_replay.sv", "pad <= ECC && write_valid && write_last && !half_valid;",
+     "pad <= 1'b0;", 1, "pair", "+test=lossy +tlps=400 +seed=1 +drop=20 +corrupt=30 +slip=3"),
 ]
 
 PASS_LINE = {"format": "tb_link_format: PASS", "pair": "tb_link: PASS", "ecc": "tb_link: PASS"}
