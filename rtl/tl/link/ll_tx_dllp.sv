@@ -382,10 +382,9 @@ module ll_tx_dllp
           end
           4'(ITEM_INIT): begin
             init_index <= init_index + 3'd1;
-            if (init_index == 3'd5) begin
-              init_round <= 1'b0;
-              if (!dl_up) interval_timer <= '0;
-            end
+            // The gap counter holds zero through a round, so it starts from
+            // zero when the round ends
+            if (init_index == 3'd5) init_round <= 1'b0;
           end
           default: ;
         endcase
