@@ -74,11 +74,37 @@ module ll_tx #(
   output logic                  ev_ecc_poisoned
 );
 
+  logic in_reset;
   logic flush;
   logic dl_up;
 
-  assign flush    = lk_link_reset;
+  // The core reset and the link reset clear the link layer as one
+  // synchronous flush, so that no LUT sits in front of a flip-flop for
+  // either. The flush follows core_rst_n asynchronously and lasts to the
+  // first edge after its release.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) in_reset <= 1'b1;
+    else             in_reset <= 1'b0;
+  end
+
+  assign flush    = in_reset || lk_link_reset;
   assign link_up  = dl_up;
+
+  // ==========================================================================
+  // Microsecond tick
+  // ==========================================================================
+  // The replay timers, the InitFC gap and the UpdateFC refresh count it
+  localparam int TICK_BITS = $clog2(CYCLES_PER_US);
+
+  logic [TICK_BITS-1:0] tick_count;
+  logic                 us_tick;
+
+  assign us_tick = tick_count == TICK_BITS'(CYCLES_PER_US - 1);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) tick_count <= '0;
+    else             tick_count <= us_tick ? '0 : tick_count + TICK_BITS'(1);
+  end
 
   // ==========================================================================
   // Replay buffers
@@ -96,15 +122,20 @@ module ll_tx #(
   logic [1:0]       replay_ready;
   logic [1:0][11:0] replay_seq;
   logic [1:0]       replay_start;
-  logic [1:0]       read_valid;
-  logic [1:0][31:0] read_data;
-  logic [1:0]       read_last;
-  logic [1:0]       read_error;
-  logic [1:0]       read_ready;
+  logic             read_valid;
+  logic [31:0]      read_data;
+  logic             read_last;
+  logic             read_error;
+  logic             read_ready;
+  logic             vc1_word_valid;
+  logic [31:0]      vc1_word_data;
+  logic             vc1_word_first;
+  logic             vc1_word_last;
   logic [1:0]       retrain;
   logic [1:0]       corrected;
   logic [1:0]       poisoned;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   // VC0: 8 KB in block RAM as 1024 SECDED words, 128 TLPs in the window
   ll_tx_replay #(
     .ECC        (1'b1),
@@ -112,13 +143,13 @@ module ll_tx #(
     .WORD_BITS  (10),
     .ENTRY_BITS (7),
     .MAX_WORDS  (35),
-    .TIMEOUT    (REPLAY_VC0_US * CYCLES_PER_US)
+    .TIMEOUT_US (REPLAY_VC0_US)
   ) u_replay0 (
     .core_clk,
-    .core_rst_n,
     .flush,
     .link_active     (lk_link_up),
     .enable          (dl_up),
+    .us_tick,
     .grant           (tl_grant[0]),
     .room            (tl_room[0]),
     .next_seq        (next_seq[0]),
@@ -133,31 +164,41 @@ module ll_tx #(
     .replay_ready    (replay_ready[0]),
     .replay_seq      (replay_seq[0]),
     .replay_start    (replay_start[0]),
-    .read_valid      (read_valid[0]),
-    .read_data       (read_data[0]),
-    .read_last       (read_last[0]),
-    .read_error      (read_error[0]),
-    .read_ready      (read_ready[0]),
+    .read_valid,
+    .read_data,
+    .read_last,
+    .read_error,
+    .read_ready,
+    .guest_start     (replay_start[1]),
+    .guest_valid     (vc1_word_valid),
+    .guest_data      (vc1_word_data),
+    .guest_first     (vc1_word_first),
+    .guest_last      (vc1_word_last),
+    .word_valid      (),
+    .word_data       (),
+    .word_first      (),
+    .word_last       (),
     .retrain_request (retrain[0]),
     .replay_started  (ev_replay[0]),
     .ecc_corrected   (corrected[0]),
     .ecc_poisoned    (poisoned[0])
   );
 
-  // VC1: 32 TLPs of at most six words in one EBR
+  // VC1: 32 TLPs of at most six words in one EBR, a slot of eight each. Its
+  // replayed words go through the VC0 read FIFO.
   ll_tx_replay #(
     .ECC        (1'b0),
     .BLOCK_RAM  (VC1_BLOCK_RAM),
     .WORD_BITS  (8),
     .ENTRY_BITS (5),
     .MAX_WORDS  (6),
-    .TIMEOUT    (REPLAY_VC1_US * CYCLES_PER_US)
+    .TIMEOUT_US (REPLAY_VC1_US)
   ) u_replay1 (
     .core_clk,
-    .core_rst_n,
     .flush,
     .link_active     (lk_link_up),
     .enable          (dl_up),
+    .us_tick,
     .grant           (tl_grant[1]),
     .room            (tl_room[1]),
     .next_seq        (next_seq[1]),
@@ -172,16 +213,26 @@ module ll_tx #(
     .replay_ready    (replay_ready[1]),
     .replay_seq      (replay_seq[1]),
     .replay_start    (replay_start[1]),
-    .read_valid      (read_valid[1]),
-    .read_data       (read_data[1]),
-    .read_last       (read_last[1]),
-    .read_error      (read_error[1]),
-    .read_ready      (read_ready[1]),
+    .read_valid      (),
+    .read_data       (),
+    .read_last       (),
+    .read_error      (),
+    .read_ready      (1'b0),
+    .guest_start     (1'b0),
+    .guest_valid     (1'b0),
+    .guest_data      (32'h0),
+    .guest_first     (1'b0),
+    .guest_last      (1'b0),
+    .word_valid      (vc1_word_valid),
+    .word_data       (vc1_word_data),
+    .word_first      (vc1_word_first),
+    .word_last       (vc1_word_last),
     .retrain_request (retrain[1]),
     .replay_started  (ev_replay[1]),
     .ecc_corrected   (corrected[1]),
     .ecc_poisoned    (poisoned[1])
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // ==========================================================================
   // DLLP schedule
@@ -197,9 +248,9 @@ module ll_tx #(
     .INIT_GAP_US   (INIT_GAP_US)
   ) u_dllp (
     .core_clk,
-    .core_rst_n,
     .flush,
     .link_up         (lk_link_up),
+    .us_tick,
     .rx_ack_seq,
     .rx_ack_now,
     .rx_nak_request,
@@ -236,7 +287,6 @@ module ll_tx #(
   // ==========================================================================
   ll_tx_framer u_framer (
     .core_clk,
-    .core_rst_n,
     .flush,
     .link_up           (lk_link_up),
     .recovery          (lk_recovery),
@@ -276,21 +326,22 @@ module ll_tx #(
   // Replay store, one cycle behind the framer
   // ==========================================================================
   // The register keeps the framer's take decision off the RAM write enables.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      store_start <= '0;
-      store_valid <= '0;
-      store_data  <= '0;
-      store_last  <= 1'b0;
-    end else if (flush) begin
+  always_ff @(posedge core_clk) begin
+    if (flush) begin
       store_start <= '0;
       store_valid <= '0;
     end else begin
       store_start <= write_start;
       store_valid <= write_valid;
-      store_data  <= write_data;
       store_last  <= write_last;
     end
+  end
+
+  // The data is zero between stored beats, which the replay RAM takes as
+  // the pad of an odd final beat. It is a synchronous clear, so it costs
+  // no LUT.
+  always_ff @(posedge core_clk) begin
+    store_data <= |write_valid ? write_data : '0;
   end
 
   // ==========================================================================

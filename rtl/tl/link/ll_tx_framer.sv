@@ -6,7 +6,6 @@ module ll_tx_framer
   import ll_tx_pkg::*;
 (
   input  logic                  core_clk,
-  input  logic                  core_rst_n,
   input  logic                  flush,
   input  logic                  link_up,
   input  logic                  recovery,
@@ -30,11 +29,11 @@ module ll_tx_framer
   input  logic [1:0]            replay_ready,
   input  logic [1:0][11:0]      replay_seq,
   output logic [1:0]            replay_start,
-  input  logic [1:0]            read_valid,
-  input  logic [1:0][31:0]      read_data,
-  input  logic [1:0]            read_last,
-  input  logic [1:0]            read_error,
-  output logic [1:0]            read_ready,
+  input  logic                  read_valid,
+  input  logic [31:0]           read_data,
+  input  logic                  read_last,
+  input  logic                  read_error,
+  output logic                  read_ready,
 
   // DLLP schedule
   input  logic                  dllp_valid,
@@ -139,10 +138,10 @@ module ll_tx_framer
 
   always_comb begin
     if (from_replay) begin
-      word_valid = read_valid[space];
-      word       = read_data[space];
-      word_last  = read_last[space];
-      word_error = read_error[space];
+      word_valid = read_valid;
+      word       = read_data;
+      word_last  = read_last;
+      word_error = read_error;
     end else begin
       word_valid = tl_valid[space];
       word       = tl_data[space];
@@ -157,9 +156,9 @@ module ll_tx_framer
 
   always_comb begin
     tl_ready   = '0;
-    read_ready = '0;
+    read_ready = 1'b0;
     if (taking_state && stage_free) begin
-      if (from_replay) read_ready[space] = 1'b1;
+      if (from_replay) read_ready = 1'b1;
       else             tl_ready[space]   = 1'b1;
     end
   end
@@ -179,36 +178,46 @@ module ll_tx_framer
   assign sequence_field = {space, 3'b000, seq[11:8], seq[7:0]};
   assign lcrc_field     = crc32_field(remainder);
 
+  // One word-wide CRC step serves the sequence field and the words. Two
+  // zero bytes from HEAD_SEED leave the all-ones start value, so the field
+  // goes in as the low half of a word.
+  localparam logic [31:0] HEAD_SEED = 32'h09B9_3859;
+
+  logic [31:0] crc_next;
+
+  assign crc_next = crc32_word(state == F_HEAD ? HEAD_SEED : remainder,
+                               state == F_HEAD ? {16'h0, sequence_field} : staged_word);
+
+  // Only words, the LCRC and END can meet a residue. Packet and DLLP starts
+  // come with an empty residue and take the column on their own.
+  logic            start_state;
+  logic [2:0][8:0] start_chunk;
+
   always_comb begin
-    chunk        = {4{SYM_PAD}};
     unique case (state)
-      F_HEAD: begin
-        chunk        = {SYM_PAD, {1'b0, sequence_field[7:0]}, {1'b0, sequence_field[15:8]}, SYM_STP};
-      end
-      F_WORDS: begin
-        if (staged_valid) begin
-          chunk        = {{1'b0, staged_word[7:0]}, {1'b0, staged_word[15:8]}, {1'b0, staged_word[23:16]},
-                          {1'b0, staged_word[31:24]}};
-        end
-      end
       F_LCRC: begin
-        chunk        = {{1'b0, lcrc_field[7:0]}, {1'b0, lcrc_field[15:8]}, {1'b0, lcrc_field[23:16]},
-                        {1'b0, lcrc_field[31:24]}};
+        chunk = {{1'b0, lcrc_field[7:0]}, {1'b0, lcrc_field[15:8]}, {1'b0, lcrc_field[23:16]},
+                 {1'b0, lcrc_field[31:24]}};
       end
       F_END: begin
         // END closes the column, the rest is PAD
-        chunk        = {SYM_PAD, SYM_PAD, SYM_PAD, nullify ? SYM_EDB : SYM_END};
+        chunk = {SYM_PAD, SYM_PAD, SYM_PAD, nullify ? SYM_EDB : SYM_END};
       end
-      F_DLLP1: begin
-        chunk        = {SYM_PAD, {1'b0, dllp[39:32]}, {1'b0, dllp[47:40]}, SYM_SDP};
+      default: begin
+        chunk = {{1'b0, staged_word[7:0]}, {1'b0, staged_word[15:8]}, {1'b0, staged_word[23:16]},
+                 {1'b0, staged_word[31:24]}};
       end
-      F_DLLP2: begin
-        chunk        = {SYM_PAD, {1'b0, dllp[15:8]}, {1'b0, dllp[23:16]}, {1'b0, dllp[31:24]}};
-      end
-      F_DLLP3: begin
-        chunk        = {SYM_PAD, SYM_PAD, SYM_END, {1'b0, dllp[7:0]}};
-      end
-      default: ;
+    endcase
+  end
+
+  assign start_state = state == F_HEAD || state == F_DLLP1 || state == F_DLLP2 || state == F_DLLP3;
+
+  always_comb begin
+    unique case (state)
+      F_HEAD:  start_chunk = {{1'b0, sequence_field[7:0]}, {1'b0, sequence_field[15:8]}, SYM_STP};
+      F_DLLP1: start_chunk = {{1'b0, dllp[39:32]}, {1'b0, dllp[47:40]}, SYM_SDP};
+      F_DLLP2: start_chunk = {{1'b0, dllp[15:8]}, {1'b0, dllp[23:16]}, {1'b0, dllp[31:24]}};
+      default: start_chunk = {SYM_PAD, SYM_END, {1'b0, dllp[7:0]}};
     endcase
   end
 
@@ -229,14 +238,14 @@ module ll_tx_framer
       if (lane < int'(residue_count)) column_head[lane] = residue[lane];
       else                            column_head[lane] = chunk[2'(lane - int'(residue_count))];
     end
-    column = {column_head[2], column_head[1], column_head[0]};
+    column = start_state ? start_chunk : {column_head[2], column_head[1], column_head[0]};
   end
 
   // ==========================================================================
   // Sequencing
   // ==========================================================================
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (flush) begin
       state             <= F_IDLE;
       from_replay       <= 1'b0;
       space             <= 1'b0;
@@ -254,17 +263,6 @@ module ll_tx_framer
       residue_count     <= '0;
       queue[0]          <= {3{SYM_PAD}};
       queue[1]          <= {3{SYM_PAD}};
-      queue_count       <= '0;
-      lk_tx_vc1_pending <= 1'b0;
-      tlp_sent          <= 1'b0;
-      tlp_nullified     <= 1'b0;
-    end else if (flush) begin
-      state             <= F_IDLE;
-      nullify           <= 1'b0;
-      vc1_granted       <= 1'b0;
-      staged_valid      <= 1'b0;
-      last_taken        <= 1'b0;
-      residue_count     <= '0;
       queue_count       <= '0;
       lk_tx_vc1_pending <= 1'b0;
       tlp_sent          <= 1'b0;
@@ -340,13 +338,13 @@ module ll_tx_framer
         F_HEAD: begin
           if (consume) begin
             state     <= F_WORDS;
-            remainder <= crc32_bytes(32'hFFFF_FFFF, {sequence_field, 16'h0}, 2);
+            remainder <= crc_next;
           end
         end
         F_WORDS: begin
           if (consume) begin
             // A nullified TLP ends with the LCRC inverted, folded in here
-            remainder <= crc32_word(remainder, staged_word) ^ {32{staged_last && (nullify || staged_error)}};
+            remainder <= crc_next ^ {32{staged_last && (nullify || staged_error)}};
             if (staged_error) nullify <= 1'b1;
             if (staged_last) state <= F_LCRC;
           end

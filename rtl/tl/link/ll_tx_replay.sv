@@ -10,13 +10,13 @@ module ll_tx_replay
   parameter int WORD_BITS  = 10,
   parameter int ENTRY_BITS = 7,
   parameter int MAX_WORDS  = 35,
-  parameter int TIMEOUT    = 2880
+  parameter int TIMEOUT_US = 40
 ) (
   input  logic        core_clk,
-  input  logic        core_rst_n,
   input  logic        flush,
   input  logic        link_active,
   input  logic        enable,
+  input  logic        us_tick,
 
   // Waiting place
   input  logic        grant,
@@ -45,6 +45,19 @@ module ll_tx_replay
   output logic        read_error,
   input  logic        read_ready,
 
+  // Words of the other space's replay, which has no FIFO of its own
+  input  logic        guest_start,
+  input  logic        guest_valid,
+  input  logic [31:0] guest_data,
+  input  logic        guest_first,
+  input  logic        guest_last,
+
+  // Words read here when this space has no FIFO
+  output logic        word_valid,
+  output logic [31:0] word_data,
+  output logic        word_first,
+  output logic        word_last,
+
   // Events
   output logic        retrain_request,
   output logic        replay_started,
@@ -53,19 +66,28 @@ module ll_tx_replay
 );
 
   localparam int BEATS       = ECC ? 2 : 1;
-  localparam int WIDTH       = ECC ? 72 : 32;
   localparam int DEPTH       = 2 ** WORD_BITS;
   localparam int ENTRIES     = 2 ** ENTRY_BITS;
   localparam int PTR_BITS    = WORD_BITS + 1;
-  localparam int FIFO_DEPTH  = 8;
-  localparam int TIMER_BITS  = $clog2(TIMEOUT + 1);
+  localparam int FIFO_DEPTH  = 16;
+  localparam int TIMER_BITS  = $clog2(TIMEOUT_US + 1);
+  localparam int SLOT_BITS   = WORD_BITS - ENTRY_BITS;
+  localparam int COUNT_BITS  = ENTRY_BITS + 1;
+
+  // A buffer with a slot of the largest TLP per sequence number (VC1, no
+  // ECC) keeps no table, because each word carries its TLP's last flag above
+  // the data. Its room is the sequence window alone, and its replayed words
+  // go to the other space's FIFO.
+  localparam bit FIXED_SLOTS = 2 ** SLOT_BITS >= MAX_WORDS;
+  localparam int WIDTH       = ECC ? 72 : FIXED_SLOTS ? 33 : 32;
+  localparam int TABLE_WIDTH = PTR_BITS + 7;
 
   typedef logic [PTR_BITS-1:0] pointer_t;
 
-  typedef struct packed {
-    pointer_t   start;
-    logic [6:0] beats;
-  } entry_t;
+  function automatic pointer_t next_pointer(input pointer_t pointer);
+    if (FIXED_SLOTS) return {pointer[PTR_BITS-1:SLOT_BITS], SLOT_BITS'(pointer[SLOT_BITS-1:0] + 1'b1)};
+    return pointer + pointer_t'(1);
+  endfunction
 
   function automatic logic [6:0] words_of(input logic [6:0] beats);
     return ECC ? 7'((beats + 7'd1) >> 1) : beats;
@@ -75,14 +97,14 @@ module ll_tx_replay
   // Sequence state
   // ==========================================================================
   logic [11:0] ackd;
-  logic [11:0] write_seq;
+  logic [ENTRY_BITS-1:0] write_seq;
   logic        writing;
   logic        waiting;
-  logic [11:0] unacked;
-  logic [11:0] complete;
+  logic [COUNT_BITS-1:0] unacked;
+  logic [COUNT_BITS-1:0] complete;
 
   // unacked is next_seq - ackd - 1, kept as a register
-  assign complete = unacked - 12'(writing);
+  assign complete = unacked - COUNT_BITS'(writing);
 
   // Ack and Nak, registered, checked in the next cycle and applied in the
   // one after. DLLPs come at least three cycles apart, so a check never
@@ -95,11 +117,11 @@ module ll_tx_replay
   logic        progress;
   logic        progress_nak;
   logic [11:0] progress_seq;
-  logic [11:0] progress_offset;
+  logic [COUNT_BITS-1:0] progress_offset;
   logic        nak_pending;
 
   assign offset   = check_seq - ackd;
-  assign check_ok = check_valid && offset <= complete;
+  assign check_ok = check_valid && offset[11:COUNT_BITS] == '0 && offset[COUNT_BITS-1:0] <= complete;
 
   // Replay initiation
   logic [TIMER_BITS-1:0] timer;
@@ -108,11 +130,21 @@ module ll_tx_replay
   logic [1:0]            replay_count;
   logic                  replay_mode;
   logic [11:0]           rp_seq;
+  logic [COUNT_BITS:0]   rp_distance;
   logic                  rp_behind;
+  logic                  rp_move;
 
-  assign timeout   = timer == TIMER_BITS'(TIMEOUT - 1) && link_active;
-  assign initiate  = (nak_pending || (timeout && !replay_mode)) && unacked != 12'd0;
-  assign rp_behind = 12'(rp_seq - ackd - 12'd1) > unacked;
+  // The timer counts microsecond ticks, so it fires between TIMEOUT_US - 1
+  // and TIMEOUT_US after its last restart
+  assign timeout   = timer == TIMER_BITS'(TIMEOUT_US - 1) && link_active && us_tick;
+  assign initiate  = (nak_pending || (timeout && !replay_mode)) && unacked != '0;
+
+  // The window is at most ENTRIES wide, so one bit above the count tells a
+  // replay pointer that an Ack has passed from one still ahead
+  // rp_seq + ~ackd is rp_seq - ackd - 1 in one carry chain
+  assign rp_distance = (COUNT_BITS + 1)'(rp_seq + ~ackd);
+  assign rp_behind   = rp_distance > (COUNT_BITS + 1)'(unacked);
+  assign rp_move     = initiate || (replay_mode && rp_behind) || replay_start;
 
   assign replay_seq = rp_seq;
 
@@ -132,20 +164,15 @@ module ll_tx_replay
   logic [WORD_BITS-1:0] ram_read_address;
   logic [WIDTH-1:0]     ram_read_data;
 
-  always_comb begin
-    ram_write      = 1'b0;
-    ram_write_data = '0;
-    if (write_valid) begin
-      if (ECC) begin
-        ram_write = half_valid || write_last;
-        if (half_valid) ram_write_data = WIDTH'({secded_check({write_data, half}), write_data, half});
-        else            ram_write_data = WIDTH'({secded_check({32'h0, write_data}), 32'h0, write_data});
-      end else begin
-        ram_write      = 1'b1;
-        ram_write_data = WIDTH'(write_data);
-      end
-    end
-  end
+  // An odd final beat waits in the half register and is written in the next
+  // cycle, so the encoder sees no multiplexer. write_data is zero in that
+  // cycle, which pads the upper half.
+  logic        pad;
+  logic [63:0] write_word;
+
+  assign write_word     = {write_data, half};
+  assign ram_write      = ECC ? (write_valid && half_valid) || pad : write_valid;
+  assign ram_write_data = ECC ? WIDTH'({secded_check(write_word), write_word}) : WIDTH'({write_last, write_data});
 
   ll_tx_ram #(
     .WIDTH       (WIDTH),
@@ -161,18 +188,39 @@ module ll_tx_replay
     .read_data     (ram_read_data)
   );
 
-  // Entry table, written when a TLP has been stored whole
-  entry_t                table_memory [ENTRIES];
-  logic [ENTRY_BITS-1:0] table_index;
-  entry_t                table_entry;
+  // Entry table of start and beat count, written when a TLP has been stored
+  // whole. Its read takes a cycle. An Ack reads the entry of the last TLP it
+  // purges, whose end is the new head, and otherwise the table reads the
+  // entry of the next TLP to replay.
+  logic [ENTRY_BITS-1:0]  table_address;
+  logic [TABLE_WIDTH-1:0] table_read;
+  logic [6:0]             table_beats;
+  pointer_t               table_start;
+  logic                   table_fresh;
 
-  always_ff @(posedge core_clk) begin
-    if (write_valid && write_last)
-      table_memory[write_seq[ENTRY_BITS-1:0]] <= '{start: current_start, beats: write_beats + 7'd1};
+  assign table_address = progress ? progress_seq[ENTRY_BITS-1:0] : rp_seq[ENTRY_BITS-1:0];
+
+  if (FIXED_SLOTS) begin : g_slots
+    assign table_read = '0;
+  end else begin : g_table
+    ll_tx_ram #(
+      .WIDTH       (TABLE_WIDTH),
+      .ADDR_BITS   (ENTRY_BITS),
+      .DISTRIBUTED (1'b0)
+    ) u_table (
+      .core_clk,
+      .write_enable  (write_valid && write_last),
+      .write_address (write_seq),
+      .write_data    ({current_start, 7'(write_beats + 7'd1)}),
+      .read_enable   (1'b1),
+      .read_address  (table_address),
+      .read_data     (table_read)
+    );
   end
 
-  assign table_index = head_dirty ? ENTRY_BITS'(ackd + 12'd1) : rp_seq[ENTRY_BITS-1:0];
-  assign table_entry = table_memory[table_index];
+  assign table_beats = table_read[6:0];
+  assign table_start = FIXED_SLOTS ? pointer_t'({rp_seq[ENTRY_BITS-1:0], SLOT_BITS'(0)})
+                                   : table_read[TABLE_WIDTH-1:7];
 
   // Room for one more TLP of the largest size
   logic [PTR_BITS-1:0] used;
@@ -189,7 +237,8 @@ module ll_tx_replay
 
   assign used = current_start - head;
   assign need = (PTR_BITS + 2)'(used) + reserve;
-  assign room = enable && need <= (PTR_BITS + 2)'(DEPTH) && unacked + 12'(waiting) < 12'(ENTRIES);
+  assign room = enable && (FIXED_SLOTS || need <= (PTR_BITS + 2)'(DEPTH))
+                && (waiting ? unacked < COUNT_BITS'(ENTRIES - 1) : unacked < COUNT_BITS'(ENTRIES));
 
   // ==========================================================================
   // Read pipeline
@@ -233,32 +282,15 @@ module ll_tx_replay
   logic        stage3_single;
   logic        stage3_double;
 
-  // Fetch FIFO of memory words
-  typedef struct packed {
-    logic [63:0] data;
-    logic        first;
-    logic        last;
-    logic [1:0]  beats;
-    logic        error;
-  } fifo_word_t;
-
-  fifo_word_t fifo [FIFO_DEPTH];
-  logic [$clog2(FIFO_DEPTH)-1:0] fifo_read;
-  logic [$clog2(FIFO_DEPTH)-1:0] fifo_write;
-  logic [$clog2(FIFO_DEPTH):0]   fifo_count;
-  logic [2:0]                    fetch_in_flight;
-  logic                          beat_index;
+  logic       fifo_room;
 
   logic fetch_issue;
   logic scan_issue;
   logic scan_in_flight;
 
-  assign fetch_in_flight = 3'(stage1_valid && !stage1_scan) + 3'(stage2_valid && !stage2_scan)
-                           + 3'(stage3_valid && !stage3_scan);
   assign scan_in_flight  = (stage1_valid && stage1_scan) || (stage2_valid && stage2_scan)
                            || (stage3_valid && stage3_scan);
-  assign fetch_issue     = fetch_active && fetch_left != 7'd0
-                           && 32'(fifo_count) + 32'(fetch_in_flight) < FIFO_DEPTH;
+  assign fetch_issue     = fetch_active && fetch_left != 7'd0 && fifo_room;
   assign scan_issue      = ECC && !fetch_issue && scan_state == SCAN_READ && scan_issued != scan_words;
 
   // The RAM reads every cycle; the stage flags say which reads count
@@ -291,22 +323,112 @@ module ll_tx_replay
 
   assign ecc_corrected = stage3_valid && !stage3_scan && stage3_single;
 
-  // Beat stream
-  fifo_word_t head_word;
-  logic       beat_last_of_word;
-  logic       pop;
+  // ==========================================================================
+  // Replay stream
+  // ==========================================================================
+  if (FIXED_SLOTS) begin : g_slot_words
+    // A slot is read whole, and the words after the last are dropped. The
+    // slot is shorter than the other space's FIFO, which is empty when the
+    // replay starts, so the fetch never waits for room.
+    logic fetch_done;
+    logic slot_unused;
 
-  assign head_word         = fifo[fifo_read];
-  assign beat_last_of_word = BEATS == 1 || head_word.beats == 2'd1 || beat_index;
-  assign read_valid        = fifo_count != '0;
-  assign read_last         = head_word.last && beat_last_of_word;
-  // A word that failed the scan is already covered by the poisoned header
-  assign read_error        = head_word.error && !fetch_poison;
-  assign pop               = read_valid && read_ready && beat_last_of_word;
+    assign fifo_room  = 1'b1;
+    assign word_valid = stage2_valid && !stage2_scan && !fetch_done;
+    assign word_data  = stage2_data[31:0];
+    assign word_first = stage2_first;
+    assign word_last  = stage2_data[WIDTH-1];
 
-  always_comb begin
-    read_data = beat_index ? head_word.data[63:32] : head_word.data[31:0];
-    if (head_word.first && !beat_index && fetch_poison) read_data[EP_BIT] = 1'b1;
+    always_ff @(posedge core_clk) begin
+      if (flush || replay_start)        fetch_done <= 1'b0;
+      else if (word_valid && word_last) fetch_done <= 1'b1;
+    end
+
+    assign read_valid = 1'b0;
+    assign read_data  = '0;
+    assign read_last  = 1'b0;
+    assign read_error = 1'b0;
+
+    assign slot_unused = ^{read_ready, guest_valid, guest_data, guest_first, guest_last, write_seq, table_address,
+                           fetch_poison, stage3_first, stage3_last, stage3_beats, stage3_data};
+  end else begin : g_fifo
+    // The FIFO holds beats. A word of two beats writes its lower half at once
+    // and its upper half from a hold register in the next cycle, so fetches
+    // are issued at most every other cycle, which still gives a beat a cycle.
+    typedef struct packed {
+      logic [31:0] data;
+      logic        first;
+      logic        last;
+      logic        error;
+    } fifo_beat_t;
+
+    fifo_beat_t fifo [FIFO_DEPTH];
+    logic [$clog2(FIFO_DEPTH)-1:0] fifo_read;
+    logic [$clog2(FIFO_DEPTH)-1:0] fifo_write;
+    logic [$clog2(FIFO_DEPTH):0]   fifo_count;
+    logic                          hold_valid;
+    logic [31:0]                   hold_data;
+    logic                          hold_last;
+    logic                          hold_error;
+
+    // Up to two words in flight and a held beat can still come, so a fetch
+    // is issued only while nine beats or fewer wait
+    assign fifo_room  = !(stage1_valid && !stage1_scan) && fifo_count <= ($clog2(FIFO_DEPTH)+1)'(FIFO_DEPTH - 7);
+    assign word_valid = 1'b0;
+    assign word_data  = '0;
+    assign word_first = 1'b0;
+    assign word_last  = 1'b0;
+
+    // The FIFO takes this space's beats, or the other space's words, never
+    // both
+    logic       fifo_push;
+    fifo_beat_t fifo_entry;
+
+    assign fifo_push = hold_valid || (stage3_valid && !stage3_scan) || guest_valid;
+
+    always_comb begin
+      if (hold_valid)       fifo_entry = '{data: hold_data, first: 1'b0, last: hold_last, error: hold_error};
+      else if (guest_valid) fifo_entry = '{data: guest_data, first: guest_first, last: guest_last, error: 1'b0};
+      else                  fifo_entry = '{data: stage3_data[31:0], first: stage3_first,
+                                           last: stage3_last && stage3_beats == 2'd1, error: stage3_double};
+    end
+
+    // Beat stream
+    fifo_beat_t head_beat;
+    logic       pop;
+
+    assign head_beat  = fifo[fifo_read];
+    assign read_valid = fifo_count != '0;
+    assign read_last  = head_beat.last;
+    // A word that failed the scan is already covered by the poisoned header
+    assign read_error = head_beat.error && !fetch_poison;
+    assign pop        = read_valid && read_ready;
+
+    always_comb begin
+      read_data = head_beat.data;
+      if (head_beat.first && fetch_poison) read_data[EP_BIT] = 1'b1;
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (flush) begin
+        fifo_read  <= '0;
+        fifo_write <= '0;
+        fifo_count <= '0;
+        hold_valid <= 1'b0;
+      end else begin
+        if (fifo_push) fifo_write <= fifo_write + 1'b1;
+        if (pop) fifo_read <= fifo_read + 1'b1;
+        fifo_count <= fifo_count + ($clog2(FIFO_DEPTH)+1)'(fifo_push) - ($clog2(FIFO_DEPTH)+1)'(pop);
+        hold_valid <= stage3_valid && !stage3_scan && stage3_beats == 2'd2;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (fifo_push) fifo[fifo_write] <= fifo_entry;
+      hold_data  <= stage3_data[63:32];
+      hold_last  <= stage3_last;
+      hold_error <= stage3_double;
+    end
   end
 
   assign replay_ready = replay_pending && scan_state == SCAN_DONE;
@@ -314,8 +436,8 @@ module ll_tx_replay
   // ==========================================================================
   // Control
   // ==========================================================================
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (flush) begin
       next_seq        <= '0;
       ackd            <= 12'hFFF;
       unacked         <= '0;
@@ -334,9 +456,11 @@ module ll_tx_replay
       current_start   <= '0;
       head            <= '0;
       head_dirty      <= 1'b0;
+      table_fresh     <= 1'b0;
       write_beats     <= '0;
       half            <= '0;
       half_valid      <= 1'b0;
+      pad             <= 1'b0;
       timer           <= '0;
       replay_count    <= '0;
       replay_mode     <= 1'b0;
@@ -372,41 +496,6 @@ module ll_tx_replay
       stage3_first    <= 1'b0;
       stage3_last     <= 1'b0;
       stage3_beats    <= '0;
-      fifo_read       <= '0;
-      fifo_write      <= '0;
-      fifo_count      <= '0;
-      beat_index      <= 1'b0;
-    end else if (flush) begin
-      next_seq        <= '0;
-      ackd            <= 12'hFFF;
-      unacked         <= '0;
-      check_valid     <= 1'b0;
-      progress        <= 1'b0;
-      progress_nak    <= 1'b0;
-      nak_pending     <= 1'b0;
-      writing         <= 1'b0;
-      waiting         <= 1'b0;
-      write_pointer   <= '0;
-      current_start   <= '0;
-      head            <= '0;
-      head_dirty      <= 1'b0;
-      half_valid      <= 1'b0;
-      timer           <= '0;
-      replay_count    <= '0;
-      replay_mode     <= 1'b0;
-      replay_pending  <= 1'b0;
-      retrain_request <= 1'b0;
-      replay_started  <= 1'b0;
-      ecc_poisoned    <= 1'b0;
-      scan_state      <= SCAN_LOAD;
-      fetch_active    <= 1'b0;
-      stage1_valid    <= 1'b0;
-      stage2_valid    <= 1'b0;
-      stage3_valid    <= 1'b0;
-      fifo_read       <= '0;
-      fifo_write      <= '0;
-      fifo_count      <= '0;
-      beat_index      <= 1'b0;
     end else begin
       retrain_request <= 1'b0;
       replay_started  <= 1'b0;
@@ -419,15 +508,16 @@ module ll_tx_replay
       // First transmission
       if (write_start) begin
         writing     <= 1'b1;
-        write_seq   <= next_seq;
+        write_seq   <= next_seq[ENTRY_BITS-1:0];
         next_seq    <= next_seq + 12'd1;
         write_beats <= '0;
         half_valid  <= 1'b0;
+        if (FIXED_SLOTS) write_pointer <= pointer_t'({next_seq[ENTRY_BITS-1:0], SLOT_BITS'(0)});
       end
       if (write_valid) begin
         write_beats <= write_beats + 7'd1;
-        if (ram_write) begin
-          write_pointer <= write_pointer + pointer_t'(1);
+        if (!ECC || half_valid) begin
+          write_pointer <= next_pointer(write_pointer);
           half_valid    <= 1'b0;
         end else begin
           half       <= write_data;
@@ -435,8 +525,13 @@ module ll_tx_replay
         end
         if (write_last) begin
           writing       <= 1'b0;
-          current_start <= write_pointer + pointer_t'(1);
+          current_start <= next_pointer(write_pointer);
         end
+      end
+      pad <= ECC && write_valid && write_last && !half_valid;
+      if (pad) begin
+        write_pointer <= next_pointer(write_pointer);
+        half_valid    <= 1'b0;
       end
 
       // Ack and Nak pipeline
@@ -446,9 +541,9 @@ module ll_tx_replay
       progress        <= check_ok && offset != 12'd0;
       progress_nak    <= check_ok && check_nak;
       progress_seq    <= check_seq;
-      progress_offset <= offset;
+      progress_offset <= offset[COUNT_BITS-1:0];
       nak_pending     <= progress_nak;
-      unacked         <= unacked + 12'(write_start) - (progress ? progress_offset : 12'd0);
+      unacked         <= unacked + COUNT_BITS'(write_start) - (progress ? progress_offset : '0);
 
       // Purge
       if (progress) begin
@@ -456,13 +551,13 @@ module ll_tx_replay
         head_dirty <= 1'b1;
       end else if (head_dirty) begin
         head_dirty <= 1'b0;
-        if (ackd + 12'd1 == next_seq || (writing && ackd + 12'd1 == write_seq)) head <= current_start;
-        else head <= table_entry.start;
+        head       <= table_start + pointer_t'(words_of(table_beats));
       end
+      table_fresh <= !progress && !writing && !rp_move;
 
       // Replay timer, held while a replay is under way
-      if (progress || initiate || unacked == 12'd0 || replay_mode) timer <= '0;
-      else if (link_active) timer <= timer + TIMER_BITS'(1);
+      if (progress || initiate || unacked == '0 || replay_mode) timer <= '0;
+      else if (link_active && us_tick) timer <= timer + TIMER_BITS'(1);
 
       // Replay number, rolled over by the fourth replay of one TLP
       if (initiate) begin
@@ -480,10 +575,11 @@ module ll_tx_replay
       // Scan, so a TLP with an uncorrectable word goes out poisoned
       unique case (scan_state)
         SCAN_LOAD: begin
-          if (replay_pending && !head_dirty && !progress && !writing && !scan_in_flight) begin
-            scan_start  <= table_entry.start;
-            scan_odd    <= table_entry.beats[0];
-            scan_words  <= words_of(table_entry.beats);
+          if (replay_pending && (FIXED_SLOTS || table_fresh) && !head_dirty && !progress && !writing
+              && !scan_in_flight) begin
+            scan_start  <= table_start;
+            scan_odd    <= table_beats[0];
+            scan_words  <= FIXED_SLOTS ? 7'(MAX_WORDS) : words_of(table_beats);
             scan_issued <= '0;
             scan_poison <= 1'b0;
             scan_state  <= ECC ? SCAN_READ : SCAN_DONE;
@@ -502,7 +598,7 @@ module ll_tx_replay
       // rp_seq, so the framer's choice does not wait on a sequence compare.
       if (initiate || (replay_mode && rp_behind)) begin
         replay_mode    <= 1'b1;
-        replay_pending <= unacked != 12'd0;
+        replay_pending <= unacked != '0;
         rp_seq         <= ackd + 12'd1;
         scan_state     <= SCAN_LOAD;
       end else if (replay_start) begin
@@ -522,6 +618,8 @@ module ll_tx_replay
         fetch_poison  <= scan_poison;
         fetch_odd     <= scan_odd;
         ecc_poisoned  <= scan_poison;
+      end else if (guest_start) begin
+        fetch_poison  <= 1'b0;
       end else if (fetch_issue) begin
         fetch_address <= fetch_address + pointer_t'(1);
         fetch_left    <= fetch_left - 7'd1;
@@ -545,12 +643,6 @@ module ll_tx_replay
       stage3_last  <= stage2_last;
       stage3_beats <= stage2_beats;
 
-      // FIFO
-      if (stage3_valid && !stage3_scan) fifo_write <= fifo_write + 1'b1;
-      if (read_valid && read_ready) beat_index <= beat_last_of_word ? 1'b0 : 1'b1;
-      if (pop) fifo_read <= fifo_read + 1'b1;
-      fifo_count <= fifo_count + ($clog2(FIFO_DEPTH)+1)'(stage3_valid && !stage3_scan)
-                               - ($clog2(FIFO_DEPTH)+1)'(pop);
     end
   end
 
@@ -559,9 +651,6 @@ module ll_tx_replay
     stage3_data   <= decoded;
     stage3_single <= single_error;
     stage3_double <= double_error;
-    if (stage3_valid && !stage3_scan)
-      fifo[fifo_write] <= '{data: stage3_data, first: stage3_first, last: stage3_last, beats: stage3_beats,
-                            error: stage3_double};
   end
 
 endmodule
