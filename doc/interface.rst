@@ -483,7 +483,12 @@ section 2.2 and a 32-bit seed, and payload DW k of the transfer is
 While the hold bit is clear the source presents the head of each queue on
 the port of its channel under the rules of section 2.3, with its data cycles
 back to back. The entry leaves the queue when its last cycle transfers, and
-the order within a queue is the order of the pushes.
+the order within a queue is the order of the pushes. The head entry is read
+from block RAM before it is presented, so a channel presents its next
+descriptor eleven cycles after the last cycle of its previous transfer at
+the earliest. A VC1 transfer carries at most one DW (section 2.2), so a VC1
+entry with data presents its seed in a single data cycle whatever its
+length field holds.
 
 The sink asserts every ready bit of both channels while its hold bit is
 clear, and counts the transfers and folds every cycle into a signature. The

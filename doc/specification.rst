@@ -641,10 +641,21 @@ Index  Receive counter
 15     VC1 releases without a VC1 TLP held
 =====  ==========================================================
 
-A register access is acknowledged two cycles after its select. The maximum
+A register access is acknowledged two cycles after its select, and the next
+access starts five cycles after that select at the earliest. The maximum
 payload is latched by the assembler when the link enters L0, so a write to
-TL_CONTROL[0] takes effect at the next training. A push to a full queue is
-refused and counted. Each queue holds 16 transfers.
+TL_CONTROL[0] takes effect at the next training.
+
+Each source queue holds 16 transfers in block RAM. A push is stored within
+17 cycles of its write, and an access that arrives in the meantime waits
+until it is stored. The entries of SOURCE_STATUS count a push once it is
+stored, and a push to a full queue is refused and counted. SOURCE_DESC and
+SOURCE_SEED are held in block RAM too, so a core reset leaves their values
+unchanged.
+
+The transmit event counters (28h to 3Ch), the refused pushes and the sink
+transfers share one block RAM, and they count an event up to 17 cycles
+after it.
 
 8.4 JTAG Access
 ---------------

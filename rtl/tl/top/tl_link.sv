@@ -58,10 +58,6 @@ module tl_link #(
   localparam logic [5:0] ECC_POISONED   = 6'h08;
   localparam logic [5:0] DISCARDED      = 6'h09;
   localparam logic [5:0] TLPS_SENT      = 6'h0A;
-  localparam logic [5:0] REPLAYS_VC0    = 6'h0B;
-  localparam logic [5:0] REPLAYS_VC1    = 6'h0C;
-  localparam logic [5:0] NAKS_RECEIVED  = 6'h0D;
-  localparam logic [5:0] NAKS_SENT      = 6'h0E;
   localparam logic [5:0] NULLIFIED      = 6'h0F;
   localparam logic [5:0] SOURCE_DESC    = 6'h20;
   localparam logic [5:0] SOURCE_SEED    = 6'h25;
@@ -72,74 +68,63 @@ module tl_link #(
   localparam logic [5:0] SINK_TRANSFERS = 6'h2A;
   localparam logic [5:0] SINK_SIGNATURE = 6'h2B;
 
-  typedef enum logic [1:0] {IDLE, GATHER, ANSWER} access_t;
+  typedef enum logic [2:0] {IDLE, GATHER, ANSWER, SPACE, SPACE_LAST} access_t;
 
   access_t      access;
   logic         start;
   logic         write;
-  logic         is_count;
-  logic [31:0]  gathered;
+  logic         staged;
+  logic         storing;
 
   logic         mps_256;
   logic [7:0]   weight_vc0;
   logic [7:0]   weight_vc1;
   logic         counters_clear;
-  logic [145:0] source_desc;
-  logic [31:0]  source_seed;
-  logic         source_push;
   logic         source_hold;
   logic         sink_hold;
 
-  assign start    = access == IDLE && reg_sel;
-  assign write    = start && reg_write;
-  assign is_count = reg_addr[5:4] == 2'b01;
+  // A push is stored over a few cycles, and the next access waits for it.
+  // Accesses start at least five cycles apart, which the event counters
+  // rely on. The bus slice in front allows no closer spacing anyway.
+  assign start       = access == IDLE && reg_sel && !storing;
+  assign write       = start && reg_write;
+  assign staged      = reg_addr >= SOURCE_DESC && reg_addr <= SOURCE_SEED;
 
   always_ff @(posedge core_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
-      access <= IDLE;
+      access  <= IDLE;
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
     end else begin
       reg_ack <= access == GATHER;
-      reg_rdata <= '0;
       unique case (access)
-        IDLE:    if (reg_sel) access <= GATHER;
-        GATHER:  begin
-          access    <= ANSWER;
-          reg_rdata <= gathered;
-        end
-        default: access <= IDLE;
+        IDLE:     if (start) access <= GATHER;
+        GATHER:   access <= ANSWER;
+        ANSWER:   access <= SPACE;
+        SPACE:    access <= SPACE_LAST;
+        default:  access <= IDLE;
       endcase
     end
   end
 
   // Control
+  // The clear pulse is held high during a reset, so every counter that it
+  // clears needs no reset of its own.
   always_ff @(posedge core_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       mps_256        <= 1'b1;
       weight_vc0     <= 8'd1;
       weight_vc1     <= 8'd8;
-      counters_clear <= 1'b0;
-      source_desc    <= '0;
-      source_seed    <= '0;
-      source_push    <= 1'b0;
+      counters_clear <= 1'b1;
       source_hold    <= 1'b1;
       sink_hold      <= 1'b0;
     end else begin
       counters_clear <= write && reg_addr == TL_CONTROL && reg_wdata[1];
-      source_push    <= write && reg_addr == SOURCE_PUSH;
       if (write) begin
         unique case (reg_addr)
-          TL_CONTROL:      mps_256 <= reg_wdata[0];
-          TL_WEIGHTS:      {weight_vc1, weight_vc0} <= reg_wdata[15:0];
-          SOURCE_DESC:     source_desc[31:0]    <= reg_wdata;
-          SOURCE_DESC + 1: source_desc[63:32]   <= reg_wdata;
-          SOURCE_DESC + 2: source_desc[95:64]   <= reg_wdata;
-          SOURCE_DESC + 3: source_desc[127:96]  <= reg_wdata;
-          SOURCE_DESC + 4: source_desc[145:128] <= reg_wdata[17:0];
-          SOURCE_SEED:     source_seed <= reg_wdata;
-          SOURCE_CONTROL:  source_hold <= reg_wdata[0];
-          SINK_CONTROL:    sink_hold   <= reg_wdata[0];
+          TL_CONTROL:     mps_256 <= reg_wdata[0];
+          TL_WEIGHTS:     {weight_vc1, weight_vc0} <= reg_wdata[15:0];
+          SOURCE_CONTROL: source_hold <= reg_wdata[0];
+          SINK_CONTROL:   sink_hold   <= reg_wdata[0];
           default: ;
         endcase
       end
@@ -147,32 +132,30 @@ module tl_link #(
   end
 
   // ==========================================================================
-  // Transmit-side event counters
-  // ==========================================================================
-  logic              ev_tlp_sent;
-  logic              ev_tlp_nullified;
-  logic [1:0]        ev_replay;
-  logic              ev_nak_received;
-  logic              ev_nak_sent;
-  logic [5:0]        events;
-  logic [5:0][15:0]  event_count;
-
-  assign events = {ev_tlp_nullified, ev_nak_sent, ev_nak_received, ev_replay, ev_tlp_sent};
-
-  always_ff @(posedge core_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
-      event_count <= '0;
-    end else begin
-      for (int e = 0; e < 6; e++) begin
-        if (counters_clear)                          event_count[e] <= '0;
-        else if (events[e] && event_count[e] != '1)  event_count[e] <= event_count[e] + 1'b1;
-      end
-    end
-  end
-
-  // ==========================================================================
   // Read data
   // ==========================================================================
+  // The source is picked when the access starts and its value is taken a
+  // cycle later, when the RAMs have been read. The counters and the staged
+  // words need no pick, because their RAMs read zero after the start of an
+  // access that does not read them. The receive counters of the link layer
+  // are not wired to the read data, so RX_COUNT reads zero.
+  typedef enum int {
+    PICK_CONTROL,
+    PICK_WEIGHTS,
+    PICK_STATUS,
+    PICK_TLPS_VC0,
+    PICK_TLPS_VC1,
+    PICK_PAYLOAD,
+    PICK_ECC_CORRECTED,
+    PICK_ECC_POISONED,
+    PICK_DISCARDED,
+    PICK_SOURCE_CONTROL,
+    PICK_SOURCE_STATUS,
+    PICK_SINK_CONTROL,
+    PICK_SIGNATURE,
+    PICKS
+  } pick_t;
+
   logic              flow_up;
   logic              accepting;
   logic [31:0]       count_tlps_vc0;
@@ -181,48 +164,71 @@ module tl_link #(
   logic [15:0]       count_ecc_corrected;
   logic [15:0]       count_ecc_poisoned;
   logic [15:0]       count_discarded;
-  logic [15:0]       count_value;
+  logic [31:0]       staged_word;
+  logic [31:0]       counter_value;
+  logic              counted;
+  logic              ev_tlp_sent;
+  logic              ev_tlp_nullified;
+  logic [1:0]        ev_replay;
+  logic              ev_nak_received;
+  logic              ev_nak_sent;
   logic [1:0][4:0]   source_entries;
-  logic [15:0]       source_refused;
-  logic [1:0][15:0]  sink_transfers;
   logic [31:0]       sink_signature;
+  logic [PICKS-1:0]  pick;
+  logic [PICKS-1:0]  pick_next;
+  logic [31:0]       read_value;
+
+  always_comb begin
+    pick_next = '0;
+    unique case (reg_addr)
+      TL_CONTROL:      pick_next[PICK_CONTROL]        = 1'b1;
+      TL_WEIGHTS:      pick_next[PICK_WEIGHTS]        = 1'b1;
+      TL_STATUS:       pick_next[PICK_STATUS]         = 1'b1;
+      TLPS_VC0:        pick_next[PICK_TLPS_VC0]       = 1'b1;
+      TLPS_VC1:        pick_next[PICK_TLPS_VC1]       = 1'b1;
+      PAYLOAD_DWS:     pick_next[PICK_PAYLOAD]        = 1'b1;
+      ECC_CORRECTED:   pick_next[PICK_ECC_CORRECTED]  = 1'b1;
+      ECC_POISONED:    pick_next[PICK_ECC_POISONED]   = 1'b1;
+      DISCARDED:       pick_next[PICK_DISCARDED]      = 1'b1;
+      SOURCE_CONTROL:  pick_next[PICK_SOURCE_CONTROL] = 1'b1;
+      SOURCE_STATUS:   pick_next[PICK_SOURCE_STATUS]  = 1'b1;
+      SINK_CONTROL:    pick_next[PICK_SINK_CONTROL]   = 1'b1;
+      SINK_SIGNATURE:  pick_next[PICK_SIGNATURE]      = 1'b1;
+      default: ;
+    endcase
+  end
+
+  // The event counters of the traffic port read in place of a pick
+  assign counted = (reg_addr >= TLPS_SENT && reg_addr <= NULLIFIED) || reg_addr == SOURCE_STATUS ||
+                   reg_addr == SINK_TRANSFERS;
 
   always_ff @(posedge core_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
-      gathered <= '0;
-    end else if (access == GATHER && is_count) begin
-      gathered <= 32'(count_value);
-    end else if (start) begin
-      unique case (reg_addr)
-        TL_CONTROL:      gathered <= 32'(mps_256);
-        TL_WEIGHTS:      gathered <= {16'h0, weight_vc1, weight_vc0};
-        TL_STATUS:       gathered <= {30'h0, accepting, flow_up};
-        TLPS_VC0:        gathered <= count_tlps_vc0;
-        TLPS_VC1:        gathered <= count_tlps_vc1;
-        PAYLOAD_DWS:     gathered <= count_payload_dws;
-        ECC_CORRECTED:   gathered <= 32'(count_ecc_corrected);
-        ECC_POISONED:    gathered <= 32'(count_ecc_poisoned);
-        DISCARDED:       gathered <= 32'(count_discarded);
-        TLPS_SENT:       gathered <= 32'(event_count[0]);
-        REPLAYS_VC0:     gathered <= 32'(event_count[1]);
-        REPLAYS_VC1:     gathered <= 32'(event_count[2]);
-        NAKS_RECEIVED:   gathered <= 32'(event_count[3]);
-        NAKS_SENT:       gathered <= 32'(event_count[4]);
-        NULLIFIED:       gathered <= 32'(event_count[5]);
-        SOURCE_DESC:     gathered <= source_desc[31:0];
-        SOURCE_DESC + 1: gathered <= source_desc[63:32];
-        SOURCE_DESC + 2: gathered <= source_desc[95:64];
-        SOURCE_DESC + 3: gathered <= source_desc[127:96];
-        SOURCE_DESC + 4: gathered <= 32'(source_desc[145:128]);
-        SOURCE_SEED:     gathered <= source_seed;
-        SOURCE_CONTROL:  gathered <= 32'(source_hold);
-        SOURCE_STATUS:   gathered <= {source_refused, 3'h0, source_entries[1], 3'h0, source_entries[0]};
-        SINK_CONTROL:    gathered <= 32'(sink_hold);
-        SINK_TRANSFERS:  gathered <= {sink_transfers[1], sink_transfers[0]};
-        SINK_SIGNATURE:  gathered <= sink_signature;
-        default:         gathered <= '0;
-      endcase
-    end
+    if (!link_rst_n) pick <= '0;
+    else             pick <= start && !reg_write ? pick_next : '0;
+  end
+
+  always_comb begin
+    read_value = counter_value | staged_word;
+    if (pick[PICK_CONTROL])        read_value |= 32'(mps_256);
+    if (pick[PICK_WEIGHTS])        read_value |= {16'h0, weight_vc1, weight_vc0};
+    if (pick[PICK_STATUS])         read_value |= {30'h0, accepting, flow_up};
+    if (pick[PICK_TLPS_VC0])       read_value |= count_tlps_vc0;
+    if (pick[PICK_TLPS_VC1])       read_value |= count_tlps_vc1;
+    if (pick[PICK_PAYLOAD])        read_value |= count_payload_dws;
+    if (pick[PICK_ECC_CORRECTED])  read_value |= 32'(count_ecc_corrected);
+    if (pick[PICK_ECC_POISONED])   read_value |= 32'(count_ecc_poisoned);
+    if (pick[PICK_DISCARDED])      read_value |= 32'(count_discarded);
+    if (pick[PICK_SOURCE_CONTROL]) read_value |= 32'(source_hold);
+    if (pick[PICK_SOURCE_STATUS])  read_value |= {19'h0, source_entries[1], 3'h0, source_entries[0]};
+    if (pick[PICK_SINK_CONTROL])   read_value |= 32'(sink_hold);
+    if (pick[PICK_SIGNATURE])      read_value |= sink_signature;
+  end
+
+  // The RAMs show the folds between accesses, so the read data is cleared
+  // outside the answer
+  always_ff @(posedge core_clk) begin
+    if (access != GATHER) reg_rdata <= '0;
+    else                  reg_rdata <= read_value;
   end
 
   // ==========================================================================
@@ -249,17 +255,24 @@ module tl_link #(
 
   traffic_port u_traffic (
     .core_clk,
-    .core_rst_n (link_rst_n),
-    .push           (source_push),
-    .push_desc      (source_desc),
-    .push_seed      (source_seed),
+    .core_rst_n     (link_rst_n),
+    .stage_write    (write && staged),
+    .stage_word     (reg_addr[2:0]),
+    .stage_wdata    (reg_wdata),
+    .stage_blank    (start && (reg_write || !staged)),
+    .stage_rdata    (staged_word),
+    .push           (write && reg_addr == SOURCE_PUSH),
+    .storing,
     .source_hold,
     .sink_hold,
     .counters_clear,
     .source_entries,
-    .source_refused,
-    .sink_transfers,
     .sink_signature,
+    .link_events    ({ev_tlp_nullified, ev_nak_sent, ev_nak_received, ev_replay, ev_tlp_sent}),
+    .access_start   (start),
+    .count_read     (!reg_write && counted),
+    .count_slot     (reg_addr[5] ? {2'b00, reg_addr[1]} : reg_addr[2:0]),
+    .counter_value,
     .out_valid      (egress_valid),
     .out_ready      (egress_ready),
     .out_sop        (egress_sop),
@@ -377,7 +390,7 @@ module tl_link #(
     .vc1_release        (ingress_release),
     .count_clear        (counters_clear),
     .count_select       (reg_addr[3:0]),
-    .count_value,
+    .count_value        (),
     .ev_tlp_sent,
     .ev_tlp_nullified,
     .ev_replay,
