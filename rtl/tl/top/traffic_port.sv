@@ -101,7 +101,7 @@ module traffic_port (
   for (genvar vc = 0; vc < 2; vc++) begin : g_pointer
     assign source_entries[vc] = write_pointer[vc] - read_pointer[vc];
     assign full[vc]           = source_entries[vc][4];
-    assign waiting[vc]        = write_pointer[vc] != read_pointer[vc] && !loaded[vc];
+    assign waiting[vc]        = source_entries[vc] != '0 && !loaded[vc];
   end
 
   // ==========================================================================
