@@ -95,6 +95,48 @@ class card_link_model;
   longint  last_tlp_time;
   longint  vc1_ends [$];
 
+  // Transmit side: TLPs not yet sent, sent and unacknowledged (both spaces
+  // in order of sequence), due for replay, and sent once more as duplicates
+  card_tlp pending   [$];
+  card_tlp unacked   [$];
+  card_tlp resend    [$];
+  card_tlp extra     [$];
+  card_tlp last_sent;
+  int      next_transmit [2];
+  int      acked         [2];
+  bit      timer_running [2];
+  longint  replay_due    [2];
+  int      last_stream;
+  longint  stream_free_at;
+  bit      root_second_seen;
+
+  // Credits of the root, absolute since link-up
+  int      root_limit_header [2][3];
+  int      root_limit_data   [2][3];
+  int      used_header       [2][3];
+  int      used_data         [2][3];
+
+  // The root's receive state as the card's transmissions leave it, and what
+  // its counters and traffic port sink must show
+  int          root_next [2];
+  int          expect_count [16];
+  int          expect_transfers [2];
+  logic [31:0] expect_signature;
+
+  // Transmit counts over the whole run
+  int      sent_tlps;
+  int      sent_first   [2];
+  int      sent_replays [2];
+  int      timeouts     [2];
+  int      naks_received;
+  int      acks_received;
+  int      code_errors_sent;
+
+  // One deliberate slip of the card or its record, which a check of the
+  // test must catch: sequence, nak, credit, ack, record, count or code
+  string   mistake;
+  int      updates_received;
+
   // Expected streams and the log
   string   expected_vc0 [$];
   string   expected_vc1 [$];
@@ -114,6 +156,15 @@ class card_link_model;
     initfc_sent     = 0;
     cut_packets     = 0;
     last_tlp_time   = 0;
+    sent_tlps       = 0;
+    naks_received   = 0;
+    acks_received   = 0;
+    code_errors_sent = 0;
+    mistake          = "";
+    updates_received = 0;
+    expect_transfers = '{0, 0};
+    expect_signature = '0;
+    for (int i = 0; i < 16; i++) expect_count[i] = 0;
     expected_loaded = 1'b0;
     mismatches      = 0;
     log_file        = 0;
@@ -123,6 +174,9 @@ class card_link_model;
       replays[space]       = 0;
       duplicates[space]    = 0;
       expected_next[space] = 0;
+      sent_first[space]    = 0;
+      sent_replays[space]  = 0;
+      timeouts[space]      = 0;
       nak_armed[space]     = 1'b0;
       nak_after[space]     = 0;
       for (int kind = 0; kind < 3; kind++) begin
@@ -153,7 +207,20 @@ class card_link_model;
     packet.delete();
     body.delete();
     first_copy.delete();
+    pending.delete();
+    unacked.delete();
+    resend.delete();
+    extra.delete();
+    last_sent        = null;
+    last_stream      = -1;
+    stream_free_at   = 0;
+    root_second_seen = 1'b0;
     for (int space = 0; space < 2; space++) begin
+      next_transmit[space] = 0;
+      acked[space]         = 4095;
+      timer_running[space] = 1'b0;
+      replay_due[space]    = 0;
+      root_next[space]     = 0;
       expected[space]     = 0;
       logged[space]       = 0;
       last_arrival[space] = 4095;
@@ -171,6 +238,10 @@ class card_link_model;
         root_init_seen[space][kind]   = 1'b0;
         root_init_header[space][kind] = 0;
         root_init_data[space][kind]   = 0;
+        root_limit_header[space][kind] = 0;
+        root_limit_data[space][kind]   = 0;
+        used_header[space][kind]       = 0;
+        used_data[space][kind]         = 0;
       end
     end
   endfunction
@@ -679,7 +750,10 @@ class card_link_model;
       return 1'b1;
     end
     if (bytes[0] == DLLP_ACK || bytes[0] == DLLP_NAK) begin
-      error($sformatf("%s received, the card sends no TLPs", bytes[0] == DLLP_ACK ? "Ack" : "Nak"));
+      if (bytes[1] != 8'h00 || bytes[2][6:4] != 3'b000)
+        error($sformatf("%s with content %h %h %h", bytes[0] == DLLP_ACK ? "Ack" : "Nak", bytes[1], bytes[2],
+                        bytes[3]));
+      acknowledge(int'(bytes[2][7]), int'({bytes[2][3:0], bytes[3]}), bytes[0] == DLLP_NAK);
       return 1'b0;
     end
 
@@ -694,15 +768,19 @@ class card_link_model;
     end
     if (bytes[1][7:6] != 2'b00 || bytes[2][5:4] != 2'b00) error($sformatf("flow control DLLP with scale bits %h %h",
                                                                           bytes[1], bytes[2]));
+    if (group == FC_INIT2) root_second_seen = 1'b1;
     if (group == FC_UPDATE) begin
       root_active = 1'b1;
       if ((root_init_seen[vc][kind] && root_init_header[vc][kind] == 0 && header != 0) ||
           (root_init_seen[vc][kind] && root_init_data[vc][kind] == 0 && data != 0))
         error($sformatf("UpdateFC VC%0d %s %0d/%0d for infinite credits", vc, kind_name(kind), header, data));
+      else if (root_init_seen[vc][kind]) root_update(vc, kind, header, data);
     end else if (!root_init_seen[vc][kind]) begin
-      root_init_seen[vc][kind]   = 1'b1;
-      root_init_header[vc][kind] = header;
-      root_init_data[vc][kind]   = data;
+      root_init_seen[vc][kind]    = 1'b1;
+      root_init_header[vc][kind]  = header;
+      root_init_data[vc][kind]    = data;
+      root_limit_header[vc][kind] = header;
+      root_limit_data[vc][kind]   = data;
     end else if (root_init_header[vc][kind] != header || root_init_data[vc][kind] != data) begin
       error($sformatf("InitFC VC%0d %s changed from %0d/%0d to %0d/%0d", vc, kind_name(kind),
                       root_init_header[vc][kind], root_init_data[vc][kind], header, data));
@@ -804,6 +882,500 @@ class card_link_model;
                    credit_content(initfc_header[vc][kind], initfc_data[vc][kind]));
     initfc_index++;
     initfc_sent++;
+    return 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // TLPs of the card
+  // ==========================================================================
+  localparam logic [31:0] SEED_STEP      = 32'h9E37_79B9;
+  localparam longint      COLUMN_PS      = 20_833;
+  localparam longint      REPLAY_TIMEOUT = 30 * US;
+
+  // The sink folds the cycles of both channels in the order taken, and the
+  // receive queue may let a posted TLP pass a waiting request. A TLP of
+  // another channel or kind than the last one therefore waits until the
+  // root has delivered what went before, which keeps the sink's order the
+  // order of acceptance.
+  localparam longint STREAM_GAP = 3 * US;
+
+  function logic [15:0] card_id();
+    return {8'(link + 1), 8'h00};
+  endfunction
+
+  static function logic [145:0] descriptor(bit vc, int kind, bit message, bit with_data, bit poisoned, int length,
+                                           logic [3:0] first_be, logic [3:0] last_be, logic [15:0] requester,
+                                           logic [7:0] tag, logic [63:0] address, logic [15:0] completer,
+                                           logic [2:0] status, logic [11:0] byte_count, logic [2:0] source);
+    return {vc, 2'(kind), message, with_data, poisoned, 10'(length), first_be, last_be, requester, tag, address,
+            completer, status, byte_count, source};
+  endfunction
+
+  static function logic [31:0] fold(logic [145:0] value);
+    return value[31:0] ^ value[63:32] ^ value[95:64] ^ value[127:96] ^ 32'(value[145:128]);
+  endfunction
+
+  static function logic [31:0] payload_word(logic [31:0] seed, int index);
+    return seed + 32'(index) * SEED_STEP;
+  endfunction
+
+  // Header, payload and ECRC; header DWs hold their first link byte in bits 31:24
+  static function card_tlp build(int space, int kind, logic [2:0] format, logic [4:0] form, bit poisoned,
+                                 int length, logic [31:0] dw1, logic [31:0] dw2, logic [31:0] dw3,
+                                 logic [31:0] seed);
+    card_tlp     tlp;
+    logic [31:0] words [$];
+    logic [31:0] word;
+    logic [31:0] crc;
+    int          payload;
+    tlp     = new(space, kind);
+    payload = format[1] ? (length == 0 ? 1024 : length) : 0;
+    words.push_back({format, form, 1'b0, space == 1 ? 3'd7 : 3'd0, 4'h0, 1'b1, poisoned, 4'h0, 10'(length)});
+    words.push_back(dw1);
+    words.push_back(dw2);
+    if (format[0]) words.push_back(dw3);
+    foreach (words[i])
+      for (int b = 3; b >= 0; b--) tlp.bytes.push_back(words[i][8*b +: 8]);
+    for (int k = 0; k < payload; k++) begin
+      word = payload_word(seed, k);
+      for (int b = 0; b < 4; b++) tlp.bytes.push_back(word[8*b +: 8]);
+    end
+    crc = ecrc(tlp.bytes, 0, tlp.bytes.size());
+    for (int b = 0; b < 4; b++) tlp.bytes.push_back(crc[8*b +: 8]);
+    tlp.data_credits = (payload + 3) / 4;
+    return tlp;
+  endfunction
+
+  static function void add_payload(card_tlp tlp, logic [31:0] seed, int count);
+    for (int k = 0; k < count; k++) tlp.cycles.push_back(payload_word(seed, k));
+  endfunction
+
+  // Byte enables of the bytes from an address
+  static function void enables(logic [63:0] address, int count, output int length, output logic [3:0] first_be,
+                               output logic [3:0] last_be);
+    logic [63:0] last;
+    last   = address + 64'(count) - 64'd1;
+    length = int'(last[63:2] - address[63:2]) + 1;
+    if (length == 1) begin
+      first_be = 4'(((1 << count) - 1) << address[1:0]);
+      last_be  = 4'h0;
+    end else begin
+      first_be = 4'(4'hF << address[1:0]);
+      last_be  = 4'hF >> (2'd3 - last[1:0]);
+    end
+  endfunction
+
+  function card_tlp write_tlp(int space, logic [63:0] address, int count, logic [7:0] tag, logic [31:0] seed,
+                              bit poisoned = 1'b0);
+    card_tlp    tlp;
+    int         length;
+    logic [3:0] first_be;
+    logic [3:0] last_be;
+    bit         wide;
+    enables(address, count, length, first_be, last_be);
+    wide = address[63:32] != 0;
+    tlp  = build(space, 0, wide ? 3'b011 : 3'b010, 5'b00000, poisoned, length,
+                 {card_id(), tag, last_be, first_be}, wide ? address[63:32] : {address[31:2], 2'b00},
+                 {address[31:2], 2'b00}, seed);
+    tlp.cycles.push_back(fold(descriptor(space[0], 0, 1'b0, 1'b1, poisoned, length, first_be, last_be, card_id(),
+                                         tag, {address[63:2], 2'b00}, 16'h0, 3'h0, 12'h0, 3'(link))));
+    add_payload(tlp, seed, length);
+    if (space == 1 && length != 1) tlp.outcome = card_tlp::OUTCOME_VC1_DROP;
+    return tlp;
+  endfunction
+
+  // A VC1 read is answered by the root with an Unsupported Request
+  // completion of the crossbar (source 7) on VC1
+  function card_tlp read_tlp(int space, logic [63:0] address, int count, logic [7:0] tag);
+    card_tlp    tlp;
+    int         length;
+    logic [3:0] first_be;
+    logic [3:0] last_be;
+    bit         wide;
+    enables(address, count, length, first_be, last_be);
+    wide = address[63:32] != 0;
+    tlp  = build(space, 1, wide ? 3'b001 : 3'b000, 5'b00000, 1'b0, length,
+                 {card_id(), tag, last_be, first_be}, wide ? address[63:32] : {address[31:2], 2'b00},
+                 {address[31:2], 2'b00}, 32'h0);
+    if (space == 1) begin
+      tlp.outcome = card_tlp::OUTCOME_UNSUPPORTED;
+      tlp.cycles.push_back(fold(descriptor(1'b1, 2, 1'b0, 1'b0, 1'b0, 0, 4'h0, 4'h0, card_id(), tag,
+                                           {57'h0, address[6:0]}, 16'h0, 3'b001, 12'(count), 3'd7)));
+    end else begin
+      tlp.cycles.push_back(fold(descriptor(1'b0, 1, 1'b0, 1'b0, 1'b0, length, first_be, last_be, card_id(), tag,
+                                           {address[63:2], 2'b00}, 16'h0, 3'h0, 12'h0, 3'(link))));
+    end
+    return tlp;
+  endfunction
+
+  function card_tlp completion_tlp(int space, logic [15:0] requester, logic [7:0] tag, logic [6:0] lower_address,
+                                   int byte_count, int length, logic [31:0] seed, logic [2:0] status = 3'b000);
+    card_tlp tlp;
+    tlp = build(space, 2, length > 0 ? 3'b010 : 3'b000, 5'b01010, 1'b0, length,
+                {card_id(), status, 1'b0, 12'(byte_count)}, {requester, tag, 1'b0, lower_address}, 32'h0, seed);
+    tlp.cycles.push_back(fold(descriptor(space[0], 2, 1'b0, length > 0, 1'b0, length, 4'h0, 4'h0, requester, tag,
+                                         {57'h0, lower_address}, card_id(), status, 12'(byte_count), 3'(link))));
+    add_payload(tlp, seed, length);
+    if (space == 1) tlp.outcome = card_tlp::OUTCOME_VC1_DROP;
+    return tlp;
+  endfunction
+
+  function card_tlp message_tlp(int space, logic [15:0] target, logic [31:0] number, logic [7:0] tag,
+                                logic [31:0] seed, int length = 1);
+    card_tlp tlp;
+    tlp = build(space, 0, 3'b011, 5'b10010, 1'b0, length, {card_id(), tag, 8'h7F}, {target, 16'h0000}, number,
+                seed);
+    tlp.cycles.push_back(fold(descriptor(space[0], 0, 1'b1, 1'b1, 1'b0, length, 4'h0, 4'h0, card_id(), tag,
+                                         {target, 16'h0000, number}, 16'h0, 3'h0, 12'h0, 3'(link))));
+    add_payload(tlp, seed, length);
+    if (space == 1 && length != 1) tlp.outcome = card_tlp::OUTCOME_VC1_DROP;
+    return tlp;
+  endfunction
+
+  function void send(card_tlp tlp);
+    pending.push_back(tlp);
+  endfunction
+
+  // A TLP not yet sent, from the oldest (0), to change before it goes
+  function card_tlp waiting(int index);
+    if (index >= pending.size()) begin
+      error($sformatf("no TLP %0d among the %0d not yet sent", index, pending.size()));
+      return null;
+    end
+    return pending[index];
+  endfunction
+
+  function void replace(int index, card_tlp tlp);
+    if (index >= pending.size()) error($sformatf("no TLP %0d among the %0d not yet sent", index, pending.size()));
+    else pending[index] = tlp;
+  endfunction
+
+  // The last TLP sent goes out once more with its own sequence number
+  function void send_duplicate();
+    if (last_sent == null) error("no TLP sent yet to repeat");
+    else extra.push_back(last_sent);
+  endfunction
+
+  // ==========================================================================
+  // Credits of the root
+  // ==========================================================================
+  function bit credits_allow(card_tlp tlp);
+    if (root_init_header[tlp.space][tlp.kind] != 0 &&
+        used_header[tlp.space][tlp.kind] + 1 > root_limit_header[tlp.space][tlp.kind]) return 1'b0;
+    if (root_init_data[tlp.space][tlp.kind] != 0 && tlp.data_credits > 0 &&
+        used_data[tlp.space][tlp.kind] + tlp.data_credits > root_limit_data[tlp.space][tlp.kind]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function void consume(card_tlp tlp);
+    used_header[tlp.space][tlp.kind] += 1;
+    used_data[tlp.space][tlp.kind]   += tlp.data_credits;
+    if (mistake == "credit" && tlp.data_credits > 0 && root_init_data[tlp.space][tlp.kind] != 0) begin
+      mistake = "";
+      used_data[tlp.space][tlp.kind]--;
+    end
+  endfunction
+
+  // An UpdateFC carries the new limit modulo the field; the root returns no
+  // credit that the card has not used
+  function void root_update(int vc, int kind, int header, int data);
+    int step;
+    updates_received++;
+    if (root_init_header[vc][kind] != 0) begin
+      step = (header - root_limit_header[vc][kind] % 256 + 256) % 256;
+      if (step >= 128) error($sformatf("UpdateFC VC%0d %s header limit %0d behind %0d", vc, kind_name(kind), header,
+                                       root_limit_header[vc][kind] % 256));
+      else root_limit_header[vc][kind] += step;
+      if (root_limit_header[vc][kind] > root_init_header[vc][kind] + used_header[vc][kind])
+        error($sformatf("UpdateFC VC%0d %s returns header credits up to %0d, the card used %0d", vc, kind_name(kind),
+                        root_limit_header[vc][kind] - root_init_header[vc][kind], used_header[vc][kind]));
+    end
+    if (root_init_data[vc][kind] != 0) begin
+      step = (data - root_limit_data[vc][kind] % 4096 + 4096) % 4096;
+      if (step >= 2048) error($sformatf("UpdateFC VC%0d %s data limit %0d behind %0d", vc, kind_name(kind), data,
+                                        root_limit_data[vc][kind] % 4096));
+      else root_limit_data[vc][kind] += step;
+      if (root_limit_data[vc][kind] > root_init_data[vc][kind] + used_data[vc][kind])
+        error($sformatf("UpdateFC VC%0d %s returns data credits up to %0d, the card used %0d", vc, kind_name(kind),
+                        root_limit_data[vc][kind] - root_init_data[vc][kind], used_data[vc][kind]));
+    end
+  endfunction
+
+  // Every finite credit the card used has come back
+  function bit credits_returned();
+    for (int vc = 0; vc < 2; vc++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        if (root_init_header[vc][kind] != 0 &&
+            root_limit_header[vc][kind] != root_init_header[vc][kind] + used_header[vc][kind]) return 1'b0;
+        if (root_init_data[vc][kind] != 0 &&
+            root_limit_data[vc][kind] != root_init_data[vc][kind] + used_data[vc][kind]) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // An early TLP and the next one go together, so both need their credits
+  function bit pair_allowed(card_tlp first, card_tlp second);
+    int space;
+    int kind;
+    space = first.space;
+    kind  = first.kind;
+    if (second.stream() != first.stream()) return 1'b0;
+    if (root_init_header[space][kind] != 0 && used_header[space][kind] + 2 > root_limit_header[space][kind])
+      return 1'b0;
+    return root_init_data[space][kind] == 0 ||
+           used_data[space][kind] + first.data_credits + second.data_credits <= root_limit_data[space][kind];
+  endfunction
+
+  // The card has a TLP that its credits hold back
+  function bit credit_blocked();
+    return pending.size() > 0 && !credits_allow(pending[0]);
+  endfunction
+
+  // ==========================================================================
+  // Acks, Naks and replay
+  // ==========================================================================
+  function void restart_timer(int space, longint now);
+    timer_running[space] = 1'b0;
+    foreach (unacked[i]) if (unacked[i].space == space) timer_running[space] = 1'b1;
+    replay_due[space] = now + REPLAY_TIMEOUT;
+  endfunction
+
+  // Everything unacknowledged in the space goes again, oldest first
+  function void schedule_replay(int space, longint now);
+    card_tlp kept [$];
+    bit      any;
+    foreach (resend[i]) if (resend[i].space != space) kept.push_back(resend[i]);
+    resend = kept;
+    any    = 1'b0;
+    foreach (unacked[i]) begin
+      if (unacked[i].space == space) begin
+        resend.push_back(unacked[i]);
+        any = 1'b1;
+      end
+    end
+    if (any) sent_replays[space]++;
+    restart_timer(space, now);
+  endfunction
+
+  // An Ack or Nak names a sequence number between the last one acknowledged
+  // and the last one the root has accepted
+  function void acknowledge(int space, int sequence_number, bit nak);
+    int      step;
+    int      window;
+    card_tlp kept [$];
+    longint  now;
+    now    = longint'($time);
+    if (nak && mistake == "nak") begin
+      mistake = "";
+      return;
+    end
+    step   = (sequence_number - acked[space] + 4096) % 4096;
+    window = (root_next[space] - 1 - acked[space] + 8192) % 4096;
+    if (nak) naks_received++;
+    else     acks_received++;
+    if (step > window) begin
+      error($sformatf("%s VC%0d sequence %0d, acknowledged %0d and the root accepted up to %0d", nak ? "Nak" : "Ack",
+                      space, sequence_number, acked[space], (root_next[space] + 4095) % 4096));
+      return;
+    end
+    if (step > 0) begin
+      acked[space] = sequence_number;
+      foreach (unacked[i])
+        if (unacked[i].space != space || (sequence_number - unacked[i].sequence_number + 4096) % 4096 >= 2048)
+          kept.push_back(unacked[i]);
+      unacked = kept;
+      kept.delete();
+      foreach (resend[i])
+        if (resend[i].space != space || (sequence_number - resend[i].sequence_number + 4096) % 4096 >= 2048)
+          kept.push_back(resend[i]);
+      resend = kept;
+      restart_timer(space, now);
+    end
+    if (nak) schedule_replay(space, now);
+  endfunction
+
+  // ==========================================================================
+  // The root's view of each transmission
+  // ==========================================================================
+  function void deliver(card_tlp tlp);
+    case (tlp.outcome)
+      card_tlp::OUTCOME_ECRC:        begin expect_count[5]++; return; end
+      card_tlp::OUTCOME_VC1_DROP:    begin expect_count[8]++; return; end
+      card_tlp::OUTCOME_UNSUPPORTED: expect_count[9]++;
+      default:                       expect_count[0]++;
+    endcase
+    expect_transfers[tlp.channel]++;
+    if (mistake == "count") begin
+      mistake = "";
+      expect_count[0]++;
+      expect_transfers[tlp.channel]++;
+    end
+    foreach (tlp.cycles[i]) expect_signature = {expect_signature[30:0], expect_signature[31]} ^ tlp.cycles[i];
+    if (mistake == "record") begin
+      mistake = "";
+      expect_signature[0] = ~expect_signature[0];
+    end
+  endfunction
+
+  function void mirror(card_tlp tlp, int sequence_number, card_tlp::fault_e fault, bit nullified, int columns);
+    int distance;
+    if (fault == card_tlp::FAULT_STP) begin
+      expect_count[12] += columns;
+      return;
+    end
+    if (nullified) begin
+      expect_count[4]++;
+      return;
+    end
+    if (fault != card_tlp::FAULT_NONE) begin
+      expect_count[1]++;
+      return;
+    end
+    distance = (sequence_number - root_next[tlp.space] + 4096) % 4096;
+    if (distance == 0 && mistake == "ack") begin
+      mistake = "";
+      expect_count[2]++;
+    end else if (distance == 0) begin
+      root_next[tlp.space] = (root_next[tlp.space] + 1) % 4096;
+      deliver(tlp);
+    end else if (distance >= 2048) begin
+      expect_count[2]++;
+    end else begin
+      expect_count[3]++;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Transmission
+  // ==========================================================================
+  // STP, sequence field, body, LCRC and END, filled to whole columns. A
+  // nullified TLP has its LCRC inverted and ends in EDB.
+  static function void tlp_columns(card_tlp tlp, int sequence_number, card_tlp::fault_e fault, bit nullified,
+                                   output column_t columns [$]);
+    logic [7:0]  covered [$];
+    symbol_t     symbols [$];
+    logic [31:0] crc;
+    covered.push_back({tlp.space[0], 3'b000, 4'(sequence_number >> 8)});
+    covered.push_back(8'(sequence_number));
+    foreach (tlp.bytes[i]) covered.push_back(tlp.bytes[i]);
+    crc = crc32(covered, 0, covered.size());
+    if (nullified) crc = ~crc;
+    if (fault == card_tlp::FAULT_LCRC) crc[0] = ~crc[0];
+
+    symbols.push_back(fault == card_tlp::FAULT_STP ? 9'h000 : STP);
+    foreach (covered[i]) symbols.push_back({1'b0, covered[i]});
+    for (int b = 0; b < 4; b++) symbols.push_back({1'b0, crc[8*b +: 8]});
+    symbols.push_back(fault == card_tlp::FAULT_END ? {1'b0, END[7:0]} : nullified ? EDB : END);
+    while (symbols.size() % 3 != 0) symbols.push_back(PAD);
+    columns.delete();
+    for (int i = 0; i < symbols.size(); i += 3) columns.push_back({symbols[i + 2], symbols[i + 1], symbols[i]});
+  endfunction
+
+  function bit transmit_idle();
+    return pending.size() == 0 && unacked.size() == 0 && resend.size() == 0 && extra.size() == 0;
+  endfunction
+
+  // Next TLP at a packet boundary: a duplicate, a replay, then a new TLP
+  // within the root's credits. code_column is the column whose lane 1 code
+  // group the card corrupts on the wire, or -1.
+  function bit take_tlp(longint now, output column_t columns [$], output int code_column);
+    card_tlp          tlp;
+    card_tlp          partner;
+    int               origin;
+    int               sequence_number;
+    bit               nullified;
+    card_tlp::fault_e fault;
+
+    columns.delete();
+    code_column = -1;
+    if (!up || !root_second_seen) return 1'b0;
+
+    for (int space = 0; space < 2; space++) begin
+      if (timer_running[space] && now >= replay_due[space]) begin
+        timeouts[space]++;
+        $display("%t %s: VC%0d replay timer expired", $time, name, space);
+        schedule_replay(space, now);
+      end
+    end
+
+    if (extra.size() > 0) begin
+      tlp    = extra[0];
+      origin = 0;
+    end else if (resend.size() > 0) begin
+      tlp    = resend[0];
+      origin = 1;
+    end else if (pending.size() > 0 && credits_allow(pending[0]) &&
+                 (!pending[0].early || (pending.size() > 1 && pair_allowed(pending[0], pending[1])))) begin
+      tlp    = pending[0];
+      origin = 2;
+    end else begin
+      return 1'b0;
+    end
+    if (last_stream >= 0 && tlp.stream() != last_stream && now < stream_free_at) return 1'b0;
+
+    fault     = card_tlp::FAULT_NONE;
+    nullified = 1'b0;
+    case (origin)
+      0: begin
+        void'(extra.pop_front());
+        sequence_number = tlp.sequence_number;
+      end
+      1: begin
+        void'(resend.pop_front());
+        sequence_number = tlp.sequence_number;
+      end
+      default: begin
+        if (tlp.nullify_first) begin
+          tlp.nullify_first = 1'b0;
+          nullified         = 1'b1;
+          sequence_number   = next_transmit[tlp.space];
+        end else begin
+          void'(pending.pop_front());
+          fault     = tlp.fault;
+          tlp.fault = card_tlp::FAULT_NONE;
+
+          // An early TLP goes out ahead of the next one and takes the
+          // sequence number after it
+          if (tlp.early) begin
+            partner = pending.pop_front();
+            partner.sequence_number = next_transmit[tlp.space];
+            consume(partner);
+            unacked.push_back(partner);
+            extra.push_front(partner);
+            sent_first[tlp.space]++;
+            next_transmit[tlp.space] = (next_transmit[tlp.space] + 1) % 4096;
+          end
+          if (mistake == "sequence" && sent_first[tlp.space] == 3) begin
+            mistake = "";
+            next_transmit[tlp.space] = (next_transmit[tlp.space] + 1) % 4096;
+          end
+          tlp.sequence_number      = next_transmit[tlp.space];
+          next_transmit[tlp.space] = (next_transmit[tlp.space] + 1) % 4096;
+          sequence_number          = tlp.sequence_number;
+          consume(tlp);
+          unacked.push_back(tlp);
+          sent_first[tlp.space]++;
+          tlp.early = 1'b0;
+          if (!timer_running[tlp.space]) begin
+            timer_running[tlp.space] = 1'b1;
+            replay_due[tlp.space]    = now + REPLAY_TIMEOUT;
+          end
+        end
+      end
+    endcase
+
+    tlp_columns(tlp, sequence_number, fault, nullified, columns);
+    if (fault == card_tlp::FAULT_CODE) begin
+      code_column = 2;
+      if (mistake == "code") mistake = "";
+      else code_errors_sent++;
+    end
+    mirror(tlp, sequence_number, fault, nullified, columns.size());
+    if (!nullified) last_sent = tlp;
+    sent_tlps++;
+    last_stream    = tlp.stream();
+    stream_free_at = now + longint'(columns.size()) * COLUMN_PS + STREAM_GAP;
     return 1'b1;
   endfunction
 

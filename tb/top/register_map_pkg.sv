@@ -57,4 +57,57 @@ package register_map_pkg;
     return 16'h1000 + 16'(link) * 16'h0100 + {8'h00, offset};
   endfunction
 
+  // Transaction block offsets
+  localparam logic [7:0] TL_CONTROL        = 8'h00;
+  localparam logic [7:0] TL_WEIGHTS        = 8'h04;
+  localparam logic [7:0] TL_STATUS         = 8'h08;
+  localparam logic [7:0] TL_TLPS_VC0       = 8'h10;
+  localparam logic [7:0] TL_TLPS_VC1       = 8'h14;
+  localparam logic [7:0] TL_REPLAYS_VC0    = 8'h2C;
+  localparam logic [7:0] TL_REPLAYS_VC1    = 8'h30;
+  localparam logic [7:0] TL_NAKS_RECEIVED  = 8'h34;
+  localparam logic [7:0] TL_NAKS_SENT      = 8'h38;
+  localparam logic [7:0] TL_RX_COUNT       = 8'h40;
+  localparam logic [7:0] TL_SOURCE_DESC    = 8'h80;
+  localparam logic [7:0] TL_SOURCE_SEED    = 8'h94;
+  localparam logic [7:0] TL_SOURCE_PUSH    = 8'h98;
+  localparam logic [7:0] TL_SOURCE_CONTROL = 8'h9C;
+  localparam logic [7:0] TL_SOURCE_STATUS  = 8'hA0;
+  localparam logic [7:0] TL_SINK_CONTROL   = 8'hA4;
+  localparam logic [7:0] TL_SINK_TRANSFERS = 8'hA8;
+  localparam logic [7:0] TL_SINK_SIGNATURE = 8'hAC;
+
+  // TL_CONTROL, SOURCE_CONTROL and SINK_CONTROL bits
+  localparam logic [31:0] TL_CONTROL_MPS_256 = 32'h1;
+  localparam logic [31:0] TL_CONTROL_CLEAR   = 32'h2;
+  localparam logic [31:0] SOURCE_HOLD        = 32'h1;
+  localparam logic [31:0] SINK_HOLD          = 32'h1;
+
+  // RX_COUNT indices
+  localparam int RX_ACCEPTED       = 0;
+  localparam int RX_BAD            = 1;
+  localparam int RX_DUPLICATE      = 2;
+  localparam int RX_OUT_OF_ORDER   = 3;
+  localparam int RX_NULLIFIED      = 4;
+  localparam int RX_ECRC           = 5;
+  localparam int RX_MALFORMED      = 6;
+  localparam int RX_OVERFLOW       = 7;
+  localparam int RX_VC1_DROPPED    = 8;
+  localparam int RX_UNSUPPORTED    = 9;
+  localparam int RX_DLLP_CRC       = 10;
+  localparam int RX_DLLP_UNKNOWN   = 11;
+  localparam int RX_FRAMING        = 12;
+  localparam int RX_ECC_CORRECTED  = 13;
+  localparam int RX_ECC_POISONED   = 14;
+  localparam int RX_STRAY_RELEASE  = 15;
+  localparam int RX_COUNTS         = 16;
+
+  function automatic logic [15:0] tl_register(input int link, input logic [7:0] offset);
+    return 16'h2000 + 16'(link) * 16'h0100 + {8'h00, offset};
+  endfunction
+
+  function automatic logic [15:0] rx_count_register(input int link, input int index);
+    return tl_register(link, TL_RX_COUNT + 8'(4 * index));
+  endfunction
+
 endpackage

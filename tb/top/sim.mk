@@ -5,9 +5,11 @@
 TB_DIR        := tb/top
 TB_BUILD      := $(BUILD)/tb
 TB_TOP        := tb_rootcard
-TB_MODEL      := $(TB_DIR)/link_code_pkg.sv $(TB_DIR)/card_link_model.sv $(TB_DIR)/slot_card_model.sv
-TB_SOURCES    := $(TB_DIR)/link_code_pkg.sv $(TB_DIR)/register_map_pkg.sv $(TB_DIR)/card_link_model.sv \
-                 $(TB_DIR)/slot_card_model.sv $(TB_DIR)/tb_jtag_master.sv $(TB_DIR)/tb_rootcard.sv
+TB_MODEL      := $(TB_DIR)/link_code_pkg.sv $(TB_DIR)/card_tlp.sv $(TB_DIR)/card_link_model.sv \
+                 $(TB_DIR)/slot_card_model.sv
+TB_SOURCES    := $(TB_DIR)/link_code_pkg.sv $(TB_DIR)/register_map_pkg.sv $(TB_DIR)/card_tlp.sv \
+                 $(TB_DIR)/card_link_model.sv $(TB_DIR)/slot_card_model.sv $(TB_DIR)/tb_jtag_master.sv \
+                 $(TB_DIR)/tb_rootcard.sv
 TB_LISTS      := rtl/files.f sim/prims/files.f
 TB_DESIGN      = $(shell sed -e 's@//.*@@' $(TB_LISTS) 2>/dev/null | grep -v '^[-+]')
 TB_RUN        := $(PYTHON) $(TB_DIR)/run_sim.py --list $(TB_DIR)/test_list.txt --jobs 2

@@ -117,6 +117,7 @@ module slot_card_model
   int              injected_transmit;
   real             drift_accumulated [4];
   logic [31:0]     noise = SEED | 32'h1;
+  int              code_error_countdown = -1;
 
   // receiver
   logic            rx_clk_late;
@@ -430,6 +431,8 @@ module slot_card_model
 
   task automatic plan_next_l0();
     card_link_model::dllp_columns_t columns;
+    card_link_model::column_t       tlp_columns [$];
+    int                             code_column;
     if (packet_mode() && link_layer.take_dllp($time, columns)) begin
       plan_dllp(columns);
     end else if (extended_aos_pending) begin
@@ -447,10 +450,31 @@ module slot_card_model
       request_outstanding = 1'b1;
       request_deadline    = $time + 3 * COLUMN_TIME + EXTENDED_AOS_DUE + 100_000;
       next_request_time   = $time + time'(control.aos_request_interval_us) * US;
+    end else if (packet_mode() && link_layer.take_tlp($time, tlp_columns, code_column)) begin
+      foreach (tlp_columns[i]) plan.push_back(tlp_columns[i]);
+      code_error_countdown = code_column;
     end else begin
       plan_data();
     end
   endtask
+
+  // Two bits of the 6b sub-block swapped into a group that is valid in
+  // neither disparity, so the running disparity and the next symbols stay
+  // intact and exactly one code error is seen
+  function automatic logic [9:0] invalid_group(input logic [9:0] group);
+    logic [9:0] candidate;
+    for (int i = 0; i < 6; i++) begin
+      for (int j = i + 1; j < 6; j++) begin
+        if (group[i] == group[j]) continue;
+        candidate    = group;
+        candidate[i] = ~candidate[i];
+        candidate[j] = ~candidate[j];
+        if (!tables.decoded[0][candidate][9] && !tables.decoded[1][candidate][9] && !is_comma_group(candidate))
+          return candidate;
+      end
+    end
+    return group ^ 10'h008;
+  endfunction
 
   task automatic next_column();
     column_t    column;
@@ -466,6 +490,8 @@ module slot_card_model
       injected_transmit++;
       transmit_group[0][3] = ~transmit_group[0][3];
     end
+    if (code_error_countdown == 0) transmit_group[1] = invalid_group(transmit_group[1]);
+    if (code_error_countdown >= 0) code_error_countdown--;
   endtask
 
   task automatic check_timers();

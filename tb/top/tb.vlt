@@ -14,6 +14,12 @@ lint_off -rule DECLFILENAME -file "*tb/top/link_code_pkg.sv"
 // Read through a class handle, which the check misses
 lint_off -rule UNUSEDSIGNAL -file "*tb/top/link_code_pkg.sv" -match "*Signal is not used: '*coded'"
 
+// The register map names every receive counter, not only those a test reads
+lint_off -rule UNUSEDPARAM -file "*tb/top/register_map_pkg.sv" -match "*'RX_*"
+
+// Fields of a sent TLP, read through its handle in the link model
+lint_off -rule UNUSEDSIGNAL -file "*tb/top/card_tlp.sv"
+
 // Integer indices and counters of which only the low bits matter
 lint_off -rule UNUSEDSIGNAL -file "*tb/top/*" -match "Bits of *"
 

@@ -899,36 +899,8 @@ module tb_rootcard;
   // ==========================================================================
   // Traffic: script of Root Card Interfaces, section 8.3
   // ==========================================================================
-  // Transaction block of link n
-  localparam logic [7:0] TL_CONTROL        = 8'h00;
-  localparam logic [7:0] TL_WEIGHTS        = 8'h04;
-  localparam logic [7:0] TL_STATUS         = 8'h08;
-  localparam logic [7:0] TL_TLPS_VC0       = 8'h10;
-  localparam logic [7:0] TL_TLPS_VC1       = 8'h14;
-  localparam logic [7:0] TL_REPLAYS_VC0    = 8'h2C;
-  localparam logic [7:0] TL_REPLAYS_VC1    = 8'h30;
-  localparam logic [7:0] TL_NAKS_RECEIVED  = 8'h34;
-  localparam logic [7:0] TL_RX_COUNT       = 8'h40;
-  localparam logic [7:0] TL_SOURCE_DESC    = 8'h80;
-  localparam logic [7:0] TL_SOURCE_SEED    = 8'h94;
-  localparam logic [7:0] TL_SOURCE_PUSH    = 8'h98;
-  localparam logic [7:0] TL_SOURCE_CONTROL = 8'h9C;
-  localparam logic [7:0] TL_SOURCE_STATUS  = 8'hA0;
-
-  localparam logic [31:0] TL_CONTROL_CLEAR = 32'h2;
-  localparam logic [31:0] SOURCE_HOLD      = 32'h1;
-
-  // Receive counters that a clean card never moves
-  localparam int RX_DLLP_CRC     = 10;
-  localparam int RX_DLLP_UNKNOWN = 11;
-  localparam int RX_FRAMING      = 12;
-
   localparam int  TRAFFIC_AOS_INTERVAL_US = 50;
   localparam time QUIET_TIME              = 10 * US;
-
-  function automatic logic [15:0] tl_register(input int link, input logic [7:0] offset);
-    return 16'h2000 + 16'(link) * 16'h0100 + {8'h00, offset};
-  endfunction
 
   typedef struct {
     string  name;
@@ -1093,7 +1065,7 @@ module tb_rootcard;
     int port;
     port = int'(command.value[0]);
     case (command.name)
-      "mps":     write_register(tl_register(port, TL_CONTROL), command.value[1] == 256 ? 32'h1 : 32'h0);
+      "mps":     write_register(tl_register(port, TL_CONTROL), command.value[1] == 256 ? TL_CONTROL_MPS_256 : 32'h0);
       "weights": write_register(tl_register(port, TL_WEIGHTS),
                                 {16'h0, 8'(command.value[2]), 8'(command.value[1])});
       default:   link_model[port].set_initfc(int'(command.value[1]), int'(command.value[2]),
@@ -1254,9 +1226,9 @@ module tb_rootcard;
     addresses[2] = tl_register(link, TL_REPLAYS_VC0);
     addresses[3] = tl_register(link, TL_REPLAYS_VC1);
     addresses[4] = tl_register(link, TL_NAKS_RECEIVED);
-    addresses[5] = tl_register(link, TL_RX_COUNT + 8'(4 * RX_DLLP_CRC));
-    addresses[6] = tl_register(link, TL_RX_COUNT + 8'(4 * RX_DLLP_UNKNOWN));
-    addresses[7] = tl_register(link, TL_RX_COUNT + 8'(4 * RX_FRAMING));
+    addresses[5] = rx_count_register(link, RX_DLLP_CRC);
+    addresses[6] = rx_count_register(link, RX_DLLP_UNKNOWN);
+    addresses[7] = rx_count_register(link, RX_FRAMING);
     addresses[8] = tl_register(link, TL_SOURCE_STATUS);
     u_jtag.read_block(addresses, 9, values, ok);
     expect_true(ok, $sformatf("JTAG reads of link %0d transaction counters did not complete", link));
@@ -1358,7 +1330,7 @@ module tb_rootcard;
       for (int link = 0; link < 5; link++) begin
         write_register(link_register(link, LINK_CONTROL), 32'h0);
         write_register(link_register(link, LINK_AOS_INTERVAL), 32'(TRAFFIC_AOS_INTERVAL_US));
-        write_register(tl_register(link, TL_CONTROL), 32'h1 | TL_CONTROL_CLEAR);
+        write_register(tl_register(link, TL_CONTROL), TL_CONTROL_MPS_256 | TL_CONTROL_CLEAR);
         control[link].aos_interval_us = TRAFFIC_AOS_INTERVAL_US;
         replay_mark[link]   = 0;
         trigger_armed[link] = 1'b0;
@@ -1403,6 +1375,461 @@ module tb_rootcard;
   endtask
 
   // ==========================================================================
+  // Receive path: TLPs from the cards
+  // ==========================================================================
+  // The cards send TLPs within the root's credits and play the faults of one
+  // case. Each card keeps what the root's receive path must make of every
+  // transmission, and the run ends with the root's counters, its traffic
+  // port sink and its credit returns compared with that.
+  string receive_case;
+  string receive_mistake;
+  int    receive_mps [5];
+  int    code_errors_start [5];
+
+  // Small generator of each card's choices, the same on every run
+  logic [31:0] choice_state [5];
+
+  function automatic int choose(input int link, input int range);
+    logic [31:0] value;
+    value = choice_state[link];
+    value ^= value << 13;
+    value ^= value >> 17;
+    value ^= value << 5;
+    choice_state[link] = value;
+    return int'(value % 32'(range));
+  endfunction
+
+  task automatic receive_bring_up(output bit up);
+    bit          ok;
+    bit          ready;
+    logic [31:0] id_value;
+    logic [31:0] value;
+
+    begin_test("receive bring-up");
+    for (int link = 0; link < 5; link++) wait (link_model[link] != null);
+    expect_true(card_link_model::self_test() == 0, "card link model fails the worked examples");
+    id_value = '0;
+    ok       = 1'b0;
+    while (!(ok && id_value == ID_VALUE) && $time < 200 * US) begin
+      #(5 * US);
+      u_jtag.read(GLOBAL_ID, id_value, ok);
+    end
+    expect_true(id_value == ID_VALUE, $sformatf("ID register read %h", id_value));
+    up = 1'b0;
+    if (id_value == ID_VALUE) begin
+      for (int link = 0; link < 5; link++) begin
+        receive_mps[link]  = link % 2 == 0 ? 256 : 128;
+        choice_state[link] = 32'h9E37_79B9 * 32'(link + 1);
+        write_register(link_register(link, LINK_CONTROL), 32'h0);
+        write_register(link_register(link, LINK_AOS_INTERVAL), 32'(TRAFFIC_AOS_INTERVAL_US));
+        write_register(tl_register(link, TL_CONTROL),
+                       (receive_mps[link] == 256 ? TL_CONTROL_MPS_256 : 32'h0) | TL_CONTROL_CLEAR);
+        control[link].aos_interval_us = TRAFFIC_AOS_INTERVAL_US;
+        control[link].inserted        = 1'b1;
+      end
+      wait_links(5'h1F, 1'b1, 1500, up);
+      expect_true(up, "not every link reached L0 within 1500 us");
+    end
+    if (up) begin
+      wait_flow_control(5'h1F, ready);
+      expect_true(ready, "flow control not initialized on every link within 200 us");
+      up = ready;
+      for (int link = 0; link < 5; link++) begin
+        expect_true(!card[link].pattern_mode, $sformatf("card %0d trained in pattern mode", link));
+        check_root_initfc(link);
+        read_register(link_register(link, LINK_CODE_ERRORS), value);
+        code_errors_start[link] = int'(value);
+      end
+    end
+    end_test();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // TLPs of the cases
+  // --------------------------------------------------------------------------
+  // A write of up to the link's maximum payload at a byte offset
+  function automatic card_tlp random_write(input int link, input int space, input logic [7:0] tag);
+    card_link_model model;
+    logic [63:0]    address;
+    int             offset;
+    model   = link_model[link];
+    offset  = choose(link, 4);
+    address = (choose(link, 2) == 0 ? 64'h0000_0000_3000_0000 : 64'h0000_0012_3000_0000)
+              + 64'(choose(link, 64) * 64) + 64'(offset);
+    return model.write_tlp(space, address, 1 + choose(link, receive_mps[link] - offset), tag,
+                           32'(link) << 24 | 32'(tag) << 8 | 32'(choose(link, 256)));
+  endfunction
+
+  function automatic card_tlp random_read(input int link, input int space, input logic [7:0] tag);
+    card_link_model model;
+    logic [63:0]    address;
+    model   = link_model[link];
+    address = (choose(link, 2) == 0 ? 64'h0000_0000_4000_0000 : 64'h0000_0001_4000_0000)
+              + 64'(choose(link, 4096));
+    return model.read_tlp(space, address, 1 + choose(link, 4096 - int'(address[11:0])), tag);
+  endfunction
+
+  // A completion of up to the maximum payload to a host read
+  function automatic card_tlp random_completion(input int link, input logic [7:0] tag);
+    card_link_model model;
+    int             length;
+    model  = link_model[link];
+    length = choose(link, receive_mps[link] / 4 + 1);
+    return model.completion_tlp(0, 16'h0000, tag, 7'(choose(link, 128)), length == 0 ? 4 : 4 * length + choose(link, 64),
+                                length, 32'(link) << 28 | 32'(tag) << 12 | 32'h5C3);
+  endfunction
+
+  function automatic card_tlp trigger_tlp(input int link, input logic [7:0] tag);
+    card_link_model model;
+    model = link_model[link];
+    return model.message_tlp(1, {8'(choose(link, 5) + 1), 8'h00}, 32'h7100_0000 | 32'(tag), tag,
+                             32'hC0DE_0000 | 32'(link) << 8 | 32'(tag));
+  endfunction
+
+  // Runs of one kind, so that the ordering gap of the card stays rare
+  task automatic queue_mixed(input int link, input int count);
+    card_link_model model;
+    card_tlp        tlp;
+    int             run;
+    int             pick;
+    int             tag;
+    model = link_model[link];
+    tag   = 0;
+
+    // Full payloads at both header sizes first
+    model.send(model.write_tlp(0, 64'h0000_0000_2000_0000, receive_mps[link], 8'(tag++), 32'hA000_0000 + 32'(link)));
+    model.send(model.write_tlp(0, 64'h0000_0010_2000_0100, receive_mps[link], 8'(tag++), 32'hB000_0000 + 32'(link)));
+    model.send(model.completion_tlp(0, 16'h0000, 8'(tag++), 7'h00, 4096, receive_mps[link] / 4, 32'hC000_0000));
+    while (tag < count) begin
+      pick = choose(link, 8);
+      run  = 1 + choose(link, 4);
+      for (int i = 0; i < run && tag < count; i++) begin
+        case (pick)
+          0, 1:    tlp = random_write(link, 0, 8'(tag));
+          2:       tlp = random_read(link, 0, 8'(tag));
+          3, 4:    tlp = random_completion(link, 8'(tag));
+          5:       tlp = model.message_tlp(0, {8'(choose(link, 5) + 1), 8'h00}, 32'(tag), 8'(tag), 32'h3300_0000);
+          6:       tlp = trigger_tlp(link, 8'(tag));
+          default: tlp = model.write_tlp(0, 64'h0000_0000_5000_0000 + 64'(4 * tag), 4, 8'(tag),
+                                         32'h5500_0000 | 32'(tag), tag % 7 == 0);
+        endcase
+        model.send(tlp);
+        tag++;
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Waits and results
+  // --------------------------------------------------------------------------
+  // Every TLP acknowledged and every credit returned on the links of a mask
+  task automatic receive_settle(input logic [4:0] mask, input int limit_us);
+    time deadline;
+    bit  settled;
+    deadline = $time + time'(limit_us) * US;
+    settled  = 1'b0;
+    while (!settled && $time < deadline) begin
+      #(2 * US);
+      settled = 1'b1;
+      for (int link = 0; link < 5; link++)
+        if (mask[link]) settled &= link_model[link].transmit_idle() && link_model[link].credits_returned();
+    end
+    for (int link = 0; link < 5; link++) begin
+      if (!mask[link]) continue;
+      expect_true(link_model[link].transmit_idle(),
+                  $sformatf("card %0d: %0d TLPs unsent and %0d unacknowledged after %0d us", link,
+                            link_model[link].pending.size(), link_model[link].unacked.size(), limit_us));
+      expect_true(link_model[link].credits_returned(),
+                  $sformatf("card %0d: the root has not returned every credit after %0d us", link, limit_us));
+    end
+  endtask
+
+  // Held sinks: every TLP that the credits allow is accepted and acknowledged
+  task automatic receive_fill_wait(input int limit_us);
+    time deadline;
+    bit  full;
+    deadline = $time + time'(limit_us) * US;
+    full     = 1'b0;
+    while (!full && $time < deadline) begin
+      #(2 * US);
+      full = 1'b1;
+      for (int link = 0; link < 5; link++)
+        full &= link_model[link].credit_blocked() && link_model[link].unacked.size() == 0 &&
+                link_model[link].resend.size() == 0;
+    end
+    for (int link = 0; link < 5; link++)
+      expect_true(link_model[link].credit_blocked() && link_model[link].unacked.size() == 0,
+                  $sformatf("card %0d did not fill the root's credits within %0d us (%0d TLPs unsent)", link,
+                            limit_us, link_model[link].pending.size()));
+  endtask
+
+  // Nothing delivered, no credit of the held kinds returned and no overflow
+  // while the sinks hold
+  int held_transfers [5];
+  int held_header [5][3];
+  int held_data [5][3];
+
+  task automatic hold_sinks();
+    for (int link = 0; link < 5; link++) begin
+      held_transfers[link] = link_model[link].expect_transfers[0];
+      for (int kind = 0; kind < 3; kind++) begin
+        held_header[link][kind] = link_model[link].root_limit_header[0][kind];
+        held_data[link][kind]   = link_model[link].root_limit_data[0][kind];
+      end
+    end
+    set_sinks(SINK_HOLD);
+
+    // The sensitivity of the held checks: one sink left running
+    if (receive_mistake == "hold") write_register(tl_register(2, TL_SINK_CONTROL), 32'h0);
+  endtask
+
+  task automatic receive_check_held(input logic [2:0] kinds);
+    card_link_model model;
+    logic [15:0]    addresses [16];
+    logic [31:0]    values [16];
+    bit             ok;
+    for (int link = 0; link < 5; link++) begin
+      model = link_model[link];
+      for (int i = 0; i < 16; i++) addresses[i] = '0;
+      addresses[0] = tl_register(link, TL_SINK_TRANSFERS);
+      addresses[1] = rx_count_register(link, RX_ACCEPTED);
+      addresses[2] = rx_count_register(link, RX_OVERFLOW);
+      addresses[3] = tl_register(link, TL_SINK_CONTROL);
+      u_jtag.read_block(addresses, 4, values, ok);
+      expect_true(ok, $sformatf("JTAG reads of link %0d did not complete", link));
+      $display("%t   link %0d held: SINK_TRANSFERS %h, %0d accepted, %0d overflows, %0d TLPs waiting for credit",
+               $time, link, values[0], values[1], values[2], model.pending.size());
+      expect_true(values[0][15:0] == 16'(held_transfers[link]),
+                  $sformatf("link %0d sink took %0d VC0 transfers with its hold set", link,
+                            int'(values[0][15:0]) - held_transfers[link]));
+      expect_true(values[1] == 32'(model.expect_count[RX_ACCEPTED]) && values[2] == 0,
+                  $sformatf("link %0d accepted %0d TLPs (expected %0d) with %0d overflows", link, values[1],
+                            model.expect_count[RX_ACCEPTED], values[2]));
+      expect_true(values[3] == SINK_HOLD, $sformatf("link %0d SINK_CONTROL %h", link, values[3]));
+      for (int kind = 0; kind < 3; kind++)
+        if (kinds[kind])
+          expect_true(model.root_limit_header[0][kind] == held_header[link][kind] &&
+                      model.root_limit_data[0][kind] == held_data[link][kind],
+                      $sformatf("link %0d root returned %s credits while its sink held", link,
+                                card_link_model::kind_name(kind)));
+    end
+  endtask
+
+  task automatic set_sinks(input logic [31:0] value);
+    for (int link = 0; link < 5; link++) write_register(tl_register(link, TL_SINK_CONTROL), value);
+  endtask
+
+  // The root's counters, sink and acknowledgements against the card's record
+  task automatic receive_results(input int link);
+    card_link_model model;
+    logic [15:0]    addresses [16];
+    logic [31:0]    values [16];
+    logic [31:0]    extra_values [16];
+    logic [31:0]    expected;
+    bit             ok;
+    string          line;
+
+    model = link_model[link];
+    $display("%t   link %0d card: %0d and %0d TLPs sent new, %0d transmissions, %0d and %0d replays (%0d and %0d on timeout), %0d Acks and %0d Naks received, %0d UpdateFCs",
+             $time, link, model.sent_first[0], model.sent_first[1], model.sent_tlps, model.sent_replays[0],
+             model.sent_replays[1], model.timeouts[0], model.timeouts[1], model.acks_received, model.naks_received,
+             model.updates_received);
+    expect_true(model.errors == 0, $sformatf("card %0d link layer counted %0d errors", link, model.errors));
+    for (int space = 0; space < 2; space++)
+      expect_true(model.root_next[space] == model.next_transmit[space] &&
+                  model.acked[space] == (model.next_transmit[space] + 4095) % 4096,
+                  $sformatf("link %0d VC%0d: sent up to %0d, root accepted up to %0d, acknowledged %0d", link,
+                            space, model.next_transmit[space] - 1, model.root_next[space] - 1, model.acked[space]));
+
+    for (int i = 0; i < 16; i++) addresses[i] = rx_count_register(link, i);
+    u_jtag.read_block(addresses, RX_COUNTS, values, ok);
+    expect_true(ok, $sformatf("JTAG reads of link %0d receive counters did not complete", link));
+    for (int i = 0; i < 16; i++) addresses[i] = '0;
+    addresses[0] = tl_register(link, TL_SINK_TRANSFERS);
+    addresses[1] = tl_register(link, TL_SINK_SIGNATURE);
+    addresses[2] = tl_register(link, TL_NAKS_SENT);
+    addresses[3] = link_register(link, LINK_CODE_ERRORS);
+    u_jtag.read_block(addresses, 4, extra_values, ok);
+    expect_true(ok, $sformatf("JTAG reads of link %0d sink registers did not complete", link));
+
+    line = $sformatf("link %0d RX_COUNT:", link);
+    for (int i = 0; i < RX_COUNTS; i++) line = {line, $sformatf(" %0d", values[i])};
+    $display("%t   %s", $time, line);
+    for (int i = 0; i < RX_COUNTS; i++) begin
+      expected = model.expect_count[i] > 65535 ? 32'hFFFF : 32'(model.expect_count[i]);
+      expect_true(values[i] == expected, $sformatf("link %0d RX_COUNT %0d is %0d, the card's record gives %0d",
+                                                   link, i, values[i], expected));
+    end
+
+    $display("%t   link %0d sink: SINK_TRANSFERS %h, SINK_SIGNATURE %h, NAKS_SENT %0d, CODE_ERRORS %0d",
+             $time, link, extra_values[0], extra_values[1], extra_values[2], extra_values[3] - code_errors_start[link]);
+    expected = {16'(model.expect_transfers[1]), 16'(model.expect_transfers[0])};
+    expect_true(extra_values[0] == expected,
+                $sformatf("link %0d SINK_TRANSFERS %h, the card's record gives %h", link, extra_values[0], expected));
+    expect_true(extra_values[1] == model.expect_signature,
+                $sformatf("link %0d SINK_SIGNATURE %h, the card's record gives %h", link, extra_values[1],
+                          model.expect_signature));
+    expect_true(extra_values[2] == 32'(model.naks_received),
+                $sformatf("link %0d root sent %0d Naks, card received %0d", link, extra_values[2], model.naks_received));
+    expect_true(extra_values[3] - code_errors_start[link] == 32'(model.code_errors_sent),
+                $sformatf("link %0d root counted %0d code errors, the card sent %0d", link,
+                          extra_values[3] - code_errors_start[link], model.code_errors_sent));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Cases
+  // --------------------------------------------------------------------------
+  // Mixed TLPs of every kind at both payload sizes on every link
+  task automatic receive_mixed();
+    for (int link = 0; link < 5; link++) queue_mixed(link, 40);
+    receive_settle(5'h1F, 1500);
+  endtask
+
+  // Symbols broken on the wire: a bad LCRC, a code error and a broken END
+  // each draw a Nak, and an STP lost on the last TLP leaves the replay to
+  // the card's timer
+  task automatic receive_wire();
+    card_link_model model;
+    card_tlp        tlp;
+    for (int link = 0; link < 5; link++) begin
+      model = link_model[link];
+      queue_mixed(link, 12);
+      tlp = model.waiting(4);
+      case (link)
+        0: tlp.fault = card_tlp::FAULT_LCRC;
+        1: tlp.fault = card_tlp::FAULT_CODE;
+        2: tlp.fault = card_tlp::FAULT_END;
+        3: tlp.fault = card_tlp::FAULT_STP;
+        default: begin
+          tlp.fault = card_tlp::FAULT_END;
+          tlp       = model.waiting(9);
+          tlp.fault = card_tlp::FAULT_LCRC;
+        end
+      endcase
+    end
+    tlp       = link_model[3].waiting(11);
+    tlp.fault = card_tlp::FAULT_STP;
+    receive_settle(5'h1F, 1500);
+    expect_true(link_model[3].timeouts[0] + link_model[3].timeouts[1] > 0, "card 3 replayed on no timeout");
+    for (int link = 0; link < 5; link++)
+      expect_true(link_model[link].sent_replays[0] + link_model[link].sent_replays[1] > 0,
+                  $sformatf("card %0d replayed nothing", link));
+  endtask
+
+  // Sequence faults: a duplicate, a TLP ahead of its turn and a nullified TLP
+  task automatic receive_sequence();
+    card_link_model model;
+    card_tlp        tlp;
+    for (int link = 0; link < 5; link++) queue_mixed(link, 10);
+    model = link_model[1];
+    model.replace(3, random_write(1, 0, 8'hE1));
+    model.replace(4, random_write(1, 0, 8'hE0));
+    tlp       = model.waiting(3);
+    tlp.early = 1'b1;
+    tlp               = link_model[2].waiting(5);
+    tlp.nullify_first = 1'b1;
+    model = link_model[3];
+    model.replace(2, random_completion(3, 8'hE2));
+    model.replace(3, random_completion(3, 8'hE3));
+    tlp       = model.waiting(2);
+    tlp.early = 1'b1;
+    receive_settle(5'h1F, 1000);
+
+    // Duplicates of the last TLP, on VC0 and on VC1
+    link_model[0].send_duplicate();
+    link_model[4].send(trigger_tlp(4, 8'hE4));
+    receive_settle(5'h1F, 200);
+    link_model[4].send_duplicate();
+    link_model[2].send_duplicate();
+    receive_settle(5'h1F, 200);
+  endtask
+
+  // VC1 ingress rules: larger than one DW, a completion, and requests
+  // answered with Unsupported Request; an ECRC error on VC0
+  task automatic receive_vc1();
+    card_link_model model;
+    card_tlp        tlp;
+    for (int link = 0; link < 5; link++) begin
+      model = link_model[link];
+      queue_mixed(link, 6);
+      model.send(trigger_tlp(link, 8'hF0));
+      case (link)
+        0: model.send(model.write_tlp(1, 64'h0000_0000_6000_0000, 8, 8'hF1, 32'h6100_0000));
+        1: model.send(model.message_tlp(1, 16'h0100, 32'h7200_0001, 8'hF1, 32'h6200_0000, 3));
+        2: model.send(model.completion_tlp(1, 16'h0000, 8'hF1, 7'h04, 4, 1, 32'h6300_0000));
+        3: model.send(model.read_tlp(1, 64'h0000_0000_6400_0006, 6, 8'hF1));
+        default: begin
+          model.send(model.read_tlp(1, 64'h0000_0002_6500_0041, 1, 8'hF1));
+          model.send(model.read_tlp(1, 64'h0000_0000_6500_0100, 64, 8'hF2));
+        end
+      endcase
+      model.send(trigger_tlp(link, 8'hF3));
+      tlp = random_write(link, 0, 8'hF4);
+      tlp.spoil_ecrc();
+      model.send(tlp);
+      model.send(random_write(link, 0, 8'hF5));
+      model.send(model.write_tlp(1, 64'h0000_0000_6600_0000, 4, 8'hF6, 32'h6600_0000));
+    end
+    receive_settle(5'h1F, 1000);
+  endtask
+
+  // The receive queues filled to their credits while the sink holds, then
+  // drained: posted writes and reads first, then completions. One more TLP
+  // of the last kind waits for its credit.
+  task automatic receive_fill();
+    card_link_model model;
+    hold_sinks();
+    for (int link = 0; link < 5; link++) begin
+      model = link_model[link];
+      for (int i = 0; i < 32; i++)
+        model.send(model.write_tlp(0, 64'h0000_0000_7000_0000 + 64'(i * receive_mps[link]), receive_mps[link],
+                                   8'(i), 32'h7000_0000 | 32'(link << 16) | 32'(i)));
+      for (int i = 0; i < 33; i++) model.send(random_read(link, 0, 8'(32 + i)));
+    end
+    receive_fill_wait(400);
+    receive_check_held(3'b011);
+    set_sinks(32'h0);
+    receive_settle(5'h1F, 400);
+
+    hold_sinks();
+    for (int link = 0; link < 5; link++) begin
+      model = link_model[link];
+      for (int i = 0; i < 33; i++)
+        model.send(model.completion_tlp(0, 16'h0000, 8'(i), 7'(i), 4096 - (i % 16) * receive_mps[link],
+                                        receive_mps[link] / 4, 32'h7800_0000 | 32'(link << 16) | 32'(i)));
+    end
+    receive_fill_wait(400);
+    receive_check_held(3'b100);
+    set_sinks(32'h0);
+    receive_settle(5'h1F, 400);
+  endtask
+
+  task automatic test_receive();
+    bit up;
+    receive_bring_up(up);
+    if (!up) return;
+    if (!$value$plusargs("receive_case=%s", receive_case)) receive_case = "";
+
+    // A slip of every card, which a check must catch, for the sensitivity runs
+    if (!$value$plusargs("receive_mistake=%s", receive_mistake)) receive_mistake = "";
+    for (int link = 0; link < 5; link++) link_model[link].mistake = receive_mistake;
+    begin_test($sformatf("receive %s", receive_case));
+    for (int link = 0; link < 5; link++) write_register(tl_register(link, TL_CONTROL),
+                                                        (receive_mps[link] == 256 ? TL_CONTROL_MPS_256 : 32'h0) |
+                                                        TL_CONTROL_CLEAR);
+    case (receive_case)
+      "mixed":    receive_mixed();
+      "wire":     receive_wire();
+      "sequence": receive_sequence();
+      "vc1":      receive_vc1();
+      "fill":     receive_fill();
+      default:    test_error($sformatf("no receive case %s", receive_case));
+    endcase
+    for (int link = 0; link < 5; link++) receive_results(link);
+    end_test();
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   bit linked;
@@ -1430,7 +1857,10 @@ module tb_rootcard;
 
     // A traffic run trains every link without pattern mode, so the cards
     // stay out until the setup is written
-    if (tests_option != "all" && selected("traffic")) begin
+    if (tests_option == "receive") begin
+      for (int link = 0; link < 5; link++) control[link].inserted = 1'b0;
+      test_receive();
+    end else if (tests_option != "all" && selected("traffic")) begin
       for (int link = 0; link < 5; link++) control[link].inserted = 1'b0;
       if (tests_option == "traffic") begin
         test_traffic();
