@@ -1903,7 +1903,11 @@ module tb_rootcard;
   task automatic finish();
     $display("%t simulated %0d us, %0d JTAG scans", $time, $time / US, u_jtag.scans);
     $display("%0d passed, %0d failed", tests_passed, tests_failed);
-    if (tests_failed != 0) $fatal(1, "tb_rootcard: %0d tests failed", tests_failed);
+
+    // $fatal leaves no coverage file, so a coverage run ends with $finish and
+    // its summary line above carries the failure
+    if (tests_failed != 0 && !$test$plusargs("verilator+coverage+file+"))
+      $fatal(1, "tb_rootcard: %0d tests failed", tests_failed);
     $finish;
   endtask
 
