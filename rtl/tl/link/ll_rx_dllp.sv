@@ -46,8 +46,10 @@ module ll_rx_dllp
   // Type decode
   logic is_acknak;
   logic is_fc;
-  assign is_acknak = type_byte == 8'h00 || type_byte == 8'h10;
-  assign is_fc     = type_byte[7:6] != 2'b00 && type_byte[5:4] != 2'b11 && type_byte[3:1] == 3'b000;
+  logic is_wrap_request;
+  assign is_acknak       = type_byte == 8'h00 || type_byte == 8'h10;
+  assign is_wrap_request = type_byte == 8'h30;
+  assign is_fc           = type_byte[7:6] != 2'b00 && type_byte[5:4] != 2'b11 && type_byte[3:1] == 3'b000;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -68,7 +70,7 @@ module ll_rx_dllp
       rx_fc_valid     <= good && is_fc && !lk_link_reset;
       rx_acknak_valid <= good && is_acknak && !lk_link_reset;
       dllp_error      <= dllp_valid && !good;
-      dllp_unknown    <= good && !is_fc && !is_acknak;
+      dllp_unknown    <= good && !is_fc && !is_acknak && !is_wrap_request;
 
       rx_fc_init      <= type_byte[6];
       rx_fc_second    <= type_byte[7] && type_byte[6];

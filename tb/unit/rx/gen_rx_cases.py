@@ -288,7 +288,7 @@ class Case:
 
     # -- DLLPs ------------------------------------------------------------------
 
-    def dllp(self, dllp_type, content, crc_ok=True, expect=True):
+    def dllp(self, dllp_type, content, crc_ok=True, expect=True, unknown=True):
         symbols = framing.frame_dllp(dllp_type, content)
         if not crc_ok:
             symbols[5] ^= 0x01
@@ -297,7 +297,8 @@ class Case:
             self.counts["dllp_error"] += 1
             return
         if not expect:
-            self.counts["dllp_unknown"] += 1
+            if unknown:
+                self.counts["dllp_unknown"] += 1
             return
         if dllp_type in (framing.DLLP_ACK, framing.DLLP_NAK):
             space = (content >> 15) & 1
@@ -649,7 +650,7 @@ def case_dllp(rng):
     case.dllp(framing.DLLP_UPDATEFC[COMPLETION] | 1, framing.fc_content(3, 7))
     case.dllp(framing.DLLP_ACK, framing.ack_content(0, 5), crc_ok=False)
     case.dllp(framing.DLLP_NAK, framing.ack_content(1, 4095))
-    case.dllp(framing.DLLP_AOS_EXTEND, framing.aos_extend_content(), expect=False)
+    case.dllp(framing.DLLP_AOS_EXTEND, framing.aos_extend_content(), expect=False, unknown=False)
     case.dllp(0x20, 0, expect=False)
     case.dllp(framing.DLLP_INITFC2[NONPOSTED], framing.fc_content(255, 4095))
 
