@@ -496,7 +496,8 @@ signature is rotated left by one bit each cycle taken and XORed with the
 cycle's content, which is the descriptor folded to 32 bits (bits 31:0 XOR
 63:32 XOR 95:64 XOR 127:96 XOR 145:128) on a descriptor cycle and the data
 DW otherwise. A VC1 transfer taken by the sink releases its source's VC1
-credit at once, as a discard at an egress queue would.
+credit at once, as a discard at an egress queue would. A completion made by
+the crossbar (source 7) holds no credit and releases nothing.
 
 3 Transmit Assembler
 --------------------

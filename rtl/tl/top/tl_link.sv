@@ -138,7 +138,7 @@ module tl_link #(
   // cycle later, when the RAMs have been read. The counters and the staged
   // words need no pick, because their RAMs read zero after the start of an
   // access that does not read them. The receive counters of the link layer
-  // are not wired to the read data, so RX_COUNT reads zero.
+  // are read from their RAM in the cycle after the start, like the others.
   typedef enum int {
     PICK_CONTROL,
     PICK_WEIGHTS,
@@ -153,6 +153,7 @@ module tl_link #(
     PICK_SOURCE_STATUS,
     PICK_SINK_CONTROL,
     PICK_SIGNATURE,
+    PICK_RX_COUNT,
     PICKS
   } pick_t;
 
@@ -174,6 +175,7 @@ module tl_link #(
   logic              ev_nak_sent;
   logic [1:0][4:0]   source_entries;
   logic [31:0]       sink_signature;
+  logic [15:0]       rx_count;
   logic [PICKS-1:0]  pick;
   logic [PICKS-1:0]  pick_next;
   logic [31:0]       read_value;
@@ -194,7 +196,7 @@ module tl_link #(
       SOURCE_STATUS:   pick_next[PICK_SOURCE_STATUS]  = 1'b1;
       SINK_CONTROL:    pick_next[PICK_SINK_CONTROL]   = 1'b1;
       SINK_SIGNATURE:  pick_next[PICK_SIGNATURE]      = 1'b1;
-      default: ;
+      default:         pick_next[PICK_RX_COUNT]       = reg_addr[5:4] == 2'b01;
     endcase
   end
 
@@ -222,6 +224,7 @@ module tl_link #(
     if (pick[PICK_SOURCE_STATUS])  read_value |= {19'h0, source_entries[1], 3'h0, source_entries[0]};
     if (pick[PICK_SINK_CONTROL])   read_value |= 32'(sink_hold);
     if (pick[PICK_SIGNATURE])      read_value |= sink_signature;
+    if (pick[PICK_RX_COUNT])       read_value |= 32'(rx_count);
   end
 
   // The RAMs show the folds between accesses, so the read data is cleared
@@ -390,7 +393,7 @@ module tl_link #(
     .vc1_release        (ingress_release),
     .count_clear        (counters_clear),
     .count_select       (reg_addr[3:0]),
-    .count_value        (),
+    .count_value        (rx_count),
     .ev_tlp_sent,
     .ev_tlp_nullified,
     .ev_replay,

@@ -453,16 +453,25 @@ module traffic_port (
   assign signature_vc0 = sink_taken[0] ? {sink_signature[30:0], sink_signature[31]} ^ fold[0]
                                        : sink_signature;
 
+  // A completion made by the crossbar (source 7) holds no VC1 credit, so
+  // taking it releases nothing
+  logic vc1_made;
+  logic vc1_made_held;
+
+  assign vc1_made = in_sop[1] ? in_desc[1][2:0] == 3'd7 : vc1_made_held;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      in_ready    <= '0;
-      in_transfer <= '0;
-      vc1_release <= 1'b0;
+      in_ready      <= '0;
+      in_transfer   <= '0;
+      vc1_release   <= 1'b0;
+      vc1_made_held <= 1'b0;
     end else begin
       // The hold waits for the end of a transfer that has started
       in_transfer <= in_transfer_next;
       for (int vc = 0; vc < 2; vc++) in_ready[vc] <= {3{!sink_hold || in_transfer_next[vc]}};
-      vc1_release <= sink_ends[1];
+      if (sink_taken[1] && in_sop[1]) vc1_made_held <= vc1_made;
+      vc1_release <= sink_ends[1] && !vc1_made;
     end
   end
 
