@@ -107,7 +107,6 @@ module tx_assembler
   logic [1:0][2:0]       can_take_next;
   logic [1:0][2:0]       commit;
   xb_desc_t [1:0]        commit_desc;
-  logic [1:0][10:0]      commit_word;
   logic [1:0][5:0]       commit_epoch;
   logic [1:0][5:0]       commit_mark;
   logic [1:0][5:0]       posted_granted;
@@ -123,8 +122,15 @@ module tx_assembler
   logic [5:0]            head_last;
   piece_t [5:0]          head_piece;
   logic [5:0][2:0]       head_source;
+  logic [5:0]            head_loaded;
   logic [5:0][4:0]       queue_entries;
   logic [5:0]            queue_pop;
+
+  logic [1:0][2:0]       fetch_request;
+  logic [1:0][2:0]       fetch_grant;
+  logic [1:0][2:0][5:0]  fetch_address;
+  logic [1:0][2:0][5:0]  commit_address;
+  entry_t [1:0]          fetch_entry;
 
   logic [1:0]            release_valid;
   logic [1:0]            release_completion;
@@ -137,14 +143,17 @@ module tx_assembler
       localparam int RING_LOG2  = vc == 0 ? VC0_RING_LOG2 : VC1_RING_LOG2;
       localparam int MAX_WORDS  = vc == 0 ? 512 : 1;
 
-      logic [DEPTH_LOG2:0] entries;
+      logic [DEPTH_LOG2:0]   entries;
+      logic [DEPTH_LOG2-1:0] commit_index;
+      logic [DEPTH_LOG2-1:0] fetch_index;
 
       tx_queue #(
         .KIND       (kind),
         .DEPTH_LOG2 (DEPTH_LOG2),
         .RING_LOG2  (RING_LOG2),
         .MAX_WORDS  (MAX_WORDS),
-        .SPLIT      (vc == 0)
+        .SPLIT      (vc == 0),
+        .LATENCY    (vc == 0 ? 1 : 0)
       ) u_queue (
         .core_clk,
         .core_rst_n,
@@ -155,10 +164,13 @@ module tx_assembler
         .ring_position         (ring_position[vc][kind]),
         .can_take_next         (can_take_next[vc][kind]),
         .commit                (commit[vc][kind]),
-        .commit_desc           (commit_desc[vc]),
-        .commit_word           (commit_word[vc]),
+        .commit_index          (commit_index),
         .commit_epoch          (commit_epoch[vc]),
         .commit_mark           (commit_mark[vc]),
+        .fetch_request         (fetch_request[vc][kind]),
+        .fetch_index           (fetch_index),
+        .fetch_grant           (fetch_grant[vc][kind]),
+        .fetch_entry           (fetch_entry[vc]),
         .posted_granted        (posted_granted[vc]),
         .nonposted_granted     (nonposted_granted[vc]),
         .head_ready            (head_ready[Q]),
@@ -169,6 +181,7 @@ module tx_assembler
         .head_piece            (head_piece[Q]),
         .pop                   (queue_pop[Q]),
         .entries               (entries),
+        .head_loaded           (head_loaded[Q]),
         .head_source           (head_source[Q]),
         .drain                 (queue_drain[Q]),
         .release_valid         (release_valid[vc] && kind != QUEUE_NONPOSTED &&
@@ -177,6 +190,83 @@ module tx_assembler
       );
 
       assign queue_entries[Q] = 5'(entries);
+
+      // VC0 entries sit at kind * 16 + index. The VC1 posted queue takes
+      // entries 0 to 7, and its other two queues four each above them.
+      if (vc == 0) begin : g_vc0_address
+        assign commit_address[vc][kind] = {2'(kind), commit_index};
+        assign fetch_address[vc][kind]  = {2'(kind), fetch_index};
+      end else if (kind == QUEUE_POSTED) begin : g_vc1_posted_address
+        assign commit_address[vc][kind] = {3'b000, commit_index};
+        assign fetch_address[vc][kind]  = {3'b000, fetch_index};
+      end else begin : g_vc1_other_address
+        assign commit_address[vc][kind] = {2'b00, 2'(kind + 1), commit_index};
+        assign fetch_address[vc][kind]  = {2'b00, 2'(kind + 1), fetch_index};
+      end
+    end
+
+    // ========================================================================
+    // Descriptor store of the channel
+    // ========================================================================
+    // One entry is committed per cycle at most, and one head is fetched.
+    // VC0 keeps its 48 entries in block RAM with a registered read, VC1 its
+    // 16 in LUT RAM read in the cycle of the fetch.
+    // VC1 addresses use their low four bits
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [5:0] store_write_address;
+    logic [5:0] store_read_address;
+    /* verilator lint_on UNUSEDSIGNAL */
+    entry_t     store_write_entry;
+
+    always_comb begin
+      store_write_address = '0;
+      store_read_address  = fetch_address[vc][QUEUE_POSTED];
+      fetch_grant[vc]     = '0;
+      for (int kind = 0; kind < 3; kind++)
+        if (commit[vc][kind]) store_write_address = commit_address[vc][kind];
+      for (int kind = 2; kind >= 0; kind--) begin
+        if (fetch_request[vc][kind]) begin
+          fetch_grant[vc]    = 3'b001 << kind;
+          store_read_address = fetch_address[vc][kind];
+        end
+      end
+    end
+
+    assign store_write_entry = '{
+      message:    commit_desc[vc].message,
+      with_data:  commit_desc[vc].with_data,
+      poisoned:   commit_desc[vc].poisoned,
+      length:     commit_desc[vc].length,
+      first_be:   commit_desc[vc].first_be,
+      last_be:    commit_desc[vc].last_be,
+      requester:  commit_desc[vc].requester,
+      tag:        commit_desc[vc].tag,
+      address:    commit_desc[vc].address,
+      completer:  commit_desc[vc].completer,
+      status:     commit_desc[vc].status,
+      byte_count: commit_desc[vc].byte_count,
+      source:     commit_desc[vc].source
+    };
+
+    if (vc == 0) begin : g_block_store
+      (* ram_style = "block", no_rw_check *)
+      logic [$bits(entry_t)-1:0] store [64];
+
+      always_ff @(posedge core_clk) begin
+        if (commit[vc] != 3'b000) store[store_write_address] <= store_write_entry;
+      end
+
+      always_ff @(posedge core_clk) begin
+        if (fetch_grant[vc] != 3'b000) fetch_entry[vc] <= store[store_read_address];
+      end
+    end else begin : g_lut_store
+      logic [$bits(entry_t)-1:0] store [16];
+
+      always_ff @(posedge core_clk) begin
+        if (commit[vc] != 3'b000) store[store_write_address[3:0]] <= store_write_entry;
+      end
+
+      assign fetch_entry[vc] = store[store_read_address[3:0]];
     end
   end
 
@@ -225,7 +315,6 @@ module tx_assembler
     .alloc_words      (alloc_words[0]),
     .commit           (commit[0]),
     .commit_desc      (commit_desc[0]),
-    .commit_word      (commit_word[0]),
     .commit_epoch     (commit_epoch[0]),
     .commit_mark      (commit_mark[0]),
     .write_enable     (write_enable[0]),
@@ -260,7 +349,6 @@ module tx_assembler
     .alloc_words      (alloc_words[1]),
     .commit           (commit[1]),
     .commit_desc      (commit_desc[1]),
-    .commit_word      (commit_word[1]),
     .commit_epoch     (commit_epoch[1]),
     .commit_mark      (commit_mark[1]),
     .write_enable     (write_enable[1]),
@@ -433,7 +521,7 @@ module tx_assembler
 
   assign walk_queue    = 3'(3 + walk);
   assign walk_step     = flushing && walk != WALK_DONE && queue_entries[walk_queue] != 5'd0 &&
-                         !discard_release && release_count < 3'd4;
+                         head_loaded[walk_queue] && !discard_release && release_count < 3'd4;
   assign release_push  = discard_release || walk_step;
   assign release_push_port = discard_release ? discard_port : head_source[walk_queue];
   assign release_room  = release_count <= 3'd1;

@@ -31,7 +31,6 @@ module tx_ingest
   output logic [9:0]           alloc_words,
   output logic [2:0]           commit,
   output xb_desc_t             commit_desc,
-  output logic [10:0]          commit_word,
   output logic [5:0]           commit_epoch,
   output logic [5:0]           commit_mark,
 
@@ -60,7 +59,6 @@ module tx_ingest
   logic [1:0]           active_kind;
   logic                 active_discard;
   xb_desc_t             active_desc;
-  logic [10:0]          active_word;
   logic [RING_LOG2-1:0] write_position;
   logic                 half;
   logic [31:0]          low_dw;
@@ -120,7 +118,6 @@ module tx_ingest
 
   always_comb begin
     commit_desc  = active_desc;
-    commit_word  = active_word;
     commit_epoch = posted_committed;
     commit_mark  = nonposted_committed;
     commit       = finishing && !finishing_drop && accepting ? 3'b001 << active_desc.kind : 3'b000;
@@ -152,7 +149,6 @@ module tx_ingest
       active_kind    <= '0;
       active_discard <= 1'b0;
       active_desc    <= '0;
-      active_word    <= '0;
       write_position <= '0;
       half           <= 1'b0;
       low_dw         <= '0;
@@ -161,7 +157,6 @@ module tx_ingest
       active_kind    <= xb_kind;
       active_discard <= sop_discard;
       active_desc    <= sop_desc;
-      active_word    <= ring_position[xb_kind];
       write_position <= ring_position[xb_kind][RING_LOG2-1:0];
       half           <= 1'b0;
     end else if (data_fire) begin

@@ -37,6 +37,25 @@ package tx_pkg;
   } xb_desc_t;
 
   // ==========================================================================
+  // Descriptor store entry, the descriptor without channel and kind
+  // ==========================================================================
+  typedef struct packed {
+    logic        message;
+    logic        with_data;
+    logic        poisoned;
+    logic [9:0]  length;
+    logic [3:0]  first_be;
+    logic [3:0]  last_be;
+    logic [15:0] requester;
+    logic [7:0]  tag;
+    logic [63:0] address;
+    logic [15:0] completer;
+    logic [2:0]  status;
+    logic [11:0] byte_count;
+    logic [2:0]  source;
+  } entry_t;
+
+  // ==========================================================================
   // One granted piece, as handed from a queue head to an output engine
   // ==========================================================================
   // Ring positions carry one wrap bit above the ring index.

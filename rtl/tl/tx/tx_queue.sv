@@ -9,116 +9,142 @@ module tx_queue
   parameter int DEPTH_LOG2 = 4,
   parameter int RING_LOG2  = 10,
   parameter int MAX_WORDS  = 512,
-  parameter bit SPLIT      = 1'b1
+  parameter bit SPLIT      = 1'b1,
+  parameter int LATENCY    = 1
 ) (
   // Every kind of queue uses its own part of the descriptor, of the ring
   // ports and of the ordering counts, so the rest is left unread.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                core_clk,
-  input  logic                core_rst_n,
-  input  logic                clear,
-  input  logic                mps_256,
+  input  logic                  core_clk,
+  input  logic                  core_rst_n,
+  input  logic                  clear,
+  input  logic                  mps_256,
 
   // Ingest
-  input  logic                alloc,
-  input  logic [9:0]          alloc_words,
-  output logic [10:0]         ring_position,
-  output logic                can_take_next,
-  input  logic                commit,
-  input  xb_desc_t            commit_desc,
-  input  logic [10:0]         commit_word,
-  input  logic [5:0]          commit_epoch,
-  input  logic [5:0]          commit_mark,
+  input  logic                  alloc,
+  input  logic [9:0]            alloc_words,
+  output logic [10:0]           ring_position,
+  output logic                  can_take_next,
+  input  logic                  commit,
+  output logic [DEPTH_LOG2-1:0] commit_index,
+  input  logic [5:0]            commit_epoch,
+  input  logic [5:0]            commit_mark,
+
+  // Head fetch from the descriptor store of the channel
+  output logic                  fetch_request,
+  output logic [DEPTH_LOG2-1:0] fetch_index,
+  input  logic                  fetch_grant,
+  input  entry_t                fetch_entry,
 
   // Ordering counts of the channel
-  input  logic [5:0]          posted_granted,
-  input  logic [5:0]          nonposted_granted,
+  input  logic [5:0]            posted_granted,
+  input  logic [5:0]            nonposted_granted,
 
   // Head piece
-  output logic                head_ready,
-  output logic                head_reached,
-  output logic                head_before_nonposted,
-  output logic [6:0]          head_data_credits,
-  output logic                head_last,
-  output piece_t              head_piece,
-  input  logic                pop,
+  output logic                  head_ready,
+  output logic                  head_reached,
+  output logic                  head_before_nonposted,
+  output logic [6:0]            head_data_credits,
+  output logic                  head_last,
+  output piece_t                head_piece,
+  input  logic                  pop,
 
   // Flush
-  output logic [DEPTH_LOG2:0] entries,
-  output logic [2:0]          head_source,
-  input  logic                drain,
+  output logic [DEPTH_LOG2:0]   entries,
+  output logic                  head_loaded,
+  output logic [2:0]            head_source,
+  input  logic                  drain,
 
   // Payload return
-  input  logic                release_valid,
-  input  logic [10:0]         release_word
+  input  logic                  release_valid,
+  input  logic [10:0]           release_word
   /* verilator lint_on UNUSEDSIGNAL */
 );
 
   localparam int DEPTH      = 1 << DEPTH_LOG2;
   localparam int RING_WORDS = 1 << RING_LOG2;
-  localparam int ENTRY_BITS = KIND == QUEUE_POSTED    ? 122 :
-                              KIND == QUEUE_NONPOSTED ? 109 : 88;
 
   typedef logic [DEPTH_LOG2:0] pointer_t;
   typedef logic [RING_LOG2:0]  ring_t;
 
   // ==========================================================================
-  // Descriptor store
+  // Head entry
   // ==========================================================================
-  logic [ENTRY_BITS-1:0] store [DEPTH];
-  logic [ENTRY_BITS-1:0] entry_in;
-  logic [ENTRY_BITS-1:0] entry_out;
+  // The descriptors live in the store of the channel. The head entry is
+  // fetched into registers once it has been committed, and each kind reads
+  // only its own fields of it.
+  function automatic xb_desc_t kind_view(entry_t entry);
+    xb_desc_t desc;
+    desc = '0;
+    if (KIND == QUEUE_POSTED) begin
+      desc.kind      = KIND_POSTED;
+      desc.with_data = 1'b1;
+      desc.message   = entry.message;
+      desc.poisoned  = entry.poisoned;
+      desc.first_be  = entry.first_be;
+      desc.last_be   = entry.last_be;
+      desc.address   = entry.address;
+    end else if (KIND == QUEUE_NONPOSTED) begin
+      desc.kind      = KIND_NONPOSTED;
+      desc.first_be  = entry.first_be;
+      desc.last_be   = entry.last_be;
+      desc.address   = entry.address;
+    end else begin
+      desc.kind          = KIND_COMPLETION;
+      desc.with_data     = entry.with_data;
+      desc.poisoned      = entry.poisoned;
+      desc.address[6:0]  = entry.address[6:0];
+      desc.completer     = entry.completer;
+      desc.status        = entry.status;
+      desc.byte_count    = entry.byte_count;
+    end
+    desc.length    = entry.length;
+    desc.requester = entry.requester;
+    desc.tag       = entry.tag;
+    desc.source    = entry.source;
+    return desc;
+  endfunction
+
+  entry_t   head_entry;
   /* verilator lint_off UNUSEDSIGNAL */
-  xb_desc_t              head_desc;
-  logic [10:0]           head_word;
+  xb_desc_t head_desc;
+  xb_desc_t fetch_desc;
   /* verilator lint_on UNUSEDSIGNAL */
+  ring_t    head_word;
 
   pointer_t head;
   pointer_t tail;
   pointer_t allocated;
   logic     entry_pop;
+  logic     fetched;
+  logic     fetching;
+  logic     capture;
 
-  always_ff @(posedge core_clk) begin
-    if (commit) store[tail[DEPTH_LOG2-1:0]] <= entry_in;
+  assign head_desc  = kind_view(head_entry);
+  assign fetch_desc = kind_view(fetch_entry);
+
+  assign commit_index  = tail[DEPTH_LOG2-1:0];
+  assign fetch_index   = head[DEPTH_LOG2-1:0];
+  assign fetch_request = !fetched && !fetching && tail != head;
+  assign capture       = LATENCY == 0 ? fetch_request && fetch_grant : fetching;
+  assign head_loaded   = fetched;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fetched  <= 1'b0;
+      fetching <= 1'b0;
+    end else if (clear) begin
+      fetched  <= 1'b0;
+      fetching <= 1'b0;
+    end else begin
+      fetching <= LATENCY != 0 && fetch_request && fetch_grant;
+      if (entry_pop || drain) fetched <= 1'b0;
+      else if (capture)       fetched <= 1'b1;
+    end
   end
 
-  assign entry_out = store[head[DEPTH_LOG2-1:0]];
-
-  if (KIND == QUEUE_POSTED) begin : g_posted_entry
-    assign entry_in = {commit_desc.message, commit_desc.poisoned, commit_desc.length,
-                       commit_desc.first_be, commit_desc.last_be, commit_desc.requester,
-                       commit_desc.tag, commit_desc.address, commit_desc.source, commit_word};
-    always_comb begin
-      head_desc           = '0;
-      head_desc.kind      = KIND_POSTED;
-      head_desc.with_data = 1'b1;
-      {head_desc.message, head_desc.poisoned, head_desc.length, head_desc.first_be,
-       head_desc.last_be, head_desc.requester, head_desc.tag, head_desc.address,
-       head_desc.source, head_word} = entry_out;
-    end
-  end else if (KIND == QUEUE_NONPOSTED) begin : g_nonposted_entry
-    assign entry_in = {commit_desc.length, commit_desc.first_be, commit_desc.last_be,
-                       commit_desc.requester, commit_desc.tag, commit_desc.address,
-                       commit_desc.source};
-    always_comb begin
-      head_desc      = '0;
-      head_desc.kind = KIND_NONPOSTED;
-      head_word      = '0;
-      {head_desc.length, head_desc.first_be, head_desc.last_be, head_desc.requester,
-       head_desc.tag, head_desc.address, head_desc.source} = entry_out;
-    end
-  end else begin : g_completion_entry
-    assign entry_in = {commit_desc.with_data, commit_desc.poisoned, commit_desc.length,
-                       commit_desc.requester, commit_desc.tag, commit_desc.address[6:0],
-                       commit_desc.completer, commit_desc.status, commit_desc.byte_count,
-                       commit_desc.source, commit_word};
-    always_comb begin
-      head_desc      = '0;
-      head_desc.kind = KIND_COMPLETION;
-      {head_desc.with_data, head_desc.poisoned, head_desc.length, head_desc.requester,
-       head_desc.tag, head_desc.address[6:0], head_desc.completer, head_desc.status,
-       head_desc.byte_count, head_desc.source, head_word} = entry_out;
-    end
+  always_ff @(posedge core_clk) begin
+    if (capture) head_entry <= fetch_entry;
   end
 
   // ==========================================================================
@@ -156,10 +182,17 @@ module tx_queue
     end
   end
 
-  // Payload ring
+  // Payload ring. Every transfer committed to the queue holds the ring words
+  // from the end of the one before, so the head word is a running sum.
+  logic [10:0] transfer_words;
+  ring_t       head_word_next;
+
+  assign head_word_next = head_word + ring_t'(head_desc.with_data ? transfer_words : 11'd0);
+
   if (KIND == QUEUE_NONPOSTED) begin : g_no_ring
     assign ring_room     = 1'b1;
     assign ring_position = '0;
+    assign head_word     = '0;
   end else begin : g_ring
     ring_t ring_write;
     ring_t ring_free;
@@ -177,12 +210,15 @@ module tx_queue
       if (!core_rst_n) begin
         ring_write <= '0;
         ring_free  <= '0;
+        head_word  <= '0;
       end else if (clear) begin
         ring_write <= '0;
         ring_free  <= '0;
+        head_word  <= '0;
       end else begin
         ring_write <= ring_write_next;
         ring_free  <= ring_free_next;
+        if (entry_pop || drain) head_word <= head_word_next;
       end
     end
   end
@@ -247,15 +283,12 @@ module tx_queue
   logic        piece_valid;
   logic [6:0]  piece_length;
   logic        piece_last;
-  logic [10:0] transfer_words;
   logic [10:0] transfer_dws;
   logic [63:0] split_address;
   logic [3:0]  split_first_be;
   logic [3:0]  split_last_be;
   logic [11:0] split_byte_count;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [10:0] piece_offset;
-  /* verilator lint_on UNUSEDSIGNAL */
+  ring_t       piece_dw;
 
   assign head_ready     = loaded && piece_valid;
   assign head_last      = piece_last;
@@ -279,11 +312,10 @@ module tx_queue
     head_piece.byte_count   = head_desc.byte_count;
     head_piece.source       = head_desc.source;
     head_piece.length       = head_desc.length;
-    head_piece.payload_dw   = 11'({head_word[RING_LOG2-1:0], 1'b0} + ring_t'(piece_offset));
+    head_piece.payload_dw   = 11'(piece_dw);
     head_piece.payload_dws  = head_desc.with_data ? piece_length : 7'd0;
     head_piece.release_ring = piece_last && KIND != QUEUE_NONPOSTED;
-    head_piece.release_word = 11'(head_word[RING_LOG2:0] +
-                                  ring_t'(head_desc.with_data ? transfer_words : 11'd0));
+    head_piece.release_word = 11'(head_word_next);
     if (KIND == QUEUE_POSTED) begin
       head_piece.length   = {3'b000, piece_length};
       head_piece.address  = split_address;
@@ -328,13 +360,14 @@ module tx_queue
       end
     end
 
+    // The transfer is loaded straight from the fetched entry
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         loaded            <= 1'b0;
         settle            <= '0;
         piece_address     <= '0;
         piece_remaining   <= '0;
-        piece_offset      <= '0;
+        piece_dw          <= '0;
         piece_first       <= 1'b0;
         room              <= '0;
         room_last         <= 1'b0;
@@ -353,16 +386,16 @@ module tx_queue
         end else begin
           piece_address   <= piece_address + {55'd0, piece_length, 2'b00};
           piece_remaining <= piece_remaining - {4'b0000, piece_length};
-          piece_offset    <= piece_offset + {4'b0000, piece_length};
+          piece_dw        <= piece_dw + ring_t'(piece_length);
           piece_first     <= 1'b0;
         end
       end else if (!loaded) begin
-        if (tail != head) begin
+        if (capture) begin
           loaded          <= 1'b1;
           settle          <= '0;
-          piece_address   <= head_desc.address;
-          piece_remaining <= transfer_dws;
-          piece_offset    <= '0;
+          piece_address   <= fetch_desc.address;
+          piece_remaining <= fetch_desc.length == 10'd0 ? 11'd1024 : {1'b0, fetch_desc.length};
+          piece_dw        <= {head_word[RING_LOG2-1:0], 1'b0};
           piece_first     <= 1'b1;
         end
       end else begin
@@ -412,6 +445,7 @@ module tx_queue
     assign limit     = ({2'b00, piece_lower[6:2], 2'b00} + (mps_256 ? 9'd256 : 9'd128)) & 9'h1C0;
     assign size_next = span_last ? piece_remaining[8:0] : span;
 
+    // The transfer is loaded from the head registers, a cycle after the fetch
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         loaded            <= 1'b0;
@@ -419,7 +453,7 @@ module tx_queue
         piece_lower       <= '0;
         piece_remaining   <= '0;
         piece_count       <= '0;
-        piece_offset      <= '0;
+        piece_dw          <= '0;
         span              <= '0;
         span_last         <= 1'b0;
         piece_size        <= '0;
@@ -437,17 +471,17 @@ module tx_queue
           piece_lower     <= 7'(piece_lower + piece_size[6:0]);
           piece_remaining <= piece_remaining - {4'b0000, piece_size};
           piece_count     <= piece_count - {4'b0000, piece_size};
-          piece_offset    <= piece_offset + {4'b0000, piece_length};
+          piece_dw        <= piece_dw + ring_t'(piece_length);
         end
       end else if (!loaded) begin
-        if (tail != head) begin
+        if (fetched) begin
           loaded          <= 1'b1;
           settle          <= '0;
           piece_lower     <= head_desc.address[6:0];
           piece_count     <= request_bytes;
           piece_remaining <= !head_desc.with_data          ? 13'd0 :
                              request_bytes < carried_bytes ? request_bytes : carried_bytes;
-          piece_offset    <= '0;
+          piece_dw        <= {head_word[RING_LOG2-1:0], 1'b0};
         end
       end else begin
         case (settle)
@@ -486,7 +520,7 @@ module tx_queue
         loaded      <= 1'b0;
         piece_valid <= 1'b0;
       end else if (!loaded) begin
-        loaded <= tail != head;
+        loaded <= capture;
       end else begin
         piece_valid       <= 1'b1;
         piece_length      <= head_desc.length[6:0];
@@ -494,7 +528,7 @@ module tx_queue
       end
     end
 
-    assign piece_offset     = '0;
+    assign piece_dw         = {head_word[RING_LOG2-1:0], 1'b0};
     assign piece_last       = 1'b1;
     assign split_address    = KIND == QUEUE_COMPLETION ? {57'd0, head_desc.address[6:0]}
                                                        : head_desc.address;
