@@ -126,6 +126,12 @@ module tx_assembler
   logic [5:0][4:0]       queue_entries;
   logic [5:0]            queue_pop;
 
+  logic                  grant;
+  logic                  grant_channel;
+  logic [1:0]            grant_kind;
+  logic [1:0][1:0]       channel_kind;
+  logic [1:0]            place_busy;
+
   logic [1:0][2:0]       fetch_request;
   logic [1:0][2:0]       fetch_grant;
   logic [1:0][2:0][5:0]  fetch_address;
@@ -208,9 +214,10 @@ module tx_assembler
     // ========================================================================
     // Descriptor store of the channel
     // ========================================================================
-    // One entry is committed per cycle at most, and one head is fetched.
-    // VC0 keeps its 48 entries in block RAM with a registered read, VC1 its
-    // 16 in LUT RAM read in the cycle of the fetch.
+    // One entry is committed per cycle at most, and one entry is read. A
+    // grant of the channel reads the granted head for its engine, and a head
+    // fetch waits for the next cycle. VC0 keeps its 48 entries in block RAM
+    // with a registered read, VC1 its 16 in LUT RAM read in the same cycle.
     // VC1 addresses use their low four bits
     /* verilator lint_off UNUSEDSIGNAL */
     logic [5:0] store_write_address;
@@ -229,6 +236,10 @@ module tx_assembler
           fetch_grant[vc]    = 3'b001 << kind;
           store_read_address = fetch_address[vc][kind];
         end
+      end
+      if (grant && grant_channel == 1'(vc)) begin
+        fetch_grant[vc]    = '0;
+        store_read_address = fetch_address[vc][channel_kind[vc]];
       end
     end
 
@@ -257,7 +268,7 @@ module tx_assembler
       end
 
       always_ff @(posedge core_clk) begin
-        if (fetch_grant[vc] != 3'b000) fetch_entry[vc] <= store[store_read_address];
+        fetch_entry[vc] <= store[store_read_address];
       end
     end else begin : g_lut_store
       logic [$bits(entry_t)-1:0] store [16];
@@ -394,12 +405,6 @@ module tx_assembler
   // ==========================================================================
   // Arbiter and credit pools
   // ==========================================================================
-  logic            grant;
-  logic            grant_channel;
-  logic [1:0]      grant_kind;
-  logic [1:0][1:0] channel_kind;
-  logic [1:0]      place_busy;
-
   tx_arbiter u_arbiter (
     .core_clk,
     .core_rst_n,
@@ -446,13 +451,15 @@ module tx_assembler
 
   tx_engine #(
     .CHANNEL   (1'b0),
-    .RING_LOG2 (VC0_RING_LOG2)
+    .RING_LOG2 (VC0_RING_LOG2),
+    .LATENCY   (1)
   ) u_engine_vc0 (
     .core_clk,
     .core_rst_n,
     .clear                (flush_start),
     .grant                (grant && !grant_channel),
     .grant_piece          (head_piece[channel_kind[0]]),
+    .grant_entry          (fetch_entry[0]),
     .place_busy           (place_busy[0]),
     .read_enable          (read_enable[0]),
     .read_completion      (read_completion[0]),
@@ -475,13 +482,15 @@ module tx_assembler
 
   tx_engine #(
     .CHANNEL   (1'b1),
-    .RING_LOG2 (VC1_RING_LOG2)
+    .RING_LOG2 (VC1_RING_LOG2),
+    .LATENCY   (0)
   ) u_engine_vc1 (
     .core_clk,
     .core_rst_n,
     .clear                (flush_start),
     .grant                (grant && grant_channel),
     .grant_piece          (head_piece[3 + channel_kind[1]]),
+    .grant_entry          (fetch_entry[1]),
     .place_busy           (place_busy[1]),
     .read_enable          (read_enable[1]),
     .read_completion      (read_completion[1]),
@@ -550,8 +559,7 @@ module tx_assembler
       if (release_pop)  release_read  <= release_read + 1'b1;
       release_count    <= release_count + 3'(release_push) - 3'(release_pop);
       vc1_release      <= grant_release || release_pop;
-      vc1_release_port <= grant_release ? head_piece[3 + channel_kind[1]].source
-                                        : release_fifo[release_read];
+      vc1_release_port <= grant_release ? fetch_entry[1].source : release_fifo[release_read];
     end
   end
 

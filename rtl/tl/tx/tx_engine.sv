@@ -6,15 +6,17 @@ module tx_engine
   import tx_pkg::*;
 #(
   parameter bit CHANNEL   = 1'b0,
-  parameter int RING_LOG2 = 10
+  parameter int RING_LOG2 = 10,
+  parameter int LATENCY   = 1
 ) (
   input  logic                 core_clk,
   input  logic                 core_rst_n,
   input  logic                 clear,
 
-  // Grant
+  // Grant, with the stored descriptor LATENCY cycles after it
   input  logic                 grant,
   input  piece_t               grant_piece,
+  input  entry_t               grant_entry,
   output logic                 place_busy,
 
   // Payload read
@@ -43,8 +45,10 @@ module tx_engine
 
   localparam int FIFO_DEPTH = 4;
 
-  // A VC1 payload is one DW at most, so its first word is all there is
+  // A VC1 payload is one DW at most, so its first word is all there is.
+  // VC0 pieces come from the splitters, VC1 transfers are never split.
   localparam bit STREAM = !CHANNEL;
+  localparam bit SPLIT  = !CHANNEL;
 
   typedef logic [RING_LOG2-1:0] word_t;
 
@@ -67,6 +71,9 @@ module tx_engine
   // Waiting place
   logic        wait_valid;
   piece_t      wait_piece;
+  entry_t      wait_entry;
+  logic        wait_entry_due;
+  piece_t      wait_view;
   word_t       wait_issue_word;
   logic [5:0]  wait_issued;
   logic [5:0]  wait_words;
@@ -128,6 +135,32 @@ module tx_engine
   logic word_bad;
 
   assign place_busy = wait_valid || (current_valid && !current_started);
+
+  // ==========================================================================
+  // Waiting piece
+  // ==========================================================================
+  // A piece carries the fields that its splitter changes, and the rest of
+  // the header comes from the stored descriptor. Each kind keeps only its
+  // own descriptor fields, as in the queues.
+  always_comb begin
+    wait_view           = wait_piece;
+    wait_view.requester = wait_entry.requester;
+    wait_view.tag       = wait_entry.tag;
+    wait_view.completer = wait_entry.completer;
+    wait_view.status    = wait_entry.status;
+    wait_view.source    = wait_entry.source;
+    wait_view.message   = wait_piece.kind == KIND_POSTED && wait_entry.message;
+    wait_view.poisoned  = wait_piece.kind != KIND_NONPOSTED && wait_entry.poisoned;
+    wait_view.with_data = wait_piece.kind == KIND_POSTED ||
+                          (wait_piece.kind == KIND_COMPLETION && wait_entry.with_data);
+    if (!SPLIT || wait_piece.kind == KIND_NONPOSTED) begin
+      wait_view.length     = wait_entry.length;
+      wait_view.first_be   = wait_entry.first_be;
+      wait_view.last_be    = wait_entry.last_be;
+      wait_view.address    = wait_entry.address;
+      wait_view.byte_count = wait_entry.byte_count;
+    end
+  end
 
   // ==========================================================================
   // Payload reads
@@ -237,22 +270,26 @@ module tx_engine
     if (!core_rst_n) begin
       wait_valid      <= 1'b0;
       wait_piece      <= '0;
+      wait_entry_due  <= 1'b0;
       wait_issue_word <= '0;
       wait_issued     <= '0;
       wait_first_word <= '0;
       wait_first_seen <= 1'b0;
       wait_poison     <= 1'b0;
     end else if (clear) begin
-      wait_valid <= 1'b0;
+      wait_valid     <= 1'b0;
+      wait_entry_due <= 1'b0;
     end else if (grant) begin
       wait_valid      <= 1'b1;
       wait_piece      <= grant_piece;
+      wait_entry_due  <= LATENCY != 0;
       wait_issue_word <= grant_piece.payload_dw[RING_LOG2:1];
       wait_issued     <= '0;
       wait_first_word <= '0;
       wait_first_seen <= 1'b0;
       wait_poison     <= 1'b0;
     end else begin
+      wait_entry_due <= 1'b0;
       if (promote) wait_valid <= 1'b0;
       if (wait_issue) begin
         wait_issue_word <= wait_issue_word + 1'b1;
@@ -264,6 +301,10 @@ module tx_engine
         if (word_bad) wait_poison <= 1'b1;
       end
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (LATENCY == 0 ? grant : wait_entry_due) wait_entry <= grant_entry;
   end
 
   // ==========================================================================
@@ -304,7 +345,7 @@ module tx_engine
   assign take     = out_valid && tl_ready;
   assign finish   = take && out_end;
   assign fill     = word_ready && (!out_valid || take);
-  assign promote  = wait_done && (!current_valid || finish);
+  assign promote  = wait_done && !wait_entry_due && (!current_valid || finish);
   assign fifo_pop = fill && fill_phase == PHASE_PAYLOAD && !fill_use_first &&
                     (fill_half || last_dw);
 
@@ -358,8 +399,8 @@ module tx_engine
       current_valid        <= 1'b1;
       current_started      <= 1'b0;
       fill_phase           <= PHASE_HEADER;
-      current_header       <= header_words(wait_piece, CHANNEL, wait_piece.poisoned || wait_poison);
-      current_header_last  <= header_four_dw(wait_piece) ? 2'd3 : 2'd2;
+      current_header       <= header_words(wait_view, CHANNEL, wait_view.poisoned || wait_poison);
+      current_header_last  <= header_four_dw(wait_view) ? 2'd3 : 2'd2;
       fill_header_index    <= '0;
       current_dws          <= wait_piece.payload_dws;
       fill_index           <= '0;

@@ -296,33 +296,22 @@ module tx_queue
   assign transfer_dws   = head_desc.length == 10'd0 ? 11'd1024 : {1'b0, head_desc.length};
   assign transfer_words = (transfer_dws + 11'd1) >> 1;
 
+  // The piece carries what the splitter sets. The engine takes every other
+  // field from the store, read again at the grant.
   always_comb begin
     head_piece              = '0;
     head_piece.kind         = head_desc.kind;
-    head_piece.message      = head_desc.message;
-    head_piece.with_data    = head_desc.with_data;
-    head_piece.poisoned     = head_desc.poisoned;
-    head_piece.first_be     = head_desc.first_be;
-    head_piece.last_be      = head_desc.last_be;
-    head_piece.requester    = head_desc.requester;
-    head_piece.tag          = head_desc.tag;
-    head_piece.address      = head_desc.address;
-    head_piece.completer    = head_desc.completer;
-    head_piece.status       = head_desc.status;
-    head_piece.byte_count   = head_desc.byte_count;
-    head_piece.source       = head_desc.source;
-    head_piece.length       = head_desc.length;
     head_piece.payload_dw   = 11'(piece_dw);
     head_piece.payload_dws  = head_desc.with_data ? piece_length : 7'd0;
     head_piece.release_ring = piece_last && KIND != QUEUE_NONPOSTED;
     head_piece.release_word = 11'(head_word_next);
-    if (KIND == QUEUE_POSTED) begin
+    if (KIND == QUEUE_POSTED && SPLIT) begin
       head_piece.length   = {3'b000, piece_length};
       head_piece.address  = split_address;
       head_piece.first_be = split_first_be;
       head_piece.last_be  = split_last_be;
     end
-    if (KIND == QUEUE_COMPLETION) begin
+    if (KIND == QUEUE_COMPLETION && SPLIT) begin
       head_piece.length     = {3'b000, piece_length};
       head_piece.address    = split_address;
       head_piece.byte_count = split_byte_count;
