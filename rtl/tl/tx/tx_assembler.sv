@@ -444,6 +444,20 @@ module tx_assembler
   // ==========================================================================
   // Each engine takes the head of its own channel's stage-2 choice, so the
   // round robin only enables the load.
+  // A VC1 transfer is never split, so its engine takes only the payload
+  // fields of the piece.
+  piece_t [1:0] grant_piece;
+
+  always_comb begin
+    grant_piece[0]              = head_piece[channel_kind[0]];
+    grant_piece[1]              = '0;
+    grant_piece[1].kind         = head_piece[3 + channel_kind[1]].kind;
+    grant_piece[1].payload_dw   = head_piece[3 + channel_kind[1]].payload_dw;
+    grant_piece[1].payload_dws  = head_piece[3 + channel_kind[1]].payload_dws;
+    grant_piece[1].release_ring = head_piece[3 + channel_kind[1]].release_ring;
+    grant_piece[1].release_word = head_piece[3 + channel_kind[1]].release_word;
+  end
+
   logic [1:0] sent;
   logic [1:0] corrected;
   logic [1:0] poisoned_word;
@@ -458,7 +472,7 @@ module tx_assembler
     .core_rst_n,
     .clear                (flush_start),
     .grant                (grant && !grant_channel),
-    .grant_piece          (head_piece[channel_kind[0]]),
+    .grant_piece          (grant_piece[0]),
     .grant_entry          (fetch_entry[0]),
     .place_busy           (place_busy[0]),
     .read_enable          (read_enable[0]),
@@ -489,7 +503,7 @@ module tx_assembler
     .core_rst_n,
     .clear                (flush_start),
     .grant                (grant && grant_channel),
-    .grant_piece          (head_piece[3 + channel_kind[1]]),
+    .grant_piece          (grant_piece[1]),
     .grant_entry          (fetch_entry[1]),
     .place_busy           (place_busy[1]),
     .read_enable          (read_enable[1]),

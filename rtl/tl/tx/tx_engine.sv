@@ -71,9 +71,11 @@ module tx_engine
   // Waiting place
   logic        wait_valid;
   piece_t      wait_piece;
+  /* verilator lint_off UNUSEDSIGNAL */
   entry_t      wait_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        wait_entry_due;
-  piece_t      wait_view;
+  header_t     wait_view;
   word_t       wait_issue_word;
   logic [5:0]  wait_issued;
   logic [5:0]  wait_words;
@@ -143,12 +145,12 @@ module tx_engine
   // the header comes from the stored descriptor. Each kind keeps only its
   // own descriptor fields, as in the queues.
   always_comb begin
-    wait_view           = wait_piece;
+    wait_view           = '0;
+    wait_view.kind      = wait_piece.kind;
     wait_view.requester = wait_entry.requester;
     wait_view.tag       = wait_entry.tag;
     wait_view.completer = wait_entry.completer;
     wait_view.status    = wait_entry.status;
-    wait_view.source    = wait_entry.source;
     wait_view.message   = wait_piece.kind == KIND_POSTED && wait_entry.message;
     wait_view.poisoned  = wait_piece.kind != KIND_NONPOSTED && wait_entry.poisoned;
     wait_view.with_data = wait_piece.kind == KIND_POSTED ||
@@ -159,6 +161,12 @@ module tx_engine
       wait_view.last_be    = wait_entry.last_be;
       wait_view.address    = wait_entry.address;
       wait_view.byte_count = wait_entry.byte_count;
+    end else begin
+      wait_view.length     = {3'b000, wait_piece.length};
+      wait_view.first_be   = wait_piece.first_be;
+      wait_view.last_be    = wait_piece.last_be;
+      wait_view.address    = wait_piece.address;
+      wait_view.byte_count = wait_piece.byte_count;
     end
   end
 

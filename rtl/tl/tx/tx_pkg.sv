@@ -58,7 +58,22 @@ package tx_pkg;
   // ==========================================================================
   // One granted piece, as handed from a queue head to an output engine
   // ==========================================================================
-  // Ring positions carry one wrap bit above the ring index.
+  // Only the fields that a splitter changes, and the payload position. Ring
+  // positions carry one wrap bit above the ring index.
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [6:0]  length;
+    logic [3:0]  first_be;
+    logic [3:0]  last_be;
+    logic [63:0] address;
+    logic [11:0] byte_count;
+    logic [10:0] payload_dw;
+    logic [6:0]  payload_dws;
+    logic        release_ring;
+    logic [10:0] release_word;
+  } piece_t;
+
+  // Header fields of a granted TLP
   typedef struct packed {
     logic [1:0]  kind;
     logic        message;
@@ -73,12 +88,7 @@ package tx_pkg;
     logic [15:0] completer;
     logic [2:0]  status;
     logic [11:0] byte_count;
-    logic [2:0]  source;
-    logic [10:0] payload_dw;
-    logic [6:0]  payload_dws;
-    logic        release_ring;
-    logic [10:0] release_word;
-  } piece_t;
+  } header_t;
 
   // ==========================================================================
   // SECDED (72,64), odd-weight columns
@@ -157,54 +167,54 @@ package tx_pkg;
   // ==========================================================================
   // Header words of a piece
   // ==========================================================================
-  // A piece is passed whole, and each form reads only its own fields
+  // The header is passed whole, and each form reads only its own fields
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [3:0][31:0] header_words(piece_t piece, logic channel,
+  function automatic logic [3:0][31:0] header_words(header_t header, logic channel,
                                                       logic poisoned);
     logic [3:0][31:0] words;
     logic             four_dw;
     logic [4:0]       tlp_type;
     logic [2:0]       fmt;
 
-    if (piece.kind == KIND_COMPLETION) begin
+    if (header.kind == KIND_COMPLETION) begin
       four_dw  = 1'b0;
       tlp_type = 5'b01010;
-    end else if (piece.message) begin
+    end else if (header.message) begin
       four_dw  = 1'b1;
       tlp_type = 5'b10010;
     end else begin
-      four_dw  = piece.address[63:32] != 32'h0;
+      four_dw  = header.address[63:32] != 32'h0;
       tlp_type = 5'b00000;
     end
-    fmt = {1'b0, piece.with_data, four_dw};
+    fmt = {1'b0, header.with_data, four_dw};
 
     words    = '0;
     words[0] = {fmt, tlp_type, 1'b0, channel ? 3'd7 : 3'd0, 4'b0000, 1'b1, poisoned,
-                4'b0000, piece.length};
+                4'b0000, header.length};
 
-    if (piece.kind == KIND_COMPLETION) begin
-      words[1] = {piece.completer, piece.status, 1'b0, piece.byte_count};
-      words[2] = {piece.requester, piece.tag, 1'b0, piece.address[6:0]};
-    end else if (piece.message) begin
-      words[1] = {piece.requester, piece.tag, 8'h7F};
-      words[2] = piece.address[63:32];
-      words[3] = piece.address[31:0];
+    if (header.kind == KIND_COMPLETION) begin
+      words[1] = {header.completer, header.status, 1'b0, header.byte_count};
+      words[2] = {header.requester, header.tag, 1'b0, header.address[6:0]};
+    end else if (header.message) begin
+      words[1] = {header.requester, header.tag, 8'h7F};
+      words[2] = header.address[63:32];
+      words[3] = header.address[31:0];
     end else begin
-      words[1] = {piece.requester, piece.tag, piece.last_be, piece.first_be};
+      words[1] = {header.requester, header.tag, header.last_be, header.first_be};
       if (four_dw) begin
-        words[2] = piece.address[63:32];
-        words[3] = {piece.address[31:2], 2'b00};
+        words[2] = header.address[63:32];
+        words[3] = {header.address[31:2], 2'b00};
       end else begin
-        words[2] = {piece.address[31:2], 2'b00};
+        words[2] = {header.address[31:2], 2'b00};
       end
     end
     return words;
   endfunction
 
-  function automatic logic header_four_dw(piece_t piece);
-    if (piece.kind == KIND_COMPLETION) return 1'b0;
-    if (piece.message) return 1'b1;
-    return piece.address[63:32] != 32'h0;
+  function automatic logic header_four_dw(header_t header);
+    if (header.kind == KIND_COMPLETION) return 1'b0;
+    if (header.message) return 1'b1;
+    return header.address[63:32] != 32'h0;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 

@@ -306,13 +306,13 @@ module tx_queue
     head_piece.release_ring = piece_last && KIND != QUEUE_NONPOSTED;
     head_piece.release_word = 11'(head_word_next);
     if (KIND == QUEUE_POSTED && SPLIT) begin
-      head_piece.length   = {3'b000, piece_length};
+      head_piece.length   = piece_length;
       head_piece.address  = split_address;
       head_piece.first_be = split_first_be;
       head_piece.last_be  = split_last_be;
     end
     if (KIND == QUEUE_COMPLETION && SPLIT) begin
-      head_piece.length     = {3'b000, piece_length};
+      head_piece.length     = piece_length;
       head_piece.address    = split_address;
       head_piece.byte_count = split_byte_count;
     end
