@@ -66,16 +66,17 @@ module tx_arbiter
   for (genvar q = 0; q < 6; q++) begin : g_pool
     logic        update;
     logic        taken;
-    logic [7:0]  header_gap;
+    logic [7:0]  header_room;
     logic [11:0] data_gap;
 
     assign update = fc_valid && fc_kind != 2'b11 && update_queue == 3'(q);
     assign taken  = grant && grant_queue == 3'(q);
 
-    // PCIe gate: limit - (consumed + need) modulo the field is at most half of it
-    assign header_gap   = header_limit[q] - header_used[q] - 8'd1;
+    // PCIe gate: limit - (consumed + need) modulo the field is at most half
+    // of it. A header needs one credit, so its room must be 1 to 129.
+    assign header_room  = header_limit[q] - header_used[q];
     assign data_gap     = data_limit[q] - data_used[q] - 12'(head_data_credits[q]);
-    assign header_ok[q] = header_infinite[q] || header_gap <= 8'd128;
+    assign header_ok[q] = header_infinite[q] || (header_room != 8'd0 && header_room <= 8'd129);
     assign data_ok[q]   = data_infinite[q] || data_gap <= 12'd2048;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin

@@ -333,7 +333,7 @@ module tx_engine
                                out_start ? out_data | ECRC_VARIANT_BITS : out_data);
 
   assign payload_word = fill_use_first ? current_first_word : fifo_data[fifo_read];
-  assign payload_dw   = fill_half ? payload_word[63:32] : payload_word[31:0];
+  assign payload_dw   = STREAM && fill_half ? payload_word[63:32] : payload_word[31:0];
   assign last_dw      = fill_index == current_dws - 7'd1;
 
   always_comb begin

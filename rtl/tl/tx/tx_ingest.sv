@@ -89,6 +89,7 @@ module tx_ingest
   always_comb begin
     sop_queue   = 3'b001 << xb_kind;
     sop_words   = !sop_desc.with_data    ? 10'd0 :
+                  CHANNEL                  ? 10'd1 :
                   sop_desc.length == 10'd0 ? 10'd512 : 10'((sop_desc.length + 10'd1) >> 1);
     sop_discard = !accepting || (CHANNEL && sop_desc.with_data && sop_desc.length != 10'd1);
     alloc       = sop_fire && !sop_discard ? sop_queue : 3'b000;
@@ -174,7 +175,7 @@ module tx_ingest
   // Payload packing and ECC
   // ==========================================================================
   // Two beats fill one word, beat 0 in the low half. An odd last beat goes
-  // out with a zero high half.
+  // out with a zero high half, and so does the one beat of a VC1 transfer.
   logic [63:0] packed_word;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -187,7 +188,7 @@ module tx_ingest
       write_enable     <= data_fire && !dropping && (half || xb_eop);
       write_completion <= active_kind == KIND_COMPLETION;
       write_word       <= write_position;
-      packed_word      <= half ? {xb_data, low_dw} : {32'h0, xb_data};
+      packed_word      <= half && !CHANNEL ? {xb_data, low_dw} : {32'h0, xb_data};
     end
   end
 

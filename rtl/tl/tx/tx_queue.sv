@@ -64,6 +64,10 @@ module tx_queue
   localparam int DEPTH      = 1 << DEPTH_LOG2;
   localparam int RING_WORDS = 1 << RING_LOG2;
 
+  // A ring that holds every queued transfer and the two in the engine at
+  // their largest never runs out of room, so its room is not checked.
+  localparam bit RING_CHECK = (DEPTH + 2) * MAX_WORDS > RING_WORDS - MAX_WORDS;
+
   typedef logic [DEPTH_LOG2:0] pointer_t;
   typedef logic [RING_LOG2:0]  ring_t;
 
@@ -183,11 +187,12 @@ module tx_queue
   end
 
   // Payload ring. Every transfer committed to the queue holds the ring words
-  // from the end of the one before, so the head word is a running sum.
+  // from the end of the one before, so the head word is a running sum. It
+  // follows the stored with_data bit, as the ingest allocation does.
   logic [10:0] transfer_words;
   ring_t       head_word_next;
 
-  assign head_word_next = head_word + ring_t'(head_desc.with_data ? transfer_words : 11'd0);
+  assign head_word_next = head_word + ring_t'(head_entry.with_data ? transfer_words : 11'd0);
 
   if (KIND == QUEUE_NONPOSTED) begin : g_no_ring
     assign ring_room     = 1'b1;
@@ -203,7 +208,7 @@ module tx_queue
     assign ring_write_next = ring_write + (alloc ? ring_t'(alloc_words) : ring_t'(0));
     assign ring_free_next  = release_valid ? release_word[RING_LOG2:0] : ring_free;
     assign ring_used_next  = ring_write - ring_free_next;
-    assign ring_room       = ring_used_next <= ring_t'(RING_WORDS - MAX_WORDS);
+    assign ring_room       = !RING_CHECK || ring_used_next <= ring_t'(RING_WORDS - MAX_WORDS);
     assign ring_position   = 11'(ring_write);
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -294,7 +299,7 @@ module tx_queue
   assign head_last      = piece_last;
   assign entry_pop      = pop && piece_last;
   assign transfer_dws   = head_desc.length == 10'd0 ? 11'd1024 : {1'b0, head_desc.length};
-  assign transfer_words = (transfer_dws + 11'd1) >> 1;
+  assign transfer_words = MAX_WORDS == 1 ? 11'd1 : (transfer_dws + 11'd1) >> 1;
 
   // The piece carries what the splitter sets. The engine takes every other
   // field from the store, read again at the grant.
@@ -498,7 +503,12 @@ module tx_queue
 
   end else begin : g_whole
     // One piece per transfer. Non-posted requests carry no data, and a VC1
-    // transfer carries one DW at most.
+    // transfer that carries data has exactly one DW, because the ingest
+    // discards longer ones.
+    logic [6:0] whole_length;
+
+    assign whole_length = MAX_WORDS == 1 ? 7'd1 : head_desc.length[6:0];
+
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         loaded            <= 1'b0;
@@ -512,8 +522,8 @@ module tx_queue
         loaded <= capture;
       end else begin
         piece_valid       <= 1'b1;
-        piece_length      <= head_desc.length[6:0];
-        head_data_credits <= head_desc.with_data ? (head_desc.length[6:0] + 7'd3) >> 2 : 7'd0;
+        piece_length      <= whole_length;
+        head_data_credits <= head_desc.with_data ? (whole_length + 7'd3) >> 2 : 7'd0;
       end
     end
 
