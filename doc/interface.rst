@@ -606,8 +606,10 @@ words. The link layer adds everything else. The rules are:
 * At every packet boundary on the wire a waiting VC1 TLP is sent first. That
   includes the boundaries between TLPs of a VC0 replay, because the two
   channels have their own sequence spaces and replay buffers.
-* Once the start word of a TLP is taken, the link layer takes its words up to
-  its end word before it takes a word of the other channel.
+* The link layer asserts tl_ready for one channel at most in a cycle. Once the
+  start word of a TLP is taken, it takes the words up to the end word before it
+  takes a word of the other channel. The assembler keeps one ECRC for both
+  channels and relies on this.
 * When link_up falls, tl_valid falls in the next cycle, and the queues,
   waiting places and credit pools are cleared.
 

@@ -440,6 +440,43 @@ module tx_assembler
   end
 
   // ==========================================================================
+  // ECRC
+  // ==========================================================================
+  // The link layer takes the words of one TLP to its end before it takes a
+  // word of the other channel, and one word at most per cycle, so one CRC
+  // serves both engines. Each engine reads it only when its own word is
+  // taken.
+  logic [1:0]  word_taken;
+  logic [31:0] crc;
+  logic [31:0] crc_next;
+  logic [31:0] crc_word;
+  logic        crc_start;
+
+  assign word_taken = tl_valid & tl_ready;
+  assign crc_word   = word_taken[1] ? tl_data[1] : tl_data[0];
+  assign crc_start  = word_taken[1] ? tl_start[1] : tl_start[0];
+  assign crc_next   = crc32_word(crc_start ? 32'hFFFF_FFFF : crc,
+                                 crc_start ? crc_word | ECRC_VARIANT_BITS : crc_word);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)              crc <= '0;
+    else if (word_taken != 2'b00) crc <= crc_next;
+  end
+
+`ifndef SYNTHESIS
+  logic checking;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) checking <= 1'b0;
+    else             checking <= 1'b1;
+  end
+
+  one_word_taken : assert property (@(posedge core_clk) disable iff (!checking)
+                                    word_taken != 2'b11)
+    else $error("tx_assembler: words of both channels taken in one cycle");
+`endif
+
+  // ==========================================================================
   // Output engines
   // ==========================================================================
   // Each engine takes the head of its own channel's stage-2 choice, so the
@@ -485,6 +522,7 @@ module tx_assembler
     .tl_start             (tl_start[0]),
     .tl_end               (tl_end[0]),
     .tl_data              (tl_data[0]),
+    .crc_next,
     .release_valid        (release_valid[0]),
     .release_completion   (release_completion[0]),
     .release_word         (release_word[0]),
@@ -516,6 +554,7 @@ module tx_assembler
     .tl_start             (tl_start[1]),
     .tl_end               (tl_end[1]),
     .tl_data              (tl_data[1]),
+    .crc_next,
     .release_valid        (release_valid[1]),
     .release_completion   (release_completion[1]),
     .release_word         (release_word[1]),

@@ -33,6 +33,9 @@ module tx_engine
   output logic                 tl_end,
   output logic [31:0]          tl_data,
 
+  // ECRC through the word taken in this cycle, from either channel
+  input  logic [31:0]          crc_next,
+
   // Payload return and events
   output logic                 release_valid,
   output logic                 release_completion,
@@ -97,7 +100,6 @@ module tx_engine
   logic             fill_half;
   logic             fill_use_first;
   logic [63:0]      current_first_word;
-  logic [31:0]      current_crc;
   logic             current_completion;
   logic             current_release;
   logic [10:0]      current_release_word;
@@ -322,15 +324,11 @@ module tx_engine
   // ECRC tree starts from a register. The ECRC word is loaded only in the
   // cycle that its predecessor is taken, so it is built from the CRC that
   // includes that word.
-  logic [31:0] crc_next;
   logic [31:0] payload_dw;
   logic [63:0] payload_word;
   logic        last_dw;
   logic        word_ready;
   logic [31:0] fill_data;
-
-  assign crc_next = crc32_word(out_start ? 32'hFFFF_FFFF : current_crc,
-                               out_start ? out_data | ECRC_VARIANT_BITS : out_data);
 
   assign payload_word = fill_use_first ? current_first_word : fifo_data[fifo_read];
   assign payload_dw   = STREAM && fill_half ? payload_word[63:32] : payload_word[31:0];
@@ -393,7 +391,6 @@ module tx_engine
       fill_half            <= 1'b0;
       fill_use_first       <= 1'b0;
       current_first_word   <= '0;
-      current_crc          <= '0;
       current_completion   <= 1'b0;
       current_release      <= 1'b0;
       current_release_word <= '0;
@@ -422,10 +419,7 @@ module tx_engine
       stream_left          <= wait_words == 6'd0 ? 6'd0 : wait_words - 1'b1;
     end else begin
       if (finish) current_valid <= 1'b0;
-      if (take) begin
-        current_started <= 1'b1;
-        current_crc     <= crc_next;
-      end
+      if (take) current_started <= 1'b1;
 
       if (stream_issue) begin
         stream_word <= stream_word + 1'b1;

@@ -192,7 +192,8 @@ module tx_queue
   logic [10:0] transfer_words;
   ring_t       head_word_next;
 
-  assign head_word_next = head_word + ring_t'(head_entry.with_data ? transfer_words : 11'd0);
+  assign head_word_next = head_word + ring_t'(KIND != QUEUE_NONPOSTED && head_entry.with_data ?
+                                               transfer_words : 11'd0);
 
   if (KIND == QUEUE_NONPOSTED) begin : g_no_ring
     assign ring_room     = 1'b1;
