@@ -158,15 +158,13 @@ module tx_queue
   // ring words at least one cycle before its port can show another
   // descriptor, so the ring room leaves this cycle's allocation out. A
   // descriptor-only transfer can follow in the next cycle, so the entry
-  // count takes this cycle's allocation into account.
+  // count takes this cycle's allocation into account. The count never
+  // exceeds the depth, so its top bit alone tells a full queue.
   logic     ring_room;
   pointer_t allocated_next;
-  pointer_t remaining;
 
   assign allocated_next = allocated + pointer_t'(alloc) - pointer_t'(entry_pop || drain);
-  assign remaining      = allocated - pointer_t'(entry_pop || drain);
-  assign can_take_next  = ring_room && (alloc ? remaining < pointer_t'(DEPTH - 1)
-                                              : remaining < pointer_t'(DEPTH));
+  assign can_take_next  = ring_room && !allocated_next[DEPTH_LOG2];
   assign entries        = tail - head;
   assign head_source    = head_desc.source;
 
