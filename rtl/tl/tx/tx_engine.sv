@@ -157,19 +157,19 @@ module tx_engine
     wait_view.poisoned  = wait_piece.kind != KIND_NONPOSTED && wait_entry.poisoned;
     wait_view.with_data = wait_piece.kind == KIND_POSTED ||
                           (wait_piece.kind == KIND_COMPLETION && wait_entry.with_data);
+    wait_view.address   = SPLIT ? wait_entry.address + 64'(wait_piece.offset) : wait_entry.address;
     if (!SPLIT || wait_piece.kind == KIND_NONPOSTED) begin
       wait_view.length     = wait_entry.length;
       wait_view.first_be   = wait_entry.first_be;
       wait_view.last_be    = wait_entry.last_be;
-      wait_view.address    = wait_entry.address;
       wait_view.byte_count = wait_entry.byte_count;
     end else begin
       wait_view.length     = {3'b000, wait_piece.length};
       wait_view.first_be   = wait_piece.first_be;
       wait_view.last_be    = wait_piece.last_be;
-      wait_view.address    = wait_piece.address;
       wait_view.byte_count = wait_piece.byte_count;
     end
+    if (SPLIT && wait_piece.kind == KIND_COMPLETION) wait_view.address[6:0] = wait_piece.lower;
   end
 
   // ==========================================================================

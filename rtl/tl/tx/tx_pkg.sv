@@ -58,14 +58,17 @@ package tx_pkg;
   // ==========================================================================
   // One granted piece, as handed from a queue head to an output engine
   // ==========================================================================
-  // Only the fields that a splitter changes, and the payload position. Ring
-  // positions carry one wrap bit above the ring index.
+  // Only the fields that a splitter changes, and the payload position. A
+  // write piece gives its byte offset from the start of the write, and a
+  // completion piece its Lower Address. Ring positions carry one wrap bit
+  // above the ring index.
   typedef struct packed {
     logic [1:0]  kind;
     logic [6:0]  length;
     logic [3:0]  first_be;
     logic [3:0]  last_be;
-    logic [63:0] address;
+    logic [11:0] offset;
+    logic [6:0]  lower;
     logic [11:0] byte_count;
     logic [10:0] payload_dw;
     logic [6:0]  payload_dws;

@@ -288,7 +288,8 @@ module tx_queue
   logic [6:0]  piece_length;
   logic        piece_last;
   logic [10:0] transfer_dws;
-  logic [63:0] split_address;
+  logic [11:0] split_offset;
+  logic [6:0]  split_lower;
   logic [3:0]  split_first_be;
   logic [3:0]  split_last_be;
   logic [11:0] split_byte_count;
@@ -311,19 +312,20 @@ module tx_queue
     head_piece.release_word = 11'(head_word_next);
     if (KIND == QUEUE_POSTED && SPLIT) begin
       head_piece.length   = piece_length;
-      head_piece.address  = split_address;
+      head_piece.offset   = split_offset;
       head_piece.first_be = split_first_be;
       head_piece.last_be  = split_last_be;
     end
     if (KIND == QUEUE_COMPLETION && SPLIT) begin
       head_piece.length     = piece_length;
-      head_piece.address    = split_address;
+      head_piece.lower      = split_lower;
       head_piece.byte_count = split_byte_count;
     end
   end
 
   if (KIND == QUEUE_POSTED && SPLIT) begin : g_posted_split
-    logic [63:0] piece_address;
+    logic [9:0]  piece_offset;
+    logic [5:0]  piece_low;
     logic [10:0] piece_remaining;
     logic        piece_first;
     logic [1:0]  settle;
@@ -358,7 +360,8 @@ module tx_queue
       if (!core_rst_n) begin
         loaded            <= 1'b0;
         settle            <= '0;
-        piece_address     <= '0;
+        piece_offset      <= '0;
+        piece_low         <= '0;
         piece_remaining   <= '0;
         piece_dw          <= '0;
         piece_first       <= 1'b0;
@@ -377,7 +380,8 @@ module tx_queue
         if (piece_last) begin
           loaded <= 1'b0;
         end else begin
-          piece_address   <= piece_address + {55'd0, piece_length, 2'b00};
+          piece_offset    <= piece_offset + {3'b000, piece_length};
+          piece_low       <= piece_low + piece_length[5:0];
           piece_remaining <= piece_remaining - {4'b0000, piece_length};
           piece_dw        <= piece_dw + ring_t'(piece_length);
           piece_first     <= 1'b0;
@@ -386,7 +390,8 @@ module tx_queue
         if (capture) begin
           loaded          <= 1'b1;
           settle          <= '0;
-          piece_address   <= fetch_desc.address;
+          piece_offset    <= '0;
+          piece_low       <= fetch_desc.address[7:2];
           piece_remaining <= fetch_desc.length == 10'd0 ? 11'd1024 : {1'b0, fetch_desc.length};
           piece_dw        <= {head_word[RING_LOG2-1:0], 1'b0};
           piece_first     <= 1'b1;
@@ -394,10 +399,10 @@ module tx_queue
       end else begin
         case (settle)
           2'd0: begin
-            room      <= mps_256 ? 7'd64 - {1'b0, piece_address[7:2]}
-                                 : 7'd32 - {2'b00, piece_address[6:2]};
-            room_last <= piece_remaining <= (mps_256 ? 11'd64 - {5'd0, piece_address[7:2]}
-                                                     : 11'd32 - {6'd0, piece_address[6:2]});
+            room      <= mps_256 ? 7'd64 - {1'b0, piece_low}
+                                 : 7'd32 - {2'b00, piece_low[4:0]};
+            room_last <= piece_remaining <= (mps_256 ? 11'd64 - {5'd0, piece_low}
+                                                     : 11'd32 - {6'd0, piece_low[4:0]});
           end
           2'd1: begin
             piece_length   <= length_next;
@@ -412,7 +417,8 @@ module tx_queue
       end
     end
 
-    assign split_address    = piece_address;
+    assign split_offset     = {piece_offset, 2'b00};
+    assign split_lower      = '0;
     assign split_first_be   = piece_first_be;
     assign split_last_be    = piece_last_be;
     assign split_byte_count = '0;
@@ -495,7 +501,8 @@ module tx_queue
       end
     end
 
-    assign split_address    = {57'd0, piece_lower};
+    assign split_offset     = '0;
+    assign split_lower      = piece_lower;
     assign split_first_be   = '0;
     assign split_last_be    = '0;
     assign split_byte_count = piece_count[11:0];
@@ -528,11 +535,11 @@ module tx_queue
 
     assign piece_dw         = {head_word[RING_LOG2-1:0], 1'b0};
     assign piece_last       = 1'b1;
-    assign split_address    = KIND == QUEUE_COMPLETION ? {57'd0, head_desc.address[6:0]}
-                                                       : head_desc.address;
-    assign split_first_be   = head_desc.first_be;
-    assign split_last_be    = head_desc.last_be;
-    assign split_byte_count = head_desc.byte_count;
+    assign split_offset     = '0;
+    assign split_lower      = '0;
+    assign split_first_be   = '0;
+    assign split_last_be    = '0;
+    assign split_byte_count = '0;
   end
 
 endmodule
