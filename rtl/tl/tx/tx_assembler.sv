@@ -403,6 +403,53 @@ module tx_assembler
   );
 
   // ==========================================================================
+  // Payload ECC
+  // ==========================================================================
+  // Both engines share one decoder. A buffer shows zero unless it was read two
+  // cycles before, and the engines never read in the same cycle, so the three
+  // outputs merge in an OR.
+  // VC1 never streams
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]  stream_first;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [71:0] ram_data;
+  logic [63:0] decode_data;
+  logic [7:0]  decode_syndrome;
+  logic [63:0] is_column;
+  logic [63:0] fixed_data;
+  logic        word_fix;
+  logic        word_bad;
+
+  assign ram_data = read_data_posted | read_data_completion | read_data_vc1;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      decode_data     <= '0;
+      decode_syndrome <= '0;
+    end else begin
+      decode_data     <= ram_data[63:0];
+      decode_syndrome <= ram_data[71:64] ^ ecc_check(ram_data[63:0]);
+    end
+  end
+
+  // Each syndrome nibble is decoded once, and a column match is then one
+  // AND, far smaller than 64 full compares.
+  logic [15:0] high_hot;
+  logic [15:0] low_hot;
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      high_hot[n] = decode_syndrome[7:4] == 4'(n);
+      low_hot[n]  = decode_syndrome[3:0] == 4'(n);
+    end
+    for (int i = 0; i < 64; i++)
+      is_column[i] = high_hot[ECC_COLUMNS[i][7:4]] && low_hot[ECC_COLUMNS[i][3:0]];
+    fixed_data = decode_data ^ is_column;
+    word_fix   = ^decode_syndrome && (|is_column || $countones(decode_syndrome) == 1);
+    word_bad   = decode_syndrome != 8'h00 && !word_fix;
+  end
+
+  // ==========================================================================
   // Arbiter and credit pools
   // ==========================================================================
   tx_arbiter u_arbiter (
@@ -474,6 +521,10 @@ module tx_assembler
   one_word_taken : assert property (@(posedge core_clk) disable iff (!checking)
                                     word_taken != 2'b11)
     else $error("tx_assembler: words of both channels taken in one cycle");
+
+  one_engine_reading : assert property (@(posedge core_clk) disable iff (!checking)
+                                        read_enable != 2'b11)
+    else $error("tx_assembler: both engines read their buffers in one cycle");
 `endif
 
   // ==========================================================================
@@ -515,8 +566,11 @@ module tx_assembler
     .read_enable          (read_enable[0]),
     .read_completion      (read_completion[0]),
     .read_word            (read_word_vc0),
-    .read_data_posted     (read_data_posted),
-    .read_data_completion (read_data_completion),
+    .read_hold            (read_enable[1]),
+    .stream_first         (stream_first[0]),
+    .fixed_data,
+    .word_fix,
+    .word_bad,
     .tl_valid             (tl_valid[0]),
     .tl_ready             (tl_ready[0]),
     .tl_start             (tl_start[0]),
@@ -547,8 +601,11 @@ module tx_assembler
     .read_enable          (read_enable[1]),
     .read_completion      (read_completion[1]),
     .read_word            (read_word_vc1),
-    .read_data_posted     (read_data_vc1),
-    .read_data_completion (read_data_vc1),
+    .read_hold            (stream_first[0]),
+    .stream_first         (stream_first[1]),
+    .fixed_data,
+    .word_fix,
+    .word_bad,
     .tl_valid             (tl_valid[1]),
     .tl_ready             (tl_ready[1]),
     .tl_start             (tl_start[1]),

@@ -19,12 +19,15 @@ module tx_engine
   input  entry_t               grant_entry,
   output logic                 place_busy,
 
-  // Payload read
+  // Payload read, and the word from the shared decoder three cycles later
   output logic                 read_enable,
   output logic                 read_completion,
   output logic [RING_LOG2-1:0] read_word,
-  input  logic [71:0]          read_data_posted,
-  input  logic [71:0]          read_data_completion,
+  input  logic                 read_hold,
+  output logic                 stream_first,
+  input  logic [63:0]          fixed_data,
+  input  logic                 word_fix,
+  input  logic                 word_bad,
 
   // Link layer
   output logic                 tl_valid,
@@ -65,7 +68,6 @@ module tx_engine
   typedef struct packed {
     logic valid;
     logic stream;
-    logic completion;
   } tag_t;
 
   // ==========================================================================
@@ -118,8 +120,6 @@ module tx_engine
   tag_t        tag_out;
   logic        decode_valid;
   logic        decode_stream;
-  logic [63:0] decode_data;
-  logic [7:0]  decode_syndrome;
   logic [63:0] fifo_data [FIFO_DEPTH];
   logic [1:0]  fifo_read;
   logic [1:0]  fifo_write;
@@ -130,13 +130,13 @@ module tx_engine
   logic finish;
   logic promote;
   logic fill;
+  logic stream_want;
   logic stream_issue;
+  logic stream_begun;
   logic wait_issue;
   logic deliver_stream;
   logic deliver_wait;
   logic fifo_pop;
-  logic word_fix;
-  logic word_bad;
 
   assign place_busy = wait_valid || (current_valid && !current_started);
 
@@ -178,6 +178,12 @@ module tx_engine
   // The stream of the current TLP always wins the port. The waiting TLP
   // reads its whole payload once before its header is built, so that a
   // double-bit error can still set EP.
+  //
+  // The engines share the decoder and never read in the same cycle. A VC1
+  // read goes first, except against the first stream read of a VC0 TLP,
+  // which has no slack before the payload is due. A VC1 read thus waits one
+  // cycle at most, and a later VC0 stream read one cycle, which the stream
+  // FIFO covers.
   assign stream_inflight = 2'(tag_ram.valid && tag_ram.stream) +
                            2'(tag_out.valid && tag_out.stream) +
                            2'(decode_valid && decode_stream);
@@ -188,61 +194,35 @@ module tx_engine
   // At most 33 words, for 64 DWs that start in the high half of a word
   assign wait_words = 6'((7'(wait_piece.payload_dw[0]) + wait_piece.payload_dws + 7'd1) >> 1);
 
-  assign stream_issue = STREAM && current_valid && stream_left != 6'd0 &&
+  assign stream_want  = STREAM && current_valid && stream_left != 6'd0 &&
                         fifo_count + 3'(stream_inflight) < 3'(FIFO_DEPTH);
-  assign wait_issue   = wait_valid && wait_issued != wait_words && !stream_issue;
+  assign stream_first = stream_want && !stream_begun;
+  assign stream_issue = stream_want && (stream_first || !read_hold);
+  assign wait_issue   = wait_valid && wait_issued != wait_words && !stream_issue && !read_hold;
   assign wait_done    = wait_valid && wait_issued == wait_words && wait_pending == 2'd0;
 
   assign read_enable     = stream_issue || wait_issue;
   assign read_completion = stream_issue ? current_completion : wait_piece.kind == KIND_COMPLETION;
   assign read_word       = stream_issue ? stream_word : wait_issue_word;
 
-  assign tag_issue = '{valid: read_enable, stream: stream_issue, completion: read_completion};
-
-  // ECC syndrome, then correction
-  logic [71:0] ram_data;
-  logic [63:0] is_column;
-  logic [63:0] fixed_data;
-
-  assign ram_data = tag_out.completion ? read_data_completion : read_data_posted;
+  assign tag_issue = '{valid: read_enable, stream: stream_issue};
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      tag_ram         <= '0;
-      tag_out         <= '0;
-      decode_valid    <= 1'b0;
-      decode_stream   <= 1'b0;
-      decode_data     <= '0;
-      decode_syndrome <= '0;
+      tag_ram       <= '0;
+      tag_out       <= '0;
+      decode_valid  <= 1'b0;
+      decode_stream <= 1'b0;
     end else if (clear) begin
       tag_ram      <= '0;
       tag_out      <= '0;
       decode_valid <= 1'b0;
     end else begin
-      tag_ram         <= tag_issue;
-      tag_out         <= tag_ram;
-      decode_valid    <= tag_out.valid;
-      decode_stream   <= tag_out.stream;
-      decode_data     <= ram_data[63:0];
-      decode_syndrome <= ram_data[71:64] ^ ecc_check(ram_data[63:0]);
+      tag_ram       <= tag_issue;
+      tag_out       <= tag_ram;
+      decode_valid  <= tag_out.valid;
+      decode_stream <= tag_out.stream;
     end
-  end
-
-  // Each syndrome nibble is decoded once, and a column match is then one
-  // AND, far smaller than 64 full compares.
-  logic [15:0] high_hot;
-  logic [15:0] low_hot;
-
-  always_comb begin
-    for (int n = 0; n < 16; n++) begin
-      high_hot[n] = decode_syndrome[7:4] == 4'(n);
-      low_hot[n]  = decode_syndrome[3:0] == 4'(n);
-    end
-    for (int i = 0; i < 64; i++)
-      is_column[i] = high_hot[ECC_COLUMNS[i][7:4]] && low_hot[ECC_COLUMNS[i][3:0]];
-    fixed_data = decode_data ^ is_column;
-    word_fix   = ^decode_syndrome && (|is_column || $countones(decode_syndrome) == 1);
-    word_bad   = decode_syndrome != 8'h00 && !word_fix;
   end
 
   assign deliver_stream = STREAM && decode_valid && decode_stream;
@@ -396,6 +376,7 @@ module tx_engine
       current_release_word <= '0;
       stream_word          <= '0;
       stream_left          <= '0;
+      stream_begun         <= 1'b0;
     end else if (clear) begin
       current_valid <= 1'b0;
       fill_phase    <= PHASE_DONE;
@@ -417,13 +398,15 @@ module tx_engine
       current_release_word <= wait_piece.release_word;
       stream_word          <= wait_piece.payload_dw[RING_LOG2:1] + 1'b1;
       stream_left          <= wait_words == 6'd0 ? 6'd0 : wait_words - 1'b1;
+      stream_begun         <= 1'b0;
     end else begin
       if (finish) current_valid <= 1'b0;
       if (take) current_started <= 1'b1;
 
       if (stream_issue) begin
-        stream_word <= stream_word + 1'b1;
-        stream_left <= stream_left - 1'b1;
+        stream_word  <= stream_word + 1'b1;
+        stream_left  <= stream_left - 1'b1;
+        stream_begun <= 1'b1;
       end
 
       if (fill) begin

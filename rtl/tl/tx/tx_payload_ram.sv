@@ -20,15 +20,19 @@ module tx_payload_ram #(
   (* no_rw_check *)
   logic [71:0] memory [2**WORDS_LOG2];
   logic [71:0] read_raw;
+  logic        read_taken;
 
   always_ff @(posedge core_clk) begin
     if (write_enable) memory[write_word] <= write_data;
   end
 
-  // Registered read, then the output register
+  // Registered read, then the output register. The output is zero in every
+  // cycle that does not follow a read, so that the outputs of the buffers
+  // can be merged in an OR.
   always_ff @(posedge core_clk) begin
     if (read_enable) read_raw <= memory[read_word];
-    read_data <= read_raw;
+    read_taken <= read_enable;
+    read_data  <= read_taken ? read_raw : '0;
   end
 
 endmodule

@@ -22,7 +22,7 @@ ROOT = HERE.parents[2]
 
 VARIANTS = [
     # name, file, original, broken, runs expected to catch it
-    ("no_correction", "tx_engine.sv",
+    ("no_correction", "tx_assembler.sv",
      "fixed_data = decode_data ^ is_column;", "fixed_data = decode_data;",
      ["ecc"]),
     ("no_poison", "tx_engine.sv",
@@ -93,6 +93,9 @@ VARIANTS = [
      "grant_channel = run_open ? last_channel : !last_channel;",
      "grant_channel = !last_channel;",
      ["contest", "contest_fast"]),
+    ("vc0_read_over_vc1", "tx_assembler.sv",
+     ".read_hold            (read_enable[1]),", ".read_hold            (1'b0),",
+     ["trigger", "contest"]),
 ]
 
 
