@@ -67,15 +67,18 @@ module tx_arbiter
     logic        update;
     logic        taken;
     logic [7:0]  header_room;
+    logic [11:0] data_after;
     logic [11:0] data_gap;
 
     assign update = fc_valid && fc_kind != 2'b11 && update_queue == 3'(q);
     assign taken  = grant && grant_queue == 3'(q);
 
     // PCIe gate: limit - (consumed + need) modulo the field is at most half
-    // of it. A header needs one credit, so its room must be 1 to 129.
+    // of it. A header needs one credit, so its room must be 1 to 129. The
+    // data sum is also the consumed count after a grant.
     assign header_room  = header_limit[q] - header_used[q];
-    assign data_gap     = data_limit[q] - data_used[q] - 12'(head_data_credits[q]);
+    assign data_after   = data_used[q] + 12'(head_data_credits[q]);
+    assign data_gap     = data_limit[q] - data_after;
     assign header_ok[q] = header_infinite[q] || (header_room != 8'd0 && header_room <= 8'd129);
     assign data_ok[q]   = data_infinite[q] || data_gap <= 12'd2048;
 
@@ -97,7 +100,7 @@ module tx_arbiter
       end else begin
         if (taken) begin
           header_used[q] <= header_used[q] + 8'd1;
-          data_used[q]   <= data_used[q] + 12'(head_data_credits[q]);
+          data_used[q]   <= data_after;
         end
         if (update && fc_init) begin
           header_limit[q]    <= fc_header;
