@@ -123,7 +123,11 @@ module tx_assembler
   piece_t [5:0]          head_piece;
   logic [5:0][2:0]       head_source;
   logic [5:0]            head_loaded;
+  // Only the VC0 posted and completion counts are read, for the discards
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [5:0][4:0]       queue_entries;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0]            queue_empty;
   logic [5:0]            queue_pop;
 
   logic                  grant;
@@ -187,6 +191,7 @@ module tx_assembler
         .head_piece            (head_piece[Q]),
         .pop                   (queue_pop[Q]),
         .entries               (entries),
+        .empty                 (queue_empty[Q]),
         .head_loaded           (head_loaded[Q]),
         .head_source           (head_source[Q]),
         .drain                 (queue_drain[Q]),
@@ -639,7 +644,7 @@ module tx_assembler
   logic       grant_release;
 
   assign walk_queue    = 3'(3 + walk);
-  assign walk_step     = flushing && walk != WALK_DONE && queue_entries[walk_queue] != 5'd0 &&
+  assign walk_step     = flushing && walk != WALK_DONE && !queue_empty[walk_queue] &&
                          head_loaded[walk_queue] && !discard_release && release_count < 3'd4;
   assign release_push  = discard_release || walk_step;
   assign release_push_port = discard_release ? discard_port : head_source[walk_queue];
@@ -685,7 +690,7 @@ module tx_assembler
         walk     <= WALK_POSTED;
       end else if (flush_end) begin
         flushing <= 1'b0;
-      end else if (flushing && walk != WALK_DONE && queue_entries[walk_queue] == 5'd0) begin
+      end else if (flushing && walk != WALK_DONE && queue_empty[walk_queue]) begin
         walk <= walk_t'(walk + 1'b1);
       end
     end
@@ -694,7 +699,9 @@ module tx_assembler
   // ==========================================================================
   // Counters
   // ==========================================================================
-  // Events are registered once before they are counted
+  // Events are registered once before they are counted. The two engines
+  // never finish a TLP in one cycle, because the link layer takes one word
+  // at most per cycle.
   logic [1:0] discard_event;
   logic [4:0] flushed_event;
   logic       walk_event;
@@ -729,7 +736,7 @@ module tx_assembler
       sent_event      <= sent;
       corrected_event <= corrected;
       poisoned_event  <= poisoned_word;
-      dws_event       <= (sent[0] ? 8'(sent_dws[0]) : 8'd0) + (sent[1] ? 8'(sent_dws[1]) : 8'd0);
+      dws_event       <= sent[0] ? 8'(sent_dws[0]) : sent[1] ? 8'(sent_dws[1]) : 8'd0;
     end
   end
 

@@ -174,8 +174,10 @@ module tx_ingest
   // ==========================================================================
   // Payload packing and ECC
   // ==========================================================================
-  // Two beats fill one word, beat 0 in the low half. An odd last beat goes
-  // out with a zero high half, and so does the one beat of a VC1 transfer.
+  // Two beats fill one word, beat 0 in the low half. The high half of an odd
+  // last beat is never read as payload, so it simply repeats the beat. The
+  // one beat of a VC1 transfer keeps a zero high half, which its engine
+  // relies on.
   logic [63:0] packed_word;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -188,7 +190,7 @@ module tx_ingest
       write_enable     <= data_fire && !dropping && (half || xb_eop);
       write_completion <= active_kind == KIND_COMPLETION;
       write_word       <= write_position;
-      packed_word      <= half && !CHANNEL ? {xb_data, low_dw} : {32'h0, xb_data};
+      packed_word      <= CHANNEL ? {32'h0, xb_data} : {xb_data, half ? low_dw : xb_data};
     end
   end
 

@@ -51,6 +51,7 @@ module tx_queue
 
   // Flush
   output logic [DEPTH_LOG2:0]   entries,
+  output logic                  empty,
   output logic                  head_loaded,
   output logic [2:0]            head_source,
   input  logic                  drain,
@@ -166,6 +167,7 @@ module tx_queue
   assign allocated_next = allocated + pointer_t'(alloc) - pointer_t'(entry_pop || drain);
   assign can_take_next  = ring_room && !allocated_next[DEPTH_LOG2];
   assign entries        = tail - head;
+  assign empty          = tail == head;
   assign head_source    = head_desc.source;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
