@@ -450,7 +450,7 @@ module tx_assembler
     for (int i = 0; i < 64; i++)
       is_column[i] = high_hot[ECC_COLUMNS[i][7:4]] && low_hot[ECC_COLUMNS[i][3:0]];
     fixed_data = decode_data ^ is_column;
-    word_fix   = ^decode_syndrome && (|is_column || $countones(decode_syndrome) == 1);
+    word_fix   = ECC_FIXABLE[decode_syndrome];
     word_bad   = decode_syndrome != 8'h00 && !word_fix;
   end
 
