@@ -6,7 +6,10 @@ module tx_arbiter
   import tx_pkg::*;
 (
   input  logic            core_clk,
+  // Used both ways, see the credit pools
+  /* verilator lint_off SYNCASYNCNET */
   input  logic            core_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic            clear,
   input  logic            running,
 
@@ -82,15 +85,12 @@ module tx_arbiter
     assign header_ok[q] = header_infinite[q] || (header_room != 8'd0 && header_room <= 8'd129);
     assign data_ok[q]   = data_infinite[q] || data_gap <= 12'd2048;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        header_limit[q]    <= '0;
-        header_used[q]     <= '0;
-        header_infinite[q] <= 1'b0;
-        data_limit[q]      <= '0;
-        data_used[q]       <= '0;
-        data_infinite[q]   <= 1'b0;
-      end else if (clear) begin
+    // Registers that also have a clear take the core reset synchronously.
+    // An ECP5 flip-flop has one kind of reset, and a clear beside an
+    // asynchronous reset costs a LUT per bit. The core reset is held over
+    // several core_clk edges, so they are reset before it is released.
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n || clear) begin
         header_limit[q]    <= '0;
         header_used[q]     <= '0;
         header_infinite[q] <= 1'b0;
@@ -192,27 +192,26 @@ module tx_arbiter
     else             run_open <= run_length < (last_channel ? weight_vc1 : weight_vc0);
   end
 
-  // After link-up the run of VC0 counts as complete, so VC1 wins first
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      tl_grant <= '0;
+    end else begin
+      tl_grant <= '0;
+      if (grant && !clear) tl_grant[grant_channel] <= 1'b1;
+    end
+  end
+
+  // After link-up the run of VC0 counts as complete, so VC1 wins first
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || clear) begin
       hold              <= '0;
       last_channel      <= 1'b0;
       run_length        <= 8'hFF;
-      tl_grant          <= '0;
-      posted_granted    <= '0;
-      nonposted_granted <= '0;
-    end else if (clear) begin
-      hold              <= '0;
-      last_channel      <= 1'b0;
-      run_length        <= 8'hFF;
-      tl_grant          <= '0;
       posted_granted    <= '0;
       nonposted_granted <= '0;
     end else begin
-      tl_grant <= '0;
       if (grant) begin
-        hold                    <= 2'd2;
-        tl_grant[grant_channel] <= 1'b1;
+        hold <= 2'd2;
         if (grant_channel == last_channel) begin
           if (run_length != 8'hFF) run_length <= run_length + 8'd1;
         end else begin

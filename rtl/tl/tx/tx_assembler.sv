@@ -6,7 +6,10 @@ module tx_assembler
   import tx_pkg::*;
 (
   input  logic                 core_clk,
+  // Used both ways, see the counters
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                 core_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   // Crossbar output port, one per channel
   input  logic [1:0]           xb_valid,
@@ -740,15 +743,11 @@ module tx_assembler
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      count_tlps_vc0      <= '0;
-      count_tlps_vc1      <= '0;
-      count_payload_dws   <= '0;
-      count_ecc_corrected <= '0;
-      count_ecc_poisoned  <= '0;
-      count_discarded     <= '0;
-    end else if (counters_clear) begin
+  // The counters take the core reset synchronously, with their clear, so
+  // that the clear costs no LUT in front of each bit. The core reset is held
+  // over several core_clk edges, so they are reset before it is released.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || counters_clear) begin
       count_tlps_vc0      <= '0;
       count_tlps_vc1      <= '0;
       count_payload_dws   <= '0;

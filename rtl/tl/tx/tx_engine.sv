@@ -10,7 +10,10 @@ module tx_engine
   parameter int LATENCY   = 1
 ) (
   input  logic                 core_clk,
+  // Used both ways, see the stream FIFO
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                 core_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                 clear,
 
   // Grant, with the stored descriptor LATENCY cycles after it
@@ -237,12 +240,10 @@ module tx_engine
     if (deliver_stream) fifo_data[fifo_write] <= fixed_data;
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      fifo_read  <= '0;
-      fifo_write <= '0;
-      fifo_count <= '0;
-    end else if (clear) begin
+  // The pointers take the core reset synchronously, with their clear, so
+  // that the clear costs no LUT in front of each bit
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || clear) begin
       fifo_read  <= '0;
       fifo_write <= '0;
       fifo_count <= '0;

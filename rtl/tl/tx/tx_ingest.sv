@@ -9,7 +9,10 @@ module tx_ingest
   parameter int RING_LOG2 = 10
 ) (
   input  logic                 core_clk,
+  // Used both ways, see the commit counts
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                 core_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                 clear,
   input  logic                 accepting,
   input  logic                 holding,
@@ -128,11 +131,10 @@ module tx_ingest
     release_port  = active_desc.source;
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      posted_committed    <= '0;
-      nonposted_committed <= '0;
-    end else if (clear) begin
+  // The counts take the core reset synchronously, with their clear, so that
+  // the clear costs no LUT in front of each bit
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || clear) begin
       posted_committed    <= '0;
       nonposted_committed <= '0;
     end else begin

@@ -16,7 +16,10 @@ module tx_queue
   // ports and of the ordering counts, so the rest is left unread.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                  core_clk,
+  // Used both ways, see the pointers
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                  core_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                  clear,
   input  logic                  mps_256,
 
@@ -134,11 +137,8 @@ module tx_queue
   assign capture       = LATENCY == 0 ? fetch_request && fetch_grant : fetching;
   assign head_loaded   = fetched;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      fetched  <= 1'b0;
-      fetching <= 1'b0;
-    end else if (clear) begin
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || clear) begin
       fetched  <= 1'b0;
       fetching <= 1'b0;
     end else begin
@@ -170,12 +170,12 @@ module tx_queue
   assign empty          = tail == head;
   assign head_source    = head_desc.source;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      head      <= '0;
-      tail      <= '0;
-      allocated <= '0;
-    end else if (clear) begin
+  // Registers that also have a clear take the core reset synchronously. An
+  // ECP5 flip-flop has one kind of reset, and a clear beside an asynchronous
+  // reset costs a LUT per bit. The core reset is held over several core_clk
+  // edges, so they are reset before it is released.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || clear) begin
       head      <= '0;
       tail      <= '0;
       allocated <= '0;
@@ -212,12 +212,8 @@ module tx_queue
     assign ring_room       = !RING_CHECK || ring_used_next <= ring_t'(RING_WORDS - MAX_WORDS);
     assign ring_position   = 11'(ring_write);
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        ring_write <= '0;
-        ring_free  <= '0;
-        head_word  <= '0;
-      end else if (clear) begin
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n || clear) begin
         ring_write <= '0;
         ring_free  <= '0;
         head_word  <= '0;
@@ -250,9 +246,8 @@ module tx_queue
     assign epoch_gap    = posted_granted - epoch_store[reach[DEPTH_LOG2-1:0]];
     assign head_reached = reach != head;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-      if (!core_rst_n)                              reach <= '0;
-      else if (clear)                               reach <= '0;
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n || clear)                     reach <= '0;
       else if (reach != tail && epoch_gap < 6'd32)  reach <= reach + 1'b1;
     end
 
@@ -268,9 +263,8 @@ module tx_queue
       assign mark_gap              = nonposted_granted - mark_store[passed[DEPTH_LOG2-1:0]];
       assign head_before_nonposted = passed != head;
 
-      always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n)                              passed <= '0;
-        else if (clear)                               passed <= '0;
+      always_ff @(posedge core_clk) begin
+        if (!core_rst_n || clear)                     passed <= '0;
         else if (passed != tail && mark_gap < 6'd32)  passed <= passed + 1'b1;
       end
     end else begin : g_no_order_scan
