@@ -69,7 +69,7 @@ VC0 replay buffer             8 KB                      2 TLPs
 VC1 replay buffer             32 TLPs                   1 TLP
 Sequence numbers              12 bits                   modulo 4 (VC0), 2 (VC1)
 TLPs, DLLPs on the link       many                      1, 1
-Egress P, NP, CPL queues      LUT RAM descriptors       1 entry each
+Egress P, NP, CPL queues      a store per channel       1 entry each
 Egress VC1 queue              6 transfers               3 places
 Requester tags                256                       1
 Write data                    payload                   label modulo 3

@@ -165,8 +165,7 @@ module tx_assembler
         .DEPTH_LOG2 (DEPTH_LOG2),
         .RING_LOG2  (RING_LOG2),
         .MAX_WORDS  (MAX_WORDS),
-        .SPLIT      (vc == 0),
-        .LATENCY    (vc == 0 ? 1 : 0)
+        .SPLIT      (vc == 0)
       ) u_queue (
         .core_clk,
         .core_rst_n,
@@ -224,8 +223,10 @@ module tx_assembler
     // ========================================================================
     // One entry is committed per cycle at most, and one entry is read. A
     // grant of the channel reads the granted head for its engine, and a head
-    // fetch waits for the next cycle. VC0 keeps its 48 entries in block RAM
-    // with a registered read, VC1 its 16 in LUT RAM read in the same cycle.
+    // fetch waits for the next cycle. VC0 keeps its 48 entries in block RAM,
+    // VC1 its 16 in LUT RAM. Both give the entry in the cycle after its
+    // address, and the LUT RAM reads from a registered address, because its
+    // cells spread far apart.
     // VC1 addresses use their low four bits
     /* verilator lint_off UNUSEDSIGNAL */
     logic [5:0] store_write_address;
@@ -280,12 +281,14 @@ module tx_assembler
       end
     end else begin : g_lut_store
       logic [$bits(entry_t)-1:0] store [16];
+      logic [3:0]                read_address;
 
       always_ff @(posedge core_clk) begin
         if (commit[vc] != 3'b000) store[store_write_address[3:0]] <= store_write_entry;
+        read_address <= store_read_address[3:0];
       end
 
-      assign fetch_entry[vc] = store[store_read_address[3:0]];
+      assign fetch_entry[vc] = store[read_address];
     end
   end
 
@@ -561,8 +564,7 @@ module tx_assembler
 
   tx_engine #(
     .CHANNEL   (1'b0),
-    .RING_LOG2 (VC0_RING_LOG2),
-    .LATENCY   (1)
+    .RING_LOG2 (VC0_RING_LOG2)
   ) u_engine_vc0 (
     .core_clk,
     .core_rst_n,
@@ -596,8 +598,7 @@ module tx_assembler
 
   tx_engine #(
     .CHANNEL   (1'b1),
-    .RING_LOG2 (VC1_RING_LOG2),
-    .LATENCY   (0)
+    .RING_LOG2 (VC1_RING_LOG2)
   ) u_engine_vc1 (
     .core_clk,
     .core_rst_n,
@@ -677,7 +678,8 @@ module tx_assembler
       if (release_pop)  release_read  <= release_read + 1'b1;
       release_count    <= release_count + 3'(release_push) - 3'(release_pop);
       vc1_release      <= grant_release || release_pop;
-      vc1_release_port <= grant_release ? fetch_entry[1].source : release_fifo[release_read];
+      vc1_release_port <= grant_release ? head_source[3 + channel_kind[1]]
+                                        : release_fifo[release_read];
     end
   end
 

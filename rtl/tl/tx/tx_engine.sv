@@ -6,8 +6,7 @@ module tx_engine
   import tx_pkg::*;
 #(
   parameter bit CHANNEL   = 1'b0,
-  parameter int RING_LOG2 = 10,
-  parameter int LATENCY   = 1
+  parameter int RING_LOG2 = 10
 ) (
   input  logic                 core_clk,
   // Used both ways, see the stream FIFO
@@ -16,7 +15,7 @@ module tx_engine
   /* verilator lint_on SYNCASYNCNET */
   input  logic                 clear,
 
-  // Grant, with the stored descriptor LATENCY cycles after it
+  // Grant, with the stored descriptor in the next cycle
   input  logic                 grant,
   input  piece_t               grant_piece,
   input  entry_t               grant_entry,
@@ -273,7 +272,7 @@ module tx_engine
     end else if (grant) begin
       wait_valid      <= 1'b1;
       wait_piece      <= grant_piece;
-      wait_entry_due  <= LATENCY != 0;
+      wait_entry_due  <= 1'b1;
       wait_issue_word <= grant_piece.payload_dw[RING_LOG2:1];
       wait_issued     <= '0;
       wait_first_word <= '0;
@@ -295,7 +294,7 @@ module tx_engine
   end
 
   always_ff @(posedge core_clk) begin
-    if (LATENCY == 0 ? grant : wait_entry_due) wait_entry <= grant_entry;
+    if (wait_entry_due) wait_entry <= grant_entry;
   end
 
   // ==========================================================================

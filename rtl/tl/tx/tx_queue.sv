@@ -9,8 +9,7 @@ module tx_queue
   parameter int DEPTH_LOG2 = 4,
   parameter int RING_LOG2  = 10,
   parameter int MAX_WORDS  = 512,
-  parameter bit SPLIT      = 1'b1,
-  parameter int LATENCY    = 1
+  parameter bit SPLIT      = 1'b1
 ) (
   // Every kind of queue uses its own part of the descriptor, of the ring
   // ports and of the ordering counts, so the rest is left unread.
@@ -79,8 +78,8 @@ module tx_queue
   // Head entry
   // ==========================================================================
   // The descriptors live in the store of the channel. The head entry is
-  // fetched into registers once it has been committed, and each kind reads
-  // only its own fields of it.
+  // fetched into registers once it has been committed, in the cycle after
+  // its read is granted, and each kind reads only its own fields of it.
   function automatic xb_desc_t kind_view(entry_t entry);
     xb_desc_t desc;
     desc = '0;
@@ -134,7 +133,7 @@ module tx_queue
   assign commit_index  = tail[DEPTH_LOG2-1:0];
   assign fetch_index   = head[DEPTH_LOG2-1:0];
   assign fetch_request = !fetched && !fetching && tail != head;
-  assign capture       = LATENCY == 0 ? fetch_request && fetch_grant : fetching;
+  assign capture       = fetching;
   assign head_loaded   = fetched;
 
   always_ff @(posedge core_clk) begin
@@ -142,7 +141,7 @@ module tx_queue
       fetched  <= 1'b0;
       fetching <= 1'b0;
     end else begin
-      fetching <= LATENCY != 0 && fetch_request && fetch_grant;
+      fetching <= fetch_request && fetch_grant;
       if (entry_pop || drain) fetched <= 1'b0;
       else if (capture)       fetched <= 1'b1;
     end
