@@ -85,6 +85,7 @@ module tx_engine
   header_t     wait_view;
   word_t       wait_issue_word;
   logic [5:0]  wait_issued;
+  // At most 33 words, for 64 DWs that start in the high half of a word
   logic [5:0]  wait_words;
   logic [63:0] wait_first_word;
   logic        wait_first_seen;
@@ -193,9 +194,6 @@ module tx_engine
                            2'(tag_out.valid && !tag_out.stream) +
                            2'(decode_valid && !decode_stream);
 
-  // At most 33 words, for 64 DWs that start in the high half of a word
-  assign wait_words = 6'((7'(wait_piece.payload_dw[0]) + wait_piece.payload_dws + 7'd1) >> 1);
-
   assign stream_want  = STREAM && current_valid && stream_left != 6'd0 &&
                         fifo_count + 3'(stream_inflight) < 3'(FIFO_DEPTH);
   assign stream_first = stream_want && !stream_begun;
@@ -262,6 +260,7 @@ module tx_engine
       wait_piece      <= '0;
       wait_entry_due  <= 1'b0;
       wait_issue_word <= '0;
+      wait_words      <= '0;
       wait_issued     <= '0;
       wait_first_word <= '0;
       wait_first_seen <= 1'b0;
@@ -274,6 +273,7 @@ module tx_engine
       wait_piece      <= grant_piece;
       wait_entry_due  <= 1'b1;
       wait_issue_word <= grant_piece.payload_dw[RING_LOG2:1];
+      wait_words      <= 6'((7'(grant_piece.payload_dw[0]) + grant_piece.payload_dws + 7'd1) >> 1);
       wait_issued     <= '0;
       wait_first_word <= '0;
       wait_first_seen <= 1'b0;
