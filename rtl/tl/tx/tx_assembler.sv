@@ -227,6 +227,7 @@ module tx_assembler
     // VC1 its 16 in LUT RAM. Both give the entry in the cycle after its
     // address, and the LUT RAM reads from a registered address, because its
     // cells spread far apart.
+
     // VC1 addresses use their low four bits
     /* verilator lint_off UNUSEDSIGNAL */
     logic [5:0] store_write_address;
@@ -419,6 +420,7 @@ module tx_assembler
   // Both engines share one decoder. A buffer shows zero unless it was read two
   // cycles before, and the engines never read in the same cycle, so the three
   // outputs merge in an OR.
+
   // VC1 never streams
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]  stream_first;
