@@ -6,7 +6,10 @@ module tx_arbiter
   import tx_pkg::*;
 (
   input  logic            core_clk,
+  // Used both ways, see the credit pools
+  /* verilator lint_off SYNCASYNCNET */
   input  logic            core_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic            clear,
   input  logic            running,
 
@@ -66,27 +69,28 @@ module tx_arbiter
   for (genvar q = 0; q < 6; q++) begin : g_pool
     logic        update;
     logic        taken;
-    logic [7:0]  header_gap;
+    logic [7:0]  header_room;
+    logic [11:0] data_after;
     logic [11:0] data_gap;
 
     assign update = fc_valid && fc_kind != 2'b11 && update_queue == 3'(q);
     assign taken  = grant && grant_queue == 3'(q);
 
-    // PCIe gate: limit - (consumed + need) modulo the field is at most half of it
-    assign header_gap   = header_limit[q] - header_used[q] - 8'd1;
-    assign data_gap     = data_limit[q] - data_used[q] - 12'(head_data_credits[q]);
-    assign header_ok[q] = header_infinite[q] || header_gap <= 8'd128;
+    // PCIe gate: limit - (consumed + need) modulo the field is at most half
+    // of it. A header needs one credit, so its room must be 1 to 129. The
+    // data sum is also the consumed count after a grant.
+    assign header_room  = header_limit[q] - header_used[q];
+    assign data_after   = data_used[q] + 12'(head_data_credits[q]);
+    assign data_gap     = data_limit[q] - data_after;
+    assign header_ok[q] = header_infinite[q] || (header_room != 8'd0 && header_room <= 8'd129);
     assign data_ok[q]   = data_infinite[q] || data_gap <= 12'd2048;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        header_limit[q]    <= '0;
-        header_used[q]     <= '0;
-        header_infinite[q] <= 1'b0;
-        data_limit[q]      <= '0;
-        data_used[q]       <= '0;
-        data_infinite[q]   <= 1'b0;
-      end else if (clear) begin
+    // Registers that also have a clear take the core reset synchronously.
+    // An ECP5 flip-flop has one kind of reset, and a clear beside an
+    // asynchronous reset costs a LUT per bit. The core reset is held over
+    // several core_clk edges, so they are reset before it is released.
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n || clear) begin
         header_limit[q]    <= '0;
         header_used[q]     <= '0;
         header_infinite[q] <= 1'b0;
@@ -96,7 +100,7 @@ module tx_arbiter
       end else begin
         if (taken) begin
           header_used[q] <= header_used[q] + 8'd1;
-          data_used[q]   <= data_used[q] + 12'(head_data_credits[q]);
+          data_used[q]   <= data_after;
         end
         if (update && fc_init) begin
           header_limit[q]    <= fc_header;
@@ -188,27 +192,26 @@ module tx_arbiter
     else             run_open <= run_length < (last_channel ? weight_vc1 : weight_vc0);
   end
 
-  // After link-up the run of VC0 counts as complete, so VC1 wins first
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      tl_grant <= '0;
+    end else begin
+      tl_grant <= '0;
+      if (grant && !clear) tl_grant[grant_channel] <= 1'b1;
+    end
+  end
+
+  // After link-up the run of VC0 counts as complete, so VC1 wins first
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || clear) begin
       hold              <= '0;
       last_channel      <= 1'b0;
       run_length        <= 8'hFF;
-      tl_grant          <= '0;
-      posted_granted    <= '0;
-      nonposted_granted <= '0;
-    end else if (clear) begin
-      hold              <= '0;
-      last_channel      <= 1'b0;
-      run_length        <= 8'hFF;
-      tl_grant          <= '0;
       posted_granted    <= '0;
       nonposted_granted <= '0;
     end else begin
-      tl_grant <= '0;
       if (grant) begin
-        hold                    <= 2'd2;
-        tl_grant[grant_channel] <= 1'b1;
+        hold <= 2'd2;
         if (grant_channel == last_channel) begin
           if (run_length != 8'hFF) run_length <= run_length + 8'd1;
         end else begin

@@ -6,7 +6,10 @@ module tx_assembler
   import tx_pkg::*;
 (
   input  logic                 core_clk,
+  // Used both ways, see the counters
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                 core_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   // Crossbar output port, one per channel
   input  logic [1:0]           xb_valid,
@@ -107,7 +110,6 @@ module tx_assembler
   logic [1:0][2:0]       can_take_next;
   logic [1:0][2:0]       commit;
   xb_desc_t [1:0]        commit_desc;
-  logic [1:0][10:0]      commit_word;
   logic [1:0][5:0]       commit_epoch;
   logic [1:0][5:0]       commit_mark;
   logic [1:0][5:0]       posted_granted;
@@ -123,8 +125,25 @@ module tx_assembler
   logic [5:0]            head_last;
   piece_t [5:0]          head_piece;
   logic [5:0][2:0]       head_source;
+  logic [5:0]            head_loaded;
+  // Only the VC0 posted and completion counts are read, for the discards
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [5:0][4:0]       queue_entries;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0]            queue_empty;
   logic [5:0]            queue_pop;
+
+  logic                  grant;
+  logic                  grant_channel;
+  logic [1:0]            grant_kind;
+  logic [1:0][1:0]       channel_kind;
+  logic [1:0]            place_busy;
+
+  logic [1:0][2:0]       fetch_request;
+  logic [1:0][2:0]       fetch_grant;
+  logic [1:0][2:0][5:0]  fetch_address;
+  logic [1:0][2:0][5:0]  commit_address;
+  entry_t [1:0]          fetch_entry;
 
   logic [1:0]            release_valid;
   logic [1:0]            release_completion;
@@ -137,7 +156,9 @@ module tx_assembler
       localparam int RING_LOG2  = vc == 0 ? VC0_RING_LOG2 : VC1_RING_LOG2;
       localparam int MAX_WORDS  = vc == 0 ? 512 : 1;
 
-      logic [DEPTH_LOG2:0] entries;
+      logic [DEPTH_LOG2:0]   entries;
+      logic [DEPTH_LOG2-1:0] commit_index;
+      logic [DEPTH_LOG2-1:0] fetch_index;
 
       tx_queue #(
         .KIND       (kind),
@@ -155,10 +176,13 @@ module tx_assembler
         .ring_position         (ring_position[vc][kind]),
         .can_take_next         (can_take_next[vc][kind]),
         .commit                (commit[vc][kind]),
-        .commit_desc           (commit_desc[vc]),
-        .commit_word           (commit_word[vc]),
+        .commit_index          (commit_index),
         .commit_epoch          (commit_epoch[vc]),
         .commit_mark           (commit_mark[vc]),
+        .fetch_request         (fetch_request[vc][kind]),
+        .fetch_index           (fetch_index),
+        .fetch_grant           (fetch_grant[vc][kind]),
+        .fetch_entry           (fetch_entry[vc]),
         .posted_granted        (posted_granted[vc]),
         .nonposted_granted     (nonposted_granted[vc]),
         .head_ready            (head_ready[Q]),
@@ -169,6 +193,8 @@ module tx_assembler
         .head_piece            (head_piece[Q]),
         .pop                   (queue_pop[Q]),
         .entries               (entries),
+        .empty                 (queue_empty[Q]),
+        .head_loaded           (head_loaded[Q]),
         .head_source           (head_source[Q]),
         .drain                 (queue_drain[Q]),
         .release_valid         (release_valid[vc] && kind != QUEUE_NONPOSTED &&
@@ -177,6 +203,93 @@ module tx_assembler
       );
 
       assign queue_entries[Q] = 5'(entries);
+
+      // VC0 entries sit at kind * 16 + index. The VC1 posted queue takes
+      // entries 0 to 7, and its other two queues four each above them.
+      if (vc == 0) begin : g_vc0_address
+        assign commit_address[vc][kind] = {2'(kind), commit_index};
+        assign fetch_address[vc][kind]  = {2'(kind), fetch_index};
+      end else if (kind == QUEUE_POSTED) begin : g_vc1_posted_address
+        assign commit_address[vc][kind] = {3'b000, commit_index};
+        assign fetch_address[vc][kind]  = {3'b000, fetch_index};
+      end else begin : g_vc1_other_address
+        assign commit_address[vc][kind] = {2'b00, 2'(kind + 1), commit_index};
+        assign fetch_address[vc][kind]  = {2'b00, 2'(kind + 1), fetch_index};
+      end
+    end
+
+    // ========================================================================
+    // Descriptor store of the channel
+    // ========================================================================
+    // One entry is committed per cycle at most, and one entry is read. A
+    // grant of the channel reads the granted head for its engine, and a head
+    // fetch waits for the next cycle. VC0 keeps its 48 entries in block RAM,
+    // VC1 its 16 in LUT RAM. Both give the entry in the cycle after its
+    // address, and the LUT RAM reads from a registered address, because its
+    // cells spread far apart.
+
+    // VC1 addresses use their low four bits
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [5:0] store_write_address;
+    logic [5:0] store_read_address;
+    /* verilator lint_on UNUSEDSIGNAL */
+    entry_t     store_write_entry;
+
+    always_comb begin
+      store_write_address = '0;
+      store_read_address  = fetch_address[vc][QUEUE_POSTED];
+      fetch_grant[vc]     = '0;
+      for (int kind = 0; kind < 3; kind++)
+        if (commit[vc][kind]) store_write_address = commit_address[vc][kind];
+      for (int kind = 2; kind >= 0; kind--) begin
+        if (fetch_request[vc][kind]) begin
+          fetch_grant[vc]    = 3'b001 << kind;
+          store_read_address = fetch_address[vc][kind];
+        end
+      end
+      if (grant && grant_channel == 1'(vc)) begin
+        fetch_grant[vc]    = '0;
+        store_read_address = fetch_address[vc][channel_kind[vc]];
+      end
+    end
+
+    assign store_write_entry = '{
+      message:    commit_desc[vc].message,
+      with_data:  commit_desc[vc].with_data,
+      poisoned:   commit_desc[vc].poisoned,
+      length:     commit_desc[vc].length,
+      first_be:   commit_desc[vc].first_be,
+      last_be:    commit_desc[vc].last_be,
+      requester:  commit_desc[vc].requester,
+      tag:        commit_desc[vc].tag,
+      address:    commit_desc[vc].address,
+      completer:  commit_desc[vc].completer,
+      status:     commit_desc[vc].status,
+      byte_count: commit_desc[vc].byte_count,
+      source:     commit_desc[vc].source
+    };
+
+    if (vc == 0) begin : g_block_store
+      (* ram_style = "block", no_rw_check *)
+      logic [$bits(entry_t)-1:0] store [64];
+
+      always_ff @(posedge core_clk) begin
+        if (commit[vc] != 3'b000) store[store_write_address] <= store_write_entry;
+      end
+
+      always_ff @(posedge core_clk) begin
+        fetch_entry[vc] <= store[store_read_address];
+      end
+    end else begin : g_lut_store
+      logic [$bits(entry_t)-1:0] store [16];
+      logic [3:0]                read_address;
+
+      always_ff @(posedge core_clk) begin
+        if (commit[vc] != 3'b000) store[store_write_address[3:0]] <= store_write_entry;
+        read_address <= store_read_address[3:0];
+      end
+
+      assign fetch_entry[vc] = store[read_address];
     end
   end
 
@@ -225,7 +338,6 @@ module tx_assembler
     .alloc_words      (alloc_words[0]),
     .commit           (commit[0]),
     .commit_desc      (commit_desc[0]),
-    .commit_word      (commit_word[0]),
     .commit_epoch     (commit_epoch[0]),
     .commit_mark      (commit_mark[0]),
     .write_enable     (write_enable[0]),
@@ -260,7 +372,6 @@ module tx_assembler
     .alloc_words      (alloc_words[1]),
     .commit           (commit[1]),
     .commit_desc      (commit_desc[1]),
-    .commit_word      (commit_word[1]),
     .commit_epoch     (commit_epoch[1]),
     .commit_mark      (commit_mark[1]),
     .write_enable     (write_enable[1]),
@@ -304,14 +415,56 @@ module tx_assembler
   );
 
   // ==========================================================================
+  // Payload ECC
+  // ==========================================================================
+  // Both engines share one decoder. A buffer shows zero unless it was read two
+  // cycles before, and the engines never read in the same cycle, so the three
+  // outputs merge in an OR.
+
+  // VC1 never streams
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]  stream_first;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [71:0] ram_data;
+  logic [63:0] decode_data;
+  logic [7:0]  decode_syndrome;
+  logic [63:0] is_column;
+  logic [63:0] fixed_data;
+  logic        word_fix;
+  logic        word_bad;
+
+  assign ram_data = read_data_posted | read_data_completion | read_data_vc1;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      decode_data     <= '0;
+      decode_syndrome <= '0;
+    end else begin
+      decode_data     <= ram_data[63:0];
+      decode_syndrome <= ram_data[71:64] ^ ecc_check(ram_data[63:0]);
+    end
+  end
+
+  // Each syndrome nibble is decoded once, and a column match is then one
+  // AND, far smaller than 64 full compares.
+  logic [15:0] high_hot;
+  logic [15:0] low_hot;
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      high_hot[n] = decode_syndrome[7:4] == 4'(n);
+      low_hot[n]  = decode_syndrome[3:0] == 4'(n);
+    end
+    for (int i = 0; i < 64; i++)
+      is_column[i] = high_hot[ECC_COLUMNS[i][7:4]] && low_hot[ECC_COLUMNS[i][3:0]];
+    fixed_data = decode_data ^ is_column;
+    word_fix   = ECC_FIXABLE[decode_syndrome];
+    word_bad   = decode_syndrome != 8'h00 && !word_fix;
+  end
+
+  // ==========================================================================
   // Arbiter and credit pools
   // ==========================================================================
-  logic            grant;
-  logic            grant_channel;
-  logic [1:0]      grant_kind;
-  logic [1:0][1:0] channel_kind;
-  logic [1:0]      place_busy;
-
   tx_arbiter u_arbiter (
     .core_clk,
     .core_rst_n,
@@ -347,10 +500,65 @@ module tx_assembler
   end
 
   // ==========================================================================
+  // ECRC
+  // ==========================================================================
+  // The link layer takes the words of one TLP to its end before it takes a
+  // word of the other channel, and one word at most per cycle, so one CRC
+  // serves both engines. Each engine reads it only when its own word is
+  // taken.
+  logic [1:0]  word_taken;
+  logic [31:0] crc;
+  logic [31:0] crc_next;
+  logic [31:0] crc_word;
+  logic        crc_start;
+
+  assign word_taken = tl_valid & tl_ready;
+  assign crc_word   = word_taken[1] ? tl_data[1] : tl_data[0];
+  assign crc_start  = word_taken[1] ? tl_start[1] : tl_start[0];
+  assign crc_next   = crc32_word(crc_start ? 32'hFFFF_FFFF : crc,
+                                 crc_start ? crc_word | ECRC_VARIANT_BITS : crc_word);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)              crc <= '0;
+    else if (word_taken != 2'b00) crc <= crc_next;
+  end
+
+`ifndef SYNTHESIS
+  logic checking;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) checking <= 1'b0;
+    else             checking <= 1'b1;
+  end
+
+  one_word_taken : assert property (@(posedge core_clk) disable iff (!checking)
+                                    word_taken != 2'b11)
+    else $error("tx_assembler: words of both channels taken in one cycle");
+
+  one_engine_reading : assert property (@(posedge core_clk) disable iff (!checking)
+                                        read_enable != 2'b11)
+    else $error("tx_assembler: both engines read their buffers in one cycle");
+`endif
+
+  // ==========================================================================
   // Output engines
   // ==========================================================================
   // Each engine takes the head of its own channel's stage-2 choice, so the
   // round robin only enables the load.
+  // A VC1 transfer is never split, so its engine takes only the payload
+  // fields of the piece.
+  piece_t [1:0] grant_piece;
+
+  always_comb begin
+    grant_piece[0]              = head_piece[channel_kind[0]];
+    grant_piece[1]              = '0;
+    grant_piece[1].kind         = head_piece[3 + channel_kind[1]].kind;
+    grant_piece[1].payload_dw   = head_piece[3 + channel_kind[1]].payload_dw;
+    grant_piece[1].payload_dws  = head_piece[3 + channel_kind[1]].payload_dws;
+    grant_piece[1].release_ring = head_piece[3 + channel_kind[1]].release_ring;
+    grant_piece[1].release_word = head_piece[3 + channel_kind[1]].release_word;
+  end
+
   logic [1:0] sent;
   logic [1:0] corrected;
   logic [1:0] poisoned_word;
@@ -364,18 +572,23 @@ module tx_assembler
     .core_rst_n,
     .clear                (flush_start),
     .grant                (grant && !grant_channel),
-    .grant_piece          (head_piece[channel_kind[0]]),
+    .grant_piece          (grant_piece[0]),
+    .grant_entry          (fetch_entry[0]),
     .place_busy           (place_busy[0]),
     .read_enable          (read_enable[0]),
     .read_completion      (read_completion[0]),
     .read_word            (read_word_vc0),
-    .read_data_posted     (read_data_posted),
-    .read_data_completion (read_data_completion),
+    .read_hold            (read_enable[1]),
+    .stream_first         (stream_first[0]),
+    .fixed_data,
+    .word_fix,
+    .word_bad,
     .tl_valid             (tl_valid[0]),
     .tl_ready             (tl_ready[0]),
     .tl_start             (tl_start[0]),
     .tl_end               (tl_end[0]),
     .tl_data              (tl_data[0]),
+    .crc_next,
     .release_valid        (release_valid[0]),
     .release_completion   (release_completion[0]),
     .release_word         (release_word[0]),
@@ -393,18 +606,23 @@ module tx_assembler
     .core_rst_n,
     .clear                (flush_start),
     .grant                (grant && grant_channel),
-    .grant_piece          (head_piece[3 + channel_kind[1]]),
+    .grant_piece          (grant_piece[1]),
+    .grant_entry          (fetch_entry[1]),
     .place_busy           (place_busy[1]),
     .read_enable          (read_enable[1]),
     .read_completion      (read_completion[1]),
     .read_word            (read_word_vc1),
-    .read_data_posted     (read_data_vc1),
-    .read_data_completion (read_data_vc1),
+    .read_hold            (stream_first[0]),
+    .stream_first         (stream_first[1]),
+    .fixed_data,
+    .word_fix,
+    .word_bad,
     .tl_valid             (tl_valid[1]),
     .tl_ready             (tl_ready[1]),
     .tl_start             (tl_start[1]),
     .tl_end               (tl_end[1]),
     .tl_data              (tl_data[1]),
+    .crc_next,
     .release_valid        (release_valid[1]),
     .release_completion   (release_completion[1]),
     .release_word         (release_word[1]),
@@ -432,8 +650,8 @@ module tx_assembler
   logic       grant_release;
 
   assign walk_queue    = 3'(3 + walk);
-  assign walk_step     = flushing && walk != WALK_DONE && queue_entries[walk_queue] != 5'd0 &&
-                         !discard_release && release_count < 3'd4;
+  assign walk_step     = flushing && walk != WALK_DONE && !queue_empty[walk_queue] &&
+                         head_loaded[walk_queue] && !discard_release && release_count < 3'd4;
   assign release_push  = discard_release || walk_step;
   assign release_push_port = discard_release ? discard_port : head_source[walk_queue];
   assign release_room  = release_count <= 3'd1;
@@ -462,7 +680,7 @@ module tx_assembler
       if (release_pop)  release_read  <= release_read + 1'b1;
       release_count    <= release_count + 3'(release_push) - 3'(release_pop);
       vc1_release      <= grant_release || release_pop;
-      vc1_release_port <= grant_release ? head_piece[3 + channel_kind[1]].source
+      vc1_release_port <= grant_release ? head_source[3 + channel_kind[1]]
                                         : release_fifo[release_read];
     end
   end
@@ -479,7 +697,7 @@ module tx_assembler
         walk     <= WALK_POSTED;
       end else if (flush_end) begin
         flushing <= 1'b0;
-      end else if (flushing && walk != WALK_DONE && queue_entries[walk_queue] == 5'd0) begin
+      end else if (flushing && walk != WALK_DONE && queue_empty[walk_queue]) begin
         walk <= walk_t'(walk + 1'b1);
       end
     end
@@ -488,7 +706,9 @@ module tx_assembler
   // ==========================================================================
   // Counters
   // ==========================================================================
-  // Events are registered once before they are counted
+  // Events are registered once before they are counted. The two engines
+  // never finish a TLP in one cycle, because the link layer takes one word
+  // at most per cycle.
   logic [1:0] discard_event;
   logic [4:0] flushed_event;
   logic       walk_event;
@@ -523,19 +743,15 @@ module tx_assembler
       sent_event      <= sent;
       corrected_event <= corrected;
       poisoned_event  <= poisoned_word;
-      dws_event       <= (sent[0] ? 8'(sent_dws[0]) : 8'd0) + (sent[1] ? 8'(sent_dws[1]) : 8'd0);
+      dws_event       <= sent[0] ? 8'(sent_dws[0]) : sent[1] ? 8'(sent_dws[1]) : 8'd0;
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      count_tlps_vc0      <= '0;
-      count_tlps_vc1      <= '0;
-      count_payload_dws   <= '0;
-      count_ecc_corrected <= '0;
-      count_ecc_poisoned  <= '0;
-      count_discarded     <= '0;
-    end else if (counters_clear) begin
+  // The counters take the core reset synchronously, with their clear, so
+  // that the clear costs no LUT in front of each bit. The core reset is held
+  // over several core_clk edges, so they are reset before it is released.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || counters_clear) begin
       count_tlps_vc0      <= '0;
       count_tlps_vc1      <= '0;
       count_payload_dws   <= '0;

@@ -9,20 +9,27 @@ module tx_engine
   parameter int RING_LOG2 = 10
 ) (
   input  logic                 core_clk,
+  // Used both ways, see the stream FIFO
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                 core_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                 clear,
 
-  // Grant
+  // Grant, with the stored descriptor in the next cycle
   input  logic                 grant,
   input  piece_t               grant_piece,
+  input  entry_t               grant_entry,
   output logic                 place_busy,
 
-  // Payload read
+  // Payload read, and the word from the shared decoder three cycles later
   output logic                 read_enable,
   output logic                 read_completion,
   output logic [RING_LOG2-1:0] read_word,
-  input  logic [71:0]          read_data_posted,
-  input  logic [71:0]          read_data_completion,
+  input  logic                 read_hold,
+  output logic                 stream_first,
+  input  logic [63:0]          fixed_data,
+  input  logic                 word_fix,
+  input  logic                 word_bad,
 
   // Link layer
   output logic                 tl_valid,
@@ -30,6 +37,9 @@ module tx_engine
   output logic                 tl_start,
   output logic                 tl_end,
   output logic [31:0]          tl_data,
+
+  // ECRC through the word taken in this cycle, from either channel
+  input  logic [31:0]          crc_next,
 
   // Payload return and events
   output logic                 release_valid,
@@ -43,8 +53,10 @@ module tx_engine
 
   localparam int FIFO_DEPTH = 4;
 
-  // A VC1 payload is one DW at most, so its first word is all there is
+  // A VC1 payload is one DW at most, so its first word is all there is.
+  // VC0 pieces come from the splitters, VC1 transfers are never split.
   localparam bit STREAM = !CHANNEL;
+  localparam bit SPLIT  = !CHANNEL;
 
   typedef logic [RING_LOG2-1:0] word_t;
 
@@ -58,7 +70,6 @@ module tx_engine
   typedef struct packed {
     logic valid;
     logic stream;
-    logic completion;
   } tag_t;
 
   // ==========================================================================
@@ -67,8 +78,14 @@ module tx_engine
   // Waiting place
   logic        wait_valid;
   piece_t      wait_piece;
+  /* verilator lint_off UNUSEDSIGNAL */
+  entry_t      wait_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        wait_entry_due;
+  header_t     wait_view;
   word_t       wait_issue_word;
   logic [5:0]  wait_issued;
+  // At most 33 words, for 64 DWs that start in the high half of a word
   logic [5:0]  wait_words;
   logic [63:0] wait_first_word;
   logic        wait_first_seen;
@@ -88,7 +105,6 @@ module tx_engine
   logic             fill_half;
   logic             fill_use_first;
   logic [63:0]      current_first_word;
-  logic [31:0]      current_crc;
   logic             current_completion;
   logic             current_release;
   logic [10:0]      current_release_word;
@@ -107,8 +123,6 @@ module tx_engine
   tag_t        tag_out;
   logic        decode_valid;
   logic        decode_stream;
-  logic [63:0] decode_data;
-  logic [7:0]  decode_syndrome;
   logic [63:0] fifo_data [FIFO_DEPTH];
   logic [1:0]  fifo_read;
   logic [1:0]  fifo_write;
@@ -119,15 +133,47 @@ module tx_engine
   logic finish;
   logic promote;
   logic fill;
+  logic stream_want;
   logic stream_issue;
+  logic stream_begun;
   logic wait_issue;
   logic deliver_stream;
   logic deliver_wait;
   logic fifo_pop;
-  logic word_fix;
-  logic word_bad;
 
   assign place_busy = wait_valid || (current_valid && !current_started);
+
+  // ==========================================================================
+  // Waiting piece
+  // ==========================================================================
+  // A piece carries the fields that its splitter changes, and the rest of
+  // the header comes from the stored descriptor. Each kind keeps only its
+  // own descriptor fields, as in the queues.
+  always_comb begin
+    wait_view           = '0;
+    wait_view.kind      = wait_piece.kind;
+    wait_view.requester = wait_entry.requester;
+    wait_view.tag       = wait_entry.tag;
+    wait_view.completer = wait_entry.completer;
+    wait_view.status    = wait_entry.status;
+    wait_view.message   = wait_piece.kind == KIND_POSTED && wait_entry.message;
+    wait_view.poisoned  = wait_piece.kind != KIND_NONPOSTED && wait_entry.poisoned;
+    wait_view.with_data = wait_piece.kind == KIND_POSTED ||
+                          (wait_piece.kind == KIND_COMPLETION && wait_entry.with_data);
+    wait_view.address   = SPLIT ? wait_entry.address + 64'(wait_piece.offset) : wait_entry.address;
+    if (!SPLIT || wait_piece.kind == KIND_NONPOSTED) begin
+      wait_view.length     = wait_entry.length;
+      wait_view.first_be   = wait_entry.first_be;
+      wait_view.last_be    = wait_entry.last_be;
+      wait_view.byte_count = wait_entry.byte_count;
+    end else begin
+      wait_view.length     = {3'b000, wait_piece.length};
+      wait_view.first_be   = wait_piece.first_be;
+      wait_view.last_be    = wait_piece.last_be;
+      wait_view.byte_count = wait_piece.byte_count;
+    end
+    if (SPLIT && wait_piece.kind == KIND_COMPLETION) wait_view.address[6:0] = wait_piece.lower;
+  end
 
   // ==========================================================================
   // Payload reads
@@ -135,6 +181,12 @@ module tx_engine
   // The stream of the current TLP always wins the port. The waiting TLP
   // reads its whole payload once before its header is built, so that a
   // double-bit error can still set EP.
+  //
+  // The engines share the decoder and never read in the same cycle. A VC1
+  // read goes first, except against the first stream read of a VC0 TLP,
+  // which has no slack before the payload is due. A VC1 read thus waits one
+  // cycle at most, and a later VC0 stream read one cycle, which the stream
+  // FIFO covers.
   assign stream_inflight = 2'(tag_ram.valid && tag_ram.stream) +
                            2'(tag_out.valid && tag_out.stream) +
                            2'(decode_valid && decode_stream);
@@ -142,64 +194,35 @@ module tx_engine
                            2'(tag_out.valid && !tag_out.stream) +
                            2'(decode_valid && !decode_stream);
 
-  // At most 33 words, for 64 DWs that start in the high half of a word
-  assign wait_words = 6'((7'(wait_piece.payload_dw[0]) + wait_piece.payload_dws + 7'd1) >> 1);
-
-  assign stream_issue = STREAM && current_valid && stream_left != 6'd0 &&
+  assign stream_want  = STREAM && current_valid && stream_left != 6'd0 &&
                         fifo_count + 3'(stream_inflight) < 3'(FIFO_DEPTH);
-  assign wait_issue   = wait_valid && wait_issued != wait_words && !stream_issue;
+  assign stream_first = stream_want && !stream_begun;
+  assign stream_issue = stream_want && (stream_first || !read_hold);
+  assign wait_issue   = wait_valid && wait_issued != wait_words && !stream_issue && !read_hold;
   assign wait_done    = wait_valid && wait_issued == wait_words && wait_pending == 2'd0;
 
   assign read_enable     = stream_issue || wait_issue;
   assign read_completion = stream_issue ? current_completion : wait_piece.kind == KIND_COMPLETION;
   assign read_word       = stream_issue ? stream_word : wait_issue_word;
 
-  assign tag_issue = '{valid: read_enable, stream: stream_issue, completion: read_completion};
-
-  // ECC syndrome, then correction
-  logic [71:0] ram_data;
-  logic [63:0] is_column;
-  logic [63:0] fixed_data;
-
-  assign ram_data = tag_out.completion ? read_data_completion : read_data_posted;
+  assign tag_issue = '{valid: read_enable, stream: stream_issue};
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      tag_ram         <= '0;
-      tag_out         <= '0;
-      decode_valid    <= 1'b0;
-      decode_stream   <= 1'b0;
-      decode_data     <= '0;
-      decode_syndrome <= '0;
+      tag_ram       <= '0;
+      tag_out       <= '0;
+      decode_valid  <= 1'b0;
+      decode_stream <= 1'b0;
     end else if (clear) begin
       tag_ram      <= '0;
       tag_out      <= '0;
       decode_valid <= 1'b0;
     end else begin
-      tag_ram         <= tag_issue;
-      tag_out         <= tag_ram;
-      decode_valid    <= tag_out.valid;
-      decode_stream   <= tag_out.stream;
-      decode_data     <= ram_data[63:0];
-      decode_syndrome <= ram_data[71:64] ^ ecc_check(ram_data[63:0]);
+      tag_ram       <= tag_issue;
+      tag_out       <= tag_ram;
+      decode_valid  <= tag_out.valid;
+      decode_stream <= tag_out.stream;
     end
-  end
-
-  // Each syndrome nibble is decoded once, and a column match is then one
-  // AND, far smaller than 64 full compares.
-  logic [15:0] high_hot;
-  logic [15:0] low_hot;
-
-  always_comb begin
-    for (int n = 0; n < 16; n++) begin
-      high_hot[n] = decode_syndrome[7:4] == 4'(n);
-      low_hot[n]  = decode_syndrome[3:0] == 4'(n);
-    end
-    for (int i = 0; i < 64; i++)
-      is_column[i] = high_hot[ECC_COLUMNS[i][7:4]] && low_hot[ECC_COLUMNS[i][3:0]];
-    fixed_data = decode_data ^ is_column;
-    word_fix   = ^decode_syndrome && (|is_column || $countones(decode_syndrome) == 1);
-    word_bad   = decode_syndrome != 8'h00 && !word_fix;
   end
 
   assign deliver_stream = STREAM && decode_valid && decode_stream;
@@ -214,12 +237,10 @@ module tx_engine
     if (deliver_stream) fifo_data[fifo_write] <= fixed_data;
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      fifo_read  <= '0;
-      fifo_write <= '0;
-      fifo_count <= '0;
-    end else if (clear) begin
+  // The pointers take the core reset synchronously, with their clear, so
+  // that the clear costs no LUT in front of each bit
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || clear) begin
       fifo_read  <= '0;
       fifo_write <= '0;
       fifo_count <= '0;
@@ -237,22 +258,28 @@ module tx_engine
     if (!core_rst_n) begin
       wait_valid      <= 1'b0;
       wait_piece      <= '0;
+      wait_entry_due  <= 1'b0;
       wait_issue_word <= '0;
+      wait_words      <= '0;
       wait_issued     <= '0;
       wait_first_word <= '0;
       wait_first_seen <= 1'b0;
       wait_poison     <= 1'b0;
     end else if (clear) begin
-      wait_valid <= 1'b0;
+      wait_valid     <= 1'b0;
+      wait_entry_due <= 1'b0;
     end else if (grant) begin
       wait_valid      <= 1'b1;
       wait_piece      <= grant_piece;
+      wait_entry_due  <= 1'b1;
       wait_issue_word <= grant_piece.payload_dw[RING_LOG2:1];
+      wait_words      <= 6'((7'(grant_piece.payload_dw[0]) + grant_piece.payload_dws + 7'd1) >> 1);
       wait_issued     <= '0;
       wait_first_word <= '0;
       wait_first_seen <= 1'b0;
       wait_poison     <= 1'b0;
     end else begin
+      wait_entry_due <= 1'b0;
       if (promote) wait_valid <= 1'b0;
       if (wait_issue) begin
         wait_issue_word <= wait_issue_word + 1'b1;
@@ -266,6 +293,10 @@ module tx_engine
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    if (wait_entry_due) wait_entry <= grant_entry;
+  end
+
   // ==========================================================================
   // Current TLP
   // ==========================================================================
@@ -273,18 +304,14 @@ module tx_engine
   // ECRC tree starts from a register. The ECRC word is loaded only in the
   // cycle that its predecessor is taken, so it is built from the CRC that
   // includes that word.
-  logic [31:0] crc_next;
   logic [31:0] payload_dw;
   logic [63:0] payload_word;
   logic        last_dw;
   logic        word_ready;
   logic [31:0] fill_data;
 
-  assign crc_next = crc32_word(out_start ? 32'hFFFF_FFFF : current_crc,
-                               out_start ? out_data | ECRC_VARIANT_BITS : out_data);
-
   assign payload_word = fill_use_first ? current_first_word : fifo_data[fifo_read];
-  assign payload_dw   = fill_half ? payload_word[63:32] : payload_word[31:0];
+  assign payload_dw   = STREAM && fill_half ? payload_word[63:32] : payload_word[31:0];
   assign last_dw      = fill_index == current_dws - 7'd1;
 
   always_comb begin
@@ -304,7 +331,7 @@ module tx_engine
   assign take     = out_valid && tl_ready;
   assign finish   = take && out_end;
   assign fill     = word_ready && (!out_valid || take);
-  assign promote  = wait_done && (!current_valid || finish);
+  assign promote  = wait_done && !wait_entry_due && (!current_valid || finish);
   assign fifo_pop = fill && fill_phase == PHASE_PAYLOAD && !fill_use_first &&
                     (fill_half || last_dw);
 
@@ -344,12 +371,12 @@ module tx_engine
       fill_half            <= 1'b0;
       fill_use_first       <= 1'b0;
       current_first_word   <= '0;
-      current_crc          <= '0;
       current_completion   <= 1'b0;
       current_release      <= 1'b0;
       current_release_word <= '0;
       stream_word          <= '0;
       stream_left          <= '0;
+      stream_begun         <= 1'b0;
     end else if (clear) begin
       current_valid <= 1'b0;
       fill_phase    <= PHASE_DONE;
@@ -358,8 +385,8 @@ module tx_engine
       current_valid        <= 1'b1;
       current_started      <= 1'b0;
       fill_phase           <= PHASE_HEADER;
-      current_header       <= header_words(wait_piece, CHANNEL, wait_piece.poisoned || wait_poison);
-      current_header_last  <= header_four_dw(wait_piece) ? 2'd3 : 2'd2;
+      current_header       <= header_words(wait_view, CHANNEL, wait_view.poisoned || wait_poison);
+      current_header_last  <= header_four_dw(wait_view) ? 2'd3 : 2'd2;
       fill_header_index    <= '0;
       current_dws          <= wait_piece.payload_dws;
       fill_index           <= '0;
@@ -371,16 +398,15 @@ module tx_engine
       current_release_word <= wait_piece.release_word;
       stream_word          <= wait_piece.payload_dw[RING_LOG2:1] + 1'b1;
       stream_left          <= wait_words == 6'd0 ? 6'd0 : wait_words - 1'b1;
+      stream_begun         <= 1'b0;
     end else begin
       if (finish) current_valid <= 1'b0;
-      if (take) begin
-        current_started <= 1'b1;
-        current_crc     <= crc_next;
-      end
+      if (take) current_started <= 1'b1;
 
       if (stream_issue) begin
-        stream_word <= stream_word + 1'b1;
-        stream_left <= stream_left - 1'b1;
+        stream_word  <= stream_word + 1'b1;
+        stream_left  <= stream_left - 1'b1;
+        stream_begun <= 1'b1;
       end
 
       if (fill) begin

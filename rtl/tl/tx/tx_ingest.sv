@@ -9,7 +9,10 @@ module tx_ingest
   parameter int RING_LOG2 = 10
 ) (
   input  logic                 core_clk,
+  // Used both ways, see the commit counts
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                 core_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                 clear,
   input  logic                 accepting,
   input  logic                 holding,
@@ -31,7 +34,6 @@ module tx_ingest
   output logic [9:0]           alloc_words,
   output logic [2:0]           commit,
   output xb_desc_t             commit_desc,
-  output logic [10:0]          commit_word,
   output logic [5:0]           commit_epoch,
   output logic [5:0]           commit_mark,
 
@@ -60,7 +62,6 @@ module tx_ingest
   logic [1:0]           active_kind;
   logic                 active_discard;
   xb_desc_t             active_desc;
-  logic [10:0]          active_word;
   logic [RING_LOG2-1:0] write_position;
   logic                 half;
   logic [31:0]          low_dw;
@@ -91,6 +92,7 @@ module tx_ingest
   always_comb begin
     sop_queue   = 3'b001 << xb_kind;
     sop_words   = !sop_desc.with_data    ? 10'd0 :
+                  CHANNEL                  ? 10'd1 :
                   sop_desc.length == 10'd0 ? 10'd512 : 10'((sop_desc.length + 10'd1) >> 1);
     sop_discard = !accepting || (CHANNEL && sop_desc.with_data && sop_desc.length != 10'd1);
     alloc       = sop_fire && !sop_discard ? sop_queue : 3'b000;
@@ -120,7 +122,6 @@ module tx_ingest
 
   always_comb begin
     commit_desc  = active_desc;
-    commit_word  = active_word;
     commit_epoch = posted_committed;
     commit_mark  = nonposted_committed;
     commit       = finishing && !finishing_drop && accepting ? 3'b001 << active_desc.kind : 3'b000;
@@ -130,11 +131,10 @@ module tx_ingest
     release_port  = active_desc.source;
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      posted_committed    <= '0;
-      nonposted_committed <= '0;
-    end else if (clear) begin
+  // The counts take the core reset synchronously, with their clear, so that
+  // the clear costs no LUT in front of each bit
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || clear) begin
       posted_committed    <= '0;
       nonposted_committed <= '0;
     end else begin
@@ -152,7 +152,6 @@ module tx_ingest
       active_kind    <= '0;
       active_discard <= 1'b0;
       active_desc    <= '0;
-      active_word    <= '0;
       write_position <= '0;
       half           <= 1'b0;
       low_dw         <= '0;
@@ -161,7 +160,6 @@ module tx_ingest
       active_kind    <= xb_kind;
       active_discard <= sop_discard;
       active_desc    <= sop_desc;
-      active_word    <= ring_position[xb_kind];
       write_position <= ring_position[xb_kind][RING_LOG2-1:0];
       half           <= 1'b0;
     end else if (data_fire) begin
@@ -178,8 +176,10 @@ module tx_ingest
   // ==========================================================================
   // Payload packing and ECC
   // ==========================================================================
-  // Two beats fill one word, beat 0 in the low half. An odd last beat goes
-  // out with a zero high half.
+  // Two beats fill one word, beat 0 in the low half. The high half of an odd
+  // last beat is never read as payload, so it simply repeats the beat. The
+  // one beat of a VC1 transfer keeps a zero high half, which its engine
+  // relies on.
   logic [63:0] packed_word;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -192,7 +192,7 @@ module tx_ingest
       write_enable     <= data_fire && !dropping && (half || xb_eop);
       write_completion <= active_kind == KIND_COMPLETION;
       write_word       <= write_position;
-      packed_word      <= half ? {xb_data, low_dw} : {32'h0, xb_data};
+      packed_word      <= CHANNEL ? {32'h0, xb_data} : {xb_data, half ? low_dw : xb_data};
     end
   end
 

@@ -22,14 +22,14 @@ ROOT = HERE.parents[2]
 
 VARIANTS = [
     # name, file, original, broken, runs expected to catch it
-    ("no_correction", "tx_engine.sv",
+    ("no_correction", "tx_assembler.sv",
      "fixed_data = decode_data ^ is_column;", "fixed_data = decode_data;",
      ["ecc"]),
     ("no_poison", "tx_engine.sv",
      "if (word_bad) wait_poison <= 1'b1;", "if (word_bad) wait_poison <= 1'b0;",
      ["ecc"]),
-    ("ecrc_variant_bits", "tx_engine.sv",
-     "out_start ? out_data | ECRC_VARIANT_BITS : out_data", "out_data",
+    ("ecrc_variant_bits", "tx_assembler.sv",
+     "crc_start ? crc_word | ECRC_VARIANT_BITS : crc_word", "crc_word",
      ["split_order"]),
     ("epoch_ignored", "tx_queue.sv",
      "assign head_reached = reach != head;", "assign head_reached = 1'b1;",
@@ -93,6 +93,9 @@ VARIANTS = [
      "grant_channel = run_open ? last_channel : !last_channel;",
      "grant_channel = !last_channel;",
      ["contest", "contest_fast"]),
+    ("vc0_read_over_vc1", "tx_assembler.sv",
+     ".read_hold            (read_enable[1]),", ".read_hold            (1'b0),",
+     ["trigger", "contest"]),
 ]
 
 
