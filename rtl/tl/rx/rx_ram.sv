@@ -17,7 +17,10 @@ module rx_ram #(
   output logic [WIDTH-1:0]      read_data
 );
 
-  logic [WIDTH-1:0] memory [2**ADDR_WIDTH];
+  // A word is never read in the cycle it is written, because writes land
+  // above the committed write pointer and reads stay below it. Telling
+  // synthesis so keeps it from adding a bypass around every block.
+  (* no_rw_check *) logic [WIDTH-1:0] memory [2**ADDR_WIDTH];
 
   always_ff @(posedge clk) begin
     if (write_enable) memory[write_address] <= write_data;
