@@ -9,6 +9,10 @@ package ll_rx_crc_pkg;
   localparam logic [31:0] CRC32_SEED    = 32'hFFFF_FFFF;
   localparam logic [15:0] CRC16_SEED    = 16'hFFFF;
 
+  // Two zero bytes take this value to CRC32_SEED, so a word update from it
+  // equals a two-byte update from the seed
+  localparam logic [31:0] CRC32_SEQUENCE_SEED = 32'h09B9_3859;
+
   // Register value after the data and its own CRC field have been shifted in
   localparam logic [31:0] CRC32_RESIDUE = 32'hC704_DD7B;
   localparam logic [15:0] CRC16_RESIDUE = 16'hF6AA;
@@ -30,10 +34,6 @@ package ll_rx_crc_pkg;
 
   function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [31:0] word);
     return crc32_bytes(crc, word, 4);
-  endfunction
-
-  function automatic logic [31:0] crc32_half(input logic [31:0] crc, input logic [15:0] half);
-    return crc32_bytes(crc, {16'h0, half}, 2);
   endfunction
 
   // Six DLLP bytes, byte 0 in bits 47:40

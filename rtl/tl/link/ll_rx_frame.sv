@@ -93,7 +93,6 @@ module ll_rx_frame
 
   // Stage outputs toward the CRC stage
   logic         stage_start;
-  logic [15:0]  stage_sequence;
   logic         stage_word_valid;
   logic [31:0]  stage_word;
   logic         stage_end;
@@ -159,7 +158,6 @@ module ll_rx_frame
       dllp_middle         <= '0;
       dllp_bad            <= 1'b0;
       stage_start         <= 1'b0;
-      stage_sequence      <= '0;
       stage_word_valid    <= 1'b0;
       stage_word          <= '0;
       stage_end           <= 1'b0;
@@ -209,7 +207,7 @@ module ll_rx_frame
           if (symbol[0] == SYM_STP) begin
             state          <= IN_TLP;
             stage_start    <= 1'b1;
-            stage_sequence <= {symbol[1][7:0], symbol[2][7:0]};
+            stage_word     <= {16'h0, symbol[1][7:0], symbol[2][7:0]};
             gather         <= '0;
             gather_count   <= '0;
             word_count     <= '0;
@@ -320,8 +318,11 @@ module ll_rx_frame
       if (lk_link_reset) begin
         held_valid <= 1'b0;
       end else begin
+        // The sequence field enters the LCRC as the low half of a word
+        if (stage_word_valid || stage_start)
+          crc <= crc32_word(stage_start ? CRC32_SEQUENCE_SEED : crc, stage_word);
+
         if (stage_word_valid) begin
-          crc        <= crc32_word(crc, stage_word);
           held_valid <= 1'b1;
           held_word  <= stage_word;
           body_valid <= held_valid;
@@ -339,9 +340,8 @@ module ll_rx_frame
         end
 
         if (stage_start) begin
-          crc              <= crc32_half(CRC32_SEED, stage_sequence);
           held_valid       <= 1'b0;
-          current_sequence <= {stage_sequence[15], stage_sequence[11:0]};
+          current_sequence <= {stage_word[15], stage_word[11:0]};
         end
       end
     end

@@ -105,6 +105,10 @@ module rx_ingress
   assign is_payload   = word_index >= 7'(header_words) && beat_index < beats;
   assign swapped      = {body_word[7:0], body_word[15:8], body_word[23:16], body_word[31:24]};
 
+  // Type bit 0 and EP are variant and enter the ECRC as ones
+  logic [31:0] ecrc_word;
+  assign ecrc_word = word_index == 7'd0 ? body_word | 32'h0100_4000 : body_word;
+
   // Payload goes to RAM only for a VC0 TLP with room
   logic store_vc0;
   assign store_vc0 = !space && known && room && sized;
@@ -128,13 +132,15 @@ module rx_ingress
       vc1_payload <= '0;
     end else if (lk_link_reset || verdict_valid) begin
       word_index <= '0;
+      ecrc       <= CRC32_SEED;
     end else if (body_valid) begin
       if (word_index != 7'h7F) word_index <= word_index + 7'd1;
       if (word_index < 7'd4) header[word_index[1:0]] <= body_word;
 
+      // The ECRC restarts from its seed whenever word_index does
+      ecrc <= crc32_word(ecrc, ecrc_word);
+
       if (word_index == 7'd0) begin
-        // Type bit 0 and EP are variant and enter the ECRC as ones
-        ecrc      <= crc32_word(CRC32_SEED, body_word | 32'h0100_4000);
         space     <= body_space;
         known     <= first_known;
         kind      <= first_kind;
@@ -147,8 +153,6 @@ module rx_ingress
         room      <= header_room[first_kind]
                      && (first_kind == KIND_NP
                          || data_free[first_kind == KIND_CPL] >= 11'(beat_words(first_beats)));
-      end else begin
-        ecrc <= crc32_word(ecrc, body_word);
       end
 
       if (is_payload && !beat_index[0]) low_beat <= swapped;
