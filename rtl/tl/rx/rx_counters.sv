@@ -14,21 +14,27 @@ module rx_counters #(
 );
 
   // Each event gathers in a small prescaler, and one adder folds the
-  // prescalers into the RAM in turn. An event can fire at most once a cycle
-  // and every prescaler is folded once in 16 cycles, so five bits never
-  // overflow. A value read lags its events by at most 16 cycles.
+  // prescalers into the RAM in turn, together with the event of the folding
+  // cycle. A prescaler gathers for the 15 cycles between its turns, so four
+  // bits never overflow. A value read lags its events by at most 16 cycles.
   localparam int SLOTS = 16;
 
-  logic [15:0]            memory [SLOTS];
-  logic [SLOTS-1:0][4:0]  prescale;
-  logic [SLOTS-1:0]       zero;
-  logic [3:0]             turn;
+  logic [15:0]           memory [SLOTS];
+  logic [SLOTS-1:0][3:0] prescale;
+  logic [SLOTS-1:0]      fired;
+  logic [SLOTS-1:0]      zero;
+  logic [3:0]            turn;
 
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) fired[i] = i < COUNT && event_pulse[i % COUNT];
+  end
+
+  // The event of the folding cycle enters as the carry
   logic [15:0] stored;
   logic [16:0] sum;
   logic [15:0] folded;
   assign stored = zero[turn] ? 16'h0 : memory[turn];
-  assign sum    = {1'b0, stored} + {12'h0, prescale[turn]};
+  assign sum    = 17'(stored) + 17'(prescale[turn]) + 17'(fired[turn]);
   assign folded = sum[16] ? 16'hFFFF : sum[15:0];
 
   always_ff @(posedge core_clk) begin
@@ -46,11 +52,8 @@ module rx_counters #(
       read_value <= zero[read_select] ? 16'h0 : memory[read_select];
 
       for (int i = 0; i < SLOTS; i++) begin
-        logic fired;
-        fired = i < COUNT && event_pulse[i % COUNT];
-        if (clear) prescale[i] <= '0;
-        else if (4'(i) == turn) prescale[i] <= 5'(fired);
-        else prescale[i] <= prescale[i] + 5'(fired);
+        if (clear || 4'(i) == turn) prescale[i] <= '0;
+        else prescale[i] <= prescale[i] + 4'(fired[i]);
       end
 
       if (clear) zero <= '1;
