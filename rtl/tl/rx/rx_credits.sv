@@ -20,7 +20,7 @@ module rx_credits #(
   input  logic                    drop_return,
   input  logic                    drop_vc,
   input  logic [1:0]              drop_kind,
-  input  logic [11:0]             drop_data,
+  input  logic [8:0]              drop_data,
 
   // VC1 posted TLP released, VC1 request answered
   input  logic                    vc1_posted_return,
@@ -35,44 +35,121 @@ module rx_credits #(
   assign rx_init_header = INIT_HEADER;
   assign rx_init_data   = INIT_DATA;
 
-  logic [1:0][2:0][7:0]  header_next;
-  logic [1:0][2:0][11:0] data_next;
+  // ==========================================================================
+  // Returns waiting for the adder
+  // ==========================================================================
+  // One adder serves every limit, so a return waits in its own register
+  // until it is taken. The queue comes first, then drops, then VC1.
+  logic       queue_waiting;
+  logic [1:0] queue_waiting_kind;
+  logic [4:0] queue_waiting_data;
+  logic       drop_waiting;
+  logic       drop_waiting_vc;
+  logic [1:0] drop_waiting_kind;
+  logic [8:0] drop_waiting_data;
+  logic       posted_waiting;
+  logic       request_waiting;
 
+  logic       take_queue;
+  logic       take_drop;
+  logic       take_posted;
+  logic       take_request;
+  assign take_queue   = queue_waiting;
+  assign take_drop    = drop_waiting && !queue_waiting;
+  assign take_posted  = posted_waiting && !queue_waiting && !drop_waiting;
+  assign take_request = request_waiting && !queue_waiting && !drop_waiting && !posted_waiting;
+
+  logic       update;
+  logic       update_vc;
+  logic [1:0] update_kind;
+  logic [8:0] update_data;
   always_comb begin
-    for (int v = 0; v < 2; v++) begin
-      for (int k = 0; k < 3; k++) begin
-        logic        queue_hit;
-        logic        drop_hit;
-        logic        vc1_hit;
-        logic [1:0]  headers;
-        logic [11:0] data;
-        queue_hit = queue_return && v == 0 && queue_kind == 2'(k);
-        drop_hit  = drop_return && drop_vc == 1'(v) && drop_kind == 2'(k);
-        vc1_hit   = v == 1 && ((k == 0 && vc1_posted_return) || (k == 1 && vc1_request_return));
-        headers   = 2'(queue_hit) + 2'(drop_hit) + 2'(vc1_hit);
-        data      = (queue_hit ? 12'(queue_data) : 12'd0) + (drop_hit ? drop_data : 12'd0)
-                    + ((vc1_hit && k == 0) ? 12'd1 : 12'd0);
+    update      = queue_waiting || drop_waiting || posted_waiting || request_waiting;
+    update_vc   = 1'b1;
+    update_kind = 2'd1;
+    update_data = '0;
+    if (take_queue) begin
+      update_vc   = 1'b0;
+      update_kind = queue_waiting_kind;
+      update_data = 9'(queue_waiting_data);
+    end else if (take_drop) begin
+      update_vc   = drop_waiting_vc;
+      update_kind = drop_waiting_kind;
+      update_data = drop_waiting_data;
+    end else if (take_posted) begin
+      update_kind = 2'd0;
+      update_data = 9'd1;
+    end
+  end
 
-        // An infinite advertisement keeps its limit at zero
-        header_next[v][k] = rx_limit_header[v][k];
-        data_next[v][k]   = rx_limit_data[v][k];
-        if (INIT_HEADER[v][k] != 8'd0) header_next[v][k] = rx_limit_header[v][k] + 8'(headers);
-        if (INIT_DATA[v][k] != 12'd0)  data_next[v][k]   = rx_limit_data[v][k] + data;
+  // ==========================================================================
+  // Limits
+  // ==========================================================================
+  logic [7:0]  header_sum;
+  logic [11:0] data_sum;
+  assign header_sum = rx_limit_header[update_vc][update_kind] + 8'd1;
+  assign data_sum   = rx_limit_data[update_vc][update_kind] + 12'(update_data);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rx_limit_header    <= INIT_HEADER;
+      rx_limit_data      <= INIT_DATA;
+      queue_waiting      <= 1'b0;
+      queue_waiting_kind <= '0;
+      queue_waiting_data <= '0;
+      drop_waiting       <= 1'b0;
+      drop_waiting_vc    <= 1'b0;
+      drop_waiting_kind  <= '0;
+      drop_waiting_data  <= '0;
+      posted_waiting     <= 1'b0;
+      request_waiting    <= 1'b0;
+    end else if (lk_link_reset) begin
+      rx_limit_header    <= INIT_HEADER;
+      rx_limit_data      <= INIT_DATA;
+      queue_waiting      <= 1'b0;
+      drop_waiting       <= 1'b0;
+      posted_waiting     <= 1'b0;
+      request_waiting    <= 1'b0;
+    end else begin
+      // An infinite advertisement keeps its limit at zero
+      for (int v = 0; v < 2; v++) begin
+        for (int k = 0; k < 3; k++) begin
+          if (update && update_vc == 1'(v) && update_kind == 2'(k)) begin
+            if (INIT_HEADER[v][k] != 8'd0) rx_limit_header[v][k] <= header_sum;
+            if (INIT_DATA[v][k] != 12'd0)  rx_limit_data[v][k]   <= data_sum;
+          end
+        end
+      end
+
+      queue_waiting   <= queue_return || (queue_waiting && !take_queue);
+      drop_waiting    <= drop_return || (drop_waiting && !take_drop);
+      posted_waiting  <= vc1_posted_return || (posted_waiting && !take_posted);
+      request_waiting <= vc1_request_return || (request_waiting && !take_request);
+      if (queue_return) begin
+        queue_waiting_kind <= queue_kind;
+        queue_waiting_data <= queue_data;
+      end
+      if (drop_return) begin
+        drop_waiting_vc   <= drop_vc;
+        drop_waiting_kind <= drop_kind;
+        drop_waiting_data <= drop_data;
       end
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      rx_limit_header <= INIT_HEADER;
-      rx_limit_data   <= INIT_DATA;
-    end else if (lk_link_reset) begin
-      rx_limit_header <= INIT_HEADER;
-      rx_limit_data   <= INIT_DATA;
-    end else begin
-      rx_limit_header <= header_next;
-      rx_limit_data   <= data_next;
-    end
+`ifndef SYNTHESIS
+  // The sources return far less often than once a cycle, so a return
+  // never finds its own earlier one still waiting
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge core_clk) begin
+    if (core_rst_n && !lk_link_reset)
+      assert (!(queue_return && queue_waiting && !take_queue)
+              && !(drop_return && drop_waiting && !take_drop)
+              && !(vc1_posted_return && posted_waiting && !take_posted)
+              && !(vc1_request_return && request_waiting && !take_request))
+        else $error("rx_credits: a credit return was lost");
   end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

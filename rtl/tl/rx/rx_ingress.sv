@@ -44,7 +44,7 @@ module rx_ingress
   output logic              drop_return,
   output logic              drop_vc,
   output logic [1:0]        drop_kind,
-  output logic [11:0]       drop_data,
+  output logic [8:0]        drop_data,
 
   output logic              accepted,
   output logic              ecrc_error,
@@ -259,7 +259,7 @@ module rx_ingress
 
       drop_vc   <= space;
       drop_kind <= kind;
-      drop_data <= 12'(credit_data);
+      drop_data <= credit_data;
 
       if (verdict_valid && verdict_accept && !lk_link_reset) begin
         if (!well_formed) begin

@@ -66,7 +66,7 @@ module rx_path
   logic             drop_return;
   logic             drop_vc;
   logic [1:0]       drop_kind;
-  logic [11:0]      drop_data;
+  logic [8:0]       drop_data;
 
   rx_ingress u_ingress (
     .core_clk            (core_clk),
