@@ -45,7 +45,6 @@ module rx_queue
 
   localparam int HEADER_SLOTS = 32;
   localparam int DATA_WORDS   = 1024;
-  localparam int BUFFER_WORDS = 4;
 
   // ==========================================================================
   // Storage
@@ -226,7 +225,9 @@ module rx_queue
   end
 
   // RAM read pipeline: issue, RAM output, raw register. Header reads come
-  // first, then the payload, so one decoder serves both RAMs.
+  // first, then the payload, so one decoder serves both RAMs. Each stage
+  // holds its word until the next one takes it, and the RAM output holds
+  // while no read is issued, so the payload needs no further buffer.
   typedef enum logic [1:0] {READ_HEADER_LOW, READ_HEADER_HIGH, READ_SCAN, READ_FETCH} read_tag_t;
 
   logic        stage1;
@@ -251,25 +252,21 @@ module rx_queue
   logic        header_fixed;
   logic        poisoned;
 
-  // Decoded words waiting for the output register
-  logic [63:0] buffer [BUFFER_WORDS];
-  logic [1:0]  buffer_write;
-  logic [1:0]  buffer_read;
-  logic [2:0]  buffer_count;
-  logic [1:0]  in_flight;
   logic        beat_half;
   logic [6:0]  beats_left;
   logic        transfer;
   logic        fetch;
   logic        load_beat;
-  logic        pop;
+  logic        raw_taken;
+  logic        advance;
 
-  assign transfer = xb_valid && xb_ready[xb_kind];
-  assign fetch    = state == R_SEND && fetch_left != 0
-                    && (3'(buffer_count) + 3'(in_flight)) < 3'(BUFFER_WORDS);
-  assign load_beat = state == R_SEND && beats_left != 0 && buffer_count != 0
-                     && (!xb_valid || transfer);
-  assign pop = load_beat && (beat_half || beats_left == 7'd1);
+  // The raw word is used up in the cycle it arrives while preparing, and
+  // after its last beat while sending
+  assign transfer  = xb_valid && xb_ready[xb_kind];
+  assign load_beat = state == R_SEND && beats_left != 0 && stage2 && (!xb_valid || transfer);
+  assign raw_taken = state != R_SEND || (load_beat && (beat_half || beats_left == 7'd1));
+  assign advance   = stage1 && (!stage2 || raw_taken);
+  assign fetch     = state == R_SEND && fetch_left != 0 && (!stage1 || advance);
 
   always_comb begin
     header_read         = state == R_PREPARE && header_issued != 2'd2;
@@ -301,10 +298,6 @@ module rx_queue
   logic give_up;
   assign give_up = state == R_OFFER && !xb_ready[current_kind] && |(candidates & ~(3'b1 << current_kind));
 
-  always_ff @(posedge core_clk) begin
-    if (state == R_SEND && stage2 && stage2_tag == READ_FETCH) buffer[buffer_write] <= decoded.data;
-  end
-
   assign entry_done = transfer && xb_eop;
   assign flush_now  = flush_pending && (state != R_SEND || entry_done);
 
@@ -332,10 +325,6 @@ module rx_queue
       stage2             <= 1'b0;
       stage2_tag         <= READ_HEADER_LOW;
       raw                <= '0;
-      buffer_write       <= '0;
-      buffer_read        <= '0;
-      buffer_count       <= '0;
-      in_flight          <= '0;
       beat_half          <= 1'b0;
       beats_left         <= '0;
       xb_valid           <= 1'b0;
@@ -358,13 +347,19 @@ module rx_queue
       else if (flush_now) flush_pending <= 1'b0;
 
       // Read pipeline
-      stage1     <= header_read || |data_read;
-      stage1_tag <= issue_tag;
-      stage2     <= stage1;
-      stage2_tag <= stage1_tag;
-      if (stage1) begin
+      if (header_read || |data_read) begin
+        stage1     <= 1'b1;
+        stage1_tag <= issue_tag;
+      end else if (advance) begin
+        stage1 <= 1'b0;
+      end
+      if (advance) begin
+        stage2     <= 1'b1;
+        stage2_tag <= stage1_tag;
         if (stage1_tag == READ_HEADER_LOW || stage1_tag == READ_HEADER_HIGH) raw <= header_read_data;
         else raw <= data_read_data[current_kind == KIND_CPL];
+      end else if (raw_taken) begin
+        stage2 <= 1'b0;
       end
 
       case (state)
@@ -437,10 +432,6 @@ module rx_queue
             fetch_left    <= current_words;
             beats_left    <= current_beats;
             beat_half     <= 1'b0;
-            buffer_write  <= '0;
-            buffer_read   <= '0;
-            buffer_count  <= '0;
-            in_flight     <= '0;
           end else if (give_up) begin
             state <= R_IDLE;
           end
@@ -452,15 +443,8 @@ module rx_queue
             fetch_address <= fetch_address + 10'd1;
           end
 
-          // Decoded word into the buffer
-          if (stage2 && stage2_tag == READ_FETCH) begin
-            buffer_write <= buffer_write + 2'd1;
-            if (decoded.corrected) ecc_corrected <= 1'b1;
-          end
-          in_flight    <= in_flight + 2'(fetch) - 2'(stage2 && stage2_tag == READ_FETCH);
-          buffer_count <= buffer_count + 3'(stage2 && stage2_tag == READ_FETCH) - 3'(pop);
-
-          // Output register
+          // Output register, straight from the decoder. A word counts as
+          // corrected once, with its first beat.
           if (transfer) begin
             xb_valid <= 1'b0;
             xb_sop   <= 1'b0;
@@ -469,10 +453,10 @@ module rx_queue
             xb_valid   <= 1'b1;
             xb_sop     <= 1'b0;
             xb_eop     <= beats_left == 7'd1;
-            xb_data    <= beat_half ? buffer[buffer_read][63:32] : buffer[buffer_read][31:0];
+            xb_data    <= beat_half ? decoded.data[63:32] : decoded.data[31:0];
             beats_left <= beats_left - 7'd1;
             beat_half  <= !beat_half;
-            if (pop) buffer_read <= buffer_read + 2'd1;
+            if (!beat_half && decoded.corrected) ecc_corrected <= 1'b1;
           end
 
           if (entry_done) begin
