@@ -66,63 +66,49 @@ module rx_queue
     .read_data    (header_read_data)
   );
 
-  logic [1:0]       data_read;
-  logic [9:0]       data_read_address;
-  logic [1:0][71:0] data_read_data;
+  // Posted payload in the lower half, completion payload in the upper half
+  logic [1:0]  current_kind;
+  logic        data_read;
+  logic [9:0]  data_read_address;
+  logic [71:0] data_read_data;
 
-  rx_ram #(.WIDTH(72), .ADDR_WIDTH(10)) u_posted_ram (
+  rx_ram #(.WIDTH(72), .ADDR_WIDTH(11)) u_data_ram (
     .clk          (core_clk),
-    .write_enable (write_valid && write_target == 2'd1),
-    .write_address(write_address),
+    .write_enable (write_valid && write_target != 2'd0),
+    .write_address({write_target == 2'd2, write_address}),
     .write_data   (write_word),
-    .read_enable  (data_read[0]),
-    .read_address (data_read_address),
-    .read_data    (data_read_data[0])
+    .read_enable  (data_read),
+    .read_address ({current_kind == KIND_CPL, data_read_address}),
+    .read_data    (data_read_data)
   );
 
-  rx_ram #(.WIDTH(72), .ADDR_WIDTH(10)) u_completion_ram (
-    .clk          (core_clk),
-    .write_enable (write_valid && write_target == 2'd2),
-    .write_address(write_address),
-    .write_data   (write_word),
-    .read_enable  (data_read[1]),
-    .read_address (data_read_address),
-    .read_data    (data_read_data[1])
-  );
-
-  // Payload beats of posted and completion entries, epochs of non-posted
-  // and completion entries
+  // Payload beats of posted and completion entries. Each posted entry also
+  // keeps the non-posted and completion write pointers of its commit, which
+  // mark the entries of those queues committed before it.
   logic [6:0] posted_beats     [HEADER_SLOTS];
   logic [6:0] completion_beats [HEADER_SLOTS];
-  logic [6:0] request_epoch    [HEADER_SLOTS];
-  logic [6:0] completion_epoch [HEADER_SLOTS];
+  logic [1:0][5:0] posted_marks [HEADER_SLOTS];
 
   // ==========================================================================
   // Pointers
   // ==========================================================================
   // Header pointers carry a wrap bit over 32 slots, data pointers over 1024
-  // words. The frontier of the non-posted and completion queues marks the
-  // entries whose earlier posted TLPs have all left.
+  // words
   logic [2:0][5:0]  header_write_pointer;
   logic [2:0][5:0]  header_read_pointer;
-  logic [2:1][5:0]  frontier;
   logic [1:0][10:0] data_write_pointer;
   logic [1:0][10:0] data_read_pointer;
-  logic [6:0]       posted_committed;
-  logic [6:0]       posted_sent;
 
   logic             flush_now;
   logic             flushing;
   logic             entry_done;
-  logic [1:0]       current_kind;
   logic [6:0]       current_beats;
   logic [5:0]       current_words;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       header_slot[k] = header_write_pointer[k][4:0];
-      header_room[k] = (header_write_pointer[k] - header_read_pointer[k]) < 6'(HEADER_SLOTS)
-                       && !flushing;
+      header_room[k] = header_write_pointer[k] != (header_read_pointer[k] ^ 6'(HEADER_SLOTS)) && !flushing;
     end
     for (int d = 0; d < 2; d++) begin
       data_start[d] = data_write_pointer[d][9:0];
@@ -130,60 +116,48 @@ module rx_queue
     end
   end
 
-  logic [6:0] request_front_epoch;
-  logic [6:0] completion_front_epoch;
-  logic       request_clear;
-  logic       completion_clear;
-  assign request_front_epoch    = request_epoch[frontier[KIND_NP][4:0]];
-  assign completion_front_epoch = completion_epoch[frontier[KIND_CPL][4:0]];
-  assign request_clear          = 7'(posted_sent - request_front_epoch) < 7'd64;
-  assign completion_clear       = 7'(posted_sent - completion_front_epoch) < 7'd64;
+  // Non-posted and completion entries may leave up to the marks of the
+  // oldest posted entry, or all of them when no posted entry waits
+  logic       posted_waiting;
+  logic [4:0] posted_head;
+  logic [5:0] request_front;
+  logic [5:0] completion_front;
+  assign posted_waiting   = header_read_pointer[KIND_P] != header_write_pointer[KIND_P];
+  assign posted_head      = header_read_pointer[KIND_P][4:0];
+  assign request_front    = posted_waiting ? posted_marks[posted_head][0] : header_write_pointer[KIND_NP];
+  assign completion_front = posted_waiting ? posted_marks[posted_head][1] : header_write_pointer[KIND_CPL];
 
   always_ff @(posedge core_clk) begin
-    if (commit_valid) begin
-      if (commit_kind == KIND_P)   posted_beats[header_write_pointer[KIND_P][4:0]] <= commit_beats;
-      if (commit_kind == KIND_CPL) completion_beats[header_write_pointer[KIND_CPL][4:0]] <= commit_beats;
-      if (commit_kind == KIND_NP)  request_epoch[header_write_pointer[KIND_NP][4:0]] <= posted_committed;
-      if (commit_kind == KIND_CPL) completion_epoch[header_write_pointer[KIND_CPL][4:0]] <= posted_committed;
+    if (commit_valid && commit_kind == KIND_P) begin
+      posted_beats[header_write_pointer[KIND_P][4:0]] <= commit_beats;
+      posted_marks[header_write_pointer[KIND_P][4:0]] <= {header_write_pointer[KIND_CPL],
+                                                          header_write_pointer[KIND_NP]};
     end
+    if (commit_valid && commit_kind == KIND_CPL)
+      completion_beats[header_write_pointer[KIND_CPL][4:0]] <= commit_beats;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       header_write_pointer <= '0;
       header_read_pointer  <= '0;
-      frontier             <= '0;
       data_write_pointer   <= '0;
       data_read_pointer    <= '0;
-      posted_committed     <= '0;
-      posted_sent          <= '0;
     end else if (flush_now) begin
       header_write_pointer <= '0;
       header_read_pointer  <= '0;
-      frontier             <= '0;
       data_write_pointer   <= '0;
       data_read_pointer    <= '0;
-      posted_committed     <= '0;
-      posted_sent          <= '0;
     end else begin
       if (commit_valid) begin
         header_write_pointer[commit_kind] <= header_write_pointer[commit_kind] + 6'd1;
-        if (commit_kind == KIND_P) posted_committed <= posted_committed + 7'd1;
         if (commit_kind != KIND_NP)
           data_write_pointer[commit_kind == KIND_CPL] <= data_write_pointer[commit_kind == KIND_CPL]
                                                          + 11'(beat_words(commit_beats));
       end
 
-      // The gap to the frontier entry never exceeds one, because the
-      // frontier is checked in every cycle, so seven bits cannot alias.
-      if (frontier[KIND_NP] != header_write_pointer[KIND_NP] && request_clear)
-        frontier[KIND_NP] <= frontier[KIND_NP] + 6'd1;
-      if (frontier[KIND_CPL] != header_write_pointer[KIND_CPL] && completion_clear)
-        frontier[KIND_CPL] <= frontier[KIND_CPL] + 6'd1;
-
       if (entry_done) begin
         header_read_pointer[current_kind] <= header_read_pointer[current_kind] + 6'd1;
-        if (current_kind == KIND_P) posted_sent <= posted_sent + 7'd1;
         if (current_kind != KIND_NP)
           data_read_pointer[current_kind == KIND_CPL] <= data_read_pointer[current_kind == KIND_CPL]
                                                          + 11'(current_words);
@@ -192,9 +166,9 @@ module rx_queue
   end
 
   logic [2:0] eligible;
-  assign eligible[KIND_P]   = header_read_pointer[KIND_P] != header_write_pointer[KIND_P];
-  assign eligible[KIND_NP]  = header_read_pointer[KIND_NP] != frontier[KIND_NP];
-  assign eligible[KIND_CPL] = header_read_pointer[KIND_CPL] != frontier[KIND_CPL];
+  assign eligible[KIND_P]   = posted_waiting;
+  assign eligible[KIND_NP]  = header_read_pointer[KIND_NP] != request_front;
+  assign eligible[KIND_CPL] = header_read_pointer[KIND_CPL] != completion_front;
 
   // ==========================================================================
   // Reader
@@ -271,10 +245,8 @@ module rx_queue
   always_comb begin
     header_read         = state == R_PREPARE && header_issued != 2'd2;
     header_read_address = {current_kind, current_slot, header_issued[0]};
-    data_read           = 2'b00;
+    data_read           = (state == R_PREPARE && header_issued == 2'd2 && scan_left != 0) || fetch;
     data_read_address   = state == R_SEND ? fetch_address : scan_address;
-    if ((state == R_PREPARE && header_issued == 2'd2 && scan_left != 0) || fetch)
-      data_read[current_kind == KIND_CPL] = 1'b1;
 
     issue_tag = READ_FETCH;
     if (header_read) issue_tag = header_issued[0] ? READ_HEADER_HIGH : READ_HEADER_LOW;
@@ -347,7 +319,7 @@ module rx_queue
       else if (flush_now) flush_pending <= 1'b0;
 
       // Read pipeline
-      if (header_read || |data_read) begin
+      if (header_read || data_read) begin
         stage1     <= 1'b1;
         stage1_tag <= issue_tag;
       end else if (advance) begin
@@ -357,7 +329,7 @@ module rx_queue
         stage2     <= 1'b1;
         stage2_tag <= stage1_tag;
         if (stage1_tag == READ_HEADER_LOW || stage1_tag == READ_HEADER_HIGH) raw <= header_read_data;
-        else raw <= data_read_data[current_kind == KIND_CPL];
+        else raw <= data_read_data;
       end else if (raw_taken) begin
         stage2 <= 1'b0;
       end
@@ -393,7 +365,7 @@ module rx_queue
 
         R_PREPARE: begin
           if (header_read) header_issued <= header_issued + 2'd1;
-          if (|data_read) begin
+          if (data_read) begin
             scan_left    <= scan_left - 6'd1;
             scan_address <= scan_address + 10'd1;
           end

@@ -71,8 +71,8 @@ MUTANTS = {
         "vc1", BACK_TO_BACK),
     "request_passes_posted": (
         "rx_queue.sv",
-        "assign request_clear          = 7'(posted_sent - request_front_epoch) < 7'd64;",
-        "assign request_clear          = 1'b1;",
+        "assign request_front    = posted_waiting ? posted_marks[posted_head][0]",
+        "assign request_front    = 1'b0 ? posted_marks[posted_head][0]",
         "stream", STALLED),
     "scan_poison_lost": (
         "rx_queue.sv",

@@ -272,10 +272,10 @@ module tb_ll_rx;
     case (ram)
       0: dut.u_path.u_queue.u_header_ram.memory[address][bit_index]
            = ~dut.u_path.u_queue.u_header_ram.memory[address][bit_index];
-      1: dut.u_path.u_queue.u_posted_ram.memory[address][bit_index]
-           = ~dut.u_path.u_queue.u_posted_ram.memory[address][bit_index];
-      default: dut.u_path.u_queue.u_completion_ram.memory[address][bit_index]
-           = ~dut.u_path.u_queue.u_completion_ram.memory[address][bit_index];
+      1: dut.u_path.u_queue.u_data_ram.memory[address][bit_index]
+           = ~dut.u_path.u_queue.u_data_ram.memory[address][bit_index];
+      default: dut.u_path.u_queue.u_data_ram.memory[1024 + address][bit_index]
+           = ~dut.u_path.u_queue.u_data_ram.memory[1024 + address][bit_index];
     endcase
   endtask
 
