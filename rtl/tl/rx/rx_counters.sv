@@ -1,5 +1,5 @@
 // ============================================================================
-// rx_counters.sv : saturating event counters in LUT RAM
+// rx_counters.sv : saturating event counters in block RAM
 // ============================================================================
 
 module rx_counters #(
@@ -16,48 +16,83 @@ module rx_counters #(
   // Each event gathers in a small prescaler, and one adder folds the
   // prescalers into the RAM in turn, together with the event of the folding
   // cycle. A prescaler gathers for the 15 cycles between its turns, so four
-  // bits never overflow. A value read lags its events by at most 16 cycles.
+  // bits never overflow. A value read lags its events by at most 17 cycles.
+  // The counters sit in block RAM, one copy for the fold and one for reads.
   localparam int SLOTS = 16;
 
-  logic [15:0]           memory [SLOTS];
   logic [SLOTS-1:0][3:0] prescale;
   logic [SLOTS-1:0]      fired;
   logic [SLOTS-1:0]      zero;
   logic [3:0]            turn;
+  logic [3:0]            reading;
+  logic [3:0]            folding;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) fired[i] = i < COUNT && event_pulse[i % COUNT];
   end
 
+  // ==========================================================================
+  // Storage
+  // ==========================================================================
+  // The RAM is read at turn and written two cycles later at folding, after a
+  // register that keeps the RAM output out of the adder path, so the fold
+  // port never reads the word being written. The register port can, and then
+  // takes the folded value instead of the RAM output.
+  (* no_rw_check, ram_style = "block" *) logic [15:0] memory [SLOTS];
+
+  logic [15:0] fold_word;
+  logic [15:0] fold_held;
+  logic [15:0] select_word;
+  logic [15:0] folded;
+  logic [15:0] folded_before;
+  logic        select_folded;
+  logic        select_zero;
+
+  always_ff @(posedge core_clk) begin
+    memory[folding] <= folded;
+    fold_word       <= memory[turn];
+    select_word     <= memory[read_select];
+  end
+
+  assign read_value = select_zero ? 16'h0 : select_folded ? folded_before : select_word;
+
+  // ==========================================================================
+  // Fold
+  // ==========================================================================
   // The event of the folding cycle enters as the carry
   logic [15:0] stored;
   logic [16:0] sum;
-  logic [15:0] folded;
-  assign stored = zero[turn] ? 16'h0 : memory[turn];
-  assign sum    = 17'(stored) + 17'(prescale[turn]) + 17'(fired[turn]);
+  assign stored = zero[folding] ? 16'h0 : fold_held;
+  assign sum    = 17'(stored) + 17'(prescale[folding]) + 17'(fired[folding]);
   assign folded = sum[16] ? 16'hFFFF : sum[15:0];
-
-  always_ff @(posedge core_clk) begin
-    memory[turn] <= folded;
-  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      prescale   <= '0;
-      zero       <= '1;
-      turn       <= '0;
-      read_value <= '0;
+      prescale      <= '0;
+      zero          <= '1;
+      turn          <= 4'd2;
+      reading       <= 4'd1;
+      folding       <= '0;
+      fold_held     <= '0;
+      folded_before <= '0;
+      select_folded <= 1'b0;
+      select_zero   <= 1'b1;
     end else begin
-      turn       <= turn + 4'd1;
-      read_value <= zero[read_select] ? 16'h0 : memory[read_select];
+      turn          <= turn + 4'd1;
+      reading       <= turn;
+      folding       <= reading;
+      fold_held     <= fold_word;
+      folded_before <= folded;
+      select_folded <= read_select == folding;
+      select_zero   <= clear || (zero[read_select] && read_select != folding);
 
       for (int i = 0; i < SLOTS; i++) begin
-        if (clear || 4'(i) == turn) prescale[i] <= '0;
+        if (clear || 4'(i) == folding) prescale[i] <= '0;
         else prescale[i] <= prescale[i] + 4'(fired[i]);
       end
 
       if (clear) zero <= '1;
-      else zero[turn] <= 1'b0;
+      else zero[folding] <= 1'b0;
     end
   end
 
