@@ -167,6 +167,10 @@ module rx_ingress
   // refused later leaves nothing behind.
   // Header words and payload words never fall in the same cycle, so they
   // share one write bus. Targets: 0 header RAM, 1 posted RAM, 2 completion RAM.
+  // The second header word goes out with word 3 for both header sizes, so a
+  // 3 DW header holds the next word's bytes in its unused low half. Payload
+  // words go out in pairs, and the last beat of an odd count goes with the
+  // ECRC word after it, whose bytes fill the unused upper half.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_valid   <= 1'b0;
@@ -177,24 +181,18 @@ module rx_ingress
       write_valid <= 1'b0;
 
       if (body_valid && !lk_link_reset && !verdict_valid && store_vc0) begin
-        if (word_index == 7'd1) begin
+        if (word_index == 7'd1 || word_index == 7'd3) begin
           write_valid   <= 1'b1;
           write_target  <= 2'd0;
-          write_address <= {2'b00, kind, slot, 1'b0};
-          write_data    <= {header[0], body_word};
-        end
-        if ((word_index == 7'd2 && !four_dw) || (word_index == 7'd3 && four_dw)) begin
-          write_valid   <= 1'b1;
-          write_target  <= 2'd0;
-          write_address <= {2'b00, kind, slot, 1'b1};
-          write_data    <= four_dw ? {header[2], body_word} : {body_word, 32'h0};
+          write_address <= {2'b00, kind, slot, word_index[1]};
+          write_data    <= {word_index[1] ? header[2] : header[0], body_word};
         end
 
-        if (is_payload && (beat_index[0] || beat_index == beats - 7'd1)) begin
+        if (word_index >= 7'(header_words) && beat_index[0] && beat_index <= beats) begin
           write_valid   <= 1'b1;
           write_target  <= kind == KIND_CPL ? 2'd2 : 2'd1;
           write_address <= data_base + 10'(beat_index[6:1]);
-          write_data    <= beat_index[0] ? {swapped, low_beat} : {32'h0, swapped};
+          write_data    <= {swapped, low_beat};
         end
       end
     end
