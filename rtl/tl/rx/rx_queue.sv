@@ -112,7 +112,9 @@ module rx_queue
     end
     for (int d = 0; d < 2; d++) begin
       data_start[d] = data_write_pointer[d][9:0];
-      data_free[d]  = 11'(DATA_WORDS) - (data_write_pointer[d] - data_read_pointer[d]);
+      // DATA_WORDS less the words in use, which is bit 10 of the read
+      // pointer's lead flipped
+      data_free[d]  = (data_read_pointer[d] - data_write_pointer[d]) ^ 11'(DATA_WORDS);
     end
   end
 
@@ -216,10 +218,10 @@ module rx_queue
 
   logic [1:0]  header_issued;
   logic [1:0]  header_captured;
-  logic [5:0]  scan_left;
-  logic [9:0]  scan_address;
-  logic [5:0]  fetch_left;
-  logic [9:0]  fetch_address;
+  // Payload words left to read and the next one, first for the scan while
+  // preparing and again for the fetch while sending
+  logic [5:0]  read_left;
+  logic [9:0]  read_address;
   logic [4:0]  current_slot;
   logic [63:0] header_low;
   logic [63:0] header_high;
@@ -240,13 +242,13 @@ module rx_queue
   assign load_beat = state == R_SEND && beats_left != 0 && stage2 && (!xb_valid || transfer);
   assign raw_taken = state != R_SEND || (load_beat && (beat_half || beats_left == 7'd1));
   assign advance   = stage1 && (!stage2 || raw_taken);
-  assign fetch     = state == R_SEND && fetch_left != 0 && (!stage1 || advance);
+  assign fetch     = state == R_SEND && read_left != 0 && (!stage1 || advance);
 
   always_comb begin
     header_read         = state == R_PREPARE && header_issued != 2'd2;
     header_read_address = {current_kind, current_slot, header_issued[0]};
-    data_read           = (state == R_PREPARE && header_issued == 2'd2 && scan_left != 0) || fetch;
-    data_read_address   = state == R_SEND ? fetch_address : scan_address;
+    data_read           = (state == R_PREPARE && header_issued == 2'd2 && read_left != 0) || fetch;
+    data_read_address   = read_address;
 
     issue_tag = READ_FETCH;
     if (header_read) issue_tag = header_issued[0] ? READ_HEADER_HIGH : READ_HEADER_LOW;
@@ -284,10 +286,8 @@ module rx_queue
       current_words      <= '0;
       header_issued      <= '0;
       header_captured    <= '0;
-      scan_left          <= '0;
-      scan_address       <= '0;
-      fetch_left         <= '0;
-      fetch_address      <= '0;
+      read_left          <= '0;
+      read_address       <= '0;
       header_low         <= '0;
       header_high        <= '0;
       header_fixed       <= 1'b0;
@@ -348,26 +348,25 @@ module rx_queue
             if (pick_kind == KIND_P) begin
               current_beats <= posted_beats[header_read_pointer[KIND_P][4:0]];
               current_words <= beat_words(posted_beats[header_read_pointer[KIND_P][4:0]]);
-              scan_left     <= beat_words(posted_beats[header_read_pointer[KIND_P][4:0]]);
+              read_left     <= beat_words(posted_beats[header_read_pointer[KIND_P][4:0]]);
             end else if (pick_kind == KIND_CPL) begin
               current_beats <= completion_beats[header_read_pointer[KIND_CPL][4:0]];
               current_words <= beat_words(completion_beats[header_read_pointer[KIND_CPL][4:0]]);
-              scan_left     <= beat_words(completion_beats[header_read_pointer[KIND_CPL][4:0]]);
+              read_left     <= beat_words(completion_beats[header_read_pointer[KIND_CPL][4:0]]);
             end else begin
               current_beats <= '0;
               current_words <= '0;
-              scan_left     <= '0;
+              read_left     <= '0;
             end
-            scan_address  <= data_read_pointer[pick_kind == KIND_CPL][9:0];
-            fetch_address <= data_read_pointer[pick_kind == KIND_CPL][9:0];
+            read_address  <= data_read_pointer[pick_kind == KIND_CPL][9:0];
           end
         end
 
         R_PREPARE: begin
           if (header_read) header_issued <= header_issued + 2'd1;
           if (data_read) begin
-            scan_left    <= scan_left - 6'd1;
-            scan_address <= scan_address + 10'd1;
+            read_left    <= read_left - 6'd1;
+            read_address <= read_address + 10'd1;
           end
 
           if (stage2 && stage2_tag != READ_SCAN) begin
@@ -378,7 +377,7 @@ module rx_queue
           end
           if (stage2 && decoded.uncorrectable) poisoned <= 1'b1;
 
-          if (header_captured == 2'd2 && scan_left == 0 && !stage1 && !stage2)
+          if (header_captured == 2'd2 && read_left == 0 && !stage1 && !stage2)
             state <= R_OFFER;
 
           // Reads still in the pipeline are dropped with the entry
@@ -401,7 +400,8 @@ module rx_queue
             xb_desc       <= descriptor;
             ecc_corrected     <= header_fixed;
             ecc_uncorrectable <= poisoned;
-            fetch_left    <= current_words;
+            read_left     <= current_words;
+            read_address  <= data_read_pointer[current_kind == KIND_CPL][9:0];
             beats_left    <= current_beats;
             beat_half     <= 1'b0;
           end else if (give_up) begin
@@ -411,8 +411,8 @@ module rx_queue
 
         R_SEND: begin
           if (fetch) begin
-            fetch_left    <= fetch_left - 6'd1;
-            fetch_address <= fetch_address + 10'd1;
+            read_left     <= read_left - 6'd1;
+            read_address  <= read_address + 10'd1;
           end
 
           // Output register, straight from the decoder. A word counts as
