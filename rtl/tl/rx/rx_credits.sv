@@ -111,12 +111,13 @@ module rx_credits #(
       posted_waiting     <= 1'b0;
       request_waiting    <= 1'b0;
     end else begin
-      // An infinite advertisement keeps its limit at zero
+      // An infinite advertisement keeps its limit at zero. Non-posted TLPs
+      // carry no payload, so their data limits keep their reset values.
       for (int v = 0; v < 2; v++) begin
         for (int k = 0; k < 3; k++) begin
           if (update && update_vc == 1'(v) && update_kind == 2'(k)) begin
-            if (INIT_HEADER[v][k] != 8'd0) rx_limit_header[v][k] <= header_sum;
-            if (INIT_DATA[v][k] != 12'd0)  rx_limit_data[v][k]   <= data_sum;
+            if (INIT_HEADER[v][k] != 8'd0)         rx_limit_header[v][k] <= header_sum;
+            if (INIT_DATA[v][k] != 12'd0 && k != 1) rx_limit_data[v][k]   <= data_sum;
           end
         end
       end
