@@ -71,10 +71,16 @@ module ll_rx_frame
 
   logic [8:0] symbol [3];
   logic [2:0] is_k;
+  logic [2:0] is_end;
+  logic [2:0] is_edb;
+  logic [2:0] is_pad;
   always_comb begin
     for (int lane = 0; lane < 3; lane++) begin
       symbol[lane] = column[9 * lane +: 9];
       is_k[lane]   = symbol[lane][8];
+      is_end[lane] = symbol[lane] == SYM_END;
+      is_edb[lane] = symbol[lane] == SYM_EDB;
+      is_pad[lane] = symbol[lane] == SYM_PAD;
     end
   end
 
@@ -117,10 +123,10 @@ module ll_rx_frame
     terminator_edb = 1'b0;
     tail_padded    = 1'b1;
     if (data_bytes != 2'd3) begin
-      terminator_end = symbol[data_bytes] == SYM_END;
-      terminator_edb = symbol[data_bytes] == SYM_EDB;
+      terminator_end = is_end[data_bytes];
+      terminator_edb = is_edb[data_bytes];
       for (int lane = 0; lane < 3; lane++)
-        if (lane > int'(data_bytes) && symbol[lane] != SYM_PAD) tail_padded = 1'b0;
+        if (lane > int'(data_bytes) && !is_pad[lane]) tail_padded = 1'b0;
     end
 
     starts_packet = symbol[0] == SYM_STP || symbol[0] == SYM_SDP;
@@ -219,7 +225,7 @@ module ll_rx_frame
             dllp_bad  <= any_error || is_k[1] || is_k[2];
           end else begin
             state <= IDLE;
-            if (!(symbol[0] == SYM_PAD && symbol[1] == SYM_PAD && symbol[2] == SYM_PAD))
+            if (is_pad != 3'b111)
               framing_error <= 1'b1;
           end
 
@@ -271,7 +277,7 @@ module ll_rx_frame
               state         <= IDLE;
               dllp_valid    <= 1'b1;
               dllp_frame_ok <= !dllp_bad && !any_error && !is_k[0]
-                               && symbol[1] == SYM_END && symbol[2] == SYM_PAD;
+                               && is_end[1] && is_pad[2];
               dllp_bytes    <= {dllp_head, dllp_middle, symbol[0][7:0]};
             end
 
