@@ -34,22 +34,24 @@ module ll_rx_seq (
   output logic             nullified
 );
 
-  logic [1:0][11:0] next_sequence;
-  logic [1:0]       nak_scheduled;
+  logic [1:0] nak_scheduled;
 
-  // Classification of the TLP that ends now
-  logic       usable;
-  logic       intact;
-  logic       in_order;
-  logic       behind;
-  logic [1:0] nak_wanted;
+  // Classification of the TLP that ends now. The next expected number is
+  // always one past rx_ack_seq, so one difference gives both tests.
+  logic        usable;
+  logic        intact;
+  logic [11:0] distance;
+  logic        in_order;
+  logic        behind;
+  logic [1:0]  nak_wanted;
   always_comb begin
     usable   = tlp_end && tx_fc_active && !lk_link_reset && !tlp_nullified;
     intact   = tlp_frame_ok && tlp_lcrc_ok;
-    in_order = tlp_sequence == next_sequence[tlp_space];
+    distance = rx_ack_seq[tlp_space] - tlp_sequence;
+    in_order = distance == 12'hFFF;
 
     // Up to 2048 numbers behind the next expected one is a duplicate
-    behind = 12'(next_sequence[tlp_space] - 12'd1 - tlp_sequence) < 12'd2048;
+    behind = distance < 12'd2048;
 
     // The space bit of a corrupted TLP cannot be trusted, so the Nak goes
     // to both spaces
@@ -60,7 +62,6 @@ module ll_rx_seq (
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      next_sequence  <= '0;
       nak_scheduled  <= '0;
       rx_ack_seq     <= {12'd4095, 12'd4095};
       verdict_valid  <= 1'b0;
@@ -75,9 +76,8 @@ module ll_rx_seq (
       sequence_gap   <= 1'b0;
       nullified      <= 1'b0;
     end else if (lk_link_reset) begin
-      next_sequence  <= '0;
-      nak_scheduled  <= '0;
       rx_ack_seq     <= {12'd4095, 12'd4095};
+      nak_scheduled  <= '0;
       verdict_valid  <= tlp_end;
       verdict_accept <= 1'b0;
       rx_ack_now     <= '0;
@@ -100,7 +100,6 @@ module ll_rx_seq (
       nullified      <= tlp_end && tx_fc_active && tlp_nullified;
 
       if (usable && intact && in_order) begin
-        next_sequence[tlp_space] <= tlp_sequence + 12'd1;
         rx_ack_seq[tlp_space]    <= tlp_sequence;
         nak_scheduled[tlp_space] <= 1'b0;
       end

@@ -51,8 +51,8 @@ MUTANTS = {
         "dllp", BACK_TO_BACK),
     "duplicate_as_gap": (
         "ll_rx_seq.sv",
-        "12'(next_sequence[tlp_space] - 12'd1 - tlp_sequence) < 12'd2048",
-        "12'(next_sequence[tlp_space] - 12'd1 - tlp_sequence) < 12'd0",
+        "behind = distance < 12'd2048;",
+        "behind = distance < 12'd0;",
         "sequence", BACK_TO_BACK),
     "nak_every_time": (
         "ll_rx_seq.sv",
@@ -106,13 +106,13 @@ MUTANTS = {
         "vc1", BACK_TO_BACK),
     "sequence_kept_at_reset": (
         "ll_rx_seq.sv",
-        "    end else if (lk_link_reset) begin\n      next_sequence  <= '0;",
-        "    end else if (lk_link_reset) begin\n      next_sequence  <= next_sequence;",
+        "    end else if (lk_link_reset) begin\n      rx_ack_seq     <= {12'd4095, 12'd4095};",
+        "    end else if (lk_link_reset) begin\n      rx_ack_seq     <= rx_ack_seq;",
         "reset", BACK_TO_BACK),
     "drop_credit_lost": (
         "rx_credits.sv",
-        "drop_hit  = drop_return && drop_vc == 1'(v) && drop_kind == 2'(k);",
-        "drop_hit  = 1'b0;",
+        "drop_waiting    <= drop_return || (drop_waiting && !take_drop);",
+        "drop_waiting    <= 1'b0 || (drop_waiting && !take_drop);",
         "checks", BACK_TO_BACK),
     "trigger_without_release": (
         "rx_vc1.sv",
