@@ -105,6 +105,12 @@ module rx_queue
   logic [6:0]       current_beats;
   logic [5:0]       current_words;
 
+  // Payload words left to read and the next one, first for the scan while
+  // preparing and again for the fetch while sending. The address carries the
+  // wrap bit, so it is the new read pointer when the entry is done.
+  logic [5:0]       read_left;
+  logic [10:0]      read_address;
+
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       header_slot[k] = header_write_pointer[k][4:0];
@@ -161,8 +167,7 @@ module rx_queue
       if (entry_done) begin
         header_read_pointer[current_kind] <= header_read_pointer[current_kind] + 6'd1;
         if (current_kind != KIND_NP)
-          data_read_pointer[current_kind == KIND_CPL] <= data_read_pointer[current_kind == KIND_CPL]
-                                                         + 11'(current_words);
+          data_read_pointer[current_kind == KIND_CPL] <= read_address;
       end
     end
   end
@@ -218,10 +223,6 @@ module rx_queue
 
   logic [1:0]  header_issued;
   logic [1:0]  header_captured;
-  // Payload words left to read and the next one, first for the scan while
-  // preparing and again for the fetch while sending
-  logic [5:0]  read_left;
-  logic [9:0]  read_address;
   logic [4:0]  current_slot;
   logic [63:0] header_low;
   logic [63:0] header_high;
@@ -248,7 +249,7 @@ module rx_queue
     header_read         = state == R_PREPARE && header_issued != 2'd2;
     header_read_address = {current_kind, current_slot, header_issued[0]};
     data_read           = (state == R_PREPARE && header_issued == 2'd2 && read_left != 0) || fetch;
-    data_read_address   = read_address;
+    data_read_address   = read_address[9:0];
 
     issue_tag = READ_FETCH;
     if (header_read) issue_tag = header_issued[0] ? READ_HEADER_HIGH : READ_HEADER_LOW;
@@ -358,7 +359,7 @@ module rx_queue
               current_words <= '0;
               read_left     <= '0;
             end
-            read_address  <= data_read_pointer[pick_kind == KIND_CPL][9:0];
+            read_address  <= data_read_pointer[pick_kind == KIND_CPL];
           end
         end
 
@@ -366,7 +367,7 @@ module rx_queue
           if (header_read) header_issued <= header_issued + 2'd1;
           if (data_read) begin
             read_left    <= read_left - 6'd1;
-            read_address <= read_address + 10'd1;
+            read_address <= read_address + 11'd1;
           end
 
           if (stage2 && stage2_tag != READ_SCAN) begin
@@ -401,7 +402,7 @@ module rx_queue
             ecc_corrected     <= header_fixed;
             ecc_uncorrectable <= poisoned;
             read_left     <= current_words;
-            read_address  <= data_read_pointer[current_kind == KIND_CPL][9:0];
+            read_address  <= data_read_pointer[current_kind == KIND_CPL];
             beats_left    <= current_beats;
             beat_half     <= 1'b0;
           end else if (give_up) begin
@@ -412,7 +413,7 @@ module rx_queue
         R_SEND: begin
           if (fetch) begin
             read_left     <= read_left - 6'd1;
-            read_address  <= read_address + 10'd1;
+            read_address  <= read_address + 11'd1;
           end
 
           // Output register, straight from the decoder. A word counts as
