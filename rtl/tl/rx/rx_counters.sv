@@ -26,6 +26,7 @@ module rx_counters #(
   logic [3:0]            turn;
   logic [3:0]            reading;
   logic [3:0]            folding;
+  logic [SLOTS-1:0]      folding_slot;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) fired[i] = i < COUNT && event_pulse[i % COUNT];
@@ -73,6 +74,7 @@ module rx_counters #(
       turn          <= 4'd2;
       reading       <= 4'd1;
       folding       <= '0;
+      folding_slot  <= SLOTS'(1);
       fold_held     <= '0;
       folded_before <= '0;
       select_folded <= 1'b0;
@@ -81,18 +83,19 @@ module rx_counters #(
       turn          <= turn + 4'd1;
       reading       <= turn;
       folding       <= reading;
+      folding_slot  <= {folding_slot[SLOTS-2:0], folding_slot[SLOTS-1]};
       fold_held     <= fold_word;
       folded_before <= folded;
       select_folded <= read_select == folding;
       select_zero   <= clear || (zero[read_select] && read_select != folding);
 
       for (int i = 0; i < SLOTS; i++) begin
-        if (clear || 4'(i) == folding) prescale[i] <= '0;
+        if (clear || folding_slot[i]) prescale[i] <= '0;
         else prescale[i] <= prescale[i] + 4'(fired[i]);
       end
 
       if (clear) zero <= '1;
-      else zero[folding] <= 1'b0;
+      else zero <= zero & ~folding_slot;
     end
   end
 
