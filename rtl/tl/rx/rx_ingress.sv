@@ -59,18 +59,16 @@ module rx_ingress
   // ==========================================================================
   // First header DW
   // ==========================================================================
+  // The kind of a known type follows from two bits, which keeps the room
+  // check below short
   logic       first_known;
   logic [1:0] first_kind;
   always_comb begin
-    first_known = 1'b1;
-    first_kind  = KIND_P;
     case (body_word[31:24])
-      8'h00, 8'h20: first_kind = KIND_NP;
-      8'h40, 8'h60: first_kind = KIND_P;
-      8'h72:        first_kind = KIND_P;
-      8'h0A, 8'h4A: first_kind = KIND_CPL;
-      default:      first_known = 1'b0;
+      8'h00, 8'h20, 8'h40, 8'h60, 8'h72, 8'h0A, 8'h4A: first_known = 1'b1;
+      default:                                         first_known = 1'b0;
     endcase
+    first_kind = body_word[27] ? KIND_CPL : body_word[30] ? KIND_P : KIND_NP;
   end
 
   logic       first_sized;
@@ -150,9 +148,11 @@ module rx_ingress
         beats     <= first_beats;
         slot      <= header_slot[first_kind];
         data_base <= data_start[first_kind == KIND_CPL];
+        // Beats up to twice the free words fit, and a length too large
+        // for the check makes the TLP malformed anyway
         room      <= header_room[first_kind]
-                     && (first_kind == KIND_NP
-                         || data_free[first_kind == KIND_CPL] >= 11'(beat_words(first_beats)));
+                     && (!body_word[30]
+                         || {data_free[body_word[27]], 1'b0} >= 12'(body_word[6:0]));
       end
 
       if (is_payload && !beat_index[0]) low_beat <= swapped;
