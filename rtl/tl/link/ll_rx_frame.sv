@@ -104,7 +104,6 @@ module ll_rx_frame
   logic         stage_end;
   logic         stage_end_ok;
   logic         stage_end_nullified;
-  logic [7:0]   stage_end_columns;
 
   // Data bytes ahead of the first K symbol
   logic [1:0]   data_bytes;
@@ -152,6 +151,14 @@ module ll_rx_frame
   logic word_ready;
   assign word_ready = joined_count >= 3'd4;
 
+  // A TLP ends well only at its terminator in a clean column that leaves no
+  // byte behind. This is one flat term, apart from the parser's branches,
+  // because it is the deepest logic of the parser.
+  logic ends_well;
+  assign ends_well = column_valid && !halt && state == IN_TLP && !(is_k[0] && starts_packet)
+                     && (terminator_end || terminator_edb) && !tlp_bad && !any_error && tail_padded
+                     && joined_count == (word_ready ? 3'd4 : 3'd0);
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state               <= IDLE;
@@ -169,7 +176,6 @@ module ll_rx_frame
       stage_end           <= 1'b0;
       stage_end_ok        <= 1'b0;
       stage_end_nullified <= 1'b0;
-      stage_end_columns   <= '0;
       dllp_valid          <= 1'b0;
       dllp_frame_ok       <= 1'b0;
       dllp_bytes          <= '0;
@@ -180,6 +186,7 @@ module ll_rx_frame
       stage_end        <= 1'b0;
       dllp_valid       <= 1'b0;
       framing_error    <= 1'b0;
+      stage_end_ok     <= ends_well;
 
       if (lk_link_reset) begin
         state <= IDLE;
@@ -188,9 +195,7 @@ module ll_rx_frame
       end else if (halt) begin
         if (state == IN_TLP) begin
           stage_end           <= 1'b1;
-          stage_end_ok        <= 1'b0;
           stage_end_nullified <= 1'b0;
-          stage_end_columns   <= column_count;
         end
         state <= IDLE;
 
@@ -199,9 +204,7 @@ module ll_rx_frame
         if (state != IDLE && is_k[0] && starts_packet) begin
           if (state == IN_TLP) begin
             stage_end           <= 1'b1;
-            stage_end_ok        <= 1'b0;
             stage_end_nullified <= 1'b0;
-            stage_end_columns   <= column_count;
           end else begin
             dllp_valid    <= 1'b1;
             dllp_frame_ok <= 1'b0;
@@ -248,9 +251,6 @@ module ll_rx_frame
                 state               <= IDLE;
                 stage_end           <= 1'b1;
                 stage_end_nullified <= terminator_edb;
-                stage_end_ok        <= !tlp_bad && !any_error && tail_padded
-                                       && joined_count == (word_ready ? 3'd4 : 3'd0);
-                stage_end_columns   <= column_count + 8'd1;
               end else if (data_bytes != 2'd3 || any_error) begin
                 tlp_bad <= 1'b1;
               end
@@ -261,9 +261,7 @@ module ll_rx_frame
                 state               <= IDLE;
                 stage_word_valid    <= 1'b0;
                 stage_end           <= 1'b1;
-                stage_end_ok        <= 1'b0;
                 stage_end_nullified <= 1'b0;
-                stage_end_columns   <= column_count + 8'd1;
               end
             end
 
@@ -336,11 +334,13 @@ module ll_rx_frame
           body_space <= current_sequence[12];
         end
 
+        // column_count still counts the ended TLP here, terminator included.
+        // Its length matters only for a TLP that ended well.
         if (stage_end) begin
           check_pending   <= 1'b1;
           check_ok        <= stage_end_ok;
           check_nullified <= stage_end_nullified;
-          check_columns   <= stage_end_columns;
+          check_columns   <= column_count;
           check_sequence  <= current_sequence;
           held_valid      <= 1'b0;
         end
