@@ -256,6 +256,13 @@ module rx_queue
     else if (state == R_PREPARE) issue_tag = READ_SCAN;
   end
 
+  logic [6:0] entry_beats;
+  always_comb begin
+    entry_beats = '0;
+    if (current_kind == KIND_P) entry_beats = posted_beats[current_slot];
+    if (current_kind == KIND_CPL) entry_beats = completion_beats[current_slot];
+  end
+
   // Descriptor from the stored header, with the stored beat count, which a
   // double-bit error in the header cannot change
   descriptor_t descriptor;
@@ -346,24 +353,18 @@ module rx_queue
             header_captured <= '0;
             header_fixed    <= 1'b0;
             poisoned        <= 1'b0;
-            if (pick_kind == KIND_P) begin
-              current_beats <= posted_beats[header_read_pointer[KIND_P][4:0]];
-              current_words <= beat_words(posted_beats[header_read_pointer[KIND_P][4:0]]);
-              read_left     <= beat_words(posted_beats[header_read_pointer[KIND_P][4:0]]);
-            end else if (pick_kind == KIND_CPL) begin
-              current_beats <= completion_beats[header_read_pointer[KIND_CPL][4:0]];
-              current_words <= beat_words(completion_beats[header_read_pointer[KIND_CPL][4:0]]);
-              read_left     <= beat_words(completion_beats[header_read_pointer[KIND_CPL][4:0]]);
-            end else begin
-              current_beats <= '0;
-              current_words <= '0;
-              read_left     <= '0;
-            end
-            read_address  <= data_read_pointer[pick_kind == KIND_CPL];
           end
         end
 
         R_PREPARE: begin
+          // The entry's payload size, while its header reads go out
+          if (header_issued == 2'd0) begin
+            current_beats <= entry_beats;
+            current_words <= beat_words(entry_beats);
+            read_left     <= beat_words(entry_beats);
+            read_address  <= data_read_pointer[current_kind == KIND_CPL];
+          end
+
           if (header_read) header_issued <= header_issued + 2'd1;
           if (data_read) begin
             read_left    <= read_left - 6'd1;
