@@ -92,7 +92,7 @@ module rx_ingress
   logic [4:0]       slot;
   logic [9:0]       data_base;
   logic [31:0]      ecrc;
-  logic [31:0]      low_beat;
+  logic [31:0]      last_word;
 
   logic [2:0]       header_words;
   logic [6:0]       beat_index;
@@ -126,7 +126,7 @@ module rx_ingress
       slot        <= '0;
       data_base   <= '0;
       ecrc        <= CRC32_SEED;
-      low_beat    <= '0;
+      last_word   <= '0;
       vc1_payload <= '0;
     end else if (lk_link_reset || verdict_valid) begin
       word_index <= '0;
@@ -155,7 +155,7 @@ module rx_ingress
                          || {data_free[body_word[27]], 1'b0} >= 12'(body_word[6:0]));
       end
 
-      if (is_payload && !beat_index[0]) low_beat <= swapped;
+      last_word <= body_word;
       if (is_payload && beat_index == 7'd0) vc1_payload <= swapped;
     end
   end
@@ -167,10 +167,14 @@ module rx_ingress
   // refused later leaves nothing behind.
   // Header words and payload words never fall in the same cycle, so they
   // share one write bus. Targets: 0 header RAM, 1 posted RAM, 2 completion RAM.
-  // The second header word goes out with word 3 for both header sizes, so a
-  // 3 DW header holds the next word's bytes in its unused low half. Payload
-  // words go out in pairs, and the last beat of an odd count goes with the
-  // ECRC word after it, whose bytes fill the unused upper half.
+  // Each RAM word is the last body word and the current one. The second
+  // header word goes out with word 3 for both header sizes, so a 3 DW header
+  // holds the next word's bytes in its unused low half. Payload words go out
+  // in pairs, and the last beat of an odd count goes with the ECRC word after
+  // it, whose bytes fill the unused upper half.
+  logic [31:0] last_swapped;
+  assign last_swapped = {last_word[7:0], last_word[15:8], last_word[23:16], last_word[31:24]};
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_valid   <= 1'b0;
@@ -185,14 +189,14 @@ module rx_ingress
           write_valid   <= 1'b1;
           write_target  <= 2'd0;
           write_address <= {2'b00, kind, slot, word_index[1]};
-          write_data    <= {word_index[1] ? header[2] : header[0], body_word};
+          write_data    <= {last_word, body_word};
         end
 
         if (word_index >= 7'(header_words) && beat_index[0] && beat_index <= beats) begin
           write_valid   <= 1'b1;
           write_target  <= kind == KIND_CPL ? 2'd2 : 2'd1;
           write_address <= data_base + 10'(beat_index[6:1]);
-          write_data    <= {swapped, low_beat};
+          write_data    <= {swapped, last_swapped};
         end
       end
     end
