@@ -14,10 +14,11 @@ module rx_counters #(
 );
 
   // Each event gathers in a small prescaler, and one adder folds the
-  // prescalers into the RAM in turn, together with the event of the folding
-  // cycle. A prescaler gathers for the 15 cycles between its turns, so four
-  // bits never overflow. A value read lags its events by at most 17 cycles.
-  // The counters sit in block RAM, one copy for the fold and one for reads.
+  // prescalers into the RAM in turn. A prescaler is taken, together with the
+  // event of that cycle, a cycle before its fold, and gathers for the 15
+  // cycles between, so four bits never overflow. A value read lags its events
+  // by at most 18 cycles. The counters sit in block RAM, one copy for the
+  // fold and one for reads.
   localparam int SLOTS = 16;
 
   logic [SLOTS-1:0][3:0] prescale;
@@ -26,6 +27,7 @@ module rx_counters #(
   logic [3:0]            turn;
   logic [3:0]            reading;
   logic [3:0]            folding;
+  logic [SLOTS-1:0]      reading_slot;
   logic [SLOTS-1:0]      folding_slot;
 
   always_comb begin
@@ -60,11 +62,13 @@ module rx_counters #(
   // ==========================================================================
   // Fold
   // ==========================================================================
-  // The event of the folding cycle enters as the carry
-  logic [15:0] stored;
+  // A clear empties the taken prescaler and marks its word as zero, so the
+  // fold in the next cycle writes a cleared counter.
+  logic [3:0]  taken;
+  logic        taken_event;
+  logic        taken_zero;
   logic [16:0] sum;
-  assign stored = zero[folding] ? 16'h0 : fold_held;
-  assign sum    = 17'(stored) + 17'(prescale[folding]) + 17'(fired[folding]);
+  assign sum    = 17'(taken_zero ? 16'h0 : fold_held) + 17'(taken) + 17'(taken_event);
   assign folded = sum[16] ? 16'hFFFF : sum[15:0];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -74,7 +78,11 @@ module rx_counters #(
       turn          <= 4'd2;
       reading       <= 4'd1;
       folding       <= '0;
+      reading_slot  <= SLOTS'(2);
       folding_slot  <= SLOTS'(1);
+      taken         <= '0;
+      taken_event   <= 1'b0;
+      taken_zero    <= 1'b1;
       fold_held     <= '0;
       folded_before <= '0;
       select_folded <= 1'b0;
@@ -83,14 +91,18 @@ module rx_counters #(
       turn          <= turn + 4'd1;
       reading       <= turn;
       folding       <= reading;
-      folding_slot  <= {folding_slot[SLOTS-2:0], folding_slot[SLOTS-1]};
+      reading_slot  <= {reading_slot[SLOTS-2:0], reading_slot[SLOTS-1]};
+      folding_slot  <= reading_slot;
+      taken         <= clear ? 4'd0 : prescale[reading];
+      taken_event   <= !clear && fired[reading];
+      taken_zero    <= clear || zero[reading];
       fold_held     <= fold_word;
       folded_before <= folded;
       select_folded <= read_select == folding;
       select_zero   <= clear || (zero[read_select] && read_select != folding);
 
       for (int i = 0; i < SLOTS; i++) begin
-        if (clear || folding_slot[i]) prescale[i] <= '0;
+        if (clear || reading_slot[i]) prescale[i] <= '0;
         else prescale[i] <= prescale[i] + 4'(fired[i]);
       end
 
