@@ -360,14 +360,14 @@ its waiting place one more.
 
 The VC0 receive classes are given in the next table.
 
-============================  ==============  ==============  ========
+============================  ==============  ==============  =================
 Class                         Data            Header credits  Storage
-============================  ==============  ==============  ========
-Posted                        8 KB            32              four EBR
+============================  ==============  ==============  =================
+Posted                        8 KB            32              half of eight EBR
 Non-posted                    none            32
-Completion                    8 KB            32              four EBR
+Completion                    8 KB            32              half of eight EBR
 Headers of the three classes  96 x 16 bytes                   two EBR
-============================  ==============  ==============  ========
+============================  ==============  ==============  =================
 
 6.2 Link Down
 -------------
