@@ -80,6 +80,7 @@ module rx_ingress
   // TLP state
   // ==========================================================================
   logic [6:0]       word_index;
+  logic             first_word;
   logic [3:0][31:0] header;
   logic             space;
   logic             known;
@@ -103,9 +104,11 @@ module rx_ingress
   assign is_payload   = word_index >= 7'(header_words) && beat_index < beats;
   assign swapped      = {body_word[7:0], body_word[15:8], body_word[23:16], body_word[31:24]};
 
-  // Type bit 0 and EP are variant and enter the ECRC as ones
+  // Type bit 0 and EP are variant and enter the ECRC as ones. first_word is
+  // word_index at zero, kept in its own register to keep the compare out of
+  // the ECRC and room paths.
   logic [31:0] ecrc_word;
-  assign ecrc_word = word_index == 7'd0 ? body_word | 32'h0100_4000 : body_word;
+  assign ecrc_word = first_word ? body_word | 32'h0100_4000 : body_word;
 
   // Payload goes to RAM only for a VC0 TLP with room
   logic store_vc0;
@@ -114,6 +117,7 @@ module rx_ingress
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       word_index  <= '0;
+      first_word  <= 1'b1;
       header      <= '0;
       space       <= 1'b0;
       known       <= 1'b0;
@@ -130,15 +134,17 @@ module rx_ingress
       vc1_payload <= '0;
     end else if (lk_link_reset || verdict_valid) begin
       word_index <= '0;
+      first_word <= 1'b1;
       ecrc       <= CRC32_SEED;
     end else if (body_valid) begin
       if (word_index != 7'h7F) word_index <= word_index + 7'd1;
+      first_word <= 1'b0;
       if (word_index < 7'd4) header[word_index[1:0]] <= body_word;
 
       // The ECRC restarts from its seed whenever word_index does
       ecrc <= crc32_word(ecrc, ecrc_word);
 
-      if (word_index == 7'd0) begin
+      if (first_word) begin
         space     <= body_space;
         known     <= first_known;
         kind      <= first_kind;

@@ -61,8 +61,8 @@ MUTANTS = {
         "lcrc", BACK_TO_BACK),
     "ecrc_variant_bits": (
         "rx_ingress.sv",
-        "word_index == 7'd0 ? body_word | 32'h0100_4000 : body_word;",
-        "word_index == 7'd0 ? body_word | 32'h0100_0000 : body_word;",
+        "first_word ? body_word | 32'h0100_4000 : body_word;",
+        "first_word ? body_word | 32'h0100_0000 : body_word;",
         "checks", BACK_TO_BACK),
     "vc1_long_write_taken": (
         "rx_ingress.sv",
