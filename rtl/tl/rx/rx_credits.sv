@@ -39,7 +39,9 @@ module rx_credits #(
   // Returns waiting for the adder
   // ==========================================================================
   // One adder serves every limit, so a return waits in its own register
-  // until it is taken. The queue comes first, then drops, then VC1.
+  // until it is taken. The queue comes first, then drops, then VC1. The
+  // return taken is registered, with its limit as a one-hot select, and
+  // added in the next cycle, to keep the choice out of the adder path.
   logic       queue_waiting;
   logic [1:0] queue_waiting_kind;
   logic [4:0] queue_waiting_data;
@@ -59,36 +61,50 @@ module rx_credits #(
   assign take_posted  = posted_waiting && !queue_waiting && !drop_waiting;
   assign take_request = request_waiting && !queue_waiting && !drop_waiting && !posted_waiting;
 
-  logic       update;
-  logic       update_vc;
-  logic [1:0] update_kind;
-  logic [8:0] update_data;
+  logic       chosen_vc;
+  logic [1:0] chosen_kind;
+  logic [8:0] chosen_data;
   always_comb begin
-    update      = queue_waiting || drop_waiting || posted_waiting || request_waiting;
-    update_vc   = 1'b1;
-    update_kind = 2'd1;
-    update_data = '0;
+    chosen_vc   = 1'b1;
+    chosen_kind = 2'd1;
+    chosen_data = '0;
     if (take_queue) begin
-      update_vc   = 1'b0;
-      update_kind = queue_waiting_kind;
-      update_data = 9'(queue_waiting_data);
+      chosen_vc   = 1'b0;
+      chosen_kind = queue_waiting_kind;
+      chosen_data = 9'(queue_waiting_data);
     end else if (take_drop) begin
-      update_vc   = drop_waiting_vc;
-      update_kind = drop_waiting_kind;
-      update_data = drop_waiting_data;
+      chosen_vc   = drop_waiting_vc;
+      chosen_kind = drop_waiting_kind;
+      chosen_data = drop_waiting_data;
     end else if (take_posted) begin
-      update_kind = 2'd0;
-      update_data = 9'd1;
+      chosen_kind = 2'd0;
+      chosen_data = 9'd1;
     end
   end
+
+  // Limit being moved, [v][k] at bit 3v + k
+  logic [5:0] update_limit;
+  logic [8:0] update_data;
 
   // ==========================================================================
   // Limits
   // ==========================================================================
+  logic [7:0]  header_before;
+  logic [11:0] data_before;
   logic [7:0]  header_sum;
   logic [11:0] data_sum;
-  assign header_sum = rx_limit_header[update_vc][update_kind] + 8'd1;
-  assign data_sum   = rx_limit_data[update_vc][update_kind] + 12'(update_data);
+  always_comb begin
+    header_before = '0;
+    data_before   = '0;
+    for (int v = 0; v < 2; v++) begin
+      for (int k = 0; k < 3; k++) begin
+        header_before = header_before | (update_limit[3 * v + k] ? rx_limit_header[v][k] : 8'd0);
+        data_before   = data_before | (update_limit[3 * v + k] ? rx_limit_data[v][k] : 12'd0);
+      end
+    end
+  end
+  assign header_sum = header_before + 8'd1;
+  assign data_sum   = data_before + 12'(update_data);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -103,6 +119,8 @@ module rx_credits #(
       drop_waiting_data  <= '0;
       posted_waiting     <= 1'b0;
       request_waiting    <= 1'b0;
+      update_limit       <= '0;
+      update_data        <= '0;
     end else if (lk_link_reset) begin
       rx_limit_header    <= INIT_HEADER;
       rx_limit_data      <= INIT_DATA;
@@ -110,17 +128,23 @@ module rx_credits #(
       drop_waiting       <= 1'b0;
       posted_waiting     <= 1'b0;
       request_waiting    <= 1'b0;
+      update_limit       <= '0;
     end else begin
       // An infinite advertisement keeps its limit at zero. Non-posted TLPs
       // carry no payload, so their data limits keep their reset values.
       for (int v = 0; v < 2; v++) begin
         for (int k = 0; k < 3; k++) begin
-          if (update && update_vc == 1'(v) && update_kind == 2'(k)) begin
+          if (update_limit[3 * v + k]) begin
             if (INIT_HEADER[v][k] != 8'd0)         rx_limit_header[v][k] <= header_sum;
             if (INIT_DATA[v][k] != 12'd0 && k != 1) rx_limit_data[v][k]   <= data_sum;
           end
         end
       end
+
+      update_limit <= '0;
+      if (queue_waiting || drop_waiting || posted_waiting || request_waiting)
+        update_limit[3 * chosen_vc + chosen_kind] <= 1'b1;
+      update_data <= chosen_data;
 
       queue_waiting   <= queue_return || (queue_waiting && !take_queue);
       drop_waiting    <= drop_return || (drop_waiting && !take_drop);
