@@ -94,6 +94,7 @@ module rx_ingress
   logic [9:0]       data_base;
   logic [31:0]      ecrc;
   logic [31:0]      last_word;
+  logic             ecrc_last;
 
   logic [2:0]       header_words;
   logic [6:0]       beat_index;
@@ -131,11 +132,13 @@ module rx_ingress
       data_base   <= '0;
       ecrc        <= CRC32_SEED;
       last_word   <= '0;
+      ecrc_last   <= 1'b0;
       vc1_payload <= '0;
     end else if (lk_link_reset || verdict_valid) begin
       word_index <= '0;
       first_word <= 1'b1;
       ecrc       <= CRC32_SEED;
+      ecrc_last  <= 1'b0;
     end else if (body_valid) begin
       if (word_index != 7'h7F) word_index <= word_index + 7'd1;
       first_word <= 1'b0;
@@ -162,6 +165,10 @@ module rx_ingress
       end
 
       last_word <= body_word;
+
+      // The word after the payload is the ECRC, and a well-formed TLP ends
+      // with it. The flag keeps the word count compare out of the verdict.
+      ecrc_last <= word_index >= 7'(header_words) && beat_index == beats;
       if (is_payload && beat_index == 7'd0) vc1_payload <= swapped;
     end
   end
@@ -215,13 +222,11 @@ module rx_ingress
   logic       words_ok;
   logic       well_formed;
   logic       ecrc_ok;
-  logic [7:0] expected_words;
   logic [8:0] credit_data;
 
-  assign expected_words = 8'(header_words) + 8'(beats) + 8'd1;
   assign type_ok        = known && header[0][15]
                           && header[0][22:20] == (space ? 3'd7 : 3'd0);
-  assign words_ok       = sized && {1'b0, word_index} == expected_words;
+  assign words_ok       = sized && ecrc_last;
   assign well_formed    = type_ok && words_ok;
   assign ecrc_ok        = ecrc == CRC32_RESIDUE;
 
@@ -269,6 +274,10 @@ module rx_ingress
       drop_kind <= kind;
       drop_data <= credit_data;
 
+      // Read by the VC1 places only with vc1_store
+      vc1_store_posted <= kind == KIND_P;
+      vc1_header       <= header;
+
       if (verdict_valid && verdict_accept && !lk_link_reset) begin
         if (!well_formed) begin
           malformed   <= 1'b1;
@@ -279,13 +288,9 @@ module rx_ingress
         end else if (space) begin
           if (kind == KIND_P && vc1_fits && vc1_posted_free) begin
             vc1_store        <= 1'b1;
-            vc1_store_posted <= 1'b1;
-            vc1_header       <= header;
             accepted         <= 1'b1;
           end else if (kind == KIND_NP && vc1_unsupported_free) begin
             vc1_store        <= 1'b1;
-            vc1_store_posted <= 1'b0;
-            vc1_header       <= header;
             vc1_unsupported  <= 1'b1;
           end else begin
             drop_return <= 1'b1;

@@ -66,8 +66,9 @@ module rx_queue
     .read_data    (header_read_data)
   );
 
-  // Posted payload in the lower half, completion payload in the upper half
   logic [1:0]  current_kind;
+
+  // Posted payload in the lower half, completion payload in the upper half
   logic        data_read;
   logic [9:0]  data_read_address;
   logic [71:0] data_read_data;
@@ -85,9 +86,9 @@ module rx_queue
   // Payload beats of posted and completion entries. Each posted entry also
   // keeps the non-posted and completion write pointers of its commit, which
   // mark the entries of those queues committed before it.
-  logic [6:0] posted_beats     [HEADER_SLOTS];
-  logic [6:0] completion_beats [HEADER_SLOTS];
-  logic [1:0][5:0] posted_marks [HEADER_SLOTS];
+  logic [6:0]      posted_beats     [HEADER_SLOTS];
+  logic [6:0]      completion_beats [HEADER_SLOTS];
+  logic [1:0][5:0] posted_marks     [HEADER_SLOTS];
 
   // ==========================================================================
   // Pointers
@@ -114,7 +115,8 @@ module rx_queue
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       header_slot[k] = header_write_pointer[k][4:0];
-      header_room[k] = header_write_pointer[k] != (header_read_pointer[k] ^ 6'(HEADER_SLOTS)) && !flushing;
+      header_room[k] = header_write_pointer[k] != (header_read_pointer[k] ^ 6'(HEADER_SLOTS))
+                       && !flushing;
     end
     for (int d = 0; d < 2; d++) begin
       data_start[d] = data_write_pointer[d][9:0];
@@ -132,8 +134,10 @@ module rx_queue
   logic [5:0] completion_front;
   assign posted_waiting   = header_read_pointer[KIND_P] != header_write_pointer[KIND_P];
   assign posted_head      = header_read_pointer[KIND_P][4:0];
-  assign request_front    = posted_waiting ? posted_marks[posted_head][0] : header_write_pointer[KIND_NP];
-  assign completion_front = posted_waiting ? posted_marks[posted_head][1] : header_write_pointer[KIND_CPL];
+  assign request_front    = posted_waiting ? posted_marks[posted_head][0]
+                                           : header_write_pointer[KIND_NP];
+  assign completion_front = posted_waiting ? posted_marks[posted_head][1]
+                                           : header_write_pointer[KIND_CPL];
 
   always_ff @(posedge core_clk) begin
     if (commit_valid && commit_kind == KIND_P) begin
