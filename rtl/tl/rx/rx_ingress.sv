@@ -86,7 +86,6 @@ module rx_ingress
   logic             known;
   logic [1:0]       kind;
   logic             with_data;
-  logic             four_dw;
   logic             sized;
   logic [6:0]       beats;
   logic             room;
@@ -96,13 +95,15 @@ module rx_ingress
   logic [31:0]      last_word;
   logic             ecrc_last;
 
-  logic [2:0]       header_words;
-  logic [6:0]       beat_index;
+  // beat_index counts the words from the first payload word, negative over
+  // the header, and moves with word_index in its own register to keep a
+  // subtraction out of the write paths
+  logic [7:0]       beat_index;
+  logic             in_payload;
   logic             is_payload;
   logic [31:0]      swapped;
-  assign header_words = four_dw ? 3'd4 : 3'd3;
-  assign beat_index   = word_index - 7'(header_words);
-  assign is_payload   = word_index >= 7'(header_words) && beat_index < beats;
+  assign in_payload   = !first_word && !beat_index[7];
+  assign is_payload   = in_payload && beat_index[6:0] < beats;
   assign swapped      = {body_word[7:0], body_word[15:8], body_word[23:16], body_word[31:24]};
 
   // Type bit 0 and EP are variant and enter the ECRC as ones. first_word is
@@ -119,12 +120,12 @@ module rx_ingress
     if (!core_rst_n) begin
       word_index  <= '0;
       first_word  <= 1'b1;
+      beat_index  <= '0;
       header      <= '0;
       space       <= 1'b0;
       known       <= 1'b0;
       kind        <= '0;
       with_data   <= 1'b0;
-      four_dw     <= 1'b0;
       sized       <= 1'b0;
       beats       <= '0;
       room        <= 1'b0;
@@ -140,8 +141,12 @@ module rx_ingress
       ecrc       <= CRC32_SEED;
       ecrc_last  <= 1'b0;
     end else if (body_valid) begin
-      if (word_index != 7'h7F) word_index <= word_index + 7'd1;
       first_word <= 1'b0;
+      if (word_index != 7'h7F) begin
+        word_index <= word_index + 7'd1;
+        beat_index <= beat_index + 8'd1;
+      end
+      if (first_word) beat_index <= body_word[29] ? 8'hFD : 8'hFE;
       if (word_index < 7'd4) header[word_index[1:0]] <= body_word;
 
       // The ECRC restarts from its seed whenever word_index does
@@ -152,7 +157,6 @@ module rx_ingress
         known     <= first_known;
         kind      <= first_kind;
         with_data <= body_word[30];
-        four_dw   <= body_word[29];
         sized     <= !body_word[30] || first_sized;
         beats     <= first_beats;
         slot      <= header_slot[first_kind];
@@ -168,8 +172,8 @@ module rx_ingress
 
       // The word after the payload is the ECRC, and a well-formed TLP ends
       // with it. The flag keeps the word count compare out of the verdict.
-      ecrc_last <= word_index >= 7'(header_words) && beat_index == beats;
-      if (is_payload && beat_index == 7'd0) vc1_payload <= swapped;
+      ecrc_last <= in_payload && beat_index[6:0] == beats;
+      if (is_payload && beat_index[6:0] == 7'd0) vc1_payload <= swapped;
     end
   end
 
@@ -205,7 +209,7 @@ module rx_ingress
           write_data    <= {last_word, body_word};
         end
 
-        if (word_index >= 7'(header_words) && beat_index[0] && beat_index <= beats) begin
+        if (in_payload && beat_index[0] && beat_index[6:0] <= beats) begin
           write_valid   <= 1'b1;
           write_target  <= kind == KIND_CPL ? 2'd2 : 2'd1;
           write_address <= data_base + 10'(beat_index[6:1]);
