@@ -347,8 +347,9 @@ are checked, then checks its ECRC and writes it to the receive class of its
 channel and type. A VC0 credit returns when the entry leaves for the crossbar.
 One adder moves every credit limit of a link, one return a cycle, with
 returns of the VC0 queues first, then those of TLPs dropped at ingress, then
-those of VC1. A limit thus moves a few cycles after its return at most, well
-inside the 0.2 us that section 9.4 allows for the entry to leave.
+those of VC1. The limit of a VC0 entry moves four core_clk cycles (56 ns)
+after its last cycle on the crossbar port, inside the 0.2 us that section 9.4
+allows for the entry to leave. Other returns can wait a few cycles more.
 
 On each slot link the root advertises one VC1 posted header credit and one
 VC1 posted data credit. That credit returns only when the TLP is granted from
