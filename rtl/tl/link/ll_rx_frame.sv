@@ -50,9 +50,16 @@ module ll_rx_frame
   // ==========================================================================
   // Input register
   // ==========================================================================
+  // The symbol compares are made ahead of the register, which keeps them
+  // out of the parser's paths
   logic        column_valid;
   logic [26:0] column;
   logic [2:0]  column_error;
+  logic [2:0]  is_end;
+  logic [2:0]  is_edb;
+  logic [2:0]  is_pad;
+  logic        is_stp;
+  logic        is_sdp;
   logic        halt;
 
   assign halt = lk_link_reset || !lk_link_up || lk_recovery;
@@ -62,25 +69,31 @@ module ll_rx_frame
       column_valid <= 1'b0;
       column       <= '0;
       column_error <= '0;
+      is_end       <= '0;
+      is_edb       <= '0;
+      is_pad       <= '0;
+      is_stp       <= 1'b0;
+      is_sdp       <= 1'b0;
     end else begin
       column_valid <= lk_rx_valid && !halt;
       column       <= lk_rx_column;
       column_error <= lk_rx_error;
+      for (int lane = 0; lane < 3; lane++) begin
+        is_end[lane] <= lk_rx_column[9 * lane +: 9] == SYM_END;
+        is_edb[lane] <= lk_rx_column[9 * lane +: 9] == SYM_EDB;
+        is_pad[lane] <= lk_rx_column[9 * lane +: 9] == SYM_PAD;
+      end
+      is_stp       <= lk_rx_column[8:0] == SYM_STP;
+      is_sdp       <= lk_rx_column[8:0] == SYM_SDP;
     end
   end
 
   logic [8:0] symbol [3];
   logic [2:0] is_k;
-  logic [2:0] is_end;
-  logic [2:0] is_edb;
-  logic [2:0] is_pad;
   always_comb begin
     for (int lane = 0; lane < 3; lane++) begin
       symbol[lane] = column[9 * lane +: 9];
       is_k[lane]   = symbol[lane][8];
-      is_end[lane] = symbol[lane] == SYM_END;
-      is_edb[lane] = symbol[lane] == SYM_EDB;
-      is_pad[lane] = symbol[lane] == SYM_PAD;
     end
   end
 
@@ -128,7 +141,7 @@ module ll_rx_frame
         if (lane > int'(data_bytes) && !is_pad[lane]) tail_padded = 1'b0;
     end
 
-    starts_packet = symbol[0] == SYM_STP || symbol[0] == SYM_SDP;
+    starts_packet = is_stp || is_sdp;
     any_error     = |column_error;
   end
 
@@ -213,7 +226,7 @@ module ll_rx_frame
 
         // Packet start
         if (state == IDLE || (is_k[0] && starts_packet)) begin
-          if (symbol[0] == SYM_STP) begin
+          if (is_stp) begin
             state          <= IN_TLP;
             stage_start    <= 1'b1;
             stage_word     <= {16'h0, symbol[1][7:0], symbol[2][7:0]};
@@ -222,7 +235,7 @@ module ll_rx_frame
             word_count     <= '0;
             column_count   <= 8'd1;
             tlp_bad        <= any_error || is_k[1] || is_k[2];
-          end else if (symbol[0] == SYM_SDP) begin
+          end else if (is_sdp) begin
             state     <= IN_DLLP1;
             dllp_head <= {symbol[1][7:0], symbol[2][7:0]};
             dllp_bad  <= any_error || is_k[1] || is_k[2];
