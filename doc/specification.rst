@@ -396,6 +396,11 @@ concurrent cases are in Root Card Interfaces, sections 2 and 7.
 The receive path of each link holds a TLP until its LCRC and sequence number
 are checked, then checks its ECRC and writes it to the receive class of its
 channel and type. A VC0 credit returns when the entry leaves for the crossbar.
+One adder moves every credit limit of a link, one return a cycle, with
+returns of the VC0 queues first, then those of TLPs dropped at ingress, then
+those of VC1. The limit of a VC0 entry moves four core_clk cycles (56 ns)
+after its last cycle on the crossbar port, inside the 0.2 us that section 9.4
+allows for the entry to leave. Other returns can wait a few cycles more.
 
 On each slot link the root advertises one VC1 posted header credit and one
 VC1 posted data credit. That credit returns only when the TLP is granted from
@@ -407,14 +412,14 @@ its waiting place one more.
 
 The VC0 receive classes are given in the next table.
 
-============================  ==============  ==============  ========
+============================  ==============  ==============  =================
 Class                         Data            Header credits  Storage
-============================  ==============  ==============  ========
-Posted                        8 KB            32              four EBR
+============================  ==============  ==============  =================
+Posted                        8 KB            32              half of eight EBR
 Non-posted                    none            32
-Completion                    8 KB            32              four EBR
+Completion                    8 KB            32              half of eight EBR
 Headers of the three classes  96 x 16 bytes                   two EBR
-============================  ==============  ==============  ========
+============================  ==============  ==============  =================
 
 6.2 Link Down
 -------------

@@ -50,9 +50,16 @@ module ll_rx_frame
   // ==========================================================================
   // Input register
   // ==========================================================================
+  // The symbol compares are made ahead of the register, which keeps them
+  // out of the parser's paths
   logic        column_valid;
   logic [26:0] column;
   logic [2:0]  column_error;
+  logic [2:0]  is_end;
+  logic [2:0]  is_edb;
+  logic [2:0]  is_pad;
+  logic        is_stp;
+  logic        is_sdp;
   logic        halt;
 
   assign halt = lk_link_reset || !lk_link_up || lk_recovery;
@@ -62,10 +69,22 @@ module ll_rx_frame
       column_valid <= 1'b0;
       column       <= '0;
       column_error <= '0;
+      is_end       <= '0;
+      is_edb       <= '0;
+      is_pad       <= '0;
+      is_stp       <= 1'b0;
+      is_sdp       <= 1'b0;
     end else begin
       column_valid <= lk_rx_valid && !halt;
       column       <= lk_rx_column;
       column_error <= lk_rx_error;
+      for (int lane = 0; lane < 3; lane++) begin
+        is_end[lane] <= lk_rx_column[9 * lane +: 9] == SYM_END;
+        is_edb[lane] <= lk_rx_column[9 * lane +: 9] == SYM_EDB;
+        is_pad[lane] <= lk_rx_column[9 * lane +: 9] == SYM_PAD;
+      end
+      is_stp       <= lk_rx_column[8:0] == SYM_STP;
+      is_sdp       <= lk_rx_column[8:0] == SYM_SDP;
     end
   end
 
@@ -93,13 +112,11 @@ module ll_rx_frame
 
   // Stage outputs toward the CRC stage
   logic         stage_start;
-  logic [15:0]  stage_sequence;
   logic         stage_word_valid;
   logic [31:0]  stage_word;
   logic         stage_end;
   logic         stage_end_ok;
   logic         stage_end_nullified;
-  logic [7:0]   stage_end_columns;
 
   // Data bytes ahead of the first K symbol
   logic [1:0]   data_bytes;
@@ -118,13 +135,13 @@ module ll_rx_frame
     terminator_edb = 1'b0;
     tail_padded    = 1'b1;
     if (data_bytes != 2'd3) begin
-      terminator_end = symbol[data_bytes] == SYM_END;
-      terminator_edb = symbol[data_bytes] == SYM_EDB;
+      terminator_end = is_end[data_bytes];
+      terminator_edb = is_edb[data_bytes];
       for (int lane = 0; lane < 3; lane++)
-        if (lane > int'(data_bytes) && symbol[lane] != SYM_PAD) tail_padded = 1'b0;
+        if (lane > int'(data_bytes) && !is_pad[lane]) tail_padded = 1'b0;
     end
 
-    starts_packet = symbol[0] == SYM_STP || symbol[0] == SYM_SDP;
+    starts_packet = is_stp || is_sdp;
     any_error     = |column_error;
   end
 
@@ -147,6 +164,14 @@ module ll_rx_frame
   logic word_ready;
   assign word_ready = joined_count >= 3'd4;
 
+  // A TLP ends well only at its terminator in a clean column that leaves no
+  // byte behind. This is one flat term, apart from the parser's branches,
+  // because it is the deepest logic of the parser.
+  logic ends_well;
+  assign ends_well = column_valid && !halt && state == IN_TLP && !(is_k[0] && starts_packet)
+                     && (terminator_end || terminator_edb) && !tlp_bad && !any_error && tail_padded
+                     && joined_count == (word_ready ? 3'd4 : 3'd0);
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state               <= IDLE;
@@ -159,13 +184,11 @@ module ll_rx_frame
       dllp_middle         <= '0;
       dllp_bad            <= 1'b0;
       stage_start         <= 1'b0;
-      stage_sequence      <= '0;
       stage_word_valid    <= 1'b0;
       stage_word          <= '0;
       stage_end           <= 1'b0;
       stage_end_ok        <= 1'b0;
       stage_end_nullified <= 1'b0;
-      stage_end_columns   <= '0;
       dllp_valid          <= 1'b0;
       dllp_frame_ok       <= 1'b0;
       dllp_bytes          <= '0;
@@ -176,6 +199,7 @@ module ll_rx_frame
       stage_end        <= 1'b0;
       dllp_valid       <= 1'b0;
       framing_error    <= 1'b0;
+      stage_end_ok     <= ends_well;
 
       if (lk_link_reset) begin
         state <= IDLE;
@@ -184,9 +208,7 @@ module ll_rx_frame
       end else if (halt) begin
         if (state == IN_TLP) begin
           stage_end           <= 1'b1;
-          stage_end_ok        <= 1'b0;
           stage_end_nullified <= 1'b0;
-          stage_end_columns   <= column_count;
         end
         state <= IDLE;
 
@@ -195,9 +217,7 @@ module ll_rx_frame
         if (state != IDLE && is_k[0] && starts_packet) begin
           if (state == IN_TLP) begin
             stage_end           <= 1'b1;
-            stage_end_ok        <= 1'b0;
             stage_end_nullified <= 1'b0;
-            stage_end_columns   <= column_count;
           end else begin
             dllp_valid    <= 1'b1;
             dllp_frame_ok <= 1'b0;
@@ -206,22 +226,22 @@ module ll_rx_frame
 
         // Packet start
         if (state == IDLE || (is_k[0] && starts_packet)) begin
-          if (symbol[0] == SYM_STP) begin
+          if (is_stp) begin
             state          <= IN_TLP;
             stage_start    <= 1'b1;
-            stage_sequence <= {symbol[1][7:0], symbol[2][7:0]};
+            stage_word     <= {16'h0, symbol[1][7:0], symbol[2][7:0]};
             gather         <= '0;
             gather_count   <= '0;
             word_count     <= '0;
             column_count   <= 8'd1;
             tlp_bad        <= any_error || is_k[1] || is_k[2];
-          end else if (symbol[0] == SYM_SDP) begin
+          end else if (is_sdp) begin
             state     <= IN_DLLP1;
             dllp_head <= {symbol[1][7:0], symbol[2][7:0]};
             dllp_bad  <= any_error || is_k[1] || is_k[2];
           end else begin
             state <= IDLE;
-            if (!(symbol[0] == SYM_PAD && symbol[1] == SYM_PAD && symbol[2] == SYM_PAD))
+            if (is_pad != 3'b111)
               framing_error <= 1'b1;
           end
 
@@ -244,9 +264,6 @@ module ll_rx_frame
                 state               <= IDLE;
                 stage_end           <= 1'b1;
                 stage_end_nullified <= terminator_edb;
-                stage_end_ok        <= !tlp_bad && !any_error && tail_padded
-                                       && joined_count == (word_ready ? 3'd4 : 3'd0);
-                stage_end_columns   <= column_count + 8'd1;
               end else if (data_bytes != 2'd3 || any_error) begin
                 tlp_bad <= 1'b1;
               end
@@ -257,9 +274,7 @@ module ll_rx_frame
                 state               <= IDLE;
                 stage_word_valid    <= 1'b0;
                 stage_end           <= 1'b1;
-                stage_end_ok        <= 1'b0;
                 stage_end_nullified <= 1'b0;
-                stage_end_columns   <= column_count + 8'd1;
               end
             end
 
@@ -273,7 +288,7 @@ module ll_rx_frame
               state         <= IDLE;
               dllp_valid    <= 1'b1;
               dllp_frame_ok <= !dllp_bad && !any_error && !is_k[0]
-                               && symbol[1] == SYM_END && symbol[2] == SYM_PAD;
+                               && is_end[1] && is_pad[2];
               dllp_bytes    <= {dllp_head, dllp_middle, symbol[0][7:0]};
             end
 
@@ -320,8 +335,11 @@ module ll_rx_frame
       if (lk_link_reset) begin
         held_valid <= 1'b0;
       end else begin
+        // The sequence field enters the LCRC as the low half of a word
+        if (stage_word_valid || stage_start)
+          crc <= crc32_word(stage_start ? CRC32_SEQUENCE_SEED : crc, stage_word);
+
         if (stage_word_valid) begin
-          crc        <= crc32_word(crc, stage_word);
           held_valid <= 1'b1;
           held_word  <= stage_word;
           body_valid <= held_valid;
@@ -329,19 +347,20 @@ module ll_rx_frame
           body_space <= current_sequence[12];
         end
 
+        // column_count still counts the ended TLP here, terminator included.
+        // Its length matters only for a TLP that ended well.
         if (stage_end) begin
           check_pending   <= 1'b1;
           check_ok        <= stage_end_ok;
           check_nullified <= stage_end_nullified;
-          check_columns   <= stage_end_columns;
+          check_columns   <= column_count;
           check_sequence  <= current_sequence;
           held_valid      <= 1'b0;
         end
 
         if (stage_start) begin
-          crc              <= crc32_half(CRC32_SEED, stage_sequence);
           held_valid       <= 1'b0;
-          current_sequence <= {stage_sequence[15], stage_sequence[11:0]};
+          current_sequence <= {stage_word[15], stage_word[11:0]};
         end
       end
     end

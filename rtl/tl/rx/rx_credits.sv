@@ -20,7 +20,7 @@ module rx_credits #(
   input  logic                    drop_return,
   input  logic                    drop_vc,
   input  logic [1:0]              drop_kind,
-  input  logic [11:0]             drop_data,
+  input  logic [8:0]              drop_data,
 
   // VC1 posted TLP released, VC1 request answered
   input  logic                    vc1_posted_return,
@@ -35,44 +35,146 @@ module rx_credits #(
   assign rx_init_header = INIT_HEADER;
   assign rx_init_data   = INIT_DATA;
 
-  logic [1:0][2:0][7:0]  header_next;
-  logic [1:0][2:0][11:0] data_next;
+  // ==========================================================================
+  // Returns waiting for the adder
+  // ==========================================================================
+  // One adder serves every limit, so a return waits in its own register
+  // until it is taken. The queue comes first, then drops, then VC1. The
+  // return taken is registered, with its limit as a one-hot select, and
+  // added in the next cycle, to keep the choice out of the adder path.
+  logic       queue_waiting;
+  logic [1:0] queue_waiting_kind;
+  logic [4:0] queue_waiting_data;
+  logic       drop_waiting;
+  logic       drop_waiting_vc;
+  logic [1:0] drop_waiting_kind;
+  logic [8:0] drop_waiting_data;
+  logic       posted_waiting;
+  logic       request_waiting;
 
+  logic       take_queue;
+  logic       take_drop;
+  logic       take_posted;
+  logic       take_request;
+  assign take_queue   = queue_waiting;
+  assign take_drop    = drop_waiting && !queue_waiting;
+  assign take_posted  = posted_waiting && !queue_waiting && !drop_waiting;
+  assign take_request = request_waiting && !queue_waiting && !drop_waiting && !posted_waiting;
+
+  logic       chosen_vc;
+  logic [1:0] chosen_kind;
+  logic [8:0] chosen_data;
   always_comb begin
+    chosen_vc   = 1'b1;
+    chosen_kind = 2'd1;
+    chosen_data = '0;
+    if (take_queue) begin
+      chosen_vc   = 1'b0;
+      chosen_kind = queue_waiting_kind;
+      chosen_data = 9'(queue_waiting_data);
+    end else if (take_drop) begin
+      chosen_vc   = drop_waiting_vc;
+      chosen_kind = drop_waiting_kind;
+      chosen_data = drop_waiting_data;
+    end else if (take_posted) begin
+      chosen_kind = 2'd0;
+      chosen_data = 9'd1;
+    end
+  end
+
+  // Limit being moved, [v][k] at bit 3v + k
+  logic [5:0] update_limit;
+  logic [8:0] update_data;
+
+  // ==========================================================================
+  // Limits
+  // ==========================================================================
+  logic [7:0]  header_before;
+  logic [11:0] data_before;
+  logic [7:0]  header_sum;
+  logic [11:0] data_sum;
+  always_comb begin
+    header_before = '0;
+    data_before   = '0;
     for (int v = 0; v < 2; v++) begin
       for (int k = 0; k < 3; k++) begin
-        logic        queue_hit;
-        logic        drop_hit;
-        logic        vc1_hit;
-        logic [1:0]  headers;
-        logic [11:0] data;
-        queue_hit = queue_return && v == 0 && queue_kind == 2'(k);
-        drop_hit  = drop_return && drop_vc == 1'(v) && drop_kind == 2'(k);
-        vc1_hit   = v == 1 && ((k == 0 && vc1_posted_return) || (k == 1 && vc1_request_return));
-        headers   = 2'(queue_hit) + 2'(drop_hit) + 2'(vc1_hit);
-        data      = (queue_hit ? 12'(queue_data) : 12'd0) + (drop_hit ? drop_data : 12'd0)
-                    + ((vc1_hit && k == 0) ? 12'd1 : 12'd0);
+        header_before = header_before | (update_limit[3 * v + k] ? rx_limit_header[v][k] : 8'd0);
+        data_before   = data_before | (update_limit[3 * v + k] ? rx_limit_data[v][k] : 12'd0);
+      end
+    end
+  end
+  assign header_sum = header_before + 8'd1;
+  assign data_sum   = data_before + 12'(update_data);
 
-        // An infinite advertisement keeps its limit at zero
-        header_next[v][k] = rx_limit_header[v][k];
-        data_next[v][k]   = rx_limit_data[v][k];
-        if (INIT_HEADER[v][k] != 8'd0) header_next[v][k] = rx_limit_header[v][k] + 8'(headers);
-        if (INIT_DATA[v][k] != 12'd0)  data_next[v][k]   = rx_limit_data[v][k] + data;
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rx_limit_header    <= INIT_HEADER;
+      rx_limit_data      <= INIT_DATA;
+      queue_waiting      <= 1'b0;
+      queue_waiting_kind <= '0;
+      queue_waiting_data <= '0;
+      drop_waiting       <= 1'b0;
+      drop_waiting_vc    <= 1'b0;
+      drop_waiting_kind  <= '0;
+      drop_waiting_data  <= '0;
+      posted_waiting     <= 1'b0;
+      request_waiting    <= 1'b0;
+      update_limit       <= '0;
+      update_data        <= '0;
+    end else if (lk_link_reset) begin
+      rx_limit_header    <= INIT_HEADER;
+      rx_limit_data      <= INIT_DATA;
+      queue_waiting      <= 1'b0;
+      drop_waiting       <= 1'b0;
+      posted_waiting     <= 1'b0;
+      request_waiting    <= 1'b0;
+      update_limit       <= '0;
+    end else begin
+      // An infinite advertisement keeps its limit at zero. Non-posted TLPs
+      // carry no payload, so their data limits keep their reset values.
+      for (int v = 0; v < 2; v++) begin
+        for (int k = 0; k < 3; k++) begin
+          if (update_limit[3 * v + k]) begin
+            if (INIT_HEADER[v][k] != 8'd0)         rx_limit_header[v][k] <= header_sum;
+            if (INIT_DATA[v][k] != 12'd0 && k != 1) rx_limit_data[v][k]   <= data_sum;
+          end
+        end
+      end
+
+      update_limit <= '0;
+      if (queue_waiting || drop_waiting || posted_waiting || request_waiting)
+        update_limit[3 * chosen_vc + chosen_kind] <= 1'b1;
+      update_data <= chosen_data;
+
+      queue_waiting   <= queue_return || (queue_waiting && !take_queue);
+      drop_waiting    <= drop_return || (drop_waiting && !take_drop);
+      posted_waiting  <= vc1_posted_return || (posted_waiting && !take_posted);
+      request_waiting <= vc1_request_return || (request_waiting && !take_request);
+      if (queue_return) begin
+        queue_waiting_kind <= queue_kind;
+        queue_waiting_data <= queue_data;
+      end
+      if (drop_return) begin
+        drop_waiting_vc   <= drop_vc;
+        drop_waiting_kind <= drop_kind;
+        drop_waiting_data <= drop_data;
       end
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      rx_limit_header <= INIT_HEADER;
-      rx_limit_data   <= INIT_DATA;
-    end else if (lk_link_reset) begin
-      rx_limit_header <= INIT_HEADER;
-      rx_limit_data   <= INIT_DATA;
-    end else begin
-      rx_limit_header <= header_next;
-      rx_limit_data   <= data_next;
-    end
+`ifndef SYNTHESIS
+  // The sources return far less often than once a cycle, so a return
+  // never finds its own earlier one still waiting
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge core_clk) begin
+    if (core_rst_n && !lk_link_reset)
+      assert (!(queue_return && queue_waiting && !take_queue)
+              && !(drop_return && drop_waiting && !take_drop)
+              && !(vc1_posted_return && posted_waiting && !take_posted)
+              && !(vc1_request_return && request_waiting && !take_request))
+        else $error("rx_credits: a credit return was lost");
   end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

@@ -44,7 +44,7 @@ module rx_ingress
   output logic              drop_return,
   output logic              drop_vc,
   output logic [1:0]        drop_kind,
-  output logic [11:0]       drop_data,
+  output logic [8:0]        drop_data,
 
   output logic              accepted,
   output logic              ecrc_error,
@@ -59,18 +59,16 @@ module rx_ingress
   // ==========================================================================
   // First header DW
   // ==========================================================================
+  // The kind of a known type follows from two bits, which keeps the room
+  // check below short
   logic       first_known;
   logic [1:0] first_kind;
   always_comb begin
-    first_known = 1'b1;
-    first_kind  = KIND_P;
     case (body_word[31:24])
-      8'h00, 8'h20: first_kind = KIND_NP;
-      8'h40, 8'h60: first_kind = KIND_P;
-      8'h72:        first_kind = KIND_P;
-      8'h0A, 8'h4A: first_kind = KIND_CPL;
-      default:      first_known = 1'b0;
+      8'h00, 8'h20, 8'h40, 8'h60, 8'h72, 8'h0A, 8'h4A: first_known = 1'b1;
+      default:                                         first_known = 1'b0;
     endcase
+    first_kind = body_word[27] ? KIND_CPL : body_word[30] ? KIND_P : KIND_NP;
   end
 
   logic       first_sized;
@@ -82,28 +80,37 @@ module rx_ingress
   // TLP state
   // ==========================================================================
   logic [6:0]       word_index;
+  logic             first_word;
   logic [3:0][31:0] header;
   logic             space;
   logic             known;
   logic [1:0]       kind;
   logic             with_data;
-  logic             four_dw;
   logic             sized;
   logic [6:0]       beats;
   logic             room;
   logic [4:0]       slot;
   logic [9:0]       data_base;
   logic [31:0]      ecrc;
-  logic [31:0]      low_beat;
+  logic [31:0]      last_word;
+  logic             ecrc_last;
 
-  logic [2:0]       header_words;
-  logic [6:0]       beat_index;
+  // beat_index counts the words from the first payload word, negative over
+  // the header, and moves with word_index in its own register to keep a
+  // subtraction out of the write paths
+  logic [7:0]       beat_index;
+  logic             in_payload;
   logic             is_payload;
   logic [31:0]      swapped;
-  assign header_words = four_dw ? 3'd4 : 3'd3;
-  assign beat_index   = word_index - 7'(header_words);
-  assign is_payload   = word_index >= 7'(header_words) && beat_index < beats;
+  assign in_payload   = !first_word && !beat_index[7];
+  assign is_payload   = in_payload && beat_index[6:0] < beats;
   assign swapped      = {body_word[7:0], body_word[15:8], body_word[23:16], body_word[31:24]};
+
+  // Type bit 0 and EP are variant and enter the ECRC as ones. first_word is
+  // word_index at zero, kept in its own register to keep the compare out of
+  // the ECRC and room paths.
+  logic [31:0] ecrc_word;
+  assign ecrc_word = first_word ? body_word | 32'h0100_4000 : body_word;
 
   // Payload goes to RAM only for a VC0 TLP with room
   logic store_vc0;
@@ -112,47 +119,61 @@ module rx_ingress
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       word_index  <= '0;
+      first_word  <= 1'b1;
+      beat_index  <= '0;
       header      <= '0;
       space       <= 1'b0;
       known       <= 1'b0;
       kind        <= '0;
       with_data   <= 1'b0;
-      four_dw     <= 1'b0;
       sized       <= 1'b0;
       beats       <= '0;
       room        <= 1'b0;
       slot        <= '0;
       data_base   <= '0;
       ecrc        <= CRC32_SEED;
-      low_beat    <= '0;
+      last_word   <= '0;
+      ecrc_last   <= 1'b0;
       vc1_payload <= '0;
     end else if (lk_link_reset || verdict_valid) begin
       word_index <= '0;
+      first_word <= 1'b1;
+      ecrc       <= CRC32_SEED;
+      ecrc_last  <= 1'b0;
     end else if (body_valid) begin
-      if (word_index != 7'h7F) word_index <= word_index + 7'd1;
+      first_word <= 1'b0;
+      if (word_index != 7'h7F) begin
+        word_index <= word_index + 7'd1;
+        beat_index <= beat_index + 8'd1;
+      end
+      if (first_word) beat_index <= body_word[29] ? 8'hFD : 8'hFE;
       if (word_index < 7'd4) header[word_index[1:0]] <= body_word;
 
-      if (word_index == 7'd0) begin
-        // Type bit 0 and EP are variant and enter the ECRC as ones
-        ecrc      <= crc32_word(CRC32_SEED, body_word | 32'h0100_4000);
+      // The ECRC restarts from its seed whenever word_index does
+      ecrc <= crc32_word(ecrc, ecrc_word);
+
+      if (first_word) begin
         space     <= body_space;
         known     <= first_known;
         kind      <= first_kind;
         with_data <= body_word[30];
-        four_dw   <= body_word[29];
         sized     <= !body_word[30] || first_sized;
         beats     <= first_beats;
         slot      <= header_slot[first_kind];
         data_base <= data_start[first_kind == KIND_CPL];
+        // Beats up to twice the free words fit, and a length too large
+        // for the check makes the TLP malformed anyway
         room      <= header_room[first_kind]
-                     && (first_kind == KIND_NP
-                         || data_free[first_kind == KIND_CPL] >= 11'(beat_words(first_beats)));
-      end else begin
-        ecrc <= crc32_word(ecrc, body_word);
+                     && (!body_word[30]
+                         || {data_free[body_word[27]], 1'b0} >= 12'(body_word[6:0]));
       end
 
-      if (is_payload && !beat_index[0]) low_beat <= swapped;
-      if (is_payload && beat_index == 7'd0) vc1_payload <= swapped;
+      last_word <= body_word;
+
+      // The word after the payload is the ECRC, and a well-formed TLP ends
+      // with it. The flag keeps the word count compare out of the verdict.
+      ecrc_last <= in_payload && beat_index[6:0] == beats;
+      if (is_payload && beat_index[6:0] == 7'd0) vc1_payload <= swapped;
     end
   end
 
@@ -163,6 +184,14 @@ module rx_ingress
   // refused later leaves nothing behind.
   // Header words and payload words never fall in the same cycle, so they
   // share one write bus. Targets: 0 header RAM, 1 posted RAM, 2 completion RAM.
+  // Each RAM word is the last body word and the current one. The second
+  // header word goes out with word 3 for both header sizes, so a 3 DW header
+  // holds the next word's bytes in its unused low half. Payload words go out
+  // in pairs, and the last beat of an odd count goes with the ECRC word after
+  // it, whose bytes fill the unused upper half.
+  logic [31:0] last_swapped;
+  assign last_swapped = {last_word[7:0], last_word[15:8], last_word[23:16], last_word[31:24]};
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_valid   <= 1'b0;
@@ -173,24 +202,18 @@ module rx_ingress
       write_valid <= 1'b0;
 
       if (body_valid && !lk_link_reset && !verdict_valid && store_vc0) begin
-        if (word_index == 7'd1) begin
+        if (word_index == 7'd1 || word_index == 7'd3) begin
           write_valid   <= 1'b1;
           write_target  <= 2'd0;
-          write_address <= {2'b00, kind, slot, 1'b0};
-          write_data    <= {header[0], body_word};
-        end
-        if ((word_index == 7'd2 && !four_dw) || (word_index == 7'd3 && four_dw)) begin
-          write_valid   <= 1'b1;
-          write_target  <= 2'd0;
-          write_address <= {2'b00, kind, slot, 1'b1};
-          write_data    <= four_dw ? {header[2], body_word} : {body_word, 32'h0};
+          write_address <= {2'b00, kind, slot, word_index[1]};
+          write_data    <= {last_word, body_word};
         end
 
-        if (is_payload && (beat_index[0] || beat_index == beats - 7'd1)) begin
+        if (in_payload && beat_index[0] && beat_index[6:0] <= beats) begin
           write_valid   <= 1'b1;
           write_target  <= kind == KIND_CPL ? 2'd2 : 2'd1;
           write_address <= data_base + 10'(beat_index[6:1]);
-          write_data    <= beat_index[0] ? {swapped, low_beat} : {32'h0, swapped};
+          write_data    <= {swapped, last_swapped};
         end
       end
     end
@@ -203,13 +226,11 @@ module rx_ingress
   logic       words_ok;
   logic       well_formed;
   logic       ecrc_ok;
-  logic [7:0] expected_words;
   logic [8:0] credit_data;
 
-  assign expected_words = 8'(header_words) + 8'(beats) + 8'd1;
   assign type_ok        = known && header[0][15]
                           && header[0][22:20] == (space ? 3'd7 : 3'd0);
-  assign words_ok       = sized && {1'b0, word_index} == expected_words;
+  assign words_ok       = sized && ecrc_last;
   assign well_formed    = type_ok && words_ok;
   assign ecrc_ok        = ecrc == CRC32_RESIDUE;
 
@@ -255,7 +276,11 @@ module rx_ingress
 
       drop_vc   <= space;
       drop_kind <= kind;
-      drop_data <= 12'(credit_data);
+      drop_data <= credit_data;
+
+      // Read by the VC1 places only with vc1_store
+      vc1_store_posted <= kind == KIND_P;
+      vc1_header       <= header;
 
       if (verdict_valid && verdict_accept && !lk_link_reset) begin
         if (!well_formed) begin
@@ -267,13 +292,9 @@ module rx_ingress
         end else if (space) begin
           if (kind == KIND_P && vc1_fits && vc1_posted_free) begin
             vc1_store        <= 1'b1;
-            vc1_store_posted <= 1'b1;
-            vc1_header       <= header;
             accepted         <= 1'b1;
           end else if (kind == KIND_NP && vc1_unsupported_free) begin
             vc1_store        <= 1'b1;
-            vc1_store_posted <= 1'b0;
-            vc1_header       <= header;
             vc1_unsupported  <= 1'b1;
           end else begin
             drop_return <= 1'b1;

@@ -45,7 +45,6 @@ module rx_queue
 
   localparam int HEADER_SLOTS = 32;
   localparam int DATA_WORDS   = 1024;
-  localparam int BUFFER_WORDS = 4;
 
   // ==========================================================================
   // Storage
@@ -67,135 +66,120 @@ module rx_queue
     .read_data    (header_read_data)
   );
 
-  logic [1:0]       data_read;
-  logic [9:0]       data_read_address;
-  logic [1:0][71:0] data_read_data;
+  logic [1:0]  current_kind;
 
-  rx_ram #(.WIDTH(72), .ADDR_WIDTH(10)) u_posted_ram (
+  // Posted payload in the lower half, completion payload in the upper half
+  logic        data_read;
+  logic [9:0]  data_read_address;
+  logic [71:0] data_read_data;
+
+  rx_ram #(.WIDTH(72), .ADDR_WIDTH(11)) u_data_ram (
     .clk          (core_clk),
-    .write_enable (write_valid && write_target == 2'd1),
-    .write_address(write_address),
+    .write_enable (write_valid && write_target != 2'd0),
+    .write_address({write_target == 2'd2, write_address}),
     .write_data   (write_word),
-    .read_enable  (data_read[0]),
-    .read_address (data_read_address),
-    .read_data    (data_read_data[0])
+    .read_enable  (data_read),
+    .read_address ({current_kind == KIND_CPL, data_read_address}),
+    .read_data    (data_read_data)
   );
 
-  rx_ram #(.WIDTH(72), .ADDR_WIDTH(10)) u_completion_ram (
-    .clk          (core_clk),
-    .write_enable (write_valid && write_target == 2'd2),
-    .write_address(write_address),
-    .write_data   (write_word),
-    .read_enable  (data_read[1]),
-    .read_address (data_read_address),
-    .read_data    (data_read_data[1])
-  );
-
-  // Payload beats of posted and completion entries, epochs of non-posted
-  // and completion entries
-  logic [6:0] posted_beats     [HEADER_SLOTS];
-  logic [6:0] completion_beats [HEADER_SLOTS];
-  logic [6:0] request_epoch    [HEADER_SLOTS];
-  logic [6:0] completion_epoch [HEADER_SLOTS];
+  // Payload beats of posted and completion entries. Each posted entry also
+  // keeps the non-posted and completion write pointers of its commit, which
+  // mark the entries of those queues committed before it.
+  logic [6:0]      posted_beats     [HEADER_SLOTS];
+  logic [6:0]      completion_beats [HEADER_SLOTS];
+  logic [1:0][5:0] posted_marks     [HEADER_SLOTS];
 
   // ==========================================================================
   // Pointers
   // ==========================================================================
   // Header pointers carry a wrap bit over 32 slots, data pointers over 1024
-  // words. The frontier of the non-posted and completion queues marks the
-  // entries whose earlier posted TLPs have all left.
+  // words
   logic [2:0][5:0]  header_write_pointer;
   logic [2:0][5:0]  header_read_pointer;
-  logic [2:1][5:0]  frontier;
   logic [1:0][10:0] data_write_pointer;
   logic [1:0][10:0] data_read_pointer;
-  logic [6:0]       posted_committed;
-  logic [6:0]       posted_sent;
 
   logic             flush_now;
   logic             flushing;
   logic             entry_done;
-  logic [1:0]       current_kind;
   logic [6:0]       current_beats;
   logic [5:0]       current_words;
+
+  // Payload words left to read and the next one, first for the scan while
+  // preparing and again for the fetch while sending. The address carries the
+  // wrap bit, so it is the new read pointer when the entry is done.
+  logic [5:0]       read_left;
+  logic [10:0]      read_address;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       header_slot[k] = header_write_pointer[k][4:0];
-      header_room[k] = (header_write_pointer[k] - header_read_pointer[k]) < 6'(HEADER_SLOTS)
+      header_room[k] = header_write_pointer[k] != (header_read_pointer[k] ^ 6'(HEADER_SLOTS))
                        && !flushing;
     end
     for (int d = 0; d < 2; d++) begin
       data_start[d] = data_write_pointer[d][9:0];
-      data_free[d]  = 11'(DATA_WORDS) - (data_write_pointer[d] - data_read_pointer[d]);
+      // DATA_WORDS less the words in use, which is bit 10 of the read
+      // pointer's lead flipped
+      data_free[d]  = (data_read_pointer[d] - data_write_pointer[d]) ^ 11'(DATA_WORDS);
     end
   end
 
-  logic [6:0] request_front_epoch;
-  logic [6:0] completion_front_epoch;
-  logic       request_clear;
-  logic       completion_clear;
-  assign request_front_epoch    = request_epoch[frontier[KIND_NP][4:0]];
-  assign completion_front_epoch = completion_epoch[frontier[KIND_CPL][4:0]];
-  assign request_clear          = 7'(posted_sent - request_front_epoch) < 7'd64;
-  assign completion_clear       = 7'(posted_sent - completion_front_epoch) < 7'd64;
+  // Non-posted and completion entries may leave up to the marks of the
+  // oldest posted entry, or all of them when no posted entry waits
+  logic       posted_waiting;
+  logic [4:0] posted_head;
+  logic [5:0] request_front;
+  logic [5:0] completion_front;
+  assign posted_waiting   = header_read_pointer[KIND_P] != header_write_pointer[KIND_P];
+  assign posted_head      = header_read_pointer[KIND_P][4:0];
+  assign request_front    = posted_waiting ? posted_marks[posted_head][0]
+                                           : header_write_pointer[KIND_NP];
+  assign completion_front = posted_waiting ? posted_marks[posted_head][1]
+                                           : header_write_pointer[KIND_CPL];
 
   always_ff @(posedge core_clk) begin
-    if (commit_valid) begin
-      if (commit_kind == KIND_P)   posted_beats[header_write_pointer[KIND_P][4:0]] <= commit_beats;
-      if (commit_kind == KIND_CPL) completion_beats[header_write_pointer[KIND_CPL][4:0]] <= commit_beats;
-      if (commit_kind == KIND_NP)  request_epoch[header_write_pointer[KIND_NP][4:0]] <= posted_committed;
-      if (commit_kind == KIND_CPL) completion_epoch[header_write_pointer[KIND_CPL][4:0]] <= posted_committed;
+    if (commit_valid && commit_kind == KIND_P) begin
+      posted_beats[header_write_pointer[KIND_P][4:0]] <= commit_beats;
+      posted_marks[header_write_pointer[KIND_P][4:0]] <= {header_write_pointer[KIND_CPL],
+                                                          header_write_pointer[KIND_NP]};
     end
+    if (commit_valid && commit_kind == KIND_CPL)
+      completion_beats[header_write_pointer[KIND_CPL][4:0]] <= commit_beats;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       header_write_pointer <= '0;
       header_read_pointer  <= '0;
-      frontier             <= '0;
       data_write_pointer   <= '0;
       data_read_pointer    <= '0;
-      posted_committed     <= '0;
-      posted_sent          <= '0;
     end else if (flush_now) begin
       header_write_pointer <= '0;
       header_read_pointer  <= '0;
-      frontier             <= '0;
       data_write_pointer   <= '0;
       data_read_pointer    <= '0;
-      posted_committed     <= '0;
-      posted_sent          <= '0;
     end else begin
       if (commit_valid) begin
         header_write_pointer[commit_kind] <= header_write_pointer[commit_kind] + 6'd1;
-        if (commit_kind == KIND_P) posted_committed <= posted_committed + 7'd1;
         if (commit_kind != KIND_NP)
           data_write_pointer[commit_kind == KIND_CPL] <= data_write_pointer[commit_kind == KIND_CPL]
                                                          + 11'(beat_words(commit_beats));
       end
 
-      // The gap to the frontier entry never exceeds one, because the
-      // frontier is checked in every cycle, so seven bits cannot alias.
-      if (frontier[KIND_NP] != header_write_pointer[KIND_NP] && request_clear)
-        frontier[KIND_NP] <= frontier[KIND_NP] + 6'd1;
-      if (frontier[KIND_CPL] != header_write_pointer[KIND_CPL] && completion_clear)
-        frontier[KIND_CPL] <= frontier[KIND_CPL] + 6'd1;
-
       if (entry_done) begin
         header_read_pointer[current_kind] <= header_read_pointer[current_kind] + 6'd1;
-        if (current_kind == KIND_P) posted_sent <= posted_sent + 7'd1;
         if (current_kind != KIND_NP)
-          data_read_pointer[current_kind == KIND_CPL] <= data_read_pointer[current_kind == KIND_CPL]
-                                                         + 11'(current_words);
+          data_read_pointer[current_kind == KIND_CPL] <= read_address;
       end
     end
   end
 
   logic [2:0] eligible;
-  assign eligible[KIND_P]   = header_read_pointer[KIND_P] != header_write_pointer[KIND_P];
-  assign eligible[KIND_NP]  = header_read_pointer[KIND_NP] != frontier[KIND_NP];
-  assign eligible[KIND_CPL] = header_read_pointer[KIND_CPL] != frontier[KIND_CPL];
+  assign eligible[KIND_P]   = posted_waiting;
+  assign eligible[KIND_NP]  = header_read_pointer[KIND_NP] != request_front;
+  assign eligible[KIND_CPL] = header_read_pointer[KIND_CPL] != completion_front;
 
   // ==========================================================================
   // Reader
@@ -226,7 +210,9 @@ module rx_queue
   end
 
   // RAM read pipeline: issue, RAM output, raw register. Header reads come
-  // first, then the payload, so one decoder serves both RAMs.
+  // first, then the payload, so one decoder serves both RAMs. Each stage
+  // holds its word until the next one takes it, and the RAM output holds
+  // while no read is issued, so the payload needs no further buffer.
   typedef enum logic [1:0] {READ_HEADER_LOW, READ_HEADER_HIGH, READ_SCAN, READ_FETCH} read_tag_t;
 
   logic        stage1;
@@ -241,47 +227,44 @@ module rx_queue
 
   logic [1:0]  header_issued;
   logic [1:0]  header_captured;
-  logic [5:0]  scan_left;
-  logic [9:0]  scan_address;
-  logic [5:0]  fetch_left;
-  logic [9:0]  fetch_address;
   logic [4:0]  current_slot;
   logic [63:0] header_low;
   logic [63:0] header_high;
   logic        header_fixed;
   logic        poisoned;
 
-  // Decoded words waiting for the output register
-  logic [63:0] buffer [BUFFER_WORDS];
-  logic [1:0]  buffer_write;
-  logic [1:0]  buffer_read;
-  logic [2:0]  buffer_count;
-  logic [1:0]  in_flight;
   logic        beat_half;
   logic [6:0]  beats_left;
   logic        transfer;
   logic        fetch;
   logic        load_beat;
-  logic        pop;
+  logic        raw_taken;
+  logic        advance;
 
-  assign transfer = xb_valid && xb_ready[xb_kind];
-  assign fetch    = state == R_SEND && fetch_left != 0
-                    && (3'(buffer_count) + 3'(in_flight)) < 3'(BUFFER_WORDS);
-  assign load_beat = state == R_SEND && beats_left != 0 && buffer_count != 0
-                     && (!xb_valid || transfer);
-  assign pop = load_beat && (beat_half || beats_left == 7'd1);
+  // The raw word is used up in the cycle it arrives while preparing, and
+  // after its last beat while sending
+  assign transfer  = xb_valid && xb_ready[xb_kind];
+  assign load_beat = state == R_SEND && beats_left != 0 && stage2 && (!xb_valid || transfer);
+  assign raw_taken = state != R_SEND || (load_beat && (beat_half || beats_left == 7'd1));
+  assign advance   = stage1 && (!stage2 || raw_taken);
+  assign fetch     = state == R_SEND && read_left != 0 && (!stage1 || advance);
 
   always_comb begin
     header_read         = state == R_PREPARE && header_issued != 2'd2;
     header_read_address = {current_kind, current_slot, header_issued[0]};
-    data_read           = 2'b00;
-    data_read_address   = state == R_SEND ? fetch_address : scan_address;
-    if ((state == R_PREPARE && header_issued == 2'd2 && scan_left != 0) || fetch)
-      data_read[current_kind == KIND_CPL] = 1'b1;
+    data_read           = (state == R_PREPARE && header_issued == 2'd2 && read_left != 0) || fetch;
+    data_read_address   = read_address[9:0];
 
     issue_tag = READ_FETCH;
     if (header_read) issue_tag = header_issued[0] ? READ_HEADER_HIGH : READ_HEADER_LOW;
     else if (state == R_PREPARE) issue_tag = READ_SCAN;
+  end
+
+  logic [6:0] entry_beats;
+  always_comb begin
+    entry_beats = '0;
+    if (current_kind == KIND_P) entry_beats = posted_beats[current_slot];
+    if (current_kind == KIND_CPL) entry_beats = completion_beats[current_slot];
   end
 
   // Descriptor from the stored header, with the stored beat count, which a
@@ -301,10 +284,6 @@ module rx_queue
   logic give_up;
   assign give_up = state == R_OFFER && !xb_ready[current_kind] && |(candidates & ~(3'b1 << current_kind));
 
-  always_ff @(posedge core_clk) begin
-    if (state == R_SEND && stage2 && stage2_tag == READ_FETCH) buffer[buffer_write] <= decoded.data;
-  end
-
   assign entry_done = transfer && xb_eop;
   assign flush_now  = flush_pending && (state != R_SEND || entry_done);
 
@@ -319,10 +298,8 @@ module rx_queue
       current_words      <= '0;
       header_issued      <= '0;
       header_captured    <= '0;
-      scan_left          <= '0;
-      scan_address       <= '0;
-      fetch_left         <= '0;
-      fetch_address      <= '0;
+      read_left          <= '0;
+      read_address       <= '0;
       header_low         <= '0;
       header_high        <= '0;
       header_fixed       <= 1'b0;
@@ -332,10 +309,6 @@ module rx_queue
       stage2             <= 1'b0;
       stage2_tag         <= READ_HEADER_LOW;
       raw                <= '0;
-      buffer_write       <= '0;
-      buffer_read        <= '0;
-      buffer_count       <= '0;
-      in_flight          <= '0;
       beat_half          <= 1'b0;
       beats_left         <= '0;
       xb_valid           <= 1'b0;
@@ -358,13 +331,19 @@ module rx_queue
       else if (flush_now) flush_pending <= 1'b0;
 
       // Read pipeline
-      stage1     <= header_read || |data_read;
-      stage1_tag <= issue_tag;
-      stage2     <= stage1;
-      stage2_tag <= stage1_tag;
-      if (stage1) begin
+      if (header_read || data_read) begin
+        stage1     <= 1'b1;
+        stage1_tag <= issue_tag;
+      end else if (advance) begin
+        stage1 <= 1'b0;
+      end
+      if (advance) begin
+        stage2     <= 1'b1;
+        stage2_tag <= stage1_tag;
         if (stage1_tag == READ_HEADER_LOW || stage1_tag == READ_HEADER_HIGH) raw <= header_read_data;
-        else raw <= data_read_data[current_kind == KIND_CPL];
+        else raw <= data_read_data;
+      end else if (raw_taken) begin
+        stage2 <= 1'b0;
       end
 
       case (state)
@@ -378,29 +357,22 @@ module rx_queue
             header_captured <= '0;
             header_fixed    <= 1'b0;
             poisoned        <= 1'b0;
-            if (pick_kind == KIND_P) begin
-              current_beats <= posted_beats[header_read_pointer[KIND_P][4:0]];
-              current_words <= beat_words(posted_beats[header_read_pointer[KIND_P][4:0]]);
-              scan_left     <= beat_words(posted_beats[header_read_pointer[KIND_P][4:0]]);
-            end else if (pick_kind == KIND_CPL) begin
-              current_beats <= completion_beats[header_read_pointer[KIND_CPL][4:0]];
-              current_words <= beat_words(completion_beats[header_read_pointer[KIND_CPL][4:0]]);
-              scan_left     <= beat_words(completion_beats[header_read_pointer[KIND_CPL][4:0]]);
-            end else begin
-              current_beats <= '0;
-              current_words <= '0;
-              scan_left     <= '0;
-            end
-            scan_address  <= data_read_pointer[pick_kind == KIND_CPL][9:0];
-            fetch_address <= data_read_pointer[pick_kind == KIND_CPL][9:0];
           end
         end
 
         R_PREPARE: begin
+          // The entry's payload size, while its header reads go out
+          if (header_issued == 2'd0) begin
+            current_beats <= entry_beats;
+            current_words <= beat_words(entry_beats);
+            read_left     <= beat_words(entry_beats);
+            read_address  <= data_read_pointer[current_kind == KIND_CPL];
+          end
+
           if (header_read) header_issued <= header_issued + 2'd1;
-          if (|data_read) begin
-            scan_left    <= scan_left - 6'd1;
-            scan_address <= scan_address + 10'd1;
+          if (data_read) begin
+            read_left    <= read_left - 6'd1;
+            read_address <= read_address + 11'd1;
           end
 
           if (stage2 && stage2_tag != READ_SCAN) begin
@@ -411,7 +383,7 @@ module rx_queue
           end
           if (stage2 && decoded.uncorrectable) poisoned <= 1'b1;
 
-          if (header_captured == 2'd2 && scan_left == 0 && !stage1 && !stage2)
+          if (header_captured == 2'd2 && read_left == 0 && !stage1 && !stage2)
             state <= R_OFFER;
 
           // Reads still in the pipeline are dropped with the entry
@@ -434,13 +406,10 @@ module rx_queue
             xb_desc       <= descriptor;
             ecc_corrected     <= header_fixed;
             ecc_uncorrectable <= poisoned;
-            fetch_left    <= current_words;
+            read_left     <= current_words;
+            read_address  <= data_read_pointer[current_kind == KIND_CPL];
             beats_left    <= current_beats;
             beat_half     <= 1'b0;
-            buffer_write  <= '0;
-            buffer_read   <= '0;
-            buffer_count  <= '0;
-            in_flight     <= '0;
           end else if (give_up) begin
             state <= R_IDLE;
           end
@@ -448,19 +417,12 @@ module rx_queue
 
         R_SEND: begin
           if (fetch) begin
-            fetch_left    <= fetch_left - 6'd1;
-            fetch_address <= fetch_address + 10'd1;
+            read_left     <= read_left - 6'd1;
+            read_address  <= read_address + 11'd1;
           end
 
-          // Decoded word into the buffer
-          if (stage2 && stage2_tag == READ_FETCH) begin
-            buffer_write <= buffer_write + 2'd1;
-            if (decoded.corrected) ecc_corrected <= 1'b1;
-          end
-          in_flight    <= in_flight + 2'(fetch) - 2'(stage2 && stage2_tag == READ_FETCH);
-          buffer_count <= buffer_count + 3'(stage2 && stage2_tag == READ_FETCH) - 3'(pop);
-
-          // Output register
+          // Output register, straight from the decoder. A word counts as
+          // corrected once, with its first beat.
           if (transfer) begin
             xb_valid <= 1'b0;
             xb_sop   <= 1'b0;
@@ -469,10 +431,10 @@ module rx_queue
             xb_valid   <= 1'b1;
             xb_sop     <= 1'b0;
             xb_eop     <= beats_left == 7'd1;
-            xb_data    <= beat_half ? buffer[buffer_read][63:32] : buffer[buffer_read][31:0];
+            xb_data    <= beat_half ? decoded.data[63:32] : decoded.data[31:0];
             beats_left <= beats_left - 7'd1;
             beat_half  <= !beat_half;
-            if (pop) buffer_read <= buffer_read + 2'd1;
+            if (!beat_half && decoded.corrected) ecc_corrected <= 1'b1;
           end
 
           if (entry_done) begin
