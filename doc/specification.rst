@@ -378,6 +378,11 @@ InitFC1 and InitFC2 carry the current credit limits of the receive side.
 These equal the initial values until the first TLP is accepted, and that TLP
 ends the InitFC exchange, so every InitFC carries the initial values.
 
+After L0 entry and after Recovery the receive half drops the columns it sees
+until the first STP or SDP and counts no framing error for them, because the
+far end can reach L0 about a microsecond earlier than this end and the first
+packet seen can be cut.
+
 The transmit half of the link layer clears its registers synchronously, on
 every clock edge while the core reset or lk_link_reset is asserted and on the
 first edge after the core reset is released. Its event outputs and its

@@ -167,6 +167,11 @@ module ll_rx_frame
   // A TLP ends well only at its terminator in a clean column that leaves no
   // byte behind. This is one flat term, apart from the parser's branches,
   // because it is the deepest logic of the parser.
+  // The far end can enter L0 or leave Recovery a few microseconds before
+  // this one, so the first columns seen may be the tail of a packet. They
+  // are dropped without a framing error until the first STP or SDP.
+  logic hunting;
+
   logic ends_well;
   assign ends_well = column_valid && !halt && state == IN_TLP && !(is_k[0] && starts_packet)
                      && (terminator_end || terminator_edb) && !tlp_bad && !any_error && tail_padded
@@ -193,6 +198,7 @@ module ll_rx_frame
       dllp_frame_ok       <= 1'b0;
       dllp_bytes          <= '0;
       framing_error       <= 1'b0;
+      hunting             <= 1'b1;
     end else begin
       stage_start      <= 1'b0;
       stage_word_valid <= 1'b0;
@@ -202,10 +208,12 @@ module ll_rx_frame
       stage_end_ok     <= ends_well;
 
       if (lk_link_reset) begin
-        state <= IDLE;
+        state   <= IDLE;
+        hunting <= 1'b1;
 
       // A packet cut by Recovery or a lost link ends bad
       end else if (halt) begin
+        hunting <= 1'b1;
         if (state == IN_TLP) begin
           stage_end           <= 1'b1;
           stage_end_nullified <= 1'b0;
@@ -226,6 +234,8 @@ module ll_rx_frame
 
         // Packet start
         if (state == IDLE || (is_k[0] && starts_packet)) begin
+          if (is_stp || is_sdp) hunting <= 1'b0;
+
           if (is_stp) begin
             state          <= IN_TLP;
             stage_start    <= 1'b1;
@@ -241,7 +251,7 @@ module ll_rx_frame
             dllp_bad  <= any_error || is_k[1] || is_k[2];
           end else begin
             state <= IDLE;
-            if (is_pad != 3'b111)
+            if (is_pad != 3'b111 && !hunting)
               framing_error <= 1'b1;
           end
 
