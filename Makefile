@@ -30,7 +30,7 @@ YOSYS_DATA     = $(shell yosys-config --datdir)
 ECP5_CELLS     = $(YOSYS_DATA)/ecp5/cells_bb.v
 TOOL_VERSIONS  = $(shell yosys -V; nextpnr-ecp5 --version 2>&1; verilator --version)
 
-.PHONY: lint elaborate synth pnr pnr-seeds timing-check timing-check-all constraints-check ooc pack path-report \
+.PHONY: lint elaborate synth synth-product pnr pnr-seeds timing-check timing-check-all constraints-check ooc pack path-report \
         test test-python faults release clean
 
 # ============================================================================
@@ -92,6 +92,10 @@ SYNTH_SCRIPT   = read_slang -v $(ECP5_CELLS) -f $(RTL_LIST) --top $(TOP) $(SLANG
 synth:
 	@$(STAGE) $(SYNTH_DIR) --filelist $(RTL_LIST) --file $(ECP5_CELLS) --text "$(TOOL_VERSIONS) $(SLANG_PARAMS)" \
 	  --output $(SYNTH_DIR)/rootcard.json -- yosys -q -l $(SYNTH_DIR)/yosys.log -p "$(SYNTH_SCRIPT)"
+
+# The product image whatever TL_LINKS holds, for make test
+synth-product:
+	@$(MAKE) --no-print-directory synth TL_LINKS=
 
 # ============================================================================
 # Place and route
@@ -210,7 +214,7 @@ faults: synth
 # A check whose prerequisite check failed does not run and counts as failed.
 # The longest chains start first: synthesis before place and route, and the
 # top-level testbench build.
-TEST_CHECKS   := synth sim-short faults lint test-python model-test $(UNIT_TESTS) constraints-check pnr \
+TEST_CHECKS   := synth synth-product sim-short faults lint test-python model-test $(UNIT_TESTS) constraints-check pnr \
                  timing-check pack
 RELEASE_CHECKS := timing-check-all path-report sim-long coverage gate-smoke sim-4state pack
 TEST_JOBS     ?= 2
@@ -228,10 +232,10 @@ check-%:
 	echo "check $*: $$verdict in $$(( $$(date +%s) - start )) s"; \
 	if [ $$verdict = failed ]; then tail -n 25 $(RESULTS)/$*.log; exit 1; fi
 
-# The product image does not fit the device yet (runs/06), so the checks of
-# make test synthesize and place the image without the transaction layer,
-# while the testbenches run the whole top level. make release takes the
-# product image.
+# Place and route of the product image takes about 40 minutes (runs/07), so
+# make test synthesizes the product image but places and packs the image
+# without the transaction layer, while the testbenches run the whole top
+# level. make release places the product image.
 TEST_TL_LINKS := 0
 
 test:
