@@ -100,11 +100,17 @@ synth-product:
 # ============================================================================
 # Place and route
 # ============================================================================
-# The heap placer met the core and gear clocks better than the static one, in
-# about the same time, so it stays the default although static used less wire
+# On the image without transaction layers the heap placer met the core and
+# gear clocks better than the static one (run 03). On images with them,
+# router1 takes hours, and the static placer with router2 gave the best
+# figures (runs 06 and 07).
 PNR_DEVICE     = --85k --package CABGA554 --speed 7
+ifeq ($(TL_LINKS),0)
 PLACER        ?= heap
 ROUTER        ?= router1
+endif
+PLACER        ?= static
+ROUTER        ?= router2
 PNR_OPTIONS    = --placer $(PLACER) --router $(ROUTER) --threads 2
 PNR_DIR        = $(BUILD)/pnr$(VARIANT)-seed$(SEED)
 PNR_COMMAND    = nextpnr-ecp5 $(PNR_DEVICE) $(PNR_OPTIONS) --lpf $(LPF) --json $(SYNTH_DIR)/rootcard.json \
