@@ -217,3 +217,69 @@ in the next table.
      - Bring-up testbench with a 55/45 returned clock at every phase, and the
        gear unit test of the clock pair.
      - passes (top-level duty test and gear unit duty test)
+
+
+3 Review of the Unit Reductions
+===============================
+
+The units of a link were rebuilt for size (runs/07-product-image-full-size.md),
+and the changes were reviewed in the same way against the requirements and the
+specification. That review left out the pair controller's LFSRs and eye
+finder, os_rx, the link registers, the LTSSM, the transmit header build, the
+mutant lists and every place-and-route figure. The findings are given in the
+next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - The link layer refreshes every finite UpdateFC each 30 us, six of them
+       at 9 bytes, about 1.25% of the wire, which the payload budget of
+       section 9.2 leaves out. With 256-byte writes both ways the share is
+       86.0% with an AOS every 256 us, but 84.0% (120.9 MB/s against 122.4)
+       at an AOS interval of 45 us, which section 9.2 allows.
+     - moderate
+     - Add the refresh to the budget and raise the AOS interval floor to
+       77 us, or refresh only the types whose limit has moved since link-up.
+     - A full-rate top-level run at an AOS interval of 45 us that measures
+       the payload share, and a refresh row in scripts/budget.py.
+     - open
+   * - 2
+     - The VC0 credit round trip of section 9.4 allows 0.2 us for an entry to
+       leave the receive queue. A 256-byte posted entry takes about 109
+       cycles (1.51 us) from its pick to its credit limit moving, so the round
+       trip is 18.30 us and the posted class needs 2,920 of its 8,192 bytes.
+     - minor
+     - Correct the term of section 9.4 and the sentence of section 6.1. The
+       buffers still hold 2.8 times what the round trip needs.
+     - A receive unit case that measures a 64-DW posted entry from pick to
+       limit, and the budget row.
+     - open
+   * - 3
+     - SOURCE_DESC and SOURCE_SEED now keep their values through a core reset,
+       while section 7.2 said every register returns to its reset value. A
+       push in the first access after a core reset queues the old
+       descriptor.
+     - minor
+     - The exception is stated in section 7.2.
+     - A top-level reset test with a push in the first access after a core
+       reset.
+     - specification fixed, test not built
+   * - 4
+     - After Recovery the card replays a TLP whose STP arrives with a code
+       error. The root hunts for a start through the whole TLP and counts no
+       framing error; the TLP is recovered by the next Nak or the replay
+       timer as before, and only CODE_ERRORS shows the event. A far end that
+       sends columns without a start after Recovery is never counted.
+     - minor
+     - Count an END or EDB seen while hunting after the first, because a cut
+       tail has exactly one.
+     - A receive unit case with a corrupted first STP after Recovery.
+     - open

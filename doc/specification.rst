@@ -500,6 +500,10 @@ eth_tx          in the product, the frame in progress is cut short, and the
 jtag            the ER1 data register and the access status clear
 ==============  ===========================================================
 
+The staged words of the traffic ports (SOURCE_DESC and SOURCE_SEED, section
+8.3) are the exception to the core reset. They are held in block RAM and keep
+their values through it, so a push after a core reset must write them first.
+
 7.3 Ports During and After a Reset
 ----------------------------------
 

@@ -13,9 +13,9 @@ on all five links, register access over JTAG, and on every link the
 transmit assembler, link layer and receive path. The crossbar, Ethernet MAC,
 host bridge and flash controller are not built yet, so each link's crossbar
 ports end in a traffic port driven over JTAG (doc/interface.rst section 2.7),
-and the PHY, flash and sideband pins are held at safe levels. This image does
-not fit the device yet (run 06), so `make test` places the image without the
-transaction layer.
+and the PHY, flash and sideband pins are held at safe levels. The image
+places and routes at 84% of the device's logic cells (run 07) but misses
+its core and gear clocks.
 
 ## Documents
 
@@ -50,75 +50,82 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It lints the design, runs the Python and unit tests, the short top-level
-testbench (with the traffic runs against the reference model), synthesis,
-place and route of the committed seed with the timing check, packing, and
-the planted faults (tests/cases/faults.tsv), and closes with a line
-`N passed, M failed`. Synthesis and place and route in `make test` take the
-image without the transaction layer (`TL_LINKS=0`); `make synth TL_LINKS=N`
-builds an image with the transaction layer on the links of the decimal mask
-N into folders of its own. A check listed in flow/known_misses.txt with its
-reason is reported as a known miss instead of a failure; a listed check that
-passes, or fails in another way, fails the run. The list is empty at
-present. `make release` runs place and route of the product image on four
-seeds, the long testbench runs and the other release checks; its place and
-route fails until the image fits (run 06). `make model` runs the Murphi
+testbench (traffic runs from the root and receive runs from the cards,
+both against the reference model or the cards' records), synthesis of the
+product image, synthesis, place and route of the committed seed with the
+timing check and packing of the image without the transaction layer
+(`TL_LINKS=0`), and the planted faults (tests/cases/faults.tsv), and closes
+with a line `N passed, M failed`. Place and route of the product image
+takes about 35 minutes, so it is left to `make release`, which runs it on
+four seeds with the static placer and router2, the path report of
+scripts/path_report.py, the long testbench runs and the other release
+checks. `make synth TL_LINKS=N` builds an image with the transaction layer
+on the links of the decimal mask N into folders of its own. A check listed
+in flow/known_misses.txt with its reason is reported as a known miss
+instead of a failure; a listed check that passes, or fails in another way,
+fails the run. The list is empty at present. `make model` runs the Murphi
 models (outside CI). Every stage redoes itself when the content of its
 inputs changes; `build/` holds all results.
 
 ## Status
 
 The test results and the place-and-route figures of the image that
-`make test` places come from `.ci/run` on a clean clone of commit 420eb72
-with an empty HOME (17 checks passed, 0 failed, no known miss, 696 s; the
-three planted faults each caught; sim-short 32 passed), and from the unit
-and model runs named below. The figures of the product image and of the
-image with three transaction layers come from run 06 (RTL of commits
-96611c6 and 172269d; the RTL has not changed since 172269d).
+`make test` places come from `.ci/run` on a clean clone of commit
+32c7984 with an empty HOME (19 checks passed, 0 failed, no known miss, 980 s
+with place-and-route runs sharing the machine; the three planted faults each
+caught; sim-short 42 passed), and from the unit and model runs
+named below. The figures of the product image come from run 07 (RTL of
+commit 9315f36, which the later commits leave unchanged, seed 4). Unit sizes and out-of-context figures come from each unit's own
+runs on the RTL now committed, except where named.
 
 | requirement | status | evidence |
 |---|---|---|
 | every port has its pin and I/O standard | met | gen_pins.py checks, constraints-check |
-| every clock met, hold too, on the committed seed | met for the image without transaction layers | CI, seed 1: core_clk 99.42 MHz (72), gear_clk 134.61 and 138.64 MHz (120), hold margin at least 0.158 ns; 22,973 logic cells |
-| every clock met with the transaction layers | open | product image does not fit (126% of logic cells, run 06); three of five transaction layers: core_clk 61.50 MHz (72), gear_clk 101.50 and 96.89 MHz (120) |
-| no edge clock through fabric | met | runs 05 and 06, all 48 edge-clock pins on dedicated routing |
+| every clock met, hold too, on the committed seed | met for the image without transaction layers | CI, seed 1: core_clk 103.92 MHz (72), gear_clk 120.45 and 144.59 MHz (120), hold margin at least 0.243 ns; 18,214 logic cells |
+| every clock met, hold too, in the product image | open | run 07, seed 4: core_clk 56.45 MHz (72), gear_clk 100.61 and 102.19 MHz (120), every other clock met, hold margin at least 0.108 ns, every crossing within its period; router2 did not converge on the committed seed 1 nor on seeds 11, 23 and 37 |
+| full-size place and route of the product | met | run 07: 70,321 logic cells of 83,640 (84%), 175 of 208 EBR, placed and routed in 33 minutes on seed 4; two of eleven placements routed |
+| credit-check-to-grant loop and CRC trees in the routed image | open | run 07 path report, seed 4, against 13.89 ns: credit loop 16.68 ns, transmit ECRC 16.55 ns, transmit LCRC 13.81 ns, receive LCRC 13.34 ns, receive ECRC 13.19 ns |
+| no edge clock through fabric | met | runs 05, 06 and 07, all 48 edge-clock pins on dedicated routing |
 | bitstream packs | met for the image without transaction layers | `make pack`, seed 1 |
-| every link trains through skew, jitter, drift and wraps with no pattern error | met in simulation | sim-short: links 0 and 4 wrap every pair both ways; sim-long on the RTL of commit 172269d: all links, 24 passed |
+| every link trains through skew, jitter, drift and wraps with no pattern error | met in simulation | sim-short: links 0 and 4 wrap every pair both ways; sim-long on the RTL of commit 172269d: all links, 24 passed (not rerun on the reduced units) |
 | lost clock or pulled card retrains that link alone | met in simulation | sim-short disturb run |
 | reset of each clock domain alone in mid-traffic, access in the first cycle after it | met in simulation | sim-short resets run, unit tests of the CDC cells and registers |
 | 55/45 returned clock leaves Detect | met in simulation | sim-short duty run, gear unit test |
-| units out of context a third faster than their clocks | met for the lane units and the traffic port | gear side 175 MHz (160), core side 125.9 MHz (96), traffic port 148.7 MHz (96); transmit assembler 97.6 MHz and link layer 95.9 to 97.7 MHz (96) before this image |
+| units out of context a third faster than their clocks | met | seed 1 unless named: gear side 193.09 MHz (160), pair controller 181.75 MHz on the worst of four seeds (160), core side 137.57 MHz (96), transmit assembler 103.04 to 104.22 MHz on three seeds (96), link layer 102.01 MHz (96), and 102.81 to 104.80 MHz on three seeds on the RTL of commit bb6cd53 before the framer change, traffic port 146.48 MHz (96) |
 | protocol model-checked before the ordering and replay RTL | partly | both Murphi models pass; the arbiter and replay RTL were written to the interface rules before the model results existed and checked against them after |
 | transmit path of all five links against the Python model at top level | met in simulation | sim-short: five traffic runs through lanes and pins, every card's TLP stream bit for bit per channel, with credit starvation, Nak and replay, a pulled card and review findings 2 and 3 |
-| full-size place and route of the product | open | run 06: the placer cannot legalize 106,094 logic cells on 83,640 |
-| 85% payload, 5 us trigger bound, card pull mid-transfer | open | budgets (doc/specification.rst section 9); a trigger behind a VC0 replay reaches its card 2759 ns after its push (traffic run, transmit side only) |
-| 90% line coverage, gate-level smoke test, Icarus four-state run | open | coverage 89.5% of the short suite (known issue 19); the others see known issue 8 |
+| receive path of all five links at top level | met in simulation | sim-short: five receive runs, the cards send TLPs on both channels with wire faults, duplicates, gaps, oversize and non-posted VC1 TLPs and full receive queues; sink transfers, signature and all 16 receive counters against each card's record |
+| 85% payload, 5 us trigger bound, card pull mid-transfer | open | budgets (doc/specification.rst section 9); a trigger behind a VC0 replay reaches its card 2734 ns after its push (traffic run, transmit side only) |
+| 90% line coverage | met | `make coverage` on the RTL of commit 9315f36: 96.5% (4,005 of 4,151 lines), all 15 short runs passing |
+| gate-level smoke test, Icarus four-state run | open | known issue 8 |
 
 ## Known issues
 
-1. The product image does not fit the device. With the transaction layer on
-   all five links it takes 106,094 logic cells of 83,640 (126%), and the
-   placer stops (run 06). The image without transaction layers takes 22,942,
-   about 4,150 sites a link for the lane unit against 900 in the plan, and
-   each link's transmit assembler, link layer and traffic port about 16,600
-   more. The architecture's estimate of 50,800 LUTs for the whole image,
-   crossbar, MAC, host bridge and flash controller included, is exceeded by
-   the units built so far by about a factor of two. `make test` therefore
-   synthesizes and places the image without transaction layers, and
-   `make release` fails at place and route.
-2. With three of the five transaction layers (87% of the device) the image
-   places and routes but misses timing: core_clk 61.50 MHz against 72 and
-   the gear clocks 101.50 and 96.89 MHz against 120, and the start-up reset
-   crossing from ref_clk into the right gear clock takes 8.44 ns against
-   8.33 (run 06, third run). After the reset fixes of that run the worst
-   paths lie inside the receive framer and the pair controllers, with most
-   of their delay in routing through a congested die, and each transaction
-   layer spreads over a third of the die, away from its lane unit and pins.
-   router2 failed to converge on two of four placements, and router1 was
-   too slow to wait for.
+1. The units are far above the architecture's estimates. A link's transmit
+   assembler, link layer, receive path and lane unit take 12,490 sites
+   against 8,600 LUTs in the plan, after a reduction from 18,845 (run 07),
+   and the traffic port that stands in for the crossbar 796 more. The
+   product image fills 84% of the logic cells and 84% of the EBR before the
+   crossbar, MAC, host bridge and flash controller (7,800 LUTs and 12 EBR
+   in the plan) are built, so those units do not fit beside it yet.
+2. The product image misses timing (run 07, seed 4): core_clk 56.45 MHz
+   against 72 and the gear clocks 100.61 and 102.19 MHz against 120. Its
+   worst paths spend 15.17 of 17.71 ns (core_clk) and 7.6 to 7.9 of about
+   9.9 ns (gear clocks) in routing at 84% of the logic cells. The
+   credit-check-to-grant loop misses by up to 2.79 ns on 30 of its 4,155
+   register inputs, the transmit ECRC process by 2.66 ns and the pair
+   controllers by up to 1.53 ns; the LCRCs and the receive ECRC meet. At
+   84% of the EBR nothing keeps a link's RAMs on its side of the die (a
+   first run's worst path crossed 43 columns to one). router2 routed two of
+   eleven placements and none of the release seeds 1, 11, 23 and 37, so
+   `make release` cannot pass its timing checks, and the committed seed is
+   still that of the image without transaction layers.
 3. Placement ignores the banks: links 3 and 4 are placed in the middle of the
-   die, away from their right-side pins (run 05). A first attempt
-   at regions per link failed to legalize (run 04). The smallest gear_clk
-   margin is 1.9% (seed 11).
+   die, away from their right-side pins (run 05). A first attempt at regions
+   per link failed to legalize (run 04). In the image without transaction
+   layers the committed seed meets the right gear clock by 0.4% (120.45
+   MHz against 120.02, CI of commit 32c7984); its other seeds were not run
+   on the reduced units.
 4. The edge-clock bridge is not used, because nextpnr 0.11.1 leaves out the
    bridge's mode bit (run 01). Banks 2 and 3 take a right-side PLL, so the
    image uses three of four PLLs, and each side has one gearbox clock shared
@@ -126,6 +133,8 @@ image with three transaction layers come from run 06 (RTL of commits
 5. Timing that the tools do not check: the edge clock against the gearbox
    clock inside the I/O cells, hold between related clocks, and I/O against
    the board. The hold margin in runs/ is a bound for global clocks only.
+   The transmit lanes' bits into ODDRX2F are now a small AND-OR of held
+   registers, which no out-of-context run times against the real I/O cell.
 6. Assumed figures: DELAYF tap 25 ps, its MOVE pulse and settling time,
    IDDRX2F setup and hold, all PHY, flash and board figures, and the
    simulation models built on them. None is measured.
@@ -134,54 +143,78 @@ image with three transaction layers come from run 06 (RTL of commits
    Config) and adds its own rule of returning to Polling after 256 COM
    columns. It does not yet follow the card's COM hold in Config of the
    specification.
-8. The Icarus four-state run fails to compile the DELAYF and JTAGG models,
-   and with edited copies it shows every register unknown after a core reset
-   until the JTAG side is clocked, because cdc_handshake's request and held
-   data have only a synchronous clear. The gate-level smoke test has not been
-   run.
+8. The Icarus four-state run fails to compile the DELAYF model
+   (sim/prims/DELAYF.sv line 72) and the JTAGG model. With edited copies it
+   showed every register unknown after a core reset until the JTAG side is
+   clocked, because cdc_handshake's request and held data have only a
+   synchronous clear; several registers of the reduced units are now
+   cleared before use instead of reset, and read unknown until then. The
+   gate-level smoke test has not been run.
 9. The protocol models cover the smallest colliding sizes and leave out loss
-   and link-down together, reads with triggers on a lossy link, and 7 of the 12
-   credit pools (doc/protocol_models.rst section 3). The transmit assembler and
-   link-layer replay logic were written before the model results existed.
+   and link-down together, reads with triggers on a lossy link, and 7 of the
+   12 credit pools (doc/protocol_models.rst section 3). The transmit
+   assembler and link-layer replay logic were written before the model
+   results existed.
 10. Between a released non-posted head and a released completion head, the
     transmit assembler grants the one committed earlier, as doc/interface.rst
     states, while the grant-pipeline model alternates. PCIe leaves this order
-    free and both keep the order rules, but the specification should pick one.
-11. Out of context, the whole link layer (transmit and receive sides) reached
-    95.9 MHz on seed 1 against 96 MHz, with its worst path in the receive
-    path's ingress checks, and 97.7 MHz on seed 2.
+    free and both keep the order rules, but the specification should pick
+    one.
+11. The VC0 descriptor store of the transmit assembler is in block RAM
+    without ECC: its 143 bits fill the 144-bit width of four EBR. The
+    requirements ask for ECC on the payload buffers, which have it.
 12. A lost UpdateFC could stall a VC1 channel, which has one credit. The
     link-layer transmit side resends every finite UpdateFC each 30 us; the
     specification does not state this rule yet.
 13. An access in flight when the core domain is reset is lost and must be
     issued again by the host (doc/specification.rst section 8.4).
-14. Release checks not run: `make release` as a whole (its place and route
-    cannot pass, item 1), the gate-level smoke test, `make model` in this
-    form (each model was run alone), and the mutant runs of the units, which
-    are outside `make test` for time (each passed when last run by hand).
-15. The top-level traffic runs cover the transmit path only. The cards send
-    DLLPs but no TLPs, so the root's receive path and traffic-port sink are
-    exercised at top level by DLLPs alone (their unit tests carry TLPs). A
-    bad LCRC is played by the card answering a correct TLP with a Nak, not by
-    corrupting symbols on the wire, and the merged order between the two
-    channels is not compared.
-16. The trigger time of the traffic run (2759 ns against a 3000 ns limit) is
+14. Release checks not run: `make release` as a whole (its timing checks
+    cannot pass, item 2), the long suite on the reduced units, the
+    gate-level smoke test, and `make model` in this form (each model was run
+    alone). The mutant runs of the units are outside `make test` for time;
+    each passed when last run by hand on its unit's branch, except item 20.
+15. Gaps of the top-level runs: the receive runs keep the sink's order
+    predictable by having the card wait 3 us whenever it changes channel or
+    kind, so a posted write passing a waiting read inside the receive queue
+    is not checked there; receive counters 6, 7, 13 and 14 (malformed,
+    overflow, ECC) are not stimulated; a link going down with card TLPs in
+    flight and card and root traffic at the same time are not run; the
+    card reuses a nullified TLP's sequence number, which the documents do
+    not state.
+16. The trigger time of the traffic run (2734 ns against a 3000 ns limit) is
     taken from the end of the JTAG push to the END at the card, not pin to
     pin, and not with a VC0 TLP held in the waiting place at the moment of
     the Nak.
-17. The two ends of a link enter L0 about a microsecond apart, so the first
-    columns a link layer receives may be the tail of a packet. The link
-    layer must drop columns until STP or SDP; the specification does not
-    state this, and the traffic runs see no framing error from it. While
-    lk_tx_vc1_pending is asserted with nothing offered, the lane unit sends
-    idle columns and holds its AOS back, so the 8 us bound on the extended
-    AOS relies on short VC1 bursts.
+17. While lk_tx_vc1_pending is asserted with nothing offered, the lane unit
+    sends idle columns and holds its AOS back, so the 8 us bound on the
+    extended AOS relies on short VC1 bursts.
 18. The testbench's card sends InitFC2 until it receives a TLP or UpdateFC,
     about 108 InitFCs per link-up on an idle link, because the root's first
     UpdateFC comes with its 30 us refresh.
-19. Line coverage of the short suite is 89.5% against the 90% target (make
-    coverage on the RTL of commit 172269d, all nine short runs passing). The
-    misses are mostly in the receive path (ingress checks 51%, receive
-    queues 51%, VC1 places 50%, receive framing 63%), which no top-level run
-    feeds with TLPs (item 15), and in the 8b/10b decoder's error branches
-    (69%).
+19. Checked by reading only: the receive queue RAMs carry no
+    read-during-write check, on the rule that reads stay below the committed
+    pointers and writes above them (Verilator always returns the old data);
+    the credit-return assertion of the receive path and the transmit
+    assembler's one-word-per-cycle assertion run in the unit tests, not in
+    the top-level build; the 4-cycle delay of a VC0 credit limit is not
+    measured; no unit run exercises the rule that a VC1 payload read yields
+    to the first stream read of a VC0 TLP (its mutant escaped and was
+    replaced). The traffic port's 4-bit event prescalers rely on register
+    accesses at least five cycles apart, and its unit test has no mutant
+    list.
+20. Two of the 24 lane-core mutants escape (deskew_lead_unbounded and
+    config_restart_missed), on the earlier RTL as on the current one. The
+    mutant list built no variant before its include path was fixed, so
+    these had never been checked.
+21. In one lossy run of the link-layer unit test (seed 2) one end retrains
+    once, where it did not before the credit timing changed. Every TLP is
+    still delivered and the test passes.
+22. Open findings of the review of the unit reductions
+    (doc/design_review.rst section 3): the 30 us UpdateFC refresh is missing
+    from the payload budget, and with it the share falls to 84.0% at the
+    shortest AOS interval that the specification allows (86.0% at the
+    reset interval of 256 us); the receive queue's time to release a 256-byte
+    entry is 1.51 us, not the 0.2 us of the credit budget (the buffers still
+    hold 2.8 times the round trip); a core reset keeps the traffic port's
+    staged words, now stated but not tested; and the framer's hunt after
+    Recovery counts no framing error for a corrupted first packet.

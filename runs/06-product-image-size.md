@@ -150,9 +150,8 @@ failed the three clocks and one crossing, the start-up reset assertion from
 ref_clk into gear_clk right at 8.44 ns against its 8.33 ns capture period.
 Every other crossing was within its period, the hold margin was at least
 0.108 ns (at an EBR address input of a traffic-port queue), and all 48
-edge-clock pins were on dedicated routing. The placement is
-placement-tl21.png (links 0 to 4 in red, green, blue, orange and purple,
-the rest grey).
+edge-clock pins were on dedicated routing. Its placement picture was
+replaced by that of the product image in run 07.
 
 ## What limits closure
 1. Size. The product image needs 126% of the device. Until the units
