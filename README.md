@@ -70,13 +70,13 @@ inputs changes; `build/` holds all results.
 ## Status
 
 The test results and the place-and-route figures of the image that
-`make test` places come from `.ci/run` on a clean clone of commit
-32c7984 with an empty HOME (19 checks passed, 0 failed, no known miss, 980 s
-with place-and-route runs sharing the machine; the three planted faults each
-caught; sim-short 42 passed), and from the unit and model runs
-named below. The figures of the product image come from run 07 (RTL of
-commit 9315f36, which the later commits leave unchanged, seed 4). Unit sizes and out-of-context figures come from each unit's own
-runs on the RTL now committed, except where named.
+`make test` places come from `.ci/run` on a clean clone of commit 6a7ab86
+with an empty HOME (19 checks passed, 0 failed, no known miss, 1,093 s; the
+three planted faults each caught; sim-short 42 passed), and from the unit
+and model runs named below. The figures of the product image come from run
+07 (RTL of commit 9315f36, which the later commits leave unchanged, seed 4).
+Unit sizes and out-of-context figures come from each unit's own runs on the
+RTL now committed, except where named.
 
 | requirement | status | evidence |
 |---|---|---|
@@ -124,7 +124,7 @@ runs on the RTL now committed, except where named.
    die, away from their right-side pins (run 05). A first attempt at regions
    per link failed to legalize (run 04). In the image without transaction
    layers the committed seed meets the right gear clock by 0.4% (120.45
-   MHz against 120.02, CI of commit 32c7984); its other seeds were not run
+   MHz against 120.02, CI of commit 6a7ab86); its other seeds were not run
    on the reduced units.
 4. The edge-clock bridge is not used, because nextpnr 0.11.1 leaves out the
    bridge's mode bit (run 01). Banks 2 and 3 take a right-side PLL, so the
