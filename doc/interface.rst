@@ -887,3 +887,151 @@ releases the sources, and the pushes after it follow in file order. Steps
 are numbered by their cycle, the KIND of a credit is coded as in ``initfc``,
 a link without setup or a pool without InitFC gets no transfer, and a line
 that cannot be placed is an error.
+
+9 Host Records
+--------------
+
+9.1 Frames
+~~~~~~~~~~
+
+The host and the root exchange Ethernet II frames of EtherType 88B5h. The
+root takes frames addressed to its own MAC address (register MAC_ADDRESS)
+and drops every other frame, apart from 802.3x pause frames, which the MAC
+acts on. A frame's payload starts with the 12-byte frame header below and
+is followed by whole records. Every field of the frame header and of the
+records is sent most significant byte first.
+
+======  =====  ===============================================================
+Bytes   Name   Content
+======  =====  ===============================================================
+0       VER    01h
+1       KIND   00h bulk, 01h trigger, 02h acknowledge only
+2-3     SEQ    sequence number of this frame in the space of its kind
+                (zero in an acknowledge-only frame)
+4-5     BACK   next bulk sequence number the sender expects
+6-7     TACK   next trigger sequence number the sender expects
+8-9     BYTES  bytes of records that follow, a multiple of four
+10-11   -      zero
+======  =====  ===============================================================
+
+Bulk and trigger frames have separate sequence spaces, 16 bits each, and
+start at zero after a reset of the core domain or of the bridge. The root
+takes a frame whose SEQ equals the next number expected in its space, and
+discards every other frame of that space whole, so a lost frame stops the
+later ones of its own space until the host sends it again (go-back-N). A
+discarded frame's BACK and TACK are still taken. Each frame the root sends
+carries its current BACK and TACK. When the root has taken a frame and no
+frame of its own has left within 20 us, it sends an acknowledge-only frame.
+A lost bulk frame never holds back a trigger frame, because the spaces are
+separate and the MAC gives trigger frames a FIFO of their own.
+
+The root numbers the bulk and trigger frames that it sends in the same two
+spaces of its own. It does not send a frame again, so the host detects a
+loss from a gap in SEQ and issues its reads again. Writes are never issued
+twice by the root, because a frame sent again by the host carries a SEQ
+that has already been taken.
+
+9.2 Records
+~~~~~~~~~~~
+
+Every record starts with one header word, followed by the words given for
+its type.
+
+======  =====  ===============================================================
+Byte    Bits   Field
+======  =====  ===============================================================
+0       7:0    TYPE
+1       7:0    TAG, the host's tag, returned in every answer
+2       7:4    last DW byte enables (memory requests)
+2       3:0    first DW byte enables (memory requests)
+3       7:0    LENGTH in DWs of the data words, 0 means 256
+======  =====  ===============================================================
+
+The record types are listed in the next table.
+
+=====  ============  ==========  ===============================================
+TYPE   Name          Direction   Words after the header
+=====  ============  ==========  ===============================================
+01h    REG_READ      to root     register byte address
+02h    REG_WRITE     to root     register byte address, data
+03h    MEM_READ      to root     address bits 63:32, address bits 31:0
+04h    MEM_WRITE     to root     address bits 63:32, address bits 31:0, LENGTH
+                                 data words
+05h    TRIGGER       both ways   target ID in bits 31:16 and message code in
+                                 bits 7:0, message data word
+81h    REG_DATA      to host     register byte address, data
+83h    MEM_DATA      to host     completion word, LENGTH data words
+84h    ERROR         to host     status word
+=====  ============  ==========  ===============================================
+
+REG_WRITE and MEM_WRITE have no answer, because the frame's acknowledge
+covers them. MEM_READ is answered with one MEM_DATA record for each
+completion that returns, in the order of the completions. The completion
+word holds the completion status in bits 31:29, the Byte Count in bits 27:16
+and the Lower Address in bits 6:0. TRIGGER records travel only in trigger
+frames, and every other record only in bulk frames. A TRIGGER record to the
+root becomes a MsgD trigger message on VC1 with requester ID 0000h, and a
+trigger message that a slot sends to bus 0 reaches the host as a TRIGGER
+record. A memory request that a slot sends to bus 0 is answered with
+Unsupported Request.
+
+The ERROR record answers a request that failed. Its status word holds the
+TYPE of the failed request in bits 7:0 and the cause in bits 15:8: 01h
+Unsupported Request, 04h Completer Abort, 07h completion timeout, 08h a
+record that cannot be parsed (the rest of its frame is discarded). A
+completion with a status other than Successful Completion is sent as an
+ERROR record rather than MEM_DATA.
+
+A MEM_READ becomes one MRd TLP with requester ID 0000h and the record's
+TAG, and never crosses a 4 KB boundary. The host keeps a tag in use until
+its read has been answered in full or with an ERROR record. Every MEM_READ
+has a completion timeout of 1 ms (72,000 core_clk cycles), after which the
+bytes still outstanding are answered with an ERROR record and later
+completions of that tag are discarded.
+
+10 MAC Port
+-----------
+
+The MAC hands the bridge whole frames on core_clk, through two receive
+FIFOs (trigger and bulk) and one transmit FIFO. The MAC writes a received
+frame into its FIFO and commits it only when its FCS is good and it is
+addressed to the root, so the bridge never sees a partial or bad frame. A
+frame of EtherType 88B5h whose KIND byte is 01h goes to the trigger FIFO,
+and every other frame that is taken goes to the bulk FIFO. The signals of
+each port are given in the next table, with the direction seen from the MAC.
+
+==================  =====  ====  ==============================================
+Signal              Width  Dir   Meaning
+==================  =====  ====  ==============================================
+rx_valid            1      out   a frame word is presented
+rx_ready            1      in    the bridge takes the word
+rx_data             32     out   frame bytes in wire order from bit 0
+rx_last             1      out   last word of the frame
+rx_bytes            2      out   valid bytes in the last word, minus one
+tx_valid            1      in    a frame word is presented
+tx_ready            1      out   the MAC takes the word
+tx_data             32     in    frame bytes in wire order from bit 0
+tx_last             1      in    last word of the frame
+tx_bytes            2      in    valid bytes in the last word, minus one
+==================  =====  ====  ==============================================
+
+A frame on these ports runs from the first byte of the destination address
+to the last byte of the payload, without preamble, padding or FCS. The
+MAC pads a short frame to 60 bytes, adds the FCS, and starts sending a
+frame only when its last word is in the transmit FIFO. rx_ready and
+tx_ready follow the rules of section 2.3 for valid and ready.
+
+11 Register Blocks of the Shared Units
+--------------------------------------
+
+The shared units take the register bus ranges in the next table.
+
+=============  ===================================
+Range          Block
+=============  ===================================
+3000h-30FFh    crossbar
+3100h-31FFh    MAC and MDIO
+3200h-32FFh    host bridge
+3300h-33FFh    flash controller
+3400h-35FFh    statistics, 40h a link
+=============  ===================================
