@@ -34,9 +34,16 @@ module cdc_handshake #(
     .b_clear (dst_clear)
   );
 
+  // Power-on reset
+  // The toggles and the held data are sampled across the boundary, so a reset
+  // of one side alone clears them only through the joint reset. Their
+  // asynchronous reset acts only while both sides are in reset, when neither
+  // samples them, so they hold defined values before either clock has run.
+  logic both_rst_n;
+
+  assign both_rst_n = src_rst_n | dst_rst_n;
+
   // Source side
-  // request and hold_data are sampled in dst_clk, so they take the
-  // synchronous clear of the joint reset and never an asynchronous one.
   logic             request;
   logic             acknowledge_sync;
   logic [WIDTH-1:0] hold_data;
@@ -48,8 +55,11 @@ module cdc_handshake #(
   assign busy      = request != acknowledge_sync;
   assign src_ready = src_run && !busy;
 
-  always_ff @(posedge src_clk) begin
-    if (src_clear) begin
+  always_ff @(posedge src_clk or negedge both_rst_n) begin
+    if (!both_rst_n) begin
+      request   <= 1'b0;
+      hold_data <= '0;
+    end else if (src_clear) begin
       request   <= 1'b0;
       hold_data <= '0;
     end else if (src_valid && src_ready) begin
@@ -66,9 +76,10 @@ module cdc_handshake #(
 
   assign arrived = dst_run && (request_sync != acknowledge);
 
-  always_ff @(posedge dst_clk) begin
-    if (dst_clear)    acknowledge <= 1'b0;
-    else if (arrived) acknowledge <= request_sync;
+  always_ff @(posedge dst_clk or negedge both_rst_n) begin
+    if (!both_rst_n)    acknowledge <= 1'b0;
+    else if (dst_clear) acknowledge <= 1'b0;
+    else if (arrived)   acknowledge <= request_sync;
   end
 
   // hold_data is captured only after the request toggle has crossed, and it
@@ -92,9 +103,14 @@ module cdc_handshake #(
   logic             was_busy;
   logic [WIDTH-1:0] was_data;
 
-  always_ff @(posedge src_clk) begin
-    was_busy <= busy && !src_clear;
-    was_data <= hold_data;
+  always_ff @(posedge src_clk or negedge both_rst_n) begin
+    if (!both_rst_n) begin
+      was_busy <= 1'b0;
+      was_data <= '0;
+    end else begin
+      was_busy <= busy && !src_clear;
+      was_data <= hold_data;
+    end
   end
 
   always @(posedge src_clk) begin

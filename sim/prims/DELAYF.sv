@@ -55,30 +55,29 @@ module DELAYF #(
   assign CFLAG = (DIRECTION === 1'b0) ? (tap == MAX_TAP) : (tap == 0);
 
   // Delay queue
-  typedef struct packed {
-    longint at;
-    logic   value;
-  } change_t;
-
-  change_t pending [$];
-  longint  last_at = 0;
-  event    arrived;
+  // Two queues rather than one of structures, which Icarus cannot index
+  longint pending_at [$];
+  logic   pending_value [$];
+  longint last_at = 0;
+  event   arrived;
 
   always @(A) begin
     longint at;
     at = longint'($time) + insertion_ps + longint'(tap) * tap_ps;
     if (at < last_at) at = last_at;
     last_at = at;
-    pending.push_back('{at: at, value: A});
+    pending_at.push_back(at);
+    pending_value.push_back(A);
     -> arrived;
   end
 
   initial forever begin
-    if (pending.size() == 0) @(arrived);
+    if (pending_at.size() == 0) @(arrived);
     else begin
-      if (pending[0].at > longint'($time)) #(pending[0].at - longint'($time));
-      delayed = pending[0].value;
-      void'(pending.pop_front());
+      if (pending_at[0] > longint'($time)) #(pending_at[0] - longint'($time));
+      delayed = pending_value[0];
+      void'(pending_at.pop_front());
+      void'(pending_value.pop_front());
     end
   end
 

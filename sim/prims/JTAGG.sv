@@ -79,22 +79,22 @@ module JTAGG #(
 
   function automatic tap_state_t next_state(tap_state_t current, logic tms);
     case (current)
-      RESET:      return tms ? RESET     : IDLE;
-      IDLE:       return tms ? SELECT_DR : IDLE;
-      SELECT_DR:  return tms ? SELECT_IR : CAPTURE_DR;
-      CAPTURE_DR: return tms ? EXIT1_DR  : SHIFT_DR;
-      SHIFT_DR:   return tms ? EXIT1_DR  : SHIFT_DR;
-      EXIT1_DR:   return tms ? UPDATE_DR : PAUSE_DR;
-      PAUSE_DR:   return tms ? EXIT2_DR  : PAUSE_DR;
-      EXIT2_DR:   return tms ? UPDATE_DR : SHIFT_DR;
-      UPDATE_DR:  return tms ? SELECT_DR : IDLE;
-      SELECT_IR:  return tms ? RESET     : CAPTURE_IR;
-      CAPTURE_IR: return tms ? EXIT1_IR  : SHIFT_IR;
-      SHIFT_IR:   return tms ? EXIT1_IR  : SHIFT_IR;
-      EXIT1_IR:   return tms ? UPDATE_IR : PAUSE_IR;
-      PAUSE_IR:   return tms ? EXIT2_IR  : PAUSE_IR;
-      EXIT2_IR:   return tms ? UPDATE_IR : SHIFT_IR;
-      default:    return tms ? SELECT_DR : IDLE;
+      RESET:      if (tms) return RESET; else return IDLE;
+      IDLE:       if (tms) return SELECT_DR; else return IDLE;
+      SELECT_DR:  if (tms) return SELECT_IR; else return CAPTURE_DR;
+      CAPTURE_DR: if (tms) return EXIT1_DR; else return SHIFT_DR;
+      SHIFT_DR:   if (tms) return EXIT1_DR; else return SHIFT_DR;
+      EXIT1_DR:   if (tms) return UPDATE_DR; else return PAUSE_DR;
+      PAUSE_DR:   if (tms) return EXIT2_DR; else return PAUSE_DR;
+      EXIT2_DR:   if (tms) return UPDATE_DR; else return SHIFT_DR;
+      UPDATE_DR:  if (tms) return SELECT_DR; else return IDLE;
+      SELECT_IR:  if (tms) return RESET; else return CAPTURE_IR;
+      CAPTURE_IR: if (tms) return EXIT1_IR; else return SHIFT_IR;
+      SHIFT_IR:   if (tms) return EXIT1_IR; else return SHIFT_IR;
+      EXIT1_IR:   if (tms) return UPDATE_IR; else return PAUSE_IR;
+      PAUSE_IR:   if (tms) return EXIT2_IR; else return PAUSE_IR;
+      EXIT2_IR:   if (tms) return UPDATE_IR; else return SHIFT_IR;
+      default:    if (tms) return SELECT_DR; else return IDLE;
     endcase
   endfunction
 
@@ -105,7 +105,8 @@ module JTAGG #(
   assign er1_loaded = (ER1 == "ENABLED") && instruction == ER1_CODE;
   assign er2_loaded = (ER2 == "ENABLED") && instruction == ER2_CODE;
 
-  logic [8:0] decoded = '0;
+  // No initializer, so the first update is an edge that reset logic sees
+  logic [8:0] decoded;
 
   task automatic update_outputs();
     decoded <= {state != RESET,

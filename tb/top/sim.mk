@@ -118,7 +118,7 @@ FOURSTATE_DIR := $(TB_BUILD)/fourstate
 $(FOURSTATE_DIR)/rootcard_rtl.v: $(TB_LISTS) $(TB_DESIGN)
 	@mkdir -p $(FOURSTATE_DIR)
 	yosys -q -l $(FOURSTATE_DIR)/yosys.log -p "read_slang -v $(ECP5_CELLS) -f rtl/files.f \
-	  --top rootcard_top; proc; opt_clean; write_verilog -noattr $@"
+	  --top rootcard_top; proc; bwmuxmap; opt_clean; write_verilog -noattr $@"
 
 sim-4state: $(FOURSTATE_DIR)/rootcard_rtl.v $(TB_DIR)/tb_fourstate.sv
 	iverilog -g2012 -o $(FOURSTATE_DIR)/tb_fourstate.vvp -s tb_fourstate \
