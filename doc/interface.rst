@@ -753,7 +753,20 @@ goes down in that cycle                     completion is discarded
 a completion for a link that goes down      the completion is discarded with the queue
 in the cycle it commits at the output
 a request with the requester ID and tag of  the request is held at its input until the
-a dead entry                                entry retires
+a dead entry                                entry retires, and the completions and posted
+                                            transfers of its input pass it
+a non-posted request that cannot move and   the completion moves, because the kinds of
+a completion at one input and channel       an input move apart
+a non-posted head blocked on credits and a  the completion is granted
+completion head of one channel, at an
+egress
+a non-posted head and a completion head of  the one committed first at the output is
+one channel that can both be granted        granted
+a link going down with non-posted TLPs      each is answered with a Completer Abort for
+unacknowledged, lost or awaiting replay     its bytes outstanding, and the card discards
+                                            the completions it owes
+training of a slot link while a VC1         the flow-control initialization waits until
+transfer of that slot waits at an egress    the transfer is granted or discarded
 two links going down in one cycle           each is handled as if alone, and completions
                                             between them are discarded
 Ack or Nak of one space during a replay     the acknowledged TLPs are purged at once, the

@@ -14,9 +14,8 @@ that their checks fail on broken variants. The sources are
 ``model/murphi/run_model.sh`` builds and checks one configuration.
 
 Most rules found or confirmed here are stated in the Root Card Specification
-and in Root Card Interfaces. Sections 2.1, 5.5, 5.8, 5.11 and 5.12 and the
-first point of section 6 hold the ones that those documents do not yet
-state.
+and in Root Card Interfaces. Sections 2.1, 5.11 and 5.12 and the first point
+of section 6 hold the ones that those documents do not yet state.
 
 
 1 Message Model
@@ -44,6 +43,9 @@ Link B                 one TLP and one DLLP in flight       delivers, corrupts o
 Card B                 receiver per space, two-half         Ack, Nak, UpdateFC, completions, its
                        memory, completion engine            own read of the host
 Link state             link A and link B up or down         link down and training
+Slots A and B          reads outstanding per slot,          reads of each other's card, completions
+(two-slot runs)        crossbar input, egress queues,
+                       card NPH credit
 =====================  ===================================  ========================================
 
 A write is always split into two pieces, the low and the high half of the
@@ -52,6 +54,19 @@ completions. The card executes a read when it arrives. Completions from the
 card return to the root on a path that neither corrupts nor loses them,
 because its replay is the same mechanism that is checked on the egress
 direction.
+
+The two-slot runs use a part of the model of their own, in which slot A and
+slot B read each other's card. A read passes the crossbar input of its own
+link and the non-posted queue at the other link's egress, takes the card's
+only NPH credit at its grant and waits in the card until the card's
+completion enters the card's own crossbar input. That input holds one
+completion, which moves to the completion queue at the requester's egress.
+The card returns its NPH credit as the completion leaves it, and it
+advertises infinite completion credit, as a PCIe endpoint does. A grant
+delivers to the card at once, because the link layer is checked by the other
+runs. Each input and egress counts the reads queued ahead of its completion,
+which gives the commit order of the two heads. Writes, loss and link down
+are off in these runs.
 
 1.2 Sizes
 ---------
@@ -73,7 +88,21 @@ Egress P, NP, CPL queues      a store per channel       1 entry each
 Egress VC1 queue              6 transfers               3 places
 Requester tags                256                       1
 Write data                    payload                   label modulo 3
+Reads per slot, two slots     256 tags                  4
+Input NP, egress NP queues    32 headers, a store       1 and 2, or 2 and 1
+Input and egress CPL places   32 headers, a store       1 each
+Card NPH credits, two slots   card's InitFC             1
 ============================  ========================  =========================
+
+The VC0 replay buffer holds one TLP in the run of reads with triggers on a
+lossy link (modulo 2), which still replays a read between two triggers and
+keeps that run under the time limit. The two-slot sizes are the smallest at
+which their broken variants deadlock. Each variant passed with three reads
+per slot (59,524 states for either) and with one place in both the input
+and the egress non-posted queue (757,721 and 756,785 states), in runs of
+``run_model.sh`` on two threads with those settings. The places then fill
+in an order that the cycle of waits cannot close, because a card takes its
+next read only after its last completion has left it.
 
 Three reductions keep the state count down without losing a behaviour. The
 sequence numbers are stored relative to the oldest unacknowledged TLP of
@@ -107,9 +136,15 @@ VC1 queue                       the egress VC1 queue holds at most one TLP per s
 Credits                         no pool exceeds its limit, and a card receive queue
                                 never overflows
 Forwarded reads                 a live table entry belongs to an outstanding read
+Tags, two slots                 a completion answers an outstanding read of its own
+                                requester, once, and a read reaches a card only with
+                                its NPH credit
+Head order, two slots           no read or completion head that can be granted is
+                                passed by a head committed after it
 Deadlock                        from every state, a state with all queues empty, all
-                                reads answered and all credits returned is reachable
-Coverage                        twelve cover properties, each of which must be reached
+                                reads answered and all credits returned is reachable,
+                                and no state is without an enabled rule
+Coverage                        sixteen cover properties, each of which must be reached
 ==============================  ========================================================
 
 
@@ -199,33 +234,43 @@ allows (Root Card Specification, section 9.3).
 3 Runs and Results
 ==================
 
-No run holds every feature together. An earlier run with reads, triggers and
-the lossy link together explored more than 46 million states in 400 s
-without finishing, so the features are spread over the runs in the next
-table. Writes are present in every run. The figures are those of one
-``make model`` with the default of four threads. The time is the checking
-time that the verifier reports, and generating and compiling each verifier
-added about 7 s.
+No run holds every feature together. A run with reads, triggers and the
+lossy link at the sizes of section 1.2 reached 23 million states and did
+not finish its deadlock pass within 240 s, and one with reads, triggers,
+loss and link down passed 27 million states within 272 s, so the features
+are spread over the runs in the next table. Writes are present in every
+run but the two-slot runs. The figures are those of one ``make model`` with
+the default of four threads, on a machine shared with other jobs (load
+average about 25 on 15 cores). The time is the checking time that the
+verifier reports, and generating and compiling each verifier added about
+7 s.
 
-================  ===============================================  ==========  ===========  ====
-Run               Features                                         States      Rules fired  s
-================  ===============================================  ==========  ===========  ====
-link_order        reads, card reads of the host, lossy link        1,248,560   7,084,459    18
-link_trigger      slot triggers, lossy link                        1,363,068   9,083,592    22
-link_down         reads, card reads, slot triggers, link B down    2,828,491   15,175,595   34
-link_requester    reads, slot triggers, link A down                1,264,302   6,701,462    24
-link_sources      slot and host triggers, link B down              99,820      474,820      1
-grant_order       posted, 2 reads, completion, deadlock check      815,190     7,765,764    144
-grant_channels    posted, read, 2 VC1, no deadlock check           1,408,878   21,742,494   66
-================  ===============================================  ==========  ===========  ====
+==================  ===============================================  ==========  ===========  ====
+Run                 Features                                         States      Rules fired  s
+==================  ===============================================  ==========  ===========  ====
+link_order          reads, card reads of the host, lossy link        1,248,560   7,084,459    24
+link_trigger        slot triggers, lossy link                        1,363,068   9,083,592    28
+link_down           reads, card reads, slot triggers, link B down    2,828,491   15,175,595   51
+link_requester      reads, slot triggers, link A down                1,264,302   6,701,462    35
+link_sources        slot and host triggers, link B down              99,820      474,820      3
+link_lossy_down     reads, lossy link B that goes down               1,033,234   6,447,562    20
+link_lossy_trigger  slot triggers, lossy link B that goes down       3,099,050   23,627,484   67
+link_read_trigger   reads, slot triggers, lossy link, VC0 window 1   6,236,907   44,011,185   241
+link_two_egress     two slots, input NP 1 place, egress NP 2         1,933,553   7,447,698    33
+link_two_input      two slots, input NP 2 places, egress NP 1        1,934,641   7,659,978    34
+grant_order         posted, 2 reads, completion, deadlock check      815,190     7,765,764    156
+grant_channels      posted, read, 2 VC1, no deadlock check           1,408,878   21,742,494   97
+==================  ===============================================  ==========  ===========  ====
 
 Every run passed, and every cover property was reached in every run. The
-message model took 99 s of checking and the pipeline model 210 s, both
-under the five-minute budget, and the whole target took 6 min 1 s. The
-final deadlock pass of rumur gained little from more threads, and it takes
-most of the time of grant_order. The channel run with its deadlock check
-also passed, in 373 s on two threads, which alone is past the budget, so
-``make model`` runs it with the safety properties only.
+whole target took 15 min 30 s. The longest run, link_read_trigger, took
+241 s here and 152 s in an earlier run on a less loaded machine, so it
+stays under the five-minute limit of ``run_model.sh`` with little margin
+when the machine is busy. The final deadlock pass of rumur gained little
+from more threads, and it takes most of the time of grant_order and
+link_read_trigger. The channel run of the pipeline model with its deadlock
+check also passed, in 373 s on two threads, which alone is past the
+budget, so ``make model`` runs it with the safety properties only.
 
 
 4 Self-Test
@@ -233,8 +278,12 @@ also passed, in 373 s on two threads, which alone is past the budget, so
 
 Every variant in the next table changes one design rule through a constant
 of the model, and ``make model-selftest`` fails unless the run reports the
-named error. An error run stops at the first error, and its state count
-varies with the thread timing.
+named error. An error run stops at the first error, so it runs on one
+thread, which makes the reported error and its state count the same in
+every run. An earlier run on four threads of the one-stall variant without
+the eligibility watch reported a grant without credit, and runs on two
+threads and on one report a grant from an empty queue. Both follow from the
+stale eligibility.
 
 ===============================  ================================================  =====================================================
 Variant                          Rule changed                                      Error reported
@@ -249,15 +298,22 @@ bad_link_card_keeps_dropped      as above, unmatched completions dropped        
 bad_link_receive_kept            receive queue kept at link down                   completion matches no forwarded request
 bad_link_no_dead_entries         requester's entries not marked dead               a forwarded read is outstanding at its requester
 bad_link_initfc_early            slot trains while its VC1 TLP waits               slot A VC1 credit returned twice
+bad_link_read_passes_input       read moved before a write ahead of it at the      read returned data older than the last write
+                                 input                                             before it
+bad_link_completion_waits        completion head waits for an older read blocked   deadlock
+                                 on credits (two-slot egress run)
+bad_link_completion_first        completion head before an older read that can go  a completion passed an older read that could go
+bad_link_input_in_order          input moves its kinds in arrival order            deadlock
+                                 (two-slot input run)
 bad_grant_one_stall_cycle        one stall cycle after a grant                     eligibility withdrawn without a grant
-bad_grant_one_stall_unwatched    as above, eligibility not watched                 grant without credit
+bad_grant_one_stall_unwatched    as above, eligibility not watched                 grant from an empty queue
 bad_grant_return_lost            a return in the cycle of a decrement is lost      counter and card-held credit add up to the limit
 bad_grant_epoch_first_piece      granted count advances at the first piece         a released head has no posted request ahead of it
 bad_grant_release_not_kept       head compared every cycle, nothing kept           a head with no posted request ahead of it is released
 bad_grant_posted_first           posted head first inside VC0                      only older entries pass an eligible VC0 head
 ===============================  ================================================  =====================================================
 
-All sixteen variants reported their error. The run script also fails a run
+All twenty variants reported their error. The run script also fails a run
 that reports another error than the one expected, that reaches the time limit
 of 300 s, or whose output holds no state count, and a run given a wrong
 expected text was seen to fail.
@@ -327,7 +383,8 @@ longer trace has slot A read again with the same tag first, and the old
 completion answers the new read. The root cannot tell such a completion from
 a good one, so the slot card must discard everything it owes when its link
 goes down, as a reset of its transaction layer, and the slot-card model of
-the testbench does the same. Case proto_card_flush.
+the testbench does the same (Root Card Specification, section 6.5). Case
+proto_card_flush.
 
 5.6 Receive Queue Kept at Link Down
 -----------------------------------
@@ -362,8 +419,8 @@ seven. The root cannot advertise the credit as already used, because a VC1
 header credit of zero in an InitFC means infinite. A slot link therefore does
 not complete flow-control initialization while a VC1 transfer of that slot
 waits in an egress queue. Discarding such a transfer at link down would also
-keep the count, but would lose a trigger that was already acknowledged. This
-rule is not yet in the Root Card Specification. Case proto_vc1_initfc.
+keep the count, but would lose a trigger that was already acknowledged (Root
+Card Specification, section 6.1). Case proto_vc1_initfc.
 
 5.9 One Stall Cycle
 -------------------
@@ -417,6 +474,66 @@ alternates, because their exact commit order would need commit stamps, which
 age like epochs. The order between them is free in PCIe. Case
 proto_oldest_first.
 
+5.13 Completion Behind a Blocked Read
+-------------------------------------
+
+Slots A and B read each other with four reads each. Every egress fills its
+non-posted queue with two reads of the other slot, and the head waits for
+the NPH credit that the card holds for a third read. The card's completion
+of that read waits for the card's crossbar input, whose completion waits
+for the completion place of the other egress, and that place holds a
+completion committed behind the two queued reads. If a completion head
+waits for an older non-posted head that is blocked on credits, no rule is
+enabled any more. A completion head passes a non-posted head that is
+blocked on credits (Root Card Specification, section 6.4). With three reads
+per slot, or with a single place in the egress non-posted queue, the cycle
+of waits cannot close. Case proto_two_slot_egress.
+
+5.14 Kinds of an Input in Arrival Order
+---------------------------------------
+
+The same two slots, with two places in each crossbar input's non-posted
+queue and one in each egress non-posted queue. A card's completion reaches
+its crossbar input after a read of the same slot that cannot move, because
+the other egress's non-posted queue is full and its head waits for the
+credit held by the other card. An input that moves its transfers in arrival
+order holds the completion behind that read, and both slots stop. The kinds
+of an input move apart, so a completion never waits for a non-posted
+request of its input (Root Card Specification, section 6.4). Case
+proto_two_slot_input.
+
+5.15 Completion Before an Older Read
+------------------------------------
+
+A read and then a completion are committed at one egress, and both can be
+granted. A static priority for completions grants the completion first. The
+head-order check reports it, because a steady stream of completions would
+starve the read. The head committed first is granted (Root Card
+Specification, section 6.4). Case proto_oldest_head.
+
+5.16 Read Ahead of a Write at the Input
+---------------------------------------
+
+Slot A writes card B and then reads the same address. If the crossbar moves
+the read while the write still waits at the input, the read is committed at
+the egress with no posted request ahead of it, passes the write and returns
+the data before it. A non-posted request or completion of an input is
+committed only after every posted transfer that the input took earlier on
+its channel (Root Card Specification, section 6.4). Case
+proto_input_posted_first.
+
+5.17 Loss, Link Down and Triggers Together
+------------------------------------------
+
+The runs of reads with link B lossy and going down, of slot triggers with
+link B lossy and going down, and of reads with slot triggers on a lossy link
+found no counterexample. A read lost on the wire, waiting for replay or
+already executed by the card is answered with one Completer Abort for its
+bytes outstanding, a trigger in the replay buffer at a link-down releases
+its credit once, at its grant, and a read replayed between two triggers is
+executed once. Cases proto_lossy_link_down, proto_lossy_trigger_down and
+proto_read_trigger_replay repeat these collisions on the RTL.
+
 
 6 Decisions
 ===========
@@ -440,6 +557,12 @@ as follows.
    count.
 7. At most one UpdateFC reaches the assembler per cycle, and an UpdateFC-P
    may return header and data credit together.
+8. In the two-slot runs a card advertises infinite completion credit, as a
+   PCIe endpoint must, so a completion at an egress is blocked only by the
+   order rules.
+9. A request queued at an egress and a forwarded one are treated alike for
+   link-down answers, dead marking and tag matching, so the crossbar may
+   enter a request in its output's table when it commits there.
 
 7 Left Out
 ==========
@@ -449,9 +572,15 @@ extended form, ECRC and poisoning, the change of maximum payload at link-up,
 VC1 non-posted requests, the host completion timeout, more than one input
 competing for an output, and completions that the root splits. UpdateFC
 losses are not modelled, because an UpdateFC carries the cumulative limit and
-its successor repairs a lost one. Loss and link down are never checked in
-one run, nor reads with slot triggers on a lossy link, nor both links going
-down in one run.
+its successor repairs a lost one. Loss and link down are checked together
+with reads and with slot triggers, but never with card reads of the host nor
+with reads and triggers in one run, and reads with triggers on a lossy link
+are checked with a VC0 replay buffer of one TLP. Both links never go down in
+one run. The two-slot runs leave out writes, loss, link down, the link
+layer and the data of the reads, and each of their two rules is checked at
+its own queue depths, because a run with two places in both non-posted
+queues needs five reads per slot and did not finish within the time limit
+(more than 47 million states).
 
 The pipeline model leaves out seven of the twelve pools (NPD and CPLD of
 VC0, and all pools of VC1 but PH), the link layer beyond its waiting places,

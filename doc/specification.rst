@@ -393,7 +393,10 @@ microsecond tick keep an asynchronous reset.
 =========================================
 
 These rules apply to the product's shared units. The port signals and the
-concurrent cases are in Root Card Interfaces, sections 2 and 7.
+concurrent cases are in Root Card Interfaces, sections 2 and 7. The rules
+of sections 6.1, 6.2, 6.4 and 6.5 were checked on the message model of
+Protocol Models, section 1, and each of its counterexamples is a case of
+Protocol Cases for the RTL Testbench.
 
 6.1 Credit Return
 -----------------
@@ -415,6 +418,13 @@ place at the same point. An egress VC1 queue therefore holds at most six
 ungranted transfers, one from each of the five links and the host bridge, and
 its waiting place one more.
 
+A slot link that trains again does not complete its flow-control
+initialization while a VC1 transfer of that slot still waits in an egress
+queue. Its InitFC gives the slot its VC1 credit back, and the old transfer
+would return it a second time when it is granted. The root cannot advertise
+the credit as used instead, because a VC1 header credit of zero in an InitFC
+means infinite.
+
 The VC0 receive classes are given in the next table.
 
 ============================  ==============  ==============  =================
@@ -431,13 +441,15 @@ Headers of the three classes  96 x 16 bytes                   two EBR
 
 When a link goes down, every non-posted request in its egress queues and
 table is answered with a Completer Abort completion for its bytes outstanding.
-In the same cycle every entry in the other outputs' tables whose requester is
-on that link is marked dead, and so is every non-posted request of such a
-requester still queued at another output. A completion that matches a dead
-entry is discarded. A new request with the requester ID and tag of a dead
-entry is held at its crossbar input until that entry retires. A card that
-retrains therefore never receives an old completion as the answer to a new
-request.
+This includes requests that were sent and lost on the wire, requests waiting
+for replay and requests that the card had already executed, because the card
+discards its owed completions. In the same cycle every entry in the other
+outputs' tables whose requester is on that link is marked dead, and so is
+every non-posted request of such a requester still queued at another output.
+A completion that matches a dead entry is discarded. A new request with the
+requester ID and tag of a dead entry is held at its crossbar input until that
+entry retires. A card that retrains therefore never receives an old
+completion as the answer to a new request.
 
 6.3 Host Bridge
 ---------------
@@ -448,6 +460,52 @@ The MAC steers trigger frames into their own FIFO, which the bridge serves
 first, and a trigger never waits for a bulk frame that is missing or queued.
 Every host read has a completion timeout, after which the host receives an
 error record.
+
+6.4 Ordering
+------------
+
+Each crossbar input takes the posted, non-posted and completion transfers of
+one channel as three separate streams. A stream that cannot move never
+holds up the others, so the ready bit of one kind at an input never depends
+on whether a transfer of another kind at that input can move. A non-posted
+request waits when its output's non-posted queue is full or when it matches
+a dead entry (section 6.2), and the completions and posted transfers of its
+input pass it. If an input moved its kinds in arrival order instead, two
+slots that read each other would deadlock: each card holds a read whose
+completion waits at its input behind a read to the other card, whose
+non-posted credit is held by the first read of the other side.
+
+Posted order is kept per input and channel. A non-posted request or a
+completion is committed at its output only after every posted transfer that
+its input took earlier on the same channel has been committed. Posted
+transfers themselves never wait for another kind, so this rule cannot close
+a loop. Each output takes its inputs round-robin per channel and kind, and
+the order between inputs is free.
+
+At each egress the transmit assembler applies the rules of Root Card
+Interfaces, section 3.3, between the heads of one channel. A completion head
+always passes a non-posted head that is blocked on credits. Between a
+non-posted head and a completion head that can both be granted in the same
+cycle, credits included, the one committed first at the output is granted.
+The first rule avoids the same deadlock at the egress, where the completion
+waits behind a read whose credit is held by the card. The second keeps a
+stream of completions from starving a read, and the reverse.
+
+6.5 Non-Posted Tables
+---------------------
+
+Each output to a link keeps a table of the non-posted requests that it has
+forwarded, with the fields of Root Card Interfaces, section 2.4. A request
+still in the output's queue counts as an entry for link-down answers, dead
+marking and tag matching, so the entry can be made when the request commits
+at the output. A requester ID and tag have at most one live entry across the
+tables and queues of all outputs.
+A completion from the link updates its entry in the cycle in which it leaves
+the link's receive queue, and the entry retires when no bytes are
+outstanding or the completion has an error status. A completion that matches
+no entry is dropped and counted. A card discards every completion that it
+owes when its link goes down, because the root cannot tell a completion from
+before the link-down from the answer to a new request with the same tag.
 
 
 7 Clock Domains and Resets

@@ -13,8 +13,13 @@ const
   DEAD_ENTRIES         : true;
   VC1_INITFC_WAITS     : true;
   UNMATCHED_DROPPED    : false;
+  PASS_BLOCKED_READ    : true;
+  OLDEST_READY_FIRST   : true;
+  INPUT_CLASSES_APART  : true;
+  INPUT_POSTED_FIRST   : true;
 
   -- traffic and faults, set per run
+  WRITES               : true;
   READS                : true;
   CARD_READS           : true;
   SLOT_TRIGGERS        : true;
@@ -22,6 +27,7 @@ const
   LOSSY                : true;
   LINK_DOWN            : false;
   REQUESTER_DOWN       : false;
+  TWO_SLOTS            : false;
 
   -- sizes
   PH_LIMIT             : 2;
@@ -35,6 +41,9 @@ const
   DLLP_DEPTH           : 1;
   VC1_DEPTH            : 3;
   MAX_BEFORE           : 3;
+  TWO_SLOT_TAGS        : 4;
+  TWO_SLOT_IN_DEPTH    : 2;
+  TWO_SLOT_NP_DEPTH    : 2;
 
 type
   vc_t     : 0..1;
@@ -48,6 +57,8 @@ type
   credit_t : enum { PH, PD, NPH, CPLH, VC1H };
   due_t    : enum { NONE, ACK, NAK };
   rename_t : enum { NEW_WRITE, UNDO_WRITE, NEW_READ, NEW_SLOT_MSG, NEW_HOST_MSG };
+  side_t   : 0..1;
+  tag_t    : 0..TWO_SLOT_TAGS-1;
 
   -- before: posted requests enqueued ahead of a read or completion at the
   -- egress and not yet delivered to the card (ghost)
@@ -84,6 +95,11 @@ type
     piece  : piece_t;
     label  : label_t;
     toggle : boolean;
+  end;
+
+  read_t : record
+    valid : boolean;
+    tag   : tag_t;
   end;
 
   -- card completion engine: 0 live, 1 kept across a link down (variant)
@@ -147,6 +163,21 @@ var
   card_out     : array [0..1] of output_t;
   card_read    : boolean;
   card_parity  : array [source_t] of boolean;
+
+  -- two slots reading each other, side 0 slot A and side 1 slot B
+  two          : array [side_t] of record
+    tags       : array [tag_t] of boolean;
+    in_np      : array [0..TWO_SLOT_IN_DEPTH-1] of read_t;
+    in_count   : 0..TWO_SLOT_IN_DEPTH;
+    in_cpl     : read_t;
+    in_ahead   : 0..TWO_SLOT_IN_DEPTH;
+    eg_np      : array [0..TWO_SLOT_NP_DEPTH-1] of read_t;
+    eg_count   : 0..TWO_SLOT_NP_DEPTH;
+    eg_cpl     : read_t;
+    eg_ahead   : 0..TWO_SLOT_NP_DEPTH;
+    nph        : 0..1;
+    card       : read_t;
+  end;
 
 -- ============================================================================
 -- Helpers
@@ -230,6 +261,13 @@ begin
   return t.kind = RD | t.kind = CPL;
 end;
 
+function two_idle(s: side_t): boolean;
+begin
+  return two[s].in_count = 0 & !two[s].in_cpl.valid & two[s].eg_count = 0
+       & !two[s].eg_cpl.valid & !two[s].card.valid & two[s].nph = 1
+       & (forall t: tag_t do !two[s].tags[t] end);
+end;
+
 function quiet(): boolean;
 begin
   return up & a_up & !rd_busy & !host_busy & trig_credit & !card_read
@@ -239,7 +277,8 @@ begin
        & replay_count[0] = 0 & replay_count[1] = 0
        & wire_count = 0 & dllp_count = 0 & !rx_cpl.valid
        & !card_out[0].valid & !card_out[1].valid
-       & (forall c: credit_t do credit[c] = limit(c) end);
+       & (forall c: credit_t do credit[c] = limit(c) end)
+       & (forall s: side_t do two_idle(s) end);
 end;
 
 -- ============================================================================
@@ -586,6 +625,21 @@ begin
   end;
   card_read := false;
   undefine card_parity;
+
+  for s: side_t do
+    undefine two[s];
+    for t: tag_t do two[s].tags[t] := false; end;
+    for i: 0..TWO_SLOT_IN_DEPTH-1 do two[s].in_np[i].valid := false; end;
+    two[s].in_count := 0;
+    two[s].in_cpl.valid := false;
+    two[s].in_ahead := 0;
+    for i: 0..TWO_SLOT_NP_DEPTH-1 do two[s].eg_np[i].valid := false; end;
+    two[s].eg_count := 0;
+    two[s].eg_cpl.valid := false;
+    two[s].eg_ahead := 0;
+    two[s].nph := 1;
+    two[s].card.valid := false;
+  end;
 end;
 
 -- ============================================================================
@@ -596,7 +650,7 @@ end;
 -- return the write before it or the one after it, and three labels tell
 -- both apart from an older write.
 rule "slot A posts a write"
-  a_up & !in_p.valid & !(rd_busy & rd_late)
+  WRITES & a_up & !in_p.valid & !(rd_busy & rd_late)
 ==>
 begin
   rename(NEW_WRITE);
@@ -674,7 +728,7 @@ end;
 -- A read with the requester ID and tag of a dead entry waits at its input
 -- until the entry retires.
 rule "crossbar moves a read"
-  in_np.valid & !in_np.behind_p & (!up | !eg_np.valid) & !(fwd.valid & fwd.dead)
+  in_np.valid & (!INPUT_POSTED_FIRST | !in_np.behind_p) & (!up | !eg_np.valid) & !(fwd.valid & fwd.dead)
 ==>
 begin
   if up then
@@ -849,7 +903,9 @@ begin
   if n > replay_count[d.vc] then error "Ack or Nak outside the replay window"; end;
   for k: 1..WINDOW0 do
     if k <= n then
-      for i: 0..WINDOW0-2 do replay[d.vc][i] := replay[d.vc][i+1]; end;
+      for i: 0..WINDOW0-1 do
+        if i > 0 then replay[d.vc][i-1] := replay[d.vc][i]; end;
+      end;
       undefine replay[d.vc][WINDOW0-1];
     end;
   end;
@@ -1104,6 +1160,143 @@ begin
 end;
 
 -- ============================================================================
+-- Two slots reading each other
+-- ============================================================================
+
+-- Each slot reads the other's card through its own crossbar input and the
+-- other link's egress. The cards advertise one NPH credit and infinite
+-- completion credit, and a grant delivers to the card at once, because the
+-- link layer is checked above. An input or egress counts the reads that
+-- were queued before its completion (ahead), which orders the two heads.
+
+function other(s: side_t): side_t;
+begin
+  return 1 - s;
+end;
+
+function read_ready(s: side_t): boolean;
+begin
+  return two[s].eg_count > 0 & two[s].nph > 0;
+end;
+
+function read_older(s: side_t): boolean;
+begin
+  return two[s].eg_ahead > 0;
+end;
+
+procedure clear_read(var r: read_t);
+begin
+  undefine r;
+  r.valid := false;
+end;
+
+procedure pop_input(s: side_t);
+begin
+  for i: 0..TWO_SLOT_IN_DEPTH-1 do
+    if i > 0 then two[s].in_np[i-1] := two[s].in_np[i]; end;
+  end;
+  clear_read(two[s].in_np[TWO_SLOT_IN_DEPTH-1]);
+  two[s].in_count := two[s].in_count - 1;
+  if two[s].in_ahead > 0 then two[s].in_ahead := two[s].in_ahead - 1; end;
+end;
+
+procedure pop_egress(s: side_t);
+begin
+  for i: 0..TWO_SLOT_NP_DEPTH-1 do
+    if i > 0 then two[s].eg_np[i-1] := two[s].eg_np[i]; end;
+  end;
+  clear_read(two[s].eg_np[TWO_SLOT_NP_DEPTH-1]);
+  two[s].eg_count := two[s].eg_count - 1;
+  if two[s].eg_ahead > 0 then two[s].eg_ahead := two[s].eg_ahead - 1; end;
+end;
+
+ruleset s: side_t do
+
+  rule "slot reads the other slot"
+    TWO_SLOTS & two[s].in_count < TWO_SLOT_IN_DEPTH
+    & (exists t: tag_t do !two[s].tags[t] end)
+  ==>
+  var done: boolean;
+  begin
+    done := false;
+    for t: tag_t do
+      if !done & !two[s].tags[t] then
+        two[s].tags[t] := true;
+        two[s].in_np[two[s].in_count].valid := true;
+        two[s].in_np[two[s].in_count].tag := t;
+        done := true;
+      end;
+    end;
+    two[s].in_count := two[s].in_count + 1;
+  end;
+
+  -- Each class of an input moves on its own, so a completion never waits
+  -- behind a read whose output has no room.
+  rule "crossbar moves a read to the other slot"
+    TWO_SLOTS & two[s].in_count > 0 & two[other(s)].eg_count < TWO_SLOT_NP_DEPTH
+    & (INPUT_CLASSES_APART | !two[s].in_cpl.valid | two[s].in_ahead > 0)
+  ==>
+  begin
+    two[other(s)].eg_np[two[other(s)].eg_count] := two[s].in_np[0];
+    two[other(s)].eg_count := two[other(s)].eg_count + 1;
+    pop_input(s);
+  end;
+
+  rule "crossbar moves a completion to the other slot"
+    TWO_SLOTS & two[s].in_cpl.valid & !two[other(s)].eg_cpl.valid
+    & (INPUT_CLASSES_APART | two[s].in_ahead = 0)
+  ==>
+  begin
+    two[other(s)].eg_cpl := two[s].in_cpl;
+    two[other(s)].eg_ahead := two[other(s)].eg_count;
+    clear_read(two[s].in_cpl);
+    two[s].in_ahead := 0;
+  end;
+
+  -- Between two heads that can both be granted the one committed first
+  -- goes, and a completion passes a read that waits for its credit.
+  rule "egress grants a read"
+    TWO_SLOTS & read_ready(s)
+    & (!two[s].eg_cpl.valid | (OLDEST_READY_FIRST & read_older(s)))
+  ==>
+  begin
+    assert !two[s].eg_cpl.valid | read_older(s) "a read passed an older completion";
+    if two[s].card.valid then error "read reached the card without a header credit"; end;
+    two[s].nph := 0;
+    two[s].card := two[s].eg_np[0];
+    pop_egress(s);
+  end;
+
+  rule "egress grants a completion"
+    TWO_SLOTS & two[s].eg_cpl.valid
+    & (!read_older(s) | !OLDEST_READY_FIRST | (PASS_BLOCKED_READ & !read_ready(s)))
+  ==>
+  var t: tag_t;
+  begin
+    assert !(read_ready(s) & read_older(s)) "a completion passed an older read that could go";
+    t := two[s].eg_cpl.tag;
+    if !two[s].tags[t] then error "completion for a tag that is not outstanding"; end;
+    two[s].tags[t] := false;
+    clear_read(two[s].eg_cpl);
+    two[s].eg_ahead := 0;
+  end;
+
+  -- The card's answer enters its crossbar input, which holds one
+  -- completion, and the card returns its NPH credit as the answer leaves.
+  rule "card sends a completion"
+    TWO_SLOTS & two[s].card.valid & !two[s].in_cpl.valid
+  ==>
+  begin
+    two[s].in_cpl := two[s].card;
+    two[s].in_ahead := two[s].in_count;
+    clear_read(two[s].card);
+    assert two[s].nph = 0 "card returns an NPH credit it did not hold";
+    two[s].nph := 1;
+  end;
+
+end;
+
+-- ============================================================================
 -- Properties
 -- ============================================================================
 
@@ -1119,7 +1312,7 @@ invariant "a forwarded read is outstanding at its requester"
   fwd.valid & !fwd.dead -> (rd_busy & fwd.toggle);
 
 cover "last piece waits for data credit with header credit"
-  eg_p.valid & eg_p.lo_done & credit[PH] > 0 & credit[PD] = 0;
+  !WRITES | eg_p.valid & eg_p.lo_done & credit[PH] > 0 & credit[PD] = 0;
 
 cover "read waits for the last piece of a split write"
   !READS | (eg_np.valid & eg_np.wait > 0 & eg_p.valid & eg_p.lo_done);
@@ -1156,6 +1349,22 @@ cover "slot A down while its trigger waits at the egress"
 
 cover "both trigger sources queued at the egress"
   !(SLOT_TRIGGERS & HOST_TRIGGERS) | eg_vc1_count = 2;
+
+cover "completion waits behind a read blocked on its credit"
+  !TWO_SLOTS | (exists s: side_t do
+                  two[s].eg_cpl.valid & read_older(s) & two[s].nph = 0 end);
+
+cover "read and completion ready at one egress, completion older"
+  !TWO_SLOTS | (exists s: side_t do
+                  read_ready(s) & two[s].eg_cpl.valid & !read_older(s) end);
+
+cover "every tag of both slots outstanding"
+  !TWO_SLOTS | (forall s: side_t do forall t: tag_t do two[s].tags[t] end end);
+
+cover "completion at an input behind a read with no room"
+  !TWO_SLOTS | (exists s: side_t do
+                  two[s].in_cpl.valid & two[s].in_ahead > 0
+                  & two[other(s)].eg_count = TWO_SLOT_NP_DEPTH end);
 
 liveness "every request completes and every credit returns"
   quiet();

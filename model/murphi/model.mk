@@ -22,6 +22,17 @@ MURPHI_LINK_REQUESTER  := READS=true  CARD_READS=false SLOT_TRIGGERS=true  HOST_
                           LOSSY=false LINK_DOWN=false REQUESTER_DOWN=true
 MURPHI_LINK_SOURCES    := READS=false CARD_READS=false SLOT_TRIGGERS=true  HOST_TRIGGERS=true \
                           LOSSY=false LINK_DOWN=true  REQUESTER_DOWN=false
+MURPHI_LINK_LOSSY_DOWN := READS=true  CARD_READS=false SLOT_TRIGGERS=false HOST_TRIGGERS=false \
+                          LOSSY=true  LINK_DOWN=true  REQUESTER_DOWN=false
+MURPHI_LINK_LOSSY_TRIG := READS=false CARD_READS=false SLOT_TRIGGERS=true  HOST_TRIGGERS=false \
+                          LOSSY=true  LINK_DOWN=true  REQUESTER_DOWN=false
+MURPHI_LINK_READ_TRIG  := READS=true  CARD_READS=false SLOT_TRIGGERS=true  HOST_TRIGGERS=false \
+                          LOSSY=true  LINK_DOWN=false REQUESTER_DOWN=false WINDOW0=1
+MURPHI_LINK_TWO_SLOTS  := WRITES=false READS=false CARD_READS=false SLOT_TRIGGERS=false \
+                          HOST_TRIGGERS=false LOSSY=false LINK_DOWN=false REQUESTER_DOWN=false \
+                          TWO_SLOTS=true TWO_SLOT_TAGS=4
+MURPHI_LINK_TWO_EGRESS := $(MURPHI_LINK_TWO_SLOTS) TWO_SLOT_IN_DEPTH=1 TWO_SLOT_NP_DEPTH=2
+MURPHI_LINK_TWO_INPUT  := $(MURPHI_LINK_TWO_SLOTS) TWO_SLOT_IN_DEPTH=2 TWO_SLOT_NP_DEPTH=1
 
 # grant_pipeline.m runs
 MURPHI_GRANT_ORDER     := COMPLETIONS=true  TRIGGERS=false NP_DEPTH=2 VC1_DEPTH=1 PH1_LIMIT=1 DRAIN_CHECK=true
@@ -36,6 +47,11 @@ model:
 	$(MURPHI_RUN) $(MURPHI_LINK_MODEL)  link_down      pass $(MURPHI_LINK_DOWN)
 	$(MURPHI_RUN) $(MURPHI_LINK_MODEL)  link_requester pass $(MURPHI_LINK_REQUESTER)
 	$(MURPHI_RUN) $(MURPHI_LINK_MODEL)  link_sources   pass $(MURPHI_LINK_SOURCES)
+	$(MURPHI_RUN) $(MURPHI_LINK_MODEL)  link_lossy_down    pass $(MURPHI_LINK_LOSSY_DOWN)
+	$(MURPHI_RUN) $(MURPHI_LINK_MODEL)  link_lossy_trigger pass $(MURPHI_LINK_LOSSY_TRIG)
+	$(MURPHI_RUN) $(MURPHI_LINK_MODEL)  link_read_trigger  pass $(MURPHI_LINK_READ_TRIG)
+	$(MURPHI_RUN) $(MURPHI_LINK_MODEL)  link_two_egress    pass $(MURPHI_LINK_TWO_EGRESS)
+	$(MURPHI_RUN) $(MURPHI_LINK_MODEL)  link_two_input     pass $(MURPHI_LINK_TWO_INPUT)
 	$(MURPHI_RUN) $(MURPHI_GRANT_MODEL) grant_order    pass $(MURPHI_GRANT_ORDER)
 	$(MURPHI_RUN) $(MURPHI_GRANT_MODEL) grant_channels pass $(MURPHI_GRANT_CHANNELS)
 	@cat $(MURPHI_BUILD)/summary.txt
@@ -71,10 +87,20 @@ model-selftest:
 	$(MURPHI_RUN) $(MURPHI_LINK_MODEL) bad_link_initfc_early \
 	    "slot A VC1 credit returned twice" \
 	    $(MURPHI_LINK_REQUESTER) VC1_INITFC_WAITS=false
+	$(MURPHI_RUN) $(MURPHI_LINK_MODEL) bad_link_read_passes_input \
+	    "read returned data older than the last write before it" \
+	    $(MURPHI_LINK_ORDER) INPUT_POSTED_FIRST=false
+	$(MURPHI_RUN) $(MURPHI_LINK_MODEL) bad_link_completion_waits deadlock \
+	    $(MURPHI_LINK_TWO_EGRESS) PASS_BLOCKED_READ=false
+	$(MURPHI_RUN) $(MURPHI_LINK_MODEL) bad_link_completion_first \
+	    "a completion passed an older read that could go" \
+	    $(MURPHI_LINK_TWO_EGRESS) OLDEST_READY_FIRST=false
+	$(MURPHI_RUN) $(MURPHI_LINK_MODEL) bad_link_input_in_order deadlock \
+	    $(MURPHI_LINK_TWO_INPUT) INPUT_CLASSES_APART=false
 	$(MURPHI_RUN) $(MURPHI_GRANT_MODEL) bad_grant_one_stall_cycle \
 	    "eligibility withdrawn without a grant" \
 	    $(MURPHI_GRANT_ORDER) STALL_CYCLES=1
-	$(MURPHI_RUN) $(MURPHI_GRANT_MODEL) bad_grant_one_stall_unwatched "grant without credit" \
+	$(MURPHI_RUN) $(MURPHI_GRANT_MODEL) bad_grant_one_stall_unwatched "grant from an empty queue" \
 	    $(MURPHI_GRANT_ORDER) STALL_CYCLES=1 WATCH_ELIGIBILITY=false
 	$(MURPHI_RUN) $(MURPHI_GRANT_MODEL) bad_grant_return_lost \
 	    "counter and card-held credit add up to the limit" \

@@ -25,6 +25,10 @@ fail() {
 
 expect_kind=pass
 [ "$expect" = pass ] || expect_kind=error
+
+# An error run stops at the first error that any thread finds, so it runs
+# on one thread to report the same error every time.
+[ "$expect_kind" = error ] && threads=1
 states=
 seconds=
 mkdir -p "$build"
