@@ -109,6 +109,21 @@ class Vc1PlaceTest(unittest.TestCase):
         self.assertFalse(crossbar.vc1_busy[5])
         self.assertEqual(crossbar.links[2].discarded, 2)
 
+    def test_retrained_slot_keeps_its_place_taken(self):
+        steps = """
+0 initfc 2 1 P 1 1
+10 message 5 2 1 0 0x1
+10 message 0 2 2 0 0x2
+20 linkdown 0
+30 linkup 0 256
+40 message 0 2 3 0 0x3
+"""
+        crossbar = model(steps)
+        self.assertEqual(len(pieces(crossbar, 2)), 1)
+        self.assertEqual(len(crossbar.vc1_waiting[0]), 1)
+        crossbar = model(steps + "50 credit 2 1 P 1 1\n60 credit 2 1 P 1 1\n")
+        self.assertEqual([piece.address & 0xFF for piece in pieces(crossbar, 2)], [1, 2, 3])
+
     def test_vc1_read_answered_at_ingress(self):
         crossbar = model("0 initfc 0 1 CPL 0 0\n10 read 0 1 0x12000000 4 6\n")
         answer = pieces(crossbar, 0)[0]

@@ -6,7 +6,7 @@ from collections import deque
 
 from .data import payload_words
 from .egress import CROSSBAR_SOURCE, EgressLink, ModelError, error_completion
-from .tlp import COMPLETION, NONPOSTED, POSTED, STATUS_SC, STATUS_UR, Tlp, tlp_bytes
+from .tlp import COMPLETION, KINDS, NONPOSTED, POSTED, STATUS_SC, STATUS_UR, Tlp, tlp_bytes
 
 LINKS = 5
 HOST = 5
@@ -43,6 +43,8 @@ class Crossbar:
         self.vc1_waiting = [deque() for _ in range(PORTS)]
         self.held = {}
         self.releases = deque()
+        self.host_sink = None
+        self.last_input = {}
 
     # configuration and link events
 
@@ -123,6 +125,53 @@ class Crossbar:
             return
         self._route(completion.with_(source=source))
 
+    # inputs presenting in one cycle
+
+    def present(self, batch):
+        """Commit the transfers that several inputs present in one cycle.
+
+        batch maps an input port to its transfers in arrival order. The
+        kinds of an input move apart, and a non-posted request or completion
+        waits for the posted transfers that its input took before it on its
+        channel. Each output takes its inputs round-robin per channel and
+        kind, starting after the input it took last. Returns the transfers
+        in commit order.
+        """
+        waiting = {source: list(transfers) for source, transfers in batch.items()}
+        order = []
+        while any(waiting.values()):
+            offers = {}
+            for source in sorted(waiting):
+                posted_ahead = set()
+                heads = set()
+                for transfer in waiting[source]:
+                    key = (transfer.vc, transfer.kind)
+                    if key in heads:
+                        continue
+                    heads.add(key)
+                    if transfer.kind != POSTED and transfer.vc in posted_ahead:
+                        continue
+                    if transfer.kind == POSTED:
+                        posted_ahead.add(transfer.vc)
+                    port = self.destination(transfer.with_(source=source))
+                    offers.setdefault((port, transfer.vc, transfer.kind), []).append(
+                        (source, transfer))
+            taken = []
+            for (port, vc, kind), candidates in sorted(
+                    offers.items(), key=lambda item: (str(item[0][0]), item[0][1],
+                                                      KINDS.index(item[0][2]))):
+                last = self.last_input.get((port, vc, kind), PORTS - 1)
+                source, transfer = min(candidates,
+                                       key=lambda item: (item[0] - last - 1) % PORTS)
+                taken.append((source, transfer))
+                if port is not None:
+                    self.last_input[(port, vc, kind)] = source
+            for source, transfer in taken:
+                waiting[source].remove(transfer)
+                order.append((source, transfer))
+                self.submit(source, transfer)
+        return order
+
     # routing
 
     def _dead_match(self, transfer):
@@ -158,10 +207,14 @@ class Crossbar:
             if port is None:
                 self.counters["no_route"] += 1
                 return
+        if 0 <= transfer.source < PORTS:
+            self.last_input[(port, transfer.vc, transfer.kind)] = transfer.source
         if port == HOST:
             self.host.append(transfer)
             if transfer.vc == 1:
                 self.releases.append(transfer.source)
+            if self.host_sink is not None:
+                self.host_sink(transfer)
             return
         for owed in self.links[port].commit(transfer):
             self._deliver(owed)

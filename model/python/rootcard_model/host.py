@@ -1,0 +1,424 @@
+# ============================================================================
+# host.py : host frames, records and the host bridge
+# ============================================================================
+
+from dataclasses import dataclass, field
+
+from .crossbar import HOST
+from .egress import ModelError
+from .tlp import COMPLETION, NONPOSTED, POSTED, STATUS_SC, STATUS_UR, Tlp, request_byte_count
+
+ETHERTYPE = 0x88B5
+VERSION = 0x01
+
+BULK = 0x00
+TRIGGER = 0x01
+ACK_ONLY = 0x02
+SPACES = (BULK, TRIGGER)
+
+REG_READ = 0x01
+REG_WRITE = 0x02
+MEM_READ = 0x03
+MEM_WRITE = 0x04
+TRIGGER_RECORD = 0x05
+REG_DATA = 0x81
+MEM_DATA = 0x83
+ERROR = 0x84
+
+CAUSE_UR = 0x01
+CAUSE_CA = 0x04
+CAUSE_TIMEOUT = 0x07
+CAUSE_PARSE = 0x08
+
+MESSAGE_CODE = 0x7F
+HEADER_BYTES = 12
+MAX_RECORD_BYTES = 1488
+MAX_READS = 4
+
+# The bridge counts in ticks of 256 cycles and retires a read aged 283
+# ticks, so the timeout falls anywhere in this window after the MRd.
+TIMEOUT_EARLIEST = 72192
+TIMEOUT_LATEST = 72712
+
+# Words after the header of each record type that the root takes
+REQUEST_WORDS = {REG_READ: 1, REG_WRITE: 2, MEM_READ: 2, TRIGGER_RECORD: 3}
+
+
+class HostError(ModelError):
+    pass
+
+
+# ============================================================================
+# Records
+# ============================================================================
+
+@dataclass(frozen=True)
+class Record:
+    kind: int
+    tag: int
+    words: tuple = ()
+    first_be: int = 0
+    last_be: int = 0
+    length: int = 1
+
+    def encode(self):
+        header = ((self.kind << 24) | ((self.tag & 0xFF) << 16)
+                  | ((self.last_be & 0xF) << 12) | ((self.first_be & 0xF) << 8)
+                  | (self.length & 0xFF))
+        return b"".join(word.to_bytes(4, "big") for word in (header,) + tuple(self.words))
+
+
+def error_record(failed_kind, cause, tag):
+    return Record(ERROR, tag, ((cause << 8) | failed_kind,))
+
+
+def completion_word(status, byte_count, lower_address):
+    return (status << 29) | ((byte_count & 0xFFF) << 16) | (lower_address & 0x7F)
+
+
+def parse_records(payload, space):
+    """Records of one frame, and the failed TYPE and TAG when one cannot be parsed."""
+    words = [int.from_bytes(payload[k:k + 4], "big") for k in range(0, len(payload), 4)]
+    records = []
+    index = 0
+    while index < len(words):
+        header = words[index]
+        kind, tag = header >> 24, (header >> 16) & 0xFF
+        length = (header & 0xFF) or 256
+        if kind == MEM_WRITE:
+            count = 2 + length
+        else:
+            count = REQUEST_WORDS.get(kind)
+        in_space = (kind == TRIGGER_RECORD) == (space == TRIGGER)
+        if count is None or not in_space or index + 1 + count > len(words):
+            return records, (kind, tag)
+        records.append(Record(kind, tag, tuple(words[index + 1:index + 1 + count]),
+                              (header >> 8) & 0xF, (header >> 12) & 0xF, header & 0xFF))
+        index += 1 + count
+    return records, None
+
+
+# ============================================================================
+# Frames
+# ============================================================================
+
+@dataclass(frozen=True)
+class Frame:
+    kind: int
+    sequence: int
+    back: int
+    tack: int
+    payload: bytes = b""
+    destination: int = 0
+    source: int = 0
+
+    def encode(self):
+        header = bytes([VERSION, self.kind]) + b"".join(
+            value.to_bytes(2, "big")
+            for value in (self.sequence, self.back, self.tack, len(self.payload), 0))
+        return (self.destination.to_bytes(6, "big") + self.source.to_bytes(6, "big")
+                + ETHERTYPE.to_bytes(2, "big") + header + self.payload)
+
+
+def make_frame(kind, sequence, back, tack, records=(), destination=0, source=0):
+    payload = b"".join(record.encode() for record in records)
+    return Frame(kind, sequence, back, tack, payload, destination, source)
+
+
+def decode_frame(data, trigger_fifo=None):
+    """A frame as the bridge reads it, or None when it is dropped unseen.
+
+    trigger_fifo names the FIFO that the MAC steered the frame into, by
+    default the one its KIND selects.
+    """
+    if len(data) < 14 + HEADER_BYTES:
+        return None
+    if int.from_bytes(data[12:14], "big") != ETHERTYPE:
+        return None
+    header = data[14:14 + HEADER_BYTES]
+    kind = header[1]
+    if trigger_fifo is None:
+        trigger_fifo = kind == TRIGGER
+    if header[0] != VERSION:
+        return None
+    if (kind == TRIGGER) != trigger_fifo or kind not in (BULK, TRIGGER, ACK_ONLY):
+        return None
+    sequence, back, tack, count = (int.from_bytes(header[k:k + 2], "big") for k in (2, 4, 6, 8))
+    if count % 4:
+        return None
+    payload = data[14 + HEADER_BYTES:]
+    if count > len(payload):
+        raise HostError(f"BYTES {count} reaches past the frame's end, which the model "
+                        f"leaves out")
+    return Frame(kind, sequence, back, tack, bytes(payload[:count]),
+                 int.from_bytes(data[0:6], "big"), int.from_bytes(data[6:12], "big"))
+
+
+# ============================================================================
+# Bridge
+# ============================================================================
+
+@dataclass
+class Read:
+    tag: int
+    outstanding: int
+    issued: int
+
+
+@dataclass
+class Registers:
+    """Register file seen by the bridge: ID and SCRATCH, and any preset value."""
+    values: dict = field(default_factory=lambda: {0x000: 0x52435430, 0x040: 0})
+    writable: set = field(default_factory=lambda: {0x040})
+
+    def read(self, address):
+        if address not in self.values:
+            raise HostError(f"register {address:04X}h is not modelled")
+        return self.values[address]
+
+    def write(self, address, data):
+        if address in self.writable:
+            self.values[address] = data
+
+
+class HostBridge:
+    """Host bridge on crossbar port 5.
+
+    Records to the host are kept per sequence space in the order the bridge
+    writes them. How they are cut into bulk frames depends on timing, so a
+    run is compared record by record per space (check_root_frames).
+    """
+
+    def __init__(self, crossbar, registers=None):
+        self.crossbar = crossbar
+        self.registers = registers or Registers()
+        crossbar.host_sink = self.deliver
+        self.expected = {BULK: 0, TRIGGER: 0}
+        self.host_back = 0
+        self.host_tack = 0
+        self.reads = {}
+        self.pending = []
+        self.running = False
+        self.again = False
+        self.out = {BULK: [], TRIGGER: []}
+        self.now = 0
+        self.counters = {"frames_discarded": 0, "frames_dropped": 0,
+                         "unexpected_completion": 0, "requests_dropped": 0}
+
+    # frames from the host
+
+    def receive(self, data, now=None):
+        if now is not None:
+            self.advance(now)
+        frame = decode_frame(data)
+        if frame is None:
+            self.counters["frames_dropped"] += 1
+            return
+        self.host_back, self.host_tack = frame.back, frame.tack
+        if frame.kind == ACK_ONLY:
+            return
+        if frame.sequence != self.expected[frame.kind]:
+            self.counters["frames_discarded"] += 1
+            return
+        self.expected[frame.kind] = (frame.sequence + 1) & 0xFFFF
+
+        records, failed = parse_records(frame.payload, frame.kind)
+        for record in records:
+            self.pending.append(record)
+        if failed is not None:
+            self.pending.append(error_record(failed[0], CAUSE_PARSE, failed[1]))
+        self._run_pending()
+        self.crossbar.settle()
+
+    def _run_pending(self):
+        # A completion can come back while a record is carried out, and it
+        # may free a read place, so the queue is walked again until it rests.
+        if self.running:
+            self.again = True
+            return
+        self.running = True
+        try:
+            self.again = True
+            while self.again:
+                self.again = False
+                records, self.pending = self.pending, []
+                waiting = []
+                for record in records:
+                    if record.kind == TRIGGER_RECORD:
+                        self._trigger(record)
+                    elif waiting or self._blocked(record):
+                        waiting.append(record)
+                    else:
+                        self._bulk(record)
+                self.pending = waiting + self.pending
+        finally:
+            self.running = False
+
+    def _blocked(self, record):
+        # A fifth MEM_READ waits in its frame, and the bulk records behind it
+        # wait too. Trigger records have a reader of their own.
+        return (record.kind == MEM_READ and len(self.reads) >= MAX_READS
+                and record.tag not in self.reads)
+
+    def _bulk(self, record):
+        if record.kind == ERROR:
+            self.out[BULK].append(record)
+        elif record.kind == REG_READ:
+            address = record.words[0] & 0xFFFC
+            data = self.registers.read(address)
+            self.out[BULK].append(Record(REG_DATA, record.tag, (address, data)))
+        elif record.kind == REG_WRITE:
+            self.registers.write(record.words[0] & 0xFFFC, record.words[1])
+        elif record.kind == MEM_READ:
+            self._memory_read(record)
+        elif record.kind == MEM_WRITE:
+            address = (record.words[0] << 32) | record.words[1]
+            self._submit(Tlp(vc=0, kind=POSTED, length=record.length or 256, requester=0,
+                             tag=record.tag, with_data=True, address=address & ~3,
+                             first_be=record.first_be, last_be=record.last_be,
+                             data=tuple(record.words[2:])))
+
+    def _memory_read(self, record):
+        address = ((record.words[0] << 32) | record.words[1]) & ~3
+        length = record.length or 256
+        last_be = record.last_be if length > 1 else 0
+        first = address + (record.first_be & -record.first_be).bit_length() - 1
+        count = request_byte_count(length, record.first_be, last_be)
+        crosses = first // 4096 != (first + count - 1) // 4096
+        if crosses or record.tag in self.reads:
+            self.out[BULK].append(error_record(MEM_READ, CAUSE_UR, record.tag))
+            return
+        self.reads[record.tag] = Read(record.tag, count, self.now)
+        self._submit(Tlp(vc=0, kind=NONPOSTED, length=length, requester=0, tag=record.tag,
+                         with_data=False, address=address, first_be=record.first_be,
+                         last_be=last_be))
+
+    def _trigger(self, record):
+        target, number, data = record.words
+        if target & 0xFF != MESSAGE_CODE:
+            self.out[BULK].append(error_record(TRIGGER_RECORD, CAUSE_UR, record.tag))
+            return
+        self._submit(Tlp(vc=1, kind=POSTED, length=1, requester=0, tag=record.tag,
+                         with_data=True, message=True,
+                         address=((target >> 16) << 48) | number, data=(data,)))
+
+    def _submit(self, transfer):
+        self.crossbar.submit(HOST, transfer)
+
+    # transfers from the crossbar
+
+    def deliver(self, transfer):
+        if transfer.kind == COMPLETION:
+            self._completion(transfer)
+        elif transfer.message:
+            self.out[TRIGGER].append(Record(
+                TRIGGER_RECORD, transfer.tag,
+                ((transfer.requester << 16) | MESSAGE_CODE, transfer.address & 0xFFFFFFFF,
+                 transfer.data[0])))
+        else:
+            self.counters["requests_dropped"] += 1
+
+    def _completion(self, completion):
+        read = self.reads.get(completion.tag)
+        if read is None or completion.requester != 0:
+            self.counters["unexpected_completion"] += 1
+            return
+        if completion.status != STATUS_SC:
+            cause = CAUSE_UR if completion.status == STATUS_UR else CAUSE_CA
+            self.out[BULK].append(error_record(MEM_READ, cause, completion.tag))
+            del self.reads[completion.tag]
+        else:
+            carried = completion.length * 4 - (completion.lower_address & 3)
+            self.out[BULK].append(Record(
+                MEM_DATA, completion.tag,
+                (completion_word(completion.status, completion.byte_count,
+                                 completion.lower_address),) + tuple(completion.data),
+                length=completion.length & 0xFF))
+            read.outstanding = max(0, completion.byte_count - carried)
+            if completion.byte_count <= carried:
+                del self.reads[completion.tag]
+        self._run_pending()
+
+    # time
+
+    def advance(self, now):
+        """Move time to core_clk cycle now and time out reads that are due."""
+        if now < self.now:
+            raise HostError(f"time goes back from {self.now} to {now}")
+        self.now = now
+        for tag, read in sorted(self.reads.items()):
+            age = now - read.issued
+            if age >= TIMEOUT_LATEST:
+                self.out[BULK].append(error_record(MEM_READ, CAUSE_TIMEOUT, tag))
+                del self.reads[tag]
+            elif age >= TIMEOUT_EARLIEST:
+                raise HostError(f"tag {tag:02X} is {age} cycles old, inside the timeout "
+                                f"window, so the order of its answers is not defined")
+        self._run_pending()
+        self.crossbar.settle()
+
+    # frames to the host
+
+    def records(self, space):
+        return list(self.out[space])
+
+
+def check_root_frames(frames, bridge, root_address=None):
+    """Compare the root's frames of a run with the model, record by record.
+
+    frames are the bytes of every frame the root sent, in order. Returns a
+    list of mismatches, empty when the run agrees with the model.
+    """
+    problems = []
+    seen = {BULK: [], TRIGGER: []}
+    sequence = {BULK: 0, TRIGGER: 0}
+    last_ack = (0, 0)
+    for number, data in enumerate(frames):
+        frame = decode_frame(data, trigger_fifo=len(data) > 15 and data[15] == TRIGGER)
+        if frame is None:
+            problems.append(f"frame {number}: not a frame of the host format")
+            continue
+        if root_address is not None and frame.source != root_address:
+            problems.append(f"frame {number}: source address {frame.source:012X}")
+        ack = (frame.back, frame.tack)
+        if (ack[0] - last_ack[0]) & 0xFFFF > 0x8000 or (ack[1] - last_ack[1]) & 0xFFFF > 0x8000:
+            problems.append(f"frame {number}: BACK/TACK {ack} fall behind {last_ack}")
+        last_ack = ack
+        if frame.kind == ACK_ONLY:
+            if frame.sequence or frame.payload:
+                problems.append(f"frame {number}: acknowledge-only frame with SEQ or records")
+            continue
+        if frame.sequence != sequence[frame.kind]:
+            problems.append(f"frame {number}: SEQ {frame.sequence}, "
+                            f"expected {sequence[frame.kind]}")
+        sequence[frame.kind] = (frame.sequence + 1) & 0xFFFF
+        if len(frame.payload) > MAX_RECORD_BYTES:
+            problems.append(f"frame {number}: {len(frame.payload)} bytes of records")
+        if frame.kind == TRIGGER and len(frame.payload) != 16:
+            problems.append(f"frame {number}: a trigger frame holds one TRIGGER record")
+        seen[frame.kind].append(frame.payload)
+
+    final = (bridge.expected[BULK], bridge.expected[TRIGGER])
+    if frames and last_ack != final:
+        problems.append(f"last BACK/TACK {last_ack}, model {final}")
+    for space, name in ((BULK, "bulk"), (TRIGGER, "trigger")):
+        got = b"".join(seen[space])
+        want = b"".join(record.encode() for record in bridge.out[space])
+        if got != want:
+            offset = next((k for k in range(min(len(got), len(want))) if got[k] != want[k]),
+                          min(len(got), len(want)))
+            problems.append(f"{name} records differ from byte {offset} "
+                            f"({len(got)} bytes sent, {len(want)} expected)")
+    return problems
+
+
+def write_host_expected(bridge, outdir):
+    """Records to the host, one file per space, one record a line in hex words."""
+    outdir.mkdir(parents=True, exist_ok=True)
+    for space, name in ((BULK, "host_bulk.rec"), (TRIGGER, "host_trigger.rec")):
+        lines = ["# Generated by rootcard_model.host. Do not edit.\n"]
+        for record in bridge.out[space]:
+            data = record.encode()
+            words = [data[k:k + 4].hex().upper() for k in range(0, len(data), 4)]
+            lines.append(" ".join(words) + "\n")
+        (outdir / name).write_text("".join(lines))
