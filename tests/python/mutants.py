@@ -179,6 +179,13 @@ MUTANTS = [
     ("host.py", "        if frame.sequence != sequence[frame.kind]:", "        if False:"),
     ("host.py", 'words = [data[k:k + 4].hex().upper() for k in range(0, len(data), 4)]',
      'words = [data[k:k + 4].hex() for k in range(0, len(data), 4)]'),
+    ("host.py", "frame[4].append(host_record(name, fields))",
+     "frame[4].insert(0, host_record(name, fields))"),
+    ("host.py", "        bridge.advance(cycle)\n        frame = None\n", "        frame = None\n"),
+    ("host.py", "                elif frame is None:\n", "                elif False:\n"),
+    ("host.py", """        print(f"{args.stimulus}: {error}", file=sys.stderr)
+        return 1""", """        print(f"{args.stimulus}: {error}", file=sys.stderr)
+        return 0"""),
     ("stimulus.py", 'words = text.split("#", 1)[0].split()', "words = text.split()"),
     ("stimulus.py", "    if name not in EVENTS:\n", "    if False:\n"),
     ("stimulus.py", "if len(positional) != len(names):", "if len(positional) > len(names):"),

@@ -2,17 +2,20 @@
 # test_host.py : host frames, records and the host bridge
 # ============================================================================
 
+import subprocess
+import sys
 import tempfile
 import unittest
 from pathlib import Path
 
-import support  # noqa: F401
+import support
 from rootcard_model import run_text
 from rootcard_model.host import (ACK_ONLY, BULK, CAUSE_CA, CAUSE_PARSE, CAUSE_TIMEOUT,
                                  CAUSE_UR, ERROR, MEM_DATA, MEM_READ, MEM_WRITE, REG_DATA,
                                  REG_READ, REG_WRITE, TIMEOUT_EARLIEST, TIMEOUT_LATEST, TRIGGER,
                                  TRIGGER_RECORD, HostBridge, HostError, Record, check_root_frames,
-                                 decode_frame, make_frame, write_host_expected)
+                                 completion_word, decode_frame, make_frame, run_system,
+                                 write_host_expected)
 from rootcard_model.tlp import NONPOSTED, POSTED, STATUS_SC, Tlp
 
 ROOT_MAC = 0x02_00_00_00_00_01
@@ -299,6 +302,48 @@ class CompareTest(unittest.TestCase):
                       frames[1],
                       make_frame(BULK, 2, 1, 1, records[1:], HOST_MAC, ROOT_MAC).encode()]
         self.assertEqual(len(check_root_frames(renumbered, host)), 1)
+
+
+class SystemStimulusTest(unittest.TestCase):
+
+    CASE = support.CASES / "host_bridge.stim"
+
+    def test_case_records(self):
+        crossbar, host = run_system(self.CASE.read_text())
+        bulk = host.records(BULK)
+        self.assertEqual([(record.kind, record.tag) for record in bulk],
+                         [(REG_DATA, 2), (MEM_DATA, 4), (ERROR, 7), (ERROR, 8)])
+        self.assertEqual(bulk[0].words, (0x40, 0x1234))
+        self.assertEqual(bulk[1].words[0], completion_word(0, 16, 0x00))
+        self.assertEqual(bulk[2].words, ((CAUSE_UR << 8) | MEM_READ,))
+        self.assertEqual(bulk[3].words, ((CAUSE_TIMEOUT << 8) | MEM_READ,))
+        self.assertEqual(host.records(TRIGGER),
+                         [Record(TRIGGER_RECORD, 6, ((0x0200 << 16) | 0x7F, 0x99, 0xBEEF))])
+        self.assertEqual(host.counters["frames_discarded"], 1)
+        self.assertEqual([(piece.vc, piece.kind) for piece in sent(crossbar, 2)],
+                         [(0, POSTED), (0, NONPOSTED), (1, POSTED)])
+        self.assertEqual(sent(crossbar, 2)[0].data[0], 0x55)
+
+    def test_record_outside_frame_refused(self):
+        with self.assertRaises(HostError):
+            run_system("10 regread 1 0x40\n")
+
+    def test_command_line(self):
+        with tempfile.TemporaryDirectory() as directory:
+            command = [sys.executable, "-m", "rootcard_model.host", str(self.CASE),
+                       "-o", directory]
+            result = subprocess.run(command, cwd=support.MODEL_PATH, capture_output=True,
+                                    text=True, check=False)
+            self.assertEqual(result.returncode, 0, result.stderr)
+            lines = (Path(directory) / "host_bulk.rec").read_text().splitlines()
+            self.assertEqual(len(lines), 5)
+            self.assertTrue((Path(directory) / "link2.tlp").exists())
+            bad = Path(directory) / "bad.stim"
+            bad.write_text("10 regread 1\n")
+            result = subprocess.run(command[:3] + [str(bad), "-o", directory],
+                                    cwd=support.MODEL_PATH, capture_output=True, text=True,
+                                    check=False)
+            self.assertEqual(result.returncode, 1)
 
 
 if __name__ == "__main__":

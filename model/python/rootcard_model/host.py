@@ -2,10 +2,17 @@
 # host.py : host frames, records and the host bridge
 # ============================================================================
 
+import argparse
+import sys
 from dataclasses import dataclass, field
+from pathlib import Path
 
-from .crossbar import HOST
+from .credits import CreditError
+from .crossbar import HOST, Crossbar
+from .data import payload_words
 from .egress import ModelError
+from .split import request_span
+from .stimulus import StimulusError, apply, parse_line
 from .tlp import COMPLETION, NONPOSTED, POSTED, STATUS_SC, STATUS_UR, Tlp, request_byte_count
 
 ETHERTYPE = 0x88B5
@@ -422,3 +429,146 @@ def write_host_expected(bridge, outdir):
             words = [data[k:k + 4].hex().upper() for k in range(0, len(data), 4)]
             lines.append(" ".join(words) + "\n")
         (outdir / name).write_text("".join(lines))
+
+
+# ============================================================================
+# System stimulus
+# ============================================================================
+
+# A system stimulus is a link stimulus (Root Card Interfaces, section 8.1)
+# with host lines among its events. The records of a frame follow its
+# hostframe line in the same step, and the frame reaches the bridge at the
+# next line that is not one of its records. Cycles are core_clk cycles for
+# the completion timeout.
+HOST_EVENTS = {
+    "hostframe": ("space", "sequence", "back", "tack"),
+    "regread": ("tag", "address"),
+    "regwrite": ("tag", "address", "data"),
+    "memread": ("tag", "address", "bytes"),
+    "memwrite": ("tag", "address", "bytes", "seed"),
+    "trigger": ("tag", "target", "number", "data"),
+    "register": ("address", "value"),
+}
+RECORD_EVENTS = ("regread", "regwrite", "memread", "memwrite", "trigger")
+SPACE_NAMES = {"bulk": BULK, "trigger": TRIGGER, "ack": ACK_ONLY}
+
+
+def parse_host_line(text, line):
+    words = text.split("#", 1)[0].split()
+    if len(words) < 2 or words[1] not in HOST_EVENTS:
+        return None
+    cycle_text, name, *values = words
+    positional = [value for value in values if "=" not in value]
+    named = dict(value.split("=", 1) for value in values if "=" in value)
+    names = HOST_EVENTS[name]
+    if len(positional) != len(names):
+        raise HostError(f"line {line}: '{name}' takes {len(names)} fields, "
+                        f"got {len(positional)}")
+    if set(named) - ({"code"} if name == "trigger" else set()):
+        raise HostError(f"line {line}: unknown option {sorted(named)[0]}")
+    try:
+        fields = {}
+        for key, value in zip(names, positional):
+            if key == "space":
+                if value not in SPACE_NAMES:
+                    raise HostError(f"line {line}: space must be bulk, trigger or ack")
+                fields[key] = SPACE_NAMES[value]
+            else:
+                fields[key] = int(value, 0)
+        fields["code"] = int(named.get("code", str(MESSAGE_CODE)), 0)
+        return int(cycle_text, 0), name, fields
+    except ValueError as error:
+        raise HostError(f"line {line}: {error}") from None
+
+
+def host_record(name, fields):
+    tag = fields["tag"]
+    if name == "regread":
+        return Record(REG_READ, tag, (fields["address"],))
+    if name == "regwrite":
+        return Record(REG_WRITE, tag, (fields["address"], fields["data"]))
+    if name == "trigger":
+        return Record(TRIGGER_RECORD, tag, ((fields["target"] << 16) | fields["code"],
+                                            fields["number"], fields["data"]))
+    address, length, first_be, last_be = request_span(fields["address"], fields["bytes"])
+    if length > 256:
+        raise HostError(f"a record carries at most 256 DWs, not {length}")
+    high, low = address >> 32, address & 0xFFFFFFFF
+    if name == "memread":
+        return Record(MEM_READ, tag, (high, low), first_be, last_be, length & 0xFF)
+    words = payload_words(fields["seed"], length)
+    return Record(MEM_WRITE, tag, (high, low) + words, first_be, last_be, length & 0xFF)
+
+
+def run_system(text, root_address=0, host_address=0):
+    """Crossbar and bridge after a system stimulus."""
+    steps = []
+    for number, line in enumerate(text.splitlines(), start=1):
+        host = parse_host_line(line, number)
+        if host is not None:
+            cycle, name, fields = host
+            item = ("host", number, name, fields)
+        else:
+            event = parse_line(line, number)
+            if event is None:
+                continue
+            cycle, item = event.cycle, ("link", number, event)
+        if steps and cycle < steps[-1][0]:
+            raise HostError(f"line {number}: cycle {cycle} goes backwards")
+        if not steps or steps[-1][0] != cycle:
+            steps.append((cycle, []))
+        steps[-1][1].append(item)
+
+    crossbar = Crossbar()
+    bridge = HostBridge(crossbar)
+    for cycle, items in steps:
+        bridge.advance(cycle)
+        frame = None
+        for item in items + [None]:
+            is_record = item is not None and item[0] == "host" and item[2] in RECORD_EVENTS
+            if frame is not None and not is_record:
+                kind, sequence, back, tack, records = frame
+                bridge.receive(make_frame(kind, sequence, back, tack, records,
+                                          root_address, host_address).encode())
+                frame = None
+            if item is None:
+                break
+            try:
+                if item[0] == "link":
+                    apply(crossbar, item[2])
+                    continue
+                _, number, name, fields = item
+                if name == "hostframe":
+                    frame = (fields["space"], fields["sequence"], fields["back"],
+                             fields["tack"], [])
+                elif name == "register":
+                    bridge.registers.values[fields["address"] & 0xFFFC] = fields["value"]
+                elif frame is None:
+                    raise HostError(f"line {number}: '{name}' outside a hostframe")
+                else:
+                    frame[4].append(host_record(name, fields))
+            except (ModelError, CreditError, StimulusError) as error:
+                raise HostError(f"line {item[1]}: {error}") from None
+        crossbar.settle()
+    return crossbar, bridge
+
+
+def main(argv=None):
+    from .__main__ import write_expected
+
+    parser = argparse.ArgumentParser(prog="python3 -m rootcard_model.host")
+    parser.add_argument("stimulus", type=Path)
+    parser.add_argument("-o", "--outdir", type=Path, required=True)
+    args = parser.parse_args(argv)
+    try:
+        crossbar, bridge = run_system(args.stimulus.read_text())
+    except (OSError, ModelError, ValueError) as error:
+        print(f"{args.stimulus}: {error}", file=sys.stderr)
+        return 1
+    write_expected(crossbar, args.outdir, args.stimulus.name)
+    write_host_expected(bridge, args.outdir)
+    return 0
+
+
+if __name__ == "__main__":
+    raise SystemExit(main())
