@@ -755,8 +755,9 @@ in the cycle it commits at the output
 a request with the requester ID and tag of  the request is held at its input until the
 a dead entry                                entry retires, and the completions and posted
                                             transfers of its input pass it
-a non-posted request that cannot move and   the completion moves, because the kinds of
-a completion at one input and channel       an input move apart
+a non-posted request that cannot move and   the completion moves, because a completion
+a completion at one input and channel       never waits for a non-posted request of its
+                                            input
 a non-posted head blocked on credits and a  the completion is granted
 completion head of one channel, at an
 egress

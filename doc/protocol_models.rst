@@ -497,10 +497,12 @@ queue and one in each egress non-posted queue. A card's completion reaches
 its crossbar input after a read of the same slot that cannot move, because
 the other egress's non-posted queue is full and its head waits for the
 credit held by the other card. An input that moves its transfers in arrival
-order holds the completion behind that read, and both slots stop. The kinds
-of an input move apart, so a completion never waits for a non-posted
-request of its input (Root Card Specification, section 6.4). Case
-proto_two_slot_input.
+order holds the completion behind that read, and both slots stop. A
+completion never waits for a non-posted request of its input (Root Card
+Specification, section 6.4). The model keeps the three kinds of an input
+apart, and posted transfers are left out of these runs, so the order
+between posted transfers and completions of one input is not checked here.
+Case proto_two_slot_input.
 
 5.15 Completion Before an Older Read
 ------------------------------------

@@ -464,16 +464,18 @@ error record.
 6.4 Ordering
 ------------
 
-Each crossbar input takes the posted, non-posted and completion transfers of
-one channel as three separate streams. A stream that cannot move never
-holds up the others, so the ready bit of one kind at an input never depends
-on whether a transfer of another kind at that input can move. A non-posted
-request waits when its output's non-posted queue is full or when it matches
-a dead entry (section 6.2), and the completions and posted transfers of its
-input pass it. If an input moved its kinds in arrival order instead, two
-slots that read each other would deadlock: each card holds a read whose
-completion waits at its input behind a read to the other card, whose
-non-posted credit is held by the first read of the other side.
+A posted transfer or a completion at a crossbar input never waits for a
+non-posted request of the same input and channel, so the input's ready bits
+of those kinds never depend on whether its non-posted request can move. A
+non-posted request waits when its output's non-posted queue is full, when
+its output's table has no room, or when it matches a dead entry (section
+6.2), and the completions and posted transfers of its input pass it.
+Posted transfers and completions of one input may keep their arrival order
+among themselves, because neither waits for a credit that a read holds. If
+an input moved all its kinds in arrival order instead, two slots that read
+each other would deadlock: each card holds a read whose completion waits at
+its input behind a read to the other card, whose non-posted credit is held
+by the first read of the other side.
 
 Posted order is kept per input and channel. A non-posted request or a
 completion is committed at its output only after every posted transfer that
