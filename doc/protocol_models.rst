@@ -95,7 +95,7 @@ Card NPH credits, two slots   card's InitFC             1
 ============================  ========================  =========================
 
 The VC0 replay buffer holds one TLP in the run of reads with triggers on a
-lossy link (modulo 2), which still replays a read between two triggers and
+lossy link (modulo 2), which still replays a read while a trigger waits and
 keeps that run under the time limit. The two-slot sizes are the smallest at
 which their broken variants deadlock. Each variant passed with three reads
 per slot (59,524 states for either) and with one place in both the input
@@ -241,34 +241,35 @@ loss and link down passed 27 million states within 272 s, so the features
 are spread over the runs in the next table. Writes are present in every
 run but the two-slot runs. The figures are those of one ``make model`` with
 the default of four threads, on a machine shared with other jobs (load
-average about 25 on 15 cores). The time is the checking time that the
+average about 20 on 15 cores). The time is the checking time that the
 verifier reports, and generating and compiling each verifier added about
 7 s.
 
 ==================  ===============================================  ==========  ===========  ====
 Run                 Features                                         States      Rules fired  s
 ==================  ===============================================  ==========  ===========  ====
-link_order          reads, card reads of the host, lossy link        1,248,560   7,084,459    24
-link_trigger        slot triggers, lossy link                        1,363,068   9,083,592    28
-link_down           reads, card reads, slot triggers, link B down    2,828,491   15,175,595   51
-link_requester      reads, slot triggers, link A down                1,264,302   6,701,462    35
-link_sources        slot and host triggers, link B down              99,820      474,820      3
-link_lossy_down     reads, lossy link B that goes down               1,033,234   6,447,562    20
-link_lossy_trigger  slot triggers, lossy link B that goes down       3,099,050   23,627,484   67
-link_read_trigger   reads, slot triggers, lossy link, VC0 window 1   6,236,907   44,011,185   241
-link_two_egress     two slots, input NP 1 place, egress NP 2         1,933,553   7,447,698    33
-link_two_input      two slots, input NP 2 places, egress NP 1        1,934,641   7,659,978    34
-grant_order         posted, 2 reads, completion, deadlock check      815,190     7,765,764    156
-grant_channels      posted, read, 2 VC1, no deadlock check           1,408,878   21,742,494   97
+link_order          reads, card reads of the host, lossy link        1,248,560   7,084,459    26
+link_trigger        slot triggers, lossy link                        1,363,068   9,083,592    31
+link_down           reads, card reads, slot triggers, link B down    2,828,491   15,175,595   54
+link_requester      reads, slot triggers, link A down                1,264,302   6,701,462    33
+link_sources        slot and host triggers, link B down              99,820      474,820      2
+link_lossy_down     reads, lossy link B that goes down               1,033,234   6,447,562    16
+link_lossy_trigger  slot triggers, lossy link B that goes down       3,099,050   23,627,484   53
+link_read_trigger   reads, slot triggers, lossy link, VC0 window 1   6,236,907   44,011,185   125
+link_two_egress     two slots, input NP 1 place, egress NP 2         1,933,553   7,447,698    25
+link_two_input      two slots, input NP 2 places, egress NP 1        1,934,641   7,659,978    27
+grant_order         posted, 2 reads, completion, deadlock check      815,190     7,765,764    139
+grant_channels      posted, read, 2 VC1, no deadlock check           1,408,878   21,742,494   76
 ==================  ===============================================  ==========  ===========  ====
 
 Every run passed, and every cover property was reached in every run. The
-whole target took 15 min 30 s. The longest run, link_read_trigger, took
-241 s here and 152 s in an earlier run on a less loaded machine, so it
-stays under the five-minute limit of ``run_model.sh`` with little margin
-when the machine is busy. The final deadlock pass of rumur gained little
-from more threads, and it takes most of the time of grant_order and
-link_read_trigger. The channel run of the pipeline model with its deadlock
+whole target took 12 min 2 s. The longest run, link_read_trigger, took
+125 s here, and 152 s and 241 s in two earlier runs of the same
+configuration on the same machine under other loads, so it stays under the
+five-minute limit of ``run_model.sh`` with a small margin when the machine
+is busy. The final deadlock pass of rumur gained little from more threads,
+and it takes most of the time of grant_order and link_read_trigger. The
+channel run of the pipeline model with its deadlock
 check also passed, in 373 s on two threads, which alone is past the
 budget, so ``make model`` runs it with the safety properties only.
 
@@ -297,6 +298,7 @@ bad_link_card_keeps_completion   card keeps its completions across a link down  
 bad_link_card_keeps_dropped      as above, unmatched completions dropped           old completion answers a new read
 bad_link_receive_kept            receive queue kept at link down                   completion matches no forwarded request
 bad_link_no_dead_entries         requester's entries not marked dead               a forwarded read is outstanding at its requester
+bad_link_dead_tag_moves          read with the tag of a dead entry moves on        second read forwarded for one tag
 bad_link_initfc_early            slot trains while its VC1 TLP waits               slot A VC1 credit returned twice
 bad_link_read_passes_input       read moved before a write ahead of it at the      read returned data older than the last write
                                  input                                             before it
@@ -313,7 +315,7 @@ bad_grant_release_not_kept       head compared every cycle, nothing kept        
 bad_grant_posted_first           posted head first inside VC0                      only older entries pass an eligible VC0 head
 ===============================  ================================================  =====================================================
 
-All twenty variants reported their error. The run script also fails a run
+All twenty-one variants reported their error, in 4 min 14 s for the whole target. The run script also fails a run
 that reports another error than the one expected, that reaches the time limit
 of 300 s, or whose output holds no state count, and a run given a wrong
 expected text was seen to fail.
@@ -477,17 +479,19 @@ proto_oldest_first.
 5.13 Completion Behind a Blocked Read
 -------------------------------------
 
-Slots A and B read each other with four reads each. Every egress fills its
-non-posted queue with two reads of the other slot, and the head waits for
-the NPH credit that the card holds for a third read. The card's completion
-of that read waits for the card's crossbar input, whose completion waits
-for the completion place of the other egress, and that place holds a
-completion committed behind the two queued reads. If a completion head
-waits for an older non-posted head that is blocked on credits, no rule is
-enabled any more. A completion head passes a non-posted head that is
-blocked on credits (Root Card Specification, section 6.4). With three reads
-per slot, or with a single place in the egress non-posted queue, the cycle
-of waits cannot close. Case proto_two_slot_egress.
+Slots A and B read each other with four reads each. At each egress a read
+of the other slot waits at the head of the non-posted queue for the NPH
+credit that the card holds for the read before it, and a completion
+committed after that read waits behind it. The card's completion of the
+read it holds waits for the card's crossbar input, whose completion waits
+for the completion place of the other egress, and that place holds the
+completion that waits behind the other read. If a completion head waits for
+an older non-posted head that is blocked on credits, no rule is enabled any
+more. A completion head passes a non-posted head that is blocked on credits
+(Root Card Specification, section 6.4). The egress non-posted queue needs
+two places, so that the waiting read can be committed before the card
+takes the read ahead of it. With three reads per slot, or with one place,
+the cycle of waits cannot close. Case proto_two_slot_egress.
 
 5.14 Kinds of an Input in Arrival Order
 ---------------------------------------
@@ -497,7 +501,9 @@ queue and one in each egress non-posted queue. A card's completion reaches
 its crossbar input after a read of the same slot that cannot move, because
 the other egress's non-posted queue is full and its head waits for the
 credit held by the other card. An input that moves its transfers in arrival
-order holds the completion behind that read, and both slots stop. A
+order holds the completion behind that read, and both slots stop. With one
+place in each input's non-posted queue, or three reads per slot, the cycle
+of waits cannot close. A
 completion never waits for a non-posted request of its input (Root Card
 Specification, section 6.4). The model keeps the three kinds of an input
 apart, and posted transfers are left out of these runs, so the order

@@ -473,16 +473,16 @@ its output's table has no room, or when it matches a dead entry (section
 Posted transfers and completions of one input may keep their arrival order
 among themselves, because neither waits for a credit that a read holds. If
 an input moved all its kinds in arrival order instead, two slots that read
-each other would deadlock: each card holds a read whose completion waits at
-its input behind a read to the other card, whose non-posted credit is held
-by the first read of the other side.
+each other would deadlock. Each card would hold a read whose completion
+waits at the card's input behind a read to the other card, whose non-posted
+credit is held by the first read of the other side.
 
 Posted order is kept per input and channel. A non-posted request or a
 completion is committed at its output only after every posted transfer that
-its input took earlier on the same channel has been committed. Posted
-transfers themselves never wait for another kind, so this rule cannot close
-a loop. Each output takes its inputs round-robin per channel and kind, and
-the order between inputs is free.
+its input took earlier on the same channel has been committed. A posted
+transfer never waits for a read, so this rule cannot close a loop. Each
+output takes its inputs round-robin per channel and kind, and the order
+between inputs is free.
 
 At each egress the transmit assembler applies the rules of Root Card
 Interfaces, section 3.3, between the heads of one channel. A completion head
@@ -501,10 +501,10 @@ forwarded, with the fields of Root Card Interfaces, section 2.4. A request
 still in the output's queue counts as an entry for link-down answers, dead
 marking and tag matching, so the entry can be made when the request commits
 at the output. A requester ID and tag have at most one live entry across the
-tables and queues of all outputs.
-A completion from the link updates its entry in the cycle in which it leaves
-the link's receive queue, and the entry retires when no bytes are
-outstanding or the completion has an error status. A completion that matches
+tables and queues of all outputs. A completion from the link updates its
+entry in the cycle in which it leaves the link's receive queue, and the
+entry retires when no bytes are outstanding or the completion has an error
+status. A completion that matches
 no entry is dropped and counted. A card discards every completion that it
 owes when its link goes down, because the root cannot tell a completion from
 before the link-down from the answer to a new request with the same tag.

@@ -17,6 +17,7 @@ const
   OLDEST_READY_FIRST   : true;
   INPUT_CLASSES_APART  : true;
   INPUT_POSTED_FIRST   : true;
+  DEAD_TAG_WAITS       : true;
 
   -- traffic and faults, set per run
   WRITES               : true;
@@ -728,7 +729,8 @@ end;
 -- A read with the requester ID and tag of a dead entry waits at its input
 -- until the entry retires.
 rule "crossbar moves a read"
-  in_np.valid & (!INPUT_POSTED_FIRST | !in_np.behind_p) & (!up | !eg_np.valid) & !(fwd.valid & fwd.dead)
+  in_np.valid & (!INPUT_POSTED_FIRST | !in_np.behind_p) & (!up | !eg_np.valid)
+  & !(DEAD_TAG_WAITS & fwd.valid & fwd.dead)
 ==>
 begin
   if up then

@@ -84,6 +84,8 @@ model-selftest:
 	$(MURPHI_RUN) $(MURPHI_LINK_MODEL) bad_link_no_dead_entries \
 	    "a forwarded read is outstanding at its requester" \
 	    $(MURPHI_LINK_REQUESTER) DEAD_ENTRIES=false
+	$(MURPHI_RUN) $(MURPHI_LINK_MODEL) bad_link_dead_tag_moves "second read forwarded for one tag" \
+	    $(MURPHI_LINK_REQUESTER) DEAD_TAG_WAITS=false
 	$(MURPHI_RUN) $(MURPHI_LINK_MODEL) bad_link_initfc_early \
 	    "slot A VC1 credit returned twice" \
 	    $(MURPHI_LINK_REQUESTER) VC1_INITFC_WAITS=false
