@@ -3,7 +3,9 @@
 Each case below repeats a counterexample of the protocol models (Protocol
 Models, section 5) on the RTL. The stimulus is given at the ports of the root
 and of the slot-card models, and every case also checks that no credit count
-goes negative and that every requester gets exactly its bytes.
+goes negative and that every requester gets exactly its bytes. A case that
+names a stimulus file in this folder can be played by the reference model
+and by the top-level script generator as it stands.
 
 | Name | Stimulus | Expected outcome |
 |---|---|---|
@@ -24,7 +26,7 @@ goes negative and that every requester gets exactly its bytes.
 | proto_lossy_link_down | Slot A reads 128 bytes from card B. Card B executes the read and the card model drops its Ack, so the root replays the read, and B's returned clock stops while the replay is on the wire. B retrains and slot A reads again with the same tag. | Slot A gets one Completer Abort for the 128 bytes and then only the completions of its new read. The replayed read is executed once, and nothing the card owed before the link-down reaches slot A. |
 | proto_lossy_trigger_down | Slot A sends a trigger to B and card B naks it, then B's returned clock stops before the replay is acknowledged. | The trigger is discarded with B's queues or delivered once, never twice. Slot A's VC1 credit is released exactly once, and link A sends its next trigger. |
 | proto_read_trigger_replay | Slot A reads card B and sends a trigger to B. The card model corrupts the LCRC of the read, so both spaces are naked and the read is replayed while the trigger waits. | The trigger starts at the first packet boundary, ahead of the replayed read. Card B executes the read once and slot A gets the data of the last write before the read. |
-| proto_two_slot_egress | Cards A and B advertise one NPH credit each and infinite completion credit. Each slot issues 40 reads of 64 bytes to the other's window, each card answers a read only after its previous completion has left it, and card B withholds its NPH UpdateFC for 20 us at the start. | Every read of both slots completes with its own data. At B's egress a completion committed behind the waiting read is granted before it. |
+| proto_two_slot_egress | Stimulus proto_two_slot_egress.stim: card 2 holds its only NPH credit for a read of the host, a second read waits at the head of link 2's non-posted queue, and a completion for card 2 is committed after it. For the full deadlock, cards A and B advertise one NPH credit each and infinite completion credit, each slot issues 40 reads of 64 bytes to the other's window, and each card answers a read only after its previous completion has left it. | The completion is granted before the waiting read, which is granted when the credit returns. Every read of both slots completes with its own data. |
 | proto_two_slot_input | The crossbar unit testbench holds the non-posted ready bit of output A low. Input B presents a read to A, then a completion for slot A and a posted write to A. | The completion and the write are committed at output A while the read waits at input B, and the read is committed when output A raises its ready bit. |
-| proto_oldest_head | Card B has NPH and CPLH credits. A read and then a completion are committed to B with the posted epoch reached and both credits present, then a completion and then a read. | In each pair the entry committed first is granted first. |
+| proto_oldest_head | Stimulus proto_oldest_head.stim: a write to card 2 waits for its posted credit while a read from the host and then a completion for card 2 are committed behind it, and after the credit returns the same with the completion committed first. | When the credit returns both heads reach their epoch in one cycle, and in each pair the entry committed first is granted first. |
 | proto_input_posted_first | Output B holds its posted ready bit low while input A presents a 256-byte write to B and then a read of the same address to B. | The read is committed at output B only after the write, and it returns the new data. |
