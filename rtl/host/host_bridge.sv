@@ -1,0 +1,295 @@
+// ============================================================================
+// host_bridge.sv : host records to register and crossbar transfers
+// ============================================================================
+
+module host_bridge #(
+  parameter int TIMEOUT_CYCLES = 72_000,
+  parameter int ACK_CYCLES     = 1_440
+) (
+  input  logic                 core_clk,
+  input  logic                 core_rst_n,
+
+  // MAC receive FIFOs
+  input  logic                 trig_rx_valid,
+  output logic                 trig_rx_ready,
+  input  logic [31:0]          trig_rx_data,
+  input  logic                 trig_rx_last,
+  input  logic [1:0]           trig_rx_bytes,
+  input  logic                 bulk_rx_valid,
+  output logic                 bulk_rx_ready,
+  input  logic [31:0]          bulk_rx_data,
+  input  logic                 bulk_rx_last,
+  input  logic [1:0]           bulk_rx_bytes,
+
+  // MAC transmit FIFO
+  output logic                 tx_valid,
+  input  logic                 tx_ready,
+  output logic [31:0]          tx_data,
+  output logic                 tx_last,
+  output logic [1:0]           tx_bytes,
+  input  logic [47:0]          mac_address,
+
+  // crossbar input port 5
+  output logic [1:0]           src_valid,
+  input  logic [1:0][2:0]      src_ready,
+  output logic [1:0]           src_sop,
+  output logic [1:0]           src_eop,
+  output logic [1:0][1:0]      src_kind,
+  output logic [1:0][145:0]    src_desc,
+  output logic [1:0][31:0]     src_data,
+  input  logic                 src_vc1_release,
+
+  // crossbar output port 5
+  input  logic [1:0]           snk_valid,
+  output logic [1:0][2:0]      snk_ready,
+  input  logic [1:0]           snk_sop,
+  input  logic [1:0]           snk_eop,
+  input  logic [1:0][145:0]    snk_desc,
+  input  logic [1:0][31:0]     snk_data,
+  output logic                 vc1_release,
+  output logic [2:0]           vc1_release_port,
+
+  // register bus master, through the arbiter
+  output logic                 bus_req,
+  output logic                 bus_write,
+  output logic [15:2]          bus_addr,
+  output logic [31:0]          bus_wdata,
+  input  logic                 bus_ack,
+  input  logic [31:0]          bus_rdata,
+
+  // register slave, 3200h
+  input  logic                 reg_sel,
+  input  logic                 reg_write,
+  input  logic [7:2]           reg_addr,
+  input  logic [31:0]          reg_wdata,
+  output logic                 reg_ack,
+  output logic [31:0]          reg_rdata
+);
+
+  // ==========================================================================
+  // Units
+  // ==========================================================================
+  logic [7:0]       read_tag;
+  logic             read_tag_busy;
+  logic             read_table_full;
+  logic             read_issue;
+  logic [7:0]       lookup_tag;
+  logic             lookup_hit;
+  logic             retire;
+  logic             timeout_valid;
+  logic             timeout_ready;
+  logic [7:0]       timeout_tag;
+  logic [3:0]       reads_in_use;
+
+  logic             record_valid;
+  logic             record_ready;
+  logic [2:0][31:0] record_word;
+  logic             record_long;
+
+  logic             sequence_clear;
+  logic [15:0]      expect_bulk;
+  logic [15:0]      expect_trigger;
+  logic [15:0]      sequence_bulk;
+  logic [15:0]      sequence_trigger;
+  logic [15:0]      host_back;
+  logic [15:0]      host_tack;
+  logic             host_address_load;
+  logic [47:0]      host_address_seen;
+  logic [47:0]      host_address;
+  logic             frame_seen;
+  logic             vc1_held;
+
+  logic             event_taken_bulk;
+  logic             event_taken_trigger;
+  logic             event_discarded;
+  logic             event_dropped;
+  logic             event_malformed;
+  logic             event_sent_bulk;
+  logic             event_sent_trigger;
+  logic             event_sent_ack;
+  logic             event_timeout;
+  logic             event_completion_dropped;
+  logic             event_request_dropped;
+
+  host_rx u_rx (
+    .core_clk,
+    .core_rst_n,
+    .trig_valid          (trig_rx_valid),
+    .trig_ready          (trig_rx_ready),
+    .trig_data           (trig_rx_data),
+    .trig_last           (trig_rx_last),
+    .trig_bytes          (trig_rx_bytes),
+    .bulk_valid          (bulk_rx_valid),
+    .bulk_ready          (bulk_rx_ready),
+    .bulk_data           (bulk_rx_data),
+    .bulk_last           (bulk_rx_last),
+    .bulk_bytes          (bulk_rx_bytes),
+    .src_valid,
+    .src_ready,
+    .src_sop,
+    .src_eop,
+    .src_kind,
+    .src_desc,
+    .src_data,
+    .vc1_release         (src_vc1_release),
+    .vc1_held,
+    .bus_req,
+    .bus_write,
+    .bus_addr,
+    .bus_wdata,
+    .bus_ack,
+    .bus_rdata,
+    .read_tag,
+    .read_tag_busy,
+    .read_table_full,
+    .read_issue,
+    .record_valid,
+    .record_ready,
+    .record_word,
+    .record_long,
+    .sequence_clear,
+    .expect_bulk,
+    .expect_trigger,
+    .host_back,
+    .host_tack,
+    .host_address_load,
+    .host_address_seen,
+    .frame_seen,
+    .event_taken_bulk,
+    .event_taken_trigger,
+    .event_discarded,
+    .event_dropped,
+    .event_malformed
+  );
+
+  host_reads #(.TIMEOUT_CYCLES(TIMEOUT_CYCLES)) u_reads (
+    .core_clk,
+    .core_rst_n,
+    .issue_tag     (read_tag),
+    .issue         (read_issue),
+    .tag_busy      (read_tag_busy),
+    .full          (read_table_full),
+    .lookup_tag,
+    .lookup_hit,
+    .retire,
+    .timeout_valid,
+    .timeout_ready,
+    .timeout_tag,
+    .in_use        (reads_in_use)
+  );
+
+  host_tx #(.ACK_CYCLES(ACK_CYCLES)) u_tx (
+    .core_clk,
+    .core_rst_n,
+    .snk_valid,
+    .snk_ready,
+    .snk_sop,
+    .snk_eop,
+    .snk_desc,
+    .snk_data,
+    .vc1_release,
+    .vc1_release_port,
+    .lookup_tag,
+    .lookup_hit,
+    .retire,
+    .timeout_valid,
+    .timeout_ready,
+    .timeout_tag,
+    .record_valid,
+    .record_ready,
+    .record_word,
+    .record_long,
+    .tx_valid,
+    .tx_ready,
+    .tx_data,
+    .tx_last,
+    .tx_bytes,
+    .mac_address,
+    .host_address,
+    .expect_bulk,
+    .expect_trigger,
+    .frame_seen,
+    .sequence_clear,
+    .sequence_bulk,
+    .sequence_trigger,
+    .event_sent_bulk,
+    .event_sent_trigger,
+    .event_sent_ack,
+    .event_timeout,
+    .event_completion_dropped,
+    .event_request_dropped
+  );
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+  localparam int COUNTS = 11;
+
+  logic [COUNTS-1:0]       count_event;
+  logic [COUNTS-1:0][15:0] count;
+
+  assign count_event = {event_request_dropped, event_completion_dropped, event_timeout, event_malformed,
+                        event_dropped, event_discarded, event_sent_ack, event_sent_trigger,
+                        event_sent_bulk, event_taken_trigger, event_taken_bulk};
+
+  // The four frame counts wrap, the error counts saturate
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      count <= '0;
+    end else begin
+      for (int index = 0; index < COUNTS; index++) begin
+        if (count_event[index] && (index < 4 || count[index] != 16'hFFFF))
+          count[index] <= count[index] + 16'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reg_ack        <= 1'b0;
+      reg_rdata      <= '0;
+      sequence_clear <= 1'b0;
+      host_address   <= 48'hFFFF_FFFF_FFFF;
+    end else begin
+      reg_ack        <= reg_sel & ~reg_ack;
+      reg_rdata      <= '0;
+      sequence_clear <= 1'b0;
+
+      if (host_address_load) host_address <= host_address_seen;
+
+      if (reg_sel && !reg_ack) begin
+        if (reg_write) begin
+          unique case (reg_addr)
+            6'h00: sequence_clear       <= reg_wdata[0];
+            6'h05: host_address[31:0]  <= reg_wdata;
+            6'h06: host_address[47:32] <= reg_wdata[15:0];
+            default: ;
+          endcase
+        end else begin
+          unique case (reg_addr)
+            6'h01: reg_rdata <= {27'h0, vc1_held, reads_in_use};
+            6'h02: reg_rdata <= {expect_trigger, expect_bulk};
+            6'h03: reg_rdata <= {sequence_trigger, sequence_bulk};
+            6'h04: reg_rdata <= {host_tack, host_back};
+            6'h05: reg_rdata <= host_address[31:0];
+            6'h06: reg_rdata <= {16'h0, host_address[47:32]};
+            6'h08: reg_rdata <= {count[1], count[0]};
+            6'h09: reg_rdata <= {count[3], count[2]};
+            6'h0A: reg_rdata <= {16'h0, count[4]};
+            6'h0B: reg_rdata <= {16'h0, count[5]};
+            6'h0C: reg_rdata <= {16'h0, count[6]};
+            6'h0D: reg_rdata <= {16'h0, count[7]};
+            6'h0E: reg_rdata <= {16'h0, count[8]};
+            6'h0F: reg_rdata <= {16'h0, count[9]};
+            6'h10: reg_rdata <= {16'h0, count[10]};
+            default: ;
+          endcase
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,588 @@
+// ============================================================================
+// host_rx.sv : host frame reader and record executor
+// ============================================================================
+
+module host_rx (
+  input  logic                 core_clk,
+  input  logic                 core_rst_n,
+
+  // MAC receive FIFOs, trigger first
+  input  logic                 trig_valid,
+  output logic                 trig_ready,
+  input  logic [31:0]          trig_data,
+  input  logic                 trig_last,
+  input  logic [1:0]           trig_bytes,
+  input  logic                 bulk_valid,
+  output logic                 bulk_ready,
+  input  logic [31:0]          bulk_data,
+  input  logic                 bulk_last,
+  input  logic [1:0]           bulk_bytes,
+
+  // crossbar input port 5, one per channel
+  output logic [1:0]           src_valid,
+  input  logic [1:0][2:0]      src_ready,
+  output logic [1:0]           src_sop,
+  output logic [1:0]           src_eop,
+  output logic [1:0][1:0]      src_kind,
+  output logic [1:0][145:0]    src_desc,
+  output logic [1:0][31:0]     src_data,
+  input  logic                 vc1_release,
+  output logic                 vc1_held,
+
+  // register bus master
+  output logic                 bus_req,
+  output logic                 bus_write,
+  output logic [15:2]          bus_addr,
+  output logic [31:0]          bus_wdata,
+  input  logic                 bus_ack,
+  input  logic [31:0]          bus_rdata,
+
+  // read table
+  output logic [7:0]           read_tag,
+  input  logic                 read_tag_busy,
+  input  logic                 read_table_full,
+  output logic                 read_issue,
+
+  // records to the host
+  output logic                 record_valid,
+  input  logic                 record_ready,
+  output logic [2:0][31:0]     record_word,
+  output logic                 record_long,
+
+  // sequence state
+  input  logic                 sequence_clear,
+  output logic [15:0]          expect_bulk,
+  output logic [15:0]          expect_trigger,
+  output logic [15:0]          host_back,
+  output logic [15:0]          host_tack,
+  output logic                 host_address_load,
+  output logic [47:0]          host_address_seen,
+  output logic                 frame_seen,
+
+  // event pulses
+  output logic                 event_taken_bulk,
+  output logic                 event_taken_trigger,
+  output logic                 event_discarded,
+  output logic                 event_dropped,
+  output logic                 event_malformed
+);
+
+  // ==========================================================================
+  // Record types and causes
+  // ==========================================================================
+  localparam logic [7:0] TYPE_REG_READ  = 8'h01;
+  localparam logic [7:0] TYPE_REG_WRITE = 8'h02;
+  localparam logic [7:0] TYPE_MEM_READ  = 8'h03;
+  localparam logic [7:0] TYPE_MEM_WRITE = 8'h04;
+  localparam logic [7:0] TYPE_TRIGGER   = 8'h05;
+  localparam logic [7:0] TYPE_REG_DATA  = 8'h81;
+  localparam logic [7:0] TYPE_ERROR     = 8'h84;
+
+  localparam logic [7:0] CAUSE_UNSUPPORTED = 8'h01;
+  localparam logic [7:0] CAUSE_PARSE       = 8'h08;
+
+  localparam logic [7:0] KIND_BULK    = 8'h00;
+  localparam logic [7:0] KIND_TRIGGER = 8'h01;
+  localparam logic [7:0] KIND_ACK     = 8'h02;
+
+  localparam logic [15:0] ETHERTYPE    = 16'h88B5;
+  localparam logic [2:0]  BRIDGE_PORT  = 3'd5;
+
+  typedef enum logic [4:0] {
+    IDLE,
+    ETHERNET,
+    FRAME_SEQUENCE,
+    FRAME_ACK,
+    FRAME_BYTES,
+    RECORD_HEADER,
+    RECORD_WORDS,
+    DISPATCH,
+    REGISTER,
+    READ_REQUEST,
+    WRITE_REQUEST,
+    WRITE_DATA,
+    TRIGGER_REQUEST,
+    TRIGGER_DATA,
+    EMIT,
+    NEXT,
+    SKIP
+  } rx_state_t;
+
+  // ==========================================================================
+  // Frame word source
+  // ==========================================================================
+  rx_state_t   state;
+  logic        from_trigger;
+  logic        in_valid;
+  logic [31:0] in_data;
+  logic        in_last;
+  logic [1:0]  in_bytes;
+  logic        consume;
+  logic        frame_ended;
+
+  assign in_valid   = from_trigger ? trig_valid : bulk_valid;
+  assign in_data    = from_trigger ? trig_data  : bulk_data;
+  assign in_last    = from_trigger ? trig_last  : bulk_last;
+  assign in_bytes   = from_trigger ? trig_bytes : bulk_bytes;
+  assign trig_ready = consume &&  from_trigger;
+  assign bulk_ready = consume && !from_trigger;
+
+  // Payload words start at frame byte 14, so each is rebuilt from the upper
+  // half of one FIFO word and the lower half of the next, most significant
+  // byte first.
+  logic [15:0] carry;
+  logic [31:0] payload;
+  logic        payload_whole;
+
+  assign payload       = {carry[7:0], carry[15:8], in_data[7:0], in_data[15:8]};
+  assign payload_whole = !(in_last && in_bytes == 2'd0);
+
+  // ==========================================================================
+  // Parser registers
+  // ==========================================================================
+  logic [1:0]  ethernet_word;
+  logic [47:0] source_address;
+  logic [7:0]  frame_kind;
+  logic [15:0] frame_sequence;
+  logic        frame_ok;
+  logic [13:0] words_left;
+
+  logic [7:0]  record_type;
+  logic [7:0]  record_tag;
+  logic [3:0]  first_be;
+  logic [3:0]  last_be;
+  logic [8:0]  record_length;
+  logic [1:0]  words_wanted;
+  logic [1:0]  words_taken;
+  logic [2:0][31:0] word;
+  logic [8:0]  data_left;
+
+  logic        sequence_clear_pending;
+
+  // Length 0 means 256 data words
+  logic [8:0]  header_length;
+  assign header_length = payload[7:0] == 8'h0 ? 9'd256 : {1'b0, payload[7:0]};
+
+  // Words after the header, data words of a write excluded
+  logic [1:0]  header_words;
+  logic        header_type_ok;
+  always_comb begin
+    header_words   = 2'd1;
+    header_type_ok = 1'b0;
+    unique case (payload[31:24])
+      TYPE_REG_READ:  begin header_words = 2'd1; header_type_ok = frame_kind == KIND_BULK; end
+      TYPE_REG_WRITE: begin header_words = 2'd2; header_type_ok = frame_kind == KIND_BULK; end
+      TYPE_MEM_READ:  begin header_words = 2'd2; header_type_ok = frame_kind == KIND_BULK; end
+      TYPE_MEM_WRITE: begin header_words = 2'd2; header_type_ok = frame_kind == KIND_BULK; end
+      TYPE_TRIGGER:   begin header_words = 2'd3; header_type_ok = frame_kind == KIND_TRIGGER; end
+      default: ;
+    endcase
+  end
+
+  logic [13:0] header_need;
+  assign header_need = 14'(header_words) +
+                       (payload[31:24] == TYPE_MEM_WRITE ? 14'(header_length) : 14'd0);
+
+  // A read never crosses 4 KB: first DW plus length within the 1024 DWs of a page
+  logic        read_crosses;
+  assign read_crosses = 11'(word[1][11:2]) + 11'(record_length) > 11'd1024;
+
+  // ==========================================================================
+  // Crossbar descriptors
+  // ==========================================================================
+  logic [145:0] request_desc;
+  logic [145:0] trigger_desc;
+
+  always_comb begin
+    request_desc          = '0;
+    request_desc[144:143] = record_type == TYPE_MEM_WRITE ? 2'b00 : 2'b01;
+    request_desc[141]     = record_type == TYPE_MEM_WRITE;
+    request_desc[139:130] = 10'(record_length);
+    request_desc[129:126] = first_be;
+    request_desc[125:122] = record_length == 9'd1 ? 4'h0 : last_be;
+    request_desc[105:98]  = record_tag;
+    request_desc[97:34]   = {word[0], word[1][31:2], 2'b00};
+    request_desc[2:0]     = BRIDGE_PORT;
+
+    trigger_desc          = '0;
+    trigger_desc[145]     = 1'b1;
+    trigger_desc[142]     = 1'b1;
+    trigger_desc[141]     = 1'b1;
+    trigger_desc[139:130] = 10'd1;
+    trigger_desc[105:98]  = record_tag;
+    trigger_desc[97:34]   = {word[0][31:16], 16'h0000, word[1]};
+    trigger_desc[2:0]     = BRIDGE_PORT;
+  end
+
+  assign read_tag = record_tag;
+
+  // ==========================================================================
+  // Parser
+  // ==========================================================================
+  logic [15:0] expected;
+  assign expected = frame_kind == KIND_TRIGGER ? expect_trigger : expect_bulk;
+
+  always_comb begin
+    consume = 1'b0;
+    if (in_valid && !frame_ended) begin
+      unique case (state)
+        ETHERNET, FRAME_SEQUENCE, FRAME_ACK, FRAME_BYTES, RECORD_HEADER, RECORD_WORDS, SKIP:
+          consume = 1'b1;
+        WRITE_DATA:
+          consume = !src_valid[0] || src_ready[0][0];
+        default: ;
+      endcase
+    end
+  end
+
+  // The rest of the frame is discarded after a record that cannot be parsed
+  task automatic malformed(input logic [7:0] bad_type, input logic [7:0] bad_tag);
+    record_word[0]  <= {TYPE_ERROR, bad_tag, 8'h00, 8'h01};
+    record_word[1]  <= {16'h0, CAUSE_PARSE, bad_type};
+    record_long     <= 1'b0;
+    record_valid    <= 1'b1;
+    event_malformed <= 1'b1;
+    words_left      <= '0;
+    state           <= EMIT;
+  endtask
+
+  task automatic refuse(input logic [7:0] bad_type);
+    record_word[0] <= {TYPE_ERROR, record_tag, 8'h00, 8'h01};
+    record_word[1] <= {16'h0, CAUSE_UNSUPPORTED, bad_type};
+    record_long    <= 1'b0;
+    record_valid   <= 1'b1;
+    state          <= EMIT;
+  endtask
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      state                  <= IDLE;
+      from_trigger           <= 1'b0;
+      frame_ended            <= 1'b0;
+      carry                  <= '0;
+      ethernet_word          <= '0;
+      source_address         <= '0;
+      frame_kind             <= '0;
+      frame_sequence         <= '0;
+      frame_ok               <= 1'b0;
+      words_left             <= '0;
+      record_type            <= '0;
+      record_tag             <= '0;
+      first_be               <= '0;
+      last_be                <= '0;
+      record_length          <= '0;
+      words_wanted           <= '0;
+      words_taken            <= '0;
+      word                   <= '0;
+      data_left              <= '0;
+      expect_bulk            <= '0;
+      expect_trigger         <= '0;
+      host_back              <= '0;
+      host_tack              <= '0;
+      host_address_load      <= 1'b0;
+      host_address_seen      <= '0;
+      frame_seen             <= 1'b0;
+      sequence_clear_pending <= 1'b0;
+      record_valid           <= 1'b0;
+      record_word            <= '0;
+      record_long            <= 1'b0;
+      bus_req                <= 1'b0;
+      bus_write              <= 1'b0;
+      bus_addr               <= '0;
+      bus_wdata              <= '0;
+      read_issue             <= 1'b0;
+      src_valid              <= '0;
+      src_sop                <= '0;
+      src_eop                <= '0;
+      src_kind               <= '0;
+      src_desc               <= '0;
+      src_data               <= '0;
+      vc1_held               <= 1'b0;
+      event_taken_bulk       <= 1'b0;
+      event_taken_trigger    <= 1'b0;
+      event_discarded        <= 1'b0;
+      event_dropped          <= 1'b0;
+      event_malformed        <= 1'b0;
+    end else begin
+      host_address_load   <= 1'b0;
+      frame_seen          <= 1'b0;
+      read_issue          <= 1'b0;
+      event_taken_bulk    <= 1'b0;
+      event_taken_trigger <= 1'b0;
+      event_discarded     <= 1'b0;
+      event_dropped       <= 1'b0;
+      event_malformed     <= 1'b0;
+
+      if (sequence_clear) sequence_clear_pending <= 1'b1;
+      if (vc1_release)    vc1_held <= 1'b0;
+
+      // Crossbar cycles that transfer
+      for (int vc = 0; vc < 2; vc++) begin
+        if (src_valid[vc] && src_ready[vc][src_kind[vc]]) begin
+          src_valid[vc] <= 1'b0;
+          src_sop[vc]   <= 1'b0;
+          src_eop[vc]   <= 1'b0;
+        end
+      end
+
+      if (consume) begin
+        carry <= in_data[31:16];
+        if (in_last) frame_ended <= 1'b1;
+      end
+
+      unique case (state)
+        // ------------------------------------------------------------------
+        // Frame start, trigger FIFO first
+        // ------------------------------------------------------------------
+        IDLE: begin
+          frame_ended   <= 1'b0;
+          ethernet_word <= '0;
+          frame_ok      <= 1'b0;
+          words_left    <= '0;
+          if (sequence_clear_pending) begin
+            expect_bulk            <= '0;
+            expect_trigger         <= '0;
+            sequence_clear_pending <= 1'b0;
+          end else if (trig_valid) begin
+            from_trigger <= 1'b1;
+            state        <= ETHERNET;
+          end else if (bulk_valid) begin
+            from_trigger <= 1'b0;
+            state        <= ETHERNET;
+          end
+        end
+
+        ETHERNET: begin
+          if (consume) begin
+            ethernet_word <= ethernet_word + 2'd1;
+            unique case (ethernet_word)
+              2'd1: source_address[47:32] <= {in_data[23:16], in_data[31:24]};
+              2'd2: source_address[31:0]  <= {in_data[7:0], in_data[15:8], in_data[23:16], in_data[31:24]};
+              default: ;
+            endcase
+            if (ethernet_word == 2'd3) begin
+              frame_ok <= {in_data[7:0], in_data[15:8]} == ETHERTYPE && in_data[23:16] == 8'h01;
+              state    <= FRAME_SEQUENCE;
+            end
+            if (in_last) begin
+              event_dropped <= 1'b1;
+              state         <= SKIP;
+            end
+          end
+        end
+
+        // ------------------------------------------------------------------
+        // Frame header
+        // ------------------------------------------------------------------
+        FRAME_SEQUENCE: begin
+          if (consume) begin
+            frame_kind     <= payload[23:16];
+            frame_sequence <= payload[15:0];
+            if (!(frame_ok && (from_trigger ? payload[23:16] == KIND_TRIGGER
+                                            : (payload[23:16] == KIND_BULK || payload[23:16] == KIND_ACK)))) begin
+              frame_ok <= 1'b0;
+            end
+            if (in_last) event_dropped <= 1'b1;
+            state <= in_last ? SKIP : FRAME_ACK;
+          end
+        end
+
+        FRAME_ACK: begin
+          if (consume) begin
+            if (frame_ok && payload_whole) begin
+              host_back <= payload[31:16];
+              host_tack <= payload[15:0];
+            end
+            if (in_last) event_dropped <= 1'b1;
+            state <= in_last ? SKIP : FRAME_BYTES;
+          end
+        end
+
+        // Every header check is done before the sequence advances
+        FRAME_BYTES: begin
+          if (consume) begin
+            state <= SKIP;
+            if (!frame_ok || !payload_whole || payload[17:16] != 2'b00) begin
+              event_dropped <= 1'b1;
+            end else if (frame_kind != KIND_ACK) begin
+              frame_seen <= 1'b1;
+              if (frame_sequence != expected) begin
+                event_discarded <= 1'b1;
+              end else begin
+                host_address_load <= 1'b1;
+                host_address_seen <= source_address;
+                words_left        <= payload[31:18];
+                if (frame_kind == KIND_TRIGGER) begin
+                  expect_trigger      <= expect_trigger + 16'd1;
+                  event_taken_trigger <= 1'b1;
+                end else begin
+                  expect_bulk      <= expect_bulk + 16'd1;
+                  event_taken_bulk <= 1'b1;
+                end
+                if (payload[31:18] != '0) state <= RECORD_HEADER;
+              end
+            end
+          end
+        end
+
+        // ------------------------------------------------------------------
+        // Records
+        // ------------------------------------------------------------------
+        RECORD_HEADER: begin
+          if (frame_ended) begin
+            malformed(8'h00, 8'h00);
+          end else if (consume) begin
+            record_type   <= payload[31:24];
+            record_tag    <= payload[23:16];
+            last_be       <= payload[15:12];
+            first_be      <= payload[11:8];
+            record_length <= header_length;
+            data_left     <= header_length;
+            words_wanted  <= header_words;
+            words_taken   <= '0;
+            words_left    <= words_left - 14'd1;
+            state         <= RECORD_WORDS;
+            if (!payload_whole || !header_type_ok || header_need > words_left - 14'd1)
+              malformed(payload[31:24], payload[23:16]);
+          end
+        end
+
+        RECORD_WORDS: begin
+          if (frame_ended) begin
+            malformed(record_type, record_tag);
+          end else if (consume) begin
+            if (!payload_whole) begin
+              malformed(record_type, record_tag);
+            end else begin
+              word[words_taken] <= payload;
+              words_taken       <= words_taken + 2'd1;
+              words_left        <= words_left - 14'd1;
+              if (words_taken + 2'd1 == words_wanted) state <= DISPATCH;
+            end
+          end
+        end
+
+        DISPATCH: begin
+          unique case (record_type)
+            TYPE_REG_READ, TYPE_REG_WRITE: begin
+              bus_req   <= 1'b1;
+              bus_write <= record_type == TYPE_REG_WRITE;
+              bus_addr  <= word[0][15:2];
+              bus_wdata <= word[1];
+              state     <= REGISTER;
+            end
+            TYPE_MEM_READ: begin
+              if (read_crosses || read_tag_busy) begin
+                refuse(TYPE_MEM_READ);
+              end else begin
+                state <= READ_REQUEST;
+              end
+            end
+            TYPE_MEM_WRITE: state <= WRITE_REQUEST;
+            default: begin
+              if (word[0][7:0] != 8'h7F) begin
+                refuse(TYPE_TRIGGER);
+              end else begin
+                state <= TRIGGER_REQUEST;
+              end
+            end
+          endcase
+        end
+
+        REGISTER: begin
+          if (bus_ack) begin
+            bus_req <= 1'b0;
+            state   <= NEXT;
+            if (!bus_write) begin
+              record_word[0] <= {TYPE_REG_DATA, record_tag, 8'h00, 8'h01};
+              record_word[1] <= word[0];
+              record_word[2] <= bus_rdata;
+              record_long    <= 1'b1;
+              record_valid <= 1'b1;
+              state        <= EMIT;
+            end
+          end
+        end
+
+        // A source presents only a kind whose ready bit it sees asserted
+        READ_REQUEST: begin
+          if (!read_table_full && src_ready[0][1] && !src_valid[0]) begin
+            src_valid[0] <= 1'b1;
+            src_sop[0]   <= 1'b1;
+            src_eop[0]   <= 1'b1;
+            src_kind[0]  <= 2'b01;
+            src_desc[0]  <= request_desc;
+            read_issue   <= 1'b1;
+            state        <= NEXT;
+          end
+        end
+
+        WRITE_REQUEST: begin
+          if (src_ready[0][0] && !src_valid[0]) begin
+            src_valid[0] <= 1'b1;
+            src_sop[0]   <= 1'b1;
+            src_kind[0]  <= 2'b00;
+            src_desc[0]  <= request_desc;
+            state        <= WRITE_DATA;
+          end
+        end
+
+        // A frame cut short inside the data still ends its transfer, with
+        // zero words, because the descriptor has already gone.
+        WRITE_DATA: begin
+          if (!src_valid[0] || src_ready[0][0]) begin
+            if (consume || frame_ended) begin
+              src_valid[0] <= 1'b1;
+              src_sop[0]   <= 1'b0;
+              src_eop[0]   <= data_left == 9'd1;
+              src_data[0]  <= frame_ended ? 32'h0 : payload;
+              data_left    <= data_left - 9'd1;
+              words_left   <= words_left - 14'd1;
+              if (data_left == 9'd1) state <= NEXT;
+            end
+          end
+        end
+
+        TRIGGER_REQUEST: begin
+          if (!vc1_held && src_ready[1][0] && !src_valid[1]) begin
+            src_valid[1] <= 1'b1;
+            src_sop[1]   <= 1'b1;
+            src_kind[1]  <= 2'b00;
+            src_desc[1]  <= trigger_desc;
+            vc1_held     <= 1'b1;
+            state        <= TRIGGER_DATA;
+          end
+        end
+
+        TRIGGER_DATA: begin
+          if (!src_valid[1] || src_ready[1][0]) begin
+            src_valid[1] <= 1'b1;
+            src_sop[1]   <= 1'b0;
+            src_eop[1]   <= 1'b1;
+            src_data[1]  <= word[2];
+            state        <= NEXT;
+          end
+        end
+
+        EMIT: begin
+          if (record_ready) begin
+            record_valid <= 1'b0;
+            state        <= words_left == '0 ? SKIP : NEXT;
+          end
+        end
+
+        NEXT: begin
+          if (!src_valid[0] && !src_valid[1])
+            state <= words_left == '0 ? SKIP : RECORD_HEADER;
+        end
+
+        SKIP: begin
+          if (frame_ended) state <= IDLE;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,32 @@
+# ============================================================================
+# unit.mk : unit tests of the host bridge, flash and statistics
+# ============================================================================
+
+HOST_UNIT_BUILD := build/unit-host
+HOST_UNIT_RTL   := $(shell cat rtl/host/host.f)
+HOST_UNIT_FLAGS := --binary --timing --assert -j 2 --timescale 1ns/1ps -Wall \
+                   -Wno-UNUSEDSIGNAL -Wno-PROCASSINIT -Wno-TIMESCALEMOD -Wno-BLKSEQ -Wno-INITIALDLY -Wno-SYNCASYNCNET
+HOST_BENCHES    := tb_host tb_flash tb_stats
+
+UNIT_TESTS += unit-host
+
+.PHONY: unit-host unit-host-lint
+
+unit-host-lint:
+	verilator --lint-only -Wall --top-module host_bridge $(HOST_UNIT_RTL)
+	verilator --lint-only -Wall --top-module flash_ctrl sim/prims/USRMCLK.sv rtl/host/flash_ctrl.sv
+	verilator --lint-only -Wall --top-module link_stats rtl/host/link_stats.sv
+
+$(HOST_UNIT_BUILD)/%/V%: tb/unit/host/%.sv $(HOST_UNIT_RTL) sim/prims/USRMCLK.sv
+	mkdir -p $(HOST_UNIT_BUILD)/$*
+	verilator $(HOST_UNIT_FLAGS) --top-module $* -Mdir $(HOST_UNIT_BUILD)/$* \
+	  sim/prims/USRMCLK.sv $(HOST_UNIT_RTL) $< > $(HOST_UNIT_BUILD)/$*/build.log 2>&1 \
+	  || { tail -20 $(HOST_UNIT_BUILD)/$*/build.log; exit 1; }
+
+# Every bench must end in its PASS line, on two seeds
+unit-host: unit-host-lint $(foreach bench,$(HOST_BENCHES),$(HOST_UNIT_BUILD)/$(bench)/V$(bench))
+	@for bench in $(HOST_BENCHES); do for seed in 1 2; do \
+	  $(HOST_UNIT_BUILD)/$$bench/V$$bench +seed=$$seed > $(HOST_UNIT_BUILD)/$$bench/run$$seed.log 2>&1 || true; \
+	  tail -n 1 $(HOST_UNIT_BUILD)/$$bench/run$$seed.log; \
+	  grep -q "^PASS" $(HOST_UNIT_BUILD)/$$bench/run$$seed.log || { grep ERROR $(HOST_UNIT_BUILD)/$$bench/run$$seed.log | head; exit 1; }; \
+	done; done
