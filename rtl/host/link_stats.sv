@@ -62,10 +62,11 @@ module link_stats #(
       for (int index = 0; index < COUNTERS; index++) begin
         if (event_flat[index]) pending[index] <= pending[index] + 6'd1;
       end
-      // A clear restarts the scan at counter 0 so that the sweep below
-      // meets every counter exactly once
+      // A clear drops the pending counts and restarts the scan at counter 0,
+      // so that the sweep below meets every counter exactly once
       if (clear_start) begin
-        scan <= '0;
+        pending <= '0;
+        scan    <= '0;
       end else if (!read_now) begin
         fold_valid  <= 1'b1;
         fold_index  <= scan;
