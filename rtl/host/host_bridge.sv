@@ -79,7 +79,7 @@ module host_bridge #(
   logic             timeout_valid;
   logic             timeout_ready;
   logic [7:0]       timeout_tag;
-  logic [3:0]       reads_in_use;
+  logic [2:0]       reads_in_use;
 
   logic             record_valid;
   logic             record_ready;
@@ -232,15 +232,12 @@ module host_bridge #(
                         event_dropped, event_discarded, event_sent_ack, event_sent_trigger,
                         event_sent_bulk, event_taken_trigger, event_taken_bulk};
 
-  // The four frame counts wrap, the error counts saturate
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       count <= '0;
     end else begin
-      for (int index = 0; index < COUNTS; index++) begin
-        if (count_event[index] && (index < 4 || count[index] != 16'hFFFF))
-          count[index] <= count[index] + 16'd1;
-      end
+      for (int index = 0; index < COUNTS; index++)
+        if (count_event[index]) count[index] <= count[index] + 16'd1;
     end
   end
 
@@ -270,7 +267,7 @@ module host_bridge #(
           endcase
         end else begin
           unique case (reg_addr)
-            6'h01: reg_rdata <= {27'h0, vc1_held, reads_in_use};
+            6'h01: reg_rdata <= {28'h0, vc1_held, reads_in_use};
             6'h02: reg_rdata <= {expect_trigger, expect_bulk};
             6'h03: reg_rdata <= {sequence_trigger, sequence_bulk};
             6'h04: reg_rdata <= {host_tack, host_back};

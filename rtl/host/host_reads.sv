@@ -3,7 +3,7 @@
 // ============================================================================
 
 module host_reads #(
-  parameter int ENTRIES         = 8,
+  parameter int ENTRIES         = 4,
   parameter int TIMEOUT_CYCLES  = 72_000
 ) (
   input  logic       core_clk,
@@ -32,8 +32,9 @@ module host_reads #(
 
   logic [ENTRIES-1:0]       valid;
   logic [ENTRIES-1:0][7:0]  tag;
-  logic [ENTRIES-1:0][17:0] start;
-  logic [17:0]              now;
+  logic [ENTRIES-1:0][8:0]  start;
+  logic [8:0]               now;
+  logic [7:0]               prescale;
   logic [INDEX_BITS-1:0]    scan;
   logic [INDEX_BITS-1:0]    free_index;
   logic [INDEX_BITS-1:0]    hit_index;
@@ -65,10 +66,13 @@ module host_reads #(
   // ==========================================================================
   // Table and timeout scan
   // ==========================================================================
-  // One entry is checked a cycle, so a read times out between TIMEOUT_CYCLES
-  // and TIMEOUT_CYCLES + ENTRIES cycles after its request left. The entry
-  // retires when its timeout is found, so later completions find no entry.
-  logic [17:0] age;
+  // Time is kept in ticks of 256 cycles, and a read times out once it has
+  // aged TIMEOUT_TICKS ticks, which is at least TIMEOUT_CYCLES and at most
+  // 256 + ENTRIES cycles more. The entry retires when its timeout is found,
+  // so later completions find no entry.
+  localparam int TIMEOUT_TICKS = (TIMEOUT_CYCLES + 255) / 256 + 1;
+
+  logic [8:0] age;
   assign age = now - start[scan];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -77,17 +81,19 @@ module host_reads #(
       tag           <= '0;
       start         <= '0;
       now           <= '0;
+      prescale      <= '0;
       scan          <= '0;
       timeout_valid <= 1'b0;
       timeout_tag   <= '0;
     end else begin
-      now <= now + 18'd1;
+      prescale <= prescale + 8'd1;
+      if (prescale == 8'hFF) now <= now + 9'd1;
 
       if (timeout_valid && timeout_ready) timeout_valid <= 1'b0;
 
       if (!timeout_valid) begin
         scan <= (scan == INDEX_BITS'(ENTRIES - 1)) ? '0 : scan + 1'b1;
-        if (valid[scan] && age >= 18'(TIMEOUT_CYCLES) &&
+        if (valid[scan] && age >= 9'(TIMEOUT_TICKS) &&
             !(retire && lookup_hit && hit_index == scan)) begin
           valid[scan]   <= 1'b0;
           timeout_valid <= 1'b1;

@@ -402,12 +402,10 @@ module host_tx #(
   logic [15:0] frame_sequence;
   logic [7:0]  frame_kind;
   logic        sequence_clear_pending;
-  logic [1:0]  inflight;
-  logic [2:0]  queue_count;
-  logic [3:0][31:0] queue;
-  logic        queue_pop;
-  logic        queue_push;
-  logic [31:0] queue_in;
+  logic        inflight;
+  logic        next_valid;
+  logic [31:0] next_word;
+  logic        next_pop;
   logic [2:0]  ethernet_word;
   logic [15:0] carry;
   logic        final_word;
@@ -444,7 +442,9 @@ module host_tx #(
   logic feed_buffer;
   logic feed_room;
 
-  assign feed_room    = 3'(queue_count) + 3'(inflight) < 3'd3 && frame != FRAME_NONE && payload_fed != payload_words;
+  // One payload word is held ahead of the output, which gives a word every
+  // two cycles, above the 1.74 bytes a cycle of the MAC.
+  assign feed_room    = (!next_valid || next_pop) && !inflight && frame != FRAME_NONE && payload_fed != payload_words;
   assign feed_header  = feed_room && payload_fed < 9'd3;
   assign feed_trigger = feed_room && payload_fed >= 9'd3 && frame == FRAME_TRIGGER;
   assign feed_buffer  = feed_room && payload_fed >= 9'd3 && frame == FRAME_BULK;
@@ -452,14 +452,12 @@ module host_tx #(
   assign buffer_re           = feed_buffer;
   assign buffer_read_address = {send_half, payload_fed - 9'd3};
 
-  assign queue_push = feed_header || feed_trigger || inflight[0];
-  assign queue_in   = inflight[0] ? buffer_rdata : (feed_header ? header_word : trigger_word);
 
   // Output word j: Ethernet header in words 0 to 2, then each payload word
   // split over two output words behind the EtherType.
   assign header_ready = ethernet_word < 3'd3;
-  assign queue_pop    = (!tx_valid || tx_ready) && frame != FRAME_NONE && !header_ready &&
-                        !final_word && queue_count != '0;
+  assign next_pop     = (!tx_valid || tx_ready) && frame != FRAME_NONE && !header_ready &&
+                        !final_word && next_valid;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -474,9 +472,9 @@ module host_tx #(
       sequence_clear_pending <= 1'b0;
       sending_bulk           <= 1'b0;
       send_half              <= 1'b0;
-      inflight               <= '0;
-      queue_count            <= '0;
-      queue                  <= '0;
+      inflight               <= 1'b0;
+      next_valid             <= 1'b0;
+      next_word              <= '0;
       ethernet_word          <= '0;
       carry                  <= '0;
       final_word             <= 1'b0;
@@ -531,16 +529,19 @@ module host_tx #(
         end
       end
 
-      // Payload words into the queue, buffer words a cycle after their read
-      inflight <= {1'b0, feed_buffer};
+      // Next payload word, a buffer word a cycle after its read
+      inflight <= feed_buffer;
       if (feed_room) payload_fed <= payload_fed + 9'd1;
 
-      if (queue_push) queue[queue_count - 3'(queue_pop)] <= queue_in;
-      if (queue_pop) begin
-        for (int index = 0; index < 3; index++) queue[index] <= queue[index + 1];
-        if (queue_push) queue[queue_count - 3'd1] <= queue_in;
+      if (next_pop) next_valid <= 1'b0;
+      if (feed_header || feed_trigger) begin
+        next_valid <= 1'b1;
+        next_word  <= feed_header ? header_word : trigger_word;
       end
-      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+      if (inflight) begin
+        next_valid <= 1'b1;
+        next_word  <= buffer_rdata;
+      end
 
       // Output words
       if (tx_valid && tx_ready) tx_valid <= 1'b0;
@@ -566,12 +567,12 @@ module host_tx #(
           frame        <= FRAME_NONE;
           sending_bulk <= 1'b0;
           trigger_done <= frame == FRAME_TRIGGER;
-        end else if (queue_pop) begin
+        end else if (next_pop) begin
           tx_valid     <= 1'b1;
           tx_last      <= 1'b0;
           tx_bytes     <= 2'd3;
-          tx_data      <= {queue[0][23:16], queue[0][31:24], carry};
-          carry        <= {queue[0][7:0], queue[0][15:8]};
+          tx_data      <= {next_word[23:16], next_word[31:24], carry};
+          carry        <= {next_word[7:0], next_word[15:8]};
           payload_sent <= payload_sent + 9'd1;
           if (payload_sent + 9'd1 == payload_words) final_word <= 1'b1;
         end
