@@ -69,13 +69,14 @@ module flash_ctrl #(
   );
 
   // ==========================================================================
-  // Page buffer, 64 words in LUT RAM
+  // Page buffer, 32 words in LUT RAM
   // ==========================================================================
-  logic [31:0] buffer [64];
+  // Half a page, so a page takes two programs of 128 bytes.
+  logic [31:0] buffer [32];
   logic        buffer_we;
-  logic [5:0]  buffer_write_index;
+  logic [4:0]  buffer_write_index;
   logic [31:0] buffer_wdata;
-  logic [5:0]  buffer_read_index;
+  logic [4:0]  buffer_read_index;
   logic [31:0] buffer_rdata;
 
   always_ff @(posedge core_clk) begin
@@ -91,10 +92,10 @@ module flash_ctrl #(
   step_t         step;
   logic [2:0]    operation;
   logic [23:0]   address;
-  logic [7:0]    count_minus_one;
+  logic [6:0]    count_minus_one;
   logic          refused;
   logic [7:0]    flash_status;
-  logic [5:0]    pointer;
+  logic [4:0]    pointer;
 
   logic [8:0]    byte_index;
   logic [8:0]    last_byte;
@@ -114,16 +115,16 @@ module flash_ctrl #(
   assign busy = state != IDLE;
 
   // Data bytes run from the byte after the address, the first in bits 31:24
-  logic [7:0] data_index;
-  assign data_index = 8'(byte_index - 9'd4);
+  logic [6:0] data_index;
+  assign data_index = 7'(byte_index - 9'd4);
 
   // Program data is read a byte time ahead, read data is merged a byte at a time
-  logic [7:0] next_data_index;
-  assign next_data_index = 8'(byte_index - 9'd3);
+  logic [6:0] next_data_index;
+  assign next_data_index = 7'(byte_index - 9'd3);
 
   always_comb begin
     buffer_read_index = pointer;
-    if (busy) buffer_read_index = operation == OP_PROGRAM ? next_data_index[7:2] : data_index[7:2];
+    if (busy) buffer_read_index = operation == OP_PROGRAM ? next_data_index[6:2] : data_index[6:2];
   end
 
   logic [7:0] data_byte_next;
@@ -306,7 +307,7 @@ module flash_ctrl #(
             REG_COMMAND: begin
               if (!busy && !start) begin
                 operation       <= reg_wdata[2:0];
-                count_minus_one <= reg_wdata[15:8];
+                count_minus_one <= reg_wdata[14:8];
                 refused         <= 1'b0;
                 if ((reg_wdata[2:0] == OP_ERASE || reg_wdata[2:0] == OP_PROGRAM) && protected_target)
                   refused <= 1'b1;
@@ -315,19 +316,19 @@ module flash_ctrl #(
               end
             end
             REG_ADDRESS: if (!busy) address <= reg_wdata[23:0];
-            REG_POINTER: pointer <= reg_wdata[5:0];
-            REG_DATA:    if (!busy) pointer <= pointer + 6'd1;
+            REG_POINTER: pointer <= reg_wdata[4:0];
+            REG_DATA:    if (!busy) pointer <= pointer + 5'd1;
             default: ;
           endcase
         end else begin
           unique case (reg_addr)
-            REG_COMMAND: reg_rdata <= {16'h0, count_minus_one, 5'h0, operation};
+            REG_COMMAND: reg_rdata <= {17'h0, count_minus_one, 5'h0, operation};
             REG_ADDRESS: reg_rdata <= {8'h0, address};
             REG_STATUS:  reg_rdata <= {16'h0, flash_status, 6'h0, refused, busy | start};
-            REG_POINTER: reg_rdata <= {26'h0, pointer};
+            REG_POINTER: reg_rdata <= {27'h0, pointer};
             REG_DATA: begin
               reg_rdata <= busy ? 32'h0 : buffer_rdata;
-              if (!busy) pointer <= pointer + 6'd1;
+              if (!busy) pointer <= pointer + 5'd1;
             end
             REG_GOLDEN:  reg_rdata <= {8'h0, GOLDEN_END};
             default: ;
@@ -344,7 +345,7 @@ module flash_ctrl #(
     buffer_wdata       = reg_wdata;
     if (busy) begin
       buffer_we          = capture_store;
-      buffer_write_index = data_index[7:2];
+      buffer_write_index = data_index[6:2];
       buffer_wdata       = capture_word;
     end else if (reg_sel && !reg_ack && reg_write && reg_addr == REG_DATA) begin
       buffer_we = 1'b1;

@@ -29,13 +29,19 @@ module link_stats #(
   // Pending counts
   // ==========================================================================
   // A counter is folded into its RAM word once every COUNTERS cycles, and a
-  // register read holds the fold for one cycle, so six bits of pending count
-  // never wrap while reads are at least two cycles apart.
-  logic [COUNTERS-1:0][5:0] pending;
+  // register read holds the fold for one cycle, so a fold comes at most 27
+  // cycles after the last one while reads are at least four cycles apart.
+  // Event 0 of a link (payload DWs) can fire every cycle and keeps five bits
+  // of pending count. The others fire once a TLP at most, eight cycles apart,
+  // and keep three.
+  localparam logic [4:0] WIDE_MASK   = 5'b11111;
+  localparam logic [4:0] NARROW_MASK = 5'b00111;
+
+  logic [COUNTERS-1:0][4:0] pending;
   logic [INDEX_BITS-1:0]    scan;
   logic                     fold_valid;
   logic [INDEX_BITS-1:0]    fold_index;
-  logic [5:0]               fold_amount;
+  logic [4:0]               fold_amount;
   logic                     clearing;
   logic                     read_now;
   logic [INDEX_BITS-1:0]    read_index;
@@ -60,7 +66,8 @@ module link_stats #(
     end else begin
       fold_valid <= 1'b0;
       for (int index = 0; index < COUNTERS; index++) begin
-        if (event_flat[index]) pending[index] <= pending[index] + 6'd1;
+        if (event_flat[index])
+          pending[index] <= (pending[index] + 5'd1) & (index % EVENTS == 0 ? WIDE_MASK : NARROW_MASK);
       end
       // A clear drops the pending counts and restarts the scan at counter 0,
       // so that the sweep below meets every counter exactly once
@@ -70,7 +77,7 @@ module link_stats #(
       end else if (!read_now) begin
         fold_valid  <= 1'b1;
         fold_index  <= scan;
-        fold_amount <= pending[scan] + 6'(event_flat[scan]);
+        fold_amount <= pending[scan] + 5'(event_flat[scan]);
         pending[scan] <= '0;
         scan <= (scan == INDEX_BITS'(COUNTERS - 1)) ? '0 : scan + 1'b1;
       end
