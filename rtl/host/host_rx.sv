@@ -96,6 +96,7 @@ module host_rx (
     FRAME_BYTES,
     RECORD_HEADER,
     RECORD_WORDS,
+    CHECK,
     DISPATCH,
     REGISTER,
     READ_REQUEST,
@@ -103,6 +104,7 @@ module host_rx (
     WRITE_DATA,
     TRIGGER_REQUEST,
     TRIGGER_DATA,
+    BAD,
     EMIT,
     NEXT,
     SKIP
@@ -113,6 +115,9 @@ module host_rx (
   // ==========================================================================
   rx_state_t   state;
   logic        from_trigger;
+  logic        fifo_valid;
+  logic        fetch;
+  logic        fetch_done;
   logic        in_valid;
   logic [31:0] in_data;
   logic        in_last;
@@ -120,12 +125,31 @@ module host_rx (
   logic        consume;
   logic        frame_ended;
 
-  assign in_valid   = from_trigger ? trig_valid : bulk_valid;
-  assign in_data    = from_trigger ? trig_data  : bulk_data;
-  assign in_last    = from_trigger ? trig_last  : bulk_last;
-  assign in_bytes   = from_trigger ? trig_bytes : bulk_bytes;
-  assign trig_ready = consume &&  from_trigger;
-  assign bulk_ready = consume && !from_trigger;
+  // Frame words pass one register before the parser
+  assign fifo_valid = from_trigger ? trig_valid : bulk_valid;
+  assign fetch      = fifo_valid && state != IDLE && !fetch_done && (!in_valid || consume);
+  assign trig_ready = fetch &&  from_trigger;
+  assign bulk_ready = fetch && !from_trigger;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      in_valid   <= 1'b0;
+      in_data    <= '0;
+      in_last    <= 1'b0;
+      in_bytes   <= '0;
+      fetch_done <= 1'b0;
+    end else begin
+      if (consume) in_valid <= 1'b0;
+      if (fetch) begin
+        in_valid <= 1'b1;
+        in_data  <= from_trigger ? trig_data  : bulk_data;
+        in_last  <= from_trigger ? trig_last  : bulk_last;
+        in_bytes <= from_trigger ? trig_bytes : bulk_bytes;
+        if (from_trigger ? trig_last : bulk_last) fetch_done <= 1'b1;
+      end
+      if (state == IDLE) fetch_done <= 1'b0;
+    end
+  end
 
   // Payload words start at frame byte 14, so each is rebuilt from the upper
   // half of one FIFO word and the lower half of the next, most significant
@@ -158,6 +182,8 @@ module host_rx (
   logic [8:0]  data_left;
 
   logic        sequence_clear_pending;
+  logic        crosses_page;
+  logic        data_too_long;
 
   // Length 0 means 256 data words
   logic [8:0]  header_length;
@@ -179,9 +205,6 @@ module host_rx (
     endcase
   end
 
-  logic [13:0] header_need;
-  assign header_need = 14'(header_words) +
-                       (payload[31:24] == TYPE_MEM_WRITE ? 14'(header_length) : 14'd0);
 
   // A read never crosses 4 KB: first DW plus length within the 1024 DWs of a page
   logic        read_crosses;
@@ -283,6 +306,8 @@ module host_rx (
       host_address_seen      <= '0;
       frame_seen             <= 1'b0;
       sequence_clear_pending <= 1'b0;
+      crosses_page           <= 1'b0;
+      data_too_long          <= 1'b0;
       record_valid           <= 1'b0;
       record_word            <= '0;
       record_long            <= 1'b0;
@@ -442,8 +467,7 @@ module host_rx (
             words_taken   <= '0;
             words_left    <= words_left - 14'd1;
             state         <= RECORD_WORDS;
-            if (!payload_whole || !header_type_ok || header_need > words_left - 14'd1)
-              malformed(payload[31:24], payload[23:16]);
+            if (!payload_whole || !header_type_ok || 14'(header_words) >= words_left) state <= BAD;
           end
         end
 
@@ -457,9 +481,18 @@ module host_rx (
               word[words_taken] <= payload;
               words_taken       <= words_taken + 2'd1;
               words_left        <= words_left - 14'd1;
-              if (words_taken + 2'd1 == words_wanted) state <= DISPATCH;
+              if (words_taken + 2'd1 == words_wanted) state <= CHECK;
             end
           end
+        end
+
+        BAD: malformed(record_type, record_tag);
+
+        // Length checks are registered ahead of the dispatch
+        CHECK: begin
+          crosses_page <= read_crosses;
+          data_too_long <= 14'(record_length) > words_left;
+          state <= DISPATCH;
         end
 
         DISPATCH: begin
@@ -472,13 +505,16 @@ module host_rx (
               state     <= REGISTER;
             end
             TYPE_MEM_READ: begin
-              if (read_crosses || read_tag_busy) begin
+              if (crosses_page || read_tag_busy) begin
                 refuse(TYPE_MEM_READ);
               end else begin
                 state <= READ_REQUEST;
               end
             end
-            TYPE_MEM_WRITE: state <= WRITE_REQUEST;
+            TYPE_MEM_WRITE: begin
+              if (data_too_long) malformed(record_type, record_tag);
+              else                                 state <= WRITE_REQUEST;
+            end
             default: begin
               if (word[0][7:0] != 8'h7F) begin
                 refuse(TYPE_TRIGGER);
