@@ -85,6 +85,11 @@ module flash_ctrl #(
 
   assign buffer_rdata = buffer[buffer_read_index];
 
+  // The engine works from a registered copy of the word of its byte, which
+  // stays put for the 32 cycles of a byte.
+  logic [31:0] buffer_word;
+  always_ff @(posedge core_clk) buffer_word <= buffer_rdata;
+
   // ==========================================================================
   // Engine state
   // ==========================================================================
@@ -130,10 +135,10 @@ module flash_ctrl #(
   logic [7:0] data_byte_next;
   always_comb begin
     unique case (next_data_index[1:0])
-      2'd0: data_byte_next = buffer_rdata[31:24];
-      2'd1: data_byte_next = buffer_rdata[23:16];
-      2'd2: data_byte_next = buffer_rdata[15:8];
-      default: data_byte_next = buffer_rdata[7:0];
+      2'd0: data_byte_next = buffer_word[31:24];
+      2'd1: data_byte_next = buffer_word[23:16];
+      2'd2: data_byte_next = buffer_word[15:8];
+      default: data_byte_next = buffer_word[7:0];
     endcase
   end
 
@@ -186,7 +191,7 @@ module flash_ctrl #(
                          step == STEP_COMMAND && operation == OP_READ && byte_index >= 9'd4;
 
   always_comb begin
-    capture_word = buffer_rdata;
+    capture_word = buffer_word;
     unique case (data_index[1:0])
       2'd0: capture_word[31:24] = in_shift;
       2'd1: capture_word[23:16] = in_shift;

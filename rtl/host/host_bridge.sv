@@ -85,25 +85,29 @@ module host_bridge #(
   logic             record_ready;
   logic [2:0][31:0] record_word;
   logic             record_long;
+  logic             trigger_error_valid;
+  logic             trigger_error_ready;
+  logic [1:0][31:0] trigger_error_word;
 
   logic             sequence_clear;
   logic [15:0]      expect_bulk;
   logic [15:0]      expect_trigger;
   logic [15:0]      sequence_bulk;
   logic [15:0]      sequence_trigger;
-  logic [15:0]      host_back;
-  logic [15:0]      host_tack;
-  logic             host_address_load;
-  logic [47:0]      host_address_seen;
+  logic [31:0]      host_acknowledge;
+  logic [1:0]       acknowledge_load;
+  logic [1:0][31:0] acknowledge;
+  logic [1:0]       host_address_load;
+  logic [1:0][47:0] host_address_seen;
   logic [47:0]      host_address;
-  logic             frame_seen;
+  logic [1:0]       frame_seen;
   logic             vc1_held;
 
   logic             event_taken_bulk;
   logic             event_taken_trigger;
-  logic             event_discarded;
-  logic             event_dropped;
-  logic             event_malformed;
+  logic [1:0]       event_discarded;
+  logic [1:0]       event_dropped;
+  logic [1:0]       event_malformed;
   logic             event_sent_bulk;
   logic             event_sent_trigger;
   logic             event_sent_ack;
@@ -111,28 +115,57 @@ module host_bridge #(
   logic             event_completion_dropped;
   logic             event_request_dropped;
 
+  // Trigger frames have a reader of their own, so a bulk frame that waits
+  // for the crossbar or the register bus never holds back a trigger.
+  host_trigger_rx u_trigger_rx (
+    .core_clk,
+    .core_rst_n,
+    .fifo_valid        (trig_rx_valid),
+    .fifo_ready        (trig_rx_ready),
+    .fifo_data         (trig_rx_data),
+    .fifo_last         (trig_rx_last),
+    .fifo_bytes        (trig_rx_bytes),
+    .src_valid         (src_valid[1]),
+    .src_ready         (src_ready[1][0]),
+    .src_sop           (src_sop[1]),
+    .src_eop           (src_eop[1]),
+    .src_desc          (src_desc[1]),
+    .src_data          (src_data[1]),
+    .vc1_release       (src_vc1_release),
+    .vc1_held,
+    .record_valid      (trigger_error_valid),
+    .record_ready      (trigger_error_ready),
+    .record_word       (trigger_error_word),
+    .sequence_clear,
+    .expect_trigger,
+    .acknowledge_load  (acknowledge_load[1]),
+    .acknowledge       (acknowledge[1]),
+    .host_address_load (host_address_load[1]),
+    .host_address_seen (host_address_seen[1]),
+    .frame_seen        (frame_seen[1]),
+    .event_taken       (event_taken_trigger),
+    .event_discarded   (event_discarded[1]),
+    .event_dropped     (event_dropped[1]),
+    .event_malformed   (event_malformed[1])
+  );
+
+  assign src_kind[1] = 2'b00;
+
   host_rx u_rx (
     .core_clk,
     .core_rst_n,
-    .trig_valid          (trig_rx_valid),
-    .trig_ready          (trig_rx_ready),
-    .trig_data           (trig_rx_data),
-    .trig_last           (trig_rx_last),
-    .trig_bytes          (trig_rx_bytes),
-    .bulk_valid          (bulk_rx_valid),
-    .bulk_ready          (bulk_rx_ready),
-    .bulk_data           (bulk_rx_data),
-    .bulk_last           (bulk_rx_last),
-    .bulk_bytes          (bulk_rx_bytes),
-    .src_valid,
-    .src_ready,
-    .src_sop,
-    .src_eop,
-    .src_kind,
-    .src_desc,
-    .src_data,
-    .vc1_release         (src_vc1_release),
-    .vc1_held,
+    .fifo_valid          (bulk_rx_valid),
+    .fifo_ready          (bulk_rx_ready),
+    .fifo_data           (bulk_rx_data),
+    .fifo_last           (bulk_rx_last),
+    .fifo_bytes          (bulk_rx_bytes),
+    .src_valid           (src_valid[0]),
+    .src_ready           (src_ready[0]),
+    .src_sop             (src_sop[0]),
+    .src_eop             (src_eop[0]),
+    .src_kind            (src_kind[0]),
+    .src_desc            (src_desc[0]),
+    .src_data            (src_data[0]),
     .bus_req,
     .bus_write,
     .bus_addr,
@@ -149,17 +182,15 @@ module host_bridge #(
     .record_long,
     .sequence_clear,
     .expect_bulk,
-    .expect_trigger,
-    .host_back,
-    .host_tack,
-    .host_address_load,
-    .host_address_seen,
-    .frame_seen,
-    .event_taken_bulk,
-    .event_taken_trigger,
-    .event_discarded,
-    .event_dropped,
-    .event_malformed
+    .acknowledge_load    (acknowledge_load[0]),
+    .acknowledge         (acknowledge[0]),
+    .host_address_load   (host_address_load[0]),
+    .host_address_seen   (host_address_seen[0]),
+    .frame_seen          (frame_seen[0]),
+    .event_taken         (event_taken_bulk),
+    .event_discarded     (event_discarded[0]),
+    .event_dropped       (event_dropped[0]),
+    .event_malformed     (event_malformed[0])
   );
 
   host_reads #(.TIMEOUT_CYCLES(TIMEOUT_CYCLES)) u_reads (
@@ -199,6 +230,9 @@ module host_bridge #(
     .record_ready,
     .record_word,
     .record_long,
+    .trigger_error_valid,
+    .trigger_error_ready,
+    .trigger_error_word,
     .tx_valid,
     .tx_ready,
     .tx_data,
@@ -208,7 +242,7 @@ module host_bridge #(
     .host_address,
     .expect_bulk,
     .expect_trigger,
-    .frame_seen,
+    .frame_seen          (|frame_seen),
     .sequence_clear,
     .sequence_bulk,
     .sequence_trigger,
@@ -225,19 +259,23 @@ module host_bridge #(
   // ==========================================================================
   localparam int COUNTS = 11;
 
-  logic [COUNTS-1:0]       count_event;
+  logic [COUNTS-1:0][1:0]  count_step;
   logic [COUNTS-1:0][15:0] count;
 
-  assign count_event = {event_request_dropped, event_completion_dropped, event_timeout, event_malformed,
-                        event_dropped, event_discarded, event_sent_ack, event_sent_trigger,
-                        event_sent_bulk, event_taken_trigger, event_taken_bulk};
+  // The two readers can report one kind of event in the same cycle
+  assign count_step = {2'(event_request_dropped), 2'(event_completion_dropped), 2'(event_timeout),
+                       2'(event_malformed[0]) + 2'(event_malformed[1]),
+                       2'(event_dropped[0]) + 2'(event_dropped[1]),
+                       2'(event_discarded[0]) + 2'(event_discarded[1]),
+                       2'(event_sent_ack), 2'(event_sent_trigger), 2'(event_sent_bulk),
+                       2'(event_taken_trigger), 2'(event_taken_bulk)};
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       count <= '0;
     end else begin
       for (int index = 0; index < COUNTS; index++)
-        if (count_event[index]) count[index] <= count[index] + 16'd1;
+        if (count_step[index] != 2'd0) count[index] <= count[index] + 16'(count_step[index]);
     end
   end
 
@@ -249,13 +287,18 @@ module host_bridge #(
       reg_ack        <= 1'b0;
       reg_rdata      <= '0;
       sequence_clear <= 1'b0;
-      host_address   <= 48'hFFFF_FFFF_FFFF;
+      host_address     <= 48'hFFFF_FFFF_FFFF;
+      host_acknowledge <= '0;
     end else begin
       reg_ack        <= reg_sel & ~reg_ack;
       reg_rdata      <= '0;
       sequence_clear <= 1'b0;
 
-      if (host_address_load) host_address <= host_address_seen;
+      // The host's latest BACK and TACK, the trigger reader's first on a tie
+      if (host_address_load[0]) host_address <= host_address_seen[0];
+      if (host_address_load[1]) host_address <= host_address_seen[1];
+      if (acknowledge_load[0])  host_acknowledge <= acknowledge[0];
+      if (acknowledge_load[1])  host_acknowledge <= acknowledge[1];
 
       if (reg_sel && !reg_ack) begin
         if (reg_write) begin
@@ -270,7 +313,7 @@ module host_bridge #(
             6'h01: reg_rdata <= {28'h0, vc1_held, reads_in_use};
             6'h02: reg_rdata <= {expect_trigger, expect_bulk};
             6'h03: reg_rdata <= {sequence_trigger, sequence_bulk};
-            6'h04: reg_rdata <= {host_tack, host_back};
+            6'h04: reg_rdata <= {host_acknowledge[15:0], host_acknowledge[31:16]};
             6'h05: reg_rdata <= host_address[31:0];
             6'h06: reg_rdata <= {16'h0, host_address[47:32]};
             6'h08: reg_rdata <= {count[1], count[0]};

@@ -1,33 +1,26 @@
 // ============================================================================
-// host_rx.sv : host frame reader and record executor
+// host_rx.sv : host bulk frames to register and memory accesses
 // ============================================================================
 
 module host_rx (
   input  logic                 core_clk,
   input  logic                 core_rst_n,
 
-  // MAC receive FIFOs, trigger first
-  input  logic                 trig_valid,
-  output logic                 trig_ready,
-  input  logic [31:0]          trig_data,
-  input  logic                 trig_last,
-  input  logic [1:0]           trig_bytes,
-  input  logic                 bulk_valid,
-  output logic                 bulk_ready,
-  input  logic [31:0]          bulk_data,
-  input  logic                 bulk_last,
-  input  logic [1:0]           bulk_bytes,
+  // MAC bulk FIFO
+  input  logic                 fifo_valid,
+  output logic                 fifo_ready,
+  input  logic [31:0]          fifo_data,
+  input  logic                 fifo_last,
+  input  logic [1:0]           fifo_bytes,
 
-  // crossbar input port 5, one per channel
-  output logic [1:0]           src_valid,
-  input  logic [1:0][2:0]      src_ready,
-  output logic [1:0]           src_sop,
-  output logic [1:0]           src_eop,
-  output logic [1:0][1:0]      src_kind,
-  output logic [1:0][145:0]    src_desc,
-  output logic [1:0][31:0]     src_data,
-  input  logic                 vc1_release,
-  output logic                 vc1_held,
+  // crossbar input port 5, VC0
+  output logic                 src_valid,
+  input  logic [2:0]           src_ready,
+  output logic                 src_sop,
+  output logic                 src_eop,
+  output logic [1:0]           src_kind,
+  output logic [145:0]         src_desc,
+  output logic [31:0]          src_data,
 
   // register bus master
   output logic                 bus_req,
@@ -52,16 +45,14 @@ module host_rx (
   // sequence state
   input  logic                 sequence_clear,
   output logic [15:0]          expect_bulk,
-  output logic [15:0]          expect_trigger,
-  output logic [15:0]          host_back,
-  output logic [15:0]          host_tack,
+  output logic                 acknowledge_load,
+  output logic [31:0]          acknowledge,
   output logic                 host_address_load,
   output logic [47:0]          host_address_seen,
   output logic                 frame_seen,
 
   // event pulses
-  output logic                 event_taken_bulk,
-  output logic                 event_taken_trigger,
+  output logic                 event_taken,
   output logic                 event_discarded,
   output logic                 event_dropped,
   output logic                 event_malformed
@@ -74,7 +65,6 @@ module host_rx (
   localparam logic [7:0] TYPE_REG_WRITE = 8'h02;
   localparam logic [7:0] TYPE_MEM_READ  = 8'h03;
   localparam logic [7:0] TYPE_MEM_WRITE = 8'h04;
-  localparam logic [7:0] TYPE_TRIGGER   = 8'h05;
   localparam logic [7:0] TYPE_REG_DATA  = 8'h81;
   localparam logic [7:0] TYPE_ERROR     = 8'h84;
 
@@ -82,7 +72,6 @@ module host_rx (
   localparam logic [7:0] CAUSE_PARSE       = 8'h08;
 
   localparam logic [7:0] KIND_BULK    = 8'h00;
-  localparam logic [7:0] KIND_TRIGGER = 8'h01;
   localparam logic [7:0] KIND_ACK     = 8'h02;
 
   localparam logic [15:0] ETHERTYPE    = 16'h88B5;
@@ -102,8 +91,6 @@ module host_rx (
     READ_REQUEST,
     WRITE_REQUEST,
     WRITE_DATA,
-    TRIGGER_REQUEST,
-    TRIGGER_DATA,
     BAD,
     EMIT,
     NEXT,
@@ -114,8 +101,6 @@ module host_rx (
   // Frame word source
   // ==========================================================================
   rx_state_t   state;
-  logic        from_trigger;
-  logic        fifo_valid;
   logic        fetch;
   logic        fetch_done;
   logic        in_valid;
@@ -126,10 +111,8 @@ module host_rx (
   logic        frame_ended;
 
   // Frame words pass one register before the parser
-  assign fifo_valid = from_trigger ? trig_valid : bulk_valid;
   assign fetch      = fifo_valid && state != IDLE && !fetch_done && (!in_valid || consume);
-  assign trig_ready = fetch &&  from_trigger;
-  assign bulk_ready = fetch && !from_trigger;
+  assign fifo_ready = fetch;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -142,10 +125,10 @@ module host_rx (
       if (consume) in_valid <= 1'b0;
       if (fetch) begin
         in_valid <= 1'b1;
-        in_data  <= from_trigger ? trig_data  : bulk_data;
-        in_last  <= from_trigger ? trig_last  : bulk_last;
-        in_bytes <= from_trigger ? trig_bytes : bulk_bytes;
-        if (from_trigger ? trig_last : bulk_last) fetch_done <= 1'b1;
+        in_data  <= fifo_data;
+        in_last  <= fifo_last;
+        in_bytes <= fifo_bytes;
+        if (fifo_last) fetch_done <= 1'b1;
       end
       if (state == IDLE) fetch_done <= 1'b0;
     end
@@ -178,7 +161,7 @@ module host_rx (
   logic [8:0]  record_length;
   logic [1:0]  words_wanted;
   logic [1:0]  words_taken;
-  logic [2:0][31:0] word;
+  logic [1:0][31:0] word;
   logic [8:0]  data_left;
 
   logic        sequence_clear_pending;
@@ -200,7 +183,6 @@ module host_rx (
       TYPE_REG_WRITE: begin header_words = 2'd2; header_type_ok = frame_kind == KIND_BULK; end
       TYPE_MEM_READ:  begin header_words = 2'd2; header_type_ok = frame_kind == KIND_BULK; end
       TYPE_MEM_WRITE: begin header_words = 2'd2; header_type_ok = frame_kind == KIND_BULK; end
-      TYPE_TRIGGER:   begin header_words = 2'd3; header_type_ok = frame_kind == KIND_TRIGGER; end
       default: ;
     endcase
   end
@@ -214,7 +196,6 @@ module host_rx (
   // Crossbar descriptors
   // ==========================================================================
   logic [145:0] request_desc;
-  logic [145:0] trigger_desc;
 
   always_comb begin
     request_desc          = '0;
@@ -226,15 +207,6 @@ module host_rx (
     request_desc[105:98]  = record_tag;
     request_desc[97:34]   = {word[0], word[1][31:2], 2'b00};
     request_desc[2:0]     = BRIDGE_PORT;
-
-    trigger_desc          = '0;
-    trigger_desc[145]     = 1'b1;
-    trigger_desc[142]     = 1'b1;
-    trigger_desc[141]     = 1'b1;
-    trigger_desc[139:130] = 10'd1;
-    trigger_desc[105:98]  = record_tag;
-    trigger_desc[97:34]   = {word[0][31:16], 16'h0000, word[1]};
-    trigger_desc[2:0]     = BRIDGE_PORT;
   end
 
   assign read_tag = record_tag;
@@ -242,9 +214,6 @@ module host_rx (
   // ==========================================================================
   // Parser
   // ==========================================================================
-  logic [15:0] expected;
-  assign expected = frame_kind == KIND_TRIGGER ? expect_trigger : expect_bulk;
-
   always_comb begin
     consume = 1'b0;
     if (in_valid && !frame_ended) begin
@@ -252,7 +221,7 @@ module host_rx (
         ETHERNET, FRAME_SEQUENCE, FRAME_ACK, FRAME_BYTES, RECORD_HEADER, RECORD_WORDS, SKIP:
           consume = 1'b1;
         WRITE_DATA:
-          consume = !src_valid[0] || src_ready[0][0];
+          consume = !src_valid || src_ready[0];
         default: ;
       endcase
     end
@@ -280,7 +249,6 @@ module host_rx (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state                  <= IDLE;
-      from_trigger           <= 1'b0;
       frame_ended            <= 1'b0;
       carry                  <= '0;
       ethernet_word          <= '0;
@@ -299,9 +267,8 @@ module host_rx (
       word                   <= '0;
       data_left              <= '0;
       expect_bulk            <= '0;
-      expect_trigger         <= '0;
-      host_back              <= '0;
-      host_tack              <= '0;
+      acknowledge_load       <= 1'b0;
+      acknowledge            <= '0;
       host_address_load      <= 1'b0;
       host_address_seen      <= '0;
       frame_seen             <= 1'b0;
@@ -322,9 +289,7 @@ module host_rx (
       src_kind               <= '0;
       src_desc               <= '0;
       src_data               <= '0;
-      vc1_held               <= 1'b0;
-      event_taken_bulk       <= 1'b0;
-      event_taken_trigger    <= 1'b0;
+      event_taken            <= 1'b0;
       event_discarded        <= 1'b0;
       event_dropped          <= 1'b0;
       event_malformed        <= 1'b0;
@@ -332,22 +297,18 @@ module host_rx (
       host_address_load   <= 1'b0;
       frame_seen          <= 1'b0;
       read_issue          <= 1'b0;
-      event_taken_bulk    <= 1'b0;
-      event_taken_trigger <= 1'b0;
+      event_taken         <= 1'b0;
+      acknowledge_load    <= 1'b0;
       event_discarded     <= 1'b0;
       event_dropped       <= 1'b0;
       event_malformed     <= 1'b0;
 
       if (sequence_clear) sequence_clear_pending <= 1'b1;
-      if (vc1_release)    vc1_held <= 1'b0;
 
-      // Crossbar cycles that transfer
-      for (int vc = 0; vc < 2; vc++) begin
-        if (src_valid[vc] && src_ready[vc][src_kind[vc]]) begin
-          src_valid[vc] <= 1'b0;
-          src_sop[vc]   <= 1'b0;
-          src_eop[vc]   <= 1'b0;
-        end
+      if (src_valid && src_ready[src_kind]) begin
+        src_valid <= 1'b0;
+        src_sop   <= 1'b0;
+        src_eop   <= 1'b0;
       end
 
       if (consume) begin
@@ -357,7 +318,7 @@ module host_rx (
 
       unique case (state)
         // ------------------------------------------------------------------
-        // Frame start, trigger FIFO first
+        // Frame header
         // ------------------------------------------------------------------
         IDLE: begin
           frame_ended   <= 1'b0;
@@ -366,14 +327,9 @@ module host_rx (
           words_left    <= '0;
           if (sequence_clear_pending) begin
             expect_bulk            <= '0;
-            expect_trigger         <= '0;
             sequence_clear_pending <= 1'b0;
-          end else if (trig_valid) begin
-            from_trigger <= 1'b1;
-            state        <= ETHERNET;
-          end else if (bulk_valid) begin
-            from_trigger <= 1'b0;
-            state        <= ETHERNET;
+          end else if (fifo_valid) begin
+            state <= ETHERNET;
           end
         end
 
@@ -403,8 +359,7 @@ module host_rx (
           if (consume) begin
             frame_kind     <= payload[23:16];
             frame_sequence <= payload[15:0];
-            if (!(frame_ok && (from_trigger ? payload[23:16] == KIND_TRIGGER
-                                            : (payload[23:16] == KIND_BULK || payload[23:16] == KIND_ACK)))) begin
+            if (!(frame_ok && (payload[23:16] == KIND_BULK || payload[23:16] == KIND_ACK))) begin
               frame_ok <= 1'b0;
             end
             if (in_last) event_dropped <= 1'b1;
@@ -415,8 +370,8 @@ module host_rx (
         FRAME_ACK: begin
           if (consume) begin
             if (frame_ok && payload_whole) begin
-              host_back <= payload[31:16];
-              host_tack <= payload[15:0];
+              acknowledge_load <= 1'b1;
+              acknowledge      <= payload;
             end
             if (in_last) event_dropped <= 1'b1;
             state <= in_last ? SKIP : FRAME_BYTES;
@@ -431,19 +386,14 @@ module host_rx (
               event_dropped <= 1'b1;
             end else if (frame_kind != KIND_ACK) begin
               frame_seen <= 1'b1;
-              if (frame_sequence != expected) begin
+              if (frame_sequence != expect_bulk) begin
                 event_discarded <= 1'b1;
               end else begin
                 host_address_load <= 1'b1;
                 host_address_seen <= source_address;
                 words_left        <= payload[31:18];
-                if (frame_kind == KIND_TRIGGER) begin
-                  expect_trigger      <= expect_trigger + 16'd1;
-                  event_taken_trigger <= 1'b1;
-                end else begin
-                  expect_bulk      <= expect_bulk + 16'd1;
-                  event_taken_bulk <= 1'b1;
-                end
+                expect_bulk <= expect_bulk + 16'd1;
+                event_taken <= 1'b1;
                 if (payload[31:18] != '0) state <= RECORD_HEADER;
               end
             end
@@ -478,7 +428,7 @@ module host_rx (
             if (!payload_whole) begin
               malformed(record_type, record_tag);
             end else begin
-              word[words_taken] <= payload;
+              word[words_taken[0]] <= payload;
               words_taken       <= words_taken + 2'd1;
               words_left        <= words_left - 14'd1;
               if (words_taken + 2'd1 == words_wanted) state <= CHECK;
@@ -515,13 +465,7 @@ module host_rx (
               if (data_too_long) malformed(record_type, record_tag);
               else                                 state <= WRITE_REQUEST;
             end
-            default: begin
-              if (word[0][7:0] != 8'h7F) begin
-                refuse(TYPE_TRIGGER);
-              end else begin
-                state <= TRIGGER_REQUEST;
-              end
-            end
+            default: malformed(record_type, record_tag);
           endcase
         end
 
@@ -542,23 +486,23 @@ module host_rx (
 
         // A source presents only a kind whose ready bit it sees asserted
         READ_REQUEST: begin
-          if (!read_table_full && src_ready[0][1] && !src_valid[0]) begin
-            src_valid[0] <= 1'b1;
-            src_sop[0]   <= 1'b1;
-            src_eop[0]   <= 1'b1;
-            src_kind[0]  <= 2'b01;
-            src_desc[0]  <= request_desc;
+          if (!read_table_full && src_ready[1] && !src_valid) begin
+            src_valid <= 1'b1;
+            src_sop   <= 1'b1;
+            src_eop   <= 1'b1;
+            src_kind  <= 2'b01;
+            src_desc  <= request_desc;
             read_issue   <= 1'b1;
             state        <= NEXT;
           end
         end
 
         WRITE_REQUEST: begin
-          if (src_ready[0][0] && !src_valid[0]) begin
-            src_valid[0] <= 1'b1;
-            src_sop[0]   <= 1'b1;
-            src_kind[0]  <= 2'b00;
-            src_desc[0]  <= request_desc;
+          if (src_ready[0] && !src_valid) begin
+            src_valid <= 1'b1;
+            src_sop   <= 1'b1;
+            src_kind  <= 2'b00;
+            src_desc  <= request_desc;
             state        <= WRITE_DATA;
           end
         end
@@ -566,37 +510,16 @@ module host_rx (
         // A frame cut short inside the data still ends its transfer, with
         // zero words, because the descriptor has already gone.
         WRITE_DATA: begin
-          if (!src_valid[0] || src_ready[0][0]) begin
+          if (!src_valid || src_ready[0]) begin
             if (consume || frame_ended) begin
-              src_valid[0] <= 1'b1;
-              src_sop[0]   <= 1'b0;
-              src_eop[0]   <= data_left == 9'd1;
-              src_data[0]  <= frame_ended ? 32'h0 : payload;
+              src_valid <= 1'b1;
+              src_sop   <= 1'b0;
+              src_eop   <= data_left == 9'd1;
+              src_data  <= frame_ended ? 32'h0 : payload;
               data_left    <= data_left - 9'd1;
               words_left   <= words_left - 14'd1;
               if (data_left == 9'd1) state <= NEXT;
             end
-          end
-        end
-
-        TRIGGER_REQUEST: begin
-          if (!vc1_held && src_ready[1][0] && !src_valid[1]) begin
-            src_valid[1] <= 1'b1;
-            src_sop[1]   <= 1'b1;
-            src_kind[1]  <= 2'b00;
-            src_desc[1]  <= trigger_desc;
-            vc1_held     <= 1'b1;
-            state        <= TRIGGER_DATA;
-          end
-        end
-
-        TRIGGER_DATA: begin
-          if (!src_valid[1] || src_ready[1][0]) begin
-            src_valid[1] <= 1'b1;
-            src_sop[1]   <= 1'b0;
-            src_eop[1]   <= 1'b1;
-            src_data[1]  <= word[2];
-            state        <= NEXT;
           end
         end
 
@@ -608,7 +531,7 @@ module host_rx (
         end
 
         NEXT: begin
-          if (!src_valid[0] && !src_valid[1])
+          if (!src_valid)
             state <= words_left == '0 ? SKIP : RECORD_HEADER;
         end
 

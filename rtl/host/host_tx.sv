@@ -27,11 +27,14 @@ module host_tx #(
   output logic                 timeout_ready,
   input  logic [7:0]           timeout_tag,
 
-  // records from the executor
+  // records from the bulk and trigger readers
   input  logic                 record_valid,
   output logic                 record_ready,
   input  logic [2:0][31:0]     record_word,
   input  logic                 record_long,
+  input  logic                 trigger_error_valid,
+  output logic                 trigger_error_ready,
+  input  logic [1:0][31:0]     trigger_error_word,
 
   // MAC transmit FIFO
   output logic                 tx_valid,
@@ -110,7 +113,7 @@ module host_tx #(
   logic            delay_valid;
   logic [31:0]     delay_word;
   logic [1:0]      small_step;
-  logic            small_from_timeout;
+  logic [1:0]      small_source;
 
   logic [145:0]  cpl_desc;
   logic [7:0]    cpl_tag;
@@ -165,21 +168,28 @@ module host_tx #(
   assign need_switch = 10'(fill_count) + cpl_size > 10'(RECORD_LIMIT);
   assign close_half  = fill_count != '0 && other_free && !sending_bulk && !half_ready[fill_half];
 
-  assign small_valid = record_valid || timeout_valid;
+  localparam logic [1:0] FROM_BULK    = 2'd0;
+  localparam logic [1:0] FROM_TRIGGER = 2'd1;
+  localparam logic [1:0] FROM_TIMEOUT = 2'd2;
+
+  assign small_valid = record_valid || trigger_error_valid || timeout_valid;
   assign small_size  = record_valid && record_long ? 10'd3 : 10'd2;
   assign small_fits  = 10'(fill_count) + small_size <= 10'(RECORD_LIMIT);
   assign small_take  = writer == WRITER_IDLE && !sop_taken && small_valid && (small_fits || other_free);
-  assign small_last  = small_step == (small_from_timeout || !record_long ? 2'd1 : 2'd2);
+  assign small_last  = small_step == (small_source == FROM_BULK && record_long ? 2'd2 : 2'd1);
 
-  assign record_ready  = writer == WRITER_SMALL && !small_from_timeout && small_last;
-  assign timeout_ready = writer == WRITER_SMALL &&  small_from_timeout && small_last;
+  assign record_ready        = writer == WRITER_SMALL && small_source == FROM_BULK    && small_last;
+  assign trigger_error_ready = writer == WRITER_SMALL && small_source == FROM_TRIGGER && small_last;
+  assign timeout_ready       = writer == WRITER_SMALL && small_source == FROM_TIMEOUT && small_last;
 
   logic [31:0] small_word;
   always_comb begin
-    small_word = record_word[small_step];
-    if (small_from_timeout)
-      small_word = small_step == 2'd0 ? {TYPE_ERROR, timeout_tag, 8'h00, 8'h01}
-                                      : {16'h0, CAUSE_TIMEOUT, TYPE_MEM_READ};
+    unique case (small_source)
+      FROM_BULK:    small_word = record_word[small_step];
+      FROM_TRIGGER: small_word = trigger_error_word[small_step[0]];
+      default:      small_word = small_step == 2'd0 ? {TYPE_ERROR, timeout_tag, 8'h00, 8'h01}
+                                                     : {16'h0, CAUSE_TIMEOUT, TYPE_MEM_READ};
+    endcase
   end
 
   // Ready assumes that the largest record may come, with room for a small
@@ -204,7 +214,7 @@ module host_tx #(
       delay_valid              <= 1'b0;
       delay_word               <= '0;
       small_step               <= '0;
-      small_from_timeout       <= 1'b0;
+      small_source             <= FROM_BULK;
       snk_ready[0]             <= '0;
       retire                   <= 1'b0;
       event_completion_dropped <= 1'b0;
@@ -243,7 +253,7 @@ module host_tx #(
               end
             end
           end else if (small_take) begin
-            small_from_timeout <= !record_valid;
+            small_source       <= record_valid ? FROM_BULK : (trigger_error_valid ? FROM_TRIGGER : FROM_TIMEOUT);
             small_step         <= '0;
             writer             <= WRITER_SMALL;
             if (!small_fits) begin
@@ -278,7 +288,7 @@ module host_tx #(
           small_step <= small_step + 2'd1;
           if (small_last) begin
             writer <= WRITER_IDLE;
-            if (small_from_timeout) event_timeout <= 1'b1;
+            if (small_source == FROM_TIMEOUT) event_timeout <= 1'b1;
           end
         end
       endcase

@@ -191,6 +191,21 @@ module tb_flash;
       if (value !== expected) fail($sformatf("read word %0d: %h, %h expected", index, value, expected));
     end
 
+    // A full buffer of 128 bytes, programmed and read back
+    access(1'b1, 8'h10, 0, value);
+    for (int index = 0; index < 32; index++) access(1'b1, 8'h14, {8'(4 * index), 8'(4 * index + 1), 8'(4 * index + 2), 8'(4 * index + 3)} ^ 32'h5A5A_5A5A, value);
+    command_run(3'd3, 24'h40_0200, 128);
+    access(1'b1, 8'h10, 0, value);
+    for (int index = 0; index < 32; index++) access(1'b1, 8'h14, 32'h0, value);
+    command_run(3'd1, 24'h40_0200, 128);
+    access(1'b1, 8'h10, 0, value);
+    for (int index = 0; index < 32; index++) begin
+      access(1'b0, 8'h14, 0, value);
+      if (value !== ({8'(4 * index), 8'(4 * index + 1), 8'(4 * index + 2), 8'(4 * index + 3)} ^ 32'h5A5A_5A5A))
+        fail($sformatf("128-byte read word %0d: %h", index, value));
+    end
+    if (memory_byte(32'h40_0280) !== 8'hFF) fail("program beyond 128 bytes");
+
     // Sector erase
     memory[32'h40_1010] = 8'h00;
     command_run(3'd2, 24'h40_1010, 1);

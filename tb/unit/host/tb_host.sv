@@ -772,6 +772,44 @@ module tb_host;
     $display("step slot trigger: errors %0d", errors);
 
     // ------------------------------------------------------------------------
+    // A bulk frame held up by the crossbar does not hold a trigger frame
+    // ------------------------------------------------------------------------
+    src_hold[0] <= 1'b1;
+    cycles(20);
+    host_frame(0, 8'h00, 16'(bulk_sequence++), '{header(8'h04, 8'hA1, 8'hFF, 8'h02), 32'h0, 32'h3000_0000,
+                                                  32'hB1B1_B1B1, 32'hB2B2_B2B2});
+    cycles(100);
+    host_frame(1, 8'h01, 16'(trigger_sequence++), '{header(8'h05, 8'hA2, 8'h00, 8'h01),
+                                                    32'h0500_007F, 32'h0000_00A2, 32'hDEAD_00A2});
+    wait_transfer(1, transfer, 300);
+    if (transfer.desc[105:98] !== 8'hA2) fail("trigger behind a bulk frame held by the crossbar");
+    if (xb_taken[0].size() != 0) fail("bulk write passed the held crossbar input");
+    @(posedge core_clk) src_vc1_release <= 1'b1;
+    @(posedge core_clk) src_vc1_release <= 1'b0;
+    src_hold[0] <= 1'b0;
+    wait_transfer(0, transfer);
+    if (transfer.desc[105:98] !== 8'hA1 || transfer.data.size() != 2 || transfer.data[1] !== 32'hB2B2_B2B2)
+      fail("bulk write after the crossbar input opened");
+
+    // A record other than TRIGGER in a trigger frame
+    host_frame(1, 8'h01, 16'(trigger_sequence++), '{header(8'h02, 8'hA3, 8'h00, 8'h01), 32'h0000_0180, 32'h1,
+                                                    32'h0});
+    wait_records(2);
+    expect_record(header(8'h84, 8'hA3, 8'h00, 8'h01), "ERROR header for a write in a trigger frame");
+    expect_record(32'h0000_0802, "ERROR status for a write in a trigger frame");
+    if (reg_memory.exists(14'h0060)) fail("write in a trigger frame executed");
+
+    // A write whose data runs past BYTES
+    host_frame(0, 8'h00, 16'(bulk_sequence++), '{header(8'h04, 8'hA4, 8'hFF, 8'h08), 32'h0, 32'h3000_0000,
+                                                  32'h1, 32'h2});
+    wait_records(2);
+    expect_record(header(8'h84, 8'hA4, 8'h00, 8'h01), "ERROR header for a write past BYTES");
+    expect_record(32'h0000_0804, "ERROR status for a write past BYTES");
+    cycles(50);
+    if (xb_taken[0].size() != 0) fail("write past BYTES reached the crossbar");
+    $display("step held bulk frame: errors %0d", errors);
+
+    // ------------------------------------------------------------------------
     // Both register masters at once
     // ------------------------------------------------------------------------
     begin
@@ -802,6 +840,52 @@ module tb_host;
       if (tie_errors != 0) fail($sformatf("%0d ties won by the master served last", tie_errors));
     end
     $display("step two masters: errors %0d", errors);
+
+    // ------------------------------------------------------------------------
+    // Core reset in mid-traffic, and the first cycle after it
+    // ------------------------------------------------------------------------
+    cycles(3 * ACK_CYCLES);
+    collect_frames();
+    src_hold[0] <= 1'b1;
+    host_frame(0, 8'h00, 16'(bulk_sequence++), '{header(8'h04, 8'hB1, 8'hFF, 8'h04), 32'h0, 32'h3000_0100,
+                                                  32'h1, 32'h2, 32'h3, 32'h4});
+    host_frame(1, 8'h01, 16'(trigger_sequence++), '{header(8'h05, 8'hB2, 8'h00, 8'h01),
+                                                    32'h0500_007F, 32'h0000_00B2, 32'hDEAD_00B2});
+    wait_transfer(1, transfer, 300);
+    cycles(20);
+    src_hold[0] <= 1'b0;
+    cycles(3);
+    core_rst_n <= 1'b0;
+    cycles(1);
+    // The MAC's core side and the crossbar are reset with the bridge
+    trigger_fifo.delete();
+    bulk_fifo.delete();
+    xb_taken[0].delete();
+    xb_taken[1].delete();
+    tx_bytes_seen.delete();
+    root_frames.delete();
+    cycles(3);
+    if (src_valid != '0 || snk_ready != '0 || tx_valid || trig_rx_ready || bulk_rx_ready)
+      fail("a port active in reset");
+    core_rst_n <= 1'b1;
+    jtag_access(1'b0, 14'h0C82, 32'h0, value);
+    if (value !== 32'h0) fail($sformatf("RX_SEQUENCE in the first access after reset %h", value));
+    bulk_sequence = 0;
+    trigger_sequence = 0;
+    bulk_expect_sequence = 0;
+    trigger_expect_sequence = 0;
+    host_records.delete();
+    host_frame(0, 8'h00, 16'(bulk_sequence++), '{header(8'h01, 8'hB3, 8'h00, 8'h01), 32'h0000_0140});
+    host_frame(1, 8'h01, 16'(trigger_sequence++), '{header(8'h05, 8'hB4, 8'h00, 8'h01),
+                                                    32'h0500_007F, 32'h0000_00B4, 32'hDEAD_00B4});
+    wait_transfer(1, transfer, 500);
+    if (transfer.desc[105:98] !== 8'hB4) fail("trigger after reset, with the VC1 place freed by the reset");
+    wait_records(3);
+    expect_record(header(8'h81, 8'hB3, 8'h00, 8'h01), "REG_DATA after reset");
+    expect_record(32'h0000_0140, "REG_DATA address after reset");
+    expect_record(32'hCAFE_0001, "REG_DATA data after reset");
+    if (xb_taken[0].size() != 0) fail("transfer of a frame cut by the reset");
+    $display("step core reset: errors %0d", errors);
 
     cycles(100);
     collect_frames();
