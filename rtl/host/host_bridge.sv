@@ -97,19 +97,15 @@ module host_bridge #(
   logic [31:0]      host_acknowledge;
   logic [1:0]       acknowledge_load;
   logic [1:0][31:0] acknowledge;
-  logic [1:0]       host_address_load;
-  logic [1:0][47:0] host_address_seen;
+  logic             host_address_load;
+  logic [47:0]      host_address_seen;
   logic [47:0]      host_address;
   logic [1:0]       frame_seen;
   logic             vc1_held;
 
-  logic             event_taken_bulk;
-  logic             event_taken_trigger;
   logic [1:0]       event_discarded;
   logic [1:0]       event_dropped;
   logic [1:0]       event_malformed;
-  logic             event_sent_bulk;
-  logic             event_sent_trigger;
   logic             event_sent_ack;
   logic             event_timeout;
   logic             event_completion_dropped;
@@ -140,10 +136,7 @@ module host_bridge #(
     .expect_trigger,
     .acknowledge_load  (acknowledge_load[1]),
     .acknowledge       (acknowledge[1]),
-    .host_address_load (host_address_load[1]),
-    .host_address_seen (host_address_seen[1]),
     .frame_seen        (frame_seen[1]),
-    .event_taken       (event_taken_trigger),
     .event_discarded   (event_discarded[1]),
     .event_dropped     (event_dropped[1]),
     .event_malformed   (event_malformed[1])
@@ -184,10 +177,9 @@ module host_bridge #(
     .expect_bulk,
     .acknowledge_load    (acknowledge_load[0]),
     .acknowledge         (acknowledge[0]),
-    .host_address_load   (host_address_load[0]),
-    .host_address_seen   (host_address_seen[0]),
+    .host_address_load,
+    .host_address_seen,
     .frame_seen          (frame_seen[0]),
-    .event_taken         (event_taken_bulk),
     .event_discarded     (event_discarded[0]),
     .event_dropped       (event_dropped[0]),
     .event_malformed     (event_malformed[0])
@@ -246,8 +238,6 @@ module host_bridge #(
     .sequence_clear,
     .sequence_bulk,
     .sequence_trigger,
-    .event_sent_bulk,
-    .event_sent_trigger,
     .event_sent_ack,
     .event_timeout,
     .event_completion_dropped,
@@ -257,7 +247,7 @@ module host_bridge #(
   // ==========================================================================
   // Counters
   // ==========================================================================
-  localparam int COUNTS = 11;
+  localparam int COUNTS = 7;
 
   logic [COUNTS-1:0][1:0]  count_step;
   logic [COUNTS-1:0][15:0] count;
@@ -267,8 +257,7 @@ module host_bridge #(
                        2'(event_malformed[0]) + 2'(event_malformed[1]),
                        2'(event_dropped[0]) + 2'(event_dropped[1]),
                        2'(event_discarded[0]) + 2'(event_discarded[1]),
-                       2'(event_sent_ack), 2'(event_sent_trigger), 2'(event_sent_bulk),
-                       2'(event_taken_trigger), 2'(event_taken_bulk)};
+                       2'(event_sent_ack)};
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -294,9 +283,9 @@ module host_bridge #(
       reg_rdata      <= '0;
       sequence_clear <= 1'b0;
 
-      // The host's latest BACK and TACK, the trigger reader's first on a tie
-      if (host_address_load[0]) host_address <= host_address_seen[0];
-      if (host_address_load[1]) host_address <= host_address_seen[1];
+      // The host's address from its latest bulk frame, and its latest BACK and
+      // TACK, those of a trigger frame on a tie
+      if (host_address_load)    host_address <= host_address_seen;
       if (acknowledge_load[0])  host_acknowledge <= acknowledge[0];
       if (acknowledge_load[1])  host_acknowledge <= acknowledge[1];
 
@@ -316,15 +305,8 @@ module host_bridge #(
             6'h04: reg_rdata <= {host_acknowledge[15:0], host_acknowledge[31:16]};
             6'h05: reg_rdata <= host_address[31:0];
             6'h06: reg_rdata <= {16'h0, host_address[47:32]};
-            6'h08: reg_rdata <= {count[1], count[0]};
-            6'h09: reg_rdata <= {count[3], count[2]};
-            6'h0A: reg_rdata <= {16'h0, count[4]};
-            6'h0B: reg_rdata <= {16'h0, count[5]};
-            6'h0C: reg_rdata <= {16'h0, count[6]};
-            6'h0D: reg_rdata <= {16'h0, count[7]};
-            6'h0E: reg_rdata <= {16'h0, count[8]};
-            6'h0F: reg_rdata <= {16'h0, count[9]};
-            6'h10: reg_rdata <= {16'h0, count[10]};
+            6'h08, 6'h09, 6'h0A, 6'h0B, 6'h0C, 6'h0D, 6'h0E:
+              reg_rdata <= {16'h0, count[reg_addr[4:2]]};
             default: ;
           endcase
         end

@@ -52,7 +52,6 @@ module host_rx (
   output logic                 frame_seen,
 
   // event pulses
-  output logic                 event_taken,
   output logic                 event_discarded,
   output logic                 event_dropped,
   output logic                 event_malformed
@@ -289,7 +288,6 @@ module host_rx (
       src_kind               <= '0;
       src_desc               <= '0;
       src_data               <= '0;
-      event_taken            <= 1'b0;
       event_discarded        <= 1'b0;
       event_dropped          <= 1'b0;
       event_malformed        <= 1'b0;
@@ -297,7 +295,6 @@ module host_rx (
       host_address_load   <= 1'b0;
       frame_seen          <= 1'b0;
       read_issue          <= 1'b0;
-      event_taken         <= 1'b0;
       acknowledge_load    <= 1'b0;
       event_discarded     <= 1'b0;
       event_dropped       <= 1'b0;
@@ -393,7 +390,6 @@ module host_rx (
                 host_address_seen <= source_address;
                 words_left        <= payload[31:18];
                 expect_bulk <= expect_bulk + 16'd1;
-                event_taken <= 1'b1;
                 if (payload[31:18] != '0) state <= RECORD_HEADER;
               end
             end

@@ -33,12 +33,9 @@ module host_trigger_rx (
   output logic [15:0]          expect_trigger,
   output logic                 acknowledge_load,
   output logic [31:0]          acknowledge,
-  output logic                 host_address_load,
-  output logic [47:0]          host_address_seen,
   output logic                 frame_seen,
 
   // event pulses
-  output logic                 event_taken,
   output logic                 event_discarded,
   output logic                 event_dropped,
   output logic                 event_malformed
@@ -123,7 +120,6 @@ module host_trigger_rx (
   // Parser
   // ==========================================================================
   logic [1:0]       ethernet_word;
-  logic [47:0]      source_address;
   logic             frame_ok;
   logic [15:0]      frame_sequence;
   logic [13:0]      words_left;
@@ -138,7 +134,6 @@ module host_trigger_rx (
       frame_ended            <= 1'b0;
       carry                  <= '0;
       ethernet_word          <= '0;
-      source_address         <= '0;
       frame_ok               <= 1'b0;
       frame_sequence         <= '0;
       words_left             <= '0;
@@ -148,8 +143,6 @@ module host_trigger_rx (
       expect_trigger         <= '0;
       acknowledge_load       <= 1'b0;
       acknowledge            <= '0;
-      host_address_load      <= 1'b0;
-      host_address_seen      <= '0;
       frame_seen             <= 1'b0;
       sequence_clear_pending <= 1'b0;
       record_valid           <= 1'b0;
@@ -160,15 +153,12 @@ module host_trigger_rx (
       src_desc               <= '0;
       src_data               <= '0;
       vc1_held               <= 1'b0;
-      event_taken            <= 1'b0;
       event_discarded        <= 1'b0;
       event_dropped          <= 1'b0;
       event_malformed        <= 1'b0;
     end else begin
       acknowledge_load  <= 1'b0;
-      host_address_load <= 1'b0;
       frame_seen        <= 1'b0;
-      event_taken       <= 1'b0;
       event_discarded   <= 1'b0;
       event_dropped     <= 1'b0;
       event_malformed   <= 1'b0;
@@ -203,11 +193,6 @@ module host_trigger_rx (
         ETHERNET: begin
           if (consume) begin
             ethernet_word <= ethernet_word + 2'd1;
-            unique case (ethernet_word)
-              2'd1: source_address[47:32] <= {in_data[23:16], in_data[31:24]};
-              2'd2: source_address[31:0]  <= {in_data[7:0], in_data[15:8], in_data[23:16], in_data[31:24]};
-              default: ;
-            endcase
             if (ethernet_word == 2'd3) begin
               frame_ok <= {in_data[7:0], in_data[15:8]} == ETHERTYPE && in_data[23:16] == 8'h01 &&
                           in_data[31:24] == KIND_TRIGGER;
@@ -249,9 +234,6 @@ module host_trigger_rx (
               if (frame_sequence != expect_trigger) begin
                 event_discarded <= 1'b1;
               end else begin
-                event_taken       <= 1'b1;
-                host_address_load <= 1'b1;
-                host_address_seen <= source_address;
                 expect_trigger    <= expect_trigger + 16'd1;
                 words_left        <= payload[31:18];
                 if (payload[31:18] != '0) state <= RECORD_HEADER;

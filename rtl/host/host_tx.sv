@@ -54,8 +54,6 @@ module host_tx #(
   output logic [15:0]          sequence_trigger,
 
   // event pulses
-  output logic                 event_sent_bulk,
-  output logic                 event_sent_trigger,
   output logic                 event_sent_ack,
   output logic                 event_timeout,
   output logic                 event_completion_dropped,
@@ -126,7 +124,6 @@ module host_tx #(
   logic          cpl_error;
   logic          sop_taken;
   logic          cpl_accept;
-  logic [9:0]    cpl_size;
   logic [31:0]   cpl_header;
   logic [31:0]   cpl_word;
 
@@ -145,7 +142,6 @@ module host_tx #(
   assign cpl_accept = sop_taken && cpl_desc[144:143] == 2'b10 && lookup_hit &&
                       !(cpl_desc[141] && cpl_length > 11'd256);
 
-  assign cpl_size   = cpl_error || !cpl_desc[141] ? 10'd2 : 10'(cpl_length) + 10'd2;
   assign cpl_header = cpl_error ? {TYPE_ERROR, cpl_tag, 8'h00, 8'h01}
                                 : {TYPE_MEM_DATA, cpl_tag, 8'h00, cpl_desc[141] ? cpl_length[7:0] : 8'h00};
   assign cpl_word   = cpl_error ? {16'h0, cpl_status == 3'b001 ? CAUSE_UNSUPPORTED : CAUSE_ABORT, TYPE_MEM_READ}
@@ -160,12 +156,16 @@ module host_tx #(
   logic small_fits;
   logic small_take;
   logic small_last;
-  logic [9:0] small_size;
   logic sender_take_half;
   logic send_half_next;
 
   assign other_free  = !half_ready[!fill_half] && !(sending_bulk && send_half == !fill_half);
-  assign need_switch = 10'(fill_count) + cpl_size > 10'(RECORD_LIMIT);
+  // A completion starts a new half once the half holds more than room for the
+  // largest record, which ready has made sure is free. Constant compares keep
+  // the descriptor's length off the path.
+  logic room_largest;
+  assign room_largest = fill_count <= 9'(RECORD_LIMIT - LARGEST - 3);
+  assign need_switch  = !room_largest;
   assign close_half  = fill_count != '0 && other_free && !sending_bulk && !half_ready[fill_half];
 
   localparam logic [1:0] FROM_BULK    = 2'd0;
@@ -173,8 +173,7 @@ module host_tx #(
   localparam logic [1:0] FROM_TIMEOUT = 2'd2;
 
   assign small_valid = record_valid || trigger_error_valid || timeout_valid;
-  assign small_size  = record_valid && record_long ? 10'd3 : 10'd2;
-  assign small_fits  = 10'(fill_count) + small_size <= 10'(RECORD_LIMIT);
+  assign small_fits  = fill_count <= 9'(RECORD_LIMIT - 3);
   assign small_take  = writer == WRITER_IDLE && !sop_taken && small_valid && (small_fits || other_free);
   assign small_last  = small_step == (small_source == FROM_BULK && record_long ? 2'd2 : 2'd1);
 
@@ -200,7 +199,7 @@ module host_tx #(
   assign ready_next = data_next ||
                       (!sop_taken && !small_take && !small_valid &&
                        (writer == WRITER_IDLE || writer == WRITER_FLUSH) &&
-                       ((10'(fill_count) + 10'(LARGEST) + 10'd3 <= 10'(RECORD_LIMIT)) ||
+                       (room_largest ||
                         (other_free && !sender_take_half)));
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -406,9 +405,12 @@ module host_tx #(
   } frame_t;
 
   frame_t      frame;
-  logic [8:0]  payload_words;
-  logic [8:0]  payload_fed;
-  logic [8:0]  payload_sent;
+  logic [8:0]  record_words;
+  logic [1:0]  header_fed;
+  logic [8:0]  record_fed;
+  logic        feed_last;
+  logic        inflight_last;
+  logic        next_last;
   logic [15:0] frame_sequence;
   logic [7:0]  frame_kind;
   logic        sequence_clear_pending;
@@ -427,22 +429,22 @@ module host_tx #(
   assign sender_take_half     = frame == FRAME_NONE && !sequence_clear_pending && !trigger_full && |half_ready;
   assign frame_start          = frame == FRAME_NONE && !sequence_clear_pending && (trigger_full || |half_ready || ack_due);
 
-  // Payload word k of the frame
+  // Frame header words, then the record words
   logic [31:0] header_word;
   always_comb begin
-    unique case (payload_fed[1:0])
+    unique case (header_fed)
       2'd0:    header_word = {8'h01, frame_kind, frame_sequence};
       2'd1:    header_word = {expect_bulk, expect_trigger};
-      default: header_word = {5'h0, payload_words - 9'd3, 2'b00, 16'h0};
+      default: header_word = {5'h0, record_words, 2'b00, 16'h0};
     endcase
   end
 
   logic [31:0] trigger_word;
   always_comb begin
-    unique case (payload_fed[1:0])
-      2'd3:    trigger_word = {TYPE_TRIGGER, trigger_tag, 8'h00, 8'h01};
-      2'd0:    trigger_word = {trigger_requester, 8'h00, 8'h7F};
-      2'd1:    trigger_word = trigger_number;
+    unique case (record_fed[1:0])
+      2'd0:    trigger_word = {TYPE_TRIGGER, trigger_tag, 8'h00, 8'h01};
+      2'd1:    trigger_word = {trigger_requester, 8'h00, 8'h7F};
+      2'd2:    trigger_word = trigger_number;
       default: trigger_word = trigger_payload;
     endcase
   end
@@ -454,13 +456,16 @@ module host_tx #(
 
   // One payload word is held ahead of the output, which gives a word every
   // two cycles, above the 1.74 bytes a cycle of the MAC.
-  assign feed_room    = (!next_valid || next_pop) && !inflight && frame != FRAME_NONE && payload_fed != payload_words;
-  assign feed_header  = feed_room && payload_fed < 9'd3;
-  assign feed_trigger = feed_room && payload_fed >= 9'd3 && frame == FRAME_TRIGGER;
-  assign feed_buffer  = feed_room && payload_fed >= 9'd3 && frame == FRAME_BULK;
+  assign feed_room    = (!next_valid || next_pop) && !inflight && frame != FRAME_NONE &&
+                        (header_fed != 2'd3 || record_fed != record_words);
+  assign feed_header  = feed_room && header_fed != 2'd3;
+  assign feed_trigger = feed_room && header_fed == 2'd3 && frame == FRAME_TRIGGER;
+  assign feed_buffer  = feed_room && header_fed == 2'd3 && frame == FRAME_BULK;
+  assign feed_last    = header_fed == 2'd3 ? record_fed + 9'd1 == record_words
+                                           : header_fed == 2'd2 && record_words == '0;
 
   assign buffer_re           = feed_buffer;
-  assign buffer_read_address = {send_half, payload_fed - 9'd3};
+  assign buffer_read_address = {send_half, record_fed};
 
 
   // Output word j: Ethernet header in words 0 to 2, then each payload word
@@ -472,9 +477,11 @@ module host_tx #(
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       frame                  <= FRAME_NONE;
-      payload_words          <= '0;
-      payload_fed            <= '0;
-      payload_sent           <= '0;
+      record_words           <= '0;
+      header_fed             <= '0;
+      record_fed             <= '0;
+      inflight_last          <= 1'b0;
+      next_last              <= 1'b0;
       frame_sequence         <= '0;
       frame_kind             <= '0;
       sequence_bulk          <= '0;
@@ -493,13 +500,9 @@ module host_tx #(
       tx_last                <= 1'b0;
       tx_bytes               <= '0;
       trigger_done           <= 1'b0;
-      event_sent_bulk        <= 1'b0;
-      event_sent_trigger     <= 1'b0;
       event_sent_ack         <= 1'b0;
     end else begin
       trigger_done       <= 1'b0;
-      event_sent_bulk    <= 1'b0;
-      event_sent_trigger <= 1'b0;
       event_sent_ack     <= 1'b0;
 
       if (sequence_clear) sequence_clear_pending <= 1'b1;
@@ -507,8 +510,8 @@ module host_tx #(
       // Frame choice
       if (frame == FRAME_NONE) begin
         ethernet_word <= '0;
-        payload_fed   <= '0;
-        payload_sent  <= '0;
+        header_fed    <= '0;
+        record_fed    <= '0;
         final_word    <= 1'b0;
         if (sequence_clear_pending) begin
           sequence_bulk          <= '0;
@@ -519,37 +522,39 @@ module host_tx #(
           frame_kind       <= 8'h01;
           frame_sequence   <= sequence_trigger;
           sequence_trigger <= sequence_trigger + 16'd1;
-          payload_words    <= 9'd7;
-          event_sent_trigger <= 1'b1;
+          record_words     <= 9'd4;
         end else if (|half_ready) begin
           frame          <= FRAME_BULK;
           frame_kind     <= 8'h00;
           frame_sequence <= sequence_bulk;
           sequence_bulk  <= sequence_bulk + 16'd1;
-          payload_words  <= half_words[send_half_next] + 9'd3;
+          record_words   <= half_words[send_half_next];
           sending_bulk   <= 1'b1;
           send_half      <= send_half_next;
-          event_sent_bulk <= 1'b1;
         end else if (ack_due) begin
           frame          <= FRAME_ACK;
           frame_kind     <= 8'h02;
           frame_sequence <= 16'h0;
-          payload_words  <= 9'd3;
+          record_words   <= '0;
           event_sent_ack <= 1'b1;
         end
       end
 
       // Next payload word, a buffer word a cycle after its read
       inflight <= feed_buffer;
-      if (feed_room) payload_fed <= payload_fed + 9'd1;
+      if (feed_header) header_fed <= header_fed + 2'd1;
+      if (feed_trigger || feed_buffer) record_fed <= record_fed + 9'd1;
+      inflight_last <= feed_last;
 
       if (next_pop) next_valid <= 1'b0;
       if (feed_header || feed_trigger) begin
         next_valid <= 1'b1;
+        next_last  <= feed_last;
         next_word  <= feed_header ? header_word : trigger_word;
       end
       if (inflight) begin
         next_valid <= 1'b1;
+        next_last  <= inflight_last;
         next_word  <= buffer_rdata;
       end
 
@@ -583,8 +588,7 @@ module host_tx #(
           tx_bytes     <= 2'd3;
           tx_data      <= {next_word[23:16], next_word[31:24], carry};
           carry        <= {next_word[7:0], next_word[15:8]};
-          payload_sent <= payload_sent + 9'd1;
-          if (payload_sent + 9'd1 == payload_words) final_word <= 1'b1;
+          if (next_last) final_word <= 1'b1;
         end
       end
     end

@@ -596,7 +596,7 @@ module tb_host;
     payload_words = '{32'h5555_5555};
     crossbar_send(0, completion(8'h77, 3'b000, 4, 7'h00, 1), payload_words);
     cycles(50);
-    check_register(8'h3C, 32'h1, "COMPLETIONS_DROPPED");
+    check_register(8'h34, 32'h1, "COMPLETIONS_DROPPED");
     $display("step completion status: errors %0d", errors);
 
     // ------------------------------------------------------------------------
@@ -636,7 +636,7 @@ module tb_host;
     @(posedge core_clk) src_vc1_release <= 1'b0;
     cycles(100);
     if (reg_memory.exists(14'h0054)) fail("a discarded frame was executed");
-    check_register(8'h2C, 32'h1, "FRAMES_DISCARDED");
+    check_register(8'h24, 32'h1, "FRAMES_DISCARDED");
     host_frame(0, 8'h00, 16'(bulk_sequence), '{header(8'h02, 8'h43, 8'h00, 8'h01), 32'h0000_0150, 32'h0000_0A0A});
     host_frame(0, 8'h00, 16'(bulk_sequence + 1), '{header(8'h02, 8'h41, 8'h00, 8'h01), 32'h0000_0150, 32'h0000_0B0B});
     bulk_sequence += 2;
@@ -709,14 +709,14 @@ module tb_host;
     host_frame(0, 8'h00, 16'(bulk_sequence), '{header(8'h02, 8'h67, 8'h00, 8'h01), 32'h0000_017C, 32'h9}, 10, 2);
     cycles(300);
     if (reg_memory.exists(14'h005F)) fail("record of a dropped frame executed");
-    check_register(8'h30, 32'h1, "FRAMES_DROPPED");
+    check_register(8'h28, 32'h1, "FRAMES_DROPPED");
 
     // A read across 4 KB is refused
     host_frame(0, 8'h00, 16'(bulk_sequence++), '{header(8'h03, 8'h68, 8'hFF, 8'h02), 32'h0, 32'h0000_0FFC});
     wait_records(2);
     expect_record(header(8'h84, 8'h68, 8'h00, 8'h01), "ERROR header for a read across 4 KB");
     expect_record(32'h0000_0103, "ERROR status for a read across 4 KB");
-    check_register(8'h34, 32'h4, "RECORDS_MALFORMED");
+    check_register(8'h2C, 32'h4, "RECORDS_MALFORMED");
     $display("step malformed records: errors %0d", errors);
 
     // ------------------------------------------------------------------------
@@ -739,8 +739,8 @@ module tb_host;
     cycles(100);
     collect_frames();
     if (host_records.size() != 0) fail("a completion after its timeout reached the host");
-    check_register(8'h38, 32'h1, "READ_TIMEOUTS");
-    check_register(8'h3C, 32'h2, "COMPLETIONS_DROPPED after the timeout");
+    check_register(8'h30, 32'h1, "READ_TIMEOUTS");
+    check_register(8'h34, 32'h2, "COMPLETIONS_DROPPED after the timeout");
     $display("step completion timeout: errors %0d", errors);
 
     // ------------------------------------------------------------------------
