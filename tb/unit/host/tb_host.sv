@@ -493,6 +493,8 @@ module tb_host;
     if (value !== expected) fail($sformatf("%s: %h, %h expected", what, value, expected));
   endtask
 
+  longint      trigger_push_time;
+  longint      trigger_seen_time;
   int          ties = 0;
   int          tie_errors = 0;
   logic        last_winner = 1'b1;
@@ -779,9 +781,17 @@ module tb_host;
     host_frame(0, 8'h00, 16'(bulk_sequence++), '{header(8'h04, 8'hA1, 8'hFF, 8'h02), 32'h0, 32'h3000_0000,
                                                   32'hB1B1_B1B1, 32'hB2B2_B2B2});
     cycles(100);
+    @(posedge core_clk);
+    trigger_push_time = $time;
+    trigger_seen_time = 0;
     host_frame(1, 8'h01, 16'(trigger_sequence++), '{header(8'h05, 8'hA2, 8'h00, 8'h01),
                                                     32'h0500_007F, 32'h0000_00A2, 32'hDEAD_00A2});
     wait_transfer(1, transfer, 300);
+    // Trigger frame whole in its FIFO to its descriptor on the crossbar port,
+    // against the 0.4 us of the trigger budget for the FIFO and the bridge
+    $display("trigger frame to VC1 descriptor: %0d cycles", (trigger_seen_time - trigger_push_time) / 14);
+    if (trigger_seen_time == 0 || (trigger_seen_time - trigger_push_time) / 14 > 28)
+      fail("trigger frame to descriptor over 28 cycles");
     if (transfer.desc[105:98] !== 8'hA2) fail("trigger behind a bulk frame held by the crossbar");
     if (xb_taken[0].size() != 0) fail("bulk write passed the held crossbar input");
     @(posedge core_clk) src_vc1_release <= 1'b1;
@@ -894,6 +904,9 @@ module tb_host;
     else             $display("FAIL host bridge: %0d errors", errors);
     $finish;
   end
+
+  always @(posedge core_clk)
+    if (src_valid[1] && src_sop[1] && trigger_seen_time == 0) trigger_seen_time = $time;
 
   // Ties between the two masters follow the rule of the register bus
   always_ff @(posedge core_clk) begin
