@@ -694,8 +694,10 @@ quiet link.
 5 Register Bus
 --------------
 
-The register bus runs on core_clk and has one master. Its signals are given
-in the next table, with the direction seen from the master.
+The register bus runs on core_clk and has two masters, the host bridge and
+the JTAG bridge, which reach it through the register arbiter. Each master
+sees the signals of the next table, with the direction seen from the
+master, and the arbiter drives the same signals on the bus.
 
 ================  =====  ====  ====================================================
 Signal            Width  Dir   Meaning
@@ -710,10 +712,27 @@ bus_rdata         32     in    read data, valid with bus_ack
 
 A slave acknowledges within 4 cycles of bus_req. The global registers are at
 0000h to 0FFFh, the link block of link n at 1000h + 100h x n and its
-transaction block at 2000h + 100h x n (n from 0 to 4).
+transaction block at 2000h + 100h x n (n from 0 to 4), and the blocks of the
+shared units follow section 11.
 Any other address reads DEADBEEFh and is acknowledged. A slave receives
 bus_req already decoded for its range, and address bits 7:2. Unused
 addresses within a slave's range read 0 and ignore writes.
+
+The arbiter registers the request of the master that it grants and passes
+bus_ack and bus_rdata back to that master alone. It grants only while the
+bus is idle, so the bus is idle for at least one cycle after every
+acknowledge, and a request reaches the bus one cycle after it is raised at
+the earliest. The rules for two masters are:
+
+* When both masters request in the same idle cycle, the master that was not
+  served last is granted. After a core reset the host bridge wins the first
+  tie.
+* A master holds its request until its acknowledge and drops it in the next
+  cycle, so a waiting master is granted after the access in progress, and
+  two masters that keep requesting are served alternately.
+* The masters are not ordered against each other. Two accesses to one
+  register from different masters take effect in the order of their
+  acknowledges.
 
 6 Register Map
 --------------
@@ -915,15 +934,29 @@ Bytes   Name   Content
 ======  =====  ===============================================================
 
 Bulk and trigger frames have separate sequence spaces, 16 bits each, and
-start at zero after a reset of the core domain or of the bridge. The root
-takes a frame whose SEQ equals the next number expected in its space, and
-discards every other frame of that space whole, so a lost frame stops the
-later ones of its own space until the host sends it again (go-back-N). A
-discarded frame's BACK and TACK are still taken. Each frame the root sends
-carries its current BACK and TACK. When the root has taken a frame and no
-frame of its own has left within 20 us, it sends an acknowledge-only frame.
-A lost bulk frame never holds back a trigger frame, because the spaces are
-separate and the MAC gives trigger frames a FIFO of their own.
+start at zero after a reset of the core domain or of the bridge (a write of
+1 to bit 0 of the bridge's CONTROL register, Root Card Specification,
+section 8.5). The root takes a frame whose SEQ equals the next number
+expected in its space, and discards every other frame of that space whole,
+so a lost frame stops the later ones of its own space until the host sends
+it again (go-back-N). A discarded frame's BACK and TACK are still taken.
+Each frame the root sends carries its current BACK and TACK. When the root
+has taken or discarded a bulk or trigger frame and no frame of its own has
+left within 20 us, it sends an acknowledge-only frame. A discarded frame
+starts this timer too, because a host whose acknowledge was lost sends the
+frame again and would otherwise never learn that it was taken. An
+acknowledge-only frame from the host starts no timer. A lost bulk frame never
+holds back a trigger frame, because the spaces are separate, the MAC gives
+trigger frames a FIFO of their own, and the bridge reads trigger frames with
+a reader of their own.
+
+A frame is dropped, without a sequence check and without an answer, when its
+EtherType is not 88B5h, its VER is not 01h, its KIND does not belong to its
+FIFO (01h in the trigger FIFO, 00h or 02h in the bulk FIFO), its BYTES is not
+a multiple of four, or it ends inside the frame header. The root's own frames
+carry at most 1,488 bytes of records, so that the payload stays within 1,500
+bytes. Bytes of a frame beyond BYTES are ignored, as the padding of a short
+frame is.
 
 The root numbers the bulk and trigger frames that it sends in the same two
 spaces of its own. It does not send a frame again, so the host detects a
@@ -957,12 +990,24 @@ TYPE   Name          Direction   Words after the header
 03h    MEM_READ      to root     address bits 63:32, address bits 31:0
 04h    MEM_WRITE     to root     address bits 63:32, address bits 31:0, LENGTH
                                  data words
-05h    TRIGGER       both ways   target ID in bits 31:16 and message code in
-                                 bits 7:0, message data word
+05h    TRIGGER       both ways   ID in bits 31:16 and message code in bits 7:0,
+                                 trigger number, message data word
 81h    REG_DATA      to host     register byte address, data
 83h    MEM_DATA      to host     completion word, LENGTH data words
 84h    ERROR         to host     status word
 =====  ============  ==========  ===============================================
+
+A trigger message carries a trigger number in its header and one DW of
+payload (section 1.3), so a TRIGGER record holds three words after its
+header: the ID and message code, the trigger number (header DW3) and the
+message data word (the payload DW), with LENGTH 1. The ID is the target ID in
+a record to the root and the requester ID of the slot in a record to the
+host. The message code is 7Fh, and a TRIGGER record with another code is
+answered with an ERROR record of cause 01h. REG_DATA and ERROR records carry
+LENGTH 1. The register byte address of REG_READ, REG_WRITE and REG_DATA uses
+bits 15:2, and its other bits are ignored. A data word of MEM_WRITE and
+MEM_DATA is the crossbar DW (section 2.1) sent most significant byte first,
+so the byte at the lowest address is the last of its four on the wire.
 
 REG_WRITE and MEM_WRITE have no answer, because the frame's acknowledge
 covers them. MEM_READ is answered with one MEM_DATA record for each
@@ -972,22 +1017,31 @@ and the Lower Address in bits 6:0. TRIGGER records travel only in trigger
 frames, and every other record only in bulk frames. A TRIGGER record to the
 root becomes a MsgD trigger message on VC1 with requester ID 0000h, and a
 trigger message that a slot sends to bus 0 reaches the host as a TRIGGER
-record. A memory request that a slot sends to bus 0 is answered with
-Unsupported Request.
+record. A memory request that a slot sends to bus 0 hits no window and is
+answered with Unsupported Request by the crossbar (section 2.4). A request
+that reaches the bridge's output port all the same is dropped and counted.
 
 The ERROR record answers a request that failed. Its status word holds the
 TYPE of the failed request in bits 7:0 and the cause in bits 15:8: 01h
 Unsupported Request, 04h Completer Abort, 07h completion timeout, 08h a
 record that cannot be parsed (the rest of its frame is discarded). A
 completion with a status other than Successful Completion is sent as an
-ERROR record rather than MEM_DATA.
+ERROR record rather than MEM_DATA, with cause 01h for Unsupported Request and
+04h for any other status, and it ends its read.
 
 A MEM_READ becomes one MRd TLP with requester ID 0000h and the record's
-TAG, and never crosses a 4 KB boundary. The host keeps a tag in use until
-its read has been answered in full or with an ERROR record. Every MEM_READ
-has a completion timeout of 1 ms (72,000 core_clk cycles), after which the
-bytes still outstanding are answered with an ERROR record and later
-completions of that tag are discarded.
+TAG, and never crosses a 4 KB boundary. A MEM_READ that would cross one, or
+whose TAG belongs to a read still outstanding, is not sent and is answered
+with an ERROR record of cause 01h. The host keeps a tag in use until its
+read has been answered in full or with an ERROR record. At most four reads
+are outstanding, and a fifth waits in its frame until one of them ends.
+Every MEM_READ has a completion timeout of 1 ms, after which one ERROR record
+of cause 07h answers the bytes still outstanding and later completions of
+that tag are discarded. The bridge keeps time in ticks of 256 cycles, so the
+timeout comes between 72,192 and 72,712 core_clk cycles (1.003 ms to
+1.010 ms) after the MRd left. A completion of more than 256 DWs cannot be
+written as one MEM_DATA record and is dropped and counted, which the maximum
+payload of 256 bytes rules out on the slot links.
 
 10 MAC Port
 -----------
