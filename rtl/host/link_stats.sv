@@ -3,8 +3,9 @@
 // ============================================================================
 
 module link_stats #(
-  parameter int LINKS  = 5,
-  parameter int EVENTS = 4
+  parameter int                LINKS  = 5,
+  parameter int                EVENTS = 4,
+  parameter logic [EVENTS-1:0] WIDE   = 4'b1011
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -31,9 +32,9 @@ module link_stats #(
   // A counter is folded into its RAM word once every COUNTERS cycles, and a
   // register read holds the fold for one cycle, so a fold comes at most 27
   // cycles after the last one while reads are at least four cycles apart.
-  // Event 0 of a link (payload DWs) can fire every cycle and keeps five bits
-  // of pending count. The others fire once a TLP at most, eight cycles apart,
-  // and keep three.
+  // A wide event can fire every cycle and keeps five bits of pending count.
+  // A narrow one fires at most once a TLP, eight cycles apart, and keeps
+  // three.
   localparam logic [4:0] WIDE_MASK   = 5'b11111;
   localparam logic [4:0] NARROW_MASK = 5'b00111;
 
@@ -67,7 +68,7 @@ module link_stats #(
       fold_valid <= 1'b0;
       for (int index = 0; index < COUNTERS; index++) begin
         if (event_flat[index])
-          pending[index] <= (pending[index] + 5'd1) & (index % EVENTS == 0 ? WIDE_MASK : NARROW_MASK);
+          pending[index] <= (pending[index] + 5'd1) & (WIDE[index % EVENTS] ? WIDE_MASK : NARROW_MASK);
       end
       // A clear drops the pending counts and restarts the scan at counter 0,
       // so that the sweep below meets every counter exactly once

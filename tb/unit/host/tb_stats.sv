@@ -36,13 +36,13 @@ module tb_stats;
   longint expected [LINKS][EVENTS];
   int     rate = 0;
 
-  // Event 0 of a link may fire every cycle, the others once in eight cycles
+  // Wide events may fire every cycle, the narrow one once in eight cycles
   int since [LINKS][EVENTS];
 
   always @(posedge core_clk) begin
     for (int link = 0; link < LINKS; link++)
       for (int index = 0; index < EVENTS; index++) begin
-        automatic bit fire = core_rst_n && ($urandom % 100) < rate && (index == 0 || since[link][index] >= 7);
+        automatic bit fire = core_rst_n && ($urandom % 100) < rate && (dut.WIDE[index] || since[link][index] >= 7);
         if (dut.clear_start) expected[link][index] = 0;
         else if (event_pulse[link][index]) expected[link][index]++;
         event_pulse[link][index] <= fire;
