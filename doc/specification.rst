@@ -442,12 +442,109 @@ request.
 6.3 Host Bridge
 ---------------
 
-Trigger records from the host have their own sequence space and their own
-acknowledge, separate from the bulk records, as VC1 has on the slot links.
-The MAC steers trigger frames into their own FIFO, which the bridge serves
-first, and a trigger never waits for a bulk frame that is missing or queued.
-Every host read has a completion timeout, after which the host receives an
-error record.
+The host bridge turns the records of the host's frames (Root Card
+Interfaces, section 9) into register accesses and crossbar transfers, and
+returns completions, register data and triggers to the host in frames of its
+own. It sits on crossbar port 5, on the MAC port of Root Card Interfaces
+section 10, and on the register bus, where it is a master through the
+register arbiter and a slave at 3200h. All of it runs on core_clk.
+
+The bridge contains the units in the next table.
+
+==================  ========================================================
+Unit                Function
+==================  ========================================================
+bulk reader         reads the bulk FIFO, checks the frame header and SEQ,
+                    carries out the records one at a time (register
+                    accesses, MRd and MWr on VC0)
+trigger reader      reads the trigger FIFO, checks the frame header and
+                    SEQ, sends each TRIGGER record as a MsgD on VC1
+read table          four outstanding MEM_READs, matched by tag, with the
+                    completion timeout
+record writer       writes REG_DATA, MEM_DATA and ERROR records into one
+                    half of a frame buffer (two EBR, two halves of 512
+                    words)
+frame sender        builds the Ethernet and frame headers and sends trigger,
+                    bulk and acknowledge-only frames to the MAC
+==================  ========================================================
+
+Each reader passes the FIFO words through one register and rebuilds the
+payload words, which start two bytes into a FIFO word because the Ethernet
+header is 14 bytes long. Every check of the frame header is made before the
+sequence number is taken, so a frame is either taken whole up to its first
+bad record, discarded or dropped. A record that cannot be parsed ends the
+frame with an ERROR record of cause 08h, and the records before it stand.
+A MEM_WRITE presents its descriptor once its ready bit is seen and then one
+data cycle for each data word as it is read, so a frame cut short inside the
+data still completes its transfer with zero words, and the descriptor has
+already gone. This can only happen when BYTES reaches past the frame's end.
+
+The two readers are independent, so a bulk frame that waits for the
+crossbar, the register bus or a free place in the read table holds back the
+later bulk frames only. The trigger reader holds one VC1 transfer at a time
+and frees its place on the release of Root Card Interfaces section 2.6. A
+trigger frame that arrives whole in its FIFO presents its descriptor 16 to 18
+cycles later in the unit testbench, with a bulk frame held at the same
+time, which is inside the 0.4 us (28 cycles) that section 9.3 gives the
+trigger FIFO and the bridge together.
+
+Records to the host are written into the half of the frame buffer that is
+filling. A half is closed and queued for sending as soon as the sender has
+nothing else queued, so a frame grows only while the MAC is busy. A half
+holds at most 372 record words (1,488 bytes). A completion starts a new half
+once the filling half holds more than 111 words, so that the largest record
+(258 words) always fits, and the crossbar output is ready for a completion
+only while one of the two cases holds. A REG_DATA or ERROR record starts a
+new half above 369 words. The sender sends a trigger frame first, then a
+closed bulk half, then an acknowledge-only frame, each with the current BACK
+and TACK. A trigger from a slot is held in one place, released to its source
+when its last cycle is taken (the bridge is the egress of its own VC1 queue),
+and sent as a trigger frame with one TRIGGER record. The sender holds one
+payload word ahead of the MAC, which gives one word every two cycles
+(144 MB/s), above the 125 MB/s of the host link.
+
+A completion is matched by its tag in the read table. It becomes a MEM_DATA
+record when its status is Successful Completion and an ERROR record
+otherwise. The read retires with an error status or with the completion
+whose Byte Count is covered by its payload. A completion that matches no
+read is dropped and counted. The read table is scanned one entry a cycle.
+Time is kept in ticks of 256 cycles, and a read that has aged 283 ticks is
+retired and answered with an ERROR record of cause 07h, between 72,192 and
+72,712 cycles after its MRd was presented. A completion taken in the cycle in
+which its read times out is still sent, and the ERROR record follows it unless
+that completion ended the read. A non-posted or posted
+request that reaches the bridge is dropped and counted, because bus 0 has no
+window (Root Card Interfaces, section 2.4).
+
+The ports of the bridge are given in the next table, with the direction seen
+from the bridge. The crossbar ports carry the signals of Root Card
+Interfaces section 2.1, index 0 for VC0 and 1 for VC1.
+
+====================  ======  ====  ===============================================
+Port                  Width   Dir   Meaning
+====================  ======  ====  ===============================================
+trig_rx_*, bulk_rx_*          in    MAC receive FIFOs (Root Card Interfaces 10)
+tx_*                          out   MAC transmit FIFO
+mac_address           48      in    the root's MAC address, from the MAC block
+src_*                         out   crossbar input port 5, both channels
+src_vc1_release       1       in    the bridge's VC1 transfer was granted or
+                                    discarded at its egress
+snk_*                         in    crossbar output port 5, both channels
+vc1_release           1       out   a VC1 transfer was taken from output port 5
+vc1_release_port      3       out   its source port, valid with vc1_release
+bus_*                         out   register bus master, to the arbiter
+reg_*                         in    register slave at 3200h, address bits 7:2
+====================  ======  ====  ===============================================
+
+A core reset clears the sequence numbers, the read table, the frame buffer
+state and the held VC1 place. While the core domain is in reset the bridge
+asserts no ready or valid on any port. A register access in the first cycle
+after it is acknowledged in the next cycle, and a frame waiting in a FIFO is
+read from the second cycle on. The events that
+can meet in one cycle are settled as follows: the two readers take BACK and
+TACK in the same cycle and the trigger frame's values are kept, and a JTAG
+and a host register access meet at the arbiter as Root Card Interfaces
+section 5 gives.
 
 
 7 Clock Domains and Resets
@@ -746,6 +843,121 @@ can take it. An access in flight when the core domain is reset is lost: busy
 stays set and done stays clear until the next access completes, so the host
 issues it again.
 
+8.5 Host Bridge Registers
+-------------------------
+
+The host bridge block starts at 3200h. Its registers are listed in the next
+table.
+
+======  ===================  ======  ===============================================
+Offset  Name                 Access  Fields
+======  ===================  ======  ===============================================
+00h     CONTROL              WO      [0] write 1 to set both sequence spaces of
+                                     both directions to zero, at the next frame
+                                     boundary of each reader and of the sender
+04h     STATUS               RO      [2:0] reads outstanding, [3] VC1 transfer
+                                     held
+08h     RX_SEQUENCE          RO      [15:0] next bulk SEQ expected, [31:16] next
+                                     trigger SEQ expected
+0Ch     TX_SEQUENCE          RO      [15:0] next bulk SEQ to send, [31:16] next
+                                     trigger SEQ to send
+10h     HOST_ACK             RO      [15:0] BACK and [31:16] TACK of the host's
+                                     latest frame
+14h     HOST_ADDRESS_LOW     RW      [31:0] host MAC address bits 31:0 (reset
+                                     FFFF_FFFFh)
+18h     HOST_ADDRESS_HIGH    RW      [15:0] host MAC address bits 47:32 (reset
+                                     FFFFh)
+20h     ACK_FRAMES_SENT      RO      acknowledge-only frames sent
+24h     FRAMES_DISCARDED     RO      frames of either space discarded for their SEQ
+28h     FRAMES_DROPPED       RO      frames dropped for their header
+2Ch     RECORDS_MALFORMED    RO      records answered with cause 08h
+30h     READ_TIMEOUTS        RO      reads answered with cause 07h
+34h     COMPLETIONS_DROPPED  RO      completions that matched no read
+38h     REQUESTS_DROPPED     RO      requests taken from the crossbar output
+======  ===================  ======  ===============================================
+
+The counters are 16 bits wide, wrap, and clear on a core reset. The frames
+taken and sent are counted by RX_SEQUENCE and TX_SEQUENCE. HOST_ADDRESS is
+loaded with the source address of every bulk frame taken, and a register
+write in the same cycle wins. A register access is acknowledged one cycle
+after its select.
+
+8.6 Flash Controller Registers
+------------------------------
+
+The flash controller block starts at 3300h. Its registers are listed in the
+next table.
+
+======  ==========  ======  =======================================================
+Offset  Name        Access  Fields
+======  ==========  ======  =======================================================
+00h     COMMAND     RW      [2:0] operation: 1 read, 2 sector erase (4 KB), 3 page
+                            program, 4 status read; [14:8] bytes minus one for a
+                            read or a program, 0 to 127. A write starts the
+                            operation and is ignored while busy.
+04h     ADDRESS     RW      [23:0] flash byte address, ignored while busy
+08h     STATUS      RO      [0] busy, [1] the last erase or program was refused,
+                            [15:8] flash status register of the last status read
+10h     POINTER     RW      [4:0] word of the buffer for DATA
+14h     DATA        RW      buffer word at POINTER, bits 31:24 the byte at the
+                            lowest flash address; every access moves POINTER on
+                            by one, and while busy a write is ignored and a read
+                            returns 0
+18h     GOLDEN_END  RO      [23:0] end of the golden image region, 40_0000h
+======  ==========  ======  =======================================================
+
+A register access is acknowledged one cycle after its select. The operation
+and its timing are in section 9.7.
+
+8.7 Statistics Registers
+------------------------
+
+The statistics block starts at 3400h and gives link n the window 3400h + 40h
+x n. It counts the per-link statistics of the architecture that the link and
+transaction blocks do not count. The statistics and the registers that hold
+them are listed in the next table.
+
+==============================  ===============================================
+Statistic                       Register
+==============================  ===============================================
+TLPs sent                       TLPS_VC0, TLPS_VC1, TLPS_SENT (section 8.3)
+TLPs received                   RX_COUNT 0 (section 8.3)
+payload sent                    PAYLOAD_DWS (section 8.3)
+payload received                RX_PAYLOAD_DWS (this block)
+replays                         REPLAYS_VC0, REPLAYS_VC1 (section 8.3)
+Naks                            NAKS_RECEIVED, NAKS_SENT (section 8.3)
+LCRC errors                     LCRC_ERRORS (this block); RX_COUNT 1 counts
+                                them together with code and framing errors
+ECRC errors                     RX_COUNT 5 (section 8.3)
+ECC corrections, payload        ECC_CORRECTED and RX_COUNT 13 (section 8.3)
+ECC corrections, replay buffer  REPLAY_ECC_CORRECTED (this block)
+uncorrectable words, replay     REPLAY_ECC_POISONED (this block)
+retrains                        RECOVERIES, LINK_DOWNS (section 8.2)
+==============================  ===============================================
+
+The registers of each window are listed in the next table. Each counts one
+event pulse of its link.
+
+======  =====================  ======  ===============================================
+Offset  Name                   Access  Event pulse of the link
+======  =====================  ======  ===============================================
+00h     RX_PAYLOAD_DWS         RO      a payload DW written into a receive queue
+04h     REPLAY_ECC_CORRECTED   RO      a replay buffer word corrected on its way out
+08h     LCRC_ERRORS            RO      a TLP whose framing was intact and whose LCRC
+                                       was bad
+0Ch     REPLAY_ECC_POISONED    RO      a replay buffer word found uncorrectable
+======  =====================  ======  ===============================================
+
+The counters are 32 bits wide and wrap. They are held in LUT RAM and folded in
+by one adder that visits a counter each cycle, so a count shows an event up to
+27 cycles late while register accesses are at least four cycles apart. A
+register read is acknowledged two cycles after its select, and any write to
+the block clears every counter and drops the events not yet counted. After a
+core reset or a clear, a sweep of up to 40 cycles writes zero into every
+counter, and a counter that the sweep has not reached reads 0. The events of
+offsets 00h, 04h and 0Ch may come every cycle. The event of offset 08h must
+come at most once in eight cycles, once a TLP.
+
 
 9 Budgets
 =========
@@ -1032,6 +1244,22 @@ Divider  MHz   Half period  Read margin  Setup margin  Hold margin
 
 The flash clock is core_clk divided by 4, 18 MHz. A divider of 2 fails the
 read path.
+
+The flash controller sends the commands of a 3-byte-address SPI flash in mode
+0: read (03h), sector erase of 4 KB (20h), page program (02h), status read
+(05h), and a write enable (06h) ahead of every erase and program. After an
+erase or a program it reads the status register until its busy bit (bit 0)
+clears, and only then reports itself idle. Chip select is raised for 8 cycles
+between commands. A read or a program moves 1 to 128 bytes between the flash
+and a buffer of 32 words in LUT RAM, so a 256-byte page takes two programs. A
+program that runs past the end of its page wraps within the page, as the
+flash does.
+
+The golden image occupies the flash from 00_0000h to 3F_FFFFh (4 MB), which
+holds the LFE5U-85F image and the space behind it. An erase or a program whose
+address lies below 40_0000h is refused: no command reaches the flash and
+STATUS[1] is set. Reads of the golden region are allowed. The region is a
+parameter of the controller (GOLDEN_END) and reads back at offset 18h.
 
 9.8 Figures Taken from the RTL
 ------------------------------
