@@ -206,6 +206,14 @@ module tb_flash;
     end
     if (memory_byte(32'h40_0280) !== 8'hFF) fail("program beyond 128 bytes");
 
+    // The first sector above the golden region may be erased
+    memory[32'h40_0000] = 8'h00;
+    command_run(3'd2, 24'h40_0000, 1);
+    access(1'b0, 8'h08, 0, value);
+    if (value[1]) fail("erase of the first sector above the golden region refused");
+    if (memory_byte(32'h40_0000) !== 8'hFF) fail("first sector above the golden region not erased");
+    memory[32'h40_0104] = 8'h10;
+
     // Sector erase
     memory[32'h40_1010] = 8'h00;
     command_run(3'd2, 24'h40_1010, 1);

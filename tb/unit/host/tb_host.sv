@@ -76,7 +76,8 @@ module tb_host;
   logic [7:2]        reg_addr;
   logic [31:0]       reg_wdata, reg_rdata;
 
-  host_bridge #(.TIMEOUT_CYCLES(TIMEOUT_CYCLES), .ACK_CYCLES(ACK_CYCLES)) dut (
+  // The bridge is built with its own defaults, which the checks below assume
+  host_bridge dut (
     .core_clk, .core_rst_n,
     .trig_rx_valid, .trig_rx_ready, .trig_rx_data, .trig_rx_last, .trig_rx_bytes,
     .bulk_rx_valid, .bulk_rx_ready, .bulk_rx_data, .bulk_rx_last, .bulk_rx_bytes,
@@ -95,6 +96,52 @@ module tb_host;
     .jtag_req, .jtag_write, .jtag_addr, .jtag_wdata, .jtag_ack, .jtag_rdata,
     .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata
   );
+
+  // ==========================================================================
+  // A second arbiter with both masters driven here, for the tie rule
+  // ==========================================================================
+  logic        tie_host_req = 1'b0, tie_jtag_req = 1'b0;
+  logic        tie_host_ack, tie_jtag_ack, tie_bus_req, tie_bus_write;
+  logic [15:2] tie_bus_addr;
+  logic [31:0] tie_bus_wdata, tie_host_rdata, tie_jtag_rdata;
+  logic        tie_bus_ack = 1'b0;
+
+  reg_arbiter u_tie (
+    .core_clk, .core_rst_n,
+    .host_req (tie_host_req), .host_write (1'b0), .host_addr (14'h0001), .host_wdata (32'h0),
+    .host_ack (tie_host_ack), .host_rdata (tie_host_rdata),
+    .jtag_req (tie_jtag_req), .jtag_write (1'b0), .jtag_addr (14'h0002), .jtag_wdata (32'h0),
+    .jtag_ack (tie_jtag_ack), .jtag_rdata (tie_jtag_rdata),
+    .bus_req (tie_bus_req), .bus_write (tie_bus_write), .bus_addr (tie_bus_addr), .bus_wdata (tie_bus_wdata),
+    .bus_ack (tie_bus_ack), .bus_rdata ({18'h0, tie_bus_addr})
+  );
+
+  always @(posedge core_clk) tie_bus_ack <= tie_bus_req && !tie_bus_ack;
+
+  // A request is raised here and falls with its acknowledge
+  always @(posedge core_clk) begin
+    if (tie_host_ack) tie_host_req <= 1'b0;
+    if (tie_jtag_ack) tie_jtag_req <= 1'b0;
+  end
+
+  task automatic tie_round(bit host, bit jtag);
+    @(posedge core_clk);
+    if (host) tie_host_req <= 1'b1;
+    if (jtag) tie_jtag_req <= 1'b1;
+    cycles(12);
+  endtask
+
+  logic tie_order [$];
+  always @(posedge core_clk) begin
+    if (tie_host_ack) begin
+      tie_order.push_back(1'b0);
+      if (tie_host_rdata[15:0] !== 16'h0001) fail("tie: host read data");
+    end
+    if (tie_jtag_ack) begin
+      tie_order.push_back(1'b1);
+      if (tie_jtag_rdata[15:0] !== 16'h0002) fail("tie: JTAG read data");
+    end
+  end
 
   // ==========================================================================
   // Register bus: the bridge's own block at 3200h and a memory elsewhere
@@ -672,6 +719,19 @@ module tb_host;
     cycles(3 * ACK_CYCLES);
     collect_frames();
     if (acknowledge_frames != 1) fail("acknowledge-only frame repeated without a new frame");
+
+    // A trigger frame sent again after it was taken is discarded and acknowledged
+    acknowledge_frames = 0;
+    host_frame(1, 8'h01, 16'(trigger_sequence - 1), '{header(8'h05, 8'h52, 8'h00, 8'h01),
+                                                    32'h0300_007F, 32'h0000_0052, 32'hDEAD_0052});
+    start_time = $time;
+    while (acknowledge_frames == 0 && $time - start_time < 2 * ACK_CYCLES * 14) begin
+      cycles(1);
+      collect_frames();
+    end
+    if (acknowledge_frames != 1) fail("no acknowledge-only frame after a discarded trigger frame");
+    if (last_tack !== 16'(trigger_sequence)) fail("TACK after a discarded trigger frame");
+    if (xb_taken[1].size() != 0) fail("a trigger frame sent again was executed");
     $display("step acknowledge: errors %0d", errors);
 
     // ------------------------------------------------------------------------
@@ -818,6 +878,24 @@ module tb_host;
     cycles(50);
     if (xb_taken[0].size() != 0) fail("write past BYTES reached the crossbar");
     $display("step held bulk frame: errors %0d", errors);
+
+    // ------------------------------------------------------------------------
+    // Ties at the arbiter: host first after reset, then alternately
+    // ------------------------------------------------------------------------
+    // Both, host alone, both, JTAG alone, both: the tie goes to the master
+    // not served last (0 host, 1 JTAG)
+    tie_round(1, 1);
+    tie_round(1, 0);
+    tie_round(1, 1);
+    tie_round(0, 1);
+    tie_round(1, 1);
+    begin
+      automatic logic expected_order [$] = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
+      if (tie_order.size() != expected_order.size()) fail($sformatf("tie: %0d accesses", tie_order.size()));
+      else foreach (tie_order[index])
+        if (tie_order[index] !== expected_order[index])
+          fail($sformatf("tie: access %0d went to master %0d", index, tie_order[index]));
+    end
 
     // ------------------------------------------------------------------------
     // Both register masters at once

@@ -7,6 +7,9 @@ module tb_stats;
   localparam int LINKS  = 5;
   localparam int EVENTS = 4;
 
+  // Events that may come every cycle, as the statistics registers give them
+  localparam logic [EVENTS-1:0] WIDE = 4'b1011;
+
   logic core_clk = 1'b0;
   logic core_rst_n = 1'b0;
   always #7 core_clk = ~core_clk;
@@ -42,7 +45,7 @@ module tb_stats;
   always @(posedge core_clk) begin
     for (int link = 0; link < LINKS; link++)
       for (int index = 0; index < EVENTS; index++) begin
-        automatic bit fire = core_rst_n && ($urandom % 100) < rate && (dut.WIDE[index] || since[link][index] >= 7);
+        automatic bit fire = core_rst_n && ($urandom % 100) < rate && (WIDE[index] || since[link][index] >= 7);
         if (dut.clear_start) expected[link][index] = 0;
         else if (event_pulse[link][index]) expected[link][index]++;
         event_pulse[link][index] <= fire;

@@ -10,23 +10,30 @@ HOST_BENCHES    := tb_host tb_flash tb_stats
 
 UNIT_TESTS += unit-host
 
-.PHONY: unit-host unit-host-lint
+.PHONY: unit-host unit-host-lint unit-host-mutants
 
 unit-host-lint:
 	verilator --lint-only -Wall --top-module host_bridge $(HOST_UNIT_RTL)
 	verilator --lint-only -Wall --top-module flash_ctrl sim/prims/USRMCLK.sv rtl/host/flash_ctrl.sv
 	verilator --lint-only -Wall --top-module link_stats rtl/host/link_stats.sv
 
-$(HOST_UNIT_BUILD)/%/V%: tb/unit/host/%.sv $(HOST_UNIT_RTL) sim/prims/USRMCLK.sv
-	mkdir -p $(HOST_UNIT_BUILD)/$*
-	verilator $(HOST_UNIT_FLAGS) --top-module $* -Mdir $(HOST_UNIT_BUILD)/$* \
-	  sim/prims/USRMCLK.sv $(HOST_UNIT_RTL) $< > $(HOST_UNIT_BUILD)/$*/build.log 2>&1 \
-	  || { tail -20 $(HOST_UNIT_BUILD)/$*/build.log; exit 1; }
+define host_bench
+$(HOST_UNIT_BUILD)/$(1)/V$(1): tb/unit/host/$(1).sv $(HOST_UNIT_RTL) sim/prims/USRMCLK.sv
+	mkdir -p $(HOST_UNIT_BUILD)/$(1)
+	verilator $(HOST_UNIT_FLAGS) --top-module $(1) -Mdir $(HOST_UNIT_BUILD)/$(1) \
+	  sim/prims/USRMCLK.sv $(HOST_UNIT_RTL) $$< > $(HOST_UNIT_BUILD)/$(1)/build.log 2>&1 \
+	  || { tail -20 $(HOST_UNIT_BUILD)/$(1)/build.log; exit 1; }
+endef
+$(foreach bench,$(HOST_BENCHES),$(eval $(call host_bench,$(bench))))
 
 # Every bench must end in its PASS line, on two seeds
 unit-host: unit-host-lint $(foreach bench,$(HOST_BENCHES),$(HOST_UNIT_BUILD)/$(bench)/V$(bench))
 	@for bench in $(HOST_BENCHES); do for seed in 1 2; do \
 	  $(HOST_UNIT_BUILD)/$$bench/V$$bench +seed=$$seed > $(HOST_UNIT_BUILD)/$$bench/run$$seed.log 2>&1 || true; \
-	  tail -n 1 $(HOST_UNIT_BUILD)/$$bench/run$$seed.log; \
+	  grep -E "^(PASS|FAIL)" $(HOST_UNIT_BUILD)/$$bench/run$$seed.log | sed "s/$$/ (seed $$seed)/"; \
 	  grep -q "^PASS" $(HOST_UNIT_BUILD)/$$bench/run$$seed.log || { grep ERROR $(HOST_UNIT_BUILD)/$$bench/run$$seed.log | head; exit 1; }; \
 	done; done
+
+# Each broken copy of the RTL must fail the bench named for it
+unit-host-mutants:
+	python3 tb/unit/host/mutants.py --work $(HOST_UNIT_BUILD)/mutants
