@@ -158,11 +158,21 @@ module tb_flash;
     access(1'b0, 8'h18, 0, value);
     if (value !== 32'h0040_0000) fail("GOLDEN_END");
 
+    // Registers read back
+    access(1'b1, 8'h04, 32'hFF12_3456, value);
+    access(1'b0, 8'h04, 0, value);
+    if (value !== 32'h0012_3456) fail("ADDRESS read back");
+    access(1'b1, 8'h10, 32'h0000_0013, value);
+    access(1'b0, 8'h10, 0, value);
+    if (value !== 32'h0000_0013) fail("POINTER read back");
+
     // Status read
     status_register = 8'h5C;
     command_run(3'd4, 24'h0, 1);
     access(1'b0, 8'h08, 0, value);
     if (value[15:8] !== 8'h5C) fail($sformatf("flash status %h", value[15:8]));
+    access(1'b0, 8'h00, 0, value);
+    if (value !== 32'h0000_0004) fail($sformatf("COMMAND read back %h", value));
     status_register = 8'h00;
 
     // Page program of 23 bytes, then a read of them and of 3 bytes beyond

@@ -284,6 +284,11 @@ module tb_host;
   // ==========================================================================
   typedef logic [31:0] word_queue_t [$];
 
+  logic [15:0] sent_back;
+  logic [15:0] sent_tack;
+  int          bulk_expect_sequence = 0;
+  int          trigger_expect_sequence = 0;
+
   function automatic void host_frame(bit trigger, logic [7:0] kind, logic [15:0] sequence_number,
                                      word_queue_t records, int bytes_field = -1, int extra_bytes = 0);
     logic [7:0] bytes [$];
@@ -293,8 +298,11 @@ module tb_host;
     bytes.push_back(8'h88); bytes.push_back(8'hB5);
     bytes.push_back(8'h01); bytes.push_back(kind);
     bytes.push_back(sequence_number[15:8]); bytes.push_back(sequence_number[7:0]);
-    bytes.push_back(8'h00); bytes.push_back(8'h00);
-    bytes.push_back(8'h00); bytes.push_back(8'h00);
+    // BACK and TACK as a host would send them, the root frames seen so far
+    sent_back = 16'(bulk_expect_sequence);
+    sent_tack = 16'(trigger_expect_sequence);
+    bytes.push_back(sent_back[15:8]); bytes.push_back(sent_back[7:0]);
+    bytes.push_back(sent_tack[15:8]); bytes.push_back(sent_tack[7:0]);
     bytes.push_back(8'(record_bytes >> 8)); bytes.push_back(8'(record_bytes));
     bytes.push_back(8'h00); bytes.push_back(8'h00);
     foreach (records[index])
@@ -324,8 +332,10 @@ module tb_host;
   logic [7:0]  tx_bytes_seen [$];
   logic        tx_stall;
 
+  logic        tx_hold = 1'b0;
+
   always_ff @(posedge core_clk) tx_stall <= chance(20);
-  assign tx_ready = !tx_stall;
+  assign tx_ready = !tx_stall && !tx_hold;
 
   always_ff @(posedge core_clk) begin
     if (core_rst_n && tx_valid && tx_ready) begin
@@ -366,8 +376,6 @@ module tb_host;
   // Records of every frame received so far, in order, per kind
   logic [31:0] host_records [$];
   logic [31:0] trigger_records [$];
-  int          bulk_expect_sequence = 0;
-  int          trigger_expect_sequence = 0;
   int          acknowledge_frames = 0;
   logic [15:0] last_back, last_tack;
 
@@ -773,6 +781,22 @@ module tb_host;
     if (reg_memory.exists(14'h005F)) fail("record of a dropped frame executed");
     check_register(8'h28, 32'h1, "FRAMES_DROPPED");
 
+    // A runt, a trigger frame in the bulk FIFO and a frame of another EtherType
+    begin
+      logic [7:0] raw [$];
+      raw = '{8'h02, 8'h00, 8'h5E, 8'h10, 8'h00, 8'h01, 8'h02, 8'h00, 8'h5E, 8'h20};
+      push_frame(0, raw);
+      raw = '{8'h02, 8'h00, 8'h5E, 8'h10, 8'h00, 8'h01, 8'h02, 8'h00, 8'h5E, 8'h20, 8'h00, 8'h02,
+              8'h08, 8'h00, 8'h45, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
+              8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+      push_frame(1, raw);
+    end
+    host_frame(0, 8'h01, 16'(bulk_sequence), '{header(8'h02, 8'h69, 8'h00, 8'h01), 32'h0000_017C, 32'h9});
+    cycles(300);
+    if (reg_memory.exists(14'h005F)) fail("record of a trigger frame in the bulk FIFO executed");
+    check_register(8'h28, 32'h4, "FRAMES_DROPPED after a runt and two foreign frames");
+    check_register(8'h10, {sent_tack, sent_back}, "HOST_ACK");
+
     // A read across 4 KB is refused
     host_frame(0, 8'h00, 16'(bulk_sequence++), '{header(8'h03, 8'h68, 8'hFF, 8'h02), 32'h0, 32'h0000_0FFC});
     wait_records(2);
@@ -928,6 +952,120 @@ module tb_host;
       if (tie_errors != 0) fail($sformatf("%0d ties won by the master served last", tie_errors));
     end
     $display("step two masters: errors %0d", errors);
+
+    // ------------------------------------------------------------------------
+    // Requests that reach the bridge's output port
+    // ------------------------------------------------------------------------
+    begin
+      logic [145:0] desc;
+      desc = '0;
+      desc[141] = 1'b1; desc[139:130] = 10'd2; desc[97:34] = 64'h0000_0000_0000_0100; desc[2:0] = 3'd1;
+      payload_words = '{32'h1, 32'h2};
+      crossbar_send(0, desc, payload_words);
+      desc = '0;
+      desc[144:143] = 2'b01; desc[139:130] = 10'd1; desc[2:0] = 3'd1;
+      payload_words.delete();
+      crossbar_send(0, desc, payload_words);
+      cycles(50);
+      check_register(8'h38, 32'h2, "REQUESTS_DROPPED");
+    end
+
+    // ------------------------------------------------------------------------
+    // Malformed trigger frames
+    // ------------------------------------------------------------------------
+    // A TRIGGER record cut by BYTES, one past the frame's end, and a message
+    // code other than 7Fh
+    host_frame(1, 8'h01, 16'(trigger_sequence++), '{header(8'h05, 8'hC1, 8'h00, 8'h01), 32'h0300_007F}, 8);
+    wait_records(2);
+    expect_record(header(8'h84, 8'hC1, 8'h00, 8'h01), "ERROR header for a cut TRIGGER record");
+    expect_record(32'h0000_0805, "ERROR status for a cut TRIGGER record");
+    host_frame(1, 8'h01, 16'(trigger_sequence++), '{header(8'h05, 8'hC2, 8'h00, 8'h01), 32'h0300_007F}, 16);
+    wait_records(2);
+    expect_record(header(8'h84, 8'hC2, 8'h00, 8'h01), "ERROR header for a trigger frame shorter than BYTES");
+    expect_record(32'h0000_0805, "ERROR status for a trigger frame shorter than BYTES");
+    host_frame(1, 8'h01, 16'(trigger_sequence++), '{header(8'h05, 8'hC3, 8'h00, 8'h01), 32'h0300_007E,
+                                                    32'h3, 32'h4});
+    wait_records(2);
+    expect_record(header(8'h84, 8'hC3, 8'h00, 8'h01), "ERROR header for a message code");
+    expect_record(32'h0000_0105, "ERROR status for a message code");
+    cycles(50);
+    if (xb_taken[1].size() != 0) fail("malformed trigger frame reached the crossbar");
+    $display("step malformed trigger frames: errors %0d", errors);
+
+    // ------------------------------------------------------------------------
+    // Records pile up in both halves while the MAC is held
+    // ------------------------------------------------------------------------
+    tx_hold <= 1'b1;
+    host_frame(0, 8'h00, 16'(bulk_sequence++), '{header(8'h03, 8'hD1, 8'hFF, 8'h00), 32'h0, 32'h4000_0000});
+    wait_transfer(0, transfer);
+    fork
+      begin
+        for (int piece = 0; piece < 16; piece++) begin
+          payload_words.delete();
+          for (int index = 0; index < 16; index++) payload_words.push_back(32'hD000_0000 + 16 * piece + index);
+          crossbar_send(0, completion(8'hD1, 3'b000, 1024 - 64 * piece, 7'(64 * piece), 16), payload_words);
+        end
+      end
+      begin
+        cycles(300);
+        host_frame(0, 8'h00, 16'(bulk_sequence++), '{header(8'h01, 8'hD2, 8'h00, 8'h01), 32'h0000_0140,
+                                                      header(8'h01, 8'hD3, 8'h00, 8'h01), 32'h0000_0140});
+        cycles(1500);
+        tx_hold <= 1'b0;
+      end
+    join
+    wait_records(16 * 18 + 6, 40_000);
+    begin
+      automatic int piece = 0;
+      automatic int register_records = 0;
+      while (host_records.size() != 0) begin
+        automatic logic [31:0] head = host_records.pop_front();
+        if (head[31:24] == 8'h81) begin
+          register_records++;
+          void'(host_records.pop_front());
+          if (host_records.pop_front() !== 32'hCAFE_0001) fail("REG_DATA between completions");
+        end else if (head === header(8'h83, 8'hD1, 8'h00, 8'h10)) begin
+          if (host_records.pop_front() !== {3'b000, 1'b0, 12'(1024 - 64 * piece), 9'h0, 7'(64 * piece)})
+            fail($sformatf("completion word of piece %0d", piece));
+          for (int index = 0; index < 16; index++)
+            if (host_records.pop_front() !== 32'hD000_0000 + 16 * piece + index)
+              fail($sformatf("data of piece %0d", piece));
+          piece++;
+        end else begin
+          fail($sformatf("record %h while the halves fill", head));
+          break;
+        end
+      end
+      if (piece != 16 || register_records != 2) fail($sformatf("%0d completions, %0d REG_DATA", piece, register_records));
+    end
+    check_register(8'h04, 32'h0, "no read outstanding after 16 completions");
+    $display("step frame buffer halves: errors %0d", errors);
+
+    // ------------------------------------------------------------------------
+    // HOST_ADDRESS written, and the sequence spaces cleared
+    // ------------------------------------------------------------------------
+    cycles(3 * ACK_CYCLES);
+    collect_frames();
+    jtag_access(1'b1, 14'h0C85, 32'h1234_5678, value);
+    jtag_access(1'b1, 14'h0C86, 32'h0000_9ABC, value);
+    check_register(8'h14, 32'h1234_5678, "HOST_ADDRESS_LOW");
+    check_register(8'h18, 32'h0000_9ABC, "HOST_ADDRESS_HIGH");
+    jtag_access(1'b1, 14'h0C85, HOST_MAC[31:0], value);
+    jtag_access(1'b1, 14'h0C86, {16'h0, HOST_MAC[47:32]}, value);
+    jtag_access(1'b1, 14'h0C80, 32'h1, value);
+    cycles(5);
+    check_register(8'h08, 32'h0, "RX_SEQUENCE after a clear");
+    check_register(8'h0C, 32'h0, "TX_SEQUENCE after a clear");
+    bulk_sequence = 0;
+    trigger_sequence = 0;
+    bulk_expect_sequence = 0;
+    trigger_expect_sequence = 0;
+    host_frame(0, 8'h00, 16'(bulk_sequence++), '{header(8'h01, 8'hE1, 8'h00, 8'h01), 32'h0000_0140});
+    wait_records(3);
+    expect_record(header(8'h81, 8'hE1, 8'h00, 8'h01), "REG_DATA after a clear");
+    expect_record(32'h0000_0140, "REG_DATA address after a clear");
+    expect_record(32'hCAFE_0001, "REG_DATA data after a clear");
+    $display("step sequence clear: errors %0d", errors);
 
     // ------------------------------------------------------------------------
     // Core reset in mid-traffic, and the first cycle after it
