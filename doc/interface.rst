@@ -1038,8 +1038,8 @@ are outstanding, and a fifth waits in its frame until one of them ends.
 Every MEM_READ has a completion timeout of 1 ms, after which one ERROR record
 of cause 07h answers the bytes still outstanding and later completions of
 that tag are discarded. The bridge keeps time in ticks of 256 cycles, so the
-timeout comes between 72,192 and 72,712 core_clk cycles (1.003 ms to
-1.010 ms) after the MRd left. A completion of more than 256 DWs cannot be
+timeout comes between 72,192 and 72,460 core_clk cycles (1.003 ms to
+1.007 ms) after the MRd left. A completion of more than 256 DWs cannot be
 written as one MEM_DATA record and is dropped and counted, which the maximum
 payload of 256 bytes rules out on the slot links.
 

@@ -510,7 +510,7 @@ whose Byte Count is covered by its payload. A completion that matches no
 read is dropped and counted. The read table is scanned one entry a cycle.
 Time is kept in ticks of 256 cycles, and a read that has aged 283 ticks is
 retired and answered with an ERROR record of cause 07h, between 72,192 and
-72,712 cycles after its MRd was presented. A completion taken in the cycle in
+72,460 cycles after its MRd was presented. A completion taken in the cycle in
 which its read times out is still sent, and the ERROR record follows it unless
 that completion ended the read. A non-posted or posted
 request that reaches the bridge is dropped and counted, because bus 0 has no

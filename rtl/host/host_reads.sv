@@ -67,8 +67,8 @@ module host_reads #(
   // Table and timeout scan
   // ==========================================================================
   // Time is kept in ticks of 256 cycles, and a read times out once it has
-  // aged TIMEOUT_TICKS ticks, which is at least TIMEOUT_CYCLES and at most
-  // 256 + ENTRIES cycles more. The entry retires when its timeout is found,
+  // aged TIMEOUT_TICKS ticks, which is more than TIMEOUT_CYCLES and less than
+  // TIMEOUT_CYCLES + 512 cycles. The entry retires when its timeout is found,
   // so later completions find no entry.
   localparam int TIMEOUT_TICKS = (TIMEOUT_CYCLES + 255) / 256 + 1;
 

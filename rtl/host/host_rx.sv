@@ -187,7 +187,7 @@ module host_rx (
   end
 
 
-  // A read never crosses 4 KB: first DW plus length within the 1024 DWs of a page
+  // Reads stay within one 4 KB page
   logic        read_crosses;
   assign read_crosses = 11'(word[1][11:2]) + 11'(record_length) > 11'd1024;
 
@@ -315,7 +315,7 @@ module host_rx (
 
       unique case (state)
         // ------------------------------------------------------------------
-        // Frame header
+        // Frame start and Ethernet header
         // ------------------------------------------------------------------
         IDLE: begin
           frame_ended   <= 1'b0;

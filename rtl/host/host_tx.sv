@@ -160,9 +160,9 @@ module host_tx #(
   logic send_half_next;
 
   assign other_free  = !half_ready[!fill_half] && !(sending_bulk && send_half == !fill_half);
-  // A completion starts a new half once the half holds more than room for the
-  // largest record, which ready has made sure is free. Constant compares keep
-  // the descriptor's length off the path.
+  // A completion goes to a fresh half once this one is past the room for the
+  // largest record, and ready is then given only while the other half is
+  // free. The constant compares keep the descriptor's length off the path.
   logic room_largest;
   assign room_largest = fill_count <= 9'(RECORD_LIMIT - LARGEST - 3);
   assign need_switch  = !room_largest;

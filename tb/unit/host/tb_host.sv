@@ -816,8 +816,9 @@ module tb_host;
     wait_records(4);
     repeat (4) void'(host_records.pop_front());
     wait_records(2, TIMEOUT_CYCLES + 2_000);
-    if (($time - start_time) / 14 < 64'(TIMEOUT_CYCLES)) fail($sformatf("timeout after %0d cycles", ($time - start_time) / 14));
-    if (($time - start_time) / 14 > 64'(TIMEOUT_CYCLES + 800)) fail($sformatf("timeout after %0d cycles", ($time - start_time) / 14));
+    // The record reaches the host up to 100 cycles after the timeout
+    if (($time - start_time) / 14 < 64'(TIMEOUT_CYCLES + 192)) fail($sformatf("timeout after %0d cycles", ($time - start_time) / 14));
+    if (($time - start_time) / 14 > 64'(TIMEOUT_CYCLES + 560)) fail($sformatf("timeout after %0d cycles", ($time - start_time) / 14));
     expect_record(header(8'h84, 8'h71, 8'h00, 8'h01), "ERROR header for a timeout");
     expect_record(32'h0000_0703, "ERROR status for a timeout");
     payload_words = '{32'h3, 32'h4};
