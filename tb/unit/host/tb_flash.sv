@@ -255,6 +255,25 @@ module tb_flash;
       if (value[31:24] !== 8'hA5) fail("read of the golden region");
     end
 
+    // A core reset in the middle of a program deselects the flash at once,
+    // and the first access after it finds the controller idle
+    access(1'b1, 8'h04, 32'h0040_0300, value);
+    access(1'b1, 8'h00, {16'h0, 8'd63, 5'h0, 3'd3}, value);
+    repeat (200) @(posedge core_clk);
+    if (flash_cs_n !== 1'b0) fail("program not under way when the reset comes");
+    core_rst_n <= 1'b0;
+    @(posedge core_clk);
+    #1;
+    if (flash_cs_n !== 1'b1 || flash_clock !== 1'b0) fail("flash still selected in reset");
+    repeat (3) @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    access(1'b0, 8'h08, 0, value);
+    if (value[1:0] !== 2'b00) fail($sformatf("STATUS after a reset in mid-program %h", value));
+    status_register = 8'h00;
+    command_run(3'd4, 24'h0, 1);
+    access(1'b0, 8'h08, 0, value);
+    if (value !== 32'h0) fail($sformatf("status read after a reset in mid-program %h", value));
+
     if (timing_errors != 0) fail($sformatf("%0d SPI timing errors", timing_errors));
     $display("flash sequence ended at %0t ns", $time);
     if (errors == 0) $display("PASS flash controller");

@@ -46,7 +46,7 @@ module tb_stats;
     for (int link = 0; link < LINKS; link++)
       for (int index = 0; index < EVENTS; index++) begin
         automatic bit fire = core_rst_n && ($urandom % 100) < rate && (WIDE[index] || since[link][index] >= 7);
-        if (dut.clear_start) expected[link][index] = 0;
+        if (dut.clear_start || !core_rst_n) expected[link][index] = 0;
         else if (event_pulse[link][index]) expected[link][index]++;
         event_pulse[link][index] <= fire;
         since[link][index] = fire ? 0 : since[link][index] + 1;
@@ -120,6 +120,19 @@ module tb_stats;
     rate = 50;
     repeat (400) @(posedge core_clk);
     check_all("after a clear");
+
+    // A core reset while events arrive, and the first access after it
+    rate = 100;
+    repeat (100) @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    repeat (2) @(posedge core_clk);
+    for (int link = 0; link < LINKS; link++)
+      for (int index = 0; index < EVENTS; index++) expected[link][index] = 0;
+    core_rst_n <= 1'b1;
+    access(1'b0, 9'h13C, value);
+    if (value !== 32'h0) fail("counter in the first access after a reset");
+    repeat (300) @(posedge core_clk);
+    check_all("after a reset in mid-traffic");
 
     // Unused offsets read zero
     access(1'b0, 9'h010, value);
