@@ -224,7 +224,8 @@ module flash_ctrl #(
         IDLE: begin
           if (start) begin
             state <= SELECT;
-            step  <= (operation == OP_ERASE || operation == OP_PROGRAM) ? STEP_ENABLE : STEP_COMMAND;
+            if (operation == OP_ERASE || operation == OP_PROGRAM) step <= STEP_ENABLE;
+            else                                                  step <= STEP_COMMAND;
           end
         end
 

@@ -360,7 +360,8 @@ module host_rx (
               frame_ok <= 1'b0;
             end
             if (in_last) event_dropped <= 1'b1;
-            state <= in_last ? SKIP : FRAME_ACK;
+            if (in_last) state <= SKIP;
+            else         state <= FRAME_ACK;
           end
         end
 
@@ -371,7 +372,8 @@ module host_rx (
               acknowledge      <= payload;
             end
             if (in_last) event_dropped <= 1'b1;
-            state <= in_last ? SKIP : FRAME_BYTES;
+            if (in_last) state <= SKIP;
+            else         state <= FRAME_BYTES;
           end
         end
 
@@ -522,13 +524,16 @@ module host_rx (
         EMIT: begin
           if (record_ready) begin
             record_valid <= 1'b0;
-            state        <= words_left == '0 ? SKIP : NEXT;
+            if (words_left == '0) state <= SKIP;
+            else                  state <= NEXT;
           end
         end
 
         NEXT: begin
-          if (!src_valid)
-            state <= words_left == '0 ? SKIP : RECORD_HEADER;
+          if (!src_valid) begin
+            if (words_left == '0) state <= SKIP;
+            else                  state <= RECORD_HEADER;
+          end
         end
 
         SKIP: begin

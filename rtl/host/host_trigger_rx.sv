@@ -209,7 +209,8 @@ module host_trigger_rx (
           if (consume) begin
             frame_sequence <= payload[15:0];
             if (in_last) event_dropped <= 1'b1;
-            state <= in_last ? SKIP : FRAME_ACK;
+            if (in_last) state <= SKIP;
+            else         state <= FRAME_ACK;
           end
         end
 
@@ -220,7 +221,8 @@ module host_trigger_rx (
               acknowledge      <= payload;
             end
             if (in_last) event_dropped <= 1'b1;
-            state <= in_last ? SKIP : FRAME_BYTES;
+            if (in_last) state <= SKIP;
+            else         state <= FRAME_BYTES;
           end
         end
 
@@ -320,14 +322,16 @@ module host_trigger_rx (
             src_sop   <= 1'b0;
             src_eop   <= 1'b1;
             src_data  <= word[2];
-            state     <= words_left == '0 ? SKIP : RECORD_HEADER;
+            if (words_left == '0) state <= SKIP;
+            else                  state <= RECORD_HEADER;
           end
         end
 
         EMIT: begin
           if (record_ready) begin
             record_valid <= 1'b0;
-            state        <= words_left == '0 ? SKIP : RECORD_HEADER;
+            if (words_left == '0) state <= SKIP;
+            else                  state <= RECORD_HEADER;
           end
         end
 

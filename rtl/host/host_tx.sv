@@ -231,7 +231,8 @@ module host_tx #(
           if (sop_taken) begin
             dropping    <= 1'b1;
             delay_valid <= 1'b0;
-            writer      <= snk_eop[0] ? WRITER_IDLE : WRITER_DATA;
+            if (snk_eop[0]) writer <= WRITER_IDLE;
+            else            writer <= WRITER_DATA;
             if (cpl_desc[144:143] != 2'b10) begin
               event_request_dropped <= 1'b1;
             end else if (!cpl_accept) begin
@@ -241,7 +242,8 @@ module host_tx #(
               dropping    <= cpl_error;
               delay_valid <= 1'b1;
               delay_word  <= cpl_word;
-              writer      <= snk_eop[0] ? WRITER_FLUSH : WRITER_DATA;
+              if (snk_eop[0]) writer <= WRITER_FLUSH;
+              else            writer <= WRITER_DATA;
               if (need_switch) begin
                 half_ready[fill_half] <= 1'b1;
                 half_words[fill_half] <= fill_count;

@@ -10,7 +10,7 @@ HOST_BENCHES    := tb_host tb_flash tb_stats
 
 UNIT_TESTS += unit-host
 
-.PHONY: unit-host unit-host-lint unit-host-mutants
+.PHONY: unit-host unit-host-lint unit-host-mutants unit-host-4state
 
 unit-host-lint:
 	verilator --lint-only -Wall --top-module host_bridge $(HOST_UNIT_RTL)
@@ -27,12 +27,20 @@ endef
 $(foreach bench,$(HOST_BENCHES),$(eval $(call host_bench,$(bench))))
 
 # Every bench must end in its PASS line, on two seeds
-unit-host: unit-host-lint $(foreach bench,$(HOST_BENCHES),$(HOST_UNIT_BUILD)/$(bench)/V$(bench))
+unit-host: unit-host-lint unit-host-4state $(foreach bench,$(HOST_BENCHES),$(HOST_UNIT_BUILD)/$(bench)/V$(bench))
 	@for bench in $(HOST_BENCHES); do for seed in 1 2; do \
 	  $(HOST_UNIT_BUILD)/$$bench/V$$bench +seed=$$seed > $(HOST_UNIT_BUILD)/$$bench/run$$seed.log 2>&1 || true; \
 	  grep -E "^(PASS|FAIL)" $(HOST_UNIT_BUILD)/$$bench/run$$seed.log | sed "s/$$/ (seed $$seed)/"; \
 	  grep -q "^PASS" $(HOST_UNIT_BUILD)/$$bench/run$$seed.log || { grep ERROR $(HOST_UNIT_BUILD)/$$bench/run$$seed.log | head; exit 1; }; \
 	done; done
+
+# Four-state run in Icarus: no unknown control output after reset
+unit-host-4state: tb/unit/host/tb_four_state.sv $(HOST_UNIT_RTL) sim/prims/USRMCLK.sv
+	mkdir -p $(HOST_UNIT_BUILD)/four_state
+	iverilog -g2012 -o $(HOST_UNIT_BUILD)/four_state/run.vvp $< sim/prims/USRMCLK.sv $(HOST_UNIT_RTL) \
+	  > $(HOST_UNIT_BUILD)/four_state/build.log 2>&1 || { grep -i error $(HOST_UNIT_BUILD)/four_state/build.log; exit 1; }
+	vvp -n $(HOST_UNIT_BUILD)/four_state/run.vvp | tee $(HOST_UNIT_BUILD)/four_state/run.log
+	grep -q "^PASS no unknown control output" $(HOST_UNIT_BUILD)/four_state/run.log
 
 # Each broken copy of the RTL must fail the bench named for it
 unit-host-mutants:
