@@ -484,17 +484,18 @@ crossbar, the register bus or a free place in the read table holds back the
 later bulk frames only. The trigger reader holds one VC1 transfer at a time
 and frees its place on the release of Root Card Interfaces section 2.6. A
 trigger frame that arrives whole in its FIFO presents its descriptor 16 to 18
-cycles later in the unit testbench, with a bulk frame held at the same
-time, which is inside the 0.4 us (28 cycles) that section 9.3 gives the
-trigger FIFO and the bridge together.
+cycles later (host unit testbench, seeds 1 to 5, with a bulk frame held at
+the same time), which is inside the 0.4 us (28 cycles) that section 9.3
+gives the trigger FIFO and the bridge together.
 
 Records to the host are written into the half of the frame buffer that is
 filling. A half is closed and queued for sending as soon as the sender has
 nothing else queued, so a frame grows only while the MAC is busy. A half
 holds at most 372 record words (1,488 bytes). A completion starts a new half
 once the filling half holds more than 111 words, so that the largest record
-(258 words) always fits, and the crossbar output is ready for a completion
-only while one of the two cases holds. A REG_DATA or ERROR record starts a
+(258 words) always fits. The crossbar output is ready for a completion only
+while the filling half has that room or the other half is free. A REG_DATA
+or ERROR record starts a
 new half above 369 words. The sender sends a trigger frame first, then a
 closed bulk half, then an acknowledge-only frame, each with the current BACK
 and TACK. A trigger from a slot is held in one place, released to its source
@@ -512,9 +513,9 @@ Time is kept in ticks of 256 cycles, and a read that has aged 283 ticks is
 retired and answered with an ERROR record of cause 07h, between 72,192 and
 72,460 cycles after its MRd was presented. A completion taken in the cycle in
 which its read times out is still sent, and the ERROR record follows it unless
-that completion ended the read. A non-posted or posted
-request that reaches the bridge is dropped and counted, because bus 0 has no
-window (Root Card Interfaces, section 2.4).
+that completion ended the read. A posted or non-posted request that reaches
+the bridge is dropped and counted, because bus 0 has no window (Root Card
+Interfaces, section 2.4).
 
 The ports of the bridge are given in the next table, with the direction seen
 from the bridge. The crossbar ports carry the signals of Root Card
@@ -540,10 +541,9 @@ A core reset clears the sequence numbers, the read table, the frame buffer
 state and the held VC1 place. While the core domain is in reset the bridge
 asserts no ready or valid on any port. A register access in the first cycle
 after it is acknowledged in the next cycle, and a frame waiting in a FIFO is
-read from the second cycle on. The events that
-can meet in one cycle are settled as follows: the two readers take BACK and
-TACK in the same cycle and the trigger frame's values are kept, and a JTAG
-and a host register access meet at the arbiter as Root Card Interfaces
+read from the second cycle on. When the two readers take BACK and TACK in the
+same cycle, the values of the trigger frame are kept. A JTAG and a host
+register access that meet at the arbiter are settled as Root Card Interfaces
 section 5 gives.
 
 
@@ -953,7 +953,7 @@ by one adder that visits a counter each cycle, so a count shows an event up to
 27 cycles late while register accesses are at least four cycles apart. A
 register read is acknowledged two cycles after its select, and any write to
 the block clears every counter and drops the events not yet counted. After a
-core reset or a clear, a sweep of up to 40 cycles writes zero into every
+core reset or a clear, a sweep of up to 27 cycles writes zero into every
 counter, and a counter that the sweep has not reached reads 0. The events of
 offsets 00h, 04h and 0Ch may come every cycle. The event of offset 08h must
 come at most once in eight cycles, once a TLP.
