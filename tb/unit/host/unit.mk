@@ -10,7 +10,7 @@ HOST_BENCHES    := tb_host tb_flash tb_stats
 
 UNIT_TESTS += unit-host
 
-.PHONY: unit-host unit-host-lint unit-host-mutants unit-host-4state
+.PHONY: unit-host unit-host-lint unit-host-mutants unit-host-4state unit-host-ooc
 
 unit-host-lint:
 	verilator --lint-only -Wall --top-module host_bridge $(HOST_UNIT_RTL)
@@ -45,3 +45,21 @@ unit-host-4state: tb/unit/host/tb_four_state.sv $(HOST_UNIT_RTL) sim/prims/USRMC
 # Each broken copy of the RTL must fail the bench named for it
 unit-host-mutants:
 	python3 tb/unit/host/mutants.py --work $(HOST_UNIT_BUILD)/mutants
+
+# ============================================================================
+# Out of context at 96 MHz, a third above core_clk, on seeds 1 and 2
+# ============================================================================
+# Until rtl/files.f lists rtl/host/host.f, the units are read from a list
+# that adds it. Every run must pass its timing check.
+HOST_OOC_LIST  := $(HOST_UNIT_BUILD)/ooc-files.f
+HOST_OOC_UNITS := bridge arbiter flash stats
+
+unit-host-ooc:
+	mkdir -p $(HOST_UNIT_BUILD)
+	cat rtl/files.f > $(HOST_OOC_LIST)
+	grep -vxFf rtl/files.f rtl/host/host.f >> $(HOST_OOC_LIST) || true
+	@status=0; for unit in $(HOST_OOC_UNITS); do for seed in 1 2; do \
+	  $(MAKE) --no-print-directory ooc UNIT=$$unit SEED=$$seed RTL_LIST=$(HOST_OOC_LIST) \
+	    > $(HOST_UNIT_BUILD)/ooc-$$unit-seed$$seed.log 2>&1 || status=1; \
+	  echo "$$unit seed $$seed: $$(grep -m1 '^core_clk ' build/ooc-$$unit/timing.txt)"; \
+	done; done; exit $$status
