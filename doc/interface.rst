@@ -1039,9 +1039,9 @@ Every MEM_READ has a completion timeout of 1 ms, after which one ERROR record
 of cause 07h answers the bytes still outstanding and later completions of
 that tag are discarded. The bridge keeps time in ticks of 256 cycles, so the
 timeout comes between 72,192 and 72,460 core_clk cycles (1.003 ms to
-1.007 ms) after the MRd left. A completion of more than 256 DWs cannot be
-written as one MEM_DATA record and is dropped and counted, which the maximum
-payload of 256 bytes rules out on the slot links.
+1.007 ms) after the MRd left. A completion of more than 64 DWs, which the
+maximum payload of 256 bytes rules out on the slot links, is dropped and
+counted.
 
 10 MAC Port
 -----------

@@ -491,10 +491,14 @@ gives the trigger FIFO and the bridge together.
 Records to the host are written into the half of the frame buffer that is
 filling. A half is closed and queued for sending as soon as the sender has
 nothing else queued, so a frame grows only while the MAC is busy. A half
-holds at most 372 record words (1,488 bytes). A completion starts a new half
-once the filling half holds more than 111 words, so that the largest record
-(258 words) always fits. The crossbar output is ready for a completion only
-while the filling half has that room or the other half is free. A REG_DATA
+holds at most 372 record words (1,488 bytes). A card splits its completions
+at its maximum payload of 256 bytes, so the largest record is a MEM_DATA of
+66 words, and a longer completion is dropped and counted. A completion
+starts a new half once the filling half holds more than 303 words, so that
+the largest record always fits. The crossbar output is ready for a
+completion only while the filling half has that room or the other half is
+free. With the MAC held, frames grew to 273 record words in the host unit
+testbench (seeds 1 to 5), as many as the test sent. A REG_DATA
 or ERROR record starts a
 new half above 369 words. The sender sends a trigger frame first, then a
 closed bulk half, then an acknowledge-only frame, each with the current BACK

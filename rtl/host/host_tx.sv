@@ -70,7 +70,10 @@ module host_tx #(
   localparam logic [7:0] CAUSE_TIMEOUT     = 8'h07;
 
   localparam int          HALF_WORDS   = 512;
-  localparam int          LARGEST      = 258;
+  // A card splits its completions at its maximum payload of 256 bytes, so
+  // the largest record is a MEM_DATA of 64 data words.
+  localparam int          LARGEST_DATA = 64;
+  localparam int          LARGEST      = LARGEST_DATA + 2;
 
   // ==========================================================================
   // Frame buffer, two halves of 512 words
@@ -140,7 +143,7 @@ module host_tx #(
 
   assign sop_taken  = writer == WRITER_IDLE && snk_valid[0] && snk_sop[0] && snk_ready[0][0];
   assign cpl_accept = sop_taken && cpl_desc[144:143] == 2'b10 && lookup_hit &&
-                      !(cpl_desc[141] && cpl_length > 11'd256);
+                      !(cpl_desc[141] && cpl_length > 11'(LARGEST_DATA));
 
   assign cpl_header = cpl_error ? {TYPE_ERROR, cpl_tag, 8'h00, 8'h01}
                                 : {TYPE_MEM_DATA, cpl_tag, 8'h00, cpl_desc[141] ? cpl_length[7:0] : 8'h00};

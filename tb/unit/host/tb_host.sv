@@ -377,6 +377,7 @@ module tb_host;
   logic [31:0] host_records [$];
   logic [31:0] trigger_records [$];
   int          acknowledge_frames = 0;
+  int          largest_bulk_frame = 0;
   logic [15:0] last_back, last_tack;
 
   task automatic collect_frames();
@@ -386,6 +387,7 @@ module tb_host;
       last_tack = frame.tack;
       unique case (frame.kind)
         8'h00: begin
+          if (frame.records.size() > largest_bulk_frame) largest_bulk_frame = frame.records.size();
           if (frame.sequence_number != 16'(bulk_expect_sequence)) fail("bulk sequence to the host");
           bulk_expect_sequence++;
           foreach (frame.records[index]) host_records.push_back(frame.records[index]);
@@ -997,6 +999,7 @@ module tb_host;
     // Records pile up in both halves while the MAC is held
     // ------------------------------------------------------------------------
     tx_hold <= 1'b1;
+    largest_bulk_frame = 0;
     host_frame(0, 8'h00, 16'(bulk_sequence++), '{header(8'h03, 8'hD1, 8'hFF, 8'h00), 32'h0, 32'h4000_0000});
     wait_transfer(0, transfer);
     fork
@@ -1040,6 +1043,25 @@ module tb_host;
       if (piece != 16 || register_records != 2) fail($sformatf("%0d completions, %0d REG_DATA", piece, register_records));
     end
     check_register(8'h04, 32'h0, "no read outstanding after 16 completions");
+    // Frames grow while the MAC is held, up to the room for one more completion
+    $display("largest bulk frame while the MAC was held: %0d record words", largest_bulk_frame);
+    if (largest_bulk_frame < 200 || largest_bulk_frame > 372) fail("bulk frames while the MAC is held");
+
+    // A completion longer than the largest maximum payload is dropped
+    tx_hold <= 1'b0;
+    host_frame(0, 8'h00, 16'(bulk_sequence++), '{header(8'h03, 8'hD4, 8'hFF, 8'h80), 32'h0, 32'h4000_1000});
+    wait_transfer(0, transfer);
+    payload_words.delete();
+    for (int index = 0; index < 65; index++) payload_words.push_back(32'hE000_0000 + index);
+    crossbar_send(0, completion(8'hD4, 3'b000, 512, 7'h00, 65), payload_words);
+    payload_words.delete();
+    for (int index = 0; index < 64; index++) payload_words.push_back(32'hE100_0000 + index);
+    crossbar_send(0, completion(8'hD4, 3'b000, 256, 7'h00, 64), payload_words);
+    wait_records(66);
+    expect_record(header(8'h83, 8'hD4, 8'h00, 8'h40), "MEM_DATA of 64 data words");
+    expect_record({3'b000, 1'b0, 12'd256, 9'h0, 7'h00}, "completion word of 64 data words");
+    for (int index = 0; index < 64; index++) expect_record(32'hE100_0000 + index, "data of 64 data words");
+    check_register(8'h34, 32'h3, "COMPLETIONS_DROPPED after one of 65 DWs");
     $display("step frame buffer halves: errors %0d", errors);
 
     // ------------------------------------------------------------------------
