@@ -541,6 +541,22 @@ bus_*                         out   register bus master, to the arbiter
 reg_*                         in    register slave at 3200h, address bits 7:2
 ====================  ======  ====  ===============================================
 
+The sequence and acknowledge rules of one space are checked by a Murphi
+model (make unit-host-model, outside CI) with a host that sends three frames
+through a window of two over lossy links in both directions, goes back to
+its oldest unacknowledged frame at any time, and starts again once all are
+acknowledged. The model checks that no frame is executed twice or out of
+order, that the host never sees a frame acknowledged before the root has
+executed it, and that from every state all frames can still be
+acknowledged. A wider run takes five frames through a window of three. The
+model showed that a discarded frame must start the acknowledge timer: when
+only a taken frame started it, a lost acknowledge-only frame left a host that
+only writes sending its oldest frame again forever. It also fixes the
+sequence space at more than the host's window, which 16 bits give to any host
+with fewer than 65,536 frames outstanding. The model leaves out the trigger
+space, which runs the same rules on state of its own, the record contents
+and the time of the timer. It was written after the RTL.
+
 A core reset clears the sequence numbers, the read table, the frame buffer
 state and the held VC1 place. While the core domain is in reset the bridge
 asserts no ready or valid on any port. A register access in the first cycle

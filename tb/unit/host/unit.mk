@@ -10,7 +10,7 @@ HOST_BENCHES    := tb_host tb_flash tb_stats
 
 UNIT_TESTS += unit-host
 
-.PHONY: unit-host unit-host-lint unit-host-mutants unit-host-4state unit-host-ooc
+.PHONY: unit-host unit-host-lint unit-host-mutants unit-host-4state unit-host-ooc unit-host-model
 
 unit-host-lint:
 	verilator --lint-only -Wall --top-module host_bridge $(HOST_UNIT_RTL)
@@ -63,3 +63,23 @@ unit-host-ooc:
 	    > $(HOST_UNIT_BUILD)/ooc-$$unit-seed$$seed.log 2>&1 || status=1; \
 	  echo "$$unit seed $$seed: $$(grep -m1 '^core_clk ' build/ooc-$$unit/timing.txt)"; \
 	done; done; exit $$status
+
+# ============================================================================
+# Murphi model of the host frame sequence and acknowledge, outside CI
+# ============================================================================
+HOST_MODEL     := tb/unit/host/host_frames.m
+HOST_MODEL_DIR := $(HOST_UNIT_BUILD)/murphi
+HOST_MODEL_RUN  = MURPHI_BUILD=$(HOST_MODEL_DIR) MURPHI_THREADS=2 sh model/murphi/run_model.sh $(HOST_MODEL)
+
+# The runner finds the text of an invariant in its error trace, but a
+# liveness failure prints no trace header, so that variant is checked here.
+unit-host-model:
+	mkdir -p $(HOST_MODEL_DIR) && rm -f $(HOST_MODEL_DIR)/summary.txt
+	$(HOST_MODEL_RUN) frames_lossy pass
+	$(HOST_MODEL_RUN) frames_root_answers pass ROOT_FRAMES=true
+	$(HOST_MODEL_RUN) frames_wide pass FRAMES=5 WINDOW=3 SPACE=4 DEPTH=3 ROOT_FRAMES=true
+	$(HOST_MODEL_RUN) bad_frames_space_too_small "frame acknowledged before it was executed" SPACE=2
+	! $(HOST_MODEL_RUN) bad_frames_no_ack_after_discard pass ACK_AFTER_DISCARD=false
+	grep -q 'liveness property "every frame is acknowledged" violated' \
+	  $(HOST_MODEL_DIR)/bad_frames_no_ack_after_discard/verifier.log
+	@echo "bad_frames_no_ack_after_discard: caught, liveness violated"
