@@ -549,8 +549,8 @@ acknowledged. The model checks that no frame is executed twice or out of
 order, that the host never sees a frame acknowledged before the root has
 executed it, and that from every state all frames can still be
 acknowledged. A wider run takes five frames through a window of three. The
-model showed that a discarded frame must start the acknowledge timer: when
-only a taken frame started it, a lost acknowledge-only frame left a host that
+model confirms that a discarded frame must start the acknowledge timer: when
+only a taken frame starts it, a lost acknowledge-only frame leaves a host that
 only writes sending its oldest frame again forever. It also fixes the
 sequence space at more than the host's window, which 16 bits give to any host
 with fewer than 65,536 frames outstanding. The model leaves out the trigger
@@ -1276,7 +1276,8 @@ program that runs past the end of its page wraps within the page, as the
 flash does.
 
 The golden image occupies the flash from 00_0000h to 3F_FFFFh (4 MB), which
-holds the LFE5U-85F image and the space behind it. An erase or a program whose
+is taken to hold an uncompressed LFE5U-85F image (an assumed figure, to be
+checked against the packed bitstream). An erase or a program whose
 address lies below 40_0000h is refused: no command reaches the flash and
 STATUS[1] is set. Reads of the golden region are allowed. The region is a
 parameter of the controller (GOLDEN_END) and reads back at offset 18h.
