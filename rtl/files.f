@@ -28,6 +28,7 @@ rtl/regs/clock_monitor.sv
 rtl/regs/global_regs.sv
 rtl/tl/tx/tx_pkg.sv
 rtl/tl/tx/tx_payload_ram.sv
+rtl/tl/tx/tx_store.sv
 rtl/tl/tx/tx_queue.sv
 rtl/tl/tx/tx_ingest.sv
 rtl/tl/tx/tx_arbiter.sv

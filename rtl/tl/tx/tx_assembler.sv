@@ -55,7 +55,11 @@ module tx_assembler
   output logic [31:0]          count_payload_dws,
   output logic [15:0]          count_ecc_corrected,
   output logic [15:0]          count_ecc_poisoned,
-  output logic [15:0]          count_discarded
+  output logic [15:0]          count_discarded,
+  output logic [7:0]           count_store_failed,
+
+  // Descriptor store failure, held until the link goes down
+  output logic                 link_error
 );
 
   localparam int VC0_RING_LOG2 = 10;
@@ -145,6 +149,14 @@ module tx_assembler
   logic [1:0][2:0][5:0]  commit_address;
   entry_t [1:0]          fetch_entry;
 
+  logic [1:0]            store_read;
+  // VC1 has no code to correct
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]            store_corrected;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]            store_bad;
+  logic                  store_failed;
+
   logic [1:0]            release_valid;
   logic [1:0]            release_completion;
   logic [1:0][10:0]      release_word;
@@ -223,17 +235,15 @@ module tx_assembler
     // ========================================================================
     // One entry is committed per cycle at most, and one entry is read. A
     // grant of the channel reads the granted head for its engine, and a head
-    // fetch waits for the next cycle. VC0 keeps its 48 entries in block RAM,
-    // VC1 its 16 in LUT RAM. Both give the entry in the cycle after its
-    // address, and the LUT RAM reads from a registered address, because its
-    // cells spread far apart.
+    // fetch waits for the next cycle. VC0 keeps its 48 entries in block RAM
+    // under SECDED, VC1 its 16 in LUT RAM. Both give the entry two cycles
+    // after its address.
 
     // VC1 addresses use their low four bits
     /* verilator lint_off UNUSEDSIGNAL */
     logic [5:0] store_write_address;
     logic [5:0] store_read_address;
     /* verilator lint_on UNUSEDSIGNAL */
-    entry_t     store_write_entry;
 
     always_comb begin
       store_write_address = '0;
@@ -253,45 +263,39 @@ module tx_assembler
       end
     end
 
-    assign store_write_entry = '{
-      message:    commit_desc[vc].message,
-      with_data:  commit_desc[vc].with_data,
-      poisoned:   commit_desc[vc].poisoned,
-      length:     commit_desc[vc].length,
-      first_be:   commit_desc[vc].first_be,
-      last_be:    commit_desc[vc].last_be,
-      requester:  commit_desc[vc].requester,
-      tag:        commit_desc[vc].tag,
-      address:    commit_desc[vc].address,
-      completer:  commit_desc[vc].completer,
-      status:     commit_desc[vc].status,
-      byte_count: commit_desc[vc].byte_count,
-      source:     commit_desc[vc].source
-    };
+    assign store_read[vc] = fetch_grant[vc] != 3'b000 || (grant && grant_channel == 1'(vc));
 
-    if (vc == 0) begin : g_block_store
-      (* ram_style = "block", no_rw_check *)
-      logic [$bits(entry_t)-1:0] store [64];
-
-      always_ff @(posedge core_clk) begin
-        if (commit[vc] != 3'b000) store[store_write_address] <= store_write_entry;
-      end
-
-      always_ff @(posedge core_clk) begin
-        fetch_entry[vc] <= store[store_read_address];
-      end
-    end else begin : g_lut_store
-      logic [$bits(entry_t)-1:0] store [16];
-      logic [3:0]                read_address;
-
-      always_ff @(posedge core_clk) begin
-        if (commit[vc] != 3'b000) store[store_write_address[3:0]] <= store_write_entry;
-        read_address <= store_read_address[3:0];
-      end
-
-      assign fetch_entry[vc] = store[read_address];
-    end
+    tx_store #(
+      .ADDRESS_BITS (vc == 0 ? 6 : 4),
+      .PROTECTED    (vc == 0)
+    ) u_store (
+      .core_clk,
+      .core_rst_n,
+      .write          (commit[vc] != 3'b000),
+      .write_address  (store_write_address[(vc == 0 ? 6 : 4)-1:0]),
+      .write_desc     (commit_desc[vc]),
+      .read           (store_read[vc]),
+      .read_address   (store_read_address[(vc == 0 ? 6 : 4)-1:0]),
+      .read_entry     (fetch_entry[vc]),
+      .read_corrected (store_corrected[vc]),
+      .read_failed    (store_bad[vc])
+    );
   end
+
+  // ==========================================================================
+  // Descriptor errors
+  // ==========================================================================
+  // A double-bit error in a stored descriptor cannot be carried to the wire
+  // as poison, because the queue has already acted on its length and
+  // address. The assembler stops granting and promoting, and holds
+  // link_error until the link goes down, which flushes the queues.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)                    store_failed <= 1'b0;
+    else if (flush_start)               store_failed <= 1'b0;
+    else if (taking && store_bad != '0) store_failed <= 1'b1;
+  end
+
+  assign link_error = store_failed;
 
   // ==========================================================================
   // Crossbar ports and payload buffers
@@ -445,18 +449,8 @@ module tx_assembler
     end
   end
 
-  // Each syndrome nibble is decoded once, and a column match is then one
-  // AND, far smaller than 64 full compares.
-  logic [15:0] high_hot;
-  logic [15:0] low_hot;
-
   always_comb begin
-    for (int n = 0; n < 16; n++) begin
-      high_hot[n] = decode_syndrome[7:4] == 4'(n);
-      low_hot[n]  = decode_syndrome[3:0] == 4'(n);
-    end
-    for (int i = 0; i < 64; i++)
-      is_column[i] = high_hot[ECC_COLUMNS[i][7:4]] && low_hot[ECC_COLUMNS[i][3:0]];
+    is_column  = ecc_flips(decode_syndrome);
     fixed_data = decode_data ^ is_column;
     word_fix   = ECC_FIXABLE[decode_syndrome];
     word_bad   = decode_syndrome != 8'h00 && !word_fix;
@@ -469,7 +463,7 @@ module tx_assembler
     .core_clk,
     .core_rst_n,
     .clear                 (flush_start),
-    .running               (taking),
+    .running               (taking && !store_failed),
     .fc_valid,
     .fc_init,
     .fc_vc,
@@ -575,6 +569,7 @@ module tx_assembler
     .grant_piece          (grant_piece[0]),
     .grant_entry          (fetch_entry[0]),
     .place_busy           (place_busy[0]),
+    .hold                 (store_failed),
     .read_enable          (read_enable[0]),
     .read_completion      (read_completion[0]),
     .read_word            (read_word_vc0),
@@ -609,6 +604,7 @@ module tx_assembler
     .grant_piece          (grant_piece[1]),
     .grant_entry          (fetch_entry[1]),
     .place_busy           (place_busy[1]),
+    .hold                 (store_failed),
     .read_enable          (read_enable[1]),
     .read_completion      (read_completion[1]),
     .read_word            (read_word_vc1),
@@ -713,7 +709,8 @@ module tx_assembler
   logic [4:0] flushed_event;
   logic       walk_event;
   logic [1:0] sent_event;
-  logic [1:0] corrected_event;
+  logic [2:0] corrected_event;
+  logic       failed_event;
   logic [1:0] poisoned_event;
   logic [7:0] dws_event;
   logic [5:0] discard_count;
@@ -734,6 +731,7 @@ module tx_assembler
       walk_event      <= 1'b0;
       sent_event      <= '0;
       corrected_event <= '0;
+      failed_event    <= 1'b0;
       poisoned_event  <= '0;
       dws_event       <= '0;
     end else begin
@@ -741,7 +739,8 @@ module tx_assembler
       flushed_event   <= flush_start ? queue_entries[0] + queue_entries[2] : 5'd0;
       walk_event      <= walk_step && walk != WALK_NONPOSTED;
       sent_event      <= sent;
-      corrected_event <= corrected;
+      corrected_event <= {store_corrected[0], corrected};
+      failed_event    <= taking && store_bad[0] && !store_failed;
       poisoned_event  <= poisoned_word;
       dws_event       <= sent[0] ? 8'(sent_dws[0]) : sent[1] ? 8'(sent_dws[1]) : 8'd0;
     end
@@ -758,15 +757,18 @@ module tx_assembler
       count_ecc_corrected <= '0;
       count_ecc_poisoned  <= '0;
       count_discarded     <= '0;
+      count_store_failed  <= '0;
     end else begin
       if (sent_event[0]) count_tlps_vc0 <= count_tlps_vc0 + 1'b1;
       if (sent_event[1]) count_tlps_vc1 <= count_tlps_vc1 + 1'b1;
       count_payload_dws   <= count_payload_dws + 32'(dws_event);
       count_ecc_corrected <= saturate(count_ecc_corrected, 6'(corrected_event[0]) +
-                                                           6'(corrected_event[1]));
+                                                           6'(corrected_event[1]) +
+                                                           6'(corrected_event[2]));
       count_ecc_poisoned  <= saturate(count_ecc_poisoned, 6'(poisoned_event[0]) +
                                                           6'(poisoned_event[1]));
       count_discarded     <= saturate(count_discarded, discard_count);
+      if (failed_event && count_store_failed != 8'hFF) count_store_failed <= count_store_failed + 1'b1;
     end
   end
 

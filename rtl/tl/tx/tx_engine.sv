@@ -15,11 +15,12 @@ module tx_engine
   /* verilator lint_on SYNCASYNCNET */
   input  logic                 clear,
 
-  // Grant, with the stored descriptor in the next cycle
+  // Grant, with the stored descriptor two cycles later
   input  logic                 grant,
   input  piece_t               grant_piece,
   input  entry_t               grant_entry,
   output logic                 place_busy,
+  input  logic                 hold,
 
   // Payload read, and the word from the shared decoder three cycles later
   output logic                 read_enable,
@@ -81,7 +82,7 @@ module tx_engine
   /* verilator lint_off UNUSEDSIGNAL */
   entry_t      wait_entry;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        wait_entry_due;
+  logic [1:0]  wait_entry_due;
   header_t     wait_view;
   word_t       wait_issue_word;
   logic [5:0]  wait_issued;
@@ -258,7 +259,7 @@ module tx_engine
     if (!core_rst_n) begin
       wait_valid      <= 1'b0;
       wait_piece      <= '0;
-      wait_entry_due  <= 1'b0;
+      wait_entry_due  <= '0;
       wait_issue_word <= '0;
       wait_words      <= '0;
       wait_issued     <= '0;
@@ -267,11 +268,11 @@ module tx_engine
       wait_poison     <= 1'b0;
     end else if (clear) begin
       wait_valid     <= 1'b0;
-      wait_entry_due <= 1'b0;
+      wait_entry_due <= '0;
     end else if (grant) begin
       wait_valid      <= 1'b1;
       wait_piece      <= grant_piece;
-      wait_entry_due  <= 1'b1;
+      wait_entry_due  <= 2'b01;
       wait_issue_word <= grant_piece.payload_dw[RING_LOG2:1];
       wait_words      <= 6'((7'(grant_piece.payload_dw[0]) + grant_piece.payload_dws + 7'd1) >> 1);
       wait_issued     <= '0;
@@ -279,7 +280,7 @@ module tx_engine
       wait_first_seen <= 1'b0;
       wait_poison     <= 1'b0;
     end else begin
-      wait_entry_due <= 1'b0;
+      wait_entry_due <= {wait_entry_due[0], 1'b0};
       if (promote) wait_valid <= 1'b0;
       if (wait_issue) begin
         wait_issue_word <= wait_issue_word + 1'b1;
@@ -294,7 +295,7 @@ module tx_engine
   end
 
   always_ff @(posedge core_clk) begin
-    if (wait_entry_due) wait_entry <= grant_entry;
+    if (wait_entry_due[1]) wait_entry <= grant_entry;
   end
 
   // ==========================================================================
@@ -331,7 +332,7 @@ module tx_engine
   assign take     = out_valid && tl_ready;
   assign finish   = take && out_end;
   assign fill     = word_ready && (!out_valid || take);
-  assign promote  = wait_done && !wait_entry_due && (!current_valid || finish);
+  assign promote  = wait_done && wait_entry_due == 2'b00 && !hold && (!current_valid || finish);
   assign fifo_pop = fill && fill_phase == PHASE_PAYLOAD && !fill_use_first &&
                     (fill_half || last_dw);
 

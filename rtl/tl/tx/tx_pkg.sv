@@ -56,6 +56,63 @@ package tx_pkg;
   } entry_t;
 
   // ==========================================================================
+  // Stored descriptor, 112 bits in two 56-bit halves
+  // ==========================================================================
+  // A completion uses only the low seven address bits, so its completer,
+  // status and byte count take the place of the upper address word.
+  typedef struct packed {
+    logic [31:0] upper;
+    logic [31:0] address;
+    logic [15:0] requester;
+    logic [7:0]  tag;
+    logic [9:0]  length;
+    logic [3:0]  first_be;
+    logic [3:0]  last_be;
+    logic        message;
+    logic        with_data;
+    logic        poisoned;
+    logic [2:0]  source;
+  } stored_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic stored_t pack_entry(xb_desc_t desc);
+    stored_t stored;
+    stored.upper     = desc.kind == KIND_COMPLETION ?
+                       {desc.completer, desc.status, desc.byte_count, 1'b0} : desc.address[63:32];
+    stored.address   = desc.address[31:0];
+    stored.requester = desc.requester;
+    stored.tag       = desc.tag;
+    stored.length    = desc.length;
+    stored.first_be  = desc.first_be;
+    stored.last_be   = desc.last_be;
+    stored.message   = desc.message;
+    stored.with_data = desc.with_data;
+    stored.poisoned  = desc.poisoned;
+    stored.source    = desc.source;
+    return stored;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Every kind reads only its own fields, so the overlaid ones need no select
+  function automatic entry_t unpack_entry(stored_t stored);
+    entry_t entry;
+    entry.message    = stored.message;
+    entry.with_data  = stored.with_data;
+    entry.poisoned   = stored.poisoned;
+    entry.length     = stored.length;
+    entry.first_be   = stored.first_be;
+    entry.last_be    = stored.last_be;
+    entry.requester  = stored.requester;
+    entry.tag        = stored.tag;
+    entry.address    = {stored.upper, stored.address};
+    entry.completer  = stored.upper[31:16];
+    entry.status     = stored.upper[15:13];
+    entry.byte_count = stored.upper[12:1];
+    entry.source     = stored.source;
+    return entry;
+  endfunction
+
+  // ==========================================================================
   // One granted piece, as handed from a queue head to an output engine
   // ==========================================================================
   // Only the fields that a splitter changes, and the payload position. A
@@ -141,6 +198,20 @@ package tx_pkg;
     logic [7:0] check;
     for (int row = 0; row < 8; row++) check[row] = ^(data & ECC_ROWS[row]);
     return check;
+  endfunction
+
+  // Data bits to flip for a syndrome. Each syndrome nibble is decoded once,
+  // and a column match is then one AND, far smaller than 64 full compares.
+  function automatic logic [63:0] ecc_flips(logic [7:0] syndrome);
+    logic [15:0] high_hot;
+    logic [15:0] low_hot;
+    logic [63:0] flips;
+    for (int n = 0; n < 16; n++) begin
+      high_hot[n] = syndrome[7:4] == 4'(n);
+      low_hot[n]  = syndrome[3:0] == 4'(n);
+    end
+    for (int i = 0; i < 64; i++) flips[i] = high_hot[ECC_COLUMNS[i][7:4]] && low_hot[ECC_COLUMNS[i][3:0]];
+    return flips;
   endfunction
 
   // ==========================================================================

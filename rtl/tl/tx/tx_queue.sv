@@ -78,8 +78,8 @@ module tx_queue
   // Head entry
   // ==========================================================================
   // The descriptors live in the store of the channel. The head entry is
-  // fetched into registers once it has been committed, in the cycle after
-  // its read is granted, and each kind reads only its own fields of it.
+  // fetched into registers once it has been committed, two cycles after its
+  // read is granted, and each kind reads only its own fields of it.
   function automatic xb_desc_t kind_view(entry_t entry);
     xb_desc_t desc;
     desc = '0;
@@ -132,16 +132,17 @@ module tx_queue
 
   assign commit_index  = tail[DEPTH_LOG2-1:0];
   assign fetch_index   = head[DEPTH_LOG2-1:0];
-  assign fetch_request = !fetched && !fetching && tail != head;
-  assign capture       = fetching;
+  assign fetch_request = !fetched && !fetching && !capture && tail != head;
   assign head_loaded   = fetched;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || clear) begin
       fetched  <= 1'b0;
       fetching <= 1'b0;
+      capture  <= 1'b0;
     end else begin
       fetching <= fetch_request && fetch_grant;
+      capture  <= fetching;
       if (entry_pop || drain) fetched <= 1'b0;
       else if (capture)       fetched <= 1'b1;
     end

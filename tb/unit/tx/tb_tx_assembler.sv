@@ -50,6 +50,8 @@ module tb_tx_assembler;
   logic [15:0]       count_ecc_corrected;
   logic [15:0]       count_ecc_poisoned;
   logic [15:0]       count_discarded;
+  logic [7:0]        count_store_failed;
+  logic              link_error;
 
   tx_assembler dut (
     .core_clk,
@@ -87,7 +89,9 @@ module tb_tx_assembler;
     .count_payload_dws,
     .count_ecc_corrected,
     .count_ecc_poisoned,
-    .count_discarded
+    .count_discarded,
+    .count_store_failed,
+    .link_error
   );
 
   // ==========================================================================
@@ -373,6 +377,22 @@ module tb_tx_assembler;
   end
 
   // ==========================================================================
+  // Link errors
+  // ==========================================================================
+  // The script brings the link down in a later step, as the link layer
+  // would after a retrain. Nothing may be granted in between.
+  int   link_errors = 0;
+  logic link_error_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (link_error && !link_error_seen) link_errors++;
+      if (link_error_seen && tl_grant != 2'b00) fail("grant after a link error");
+      link_error_seen = link_error;
+    end
+  end
+
+  // ==========================================================================
   // Script
   // ==========================================================================
   int idle_cycles;
@@ -401,11 +421,14 @@ module tb_tx_assembler;
     end
   endtask
 
-  task automatic inject(int memory, int word, logic [71:0] mask);
+  // Memory 3 is the VC0 descriptor store, two 64-bit code words an entry
+  task automatic inject(int memory, int word, logic [127:0] mask);
     case (memory)
-      0: dut.u_ram_vc0_posted.memory[word]     = dut.u_ram_vc0_posted.memory[word] ^ mask;
-      1: dut.u_ram_vc0_completion.memory[word] = dut.u_ram_vc0_completion.memory[word] ^ mask;
-      default: dut.u_ram_vc1.memory[word]      = dut.u_ram_vc1.memory[word] ^ mask;
+      0: dut.u_ram_vc0_posted.memory[word]     = dut.u_ram_vc0_posted.memory[word] ^ mask[71:0];
+      1: dut.u_ram_vc0_completion.memory[word] = dut.u_ram_vc0_completion.memory[word] ^ mask[71:0];
+      2: dut.u_ram_vc1.memory[word]            = dut.u_ram_vc1.memory[word] ^ mask[71:0];
+      default: dut.g_channel[0].u_store.g_block.memory[word] =
+                 dut.g_channel[0].u_store.g_block.memory[word] ^ mask;
     endcase
   endtask
 
@@ -416,7 +439,7 @@ module tb_tx_assembler;
     byte         command;
     int          a, b, c, d, e;
     logic [145:0] desc;
-    logic [71:0] mask;
+    logic [127:0] mask;
     logic [31:0] word;
 
     fd = $fopen(script_path, "r");
@@ -527,7 +550,7 @@ module tb_tx_assembler;
   endtask
 
   task automatic load_expected(output int discarded, output int corrected,
-                               output int poisoned);
+                               output int poisoned, output int failed);
     int          fd;
     int          code;
     byte         command;
@@ -537,6 +560,7 @@ module tb_tx_assembler;
     discarded = -1;
     corrected = -1;
     poisoned  = -1;
+    failed    = 0;
     fd = $fopen(expect_path, "r");
     if (fd == 0) begin
       fail($sformatf("cannot open %s", expect_path));
@@ -563,6 +587,7 @@ module tb_tx_assembler;
           expected_releases[a] = b;
         end
         "C": code = $fscanf(fd, " %h %h %h", discarded, corrected, poisoned);
+        "K": code = $fscanf(fd, " %h", failed);
         default: begin
           fail($sformatf("unknown expectation '%c'", command));
           break;
@@ -579,6 +604,7 @@ module tb_tx_assembler;
     int discarded;
     int corrected;
     int poisoned;
+    int failed;
     int expected_tlps [2];
 
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -625,7 +651,7 @@ module tb_tx_assembler;
       end
     end
 
-    load_expected(discarded, corrected, poisoned);
+    load_expected(discarded, corrected, poisoned, failed);
     expected_tlps[0] = expected_lengths[0].size();
     expected_tlps[1] = expected_lengths[1].size();
 
@@ -650,6 +676,11 @@ module tb_tx_assembler;
       fail($sformatf("%0d corrected, expected %0d", count_ecc_corrected, corrected));
     if (count_ecc_poisoned != 16'(poisoned))
       fail($sformatf("%0d poisoned, expected %0d", count_ecc_poisoned, poisoned));
+    if (count_store_failed != 8'(failed) || link_errors != failed)
+      fail($sformatf("%0d descriptor failures counted and %0d link errors, expected %0d",
+                     count_store_failed, link_errors, failed));
+    if (link_error && link_up)
+      fail("link error still raised on a link that came up again");
     if (count_tlps_vc0 != 32'(tlps_checked[0]) || count_tlps_vc1 != 32'(tlps_checked[1]))
       fail("TLP counters disagree with the TLPs received");
 
@@ -678,8 +709,8 @@ module tb_tx_assembler;
     $display("tb_tx_assembler: %0d VC0 and %0d VC1 TLPs checked of %0d and %0d, %0d discarded,",
              tlps_checked[0], tlps_checked[1], expected_tlps[0], expected_tlps[1],
              count_discarded);
-    $display("tb_tx_assembler: %0d corrected, %0d poisoned, %0d credit checks, %0d cycles",
-             count_ecc_corrected, count_ecc_poisoned, credit_checks, cycle);
+    $display("tb_tx_assembler: %0d corrected, %0d poisoned, %0d descriptor failures, %0d credit checks, %0d cycles",
+             count_ecc_corrected, count_ecc_poisoned, count_store_failed, credit_checks, cycle);
     $display("tb_tx_assembler: VC1 granted at most %0d cycles after it could be, %0d first grants checked",
              vc1_latency_worst, first_checks);
     if (first_grant >= 0) fail("the last step's first grant never came");

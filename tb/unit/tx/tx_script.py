@@ -23,11 +23,15 @@ from rootcard_model.crc import crc32_field  # noqa: E402
 from rootcard_model.framing import END, PAD, STP, sequence_bytes  # noqa: E402
 from rootcard_model.recording import KIND_CODE, ScriptError, descriptor  # noqa: E402
 from rootcard_model.recording import record as record_links  # noqa: E402
-from rootcard_model.tlp import COMPLETION, POSTED, tlp_bytes  # noqa: E402
+from rootcard_model.tlp import COMPLETION, NONPOSTED, POSTED, tlp_bytes  # noqa: E402
 
 # Payload rings of the assembler: (memory, first word, words)
 RINGS = {(0, POSTED): (0, 0, 1024), (0, COMPLETION): (1, 0, 1024),
          (1, POSTED): (2, 0, 256), (1, COMPLETION): (2, 256, 256)}
+
+# The VC0 descriptor store: entry kind * 16 + index, two 64-bit code words
+STORE = 3
+STORE_QUEUE_DEPTH = 16
 
 
 def record(stimulus_text, link):
@@ -148,9 +152,102 @@ def parse_injection(text):
                   "bits": [int(bit) for bit in bits.split(",")]}
     except ValueError:
         raise argparse.ArgumentTypeError(f"bad injection '{text}'") from None
-    if not 1 <= len(result["bits"]) <= 2 or any(not 0 <= b < 72 for b in result["bits"]):
-        raise argparse.ArgumentTypeError(f"injection '{text}' needs one or two bits 0..71")
+    width = 128 if result["memory"] == STORE else 72
+    if not 1 <= len(result["bits"]) <= 2 or any(not 0 <= b < width for b in result["bits"]):
+        raise argparse.ArgumentTypeError(f"injection '{text}' needs one or two bits "
+                                         f"0..{width - 1}")
     return result
+
+
+# ============================================================================
+# Descriptor store injection
+# ============================================================================
+def store_entries(recorder):
+    """(step, store address, transfer) of every VC0 transfer taken into a queue."""
+    entries = []
+    count = defaultdict(int)
+    for number, step in enumerate(recorder.steps):
+        for item in step:
+            if item[0] == "linkdown":
+                count.clear()
+            elif item[0] == "transfer" and item[2] and item[1].vc == 0:
+                kind = KIND_CODE[item[1].kind]
+                address = kind * STORE_QUEUE_DEPTH + count[kind] % STORE_QUEUE_DEPTH
+                entries.append((number, address, item[1]))
+                count[kind] += 1
+    return entries
+
+
+def store_injections(injections, recorder, link, expected):
+    """Adjust the expectation for hits in the descriptor store.
+
+    Every read of a hit entry after the hit counts one correction: its head
+    fetch, unless it was already the queue head when hit, and one grant read
+    for every piece. A double-bit error stops the assembler at the first
+    such read. The TLPs of the entry are then never sent, and the entry is
+    discarded when the link goes down, which the stimulus must do in a
+    later step. The stimulus must also keep every other TLP of the model
+    ahead of that read. The entry is discarded at the flush only while it is
+    still queued, and the model discards it only if it has not sent it.
+    """
+    entries = store_entries(recorder)
+    downs = [number for number, step in enumerate(recorder.steps)
+             if any(item[0] == "linkdown" for item in step)]
+    corrected = failed = discarded = 0
+    dropped = set()
+    for injection in injections:
+        if injection["memory"] != STORE:
+            continue
+        step = injection["step"]
+        hits = [entry for entry in entries
+                if entry[1] == injection["word"] and entry[0] <= step
+                and not any(entry[0] < down <= step for down in downs)]
+        if not hits:
+            raise ScriptError(f"injection {injection} hits no stored descriptor")
+        committed, address, transfer = hits[-1]
+        end = next((down for down in downs if down > step), len(recorder.steps))
+
+        def done_by(other, number):
+            sent = [item.piece for item in link.stream[:recorder.sent_after[number]]
+                    if item.piece.ident == other.ident]
+            if not other.with_data:
+                return len(sent) > 0
+            return sum(len(piece.data) for piece in sent) >= len(other.data)
+
+        earlier = [other for number, other_address, other in entries
+                   if committed >= number and other.kind == transfer.kind
+                   and other.ident < transfer.ident
+                   and not any(number < down <= committed for down in downs)]
+        head_step = next((number for number in range(committed, end)
+                          if all(done_by(other, number) for other in earlier)), None)
+        first = recorder.sent_after[step]
+        last = recorder.sent_after[end - 1]
+        later = [index for index in range(first, last)
+                 if link.stream[index].piece.ident == transfer.ident]
+        fetch_reads = 1 if head_step is not None and head_step > step else 0
+
+        halves = {bit // 64 for bit in injection["bits"]}
+        if len(halves) == len(injection["bits"]):
+            corrected += fetch_reads + len(later)
+            continue
+        if fetch_reads + len(later) == 0:
+            raise ScriptError(f"injection {injection} is never read")
+        # A grant pops the entry at its last piece, and a TLP granted but not
+        # yet started is not counted when the link goes down
+        failed += 1
+        dropped.update(later)
+        if transfer.kind != NONPOSTED:
+            if fetch_reads:
+                kept = True
+            else:
+                upto = [item.piece for item in link.stream[:later[0] + 1]
+                        if item.piece.ident == transfer.ident]
+                kept = transfer.with_data and sum(len(piece.data) for piece in upto) < len(
+                    transfer.data)
+            discarded += int(kept) - int(not done_by(transfer, end - 1))
+    for index in sorted(dropped, reverse=True):
+        del expected[index]
+    return corrected, failed, discarded
 
 
 # ============================================================================
@@ -216,18 +313,19 @@ def write_script(path, recorder, injections, link):
         for injection in injections:
             if injection["step"] == number:
                 mask = sum(1 << bit for bit in injection["bits"])
-                lines.append(f"I {injection['memory']} {injection['word']:x} {mask:018x}")
+                lines.append(f"I {injection['memory']} {injection['word']:x} {mask:x}")
     lines.append("E")
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_expected(path, expected, releases, discarded, corrected, poisoned):
+def write_expected(path, expected, releases, discarded, corrected, poisoned, failed):
     lines = []
     for channel, words in expected:
         lines.append(f"T {channel} {len(words):x} " + " ".join(f"{word:08x}" for word in words))
     for port in range(8):
         lines.append(f"R {port} {releases[port]:x}")
     lines.append(f"C {discarded:x} {corrected:x} {poisoned:x}")
+    lines.append(f"K {failed:x}")
     lines.append("E")
     path.write_text("\n".join(lines) + "\n")
 
@@ -257,7 +355,10 @@ def main(argv=None):
     if recorded != expected:
         raise ScriptError("recorded run and model output differ")
 
-    corrected, poisoned = apply_injections(args.inject, recorder, link, expected)
+    payload_hits = [injection for injection in args.inject if injection["memory"] != STORE]
+    corrected, poisoned = apply_injections(payload_hits, recorder, link, expected)
+    store_corrected, failed, store_discarded = store_injections(args.inject, recorder, link,
+                                                                expected)
 
     releases = [0] * 8
     for transfer, _ in recorder.transfers:
@@ -265,8 +366,9 @@ def main(argv=None):
             releases[transfer.source & 7] += 1
 
     write_script(args.out / "script.txt", recorder, args.inject, link)
-    write_expected(args.out / "expect.txt", expected, releases, link.discarded,
-                   corrected, poisoned)
+    write_expected(args.out / "expect.txt", expected, releases,
+                   link.discarded + store_discarded, corrected + store_corrected, poisoned,
+                   failed)
     counts = defaultdict(int)
     for channel, _ in expected:
         counts[channel] += 1
