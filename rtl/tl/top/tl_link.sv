@@ -22,6 +22,10 @@ module tl_link #(
   input  logic         lk_recovery,
   output logic         lk_retrain_request,
 
+  // Transmit descriptor store failure and its count
+  output logic         tx_link_error,
+  output logic [7:0]   tx_store_failures,
+
   // Transaction block
   input  logic         reg_sel,
   input  logic         reg_write,
@@ -346,7 +350,9 @@ module tl_link #(
     .count_payload_dws,
     .count_ecc_corrected,
     .count_ecc_poisoned,
-    .count_discarded
+    .count_discarded,
+    .count_store_failed  (tx_store_failures),
+    .link_error          (tx_link_error)
   );
 
   // ==========================================================================
