@@ -98,7 +98,9 @@ module tx_engine
   logic             current_valid;
   logic             current_started;
   phase_t           fill_phase;
-  logic [3:0][31:0] current_header;
+  header_t          current_view;
+  logic             current_poison;
+  logic             current_four_dw;
   logic [1:0]       current_header_last;
   logic [1:0]       fill_header_index;
   logic [6:0]       current_dws;
@@ -317,7 +319,8 @@ module tx_engine
 
   always_comb begin
     word_ready = current_valid;
-    fill_data  = current_header[fill_header_index];
+    fill_data  = header_word(current_view, CHANNEL, current_poison, current_four_dw,
+                             fill_header_index);
     case (fill_phase)
       PHASE_PAYLOAD: begin
         word_ready = current_valid && (fill_use_first || (STREAM && fifo_count != 3'd0));
@@ -364,7 +367,9 @@ module tx_engine
       current_valid        <= 1'b0;
       current_started      <= 1'b0;
       fill_phase           <= PHASE_DONE;
-      current_header       <= '0;
+      current_view         <= '0;
+      current_poison       <= 1'b0;
+      current_four_dw      <= 1'b0;
       current_header_last  <= '0;
       fill_header_index    <= '0;
       current_dws          <= '0;
@@ -386,7 +391,9 @@ module tx_engine
       current_valid        <= 1'b1;
       current_started      <= 1'b0;
       fill_phase           <= PHASE_HEADER;
-      current_header       <= header_words(wait_view, CHANNEL, wait_view.poisoned || wait_poison);
+      current_view         <= wait_view;
+      current_poison       <= wait_view.poisoned || wait_poison;
+      current_four_dw      <= header_four_dw(wait_view);
       current_header_last  <= header_four_dw(wait_view) ? 2'd3 : 2'd2;
       fill_header_index    <= '0;
       current_dws          <= wait_piece.payload_dws;

@@ -252,48 +252,37 @@ package tx_pkg;
   // ==========================================================================
   // Header words of a piece
   // ==========================================================================
-  // The header is passed whole, and each form reads only its own fields
+  // One word at a time, from the held header. Word 3 exists only in the
+  // four-DW forms, a message and a request above 4 GB.
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [3:0][31:0] header_words(header_t header, logic channel,
-                                                      logic poisoned);
-    logic [3:0][31:0] words;
-    logic             four_dw;
-    logic [4:0]       tlp_type;
-    logic [2:0]       fmt;
+  function automatic logic [31:0] header_word(header_t header, logic channel, logic poisoned,
+                                              logic four_dw, logic [1:0] index);
+    logic       completion;
+    logic [4:0] tlp_type;
+    logic [2:0] fmt;
+    logic [31:0] word;
 
-    if (header.kind == KIND_COMPLETION) begin
-      four_dw  = 1'b0;
-      tlp_type = 5'b01010;
-    end else if (header.message) begin
-      four_dw  = 1'b1;
-      tlp_type = 5'b10010;
-    end else begin
-      four_dw  = header.address[63:32] != 32'h0;
-      tlp_type = 5'b00000;
-    end
-    fmt = {1'b0, header.with_data, four_dw};
+    completion = header.kind == KIND_COMPLETION;
+    tlp_type   = completion ? 5'b01010 : header.message ? 5'b10010 : 5'b00000;
+    fmt        = {1'b0, header.with_data, four_dw};
 
-    words    = '0;
-    words[0] = {fmt, tlp_type, 1'b0, channel ? 3'd7 : 3'd0, 4'b0000, 1'b1, poisoned,
-                4'b0000, header.length};
-
-    if (header.kind == KIND_COMPLETION) begin
-      words[1] = {header.completer, header.status, 1'b0, header.byte_count};
-      words[2] = {header.requester, header.tag, 1'b0, header.address[6:0]};
-    end else if (header.message) begin
-      words[1] = {header.requester, header.tag, 8'h7F};
-      words[2] = header.address[63:32];
-      words[3] = header.address[31:0];
-    end else begin
-      words[1] = {header.requester, header.tag, header.last_be, header.first_be};
-      if (four_dw) begin
-        words[2] = header.address[63:32];
-        words[3] = {header.address[31:2], 2'b00};
-      end else begin
-        words[2] = {header.address[31:2], 2'b00};
+    case (index)
+      2'd0: word = {fmt, tlp_type, 1'b0, channel ? 3'd7 : 3'd0, 4'b0000, 1'b1, poisoned,
+                    4'b0000, header.length};
+      2'd1: begin
+        if (completion)          word = {header.completer, header.status, 1'b0, header.byte_count};
+        else if (header.message) word = {header.requester, header.tag, 8'h7F};
+        else                     word = {header.requester, header.tag, header.last_be,
+                                         header.first_be};
       end
-    end
-    return words;
+      2'd2: begin
+        if (completion)   word = {header.requester, header.tag, 1'b0, header.address[6:0]};
+        else if (four_dw) word = header.address[63:32];
+        else              word = {header.address[31:2], 2'b00};
+      end
+      default: word = {header.address[31:2], header.message ? header.address[1:0] : 2'b00};
+    endcase
+    return word;
   endfunction
 
   function automatic logic header_four_dw(header_t header);
