@@ -82,8 +82,9 @@ module tx_arbiter
     assign header_room  = header_limit[q] - header_used[q];
     assign data_after   = data_used[q] + 12'(head_data_credits[q]);
     assign data_gap     = data_limit[q] - data_after;
-    assign header_ok[q] = header_infinite[q] || (header_room != 8'd0 && header_room <= 8'd129);
-    assign data_ok[q]   = data_infinite[q] || data_gap <= 12'd2048;
+    assign header_ok[q] = header_infinite[q] ||
+                          (header_room != 8'd0 && (!header_room[7] || header_room[6:1] == 6'd0));
+    assign data_ok[q]   = data_infinite[q] || !data_gap[11] || data_gap[10:0] == 11'd0;
 
     // Registers that also have a clear take the core reset synchronously.
     // An ECP5 flip-flop has one kind of reset, and a clear beside an

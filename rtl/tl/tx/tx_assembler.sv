@@ -505,16 +505,20 @@ module tx_assembler
   logic [31:0] crc_next;
   logic [31:0] crc_word;
   logic        crc_start;
+  logic        crc_end;
 
   assign word_taken = tl_valid & tl_ready;
   assign crc_word   = word_taken[1] ? tl_data[1] : tl_data[0];
   assign crc_start  = word_taken[1] ? tl_start[1] : tl_start[0];
-  assign crc_next   = crc32_word(crc_start ? 32'hFFFF_FFFF : crc,
-                                 crc_start ? crc_word | ECRC_VARIANT_BITS : crc_word);
+  assign crc_end    = word_taken[1] ? tl_end[1] : tl_end[0];
+  assign crc_next   = crc32_word(crc, crc_start ? crc_word | ECRC_VARIANT_BITS : crc_word);
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n)              crc <= '0;
-    else if (word_taken != 2'b00) crc <= crc_next;
+  // The seed is loaded when a TLP ends or is cut by a flush, so the first
+  // word of the next one meets it without a select in the tree. The set
+  // takes the core reset synchronously, as the counters do.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || flush_start || (word_taken != 2'b00 && crc_end)) crc <= '1;
+    else if (word_taken != 2'b00)                                       crc <= crc_next;
   end
 
 `ifndef SYNTHESIS

@@ -278,7 +278,6 @@ module tx_engine
       wait_issue_word <= grant_piece.payload_dw[RING_LOG2:1];
       wait_words      <= 6'((7'(grant_piece.payload_dw[0]) + grant_piece.payload_dws + 7'd1) >> 1);
       wait_issued     <= '0;
-      wait_first_word <= '0;
       wait_first_seen <= 1'b0;
       wait_poison     <= 1'b0;
     end else begin

@@ -56,7 +56,7 @@ VARIANTS = [
      "grant_kind == 2'(QUEUE_POSTED)",
      ["split_order", "order"]),
     ("data_credits_ignored", "tx_arbiter.sv",
-     "assign data_ok[q]   = data_infinite[q] || data_gap <= 12'd2048;",
+     "assign data_ok[q]   = data_infinite[q] || !data_gap[11] || data_gap[10:0] == 11'd0;",
      "assign data_ok[q]   = 1'b1;",
      ["split_order", "trigger"]),
     ("updates_ignored", "tx_arbiter.sv",
