@@ -67,6 +67,10 @@ module tx_arbiter
   assign update_queue = 3'(3 * fc_vc) + 3'(fc_kind);
 
   for (genvar q = 0; q < 6; q++) begin : g_pool
+    // A non-posted request carries no data here, and a TLP without data
+    // consumes no data credit, so the NPD pools are kept but never gate.
+    localparam bit NO_DATA = q % 3 == QUEUE_NONPOSTED;
+
     logic        update;
     logic        taken;
     logic [7:0]  header_room;
@@ -84,7 +88,7 @@ module tx_arbiter
     assign data_gap     = data_limit[q] - data_after;
     assign header_ok[q] = header_infinite[q] ||
                           (header_room != 8'd0 && (!header_room[7] || header_room[6:1] == 6'd0));
-    assign data_ok[q]   = data_infinite[q] || !data_gap[11] || data_gap[10:0] == 11'd0;
+    assign data_ok[q]   = NO_DATA || data_infinite[q] || !data_gap[11] || data_gap[10:0] == 11'd0;
 
     // Registers that also have a clear take the core reset synchronously.
     // An ECP5 flip-flop has one kind of reset, and a clear beside an

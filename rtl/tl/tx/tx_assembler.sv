@@ -423,7 +423,8 @@ module tx_assembler
   // ==========================================================================
   // Both engines share one decoder. A buffer shows zero unless it was read two
   // cycles before, and the engines never read in the same cycle, so the three
-  // outputs merge in an OR.
+  // outputs merge in an OR. Every column has odd weight, so an odd syndrome
+  // is taken as a single-bit error and an even one as a double.
 
   // VC1 never streams
   /* verilator lint_off UNUSEDSIGNAL */
@@ -452,7 +453,7 @@ module tx_assembler
   always_comb begin
     is_column  = ecc_flips(decode_syndrome);
     fixed_data = decode_data ^ is_column;
-    word_fix   = ECC_FIXABLE[decode_syndrome];
+    word_fix   = ^decode_syndrome;
     word_bad   = decode_syndrome != 8'h00 && !word_fix;
   end
 

@@ -183,17 +183,6 @@ package tx_pkg;
 
   localparam logic [7:0][63:0] ECC_ROWS = ecc_rows();
 
-  // Syndromes of a single-bit error, in a data or a check bit
-  function automatic logic [255:0] ecc_fixable();
-    logic [255:0] fixable;
-    fixable = '0;
-    for (int bit_index = 0; bit_index < 64; bit_index++) fixable[ECC_COLUMNS[bit_index]] = 1'b1;
-    for (int row = 0; row < 8; row++) fixable[1 << row] = 1'b1;
-    return fixable;
-  endfunction
-
-  localparam logic [255:0] ECC_FIXABLE = ecc_fixable();
-
   function automatic logic [7:0] ecc_check(logic [63:0] data);
     logic [7:0] check;
     for (int row = 0; row < 8; row++) check[row] = ^(data & ECC_ROWS[row]);

@@ -199,6 +199,15 @@ module tx_queue
     assign ring_room     = 1'b1;
     assign ring_position = '0;
     assign head_word     = '0;
+  end else if (MAX_WORDS == 1) begin : g_slots
+    // One word a transfer, so every entry owns the slot of its pointer. The
+    // pointer keeps its wrap bit, which gives twice the depth in slots and
+    // covers the two transfers that the engine may still be reading. A
+    // transfer whose predecessor commits in its descriptor cycle takes the
+    // next slot.
+    assign ring_room     = 1'b1;
+    assign ring_position = 11'(tail + pointer_t'(commit));
+    assign head_word     = ring_t'(head);
   end else begin : g_ring
     ring_t ring_write;
     ring_t ring_free;
