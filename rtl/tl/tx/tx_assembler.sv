@@ -147,14 +147,10 @@ module tx_assembler
   logic [1:0][2:0]       fetch_grant;
   logic [1:0][2:0][5:0]  fetch_address;
   logic [1:0][2:0][5:0]  commit_address;
-  entry_t [1:0]          fetch_entry;
 
-  logic [1:0]            store_read;
-  // VC1 has no code to correct
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [1:0]            store_corrected;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0]            store_bad;
+  entry_t                store_entry;
+  logic                  store_corrected;
+  logic                  store_bad;
   logic                  store_failed;
 
   logic [1:0]            release_valid;
@@ -194,7 +190,7 @@ module tx_assembler
         .fetch_request         (fetch_request[vc][kind]),
         .fetch_index           (fetch_index),
         .fetch_grant           (fetch_grant[vc][kind]),
-        .fetch_entry           (fetch_entry[vc]),
+        .fetch_entry           (store_entry),
         .posted_granted        (posted_granted[vc]),
         .nonposted_granted     (nonposted_granted[vc]),
         .head_ready            (head_ready[Q]),
@@ -217,7 +213,8 @@ module tx_assembler
       assign queue_entries[Q] = 5'(entries);
 
       // VC0 entries sit at kind * 16 + index. The VC1 posted queue takes
-      // entries 0 to 7, and its other two queues four each above them.
+      // entries 0 to 7 of its channel, and its other two queues four each
+      // above them.
       if (vc == 0) begin : g_vc0_address
         assign commit_address[vc][kind] = {2'(kind), commit_index};
         assign fetch_address[vc][kind]  = {2'(kind), fetch_index};
@@ -229,58 +226,66 @@ module tx_assembler
         assign fetch_address[vc][kind]  = {2'b00, 2'(kind + 1), fetch_index};
       end
     end
+  end
 
-    // ========================================================================
-    // Descriptor store of the channel
-    // ========================================================================
-    // One entry is committed per cycle at most, and one entry is read. A
-    // grant of the channel reads the granted head for its engine, and a head
-    // fetch waits for the next cycle. VC0 keeps its 48 entries in block RAM
-    // under SECDED, VC1 its 16 in LUT RAM. Both give the entry two cycles
-    // after its address.
+  // ==========================================================================
+  // Descriptor store
+  // ==========================================================================
+  // Both channels keep their entries in one block RAM under SECDED, VC0 at
+  // 0 to 47 and VC1 at 48 to 63, and the entry follows its address by two
+  // cycles. One entry is written per cycle, so a VC0 commit waits a cycle
+  // behind a VC1 commit. The ports commit at most every other cycle, so it
+  // never waits longer. One entry is read per cycle. A grant reads the
+  // granted head for its engine, and the head fetches take the other cycles,
+  // VC1 first and posted first within a channel.
+  logic [5:0] store_write_address;
+  logic [5:0] store_read_address;
+  logic       vc1_commit;
+  logic       fetching_any;
 
-    // VC1 addresses use their low four bits
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [5:0] store_write_address;
-    logic [5:0] store_read_address;
-    /* verilator lint_on UNUSEDSIGNAL */
+  assign vc1_commit = commit[1] != 3'b000;
 
-    always_comb begin
-      store_write_address = '0;
-      store_read_address  = fetch_address[vc][QUEUE_POSTED];
-      fetch_grant[vc]     = '0;
-      for (int kind = 0; kind < 3; kind++)
-        if (commit[vc][kind]) store_write_address = commit_address[vc][kind];
-      for (int kind = 2; kind >= 0; kind--) begin
-        if (fetch_request[vc][kind]) begin
-          fetch_grant[vc]    = 3'b001 << kind;
-          store_read_address = fetch_address[vc][kind];
+  always_comb begin
+    store_write_address = '0;
+    for (int kind = 0; kind < 3; kind++) begin
+      if (commit[0][kind]) store_write_address = commit_address[0][kind];
+      if (commit[1][kind]) store_write_address = {2'b11, commit_address[1][kind][3:0]};
+    end
+  end
+
+  always_comb begin
+    store_read_address = fetch_address[0][QUEUE_POSTED];
+    fetch_grant        = '0;
+    fetching_any       = 1'b0;
+    if (grant) begin
+      store_read_address = grant_channel ? {2'b11, fetch_address[1][channel_kind[1]][3:0]}
+                                         : fetch_address[0][channel_kind[0]];
+    end else begin
+      for (int vc = 1; vc >= 0; vc--) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          if (fetch_request[vc][kind] && !fetching_any) begin
+            fetching_any       = 1'b1;
+            fetch_grant[vc]    = 3'b001 << kind;
+            store_read_address = vc == 1 ? {2'b11, fetch_address[1][kind][3:0]}
+                                         : fetch_address[0][kind];
+          end
         end
       end
-      if (grant && grant_channel == 1'(vc)) begin
-        fetch_grant[vc]    = '0;
-        store_read_address = fetch_address[vc][channel_kind[vc]];
-      end
     end
-
-    assign store_read[vc] = fetch_grant[vc] != 3'b000 || (grant && grant_channel == 1'(vc));
-
-    tx_store #(
-      .ADDRESS_BITS (vc == 0 ? 6 : 4),
-      .PROTECTED    (vc == 0)
-    ) u_store (
-      .core_clk,
-      .core_rst_n,
-      .write          (commit[vc] != 3'b000),
-      .write_address  (store_write_address[(vc == 0 ? 6 : 4)-1:0]),
-      .write_desc     (commit_desc[vc]),
-      .read           (store_read[vc]),
-      .read_address   (store_read_address[(vc == 0 ? 6 : 4)-1:0]),
-      .read_entry     (fetch_entry[vc]),
-      .read_corrected (store_corrected[vc]),
-      .read_failed    (store_bad[vc])
-    );
   end
+
+  tx_store u_store (
+    .core_clk,
+    .core_rst_n,
+    .write          (commit != '0),
+    .write_address  (store_write_address),
+    .write_desc     (vc1_commit ? commit_desc[1] : commit_desc[0]),
+    .read           (grant || fetching_any),
+    .read_address   (store_read_address),
+    .read_entry     (store_entry),
+    .read_corrected (store_corrected),
+    .read_failed    (store_bad)
+  );
 
   // ==========================================================================
   // Descriptor errors
@@ -292,7 +297,7 @@ module tx_assembler
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n)                    store_failed <= 1'b0;
     else if (flush_start)               store_failed <= 1'b0;
-    else if (taking && store_bad != '0) store_failed <= 1'b1;
+    else if (taking && store_bad)       store_failed <= 1'b1;
   end
 
   assign link_error = store_failed;
@@ -329,6 +334,7 @@ module tx_assembler
     .accepting        (taking),
     .holding          (flushing),
     .release_room     (1'b1),
+    .commit_wait      (vc1_commit),
     .xb_valid         (xb_valid[0]),
     .xb_ready         (xb_ready[0]),
     .xb_sop           (xb_sop[0]),
@@ -363,6 +369,7 @@ module tx_assembler
     .accepting        (taking),
     .holding          (flushing),
     .release_room     (release_room),
+    .commit_wait      (1'b0),
     .xb_valid         (xb_valid[1]),
     .xb_ready         (xb_ready[1]),
     .xb_sop           (xb_sop[1]),
@@ -572,7 +579,7 @@ module tx_assembler
     .clear                (flush_start),
     .grant                (grant && !grant_channel),
     .grant_piece          (grant_piece[0]),
-    .grant_entry          (fetch_entry[0]),
+    .grant_entry          (store_entry),
     .place_busy           (place_busy[0]),
     .hold                 (store_failed),
     .read_enable          (read_enable[0]),
@@ -607,7 +614,7 @@ module tx_assembler
     .clear                (flush_start),
     .grant                (grant && grant_channel),
     .grant_piece          (grant_piece[1]),
-    .grant_entry          (fetch_entry[1]),
+    .grant_entry          (store_entry),
     .place_busy           (place_busy[1]),
     .hold                 (store_failed),
     .read_enable          (read_enable[1]),
@@ -744,8 +751,8 @@ module tx_assembler
       flushed_event   <= flush_start ? queue_entries[0] + queue_entries[2] : 5'd0;
       walk_event      <= walk_step && walk != WALK_NONPOSTED;
       sent_event      <= sent;
-      corrected_event <= {store_corrected[0], corrected};
-      failed_event    <= taking && store_bad[0] && !store_failed;
+      corrected_event <= {store_corrected, corrected};
+      failed_event    <= taking && store_bad && !store_failed;
       poisoned_event  <= poisoned_word;
       dws_event       <= sent[0] ? 8'(sent_dws[0]) : sent[1] ? 8'(sent_dws[1]) : 8'd0;
     end

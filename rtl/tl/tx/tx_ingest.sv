@@ -17,6 +17,7 @@ module tx_ingest
   input  logic                 accepting,
   input  logic                 holding,
   input  logic                 release_room,
+  input  logic                 commit_wait,
 
   // Crossbar port
   input  logic                 xb_valid,
@@ -105,16 +106,22 @@ module tx_ingest
   // Commit or discard
   // ==========================================================================
   // Every transfer commits in the cycle after its last one, from the
-  // registered descriptor. The next descriptor of the port is registered at
-  // the end of that cycle at the earliest, so the two never meet.
+  // registered descriptor, unless the descriptor store is taken by the other
+  // channel, and then one cycle later. The port takes no descriptor in the
+  // cycle of a commit or while one waits, so the registered descriptor holds.
   logic finishing;
   logic finishing_drop;
+  logic commit_due;
+  logic commit_held;
+
+  assign commit_due  = finishing && !finishing_drop && accepting;
+  assign commit_held = commit_due && commit_wait;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       finishing      <= 1'b0;
       finishing_drop <= 1'b0;
-    end else begin
+    end else if (!commit_held) begin
       finishing      <= end_fire;
       finishing_drop <= dropping;
     end
@@ -124,7 +131,7 @@ module tx_ingest
     commit_desc  = active_desc;
     commit_epoch = posted_committed;
     commit_mark  = nonposted_committed;
-    commit       = finishing && !finishing_drop && accepting ? 3'b001 << active_desc.kind : 3'b000;
+    commit       = commit_due && !commit_wait ? 3'b001 << active_desc.kind : 3'b000;
 
     discard       = finishing && (finishing_drop || !accepting);
     release_valid = discard && CHANNEL;
@@ -209,10 +216,11 @@ module tx_ingest
     active_next = sop_fire ? !xb_eop : end_fire ? 1'b0 : active;
     kind_next   = sop_fire ? xb_kind : active_kind;
 
-    if (active_next)     ready_next = 3'b001 << kind_next;
-    else if (holding)    ready_next = 3'b000;
-    else if (!accepting) ready_next = !CHANNEL || release_room ? 3'b111 : 3'b000;
-    else                 ready_next = can_take_next;
+    if (active_next)                   ready_next = 3'b001 << kind_next;
+    else if (end_fire || commit_held)  ready_next = 3'b000;
+    else if (holding)                  ready_next = 3'b000;
+    else if (!accepting)               ready_next = !CHANNEL || release_room ? 3'b111 : 3'b000;
+    else                               ready_next = can_take_next;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin

@@ -59,7 +59,9 @@ package tx_pkg;
   // Stored descriptor, 112 bits in two 56-bit halves
   // ==========================================================================
   // A completion uses only the low seven address bits, so its completer,
-  // status and byte count take the place of the upper address word.
+  // status and byte count take the place of the upper address word. A field
+  // that does not apply to a form is zero on the crossbar port, so the two
+  // merge in an OR.
   typedef struct packed {
     logic [31:0] upper;
     logic [31:0] address;
@@ -77,8 +79,7 @@ package tx_pkg;
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic stored_t pack_entry(xb_desc_t desc);
     stored_t stored;
-    stored.upper     = desc.kind == KIND_COMPLETION ?
-                       {desc.completer, desc.status, desc.byte_count, 1'b0} : desc.address[63:32];
+    stored.upper     = desc.address[63:32] | {desc.completer, desc.status, desc.byte_count, 1'b0};
     stored.address   = desc.address[31:0];
     stored.requester = desc.requester;
     stored.tag       = desc.tag;

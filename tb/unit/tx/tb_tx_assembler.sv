@@ -223,8 +223,11 @@ module tb_tx_assembler;
   int          first_grant;
   int          first_checks;
 
-  // Credit updates taken in the cycle of a grant decision
+  // Credit updates taken in the cycle of a grant decision, and VC0 commits
+  // held behind a VC1 commit
   int          updates_with_grant;
+  int          commits_held;
+  int          need_held;
   int          need_meetings;
 
   initial begin
@@ -313,6 +316,7 @@ module tb_tx_assembler;
   always @(posedge core_clk) begin
     if (core_rst_n) begin
       if (fc_valid && dut.grant) updates_with_grant++;
+      if (dut.u_ingest_vc0.commit_held) commits_held++;
       if (first_grant >= 0 && tl_grant != 2'b00) begin
         if (!tl_grant[first_grant])
           fail($sformatf("first grant of the step went to VC%0d, expected VC%0d",
@@ -421,14 +425,13 @@ module tb_tx_assembler;
     end
   endtask
 
-  // Memory 3 is the VC0 descriptor store, two 64-bit code words an entry
+  // Memory 3 is the descriptor store, two 64-bit code words an entry
   task automatic inject(int memory, int word, logic [127:0] mask);
     case (memory)
       0: dut.u_ram_vc0_posted.memory[word]     = dut.u_ram_vc0_posted.memory[word] ^ mask[71:0];
       1: dut.u_ram_vc0_completion.memory[word] = dut.u_ram_vc0_completion.memory[word] ^ mask[71:0];
       2: dut.u_ram_vc1.memory[word]            = dut.u_ram_vc1.memory[word] ^ mask[71:0];
-      default: dut.g_channel[0].u_store.g_block.memory[word] =
-                 dut.g_channel[0].u_store.g_block.memory[word] ^ mask;
+      default: dut.u_store.memory[word] = dut.u_store.memory[word] ^ mask;
     endcase
   endtask
 
@@ -614,7 +617,9 @@ module tb_tx_assembler;
     if (!$value$plusargs("vc1_bound=%d", vc1_bound)) vc1_bound = 0;
     if (!$value$plusargs("live=%d", live_steps)) live_steps = 0;
     if (!$value$plusargs("meetings=%d", need_meetings)) need_meetings = 0;
+    if (!$value$plusargs("held=%d", need_held)) need_held = 0;
     updates_with_grant = 0;
+    commits_held       = 0;
     cycle             = 0;
     vc1_place_free_at = 0;
     vc1_room_at       = 0;
@@ -715,6 +720,9 @@ module tb_tx_assembler;
              vc1_latency_worst, first_checks);
     if (first_grant >= 0) fail("the last step's first grant never came");
     $display("tb_tx_assembler: %0d credit updates in the cycle of a grant", updates_with_grant);
+    $display("tb_tx_assembler: %0d VC0 commits held behind a VC1 commit", commits_held);
+    if (commits_held < need_held)
+      fail($sformatf("only %0d VC0 commits held, %0d wanted", commits_held, need_held));
     if (updates_with_grant < need_meetings)
       fail($sformatf("only %0d credit updates met a grant, %0d wanted", updates_with_grant,
                      need_meetings));
