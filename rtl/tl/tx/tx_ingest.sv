@@ -183,11 +183,13 @@ module tx_ingest
   // ==========================================================================
   // Payload packing and ECC
   // ==========================================================================
-  // Two beats fill one word, beat 0 in the low half. The high half of an odd
-  // last beat is never read as payload, so it simply repeats the beat. The
-  // one beat of a VC1 transfer keeps a zero high half, which its engine
-  // relies on.
+  // Two beats fill one word, beat 0 in the low half. An odd last beat of VC0
+  // is written a cycle later from the low-half register, behind the commit,
+  // which no payload read can reach that early. Its high half is never read
+  // as payload. The one beat of a VC1 transfer keeps a zero high half, which
+  // its engine relies on.
   logic [63:0] packed_word;
+  logic        odd_end;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -195,11 +197,13 @@ module tx_ingest
       write_completion <= 1'b0;
       write_word       <= '0;
       packed_word      <= '0;
+      odd_end          <= 1'b0;
     end else begin
-      write_enable     <= data_fire && !dropping && (half || xb_eop);
+      odd_end          <= !CHANNEL && data_fire && !dropping && !half && xb_eop;
+      write_enable     <= (data_fire && !dropping && (half || (CHANNEL && xb_eop))) || odd_end;
       write_completion <= active_kind == KIND_COMPLETION;
       write_word       <= write_position;
-      packed_word      <= CHANNEL ? {32'h0, xb_data} : {xb_data, half ? low_dw : xb_data};
+      packed_word      <= CHANNEL ? {32'h0, xb_data} : {xb_data, low_dw};
     end
   end
 
