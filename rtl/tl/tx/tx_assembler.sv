@@ -63,7 +63,7 @@ module tx_assembler
 );
 
   localparam int VC0_RING_LOG2 = 10;
-  localparam int VC1_RING_LOG2 = 8;
+  localparam int VC1_RING_LOG2 = 4;
 
   // ==========================================================================
   // Link state and flush
@@ -308,12 +308,12 @@ module tx_assembler
   logic [1:0]       write_enable;
   logic [1:0]       write_completion;
   logic [9:0]       write_word_vc0;
-  logic [7:0]       write_word_vc1;
+  logic [VC1_RING_LOG2-1:0] write_word_vc1;
   logic [1:0][71:0] write_data;
   logic [1:0]       read_enable;
   logic [1:0]       read_completion;
   logic [9:0]       read_word_vc0;
-  logic [7:0]       read_word_vc1;
+  logic [VC1_RING_LOG2-1:0] read_word_vc1;
   logic [71:0]      read_data_posted;
   logic [71:0]      read_data_completion;
   logic [71:0]      read_data_vc1;
@@ -414,7 +414,8 @@ module tx_assembler
     .read_data    (read_data_completion)
   );
 
-  // Both VC1 rings share one buffer, the completion ring in its upper half
+  // Both VC1 slot sets share one buffer, the completion slots in its upper
+  // half
   tx_payload_ram #(.WORDS_LOG2(VC1_RING_LOG2 + 1)) u_ram_vc1 (
     .core_clk,
     .write_enable (write_enable[1]),

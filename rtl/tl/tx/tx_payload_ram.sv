@@ -16,8 +16,9 @@ module tx_payload_ram #(
   output logic [71:0]           read_data
 );
 
-  // Reads and writes never meet on one word, so no collision logic is kept
-  (* no_rw_check *)
+  // Reads and writes never meet on one word, so no collision logic is kept.
+  // The VC1 buffer is small enough for LUT RAM, which would cost far more.
+  (* ram_style = "block", no_rw_check *)
   logic [71:0] memory [2**WORDS_LOG2];
   logic [71:0] read_raw;
   logic        read_taken;

@@ -25,9 +25,11 @@ from rootcard_model.recording import KIND_CODE, ScriptError, descriptor  # noqa:
 from rootcard_model.recording import record as record_links  # noqa: E402
 from rootcard_model.tlp import COMPLETION, NONPOSTED, POSTED, tlp_bytes  # noqa: E402
 
-# Payload rings of the assembler: (memory, first word, words)
+# Payload rings of the assembler: (memory, first word, words). Every VC1
+# transfer owns the slot of its queue pointer, which wraps at twice the
+# queue depth, whether it carries data or not.
 RINGS = {(0, POSTED): (0, 0, 1024), (0, COMPLETION): (1, 0, 1024),
-         (1, POSTED): (2, 0, 256), (1, COMPLETION): (2, 256, 256)}
+         (1, POSTED): (2, 0, 16), (1, COMPLETION): (2, 16, 8)}
 
 # The VC0 descriptor store: entry kind * 16 + index, two 64-bit code words
 STORE = 3
@@ -90,10 +92,15 @@ def ring_layout(recorder):
                 position.clear()
             elif item[0] == "transfer":
                 transfer, accepted = item[1], item[2]
-                if not accepted or not transfer.with_data:
+                if not accepted or transfer.kind == NONPOSTED:
                     continue
                 memory, base, size = RINGS[(transfer.vc, transfer.kind)]
-                words = (len(transfer.data) + 1) // 2
+                if transfer.vc == 1:
+                    words = 1
+                elif transfer.with_data:
+                    words = (len(transfer.data) + 1) // 2
+                else:
+                    continue
                 start = position[(transfer.vc, transfer.kind)]
                 spans[transfer.ident] = (memory, base, size, start, words)
                 position[(transfer.vc, transfer.kind)] = (start + words) % size
