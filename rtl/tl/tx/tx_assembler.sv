@@ -717,24 +717,27 @@ module tx_assembler
   // ==========================================================================
   // Events are registered once before they are counted. The two engines
   // never finish a TLP in one cycle, because the link layer takes one word
-  // at most per cycle.
+  // at most per cycle, and never take a decoded payload word in one cycle,
+  // because they never read in one cycle.
   logic [1:0] discard_event;
   logic [4:0] flushed_event;
   logic       walk_event;
   logic [1:0] sent_event;
-  logic [2:0] corrected_event;
+  logic [1:0] corrected_event;
   logic       failed_event;
-  logic [1:0] poisoned_event;
+  logic       poisoned_event;
   logic [7:0] dws_event;
   logic [5:0] discard_count;
 
   assign discard_count = 6'(discard_event[0]) + 6'(discard_event[1]) + 6'(flushed_event) +
                          6'(walk_event);
 
+  // The addition is clamped near the top, so a counter stops at FFFFh
+  // without a select in front of its sixteen bits
   function automatic logic [15:0] saturate(logic [15:0] count, logic [5:0] add);
-    logic [16:0] sum;
-    sum = {1'b0, count} + {11'd0, add};
-    return sum[16] ? 16'hFFFF : sum[15:0];
+    logic [5:0] room;
+    room = ~count[5:0];
+    return count + 16'(&count[15:6] && add > room ? room : add);
   endfunction
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -745,16 +748,16 @@ module tx_assembler
       sent_event      <= '0;
       corrected_event <= '0;
       failed_event    <= 1'b0;
-      poisoned_event  <= '0;
+      poisoned_event  <= 1'b0;
       dws_event       <= '0;
     end else begin
       discard_event   <= discard;
       flushed_event   <= flush_start ? queue_entries[0] + queue_entries[2] : 5'd0;
       walk_event      <= walk_step && walk != WALK_NONPOSTED;
       sent_event      <= sent;
-      corrected_event <= {store_corrected, corrected};
+      corrected_event <= {store_corrected, corrected != 2'b00};
       failed_event    <= taking && store_bad && !store_failed;
-      poisoned_event  <= poisoned_word;
+      poisoned_event  <= poisoned_word != 2'b00;
       dws_event       <= sent[0] ? 8'(sent_dws[0]) : sent[1] ? 8'(sent_dws[1]) : 8'd0;
     end
   end
@@ -776,10 +779,8 @@ module tx_assembler
       if (sent_event[1]) count_tlps_vc1 <= count_tlps_vc1 + 1'b1;
       count_payload_dws   <= count_payload_dws + 32'(dws_event);
       count_ecc_corrected <= saturate(count_ecc_corrected, 6'(corrected_event[0]) +
-                                                           6'(corrected_event[1]) +
-                                                           6'(corrected_event[2]));
-      count_ecc_poisoned  <= saturate(count_ecc_poisoned, 6'(poisoned_event[0]) +
-                                                          6'(poisoned_event[1]));
+                                                           6'(corrected_event[1]));
+      count_ecc_poisoned  <= saturate(count_ecc_poisoned, 6'(poisoned_event));
       count_discarded     <= saturate(count_discarded, discard_count);
       if (failed_event && count_store_failed != 8'hFF) count_store_failed <= count_store_failed + 1'b1;
     end
