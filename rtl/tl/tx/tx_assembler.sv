@@ -314,8 +314,7 @@ module tx_assembler
   logic [1:0]       read_completion;
   logic [9:0]       read_word_vc0;
   logic [VC1_RING_LOG2-1:0] read_word_vc1;
-  logic [71:0]      read_data_posted;
-  logic [71:0]      read_data_completion;
+  logic [71:0]      read_data_vc0;
   logic [71:0]      read_data_vc1;
   logic [1:0]       discard;
   logic             discard_release;
@@ -394,24 +393,15 @@ module tx_assembler
     .release_port     (discard_port)
   );
 
-  tx_payload_ram #(.WORDS_LOG2(VC0_RING_LOG2)) u_ram_vc0_posted (
+  // Both VC0 rings share one buffer, the completion ring in its upper half
+  tx_payload_ram #(.WORDS_LOG2(VC0_RING_LOG2 + 1)) u_ram_vc0 (
     .core_clk,
-    .write_enable (write_enable[0] && !write_completion[0]),
-    .write_word   (write_word_vc0),
+    .write_enable (write_enable[0]),
+    .write_word   ({write_completion[0], write_word_vc0}),
     .write_data   (write_data[0]),
-    .read_enable  (read_enable[0] && !read_completion[0]),
-    .read_word    (read_word_vc0),
-    .read_data    (read_data_posted)
-  );
-
-  tx_payload_ram #(.WORDS_LOG2(VC0_RING_LOG2)) u_ram_vc0_completion (
-    .core_clk,
-    .write_enable (write_enable[0] && write_completion[0]),
-    .write_word   (write_word_vc0),
-    .write_data   (write_data[0]),
-    .read_enable  (read_enable[0] && read_completion[0]),
-    .read_word    (read_word_vc0),
-    .read_data    (read_data_completion)
+    .read_enable  (read_enable[0]),
+    .read_word    ({read_completion[0], read_word_vc0}),
+    .read_data    (read_data_vc0)
   );
 
   // Both VC1 slot sets share one buffer, the completion slots in its upper
@@ -430,7 +420,7 @@ module tx_assembler
   // Payload ECC
   // ==========================================================================
   // Both engines share one decoder. A buffer shows zero unless it was read two
-  // cycles before, and the engines never read in the same cycle, so the three
+  // cycles before, and the engines never read in the same cycle, so the two
   // outputs merge in an OR. Every column has odd weight, so an odd syndrome
   // is taken as a single-bit error and an even one as a double.
 
@@ -446,7 +436,7 @@ module tx_assembler
   logic        word_fix;
   logic        word_bad;
 
-  assign ram_data = read_data_posted | read_data_completion | read_data_vc1;
+  assign ram_data = read_data_vc0 | read_data_vc1;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

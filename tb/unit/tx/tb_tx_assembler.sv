@@ -428,8 +428,8 @@ module tb_tx_assembler;
   // Memory 3 is the descriptor store, two 64-bit code words an entry
   task automatic inject(int memory, int word, logic [127:0] mask);
     case (memory)
-      0: dut.u_ram_vc0_posted.memory[word]     = dut.u_ram_vc0_posted.memory[word] ^ mask[71:0];
-      1: dut.u_ram_vc0_completion.memory[word] = dut.u_ram_vc0_completion.memory[word] ^ mask[71:0];
+      0: dut.u_ram_vc0.memory[word]            = dut.u_ram_vc0.memory[word] ^ mask[71:0];
+      1: dut.u_ram_vc0.memory[1024 + word]     = dut.u_ram_vc0.memory[1024 + word] ^ mask[71:0];
       2: dut.u_ram_vc1.memory[word]            = dut.u_ram_vc1.memory[word] ^ mask[71:0];
       default: dut.u_store.memory[word] = dut.u_store.memory[word] ^ mask;
     endcase
