@@ -71,6 +71,8 @@ MUTANTS = [
     ("egress.py", "if not self.credits[vc][kind].fits(*credit_need(entry.pieces[0])):",
      "if not self.credits[0][kind].fits(*credit_need(entry.pieces[0])):"),
     ("egress.py", "if best is None or entry.order < best[0].order:", "if best is None:"),
+    ("egress.py", "if best is None or entry.order < best[0].order:",
+     "if best is None or (entry.order < best[0].order and best[1] != NONPOSTED):"),
     ("egress.py", """            if not self.credits[vc][kind].fits(*credit_need(entry.pieces[0])):
                 continue""", """            if not self.credits[vc][kind].fits(*credit_need(entry.pieces[0])):
                 return None"""),

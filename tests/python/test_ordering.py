@@ -38,6 +38,22 @@ class PassingTest(unittest.TestCase):
         link.commit(support.write(0x2000, 4))
         self.assertEqual(kinds(support.drain(link)), [P])
 
+    def test_older_of_nonposted_and_completion_first(self):
+        link, _ = support.open_link()
+        link.commit(support.completion(0, 8))
+        link.commit(support.read(0x1000, 4, tag=1))
+        link.commit(support.completion(4, 8, tag=2))
+        self.assertEqual(kinds(support.drain(link)), [CPL, NP, CPL])
+
+    def test_completion_passes_older_nonposted_without_credit(self):
+        link, _ = support.open_link(credits={(0, NP): (1, 0)})
+        link.commit(support.read(0x1000, 4, tag=1))
+        link.commit(support.read(0x2000, 4, tag=2))
+        link.commit(support.completion(0, 8))
+        self.assertEqual(kinds(support.drain(link)), [NP, CPL])
+        link.return_credits(0, NP, 1, 0)
+        self.assertEqual(kinds(support.drain(link)), [NP])
+
     def test_completion_passes_blocked_nonposted(self):
         link, _ = support.open_link(credits={(0, NP): (0, 0)})
         link.commit(support.read(0x1000, 4))

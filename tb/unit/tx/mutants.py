@@ -69,7 +69,14 @@ VARIANTS = [
     ("older_of_np_and_cpl", "tx_arbiter.sv",
      "kind_next[c] = stage1_completion_older[c] ? 2'(QUEUE_COMPLETION)",
      "kind_next[c] = 1'b0 ? 2'(QUEUE_COMPLETION)",
-     ["order"]),
+     ["order", "grant_rule", "grant_rule_fast"]),
+    # A completion held behind an older read that lacks credits
+    ("completion_behind_blocked_read", "tx_arbiter.sv",
+     "stage1_fits             <= head_ready & head_reached & header_ok & data_ok;",
+     "stage1_fits             <= head_ready & head_reached & header_ok & data_ok &"
+     " ~{head_ready[4] & head_reached[4] & !completion_before_nonposted[1], 2'b00,"
+     " head_ready[1] & head_reached[1] & !completion_before_nonposted[0], 2'b00};",
+     ["grant_rule", "grant_rule_fast"]),
     ("place_ignored", "tx_arbiter.sv",
      "eligible_next[c] = !place_busy[c] && tl_room[c]",
      "eligible_next[c] = tl_room[c]",
