@@ -565,6 +565,13 @@ Hence posted writes pass blocked non-posted requests and completions,
 completions pass blocked non-posted requests, a non-posted request may pass
 a blocked completion (as PCIe allows), and nothing passes a posted write.
 
+Between a non-posted head and a completion head that can both be granted
+now, credits included, the one committed first is granted. A completion
+always passes a non-posted head that is blocked on credits, to avoid the
+deadlock of two slots that read each other: each card's completions would
+otherwise wait behind its reads, whose credits return only when the other
+card's completions arrive.
+
 A weighted round-robin chooses between the channels when both have an
 eligible head. The channel last granted is granted again while its run is
 shorter than its weight, and otherwise the other channel is granted and a
@@ -677,6 +684,65 @@ The lane unit takes a column only in L0 outside pattern mode. The rules are:
   which lk_link_up is seen asserted.
 * lk_link_up, lk_link_reset and lk_recovery are registered and follow the
   LTSSM state a cycle late.
+
+3.6 Descriptor Store and Link Errors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The descriptors of all six queues are kept in one block RAM of four EBR,
+64 entries of two 64-bit code words. VC0 entries sit at kind x 16 + index
+(0 to 47), and VC1 entries at 48 to 63. A descriptor is packed into 112 bits,
+because a completion uses only address bits 6:0 and its completer ID,
+status and byte count take the place of address bits 63:32. The two share
+those bits by an OR, which relies on the rule of section 2.2 that a field
+that does not apply to a form is zero. Each 56-bit half fills data bits 55:0
+of a word of the payload's SECDED code, with eight check bits. Bits 63:56 of
+the word are zero and are neither stored nor read, so only syndromes of
+weight one or three are single-bit errors.
+
+One entry is written per cycle. A VC0 commit that meets a VC1 commit waits
+one cycle, and the crossbar port of each channel takes no descriptor in the
+cycle after the last cycle of a transfer, so the wait never exceeds one
+cycle. One entry is read per cycle, for a grant or else for a head fetch, and
+it is corrected two cycles after its address.
+
+The code is checked on every read. The outcome of a read is given in the
+next table.
+
+======================  ==========================================================
+Syndrome                Outcome
+======================  ==========================================================
+zero                    entry used as read
+weight one or three     bit corrected, entry used, count_ecc_corrected advances
+any other               link error, the entry is never used
+======================  ==========================================================
+
+A double-bit error in a descriptor cannot be carried to the wire as poison,
+because the queue acts on its length, address and byte enables before the
+TLP is built. On a link error the assembler grants and promotes nothing more,
+advances count_store_failed and asserts link_error until link_up falls.
+link_error makes the link retrain, and its queues are flushed as at any
+link-down (section 2.5),
+so the crossbar answers the link's non-posted requests with Completer Abort.
+A TLP whose first word was taken before the error ends normally. A TLP
+granted but not yet started is dropped with the flush, and it is not
+counted as discarded. A double-bit error in a payload word still poisons its
+TLP. The signals of the descriptor store are listed in the next table, with
+the direction seen from the assembler.
+
+====================  =====  ====  ==================================================
+Signal                Width  Dir   Meaning
+====================  =====  ====  ==================================================
+link_error            1      out   a double-bit error was read from the descriptor
+                                    store while link_up was asserted, held until
+                                    link_up falls, and requests a retrain
+count_store_failed    8      out   link errors, saturating, cleared with the other
+                                    counters
+count_ecc_corrected   16     out   corrected payload words and corrected descriptor
+                                    reads, saturating
+====================  =====  ====  ==================================================
+
+The epoch and read marks of the queues are kept in LUT RAM beside each queue
+and are not covered by the code.
 
 4 Link Layer Rules
 ------------------

@@ -357,6 +357,16 @@ taken. The arbiter grants a channel only while that channel's place is empty,
 so VC1 is granted while the VC0 place is full. A VC1 head reaches its waiting
 place at most 9 core_clk cycles after it becomes eligible.
 
+The assembler keeps the descriptors of both channels in block RAM under the
+payload's SECDED code, two code words an entry (Root Card Interfaces, section
+3.6). A single-bit error in a descriptor is corrected on every read and
+counted in ECC_CORRECTED. A double-bit error cannot be poisoned, because the
+queue has already acted on the descriptor's length and address, so it is a
+link error. The assembler stops granting, counts the error and requests a
+retrain, and the link then goes down as at a card removal: its queues are
+flushed and its non-posted requests are answered with Completer Abort
+(section 6.2). A double-bit error in a payload word poisons its TLP.
+
 At every packet boundary on the wire the link layer starts, in this order:
 
 1. a waiting VC1 TLP, including between the TLPs of a VC0 replay,
@@ -654,7 +664,8 @@ Offset          Name                   Access  Fields
 10h             TLPS_VC0               RO      TLPs granted on VC0, 32 bits
 14h             TLPS_VC1               RO      TLPs granted on VC1, 32 bits
 18h             PAYLOAD_DWS            RO      payload DWs granted, 32 bits
-1Ch             ECC_CORRECTED          RO      payload words corrected
+1Ch             ECC_CORRECTED          RO      payload words and descriptor reads
+                                               corrected
 20h             ECC_POISONED           RO      TLPs poisoned for an uncorrectable word
 24h             DISCARDED              RO      transfers discarded at link down
 28h             TLPS_SENT              RO      TLPs sent, replays included

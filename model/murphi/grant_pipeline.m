@@ -9,6 +9,7 @@ const
   EPOCH_AT_LAST_PIECE : true;
   STICKY_RELEASE      : true;
   OLDEST_FIRST        : true;
+  AGE_ORDER           : true;
 
   -- traffic and checks, set per run
   COMPLETIONS         : true;
@@ -52,11 +53,21 @@ type
     ahead    : 0..P_DEPTH;
   end;
 
+  -- reads_ahead: reads committed before the completion and not yet granted
+  -- (the design keeps a mark of the read count at commit)
+  completion_t : record
+    valid       : boolean;
+    epoch       : epoch_t;
+    released    : boolean;
+    ahead       : 0..P_DEPTH;
+    reads_ahead : 0..NP_DEPTH;
+  end;
+
 var
   -- queues
   p0             : array [0..P_DEPTH-1] of write_t;
   np0            : array [0..NP_DEPTH-1] of ordered_t;
-  cpl0           : ordered_t;
+  cpl0           : completion_t;
   p1             : 0..VC1_DEPTH;
 
   -- credit counters and the credit the card holds (ghost)
@@ -71,9 +82,12 @@ var
   eligible       : array [queue_t] of boolean;
   stall          : 0..STALL_CYCLES;
 
+  -- completion committed before the read head, stages 1 and 2
+  older_fits     : boolean;
+  older          : boolean;
+
   -- arbiters
   vc1_run        : 0..VC1_WEIGHT;
-  rr_last        : queue_t;
 
   -- granted TLP waiting for the wire, one place per channel
   held           : array [vc_t] of boolean;
@@ -188,20 +202,20 @@ end;
 -- epoch has been reached. A released entry is not compared again, because
 -- its epoch ages as posted requests pass it and would fall back into the
 -- window after EPOCH_MOD of them.
-function head_released(e: ordered_t): boolean;
+function head_released(released: boolean; epoch: epoch_t): boolean;
 begin
   if STICKY_RELEASE then
-    return e.released | reached(e.epoch);
+    return released | reached(epoch);
   else
-    return reached(e.epoch);
+    return reached(epoch);
   end;
 end;
 
 function order_allows(q: queue_t): boolean;
 begin
   switch q
-    case NP0:  return np0[0].valid & head_released(np0[0]);
-    case CPL0: return cpl0.valid & head_released(cpl0);
+    case NP0:  return np0[0].valid & head_released(np0[0].released, np0[0].epoch);
+    case CPL0: return cpl0.valid & head_released(cpl0.released, cpl0.epoch);
     else       return true;
   end;
 end;
@@ -219,25 +233,21 @@ end;
 -- Stage 3 arbitration. The channel granted last is granted again while its
 -- run is shorter than its weight (one for VC0), so VC1 wins every contest
 -- but the one after a full run. Inside VC0 a released read or completion
--- head was always committed before the posted head, so it goes first, and
--- a round robin decides between the two.
+-- head was always committed before the posted head, so it goes first.
+-- Between the two, credits included, the one committed first goes, so a
+-- completion passes a read only when the read cannot be granted.
 function pick(): queue_t;
 begin
   if vc1_ready() & (vc1_run < VC1_WEIGHT | !vc0_ready()) then
     return P1;
   end;
-  if OLDEST_FIRST then
-    if eligible[NP0] & eligible[CPL0] then
-      if rr_last = NP0 then return CPL0; else return NP0; end;
-    end;
-    if eligible[NP0] then return NP0; end;
-    if eligible[CPL0] then return CPL0; end;
-    return P0;
-  else
-    if eligible[P0] then return P0; end;
-    if eligible[CPL0] then return CPL0; end;
-    return NP0;
+  if !OLDEST_FIRST & eligible[P0] then return P0; end;
+  if eligible[NP0] & eligible[CPL0] then
+    if AGE_ORDER & older then return CPL0; else return NP0; end;
   end;
+  if eligible[NP0] then return NP0; end;
+  if eligible[CPL0] then return CPL0; end;
+  return P0;
 end;
 
 -- granted count advances
@@ -274,6 +284,8 @@ begin
   undefine cpl0;
   cpl0.valid := false;
   p1 := 0;
+  older_fits := false;
+  older := false;
 
   for c: counter_t do
     credit[c] := limit(c);
@@ -288,7 +300,6 @@ begin
   end;
   stall := 0;
   vc1_run := 0;
-  rr_last := CPL0;
   held[0] := false;
   held[1] := false;
 
@@ -316,15 +327,21 @@ ruleset arrival: arrival_t; message: boolean; returns: return_t; take: boolean d
       dec: array [counter_t] of 0..2;
       next_fits: array [queue_t] of boolean;
       next_eligible: array [queue_t] of boolean;
+      next_older_fits: boolean;
+      next_older: boolean;
       n: 0..NP_DEPTH;
       k: 0..P_DEPTH;
       scanned: boolean;
   begin
-    -- stage 1 and stage 2
+    -- stage 1 and stage 2. The design's order scan adds a register in
+    -- front of stage 1, which its head fetch covers, so the model takes
+    -- the age of the completion with the head need.
     for q: queue_t do
       next_fits[q] := credit_fits(q);
       next_eligible[q] := fits[q] & order_allows(q);
     end;
+    next_older_fits := cpl0.valid & cpl0.reads_ahead = 0;
+    next_older := older_fits;
 
     -- release scan
     if STICKY_RELEASE then
@@ -366,6 +383,18 @@ ruleset arrival: arrival_t; message: boolean; returns: return_t; take: boolean d
       !COMPLETIONS | (grant & g = CPL0 & np0[0].valid & np0[0].ahead = 0);
     cover "read granted past a released completion"
       !COMPLETIONS | (grant & g = NP0 & cpl0.valid & cpl0.ahead = 0);
+    cover "completion granted past an older read without credit"
+      !COMPLETIONS | (grant & g = CPL0 & cpl0.reads_ahead > 0 & !eligible[NP0]);
+
+    -- between an eligible read and completion the older one goes
+    if grant then
+      if g = NP0 & eligible[CPL0] then
+        assert cpl0.reads_ahead > 0 "read granted past an older completion";
+      end;
+      if g = CPL0 & eligible[NP0] then
+        assert cpl0.reads_ahead = 0 "completion granted past an older read";
+      end;
+    end;
 
     -- no entry loses eligibility except by its own grant
     if WATCH_ELIGIBILITY & stall = 0 then
@@ -423,6 +452,9 @@ ruleset arrival: arrival_t; message: boolean; returns: return_t; take: boolean d
           end;
           undefine np0[NP_DEPTH-1];
           np0[NP_DEPTH-1].valid := false;
+          if cpl0.valid then
+            if cpl0.reads_ahead > 0 then cpl0.reads_ahead := cpl0.reads_ahead - 1; end;
+          end;
         case CPL0:
           assert cpl0.ahead = 0 "completion passed a posted write";
           undefine cpl0;
@@ -434,7 +466,6 @@ ruleset arrival: arrival_t; message: boolean; returns: return_t; take: boolean d
         if vc1_run < VC1_WEIGHT then vc1_run := vc1_run + 1; end;
       else
         vc1_run := 0;
-        if g != P0 then rr_last := g; end;
       end;
       stall := STALL_CYCLES;
     elsif stall > 0 then
@@ -479,6 +510,7 @@ ruleset arrival: arrival_t; message: boolean; returns: return_t; take: boolean d
         cpl0.epoch := posted_open;
         cpl0.released := false;
         cpl0.ahead := p0_count();
+        cpl0.reads_ahead := np0_count();
     end;
     if message then p1 := p1 + 1; end;
 
@@ -486,6 +518,8 @@ ruleset arrival: arrival_t; message: boolean; returns: return_t; take: boolean d
       fits[q] := next_fits[q];
       eligible[q] := next_eligible[q];
     end;
+    older_fits := next_older_fits;
+    older := next_older;
   end;
 end;
 
@@ -497,15 +531,17 @@ invariant "counter and card-held credit add up to the limit"
   forall c: counter_t do credit[c] + consumed[c] = limit(c) end;
 
 invariant "a released head has no posted request ahead of it"
-  (np0[0].valid & head_released(np0[0]) -> np0[0].ahead = 0)
-  & (cpl0.valid & head_released(cpl0) -> cpl0.ahead = 0);
+  (np0[0].valid & head_released(np0[0].released, np0[0].epoch) -> np0[0].ahead = 0)
+  & (cpl0.valid & head_released(cpl0.released, cpl0.epoch) -> cpl0.ahead = 0);
 
 invariant "a head with no posted request ahead of it is released"
-  (np0[0].valid & np0[0].ahead = 0 -> head_released(np0[0]))
-  & (cpl0.valid & cpl0.ahead = 0 -> head_released(cpl0));
+  (np0[0].valid & np0[0].ahead = 0 -> head_released(np0[0].released, np0[0].epoch))
+  & (cpl0.valid & cpl0.ahead = 0 -> head_released(cpl0.released, cpl0.epoch));
 
+-- A completion is passed by the reads committed before it, and a read by
+-- the one completion of the model's queue
 invariant "only older entries pass an eligible VC0 head"
-  vc0_passes[P0] <= NP_DEPTH + 1 & vc0_passes[NP0] <= 1 & vc0_passes[CPL0] <= 1;
+  vc0_passes[P0] <= NP_DEPTH + 1 & vc0_passes[NP0] <= 1 & vc0_passes[CPL0] <= NP_DEPTH;
 
 invariant "a waiting trigger is passed by one VC0 grant at most"
   passes_of_vc1 <= 1;

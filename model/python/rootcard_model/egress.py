@@ -176,6 +176,8 @@ class EgressLink:
         return []
 
     def eligible_head(self, vc):
+        # The oldest head that can go now, credits included, so a completion
+        # passes a read only when the read lacks credits
         best = None
         for kind in KINDS:
             queue = self.queues[vc][kind]
