@@ -305,23 +305,23 @@ module tx_assembler
   // ==========================================================================
   // Crossbar ports and payload buffers
   // ==========================================================================
-  logic [1:0]       write_enable;
-  logic [1:0]       write_completion;
-  logic [9:0]       write_word_vc0;
+  logic [1:0]               write_enable;
+  logic [1:0]               write_completion;
+  logic [9:0]               write_word_vc0;
   logic [VC1_RING_LOG2-1:0] write_word_vc1;
-  logic [1:0][71:0] write_data;
-  logic [1:0]       read_enable;
-  logic [1:0]       read_completion;
-  logic [9:0]       read_word_vc0;
+  logic [1:0][71:0]         write_data;
+  logic [1:0]               read_enable;
+  logic [1:0]               read_completion;
+  logic [9:0]               read_word_vc0;
   logic [VC1_RING_LOG2-1:0] read_word_vc1;
-  logic [71:0]      read_data_vc0;
-  logic [71:0]      read_data_vc1;
-  logic [1:0]       discard;
-  logic             discard_release;
-  logic [2:0]       discard_port;
-  logic             release_room;
-  logic             vc0_release_unused;
-  logic [2:0]       vc0_release_port_unused;
+  logic [71:0]              read_data_vc0;
+  logic [71:0]              read_data_vc1;
+  logic [1:0]               discard;
+  logic                     discard_release;
+  logic [2:0]               discard_port;
+  logic                     release_room;
+  logic                     vc0_release_unused;
+  logic [2:0]               vc0_release_port_unused;
 
   tx_ingest #(
     .CHANNEL   (1'b0),

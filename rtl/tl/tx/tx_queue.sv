@@ -202,9 +202,9 @@ module tx_queue
   end else if (MAX_WORDS == 1) begin : g_slots
     // One word a transfer, so every entry owns the slot of its pointer. The
     // pointer keeps its wrap bit, which gives twice the depth in slots and
-    // covers the two transfers that the engine may still be reading. A
-    // transfer whose predecessor commits in its descriptor cycle takes the
-    // next slot.
+    // covers the two transfers that the engine may still be reading. The
+    // commit of the same cycle is added, so the slot is right whichever
+    // cycle the descriptor arrives in.
     assign ring_room     = 1'b1;
     assign ring_position = 11'(tail + pointer_t'(commit));
     assign head_word     = ring_t'(head);
