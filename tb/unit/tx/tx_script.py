@@ -31,9 +31,11 @@ from rootcard_model.tlp import COMPLETION, NONPOSTED, POSTED, tlp_bytes  # noqa:
 RINGS = {(0, POSTED): (0, 0, 1024), (0, COMPLETION): (1, 0, 1024),
          (1, POSTED): (2, 0, 16), (1, COMPLETION): (2, 16, 8)}
 
-# The VC0 descriptor store: entry kind * 16 + index, two 64-bit code words
+# The descriptor store, two 64-bit code words an entry: VC0 entries at
+# kind * 16 + index, VC1 entries at 48 + (base, depth) of their kind
 STORE = 3
 STORE_QUEUE_DEPTH = 16
+STORE_VC1 = {0: (48, 8), 1: (56, 4), 2: (60, 4)}
 
 
 def record(stimulus_text, link):
@@ -170,18 +172,22 @@ def parse_injection(text):
 # Descriptor store injection
 # ============================================================================
 def store_entries(recorder):
-    """(step, store address, transfer) of every VC0 transfer taken into a queue."""
+    """(step, store address, transfer) of every transfer taken into a queue."""
     entries = []
     count = defaultdict(int)
     for number, step in enumerate(recorder.steps):
         for item in step:
             if item[0] == "linkdown":
                 count.clear()
-            elif item[0] == "transfer" and item[2] and item[1].vc == 0:
-                kind = KIND_CODE[item[1].kind]
-                address = kind * STORE_QUEUE_DEPTH + count[kind] % STORE_QUEUE_DEPTH
+            elif item[0] == "transfer" and item[2]:
+                vc, kind = item[1].vc, KIND_CODE[item[1].kind]
+                if vc == 0:
+                    address = kind * STORE_QUEUE_DEPTH + count[vc, kind] % STORE_QUEUE_DEPTH
+                else:
+                    base, depth = STORE_VC1[kind]
+                    address = base + count[vc, kind] % depth
                 entries.append((number, address, item[1]))
-                count[kind] += 1
+                count[vc, kind] += 1
     return entries
 
 
@@ -223,7 +229,7 @@ def store_injections(injections, recorder, link, expected):
 
         earlier = [other for number, other_address, other in entries
                    if committed >= number and other.kind == transfer.kind
-                   and other.ident < transfer.ident
+                   and other.vc == transfer.vc and other.ident < transfer.ident
                    and not any(number < down <= committed for down in downs)]
         head_step = next((number for number in range(committed, end)
                           if all(done_by(other, number) for other in earlier)), None)
