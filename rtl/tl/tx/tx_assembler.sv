@@ -55,11 +55,15 @@ module tx_assembler
   output logic [31:0]          count_payload_dws,
   output logic [15:0]          count_ecc_corrected,
   output logic [15:0]          count_ecc_poisoned,
-  output logic [15:0]          count_discarded
+  output logic [15:0]          count_discarded,
+  output logic [7:0]           count_store_failed,
+
+  // Descriptor store failure, held until the link goes down
+  output logic                 link_error
 );
 
   localparam int VC0_RING_LOG2 = 10;
-  localparam int VC1_RING_LOG2 = 8;
+  localparam int VC1_RING_LOG2 = 4;
 
   // ==========================================================================
   // Link state and flush
@@ -143,7 +147,11 @@ module tx_assembler
   logic [1:0][2:0]       fetch_grant;
   logic [1:0][2:0][5:0]  fetch_address;
   logic [1:0][2:0][5:0]  commit_address;
-  entry_t [1:0]          fetch_entry;
+
+  entry_t                store_entry;
+  logic                  store_corrected;
+  logic                  store_bad;
+  logic                  store_failed;
 
   logic [1:0]            release_valid;
   logic [1:0]            release_completion;
@@ -182,7 +190,7 @@ module tx_assembler
         .fetch_request         (fetch_request[vc][kind]),
         .fetch_index           (fetch_index),
         .fetch_grant           (fetch_grant[vc][kind]),
-        .fetch_entry           (fetch_entry[vc]),
+        .fetch_entry           (store_entry),
         .posted_granted        (posted_granted[vc]),
         .nonposted_granted     (nonposted_granted[vc]),
         .head_ready            (head_ready[Q]),
@@ -205,7 +213,8 @@ module tx_assembler
       assign queue_entries[Q] = 5'(entries);
 
       // VC0 entries sit at kind * 16 + index. The VC1 posted queue takes
-      // entries 0 to 7, and its other two queues four each above them.
+      // entries 0 to 7 of its channel, and its other two queues four each
+      // above them.
       if (vc == 0) begin : g_vc0_address
         assign commit_address[vc][kind] = {2'(kind), commit_index};
         assign fetch_address[vc][kind]  = {2'(kind), fetch_index};
@@ -217,103 +226,102 @@ module tx_assembler
         assign fetch_address[vc][kind]  = {2'b00, 2'(kind + 1), fetch_index};
       end
     end
+  end
 
-    // ========================================================================
-    // Descriptor store of the channel
-    // ========================================================================
-    // One entry is committed per cycle at most, and one entry is read. A
-    // grant of the channel reads the granted head for its engine, and a head
-    // fetch waits for the next cycle. VC0 keeps its 48 entries in block RAM,
-    // VC1 its 16 in LUT RAM. Both give the entry in the cycle after its
-    // address, and the LUT RAM reads from a registered address, because its
-    // cells spread far apart.
+  // ==========================================================================
+  // Descriptor store
+  // ==========================================================================
+  // Both channels keep their entries in one block RAM under SECDED, VC0 at
+  // 0 to 47 and VC1 at 48 to 63, and the entry follows its address by two
+  // cycles. One entry is written per cycle, so a VC0 commit waits a cycle
+  // behind a VC1 commit. The ports commit at most every other cycle, so it
+  // never waits longer. One entry is read per cycle. A grant reads the
+  // granted head for its engine, and the head fetches take the other cycles,
+  // VC1 first and posted first within a channel.
+  logic [5:0] store_write_address;
+  logic [5:0] store_read_address;
+  logic       vc1_commit;
+  logic       fetching_any;
 
-    // VC1 addresses use their low four bits
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [5:0] store_write_address;
-    logic [5:0] store_read_address;
-    /* verilator lint_on UNUSEDSIGNAL */
-    entry_t     store_write_entry;
+  assign vc1_commit = commit[1] != 3'b000;
 
-    always_comb begin
-      store_write_address = '0;
-      store_read_address  = fetch_address[vc][QUEUE_POSTED];
-      fetch_grant[vc]     = '0;
-      for (int kind = 0; kind < 3; kind++)
-        if (commit[vc][kind]) store_write_address = commit_address[vc][kind];
-      for (int kind = 2; kind >= 0; kind--) begin
-        if (fetch_request[vc][kind]) begin
-          fetch_grant[vc]    = 3'b001 << kind;
-          store_read_address = fetch_address[vc][kind];
-        end
-      end
-      if (grant && grant_channel == 1'(vc)) begin
-        fetch_grant[vc]    = '0;
-        store_read_address = fetch_address[vc][channel_kind[vc]];
-      end
-    end
-
-    assign store_write_entry = '{
-      message:    commit_desc[vc].message,
-      with_data:  commit_desc[vc].with_data,
-      poisoned:   commit_desc[vc].poisoned,
-      length:     commit_desc[vc].length,
-      first_be:   commit_desc[vc].first_be,
-      last_be:    commit_desc[vc].last_be,
-      requester:  commit_desc[vc].requester,
-      tag:        commit_desc[vc].tag,
-      address:    commit_desc[vc].address,
-      completer:  commit_desc[vc].completer,
-      status:     commit_desc[vc].status,
-      byte_count: commit_desc[vc].byte_count,
-      source:     commit_desc[vc].source
-    };
-
-    if (vc == 0) begin : g_block_store
-      (* ram_style = "block", no_rw_check *)
-      logic [$bits(entry_t)-1:0] store [64];
-
-      always_ff @(posedge core_clk) begin
-        if (commit[vc] != 3'b000) store[store_write_address] <= store_write_entry;
-      end
-
-      always_ff @(posedge core_clk) begin
-        fetch_entry[vc] <= store[store_read_address];
-      end
-    end else begin : g_lut_store
-      logic [$bits(entry_t)-1:0] store [16];
-      logic [3:0]                read_address;
-
-      always_ff @(posedge core_clk) begin
-        if (commit[vc] != 3'b000) store[store_write_address[3:0]] <= store_write_entry;
-        read_address <= store_read_address[3:0];
-      end
-
-      assign fetch_entry[vc] = store[read_address];
+  always_comb begin
+    store_write_address = '0;
+    for (int kind = 0; kind < 3; kind++) begin
+      if (commit[0][kind]) store_write_address = commit_address[0][kind];
+      if (commit[1][kind]) store_write_address = {2'b11, commit_address[1][kind][3:0]};
     end
   end
+
+  always_comb begin
+    store_read_address = fetch_address[0][QUEUE_POSTED];
+    fetch_grant        = '0;
+    fetching_any       = 1'b0;
+    if (grant) begin
+      store_read_address = grant_channel ? {2'b11, fetch_address[1][channel_kind[1]][3:0]}
+                                         : fetch_address[0][channel_kind[0]];
+    end else begin
+      for (int vc = 1; vc >= 0; vc--) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          if (fetch_request[vc][kind] && !fetching_any) begin
+            fetching_any       = 1'b1;
+            fetch_grant[vc]    = 3'b001 << kind;
+            store_read_address = vc == 1 ? {2'b11, fetch_address[1][kind][3:0]}
+                                         : fetch_address[0][kind];
+          end
+        end
+      end
+    end
+  end
+
+  tx_store u_store (
+    .core_clk,
+    .core_rst_n,
+    .write          (commit != '0),
+    .write_address  (store_write_address),
+    .write_desc     (vc1_commit ? commit_desc[1] : commit_desc[0]),
+    .read           (grant || fetching_any),
+    .read_address   (store_read_address),
+    .read_entry     (store_entry),
+    .read_corrected (store_corrected),
+    .read_failed    (store_bad)
+  );
+
+  // ==========================================================================
+  // Descriptor errors
+  // ==========================================================================
+  // A double-bit error in a stored descriptor cannot be carried to the wire
+  // as poison, because the queue has already acted on its length and
+  // address. The assembler stops granting and promoting, and holds
+  // link_error until the link goes down, which flushes the queues.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)                    store_failed <= 1'b0;
+    else if (flush_start)               store_failed <= 1'b0;
+    else if (taking && store_bad)       store_failed <= 1'b1;
+  end
+
+  assign link_error = store_failed;
 
   // ==========================================================================
   // Crossbar ports and payload buffers
   // ==========================================================================
-  logic [1:0]       write_enable;
-  logic [1:0]       write_completion;
-  logic [9:0]       write_word_vc0;
-  logic [7:0]       write_word_vc1;
-  logic [1:0][71:0] write_data;
-  logic [1:0]       read_enable;
-  logic [1:0]       read_completion;
-  logic [9:0]       read_word_vc0;
-  logic [7:0]       read_word_vc1;
-  logic [71:0]      read_data_posted;
-  logic [71:0]      read_data_completion;
-  logic [71:0]      read_data_vc1;
-  logic [1:0]       discard;
-  logic             discard_release;
-  logic [2:0]       discard_port;
-  logic             release_room;
-  logic             vc0_release_unused;
-  logic [2:0]       vc0_release_port_unused;
+  logic [1:0]               write_enable;
+  logic [1:0]               write_completion;
+  logic [9:0]               write_word_vc0;
+  logic [VC1_RING_LOG2-1:0] write_word_vc1;
+  logic [1:0][71:0]         write_data;
+  logic [1:0]               read_enable;
+  logic [1:0]               read_completion;
+  logic [9:0]               read_word_vc0;
+  logic [VC1_RING_LOG2-1:0] read_word_vc1;
+  logic [71:0]              read_data_vc0;
+  logic [71:0]              read_data_vc1;
+  logic [1:0]               discard;
+  logic                     discard_release;
+  logic [2:0]               discard_port;
+  logic                     release_room;
+  logic                     vc0_release_unused;
+  logic [2:0]               vc0_release_port_unused;
 
   tx_ingest #(
     .CHANNEL   (1'b0),
@@ -325,6 +333,7 @@ module tx_assembler
     .accepting        (taking),
     .holding          (flushing),
     .release_room     (1'b1),
+    .commit_wait      (vc1_commit),
     .xb_valid         (xb_valid[0]),
     .xb_ready         (xb_ready[0]),
     .xb_sop           (xb_sop[0]),
@@ -359,6 +368,7 @@ module tx_assembler
     .accepting        (taking),
     .holding          (flushing),
     .release_room     (release_room),
+    .commit_wait      (1'b0),
     .xb_valid         (xb_valid[1]),
     .xb_ready         (xb_ready[1]),
     .xb_sop           (xb_sop[1]),
@@ -383,27 +393,19 @@ module tx_assembler
     .release_port     (discard_port)
   );
 
-  tx_payload_ram #(.WORDS_LOG2(VC0_RING_LOG2)) u_ram_vc0_posted (
+  // Both VC0 rings share one buffer, the completion ring in its upper half
+  tx_payload_ram #(.WORDS_LOG2(VC0_RING_LOG2 + 1)) u_ram_vc0 (
     .core_clk,
-    .write_enable (write_enable[0] && !write_completion[0]),
-    .write_word   (write_word_vc0),
+    .write_enable (write_enable[0]),
+    .write_word   ({write_completion[0], write_word_vc0}),
     .write_data   (write_data[0]),
-    .read_enable  (read_enable[0] && !read_completion[0]),
-    .read_word    (read_word_vc0),
-    .read_data    (read_data_posted)
+    .read_enable  (read_enable[0]),
+    .read_word    ({read_completion[0], read_word_vc0}),
+    .read_data    (read_data_vc0)
   );
 
-  tx_payload_ram #(.WORDS_LOG2(VC0_RING_LOG2)) u_ram_vc0_completion (
-    .core_clk,
-    .write_enable (write_enable[0] && write_completion[0]),
-    .write_word   (write_word_vc0),
-    .write_data   (write_data[0]),
-    .read_enable  (read_enable[0] && read_completion[0]),
-    .read_word    (read_word_vc0),
-    .read_data    (read_data_completion)
-  );
-
-  // Both VC1 rings share one buffer, the completion ring in its upper half
+  // Both VC1 slot sets share one buffer, the completion slots in its upper
+  // half
   tx_payload_ram #(.WORDS_LOG2(VC1_RING_LOG2 + 1)) u_ram_vc1 (
     .core_clk,
     .write_enable (write_enable[1]),
@@ -418,8 +420,9 @@ module tx_assembler
   // Payload ECC
   // ==========================================================================
   // Both engines share one decoder. A buffer shows zero unless it was read two
-  // cycles before, and the engines never read in the same cycle, so the three
-  // outputs merge in an OR.
+  // cycles before, and the engines never read in the same cycle, so the two
+  // outputs merge in an OR. Every column has odd weight, so an odd syndrome
+  // is taken as a single-bit error and an even one as a double.
 
   // VC1 never streams
   /* verilator lint_off UNUSEDSIGNAL */
@@ -433,7 +436,7 @@ module tx_assembler
   logic        word_fix;
   logic        word_bad;
 
-  assign ram_data = read_data_posted | read_data_completion | read_data_vc1;
+  assign ram_data = read_data_vc0 | read_data_vc1;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -445,20 +448,10 @@ module tx_assembler
     end
   end
 
-  // Each syndrome nibble is decoded once, and a column match is then one
-  // AND, far smaller than 64 full compares.
-  logic [15:0] high_hot;
-  logic [15:0] low_hot;
-
   always_comb begin
-    for (int n = 0; n < 16; n++) begin
-      high_hot[n] = decode_syndrome[7:4] == 4'(n);
-      low_hot[n]  = decode_syndrome[3:0] == 4'(n);
-    end
-    for (int i = 0; i < 64; i++)
-      is_column[i] = high_hot[ECC_COLUMNS[i][7:4]] && low_hot[ECC_COLUMNS[i][3:0]];
+    is_column  = ecc_flips(decode_syndrome);
     fixed_data = decode_data ^ is_column;
-    word_fix   = ECC_FIXABLE[decode_syndrome];
+    word_fix   = ^decode_syndrome;
     word_bad   = decode_syndrome != 8'h00 && !word_fix;
   end
 
@@ -469,7 +462,7 @@ module tx_assembler
     .core_clk,
     .core_rst_n,
     .clear                 (flush_start),
-    .running               (taking),
+    .running               (taking && !store_failed),
     .fc_valid,
     .fc_init,
     .fc_vc,
@@ -511,16 +504,20 @@ module tx_assembler
   logic [31:0] crc_next;
   logic [31:0] crc_word;
   logic        crc_start;
+  logic        crc_end;
 
   assign word_taken = tl_valid & tl_ready;
   assign crc_word   = word_taken[1] ? tl_data[1] : tl_data[0];
   assign crc_start  = word_taken[1] ? tl_start[1] : tl_start[0];
-  assign crc_next   = crc32_word(crc_start ? 32'hFFFF_FFFF : crc,
-                                 crc_start ? crc_word | ECRC_VARIANT_BITS : crc_word);
+  assign crc_end    = word_taken[1] ? tl_end[1] : tl_end[0];
+  assign crc_next   = crc32_word(crc, crc_start ? crc_word | ECRC_VARIANT_BITS : crc_word);
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n)              crc <= '0;
-    else if (word_taken != 2'b00) crc <= crc_next;
+  // The seed is loaded when a TLP ends or is cut by a flush, so the first
+  // word of the next one meets it without a select in the tree. The set
+  // takes the core reset synchronously, as the counters do.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || flush_start || (word_taken != 2'b00 && crc_end)) crc <= '1;
+    else if (word_taken != 2'b00)                                       crc <= crc_next;
   end
 
 `ifndef SYNTHESIS
@@ -573,8 +570,9 @@ module tx_assembler
     .clear                (flush_start),
     .grant                (grant && !grant_channel),
     .grant_piece          (grant_piece[0]),
-    .grant_entry          (fetch_entry[0]),
+    .grant_entry          (store_entry),
     .place_busy           (place_busy[0]),
+    .hold                 (store_failed),
     .read_enable          (read_enable[0]),
     .read_completion      (read_completion[0]),
     .read_word            (read_word_vc0),
@@ -607,8 +605,9 @@ module tx_assembler
     .clear                (flush_start),
     .grant                (grant && grant_channel),
     .grant_piece          (grant_piece[1]),
-    .grant_entry          (fetch_entry[1]),
+    .grant_entry          (store_entry),
     .place_busy           (place_busy[1]),
+    .hold                 (store_failed),
     .read_enable          (read_enable[1]),
     .read_completion      (read_completion[1]),
     .read_word            (read_word_vc1),
@@ -708,23 +707,27 @@ module tx_assembler
   // ==========================================================================
   // Events are registered once before they are counted. The two engines
   // never finish a TLP in one cycle, because the link layer takes one word
-  // at most per cycle.
+  // at most per cycle, and never take a decoded payload word in one cycle,
+  // because they never read in one cycle.
   logic [1:0] discard_event;
   logic [4:0] flushed_event;
   logic       walk_event;
   logic [1:0] sent_event;
   logic [1:0] corrected_event;
-  logic [1:0] poisoned_event;
+  logic       failed_event;
+  logic       poisoned_event;
   logic [7:0] dws_event;
   logic [5:0] discard_count;
 
   assign discard_count = 6'(discard_event[0]) + 6'(discard_event[1]) + 6'(flushed_event) +
                          6'(walk_event);
 
+  // The addition is clamped near the top, so a counter stops at FFFFh
+  // without a select in front of its sixteen bits
   function automatic logic [15:0] saturate(logic [15:0] count, logic [5:0] add);
-    logic [16:0] sum;
-    sum = {1'b0, count} + {11'd0, add};
-    return sum[16] ? 16'hFFFF : sum[15:0];
+    logic [5:0] room;
+    room = ~count[5:0];
+    return count + 16'(&count[15:6] && add > room ? room : add);
   endfunction
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -734,15 +737,17 @@ module tx_assembler
       walk_event      <= 1'b0;
       sent_event      <= '0;
       corrected_event <= '0;
-      poisoned_event  <= '0;
+      failed_event    <= 1'b0;
+      poisoned_event  <= 1'b0;
       dws_event       <= '0;
     end else begin
       discard_event   <= discard;
       flushed_event   <= flush_start ? queue_entries[0] + queue_entries[2] : 5'd0;
       walk_event      <= walk_step && walk != WALK_NONPOSTED;
       sent_event      <= sent;
-      corrected_event <= corrected;
-      poisoned_event  <= poisoned_word;
+      corrected_event <= {store_corrected, corrected != 2'b00};
+      failed_event    <= taking && store_bad && !store_failed;
+      poisoned_event  <= poisoned_word != 2'b00;
       dws_event       <= sent[0] ? 8'(sent_dws[0]) : sent[1] ? 8'(sent_dws[1]) : 8'd0;
     end
   end
@@ -758,15 +763,16 @@ module tx_assembler
       count_ecc_corrected <= '0;
       count_ecc_poisoned  <= '0;
       count_discarded     <= '0;
+      count_store_failed  <= '0;
     end else begin
       if (sent_event[0]) count_tlps_vc0 <= count_tlps_vc0 + 1'b1;
       if (sent_event[1]) count_tlps_vc1 <= count_tlps_vc1 + 1'b1;
       count_payload_dws   <= count_payload_dws + 32'(dws_event);
       count_ecc_corrected <= saturate(count_ecc_corrected, 6'(corrected_event[0]) +
                                                            6'(corrected_event[1]));
-      count_ecc_poisoned  <= saturate(count_ecc_poisoned, 6'(poisoned_event[0]) +
-                                                          6'(poisoned_event[1]));
+      count_ecc_poisoned  <= saturate(count_ecc_poisoned, 6'(poisoned_event));
       count_discarded     <= saturate(count_discarded, discard_count);
+      if (failed_event && count_store_failed != 8'hFF) count_store_failed <= count_store_failed + 1'b1;
     end
   end
 

@@ -15,11 +15,12 @@ module tx_engine
   /* verilator lint_on SYNCASYNCNET */
   input  logic                 clear,
 
-  // Grant, with the stored descriptor in the next cycle
+  // Grant, with the stored descriptor two cycles later
   input  logic                 grant,
   input  piece_t               grant_piece,
   input  entry_t               grant_entry,
   output logic                 place_busy,
+  input  logic                 hold,
 
   // Payload read, and the word from the shared decoder three cycles later
   output logic                 read_enable,
@@ -81,7 +82,7 @@ module tx_engine
   /* verilator lint_off UNUSEDSIGNAL */
   entry_t      wait_entry;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        wait_entry_due;
+  logic [1:0]  wait_entry_due;
   header_t     wait_view;
   word_t       wait_issue_word;
   logic [5:0]  wait_issued;
@@ -97,7 +98,9 @@ module tx_engine
   logic             current_valid;
   logic             current_started;
   phase_t           fill_phase;
-  logic [3:0][31:0] current_header;
+  header_t          current_view;
+  logic             current_poison;
+  logic             current_four_dw;
   logic [1:0]       current_header_last;
   logic [1:0]       fill_header_index;
   logic [6:0]       current_dws;
@@ -258,7 +261,7 @@ module tx_engine
     if (!core_rst_n) begin
       wait_valid      <= 1'b0;
       wait_piece      <= '0;
-      wait_entry_due  <= 1'b0;
+      wait_entry_due  <= '0;
       wait_issue_word <= '0;
       wait_words      <= '0;
       wait_issued     <= '0;
@@ -267,19 +270,18 @@ module tx_engine
       wait_poison     <= 1'b0;
     end else if (clear) begin
       wait_valid     <= 1'b0;
-      wait_entry_due <= 1'b0;
+      wait_entry_due <= '0;
     end else if (grant) begin
       wait_valid      <= 1'b1;
       wait_piece      <= grant_piece;
-      wait_entry_due  <= 1'b1;
+      wait_entry_due  <= 2'b01;
       wait_issue_word <= grant_piece.payload_dw[RING_LOG2:1];
       wait_words      <= 6'((7'(grant_piece.payload_dw[0]) + grant_piece.payload_dws + 7'd1) >> 1);
       wait_issued     <= '0;
-      wait_first_word <= '0;
       wait_first_seen <= 1'b0;
       wait_poison     <= 1'b0;
     end else begin
-      wait_entry_due <= 1'b0;
+      wait_entry_due <= {wait_entry_due[0], 1'b0};
       if (promote) wait_valid <= 1'b0;
       if (wait_issue) begin
         wait_issue_word <= wait_issue_word + 1'b1;
@@ -294,7 +296,7 @@ module tx_engine
   end
 
   always_ff @(posedge core_clk) begin
-    if (wait_entry_due) wait_entry <= grant_entry;
+    if (wait_entry_due[1]) wait_entry <= grant_entry;
   end
 
   // ==========================================================================
@@ -316,7 +318,8 @@ module tx_engine
 
   always_comb begin
     word_ready = current_valid;
-    fill_data  = current_header[fill_header_index];
+    fill_data  = header_word(current_view, CHANNEL, current_poison, current_four_dw,
+                             fill_header_index);
     case (fill_phase)
       PHASE_PAYLOAD: begin
         word_ready = current_valid && (fill_use_first || (STREAM && fifo_count != 3'd0));
@@ -331,7 +334,7 @@ module tx_engine
   assign take     = out_valid && tl_ready;
   assign finish   = take && out_end;
   assign fill     = word_ready && (!out_valid || take);
-  assign promote  = wait_done && !wait_entry_due && (!current_valid || finish);
+  assign promote  = wait_done && wait_entry_due == 2'b00 && !hold && (!current_valid || finish);
   assign fifo_pop = fill && fill_phase == PHASE_PAYLOAD && !fill_use_first &&
                     (fill_half || last_dw);
 
@@ -363,7 +366,9 @@ module tx_engine
       current_valid        <= 1'b0;
       current_started      <= 1'b0;
       fill_phase           <= PHASE_DONE;
-      current_header       <= '0;
+      current_view         <= '0;
+      current_poison       <= 1'b0;
+      current_four_dw      <= 1'b0;
       current_header_last  <= '0;
       fill_header_index    <= '0;
       current_dws          <= '0;
@@ -385,7 +390,9 @@ module tx_engine
       current_valid        <= 1'b1;
       current_started      <= 1'b0;
       fill_phase           <= PHASE_HEADER;
-      current_header       <= header_words(wait_view, CHANNEL, wait_view.poisoned || wait_poison);
+      current_view         <= wait_view;
+      current_poison       <= wait_view.poisoned || wait_poison;
+      current_four_dw      <= header_four_dw(wait_view);
       current_header_last  <= header_four_dw(wait_view) ? 2'd3 : 2'd2;
       fill_header_index    <= '0;
       current_dws          <= wait_piece.payload_dws;

@@ -56,6 +56,64 @@ package tx_pkg;
   } entry_t;
 
   // ==========================================================================
+  // Stored descriptor, 112 bits in two 56-bit halves
+  // ==========================================================================
+  // A completion uses only the low seven address bits, so its completer,
+  // status and byte count take the place of the upper address word. A field
+  // that does not apply to a form is zero on the crossbar port, so the two
+  // merge in an OR.
+  typedef struct packed {
+    logic [31:0] upper;
+    logic [31:0] address;
+    logic [15:0] requester;
+    logic [7:0]  tag;
+    logic [9:0]  length;
+    logic [3:0]  first_be;
+    logic [3:0]  last_be;
+    logic        message;
+    logic        with_data;
+    logic        poisoned;
+    logic [2:0]  source;
+  } stored_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic stored_t pack_entry(xb_desc_t desc);
+    stored_t stored;
+    stored.upper     = desc.address[63:32] | {desc.completer, desc.status, desc.byte_count, 1'b0};
+    stored.address   = desc.address[31:0];
+    stored.requester = desc.requester;
+    stored.tag       = desc.tag;
+    stored.length    = desc.length;
+    stored.first_be  = desc.first_be;
+    stored.last_be   = desc.last_be;
+    stored.message   = desc.message;
+    stored.with_data = desc.with_data;
+    stored.poisoned  = desc.poisoned;
+    stored.source    = desc.source;
+    return stored;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Every kind reads only its own fields, so the overlaid ones need no select
+  function automatic entry_t unpack_entry(stored_t stored);
+    entry_t entry;
+    entry.message    = stored.message;
+    entry.with_data  = stored.with_data;
+    entry.poisoned   = stored.poisoned;
+    entry.length     = stored.length;
+    entry.first_be   = stored.first_be;
+    entry.last_be    = stored.last_be;
+    entry.requester  = stored.requester;
+    entry.tag        = stored.tag;
+    entry.address    = {stored.upper, stored.address};
+    entry.completer  = stored.upper[31:16];
+    entry.status     = stored.upper[15:13];
+    entry.byte_count = stored.upper[12:1];
+    entry.source     = stored.source;
+    return entry;
+  endfunction
+
+  // ==========================================================================
   // One granted piece, as handed from a queue head to an output engine
   // ==========================================================================
   // Only the fields that a splitter changes, and the payload position. A
@@ -126,21 +184,24 @@ package tx_pkg;
 
   localparam logic [7:0][63:0] ECC_ROWS = ecc_rows();
 
-  // Syndromes of a single-bit error, in a data or a check bit
-  function automatic logic [255:0] ecc_fixable();
-    logic [255:0] fixable;
-    fixable = '0;
-    for (int bit_index = 0; bit_index < 64; bit_index++) fixable[ECC_COLUMNS[bit_index]] = 1'b1;
-    for (int row = 0; row < 8; row++) fixable[1 << row] = 1'b1;
-    return fixable;
-  endfunction
-
-  localparam logic [255:0] ECC_FIXABLE = ecc_fixable();
-
   function automatic logic [7:0] ecc_check(logic [63:0] data);
     logic [7:0] check;
     for (int row = 0; row < 8; row++) check[row] = ^(data & ECC_ROWS[row]);
     return check;
+  endfunction
+
+  // Data bits to flip for a syndrome. Each syndrome nibble is decoded once,
+  // and a column match is then one AND, far smaller than 64 full compares.
+  function automatic logic [63:0] ecc_flips(logic [7:0] syndrome);
+    logic [15:0] high_hot;
+    logic [15:0] low_hot;
+    logic [63:0] flips;
+    for (int n = 0; n < 16; n++) begin
+      high_hot[n] = syndrome[7:4] == 4'(n);
+      low_hot[n]  = syndrome[3:0] == 4'(n);
+    end
+    for (int i = 0; i < 64; i++) flips[i] = high_hot[ECC_COLUMNS[i][7:4]] && low_hot[ECC_COLUMNS[i][3:0]];
+    return flips;
   endfunction
 
   // ==========================================================================
@@ -181,48 +242,37 @@ package tx_pkg;
   // ==========================================================================
   // Header words of a piece
   // ==========================================================================
-  // The header is passed whole, and each form reads only its own fields
+  // One word at a time, from the held header. Word 3 exists only in the
+  // four-DW forms, a message and a request above 4 GB.
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [3:0][31:0] header_words(header_t header, logic channel,
-                                                      logic poisoned);
-    logic [3:0][31:0] words;
-    logic             four_dw;
-    logic [4:0]       tlp_type;
-    logic [2:0]       fmt;
+  function automatic logic [31:0] header_word(header_t header, logic channel, logic poisoned,
+                                              logic four_dw, logic [1:0] index);
+    logic       completion;
+    logic [4:0] tlp_type;
+    logic [2:0] fmt;
+    logic [31:0] word;
 
-    if (header.kind == KIND_COMPLETION) begin
-      four_dw  = 1'b0;
-      tlp_type = 5'b01010;
-    end else if (header.message) begin
-      four_dw  = 1'b1;
-      tlp_type = 5'b10010;
-    end else begin
-      four_dw  = header.address[63:32] != 32'h0;
-      tlp_type = 5'b00000;
-    end
-    fmt = {1'b0, header.with_data, four_dw};
+    completion = header.kind == KIND_COMPLETION;
+    tlp_type   = completion ? 5'b01010 : header.message ? 5'b10010 : 5'b00000;
+    fmt        = {1'b0, header.with_data, four_dw};
 
-    words    = '0;
-    words[0] = {fmt, tlp_type, 1'b0, channel ? 3'd7 : 3'd0, 4'b0000, 1'b1, poisoned,
-                4'b0000, header.length};
-
-    if (header.kind == KIND_COMPLETION) begin
-      words[1] = {header.completer, header.status, 1'b0, header.byte_count};
-      words[2] = {header.requester, header.tag, 1'b0, header.address[6:0]};
-    end else if (header.message) begin
-      words[1] = {header.requester, header.tag, 8'h7F};
-      words[2] = header.address[63:32];
-      words[3] = header.address[31:0];
-    end else begin
-      words[1] = {header.requester, header.tag, header.last_be, header.first_be};
-      if (four_dw) begin
-        words[2] = header.address[63:32];
-        words[3] = {header.address[31:2], 2'b00};
-      end else begin
-        words[2] = {header.address[31:2], 2'b00};
+    case (index)
+      2'd0: word = {fmt, tlp_type, 1'b0, channel ? 3'd7 : 3'd0, 4'b0000, 1'b1, poisoned,
+                    4'b0000, header.length};
+      2'd1: begin
+        if (completion)          word = {header.completer, header.status, 1'b0, header.byte_count};
+        else if (header.message) word = {header.requester, header.tag, 8'h7F};
+        else                     word = {header.requester, header.tag, header.last_be,
+                                         header.first_be};
       end
-    end
-    return words;
+      2'd2: begin
+        if (completion)   word = {header.requester, header.tag, 1'b0, header.address[6:0]};
+        else if (four_dw) word = header.address[63:32];
+        else              word = {header.address[31:2], 2'b00};
+      end
+      default: word = {header.address[31:2], header.message ? header.address[1:0] : 2'b00};
+    endcase
+    return word;
   endfunction
 
   function automatic logic header_four_dw(header_t header);
