@@ -159,6 +159,7 @@ L0 goes to Recovery when a TS1 is received, when COM is not in the same column
 on every lane of an ordered set (deskew error), on 4 code or disparity errors
 within 64 columns, or on the retrain bit. Every state other than Detect goes
 to Detect when the returned clock is lost, the present line is cleared, the
+transmit assembler reports a descriptor store failure (section 5), the
 bank's gear domain is reset or the hold-in-Detect bit is set. L0 also goes to
 Detect after a run of 128 columns of COM, which shows that the other end is
 back in Detect or Polling. The card watches the forwarded clock where the root
@@ -362,10 +363,12 @@ payload's SECDED code, two code words an entry (Root Card Interfaces, section
 3.6). A single-bit error in a descriptor is corrected on every read and
 counted in ECC_CORRECTED. A double-bit error cannot be poisoned, because the
 queue has already acted on the descriptor's length and address, so it is a
-link error. The assembler stops granting, counts the error and requests a
-retrain, and the link then goes down as at a card removal: its queues are
+link error. The assembler stops granting and counts the error in
+TL_STATUS, and the lane unit takes the link to Detect as if its present line
+were cleared, so the link goes down as at a card removal: its queues are
 flushed and its non-posted requests are answered with Completer Abort
-(section 6.2). A double-bit error in a payload word poisons its TLP.
+(section 6.2). The error is held until the link is down, and the link then
+trains again. A double-bit error in a payload word poisons its TLP.
 
 At every packet boundary on the wire the link layer starts, in this order:
 
@@ -837,7 +840,9 @@ Offset          Name                   Access  Fields
 04h             TL_WEIGHTS             RW      [7:0] VC0 weight in TLPs (reset 1),
                                                [15:8] VC1 weight (reset 8)
 08h             TL_STATUS              RO      [0] flow control initialized, [1]
-                                               assembler accepting
+                                               assembler accepting, [15:8] descriptor
+                                               reads found uncorrectable (each takes
+                                               the link down)
 10h             TLPS_VC0               RO      TLPs granted on VC0, 32 bits
 14h             TLPS_VC1               RO      TLPs granted on VC1, 32 bits
 18h             PAYLOAD_DWS            RO      payload DWs granted, 32 bits

@@ -386,6 +386,7 @@ module rootcard_top #(
     logic        lk_link_reset;
     logic        lk_recovery;
     logic        lk_retrain_request;
+    logic        tx_link_error;
 
     bus_slice #(.ADDR_BITS(6)) u_slice (
       .core_clk     (core_clk),
@@ -488,7 +489,7 @@ module rootcard_top #(
       .eye_map_valid    (eye_map_valid),
       .eye_map_index    (eye_map_index),
       .eye_map_word     (eye_map_word),
-      .present          (slot_present[link]),
+      .present          (slot_present[link] && !tx_link_error),
       .gear_reset       (gear_reset),
       .reg_sel          (slave_sel),
       .reg_write        (slave_write),
@@ -527,6 +528,7 @@ module rootcard_top #(
         .lk_link_reset      (lk_link_reset),
         .lk_recovery        (lk_recovery),
         .lk_retrain_request (lk_retrain_request),
+        .tx_link_error      (tx_link_error),
         .reg_sel            (tl_slave_sel),
         .reg_write          (tl_slave_write),
         .reg_addr           (tl_slave_addr),
@@ -539,6 +541,7 @@ module rootcard_top #(
       assign lk_tx_column       = '0;
       assign lk_tx_vc1_pending  = 1'b0;
       assign lk_retrain_request = 1'b0;
+      assign tx_link_error      = 1'b0;
       assign tl_slave_rdata     = '0;
 
       always_ff @(posedge core_clk or negedge core_rst_n) begin

@@ -22,9 +22,8 @@ module tl_link #(
   input  logic         lk_recovery,
   output logic         lk_retrain_request,
 
-  // Transmit descriptor store failure and its count
+  // Transmit descriptor store failure
   output logic         tx_link_error,
-  output logic [7:0]   tx_store_failures,
 
   // Transaction block
   input  logic         reg_sel,
@@ -163,6 +162,7 @@ module tl_link #(
 
   logic              flow_up;
   logic              accepting;
+  logic [7:0]        tx_store_failures;
   logic [31:0]       count_tlps_vc0;
   logic [31:0]       count_tlps_vc1;
   logic [31:0]       count_payload_dws;
@@ -217,7 +217,7 @@ module tl_link #(
     read_value = counter_value | staged_word;
     if (pick[PICK_CONTROL])        read_value |= 32'(mps_256);
     if (pick[PICK_WEIGHTS])        read_value |= {16'h0, weight_vc1, weight_vc0};
-    if (pick[PICK_STATUS])         read_value |= {30'h0, accepting, flow_up};
+    if (pick[PICK_STATUS])         read_value |= {16'h0, tx_store_failures, 6'h0, accepting, flow_up};
     if (pick[PICK_TLPS_VC0])       read_value |= count_tlps_vc0;
     if (pick[PICK_TLPS_VC1])       read_value |= count_tlps_vc1;
     if (pick[PICK_PAYLOAD])        read_value |= count_payload_dws;
