@@ -99,6 +99,9 @@ model-selftest:
 	    $(MURPHI_LINK_TWO_EGRESS) OLDEST_READY_FIRST=false
 	$(MURPHI_RUN) $(MURPHI_LINK_MODEL) bad_link_input_in_order deadlock \
 	    $(MURPHI_LINK_TWO_INPUT) INPUT_CLASSES_APART=false
+	$(MURPHI_RUN) $(MURPHI_GRANT_MODEL) bad_grant_age_order \
+	    "read granted past an older completion" \
+	    $(MURPHI_GRANT_ORDER) AGE_ORDER=false
 	$(MURPHI_RUN) $(MURPHI_GRANT_MODEL) bad_grant_one_stall_cycle \
 	    "eligibility withdrawn without a grant" \
 	    $(MURPHI_GRANT_ORDER) STALL_CYCLES=1
