@@ -168,7 +168,7 @@ eligible            2      fits, and for NP and CPL heads the posted order
 released            2      per NP and CPL entry, set when its epoch is reached
 credit              3      per pool, takes the decrement and a return of one cycle
 stall               3      blocks grants for two cycles after a grant
-vc1_run, rr_last    3      VC1 grants in a row, last of NP and CPL granted
+vc1_run            3      VC1 grants in a row
 posted_open, epoch         posted requests not yet counted as granted, entry epochs
 held                       waiting place per channel
 ==================  =====  ==========================================================
@@ -177,7 +177,8 @@ Stage 3 grants only when the stall count is zero. The channel granted last is
 granted again while its run is shorter than its weight (one for VC0, eight
 for VC1), so VC1 wins every contest but the one after a full run. Inside VC0
 a released non-posted or completion head goes before the posted head, and
-non-posted and completion heads alternate. The only stalls are the two
+between a non-posted and a completion head that can both go, the one
+committed first is granted. The only stalls are the two
 cycles after a grant and a full waiting place. There is no bypass, so a new
 head needs two cycles before it can be granted.
 
@@ -240,7 +241,8 @@ not finish its deadlock pass within 240 s, and one with reads, triggers,
 loss and link down passed 27 million states within 272 s, so the features
 are spread over the runs in the next table. Writes are present in every
 run but the two-slot runs. The figures are those of one ``make model`` with
-the default of four threads, on a machine shared with other jobs (load
+the default of four threads (grant_order from a run of its own after the
+age order went into the model), on a machine shared with other jobs (load
 average about 20 on 15 cores). The time is the checking time that the
 verifier reports, and generating and compiling each verifier added about
 7 s.
@@ -258,7 +260,7 @@ link_lossy_trigger  slot triggers, lossy link B that goes down       3,099,050  
 link_read_trigger   reads, slot triggers, lossy link, VC0 window 1   6,236,907   44,011,185   125
 link_two_egress     two slots, input NP 1 place, egress NP 2         1,933,553   7,447,698    25
 link_two_input      two slots, input NP 2 places, egress NP 1        1,934,641   7,659,978    27
-grant_order         posted, 2 reads, completion, deadlock check      815,190     7,765,764    139
+grant_order         posted, 2 reads, completion, deadlock check      1,054,257   9,659,010    196
 grant_channels      posted, read, 2 VC1, no deadlock check           1,408,878   21,742,494   76
 ==================  ===============================================  ==========  ===========  ====
 
@@ -471,9 +473,9 @@ arbiter grants both pieces of the later write past it. A steady stream of
 writes would starve the read. A released non-posted or completion head was
 always committed before the posted head, so granting it first is exactly the
 rule "committed earliest" of Root Card Interfaces, section 3.3, between
-those queues. Between a non-posted and a completion head the model
-alternates, because their exact commit order would need commit stamps, which
-age like epochs. The order between them is free in PCIe. Case
+those queues. Between a non-posted and a completion head the model grants
+the one committed first, and its broken variant bad_grant_age_order, which
+grants the read past an older completion, is caught. Case
 proto_oldest_first.
 
 5.13 Completion Behind a Blocked Read
