@@ -155,6 +155,14 @@ The root sends its own link and lane numbers in TS1. The card sends PAD until
 it has received the root's numbers and then echoes them, and it takes pattern
 mode from CTRL bit 0 of the root's training sets.
 
+A training set matches when every lane carries the root's link number and its
+own lane number (0 to 2). The card takes the link number from the first
+matching set after Detect and accepts no other until it is back in Detect. A
+set that does not match restarts both counts of the exchange, and a TS1
+restarts the count of TS2, so the 8 TS2 that end an exchange are consecutive.
+A malformed set is ignored. Once an end has started to send TS2 it keeps
+sending them until it leaves the exchange.
+
 L0 goes to Recovery when a TS1 is received, when COM is not in the same column
 on every lane of an ordered set (deskew error), on 4 code or disparity errors
 within 64 columns, or on the retrain bit. Every state other than Detect goes
@@ -188,7 +196,9 @@ Receive mode settle               2 us        before a scan result is used
 AOS interval                      256 us      AOS_INTERVAL register
 AOS request repeat                20 us       while a wrap is wanted
 Extended AOS after a request      8 us        at most, from the request END
-COM run in L0                     128         columns, to Detect
+COM run                           128         columns, to Detect from L0, or
+                                              from an exchange once the
+                                              other end has been heard
 ================================  ==========  ==============================
 
 2.3 Deskew
