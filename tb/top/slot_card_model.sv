@@ -39,18 +39,28 @@ module slot_card_model
 
   typedef logic [2:0][8:0] column_t;
 
-  // times in ps
+  // Training timers in ps
   localparam time US               = 1_000_000;
-  localparam time T_SCAN_TX        = 40 * US;
-  localparam time POLLING_LIMIT    = 100 * US;
+  localparam time DETECT_MINIMUM   = 5 * US;
+  localparam time T_SCAN_TX        = 64 * US;
+  localparam time POLLING_LIMIT    = 128 * US;
+  localparam time LAST_SCAN_RETRY  = 94 * US;
   localparam time CONFIG_LIMIT     = 100 * US;
   localparam time RECOVERY_LIMIT   = 150 * US;
-  localparam time RESCAN_DELAY     = 2 * US;
-  localparam time CLOCK_LOSS_TIME  = 20_000;
-  localparam time COLUMN_TIME      = 20_833;
+  localparam time RESCAN_EARLIEST  = 2 * US;
+  localparam time RESCAN_LATEST    = 10 * US;
   localparam time EXTENDED_AOS_DUE = 8 * US;
-  localparam int  COM_RUN_LIMIT    = 256;
-  localparam int  DETECT_EDGES     = 64;
+  localparam int  COM_RUN_LIMIT    = 128;
+
+  // Pair controller figures in ps
+  // A scan judges 128 taps, each after its settle and over its window, so
+  // it ends 25.6 us after it starts. A clock is alive after 16 gear_clk
+  // cycles of toggling, which is 64 edges.
+  localparam time SCAN_TIME        = 128 * (8 + 16) * US / 120;
+  localparam time CLOCK_LOSS_TIME  = 32 * US / 120;
+  localparam int  ALIVE_EDGES      = 64;
+
+  localparam time COLUMN_TIME      = 20_833;
   localparam int  HALF_PERIOD_PS   = 2083;
   localparam string SIDE           = ROOT_ROLE ? "root model" : "card";
 
@@ -88,17 +98,28 @@ module slot_card_model
   card_state_e     state = CARD_OFF;
   recovery_phase_e recovery_phase = ANNOUNCE;
   time             state_entry;
-  time             scan_tx_start;
+  time             phase_entry;
   time             last_rx_edge;
   int              rx_edges;
   logic            pattern_mode = 1'b1;
   logic [2:0]      numbers_valid;
   symbol_t         echo_link [3];
   symbol_t         echo_lane [3];
+  logic            heard;
+  logic            send_second;
   int              matching_ts;
   int              matching_ts2;
   int              ts1_announced;
   int              ts2_sent;
+
+  // scan of the receive pairs
+  logic            scanning;
+  logic            scan_clean;
+  logic            scan_done;
+  logic            scan_failed;
+  logic            rescan_started;
+  time             scan_start;
+  int              scan_failures;
   time             next_aos_time;
   time             next_request_time;
   logic            extended_aos_pending;
@@ -118,6 +139,7 @@ module slot_card_model
   real             drift_accumulated [4];
   logic [31:0]     noise = SEED | 32'h1;
   int              code_error_countdown = -1;
+  logic            pattern_planned = 1'b0;
 
   // receiver
   logic            rx_clk_late;
@@ -139,7 +161,6 @@ module slot_card_model
   int              body_left;
   int              com_run;
   logic [2:0][2:0][8:0] ts_fields;
-  logic [2:0][2:0][8:0] last_ts_fields;
   column_t         ts_id;
   logic [7:0]      dllp_bytes [6];
   int              column_count;
@@ -168,6 +189,18 @@ module slot_card_model
     return !ROOT_ROLE && state == CARD_L0 && !pattern_mode;
   endfunction
 
+  function automatic logic exchanging();
+    return state == CARD_CONFIG || (state == CARD_RECOVERY && recovery_phase == EXCHANGE);
+  endfunction
+
+  task automatic restart_exchange();
+    heard        = 1'b0;
+    send_second  = 1'b0;
+    matching_ts  = 0;
+    matching_ts2 = 0;
+    ts2_sent     = 0;
+  endtask
+
   task automatic enter(input card_state_e next);
     if (next == state) return;
 
@@ -178,6 +211,7 @@ module slot_card_model
       else if (next != CARD_L0) link_layer.link_down();
     end
 
+    $display("%t %s %0d: %s to %s", $time, SIDE, LINK, state_name(state), state_name(next));
     if (state == CARD_L0) counts.l0_exits++;
     if (next == CARD_DETECT && state != CARD_OFF) counts.detect_entries++;
     if (next == CARD_RECOVERY) counts.recoveries++;
@@ -185,16 +219,22 @@ module slot_card_model
     state          = next;
     counts.state   = next;
     state_entry    = $time;
-    scan_tx_start  = $time;
+    phase_entry    = $time;
     recovery_phase = ANNOUNCE;
-    matching_ts    = 0;
-    matching_ts2   = 0;
     ts1_announced  = 0;
-    ts2_sent       = 0;
+    rescan_started = 1'b0;
+    scanning       = 1'b0;
+    scan_done      = 1'b0;
+    scan_failed    = 1'b0;
+    restart_exchange();
     extended_aos_pending = 1'b0;
     request_outstanding  = 1'b0;
     if (next != CARD_L0) deskew_locked = 1'b0;
     if (next == CARD_DETECT || next == CARD_POLLING || next == CARD_OFF) numbers_valid = '0;
+
+    // The clock detector starts again in Detect, and the scan with Polling
+    if (next == CARD_DETECT) rx_edges = 0;
+    if (next == CARD_POLLING) start_scan();
     if (next == CARD_L0) begin
       for (int lane = 0; lane < 3; lane++) begin
         transmit_prbs[lane] = PRBS_SEED;
@@ -382,51 +422,46 @@ module slot_card_model
       end
     end
     plan.push_back(column);
+    pattern_planned = pattern_mode;
   endtask
 
   // Next unit at a column boundary outside every OS and packet
   task automatic plan_next();
     check_timers();
     case (state)
-      CARD_CONFIG: begin
-        if (matching_ts2 >= 8 && ts2_sent >= 16) begin
-          enter(CARD_L0);
-          plan_next_l0();
-        end else if (matching_ts >= 8) begin
-          plan_ts(1'b1, 1'b0);
-          ts2_sent++;
-        end else begin
-          plan_ts(1'b0, 1'b0);
-        end
-      end
+      CARD_CONFIG: plan_exchange();
       CARD_RECOVERY: begin
-        if (recovery_phase == ANNOUNCE) begin
+        if (recovery_phase == ANNOUNCE && ts1_announced < 8) begin
           plan_ts(1'b0, 1'b1);
           ts1_announced++;
-          if (ts1_announced == 8) begin
-            recovery_phase = RESCAN;
-            scan_tx_start  = $time + 8 * TS_COLUMNS * COLUMN_TIME;
-          end
+        end else if (recovery_phase == ANNOUNCE) begin
+          recovery_phase = RESCAN;
+          phase_entry    = $time;
+          plan.push_back(same_column(COM));
         end else if (recovery_phase == RESCAN) begin
           plan.push_back(same_column(COM));
-          if ($time - scan_tx_start >= T_SCAN_TX && &aligned) begin
-            recovery_phase = EXCHANGE;
-            matching_ts    = 0;
-            matching_ts2   = 0;
-          end
-        end else if (matching_ts2 >= 8 && ts2_sent >= 16) begin
-          enter(CARD_L0);
-          plan_next_l0();
-        end else if (matching_ts >= 8) begin
-          plan_ts(1'b1, 1'b0);
-          ts2_sent++;
         end else begin
-          plan_ts(1'b0, 1'b0);
+          plan_exchange();
         end
       end
       CARD_L0: plan_next_l0();
       default: plan.push_back(same_column(COM));
     endcase
+  endtask
+
+  // The root opens every exchange, and the card holds COM until it hears it
+  task automatic plan_exchange();
+    if (!ROOT_ROLE && !heard) begin
+      plan.push_back(same_column(COM));
+    end else if (matching_ts2 >= 8 && ts2_sent >= 16) begin
+      enter(CARD_L0);
+      plan_next_l0();
+    end else if (send_second) begin
+      plan_ts(1'b1, 1'b0);
+      ts2_sent++;
+    end else begin
+      plan_ts(1'b0, 1'b0);
+    end
   endtask
 
   task automatic plan_next_l0();
@@ -476,17 +511,25 @@ module slot_card_model
     return group ^ 10'h008;
   endfunction
 
+  // Injected errors go into pattern columns only, because a DLLP or ordered
+  // set that they hit is lost without a pattern error
   task automatic next_column();
     column_t    column;
     logic [10:0] coded;
-    if (plan.size() == 0) plan_next();
+    logic        pattern_column;
+    pattern_column = 1'b0;
+    if (plan.size() == 0) begin
+      pattern_planned = 1'b0;
+      plan_next();
+      pattern_column = pattern_planned;
+    end
     column = plan.pop_front();
     for (int lane = 0; lane < 3; lane++) begin
       coded = tables.encoded[transmit_rd[lane]][column[lane]];
       transmit_rd[lane]    = coded[10];
       transmit_group[lane] = coded[9:0];
     end
-    if (state == CARD_L0 && !column[0][8] && injected_transmit != control.inject_transmit_errors) begin
+    if (pattern_column && state == CARD_L0 && injected_transmit != control.inject_transmit_errors) begin
       injected_transmit++;
       transmit_group[0][3] = ~transmit_group[0][3];
     end
@@ -497,13 +540,41 @@ module slot_card_model
   task automatic check_timers();
     time age;
     age = $time - state_entry;
+    finish_scan();
     case (state)
+      CARD_DETECT: if (rx_edges >= ALIVE_EDGES && age >= DETECT_MINIMUM) enter(CARD_POLLING);
+
+      // A failed scan starts again at once unless it ended too late for
+      // another one to finish within the Polling limit
       CARD_POLLING: begin
-        if (&aligned && $time - scan_tx_start >= T_SCAN_TX) enter(CARD_CONFIG);
-        else if (!(&aligned) && age >= POLLING_LIMIT) enter(CARD_DETECT);
+        if (age >= POLLING_LIMIT || (scan_failed && age >= LAST_SCAN_RETRY)) enter(CARD_DETECT);
+        else if (scan_failed) start_scan();
+        else if (scan_done && age >= T_SCAN_TX) enter(CARD_CONFIG);
       end
-      CARD_CONFIG:   if (age >= CONFIG_LIMIT) enter(CARD_DETECT);
-      CARD_RECOVERY: if (age >= RECOVERY_LIMIT) enter(CARD_DETECT);
+
+      CARD_CONFIG: if (age >= CONFIG_LIMIT) enter(CARD_DETECT);
+
+      // The rescan waits for the end of the other side's TS1, shown by a
+      // COM run, but not beyond its latest start
+      CARD_RECOVERY: begin
+        if (age >= RECOVERY_LIMIT) begin
+          enter(CARD_DETECT);
+        end else if (recovery_phase != EXCHANGE) begin
+          if (!rescan_started &&
+              ((age >= RESCAN_EARLIEST && com_run >= COM_RUN_LIMIT) || age >= RESCAN_LATEST)) begin
+            rescan_started = 1'b1;
+            start_scan();
+          end
+          if (recovery_phase == RESCAN && scan_failed) begin
+            enter(CARD_DETECT);
+          end else if (recovery_phase == RESCAN && scan_done && $time - phase_entry >= T_SCAN_TX) begin
+            recovery_phase = EXCHANGE;
+            phase_entry    = $time;
+            restart_exchange();
+          end
+        end
+      end
+
       CARD_L0: begin
         if (request_outstanding && $time > request_deadline) begin
           counts.extended_aos_late++;
@@ -516,24 +587,43 @@ module slot_card_model
   endtask
 
   // ==========================================================================
+  // Scan
+  // ==========================================================================
+  // The sampling point of the model is fixed, so a scan stands for the pair
+  // controller's by its length and its need for a clean COM run. It fails
+  // when a lane is not comma-aligned at the end or any group after
+  // alignment is not COM, which is stricter than an eye search over taps.
+  task automatic start_scan();
+    flush_receiver();
+    scanning    = 1'b1;
+    scan_clean  = 1'b1;
+    scan_done   = 1'b0;
+    scan_failed = 1'b0;
+    scan_start  = $time;
+  endtask
+
+  task automatic finish_scan();
+    if (!scanning || $time - scan_start < SCAN_TIME) return;
+    scanning = 1'b0;
+    if (scan_clean && &aligned) begin
+      scan_done = 1'b1;
+    end else begin
+      scan_failed = 1'b1;
+      scan_failures++;
+      $display("%t %s %0d: scan failed in %s", $time, SIDE, LINK, state_name(state));
+    end
+  endtask
+
+  // ==========================================================================
   // Receiver, sampling a quarter period after each received clock edge
   // ==========================================================================
 
   assign #(SAMPLE_DELAY_PS * 1ps) rx_clk_late = rx_clk;
 
-  function automatic logic align_mode();
-    return state == CARD_DETECT || state == CARD_POLLING ||
-           (state == CARD_RECOVERY && recovery_phase != EXCHANGE &&
-            $time - state_entry >= RESCAN_DELAY);
-  endfunction
-
   always @(rx_clk_late) begin
     if (running && state != CARD_OFF) begin
       last_rx_edge = $time;
-      if (state == CARD_DETECT) begin
-        rx_edges++;
-        if (rx_edges >= DETECT_EDGES) enter(CARD_POLLING);
-      end
+      if (rx_edges < ALIVE_EDGES) rx_edges++;
       receive_bits(rx_data);
     end
   end
@@ -554,7 +644,6 @@ module slot_card_model
       g_pair[3].send(30_000, 1'b0);
     end else if (running && state == CARD_OFF) begin
       enter(CARD_DETECT);
-      rx_edges = 0;
     end else if (running && $time - last_rx_edge > CLOCK_LOSS_TIME) begin
       rx_edges = 0;
       if (state != CARD_DETECT) begin
@@ -606,7 +695,11 @@ module slot_card_model
       if (aligned[lane] && phase[lane] >= 10) begin
         ring_push(lane, window[lane]);
         phase[lane] = 0;
-      end else if (align_mode() && is_comma_group(window[lane])) begin
+        if (scanning && !is_comma_group(window[lane])) scan_clean = 1'b0;
+      end else if (scanning && is_comma_group(window[lane])) begin
+        // The decoder takes its running disparity from the comma it aligns on
+        if (ring_count[lane] == 0 && !tables.decoded[receive_rd[lane]][window[lane]][9])
+          receive_rd[lane] = !receive_rd[lane];
         aligned[lane] = 1'b1;
         phase[lane]   = 0;
         ring_push(lane, window[lane]);
@@ -627,8 +720,8 @@ module slot_card_model
 
       for (int lane = 0; lane < 3; lane++) begin
         group = ring_pop(lane);
-        if (lane == 0 && state == CARD_L0 && !head_com[0] &&
-            injected_receive != control.inject_receive_errors) begin
+        if (lane == 0 && state == CARD_L0 && pattern_mode && parse == IDLE &&
+            !tables.decoded[receive_rd[0]][group][8] && injected_receive != control.inject_receive_errors) begin
           injected_receive++;
           group[3] = ~group[3];
         end
@@ -666,6 +759,7 @@ module slot_card_model
 
   task automatic receive_column(input column_t column, input logic [2:0] bad);
     column_count++;
+    com_run = all_lanes(column, COM) ? com_run + 1 : 0;
 
     // Four code errors within 64 columns
     if (|bad && state == CARD_L0) begin
@@ -682,12 +776,8 @@ module slot_card_model
       IDLE: begin
         if (any_lane(column, COM)) begin
           if (!all_lanes(column, COM)) deskew_error();
-          else begin
-            parse   = OS_SECOND;
-            com_run = com_run + 1;
-          end
+          else parse = OS_SECOND;
         end else if (packet_mode()) begin
-          com_run = 0;
           if (link_layer.receive(column, bad, $time)) begin
             counts.aos_requests_received++;
             extended_aos_pending = 1'b1;
@@ -697,21 +787,17 @@ module slot_card_model
           parse_index = 1;
           dllp_bytes[0] = column[1][7:0];
           dllp_bytes[1] = column[2][7:0];
-          com_run     = 0;
         end else begin
-          com_run = 0;
           receive_data(column, bad);
         end
       end
 
       OS_SECOND: begin
         if (all_lanes(column, COM)) begin
-          com_run++;
-          check_com_run();
+          parse = OS_SECOND;
         end else if (any_lane(column, COM)) begin
           deskew_error();
         end else if (all_lanes(column, ALN) || all_lanes(column, ALX)) begin
-          com_run   = 0;
           parse     = BODY;
           body_left = (column[0] == ALX ? EXTENDED_AOS_COLUMNS : AOS_COLUMNS) - 2;
           if (packet_mode()) link_layer.alignment_set();
@@ -722,7 +808,6 @@ module slot_card_model
             counts.aos_received++;
           end
         end else begin
-          com_run     = 0;
           parse       = TS;
           parse_index = 2;
           ts_fields[0] = column;
@@ -771,56 +856,43 @@ module slot_card_model
 
       default: parse = IDLE;
     endcase
+
+    check_com_run();
   endtask
 
-  // A run of COM longer than any AOS is the root's Detect and scan pattern.
-  // The card then sends COM itself until the root has left Polling, so the
-  // root's scan always sees COM. Only the card side follows this rule, as two
-  // ends that both held Polling for each other would never leave it.
+  // A COM run longer than any ordered set means the other end has gone back
+  // to Detect or Polling
   task automatic check_com_run();
-    if (ROOT_ROLE || com_run < COM_RUN_LIMIT) return;
-    case (state)
-      CARD_L0, CARD_CONFIG: begin
-        $display("%t %s %0d: scan pattern received in %s, back to Polling", $time, SIDE, LINK,
-                 state_name(state));
-        enter(CARD_POLLING);
-      end
-      CARD_RECOVERY: if (recovery_phase == EXCHANGE) enter(CARD_POLLING);
-      CARD_POLLING:  scan_tx_start = $time;
-      default: ;
-    endcase
+    if (com_run < COM_RUN_LIMIT) return;
+    if (state == CARD_L0 || (exchanging() && heard)) begin
+      $display("%t %s %0d: COM run in %s, to Detect", $time, SIDE, LINK, state_name(state));
+      enter(CARD_DETECT);
+    end
   endtask
 
+  // A set matches when every lane carries the root's link number and its
+  // own lane number, and on the card the link number that it has taken
   task automatic receive_ts();
-    logic       second;
-    logic       valid;
-    logic       same;
+    logic second;
+    logic matching;
 
     second = ts_id[0] == TS2_ID;
-    valid  = (ts_id[0] == TS1_ID || second) && ts_id[1] == ts_id[0] && ts_id[2] == ts_id[0];
-    if (!valid) begin
+    if (!((ts_id[0] == TS1_ID || second) && ts_id[1] == ts_id[0] && ts_id[2] == ts_id[0])) begin
       counts.protocol_errors++;
-      matching_ts  = 0;
-      matching_ts2 = 0;
       return;
     end
 
-    // Numbers
+    matching = 1'b1;
     for (int lane = 0; lane < 3; lane++) begin
+      matching &= ts_fields[1][lane] == lane_number(lane) && ts_fields[0][lane] == ts_fields[0][0];
       if (ROOT_ROLE) begin
-        valid &= ts_fields[0][lane] == {1'b0, 8'(LINK)} && ts_fields[1][lane] == lane_number(lane);
+        matching &= ts_fields[0][lane] == {1'b0, 8'(LINK)};
       end else begin
-        valid &= ts_fields[0][lane] != PAD && ts_fields[1][lane] != PAD;
+        matching &= !ts_fields[0][lane][8] && (!numbers_valid[lane] || ts_fields[0][lane] == echo_link[lane]);
         if (ts_fields[0][lane] != PAD &&
             (ts_fields[0][lane] != {1'b0, 8'(LINK)} || ts_fields[1][lane] != lane_number(lane)))
           counts.wrong_numbers++;
       end
-    end
-    same = ts_fields == last_ts_fields;
-    last_ts_fields = ts_fields;
-    if (!ROOT_ROLE) begin
-      pattern_mode = ts_fields[2][0][0];
-      counts.pattern_mode = pattern_mode;
     end
 
     if (state == CARD_L0) begin
@@ -830,19 +902,30 @@ module slot_card_model
       end
       return;
     end
+    if (!exchanging()) return;
 
-    if (!ROOT_ROLE && valid && (state == CARD_CONFIG || state == CARD_RECOVERY)) begin
+    if (!matching) begin
+      matching_ts  = 0;
+      matching_ts2 = 0;
+      return;
+    end
+
+    heard = 1'b1;
+    if (!ROOT_ROLE) begin
       for (int lane = 0; lane < 3; lane++) begin
         echo_link[lane] = ts_fields[0][lane];
         echo_lane[lane] = ts_fields[1][lane];
       end
-      numbers_valid = 3'b111;
+      numbers_valid       = 3'b111;
+      pattern_mode        = ts_fields[2][0][0];
+      counts.pattern_mode = pattern_mode;
     end
 
-    if (state == CARD_CONFIG || (state == CARD_RECOVERY && recovery_phase == EXCHANGE)) begin
-      matching_ts  = valid ? (same ? matching_ts + 1 : 1) : 0;
-      matching_ts2 = valid && second ? (same ? matching_ts2 + 1 : 1) : 0;
-    end
+    // TS2 follow the eighth matching set until the exchange ends
+    if (matching_ts < 8) matching_ts++;
+    if (matching_ts == 8) send_second = 1'b1;
+    if (!second)               matching_ts2 = 0;
+    else if (matching_ts2 < 8) matching_ts2++;
   endtask
 
   task automatic receive_dllp();
@@ -913,8 +996,15 @@ module slot_card_model
     column_count    = 0;
     last_rx_edge    = 0;
     rx_edges        = 0;
-    last_ts_fields  = '0;
     ts_id           = '0;
+    heard           = 1'b0;
+    send_second     = 1'b0;
+    scanning        = 1'b0;
+    scan_clean      = 1'b0;
+    scan_done       = 1'b0;
+    scan_failed     = 1'b0;
+    rescan_started  = 1'b0;
+    scan_failures   = 0;
     for (int lane = 0; lane < 3; lane++) begin
       window[lane]        = '0;
       ring_head[lane]     = 0;

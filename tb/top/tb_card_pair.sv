@@ -160,6 +160,8 @@ module tb_card_pair;
     expect_true(root_status.aos_received > 0 && card_status.aos_received > 0, "no AOS");
     expect_quiet(root_status, "root");
     expect_quiet(card_status, "card");
+    expect_true(u_root.scan_failures == 0 && u_card.scan_failures == 0,
+                $sformatf("scans failed: root %0d, card %0d", u_root.scan_failures, u_card.scan_failures));
     end_test();
 
     begin_test("drift of every pair alike");
@@ -192,6 +194,24 @@ module tb_card_pair;
     expect_true(root_status.l0_entries == 1 && card_status.l0_entries == 1, "left L0 on a single error");
     end_test();
 
+    // A burst of code errors takes both ends through Recovery, and the card
+    // holds COM in the exchange until the root's training sets arrive
+    begin_test("recovery after a burst of code errors");
+    root_was = root_status;
+    card_was = card_status;
+    card_control.inject_transmit_errors += 8;
+    #(200 * US);
+    expect_true(root_status.state == CARD_L0 && card_status.state == CARD_L0, "not both back in L0");
+    expect_true(root_status.recoveries == root_was.recoveries + 1 &&
+                card_status.recoveries == card_was.recoveries + 1,
+                $sformatf("recoveries: root %0d, card %0d", root_status.recoveries - root_was.recoveries,
+                          card_status.recoveries - card_was.recoveries));
+    expect_true(root_status.detect_entries == root_was.detect_entries &&
+                card_status.detect_entries == card_was.detect_entries, "an end went to Detect");
+    expect_true(u_root.scan_failures == 0 && u_card.scan_failures == 0,
+                $sformatf("scans failed: root %0d, card %0d", u_root.scan_failures, u_card.scan_failures));
+    end_test();
+
     // Clock loss and return, both ends back to L0
     begin_test("lost returned clock");
     card_control.clock_enabled = 1'b0;
@@ -200,6 +220,22 @@ module tb_card_pair;
     card_control.clock_enabled = 1'b1;
     #(250 * US);
     expect_true(root_status.state == CARD_L0 && card_status.state == CARD_L0, "not both back in L0");
+    end_test();
+
+    // With the returned clock gone for 90 us the card reaches Config while
+    // the root is still in Detect, so the root scans while the card waits
+    begin_test("card holds COM in Config while the root scans");
+    root_was = root_status;
+    card_was = card_status;
+    card_control.clock_enabled = 1'b0;
+    #(90 * US);
+    card_control.clock_enabled = 1'b1;
+    #(150 * US);
+    expect_true(root_status.state == CARD_L0 && card_status.state == CARD_L0, "not both back in L0");
+    expect_true(card_status.detect_entries == card_was.detect_entries + 1,
+                $sformatf("card went to Detect %0d times", card_status.detect_entries - card_was.detect_entries));
+    expect_true(u_root.scan_failures == 0 && u_card.scan_failures == 0,
+                $sformatf("scans failed: root %0d, card %0d", u_root.scan_failures, u_card.scan_failures));
     end_test();
 
     $display("%0d passed, %0d failed", passed, failed);
