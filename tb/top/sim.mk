@@ -14,8 +14,9 @@ TB_LISTS      := rtl/files.f sim/prims/files.f
 TB_DESIGN      = $(shell sed -e 's@//.*@@' $(TB_LISTS) 2>/dev/null | grep -v '^[-+]')
 TB_RUN        := $(PYTHON) $(TB_DIR)/run_sim.py --list $(TB_DIR)/test_list.txt --jobs 2
 
-# No delay in the testbench or the primitive models is zero at run time
-TB_FLAGS      := --timing --no-sched-zero-delay --timescale 1ps/1ps
+# No delay in the testbench or the primitive models is zero at run time.
+# The design's assertions are compiled in on every Verilator version.
+TB_FLAGS      := --timing --no-sched-zero-delay --timescale 1ps/1ps --assert
 # The generated code runs as fast at -O1 as at -O2 and builds in two thirds
 # of the time
 TB_VERILATOR  := verilator --binary $(TB_FLAGS) -j 2 -O2 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
