@@ -77,6 +77,12 @@ module tb_rootcard;
   wire unused_outputs = &{1'b0, eth_txc, eth_tx_ctl, eth_txd, eth_mdc, eth_reset_n, flash_cs_n,
                           flash_mosi, flash_wp_n, flash_hold_n, led};
 
+  // The design's assertions sit in `ifndef SYNTHESIS blocks, so a build
+  // with SYNTHESIS defined would drop them without a word
+`ifdef SYNTHESIS
+  initial $fatal(1, "tb_rootcard: SYNTHESIS is defined, which leaves out the design's assertions");
+`endif
+
   // The netlist has no parameters left and keeps the 1 ms slot reset release
 `ifdef GATE_LEVEL
   `define DUT_PARAMETERS
