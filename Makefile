@@ -67,6 +67,8 @@ LINT_SLANG     = read_slang -v $(ECP5_CELLS) -f $(RTL_LIST) --top $(TOP); hierar
 lint:
 	@$(STAGE) $(BUILD)/lint --filelist $(RTL_LIST) --filelist $(PRIM_LIST) --file flow/lint.vlt \
 	  --text "$(TOOL_VERSIONS)" -- $(LINT_VERILATOR)
+	@$(STAGE) $(BUILD)/lint-bringup --filelist $(RTL_LIST) --filelist $(PRIM_LIST) --file flow/lint.vlt \
+	  --text "$(TOOL_VERSIONS)" -- $(LINT_VERILATOR) -GBRINGUP=1
 	@$(STAGE) $(BUILD)/lint-slang --filelist $(RTL_LIST) --file $(ECP5_CELLS) --text "$(TOOL_VERSIONS)" \
 	  -- yosys -q -l $(BUILD)/lint-slang/yosys.log -p "$(LINT_SLANG)"
 
@@ -78,9 +80,17 @@ elaborate:
 # Synthesis
 # ============================================================================
 # -nowidelut keeps PFUMX and L6MUX out of the netlist, which routes faster.
-# TL_LINKS (a decimal mask) builds a partial image with the transaction layer
-# on the links it names, into folders of its own.
-ifdef TL_LINKS
+# IMAGE=bringup builds the bring-up image and TL_LINKS (a decimal mask) a
+# partial product image with the transaction layer on the links it names,
+# each into folders of its own.
+IMAGE         ?= product
+ifeq ($(filter product bringup,$(IMAGE)),)
+$(error IMAGE must be product or bringup, not '$(IMAGE)')
+endif
+ifeq ($(IMAGE),bringup)
+VARIANT        = -bringup
+SLANG_PARAMS   = -G BRINGUP=1
+else ifdef TL_LINKS
 VARIANT        = -tl$(TL_LINKS)
 SLANG_PARAMS   = -G TL_LINKS=$(TL_LINKS)
 endif
@@ -93,19 +103,19 @@ synth:
 	@$(STAGE) $(SYNTH_DIR) --filelist $(RTL_LIST) --file $(ECP5_CELLS) --text "$(TOOL_VERSIONS) $(SLANG_PARAMS)" \
 	  --output $(SYNTH_DIR)/rootcard.json -- yosys -q -l $(SYNTH_DIR)/yosys.log -p "$(SYNTH_SCRIPT)"
 
-# The product image whatever TL_LINKS holds, for make test
+# The product image whatever IMAGE and TL_LINKS hold, for make test
 synth-product:
-	@$(MAKE) --no-print-directory synth TL_LINKS=
+	@$(MAKE) --no-print-directory synth IMAGE=product TL_LINKS=
 
 # ============================================================================
 # Place and route
 # ============================================================================
-# On the image without transaction layers the heap placer met the core and
+# On images without transaction layers the heap placer met the core and
 # gear clocks better than the static one (run 03). On images with them,
 # router1 takes hours, and the static placer with router2 gave the best
 # figures (runs 06 and 07).
 PNR_DEVICE     = --85k --package CABGA554 --speed 7
-ifeq ($(TL_LINKS),0)
+ifneq ($(IMAGE)$(filter 0,$(TL_LINKS)),product)
 PLACER        ?= heap
 ROUTER        ?= router1
 endif
@@ -239,14 +249,15 @@ check-%:
 	if [ $$verdict = failed ]; then tail -n 25 $(RESULTS)/$*.log; exit 1; fi
 
 # Place and route of the product image takes about 40 minutes (runs/07), so
-# make test synthesizes the product image but places and packs the image
-# without the transaction layer, while the testbenches run the whole top
-# level. make release places the product image.
-TEST_TL_LINKS := 0
+# make test synthesizes the product image but places and packs the bring-up
+# image, while the testbench runs its pattern runs on the bring-up image and
+# its traffic and receive runs on the product image. make release places the
+# product image.
+TEST_IMAGE    := bringup
 
 test:
 	@rm -rf $(RESULTS)
-	@TL_LINKS=$(TEST_TL_LINKS) $(MAKE) --no-print-directory -k -j$(TEST_JOBS) \
+	@IMAGE=$(TEST_IMAGE) $(MAKE) --no-print-directory -k -j$(TEST_JOBS) \
 	  $(addprefix check-,$(TEST_CHECKS)) || true
 	@$(PYTHON) scripts/summary.py $(RESULTS) $(TEST_CHECKS) --known $(KNOWN_MISSES)
 
@@ -256,5 +267,5 @@ release:
 	@$(PYTHON) scripts/summary.py $(RESULTS) $(RELEASE_CHECKS) --known $(KNOWN_MISSES)
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,lint lint-slang synth constraints pack faults results) \
+	rm -rf $(addprefix $(BUILD)/,lint lint-slang synth synth-bringup constraints pack faults results) \
 	  $(wildcard $(BUILD)/pnr-seed*) $(wildcard $(BUILD)/ooc-*)

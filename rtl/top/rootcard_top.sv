@@ -4,6 +4,14 @@
 
 module rootcard_top #(
   parameter int         SLOT_RESET_RELEASE_CYCLES = 72_000,
+  // The bring-up image has pattern mode, eye maps and every event counter,
+  // and no transaction layer on any link. A testbench that instantiates
+  // this level without the parameter selects the image with BRINGUP_IMAGE.
+`ifdef BRINGUP_IMAGE
+  parameter bit         BRINGUP                   = 1'b1,
+`else
+  parameter bit         BRINGUP                   = 1'b0,
+`endif
   // A link left out here keeps its lane unit and answers its transaction
   // block with zeros; only partial place-and-route runs clear bits
   parameter logic [4:0] TL_LINKS                  = 5'b11111
@@ -375,6 +383,8 @@ module rootcard_top #(
     logic [31:0] slave_wdata;
     logic        slave_ack;
     logic [31:0] slave_rdata;
+    // A link without a transaction layer leaves its data port open
+    /* verilator lint_off UNUSEDSIGNAL */
     logic        lk_tx_valid;
     logic [26:0] lk_tx_column;
     logic        lk_tx_ready;
@@ -386,6 +396,7 @@ module rootcard_top #(
     logic        lk_link_reset;
     logic        lk_recovery;
     logic        lk_retrain_request;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     bus_slice #(.ADDR_BITS(6)) u_slice (
       .core_clk     (core_clk),
@@ -405,9 +416,11 @@ module rootcard_top #(
     );
 
     logic        tl_slave_sel;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic        tl_slave_write;
     logic [5:0]  tl_slave_addr;
     logic [31:0] tl_slave_wdata;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        tl_slave_ack;
     logic [31:0] tl_slave_rdata;
 
@@ -431,7 +444,7 @@ module rootcard_top #(
     sync_bit u_gear_reset (.clk(core_clk), .rst_n(core_rst_n), .d(~gear_rst_n[BANK]),
                            .q(gear_reset));
 
-    lane_gear #(.LINK(link)) u_lane_gear (
+    lane_gear #(.LINK(link), .BRINGUP(BRINGUP)) u_lane_gear (
       .eclk             (eclk[BANK]),
       .gear_clk         (gear_clk[BANK]),
       .gear_rst_n       (gear_rst_n[BANK]),
@@ -465,7 +478,7 @@ module rootcard_top #(
     );
 
     /* verilator lint_off PINCONNECTEMPTY */
-    link_core #(.ROOT(1'b1), .LINK_NUMBER(8'(link))) u_link_core (
+    link_core #(.ROOT(1'b1), .LINK_NUMBER(8'(link)), .BRINGUP(BRINGUP)) u_link_core (
       .core_clk         (core_clk),
       .core_rst_n       (core_rst_n),
       .tx_valid         (tx_valid),
@@ -512,7 +525,7 @@ module rootcard_top #(
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    if (TL_LINKS[link]) begin : g_tl
+    if (!BRINGUP && TL_LINKS[link]) begin : g_tl
       tl_link #(.PORT(3'(link))) u_tl_link (
         .core_clk           (core_clk),
         .core_rst_n         (core_rst_n),

@@ -16,22 +16,26 @@ SIMULATED = re.compile(r"simulated (\d+) us")
 VERDICT = re.compile(r"^\s*\d+ (PASS|FAIL) (.*)$")
 
 
+IMAGES = ("product", "bringup")
+
+
 def read_list(path, suite):
     runs = []
     for raw in Path(path).read_text().splitlines():
         line = raw.split("#")[0].split()
         if not line:
             continue
-        if len(line) < 3:
+        if len(line) < 4 or line[1] not in IMAGES:
             raise SystemExit(f"run_sim.py: {path}: unparsed line: {raw}")
         if line[0] == suite:
-            runs.append((line[1], line[2], line[3:]))
+            runs.append((line[1], line[2], line[3], line[4:]))
     if not runs:
         raise SystemExit(f"run_sim.py: {path} has no runs for suite {suite}")
     return runs
 
 
-def run_one(binary, folder, coverage, name, tests, plusargs):
+def run_one(binaries, folder, coverage, image, name, tests, plusargs):
+    binary = binaries[image]
     log = folder / f"{name}.log"
     # A failed assertion in the design does not stop the run, so the later
     # tests still run and the coverage is written. Each one is counted below.
@@ -73,7 +77,8 @@ def run_one(binary, folder, coverage, name, tests, plusargs):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--binary", required=True)
+    parser.add_argument("--binary", action="append", required=True, metavar="IMAGE=PATH",
+                        help="testbench binary of one image, product or bringup")
     parser.add_argument("--list", required=True)
     parser.add_argument("--suite", required=True)
     parser.add_argument("--out", required=True)
@@ -81,15 +86,23 @@ def main():
     parser.add_argument("--coverage", action="store_true")
     args = parser.parse_args()
 
-    binary = Path(args.binary)
-    if not binary.is_file():
-        raise SystemExit(f"run_sim.py: {binary} is missing")
+    binaries = {}
+    for option in args.binary:
+        image, _, path = option.partition("=")
+        if image not in IMAGES or not path:
+            raise SystemExit(f"run_sim.py: --binary {option}: expected IMAGE=PATH, IMAGE one of {IMAGES}")
+        binaries[image] = Path(path)
     folder = Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
     runs = read_list(args.list, args.suite)
+    for image, name, _, _ in runs:
+        if image not in binaries:
+            raise SystemExit(f"run_sim.py: run {name} needs the {image} image, which no --binary names")
+        if not binaries[image].is_file():
+            raise SystemExit(f"run_sim.py: {binaries[image]} is missing")
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda run: run_one(binary, folder, args.coverage, *run), runs))
+        results = list(pool.map(lambda run: run_one(binaries, folder, args.coverage, *run), runs))
 
     total_passed = total_failed = 0
     lines = []

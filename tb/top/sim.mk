@@ -42,19 +42,31 @@ sim-card-pair: $(TB_BUILD)/pair/Vtb_card_pair
 # ============================================================================
 # Root card testbench
 # ============================================================================
-$(TB_BUILD)/rtl/V$(TB_TOP): $(TB_SOURCES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB_DESIGN)
+# One binary of each image: the product image in rtl/ and the bring-up image
+# in bringup/. Each run of the test list names its image.
+TB_PRODUCT    := $(TB_BUILD)/rtl/V$(TB_TOP)
+TB_BRINGUP    := $(TB_BUILD)/bringup/V$(TB_TOP)
+TB_BINARIES    = --binary product=$(TB_PRODUCT) --binary bringup=$(TB_BRINGUP)
+
+$(TB_PRODUCT): $(TB_SOURCES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB_DESIGN)
 	@mkdir -p $(TB_BUILD)/rtl
 	$(TB_VERILATOR) --top-module $(TB_TOP) --Mdir $(TB_BUILD)/rtl -o V$(TB_TOP) \
 	  $(addprefix -f ,$(TB_LISTS)) $(TB_SOURCES) > $(TB_BUILD)/rtl/build.log 2>&1 \
 	  || { tail -n 40 $(TB_BUILD)/rtl/build.log; exit 1; }
 
-sim-build: $(TB_BUILD)/rtl/V$(TB_TOP)
+$(TB_BRINGUP): $(TB_SOURCES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB_DESIGN)
+	@mkdir -p $(TB_BUILD)/bringup
+	$(TB_VERILATOR) --top-module $(TB_TOP) -DBRINGUP_IMAGE --Mdir $(TB_BUILD)/bringup -o V$(TB_TOP) \
+	  $(addprefix -f ,$(TB_LISTS)) $(TB_SOURCES) > $(TB_BUILD)/bringup/build.log 2>&1 \
+	  || { tail -n 40 $(TB_BUILD)/bringup/build.log; exit 1; }
 
-sim-short: sim-card-pair traffic-scripts $(TB_BUILD)/rtl/V$(TB_TOP)
-	$(TB_RUN) --binary $(TB_BUILD)/rtl/V$(TB_TOP) --suite short --out $(TB_BUILD)/short
+sim-build: $(TB_PRODUCT) $(TB_BRINGUP)
 
-sim-long: sim-card-pair $(TB_BUILD)/rtl/V$(TB_TOP)
-	$(TB_RUN) --binary $(TB_BUILD)/rtl/V$(TB_TOP) --suite long --out $(TB_BUILD)/long
+sim-short: sim-card-pair traffic-scripts $(TB_PRODUCT) $(TB_BRINGUP)
+	$(TB_RUN) $(TB_BINARIES) --suite short --out $(TB_BUILD)/short
+
+sim-long: sim-card-pair $(TB_PRODUCT) $(TB_BRINGUP)
+	$(TB_RUN) $(TB_BINARIES) --suite long --out $(TB_BUILD)/long
 
 # Testbench sources with every warning on; the design has its own lint
 sim-lint:
@@ -68,17 +80,26 @@ sim-lint:
 # ============================================================================
 COVERAGE_SUITE ?= short
 
-$(TB_BUILD)/coverage/V$(TB_TOP): $(TB_SOURCES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB_DESIGN)
-	@mkdir -p $(TB_BUILD)/coverage
-	$(TB_VERILATOR) --coverage-line --top-module $(TB_TOP) --Mdir $(TB_BUILD)/coverage -o V$(TB_TOP) \
-	  $(addprefix -f ,$(TB_LISTS)) $(TB_SOURCES) > $(TB_BUILD)/coverage/build.log 2>&1 \
-	  || { tail -n 40 $(TB_BUILD)/coverage/build.log; exit 1; }
+# Both images are built with coverage, and the lines of the two are summed
+$(TB_BUILD)/coverage/product/V$(TB_TOP): $(TB_SOURCES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB_DESIGN)
+	@mkdir -p $(@D)
+	$(TB_VERILATOR) --coverage-line --top-module $(TB_TOP) --Mdir $(@D) -o V$(TB_TOP) \
+	  $(addprefix -f ,$(TB_LISTS)) $(TB_SOURCES) > $(@D)/build.log 2>&1 \
+	  || { tail -n 40 $(@D)/build.log; exit 1; }
+
+$(TB_BUILD)/coverage/bringup/V$(TB_TOP): $(TB_SOURCES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB_DESIGN)
+	@mkdir -p $(@D)
+	$(TB_VERILATOR) --coverage-line --top-module $(TB_TOP) -DBRINGUP_IMAGE --Mdir $(@D) -o V$(TB_TOP) \
+	  $(addprefix -f ,$(TB_LISTS)) $(TB_SOURCES) > $(@D)/build.log 2>&1 \
+	  || { tail -n 40 $(@D)/build.log; exit 1; }
 
 # The coverage is summed even when a test fails, and the target then fails
-coverage: $(TB_BUILD)/coverage/V$(TB_TOP) traffic-scripts
+coverage: $(TB_BUILD)/coverage/product/V$(TB_TOP) $(TB_BUILD)/coverage/bringup/V$(TB_TOP) traffic-scripts
 	rm -rf $(TB_BUILD)/coverage/runs
 	status=0; \
-	$(TB_RUN) --binary $< --suite $(COVERAGE_SUITE) --out $(TB_BUILD)/coverage/runs --coverage || status=1; \
+	$(TB_RUN) --binary product=$(TB_BUILD)/coverage/product/V$(TB_TOP) \
+	  --binary bringup=$(TB_BUILD)/coverage/bringup/V$(TB_TOP) \
+	  --suite $(COVERAGE_SUITE) --out $(TB_BUILD)/coverage/runs --coverage || status=1; \
 	$(PYTHON) $(TB_DIR)/line_coverage.py $(TB_BUILD)/coverage/runs/*.dat --under rtl/ --minimum 90 \
 	  --report $(TB_BUILD)/coverage/report.txt || status=1; \
 	exit $$status
@@ -86,9 +107,9 @@ coverage: $(TB_BUILD)/coverage/V$(TB_TOP) traffic-scripts
 # ============================================================================
 # Smoke test of the synthesized netlist
 # ============================================================================
-# The netlist of the synth stage runs with the Yosys ECP5 cell models and the
-# primitive models, trains every link and checks a short pattern run.
-GATE_NETLIST  := $(BUILD)/synth/rootcard.json
+# The netlist of the bring-up image runs with the Yosys ECP5 cell models and
+# the primitive models, trains every link and checks a short pattern run.
+GATE_NETLIST  := $(BUILD)/synth-bringup/rootcard.json
 GATE_CELLS     = $(shell yosys-config --datdir)/ecp5
 
 $(TB_BUILD)/gate/rootcard_gate.v: $(GATE_NETLIST)
@@ -101,10 +122,10 @@ $(TB_BUILD)/gate/V$(TB_TOP): $(TB_BUILD)/gate/rootcard_gate.v $(TB_SOURCES) $(TB
 	  $(TB_SOURCES) > $(TB_BUILD)/gate/build.log 2>&1 || { tail -n 40 $(TB_BUILD)/gate/build.log; exit 1; }
 
 $(GATE_NETLIST):
-	@echo "error: $@ is missing, run make synth first" >&2; exit 1
+	@echo "error: $@ is missing, run make synth IMAGE=bringup first" >&2; exit 1
 
 sim-gate: $(TB_BUILD)/gate/V$(TB_TOP)
-	$(TB_RUN) --binary $< --suite gate --out $(TB_BUILD)/gate/runs
+	$(TB_RUN) --binary bringup=$< --suite gate --out $(TB_BUILD)/gate/runs
 
 gate-smoke: sim-gate
 

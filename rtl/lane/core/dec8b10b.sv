@@ -30,70 +30,54 @@ module dec8b10b
   assign six_ones  = ones6(six);
   assign four_ones = ones4(four);
 
-  // 6b sub-block table
-  // Each of the 64 patterns maps to its value and the checks that depend on
-  // the value, worked out once at elaboration, so the lookup maps to a few
-  // LUTs per output rather than to 32 compares.
-  typedef struct packed {
-    logic       known;
-    logic [4:0] x;
-    logic       k_seven;
-    logic       alternate_minus;
-    logic       alternate_plus;
-  } six_entry_t;
-
-  function automatic six_entry_t six_lookup(input logic [5:0] pattern);
-    six_entry_t entry;
-    logic [5:0] minus_form;
-    logic [5:0] plus_form;
-    entry = '0;
-    for (int i = 0; i < 32; i++) begin
-      minus_form = six_minus(5'(i));
-      plus_form  = (ones6(minus_form) != 3'd3 || minus_form == 6'b111000) ? ~minus_form
-                                                                           : minus_form;
-      if (pattern == minus_form || pattern == plus_form) begin
-        entry.known = 1'b1;
-        entry.x     = 5'(i);
-      end
-    end
-    if (pattern == SIX_K28_MINUS || pattern == ~SIX_K28_MINUS) begin
-      entry.known = 1'b1;
-      entry.x     = 5'd28;
-    end
-    entry.k_seven         = entry.known && (entry.x == 5'd23 || entry.x == 5'd27 ||
-                                            entry.x == 5'd29 || entry.x == 5'd30);
-    entry.alternate_minus = entry.known && (entry.x == 5'd17 || entry.x == 5'd18 ||
-                                            entry.x == 5'd20);
-    entry.alternate_plus  = entry.known && (entry.x == 5'd11 || entry.x == 5'd13 ||
-                                            entry.x == 5'd14);
-    return entry;
-  endfunction
-
-  function automatic six_entry_t [63:0] six_table();
-    six_entry_t [63:0] entries;
-    for (int pattern = 0; pattern < 64; pattern++) entries[pattern] = six_lookup(6'(pattern));
-    return entries;
-  endfunction
-
-  localparam six_entry_t [63:0] SIX_TABLE = six_table();
-
-  // Values
-  six_entry_t six_entry;
+  // 5b/6b decode
+  // Every 6b form with two ones, and 000111, is the complement of the other
+  // form of its value, so the group is first folded onto the form with more
+  // ones. The folded form then equals abcde of the value except where i is
+  // set and the pattern of abcde says that a bit was changed to keep the
+  // run length, which takes a few product terms per bit. Patterns that are
+  // no code decode to any value, because they raise code_error.
+  logic       fold;
+  logic [5:0] folded;
+  logic       a;
+  logic       b;
+  logic       c;
+  logic       d;
+  logic       e;
+  logic       i;
+  logic [4:0] change;
   logic [4:0] x;
   logic [2:0] y;
   logic       six_known;
   logic       four_known;
   logic       k28;
+  logic       k_seven;
+  logic       alternate_minus;
+  logic       alternate_plus;
   logic       kx7;
   logic       primary_seven;
   logic       alternate_form;
   logic [3:0] four_plain;
 
   always_comb begin
-    six_entry = SIX_TABLE[six];
-    six_known = six_entry.known;
-    x         = six_entry.x;
+    fold   = six_ones == 3'd2 || six == 6'b000111;
+    folded = fold ? ~six : six;
+    {a, b, c, d, e, i} = folded;
+
+    change[0] = i && (a && b && (c || d || e) || c && d && (a || b) || d && e && !c);
+    change[1] = i && (a && b && (c || d || e) || c && (a || b) && (d || e));
+    change[2] = i && (a && b && (c || d) || c && d && (a || b) || b && e && (c || d));
+    change[3] = i && (a && b && (c || d || e) || a && (c && d || e && (c || d)) || b && c && d);
+    change[4] = i && d && e && !c;
+    x = {e, d, c, b, a} ^ change;
+
+    // The only unused patterns with two to four ones
+    six_known = six_ones >= 3'd2 && six_ones <= 3'd4 && six != 6'b000011 && six != 6'b111100;
     k28       = six == SIX_K28_MINUS || six == ~SIX_K28_MINUS;
+
+    k_seven         = x == 5'd23 || x == 5'd27 || x == 5'd29 || x == 5'd30;
+    alternate_minus = x == 5'd17 || x == 5'd18 || x == 5'd20;
+    alternate_plus  = x == 5'd11 || x == 5'd13 || x == 5'd14;
 
     four_known     = four != 4'b0000 && four != 4'b1111;
     primary_seven  = four == 4'b1110 || four == 4'b0001;
@@ -112,7 +96,7 @@ module dec8b10b
       default:          y = 3'd7;
     endcase
 
-    kx7 = !k28 && alternate_form && six_entry.k_seven;
+    kx7 = !k28 && alternate_form && k_seven;
   end
 
   assign k    = k28 || kx7;
@@ -149,10 +133,10 @@ module dec8b10b
     if (k28)
       form_bad = primary_seven;
     else if (alternate_form)
-      form_bad = !kx7 && !(four_needs_minus ? six_entry.alternate_minus
-                                            : six_entry.alternate_plus);
+      form_bad = !kx7 && !(four_needs_minus ? alternate_minus
+                                            : alternate_plus);
     else if (primary_seven)
-      form_bad = four_needs_minus ? six_entry.alternate_minus : six_entry.alternate_plus;
+      form_bad = four_needs_minus ? alternate_minus : alternate_plus;
     else
       form_bad = 1'b0;
 

@@ -6,7 +6,8 @@ module link_core
   import lane_pkg::*;
 #(
   parameter bit         ROOT        = 1'b1,
-  parameter logic [7:0] LINK_NUMBER = 8'd0
+  parameter logic [7:0] LINK_NUMBER = 8'd0,
+  parameter bit         BRINGUP     = 1'b0
 ) (
   input  logic                  core_clk,
   input  logic                  core_rst_n,
@@ -148,7 +149,10 @@ module link_core
   );
 
   // Ordered sets and DLLPs
+  // Pattern columns feed the checkers of the bring-up image alone
+  /* verilator lint_off UNUSEDSIGNAL */
   logic             data_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
   rx_symbol_t [2:0] data_symbol;
   logic             ts_valid;
   logic             ts_second;
@@ -180,25 +184,30 @@ module link_core
     .error_burst
   );
 
-  // Pattern checkers
-  logic       l0_entry;
-  logic       microsecond;
-  // Only lane 0 feeds PRBS_CHECKED
+  // Pattern checkers, bring-up image only
+  // Only lane 0 feeds PRBS_CHECKED, and the product image has no checker
   /* verilator lint_off UNUSEDSIGNAL */
+  logic       l0_entry;
   logic [2:0] prbs_checked;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic       microsecond;
   logic [2:0] prbs_error;
 
-  for (genvar l = 0; l < 3; l++) begin : g_check
-    prbs_check u_check (
-      .core_clk,
-      .core_rst_n (link_rst_n),
-      .restart (l0_entry),
-      .valid   (data_valid && in_l0 && pattern_active),
-      .symbol  (data_symbol[l]),
-      .checked (prbs_checked[l]),
-      .error   (prbs_error[l])
-    );
+  if (BRINGUP) begin : g_pattern
+    for (genvar l = 0; l < 3; l++) begin : g_check
+      prbs_check u_check (
+        .core_clk,
+        .core_rst_n (link_rst_n),
+        .restart (l0_entry),
+        .valid   (data_valid && in_l0 && pattern_active),
+        .symbol  (data_symbol[l]),
+        .checked (prbs_checked[l]),
+        .error   (prbs_error[l])
+      );
+    end
+  end else begin : g_no_pattern
+    assign prbs_checked = '0;
+    assign prbs_error   = '0;
   end
 
   // Link data port, receive side
@@ -256,7 +265,7 @@ module link_core
 
   // tx_mode follows the state a cycle late, so the offer is also gated with
   // the state itself to take nothing in the first cycle after L0
-  os_tx u_os_tx (
+  os_tx #(.PATTERN(BRINGUP)) u_os_tx (
     .core_clk,
     .core_rst_n (link_rst_n),
     .advance,
@@ -312,7 +321,8 @@ module link_core
 
   ltssm #(
     .ROOT        (ROOT),
-    .LINK_NUMBER (LINK_NUMBER)
+    .LINK_NUMBER (LINK_NUMBER),
+    .PATTERN     (BRINGUP)
   ) u_ltssm (
     .core_clk,
     .core_rst_n (link_rst_n),
@@ -352,7 +362,7 @@ module link_core
   // ==========================================================================
   // Registers
   // ==========================================================================
-  link_regs u_regs (
+  link_regs #(.BRINGUP(BRINGUP)) u_regs (
     .core_clk,
     .core_rst_n (link_rst_n),
     .reg_sel,

@@ -7,6 +7,7 @@ module ltssm
 #(
   parameter bit         ROOT          = 1'b1,
   parameter logic [7:0] LINK_NUMBER   = 8'd0,
+  parameter bit         PATTERN       = 1'b1,
   parameter int         CYCLES_PER_US = 72
 ) (
   input  logic       core_clk,
@@ -383,7 +384,7 @@ module ltssm
       else if (phase == ANNOUNCE && ts_started && announced != 4'd8) announced <= announced + 1'b1;
 
       if (state_change && next_state == STATE_L0)
-        pattern_active <= ROOT ? pattern_request : pattern_from_root;
+        pattern_active <= PATTERN && (ROOT ? pattern_request : pattern_from_root);
     end
   end
 
@@ -415,7 +416,7 @@ module ltssm
       tx_numbers <= ROOT ? 1'b1 : adopted;
       tx_link    <= ROOT ? LINK_NUMBER : adopted_link;
       tx_control <= {6'b0, state == STATE_RECOVERY && phase == ANNOUNCE,
-                     ROOT ? pattern_request : pattern_from_root};
+                     PATTERN && (ROOT ? pattern_request : pattern_from_root)};
     end
   end
 

@@ -5,7 +5,8 @@
 module os_tx
   import lane_pkg::*;
 #(
-  parameter int REQUEST_REPEAT_US = 20
+  parameter int REQUEST_REPEAT_US = 20,
+  parameter bit PATTERN           = 1'b1
 ) (
   input  logic            core_clk,
   input  logic            core_rst_n,
@@ -48,8 +49,10 @@ module os_tx
   logic [6:0] column;
   logic       last;
   logic       in_l0;
+  logic       pattern_on;
 
-  assign in_l0 = tx_mode == TX_DATA;
+  assign in_l0      = tx_mode == TX_DATA;
+  assign pattern_on = PATTERN && pattern;
 
   // Packet state of the columns taken from the link layer
   logic in_packet;
@@ -99,7 +102,7 @@ module os_tx
         // Packet mode: a packet is never cut, and at a boundary a waiting
         // VC1 TLP goes first, then a DLLP, the extended AOS, the AOS and
         // last a VC0 TLP (Root Card Specification, section 5)
-        TX_DATA: next_kind = pattern ? (extension_pending ? KIND_EXTENDED :
+        TX_DATA: next_kind = pattern_on ? (extension_pending ? KIND_EXTENDED :
                                         aos_due           ? KIND_AOS :
                                         request_due       ? KIND_DLLP : KIND_DATA) :
                              (in_packet || packet_vc1_pending) ? KIND_DATA :
@@ -158,7 +161,7 @@ module os_tx
 
   assign second_column      = next_column == 7'd1;
   assign lane_number_column = next_kind == KIND_TS && next_column[2:0] == 3'd2 && held_numbers;
-  assign packet_column_used = next_kind == KIND_DATA && !pattern && packet_valid;
+  assign packet_column_used = next_kind == KIND_DATA && !pattern_on && packet_valid;
 
   always_comb begin
     unique case (next_kind)
@@ -175,7 +178,7 @@ module os_tx
       end
       KIND_AOS:      shared_symbol = second_column ? k_symbol(K_ALN) : k_symbol(K_COM);
       KIND_EXTENDED: shared_symbol = second_column ? k_symbol(K_ALX) : k_symbol(K_COM);
-      KIND_DATA:     shared_symbol = pattern ? d_symbol(generator_step[7:0]) : k_symbol(K_PAD);
+      KIND_DATA:     shared_symbol = pattern_on ? d_symbol(generator_step[7:0]) : k_symbol(K_PAD);
       default:       shared_symbol = k_symbol(K_COM);
     endcase
 
@@ -205,7 +208,7 @@ module os_tx
   logic starting;
 
   assign starting    = advance && last;
-  assign packet_take = advance && in_l0 && !pattern && next_kind == KIND_DATA && packet_valid;
+  assign packet_take = advance && in_l0 && !pattern_on && next_kind == KIND_DATA && packet_valid;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n)      in_packet <= 1'b0;
@@ -255,7 +258,7 @@ module os_tx
   // Seeded whenever the link is outside L0, a reset included
   always_ff @(posedge core_clk) begin
     if (!in_l0)                                            generator <= PRBS_SEED;
-    else if (advance && next_kind == KIND_DATA && pattern) generator <= generator_step[22:8];
+    else if (advance && next_kind == KIND_DATA && pattern_on) generator <= generator_step[22:8];
   end
 
   // Schedule timers

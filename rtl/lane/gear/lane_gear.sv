@@ -3,7 +3,8 @@
 // ============================================================================
 
 module lane_gear #(
-  parameter int LINK = 0
+  parameter int LINK    = 0,
+  parameter bit BRINGUP = 1'b0
 ) (
   input  logic              eclk,
   input  logic              gear_clk,
@@ -196,7 +197,7 @@ module lane_gear #(
     );
   end
 
-  pair_ctrl u_pair_ctrl (
+  pair_ctrl #(.BRINGUP(BRINGUP)) u_pair_ctrl (
     .gear_clk        (gear_clk),
     .gear_rst_n      (link_rst_n),
     .start_over      (start_over),
@@ -435,8 +436,8 @@ module lane_gear #(
 
   assign snapshot = '{
     mode:       mode,
-    map_frozen: word_ready,
-    map_index:  map_index,
+    map_frozen: BRINGUP && word_ready,
+    map_index:  BRINGUP ? map_index : '0,
     alive:      alive,
     done:       done,
     fail:       fail,
@@ -479,10 +480,15 @@ module lane_gear #(
   // its word frozen. A scan writes a map only after a snapshot that is not
   // frozen has been accepted, which is after every frozen one has been
   // acknowledged.
-  always_ff @(posedge gear_clk or negedge link_rst_n) begin
-    if (!link_rst_n)       map_allowed <= 1'b0;
-    else if (!map_writing)  map_allowed <= 1'b0;
-    else if (accept)        map_allowed <= 1'b1;
+  // The product image keeps no map, so its scan never waits
+  if (BRINGUP) begin : g_map_allowed
+    always_ff @(posedge gear_clk or negedge link_rst_n) begin
+      if (!link_rst_n)       map_allowed <= 1'b0;
+      else if (!map_writing) map_allowed <= 1'b0;
+      else if (accept)       map_allowed <= 1'b1;
+    end
+  end else begin : g_map_free
+    assign map_allowed = 1'b1;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin

@@ -3,6 +3,7 @@
 // ============================================================================
 
 module pair_ctrl #(
+  parameter bit BRINGUP             = 1'b0,
   parameter int SCAN_SETTLE_CYCLES  = 8,
   parameter int SCAN_WINDOW_CYCLES  = 16,
   parameter int PROBE_OFFSET        = 5,
@@ -30,7 +31,10 @@ module pair_ctrl #(
   input  logic [2:0]        group_valid,
   input  logic [2:0][9:0]   group,
   input  logic              map_allowed,
+  // The eye map ring turns in the bring-up image alone
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic              map_turn,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic              delay_loadn,
   output logic [3:0]        delay_move,
@@ -163,9 +167,10 @@ module pair_ctrl #(
   logic [3:0] off_centre;
 
   // Eye map ring, written by the sequencer
-  logic [3:0][127:0] eye_map;
-  logic [8:0]        map_offset;
+  // Only the bring-up image records a map
+  /* verilator lint_off UNUSEDSIGNAL */
   logic              map_record;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic              map_step;
 
   assign lane_blind = off_centre[2:0];
@@ -932,39 +937,48 @@ module pair_ctrl #(
   // one probe apart, so a turn always ends before the next event.
   logic [3:0] probe_event;
   logic [3:0] wrap_event;
-  logic [3:0] count_probe;
-  logic [3:0] count_up;
-  logic [3:0] count_down;
-  logic [1:0] count_step;
 
   assign probe_event = state == RETURN && timer[5] && !start_over ? extra : 4'b0000;
   assign wrap_event  = state == WRAP_SETTLE && timer[5] && !start_over ? take : 4'b0000;
 
-  always_ff @(posedge gear_clk or negedge gear_rst_n) begin
-    if (!gear_rst_n) begin
-      counts_moving <= 1'b0;
-      count_step    <= '0;
-      count_probe   <= '0;
-      count_up      <= '0;
-      count_down    <= '0;
-      probe_moves   <= '0;
-      wraps_up      <= '0;
-      wraps_down    <= '0;
-    end else if (counts_moving) begin
-      count_step    <= count_step + 2'd1;
-      counts_moving <= count_step != 2'd3;
-      count_probe   <= {1'b0, count_probe[3:1]};
-      count_up      <= {1'b0, count_up[3:1]};
-      count_down    <= {1'b0, count_down[3:1]};
-      probe_moves   <= {probe_moves[0] + 16'(count_probe[0]), probe_moves[3:1]};
-      wraps_up      <= {wraps_up[0] + 8'(count_up[0]), wraps_up[3:1]};
-      wraps_down    <= {wraps_down[0] + 8'(count_down[0]), wraps_down[3:1]};
-    end else begin
-      counts_moving <= |{probe_event, wrap_event};
-      count_probe   <= probe_event;
-      count_up      <= wrap_event & ~direction;
-      count_down    <= wrap_event & direction;
+  // The counters exist in the bring-up image alone
+  if (BRINGUP) begin : g_counts
+    logic [3:0] count_probe;
+    logic [3:0] count_up;
+    logic [3:0] count_down;
+    logic [1:0] count_step;
+
+    always_ff @(posedge gear_clk or negedge gear_rst_n) begin
+      if (!gear_rst_n) begin
+        counts_moving <= 1'b0;
+        count_step    <= '0;
+        count_probe   <= '0;
+        count_up      <= '0;
+        count_down    <= '0;
+        probe_moves   <= '0;
+        wraps_up      <= '0;
+        wraps_down    <= '0;
+      end else if (counts_moving) begin
+        count_step    <= count_step + 2'd1;
+        counts_moving <= count_step != 2'd3;
+        count_probe   <= {1'b0, count_probe[3:1]};
+        count_up      <= {1'b0, count_up[3:1]};
+        count_down    <= {1'b0, count_down[3:1]};
+        probe_moves   <= {probe_moves[0] + 16'(count_probe[0]), probe_moves[3:1]};
+        wraps_up      <= {wraps_up[0] + 8'(count_up[0]), wraps_up[3:1]};
+        wraps_down    <= {wraps_down[0] + 8'(count_down[0]), wraps_down[3:1]};
+      end else begin
+        counts_moving <= |{probe_event, wrap_event};
+        count_probe   <= probe_event;
+        count_up      <= wrap_event & ~direction;
+        count_down    <= wrap_event & direction;
+      end
     end
+  end else begin : g_no_counts
+    assign counts_moving = 1'b0;
+    assign probe_moves   = '0;
+    assign wraps_up      = '0;
+    assign wraps_down    = '0;
   end
 
   // ==========================================================================
@@ -975,31 +989,42 @@ module pair_ctrl #(
   // a scan a map_turn pulse turns the ring by 32 bits toward pair 0, one bit
   // a cycle, and its low 32 bits then show map word map_index (pair in bits
   // 3:2, word in bits 1:0).
-  assign map_step = (map_turn || map_turning) && !map_writing && !map_record && !start_over;
+  // The product image keeps no map
+  if (BRINGUP) begin : g_map
+    logic [3:0][127:0] eye_map;
+    logic [8:0]        map_offset;
 
-  always_ff @(posedge gear_clk or negedge gear_rst_n) begin
-    if (!gear_rst_n) begin
-      eye_map     <= '0;
-      map_offset  <= '0;
-      map_turning <= 1'b0;
-    end else if (start_over) begin
-      if (start_scan) begin
+    assign map_step = (map_turn || map_turning) && !map_writing && !map_record && !start_over;
+
+    always_ff @(posedge gear_clk or negedge gear_rst_n) begin
+      if (!gear_rst_n) begin
+        eye_map     <= '0;
         map_offset  <= '0;
         map_turning <= 1'b0;
+      end else if (start_over) begin
+        if (start_scan) begin
+          map_offset  <= '0;
+          map_turning <= 1'b0;
+        end
+      end else if (map_record) begin
+        for (int pair = 0; pair < 4; pair++)
+          eye_map[pair] <= {judged_good[pair], eye_map[pair][127:1]};
+      end else if (map_step) begin
+        for (int pair = 0; pair < 4; pair++)
+          eye_map[pair] <= {eye_map[(pair + 1) % 4][0], eye_map[pair][127:1]};
+        map_offset  <= map_offset + 1'b1;
+        map_turning <= map_offset[4:0] != 5'd31;
       end
-    end else if (map_record) begin
-      for (int pair = 0; pair < 4; pair++)
-        eye_map[pair] <= {judged_good[pair], eye_map[pair][127:1]};
-    end else if (map_step) begin
-      for (int pair = 0; pair < 4; pair++)
-        eye_map[pair] <= {eye_map[(pair + 1) % 4][0], eye_map[pair][127:1]};
-      map_offset  <= map_offset + 1'b1;
-      map_turning <= map_offset[4:0] != 5'd31;
     end
-  end
 
-  assign map_window = eye_map[0][31:0];
-  assign map_index  = map_offset[8:5];
+    assign map_window = eye_map[0][31:0];
+    assign map_index  = map_offset[8:5];
+  end else begin : g_no_map
+    assign map_step    = 1'b0;
+    assign map_turning = 1'b0;
+    assign map_window  = '0;
+    assign map_index   = '0;
+  end
 
   // Wrap requests, data pairs only
   for (genvar pair = 0; pair < 4; pair++) begin : g_wanted

@@ -8,7 +8,9 @@ module gear_stub #(
   parameter int DETECT_MIN_US = 1,
   parameter int DETECT_MAX_US = 5,
   parameter int SCAN_US       = 32,
-  parameter int MODE_DELAY    = 4
+  parameter int MODE_DELAY    = 4,
+  // Errors also replace PAD, the idle symbol of a product image in L0
+  parameter bit INJECT_PAD    = 1'b0
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -124,6 +126,10 @@ module gear_stub #(
     if (four != 4'b0111 && four != 4'b1000) return 1'b0;
     return six == 6'b111010 || six == 6'b000101 || six == 6'b110110 || six == 6'b001001 ||
            six == 6'b101110 || six == 6'b010001 || six == 6'b011110 || six == 6'b100001;
+  endfunction
+
+  function automatic logic is_pad_code(input logic [9:0] code);
+    return is_k_code(code) && (six_of(code) == 6'b111010 || six_of(code) == 6'b000101);
   endfunction
 
   // Invalid code group that leaves the receiver's disparity where the
@@ -384,7 +390,7 @@ module gear_stub #(
               wrapped[l]    <= 1'b1;
               lane_wraps[l] <= lane_wraps[l] + 1;
             end
-            if (!in_body && owed > 0 && !is_k_code(sent)) begin
+            if (!in_body && owed > 0 && (!is_k_code(sent) || (INJECT_PAD && is_pad_code(sent)))) begin
               item.code = bad_code(disparity, disparity_after(sent, disparity));
               owed--;
             end

@@ -112,8 +112,8 @@ MUTANTS = {
         "regs", "register 8"),
     "bank_clear_ignored": (
         "link_regs.sv",
-        "      visit            <= '0;\n      fetched          <= 1'b0;\n      first_pass       <= 1'b1;",
-        "      visit            <= '0;\n      fetched          <= 1'b0;\n      first_pass       <= !core_rst_n;",
+        "        visit            <= '0;\n        fetched          <= 1'b0;\n        first_pass       <= 1'b1;",
+        "        visit            <= '0;\n        fetched          <= 1'b0;\n        first_pass       <= !core_rst_n;",
         "retrain", "register 30"),
     "bank_adds_one": (
         "link_regs.sv",

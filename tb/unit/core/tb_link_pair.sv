@@ -2,7 +2,9 @@
 // tb_link_pair.sv : root and card link_core back to back
 // ============================================================================
 
-module tb_link_pair;
+module tb_link_pair #(
+  parameter bit BRINGUP = 1'b1
+);
 
   import lane_pkg::*;
 
@@ -142,7 +144,7 @@ module tb_link_pair;
       end
     end
 
-    gear_stub #(.SEED(s + 11)) u_gear (
+    gear_stub #(.SEED(s + 11), .INJECT_PAD(!BRINGUP)) u_gear (
       .core_clk       (clk),
       .core_rst_n     (own_rst_n[s]),
       .tx_valid       (tx_valid[s]),
@@ -193,7 +195,7 @@ module tb_link_pair;
   logic        lk_recovery        [2];
   logic        lk_retrain_request [2] = '{default: 1'b0};
 
-  link_core #(.ROOT(1'b1), .LINK_NUMBER(8'd2)) u_root (
+  link_core #(.ROOT(1'b1), .LINK_NUMBER(8'd2), .BRINGUP(BRINGUP)) u_root (
     .core_clk         (clk),
     .core_rst_n       (own_rst_n[ROOT]),
     .tx_valid         (tx_valid[ROOT]),
@@ -239,7 +241,7 @@ module tb_link_pair;
     .ltssm_state      (ltssm_state[ROOT])
   );
 
-  link_core #(.ROOT(1'b0)) u_card (
+  link_core #(.ROOT(1'b0), .BRINGUP(BRINGUP)) u_card (
     .core_clk         (clk),
     .core_rst_n       (own_rst_n[CARD]),
     .tx_valid         (tx_valid[CARD]),
@@ -1615,11 +1617,17 @@ module tb_link_pair;
       check_range($sformatf("%s extended AOS on the %s wire", what, side_name(s)),
                   wire_extended[s], 1, 1000);
 
-      // Registers agree with the wire within the clearing skew
-      expect_reg_range(s, AOS_SENT, wire_aos[s] - 1, wire_aos[s] + 1);
-      expect_reg_range(s, EXT_AOS_SENT, wire_extended[s] - 1, wire_extended[s] + 1);
-      expect_reg_range(s, AOS_REQUESTS_SENT, wire_requests[s] - 1, wire_requests[s] + 1);
-      expect_reg_range(s, AOS_REQUESTS_RECEIVED, rx_requests[s] - 1, rx_requests[s] + 1);
+      // Registers agree with the wire within the clearing skew, and read zero
+      // in the product image, which has no such counters
+      if (BRINGUP) begin
+        expect_reg_range(s, AOS_SENT, wire_aos[s] - 1, wire_aos[s] + 1);
+        expect_reg_range(s, EXT_AOS_SENT, wire_extended[s] - 1, wire_extended[s] + 1);
+        expect_reg_range(s, AOS_REQUESTS_SENT, wire_requests[s] - 1, wire_requests[s] + 1);
+        expect_reg_range(s, AOS_REQUESTS_RECEIVED, rx_requests[s] - 1, rx_requests[s] + 1);
+      end else begin
+        for (int offset = int'(AOS_SENT); offset <= int'(AOS_REQUESTS_RECEIVED); offset += 4)
+          expect_reg(s, 8'(offset), 0);
+      end
       check_range($sformatf("%s AOS requests received by the %s", what, side_name(1 - s)),
                   rx_requests[1 - s], wire_requests[s] - 1, wire_requests[s] + 1);
       expect_reg(s, RECOVERIES, 0);
@@ -1697,6 +1705,84 @@ module tb_link_pair;
     run_traffic("after retraining", 1000, 3000);
   endtask
 
+  // Product image registers
+  // Pattern mode, the eye maps, the wrap and probe counts and the bring-up
+  // counters are absent and read zero. Code errors, recoveries and link-downs
+  // count as in the bring-up image.
+  task automatic test_product();
+    int          took;
+    logic [31:0] value;
+
+    rst_n = 1'b0;
+    cycles(5);
+    rst_n = 1'b1;
+    cycles(80);
+
+    for (int s = 0; s < 2; s++) begin
+      for (int word = 0; word < 64; word++) begin
+        logic [7:0]  offset;
+        logic [31:0] want;
+        offset = 8'(4 * word);
+        want   = '0;
+        if (offset == AOS_INTERVAL) want = 32'd256;
+        if (offset >= PAIR_STATUS && offset < PAIR_STATUS + 16)
+          want = pair_word(s, (int'(offset) - int'(PAIR_STATUS)) / 4) & 32'h0000_FF7F;
+        if (offset != STATUS) expect_reg(s, offset, want);
+      end
+    end
+
+    // The pattern bit stays zero
+    for (int s = 0; s < 2; s++) begin
+      write_reg(s, CONTROL, 32'h1);
+      expect_reg(s, CONTROL, 32'h0);
+      write_reg(s, AOS_INTERVAL, 20);
+    end
+    wait_up(300, took);
+    $display("trained in %0d us", took);
+    for (int s = 0; s < 2; s++) expect_reg(s, STATUS, 32'h1F3);
+    check("root pattern mode", 32'(u_root.pattern_active), 0);
+    check("card pattern mode", 32'(u_card.pattern_active), 0);
+    if (u_card.u_ltssm.tx_control[0] || u_root.u_ltssm.tx_control[0])
+      fail("pattern bit sent in a training set");
+    hold_up(20);
+    for (int s = 0; s < 2; s++) begin
+      expect_reg(s, PRBS_CHECKED, 0);
+      expect_reg(s, AOS_SENT, 0);
+      expect_reg(s, EYE_MAP, 0);
+    end
+
+    // Counters
+    clear_counters(ROOT);
+    for (int i = 0; i < 3; i++) begin
+      inject[ROOT] = 3'b010;
+      cycles(1);
+      inject[ROOT] = 3'b000;
+      hold_up(5);
+    end
+    expect_reg(ROOT, CODE_ERRORS, 3);
+    inject[ROOT] = 3'b111;
+    cycles(1);
+    inject[ROOT] = 3'b000;
+    hold_up(5);
+    expect_reg(ROOT, CODE_ERRORS, 6);
+    expect_reg(ROOT, PRBS_ERRORS + 8'h4, 0);
+    write_reg(ROOT, CONTROL, 32'h2);
+    wait_state(ROOT, STATE_RECOVERY, 1);
+    wait_up(300, took);
+    expect_reg(ROOT, RECOVERIES, 1);
+    expect_reg(ROOT, LINK_DOWNS, 0);
+    present[CARD] = 1'b0;
+    cycles(20 * US);
+    present[CARD] = 1'b1;
+    wait_up(RELINK_US, took);
+    expect_reg(ROOT, LINK_DOWNS, 1);
+    write_reg(ROOT, CONTROL, 32'h8);
+    for (int offset = int'(CODE_ERRORS); offset <= int'(LINK_DOWNS); offset += 4) begin
+      read_reg(ROOT, 8'(offset), value);
+      if (value != 0) fail($sformatf("register %02h reads %0d after the clear", offset, value));
+    end
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -1733,6 +1819,7 @@ module tb_link_pair;
       "restart": test_restart();
       "scanfail": test_scanfail();
       "packets":  test_packets();
+      "product":  test_product();
       default:   fail($sformatf("unknown test %s", test_name));
     endcase
 

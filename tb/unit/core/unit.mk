@@ -10,6 +10,9 @@ CORE_UNIT_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 -Itb/unit/core $(C
 CORE_UNIT_TESTS := train retrain errors clock present regs restart scanfail packets
 CORE_UNIT_SEEDS := 1 15
 
+# The pair above runs the bring-up image, and the product image runs these
+CORE_PRODUCT_TESTS := product packets
+
 $(CORE_UNIT_BUILD)/tb_coding/sim: tb/unit/core/tb_coding.sv tb/unit/core/code_tables.svh $(CORE_UNIT_RTL)
 	mkdir -p $(CORE_UNIT_BUILD)
 	verilator $(CORE_UNIT_FLAGS) --top-module tb_coding -Mdir $(CORE_UNIT_BUILD)/tb_coding -o sim \
@@ -25,14 +28,24 @@ $(CORE_UNIT_BUILD)/tb_link_pair/sim: tb/unit/core/tb_link_pair.sv tb/unit/core/g
 	  > $(CORE_UNIT_BUILD)/tb_link_pair.build.log 2>&1 \
 	  || { tail -20 $(CORE_UNIT_BUILD)/tb_link_pair.build.log; exit 1; }
 
+$(CORE_UNIT_BUILD)/tb_link_pair_product/sim: tb/unit/core/tb_link_pair.sv tb/unit/core/gear_stub.sv \
+                                             tb/unit/core/code_tables.svh $(CORE_UNIT_RTL)
+	mkdir -p $(CORE_UNIT_BUILD)
+	verilator $(CORE_UNIT_FLAGS) --top-module tb_link_pair -GBRINGUP=0 -Mdir $(CORE_UNIT_BUILD)/tb_link_pair_product \
+	  -o sim -f $(CORE_UNIT_LIST) tb/unit/core/gear_stub.sv $< \
+	  > $(CORE_UNIT_BUILD)/tb_link_pair_product.build.log 2>&1 \
+	  || { tail -20 $(CORE_UNIT_BUILD)/tb_link_pair_product.build.log; exit 1; }
+
 .PHONY: core-lint unit-core unit-core-mutants core-ooc
 
 core-lint:
 	verilator --lint-only -Wall --top-module link_core -f $(CORE_UNIT_LIST)
+	verilator --lint-only -Wall --top-module link_core -GBRINGUP=1 -f $(CORE_UNIT_LIST)
 
 # Every run must end in its PASS line; a missing line, an error or a crash
 # fails the target.
-unit-core: core-lint $(CORE_UNIT_BUILD)/tb_coding/sim $(CORE_UNIT_BUILD)/tb_link_pair/sim
+unit-core: core-lint $(CORE_UNIT_BUILD)/tb_coding/sim $(CORE_UNIT_BUILD)/tb_link_pair/sim \
+           $(CORE_UNIT_BUILD)/tb_link_pair_product/sim
 	log=$(CORE_UNIT_BUILD)/coding.log; \
 	$(CORE_UNIT_BUILD)/tb_coding/sim > $$log 2>&1 || { grep -v '^- ' $$log | tail -30; exit 1; }; \
 	grep '^PASS tb_coding' $$log
@@ -40,6 +53,14 @@ unit-core: core-lint $(CORE_UNIT_BUILD)/tb_coding/sim $(CORE_UNIT_BUILD)/tb_link
 	  log=$(CORE_UNIT_BUILD)/$${test}_$$seed.log; \
 	  echo "seed $$seed"; \
 	  $(CORE_UNIT_BUILD)/tb_link_pair/sim +test=$$test +verilator+seed+$$seed > $$log 2>&1 \
+	    || { grep -v '^- ' $$log | tail -30; exit 1; }; \
+	  grep -v '^- ' $$log; \
+	  grep -q "^PASS tb_link_pair $$test$$" $$log; \
+	done; done
+	set -e; for seed in $(CORE_UNIT_SEEDS); do for test in $(CORE_PRODUCT_TESTS); do \
+	  log=$(CORE_UNIT_BUILD)/product_$${test}_$$seed.log; \
+	  echo "product image, seed $$seed"; \
+	  $(CORE_UNIT_BUILD)/tb_link_pair_product/sim +test=$$test +verilator+seed+$$seed > $$log 2>&1 \
 	    || { grep -v '^- ' $$log | tail -30; exit 1; }; \
 	  grep -v '^- ' $$log; \
 	  grep -q "^PASS tb_link_pair $$test$$" $$log; \

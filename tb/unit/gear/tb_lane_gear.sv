@@ -7,7 +7,9 @@
 // Schedule entries and index arguments are read in part only
 /* verilator lint_off UNUSEDSIGNAL */
 
-module tb_lane_gear;
+module tb_lane_gear #(
+  parameter bit BRINGUP = 1'b1
+);
 
   // ==========================================================================
   // Settings
@@ -96,17 +98,70 @@ module tb_lane_gear;
   logic [3:0]        eye_map_index;
   logic [31:0]       eye_map_word;
 
-  lane_gear #(.LINK(0)) dut (.*);
+  lane_gear #(.LINK(0), .BRINGUP(BRINGUP)) dut (.*);
 
-  // Eye maps as the register block keeps them
+  // Eye maps and counts inside the pair controller
+  // The product image sends neither maps nor counts, so the checks use what
+  // the controller records and counts, and the bring-up image must report
+  // the same through its ports.
+  logic [3:0][127:0] recorded_map = '0;
+  int                recorded_taps = 0;
+  int                scans_recorded = 0;
+  int                seen_up [4] = '{default: 0};
+  int                seen_down [4] = '{default: 0};
+  int                seen_probe [4] = '{default: 0};
+
+  always @(posedge gear_clk) begin
+    if (!dut.link_rst_n) begin
+      seen_up    = '{default: 0};
+      seen_down  = '{default: 0};
+      seen_probe = '{default: 0};
+    end else begin
+      if (dut.u_pair_ctrl.start_over && dut.u_pair_ctrl.start_scan) recorded_taps = 0;
+      if (dut.u_pair_ctrl.map_record) begin
+        for (int pair = 0; pair < 4; pair++)
+          recorded_map[pair] = {dut.u_pair_ctrl.judged_good[pair], recorded_map[pair][127:1]};
+        recorded_taps++;
+        if (recorded_taps == 128) scans_recorded++;
+      end
+      for (int pair = 0; pair < 4; pair++) begin
+        if (dut.u_pair_ctrl.wrap_event[pair]) begin
+          if (dut.u_pair_ctrl.direction[pair]) seen_down[pair]++;
+          else                                 seen_up[pair]++;
+        end
+        if (dut.u_pair_ctrl.probe_event[pair]) seen_probe[pair]++;
+      end
+    end
+  end
+
+  int wraps_up_count [4];
+  int wraps_down_count [4];
+  int probe_count [4];
+
+  always_comb begin
+    for (int pair = 0; pair < 4; pair++) begin
+      wraps_up_count[pair]   = BRINGUP ? int'(pair_wraps_up[pair]) : seen_up[pair];
+      wraps_down_count[pair] = BRINGUP ? int'(pair_wraps_down[pair]) : seen_down[pair];
+      probe_count[pair]      = BRINGUP ? int'(pair_probe_moves[pair]) : seen_probe[pair];
+    end
+  end
+
+  // Eye maps as the register block keeps them, or as recorded in the product
   logic [3:0][127:0] pair_eye_map = '0;
   int                map_words = 0;
   int                map_target = 0;
+  bit                eye_map_seen = 1'b0;
+
+  always @(posedge core_clk) if (eye_map_valid) eye_map_seen <= 1'b1;
 
   always @(posedge core_clk) begin
-    if (eye_map_valid) begin
+    if (BRINGUP && eye_map_valid) begin
       pair_eye_map[eye_map_index[3:2]][32 * eye_map_index[1:0] +: 32] <= eye_map_word;
       map_words <= map_words + 1;
+    end
+    if (!BRINGUP && map_words != 16 * scans_recorded) begin
+      pair_eye_map <= recorded_map;
+      map_words    <= 16 * scans_recorded;
     end
   end
 
@@ -577,9 +632,21 @@ module tb_lane_gear;
              tx_checked[0], tx_checked[1], tx_checked[2]);
     $display("tb_lane_gear: AOS sent %0d, extended %0d; wraps up %0d/%0d/%0d/%0d down %0d/%0d/%0d/%0d; probe moves %0d/%0d/%0d/%0d",
              normal_sent, extended_sent,
-             pair_wraps_up[0], pair_wraps_up[1], pair_wraps_up[2], pair_wraps_up[3],
-             pair_wraps_down[0], pair_wraps_down[1], pair_wraps_down[2], pair_wraps_down[3],
-             pair_probe_moves[0], pair_probe_moves[1], pair_probe_moves[2], pair_probe_moves[3]);
+             wraps_up_count[0], wraps_up_count[1], wraps_up_count[2], wraps_up_count[3],
+             wraps_down_count[0], wraps_down_count[1], wraps_down_count[2], wraps_down_count[3],
+             probe_count[0], probe_count[1], probe_count[2], probe_count[3]);
+    for (int pair = 0; pair < 4; pair++) begin
+      if (BRINGUP && (pair_wraps_up[pair] != 8'(seen_up[pair]) || pair_wraps_down[pair] != 8'(seen_down[pair])
+                      || pair_probe_moves[pair] != 16'(seen_probe[pair])))
+        fail_check($sformatf("pair %0d: counts %0d/%0d/%0d reported, %0d/%0d/%0d made", pair,
+                             pair_wraps_up[pair], pair_wraps_down[pair], pair_probe_moves[pair],
+                             seen_up[pair], seen_down[pair], seen_probe[pair]));
+      if (BRINGUP && recorded_map[pair] != pair_eye_map[pair])
+        fail_check($sformatf("pair %0d: the reported eye map is not the one recorded", pair));
+      if (!BRINGUP && (pair_wraps_up[pair] != 0 || pair_wraps_down[pair] != 0 || pair_probe_moves[pair] != 0))
+        fail_check($sformatf("pair %0d: the product image reports counts", pair));
+    end
+    if (!BRINGUP && eye_map_seen) fail_check("the product image sent an eye map word");
     if (errors == 0) $display("tb_lane_gear: PASS test %s seed %0d at %0d ns", test, seed, $time / 1000);
     else             $fatal(1, "tb_lane_gear: FAIL test %s seed %0d with %0d errors", test, seed, errors);
     $finish;
@@ -598,9 +665,9 @@ module tb_lane_gear;
   task automatic progress();
     $display("tb_lane_gear: %0d ns drift %0.0f ps taps %0d/%0d/%0d/%0d moves %0d/%0d/%0d/%0d wraps up %0d/%0d/%0d/%0d down %0d/%0d/%0d/%0d",
              $time / 1000, drift_ps, pair_tap[0], pair_tap[1], pair_tap[2], pair_tap[3],
-             pair_probe_moves[0], pair_probe_moves[1], pair_probe_moves[2], pair_probe_moves[3],
-             pair_wraps_up[0], pair_wraps_up[1], pair_wraps_up[2], pair_wraps_up[3],
-             pair_wraps_down[0], pair_wraps_down[1], pair_wraps_down[2], pair_wraps_down[3]);
+             probe_count[0], probe_count[1], probe_count[2], probe_count[3],
+             wraps_up_count[0], wraps_up_count[1], wraps_up_count[2], wraps_up_count[3],
+             wraps_down_count[0], wraps_down_count[1], wraps_down_count[2], wraps_down_count[3]);
   endtask
 
   task automatic run_track();
@@ -627,8 +694,9 @@ module tb_lane_gear;
     if (!scan_done) give_up("scan_done", 80_000);
     $display("tb_lane_gear: scan done %0d ns after the mode change", ($time - scan_start) / 1000);
 
-    // The words of the new map follow scan_done, one per turn of the ring
-    map_target = map_words + 16;
+    // The words of the new map follow scan_done, one per turn of the ring.
+    // The product image's map is recorded by scan_done.
+    map_target = BRINGUP ? map_words + 16 : 16 * scans_recorded;
     scan_start = $time;
     fork
       wait (map_words >= map_target);
@@ -660,7 +728,7 @@ module tb_lane_gear;
     for (int step = 0; step < 300 && !ended; step++) begin
       #(2_000_000);
       if (step % 25 == 0) progress();
-      ended = pair_wraps_up[0] != 0 && pair_wraps_up[1] != 0 && pair_wraps_up[2] != 0;
+      ended = wraps_up_count[0] != 0 && wraps_up_count[1] != 0 && wraps_up_count[2] != 0;
     end
     if (!ended) fail_check("not every data pair wrapped up");
     $display("tb_lane_gear: wrapped up at %0d ns, drift %0.0f ps", $time / 1000, drift_ps);
@@ -671,7 +739,7 @@ module tb_lane_gear;
     for (int step = 0; step < 450 && !ended; step++) begin
       #(2_000_000);
       if (step % 25 == 0) progress();
-      ended = pair_wraps_down[0] != 0 && pair_wraps_down[1] != 0 && pair_wraps_down[2] != 0;
+      ended = wraps_down_count[0] != 0 && wraps_down_count[1] != 0 && wraps_down_count[2] != 0;
     end
     if (!ended) fail_check("not every data pair wrapped down");
     $display("tb_lane_gear: wrapped down at %0d ns, drift %0.0f ps", $time / 1000, drift_ps);
@@ -679,7 +747,7 @@ module tb_lane_gear;
     #(20_000_000);
 
     for (int lane = 0; lane < 3; lane++) begin
-      if (pair_probe_moves[lane] == 0) fail_check($sformatf("lane %0d made no probe move", lane));
+      if (probe_count[lane] == 0) fail_check($sformatf("lane %0d made no probe move", lane));
       if (checked[lane] < 10000) fail_check($sformatf("lane %0d: only %0d symbols checked", lane, checked[lane]));
       if (blind_count[lane] == 0) fail_check($sformatf("lane %0d: no blind symbol seen", lane));
       if (tx_checked[lane] < 10000) fail_check($sformatf("tx lane %0d: only %0d columns checked", lane, tx_checked[lane]));
@@ -690,9 +758,9 @@ module tb_lane_gear;
 
     // The drift is worth one wrap each way, and more means a pair wrapped back
     for (int pair = 0; pair < 4; pair++)
-      if (pair_wraps_up[pair] > 2 || pair_wraps_down[pair] > 2)
+      if (wraps_up_count[pair] > 2 || wraps_down_count[pair] > 2)
         fail_check($sformatf("pair %0d wrapped %0d times up and %0d down", pair,
-                             pair_wraps_up[pair], pair_wraps_down[pair]));
+                             wraps_up_count[pair], wraps_down_count[pair]));
 
     // Returned clock loss
     clock_watch   = 1'b0;
@@ -725,7 +793,7 @@ module tb_lane_gear;
     join_any
     disable fork;
     if (!scan_done) give_up("scan_done", 80_000);
-    map_target = map_words + 16;
+    map_target = BRINGUP ? map_words + 16 : 16 * scans_recorded;
     fork
       wait (map_words >= map_target);
       #(10_000_000);

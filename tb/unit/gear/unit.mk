@@ -22,6 +22,8 @@ $(GEAR_UNIT_BUILD)/tb_rx_gearbox/sim: tb/unit/gear/tb_rx_gearbox.sv rtl/lane/gea
 	  -o sim rtl/lane/gear/rx_gearbox.sv $< > $(GEAR_UNIT_BUILD)/tb_rx_gearbox.build.log 2>&1 \
 	  || { tail -20 $(GEAR_UNIT_BUILD)/tb_rx_gearbox.build.log; exit 1; }
 
+# tb_lane_gear builds the bring-up image, and tb_lane_gear_product the
+# product image, which runs one track and one reset run
 $(GEAR_UNIT_BUILD)/tb_lane_gear/sim: tb/unit/gear/tb_lane_gear.sv $(GEAR_UNIT_RTL) $(GEAR_UNIT_COMMON) \
                                      $(GEAR_UNIT_PRIMS)
 	mkdir -p $(GEAR_UNIT_BUILD)
@@ -30,15 +32,26 @@ $(GEAR_UNIT_BUILD)/tb_lane_gear/sim: tb/unit/gear/tb_lane_gear.sv $(GEAR_UNIT_RT
 	  > $(GEAR_UNIT_BUILD)/tb_lane_gear.build.log 2>&1 \
 	  || { tail -20 $(GEAR_UNIT_BUILD)/tb_lane_gear.build.log; exit 1; }
 
+$(GEAR_UNIT_BUILD)/tb_lane_gear_product/sim: tb/unit/gear/tb_lane_gear.sv $(GEAR_UNIT_RTL) $(GEAR_UNIT_COMMON) \
+                                             $(GEAR_UNIT_PRIMS)
+	mkdir -p $(GEAR_UNIT_BUILD)
+	verilator $(GEAR_UNIT_FLAGS) --top-module tb_lane_gear -GBRINGUP=0 -Mdir $(GEAR_UNIT_BUILD)/tb_lane_gear_product \
+	  -o sim -f sim/prims/files.f $(GEAR_UNIT_COMMON) $(GEAR_UNIT_RTL) $< \
+	  > $(GEAR_UNIT_BUILD)/tb_lane_gear_product.build.log 2>&1 \
+	  || { tail -20 $(GEAR_UNIT_BUILD)/tb_lane_gear_product.build.log; exit 1; }
+
 .PHONY: gear-lint unit-gear unit-gear-mutants
 
 gear-lint:
 	verilator --lint-only -Wall --top-module lane_gear -f sim/prims/files.f \
 	  $(GEAR_UNIT_COMMON) $(GEAR_UNIT_RTL)
+	verilator --lint-only -Wall --top-module lane_gear -GBRINGUP=1 -f sim/prims/files.f \
+	  $(GEAR_UNIT_COMMON) $(GEAR_UNIT_RTL)
 
 # Every run must end in its PASS line; a missing line, an error or a crash
 # fails the target.
-unit-gear: gear-lint $(GEAR_UNIT_BUILD)/tb_rx_gearbox/sim $(GEAR_UNIT_BUILD)/tb_lane_gear/sim
+unit-gear: gear-lint $(GEAR_UNIT_BUILD)/tb_rx_gearbox/sim $(GEAR_UNIT_BUILD)/tb_lane_gear/sim \
+           $(GEAR_UNIT_BUILD)/tb_lane_gear_product/sim
 	set -e; for seed in 1 2 3; do \
 	  log=$(GEAR_UNIT_BUILD)/rx_gearbox_$$seed.log; \
 	  $(GEAR_UNIT_BUILD)/tb_rx_gearbox/sim +seed=$$seed > $$log 2>&1 || { cat $$log; exit 1; }; \
@@ -63,6 +76,13 @@ unit-gear: gear-lint $(GEAR_UNIT_BUILD)/tb_rx_gearbox/sim $(GEAR_UNIT_BUILD)/tb_
 	  $(GEAR_UNIT_BUILD)/tb_lane_gear/sim +test=duty +seed=1 +core_period_ps=$$period $(GEAR_UNIT_DUTY) \
 	    > $$log 2>&1 || { grep -v '^- ' $$log | tail -30; exit 1; }; \
 	  grep -E 'tb_lane_gear: (clock alive|PASS)' $$log; \
+	  grep -q 'tb_lane_gear: PASS' $$log; \
+	done
+	set -e; for test in track resets; do \
+	  log=$(GEAR_UNIT_BUILD)/product_$$test.log; \
+	  $(GEAR_UNIT_BUILD)/tb_lane_gear_product/sim +test=$$test +seed=1 +jitter_ps=20 \
+	    > $$log 2>&1 || { grep -v '^- ' $$log | tail -30; exit 1; }; \
+	  grep -E 'tb_lane_gear: (pair|PASS)' $$log; \
 	  grep -q 'tb_lane_gear: PASS' $$log; \
 	done
 
