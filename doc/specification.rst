@@ -153,7 +153,8 @@ unit testbench).
 
 The root sends its own link and lane numbers in TS1. The card sends PAD until
 it has received the root's numbers and then echoes them, and it takes pattern
-mode from CTRL bit 0 of the root's training sets.
+mode from CTRL bit 0 of the root's training sets. The product image has no
+pattern mode and sends CTRL bit 0 as zero (section 4).
 
 L0 goes to Recovery when a TS1 is received, when COM is not in the same column
 on every lane of an ordered set (deskew error), on 4 code or disparity errors
@@ -170,13 +171,16 @@ Every ordered set and the AOS schedule start on lane 0 of a column.
 2.2 Timers
 ----------
 
-Timers count core_clk cycles, 72 to the microsecond. Their values are given in
-the next table.
+Timers count core_clk cycles, 72 to the microsecond. State limits are whole
+microseconds counted from state entry, and the scan phase of Recovery counts
+the same microseconds from its own start, so it lasts up to 1 us longer than
+T_SCAN_TX. The values are given in the next table.
 
 ================================  ==========  ==============================
 Timer                             Value       Use
 ================================  ==========  ==============================
-T_SCAN_TX                         64 us       COM sent for the far scan
+T_SCAN_TX                         64 us       COM sent for the far scan,
+                                              64 to 65 us in Recovery
 Polling limit                     128 us      back to Detect
 Last scan retry                   94 us       from Polling entry
 Detect minimum                    5 us        before Polling
@@ -253,10 +257,14 @@ only inside an AOS body, where it stands for COM.
 In track the clock is lost when the clock pair shows no toggle for 32 cycles
 outside its own moves. A lost clock takes the link to Detect.
 
-The controller counts the wraps in each direction and the centre moves of
-every pair. The four pairs share one set of incrementers, so a count is
-complete 5 gear_clk cycles after its event, and no status snapshot is taken
-in between.
+In the bring-up image the controller also counts the wraps in each direction
+and the centre moves of every pair, and keeps the eye map of every pair for
+the EYE_MAP registers. The four pairs share one set of incrementers, so a
+count is complete 5 gear_clk cycles after its event, and no status snapshot
+is taken in between. A scan writes its map only after the words of the last
+map have been taken. The product image keeps neither the counts nor the map,
+and its scan never waits. Both images report the centre tap and the eye width
+of every pair.
 
 3.2 Parameters
 --------------
@@ -317,6 +325,11 @@ one joint reset (Clock and Reset Plan, section 5).
 
 4 Pattern Mode
 ==============
+
+Pattern mode exists in the bring-up image only. In the product image CONTROL
+bit 0 reads zero and ignores writes, the root sends CTRL bit 0 of its training
+sets as zero, and the link enters L0 without pattern mode whatever the card
+sends, so an L0 data column carries the link layer's column or is idle.
 
 In L0 with pattern mode, each data lane carries PRBS-15 data symbols between
 ordered sets and DLLPs. The generator of each lane is s[14:0], and each step
@@ -585,52 +598,60 @@ its clock stops.
 
 The block of link n starts at 1000h + 100h x n. Its registers are listed in
 the next table, where p is a pair (3 is the clock pair), l a lane and w a word
-of the eye map.
+of the eye map. The image column names the image that holds each register or
+field. A register or field that the image does not hold reads zero and
+ignores writes, as do the unlisted offsets.
 
-==============  =====================  ======  ========================================
-Offset          Name                   Access  Fields
-==============  =====================  ======  ========================================
-00h             CONTROL                RW      [0] pattern mode (reset 1), [1] retrain
-                                               (write 1, self-clearing), [2] hold in
-                                               Detect, [3] clear counters (write 1,
-                                               self-clearing)
-04h             STATUS                 RO      [3:0] LTSSM state (0 Detect, 1 Polling,
-                                               2 Config, 3 L0, 4 Recovery), [4] link up,
-                                               [5] clock alive, [6] present, [7] deskew
-                                               locked, [8] scan done, [9] scan fail,
-                                               [15:12] wrap wanted
-08h             AOS_INTERVAL           RW      [15:0] microseconds between AOS, reset 256
-10h + 4p        PAIR_STATUS p          RO      [6:0] centre tap, [15:8] eye width,
-                                               [23:16] wraps up, [31:24] wraps down
-20h + 4l        PRBS_ERRORS l          RO      pattern errors of lane l
-2Ch             CODE_ERRORS            RO      code and disparity errors, all lanes
-30h             RECOVERIES             RO      entries to Recovery
-34h             LINK_DOWNS             RO      entries to Detect from another state
-38h             PRBS_CHECKED           RO      pattern symbols checked on lane 0
-3Ch             AOS_SENT               RO      AOS sent
-40h             EXT_AOS_SENT           RO      extended AOS sent
-44h             AOS_REQUESTS_SENT      RO      AOS requests sent
-48h             AOS_REQUESTS_RECEIVED  RO      AOS requests received
-50h + 4p        PROBE_MOVES p          RO      [15:0] centre moves made by tracking
-80h + 10h x p   EYE_MAP p, w           RO      taps 32w to 32w + 31 of pair p, bit i
-                                               for tap 32w + i, 1 when good, at
-                                               offset 80h + 10h x p + 4w
-==============  =====================  ======  ========================================
+==============  =====================  ======  ========  ========================================
+Offset          Name                   Access  Image     Fields
+==============  =====================  ======  ========  ========================================
+00h             CONTROL                RW      both      [1] retrain (write 1, self-clearing),
+                                                         [2] hold in Detect, [3] clear counters
+                                                         (write 1, self-clearing)
+                                               bring-up  [0] pattern mode (reset 1)
+04h             STATUS                 RO      both      [3:0] LTSSM state (0 Detect, 1 Polling,
+                                                         2 Config, 3 L0, 4 Recovery), [4] link up,
+                                                         [5] clock alive, [6] present, [7] deskew
+                                                         locked, [8] scan done, [9] scan fail,
+                                                         [15:12] wrap wanted
+08h             AOS_INTERVAL           RW      both      [15:0] microseconds between AOS, reset 256
+10h + 4p        PAIR_STATUS p          RO      both      [6:0] centre tap, [15:8] eye width
+                                               bring-up  [23:16] wraps up, [31:24] wraps down
+20h + 4l        PRBS_ERRORS l          RO      bring-up  pattern errors of lane l
+2Ch             CODE_ERRORS            RO      both      code and disparity errors, all lanes
+30h             RECOVERIES             RO      both      entries to Recovery
+34h             LINK_DOWNS             RO      both      entries to Detect from another state
+38h             PRBS_CHECKED           RO      bring-up  pattern symbols checked on lane 0
+3Ch             AOS_SENT               RO      bring-up  AOS sent
+40h             EXT_AOS_SENT           RO      bring-up  extended AOS sent
+44h             AOS_REQUESTS_SENT      RO      bring-up  AOS requests sent
+48h             AOS_REQUESTS_RECEIVED  RO      bring-up  AOS requests received
+50h + 4p        PROBE_MOVES p          RO      bring-up  [15:0] centre moves made by tracking
+80h + 10h x p   EYE_MAP p, w           RO      bring-up  taps 32w to 32w + 31 of pair p, bit i
+                                                         for tap 32w + i, 1 when good, at
+                                                         offset 80h + 10h x p + 4w
+==============  =====================  ======  ========  ========================================
 
 Every counter is 16 bits wide and saturates, except PRBS_CHECKED, which is 32
 bits wide and wraps. The counters clear on a core reset and on CONTROL[3],
-and retraining does not clear them. The wrap counts and probe moves are kept
-in the gear domain and clear only on a reset of the link's bank. A register
-access is acknowledged two cycles after its select. The counters other than
-PRBS_CHECKED share one LUT RAM and count events up to 17 cycles late.
-CONTROL reads back bits 0 and 2.
+and retraining does not clear them. A register access is acknowledged two
+cycles after its select. CONTROL reads back bits 0 and 2 in the bring-up
+image and bit 2 in the product image.
 
-The gear side sends one 32-bit eye-map word with every status snapshot taken
-while the map stands still, and turns its 512-bit map ring to the next word
-after each, over the eye_map_valid, eye_map_index (pair in bits 3:2, word in
-bits 1:0) and eye_map_word ports. The words of a new map reach the EYE_MAP
-registers within 7 us after scan done (6.5 us in the gear unit testbench).
-After a core reset a word reads 0 until it has arrived.
+In the bring-up image the wrap counts and probe moves are kept in the gear
+domain and clear only on a reset of the link's bank, and the counters other
+than PRBS_CHECKED share one LUT RAM and count events up to 17 cycles late. In
+the product image CODE_ERRORS, RECOVERIES and LINK_DOWNS are flop counters
+that count an event in the cycle after it.
+
+In the bring-up image the gear side sends one 32-bit eye-map word with every
+status snapshot taken while the map stands still, and turns its 512-bit map
+ring to the next word after each, over the eye_map_valid, eye_map_index (pair
+in bits 3:2, word in bits 1:0) and eye_map_word ports. The words of a new map
+reach the EYE_MAP registers within 7 us after scan done (6.5 us in the gear
+unit testbench). After a core reset a word reads 0 until it has arrived. The
+product image holds these ports at zero.
+
 A product image sets AOS_INTERVAL to at least 45 us (section 9.2).
 
 8.3 Transaction Registers

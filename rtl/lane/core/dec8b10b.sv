@@ -46,6 +46,7 @@ module dec8b10b
   logic       e;
   logic       i;
   logic [4:0] change;
+  logic       three;
   logic [4:0] x;
   logic [2:0] y;
   logic       six_known;
@@ -64,10 +65,12 @@ module dec8b10b
     folded = fold ? ~six : six;
     {a, b, c, d, e, i} = folded;
 
-    change[0] = i && (a && b && (c || d || e) || c && d && (a || b) || d && e && !c);
-    change[1] = i && (a && b && (c || d || e) || c && (a || b) && (d || e));
-    change[2] = i && (a && b && (c || d) || c && d && (a || b) || b && e && (c || d));
-    change[3] = i && (a && b && (c || d || e) || a && (c && d || e && (c || d)) || b && c && d);
+    // At least three of abcd
+    three = a && b && (c || d) || c && d && (a || b);
+    change[0] = i && (three || a && b && e || d && e && !c);
+    change[1] = i && (three || e && (a && b || c && (a || b)));
+    change[2] = i && (three || b && e && (c || d));
+    change[3] = i && (three || a && e && (b || c || d));
     change[4] = i && d && e && !c;
     x = {e, d, c, b, a} ^ change;
 

@@ -114,13 +114,12 @@ module link_core
       .disparity_error
     );
 
-    // Blind symbols stand in for the COM they replaced
-    always_comb begin
-      if (rx_blind[l]) decoded[l] = '{blind: 1'b1, error: 1'b0, k: 1'b1, data: K_COM};
-      else             decoded[l] = '{blind: 1'b0, error: code_error || disparity_error,
-                                      k: k, data: data};
-      lane_error[l] = taken[l] && tracking && decoded[l].error;
-    end
+    // A blind symbol stands for the COM it replaced. Its other fields are
+    // left as decoded, because every reader tests the blind flag first
+    // (is_com, is_k, is_d and the error counts).
+    assign decoded[l]    = '{blind: rx_blind[l], error: code_error || disparity_error, k: k,
+                             data: data};
+    assign lane_error[l] = taken[l] && tracking && decoded[l].error && !rx_blind[l];
   end
 
   // Counted a cycle later, off the decoder's path

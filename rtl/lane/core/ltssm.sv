@@ -66,8 +66,36 @@ module ltssm
   localparam int RECOVERY_LIMIT = 150 * CYCLES_PER_US;
   localparam int CW             = $clog2(CYCLES_PER_US);
   localparam int TW             = $clog2(RECOVERY_LIMIT / CYCLES_PER_US + 1);
-  localparam int PW             = $clog2(T_SCAN_TX + 1);
+  localparam int SCAN_TX_US     = T_SCAN_TX / CYCLES_PER_US;
+  localparam int PW             = $clog2(SCAN_TX_US + 2);
   localparam int SW             = $clog2(SETTLE + 1);
+
+  // Timer counts
+  // The four timers run as LFSRs from an all-ones seed, which keeps them off
+  // carry chains, and a count is compared with the state that many steps
+  // after the seed. The taps are maximal for 7 and 8 bits.
+  function automatic logic [7:0] advance_lfsr(input logic [7:0] value, input int width);
+    return width == 7 ? {1'b0, value[5:0], value[6] ^ value[5]}
+                      : {value[6:0], value[7] ^ value[5] ^ value[4] ^ value[3]};
+  endfunction
+
+  function automatic logic [7:0] lfsr_after(input int width, input int steps);
+    logic [7:0] value;
+    value = width == 7 ? 8'h7F : 8'hFF;
+    for (int step = 0; step < steps; step++) value = advance_lfsr(value, width);
+    return value;
+  endfunction
+
+  if (CW < 7 || CW > 8 || TW < 7 || TW > 8 || PW < 7 || PW > 8 || SW < 7 || SW > 8) begin : g_width_check
+    $error("ltssm: every timer must be 7 or 8 bits wide");
+  end
+
+  localparam logic [CW-1:0] CYCLE_LAST = CW'(lfsr_after(CW, CYCLES_PER_US - 1));
+  localparam logic [TW-1:0] TIME_TOP   = TW'(lfsr_after(TW, RECOVERY_LIMIT / CYCLES_PER_US));
+  localparam logic [PW-1:0] PHASE_SCAN = PW'(lfsr_after(PW, SCAN_TX_US));
+  localparam logic [PW-1:0] PHASE_TOP  = PW'(lfsr_after(PW, SCAN_TX_US + 1));
+  localparam logic [SW-1:0] AGE_HOLD   = SW'(lfsr_after(SW, 16));
+  localparam logic [SW-1:0] AGE_SETTLE = SW'(lfsr_after(SW, SETTLE - 1));
 
   typedef enum logic [1:0] {ANNOUNCE, RESCANNING, EXCHANGE} phase_t;
 
@@ -163,7 +191,7 @@ module ltssm
     end else if (!retrying) begin
       retrying <= failed && !retry_over;
     end else begin
-      retrying <= !(gear_mode == GEAR_HOLD && mode_age[4]);
+      retrying <= !(gear_mode == GEAR_HOLD && mode_age == AGE_HOLD);
     end
   end
 
@@ -248,7 +276,7 @@ module ltssm
 
   // State register and timers
   assign state_change = next_state != state;
-  assign state_tick   = state_cycle == CW'(CYCLES_PER_US - 1);
+  assign state_tick   = state_cycle == CYCLE_LAST;
   assign phase_change = next_phase != phase;
   assign mode_change  = next_gear_mode != gear_mode;
 
@@ -278,24 +306,25 @@ module ltssm
   // the clock, so the timers start from zero in the first cycle after it.
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n || state_change || state_tick) state_cycle <= '0;
-    else                                           state_cycle <= state_cycle + 1'b1;
+    if (!core_rst_n || state_change || state_tick) state_cycle <= '1;
+    else                                           state_cycle <= CW'(advance_lfsr(8'(state_cycle), CW));
 
-    if (!core_rst_n || state_change) state_time <= '0;
-    else if (state_tick && state_time != TW'(RECOVERY_LIMIT / CYCLES_PER_US))
-      state_time <= state_time + 1'b1;
+    if (!core_rst_n || state_change)             state_time <= '1;
+    else if (state_tick && state_time != TIME_TOP) state_time <= TW'(advance_lfsr(8'(state_time), TW));
 
-    if (!core_rst_n || state_change || phase_change) phase_time <= '0;
-    else if (phase_time != PW'(T_SCAN_TX))           phase_time <= phase_time + 1'b1;
+    // The phase counts whole microseconds of the state time, so the scan
+    // phase of Recovery lasts between T_SCAN_TX and 1 us more
+    if (!core_rst_n || state_change || phase_change) phase_time <= '1;
+    else if (state_tick && phase_time != PHASE_TOP)  phase_time <= PW'(advance_lfsr(8'(phase_time), PW));
 
-    if (!core_rst_n || mode_change) mode_age <= '0;
-    else if (!settled)              mode_age <= mode_age + 1'b1;
+    if (!core_rst_n || mode_change) mode_age <= '1;
+    else if (!settled)              mode_age <= SW'(advance_lfsr(8'(mode_age), SW));
   end
   /* verilator lint_on SYNCASYNCNET */
 
   // Last cycle of a state limit given in cycles
   function automatic logic at_limit(input int limit);
-    return state_tick && state_time == TW'(limit / CYCLES_PER_US - 1);
+    return state_tick && state_time == TW'(lfsr_after(TW, limit / CYCLES_PER_US - 1));
   endfunction
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -311,7 +340,7 @@ module ltssm
       rescan_late     <= 1'b0;
       phase_scan_over <= 1'b0;
     end else begin
-      settled <= !mode_change && (settled || mode_age == SW'(SETTLE - 1));
+      settled <= !mode_change && (settled || mode_age == AGE_SETTLE);
 
       detect_over   <= !state_change && (detect_over   || at_limit(DETECT_MIN));
       scan_tx_over  <= !state_change && (scan_tx_over  || at_limit(T_SCAN_TX));
@@ -323,7 +352,7 @@ module ltssm
       rescan_late   <= !state_change && (rescan_late   || at_limit(RESCAN_LATE));
 
       phase_scan_over <= !state_change && !phase_change
-                      && (phase_scan_over || phase_time == PW'(T_SCAN_TX - 1));
+                      && (phase_scan_over || state_tick && phase_time == PHASE_SCAN);
     end
   end
 

@@ -82,7 +82,8 @@ module os_tx
   logic          request_due;
   logic          request_gap_over;
 
-  assign request_gap_over = request_gap >= RW'(REQUEST_REPEAT_US);
+  // The gap stops at the repeat time, so reaching it is an equality
+  assign request_gap_over = request_gap == RW'(REQUEST_REPEAT_US);
 
   // Next column
   // last marks the final column of the set in column_out. It is kept as a
