@@ -670,6 +670,13 @@ The lane unit takes a column only in L0 outside pattern mode. The rules are:
   (SDP on lane 0), a requested extended AOS, a due AOS, and any other column
   offered. When nothing is offered it sends an idle column (PAD on all
   lanes).
+* While an AOS or an extended AOS is due, the lane unit takes no VC0 TLP. It
+  tells a VC1 TLP by the space bit of its sequence field (bit 7 of lane 1 in
+  the STP column, section 1.2). It takes the VC1 TLPs offered under
+  lk_tx_vc1_pending at the boundaries that follow, at most six, and a
+  boundary at which it takes neither a VC1 TLP nor a DLLP of the link layer
+  ends that window. Every AOS or extended AOS that starts opens a new window.
+  A due set thus waits for at most one large item and six VC1 TLPs.
 * lk_tx_ready is asserted only with lk_tx_valid, and depends on lk_tx_valid
   and on the lane 0 symbol of lk_tx_column in the same cycle.
 * Every received column outside an ordered set is passed on in L0, idle

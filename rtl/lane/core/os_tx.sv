@@ -85,6 +85,25 @@ module os_tx
   // The gap stops at the repeat time, so reaching it is an equality
   assign request_gap_over = request_gap == RW'(REQUEST_REPEAT_US);
 
+  // AOS behind VC1
+  // A due AOS lets through the VC1 TLPs that wait at its boundary, at most
+  // six (the most an egress VC1 queue holds), and never a VC0 TLP. The space
+  // bit of the sequence field (bit 7 of lane 1 in the STP column) tells the
+  // two apart. A boundary with no VC1 TLP ready closes the window, and the
+  // window opens again as each AOS starts, so an AOS waits for at most one
+  // other AOS and six VC1 TLPs.
+  logic       aos_waiting;
+  logic       tlp_offered;
+  logic       vc1_offered;
+  logic       vc1_first;
+  logic [2:0] vc1_ahead;
+
+  assign aos_waiting = aos_due || extension_pending;
+  assign tlp_offered = packet_valid && packet_column[0].k && packet_column[0].data == K_STP;
+  assign vc1_offered = tlp_offered && packet_column[1].data[7];
+  assign vc1_first   = packet_vc1_pending
+                    && (!aos_waiting || (vc1_ahead != '0 && !(tlp_offered && !vc1_offered)));
+
   // Next column
   // last marks the final column of the set in column_out. It is kept as a
   // flop, set one column ahead from the column count, so that the choice of
@@ -102,11 +121,11 @@ module os_tx
         TX_TS:   next_kind = KIND_TS;
         // Packet mode: a packet is never cut, and at a boundary a waiting
         // VC1 TLP goes first, then a DLLP, the extended AOS, the AOS and
-        // last a VC0 TLP (Root Card Specification, section 5)
+        // last a VC0 TLP (Root Card Interfaces, section 3.5)
         TX_DATA: next_kind = pattern_on ? (extension_pending ? KIND_EXTENDED :
                                         aos_due           ? KIND_AOS :
                                         request_due       ? KIND_DLLP : KIND_DATA) :
-                             (in_packet || packet_vc1_pending) ? KIND_DATA :
+                             (in_packet || vc1_first)          ? KIND_DATA :
                              request_due                       ? KIND_DLLP :
                              (packet_valid && head_dllp)       ? KIND_DATA :
                              extension_pending                 ? KIND_EXTENDED :
@@ -215,6 +234,20 @@ module os_tx
     if (!core_rst_n)      in_packet <= 1'b0;
     else if (!in_l0)      in_packet <= 1'b0;
     else if (packet_take) in_packet <= (in_packet || packet_starts) && !packet_ends;
+  end
+
+  // VC1 window of a due AOS
+  // A VC1 TLP taken at a boundary counts against the window, and any other
+  // choice there but a DLLP of the link layer closes it.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      vc1_ahead <= 3'd6;
+    end else if (!aos_waiting || (starting && (next_kind == KIND_AOS || next_kind == KIND_EXTENDED))) begin
+      vc1_ahead <= 3'd6;
+    end else if (starting && in_l0 && !pattern_on && !in_packet) begin
+      if (next_kind == KIND_DATA && vc1_offered)    vc1_ahead <= vc1_ahead - 3'd1;
+      else if (!(next_kind == KIND_DATA && head_dllp)) vc1_ahead <= '0;
+    end
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin

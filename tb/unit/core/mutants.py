@@ -24,6 +24,7 @@ VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j"
              "-Wno-fatal"]
 
 # name: (file, original text, broken text, test[@seed], message the failure must contain)
+# A test named product:TEST runs the testbench built for the product image.
 MUTANTS = {
     "encoder_table": (
         "lane_pkg.sv",
@@ -145,10 +146,45 @@ MUTANTS = {
         "if (leave || config_over || (heard && com_run)) next_state = STATE_DETECT;",
         "if (leave || config_over) next_state = STATE_DETECT;",
         "restart@15", "training sets in root scans"),
+    "timer_taps_short": (
+        "ltssm.sv",
+        ": {value[6:0], value[7] ^ value[5] ^ value[4] ^ value[3]};",
+        ": {value[6:0], value[7] ^ value[5]};",
+        "train", "ERROR"),
+    "microsecond_short": (
+        "ltssm.sv",
+        "localparam logic [CW-1:0] CYCLE_LAST = CW'(lfsr_after(CW, CYCLES_PER_US - 1));",
+        "localparam logic [CW-1:0] CYCLE_LAST = CW'(lfsr_after(CW, CYCLES_PER_US / 2 - 1));",
+        "train", "ERROR"),
+    "blind_counted": (
+        "link_core.sv",
+        "assign lane_error[l] = taken[l] && tracking && decoded[l].error && !rx_blind[l];",
+        "assign lane_error[l] = taken[l] && tracking && decoded[l].error;",
+        "train", "ERROR"),
+    "aos_behind_stream": (
+        "os_tx.sv",
+        "assign vc1_first   = packet_vc1_pending\n                    && (!aos_waiting || (vc1_ahead != '0 && !(tlp_offered && !vc1_offered)));",
+        "assign vc1_first   = packet_vc1_pending;",
+        "aos", "AOS in 80 us of triggers"),
+    "aos_lets_write_pass": (
+        "os_tx.sv",
+        "&& (!aos_waiting || (vc1_ahead != '0 && !(tlp_offered && !vc1_offered)));",
+        "&& (!aos_waiting || vc1_ahead != '0);",
+        "aos", "VC0 TLP taken while an AOS is due"),
+    "product_recoveries_stuck": (
+        "link_regs.sv",
+        "else if (recovery_entry && !(&recovery_count)) recovery_count <= recovery_count + 1'b1;",
+        "else if (recovery_entry && !(&recovery_count)) recovery_count <= recovery_count;",
+        "product:product", "register 30"),
+    "product_pattern_writable": (
+        "link_regs.sv",
+        "pattern_request <= BRINGUP && reg_wdata[0];",
+        "pattern_request <= reg_wdata[0];",
+        "product:product", "register 00"),
 }
 
 
-def build(name, work, test):
+def build(name, work, test, image):
     """Verilate the testbench of a test against the broken copy in work."""
     sources = [str(work / pathlib.Path(f).name) for f in FILES]
     if test == "coding":
@@ -160,8 +196,9 @@ def build(name, work, test):
         top = "tb_link_pair"
         sources += [str(TESTS / "gear_stub.sv"), str(TESTS / "tb_link_pair.sv")]
     obj = work / "obj"
+    parameters = ["-GBRINGUP=0"] if image == "product" else []
     command = (VERILATOR + [f"-I{TESTS}", "--top-module", top, "-Mdir", str(obj), "-o", "sim"]
-               + sources)
+               + parameters + sources)
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         raise RuntimeError(f"{name}: build failed\n{result.stderr[-2000:]}")
@@ -171,6 +208,7 @@ def build(name, work, test):
 def run(name, build_dir):
     source, original, broken, test, message = MUTANTS[name]
     test, _, seed = test.partition("@")
+    image, _, test = test.rpartition(":")
     work = build_dir / name
     if work.exists():
         shutil.rmtree(work)
@@ -183,7 +221,7 @@ def run(name, build_dir):
         raise RuntimeError(f"{name}: text found {text.count(original)} times in {source}")
     target.write_text(text.replace(original, broken))
 
-    simulator = build(name, work, test)
+    simulator = build(name, work, test, image)
     arguments = [] if test == "coding" else [f"+test={test}"]
     if seed:
         arguments.append(f"+verilator+seed+{seed}")

@@ -493,6 +493,11 @@ module tb_link_pair #(
   bit port_checks = 1'b0;
   bit traffic_on  = 1'b0;
 
+  // A stream keeps two triggers waiting, and a staged write is offered ahead
+  // of waiting VC1 TLPs, as a link layer does with a TLP already framed
+  bit vc1_stream [2] = '{default: 1'b0};
+  bit stage_vc0 [2]  = '{default: 1'b0};
+
   // A broken port rule is reported once per end, not in every cycle
   bit rule_reported [string];
 
@@ -526,9 +531,36 @@ module tb_link_pair #(
       made.vc1 = pick >= 80;
       words    = ($urandom_range(0, 9) < 4) ? $urandom_range(5, 9) : $urandom_range(5, 70);
       made.symbols.push_back(S_STP);
-      repeat (4 * words + 2) made.symbols.push_back({1'b0, 8'($urandom)});
+      // Bit 7 of the first sequence byte names the sequence space
+      made.symbols.push_back({1'b0, made.vc1, 7'($urandom)});
+      repeat (4 * words + 1) made.symbols.push_back({1'b0, 8'($urandom)});
       made.symbols.push_back(($urandom_range(0, 19) == 0) ? S_EDB : S_END);
     end
+    while (made.symbols.size() % 3 != 0) made.symbols.push_back(S_PAD);
+    return made;
+  endfunction
+
+  // A trigger message: a VC1 TLP of 30 symbols, ten columns
+  function automatic packet make_trigger(input int number);
+    packet made;
+    made        = new;
+    made.number = number;
+    made.vc1    = 1'b1;
+    made.symbols.push_back(S_STP);
+    made.symbols.push_back({1'b0, 1'b1, 7'($urandom)});
+    repeat (27) made.symbols.push_back({1'b0, 8'($urandom)});
+    made.symbols.push_back(S_END);
+    return made;
+  endfunction
+
+  function automatic packet make_write(input int number);
+    packet made;
+    made        = new;
+    made.number = number;
+    made.symbols.push_back(S_STP);
+    made.symbols.push_back({1'b0, 1'b0, 7'($urandom)});
+    repeat (4 * 70 + 1) made.symbols.push_back({1'b0, 8'($urandom)});
+    made.symbols.push_back(S_END);
     while (made.symbols.size() % 3 != 0) made.symbols.push_back(S_PAD);
     return made;
   endfunction
@@ -561,6 +593,43 @@ module tb_link_pair #(
   int     vc1_sent [2];
   int     dllps_sent [2];
 
+  // AOS behind VC1: while an AOS is due no VC0 TLP starts and at most six
+  // VC1 TLPs go ahead of it, and the time from due to start is kept
+  logic [1:0] aos_waiting;
+  logic [1:0] aos_due;
+  logic [1:0] extension_due;
+  logic [1:0] aos_start;
+  logic [1:0] extension_start;
+
+  assign aos_due         = {u_card.u_os_tx.aos_due, u_root.u_os_tx.aos_due};
+  assign extension_due   = {u_card.u_os_tx.extension_pending, u_root.u_os_tx.extension_pending};
+  assign aos_waiting     = aos_due | extension_due;
+  assign aos_start       = {u_card.aos_started, u_root.aos_started};
+  assign extension_start = {u_card.extended_started, u_root.extended_started};
+
+  int     vc1_ahead_seen [2];
+  bit     aos_was_due [2];
+  bit     extension_was_due [2];
+  longint aos_due_since [2];
+  longint extension_due_since [2];
+  longint aos_wait_most [2];
+  longint extension_wait_most [2];
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (!own_rst_n[s] || !aos_waiting[s] || aos_start[s] || extension_start[s])
+        vc1_ahead_seen[s] = 0;
+      if (aos_due[s] && !aos_was_due[s]) aos_due_since[s] = now;
+      if (extension_due[s] && !extension_was_due[s]) extension_due_since[s] = now;
+      if (aos_start[s] && now - aos_due_since[s] > aos_wait_most[s])
+        aos_wait_most[s] = now - aos_due_since[s];
+      if (extension_start[s] && now - extension_due_since[s] > extension_wait_most[s])
+        extension_wait_most[s] = now - extension_due_since[s];
+      aos_was_due[s]       = aos_due[s] && !aos_start[s];
+      extension_was_due[s] = extension_due[s] && !extension_start[s];
+    end
+  end
+
   function automatic int offer_of(input logic valid, input logic vc1_pending,
                                   input logic [8:0] lane0);
     if (!valid)          return OFFER_NONE;
@@ -589,6 +658,14 @@ module tb_link_pair #(
           else                      current[s] = vc0_waiting[s].pop_front();
           if (current[s] != offered[s])
             fail($sformatf("%s source took a packet it did not offer", side_name(s)));
+          if (aos_waiting[s] && !current[s].vc1 && !current[s].dllp)
+            port_fault(s, "VC0 TLP taken while an AOS is due", $sformatf(", packet %0d",
+                                                                         current[s].number));
+          if (aos_waiting[s] && current[s].vc1) begin
+            vc1_ahead_seen[s]++;
+            if (vc1_ahead_seen[s] > 6)
+              port_fault(s, "more than six VC1 TLPs taken ahead of a due AOS", "");
+          end
           current[s].offer = boundary_known[s] ? boundary_offer[s] : OFFER_NONE;
           to_far[s].push_back(current[s]);
           to_wire[s].push_back(current[s]);
@@ -618,6 +695,12 @@ module tb_link_pair #(
         dllp_waiting[s].delete();
       end
 
+      // Stream arrivals
+      if (vc1_stream[s] && lk_link_up[s] && vc1_waiting[s].size() < 2)
+        vc1_waiting[s].push_back(make_trigger(numbered[s]++));
+      if (stage_vc0[s] && lk_link_up[s] && vc0_waiting[s].size() == 0)
+        vc0_waiting[s].push_back(make_write(numbered[s]++));
+
       // Arrivals, at most three waiting
       if (traffic_on && lk_link_up[s] && now >= next_arrival[s] &&
           vc0_waiting[s].size() + vc1_waiting[s].size() + dllp_waiting[s].size() < 3) begin
@@ -632,7 +715,8 @@ module tb_link_pair #(
       // lk_tx_vc1_pending stays up while a VC1 TLP waits behind a packet.
       head = null;
       if (!sending[s] && lk_link_up[s]) begin
-        if (vc1_waiting[s].size() > 0)       head = vc1_waiting[s][0];
+        if (stage_vc0[s] && vc0_waiting[s].size() > 0) head = vc0_waiting[s][0];
+        else if (vc1_waiting[s].size() > 0)  head = vc1_waiting[s][0];
         else if (dllp_waiting[s].size() > 0) head = dllp_waiting[s][0];
         else if (vc0_waiting[s].size() > 0)  head = vc0_waiting[s][0];
       end
@@ -752,11 +836,12 @@ module tb_link_pair #(
     expected          = to_wire[side].pop_front();
     wire_packet[side] = expected;
 
-    // Boundary order: a waiting VC1 TLP goes first, a DLLP follows only the
-    // lane unit's own AOS request, and an offered column is never held by idle
+    // Boundary order: a waiting VC1 TLP goes first, except behind a due AOS
+    // once its window has closed, a DLLP follows only the lane unit's own AOS
+    // request, and an offered column is never held by idle
     if (expected.offer == OFFER_VC1) begin
       vc1_boundaries[side]++;
-      if (gap_columns[side] != 0)
+      if (gap_columns[side] != gap_sets[side] || gap_training[side])
         wire_fault(side, $sformatf("VC1 packet %0d behind %0d columns (%0d ordered-set, %0d idle)",
                                    expected.number, gap_columns[side], gap_sets[side],
                                    gap_idle[side]));
@@ -1705,6 +1790,70 @@ module tb_link_pair #(
     run_traffic("after retraining", 1000, 3000);
   endtask
 
+  // AOS behind a stream of VC1 TLPs
+  // Triggers wait back to back on the root while its AOS falls due every
+  // 10 us, the card then asks for an extended AOS, and last the root's link
+  // layer offers a framed write ahead of the triggers. Every AOS and extended
+  // AOS must start within one large item and six triggers of falling due,
+  // and no write may start while one is due.
+  localparam int AOS_WAIT_LIMIT = 34 * US / 10;
+
+  task automatic test_aos();
+    int took;
+    int aos_before;
+    int extended_before;
+
+    rst_n = 1'b0;
+    cycles(5);
+    rst_n = 1'b1;
+    cycles(2);
+    port_checks = 1'b1;
+    for (int s = 0; s < 2; s++) begin
+      write_reg(s, CONTROL, 32'h0);
+      write_reg(s, AOS_INTERVAL, 10);
+    end
+    wait_up(300, took);
+    $display("trained in %0d us", took);
+    for (int s = 0; s < 2; s++) begin
+      aos_wait_most[s]       = 0;
+      extension_wait_most[s] = 0;
+    end
+
+    aos_before = wire_aos[ROOT];
+    vc1_stream[ROOT] = 1'b1;
+    hold_up(80);
+    $display("trigger stream: %0d AOS, longest wait %0d ns", wire_aos[ROOT] - aos_before,
+             int'(aos_wait_most[ROOT]) * 1000 / US);
+    check_range("AOS in 80 us of triggers", wire_aos[ROOT] - aos_before, 6, 9);
+    check_range("AOS wait behind triggers (cycles)", int'(aos_wait_most[ROOT]), 0, AOS_WAIT_LIMIT);
+
+    extended_before = wire_extended[ROOT];
+    want_wrap[CARD] = 3'b001;
+    hold_up(30);
+    want_wrap[CARD] = 3'b000;
+    hold_up(10);
+    $display("trigger stream with wrap requests: %0d extended AOS, longest wait %0d ns",
+             wire_extended[ROOT] - extended_before, int'(extension_wait_most[ROOT]) * 1000 / US);
+    check_range("extended AOS in the trigger stream", wire_extended[ROOT] - extended_before, 1, 20);
+    check_range("extended AOS wait behind triggers (cycles)", int'(extension_wait_most[ROOT]), 0,
+                AOS_WAIT_LIMIT);
+
+    aos_wait_most[ROOT] = 0;
+    aos_before = wire_aos[ROOT];
+    stage_vc0[ROOT] = 1'b1;
+    hold_up(60);
+    $display("writes framed ahead of triggers: %0d AOS, longest wait %0d ns",
+             wire_aos[ROOT] - aos_before, int'(aos_wait_most[ROOT]) * 1000 / US);
+    check_range("AOS with writes framed ahead", wire_aos[ROOT] - aos_before, 4, 7);
+    check_range("AOS wait behind a write and triggers (cycles)", int'(aos_wait_most[ROOT]), 0,
+                AOS_WAIT_LIMIT);
+
+    stage_vc0[ROOT]  = 1'b0;
+    vc1_stream[ROOT] = 1'b0;
+    hold_up(20);
+    for (int s = 0; s < 2; s++) expect_reg(s, RECOVERIES, 0);
+  endtask
+
   // Product image registers
   // Pattern mode, the eye maps, the wrap and probe counts and the bring-up
   // counters are absent and read zero. Code errors, recoveries and link-downs
@@ -1820,6 +1969,7 @@ module tb_link_pair #(
       "scanfail": test_scanfail();
       "packets":  test_packets();
       "product":  test_product();
+      "aos":      test_aos();
       default:   fail($sformatf("unknown test %s", test_name));
     endcase
 
