@@ -658,7 +658,8 @@ lk_recovery         1      in    Recovery
 lk_retrain_request  1      out   pulse, go to Recovery
 ==================  =====  ====  ====================================================
 
-The lane unit takes a column only in L0 outside pattern mode. The rules are:
+The lane unit takes a column only while lk_link_up is asserted. The rules
+are:
 
 * The lane unit tracks packets in the columns that it takes. A packet starts
   with STP or SDP on lane 0 and ends with the column that holds its END or

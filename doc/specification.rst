@@ -181,9 +181,9 @@ this rule is given in Root Card Interfaces, section 3.5.
 ----------
 
 Timers count core_clk cycles, 72 to the microsecond. State limits are whole
-microseconds counted from state entry, and the scan phase of Recovery counts
-the same microseconds from its own start, so it lasts up to 1 us longer than
-T_SCAN_TX. The values are given in the next table.
+microseconds counted from the cycle after state entry, and the scan phase of
+Recovery counts the same microseconds from its own start, so it lasts up to
+1 us longer than T_SCAN_TX. The values are given in the next table.
 
 ================================  ==========  ==============================
 Timer                             Value       Use
@@ -198,7 +198,8 @@ Recovery limit                    150 us      back to Detect
 Rescan start                      2 to 10 us  from Recovery entry, once 128
                                               COM columns have arrived
 Receive mode settle               2 us        before a scan result is used
-AOS interval                      256 us      AOS_INTERVAL register
+AOS interval                      256 us      AOS_INTERVAL register, a
+                                              write restarts the interval
 AOS request repeat                20 us       while a wrap is wanted
 Extended AOS after a request      8 us        at most, from the request END
 COM run in L0                     128         columns, to Detect
@@ -623,7 +624,8 @@ Offset          Name                   Access  Image     Fields
                                                          [5] clock alive, [6] present, [7] deskew
                                                          locked, [8] scan done, [9] scan fail,
                                                          [15:12] wrap wanted
-08h             AOS_INTERVAL           RW      both      [15:0] microseconds between AOS, reset 256
+08h             AOS_INTERVAL           RW      both      [15:0] microseconds between AOS, reset
+                                                         256, a write restarts the interval
 10h + 4p        PAIR_STATUS p          RO      both      [6:0] centre tap, [15:8] eye width
                                                bring-up  [23:16] wraps up, [31:24] wraps down
 20h + 4l        PRBS_ERRORS l          RO      bring-up  pattern errors of lane l

@@ -249,6 +249,7 @@ module link_core
   logic [7:0]    tx_link;
   logic [7:0]    tx_control;
   logic [15:0]   aos_interval;
+  logic          aos_restart;
   logic          ts_started;
   logic          ts_started_second;
   logic          aos_started;
@@ -262,8 +263,10 @@ module link_core
     assign packet_column[l] = '{k: lk_tx_column[9*l + 8], data: lk_tx_column[9*l +: 8]};
   end
 
-  // tx_mode follows the state a cycle late, so the offer is also gated with
-  // the state itself to take nothing in the first cycle after L0
+  // The offer is gated with the registered link state of the data port,
+  // which follows the LTSSM a cycle late like tx_mode, so a column is taken
+  // only while lk_link_up is asserted and the state decode stays off the
+  // boundary decision
   os_tx #(.PATTERN(BRINGUP)) u_os_tx (
     .core_clk,
     .core_rst_n (link_rst_n),
@@ -277,9 +280,10 @@ module link_core
     .ts_control        (tx_control),
     .pattern           (pattern_active),
     .aos_interval,
+    .aos_restart,
     .extension_request (request_valid && in_l0),
     .wrap_wanted,
-    .packet_valid       (lk_tx_valid && data_up),
+    .packet_valid       (lk_tx_valid && lk_link_up),
     .packet_column,
     .packet_vc1_pending (lk_tx_vc1_pending),
     .packet_take        (lk_tx_ready),
@@ -374,6 +378,7 @@ module link_core
     .retrain,
     .hold_detect,
     .aos_interval,
+    .aos_restart,
     .state            (ltssm_state),
     .link_up,
     .clock_alive,

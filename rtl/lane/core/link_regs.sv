@@ -22,6 +22,7 @@ module link_regs #(
   output logic                  retrain,
   output logic                  hold_detect,
   output logic [15:0]           aos_interval,
+  output logic                  aos_restart,
 
   // Status
   // The wrap counts, probe moves, eye map and most events feed registers of
@@ -120,9 +121,11 @@ module link_regs #(
       hold_detect     <= 1'b0;
       clear           <= 1'b0;
       aos_interval    <= 16'd256;
+      aos_restart     <= 1'b0;
     end else begin
-      retrain <= 1'b0;
-      clear   <= 1'b0;
+      retrain     <= 1'b0;
+      clear       <= 1'b0;
+      aos_restart <= 1'b0;
       if (start && reg_write) begin
         if (reg_addr == CONTROL) begin
           pattern_request <= BRINGUP && reg_wdata[0];
@@ -130,7 +133,10 @@ module link_regs #(
           hold_detect     <= reg_wdata[2];
           clear           <= reg_wdata[3];
         end
-        if (reg_addr == AOS_INTERVAL) aos_interval <= reg_wdata[15:0];
+        if (reg_addr == AOS_INTERVAL) begin
+          aos_interval <= reg_wdata[15:0];
+          aos_restart  <= 1'b1;
+        end
       end
     end
   end
@@ -409,51 +415,43 @@ module link_regs #(
   // ==========================================================================
   // Read data
   // ==========================================================================
-  // The word is decoded into one-hot selects as the access starts, and the
-  // flop words are gathered by AND-OR in the next cycle, which costs fewer
-  // LUTs than a multiplexer on the address. The eye map and bank words of the
-  // bring-up image are zero unless addressed, so they merge by OR.
-  typedef enum int {
-    SELECT_CONTROL, SELECT_STATUS, SELECT_INTERVAL, SELECT_PAIR, SELECT_CODE, SELECT_RECOVERIES,
-    SELECT_DOWNS, SELECT_CHECKED, SELECT_PROBE, SELECTS
-  } select_t;
+  // The first stage picks among the words held in flops and, in the
+  // bring-up image, reads the eye map. The second stage reads the counter
+  // bank and merges the three words, each zero unless addressed, so the
+  // merge is an OR.
+  logic [31:0] picked_word;
+  logic [31:0] flop_word;
+  logic [15:0] pair_wraps;
 
-  logic [SELECTS-1:0] select;
-  logic [1:0]         pair;
-  logic [15:0]        pair_wraps;
-  logic [31:0]        flop_word;
+  always_comb begin
+    pair_wraps = BRINGUP ? {pair_wraps_down[reg_addr[1:0]], pair_wraps_up[reg_addr[1:0]]} : '0;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      select <= '0;
-      pair   <= '0;
-    end else if (start) begin
-      select[SELECT_CONTROL]    <= reg_addr == CONTROL;
-      select[SELECT_STATUS]     <= reg_addr == STATUS;
-      select[SELECT_INTERVAL]   <= reg_addr == AOS_INTERVAL;
-      select[SELECT_PAIR]       <= reg_addr[5:2] == PAIR_STATUS[5:2];
-      select[SELECT_CODE]       <= reg_addr == CODE_ERRORS;
-      select[SELECT_RECOVERIES] <= reg_addr == RECOVERIES;
-      select[SELECT_DOWNS]      <= reg_addr == LINK_DOWNS;
-      select[SELECT_CHECKED]    <= BRINGUP && reg_addr == PRBS_CHECKED;
-      select[SELECT_PROBE]      <= BRINGUP && reg_addr[5:2] == PROBE_MOVES[5:2];
-      pair                      <= reg_addr[1:0];
-    end
+    unique case (reg_addr)
+      CONTROL:            picked_word = {29'b0, hold_detect, 1'b0, pattern_request};
+      STATUS:             picked_word = {16'b0, wrap_wanted, 2'b0, scan_fail, scan_done,
+                                         deskew_locked, present, clock_alive, link_up, state};
+      AOS_INTERVAL:       picked_word = {16'b0, aos_interval};
+      PAIR_STATUS,
+      PAIR_STATUS + 6'd1,
+      PAIR_STATUS + 6'd2,
+      PAIR_STATUS + 6'd3: picked_word = {pair_wraps, pair_eye_width[reg_addr[1:0]], 1'b0,
+                                         pair_tap[reg_addr[1:0]]};
+      CODE_ERRORS:        picked_word = 32'(code_count);
+      RECOVERIES:         picked_word = 32'(recovery_count);
+      LINK_DOWNS:         picked_word = 32'(down_count);
+      PRBS_CHECKED:       picked_word = prbs_checked_count;
+      PROBE_MOVES,
+      PROBE_MOVES + 6'd1,
+      PROBE_MOVES + 6'd2,
+      PROBE_MOVES + 6'd3: picked_word = BRINGUP ? 32'(pair_probe_moves[reg_addr[1:0]]) : '0;
+      default:            picked_word = '0;
+    endcase
   end
 
-  assign pair_wraps = BRINGUP ? {pair_wraps_down[pair], pair_wraps_up[pair]} : '0;
-
-  assign flop_word =
-      ({32{select[SELECT_CONTROL]}}    & {29'b0, hold_detect, 1'b0, pattern_request})
-    | ({32{select[SELECT_STATUS]}}     & {16'b0, wrap_wanted, 2'b0, scan_fail, scan_done,
-                                          deskew_locked, present, clock_alive, link_up, state})
-    | ({32{select[SELECT_INTERVAL]}}   & {16'b0, aos_interval})
-    | ({32{select[SELECT_PAIR]}}       & {pair_wraps, pair_eye_width[pair], 1'b0, pair_tap[pair]})
-    | ({32{select[SELECT_CODE]}}       & 32'(code_count))
-    | ({32{select[SELECT_RECOVERIES]}} & 32'(recovery_count))
-    | ({32{select[SELECT_DOWNS]}}      & 32'(down_count))
-    | ({32{select[SELECT_CHECKED]}}    & prbs_checked_count)
-    | ({32{select[SELECT_PROBE]}}      & 32'(pair_probe_moves[pair]));
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) flop_word <= '0;
+    else if (start)  flop_word <= picked_word;
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) reg_ack <= 1'b0;

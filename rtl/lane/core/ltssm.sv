@@ -111,6 +111,10 @@ module ltssm
   logic          state_change;
   logic          phase_change;
   logic          mode_change;
+  logic          state_moved;
+  logic          mode_moved;
+  logic          tick;
+  logic          rescanning;
 
   // Timer flags
   // Each flag is set as its timer reaches the limit and cleared with the
@@ -191,7 +195,7 @@ module ltssm
     end else if (!retrying) begin
       retrying <= failed && !retry_over;
     end else begin
-      retrying <= !(gear_mode == GEAR_HOLD && mode_age == AGE_HOLD);
+      retrying <= !(gear_mode == GEAR_HOLD && mode_age == AGE_HOLD && !mode_moved);
     end
   end
 
@@ -277,6 +281,8 @@ module ltssm
   // State register and timers
   assign state_change = next_state != state;
   assign state_tick   = state_cycle == CYCLE_LAST;
+  assign tick         = state_tick && !state_moved;
+  assign rescanning   = state == STATE_RECOVERY && phase == RESCANNING;
   assign phase_change = next_phase != phase;
   assign mode_change  = next_gear_mode != gear_mode;
 
@@ -289,11 +295,15 @@ module ltssm
       microsecond    <= 1'b0;
       recovery_entry <= 1'b0;
       detect_entry   <= 1'b0;
+      state_moved    <= 1'b0;
+      mode_moved     <= 1'b0;
     end else begin
       state          <= next_state;
       phase          <= next_phase;
+      state_moved    <= state_change;
+      mode_moved     <= mode_change;
       l0_entry       <= state_change && next_state == STATE_L0;
-      microsecond    <= state_tick;
+      microsecond    <= tick;
       recovery_entry <= state_change && next_state == STATE_RECOVERY;
       detect_entry   <= state_change && next_state == STATE_DETECT;
       gear_mode      <= next_gear_mode;
@@ -303,28 +313,32 @@ module ltssm
   // Timers
   // The reset is taken on the clock with the other clears, so that they all
   // map to the flops' own reset input. The local reset is a flop released on
-  // the clock, so the timers start from zero in the first cycle after it.
+  // the clock, so the timers start from their seed in the first cycle after
+  // it. A state or mode change restarts its timer one cycle late, from a
+  // flop, which keeps the next-state logic off the reset inputs. Every limit
+  // is one cycle later for it, and the stale count of that cycle is masked
+  // (tick, and the mode_moved terms).
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n || state_change || state_tick) state_cycle <= '1;
-    else                                           state_cycle <= CW'(advance_lfsr(8'(state_cycle), CW));
+    if (!core_rst_n || state_moved || state_tick) state_cycle <= '1;
+    else                                          state_cycle <= CW'(advance_lfsr(8'(state_cycle), CW));
 
-    if (!core_rst_n || state_change)             state_time <= '1;
-    else if (state_tick && state_time != TIME_TOP) state_time <= TW'(advance_lfsr(8'(state_time), TW));
+    if (!core_rst_n || state_moved)         state_time <= '1;
+    else if (tick && state_time != TIME_TOP) state_time <= TW'(advance_lfsr(8'(state_time), TW));
 
     // The phase counts whole microseconds of the state time, so the scan
     // phase of Recovery lasts between T_SCAN_TX and 1 us more
-    if (!core_rst_n || state_change || phase_change) phase_time <= '1;
-    else if (state_tick && phase_time != PHASE_TOP)  phase_time <= PW'(advance_lfsr(8'(phase_time), PW));
+    if (!core_rst_n || !rescanning)          phase_time <= '1;
+    else if (tick && phase_time != PHASE_TOP) phase_time <= PW'(advance_lfsr(8'(phase_time), PW));
 
-    if (!core_rst_n || mode_change) mode_age <= '1;
-    else if (!settled)              mode_age <= SW'(advance_lfsr(8'(mode_age), SW));
+    if (!core_rst_n || mode_moved) mode_age <= '1;
+    else if (!settled)             mode_age <= SW'(advance_lfsr(8'(mode_age), SW));
   end
   /* verilator lint_on SYNCASYNCNET */
 
   // Last cycle of a state limit given in cycles
   function automatic logic at_limit(input int limit);
-    return state_tick && state_time == TW'(lfsr_after(TW, limit / CYCLES_PER_US - 1));
+    return tick && state_time == TW'(lfsr_after(TW, limit / CYCLES_PER_US - 1));
   endfunction
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -340,7 +354,7 @@ module ltssm
       rescan_late     <= 1'b0;
       phase_scan_over <= 1'b0;
     end else begin
-      settled <= !mode_change && (settled || mode_age == AGE_SETTLE);
+      settled <= !mode_change && !mode_moved && (settled || mode_age == AGE_SETTLE);
 
       detect_over   <= !state_change && (detect_over   || at_limit(DETECT_MIN));
       scan_tx_over  <= !state_change && (scan_tx_over  || at_limit(T_SCAN_TX));
@@ -351,8 +365,8 @@ module ltssm
       rescan_early  <= !state_change && (rescan_early  || at_limit(RESCAN));
       rescan_late   <= !state_change && (rescan_late   || at_limit(RESCAN_LATE));
 
-      phase_scan_over <= !state_change && !phase_change
-                      && (phase_scan_over || state_tick && phase_time == PHASE_SCAN);
+      // Read in the scan phase alone, so it may lag the phase's end
+      phase_scan_over <= rescanning && (phase_scan_over || tick && phase_time == PHASE_SCAN);
     end
   end
 

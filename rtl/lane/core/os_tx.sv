@@ -24,6 +24,7 @@ module os_tx
   // L0
   input  logic            pattern,
   input  logic [15:0]     aos_interval,
+  input  logic            aos_restart,
   input  logic            extension_request,
   input  logic [3:0]      wrap_wanted,
 
@@ -306,8 +307,8 @@ module os_tx
   assign request_start = starting && next_kind == KIND_DLLP;
 
   always_ff @(posedge core_clk) begin
-    if (!in_l0 || aos_start)                 aos_elapsed <= '0;
-    else if (tick && aos_elapsed != 16'hFFFF) aos_elapsed <= aos_elapsed + 1'b1;
+    if (!in_l0 || aos_start || aos_restart) aos_elapsed <= '0;
+    else if (tick)                          aos_elapsed <= aos_elapsed + 1'b1;
 
     if (!in_l0 || !(|wrap_wanted))            request_gap <= RW'(REQUEST_REPEAT_US);
     else if (request_start)                   request_gap <= '0;
@@ -326,7 +327,10 @@ module os_tx
     end else begin
       // The due flags are a cycle behind their timers, and are cleared with
       // the set they start so that it is not started twice
-      aos_due     <= aos_elapsed >= aos_interval && !aos_start;
+      // The AOS falls due as the elapsed time reaches the interval and
+      // stays due until it starts. A write of the interval restarts the
+      // time, so the interval is never passed unseen.
+      aos_due     <= (aos_due || aos_elapsed == aos_interval) && !aos_start;
       request_due <= |wrap_wanted && request_gap_over && !request_start;
 
       if (extension_request) extension_pending <= 1'b1;

@@ -125,7 +125,7 @@ MUTANTS = {
         "ltssm.sv",
         "assign speak = ROOT || heard;",
         "assign speak = 1'b1;",
-        "restart", "training sets in root scans"),
+        "restart@15", "training sets in root scans"),
     "detect_too_short": (
         "ltssm.sv",
         "settled && clock_alive && detect_over)",
