@@ -133,6 +133,14 @@ module pair_ctrl #(
     $error("pair_ctrl: every wait must be 32 cycles or less");
   end
 
+  // JUDGE and RECORD start the eye finder without asking whether it is idle,
+  // because a start is followed by at least a settle and a window before the
+  // next judgement, and the finder takes 5 cycles. ROTATE, which follows a
+  // start at once, waits for it.
+  if (SCAN_SETTLE_CYCLES + MOVE_CYCLES + SCAN_WINDOW_CYCLES < 6) begin : g_finder_check
+    $error("pair_ctrl: the eye finder must finish between two judgements");
+  end
+
   typedef enum logic [4:0] {
     IDLE,
     LOAD,
@@ -664,7 +672,7 @@ module pair_ctrl #(
             if (timer[5]) begin
               judged_good <= window_good;
               finder_tap  <= tap[0];
-              if (!sweep && map_allowed && !finder_busy && !finder_start && !at_last[0]) begin
+              if (!sweep && map_allowed && !at_last[0]) begin
                 // The tap is recorded on the next cycle and the finder works
                 // on it while the delay steps on and settles, so the scan
                 // loses no cycle per tap.
@@ -693,7 +701,7 @@ module pair_ctrl #(
                 if (at_first[CLOCK]) sweep_up <= 1'b1;
                 state            <= STEP;
               end
-            end else if (map_allowed && !finder_busy && !finder_start) begin
+            end else if (map_allowed) begin
               map_record   <= 1'b1;
               finder_start <= 1'b1;
               finder_flush <= 1'b0;
@@ -1047,6 +1055,9 @@ module pair_ctrl #(
     if (gear_rst_n && counts_moving) begin
       assert (probe_event == '0 && wrap_event == '0)
         else $error("pair_ctrl: counter event while the counters turn");
+    end
+    if (gear_rst_n && finder_start) begin
+      assert (!finder_busy) else $error("pair_ctrl: eye finder started while busy");
     end
   end
   /* verilator lint_on SYNCASYNCNET */
