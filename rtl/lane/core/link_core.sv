@@ -6,7 +6,8 @@ module link_core
   import lane_pkg::*;
 #(
   parameter bit         ROOT        = 1'b1,
-  parameter logic [7:0] LINK_NUMBER = 8'd0
+  parameter logic [7:0] LINK_NUMBER = 8'd0,
+  parameter bit         BRINGUP     = 1'b0
 ) (
   input  logic                  core_clk,
   input  logic                  core_rst_n,
@@ -113,13 +114,12 @@ module link_core
       .disparity_error
     );
 
-    // Blind symbols stand in for the COM they replaced
-    always_comb begin
-      if (rx_blind[l]) decoded[l] = '{blind: 1'b1, error: 1'b0, k: 1'b1, data: K_COM};
-      else             decoded[l] = '{blind: 1'b0, error: code_error || disparity_error,
-                                      k: k, data: data};
-      lane_error[l] = taken[l] && tracking && decoded[l].error;
-    end
+    // A blind symbol stands for the COM it replaced. Its other fields are
+    // left as decoded, because every reader tests the blind flag first
+    // (is_com, is_k, is_d and the error counts).
+    assign decoded[l]    = '{blind: rx_blind[l], error: code_error || disparity_error, k: k,
+                             data: data};
+    assign lane_error[l] = taken[l] && tracking && decoded[l].error && !rx_blind[l];
   end
 
   // Counted a cycle later, off the decoder's path
@@ -148,7 +148,10 @@ module link_core
   );
 
   // Ordered sets and DLLPs
+  // Pattern columns feed the checkers of the bring-up image alone
+  /* verilator lint_off UNUSEDSIGNAL */
   logic             data_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
   rx_symbol_t [2:0] data_symbol;
   logic             ts_valid;
   logic             ts_second;
@@ -180,25 +183,30 @@ module link_core
     .error_burst
   );
 
-  // Pattern checkers
-  logic       l0_entry;
-  logic       microsecond;
-  // Only lane 0 feeds PRBS_CHECKED
+  // Pattern checkers, bring-up image only
+  // Only lane 0 feeds PRBS_CHECKED, and the product image has no checker
   /* verilator lint_off UNUSEDSIGNAL */
+  logic       l0_entry;
   logic [2:0] prbs_checked;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic       microsecond;
   logic [2:0] prbs_error;
 
-  for (genvar l = 0; l < 3; l++) begin : g_check
-    prbs_check u_check (
-      .core_clk,
-      .core_rst_n (link_rst_n),
-      .restart (l0_entry),
-      .valid   (data_valid && in_l0 && pattern_active),
-      .symbol  (data_symbol[l]),
-      .checked (prbs_checked[l]),
-      .error   (prbs_error[l])
-    );
+  if (BRINGUP) begin : g_pattern
+    for (genvar l = 0; l < 3; l++) begin : g_check
+      prbs_check u_check (
+        .core_clk,
+        .core_rst_n (link_rst_n),
+        .restart (l0_entry),
+        .valid   (data_valid && in_l0 && pattern_active),
+        .symbol  (data_symbol[l]),
+        .checked (prbs_checked[l]),
+        .error   (prbs_error[l])
+      );
+    end
+  end else begin : g_no_pattern
+    assign prbs_checked = '0;
+    assign prbs_error   = '0;
   end
 
   // Link data port, receive side
@@ -241,6 +249,7 @@ module link_core
   logic [7:0]    tx_link;
   logic [7:0]    tx_control;
   logic [15:0]   aos_interval;
+  logic          aos_restart;
   logic          ts_started;
   logic          ts_started_second;
   logic          aos_started;
@@ -254,9 +263,11 @@ module link_core
     assign packet_column[l] = '{k: lk_tx_column[9*l + 8], data: lk_tx_column[9*l +: 8]};
   end
 
-  // tx_mode follows the state a cycle late, so the offer is also gated with
-  // the state itself to take nothing in the first cycle after L0
-  os_tx u_os_tx (
+  // The offer is gated with the registered link state of the data port,
+  // which follows the LTSSM a cycle late like tx_mode, so a column is taken
+  // only while lk_link_up is asserted and the state decode stays off the
+  // boundary decision
+  os_tx #(.PATTERN(BRINGUP)) u_os_tx (
     .core_clk,
     .core_rst_n (link_rst_n),
     .advance,
@@ -269,9 +280,10 @@ module link_core
     .ts_control        (tx_control),
     .pattern           (pattern_active),
     .aos_interval,
+    .aos_restart,
     .extension_request (request_valid && in_l0),
     .wrap_wanted,
-    .packet_valid       (lk_tx_valid && data_up),
+    .packet_valid       (lk_tx_valid && lk_link_up),
     .packet_column,
     .packet_vc1_pending (lk_tx_vc1_pending),
     .packet_take        (lk_tx_ready),
@@ -312,7 +324,8 @@ module link_core
 
   ltssm #(
     .ROOT        (ROOT),
-    .LINK_NUMBER (LINK_NUMBER)
+    .LINK_NUMBER (LINK_NUMBER),
+    .PATTERN     (BRINGUP)
   ) u_ltssm (
     .core_clk,
     .core_rst_n (link_rst_n),
@@ -352,7 +365,7 @@ module link_core
   // ==========================================================================
   // Registers
   // ==========================================================================
-  link_regs u_regs (
+  link_regs #(.BRINGUP(BRINGUP)) u_regs (
     .core_clk,
     .core_rst_n (link_rst_n),
     .reg_sel,
@@ -365,6 +378,7 @@ module link_core
     .retrain,
     .hold_detect,
     .aos_interval,
+    .aos_restart,
     .state            (ltssm_state),
     .link_up,
     .clock_alive,

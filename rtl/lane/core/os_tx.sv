@@ -5,7 +5,8 @@
 module os_tx
   import lane_pkg::*;
 #(
-  parameter int REQUEST_REPEAT_US = 20
+  parameter int REQUEST_REPEAT_US = 20,
+  parameter bit PATTERN           = 1'b1
 ) (
   input  logic            core_clk,
   input  logic            core_rst_n,
@@ -23,6 +24,7 @@ module os_tx
   // L0
   input  logic            pattern,
   input  logic [15:0]     aos_interval,
+  input  logic            aos_restart,
   input  logic            extension_request,
   input  logic [3:0]      wrap_wanted,
 
@@ -48,8 +50,10 @@ module os_tx
   logic [6:0] column;
   logic       last;
   logic       in_l0;
+  logic       pattern_on;
 
-  assign in_l0 = tx_mode == TX_DATA;
+  assign in_l0      = tx_mode == TX_DATA;
+  assign pattern_on = PATTERN && pattern;
 
   // Packet state of the columns taken from the link layer
   logic in_packet;
@@ -79,7 +83,27 @@ module os_tx
   logic          request_due;
   logic          request_gap_over;
 
-  assign request_gap_over = request_gap >= RW'(REQUEST_REPEAT_US);
+  // The gap stops at the repeat time, so reaching it is an equality
+  assign request_gap_over = request_gap == RW'(REQUEST_REPEAT_US);
+
+  // AOS behind VC1
+  // A due AOS lets through the VC1 TLPs that wait at its boundary, at most
+  // six (the most an egress VC1 queue holds), and never a VC0 TLP. The space
+  // bit of the sequence field (bit 7 of lane 1 in the STP column) tells the
+  // two apart. A boundary with no VC1 TLP ready closes the window, and the
+  // window opens again as each AOS starts, so an AOS waits for at most one
+  // other AOS and six VC1 TLPs.
+  logic       aos_waiting;
+  logic       tlp_offered;
+  logic       vc1_offered;
+  logic       vc1_first;
+  logic [2:0] vc1_ahead;
+
+  assign aos_waiting = aos_due || extension_pending;
+  assign tlp_offered = packet_valid && packet_column[0].k && packet_column[0].data == K_STP;
+  assign vc1_offered = tlp_offered && packet_column[1].data[7];
+  assign vc1_first   = packet_vc1_pending
+                    && (!aos_waiting || (vc1_ahead != '0 && !(tlp_offered && !vc1_offered)));
 
   // Next column
   // last marks the final column of the set in column_out. It is kept as a
@@ -98,11 +122,11 @@ module os_tx
         TX_TS:   next_kind = KIND_TS;
         // Packet mode: a packet is never cut, and at a boundary a waiting
         // VC1 TLP goes first, then a DLLP, the extended AOS, the AOS and
-        // last a VC0 TLP (Root Card Specification, section 5)
-        TX_DATA: next_kind = pattern ? (extension_pending ? KIND_EXTENDED :
+        // last a VC0 TLP (Root Card Interfaces, section 3.5)
+        TX_DATA: next_kind = pattern_on ? (extension_pending ? KIND_EXTENDED :
                                         aos_due           ? KIND_AOS :
                                         request_due       ? KIND_DLLP : KIND_DATA) :
-                             (in_packet || packet_vc1_pending) ? KIND_DATA :
+                             (in_packet || vc1_first)          ? KIND_DATA :
                              request_due                       ? KIND_DLLP :
                              (packet_valid && head_dllp)       ? KIND_DATA :
                              extension_pending                 ? KIND_EXTENDED :
@@ -158,7 +182,7 @@ module os_tx
 
   assign second_column      = next_column == 7'd1;
   assign lane_number_column = next_kind == KIND_TS && next_column[2:0] == 3'd2 && held_numbers;
-  assign packet_column_used = next_kind == KIND_DATA && !pattern && packet_valid;
+  assign packet_column_used = next_kind == KIND_DATA && !pattern_on && packet_valid;
 
   always_comb begin
     unique case (next_kind)
@@ -175,7 +199,7 @@ module os_tx
       end
       KIND_AOS:      shared_symbol = second_column ? k_symbol(K_ALN) : k_symbol(K_COM);
       KIND_EXTENDED: shared_symbol = second_column ? k_symbol(K_ALX) : k_symbol(K_COM);
-      KIND_DATA:     shared_symbol = pattern ? d_symbol(generator_step[7:0]) : k_symbol(K_PAD);
+      KIND_DATA:     shared_symbol = pattern_on ? d_symbol(generator_step[7:0]) : k_symbol(K_PAD);
       default:       shared_symbol = k_symbol(K_COM);
     endcase
 
@@ -205,12 +229,26 @@ module os_tx
   logic starting;
 
   assign starting    = advance && last;
-  assign packet_take = advance && in_l0 && !pattern && next_kind == KIND_DATA && packet_valid;
+  assign packet_take = advance && in_l0 && !pattern_on && next_kind == KIND_DATA && packet_valid;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n)      in_packet <= 1'b0;
     else if (!in_l0)      in_packet <= 1'b0;
     else if (packet_take) in_packet <= (in_packet || packet_starts) && !packet_ends;
+  end
+
+  // VC1 window of a due AOS
+  // A VC1 TLP taken at a boundary counts against the window, and any other
+  // choice there but a DLLP of the link layer closes it.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      vc1_ahead <= 3'd6;
+    end else if (!aos_waiting || (starting && (next_kind == KIND_AOS || next_kind == KIND_EXTENDED))) begin
+      vc1_ahead <= 3'd6;
+    end else if (starting && in_l0 && !pattern_on && !in_packet) begin
+      if (next_kind == KIND_DATA && vc1_offered)    vc1_ahead <= vc1_ahead - 3'd1;
+      else if (!(next_kind == KIND_DATA && head_dllp)) vc1_ahead <= '0;
+    end
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -255,7 +293,7 @@ module os_tx
   // Seeded whenever the link is outside L0, a reset included
   always_ff @(posedge core_clk) begin
     if (!in_l0)                                            generator <= PRBS_SEED;
-    else if (advance && next_kind == KIND_DATA && pattern) generator <= generator_step[22:8];
+    else if (advance && next_kind == KIND_DATA && pattern_on) generator <= generator_step[22:8];
   end
 
   // Schedule timers
@@ -269,8 +307,8 @@ module os_tx
   assign request_start = starting && next_kind == KIND_DLLP;
 
   always_ff @(posedge core_clk) begin
-    if (!in_l0 || aos_start)                 aos_elapsed <= '0;
-    else if (tick && aos_elapsed != 16'hFFFF) aos_elapsed <= aos_elapsed + 1'b1;
+    if (!in_l0 || aos_start || aos_restart) aos_elapsed <= '0;
+    else if (tick)                          aos_elapsed <= aos_elapsed + 1'b1;
 
     if (!in_l0 || !(|wrap_wanted))            request_gap <= RW'(REQUEST_REPEAT_US);
     else if (request_start)                   request_gap <= '0;
@@ -289,7 +327,10 @@ module os_tx
     end else begin
       // The due flags are a cycle behind their timers, and are cleared with
       // the set they start so that it is not started twice
-      aos_due     <= aos_elapsed >= aos_interval && !aos_start;
+      // The AOS falls due as the elapsed time reaches the interval and
+      // stays due until it starts. A write of the interval restarts the
+      // time, so the interval is never passed unseen.
+      aos_due     <= (aos_due || aos_elapsed == aos_interval) && !aos_start;
       request_due <= |wrap_wanted && request_gap_over && !request_start;
 
       if (extension_request) extension_pending <= 1'b1;
