@@ -48,7 +48,12 @@ CHECK_TIMEOUT = 3600
 
 # Stage folders copied into each faulted tree, so that unchanged stages are kept
 # The synthesis folder carries the image variant that make was given.
-VARIANT = f"-tl{os.environ['TL_LINKS']}" if os.environ.get("TL_LINKS") else ""
+if os.environ.get("IMAGE") == "bringup":
+    VARIANT = "-bringup"
+elif os.environ.get("TL_LINKS"):
+    VARIANT = f"-tl{os.environ['TL_LINKS']}"
+else:
+    VARIANT = ""
 SEEDED_STAGES = ("synth" + VARIANT, "lint", "lint-slang")
 
 
