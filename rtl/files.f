@@ -56,4 +56,12 @@ rtl/tl/link/ll_rx.sv
 rtl/tl/link/link_layer.sv
 rtl/tl/top/traffic_port.sv
 rtl/tl/top/tl_link.sv
+rtl/host/reg_arbiter.sv
+rtl/host/host_reads.sv
+rtl/host/host_rx.sv
+rtl/host/host_trigger_rx.sv
+rtl/host/host_tx.sv
+rtl/host/host_bridge.sv
+rtl/host/flash_ctrl.sv
+rtl/host/link_stats.sv
 rtl/top/rootcard_top.sv
