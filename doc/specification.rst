@@ -379,9 +379,13 @@ These equal the initial values until the first TLP is accepted, and that TLP
 ends the InitFC exchange, so every InitFC carries the initial values.
 
 After L0 entry and after Recovery the receive half drops the columns it sees
-until the first STP or SDP and counts no framing error for them, because the
-far end can reach L0 about a microsecond earlier than this end and the first
-packet seen can be cut.
+until the first STP or SDP, because the far end can reach L0 about a
+microsecond earlier than this end and the first packet seen can be cut. A cut
+packet ends in exactly one END or EDB and carries no code error, so the first
+END or EDB of this hunt is dropped without a count. An END or EDB that follows
+another one or a column with a code error belongs to a packet whose start was
+lost. It counts one framing error (receive counter 12) and ends the hunt, and
+the lost TLP is recovered by the Nak of the next one or by the replay timer.
 
 The transmit half of the link layer clears its registers synchronously, on
 every clock edge while the core reset or lk_link_reset is asserted and on the

@@ -169,8 +169,15 @@ module ll_rx_frame
   // because it is the deepest logic of the parser.
   // The far end can enter L0 or leave Recovery a few microseconds before
   // this one, so the first columns seen may be the tail of a packet. They
-  // are dropped without a framing error until the first STP or SDP.
+  // are dropped without a framing error until the first STP or SDP. A cut
+  // tail holds one END or EDB and no code error, so a terminator after a
+  // terminator or a code error of the hunt is a lost packet start, which is
+  // counted and ends the hunt.
   logic hunting;
+  logic hunt_spent;
+  logic terminator_seen;
+
+  assign terminator_seen = |(is_end | is_edb);
 
   logic ends_well;
   assign ends_well = column_valid && !halt && state == IN_TLP && !(is_k[0] && starts_packet)
@@ -199,6 +206,7 @@ module ll_rx_frame
       dllp_bytes          <= '0;
       framing_error       <= 1'b0;
       hunting             <= 1'b1;
+      hunt_spent          <= 1'b0;
     end else begin
       stage_start      <= 1'b0;
       stage_word_valid <= 1'b0;
@@ -208,12 +216,14 @@ module ll_rx_frame
       stage_end_ok     <= ends_well;
 
       if (lk_link_reset) begin
-        state   <= IDLE;
-        hunting <= 1'b1;
+        state      <= IDLE;
+        hunting    <= 1'b1;
+        hunt_spent <= 1'b0;
 
       // A packet cut by Recovery or a lost link ends bad
       end else if (halt) begin
-        hunting <= 1'b1;
+        hunting    <= 1'b1;
+        hunt_spent <= 1'b0;
         if (state == IN_TLP) begin
           stage_end           <= 1'b1;
           stage_end_nullified <= 1'b0;
@@ -251,8 +261,15 @@ module ll_rx_frame
             dllp_bad  <= any_error || is_k[1] || is_k[2];
           end else begin
             state <= IDLE;
-            if (is_pad != 3'b111 && !hunting)
-              framing_error <= 1'b1;
+            if (!hunting) begin
+              if (is_pad != 3'b111) framing_error <= 1'b1;
+            end else begin
+              if (terminator_seen && hunt_spent) begin
+                framing_error <= 1'b1;
+                hunting       <= 1'b0;
+              end
+              if (terminator_seen || any_error) hunt_spent <= 1'b1;
+            end
           end
 
         end else begin

@@ -706,6 +706,54 @@ def case_reset(rng):
     return case
 
 
+def case_hunt(rng):
+    """Hunt for the first start after Recovery: a cut tail passes silently, a
+    packet whose STP arrives as a code error is counted."""
+    case = Case("hunt")
+    case.tlp(write_tlp(0, 0x1000_0000, 16, 1, 1))
+
+    def recovery():
+        case.wait(20)
+        case.command("Y 1")
+        case.wait(20)
+        case.command("Y 0")
+
+    def lost_start(tlp):
+        sequence = case.tx_sequence[0]
+        symbols = frame_body(0, sequence, tlp_bytes(tlp))
+        symbols[0] = framing.STP & 0xFF
+        case.command(f"G 0 {KIND_CODE[tlp.kind]} {Case._data_credits(tlp)}")
+        case.send_symbols(symbols, error_at=(0, 0b001))
+        case.tx_sequence[0] = (sequence + 1) % 4096
+        case.counts["framing"] += 1
+        return sequence
+
+    # Cut tail, then a lost start
+    recovery()
+    tail = frame_body(0, 40, tlp_bytes(write_tlp(0, 0x1000_0100, 32, 2, 2)))
+    case.send_symbols(tail[-6:])
+    second = write_tlp(0, 0x1000_0200, 8, 3, 3)
+    third = write_tlp(0, 0x1000_0300, 12, 4, 4)
+    lost = lost_start(second)
+    case.tlp(third)
+    case.tlp(second, sequence=lost, gate=False)
+    case.tlp(third, sequence=lost + 1, gate=False)
+
+    # A lost start as the first packet after Recovery
+    recovery()
+    fourth = read_tlp(0, 0x1000_0400, 4, 5)
+    lost = lost_start(fourth)
+    case.tlp(fourth, sequence=lost, gate=False)
+
+    # Only a tail, then a good packet, counts nothing
+    recovery()
+    case.send_symbols(tail[-3:])
+    case.tlp(write_tlp(0, 0x1000_0500, 4, 6, 5))
+    case.quiet()
+    case.snapshot()
+    return case
+
+
 def case_stream(rng, count=160):
     case = Case("stream")
     for index in range(count):
@@ -758,6 +806,7 @@ CASES = {
     "ecc": case_ecc,
     "dllp": case_dllp,
     "reset": case_reset,
+    "hunt": case_hunt,
     "stream": case_stream,
     "rate": case_rate,
 }

@@ -114,6 +114,11 @@ MUTANTS = {
         "drop_waiting    <= drop_return || (drop_waiting && !take_drop);",
         "drop_waiting    <= 1'b0 || (drop_waiting && !take_drop);",
         "checks", BACK_TO_BACK),
+    "hunt_lost_start_uncounted": (
+        "ll_rx_frame.sv",
+        "              if (terminator_seen && hunt_spent) begin",
+        "              if (1'b0) begin",
+        "hunt", BACK_TO_BACK),
     "trigger_without_release": (
         "rx_vc1.sv",
         "assign offer_posted = posted_full && !posted_out && xb_ready[KIND_P]",
