@@ -79,10 +79,10 @@ module link_layer #(
   logic                  rx_acknak_nak;
   logic                  rx_acknak_space;
   logic [11:0]           rx_acknak_seq;
-  logic [1:0][2:0][7:0]  rx_init_header;
-  logic [1:0][2:0][11:0] rx_init_data;
+  logic [1:0][2:0]       rx_finite;
   logic [1:0][2:0][7:0]  rx_limit_header;
   logic [1:0][2:0][11:0] rx_limit_data;
+  logic [1:0][2:0]       rx_limit_moved;
 
   // Transmit half to receive half
   logic                  tx_fc_active;
@@ -131,10 +131,10 @@ module link_layer #(
     .rx_acknak_nak,
     .rx_acknak_space,
     .rx_acknak_seq,
-    .rx_init_header,
-    .rx_init_data,
+    .rx_finite,
     .rx_limit_header,
     .rx_limit_data,
+    .rx_limit_moved,
     .tx_fc_active,
     .ev_tlp_sent,
     .ev_tlp_nullified,
@@ -174,10 +174,10 @@ module link_layer #(
     .rx_acknak_nak,
     .rx_acknak_space,
     .rx_acknak_seq,
-    .rx_init_header,
-    .rx_init_data,
+    .rx_finite,
     .rx_limit_header,
     .rx_limit_data,
+    .rx_limit_moved,
     .xb_valid,
     .xb_ready,
     .xb_sop,

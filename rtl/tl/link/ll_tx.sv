@@ -6,9 +6,10 @@ module ll_tx #(
   parameter int CYCLES_PER_US  = 72,
   parameter int REPLAY_VC0_US  = 40,
   parameter int REPLAY_VC1_US  = 12,
-  parameter int QUIET_US       = 10,
-  parameter int REFRESH_US     = 30,
-  parameter int INIT_GAP_US    = 2,
+  parameter int QUIET_US        = 10,
+  parameter int REFRESH_TICK_US = 16,
+  parameter int REFRESH_TICKS   = 7,
+  parameter int INIT_GAP_US     = 2,
   parameter bit VC1_BLOCK_RAM  = 1'b1
 ) (
   input  logic                  core_clk,
@@ -58,10 +59,10 @@ module ll_tx #(
   input  logic                  rx_acknak_nak,
   input  logic                  rx_acknak_space,
   input  logic [11:0]           rx_acknak_seq,
-  input  logic [1:0][2:0][7:0]  rx_init_header,
-  input  logic [1:0][2:0][11:0] rx_init_data,
+  input  logic [1:0][2:0]       rx_finite,
   input  logic [1:0][2:0][7:0]  rx_limit_header,
   input  logic [1:0][2:0][11:0] rx_limit_data,
+  input  logic [1:0][2:0]       rx_limit_moved,
   output logic                  tx_fc_active,
 
   // Events, one cycle each
@@ -243,9 +244,10 @@ module ll_tx #(
 
   ll_tx_dllp #(
     .CYCLES_PER_US (CYCLES_PER_US),
-    .QUIET_US      (QUIET_US),
-    .REFRESH_US    (REFRESH_US),
-    .INIT_GAP_US   (INIT_GAP_US)
+    .QUIET_US        (QUIET_US),
+    .REFRESH_TICK_US (REFRESH_TICK_US),
+    .REFRESH_TICKS   (REFRESH_TICKS),
+    .INIT_GAP_US     (INIT_GAP_US)
   ) u_dllp (
     .core_clk,
     .flush,
@@ -264,10 +266,10 @@ module ll_tx #(
     .rx_fc_kind,
     .rx_fc_header,
     .rx_fc_data,
-    .rx_init_header,
-    .rx_init_data,
+    .rx_finite,
     .rx_limit_header,
     .rx_limit_data,
+    .rx_limit_moved,
     .dllp_valid,
     .dllp_bytes,
     .dllp_take,

@@ -6,9 +6,10 @@ module ll_tx_dllp
   import ll_tx_pkg::*;
 #(
   parameter int CYCLES_PER_US = 72,
-  parameter int QUIET_US      = 10,
-  parameter int REFRESH_US    = 30,
-  parameter int INIT_GAP_US   = 2,
+  parameter int QUIET_US        = 10,
+  parameter int REFRESH_TICK_US = 16,
+  parameter int REFRESH_TICKS   = 7,
+  parameter int INIT_GAP_US     = 2,
   parameter int COALESCE      = 1024
 ) (
   input  logic                   core_clk,
@@ -30,10 +31,10 @@ module ll_tx_dllp
   input  logic [1:0]             rx_fc_kind,
   input  logic [7:0]             rx_fc_header,
   input  logic [11:0]            rx_fc_data,
-  input  logic [1:0][2:0][7:0]   rx_init_header,
-  input  logic [1:0][2:0][11:0]  rx_init_data,
+  input  logic [1:0][2:0]        rx_finite,
   input  logic [1:0][2:0][7:0]   rx_limit_header,
   input  logic [1:0][2:0][11:0]  rx_limit_data,
+  input  logic [1:0][2:0]        rx_limit_moved,
 
   // Framer
   output logic                   dllp_valid,
@@ -57,7 +58,8 @@ module ll_tx_dllp
 
   localparam int QUIET_CYCLES   = QUIET_US * CYCLES_PER_US;
   localparam int QUIET_BITS     = $clog2(QUIET_CYCLES + 1);
-  localparam int TIMER_BITS     = $clog2((REFRESH_US > INIT_GAP_US ? REFRESH_US : INIT_GAP_US) + 1);
+  localparam int TIMER_BITS     = $clog2((REFRESH_TICK_US > INIT_GAP_US ? REFRESH_TICK_US : INIT_GAP_US) + 1);
+  localparam int AGE_BITS       = $clog2(REFRESH_TICKS + 1);
 
   // Items in priority order: VC1 Nak, Ack, UpdateFCs, then VC0, then InitFC
   localparam int ITEM_NAK1  = 0;
@@ -77,18 +79,18 @@ module ll_tx_dllp
   assign dl_up     = fc_state == FC_DONE;
 
   // Flat view of the six credit types, t = 3v + k
-  logic [5:0][7:0]  init_header;
-  logic [5:0][11:0] init_data;
   logic [5:0][7:0]  limit_header;
   logic [5:0][11:0] limit_data;
+  logic [5:0]       finite;
+  logic [5:0]       moved;
 
   always_comb begin
     for (int v = 0; v < 2; v++) begin
       for (int k = 0; k < 3; k++) begin
-        init_header[3*v + k]  = rx_init_header[v][k];
-        init_data[3*v + k]    = rx_init_data[v][k];
         limit_header[3*v + k] = rx_limit_header[v][k];
         limit_data[3*v + k]   = rx_limit_data[v][k];
+        finite[3*v + k]       = rx_finite[v][k];
+        moved[3*v + k]        = rx_limit_moved[v][k];
       end
     end
   end
@@ -100,8 +102,7 @@ module ll_tx_dllp
   logic [1:0]       nak_due;
   logic [1:0]       now_due;
   logic             ack0_flagged;
-  logic [5:0][7:0]  previous_header;
-  logic [5:0][11:0] previous_data;
+  logic [5:0]       moved_late;
   logic [5:0]       update_owed;
   logic [5:0]       update_flagged;
   logic [5:0]       refresh;
@@ -109,16 +110,15 @@ module ll_tx_dllp
   logic [2:0]       init_index;
   logic             init_round;
 
+  // Refresh ticks since the last UpdateFC of each type, held at
+  // REFRESH_TICKS
+  logic [5:0][AGE_BITS-1:0] age;
+
   logic [1:0]       ack_owed;
-  logic [5:0]       changed;
-  logic [5:0]       finite;
 
   always_comb begin
     for (int s = 0; s < 2; s++) ack_owed[s] = rx_ack_seq[s] != last_ack[s];
-    for (int t = 0; t < 6; t++) begin
-      changed[t]     = limit_header[t] != previous_header[t] || limit_data[t] != previous_data[t];
-      finite[t]      = init_header[t] != '0 || init_data[t] != '0;
-    end
+    for (int t = 0; t < 6; t++) refresh[t] = finite[t] && age[t] == AGE_BITS'(REFRESH_TICKS);
   end
 
   logic [ITEMS-1:0] due;
@@ -256,11 +256,10 @@ module ll_tx_dllp
       nak_due         <= '0;
       now_due         <= '0;
       ack0_flagged    <= 1'b0;
-      previous_header <= '0;
-      previous_data   <= '0;
+      moved_late      <= '0;
       update_owed     <= '0;
       update_flagged  <= '0;
-      refresh         <= '0;
+      age             <= '0;
       recorded        <= '0;
       init_index      <= '0;
       init_round      <= 1'b0;
@@ -342,16 +341,20 @@ module ll_tx_dllp
         quiet_timer     <= quiet_owed ? quiet_timer + QUIET_BITS'(1) : '0;
       end
 
-      // Periodic UpdateFC, so a lost one cannot hold credits back. The
-      // refresh count starts from zero in the first cycle of FC_DONE.
+      // Refresh, so a lost UpdateFC cannot hold credits back. The age of a
+      // type restarts whenever its UpdateFC is sent, and every type starts
+      // due, so the first UpdateFCs follow the initialization at once.
       if (dl_up) begin
         if (us_tick) interval_timer <= interval_timer + TIMER_BITS'(1);
-        if (us_tick && interval_timer == TIMER_BITS'(REFRESH_US - 1)) begin
+        if (us_tick && interval_timer == TIMER_BITS'(REFRESH_TICK_US - 1)) begin
           interval_timer <= '0;
-          refresh        <= refresh | finite;
+          for (int t = 0; t < 6; t++) begin
+            if (age[t] != AGE_BITS'(REFRESH_TICKS)) age[t] <= age[t] + AGE_BITS'(1);
+          end
         end
       end else if (fc_state == FC_INIT2 && init2_done) begin
         interval_timer <= '0;
+        age            <= {6{AGE_BITS'(REFRESH_TICKS)}};
       end
 
       pick_q <= pick_next;
@@ -378,7 +381,7 @@ module ll_tx_dllp
           4'(ITEM_UPD0), 4'(ITEM_UPD0 + 1), 4'(ITEM_UPD0 + 2): begin
             update_owed[chosen_type]    <= 1'b0;
             update_flagged[chosen_type] <= 1'b0;
-            refresh[chosen_type]        <= 1'b0;
+            age[chosen_type]            <= '0;
           end
           4'(ITEM_INIT): begin
             init_index <= init_index + 3'd1;
@@ -398,12 +401,13 @@ module ll_tx_dllp
         chosen_seq    <= pick_seq;
       end
 
-      // A limit that moves is owed to the far end; a change in the cycle of
-      // a take wins over the clear, because the sent value may be stale.
-      previous_header <= limit_header;
-      previous_data   <= limit_data;
+      // A limit that moves is owed to the far end. The move is taken a
+      // cycle late, when the new limit is visible, and wins over the clear
+      // of a take in that cycle, because the content sent was built from
+      // the limit before.
+      moved_late <= moved;
       for (int t = 0; t < 6; t++) begin
-        if (changed[t] && fc_active) update_owed[t] <= 1'b1;
+        if (moved_late[t] && fc_active) update_owed[t] <= 1'b1;
       end
     end
   end

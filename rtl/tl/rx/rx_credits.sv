@@ -26,14 +26,26 @@ module rx_credits #(
   input  logic                    vc1_posted_return,
   input  logic                    vc1_request_return,
 
-  output logic [1:0][2:0][7:0]    rx_init_header,
-  output logic [1:0][2:0][11:0]   rx_init_data,
+  output logic [1:0][2:0]         rx_finite,
   output logic [1:0][2:0][7:0]    rx_limit_header,
-  output logic [1:0][2:0][11:0]   rx_limit_data
+  output logic [1:0][2:0][11:0]   rx_limit_data,
+  output logic [1:0][2:0]         rx_limit_moved
 );
 
-  assign rx_init_header = INIT_HEADER;
-  assign rx_init_data   = INIT_DATA;
+  // Limit being moved, [v][k] at bit 3v + k
+  logic [5:0] update_limit;
+  logic [8:0] update_data;
+
+  // A type is finite when either field is, and its limit moves only then
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      for (int k = 0; k < 3; k++) begin
+        rx_finite[v][k]      = INIT_HEADER[v][k] != 8'd0 || INIT_DATA[v][k] != 12'd0;
+        rx_limit_moved[v][k] = update_limit[3 * v + k]
+                               && (INIT_HEADER[v][k] != 8'd0 || (INIT_DATA[v][k] != 12'd0 && k != 1));
+      end
+    end
+  end
 
   // ==========================================================================
   // Returns waiting for the adder
@@ -82,9 +94,6 @@ module rx_credits #(
     end
   end
 
-  // Limit being moved, [v][k] at bit 3v + k
-  logic [5:0] update_limit;
-  logic [8:0] update_data;
 
   // ==========================================================================
   // Limits

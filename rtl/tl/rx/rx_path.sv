@@ -27,10 +27,10 @@ module rx_path
   output logic [1:0][31:0]       xb_data,
   input  logic                   vc1_release,
 
-  output logic [1:0][2:0][7:0]   rx_init_header,
-  output logic [1:0][2:0][11:0]  rx_init_data,
+  output logic [1:0][2:0]        rx_finite,
   output logic [1:0][2:0][7:0]   rx_limit_header,
   output logic [1:0][2:0][11:0]  rx_limit_data,
+  output logic [1:0][2:0]        rx_limit_moved,
 
   output logic                   accepted,
   output logic                   ecrc_error,
@@ -187,10 +187,10 @@ module rx_path
     .drop_data         (drop_data),
     .vc1_posted_return (vc1_posted_return),
     .vc1_request_return(vc1_request_return),
-    .rx_init_header    (rx_init_header),
-    .rx_init_data      (rx_init_data),
+    .rx_finite         (rx_finite),
     .rx_limit_header   (rx_limit_header),
-    .rx_limit_data     (rx_limit_data)
+    .rx_limit_data     (rx_limit_data),
+    .rx_limit_moved    (rx_limit_moved)
   );
 
 endmodule

@@ -93,6 +93,10 @@ def main():
     for vc in range(2):
         for kind in range(3):
             fc_packet(f"InitFC2-{KIND_NAMES[kind]} VC{vc}", framing.DLLP_INITFC2, vc, kind)
+    # First UpdateFCs, VC1 ahead of VC0 as the schedule orders them
+    for vc in (1, 0):
+        for kind in range(3):
+            fc_packet(f"UpdateFC-{KIND_NAMES[kind]} VC{vc}", framing.DLLP_UPDATEFC, vc, kind)
     packets.append(("Ack space 1 seq 123h",
                     framing.frame_dllp(framing.DLLP_ACK, framing.ack_content(1, 0x123))))
     packets.append(("Nak space 1 seq 123h",

@@ -82,6 +82,8 @@ module tb_link;
   logic [1:0][2:0][11:0] rx_init_data;
   logic [1:0][2:0][7:0]  rx_limit_header [2];
   logic [1:0][2:0][11:0] rx_limit_data [2];
+  logic [1:0][2:0]       rx_limit_moved [2];
+  logic [1:0][2:0]       rx_finite;
   logic                  tx_fc_active [2];
   logic                  ev_tlp_sent [2];
   logic                  ev_tlp_nullified [2];
@@ -119,8 +121,8 @@ module tb_link;
   logic [11:0]           dut_rx_acknak_seq [2];
   logic [1:0][2:0][7:0]  dut_rx_limit_header [2];
   logic [1:0][2:0][11:0] dut_rx_limit_data [2];
-  logic [1:0][2:0][7:0]  dut_rx_init_header [2];
-  logic [1:0][2:0][11:0] dut_rx_init_data [2];
+  logic [1:0][2:0]       dut_rx_limit_moved [2];
+  logic [1:0][2:0]       dut_rx_finite [2];
   logic [1:0][11:0]      real_rx_ack_seq [2];
   logic [1:0]            real_rx_ack_now [2];
   logic [1:0]            real_rx_nak_request [2];
@@ -140,8 +142,8 @@ module tb_link;
   logic [11:0]           real_rx_acknak_seq [2];
   logic [1:0][2:0][7:0]  real_rx_limit_header [2];
   logic [1:0][2:0][11:0] real_rx_limit_data [2];
-  logic [1:0][2:0][7:0]  real_rx_init_header [2];
-  logic [1:0][2:0][11:0] real_rx_init_data [2];
+  logic [1:0][2:0]       real_rx_limit_moved [2];
+  logic [1:0][2:0]       real_rx_finite [2];
   logic                  tx_fc_active_seen [2];
   logic                  rx_in_valid [2];
   logic [26:0]           rx_in_column [2];
@@ -202,10 +204,10 @@ module tb_link;
       .rx_acknak_nak      (dut_rx_acknak_nak[e]),
       .rx_acknak_space    (dut_rx_acknak_space[e]),
       .rx_acknak_seq      (dut_rx_acknak_seq[e]),
-      .rx_init_header     (dut_rx_init_header[e]),
-      .rx_init_data       (dut_rx_init_data[e]),
+      .rx_finite          (dut_rx_finite[e]),
       .rx_limit_header    (dut_rx_limit_header[e]),
       .rx_limit_data      (dut_rx_limit_data[e]),
+      .rx_limit_moved     (dut_rx_limit_moved[e]),
       .tx_fc_active       (tx_fc_active[e]),
       .ev_tlp_sent        (ev_tlp_sent[e]),
       .ev_tlp_nullified   (ev_tlp_nullified[e]),
@@ -238,8 +240,8 @@ module tb_link;
     assign dut_rx_acknak_seq[e] = REAL_RX ? real_rx_acknak_seq[e] : rx_acknak_seq[e];
     assign dut_rx_limit_header[e] = REAL_RX ? real_rx_limit_header[e] : rx_limit_header[e];
     assign dut_rx_limit_data[e] = REAL_RX ? real_rx_limit_data[e] : rx_limit_data[e];
-    assign dut_rx_init_header[e] = REAL_RX ? real_rx_init_header[e] : rx_init_header;
-    assign dut_rx_init_data[e] = REAL_RX ? real_rx_init_data[e] : rx_init_data;
+    assign dut_rx_limit_moved[e] = REAL_RX ? real_rx_limit_moved[e] : rx_limit_moved[e];
+    assign dut_rx_finite[e] = REAL_RX ? real_rx_finite[e] : rx_finite;
 `ifdef LINK_REAL_RX
     ll_rx #(
       .PORT (3'(e))
@@ -272,8 +274,8 @@ module tb_link;
       .rx_acknak_seq   (real_rx_acknak_seq[e]),
       .rx_limit_header (real_rx_limit_header[e]),
       .rx_limit_data   (real_rx_limit_data[e]),
-      .rx_init_header  (real_rx_init_header[e]),
-      .rx_init_data    (real_rx_init_data[e]),
+      .rx_limit_moved  (real_rx_limit_moved[e]),
+      .rx_finite       (real_rx_finite[e]),
       .xb_valid        (xb_valid[e]),
       .xb_ready        ({2{3'b111}}),
       .xb_sop          (xb_sop[e]),
@@ -306,8 +308,8 @@ module tb_link;
     assign real_rx_acknak_seq[e] = '0;
     assign real_rx_limit_header[e] = '0;
     assign real_rx_limit_data[e] = '0;
-    assign real_rx_init_header[e] = '0;
-    assign real_rx_init_data[e] = '0;
+    assign real_rx_limit_moved[e] = '0;
+    assign real_rx_finite[e] = '0;
     assign xb_valid[e] = '0;
     assign xb_sop[e]   = '0;
     assign xb_eop[e]   = '0;
@@ -858,6 +860,7 @@ module tb_link;
     end
     rx_limit_header[r] = rx_init_header;
     rx_limit_data[r]   = rx_init_data;
+    rx_limit_moved[r]  = '0;
   endtask
 
   // The space bit of a corrupted TLP cannot be trusted, so both spaces are
@@ -1003,7 +1006,8 @@ module tb_link;
     rx_fc_valid[r]     = 1'b0;
     rx_acknak_valid[r] = 1'b0;
 
-    // Credit returns
+    // Credit returns, each with its move pulse in the cycle it shows
+    rx_limit_moved[r] = '0;
     while (releases[r].size() > 0 && releases[r][0].due <= cycle) begin
       release_t item;
 
@@ -1011,6 +1015,7 @@ module tb_link;
       if (rx_init_header[item.vc][item.kind] != '0) rx_limit_header[r][item.vc][item.kind] += 8'd1;
       if (rx_init_data[item.vc][item.kind] != '0)
         rx_limit_data[r][item.vc][item.kind] += 12'(item.data);
+      if (rx_finite[item.vc][item.kind]) rx_limit_moved[r][item.vc][item.kind] = 1'b1;
     end
 
     rx_in_valid[r] = 1'b0;
@@ -1059,7 +1064,10 @@ module tb_link;
 
   int reset_mark;
 
+  int link_up_cycle [2];
+
   task automatic count_events(input int e);
+    if (link_up[e] && link_up_cycle[e] < 0) link_up_cycle[e] = cycle;
     if (ev_ecc_corrected[e]) ecc_corrected_count++;
     if (ev_ecc_poisoned[e]) ecc_poisoned_count++;
     for (int s = 0; s < 2; s++) if (ev_replay[e][s]) replays[e][s]++;
@@ -1474,6 +1482,72 @@ module tb_link;
     if (replays[0][0] == 0 || replays[0][1] == 0) fail("both spaces were not replayed");
   endtask
 
+  // UpdateFC refresh: the first UpdateFC of every type follows the
+  // initialization at once, a type whose UpdateFCs flow is never refreshed,
+  // and an idle type is refreshed 96 to 112 us after its last UpdateFC
+  task automatic test_refresh();
+    int start;
+    int traffic_end;
+    int count [2][6];
+    int first [2][6];
+    int last [2][6];
+    int shortest;
+    int longest;
+    int acks;
+    int updates;
+
+    vc0_forms         = 1;
+    generate_on[0][0] = 1'b1;
+    to_send[0][0]     = tlp_count;
+    start             = cycle;
+    drain(400 * tlp_count + 20000);
+    traffic_end = cycle;
+    while (cycle < link_up_cycle[0] + 260 * US || cycle < link_up_cycle[1] + 260 * US) step();
+
+    shortest = 1 << 30;
+    longest  = 0;
+    acks     = 0;
+    updates  = 0;
+    for (int d = 0; d < 2; d++) begin
+      for (int t = 0; t < 6; t++) begin
+        count[d][t] = 0;
+        first[d][t] = -1;
+        last[d][t]  = -1;
+      end
+      foreach (sent[d][i]) begin
+        int t;
+
+        if (sent[d][i].tlp) continue;
+        if (d == 1 && sent[d][i].start > start + 5 * US && sent[d][i].start < traffic_end) begin
+          if (sent[d][i].dllp_type == 32'h00 && sent[d][i].space == 0) acks++;
+          if (sent[d][i].dllp_type == 32'h80) updates++;
+        end
+        if (sent[d][i].dllp_type < 32'h80 || sent[d][i].dllp_type > 32'hA1 || sent[d][i].dllp_type[3:1] != 3'b000)
+          continue;
+        t = 3 * (sent[d][i].dllp_type & 1) + ((sent[d][i].dllp_type >> 4) & 3);
+        if (count[d][t] == 0) first[d][t] = sent[d][i].start;
+        else if (!(d == 1 && t == 0)) begin
+          if (sent[d][i].start - last[d][t] < shortest) shortest = sent[d][i].start - last[d][t];
+          if (sent[d][i].start - last[d][t] > longest) longest = sent[d][i].start - last[d][t];
+        end
+        last[d][t] = sent[d][i].start;
+        count[d][t]++;
+      end
+      for (int t = 0; t < 6; t++) begin
+        if (first[d][t] < 0 || first[d][t] - link_up_cycle[d] > 2 * US)
+          fail($sformatf("end %0d first UpdateFC of type %0d at cycle %0d, link up at %0d", d, t, first[d][t],
+                         link_up_cycle[d]));
+        if (!(d == 1 && t == 0) && count[d][t] < 3)
+          fail($sformatf("end %0d idle type %0d sent %0d UpdateFCs in 260 us", d, t, count[d][t]));
+      end
+    end
+    $display("tb_link: idle types refreshed every %0d to %0d cycles; end 1 sent %0d UpdateFC-P and %0d VC0 Acks under traffic",
+             shortest, longest, updates, acks);
+    if (shortest < 96 * US || longest > 115 * US) fail("idle refresh interval outside 96 to 115 us");
+    if (updates > acks + 2) fail("UpdateFC-P refreshed while its UpdateFCs flow");
+    if (acks < 10) fail("too little traffic to judge the refresh");
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1488,6 +1562,8 @@ module tb_link;
     rx_init_header[1][0] = 8'd1;  rx_init_data[1][0] = 12'd1;
     rx_init_header[1][1] = 8'd1;  rx_init_data[1][1] = 12'd0;
     rx_init_header[1][2] = 8'd1;  rx_init_data[1][2] = 12'd1;
+    for (int v = 0; v < 2; v++)
+      for (int k = 0; k < 3; k++) rx_finite[v][k] = rx_init_header[v][k] != '0 || rx_init_data[v][k] != '0;
     vc0_forms     = 0;
     recoveries    = 0;
     vc1_present_delay = -1;
@@ -1533,6 +1609,7 @@ module tb_link;
       corrupt_seq[e]        = -1;
       corrupt_space[e]      = 0;
       first_retrain_cycle[e] = -1;
+      link_up_cycle[e]       = -1;
       for (int c = 0; c < 2; c++) begin
         generate_on[e][c] = 1'b0;
         to_send[e][c]     = 0;
@@ -1562,6 +1639,7 @@ module tb_link;
       "trigger_wait":   test_trigger_wait();
       "bad_lcrc_spaces": test_bad_lcrc_spaces();
       "reset":          test_reset();
+      "refresh":        test_refresh();
       default:          fail($sformatf("unknown test %s", test));
     endcase
 

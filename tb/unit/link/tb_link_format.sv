@@ -49,8 +49,10 @@ module tb_link_format;
   logic [11:0]           rx_fc_data = '0;
   logic [1:0][2:0][7:0]  rx_init_header;
   logic [1:0][2:0][11:0] rx_init_data;
+  logic [1:0][2:0]       rx_finite;
   logic [1:0][2:0][7:0]  rx_limit_header;
   logic [1:0][2:0][11:0] rx_limit_data;
+  logic [1:0][2:0]       rx_limit_moved = '0;
   logic                  tx_fc_active;
   logic                  ev_tlp_sent;
   logic                  ev_tlp_nullified;
@@ -72,12 +74,14 @@ module tb_link_format;
     rx_init_header[1][2] = 8'd1;  rx_init_data[1][2] = 12'd1;
     rx_limit_header = rx_init_header;
     rx_limit_data   = rx_init_data;
+    for (int v = 0; v < 2; v++)
+      for (int k = 0; k < 3; k++) rx_finite[v][k] = rx_init_header[v][k] != '0 || rx_init_data[v][k] != '0;
   end
 
   ll_tx #(
     .REPLAY_VC0_US (1000),
     .REPLAY_VC1_US (1000),
-    .REFRESH_US    (1000)
+    .REFRESH_TICK_US (60)
   ) dut (
     .core_clk       (clk),
     .core_rst_n     (rst_n),
@@ -277,33 +281,42 @@ module tb_link_format;
       errors++;
     end
 
+    // First UpdateFC of every type as soon as the initialization ends
+    for (int i = 12; i < 18; i++) expect_packet(i);
+
     // Ack and Nak of VC1 go at once
     @(negedge clk);
     rx_ack_seq[1] <= 12'h123;
-    expect_packet(12);
+    expect_packet(18);
     @(negedge clk);
     rx_nak_request[1] <= 1'b1;
     @(negedge clk);
     rx_nak_request[1] <= 1'b0;
-    expect_packet(13);
+    expect_packet(19);
 
     // VC0 UpdateFC after 1 KB received
     @(negedge clk);
     rx_limit_header[0][0] <= 8'h20;
     rx_limit_data[0][0]   <= 12'h100;
-    repeat (2) @(negedge clk);
+    rx_limit_moved[0][0]  <= 1'b1;
+    @(negedge clk);
+    rx_limit_moved[0][0]  <= 1'b0;
+    @(negedge clk);
     rx_tlp_good  <= 1'b1;
     rx_tlp_space <= 1'b0;
     rx_tlp_bytes <= 13'd1024;
     @(negedge clk);
     rx_tlp_good  <= 1'b0;
-    expect_packet(14);
+    expect_packet(20);
 
     // VC1 UpdateFC at once
     @(negedge clk);
     rx_limit_header[1][2] <= 8'h2;
     rx_limit_data[1][2]   <= 12'h2;
-    expect_packet(15);
+    rx_limit_moved[1][2]  <= 1'b1;
+    @(negedge clk);
+    rx_limit_moved[1][2]  <= 1'b0;
+    expect_packet(21);
 
     // VC0 Nak
     @(negedge clk);
@@ -311,15 +324,15 @@ module tb_link_format;
     rx_nak_request[0] <= 1'b1;
     @(negedge clk);
     rx_nak_request[0] <= 1'b0;
-    expect_packet(16);
+    expect_packet(22);
 
     // TLPs, the last VC0 one being the worked example with sequence 5
     for (int t = 0; t < 6; t++) begin
       send_tlp(0, t);
-      expect_packet(17 + t);
+      expect_packet(23 + t);
     end
     send_tlp(1, 6);
-    expect_packet(23);
+    expect_packet(29);
 
     repeat (50) @(negedge clk);
     if (next_packet != EXPECT_PACKETS || packet_starts.size() != EXPECT_PACKETS) begin

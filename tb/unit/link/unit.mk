@@ -20,6 +20,7 @@ LINK_UNIT_RUNS := basic:+tlps=300:+seed=1 \
                   trigger_wait:+seed=1 \
                   bad_lcrc_spaces:+seed=1 \
                   coalesce:+tlps=100:+seed=1 \
+                  refresh:+tlps=300:+seed=1 \
                   reset:+tlps=200:+seed=1
 
 # Runs with ll_rx as the far end
@@ -31,6 +32,7 @@ LINK_UNIT_REAL := basic:+tlps=300:+seed=1 \
                   trigger_wait:+seed=1 \
                   bad_lcrc_spaces:+seed=1 \
                   coalesce:+tlps=100:+seed=1 \
+                  refresh:+tlps=300:+seed=2 \
                   reset:+tlps=200:+seed=1
 
 $(LINK_UNIT_BUILD)/expect.svh: tb/unit/link/gen_expect.py $(wildcard model/python/rootcard_model/*.py)

@@ -51,8 +51,8 @@ module tb_ll_rx;
   logic                  rx_acknak_nak;
   logic                  rx_acknak_space;
   logic [11:0]           rx_acknak_seq;
-  logic [1:0][2:0][7:0]  rx_init_header;
-  logic [1:0][2:0][11:0] rx_init_data;
+  logic [1:0][2:0]       rx_finite;
+  logic [1:0][2:0]       rx_limit_moved;
   logic [1:0][2:0][7:0]  rx_limit_header;
   logic [1:0][2:0][11:0] rx_limit_data;
   logic [1:0]            xb_valid;
@@ -94,10 +94,10 @@ module tb_ll_rx;
     .rx_acknak_nak  (rx_acknak_nak),
     .rx_acknak_space(rx_acknak_space),
     .rx_acknak_seq  (rx_acknak_seq),
-    .rx_init_header (rx_init_header),
-    .rx_init_data   (rx_init_data),
+    .rx_finite      (rx_finite),
     .rx_limit_header(rx_limit_header),
     .rx_limit_data  (rx_limit_data),
+    .rx_limit_moved (rx_limit_moved),
     .xb_valid       (xb_valid),
     .xb_ready       (xb_ready),
     .xb_sop         (xb_sop),
