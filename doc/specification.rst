@@ -374,6 +374,14 @@ other Ack and UpdateFC is coalesced, one of each per active type for every
 1 KB received, or 10 us after the first unacknowledged byte on a quiet link.
 Section 9.9 gives the reason for the VC1 Ack rule.
 
+Every credit type with a finite advertisement sends its first UpdateFC as
+soon as flow-control initialization ends. Each type has its own refresh
+timer, which restarts whenever an UpdateFC of that type is sent, so a type
+whose UpdateFCs flow is never refreshed. A type whose last UpdateFC is 96 to
+112 us old (seven ticks of 16 us) sends it again with its current limit, so a
+lost UpdateFC holds credits back for at most that long. Section 9.2 counts
+the refreshes.
+
 InitFC1 and InitFC2 carry the current credit limits of the receive side.
 These equal the initial values until the first TLP is accepted, and that TLP
 ends the InitFC exchange, so every InitFC carries the initial values.
@@ -408,8 +416,10 @@ channel and type. A VC0 credit returns when the entry leaves for the crossbar.
 One adder moves every credit limit of a link, one return a cycle, with
 returns of the VC0 queues first, then those of TLPs dropped at ingress, then
 those of VC1. The limit of a VC0 entry moves four core_clk cycles (56 ns)
-after its last cycle on the crossbar port, inside the 0.2 us that section 9.4
-allows for the entry to leave. Other returns can wait a few cycles more.
+after its last cycle on the crossbar port. With the ECC scan and the read-out
+of a 64-DW entry that is 109 cycles (1.514 us) after the entry is committed,
+the figure that section 9.4 counts in the credit round trip. Other returns
+can wait a few cycles more.
 
 On each slot link the root advertises one VC1 posted header credit and one
 VC1 posted data credit. That credit returns only when the TLP is granted from
@@ -796,11 +806,13 @@ Item                                        Cost            Payload share
 256-byte write, 4-DW header, padded         285 bytes       89.82%
 Ack and UpdateFC-P per 1024 bytes received  5.01 bytes      88.27%
 UpdateFC-Cpl, second credit type            2.50 bytes      87.52%
-AOS every 256 us                            0.195% of time  87.35%
-Extended AOS every 682.7 us                 0.290% of time  87.09%
-AOS request every 682.7 us                  0.009% of time  87.08%
-Payload rate                                125.4 MB/s      required 122.4 MB/s
-Shortest AOS interval for the share         44.0 us
+UpdateFC refresh, 7 idle types every 96 us  0.456% of time  87.12%
+AOS every 256 us                            0.195% of time  86.95%
+Extended AOS every 682.7 us                 0.290% of time  86.70%
+AOS request every 682.7 us                  0.009% of time  86.69%
+Payload rate                                124.8 MB/s      required 122.4 MB/s
+Shortest AOS interval for the share         52.1 us
+Share with an AOS every 53 us                               85.04%
 ==========================================  ==============  ===================
 
 Acks and UpdateFCs are counted at 9 bytes each per 1 KB of TLP bytes received.
@@ -811,9 +823,15 @@ taps as measured). With three data pairs wrapping on their own, that allows
 at most 3 extended AOS for every 8 normal ones. A request is sent once per
 wrap, because the extended AOS arrives within 8 us, before the 20 us repeat.
 
-The share holds with 3.0 MB/s to spare. It falls below 85% when AOS_INTERVAL is
-set below 44 us, so the product keeps the interval at 45 us or more. The
-testbench may shorten it.
+The refresh row counts every credit type that carries no traffic under this
+load, refreshed at its shortest interval (section 5). Three kinds on each of
+three channels give nine types, the third channel's included, and the posted
+and completion types of VC0 are the two that are active. An active type sends
+its UpdateFCs with the Acks and is never refreshed.
+
+The share holds with 2.4 MB/s to spare at the reset interval. It falls below
+85% when AOS_INTERVAL is set below 52.1 us, so the product keeps the interval
+at 53 us or more, where the share is 85.04%. The testbench may shorten it.
 
 9.3 Trigger Latency
 -------------------
@@ -869,13 +887,13 @@ Term (us)                             VC0 Ack  VC0 credit  VC1 Ack
 Transmit pipeline                     0.200    0.200       0.200
 TLP on the wire                       1.979    1.979       0.229
 Receive path and check                0.450    0.450       0.450
-Entry leaves for the crossbar         0.000    0.200       0.000
+Entry read out to the crossbar        0.000    1.514       0.000
 Coalescing (1 KB or the quiet timer)  10.000   10.000      0.000
 Wait at the far transmitter           3.646    3.646       3.646
 DLLP on the wire                      0.063    0.063       0.063
 DLLP receive and purge                0.450    0.450       0.450
-Round trip (us)                       16.788   16.988      5.038
-Bytes sent in it                      2417     2446        725
+Round trip (us)                       16.788   18.301      5.038
+Bytes sent in it                      2417     2635        725
 ====================================  =======  ==========  =======
 
 The coalescing term takes the longer of 1 KB at line rate (7.1 us) and the
@@ -890,14 +908,25 @@ Buffer                     Needed      Provided    Ratio
 =========================  ==========  ==========  =====
 VC0 replay                 2702 bytes  8192 bytes  3.0
 VC1 replay                 23 TLPs     32 TLPs     1.4
-Posted data class          2731 bytes  8192 bytes  3.0
-Completion data class      2731 bytes  8192 bytes  3.0
-Header credits per class   10          32          3.2
-Smallest TLP at full rate              79 bytes
+Posted data class          2920 bytes  8192 bytes  2.8
+Completion data class      2920 bytes  8192 bytes  2.8
+Header credits per class   11          32          2.9
+Smallest TLP at full rate              85 bytes
 =========================  ==========  ==========  =====
 
+The credit round trip counts the read-out of the entry that the credit
+belongs to. The receive queue reads a 64-DW posted entry twice, once for the
+ECC scan before its descriptor is offered and once to send it, and its limit
+moves 109 core_clk cycles (1.514 us) after the entry was committed. That is
+the longest time measured in the line-rate case of the receive unit test,
+which fails when an entry takes longer. At line rate the next 256-byte entry
+arrives 1.979 us after the one before, so an entry never waits for another
+entry's read-out.
+
 Header credits are derived for 256-byte TLPs at full rate. With 32 header
-credits a class keeps full rate for TLPs of 79 bytes or more on the wire.
+credits a class keeps full rate for TLPs of 85 bytes or more on the wire.
+With the read-out counted every receive class still holds 2.8 times its
+need, and no class size changes.
 
 9.5 Receive Sampling Window
 ---------------------------
@@ -1065,6 +1094,9 @@ rtl/lane/core/lane_pkg.sv   extended_columns    95      95
 rtl/lane/core/link_regs.sv  aos_interval_us     256     256
 rtl/lane/gear/lane_gear.sv  prime_level         6       6
 rtl/lane/gear/lane_gear.sv  transmit_fifo_log2  3       3
+rtl/tl/link/ll_tx.sv        quiet_timer_us      10      10
+rtl/tl/link/ll_tx.sv        refresh_tick_us     16      16
+rtl/tl/link/ll_tx.sv        refresh_ticks       7       7
 ==========================  ==================  ======  ===
 
 9.9 Figures That Disagree

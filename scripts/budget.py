@@ -51,8 +51,17 @@ class Inputs:
     aos_columns: int = 24
     extended_columns: int = 95
     aos_interval_us: float = 256.0
+    aos_interval_floor_us: float = 53.0   # shortest AOS_INTERVAL of the product
     coalesce_bytes: int = 1024
     quiet_timer_us: float = 10.0
+
+    # UpdateFC refresh: a type is refreshed REFRESH_TICKS ticks after its
+    # last UpdateFC. Three kinds on each of three channels, the third to
+    # come, and two of them active under the load of the share table.
+    refresh_tick_us: int = 16
+    refresh_ticks: int = 7
+    credit_types: int = 9
+    active_types: int = 2
 
     # Trigger path
     trigger_bound_us: float = 5.0
@@ -72,6 +81,7 @@ class Inputs:
     posted_class: int = 8192
     completion_class: int = 8192
     header_credits: int = 32
+    queue_release_cycles: int = 109    # 64-DW posted entry, commit to limit move
 
     # Receive sampling
     tap_ps: float = 25.0
@@ -161,6 +171,9 @@ RTL_PARAMETERS = [
     ("rtl/lane/gear/lane_gear.sv", r"tx_gearbox\s*#\(\s*\.PRIME_LEVEL\((\d+)\)", "prime_level"),
     ("rtl/lane/gear/lane_gear.sv", r"WIDTH\(30\),\s*\.DEPTH_LOG2\((\d+)\)",
      "transmit_fifo_log2"),
+    ("rtl/tl/link/ll_tx.sv", r"parameter int QUIET_US\s*=\s*(\d+)", "quiet_timer_us"),
+    ("rtl/tl/link/ll_tx.sv", r"parameter int REFRESH_TICK_US\s*=\s*(\d+)", "refresh_tick_us"),
+    ("rtl/tl/link/ll_tx.sv", r"parameter int REFRESH_TICKS\s*=\s*(\d+)", "refresh_ticks"),
 ]
 
 
@@ -301,10 +314,33 @@ def ordered_set_us_per_interval(p):
     return aos + extended_per_aos * (extended + request)
 
 
+def refresh_interval_us(p):
+    """Shortest time between two refreshes of an idle type."""
+    return (p.refresh_ticks - 1) * p.refresh_tick_us
+
+
+def refresh_fraction(p):
+    idle = p.credit_types - p.active_types
+    return idle * wire_us(p, p.dllp) / refresh_interval_us(p)
+
+
+def share_before_ordered_sets(p):
+    tlp = bulk_tlp(p)
+    acks = 2 * p.dllp * tlp / p.coalesce_bytes
+    second_type = p.dllp * tlp / p.coalesce_bytes
+    return p.payload / (tlp + acks + second_type) * (1 - refresh_fraction(p))
+
+
+def share_at_interval(p, interval_us):
+    return share_before_ordered_sets(p) * (1 - ordered_set_us_per_interval(p) / interval_us)
+
+
 def payload_share(p):
     tlp = bulk_tlp(p)
     acks = 2 * p.dllp * tlp / p.coalesce_bytes
     second_type = p.dllp * tlp / p.coalesce_bytes
+    refresh = refresh_fraction(p)
+    idle = p.credit_types - p.active_types
     aos_us = p.aos_columns * column_us(p)
     _, _, extended_per_aos = wrap_figures(p)
     extended_interval = p.aos_interval_us / extended_per_aos  # 0 when wraps are unbounded
@@ -317,6 +353,8 @@ def payload_share(p):
     share = p.payload / (tlp + acks)
     shares.append(share)
     share = p.payload / (tlp + acks + second_type)
+    shares.append(share)
+    share *= 1 - refresh
     shares.append(share)
     share *= 1 - aos_us / p.aos_interval_us
     shares.append(share)
@@ -331,6 +369,7 @@ def payload_share(p):
         extended_interval = math.nan
     rate = share * byte_rate(p)
     required = p.required_share * byte_rate(p)
+    floor_share = share_at_interval(p, p.aos_interval_floor_us) if extended_interval > 0 else 0.0
 
     rows = [
         [f"{p.payload}-byte write, 4-DW header, padded", f"{tlp} bytes", f"{100 * shares[0]:.2f}%"],
@@ -338,30 +377,38 @@ def payload_share(p):
          f"{100 * shares[1]:.2f}%"],
         ["UpdateFC-Cpl, second credit type", f"{second_type:.2f} bytes",
          f"{100 * shares[2]:.2f}%"],
+        [f"UpdateFC refresh, {idle} idle types every {refresh_interval_us(p)} us",
+         f"{100 * refresh:.3f}% of time", f"{100 * shares[3]:.2f}%"],
         [f"AOS every {p.aos_interval_us:.0f} us", f"{100 * aos_us / p.aos_interval_us:.3f}% of time",
-         f"{100 * shares[3]:.2f}%"],
+         f"{100 * shares[4]:.2f}%"],
         [f"Extended AOS every {extended_interval:.1f} us",
-         f"{100 * extended_us / extended_interval:.3f}% of time", f"{100 * shares[4]:.2f}%"],
+         f"{100 * extended_us / extended_interval:.3f}% of time", f"{100 * shares[5]:.2f}%"],
         [f"AOS request every {extended_interval:.1f} us",
-         f"{100 * request_us / extended_interval:.3f}% of time", f"{100 * shares[5]:.2f}%"],
+         f"{100 * request_us / extended_interval:.3f}% of time", f"{100 * shares[6]:.2f}%"],
         ["Payload rate", f"{rate:.1f} MB/s", f"required {required:.1f} MB/s"],
     ]
 
-    # Shortest AOS interval that keeps the share
-    before_os = shares[2]
+    # Shortest AOS interval that keeps the share, and the share at the
+    # shortest interval that the product allows
+    before_os = shares[3]
     os_us = ordered_set_us_per_interval(p)
     shortest = os_us / (1 - p.required_share / before_os) if before_os > p.required_share \
         else math.inf
     rows.append(["Shortest AOS interval for the share", f"{shortest:.1f} us", ""])
+    rows.append([f"Share with an AOS every {p.aos_interval_floor_us:.0f} us", "",
+                 f"{100 * floor_share:.2f}%"])
 
     checks = [
         Check("payload share", share, p.required_share, ">="),
         Check("payload rate MB/s", rate, required, ">="),
         Check("AOS interval us", p.aos_interval_us, shortest, ">="),
+        Check("AOS interval floor us", p.aos_interval_floor_us, shortest, ">="),
+        Check("payload share at the AOS interval floor", floor_share, p.required_share, ">="),
     ]
     table = Table("share", ["Item", "Cost", "Payload share"], rows, checks)
     table.shortest_interval = shortest
     table.share = share
+    table.floor_share = floor_share
     table.rate = rate
     return table
 
@@ -416,13 +463,17 @@ def wire_wait_us(p):
     return largest_item_us(p) + (p.vc1_queue + 1) * wire_us(p, trigger_tlp(p)) + wire_us(p, p.dllp)
 
 
+def queue_release_us(p):
+    return p.queue_release_cycles / p.core_mhz
+
+
 def round_trip_terms(p, tlp_bytes, coalesced, crossbar):
     coalesce = max(p.coalesce_bytes / byte_rate(p), p.quiet_timer_us) if coalesced else 0.0
     return [
         ("Transmit pipeline", p.assembler_us),
         ("TLP on the wire", wire_us(p, tlp_bytes)),
         ("Receive path and check", p.slot_ingress_us),
-        ("Entry leaves for the crossbar", p.crossbar_us if crossbar else 0.0),
+        ("Entry read out to the crossbar", queue_release_us(p) if crossbar else 0.0),
         ("Coalescing (1 KB or the quiet timer)", coalesce),
         ("Wait at the far transmitter", wire_wait_us(p)),
         ("DLLP on the wire", wire_us(p, p.dllp)),

@@ -58,9 +58,16 @@ class KeyFigures(unittest.TestCase):
 
     def test_payload_share(self):
         share = self.tables["share"]
-        self.assertAlmostEqual(0.8708, share.share, places=4)
+        self.assertAlmostEqual(0.8669, share.share, places=4)
         self.assertGreaterEqual(share.rate, 122.4)
-        self.assertAlmostEqual(44.0, share.shortest_interval, places=1)
+        self.assertAlmostEqual(52.1, share.shortest_interval, places=1)
+        self.assertGreaterEqual(share.floor_share, 0.85)
+
+    def test_refresh_row(self):
+        self.assertEqual(96, budget.refresh_interval_us(self.inputs))
+        self.assertAlmostEqual(7 * 9 / 96 / 144, budget.refresh_fraction(self.inputs))
+        items = [row[0] for row in self.tables["share"].rows]
+        self.assertIn("UpdateFC refresh, 7 idle types every 96 us", items)
 
     def test_trigger_latency(self):
         trigger = self.tables["trigger"]
@@ -71,10 +78,17 @@ class KeyFigures(unittest.TestCase):
     def test_round_trips_and_buffers(self):
         trips = self.tables["round"].totals
         self.assertAlmostEqual(16.7875, trips["VC0 Ack"], places=6)
+        self.assertAlmostEqual(16.7875 + 109 / 72, trips["VC0 credit"], places=6)
         self.assertAlmostEqual(5.037, trips["VC1 Ack"], places=3)
         buffers = self.tables["buffers"]
         self.assertLess(buffers.ack_need, 8192)
         self.assertEqual(23, buffers.vc1_need)
+
+    def test_release_figure_is_the_unit_test_limit(self):
+        text = (REPO / "tb/unit/rx/unit.mk").read_text()
+        limit = [line.split(":=")[1].strip() for line in text.splitlines()
+                 if line.startswith("RX_RELEASE_CYCLES")]
+        self.assertEqual([str(self.inputs.queue_release_cycles)], limit)
 
     def test_delay_range(self):
         window = self.tables["range"]
@@ -109,6 +123,20 @@ class BadInputs(unittest.TestCase):
     def test_short_aos_interval_breaks_the_share(self):
         inputs = dataclasses.replace(budget.Inputs(), aos_interval_us=20.0)
         self.assertIn("payload share", failed_names(inputs))
+
+    def test_old_aos_floor_fails_with_the_refresh(self):
+        inputs = dataclasses.replace(budget.Inputs(), aos_interval_floor_us=45.0)
+        self.assertIn("payload share at the AOS interval floor", failed_names(inputs))
+
+    def test_short_refresh_breaks_the_share_at_the_floor(self):
+        inputs = dataclasses.replace(budget.Inputs(), refresh_ticks=3)
+        failed = failed_names(inputs)
+        self.assertIn("payload share at the AOS interval floor", failed)
+        self.assertIn("rtl/tl/link/ll_tx.sv refresh_ticks", failed)
+
+    def test_slow_release_needs_more_header_credits(self):
+        inputs = dataclasses.replace(budget.Inputs(), queue_release_cycles=20000)
+        self.assertIn("header credits", failed_names(inputs))
 
     def test_deeper_vc1_queue_breaks_the_trigger_bound(self):
         inputs = dataclasses.replace(budget.Inputs(), vc1_queue=12)

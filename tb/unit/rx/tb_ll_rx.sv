@@ -21,6 +21,7 @@ module tb_ll_rx;
   int     gap;
   int     stall;
   int     max_credit_wait;
+  int     max_release;
   int     log_file;
   int     errors = 0;
 
@@ -53,6 +54,10 @@ module tb_ll_rx;
   logic [11:0]           rx_acknak_seq;
   logic [1:0][2:0]       rx_finite;
   logic [1:0][2:0]       rx_limit_moved;
+
+  // Initial values of the receive credits, as rx_credits advertises them
+  localparam logic [1:0][2:0][7:0]  rx_init_header = {8'd1, 8'd1, 8'd1, 8'd32, 8'd32, 8'd32};
+  localparam logic [1:0][2:0][11:0] rx_init_data   = {12'd1, 12'd1, 12'd1, 12'd512, 12'd0, 12'd512};
   logic [1:0][2:0][7:0]  rx_limit_header;
   logic [1:0][2:0][11:0] rx_limit_data;
   logic [1:0]            xb_valid;
@@ -213,6 +218,11 @@ module tb_ll_rx;
   // Link layer and DLLP events
   // ==========================================================================
   logic [1:0][11:0] ack_before = {12'd4095, 12'd4095};
+  int               cycle_count = 0;
+  int               commit_cycles [$];
+  int               release_longest = 0;
+
+  always @(posedge clk) cycle_count <= cycle_count + 1;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -228,6 +238,16 @@ module tb_ll_rx;
                   rx_fc_kind, rx_fc_header, rx_fc_data);
       if (rx_acknak_valid)
         $fdisplay(log_file, "D ACKNAK %0d %0d %0d", rx_acknak_nak, rx_acknak_space, rx_acknak_seq);
+
+      // Release of a posted entry, from its commit to the move of its
+      // limit, for the credit round trip of the budget. The posted limit
+      // moves for queue entries alone unless a posted TLP is dropped.
+      if (dut.u_path.commit_valid && dut.u_path.commit_kind == 2'd0) commit_cycles.push_back(cycle_count);
+      if (rx_limit_moved[0][0] && commit_cycles.size() > 0) begin
+        if (cycle_count - commit_cycles[0] > release_longest) release_longest = cycle_count - commit_cycles[0];
+        void'(commit_cycles.pop_front());
+      end
+      if (lk_link_reset) commit_cycles.delete();
 
       // A TLP's verdict lands before the next TLP's first body word
       if (dut.body_valid && (dut.tlp_end || dut.verdict_valid))
@@ -298,6 +318,7 @@ module tb_ll_rx;
     if (!$value$plusargs("gap=%d", gap)) gap = 1;
     if (!$value$plusargs("stall=%d", stall)) stall = 0;
     if (!$value$plusargs("max_credit_wait=%d", max_credit_wait)) max_credit_wait = -1;
+    if (!$value$plusargs("max_release=%d", max_release)) max_release = -1;
     void'($urandom(seed));
 
     stim_file = $fopen(stim_path, "r");
@@ -389,7 +410,11 @@ module tb_ll_rx;
           $fclose(log_file);
           $display("tb_ll_rx: %0d stimulus lines, %0d columns, %0d cycles waiting for credits",
                    lines, columns_sent, credit_wait);
+          $display("tb_ll_rx: longest posted release %0d cycles from commit to limit move", release_longest);
           $display("tb_ll_rx: %0d errors, ended at %0t", errors, $time);
+          if (max_release >= 0 && release_longest > max_release)
+            fail($sformatf("a posted entry took %0d cycles from commit to limit move, budget %0d",
+                           release_longest, max_release));
           if (max_credit_wait >= 0 && credit_wait > max_credit_wait)
             fail($sformatf("the card waited %0d cycles for credits, limit %0d", credit_wait,
                            max_credit_wait));

@@ -11,8 +11,11 @@ RX_UNIT_CASES := basic lcrc sequence wrap checks vc1 ecc dllp reset hunt stream
 
 # seed:gap:stall, where gap is the largest idle run between columns and stall
 # the percentage of cycles in which a ready bit drops. The rate case then runs
-# at line rate and must never leave the card waiting for credits.
+# at line rate and must never leave the card waiting for credits, nor hold a
+# posted entry longer than the credit round trip of the budget allows
+# (queue_release_cycles of scripts/budget.py).
 RX_UNIT_RUNS  := 1:0:0 2:0:30 3:2:10 4:1:60
+RX_RELEASE_CYCLES := 109
 
 UNIT_TESTS    += unit-rx
 
@@ -48,9 +51,10 @@ unit-rx: rx-lint $(RX_UNIT_BUILD)/tb_ll_rx/sim
 	done; \
 	log=$(RX_UNIT_BUILD)/runs/rate; \
 	$(RX_UNIT_BUILD)/tb_ll_rx/sim +stim=$(RX_UNIT_BUILD)/cases/rate.stim +log=$$log.log +seed=1 \
-	  +gap=-1 +stall=0 +max_credit_wait=0 > $$log.out 2>&1 || { tail -20 $$log.out; exit 1; }; \
+	  +gap=-1 +stall=0 +max_credit_wait=0 +max_release=$(RX_RELEASE_CYCLES) > $$log.out 2>&1 \
+	  || { tail -20 $$log.out; exit 1; }; \
 	grep -q 'tb_ll_rx: DONE' $$log.out || { tail -20 $$log.out; exit 1; }; \
-	grep 'cycles waiting for credits' $$log.out; \
+	grep -E 'cycles waiting for credits|longest posted release' $$log.out; \
 	python3 tb/unit/rx/compare_rx.py $(RX_UNIT_BUILD)/cases/rate.expect $$log.log; \
 	echo "unit-rx: $$((passed + 1)) runs passed"
 
