@@ -398,7 +398,10 @@ the lost TLP is recovered by the Nak of the next one or by the replay timer.
 The transmit half of the link layer clears its registers synchronously, on
 every clock edge while the core reset or lk_link_reset is asserted and on the
 first edge after the core reset is released. Its event outputs and its
-microsecond tick keep an asynchronous reset.
+microsecond tick keep an asynchronous reset. The receive half and the receive
+path clear synchronously on the same edges. A link reset leaves their
+counters, and a transfer already started on a crossbar port, to end as
+section 6.2 describes.
 
 
 6 Crossbar, Credit Return and Host Bridge

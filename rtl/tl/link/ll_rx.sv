@@ -55,6 +55,17 @@ module ll_rx #(
   output logic [15:0]            count_value
 );
 
+  // The core reset clears the receive half synchronously, like the link
+  // reset, so the flip-flops take both on their own reset input and no LUT
+  // sits in front of them for either. It follows core_rst_n asynchronously
+  // and lasts to the first edge after its release.
+  logic reset;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) reset <= 1'b1;
+    else             reset <= 1'b0;
+  end
+
   // ==========================================================================
   // Framing and LCRC
   // ==========================================================================
@@ -75,7 +86,7 @@ module ll_rx #(
 
   ll_rx_frame u_frame (
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
+    .reset        (reset),
     .lk_rx_valid  (lk_rx_valid),
     .lk_rx_column (lk_rx_column),
     .lk_rx_error  (lk_rx_error),
@@ -106,7 +117,7 @@ module ll_rx #(
 
   ll_rx_dllp u_dllp (
     .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
+    .reset          (reset),
     .lk_link_reset  (lk_link_reset),
     .dllp_valid     (dllp_valid),
     .dllp_frame_ok  (dllp_frame_ok),
@@ -138,7 +149,7 @@ module ll_rx #(
 
   ll_rx_seq u_seq (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .reset         (reset),
     .lk_link_reset (lk_link_reset),
     .tx_fc_active  (tx_fc_active),
     .tlp_end       (tlp_end),
@@ -177,7 +188,7 @@ module ll_rx #(
 
   rx_path #(.PORT(PORT)) u_path (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .reset             (reset),
     .lk_link_reset     (lk_link_reset),
     .body_valid        (body_valid),
     .body_word         (body_word),
@@ -212,7 +223,7 @@ module ll_rx #(
   // ==========================================================================
   rx_counters #(.COUNT(16)) u_counters (
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .reset      (reset),
     .clear      (count_clear),
     .event_pulse({release_unexpected, ecc_uncorrectable, ecc_corrected, framing_error,
                   dllp_unknown, dllp_error, vc1_unsupported, vc1_dropped, overflow, malformed,

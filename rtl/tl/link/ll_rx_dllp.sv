@@ -6,7 +6,7 @@ module ll_rx_dllp
   import ll_rx_crc_pkg::*;
 (
   input  logic        core_clk,
-  input  logic        core_rst_n,
+  input  logic        reset,
   input  logic        lk_link_reset,
 
   input  logic        dllp_valid,
@@ -51,8 +51,8 @@ module ll_rx_dllp
   assign is_wrap_request = type_byte == 8'h30;
   assign is_fc           = type_byte[7:6] != 2'b00 && type_byte[5:4] != 2'b11 && type_byte[3:1] == 3'b000;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
       rx_fc_valid     <= 1'b0;
       rx_fc_init      <= 1'b0;
       rx_fc_second    <= 1'b0;

@@ -6,7 +6,7 @@ module ll_rx_frame
   import ll_rx_crc_pkg::*;
 (
   input  logic        core_clk,
-  input  logic        core_rst_n,
+  input  logic        reset,
 
   input  logic        lk_rx_valid,
   input  logic [26:0] lk_rx_column,
@@ -64,8 +64,8 @@ module ll_rx_frame
 
   assign halt = lk_link_reset || !lk_link_up || lk_recovery;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
       column_valid <= 1'b0;
       column       <= '0;
       column_error <= '0;
@@ -184,8 +184,8 @@ module ll_rx_frame
                      && (terminator_end || terminator_edb) && !tlp_bad && !any_error && tail_padded
                      && joined_count == (word_ready ? 3'd4 : 3'd0);
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
       state               <= IDLE;
       gather              <= '0;
       gather_count        <= '0;
@@ -341,8 +341,8 @@ module ll_rx_frame
   logic [12:0] check_sequence;
   logic [12:0] current_sequence;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
       crc              <= CRC32_SEED;
       held_valid       <= 1'b0;
       held_word        <= '0;
@@ -393,8 +393,8 @@ module ll_rx_frame
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
       tlp_end       <= 1'b0;
       tlp_frame_ok  <= 1'b0;
       tlp_lcrc_ok   <= 1'b0;

@@ -4,7 +4,7 @@
 
 module ll_rx_seq (
   input  logic             core_clk,
-  input  logic             core_rst_n,
+  input  logic             reset,
   input  logic             lk_link_reset,
   input  logic             tx_fc_active,
 
@@ -60,11 +60,16 @@ module ll_rx_seq (
     if (usable && intact && !in_order && !behind) nak_wanted[tlp_space] = 1'b1;
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      nak_scheduled  <= '0;
+  // A TLP that ends in a link reset still gets its verdict, a refusal
+  always_ff @(posedge core_clk) begin
+    if (reset) verdict_valid <= 1'b0;
+    else       verdict_valid <= tlp_end;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset || lk_link_reset) begin
       rx_ack_seq     <= {12'd4095, 12'd4095};
-      verdict_valid  <= 1'b0;
+      nak_scheduled  <= '0;
       verdict_accept <= 1'b0;
       rx_ack_now     <= '0;
       rx_nak_request <= '0;
@@ -75,20 +80,7 @@ module ll_rx_seq (
       duplicate      <= 1'b0;
       sequence_gap   <= 1'b0;
       nullified      <= 1'b0;
-    end else if (lk_link_reset) begin
-      rx_ack_seq     <= {12'd4095, 12'd4095};
-      nak_scheduled  <= '0;
-      verdict_valid  <= tlp_end;
-      verdict_accept <= 1'b0;
-      rx_ack_now     <= '0;
-      rx_nak_request <= '0;
-      rx_tlp_good    <= 1'b0;
-      bad_tlp        <= 1'b0;
-      duplicate      <= 1'b0;
-      sequence_gap   <= 1'b0;
-      nullified      <= 1'b0;
     end else begin
-      verdict_valid  <= tlp_end;
       verdict_accept <= usable && intact && in_order;
       rx_ack_now     <= '0;
       rx_tlp_good    <= usable && intact && in_order;

@@ -6,7 +6,7 @@ module rx_counters #(
   parameter int COUNT = 16
 ) (
   input  logic             core_clk,
-  input  logic             core_rst_n,
+  input  logic             reset,
   input  logic             clear,
   input  logic [COUNT-1:0] event_pulse,
   input  logic [3:0]       read_select,
@@ -71,10 +71,8 @@ module rx_counters #(
   assign sum    = 17'(taken_zero ? 16'h0 : fold_held) + 17'(taken) + 17'(taken_event);
   assign folded = sum[16] ? 16'hFFFF : sum[15:0];
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      prescale      <= '0;
-      zero          <= '1;
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
       turn          <= 4'd2;
       reading       <= 4'd1;
       folding       <= '0;
@@ -100,15 +98,21 @@ module rx_counters #(
       folded_before <= folded;
       select_folded <= read_select == folding;
       select_zero   <= clear || (zero[read_select] && read_select != folding);
-
-      for (int i = 0; i < SLOTS; i++) begin
-        if (clear || reading_slot[i]) prescale[i] <= '0;
-        else prescale[i] <= prescale[i] + 4'(fired[i]);
-      end
-
-      if (clear) zero <= '1;
-      else zero <= zero & ~folding_slot;
     end
+  end
+
+  // Prescalers and zero marks, each clear on the reset input of its own
+  // flip-flops
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (reset || clear || reading_slot[i]) prescale[i] <= '0;
+      else prescale[i] <= prescale[i] + 4'(fired[i]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset || clear) zero <= '1;
+    else                zero <= zero & ~folding_slot;
   end
 
 endmodule

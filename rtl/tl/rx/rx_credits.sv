@@ -8,7 +8,7 @@ module rx_credits #(
   parameter logic [1:0][2:0][11:0] INIT_DATA   = {12'd1, 12'd1, 12'd1, 12'd512, 12'd0, 12'd512}
 ) (
   input  logic                    core_clk,
-  input  logic                    core_rst_n,
+  input  logic                    reset,
   input  logic                    lk_link_reset,
 
   // VC0 entry gone to the crossbar
@@ -115,8 +115,8 @@ module rx_credits #(
   assign header_sum = header_before + 8'd1;
   assign data_sum   = data_before + 12'(update_data);
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (reset || lk_link_reset) begin
       rx_limit_header    <= INIT_HEADER;
       rx_limit_data      <= INIT_DATA;
       queue_waiting      <= 1'b0;
@@ -130,14 +130,6 @@ module rx_credits #(
       request_waiting    <= 1'b0;
       update_limit       <= '0;
       update_data        <= '0;
-    end else if (lk_link_reset) begin
-      rx_limit_header    <= INIT_HEADER;
-      rx_limit_data      <= INIT_DATA;
-      queue_waiting      <= 1'b0;
-      drop_waiting       <= 1'b0;
-      posted_waiting     <= 1'b0;
-      request_waiting    <= 1'b0;
-      update_limit       <= '0;
     end else begin
       // An infinite advertisement keeps its limit at zero. Non-posted TLPs
       // carry no payload, so their data limits keep their reset values.
@@ -176,7 +168,7 @@ module rx_credits #(
   // never finds its own earlier one still waiting
   /* verilator lint_off SYNCASYNCNET */
   always @(posedge core_clk) begin
-    if (core_rst_n && !lk_link_reset)
+    if (!reset && !lk_link_reset)
       assert (!(queue_return && queue_waiting && !take_queue)
               && !(drop_return && drop_waiting && !take_drop)
               && !(vc1_posted_return && posted_waiting && !take_posted)

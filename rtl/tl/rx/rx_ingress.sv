@@ -7,7 +7,7 @@ module rx_ingress
   import ll_rx_crc_pkg::*;
 (
   input  logic              core_clk,
-  input  logic              core_rst_n,
+  input  logic              reset,
   input  logic              lk_link_reset,
 
   // Body words of the TLP being received
@@ -116,10 +116,27 @@ module rx_ingress
   logic store_vc0;
   assign store_vc0 = !space && known && room && sized;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      word_index  <= '0;
-      first_word  <= 1'b1;
+  // Word count and ECRC restart at every verdict, so they clear with the
+  // resets on their own reset input
+  always_ff @(posedge core_clk) begin
+    if (reset || lk_link_reset || verdict_valid) begin
+      word_index <= '0;
+      first_word <= 1'b1;
+      ecrc       <= CRC32_SEED;
+      ecrc_last  <= 1'b0;
+    end else if (body_valid) begin
+      first_word <= 1'b0;
+      if (word_index != 7'h7F) word_index <= word_index + 7'd1;
+      ecrc <= crc32_word(ecrc, ecrc_word);
+
+      // The word after the payload is the ECRC, and a well-formed TLP ends
+      // with it. The flag keeps the word count compare out of the verdict.
+      ecrc_last <= in_payload && beat_index[6:0] == beats;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
       beat_index  <= '0;
       header      <= '0;
       space       <= 1'b0;
@@ -131,26 +148,12 @@ module rx_ingress
       room        <= 1'b0;
       slot        <= '0;
       data_base   <= '0;
-      ecrc        <= CRC32_SEED;
       last_word   <= '0;
-      ecrc_last   <= 1'b0;
       vc1_payload <= '0;
-    end else if (lk_link_reset || verdict_valid) begin
-      word_index <= '0;
-      first_word <= 1'b1;
-      ecrc       <= CRC32_SEED;
-      ecrc_last  <= 1'b0;
-    end else if (body_valid) begin
-      first_word <= 1'b0;
-      if (word_index != 7'h7F) begin
-        word_index <= word_index + 7'd1;
-        beat_index <= beat_index + 8'd1;
-      end
+    end else if (body_valid && !lk_link_reset && !verdict_valid) begin
+      if (word_index != 7'h7F) beat_index <= beat_index + 8'd1;
       if (first_word) beat_index <= body_word[29] ? 8'hFD : 8'hFE;
       if (word_index < 7'd4) header[word_index[1:0]] <= body_word;
-
-      // The ECRC restarts from its seed whenever word_index does
-      ecrc <= crc32_word(ecrc, ecrc_word);
 
       if (first_word) begin
         space     <= body_space;
@@ -169,10 +172,6 @@ module rx_ingress
       end
 
       last_word <= body_word;
-
-      // The word after the payload is the ECRC, and a well-formed TLP ends
-      // with it. The flag keeps the word count compare out of the verdict.
-      ecrc_last <= in_payload && beat_index[6:0] == beats;
       if (is_payload && beat_index[6:0] == 7'd0) vc1_payload <= swapped;
     end
   end
@@ -192,8 +191,8 @@ module rx_ingress
   logic [31:0] last_swapped;
   assign last_swapped = {last_word[7:0], last_word[15:8], last_word[23:16], last_word[31:24]};
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
       write_valid   <= 1'b0;
       write_target  <= '0;
       write_address <= '0;
@@ -245,8 +244,8 @@ module rx_ingress
   logic vc1_fits;
   assign vc1_fits = with_data && header[0][9:0] == 10'd1;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
       commit_valid     <= 1'b0;
       commit_kind      <= '0;
       commit_beats     <= '0;

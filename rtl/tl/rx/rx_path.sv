@@ -8,7 +8,7 @@ module rx_path
   parameter logic [2:0] PORT = 3'd0
 ) (
   input  logic                   core_clk,
-  input  logic                   core_rst_n,
+  input  logic                   reset,
   input  logic                   lk_link_reset,
 
   input  logic                   body_valid,
@@ -70,7 +70,7 @@ module rx_path
 
   rx_ingress u_ingress (
     .core_clk            (core_clk),
-    .core_rst_n          (core_rst_n),
+    .reset               (reset),
     .lk_link_reset       (lk_link_reset),
     .body_valid          (body_valid),
     .body_word           (body_word),
@@ -115,7 +115,7 @@ module rx_path
 
   rx_queue #(.PORT(PORT)) u_queue (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n),
+    .reset            (reset),
     .lk_link_reset    (lk_link_reset),
     .write_valid      (write_valid),
     .write_target     (write_target),
@@ -150,7 +150,7 @@ module rx_path
 
   rx_vc1 #(.PORT(PORT)) u_vc1 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .reset             (reset),
     .lk_link_reset     (lk_link_reset),
     .store             (vc1_store),
     .store_posted      (vc1_store_posted),
@@ -176,7 +176,7 @@ module rx_path
   // ==========================================================================
   rx_credits u_credits (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .reset             (reset),
     .lk_link_reset     (lk_link_reset),
     .queue_return      (queue_return),
     .queue_kind        (queue_kind),

@@ -8,7 +8,7 @@ module rx_queue
   parameter logic [2:0] PORT = 3'd0
 ) (
   input  logic             core_clk,
-  input  logic             core_rst_n,
+  input  logic             reset,
   input  logic             lk_link_reset,
 
   // Writes and commits from ingress
@@ -149,13 +149,8 @@ module rx_queue
       completion_beats[header_write_pointer[KIND_CPL][4:0]] <= commit_beats;
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      header_write_pointer <= '0;
-      header_read_pointer  <= '0;
-      data_write_pointer   <= '0;
-      data_read_pointer    <= '0;
-    end else if (flush_now) begin
+  always_ff @(posedge core_clk) begin
+    if (reset || flush_now) begin
       header_write_pointer <= '0;
       header_read_pointer  <= '0;
       data_write_pointer   <= '0;
@@ -287,8 +282,8 @@ module rx_queue
   assign entry_done = transfer && xb_eop;
   assign flush_now  = flush_pending && (state != R_SEND || entry_done);
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
       state              <= R_IDLE;
       round_robin        <= '0;
       flush_pending      <= 1'b0;

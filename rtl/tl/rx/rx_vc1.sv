@@ -8,7 +8,7 @@ module rx_vc1
   parameter logic [2:0] PORT = 3'd0
 ) (
   input  logic             core_clk,
-  input  logic             core_rst_n,
+  input  logic             reset,
   input  logic             lk_link_reset,
 
   input  logic             store,
@@ -80,8 +80,8 @@ module rx_vc1
                         && (!answer_full || !answer_older);
   assign offer_answer = answer_full && xb_ready[KIND_CPL] && (!posted_full || answer_older);
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
       posted_full        <= 1'b0;
       posted_header      <= '0;
       posted_payload     <= '0;

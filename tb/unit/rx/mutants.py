@@ -86,8 +86,8 @@ MUTANTS = {
         "basic", BACK_TO_BACK),
     "no_flush": (
         "rx_queue.sv",
-        "    end else if (flush_now) begin",
-        "    end else if (1'b0) begin",
+        "    if (reset || flush_now) begin",
+        "    if (reset) begin",
         "reset", BACK_TO_BACK),
     "stale_release_credited": (
         "rx_vc1.sv",
@@ -106,8 +106,8 @@ MUTANTS = {
         "vc1", BACK_TO_BACK),
     "sequence_kept_at_reset": (
         "ll_rx_seq.sv",
-        "    end else if (lk_link_reset) begin\n      rx_ack_seq     <= {12'd4095, 12'd4095};",
-        "    end else if (lk_link_reset) begin\n      rx_ack_seq     <= rx_ack_seq;",
+        "    if (reset || lk_link_reset) begin\n      rx_ack_seq     <= {12'd4095, 12'd4095};",
+        "    if (reset) begin\n      rx_ack_seq     <= {12'd4095, 12'd4095};",
         "reset", BACK_TO_BACK),
     "drop_credit_lost": (
         "rx_credits.sv",
