@@ -400,8 +400,8 @@ every clock edge while the core reset or lk_link_reset is asserted and on the
 first edge after the core reset is released. Its event outputs and its
 microsecond tick keep an asynchronous reset. The receive half and the receive
 path clear synchronously on the same edges. A link reset leaves their
-counters, and a transfer already started on a crossbar port, to end as
-section 6.2 describes.
+counters alone, and the receive queues are flushed once a transfer already
+started on a crossbar port has ended.
 
 
 6 Crossbar, Credit Return and Host Bridge

@@ -183,20 +183,23 @@ module rx_ingress
   // refused later leaves nothing behind.
   // Header words and payload words never fall in the same cycle, so they
   // share one write bus. Targets: 0 header RAM, 1 posted RAM, 2 completion RAM.
-  // Each RAM word is the last body word and the current one. The second
-  // header word goes out with word 3 for both header sizes, so a 3 DW header
-  // holds the next word's bytes in its unused low half. Payload words go out
-  // in pairs, and the last beat of an odd count goes with the ECRC word after
-  // it, whose bytes fill the unused upper half.
+  // Each RAM word is the current body word over the last one, both with
+  // their bytes reversed as the crossbar carries payload, so headers and
+  // payload need no multiplexer. The second header word goes out with word
+  // 3 for both header sizes, so a 3 DW header holds the next word's bytes
+  // in its unused upper half. Payload words go out in pairs, and the last
+  // beat of an odd count goes with the ECRC word after it, whose bytes fill
+  // the unused upper half.
   logic [31:0] last_swapped;
   assign last_swapped = {last_word[7:0], last_word[15:8], last_word[23:16], last_word[31:24]};
+
+  always_ff @(posedge core_clk) write_data <= {swapped, last_swapped};
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
       write_valid   <= 1'b0;
       write_target  <= '0;
       write_address <= '0;
-      write_data    <= '0;
     end else begin
       write_valid <= 1'b0;
 
@@ -205,14 +208,12 @@ module rx_ingress
           write_valid   <= 1'b1;
           write_target  <= 2'd0;
           write_address <= {2'b00, kind, slot, word_index[1]};
-          write_data    <= {last_word, body_word};
         end
 
         if (in_payload && beat_index[0] && beat_index[6:0] <= beats) begin
           write_valid   <= 1'b1;
           write_target  <= kind == KIND_CPL ? 2'd2 : 2'd1;
           write_address <= data_base + 10'(beat_index[6:1]);
-          write_data    <= {swapped, last_swapped};
         end
       end
     end

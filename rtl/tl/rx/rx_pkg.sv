@@ -98,6 +98,11 @@ package rx_pkg;
     return result;
   endfunction
 
+  // Link byte order to crossbar byte order and back
+  function automatic logic [31:0] byte_swap(input logic [31:0] word);
+    return {word[7:0], word[15:8], word[23:16], word[31:24]};
+  endfunction
+
   // 72-bit words holding up to 64 payload beats
   function automatic logic [5:0] beat_words(input logic [6:0] beats);
     return beats[6:1] + 6'(beats[0]);

@@ -266,8 +266,9 @@ module rx_queue
   // double-bit error in the header cannot change
   descriptor_t descriptor;
   always_comb begin
-    descriptor = header_descriptor({header_high[31:0], header_high[63:32], header_low[31:0],
-                                    header_low[63:32]}, 1'b0, current_kind, PORT);
+    descriptor = header_descriptor({byte_swap(header_high[63:32]), byte_swap(header_high[31:0]),
+                                    byte_swap(header_low[63:32]), byte_swap(header_low[31:0])},
+                                   1'b0, current_kind, PORT);
     descriptor.poisoned = descriptor.poisoned || poisoned;
     if (current_kind != KIND_NP) begin
       descriptor.with_data = current_beats != 0;

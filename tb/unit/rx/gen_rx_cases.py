@@ -633,7 +633,9 @@ def case_ecc(rng):
     case.transfers[-1] = case.transfers[-1][:3] \
         + (descriptor(completion.with_(poisoned=True), PORT),) + case.transfers[-1][4:]
     case.wait(60)
-    case.command(f"E 0 {header_double:X} 0")
+    # Bit 32 holds the unused fourth DW of the 3 DW header, so the fields
+    # reach the crossbar as sent
+    case.command(f"E 0 {header_double:X} 32")
     case.command(f"E 0 {header_double:X} 71")
     case.counts["ecc_uncorrectable"] += 1
 
