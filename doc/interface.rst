@@ -688,8 +688,8 @@ replays the oldest unacknowledged TLP of that space and everything after
 it, byte for byte as first sent. The fourth replay of one TLP takes the link
 to Recovery. DLLPs are sent only between packets. A VC1 UpdateFC is sent at
 the next packet boundary, and the other Acks and UpdateFCs are coalesced,
-one of each per active type for every 1 KB received, or after 10 us on a
-quiet link. Every finite credit type sends its first UpdateFC when
+one of each per active type for every 1 KB received, or after 9 to 10 us on
+a quiet link. Every finite credit type sends its first UpdateFC when
 flow-control initialization ends, and sends it again with its current limit
 whenever its last UpdateFC is 96 to 112 us old.
 

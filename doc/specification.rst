@@ -371,7 +371,8 @@ channel's TLP.
 
 Acks of VC1 and UpdateFCs of VC1 are sent at the next packet boundary. Every
 other Ack and UpdateFC is coalesced, one of each per active type for every
-1 KB received, or 10 us after the first unacknowledged byte on a quiet link.
+1 KB received, or on the tenth microsecond tick (9 to 10 us) after the first
+unacknowledged byte on a quiet link.
 Section 9.9 gives the reason for the VC1 Ack rule.
 
 Every credit type with a finite advertisement sends its first UpdateFC as

@@ -243,7 +243,6 @@ module ll_tx #(
   logic        dllp_take;
 
   ll_tx_dllp #(
-    .CYCLES_PER_US (CYCLES_PER_US),
     .QUIET_US        (QUIET_US),
     .REFRESH_TICK_US (REFRESH_TICK_US),
     .REFRESH_TICKS   (REFRESH_TICKS),

@@ -5,7 +5,6 @@
 module ll_tx_dllp
   import ll_tx_pkg::*;
 #(
-  parameter int CYCLES_PER_US = 72,
   parameter int QUIET_US        = 10,
   parameter int REFRESH_TICK_US = 16,
   parameter int REFRESH_TICKS   = 7,
@@ -56,10 +55,9 @@ module ll_tx_dllp
   output logic                   nak_sent
 );
 
-  localparam int QUIET_CYCLES   = QUIET_US * CYCLES_PER_US;
-  localparam int QUIET_BITS     = $clog2(QUIET_CYCLES + 1);
-  localparam int TIMER_BITS     = $clog2((REFRESH_TICK_US > INIT_GAP_US ? REFRESH_TICK_US : INIT_GAP_US) + 1);
-  localparam int AGE_BITS       = $clog2(REFRESH_TICKS + 1);
+  // The timers count microsecond ticks as runs of ones in shift registers,
+  // which need no adders or compares
+  localparam int INTERVAL_BITS  = (REFRESH_TICK_US > INIT_GAP_US ? REFRESH_TICK_US : INIT_GAP_US) - 1;
 
   // Items in priority order: VC1 Nak, Ack, UpdateFCs, then VC0, then InitFC
   localparam int ITEM_NAK1  = 0;
@@ -110,15 +108,15 @@ module ll_tx_dllp
   logic [2:0]       init_index;
   logic             init_round;
 
-  // Refresh ticks since the last UpdateFC of each type, held at
-  // REFRESH_TICKS
-  logic [5:0][AGE_BITS-1:0] age;
+  // Refresh ticks since the last UpdateFC of each type
+  logic [5:0][REFRESH_TICKS-1:0] age;
+  logic [5:0]                    update_taken;
 
   logic [1:0]       ack_owed;
 
   always_comb begin
     for (int s = 0; s < 2; s++) ack_owed[s] = rx_ack_seq[s] != last_ack[s];
-    for (int t = 0; t < 6; t++) refresh[t] = finite[t] && age[t] == AGE_BITS'(REFRESH_TICKS);
+    for (int t = 0; t < 6; t++) refresh[t] = finite[t] && age[t][REFRESH_TICKS-1];
   end
 
   logic [ITEMS-1:0] due;
@@ -216,21 +214,28 @@ module ll_tx_dllp
   // The CRC is taken from the registered choice, off the selection path
   assign dllp_bytes = {chosen_content, dllp_crc(chosen_content)};
 
-  logic [QUIET_BITS-1:0] quiet_timer;
+  logic [QUIET_US-2:0]   quiet_timer;
   logic                  init2_done;
 
-  // One counter of microsecond ticks times the gap between InitFC rounds
-  // and then the UpdateFC refresh, because the two never run at once
-  logic [TIMER_BITS-1:0] interval_timer;
-  logic [10:0]           coalesced_bytes;
-  logic                  quiet_owed;
-  logic                  coalesce_now;
-  logic [13:0]           byte_sum;
+  // One timer measures the gap between InitFC rounds and then the refresh
+  // tick, because the two never run at once
+  logic [INTERVAL_BITS-1:0] interval_timer;
+  logic                     interval_restart;
+  logic                     gap_over;
+  logic                     refresh_tick;
+  logic [10:0]              coalesced_bytes;
+  logic                     quiet_owed;
+  logic                     coalesce_now;
+  logic [13:0]              byte_sum;
 
+  assign gap_over     = us_tick && interval_timer[INIT_GAP_US-2];
+  assign refresh_tick = us_tick && interval_timer[REFRESH_TICK_US-2];
+
+  // The quiet timer fires on the QUIET_US-th tick, 9 to 10 us after the
+  // first byte that it waits for
   assign quiet_owed   = (ack_owed[0] && !ack0_flagged) || |(update_owed[2:0] & ~update_flagged[2:0]);
   assign byte_sum     = 14'(coalesced_bytes) + ((rx_tlp_good && !rx_tlp_space) ? 14'(rx_tlp_bytes) : 14'd0);
-  assign coalesce_now = byte_sum >= 14'(COALESCE)
-                        || (quiet_owed && quiet_timer == QUIET_BITS'(QUIET_CYCLES - 1));
+  assign coalesce_now = byte_sum >= 14'(COALESCE) || (quiet_owed && us_tick && quiet_timer[QUIET_US-2]);
 
   logic [2:0] received_type;
   logic       record;
@@ -259,12 +264,9 @@ module ll_tx_dllp
       moved_late      <= '0;
       update_owed     <= '0;
       update_flagged  <= '0;
-      age             <= '0;
       recorded        <= '0;
       init_index      <= '0;
       init_round      <= 1'b0;
-      quiet_timer     <= '0;
-      interval_timer  <= '0;
       coalesced_bytes <= '0;
       fc_valid        <= 1'b0;
       fc_init         <= 1'b0;
@@ -291,7 +293,6 @@ module ll_tx_dllp
             fc_state   <= FC_INIT2;
             init_round <= 1'b1;
             init_index <= '0;
-            interval_timer <= '0;
           end
         end
         FC_INIT2: begin
@@ -302,13 +303,9 @@ module ll_tx_dllp
 
       // InitFC rounds, repeated after a gap until the state moves on
       if (fc_state == FC_INIT1 || fc_state == FC_INIT2) begin
-        if (!init_round) begin
-          if (us_tick) interval_timer <= interval_timer + TIMER_BITS'(1);
-          if (us_tick && interval_timer == TIMER_BITS'(INIT_GAP_US - 1)) begin
-            interval_timer <= '0;
-            init_round     <= 1'b1;
-            init_index     <= '0;
-          end
+        if (!init_round && gap_over) begin
+          init_round <= 1'b1;
+          init_index <= '0;
         end
       end else begin
         init_round <= 1'b0;
@@ -331,30 +328,12 @@ module ll_tx_dllp
       // Coalescing of VC0 Acks and UpdateFCs
       if (coalesce_now) begin
         coalesced_bytes <= '0;
-        quiet_timer     <= '0;
         if (ack_owed[0]) ack0_flagged <= 1'b1;
         for (int k = 0; k < 3; k++) begin
           if (update_owed[k]) update_flagged[k] <= 1'b1;
         end
       end else begin
         coalesced_bytes <= 11'(byte_sum);
-        quiet_timer     <= quiet_owed ? quiet_timer + QUIET_BITS'(1) : '0;
-      end
-
-      // Refresh, so a lost UpdateFC cannot hold credits back. The age of a
-      // type restarts whenever its UpdateFC is sent, and every type starts
-      // due, so the first UpdateFCs follow the initialization at once.
-      if (dl_up) begin
-        if (us_tick) interval_timer <= interval_timer + TIMER_BITS'(1);
-        if (us_tick && interval_timer == TIMER_BITS'(REFRESH_TICK_US - 1)) begin
-          interval_timer <= '0;
-          for (int t = 0; t < 6; t++) begin
-            if (age[t] != AGE_BITS'(REFRESH_TICKS)) age[t] <= age[t] + AGE_BITS'(1);
-          end
-        end
-      end else if (fc_state == FC_INIT2 && init2_done) begin
-        interval_timer <= '0;
-        age            <= {6{AGE_BITS'(REFRESH_TICKS)}};
       end
 
       pick_q <= pick_next;
@@ -381,7 +360,6 @@ module ll_tx_dllp
           4'(ITEM_UPD0), 4'(ITEM_UPD0 + 1), 4'(ITEM_UPD0 + 2): begin
             update_owed[chosen_type]    <= 1'b0;
             update_flagged[chosen_type] <= 1'b0;
-            age[chosen_type]            <= '0;
           end
           4'(ITEM_INIT): begin
             init_index <= init_index + 3'd1;
@@ -409,6 +387,48 @@ module ll_tx_dllp
       for (int t = 0; t < 6; t++) begin
         if (moved_late[t] && fc_active) update_owed[t] <= 1'b1;
       end
+
+      // First UpdateFC of every finite type when the initialization ends
+      if (fc_state == FC_INIT2 && init2_done) begin
+        update_owed    <= finite;
+        update_flagged <= 6'(finite[2:0]);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Timers
+  // ==========================================================================
+  // The quiet timer runs while a VC0 Ack or UpdateFC waits for its 1 KB
+  always_ff @(posedge core_clk) begin
+    if (flush || !quiet_owed || coalesce_now) quiet_timer <= '0;
+    else if (us_tick)                          quiet_timer <= {quiet_timer[QUIET_US-3:0], 1'b1};
+  end
+
+  // Held at zero through an InitFC round, restarted when a gap or a refresh
+  // tick is over
+  assign interval_restart = fc_state == FC_IDLE
+                            || ((fc_state == FC_INIT1 || fc_state == FC_INIT2) && (init_round || gap_over))
+                            || (fc_state == FC_INIT2 && init2_done)
+                            || (dl_up && refresh_tick);
+
+  always_ff @(posedge core_clk) begin
+    if (flush || interval_restart) interval_timer <= '0;
+    else if (us_tick)              interval_timer <= {interval_timer[INTERVAL_BITS-2:0], 1'b1};
+  end
+
+  // Refresh, so a lost UpdateFC cannot hold credits back. The age of a type
+  // restarts whenever its UpdateFC is sent.
+  always_comb begin
+    for (int t = 0; t < 6; t++) begin
+      update_taken[t] = dllp_take && chosen == 4'(t < 3 ? ITEM_UPD0 + t : ITEM_UPD1 + t - 3);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int t = 0; t < 6; t++) begin
+      if (flush || update_taken[t]) age[t] <= '0;
+      else if (refresh_tick)         age[t] <= {age[t][REFRESH_TICKS-2:0], 1'b1};
     end
   end
 
