@@ -21,6 +21,21 @@ module rx_counters #(
   // fold and one for reads.
   localparam int SLOTS = 16;
 
+  // Each prescaler steps through a 16-state de Bruijn sequence, a shift
+  // register whose feedback takes one LUT where a 4-bit adder takes four.
+  // The count is decoded once, after the prescaler is taken.
+  function automatic logic [3:0] prescale_next(input logic [3:0] state);
+    return {state[2:0], state[3] ^ state[2] ^ (state[2:0] == 3'b000)};
+  endfunction
+
+  // Events gathered, by prescaler state
+  function automatic logic [3:0] prescale_count(input logic [3:0] state);
+    logic [15:0][3:0] counts;
+    counts = {4'd12, 4'd13, 4'd7, 4'd14, 4'd10, 4'd8, 4'd4, 4'd15,
+              4'd11, 4'd6, 4'd9, 4'd3, 4'd5, 4'd2, 4'd1, 4'd0};
+    return counts[state];
+  endfunction
+
   logic [SLOTS-1:0][3:0] prescale;
   logic [SLOTS-1:0]      fired;
   logic [SLOTS-1:0]      zero;
@@ -68,7 +83,7 @@ module rx_counters #(
   logic        taken_event;
   logic        taken_zero;
   logic [16:0] sum;
-  assign sum    = 17'(taken_zero ? 16'h0 : fold_held) + 17'(taken) + 17'(taken_event);
+  assign sum    = 17'(taken_zero ? 16'h0 : fold_held) + 17'(prescale_count(taken)) + 17'(taken_event);
   assign folded = sum[16] ? 16'hFFFF : sum[15:0];
 
   always_ff @(posedge core_clk) begin
@@ -106,7 +121,7 @@ module rx_counters #(
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       if (reset || clear || reading_slot[i]) prescale[i] <= '0;
-      else prescale[i] <= prescale[i] + 4'(fired[i]);
+      else if (fired[i])                     prescale[i] <= prescale_next(prescale[i]);
     end
   end
 

@@ -119,6 +119,11 @@ MUTANTS = {
         "              if (terminator_seen && hunt_spent) begin",
         "              if (1'b0) begin",
         "hunt", BACK_TO_BACK),
+    "prescale_count_two": (
+        "rx_counters.sv",
+        "4'd11, 4'd6, 4'd9, 4'd3, 4'd5, 4'd2, 4'd1, 4'd0};",
+        "4'd11, 4'd6, 4'd9, 4'd3, 4'd5, 4'd3, 4'd1, 4'd0};",
+        "wrap", BACK_TO_BACK),
     "trigger_without_release": (
         "rx_vc1.sv",
         "assign offer_posted = posted_full && !posted_out && xb_ready[KIND_P]",
