@@ -386,12 +386,28 @@ module ll_tx_replay
 
     assign fifo_push = hold_valid || (stage3_valid && !stage3_scan) || guest_valid;
 
+    // The held beat and the other space's word are zero whenever they are
+    // not valid, so one OR gives whichever is pushed
     always_comb begin
-      if (hold_valid)       fifo_entry = '{data: hold_data, first: 1'b0, last: hold_last, error: hold_error};
-      else if (guest_valid) fifo_entry = '{data: guest_data, first: guest_first, last: guest_last, error: 1'b0};
-      else                  fifo_entry = '{data: stage3_data[31:0], first: stage3_first,
-                                           last: stage3_last && stage3_beats == 2'd1, error: stage3_double};
+      fifo_entry = '{data: stage3_data[31:0], first: stage3_first, last: stage3_last && stage3_beats == 2'd1,
+                     error: stage3_double};
+      if (hold_valid || guest_valid) fifo_entry.data = hold_data | guest_data;
+      if (hold_valid) begin
+        fifo_entry.first = 1'b0;
+        fifo_entry.last  = hold_last;
+        fifo_entry.error = hold_error;
+      end else if (guest_valid) begin
+        fifo_entry.first = guest_first;
+        fifo_entry.last  = guest_last;
+        fifo_entry.error = 1'b0;
+      end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge core_clk) begin
+      if (!flush) assert (!(hold_valid && guest_valid)) else $error("ll_tx_replay: held beat and guest word at once");
+    end
+`endif
 
     // Beat stream
     fifo_beat_t head_beat;
@@ -425,7 +441,7 @@ module ll_tx_replay
 
     always_ff @(posedge core_clk) begin
       if (fifo_push) fifo[fifo_write] <= fifo_entry;
-      hold_data  <= stage3_data[63:32];
+      hold_data  <= stage3_valid && !stage3_scan && stage3_beats == 2'd2 ? stage3_data[63:32] : '0;
       hold_last  <= stage3_last;
       hold_error <= stage3_double;
     end
@@ -647,7 +663,9 @@ module ll_tx_replay
   end
 
   always_ff @(posedge core_clk) begin
-    stage2_data   <= ram_read_data;
+    // A slot word is zero between fetches, as the other space's FIFO
+    // expects of its guest
+    stage2_data   <= FIXED_SLOTS && !stage1_valid ? '0 : ram_read_data;
     stage3_data   <= decoded;
     stage3_single <= single_error;
     stage3_double <= double_error;
