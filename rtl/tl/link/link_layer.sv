@@ -80,12 +80,14 @@ module link_layer #(
   logic                  rx_acknak_space;
   logic [11:0]           rx_acknak_seq;
   logic [1:0][2:0]       rx_finite;
-  logic [1:0][2:0][7:0]  rx_limit_header;
-  logic [1:0][2:0][11:0] rx_limit_data;
   logic [1:0][2:0]       rx_limit_moved;
+  logic [7:0]            rx_chosen_header;
+  logic [11:0]           rx_chosen_data;
+  logic                  rx_chosen_free;
 
   // Transmit half to receive half
   logic                  tx_fc_active;
+  logic [2:0]            tx_limit_type;
 
   ll_tx #(
     .CYCLES_PER_US (CYCLES_PER_US)
@@ -132,8 +134,10 @@ module link_layer #(
     .rx_acknak_space,
     .rx_acknak_seq,
     .rx_finite,
-    .rx_limit_header,
-    .rx_limit_data,
+    .tx_limit_type,
+    .rx_chosen_header,
+    .rx_chosen_data,
+    .rx_chosen_free,
     .rx_limit_moved,
     .tx_fc_active,
     .ev_tlp_sent,
@@ -145,6 +149,8 @@ module link_layer #(
     .ev_ecc_poisoned
   );
 
+  // The receive half's full limits are for its testbench
+  /* verilator lint_off PINCONNECTEMPTY */
   ll_rx #(
     .PORT (PORT)
   ) u_rx (
@@ -175,9 +181,13 @@ module link_layer #(
     .rx_acknak_space,
     .rx_acknak_seq,
     .rx_finite,
-    .rx_limit_header,
-    .rx_limit_data,
+    .rx_limit_header   (),
+    .rx_limit_data     (),
     .rx_limit_moved,
+    .tx_limit_type,
+    .rx_chosen_header,
+    .rx_chosen_data,
+    .rx_chosen_free,
     .xb_valid,
     .xb_ready,
     .xb_sop,
@@ -190,5 +200,6 @@ module link_layer #(
     .count_select,
     .count_value
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

@@ -39,6 +39,10 @@ module ll_rx #(
   output logic [1:0][2:0][7:0]   rx_limit_header,
   output logic [1:0][2:0][11:0]  rx_limit_data,
   output logic [1:0][2:0]        rx_limit_moved,
+  input  logic [2:0]             tx_limit_type,
+  output logic [7:0]             rx_chosen_header,
+  output logic [11:0]            rx_chosen_data,
+  output logic                   rx_chosen_free,
 
   // Crossbar input ports, [v] per channel
   output logic [1:0]             xb_valid,
@@ -207,6 +211,10 @@ module ll_rx #(
     .rx_limit_header   (rx_limit_header),
     .rx_limit_data     (rx_limit_data),
     .rx_limit_moved    (rx_limit_moved),
+    .tx_limit_type     (tx_limit_type),
+    .rx_chosen_header  (rx_chosen_header),
+    .rx_chosen_data    (rx_chosen_data),
+    .rx_chosen_free    (rx_chosen_free),
     .accepted          (accepted),
     .ecrc_error        (ecrc_error),
     .malformed         (malformed),

@@ -31,8 +31,10 @@ module ll_tx_dllp
   input  logic [7:0]             rx_fc_header,
   input  logic [11:0]            rx_fc_data,
   input  logic [1:0][2:0]        rx_finite,
-  input  logic [1:0][2:0][7:0]   rx_limit_header,
-  input  logic [1:0][2:0][11:0]  rx_limit_data,
+  output logic [2:0]             tx_limit_type,
+  input  logic [7:0]             rx_chosen_header,
+  input  logic [11:0]            rx_chosen_data,
+  input  logic                   rx_chosen_free,
   input  logic [1:0][2:0]        rx_limit_moved,
 
   // Framer
@@ -77,16 +79,12 @@ module ll_tx_dllp
   assign dl_up     = fc_state == FC_DONE;
 
   // Flat view of the six credit types, t = 3v + k
-  logic [5:0][7:0]  limit_header;
-  logic [5:0][11:0] limit_data;
   logic [5:0]       finite;
   logic [5:0]       moved;
 
   always_comb begin
     for (int v = 0; v < 2; v++) begin
       for (int k = 0; k < 3; k++) begin
-        limit_header[3*v + k] = rx_limit_header[v][k];
-        limit_data[3*v + k]   = rx_limit_data[v][k];
         finite[3*v + k]       = rx_finite[v][k];
         moved[3*v + k]        = rx_limit_moved[v][k];
       end
@@ -180,10 +178,17 @@ module ll_tx_dllp
     pick_seq    = rx_ack_seq[pick_space];
 
     // InitFCs read the current limits, which hold the initial values until
-    // the first TLP is accepted, and that ends the InitFC rounds
+    // the first TLP is accepted, and that ends the InitFC rounds. The limit
+    // comes from the receive side's own limit multiplexer, which the credit
+    // adder takes first, so a choice is offered only from a cycle in which
+    // the multiplexer was free or the item needs no limit.
     credit_type = pick == 4'(ITEM_INIT) ? init_index : pick_type;
-    pick_header = limit_header[credit_type];
-    pick_data   = limit_data[credit_type];
+  end
+
+  // Kept apart from the choice above, which reaches the receive side
+  always_comb begin
+    pick_header = rx_chosen_header;
+    pick_data   = rx_chosen_data;
     content     = '0;
     unique case (pick)
       4'(ITEM_NAK1), 4'(ITEM_ACK1), 4'(ITEM_NAK0), 4'(ITEM_ACK0): begin
@@ -200,6 +205,8 @@ module ll_tx_dllp
       default: ;
     endcase
   end
+
+  assign tx_limit_type = credit_type;
 
   // ==========================================================================
   // Registered choice
@@ -370,7 +377,9 @@ module ll_tx_dllp
           default: ;
         endcase
       end else begin
-        dllp_valid    <= pick != 4'(ITEMS) && link_up && !taken;
+        dllp_valid    <= pick != 4'(ITEMS) && link_up && !taken
+                         && (rx_chosen_free || pick <= 4'(ITEM_ACK1) || pick == 4'(ITEM_NAK0)
+                             || pick == 4'(ITEM_ACK0));
         chosen_content <= content;
         chosen        <= pick;
         chosen_space  <= pick_space;

@@ -29,7 +29,14 @@ module rx_credits #(
   output logic [1:0][2:0]         rx_finite,
   output logic [1:0][2:0][7:0]    rx_limit_header,
   output logic [1:0][2:0][11:0]   rx_limit_data,
-  output logic [1:0][2:0]         rx_limit_moved
+  output logic [1:0][2:0]         rx_limit_moved,
+
+  // The limit of one type for the DLLP content of the transmit half, valid
+  // while the adder leaves the multiplexer free
+  input  logic [2:0]              tx_limit_type,
+  output logic [7:0]              rx_chosen_header,
+  output logic [11:0]             rx_chosen_data,
+  output logic                    rx_chosen_free
 );
 
   // Limit being moved, [v][k] at bit 3v + k
@@ -98,22 +105,36 @@ module rx_credits #(
   // ==========================================================================
   // Limits
   // ==========================================================================
+  // One multiplexer serves the adder and, while the adder leaves it free,
+  // the DLLP content of the transmit half
   logic [7:0]  header_before;
   logic [11:0] data_before;
   logic [7:0]  header_sum;
   logic [11:0] data_sum;
+  logic [5:0]  selected;
+  logic [5:0][7:0]  header_masked;
+  logic [5:0][11:0] data_masked;
+
+  assign rx_chosen_free = update_limit == '0;
+  assign selected       = rx_chosen_free ? 6'(1) << tx_limit_type : update_limit;
+
   always_comb begin
-    header_before = '0;
-    data_before   = '0;
     for (int v = 0; v < 2; v++) begin
       for (int k = 0; k < 3; k++) begin
-        header_before = header_before | (update_limit[3 * v + k] ? rx_limit_header[v][k] : 8'd0);
-        data_before   = data_before | (update_limit[3 * v + k] ? rx_limit_data[v][k] : 12'd0);
+        header_masked[3 * v + k] = selected[3 * v + k] ? rx_limit_header[v][k] : 8'd0;
+        data_masked[3 * v + k]   = selected[3 * v + k] ? rx_limit_data[v][k] : 12'd0;
       end
     end
   end
-  assign header_sum = header_before + 8'd1;
-  assign data_sum   = data_before + 12'(update_data);
+
+  assign header_before = header_masked[0] | header_masked[1] | header_masked[2] | header_masked[3]
+                         | header_masked[4] | header_masked[5];
+  assign data_before   = data_masked[0] | data_masked[1] | data_masked[2] | data_masked[3]
+                         | data_masked[4] | data_masked[5];
+  assign header_sum       = header_before + 8'd1;
+  assign data_sum         = data_before + 12'(update_data);
+  assign rx_chosen_header = header_before;
+  assign rx_chosen_data   = data_before;
 
   always_ff @(posedge core_clk) begin
     if (reset || lk_link_reset) begin

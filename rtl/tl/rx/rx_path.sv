@@ -31,6 +31,10 @@ module rx_path
   output logic [1:0][2:0][7:0]   rx_limit_header,
   output logic [1:0][2:0][11:0]  rx_limit_data,
   output logic [1:0][2:0]        rx_limit_moved,
+  input  logic [2:0]             tx_limit_type,
+  output logic [7:0]             rx_chosen_header,
+  output logic [11:0]            rx_chosen_data,
+  output logic                   rx_chosen_free,
 
   output logic                   accepted,
   output logic                   ecrc_error,
@@ -190,7 +194,11 @@ module rx_path
     .rx_finite         (rx_finite),
     .rx_limit_header   (rx_limit_header),
     .rx_limit_data     (rx_limit_data),
-    .rx_limit_moved    (rx_limit_moved)
+    .rx_limit_moved    (rx_limit_moved),
+    .tx_limit_type     (tx_limit_type),
+    .rx_chosen_header  (rx_chosen_header),
+    .rx_chosen_data    (rx_chosen_data),
+    .rx_chosen_free    (rx_chosen_free)
   );
 
 endmodule

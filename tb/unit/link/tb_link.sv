@@ -119,8 +119,10 @@ module tb_link;
   logic                  dut_rx_acknak_nak [2];
   logic                  dut_rx_acknak_space [2];
   logic [11:0]           dut_rx_acknak_seq [2];
-  logic [1:0][2:0][7:0]  dut_rx_limit_header [2];
-  logic [1:0][2:0][11:0] dut_rx_limit_data [2];
+  logic [2:0]            tx_limit_type [2];
+  logic [7:0]            dut_rx_chosen_header [2];
+  logic [11:0]           dut_rx_chosen_data [2];
+  logic                  dut_rx_chosen_free [2];
   logic [1:0][2:0]       dut_rx_limit_moved [2];
   logic [1:0][2:0]       dut_rx_finite [2];
   logic [1:0][11:0]      real_rx_ack_seq [2];
@@ -140,8 +142,9 @@ module tb_link;
   logic                  real_rx_acknak_nak [2];
   logic                  real_rx_acknak_space [2];
   logic [11:0]           real_rx_acknak_seq [2];
-  logic [1:0][2:0][7:0]  real_rx_limit_header [2];
-  logic [1:0][2:0][11:0] real_rx_limit_data [2];
+  logic [7:0]            real_rx_chosen_header [2];
+  logic [11:0]           real_rx_chosen_data [2];
+  logic                  real_rx_chosen_free [2];
   logic [1:0][2:0]       real_rx_limit_moved [2];
   logic [1:0][2:0]       real_rx_finite [2];
   logic                  tx_fc_active_seen [2];
@@ -205,8 +208,10 @@ module tb_link;
       .rx_acknak_space    (dut_rx_acknak_space[e]),
       .rx_acknak_seq      (dut_rx_acknak_seq[e]),
       .rx_finite          (dut_rx_finite[e]),
-      .rx_limit_header    (dut_rx_limit_header[e]),
-      .rx_limit_data      (dut_rx_limit_data[e]),
+      .tx_limit_type      (tx_limit_type[e]),
+      .rx_chosen_header   (dut_rx_chosen_header[e]),
+      .rx_chosen_data     (dut_rx_chosen_data[e]),
+      .rx_chosen_free     (dut_rx_chosen_free[e]),
       .rx_limit_moved     (dut_rx_limit_moved[e]),
       .tx_fc_active       (tx_fc_active[e]),
       .ev_tlp_sent        (ev_tlp_sent[e]),
@@ -238,11 +243,16 @@ module tb_link;
     assign dut_rx_acknak_nak[e] = REAL_RX ? real_rx_acknak_nak[e] : rx_acknak_nak[e];
     assign dut_rx_acknak_space[e] = REAL_RX ? real_rx_acknak_space[e] : rx_acknak_space[e];
     assign dut_rx_acknak_seq[e] = REAL_RX ? real_rx_acknak_seq[e] : rx_acknak_seq[e];
-    assign dut_rx_limit_header[e] = REAL_RX ? real_rx_limit_header[e] : rx_limit_header[e];
-    assign dut_rx_limit_data[e] = REAL_RX ? real_rx_limit_data[e] : rx_limit_data[e];
+    // The behavioural receive side shows the chosen limit in every cycle
+    assign dut_rx_chosen_header[e] = REAL_RX ? real_rx_chosen_header[e]
+                                             : rx_limit_header[e][tx_limit_type[e] / 3][tx_limit_type[e] % 3];
+    assign dut_rx_chosen_data[e] = REAL_RX ? real_rx_chosen_data[e]
+                                           : rx_limit_data[e][tx_limit_type[e] / 3][tx_limit_type[e] % 3];
+    assign dut_rx_chosen_free[e] = REAL_RX ? real_rx_chosen_free[e] : 1'b1;
     assign dut_rx_limit_moved[e] = REAL_RX ? real_rx_limit_moved[e] : rx_limit_moved[e];
     assign dut_rx_finite[e] = REAL_RX ? real_rx_finite[e] : rx_finite;
 `ifdef LINK_REAL_RX
+    /* verilator lint_off PINCONNECTEMPTY */
     ll_rx #(
       .PORT (3'(e))
     ) u_rx (
@@ -272,9 +282,13 @@ module tb_link;
       .rx_acknak_nak   (real_rx_acknak_nak[e]),
       .rx_acknak_space (real_rx_acknak_space[e]),
       .rx_acknak_seq   (real_rx_acknak_seq[e]),
-      .rx_limit_header (real_rx_limit_header[e]),
-      .rx_limit_data   (real_rx_limit_data[e]),
+      .rx_limit_header (),
+      .rx_limit_data   (),
       .rx_limit_moved  (real_rx_limit_moved[e]),
+      .tx_limit_type   (tx_limit_type[e]),
+      .rx_chosen_header(real_rx_chosen_header[e]),
+      .rx_chosen_data  (real_rx_chosen_data[e]),
+      .rx_chosen_free  (real_rx_chosen_free[e]),
       .rx_finite       (real_rx_finite[e]),
       .xb_valid        (xb_valid[e]),
       .xb_ready        ({2{3'b111}}),
@@ -288,6 +302,7 @@ module tb_link;
       .count_select    (4'd0),
       .count_value     (count_value[e])
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 `else
     assign real_rx_ack_seq[e] = '0;
     assign real_rx_ack_now[e] = '0;
@@ -306,8 +321,9 @@ module tb_link;
     assign real_rx_acknak_nak[e] = '0;
     assign real_rx_acknak_space[e] = '0;
     assign real_rx_acknak_seq[e] = '0;
-    assign real_rx_limit_header[e] = '0;
-    assign real_rx_limit_data[e] = '0;
+    assign real_rx_chosen_header[e] = '0;
+    assign real_rx_chosen_data[e] = '0;
+    assign real_rx_chosen_free[e] = '0;
     assign real_rx_limit_moved[e] = '0;
     assign real_rx_finite[e] = '0;
     assign xb_valid[e] = '0;

@@ -53,6 +53,13 @@ module tb_link_format;
   logic [1:0][2:0][7:0]  rx_limit_header;
   logic [1:0][2:0][11:0] rx_limit_data;
   logic [1:0][2:0]       rx_limit_moved = '0;
+  logic [2:0]            tx_limit_type;
+  logic [7:0]            rx_chosen_header;
+  logic [11:0]           rx_chosen_data;
+  logic                  rx_chosen_free = 1'b1;
+
+  assign rx_chosen_header = rx_limit_header[tx_limit_type / 3][tx_limit_type % 3];
+  assign rx_chosen_data   = rx_limit_data[tx_limit_type / 3][tx_limit_type % 3];
   logic                  tx_fc_active;
   logic                  ev_tlp_sent;
   logic                  ev_tlp_nullified;

@@ -54,6 +54,10 @@ module tb_ll_rx;
   logic [11:0]           rx_acknak_seq;
   logic [1:0][2:0]       rx_finite;
   logic [1:0][2:0]       rx_limit_moved;
+  logic [2:0]            tx_limit_type = '0;
+  logic [7:0]            rx_chosen_header;
+  logic [11:0]           rx_chosen_data;
+  logic                  rx_chosen_free;
 
   // Initial values of the receive credits, as rx_credits advertises them
   localparam logic [1:0][2:0][7:0]  rx_init_header = {8'd1, 8'd1, 8'd1, 8'd32, 8'd32, 8'd32};
@@ -103,6 +107,10 @@ module tb_ll_rx;
     .rx_limit_header(rx_limit_header),
     .rx_limit_data  (rx_limit_data),
     .rx_limit_moved (rx_limit_moved),
+    .tx_limit_type  (tx_limit_type),
+    .rx_chosen_header(rx_chosen_header),
+    .rx_chosen_data (rx_chosen_data),
+    .rx_chosen_free (rx_chosen_free),
     .xb_valid       (xb_valid),
     .xb_ready       (xb_ready),
     .xb_sop         (xb_sop),
@@ -248,6 +256,13 @@ module tb_ll_rx;
         void'(commit_cycles.pop_front());
       end
       if (lk_link_reset) commit_cycles.delete();
+
+      // The limit chosen for the transmit half's DLLPs, whenever the adder
+      // leaves it free
+      if (rx_chosen_free && (rx_chosen_header != rx_limit_header[tx_limit_type / 3][tx_limit_type % 3]
+                             || rx_chosen_data != rx_limit_data[tx_limit_type / 3][tx_limit_type % 3]))
+        fail($sformatf("limit of type %0d shown as %0d/%0d", tx_limit_type, rx_chosen_header, rx_chosen_data));
+      tx_limit_type <= tx_limit_type == 3'd5 ? 3'd0 : tx_limit_type + 3'd1;
 
       // A TLP's verdict lands before the next TLP's first body word
       if (dut.body_valid && (dut.tlp_end || dut.verdict_valid))
