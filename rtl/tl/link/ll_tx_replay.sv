@@ -73,6 +73,7 @@ module ll_tx_replay
   localparam int TIMER_BITS  = $clog2(TIMEOUT_US + 1);
   localparam int SLOT_BITS   = WORD_BITS - ENTRY_BITS;
   localparam int COUNT_BITS  = ENTRY_BITS + 1;
+  localparam int WORD_COUNT_BITS = $clog2(MAX_WORDS + 1);
 
   // A buffer with a slot of the largest TLP per sequence number (VC1, no
   // ECC) keeps no table, because each word carries its TLP's last flag above
@@ -251,13 +252,13 @@ module ll_tx_replay
   scan_state_t scan_state;
   pointer_t    scan_start;
   logic        scan_odd;
-  logic [6:0]  scan_words;
-  logic [6:0]  scan_issued;
+  logic [WORD_COUNT_BITS-1:0] scan_words;
+  logic [WORD_COUNT_BITS-1:0] scan_issued;
   logic        scan_poison;
 
   logic        fetch_active;
   pointer_t    fetch_address;
-  logic [6:0]  fetch_left;
+  logic [WORD_COUNT_BITS-1:0] fetch_left;
   logic        fetch_first;
   logic        fetch_poison;
   logic        fetch_odd;
@@ -290,7 +291,7 @@ module ll_tx_replay
 
   assign scan_in_flight  = (stage1_valid && stage1_scan) || (stage2_valid && stage2_scan)
                            || (stage3_valid && stage3_scan);
-  assign fetch_issue     = fetch_active && fetch_left != 7'd0 && fifo_room;
+  assign fetch_issue     = fetch_active && fetch_left != '0 && fifo_room;
   assign scan_issue      = ECC && !fetch_issue && scan_state == SCAN_READ && scan_issued != scan_words;
 
   // The RAM reads every cycle; the stage flags say which reads count
@@ -595,14 +596,14 @@ module ll_tx_replay
               && !scan_in_flight) begin
             scan_start  <= table_start;
             scan_odd    <= table_beats[0];
-            scan_words  <= FIXED_SLOTS ? 7'(MAX_WORDS) : words_of(table_beats);
+            scan_words  <= FIXED_SLOTS ? WORD_COUNT_BITS'(MAX_WORDS) : WORD_COUNT_BITS'(words_of(table_beats));
             scan_issued <= '0;
             scan_poison <= 1'b0;
             scan_state  <= ECC ? SCAN_READ : SCAN_DONE;
           end
         end
         SCAN_READ: begin
-          if (scan_issue) scan_issued <= scan_issued + 7'd1;
+          if (scan_issue) scan_issued <= scan_issued + WORD_COUNT_BITS'(1);
           if (stage3_valid && stage3_scan && stage3_double) scan_poison <= 1'b1;
           if (scan_issued == scan_words && !scan_in_flight) scan_state <= SCAN_DONE;
         end
@@ -637,17 +638,17 @@ module ll_tx_replay
       end else if (guest_start) begin
         fetch_poison  <= 1'b0;
       end else if (fetch_issue) begin
-        fetch_address <= fetch_address + pointer_t'(1);
-        fetch_left    <= fetch_left - 7'd1;
+        fetch_address <= next_pointer(fetch_address);
+        fetch_left    <= fetch_left - WORD_COUNT_BITS'(1);
         fetch_first   <= 1'b0;
-        if (fetch_left == 7'd1) fetch_active <= 1'b0;
+        if (fetch_left == WORD_COUNT_BITS'(1)) fetch_active <= 1'b0;
       end
 
       stage1_valid <= fetch_issue || scan_issue;
       stage1_scan  <= !fetch_issue;
       stage1_first <= fetch_first;
-      stage1_last  <= fetch_left == 7'd1;
-      stage1_beats <= (BEATS == 1 || (fetch_left == 7'd1 && fetch_odd)) ? 2'd1 : 2'd2;
+      stage1_last  <= fetch_left == WORD_COUNT_BITS'(1);
+      stage1_beats <= (BEATS == 1 || (fetch_left == WORD_COUNT_BITS'(1) && fetch_odd)) ? 2'd1 : 2'd2;
       stage2_valid <= stage1_valid;
       stage2_scan  <= stage1_scan;
       stage2_first <= stage1_first;
