@@ -133,6 +133,8 @@ module ll_tx_replay
   logic [11:0]           rp_seq;
   logic [COUNT_BITS:0]   rp_distance;
   logic                  rp_behind;
+  logic                  rp_restart;
+  logic [11:0]           rp_next;
   logic                  rp_move;
 
   // The timer counts microsecond ticks, so it fires between TIMEOUT_US - 1
@@ -142,10 +144,16 @@ module ll_tx_replay
 
   // The window is at most ENTRIES wide, so one bit above the count tells a
   // replay pointer that an Ack has passed from one still ahead
-  // rp_seq + ~ackd is rp_seq - ackd - 1 in one carry chain
+  // rp_seq + ~ackd is rp_seq - ackd - 1 in one carry chain. The result is
+  // registered and restarts the replay a cycle later, which only lengthens
+  // the time in which an acknowledged TLP can be sent once more, and the
+  // far end drops such a TLP as a duplicate.
   assign rp_distance = (COUNT_BITS + 1)'(rp_seq + ~ackd);
-  assign rp_behind   = rp_distance > (COUNT_BITS + 1)'(unacked);
-  assign rp_move     = initiate || (replay_mode && rp_behind) || replay_start;
+  assign rp_restart  = initiate || (replay_mode && rp_behind);
+  assign rp_move     = rp_restart || replay_start;
+
+  // One incrementer serves the restart and the step to the next TLP
+  assign rp_next     = (rp_restart ? ackd : rp_seq) + 12'd1;
 
   assign replay_seq = rp_seq;
 
@@ -481,6 +489,7 @@ module ll_tx_replay
       timer           <= '0;
       replay_count    <= '0;
       replay_mode     <= 1'b0;
+      rp_behind       <= 1'b0;
       replay_pending  <= 1'b0;
       rp_seq          <= '0;
       retrain_request <= 1'b0;
@@ -613,18 +622,21 @@ module ll_tx_replay
       // Next TLP to replay, after the scan so that a restart overrides it.
       // Pending is kept as a flip-flop, set from the same events that move
       // rp_seq, so the framer's choice does not wait on a sequence compare.
-      if (initiate || (replay_mode && rp_behind)) begin
+      if (rp_restart) begin
         replay_mode    <= 1'b1;
         replay_pending <= unacked != '0;
-        rp_seq         <= ackd + 12'd1;
+        rp_seq         <= rp_next;
         scan_state     <= SCAN_LOAD;
       end else if (replay_start) begin
-        replay_pending <= rp_seq + 12'd1 != next_seq;
-        rp_seq         <= rp_seq + 12'd1;
+        replay_pending <= rp_next != next_seq;
+        rp_seq         <= rp_next;
         scan_state     <= SCAN_LOAD;
       end else if (!replay_pending) begin
         replay_mode <= 1'b0;
       end
+
+      // Only a pointer that stood still for a cycle is judged
+      rp_behind <= !rp_move && rp_distance > (COUNT_BITS + 1)'(unacked);
 
       // Fetch of the committed TLP
       if (replay_start) begin
