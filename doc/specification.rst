@@ -343,7 +343,10 @@ eight words, and each stored word carries a flag that marks the last word of
 its TLP. An Ack or Nak acts on the replay buffer of the space that it names.
 A Nak or a replay timeout replays the oldest unacknowledged TLP of that space
 and everything after it, byte for byte as first sent. The fourth replay of
-one TLP takes the link to Recovery.
+one TLP takes the link to Recovery. An Ack that overtakes a replay, naming a
+TLP at or beyond the next one to replay, starts the replay again from the
+oldest unacknowledged TLP within two cycles. A TLP started in between goes out
+once more, and the far end drops it as a duplicate.
 
 The replay timer of a space runs while it has unacknowledged TLPs and no
 replay is under way, and it counts whole microseconds. It fires 39 to 40 us
