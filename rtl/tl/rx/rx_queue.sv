@@ -104,13 +104,16 @@ module rx_queue
   logic             flushing;
   logic             entry_done;
   logic [6:0]       current_beats;
-  logic [5:0]       current_words;
 
-  // Payload words left to read and the next one, first for the scan while
-  // preparing and again for the fetch while sending. The address carries the
-  // wrap bit, so it is the new read pointer when the entry is done.
-  logic [5:0]       read_left;
+  // Next payload word to read and the address after the entry's last word,
+  // first for the scan while preparing and again for the fetch while
+  // sending. The address carries the wrap bit, so it is the new read
+  // pointer when the entry is done.
   logic [10:0]      read_address;
+  logic [10:0]      read_end;
+  logic             reading;
+
+  assign reading = read_address != read_end;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
@@ -242,12 +245,12 @@ module rx_queue
   assign load_beat = state == R_SEND && beats_left != 0 && stage2 && (!xb_valid || transfer);
   assign raw_taken = state != R_SEND || (load_beat && (beat_half || beats_left == 7'd1));
   assign advance   = stage1 && (!stage2 || raw_taken);
-  assign fetch     = state == R_SEND && read_left != 0 && (!stage1 || advance);
+  assign fetch     = state == R_SEND && reading && (!stage1 || advance);
 
   always_comb begin
     header_read         = state == R_PREPARE && header_issued != 2'd2;
     header_read_address = {current_kind, current_slot, header_issued[0]};
-    data_read           = (state == R_PREPARE && header_issued == 2'd2 && read_left != 0) || fetch;
+    data_read           = (state == R_PREPARE && header_issued == 2'd2 && reading) || fetch;
     data_read_address   = read_address[9:0];
 
     issue_tag = READ_FETCH;
@@ -291,11 +294,10 @@ module rx_queue
       current_kind       <= '0;
       current_slot       <= '0;
       current_beats      <= '0;
-      current_words      <= '0;
       header_issued      <= '0;
       header_captured    <= '0;
-      read_left          <= '0;
       read_address       <= '0;
+      read_end           <= '0;
       header_low         <= '0;
       header_high        <= '0;
       header_fixed       <= 1'b0;
@@ -360,16 +362,12 @@ module rx_queue
           // The entry's payload size, while its header reads go out
           if (header_issued == 2'd0) begin
             current_beats <= entry_beats;
-            current_words <= beat_words(entry_beats);
-            read_left     <= beat_words(entry_beats);
             read_address  <= data_read_pointer[current_kind == KIND_CPL];
+            read_end      <= data_read_pointer[current_kind == KIND_CPL] + 11'(beat_words(entry_beats));
           end
 
           if (header_read) header_issued <= header_issued + 2'd1;
-          if (data_read) begin
-            read_left    <= read_left - 6'd1;
-            read_address <= read_address + 11'd1;
-          end
+          if (data_read) read_address <= read_address + 11'd1;
 
           if (stage2 && stage2_tag != READ_SCAN) begin
             header_captured <= header_captured + 2'd1;
@@ -379,7 +377,7 @@ module rx_queue
           end
           if (stage2 && decoded.uncorrectable) poisoned <= 1'b1;
 
-          if (header_captured == 2'd2 && read_left == 0 && !stage1 && !stage2)
+          if (header_captured == 2'd2 && !reading && !stage1 && !stage2)
             state <= R_OFFER;
 
           // Reads still in the pipeline are dropped with the entry
@@ -402,7 +400,6 @@ module rx_queue
             xb_desc       <= descriptor;
             ecc_corrected     <= header_fixed;
             ecc_uncorrectable <= poisoned;
-            read_left     <= current_words;
             read_address  <= data_read_pointer[current_kind == KIND_CPL];
             beats_left    <= current_beats;
             beat_half     <= 1'b0;
@@ -412,10 +409,7 @@ module rx_queue
         end
 
         R_SEND: begin
-          if (fetch) begin
-            read_left     <= read_left - 6'd1;
-            read_address  <= read_address + 11'd1;
-          end
+          if (fetch) read_address <= read_address + 11'd1;
 
           // Output register, straight from the decoder. A word counts as
           // corrected once, with its first beat.
