@@ -100,7 +100,7 @@ module ll_tx_dllp
   logic             ack0_flagged;
   logic [5:0]       moved_late;
   logic [5:0]       update_owed;
-  logic [5:0]       update_flagged;
+  logic [2:0]       update_flagged;
   logic [5:0]       refresh;
   logic [5:0]       recorded;
   logic [2:0]       init_index;
@@ -215,7 +215,6 @@ module ll_tx_dllp
   logic [31:0] chosen_content;
   logic        chosen_space;
   logic        chosen_nak;
-  logic [2:0]  chosen_type;
   logic [11:0] chosen_seq;
 
   // The CRC is taken from the registered choice, off the selection path
@@ -262,15 +261,12 @@ module ll_tx_dllp
       taken           <= 1'b0;
       chosen_space    <= 1'b0;
       chosen_nak      <= 1'b0;
-      chosen_type     <= '0;
       chosen_seq      <= '0;
       last_ack        <= {2{12'hFFF}};
       nak_due         <= '0;
       now_due         <= '0;
       ack0_flagged    <= 1'b0;
       moved_late      <= '0;
-      update_owed     <= '0;
-      update_flagged  <= '0;
       recorded        <= '0;
       init_index      <= '0;
       init_round      <= 1'b0;
@@ -336,9 +332,6 @@ module ll_tx_dllp
       if (coalesce_now) begin
         coalesced_bytes <= '0;
         if (ack_owed[0]) ack0_flagged <= 1'b1;
-        for (int k = 0; k < 3; k++) begin
-          if (update_owed[k]) update_flagged[k] <= 1'b1;
-        end
       end else begin
         coalesced_bytes <= 11'(byte_sum);
       end
@@ -363,11 +356,6 @@ module ll_tx_dllp
             end
             nak_sent <= chosen_nak;
           end
-          4'(ITEM_UPD1), 4'(ITEM_UPD1 + 1), 4'(ITEM_UPD1 + 2),
-          4'(ITEM_UPD0), 4'(ITEM_UPD0 + 1), 4'(ITEM_UPD0 + 2): begin
-            update_owed[chosen_type]    <= 1'b0;
-            update_flagged[chosen_type] <= 1'b0;
-          end
           4'(ITEM_INIT): begin
             init_index <= init_index + 3'd1;
             // The gap counter holds zero through a round, so it starts from
@@ -384,7 +372,6 @@ module ll_tx_dllp
         chosen        <= pick;
         chosen_space  <= pick_space;
         chosen_nak    <= pick_nak;
-        chosen_type   <= pick_type;
         chosen_seq    <= pick_seq;
       end
 
@@ -393,15 +380,6 @@ module ll_tx_dllp
       // of a take in that cycle, because the content sent was built from
       // the limit before.
       moved_late <= moved;
-      for (int t = 0; t < 6; t++) begin
-        if (moved_late[t] && fc_active) update_owed[t] <= 1'b1;
-      end
-
-      // First UpdateFC of every finite type when the initialization ends
-      if (fc_state == FC_INIT2 && init2_done) begin
-        update_owed    <= finite;
-        update_flagged <= 6'(finite[2:0]);
-      end
     end
   end
 
@@ -431,6 +409,23 @@ module ll_tx_dllp
   always_comb begin
     for (int t = 0; t < 6; t++) begin
       update_taken[t] = dllp_take && chosen == 4'(t < 3 ? ITEM_UPD0 + t : ITEM_UPD1 + t - 3);
+    end
+  end
+
+  // UpdateFCs owed, and those of VC0 flagged by the coalescing. A limit
+  // that moves in the cycle of a take leaves its UpdateFC owed, and every
+  // finite type is owed once when the initialization ends.
+  always_ff @(posedge core_clk) begin
+    for (int t = 0; t < 6; t++) begin
+      if (flush) update_owed[t] <= 1'b0;
+      else if ((moved_late[t] && fc_active) || (fc_state == FC_INIT2 && init2_done && finite[t]))
+        update_owed[t] <= 1'b1;
+      else if (update_taken[t]) update_owed[t] <= 1'b0;
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (flush || update_taken[k]) update_flagged[k] <= 1'b0;
+      else if ((coalesce_now && update_owed[k]) || (fc_state == FC_INIT2 && init2_done && finite[k]))
+        update_flagged[k] <= 1'b1;
     end
   end
 

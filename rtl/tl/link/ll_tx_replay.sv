@@ -134,7 +134,6 @@ module ll_tx_replay
   logic [COUNT_BITS:0]   rp_distance;
   logic                  rp_behind;
   logic                  rp_restart;
-  logic [11:0]           rp_next;
   logic                  rp_move;
 
   // The timer counts microsecond ticks, so it fires between TIMEOUT_US - 1
@@ -151,9 +150,6 @@ module ll_tx_replay
   assign rp_distance = (COUNT_BITS + 1)'(rp_seq + ~ackd);
   assign rp_restart  = initiate || (replay_mode && rp_behind);
   assign rp_move     = rp_restart || replay_start;
-
-  // One incrementer serves the restart and the step to the next TLP
-  assign rp_next     = (rp_restart ? ackd : rp_seq) + 12'd1;
 
   assign replay_seq = rp_seq;
 
@@ -231,22 +227,21 @@ module ll_tx_replay
   assign table_start = FIXED_SLOTS ? pointer_t'({rp_seq[ENTRY_BITS-1:0], SLOT_BITS'(0)})
                                    : table_read[TABLE_WIDTH-1:7];
 
-  // Room for one more TLP of the largest size
+  // Room for one more TLP of the largest size, besides the one being
+  // written and the one waiting
   logic [PTR_BITS-1:0] used;
-  logic [PTR_BITS+1:0] reserve;
-  logic [PTR_BITS+1:0] need;
+  logic [PTR_BITS-1:0] limit;
 
   always_comb begin
     unique case ({writing, waiting})
-      2'b00:   reserve = (PTR_BITS + 2)'(MAX_WORDS);
-      2'b11:   reserve = (PTR_BITS + 2)'(3 * MAX_WORDS);
-      default: reserve = (PTR_BITS + 2)'(2 * MAX_WORDS);
+      2'b00:   limit = PTR_BITS'(DEPTH - MAX_WORDS);
+      2'b11:   limit = PTR_BITS'(DEPTH - 3 * MAX_WORDS);
+      default: limit = PTR_BITS'(DEPTH - 2 * MAX_WORDS);
     endcase
   end
 
   assign used = current_start - head;
-  assign need = (PTR_BITS + 2)'(used) + reserve;
-  assign room = enable && (FIXED_SLOTS || need <= (PTR_BITS + 2)'(DEPTH))
+  assign room = enable && (FIXED_SLOTS || used <= limit)
                 && (waiting ? unacked < COUNT_BITS'(ENTRIES - 1) : unacked < COUNT_BITS'(ENTRIES));
 
   // ==========================================================================
@@ -625,11 +620,11 @@ module ll_tx_replay
       if (rp_restart) begin
         replay_mode    <= 1'b1;
         replay_pending <= unacked != '0;
-        rp_seq         <= rp_next;
+        rp_seq         <= ackd + 12'd1;
         scan_state     <= SCAN_LOAD;
       end else if (replay_start) begin
-        replay_pending <= rp_next != next_seq;
-        rp_seq         <= rp_next;
+        replay_pending <= rp_seq + 12'd1 != next_seq;
+        rp_seq         <= rp_seq + 12'd1;
         scan_state     <= SCAN_LOAD;
       end else if (!replay_pending) begin
         replay_mode <= 1'b0;
