@@ -393,9 +393,9 @@ module ll_tx_dllp
   end
 
   // Held at zero through an InitFC round, restarted when a gap or a refresh
-  // tick is over
-  assign interval_restart = fc_state == FC_IDLE
-                            || ((fc_state == FC_INIT1 || fc_state == FC_INIT2) && (init_round || gap_over))
+  // tick is over. Ticks before flow control is initialized age the types
+  // too, which is harmless, because every type is owed an UpdateFC then.
+  assign interval_restart = ((fc_state == FC_INIT1 || fc_state == FC_INIT2) && (init_round || gap_over))
                             || (fc_state == FC_INIT2 && init2_done)
                             || (dl_up && refresh_tick);
 

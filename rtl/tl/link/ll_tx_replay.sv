@@ -70,7 +70,6 @@ module ll_tx_replay
   localparam int ENTRIES     = 2 ** ENTRY_BITS;
   localparam int PTR_BITS    = WORD_BITS + 1;
   localparam int FIFO_DEPTH  = 16;
-  localparam int TIMER_BITS  = $clog2(TIMEOUT_US + 1);
   localparam int SLOT_BITS   = WORD_BITS - ENTRY_BITS;
   localparam int COUNT_BITS  = ENTRY_BITS + 1;
   localparam int WORD_COUNT_BITS = $clog2(MAX_WORDS + 1);
@@ -125,7 +124,7 @@ module ll_tx_replay
   assign check_ok = check_valid && offset[11:COUNT_BITS] == '0 && offset[COUNT_BITS-1:0] <= complete;
 
   // Replay initiation
-  logic [TIMER_BITS-1:0] timer;
+  logic [TIMEOUT_US-2:0] timer;
   logic                  timeout;
   logic                  initiate;
   logic [1:0]            replay_count;
@@ -138,7 +137,7 @@ module ll_tx_replay
 
   // The timer counts microsecond ticks, so it fires between TIMEOUT_US - 1
   // and TIMEOUT_US after its last restart
-  assign timeout   = timer == TIMER_BITS'(TIMEOUT_US - 1) && link_active && us_tick;
+  assign timeout   = timer[TIMEOUT_US-2] && link_active && us_tick;
   assign initiate  = (nak_pending || (timeout && !replay_mode)) && unacked != '0;
 
   // The window is at most ENTRIES wide, so one bit above the count tells a
@@ -481,7 +480,6 @@ module ll_tx_replay
       half            <= '0;
       half_valid      <= 1'b0;
       pad             <= 1'b0;
-      timer           <= '0;
       replay_count    <= '0;
       replay_mode     <= 1'b0;
       rp_behind       <= 1'b0;
@@ -576,9 +574,6 @@ module ll_tx_replay
       end
       table_fresh <= !progress && !writing && !rp_move;
 
-      // Replay timer, held while a replay is under way
-      if (progress || initiate || unacked == '0 || replay_mode) timer <= '0;
-      else if (link_active && us_tick) timer <= timer + TIMER_BITS'(1);
 
       // Replay number, rolled over by the fourth replay of one TLP
       if (initiate) begin
@@ -630,8 +625,9 @@ module ll_tx_replay
         replay_mode <= 1'b0;
       end
 
-      // Only a pointer that stood still for a cycle is judged
-      rp_behind <= !rp_move && rp_distance > (COUNT_BITS + 1)'(unacked);
+      // Judged a cycle late, so a restart can follow the one before it,
+      // which changes nothing
+      rp_behind <= rp_distance > (COUNT_BITS + 1)'(unacked);
 
       // Fetch of the committed TLP
       if (replay_start) begin
@@ -668,6 +664,13 @@ module ll_tx_replay
       stage3_beats <= stage2_beats;
 
     end
+  end
+
+  // Replay timer, a run of ones in a shift register, held while a replay is
+  // under way
+  always_ff @(posedge core_clk) begin
+    if (flush || progress || initiate || unacked == '0 || replay_mode) timer <= '0;
+    else if (link_active && us_tick) timer <= {timer[TIMEOUT_US-3:0], 1'b1};
   end
 
   always_ff @(posedge core_clk) begin
