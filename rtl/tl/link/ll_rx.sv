@@ -35,10 +35,14 @@ module ll_rx #(
   output logic                   rx_acknak_nak,
   output logic                   rx_acknak_space,
   output logic [11:0]            rx_acknak_seq,
-  output logic [1:0][2:0][7:0]   rx_init_header,
-  output logic [1:0][2:0][11:0]  rx_init_data,
+  output logic [1:0][2:0]        rx_finite,
   output logic [1:0][2:0][7:0]   rx_limit_header,
   output logic [1:0][2:0][11:0]  rx_limit_data,
+  output logic [1:0][2:0]        rx_limit_moved,
+  input  logic [2:0]             tx_limit_type,
+  output logic [7:0]             rx_chosen_header,
+  output logic [11:0]            rx_chosen_data,
+  output logic                   rx_chosen_free,
 
   // Crossbar input ports, [v] per channel
   output logic [1:0]             xb_valid,
@@ -54,6 +58,17 @@ module ll_rx #(
   input  logic [3:0]             count_select,
   output logic [15:0]            count_value
 );
+
+  // The core reset clears the receive half synchronously, like the link
+  // reset, so the flip-flops take both on their own reset input and no LUT
+  // sits in front of them for either. It follows core_rst_n asynchronously
+  // and lasts to the first edge after its release.
+  logic reset;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) reset <= 1'b1;
+    else             reset <= 1'b0;
+  end
 
   // ==========================================================================
   // Framing and LCRC
@@ -75,7 +90,7 @@ module ll_rx #(
 
   ll_rx_frame u_frame (
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
+    .reset        (reset),
     .lk_rx_valid  (lk_rx_valid),
     .lk_rx_column (lk_rx_column),
     .lk_rx_error  (lk_rx_error),
@@ -106,7 +121,7 @@ module ll_rx #(
 
   ll_rx_dllp u_dllp (
     .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
+    .reset          (reset),
     .lk_link_reset  (lk_link_reset),
     .dllp_valid     (dllp_valid),
     .dllp_frame_ok  (dllp_frame_ok),
@@ -138,7 +153,7 @@ module ll_rx #(
 
   ll_rx_seq u_seq (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .reset         (reset),
     .lk_link_reset (lk_link_reset),
     .tx_fc_active  (tx_fc_active),
     .tlp_end       (tlp_end),
@@ -177,7 +192,7 @@ module ll_rx #(
 
   rx_path #(.PORT(PORT)) u_path (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .reset             (reset),
     .lk_link_reset     (lk_link_reset),
     .body_valid        (body_valid),
     .body_word         (body_word),
@@ -192,10 +207,14 @@ module ll_rx #(
     .xb_desc           (xb_desc),
     .xb_data           (xb_data),
     .vc1_release       (vc1_release),
-    .rx_init_header    (rx_init_header),
-    .rx_init_data      (rx_init_data),
+    .rx_finite         (rx_finite),
     .rx_limit_header   (rx_limit_header),
     .rx_limit_data     (rx_limit_data),
+    .rx_limit_moved    (rx_limit_moved),
+    .tx_limit_type     (tx_limit_type),
+    .rx_chosen_header  (rx_chosen_header),
+    .rx_chosen_data    (rx_chosen_data),
+    .rx_chosen_free    (rx_chosen_free),
     .accepted          (accepted),
     .ecrc_error        (ecrc_error),
     .malformed         (malformed),
@@ -212,7 +231,7 @@ module ll_rx #(
   // ==========================================================================
   rx_counters #(.COUNT(16)) u_counters (
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .reset      (reset),
     .clear      (count_clear),
     .event_pulse({release_unexpected, ecc_uncorrectable, ecc_corrected, framing_error,
                   dllp_unknown, dllp_error, vc1_unsupported, vc1_dropped, overflow, malformed,

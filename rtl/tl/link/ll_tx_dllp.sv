@@ -5,10 +5,10 @@
 module ll_tx_dllp
   import ll_tx_pkg::*;
 #(
-  parameter int CYCLES_PER_US = 72,
-  parameter int QUIET_US      = 10,
-  parameter int REFRESH_US    = 30,
-  parameter int INIT_GAP_US   = 2,
+  parameter int QUIET_US        = 10,
+  parameter int REFRESH_TICK_US = 16,
+  parameter int REFRESH_TICKS   = 7,
+  parameter int INIT_GAP_US     = 2,
   parameter int COALESCE      = 1024
 ) (
   input  logic                   core_clk,
@@ -30,10 +30,12 @@ module ll_tx_dllp
   input  logic [1:0]             rx_fc_kind,
   input  logic [7:0]             rx_fc_header,
   input  logic [11:0]            rx_fc_data,
-  input  logic [1:0][2:0][7:0]   rx_init_header,
-  input  logic [1:0][2:0][11:0]  rx_init_data,
-  input  logic [1:0][2:0][7:0]   rx_limit_header,
-  input  logic [1:0][2:0][11:0]  rx_limit_data,
+  input  logic [1:0][2:0]        rx_finite,
+  output logic [2:0]             tx_limit_type,
+  input  logic [7:0]             rx_chosen_header,
+  input  logic [11:0]            rx_chosen_data,
+  input  logic                   rx_chosen_free,
+  input  logic [1:0][2:0]        rx_limit_moved,
 
   // Framer
   output logic                   dllp_valid,
@@ -55,9 +57,9 @@ module ll_tx_dllp
   output logic                   nak_sent
 );
 
-  localparam int QUIET_CYCLES   = QUIET_US * CYCLES_PER_US;
-  localparam int QUIET_BITS     = $clog2(QUIET_CYCLES + 1);
-  localparam int TIMER_BITS     = $clog2((REFRESH_US > INIT_GAP_US ? REFRESH_US : INIT_GAP_US) + 1);
+  // The timers count microsecond ticks as runs of ones in shift registers,
+  // which need no adders or compares
+  localparam int INTERVAL_BITS  = (REFRESH_TICK_US > INIT_GAP_US ? REFRESH_TICK_US : INIT_GAP_US) - 1;
 
   // Items in priority order: VC1 Nak, Ack, UpdateFCs, then VC0, then InitFC
   localparam int ITEM_NAK1  = 0;
@@ -77,18 +79,14 @@ module ll_tx_dllp
   assign dl_up     = fc_state == FC_DONE;
 
   // Flat view of the six credit types, t = 3v + k
-  logic [5:0][7:0]  init_header;
-  logic [5:0][11:0] init_data;
-  logic [5:0][7:0]  limit_header;
-  logic [5:0][11:0] limit_data;
+  logic [5:0]       finite;
+  logic [5:0]       moved;
 
   always_comb begin
     for (int v = 0; v < 2; v++) begin
       for (int k = 0; k < 3; k++) begin
-        init_header[3*v + k]  = rx_init_header[v][k];
-        init_data[3*v + k]    = rx_init_data[v][k];
-        limit_header[3*v + k] = rx_limit_header[v][k];
-        limit_data[3*v + k]   = rx_limit_data[v][k];
+        finite[3*v + k]       = rx_finite[v][k];
+        moved[3*v + k]        = rx_limit_moved[v][k];
       end
     end
   end
@@ -100,25 +98,23 @@ module ll_tx_dllp
   logic [1:0]       nak_due;
   logic [1:0]       now_due;
   logic             ack0_flagged;
-  logic [5:0][7:0]  previous_header;
-  logic [5:0][11:0] previous_data;
+  logic [5:0]       moved_late;
   logic [5:0]       update_owed;
-  logic [5:0]       update_flagged;
+  logic [2:0]       update_flagged;
   logic [5:0]       refresh;
   logic [5:0]       recorded;
   logic [2:0]       init_index;
   logic             init_round;
 
+  // Refresh ticks since the last UpdateFC of each type
+  logic [5:0][REFRESH_TICKS-1:0] age;
+  logic [5:0]                    update_taken;
+
   logic [1:0]       ack_owed;
-  logic [5:0]       changed;
-  logic [5:0]       finite;
 
   always_comb begin
     for (int s = 0; s < 2; s++) ack_owed[s] = rx_ack_seq[s] != last_ack[s];
-    for (int t = 0; t < 6; t++) begin
-      changed[t]     = limit_header[t] != previous_header[t] || limit_data[t] != previous_data[t];
-      finite[t]      = init_header[t] != '0 || init_data[t] != '0;
-    end
+    for (int t = 0; t < 6; t++) refresh[t] = finite[t] && age[t][REFRESH_TICKS-1];
   end
 
   logic [ITEMS-1:0] due;
@@ -182,10 +178,17 @@ module ll_tx_dllp
     pick_seq    = rx_ack_seq[pick_space];
 
     // InitFCs read the current limits, which hold the initial values until
-    // the first TLP is accepted, and that ends the InitFC rounds
+    // the first TLP is accepted, and that ends the InitFC rounds. The limit
+    // comes from the receive side's own limit multiplexer, which the credit
+    // adder takes first, so a choice is offered only from a cycle in which
+    // the multiplexer was free or the item needs no limit.
     credit_type = pick == 4'(ITEM_INIT) ? init_index : pick_type;
-    pick_header = limit_header[credit_type];
-    pick_data   = limit_data[credit_type];
+  end
+
+  // Kept apart from the choice above, which reaches the receive side
+  always_comb begin
+    pick_header = rx_chosen_header;
+    pick_data   = rx_chosen_data;
     content     = '0;
     unique case (pick)
       4'(ITEM_NAK1), 4'(ITEM_ACK1), 4'(ITEM_NAK0), 4'(ITEM_ACK0): begin
@@ -203,6 +206,8 @@ module ll_tx_dllp
     endcase
   end
 
+  assign tx_limit_type = credit_type;
+
   // ==========================================================================
   // Registered choice
   // ==========================================================================
@@ -210,27 +215,33 @@ module ll_tx_dllp
   logic [31:0] chosen_content;
   logic        chosen_space;
   logic        chosen_nak;
-  logic [2:0]  chosen_type;
   logic [11:0] chosen_seq;
 
   // The CRC is taken from the registered choice, off the selection path
   assign dllp_bytes = {chosen_content, dllp_crc(chosen_content)};
 
-  logic [QUIET_BITS-1:0] quiet_timer;
+  logic [QUIET_US-2:0]   quiet_timer;
   logic                  init2_done;
 
-  // One counter of microsecond ticks times the gap between InitFC rounds
-  // and then the UpdateFC refresh, because the two never run at once
-  logic [TIMER_BITS-1:0] interval_timer;
-  logic [10:0]           coalesced_bytes;
-  logic                  quiet_owed;
-  logic                  coalesce_now;
-  logic [13:0]           byte_sum;
+  // One timer measures the gap between InitFC rounds and then the refresh
+  // tick, because the two never run at once
+  logic [INTERVAL_BITS-1:0] interval_timer;
+  logic                     interval_restart;
+  logic                     gap_over;
+  logic                     refresh_tick;
+  logic [10:0]              coalesced_bytes;
+  logic                     quiet_owed;
+  logic                     coalesce_now;
+  logic [13:0]              byte_sum;
 
+  assign gap_over     = us_tick && interval_timer[INIT_GAP_US-2];
+  assign refresh_tick = us_tick && interval_timer[REFRESH_TICK_US-2];
+
+  // The quiet timer fires on the QUIET_US-th tick, 9 to 10 us after the
+  // first byte that it waits for
   assign quiet_owed   = (ack_owed[0] && !ack0_flagged) || |(update_owed[2:0] & ~update_flagged[2:0]);
   assign byte_sum     = 14'(coalesced_bytes) + ((rx_tlp_good && !rx_tlp_space) ? 14'(rx_tlp_bytes) : 14'd0);
-  assign coalesce_now = byte_sum >= 14'(COALESCE)
-                        || (quiet_owed && quiet_timer == QUIET_BITS'(QUIET_CYCLES - 1));
+  assign coalesce_now = byte_sum >= 14'(COALESCE) || (quiet_owed && us_tick && quiet_timer[QUIET_US-2]);
 
   logic [2:0] received_type;
   logic       record;
@@ -250,22 +261,15 @@ module ll_tx_dllp
       taken           <= 1'b0;
       chosen_space    <= 1'b0;
       chosen_nak      <= 1'b0;
-      chosen_type     <= '0;
       chosen_seq      <= '0;
       last_ack        <= {2{12'hFFF}};
       nak_due         <= '0;
       now_due         <= '0;
       ack0_flagged    <= 1'b0;
-      previous_header <= '0;
-      previous_data   <= '0;
-      update_owed     <= '0;
-      update_flagged  <= '0;
-      refresh         <= '0;
+      moved_late      <= '0;
       recorded        <= '0;
       init_index      <= '0;
       init_round      <= 1'b0;
-      quiet_timer     <= '0;
-      interval_timer  <= '0;
       coalesced_bytes <= '0;
       fc_valid        <= 1'b0;
       fc_init         <= 1'b0;
@@ -292,7 +296,6 @@ module ll_tx_dllp
             fc_state   <= FC_INIT2;
             init_round <= 1'b1;
             init_index <= '0;
-            interval_timer <= '0;
           end
         end
         FC_INIT2: begin
@@ -303,13 +306,9 @@ module ll_tx_dllp
 
       // InitFC rounds, repeated after a gap until the state moves on
       if (fc_state == FC_INIT1 || fc_state == FC_INIT2) begin
-        if (!init_round) begin
-          if (us_tick) interval_timer <= interval_timer + TIMER_BITS'(1);
-          if (us_tick && interval_timer == TIMER_BITS'(INIT_GAP_US - 1)) begin
-            interval_timer <= '0;
-            init_round     <= 1'b1;
-            init_index     <= '0;
-          end
+        if (!init_round && gap_over) begin
+          init_round <= 1'b1;
+          init_index <= '0;
         end
       end else begin
         init_round <= 1'b0;
@@ -332,26 +331,9 @@ module ll_tx_dllp
       // Coalescing of VC0 Acks and UpdateFCs
       if (coalesce_now) begin
         coalesced_bytes <= '0;
-        quiet_timer     <= '0;
         if (ack_owed[0]) ack0_flagged <= 1'b1;
-        for (int k = 0; k < 3; k++) begin
-          if (update_owed[k]) update_flagged[k] <= 1'b1;
-        end
       end else begin
         coalesced_bytes <= 11'(byte_sum);
-        quiet_timer     <= quiet_owed ? quiet_timer + QUIET_BITS'(1) : '0;
-      end
-
-      // Periodic UpdateFC, so a lost one cannot hold credits back. The
-      // refresh count starts from zero in the first cycle of FC_DONE.
-      if (dl_up) begin
-        if (us_tick) interval_timer <= interval_timer + TIMER_BITS'(1);
-        if (us_tick && interval_timer == TIMER_BITS'(REFRESH_US - 1)) begin
-          interval_timer <= '0;
-          refresh        <= refresh | finite;
-        end
-      end else if (fc_state == FC_INIT2 && init2_done) begin
-        interval_timer <= '0;
       end
 
       pick_q <= pick_next;
@@ -374,12 +356,6 @@ module ll_tx_dllp
             end
             nak_sent <= chosen_nak;
           end
-          4'(ITEM_UPD1), 4'(ITEM_UPD1 + 1), 4'(ITEM_UPD1 + 2),
-          4'(ITEM_UPD0), 4'(ITEM_UPD0 + 1), 4'(ITEM_UPD0 + 2): begin
-            update_owed[chosen_type]    <= 1'b0;
-            update_flagged[chosen_type] <= 1'b0;
-            refresh[chosen_type]        <= 1'b0;
-          end
           4'(ITEM_INIT): begin
             init_index <= init_index + 3'd1;
             // The gap counter holds zero through a round, so it starts from
@@ -389,22 +365,74 @@ module ll_tx_dllp
           default: ;
         endcase
       end else begin
-        dllp_valid    <= pick != 4'(ITEMS) && link_up && !taken;
+        dllp_valid    <= pick != 4'(ITEMS) && link_up && !taken
+                         && (rx_chosen_free || pick <= 4'(ITEM_ACK1) || pick == 4'(ITEM_NAK0)
+                             || pick == 4'(ITEM_ACK0));
         chosen_content <= content;
         chosen        <= pick;
         chosen_space  <= pick_space;
         chosen_nak    <= pick_nak;
-        chosen_type   <= pick_type;
         chosen_seq    <= pick_seq;
       end
 
-      // A limit that moves is owed to the far end; a change in the cycle of
-      // a take wins over the clear, because the sent value may be stale.
-      previous_header <= limit_header;
-      previous_data   <= limit_data;
-      for (int t = 0; t < 6; t++) begin
-        if (changed[t] && fc_active) update_owed[t] <= 1'b1;
-      end
+      // A limit that moves is owed to the far end. The move is taken a
+      // cycle late, when the new limit is visible, and wins over the clear
+      // of a take in that cycle, because the content sent was built from
+      // the limit before.
+      moved_late <= moved;
+    end
+  end
+
+  // ==========================================================================
+  // Timers
+  // ==========================================================================
+  // The quiet timer runs while a VC0 Ack or UpdateFC waits for its 1 KB
+  always_ff @(posedge core_clk) begin
+    if (flush || !quiet_owed || coalesce_now) quiet_timer <= '0;
+    else if (us_tick)                          quiet_timer <= {quiet_timer[QUIET_US-3:0], 1'b1};
+  end
+
+  // Held at zero through an InitFC round, restarted when a gap or a refresh
+  // tick is over. Ticks before flow control is initialized age the types
+  // too, which is harmless, because every type is owed an UpdateFC then.
+  assign interval_restart = ((fc_state == FC_INIT1 || fc_state == FC_INIT2) && (init_round || gap_over))
+                            || (fc_state == FC_INIT2 && init2_done)
+                            || (dl_up && refresh_tick);
+
+  always_ff @(posedge core_clk) begin
+    if (flush || interval_restart) interval_timer <= '0;
+    else if (us_tick)              interval_timer <= {interval_timer[INTERVAL_BITS-2:0], 1'b1};
+  end
+
+  // Refresh, so a lost UpdateFC cannot hold credits back. The age of a type
+  // restarts whenever its UpdateFC is sent.
+  always_comb begin
+    for (int t = 0; t < 6; t++) begin
+      update_taken[t] = dllp_take && chosen == 4'(t < 3 ? ITEM_UPD0 + t : ITEM_UPD1 + t - 3);
+    end
+  end
+
+  // UpdateFCs owed, and those of VC0 flagged by the coalescing. A limit
+  // that moves in the cycle of a take leaves its UpdateFC owed, and every
+  // finite type is owed once when the initialization ends.
+  always_ff @(posedge core_clk) begin
+    for (int t = 0; t < 6; t++) begin
+      if (flush) update_owed[t] <= 1'b0;
+      else if ((moved_late[t] && fc_active) || (fc_state == FC_INIT2 && init2_done && finite[t]))
+        update_owed[t] <= 1'b1;
+      else if (update_taken[t]) update_owed[t] <= 1'b0;
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (flush || update_taken[k]) update_flagged[k] <= 1'b0;
+      else if ((coalesce_now && update_owed[k]) || (fc_state == FC_INIT2 && init2_done && finite[k]))
+        update_flagged[k] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int t = 0; t < 6; t++) begin
+      if (flush || update_taken[t]) age[t] <= '0;
+      else if (refresh_tick)         age[t] <= {age[t][REFRESH_TICKS-2:0], 1'b1};
     end
   end
 

@@ -70,9 +70,9 @@ module ll_tx_replay
   localparam int ENTRIES     = 2 ** ENTRY_BITS;
   localparam int PTR_BITS    = WORD_BITS + 1;
   localparam int FIFO_DEPTH  = 16;
-  localparam int TIMER_BITS  = $clog2(TIMEOUT_US + 1);
   localparam int SLOT_BITS   = WORD_BITS - ENTRY_BITS;
   localparam int COUNT_BITS  = ENTRY_BITS + 1;
+  localparam int WORD_COUNT_BITS = $clog2(MAX_WORDS + 1);
 
   // A buffer with a slot of the largest TLP per sequence number (VC1, no
   // ECC) keeps no table, because each word carries its TLP's last flag above
@@ -124,7 +124,7 @@ module ll_tx_replay
   assign check_ok = check_valid && offset[11:COUNT_BITS] == '0 && offset[COUNT_BITS-1:0] <= complete;
 
   // Replay initiation
-  logic [TIMER_BITS-1:0] timer;
+  logic [TIMEOUT_US-2:0] timer;
   logic                  timeout;
   logic                  initiate;
   logic [1:0]            replay_count;
@@ -132,19 +132,23 @@ module ll_tx_replay
   logic [11:0]           rp_seq;
   logic [COUNT_BITS:0]   rp_distance;
   logic                  rp_behind;
+  logic                  rp_restart;
   logic                  rp_move;
 
   // The timer counts microsecond ticks, so it fires between TIMEOUT_US - 1
   // and TIMEOUT_US after its last restart
-  assign timeout   = timer == TIMER_BITS'(TIMEOUT_US - 1) && link_active && us_tick;
+  assign timeout   = timer[TIMEOUT_US-2] && link_active && us_tick;
   assign initiate  = (nak_pending || (timeout && !replay_mode)) && unacked != '0;
 
   // The window is at most ENTRIES wide, so one bit above the count tells a
   // replay pointer that an Ack has passed from one still ahead
-  // rp_seq + ~ackd is rp_seq - ackd - 1 in one carry chain
+  // rp_seq + ~ackd is rp_seq - ackd - 1 in one carry chain. The result is
+  // registered and restarts the replay a cycle later, which only lengthens
+  // the time in which an acknowledged TLP can be sent once more, and the
+  // far end drops such a TLP as a duplicate.
   assign rp_distance = (COUNT_BITS + 1)'(rp_seq + ~ackd);
-  assign rp_behind   = rp_distance > (COUNT_BITS + 1)'(unacked);
-  assign rp_move     = initiate || (replay_mode && rp_behind) || replay_start;
+  assign rp_restart  = initiate || (replay_mode && rp_behind);
+  assign rp_move     = rp_restart || replay_start;
 
   assign replay_seq = rp_seq;
 
@@ -222,22 +226,21 @@ module ll_tx_replay
   assign table_start = FIXED_SLOTS ? pointer_t'({rp_seq[ENTRY_BITS-1:0], SLOT_BITS'(0)})
                                    : table_read[TABLE_WIDTH-1:7];
 
-  // Room for one more TLP of the largest size
+  // Room for one more TLP of the largest size, besides the one being
+  // written and the one waiting
   logic [PTR_BITS-1:0] used;
-  logic [PTR_BITS+1:0] reserve;
-  logic [PTR_BITS+1:0] need;
+  logic [PTR_BITS-1:0] limit;
 
   always_comb begin
     unique case ({writing, waiting})
-      2'b00:   reserve = (PTR_BITS + 2)'(MAX_WORDS);
-      2'b11:   reserve = (PTR_BITS + 2)'(3 * MAX_WORDS);
-      default: reserve = (PTR_BITS + 2)'(2 * MAX_WORDS);
+      2'b00:   limit = PTR_BITS'(DEPTH - MAX_WORDS);
+      2'b11:   limit = PTR_BITS'(DEPTH - 3 * MAX_WORDS);
+      default: limit = PTR_BITS'(DEPTH - 2 * MAX_WORDS);
     endcase
   end
 
   assign used = current_start - head;
-  assign need = (PTR_BITS + 2)'(used) + reserve;
-  assign room = enable && (FIXED_SLOTS || need <= (PTR_BITS + 2)'(DEPTH))
+  assign room = enable && (FIXED_SLOTS || used <= limit)
                 && (waiting ? unacked < COUNT_BITS'(ENTRIES - 1) : unacked < COUNT_BITS'(ENTRIES));
 
   // ==========================================================================
@@ -251,13 +254,13 @@ module ll_tx_replay
   scan_state_t scan_state;
   pointer_t    scan_start;
   logic        scan_odd;
-  logic [6:0]  scan_words;
-  logic [6:0]  scan_issued;
+  logic [WORD_COUNT_BITS-1:0] scan_words;
+  logic [WORD_COUNT_BITS-1:0] scan_issued;
   logic        scan_poison;
 
   logic        fetch_active;
   pointer_t    fetch_address;
-  logic [6:0]  fetch_left;
+  logic [WORD_COUNT_BITS-1:0] fetch_left;
   logic        fetch_first;
   logic        fetch_poison;
   logic        fetch_odd;
@@ -290,7 +293,7 @@ module ll_tx_replay
 
   assign scan_in_flight  = (stage1_valid && stage1_scan) || (stage2_valid && stage2_scan)
                            || (stage3_valid && stage3_scan);
-  assign fetch_issue     = fetch_active && fetch_left != 7'd0 && fifo_room;
+  assign fetch_issue     = fetch_active && fetch_left != '0 && fifo_room;
   assign scan_issue      = ECC && !fetch_issue && scan_state == SCAN_READ && scan_issued != scan_words;
 
   // The RAM reads every cycle; the stage flags say which reads count
@@ -386,12 +389,28 @@ module ll_tx_replay
 
     assign fifo_push = hold_valid || (stage3_valid && !stage3_scan) || guest_valid;
 
+    // The held beat and the other space's word are zero whenever they are
+    // not valid, so one OR gives whichever is pushed
     always_comb begin
-      if (hold_valid)       fifo_entry = '{data: hold_data, first: 1'b0, last: hold_last, error: hold_error};
-      else if (guest_valid) fifo_entry = '{data: guest_data, first: guest_first, last: guest_last, error: 1'b0};
-      else                  fifo_entry = '{data: stage3_data[31:0], first: stage3_first,
-                                           last: stage3_last && stage3_beats == 2'd1, error: stage3_double};
+      fifo_entry = '{data: stage3_data[31:0], first: stage3_first, last: stage3_last && stage3_beats == 2'd1,
+                     error: stage3_double};
+      if (hold_valid || guest_valid) fifo_entry.data = hold_data | guest_data;
+      if (hold_valid) begin
+        fifo_entry.first = 1'b0;
+        fifo_entry.last  = hold_last;
+        fifo_entry.error = hold_error;
+      end else if (guest_valid) begin
+        fifo_entry.first = guest_first;
+        fifo_entry.last  = guest_last;
+        fifo_entry.error = 1'b0;
+      end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge core_clk) begin
+      if (!flush) assert (!(hold_valid && guest_valid)) else $error("ll_tx_replay: held beat and guest word at once");
+    end
+`endif
 
     // Beat stream
     fifo_beat_t head_beat;
@@ -425,7 +444,7 @@ module ll_tx_replay
 
     always_ff @(posedge core_clk) begin
       if (fifo_push) fifo[fifo_write] <= fifo_entry;
-      hold_data  <= stage3_data[63:32];
+      hold_data  <= stage3_valid && !stage3_scan && stage3_beats == 2'd2 ? stage3_data[63:32] : '0;
       hold_last  <= stage3_last;
       hold_error <= stage3_double;
     end
@@ -461,9 +480,9 @@ module ll_tx_replay
       half            <= '0;
       half_valid      <= 1'b0;
       pad             <= 1'b0;
-      timer           <= '0;
       replay_count    <= '0;
       replay_mode     <= 1'b0;
+      rp_behind       <= 1'b0;
       replay_pending  <= 1'b0;
       rp_seq          <= '0;
       retrain_request <= 1'b0;
@@ -555,9 +574,6 @@ module ll_tx_replay
       end
       table_fresh <= !progress && !writing && !rp_move;
 
-      // Replay timer, held while a replay is under way
-      if (progress || initiate || unacked == '0 || replay_mode) timer <= '0;
-      else if (link_active && us_tick) timer <= timer + TIMER_BITS'(1);
 
       // Replay number, rolled over by the fourth replay of one TLP
       if (initiate) begin
@@ -579,14 +595,14 @@ module ll_tx_replay
               && !scan_in_flight) begin
             scan_start  <= table_start;
             scan_odd    <= table_beats[0];
-            scan_words  <= FIXED_SLOTS ? 7'(MAX_WORDS) : words_of(table_beats);
+            scan_words  <= FIXED_SLOTS ? WORD_COUNT_BITS'(MAX_WORDS) : WORD_COUNT_BITS'(words_of(table_beats));
             scan_issued <= '0;
             scan_poison <= 1'b0;
             scan_state  <= ECC ? SCAN_READ : SCAN_DONE;
           end
         end
         SCAN_READ: begin
-          if (scan_issue) scan_issued <= scan_issued + 7'd1;
+          if (scan_issue) scan_issued <= scan_issued + WORD_COUNT_BITS'(1);
           if (stage3_valid && stage3_scan && stage3_double) scan_poison <= 1'b1;
           if (scan_issued == scan_words && !scan_in_flight) scan_state <= SCAN_DONE;
         end
@@ -596,7 +612,7 @@ module ll_tx_replay
       // Next TLP to replay, after the scan so that a restart overrides it.
       // Pending is kept as a flip-flop, set from the same events that move
       // rp_seq, so the framer's choice does not wait on a sequence compare.
-      if (initiate || (replay_mode && rp_behind)) begin
+      if (rp_restart) begin
         replay_mode    <= 1'b1;
         replay_pending <= unacked != '0;
         rp_seq         <= ackd + 12'd1;
@@ -608,6 +624,10 @@ module ll_tx_replay
       end else if (!replay_pending) begin
         replay_mode <= 1'b0;
       end
+
+      // Judged a cycle late, so a restart can follow the one before it,
+      // which changes nothing
+      rp_behind <= rp_distance > (COUNT_BITS + 1)'(unacked);
 
       // Fetch of the committed TLP
       if (replay_start) begin
@@ -621,17 +641,17 @@ module ll_tx_replay
       end else if (guest_start) begin
         fetch_poison  <= 1'b0;
       end else if (fetch_issue) begin
-        fetch_address <= fetch_address + pointer_t'(1);
-        fetch_left    <= fetch_left - 7'd1;
+        fetch_address <= next_pointer(fetch_address);
+        fetch_left    <= fetch_left - WORD_COUNT_BITS'(1);
         fetch_first   <= 1'b0;
-        if (fetch_left == 7'd1) fetch_active <= 1'b0;
+        if (fetch_left == WORD_COUNT_BITS'(1)) fetch_active <= 1'b0;
       end
 
       stage1_valid <= fetch_issue || scan_issue;
       stage1_scan  <= !fetch_issue;
       stage1_first <= fetch_first;
-      stage1_last  <= fetch_left == 7'd1;
-      stage1_beats <= (BEATS == 1 || (fetch_left == 7'd1 && fetch_odd)) ? 2'd1 : 2'd2;
+      stage1_last  <= fetch_left == WORD_COUNT_BITS'(1);
+      stage1_beats <= (BEATS == 1 || (fetch_left == WORD_COUNT_BITS'(1) && fetch_odd)) ? 2'd1 : 2'd2;
       stage2_valid <= stage1_valid;
       stage2_scan  <= stage1_scan;
       stage2_first <= stage1_first;
@@ -646,8 +666,17 @@ module ll_tx_replay
     end
   end
 
+  // Replay timer, a run of ones in a shift register, held while a replay is
+  // under way
   always_ff @(posedge core_clk) begin
-    stage2_data   <= ram_read_data;
+    if (flush || progress || initiate || unacked == '0 || replay_mode) timer <= '0;
+    else if (link_active && us_tick) timer <= {timer[TIMEOUT_US-3:0], 1'b1};
+  end
+
+  always_ff @(posedge core_clk) begin
+    // A slot word is zero between fetches, as the other space's FIFO
+    // expects of its guest
+    stage2_data   <= FIXED_SLOTS && !stage1_valid ? '0 : ram_read_data;
     stage3_data   <= decoded;
     stage3_single <= single_error;
     stage3_double <= double_error;

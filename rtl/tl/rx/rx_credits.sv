@@ -8,7 +8,7 @@ module rx_credits #(
   parameter logic [1:0][2:0][11:0] INIT_DATA   = {12'd1, 12'd1, 12'd1, 12'd512, 12'd0, 12'd512}
 ) (
   input  logic                    core_clk,
-  input  logic                    core_rst_n,
+  input  logic                    reset,
   input  logic                    lk_link_reset,
 
   // VC0 entry gone to the crossbar
@@ -26,14 +26,33 @@ module rx_credits #(
   input  logic                    vc1_posted_return,
   input  logic                    vc1_request_return,
 
-  output logic [1:0][2:0][7:0]    rx_init_header,
-  output logic [1:0][2:0][11:0]   rx_init_data,
+  output logic [1:0][2:0]         rx_finite,
   output logic [1:0][2:0][7:0]    rx_limit_header,
-  output logic [1:0][2:0][11:0]   rx_limit_data
+  output logic [1:0][2:0][11:0]   rx_limit_data,
+  output logic [1:0][2:0]         rx_limit_moved,
+
+  // The limit of one type for the DLLP content of the transmit half, valid
+  // while the adder leaves the multiplexer free
+  input  logic [2:0]              tx_limit_type,
+  output logic [7:0]              rx_chosen_header,
+  output logic [11:0]             rx_chosen_data,
+  output logic                    rx_chosen_free
 );
 
-  assign rx_init_header = INIT_HEADER;
-  assign rx_init_data   = INIT_DATA;
+  // Limit being moved, [v][k] at bit 3v + k
+  logic [5:0] update_limit;
+  logic [8:0] update_data;
+
+  // A type is finite when either field is, and its limit moves only then
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      for (int k = 0; k < 3; k++) begin
+        rx_finite[v][k]      = INIT_HEADER[v][k] != 8'd0 || INIT_DATA[v][k] != 12'd0;
+        rx_limit_moved[v][k] = update_limit[3 * v + k]
+                               && (INIT_HEADER[v][k] != 8'd0 || (INIT_DATA[v][k] != 12'd0 && k != 1));
+      end
+    end
+  end
 
   // ==========================================================================
   // Returns waiting for the adder
@@ -82,32 +101,43 @@ module rx_credits #(
     end
   end
 
-  // Limit being moved, [v][k] at bit 3v + k
-  logic [5:0] update_limit;
-  logic [8:0] update_data;
 
   // ==========================================================================
   // Limits
   // ==========================================================================
+  // One multiplexer serves the adder and, while the adder leaves it free,
+  // the DLLP content of the transmit half
   logic [7:0]  header_before;
   logic [11:0] data_before;
   logic [7:0]  header_sum;
   logic [11:0] data_sum;
+  logic [5:0]  selected;
+  logic [5:0][7:0]  header_masked;
+  logic [5:0][11:0] data_masked;
+
+  assign rx_chosen_free = update_limit == '0;
+  assign selected       = rx_chosen_free ? 6'(1) << tx_limit_type : update_limit;
+
   always_comb begin
-    header_before = '0;
-    data_before   = '0;
     for (int v = 0; v < 2; v++) begin
       for (int k = 0; k < 3; k++) begin
-        header_before = header_before | (update_limit[3 * v + k] ? rx_limit_header[v][k] : 8'd0);
-        data_before   = data_before | (update_limit[3 * v + k] ? rx_limit_data[v][k] : 12'd0);
+        header_masked[3 * v + k] = selected[3 * v + k] ? rx_limit_header[v][k] : 8'd0;
+        data_masked[3 * v + k]   = selected[3 * v + k] ? rx_limit_data[v][k] : 12'd0;
       end
     end
   end
-  assign header_sum = header_before + 8'd1;
-  assign data_sum   = data_before + 12'(update_data);
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  assign header_before = header_masked[0] | header_masked[1] | header_masked[2] | header_masked[3]
+                         | header_masked[4] | header_masked[5];
+  assign data_before   = data_masked[0] | data_masked[1] | data_masked[2] | data_masked[3]
+                         | data_masked[4] | data_masked[5];
+  assign header_sum       = header_before + 8'd1;
+  assign data_sum         = data_before + 12'(update_data);
+  assign rx_chosen_header = header_before;
+  assign rx_chosen_data   = data_before;
+
+  always_ff @(posedge core_clk) begin
+    if (reset || lk_link_reset) begin
       rx_limit_header    <= INIT_HEADER;
       rx_limit_data      <= INIT_DATA;
       queue_waiting      <= 1'b0;
@@ -121,14 +151,6 @@ module rx_credits #(
       request_waiting    <= 1'b0;
       update_limit       <= '0;
       update_data        <= '0;
-    end else if (lk_link_reset) begin
-      rx_limit_header    <= INIT_HEADER;
-      rx_limit_data      <= INIT_DATA;
-      queue_waiting      <= 1'b0;
-      drop_waiting       <= 1'b0;
-      posted_waiting     <= 1'b0;
-      request_waiting    <= 1'b0;
-      update_limit       <= '0;
     end else begin
       // An infinite advertisement keeps its limit at zero. Non-posted TLPs
       // carry no payload, so their data limits keep their reset values.
@@ -167,7 +189,7 @@ module rx_credits #(
   // never finds its own earlier one still waiting
   /* verilator lint_off SYNCASYNCNET */
   always @(posedge core_clk) begin
-    if (core_rst_n && !lk_link_reset)
+    if (!reset && !lk_link_reset)
       assert (!(queue_return && queue_waiting && !take_queue)
               && !(drop_return && drop_waiting && !take_drop)
               && !(vc1_posted_return && posted_waiting && !take_posted)

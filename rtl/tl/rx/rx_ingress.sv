@@ -7,7 +7,7 @@ module rx_ingress
   import ll_rx_crc_pkg::*;
 (
   input  logic              core_clk,
-  input  logic              core_rst_n,
+  input  logic              reset,
   input  logic              lk_link_reset,
 
   // Body words of the TLP being received
@@ -116,10 +116,27 @@ module rx_ingress
   logic store_vc0;
   assign store_vc0 = !space && known && room && sized;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      word_index  <= '0;
-      first_word  <= 1'b1;
+  // Word count and ECRC restart at every verdict, so they clear with the
+  // resets on their own reset input
+  always_ff @(posedge core_clk) begin
+    if (reset || lk_link_reset || verdict_valid) begin
+      word_index <= '0;
+      first_word <= 1'b1;
+      ecrc       <= CRC32_SEED;
+      ecrc_last  <= 1'b0;
+    end else if (body_valid) begin
+      first_word <= 1'b0;
+      if (word_index != 7'h7F) word_index <= word_index + 7'd1;
+      ecrc <= crc32_word(ecrc, ecrc_word);
+
+      // The word after the payload is the ECRC, and a well-formed TLP ends
+      // with it. The flag keeps the word count compare out of the verdict.
+      ecrc_last <= in_payload && beat_index[6:0] == beats;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
       beat_index  <= '0;
       header      <= '0;
       space       <= 1'b0;
@@ -131,26 +148,12 @@ module rx_ingress
       room        <= 1'b0;
       slot        <= '0;
       data_base   <= '0;
-      ecrc        <= CRC32_SEED;
       last_word   <= '0;
-      ecrc_last   <= 1'b0;
       vc1_payload <= '0;
-    end else if (lk_link_reset || verdict_valid) begin
-      word_index <= '0;
-      first_word <= 1'b1;
-      ecrc       <= CRC32_SEED;
-      ecrc_last  <= 1'b0;
-    end else if (body_valid) begin
-      first_word <= 1'b0;
-      if (word_index != 7'h7F) begin
-        word_index <= word_index + 7'd1;
-        beat_index <= beat_index + 8'd1;
-      end
+    end else if (body_valid && !lk_link_reset && !verdict_valid) begin
+      if (word_index != 7'h7F) beat_index <= beat_index + 8'd1;
       if (first_word) beat_index <= body_word[29] ? 8'hFD : 8'hFE;
       if (word_index < 7'd4) header[word_index[1:0]] <= body_word;
-
-      // The ECRC restarts from its seed whenever word_index does
-      ecrc <= crc32_word(ecrc, ecrc_word);
 
       if (first_word) begin
         space     <= body_space;
@@ -169,10 +172,6 @@ module rx_ingress
       end
 
       last_word <= body_word;
-
-      // The word after the payload is the ECRC, and a well-formed TLP ends
-      // with it. The flag keeps the word count compare out of the verdict.
-      ecrc_last <= in_payload && beat_index[6:0] == beats;
       if (is_payload && beat_index[6:0] == 7'd0) vc1_payload <= swapped;
     end
   end
@@ -184,20 +183,23 @@ module rx_ingress
   // refused later leaves nothing behind.
   // Header words and payload words never fall in the same cycle, so they
   // share one write bus. Targets: 0 header RAM, 1 posted RAM, 2 completion RAM.
-  // Each RAM word is the last body word and the current one. The second
-  // header word goes out with word 3 for both header sizes, so a 3 DW header
-  // holds the next word's bytes in its unused low half. Payload words go out
-  // in pairs, and the last beat of an odd count goes with the ECRC word after
-  // it, whose bytes fill the unused upper half.
+  // Each RAM word is the current body word over the last one, both with
+  // their bytes reversed as the crossbar carries payload, so headers and
+  // payload need no multiplexer. The second header word goes out with word
+  // 3 for both header sizes, so a 3 DW header holds the next word's bytes
+  // in its unused upper half. Payload words go out in pairs, and the last
+  // beat of an odd count goes with the ECRC word after it, whose bytes fill
+  // the unused upper half.
   logic [31:0] last_swapped;
   assign last_swapped = {last_word[7:0], last_word[15:8], last_word[23:16], last_word[31:24]};
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) write_data <= {swapped, last_swapped};
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
       write_valid   <= 1'b0;
       write_target  <= '0;
       write_address <= '0;
-      write_data    <= '0;
     end else begin
       write_valid <= 1'b0;
 
@@ -206,14 +208,12 @@ module rx_ingress
           write_valid   <= 1'b1;
           write_target  <= 2'd0;
           write_address <= {2'b00, kind, slot, word_index[1]};
-          write_data    <= {last_word, body_word};
         end
 
         if (in_payload && beat_index[0] && beat_index[6:0] <= beats) begin
           write_valid   <= 1'b1;
           write_target  <= kind == KIND_CPL ? 2'd2 : 2'd1;
           write_address <= data_base + 10'(beat_index[6:1]);
-          write_data    <= {swapped, last_swapped};
         end
       end
     end
@@ -245,8 +245,8 @@ module rx_ingress
   logic vc1_fits;
   assign vc1_fits = with_data && header[0][9:0] == 10'd1;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
       commit_valid     <= 1'b0;
       commit_kind      <= '0;
       commit_beats     <= '0;

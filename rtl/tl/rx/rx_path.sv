@@ -8,7 +8,7 @@ module rx_path
   parameter logic [2:0] PORT = 3'd0
 ) (
   input  logic                   core_clk,
-  input  logic                   core_rst_n,
+  input  logic                   reset,
   input  logic                   lk_link_reset,
 
   input  logic                   body_valid,
@@ -27,10 +27,14 @@ module rx_path
   output logic [1:0][31:0]       xb_data,
   input  logic                   vc1_release,
 
-  output logic [1:0][2:0][7:0]   rx_init_header,
-  output logic [1:0][2:0][11:0]  rx_init_data,
+  output logic [1:0][2:0]        rx_finite,
   output logic [1:0][2:0][7:0]   rx_limit_header,
   output logic [1:0][2:0][11:0]  rx_limit_data,
+  output logic [1:0][2:0]        rx_limit_moved,
+  input  logic [2:0]             tx_limit_type,
+  output logic [7:0]             rx_chosen_header,
+  output logic [11:0]            rx_chosen_data,
+  output logic                   rx_chosen_free,
 
   output logic                   accepted,
   output logic                   ecrc_error,
@@ -70,7 +74,7 @@ module rx_path
 
   rx_ingress u_ingress (
     .core_clk            (core_clk),
-    .core_rst_n          (core_rst_n),
+    .reset               (reset),
     .lk_link_reset       (lk_link_reset),
     .body_valid          (body_valid),
     .body_word           (body_word),
@@ -115,7 +119,7 @@ module rx_path
 
   rx_queue #(.PORT(PORT)) u_queue (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n),
+    .reset            (reset),
     .lk_link_reset    (lk_link_reset),
     .write_valid      (write_valid),
     .write_target     (write_target),
@@ -150,7 +154,7 @@ module rx_path
 
   rx_vc1 #(.PORT(PORT)) u_vc1 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .reset             (reset),
     .lk_link_reset     (lk_link_reset),
     .store             (vc1_store),
     .store_posted      (vc1_store_posted),
@@ -176,7 +180,7 @@ module rx_path
   // ==========================================================================
   rx_credits u_credits (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .reset             (reset),
     .lk_link_reset     (lk_link_reset),
     .queue_return      (queue_return),
     .queue_kind        (queue_kind),
@@ -187,10 +191,14 @@ module rx_path
     .drop_data         (drop_data),
     .vc1_posted_return (vc1_posted_return),
     .vc1_request_return(vc1_request_return),
-    .rx_init_header    (rx_init_header),
-    .rx_init_data      (rx_init_data),
+    .rx_finite         (rx_finite),
     .rx_limit_header   (rx_limit_header),
-    .rx_limit_data     (rx_limit_data)
+    .rx_limit_data     (rx_limit_data),
+    .rx_limit_moved    (rx_limit_moved),
+    .tx_limit_type     (tx_limit_type),
+    .rx_chosen_header  (rx_chosen_header),
+    .rx_chosen_data    (rx_chosen_data),
+    .rx_chosen_free    (rx_chosen_free)
   );
 
 endmodule

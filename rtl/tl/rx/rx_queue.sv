@@ -8,7 +8,7 @@ module rx_queue
   parameter logic [2:0] PORT = 3'd0
 ) (
   input  logic             core_clk,
-  input  logic             core_rst_n,
+  input  logic             reset,
   input  logic             lk_link_reset,
 
   // Writes and commits from ingress
@@ -104,13 +104,16 @@ module rx_queue
   logic             flushing;
   logic             entry_done;
   logic [6:0]       current_beats;
-  logic [5:0]       current_words;
 
-  // Payload words left to read and the next one, first for the scan while
-  // preparing and again for the fetch while sending. The address carries the
-  // wrap bit, so it is the new read pointer when the entry is done.
-  logic [5:0]       read_left;
+  // Next payload word to read and the address after the entry's last word,
+  // first for the scan while preparing and again for the fetch while
+  // sending. The address carries the wrap bit, so it is the new read
+  // pointer when the entry is done.
   logic [10:0]      read_address;
+  logic [10:0]      read_end;
+  logic             reading;
+
+  assign reading = read_address != read_end;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
@@ -149,13 +152,8 @@ module rx_queue
       completion_beats[header_write_pointer[KIND_CPL][4:0]] <= commit_beats;
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      header_write_pointer <= '0;
-      header_read_pointer  <= '0;
-      data_write_pointer   <= '0;
-      data_read_pointer    <= '0;
-    end else if (flush_now) begin
+  always_ff @(posedge core_clk) begin
+    if (reset || flush_now) begin
       header_write_pointer <= '0;
       header_read_pointer  <= '0;
       data_write_pointer   <= '0;
@@ -247,12 +245,12 @@ module rx_queue
   assign load_beat = state == R_SEND && beats_left != 0 && stage2 && (!xb_valid || transfer);
   assign raw_taken = state != R_SEND || (load_beat && (beat_half || beats_left == 7'd1));
   assign advance   = stage1 && (!stage2 || raw_taken);
-  assign fetch     = state == R_SEND && read_left != 0 && (!stage1 || advance);
+  assign fetch     = state == R_SEND && reading && (!stage1 || advance);
 
   always_comb begin
     header_read         = state == R_PREPARE && header_issued != 2'd2;
     header_read_address = {current_kind, current_slot, header_issued[0]};
-    data_read           = (state == R_PREPARE && header_issued == 2'd2 && read_left != 0) || fetch;
+    data_read           = (state == R_PREPARE && header_issued == 2'd2 && reading) || fetch;
     data_read_address   = read_address[9:0];
 
     issue_tag = READ_FETCH;
@@ -271,8 +269,9 @@ module rx_queue
   // double-bit error in the header cannot change
   descriptor_t descriptor;
   always_comb begin
-    descriptor = header_descriptor({header_high[31:0], header_high[63:32], header_low[31:0],
-                                    header_low[63:32]}, 1'b0, current_kind, PORT);
+    descriptor = header_descriptor({byte_swap(header_high[63:32]), byte_swap(header_high[31:0]),
+                                    byte_swap(header_low[63:32]), byte_swap(header_low[31:0])},
+                                   1'b0, current_kind, PORT);
     descriptor.poisoned = descriptor.poisoned || poisoned;
     if (current_kind != KIND_NP) begin
       descriptor.with_data = current_beats != 0;
@@ -287,19 +286,18 @@ module rx_queue
   assign entry_done = transfer && xb_eop;
   assign flush_now  = flush_pending && (state != R_SEND || entry_done);
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
       state              <= R_IDLE;
       round_robin        <= '0;
       flush_pending      <= 1'b0;
       current_kind       <= '0;
       current_slot       <= '0;
       current_beats      <= '0;
-      current_words      <= '0;
       header_issued      <= '0;
       header_captured    <= '0;
-      read_left          <= '0;
       read_address       <= '0;
+      read_end           <= '0;
       header_low         <= '0;
       header_high        <= '0;
       header_fixed       <= 1'b0;
@@ -364,16 +362,12 @@ module rx_queue
           // The entry's payload size, while its header reads go out
           if (header_issued == 2'd0) begin
             current_beats <= entry_beats;
-            current_words <= beat_words(entry_beats);
-            read_left     <= beat_words(entry_beats);
             read_address  <= data_read_pointer[current_kind == KIND_CPL];
+            read_end      <= data_read_pointer[current_kind == KIND_CPL] + 11'(beat_words(entry_beats));
           end
 
           if (header_read) header_issued <= header_issued + 2'd1;
-          if (data_read) begin
-            read_left    <= read_left - 6'd1;
-            read_address <= read_address + 11'd1;
-          end
+          if (data_read) read_address <= read_address + 11'd1;
 
           if (stage2 && stage2_tag != READ_SCAN) begin
             header_captured <= header_captured + 2'd1;
@@ -383,7 +377,7 @@ module rx_queue
           end
           if (stage2 && decoded.uncorrectable) poisoned <= 1'b1;
 
-          if (header_captured == 2'd2 && read_left == 0 && !stage1 && !stage2)
+          if (header_captured == 2'd2 && !reading && !stage1 && !stage2)
             state <= R_OFFER;
 
           // Reads still in the pipeline are dropped with the entry
@@ -406,7 +400,6 @@ module rx_queue
             xb_desc       <= descriptor;
             ecc_corrected     <= header_fixed;
             ecc_uncorrectable <= poisoned;
-            read_left     <= current_words;
             read_address  <= data_read_pointer[current_kind == KIND_CPL];
             beats_left    <= current_beats;
             beat_half     <= 1'b0;
@@ -416,10 +409,7 @@ module rx_queue
         end
 
         R_SEND: begin
-          if (fetch) begin
-            read_left     <= read_left - 6'd1;
-            read_address  <= read_address + 11'd1;
-          end
+          if (fetch) read_address <= read_address + 11'd1;
 
           // Output register, straight from the decoder. A word counts as
           // corrected once, with its first beat.

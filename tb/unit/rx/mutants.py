@@ -86,8 +86,8 @@ MUTANTS = {
         "basic", BACK_TO_BACK),
     "no_flush": (
         "rx_queue.sv",
-        "    end else if (flush_now) begin",
-        "    end else if (1'b0) begin",
+        "    if (reset || flush_now) begin",
+        "    if (reset) begin",
         "reset", BACK_TO_BACK),
     "stale_release_credited": (
         "rx_vc1.sv",
@@ -106,14 +106,24 @@ MUTANTS = {
         "vc1", BACK_TO_BACK),
     "sequence_kept_at_reset": (
         "ll_rx_seq.sv",
-        "    end else if (lk_link_reset) begin\n      rx_ack_seq     <= {12'd4095, 12'd4095};",
-        "    end else if (lk_link_reset) begin\n      rx_ack_seq     <= rx_ack_seq;",
+        "    if (reset || lk_link_reset) begin\n      rx_ack_seq     <= {12'd4095, 12'd4095};",
+        "    if (reset) begin\n      rx_ack_seq     <= {12'd4095, 12'd4095};",
         "reset", BACK_TO_BACK),
     "drop_credit_lost": (
         "rx_credits.sv",
         "drop_waiting    <= drop_return || (drop_waiting && !take_drop);",
         "drop_waiting    <= 1'b0 || (drop_waiting && !take_drop);",
         "checks", BACK_TO_BACK),
+    "hunt_lost_start_uncounted": (
+        "ll_rx_frame.sv",
+        "              if (terminator_seen && hunt_spent) begin",
+        "              if (1'b0) begin",
+        "hunt", BACK_TO_BACK),
+    "prescale_count_two": (
+        "rx_counters.sv",
+        "4'd11, 4'd6, 4'd9, 4'd3, 4'd5, 4'd2, 4'd1, 4'd0};",
+        "4'd11, 4'd6, 4'd9, 4'd3, 4'd5, 4'd3, 4'd1, 4'd0};",
+        "wrap", BACK_TO_BACK),
     "trigger_without_release": (
         "rx_vc1.sv",
         "assign offer_posted = posted_full && !posted_out && xb_ready[KIND_P]",
