@@ -884,7 +884,7 @@ reach the EYE_MAP registers within 7 us after scan done (6.5 us in the gear
 unit testbench). After a core reset a word reads 0 until it has arrived. The
 product image holds these ports at zero.
 
-A product image sets AOS_INTERVAL to at least 45 us (section 9.2).
+A product image sets AOS_INTERVAL to at least 53 us (section 9.2).
 
 8.3 Transaction Registers
 -------------------------
@@ -1486,8 +1486,9 @@ the 5 us bound. The bound is kept, and VC1 Acks go at the next packet boundary,
 which cuts the round trip to 5.04 us and the need to 23 entries.
 
 AOS interval against the payload share. The AOS, the extended AOS at its worst
-rate and the requests take 1.266 us per AOS interval. Below 44 us this takes
-the share under 85%, so the product keeps AOS_INTERVAL at 45 us or more.
+rate and the requests take 1.266 us per AOS interval. With the UpdateFC
+refresh of the idle types this takes the share under 85% below 52.1 us, so
+the product keeps AOS_INTERVAL at 53 us or more (section 9.2).
 
 Trigger latency. The earlier estimate of 4.11 us counted one shared waiting
 place, five VC1 TLPs ahead and no transmit FIFO. With a waiting place per
