@@ -21,7 +21,7 @@ TOP_CASES = sorted(support.CASES.glob("top_*.stim"))
 COMMANDS = {"mps": (2, 0), "initfc": (5, 0), "weights": (3, 0), "step": (1, 0),
             "push": (1, 6), "credit": (5, 0), "nak": (3, 0), "release": (0, 0),
             "await_replay": (1, 0), "trigger": (2, 0), "quiet": (0, 0), "linkdown": (1, 0),
-            "linkup": (1, 0)}
+            "linkup": (1, 0), "upset": (3, 0), "store_failure": (1, 0)}
 
 SETUP = """\
 0 window 1 0x20000000 0x01000000
@@ -162,6 +162,48 @@ class DirectiveTest(unittest.TestCase):
         for name, (text, expected) in cases.items():
             with self.subTest(case=name):
                 self.assert_rejected(text, expected)
+
+
+class UpsetTest(unittest.TestCase):
+
+    WAITING = "10 write 5 0 0x20000000 256 1 0x100\n10 write 5 0 0x20000100 256 2 0x200\n"
+
+    def test_single_and_double_bit_upsets(self):
+        script = build(SETUP + self.WAITING
+                       + "# tb: 20 upset 1 0 27\n"
+                         "20 credit 1 0 P 0 16\n"
+                         "20 write 5 0 0x20000200 256 3 0x300\n"
+                         "# tb: 30 upset 1 0 27\n"
+                         "# tb: 30 upset 1 0 40\n"
+                         "30 credit 1 0 P 0 16\n"
+                         "30 linkdown 1\n"
+                         "30 write 5 0 0x100000000 8 4 0x400\n")
+        self.assertEqual(steps(script)[20][:2], ["upset 1 0 27", "credit 1 0 0 0 16"])
+        self.assertEqual(steps(script)[30][:4], ["upset 1 0 27", "upset 1 0 40",
+                                                 "credit 1 0 0 0 16", "store_failure 1"])
+        self.assertNotIn("linkdown 1", steps(script)[30])
+
+    def test_rejected_upsets(self):
+        cases = {
+            "no credit": ("# tb: 20 upset 1 0 27\n20 credit 1 0 NP 1 0\n", "credit"),
+            "double without linkdown": ("# tb: 20 upset 1 0 27\n# tb: 20 upset 1 0 40\n"
+                                        "20 credit 1 0 P 0 16\n", "linkdown"),
+            "single with linkdown": ("# tb: 20 upset 1 0 27\n20 credit 1 0 P 0 16\n"
+                                     "20 linkdown 1\n", "must not go down"),
+            "two code words": ("# tb: 20 upset 1 0 27\n# tb: 20 upset 1 0 64\n"
+                               "20 credit 1 0 P 0 16\n20 linkdown 1\n", "one code word"),
+            "same bit twice": ("# tb: 20 upset 1 0 27\n# tb: 20 upset 1 0 27\n"
+                               "20 credit 1 0 P 0 16\n20 linkdown 1\n", "distinct"),
+            "bit out of range": ("# tb: 20 upset 1 0 128\n20 credit 1 0 P 0 16\n",
+                                 "out of range"),
+            "kind out of range": ("# tb: 20 upset 1 3 5\n20 credit 1 0 P 0 16\n",
+                                  "out of range"),
+        }
+        for name, (text, expected) in cases.items():
+            with self.subTest(case=name):
+                with self.assertRaises(ScriptError) as caught:
+                    build(SETUP + self.WAITING + text)
+                self.assertIn(expected, str(caught.exception))
 
 
 class HostTest(unittest.TestCase):
