@@ -933,6 +933,8 @@ module tb_rootcard;
       "quiet":        decimal = 0;
       "linkdown":     decimal = 1;
       "linkup":       decimal = 1;
+      "upset":        decimal = 3;
+      "store_failure": decimal = 1;
       default:        return -1;
     endcase
     return decimal;
@@ -974,6 +976,7 @@ module tb_rootcard;
       "weights": return command.value[1] inside {[1:255]} && command.value[2] inside {[1:255]};
       "nak":     return command.value[1] <= 1;
       "trigger": return command.value[1] >= 1;
+      "upset":   return command.value[1] <= 2 && command.value[2] <= 127;
       default:   return 1'b1;
     endcase
   endfunction
@@ -1195,6 +1198,8 @@ module tb_rootcard;
         trigger_limit_ns[port] = int'(command.value[1]);
       end
       "quiet":        quiet();
+      "upset":        upset(port, int'(command.value[1]), int'(command.value[2]));
+      "store_failure": store_failure(port);
       default:        link_event(command.name, port);
     endcase
   endtask
@@ -1371,7 +1376,151 @@ module tb_rootcard;
     for (int link = 0; link < 5; link++) traffic_start[link] = card[link];
     for (int i = first_step; i < commands.size(); i++) run_command(commands[i]);
     for (int link = 0; link < 5; link++) traffic_results(link);
+    store_results();
     end_test();
+  endtask
+
+  // ==========================================================================
+  // Traffic: descriptor store upsets
+  // ==========================================================================
+  // An upset inverts bits of a stored entry in the block RAM array of the
+  // link's descriptor store. The entry stays wrong until it is written again
+  // and every read sees it, as after a struck EBR cell, which a force on one
+  // read would not show. The netlist has no such array, so a gate-level run
+  // fails an upset.
+  localparam logic [7:0] STORE_ECC_CORRECTED = 8'h1C;
+
+  int upsets_planted [5];
+  int store_failures [5];
+
+`ifndef GATE_LEVEL
+  `define TB_ASSEMBLER(link) dut.g_link[link].g_tl.u_tl_link.u_assembler
+  `define TB_UPSET(link) begin \
+      loaded  = `TB_ASSEMBLER(link).head_loaded[kind]; \
+      address = `TB_ASSEMBLER(link).fetch_address[0][kind]; \
+      if (loaded) `TB_ASSEMBLER(link).u_store.memory[address] = \
+                    `TB_ASSEMBLER(link).u_store.memory[address] ^ (128'h1 << bit_index); \
+    end
+`endif
+
+  // The head of a VC0 queue has been fetched and waits for credits, so the
+  // upset is first read at its grant
+  task automatic upset(input int port, input int kind, input int bit_index);
+    logic       loaded;
+    logic [5:0] address;
+    loaded  = 1'b0;
+    address = '0;
+`ifndef GATE_LEVEL
+    case (port)
+      0:       `TB_UPSET(0)
+      1:       `TB_UPSET(1)
+      2:       `TB_UPSET(2)
+      3:       `TB_UPSET(3)
+      default: `TB_UPSET(4)
+    endcase
+`endif
+    expect_true(loaded, $sformatf("link %0d has no waiting VC0 %s head to upset", port,
+                                  card_link_model::kind_name(kind)));
+    if (!loaded) return;
+    upsets_planted[port]++;
+    $display("%t   upset of link %0d VC0 %s head, store entry %0d bit %0d", $time, port,
+             card_link_model::kind_name(kind), address, bit_index);
+  endtask
+
+`ifndef GATE_LEVEL
+  `undef TB_UPSET
+  `undef TB_ASSEMBLER
+`endif
+
+  // Watch for a TLP start at a card
+  bit store_watching;
+  bit store_tlp_started;
+
+  task automatic watch_tlp_start(input int port);
+    store_tlp_started = 1'b0;
+    while (store_watching) begin
+      if (link_model[port].parse == card_link_model::IN_TLP) store_tlp_started = 1'b1;
+      #(50ns);
+    end
+  endtask
+
+  // The credits of the step have just been given, and the only TLP that
+  // they release on this link is the one whose entry was hit. The link must
+  // go down by itself with no TLP started at its card.
+  task automatic store_failure(input int port);
+    logic [31:0] status;
+    int          exits;
+    int          received [5];
+    bit          reached;
+    time         start;
+    time         deadline;
+    string       line;
+
+    start = $time;
+    exits = card[port].l0_exits;
+    for (int link = 0; link < 5; link++) received[link] = link_model[link].tlps[0] + link_model[link].tlps[1];
+    store_watching = 1'b1;
+    fork
+      watch_tlp_start(port);
+    join_none
+
+    wait_links(5'h01 << port, 1'b0, 100, reached);
+    deadline = $time + 100 * US;
+    while (card[port].l0_exits == exits && $time < deadline) #(100ns);
+    store_watching = 1'b0;
+    #(100ns);
+    store_failures[port]++;
+
+    line = $sformatf("link %0d down %0d ns after its credit, TLPs at the other cards meanwhile:", port,
+                     ($time - start) / 1000);
+    for (int link = 0; link < 5; link++)
+      if (link != port)
+        line = {line, $sformatf(" %0d", link_model[link].tlps[0] + link_model[link].tlps[1] - received[link])};
+    $display("%t   %s", $time, line);
+    expect_true(reached, $sformatf("link %0d did not go down within 100 us of a double-bit upset", port));
+    expect_true(card[port].l0_exits != exits, $sformatf("card %0d did not leave L0", port));
+    expect_true(!store_tlp_started, $sformatf("a TLP started at card %0d after the double-bit upset", port));
+    read_register(tl_register(port, TL_STATUS), status);
+    expect_true(status[15:8] == 8'(store_failures[port]),
+                $sformatf("link %0d TL_STATUS counts %0d store failures, %0d planted", port, status[15:8],
+                          store_failures[port]));
+  endtask
+
+  // Store counters of every link. A link with a single-bit upset counts at
+  // least one correction, because its entry was read at least at its grant.
+  // A link that the script never takes down keeps its card in L0.
+  task automatic store_results();
+    logic [15:0] addresses [16];
+    logic [31:0] values [16];
+    bit          ok;
+    bit          linked;
+    int          single;
+
+    for (int i = 0; i < 16; i++) addresses[i] = '0;
+    for (int link = 0; link < 5; link++) begin
+      addresses[2 * link]     = tl_register(link, TL_STATUS);
+      addresses[2 * link + 1] = tl_register(link, STORE_ECC_CORRECTED);
+    end
+    u_jtag.read_block(addresses, 10, values, ok);
+    expect_true(ok, "JTAG reads of the store counters did not complete");
+    for (int link = 0; link < 5; link++) begin
+      single = upsets_planted[link] - 2 * store_failures[link];
+      $display("%t   link %0d store: %0d upsets, %0d failures, TL_STATUS %h, ECC_CORRECTED %0d", $time, link,
+               upsets_planted[link], store_failures[link], values[2 * link], values[2 * link + 1]);
+      expect_true(values[2 * link][15:8] == 8'(store_failures[link]),
+                  $sformatf("link %0d counted %0d store failures, %0d planted", link, values[2 * link][15:8],
+                            store_failures[link]));
+      expect_true(single > 0 ? values[2 * link + 1] >= 32'(single) : values[2 * link + 1] == 0,
+                  $sformatf("link %0d counted %0d ECC corrections after %0d single-bit upsets", link,
+                            values[2 * link + 1], single));
+      linked = 1'b0;
+      foreach (commands[i])
+        if (commands[i].name inside {"linkdown", "linkup", "store_failure"} && commands[i].value[0] == longint'(link))
+          linked = 1'b1;
+      if (!linked)
+        expect_true(card[link].l0_exits == traffic_start[link].l0_exits,
+                    $sformatf("card %0d left L0 %0d times", link, card[link].l0_exits - traffic_start[link].l0_exits));
+    end
   endtask
 
   // ==========================================================================
