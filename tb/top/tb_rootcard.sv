@@ -1432,14 +1432,24 @@ module tb_rootcard;
   `undef TB_ASSEMBLER
 `endif
 
-  // Watch for a TLP start at a card
-  bit store_watching;
-  bit store_tlp_started;
+  // Watch the card for a TLP start and the root for the fall of link_up
+  bit  store_watching;
+  bit  store_tlp_started;
+  time store_down_at;
+  int  store_received_at_down [5];
 
-  task automatic watch_tlp_start(input int port);
+  task automatic watch_store_failure(input int port);
     store_tlp_started = 1'b0;
+    store_down_at     = 0;
     while (store_watching) begin
       if (link_model[port].parse == card_link_model::IN_TLP) store_tlp_started = 1'b1;
+`ifndef GATE_LEVEL
+      if (store_down_at == 0 && !dut.link_up[port]) begin
+        store_down_at = $time;
+        for (int link = 0; link < 5; link++)
+          store_received_at_down[link] = link_model[link].tlps[0] + link_model[link].tlps[1];
+      end
+`endif
       #(50ns);
     end
   endtask
@@ -1451,6 +1461,7 @@ module tb_rootcard;
     logic [31:0] status;
     int          exits;
     int          received [5];
+    int          passing;
     bit          reached;
     time         start;
     time         deadline;
@@ -1458,10 +1469,13 @@ module tb_rootcard;
 
     start = $time;
     exits = card[port].l0_exits;
-    for (int link = 0; link < 5; link++) received[link] = link_model[link].tlps[0] + link_model[link].tlps[1];
+    for (int link = 0; link < 5; link++) begin
+      received[link]               = link_model[link].tlps[0] + link_model[link].tlps[1];
+      store_received_at_down[link] = received[link];
+    end
     store_watching = 1'b1;
     fork
-      watch_tlp_start(port);
+      watch_store_failure(port);
     join_none
 
     wait_links(5'h01 << port, 1'b0, 100, reached);
@@ -1471,12 +1485,21 @@ module tb_rootcard;
     #(100ns);
     store_failures[port]++;
 
-    line = $sformatf("link %0d down %0d ns after its credit, TLPs at the other cards meanwhile:", port,
-                     ($time - start) / 1000);
-    for (int link = 0; link < 5; link++)
-      if (link != port)
-        line = {line, $sformatf(" %0d", link_model[link].tlps[0] + link_model[link].tlps[1] - received[link])};
+    // The other links must still be sending when this one goes down, or
+    // the run no longer shows that they lose nothing
+    line    = $sformatf("link %0d down at the root %0d ns after its credit, its card out of L0 after %0d ns, TLPs at the other cards before and after:",
+                        port, store_down_at == 0 ? -1 : (store_down_at - start) / 1000, ($time - start) / 1000);
+    passing = 0;
+    for (int link = 0; link < 5; link++) begin
+      if (link == port) continue;
+      line = {line, $sformatf(" %0d/%0d", store_received_at_down[link] - received[link],
+                              link_model[link].tlps[0] + link_model[link].tlps[1] - store_received_at_down[link])};
+      passing += link_model[link].tlps[0] + link_model[link].tlps[1] - store_received_at_down[link];
+    end
     $display("%t   %s", $time, line);
+    expect_true(store_down_at != 0, $sformatf("link_up of link %0d did not fall", port));
+    expect_true(store_down_at == 0 || passing > 0,
+                $sformatf("no other card received a TLP while link %0d went down", port));
     expect_true(reached, $sformatf("link %0d did not go down within 100 us of a double-bit upset", port));
     expect_true(card[port].l0_exits != exits, $sformatf("card %0d did not leave L0", port));
     expect_true(!store_tlp_started, $sformatf("a TLP started at card %0d after the double-bit upset", port));
