@@ -1487,8 +1487,9 @@ module tb_rootcard;
 
     // The other links must still be sending when this one goes down, or
     // the run no longer shows that they lose nothing
-    line    = $sformatf("link %0d down at the root %0d ns after its credit, its card out of L0 after %0d ns, TLPs at the other cards before and after:",
-                        port, store_down_at == 0 ? -1 : (store_down_at - start) / 1000, ($time - start) / 1000);
+    line    = store_down_at == 0 ? "never" : $sformatf("%0d ns", (store_down_at - start) / 1000);
+    line    = $sformatf("link %0d down at the root %s after its credit, its card out of L0 after %0d ns, TLPs at the other cards before and after:",
+                        port, line, ($time - start) / 1000);
     passing = 0;
     for (int link = 0; link < 5; link++) begin
       if (link == port) continue;
