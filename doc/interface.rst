@@ -978,21 +978,29 @@ Command                                     Meaning
                                             then set the hold bit of every source
 ``linkdown PORT``                           remove the card of link PORT and wait for Detect
 ``linkup PORT``                             insert the card again and wait for L0
+``upset PORT KIND BIT``                     invert bit BIT (0 to 127) of the stored descriptor
+                                            at the fetched head of link PORT's VC0 queue KIND,
+                                            which waits for credit
+``store_failure PORT``                      wait until link PORT goes down by itself with no TLP
+                                            started at its card, then check TL_STATUS bits 15:8
 ==========================================  =====================================================
 
 A step of the stimulus becomes its credit and link events, its pushes, a
 release and a quiet, in that order, so the order of the transfers at an
 output is the order of its commitments in the model.
 
-The commands ``nak``, ``await_replay`` and ``trigger`` have no stimulus
-event. They are written in the stimulus as comment lines of their own, which
+The commands ``nak``, ``await_replay``, ``trigger`` and ``upset`` have no
+stimulus event. They are written in the stimulus as comment lines of their own, which
 the reference model ignores, in the form ``# tb: CYCLE COMMAND FIELDS`` (for
 example ``# tb: 10 nak 2 0 3``), among the lines of the step of their cycle.
 A nak is placed right after its ``step`` command, and the step must send
 more than AFTER TLPs of its space on its link. An ``await_replay`` needs a
 nak of its link in the same step, and a ``trigger`` stands right before the
 transfer line whose VC1 transfer it times. The first of these two in a step
-releases the sources, and the pushes after it follow in file order. Steps
+releases the sources, and the pushes after it follow in file order. Two
+upsets in one 64-bit word of an entry make a double-bit error, which needs a
+``linkdown`` of its link in the same step, played as ``store_failure``, and
+every upset needs a VC0 credit of its kind in its step. Steps
 are numbered by their cycle, the KIND of a credit is coded as in ``initfc``,
 a link without setup or a pool without InitFC gets no transfer, and a line
 that cannot be placed is an error.
