@@ -248,9 +248,13 @@ next table.
      - moderate
      - Add the refresh to the budget and raise the AOS interval floor to
        77 us, or refresh only the types whose limit has moved since link-up.
+       Adopted: a type's refresh timer restarts on each of its UpdateFCs and
+       idle types refresh after 96 to 112 us (section 4, case 5).
      - A full-rate top-level run at an AOS interval of 45 us that measures
        the payload share, and a refresh row in scripts/budget.py.
-     - open
+     - refresh row in budget.py, 85.04% at the new floor of 53 us; the
+       link-layer unit test refresh catches a mutant of each part of the
+       rule; the full-rate run is not built
    * - 2
      - The VC0 credit round trip of section 9.4 allows 0.2 us for an entry to
        leave the receive queue. A 256-byte posted entry takes about 109
@@ -261,7 +265,9 @@ next table.
        buffers still hold 2.8 times what the round trip needs.
      - A receive unit case that measures a 64-DW posted entry from pick to
        limit, and the budget row.
-     - open
+     - fixed: sections 6.1 and 9.4 count 109 cycles (1.514 us), the round
+       trip is 18.30 us and no class size changes; the receive unit test
+       fails above 109 cycles
    * - 3
      - SOURCE_DESC and SOURCE_SEED now keep their values through a core reset,
        while section 7.2 said every register returns to its reset value. A
@@ -282,4 +288,100 @@ next table.
      - Count an END or EDB seen while hunting after the first, because a cut
        tail has exactly one.
      - A receive unit case with a corrupted first STP after Recovery.
-     - open
+     - fixed: a second END or EDB, or one after a code error, while hunting
+       counts one framing error (section 5); receive case hunt fails on the
+       RTL before
+
+4 Review of the Plan's Revision
+===============================
+
+The revision of the plan after the first full-size runs (area budget per
+unit, product and bring-up images, regions by side, one link PLL and the
+rules of its section 12.6) was reviewed in the same way. The review worked
+the EBR rows of the device, a corrupt descriptor, a trigger stream against
+the AOS, two slots reading each other and the UpdateFC refresh through the
+revised plan. Its cases are given in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - The EBR lie in four rows (y = 22, 46, 70 and 82) with 28 left of the
+       centre in each. Three equal stacked bands on the left each span a
+       third of the die height, so the lowest band holds row 22 alone and
+       the middle one row 46 alone: 28 EBR each, against 32 that a left link
+       uses without its traffic port. The placer then takes the missing
+       blocks from another band, and a link's RAM paths cross the die, as
+       the worst path of a first run 07 attempt crossed 43 columns.
+     - serious
+     - Each left region is drawn around its EBR rows as a union of
+       rectangles, and the left links reach past the centre line
+       (doc/floorplan.rst).
+     - scripts/gen_regions.py checks every region's EBR and logic cells
+       against the device and fails on a region with fewer EBR than its
+       units use (tests/test_regions.py); scripts/check_placement.py on the
+       routed image.
+     - the region table passes the check and the bad tables fail it; no
+       product image has been routed with the regions yet (runs/09)
+   * - 2
+     - A double-bit error in a VC0 descriptor of the store cannot be
+       poisoned. The queue acts on the corrupt fields, and an epoch of 103
+       read as 127 holds every later completion of that link for good.
+     - serious
+     - Descriptors under SECDED in the same four EBR; a double-bit error is
+       a link error that takes the link down as at a card removal.
+     - Transmit unit runs store_ecc and store_fail; top-level run
+       traffic_top_store_fail, where the other four links deliver every TLP
+       against the model.
+     - passes. The queues' epochs and read marks are held in LUT RAM beside
+       each queue, outside the EBR store, and have no ECC
+   * - 3
+     - A VC0 write starts, an extended AOS is requested just after, and five
+       triggers queue behind it. Each trigger goes first at a boundary, so
+       the extended AOS waits for the write and the triggers, and the last
+       trigger leaves 6.09 us after its arrival.
+     - serious
+     - An AOS that is due goes at the next packet boundary after the VC1
+       TLPs waiting there, and no VC0 TLP starts while an AOS is due
+       (Root Card Interfaces, section 3.5).
+     - Lane core unit test aos; top-level trigger run under full load.
+     - the unit test fails on the RTL before the rule (no AOS in 80 us of
+       triggers, an extended AOS 7,333 cycles after its request) and passes
+       after it (every AOS within 1.43 us); the top-level trigger run is
+       not built
+   * - 4
+     - Two slots read each other with their non-posted credits tied up. A
+       completion waits behind a non-posted head blocked on credits at the
+       egress, or behind a non-posted request of its own input, and neither
+       read can finish.
+     - serious
+     - A completion always passes a non-posted head blocked on credits, and
+       between two heads that can both go the one committed first goes; at
+       a crossbar input a completion never waits for a non-posted request.
+     - Message model runs link_two_egress and link_two_input with their
+       broken variants; grant-pipeline model with bad_grant_age_order;
+       transmit unit runs grant_rule and grant_rule_fast; a top-level run
+       with the crossbar.
+     - both model runs pass and both broken variants deadlock at four reads
+       a slot; the unit runs fail on the two mutants; the top-level run
+       needs the crossbar and is not built
+   * - 5
+     - Four idle credit types refreshed every 10 us cost 3.6 MB/s, which
+       leaves 85.2%, and the third channel's idle types would take the
+       share under 85%.
+     - moderate
+     - A type's refresh timer restarts on each of its UpdateFCs, idle types
+       refresh after 96 to 112 us, and the first UpdateFC of each type goes
+       when flow-control initialization ends. The AOS interval floor rises
+       from 45 to 53 us.
+     - Refresh row of scripts/budget.py for seven idle types; link-layer unit
+       test refresh; a full-rate top-level run.
+     - budget.py passes at 85.04% and fails at 45 us; the unit test catches
+       a mutant of each part of the rule; the full-rate run is not built
