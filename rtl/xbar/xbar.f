@@ -1,0 +1,6 @@
+rtl/xbar/xbar_pkg.sv
+rtl/xbar/xbar_route.sv
+rtl/xbar/xbar_input.sv
+rtl/xbar/xbar_output.sv
+rtl/xbar/xbar_regs.sv
+rtl/xbar/xbar.sv

@@ -1,0 +1,615 @@
+// ============================================================================
+// xbar.sv : six-port routing crossbar with peer forwarding
+// ============================================================================
+
+module xbar
+  import xbar_pkg::*;
+(
+  input  logic                         core_clk,
+  input  logic                         core_rst_n,
+
+  // Inputs, [port][channel], from the receive paths and the host bridge
+  input  logic [PORTS-1:0][1:0]        in_valid,
+  output logic [PORTS-1:0][1:0][2:0]   in_ready,
+  input  logic [PORTS-1:0][1:0]        in_sop,
+  input  logic [PORTS-1:0][1:0]        in_eop,
+  input  logic [PORTS-1:0][1:0][1:0]   in_kind,
+  input  logic [PORTS-1:0][1:0][145:0] in_desc,
+  input  logic [PORTS-1:0][1:0][31:0]  in_data,
+  output logic [PORTS-1:0]             in_vc1_release,
+
+  // Outputs, [port][channel], to the transmit assemblers and the host bridge
+  output logic [PORTS-1:0][1:0]        out_valid,
+  input  logic [PORTS-1:0][1:0][2:0]   out_ready,
+  output logic [PORTS-1:0][1:0]        out_sop,
+  output logic [PORTS-1:0][1:0]        out_eop,
+  output logic [PORTS-1:0][1:0][1:0]   out_kind,
+  output logic [PORTS-1:0][1:0][145:0] out_desc,
+  output logic [PORTS-1:0][1:0][31:0]  out_data,
+  input  logic [LINKS-1:0]             out_vc1_release,
+  input  logic [LINKS-1:0][2:0]        out_vc1_release_port,
+
+  // Link state
+  input  logic [LINKS-1:0]             link_up,
+  input  logic [LINKS-1:0]             link_down,
+
+  // Register block
+  input  logic                         reg_sel,
+  input  logic                         reg_write,
+  input  logic [5:0]                   reg_addr,
+  input  logic [31:0]                  reg_wdata,
+  output logic                         reg_ack,
+  output logic [31:0]                  reg_rdata
+);
+
+  // ==========================================================================
+  // Link state
+  // ==========================================================================
+  // A link-down event flushes the link's input for four cycles, long enough
+  // for a slot in flight on the bus to come back and be discarded.
+  logic [LINKS-1:0]      up;
+  logic [LINKS-1:0]      down_event;
+  logic [PORTS-1:0]      flush;
+  logic [LINKS-1:0][2:0] flush_left;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      up         <= '0;
+      down_event <= '0;
+      flush_left <= '0;
+    end else begin
+      up         <= link_up;
+      down_event <= link_down;
+      for (int n = 0; n < LINKS; n++) begin
+        if (down_event[n])          flush_left[n] <= 3'd4;
+        else if (flush_left[n] != 0) flush_left[n] <= flush_left[n] - 3'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    flush = '0;
+    for (int n = 0; n < LINKS; n++) flush[n] = flush_left[n] != 0;
+  end
+
+  // ==========================================================================
+  // Inputs
+  // ==========================================================================
+  logic [SOURCES-1:0]        request;
+  logic [SOURCES-1:0]        routed;
+  logic [SOURCES-1:0][2:0]   target_port;
+  logic [SOURCES-1:0]        blocked;
+  desc_t [SOURCES-1:0]       source_desc;
+  logic [PORTS-1:0][31:0]    vc1_word;
+  logic [SOURCES-1:0]        issue;
+  logic [SOURCES-1:0]        result;
+  outcome_t                  result_outcome;
+  logic [2:0]                result_target;
+
+  logic [PORTS-1:0]          data_valid;
+  logic [PORTS-1:0][31:0]    data_word;
+  logic [PORTS-1:0]          data_last;
+  logic [PORTS-1:0]          data_pull;
+  logic [PORTS-1:0]          stream_open;
+  logic [PORTS-1:0]          input_release;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_input
+    logic [1:0] unused_request;
+    logic [1:0] unused_routed;
+    logic [5:0] unused_target;
+    logic       unused_behind;
+    desc_t      unused_desc;
+    logic       unused_valid;
+    logic [31:0] unused_word;
+    logic       unused_last;
+    logic [31:0] unused_main_word;
+    logic       unused_release;
+
+    xbar_input #(.CHANNEL(1'b0)) u_vc0 (
+      .core_clk,
+      .core_rst_n,
+      .flush            (flush[p]),
+      .in_valid         (in_valid[p][0]),
+      .in_ready         (in_ready[p][0]),
+      .in_sop           (in_sop[p][0]),
+      .in_eop           (in_eop[p][0]),
+      .in_kind          (in_kind[p][0]),
+      .in_desc          (in_desc[p][0]),
+      .in_data          (in_data[p][0]),
+      .main_request     (request[p]),
+      .main_routed      (routed[p]),
+      .main_target      (target_port[p]),
+      .main_desc        (source_desc[p]),
+      .main_word        (unused_main_word),
+      .main_issue       (issue[p]),
+      .main_result      (result[p]),
+      .np_request       (request[SOURCE_NP + p]),
+      .np_routed        (routed[SOURCE_NP + p]),
+      .np_target        (target_port[SOURCE_NP + p]),
+      .np_behind_posted (blocked[SOURCE_NP + p]),
+      .np_desc          (source_desc[SOURCE_NP + p]),
+      .np_issue         (issue[SOURCE_NP + p]),
+      .np_result        (result[SOURCE_NP + p]),
+      .result_outcome,
+      .result_target,
+      .data_valid       (data_valid[p]),
+      .data_word        (data_word[p]),
+      .data_last        (data_last[p]),
+      .data_pull        (data_pull[p]),
+      .stream_open      (stream_open[p]),
+      .release_request  (unused_release)
+    );
+
+    xbar_input #(.CHANNEL(1'b1)) u_vc1 (
+      .core_clk,
+      .core_rst_n,
+      .flush            (flush[p]),
+      .in_valid         (in_valid[p][1]),
+      .in_ready         (in_ready[p][1]),
+      .in_sop           (in_sop[p][1]),
+      .in_eop           (in_eop[p][1]),
+      .in_kind          (in_kind[p][1]),
+      .in_desc          (in_desc[p][1]),
+      .in_data          (in_data[p][1]),
+      .main_request     (request[SOURCE_VC1 + p]),
+      .main_routed      (routed[SOURCE_VC1 + p]),
+      .main_target      (target_port[SOURCE_VC1 + p]),
+      .main_desc        (source_desc[SOURCE_VC1 + p]),
+      .main_word        (vc1_word[p]),
+      .main_issue       (issue[SOURCE_VC1 + p]),
+      .main_result      (result[SOURCE_VC1 + p]),
+      .np_request       (unused_request[0]),
+      .np_routed        (unused_routed[0]),
+      .np_target        (unused_target[2:0]),
+      .np_behind_posted (unused_behind),
+      .np_desc          (unused_desc),
+      .np_issue         (1'b0),
+      .np_result        (1'b0),
+      .result_outcome,
+      .result_target,
+      .data_valid       (unused_valid),
+      .data_word        (unused_word),
+      .data_last        (unused_last),
+      .data_pull        (1'b0),
+      .stream_open      (1'b0),
+      .release_request  (input_release[p])
+    );
+
+    assign blocked[p]              = 1'b0;
+    assign blocked[SOURCE_VC1 + p] = 1'b0;
+    assign unused_request[1]       = 1'b0;
+    assign unused_routed[1]        = 1'b0;
+    assign unused_target[5:3]      = '0;
+  end
+
+  // ==========================================================================
+  // Answer register
+  // ==========================================================================
+  // One completion made by the crossbar waits here for its output. A read
+  // that needs an answer while the register is full goes back to its slot
+  // and asks again.
+  logic       answer_valid;
+  desc_t      answer_desc;
+  logic [2:0] answer_port;
+  logic       answer_load;
+  desc_t      answer_next;
+  logic       answer_taken;
+  logic       answer_lost;
+
+  assign request[SOURCE_ANSWER]     = answer_valid && answer_port != 3'd7;
+  assign routed[SOURCE_ANSWER]      = 1'b1;
+  assign target_port[SOURCE_ANSWER] = answer_port;
+  assign blocked[SOURCE_ANSWER]     = 1'b0;
+  assign source_desc[SOURCE_ANSWER] = answer_desc;
+
+  // ==========================================================================
+  // Scheduler
+  // ==========================================================================
+  // One source a cycle takes the descriptor bus, either to be routed or to
+  // be delivered to its output. VC1 goes first, then the answer register,
+  // then VC0, where deliveries and routing take turns. A VC0 output takes
+  // the kinds in turn and serves the waiting inputs of each kind round-robin
+  // from a pointer of that output and kind.
+  logic [TARGETS-1:0]      busy;
+  logic [TARGETS-1:0][2:0] sink_ready;
+  // The answer register is routed when it is loaded
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SOURCES-1:0]      route_wanted;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [SOURCES-1:0]      delivery_wanted;
+
+  function automatic logic [3:0] target_of(input int source, input logic [2:0] port);
+    return (source >= SOURCE_VC1 && source < SOURCE_ANSWER) ? 4'(6 + int'(port)) : 4'(port);
+  endfunction
+
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      logic [3:0] target;
+      target             = target_of(s, target_port[s]);
+      route_wanted[s]    = request[s] && !routed[s];
+      delivery_wanted[s] = request[s] && routed[s] && !blocked[s] && !busy[target] &&
+                           sink_ready[target][source_desc[s].kind];
+    end
+  end
+
+  function automatic logic [3:0] next_after(input logic [11:0] wanted, input logic [3:0] last,
+                                            input int count);
+    logic [3:0] pick;
+    pick = last;
+    for (int step = 12; step >= 1; step--) begin
+      logic [3:0] index;
+      index = 4'((int'(last) + step) % count);
+      if (step <= count && wanted[index]) pick = index;
+    end
+    return pick;
+  endfunction
+
+  logic [2:0]             vc1_last;
+  logic [3:0]             route_last;
+  logic [2:0]             target_last;
+  logic [5:0][2:0][3:0]   served_last;
+  logic [5:0][1:0]        kind_last;
+  logic                   route_turn;
+
+  logic [5:0]             vc1_wanted;
+  logic [5:0]             target_wanted;
+  logic [2:0]             target_pick;
+  logic [11:0]            target_sources;
+  logic [2:0][11:0]       kind_sources;
+  logic [2:0]             kind_wanted;
+  logic [1:0]             kind_pick;
+  logic [3:0]             delivery_pick;
+  logic [3:0]             route_pick;
+  logic [2:0]             vc1_pick;
+  logic                   any_delivery;
+  logic                   any_route;
+
+  logic                   pick_valid;
+  logic [4:0]             pick;
+  logic                   pick_deliver;
+  logic [3:0]             pick_target;
+
+  always_comb begin
+    vc1_wanted = route_wanted[SOURCE_VC1 +: 6] | delivery_wanted[SOURCE_VC1 +: 6];
+    vc1_pick   = 3'(next_after({6'h0, vc1_wanted}, {1'b0, vc1_last}, 6));
+
+    target_wanted = '0;
+    for (int s = 0; s < 12; s++)
+      if (delivery_wanted[s]) target_wanted[target_port[s]] = 1'b1;
+    target_pick = 3'(next_after({6'h0, target_wanted}, {1'b0, target_last}, 6));
+
+    for (int s = 0; s < 12; s++) target_sources[s] = delivery_wanted[s] && target_port[s] == target_pick;
+    for (int k = 0; k < 3; k++) begin
+      for (int s = 0; s < 12; s++) kind_sources[k][s] = target_sources[s] && source_desc[s].kind == 2'(k);
+      kind_wanted[k] = |kind_sources[k];
+    end
+    kind_pick     = 2'(next_after({9'h0, kind_wanted}, {2'b0, kind_last[target_pick]}, 3));
+    delivery_pick = next_after(kind_sources[kind_pick], served_last[target_pick][kind_pick], 12);
+    route_pick    = next_after(route_wanted[11:0], route_last, 12);
+    any_delivery  = |target_wanted;
+    any_route     = |route_wanted[11:0];
+
+    pick_valid   = 1'b1;
+    pick         = '0;
+    pick_deliver = 1'b0;
+    if (|vc1_wanted) begin
+      pick         = 5'(SOURCE_VC1 + int'(vc1_pick));
+      pick_deliver = routed[SOURCE_VC1 + int'(vc1_pick)];
+    end else if (delivery_wanted[SOURCE_ANSWER]) begin
+      pick         = 5'(SOURCE_ANSWER);
+      pick_deliver = 1'b1;
+    end else if (any_delivery && (!route_turn || !any_route)) begin
+      pick         = 5'(delivery_pick);
+      pick_deliver = 1'b1;
+    end else if (any_route) begin
+      pick         = 5'(route_pick);
+    end else begin
+      pick_valid   = 1'b0;
+    end
+    pick_target = target_of(int'(pick), target_port[pick]);
+
+    issue = '0;
+    if (pick_valid) issue[pick] = 1'b1;
+  end
+
+  assign answer_taken = pick_valid && pick == 5'(SOURCE_ANSWER);
+
+  logic [TARGETS-1:0] done;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      vc1_last    <= '0;
+      route_last  <= '0;
+      target_last <= '0;
+      served_last <= '0;
+      kind_last   <= '0;
+      route_turn  <= 1'b0;
+      busy        <= '0;
+    end else begin
+      if (pick_valid && pick >= 5'(SOURCE_VC1) && pick < 5'(SOURCE_ANSWER)) vc1_last <= vc1_pick;
+      if (pick_valid && pick < 5'(SOURCE_VC1)) begin
+        route_turn <= pick_deliver;
+        if (pick_deliver) begin
+          target_last                         <= target_pick;
+          kind_last[target_pick]              <= kind_pick;
+          served_last[target_pick][kind_pick] <= delivery_pick;
+        end else begin
+          route_last <= route_pick;
+        end
+      end
+      for (int t = 0; t < TARGETS; t++) begin
+        if (pick_valid && pick_deliver && pick_target == 4'(t)) busy[t] <= 1'b1;
+        else if (done[t])                                       busy[t] <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Descriptor bus, stage 1
+  // ==========================================================================
+  logic        s1_valid;
+  logic [4:0]  s1_source;
+  logic        s1_deliver;
+  logic [3:0]  s1_target;
+  desc_t       s1_desc;
+  logic [31:0] s1_word;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      s1_valid   <= 1'b0;
+      s1_source  <= '0;
+      s1_deliver <= 1'b0;
+      s1_target  <= '0;
+    end else begin
+      s1_valid   <= pick_valid;
+      s1_source  <= pick;
+      s1_deliver <= pick_deliver;
+      s1_target  <= pick_target;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    s1_desc <= source_desc[pick];
+    s1_word <= '0;
+    for (int p = 0; p < PORTS; p++) if (pick == 5'(SOURCE_VC1 + p)) s1_word <= vc1_word[p];
+  end
+
+  // ==========================================================================
+  // Route, stage 2
+  // ==========================================================================
+  logic [LINKS-1:0][51:0] window_base;
+  logic [LINKS-1:0][19:0] window_mask_low;
+  logic [LINKS-1:0][31:0] window_mask_high;
+  logic [LINKS-1:0]       window_small;
+  logic [LINKS-1:0]       window_enabled;
+
+  function automatic logic [2:0] port_of(input logic [4:0] source);
+    if (source >= 5'(SOURCE_VC1)) return 3'(source - 5'(SOURCE_VC1));
+    if (source >= 5'(SOURCE_NP))  return 3'(source - 5'(SOURCE_NP));
+    return 3'(source);
+  endfunction
+
+  logic       s1_found;
+  logic [2:0] s1_destination;
+
+  xbar_route u_route (
+    .desc            (s1_desc),
+    .source_port     (port_of(s1_source)),
+    .window_base,
+    .window_mask_low,
+    .window_mask_high,
+    .window_small,
+    .window_enabled,
+    .found           (s1_found),
+    .destination     (s1_destination)
+  );
+
+  logic        s2_valid;
+  logic [4:0]  s2_source;
+  logic        s2_deliver;
+  logic [3:0]  s2_target;
+  desc_t       s2_desc;
+  logic [31:0] s2_word;
+  logic        s2_found;
+  logic [2:0]  s2_destination;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      s2_valid       <= 1'b0;
+      s2_source      <= '0;
+      s2_deliver     <= 1'b0;
+      s2_target      <= '0;
+      s2_found       <= 1'b0;
+      s2_destination <= '0;
+    end else begin
+      s2_valid       <= s1_valid;
+      s2_source      <= s1_source;
+      s2_deliver     <= s1_deliver;
+      s2_target      <= s1_target;
+      s2_found       <= s1_found;
+      s2_destination <= s1_destination;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    s2_desc <= s1_desc;
+    s2_word <= s1_word;
+  end
+
+  // ==========================================================================
+  // Outcome
+  // ==========================================================================
+  logic s2_route;
+  logic s2_request;
+  logic s2_down;
+  logic s2_refused;
+  logic answer_free;
+
+  assign s2_route    = s2_valid && !s2_deliver;
+  assign s2_request  = s2_desc.kind == KIND_NP;
+  assign s2_down     = s2_destination < 3'(LINKS) && !up[s2_destination];
+  assign s2_refused  = !s2_found || s2_down;
+  assign answer_free = !answer_valid || answer_taken;
+
+  always_comb begin
+    if (s2_deliver)       result_outcome = OUTCOME_DELIVERED;
+    else if (!s2_refused) result_outcome = OUTCOME_ROUTED;
+    else if (!s2_request) result_outcome = OUTCOME_DROPPED;
+    else if (answer_free) result_outcome = OUTCOME_ANSWERED;
+    else                  result_outcome = OUTCOME_BOUNCED;
+  end
+
+  assign result_target = s2_destination;
+
+  always_comb begin
+    result = '0;
+    if (s2_valid && s2_source != 5'(SOURCE_ANSWER)) result[s2_source] = 1'b1;
+  end
+
+  assign answer_load = s2_route && s2_refused && s2_request && answer_free;
+  assign answer_next = error_completion(s2_desc.requester, s2_desc.tag, STATUS_UR,
+                                        read_byte_count(s2_desc.length, s2_desc.first_be, s2_desc.last_be),
+                                        {s2_desc.address[6:2], first_offset(s2_desc.first_be)});
+
+  // An answer whose requester is on no port is dropped, in a cycle without a
+  // route event so that the counter sees both
+  logic no_route_event;
+  assign no_route_event = s2_route && !s2_found && result_outcome != OUTCOME_BOUNCED;
+  assign answer_lost    = answer_valid && answer_port == 3'd7 && !no_route_event;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      answer_valid <= 1'b0;
+      answer_port  <= '0;
+    end else begin
+      if (answer_load) begin
+        answer_valid <= 1'b1;
+        answer_port  <= bus_port(s2_desc.requester[15:8]);
+      end else if (answer_taken || answer_lost) begin
+        answer_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (answer_load) answer_desc <= answer_next;
+  end
+
+  // ==========================================================================
+  // Outputs
+  // ==========================================================================
+  logic [TARGETS-1:0]              load;
+  logic [TARGETS-1:0][PORTS-1:0]   pulls;
+  logic [TARGETS-1:0]              open;
+  desc_t [TARGETS-1:0]             done_desc;
+
+  always_comb begin
+    load = '0;
+    if (s2_valid && s2_deliver) load[s2_target] = 1'b1;
+  end
+
+  for (genvar t = 0; t < TARGETS; t++) begin : g_output
+    localparam int PORT    = t % PORTS;
+    localparam bit CHANNEL = t >= PORTS;
+
+    xbar_output #(.CHANNEL(CHANNEL)) u_output (
+      .core_clk,
+      .core_rst_n,
+      .load        (load[t]),
+      .load_desc   (s2_desc),
+      .load_word   (s2_word),
+      .load_stream (s2_source < 5'(SOURCE_NP) && s2_desc.with_data),
+      .load_port   (port_of(s2_source)),
+      .out_valid   (out_valid[PORT][CHANNEL]),
+      .out_ready   (out_ready[PORT][CHANNEL]),
+      .out_sop     (out_sop[PORT][CHANNEL]),
+      .out_eop     (out_eop[PORT][CHANNEL]),
+      .out_kind    (out_kind[PORT][CHANNEL]),
+      .out_desc    (out_desc[PORT][CHANNEL]),
+      .out_data    (out_data[PORT][CHANNEL]),
+      .data_valid  (CHANNEL ? '0 : data_valid),
+      .data_word   (data_word),
+      .data_last   (data_last),
+      .data_pull   (pulls[t]),
+      .stream_open (open[t]),
+      .sink_ready  (sink_ready[t]),
+      .done        (done[t]),
+      .done_desc   (done_desc[t])
+    );
+  end
+
+  always_comb begin
+    data_pull = '0;
+    for (int t = 0; t < PORTS; t++) data_pull |= pulls[t];
+    for (int p = 0; p < PORTS; p++) stream_open[p] = open[{1'b0, target_port[p]}];
+  end
+
+  // ==========================================================================
+  // VC1 releases
+  // ==========================================================================
+  // The assemblers report grants and discards. The crossbar adds transfers
+  // it drops itself and those taken by the host bridge, which has no
+  // assembler behind it.
+  logic [LINKS-1:0]      release_valid;
+  logic [LINKS-1:0][2:0] release_port;
+  logic [PORTS-1:0]      release_next;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      release_valid <= '0;
+      release_port  <= '0;
+    end else begin
+      release_valid <= out_vc1_release;
+      release_port  <= out_vc1_release_port;
+    end
+  end
+
+  always_comb begin
+    release_next = input_release;
+    for (int n = 0; n < LINKS; n++)
+      if (release_valid[n] && release_port[n] < 3'(PORTS)) release_next[release_port[n]] = 1'b1;
+    if (done[PORTS + HOST] && done_desc[PORTS + HOST].kind == KIND_P &&
+        done_desc[PORTS + HOST].source < 3'(PORTS))
+      release_next[done_desc[PORTS + HOST].source] = 1'b1;
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) in_vc1_release <= '0;
+    else             in_vc1_release <= release_next;
+  end
+
+  // ==========================================================================
+  // Registers and counters
+  // ==========================================================================
+  localparam int COUNT_NO_ROUTE    = 0;
+  localparam int COUNT_UNSUPPORTED = 1;
+  localparam int COUNT_DOWN        = 2;
+
+  logic [5:0] count_event;
+
+  always_comb begin
+    count_event                    = '0;
+    count_event[COUNT_NO_ROUTE]    = no_route_event || answer_lost;
+    count_event[COUNT_UNSUPPORTED] = answer_load;
+    count_event[COUNT_DOWN]        = s2_route && s2_found && s2_down && result_outcome != OUTCOME_BOUNCED;
+  end
+
+  xbar_regs u_regs (
+    .core_clk,
+    .core_rst_n,
+    .reg_sel,
+    .reg_write,
+    .reg_addr,
+    .reg_wdata,
+    .reg_ack,
+    .reg_rdata,
+    .link_up     (up),
+    .count_event,
+    .window_base,
+    .window_mask_low,
+    .window_mask_high,
+    .window_small,
+    .window_enabled
+  );
+
+endmodule

@@ -1,0 +1,858 @@
+// ============================================================================
+// tb_xbar.sv : unit test of the crossbar against its own scoreboard
+// ============================================================================
+
+module tb_xbar;
+
+  import xbar_pkg::desc_t;
+
+  localparam int PORTS  = 6;
+  localparam int LINKS  = 5;
+  localparam int HOST   = 5;
+  localparam int P      = 0;
+  localparam int NP     = 1;
+  localparam int CPL    = 2;
+  localparam int NOWHERE = -1;
+
+  // 0.2 us of the trigger budget at 72 MHz
+  localparam int TRIGGER_CYCLES = 14;
+
+  localparam int COUNT_NO_ROUTE    = 0;
+  localparam int COUNT_UNSUPPORTED = 1;
+  localparam int COUNT_DOWN        = 2;
+  localparam int COUNT_UNEXPECTED  = 3;
+  localparam int COUNT_DEAD        = 4;
+  localparam int COUNT_ABORTED     = 5;
+
+  // ==========================================================================
+  // Clock, reset and the crossbar
+  // ==========================================================================
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  int   cycle = 0;
+
+  always #5 core_clk = ~core_clk;
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  logic [PORTS-1:0][1:0]        in_valid;
+  logic [PORTS-1:0][1:0][2:0]   in_ready;
+  logic [PORTS-1:0][1:0]        in_sop;
+  logic [PORTS-1:0][1:0]        in_eop;
+  logic [PORTS-1:0][1:0][1:0]   in_kind;
+  logic [PORTS-1:0][1:0][145:0] in_desc;
+  logic [PORTS-1:0][1:0][31:0]  in_data;
+  logic [PORTS-1:0]             in_vc1_release;
+  logic [PORTS-1:0][1:0]        out_valid;
+  logic [PORTS-1:0][1:0][2:0]   out_ready;
+  logic [PORTS-1:0][1:0]        out_sop;
+  logic [PORTS-1:0][1:0]        out_eop;
+  logic [PORTS-1:0][1:0][1:0]   out_kind;
+  logic [PORTS-1:0][1:0][145:0] out_desc;
+  logic [PORTS-1:0][1:0][31:0]  out_data;
+  logic [LINKS-1:0]             out_vc1_release;
+  logic [LINKS-1:0][2:0]        out_vc1_release_port;
+  logic [LINKS-1:0]             link_up;
+  logic [LINKS-1:0]             link_down;
+  logic                         reg_sel;
+  logic                         reg_write;
+  logic [5:0]                   reg_addr;
+  logic [31:0]                  reg_wdata;
+  logic                         reg_ack;
+  logic [31:0]                  reg_rdata;
+
+  xbar u_xbar (.*);
+
+  // ==========================================================================
+  // Transfers
+  // ==========================================================================
+  class Transfer;
+    desc_t     desc;
+    bit [31:0] data[$];
+    int        port;
+    int        channel;
+    int        order;
+    int        accepted_at;
+    int        arrived_at;
+  endclass
+
+  // Arrays of queues are held in objects, because Verilator loses pushes to
+  // a queue picked by a run-time index
+  class TransferList;
+    Transfer items[$];
+    function void push(Transfer item); items.push_back(item); endfunction
+    function Transfer pop(); return items.pop_front(); endfunction
+    function void remove(int index); items.delete(index); endfunction
+    function void clear(); items.delete(); endfunction
+    function int size(); return items.size(); endfunction
+  endclass
+
+  class NumberList;
+    int items[$];
+    function void push(int item); items.push_back(item); endfunction
+    function int pop(); return items.pop_front(); endfunction
+    function void clear(); items.delete(); endfunction
+    function int size(); return items.size(); endfunction
+  endclass
+
+  function automatic int bus_port(input int bus);
+    if (bus == 0) return HOST;
+    if (bus >= 1 && bus <= LINKS) return bus - 1;
+    return NOWHERE;
+  endfunction
+
+  function automatic int port_bus(input int port);
+    return port == HOST ? 0 : port + 1;
+  endfunction
+
+  // Bytes a read asks for, counted byte by byte from its enables
+  function automatic int read_bytes(input desc_t desc);
+    int length;
+    int first;
+    int last;
+    length = desc.length == 0 ? 1024 : int'(desc.length);
+    if (length == 1) begin
+      if (desc.first_be == 0) return 1;
+      first = 0;
+      while (!desc.first_be[first]) first++;
+      last = 3;
+      while (!desc.first_be[last]) last--;
+      return last - first + 1;
+    end
+    first = 0;
+    while (!desc.first_be[first]) first++;
+    last = 3;
+    while (!desc.last_be[last]) last--;
+    return (length - 1) * 4 - first + last + 1;
+  endfunction
+
+  function automatic int read_lower(input desc_t desc);
+    int first;
+    first = 0;
+    if (desc.first_be != 0) while (!desc.first_be[first]) first++;
+    return (int'(desc.address[6:0]) & 7'h7C) + first;
+  endfunction
+
+  function automatic desc_t error_answer(input desc_t request, input int status, input int bytes,
+                                         input int lower);
+    desc_t answer;
+    answer            = '0;
+    answer.kind       = 2'(CPL);
+    answer.requester  = request.requester;
+    answer.tag        = request.tag;
+    answer.address    = 64'(lower & 7'h7F);
+    answer.status     = 3'(status);
+    answer.byte_count = 12'(bytes);
+    answer.source     = 3'd7;
+    return answer;
+  endfunction
+
+  function automatic Transfer make_write(input int port, input int channel, input longint address,
+                                         input int dws, input int tag);
+    Transfer item;
+    item = new();
+    item.desc           = '0;
+    item.desc.vc        = channel[0];
+    item.desc.kind      = 2'(P);
+    item.desc.with_data = 1'b1;
+    item.desc.length    = 10'(dws);
+    item.desc.first_be  = 4'hF;
+    item.desc.last_be   = dws == 1 ? 4'h0 : 4'hF;
+    item.desc.requester = 16'(port_bus(port) << 8);
+    item.desc.tag       = 8'(tag);
+    item.desc.address   = 64'(address);
+    item.desc.source    = 3'(port);
+    for (int k = 0; k < dws; k++) item.data.push_back($urandom);
+    item.port    = port;
+    item.channel = channel;
+    return item;
+  endfunction
+
+  function automatic Transfer make_read(input int port, input longint address, input int dws,
+                                        input int first_be, input int last_be, input int tag);
+    Transfer item;
+    item = new();
+    item.desc           = '0;
+    item.desc.kind      = 2'(NP);
+    item.desc.length    = 10'(dws);
+    item.desc.first_be  = 4'(first_be);
+    item.desc.last_be   = 4'(last_be);
+    item.desc.requester = 16'(port_bus(port) << 8);
+    item.desc.tag       = 8'(tag);
+    item.desc.address   = 64'(address);
+    item.desc.source    = 3'(port);
+    item.port    = port;
+    item.channel = 0;
+    return item;
+  endfunction
+
+  function automatic Transfer make_message(input int port, input int target_bus, input int number,
+                                           input int tag);
+    Transfer item;
+    item = new();
+    item.desc           = '0;
+    item.desc.vc        = 1'b1;
+    item.desc.kind      = 2'(P);
+    item.desc.message   = 1'b1;
+    item.desc.with_data = 1'b1;
+    item.desc.length    = 10'd1;
+    item.desc.requester = 16'(port_bus(port) << 8);
+    item.desc.tag       = 8'(tag);
+    item.desc.address   = {8'(target_bus), 8'h00, 16'h0000, 32'(number)};
+    item.desc.source    = 3'(port);
+    item.data.push_back($urandom);
+    item.port    = port;
+    item.channel = 1;
+    return item;
+  endfunction
+
+  function automatic Transfer make_completion(input int port, input int channel, input desc_t request,
+                                              input int remaining, input int lower, input int bytes,
+                                              input int status);
+    Transfer item;
+    int      dws;
+    item = new();
+    dws = (bytes == 0) ? 0 : ((lower & 3) + bytes + 3) / 4;
+    item.desc            = '0;
+    item.desc.vc         = channel[0];
+    item.desc.kind       = 2'(CPL);
+    item.desc.with_data  = dws != 0;
+    item.desc.length     = 10'(dws);
+    item.desc.requester  = request.requester;
+    item.desc.tag        = request.tag;
+    item.desc.address    = 64'(lower & 7'h7F);
+    item.desc.completer  = 16'(port_bus(port) << 8);
+    item.desc.status     = 3'(status);
+    item.desc.byte_count = 12'(remaining);
+    item.desc.source     = 3'(port);
+    for (int k = 0; k < dws; k++) item.data.push_back($urandom);
+    item.port    = port;
+    item.channel = channel;
+    return item;
+  endfunction
+
+  // ==========================================================================
+  // Test state
+  // ==========================================================================
+  int      errors = 0;
+  int      checks = 0;
+  longint  window_base[LINKS];
+  longint  window_size[LINKS];
+  bit      tb_link_up[PORTS];
+
+  TransferList source_queue[PORTS][2][3];
+  TransferList expected[PORTS][2];
+  TransferList arrivals[PORTS][2];
+  int      accepted_order[PORTS][2];
+  int      vc1_credit[PORTS];
+  int      vc1_outstanding[PORTS];
+  int      count_expected[6];
+  int      ready_percent[PORTS][2][3];
+  int      gap_percent = 0;
+  bit      cards_answer = 1'b1;
+  int      trigger_latency_worst = 0;
+
+  task automatic fail(input string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+  endtask
+
+  function automatic bit same(input Transfer a, input Transfer b);
+    if (a.desc != b.desc) return 1'b0;
+    if (a.data.size() != b.data.size()) return 1'b0;
+    foreach (a.data[k]) if (a.data[k] != b.data[k]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int window_hit(input longint address);
+    for (int n = 0; n < LINKS; n++)
+      if (window_size[n] != 0 && address >= window_base[n] && address < window_base[n] + window_size[n])
+        return n;
+    return NOWHERE;
+  endfunction
+
+  // Destination of a transfer taken at its input, from the interface rules
+  function automatic int destination(input Transfer item);
+    int target;
+    if (item.desc.kind == 2'(CPL)) return bus_port(int'(item.desc.requester[15:8]));
+    if (item.desc.message) target = bus_port(int'(item.desc.address[63:56]));
+    else                   target = window_hit(longint'(item.desc.address));
+    if (target == item.port) return NOWHERE;
+    return target;
+  endfunction
+
+  task automatic expect_answer(input desc_t request, input int status, input int bytes, input int lower);
+    Transfer answer;
+    int      target;
+    answer = new();
+    answer.desc    = error_answer(request, status, bytes, lower);
+    answer.port    = NOWHERE;
+    answer.channel = 0;
+    target = bus_port(int'(request.requester[15:8]));
+    if (target == NOWHERE) count_expected[COUNT_NO_ROUTE]++;
+    else                   expected[target][0].push(answer);
+  endtask
+
+  // Called when the descriptor cycle of a transfer is taken by the crossbar
+  task automatic accept(input Transfer item);
+    int target;
+    item.order       = accepted_order[item.port][item.channel]++;
+    item.accepted_at = cycle;
+    target = destination(item);
+    if (target == NOWHERE) begin
+      count_expected[COUNT_NO_ROUTE]++;
+      if (item.desc.kind == 2'(NP)) begin
+        count_expected[COUNT_UNSUPPORTED]++;
+        expect_answer(item.desc, 1, read_bytes(item.desc), read_lower(item.desc));
+      end
+    end else if (target < LINKS && !tb_link_up[target]) begin
+      count_expected[COUNT_DOWN]++;
+      if (item.desc.kind == 2'(NP)) begin
+        count_expected[COUNT_UNSUPPORTED]++;
+        expect_answer(item.desc, 1, read_bytes(item.desc), read_lower(item.desc));
+      end
+    end else begin
+      expected[target][item.channel].push(item);
+    end
+  endtask
+
+  // Order rules at an output for transfers of one input and channel
+  task automatic check_order(input int port, input int channel, input Transfer item);
+    foreach (expected[port][channel].items[k]) begin
+      Transfer ahead = expected[port][channel].items[k];
+      if (ahead.port != item.port || ahead.order >= item.order) continue;
+      if (ahead.desc.kind == 2'(P))
+        fail($sformatf("output %0d.%0d: transfer %0d of input %0d passed posted transfer %0d",
+                       port, channel, item.order, item.port, ahead.order));
+      else if (ahead.desc.kind == item.desc.kind)
+        fail($sformatf("output %0d.%0d: transfer %0d of input %0d passed transfer %0d of its kind",
+                       port, channel, item.order, item.port, ahead.order));
+    end
+  endtask
+
+  task automatic arrive(input int port, input int channel, input Transfer item);
+    int found = NOWHERE;
+    checks++;
+    foreach (expected[port][channel].items[k]) begin
+      if (found == NOWHERE && same(expected[port][channel].items[k], item)) found = k;
+    end
+    if (found == NOWHERE) begin
+      foreach (expected[port][channel].items[k]) begin
+        Transfer near = expected[port][channel].items[k];
+        if (near.desc == item.desc) begin
+          $display("  same descriptor, %0d data words expected, %0d received", near.data.size(), item.data.size());
+          foreach (item.data[j]) if (j < near.data.size() && near.data[j] != item.data[j])
+            $display("  word %0d: %08h expected, %08h received", j, near.data[j], item.data[j]);
+        end
+      end
+      fail($sformatf("output %0d.%0d: unexpected transfer kind %0d requester %04h tag %02h address %016h",
+                     port, channel, item.desc.kind, item.desc.requester, item.desc.tag, item.desc.address));
+      return;
+    end
+    item.port        = expected[port][channel].items[found].port;
+    item.order       = expected[port][channel].items[found].order;
+    item.accepted_at = expected[port][channel].items[found].accepted_at;
+    item.arrived_at  = cycle;
+    expected[port][channel].remove(found);
+    if (item.port != NOWHERE) check_order(port, channel, item);
+    arrivals[port][channel].push(item);
+  endtask
+
+  // ==========================================================================
+  // Sources
+  // ==========================================================================
+  for (genvar gp = 0; gp < PORTS; gp++) begin : g_source
+    for (genvar gc = 0; gc < 2; gc++) begin : g_channel
+      Transfer current;
+      int      beat;
+      bit      busy;
+
+      always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          in_valid[gp][gc] <= 1'b0;
+          in_sop[gp][gc]   <= 1'b0;
+          in_eop[gp][gc]   <= 1'b0;
+          in_kind[gp][gc]  <= '0;
+          in_desc[gp][gc]  <= '0;
+          in_data[gp][gc]  <= '0;
+          busy             = 1'b0;
+        end else begin
+          bit taken;
+          taken = in_valid[gp][gc] && in_ready[gp][gc][in_kind[gp][gc]];
+          if (taken) begin
+            if (in_sop[gp][gc]) accept(current);
+            if (in_eop[gp][gc]) busy = 1'b0;
+            else if (!in_sop[gp][gc]) beat++;
+            in_valid[gp][gc] <= 1'b0;
+          end
+
+          // Next cycle of the transfer, with gaps now and then
+          if (busy && (taken || !in_valid[gp][gc]) && $urandom_range(99) >= gap_percent) begin
+            in_valid[gp][gc] <= 1'b1;
+            in_sop[gp][gc]   <= 1'b0;
+            in_eop[gp][gc]   <= beat == current.data.size() - 1;
+            in_data[gp][gc]  <= current.data[beat];
+          end
+
+          // A descriptor only of a kind whose ready bit is seen
+          if (!busy && (taken || !in_valid[gp][gc])) begin
+            int choices[$];
+            choices.delete();
+            for (int k = 0; k < 3; k++) begin
+              bit credit;
+              credit = !(gc == 1 && k == P && vc1_credit[gp] == 0);
+              if (source_queue[gp][gc][k].size() != 0 && in_ready[gp][gc][k] && credit) choices.push_back(k);
+            end
+            if (choices.size() != 0) begin
+              int kind;
+              kind    = choices[$urandom_range(choices.size() - 1)];
+              current = source_queue[gp][gc][kind].pop();
+              if (gc == 1 && kind == P) begin
+                vc1_credit[gp]--;
+                vc1_outstanding[gp]++;
+              end
+              busy = 1'b1;
+              beat = 0;
+              in_valid[gp][gc] <= 1'b1;
+              in_sop[gp][gc]   <= 1'b1;
+              in_eop[gp][gc]   <= current.data.size() == 0;
+              in_kind[gp][gc]  <= 2'(kind);
+              in_desc[gp][gc]  <= current.desc;
+            end
+          end
+        end
+      end
+    end
+
+    // VC1 credit returns
+    always @(posedge core_clk) begin
+      if (core_rst_n && in_vc1_release[gp]) begin
+        if (vc1_outstanding[gp] == 0) fail($sformatf("port %0d: VC1 release without a transfer", gp));
+        else begin
+          vc1_outstanding[gp]--;
+          vc1_credit[gp]++;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Sinks, with the card behind each link
+  // ==========================================================================
+  NumberList release_due[PORTS];
+  NumberList release_port[PORTS];
+
+  initial begin
+    for (int p = 0; p < PORTS; p++) begin
+      release_due[p]  = new();
+      release_port[p] = new();
+      for (int c = 0; c < 2; c++) begin
+        expected[p][c] = new();
+        arrivals[p][c] = new();
+        for (int k = 0; k < 3; k++) source_queue[p][c][k] = new();
+      end
+    end
+  end
+
+  task automatic card_answers(input int link, input desc_t request);
+    int remaining;
+    int lower;
+    remaining = read_bytes(request);
+    lower     = read_lower(request);
+    while (remaining > 0) begin
+      int piece;
+      piece = 64 - (lower & 63);
+      if (piece > remaining) piece = remaining;
+      source_queue[link][0][CPL].push(make_completion(link, 0, request, remaining, lower, piece, 0));
+      remaining -= piece;
+      lower      = (lower + piece) & 7'h7F;
+    end
+  endtask
+
+  for (genvar gp = 0; gp < PORTS; gp++) begin : g_sink
+    for (genvar gc = 0; gc < 2; gc++) begin : g_channel
+      Transfer record;
+      bit      open = 1'b0;
+
+      always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          out_ready[gp][gc] <= '0;
+          open = 1'b0;
+        end else begin
+          bit taken;
+          bit down;
+          down  = gp < LINKS && !tb_link_up[gp];
+          taken = out_valid[gp][gc] && out_ready[gp][gc][out_kind[gp][gc]];
+          if (taken) begin
+            if (out_sop[gp][gc]) begin
+              if (open) fail($sformatf("output %0d.%0d: descriptor inside a transfer", gp, gc));
+              record = new();
+              record.desc = desc_t'(out_desc[gp][gc]);
+              if (2'(out_kind[gp][gc]) != record.desc.kind)
+                fail($sformatf("output %0d.%0d: xb_kind differs from the descriptor", gp, gc));
+              open = 1'b1;
+            end else begin
+              if (!open) fail($sformatf("output %0d.%0d: data cycle outside a transfer", gp, gc));
+              record.data.push_back(out_data[gp][gc]);
+            end
+            if (out_eop[gp][gc]) begin
+              open = 1'b0;
+              if (down) begin
+                if (gc == 1 && record.desc.kind == 2'(P)) begin
+                  release_due[gp].push(cycle + 1);
+                  release_port[gp].push(int'(record.desc.source));
+                end
+              end else begin
+                arrive(gp, gc, record);
+                if (gp < LINKS && gc == 1 && record.desc.kind == 2'(P)) begin
+                  release_due[gp].push(cycle + $urandom_range(1, 30));
+                  release_port[gp].push(int'(record.desc.source));
+                end
+                if (gp < LINKS && record.desc.kind == 2'(NP) && cards_answer) card_answers(gp, record.desc);
+              end
+            end
+          end
+
+          // Ready bits are registers. A started transfer keeps its bit.
+          for (int k = 0; k < 3; k++) begin
+            bit keep;
+            keep = open && out_kind[gp][gc] == 2'(k);
+            out_ready[gp][gc][k] <= down || keep || $urandom_range(99) < ready_percent[gp][gc][k];
+          end
+        end
+      end
+    end
+  end
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      out_vc1_release      <= '0;
+      out_vc1_release_port <= '0;
+    end else begin
+      for (int n = 0; n < LINKS; n++) begin
+        out_vc1_release[n] <= 1'b0;
+        if (release_due[n].size() != 0 && release_due[n].items[0] <= cycle) begin
+          int source;
+          void'(release_due[n].pop());
+          source = release_port[n].pop();
+          out_vc1_release[n]      <= 1'b1;
+          out_vc1_release_port[n] <= 3'(source);
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+  task automatic register_access(input bit write, input int word, input bit [31:0] value,
+                                 output bit [31:0] data);
+    @(negedge core_clk);
+    reg_sel   = 1'b1;
+    reg_write = write;
+    reg_addr  = 6'(word);
+    reg_wdata = value;
+    do @(negedge core_clk); while (!reg_ack);
+    data = reg_rdata;
+    reg_sel = 1'b0;
+    repeat (3) @(posedge core_clk);
+  endtask
+
+  task automatic register_write(input int offset, input bit [31:0] value);
+    bit [31:0] unused;
+    register_access(1'b1, offset >> 2, value, unused);
+  endtask
+
+  task automatic register_read(input int offset, output bit [31:0] value);
+    register_access(1'b0, offset >> 2, 32'h0, value);
+  endtask
+
+  task automatic set_window(input int n, input longint base, input longint size);
+    window_base[n] = base;
+    window_size[n] = size;
+    register_write('h10 + 'h10 * n, 32'(base));
+    register_write('h14 + 'h10 * n, 32'(base >> 32));
+    register_write('h18 + 'h10 * n, 32'(size));
+    register_write('h1C + 'h10 * n, 32'(size >> 32));
+  endtask
+
+  task automatic check_counters(input string name);
+    for (int i = 0; i < 6; i++) begin
+      bit [31:0] value;
+      register_read('h60 + 4 * i, value);
+      checks++;
+      if (value != 32'(count_expected[i]))
+        fail($sformatf("%s: counter %0d reads %0d, expected %0d", name, i, value, count_expected[i]));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test steps
+  // ==========================================================================
+  task automatic start_test(input string name);
+    $display("test %s", name);
+    core_rst_n = 1'b0;
+    reg_sel    = 1'b0;
+    reg_write  = 1'b0;
+    reg_addr   = '0;
+    reg_wdata  = '0;
+    link_down  = '0;
+    link_up    = '1;
+    gap_percent  = 0;
+    cards_answer = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      vc1_credit[p]      = 1;
+      vc1_outstanding[p] = 0;
+      for (int c = 0; c < 2; c++) begin
+        accepted_order[p][c] = 0;
+        expected[p][c].clear();
+        arrivals[p][c].clear();
+        for (int k = 0; k < 3; k++) begin
+          source_queue[p][c][k].clear();
+          ready_percent[p][c][k] = 100;
+        end
+      end
+    end
+    for (int n = 0; n < PORTS; n++) begin
+      tb_link_up[n] = 1'b1;
+      release_due[n].clear();
+      release_port[n].clear();
+    end
+    for (int i = 0; i < 6; i++) count_expected[i] = 0;
+    repeat (4) @(posedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (4) @(posedge core_clk);
+    for (int n = 0; n < LINKS - 1; n++) set_window(n, 64'h1000_0000 + 64'h100_0000 * n, 64'h100_0000);
+    set_window(4, 64'h1_0000_0000, 64'h100_0000);
+  endtask
+
+  function automatic bit quiet();
+    for (int p = 0; p < PORTS; p++) begin
+      if (in_valid[p] != 0 || out_valid[p] != 0) return 1'b0;
+      for (int c = 0; c < 2; c++)
+        for (int k = 0; k < 3; k++)
+          if (source_queue[p][c][k].size() != 0) return 1'b0;
+    end
+    for (int n = 0; n < LINKS; n++) if (release_due[n].size() != 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic settle(input int limit);
+    int still = 0;
+    int spent = 0;
+    while (still < 40 && spent < limit) begin
+      @(posedge core_clk);
+      spent++;
+      still = quiet() ? still + 1 : 0;
+    end
+    if (spent >= limit) fail("traffic did not drain");
+  endtask
+
+  task automatic finish_test(input string name);
+    settle(200000);
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < 2; c++)
+        foreach (expected[p][c].items[k])
+          fail($sformatf("%s: output %0d.%0d never received kind %0d requester %04h tag %02h address %016h",
+                         name, p, c, expected[p][c].items[k].desc.kind, expected[p][c].items[k].desc.requester,
+                         expected[p][c].items[k].desc.tag, expected[p][c].items[k].desc.address));
+    for (int p = 0; p < PORTS; p++) begin
+      checks++;
+      if (vc1_outstanding[p] != 0) fail($sformatf("%s: port %0d VC1 credit not returned", name, p));
+    end
+    check_counters(name);
+  endtask
+
+  // Random traffic between all ports
+  task automatic random_traffic(input int transfers);
+    for (int i = 0; i < transfers; i++) begin
+      int     port;
+      int     choice;
+      int     target;
+      longint address;
+      port   = $urandom_range(PORTS - 1);
+      choice = $urandom_range(99);
+      target = $urandom_range(LINKS - 1);
+      address = window_base[target] + 64'($urandom_range(4095)) * 4096 + 64'($urandom_range(1023) * 4);
+      if (choice < 3) address = 64'h2000_0000 + 64'($urandom_range(65535) * 4);
+      if (choice < 45) begin
+        source_queue[port][0][P].push(make_write(port, 0, address, $urandom_range(1, 64), i));
+      end else if (choice < 75) begin
+        int dws;
+        dws = $urandom_range(1, 16);
+        address = address & ~longint'(64'hFFF) | 64'($urandom_range(0, 1023 - dws) * 4);
+        source_queue[port][0][NP].push(make_read(port, address, dws, $urandom_range(1, 15),
+                                                      dws == 1 ? 0 : $urandom_range(1, 15) | 8, i));
+      end else if (choice < 90) begin
+        int bus;
+        bus = $urandom_range(PORTS);
+        source_queue[port][1][P].push(make_message(port, bus, i, i));
+      end else begin
+        source_queue[port][1][P].push(make_write(port, 1, address & ~longint'(3), 1, i));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+  task automatic test_routing();
+    start_test("routing");
+    random_traffic(600);
+    finish_test("routing");
+  endtask
+
+  task automatic test_stalls();
+    start_test("stalls");
+    gap_percent = 30;
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < 2; c++)
+        for (int k = 0; k < 3; k++) ready_percent[p][c][k] = 20 + 20 * k;
+    random_traffic(400);
+    finish_test("stalls");
+  endtask
+
+  // No window, own window, message to own port or an unknown bus
+  task automatic test_no_route();
+    Transfer item;
+    start_test("no_route");
+    source_queue[0][0][P].push(make_write(0, 0, 64'h3000_0000, 4, 1));
+    source_queue[0][0][P].push(make_write(0, 0, window_base[0] + 64'h40, 4, 2));
+    source_queue[1][0][NP].push(make_read(1, window_base[1] + 64'h1234, 3, 4'b1110, 4'b0011, 3));
+    source_queue[HOST][0][NP].push(make_read(HOST, 64'h8000_0000_0000_0010, 1, 4'b0110, 0, 4));
+    source_queue[2][1][P].push(make_message(2, 3, 5, 5));
+    source_queue[3][1][P].push(make_message(3, 9, 6, 6));
+    item = make_read(4, 64'h3000_0104, 2, 4'b1000, 4'b0001, 7);
+    item.desc.requester = 16'h2100;
+    source_queue[4][0][NP].push(item);
+    finish_test("no_route");
+  endtask
+
+  // Each output serves its waiting inputs in turn, per kind. An input
+  // counts as waiting at a grant when one of its transfers for this output
+  // was taken by the crossbar long enough before the previous transfer left.
+  localparam int ROUTE_CYCLES = 8;
+
+  task automatic check_fairness(input int port, input int channel, input int kind, input int inputs[$]);
+    int last[int];
+    foreach (inputs[i]) last[inputs[i]] = -1;
+    for (int k = 1; k < arrivals[port][channel].size(); k++) begin
+      Transfer item = arrivals[port][channel].items[k];
+      int      grant;
+      if (item.desc.kind != 2'(kind) || !last.exists(item.port)) continue;
+      grant = arrivals[port][channel].items[k - 1].arrived_at;
+      foreach (inputs[i]) begin
+        bit waiting = 1'b0;
+        if (inputs[i] == item.port) continue;
+        for (int j = k + 1; j < arrivals[port][channel].size(); j++) begin
+          Transfer later = arrivals[port][channel].items[j];
+          if (later.port == inputs[i] && later.desc.kind == 2'(kind) &&
+              later.accepted_at + ROUTE_CYCLES <= grant) waiting = 1'b1;
+        end
+        checks++;
+        if (waiting && last[item.port] >= 0 && last[inputs[i]] < last[item.port])
+          fail($sformatf("fairness: output %0d kind %0d served input %0d twice while input %0d waited",
+                         port, kind, item.port, inputs[i]));
+      end
+      last[item.port] = k;
+    end
+  endtask
+
+  task automatic test_fairness();
+    int inputs[$];
+    start_test("fairness");
+    inputs = '{0, 1, 3};
+    ready_percent[2][0][P]  = 30;
+    ready_percent[2][0][NP] = 10;
+    ready_percent[HOST][0][CPL] = 30;
+    for (int k = 0; k < 12; k++) begin
+      foreach (inputs[i]) begin
+        source_queue[inputs[i]][0][P].push(
+          make_write(inputs[i], 0, window_base[2] + 64'h1000 * (16 * i + k), 16, k));
+        source_queue[inputs[i]][0][NP].push(
+          make_read(inputs[i], window_base[2] + 64'h1000 * (16 * i + k) + 64'h80, 1, 4'hF, 0, 64 + k));
+        source_queue[HOST][0][NP].push(
+          make_read(HOST, window_base[inputs[i]] + 64'h1000 * k, 8, 4'hF, 4'hF, 16 * i + k));
+      end
+    end
+    finish_test("fairness");
+    check_fairness(2, 0, P, inputs);
+    check_fairness(2, 0, NP, inputs);
+    check_fairness(HOST, 0, CPL, inputs);
+  endtask
+
+  // Posted writes pass reads held by a full queue, and nothing passes them
+  task automatic test_order();
+    start_test("order");
+    ready_percent[1][0][NP] = 5;
+    ready_percent[1][0][P]  = 60;
+    for (int k = 0; k < 40; k++) begin
+      int choice;
+      choice = $urandom_range(2);
+      if (choice == 0)
+        source_queue[0][0][P].push(make_write(0, 0, window_base[1] + 64'h1000 * k, $urandom_range(1, 8), k));
+      else if (choice == 1)
+        source_queue[0][0][NP].push(make_read(0, window_base[1] + 64'h1000 * k, 2, 4'hF, 4'hF, k));
+      else
+        source_queue[HOST][0][NP].push(make_read(HOST, window_base[0] + 64'h1000 * k, 4, 4'hF, 4'hF, k));
+    end
+    finish_test("order");
+  endtask
+
+  // A trigger overtakes a long VC0 write to the same output. Two triggers
+  // for one output take one VC1 transfer time of the output more.
+  localparam int OUTPUT_CYCLES = 6;
+
+  task automatic check_trigger(input Transfer item, input int ahead, input int bulk_end);
+    int latency;
+    latency = item.arrived_at - item.accepted_at;
+    if (latency > trigger_latency_worst && ahead == 0) trigger_latency_worst = latency;
+    checks++;
+    if (item.arrived_at >= bulk_end) fail("vc1_bypass: a trigger waited for the VC0 write");
+    if (latency > TRIGGER_CYCLES + OUTPUT_CYCLES * ahead)
+      fail($sformatf("vc1_bypass: trigger with %0d ahead took %0d cycles", ahead, latency));
+  endtask
+
+  task automatic test_vc1_bypass();
+    start_test("vc1_bypass");
+    source_queue[0][0][P].push(make_write(0, 0, window_base[2], 256, 1));
+    wait (out_valid[2][0] && !out_sop[2][0]);
+    repeat (20) @(posedge core_clk);
+    source_queue[1][1][P].push(make_message(1, 3, 77, 2));
+    repeat (40) @(posedge core_clk);
+    source_queue[0][1][P].push(make_message(0, 3, 78, 3));
+    source_queue[HOST][1][P].push(make_write(HOST, 1, window_base[2] + 64'h40, 1, 4));
+    finish_test("vc1_bypass");
+    checks++;
+    if (arrivals[2][1].size() != 3 || arrivals[2][0].size() != 1) fail("vc1_bypass: transfers missing");
+    else for (int k = 0; k < 3; k++)
+      check_trigger(arrivals[2][1].items[k], k == 2 ? 1 : 0, arrivals[2][0].items[0].arrived_at);
+    $display("  trigger latency alone %0d cycles", trigger_latency_worst);
+  endtask
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    link_up   = '1;
+    link_down = '0;
+
+    test_routing();
+    test_no_route();
+    test_stalls();
+    test_fairness();
+    test_order();
+    test_vc1_bypass();
+
+    $display("%0d checks, %0d errors", checks, errors);
+    if (errors == 0) $display("PASS crossbar unit");
+    else             $display("FAIL crossbar unit");
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $display("FAIL crossbar unit: time limit");
+    $finish;
+  end
+
+endmodule
