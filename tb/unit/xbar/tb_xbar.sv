@@ -829,6 +829,88 @@ module tb_xbar;
     $display("  trigger latency alone %0d cycles", trigger_latency_worst);
   endtask
 
+  // A link seen down: requests to it are answered, the rest dropped, and
+  // the transfers held at its own input are discarded
+  task automatic take_link_down(input int link);
+    tb_link_up[link] = 1'b0;
+    @(negedge core_clk);
+    link_up[link]   = 1'b0;
+    link_down[link] = 1'b1;
+    @(negedge core_clk);
+    link_down[link] = 1'b0;
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  task automatic bring_link_up(input int link);
+    @(negedge core_clk);
+    link_up[link] = 1'b1;
+    tb_link_up[link] = 1'b1;
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  task automatic test_link_down();
+    Transfer held_write;
+    Transfer held_trigger;
+    start_test("link_down");
+    take_link_down(3);
+    source_queue[HOST][0][P].push(make_write(HOST, 0, window_base[3] + 64'h100, 8, 1));
+    source_queue[HOST][0][NP].push(make_read(HOST, window_base[3] + 64'h2044, 5, 4'b1100, 4'b0111, 2));
+    source_queue[0][0][NP].push(make_read(0, window_base[3] + 64'h3FFC, 1, 4'b1000, 0, 3));
+    source_queue[1][1][P].push(make_message(1, 4, 99, 4));
+    source_queue[HOST][1][P].push(make_write(HOST, 1, window_base[3] + 64'h10, 1, 5));
+    settle(2000);
+
+    // Held at the input of a link that goes down
+    ready_percent[4][0][P] = 0;
+    ready_percent[4][1][P] = 0;
+    bring_link_up(3);
+    held_write   = make_write(3, 0, window_base[4] + 64'h80, 4, 6);
+    held_trigger = make_message(3, 5, 100, 7);
+    source_queue[3][0][P].push(held_write);
+    source_queue[3][1][P].push(held_trigger);
+    repeat (60) @(posedge core_clk);
+    take_link_down(3);
+    for (int c = 0; c < 2; c++)
+      for (int k = expected[4][c].size() - 1; k >= 0; k--)
+        if (expected[4][c].items[k].port == 3) expected[4][c].remove(k);
+    ready_percent[4][0][P] = 100;
+    ready_percent[4][1][P] = 100;
+    finish_test("link_down");
+    checks++;
+    if (arrivals[4][0].size() != 0 || arrivals[4][1].size() != 0)
+      fail("link_down: a transfer held at a downed input was forwarded");
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] value;
+    start_test("registers");
+    register_read('h14 + 'h10 * 4, value);
+    checks++;
+    if (value != 32'h1) fail($sformatf("registers: window 4 base high reads %08h", value));
+    register_read('h18 + 'h10 * 2, value);
+    checks++;
+    if (value != 32'h0100_0000) fail($sformatf("registers: window 2 size low reads %08h", value));
+    register_write('h10, 32'h1234_5FFF);
+    register_read('h10, value);
+    checks++;
+    if (value != 32'h1234_5000) fail($sformatf("registers: base low keeps bits 11:0, reads %08h", value));
+    register_read('h04, value);
+    checks++;
+    if (value != 32'h1F) fail($sformatf("registers: status reads %08h", value));
+    register_read('h7C, value);
+    checks++;
+    if (value != 32'h0) fail($sformatf("registers: unused word reads %08h", value));
+
+    // Counters clear on XB_CONTROL[0] and saturate
+    set_window(0, 64'h1000_0000, 64'h100_0000);
+    source_queue[1][0][P].push(make_write(1, 0, 64'h4000_0000, 1, 1));
+    settle(2000);
+    check_counters("registers");
+    register_write('h00, 32'h1);
+    for (int i = 0; i < 6; i++) count_expected[i] = 0;
+    check_counters("registers after clear");
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -842,6 +924,8 @@ module tb_xbar;
     test_fairness();
     test_order();
     test_vc1_bypass();
+    test_link_down();
+    test_registers();
 
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0) $display("PASS crossbar unit");
