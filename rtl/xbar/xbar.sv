@@ -232,15 +232,14 @@ module xbar
     end
   end
 
-  function automatic logic [3:0] next_after(input logic [11:0] wanted, input logic [3:0] last,
-                                            input int count);
-    logic [3:0] pick;
-    pick = last;
-    for (int step = 12; step >= 1; step--) begin
-      logic [3:0] index;
-      index = 4'((int'(last) + step) % count);
-      if (step <= count && wanted[index]) pick = index;
-    end
+  // First wanted index above the last one served, else the lowest
+  function automatic logic [3:0] next_after(input logic [11:0] wanted, input logic [3:0] last);
+    logic [11:0] above;
+    logic [3:0]  pick;
+    above = wanted & ~((12'd2 << last) - 12'd1);
+    pick  = '0;
+    for (int i = 11; i >= 0; i--) if (wanted[i]) pick = 4'(i);
+    for (int i = 11; i >= 0; i--) if (above[i])  pick = 4'(i);
     return pick;
   endfunction
 
@@ -271,21 +270,21 @@ module xbar
 
   always_comb begin
     vc1_wanted = route_wanted[SOURCE_VC1 +: 6] | delivery_wanted[SOURCE_VC1 +: 6];
-    vc1_pick   = 3'(next_after({6'h0, vc1_wanted}, {1'b0, vc1_last}, 6));
+    vc1_pick   = 3'(next_after({6'h0, vc1_wanted}, {1'b0, vc1_last}));
 
     target_wanted = '0;
     for (int s = 0; s < 12; s++)
       if (delivery_wanted[s]) target_wanted[target_port[s]] = 1'b1;
-    target_pick = 3'(next_after({6'h0, target_wanted}, {1'b0, target_last}, 6));
+    target_pick = 3'(next_after({6'h0, target_wanted}, {1'b0, target_last}));
 
     for (int s = 0; s < 12; s++) target_sources[s] = delivery_wanted[s] && target_port[s] == target_pick;
     for (int k = 0; k < 3; k++) begin
       for (int s = 0; s < 12; s++) kind_sources[k][s] = target_sources[s] && source_desc[s].kind == 2'(k);
       kind_wanted[k] = |kind_sources[k];
     end
-    kind_pick     = 2'(next_after({9'h0, kind_wanted}, {2'b0, kind_last[target_pick]}, 3));
-    delivery_pick = next_after(kind_sources[kind_pick], served_last[target_pick][kind_pick], 12);
-    route_pick    = next_after(route_wanted[11:0], route_last, 12);
+    kind_pick     = 2'(next_after({9'h0, kind_wanted}, {2'b0, kind_last[target_pick]}));
+    delivery_pick = next_after(kind_sources[kind_pick], served_last[target_pick][kind_pick]);
+    route_pick    = next_after(route_wanted[11:0], route_last);
     any_delivery  = |target_wanted;
     any_route     = |route_wanted[11:0];
 
@@ -368,10 +367,21 @@ module xbar
     end
   end
 
+  // The bus is an AND-OR of the sources under the one-hot issue vector,
+  // which maps to fewer LUTs than an indexed select
+  desc_t       bus_desc;
+  logic [31:0] bus_word;
+
+  always_comb begin
+    bus_desc = '0;
+    bus_word = '0;
+    for (int s = 0; s < SOURCES; s++) bus_desc |= source_desc[s] & {$bits(desc_t){issue[s]}};
+    for (int p = 0; p < PORTS; p++)   bus_word |= vc1_word[p] & {32{issue[SOURCE_VC1 + p]}};
+  end
+
   always_ff @(posedge core_clk) begin
-    s1_desc <= source_desc[pick];
-    s1_word <= '0;
-    for (int p = 0; p < PORTS; p++) if (pick == 5'(SOURCE_VC1 + p)) s1_word <= vc1_word[p];
+    s1_desc <= bus_desc;
+    s1_word <= bus_word;
   end
 
   // ==========================================================================

@@ -161,9 +161,31 @@ module xbar_input
     end
   end
 
-  // Descriptor and payload registers take no reset, their valid bits do
+  // Descriptor and payload registers take no reset, their valid bits do.
+  // Fields that a slot never carries are held at zero, which keeps them off
+  // the descriptor bus. VC1 carries Length 1 with data and 0 without, and
+  // neither Last DW BE nor a completer.
+  desc_t captured;
+  desc_t main_stored;
+
+  assign captured = desc_t'(in_desc);
+
+  always_comb begin
+    main_desc = main_stored;
+    if (CHANNEL) begin
+      main_desc.vc        = 1'b1;
+      main_desc.kind[0]   = 1'b0;
+      main_desc.length    = {9'h0, main_stored.with_data};
+      main_desc.last_be   = '0;
+      main_desc.completer = '0;
+    end else begin
+      main_desc.vc        = 1'b0;
+      main_desc.kind[0]   = 1'b0;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (state == IDLE && take_sop && (CHANNEL || in_kind != KIND_NP)) main_desc <= desc_t'(in_desc);
+    if (state == IDLE && take_sop && (CHANNEL || in_kind != KIND_NP)) main_stored <= captured;
     if (CHANNEL && state == COLLECT && take_beat && !main_word_taken) main_word <= in_data;
     if (!CHANNEL && state == CONNECTED && take_beat) data_word <= in_data;
   end
@@ -232,8 +254,27 @@ module xbar_input
     end
   end
 
+  // Only the request fields of a read are kept
+  /* verilator lint_off UNUSEDSIGNAL */
+  desc_t np_stored;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   always_ff @(posedge core_clk) begin
-    if (np_state == NP_IDLE && !CHANNEL && take_sop && in_kind == KIND_NP) np_desc <= desc_t'(in_desc);
+    if (np_state == NP_IDLE && !CHANNEL && take_sop && in_kind == KIND_NP) np_stored <= captured;
+  end
+
+  // A read carries only the request fields
+  always_comb begin
+    np_desc            = '0;
+    np_desc.kind       = KIND_NP;
+    np_desc.poisoned   = np_stored.poisoned;
+    np_desc.length     = np_stored.length;
+    np_desc.first_be   = np_stored.first_be;
+    np_desc.last_be    = np_stored.last_be;
+    np_desc.requester  = np_stored.requester;
+    np_desc.tag        = np_stored.tag;
+    np_desc.address    = {np_stored.address[63:2], 2'b00};
+    np_desc.source     = np_stored.source;
   end
 
   assign np_request = !CHANNEL && np_state == NP_WAIT && !np_discard;

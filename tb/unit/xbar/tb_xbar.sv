@@ -393,8 +393,9 @@ module tb_xbar;
             in_data[gp][gc]  <= current.data[beat];
           end
 
-          // A descriptor only of a kind whose ready bit is seen
-          if (!busy && (taken || !in_valid[gp][gc])) begin
+          // A descriptor only of a kind whose ready bit is seen, and not on
+          // the bits of the cycle in which the last transfer ended
+          if (!busy && !taken && !in_valid[gp][gc]) begin
             int choices[$];
             choices.delete();
             for (int k = 0; k < 3; k++) begin
@@ -727,33 +728,39 @@ module tb_xbar;
     finish_test("no_route");
   endtask
 
-  // Each output serves its waiting inputs in turn, per kind. An input
-  // counts as waiting at a grant when one of its transfers for this output
-  // was taken by the crossbar long enough before the previous transfer left.
+  // Each output serves its waiting inputs in turn, per kind: an input that
+  // was already waiting when input x was last granted is served before x is
+  // served again. An input counts as waiting once one of its transfers for
+  // this output was taken by the crossbar long enough before the grant, and
+  // a grant is taken as the end of the output's previous transfer.
   localparam int ROUTE_CYCLES = 8;
 
   task automatic check_fairness(input int port, input int channel, input int kind, input int inputs[$]);
-    int last[int];
-    foreach (inputs[i]) last[inputs[i]] = -1;
-    for (int k = 1; k < arrivals[port][channel].size(); k++) begin
+    int previous[int];
+    int count;
+    count = arrivals[port][channel].size();
+    foreach (inputs[i]) previous[inputs[i]] = -1;
+    for (int k = 1; k < count; k++) begin
       Transfer item = arrivals[port][channel].items[k];
+      int      earlier;
       int      grant;
-      if (item.desc.kind != 2'(kind) || !last.exists(item.port)) continue;
-      grant = arrivals[port][channel].items[k - 1].arrived_at;
+      if (item.desc.kind != 2'(kind) || !previous.exists(item.port)) continue;
+      earlier = previous[item.port];
+      previous[item.port] = k;
+      if (earlier < 1) continue;
+      grant = arrivals[port][channel].items[earlier - 1].arrived_at;
       foreach (inputs[i]) begin
-        bit waiting = 1'b0;
         if (inputs[i] == item.port) continue;
-        for (int j = k + 1; j < arrivals[port][channel].size(); j++) begin
-          Transfer later = arrivals[port][channel].items[j];
-          if (later.port == inputs[i] && later.desc.kind == 2'(kind) &&
-              later.accepted_at + ROUTE_CYCLES <= grant) waiting = 1'b1;
+        for (int j = earlier + 1; j < count; j++) begin
+          Transfer other = arrivals[port][channel].items[j];
+          if (other.port != inputs[i] || other.desc.kind != 2'(kind)) continue;
+          checks++;
+          if (other.accepted_at + ROUTE_CYCLES <= grant && j > k)
+            fail($sformatf("fairness: output %0d kind %0d served input %0d twice while input %0d waited",
+                           port, kind, item.port, inputs[i]));
+          break;
         end
-        checks++;
-        if (waiting && last[item.port] >= 0 && last[inputs[i]] < last[item.port])
-          fail($sformatf("fairness: output %0d kind %0d served input %0d twice while input %0d waited",
-                         port, kind, item.port, inputs[i]));
       end
-      last[item.port] = k;
     end
   endtask
 
