@@ -203,145 +203,34 @@ module xbar
   assign source_desc[SOURCE_ANSWER] = answer_desc;
 
   // ==========================================================================
-  // Scheduler
+  // Grant of the descriptor bus
   // ==========================================================================
-  // One source a cycle takes the descriptor bus, either to be routed or to
-  // be delivered to its output. VC1 goes first, then the answer register,
-  // then VC0, where deliveries and routing take turns. A VC0 output takes
-  // the kinds in turn and serves the waiting inputs of each kind round-robin
-  // from a pointer of that output and kind.
-  logic [TARGETS-1:0]      busy;
   logic [TARGETS-1:0][2:0] sink_ready;
-  // The answer register is routed when it is loaded
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [SOURCES-1:0]      route_wanted;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [SOURCES-1:0]      delivery_wanted;
-
-  function automatic logic [3:0] target_of(input int source, input logic [2:0] port);
-    return (source >= SOURCE_VC1 && source < SOURCE_ANSWER) ? 4'(6 + int'(port)) : 4'(port);
-  endfunction
+  logic [TARGETS-1:0]      done;
+  logic [SOURCES-1:0][1:0] source_kind;
+  logic                    issue_deliver;
+  logic [3:0]              issue_target;
 
   always_comb begin
-    for (int s = 0; s < SOURCES; s++) begin
-      logic [3:0] target;
-      target             = target_of(s, target_port[s]);
-      route_wanted[s]    = request[s] && !routed[s];
-      delivery_wanted[s] = request[s] && routed[s] && !blocked[s] && !busy[target] &&
-                           sink_ready[target][source_desc[s].kind];
-    end
+    for (int s = 0; s < SOURCES; s++) source_kind[s] = source_desc[s].kind;
   end
 
-  // First wanted index above the last one served, else the lowest
-  function automatic logic [3:0] next_after(input logic [11:0] wanted, input logic [3:0] last);
-    logic [11:0] above;
-    logic [3:0]  pick;
-    above = wanted & ~((12'd2 << last) - 12'd1);
-    pick  = '0;
-    for (int i = 11; i >= 0; i--) if (wanted[i]) pick = 4'(i);
-    for (int i = 11; i >= 0; i--) if (above[i])  pick = 4'(i);
-    return pick;
-  endfunction
+  xbar_schedule u_schedule (
+    .core_clk,
+    .core_rst_n,
+    .request,
+    .routed,
+    .blocked,
+    .target_port,
+    .kind          (source_kind),
+    .sink_ready,
+    .done,
+    .issue,
+    .issue_deliver,
+    .issue_target
+  );
 
-  logic [2:0]             vc1_last;
-  logic [3:0]             route_last;
-  logic [2:0]             target_last;
-  logic [5:0][2:0][3:0]   served_last;
-  logic [5:0][1:0]        kind_last;
-  logic                   route_turn;
-
-  logic [5:0]             vc1_wanted;
-  logic [5:0]             target_wanted;
-  logic [2:0]             target_pick;
-  logic [11:0]            target_sources;
-  logic [2:0][11:0]       kind_sources;
-  logic [2:0]             kind_wanted;
-  logic [1:0]             kind_pick;
-  logic [3:0]             delivery_pick;
-  logic [3:0]             route_pick;
-  logic [2:0]             vc1_pick;
-  logic                   any_delivery;
-  logic                   any_route;
-
-  logic                   pick_valid;
-  logic [4:0]             pick;
-  logic                   pick_deliver;
-  logic [3:0]             pick_target;
-
-  always_comb begin
-    vc1_wanted = route_wanted[SOURCE_VC1 +: 6] | delivery_wanted[SOURCE_VC1 +: 6];
-    vc1_pick   = 3'(next_after({6'h0, vc1_wanted}, {1'b0, vc1_last}));
-
-    target_wanted = '0;
-    for (int s = 0; s < 12; s++)
-      if (delivery_wanted[s]) target_wanted[target_port[s]] = 1'b1;
-    target_pick = 3'(next_after({6'h0, target_wanted}, {1'b0, target_last}));
-
-    for (int s = 0; s < 12; s++) target_sources[s] = delivery_wanted[s] && target_port[s] == target_pick;
-    for (int k = 0; k < 3; k++) begin
-      for (int s = 0; s < 12; s++) kind_sources[k][s] = target_sources[s] && source_desc[s].kind == 2'(k);
-      kind_wanted[k] = |kind_sources[k];
-    end
-    kind_pick     = 2'(next_after({9'h0, kind_wanted}, {2'b0, kind_last[target_pick]}));
-    delivery_pick = next_after(kind_sources[kind_pick], served_last[target_pick][kind_pick]);
-    route_pick    = next_after(route_wanted[11:0], route_last);
-    any_delivery  = |target_wanted;
-    any_route     = |route_wanted[11:0];
-
-    pick_valid   = 1'b1;
-    pick         = '0;
-    pick_deliver = 1'b0;
-    if (|vc1_wanted) begin
-      pick         = 5'(SOURCE_VC1 + int'(vc1_pick));
-      pick_deliver = routed[SOURCE_VC1 + int'(vc1_pick)];
-    end else if (delivery_wanted[SOURCE_ANSWER]) begin
-      pick         = 5'(SOURCE_ANSWER);
-      pick_deliver = 1'b1;
-    end else if (any_delivery && (!route_turn || !any_route)) begin
-      pick         = 5'(delivery_pick);
-      pick_deliver = 1'b1;
-    end else if (any_route) begin
-      pick         = 5'(route_pick);
-    end else begin
-      pick_valid   = 1'b0;
-    end
-    pick_target = target_of(int'(pick), target_port[pick]);
-
-    issue = '0;
-    if (pick_valid) issue[pick] = 1'b1;
-  end
-
-  assign answer_taken = pick_valid && pick == 5'(SOURCE_ANSWER);
-
-  logic [TARGETS-1:0] done;
-
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      vc1_last    <= '0;
-      route_last  <= '0;
-      target_last <= '0;
-      served_last <= '0;
-      kind_last   <= '0;
-      route_turn  <= 1'b0;
-      busy        <= '0;
-    end else begin
-      if (pick_valid && pick >= 5'(SOURCE_VC1) && pick < 5'(SOURCE_ANSWER)) vc1_last <= vc1_pick;
-      if (pick_valid && pick < 5'(SOURCE_VC1)) begin
-        route_turn <= pick_deliver;
-        if (pick_deliver) begin
-          target_last                         <= target_pick;
-          kind_last[target_pick]              <= kind_pick;
-          served_last[target_pick][kind_pick] <= delivery_pick;
-        end else begin
-          route_last <= route_pick;
-        end
-      end
-      for (int t = 0; t < TARGETS; t++) begin
-        if (pick_valid && pick_deliver && pick_target == 4'(t)) busy[t] <= 1'b1;
-        else if (done[t])                                       busy[t] <= 1'b0;
-      end
-    end
-  end
+  assign answer_taken = issue[SOURCE_ANSWER];
 
   // ==========================================================================
   // Descriptor bus, stage 1
@@ -353,6 +242,13 @@ module xbar
   desc_t       s1_desc;
   logic [31:0] s1_word;
 
+  logic [4:0] issue_source;
+
+  always_comb begin
+    issue_source = '0;
+    for (int s = 0; s < SOURCES; s++) if (issue[s]) issue_source |= 5'(s);
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       s1_valid   <= 1'b0;
@@ -360,10 +256,10 @@ module xbar
       s1_deliver <= 1'b0;
       s1_target  <= '0;
     end else begin
-      s1_valid   <= pick_valid;
-      s1_source  <= pick;
-      s1_deliver <= pick_deliver;
-      s1_target  <= pick_target;
+      s1_valid   <= |issue;
+      s1_source  <= issue_source;
+      s1_deliver <= issue_deliver;
+      s1_target  <= issue_target;
     end
   end
 

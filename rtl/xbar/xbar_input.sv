@@ -104,8 +104,8 @@ module xbar_input
         end
       end
       COLLECT:   if (take_last) state_next = WAIT;
-      WAIT:      if (discard) state_next = beats_due ? DRAIN : IDLE;
-                 else if (main_issue) state_next = FLIGHT;
+      WAIT:      if (main_issue) state_next = FLIGHT;
+                 else if (discard) state_next = beats_due ? DRAIN : IDLE;
       FLIGHT: begin
         if (main_result) begin
           unique case (result_outcome)
@@ -199,7 +199,7 @@ module xbar_input
 
   assign main_request    = state == WAIT && !discard;
   assign release_request = CHANNEL && kind == KIND_P &&
-                           ((state == WAIT && discard) ||
+                           ((state == WAIT && discard && !main_issue) ||
                             (state == FLIGHT && main_result && result_outcome == OUTCOME_DROPPED));
 
   // ==========================================================================
@@ -216,8 +216,8 @@ module xbar_input
     np_state_next = np_state;
     unique case (np_state)
       NP_IDLE:   if (!CHANNEL && take_sop && in_kind == KIND_NP) np_state_next = NP_WAIT;
-      NP_WAIT:   if (np_discard) np_state_next = NP_IDLE;
-                 else if (np_issue) np_state_next = NP_FLIGHT;
+      NP_WAIT:   if (np_issue) np_state_next = NP_FLIGHT;
+                 else if (np_discard) np_state_next = NP_IDLE;
       NP_FLIGHT: begin
         if (np_result) begin
           unique case (result_outcome)
