@@ -21,15 +21,26 @@ module xbar_schedule
   output logic [3:0]                   issue_target
 );
 
-  // First wanted index above the last one served, else the lowest
+  // First wanted index above the last one served, else the lowest. The
+  // mask of the indices above the last one is a table, not a subtraction.
+  function automatic logic [11:0] above(input logic [3:0] last);
+    logic [11:0] mask;
+    mask = '0;
+    for (int i = 0; i < 12; i++) mask[i] = 4'(i) > last;
+    return mask;
+  endfunction
+
+  function automatic logic [3:0] lowest(input logic [11:0] wanted);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 11; i >= 0; i--) if (wanted[i]) index = 4'(i);
+    return index;
+  endfunction
+
   function automatic logic [3:0] next_after(input logic [11:0] wanted, input logic [3:0] last);
-    logic [11:0] above;
-    logic [3:0]  pick;
-    above = wanted & ~((12'd2 << last) - 12'd1);
-    pick  = '0;
-    for (int i = 11; i >= 0; i--) if (wanted[i]) pick = 4'(i);
-    for (int i = 11; i >= 0; i--) if (above[i])  pick = 4'(i);
-    return pick;
+    logic [11:0] later;
+    later = wanted & above(last);
+    return |later ? lowest(later) : lowest(wanted);
   endfunction
 
   logic [TARGETS-1:0] busy;
@@ -59,51 +70,72 @@ module xbar_schedule
   // ==========================================================================
   // Offers of the VC0 outputs
   // ==========================================================================
-  // Every VC0 output picks one waiting input a cycle, taking the kinds in
-  // turn and the inputs of each kind round-robin from its own pointer. The
-  // offer is registered and checked against the output once more when it is
-  // granted.
+  // One engine visits the VC0 outputs in turn, one a cycle. For the output
+  // visited it takes the kinds in turn and the waiting inputs of each kind
+  // round-robin from that output's own pointer, and registers the pick as
+  // the output's offer. The offer stands until it is granted or the output
+  // is visited again, and it is checked against the output once more when
+  // it is granted.
   logic [PORTS-1:0]            offer_valid;
   logic [PORTS-1:0][3:0]       offer_source;
+  logic [PORTS-1:0][1:0]       offer_kind;
+  logic [PORTS-1:0][2:0]       offer_port;
   logic [PORTS-1:0][1:0]       kind_last;
   logic [PORTS-1:0][2:0][2:0]  served_last;
+  logic [2:0]                  visit;
 
-  for (genvar t = 0; t < PORTS; t++) begin : g_offer
-    logic [2:0][5:0] candidate;
-    logic [2:0]      kind_wanted;
-    logic [1:0]      kind_pick;
-    logic [2:0]      port_pick;
+  logic [2:0][5:0] candidate;
+  logic [2:0]      kind_wanted;
+  logic [1:0]      kind_pick;
+  logic [2:0]      port_pick;
+  logic [PORTS-1:0] granted;
 
-    always_comb begin
-      candidate = '0;
-      for (int p = 0; p < PORTS; p++) begin
-        logic main_here;
-        logic read_here;
-        main_here = waiting[p] && routed[p] && target_port[p] == 3'(t);
-        read_here = waiting[SOURCE_NP + p] && routed[SOURCE_NP + p] && !blocked[SOURCE_NP + p] &&
-                    target_port[SOURCE_NP + p] == 3'(t);
-        candidate[KIND_P][p]   = main_here && kind[p] == KIND_P   && sink_ready[t][KIND_P];
-        candidate[KIND_CPL][p] = main_here && kind[p] == KIND_CPL && sink_ready[t][KIND_CPL];
-        candidate[KIND_NP][p]  = read_here && sink_ready[t][KIND_NP];
-      end
-      for (int k = 0; k < 3; k++) kind_wanted[k] = |candidate[k];
-      kind_pick = 2'(next_after({9'h0, kind_wanted}, {2'b0, kind_last[t]}));
-      port_pick = 3'(next_after({6'h0, candidate[kind_pick]}, {1'b0, served_last[t][kind_pick]}));
+  always_comb begin
+    candidate = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      logic main_here;
+      logic read_here;
+      main_here = waiting[p] && routed[p] && target_port[p] == visit;
+      read_here = waiting[SOURCE_NP + p] && routed[SOURCE_NP + p] && !blocked[SOURCE_NP + p] &&
+                  target_port[SOURCE_NP + p] == visit;
+      candidate[KIND_P][p]   = main_here && kind[p] == KIND_P;
+      candidate[KIND_CPL][p] = main_here && kind[p] == KIND_CPL;
+      candidate[KIND_NP][p]  = read_here;
     end
+    // A kind the output can take now goes first. With none, the offer waits
+    // on a kind that is held back, and it is granted once the output takes it.
+    for (int k = 0; k < 3; k++) kind_wanted[k] = |candidate[k] && sink_ready[visit][k];
+    if (kind_wanted == '0)
+      for (int k = 0; k < 3; k++) kind_wanted[k] = |candidate[k];
+    kind_pick = 2'(next_after({9'h0, kind_wanted}, {2'b0, kind_last[visit]}));
+    port_pick = 3'(next_after({6'h0, candidate[kind_pick]}, {1'b0, served_last[visit][kind_pick]}));
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        offer_valid[t]  <= 1'b0;
-        offer_source[t] <= '0;
-        kind_last[t]    <= '0;
-        served_last[t]  <= '0;
-      end else begin
-        offer_valid[t]  <= |kind_wanted && !busy[t];
-        offer_source[t] <= kind_pick == KIND_NP ? 4'(SOURCE_NP + int'(port_pick)) : 4'(port_pick);
-        if (pick_valid && pick_deliver && pick_target == 4'(t) && pick < 5'(SOURCE_VC1)) begin
-          kind_last[t]                          <= kind[offer_source[t]];
-          served_last[t][kind[offer_source[t]]] <= offer_source[t] >= 4'(SOURCE_NP) ?
-                                                   3'(offer_source[t] - 4'(SOURCE_NP)) : 3'(offer_source[t]);
+    granted = '0;
+    for (int t = 0; t < PORTS; t++)
+      granted[t] = pick_valid && pick_deliver && pick_target == 4'(t) && pick < 5'(SOURCE_VC1);
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      visit        <= '0;
+      offer_valid  <= '0;
+      offer_source <= '0;
+      offer_kind   <= '0;
+      offer_port   <= '0;
+      kind_last    <= '0;
+      served_last  <= '0;
+    end else begin
+      visit <= visit == 3'(PORTS - 1) ? 3'd0 : visit + 3'd1;
+      for (int t = 0; t < PORTS; t++) begin
+        if (granted[t]) begin
+          offer_valid[t]                <= 1'b0;
+          kind_last[t]                  <= offer_kind[t];
+          served_last[t][offer_kind[t]] <= offer_port[t];
+        end else if (visit == 3'(t)) begin
+          offer_valid[t]  <= |kind_wanted && !busy[t];
+          offer_source[t] <= kind_pick == KIND_NP ? 4'(SOURCE_NP + int'(port_pick)) : 4'(port_pick);
+          offer_kind[t]   <= kind_pick;
+          offer_port[t]   <= port_pick;
         end
       end
     end
@@ -124,7 +156,9 @@ module xbar_schedule
     end
     vc1_pick = 3'(next_after({6'h0, vc1_wanted}, {1'b0, vc1_last}));
 
-    for (int t = 0; t < PORTS; t++) offer_ready[t] = offer_valid[t] && !busy[t] && !issue[{1'b0, offer_source[t]}];
+    for (int t = 0; t < PORTS; t++)
+      offer_ready[t] = offer_valid[t] && !busy[t] && !issue[{1'b0, offer_source[t]}] &&
+                       sink_ready[t][offer_kind[t]];
     target_pick = 3'(next_after({6'h0, offer_ready}, {1'b0, target_last}));
 
     for (int s = 0; s < 12; s++) route_wanted[s] = waiting[s] && !routed[s];

@@ -626,9 +626,11 @@ module tb_xbar;
     set_window(4, 64'h1_0000_0000, 64'h100_0000);
   endtask
 
+  // Quiet when nothing moves on the ports and nothing is still expected
   function automatic bit quiet();
     for (int p = 0; p < PORTS; p++) begin
       if (in_valid[p] != 0 || out_valid[p] != 0) return 1'b0;
+      if (expected[p][0].size() != 0 || expected[p][1].size() != 0) return 1'b0;
       for (int c = 0; c < 2; c++)
         for (int k = 0; k < 3; k++)
           if (source_queue[p][c][k].size() != 0) return 1'b0;
