@@ -43,122 +43,146 @@ module xbar_schedule
     return |later ? lowest(later) : lowest(wanted);
   endfunction
 
+  // ==========================================================================
+  // Outputs taken
+  // ==========================================================================
+  // An output is taken from the grant until its transfer has left. The grant
+  // of the last cycle counts at once, before it reaches the register.
   logic [TARGETS-1:0] busy;
+  logic [TARGETS-1:0] taken;
   logic [SOURCES-1:0] waiting;
 
-  logic [2:0]       vc1_last;
-  logic [2:0]       target_last;
-  logic [3:0]       route_last;
-  logic             route_turn;
-
-  logic [5:0]       vc1_wanted;
-  logic [2:0]       vc1_pick;
-  logic [5:0]       offer_ready;
-  logic [2:0]       target_pick;
-  logic [11:0]      route_wanted;
-  logic [3:0]       route_pick;
-
-  logic             pick_valid;
-  logic [4:0]       pick;
-  logic             pick_deliver;
-  logic [3:0]       pick_target;
-
+  always_comb begin
+    taken = busy;
+    if (issue_deliver) taken[issue_target] = 1'b1;
+  end
 
   // A source granted in the last cycle still shows its request
   assign waiting = request & ~issue;
 
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) busy <= '0;
+    else             busy <= taken & ~done;
+  end
+
   // ==========================================================================
   // Offers of the VC0 outputs
   // ==========================================================================
-  // One engine visits the VC0 outputs in turn, one a cycle. For the output
-  // visited it takes the kinds in turn and the waiting inputs of each kind
-  // round-robin from that output's own pointer, and registers the pick as
-  // the output's offer. The offer stands until it is granted or the output
-  // is visited again, and it is checked against the output once more when
-  // it is granted.
+  // One engine visits the VC0 outputs in turn, one a cycle, in two stages.
+  // The first registers the waiting inputs of the output visited, per kind.
+  // The second takes the kinds in turn, preferring one that the output can
+  // take now, and the inputs of the kind round-robin from that output's own
+  // pointer, and registers the pick as the output's offer. An offer stands
+  // until it is granted or the output is visited again.
   logic [PORTS-1:0]            offer_valid;
   logic [PORTS-1:0][3:0]       offer_source;
   logic [PORTS-1:0][1:0]       offer_kind;
   logic [PORTS-1:0][2:0]       offer_port;
   logic [PORTS-1:0][1:0]       kind_last;
   logic [PORTS-1:0][2:0][2:0]  served_last;
-  logic [2:0]                  visit;
 
-  logic [2:0][5:0] candidate;
-  logic [2:0]      kind_wanted;
-  logic [1:0]      kind_pick;
-  logic [2:0]      port_pick;
-  logic [PORTS-1:0] granted;
-
-  always_comb begin
-    candidate = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      logic main_here;
-      logic read_here;
-      main_here = waiting[p] && routed[p] && target_port[p] == visit;
-      read_here = waiting[SOURCE_NP + p] && routed[SOURCE_NP + p] && !blocked[SOURCE_NP + p] &&
-                  target_port[SOURCE_NP + p] == visit;
-      candidate[KIND_P][p]   = main_here && kind[p] == KIND_P;
-      candidate[KIND_CPL][p] = main_here && kind[p] == KIND_CPL;
-      candidate[KIND_NP][p]  = read_here;
-    end
-    // A kind the output can take now goes first. With none, the offer waits
-    // on a kind that is held back, and it is granted once the output takes it.
-    for (int k = 0; k < 3; k++) kind_wanted[k] = |candidate[k] && sink_ready[visit][k];
-    if (kind_wanted == '0)
-      for (int k = 0; k < 3; k++) kind_wanted[k] = |candidate[k];
-    kind_pick = 2'(next_after({9'h0, kind_wanted}, {2'b0, kind_last[visit]}));
-    port_pick = 3'(next_after({6'h0, candidate[kind_pick]}, {1'b0, served_last[visit][kind_pick]}));
-
-    granted = '0;
-    for (int t = 0; t < PORTS; t++)
-      granted[t] = pick_valid && pick_deliver && pick_target == 4'(t) && pick < 5'(SOURCE_VC1);
-  end
+  logic [2:0]       visit;
+  logic [2:0]       gathered_for;
+  logic [2:0][5:0]  gathered;
+  logic [2:0][5:0]  candidate;
+  logic [2:0]       kind_wanted;
+  logic [1:0]       kind_pick;
+  logic [2:0]       port_pick;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       visit        <= '0;
-      offer_valid  <= '0;
-      offer_source <= '0;
-      offer_kind   <= '0;
-      offer_port   <= '0;
-      kind_last    <= '0;
-      served_last  <= '0;
+      gathered_for <= '0;
+      gathered     <= '0;
     end else begin
-      visit <= visit == 3'(PORTS - 1) ? 3'd0 : visit + 3'd1;
-      for (int t = 0; t < PORTS; t++) begin
-        if (granted[t]) begin
-          offer_valid[t]                <= 1'b0;
-          kind_last[t]                  <= offer_kind[t];
-          served_last[t][offer_kind[t]] <= offer_port[t];
-        end else if (visit == 3'(t)) begin
-          offer_valid[t]  <= |kind_wanted && !busy[t];
-          offer_source[t] <= kind_pick == KIND_NP ? 4'(SOURCE_NP + int'(port_pick)) : 4'(port_pick);
-          offer_kind[t]   <= kind_pick;
-          offer_port[t]   <= port_pick;
-        end
+      visit        <= visit == 3'(PORTS - 1) ? 3'd0 : visit + 3'd1;
+      gathered_for <= visit;
+      for (int p = 0; p < PORTS; p++) begin
+        logic main_here;
+        main_here = waiting[p] && routed[p] && target_port[p] == visit;
+        gathered[KIND_P][p]   <= main_here && kind[p] == KIND_P;
+        gathered[KIND_CPL][p] <= main_here && kind[p] == KIND_CPL;
+        gathered[KIND_NP][p]  <= waiting[SOURCE_NP + p] && routed[SOURCE_NP + p] &&
+                                 !blocked[SOURCE_NP + p] && target_port[SOURCE_NP + p] == visit;
       end
     end
+  end
+
+  // Sources granted since they were gathered leave the candidates
+  always_comb begin
+    for (int k = 0; k < 3; k++) candidate[k] = gathered[k];
+    for (int p = 0; p < PORTS; p++) begin
+      if (issue[p]) begin
+        candidate[KIND_P][p]   = 1'b0;
+        candidate[KIND_CPL][p] = 1'b0;
+      end
+      if (issue[SOURCE_NP + p]) candidate[KIND_NP][p] = 1'b0;
+    end
+
+    for (int k = 0; k < 3; k++) kind_wanted[k] = |candidate[k] && sink_ready[gathered_for][k];
+    if (kind_wanted == '0)
+      for (int k = 0; k < 3; k++) kind_wanted[k] = |candidate[k];
+    kind_pick = 2'(next_after({9'h0, kind_wanted}, {2'b0, kind_last[gathered_for]}));
+    port_pick = 3'(next_after({6'h0, candidate[kind_pick]}, {1'b0, served_last[gathered_for][kind_pick]}));
   end
 
   // ==========================================================================
   // Grant
   // ==========================================================================
   // VC1 first, then the answer register, then VC0, where deliveries and
-  // routing take turns.
+  // routing take turns. The arbiters work in parallel on registered state.
+  logic [2:0]       vc1_last;
+  logic [2:0]       target_last;
+  logic [3:0]       route_last;
+  logic             route_turn;
+
+  logic [5:0]       vc1_open;
+  logic [5:0]       vc1_wanted;
+  logic [2:0]       vc1_pick;
+  logic [5:0]       offer_ready;
+  logic [2:0]       target_pick;
+  logic [11:0]      route_wanted;
+  logic [3:0]       route_pick;
+  logic             answer_open;
+  logic             answer_wanted;
+
+  logic             pick_valid;
+  logic [4:0]       pick;
+  logic             pick_deliver;
+  logic [3:0]       pick_target;
+
+  // Whether the output of each VC1 source and of the answer can take it,
+  // registered a cycle ahead. A slot routed or loaded in the last cycle is
+  // not open yet, because its target was not known when this was taken.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      vc1_open    <= '0;
+      answer_open <= 1'b0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        logic [3:0] target;
+        target      = 4'(PORTS + int'(target_port[SOURCE_VC1 + p]));
+        vc1_open[p] <= routed[SOURCE_VC1 + p] && !taken[target] && sink_ready[target][kind[SOURCE_VC1 + p]];
+      end
+      answer_open <= request[SOURCE_ANSWER] && !taken[{1'b0, target_port[SOURCE_ANSWER]}] &&
+                     sink_ready[{1'b0, target_port[SOURCE_ANSWER]}][KIND_CPL];
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       logic [3:0] target;
       int         s;
       s      = SOURCE_VC1 + p;
       target = 4'(PORTS + int'(target_port[s]));
-      vc1_wanted[p] = waiting[s] && (!routed[s] || (!busy[target] && sink_ready[target][kind[s]]));
+      vc1_wanted[p] = waiting[s] && (!routed[s] || (vc1_open[p] && !taken[target]));
     end
     vc1_pick = 3'(next_after({6'h0, vc1_wanted}, {1'b0, vc1_last}));
 
+    answer_wanted = waiting[SOURCE_ANSWER] && answer_open && !taken[{1'b0, target_port[SOURCE_ANSWER]}];
+
     for (int t = 0; t < PORTS; t++)
-      offer_ready[t] = offer_valid[t] && !busy[t] && !issue[{1'b0, offer_source[t]}] &&
-                       sink_ready[t][offer_kind[t]];
+      offer_ready[t] = offer_valid[t] && !taken[t] && sink_ready[t][offer_kind[t]];
     target_pick = 3'(next_after({6'h0, offer_ready}, {1'b0, target_last}));
 
     for (int s = 0; s < 12; s++) route_wanted[s] = waiting[s] && !routed[s];
@@ -172,8 +196,7 @@ module xbar_schedule
       pick         = 5'(SOURCE_VC1 + int'(vc1_pick));
       pick_deliver = routed[SOURCE_VC1 + int'(vc1_pick)];
       pick_target  = 4'(PORTS + int'(target_port[SOURCE_VC1 + int'(vc1_pick)]));
-    end else if (waiting[SOURCE_ANSWER] && !busy[{1'b0, target_port[SOURCE_ANSWER]}] &&
-                 sink_ready[{1'b0, target_port[SOURCE_ANSWER]}][KIND_CPL]) begin
+    end else if (answer_wanted) begin
       pick         = 5'(SOURCE_ANSWER);
       pick_deliver = 1'b1;
       pick_target  = 4'(target_port[SOURCE_ANSWER]);
@@ -188,32 +211,70 @@ module xbar_schedule
     end
   end
 
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+  // The pointers move a cycle after their grant, from the registered issue
+  logic       issue_vc1;
+  logic       issue_offer;
+  logic       issue_route;
+  logic [2:0] issue_vc1_index;
+  logic [3:0] issue_route_index;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      issue         <= '0;
-      issue_deliver <= 1'b0;
-      issue_target  <= '0;
-      vc1_last      <= '0;
-      target_last   <= '0;
-      route_last    <= '0;
-      route_turn    <= 1'b0;
-      busy          <= '0;
+      issue             <= '0;
+      issue_deliver     <= 1'b0;
+      issue_target      <= '0;
+      issue_vc1         <= 1'b0;
+      issue_offer       <= 1'b0;
+      issue_route       <= 1'b0;
+      issue_vc1_index   <= '0;
+      issue_route_index <= '0;
     end else begin
       issue <= '0;
       if (pick_valid) issue[pick] <= 1'b1;
-      issue_deliver <= pick_valid && pick_deliver;
-      issue_target  <= pick_target;
+      issue_deliver     <= pick_valid && pick_deliver;
+      issue_target      <= pick_target;
+      issue_vc1         <= pick_valid && pick >= 5'(SOURCE_VC1) && pick < 5'(SOURCE_ANSWER);
+      issue_offer       <= pick_valid && pick_deliver && pick < 5'(SOURCE_VC1);
+      issue_route       <= pick_valid && !pick_deliver && pick < 5'(SOURCE_VC1);
+      issue_vc1_index   <= vc1_pick;
+      issue_route_index <= route_pick;
+    end
+  end
 
-      if (pick_valid && pick >= 5'(SOURCE_VC1) && pick < 5'(SOURCE_ANSWER)) vc1_last <= vc1_pick;
-      if (pick_valid && pick < 5'(SOURCE_VC1)) begin
-        route_turn <= pick_deliver;
-        if (pick_deliver) target_last <= target_pick;
-        else              route_last  <= route_pick;
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      vc1_last     <= '0;
+      target_last  <= '0;
+      route_last   <= '0;
+      route_turn   <= 1'b0;
+      offer_valid  <= '0;
+      offer_source <= '0;
+      offer_kind   <= '0;
+      offer_port   <= '0;
+      kind_last    <= '0;
+      served_last  <= '0;
+    end else begin
+      if (issue_vc1) vc1_last <= issue_vc1_index;
+      if (issue_offer || issue_route) route_turn <= issue_offer;
+      if (issue_route) route_last <= issue_route_index;
+      if (issue_offer) begin
+        target_last                                       <= issue_target[2:0];
+        kind_last[issue_target[2:0]]                      <= offer_kind[issue_target[2:0]];
+        served_last[issue_target[2:0]][offer_kind[issue_target[2:0]]] <= offer_port[issue_target[2:0]];
       end
 
-      for (int t = 0; t < TARGETS; t++) begin
-        if (pick_valid && pick_deliver && pick_target == 4'(t)) busy[t] <= 1'b1;
-        else if (done[t])                                       busy[t] <= 1'b0;
+      for (int t = 0; t < PORTS; t++) begin
+        if (pick_valid && pick_deliver && pick_target == 4'(t)) begin
+          offer_valid[t] <= 1'b0;
+        end else if (gathered_for == 3'(t) && !(issue_offer && issue_target == 4'(t))) begin
+          offer_valid[t]  <= |kind_wanted && !taken[t];
+          offer_source[t] <= kind_pick == KIND_NP ? 4'(SOURCE_NP + int'(port_pick)) : 4'(port_pick);
+          offer_kind[t]   <= kind_pick;
+          offer_port[t]   <= port_pick;
+        end
       end
     end
   end

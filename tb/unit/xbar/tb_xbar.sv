@@ -872,6 +872,7 @@ module tb_xbar;
     // Held at the input of a link that goes down
     ready_percent[4][0][P] = 0;
     ready_percent[4][1][P] = 0;
+    repeat (10) @(posedge core_clk);
     bring_link_up(3);
     held_write   = make_write(3, 0, window_base[4] + 64'h80, 4, 6);
     held_trigger = make_message(3, 5, 100, 7);
