@@ -282,9 +282,8 @@ module xbar_input
   // ==========================================================================
   // Ready
   // ==========================================================================
-  // A connected transfer takes a DW only when the register is free next
-  // cycle or the output has its descriptor out, because then the output
-  // pulls every cycle.
+  // A connected transfer takes a DW only when the register stays free or the
+  // output streams, because a streaming output pulls every cycle.
   logic [2:0] ready_next;
   logic [1:0] kind_next;
 
@@ -295,7 +294,7 @@ module xbar_input
     unique case (state_next)
       IDLE:      ready_next = 3'b101;
       COLLECT:   ready_next = 3'b001 << kind_next;
-      CONNECTED: if (beats_due_next && (!data_valid_next || stream_open)) ready_next = 3'b001 << kind_next;
+      CONNECTED: if (beats_due_next && (stream_open || (!data_valid && !take_beat))) ready_next = 3'b001 << kind_next;
       DRAIN:     if (beats_due_next) ready_next = 3'b001 << kind_next;
       default:   ready_next = '0;
     endcase

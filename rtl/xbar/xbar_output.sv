@@ -76,7 +76,9 @@ module xbar_output
     endcase
   end
 
-  assign stream_open = !CHANNEL && state_next == STREAM && !(last_pulled || (pull && data_last[port]));
+  // Registered state only, so the input's ready bit does not wait on the
+  // sink. The first DW of a transfer may take a cycle more.
+  assign stream_open = !CHANNEL && state == STREAM && !last_pulled;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -10,7 +10,7 @@ XBAR_FLAGS := --binary --timing --assert -j 2 --timescale 1ns/1ps -Wall -Wno-UNU
 
 UNIT_TESTS += unit-xbar
 
-.PHONY: unit-xbar unit-xbar-lint unit-xbar-ooc
+.PHONY: unit-xbar unit-xbar-lint unit-xbar-mutants
 
 unit-xbar-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module xbar -f $(XBAR_LIST)
@@ -26,3 +26,7 @@ unit-xbar: unit-xbar-lint $(XBAR_BUILD)/obj/Vtb_xbar
 	  $(XBAR_BUILD)/obj/Vtb_xbar +seed=$$seed | tee $(XBAR_BUILD)/run-$$seed.log; \
 	  grep -q "^PASS crossbar unit" $(XBAR_BUILD)/run-$$seed.log || exit 1; \
 	done
+
+# Each broken copy of the crossbar must fail the testbench
+unit-xbar-mutants:
+	python3 tb/unit/xbar/mutants.py --work $(XBAR_BUILD)/mutants

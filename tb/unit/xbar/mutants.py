@@ -1,0 +1,122 @@
+#!/usr/bin/env python3
+# ============================================================================
+# mutants.py : broken copies of the crossbar that its testbench must fail
+# ============================================================================
+"""Copy the crossbar, break one rule, and check that the testbench fails.
+
+Each variant replaces a piece of text that must occur exactly once in its
+file. A variant passes when its copy builds and at least one seed of the
+testbench fails on it. A variant whose text is not found, or whose copy does
+not build, fails too, so a stale list is never a silent pass.
+"""
+
+import argparse
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parents[2]
+SEEDS = (1, 2)
+
+VARIANTS = [
+    # name, file, original, broken
+    ("read_passes_posted", "xbar_input.sv",
+     "np_behind_posted <= state != IDLE && kind == KIND_P;",
+     "np_behind_posted <= 1'b0;"),
+    ("one_pointer_per_output", "xbar_schedule.sv",
+     "{1'b0, served_last[gathered_for][kind_pick]}",
+     "{1'b0, served_last[gathered_for][0]}"),
+    ("vc1_waits_for_vc0", "xbar_schedule.sv",
+     "vc1_wanted[p] = waiting[s] && (!routed[s] || (vc1_open[p] && !taken[target]));",
+     "vc1_wanted[p] = waiting[s] && (!routed[s] || (vc1_open[p] && !taken[target] && !taken[target - 4'(PORTS)]));"),
+    ("no_answer", "xbar.sv",
+     "assign answer_load = s2_route && s2_refused && s2_request && answer_free;",
+     "assign answer_load = 1'b0;"),
+    ("lower_address_dw", "xbar.sv",
+     "{s2_desc.address[6:2], first_offset(s2_desc.first_be)}",
+     "{s2_desc.address[6:2], 2'b00}"),
+    ("no_release_at_host", "xbar.sv",
+     "if (done[PORTS + HOST] && done_desc[PORTS + HOST].kind == KIND_P &&",
+     "if (1'b0 && done_desc[PORTS + HOST].kind == KIND_P &&"),
+    ("no_release_on_drop", "xbar_input.sv",
+     "assign release_request = CHANNEL && kind == KIND_P &&",
+     "assign release_request = 1'b0 && kind == KIND_P &&"),
+    ("window_high_bits_ignored", "xbar_route.sv",
+     "(window_mask_high[n] | {32{window_small[n]}});",
+     "32'h0;"),
+    ("down_link_ignored", "xbar.sv",
+     "assign s2_down     = s2_destination < 3'(LINKS) && !up[s2_destination];",
+     "assign s2_down     = 1'b0;"),
+    ("flush_ignored", "xbar.sv",
+     "for (int n = 0; n < LINKS; n++) flush[n] = flush_left[n] != 0;",
+     "for (int n = 0; n < LINKS; n++) flush[n] = 1'b0;"),
+    ("no_route_not_counted", "xbar.sv",
+     "count_event[COUNT_NO_ROUTE]    = no_route_event || answer_lost;",
+     "count_event[COUNT_NO_ROUTE]    = answer_lost;"),
+    ("own_window_routed", "xbar_route.sv",
+     "found = destination != 3'd7 && (desc.kind == KIND_CPL || destination != source_port);",
+     "found = destination != 3'd7;"),
+    ("stream_overrun", "xbar_input.sv",
+     "if (beats_due_next && (stream_open || (!data_valid && !take_beat))) ready_next = 3'b001 << kind_next;",
+     "if (beats_due_next) ready_next = 3'b001 << kind_next;"),
+]
+
+
+def run(command, cwd, log):
+    with open(log, "w") as handle:
+        return subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT).returncode
+
+
+def check(name, file_name, original, broken, work):
+    copy = work / name
+    if copy.exists():
+        shutil.rmtree(copy)
+    shutil.copytree(ROOT / "rtl/xbar", copy / "rtl/xbar")
+    shutil.copytree(HERE, copy / "tb", ignore=shutil.ignore_patterns("*.py"))
+    target = copy / "rtl/xbar" / file_name
+    text = target.read_text()
+    if text.count(original) != 1:
+        return f"text found {text.count(original)} times in {file_name}"
+    target.write_text(text.replace(original, broken))
+
+    files = [str(copy / line) for line in (ROOT / "rtl/xbar/xbar.f").read_text().split()]
+    build = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "--timescale", "1ns/1ps",
+             "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_xbar", "-Mdir", str(copy / "obj"),
+             *files, str(copy / "tb/tb_xbar.sv")]
+    if run(build, copy, copy / "build.log") != 0:
+        return "copy does not build"
+    for seed in SEEDS:
+        log = copy / f"run-{seed}.log"
+        run([str(copy / "obj/Vtb_xbar"), f"+seed={seed}"], copy, log)
+        if "PASS crossbar unit" not in log.read_text():
+            return None
+    return "every seed passed"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--work", default=str(ROOT / "build/xbar/mutants"))
+    parser.add_argument("--only", action="append", help="run this variant only")
+    args = parser.parse_args()
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+
+    failed = 0
+    for name, file_name, original, broken in VARIANTS:
+        if args.only and name not in args.only:
+            continue
+        problem = check(name, file_name, original, broken, work)
+        if problem:
+            failed += 1
+            print(f"ESCAPED {name}: {problem}")
+        else:
+            print(f"caught  {name}")
+    tried = len([v for v in VARIANTS if not args.only or v[0] in args.only])
+    print(f"{tried - failed} caught, {failed} escaped")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
