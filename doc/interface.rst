@@ -366,6 +366,12 @@ A read on the crossbar never crosses a 4 KB boundary. A write carries up to
 4096 bytes and may cross one, because the transmit assembler cuts it there.
 A VC1 transfer is posted and holds at most one DW of payload.
 
+The crossbar passes every field unchanged, with three exceptions that keep
+fields which a transfer cannot use off its internal bus. A read leaves with
+address bits 1:0 zero. A VC1 transfer leaves with Length 1 when it has data
+and 0 without, Last DW BE 0000 and Completer ID 0000h. A VC1 transfer with
+more than one data cycle keeps its first DW only.
+
 2.3 Handshake
 ~~~~~~~~~~~~~
 
@@ -382,6 +388,18 @@ bit of xb_kind. The rules are:
   its whole payload, and it keeps the bit asserted for the data cycles of a
   transfer that has started. The ready bits are register outputs.
 * Nothing is presented or accepted while either side is in reset.
+* The ready bits of the cycle in which a transfer ends still show the room
+  that transfer took. A source presents its next descriptor on the bits of
+  a later cycle, because a descriptor presented on a full kind holds the
+  port until that kind has room.
+
+The crossbar's inputs take the data cycles of a transfer only while it is
+connected to its output, so an input's ready bit can be low between the
+descriptor and the first data cycle and between data cycles. Every source
+holds each cycle until it transfers, as the receive path and the traffic
+port do. The sinks behind the crossbar's outputs (the transmit assemblers
+and the host bridge) keep the ready bit of a started transfer asserted as
+stated above, and the crossbar relies on that to pass one DW a cycle.
 
 A posted transfer is committed at an output when its last cycle transfers.
 That is the point at which it counts for the posted epoch of later
@@ -396,12 +414,20 @@ link n. Memory requests are routed by the address window of each link (set
 in the register map), messages by the bus number of their target ID, and
 completions by the bus number of their requester ID.
 
+A window is given by a base and a size in the crossbar registers, section
+2.9. The size is a power of two of at least 4 KB and the base a multiple of
+it. A request hits the window when its address bits 63:12 equal those of
+the base at every bit of value at least the size. Windows are checked from link 0
+to link 4 and the first hit wins. A window of size zero is off, which is
+its reset state.
+
 A request that hits no window or the window of its own ingress link, and a
 message to its own port, find no route. Such a transfer is answered with an
 Unsupported Request completion when it is non-posted, and dropped and
 counted when it is posted. A completion to an unknown bus is
 dropped and counted. Completions made by the crossbar carry completer ID
-0000h.
+0000h, source 7, no data, and the Byte Count and Lower Address of the bytes
+still owed. A completion may go back to the port it came from.
 
 Each output to a link keeps a table of the non-posted requests it has
 forwarded. An entry holds the requester ID, the tag, the bytes outstanding
@@ -464,6 +490,14 @@ vc1_release         1      out   a VC1 transfer was granted or discarded
 vc1_release_port    3      out   its source port, valid with vc1_release
 ==================  =====  ====  ==============================================
 
+The crossbar releases the credit itself for a VC1 posted transfer that it
+drops (no route, its output link down, or discarded at its input when the
+source's link goes down), and for one that it delivers to the host bridge,
+at the cycle in which its last cycle transfers there. It passes every
+release to its source as a one-cycle pulse on that port's in_vc1_release,
+two cycles after the assembler reports it. A crossbar-made completion
+(source 7) releases nothing.
+
 Trigger records from the host have their own sequence space and acknowledge,
 apart from the bulk records, so a lost bulk frame never holds back a
 trigger.
@@ -498,6 +532,76 @@ cycle's content, which is the descriptor folded to 32 bits (bits 31:0 XOR
 DW otherwise. A VC1 transfer taken by the sink releases its source's VC1
 credit at once, as a discard at an egress queue would. A completion made by
 the crossbar (source 7) holds no credit and releases nothing.
+
+2.8 Crossbar Signals
+~~~~~~~~~~~~~~~~~~~~
+
+The crossbar has an input and an output for each channel of each port,
+indexed [port][channel], each with the signals of section 2.1 (in_valid,
+in_ready and so on at its inputs, out_valid, out_ready and so on at its
+outputs). Its other signals are listed in the next table, with the
+direction seen from the crossbar.
+
+=====================  =====  ====  ==================================================
+Signal                 Width  Dir   Meaning
+=====================  =====  ====  ==================================================
+in_vc1_release         6      out   pulse, one VC1 credit back to the source of port n
+out_vc1_release        5      in    vc1_release of the assembler of link n
+out_vc1_release_port   5 x 3  in    vc1_release_port of the assembler of link n
+link_up                5      in    the assembler of link n takes transfers (its
+                                    accepting output)
+link_down              5      in    pulse, link n is seen down
+reg_sel, reg_write,    1, 1,  in    register block of section 5, reg_addr is byte
+reg_addr, reg_wdata    6, 32        address bits 7:2
+reg_ack, reg_rdata     1, 32  out   acknowledge two cycles after the select, and data
+=====================  =====  ====  ==================================================
+
+Every output and every ready bit is a register output. The crossbar takes
+sink ready bits and source cycles into registers in the cycle they transfer,
+and link_up, link_down and the assembler releases a cycle after they change.
+
+The host bridge (port 5) is always up. A VC1 transfer takes 11 core_clk
+cycles (153 ns) from the cycle its descriptor is taken at an input to the
+cycle its last cycle is taken at a free output, inside the 0.2 us of the
+trigger budget (Root Card Specification, section 9.3). Each VC1 transfer
+ahead of it for the same output adds at most 6 cycles. Both figures come
+from the crossbar unit testbench (test vc1_bypass).
+
+2.9 Crossbar Registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+The crossbar block starts at 3000h of the register bus. Its registers are
+listed in the next table, where n is a link from 0 to 4. Unused addresses
+read 0 and ignore writes.
+
+===============  ===================  ======  ==============================================
+Offset           Name                 Access  Fields
+===============  ===================  ======  ==============================================
+00h              XB_CONTROL           RW      [0] clear counters (write 1, self-clearing),
+                                              reads 0
+04h              XB_STATUS            RO      [4:0] link_up of each link
+10h + 10h x n    WINDOW_BASE_LOW n    RW      [31:12] base address bits 31:12
+14h + 10h x n    WINDOW_BASE_HIGH n   RW      base address bits 63:32
+18h + 10h x n    WINDOW_SIZE_LOW n    RW      [31:12] size bits 31:12
+1Ch + 10h x n    WINDOW_SIZE_HIGH n   RW      size bits 63:32
+60h              NO_ROUTE             RO      transfers without a route: requests and
+                                              messages, completions to an unknown bus, and
+                                              answers to a requester on an unknown bus
+64h              UNSUPPORTED          RO      Unsupported Request completions made
+68h              DOWN_DISCARDED       RO      transfers dropped because their output link
+                                              was down
+6Ch              UNEXPECTED           RO      completions that matched no table entry
+70h              DEAD                 RO      completions discarded against a dead entry
+74h              ABORTED              RO      Completer Abort completions made
+===============  ===================  ======  ==============================================
+
+The window registers read back what was written, with bits 11:0 of the low
+words zero, and read 0 after a core reset until they are written again.
+The counters are 16 bits wide, saturate, and clear on a core reset and on
+XB_CONTROL[0]. A window takes effect for requests routed from the cycle after
+the write of each of its words, so a window should be written while no
+request for it is in flight.
+
 
 3 Transmit Assembler
 --------------------
