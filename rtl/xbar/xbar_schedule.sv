@@ -129,45 +129,36 @@ module xbar_schedule
   // ==========================================================================
   // Grant
   // ==========================================================================
-  // VC1 first, then the answer register, then VC0, where deliveries and
-  // routing take turns. The arbiters work in parallel on registered state.
+  // In two stages. The first registers a pick of each group: VC1, the answer
+  // register, the VC0 offers and the slots to be routed. The second grants
+  // one of them, VC1 first, then the answer register, then VC0, where
+  // deliveries and routing take turns. A pick whose source was granted in
+  // the last cycle, or whose output was taken since, waits for the next.
   logic [2:0]       vc1_last;
   logic [2:0]       target_last;
   logic [3:0]       route_last;
   logic             route_turn;
 
-  logic [5:0]       vc1_open;
   logic [5:0]       vc1_wanted;
   logic [2:0]       vc1_pick;
   logic [5:0]       offer_ready;
   logic [2:0]       target_pick;
   logic [11:0]      route_wanted;
   logic [3:0]       route_pick;
-  logic             answer_open;
-  logic             answer_wanted;
 
-  logic             pick_valid;
-  logic [4:0]       pick;
-  logic             pick_deliver;
-  logic [3:0]       pick_target;
-
-  // Whether the output of each VC1 source and of the answer can take it,
-  // registered a cycle ahead. A slot routed or loaded in the last cycle is
-  // not open yet, because its target was not known when this was taken.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      vc1_open    <= '0;
-      answer_open <= 1'b0;
-    end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        logic [3:0] target;
-        target      = 4'(PORTS + int'(target_port[SOURCE_VC1 + p]));
-        vc1_open[p] <= routed[SOURCE_VC1 + p] && !taken[target] && sink_ready[target][kind[SOURCE_VC1 + p]];
-      end
-      answer_open <= request[SOURCE_ANSWER] && !taken[{1'b0, target_port[SOURCE_ANSWER]}] &&
-                     sink_ready[{1'b0, target_port[SOURCE_ANSWER]}][KIND_CPL];
-    end
-  end
+  logic             vc1_valid;
+  logic [4:0]       vc1_source;
+  logic             vc1_deliver;
+  logic [3:0]       vc1_target;
+  logic             answer_valid;
+  logic [3:0]       answer_target;
+  logic             offer_pick_valid;
+  logic [4:0]       offer_pick_source;
+  logic [3:0]       offer_pick_target;
+  logic [1:0]       offer_pick_kind;
+  logic [2:0]       offer_pick_port;
+  logic             route_valid;
+  logic [4:0]       route_source;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -175,11 +166,9 @@ module xbar_schedule
       int         s;
       s      = SOURCE_VC1 + p;
       target = 4'(PORTS + int'(target_port[s]));
-      vc1_wanted[p] = waiting[s] && (!routed[s] || (vc1_open[p] && !taken[target]));
+      vc1_wanted[p] = waiting[s] && (!routed[s] || (!taken[target] && sink_ready[target][kind[s]]));
     end
     vc1_pick = 3'(next_after({6'h0, vc1_wanted}, {1'b0, vc1_last}));
-
-    answer_wanted = waiting[SOURCE_ANSWER] && answer_open && !taken[{1'b0, target_port[SOURCE_ANSWER]}];
 
     for (int t = 0; t < PORTS; t++)
       offer_ready[t] = offer_valid[t] && !taken[t] && sink_ready[t][offer_kind[t]];
@@ -187,25 +176,83 @@ module xbar_schedule
 
     for (int s = 0; s < 12; s++) route_wanted[s] = waiting[s] && !routed[s];
     route_pick = next_after(route_wanted, route_last);
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      vc1_valid         <= 1'b0;
+      vc1_source        <= '0;
+      vc1_deliver       <= 1'b0;
+      vc1_target        <= '0;
+      answer_valid      <= 1'b0;
+      answer_target     <= '0;
+      offer_pick_valid  <= 1'b0;
+      offer_pick_source <= '0;
+      offer_pick_target <= '0;
+      offer_pick_kind   <= '0;
+      offer_pick_port   <= '0;
+      route_valid       <= 1'b0;
+      route_source      <= '0;
+    end else begin
+      vc1_valid         <= |vc1_wanted;
+      vc1_source        <= 5'(SOURCE_VC1 + int'(vc1_pick));
+      vc1_deliver       <= routed[SOURCE_VC1 + int'(vc1_pick)];
+      vc1_target        <= 4'(PORTS + int'(target_port[SOURCE_VC1 + int'(vc1_pick)]));
+      answer_valid      <= waiting[SOURCE_ANSWER] && !taken[{1'b0, target_port[SOURCE_ANSWER]}] &&
+                           sink_ready[{1'b0, target_port[SOURCE_ANSWER]}][KIND_CPL];
+      answer_target     <= {1'b0, target_port[SOURCE_ANSWER]};
+      offer_pick_valid  <= |offer_ready;
+      offer_pick_source <= 5'(offer_source[target_pick]);
+      offer_pick_target <= 4'(target_pick);
+      offer_pick_kind   <= offer_kind[target_pick];
+      offer_pick_port   <= offer_port[target_pick];
+      route_valid       <= |route_wanted;
+      route_source      <= 5'(route_pick);
+    end
+  end
+
+  // Second stage
+  logic             pick_valid;
+  logic [4:0]       pick;
+  logic             pick_deliver;
+  logic [3:0]       pick_target;
+  logic             vc1_now;
+  logic             answer_now;
+  logic             offer_now;
+  logic             route_now;
+
+  function automatic logic still_free(input logic [3:0] target, input logic [TARGETS-1:0] held,
+                                      input logic granted, input logic [3:0] granted_target);
+    return !held[target] && !(granted && granted_target == target);
+  endfunction
+
+  always_comb begin
+    vc1_now    = vc1_valid && waiting[vc1_source] &&
+                 (!vc1_deliver || still_free(vc1_target, busy, issue_deliver, issue_target));
+    answer_now = answer_valid && waiting[SOURCE_ANSWER] &&
+                 still_free(answer_target, busy, issue_deliver, issue_target);
+    offer_now  = offer_pick_valid && waiting[offer_pick_source] &&
+                 still_free(offer_pick_target, busy, issue_deliver, issue_target);
+    route_now  = route_valid && waiting[route_source] && !routed[route_source];
 
     pick_valid   = 1'b1;
     pick         = '0;
     pick_deliver = 1'b0;
     pick_target  = '0;
-    if (|vc1_wanted) begin
-      pick         = 5'(SOURCE_VC1 + int'(vc1_pick));
-      pick_deliver = routed[SOURCE_VC1 + int'(vc1_pick)];
-      pick_target  = 4'(PORTS + int'(target_port[SOURCE_VC1 + int'(vc1_pick)]));
-    end else if (answer_wanted) begin
+    if (vc1_now) begin
+      pick         = vc1_source;
+      pick_deliver = vc1_deliver;
+      pick_target  = vc1_target;
+    end else if (answer_now) begin
       pick         = 5'(SOURCE_ANSWER);
       pick_deliver = 1'b1;
-      pick_target  = 4'(target_port[SOURCE_ANSWER]);
-    end else if (|offer_ready && (!route_turn || !(|route_wanted))) begin
-      pick         = 5'(offer_source[target_pick]);
+      pick_target  = answer_target;
+    end else if (offer_now && (!route_turn || !route_now)) begin
+      pick         = offer_pick_source;
       pick_deliver = 1'b1;
-      pick_target  = 4'(target_pick);
-    end else if (|route_wanted) begin
-      pick         = 5'(route_pick);
+      pick_target  = offer_pick_target;
+    end else if (route_now) begin
+      pick         = route_source;
     end else begin
       pick_valid   = 1'b0;
     end
@@ -214,62 +261,39 @@ module xbar_schedule
   // ==========================================================================
   // Registers
   // ==========================================================================
-  // The pointers move a cycle after their grant, from the registered issue
-  logic       issue_vc1;
-  logic       issue_offer;
-  logic       issue_route;
-  logic [2:0] issue_vc1_index;
-  logic [3:0] issue_route_index;
-
+  // The pointers move when their group is granted
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      issue             <= '0;
-      issue_deliver     <= 1'b0;
-      issue_target      <= '0;
-      issue_vc1         <= 1'b0;
-      issue_offer       <= 1'b0;
-      issue_route       <= 1'b0;
-      issue_vc1_index   <= '0;
-      issue_route_index <= '0;
+      issue         <= '0;
+      issue_deliver <= 1'b0;
+      issue_target  <= '0;
+      vc1_last      <= '0;
+      target_last   <= '0;
+      route_last    <= '0;
+      route_turn    <= 1'b0;
+      offer_valid   <= '0;
+      offer_source  <= '0;
+      offer_kind    <= '0;
+      offer_port    <= '0;
+      kind_last     <= '0;
+      served_last   <= '0;
     end else begin
       issue <= '0;
       if (pick_valid) issue[pick] <= 1'b1;
-      issue_deliver     <= pick_valid && pick_deliver;
-      issue_target      <= pick_target;
-      issue_vc1         <= pick_valid && pick >= 5'(SOURCE_VC1) && pick < 5'(SOURCE_ANSWER);
-      issue_offer       <= pick_valid && pick_deliver && pick < 5'(SOURCE_VC1);
-      issue_route       <= pick_valid && !pick_deliver && pick < 5'(SOURCE_VC1);
-      issue_vc1_index   <= vc1_pick;
-      issue_route_index <= route_pick;
-    end
-  end
+      issue_deliver <= pick_valid && pick_deliver;
+      issue_target  <= pick_target;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      vc1_last     <= '0;
-      target_last  <= '0;
-      route_last   <= '0;
-      route_turn   <= 1'b0;
-      offer_valid  <= '0;
-      offer_source <= '0;
-      offer_kind   <= '0;
-      offer_port   <= '0;
-      kind_last    <= '0;
-      served_last  <= '0;
-    end else begin
-      if (issue_vc1) vc1_last <= issue_vc1_index;
-      if (issue_offer || issue_route) route_turn <= issue_offer;
-      if (issue_route) route_last <= issue_route_index;
-      if (issue_offer) begin
-        target_last                                       <= issue_target[2:0];
-        kind_last[issue_target[2:0]]                      <= offer_kind[issue_target[2:0]];
-        served_last[issue_target[2:0]][offer_kind[issue_target[2:0]]] <= offer_port[issue_target[2:0]];
-      end
+      if (vc1_now) vc1_last <= 3'(vc1_source - 5'(SOURCE_VC1));
+      if (!vc1_now && !answer_now && (offer_now || route_now)) route_turn <= pick_deliver;
+      if (pick_valid && !pick_deliver && !vc1_now) route_last <= route_source[3:0];
 
       for (int t = 0; t < PORTS; t++) begin
-        if (pick_valid && pick_deliver && pick_target == 4'(t)) begin
-          offer_valid[t] <= 1'b0;
-        end else if (gathered_for == 3'(t) && !(issue_offer && issue_target == 4'(t))) begin
+        if (pick_valid && pick_deliver && pick_target == 4'(t) && !vc1_now && !answer_now) begin
+          offer_valid[t]                   <= 1'b0;
+          target_last                      <= 3'(t);
+          kind_last[t]                     <= offer_pick_kind;
+          served_last[t][offer_pick_kind]  <= offer_pick_port;
+        end else if (gathered_for == 3'(t)) begin
           offer_valid[t]  <= |kind_wanted && !taken[t];
           offer_source[t] <= kind_pick == KIND_NP ? 4'(SOURCE_NP + int'(port_pick)) : 4'(port_pick);
           offer_kind[t]   <= kind_pick;
