@@ -146,19 +146,19 @@ module xbar_schedule
   logic [11:0]      route_wanted;
   logic [3:0]       route_pick;
 
-  logic             vc1_valid;
-  logic [4:0]       vc1_source;
-  logic             vc1_deliver;
-  logic [3:0]       vc1_target;
-  logic             answer_valid;
-  logic [3:0]       answer_target;
-  logic             offer_pick_valid;
-  logic [4:0]       offer_pick_source;
-  logic [3:0]       offer_pick_target;
-  logic [1:0]       offer_pick_kind;
-  logic [2:0]       offer_pick_port;
-  logic             route_valid;
-  logic [4:0]       route_source;
+  logic                 vc1_valid;
+  logic [2:0]           vc1_index;
+  logic                 vc1_deliver;
+  logic [3:0]           vc1_target;
+  logic                 answer_valid;
+  logic [3:0]           answer_target;
+  logic                 offer_pick_valid;
+  logic [3:0]           offer_pick_source;
+  logic [3:0]           offer_pick_target;
+  logic [1:0]           offer_pick_kind;
+  logic [2:0]           offer_pick_port;
+  logic                 route_valid;
+  logic [3:0]           route_index;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -181,7 +181,7 @@ module xbar_schedule
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       vc1_valid         <= 1'b0;
-      vc1_source        <= '0;
+      vc1_index         <= '0;
       vc1_deliver       <= 1'b0;
       vc1_target        <= '0;
       answer_valid      <= 1'b0;
@@ -192,107 +192,125 @@ module xbar_schedule
       offer_pick_kind   <= '0;
       offer_pick_port   <= '0;
       route_valid       <= 1'b0;
-      route_source      <= '0;
+      route_index       <= '0;
     end else begin
       vc1_valid         <= |vc1_wanted;
-      vc1_source        <= 5'(SOURCE_VC1 + int'(vc1_pick));
+      vc1_index         <= vc1_pick;
       vc1_deliver       <= routed[SOURCE_VC1 + int'(vc1_pick)];
       vc1_target        <= 4'(PORTS + int'(target_port[SOURCE_VC1 + int'(vc1_pick)]));
       answer_valid      <= waiting[SOURCE_ANSWER] && !taken[{1'b0, target_port[SOURCE_ANSWER]}] &&
                            sink_ready[{1'b0, target_port[SOURCE_ANSWER]}][KIND_CPL];
       answer_target     <= {1'b0, target_port[SOURCE_ANSWER]};
       offer_pick_valid  <= |offer_ready;
-      offer_pick_source <= 5'(offer_source[target_pick]);
+      offer_pick_source <= offer_source[target_pick];
       offer_pick_target <= 4'(target_pick);
       offer_pick_kind   <= offer_kind[target_pick];
       offer_pick_port   <= offer_port[target_pick];
       route_valid       <= |route_wanted;
-      route_source      <= 5'(route_pick);
+      route_index       <= route_pick;
     end
   end
 
-  // Second stage
-  logic             pick_valid;
-  logic [4:0]       pick;
-  logic             pick_deliver;
-  logic [3:0]       pick_target;
+  // Second stage. An output can only have been taken since the first stage
+  // by the grant of the last cycle, so a compare with it is enough.
   logic             vc1_now;
   logic             answer_now;
   logic             offer_now;
   logic             route_now;
+  logic [5:0]       vc1_waiting;
+  logic [11:0]      vc0_waiting;
 
-  function automatic logic still_free(input logic [3:0] target, input logic [TARGETS-1:0] held,
-                                      input logic granted, input logic [3:0] granted_target);
-    return !held[target] && !(granted && granted_target == target);
-  endfunction
+  assign vc1_waiting = waiting[SOURCE_VC1 +: 6];
+  assign vc0_waiting = waiting[11:0];
 
   always_comb begin
-    vc1_now    = vc1_valid && waiting[vc1_source] &&
-                 (!vc1_deliver || still_free(vc1_target, busy, issue_deliver, issue_target));
-    answer_now = answer_valid && waiting[SOURCE_ANSWER] &&
-                 still_free(answer_target, busy, issue_deliver, issue_target);
-    offer_now  = offer_pick_valid && waiting[offer_pick_source] &&
-                 still_free(offer_pick_target, busy, issue_deliver, issue_target);
-    route_now  = route_valid && waiting[route_source] && !routed[route_source];
-
-    pick_valid   = 1'b1;
-    pick         = '0;
-    pick_deliver = 1'b0;
-    pick_target  = '0;
-    if (vc1_now) begin
-      pick         = vc1_source;
-      pick_deliver = vc1_deliver;
-      pick_target  = vc1_target;
-    end else if (answer_now) begin
-      pick         = 5'(SOURCE_ANSWER);
-      pick_deliver = 1'b1;
-      pick_target  = answer_target;
-    end else if (offer_now && (!route_turn || !route_now)) begin
-      pick         = offer_pick_source;
-      pick_deliver = 1'b1;
-      pick_target  = offer_pick_target;
-    end else if (route_now) begin
-      pick         = route_source;
-    end else begin
-      pick_valid   = 1'b0;
-    end
+    vc1_now    = vc1_valid && vc1_waiting[vc1_index] &&
+                 !(vc1_deliver && issue_deliver && issue_target == vc1_target);
+    answer_now = answer_valid && waiting[SOURCE_ANSWER] && !(issue_deliver && issue_target == answer_target);
+    offer_now  = offer_pick_valid && vc0_waiting[offer_pick_source] &&
+                 !(issue_deliver && issue_target == offer_pick_target);
+    route_now  = route_valid && vc0_waiting[route_index] && !routed[{1'b0, route_index}];
   end
+
+  logic             grant_offer;
+  logic             grant_route;
+
+  assign grant_offer = !vc1_now && !answer_now && offer_now && (!route_turn || !route_now);
+  assign grant_route = !vc1_now && !answer_now && !grant_offer && route_now;
 
   // ==========================================================================
   // Registers
   // ==========================================================================
-  // The pointers move when their group is granted
+  // The pointers move a cycle after their grant, from registered copies
+  logic       granted_offer;
+  logic       granted_route;
+  logic       granted_vc1;
+  logic [2:0] granted_vc1_index;
+  logic [2:0] granted_target;
+  logic [1:0] granted_kind;
+  logic [2:0] granted_port;
+  logic [3:0] granted_route_index;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      issue         <= '0;
-      issue_deliver <= 1'b0;
-      issue_target  <= '0;
-      vc1_last      <= '0;
-      target_last   <= '0;
-      route_last    <= '0;
-      route_turn    <= 1'b0;
-      offer_valid   <= '0;
-      offer_source  <= '0;
-      offer_kind    <= '0;
-      offer_port    <= '0;
-      kind_last     <= '0;
-      served_last   <= '0;
+      issue               <= '0;
+      issue_deliver       <= 1'b0;
+      issue_target        <= '0;
+      granted_offer       <= 1'b0;
+      granted_route       <= 1'b0;
+      granted_vc1         <= 1'b0;
+      granted_vc1_index   <= '0;
+      granted_target      <= '0;
+      granted_kind        <= '0;
+      granted_port        <= '0;
+      granted_route_index <= '0;
     end else begin
       issue <= '0;
-      if (pick_valid) issue[pick] <= 1'b1;
-      issue_deliver <= pick_valid && pick_deliver;
-      issue_target  <= pick_target;
+      if (vc1_now)     issue[SOURCE_VC1 + int'(vc1_index)] <= 1'b1;
+      if (answer_now && !vc1_now) issue[SOURCE_ANSWER] <= 1'b1;
+      if (grant_offer) issue[{1'b0, offer_pick_source}] <= 1'b1;
+      if (grant_route) issue[{1'b0, route_index}] <= 1'b1;
 
-      if (vc1_now) vc1_last <= 3'(vc1_source - 5'(SOURCE_VC1));
-      if (!vc1_now && !answer_now && (offer_now || route_now)) route_turn <= pick_deliver;
-      if (pick_valid && !pick_deliver && !vc1_now) route_last <= route_source[3:0];
+      issue_deliver <= (vc1_now && vc1_deliver) || (!vc1_now && answer_now) || grant_offer;
+      issue_target  <= vc1_now ? vc1_target : answer_now ? answer_target : offer_pick_target;
 
+      granted_offer       <= grant_offer;
+      granted_route       <= grant_route;
+      granted_vc1         <= vc1_now;
+      granted_vc1_index   <= vc1_index;
+      granted_target      <= offer_pick_target[2:0];
+      granted_kind        <= offer_pick_kind;
+      granted_port        <= offer_pick_port;
+      granted_route_index <= route_index;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      vc1_last     <= '0;
+      target_last  <= '0;
+      route_last   <= '0;
+      route_turn   <= 1'b0;
+      offer_valid  <= '0;
+      offer_source <= '0;
+      offer_kind   <= '0;
+      offer_port   <= '0;
+      kind_last    <= '0;
+      served_last  <= '0;
+    end else begin
+      if (granted_vc1) vc1_last <= granted_vc1_index;
+      if (granted_offer || granted_route) route_turn <= granted_offer;
+      if (granted_route) route_last <= granted_route_index;
+      if (granted_offer) begin
+        target_last                                  <= granted_target;
+        kind_last[granted_target]                    <= granted_kind;
+        served_last[granted_target][granted_kind]    <= granted_port;
+      end
+
+      // A granted offer is gone at once, before the engine visits again
       for (int t = 0; t < PORTS; t++) begin
-        if (pick_valid && pick_deliver && pick_target == 4'(t) && !vc1_now && !answer_now) begin
-          offer_valid[t]                   <= 1'b0;
-          target_last                      <= 3'(t);
-          kind_last[t]                     <= offer_pick_kind;
-          served_last[t][offer_pick_kind]  <= offer_pick_port;
+        if ((issue_deliver && issue_target == 4'(t)) || (granted_offer && granted_target == 3'(t))) begin
+          offer_valid[t] <= 1'b0;
         end else if (gathered_for == 3'(t)) begin
           offer_valid[t]  <= |kind_wanted && !taken[t];
           offer_source[t] <= kind_pick == KIND_NP ? 4'(SOURCE_NP + int'(port_pick)) : 4'(port_pick);
