@@ -4,4 +4,5 @@ rtl/xbar/xbar_input.sv
 rtl/xbar/xbar_output.sv
 rtl/xbar/xbar_regs.sv
 rtl/xbar/xbar_schedule.sv
+rtl/xbar/xbar_table.sv
 rtl/xbar/xbar.sv

@@ -211,8 +211,15 @@ module xbar
   logic                    issue_deliver;
   logic [3:0]              issue_target;
 
+  logic [TARGETS-1:0][2:0] schedule_ready;
+  logic [TARGETS-1:0]      abandon;
+  logic                    table_room;
+
+  // A read goes to a link only while its table has room
   always_comb begin
     for (int s = 0; s < SOURCES; s++) source_kind[s] = source_desc[s].kind;
+    schedule_ready = sink_ready;
+    for (int t = 0; t < LINKS; t++) schedule_ready[t][KIND_NP] = sink_ready[t][KIND_NP] && table_room;
   end
 
   xbar_schedule u_schedule (
@@ -223,8 +230,8 @@ module xbar
     .blocked,
     .target_port,
     .kind          (source_kind),
-    .sink_ready,
-    .done,
+    .sink_ready    (schedule_ready),
+    .done          (done | abandon),
     .issue,
     .issue_deliver,
     .issue_target
@@ -343,26 +350,141 @@ module xbar
   end
 
   // ==========================================================================
+  // Forwarded reads
+  // ==========================================================================
+  // Completions from a link are looked up on the route pass, and reads from
+  // any input are checked against dead entries there. A read enters the
+  // table of its link when it is delivered.
+  logic        table_found;
+  logic        table_found_dead;
+  logic [3:0]  table_found_index;
+  logic [12:0] table_found_outstanding;
+  logic [6:0]  table_found_lower;
+  logic        table_held;
+  logic        table_update;
+  logic        table_retire;
+  logic [12:0] table_outstanding;
+  logic [6:0]  table_lower;
+  logic        table_insert;
+  logic        abort_valid;
+  logic [15:0] abort_requester;
+  logic [7:0]  abort_tag;
+  logic [11:0] abort_byte_count;
+  logic [6:0]  abort_lower;
+  logic        abort_taken;
+  logic        s1_counted;
+  logic        s1_read;
+
+  // Completions of the links' own VC0 inputs are counted in the tables
+  assign s1_counted = s1_source < 5'(LINKS) && s1_desc.kind == KIND_CPL;
+  assign s1_read    = s1_desc.kind == KIND_NP && !s1_desc.vc;
+
+  xbar_table u_table (
+    .core_clk,
+    .core_rst_n,
+    .look_valid         (s1_valid && !s1_deliver && (s1_counted || s1_read)),
+    .look_requester     (s1_desc.requester),
+    .look_tag           (s1_desc.tag),
+    .look_link          (port_of(s1_source)),
+    .found              (table_found),
+    .found_dead         (table_found_dead),
+    .found_index        (table_found_index),
+    .found_outstanding  (table_found_outstanding),
+    .found_lower        (table_found_lower),
+    .held               (table_held),
+    .update             (table_update),
+    .update_index       (table_found_index),
+    .update_retire      (table_retire),
+    .update_requester   (s2_desc.requester),
+    .update_tag         (s2_desc.tag),
+    .update_outstanding (table_outstanding),
+    .update_lower       (table_lower),
+    .insert             (table_insert),
+    .insert_link        (s2_target[2:0]),
+    .insert_requester   (s2_desc.requester),
+    .insert_tag         (s2_desc.tag),
+    .insert_outstanding (read_bytes(s2_desc)),
+    .insert_lower       (read_lower(s2_desc)),
+    .insert_dead        (requester_flushed(s2_desc.requester)),
+    .room               (table_room),
+    .down_event,
+    .flushing           (flush[LINKS-1:0]),
+    .abort_valid,
+    .abort_requester,
+    .abort_tag,
+    .abort_byte_count,
+    .abort_lower,
+    .abort_taken
+  );
+
+  // Bytes of a read and the lower address of its first byte, 4096 as 4096
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [12:0] read_bytes(input desc_t desc);
+    logic [11:0] count;
+    count = read_byte_count(desc.length, desc.first_be, desc.last_be);
+    return count == 12'd0 ? 13'd4096 : {1'b0, count};
+  endfunction
+
+  function automatic logic [6:0] read_lower(input desc_t desc);
+    return {desc.address[6:2], first_offset(desc.first_be)};
+  endfunction
+
+  function automatic logic requester_flushed(input logic [15:0] requester);
+    logic [2:0] port;
+    port = bus_port(requester[15:8]);
+    return port < 3'(LINKS) && (flush[port] || down_event[port]);
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Bytes a completion carries: its byte count, or its DWs less the offset
+  // of its first byte when more follow
+  logic [12:0] completion_bytes;
+  logic [12:0] completion_room;
+  logic [12:0] completion_count;
+
+  always_comb begin
+    completion_room  = {(s2_desc.length == 10'd0 ? 11'd1024 : {1'b0, s2_desc.length}), 2'b00} -
+                       13'(s2_desc.address[1:0]);
+    completion_count = s2_desc.byte_count == 12'd0 ? 13'd4096 : {1'b0, s2_desc.byte_count};
+    completion_bytes = !s2_desc.with_data ? 13'd0 :
+                       completion_count < completion_room ? completion_count : completion_room;
+    table_outstanding = table_found_outstanding > completion_bytes ?
+                        table_found_outstanding - completion_bytes : 13'd0;
+    table_retire      = s2_desc.status != 3'b000 || table_outstanding == 13'd0;
+    table_lower       = table_found_lower + completion_bytes[6:0];
+  end
+
+  // ==========================================================================
   // Outcome
   // ==========================================================================
   logic s2_route;
   logic s2_request;
+  logic s2_counted;
   logic s2_down;
   logic s2_refused;
+  logic s2_late;
   logic answer_free;
 
   assign s2_route    = s2_valid && !s2_deliver;
   assign s2_request  = s2_desc.kind == KIND_NP;
+  assign s2_counted  = s2_source < 5'(LINKS) && s2_desc.kind == KIND_CPL;
   assign s2_down     = s2_destination < 3'(LINKS) && !up[s2_destination];
   assign s2_refused  = !s2_found || s2_down;
   assign answer_free = !answer_valid || answer_taken;
 
+  // A read whose link went down after it was routed is answered instead of
+  // delivered, so that no entry is made behind the abort walk
+  assign s2_late = s2_valid && s2_deliver && s2_request && s2_target < 4'(LINKS) && !up[s2_target[2:0]];
+
   always_comb begin
-    if (s2_deliver)       result_outcome = OUTCOME_DELIVERED;
-    else if (!s2_refused) result_outcome = OUTCOME_ROUTED;
-    else if (!s2_request) result_outcome = OUTCOME_DROPPED;
-    else if (answer_free) result_outcome = OUTCOME_ANSWERED;
-    else                  result_outcome = OUTCOME_BOUNCED;
+    if (s2_late)                               result_outcome = answer_free ? OUTCOME_ANSWERED : OUTCOME_BOUNCED;
+    else if (s2_deliver)                       result_outcome = OUTCOME_DELIVERED;
+    else if (s2_request && table_held)         result_outcome = OUTCOME_BOUNCED;
+    else if (s2_counted && (!table_found || table_found_dead)) result_outcome = OUTCOME_DROPPED;
+    else if (!s2_refused)                      result_outcome = OUTCOME_ROUTED;
+    else if (!s2_request)                      result_outcome = OUTCOME_DROPPED;
+    else if (answer_free)                      result_outcome = OUTCOME_ANSWERED;
+    else                                       result_outcome = OUTCOME_BOUNCED;
   end
 
   assign result_target = s2_destination;
@@ -372,15 +494,27 @@ module xbar
     if (s2_valid && s2_source != 5'(SOURCE_ANSWER)) result[s2_source] = 1'b1;
   end
 
-  assign answer_load = s2_route && s2_refused && s2_request && answer_free;
-  assign answer_next = error_completion(s2_desc.requester, s2_desc.tag, STATUS_UR,
-                                        read_byte_count(s2_desc.length, s2_desc.first_be, s2_desc.last_be),
-                                        {s2_desc.address[6:2], first_offset(s2_desc.first_be)});
+  assign table_update = s2_route && s2_counted && table_found;
+  assign table_insert = s2_valid && s2_deliver && s2_request && s2_target < 4'(LINKS) && !s2_late;
+
+  // Answers: Unsupported Request from the bus first, then the abort walk
+  logic unsupported_load;
+
+  assign unsupported_load = answer_free &&
+                            (s2_late || (s2_route && s2_refused && s2_request && !table_held));
+  assign abort_taken      = answer_free && !unsupported_load && abort_valid;
+  assign answer_load      = unsupported_load || abort_taken;
+  assign answer_next      = unsupported_load ?
+                            error_completion(s2_desc.requester, s2_desc.tag, STATUS_UR,
+                                             read_byte_count(s2_desc.length, s2_desc.first_be, s2_desc.last_be),
+                                             read_lower(s2_desc)) :
+                            error_completion(abort_requester, abort_tag, STATUS_CA, abort_byte_count, abort_lower);
 
   // An answer whose requester is on no port is dropped, in a cycle without a
   // route event so that the counter sees both
   logic no_route_event;
-  assign no_route_event = s2_route && !s2_found && result_outcome != OUTCOME_BOUNCED;
+  assign no_route_event = s2_route && !s2_found && !(s2_counted && (!table_found || table_found_dead)) &&
+                          result_outcome != OUTCOME_BOUNCED;
   assign answer_lost    = answer_valid && answer_port == 3'd7 && !no_route_event;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -390,7 +524,7 @@ module xbar
     end else begin
       if (answer_load) begin
         answer_valid <= 1'b1;
-        answer_port  <= bus_port(s2_desc.requester[15:8]);
+        answer_port  <= bus_port(answer_next.requester[15:8]);
       end else if (answer_taken || answer_lost) begin
         answer_valid <= 1'b0;
       end
@@ -410,8 +544,10 @@ module xbar
   desc_t [TARGETS-1:0]             done_desc;
 
   always_comb begin
-    load = '0;
-    if (s2_valid && s2_deliver) load[s2_target] = 1'b1;
+    load    = '0;
+    abandon = '0;
+    if (s2_valid && s2_deliver && !s2_late) load[s2_target]    = 1'b1;
+    if (s2_late)                            abandon[s2_target] = 1'b1;
   end
 
   for (genvar t = 0; t < TARGETS; t++) begin : g_output
@@ -490,14 +626,23 @@ module xbar
   localparam int COUNT_NO_ROUTE    = 0;
   localparam int COUNT_UNSUPPORTED = 1;
   localparam int COUNT_DOWN        = 2;
+  localparam int COUNT_UNEXPECTED  = 3;
+  localparam int COUNT_DEAD        = 4;
+  localparam int COUNT_ABORTED     = 5;
 
   logic [5:0] count_event;
 
   always_comb begin
     count_event                    = '0;
     count_event[COUNT_NO_ROUTE]    = no_route_event || answer_lost;
-    count_event[COUNT_UNSUPPORTED] = answer_load;
-    count_event[COUNT_DOWN]        = s2_route && s2_found && s2_down && result_outcome != OUTCOME_BOUNCED;
+    count_event[COUNT_UNSUPPORTED] = unsupported_load;
+    count_event[COUNT_DOWN]        = (s2_route && s2_found && s2_down && !s2_counted &&
+                                      result_outcome != OUTCOME_BOUNCED && !(s2_request && table_held)) ||
+                                     (s2_late && answer_free) ||
+                                     (s2_route && s2_counted && table_found && !table_found_dead && s2_down);
+    count_event[COUNT_UNEXPECTED]  = s2_route && s2_counted && !table_found;
+    count_event[COUNT_DEAD]        = s2_route && s2_counted && table_found && table_found_dead;
+    count_event[COUNT_ABORTED]     = abort_taken;
   end
 
   xbar_regs u_regs (

@@ -91,8 +91,9 @@ module xbar_input
   logic        main_word_taken;
 
   // A transfer still gathering or in flight when the port is flushed is
-  // discarded once it is back in WAIT
-  assign discard = flush || doomed;
+  // discarded once it is back in WAIT. A VC0 completion that has been routed
+  // is kept, because it was counted against its table entry on the way.
+  assign discard = (flush || doomed) && !(!CHANNEL && main_routed && kind == KIND_CPL);
 
   always_comb begin
     state_next = state;

@@ -1,0 +1,282 @@
+// ============================================================================
+// xbar_table.sv : forwarded reads, dead entries and link-down aborts
+// ============================================================================
+
+module xbar_table
+  import xbar_pkg::*;
+#(
+  parameter int ENTRIES = 16
+) (
+  input  logic                   core_clk,
+  input  logic                   core_rst_n,
+
+  // Lookup at bus stage 1, answered at stage 2
+  input  logic                   look_valid,
+  input  logic [15:0]            look_requester,
+  input  logic [7:0]             look_tag,
+  input  logic [2:0]             look_link,
+  output logic                   found,
+  output logic                   found_dead,
+  output logic [3:0]             found_index,
+  output logic [12:0]            found_outstanding,
+  output logic [6:0]             found_lower,
+  output logic                   held,
+
+  // Completion counted against its entry, at stage 2
+  input  logic                   update,
+  input  logic [3:0]             update_index,
+  input  logic                   update_retire,
+  input  logic [15:0]            update_requester,
+  input  logic [7:0]             update_tag,
+  input  logic [12:0]            update_outstanding,
+  input  logic [6:0]             update_lower,
+
+  // Read delivered to a link, at stage 2
+  input  logic                   insert,
+  input  logic [2:0]             insert_link,
+  input  logic [15:0]            insert_requester,
+  input  logic [7:0]             insert_tag,
+  input  logic [12:0]            insert_outstanding,
+  input  logic [6:0]             insert_lower,
+  input  logic                   insert_dead,
+  output logic                   room,
+
+  // Link down
+  input  logic [LINKS-1:0]       down_event,
+  input  logic [LINKS-1:0]       flushing,
+
+  // Completer Abort of a live entry of a link that went down
+  output logic                   abort_valid,
+  output logic [15:0]            abort_requester,
+  output logic [7:0]             abort_tag,
+  output logic [11:0]            abort_byte_count,
+  output logic [6:0]             abort_lower,
+  input  logic                   abort_taken
+);
+
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
+  // Keys and state in registers for the compare, the rest in LUT RAM. The
+  // stamp orders the entries by commit for the aborts.
+  logic [ENTRIES-1:0]        valid;
+  logic [ENTRIES-1:0]        dead;
+  logic [ENTRIES-1:0][2:0]   link;
+  logic [ENTRIES-1:0][2:0]   requester_port;
+  logic [ENTRIES-1:0][15:0]  requester;
+  logic [ENTRIES-1:0][7:0]   tag;
+  logic [ENTRIES-1:0][7:0]   stamp;
+  logic [7:0]                stamp_next;
+
+  logic [43:0]               entry_ram [ENTRIES];
+  logic                      ram_write;
+  logic [3:0]                ram_write_index;
+  logic [43:0]               ram_write_data;
+  logic [3:0]                ram_read_index;
+  logic [43:0]               ram_read_data;
+
+  always_ff @(posedge core_clk) begin
+    if (ram_write) entry_ram[ram_write_index] <= ram_write_data;
+  end
+
+  assign ram_read_data = entry_ram[ram_read_index];
+
+  // ==========================================================================
+  // Lookup
+  // ==========================================================================
+  logic [ENTRIES-1:0] same_key;
+  logic [ENTRIES-1:0] same_key_link;
+  logic [ENTRIES-1:0] match;
+  logic               lookup_active;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      same_key[i]      = valid[i] && requester[i] == look_requester && tag[i] == look_tag;
+      same_key_link[i] = same_key[i] && link[i] == look_link;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      match         <= '0;
+      held          <= 1'b0;
+      lookup_active <= 1'b0;
+    end else begin
+      match         <= look_valid ? same_key_link : '0;
+      held          <= look_valid && |(same_key & dead);
+      lookup_active <= look_valid;
+    end
+  end
+
+  always_comb begin
+    found_index = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) if (match[i]) found_index = 4'(i);
+    found      = |match;
+    found_dead = |(match & dead);
+  end
+
+  assign found_outstanding = ram_read_data[19:7];
+  assign found_lower       = ram_read_data[6:0];
+
+  // ==========================================================================
+  // Room
+  // ==========================================================================
+  // Up to four reads can be granted toward the links before the first of
+  // them is entered, so room means more than four free entries.
+  logic [ENTRIES-1:0] free;
+  logic [3:0]         free_index;
+  logic [4:0]         free_count;
+
+  always_comb begin
+    free       = ~valid;
+    free_index = '0;
+    free_count = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) if (free[i]) free_index = 4'(i);
+    for (int i = 0; i < ENTRIES; i++) free_count = free_count + 5'(free[i]);
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) room <= 1'b0;
+    else             room <= free_count > 5'd4;
+  end
+
+  // ==========================================================================
+  // Aborts
+  // ==========================================================================
+  // Each link seen down is walked alone once its input has been flushed.
+  // A scan visits every entry of the link, retires the dead ones, and keeps
+  // the oldest live one, which is then answered and retired.
+  typedef enum logic [1:0] {
+    WALK_IDLE,
+    WALK_SCAN,
+    WALK_ANSWER
+  } walk_state_t;
+
+  walk_state_t      walk_state;
+  logic [LINKS-1:0] pending;
+  logic [2:0]       walk_link;
+  logic [3:0]       scan_index;
+  logic             best_valid;
+  logic [3:0]       best_index;
+  logic [7:0]       best_age;
+  logic [7:0]       scan_age;
+  logic             scan_own;
+  logic             walk_retire;
+  logic [3:0]       walk_retire_index;
+  logic [2:0]       next_link;
+  logic             next_found;
+
+  always_comb begin
+    next_found = 1'b0;
+    next_link  = '0;
+    for (int n = LINKS - 1; n >= 0; n--) begin
+      if (pending[n] && !flushing[n]) begin
+        next_found = 1'b1;
+        next_link  = 3'(n);
+      end
+    end
+    scan_own = valid[scan_index] && link[scan_index] == walk_link;
+    scan_age = stamp_next - stamp[scan_index];
+  end
+
+  assign walk_retire       = (walk_state == WALK_SCAN && scan_own && dead[scan_index]) ||
+                             (walk_state == WALK_ANSWER && abort_taken);
+  assign walk_retire_index = walk_state == WALK_SCAN ? scan_index : best_index;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      walk_state <= WALK_IDLE;
+      pending    <= '0;
+      walk_link  <= '0;
+      scan_index <= '0;
+      best_valid <= 1'b0;
+      best_index <= '0;
+      best_age   <= '0;
+    end else begin
+      pending <= pending | down_event;
+      unique case (walk_state)
+        WALK_IDLE: begin
+          if (next_found) begin
+            walk_state <= WALK_SCAN;
+            walk_link  <= next_link;
+            scan_index <= '0;
+            best_valid <= 1'b0;
+            best_age   <= '0;
+          end
+        end
+        WALK_SCAN: begin
+          if (scan_own && !dead[scan_index] && (!best_valid || scan_age >= best_age)) begin
+            best_valid <= 1'b1;
+            best_index <= scan_index;
+            best_age   <= scan_age;
+          end
+          scan_index <= scan_index + 4'd1;
+          if (scan_index == 4'(ENTRIES - 1)) begin
+            if (best_valid || (scan_own && !dead[scan_index])) begin
+              walk_state <= WALK_ANSWER;
+            end else begin
+              walk_state         <= WALK_IDLE;
+              pending[walk_link] <= down_event[walk_link];
+            end
+          end
+        end
+        WALK_ANSWER: begin
+          if (abort_taken) begin
+            walk_state <= WALK_SCAN;
+            scan_index <= '0;
+            best_valid <= 1'b0;
+            best_age   <= '0;
+          end
+        end
+        default: walk_state <= WALK_IDLE;
+      endcase
+    end
+  end
+
+  // The RAM read port serves the lookup first and the walk when it is free
+  assign ram_read_index   = lookup_active ? found_index : best_index;
+  assign abort_valid      = walk_state == WALK_ANSWER && !lookup_active;
+  assign abort_requester  = ram_read_data[43:28];
+  assign abort_tag        = ram_read_data[27:20];
+  assign abort_byte_count = ram_read_data[18:7];
+  assign abort_lower      = ram_read_data[6:0];
+
+  // ==========================================================================
+  // Entry updates
+  // ==========================================================================
+  always_comb begin
+    ram_write       = insert || update;
+    ram_write_index = insert ? free_index : update_index;
+    ram_write_data  = insert ? {insert_requester, insert_tag, insert_outstanding, insert_lower}
+                             : {update_requester, update_tag, update_outstanding, update_lower};
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      valid      <= '0;
+      dead       <= '0;
+      stamp_next <= '0;
+    end else begin
+      if (insert) begin
+        valid[free_index] <= 1'b1;
+        dead[free_index]  <= insert_dead;
+        stamp_next        <= stamp_next + 8'd1;
+      end
+      if (update && update_retire) valid[update_index] <= 1'b0;
+      if (walk_retire)             valid[walk_retire_index] <= 1'b0;
+      for (int i = 0; i < ENTRIES; i++)
+        if (valid[i] && requester_port[i] < 3'(LINKS) && down_event[requester_port[i]]) dead[i] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (insert) begin
+      link[free_index]           <= insert_link;
+      requester_port[free_index] <= bus_port(insert_requester[15:8]);
+      requester[free_index]      <= insert_requester;
+      tag[free_index]            <= insert_tag;
+      stamp[free_index]          <= stamp_next;
+    end
+  end
+
+endmodule
