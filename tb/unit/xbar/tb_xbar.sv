@@ -73,6 +73,17 @@ module tb_xbar;
     int        order;
     int        accepted_at;
     int        arrived_at;
+    int        remaining;
+    int        lower;
+  endclass
+
+  // A read forwarded to a card and not yet answered in full
+  class ReadEntry;
+    int link;
+    int remaining;
+    int lower;
+    int rank;
+    bit dead;
   endclass
 
   // Arrays of queues are held in objects, because Verilator loses pushes to
@@ -249,6 +260,10 @@ module tb_xbar;
   int      ready_percent[PORTS][2][3];
   int      gap_percent = 0;
   bit      cards_answer = 1'b1;
+  int          card_pieces[PORTS];
+  TransferList card_owes[PORTS];
+  ReadEntry    reads[int];
+  int          read_rank = 0;
   int      trigger_latency_worst = 0;
 
   task automatic fail(input string text);
@@ -298,6 +313,29 @@ module tb_xbar;
     item.order       = accepted_order[item.port][item.channel]++;
     item.accepted_at = cycle;
     target = destination(item);
+
+    // A completion of a card is counted against its read first
+    if (item.port < LINKS && item.channel == 0 && item.desc.kind == 2'(CPL)) begin
+      int       key;
+      int       bytes;
+      ReadEntry entry;
+      key = read_key(item.desc);
+      if (!reads.exists(key) || reads[key].link != item.port) begin
+        count_expected[COUNT_UNEXPECTED]++;
+        return;
+      end
+      entry = reads[key];
+      bytes = item.data.size() == 0 ? 0 : item.data.size() * 4 - (int'(item.desc.address[1:0]));
+      if (bytes > entry.remaining) bytes = entry.remaining;
+      entry.remaining -= bytes;
+      entry.lower      = (entry.lower + bytes) & 7'h7F;
+      if (entry.remaining == 0 || item.desc.status != 0) reads.delete(key);
+      if (entry.dead) begin
+        count_expected[COUNT_DEAD]++;
+        return;
+      end
+    end
+
     if (target == NOWHERE) begin
       count_expected[COUNT_NO_ROUTE]++;
       if (item.desc.kind == 2'(NP)) begin
@@ -354,6 +392,9 @@ module tb_xbar;
     item.arrived_at  = cycle;
     expected[port][channel].remove(found);
     if (item.port != NOWHERE) check_order(port, channel, item);
+    if (item.desc.kind == 2'(NP) && reads.exists(read_key(item.desc)) && reads[read_key(item.desc)].dead)
+      fail($sformatf("output %0d: read of requester %04h tag %02h passed its dead entry", port,
+                     item.desc.requester, item.desc.tag));
     arrivals[port][channel].push(item);
   endtask
 
@@ -451,22 +492,48 @@ module tb_xbar;
         arrivals[p][c] = new();
         for (int k = 0; k < 3; k++) source_queue[p][c][k] = new();
       end
+      card_owes[p] = new();
     end
   end
 
-  task automatic card_answers(input int link, input desc_t request);
-    int remaining;
-    int lower;
-    remaining = read_bytes(request);
-    lower     = read_lower(request);
-    while (remaining > 0) begin
+  function automatic int read_key(input desc_t desc);
+    return int'({desc.requester, desc.tag});
+  endfunction
+
+  // The card answers a read in pieces that end on 64-byte boundaries, all of
+  // them or only its first card_pieces, and owes the rest
+  task automatic card_send(input int link, input Transfer owed, input int pieces);
+    while (owed.remaining > 0 && pieces != 0) begin
       int piece;
-      piece = 64 - (lower & 63);
-      if (piece > remaining) piece = remaining;
-      source_queue[link][0][CPL].push(make_completion(link, 0, request, remaining, lower, piece, 0));
-      remaining -= piece;
-      lower      = (lower + piece) & 7'h7F;
+      piece = 64 - (owed.lower & 63);
+      if (piece > owed.remaining) piece = owed.remaining;
+      source_queue[link][0][CPL].push(make_completion(link, 0, owed.desc, owed.remaining, owed.lower, piece, 0));
+      owed.remaining -= piece;
+      owed.lower      = (owed.lower + piece) & 7'h7F;
+      pieces--;
     end
+  endtask
+
+  task automatic card_answers(input int link, input desc_t request);
+    Transfer  owed;
+    ReadEntry entry;
+    owed = new();
+    owed.desc      = request;
+    owed.remaining = read_bytes(request);
+    owed.lower     = read_lower(request);
+    entry = new();
+    entry.link      = link;
+    entry.remaining = owed.remaining;
+    entry.lower     = owed.lower;
+    entry.rank      = read_rank++;
+    entry.dead      = 1'b0;
+    reads[read_key(request)] = entry;
+    card_send(link, owed, card_pieces[link]);
+    if (owed.remaining > 0) card_owes[link].push(owed);
+  endtask
+
+  task automatic card_pay(input int link);
+    while (card_owes[link].size() != 0) card_send(link, card_owes[link].pop(), -1);
   endtask
 
   for (genvar gp = 0; gp < PORTS; gp++) begin : g_sink
@@ -600,9 +667,14 @@ module tb_xbar;
     link_up    = '1;
     gap_percent  = 0;
     cards_answer = 1'b1;
+    reads.delete();
+    abort_rank.delete();
+    read_rank = 0;
     for (int p = 0; p < PORTS; p++) begin
       vc1_credit[p]      = 1;
       vc1_outstanding[p] = 0;
+      card_pieces[p]     = -1;
+      card_owes[p].clear();
       for (int c = 0; c < 2; c++) begin
         accepted_order[p][c] = 0;
         expected[p][c].clear();
@@ -846,14 +918,58 @@ module tb_xbar;
 
   // A link seen down: requests to it are answered, the rest dropped, and
   // the transfers held at its own input are discarded
+  int abort_rank[int];
+
   task automatic take_link_down(input int link);
+    int keys[$];
     tb_link_up[link] = 1'b0;
+
+    // The card forgets what it owes, and each live read of the link is
+    // answered with Completer Abort in commit order
+    card_owes[link].clear();
+    foreach (reads[key]) keys.push_back(key);
+    keys.sort() with (reads[item].rank);
+    foreach (keys[i]) begin
+      ReadEntry entry = reads[keys[i]];
+      if (entry.link == link) begin
+        if (!entry.dead) begin
+          desc_t request;
+          request           = '0;
+          request.requester = 16'(keys[i] >> 8);
+          request.tag       = 8'(keys[i]);
+          count_expected[COUNT_ABORTED]++;
+          abort_rank[keys[i]] = entry.rank;
+          expect_answer(request, 4, entry.remaining == 4096 ? 0 : entry.remaining, entry.lower);
+        end
+        reads.delete(keys[i]);
+      end else if (bus_port(keys[i] >> 16) == link) begin
+        entry.dead = 1'b1;
+      end
+    end
+
     @(negedge core_clk);
     link_up[link]   = 1'b0;
     link_down[link] = 1'b1;
     @(negedge core_clk);
     link_down[link] = 1'b0;
     repeat (4) @(posedge core_clk);
+  endtask
+
+  // Aborts reach each requester in the order their reads were committed
+  task automatic check_abort_order();
+    for (int p = 0; p < PORTS; p++) begin
+      int last = -1;
+      foreach (arrivals[p][0].items[k]) begin
+        Transfer item = arrivals[p][0].items[k];
+        int      key;
+        if (item.desc.status != 3'b100) continue;
+        key = read_key(item.desc);
+        checks++;
+        if (!abort_rank.exists(key)) fail("abort for a read that was not outstanding");
+        else if (abort_rank[key] < last) fail($sformatf("output %0d: aborts out of commit order", p));
+        else last = abort_rank[key];
+      end
+    end
   endtask
 
   task automatic bring_link_up(input int link);
@@ -895,6 +1011,70 @@ module tb_xbar;
     checks++;
     if (arrivals[4][0].size() != 0 || arrivals[4][1].size() != 0)
       fail("link_down: a transfer held at a downed input was forwarded");
+  endtask
+
+  // Reads owed by a card are aborted in commit order when its link goes
+  // down, with the bytes still owed and the lower address of the next one
+  task automatic test_link_abort();
+    start_test("link_abort");
+    card_pieces[2] = 1;
+    source_queue[HOST][0][NP].push(make_read(HOST, window_base[2] + 64'h1000, 32, 4'hF, 4'hF, 1));
+    source_queue[0][0][NP].push(make_read(0, window_base[2] + 64'h2030, 8, 4'hF, 4'hF, 2));
+    source_queue[1][0][NP].push(make_read(1, window_base[2] + 64'h3044, 1, 4'b0110, 0, 3));
+    source_queue[HOST][0][NP].push(make_read(HOST, window_base[2] + 64'h4000, 0, 4'hE, 4'h7, 4));
+    source_queue[3][0][NP].push(make_read(3, window_base[2] + 64'h5FFC, 1, 4'b1000, 0, 5));
+    source_queue[4][0][NP].push(make_read(4, window_base[2] + 64'h6008, 30, 4'hC, 4'h1, 6));
+    settle(20000);
+    take_link_down(2);
+    finish_test("link_abort");
+    check_abort_order();
+    begin
+      int aborts = 0;
+      for (int p = 0; p < PORTS; p++)
+        foreach (arrivals[p][0].items[k]) if (arrivals[p][0].items[k].desc.status == 3'b100) aborts++;
+      $display("  %0d Completer Aborts", aborts);
+      checks++;
+      if (aborts != 4) fail($sformatf("link_abort: %0d aborts, 4 expected", aborts));
+    end
+  endtask
+
+  // A read of a requester whose link went down is dead: its completions are
+  // dropped and a new read with its ID and tag waits until it retires
+  task automatic test_dead_hold();
+    Transfer held;
+    Transfer passer;
+    start_test("dead_hold");
+    card_pieces[2] = 0;
+    source_queue[0][0][NP].push(make_read(0, window_base[2] + 64'h1000, 16, 4'hF, 4'hF, 5));
+    source_queue[1][0][NP].push(make_read(1, window_base[2] + 64'h2000, 4, 4'hF, 4'hF, 5));
+    settle(20000);
+    take_link_down(0);
+    bring_link_up(0);
+
+    held   = make_read(0, window_base[3] + 64'h100, 2, 4'hF, 4'hF, 5);
+    passer = make_write(0, 0, window_base[4] + 64'h40, 4, 9);
+    source_queue[0][0][NP].push(held);
+    repeat (20) @(posedge core_clk);
+    source_queue[0][0][P].push(passer);
+    repeat (300) @(posedge core_clk);
+    checks++;
+    if (arrivals[3][0].size() != 0) fail("dead_hold: a read passed its dead entry");
+    checks++;
+    if (arrivals[4][0].size() != 1) fail("dead_hold: a write waited behind a held read");
+
+    // A completion that matches nothing, one of the dead read, then the
+    // card pays what it owes
+    begin
+      desc_t stray;
+      stray     = held.desc;
+      stray.tag = 8'h77;
+      source_queue[2][0][CPL].push(make_completion(2, 0, stray, 8, 0, 8, 0));
+    end
+    source_queue[2][0][CPL].push(make_completion(2, 0, held.desc, 64, 0, 8, 0));
+    card_pay(2);
+    finish_test("dead_hold");
+    checks++;
+    if (arrivals[3][0].size() != 1) fail("dead_hold: the held read never went");
   endtask
 
   task automatic test_registers();
@@ -941,6 +1121,8 @@ module tb_xbar;
     test_order();
     test_vc1_bypass();
     test_link_down();
+    test_link_abort();
+    test_dead_hold();
     test_registers();
 
     $display("%0d checks, %0d errors", checks, errors);
