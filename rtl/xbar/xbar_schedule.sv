@@ -68,12 +68,11 @@ module xbar_schedule
   // ==========================================================================
   // Offers of the VC0 outputs
   // ==========================================================================
-  // One engine visits the VC0 outputs in turn, one a cycle, in two stages.
-  // The first registers the waiting inputs of the output visited, per kind.
-  // The second takes the kinds in turn, preferring one that the output can
-  // take now, and the inputs of the kind round-robin from that output's own
-  // pointer, and registers the pick as the output's offer. An offer stands
-  // until it is granted or the output is visited again.
+  // One engine visits the VC0 outputs in turn, one a cycle, in three
+  // stages: the waiting inputs of the output visited per kind, the kind, and
+  // the input of that kind round-robin from the output's own pointer. The
+  // pick is registered as the output's offer, which stands until it is
+  // granted or the output is visited again.
   logic [PORTS-1:0]            offer_valid;
   logic [PORTS-1:0][3:0]       offer_source;
   logic [PORTS-1:0][1:0]       offer_kind;
@@ -84,19 +83,36 @@ module xbar_schedule
   logic [2:0]       visit;
   logic [2:0]       gathered_for;
   logic [2:0][5:0]  gathered;
+  logic [2:0]       gathered_ready;
+  logic [1:0]       gathered_kind_last;
+  logic [2:0][2:0]  gathered_served;
   logic [2:0][5:0]  candidate;
   logic [2:0]       kind_wanted;
   logic [1:0]       kind_pick;
+  logic [2:0]       chosen_for;
+  logic             chosen_valid;
+  logic [1:0]       chosen_kind;
+  logic [5:0]       chosen;
+  logic [2:0]       chosen_served;
+  logic [5:0]       chosen_left;
   logic [2:0]       port_pick;
 
+  // Stage A: waiting inputs of the output visited, per kind, with its
+  // pointers and ready bits
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      visit        <= '0;
-      gathered_for <= '0;
-      gathered     <= '0;
+      visit              <= '0;
+      gathered_for       <= '0;
+      gathered           <= '0;
+      gathered_ready     <= '0;
+      gathered_kind_last <= '0;
+      gathered_served    <= '0;
     end else begin
-      visit        <= visit == 3'(PORTS - 1) ? 3'd0 : visit + 3'd1;
-      gathered_for <= visit;
+      visit              <= visit == 3'(PORTS - 1) ? 3'd0 : visit + 3'd1;
+      gathered_for       <= visit;
+      gathered_ready     <= sink_ready[visit];
+      gathered_kind_last <= kind_last[visit];
+      gathered_served    <= served_last[visit];
       for (int p = 0; p < PORTS; p++) begin
         logic main_here;
         main_here = waiting[p] && routed[p] && target_port[p] == visit;
@@ -108,7 +124,8 @@ module xbar_schedule
     end
   end
 
-  // Sources granted since they were gathered leave the candidates
+  // Stage B: the kind, one the output can take now first. With none, the
+  // offer waits on a kind that is held back and is granted once it can go.
   always_comb begin
     for (int k = 0; k < 3; k++) candidate[k] = gathered[k];
     for (int p = 0; p < PORTS; p++) begin
@@ -118,12 +135,36 @@ module xbar_schedule
       end
       if (issue[SOURCE_NP + p]) candidate[KIND_NP][p] = 1'b0;
     end
-
-    for (int k = 0; k < 3; k++) kind_wanted[k] = |candidate[k] && sink_ready[gathered_for][k];
+    for (int k = 0; k < 3; k++) kind_wanted[k] = |candidate[k] && gathered_ready[k];
     if (kind_wanted == '0)
       for (int k = 0; k < 3; k++) kind_wanted[k] = |candidate[k];
-    kind_pick = 2'(next_after({9'h0, kind_wanted}, {2'b0, kind_last[gathered_for]}));
-    port_pick = 3'(next_after({6'h0, candidate[kind_pick]}, {1'b0, served_last[gathered_for][kind_pick]}));
+    kind_pick = 2'(next_after({9'h0, kind_wanted}, {2'b0, gathered_kind_last}));
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      chosen_for    <= '0;
+      chosen_valid  <= 1'b0;
+      chosen_kind   <= '0;
+      chosen        <= '0;
+      chosen_served <= '0;
+    end else begin
+      chosen_for    <= gathered_for;
+      chosen_valid  <= |kind_wanted;
+      chosen_kind   <= kind_pick;
+      chosen        <= candidate[kind_pick];
+      chosen_served <= gathered_served[kind_pick];
+    end
+  end
+
+  // Stage C: the input, round-robin from the pointer of the output and kind
+  always_comb begin
+    chosen_left = chosen;
+    for (int p = 0; p < PORTS; p++) begin
+      if (chosen_kind != KIND_NP && issue[p])             chosen_left[p] = 1'b0;
+      if (chosen_kind == KIND_NP && issue[SOURCE_NP + p]) chosen_left[p] = 1'b0;
+    end
+    port_pick = 3'(next_after({6'h0, chosen_left}, {1'b0, chosen_served}));
   end
 
   // ==========================================================================
@@ -311,10 +352,10 @@ module xbar_schedule
       for (int t = 0; t < PORTS; t++) begin
         if ((issue_deliver && issue_target == 4'(t)) || (granted_offer && granted_target == 3'(t))) begin
           offer_valid[t] <= 1'b0;
-        end else if (gathered_for == 3'(t)) begin
-          offer_valid[t]  <= |kind_wanted && !taken[t];
-          offer_source[t] <= kind_pick == KIND_NP ? 4'(SOURCE_NP + int'(port_pick)) : 4'(port_pick);
-          offer_kind[t]   <= kind_pick;
+        end else if (chosen_for == 3'(t)) begin
+          offer_valid[t]  <= chosen_valid && |chosen_left && !taken[t];
+          offer_source[t] <= chosen_kind == KIND_NP ? 4'(SOURCE_NP + int'(port_pick)) : 4'(port_pick);
+          offer_kind[t]   <= chosen_kind;
           offer_port[t]   <= port_pick;
         end
       end
