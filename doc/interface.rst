@@ -393,6 +393,13 @@ bit of xb_kind. The rules are:
   a later cycle, because a descriptor presented on a full kind holds the
   port until that kind has room.
 
+At a crossbar input of VC0, posted transfers and completions share one
+place and reads have their own, so a read waits only for other reads and a
+completion is taken once the posted transfer ahead of it has left for its
+output, which it may not pass anyway. A read taken after a posted transfer
+of the same input leaves for its output only after that posted transfer's
+last cycle has, so it commits after it at whatever output.
+
 The crossbar's inputs take the data cycles of a transfer only while it is
 connected to its output, so an input's ready bit can be low between the
 descriptor and the first data cycle and between data cycles. Every source
@@ -436,6 +443,13 @@ is matched by requester ID and tag, and its entry retires when no bytes are
 outstanding or the completion has an error status. A completion that
 matches no entry is dropped and counted.
 
+The five tables share 16 entries. An entry is made when a read is handed to
+its output, so a read still in the assembler's queue has one, and a read is
+handed to a link only while more than four entries are free. A completion
+is counted against its entry when the crossbar routes it, a few cycles
+after it leaves the receive queue, and the bytes it carries are its Byte
+Count, or its DWs less the offset of its first byte when that is smaller.
+
 2.5 Link Down
 ~~~~~~~~~~~~~
 
@@ -466,6 +480,18 @@ A non-posted request whose requester ID and tag match a dead entry or a dead
 queued request is held at its crossbar input until that entry retires. Later
 non-posted requests of the same input and channel wait behind it, and posted
 requests and completions of that input may pass it.
+
+The crossbar sees a link down by its link_down pulse and carries out the
+steps above as follows. Its own input is flushed for four cycles, which
+discards every transfer waiting there except a completion already counted
+against its entry, which is still delivered. The entries of requesters on
+the link are marked dead in the cycle after the pulse. When the flush has
+ended, the entries of the link are answered one at a time through the
+crossbar's answer register, each after a scan of the 16 entries, so the
+answers are at least 17 cycles apart. A read that was routed to the link
+but not yet handed to it is answered with Unsupported Request, as one that
+arrives later. The answers follow commit order while no entry of the link
+is older than 256 later reads, because the order is kept in 8-bit stamps.
 
 2.6 VC1 Credits and the Host Bridge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
