@@ -862,26 +862,34 @@ module tb_xbar;
   endtask
 
   // Posted writes pass reads held by a full queue, and nothing passes them.
-  // The second round holds the writes back instead of the reads.
+  // Then writes are held back with reads taken behind them, which must wait.
   task automatic test_order();
     start_test("order");
-    for (int round = 0; round < 2; round++) begin
-      ready_percent[1][0][NP] = round == 0 ? 5 : 100;
-      ready_percent[1][0][P]  = round == 0 ? 60 : 5;
-      for (int k = 0; k < 40; k++) begin
-        int choice;
-        int tag;
-        choice = $urandom_range(2);
-        tag    = 64 * round + k;
-        if (choice == 0)
-          source_queue[0][0][P].push(make_write(0, 0, window_base[1] + 64'h1000 * tag, $urandom_range(1, 8), tag));
-        else if (choice == 1)
-          source_queue[0][0][NP].push(make_read(0, window_base[1] + 64'h1000 * tag, 2, 4'hF, 4'hF, tag));
-        else
-          source_queue[HOST][0][NP].push(make_read(HOST, window_base[0] + 64'h1000 * tag, 4, 4'hF, 4'hF, tag));
-      end
-      settle(200000);
+    ready_percent[1][0][NP] = 5;
+    ready_percent[1][0][P]  = 60;
+    for (int k = 0; k < 40; k++) begin
+      int choice;
+      choice = $urandom_range(2);
+      if (choice == 0)
+        source_queue[0][0][P].push(make_write(0, 0, window_base[1] + 64'h1000 * k, $urandom_range(1, 8), k));
+      else if (choice == 1)
+        source_queue[0][0][NP].push(make_read(0, window_base[1] + 64'h1000 * k, 2, 4'hF, 4'hF, k));
+      else
+        source_queue[HOST][0][NP].push(make_read(HOST, window_base[0] + 64'h1000 * k, 4, 4'hF, 4'hF, k));
     end
+    settle(200000);
+
+    ready_percent[1][0][NP] = 100;
+    ready_percent[1][0][P]  = 0;
+    repeat (10) @(posedge core_clk);
+    for (int k = 0; k < 4; k++) begin
+      source_queue[0][0][P].push(make_write(0, 0, window_base[1] + 64'h1000 * (64 + k), 4, 64 + k));
+      repeat (10) @(posedge core_clk);
+      source_queue[0][0][NP].push(make_read(0, window_base[1] + 64'h1000 * (64 + k), 2, 4'hF, 4'hF, 64 + k));
+      repeat (10) @(posedge core_clk);
+    end
+    repeat (200) @(posedge core_clk);
+    ready_percent[1][0][P] = 100;
     finish_test("order");
   endtask
 
