@@ -394,11 +394,13 @@ bit of xb_kind. The rules are:
   port until that kind has room.
 
 At a crossbar input of VC0, posted transfers and completions share one
-place and reads have their own, so a read waits only for other reads and a
-completion is taken once the posted transfer ahead of it has left for its
-output, which it may not pass anyway. A read taken after a posted transfer
-of the same input leaves for its output only after that posted transfer's
-last cycle has, so it commits after it at whatever output.
+place and reads have their own. A read waits only for other reads. The data
+cycles of a posted write or a completion are taken only once its output
+takes it, so until then the port stays held and no other transfer of the
+input is taken, while neither could pass it anyway (Root Card
+Specification, section 6.4). A read taken after a posted transfer of the
+same input leaves for its output only after that posted transfer's last
+cycle has, so it commits after it at whatever output.
 
 The crossbar's inputs take the data cycles of a transfer only while it is
 connected to its output, so an input's ready bit can be low between the

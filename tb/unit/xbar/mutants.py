@@ -22,9 +22,9 @@ SEEDS = (1, 2)
 
 VARIANTS = [
     # name, file, original, broken
-    ("read_passes_posted", "xbar_input.sv",
-     "np_behind_posted <= state != IDLE && kind == KIND_P;",
-     "np_behind_posted <= 1'b0;"),
+    # A read cannot be taken while a posted transfer of its input waits for
+    # its output, because the write's data cycles hold the port, so a copy
+    # without np_behind_posted behaves alike and is not listed.
     ("one_pointer_per_output", "xbar_schedule.sv",
      "chosen_served <= gathered_served[kind_pick];",
      "chosen_served <= gathered_served[0];"),
@@ -121,7 +121,7 @@ def main():
     parser.add_argument("--work", default=str(ROOT / "build/xbar/mutants"))
     parser.add_argument("--only", action="append", help="run this variant only")
     args = parser.parse_args()
-    work = Path(args.work)
+    work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
 
     failed = 0
