@@ -588,11 +588,11 @@ Every output and every ready bit is a register output. The crossbar takes
 sink ready bits and source cycles into registers in the cycle they transfer,
 and link_up, link_down and the assembler releases a cycle after they change.
 
-The host bridge (port 5) is always up. A VC1 transfer takes 13 core_clk
-cycles (181 ns) from the cycle its descriptor is taken at an input to the
+The host bridge (port 5) is always up. A VC1 transfer takes 14 core_clk
+cycles (194 ns) from the cycle its descriptor is taken at an input to the
 cycle its last cycle is taken at a free output, inside the 0.2 us of the
 trigger budget (Root Card Specification, section 9.3). Each VC1 transfer
-ahead of it for the same output adds at most 6 cycles. Both figures come
+ahead of it for the same output adds at most 7 cycles. Both figures come
 from the crossbar unit testbench (test vc1_bypass).
 
 2.9 Crossbar Registers

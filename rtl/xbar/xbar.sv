@@ -325,7 +325,10 @@ module xbar
   logic [31:0] s2_word;
   logic        s2_found;
   logic [2:0]  s2_destination;
+  logic        s2_down;
+  logic        s2_target_down;
 
+  // Link state is looked up at stage 1
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       s2_valid       <= 1'b0;
@@ -334,6 +337,8 @@ module xbar
       s2_target      <= '0;
       s2_found       <= 1'b0;
       s2_destination <= '0;
+      s2_down        <= 1'b0;
+      s2_target_down <= 1'b0;
     end else begin
       s2_valid       <= s1_valid;
       s2_source      <= s1_source;
@@ -341,6 +346,8 @@ module xbar
       s2_target      <= s1_target;
       s2_found       <= s1_found;
       s2_destination <= s1_destination;
+      s2_down        <= s1_destination < 3'(LINKS) && !up[s1_destination];
+      s2_target_down <= s1_target < 4'(LINKS) && !up[s1_target[2:0]];
     end
   end
 
@@ -460,7 +467,6 @@ module xbar
   logic s2_route;
   logic s2_request;
   logic s2_counted;
-  logic s2_down;
   logic s2_refused;
   logic s2_late;
   logic answer_free;
@@ -468,30 +474,39 @@ module xbar
   assign s2_route    = s2_valid && !s2_deliver;
   assign s2_request  = s2_desc.kind == KIND_NP;
   assign s2_counted  = s2_source < 5'(LINKS) && s2_desc.kind == KIND_CPL;
-  assign s2_down     = s2_destination < 3'(LINKS) && !up[s2_destination];
   assign s2_refused  = !s2_found || s2_down;
   assign answer_free = !answer_valid || answer_taken;
 
   // A read whose link went down after it was routed is answered instead of
   // delivered, so that no entry is made behind the abort walk
-  assign s2_late = s2_valid && s2_deliver && s2_request && s2_target < 4'(LINKS) && !up[s2_target[2:0]];
+  assign s2_late = s2_valid && s2_deliver && s2_request && s2_target_down;
+
+  outcome_t s2_outcome;
 
   always_comb begin
-    if (s2_late)                               result_outcome = answer_free ? OUTCOME_ANSWERED : OUTCOME_BOUNCED;
-    else if (s2_deliver)                       result_outcome = OUTCOME_DELIVERED;
-    else if (s2_request && table_held)         result_outcome = OUTCOME_BOUNCED;
-    else if (s2_counted && (!table_found || table_found_dead)) result_outcome = OUTCOME_DROPPED;
-    else if (!s2_refused)                      result_outcome = OUTCOME_ROUTED;
-    else if (!s2_request)                      result_outcome = OUTCOME_DROPPED;
-    else if (answer_free)                      result_outcome = OUTCOME_ANSWERED;
-    else                                       result_outcome = OUTCOME_BOUNCED;
+    if (s2_late)                               s2_outcome = answer_free ? OUTCOME_ANSWERED : OUTCOME_BOUNCED;
+    else if (s2_deliver)                       s2_outcome = OUTCOME_DELIVERED;
+    else if (s2_request && table_held)         s2_outcome = OUTCOME_BOUNCED;
+    else if (s2_counted && (!table_found || table_found_dead)) s2_outcome = OUTCOME_DROPPED;
+    else if (!s2_refused)                      s2_outcome = OUTCOME_ROUTED;
+    else if (!s2_request)                      s2_outcome = OUTCOME_DROPPED;
+    else if (answer_free)                      s2_outcome = OUTCOME_ANSWERED;
+    else                                       s2_outcome = OUTCOME_BOUNCED;
   end
 
-  assign result_target = s2_destination;
-
-  always_comb begin
-    result = '0;
-    if (s2_valid && s2_source != 5'(SOURCE_ANSWER)) result[s2_source] = 1'b1;
+  // The outcome reaches its slot a cycle later, from registers, because it
+  // fans out to every slot
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      result         <= '0;
+      result_outcome <= OUTCOME_ROUTED;
+      result_target  <= '0;
+    end else begin
+      result <= '0;
+      if (s2_valid && s2_source != 5'(SOURCE_ANSWER)) result[s2_source] <= 1'b1;
+      result_outcome <= s2_outcome;
+      result_target  <= s2_destination;
+    end
   end
 
   assign table_update = s2_route && s2_counted && table_found;
@@ -514,7 +529,7 @@ module xbar
   // route event so that the counter sees both
   logic no_route_event;
   assign no_route_event = s2_route && !s2_found && !(s2_counted && (!table_found || table_found_dead)) &&
-                          result_outcome != OUTCOME_BOUNCED;
+                          s2_outcome != OUTCOME_BOUNCED;
   assign answer_lost    = answer_valid && answer_port == 3'd7 && !no_route_event;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -637,7 +652,7 @@ module xbar
     count_event[COUNT_NO_ROUTE]    = no_route_event || answer_lost;
     count_event[COUNT_UNSUPPORTED] = unsupported_load;
     count_event[COUNT_DOWN]        = (s2_route && s2_found && s2_down && !s2_counted &&
-                                      result_outcome != OUTCOME_BOUNCED && !(s2_request && table_held)) ||
+                                      s2_outcome != OUTCOME_BOUNCED && !(s2_request && table_held)) ||
                                      (s2_late && answer_free) ||
                                      (s2_route && s2_counted && table_found && !table_found_dead && s2_down);
     count_event[COUNT_UNEXPECTED]  = s2_route && s2_counted && !table_found;

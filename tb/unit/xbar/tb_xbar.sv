@@ -895,7 +895,7 @@ module tb_xbar;
 
   // A trigger overtakes a long VC0 write to the same output. Two triggers
   // for one output take one VC1 transfer time of the output more.
-  localparam int OUTPUT_CYCLES = 6;
+  localparam int OUTPUT_CYCLES = 7;
 
   task automatic check_trigger(input Transfer item, input int ahead, input int bulk_end);
     int latency;
