@@ -558,11 +558,19 @@ module xbar
   logic [TARGETS-1:0]              open;
   desc_t [TARGETS-1:0]             done_desc;
 
+  // The load of each output is decoded at stage 1, because it enables some
+  // 180 registers of its output
+  logic [TARGETS-1:0] load_decoded;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) load_decoded <= '0;
+    else for (int t = 0; t < TARGETS; t++) load_decoded[t] <= s1_valid && s1_deliver && s1_target == 4'(t);
+  end
+
   always_comb begin
-    load    = '0;
+    load    = load_decoded & {TARGETS{!s2_late}};
     abandon = '0;
-    if (s2_valid && s2_deliver && !s2_late) load[s2_target]    = 1'b1;
-    if (s2_late)                            abandon[s2_target] = 1'b1;
+    if (s2_late) abandon[s2_target] = 1'b1;
   end
 
   for (genvar t = 0; t < TARGETS; t++) begin : g_output
