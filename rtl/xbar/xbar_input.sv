@@ -290,9 +290,15 @@ module xbar_input
 
   assign kind_next = state == IDLE && take_sop ? in_kind : kind;
 
+  // The end of a connected transfer opens the port a cycle late, so the
+  // ready bits do not wait on the output's pull
+  main_state_t ready_state;
+
+  assign ready_state = state == CONNECTED ? CONNECTED : state_next;
+
   always_comb begin
     ready_next = '0;
-    unique case (state_next)
+    unique case (ready_state)
       IDLE:      ready_next = 3'b101;
       COLLECT:   ready_next = 3'b001 << kind_next;
       CONNECTED: if (beats_due_next && (stream_open || (!data_valid && !take_beat))) ready_next = 3'b001 << kind_next;
