@@ -449,12 +449,19 @@ module xbar
   logic [12:0] completion_room;
   logic [12:0] completion_count;
 
+  // Taken from the descriptor at stage 1
   always_comb begin
-    completion_room  = {(s2_desc.length == 10'd0 ? 11'd1024 : {1'b0, s2_desc.length}), 2'b00} -
-                       13'(s2_desc.address[1:0]);
-    completion_count = s2_desc.byte_count == 12'd0 ? 13'd4096 : {1'b0, s2_desc.byte_count};
-    completion_bytes = !s2_desc.with_data ? 13'd0 :
-                       completion_count < completion_room ? completion_count : completion_room;
+    completion_room  = {(s1_desc.length == 10'd0 ? 11'd1024 : {1'b0, s1_desc.length}), 2'b00} -
+                       13'(s1_desc.address[1:0]);
+    completion_count = s1_desc.byte_count == 12'd0 ? 13'd4096 : {1'b0, s1_desc.byte_count};
+  end
+
+  always_ff @(posedge core_clk) begin
+    completion_bytes <= !s1_desc.with_data ? 13'd0 :
+                        completion_count < completion_room ? completion_count : completion_room;
+  end
+
+  always_comb begin
     table_outstanding = table_found_outstanding > completion_bytes ?
                         table_found_outstanding - completion_bytes : 13'd0;
     table_retire      = s2_desc.status != 3'b000 || table_outstanding == 13'd0;

@@ -108,9 +108,10 @@ module xbar_table
     end
   end
 
+  // At most one entry matches, so its index is an OR of the match bits
   always_comb begin
     found_index = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) if (match[i]) found_index = 4'(i);
+    for (int i = 0; i < ENTRIES; i++) if (match[i]) found_index |= 4'(i);
     found      = |match;
     found_dead = |(match & dead);
   end
@@ -127,17 +128,24 @@ module xbar_table
   logic [3:0]         free_index;
   logic [4:0]         free_count;
 
+  // The free entry for the next insert is picked a cycle ahead, from the
+  // entries as they will be after this cycle
+  logic [ENTRIES-1:0] valid_next;
+
   always_comb begin
-    free       = ~valid;
-    free_index = '0;
+    free       = ~valid_next;
     free_count = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) if (free[i]) free_index = 4'(i);
     for (int i = 0; i < ENTRIES; i++) free_count = free_count + 5'(free[i]);
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) room <= 1'b0;
-    else             room <= free_count > 5'd4;
+    if (!core_rst_n) begin
+      room       <= 1'b0;
+      free_index <= '0;
+    end else begin
+      room <= free_count > 5'd4;
+      for (int i = ENTRIES - 1; i >= 0; i--) if (free[i]) free_index <= 4'(i);
+    end
   end
 
   // ==========================================================================
@@ -251,19 +259,24 @@ module xbar_table
                              : {update_requester, update_tag, update_outstanding, update_lower};
   end
 
+  always_comb begin
+    valid_next = valid;
+    if (insert)                  valid_next[free_index]        = 1'b1;
+    if (update && update_retire) valid_next[update_index]      = 1'b0;
+    if (walk_retire)             valid_next[walk_retire_index] = 1'b0;
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       valid      <= '0;
       dead       <= '0;
       stamp_next <= '0;
     end else begin
+      valid <= valid_next;
       if (insert) begin
-        valid[free_index] <= 1'b1;
-        dead[free_index]  <= insert_dead;
-        stamp_next        <= stamp_next + 8'd1;
+        dead[free_index] <= insert_dead;
+        stamp_next       <= stamp_next + 8'd1;
       end
-      if (update && update_retire) valid[update_index] <= 1'b0;
-      if (walk_retire)             valid[walk_retire_index] <= 1'b0;
       for (int i = 0; i < ENTRIES; i++)
         if (valid[i] && requester_port[i] < 3'(LINKS) && down_event[requester_port[i]]) dead[i] <= 1'b1;
     end
