@@ -1,5 +1,5 @@
 # ============================================================================
-# unit.mk : unit tests, area and timing of the crossbar
+# unit.mk : unit tests and timing of the crossbar
 # ============================================================================
 
 XBAR_BUILD := build/xbar
@@ -10,7 +10,7 @@ XBAR_FLAGS := --binary --timing --assert -j 2 --timescale 1ns/1ps -Wall -Wno-UNU
 
 UNIT_TESTS += unit-xbar
 
-.PHONY: unit-xbar unit-xbar-lint unit-xbar-mutants
+.PHONY: unit-xbar unit-xbar-lint unit-xbar-mutants unit-xbar-ooc
 
 unit-xbar-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module xbar -f $(XBAR_LIST)
@@ -30,3 +30,8 @@ unit-xbar: unit-xbar-lint $(XBAR_BUILD)/obj/Vtb_xbar
 # Each broken copy of the crossbar must fail the testbench
 unit-xbar-mutants:
 	python3 tb/unit/xbar/mutants.py --work $(XBAR_BUILD)/mutants
+
+# Out of context at 96 MHz from the crossbar's own file list, for as long as
+# rtl/files.f does not hold it
+unit-xbar-ooc:
+	$(MAKE) --no-print-directory ooc UNIT=xbar RTL_LIST=$(XBAR_LIST)
