@@ -128,12 +128,15 @@ module xbar_table
   logic [3:0]         free_index;
   logic [4:0]         free_count;
 
-  // The free entry for the next insert is picked a cycle ahead, from the
-  // entries as they will be after this cycle
+  // The free entry for the next insert is picked a cycle ahead. The insert
+  // of this cycle and the one being written are not free, and an entry
+  // retired now is counted free from the next cycle.
   logic [ENTRIES-1:0] valid_next;
 
   always_comb begin
-    free       = ~valid_next;
+    free = ~valid;
+    if (insert)       free[free_index]  = 1'b0;
+    if (write_insert) free[write_index] = 1'b0;
     free_count = '0;
     for (int i = 0; i < ENTRIES; i++) free_count = free_count + 5'(free[i]);
   end
@@ -252,18 +255,51 @@ module xbar_table
   // ==========================================================================
   // Entry updates
   // ==========================================================================
+  // Inserts and updates are written a cycle after stage 2, from registers.
+  // The next completion of an entry comes from the same input several
+  // cycles later, so it always sees the write.
+  logic        write_insert;
+  logic        write_update;
+  logic        write_retire;
+  logic [3:0]  write_index;
+  logic [43:0] write_data;
+  logic [2:0]  write_link;
+  logic        write_dead;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_insert <= 1'b0;
+      write_update <= 1'b0;
+      write_retire <= 1'b0;
+      write_index  <= '0;
+      write_link   <= '0;
+      write_dead   <= 1'b0;
+    end else begin
+      write_insert <= insert;
+      write_update <= update;
+      write_retire <= update && update_retire;
+      write_index  <= insert ? free_index : update_index;
+      write_link   <= insert_link;
+      write_dead   <= insert_dead;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    write_data <= insert ? {insert_requester, insert_tag, insert_outstanding, insert_lower}
+                         : {update_requester, update_tag, update_outstanding, update_lower};
+  end
+
   always_comb begin
-    ram_write       = insert || update;
-    ram_write_index = insert ? free_index : update_index;
-    ram_write_data  = insert ? {insert_requester, insert_tag, insert_outstanding, insert_lower}
-                             : {update_requester, update_tag, update_outstanding, update_lower};
+    ram_write       = write_insert || write_update;
+    ram_write_index = write_index;
+    ram_write_data  = write_data;
   end
 
   always_comb begin
     valid_next = valid;
-    if (insert)                  valid_next[free_index]        = 1'b1;
-    if (update && update_retire) valid_next[update_index]      = 1'b0;
-    if (walk_retire)             valid_next[walk_retire_index] = 1'b0;
+    if (write_insert) valid_next[write_index]       = 1'b1;
+    if (write_retire) valid_next[write_index]       = 1'b0;
+    if (walk_retire)  valid_next[walk_retire_index] = 1'b0;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -273,9 +309,10 @@ module xbar_table
       stamp_next <= '0;
     end else begin
       valid <= valid_next;
-      if (insert) begin
-        dead[free_index] <= insert_dead;
-        stamp_next       <= stamp_next + 8'd1;
+      if (write_insert) begin
+        dead[write_index] <= write_dead || (bus_port(write_data[43:36]) < 3'(LINKS) &&
+                                            down_event[bus_port(write_data[43:36])]);
+        stamp_next        <= stamp_next + 8'd1;
       end
       for (int i = 0; i < ENTRIES; i++)
         if (valid[i] && requester_port[i] < 3'(LINKS) && down_event[requester_port[i]]) dead[i] <= 1'b1;
@@ -283,12 +320,12 @@ module xbar_table
   end
 
   always_ff @(posedge core_clk) begin
-    if (insert) begin
-      link[free_index]           <= insert_link;
-      requester_port[free_index] <= bus_port(insert_requester[15:8]);
-      requester[free_index]      <= insert_requester;
-      tag[free_index]            <= insert_tag;
-      stamp[free_index]          <= stamp_next;
+    if (write_insert) begin
+      link[write_index]           <= write_link;
+      requester_port[write_index] <= bus_port(write_data[43:36]);
+      requester[write_index]      <= write_data[43:28];
+      tag[write_index]            <= write_data[27:20];
+      stamp[write_index]          <= stamp_next;
     end
   end
 
