@@ -80,7 +80,7 @@ VARIANTS = [
      "assign abort_valid      = walk_state == WALK_ANSWER && !lookup_active;",
      "assign abort_valid      = 1'b0;"),
     ("late_read_delivered", "xbar.sv",
-     "assign s2_late = s2_valid && s2_deliver && s2_request && s2_target < 4'(LINKS) && !up[s2_target[2:0]];",
+     "assign s2_late = s2_valid && s2_deliver && s2_request && s2_target_down;",
      "assign s2_late = 1'b0;"),
 ]
 

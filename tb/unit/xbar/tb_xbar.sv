@@ -955,6 +955,20 @@ module tb_xbar;
       end
     end
 
+    // Reads routed to the link but not yet handed over are answered with
+    // Unsupported Request, and transfers still on their way are dropped
+    for (int c = 0; c < 2; c++) begin
+      for (int k = expected[link][c].size() - 1; k >= 0; k--) begin
+        Transfer item = expected[link][c].items[k];
+        if (item.desc.kind == 2'(NP)) begin
+          count_expected[COUNT_DOWN]++;
+          count_expected[COUNT_UNSUPPORTED]++;
+          expect_answer(item.desc, 1, read_bytes(item.desc), read_lower(item.desc));
+          expected[link][c].remove(k);
+        end
+      end
+    end
+
     @(negedge core_clk);
     link_up[link]   = 1'b0;
     link_down[link] = 1'b1;
@@ -1019,6 +1033,18 @@ module tb_xbar;
     checks++;
     if (arrivals[4][0].size() != 0 || arrivals[4][1].size() != 0)
       fail("link_down: a transfer held at a downed input was forwarded");
+  endtask
+
+  // A read routed to a link that goes down before it is handed over
+  task automatic test_late_read();
+    start_test("late_read");
+    ready_percent[3][0][NP] = 0;
+    repeat (10) @(posedge core_clk);
+    source_queue[1][0][NP].push(make_read(1, window_base[3] + 64'h204, 3, 4'b1100, 4'b0011, 8));
+    source_queue[HOST][0][NP].push(make_read(HOST, window_base[3] + 64'h404, 1, 4'b0010, 0, 9));
+    repeat (100) @(posedge core_clk);
+    take_link_down(3);
+    finish_test("late_read");
   endtask
 
   // Reads owed by a card are aborted in commit order when its link goes
@@ -1129,6 +1155,7 @@ module tb_xbar;
     test_order();
     test_vc1_bypass();
     test_link_down();
+    test_late_read();
     test_link_abort();
     test_dead_hold();
     test_registers();
