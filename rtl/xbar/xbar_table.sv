@@ -69,6 +69,14 @@ module xbar_table
   logic [7:0]                stamp_next;
 
   logic [43:0]               entry_ram [ENTRIES];
+  logic                      write_insert;
+  logic                      write_update;
+  logic                      write_retire;
+  logic [3:0]                write_index;
+  logic [43:0]               write_data;
+  logic [2:0]                write_link;
+  logic                      write_dead;
+
   logic                      ram_write;
   logic [3:0]                ram_write_index;
   logic [43:0]               ram_write_data;
@@ -258,13 +266,6 @@ module xbar_table
   // Inserts and updates are written a cycle after stage 2, from registers.
   // The next completion of an entry comes from the same input several
   // cycles later, so it always sees the write.
-  logic        write_insert;
-  logic        write_update;
-  logic        write_retire;
-  logic [3:0]  write_index;
-  logic [43:0] write_data;
-  logic [2:0]  write_link;
-  logic        write_dead;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
