@@ -302,19 +302,20 @@ module xbar
     return 3'(source);
   endfunction
 
-  logic       s1_found;
-  logic [2:0] s1_destination;
+  logic [LINKS-1:0] s1_hit;
+  logic             s1_by_window;
+  logic [2:0]       s1_id_port;
 
   xbar_route u_route (
     .desc            (s1_desc),
-    .source_port     (port_of(s1_source)),
     .window_base,
     .window_mask_low,
     .window_mask_high,
     .window_small,
     .window_enabled,
-    .found           (s1_found),
-    .destination     (s1_destination)
+    .hit             (s1_hit),
+    .by_window       (s1_by_window),
+    .id_port         (s1_id_port)
   );
 
   logic        s2_valid;
@@ -323,9 +324,14 @@ module xbar
   logic [3:0]  s2_target;
   desc_t       s2_desc;
   logic [31:0] s2_word;
-  logic        s2_found;
-  logic [2:0]  s2_destination;
-  logic        s2_down;
+  logic [LINKS-1:0] s2_hit;
+  logic             s2_by_window;
+  logic [2:0]       s2_id_port;
+  logic             s2_id_down;
+  logic [LINKS-1:0] s2_hit_down;
+  logic             s2_found;
+  logic [2:0]       s2_destination;
+  logic             s2_down;
   logic        s2_target_down;
 
   // Link state is looked up at stage 1
@@ -335,18 +341,22 @@ module xbar
       s2_source      <= '0;
       s2_deliver     <= 1'b0;
       s2_target      <= '0;
-      s2_found       <= 1'b0;
-      s2_destination <= '0;
-      s2_down        <= 1'b0;
+      s2_hit         <= '0;
+      s2_by_window   <= 1'b0;
+      s2_id_port     <= '0;
+      s2_id_down     <= 1'b0;
+      s2_hit_down    <= '0;
       s2_target_down <= 1'b0;
     end else begin
       s2_valid       <= s1_valid;
       s2_source      <= s1_source;
       s2_deliver     <= s1_deliver;
       s2_target      <= s1_target;
-      s2_found       <= s1_found;
-      s2_destination <= s1_destination;
-      s2_down        <= s1_destination < 3'(LINKS) && !up[s1_destination];
+      s2_hit         <= s1_hit;
+      s2_by_window   <= s1_by_window;
+      s2_id_port     <= s1_id_port;
+      s2_id_down     <= s1_id_port < 3'(LINKS) && !up[s1_id_port];
+      s2_hit_down    <= s1_hit & ~up;
       s2_target_down <= s1_target < 4'(LINKS) && !up[s1_target[2:0]];
     end
   end
@@ -354,6 +364,26 @@ module xbar
   always_ff @(posedge core_clk) begin
     s2_desc <= s1_desc;
     s2_word <= s1_word;
+  end
+
+  // The first window hit, and no route back to the own port but for a
+  // completion
+  logic [2:0] s2_window_port;
+  logic       s2_window_down;
+
+  always_comb begin
+    s2_window_port = 3'd7;
+    s2_window_down = 1'b0;
+    for (int n = LINKS - 1; n >= 0; n--) begin
+      if (s2_hit[n]) begin
+        s2_window_port = 3'(n);
+        s2_window_down = s2_hit_down[n];
+      end
+    end
+    s2_destination = s2_by_window ? s2_window_port : s2_id_port;
+    s2_down        = s2_by_window ? s2_window_down : s2_id_down;
+    s2_found       = s2_destination != 3'd7 &&
+                     (s2_desc.kind == KIND_CPL || s2_destination != port_of(s2_source));
   end
 
   // ==========================================================================

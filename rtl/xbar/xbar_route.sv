@@ -9,7 +9,6 @@ module xbar_route
   /* verilator lint_off UNUSEDSIGNAL */
   input  desc_t                   desc,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [2:0]              source_port,
 
   input  logic [LINKS-1:0][51:0]  window_base,
   input  logic [LINKS-1:0][19:0]  window_mask_low,
@@ -17,13 +16,14 @@ module xbar_route
   input  logic [LINKS-1:0]        window_small,
   input  logic [LINKS-1:0]        window_enabled,
 
-  output logic                    found,
-  output logic [2:0]              destination
+  output logic [LINKS-1:0]        hit,
+  output logic                    by_window,
+  output logic [2:0]              id_port
 );
 
   // Window hits, address bits 63:12 against base where the mask is set.
-  // A window below 4 GB compares every high bit.
-  logic [LINKS-1:0] hit;
+  // A window below 4 GB compares every high bit. The first hit and the
+  // own-port check are taken a stage later.
 
   always_comb begin
     for (int n = 0; n < LINKS; n++) begin
@@ -36,19 +36,10 @@ module xbar_route
     end
   end
 
-  logic [2:0] window_port;
-  always_comb begin
-    window_port = 3'd7;
-    for (int n = LINKS - 1; n >= 0; n--) if (hit[n]) window_port = 3'(n);
-  end
-
   // Completions by requester, messages by target, requests by window
   always_comb begin
-    if (desc.kind == KIND_CPL)  destination = bus_port(desc.requester[15:8]);
-    else if (desc.message)      destination = bus_port(desc.address[63:56]);
-    else                        destination = window_port;
-
-    found = destination != 3'd7 && (desc.kind == KIND_CPL || destination != source_port);
+    by_window = desc.kind != KIND_CPL && !desc.message;
+    id_port   = desc.kind == KIND_CPL ? bus_port(desc.requester[15:8]) : bus_port(desc.address[63:56]);
   end
 
 endmodule
