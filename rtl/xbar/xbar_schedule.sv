@@ -258,19 +258,23 @@ module xbar_schedule
   logic             answer_now;
   logic             offer_now;
   logic             route_now;
-  logic [5:0]       vc1_waiting;
-  logic [11:0]      vc0_waiting;
+  logic [5:0]       vc1_request;
+  logic [11:0]      vc0_request;
+  logic [4:0]       issued;
 
-  assign vc1_waiting = waiting[SOURCE_VC1 +: 6];
-  assign vc0_waiting = waiting[11:0];
+  assign vc1_request = request[SOURCE_VC1 +: 6];
+  assign vc0_request = request[11:0];
 
+  // A pick granted in the last cycle is recognised by its index
   always_comb begin
-    vc1_now    = vc1_valid && vc1_waiting[vc1_index] &&
+    vc1_now    = vc1_valid && vc1_request[vc1_index] && issued != 5'(SOURCE_VC1 + int'(vc1_index)) &&
                  !(vc1_deliver && issue_deliver && issue_target == vc1_target);
-    answer_now = answer_valid && waiting[SOURCE_ANSWER] && !(issue_deliver && issue_target == answer_target);
-    offer_now  = offer_pick_valid && vc0_waiting[offer_pick_source] &&
+    answer_now = answer_valid && request[SOURCE_ANSWER] && issued != 5'(SOURCE_ANSWER) &&
+                 !(issue_deliver && issue_target == answer_target);
+    offer_now  = offer_pick_valid && vc0_request[offer_pick_source] && issued != {1'b0, offer_pick_source} &&
                  !(issue_deliver && issue_target == offer_pick_target);
-    route_now  = route_valid && vc0_waiting[route_index] && !routed[{1'b0, route_index}];
+    route_now  = route_valid && vc0_request[route_index] && issued != {1'b0, route_index} &&
+                 !routed[{1'b0, route_index}];
   end
 
   logic             grant_offer;
@@ -295,6 +299,7 @@ module xbar_schedule
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       issue               <= '0;
+      issued              <= 5'd31;
       issue_deliver       <= 1'b0;
       issue_target        <= '0;
       granted_offer       <= 1'b0;
@@ -306,7 +311,12 @@ module xbar_schedule
       granted_port        <= '0;
       granted_route_index <= '0;
     end else begin
-      issue <= '0;
+      issue  <= '0;
+      issued <= 5'd31;
+      if (vc1_now)                issued <= 5'(SOURCE_VC1 + int'(vc1_index));
+      else if (answer_now)        issued <= 5'(SOURCE_ANSWER);
+      else if (grant_offer)       issued <= {1'b0, offer_pick_source};
+      else if (grant_route)       issued <= {1'b0, route_index};
       if (vc1_now)     issue[SOURCE_VC1 + int'(vc1_index)] <= 1'b1;
       if (answer_now && !vc1_now) issue[SOURCE_ANSWER] <= 1'b1;
       if (grant_offer) issue[{1'b0, offer_pick_source}] <= 1'b1;
