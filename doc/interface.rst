@@ -584,9 +584,10 @@ reg_addr, reg_wdata    6, 32        address bits 7:2
 reg_ack, reg_rdata     1, 32  out   acknowledge two cycles after the select, and data
 =====================  =====  ====  ==================================================
 
-Every output and every ready bit is a register output. The crossbar takes
-sink ready bits and source cycles into registers in the cycle they transfer,
-and link_up, link_down and the assembler releases a cycle after they change.
+Every output and every ready bit of the crossbar is a register output. A
+source's cycles go into registers in the cycle they transfer, a sink's
+ready bits go through a few gates of the output into its registers, and
+link_up, link_down and the assembler releases are registered before use.
 
 The host bridge (port 5) is always up. A VC1 transfer takes 14 core_clk
 cycles (194 ns) from the cycle its descriptor is taken at an input to the
