@@ -331,6 +331,7 @@ module xbar
   logic [LINKS-1:0] s2_hit_down;
   logic             s2_found;
   logic [2:0]       s2_destination;
+  logic [2:0]       s2_requester_port;
   logic             s2_down;
   logic        s2_target_down;
 
@@ -347,6 +348,7 @@ module xbar
       s2_id_down     <= 1'b0;
       s2_hit_down    <= '0;
       s2_target_down <= 1'b0;
+      s2_requester_port <= '0;
     end else begin
       s2_valid       <= s1_valid;
       s2_source      <= s1_source;
@@ -358,6 +360,7 @@ module xbar
       s2_id_down     <= s1_id_port < 3'(LINKS) && !up[s1_id_port];
       s2_hit_down    <= s1_hit & ~up;
       s2_target_down <= s1_target < 4'(LINKS) && !up[s1_target[2:0]];
+      s2_requester_port <= bus_port(s1_desc.requester[15:8]);
     end
   end
 
@@ -408,6 +411,7 @@ module xbar
   logic [7:0]  abort_tag;
   logic [11:0] abort_byte_count;
   logic [6:0]  abort_lower;
+  logic [2:0]  abort_port;
   logic        abort_taken;
   logic        s1_counted;
   logic        s1_read;
@@ -451,6 +455,7 @@ module xbar
     .abort_tag,
     .abort_byte_count,
     .abort_lower,
+    .abort_port,
     .abort_taken
   );
 
@@ -576,7 +581,7 @@ module xbar
     end else begin
       if (answer_load) begin
         answer_valid <= 1'b1;
-        answer_port  <= bus_port(answer_next.requester[15:8]);
+        answer_port  <= unsupported_load ? s2_requester_port : abort_port;
       end else if (answer_taken || answer_lost) begin
         answer_valid <= 1'b0;
       end

@@ -51,6 +51,7 @@ module xbar_table
   output logic [7:0]             abort_tag,
   output logic [11:0]            abort_byte_count,
   output logic [6:0]             abort_lower,
+  output logic [2:0]             abort_port,
   input  logic                   abort_taken
 );
 
@@ -259,6 +260,7 @@ module xbar_table
   assign abort_tag        = ram_read_data[27:20];
   assign abort_byte_count = ram_read_data[18:7];
   assign abort_lower      = ram_read_data[6:0];
+  assign abort_port       = requester_port[best_index];
 
   // ==========================================================================
   // Entry updates
