@@ -155,8 +155,10 @@ module xbar_input
         main_target <= result_target;
       end
 
-      if (!(state_next inside {COLLECT, WAIT, FLIGHT})) doomed <= 1'b0;
-      else if (flush && state != IDLE)                  doomed <= 1'b1;
+      // Cleared from the present state, which is early enough because an
+      // idle port takes its next descriptor two cycles later at the soonest
+      if (!(state inside {COLLECT, WAIT, FLIGHT})) doomed <= 1'b0;
+      else if (flush)                              doomed <= 1'b1;
 
       if (state == CONNECTED && take_beat) data_last <= in_eop;
     end
@@ -245,7 +247,7 @@ module xbar_input
       if (np_state == NP_IDLE && np_state_next == NP_WAIT) begin
         np_routed        <= 1'b0;
         np_behind_posted <= state != IDLE && kind == KIND_P;
-      end else if (state_next == IDLE) begin
+      end else if (state == IDLE) begin
         np_behind_posted <= 1'b0;
       end
       if (np_state == NP_FLIGHT && np_result && result_outcome == OUTCOME_ROUTED) begin
