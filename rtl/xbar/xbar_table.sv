@@ -199,8 +199,17 @@ module xbar_table
     scan_age = stamp_next - stamp[scan_index];
   end
 
+  // An abort taken by the answer register is retired a cycle later, from a
+  // register
+  logic abort_taken_seen;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) abort_taken_seen <= 1'b0;
+    else             abort_taken_seen <= abort_taken;
+  end
+
   assign walk_retire       = (walk_state == WALK_SCAN && scan_own && dead[scan_index]) ||
-                             (walk_state == WALK_ANSWER && abort_taken);
+                             (walk_state == WALK_ANSWER && abort_taken_seen);
   assign walk_retire_index = walk_state == WALK_SCAN ? scan_index : best_index;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -241,7 +250,7 @@ module xbar_table
           end
         end
         WALK_ANSWER: begin
-          if (abort_taken) begin
+          if (abort_taken_seen) begin
             walk_state <= WALK_SCAN;
             scan_index <= '0;
             best_valid <= 1'b0;
@@ -255,7 +264,7 @@ module xbar_table
 
   // The RAM read port serves the lookup first and the walk when it is free
   assign ram_read_index   = lookup_active ? found_index : best_index;
-  assign abort_valid      = walk_state == WALK_ANSWER && !lookup_active;
+  assign abort_valid      = walk_state == WALK_ANSWER && !lookup_active && !abort_taken_seen;
   assign abort_requester  = ram_read_data[43:28];
   assign abort_tag        = ram_read_data[27:20];
   assign abort_byte_count = ram_read_data[18:7];

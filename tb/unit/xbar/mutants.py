@@ -77,7 +77,7 @@ VARIANTS = [
      "else if (s2_counted && (!table_found || table_found_dead)) s2_outcome = OUTCOME_DROPPED;",
      "else if (s2_counted && table_found_dead) s2_outcome = OUTCOME_DROPPED;"),
     ("no_aborts", "xbar_table.sv",
-     "assign abort_valid      = walk_state == WALK_ANSWER && !lookup_active;",
+     "assign abort_valid      = walk_state == WALK_ANSWER && !lookup_active && !abort_taken_seen;",
      "assign abort_valid      = 1'b0;"),
     ("late_read_delivered", "xbar.sv",
      "assign s2_late = s2_valid && s2_deliver && s2_request && s2_target_down;",
