@@ -757,10 +757,21 @@ module tb_xbar;
         address = address & ~longint'(64'hFFF) | 64'($urandom_range(0, 1023 - dws) * 4);
         source_queue[port][0][NP].push(make_read(port, address, dws, $urandom_range(1, 15),
                                                       dws == 1 ? 0 : $urandom_range(1, 15) | 8, i));
-      end else if (choice < 90) begin
+      end else if (choice < 88) begin
         int bus;
         bus = $urandom_range(PORTS);
         source_queue[port][1][P].push(make_message(port, bus, i, i));
+      end else if (choice < 92 && port < LINKS) begin
+        // An Unsupported Request made by a receive path for a VC1 read
+        Transfer answer;
+        desc_t   request;
+        request           = '0;
+        request.requester = 16'(port_bus($urandom_range(PORTS - 1)) << 8);
+        request.tag       = 8'(i);
+        answer = make_completion(port, 1, request, 4, 0, 0, 1);
+        answer.desc.source    = 3'd7;
+        answer.desc.completer = '0;
+        source_queue[port][1][CPL].push(answer);
       end else begin
         source_queue[port][1][P].push(make_write(port, 1, address & ~longint'(3), 1, i));
       end
