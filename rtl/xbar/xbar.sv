@@ -329,6 +329,8 @@ module xbar
   logic [2:0]       s2_id_port;
   logic             s2_id_down;
   logic [LINKS-1:0] s2_hit_down;
+  logic [LINKS-1:0] s2_own;
+  logic             s2_id_found;
   logic             s2_found;
   logic [2:0]       s2_destination;
   logic [2:0]       s2_requester_port;
@@ -347,6 +349,8 @@ module xbar
       s2_id_port     <= '0;
       s2_id_down     <= 1'b0;
       s2_hit_down    <= '0;
+      s2_own         <= '0;
+      s2_id_found    <= 1'b0;
       s2_target_down <= 1'b0;
       s2_requester_port <= '0;
     end else begin
@@ -359,6 +363,8 @@ module xbar
       s2_id_port     <= s1_id_port;
       s2_id_down     <= s1_id_port < 3'(LINKS) && !up[s1_id_port];
       s2_hit_down    <= s1_hit & ~up;
+      s2_own         <= LINKS'(1) << port_of(s1_source);
+      s2_id_found    <= s1_id_port != 3'd7 && (s1_desc.kind == KIND_CPL || s1_id_port != port_of(s1_source));
       s2_target_down <= s1_target < 4'(LINKS) && !up[s1_target[2:0]];
       s2_requester_port <= bus_port(s1_desc.requester[15:8]);
     end
@@ -374,19 +380,16 @@ module xbar
   logic [2:0] s2_window_port;
   logic       s2_window_down;
 
+  logic [LINKS-1:0] s2_first;
+
   always_comb begin
+    s2_first       = s2_hit & ~(s2_hit << 1) & ~(s2_hit << 2) & ~(s2_hit << 3) & ~(s2_hit << 4);
     s2_window_port = 3'd7;
-    s2_window_down = 1'b0;
-    for (int n = LINKS - 1; n >= 0; n--) begin
-      if (s2_hit[n]) begin
-        s2_window_port = 3'(n);
-        s2_window_down = s2_hit_down[n];
-      end
-    end
+    for (int n = 0; n < LINKS; n++) if (s2_first[n]) s2_window_port = 3'(n);
+    s2_window_down = |(s2_first & s2_hit_down);
     s2_destination = s2_by_window ? s2_window_port : s2_id_port;
     s2_down        = s2_by_window ? s2_window_down : s2_id_down;
-    s2_found       = s2_destination != 3'd7 &&
-                     (s2_desc.kind == KIND_CPL || s2_destination != port_of(s2_source));
+    s2_found       = s2_by_window ? |s2_hit && !(|(s2_first & s2_own)) : s2_id_found;
   end
 
   // ==========================================================================

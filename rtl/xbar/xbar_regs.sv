@@ -150,10 +150,18 @@ module xbar_regs
     else             counters_clear <= write && reg_addr == XB_CONTROL && reg_wdata[0];
   end
 
+  // Events are registered first and counted a cycle late
+  logic [COUNTERS-1:0] counted;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) counted <= '0;
+    else             counted <= count_event;
+  end
+
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < COUNTERS; i++) begin
-      if (counters_clear)                      count[i] <= '0;
-      else if (count_event[i] && ~&count[i])   count[i] <= count[i] + 16'd1;
+      if (counters_clear)                  count[i] <= '0;
+      else if (counted[i] && ~&count[i])   count[i] <= count[i] + 16'd1;
     end
   end
 
