@@ -426,9 +426,9 @@ completions by the bus number of their requester ID.
 A window is given by a base and a size in the crossbar registers, section
 2.9. The size is a power of two of at least 4 KB and the base a multiple of
 it. A request hits the window when its address bits 63:12 equal those of
-the base at every bit of value at least the size. Windows are checked from link 0
-to link 4 and the first hit wins. A window of size zero is off, which is
-its reset state.
+the base at every bit of value at least the size. Windows are checked from
+link 0 to link 4 and the first hit wins. A window of size zero is off,
+which is its reset state.
 
 A request that hits no window or the window of its own ingress link, and a
 message to its own port, find no route. Such a transfer is answered with an
@@ -630,7 +630,6 @@ The counters are 16 bits wide, saturate, and clear on a core reset and on
 XB_CONTROL[0]. A window takes effect for requests routed from the cycle after
 the write of each of its words, so a window should be written while no
 request for it is in flight.
-
 
 3 Transmit Assembler
 --------------------
