@@ -447,7 +447,7 @@ matches no entry is dropped and counted.
 
 The five tables share 16 entries. An entry is made when a read is handed to
 its output, so a read still in the assembler's queue has one, and a read is
-handed to a link only while more than four entries are free. A completion
+handed to a link only while more than five entries are free. A completion
 is counted against its entry when the crossbar routes it, a few cycles
 after it leaves the receive queue, and the bytes it carries are its Byte
 Count, or its DWs less the offset of its first byte when that is smaller.

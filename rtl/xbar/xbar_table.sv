@@ -132,7 +132,8 @@ module xbar_table
   // Room
   // ==========================================================================
   // Up to four reads can be granted toward the links before the first of
-  // them is entered, so room means more than four free entries.
+  // them is entered, and one more is on its way in, so room means more
+  // than five free entries.
   logic [ENTRIES-1:0] free;
   logic [3:0]         free_index;
   logic [4:0]         free_count;
@@ -142,12 +143,17 @@ module xbar_table
   // retired now is counted free from the next cycle.
   logic [ENTRIES-1:0] valid_next;
 
+  // The count leaves out the insert of this cycle, which the margin of
+  // four covers, so that it does not wait on stage 2
+  logic [ENTRIES-1:0] settled_free;
+
   always_comb begin
-    free = ~valid;
-    if (insert)       free[free_index]  = 1'b0;
-    if (write_insert) free[write_index] = 1'b0;
+    settled_free = ~valid;
+    if (write_insert) settled_free[write_index] = 1'b0;
+    free = settled_free;
+    if (insert) free[free_index] = 1'b0;
     free_count = '0;
-    for (int i = 0; i < ENTRIES; i++) free_count = free_count + 5'(free[i]);
+    for (int i = 0; i < ENTRIES; i++) free_count = free_count + 5'(settled_free[i]);
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -155,7 +161,7 @@ module xbar_table
       room       <= 1'b0;
       free_index <= '0;
     end else begin
-      room <= free_count > 5'd4;
+      room <= free_count > 5'd5;
       for (int i = ENTRIES - 1; i >= 0; i--) if (free[i]) free_index <= 4'(i);
     end
   end
