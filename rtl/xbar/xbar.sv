@@ -625,6 +625,7 @@ module xbar
     xbar_output #(.CHANNEL(CHANNEL)) u_output (
       .core_clk,
       .core_rst_n,
+      .capture     (load_decoded[t]),
       .load        (load[t]),
       .load_desc   (s2_desc),
       .load_word   (s2_word),

@@ -10,7 +10,9 @@ module xbar_output
   input  logic                   core_clk,
   input  logic                   core_rst_n,
 
-  // Descriptor from the bus
+  // Descriptor from the bus. The registers take it on capture, a register
+  // output that drives some 180 enables, and the transfer starts on load.
+  input  logic                   capture,
   input  logic                   load,
   input  desc_t                  load_desc,
   input  logic [31:0]            load_word,
@@ -116,8 +118,8 @@ module xbar_output
   end
 
   always_ff @(posedge core_clk) begin
-    if (state == IDLE && load) out_desc <= load_desc;
-    if (CHANNEL && state == IDLE && load) out_data <= load_word;
+    if (capture)                 out_desc <= load_desc;
+    if (CHANNEL && capture)      out_data <= load_word;
     else if (pull)                        out_data <= data_word[port];
   end
 
