@@ -64,4 +64,12 @@ rtl/host/host_tx.sv
 rtl/host/host_bridge.sv
 rtl/host/flash_ctrl.sv
 rtl/host/link_stats.sv
+rtl/xbar/xbar_pkg.sv
+rtl/xbar/xbar_route.sv
+rtl/xbar/xbar_input.sv
+rtl/xbar/xbar_output.sv
+rtl/xbar/xbar_regs.sv
+rtl/xbar/xbar_schedule.sv
+rtl/xbar/xbar_table.sv
+rtl/xbar/xbar.sv
 rtl/top/rootcard_top.sv

@@ -1,0 +1,350 @@
+// ============================================================================
+// xbar_table.sv : forwarded reads, dead entries and link-down aborts
+// ============================================================================
+
+module xbar_table
+  import xbar_pkg::*;
+#(
+  parameter int ENTRIES = 16
+) (
+  input  logic                   core_clk,
+  input  logic                   core_rst_n,
+
+  // Lookup at bus stage 1, answered at stage 2
+  input  logic                   look_valid,
+  input  logic [15:0]            look_requester,
+  input  logic [7:0]             look_tag,
+  input  logic [2:0]             look_link,
+  output logic                   found,
+  output logic                   found_dead,
+  output logic [3:0]             found_index,
+  output logic [12:0]            found_outstanding,
+  output logic [6:0]             found_lower,
+  output logic                   held,
+
+  // Completion counted against its entry, at stage 2
+  input  logic                   update,
+  input  logic [3:0]             update_index,
+  input  logic                   update_retire,
+  input  logic [15:0]            update_requester,
+  input  logic [7:0]             update_tag,
+  input  logic [12:0]            update_outstanding,
+  input  logic [6:0]             update_lower,
+
+  // Read delivered to a link, at stage 2
+  input  logic                   insert,
+  input  logic [2:0]             insert_link,
+  input  logic [15:0]            insert_requester,
+  input  logic [7:0]             insert_tag,
+  input  logic [12:0]            insert_outstanding,
+  input  logic [6:0]             insert_lower,
+  input  logic                   insert_dead,
+  output logic                   room,
+
+  // Link down
+  input  logic [LINKS-1:0]       down_event,
+  input  logic [LINKS-1:0]       flushing,
+
+  // Completer Abort of a live entry of a link that went down
+  output logic                   abort_valid,
+  output logic [15:0]            abort_requester,
+  output logic [7:0]             abort_tag,
+  output logic [11:0]            abort_byte_count,
+  output logic [6:0]             abort_lower,
+  output logic [2:0]             abort_port,
+  input  logic                   abort_taken
+);
+
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
+  // Keys and state in registers for the compare, the rest in LUT RAM. The
+  // stamp orders the entries by commit for the aborts.
+  logic [ENTRIES-1:0]        valid;
+  logic [ENTRIES-1:0]        dead;
+  logic [ENTRIES-1:0][2:0]   link;
+  logic [ENTRIES-1:0][2:0]   requester_port;
+  logic [ENTRIES-1:0][15:0]  requester;
+  logic [ENTRIES-1:0][7:0]   tag;
+  logic [ENTRIES-1:0][7:0]   stamp;
+  logic [7:0]                stamp_next;
+
+  logic [43:0]               entry_ram [ENTRIES];
+  logic                      write_insert;
+  logic                      write_update;
+  logic                      write_retire;
+  logic [3:0]                write_index;
+  logic [43:0]               write_data;
+  logic [2:0]                write_link;
+  logic                      write_dead;
+
+  logic                      ram_write;
+  logic [3:0]                ram_write_index;
+  logic [43:0]               ram_write_data;
+  logic [3:0]                ram_read_index;
+  logic [43:0]               ram_read_data;
+
+  always_ff @(posedge core_clk) begin
+    if (ram_write) entry_ram[ram_write_index] <= ram_write_data;
+  end
+
+  assign ram_read_data = entry_ram[ram_read_index];
+
+  // ==========================================================================
+  // Lookup
+  // ==========================================================================
+  logic [ENTRIES-1:0] same_key;
+  logic [ENTRIES-1:0] same_key_link;
+  logic [ENTRIES-1:0] match;
+  logic               lookup_active;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      same_key[i]      = valid[i] && requester[i] == look_requester && tag[i] == look_tag;
+      same_key_link[i] = same_key[i] && link[i] == look_link;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      match         <= '0;
+      held          <= 1'b0;
+      lookup_active <= 1'b0;
+    end else begin
+      match         <= look_valid ? same_key_link : '0;
+      held          <= look_valid && |(same_key & dead);
+      lookup_active <= look_valid;
+    end
+  end
+
+  // At most one entry matches, so its index is an OR of the match bits
+  always_comb begin
+    found_index = '0;
+    for (int i = 0; i < ENTRIES; i++) if (match[i]) found_index |= 4'(i);
+    found      = |match;
+    found_dead = |(match & dead);
+  end
+
+  assign found_outstanding = ram_read_data[19:7];
+  assign found_lower       = ram_read_data[6:0];
+
+  // ==========================================================================
+  // Room
+  // ==========================================================================
+  // Up to four reads can be granted toward the links before the first of
+  // them is entered, and one more is on its way in, so room means more
+  // than five free entries.
+  logic [ENTRIES-1:0] free;
+  logic [3:0]         free_index;
+  logic [4:0]         free_count;
+
+  // The free entry for the next insert is picked a cycle ahead. The insert
+  // of this cycle and the one being written are not free, and an entry
+  // retired now is counted free from the next cycle.
+  logic [ENTRIES-1:0] valid_next;
+
+  // The count leaves out the insert of this cycle, which the margin of
+  // four covers, so that it does not wait on stage 2
+  logic [ENTRIES-1:0] settled_free;
+
+  always_comb begin
+    settled_free = ~valid;
+    if (write_insert) settled_free[write_index] = 1'b0;
+    free = settled_free;
+    if (insert) free[free_index] = 1'b0;
+    free_count = '0;
+    for (int i = 0; i < ENTRIES; i++) free_count = free_count + 5'(settled_free[i]);
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      room       <= 1'b0;
+      free_index <= '0;
+    end else begin
+      room <= free_count > 5'd5;
+      for (int i = ENTRIES - 1; i >= 0; i--) if (free[i]) free_index <= 4'(i);
+    end
+  end
+
+  // ==========================================================================
+  // Aborts
+  // ==========================================================================
+  // Each link seen down is walked alone once its input has been flushed.
+  // A scan visits every entry of the link, retires the dead ones, and keeps
+  // the oldest live one, which is then answered and retired.
+  typedef enum logic [1:0] {
+    WALK_IDLE,
+    WALK_SCAN,
+    WALK_ANSWER
+  } walk_state_t;
+
+  walk_state_t      walk_state;
+  logic [LINKS-1:0] pending;
+  logic [2:0]       walk_link;
+  logic [3:0]       scan_index;
+  logic             best_valid;
+  logic [3:0]       best_index;
+  logic [7:0]       best_age;
+  logic [7:0]       scan_age;
+  logic             scan_own;
+  logic             walk_retire;
+  logic [3:0]       walk_retire_index;
+  logic [2:0]       next_link;
+  logic             next_found;
+
+  always_comb begin
+    next_found = 1'b0;
+    next_link  = '0;
+    for (int n = LINKS - 1; n >= 0; n--) begin
+      if (pending[n] && !flushing[n]) begin
+        next_found = 1'b1;
+        next_link  = 3'(n);
+      end
+    end
+    scan_own = valid[scan_index] && link[scan_index] == walk_link;
+    scan_age = stamp_next - stamp[scan_index];
+  end
+
+  // An abort taken by the answer register is retired a cycle later, from a
+  // register
+  logic abort_taken_seen;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) abort_taken_seen <= 1'b0;
+    else             abort_taken_seen <= abort_taken;
+  end
+
+  assign walk_retire       = (walk_state == WALK_SCAN && scan_own && dead[scan_index]) ||
+                             (walk_state == WALK_ANSWER && abort_taken_seen);
+  assign walk_retire_index = walk_state == WALK_SCAN ? scan_index : best_index;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      walk_state <= WALK_IDLE;
+      pending    <= '0;
+      walk_link  <= '0;
+      scan_index <= '0;
+      best_valid <= 1'b0;
+      best_index <= '0;
+      best_age   <= '0;
+    end else begin
+      pending <= pending | down_event;
+      unique case (walk_state)
+        WALK_IDLE: begin
+          if (next_found) begin
+            walk_state <= WALK_SCAN;
+            walk_link  <= next_link;
+            scan_index <= '0;
+            best_valid <= 1'b0;
+            best_age   <= '0;
+          end
+        end
+        WALK_SCAN: begin
+          if (scan_own && !dead[scan_index] && (!best_valid || scan_age >= best_age)) begin
+            best_valid <= 1'b1;
+            best_index <= scan_index;
+            best_age   <= scan_age;
+          end
+          scan_index <= scan_index + 4'd1;
+          if (scan_index == 4'(ENTRIES - 1)) begin
+            if (best_valid || (scan_own && !dead[scan_index])) begin
+              walk_state <= WALK_ANSWER;
+            end else begin
+              walk_state         <= WALK_IDLE;
+              pending[walk_link] <= down_event[walk_link];
+            end
+          end
+        end
+        WALK_ANSWER: begin
+          if (abort_taken_seen) begin
+            walk_state <= WALK_SCAN;
+            scan_index <= '0;
+            best_valid <= 1'b0;
+            best_age   <= '0;
+          end
+        end
+        default: walk_state <= WALK_IDLE;
+      endcase
+    end
+  end
+
+  // The RAM read port serves the lookup first and the walk when it is free
+  assign ram_read_index   = lookup_active ? found_index : best_index;
+  assign abort_valid      = walk_state == WALK_ANSWER && !lookup_active && !abort_taken_seen;
+  assign abort_requester  = ram_read_data[43:28];
+  assign abort_tag        = ram_read_data[27:20];
+  assign abort_byte_count = ram_read_data[18:7];
+  assign abort_lower      = ram_read_data[6:0];
+  assign abort_port       = requester_port[best_index];
+
+  // ==========================================================================
+  // Entry updates
+  // ==========================================================================
+  // Inserts and updates are written a cycle after stage 2, from registers.
+  // The next completion of an entry comes from the same input several
+  // cycles later, so it always sees the write.
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_insert <= 1'b0;
+      write_update <= 1'b0;
+      write_retire <= 1'b0;
+      write_index  <= '0;
+      write_link   <= '0;
+      write_dead   <= 1'b0;
+    end else begin
+      write_insert <= insert;
+      write_update <= update;
+      write_retire <= update && update_retire;
+      write_index  <= insert ? free_index : update_index;
+      write_link   <= insert_link;
+      write_dead   <= insert_dead;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    write_data <= insert ? {insert_requester, insert_tag, insert_outstanding, insert_lower}
+                         : {update_requester, update_tag, update_outstanding, update_lower};
+  end
+
+  always_comb begin
+    ram_write       = write_insert || write_update;
+    ram_write_index = write_index;
+    ram_write_data  = write_data;
+  end
+
+  always_comb begin
+    valid_next = valid;
+    if (write_insert) valid_next[write_index]       = 1'b1;
+    if (write_retire) valid_next[write_index]       = 1'b0;
+    if (walk_retire)  valid_next[walk_retire_index] = 1'b0;
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      valid      <= '0;
+      dead       <= '0;
+      stamp_next <= '0;
+    end else begin
+      valid <= valid_next;
+      if (write_insert) begin
+        dead[write_index] <= write_dead || (bus_port(write_data[43:36]) < 3'(LINKS) &&
+                                            down_event[bus_port(write_data[43:36])]);
+        stamp_next        <= stamp_next + 8'd1;
+      end
+      for (int i = 0; i < ENTRIES; i++)
+        if (valid[i] && requester_port[i] < 3'(LINKS) && down_event[requester_port[i]]) dead[i] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (write_insert) begin
+      link[write_index]           <= write_link;
+      requester_port[write_index] <= bus_port(write_data[43:36]);
+      requester[write_index]      <= write_data[43:28];
+      tag[write_index]            <= write_data[27:20];
+      stamp[write_index]          <= stamp_next;
+    end
+  end
+
+endmodule
