@@ -37,9 +37,10 @@ module eye_finder #(
   // Context of one pair
   // A run of good taps keeps its start, length and centre. The centre moves
   // up one tap on every second tap of the run, so no run needs an adder
-  // wider than an increment. The first and last taps of the earlier eye are
-  // kept inverted, so that adding one to a tap gives their distance less
-  // one.
+  // wider than an increment. Of the earlier eye only the edge that can be
+  // measured from is kept, inverted, so that adding one tap to it gives
+  // their distance less one. That is its first tap, or its last when it
+  // begins at tap 0.
   typedef struct packed {
     logic       in_run;
     logic [6:0] start;
@@ -49,8 +50,8 @@ module eye_finder #(
     logic [6:0] best_middle;
     logic [7:0] best_length;
     logic       earlier;
-    logic [6:0] earlier_first_inverted;
-    logic [6:0] earlier_last_inverted;
+    logic       earlier_clipped;
+    logic [6:0] earlier_edge_inverted;
   } context_t;
 
   // The four contexts rotate through slot 0, where each is updated with
@@ -117,7 +118,7 @@ module eye_finder #(
   always_comb begin
     next         = now;
     length_ready = 1'b0;
-    length_seen  = now.start + now.earlier_first_inverted;
+    length_seen  = (now.earlier_clipped ? run_end : now.start) + now.earlier_edge_inverted;
 
     if (pending[0]) begin
       if (!now.in_run) begin
@@ -141,15 +142,11 @@ module eye_finder #(
         // Bit length from two eyes
         // Starts count when the earlier eye does not begin at tap 0, ends
         // when this eye does not end at tap 127.
-        if (now.earlier && now.earlier_first_inverted != '1) begin
-          length_ready = 1'b1;
-        end else if (now.earlier && run_end != LAST_TAP) begin
-          length_ready = 1'b1;
-          length_seen  = run_end + now.earlier_last_inverted;
-        end
-        next.earlier                = 1'b1;
-        next.earlier_first_inverted = ~now.start;
-        next.earlier_last_inverted  = ~run_end;
+        length_ready = now.earlier && (!now.earlier_clipped || run_end != LAST_TAP);
+
+        next.earlier               = 1'b1;
+        next.earlier_clipped       = now.start == '0;
+        next.earlier_edge_inverted = now.start == '0 ? ~run_end : ~now.start;
       end
     end
   end
