@@ -456,10 +456,11 @@ module lane_gear #(
     .dst_data  (status)
   );
 
-  always_ff @(posedge gear_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
-      held_counts <= '0;
-    end else if (accept) begin
+  // held_counts has no reset. A gear reset that falls in the core_clk
+  // cycle sampling it would otherwise hand zeros to the core side, and
+  // core_clk samples it only after an accept has loaded it.
+  always_ff @(posedge gear_clk) begin
+    if (accept) begin
       held_counts <= '{
         centre:      centre,
         eye_width:   eye_width,
