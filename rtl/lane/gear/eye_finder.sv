@@ -35,17 +35,15 @@ module eye_finder #(
   endfunction
 
   // Context of one pair
-  // A run of good taps keeps its start, length and centre. The centre moves
-  // up one tap on every second tap of the run, so no run needs an adder
-  // wider than an increment. Of the earlier eye only the edge that can be
-  // measured from is kept, inverted, so that adding one tap to it gives
-  // their distance less one. That is its first tap, or its last when it
-  // begins at tap 0.
+  // A run of good taps keeps only its start. Its width and centre are worked
+  // out once, when it closes, from the start and the last tap, which every
+  // pair shares because the taps step together. Of the earlier eye only the
+  // edge that can be measured from is kept, inverted, so that adding one tap
+  // to it gives their distance less one. That is its first tap, or its last
+  // when it begins at tap 0.
   typedef struct packed {
     logic       in_run;
     logic [6:0] start;
-    logic [7:0] length;
-    logic [6:0] middle;
     logic       found;
     logic [6:0] best_middle;
     logic [7:0] best_length;
@@ -54,12 +52,18 @@ module eye_finder #(
     logic [6:0] earlier_edge_inverted;
   } context_t;
 
-  // The four contexts rotate through slot 0, where each is updated with
-  // the good bit of its own pair, and are back in their own slots after
-  // four steps.
+  // The four contexts and one spare place form a ring of five. Each context
+  // is updated with the good bit of its own pair in slot 0, passes the
+  // spare place, where its best eye is chosen a cycle later for timing, and
+  // is back in its own slot after five steps. The spare place carries no
+  // pair, so its step in slot 0 is void.
   context_t [3:0] slot;
+  context_t   held;
   logic [3:0] pending;
-  logic [1:0] steps;
+  logic [2:0] steps;
+  logic       step_valid;
+
+  assign step_valid = busy && steps != 3'd4;
 
   always_ff @(posedge gear_clk or negedge gear_rst_n) begin
     if (!gear_rst_n) begin
@@ -71,22 +75,22 @@ module eye_finder #(
       steps    <= '0;
       pending  <= flush ? 4'b0000 : good;
     end else if (busy) begin
-      steps   <= steps + 2'd1;
+      steps   <= steps + 3'd1;
       pending <= {1'b0, pending[3:1]};
-      if (steps == 2'd3) busy <= 1'b0;
+      if (steps == 3'd4) busy <= 1'b0;
     end
   end
 
   // Step of slot 0
+  // Only runs opening and closing are followed here. The width and centre
+  // of a closing run are worked out from its start and the shared last tap,
+  // and are used in the spare place.
   logic [6:0] run_end;
-  logic       beyond;
   context_t   now;
   context_t   next;
   logic       closes;
-  logic       wide;
-  logic       better;
-  logic       length_ready;
-  logic [6:0] length_seen;
+  logic [7:0] run_length;
+  logic [6:0] run_middle;
 
   // Last tap of a closing run
   // The scan gives the taps one by one from tap 0, so the tap before the
@@ -105,49 +109,75 @@ module eye_finder #(
     else if (start)     run_end <= tap_latest;
   end
 
-  assign now     = slot[0];
-  assign closes       = now.in_run && !pending[0];
-  assign wide         = reaches(now.length, 8'(MIN_WIDTH));
+  assign now        = slot[0];
+  assign closes     = now.in_run && !pending[0];
+  assign run_length = 8'(run_end) - 8'(now.start) + 8'd1;
+  assign run_middle = 7'((8'(now.start) + 8'(run_end)) >> 1);
+
+  always_comb begin
+    next = now;
+    if (pending[0] && !now.in_run) begin
+      next.in_run = 1'b1;
+      next.start  = tap;
+    end else if (closes) begin
+      next.in_run = 1'b0;
+    end
+  end
+
+  // Step of the spare place
+  // held_close is cleared before every scan and is set only by a step of a
+  // pair, so the spare context never counts.
+  logic       held_close;
+  logic [6:0] held_middle;
+  logic [7:0] held_length;
+  logic       wide;
+  logic       beyond;
+  logic       better;
+  logic       length_ready;
+  logic [6:0] length_seen;
+  context_t   chosen;
+
+  always_ff @(posedge gear_clk) begin
+    if (clear) held_close <= 1'b0;
+    else if (busy) held_close <= step_valid && closes;
+  end
+
+  always_ff @(posedge gear_clk) begin
+    if (busy) begin
+      held        <= next;
+      held_middle <= run_middle;
+      held_length <= run_length;
+    end
+  end
+
+  assign wide = reaches(held_length, 8'(MIN_WIDTH));
 
   // Nearest tap 64
   // Eyes close in rising tap order, so a later centre is nearer tap 64 than
   // the best one exactly when the two centres add up to less than 128.
-  assign beyond       = 1'((8'(now.middle) + 8'(now.best_middle)) >> 7);
-  assign better       = !now.found || !beyond;
+  assign beyond = 1'((8'(held_middle) + 8'(held.best_middle)) >> 7);
+  assign better = !held.found || !beyond;
 
   always_comb begin
-    next         = now;
+    chosen       = held;
     length_ready = 1'b0;
-    length_seen  = (now.earlier_clipped ? run_end : now.start) + now.earlier_edge_inverted;
+    length_seen  = (held.earlier_clipped ? run_end : held.start) + held.earlier_edge_inverted;
 
-    if (pending[0]) begin
-      if (!now.in_run) begin
-        next.in_run = 1'b1;
-        next.start  = tap;
-        next.length = 8'd1;
-        next.middle = tap;
-      end else begin
-        next.length = now.length + 8'd1;
-        if (!now.length[0]) next.middle = now.middle + 7'd1;
+    if (held_close && wide) begin
+      if (better) begin
+        chosen.found       = 1'b1;
+        chosen.best_middle = held_middle;
+        chosen.best_length = held_length;
       end
-    end else if (closes) begin
-      next.in_run = 1'b0;
-      if (wide) begin
-        if (better) begin
-          next.found       = 1'b1;
-          next.best_middle = now.middle;
-          next.best_length = now.length;
-        end
 
-        // Bit length from two eyes
-        // Starts count when the earlier eye does not begin at tap 0, ends
-        // when this eye does not end at tap 127.
-        length_ready = now.earlier && (!now.earlier_clipped || run_end != LAST_TAP);
+      // Bit length from two eyes
+      // Starts count when the earlier eye does not begin at tap 0, ends
+      // when this eye does not end at tap 127.
+      length_ready = held.earlier && (!held.earlier_clipped || run_end != LAST_TAP);
 
-        next.earlier               = 1'b1;
-        next.earlier_clipped       = now.start == '0;
-        next.earlier_edge_inverted = now.start == '0 ? ~run_end : ~now.start;
-      end
+      chosen.earlier               = 1'b1;
+      chosen.earlier_clipped       = held.start == '0;
+      chosen.earlier_edge_inverted = held.start == '0 ? ~run_end : ~held.start;
     end
   end
 
@@ -166,7 +196,7 @@ module eye_finder #(
       slot[3].found   <= 1'b0;
       slot[3].earlier <= 1'b0;
     end else if (busy) begin
-      slot <= {next, slot[3:1]};
+      slot <= {chosen, slot[3:1]};
     end
   end
 

@@ -135,9 +135,9 @@ module pair_ctrl #(
 
   // JUDGE and RECORD start the eye finder without asking whether it is idle,
   // because a start is followed by at least a settle and a window before the
-  // next judgement, and the finder takes 5 cycles. ROTATE, which follows a
+  // next judgement, and the finder takes 6 cycles. ROTATE, which follows a
   // start at once, waits for it.
-  if (SCAN_SETTLE_CYCLES + MOVE_CYCLES + SCAN_WINDOW_CYCLES < 6) begin : g_finder_check
+  if (SCAN_SETTLE_CYCLES + MOVE_CYCLES + SCAN_WINDOW_CYCLES < 7) begin : g_finder_check
     $error("pair_ctrl: the eye finder must finish between two judgements");
   end
 
