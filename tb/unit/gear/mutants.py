@@ -32,8 +32,8 @@ DUTY = ["+test=duty", "+seed=1", "+ecp5_iddr_setup_ps=20",
 MUTANTS = {
     "centre_farthest": (
         "eye_finder.sv",
-        "assign better       = !now.found || !beyond;",
-        "assign better       = !now.found || beyond;",
+        "assign better = !held.found || !beyond;",
+        "assign better = !held.found || beyond;",
         "tb_lane_gear", TRACK, "the eye nearest 64 is at"),
     "align_no_slip": (
         "pair_ctrl.sv",
