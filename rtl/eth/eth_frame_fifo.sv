@@ -1,0 +1,197 @@
+// ============================================================================
+// eth_frame_fifo.sv : dual-clock frame FIFO with commit and rewind
+// ============================================================================
+
+// Both sides are reset together by the core reset (the Ethernet side takes
+// its synchronized copy), so the pointers never need a joint reset. The
+// reset of an Ethernet domain alone reaches only the logic around the FIFO,
+// which discards a partial frame with wr_start or rereads one with rd_rewind.
+module eth_frame_fifo #(
+  parameter int WIDTH      = 35,
+  parameter int DEPTH_LOG2 = 11
+) (
+  input  logic                  wr_clk,
+  input  logic                  wr_rst_n,
+  input  logic                  wr_start,
+  input  logic                  wr_en,
+  input  logic [WIDTH-1:0]      wr_data,
+  input  logic                  wr_commit,
+  output logic                  wr_broken,
+  output logic [DEPTH_LOG2:0]   wr_level,
+
+  input  logic                  rd_clk,
+  input  logic                  rd_rst_n,
+  input  logic                  rd_fetch_enable,
+  input  logic                  rd_ready,
+  output logic                  rd_valid,
+  output logic [WIDTH-1:0]      rd_data,
+  input  logic                  rd_release,
+  input  logic                  rd_rewind
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+
+  typedef logic [DEPTH_LOG2:0] pointer_t;
+
+  function automatic pointer_t to_gray(pointer_t value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic pointer_t from_gray(pointer_t value);
+    pointer_t result;
+    result[DEPTH_LOG2] = value[DEPTH_LOG2];
+    for (int i = DEPTH_LOG2 - 1; i >= 0; i--) result[i] = result[i + 1] ^ value[i];
+    return result;
+  endfunction
+
+  // ==========================================================================
+  // Write side
+  // ==========================================================================
+  pointer_t write_pointer;
+  pointer_t commit_target;
+  pointer_t commit_gray;
+  pointer_t release_gray;
+  pointer_t release_gray_sync;
+  pointer_t release_seen;
+  logic     broken;
+  logic     full;
+  logic     write_accept;
+
+  for (genvar i = 0; i <= DEPTH_LOG2; i++) begin : g_release_sync
+    sync_bit u_sync (.clk(wr_clk), .rst_n(wr_rst_n), .d(release_gray[i]), .q(release_gray_sync[i]));
+  end
+
+  assign full         = write_pointer[DEPTH_LOG2] != release_seen[DEPTH_LOG2]
+                     && write_pointer[DEPTH_LOG2-1:0] == release_seen[DEPTH_LOG2-1:0];
+  assign write_accept = wr_en && !full && !broken;
+  assign wr_broken    = broken || (wr_en && full);
+
+  // A commit refuses further words until the next start, and a frame that
+  // lost a word, or began before the last reset, is never committed.
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      write_pointer <= '0;
+      commit_target <= '0;
+      broken        <= 1'b1;
+      release_seen  <= '0;
+      wr_level      <= '0;
+    end else begin
+      release_seen <= from_gray(release_gray_sync);
+      wr_level     <= write_pointer - release_seen;
+
+      if (wr_start) begin
+        write_pointer <= commit_target;
+        broken        <= 1'b0;
+      end else begin
+        if (write_accept)         write_pointer <= write_pointer + 1'b1;
+        if (wr_en && !write_accept) broken <= 1'b1;
+        if (wr_commit) begin
+          broken <= 1'b1;
+          if (!wr_broken) commit_target <= write_pointer + pointer_t'(write_accept);
+        end
+      end
+    end
+  end
+
+  eth_fifo_pointer #(.BITS(DEPTH_LOG2 + 1)) u_commit_pointer (
+    .clk    (wr_clk),
+    .rst_n  (wr_rst_n),
+    .target (commit_target),
+    .gray   (commit_gray)
+  );
+
+  // ==========================================================================
+  // Storage
+  // ==========================================================================
+  // Deep FIFOs take block RAM and shallow ones LUT RAM. A word is written at
+  // least three rd_clk edges before the committed pointer that covers it is
+  // seen on the read side, so the write to read path is not a same-cycle path.
+  logic [DEPTH_LOG2-1:0] fetch_address;
+  logic                  fetch;
+
+  if (DEPTH_LOG2 > 6) begin : g_block
+    logic [WIDTH-1:0] memory [DEPTH];
+
+    always_ff @(posedge wr_clk) begin
+      if (write_accept) memory[write_pointer[DEPTH_LOG2-1:0]] <= wr_data;
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (fetch) rd_data <= memory[fetch_address];
+    end
+  end else begin : g_lut
+    (* ram_style = "distributed" *) logic [WIDTH-1:0] memory [DEPTH];
+
+    always_ff @(posedge wr_clk) begin
+      if (write_accept) memory[write_pointer[DEPTH_LOG2-1:0]] <= wr_data;
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (fetch) rd_data <= memory[fetch_address];
+    end
+  end
+
+  // ==========================================================================
+  // Read side
+  // ==========================================================================
+  pointer_t fetch_pointer;
+  pointer_t fetch_gray;
+  pointer_t consume_pointer;
+  pointer_t release_target;
+  pointer_t commit_gray_sync;
+  pointer_t commit_seen;
+  logic     consume;
+
+  for (genvar i = 0; i <= DEPTH_LOG2; i++) begin : g_commit_sync
+    sync_bit u_sync (.clk(rd_clk), .rst_n(rd_rst_n), .d(commit_gray[i]), .q(commit_gray_sync[i]));
+  end
+
+  assign consume       = rd_valid && rd_ready;
+  assign fetch         = rd_fetch_enable && !rd_rewind && fetch_gray != commit_seen
+                      && (!rd_valid || rd_ready);
+  assign fetch_address = fetch_pointer[DEPTH_LOG2-1:0];
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      fetch_pointer   <= '0;
+      fetch_gray      <= '0;
+      consume_pointer <= '0;
+      release_target  <= '0;
+      commit_seen     <= '0;
+      rd_valid        <= 1'b0;
+    end else begin
+      commit_seen <= commit_gray_sync;
+
+      if (rd_rewind) begin
+        fetch_pointer   <= release_target;
+        fetch_gray      <= to_gray(release_target);
+        consume_pointer <= release_target;
+        rd_valid        <= 1'b0;
+      end else begin
+        if (fetch) begin
+          fetch_pointer <= fetch_pointer + 1'b1;
+          fetch_gray    <= to_gray(fetch_pointer + 1'b1);
+        end
+        if (consume)    consume_pointer <= consume_pointer + 1'b1;
+        if (rd_release) release_target  <= consume_pointer + pointer_t'(consume);
+        rd_valid <= fetch || (rd_valid && !rd_ready);
+      end
+    end
+  end
+
+  eth_fifo_pointer #(.BITS(DEPTH_LOG2 + 1)) u_release_pointer (
+    .clk    (rd_clk),
+    .rst_n  (rd_rst_n),
+    .target (release_target),
+    .gray   (release_gray)
+  );
+
+`ifndef SYNTHESIS
+  // Protocol checks
+  always @(posedge wr_clk) begin
+    if (wr_start && (wr_en || wr_commit))
+      $error("eth_frame_fifo: start together with a write or commit");
+  end
+`endif
+
+endmodule

@@ -1,0 +1,266 @@
+// ============================================================================
+// eth_rx_frame.sv : receive framer, FCS check, filter and steering
+// ============================================================================
+
+module eth_rx_frame
+  import eth_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // RGMII bytes
+  input  logic        rx_dv,
+  input  logic        rx_er,
+  input  logic [7:0]  rx_byte,
+
+  // Settings
+  input  logic        configured,
+  input  logic [47:0] mac_address,
+
+  // Frame FIFOs, 0 bulk and 1 trigger
+  output logic [1:0]  fifo_start,
+  output logic [1:0]  fifo_write,
+  output logic [34:0] fifo_word,
+  output logic [1:0]  fifo_commit,
+  input  logic [1:0]  fifo_broken,
+
+  // Results
+  output logic        outcome_valid,
+  output rx_outcome_t outcome,
+  output logic        pause_valid,
+  output logic [15:0] pause_quanta
+);
+
+  typedef enum logic [2:0] {
+    WAIT_IDLE,
+    IDLE,
+    PREAMBLE,
+    DATA,
+    FINISH
+  } rx_state_t;
+
+  rx_state_t   state;
+  logic [10:0] count;
+  logic [31:0] crc;
+  logic [31:0] delay;
+  logic [23:0] assembly;
+  logic [31:0] held;
+  logic        held_valid;
+  logic        decided;
+  logic        trigger;
+  logic        code_error;
+  logic        too_long;
+  logic        address_ours;
+  logic        address_pause;
+  logic [15:0] frame_type;
+  logic [15:0] opcode;
+  logic [1:0]  partial;
+  rx_outcome_t verdict;
+
+  logic        data_byte;
+  logic        word_done;
+  logic [7:0]  own_byte;
+  logic [7:0]  pause_byte;
+  logic        frame_start;
+  logic        frame_end;
+
+  assign data_byte   = state == DATA && rx_dv;
+  assign word_done   = data_byte && !too_long && count >= 11'd4 && count[1:0] == 2'd3;
+  assign frame_start = state == PREAMBLE && rx_dv && rx_byte == 8'hD5;
+  assign frame_end   = state == DATA && !rx_dv;
+
+  // Destination address bytes
+  always_comb begin
+    unique case (count[2:0])
+      3'd0:    own_byte = mac_address[47:40];
+      3'd1:    own_byte = mac_address[39:32];
+      3'd2:    own_byte = mac_address[31:24];
+      3'd3:    own_byte = mac_address[23:16];
+      3'd4:    own_byte = mac_address[15:8];
+      default: own_byte = mac_address[7:0];
+    endcase
+    unique case (count[2:0])
+      3'd0:    pause_byte = PAUSE_ADDRESS[47:40];
+      3'd1:    pause_byte = PAUSE_ADDRESS[39:32];
+      3'd2:    pause_byte = PAUSE_ADDRESS[31:24];
+      3'd3:    pause_byte = PAUSE_ADDRESS[23:16];
+      3'd4:    pause_byte = PAUSE_ADDRESS[15:8];
+      default: pause_byte = PAUSE_ADDRESS[7:0];
+    endcase
+  end
+
+  // ==========================================================================
+  // Frame state
+  // ==========================================================================
+  // A frame is taken only from a preamble seen after the line was idle, so
+  // the framer never locks onto a frame that was already running at reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= WAIT_IDLE;
+    end else begin
+      unique case (state)
+        WAIT_IDLE: if (!rx_dv) state <= IDLE;
+        IDLE:      if (rx_dv) state <= (configured && rx_byte == 8'h55) ? PREAMBLE : WAIT_IDLE;
+        PREAMBLE: begin
+          if (!rx_dv)                 state <= IDLE;
+          else if (rx_byte == 8'hD5)  state <= DATA;
+          else if (rx_byte != 8'h55)  state <= WAIT_IDLE;
+        end
+        DATA:      if (!rx_dv) state <= FINISH;
+        FINISH:    state <= IDLE;
+        default:   state <= WAIT_IDLE;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Byte path
+  // ==========================================================================
+  // The last four bytes are the FCS, so data leaves through a four-byte delay
+  // and a finished word is held back one word to carry the last flag.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count         <= '0;
+      crc           <= '1;
+      delay         <= '0;
+      assembly      <= '0;
+      held          <= '0;
+      held_valid    <= 1'b0;
+      decided       <= 1'b0;
+      trigger       <= 1'b0;
+      code_error    <= 1'b0;
+      too_long      <= 1'b0;
+      address_ours  <= 1'b0;
+      address_pause <= 1'b0;
+      frame_type    <= '0;
+      opcode        <= '0;
+      pause_quanta  <= '0;
+    end else if (frame_start) begin
+      count         <= '0;
+      crc           <= '1;
+      held_valid    <= 1'b0;
+      decided       <= 1'b0;
+      trigger       <= 1'b0;
+      code_error    <= 1'b0;
+      too_long      <= 1'b0;
+      address_ours  <= 1'b1;
+      address_pause <= 1'b1;
+    end else if (data_byte) begin
+      crc   <= crc32_byte(crc, rx_byte);
+      delay <= {rx_byte, delay[31:8]};
+      if (rx_er) code_error <= 1'b1;
+
+      if (count == 11'(MAX_FRAME)) too_long <= 1'b1;
+      else                         count    <= count + 1'b1;
+
+      if (count < 11'd6) begin
+        if (rx_byte != own_byte)   address_ours  <= 1'b0;
+        if (rx_byte != pause_byte) address_pause <= 1'b0;
+      end
+
+      unique case (count)
+        11'd12:  frame_type[15:8]   <= rx_byte;
+        11'd13:  frame_type[7:0]    <= rx_byte;
+        11'd14:  opcode[15:8]       <= rx_byte;
+        11'd15:  opcode[7:0]        <= rx_byte;
+        11'd16:  pause_quanta[15:8] <= rx_byte;
+        11'd17:  pause_quanta[7:0]  <= rx_byte;
+        default: ;
+      endcase
+
+      // Bytes 14 and 15 are VER and KIND in a host frame
+      if (count == 11'd16) begin
+        decided <= 1'b1;
+        trigger <= frame_type == HOST_TYPE && opcode[7:0] == TRIGGER_KIND;
+      end
+
+      unique case (count[1:0])
+        2'd0:    assembly[7:0]   <= delay[7:0];
+        2'd1:    assembly[15:8]  <= delay[7:0];
+        2'd2:    assembly[23:16] <= delay[7:0];
+        default: ;
+      endcase
+      if (word_done) begin
+        held       <= {delay[7:0], assembly};
+        held_valid <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Verdict
+  // ==========================================================================
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      verdict <= RX_NONE;
+      partial <= '0;
+    end else if (frame_end) begin
+      partial <= count[1:0];
+      if (code_error)                                 verdict <= RX_CODE_ERROR;
+      else if (count < 11'(MIN_FRAME))                verdict <= RX_RUNT;
+      else if (too_long)                              verdict <= RX_TOO_LONG;
+      else if (crc != CRC_RESIDUE)                    verdict <= RX_FCS_ERROR;
+      else if (frame_type == CONTROL_TYPE && opcode == 16'h0001
+               && (address_ours || address_pause))    verdict <= RX_PAUSE;
+      else if (!address_ours || frame_type == CONTROL_TYPE) verdict <= RX_OTHER;
+      else                                            verdict <= trigger ? RX_TRIGGER : RX_BULK;
+    end
+  end
+
+  // ==========================================================================
+  // FIFO writes
+  // ==========================================================================
+  // Until KIND is known the first words go to both FIFOs, and the FIFO that
+  // is not chosen is cleared then. At the end the held word goes out, last
+  // when no bytes follow, and the partial word after it in FINISH.
+  logic [1:0] target;
+  logic       taken;
+
+  assign target = !decided ? 2'b11 : trigger ? 2'b10 : 2'b01;
+  assign taken  = verdict == RX_BULK || verdict == RX_TRIGGER;
+
+  always_comb begin
+    fifo_start  = '0;
+    fifo_write  = '0;
+    fifo_commit = '0;
+    fifo_word   = {1'b0, 2'd3, held};
+
+    if (frame_start) fifo_start = 2'b11;
+    if (data_byte && count == 11'd16 && frame_type == HOST_TYPE && opcode[7:0] == TRIGGER_KIND)
+      fifo_start[0] = 1'b1;
+    else if (data_byte && count == 11'd16)
+      fifo_start[1] = 1'b1;
+
+    if (word_done && held_valid) fifo_write = target;
+
+    if (frame_end && held_valid && !too_long) begin
+      fifo_write = target;
+      fifo_word  = {count[1:0] == 2'd0, 2'd3, held};
+    end
+
+    if (state == FINISH) begin
+      fifo_word = {1'b1, partial - 2'd1, 8'h00, assembly};
+      if (taken) begin
+        fifo_write  = partial != 2'd0 ? target : 2'b00;
+        fifo_commit = target;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Results
+  // ==========================================================================
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outcome_valid <= 1'b0;
+      outcome       <= RX_NONE;
+      pause_valid   <= 1'b0;
+    end else begin
+      outcome_valid <= state == FINISH;
+      pause_valid   <= state == FINISH && verdict == RX_PAUSE;
+      if (state == FINISH)
+        outcome <= (taken && |(fifo_broken & target)) ? RX_FIFO_FULL : verdict;
+    end
+  end
+
+endmodule
