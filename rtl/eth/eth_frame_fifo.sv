@@ -16,12 +16,12 @@ module eth_frame_fifo #(
   input  logic                  wr_en,
   input  logic [WIDTH-1:0]      wr_data,
   input  logic                  wr_commit,
-  output logic                  wr_broken,
+  output logic                  wr_committed,
   output logic [DEPTH_LOG2:0]   wr_level,
 
   input  logic                  rd_clk,
   input  logic                  rd_rst_n,
-  input  logic                  rd_fetch_enable,
+  input  logic                  rd_present_enable,
   input  logic                  rd_ready,
   output logic                  rd_valid,
   output logic [WIDTH-1:0]      rd_data,
@@ -54,16 +54,18 @@ module eth_frame_fifo #(
   pointer_t release_gray_sync;
   pointer_t release_seen;
   logic     broken;
+  logic     wr_broken;
   logic     full;
   logic     write_accept;
+  pointer_t write_next;
 
   for (genvar i = 0; i <= DEPTH_LOG2; i++) begin : g_release_sync
     sync_bit u_sync (.clk(wr_clk), .rst_n(wr_rst_n), .d(release_gray[i]), .q(release_gray_sync[i]));
   end
 
-  assign full         = write_pointer[DEPTH_LOG2] != release_seen[DEPTH_LOG2]
-                     && write_pointer[DEPTH_LOG2-1:0] == release_seen[DEPTH_LOG2-1:0];
+  // full is registered from the pointer after this cycle's write
   assign write_accept = wr_en && !full && !broken;
+  assign write_next   = write_pointer + pointer_t'(write_accept);
   assign wr_broken    = broken || (wr_en && full);
 
   // A commit refuses further words until the next start, and a frame that
@@ -73,21 +75,25 @@ module eth_frame_fifo #(
       write_pointer <= '0;
       commit_target <= '0;
       broken        <= 1'b1;
+      full          <= 1'b0;
+      wr_committed  <= 1'b0;
       release_seen  <= '0;
       wr_level      <= '0;
     end else begin
       release_seen <= from_gray(release_gray_sync);
       wr_level     <= write_pointer - release_seen;
+      full         <= (wr_start ? commit_target : write_next) - release_seen >= pointer_t'(DEPTH);
+      wr_committed <= wr_commit && !wr_start && !wr_broken;
 
       if (wr_start) begin
         write_pointer <= commit_target;
         broken        <= 1'b0;
       end else begin
-        if (write_accept)         write_pointer <= write_pointer + 1'b1;
+        write_pointer <= write_next;
         if (wr_en && !write_accept) broken <= 1'b1;
         if (wr_commit) begin
           broken <= 1'b1;
-          if (!wr_broken) commit_target <= write_pointer + pointer_t'(write_accept);
+          if (!wr_broken) commit_target <= write_next;
         end
       end
     end
@@ -108,6 +114,7 @@ module eth_frame_fifo #(
   // seen on the read side, so the write to read path is not a same-cycle path.
   logic [DEPTH_LOG2-1:0] fetch_address;
   logic                  fetch;
+  logic [WIDTH-1:0]      ram_data;
 
   if (DEPTH_LOG2 > 6) begin : g_block
     logic [WIDTH-1:0] memory [DEPTH];
@@ -117,7 +124,7 @@ module eth_frame_fifo #(
     end
 
     always_ff @(posedge rd_clk) begin
-      if (fetch) rd_data <= memory[fetch_address];
+      if (fetch) ram_data <= memory[fetch_address];
     end
   end else begin : g_lut
     (* ram_style = "distributed" *) logic [WIDTH-1:0] memory [DEPTH];
@@ -127,19 +134,29 @@ module eth_frame_fifo #(
     end
 
     always_ff @(posedge rd_clk) begin
-      if (fetch) rd_data <= memory[fetch_address];
+      if (fetch) ram_data <= memory[fetch_address];
     end
   end
 
   // ==========================================================================
   // Read side
   // ==========================================================================
+  // The RAM output feeds a fabric register, because the block RAM's own
+  // clock-to-output leaves too little of the 6 ns period at 167 MHz. A word
+  // moves on to rd_data only while rd_present_enable allows it. The test for
+  // a committed word is registered, so a fetch is followed by an idle cycle
+  // while the test catches up. Every reader needs less than half a word a
+  // cycle (125 MB/s into 72 MHz is 0.43).
   pointer_t fetch_pointer;
   pointer_t fetch_gray;
   pointer_t consume_pointer;
   pointer_t release_target;
   pointer_t commit_gray_sync;
   pointer_t commit_seen;
+  logic     ram_valid;
+  logic     available;
+  logic     fetched;
+  logic     move;
   logic     consume;
 
   for (genvar i = 0; i <= DEPTH_LOG2; i++) begin : g_commit_sync
@@ -147,9 +164,13 @@ module eth_frame_fifo #(
   end
 
   assign consume       = rd_valid && rd_ready;
-  assign fetch         = rd_fetch_enable && !rd_rewind && fetch_gray != commit_seen
-                      && (!rd_valid || rd_ready);
+  assign move          = ram_valid && rd_present_enable && (!rd_valid || rd_ready);
+  assign fetch         = !rd_rewind && available && !fetched && (!ram_valid || move);
   assign fetch_address = fetch_pointer[DEPTH_LOG2-1:0];
+
+  always_ff @(posedge rd_clk) begin
+    if (move) rd_data <= ram_data;
+  end
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
@@ -158,14 +179,20 @@ module eth_frame_fifo #(
       consume_pointer <= '0;
       release_target  <= '0;
       commit_seen     <= '0;
+      available       <= 1'b0;
+      fetched         <= 1'b0;
+      ram_valid       <= 1'b0;
       rd_valid        <= 1'b0;
     end else begin
       commit_seen <= commit_gray_sync;
+      available   <= fetch_gray != commit_seen;
+      fetched     <= fetch || rd_rewind;
 
       if (rd_rewind) begin
         fetch_pointer   <= release_target;
         fetch_gray      <= to_gray(release_target);
         consume_pointer <= release_target;
+        ram_valid       <= 1'b0;
         rd_valid        <= 1'b0;
       end else begin
         if (fetch) begin
@@ -174,7 +201,8 @@ module eth_frame_fifo #(
         end
         if (consume)    consume_pointer <= consume_pointer + 1'b1;
         if (rd_release) release_target  <= consume_pointer + pointer_t'(consume);
-        rd_valid <= fetch || (rd_valid && !rd_ready);
+        ram_valid <= fetch || (ram_valid && !move);
+        rd_valid  <= move || (rd_valid && !rd_ready);
       end
     end
   end

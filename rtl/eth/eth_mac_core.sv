@@ -138,16 +138,22 @@ module eth_mac_core
   logic        rx_dv;
   logic        rx_er;
   logic [7:0]  rx_byte;
+  logic        rx_is_preamble;
+  logic        rx_is_sfd;
 
   always_ff @(posedge eth_rx_clk or negedge eth_rx_rst_n) begin
     if (!eth_rx_rst_n) begin
-      rx_dv   <= 1'b0;
-      rx_er   <= 1'b0;
-      rx_byte <= '0;
+      rx_dv          <= 1'b0;
+      rx_er          <= 1'b0;
+      rx_byte        <= '0;
+      rx_is_preamble <= 1'b0;
+      rx_is_sfd      <= 1'b0;
     end else begin
-      rx_dv   <= rx_rise[4];
-      rx_er   <= rx_rise[4] ^ rx_fall[4];
-      rx_byte <= {rx_fall[3:0], rx_rise[3:0]};
+      rx_dv          <= rx_rise[4];
+      rx_er          <= rx_rise[4] ^ rx_fall[4];
+      rx_byte        <= {rx_fall[3:0], rx_rise[3:0]};
+      rx_is_preamble <= rx_rise[4] && {rx_fall[3:0], rx_rise[3:0]} == 8'h55;
+      rx_is_sfd      <= rx_rise[4] && {rx_fall[3:0], rx_rise[3:0]} == 8'hD5;
     end
   end
 
@@ -155,7 +161,7 @@ module eth_mac_core
   logic [1:0]  fifo_write;
   logic [34:0] fifo_word;
   logic [1:0]  fifo_commit;
-  logic [1:0]  fifo_broken;
+  logic [1:0]  fifo_committed;
   logic        outcome_valid;
   rx_outcome_t outcome;
   logic        pause_valid;
@@ -167,13 +173,15 @@ module eth_mac_core
     .rx_dv         (rx_dv),
     .rx_er         (rx_er),
     .rx_byte       (rx_byte),
+    .rx_is_preamble (rx_is_preamble),
+    .rx_is_sfd     (rx_is_sfd),
     .configured    (rx_configured),
     .mac_address   (rx_settings[69:22]),
     .fifo_start    (fifo_start),
     .fifo_write    (fifo_write),
     .fifo_word     (fifo_word),
     .fifo_commit   (fifo_commit),
-    .fifo_broken   (fifo_broken),
+    .fifo_committed (fifo_committed),
     .outcome_valid (outcome_valid),
     .outcome       (outcome),
     .pause_valid   (pause_valid),
@@ -199,11 +207,11 @@ module eth_mac_core
     .wr_en           (fifo_write[0]),
     .wr_data         (fifo_word),
     .wr_commit       (fifo_commit[0]),
-    .wr_broken       (fifo_broken[0]),
+    .wr_committed    (fifo_committed[0]),
     .wr_level        (bulk_level),
     .rd_clk          (core_clk),
     .rd_rst_n        (core_rst_n),
-    .rd_fetch_enable (rx_running_core || (bulk_open && !(bulk_valid && bulk_rx_ready && bulk_word[34]))),
+    .rd_present_enable (rx_running_core || (bulk_open && !(bulk_valid && bulk_rx_ready && bulk_word[34]))),
     .rd_ready        (bulk_rx_ready),
     .rd_valid        (bulk_valid),
     .rd_data         (bulk_word),
@@ -219,11 +227,11 @@ module eth_mac_core
     .wr_en           (fifo_write[1]),
     .wr_data         (fifo_word),
     .wr_commit       (fifo_commit[1]),
-    .wr_broken       (fifo_broken[1]),
+    .wr_committed    (fifo_committed[1]),
     .wr_level        (),
     .rd_clk          (core_clk),
     .rd_rst_n        (core_rst_n),
-    .rd_fetch_enable (rx_running_core || (trigger_open && !(trigger_valid && trigger_rx_ready && trigger_word[34]))),
+    .rd_present_enable (rx_running_core || (trigger_open && !(trigger_valid && trigger_rx_ready && trigger_word[34]))),
     .rd_ready        (trigger_rx_ready),
     .rd_valid        (trigger_valid),
     .rd_data         (trigger_word),
@@ -395,11 +403,11 @@ module eth_mac_core
     .wr_en           (tx_accept && !tx_over),
     .wr_data         ({tx_last, tx_bytes, tx_data}),
     .wr_commit       (tx_accept && tx_last && !tx_over),
-    .wr_broken       (),
+    .wr_committed    (),
     .wr_level        (tx_level),
     .rd_clk          (eth_tx_clk),
     .rd_rst_n        (tx_core_rst_n),
-    .rd_fetch_enable (1'b1),
+    .rd_present_enable (1'b1),
     .rd_ready        (tx_fifo_ready),
     .rd_valid        (tx_fifo_valid),
     .rd_data         (tx_fifo_word),

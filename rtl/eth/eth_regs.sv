@@ -54,56 +54,63 @@ module eth_regs #(
   localparam int RESET_BITS = $clog2(PHY_RESET_CYCLES + 1);
 
   // ==========================================================================
+  // Access timing
+  // ==========================================================================
+  // An access is taken in the cycle after its select and acknowledged one
+  // cycle later, so the address and data come straight from registers.
+  logic access;
+  logic counter_read;
+
+  assign counter_read = access && !reg_write && reg_addr[7:6] == 2'b01;
+
+  // ==========================================================================
   // Counters
   // ==========================================================================
-  // Sixteen 16-bit saturating counters share one LUT RAM and one adder. A
-  // register read takes the RAM port in its cycle and an event waits in its
-  // source's pending slot. After a reset or a clear the RAM is walked to
-  // zero in 16 cycles, and counters read zero meanwhile.
+  // Sixteen 16-bit saturating counters share one LUT RAM. An update reads
+  // its slot in one cycle and writes the sum in the next. The three event
+  // sources own disjoint slots and each has at most one event in 40 cycles,
+  // so no slot is read while its sum is still on the way. A register read
+  // takes the read port in its cycle and an event waits in its pending
+  // slot. After a reset or a clear the RAM is walked to zero in 16 cycles,
+  // and counters read zero meanwhile.
   logic [15:0] count_memory [16];
-  logic [3:0]  count_address;
+  logic [3:0]  read_slot;
   logic [15:0] count_value;
-  logic        count_update;
-  logic [3:0]  update_slot;
   logic        clearing;
   logic [3:0]  clear_index;
   logic        clear_request;
-  logic        counter_read;
+  logic        sum_valid;
+  logic [3:0]  sum_slot;
+  logic [15:0] sum_base;
 
-  logic [2:0]       pending;
-  logic [2:0][3:0]  pending_slot;
-
-  assign counter_read = reg_sel && !reg_ack && !reg_write && reg_addr[7:6] == 2'b01;
-
-  logic [2:0] served;
+  logic [2:0]      pending;
+  logic [2:0][3:0] pending_slot;
+  logic [2:0]      served;
+  logic [3:0]      serve_slot;
+  logic [2:0]      event_in;
+  logic [2:0][3:0] event_slot;
 
   always_comb begin
-    count_update = clearing;
-    update_slot  = clear_index;
-    served       = '0;
+    served     = '0;
+    serve_slot = pending_slot[0];
     if (!clearing && !counter_read) begin
       for (int source = 2; source >= 0; source--) begin
         if (pending[source]) begin
-          served       = '0;
+          served         = '0;
           served[source] = 1'b1;
-          count_update = 1'b1;
-          update_slot  = pending_slot[source];
+          serve_slot     = pending_slot[source];
         end
       end
     end
   end
 
-  assign count_address = counter_read && !clearing ? reg_addr[5:2] : update_slot;
-  assign count_value   = count_memory[count_address];
+  assign read_slot   = counter_read ? reg_addr[5:2] : serve_slot;
+  assign count_value = count_memory[read_slot];
 
   always_ff @(posedge core_clk) begin
-    if (count_update)
-      count_memory[count_address] <= clearing ? 16'h0000
-                                    : count_value + 16'(count_value != 16'hFFFF);
+    if (clearing)       count_memory[clear_index] <= 16'h0000;
+    else if (sum_valid) count_memory[sum_slot]    <= sum_base + 16'(sum_base != 16'hFFFF);
   end
-
-  logic [2:0]      event_in;
-  logic [2:0][3:0] event_slot;
 
   assign event_in   = {core_event, tx_event, rx_event};
   assign event_slot = {core_event_slot, tx_event_slot, rx_event_slot};
@@ -114,6 +121,9 @@ module eth_regs #(
       clear_index  <= '0;
       pending      <= '0;
       pending_slot <= '0;
+      sum_valid    <= 1'b0;
+      sum_slot     <= '0;
+      sum_base     <= '0;
     end else begin
       if (clear_request) begin
         clearing    <= 1'b1;
@@ -122,6 +132,10 @@ module eth_regs #(
         clear_index <= clear_index + 1'b1;
         if (clear_index == 4'hF) clearing <= 1'b0;
       end
+
+      sum_valid <= |served;
+      sum_slot  <= serve_slot;
+      sum_base  <= count_value;
 
       for (int source = 0; source < 3; source++) begin
         if (served[source]) pending[source] <= 1'b0;
@@ -136,20 +150,21 @@ module eth_regs #(
   // ==========================================================================
   // Register access
   // ==========================================================================
-  logic        mac_enable_send;
-  logic        phy_reset_hold;
+  logic                  mac_enable_send;
+  logic                  phy_reset_hold;
   logic [RESET_BITS-1:0] reset_wait;
 
-  assign pause_send_enable   = mac_enable_send;
+  assign pause_send_enable = mac_enable_send;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      access              <= 1'b0;
       reg_ack             <= 1'b0;
       reg_rdata           <= '0;
       mac_address         <= MAC_ADDRESS_RESET;
       pause_quanta        <= 16'hFFFF;
-      xoff_level          <= 11'd1200;
-      xon_level           <= 11'd800;
+      xoff_level          <= 11'd1120;
+      xon_level           <= 11'd768;
       mac_enable_send     <= 1'b1;
       pause_honour_enable <= 1'b1;
       phy_reset_hold      <= 1'b0;
@@ -160,12 +175,13 @@ module eth_regs #(
       mdio_register       <= '0;
       mdio_write_data     <= '0;
     end else begin
-      reg_ack       <= reg_sel & ~reg_ack;
+      access        <= reg_sel && !access && !reg_ack;
+      reg_ack       <= access;
       reg_rdata     <= '0;
       clear_request <= 1'b0;
       mdio_start    <= 1'b0;
 
-      if (reg_sel && !reg_ack) begin
+      if (access) begin
         if (reg_write) begin
           unique case (reg_addr)
             6'h00: begin
@@ -194,21 +210,29 @@ module eth_regs #(
           endcase
         end else begin
           unique casez (reg_addr)
-            6'h00:    reg_rdata <= {28'h0, phy_reset_hold, 1'b0, pause_honour_enable, mac_enable_send};
-            6'h01:    reg_rdata <= {27'h0, mdio_busy, phy_reset_n, congested, tx_running, rx_running};
-            6'h02:    reg_rdata <= mac_address[31:0];
-            6'h03:    reg_rdata <= {16'h0, mac_address[47:32]};
-            6'h04:    reg_rdata <= {16'h0, pause_quanta};
-            6'h05:    reg_rdata <= {5'h0, xon_level, 5'h0, xoff_level};
-            6'h06:    reg_rdata <= {5'h0, mdio_read, mdio_phy, mdio_register, mdio_write_data};
-            6'h07:    reg_rdata <= {mdio_busy, 15'h0, mdio_read_data};
+            6'h00:     reg_rdata <= {28'h0, phy_reset_hold, 1'b0, pause_honour_enable, mac_enable_send};
+            6'h01:     reg_rdata <= {27'h0, mdio_busy, phy_reset_n, congested, tx_running, rx_running};
+            6'h02:     reg_rdata <= mac_address[31:0];
+            6'h03:     reg_rdata <= {16'h0, mac_address[47:32]};
+            6'h04:     reg_rdata <= {16'h0, pause_quanta};
+            6'h05:     reg_rdata <= {5'h0, xon_level, 5'h0, xoff_level};
+            6'h06:     reg_rdata <= {5'h0, mdio_read, mdio_phy, mdio_register, mdio_write_data};
+            6'h07:     reg_rdata <= {mdio_busy, 15'h0, mdio_read_data};
             6'b01????: reg_rdata <= clearing ? 32'h0 : {16'h0, count_value};
-            default:  ;
+            default:   ;
           endcase
         end
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // Slot hazard check
+  always @(posedge core_clk) begin
+    if (sum_valid && |served && serve_slot == sum_slot)
+      $error("eth_regs: counter slot read while its sum is being written");
+  end
+`endif
 
   // ==========================================================================
   // PHY reset

@@ -12,6 +12,8 @@ module eth_rx_frame
   input  logic        rx_dv,
   input  logic        rx_er,
   input  logic [7:0]  rx_byte,
+  input  logic        rx_is_preamble,
+  input  logic        rx_is_sfd,
 
   // Settings
   input  logic        configured,
@@ -22,7 +24,7 @@ module eth_rx_frame
   output logic [1:0]  fifo_write,
   output logic [34:0] fifo_word,
   output logic [1:0]  fifo_commit,
-  input  logic [1:0]  fifo_broken,
+  input  logic [1:0]  fifo_committed,
 
   // Results
   output logic        outcome_valid,
@@ -36,12 +38,14 @@ module eth_rx_frame
     IDLE,
     PREAMBLE,
     DATA,
+    CHECK,
     FINISH
   } rx_state_t;
 
   rx_state_t   state;
   logic [10:0] count;
   logic [31:0] crc;
+  logic        crc_good;
   logic [31:0] delay;
   logic [23:0] assembly;
   logic [31:0] held;
@@ -54,8 +58,14 @@ module eth_rx_frame
   logic        address_pause;
   logic [15:0] frame_type;
   logic [15:0] opcode;
-  logic [1:0]  partial;
   rx_outcome_t verdict;
+  logic        taken;
+  logic [1:0]  target;
+  logic [1:0]  report;
+  logic [17:0] position;
+  logic        address_phase;
+  logic        past_four;
+  logic        at_maximum;
 
   logic        data_byte;
   logic        word_done;
@@ -65,8 +75,8 @@ module eth_rx_frame
   logic        frame_end;
 
   assign data_byte   = state == DATA && rx_dv;
-  assign word_done   = data_byte && !too_long && count >= 11'd4 && count[1:0] == 2'd3;
-  assign frame_start = state == PREAMBLE && rx_dv && rx_byte == 8'hD5;
+  assign word_done   = data_byte && !too_long && past_four && count[1:0] == 2'd3;
+  assign frame_start = state == PREAMBLE && rx_is_sfd;
   assign frame_end   = state == DATA && !rx_dv;
 
   // Destination address bytes
@@ -100,13 +110,14 @@ module eth_rx_frame
     end else begin
       unique case (state)
         WAIT_IDLE: if (!rx_dv) state <= IDLE;
-        IDLE:      if (rx_dv) state <= (configured && rx_byte == 8'h55) ? PREAMBLE : WAIT_IDLE;
+        IDLE:      if (rx_dv) state <= (configured && rx_is_preamble) ? PREAMBLE : WAIT_IDLE;
         PREAMBLE: begin
-          if (!rx_dv)                 state <= IDLE;
-          else if (rx_byte == 8'hD5)  state <= DATA;
-          else if (rx_byte != 8'h55)  state <= WAIT_IDLE;
+          if (!rx_dv)               state <= IDLE;
+          else if (rx_is_sfd)       state <= DATA;
+          else if (!rx_is_preamble) state <= WAIT_IDLE;
         end
-        DATA:      if (!rx_dv) state <= FINISH;
+        DATA:      if (!rx_dv) state <= CHECK;
+        CHECK:     state <= FINISH;
         FINISH:    state <= IDLE;
         default:   state <= WAIT_IDLE;
       endcase
@@ -117,11 +128,18 @@ module eth_rx_frame
   // Byte path
   // ==========================================================================
   // The last four bytes are the FCS, so data leaves through a four-byte delay
-  // and a finished word is held back one word to carry the last flag.
+  // and a finished word is held back one word to carry the last flag. The
+  // header bytes are found by a one-hot position rather than by comparing
+  // the count, which keeps the byte path short at 167 MHz.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count         <= '0;
+      position      <= '0;
+      address_phase <= 1'b0;
+      past_four     <= 1'b0;
+      at_maximum    <= 1'b0;
       crc           <= '1;
+      crc_good      <= 1'b0;
       delay         <= '0;
       assembly      <= '0;
       held          <= '0;
@@ -135,54 +153,65 @@ module eth_rx_frame
       frame_type    <= '0;
       opcode        <= '0;
       pause_quanta  <= '0;
-    end else if (frame_start) begin
-      count         <= '0;
-      crc           <= '1;
-      held_valid    <= 1'b0;
-      decided       <= 1'b0;
-      trigger       <= 1'b0;
-      code_error    <= 1'b0;
-      too_long      <= 1'b0;
-      address_ours  <= 1'b1;
-      address_pause <= 1'b1;
-    end else if (data_byte) begin
-      crc   <= crc32_byte(crc, rx_byte);
-      delay <= {rx_byte, delay[31:8]};
-      if (rx_er) code_error <= 1'b1;
+    end else begin
+      crc_good   <= crc == CRC_RESIDUE;
+      at_maximum <= data_byte && count == 11'(MAX_FRAME - 1);
 
-      if (count == 11'(MAX_FRAME)) too_long <= 1'b1;
-      else                         count    <= count + 1'b1;
+      if (frame_start) begin
+        count         <= '0;
+        position      <= 18'd1;
+        address_phase <= 1'b1;
+        past_four     <= 1'b0;
+        crc           <= '1;
+        held_valid    <= 1'b0;
+        decided       <= 1'b0;
+        trigger       <= 1'b0;
+        code_error    <= 1'b0;
+        too_long      <= 1'b0;
+        address_ours  <= 1'b1;
+        address_pause <= 1'b1;
+      end else if (data_byte) begin
+        crc   <= crc32_byte(crc, rx_byte);
+        delay <= {rx_byte, delay[31:8]};
+        if (rx_er) code_error <= 1'b1;
 
-      if (count < 11'd6) begin
-        if (rx_byte != own_byte)   address_ours  <= 1'b0;
-        if (rx_byte != pause_byte) address_pause <= 1'b0;
-      end
+        // at_maximum trails the count by one byte, so the count may pass
+        // the limit by one before it stops
+        if (at_maximum) too_long <= 1'b1;
+        if (!too_long)  count    <= count + 1'b1;
 
-      unique case (count)
-        11'd12:  frame_type[15:8]   <= rx_byte;
-        11'd13:  frame_type[7:0]    <= rx_byte;
-        11'd14:  opcode[15:8]       <= rx_byte;
-        11'd15:  opcode[7:0]        <= rx_byte;
-        11'd16:  pause_quanta[15:8] <= rx_byte;
-        11'd17:  pause_quanta[7:0]  <= rx_byte;
-        default: ;
-      endcase
+        position <= {position[16:0], 1'b0};
+        if (position[5]) address_phase <= 1'b0;
+        if (position[3]) past_four     <= 1'b1;
 
-      // Bytes 14 and 15 are VER and KIND in a host frame
-      if (count == 11'd16) begin
-        decided <= 1'b1;
-        trigger <= frame_type == HOST_TYPE && opcode[7:0] == TRIGGER_KIND;
-      end
+        if (address_phase) begin
+          if (rx_byte != own_byte)   address_ours  <= 1'b0;
+          if (rx_byte != pause_byte) address_pause <= 1'b0;
+        end
 
-      unique case (count[1:0])
-        2'd0:    assembly[7:0]   <= delay[7:0];
-        2'd1:    assembly[15:8]  <= delay[7:0];
-        2'd2:    assembly[23:16] <= delay[7:0];
-        default: ;
-      endcase
-      if (word_done) begin
-        held       <= {delay[7:0], assembly};
-        held_valid <= 1'b1;
+        if (position[12]) frame_type[15:8]   <= rx_byte;
+        if (position[13]) frame_type[7:0]    <= rx_byte;
+        if (position[14]) opcode[15:8]       <= rx_byte;
+        if (position[15]) opcode[7:0]        <= rx_byte;
+        if (position[16]) pause_quanta[15:8] <= rx_byte;
+        if (position[17]) pause_quanta[7:0]  <= rx_byte;
+
+        // Bytes 14 and 15 are VER and KIND in a host frame
+        if (position[16]) begin
+          decided <= 1'b1;
+          trigger <= frame_type == HOST_TYPE && opcode[7:0] == TRIGGER_KIND;
+        end
+
+        unique case (count[1:0])
+          2'd0:    assembly[7:0]   <= delay[7:0];
+          2'd1:    assembly[15:8]  <= delay[7:0];
+          2'd2:    assembly[23:16] <= delay[7:0];
+          default: ;
+        endcase
+        if (word_done) begin
+          held       <= {delay[7:0], assembly};
+          held_valid <= 1'b1;
+        end
       end
     end
   end
@@ -190,16 +219,16 @@ module eth_rx_frame
   // ==========================================================================
   // Verdict
   // ==========================================================================
+  // crc_good follows the CRC register by one cycle, so the verdict is taken
+  // in CHECK, the cycle after the last byte.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       verdict <= RX_NONE;
-      partial <= '0;
-    end else if (frame_end) begin
-      partial <= count[1:0];
+    end else if (state == CHECK) begin
       if (code_error)                                 verdict <= RX_CODE_ERROR;
-      else if (count < 11'(MIN_FRAME))                verdict <= RX_RUNT;
       else if (too_long)                              verdict <= RX_TOO_LONG;
-      else if (crc != CRC_RESIDUE)                    verdict <= RX_FCS_ERROR;
+      else if (count < 11'(MIN_FRAME))                verdict <= RX_RUNT;
+      else if (!crc_good)                             verdict <= RX_FCS_ERROR;
       else if (frame_type == CONTROL_TYPE && opcode == 16'h0001
                && (address_ours || address_pause))    verdict <= RX_PAUSE;
       else if (!address_ours || frame_type == CONTROL_TYPE) verdict <= RX_OTHER;
@@ -207,42 +236,45 @@ module eth_rx_frame
     end
   end
 
+  assign taken  = verdict == RX_BULK || verdict == RX_TRIGGER;
+  assign target = !decided ? 2'b11 : trigger ? 2'b10 : 2'b01;
+
   // ==========================================================================
   // FIFO writes
   // ==========================================================================
   // Until KIND is known the first words go to both FIFOs, and the FIFO that
   // is not chosen is cleared then. At the end the held word goes out, last
-  // when no bytes follow, and the partial word after it in FINISH.
-  logic [1:0] target;
-  logic       taken;
+  // when no bytes follow, and the partial word after it in FINISH. Every
+  // FIFO input is registered, which keeps their order.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_start  <= '0;
+      fifo_write  <= '0;
+      fifo_commit <= '0;
+      fifo_word   <= '0;
+    end else begin
+      fifo_start  <= '0;
+      fifo_write  <= '0;
+      fifo_commit <= '0;
+      fifo_word   <= {1'b0, 2'd3, held};
 
-  assign target = !decided ? 2'b11 : trigger ? 2'b10 : 2'b01;
-  assign taken  = verdict == RX_BULK || verdict == RX_TRIGGER;
+      if (frame_start) fifo_start <= 2'b11;
+      if (data_byte && position[16])
+        fifo_start <= (frame_type == HOST_TYPE && opcode[7:0] == TRIGGER_KIND) ? 2'b01 : 2'b10;
 
-  always_comb begin
-    fifo_start  = '0;
-    fifo_write  = '0;
-    fifo_commit = '0;
-    fifo_word   = {1'b0, 2'd3, held};
+      if (word_done && held_valid) fifo_write <= target;
 
-    if (frame_start) fifo_start = 2'b11;
-    if (data_byte && count == 11'd16 && frame_type == HOST_TYPE && opcode[7:0] == TRIGGER_KIND)
-      fifo_start[0] = 1'b1;
-    else if (data_byte && count == 11'd16)
-      fifo_start[1] = 1'b1;
+      if (frame_end && held_valid && !too_long) begin
+        fifo_write <= target;
+        fifo_word  <= {count[1:0] == 2'd0, 2'd3, held};
+      end
 
-    if (word_done && held_valid) fifo_write = target;
-
-    if (frame_end && held_valid && !too_long) begin
-      fifo_write = target;
-      fifo_word  = {count[1:0] == 2'd0, 2'd3, held};
-    end
-
-    if (state == FINISH) begin
-      fifo_word = {1'b1, partial - 2'd1, 8'h00, assembly};
-      if (taken) begin
-        fifo_write  = partial != 2'd0 ? target : 2'b00;
-        fifo_commit = target;
+      if (state == FINISH) begin
+        fifo_word <= {1'b1, count[1:0] - 2'd1, 8'h00, assembly};
+        if (taken) begin
+          fifo_write  <= count[1:0] != 2'd0 ? target : 2'b00;
+          fifo_commit <= target;
+        end
       end
     end
   end
@@ -250,16 +282,20 @@ module eth_rx_frame
   // ==========================================================================
   // Results
   // ==========================================================================
+  // The FIFO reports a commit two cycles after FINISH, so a taken frame that
+  // found its FIFO full is reported then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      report        <= '0;
       outcome_valid <= 1'b0;
       outcome       <= RX_NONE;
       pause_valid   <= 1'b0;
     end else begin
-      outcome_valid <= state == FINISH;
-      pause_valid   <= state == FINISH && verdict == RX_PAUSE;
-      if (state == FINISH)
-        outcome <= (taken && |(fifo_broken & target)) ? RX_FIFO_FULL : verdict;
+      report        <= {report[0], state == FINISH};
+      outcome_valid <= report[1];
+      pause_valid   <= report[1] && verdict == RX_PAUSE;
+      if (report[1])
+        outcome <= (taken && !(|(fifo_committed & target))) ? RX_FIFO_FULL : verdict;
     end
   end
 

@@ -45,22 +45,37 @@ module eth_tx_frame
     GAP
   } tx_state_t;
 
+  typedef enum logic [1:0] {
+    SEND_IDLE,
+    SEND_PREAMBLE,
+    SEND_DATA,
+    SEND_FCS
+  } send_t;
+
   tx_state_t   state;
   logic [3:0]  step;
-  logic [10:0] count;
+  logic [5:0]  pad_left;
   logic [1:0]  lane;
-  logic [31:0] crc;
+  logic [1:0]  bytes_left;
+  logic [32:0] word;
   logic        pause_frame;
   logic [15:0] pause_value;
-  logic [7:0]  next_byte;
+  logic [4:0]  pause_index;
+  logic [7:0]  pause_byte;
+  logic [7:0]  pause_next;
+  logic [7:0]  data_byte;
   logic        word_end;
-  logic        frame_end;
+  logic        load_word;
+  logic [31:0] crc;
+  send_t       send;
+  logic [7:0]  send_byte;
 
   // ==========================================================================
   // Pause timers
   // ==========================================================================
   // One quantum is 512 bit times, 64 cycles of the 125 MHz clock. Both
   // timers share the prescaler, so a wait can end up to one quantum early.
+  // The decisions are registered and so act one cycle late.
   logic [5:0]  prescale;
   logic [15:0] paused_quanta;
   logic [15:0] refresh_quanta;
@@ -69,100 +84,120 @@ module eth_tx_frame
   logic        send_xoff;
   logic        send_xon;
   logic        paused;
+  logic        pause_start;
 
-  assign quantum_tick = prescale == '1;
-  assign paused       = pause_honour_enable && paused_quanta != '0;
-  assign send_xoff    = pause_send_enable && congested && (!xoff_active || refresh_quanta == '0);
-  assign send_xon     = xoff_active && !congested;
+  assign pause_start = state == IDLE && (send_xoff || send_xon);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prescale       <= '0;
+      quantum_tick   <= 1'b0;
       paused_quanta  <= '0;
       refresh_quanta <= '0;
+      paused         <= 1'b0;
+      send_xoff      <= 1'b0;
+      send_xon       <= 1'b0;
     end else begin
-      prescale <= prescale + 1'b1;
+      prescale     <= prescale + 1'b1;
+      quantum_tick <= prescale == '1;
 
-      if (pause_received)                     paused_quanta <= pause_received_quanta;
+      if (pause_received)                           paused_quanta <= pause_received_quanta;
       else if (quantum_tick && paused_quanta != '0) paused_quanta <= paused_quanta - 1'b1;
 
-      if (state == IDLE && send_xoff)           refresh_quanta <= {1'b0, pause_quanta[15:1]};
+      if (pause_start && send_xoff)                  refresh_quanta <= {1'b0, pause_quanta[15:1]};
       else if (quantum_tick && refresh_quanta != '0) refresh_quanta <= refresh_quanta - 1'b1;
+
+      paused    <= pause_honour_enable && paused_quanta != '0;
+      send_xoff <= !pause_start && pause_send_enable && congested && (!xoff_active || refresh_quanta == '0);
+      send_xon  <= !pause_start && xoff_active && !congested;
     end
   end
 
   // ==========================================================================
-  // Byte source
+  // Byte sources
   // ==========================================================================
+  // The pause frame runs one byte ahead through pause_next, so the byte
+  // choice in DATA is a two-way pick.
   always_comb begin
-    next_byte = 8'h00;
-    if (pause_frame) begin
-      unique case (count[4:0])
-        5'd0:    next_byte = PAUSE_ADDRESS[47:40];
-        5'd1:    next_byte = PAUSE_ADDRESS[39:32];
-        5'd2:    next_byte = PAUSE_ADDRESS[31:24];
-        5'd3:    next_byte = PAUSE_ADDRESS[23:16];
-        5'd4:    next_byte = PAUSE_ADDRESS[15:8];
-        5'd5:    next_byte = PAUSE_ADDRESS[7:0];
-        5'd6:    next_byte = mac_address[47:40];
-        5'd7:    next_byte = mac_address[39:32];
-        5'd8:    next_byte = mac_address[31:24];
-        5'd9:    next_byte = mac_address[23:16];
-        5'd10:   next_byte = mac_address[15:8];
-        5'd11:   next_byte = mac_address[7:0];
-        5'd12:   next_byte = CONTROL_TYPE[15:8];
-        5'd13:   next_byte = CONTROL_TYPE[7:0];
-        5'd15:   next_byte = 8'h01;
-        5'd16:   next_byte = pause_value[15:8];
-        5'd17:   next_byte = pause_value[7:0];
-        default: next_byte = 8'h00;
-      endcase
-      if (count > 11'd17) next_byte = 8'h00;
-    end else begin
-      unique case (lane)
-        2'd0:    next_byte = fifo_word[7:0];
-        2'd1:    next_byte = fifo_word[15:8];
-        2'd2:    next_byte = fifo_word[23:16];
-        default: next_byte = fifo_word[31:24];
-      endcase
-    end
+    unique case (pause_index)
+      5'd0:    pause_next = PAUSE_ADDRESS[47:40];
+      5'd1:    pause_next = PAUSE_ADDRESS[39:32];
+      5'd2:    pause_next = PAUSE_ADDRESS[31:24];
+      5'd3:    pause_next = PAUSE_ADDRESS[23:16];
+      5'd4:    pause_next = PAUSE_ADDRESS[15:8];
+      5'd5:    pause_next = PAUSE_ADDRESS[7:0];
+      5'd6:    pause_next = mac_address[47:40];
+      5'd7:    pause_next = mac_address[39:32];
+      5'd8:    pause_next = mac_address[31:24];
+      5'd9:    pause_next = mac_address[23:16];
+      5'd10:   pause_next = mac_address[15:8];
+      5'd11:   pause_next = mac_address[7:0];
+      5'd12:   pause_next = CONTROL_TYPE[15:8];
+      5'd13:   pause_next = CONTROL_TYPE[7:0];
+      5'd15:   pause_next = 8'h01;
+      5'd16:   pause_next = pause_value[15:8];
+      5'd17:   pause_next = pause_value[7:0];
+      default: pause_next = 8'h00;
+    endcase
+
+    unique case (lane)
+      2'd0:    data_byte = word[7:0];
+      2'd1:    data_byte = word[15:8];
+      2'd2:    data_byte = word[23:16];
+      default: data_byte = word[31:24];
+    endcase
   end
 
-  assign word_end  = state == DATA && !pause_frame && (lane == 2'd3 || (fifo_word[34] && lane == fifo_word[33:32]));
-  assign frame_end = word_end && fifo_word[34];
-
-  assign fifo_ready   = word_end;
-  assign fifo_release = frame_end;
+  // A FIFO word is copied into word when it is needed and consumed in the
+  // next cycle, so the FIFO's own logic never hangs off the byte counter.
+  // Words are needed at most one in four cycles, which leaves the FIFO time
+  // to present the next one.
+  assign word_end  = state == DATA && !pause_frame && bytes_left == 2'd0;
+  assign load_word = (state == PREAMBLE && step == 4'd7 && !pause_frame) || (word_end && !word[32]);
 
   // ==========================================================================
   // Frame state
   // ==========================================================================
   // A pause frame goes at the next frame boundary ahead of data and is
-  // never held back by a received pause.
+  // never held back by a received pause. The state machine picks each byte
+  // and the output stage after it adds the CRC and sends the FCS.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= IDLE;
-      step        <= '0;
-      count       <= '0;
-      lane        <= '0;
-      crc         <= '1;
-      pause_frame <= 1'b0;
-      pause_value <= '0;
-      xoff_active <= 1'b0;
-      tx_en       <= 1'b0;
-      tx_byte     <= '0;
-      frame_sent  <= 1'b0;
-      pause_sent  <= 1'b0;
+      state        <= IDLE;
+      step         <= '0;
+      pad_left     <= '0;
+      lane         <= '0;
+      bytes_left   <= '0;
+      word         <= '0;
+      pause_frame  <= 1'b0;
+      pause_value  <= '0;
+      pause_index  <= '0;
+      pause_byte   <= '0;
+      xoff_active  <= 1'b0;
+      send         <= SEND_IDLE;
+      send_byte    <= '0;
+      fifo_ready   <= 1'b0;
+      fifo_release <= 1'b0;
+      frame_sent   <= 1'b0;
+      pause_sent   <= 1'b0;
     end else begin
-      frame_sent <= 1'b0;
-      pause_sent <= 1'b0;
-      step       <= step + 1'b1;
+      frame_sent   <= 1'b0;
+      pause_sent   <= 1'b0;
+      fifo_ready   <= load_word;
+      fifo_release <= word_end && word[32];
+      step         <= step + 1'b1;
+      if (load_word) begin
+        word       <= {fifo_word[34], fifo_word[31:0]};
+        bytes_left <= fifo_word[34] ? fifo_word[33:32] : 2'd3;
+      end else if (state == DATA) begin
+        bytes_left <= bytes_left - 1'b1;
+      end
 
       unique case (state)
         IDLE: begin
-          tx_en <= 1'b0;
-          step  <= '0;
-          if (send_xoff || send_xon) begin
+          send <= SEND_IDLE;
+          step <= '0;
+          if (pause_start) begin
             state       <= PREAMBLE;
             pause_frame <= 1'b1;
             pause_value <= send_xoff ? pause_quanta : 16'h0000;
@@ -174,35 +209,37 @@ module eth_tx_frame
         end
 
         PREAMBLE: begin
-          tx_en   <= 1'b1;
-          tx_byte <= step == 4'd7 ? 8'hD5 : 8'h55;
-          crc     <= '1;
-          count   <= '0;
-          lane    <= '0;
+          send        <= SEND_PREAMBLE;
+          send_byte   <= step == 4'd7 ? 8'hD5 : 8'h55;
+          pad_left    <= 6'(MIN_PAYLOAD_END - 1);
+          lane        <= '0;
+          pause_index <= 5'd1;
+          pause_byte  <= PAUSE_ADDRESS[47:40];
           if (step == 4'd7) state <= DATA;
         end
 
         DATA: begin
-          tx_byte <= next_byte;
-          crc     <= crc32_byte(crc, next_byte);
-          count   <= count + 1'b1;
-          lane    <= lane + 1'b1;
-          if (pause_frame ? count == 11'(MIN_PAYLOAD_END - 1) : frame_end)
-            state <= (pause_frame || count >= 11'(MIN_PAYLOAD_END - 1)) ? FCS : PAD;
+          send       <= SEND_DATA;
+          send_byte  <= pause_frame ? pause_byte : data_byte;
+          pause_byte <= pause_next;
+          lane       <= lane + 1'b1;
+          if (pause_index != 5'd31) pause_index <= pause_index + 1'b1;
+          if (pad_left != '0)       pad_left    <= pad_left - 1'b1;
+          if (pause_frame ? pad_left == '0 : word_end && word[32])
+            state <= pad_left == '0 ? FCS : PAD;
           step <= '0;
         end
 
         PAD: begin
-          tx_byte <= 8'h00;
-          crc     <= crc32_byte(crc, 8'h00);
-          count   <= count + 1'b1;
-          if (count == 11'(MIN_PAYLOAD_END - 1)) state <= FCS;
+          send      <= SEND_DATA;
+          send_byte <= 8'h00;
+          pad_left  <= pad_left - 1'b1;
+          if (pad_left == '0) state <= FCS;
           step <= '0;
         end
 
         FCS: begin
-          tx_byte <= ~crc[7:0];
-          crc     <= {8'h00, crc[31:8]};
+          send <= SEND_FCS;
           if (step == 4'd3) begin
             state      <= GAP;
             frame_sent <= !pause_frame;
@@ -211,7 +248,7 @@ module eth_tx_frame
         end
 
         GAP: begin
-          tx_en <= 1'b0;
+          send <= SEND_IDLE;
           if (step == 4'(GAP_BYTES + 3)) state <= IDLE;
         end
 
@@ -220,10 +257,43 @@ module eth_tx_frame
     end
   end
 
+  // ==========================================================================
+  // Output stage
+  // ==========================================================================
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc     <= '1;
+      tx_en   <= 1'b0;
+      tx_byte <= '0;
+    end else begin
+      unique case (send)
+        SEND_PREAMBLE: begin
+          tx_en   <= 1'b1;
+          tx_byte <= send_byte;
+          crc     <= '1;
+        end
+        SEND_DATA: begin
+          tx_en   <= 1'b1;
+          tx_byte <= send_byte;
+          crc     <= crc32_byte(crc, send_byte);
+        end
+        SEND_FCS: begin
+          tx_en   <= 1'b1;
+          tx_byte <= ~crc[7:0];
+          crc     <= {8'h00, crc[31:8]};
+        end
+        default: begin
+          tx_en   <= 1'b0;
+          tx_byte <= '0;
+        end
+      endcase
+    end
+  end
+
 `ifndef SYNTHESIS
   // A committed frame is read faster than it is sent, so it never runs dry
   always @(posedge clk) begin
-    if (state == DATA && !pause_frame && !fifo_valid)
+    if (load_word && !fifo_valid)
       $error("eth_tx_frame: transmit FIFO ran dry inside a frame");
   end
 `endif

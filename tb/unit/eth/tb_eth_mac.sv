@@ -660,7 +660,7 @@ module tb_eth_mac;
     expect_reg(8'h08, 32'hFFFF_FFFF, 32'h0000_0001, "MAC_ADDRESS low");
     expect_reg(8'h0C, 32'hFFFF_FFFF, 32'h0000_0200, "MAC_ADDRESS high");
     expect_reg(8'h10, 32'hFFFF_FFFF, 32'h0000_FFFF, "PAUSE_QUANTA");
-    expect_reg(8'h14, 32'hFFFF_FFFF, {16'd800, 16'd1200}, "PAUSE_LEVELS");
+    expect_reg(8'h14, 32'hFFFF_FFFF, {16'd768, 16'd1120}, "PAUSE_LEVELS");
     expect_reg(8'h04, 32'h0000_000F, 32'h0000_0003 | 32'h8, "MAC_STATUS");
     expect_reg(8'h00, 32'hFFFF_FFFF, 32'h0000_0003, "MAC_CONTROL");
     expect_reg(8'h80, 32'hFFFF_FFFF, 32'h0, "unused offset");
