@@ -67,18 +67,29 @@ module eth_mac_core
   // ==========================================================================
   // The FIFO pointers, settings and event crossings on the Ethernet side
   // belong to the core reset, so a reset of an Ethernet domain alone stops
-  // only its framer.
+  // only its framer. The framers take their own copies of the domain resets.
   logic rx_core_rst_n;
+  logic bulk_core_rst_n;
+  logic trigger_core_rst_n;
   logic tx_core_rst_n;
+  logic tx_fifo_core_rst_n;
+  logic rx_framer_rst_n;
+  logic tx_framer_rst_n;
   logic rx_framer_running;
   logic tx_framer_running;
   logic rx_running_core;
   logic tx_running_core;
 
-  sync_bit u_rx_core_reset (.clk(eth_rx_clk), .rst_n(core_rst_n), .d(1'b1), .q(rx_core_rst_n));
-  sync_bit u_tx_core_reset (.clk(eth_tx_clk), .rst_n(core_rst_n), .d(1'b1), .q(tx_core_rst_n));
-  sync_bit u_rx_running    (.clk(eth_rx_clk), .rst_n(eth_rx_rst_n), .d(1'b1), .q(rx_framer_running));
-  sync_bit u_tx_running    (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .d(1'b1), .q(tx_framer_running));
+  // Each FIFO takes a copy of its own to keep the release nets short
+  sync_bit u_rx_core_reset      (.clk(eth_rx_clk), .rst_n(core_rst_n), .d(1'b1), .q(rx_core_rst_n));
+  sync_bit u_bulk_core_reset    (.clk(eth_rx_clk), .rst_n(core_rst_n), .d(1'b1), .q(bulk_core_rst_n));
+  sync_bit u_trigger_core_reset (.clk(eth_rx_clk), .rst_n(core_rst_n), .d(1'b1), .q(trigger_core_rst_n));
+  sync_bit u_tx_core_reset      (.clk(eth_tx_clk), .rst_n(core_rst_n), .d(1'b1), .q(tx_core_rst_n));
+  sync_bit u_tx_fifo_core_reset (.clk(eth_tx_clk), .rst_n(core_rst_n), .d(1'b1), .q(tx_fifo_core_rst_n));
+  sync_bit u_rx_framer_reset (.clk(eth_rx_clk), .rst_n(eth_rx_rst_n), .d(1'b1), .q(rx_framer_rst_n));
+  sync_bit u_tx_framer_reset (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .d(1'b1), .q(tx_framer_rst_n));
+  sync_bit u_rx_running      (.clk(eth_rx_clk), .rst_n(eth_rx_rst_n), .d(1'b1), .q(rx_framer_running));
+  sync_bit u_tx_running      (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .d(1'b1), .q(tx_framer_running));
   sync_bit u_rx_seen       (.clk(core_clk), .rst_n(core_rst_n), .d(rx_framer_running), .q(rx_running_core));
   sync_bit u_tx_seen       (.clk(core_clk), .rst_n(core_rst_n), .d(tx_framer_running), .q(tx_running_core));
 
@@ -141,8 +152,8 @@ module eth_mac_core
   logic        rx_is_preamble;
   logic        rx_is_sfd;
 
-  always_ff @(posedge eth_rx_clk or negedge eth_rx_rst_n) begin
-    if (!eth_rx_rst_n) begin
+  always_ff @(posedge eth_rx_clk or negedge rx_framer_rst_n) begin
+    if (!rx_framer_rst_n) begin
       rx_dv          <= 1'b0;
       rx_er          <= 1'b0;
       rx_byte        <= '0;
@@ -169,7 +180,7 @@ module eth_mac_core
 
   eth_rx_frame u_rx_frame (
     .clk           (eth_rx_clk),
-    .rst_n         (eth_rx_rst_n),
+    .rst_n         (rx_framer_rst_n),
     .rx_dv         (rx_dv),
     .rx_er         (rx_er),
     .rx_byte       (rx_byte),
@@ -202,7 +213,7 @@ module eth_mac_core
 
   eth_frame_fifo #(.WIDTH(35), .DEPTH_LOG2(BULK_LOG2)) u_bulk_fifo (
     .wr_clk          (eth_rx_clk),
-    .wr_rst_n        (rx_core_rst_n),
+    .wr_rst_n        (bulk_core_rst_n),
     .wr_start        (fifo_start[0]),
     .wr_en           (fifo_write[0]),
     .wr_data         (fifo_word),
@@ -222,7 +233,7 @@ module eth_mac_core
   /* verilator lint_off PINCONNECTEMPTY */
   eth_frame_fifo #(.WIDTH(35), .DEPTH_LOG2(TRIGGER_LOG2)) u_trigger_fifo (
     .wr_clk          (eth_rx_clk),
-    .wr_rst_n        (rx_core_rst_n),
+    .wr_rst_n        (trigger_core_rst_n),
     .wr_start        (fifo_start[1]),
     .wr_en           (fifo_write[1]),
     .wr_data         (fifo_word),
@@ -406,7 +417,7 @@ module eth_mac_core
     .wr_committed    (),
     .wr_level        (tx_level),
     .rd_clk          (eth_tx_clk),
-    .rd_rst_n        (tx_core_rst_n),
+    .rd_rst_n        (tx_fifo_core_rst_n),
     .rd_present_enable (1'b1),
     .rd_ready        (tx_fifo_ready),
     .rd_valid        (tx_fifo_valid),
@@ -429,7 +440,7 @@ module eth_mac_core
 
   eth_tx_frame u_tx_frame (
     .clk                   (eth_tx_clk),
-    .rst_n                 (eth_tx_rst_n),
+    .rst_n                 (tx_framer_rst_n),
     .fifo_valid            (tx_fifo_valid),
     .fifo_word             (tx_fifo_word),
     .fifo_ready            (tx_fifo_ready),

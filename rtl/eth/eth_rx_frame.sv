@@ -71,6 +71,7 @@ module eth_rx_frame
   logic        word_done;
   logic [7:0]  own_byte;
   logic [7:0]  pause_byte;
+  logic        trigger_kind;
   logic        frame_start;
   logic        frame_end;
 
@@ -80,23 +81,20 @@ module eth_rx_frame
   assign frame_end   = state == DATA && !rx_dv;
 
   // Destination address bytes
+  // The expected byte of each address is chosen one byte ahead, so the
+  // comparison works on two registers.
+  logic [7:0] own_next;
+  logic [7:0] pause_next;
+
   always_comb begin
-    unique case (count[2:0])
-      3'd0:    own_byte = mac_address[47:40];
-      3'd1:    own_byte = mac_address[39:32];
-      3'd2:    own_byte = mac_address[31:24];
-      3'd3:    own_byte = mac_address[23:16];
-      3'd4:    own_byte = mac_address[15:8];
-      default: own_byte = mac_address[7:0];
-    endcase
-    unique case (count[2:0])
-      3'd0:    pause_byte = PAUSE_ADDRESS[47:40];
-      3'd1:    pause_byte = PAUSE_ADDRESS[39:32];
-      3'd2:    pause_byte = PAUSE_ADDRESS[31:24];
-      3'd3:    pause_byte = PAUSE_ADDRESS[23:16];
-      3'd4:    pause_byte = PAUSE_ADDRESS[15:8];
-      default: pause_byte = PAUSE_ADDRESS[7:0];
-    endcase
+    own_next   = mac_address[7:0];
+    pause_next = PAUSE_ADDRESS[7:0];
+    for (int k = 0; k < 5; k++) begin
+      if (position[k]) begin
+        own_next   = mac_address[39 - 8 * k -: 8];
+        pause_next = PAUSE_ADDRESS[39 - 8 * k -: 8];
+      end
+    end
   end
 
   // ==========================================================================
@@ -134,6 +132,9 @@ module eth_rx_frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count         <= '0;
+      own_byte      <= '0;
+      pause_byte    <= '0;
+      trigger_kind  <= 1'b0;
       position      <= '0;
       address_phase <= 1'b0;
       past_four     <= 1'b0;
@@ -160,6 +161,8 @@ module eth_rx_frame
       if (frame_start) begin
         count         <= '0;
         position      <= 18'd1;
+        own_byte      <= mac_address[47:40];
+        pause_byte    <= PAUSE_ADDRESS[47:40];
         address_phase <= 1'b1;
         past_four     <= 1'b0;
         crc           <= '1;
@@ -184,6 +187,8 @@ module eth_rx_frame
         if (position[5]) address_phase <= 1'b0;
         if (position[3]) past_four     <= 1'b1;
 
+        own_byte   <= own_next;
+        pause_byte <= pause_next;
         if (address_phase) begin
           if (rx_byte != own_byte)   address_ours  <= 1'b0;
           if (rx_byte != pause_byte) address_pause <= 1'b0;
@@ -193,13 +198,14 @@ module eth_rx_frame
         if (position[13]) frame_type[7:0]    <= rx_byte;
         if (position[14]) opcode[15:8]       <= rx_byte;
         if (position[15]) opcode[7:0]        <= rx_byte;
+        if (position[15]) trigger_kind       <= frame_type == HOST_TYPE && rx_byte == TRIGGER_KIND;
         if (position[16]) pause_quanta[15:8] <= rx_byte;
         if (position[17]) pause_quanta[7:0]  <= rx_byte;
 
         // Bytes 14 and 15 are VER and KIND in a host frame
         if (position[16]) begin
           decided <= 1'b1;
-          trigger <= frame_type == HOST_TYPE && opcode[7:0] == TRIGGER_KIND;
+          trigger <= trigger_kind;
         end
 
         unique case (count[1:0])
@@ -260,7 +266,7 @@ module eth_rx_frame
 
       if (frame_start) fifo_start <= 2'b11;
       if (data_byte && position[16])
-        fifo_start <= (frame_type == HOST_TYPE && opcode[7:0] == TRIGGER_KIND) ? 2'b01 : 2'b10;
+        fifo_start <= trigger_kind ? 2'b01 : 2'b10;
 
       if (word_done && held_valid) fifo_write <= target;
 

@@ -54,8 +54,7 @@ module eth_tx_frame
 
   tx_state_t   state;
   logic [3:0]  step;
-  logic [5:0]  pad_left;
-  logic [1:0]  lane;
+  logic [6:0]  pad_count;
   logic [1:0]  bytes_left;
   logic [32:0] word;
   logic        pause_frame;
@@ -64,7 +63,6 @@ module eth_tx_frame
   logic [7:0]  pause_byte;
   logic [7:0]  pause_next;
   logic [7:0]  data_byte;
-  logic        word_end;
   logic        load_word;
   logic [31:0] crc;
   send_t       send;
@@ -85,6 +83,7 @@ module eth_tx_frame
   logic        send_xon;
   logic        paused;
   logic        pause_start;
+  logic        refresh_due;
 
   assign pause_start = state == IDLE && (send_xoff || send_xon);
 
@@ -95,6 +94,7 @@ module eth_tx_frame
       paused_quanta  <= '0;
       refresh_quanta <= '0;
       paused         <= 1'b0;
+      refresh_due    <= 1'b0;
       send_xoff      <= 1'b0;
       send_xon       <= 1'b0;
     end else begin
@@ -107,8 +107,9 @@ module eth_tx_frame
       if (pause_start && send_xoff)                  refresh_quanta <= {1'b0, pause_quanta[15:1]};
       else if (quantum_tick && refresh_quanta != '0) refresh_quanta <= refresh_quanta - 1'b1;
 
-      paused    <= pause_honour_enable && paused_quanta != '0;
-      send_xoff <= !pause_start && pause_send_enable && congested && (!xoff_active || refresh_quanta == '0);
+      paused      <= pause_honour_enable && paused_quanta != '0;
+      refresh_due <= !pause_start && (!xoff_active || refresh_quanta == '0);
+      send_xoff   <= !pause_start && pause_send_enable && congested && refresh_due;
       send_xon  <= !pause_start && xoff_active && !congested;
     end
   end
@@ -140,20 +141,19 @@ module eth_tx_frame
       default: pause_next = 8'h00;
     endcase
 
-    unique case (lane)
-      2'd0:    data_byte = word[7:0];
-      2'd1:    data_byte = word[15:8];
-      2'd2:    data_byte = word[23:16];
-      default: data_byte = word[31:24];
-    endcase
   end
+
+  assign data_byte = word[7:0];
+
+  // pad_count runs from 58 down and turns negative at byte 59, the last byte
+  // before the FCS of a minimum frame, so its sign bit is the test.
 
   // A FIFO word is copied into word when it is needed and consumed in the
   // next cycle, so the FIFO's own logic never hangs off the byte counter.
   // Words are needed at most one in four cycles, which leaves the FIFO time
-  // to present the next one.
-  assign word_end  = state == DATA && !pause_frame && bytes_left == 2'd0;
-  assign load_word = (state == PREAMBLE && step == 4'd7 && !pause_frame) || (word_end && !word[32]);
+  // to present the next one. The copy and the end of the data are known a
+  // cycle ahead and registered, from bytes_left reaching 1.
+  logic data_end;
 
   // ==========================================================================
   // Frame state
@@ -165,8 +165,7 @@ module eth_tx_frame
     if (!rst_n) begin
       state        <= IDLE;
       step         <= '0;
-      pad_left     <= '0;
-      lane         <= '0;
+      pad_count    <= '0;
       bytes_left   <= '0;
       word         <= '0;
       pause_frame  <= 1'b0;
@@ -176,6 +175,8 @@ module eth_tx_frame
       xoff_active  <= 1'b0;
       send         <= SEND_IDLE;
       send_byte    <= '0;
+      load_word    <= 1'b0;
+      data_end     <= 1'b0;
       fifo_ready   <= 1'b0;
       fifo_release <= 1'b0;
       frame_sent   <= 1'b0;
@@ -184,12 +185,18 @@ module eth_tx_frame
       frame_sent   <= 1'b0;
       pause_sent   <= 1'b0;
       fifo_ready   <= load_word;
-      fifo_release <= word_end && word[32];
+      fifo_release <= data_end;
+      load_word    <= (state == PREAMBLE && step == 4'd6 && !pause_frame)
+                   || (state == DATA && !pause_frame && !load_word && bytes_left == 2'd1 && !word[32]);
+      data_end     <= (state == DATA && !pause_frame && !load_word && bytes_left == 2'd1 && word[32])
+                   || (load_word && fifo_word[34] && fifo_word[33:32] == 2'd0);
       step         <= step + 1'b1;
+      // word shifts down a byte for each byte sent
       if (load_word) begin
         word       <= {fifo_word[34], fifo_word[31:0]};
         bytes_left <= fifo_word[34] ? fifo_word[33:32] : 2'd3;
       end else if (state == DATA) begin
+        word[31:0] <= {8'h00, word[31:8]};
         bytes_left <= bytes_left - 1'b1;
       end
 
@@ -211,8 +218,7 @@ module eth_tx_frame
         PREAMBLE: begin
           send        <= SEND_PREAMBLE;
           send_byte   <= step == 4'd7 ? 8'hD5 : 8'h55;
-          pad_left    <= 6'(MIN_PAYLOAD_END - 1);
-          lane        <= '0;
+          pad_count   <= 7'(MIN_PAYLOAD_END - 2);
           pause_index <= 5'd1;
           pause_byte  <= PAUSE_ADDRESS[47:40];
           if (step == 4'd7) state <= DATA;
@@ -222,19 +228,18 @@ module eth_tx_frame
           send       <= SEND_DATA;
           send_byte  <= pause_frame ? pause_byte : data_byte;
           pause_byte <= pause_next;
-          lane       <= lane + 1'b1;
           if (pause_index != 5'd31) pause_index <= pause_index + 1'b1;
-          if (pad_left != '0)       pad_left    <= pad_left - 1'b1;
-          if (pause_frame ? pad_left == '0 : word_end && word[32])
-            state <= pad_left == '0 ? FCS : PAD;
+          if (!pad_count[6])        pad_count   <= pad_count - 1'b1;
+          if (pause_frame ? pad_count[6] : data_end)
+            state <= pad_count[6] ? FCS : PAD;
           step <= '0;
         end
 
         PAD: begin
           send      <= SEND_DATA;
           send_byte <= 8'h00;
-          pad_left  <= pad_left - 1'b1;
-          if (pad_left == '0) state <= FCS;
+          pad_count <= pad_count - 1'b1;
+          if (pad_count[6]) state <= FCS;
           step <= '0;
         end
 

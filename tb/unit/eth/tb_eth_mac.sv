@@ -781,7 +781,11 @@ module tb_eth_mac;
     if (selected("pause_tx")) begin
       static int level_peak = 0;
       int frames_before;
+      int xoff_before;
+      int xon_before;
       $display("test pause_tx");
+      xoff_before = phy_pause_sent;
+      xon_before  = phy_xon_sent;
       bulk_hold = 1'b1;
       tx_gap_percent = 0;
       for (int i = 0; i < 8; i++) begin
@@ -806,7 +810,9 @@ module tb_eth_mac;
       if (level_peak >= 2048) fail("bulk FIFO reached full");
       bulk_hold = 1'b0;
       wait_quiet(3000);
-      if (phy_xon_sent == 0) fail("no zero-quanta pause sent after the bulk FIFO drained");
+      if (phy_xon_sent != xon_before + 1) fail("not one zero-quanta pause after the bulk FIFO drained");
+      if (phy_pause_sent != xoff_before + 1)
+        fail($sformatf("%0d pause frames sent for one filling", phy_pause_sent - xoff_before));
       count_expected[C_TX_PAUSE] = phy_pause_sent + phy_xon_sent;
       tx_gap_percent = 20;
       check_counters("pause_tx");
