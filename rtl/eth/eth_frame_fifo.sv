@@ -58,13 +58,16 @@ module eth_frame_fifo #(
   logic     full;
   logic     write_accept;
   pointer_t write_next;
+  pointer_t write_level;
 
   for (genvar i = 0; i <= DEPTH_LOG2; i++) begin : g_release_sync
     sync_bit u_sync (.clk(wr_clk), .rst_n(wr_rst_n), .d(release_gray[i]), .q(release_gray_sync[i]));
   end
 
-  // full is registered from the pointer after this cycle's write
+  // full is registered, so it is raised one word early: a FIFO holds one
+  // word less than its RAM.
   assign write_accept = wr_en && !full && !broken;
+  assign write_level  = write_pointer - release_seen;
   assign write_next   = write_pointer + pointer_t'(write_accept);
   assign wr_broken    = broken || (wr_en && full);
 
@@ -81,8 +84,9 @@ module eth_frame_fifo #(
       wr_level      <= '0;
     end else begin
       release_seen <= from_gray(release_gray_sync);
-      wr_level     <= write_pointer - release_seen;
-      full         <= (wr_start ? commit_target : write_next) - release_seen >= pointer_t'(DEPTH);
+      wr_level     <= write_level;
+      full         <= write_level >= pointer_t'(DEPTH - 1)
+                   || (write_accept && write_level >= pointer_t'(DEPTH - 2));
       wr_committed <= wr_commit && !wr_start && !wr_broken;
 
       if (wr_start) begin

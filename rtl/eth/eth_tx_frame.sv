@@ -36,14 +36,13 @@ module eth_tx_frame
 
   localparam int GAP_BYTES = 12;
 
-  typedef enum logic [2:0] {
-    IDLE,
-    PREAMBLE,
-    DATA,
-    PAD,
-    FCS,
-    GAP
-  } tx_state_t;
+  // One-hot states, so every state test is a single flop
+  localparam int IDLE     = 0;
+  localparam int PREAMBLE = 1;
+  localparam int DATA     = 2;
+  localparam int PAD      = 3;
+  localparam int FCS      = 4;
+  localparam int GAP      = 5;
 
   typedef enum logic [1:0] {
     SEND_IDLE,
@@ -52,14 +51,14 @@ module eth_tx_frame
     SEND_FCS
   } send_t;
 
-  tx_state_t   state;
+  logic [5:0]  state;
   logic [3:0]  step;
   logic [6:0]  pad_count;
   logic [1:0]  bytes_left;
   logic [32:0] word;
   logic        pause_frame;
   logic [15:0] pause_value;
-  logic [4:0]  pause_index;
+  logic [5:0]  pause_index;
   logic [7:0]  pause_byte;
   logic [7:0]  pause_next;
   logic [7:0]  data_byte;
@@ -85,7 +84,7 @@ module eth_tx_frame
   logic        pause_start;
   logic        refresh_due;
 
-  assign pause_start = state == IDLE && (send_xoff || send_xon);
+  assign pause_start = state[IDLE] && (send_xoff || send_xon);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -121,23 +120,23 @@ module eth_tx_frame
   // choice in DATA is a two-way pick.
   always_comb begin
     unique case (pause_index)
-      5'd0:    pause_next = PAUSE_ADDRESS[47:40];
-      5'd1:    pause_next = PAUSE_ADDRESS[39:32];
-      5'd2:    pause_next = PAUSE_ADDRESS[31:24];
-      5'd3:    pause_next = PAUSE_ADDRESS[23:16];
-      5'd4:    pause_next = PAUSE_ADDRESS[15:8];
-      5'd5:    pause_next = PAUSE_ADDRESS[7:0];
-      5'd6:    pause_next = mac_address[47:40];
-      5'd7:    pause_next = mac_address[39:32];
-      5'd8:    pause_next = mac_address[31:24];
-      5'd9:    pause_next = mac_address[23:16];
-      5'd10:   pause_next = mac_address[15:8];
-      5'd11:   pause_next = mac_address[7:0];
-      5'd12:   pause_next = CONTROL_TYPE[15:8];
-      5'd13:   pause_next = CONTROL_TYPE[7:0];
-      5'd15:   pause_next = 8'h01;
-      5'd16:   pause_next = pause_value[15:8];
-      5'd17:   pause_next = pause_value[7:0];
+      6'd0:    pause_next = PAUSE_ADDRESS[47:40];
+      6'd1:    pause_next = PAUSE_ADDRESS[39:32];
+      6'd2:    pause_next = PAUSE_ADDRESS[31:24];
+      6'd3:    pause_next = PAUSE_ADDRESS[23:16];
+      6'd4:    pause_next = PAUSE_ADDRESS[15:8];
+      6'd5:    pause_next = PAUSE_ADDRESS[7:0];
+      6'd6:    pause_next = mac_address[47:40];
+      6'd7:    pause_next = mac_address[39:32];
+      6'd8:    pause_next = mac_address[31:24];
+      6'd9:    pause_next = mac_address[23:16];
+      6'd10:   pause_next = mac_address[15:8];
+      6'd11:   pause_next = mac_address[7:0];
+      6'd12:   pause_next = CONTROL_TYPE[15:8];
+      6'd13:   pause_next = CONTROL_TYPE[7:0];
+      6'd15:   pause_next = 8'h01;
+      6'd16:   pause_next = pause_value[15:8];
+      6'd17:   pause_next = pause_value[7:0];
       default: pause_next = 8'h00;
     endcase
 
@@ -163,7 +162,7 @@ module eth_tx_frame
   // and the output stage after it adds the CRC and sends the FCS.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state        <= IDLE;
+      state        <= 6'(1 << IDLE);
       step         <= '0;
       pad_count    <= '0;
       bytes_left   <= '0;
@@ -186,79 +185,75 @@ module eth_tx_frame
       pause_sent   <= 1'b0;
       fifo_ready   <= load_word;
       fifo_release <= data_end;
-      load_word    <= (state == PREAMBLE && step == 4'd6 && !pause_frame)
-                   || (state == DATA && !pause_frame && !load_word && bytes_left == 2'd1 && !word[32]);
-      data_end     <= (state == DATA && !pause_frame && !load_word && bytes_left == 2'd1 && word[32])
+      load_word    <= (state[PREAMBLE] && step == 4'd6 && !pause_frame)
+                   || (state[DATA] && !pause_frame && !load_word && bytes_left == 2'd1 && !word[32]);
+      data_end     <= (state[DATA] && !pause_frame && !load_word && bytes_left == 2'd1 && word[32])
                    || (load_word && fifo_word[34] && fifo_word[33:32] == 2'd0);
       step         <= step + 1'b1;
       // word shifts down a byte for each byte sent
       if (load_word) begin
         word       <= {fifo_word[34], fifo_word[31:0]};
         bytes_left <= fifo_word[34] ? fifo_word[33:32] : 2'd3;
-      end else if (state == DATA) begin
+      end else if (state[DATA]) begin
         word[31:0] <= {8'h00, word[31:8]};
         bytes_left <= bytes_left - 1'b1;
       end
 
-      unique case (state)
-        IDLE: begin
-          send <= SEND_IDLE;
-          step <= '0;
-          if (pause_start) begin
-            state       <= PREAMBLE;
-            pause_frame <= 1'b1;
-            pause_value <= send_xoff ? pause_quanta : 16'h0000;
-            xoff_active <= send_xoff;
-          end else if (fifo_valid && !paused) begin
-            state       <= PREAMBLE;
-            pause_frame <= 1'b0;
-          end
+      if (state[IDLE]) begin
+        send <= SEND_IDLE;
+        step <= '0;
+        if (pause_start) begin
+          state       <= 6'(1 << PREAMBLE);
+          pause_frame <= 1'b1;
+          pause_value <= send_xoff ? pause_quanta : 16'h0000;
+          xoff_active <= send_xoff;
+        end else if (fifo_valid && !paused) begin
+          state       <= 6'(1 << PREAMBLE);
+          pause_frame <= 1'b0;
         end
+      end
 
-        PREAMBLE: begin
-          send        <= SEND_PREAMBLE;
-          send_byte   <= step == 4'd7 ? 8'hD5 : 8'h55;
-          pad_count   <= 7'(MIN_PAYLOAD_END - 2);
-          pause_index <= 5'd1;
-          pause_byte  <= PAUSE_ADDRESS[47:40];
-          if (step == 4'd7) state <= DATA;
+      if (state[PREAMBLE]) begin
+        send        <= SEND_PREAMBLE;
+        send_byte   <= step == 4'd7 ? 8'hD5 : 8'h55;
+        pad_count   <= 7'(MIN_PAYLOAD_END - 2);
+        pause_index <= 6'd1;
+        pause_byte  <= PAUSE_ADDRESS[47:40];
+        if (step == 4'd7) state <= 6'(1 << DATA);
+      end
+
+      if (state[DATA]) begin
+        send        <= SEND_DATA;
+        send_byte   <= pause_frame ? pause_byte : data_byte;
+        pause_byte  <= pause_next;
+        pause_index <= pause_index + 1'b1;
+        if (!pad_count[6]) pad_count <= pad_count - 1'b1;
+        if (pause_frame ? pad_count[6] : data_end)
+          state <= pad_count[6] ? 6'(1 << FCS) : 6'(1 << PAD);
+        step <= '0;
+      end
+
+      if (state[PAD]) begin
+        send      <= SEND_DATA;
+        send_byte <= 8'h00;
+        pad_count <= pad_count - 1'b1;
+        if (pad_count[6]) state <= 6'(1 << FCS);
+        step <= '0;
+      end
+
+      if (state[FCS]) begin
+        send <= SEND_FCS;
+        if (step == 4'd3) begin
+          state      <= 6'(1 << GAP);
+          frame_sent <= !pause_frame;
+          pause_sent <= pause_frame;
         end
+      end
 
-        DATA: begin
-          send       <= SEND_DATA;
-          send_byte  <= pause_frame ? pause_byte : data_byte;
-          pause_byte <= pause_next;
-          if (pause_index != 5'd31) pause_index <= pause_index + 1'b1;
-          if (!pad_count[6])        pad_count   <= pad_count - 1'b1;
-          if (pause_frame ? pad_count[6] : data_end)
-            state <= pad_count[6] ? FCS : PAD;
-          step <= '0;
-        end
-
-        PAD: begin
-          send      <= SEND_DATA;
-          send_byte <= 8'h00;
-          pad_count <= pad_count - 1'b1;
-          if (pad_count[6]) state <= FCS;
-          step <= '0;
-        end
-
-        FCS: begin
-          send <= SEND_FCS;
-          if (step == 4'd3) begin
-            state      <= GAP;
-            frame_sent <= !pause_frame;
-            pause_sent <= pause_frame;
-          end
-        end
-
-        GAP: begin
-          send <= SEND_IDLE;
-          if (step == 4'(GAP_BYTES + 3)) state <= IDLE;
-        end
-
-        default: state <= IDLE;
-      endcase
+      if (state[GAP]) begin
+        send <= SEND_IDLE;
+        if (step == 4'(GAP_BYTES + 3)) state <= 6'(1 << IDLE);
+      end
     end
   end
 

@@ -677,7 +677,7 @@ module tb_eth_mac;
       end
       for (int length = 60; length <= 1514; length++) begin
         host_bulk(length, 12 + $urandom_range(20), length);
-        if (length % 16 == 0) host_trigger(60 + (length / 16) % 69, 12 + $urandom_range(8), length + 1);
+        if (length % 16 == 0) host_trigger(60 + (length / 16) % 65, 12 + $urandom_range(8), length + 1);
       end
       wait_quiet(40000);
       check_counters("sweep");
@@ -713,6 +713,11 @@ module tb_eth_mac;
       frame[5] = 8'h02;
       send_frame(12);
       count_expected[C_OTHER]++;
+      // A trigger frame of 125 bytes does not fit the trigger FIFO
+      build_host_frame(125, OWN_ADDRESS, 8'h01, 16);
+      send_frame(12);
+      count_expected[C_FULL]++;
+      host_trigger(124, 12, 17);
       host_bulk(64, 12, 10);
       host_bulk(1514, 12, 11);
       host_trigger(100, 12, 12);
