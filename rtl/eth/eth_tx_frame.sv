@@ -153,6 +153,17 @@ module eth_tx_frame
   // to present the next one. The copy and the end of the data are known a
   // cycle ahead and registered, from bytes_left reaching 1.
   logic data_end;
+  logic start_frame;
+  logic preamble_done;
+  logic data_done;
+  logic fcs_done;
+  logic gap_done;
+
+  assign start_frame   = pause_start || (fifo_valid && !paused);
+  assign preamble_done = step == 4'd7;
+  assign data_done     = pause_frame ? pad_count[6] : data_end;
+  assign fcs_done      = step == 4'd3;
+  assign gap_done      = step == 4'(GAP_BYTES + 3);
 
   // ==========================================================================
   // Frame state
@@ -181,15 +192,12 @@ module eth_tx_frame
       frame_sent   <= 1'b0;
       pause_sent   <= 1'b0;
     end else begin
-      frame_sent   <= 1'b0;
-      pause_sent   <= 1'b0;
       fifo_ready   <= load_word;
       fifo_release <= data_end;
       load_word    <= (state[PREAMBLE] && step == 4'd6 && !pause_frame)
                    || (state[DATA] && !pause_frame && !load_word && bytes_left == 2'd1 && !word[32]);
       data_end     <= (state[DATA] && !pause_frame && !load_word && bytes_left == 2'd1 && word[32])
                    || (load_word && fifo_word[34] && fifo_word[33:32] == 2'd0);
-      step         <= step + 1'b1;
       // word shifts down a byte for each byte sent
       if (load_word) begin
         word       <= {fifo_word[34], fifo_word[31:0]};
@@ -199,61 +207,46 @@ module eth_tx_frame
         bytes_left <= bytes_left - 1'b1;
       end
 
-      if (state[IDLE]) begin
-        send <= SEND_IDLE;
-        step <= '0;
+      // Next state, one equation a flop
+      state[IDLE]     <= (state[IDLE] && !start_frame) || (state[GAP] && gap_done);
+      state[PREAMBLE] <= (state[IDLE] && start_frame) || (state[PREAMBLE] && !preamble_done);
+      state[DATA]     <= (state[PREAMBLE] && preamble_done) || (state[DATA] && !data_done);
+      state[PAD]      <= (state[DATA] && data_done && !pad_count[6]) || (state[PAD] && !pad_count[6]);
+      state[FCS]      <= (state[DATA] && data_done && pad_count[6]) || (state[PAD] && pad_count[6])
+                      || (state[FCS] && !fcs_done);
+      state[GAP]      <= (state[FCS] && fcs_done) || (state[GAP] && !gap_done);
+
+      step <= (state[IDLE] || state[DATA] || state[PAD]) ? 4'd0 : step + 1'b1;
+
+      send <= state[PREAMBLE]             ? SEND_PREAMBLE
+            : state[DATA] || state[PAD]   ? SEND_DATA
+            : state[FCS]                  ? SEND_FCS
+            :                               SEND_IDLE;
+
+      send_byte <= state[PREAMBLE] ? (preamble_done ? 8'hD5 : 8'h55)
+                 : state[DATA]     ? (pause_frame ? pause_byte : data_byte)
+                 :                   8'h00;
+
+      if (state[IDLE] && start_frame) begin
+        pause_frame <= pause_start;
         if (pause_start) begin
-          state       <= 6'(1 << PREAMBLE);
-          pause_frame <= 1'b1;
           pause_value <= send_xoff ? pause_quanta : 16'h0000;
           xoff_active <= send_xoff;
-        end else if (fifo_valid && !paused) begin
-          state       <= 6'(1 << PREAMBLE);
-          pause_frame <= 1'b0;
         end
       end
 
       if (state[PREAMBLE]) begin
-        send        <= SEND_PREAMBLE;
-        send_byte   <= step == 4'd7 ? 8'hD5 : 8'h55;
         pad_count   <= 7'(MIN_PAYLOAD_END - 2);
         pause_index <= 6'd1;
         pause_byte  <= PAUSE_ADDRESS[47:40];
-        if (step == 4'd7) state <= 6'(1 << DATA);
-      end
-
-      if (state[DATA]) begin
-        send        <= SEND_DATA;
-        send_byte   <= pause_frame ? pause_byte : data_byte;
-        pause_byte  <= pause_next;
+      end else if (state[DATA] || state[PAD]) begin
+        if (!pad_count[6] || state[PAD]) pad_count <= pad_count - 1'b1;
         pause_index <= pause_index + 1'b1;
-        if (!pad_count[6]) pad_count <= pad_count - 1'b1;
-        if (pause_frame ? pad_count[6] : data_end)
-          state <= pad_count[6] ? 6'(1 << FCS) : 6'(1 << PAD);
-        step <= '0;
+        pause_byte  <= pause_next;
       end
 
-      if (state[PAD]) begin
-        send      <= SEND_DATA;
-        send_byte <= 8'h00;
-        pad_count <= pad_count - 1'b1;
-        if (pad_count[6]) state <= 6'(1 << FCS);
-        step <= '0;
-      end
-
-      if (state[FCS]) begin
-        send <= SEND_FCS;
-        if (step == 4'd3) begin
-          state      <= 6'(1 << GAP);
-          frame_sent <= !pause_frame;
-          pause_sent <= pause_frame;
-        end
-      end
-
-      if (state[GAP]) begin
-        send <= SEND_IDLE;
-        if (step == 4'(GAP_BYTES + 3)) state <= 6'(1 << IDLE);
-      end
+      frame_sent <= state[FCS] && fcs_done && !pause_frame;
+      pause_sent <= state[FCS] && fcs_done && pause_frame;
     end
   end
 
