@@ -117,29 +117,31 @@ module eth_tx_frame
   // Byte sources
   // ==========================================================================
   // The pause frame runs one byte ahead through pause_next, so the byte
-  // choice in DATA is a two-way pick.
-  always_comb begin
-    unique case (pause_index)
-      6'd0:    pause_next = PAUSE_ADDRESS[47:40];
-      6'd1:    pause_next = PAUSE_ADDRESS[39:32];
-      6'd2:    pause_next = PAUSE_ADDRESS[31:24];
-      6'd3:    pause_next = PAUSE_ADDRESS[23:16];
-      6'd4:    pause_next = PAUSE_ADDRESS[15:8];
-      6'd5:    pause_next = PAUSE_ADDRESS[7:0];
-      6'd6:    pause_next = mac_address[47:40];
-      6'd7:    pause_next = mac_address[39:32];
-      6'd8:    pause_next = mac_address[31:24];
-      6'd9:    pause_next = mac_address[23:16];
-      6'd10:   pause_next = mac_address[15:8];
-      6'd11:   pause_next = mac_address[7:0];
-      6'd12:   pause_next = CONTROL_TYPE[15:8];
-      6'd13:   pause_next = CONTROL_TYPE[7:0];
-      6'd15:   pause_next = 8'h01;
-      6'd16:   pause_next = pause_value[15:8];
-      6'd17:   pause_next = pause_value[7:0];
-      default: pause_next = 8'h00;
-    endcase
+  // choice in DATA is a two-way pick. Its address and quanta bytes come
+  // from pause_fields, which shifts a byte out each time one is used, and
+  // the constant bytes from a table of the index alone.
+  logic [63:0] pause_fields;
+  logic [7:0]  pause_constant;
+  logic        pause_variable;
 
+  always_comb begin
+    unique case (pause_index[4:0])
+      5'd0:    pause_constant = PAUSE_ADDRESS[47:40];
+      5'd1:    pause_constant = PAUSE_ADDRESS[39:32];
+      5'd2:    pause_constant = PAUSE_ADDRESS[31:24];
+      5'd3:    pause_constant = PAUSE_ADDRESS[23:16];
+      5'd4:    pause_constant = PAUSE_ADDRESS[15:8];
+      5'd5:    pause_constant = PAUSE_ADDRESS[7:0];
+      5'd12:   pause_constant = CONTROL_TYPE[15:8];
+      5'd13:   pause_constant = CONTROL_TYPE[7:0];
+      5'd15:   pause_constant = 8'h01;
+      default: pause_constant = 8'h00;
+    endcase
+    if (pause_index[5]) pause_constant = 8'h00;
+
+    pause_variable = (pause_index >= 6'd6 && pause_index <= 6'd11) || pause_index == 6'd16
+                  || pause_index == 6'd17;
+    pause_next     = pause_variable ? pause_fields[63:56] : pause_constant;
   end
 
   assign data_byte = word[7:0];
@@ -182,6 +184,7 @@ module eth_tx_frame
       pause_value  <= '0;
       pause_index  <= '0;
       pause_byte   <= '0;
+      pause_fields <= '0;
       xoff_active  <= 1'b0;
       send         <= SEND_IDLE;
       send_byte    <= '0;
@@ -236,13 +239,15 @@ module eth_tx_frame
       end
 
       if (state[PREAMBLE]) begin
-        pad_count   <= 7'(MIN_PAYLOAD_END - 2);
-        pause_index <= 6'd1;
-        pause_byte  <= PAUSE_ADDRESS[47:40];
+        pad_count    <= 7'(MIN_PAYLOAD_END - 2);
+        pause_index  <= 6'd1;
+        pause_byte   <= PAUSE_ADDRESS[47:40];
+        pause_fields <= {mac_address, pause_value};
       end else if (state[DATA] || state[PAD]) begin
         if (!pad_count[6] || state[PAD]) pad_count <= pad_count - 1'b1;
         pause_index <= pause_index + 1'b1;
         pause_byte  <= pause_next;
+        if (pause_variable) pause_fields <= {pause_fields[55:0], 8'h00};
       end
 
       frame_sent <= state[FCS] && fcs_done && !pause_frame;
