@@ -1,11 +1,11 @@
 // ============================================================================
-// eth_frame_fifo.sv : dual-clock frame FIFO with commit and rewind
+// eth_frame_fifo.sv : dual-clock frame FIFO with commit and discard
 // ============================================================================
 
 // Both sides are reset together by the core reset (the Ethernet side takes
 // its synchronized copy), so the pointers never need a joint reset. The
 // reset of an Ethernet domain alone reaches only the logic around the FIFO,
-// which discards a partial frame with wr_start or rereads one with rd_rewind.
+// which discards a partial frame with wr_start.
 module eth_frame_fifo #(
   parameter int WIDTH      = 35,
   parameter int DEPTH_LOG2 = 11
@@ -24,9 +24,7 @@ module eth_frame_fifo #(
   input  logic                  rd_present_enable,
   input  logic                  rd_ready,
   output logic                  rd_valid,
-  output logic [WIDTH-1:0]      rd_data,
-  input  logic                  rd_release,
-  input  logic                  rd_rewind
+  output logic [WIDTH-1:0]      rd_data
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
@@ -154,7 +152,6 @@ module eth_frame_fifo #(
   pointer_t fetch_pointer;
   pointer_t fetch_gray;
   pointer_t consume_pointer;
-  pointer_t release_target;
   pointer_t commit_gray_sync;
   pointer_t commit_seen;
   logic     ram_valid;
@@ -169,7 +166,7 @@ module eth_frame_fifo #(
 
   assign consume       = rd_valid && rd_ready;
   assign move          = ram_valid && rd_present_enable && (!rd_valid || rd_ready);
-  assign fetch         = !rd_rewind && available && !fetched && (!ram_valid || move);
+  assign fetch         = available && !fetched && (!ram_valid || move);
   assign fetch_address = fetch_pointer[DEPTH_LOG2-1:0];
 
   always_ff @(posedge rd_clk) begin
@@ -181,7 +178,6 @@ module eth_frame_fifo #(
       fetch_pointer   <= '0;
       fetch_gray      <= '0;
       consume_pointer <= '0;
-      release_target  <= '0;
       commit_seen     <= '0;
       available       <= 1'b0;
       fetched         <= 1'b0;
@@ -190,31 +186,22 @@ module eth_frame_fifo #(
     end else begin
       commit_seen <= commit_gray_sync;
       available   <= fetch_gray != commit_seen;
-      fetched     <= fetch || rd_rewind;
+      fetched     <= fetch;
 
-      if (rd_rewind) begin
-        fetch_pointer   <= release_target;
-        fetch_gray      <= to_gray(release_target);
-        consume_pointer <= release_target;
-        ram_valid       <= 1'b0;
-        rd_valid        <= 1'b0;
-      end else begin
-        if (fetch) begin
-          fetch_pointer <= fetch_pointer + 1'b1;
-          fetch_gray    <= to_gray(fetch_pointer + 1'b1);
-        end
-        if (consume)    consume_pointer <= consume_pointer + 1'b1;
-        if (rd_release) release_target  <= consume_pointer + pointer_t'(consume);
-        ram_valid <= fetch || (ram_valid && !move);
-        rd_valid  <= move || (rd_valid && !rd_ready);
+      if (fetch) begin
+        fetch_pointer <= fetch_pointer + 1'b1;
+        fetch_gray    <= to_gray(fetch_pointer + 1'b1);
       end
+      if (consume) consume_pointer <= consume_pointer + 1'b1;
+      ram_valid <= fetch || (ram_valid && !move);
+      rd_valid  <= move || (rd_valid && !rd_ready);
     end
   end
 
   eth_fifo_pointer #(.BITS(DEPTH_LOG2 + 1)) u_release_pointer (
     .clk    (rd_clk),
     .rst_n  (rd_rst_n),
-    .target (release_target),
+    .target (consume_pointer),
     .gray   (release_gray)
   );
 

@@ -72,7 +72,6 @@ module eth_mac_core
   logic bulk_core_rst_n;
   logic trigger_core_rst_n;
   logic tx_core_rst_n;
-  logic tx_fifo_core_rst_n;
   logic rx_framer_rst_n;
   logic tx_framer_rst_n;
   logic rx_framer_running;
@@ -85,7 +84,6 @@ module eth_mac_core
   sync_bit u_bulk_core_reset    (.clk(eth_rx_clk), .rst_n(core_rst_n), .d(1'b1), .q(bulk_core_rst_n));
   sync_bit u_trigger_core_reset (.clk(eth_rx_clk), .rst_n(core_rst_n), .d(1'b1), .q(trigger_core_rst_n));
   sync_bit u_tx_core_reset      (.clk(eth_tx_clk), .rst_n(core_rst_n), .d(1'b1), .q(tx_core_rst_n));
-  sync_bit u_tx_fifo_core_reset (.clk(eth_tx_clk), .rst_n(core_rst_n), .d(1'b1), .q(tx_fifo_core_rst_n));
   sync_bit u_rx_framer_reset (.clk(eth_rx_clk), .rst_n(eth_rx_rst_n), .d(1'b1), .q(rx_framer_rst_n));
   sync_bit u_tx_framer_reset (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .d(1'b1), .q(tx_framer_rst_n));
   sync_bit u_rx_running      (.clk(eth_rx_clk), .rst_n(eth_rx_rst_n), .d(1'b1), .q(rx_framer_running));
@@ -225,9 +223,7 @@ module eth_mac_core
     .rd_present_enable (rx_running_core || (bulk_open && !(bulk_valid && bulk_rx_ready && bulk_word[34]))),
     .rd_ready        (bulk_rx_ready),
     .rd_valid        (bulk_valid),
-    .rd_data         (bulk_word),
-    .rd_release      (1'b1),
-    .rd_rewind       (1'b0)
+    .rd_data         (bulk_word)
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -245,9 +241,7 @@ module eth_mac_core
     .rd_present_enable (rx_running_core || (trigger_open && !(trigger_valid && trigger_rx_ready && trigger_word[34]))),
     .rd_ready        (trigger_rx_ready),
     .rd_valid        (trigger_valid),
-    .rd_data         (trigger_word),
-    .rd_release      (1'b1),
-    .rd_rewind       (1'b0)
+    .rd_data         (trigger_word)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -401,38 +395,97 @@ module eth_mac_core
     end
   end
 
-  logic        tx_fifo_valid;
-  logic [34:0] tx_fifo_word;
-  logic        tx_fifo_ready;
-  logic        tx_fifo_release;
+  // Frame store on core_clk
+  // The 4 KB store reads its block RAM on core_clk, because the RAM's
+  // clock-to-output leaves too little of a 167 MHz period. A pusher moves
+  // committed frames into a 16-word FIFO to eth_tx_clk, at up to a word
+  // every second cycle (144 MB/s against 125 MB/s sent).
+  logic        store_valid;
+  logic [34:0] store_word;
+  logic        store_take;
 
   /* verilator lint_off PINCONNECTEMPTY */
   eth_frame_fifo #(.WIDTH(35), .DEPTH_LOG2(TX_LOG2)) u_tx_fifo (
-    .wr_clk          (core_clk),
-    .wr_rst_n        (core_rst_n),
-    .wr_start        (!tx_in_frame && !tx_accept),
-    .wr_en           (tx_accept && !tx_over),
-    .wr_data         ({tx_last, tx_bytes, tx_data}),
-    .wr_commit       (tx_accept && tx_last && !tx_over),
-    .wr_committed    (),
-    .wr_level        (tx_level),
-    .rd_clk          (eth_tx_clk),
-    .rd_rst_n        (tx_fifo_core_rst_n),
+    .wr_clk            (core_clk),
+    .wr_rst_n          (core_rst_n),
+    .wr_start          (!tx_in_frame && !tx_accept),
+    .wr_en             (tx_accept && !tx_over),
+    .wr_data           ({tx_last, tx_bytes, tx_data}),
+    .wr_commit         (tx_accept && tx_last && !tx_over),
+    .wr_committed      (),
+    .wr_level          (tx_level),
+    .rd_clk            (core_clk),
+    .rd_rst_n          (core_rst_n),
     .rd_present_enable (1'b1),
-    .rd_ready        (tx_fifo_ready),
-    .rd_valid        (tx_fifo_valid),
-    .rd_data         (tx_fifo_word),
-    .rd_release      (tx_fifo_release),
-    .rd_rewind       (!tx_framer_running)
+    .rd_ready          (store_take),
+    .rd_valid          (store_valid),
+    .rd_data           (store_word)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // FIFO to eth_tx_clk
+  // A reset of eth_tx empties this FIFO through its joint reset. The pusher
+  // then drops the rest of a frame that it had started, so the eth_tx side
+  // never sees a frame without its start.
+  logic        push_run;
+  logic        push_clear;
+  logic        pop_run;
+  logic        pop_clear;
+  logic        push_full;
+  logic        pushing;
+  logic        skipping;
+  logic        tx_fifo_empty;
+  logic [34:0] tx_fifo_word;
+  logic        tx_fifo_ready;
+
+  assign store_take = store_valid && (skipping || (push_run && !push_full));
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pushing  <= 1'b0;
+      skipping <= 1'b0;
+    end else begin
+      if (store_take) pushing <= !store_word[34];
+      if (!push_run && (pushing || (store_take && !store_word[34]))) skipping <= 1'b1;
+      else if (store_take && store_word[34])                        skipping <= 1'b0;
+    end
+  end
+
+  cdc_reset_join u_tx_join (
+    .a_clk   (core_clk),
+    .a_rst_n (core_rst_n),
+    .a_run   (push_run),
+    .a_clear (push_clear),
+    .b_clk   (eth_tx_clk),
+    .b_rst_n (tx_framer_rst_n),
+    .b_run   (pop_run),
+    .b_clear (pop_clear)
+  );
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  async_fifo_body #(.WIDTH(35), .DEPTH_LOG2(4)) u_tx_cross (
+    .wr_clk   (core_clk),
+    .wr_rst_n (core_rst_n),
+    .wr_run   (push_run),
+    .wr_clear (push_clear),
+    .wr_en    (store_take && !skipping),
+    .wr_data  (store_word),
+    .wr_full  (push_full),
+    .wr_level (),
+    .rd_clk   (eth_tx_clk),
+    .rd_rst_n (tx_framer_rst_n),
+    .rd_run   (pop_run),
+    .rd_clear (pop_clear),
+    .rd_en    (tx_fifo_ready),
+    .rd_data  (tx_fifo_word),
+    .rd_empty (tx_fifo_empty),
+    .rd_level ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
   // ==========================================================================
   // Transmit
   // ==========================================================================
-  // A reset of eth_tx alone cuts the frame on the wire. The FIFO releases a
-  // frame only after its last word, so the rewind sends the cut frame again
-  // whole once the domain runs.
   logic       tx_en;
   logic [7:0] tx_byte;
   logic       frame_sent;
@@ -441,10 +494,9 @@ module eth_mac_core
   eth_tx_frame u_tx_frame (
     .clk                   (eth_tx_clk),
     .rst_n                 (tx_framer_rst_n),
-    .fifo_valid            (tx_fifo_valid),
+    .fifo_valid            (!tx_fifo_empty),
     .fifo_word             (tx_fifo_word),
     .fifo_ready            (tx_fifo_ready),
-    .fifo_release          (tx_fifo_release),
     .mac_address           (tx_settings[65:18]),
     .pause_quanta          (tx_settings[17:2]),
     .pause_send_enable     (tx_settings[1]),

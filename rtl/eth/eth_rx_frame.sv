@@ -108,7 +108,7 @@ module eth_rx_frame
     end else begin
       unique case (state)
         WAIT_IDLE: if (!rx_dv) state <= IDLE;
-        IDLE:      if (rx_dv) state <= (configured && rx_is_preamble) ? PREAMBLE : WAIT_IDLE;
+        IDLE:      if (rx_dv) state <= rx_state_t'((configured && rx_is_preamble) ? PREAMBLE : WAIT_IDLE);
         PREAMBLE: begin
           if (!rx_dv)               state <= IDLE;
           else if (rx_is_sfd)       state <= DATA;
@@ -238,7 +238,7 @@ module eth_rx_frame
       else if (frame_type == CONTROL_TYPE && opcode == 16'h0001
                && (address_ours || address_pause))    verdict <= RX_PAUSE;
       else if (!address_ours || frame_type == CONTROL_TYPE) verdict <= RX_OTHER;
-      else                                            verdict <= trigger ? RX_TRIGGER : RX_BULK;
+      else                                            verdict <= rx_outcome_t'(trigger ? RX_TRIGGER : RX_BULK);
     end
   end
 
@@ -301,7 +301,7 @@ module eth_rx_frame
       outcome_valid <= report[1];
       pause_valid   <= report[1] && verdict == RX_PAUSE;
       if (report[1])
-        outcome <= (taken && !(|(fifo_committed & target))) ? RX_FIFO_FULL : verdict;
+        outcome <= rx_outcome_t'((taken && !(|(fifo_committed & target))) ? RX_FIFO_FULL : verdict);
     end
   end
 

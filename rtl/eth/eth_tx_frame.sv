@@ -12,7 +12,6 @@ module eth_tx_frame
   input  logic        fifo_valid,
   input  logic [34:0] fifo_word,
   output logic        fifo_ready,
-  output logic        fifo_release,
 
   // Settings
   input  logic [47:0] mac_address,
@@ -123,6 +122,15 @@ module eth_tx_frame
   logic [63:0] pause_fields;
   logic [7:0]  pause_constant;
   logic        pause_variable;
+  logic        variable_after;
+
+  // Bytes 6 to 11 and 16 to 17 come from pause_fields, flagged a byte ahead
+  always_comb begin
+    unique case (pause_index)
+      6'd5, 6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd15, 6'd16: variable_after = 1'b1;
+      default:                                          variable_after = 1'b0;
+    endcase
+  end
 
   always_comb begin
     unique case (pause_index[4:0])
@@ -139,9 +147,7 @@ module eth_tx_frame
     endcase
     if (pause_index[5]) pause_constant = 8'h00;
 
-    pause_variable = (pause_index >= 6'd6 && pause_index <= 6'd11) || pause_index == 6'd16
-                  || pause_index == 6'd17;
-    pause_next     = pause_variable ? pause_fields[63:56] : pause_constant;
+    pause_next = pause_variable ? pause_fields[63:56] : pause_constant;
   end
 
   assign data_byte = word[7:0];
@@ -185,18 +191,17 @@ module eth_tx_frame
       pause_index  <= '0;
       pause_byte   <= '0;
       pause_fields <= '0;
+      pause_variable <= 1'b0;
       xoff_active  <= 1'b0;
       send         <= SEND_IDLE;
       send_byte    <= '0;
       load_word    <= 1'b0;
       data_end     <= 1'b0;
       fifo_ready   <= 1'b0;
-      fifo_release <= 1'b0;
       frame_sent   <= 1'b0;
       pause_sent   <= 1'b0;
     end else begin
       fifo_ready   <= load_word;
-      fifo_release <= data_end;
       load_word    <= (state[PREAMBLE] && step == 4'd6 && !pause_frame)
                    || (state[DATA] && !pause_frame && !load_word && bytes_left == 2'd1 && !word[32]);
       data_end     <= (state[DATA] && !pause_frame && !load_word && bytes_left == 2'd1 && word[32])
@@ -221,10 +226,10 @@ module eth_tx_frame
 
       step <= (state[IDLE] || state[DATA] || state[PAD]) ? 4'd0 : step + 1'b1;
 
-      send <= state[PREAMBLE]             ? SEND_PREAMBLE
-            : state[DATA] || state[PAD]   ? SEND_DATA
-            : state[FCS]                  ? SEND_FCS
-            :                               SEND_IDLE;
+      send <= send_t'(state[PREAMBLE]           ? SEND_PREAMBLE
+                    : state[DATA] || state[PAD] ? SEND_DATA
+                    : state[FCS]                ? SEND_FCS
+                    :                             SEND_IDLE);
 
       send_byte <= state[PREAMBLE] ? (preamble_done ? 8'hD5 : 8'h55)
                  : state[DATA]     ? (pause_frame ? pause_byte : data_byte)
@@ -241,12 +246,14 @@ module eth_tx_frame
       if (state[PREAMBLE]) begin
         pad_count    <= 7'(MIN_PAYLOAD_END - 2);
         pause_index  <= 6'd1;
-        pause_byte   <= PAUSE_ADDRESS[47:40];
-        pause_fields <= {mac_address, pause_value};
+        pause_byte     <= PAUSE_ADDRESS[47:40];
+        pause_fields   <= {mac_address, pause_value};
+        pause_variable <= 1'b0;
       end else if (state[DATA] || state[PAD]) begin
         if (!pad_count[6] || state[PAD]) pad_count <= pad_count - 1'b1;
-        pause_index <= pause_index + 1'b1;
-        pause_byte  <= pause_next;
+        pause_index    <= pause_index + 1'b1;
+        pause_byte     <= pause_next;
+        pause_variable <= variable_after;
         if (pause_variable) pause_fields <= {pause_fields[55:0], 8'h00};
       end
 

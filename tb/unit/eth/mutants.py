@@ -54,11 +54,8 @@ VARIANTS = [
     ("pause_never_sent", "eth_tx_frame.sv",
      "send_xoff   <= !pause_start && pause_send_enable", "send_xoff   <= 1'b0 && pause_send_enable",
      ["pause_tx"]),
-    ("tx_no_rewind", "eth_mac_core.sv",
-     ".rd_rewind       (!tx_framer_running)", ".rd_rewind       (1'b0)",
-     ["tx_reset"]),
-    ("tx_release_per_word", "eth_mac_core.sv",
-     ".rd_release      (tx_fifo_release),", ".rd_release      (tx_fifo_ready),",
+    ("tx_tail_not_skipped", "eth_mac_core.sv",
+     "if (!push_run && (pushing || (store_take && !store_word[34]))) skipping <= 1'b1;", "",
      ["tx_reset"]),
     ("tx_port_open_in_reset", "eth_mac_core.sv",
      "tx_rest == 2'd0 && tx_running_core", "tx_rest == 2'd0",
@@ -80,7 +77,8 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     common = ["rtl/common/sync_bit.sv", "rtl/common/cdc_reset_side.sv",
-              "rtl/common/cdc_reset_join.sv", "rtl/common/cdc_handshake.sv"]
+              "rtl/common/cdc_reset_join.sv", "rtl/common/cdc_handshake.sv",
+              "rtl/common/async_fifo_body.sv"]
     prims = ["sim/prims/DELAYF.sv", "sim/prims/IDDRX1F.sv", "sim/prims/ODDRX1F.sv"]
     sources = [line.strip() for line in (ROOT / "rtl/eth/eth.f").read_text().splitlines()
                if line.strip() and not line.startswith("//")]

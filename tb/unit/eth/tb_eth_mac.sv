@@ -274,6 +274,9 @@ module tb_eth_mac;
         if (body[i] != 8'({48'h0180_C200_0001} >> (8 * (5 - i)))) fail("pause destination");
       for (int i = 0; i < 6; i++)
         if (body[6 + i] != 8'(OWN_ADDRESS >> (8 * (5 - i)))) fail("pause source address");
+      if (body[14] != 8'h00 || body[15] != 8'h01) fail("pause opcode is not 0001h");
+      for (int i = 18; i < body.size(); i++)
+        if (body[i] != 8'h00) fail("pause frame padding is not zero");
       phy_last_quanta     = {body[16], body[17]};
       phy_last_pause_time = $realtime;
       if (phy_last_quanta == 0) phy_xon_sent++;
@@ -908,16 +911,20 @@ module tb_eth_mac;
       int cut_before;
       int frames_before;
       int accepted_before;
+      int length;
       $display("test tx_reset");
       tx_gap_percent = 0;
       check_gap      = 1'b0;
       cut_before     = phy_cut_frames;
       frames_before  = phy_frames;
       queue_tx_frame(1514, 140);
-      count_expected[C_TX]++;
       wait (eth_tx_ctl);
       repeat (500) @(posedge eth_tx_clk);
       eth_tx_rst_n = 1'b0;
+
+      // The frame on the wire is cut and never sent again
+      length = expected_phy_length.pop_front();
+      for (int i = 0; i < length; i++) void'(expected_phy.pop_front());
       repeat (4) @(posedge core_clk);
       queue_tx_frame(700, 141);
       count_expected[C_TX]++;
@@ -932,6 +939,8 @@ module tb_eth_mac;
         fail("transmit port open while eth_tx was in reset");
       @(posedge eth_tx_clk);
       #1.0 eth_tx_rst_n = 1'b1;
+      queue_tx_frame(61, 142);
+      count_expected[C_TX]++;
       wait_quiet(1000);
       if (phy_cut_frames != cut_before + 1) fail("the cut frame was not seen once");
       if (phy_frames != frames_before + 2) fail("frames after the transmit reset missing");

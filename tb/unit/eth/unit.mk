@@ -4,7 +4,7 @@
 
 ETH_UNIT_BUILD := build/eth/unit
 ETH_COMMON     := rtl/common/sync_bit.sv rtl/common/cdc_reset_side.sv rtl/common/cdc_reset_join.sv \
-                  rtl/common/cdc_handshake.sv
+                  rtl/common/cdc_handshake.sv rtl/common/async_fifo_body.sv
 ETH_RTL        := $(ETH_COMMON) $(shell grep -v '^//' rtl/eth/eth.f)
 ETH_PRIMS      := sim/prims/DELAYF.sv sim/prims/IDDRX1F.sv sim/prims/ODDRX1F.sv
 ETH_UNIT_FLAGS := --binary --timing --assert -j 2 --timescale 1ns/1ps -Wall -Wno-UNUSEDSIGNAL \
