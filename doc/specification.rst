@@ -746,6 +746,82 @@ can take it. An access in flight when the core domain is reset is lost: busy
 stays set and done stays clear until the next access completes, so the host
 issues it again.
 
+8.5 MAC Registers
+-----------------
+
+The MAC block occupies 3100h to 31FFh of the register bus. Its registers are
+listed in the next table, with offsets from 3100h.
+
+==============  ==============  ======  ========================================
+Offset          Name            Access  Fields
+==============  ==============  ======  ========================================
+00h             MAC_CONTROL     RW      [0] send pause frames (reset 1), [1] act
+                                        on received pause frames (reset 1), [2]
+                                        clear counters (write 1, self-clearing),
+                                        [3] hold the PHY in reset (reset 0)
+04h             MAC_STATUS      RO      [0] eth_rx running, [1] eth_tx running,
+                                        [2] bulk FIFO above its pause level, [3]
+                                        PHY out of reset, [4] MDIO busy
+08h             MAC_ADDRESS     RW      [31:0] address bits 31:0
+0Ch             MAC_ADDRESS     RW      [15:0] address bits 47:32
+10h             PAUSE_QUANTA    RW      [15:0] quanta of a pause frame sent,
+                                        reset FFFFh
+14h             PAUSE_LEVELS    RW      [10:0] bulk FIFO words at which pause is
+                                        sent (reset 1120), [26:16] words below
+                                        which pause is ended (reset 768)
+18h             MDIO_COMMAND    WO      [15:0] write data, [20:16] register,
+                                        [25:21] PHY address, [26] read
+1Ch             MDIO_STATUS     RO      [15:0] data of the last read, [31] busy
+40h + 4i        MAC_COUNT i     RO      [15:0] counter i of the next table
+==============  ==============  ======  ========================================
+
+Address bits 47:40 are the first byte of the address field on the wire. The
+reset address is 02-00-00-00-00-01, the MAC_ADDRESS_RESET parameter of
+eth_mac. MAC_CONTROL[1:0], MAC_ADDRESS, PAUSE_QUANTA and PAUSE_LEVELS reach
+the Ethernet clocks through a handshake that repeats without pause, so a write
+takes effect there within 0.5 us. A frame that is received or sent while the
+new value arrives may use the old or the new value of each field, and the
+order is free.
+
+The counters are listed in the next table. Frame lengths include the FCS.
+
+=====  ==============================================================
+Index  Counter
+=====  ==============================================================
+0      frames taken into the bulk FIFO
+1      frames taken into the trigger FIFO
+2      pause frames received
+3      frames with a bad FCS
+4      frames to another address, broadcast frames, other MAC control
+       frames
+5      frames shorter than 64 bytes
+6      frames longer than 1,518 bytes
+7      frames dropped because their FIFO had no room
+8      frames received with RX_ER
+9      frames sent
+10     pause frames sent
+11     frames on the transmit port longer than 1,514 bytes, dropped
+12-15  zero
+=====  ==============================================================
+
+Counters are 16 bits wide and saturate. They clear on a core reset and on
+MAC_CONTROL[2], and read zero for the 16 cycles that the clear takes. They
+share one LUT RAM, and an event is counted up to 40 core_clk cycles after
+the end of its frame. A register access is acknowledged two cycles after its
+select.
+
+A write to MDIO_COMMAND starts a clause 22 frame of 32 preamble bits and 32
+frame bits at MDC = core_clk / 32 (2.25 MHz, 28.4 us a frame). A write while
+MDIO_STATUS[31] is set is ignored. The root drives MDIO from the falling MDC
+edge and samples read data 30 core_clk cycles (417 ns) after the rising edge
+that launched it, which leaves the PHY's output delay of up to 300 ns about
+100 ns. A read from an address where no PHY answers returns FFFFh through the
+pull-up.
+
+eth_reset_n is held low for 1,048,576 core_clk cycles (14.6 ms) after a core
+reset and while MAC_CONTROL[3] is set. The PHY leaves reset by itself because
+the host reaches the registers only through it.
+
 
 9 Budgets
 =========
@@ -991,6 +1067,139 @@ Transmit  PHY skew accepted, internal delay           0.50 (assumed)
 Transmit  Skew margin                                 0.15
 MDIO      MDC, core_clk / 32                          2.25 MHz
 ========  ==========================================  ==============
+
+The MAC is the eth_mac unit. It carries the receive port of Root Card
+Interfaces, section 10, twice, as trigger_rx_* for the trigger FIFO and
+bulk_rx_* for the bulk FIFO, and the transmit port as tx_*. MDIO leaves as a
+value and a drive enable (eth_mdio_out, eth_mdio_drive), which the top level
+joins into the bidirectional pin, and the root drives both levels while it
+owns the line.
+
+The MAC runs at 1000 Mb/s only. Each RXD and RX_CTL input passes a DELAYF in
+SCLK_ZEROHOLD mode, which matches the clock-tree insertion, and an IDDRX1F
+clocked by eth_rx_clk. The rising edge carries the low nibble and RX_DV, and
+the falling edge the high nibble and RX_DV xor RX_ER. Each output leaves an
+ODDRX1F on eth_tx_clk, and TXC comes from an ODDRX1F with D0 high and D1 low,
+so clock and data change together and the PHY's delay centres them.
+
+A received frame is taken from a preamble of at least one 55h byte after an
+idle line. It is committed to a FIFO only when it is 64 to 1,518 bytes long
+with its FCS, has a good FCS, had no RX_ER and carries the root's address. A
+pause frame (EtherType 8808h, opcode 0001h, to 01-80-C2-00-00-01 or to the
+root) is acted on and not passed on. Every other frame is dropped and
+counted (section 8.5). A frame of EtherType 88B5h with KIND 01h goes to the
+trigger FIFO and any other frame to the bulk FIFO. Until KIND is known the
+first words go to both FIFOs, and the FIFO that is not chosen drops them. The
+port word holds four bytes in wire order from bit 0. The sender's padding of
+a short frame reaches the bridge, because the MAC cannot tell it from
+payload, so the bridge takes the length of a host frame from BYTES.
+
+A frame is sent only when its last word is in the transmit FIFO. The MAC
+pads it with zeros to 60 bytes, adds the FCS and leaves 13 idle bytes after
+it. tx_ready opens for a frame only while 379 words (a 1,514-byte frame) are
+free, and stays open until the last word of the frame. A frame longer than
+1,514 bytes is taken whole and dropped.
+
+The FIFOs are given in the next table. A word is 35 bits wide: 32 data bits,
+the last flag and the byte count of a last word. A frame FIFO holds one word
+less than its RAM, because its full flag is registered. The transmit store
+reads its block RAM on core_clk, and a pusher moves each committed frame into
+the crossing FIFO at up to one word every second cycle (144 MB/s against the
+125 MB/s sent), because a block RAM output is too slow for the 167 MHz
+out-of-context target.
+
+=================  =====  =====  =========  ============================
+FIFO               Words  Bytes  Storage    Clocks
+=================  =====  =====  =========  ============================
+Bulk receive       2,048  8,192  four EBR   eth_rx_clk to core_clk
+Trigger receive    32     128    LUT RAM    eth_rx_clk to core_clk
+Transmit store     1,024  4,096  two EBR    core_clk
+Transmit crossing  16     64     LUT RAM    core_clk to eth_tx_clk
+=================  =====  =====  =========  ============================
+
+A trigger frame must fit the trigger FIFO whole, so it carries at most 124
+bytes without its FCS (eight TRIGGER records). A longer one is dropped as a
+frame without room. The bridge must read a committed frame at 125 MB/s on
+average to keep up with the line, and a FIFO presents at most one word every
+second cycle in a sustained run (144 MB/s).
+
+The MAC sends a pause frame with PAUSE_QUANTA when the bulk FIFO holds the
+pause level of words, the words of the frame being received included, and
+sends it again when half of those quanta have passed with the level still
+high. When the level falls below the lower level it sends a pause frame with
+zero quanta. A pause frame waits for the end of a frame on the wire and goes
+ahead of the next one, paused or not. After a received pause frame the MAC
+starts no frame for the quanta given, 512 bit times each, within one quantum,
+and a pause frame with zero quanta ends the wait.
+
+The pause level of 1,120 words leaves room for every byte that can still
+arrive once the level is reached. The terms are given in the next table in
+byte times at 1 Gb/s, which bound the bytes written.
+
+==========================================================  ==========
+Term                                                        Byte times
+==========================================================  ==========
+Level seen in eth_tx_clk and pause frame chosen             8
+Frame of the root already started: preamble, 1,514 bytes,   1,539
+FCS and gap
+Pause frame: preamble and 64 bytes                          72
+Both PHYs and 100 m of cable, out and back (assumed)        300
+Host MAC reaction to the pause frame (assumed)              128
+Host frame already started: preamble and 1,518 bytes        1,526
+Total                                                       3,573
+Room above the level: 8,188 less 4,480 bytes                3,708
+Margin                                                      135
+==========================================================  ==========
+
+The plan's estimate of 3.2 KB counted the three frames alone. In the pause_tx
+run of the unit testbench, with a host model that reacts 1 us after the pause
+frame and root frames of 1,514 bytes on the wire, the bulk FIFO peaks at 1,516
+words.
+
+A reset of eth_rx alone resets the receive framer only. The frame in progress
+is never committed, its words are dropped when the next frame starts, and
+frames already committed stay in their FIFOs. The receive ports present no
+new frame while the eth_rx reset is seen in core_clk, and finish a frame that
+they have started. A reset of eth_tx alone cuts the frame on the wire, which
+the host drops by its FCS, and empties the 16-word FIFO into eth_tx_clk
+through its joint reset. The rest of a frame that had entered that FIFO is
+dropped from the frame store, so the cut frame is not sent again and no tail
+of it is sent as a frame. A whole frame that was waiting in the 16-word FIFO
+is lost too, and the host finds both from the gap in SEQ. tx_ready stays low
+for a new frame while the eth_tx reset is seen in core_clk, and a frame
+already started on the port is taken whole. The FIFO pointers, the settings
+and the event crossings on the Ethernet side are reset by the core reset
+through their own synchronizers, so a core reset empties every FIFO.
+
+The clock crossings of the MAC are listed in the next table.
+
+===========================================  ==========================================
+Crossing                                     Mechanism
+===========================================  ==========================================
+eth_rx_clk to core_clk, received frames      frame FIFO, committed pointer stepped one
+                                             word every second cycle in Gray code, two
+                                             flops
+core_clk to eth_rx_clk, read pointer         the same, word by word
+core_clk to eth_tx_clk, frames to send       async_fifo_body of 16 words, Gray
+                                             pointers, joint reset with eth_tx
+core_clk to eth_rx_clk and eth_tx_clk,       cdc_handshake, repeated
+settings
+eth_rx_clk and eth_tx_clk to core_clk,       cdc_handshake of the counter slot
+counter events
+eth_rx_clk to eth_tx_clk, received quanta    cdc_handshake
+eth_rx_clk to eth_tx_clk and core_clk,       two-flop synchronizer
+pause level flag
+eth_rx_clk and eth_tx_clk to core_clk,       two-flop synchronizer
+domain running
+core_clk to eth_rx_clk and eth_tx_clk, core  asynchronous assert, release through two
+reset                                        flops
+MDIO input to core_clk                       two-flop synchronizer
+===========================================  ==========================================
+
+A FIFO word is written at least three read-clock edges before the pointer
+that covers it is seen, so the write of the RAM to its read is not a
+same-cycle path.
+
 
 9.7 SPI Flash
 -------------

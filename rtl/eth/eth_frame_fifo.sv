@@ -7,8 +7,9 @@
 // reset of an Ethernet domain alone reaches only the logic around the FIFO,
 // which discards a partial frame with wr_start.
 module eth_frame_fifo #(
-  parameter int WIDTH      = 35,
-  parameter int DEPTH_LOG2 = 11
+  parameter int WIDTH        = 35,
+  parameter int DEPTH_LOG2   = 11,
+  parameter bit SINGLE_CLOCK = 1'b0
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst_n,
@@ -45,8 +46,12 @@ module eth_frame_fifo #(
   // ==========================================================================
   // Write side
   // ==========================================================================
-  pointer_t write_pointer;
   pointer_t commit_target;
+  pointer_t write_count;
+
+  // write_address repeats the low bits of write_count for the RAM alone,
+  // so the arithmetic is not placed by the RAM's pull
+  (* keep *) logic [DEPTH_LOG2-1:0] write_address;
   pointer_t commit_gray;
   pointer_t release_gray;
   pointer_t release_gray_sync;
@@ -58,22 +63,28 @@ module eth_frame_fifo #(
   pointer_t write_next;
   pointer_t write_level;
 
-  for (genvar i = 0; i <= DEPTH_LOG2; i++) begin : g_release_sync
-    sync_bit u_sync (.clk(wr_clk), .rst_n(wr_rst_n), .d(release_gray[i]), .q(release_gray_sync[i]));
+  // With one clock the pointers pass as they are, a cycle late
+  if (SINGLE_CLOCK) begin : g_release_direct
+    assign release_gray_sync = release_gray;
+  end else begin : g_release_sync
+    for (genvar i = 0; i <= DEPTH_LOG2; i++) begin : g_bit
+      sync_bit u_sync (.clk(wr_clk), .rst_n(wr_rst_n), .d(release_gray[i]), .q(release_gray_sync[i]));
+    end
   end
 
   // full is registered, so it is raised one word early: a FIFO holds one
   // word less than its RAM.
   assign write_accept = wr_en && !full && !broken;
-  assign write_level  = write_pointer - release_seen;
-  assign write_next   = write_pointer + pointer_t'(write_accept);
+  assign write_level  = write_count - release_seen;
+  assign write_next   = write_count + pointer_t'(write_accept);
   assign wr_broken    = broken || (wr_en && full);
 
   // A commit refuses further words until the next start, and a frame that
   // lost a word, or began before the last reset, is never committed.
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      write_pointer <= '0;
+      write_address <= '0;
+      write_count   <= '0;
       commit_target <= '0;
       broken        <= 1'b1;
       full          <= 1'b0;
@@ -88,10 +99,12 @@ module eth_frame_fifo #(
       wr_committed <= wr_commit && !wr_start && !wr_broken;
 
       if (wr_start) begin
-        write_pointer <= commit_target;
+        write_address <= commit_target[DEPTH_LOG2-1:0];
+        write_count   <= commit_target;
         broken        <= 1'b0;
       end else begin
-        write_pointer <= write_next;
+        write_address <= write_next[DEPTH_LOG2-1:0];
+        write_count   <= write_next;
         if (wr_en && !write_accept) broken <= 1'b1;
         if (wr_commit) begin
           broken <= 1'b1;
@@ -101,12 +114,16 @@ module eth_frame_fifo #(
     end
   end
 
-  eth_fifo_pointer #(.BITS(DEPTH_LOG2 + 1)) u_commit_pointer (
-    .clk    (wr_clk),
-    .rst_n  (wr_rst_n),
-    .target (commit_target),
-    .gray   (commit_gray)
-  );
+  if (SINGLE_CLOCK) begin : g_commit_pointer
+    assign commit_gray = to_gray(commit_target);
+  end else begin : g_commit_stepped
+    eth_fifo_pointer #(.BITS(DEPTH_LOG2 + 1)) u_commit_pointer (
+      .clk    (wr_clk),
+      .rst_n  (wr_rst_n),
+      .target (commit_target),
+      .gray   (commit_gray)
+    );
+  end
 
   // ==========================================================================
   // Storage
@@ -122,7 +139,7 @@ module eth_frame_fifo #(
     logic [WIDTH-1:0] memory [DEPTH];
 
     always_ff @(posedge wr_clk) begin
-      if (write_accept) memory[write_pointer[DEPTH_LOG2-1:0]] <= wr_data;
+      if (write_accept) memory[write_address] <= wr_data;
     end
 
     always_ff @(posedge rd_clk) begin
@@ -132,7 +149,7 @@ module eth_frame_fifo #(
     (* ram_style = "distributed" *) logic [WIDTH-1:0] memory [DEPTH];
 
     always_ff @(posedge wr_clk) begin
-      if (write_accept) memory[write_pointer[DEPTH_LOG2-1:0]] <= wr_data;
+      if (write_accept) memory[write_address] <= wr_data;
     end
 
     always_ff @(posedge rd_clk) begin
@@ -160,8 +177,12 @@ module eth_frame_fifo #(
   logic     move;
   logic     consume;
 
-  for (genvar i = 0; i <= DEPTH_LOG2; i++) begin : g_commit_sync
-    sync_bit u_sync (.clk(rd_clk), .rst_n(rd_rst_n), .d(commit_gray[i]), .q(commit_gray_sync[i]));
+  if (SINGLE_CLOCK) begin : g_commit_direct
+    assign commit_gray_sync = commit_gray;
+  end else begin : g_commit_sync
+    for (genvar i = 0; i <= DEPTH_LOG2; i++) begin : g_bit
+      sync_bit u_sync (.clk(rd_clk), .rst_n(rd_rst_n), .d(commit_gray[i]), .q(commit_gray_sync[i]));
+    end
   end
 
   assign consume       = rd_valid && rd_ready;
@@ -198,12 +219,16 @@ module eth_frame_fifo #(
     end
   end
 
-  eth_fifo_pointer #(.BITS(DEPTH_LOG2 + 1)) u_release_pointer (
-    .clk    (rd_clk),
-    .rst_n  (rd_rst_n),
-    .target (consume_pointer),
-    .gray   (release_gray)
-  );
+  if (SINGLE_CLOCK) begin : g_release_pointer
+    assign release_gray = to_gray(consume_pointer);
+  end else begin : g_release_stepped
+    eth_fifo_pointer #(.BITS(DEPTH_LOG2 + 1)) u_release_pointer (
+      .clk    (rd_clk),
+      .rst_n  (rd_rst_n),
+      .target (consume_pointer),
+      .gray   (release_gray)
+    );
+  end
 
 `ifndef SYNTHESIS
   // Protocol checks

@@ -74,6 +74,7 @@ module eth_mac_core
   logic tx_core_rst_n;
   logic rx_framer_rst_n;
   logic tx_framer_rst_n;
+  logic tx_cross_rst_n;
   logic rx_framer_running;
   logic tx_framer_running;
   logic rx_running_core;
@@ -86,6 +87,7 @@ module eth_mac_core
   sync_bit u_tx_core_reset      (.clk(eth_tx_clk), .rst_n(core_rst_n), .d(1'b1), .q(tx_core_rst_n));
   sync_bit u_rx_framer_reset (.clk(eth_rx_clk), .rst_n(eth_rx_rst_n), .d(1'b1), .q(rx_framer_rst_n));
   sync_bit u_tx_framer_reset (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .d(1'b1), .q(tx_framer_rst_n));
+  sync_bit u_tx_cross_reset  (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .d(1'b1), .q(tx_cross_rst_n));
   sync_bit u_rx_running      (.clk(eth_rx_clk), .rst_n(eth_rx_rst_n), .d(1'b1), .q(rx_framer_running));
   sync_bit u_tx_running      (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .d(1'b1), .q(tx_framer_running));
   sync_bit u_rx_seen       (.clk(core_clk), .rst_n(core_rst_n), .d(rx_framer_running), .q(rx_running_core));
@@ -405,7 +407,7 @@ module eth_mac_core
   logic        store_take;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  eth_frame_fifo #(.WIDTH(35), .DEPTH_LOG2(TX_LOG2)) u_tx_fifo (
+  eth_frame_fifo #(.WIDTH(35), .DEPTH_LOG2(TX_LOG2), .SINGLE_CLOCK(1'b1)) u_tx_fifo (
     .wr_clk            (core_clk),
     .wr_rst_n          (core_rst_n),
     .wr_start          (!tx_in_frame && !tx_accept),
@@ -457,7 +459,7 @@ module eth_mac_core
     .a_run   (push_run),
     .a_clear (push_clear),
     .b_clk   (eth_tx_clk),
-    .b_rst_n (tx_framer_rst_n),
+    .b_rst_n (tx_cross_rst_n),
     .b_run   (pop_run),
     .b_clear (pop_clear)
   );
@@ -473,7 +475,7 @@ module eth_mac_core
     .wr_full  (push_full),
     .wr_level (),
     .rd_clk   (eth_tx_clk),
-    .rd_rst_n (tx_framer_rst_n),
+    .rd_rst_n (tx_cross_rst_n),
     .rd_run   (pop_run),
     .rd_clear (pop_clear),
     .rd_en    (tx_fifo_ready),

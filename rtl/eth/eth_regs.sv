@@ -216,7 +216,6 @@ module eth_regs #(
             6'h03:     reg_rdata <= {16'h0, mac_address[47:32]};
             6'h04:     reg_rdata <= {16'h0, pause_quanta};
             6'h05:     reg_rdata <= {5'h0, xon_level, 5'h0, xoff_level};
-            6'h06:     reg_rdata <= {5'h0, mdio_read, mdio_phy, mdio_register, mdio_write_data};
             6'h07:     reg_rdata <= {mdio_busy, 15'h0, mdio_read_data};
             6'b01????: reg_rdata <= clearing ? 32'h0 : {16'h0, count_value};
             default:   ;
