@@ -59,6 +59,10 @@ module eth_frame_fifo #(
   logic     broken;
   logic     wr_broken;
   logic     full;
+  logic     level_last;
+  logic     level_two;
+  logic     level_three;
+  logic     accept_prev;
   logic     write_accept;
   pointer_t write_next;
   pointer_t write_level;
@@ -72,8 +76,8 @@ module eth_frame_fifo #(
     end
   end
 
-  // full is registered, so it is raised one word early: a FIFO holds one
-  // word less than its RAM.
+  // full comes from the level of the cycle before last and the two writes
+  // since, so it is raised early: a FIFO holds one word less than its RAM.
   assign write_accept = wr_en && !full && !broken;
   assign write_level  = write_count - release_seen;
   assign write_next   = write_count + pointer_t'(write_accept);
@@ -88,14 +92,22 @@ module eth_frame_fifo #(
       commit_target <= '0;
       broken        <= 1'b1;
       full          <= 1'b0;
+      level_last    <= 1'b0;
+      level_two     <= 1'b0;
+      level_three   <= 1'b0;
+      accept_prev   <= 1'b0;
       wr_committed  <= 1'b0;
       release_seen  <= '0;
       wr_level      <= '0;
     end else begin
       release_seen <= from_gray(release_gray_sync);
       wr_level     <= write_level;
-      full         <= write_level >= pointer_t'(DEPTH - 1)
-                   || (write_accept && write_level >= pointer_t'(DEPTH - 2));
+      level_last   <= write_level >= pointer_t'(DEPTH - 1);
+      level_two    <= write_level >= pointer_t'(DEPTH - 2);
+      level_three  <= write_level >= pointer_t'(DEPTH - 3);
+      accept_prev  <= write_accept;
+      full         <= level_last || (level_two && (accept_prev || write_accept))
+                   || (level_three && accept_prev && write_accept);
       wr_committed <= wr_commit && !wr_start && !wr_broken;
 
       if (wr_start) begin
@@ -235,6 +247,8 @@ module eth_frame_fifo #(
   always @(posedge wr_clk) begin
     if (wr_start && (wr_en || wr_commit))
       $error("eth_frame_fifo: start together with a write or commit");
+    if (write_level > pointer_t'(DEPTH - 1))
+      $error("eth_frame_fifo: more words than the FIFO holds");
   end
 `endif
 

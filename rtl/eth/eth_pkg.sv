@@ -7,7 +7,6 @@ package eth_pkg;
   // ==========================================================================
   // Frame sizes in bytes, FCS included unless named
   // ==========================================================================
-  localparam int MIN_FRAME       = 64;
   localparam int MAX_FRAME       = 1518;
   localparam int MIN_PAYLOAD_END = 60;
   localparam int MAX_TX_WORDS    = 379;

@@ -72,6 +72,8 @@ module eth_rx_frame
   logic [7:0]  own_byte;
   logic [7:0]  pause_byte;
   logic        trigger_kind;
+  logic        control_frame;
+  logic        pause_opcode;
   logic        frame_start;
   logic        frame_end;
 
@@ -135,6 +137,8 @@ module eth_rx_frame
       own_byte      <= '0;
       pause_byte    <= '0;
       trigger_kind  <= 1'b0;
+      control_frame <= 1'b0;
+      pause_opcode  <= 1'b0;
       position      <= '0;
       address_phase <= 1'b0;
       past_four     <= 1'b0;
@@ -161,6 +165,8 @@ module eth_rx_frame
       if (frame_start) begin
         count         <= '0;
         position      <= 18'd1;
+        control_frame <= 1'b0;
+        pause_opcode  <= 1'b0;
         own_byte      <= mac_address[47:40];
         pause_byte    <= PAUSE_ADDRESS[47:40];
         address_phase <= 1'b1;
@@ -199,6 +205,8 @@ module eth_rx_frame
         if (position[14]) opcode[15:8]       <= rx_byte;
         if (position[15]) opcode[7:0]        <= rx_byte;
         if (position[15]) trigger_kind       <= frame_type == HOST_TYPE && rx_byte == TRIGGER_KIND;
+        if (position[14]) control_frame      <= frame_type == CONTROL_TYPE;
+        if (position[16]) pause_opcode       <= opcode == 16'h0001;
         if (position[16]) pause_quanta[15:8] <= rx_byte;
         if (position[17]) pause_quanta[7:0]  <= rx_byte;
 
@@ -226,19 +234,19 @@ module eth_rx_frame
   // Verdict
   // ==========================================================================
   // crc_good follows the CRC register by one cycle, so the verdict is taken
-  // in CHECK, the cycle after the last byte.
+  // in CHECK, the cycle after the last byte. A count below 64 is a runt.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       verdict <= RX_NONE;
     end else if (state == CHECK) begin
-      if (code_error)                                 verdict <= RX_CODE_ERROR;
-      else if (too_long)                              verdict <= RX_TOO_LONG;
-      else if (count < 11'(MIN_FRAME))                verdict <= RX_RUNT;
-      else if (!crc_good)                             verdict <= RX_FCS_ERROR;
-      else if (frame_type == CONTROL_TYPE && opcode == 16'h0001
-               && (address_ours || address_pause))    verdict <= RX_PAUSE;
-      else if (!address_ours || frame_type == CONTROL_TYPE) verdict <= RX_OTHER;
-      else                                            verdict <= rx_outcome_t'(trigger ? RX_TRIGGER : RX_BULK);
+      if (code_error)                                  verdict <= RX_CODE_ERROR;
+      else if (too_long)                               verdict <= RX_TOO_LONG;
+      else if (count[10:6] == '0)                      verdict <= RX_RUNT;
+      else if (!crc_good)                              verdict <= RX_FCS_ERROR;
+      else if (control_frame && pause_opcode
+               && (address_ours || address_pause))     verdict <= RX_PAUSE;
+      else if (!address_ours || control_frame)         verdict <= RX_OTHER;
+      else                                             verdict <= rx_outcome_t'(trigger ? RX_TRIGGER : RX_BULK);
     end
   end
 

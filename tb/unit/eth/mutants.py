@@ -28,7 +28,7 @@ VARIANTS = [
      "else if (!address_ours || frame_type == CONTROL_TYPE)", "else if (frame_type == CONTROL_TYPE)",
      ["errors"]),
     ("runt_taken", "eth_rx_frame.sv",
-     "else if (count < 11'(MIN_FRAME))", "else if (count < 11'd20)",
+     "else if (count[10:6] == '0)", "else if (count[10:5] == '0)",
      ["errors"]),
     ("trigger_not_steered", "eth_rx_frame.sv",
      "trigger_kind       <= frame_type == HOST_TYPE && rx_byte == TRIGGER_KIND;",
