@@ -59,10 +59,12 @@ module eth_frame_fifo #(
   logic     broken;
   logic     wr_broken;
   logic     full;
+  pointer_t level_held;
   logic     level_last;
   logic     level_two;
   logic     level_three;
-  logic     accept_prev;
+  logic     level_four;
+  logic [1:0] accepts;
   logic     write_accept;
   pointer_t write_next;
   pointer_t write_level;
@@ -76,8 +78,9 @@ module eth_frame_fifo #(
     end
   end
 
-  // full comes from the level of the cycle before last and the two writes
-  // since, so it is raised early: a FIFO holds one word less than its RAM.
+  // full comes from the level of three cycles before, registered and then
+  // compared, and the writes since, so it is raised early: a FIFO holds one
+  // word less than its RAM.
   assign write_accept = wr_en && !full && !broken;
   assign write_level  = write_count - release_seen;
   assign write_next   = write_count + pointer_t'(write_accept);
@@ -92,22 +95,28 @@ module eth_frame_fifo #(
       commit_target <= '0;
       broken        <= 1'b1;
       full          <= 1'b0;
+      level_held    <= '0;
       level_last    <= 1'b0;
       level_two     <= 1'b0;
       level_three   <= 1'b0;
-      accept_prev   <= 1'b0;
+      level_four    <= 1'b0;
+      accepts       <= '0;
       wr_committed  <= 1'b0;
       release_seen  <= '0;
       wr_level      <= '0;
     end else begin
       release_seen <= from_gray(release_gray_sync);
       wr_level     <= write_level;
-      level_last   <= write_level >= pointer_t'(DEPTH - 1);
-      level_two    <= write_level >= pointer_t'(DEPTH - 2);
-      level_three  <= write_level >= pointer_t'(DEPTH - 3);
-      accept_prev  <= write_accept;
-      full         <= level_last || (level_two && (accept_prev || write_accept))
-                   || (level_three && accept_prev && write_accept);
+      level_held   <= write_level;
+      level_last   <= level_held >= pointer_t'(DEPTH - 1);
+      level_two    <= level_held >= pointer_t'(DEPTH - 2);
+      level_three  <= level_held >= pointer_t'(DEPTH - 3);
+      level_four   <= level_held >= pointer_t'(DEPTH - 4);
+      accepts      <= {accepts[0], write_accept};
+      full         <= level_last
+                   || (level_two && (|accepts || write_accept))
+                   || (level_three && ((accepts[1] && accepts[0]) || (|accepts && write_accept)))
+                   || (level_four && &accepts && write_accept);
       wr_committed <= wr_commit && !wr_start && !wr_broken;
 
       if (wr_start) begin

@@ -33,16 +33,15 @@ module eth_rx_frame
   output logic [15:0] pause_quanta
 );
 
-  typedef enum logic [2:0] {
-    WAIT_IDLE,
-    IDLE,
-    PREAMBLE,
-    DATA,
-    CHECK,
-    FINISH
-  } rx_state_t;
+  // One-hot states, so every state test is a single flop
+  localparam int WAIT_IDLE = 0;
+  localparam int IDLE      = 1;
+  localparam int PREAMBLE  = 2;
+  localparam int DATA      = 3;
+  localparam int CHECK     = 4;
+  localparam int FINISH    = 5;
 
-  rx_state_t   state;
+  logic [5:0]  state;
   logic [10:0] count;
   logic [31:0] crc;
   logic        crc_good;
@@ -77,10 +76,10 @@ module eth_rx_frame
   logic        frame_start;
   logic        frame_end;
 
-  assign data_byte   = state == DATA && rx_dv;
+  assign data_byte   = state[DATA] && rx_dv;
   assign word_done   = data_byte && !too_long && past_four && count[1:0] == 2'd3;
-  assign frame_start = state == PREAMBLE && rx_is_sfd;
-  assign frame_end   = state == DATA && !rx_dv;
+  assign frame_start = state[PREAMBLE] && rx_is_sfd;
+  assign frame_end   = state[DATA] && !rx_dv;
 
   // Destination address bytes
   // The expected byte of each address is chosen one byte ahead, so the
@@ -106,21 +105,18 @@ module eth_rx_frame
   // the framer never locks onto a frame that was already running at reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= WAIT_IDLE;
+      state <= 6'(1 << WAIT_IDLE);
     end else begin
-      unique case (state)
-        WAIT_IDLE: if (!rx_dv) state <= IDLE;
-        IDLE:      if (rx_dv) state <= rx_state_t'((configured && rx_is_preamble) ? PREAMBLE : WAIT_IDLE);
-        PREAMBLE: begin
-          if (!rx_dv)               state <= IDLE;
-          else if (rx_is_sfd)       state <= DATA;
-          else if (!rx_is_preamble) state <= WAIT_IDLE;
-        end
-        DATA:      if (!rx_dv) state <= CHECK;
-        CHECK:     state <= FINISH;
-        FINISH:    state <= IDLE;
-        default:   state <= WAIT_IDLE;
-      endcase
+      state[WAIT_IDLE] <= (state[WAIT_IDLE] && rx_dv)
+                       || (state[IDLE] && rx_dv && !(configured && rx_is_preamble))
+                       || (state[PREAMBLE] && rx_dv && !rx_is_sfd && !rx_is_preamble);
+      state[IDLE]      <= (state[WAIT_IDLE] && !rx_dv) || (state[IDLE] && !rx_dv)
+                       || (state[PREAMBLE] && !rx_dv) || state[FINISH];
+      state[PREAMBLE]  <= (state[IDLE] && rx_dv && configured && rx_is_preamble)
+                       || (state[PREAMBLE] && rx_is_preamble);
+      state[DATA]      <= (state[PREAMBLE] && rx_is_sfd) || (state[DATA] && rx_dv);
+      state[CHECK]     <= state[DATA] && !rx_dv;
+      state[FINISH]    <= state[CHECK];
     end
   end
 
@@ -238,7 +234,7 @@ module eth_rx_frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       verdict <= RX_NONE;
-    end else if (state == CHECK) begin
+    end else if (state[CHECK]) begin
       if (code_error)                                  verdict <= RX_CODE_ERROR;
       else if (too_long)                               verdict <= RX_TOO_LONG;
       else if (count[10:6] == '0)                      verdict <= RX_RUNT;
@@ -283,7 +279,7 @@ module eth_rx_frame
         fifo_word  <= {count[1:0] == 2'd0, 2'd3, held};
       end
 
-      if (state == FINISH) begin
+      if (state[FINISH]) begin
         fifo_word <= {1'b1, count[1:0] - 2'd1, 8'h00, assembly};
         if (taken) begin
           fifo_write  <= count[1:0] != 2'd0 ? target : 2'b00;
@@ -305,7 +301,7 @@ module eth_rx_frame
       outcome       <= RX_NONE;
       pause_valid   <= 1'b0;
     end else begin
-      report        <= {report[0], state == FINISH};
+      report        <= {report[0], state[FINISH]};
       outcome_valid <= report[1];
       pause_valid   <= report[1] && verdict == RX_PAUSE;
       if (report[1])
