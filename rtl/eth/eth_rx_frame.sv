@@ -12,6 +12,7 @@ module eth_rx_frame
   input  logic        rx_dv,
   input  logic        rx_er,
   input  logic [7:0]  rx_byte,
+  input  logic [7:0]  rx_byte_next,
   input  logic        rx_is_preamble,
   input  logic        rx_is_sfd,
 
@@ -44,6 +45,8 @@ module eth_rx_frame
   logic [5:0]  state;
   logic [10:0] count;
   logic [31:0] crc;
+  logic [31:0] crc_step;
+  logic [7:0]  crc_index;
   logic        crc_good;
   logic [31:0] delay;
   logic [23:0] assembly;
@@ -123,6 +126,11 @@ module eth_rx_frame
   // ==========================================================================
   // Byte path
   // ==========================================================================
+  // The CRC loop keeps the XOR of its low byte and the next byte in
+  // crc_index, formed from the byte still in the input register, so the
+  // loop itself is a table lookup and one XOR.
+  assign crc_step = {8'h00, crc[31:8]} ^ crc32_byte(32'h0, crc_index);
+
   // The last four bytes are the FCS, so data leaves through a four-byte delay
   // and a finished word is held back one word to carry the last flag. The
   // header bytes are found by a one-hot position rather than by comparing
@@ -140,6 +148,7 @@ module eth_rx_frame
       past_four     <= 1'b0;
       at_maximum    <= 1'b0;
       crc           <= '1;
+      crc_index     <= '0;
       crc_good      <= 1'b0;
       delay         <= '0;
       assembly      <= '0;
@@ -168,6 +177,7 @@ module eth_rx_frame
         address_phase <= 1'b1;
         past_four     <= 1'b0;
         crc           <= '1;
+        crc_index     <= 8'hFF ^ rx_byte_next;
         held_valid    <= 1'b0;
         decided       <= 1'b0;
         trigger       <= 1'b0;
@@ -176,7 +186,8 @@ module eth_rx_frame
         address_ours  <= 1'b1;
         address_pause <= 1'b1;
       end else if (data_byte) begin
-        crc   <= crc32_byte(crc, rx_byte);
+        crc       <= crc_step;
+        crc_index <= crc_step[7:0] ^ rx_byte_next;
         delay <= {rx_byte, delay[31:8]};
         if (rx_er) code_error <= 1'b1;
 

@@ -265,22 +265,41 @@ module eth_tx_frame
   // ==========================================================================
   // Output stage
   // ==========================================================================
+  // The CRC loop keeps the XOR of its low byte and the byte being sent in
+  // crc_index, formed a cycle ahead from the byte one stage back, so the
+  // loop itself is a table lookup and one XOR (crc32_byte of zero is the
+  // table). The stage adds one cycle of latency.
+  send_t       out_send;
+  logic [7:0]  out_byte;
+  logic [7:0]  crc_index;
+  logic [31:0] crc_step;
+
+  assign crc_step = {8'h00, crc[31:8]} ^ crc32_byte(32'h0, crc_index);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      crc     <= '1;
-      tx_en   <= 1'b0;
-      tx_byte <= '0;
+      out_send  <= SEND_IDLE;
+      out_byte  <= '0;
+      crc       <= '1;
+      crc_index <= '0;
+      tx_en     <= 1'b0;
+      tx_byte   <= '0;
     end else begin
-      unique case (send)
+      out_send <= send;
+      out_byte <= send_byte;
+
+      unique case (out_send)
         SEND_PREAMBLE: begin
-          tx_en   <= 1'b1;
-          tx_byte <= send_byte;
-          crc     <= '1;
+          tx_en     <= 1'b1;
+          tx_byte   <= out_byte;
+          crc       <= '1;
+          crc_index <= 8'hFF ^ send_byte;
         end
         SEND_DATA: begin
-          tx_en   <= 1'b1;
-          tx_byte <= send_byte;
-          crc     <= crc32_byte(crc, send_byte);
+          tx_en     <= 1'b1;
+          tx_byte   <= out_byte;
+          crc       <= crc_step;
+          crc_index <= crc_step[7:0] ^ send_byte;
         end
         SEND_FCS: begin
           tx_en   <= 1'b1;
