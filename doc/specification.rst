@@ -760,8 +760,8 @@ Offset          Name            Access  Fields
                                         clear counters (write 1, self-clearing),
                                         [3] hold the PHY in reset (reset 0)
 04h             MAC_STATUS      RO      [0] eth_rx running, [1] eth_tx running,
-                                        [2] bulk FIFO above its pause level, [3]
-                                        PHY out of reset, [4] MDIO busy
+                                        [2] pause wanted by the bulk FIFO level,
+                                        [3] PHY out of reset, [4] MDIO busy
 08h             MAC_ADDRESS     RW      [31:0] address bits 31:0
 0Ch             MAC_ADDRESS     RW      [15:0] address bits 47:32
 10h             PAUSE_QUANTA    RW      [15:0] quanta of a pause frame sent,
@@ -781,7 +781,8 @@ eth_mac. MAC_CONTROL[1:0], MAC_ADDRESS, PAUSE_QUANTA and PAUSE_LEVELS reach
 the Ethernet clocks through a handshake that repeats without pause, so a write
 takes effect there within 0.5 us. A frame that is received or sent while the
 new value arrives may use the old or the new value of each field, and the
-order is free.
+order is free. The address takes two writes, and frames that arrive between
+them are compared with the mixed address. Unused offsets read 0.
 
 The counters are listed in the next table. Frame lengths include the FCS.
 
@@ -1094,7 +1095,7 @@ port word holds four bytes in wire order from bit 0. The sender's padding of
 a short frame reaches the bridge, because the MAC cannot tell it from
 payload, so the bridge takes the length of a host frame from BYTES.
 
-A frame is sent only when its last word is in the transmit FIFO. The MAC
+A frame is sent only when its last word is in the transmit store. The MAC
 pads it with zeros to 60 bytes, adds the FCS and leaves 13 idle bytes after
 it. tx_ready opens for a frame only while 379 words (a 1,514-byte frame) are
 free, and stays open until the last word of the frame. A frame longer than
