@@ -1183,8 +1183,9 @@ eth_rx_clk to core_clk, received frames      frame FIFO, committed pointer stepp
 core_clk to eth_rx_clk, read pointer         the same, word by word
 core_clk to eth_tx_clk, frames to send       async_fifo_body of 16 words, Gray
                                              pointers, joint reset with eth_tx
-core_clk to eth_rx_clk and eth_tx_clk,       cdc_handshake, repeated
-settings
+core_clk to eth_rx_clk and eth_tx_clk,       eth_settings_sync: toggle handshake,
+settings                                     held word loaded again after each
+                                             acknowledge
 eth_rx_clk and eth_tx_clk to core_clk,       cdc_handshake of the counter slot
 counter events
 eth_rx_clk to eth_tx_clk, received quanta    cdc_handshake

@@ -3,6 +3,7 @@
 // ============================================================================
 rtl/eth/eth_pkg.sv
 rtl/eth/eth_fifo_pointer.sv
+rtl/eth/eth_settings_sync.sv
 rtl/eth/eth_frame_fifo.sv
 rtl/eth/eth_rx_frame.sv
 rtl/eth/eth_tx_frame.sv

@@ -240,15 +240,11 @@ module eth_frame_fifo #(
     end
   end
 
-  if (SINGLE_CLOCK) begin : g_release_pointer
-    assign release_gray = to_gray(consume_pointer);
-  end else begin : g_release_stepped
-    eth_fifo_pointer #(.BITS(DEPTH_LOG2 + 1)) u_release_pointer (
-      .clk    (rd_clk),
-      .rst_n  (rd_rst_n),
-      .target (consume_pointer),
-      .gray   (release_gray)
-    );
+  // The read pointer moves at most one word a cycle, so its Gray code is
+  // registered as it is and changes in one bit at a time
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) release_gray <= '0;
+    else           release_gray <= to_gray(consume_pointer);
   end
 
 `ifndef SYNTHESIS

@@ -109,29 +109,23 @@ module eth_mac_core
   logic        rx_configured;
   logic [65:0] tx_settings;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic        rx_settings_ready;
-  logic        tx_settings_ready;
   logic        tx_settings_valid;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  cdc_handshake #(.WIDTH(70)) u_rx_settings (
+  eth_settings_sync #(.WIDTH(70)) u_rx_settings (
     .src_clk   (core_clk),
     .src_rst_n (core_rst_n),
-    .src_valid (1'b1),
     .src_data  ({mac_address, xoff_level, xon_level}),
-    .src_ready (rx_settings_ready),
     .dst_clk   (eth_rx_clk),
     .dst_rst_n (rx_core_rst_n),
     .dst_valid (rx_settings_valid),
     .dst_data  (rx_settings)
   );
 
-  cdc_handshake #(.WIDTH(66)) u_tx_settings (
+  eth_settings_sync #(.WIDTH(66)) u_tx_settings (
     .src_clk   (core_clk),
     .src_rst_n (core_rst_n),
-    .src_valid (1'b1),
     .src_data  ({mac_address, pause_quanta, pause_send_enable, pause_honour_enable}),
-    .src_ready (tx_settings_ready),
     .dst_clk   (eth_tx_clk),
     .dst_rst_n (tx_core_rst_n),
     .dst_valid (tx_settings_valid),
