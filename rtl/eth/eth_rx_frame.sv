@@ -74,6 +74,10 @@ module eth_rx_frame
   logic [7:0]  own_byte;
   logic [7:0]  pause_byte;
   logic        trigger_kind;
+  logic        host_type;
+  logic        own_match;
+  logic        pause_match;
+  logic        address_check;
   logic        control_frame;
   logic        pause_opcode;
   logic        frame_start;
@@ -141,6 +145,7 @@ module eth_rx_frame
       own_byte      <= '0;
       pause_byte    <= '0;
       trigger_kind  <= 1'b0;
+      host_type     <= 1'b0;
       control_frame <= 1'b0;
       pause_opcode  <= 1'b0;
       position      <= '0;
@@ -158,8 +163,6 @@ module eth_rx_frame
       trigger       <= 1'b0;
       code_error    <= 1'b0;
       too_long      <= 1'b0;
-      address_ours  <= 1'b0;
-      address_pause <= 1'b0;
       frame_type    <= '0;
       opcode        <= '0;
       pause_quanta  <= '0;
@@ -183,8 +186,6 @@ module eth_rx_frame
         trigger       <= 1'b0;
         code_error    <= 1'b0;
         too_long      <= 1'b0;
-        address_ours  <= 1'b1;
-        address_pause <= 1'b1;
       end else if (data_byte) begin
         crc       <= crc_step;
         crc_index <= crc_step[7:0] ^ rx_byte_next;
@@ -202,16 +203,13 @@ module eth_rx_frame
 
         own_byte   <= own_next;
         pause_byte <= pause_next;
-        if (address_phase) begin
-          if (rx_byte != own_byte)   address_ours  <= 1'b0;
-          if (rx_byte != pause_byte) address_pause <= 1'b0;
-        end
 
         if (position[12]) frame_type[15:8]   <= rx_byte;
         if (position[13]) frame_type[7:0]    <= rx_byte;
         if (position[14]) opcode[15:8]       <= rx_byte;
         if (position[15]) opcode[7:0]        <= rx_byte;
-        if (position[15]) trigger_kind       <= frame_type == HOST_TYPE && rx_byte == TRIGGER_KIND;
+        if (position[14]) host_type          <= frame_type == HOST_TYPE;
+        if (position[15]) trigger_kind       <= host_type && rx_byte == TRIGGER_KIND;
         if (position[14]) control_frame      <= frame_type == CONTROL_TYPE;
         if (position[16]) pause_opcode       <= opcode == 16'h0001;
         if (position[16]) pause_quanta[15:8] <= rx_byte;
@@ -233,6 +231,30 @@ module eth_rx_frame
           held       <= {delay[7:0], assembly};
           held_valid <= 1'b1;
         end
+      end
+    end
+  end
+
+  // Address check
+  // Each address byte is compared in the cycle it arrives and the result is
+  // applied in the next, which keeps the compare apart from the flags.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_match     <= 1'b0;
+      pause_match   <= 1'b0;
+      address_check <= 1'b0;
+      address_ours  <= 1'b0;
+      address_pause <= 1'b0;
+    end else begin
+      own_match     <= rx_byte == own_byte;
+      pause_match   <= rx_byte == pause_byte;
+      address_check <= data_byte && address_phase;
+      if (frame_start) begin
+        address_ours  <= 1'b1;
+        address_pause <= 1'b1;
+      end else if (address_check) begin
+        if (!own_match)   address_ours  <= 1'b0;
+        if (!pause_match) address_pause <= 1'b0;
       end
     end
   end
