@@ -68,6 +68,7 @@ module eth_rx_frame
   logic        address_phase;
   logic        past_four;
   logic        at_maximum;
+  logic        near_maximum;
 
   logic        data_byte;
   logic        word_done;
@@ -152,6 +153,7 @@ module eth_rx_frame
       address_phase <= 1'b0;
       past_four     <= 1'b0;
       at_maximum    <= 1'b0;
+      near_maximum  <= 1'b0;
       crc           <= '1;
       crc_index     <= '0;
       crc_good      <= 1'b0;
@@ -168,7 +170,10 @@ module eth_rx_frame
       pause_quanta  <= '0;
     end else begin
       crc_good   <= crc == CRC_RESIDUE;
-      at_maximum <= data_byte && count == 11'(MAX_FRAME - 1);
+      // Bytes come in every cycle of a frame, so the count one cycle old
+      // stands one below the present count
+      near_maximum <= data_byte && count == 11'(MAX_FRAME - 2);
+      at_maximum   <= data_byte && near_maximum;
 
       if (frame_start) begin
         count         <= '0;
