@@ -178,6 +178,7 @@ module eth_mac_core
     .rx_dv         (rx_dv),
     .rx_er         (rx_er),
     .rx_byte       (rx_byte),
+    .rx_dv_next    (rx_rise[4]),
     .rx_byte_next  ({rx_fall[3:0], rx_rise[3:0]}),
     .rx_is_preamble (rx_is_preamble),
     .rx_is_sfd     (rx_is_sfd),

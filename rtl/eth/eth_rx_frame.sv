@@ -12,6 +12,7 @@ module eth_rx_frame
   input  logic        rx_dv,
   input  logic        rx_er,
   input  logic [7:0]  rx_byte,
+  input  logic        rx_dv_next,
   input  logic [7:0]  rx_byte_next,
   input  logic        rx_is_preamble,
   input  logic        rx_is_sfd,
@@ -84,9 +85,7 @@ module eth_rx_frame
   logic        frame_start;
   logic        frame_end;
 
-  assign data_byte   = state[DATA] && rx_dv;
   assign word_done   = data_byte && !too_long && past_four && count[1:0] == 2'd3;
-  assign frame_start = state[PREAMBLE] && rx_is_sfd;
   assign frame_end   = state[DATA] && !rx_dv;
 
   // Destination address bytes
@@ -111,20 +110,32 @@ module eth_rx_frame
   // ==========================================================================
   // A frame is taken only from a preamble seen after the line was idle, so
   // the framer never locks onto a frame that was already running at reset.
+  // data_byte and frame_start steer most of the byte path, so they are
+  // registered from the next state and the byte in the DDR register.
+  logic [5:0] state_next;
+
+  always_comb begin
+    state_next[WAIT_IDLE] = (state[WAIT_IDLE] && rx_dv)
+                         || (state[IDLE] && rx_dv && !(configured && rx_is_preamble))
+                         || (state[PREAMBLE] && rx_dv && !rx_is_sfd && !rx_is_preamble);
+    state_next[IDLE]      = (state[WAIT_IDLE] && !rx_dv) || (state[IDLE] && !rx_dv)
+                         || (state[PREAMBLE] && !rx_dv) || state[FINISH];
+    state_next[PREAMBLE]  = (state[IDLE] && rx_dv && configured && rx_is_preamble)
+                         || (state[PREAMBLE] && rx_is_preamble);
+    state_next[DATA]      = (state[PREAMBLE] && rx_is_sfd) || (state[DATA] && rx_dv);
+    state_next[CHECK]     = state[DATA] && !rx_dv;
+    state_next[FINISH]    = state[CHECK];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= 6'(1 << WAIT_IDLE);
+      state       <= 6'(1 << WAIT_IDLE);
+      data_byte   <= 1'b0;
+      frame_start <= 1'b0;
     end else begin
-      state[WAIT_IDLE] <= (state[WAIT_IDLE] && rx_dv)
-                       || (state[IDLE] && rx_dv && !(configured && rx_is_preamble))
-                       || (state[PREAMBLE] && rx_dv && !rx_is_sfd && !rx_is_preamble);
-      state[IDLE]      <= (state[WAIT_IDLE] && !rx_dv) || (state[IDLE] && !rx_dv)
-                       || (state[PREAMBLE] && !rx_dv) || state[FINISH];
-      state[PREAMBLE]  <= (state[IDLE] && rx_dv && configured && rx_is_preamble)
-                       || (state[PREAMBLE] && rx_is_preamble);
-      state[DATA]      <= (state[PREAMBLE] && rx_is_sfd) || (state[DATA] && rx_dv);
-      state[CHECK]     <= state[DATA] && !rx_dv;
-      state[FINISH]    <= state[CHECK];
+      state       <= state_next;
+      data_byte   <= state_next[DATA] && rx_dv_next;
+      frame_start <= state_next[PREAMBLE] && rx_dv_next && rx_byte_next == 8'hD5;
     end
   end
 

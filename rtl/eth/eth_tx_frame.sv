@@ -161,6 +161,7 @@ module eth_tx_frame
   // to present the next one. The copy and the end of the data are known a
   // cycle ahead and registered, from bytes_left reaching 1.
   logic data_end;
+  (* keep *) logic shifting;
   logic start_frame;
   logic preamble_done;
   logic data_done;
@@ -197,6 +198,7 @@ module eth_tx_frame
       send_byte    <= '0;
       load_word    <= 1'b0;
       data_end     <= 1'b0;
+      shifting     <= 1'b0;
       fifo_ready   <= 1'b0;
       frame_sent   <= 1'b0;
       pause_sent   <= 1'b0;
@@ -210,10 +212,13 @@ module eth_tx_frame
       if (load_word) begin
         word       <= {fifo_word[34], fifo_word[31:0]};
         bytes_left <= fifo_word[34] ? fifo_word[33:32] : 2'd3;
-      end else if (state[DATA]) begin
+      end else if (shifting) begin
         word[31:0] <= {8'h00, word[31:8]};
         bytes_left <= bytes_left - 1'b1;
       end
+
+      // shifting repeats state[DATA] for the word register alone
+      shifting <= (state[PREAMBLE] && preamble_done) || (state[DATA] && !data_done);
 
       // Next state, one equation a flop
       state[IDLE]     <= (state[IDLE] && !start_frame) || (state[GAP] && gap_done);
