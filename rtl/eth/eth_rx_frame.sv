@@ -305,6 +305,11 @@ module eth_rx_frame
   // is not chosen is cleared then. At the end the held word goes out, last
   // when no bytes follow, and the partial word after it in FINISH. Every
   // FIFO input is registered, which keeps their order.
+  logic write_now;
+
+  assign write_now = (word_done && held_valid) || (frame_end && held_valid && !too_long)
+                  || (state[FINISH] && taken && count[1:0] != 2'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_start  <= '0;
@@ -312,29 +317,15 @@ module eth_rx_frame
       fifo_commit <= '0;
       fifo_word   <= '0;
     end else begin
-      fifo_start  <= '0;
-      fifo_write  <= '0;
-      fifo_commit <= '0;
-      fifo_word   <= {1'b0, 2'd3, held};
+      fifo_start  <= frame_start                 ? 2'b11
+                   : data_byte && position[16]   ? (trigger_kind ? 2'b01 : 2'b10)
+                   :                               2'b00;
+      fifo_write  <= write_now ? target : 2'b00;
+      fifo_commit <= state[FINISH] && taken ? target : 2'b00;
 
-      if (frame_start) fifo_start <= 2'b11;
-      if (data_byte && position[16])
-        fifo_start <= trigger_kind ? 2'b01 : 2'b10;
-
-      if (word_done && held_valid) fifo_write <= target;
-
-      if (frame_end && held_valid && !too_long) begin
-        fifo_write <= target;
-        fifo_word  <= {count[1:0] == 2'd0, 2'd3, held};
-      end
-
-      if (state[FINISH]) begin
-        fifo_word <= {1'b1, count[1:0] - 2'd1, 8'h00, assembly};
-        if (taken) begin
-          fifo_write  <= count[1:0] != 2'd0 ? target : 2'b00;
-          fifo_commit <= target;
-        end
-      end
+      fifo_word[34]    <= state[FINISH] || count[1:0] == 2'd0;
+      fifo_word[33:32] <= state[FINISH] ? count[1:0] - 2'd1 : 2'd3;
+      fifo_word[31:0]  <= state[FINISH] ? {8'h00, assembly} : held;
     end
   end
 
