@@ -74,6 +74,8 @@ module eth_mac_core
   logic tx_core_rst_n;
   logic rx_framer_rst_n;
   logic tx_framer_rst_n;
+  logic rx_framer_reset;
+  logic tx_framer_reset;
   logic tx_cross_rst_n;
   logic rx_framer_running;
   logic tx_framer_running;
@@ -87,6 +89,20 @@ module eth_mac_core
   sync_bit u_tx_core_reset      (.clk(eth_tx_clk), .rst_n(core_rst_n), .d(1'b1), .q(tx_core_rst_n));
   sync_bit u_rx_framer_reset (.clk(eth_rx_clk), .rst_n(eth_rx_rst_n), .d(1'b1), .q(rx_framer_rst_n));
   sync_bit u_tx_framer_reset (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .d(1'b1), .q(tx_framer_rst_n));
+
+  // The framers take an active-high copy from a flop of its own. Yosys maps
+  // an active-low asynchronous reset through an inverter LUT in front of
+  // every LSR net, and on the framers' large nets that LUT cost the reset
+  // release about 2 ns at 167 MHz.
+  always_ff @(posedge eth_rx_clk or negedge eth_rx_rst_n) begin
+    if (!eth_rx_rst_n) rx_framer_reset <= 1'b1;
+    else               rx_framer_reset <= !rx_framer_rst_n;
+  end
+
+  always_ff @(posedge eth_tx_clk or negedge eth_tx_rst_n) begin
+    if (!eth_tx_rst_n) tx_framer_reset <= 1'b1;
+    else               tx_framer_reset <= !tx_framer_rst_n;
+  end
   sync_bit u_tx_cross_reset  (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .d(1'b1), .q(tx_cross_rst_n));
   sync_bit u_rx_running      (.clk(eth_rx_clk), .rst_n(eth_rx_rst_n), .d(1'b1), .q(rx_framer_running));
   sync_bit u_tx_running      (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .d(1'b1), .q(tx_framer_running));
@@ -146,8 +162,8 @@ module eth_mac_core
   logic        rx_is_preamble;
   logic        rx_is_sfd;
 
-  always_ff @(posedge eth_rx_clk or negedge rx_framer_rst_n) begin
-    if (!rx_framer_rst_n) begin
+  always_ff @(posedge eth_rx_clk or posedge rx_framer_reset) begin
+    if (rx_framer_reset) begin
       rx_dv          <= 1'b0;
       rx_er          <= 1'b0;
       rx_byte        <= '0;
@@ -174,7 +190,7 @@ module eth_mac_core
 
   eth_rx_frame u_rx_frame (
     .clk           (eth_rx_clk),
-    .rst_n         (rx_framer_rst_n),
+    .rst           (rx_framer_reset),
     .rx_dv         (rx_dv),
     .rx_er         (rx_er),
     .rx_byte       (rx_byte),
@@ -491,7 +507,7 @@ module eth_mac_core
 
   eth_tx_frame u_tx_frame (
     .clk                   (eth_tx_clk),
-    .rst_n                 (tx_framer_rst_n),
+    .rst                   (tx_framer_reset),
     .fifo_valid            (!tx_fifo_empty),
     .fifo_word             (tx_fifo_word),
     .fifo_ready            (tx_fifo_ready),

@@ -6,7 +6,7 @@ module eth_tx_frame
   import eth_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst,
 
   // Transmit FIFO, words {last, bytes, data}
   input  logic        fifo_valid,
@@ -85,8 +85,8 @@ module eth_tx_frame
 
   assign pause_start = state[IDLE] && (send_xoff || send_xon);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       prescale       <= '0;
       quantum_tick   <= 1'b0;
       paused_quanta  <= '0;
@@ -180,8 +180,8 @@ module eth_tx_frame
   // A pause frame goes at the next frame boundary ahead of data and is
   // never held back by a received pause. The state machine picks each byte
   // and the output stage after it adds the CRC and sends the FCS.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       state        <= 6'(1 << IDLE);
       step         <= '0;
       pad_count    <= '0;
@@ -281,8 +281,8 @@ module eth_tx_frame
 
   assign crc_step = {8'h00, crc[31:8]} ^ crc32_byte(32'h0, crc_index);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       out_send  <= SEND_IDLE;
       out_byte  <= '0;
       crc       <= '1;
