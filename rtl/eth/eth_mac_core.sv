@@ -87,8 +87,15 @@ module eth_mac_core
   sync_bit u_bulk_core_reset    (.clk(eth_rx_clk), .rst_n(core_rst_n), .d(1'b1), .q(bulk_core_rst_n));
   sync_bit u_trigger_core_reset (.clk(eth_rx_clk), .rst_n(core_rst_n), .d(1'b1), .q(trigger_core_rst_n));
   sync_bit u_tx_core_reset      (.clk(eth_tx_clk), .rst_n(core_rst_n), .d(1'b1), .q(tx_core_rst_n));
-  sync_bit u_rx_framer_reset (.clk(eth_rx_clk), .rst_n(eth_rx_rst_n), .d(1'b1), .q(rx_framer_rst_n));
-  sync_bit u_tx_framer_reset (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .d(1'b1), .q(tx_framer_rst_n));
+
+  // Domain reset copies
+  sync_bit u_rx_framer_reset    (.clk(eth_rx_clk), .rst_n(eth_rx_rst_n), .d(1'b1), .q(rx_framer_rst_n));
+  sync_bit u_tx_framer_reset    (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .d(1'b1), .q(tx_framer_rst_n));
+  sync_bit u_tx_cross_reset     (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .d(1'b1), .q(tx_cross_rst_n));
+  sync_bit u_rx_running         (.clk(eth_rx_clk), .rst_n(eth_rx_rst_n), .d(1'b1), .q(rx_framer_running));
+  sync_bit u_tx_running         (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .d(1'b1), .q(tx_framer_running));
+  sync_bit u_rx_seen            (.clk(core_clk), .rst_n(core_rst_n), .d(rx_framer_running), .q(rx_running_core));
+  sync_bit u_tx_seen            (.clk(core_clk), .rst_n(core_rst_n), .d(tx_framer_running), .q(tx_running_core));
 
   // The framers take an active-high copy from a flop of its own. Yosys maps
   // an active-low asynchronous reset through an inverter LUT in front of
@@ -103,11 +110,6 @@ module eth_mac_core
     if (!eth_tx_rst_n) tx_framer_reset <= 1'b1;
     else               tx_framer_reset <= !tx_framer_rst_n;
   end
-  sync_bit u_tx_cross_reset  (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .d(1'b1), .q(tx_cross_rst_n));
-  sync_bit u_rx_running      (.clk(eth_rx_clk), .rst_n(eth_rx_rst_n), .d(1'b1), .q(rx_framer_running));
-  sync_bit u_tx_running      (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .d(1'b1), .q(tx_framer_running));
-  sync_bit u_rx_seen       (.clk(core_clk), .rst_n(core_rst_n), .d(rx_framer_running), .q(rx_running_core));
-  sync_bit u_tx_seen       (.clk(core_clk), .rst_n(core_rst_n), .d(tx_framer_running), .q(tx_running_core));
 
   // ==========================================================================
   // Settings
