@@ -1077,11 +1077,18 @@ joins into the bidirectional pin, and the root drives both levels while it
 owns the line.
 
 The MAC runs at 1000 Mb/s only. Each RXD and RX_CTL input passes a DELAYF in
-SCLK_ZEROHOLD mode, which matches the clock-tree insertion, and an IDDRX1F
+SCLK_ZEROHOLD mode, meant to match the clock-tree insertion, and an IDDRX1F
 clocked by eth_rx_clk. The rising edge carries the low nibble and RX_DV, and
 the falling edge the high nibble and RX_DV xor RX_ER. Each output leaves an
 ODDRX1F on eth_tx_clk, and TXC comes from an ODDRX1F with D0 high and D1 low,
 so clock and data change together and the PHY's delay centres them.
+
+The RGMII registers were placed and routed alone on their pins with
+nextpnr-ecp5 0.11.1. It wrote DEL_VALUE 0 and no mode for the SCLK_ZEROHOLD
+delays (a USER_DEFINED delay of 20 taps is written as 20), so the bitstream
+holds no compensation of the RXC clock tree. Until the insertion delay is
+taken from the timing database and set as a USER_DEFINED value, the receive
+window of the table above is not met by construction and is unchecked.
 
 A received frame is taken from a preamble of at least one 55h byte after an
 idle line. It is committed to a FIFO only when it is 64 to 1,518 bytes long

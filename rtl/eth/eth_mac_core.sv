@@ -560,6 +560,21 @@ module eth_mac_core
     .dst_data  (tx_event_slot)
   );
 
+`ifndef SYNTHESIS
+  // Lost event checks
+  always @(posedge eth_rx_clk) begin
+    if (outcome_valid && rx_event_pending && !rx_event_ready)
+      $error("eth_mac_core: receive event lost behind a pending one");
+    if (pause_valid && pause_pending && !pause_ready)
+      $error("eth_mac_core: received pause lost behind a pending one");
+  end
+
+  always @(posedge eth_tx_clk) begin
+    if ((frame_sent || pause_sent) && tx_event_pending && !tx_event_ready)
+      $error("eth_mac_core: transmit event lost behind a pending one");
+  end
+`endif
+
   // ==========================================================================
   // Registers and MDIO
   // ==========================================================================

@@ -226,10 +226,13 @@ module eth_regs #(
   end
 
 `ifndef SYNTHESIS
-  // Slot hazard check
+  // Slot hazard and lost event checks
   always @(posedge core_clk) begin
     if (sum_valid && |served && serve_slot == sum_slot)
       $error("eth_regs: counter slot read while its sum is being written");
+    for (int source = 0; source < 3; source++)
+      if (event_in[source] && event_slot[source] != 4'd0 && pending[source] && !served[source])
+        $error("eth_regs: counter event lost behind a pending one");
   end
 `endif
 
