@@ -975,6 +975,13 @@ module tb_eth_mac;
       do begin reg_read_word(8'h1C, status); end while (status[31]);
       if (status[15:0] != 16'hFFFF) fail("MDIO read without a PHY is not FFFFh");
       if (mdio_frames != 6) fail($sformatf("%0d MDIO frames seen, expected 6", mdio_frames));
+
+      // Settings written back to back while their handshake runs
+      for (int i = 0; i < 16; i++) begin
+        reg_write_word(8'h10, 32'(16'h1111 * i));
+        expect_reg(8'h10, 32'hFFFF, 32'(16'h1111 * i), "PAUSE_QUANTA");
+      end
+      reg_write_word(8'h10, 32'h0000_FFFF);
     end
 
     // ------------------------------------------------------------------------
