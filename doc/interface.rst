@@ -1166,7 +1166,7 @@ Bytes   Name   Content
 Bulk and trigger frames have separate sequence spaces, 16 bits each, and
 start at zero after a reset of the core domain or of the bridge (a write of
 1 to bit 0 of the bridge's CONTROL register, Root Card Specification,
-section 8.5). The root takes a frame whose SEQ equals the next number
+section 8.6). The root takes a frame whose SEQ equals the next number
 expected in its space, and discards every other frame of that space whole,
 so a lost frame stops the later ones of its own space until the host sends
 it again (go-back-N). A discarded frame's BACK and TACK are still taken.
