@@ -127,47 +127,7 @@ module clock_ring #(
     .CLKINTFB     (eth_unused[5])
   );
 
-  // Right link PLL: same dividers as the link PLL, for banks 2 and 3
-  logic       right_fast;
-  logic       right_lock_raw;
-  logic [5:0] right_unused;
-
-  (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "240" *)
-  EHXPLLL #(
-    .CLKI_DIV      (5),
-    .CLKFB_DIV     (48),
-    .CLKOP_DIV     (3),
-    .CLKOP_ENABLE  ("ENABLED"),
-    .CLKOP_CPHASE  (2),
-    .FEEDBK_PATH   ("CLKOP"),
-    .PLLRST_ENA    ("ENABLED")
-  ) u_right_pll (
-    .CLKI         (ref_clk),
-    .CLKFB        (right_fast),
-    .PHASESEL1    (1'b0),
-    .PHASESEL0    (1'b0),
-    .PHASEDIR     (1'b0),
-    .PHASESTEP    (1'b0),
-    .PHASELOADREG (1'b0),
-    .STDBY        (1'b0),
-    .PLLWAKESYNC  (1'b0),
-    .RST          (pll_reset),
-    .ENCLKOP      (1'b1),
-    .ENCLKOS      (1'b0),
-    .ENCLKOS2     (1'b0),
-    .ENCLKOS3     (1'b0),
-    .CLKOP        (right_fast),
-    .CLKOS        (right_unused[0]),
-    .CLKOS2       (right_unused[1]),
-    .CLKOS3       (right_unused[2]),
-    .LOCK         (right_lock_raw),
-    .INTLOCK      (right_unused[3]),
-    .REFCLK       (right_unused[4]),
-    .CLKINTFB     (right_unused[5])
-  );
-
-  sync_bit u_link_lock (.clk(ref_clk), .rst_n(ref_rst_n), .d(link_lock_raw & right_lock_raw),
-                        .q(link_pll_lock));
+  sync_bit u_link_lock (.clk(ref_clk), .rst_n(ref_rst_n), .d(link_lock_raw), .q(link_pll_lock));
   sync_bit u_eth_lock  (.clk(ref_clk), .rst_n(ref_rst_n), .d(eth_lock_raw),  .q(eth_pll_lock));
 
   // ==========================================================================
@@ -248,17 +208,23 @@ module clock_ring #(
   // one ECLKSYNCB (bank 7 takes it as its neighbour edge clock) and one
   // CLKDIVF, and banks 2 and 3 do the same on the right.
   //
-  // Banks 2 and 3 take their edge clock from a right-side PLL with the link
-  // PLL's settings, not through the left edge-clock bridge. nextpnr 0.11.1
-  // routes the bridge on edge-clock wiring but never writes the bridge's
-  // mode bit into the configuration, so the right banks would get no clock.
+  // Banks 2 and 3 take the link PLL through the left edge-clock bridge and
+  // its ECLKSYNC. nextpnr 0.11.1 leaves the bridge's mode bit out of the
+  // configuration, so the pack step adds it (scripts/bridge_mode.py).
   logic eclk_left;
   logic gear_left;
+  logic bridge_clock;
   logic eclk_right;
   logic gear_right;
 
-  ECLKSYNCB u_sync_left  (.ECLKI(link_fast),  .STOP(edge_stop), .ECLKO(eclk_left));
-  ECLKSYNCB u_sync_right (.ECLKI(right_fast), .STOP(edge_stop), .ECLKO(eclk_right));
+  ECLKSYNCB u_sync_left (.ECLKI(link_fast), .STOP(edge_stop), .ECLKO(eclk_left));
+
+  // CLK1 stays open. nextpnr routes every bridge input on edge-clock wiring,
+  // and a constant there has no dedicated route.
+  /* verilator lint_off PINCONNECTEMPTY */
+  ECLKBRIDGECS u_bridge (.CLK0(link_fast), .CLK1(), .SEL(1'b0), .ECSOUT(bridge_clock));
+  /* verilator lint_on PINCONNECTEMPTY */
+  ECLKSYNCB u_sync_right (.ECLKI(bridge_clock), .STOP(edge_stop), .ECLKO(eclk_right));
 
   CLKDIVF #(.DIV("2.0")) u_div_left (.CLKI(eclk_left), .RST(divider_reset), .ALIGNWD(1'b0),
                                      .CDIVX(gear_left));

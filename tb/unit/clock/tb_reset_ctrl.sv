@@ -78,6 +78,44 @@ module tb_reset_ctrl;
     end
   end
 
+  // ==========================================================================
+  // Edge clocks of both sides
+  // ==========================================================================
+  // Banks 2 and 3 take the link PLL through the edge-clock bridge, so both
+  // sides start on one edge after the start-up sequence and stay in phase.
+  longint      divider_released = -1;
+  longint      first_edge [2]   = '{-1, -1};
+  longint      left_rise        = -1;
+  int unsigned phase_errors     = 0;
+  int unsigned edges [2]        = '{0, 0};
+
+  always @(negedge u_ring.divider_reset) divider_released = longint'($time);
+
+  always @(posedge eclk[0]) begin
+    edges[0]++;
+    if (first_edge[0] < 0) first_edge[0] = longint'($time);
+  end
+
+  always @(posedge eclk[2]) begin
+    edges[1]++;
+    if (first_edge[1] < 0) first_edge[1] = longint'($time);
+  end
+
+  always @(posedge gear_clk[2]) left_rise = longint'($time);
+
+  always @(posedge gear_clk[0]) begin
+    #1;
+    if (edge_clocks_started && left_rise != longint'($time) - 1) phase_errors++;
+  end
+
+  task automatic check_edges_running(input string when);
+    int unsigned counted [2];
+    counted = edges;
+    #(100 * 1000);
+    if (edges[0] == counted[0]) fail($sformatf("right edge clock stopped %s", when));
+    if (edges[1] == counted[1]) fail($sformatf("left edge clock stopped %s", when));
+  endtask
+
   // Requests are single core_clk cycles, driven after the falling edge
   task automatic request(input int domain);
     @(negedge core_clk);
@@ -96,11 +134,17 @@ module tb_reset_ctrl;
     wait (&domain_rst_n === 1'b1);
     $display("all domains out of reset at %0t ps", $time);
     if (!edge_clocks_started) fail("a gearbox reset ended earlier the edge clocks started");
+    $display("dividers released at %0t ps, first edge right %0d ps, left %0d ps", divider_released,
+             first_edge[0], first_edge[1]);
+    if (divider_released < 0 || first_edge[0] <= divider_released || first_edge[1] <= divider_released)
+      fail("an edge clock ran before the dividers were released");
+    if (first_edge[0] != first_edge[1]) fail("the bridge and the left edge clock restarted apart");
     #(2 * 1000 * 1000);
 
     for (int d = 0; d < DOMAINS; d++) begin
       for (int k = 0; k < DOMAINS; k++) earlier[k] = assertions[k];
       request(d);
+      check_edges_running($sformatf("during request %0d", d));
       #(2 * 1000 * 1000);
       for (int k = 0; k < DOMAINS; k++) begin
         int unsigned expected;
@@ -118,6 +162,8 @@ module tb_reset_ctrl;
     end
 
     if (jtag_rst_n !== 1'b1) fail("jtag_rst_n not released");
+    $display("gearbox clocks: %0d right rising edges out of phase with the left", phase_errors);
+    if (phase_errors != 0) fail("the right gearbox clock drifted from the left");
     if (failures != 0) $fatal(1, "FAIL: %0d errors", failures);
     $display("PASS");
     $finish;
