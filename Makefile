@@ -30,8 +30,8 @@ YOSYS_DATA     = $(shell yosys-config --datdir)
 ECP5_CELLS     = $(YOSYS_DATA)/ecp5/cells_bb.v
 TOOL_VERSIONS  = $(shell yosys -V; nextpnr-ecp5 --version 2>&1; verilator --version)
 
-.PHONY: lint elaborate synth synth-product pnr pnr-seeds timing-check timing-check-all constraints-check ooc pack path-report \
-        test test-python faults release clean
+.PHONY: lint elaborate synth synth-product regions pnr pnr-seeds timing-check timing-check-all constraints-check ooc \
+        pack path-report placement-check test test-python faults release clean
 
 # ============================================================================
 # Fragments of the testbench and the models
@@ -113,20 +113,31 @@ PLACER        ?= static
 ROUTER        ?= router2
 PNR_OPTIONS    = --placer $(PLACER) --router $(ROUTER) --threads 2
 PNR_DIR        = $(BUILD)/pnr$(VARIANT)-seed$(SEED)
+REGIONS        = flow/regions.txt
+PRE_PLACE      = $(BUILD)/regions/pre_place.py
 PNR_COMMAND    = nextpnr-ecp5 $(PNR_DEVICE) $(PNR_OPTIONS) --lpf $(LPF) --json $(SYNTH_DIR)/rootcard.json \
+                 --pre-place $(PRE_PLACE) \
                  --textcfg $(PNR_DIR)/rootcard.config --write $(PNR_DIR)/routed.json \
                  --report $(PNR_DIR)/report.json --detailed-timing-report --seed $(SEED) \
                  -q -l $(PNR_DIR)/nextpnr.log
 CHECK_TIMING   = $(PYTHON) scripts/check_timing.py --clocks $(CLOCKS) --crossings $(CROSSINGS)
 
+# Every region is checked against the device and the area budgets first
+regions:
+	@$(PYTHON) scripts/gen_regions.py --table $(REGIONS) --device-cache $(BUILD)/regions/device.json \
+	  --out $(PRE_PLACE)
+
 # A failed run still prints the timing check before it stops
-pnr: synth
+pnr: synth regions
 	@mkdir -p $(PNR_DIR)
 	@echo "$(strip $(PNR_COMMAND))" > $(PNR_DIR)/command.txt
-	@$(STAGE) $(PNR_DIR) --file $(SYNTH_DIR)/rootcard.json --file $(LPF) --text "$(TOOL_VERSIONS)" \
-	  --output $(PNR_DIR)/rootcard.config -- $(PNR_COMMAND) \
+	@$(STAGE) $(PNR_DIR) --file $(SYNTH_DIR)/rootcard.json --file $(LPF) --file $(PRE_PLACE) \
+	  --text "$(TOOL_VERSIONS)" --output $(PNR_DIR)/rootcard.config -- $(PNR_COMMAND) \
 	  || { $(CHECK_TIMING) $(PNR_DIR) > $(PNR_DIR)/timing.txt || true; \
 	       tail -n 20 $(PNR_DIR)/timing.txt; exit 1; }
+
+placement-check: pnr
+	@$(PYTHON) scripts/check_placement.py $(PNR_DIR) --table $(REGIONS) --out $(PNR_DIR)/placement.txt
 
 timing-check: pnr
 	@$(CHECK_TIMING) $(PNR_DIR) --out $(PNR_DIR)/timing.txt --json-out $(PNR_DIR)/timing.json
@@ -137,10 +148,10 @@ path-report: pnr
 	@$(PYTHON) scripts/path_report.py $(PNR_DIR) --clocks $(CLOCKS) --groups flow/path_groups.txt \
 	  --out $(PNR_DIR)/paths.txt
 
-pnr-seed-%: synth
+pnr-seed-%: synth regions
 	@$(MAKE) --no-print-directory pnr SEED=$*
 
-pnr-seeds: synth
+pnr-seeds: synth regions
 	@$(MAKE) --no-print-directory -k -j4 $(addprefix pnr-seed-,$(ALL_SEEDS)) || true
 	@$(PYTHON) scripts/seed_summary.py --committed $(COMMITTED_SEED) \
 	  $(foreach seed,$(ALL_SEEDS),$(BUILD)/pnr$(VARIANT)-seed$(seed))
@@ -149,6 +160,8 @@ timing-check-all: pnr-seeds
 	@for seed in $(ALL_SEEDS); do \
 	  $(CHECK_TIMING) $(BUILD)/pnr$(VARIANT)-seed$$seed --out $(BUILD)/pnr$(VARIANT)-seed$$seed/timing.txt \
 	    --json-out $(BUILD)/pnr$(VARIANT)-seed$$seed/timing.json > /dev/null || true; \
+	  $(PYTHON) scripts/check_placement.py $(BUILD)/pnr$(VARIANT)-seed$$seed --table $(REGIONS) \
+	    --out $(BUILD)/pnr$(VARIANT)-seed$$seed/placement.txt > /dev/null || true; \
 	done
 	@$(PYTHON) scripts/seed_summary.py --committed $(COMMITTED_SEED) --require-timing \
 	  $(foreach seed,$(ALL_SEEDS),$(BUILD)/pnr$(VARIANT)-seed$(seed))
@@ -197,11 +210,22 @@ ooc:
 # ============================================================================
 # Bitstream
 # ============================================================================
+ROUTED_CONFIG  = $(BUILD)/pnr$(VARIANT)-seed$(COMMITTED_SEED)/rootcard.config
+PACK_CONFIG    = $(BUILD)/pack/rootcard.config
+
+# nextpnr 0.11.1 never writes the edge-clock bridge's mode bit, so it is added
+# to the configuration, and the unpacked bitstream must show it.
 pack: pnr
 	@mkdir -p $(BUILD)/pack
-	@$(STAGE) $(BUILD)/pack --file $(BUILD)/pnr$(VARIANT)-seed$(COMMITTED_SEED)/rootcard.config --text "$(TOOL_VERSIONS)" \
-	  --output $(BUILD)/pack/rootcard.bit \
-	  -- ecppack $(BUILD)/pnr$(VARIANT)-seed$(COMMITTED_SEED)/rootcard.config $(BUILD)/pack/rootcard.bit
+	@sed -e '/^enum: BRGECLKSYNC1.MODE ECLKSYNCB$$/a enum: ECLKBRIDGECS1.MODE ECLKBRIDGECS' $(ROUTED_CONFIG) > $(PACK_CONFIG)
+	@$(STAGE) $(BUILD)/pack --file $(PACK_CONFIG) --text "$(TOOL_VERSIONS)" \
+	  --output $(BUILD)/pack/rootcard.bit -- ecppack $(PACK_CONFIG) $(BUILD)/pack/rootcard.bit
+	@ecpunpack $(BUILD)/pack/rootcard.bit $(BUILD)/pack/unpacked.config
+	@grep -q '^enum: BRGECLKSYNC1.MODE ECLKSYNCB$$' $(BUILD)/pack/unpacked.config \
+	  || { echo "error: the bridge ECLKSYNC is unused, so banks 2 and 3 get no edge clock" >&2; exit 1; }
+	@grep -q '^enum: ECLKBRIDGECS1.MODE ECLKBRIDGECS$$' $(BUILD)/pack/unpacked.config \
+	  || { echo "error: the bitstream lacks the edge-clock bridge's mode bit" >&2; exit 1; }
+	@echo "pack: bitstream holds the edge-clock bridge mode"
 
 # ============================================================================
 # Tests
@@ -221,13 +245,14 @@ faults: synth
 # The longest chains start first: synthesis before place and route, and the
 # top-level testbench build.
 TEST_CHECKS   := synth synth-product sim-short faults lint test-python model-test $(UNIT_TESTS) constraints-check pnr \
-                 timing-check pack
-RELEASE_CHECKS := timing-check-all path-report sim-long coverage gate-smoke sim-4state pack
+                 timing-check placement-check pack
+RELEASE_CHECKS := timing-check-all placement-check path-report sim-long coverage gate-smoke sim-4state pack
 TEST_JOBS     ?= 2
 KNOWN_MISSES  := flow/known_misses.txt
 
 check-constraints-check check-pnr check-faults: check-synth
-check-timing-check check-pack check-timing-check-all check-path-report: check-pnr
+check-timing-check check-pack check-timing-check-all check-path-report check-placement-check: check-pnr
+check-faults: check-pnr
 
 check-%:
 	@mkdir -p $(RESULTS)
@@ -256,5 +281,5 @@ release:
 	@$(PYTHON) scripts/summary.py $(RESULTS) $(RELEASE_CHECKS) --known $(KNOWN_MISSES)
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,lint lint-slang synth constraints pack faults results) \
+	rm -rf $(addprefix $(BUILD)/,lint lint-slang synth constraints regions pack faults results) \
 	  $(wildcard $(BUILD)/pnr-seed*) $(wildcard $(BUILD)/ooc-*)

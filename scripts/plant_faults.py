@@ -49,7 +49,18 @@ CHECK_TIMEOUT = 3600
 # Stage folders copied into each faulted tree, so that unchanged stages are kept
 # The synthesis folder carries the image variant that make was given.
 VARIANT = f"-tl{os.environ['TL_LINKS']}" if os.environ.get("TL_LINKS") else ""
-SEEDED_STAGES = ("synth" + VARIANT, "lint", "lint-slang")
+SEED_FILE = Path("flow/seed.txt")
+
+
+def seeded_stages(root):
+    """Stage folders that a faulted copy starts from: synthesis, lint, and the committed seed's route."""
+    stages = ["synth" + VARIANT, "lint", "lint-slang", "regions"]
+    path = root / SEED_FILE
+    if path.is_file():
+        seeds = [line.strip() for line in path.read_text().splitlines() if line.strip()[:1].isdigit()]
+        if seeds:
+            stages.append(f"pnr{VARIANT}-seed{seeds[0]}")
+    return stages
 
 
 class FaultError(Exception):
@@ -195,6 +206,17 @@ def change_device_option(code):
     return None
 
 
+RE_CONFIG_EDIT = re.compile(r"^(@?)sed\s+-e\s+'[^']*'\s+(\S+)\s*>\s*(\S+)\s*$")
+
+
+def skip_config_edit(code):
+    """A sed step that edits a configuration becomes a plain copy."""
+    match = RE_CONFIG_EDIT.match(code.strip())
+    if not match or "config" not in match.group(2).lower():
+        return None
+    return f"{match.group(1)}cat {match.group(2)} > {match.group(3)}"
+
+
 def add_forbidden_option(code):
     if re.match(r"^PNR_OPTIONS\s*=", code):
         return code.rstrip() + " --timing-allow-fail"
@@ -220,8 +242,12 @@ CLOCK_OPERATORS = {
 MAKE_OPERATORS = {
     "change-device-option": change_device_option,
     "add-forbidden-option": add_forbidden_option,
+    "skip-config-edit": skip_config_edit,
 }
 OPERATORS = {**RTL_OPERATORS, **LPF_OPERATORS, **CLOCK_OPERATORS, **MAKE_OPERATORS}
+
+# A skipped configuration edit only shows in the bitstream
+OPERATOR_CHECKS = {"skip-config-edit": "pack"}
 
 
 def apply_operator(operator, text):
@@ -352,7 +378,8 @@ def candidates(root):
             for operator in operators:
                 faulted = apply_operator(operator, stripped)
                 if faulted is not None:
-                    found.append((str(path), number, stripped, operator, faulted, SETTINGS_CHECK))
+                    check = OPERATOR_CHECKS.get(operator, SETTINGS_CHECK)
+                    found.append((str(path), number, stripped, operator, faulted, check))
     return found
 
 
@@ -363,15 +390,19 @@ def pick(generator, pool):
     return generator.choice([c for c in pool if c[0] == name and c[1] == number])
 
 
-def draw(root, count, seed):
+def draw(root, count, seed, operator=None):
     rows = read_table(root)
     taken = {(row.file, row.line, row.operator) for row in rows}
     pool = [c for c in candidates(root) if (c[0], c[1], c[3]) not in taken]
+    if operator is not None:
+        if operator not in OPERATORS:
+            raise FaultError(f"unknown operator {operator}")
+        pool = [c for c in pool if c[3] == operator]
     if not pool:
         raise FaultError("no line is left to fault")
     generator = random.Random(seed)
     chosen = []
-    need_settings = not any(row.is_settings() for row in rows) or count >= 3
+    need_settings = operator is None and (not any(row.is_settings() for row in rows) or count >= 3)
     if need_settings:
         settings_pool = [c for c in pool if not c[0].startswith("rtl/")]
         if not settings_pool:
@@ -409,7 +440,7 @@ def copy_tree(root, target, files, build):
         destination.parent.mkdir(parents=True, exist_ok=True)
         shutil.copy2(root / name, destination)
     (target / "build").mkdir(parents=True, exist_ok=True)
-    for stage in SEEDED_STAGES:
+    for stage in seeded_stages(root):
         if (build / stage).is_dir():
             shutil.copytree(build / stage, target / "build" / stage)
 
@@ -591,6 +622,7 @@ def main(argv=None):
     draw_parser = verbs.add_parser("draw", help="append new rows to the table")
     draw_parser.add_argument("--count", type=int, required=True)
     draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("--operator", help="draw only among lines that this operator applies to")
     run_parser = verbs.add_parser("run", help="run every row against its check")
     run_parser.add_argument("--id", action="append", default=[], help="run only these rows")
     run_parser.add_argument("--timeout", type=int, default=CHECK_TIMEOUT)
@@ -609,7 +641,7 @@ def main(argv=None):
         if args.verb == "draw":
             if args.count < 1:
                 raise FaultError("--count must be at least 1")
-            for row in draw(root, args.count, args.seed):
+            for row in draw(root, args.count, args.seed, args.operator):
                 print("\t".join(str(field) for field in row))
             return 0
         if args.verb == "run":

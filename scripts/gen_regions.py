@@ -1,0 +1,322 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_regions.py : placement regions, their checks and pre-place script
+# ============================================================================
+
+import argparse
+import csv
+import json
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+TABLE = ROOT / "flow/regions.txt"
+UNITS = ROOT / "flow/area_units.txt"
+PINS = ROOT / "constraints/pins.csv"
+DEVICE = ["--85k", "--package", "CABGA554", "--speed", "7"]
+
+# A region may hold at most this share of its logic cells by its budget
+FILL_LIMIT = 0.80
+
+# EBR columns up to this x lie left of the centre spine
+EBR_CENTRE = 66
+
+# Cell types bound to regions. I/O cells, clocks and PLLs stay where their
+# pins and the clock network put them.
+PLACED_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
+
+
+class RegionError(Exception):
+    pass
+
+
+# ============================================================================
+# Table
+# ============================================================================
+def read_units(path):
+    units = {}
+    for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
+        line = raw.split("#", 1)[0].strip()
+        if not line:
+            continue
+        fields = line.split()
+        if len(fields) < 3 or not fields[1].isdigit():
+            raise RegionError(f"{path}:{number}: cannot parse '{line}'")
+        units[fields[0]] = int(fields[1])
+    return units
+
+
+def budget_of(text, units, where):
+    if text.isdigit():
+        return int(text)
+    total = 0
+    for name in text.split("+"):
+        if name not in units:
+            raise RegionError(f"{where}: unit '{name}' is not in {UNITS.relative_to(ROOT)}")
+        total += units[name]
+    return total
+
+
+def read_table(path, units):
+    regions = {}
+    order = []
+    section = None
+    for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
+        where = f"{Path(path).name}:{number}"
+        line = raw.split("#", 1)[0].strip()
+        if raw.startswith("# region"):
+            section = "region"
+            continue
+        if raw.startswith("# rectangle"):
+            section = "rectangle"
+            continue
+        if not line:
+            continue
+        fields = line.split()
+        if section == "region":
+            if len(fields) < 6:
+                raise RegionError(f"{where}: a region row needs name, budget, ebr, pins, side and cells")
+            name, budget, ebr, pins, side = fields[:5]
+            if name in regions:
+                raise RegionError(f"{where}: region {name} is listed twice")
+            if not ebr.isdigit() or not (pins == "-" or pins.isdigit()) or side not in ("left", "right", "-"):
+                raise RegionError(f"{where}: cannot parse '{line}'")
+            regions[name] = {
+                "budget": budget_of(budget, units, where),
+                "ebr": int(ebr),
+                "pins": None if pins == "-" else int(pins),
+                "side": side,
+                "prefixes": fields[5:],
+                "rectangles": [],
+            }
+            order.append(name)
+        elif section == "rectangle":
+            if len(fields) != 5 or not all(re.fullmatch(r"\d+", f) for f in fields[1:]):
+                raise RegionError(f"{where}: a rectangle row is a region name and x0 y0 x1 y1")
+            name = fields[0]
+            if name not in regions:
+                raise RegionError(f"{where}: rectangle of unknown region {name}")
+            x0, y0, x1, y1 = map(int, fields[1:])
+            if x0 > x1 or y0 > y1:
+                raise RegionError(f"{where}: rectangle {x0} {y0} {x1} {y1} is empty")
+            regions[name]["rectangles"].append((x0, y0, x1, y1))
+        else:
+            raise RegionError(f"{where}: row before any section title")
+    if not regions:
+        raise RegionError(f"{path} lists no region")
+    for name in order:
+        if not regions[name]["rectangles"]:
+            raise RegionError(f"region {name} has no rectangle")
+    prefixes = [p for name in order for p in regions[name]["prefixes"]]
+    if len(prefixes) != len(set(prefixes)):
+        raise RegionError("a cell prefix is given to two regions")
+    return {name: regions[name] for name in order}
+
+
+# ============================================================================
+# Device
+# ============================================================================
+DUMP_SCRIPT = """
+import json
+tiles = {}
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind in ("TRELLIS_COMB", "DP16KD"):
+        loc = ctx.getBelLocation(bel)
+        entry = tiles.setdefault(f"{loc.x} {loc.y}", [0, 0])
+        entry[0 if kind == "TRELLIS_COMB" else 1] += 1
+with open(OUTPUT, "w") as handle:
+    json.dump(tiles, handle)
+"""
+
+
+def read_device(cache=None):
+    """Logic cells and EBR of every tile, listed by nextpnr's own database."""
+    if cache and Path(cache).is_file():
+        data = json.loads(Path(cache).read_text())
+    else:
+        with tempfile.TemporaryDirectory() as work:
+            output = Path(work) / "tiles.json"
+            script = Path(work) / "dump.py"
+            script.write_text(f"OUTPUT = {str(output)!r}\n" + DUMP_SCRIPT)
+            try:
+                result = subprocess.run(["nextpnr-ecp5", *DEVICE, "--run", str(script), "-q"],
+                                        capture_output=True, text=True, timeout=300)
+            except (OSError, subprocess.TimeoutExpired) as error:
+                raise RegionError(f"nextpnr-ecp5 could not list the device: {error}")
+            if result.returncode != 0 or not output.is_file():
+                raise RegionError(f"nextpnr-ecp5 could not list the device: {result.stderr.strip()[-300:]}")
+            data = json.loads(output.read_text())
+        if cache:
+            Path(cache).parent.mkdir(parents=True, exist_ok=True)
+            Path(cache).write_text(json.dumps(data))
+    tiles = {}
+    for key, (logic, ebr) in data.items():
+        x, y = map(int, key.split())
+        tiles[(x, y)] = (logic, ebr)
+    if sum(v[0] for v in tiles.values()) == 0 or sum(v[1] for v in tiles.values()) == 0:
+        raise RegionError("the device listing holds no logic cell or no EBR")
+    return tiles
+
+
+def link_pins(path):
+    """Rows and edge column of each link's pins, from the pin table."""
+    pins = {}
+    lines = [line for line in Path(path).read_text().splitlines() if line and not line.startswith("#")]
+    for row in csv.DictReader(lines):
+        port = row["port"]
+        if not port.startswith("link_"):
+            continue
+        bit = int(row["bit"])
+        link = bit // 3 if port.endswith("_data") else bit
+        match = re.match(r"X(\d+)/Y(\d+)/", row["pio"])
+        if not match:
+            raise RegionError(f"{path}: cannot read the PIO of {port}[{bit}]")
+        pins.setdefault(link, []).append((int(match[1]), int(match[2])))
+    if not pins:
+        raise RegionError(f"{path} lists no link pin")
+    return pins
+
+
+# ============================================================================
+# Checks
+# ============================================================================
+def region_tiles(region, tiles):
+    covered = set()
+    for x0, y0, x1, y1 in region["rectangles"]:
+        covered.update((x, y) for (x, y) in tiles if x0 <= x <= x1 and y0 <= y <= y1)
+    return covered
+
+
+def check(regions, tiles, pins):
+    """Figures of every region and the list of faults found."""
+    faults = []
+    figures = {}
+    owner = {}
+    xs = [x for (x, _), (logic, _) in tiles.items() if logic]
+    left_edge, right_edge = min(xs), max(xs)
+    for name, region in regions.items():
+        covered = region_tiles(region, tiles)
+        for tile in covered:
+            if tile in owner and tiles[tile] != (0, 0):
+                faults.append(f"{name}: tile X{tile[0]}/Y{tile[1]} is also in {owner[tile]}")
+            owner.setdefault(tile, name)
+        logic = sum(tiles[t][0] for t in covered)
+        ebr = sum(tiles[t][1] for t in covered)
+        ebr_columns = sorted({x for (x, y) in covered if tiles[(x, y)][1]})
+        fill = region["budget"] / logic if logic else float("inf")
+        figures[name] = {"logic": logic, "ebr": ebr, "fill": fill, "budget": region["budget"],
+                         "need": region["ebr"]}
+        if fill > FILL_LIMIT:
+            faults.append(f"{name}: budget {region['budget']} fills {fill:.0%} of {logic} logic cells "
+                          f"(limit {FILL_LIMIT:.0%})")
+        if ebr < region["ebr"]:
+            faults.append(f"{name}: {ebr} EBR for the {region['ebr']} that its units use")
+        if region["side"] == "right" and any(x <= EBR_CENTRE for x in ebr_columns):
+            faults.append(f"{name}: EBR left of the centre (x {ebr_columns[0]})")
+        if region["side"] == "left" and any(x > EBR_CENTRE for x in ebr_columns):
+            faults.append(f"{name}: EBR right of the centre (x {ebr_columns[-1]})")
+        if region["pins"] is not None:
+            link = region["pins"]
+            if link not in pins:
+                faults.append(f"{name}: link {link} has no pins in the pin table")
+                continue
+            edge = left_edge if pins[link][0][0] < left_edge else right_edge
+            rows = sorted({y for _, y in pins[link]})
+            touching = [r for r in region["rectangles"] if r[0] <= edge <= r[2]]
+            if not touching:
+                faults.append(f"{name}: no rectangle lies along the edge beside the pins of link {link}")
+            elif not all(any(r[1] <= y <= r[3] for r in touching) for y in rows):
+                faults.append(f"{name}: the strip along the edge misses pin rows {rows[0]} to {rows[-1]} "
+                              f"of link {link}")
+    free = sum(logic for tile, (logic, _) in tiles.items() if tile not in owner)
+    figures["(no region)"] = {"logic": free, "ebr": sum(e for t, (_, e) in tiles.items() if t not in owner),
+                              "fill": 0.0, "budget": 0, "need": 0}
+    return figures, faults
+
+
+# ============================================================================
+# Pre-place script
+# ============================================================================
+PRE_PLACE = '''\
+# Generated by scripts/gen_regions.py from flow/regions.txt. Do not edit.
+REGIONS = {regions!r}
+PREFIXES = {prefixes!r}
+PLACED_TYPES = {types!r}
+
+for name, rectangles in REGIONS.items():
+    ctx.createRectangularRegion(name, *rectangles[0])
+
+# Further rectangles of a region are added bel by bel
+extra = [(name, r) for name, rectangles in REGIONS.items() for r in rectangles[1:]]
+if extra:
+    for bel in ctx.getBels():
+        loc = ctx.getBelLocation(bel)
+        for name, (x0, y0, x1, y1) in extra:
+            if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
+                ctx.addBelToRegion(name, bel)
+
+counts = {{name: 0 for name in REGIONS}}
+for cell_name, cell in ctx.cells:
+    if cell.type not in PLACED_TYPES:
+        continue
+    for prefix, region in PREFIXES:
+        if cell_name.startswith(prefix):
+            ctx.constrainCellToRegion(cell_name, region)
+            counts[region] += 1
+            break
+
+for name, count in counts.items():
+    print(f"region {{name}}: {{count}} cells")
+'''
+
+
+def write_pre_place(regions, path):
+    prefixes = sorted(((p, name) for name, r in regions.items() for p in r["prefixes"]),
+                      key=lambda item: -len(item[0]))
+    text = PRE_PLACE.format(regions={n: r["rectangles"] for n, r in regions.items()}, prefixes=prefixes,
+                            types=PLACED_TYPES)
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    Path(path).write_text(text)
+
+
+# ============================================================================
+# Command line
+# ============================================================================
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Check the placement regions and write nextpnr's pre-place script.")
+    parser.add_argument("--table", default=str(TABLE))
+    parser.add_argument("--units", default=str(UNITS))
+    parser.add_argument("--pins", default=str(PINS))
+    parser.add_argument("--device-cache", help="listing of the device's tiles, made on the first run")
+    parser.add_argument("--out", help="pre-place script to write when every check passes")
+    args = parser.parse_args(argv)
+
+    try:
+        regions = read_table(args.table, read_units(args.units))
+        tiles = read_device(args.device_cache)
+        figures, faults = check(regions, tiles, link_pins(args.pins))
+    except (RegionError, OSError, ValueError, KeyError) as error:
+        print(f"gen_regions: {error}", file=sys.stderr)
+        return 1
+
+    print(f"{'region':<12} {'budget':>7} {'logic':>7} {'fill':>6} {'ebr':>4} {'need':>5}")
+    for name, figure in figures.items():
+        print(f"{name:<12} {figure['budget']:>7} {figure['logic']:>7} {figure['fill']:>6.0%} "
+              f"{figure['ebr']:>4} {figure['need']:>5}")
+    for fault in faults:
+        print(f"FAIL {fault}")
+    if faults:
+        print(f"gen_regions: {len(faults)} faults in {args.table}", file=sys.stderr)
+        return 1
+    if args.out:
+        write_pre_place(regions, args.out)
+        print(f"wrote {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
