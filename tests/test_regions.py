@@ -1,0 +1,162 @@
+# ============================================================================
+# test_regions.py : region table, its generator and the placement check
+# ============================================================================
+
+import contextlib
+import io
+import re
+import sys
+import tempfile
+import unittest
+from pathlib import Path
+
+REPO = Path(__file__).resolve().parent.parent
+CASES = REPO / "tests" / "cases" / "placement"
+sys.path.insert(0, str(REPO / "scripts"))
+
+import check_placement  # noqa: E402
+import gen_regions  # noqa: E402
+import plant_faults  # noqa: E402
+
+
+def run(main, argv):
+    output = io.StringIO()
+    with contextlib.redirect_stdout(output), contextlib.redirect_stderr(output):
+        status = main(argv)
+    return status, output.getvalue()
+
+
+class RegionTable(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.work = tempfile.TemporaryDirectory()
+        cls.cache = str(Path(cls.work.name) / "device.json")
+        gen_regions.read_device(cls.cache)
+
+    @classmethod
+    def tearDownClass(cls):
+        cls.work.cleanup()
+
+    def generate(self, table_text):
+        table = Path(self.work.name) / "regions.txt"
+        table.write_text(table_text)
+        script = Path(self.work.name) / "pre_place.py"
+        script.unlink(missing_ok=True)
+        status, output = run(gen_regions.main, ["--table", str(table), "--device-cache", self.cache,
+                                                "--out", str(script)])
+        return status, output, script
+
+    def committed(self):
+        return gen_regions.TABLE.read_text()
+
+    # ------------------------------------------------------------------------
+    # Committed table
+    # ------------------------------------------------------------------------
+    def test_committed_table_passes(self):
+        status, output, script = self.generate(self.committed())
+        self.assertEqual(status, 0, output)
+        self.assertIn("ctx.constrainCellToRegion", script.read_text())
+        self.assertNotIn("FAIL", output)
+
+    def test_device_figures(self):
+        tiles = gen_regions.read_device(self.cache)
+        self.assertEqual(sum(logic for logic, _ in tiles.values()), 83640)
+        self.assertEqual(sum(ebr for _, ebr in tiles.values()), 208)
+        rows = sorted({y for (x, y), (_, ebr) in tiles.items() if ebr})
+        self.assertEqual(rows, [22, 46, 70, 82])
+        left = [x for (x, y), (_, ebr) in tiles.items() if ebr and y == 22 and x <= gen_regions.EBR_CENTRE]
+        self.assertEqual(len(left), 28)
+
+    def test_every_link_has_its_units(self):
+        regions = gen_regions.read_table(gen_regions.TABLE, gen_regions.read_units(gen_regions.UNITS))
+        for link in range(5):
+            self.assertEqual(regions[f"link{link}"]["prefixes"], [f"g_link[{link}]."])
+            self.assertEqual(regions[f"link{link}-gear"]["prefixes"], [f"g_link[{link}].u_lane_gear."])
+            self.assertEqual(regions[f"link{link}"]["budget"] + regions[f"link{link}-gear"]["budget"], 10500)
+        shared = sum(r["budget"] for name, r in regions.items() if not name.startswith("link"))
+        self.assertEqual(shared, 8700)
+
+    # ------------------------------------------------------------------------
+    # Bad tables
+    # ------------------------------------------------------------------------
+    def test_overfilled_region_fails(self):
+        text = re.sub(r"^link2 +15 +71 +65 +93$", "link2          15    71    65    80", self.committed(),
+                      flags=re.M)
+        status, output, script = self.generate(text)
+        self.assertEqual(status, 1)
+        self.assertRegex(output, r"FAIL link2: budget 9600 fills \d+% of \d+ logic cells")
+        self.assertFalse(script.exists())
+
+    def test_short_of_ebr_fails(self):
+        text = re.sub(r"^link0 +2 +46 +17 +46\n", "", self.committed(), flags=re.M)
+        status, output, _ = self.generate(text)
+        self.assertEqual(status, 1)
+        self.assertIn("FAIL link0: 28 EBR for the 35 that its units use", output)
+
+    def test_gear_strip_away_from_its_pins_fails(self):
+        text = re.sub(r"^link3-gear +112 +30 +124 +45$", "link3-gear     100   30    111   45", self.committed(),
+                      flags=re.M)
+        text = re.sub(r"^link3 +81 +30 +111 +45$", "link3          81    30    99    45\nlink3          112   30    124   45",
+                      text, flags=re.M)
+        status, output, _ = self.generate(text)
+        self.assertEqual(status, 1)
+        self.assertIn("FAIL link3-gear: no rectangle lies along the edge beside the pins of link 3", output)
+
+    def test_overlap_fails(self):
+        text = self.committed() + "middle         60    30    70    40\n"
+        status, output, _ = self.generate(text)
+        self.assertEqual(status, 1)
+        self.assertRegex(output, r"FAIL middle: tile X6\d/Y3\d is also in link1")
+
+    def test_shared_ebr_on_the_left_fails(self):
+        text = re.sub(r"^mac +66 +22 +80 +22$", "mac            50    22    80    22", self.committed(), flags=re.M)
+        text = re.sub(r"^link0 +2 +2 +65 +25$", "link0          2     2     65    21\nlink0          2     22    49    22\n"
+                      "link0          2     23    65    25", text, flags=re.M)
+        status, output, _ = self.generate(text)
+        self.assertEqual(status, 1)
+        self.assertIn("FAIL mac: EBR left of the centre", output)
+
+    def test_unknown_unit_fails(self):
+        text = self.committed().replace("tx+ll-tx+rx+core", "tx+ll-tx+rx+cores", 1)
+        status, output, _ = self.generate(text)
+        self.assertEqual(status, 1)
+        self.assertIn("unit 'cores' is not in", output)
+
+
+class Placement(unittest.TestCase):
+    def test_good_placement_passes(self):
+        status, output = run(check_placement.main, [str(CASES / "routed_good.json")])
+        self.assertEqual(status, 0, output)
+        self.assertIn("placement: passed, 6 cells in 12 regions, 0 outside", output)
+
+    def test_bad_placement_fails(self):
+        status, output = run(check_placement.main, [str(CASES / "routed_bad.json")])
+        self.assertEqual(status, 1)
+        self.assertIn("FAIL link0: g_link[0].u_link_core.state_TRELLIS_FF_Q at X100/Y80 lies outside its region",
+                      output)
+        self.assertIn("lies outside the band of its region", output)
+
+    def test_missing_netlist_fails(self):
+        status, output = run(check_placement.main, [str(CASES / "no_such_folder")])
+        self.assertEqual(status, 1)
+        self.assertIn("check_placement:", output)
+
+
+class BridgeModeStep(unittest.TestCase):
+    def makefile_line(self):
+        lines = [line.strip() for line in (REPO / "Makefile").read_text().splitlines()]
+        steps = [line for line in lines if line.startswith("@sed") and "ECLKBRIDGECS1.MODE" in line]
+        self.assertEqual(len(steps), 1)
+        return steps[0]
+
+    def test_fault_operator_turns_the_step_into_a_copy(self):
+        faulted = plant_faults.apply_operator("skip-config-edit", self.makefile_line())
+        self.assertEqual(faulted, "@cat $(ROUTED_CONFIG) > $(PACK_CONFIG)")
+
+    def test_fault_row_is_listed(self):
+        rows = plant_faults.read_table(REPO)
+        self.assertTrue(any(row.operator == "skip-config-edit" and row.check == "pack" for row in rows))
+
+
+if __name__ == "__main__":
+    unittest.main()
