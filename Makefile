@@ -220,7 +220,7 @@ pack: pnr
 	@sed -e '/^enum: BRGECLKSYNC1.MODE ECLKSYNCB$$/a enum: ECLKBRIDGECS1.MODE ECLKBRIDGECS' $(ROUTED_CONFIG) > $(PACK_CONFIG)
 	@$(STAGE) $(BUILD)/pack --file $(PACK_CONFIG) --text "$(TOOL_VERSIONS)" \
 	  --output $(BUILD)/pack/rootcard.bit -- ecppack $(PACK_CONFIG) $(BUILD)/pack/rootcard.bit
-	@ecpunpack $(BUILD)/pack/rootcard.bit $(BUILD)/pack/unpacked.config
+	@ecpunpack $(BUILD)/pack/rootcard.bit $(BUILD)/pack/unpacked.config > $(BUILD)/pack/ecpunpack.log 2>&1
 	@grep -q '^enum: BRGECLKSYNC1.MODE ECLKSYNCB$$' $(BUILD)/pack/unpacked.config \
 	  || { echo "error: the bridge ECLKSYNC is unused, so banks 2 and 3 get no edge clock" >&2; exit 1; }
 	@grep -q '^enum: ECLKBRIDGECS1.MODE ECLKBRIDGECS$$' $(BUILD)/pack/unpacked.config \

@@ -77,19 +77,24 @@ def read_table(path, units):
             continue
         fields = line.split()
         if section == "region":
-            if len(fields) < 6:
-                raise RegionError(f"{where}: a region row needs name, budget, ebr, pins, side and cells")
-            name, budget, ebr, pins, side = fields[:5]
+            if len(fields) < 8:
+                raise RegionError(f"{where}: a region row needs name, within, budget, ebr, ff, pins, side and cells")
+            name, within, budget, ebr, flops, pins, side = fields[:7]
             if name in regions:
                 raise RegionError(f"{where}: region {name} is listed twice")
-            if not ebr.isdigit() or not (pins == "-" or pins.isdigit()) or side not in ("left", "right", "-"):
+            if (not ebr.isdigit() or not flops.isdigit() or not (pins == "-" or pins.isdigit())
+                    or side not in ("left", "right", "-")):
                 raise RegionError(f"{where}: cannot parse '{line}'")
+            if within != "-" and within not in regions:
+                raise RegionError(f"{where}: {name} lies within {within}, which is not listed above it")
             regions[name] = {
+                "within": None if within == "-" else within,
                 "budget": budget_of(budget, units, where),
                 "ebr": int(ebr),
+                "flops": int(flops),
                 "pins": None if pins == "-" else int(pins),
                 "side": side,
-                "prefixes": fields[5:],
+                "prefixes": fields[7:],
                 "rectangles": [],
             }
             order.append(name)
@@ -196,22 +201,34 @@ def check(regions, tiles, pins):
     faults = []
     figures = {}
     owner = {}
+    covers = {name: region_tiles(region, tiles) for name, region in regions.items()}
     xs = [x for (x, _), (logic, _) in tiles.items() if logic]
     left_edge, right_edge = min(xs), max(xs)
     for name, region in regions.items():
-        covered = region_tiles(region, tiles)
-        for tile in covered:
-            if tile in owner and tiles[tile] != (0, 0):
-                faults.append(f"{name}: tile X{tile[0]}/Y{tile[1]} is also in {owner[tile]}")
-            owner.setdefault(tile, name)
+        covered = covers[name]
+        parent = region["within"]
+        if parent is not None:
+            outside = covered - covers[parent]
+            if outside:
+                tile = min(outside)
+                faults.append(f"{name}: tile X{tile[0]}/Y{tile[1]} lies outside {parent}")
+        else:
+            for tile in covered:
+                if tile in owner:
+                    faults.append(f"{name}: tile X{tile[0]}/Y{tile[1]} is also in {owner[tile]}")
+                owner.setdefault(tile, name)
         logic = sum(tiles[t][0] for t in covered)
         ebr = sum(tiles[t][1] for t in covered)
         ebr_columns = sorted({x for (x, y) in covered if tiles[(x, y)][1]})
         fill = region["budget"] / logic if logic else float("inf")
+        flop_fill = region["flops"] / logic if logic else float("inf")
         figures[name] = {"logic": logic, "ebr": ebr, "fill": fill, "budget": region["budget"],
-                         "need": region["ebr"]}
+                         "need": region["ebr"], "flops": region["flops"], "flop_fill": flop_fill}
         if fill > FILL_LIMIT:
             faults.append(f"{name}: budget {region['budget']} fills {fill:.0%} of {logic} logic cells "
+                          f"(limit {FILL_LIMIT:.0%})")
+        if flop_fill > FILL_LIMIT:
+            faults.append(f"{name}: {region['flops']} flip-flops fill {flop_fill:.0%} of {logic} "
                           f"(limit {FILL_LIMIT:.0%})")
         if ebr < region["ebr"]:
             faults.append(f"{name}: {ebr} EBR for the {region['ebr']} that its units use")
@@ -234,7 +251,7 @@ def check(regions, tiles, pins):
                               f"of link {link}")
     free = sum(logic for tile, (logic, _) in tiles.items() if tile not in owner)
     figures["(no region)"] = {"logic": free, "ebr": sum(e for t, (_, e) in tiles.items() if t not in owner),
-                              "fill": 0.0, "budget": 0, "need": 0}
+                              "fill": 0.0, "budget": 0, "need": 0, "flops": 0, "flop_fill": 0.0}
     return figures, faults
 
 
@@ -303,10 +320,10 @@ def main(argv=None):
         print(f"gen_regions: {error}", file=sys.stderr)
         return 1
 
-    print(f"{'region':<12} {'budget':>7} {'logic':>7} {'fill':>6} {'ebr':>4} {'need':>5}")
+    print(f"{'region':<12} {'budget':>7} {'logic':>7} {'fill':>6} {'ff':>6} {'ff fill':>8} {'ebr':>4} {'need':>5}")
     for name, figure in figures.items():
         print(f"{name:<12} {figure['budget']:>7} {figure['logic']:>7} {figure['fill']:>6.0%} "
-              f"{figure['ebr']:>4} {figure['need']:>5}")
+              f"{figure['flops']:>6} {figure['flop_fill']:>8.0%} {figure['ebr']:>4} {figure['need']:>5}")
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:
