@@ -157,7 +157,9 @@ def read_device(cache=None):
             data = json.loads(output.read_text())
         if cache:
             Path(cache).parent.mkdir(parents=True, exist_ok=True)
-            Path(cache).write_text(json.dumps(data))
+            with tempfile.NamedTemporaryFile("w", dir=Path(cache).parent, delete=False, suffix=".tmp") as handle:
+                json.dump(data, handle)
+            Path(handle.name).replace(cache)
     tiles = {}
     for key, (logic, ebr) in data.items():
         x, y = map(int, key.split())
@@ -296,8 +298,13 @@ def write_pre_place(regions, path):
                       key=lambda item: -len(item[0]))
     text = PRE_PLACE.format(regions={n: r["rectangles"] for n, r in regions.items()}, prefixes=prefixes,
                             types=PLACED_TYPES)
-    Path(path).parent.mkdir(parents=True, exist_ok=True)
-    Path(path).write_text(text)
+    # Runs of several seeds regenerate the script side by side, so it is
+    # replaced whole rather than rewritten in place.
+    target = Path(path)
+    target.parent.mkdir(parents=True, exist_ok=True)
+    with tempfile.NamedTemporaryFile("w", dir=target.parent, delete=False, suffix=".tmp") as handle:
+        handle.write(text)
+    Path(handle.name).replace(target)
 
 
 # ============================================================================

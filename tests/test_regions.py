@@ -72,32 +72,46 @@ class RegionTable(unittest.TestCase):
         for link in range(5):
             self.assertEqual(regions[f"link{link}"]["prefixes"], [f"g_link[{link}]."])
             self.assertEqual(regions[f"link{link}-gear"]["prefixes"], [f"g_link[{link}].u_lane_gear."])
-            self.assertEqual(regions[f"link{link}"]["budget"] + regions[f"link{link}-gear"]["budget"], 10500)
-        shared = sum(r["budget"] for name, r in regions.items() if not name.startswith("link"))
+            self.assertEqual(regions[f"link{link}"]["budget"], 10500)
+            self.assertEqual(regions[f"link{link}-gear"]["budget"], 900)
+            self.assertEqual(regions[f"link{link}-gear"]["within"], f"link{link}")
+        shared = sum(r["budget"] for name, r in regions.items() if r["within"] is None and not name.startswith("link"))
         self.assertEqual(shared, 8700)
 
     # ------------------------------------------------------------------------
     # Bad tables
     # ------------------------------------------------------------------------
     def test_overfilled_region_fails(self):
-        text = re.sub(r"^link2 +15 +71 +65 +93$", "link2          15    71    65    80", self.committed(),
+        text = re.sub(r"^link2 +20 +71 +65 +93$", "link2          20    71    65    80", self.committed(),
                       flags=re.M)
         status, output, script = self.generate(text)
         self.assertEqual(status, 1)
-        self.assertRegex(output, r"FAIL link2: budget 9600 fills \d+% of \d+ logic cells")
+        self.assertRegex(output, r"FAIL link2: budget 10500 fills \d+% of \d+ logic cells")
         self.assertFalse(script.exists())
 
     def test_short_of_ebr_fails(self):
-        text = re.sub(r"^link0 +2 +46 +17 +46\n", "", self.committed(), flags=re.M)
+        text = re.sub(r"^link0 +66 +22 +82 +22\n", "", self.committed(), flags=re.M)
         status, output, _ = self.generate(text)
         self.assertEqual(status, 1)
         self.assertIn("FAIL link0: 28 EBR for the 35 that its units use", output)
 
-    def test_gear_strip_away_from_its_pins_fails(self):
-        text = re.sub(r"^link3-gear +112 +30 +124 +45$", "link3-gear     100   30    111   45", self.committed(),
+    def test_too_many_flip_flops_fails(self):
+        text = re.sub(r"^link3-gear +108 +26 +124 +45$", "link3-gear     112   26    124   45", self.committed(),
                       flags=re.M)
-        text = re.sub(r"^link3 +81 +30 +111 +45$", "link3          81    30    99    45\nlink3          112   30    124   45",
-                      text, flags=re.M)
+        status, output, _ = self.generate(text)
+        self.assertEqual(status, 1)
+        self.assertRegex(output, r"FAIL link3-gear: 2010 flip-flops fill \d+% of \d+ \(limit 80%\)")
+
+    def test_strip_outside_its_link_fails(self):
+        text = re.sub(r"^link4-gear +107 +66 +124 +85$", "link4-gear     70    66    124   85", self.committed(),
+                      flags=re.M)
+        status, output, _ = self.generate(text)
+        self.assertEqual(status, 1)
+        self.assertRegex(output, r"FAIL link4-gear: tile X\d+/Y\d+ lies outside link4")
+
+    def test_gear_strip_away_from_its_pins_fails(self):
+        text = re.sub(r"^link3-gear +108 +26 +124 +45$", "link3-gear     84    20    100   45", self.committed(),
+                      flags=re.M)
         status, output, _ = self.generate(text)
         self.assertEqual(status, 1)
         self.assertIn("FAIL link3-gear: no rectangle lies along the edge beside the pins of link 3", output)
@@ -106,18 +120,18 @@ class RegionTable(unittest.TestCase):
         text = self.committed() + "middle         60    30    70    40\n"
         status, output, _ = self.generate(text)
         self.assertEqual(status, 1)
-        self.assertRegex(output, r"FAIL middle: tile X6\d/Y3\d is also in link1")
+        self.assertRegex(output, r"FAIL middle: tile X6\d/Y3\d is also in link[13]")
 
     def test_shared_ebr_on_the_left_fails(self):
-        text = re.sub(r"^mac +66 +22 +80 +22$", "mac            50    22    80    22", self.committed(), flags=re.M)
-        text = re.sub(r"^link0 +2 +2 +65 +25$", "link0          2     2     65    21\nlink0          2     22    49    22\n"
-                      "link0          2     23    65    25", text, flags=re.M)
+        text = re.sub(r"^mac +83 +22 +97 +22$", "mac            83    23    97    23", self.committed(), flags=re.M)
+        text = re.sub(r"^link0 +2 +2 +65 +27$", "link0          2     2     65    21\nlink0          2     22    49    22\n"
+                      "link0          2     23    65    27\nmac            50    22    65    22", text, flags=re.M)
         status, output, _ = self.generate(text)
         self.assertEqual(status, 1)
         self.assertIn("FAIL mac: EBR left of the centre", output)
 
     def test_unknown_unit_fails(self):
-        text = self.committed().replace("tx+ll-tx+rx+core", "tx+ll-tx+rx+cores", 1)
+        text = self.committed().replace("tx+ll-tx+rx+core+gear", "tx+ll-tx+rx+cores+gear", 1)
         status, output, _ = self.generate(text)
         self.assertEqual(status, 1)
         self.assertIn("unit 'cores' is not in", output)
