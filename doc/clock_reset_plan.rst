@@ -4,8 +4,9 @@ Clock and Reset Plan
 
 One PLL at the upper-left corner, fed by the 25 MHz reference on ball A2,
 gives the link clocks. Its 240 MHz output is the edge clock of the four link
-banks, a CLKDIVF on each side divides it to the 120 MHz gearbox clock, and its
-72 MHz output is the core clock. Because all three come from one VCO, the gear
+banks, reaching banks 2 and 3 through the left edge-clock bridge, a CLKDIVF on
+each side divides it to the 120 MHz gearbox clock, and its 72 MHz output is
+the core clock. Because all three come from one VCO, the gear
 and core clocks of a link are frequency-locked, and the lane FIFOs between them
 never run dry or over once primed. A second PLL gives the 125 MHz RGMII
 transmit clock. The PHY's receive clock enters on its own clock pin, and JTAG
@@ -23,7 +24,7 @@ its use.
 Clock        Frequency  Source                                      Out of context
 ===========  =========  ==========================================  ==============
 ref_clk      25 MHz     oscillator on A2 (ULC_GPLL1T_IN, bank 0)    33 MHz
-eclk_bN      240 MHz    link PLL CLKOP through ECLKSYNCB            I/O logic only
+eclk_bN      240 MHz    link PLL CLKOP through ECLKSYNCB or bridge  I/O logic only
 gear_clk_bN  120 MHz    CLKDIVF of the banks' edge clock            160 MHz
 core_clk     72 MHz     link PLL CLKOS                              96 MHz
 eth_tx_clk   125 MHz    Ethernet PLL CLKOP                          167 MHz
@@ -33,8 +34,10 @@ jtag_tck     25 MHz     JTAGG, at most                              33 MHz
 
 N is a link bank, 2, 3, 6 or 7.
 
-The two gearbox clocks have the same frequency and unrelated phases, and each
-is a domain of its own toward core_clk. The flash clock is a core_clk register
+The two gearbox clocks come from one VCO, so they have the same frequency and
+a phase offset set by the bridge's delay, which no tool reports. Each is
+therefore still a domain of its own toward core_clk, and no path runs between
+them. The flash clock is a core_clk register
 driven out through USRMCLK, so the flash controller has no domain of its own.
 
 
@@ -94,22 +97,30 @@ Banks  Edge clock                                 Divider      Gear clock
 6, 7   CLKOP through one ECLKSYNCB, edge clock 0  one CLKDIVF  gear_left
        of bank 7 and the neighbour edge clock
        of bank 6
-2, 3   CLKOP of the right link PLL through        one CLKDIVF  gear_right
-       one ECLKSYNCB, edge clock 0 of both
+2, 3   CLKOP through the left ECLKBRIDGECS        one CLKDIVF  gear_right
+       (CLK0, SEL low) and its ECLKSYNC, edge
+       clock 1 of both
 =====  =========================================  ===========  ==========
 
 The right-side edge-clock inputs take only the right-side PLLs, their own PCLK
-pins or fabric. The plan sent CLKOP to banks 2 and 3 through the left
-edge-clock bridge, and nextpnr routes that path on edge-clock wiring, but
-nextpnr 0.11.1 never writes the bridge's own mode bit into the configuration,
-so the right banks would get no clock on the device (run record 01). Banks 2
-and 3 therefore take a right-side PLL (EHXPLL_UR) with the link PLL's
-dividers, fed from ref_clk over the global network. Both PLLs lock to the same
-25 MHz reference, so both gearbox clocks stay frequency-locked to core_clk with
-unrelated phases. gear_clk_b6 and
-gear_clk_b7 are therefore one clock, and so are gear_clk_b2 and gear_clk_b3,
-each bank keeping its own reset. Links 1 and 2 in bank 6 and link 0 in bank 7
-share one gearbox clock, and links 3 and 4 share the other.
+pins, fabric or the bridge. The bridge's ECLKSYNC (BRGECLKSYNC1) drives the
+bridge net that runs to edge clock 1 of both right banks, so one PLL serves
+all four banks on dedicated wiring. The bridge's CLK1 input is left open,
+because nextpnr routes every bridge input on edge-clock wiring and a constant
+has no such route.
+
+nextpnr 0.11.1 routes the bridge but never writes its mode bit
+(``ECLKBRIDGECS1.MODE ECLKBRIDGECS`` in tile CIB_R46C2:ECLK_L), because it sets
+modes only on cells with a STOP input. ``make pack`` therefore adds that line
+to nextpnr's textual configuration, after the line that enables the bridge's
+ECLKSYNC, before ecppack runs. It then unpacks the bitstream with ecpunpack
+and fails unless both settings are present. Planted fault F004 turns the
+edit into a plain copy, and the check catches it. Whether the bridge passes a
+clock on a device has not been measured.
+
+gear_clk_b6 and gear_clk_b7 are one clock, and so are gear_clk_b2 and
+gear_clk_b3, each bank keeping its own reset. Links 1 and 2 in bank 6 and
+link 0 in bank 7 share one gearbox clock, and links 3 and 4 share the other.
 
 Each CLKDIVF has DIV "2.0" and ALIGNWD tied low. Its output is the SCLK of
 every IDDRX2F and ODDRX2F of its banks and the clock of their gear logic. After
@@ -128,8 +139,13 @@ routing on four seeds (run record 05).
 
 The start-up runs in ref_clk and is given in the next table. It stops the edge
 clocks and resets the dividers, releases the dividers while the edge clocks
-are stopped, and then restarts the edge clocks. Every CLKDIVF thereby starts
-on the same edge-clock phase, which X2 gearing needs for its word alignment.
+are stopped, and then restarts the edge clocks. One STOP signal drives the left
+ECLKSYNCB and the bridge's ECLKSYNC, so both sides restart on the same PLL
+edge. Every CLKDIVF thereby starts on the same edge-clock phase, which X2
+gearing needs for its word alignment. The reset unit test
+(tb/unit/clock/tb_reset_ctrl.sv) checks that no edge clock runs before the
+dividers are released, that both sides restart on one edge and stay in phase,
+and that every domain reset leaves both edge clocks running.
 
 ====  ===================================================  ===================
 Step  Action                                               Time
@@ -138,9 +154,9 @@ Step  Action                                               Time
 2     PLL reset released                                   512 ref_clk cycles
 3     ref_rst_n released                                   1024 ref_clk cycles
 4     link PLL lock seen in ref_clk (two flops)            lock + 2 cycles
-5     ECLKSYNCB stopped and CLKDIVF in reset, settle       64 cycles
-6     CLKDIVF reset released, ECLKSYNCB still stopped      8 cycles
-7     ECLKSYNCB STOP released                              8 cycles
+5     both ECLKSYNC stopped and CLKDIVF in reset, settle   64 cycles
+6     CLKDIVF reset released, ECLKSYNC still stopped       8 cycles
+7     STOP of both ECLKSYNC released                       8 cycles
 8     edge clocks started, gear resets may release         2 gear_clk cycles
 ====  ===================================================  ===================
 
