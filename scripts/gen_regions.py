@@ -278,18 +278,56 @@ if extra:
             if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
                 ctx.addBelToRegion(name, bel)
 
-counts = {{name: 0 for name in REGIONS}}
+# Cells by name prefix
+bound = {{}}
 for cell_name, cell in ctx.cells:
     if cell.type not in PLACED_TYPES:
         continue
     for prefix, region in PREFIXES:
         if cell_name.startswith(prefix):
-            ctx.constrainCellToRegion(cell_name, region)
-            counts[region] += 1
+            bound[cell_name] = region
             break
+
+# The packer names the cells of carry chains afresh ($nextpnr_CCU2C_...), so
+# they carry no prefix. Each takes the region of most of its neighbours, over
+# nets of at most 32 pins, since constants and resets tell nothing of place.
+def neighbour_region(cell):
+    votes = {{}}
+    for _, port in cell.ports:
+        net = port.net
+        if net is None:
+            continue
+        refs = [net.driver] + list(net.users)
+        if len(refs) > 32:
+            continue
+        for ref in refs:
+            if ref.cell is None or ref.cell.name == cell.name:
+                continue
+            region = bound.get(ref.cell.name)
+            if region is not None:
+                votes[region] = votes.get(region, 0) + 1
+    return max(sorted(votes), key=lambda name: votes[name]) if votes else None
+
+packer_cells = []
+for cell_name, cell in ctx.cells:
+    if cell.type in PLACED_TYPES and cell_name not in bound and cell_name.startswith("$nextpnr"):
+        packer_cells.append((cell_name, cell))
+for _ in range(4):
+    found = {{name: neighbour_region(cell) for name, cell in packer_cells if name not in bound}}
+    found = {{name: region for name, region in found.items() if region is not None}}
+    if not found:
+        break
+    bound.update(found)
+
+counts = {{name: 0 for name in REGIONS}}
+for cell_name, region in bound.items():
+    ctx.constrainCellToRegion(cell_name, region)
+    counts[region] += 1
 
 for name, count in counts.items():
     print(f"region {{name}}: {{count}} cells")
+left = sum(1 for name, _ in packer_cells if name not in bound)
+print(f"regions: {{len(bound)}} cells bound, {{left}} packer-made cells left free")
 '''
 
 
