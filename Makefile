@@ -137,7 +137,8 @@ pnr: synth regions
 	       tail -n 20 $(PNR_DIR)/timing.txt; exit 1; }
 
 placement-check: pnr
-	@$(PYTHON) scripts/check_placement.py $(PNR_DIR) --table $(REGIONS) --out $(PNR_DIR)/placement.txt
+	@$(PYTHON) scripts/check_placement.py $(PNR_DIR) --table $(REGIONS) --out $(PNR_DIR)/placement.txt \
+	  --crossings $(PNR_DIR)/crossings.txt
 
 timing-check: pnr
 	@$(CHECK_TIMING) $(PNR_DIR) --out $(PNR_DIR)/timing.txt --json-out $(PNR_DIR)/timing.json
@@ -161,7 +162,8 @@ timing-check-all: pnr-seeds
 	  $(CHECK_TIMING) $(BUILD)/pnr$(VARIANT)-seed$$seed --out $(BUILD)/pnr$(VARIANT)-seed$$seed/timing.txt \
 	    --json-out $(BUILD)/pnr$(VARIANT)-seed$$seed/timing.json > /dev/null || true; \
 	  $(PYTHON) scripts/check_placement.py $(BUILD)/pnr$(VARIANT)-seed$$seed --table $(REGIONS) \
-	    --out $(BUILD)/pnr$(VARIANT)-seed$$seed/placement.txt > /dev/null || true; \
+	    --out $(BUILD)/pnr$(VARIANT)-seed$$seed/placement.txt \
+	    --crossings $(BUILD)/pnr$(VARIANT)-seed$$seed/crossings.txt > /dev/null || true; \
 	done
 	@$(PYTHON) scripts/seed_summary.py --committed $(COMMITTED_SEED) --require-timing \
 	  $(foreach seed,$(ALL_SEEDS),$(BUILD)/pnr$(VARIANT)-seed$(seed))

@@ -65,12 +65,91 @@ def check(routed, regions):
     return counts, ebr, faults
 
 
+# ============================================================================
+# Boundary crossings
+# ============================================================================
+FREE = "(no region)"
+CLOCK_PORTS = {"CLK", "WCK", "ECLK", "SCLK", "CLKI", "CLKA", "CLKB"}
+REGISTER_INPUTS = {"TRELLIS_FF": {"DI", "M"}}
+CONTROL_INPUTS = {"TRELLIS_FF": {"CE", "LSR"}}
+
+
+def is_register_output(cell, port):
+    return (cell["type"] == "TRELLIS_FF" and port == "Q") or (cell["type"] == "DP16KD" and port.startswith("DO"))
+
+
+def is_register_input(cell, port):
+    return port in REGISTER_INPUTS.get(cell["type"], set()) or cell["type"] == "DP16KD"
+
+
+def crossings(routed, regions):
+    """Nets between regions, each with whether a register sits on both sides."""
+    cells = next(iter(routed["modules"].values()))["cells"]
+    names = {}
+    for name, net in next(iter(routed["modules"].values())).get("netnames", {}).items():
+        for bit in net.get("bits", []):
+            if isinstance(bit, int) and (bit not in names or not net.get("hide_name")):
+                names[bit] = name
+    prefixes = sorted(((p, name) for name, r in regions.items() for p in r["prefixes"]),
+                      key=lambda item: -len(item[0]))
+    drivers = {}
+    sinks = {}
+    for name, cell in cells.items():
+        region = region_of(name, prefixes) or FREE
+        for port, bits in cell.get("connections", {}).items():
+            direction = cell.get("port_directions", {}).get(port)
+            for bit in bits:
+                if not isinstance(bit, int):
+                    continue
+                if direction == "output":
+                    drivers[bit] = (name, port, region)
+                elif port not in CLOCK_PORTS:
+                    sinks.setdefault(bit, []).append((name, port, region))
+
+    found = {}
+    for bit, (source, source_port, source_region) in drivers.items():
+        for sink, sink_port, sink_region in sinks.get(bit, []):
+            if sink_region == source_region:
+                continue
+            source_cell, sink_cell = cells[source], cells[sink]
+            if sink_port in CONTROL_INPUTS.get(sink_cell["type"], set()):
+                kind = "control"
+            elif is_register_output(source_cell, source_port) and is_register_input(sink_cell, sink_port):
+                kind = "registered"
+            elif is_register_output(source_cell, source_port):
+                kind = "logic at sink"
+            elif is_register_input(sink_cell, sink_port):
+                kind = "logic at source"
+            else:
+                kind = "logic both sides"
+            signal = re.sub(r"\[\d+\]$", "", names.get(bit, f"net {bit}"))
+            key = (source_region, sink_region, kind)
+            entry = found.setdefault(key, {"nets": set(), "signals": {}})
+            entry["nets"].add(bit)
+            entry["signals"][signal] = entry["signals"].get(signal, 0) + 1
+    return found
+
+
+def crossing_report(found, examples=6):
+    lines = [f"{'from':<12} {'to':<12} {'kind':<17} {'nets':>6}  signals (sinks)"]
+    for (source, sink, kind), entry in sorted(found.items(), key=lambda item: (item[0][2] == "registered",
+                                                                              item[0][0], item[0][1], item[0][2])):
+        top = sorted(entry["signals"].items(), key=lambda item: -item[1])[:examples]
+        shown = ", ".join(f"{signal} ({count})" for signal, count in top)
+        more = len(entry["signals"]) - len(top)
+        if more > 0:
+            shown += f", {more} more"
+        lines.append(f"{source:<12} {sink:<12} {kind:<17} {len(entry['nets']):>6}  {shown}")
+    return "\n".join(lines) + "\n"
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Check every routed cell of a region against its rectangles.")
     parser.add_argument("routed", help="routed.json of nextpnr, or the folder holding it")
     parser.add_argument("--table", default=str(gen_regions.TABLE))
     parser.add_argument("--units", default=str(gen_regions.UNITS))
     parser.add_argument("--out", help="report file, written as well as printed")
+    parser.add_argument("--crossings", help="file listing every net between regions and its registers")
     args = parser.parse_args(argv)
 
     path = Path(args.routed)
@@ -78,7 +157,10 @@ def main(argv=None):
         path = path / "routed.json"
     try:
         regions = gen_regions.read_table(args.table, gen_regions.read_units(args.units))
-        counts, ebr, faults = check(json.loads(path.read_text()), regions)
+        routed = json.loads(path.read_text())
+        counts, ebr, faults = check(routed, regions)
+        if args.crossings:
+            Path(args.crossings).write_text(crossing_report(crossings(routed, regions)))
     except (gen_regions.RegionError, OSError, ValueError) as error:
         print(f"check_placement: {error}", file=sys.stderr)
         return 1

@@ -156,6 +156,29 @@ class Placement(unittest.TestCase):
         self.assertIn("check_placement:", output)
 
 
+class Crossings(unittest.TestCase):
+    def netlist(self):
+        def cell(kind, ports):
+            return {"type": kind, "attributes": {"NEXTPNR_BEL": "X10/Y10/SLICEA.FF0"},
+                    "port_directions": {port: direction for port, (direction, _) in ports.items()},
+                    "connections": {port: [bit] for port, (_, bit) in ports.items()}}
+        cells = {
+            "g_link[0].u_link_core.state_TRELLIS_FF_Q": cell("TRELLIS_FF", {"Q": ("output", 10)}),
+            "g_link[1].u_link_core.copy_TRELLIS_FF_Q": cell("TRELLIS_FF", {"DI": ("input", 10)}),
+            "g_link[0].u_link_core.sum_LUT4_Z": cell("TRELLIS_COMB", {"F": ("output", 11)}),
+            "g_link[0].u_lane_gear.held_TRELLIS_FF_Q": cell("TRELLIS_FF", {"M": ("input", 11)}),
+        }
+        nets = {"g_link[0].u_link_core.state": {"bits": [10]}, "g_link[0].u_link_core.sum": {"bits": [11]}}
+        return {"modules": {"rootcard_top": {"cells": cells, "netnames": nets}}}
+
+    def test_registered_and_unregistered_crossings(self):
+        regions = gen_regions.read_table(gen_regions.TABLE, gen_regions.read_units(gen_regions.UNITS))
+        found = check_placement.crossings(self.netlist(), regions)
+        self.assertEqual(set(found), {("link0", "link1", "registered"), ("link0", "link0-gear", "logic at source")})
+        report = check_placement.crossing_report(found)
+        self.assertIn("g_link[0].u_link_core.sum (1)", report)
+
+
 class BridgeModeStep(unittest.TestCase):
     def makefile_line(self):
         lines = [line.strip() for line in (REPO / "Makefile").read_text().splitlines()]

@@ -210,7 +210,7 @@ module clock_ring #(
   //
   // Banks 2 and 3 take the link PLL through the left edge-clock bridge and
   // its ECLKSYNC. nextpnr 0.11.1 leaves the bridge's mode bit out of the
-  // configuration, so the pack step adds it (scripts/bridge_mode.py).
+  // configuration, so make pack adds it to the textual configuration.
   logic eclk_left;
   logic gear_left;
   logic bridge_clock;
