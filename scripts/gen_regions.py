@@ -319,6 +319,33 @@ for _ in range(4):
         break
     bound.update(found)
 
+# A flip-flop fed on DI shares its slice with the LUT that feeds it, and the
+# packer makes the pair one cluster, so both must take one region. A pair
+# split between a region and free placement, or between two regions, has no
+# legal place at all. The LUT's region wins, and a pair with a free LUT
+# stays free.
+def driver_of(cell, port_name):
+    for name, port in cell.ports:
+        if name == port_name and port.net is not None and port.net.driver.cell is not None:
+            return port.net.driver
+    return None
+
+pairs_joined = 0
+for cell_name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF":
+        continue
+    driver = driver_of(cell, "DI")
+    if driver is None or driver.cell.type != "TRELLIS_COMB":
+        continue
+    lut_region = bound.get(driver.cell.name)
+    if bound.get(cell_name) == lut_region:
+        continue
+    pairs_joined += 1
+    if lut_region is None:
+        del bound[cell_name]
+    else:
+        bound[cell_name] = lut_region
+
 counts = {{name: 0 for name in REGIONS}}
 for cell_name, region in bound.items():
     ctx.constrainCellToRegion(cell_name, region)
@@ -327,7 +354,8 @@ for cell_name, region in bound.items():
 for name, count in counts.items():
     print(f"region {{name}}: {{count}} cells")
 left = sum(1 for name, _ in packer_cells if name not in bound)
-print(f"regions: {{len(bound)}} cells bound, {{left}} packer-made cells left free")
+print(f"regions: {{len(bound)}} cells bound, {{left}} packer-made cells left free, "
+      f"{{pairs_joined}} LUT and flip-flop pairs joined")
 '''
 
 
