@@ -23,6 +23,63 @@ def region_of(name, prefixes):
     return None
 
 
+def bind(cells, regions):
+    """Region of every bound cell, by the rules of the pre-place script."""
+    prefixes = sorted(((p, name) for name, r in regions.items() for p in r["prefixes"]),
+                      key=lambda item: -len(item[0]))
+    bound = {}
+    for name, cell in cells.items():
+        if cell.get("type") in gen_regions.PLACED_TYPES:
+            region = region_of(name, prefixes)
+            if region is not None:
+                bound[name] = region
+
+    pins = {}
+    for name, cell in cells.items():
+        for port, bits in cell.get("connections", {}).items():
+            for bit in bits:
+                if isinstance(bit, int):
+                    pins.setdefault(bit, []).append((name, port, cell.get("port_directions", {}).get(port)))
+
+    # Packer-made cells take the region of most of their neighbours
+    packer_cells = [name for name, cell in cells.items()
+                    if cell.get("type") in gen_regions.PLACED_TYPES and name not in bound and name.startswith("$nextpnr")]
+    for _ in range(4):
+        found = {}
+        for name in packer_cells:
+            if name in bound:
+                continue
+            votes = Counter()
+            for bits in cells[name].get("connections", {}).values():
+                for bit in bits:
+                    refs = pins.get(bit, []) if isinstance(bit, int) else []
+                    if len(refs) > 32:
+                        continue
+                    for other, _, _ in refs:
+                        if other != name and other in bound:
+                            votes[bound[other]] += 1
+            if votes:
+                found[name] = max(sorted(votes), key=lambda region: votes[region])
+        if not found:
+            break
+        bound.update(found)
+
+    # A flip-flop fed on DI takes the region of its LUT
+    for name, cell in cells.items():
+        if cell.get("type") != "TRELLIS_FF":
+            continue
+        for bit in cell.get("connections", {}).get("DI", []):
+            drivers = [(other, port) for other, port, direction in pins.get(bit, []) if direction == "output"]
+            if not drivers or cells[drivers[0][0]].get("type") != "TRELLIS_COMB":
+                continue
+            lut_region = bound.get(drivers[0][0])
+            if lut_region is None:
+                bound.pop(name, None)
+            else:
+                bound[name] = lut_region
+    return bound
+
+
 def inside(x, y, rectangles):
     return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in rectangles)
 
@@ -36,15 +93,12 @@ def check(routed, regions):
     if not cells:
         raise gen_regions.RegionError("the routed netlist holds no cell")
 
-    prefixes = sorted(((p, name) for name, r in regions.items() for p in r["prefixes"]),
-                      key=lambda item: -len(item[0]))
+    bound = bind(cells, regions)
     counts = Counter()
     ebr = Counter()
     faults = []
     for name, cell in cells.items():
-        if cell.get("type") not in gen_regions.PLACED_TYPES:
-            continue
-        region = region_of(name, prefixes)
+        region = bound.get(name)
         if region is None:
             continue
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
@@ -90,12 +144,11 @@ def crossings(routed, regions):
         for bit in net.get("bits", []):
             if isinstance(bit, int) and (bit not in names or not net.get("hide_name")):
                 names[bit] = name
-    prefixes = sorted(((p, name) for name, r in regions.items() for p in r["prefixes"]),
-                      key=lambda item: -len(item[0]))
+    bound = bind(cells, regions)
     drivers = {}
     sinks = {}
     for name, cell in cells.items():
-        region = region_of(name, prefixes) or FREE
+        region = bound.get(name, FREE)
         for port, bits in cell.get("connections", {}).items():
             direction = cell.get("port_directions", {}).get(port)
             for bit in bits:
