@@ -117,8 +117,9 @@ REGIONS        = flow/regions.txt
 PRE_PLACE      = $(BUILD)/regions/pre_place.py
 
 # The regions are drawn for the product image. With them, HeAP did not
-# finish its first legalisation in 35 minutes on either image, so the image
-# without transaction layers keeps its unconstrained heap placement.
+# finish its first iteration in 35 minutes on the product image, nor in 3
+# minutes on the image without transaction layers, whose iterations take 5 s
+# without regions (run 08). That image keeps its unconstrained heap placement.
 ifneq ($(TL_LINKS),0)
 PNR_REGIONS    = --pre-place $(PRE_PLACE)
 endif

@@ -134,9 +134,21 @@ network put them. The crossbar, host bridge, flash and MAC prefixes match no
 cell until those units are built, and the traffic port stays in its link's
 region while it stands in for the crossbar port.
 
-Cells that synthesis names after a top-level net (7,317 logic cells of the
-product image, mostly register read multiplexers, clock monitors and the JTAG
-bridge) carry no hierarchy prefix and are placed freely.
+nextpnr's packer names the two halves of every CCU2C afresh
+(``$nextpnr_CCU2C_...``), so a carry chain loses its prefix. The pre-place
+script gives each such cell the region of most of its neighbours, counted over
+nets of at most 32 pins because constants and resets say nothing of place. On
+the product image this binds about 780 logic cells a link, leaves 84
+packer-made cells free, and puts no carry chain in two regions. Cells that
+synthesis names after a top-level net (the JTAG bridge, the clock monitors and
+the slot and global register logic) carry no prefix either and are placed
+freely.
+
+The packer also puts a LUT and the flip-flop that it feeds on DI into one
+slice as a cluster. Where the LUT is bound and the flip-flop carries no
+prefix, as at the end of each link's register read path, the pair has no legal
+place, so the flip-flop takes its LUT's region, and a pair with a free LUT
+stays free (414 pairs on the product image).
 
 
 4 Checks
@@ -157,8 +169,23 @@ the following holds:
 - a unit is missing from flow/area_units.txt, or the device list cannot be
   read.
 
-scripts/check_placement.py reads the routed netlist and fails when a bound
-cell of a region lies outside it, or when a link's EBR lies outside the EBR
+scripts/check_placement.py binds the cells of the routed netlist by the same
+rules and fails when a bound cell of a region lies outside it, or when a link's EBR lies outside the EBR
 band of its region. Both checks are seen to fail on bad input in
 tests/test_regions.py. ``make pnr`` runs the generator before every placement,
 and ``make placement-check`` runs the routed check.
+
+
+5 Placement
+===========
+
+Only the product image is placed with the regions. The image without
+transaction layers, which ``make test`` places with HeAP, keeps its
+unconstrained placement, because HeAP with the regions made no first
+iteration within 35 minutes on the product image, nor within 3 minutes on that
+image, where an iteration takes 5 s without regions (project run 08). nextpnr's static placer
+takes no account of regions until its strict legalisation, which moves each
+cell into its region from wherever the unconstrained solution left it, so it
+is the slower of the two but the one that completes. The product image's
+links are larger than their budget today, which fills their regions to about
+91% of their logic cells.
