@@ -133,7 +133,8 @@ def is_register_output(cell, port):
 
 
 def is_register_input(cell, port):
-    return port in REGISTER_INPUTS.get(cell["type"], set()) or cell["type"] == "DP16KD"
+    # EBR inputs and LUT RAM write ports are sampled on their clock edge
+    return port in REGISTER_INPUTS.get(cell["type"], set()) or cell["type"] in ("DP16KD", "TRELLIS_RAMW")
 
 
 def crossings(routed, regions):
@@ -161,6 +162,8 @@ def crossings(routed, regions):
 
     found = {}
     for bit, (source, source_port, source_region) in drivers.items():
+        if cells[source]["type"] == "GND" or cells[source]["type"] == "VCC" or source.startswith("$PACKER_"):
+            continue
         for sink, sink_port, sink_region in sinks.get(bit, []):
             if sink_region == source_region:
                 continue
