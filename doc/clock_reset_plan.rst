@@ -131,7 +131,8 @@ touches one link only.
 nextpnr must route every edge clock on dedicated edge-clock wiring and report
 no edge clock through fabric. scripts/check_timing.py traces every edge-clock
 pin of the routed design back to its source and found all 48 on dedicated
-routing on four seeds (run record 05).
+routing on four seeds (run record 05), and all 49 with the bridge on seed 1 of
+the image without transaction layers (run record 08).
 
 
 4 Start-Up Sequence
