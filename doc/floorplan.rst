@@ -188,4 +188,13 @@ takes no account of regions until its strict legalisation, which moves each
 cell into its region from wherever the unconstrained solution left it, so it
 is the slower of the two but the one that completes. The product image's
 links are larger than their budget today, which fills their regions to about
-91% of their logic cells.
+91% of their logic cells, and no placement of it with the regions has
+completed yet (project run 08).
+
+HeAP stops on gear strip flip-flops with the regions. Because a strip lies
+within its link region, the link's core cells may take the strip's slices
+before the gear cells, which may go nowhere else, are legalised. A strip
+that the core side may not enter needs about 2,500 cells of its own for the
+flip-flops, and the core side of a link then about 12,000 cells for its
+budget. Five such links and the shared regions leave 200 cells of the device
+spare, so exclusive strips fit the budgets but not today's links.

@@ -34,14 +34,26 @@ The failure of attempt 3:
     'g_link[3].u_link_core.u_regs.start_LUT4_Z_C_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_C_Z_LUT4_D_Z_LUT4_Z_9'
     of type 'TRELLIS_COMB' after 221388245 attempts
 
-HeAP with the cell placement timeout cut to 10,000 attempts
-(`--placer-heap-cell-placement-timeout 2000000`) on the image without
-transaction layers, with the regions and both fixes below, stopped on a gear
-strip flip-flop:
+To find the cell that stops HeAP without waiting for 221 million attempts,
+the cell placement timeout was cut to 10,000 attempts
+(`--placer-heap-cell-placement-timeout 2000000`, `--no-route`, seed 23),
+with the regions and both fixes below. Without regions the image without
+transaction layers passes its first HeAP iteration in 9.9 s under that
+limit. With them, both images stop on a gear strip flip-flop:
 
     ERROR: Unable to find legal placement for cell
     'g_link[2].u_lane_gear.u_mode.acknowledge_TRELLIS_FF_Q' of type 'TRELLIS_FF'
-    after 10001 attempts
+    after 10001 attempts                                   (without transaction layers)
+    ERROR: Unable to find legal placement for cell
+    'g_link[4].u_lane_gear.u_pair_ctrl.fire_LUT4_Z_D_LUT4_Z_A_TRELLIS_FF_Q'
+    of type 'TRELLIS_FF' after 10001 attempts              (product)
+
+With every gear strip enlarged inside its link to a flip-flop fill of 49% to
+57% (a trial table, not committed), the image without transaction layers
+still stopped on a gear strip flip-flop
+(`g_link[1].u_lane_gear.u_pair_ctrl.g_symbol[0].advance_..._TRELLIS_FF_Q_1`),
+and the product image on a LUT of link 0's transmit queue
+(`g_link[0].g_tl.u_tl_link.u_assembler.g_channel[0].g_kind[2].u_queue.g_ring.ring_free_next_LUT4_Z_9`).
 
 ## Causes and fixes
 nextpnr's packer renames both halves of every CCU2C (`$nextpnr_CCU2C_...`),
@@ -59,12 +71,15 @@ reason why the static legaliser of attempt 2 did not finish. The flip-flop
 now takes its LUT's region. A check on the packed image found no DI pair,
 carry chain or LUT RAM pair split between regions.
 
-Two causes remain. The gear strips are sized to 80% of their cells by the
-gear side's 2,010 flip-flops, which run on gear_clk and core_clk with
-several resets and enables. Two flip-flops of a slice share their clock,
-reset and enable, so the strip holds fewer of them than its cell count, which
-is the likely reason for the failure on the gear strip flip-flop above. It
-was not measured how much room they need. The link regions are sized for the area
+Two causes remain. A gear strip lies within its link region, so the link's
+core cells may fill the strip's slices before the gear cells, which may go
+nowhere else, are legalised. The gear side's 2,010 flip-flops also run on
+gear_clk and core_clk with several resets and enables, and the two
+flip-flops of a slice share their clock, reset and enable. A larger strip
+did not help, which points to the first cause. A strip that the core side
+may not enter needs about 2,500 cells of its own, and the link's core side
+then about 12,000, which leaves 200 cells of the device spare under the
+budgets and no room for today's links. The link regions are sized for the area
 budget of 10,500 sites a link, while today's links pack to about 13,270
 logic cells each, which fills their regions to 91%. The static placer places
 without regard to regions and then moves every cell into its region during
