@@ -22,11 +22,11 @@ Every attempt stopped in placement. The table lists them in order.
 | attempt | placer | seeds | outcome |
 |---|---|---|---|
 | 1 | static | 1, 11, 23, 37 | stopped after 3 minutes, carry-chain cells were unbound (below) |
-| 2 | static | 1, 11, 23, 37 | seeds 23 and 37 in strict legalisation for 58 minutes, then stopped |
+| 2 | static | 1, 11, 23, 37 | seeds 23 and 37 in strict legalisation for 58 minutes, seeds 1 and 11 for 10 and 28 minutes, then stopped |
 | 3 | heap | 1, 11 | failed in the first legalisation after 16 minutes, as in run 04 |
 | 4 | heap | 1, 11, 23 | no first iteration within 35 to 40 minutes, stopped |
-| 4 | static | 37 | SEED37 |
-| 5 | static | 1, 11 | SEED1 |
+| 4 | static | 37 | global placement still at 21% to 23% overlap after 9,500 iterations and two hours, stopped |
+| 5 | static | 1, 11 | seed 1 in strict legalisation for 56 minutes, then stopped; seed 11 stopped in global placement to free a core for the testbench |
 
 The failure of attempt 3:
 
