@@ -185,8 +185,9 @@ unconstrained placement, because HeAP with the regions made no first
 iteration within 35 minutes on the product image, nor within 3 minutes on that
 image, where an iteration takes 5 s without regions (project run 08). nextpnr's static placer
 takes no account of regions until its strict legalisation, which moves each
-cell into its region from wherever the unconstrained solution left it, so it
-is the slower of the two but the one that completes. The product image's
+cell into its region from wherever the unconstrained solution left it. On
+the product image that legalisation ran for close to an hour without
+finishing, so neither placer has completed with the regions. The product image's
 links are larger than their budget today, which fills their regions to about
 91% of their logic cells, and no placement of it with the regions has
 completed yet (project run 08).
