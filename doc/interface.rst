@@ -1281,8 +1281,10 @@ FIFOs (trigger and bulk) and one transmit FIFO. The MAC writes a received
 frame into its FIFO and commits it only when its FCS is good and it is
 addressed to the root, so the bridge never sees a partial or bad frame. A
 frame of EtherType 88B5h whose KIND byte is 01h goes to the trigger FIFO,
-and every other frame that is taken goes to the bulk FIFO. The signals of
-each port are given in the next table, with the direction seen from the MAC.
+and every other frame that is taken goes to the bulk FIFO. The two receive
+ports put ``trigger_`` and ``bulk_`` before the rx signals below.
+The signals of each port are given in the next table, with the direction
+seen from the MAC.
 
 ==================  =====  ====  ==============================================
 Signal              Width  Dir   Meaning
@@ -1300,7 +1302,10 @@ tx_bytes            2      in    valid bytes in the last word, minus one
 ==================  =====  ====  ==============================================
 
 A frame on these ports runs from the first byte of the destination address
-to the last byte of the payload, without preamble, padding or FCS. The
+to the last byte of the payload, without preamble or FCS. A received frame
+keeps the sender's padding, which the MAC cannot tell from payload, so the
+bridge takes the length of the records from BYTES. A transmitted frame is
+given without padding. The
 MAC pads a short frame to 60 bytes, adds the FCS, and starts sending a
 frame only when its last word is in the transmit FIFO. rx_ready and
 tx_ready follow the rules of section 2.3 for valid and ready.
