@@ -1399,7 +1399,14 @@ module tb_rootcard;
   int upsets_planted [5];
   int store_failures [5];
 
+  // The store exists only where the transaction layer does
 `ifndef GATE_LEVEL
+`ifndef BRINGUP_IMAGE
+  `define TB_STORE_ACCESS
+`endif
+`endif
+
+`ifdef TB_STORE_ACCESS
   `define TB_ASSEMBLER(link) dut.g_link[link].g_tl.u_tl_link.u_assembler
   `define TB_UPSET(link) begin \
       loaded  = `TB_ASSEMBLER(link).head_loaded[kind]; \
@@ -1416,7 +1423,7 @@ module tb_rootcard;
     logic [5:0] address;
     loaded  = 1'b0;
     address = '0;
-`ifndef GATE_LEVEL
+`ifdef TB_STORE_ACCESS
     case (port)
       0:       `TB_UPSET(0)
       1:       `TB_UPSET(1)
@@ -1433,7 +1440,7 @@ module tb_rootcard;
              card_link_model::kind_name(kind), address, bit_index);
   endtask
 
-`ifndef GATE_LEVEL
+`ifdef TB_STORE_ACCESS
   `undef TB_UPSET
   `undef TB_ASSEMBLER
 `endif
