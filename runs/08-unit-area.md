@@ -74,20 +74,34 @@ scripts/unit_area.py` on the RTL of the commit that this record lands in.
 | unit | budget | before | after | EBR | main changes |
 |---|---|---|---|---|---|
 | transmit assembler | 4,100 | 4,195 | 4,079 | 14 | VC1 descriptors moved into the block-RAM store beside VC0, under SECDED (the ECC alone is about 450 sites); header words built at fill time; both VC0 payload rings in one buffer; credit gates as bit tests |
-| link layer, transmit | 1,900 | 2,264 | see README | 6 | refresh per type from limit-move pulses of the receive side in place of 120 stored limits; timers as shift registers of microsecond ticks; the DLLP content reads the receive side's limit multiplexer |
-| receive path | 2,300 | 2,754 | see README | 12 | synchronous core reset merged with the link reset; queue RAM words in crossbar byte order; prescalers as shift registers |
+| link layer, transmit | 1,900 | 2,264 | 1,887 | 6 | refresh per type from limit-move pulses of the receive side in place of 120 stored limits; timers as shift registers of microsecond ticks; the DLLP content reads the receive side's limit multiplexer |
+| receive path | 2,300 | 2,754 | 2,551 | 12 | synchronous core reset merged with the link reset; queue RAM words in crossbar byte order; prescalers as shift registers |
 | lane core side | 1,300 | 2,023 | 1,294 | 0 | bring-up functions out of the product image; 8b/10b decoder folded onto one form of each group; training timers as LFSRs |
-| lane gear side | 900 | 1,278 | 1,196 | 0 | eye map ring, wrap and probe counters and their snapshot out of the product image |
+| lane gear side | 900 | 1,278 | 1,189 | 0 | eye map ring, wrap and probe counters and their snapshot out of the product image; one edge of the earlier eye kept a pair and an eye's width and centre worked out once at its close |
 
-The lane core side measured 1,294 on its branch and keeps that figure here.
-The gear side measured 1,183 on its branch and 1,196 after the joint reset
-of cdc_handshake gained its power-on term (two instances in lane_gear).
+The gear side measured 1,183 after its first attempt, 1,196 once the joint
+reset of cdc_handshake gained its power-on term (two instances in
+lane_gear), and 1,189 after the second attempt. One link now takes 11,000
+sites against 10,500.
+
+The shared units were built in this work and measured the same way: the
+crossbar 6,522 sites and 1 EBR (line 3,000), the MAC 2,072 and 6 EBR (2,200),
+the host bridge with the register arbiter 2,296 and 2 EBR (2,300), and the
+flash controller with the link statistics 1,162 (1,200). The crossbar's 19
+input slots share one descriptor bus about 150 bits wide, which alone maps
+to about 2,400 sites.
 
 ## What is left
-The gear side stays 296 sites over its line. What remains is the product
-function of the pair controller and eye finder (sequencer, four tap
-counters, judge and aligners), which a controller time-shared over the four
-pairs could reduce. The transmit assembler meets its line by 21 sites, and
+The gear side stays 289 sites over its line after three reductions. What
+remains is the product function of the pair controller and eye finder: the
+sequencer and finder are already shared by the four pairs, and the judges,
+aligners and tap counters must stay per pair, because tracking probes every
+pair inside one AOS and a wrap realigns every wrapping lane within 20
+cycles (Root Card Specification, section 3.1). The receive path stays 251
+sites over; its two CRC trees, SECDED encoder and decoder, queue tables and
+descriptors of both channels are all named functions, and one RAM for
+headers and payload (which changes the class sizes of section 6.1) is the
+reduction in view. The transmit assembler meets its line by 21 sites, and
 abc9's mapping moves the flattened count by 30 to 70 sites on edits that
 keep the function, so later changes can push it over. The core side meets
 its line by 6 sites with the same caveat.
