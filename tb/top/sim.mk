@@ -110,23 +110,33 @@ coverage: $(TB_BUILD)/coverage/product/V$(TB_TOP) $(TB_BUILD)/coverage/bringup/V
 # ============================================================================
 # The netlist of the bring-up image runs with the Yosys ECP5 cell models and
 # the primitive models, trains every link and checks a short pattern run.
+# The cell library is read where Yosys installed it.
+GATE_DIR      := $(TB_BUILD)/gate
 GATE_NETLIST  := $(BUILD)/synth-bringup/rootcard.json
 GATE_CELLS     = $(shell yosys-config --datdir)/ecp5
+GATE_PRIMS     = $(shell sed -e 's@//.*@@' sim/prims/files.f 2>/dev/null | grep -v '^[-+]')
 
-$(TB_BUILD)/gate/rootcard_gate.v: $(GATE_NETLIST)
-	@mkdir -p $(TB_BUILD)/gate
+$(GATE_DIR)/rootcard_gate.v: $(GATE_NETLIST)
+	@mkdir -p $(GATE_DIR)
 	yosys -q -p "read_json $<; write_verilog -noattr $@"
 
-$(TB_BUILD)/gate/V$(TB_TOP): $(TB_BUILD)/gate/rootcard_gate.v $(TB_SOURCES) $(TB_DIR)/tb.vlt sim/prims/files.f
-	$(TB_VERILATOR) --top-module $(TB_TOP) -DGATE_LEVEL -Wno-fatal -I$(GATE_CELLS) \
-	  $(GATE_CELLS)/cells_sim.v -f sim/prims/files.f $< --Mdir $(TB_BUILD)/gate -o V$(TB_TOP) \
-	  $(TB_SOURCES) > $(TB_BUILD)/gate/build.log 2>&1 || { tail -n 40 $(TB_BUILD)/gate/build.log; exit 1; }
+# Warnings of the cell library and the netlist are waived by file in tb.vlt,
+# so any other warning stops the build
+$(GATE_DIR)/V$(TB_TOP): $(GATE_DIR)/rootcard_gate.v $(TB_SOURCES) $(TB_DIR)/tb.vlt sim/prims/files.f $(GATE_PRIMS)
+	$(TB_VERILATOR) --top-module $(TB_TOP) -DGATE_LEVEL -I$(GATE_CELLS) \
+	  $(GATE_CELLS)/cells_sim.v -f sim/prims/files.f $< --Mdir $(GATE_DIR) -o V$(TB_TOP) \
+	  $(TB_SOURCES) > $(GATE_DIR)/build.log 2>&1 || { tail -n 40 $(GATE_DIR)/build.log; exit 1; }
 
 $(GATE_NETLIST):
 	@echo "error: $@ is missing, run make synth IMAGE=bringup first" >&2; exit 1
 
-sim-gate: $(TB_BUILD)/gate/V$(TB_TOP)
-	$(TB_RUN) --binary bringup=$< --suite gate --out $(TB_BUILD)/gate/runs
+# The bring-up image is synthesized first, whatever IMAGE holds, and its
+# stage reruns only when its sources changed
+sim-gate:
+	@$(MAKE) --no-print-directory synth IMAGE=bringup TL_LINKS=
+	@$(MAKE) --no-print-directory $(GATE_DIR)/V$(TB_TOP)
+	rm -rf $(GATE_DIR)/runs
+	$(TB_RUN) --binary bringup=$(GATE_DIR)/V$(TB_TOP) --suite gate --out $(GATE_DIR)/runs
 
 gate-smoke: sim-gate
 

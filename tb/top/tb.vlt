@@ -32,3 +32,18 @@ lint_off -rule PINCONNECTEMPTY -file "*tb/top/tb_card_pair.sv"
 // One compiled copy of the card model for all five instances, which keeps
 // the build time down
 no_inline -module "slot_card_model"
+
+// ============================================================================
+// Gate-level build
+// ============================================================================
+// The installed ECP5 cell library includes its flip-flop and I/O wrappers
+// twice, has specify blocks and compares strings of unequal width
+lint_off -rule MODDUP      -file "*/ecp5/*"
+lint_off -rule SPECIFYIGN  -file "*/ecp5/*"
+lint_off -rule WIDTHEXPAND -file "*/ecp5/*"
+lint_off -rule INITIALDLY  -file "*/ecp5/*"
+lint_off -rule PINMISSING  -file "*/ecp5/*"
+
+// Yosys leaves unused cell pins unconnected (TRELLIS_FF M, CE under CEMUX
+// "1", DELAYF CFLAG, the JTAGG pins that the model drives by tasks)
+lint_off -rule PINMISSING  -file "*/rootcard_gate.v"
