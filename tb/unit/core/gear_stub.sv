@@ -44,6 +44,8 @@ module gear_stub #(
   input  logic        wrap_stuck,
   input  logic [2:0]  inject,
   input  logic [2:0]  slip,
+  input  logic [2:0][3:0] lane_delay,
+  input  logic        skew_off,
   input  int          fail_scans,
 
   // Findings
@@ -259,7 +261,7 @@ module gear_stub #(
           scan_fail  <= 1'b0;
           timer      = SCAN_US * US;
           scan_clean = 1;
-          for (int l = 0; l < 3; l++) skew[l] = $urandom_range(0, 2);
+          for (int l = 0; l < 3; l++) skew[l] = skew_off ? 0 : $urandom_range(0, 2);
         end
       end
 
@@ -321,6 +323,7 @@ module gear_stub #(
   for (genvar l = 0; l < 3; l++) begin : g_lane
     item_t  pending [$];
     item_t  fifo [$];
+    logic [9:0] line [$];
     int     body;
     bit     extended;
     bit     after_com;
@@ -332,6 +335,7 @@ module gear_stub #(
       if (!core_rst_n) begin
         pending.delete();
         fifo.delete();
+        line.delete();
         body      = 0;
         extended  = 0;
         after_com = 0;
@@ -352,13 +356,15 @@ module gear_stub #(
         if (inject[l]) owed++;
         if (slip[l]) drop++;
 
-        // Symbols arriving from the other end
-        if (partner_strobe) begin
+        // Symbols arriving from the other end, late by whole symbols on a
+        // delayed lane
+        if (partner_strobe) line.push_back(partner_column[10*l +: 10]);
+        if (partner_strobe && line.size() > int'(lane_delay[l])) begin
           item_t      item;
           logic [9:0] sent;
           bit         in_body;
 
-          sent    = partner_column[10*l +: 10];
+          sent    = line.pop_front();
           in_body = body > 0;
           if (in_body) begin
             body--;

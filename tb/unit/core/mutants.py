@@ -60,7 +60,7 @@ MUTANTS = {
         "deskew.sv",
         "leading[l]    = write_pointer[l] - read_pointer[l] > (PW + 1)'(MAX_LEAD);",
         "leading[l]    = full[l];",
-        "errors@2", "left L0 during a quiet run"),
+        "deskew", "not flagged by the first ordered set"),
     "skew_check_off": (
         "deskew.sv",
         "mixed       = |head_com && |head_other;",
@@ -145,7 +145,7 @@ MUTANTS = {
         "ltssm.sv",
         "if (leave || config_over || (heard && com_run)) next_state = STATE_DETECT;",
         "if (leave || config_over) next_state = STATE_DETECT;",
-        "restart@15", "training sets in root scans"),
+        "com_run", "stayed in Config after a COM run"),
     "timer_taps_short": (
         "ltssm.sv",
         ": {value[6:0], value[7] ^ value[5] ^ value[4] ^ value[3]};",

@@ -88,12 +88,17 @@ module tb_link_pair #(
   logic              wrap_stuck [2];
   logic [2:0]        inject [2];
   logic [2:0]        slip [2];
+  logic [2:0][3:0]   lane_delay [2];
+  logic              skew_off [2];
   int                underflows [2];
   int                overflows [2];
   int                wraps_done [2];
   int                blinds_sent [2];
   int                fail_scans [2];
   int                scans_failed [2];
+  bit                script_on [2];
+  logic [29:0]       script_column [2];
+  logic [29:0]       received_column [2];
   int                scans_forced [2];
   int                sets_in_scan [2];
 
@@ -144,6 +149,10 @@ module tb_link_pair #(
       end
     end
 
+    // An end under a scripted far end hears the script instead of the other
+    // link_core
+    assign received_column[s] = script_on[s] ? script_column[s] : wire_column[1 - s];
+
     gear_stub #(.SEED(s + 11), .INJECT_PAD(!BRINGUP)) u_gear (
       .core_clk       (clk),
       .core_rst_n     (own_rst_n[s]),
@@ -162,7 +171,7 @@ module tb_link_pair #(
       .wire_strobe    (wire_strobe[s]),
       .wire_column    (wire_column[s]),
       .partner_strobe (wire_strobe[1 - s]),
-      .partner_column (wire_column[1 - s]),
+      .partner_column (received_column[s]),
       .partner_clock  (clock_running[1 - s]),
       .gear_reset     (gear_reset[s]),
       .blind_enable   (blind_enable[s]),
@@ -171,6 +180,8 @@ module tb_link_pair #(
       .wrap_stuck     (wrap_stuck[s]),
       .inject         (inject[s]),
       .slip           (slip[s]),
+      .lane_delay     (lane_delay[s]),
+      .skew_off       (skew_off[s]),
       .underflows     (underflows[s]),
       .overflows      (overflows[s]),
       .wraps_done     (wraps_done[s]),
@@ -983,6 +994,87 @@ module tb_link_pair #(
 
           default: wire_fault(s, "parser lost");
         endcase
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Scripted far end
+  // --------------------------------------------------------------------------
+  // Columns queued by a test go first. An empty queue takes one more unit of
+  // the fill, a whole training set or a single column, so a queued run always
+  // starts on a set boundary.
+  localparam int FILL_COM  = 0;
+  localparam int FILL_TS1  = 1;
+  localparam int FILL_TS2  = 2;
+  localparam int FILL_IDLE = 3;
+
+  localparam logic [7:0] SCRIPT_LINK = 8'd2;
+
+  int          script_fill [2] = '{default: FILL_COM};
+  logic [26:0] script_queue [2][$];
+  logic        script_disparity [2][3];
+  longint      script_columns [2];
+
+  // A side only indexes the arrays
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [26:0] same_column(input logic [8:0] symbol);
+    return {symbol, symbol, symbol};
+  endfunction
+
+  function automatic void script_set(input int side, input logic [7:0] id);
+    script_queue[side].push_back(same_column(S_COM));
+    script_queue[side].push_back(same_column({1'b0, SCRIPT_LINK}));
+    script_queue[side].push_back({9'h002, 9'h001, 9'h000});
+    script_queue[side].push_back(same_column(9'h000));
+    repeat (4) script_queue[side].push_back(same_column({1'b0, id}));
+  endfunction
+
+  function automatic void script_aos(input int side);
+    script_queue[side].push_back(same_column(S_COM));
+    script_queue[side].push_back(same_column(S_ALN));
+    repeat (AOS_COLUMNS - 2) script_queue[side].push_back(same_column(S_COM));
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic running_disparity(input logic [9:0] code, input logic positive);
+    int count;
+    count = 0;
+    for (int i = 0; i < 10; i++) count += int'(code[i]);
+    return (count > 5) ? 1'b1 : (count < 5) ? 1'b0 : positive;
+  endfunction
+
+  initial begin
+    for (int s = 0; s < 2; s++) begin
+      for (int l = 0; l < 3; l++) script_disparity[s][l] = 1'b0;
+      script_column[s]  = '0;
+      script_columns[s] = 0;
+    end
+  end
+
+  // A column is taken at every strobe of the far end's gear side
+  always @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (wire_strobe[1 - s]) begin
+        logic [26:0] next;
+        logic [29:0] coded;
+
+        if (script_queue[s].size() == 0) begin
+          unique case (script_fill[s])
+            FILL_TS1:  script_set(s, TS1_ID);
+            FILL_TS2:  script_set(s, TS2_ID);
+            FILL_IDLE: script_queue[s].push_back(same_column(S_PAD));
+            default:   script_queue[s].push_back(same_column(S_COM));
+          endcase
+        end
+        next = script_queue[s].pop_front();
+        for (int l = 0; l < 3; l++) begin
+          coded[10*l +: 10] = reference_code(next[9*l + 8], next[9*l +: 8],
+                                             script_disparity[s][l]);
+          script_disparity[s][l] = running_disparity(coded[10*l +: 10], script_disparity[s][l]);
+        end
+        script_column[s] <= coded;
+        script_columns[s]++;
       end
     end
   end
@@ -1932,6 +2024,169 @@ module tb_link_pair #(
     end
   endtask
 
+  // Columns of a scripted far end
+  /* verilator lint_off UNUSEDSIGNAL */
+  task automatic script_wait(input int side, input int count);
+    longint last;
+    last = script_columns[side] + longint'(count);
+    while (script_columns[side] < last) cycles(1);
+  endtask
+
+  task automatic script_drain(input int side);
+    while (script_queue[side].size() != 0) cycles(1);
+  endtask
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Deskew at the limit of its range and beyond
+  // The card trains against a scripted root. The root's TS1 already run when
+  // the card enters Config, and their start moves by one column from run to
+  // run, so the card's deskew starts once in every column of a set. One lane
+  // is late by the lead under test, or two lanes are, and nothing else moves
+  // the lanes. The limit is one symbol of comma alignment, the connector skew
+  // and one symbol of crossing jitter, 3 symbols in all. A lead of 4 to 7
+  // symbols cannot be told from one of the other sign in a run of training
+  // sets, so the card may reach L0 with it, but it must leave L0 at the first
+  // ordered set that ends the run.
+  localparam int DESKEW_LIMIT = 3;
+  localparam int DESKEW_MOST  = TS_COLUMNS - 1;
+  localparam int DESKEW_AOS   = 4;
+
+  task automatic deskew_run(input int lead, input int phase, input logic [2:0] late);
+    bit    carried;
+    bit    flagged;
+    string what;
+
+    what = $sformatf("lanes %b late by %0d symbols, sets from column %0d", late, lead, phase);
+    for (int l = 0; l < 3; l++) lane_delay[CARD][l] = late[l] ? 4'(lead) : 4'd0;
+    script_fill[CARD] = FILL_COM;
+    start(20);
+
+    // TS1 from the root once the card's scan is over
+    wait_state(CARD, STATE_POLLING, 20);
+    cycles(50 * US);
+    script_wait(CARD, phase);
+    script_fill[CARD] = FILL_TS1;
+    wait_state(CARD, STATE_CONFIG, 30);
+    script_wait(CARD, 16 * TS_COLUMNS);
+    script_fill[CARD] = FILL_TS2;
+    for (int i = 0; i < 20 * US && ltssm_state[CARD] != STATE_L0; i++) cycles(1);
+    carried = ltssm_state[CARD] == STATE_L0;
+
+    // Idle columns with an AOS every 2 us
+    script_fill[CARD] = FILL_IDLE;
+    flagged = 1'b0;
+    for (int i = 0; i < DESKEW_AOS && carried && !flagged; i++) begin
+      cycles(2 * US);
+      script_aos(CARD);
+      script_drain(CARD);
+      cycles(US);
+      flagged = ltssm_state[CARD] != STATE_L0;
+    end
+
+    if (lead <= DESKEW_LIMIT) begin
+      if (!carried) fail($sformatf("deskew at the limit: card not in L0, %s", what));
+      else if (flagged) fail($sformatf("deskew at the limit: card left L0 at an ordered set, %s",
+                                       what));
+      else expect_reg(CARD, RECOVERIES, 0);
+    end else if (carried && !flagged) begin
+      fail($sformatf("deskew beyond the limit: not flagged by the first ordered set, %s", what));
+    end else if (carried && ltssm_state[CARD] != STATE_RECOVERY) begin
+      fail($sformatf("deskew beyond the limit: card left L0 for state %0d, %s",
+                     ltssm_state[CARD], what));
+    end
+    if (trace) $display("%s: carried %0d, flagged %0d", what, carried, flagged);
+  endtask
+
+  task automatic test_deskew();
+    for (int s = 0; s < 2; s++) begin
+      skew_off[s]      = 1'b1;
+      jitter_enable[s] = 1'b0;
+      blind_enable[s]  = 1'b0;
+    end
+    script_on[CARD] = 1'b1;
+
+    // One lane late, and one lane early, in every column of a set
+    for (int lead = DESKEW_LIMIT; lead <= DESKEW_MOST; lead++) begin
+      for (int phase = 0; phase < TS_COLUMNS; phase++) begin
+        deskew_run(lead, phase, 3'b001 << (phase % 3));
+        deskew_run(lead, phase, ~(3'b001 << ((phase + 1) % 3)));
+      end
+    end
+  endtask
+
+  // COM run in Config
+  // An end in Config that has heard the other end goes to Detect on a run of
+  // 128 COM columns, and stays in Config on a run one column shorter. Before
+  // the other end has been heard, COM alone leaves it in Config. The run ends
+  // with the COM that opens the next TS1, which counts as one of its columns.
+  localparam int COM_RUN_COLUMNS = 128;
+  localparam int COM_RUN_REACTION = US;
+
+  task automatic config_com_run(input int side, input int length);
+    int    waited;
+    string what;
+
+    what = $sformatf("%s, COM run of %0d columns", side_name(side), length);
+    script_fill[side] = FILL_COM;
+    start(20);
+    wait_state(side, STATE_CONFIG, 200);
+
+    // COM alone before anything is heard
+    for (int i = 0; i < 4 * US; i++) begin
+      cycles(1);
+      if (ltssm_state[side] != STATE_CONFIG) begin
+        fail($sformatf("%s left Config on COM before hearing the other end", side_name(side)));
+        return;
+      end
+    end
+
+    // Heard, then the run
+    script_fill[side] = FILL_TS1;
+    script_wait(side, 8 * TS_COLUMNS);
+    if (ltssm_state[side] != STATE_CONFIG) begin
+      fail($sformatf("%s left Config while hearing TS1", side_name(side)));
+      return;
+    end
+    repeat (length - 1) script_queue[side].push_back(same_column(S_COM));
+    script_drain(side);
+    script_wait(side, 2);
+
+    if (length >= COM_RUN_COLUMNS) begin
+      for (waited = 0; waited < COM_RUN_REACTION && ltssm_state[side] != STATE_DETECT; waited++)
+        cycles(1);
+      if (ltssm_state[side] != STATE_DETECT)
+        fail($sformatf("%s stayed in Config after a COM run of %0d columns (state %0d)",
+                       side_name(side), length, ltssm_state[side]));
+      else
+        $display("%s: Detect %0d cycles after the run", what, waited);
+    end else begin
+      for (int i = 0; i < 10 * US; i++) begin
+        cycles(1);
+        if (ltssm_state[side] != STATE_CONFIG) begin
+          fail($sformatf("%s left Config on a COM run of %0d columns (state %0d)",
+                         side_name(side), length, ltssm_state[side]));
+          return;
+        end
+      end
+      script_fill[side] = FILL_TS2;
+      for (waited = 0; waited < 20 * US && ltssm_state[side] == STATE_CONFIG; waited++) cycles(1);
+      if (ltssm_state[side] != STATE_L0)
+        fail($sformatf("%s did not reach L0 after a COM run of %0d columns (state %0d)",
+                       side_name(side), length, ltssm_state[side]));
+      else
+        $display("%s: L0 %0d cycles after the first TS2", what, waited);
+    end
+  endtask
+
+  task automatic test_com_run();
+    script_on[ROOT] = 1'b1;
+    script_on[CARD] = 1'b1;
+    for (int s = 0; s < 2; s++) begin
+      config_com_run(s, COM_RUN_COLUMNS - 1);
+      config_com_run(s, COM_RUN_COLUMNS);
+    end
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -1953,6 +2208,9 @@ module tb_link_pair #(
       wrap_stuck[s]    = 1'b0;
       inject[s]        = '0;
       slip[s]          = '0;
+      lane_delay[s]    = '0;
+      skew_off[s]      = 1'b0;
+      script_on[s]     = 1'b0;
       drops[s]         = 0;
     end
     now = 0;
@@ -1970,6 +2228,8 @@ module tb_link_pair #(
       "packets":  test_packets();
       "product":  test_product();
       "aos":      test_aos();
+      "deskew":   test_deskew();
+      "com_run":  test_com_run();
       default:   fail($sformatf("unknown test %s", test_name));
     endcase
 
