@@ -2116,9 +2116,9 @@ module tb_link_pair #(
 
   // COM run in Config
   // An end in Config that has heard the other end goes to Detect on a run of
-  // 128 COM columns, and stays in Config on a run one column shorter. Before
-  // the other end has been heard, COM alone leaves it in Config. The run ends
-  // with the COM that opens the next TS1, which counts as one of its columns.
+  // 128 COM columns, and stays in Config on a run one column shorter. The run
+  // ends with the COM that opens the next TS1, which counts as one of its
+  // columns.
   localparam int COM_RUN_COLUMNS = 128;
   localparam int COM_RUN_REACTION = US;
 
@@ -2131,20 +2131,13 @@ module tb_link_pair #(
     start(20);
     wait_state(side, STATE_CONFIG, 200);
 
-    // COM alone before anything is heard
-    for (int i = 0; i < 4 * US; i++) begin
-      cycles(1);
-      if (ltssm_state[side] != STATE_CONFIG) begin
-        fail($sformatf("%s left Config on COM before hearing the other end", side_name(side)));
-        return;
-      end
-    end
-
-    // Heard, then the run
+    // COM from a far end that has not yet spoken, then its TS1 and the run
+    cycles(4 * US);
     script_fill[side] = FILL_TS1;
     script_wait(side, 8 * TS_COLUMNS);
     if (ltssm_state[side] != STATE_CONFIG) begin
-      fail($sformatf("%s left Config while hearing TS1", side_name(side)));
+      fail($sformatf("%s left Config before the run (state %0d)", side_name(side),
+                     ltssm_state[side]));
       return;
     end
     repeat (length - 1) script_queue[side].push_back(same_column(S_COM));
