@@ -1,0 +1,48 @@
+# ============================================================================
+# unit.mk : host bridge testbench written from its documents
+# ============================================================================
+
+HOSTSPEC_BUILD := build/unit-hostspec
+HOSTSPEC_RTL   := $(shell cat rtl/host/host.f)
+HOSTSPEC_FLAGS := --binary --timing --assert -j 2 --timescale 1ns/1ps -Wall \
+                  -Wno-UNUSEDSIGNAL -Wno-PROCASSINIT -Wno-TIMESCALEMOD -Wno-BLKSEQ -Wno-INITIALDLY \
+                  -Wno-SYNCASYNCNET -Wno-MULTIDRIVEN -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND
+
+.PHONY: unit-hostspec
+
+$(HOSTSPEC_BUILD)/Vtb_hostspec: tb/unit/hostspec/tb_hostspec.sv $(HOSTSPEC_RTL) sim/prims/USRMCLK.sv
+	mkdir -p $(HOSTSPEC_BUILD)
+	verilator $(HOSTSPEC_FLAGS) --top-module tb_hostspec -Mdir $(HOSTSPEC_BUILD) \
+	  sim/prims/USRMCLK.sv $(HOSTSPEC_RTL) $< > $(HOSTSPEC_BUILD)/build.log 2>&1 \
+	  || { tail -30 $(HOSTSPEC_BUILD)/build.log; exit 1; }
+
+# Every seed must end in its PASS line
+HOSTSPEC_SEEDS := 1 2
+
+unit-hostspec: $(HOSTSPEC_BUILD)/Vtb_hostspec
+	@status=0; for seed in $(HOSTSPEC_SEEDS); do \
+	  $(HOSTSPEC_BUILD)/Vtb_hostspec +seed=$$seed > $(HOSTSPEC_BUILD)/run$$seed.log 2>&1 || true; \
+	  grep -E "^(CHECK|PASS|FAIL)" $(HOSTSPEC_BUILD)/run$$seed.log | sed "s/$$/ (seed $$seed)/"; \
+	  grep -q "^PASS" $(HOSTSPEC_BUILD)/run$$seed.log || status=1; \
+	done; exit $$status
+
+# ============================================================================
+# Bad input: shortened bridge timers must fail the timer checks
+# ============================================================================
+HOSTSPEC_TIMER_CHECKS := wrong_seq_discarded ack_only_after_20us read_timeout
+
+.PHONY: unit-hostspec-bad-timers
+
+$(HOSTSPEC_BUILD)/short/Vtb_hostspec: tb/unit/hostspec/tb_hostspec.sv $(HOSTSPEC_RTL) sim/prims/USRMCLK.sv
+	mkdir -p $(HOSTSPEC_BUILD)/short
+	verilator $(HOSTSPEC_FLAGS) -DHOSTSPEC_SHORT_TIMERS --top-module tb_hostspec -Mdir $(HOSTSPEC_BUILD)/short \
+	  sim/prims/USRMCLK.sv $(HOSTSPEC_RTL) $< > $(HOSTSPEC_BUILD)/short/build.log 2>&1 \
+	  || { tail -30 $(HOSTSPEC_BUILD)/short/build.log; exit 1; }
+
+unit-hostspec-bad-timers: $(HOSTSPEC_BUILD)/short/Vtb_hostspec
+	$(HOSTSPEC_BUILD)/short/Vtb_hostspec > $(HOSTSPEC_BUILD)/short/run.log 2>&1 || true
+	@for check in $(HOSTSPEC_TIMER_CHECKS); do \
+	  grep -Eq "^CHECK $$check +FAIL" $(HOSTSPEC_BUILD)/short/run.log \
+	    || { echo "$$check did not fail with shortened timers"; exit 1; }; \
+	  echo "$$check: caught"; \
+	done
