@@ -31,6 +31,7 @@ module tb_hostspec;
   localparam int          KIND_TRIGGER     = 1;
   localparam int          KIND_ACK         = 2;
 
+  localparam bit [7:0]    CONTROL          = 8'h00;
   localparam bit [7:0]    STATUS           = 8'h04;
   localparam bit [7:0]    RX_SEQUENCE      = 8'h08;
   localparam bit [7:0]    TX_SEQUENCE      = 8'h0C;
@@ -170,10 +171,25 @@ module tb_hostspec;
   longint   trig_present_cycle = 0;
   longint   trig_last_cycle = 0;
   bit       trig_in_frame = 0;
+  bit       mac_flush = 0;
 
   always @(posedge core_clk) begin
     int count;
     logic [31:0] word;
+
+    // the MAC's core side drops a cut frame at a core reset
+    if (mac_flush) begin
+      repeat (bulk_left) void'(bulk_bytes_q.pop_front());
+      repeat (trig_left) void'(trig_bytes_q.pop_front());
+      bulk_left = 0;
+      trig_left = 0;
+      bulk_in_frame <= 1'b0;
+      trig_in_frame <= 1'b0;
+      bulk_rx_valid <= 1'b0;
+      trig_rx_valid <= 1'b0;
+      bulk_rx_last  <= 1'b0;
+      trig_rx_last  <= 1'b0;
+    end else begin
 
     // bulk port
     if (bulk_rx_valid && bulk_rx_ready) begin
@@ -227,6 +243,7 @@ module tb_hostspec;
         trig_rx_valid <= 1'b0;
         trig_rx_last  <= 1'b0;
       end
+    end
     end
   end
 
@@ -312,7 +329,28 @@ module tb_hostspec;
   int       tx_bulk_seq = 0;
   int       tx_trig_seq = 0;
 
-  assign tx_ready = !tx_hold;
+  // Random stalls of the MAC and the crossbar input, with +stall
+  bit       stall_enable = 0;
+  int       stall_seed = 7;
+  bit       tx_stall = 0;
+  bit [1:0] src_stall = '0;
+
+  always @(posedge core_clk) begin
+    stall_seed = (stall_seed * 1103515245 + 12345) & 32'h7fff_ffff;
+    tx_stall     <= stall_enable && stall_seed[20:19] == 2'b00;
+    src_stall[0] <= stall_enable && stall_seed[22:21] == 2'b00;
+    src_stall[1] <= stall_enable && stall_seed[24:23] == 2'b00;
+  end
+
+  assign tx_ready = !tx_hold && !tx_stall;
+
+  longint tx_stalled = 0;
+  longint src_stalled = 0;
+
+  always @(posedge core_clk) begin
+    if (tx_valid && !tx_ready) tx_stalled <= tx_stalled + 1;
+    if (src_valid[0] && !src_ready[0][src_kind[0]]) src_stalled <= src_stalled + 1;
+  end
 
   function automatic bit [31:0] get32(int at);
     return {tx_frame_bytes[at], tx_frame_bytes[at+1], tx_frame_bytes[at+2], tx_frame_bytes[at+3]};
@@ -415,6 +453,7 @@ module tb_hostspec;
   endfunction
 
   always @(posedge core_clk) begin
+    if (!core_rst_n) tx_in_frame = 1'b0;
     if (tx_valid && tx_ready) begin
       if (!tx_in_frame) begin
         tx_frame_bytes.delete();
@@ -451,10 +490,16 @@ module tb_hostspec;
 
   // Ready of a started transfer stays asserted through its data cycles.
   always_comb
-    for (int v = 0; v < 2; v++) src_ready[v] = src_busy[v] ? 3'b111 : src_ready_mask[v];
+    for (int v = 0; v < 2; v++)
+      src_ready[v] = !core_rst_n ? 3'b000 : src_busy[v] ? 3'b111 : src_stall[v] ? 3'b000 : src_ready_mask[v];
 
   always @(posedge core_clk) begin
     for (int v = 0; v < 2; v++) begin
+      if (!core_rst_n) begin
+        src_held[v] <= 1'b0;
+        src_busy[v] <= 1'b0;
+        continue;
+      end
       if (src_held[v] && (!src_valid[v] || src_desc[v] != src_desc_held[v] || src_kind[v] != src_kind_held[v]
           || src_sop[v] != src_sop_held[v] || src_eop[v] != src_eop_held[v]
           || (!src_sop[v] && src_data[v] != src_data_held[v])))
@@ -504,7 +549,12 @@ module tb_hostspec;
 
   always @(posedge core_clk) begin
     for (int v = 0; v < 2; v++) begin
-      if (snk_valid[v] && snk_ready[v][presenting[v].desc[144:143]]) begin
+      if (!core_rst_n) begin
+        presenting_busy[v] = 1'b0;
+        snk_valid[v] <= 1'b0;
+      end else if (snk_valid[v] && !snk_sop[v] && !snk_ready[v][presenting[v].desc[144:143]]) begin
+        fail($sformatf("bridge dropped VC%0d ready inside a started transfer", v));
+      end else if (snk_valid[v] && snk_ready[v][presenting[v].desc[144:143]]) begin
         if (snk_eop[v]) begin
           presenting_busy[v] = 1'b0;
           snk_valid[v] <= 1'b0;
@@ -578,7 +628,8 @@ module tb_hostspec;
 
   always @(posedge core_clk) begin
     bus_ack <= 1'b0;
-    case (bus_state)
+    if (!core_rst_n) bus_state = 0;
+    else case (bus_state)
       0: if (bus_req) begin
         bus_current.write   = bus_write;
         bus_current.address = bus_addr;
@@ -616,6 +667,28 @@ module tb_hostspec;
         bus_state = 0;
       end
     endcase
+  end
+
+  // ==========================================================================
+  // Core reset
+  // ==========================================================================
+  // Outputs are checked from the second edge of a reset, because the reset is
+  // asserted asynchronously but seen here only at the clock edges.
+  int     reset_edges = 0;
+  bit     reset_seen_high = 0;
+  longint first_cycle_edge = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_edges <= reset_edges + 1;
+      if (reset_edges >= 1 && (src_valid != 0 || tx_valid || trig_rx_ready || bulk_rx_ready || snk_ready != 0
+                               || bus_req || vc1_release || reg_ack))
+        fail("bridge asserts a valid, ready, request or acknowledge in reset");
+    end else begin
+      reset_edges <= 0;
+      if (!reset_seen_high) first_cycle_edge <= cycle;
+    end
+    reset_seen_high <= core_rst_n;
   end
 
   // ==========================================================================
@@ -728,6 +801,46 @@ module tb_hostspec;
     src_vc1_release <= 1'b0;
   endtask
 
+  task automatic wait_type(input int from, input bit [7:0] rtype, input int limit, output int found);
+    found = -1;
+    for (int waited = 0; waited <= limit && found < 0; waited++) begin
+      for (int i = from; i < records.size(); i++)
+        if (records[i].rtype == rtype) begin
+          found = i;
+          break;
+        end
+      if (found < 0) @(negedge core_clk);
+    end
+  endtask
+
+  task automatic present_slot_trigger(bit [2:0] source, bit [15:0] requester, bit [31:0] number,
+                                      bit [31:0] data);
+    transfer_t trigger;
+    trigger.desc = '0;
+    trigger.desc[145]     = 1'b1;
+    trigger.desc[142]     = 1'b1;
+    trigger.desc[141]     = 1'b1;
+    trigger.desc[139:130] = 10'd1;
+    trigger.desc[121:106] = requester;
+    trigger.desc[97:82]   = 16'h0000;
+    trigger.desc[65:34]   = number;
+    trigger.desc[2:0]     = source;
+    trigger.count   = 1;
+    trigger.data[0] = data;
+    present_q[1].push_back(trigger);
+  endtask
+
+  function automatic void check_trigger_record(string what, int index, bit [15:0] requester,
+                                               bit [31:0] number, bit [31:0] data);
+    if (index < 0) begin
+      fail({what, ": no TRIGGER record"});
+      return;
+    end
+    expect_equal({what, " ID and code"}, records[index].words[0], {requester, 16'h007F});
+    expect_equal({what, " trigger number"}, records[index].words[1], number);
+    expect_equal({what, " data"}, records[index].words[2], data);
+  endfunction
+
   function automatic int records_of(int from, bit [7:0] rtype);
     int count = 0;
     for (int i = from; i < records.size(); i++) if (records[i].rtype == rtype) count++;
@@ -802,9 +915,12 @@ module tb_hostspec;
   longint    done_before;
   longint    start_cycle;
   longint    mrd_cycle;
+  bit [31:0] counter;
 
   initial begin
     if (!$value$plusargs("seed=%d", bus_seed)) bus_seed = 1;
+    stall_seed = bus_seed * 7 + 3;
+    stall_enable = $test$plusargs("stall");
     tx_hold = 1'b0;
     repeat (8) @(posedge core_clk);
     core_rst_n <= 1'b1;
@@ -816,6 +932,18 @@ module tb_hostspec;
     expect_register("TX_SEQUENCE", TX_SEQUENCE, 32'hFFFF_FFFF, 32'h0);
     expect_register("STATUS", STATUS, 32'h0000_000F, 32'h0);
     if (src_valid != 0 || tx_valid) fail("bridge presents a transfer or a frame after reset");
+    end_check();
+
+    // ------------------------------------------------------------------------
+    // A slot trigger before any host frame goes to the broadcast address
+    begin_check("broadcast_before_host_frame");
+    mark = records.size();
+    present_slot_trigger(3'd1, 16'h0200, 32'h0000_0011, 32'hBEEF_0001);
+    wait_type(mark, TRIGGER, 2000, index);
+    check_trigger_record("first slot trigger", index, 16'h0200, 32'h0000_0011, 32'hBEEF_0001);
+    if (index >= 0) expect_equal("destination before a host frame", frames[records[index].frame].destination,
+                                 48'hFFFF_FFFF_FFFF);
+    wait_cycles(300);
     end_check();
 
     // ------------------------------------------------------------------------
@@ -1154,10 +1282,32 @@ module tb_hostspec;
     record_words.push_back(32'h0BAD_0003);
     send_frame(0, 8'h02, KIND_BULK, 16'(host_bulk_seq), 16'(tx_bulk_seq), 16'(tx_trig_seq));
     wait_bulk_taken(done_before);
+    done_before = bulk_frames_done;
+    record_words.push_back(record_header(REG_WRITE, 8'h71, 8'h00, 8'd1));
+    record_words.push_back(32'h0000_1248);
+    record_words.push_back(32'h0BAD_0004);
+    send_frame(0, 8'h01, KIND_BULK, 16'(host_bulk_seq), 16'(tx_bulk_seq), 16'(tx_trig_seq), 2);
+    wait_bulk_taken(done_before);
+    done_before = bulk_frames_done;
+    record_words.push_back(record_header(REG_WRITE, 8'h72, 8'h00, 8'd1));
+    record_words.push_back(32'h0000_1248);
+    record_words.push_back(32'h0BAD_0005);
+    send_frame(0, 8'h01, KIND_TRIGGER, 16'(host_bulk_seq), 16'(tx_bulk_seq), 16'(tx_trig_seq));
+    wait_bulk_taken(done_before);
+    start_cycle = trig_frames_done;
+    record_words.push_back(record_header(TRIGGER, 8'h73, 8'h00, 8'd1));
+    record_words.push_back({16'h0300, 16'h007F});
+    record_words.push_back(32'h0000_00AA);
+    record_words.push_back(32'hCAFE_0006);
+    send_frame(1, 8'h01, KIND_BULK, 16'(host_trig_seq), 16'(tx_bulk_seq), 16'(tx_trig_seq));
+    for (int i = 0; i < 2000 && trig_frames_done == start_cycle; i++) @(negedge core_clk);
+    if (trig_frames_done == start_cycle) fail("trigger FIFO frame never read");
     wait_cycles(ACK_CYCLES + 400);
     if (bus_log.size() != mark) fail("record of a dropped frame carried out");
+    if (taken[1].size() != 0) fail("MsgD sent from a dropped frame");
     if (frames.size() != frame_mark) fail("root answered a dropped frame");
-    expect_register("FRAMES_DROPPED", FRAMES_DROPPED, 32'h0000_FFFF, 32'd1);
+    expect_register("FRAMES_DROPPED", FRAMES_DROPPED, 32'h0000_FFFF, 32'd4);
+    expect_register("RX_SEQUENCE trigger", RX_SEQUENCE, 32'hFFFF_0000, 32'(host_trig_seq) << 16);
     expect_register("RX_SEQUENCE", RX_SEQUENCE, 32'h0000_FFFF, 32'(host_bulk_seq));
     end_check();
 
@@ -1199,6 +1349,162 @@ module tb_hostspec;
     end_check();
 
     // ------------------------------------------------------------------------
+    // One place for slot triggers while the MAC is busy
+    begin_check("slot_triggers_mac_held");
+    mark = records.size();
+    frame_mark = release_cycles.size();
+    tx_hold = 1'b1;
+    present_slot_trigger(3'd3, 16'h0400, 32'h0000_0021, 32'hBEEF_0021);
+    present_slot_trigger(3'd4, 16'h0500, 32'h0000_0022, 32'hBEEF_0022);
+    wait_cycles(300);
+    if (release_cycles.size() - frame_mark != 1)
+      fail($sformatf("%0d slot triggers taken while the MAC was held, one place expected",
+                     release_cycles.size() - frame_mark));
+    tx_hold = 1'b0;
+    wait_cycles(600);
+    if (records_of(mark, TRIGGER) != 2)
+      fail($sformatf("two slot triggers reached the host in %0d TRIGGER records", records_of(mark, TRIGGER)));
+    wait_type(mark, TRIGGER, 0, index);
+    check_trigger_record("first held trigger", index, 16'h0400, 32'h0000_0021, 32'hBEEF_0021);
+    if (index >= 0) begin
+      wait_type(index + 1, TRIGGER, 0, index);
+      check_trigger_record("second held trigger", index, 16'h0500, 32'h0000_0022, 32'hBEEF_0022);
+    end
+    if (release_cycles.size() - frame_mark != 2) fail("not exactly two vc1_release pulses");
+    else begin
+      expect_equal("first release port", release_ports[frame_mark], 3);
+      expect_equal("second release port", release_ports[frame_mark + 1], 4);
+    end
+    end_check();
+
+    // ------------------------------------------------------------------------
+    // MEM_READ across 4 KB, at the boundary and with a tag in use
+    begin_check("read_4kb_and_tag");
+    mark = records.size();
+    record_words.push_back(record_header(MEM_READ, 8'h72, 8'hFF, 8'd4));
+    record_words.push_back(32'h0000_0000);
+    record_words.push_back(32'h2000_0FF8);
+    record_words.push_back(record_header(MEM_READ, 8'h73, 8'hFF, 8'd2));
+    record_words.push_back(32'h0000_0000);
+    record_words.push_back(32'h2000_0FF8);
+    record_words.push_back(record_header(MEM_READ, 8'h71, 8'h0F, 8'd1));
+    record_words.push_back(32'h0000_0000);
+    record_words.push_back(32'h2000_0010);
+    record_words.push_back(record_header(MEM_READ, 8'h71, 8'h0F, 8'd1));
+    record_words.push_back(32'h0000_0000);
+    record_words.push_back(32'h2000_0020);
+    send_frame(0, 8'h01, KIND_BULK, 16'(host_bulk_seq), 16'(tx_bulk_seq), 16'(tx_trig_seq));
+    host_bulk_seq++;
+    wait_record(mark, ERROR, 8'h72, 2000, index);
+    check_error_record("read across 4 KB", index, MEM_READ, 8'h01);
+    wait_transfer(0, 2000, found, transfer);
+    if (!found) fail("no MRd ending at the 4 KB boundary");
+    else check_request("MRd to the boundary", transfer, 2'b01, 0, 2, 4'hF, 4'hF, 8'h73, 64'h2000_0FF8);
+    wait_transfer(0, 2000, found, transfer);
+    if (!found) fail("no MRd of tag 71h");
+    else check_request("MRd tag 71h", transfer, 2'b01, 0, 1, 4'hF, 4'h0, 8'h71, 64'h2000_0010);
+    wait_record(mark, ERROR, 8'h71, 2000, index);
+    check_error_record("tag in use", index, MEM_READ, 8'h01);
+    wait_transfer(0, 200, found, transfer);
+    if (found) fail("MRd sent for a tag in use or across 4 KB");
+    present_completion(8'h73, 3'b000, 2, 8, 7'h78, 32'h7373_0000);
+    present_completion(8'h71, 3'b000, 1, 4, 7'h10, 32'h7171_0000);
+    wait_record(mark, MEM_DATA, 8'h71, 2000, index);
+    if (index < 0) fail("no MEM_DATA for tag 71h");
+    wait_record(mark, MEM_DATA, 8'h73, 2000, index);
+    if (index < 0) fail("no MEM_DATA for tag 73h");
+    expect_register("STATUS reads outstanding", STATUS, 32'h0000_0007, 32'h0);
+    end_check();
+
+    // ------------------------------------------------------------------------
+    begin_check("fifth_read_waits");
+    mark = records.size();
+    frame_mark = bus_log.size();
+    for (int i = 0; i < 5; i++) begin
+      record_words.push_back(record_header(MEM_READ, 8'h81 + 8'(i), 8'hFF, 8'd1));
+      record_words.push_back(32'h0000_0000);
+      record_words.push_back(32'h2000_1000 + 32'h100 * i);
+    end
+    record_words.push_back(record_header(REG_WRITE, 8'h86, 8'h00, 8'd1));
+    record_words.push_back(32'h0000_124C);
+    record_words.push_back(32'h5EC0_0005);
+    send_frame(0, 8'h01, KIND_BULK, 16'(host_bulk_seq), 16'(tx_bulk_seq), 16'(tx_trig_seq));
+    host_bulk_seq++;
+    for (int i = 0; i < 4; i++) begin
+      wait_transfer(0, 2000, found, transfer);
+      if (!found) fail($sformatf("MRd %0d of 4 missing", i));
+      else expect_equal("MRd tag", transfer.desc[105:98], 8'h81 + 8'(i));
+    end
+    wait_transfer(0, 300, found, transfer);
+    if (found) fail("fifth read sent while four were outstanding");
+    if (bus_log.size() != frame_mark) fail("record after the fifth read carried out before it");
+    expect_register("STATUS four reads outstanding", STATUS, 32'h0000_0007, 32'd4);
+    present_completion(8'h81, 3'b000, 1, 4, 7'h00, 32'h8181_0000);
+    wait_transfer(0, 500, found, transfer);
+    if (!found) fail("fifth read not sent after one ended");
+    else expect_equal("fifth MRd tag", transfer.desc[105:98], 8'h85);
+    for (int i = 1; i < 5; i++) present_completion(8'h81 + 8'(i), 3'b000, 1, 4, 7'h00, 32'h8181_0000 + 32'(i));
+    wait_cycles(400);
+    if (records_of(mark, MEM_DATA) != 5)
+      fail($sformatf("%0d MEM_DATA records for five reads", records_of(mark, MEM_DATA)));
+    if (bus_log.size() != frame_mark + 1) fail("REG_WRITE after the fifth read not carried out once");
+    expect_register("STATUS reads outstanding", STATUS, 32'h0000_0007, 32'h0);
+    end_check();
+
+    // ------------------------------------------------------------------------
+    // A completion above 64 DWs is dropped, 64-DW completions are carried
+    begin_check("long_completions");
+    mark = records.size();
+    record_words.push_back(record_header(MEM_READ, 8'h91, 8'hFF, 8'd128));
+    record_words.push_back(32'h0000_0000);
+    record_words.push_back(32'h2000_4000);
+    send_frame(0, 8'h01, KIND_BULK, 16'(host_bulk_seq), 16'(tx_bulk_seq), 16'(tx_trig_seq));
+    host_bulk_seq++;
+    wait_transfer(0, 2000, found, transfer);
+    if (!found) fail("no MRd of 128 DWs");
+    else check_request("MRd 128 DWs", transfer, 2'b01, 0, 128, 4'hF, 4'hF, 8'h91, 64'h2000_4000);
+    reg_read(COMPLETIONS_DROPPED, value);
+    present_completion(8'h91, 3'b000, 65, 512, 7'h00, 32'h9100_0000);
+    wait_cycles(400);
+    if (records_of(mark, MEM_DATA) != 0) fail("completion of 65 DWs sent to the host");
+    reg_read(COMPLETIONS_DROPPED, counter);
+    $display("INFO COMPLETIONS_DROPPED went from %0d to %0d on the 65-DW completion", value, counter);
+    present_completion(8'h91, 3'b000, 64, 512, 7'h00, 32'h9100_0000);
+    present_completion(8'h91, 3'b000, 64, 256, 7'h00, 32'h9200_0000);
+    wait_record(mark, MEM_DATA, 8'h91, 2000, index);
+    if (index < 0) fail("no MEM_DATA of 64 DWs");
+    else begin
+      expect_equal("MEM_DATA LENGTH", records[index].length, 64);
+      expect_equal("MEM_DATA completion word", records[index].words[0], {3'b000, 1'b0, 12'd512, 9'd0, 7'h00});
+      expect_equal("MEM_DATA last word", records[index].words[64], 32'h9100_0000 + 32'd63 * 32'h0101_0101);
+      wait_record(index + 1, MEM_DATA, 8'h91, 2000, index);
+      if (index < 0) fail("no second MEM_DATA of 64 DWs");
+      else expect_equal("second completion word", records[index].words[0], {3'b000, 1'b0, 12'd256, 9'd0, 7'h00});
+    end
+    expect_register("STATUS reads outstanding", STATUS, 32'h0000_0007, 32'h0);
+    end_check();
+
+    // ------------------------------------------------------------------------
+    begin_check("write_256_words");
+    record_words.push_back(record_header(MEM_WRITE, 8'hA1, 8'hFF, 8'd0));
+    record_words.push_back(32'h0000_0000);
+    record_words.push_back(32'h2000_8000);
+    for (int i = 0; i < 256; i++) record_words.push_back(32'hA500_0000 + 32'(i) * 32'h0100_0193);
+    send_frame(0, 8'h01, KIND_BULK, 16'(host_bulk_seq), 16'(tx_bulk_seq), 16'(tx_trig_seq));
+    host_bulk_seq++;
+    wait_transfer(0, 4000, found, transfer);
+    if (!found) fail("no MWr of 256 DWs");
+    else begin
+      check_request("MWr 256 DWs", transfer, 2'b00, 1, 256, 4'hF, 4'hF, 8'hA1, 64'h2000_8000);
+      for (int i = 0; i < 256 && i < transfer.count; i++)
+        if (transfer.data[i] != 32'hA500_0000 + 32'(i) * 32'h0100_0193) begin
+          fail($sformatf("MWr data word %0d is %08h", i, transfer.data[i]));
+          break;
+        end
+    end
+    end_check();
+
+    // ------------------------------------------------------------------------
     // MEM_READ without a completion, then a late completion
     begin_check("read_timeout");
     mark = records.size();
@@ -1221,16 +1527,126 @@ module tb_hostspec;
                        records[index].start - mrd_cycle));
     end
     mark = records.size();
+    reg_read(COMPLETIONS_DROPPED, value);
     present_completion(8'h41, 3'b000, 1, 4, 7'h00, 32'h4444_0000);
     wait_cycles(400);
     if (records_of(mark, MEM_DATA) != 0 || records_of(mark, ERROR) != 0)
       fail("late completion was sent to the host");
     expect_register("READ_TIMEOUTS", READ_TIMEOUTS, 32'h0000_FFFF, 32'd1);
-    expect_register("COMPLETIONS_DROPPED", COMPLETIONS_DROPPED, 32'h0000_FFFF, 32'd2);
+    expect_register("COMPLETIONS_DROPPED", COMPLETIONS_DROPPED, 32'h0000_FFFF, (value + 1) & 32'hFFFF);
     expect_register("STATUS reads outstanding", STATUS, 32'h0000_0007, 32'h0);
     end_check();
 
     // ------------------------------------------------------------------------
+    begin_check("control_clears_sequences");
+    wait_cycles(ACK_CYCLES + 200);
+    reg_access(1'b1, CONTROL, 32'h1, value);
+    wait_cycles(20);
+    expect_register("RX_SEQUENCE", RX_SEQUENCE, 32'hFFFF_FFFF, 32'h0);
+    expect_register("TX_SEQUENCE", TX_SEQUENCE, 32'hFFFF_FFFF, 32'h0);
+    tx_bulk_seq = 0;
+    tx_trig_seq = 0;
+    host_bulk_seq = 0;
+    host_trig_seq = 0;
+    mark = records.size();
+    record_words.push_back(record_header(REG_READ, 8'hB1, 8'h00, 8'd1));
+    record_words.push_back(32'h0000_1234);
+    send_frame(0, 8'h01, KIND_BULK, 16'(host_bulk_seq), 16'(tx_bulk_seq), 16'(tx_trig_seq));
+    host_bulk_seq++;
+    wait_record(mark, REG_DATA, 8'hB1, 2000, index);
+    if (index < 0) fail("frame of SEQ 0 not taken after CONTROL");
+    else begin
+      expect_equal("bulk SEQ after CONTROL", frames[records[index].frame].seq, 0);
+      expect_equal("BACK after CONTROL", frames[records[index].frame].back, 1);
+    end
+    end_check();
+
+    // ------------------------------------------------------------------------
+    // Core reset in mid-traffic, then accesses in the first cycles after it
+    begin_check("core_reset_mid_traffic");
+    src_ready_mask[0] = 3'b110;
+    record_words.push_back(record_header(MEM_READ, 8'hC1, 8'hFF, 8'd1));
+    record_words.push_back(32'h0000_0000);
+    record_words.push_back(32'h2000_C000);
+    record_words.push_back(record_header(MEM_WRITE, 8'hC3, 8'hFF, 8'd8));
+    record_words.push_back(32'h0000_0000);
+    record_words.push_back(32'h2000_D000);
+    for (int i = 0; i < 8; i++) record_words.push_back(32'hC300_0000 + 32'(i));
+    send_frame(0, 8'h01, KIND_BULK, 16'(host_bulk_seq), 16'(tx_bulk_seq), 16'(tx_trig_seq));
+    record_words.push_back(record_header(REG_WRITE, 8'hC4, 8'h00, 8'd1));
+    record_words.push_back(32'h0000_1250);
+    record_words.push_back(32'h0BAD_0006);
+    send_frame(0, 8'h01, KIND_BULK, 16'(host_bulk_seq + 1), 16'(tx_bulk_seq), 16'(tx_trig_seq));
+    wait_transfer(0, 2000, found, transfer);
+    if (!found) fail("no MRd before the reset");
+    wait_cycles(50);
+    mark = bus_log.size();
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    mac_flush = 1'b1;
+    wait_cycles(3);
+    bulk_bytes_q.delete();
+    bulk_lengths_q.delete();
+    trig_bytes_q.delete();
+    trig_lengths_q.delete();
+    present_q[0].delete();
+    present_q[1].delete();
+    taken[0].delete();
+    taken[1].delete();
+    src_ready_mask[0] = 3'b111;
+    tx_bulk_seq = 0;
+    tx_trig_seq = 0;
+    host_bulk_seq = 0;
+    host_trig_seq = 0;
+    wait_cycles(2);
+    mac_flush = 1'b0;
+
+    // a frame waits in the FIFO through the reset
+    frame_mark = records.size();
+    record_words.push_back(record_header(REG_READ, 8'hC2, 8'h00, 8'd1));
+    record_words.push_back(32'h0000_1234);
+    send_frame(0, 8'h01, KIND_BULK, 16'(host_bulk_seq), 16'(tx_bulk_seq), 16'(tx_trig_seq));
+    host_bulk_seq++;
+    done_before = bulk_frames_done;
+    wait_cycles(10);
+
+    // register access in the first cycle after the reset
+    @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    reg_sel    <= 1'b1;
+    reg_write  <= 1'b0;
+    reg_addr   <= RX_SEQUENCE[7:2];
+    for (int i = 0; i < 8; i++) begin
+      @(negedge core_clk);
+      if (reg_ack) break;
+    end
+    if (!reg_ack) fail("no acknowledge for the access in the first cycle after reset");
+    else expect_equal("RX_SEQUENCE after reset", reg_rdata, 0);
+    @(posedge core_clk);
+    reg_sel <= 1'b0;
+
+    wait_bulk_taken(done_before);
+    $display("INFO waiting frame's first word taken %0d cycles after the first cycle out of reset",
+             bulk_first_cycle - first_cycle_edge + 1);
+    if (bulk_first_cycle <= first_cycle_edge) fail("waiting frame read in the first cycle after reset");
+    wait_record(frame_mark, REG_DATA, 8'hC2, 2000, index);
+    if (index < 0) fail("frame of SEQ 0 not taken after the reset");
+    else begin
+      expect_equal("bulk SEQ after reset", frames[records[index].frame].seq, 0);
+      expect_equal("BACK after reset", frames[records[index].frame].back, 1);
+    end
+    if (bus_log.size() != mark + 1) fail("register bus accesses other than the REG_READ after the reset");
+    expect_register("STATUS after reset", STATUS, 32'h0000_000F, 32'h0);
+    frame_mark = records.size();
+    present_completion(8'hC1, 3'b000, 1, 4, 7'h00, 32'hC1C1_0000);
+    wait_cycles(300);
+    if (records_of(frame_mark, MEM_DATA) != 0) fail("completion of a read from before the reset sent to the host");
+    expect_register("COMPLETIONS_DROPPED after reset", COMPLETIONS_DROPPED, 32'h0000_FFFF, 32'd1);
+    if (taken[0].size() != 0) fail("VC0 transfer from before the reset presented after it");
+    end_check();
+
+    // ------------------------------------------------------------------------
+    $display("INFO %0d cycles of tx_valid stalled, %0d cycles of VC0 src_valid stalled", tx_stalled, src_stalled);
     if (checks_failed == 0)
       $display("PASS all %0d checks", checks_passed);
     else

@@ -16,12 +16,14 @@ $(HOSTSPEC_BUILD)/Vtb_hostspec: tb/unit/hostspec/tb_hostspec.sv $(HOSTSPEC_RTL) 
 	  sim/prims/USRMCLK.sv $(HOSTSPEC_RTL) $< > $(HOSTSPEC_BUILD)/build.log 2>&1 \
 	  || { tail -30 $(HOSTSPEC_BUILD)/build.log; exit 1; }
 
-# Every seed must end in its PASS line
-HOSTSPEC_SEEDS := 1 2
+# Every run must end in its PASS line. Seeds 2 and 3 stall the MAC and the
+# crossbar input at random.
+HOSTSPEC_RUNS := 1 2+stall 3+stall
 
 unit-hostspec: $(HOSTSPEC_BUILD)/Vtb_hostspec
-	@status=0; for seed in $(HOSTSPEC_SEEDS); do \
-	  $(HOSTSPEC_BUILD)/Vtb_hostspec +seed=$$seed > $(HOSTSPEC_BUILD)/run$$seed.log 2>&1 || true; \
+	@status=0; for run in $(HOSTSPEC_RUNS); do seed=$${run%%+*}; \
+	  $(HOSTSPEC_BUILD)/Vtb_hostspec +seed=$$seed $$(echo $$run | grep -q stall && echo +stall) \
+	    > $(HOSTSPEC_BUILD)/run$$seed.log 2>&1 || true; \
 	  grep -E "^(CHECK|PASS|FAIL)" $(HOSTSPEC_BUILD)/run$$seed.log | sed "s/$$/ (seed $$seed)/"; \
 	  grep -q "^PASS" $(HOSTSPEC_BUILD)/run$$seed.log || status=1; \
 	done; exit $$status
