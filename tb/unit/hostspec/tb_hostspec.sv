@@ -1148,6 +1148,31 @@ module tb_hostspec;
     end_check();
 
     // ------------------------------------------------------------------------
+    // A trigger frame with a wrong SEQ starts the acknowledge timer too
+    begin_check("wrong_trigger_seq");
+    wait_cycles(ACK_CYCLES + 200);
+    frame_mark = frames.size();
+    start_cycle = trig_frames_done;
+    record_words.push_back(record_header(TRIGGER, 8'h36, 8'h00, 8'd1));
+    record_words.push_back({16'h0300, 16'h007F});
+    record_words.push_back(32'h0000_00AB);
+    record_words.push_back(32'hCAFE_0007);
+    send_frame(1, 8'h01, KIND_TRIGGER, 16'(host_trig_seq + 3), 16'(tx_bulk_seq), 16'(tx_trig_seq));
+    for (int i = 0; i < 2000 && trig_frames_done == start_cycle; i++) @(negedge core_clk);
+    if (trig_frames_done == start_cycle) fail("trigger frame never read");
+    wait_frame(frame_mark, KIND_ACK, ACK_CYCLES + SENDER_SLACK, index);
+    if (index < 0) fail("no acknowledge-only frame after the discarded trigger frame");
+    else begin
+      expect_equal("TACK after a discarded trigger frame", frames[index].tack, host_trig_seq);
+      if (frames[index].start - trig_present_cycle < ACK_CYCLES)
+        fail("acknowledge-only frame before 20 us after the discarded trigger frame");
+    end
+    if (taken[1].size() != 0) fail("MsgD sent from a discarded trigger frame");
+    expect_register("FRAMES_DISCARDED", FRAMES_DISCARDED, 32'h0000_FFFF, 32'd2);
+    expect_register("RX_SEQUENCE trigger", RX_SEQUENCE, 32'hFFFF_0000, 32'(host_trig_seq) << 16);
+    end_check();
+
+    // ------------------------------------------------------------------------
     // A lost or stalled bulk frame holds no trigger back
     begin_check("lost_bulk_keeps_trigger");
     done_before = bulk_frames_done;

@@ -48,3 +48,11 @@ unit-hostspec-bad-timers: $(HOSTSPEC_BUILD)/short/Vtb_hostspec
 	    || { echo "$$check did not fail with shortened timers"; exit 1; }; \
 	  echo "$$check: caught"; \
 	done
+
+# ============================================================================
+# Broken copies of the bridge, outside CI
+# ============================================================================
+.PHONY: unit-hostspec-mutants
+
+unit-hostspec-mutants:
+	python3 tb/unit/hostspec/mutants.py --work $(HOSTSPEC_BUILD)/mutants
