@@ -25,7 +25,7 @@ import mutants as host_mutants  # noqa: E402
 
 FLAGS = ["--binary", "--timing", "--assert", "-j", "2", "--timescale", "1ns/1ps", "-Wall",
          "-Wno-UNUSEDSIGNAL", "-Wno-PROCASSINIT", "-Wno-TIMESCALEMOD", "-Wno-BLKSEQ",
-         "-Wno-INITIALDLY", "-Wno-SYNCASYNCNET", "-Wno-MULTIDRIVEN", "-Wno-WIDTHTRUNC",
+         "-Wno-INITIALDLY", "-Wno-SYNCASYNCNET", "-Wno-WIDTHTRUNC",
          "-Wno-WIDTHEXPAND"]
 
 # The register arbiter sits outside host_bridge, so its variant is not run.

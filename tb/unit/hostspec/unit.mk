@@ -6,7 +6,7 @@ HOSTSPEC_BUILD := build/unit-hostspec
 HOSTSPEC_RTL   := $(shell cat rtl/host/host.f)
 HOSTSPEC_FLAGS := --binary --timing --assert -j 2 --timescale 1ns/1ps -Wall \
                   -Wno-UNUSEDSIGNAL -Wno-PROCASSINIT -Wno-TIMESCALEMOD -Wno-BLKSEQ -Wno-INITIALDLY \
-                  -Wno-SYNCASYNCNET -Wno-MULTIDRIVEN -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND
+                  -Wno-SYNCASYNCNET -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND
 
 .PHONY: unit-hostspec
 
