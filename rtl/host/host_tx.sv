@@ -331,6 +331,11 @@ module host_tx #(
   logic [31:0] trigger_payload;
   logic        trigger_done;
   logic        trigger_started;
+  logic        trigger_waiting;
+
+  // trigger_full falls an edge after the frame's last word, so the frame
+  // choice in that cycle must not take the same trigger again
+  assign trigger_waiting = trigger_full && !trigger_done;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -431,8 +436,8 @@ module host_tx #(
 
   // Trigger frames go first, then a closed bulk half, then an acknowledge
   assign send_half_next       = half_ready[0] ? 1'b0 : 1'b1;
-  assign sender_take_half     = frame == FRAME_NONE && !sequence_clear_pending && !trigger_full && |half_ready;
-  assign frame_start          = frame == FRAME_NONE && !sequence_clear_pending && (trigger_full || |half_ready || ack_due);
+  assign sender_take_half     = frame == FRAME_NONE && !sequence_clear_pending && !trigger_waiting && |half_ready;
+  assign frame_start          = frame == FRAME_NONE && !sequence_clear_pending && (trigger_waiting || |half_ready || ack_due);
 
   // Frame header words, then the record words
   logic [31:0] header_word;
@@ -522,7 +527,7 @@ module host_tx #(
           sequence_bulk          <= '0;
           sequence_trigger       <= '0;
           sequence_clear_pending <= 1'b0;
-        end else if (trigger_full) begin
+        end else if (trigger_waiting) begin
           frame            <= FRAME_TRIGGER;
           frame_kind       <= 8'h01;
           frame_sequence   <= sequence_trigger;

@@ -40,6 +40,9 @@ module deskew
   logic [2:0]       head_other;
   logic [2:0]       pop;
   logic [2:0]       leading;
+  logic [PW:0]      level [3];
+  logic [PW:0]      lowest;
+  logic [2:0]       leading_held;
 
   always_comb begin
     for (int l = 0; l < 3; l++) begin
@@ -48,8 +51,12 @@ module deskew
       head_com[l]   = head_entry[l].com;
       head_other[l] = !head_com[l] && !head[l].error;
       in_ready[l]   = !full[l];
-      leading[l]    = write_pointer[l] - read_pointer[l] > (PW + 1)'(MAX_LEAD);
+      level[l]      = write_pointer[l] - read_pointer[l];
     end
+
+    lowest = level[0];
+    for (int l = 1; l < 3; l++) if (level[l] < lowest) lowest = level[l];
+    for (int l = 0; l < 3; l++) leading[l] = level[l] - lowest > (PW + 1)'(MAX_LEAD);
   end
 
   for (genvar l = 0; l < 3; l++) begin : g_lane
@@ -78,13 +85,19 @@ module deskew
   // Boundary search
   // A lane waits at the first symbol after a COM that is not itself a COM.
   // Every ordered set that is not a COM run has such a boundary at the same
-  // column on all lanes, so the lanes are aligned when all three wait. A lane
-  // that has run more than MAX_LEAD symbols ahead of the others while waiting
+  // column on all lanes, so the lanes are aligned when all three wait. Once
+  // all three wait, a lane more than MAX_LEAD symbols ahead of the lowest
   // gives up its boundary, because the others have missed that one and will
-  // wait at the next, one training set later.
+  // wait at the next, one training set later. Judging only when all three
+  // wait keeps a lane exactly MAX_LEAD ahead from giving up its boundary in
+  // the cycle that the others arrive. The lead is registered, so the
+  // judgement falls in the second cycle of the wait, when nothing has
+  // popped since the first.
   logic [2:0] after_com;
   logic [2:0] waiting;
   logic       all_waiting;
+  logic       all_waited;
+  logic       judged;
   logic       all_ready;
   logic       mixed;
 
@@ -95,8 +108,20 @@ module deskew
     mixed       = |head_com && |head_other;
     if (!enable)          pop = '0;
     else if (locked)      pop = all_ready ? 3'b111 : 3'b000;
-    else if (all_waiting) pop = '0;
-    else                  pop = ~empty & (~waiting | leading);
+    else if (all_waiting) pop = judged ? leading_held : 3'b000;
+    else                  pop = ~empty & (~waiting | full);
+  end
+
+  assign judged = all_waiting && all_waited;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      all_waited   <= 1'b0;
+      leading_held <= '0;
+    end else begin
+      all_waited   <= enable && !locked && all_waiting && !judged;
+      leading_held <= leading;
+    end
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -126,7 +151,7 @@ module deskew
           locked     <= 1'b0;
           after_com  <= '0;
         end
-      end else if (all_waiting) begin
+      end else if (judged && leading_held == '0) begin
         locked <= 1'b1;
       end else begin
         for (int l = 0; l < 3; l++) begin

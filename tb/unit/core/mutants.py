@@ -58,8 +58,8 @@ MUTANTS = {
         "train", "ERROR"),
     "deskew_lead_unbounded": (
         "deskew.sv",
-        "leading[l]    = write_pointer[l] - read_pointer[l] > (PW + 1)'(MAX_LEAD);",
-        "leading[l]    = full[l];",
+        "for (int l = 0; l < 3; l++) leading[l] = level[l] - lowest > (PW + 1)'(MAX_LEAD);",
+        "for (int l = 0; l < 3; l++) leading[l] = 1'b0;",
         "deskew", "not flagged by the first ordered set"),
     "skew_check_off": (
         "deskew.sv",

@@ -8,6 +8,8 @@ HOSTSPEC_FLAGS := --binary --timing --assert -j 2 --timescale 1ns/1ps -Wall \
                   -Wno-UNUSEDSIGNAL -Wno-PROCASSINIT -Wno-TIMESCALEMOD -Wno-BLKSEQ -Wno-INITIALDLY \
                   -Wno-SYNCASYNCNET -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND
 
+UNIT_TESTS += unit-hostspec
+
 .PHONY: unit-hostspec
 
 $(HOSTSPEC_BUILD)/Vtb_hostspec: tb/unit/hostspec/tb_hostspec.sv $(HOSTSPEC_RTL) sim/prims/USRMCLK.sv
