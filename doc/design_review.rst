@@ -128,9 +128,10 @@ The findings of the first review are given in the next table.
        with the same settings is the fallback.
      - Bring-up image placed and routed, with no edge clock routed through
        fabric.
-     - run: nextpnr routes the bridge but leaves out its mode bit, so banks
-       2 and 3 use the right-side PLL; every edge-clock pin traced to
-       dedicated routing on four seeds (runs 01 and 05)
+     - run: nextpnr routes the bridge but leaves out its mode bit (run 01);
+       the flow now adds the bit before ecppack and checks it in the
+       unpacked bitstream, banks 2 and 3 take the link PLL through the
+       bridge, and every edge-clock pin traces to dedicated routing (run 09)
 
 2 Cases of the Second Review
 ============================

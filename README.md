@@ -18,7 +18,7 @@ Ethernet MAC, host bridge, register arbiter, flash controller and link
 statistics are built and tested as units but are not yet in the top level,
 so each link's crossbar ports still end in a traffic port driven over JTAG
 (doc/interface.rst section 2.7), and the PHY, flash and sideband pins are
-held at safe levels. The product image places and routes at RUN10_FILL of the
+held at safe levels. The product image places and routes at 76% of the
 device's logic cells (run 10) but misses its core and gear clocks.
 
 ## Documents
@@ -94,31 +94,33 @@ commits.
 | every port has its pin and I/O standard | met | gen_pins.py checks, constraints-check |
 | one PLL for the edge clocks of all four link banks | met | run 09: banks 2 and 3 through the left bridge, the bridge's mode bit added before ecppack and checked in the unpacked bitstream (planted fault F004 caught) |
 | every clock met, hold too, on the committed seed | met for the bring-up image | CI_PNR |
-| every clock met, hold too, in the product image | open | RUN10_TIMING |
-| complete product within 62,700 logic cells and 177 EBR | open | run 10: RUN10_CELLS with the traffic ports and without the crossbar, MAC, host bridge and flash controller; the units not yet in it measure 11,572 sites (crossbar 6,522, MAC 2,072, bridge 2,296, flash and statistics 1,162) against 8,700 |
-| each unit of a link within its budget line | partly | transmit assembler 4,079 (4,100), link layer transmit 1,887 (1,900), receive path 2,551 (2,300), lane core 1,294 (1,300), lane gear 1,189 (900); one link 10,999 against 10,500 |
+| every clock met, hold too, in the product image | open | run 10, seed 23, the one of four seeds on which router2 converged: core_clk 53.52 MHz (72), gear_clk 110.71 and 111.87 MHz (120), every other clock met, hold margin at least 0.108 ns, every crossing within its period but the reset assertion from ref_clk into the right gear clock (9.50 ns against 8.33) |
+| complete product within 62,700 logic cells and 177 EBR | open | run 10: 64,186 logic cells (76%) and 175 EBR with the traffic ports and without the crossbar, MAC, host bridge and flash controller; the units not yet in it measure 11,572 sites (crossbar 6,522, MAC 2,072, bridge 2,296, flash and statistics 1,162) against 8,700 |
+| each unit of a link within its budget line | partly | transmit assembler 4,079 (4,100), link layer transmit 1,887 (1,900), receive path 2,551 (2,300), lane core 1,348 (1,300), lane gear 1,189 (900); one link 11,054 against 10,500 |
 | regions per link beside its banks | open | regions, generator and placement check built (run 09); no product image has been placed with them |
-| credit-check-to-grant loop and CRC trees in the routed image | open | RUN10_PATHS |
+| credit-check-to-grant loop and CRC trees in the routed image | open | run 10 path report, seed 23, against 13.89 ns: credit loop 14.52 ns (3 of 3,959 inputs fail), transmit ECRC 16.37 ns, transmit LCRC 15.31 ns; receive LCRC 13.73 ns, receive ECRC 13.34 ns and receive framer 13.73 ns meet; pair controllers 8.94 and 9.03 ns against 8.33 |
 | no edge clock through fabric | met | runs 05 to 10, all edge-clock pins on dedicated routing |
 | bitstream packs | met for the bring-up image | `make pack`, seed 1 |
 | every link trains through skew, jitter, drift and wraps with no pattern error | met in simulation | sim-short on the bring-up image: links 0 and 4 wrap every pair both ways; sim-long on the RTL of commit 172269d: all links, 24 passed (not rerun since) |
 | lost clock or pulled card retrains that link alone | met in simulation | sim-short disturb run |
 | reset of each clock domain alone in mid-traffic, access in the first cycle after it | met in simulation | sim-short resets run, unit tests of the CDC cells, registers, MAC and bridge |
 | 55/45 returned clock leaves Detect | met in simulation | sim-short duty run, gear unit test |
-| units out of context a third faster than their clocks | partly | seed 1 unless named: core side 103.53 MHz (96), pair controller 178.09 and 184.71 MHz (160), gear side 197.39 and 193.99 MHz (160), transmit assembler 105.33 and 106.20 MHz (96), link layer 93.88 MHz on seed 1 (96, not met) and 99.82 and 100.32 MHz on seeds 2 and 3, MAC 117.95 to 122.50 MHz (96) and 170.94 MHz and above (167) on four seeds, host bridge 97.97 and 103.68 MHz, flash 110.38 MHz, statistics 98.80 MHz, crossbar 82.39 and 83.63 MHz (96, not met) |
+| units out of context a third faster than their clocks | partly | seed 1 unless named: core side 99.49 MHz (96), pair controller 178.09 and 184.71 MHz (160), gear side 197.39 and 193.99 MHz (160), transmit assembler 105.33 and 106.20 MHz (96), link layer 93.88 MHz on seed 1 (96, not met) and 99.82 and 100.32 MHz on seeds 2 and 3, MAC 117.95 to 122.50 MHz (96) and 170.94 MHz and above (167) on four seeds, host bridge 97.97 and 103.68 MHz, flash 110.38 MHz, statistics 98.80 MHz, crossbar 82.39 and 83.63 MHz (96, not met) |
 | protocol model-checked before the ordering and replay RTL | partly | both Murphi models pass with 21 broken variants caught, including loss with link-down, reads with triggers on a lossy link and two slots reading each other; the crossbar's non-posted tables were written after the model run, its input slots before it; the transmit arbiter and replay RTL were written before the first model results |
 | transmit path of all five links against the Python model at top level | met in simulation | sim-short: six traffic runs through lanes and pins, every card's TLP stream bit for bit per channel, with credit starvation, Nak and replay, a pulled card, a descriptor store failure on one link and review findings 2 and 3 |
 | receive path of all five links at top level | met in simulation | sim-short: five receive runs with wire faults, duplicates, gaps, oversize and non-posted VC1 TLPs and full receive queues; sink transfers, signature and all 16 receive counters against each card's record |
 | 85% payload, 5 us trigger bound, card pull mid-transfer | open | budgets (doc/specification.rst section 9: payload share 85.04% at the AOS floor of 53 us); a trigger behind a VC0 replay reaches its card 1,463 ns after its push (traffic run, transmit side only); the system runs need the crossbar, MAC and bridge in the top level |
 | 90% line coverage | not rerun | `make coverage` on the RTL of commit 9315f36: 96.5%; not run on the new units at top level, which are not there yet |
 | Icarus four-state run shows no unknown control output after reset | met | `make sim-4state` on the RTL of commit 9009be6: 0 of 199,999 samples unknown; the unedited DELAYF and JTAGG models compile; in `make release`, not in CI |
-| gate-level smoke test | GATE_STATUS | GATE_EVIDENCE |
+| gate-level smoke test | met for the bring-up image | `make gate-smoke` (in `make release`): the synthesized bring-up netlist trains every link through skew, reads the register map, catches an injected error and counts the clocks, 5 passed, about 9 minutes; seen failing on injected errors and on a planted LUT fault; the product image's transaction layer is not run at gate level |
 
 ## Known issues
 
-1. Area. The units of a link take 10,999 sites against the 10,500 of the
+1. Area. The units of a link take 11,054 sites against the 10,500 of the
    area budget (architecture plan, section 12.2): the receive path 2,551
-   against 2,300 and the lane gear side 1,189 against 900 miss their lines.
+   against 2,300, the lane gear side 1,189 against 900 and the lane core
+   side 1,348 against 1,300 miss their lines. The core side met its line at
+   1,294 until the deskew fix of item 20 added 54 sites.
    The gear side has had three reductions (1,711 to 1,282 in run 07, then
    to 1,183 and 1,189, runs/08-unit-area.md); what is left is the pair
    controller's per-pair judges, aligners and tap counters and the bit-length
@@ -128,11 +130,21 @@ commits.
    multiplexer of that width alone maps to about 2,000 LUT4). The units not
    yet in the top level measure 11,572 sites against the 8,700 of the shared
    units, and the seven clock monitors (about 630 sites) are not counted in
-   any line. The complete product would need about COMPLETE_ESTIMATE logic
+   any line. The complete product would need about 72,000 logic
    cells against 62,700. A narrower crossbar port and one receive RAM for
    headers and payload are the reductions found so far, each of which
    changes an interface or the receive class sizes.
-2. The product image misses timing (run 10): RUN10_KI.
+2. The product image misses timing (run 10): core_clk 53.52 MHz against 72 and the gear clocks
+   110.71 and 111.87 MHz against 120, on seed 23, the only one of four seeds
+   on which router2 converged. The worst core path runs from a link's
+   flow_up register at row 75 to its arbiter at row 33 and on through the
+   descriptor store's SECDED encoder; 16.15 of its 18.68 ns are routing,
+   because nothing keeps a link's cells together (item 3). The credit loop
+   misses by 0.63 ns on 3 inputs, the transmit ECRC by 2.48 ns and the
+   transmit LCRC by 1.42 ns; the receive groups meet. The reset assertion
+   from ref_clk into the right gear clock exceeds its bound (9.50 ns against
+   8.33). `make release` cannot pass its timing checks, and the committed
+   seed is that of the bring-up image.
 3. No product image has been placed with the regions (run 09). The static
    placer moves cells into their regions only in its final legalisation,
    which did not end within an hour on any seed; HeAP failed on a gear-strip
@@ -182,7 +194,13 @@ commits.
    broadcast address until the first host frame; the completion timeout
    fires between 72,192 and 72,460 cycles; at most 4 reads are outstanding
    and completions of more than 64 DWs are dropped; its frame model was
-   written after its RTL.
+   written after its RTL. An independent testbench written from the
+   documents found a slot trigger sent to the host twice, now fixed, and
+   found the documents silent on the point from which the 20 us acknowledge
+   timer runs, the delay of an ERROR record after a timeout, and the TAG and
+   byte enables of records and messages that the bridge makes; the
+   specification's section 6.3 and the RTL name the trigger receive port
+   trig_rx where Root Card Interfaces section 10 has trigger_rx.
 10. MAC: received frames keep the sender's padding, so the bridge takes the
     length from BYTES; an eth_tx_clk reset loses the cut frame and a whole
     frame in the 16-word crossing FIFO; trigger frames are limited to 124
@@ -209,7 +227,8 @@ commits.
     saved sites are inputs that are constant in the image and would fold away
     there anyway.
 14. Area and timing figures of the lane core side and the transmit
-    assembler sit close to their lines: edits that keep the function move
+    assembler sit close to their lines (the core side 99.49 MHz against 96
+    out of context): edits that keep the function move
     them by 15 to 70 sites and up to 10 MHz. The bring-up image's gear clocks
     failed on seed 1 after a core-only change and passed after a gear change;
     only seed 1 is run. The gear side's held pair counts have no gear reset,
@@ -245,7 +264,17 @@ commits.
     cycles apart, and its unit test has no mutant list. The number of InitFC2
     DLLPs a card sends per link-up, now that the root sends its first
     UpdateFC when initialization ends, was not measured.
-20. MUTANT_KI
+20. The lane-core mutant list has 31 rows; the two that escaped
+    (deskew_lead_unbounded and config_restart_missed) are caught by the
+    directed tests deskew and com_run, written from the specification. The
+    deskew test found that a lane exactly 3 symbols ahead was not carried in
+    3 of 16 runs, which is fixed. After that fix only the four deskew and
+    Config rows were rerun, not the whole list. A check that an end stays in
+    Config on COM before it has heard the other end could never fail and
+    was removed, so that condition is not tested. The top-level checker
+    sensitivity test counts 3 errors for one corrupted symbol at the default
+    AOS interval of 2 us, which it does not accept, so the runs that use it
+    set 1 us.
 21. In one lossy run of the link-layer unit test (seed 2) one end retrains
     once, where it did not before the credit timing changed. Every TLP is
     still delivered and the test passes.

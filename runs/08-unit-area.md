@@ -79,9 +79,11 @@ scripts/unit_area.py` on the RTL of the commit that this record lands in.
 | lane core side | 1,300 | 2,023 | 1,294 | 0 | bring-up functions out of the product image; 8b/10b decoder folded onto one form of each group; training timers as LFSRs |
 | lane gear side | 900 | 1,278 | 1,189 | 0 | eye map ring, wrap and probe counters and their snapshot out of the product image; one edge of the earlier eye kept a pair and an eye's width and centre worked out once at its close |
 
-The gear side measured 1,183 after its first attempt, 1,196 once the joint
+A later fix of the deskew boundary search (a lane exactly 3 symbols ahead
+was not carried) took the core side from 1,294 to 1,348 sites, over its
+line. The gear side measured 1,183 after its first attempt, 1,196 once the joint
 reset of cdc_handshake gained its power-on term (two instances in
-lane_gear), and 1,189 after the second attempt. One link now takes 11,000
+lane_gear), and 1,189 after the second attempt. One link now takes 11,054
 sites against 10,500.
 
 The shared units were built in this work and measured the same way: the
@@ -103,8 +105,7 @@ descriptors of both channels are all named functions, and one RAM for
 headers and payload (which changes the class sizes of section 6.1) is the
 reduction in view. The transmit assembler meets its line by 21 sites, and
 abc9's mapping moves the flattened count by 30 to 70 sites on edits that
-keep the function, so later changes can push it over. The core side meets
-its line by 6 sites with the same caveat.
+keep the function, so later changes can push it over.
 
 Not done: no unit was measured in the placed image, where nextpnr's count
 differs from these sites by up to 3% (run 07).
