@@ -281,3 +281,9 @@ commits.
 22. A core reset keeps the traffic port's staged words (review of the unit
     reductions, finding 3); this is stated in the specification but not
     tested.
+23. Repeated code found by a duplicate scan of this work: the crossbar's
+    package repeats the descriptor field layout and helper functions of the
+    transmit and receive packages (about 40 lines each), and the bulk and
+    trigger readers of the host bridge repeat their frame-header parsing
+    (about 25 lines). One shared descriptor package and one header parser
+    are to replace them when the crossbar and bridge go into the top level.
