@@ -82,8 +82,9 @@ inputs changes; `build/` holds all results.
 ## Status
 
 The test results and the place-and-route figures of the image that `make
-test` places come from `.ci/run` on a clean clone of commit CI_COMMIT with an
-empty HOME (CI_FIGURES). The figures of the product image come from run 10
+test` places come from `.ci/run` on a clean clone of commit f8439be with an
+empty HOME (23 checks passed, 0 failed, no known miss, 566 s; the four
+planted faults each caught; sim-short 44 passed). The figures of the product image come from run 10
 (RTL of commit 50ab44a, seeds 1, 11, 23 and 37). Unit sizes come from
 `scripts/unit_area.py` on the RTL now committed, and out-of-context figures
 from each unit's own runs, named in runs/08-unit-area.md and in the merge
@@ -93,7 +94,7 @@ commits.
 |---|---|---|
 | every port has its pin and I/O standard | met | gen_pins.py checks, constraints-check |
 | one PLL for the edge clocks of all four link banks | met | run 09: banks 2 and 3 through the left bridge, the bridge's mode bit added before ecppack and checked in the unpacked bitstream (planted fault F004 caught) |
-| every clock met, hold too, on the committed seed | met for the bring-up image | CI_PNR |
+| every clock met, hold too, on the committed seed | met for the bring-up image | CI, seed 1: core_clk 89.73 MHz (72), gear_clk 143.72 and 141.84 MHz (120), hold margin at least 0.243 ns; 17,707 logic cells |
 | every clock met, hold too, in the product image | open | run 10, seed 23, the one of four seeds on which router2 converged: core_clk 53.52 MHz (72), gear_clk 110.71 and 111.87 MHz (120), every other clock met, hold margin at least 0.108 ns, every crossing within its period but the reset assertion from ref_clk into the right gear clock (9.50 ns against 8.33) |
 | complete product within 62,700 logic cells and 177 EBR | open | run 10: 64,186 logic cells (76%) and 175 EBR with the traffic ports and without the crossbar, MAC, host bridge and flash controller; the units not yet in it measure 11,572 sites (crossbar 6,522, MAC 2,072, bridge 2,296, flash and statistics 1,162) against 8,700 |
 | each unit of a link within its budget line | partly | transmit assembler 4,079 (4,100), link layer transmit 1,887 (1,900), receive path 2,551 (2,300), lane core 1,348 (1,300), lane gear 1,189 (900); one link 11,054 against 10,500 |
