@@ -7,6 +7,7 @@ TB_BUILD      := $(BUILD)/tb
 TB_TOP        := tb_rootcard
 TB_MODEL      := $(TB_DIR)/link_code_pkg.sv $(TB_DIR)/card_tlp.sv $(TB_DIR)/card_link_model.sv \
                  $(TB_DIR)/slot_card_model.sv
+TB_INCLUDES   := $(TB_DIR)/system_peer.svh $(TB_DIR)/system_host.svh
 TB_SOURCES    := $(TB_DIR)/link_code_pkg.sv $(TB_DIR)/register_map_pkg.sv $(TB_DIR)/card_tlp.sv \
                  $(TB_DIR)/card_link_model.sv $(TB_DIR)/slot_card_model.sv $(TB_DIR)/tb_jtag_master.sv \
                  $(TB_DIR)/tb_rootcard.sv
@@ -16,7 +17,7 @@ TB_RUN        := $(PYTHON) $(TB_DIR)/run_sim.py --list $(TB_DIR)/test_list.txt -
 
 # No delay in the testbench or the primitive models is zero at run time.
 # The design's assertions are compiled in on every Verilator version.
-TB_FLAGS      := --timing --no-sched-zero-delay --timescale 1ps/1ps --assert
+TB_FLAGS      := -I$(TB_DIR) --timing --no-sched-zero-delay --timescale 1ps/1ps --assert
 # The generated code runs as fast at -O1 as at -O2 and builds in two thirds
 # of the time
 TB_VERILATOR  := verilator --binary $(TB_FLAGS) -j 2 -O2 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
@@ -49,13 +50,13 @@ TB_PRODUCT    := $(TB_BUILD)/rtl/V$(TB_TOP)
 TB_BRINGUP    := $(TB_BUILD)/bringup/V$(TB_TOP)
 TB_BINARIES    = --binary product=$(TB_PRODUCT) --binary bringup=$(TB_BRINGUP)
 
-$(TB_PRODUCT): $(TB_SOURCES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB_DESIGN)
+$(TB_PRODUCT): $(TB_SOURCES) $(TB_INCLUDES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB_DESIGN)
 	@mkdir -p $(TB_BUILD)/rtl
 	$(TB_VERILATOR) --top-module $(TB_TOP) --Mdir $(TB_BUILD)/rtl -o V$(TB_TOP) \
 	  $(addprefix -f ,$(TB_LISTS)) $(TB_SOURCES) > $(TB_BUILD)/rtl/build.log 2>&1 \
 	  || { tail -n 40 $(TB_BUILD)/rtl/build.log; exit 1; }
 
-$(TB_BRINGUP): $(TB_SOURCES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB_DESIGN)
+$(TB_BRINGUP): $(TB_SOURCES) $(TB_INCLUDES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB_DESIGN)
 	@mkdir -p $(TB_BUILD)/bringup
 	$(TB_VERILATOR) --top-module $(TB_TOP) -DBRINGUP_IMAGE --Mdir $(TB_BUILD)/bringup -o V$(TB_TOP) \
 	  $(addprefix -f ,$(TB_LISTS)) $(TB_SOURCES) > $(TB_BUILD)/bringup/build.log 2>&1 \
@@ -82,13 +83,13 @@ sim-lint:
 COVERAGE_SUITE ?= short
 
 # Both images are built with coverage, and the lines of the two are summed
-$(TB_BUILD)/coverage/product/V$(TB_TOP): $(TB_SOURCES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB_DESIGN)
+$(TB_BUILD)/coverage/product/V$(TB_TOP): $(TB_SOURCES) $(TB_INCLUDES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB_DESIGN)
 	@mkdir -p $(@D)
 	$(TB_VERILATOR) --coverage-line --top-module $(TB_TOP) --Mdir $(@D) -o V$(TB_TOP) \
 	  $(addprefix -f ,$(TB_LISTS)) $(TB_SOURCES) > $(@D)/build.log 2>&1 \
 	  || { tail -n 40 $(@D)/build.log; exit 1; }
 
-$(TB_BUILD)/coverage/bringup/V$(TB_TOP): $(TB_SOURCES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB_DESIGN)
+$(TB_BUILD)/coverage/bringup/V$(TB_TOP): $(TB_SOURCES) $(TB_INCLUDES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB_DESIGN)
 	@mkdir -p $(@D)
 	$(TB_VERILATOR) --coverage-line --top-module $(TB_TOP) -DBRINGUP_IMAGE --Mdir $(@D) -o V$(TB_TOP) \
 	  $(addprefix -f ,$(TB_LISTS)) $(TB_SOURCES) > $(@D)/build.log 2>&1 \

@@ -2016,6 +2016,12 @@ module tb_rootcard;
   endtask
 
   // ==========================================================================
+  // System runs
+  // ==========================================================================
+`include "system_peer.svh"
+`include "system_host.svh"
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   bit linked;
@@ -2043,7 +2049,10 @@ module tb_rootcard;
 
     // A traffic run trains every link without pattern mode, so the cards
     // stay out until the setup is written
-    if (tests_option == "receive") begin
+    if (tests_option == "peer" || tests_option == "host") begin
+      if (tests_option == "peer") test_peer();
+      else                        test_host();
+    end else if (tests_option == "receive") begin
       for (int link = 0; link < 5; link++) control[link].inserted = 1'b0;
       test_receive();
     end else if (tests_option != "all" && selected("traffic")) begin
