@@ -95,6 +95,10 @@ module rx_ingress
   logic [31:0]      last_word;
   logic             ecrc_last;
 
+  // Last header word, DW3 or the DW2 of a 3 DW header
+  logic [6:0]       header_end;
+  assign header_end = header[0][29] ? 7'd3 : 7'd2;
+
   // beat_index counts the words from the first payload word, negative over
   // the header, and moves with word_index in its own register to keep a
   // subtraction out of the write paths
@@ -153,7 +157,8 @@ module rx_ingress
     end else if (body_valid && !lk_link_reset && !verdict_valid) begin
       if (word_index != 7'h7F) beat_index <= beat_index + 8'd1;
       if (first_word) beat_index <= body_word[29] ? 8'hFD : 8'hFE;
-      if (word_index < 7'd4) header[word_index[1:0]] <= body_word;
+      if (word_index < 7'd3) header[word_index[1:0]] <= body_word;
+      if (word_index == header_end) header[3] <= body_word;
 
       if (first_word) begin
         space     <= body_space;
@@ -185,9 +190,9 @@ module rx_ingress
   // share one write bus. Targets: 0 header RAM, 1 posted RAM, 2 completion RAM.
   // Each RAM word is the current body word over the last one, both with
   // their bytes reversed as the crossbar carries payload, so headers and
-  // payload need no multiplexer. The second header word goes out with word
-  // 3 for both header sizes, so a 3 DW header holds the next word's bytes
-  // in its unused upper half. Payload words go out in pairs, and the last
+  // payload need no multiplexer. The second header word goes out with the
+  // last header DW, so a 3 DW header holds DW2 over DW1 and its address
+  // sits where a 4 DW header has it. Payload words go out in pairs, and the last
   // beat of an odd count goes with the ECRC word after it, whose bytes fill
   // the unused upper half.
   logic [31:0] last_swapped;
@@ -204,10 +209,10 @@ module rx_ingress
       write_valid <= 1'b0;
 
       if (body_valid && !lk_link_reset && !verdict_valid && store_vc0) begin
-        if (word_index == 7'd1 || word_index == 7'd3) begin
+        if (word_index == 7'd1 || word_index == header_end) begin
           write_valid   <= 1'b1;
           write_target  <= 2'd0;
-          write_address <= {2'b00, kind, slot, word_index[1]};
+          write_address <= {2'b00, kind, slot, word_index != 7'd1};
         end
 
         if (in_payload && beat_index[0] && beat_index[6:0] <= beats) begin

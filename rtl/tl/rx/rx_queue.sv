@@ -266,16 +266,94 @@ module rx_queue
   end
 
   // Descriptor from the stored header, with the stored beat count, which a
-  // double-bit error in the header cannot change
-  descriptor_t descriptor;
-  always_comb begin
-    descriptor = header_descriptor({byte_swap(header_high[63:32]), byte_swap(header_high[31:0]),
-                                    byte_swap(header_low[63:32]), byte_swap(header_low[31:0])},
-                                   1'b0, current_kind, PORT);
-    descriptor.poisoned = descriptor.poisoned || poisoned;
-    if (current_kind != KIND_NP) begin
-      descriptor.with_data = current_beats != 0;
-      if (current_beats != 0) descriptor.length = 10'(current_beats);
+  // double-bit error in the header cannot change. Ingress stores DW2 of a
+  // 3 DW header in the place of DW3 too, so an address always ends in the
+  // fourth place.
+  logic [3:0][31:0] stored;
+  logic             completion;
+  logic             four_dw;
+  logic             message;
+  logic             load_descriptor;
+  descriptor_t      offered;
+
+  assign stored          = {byte_swap(header_high[63:32]), byte_swap(header_high[31:0]),
+                            byte_swap(header_low[63:32]), byte_swap(header_low[31:0])};
+  assign completion      = current_kind == KIND_CPL;
+  assign four_dw         = stored[0][29];
+  assign message         = !completion && stored[0][28:24] == 5'b10010;
+  assign load_descriptor = state == R_OFFER && !flush_pending && !lk_link_reset && xb_ready[current_kind];
+  assign xb_desc         = offered;
+
+  // Fields that do not apply to the form are cleared on the flip-flops' own
+  // reset input, which saves a gate a bit
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      offered.vc        <= 1'b0;
+      offered.kind      <= '0;
+      offered.message   <= 1'b0;
+      offered.with_data <= 1'b0;
+      offered.poisoned  <= 1'b0;
+      offered.length    <= '0;
+      offered.requester <= '0;
+      offered.tag       <= '0;
+      offered.source    <= '0;
+    end else if (load_descriptor) begin
+      offered.vc        <= 1'b0;
+      offered.kind      <= current_kind;
+      offered.message   <= message;
+      offered.with_data <= current_kind == KIND_NP ? stored[0][30] : current_beats != 0;
+      offered.poisoned  <= stored[0][14] || poisoned;
+      offered.length    <= current_kind == KIND_NP || current_beats == 0 ? stored[0][9:0]
+                                                                         : 10'(current_beats);
+      offered.requester <= completion ? stored[3][31:16] : stored[1][31:16];
+      offered.tag       <= completion ? stored[3][15:8] : stored[1][15:8];
+      offered.source    <= PORT;
+    end
+  end
+
+  // Request fields
+  always_ff @(posedge core_clk) begin
+    if (reset || (load_descriptor && (completion || message))) begin
+      offered.first_be <= '0;
+      offered.last_be  <= '0;
+    end else if (load_descriptor) begin
+      offered.first_be <= stored[1][3:0];
+      offered.last_be  <= stored[1][7:4];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset || (load_descriptor && (completion || !(message || four_dw))))
+      offered.address[63:32] <= '0;
+    else if (load_descriptor)
+      offered.address[63:32] <= stored[2];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset || (load_descriptor && completion)) offered.address[31:7] <= '0;
+    else if (load_descriptor)                    offered.address[31:7] <= stored[3][31:7];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset) offered.address[6:2] <= '0;
+    else if (load_descriptor) offered.address[6:2] <= stored[3][6:2];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset || (load_descriptor && !(completion || message))) offered.address[1:0] <= '0;
+    else if (load_descriptor)                                   offered.address[1:0] <= stored[3][1:0];
+  end
+
+  // Completion fields
+  always_ff @(posedge core_clk) begin
+    if (reset || (load_descriptor && !completion)) begin
+      offered.completer  <= '0;
+      offered.status     <= '0;
+      offered.byte_count <= '0;
+    end else if (load_descriptor) begin
+      offered.completer  <= stored[1][31:16];
+      offered.status     <= stored[1][15:13];
+      offered.byte_count <= stored[1][11:0];
     end
   end
 
@@ -313,7 +391,6 @@ module rx_queue
       xb_sop             <= 1'b0;
       xb_eop             <= 1'b0;
       xb_kind            <= '0;
-      xb_desc            <= '0;
       xb_data            <= '0;
       release_valid      <= 1'b0;
       release_kind       <= '0;
@@ -397,7 +474,6 @@ module rx_queue
             xb_sop        <= 1'b1;
             xb_eop        <= current_beats == 0;
             xb_kind       <= current_kind;
-            xb_desc       <= descriptor;
             ecc_corrected     <= header_fixed;
             ecc_uncorrectable <= poisoned;
             read_address  <= data_read_pointer[current_kind == KIND_CPL];

@@ -67,9 +67,10 @@ module rx_vc1
   assign transfer         = xb_valid && xb_ready[xb_kind];
   assign done             = transfer && xb_eop;
 
-  // Request fields of the answer
+  // Ingress keeps DW2 of a 3 DW header in place 3 as well, so the address
+  // of a request always ends in place 3
   logic [6:2] request_address;
-  assign request_address = store_header[0][29] ? store_header[3][6:2] : store_header[2][6:2];
+  assign request_address = store_header[3][6:2];
 
   // ==========================================================================
   // Port
@@ -79,6 +80,85 @@ module rx_vc1
   assign offer_posted = posted_full && !posted_out && xb_ready[KIND_P]
                         && (!answer_full || !answer_older);
   assign offer_answer = answer_full && xb_ready[KIND_CPL] && (!posted_full || answer_older);
+
+  // ==========================================================================
+  // Descriptor
+  // ==========================================================================
+  // Fields that do not apply to the form are cleared on the flip-flops' own
+  // reset input, which saves a gate a bit
+  logic        load;
+  logic        message;
+  logic        four_dw;
+  descriptor_t offered;
+
+  assign load    = !sending && !flush_pending && !lk_link_reset && (offer_posted || offer_answer);
+  assign message = posted_header[0][28:24] == 5'b10010;
+  assign four_dw = posted_header[0][29];
+  assign xb_desc = offered;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      offered.vc         <= 1'b0;
+      offered.kind       <= '0;
+      offered.requester  <= '0;
+      offered.tag        <= '0;
+      offered.address[6:2] <= '0;
+      offered.completer  <= '0;
+      offered.status     <= '0;
+      offered.source     <= '0;
+    end else if (load) begin
+      offered.vc           <= 1'b1;
+      offered.kind         <= offer_posted ? KIND_P : KIND_CPL;
+      offered.requester    <= offer_posted ? posted_header[1][31:16] : answer_requester;
+      offered.tag          <= offer_posted ? posted_header[1][15:8] : answer_tag;
+      offered.address[6:2] <= offer_posted ? posted_header[3][6:2] : answer_lower[6:2];
+      offered.status       <= offer_posted ? 3'd0 : STATUS_UR;
+      offered.source       <= offer_posted ? PORT : SOURCE_CROSSBAR;
+    end
+  end
+
+  // Posted fields
+  always_ff @(posedge core_clk) begin
+    if (reset || (load && !offer_posted)) begin
+      offered.message        <= 1'b0;
+      offered.with_data      <= 1'b0;
+      offered.poisoned       <= 1'b0;
+      offered.length         <= '0;
+      offered.address[31:7]  <= '0;
+    end else if (load) begin
+      offered.message        <= message;
+      offered.with_data      <= posted_header[0][30];
+      offered.poisoned       <= posted_header[0][14];
+      offered.length         <= posted_header[0][9:0];
+      offered.address[31:7]  <= posted_header[3][31:7];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset || (load && (!offer_posted || message))) begin
+      offered.first_be <= '0;
+      offered.last_be  <= '0;
+    end else if (load) begin
+      offered.first_be <= posted_header[1][3:0];
+      offered.last_be  <= posted_header[1][7:4];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset || (load && !(offer_posted && (message || four_dw)))) offered.address[63:32] <= '0;
+    else if (load)                                                   offered.address[63:32] <= posted_header[2];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset || (load && offer_posted && !message)) offered.address[1:0] <= '0;
+    else if (load) offered.address[1:0] <= offer_posted ? posted_header[3][1:0] : answer_lower[1:0];
+  end
+
+  // Answer fields
+  always_ff @(posedge core_clk) begin
+    if (reset || (load && offer_posted)) offered.byte_count <= '0;
+    else if (load)                      offered.byte_count <= answer_count;
+  end
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
@@ -100,7 +180,6 @@ module rx_vc1
       xb_sop             <= 1'b0;
       xb_eop             <= 1'b0;
       xb_kind            <= '0;
-      xb_desc            <= '0;
       xb_data            <= '0;
       return_posted      <= 1'b0;
       return_request     <= 1'b0;
@@ -136,7 +215,6 @@ module rx_vc1
           xb_sop         <= 1'b1;
           xb_eop         <= 1'b0;
           xb_kind        <= KIND_P;
-          xb_desc        <= header_descriptor(posted_header, 1'b1, KIND_P, PORT);
           xb_data        <= posted_payload;
         end else if (offer_answer) begin
           sending        <= 1'b1;
@@ -145,8 +223,6 @@ module rx_vc1
           xb_sop         <= 1'b1;
           xb_eop         <= 1'b1;
           xb_kind        <= KIND_CPL;
-          xb_desc        <= unsupported_descriptor(answer_requester, answer_tag, answer_count,
-                                                   answer_lower);
         end
       end
 

@@ -408,6 +408,8 @@ def case_basic(rng):
         case.dllp(framing.DLLP_ACK, framing.ack_content(tag & 1, 100 + tag))
         case.dllp(framing.DLLP_UPDATEFC[POSTED], framing.fc_content(tag + 1, 16 * tag))
     case.tlp(completion_tlp(0, 8, 33, 0, status=4))
+    case.tlp(read_tlp(0, 0x3_0000_0104, 8, 34))
+    case.tlp(message_tlp(2, 0x66, 35, 8).with_(vc=0))
     case.tlp(message_tlp(4, 0x55, 1, 7))
     case.quiet()
     case.snapshot()
@@ -633,9 +635,10 @@ def case_ecc(rng):
     case.transfers[-1] = case.transfers[-1][:3] \
         + (descriptor(completion.with_(poisoned=True), PORT),) + case.transfers[-1][4:]
     case.wait(60)
-    # Bit 32 holds the unused fourth DW of the 3 DW header, so the fields
-    # reach the crossbar as sent
-    case.command(f"E 0 {header_double:X} 32")
+    # Bits 31:0 hold the copy of DW1 that a 3 DW header leaves in its second
+    # word, which a completion does not read, so the fields reach the
+    # crossbar as sent
+    case.command(f"E 0 {header_double:X} 0")
     case.command(f"E 0 {header_double:X} 71")
     case.counts["ecc_uncorrectable"] += 1
 
