@@ -81,10 +81,25 @@ module rx_counters #(
   // fold in the next cycle writes a cleared counter.
   logic [3:0]  taken;
   logic        taken_event;
-  logic        taken_zero;
   logic [16:0] sum;
-  assign sum    = 17'(taken_zero ? 16'h0 : fold_held) + 17'(prescale_count(taken)) + 17'(taken_event);
+  assign sum    = 17'(fold_held) + 17'(prescale_count(taken)) + 17'(taken_event);
   assign folded = sum[16] ? 16'hFFFF : sum[15:0];
+
+  // Slot being taken, picked by the one-hot reading_slot, which maps to fewer
+  // gates than a multiplexer on reading
+  logic [3:0] reading_prescale;
+  logic       reading_fired;
+  logic       reading_zero;
+  always_comb begin
+    reading_prescale = '0;
+    reading_fired    = 1'b0;
+    reading_zero     = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      reading_prescale |= reading_slot[i] ? prescale[i] : 4'd0;
+      reading_fired    |= reading_slot[i] && fired[i];
+      reading_zero     |= reading_slot[i] && zero[i];
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
@@ -95,8 +110,6 @@ module rx_counters #(
       folding_slot  <= SLOTS'(1);
       taken         <= '0;
       taken_event   <= 1'b0;
-      taken_zero    <= 1'b1;
-      fold_held     <= '0;
       folded_before <= '0;
       select_folded <= 1'b0;
       select_zero   <= 1'b1;
@@ -106,14 +119,17 @@ module rx_counters #(
       folding       <= reading;
       reading_slot  <= {reading_slot[SLOTS-2:0], reading_slot[SLOTS-1]};
       folding_slot  <= reading_slot;
-      taken         <= clear ? 4'd0 : prescale[reading];
-      taken_event   <= !clear && fired[reading];
-      taken_zero    <= clear || zero[reading];
-      fold_held     <= fold_word;
+      taken         <= clear ? 4'd0 : reading_prescale;
+      taken_event   <= !clear && reading_fired;
       folded_before <= folded;
       select_folded <= read_select == folding;
       select_zero   <= clear || (zero[read_select] && read_select != folding);
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset || clear || reading_zero) fold_held <= '0;
+    else                                 fold_held <= fold_word;
   end
 
   // Prescalers and zero marks, each clear on the reset input of its own

@@ -5,7 +5,7 @@
 module rx_credits #(
   // Per channel and kind (posted, non-posted, completion); 0 is infinite
   parameter logic [1:0][2:0][7:0]  INIT_HEADER = {8'd1, 8'd1, 8'd1, 8'd32, 8'd32, 8'd32},
-  parameter logic [1:0][2:0][11:0] INIT_DATA   = {12'd1, 12'd1, 12'd1, 12'd512, 12'd0, 12'd512}
+  parameter logic [1:0][2:0][11:0] INIT_DATA   = {12'd1, 12'd1, 12'd1, 12'd256, 12'd0, 12'd512}
 ) (
   input  logic                    core_clk,
   input  logic                    reset,

@@ -25,8 +25,7 @@ module rx_ingress
   input  logic [1:0][9:0]   data_start,
   input  logic [1:0][10:0]  data_free,
   output logic              write_valid,
-  output logic [1:0]        write_target,
-  output logic [9:0]        write_address,
+  output logic [10:0]       write_address,
   output logic [63:0]       write_data,
   output logic              commit_valid,
   output logic [1:0]        commit_kind,
@@ -187,8 +186,8 @@ module rx_ingress
   // Everything lands above the committed write pointers, so a TLP that is
   // refused later leaves nothing behind.
   // Header words and payload words never fall in the same cycle, so they
-  // share one write bus. Targets: 0 header RAM, 1 posted RAM, 2 completion RAM.
-  // Each RAM word is the current body word over the last one, both with
+  // share one write bus into the queue RAM (posted payload at 0, completion
+  // payload at 1024, headers at 1536). Each RAM word is the current body word over the last one, both with
   // their bytes reversed as the crossbar carries payload, so headers and
   // payload need no multiplexer. The second header word goes out with the
   // last header DW, so a 3 DW header holds DW2 over DW1 and its address
@@ -200,10 +199,13 @@ module rx_ingress
 
   always_ff @(posedge core_clk) write_data <= {swapped, last_swapped};
 
+  // Payload address within the ring of its kind
+  logic [9:0] payload_address;
+  assign payload_address = data_base + 10'(beat_index[6:1]);
+
   always_ff @(posedge core_clk) begin
     if (reset) begin
       write_valid   <= 1'b0;
-      write_target  <= '0;
       write_address <= '0;
     end else begin
       write_valid <= 1'b0;
@@ -211,14 +213,12 @@ module rx_ingress
       if (body_valid && !lk_link_reset && !verdict_valid && store_vc0) begin
         if (word_index == 7'd1 || word_index == header_end) begin
           write_valid   <= 1'b1;
-          write_target  <= 2'd0;
-          write_address <= {2'b00, kind, slot, word_index != 7'd1};
+          write_address <= {3'b110, kind, slot, word_index != 7'd1};
         end
 
         if (in_payload && beat_index[0] && beat_index[6:0] <= beats) begin
           write_valid   <= 1'b1;
-          write_target  <= kind == KIND_CPL ? 2'd2 : 2'd1;
-          write_address <= data_base + 10'(beat_index[6:1]);
+          write_address <= kind == KIND_CPL ? {2'b10, payload_address[8:0]} : {1'b0, payload_address};
         end
       end
     end

@@ -55,8 +55,7 @@ module rx_path
   logic [1:0][9:0]  data_start;
   logic [1:0][10:0] data_free;
   logic             write_valid;
-  logic [1:0]       write_target;
-  logic [9:0]       write_address;
+  logic [10:0]      write_address;
   logic [63:0]      write_data;
   logic             commit_valid;
   logic [1:0]       commit_kind;
@@ -86,7 +85,6 @@ module rx_path
     .data_start          (data_start),
     .data_free           (data_free),
     .write_valid         (write_valid),
-    .write_target        (write_target),
     .write_address       (write_address),
     .write_data          (write_data),
     .commit_valid        (commit_valid),
@@ -122,7 +120,6 @@ module rx_path
     .reset            (reset),
     .lk_link_reset    (lk_link_reset),
     .write_valid      (write_valid),
-    .write_target     (write_target),
     .write_address    (write_address),
     .write_data       (write_data),
     .commit_valid     (commit_valid),

@@ -13,8 +13,7 @@ module rx_queue
 
   // Writes and commits from ingress
   input  logic             write_valid,
-  input  logic [1:0]       write_target,
-  input  logic [9:0]       write_address,
+  input  logic [10:0]      write_address,
   input  logic [63:0]      write_data,
   input  logic             commit_valid,
   input  logic [1:0]       commit_kind,
@@ -43,45 +42,34 @@ module rx_queue
   output logic             ecc_uncorrectable
 );
 
-  localparam int HEADER_SLOTS = 32;
-  localparam int DATA_WORDS   = 1024;
+  localparam int HEADER_SLOTS     = 32;
+  localparam int POSTED_WORDS     = 1024;
+  localparam int COMPLETION_WORDS = 512;
 
   // ==========================================================================
   // Storage
   // ==========================================================================
+  // One RAM of 2048 words holds posted payload at 0, completion payload at
+  // 1024 and the headers of the three kinds at 1536, two words a slot
   logic [71:0] write_word;
   assign write_word = secded_encode(write_data);
 
   logic        header_read;
-  logic [7:0]  header_read_address;
-  logic [71:0] header_read_data;
+  logic        data_read;
+  logic [10:0] ram_read_address;
+  logic [71:0] read_data;
 
-  rx_ram #(.WIDTH(72), .ADDR_WIDTH(8)) u_header_ram (
+  rx_ram #(.WIDTH(72), .ADDR_WIDTH(11)) u_ram (
     .clk          (core_clk),
-    .write_enable (write_valid && write_target == 2'd0),
-    .write_address(write_address[7:0]),
+    .write_enable (write_valid),
+    .write_address(write_address),
     .write_data   (write_word),
-    .read_enable  (header_read),
-    .read_address (header_read_address),
-    .read_data    (header_read_data)
+    .read_enable  (header_read || data_read),
+    .read_address (ram_read_address),
+    .read_data    (read_data)
   );
 
   logic [1:0]  current_kind;
-
-  // Posted payload in the lower half, completion payload in the upper half
-  logic        data_read;
-  logic [9:0]  data_read_address;
-  logic [71:0] data_read_data;
-
-  rx_ram #(.WIDTH(72), .ADDR_WIDTH(11)) u_data_ram (
-    .clk          (core_clk),
-    .write_enable (write_valid && write_target != 2'd0),
-    .write_address({write_target == 2'd2, write_address}),
-    .write_data   (write_word),
-    .read_enable  (data_read),
-    .read_address ({current_kind == KIND_CPL, data_read_address}),
-    .read_data    (data_read_data)
-  );
 
   // Payload beats of posted and completion entries. Each posted entry also
   // keeps the non-posted and completion write pointers of its commit, which
@@ -93,8 +81,8 @@ module rx_queue
   // ==========================================================================
   // Pointers
   // ==========================================================================
-  // Header pointers carry a wrap bit over 32 slots, data pointers over 1024
-  // words
+  // Header pointers carry a wrap bit over 32 slots. Data pointers count
+  // words modulo 2048, which is a whole number of turns of either ring.
   logic [2:0][5:0]  header_write_pointer;
   logic [2:0][5:0]  header_read_pointer;
   logic [1:0][10:0] data_write_pointer;
@@ -121,12 +109,12 @@ module rx_queue
       header_room[k] = header_write_pointer[k] != (header_read_pointer[k] ^ 6'(HEADER_SLOTS))
                        && !flushing;
     end
-    for (int d = 0; d < 2; d++) begin
-      data_start[d] = data_write_pointer[d][9:0];
-      // DATA_WORDS less the words in use, which is bit 10 of the read
-      // pointer's lead flipped
-      data_free[d]  = (data_read_pointer[d] - data_write_pointer[d]) ^ 11'(DATA_WORDS);
-    end
+    // Ring size less the words in use, which is the read pointer's lead
+    // modulo twice the ring with its top bit flipped
+    data_start[0] = data_write_pointer[0][9:0];
+    data_start[1] = data_write_pointer[1][9:0];
+    data_free[0]  = (data_read_pointer[0] - data_write_pointer[0]) ^ 11'(POSTED_WORDS);
+    data_free[1]  = 11'(10'(data_read_pointer[1] - data_write_pointer[1]) ^ 10'(COMPLETION_WORDS));
   end
 
   // Non-posted and completion entries may leave up to the marks of the
@@ -208,7 +196,7 @@ module rx_queue
   end
 
   // RAM read pipeline: issue, RAM output, raw register. Header reads come
-  // first, then the payload, so one decoder serves both RAMs. Each stage
+  // first, then the payload, so one decoder serves both. Each stage
   // holds its word until the next one takes it, and the RAM output holds
   // while no read is issued, so the payload needs no further buffer.
   typedef enum logic [1:0] {READ_HEADER_LOW, READ_HEADER_HIGH, READ_SCAN, READ_FETCH} read_tag_t;
@@ -248,10 +236,11 @@ module rx_queue
   assign fetch     = state == R_SEND && reading && (!stage1 || advance);
 
   always_comb begin
-    header_read         = state == R_PREPARE && header_issued != 2'd2;
-    header_read_address = {current_kind, current_slot, header_issued[0]};
-    data_read           = (state == R_PREPARE && header_issued == 2'd2 && reading) || fetch;
-    data_read_address   = read_address[9:0];
+    header_read = state == R_PREPARE && header_issued != 2'd2;
+    data_read   = (state == R_PREPARE && header_issued == 2'd2 && reading) || fetch;
+    if (header_read)                  ram_read_address = {3'b110, current_kind, current_slot, header_issued[0]};
+    else if (current_kind == KIND_CPL) ram_read_address = {2'b10, read_address[8:0]};
+    else                              ram_read_address = {1'b0, read_address[9:0]};
 
     issue_tag = READ_FETCH;
     if (header_read) issue_tag = header_issued[0] ? READ_HEADER_HIGH : READ_HEADER_LOW;
@@ -415,8 +404,7 @@ module rx_queue
       if (advance) begin
         stage2     <= 1'b1;
         stage2_tag <= stage1_tag;
-        if (stage1_tag == READ_HEADER_LOW || stage1_tag == READ_HEADER_HIGH) raw <= header_read_data;
-        else raw <= data_read_data;
+        raw        <= read_data;
       end else if (raw_taken) begin
         stage2 <= 1'b0;
       end

@@ -25,7 +25,7 @@ PORT = 2
 CROSSBAR_SOURCE = 7
 KIND_CODE = {POSTED: 0, NONPOSTED: 1, COMPLETION: 2}
 INIT_HEADER = {(0, 0): 32, (0, 1): 32, (0, 2): 32, (1, 0): 1, (1, 1): 1, (1, 2): 1}
-INIT_DATA = {(0, 0): 512, (0, 1): 0, (0, 2): 512, (1, 0): 1, (1, 1): 1, (1, 2): 1}
+INIT_DATA = {(0, 0): 512, (0, 1): 0, (0, 2): 256, (1, 0): 1, (1, 1): 1, (1, 2): 1}
 COUNTERS = ("accepted", "bad", "duplicate", "gap", "nullified", "ecrc", "malformed",
             "overflow", "vc1_dropped", "vc1_unsupported", "dllp_error", "dllp_unknown",
             "framing", "ecc_corrected", "ecc_uncorrectable", "release_unexpected")
@@ -241,6 +241,10 @@ class Case:
         if outcome == "malformed_unknown":
             self.counts["malformed"] += 1
             return
+        if outcome == "overflow":
+            self.counts["overflow"] += 1
+            self._return(vc, kind, header, data)
+            return
 
         if vc == 1:
             if tlp.kind == NONPOSTED:
@@ -284,7 +288,7 @@ class Case:
         return kind * 64 + (self.header_slots[kind] % 32) * 2 + half
 
     def data_address(self, completion, offset=0):
-        return (self.data_words[completion] + offset) % 1024
+        return (self.data_words[completion] + offset) % (512 if completion else 1024)
 
     # -- DLLPs ------------------------------------------------------------------
 
@@ -650,6 +654,27 @@ def case_ecc(rng):
     return case
 
 
+def case_room(rng):
+    """A completion beyond the credits finds the held completion ring full."""
+    case = Case("room")
+    case.hold(0, 0)
+    held = [completion_tlp(0, 256, tag, rng.getrandbits(32)) for tag in range(16)]
+    for tlp in held:
+        case.tlp(tlp, held=True)
+    case.tlp(completion_tlp(0, 4, 16, 1), gate=False, outcome="overflow")
+    case.hold(0, 7)
+    for tlp in held:
+        case.returned_after_hold(tlp)
+    case.quiet()
+    case.snapshot()
+
+    # The drained ring takes a full one again
+    case.tlp(completion_tlp(0, 256, 17, 2))
+    case.quiet()
+    case.snapshot()
+    return case
+
+
 def case_dllp(rng):
     case = Case("dllp")
     case.dllp(framing.DLLP_UPDATEFC[COMPLETION] | 1, framing.fc_content(3, 7))
@@ -809,6 +834,7 @@ CASES = {
     "checks": case_checks,
     "vc1": case_vc1,
     "ecc": case_ecc,
+    "room": case_room,
     "dllp": case_dllp,
     "reset": case_reset,
     "hunt": case_hunt,

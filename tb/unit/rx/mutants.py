@@ -84,6 +84,11 @@ MUTANTS = {
         "5'((current_beats + 7'd3) >> 2)",
         "5'((current_beats + 7'd2) >> 2)",
         "basic", BACK_TO_BACK),
+    "completion_ring_overrun": (
+        "rx_queue.sv",
+        "data_free[1]  = 11'(10'(data_read_pointer[1] - data_write_pointer[1]) ^ 10'(COMPLETION_WORDS));",
+        "data_free[1]  = (data_read_pointer[1] - data_write_pointer[1]) ^ 11'(POSTED_WORDS);",
+        "room", BACK_TO_BACK),
     "no_flush": (
         "rx_queue.sv",
         "    if (reset || flush_now) begin",

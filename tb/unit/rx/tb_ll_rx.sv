@@ -61,7 +61,7 @@ module tb_ll_rx;
 
   // Initial values of the receive credits, as rx_credits advertises them
   localparam logic [1:0][2:0][7:0]  rx_init_header = {8'd1, 8'd1, 8'd1, 8'd32, 8'd32, 8'd32};
-  localparam logic [1:0][2:0][11:0] rx_init_data   = {12'd1, 12'd1, 12'd1, 12'd512, 12'd0, 12'd512};
+  localparam logic [1:0][2:0][11:0] rx_init_data   = {12'd1, 12'd1, 12'd1, 12'd256, 12'd0, 12'd512};
   logic [1:0][2:0][7:0]  rx_limit_header;
   logic [1:0][2:0][11:0] rx_limit_data;
   logic [1:0]            xb_valid;
@@ -304,14 +304,13 @@ module tb_ll_rx;
   endtask
 
   task automatic flip(input int ram, input int address, input int bit_index);
+    int word;
     case (ram)
-      0: dut.u_path.u_queue.u_header_ram.memory[address][bit_index]
-           = ~dut.u_path.u_queue.u_header_ram.memory[address][bit_index];
-      1: dut.u_path.u_queue.u_data_ram.memory[address][bit_index]
-           = ~dut.u_path.u_queue.u_data_ram.memory[address][bit_index];
-      default: dut.u_path.u_queue.u_data_ram.memory[1024 + address][bit_index]
-           = ~dut.u_path.u_queue.u_data_ram.memory[1024 + address][bit_index];
+      0:       word = 1536 + address;
+      1:       word = address;
+      default: word = 1024 + address;
     endcase
+    dut.u_path.u_queue.u_ram.memory[word][bit_index] = ~dut.u_path.u_queue.u_ram.memory[word][bit_index];
   endtask
 
   initial begin

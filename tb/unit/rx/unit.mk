@@ -7,7 +7,7 @@ RX_UNIT_RTL   := $(shell cat rtl/tl/rx/rx.f)
 # The RTL is linted on its own by rx-lint; these waivers cover testbench style
 RX_UNIT_FLAGS := --binary --timing --assert -j 2 --timescale 1ns/1ps -Wall -Wno-BLKSEQ -Wno-INITIALDLY \
                  -Wno-PROCASSINIT -Wno-SYNCASYNCNET -Wno-UNUSEDSIGNAL
-RX_UNIT_CASES := basic lcrc sequence wrap checks vc1 ecc dllp reset hunt stream
+RX_UNIT_CASES := basic lcrc sequence wrap checks vc1 ecc room dllp reset hunt stream
 
 # seed:gap:stall, where gap is the largest idle run between columns and stall
 # the percentage of cycles in which a ready bit drops. The rate case then runs
