@@ -82,13 +82,33 @@ package rx_pkg;
     logic        uncorrectable;
   } secded_result_t;
 
-  function automatic secded_result_t secded_decode(input logic [71:0] word);
+  // The syndrome and parity are split in two stages: each check bit and the
+  // parity are first folded over four groups of 16 data bits ([i][g], parity
+  // at i = 7), then the groups and the stored check bits are folded
+  function automatic logic [7:0][3:0] secded_partial(input logic [63:0] data);
+    logic [7:0][3:0] partial;
+    for (int g = 0; g < 4; g++) begin
+      for (int i = 0; i < 7; i++) partial[i][g] = ^(data[16 * g +: 16] & CHECK_MASK[i][16 * g +: 16]);
+      partial[7][g] = ^data[16 * g +: 16];
+    end
+    return partial;
+  endfunction
+
+  // Syndrome in bits 6:0 and the parity error in bit 7
+  function automatic logic [7:0] secded_syndrome(input logic [7:0][3:0] partial, input logic [7:0] stored);
+    logic [7:0] check;
+    for (int i = 0; i < 7; i++) check[i] = ^partial[i] ^ stored[i];
+    check[7] = ^partial[7] ^ ^stored;
+    return check;
+  endfunction
+
+  function automatic secded_result_t secded_correct(input logic [71:0] word, input logic [7:0] check);
     secded_result_t result;
     logic [6:0]     syndrome;
     logic           parity_error;
     logic           single;
-    syndrome     = secded_checks(word[63:0]) ^ word[70:64];
-    parity_error = ^word;
+    syndrome     = check[6:0];
+    parity_error = check[7];
     single       = parity_error && (syndrome < 7'd72);
     result.data  = word[63:0];
     for (int j = 0; j < 64; j++)

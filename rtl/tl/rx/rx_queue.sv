@@ -206,10 +206,14 @@ module rx_queue
   logic        stage2;
   read_tag_t   stage2_tag;
   logic [71:0] raw;
+  logic [7:0][3:0] raw_partial;
   read_tag_t   issue_tag;
 
+  // The first half of the syndrome is taken from the RAM output into its own
+  // register beside the raw word, which shortens the path from raw to the
+  // port
   secded_result_t decoded;
-  assign decoded = secded_decode(raw);
+  assign decoded = secded_correct(raw, secded_syndrome(raw_partial, raw[71:64]));
 
   logic [1:0]  header_issued;
   logic [1:0]  header_captured;
@@ -374,6 +378,7 @@ module rx_queue
       stage2             <= 1'b0;
       stage2_tag         <= READ_HEADER_LOW;
       raw                <= '0;
+      raw_partial        <= '0;
       beat_half          <= 1'b0;
       beats_left         <= '0;
       xb_valid           <= 1'b0;
@@ -405,21 +410,24 @@ module rx_queue
         stage2     <= 1'b1;
         stage2_tag <= stage1_tag;
         raw        <= read_data;
+        raw_partial <= secded_partial(read_data[63:0]);
       end else if (raw_taken) begin
         stage2 <= 1'b0;
       end
 
       case (state)
         R_IDLE: begin
+          // The entry registers follow the pick in every idle cycle, so only
+          // the state and the round robin wait for a pick to be found
+          current_kind    <= pick_kind;
+          current_slot    <= header_read_pointer[pick_kind][4:0];
+          header_issued   <= '0;
+          header_captured <= '0;
+          header_fixed    <= 1'b0;
+          poisoned        <= 1'b0;
           if (!flush_pending && !lk_link_reset && pick_found) begin
-            state           <= R_PREPARE;
-            current_kind    <= pick_kind;
-            current_slot    <= header_read_pointer[pick_kind][4:0];
-            round_robin     <= pick_kind == 2'd2 ? 2'd0 : pick_kind + 2'd1;
-            header_issued   <= '0;
-            header_captured <= '0;
-            header_fixed    <= 1'b0;
-            poisoned        <= 1'b0;
+            state       <= R_PREPARE;
+            round_robin <= pick_kind == 2'd2 ? 2'd0 : pick_kind + 2'd1;
           end
         end
 
