@@ -492,16 +492,24 @@ would return it a second time when it is granted. The root cannot advertise
 the credit as used instead, because a VC1 header credit of zero in an InitFC
 means infinite.
 
-The VC0 receive classes are given in the next table.
+The VC0 receive classes share one queue RAM of 2048 words in eight EBR. A
+word holds 8 bytes under SECDED, and a header takes two words. The classes
+and their places in the RAM are given in the next table.
 
-============================  ==============  ==============  =================
-Class                         Data            Header credits  Storage
-============================  ==============  ==============  =================
-Posted                        8 KB            32              half of eight EBR
-Non-posted                    none            32
-Completion                    8 KB            32              half of eight EBR
-Headers of the three classes  96 x 16 bytes                   two EBR
-============================  ==============  ==============  =================
+============================  =============  ============  ==============  ============
+Class                         Data           Data credits  Header credits  RAM words
+============================  =============  ============  ==============  ============
+Posted                        8 KB           512           32              0 to 1023
+Non-posted                    none           infinite      32
+Completion                    4 KB           256           32              1024 to 1535
+Headers of the three classes  96 x 16 bytes                                1536 to 1791
+============================  =============  ============  ==============  ============
+
+Words 1792 to 2047 are not used. The completion class is half the posted class
+because headers and both payload rings must fit the 2048 words of eight EBR,
+and a ring of 768 words would need a wrap at a size that is not a power of
+two. It still holds 1.4 times the credit round trip and one maximum TLP
+(section 9.4).
 
 6.2 Link Down
 -------------
@@ -1343,7 +1351,7 @@ Buffer                     Needed      Provided    Ratio
 VC0 replay                 2702 bytes  8192 bytes  3.0
 VC1 replay                 23 TLPs     32 TLPs     1.4
 Posted data class          2920 bytes  8192 bytes  2.8
-Completion data class      2920 bytes  8192 bytes  2.8
+Completion data class      2920 bytes  4096 bytes  1.4
 Header credits per class   11          32          2.9
 Smallest TLP at full rate              85 bytes
 =========================  ==========  ==========  =====
@@ -1359,8 +1367,11 @@ entry's read-out.
 
 Header credits are derived for 256-byte TLPs at full rate. With 32 header
 credits a class keeps full rate for TLPs of 85 bytes or more on the wire.
-With the read-out counted every receive class still holds 2.8 times its
-need, and no class size changes.
+With the read-out counted the posted class holds 2.8 times its need. The
+completion class holds 4096 bytes (256 credits of 16 bytes) against the 2635
+bytes sent in the credit round trip of 18.301 us plus one 285-byte TLP, which
+is 1.4 times its need, so a card that completes at full rate never waits for
+completion credits.
 
 9.5 Receive Sampling Window
 ---------------------------

@@ -79,7 +79,7 @@ class Inputs:
     vc0_replay: int = 8192
     vc1_replay_entries: int = 32
     posted_class: int = 8192
-    completion_class: int = 8192
+    completion_class: int = 4096
     header_credits: int = 32
     queue_release_cycles: int = 109    # 64-DW posted entry, commit to limit move
 

@@ -1271,7 +1271,7 @@ module tb_rootcard;
   endtask
 
   // The root advertises 32 headers per VC0 class, 8 KB for posted data and
-  // completions, and one VC1 posted TLP of one DW (Root Card
+  // 4 KB for completions, and one VC1 posted TLP of one DW (Root Card
   // Specification, section 6.1)
   task automatic check_root_initfc(input int link);
     card_link_model model;
@@ -1286,7 +1286,7 @@ module tb_rootcard;
     expect_true(model.root_initfc_complete(), $sformatf("card %0d did not receive every InitFC of the root", link));
     expect_true(model.root_init_header[0][0] == 32 && model.root_init_header[0][1] == 32 &&
                 model.root_init_header[0][2] == 32 && model.root_init_data[0][0] == 512 &&
-                model.root_init_data[0][2] == 512 && model.root_init_header[1][0] == 1 &&
+                model.root_init_data[0][2] == 256 && model.root_init_header[1][0] == 1 &&
                 model.root_init_data[1][0] == 1, $sformatf("link %0d root InitFC values differ from the specification", link));
   endtask
 
