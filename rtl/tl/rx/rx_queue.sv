@@ -96,12 +96,14 @@ module rx_queue
   // Next payload word to read and the address after the entry's last word,
   // first for the scan while preparing and again for the fetch while
   // sending. The address carries the wrap bit, so it is the new read
-  // pointer when the entry is done.
+  // pointer when the entry is done. reading is read_address != read_end,
+  // kept in its own register to keep the compare out of the read control.
   logic [10:0]      read_address;
+  logic [10:0]      read_next;
   logic [10:0]      read_end;
   logic             reading;
 
-  assign reading = read_address != read_end;
+  assign read_next = read_address + 11'd1;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
@@ -225,6 +227,8 @@ module rx_queue
 
   logic        beat_half;
   logic [6:0]  beats_left;
+  logic        beats_any;
+  logic        beats_last;
   logic        transfer;
   logic        fetch;
   logic        load_beat;
@@ -234,8 +238,8 @@ module rx_queue
   // The raw word is used up in the cycle it arrives while preparing, and
   // after its last beat while sending
   assign transfer  = xb_valid && xb_ready[xb_kind];
-  assign load_beat = state == R_SEND && beats_left != 0 && stage2 && (!xb_valid || transfer);
-  assign raw_taken = state != R_SEND || (load_beat && (beat_half || beats_left == 7'd1));
+  assign load_beat = state == R_SEND && beats_any && stage2 && (!xb_valid || transfer);
+  assign raw_taken = state != R_SEND || (load_beat && (beat_half || beats_last));
   assign advance   = stage1 && (!stage2 || raw_taken);
   assign fetch     = state == R_SEND && reading && (!stage1 || advance);
 
@@ -369,6 +373,7 @@ module rx_queue
       header_captured    <= '0;
       read_address       <= '0;
       read_end           <= '0;
+      reading            <= 1'b0;
       header_low         <= '0;
       header_high        <= '0;
       header_fixed       <= 1'b0;
@@ -381,6 +386,8 @@ module rx_queue
       raw_partial        <= '0;
       beat_half          <= 1'b0;
       beats_left         <= '0;
+      beats_any          <= 1'b0;
+      beats_last         <= 1'b0;
       xb_valid           <= 1'b0;
       xb_sop             <= 1'b0;
       xb_eop             <= 1'b0;
@@ -437,10 +444,14 @@ module rx_queue
             current_beats <= entry_beats;
             read_address  <= data_read_pointer[current_kind == KIND_CPL];
             read_end      <= data_read_pointer[current_kind == KIND_CPL] + 11'(beat_words(entry_beats));
+            reading       <= entry_beats != 0;
           end
 
           if (header_read) header_issued <= header_issued + 2'd1;
-          if (data_read) read_address <= read_address + 11'd1;
+          if (data_read) begin
+            read_address <= read_next;
+            reading      <= read_next != read_end;
+          end
 
           if (stage2 && stage2_tag != READ_SCAN) begin
             header_captured <= header_captured + 2'd1;
@@ -473,7 +484,10 @@ module rx_queue
             ecc_corrected     <= header_fixed;
             ecc_uncorrectable <= poisoned;
             read_address  <= data_read_pointer[current_kind == KIND_CPL];
+            reading       <= current_beats != 0;
             beats_left    <= current_beats;
+            beats_any     <= current_beats != 0;
+            beats_last    <= current_beats == 7'd1;
             beat_half     <= 1'b0;
           end else if (give_up) begin
             state <= R_IDLE;
@@ -481,7 +495,10 @@ module rx_queue
         end
 
         R_SEND: begin
-          if (fetch) read_address <= read_address + 11'd1;
+          if (fetch) begin
+            read_address <= read_next;
+            reading      <= read_next != read_end;
+          end
 
           // Output register, straight from the decoder. A word counts as
           // corrected once, with its first beat.
@@ -492,9 +509,11 @@ module rx_queue
           if (load_beat) begin
             xb_valid   <= 1'b1;
             xb_sop     <= 1'b0;
-            xb_eop     <= beats_left == 7'd1;
+            xb_eop     <= beats_last;
             xb_data    <= beat_half ? decoded.data[63:32] : decoded.data[31:0];
             beats_left <= beats_left - 7'd1;
+            beats_any  <= !beats_last;
+            beats_last <= beats_left == 7'd2;
             beat_half  <= !beat_half;
             if (!beat_half && decoded.corrected) ecc_corrected <= 1'b1;
           end
@@ -511,5 +530,17 @@ module rx_queue
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // The registered flags follow the values that they stand for
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge core_clk) begin
+    if (!reset)
+      assert (reading == (read_address != read_end) && beats_any == (beats_left != 0)
+              && beats_last == (beats_left == 7'd1))
+        else $error("rx_queue: a read flag differs from its count");
+  end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

@@ -89,6 +89,11 @@ MUTANTS = {
         "data_free[1]  = 11'(10'(data_read_pointer[1] - data_write_pointer[1]) ^ 10'(COMPLETION_WORDS));",
         "data_free[1]  = (data_read_pointer[1] - data_write_pointer[1]) ^ 11'(POSTED_WORDS);",
         "room", BACK_TO_BACK),
+    "beat_flag_early": (
+        "rx_queue.sv",
+        "beats_last <= beats_left == 7'd2;",
+        "beats_last <= beats_left == 7'd3;",
+        "basic", BACK_TO_BACK),
     "no_flush": (
         "rx_queue.sv",
         "    if (reset || flush_now) begin",
