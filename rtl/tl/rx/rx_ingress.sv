@@ -130,7 +130,7 @@ module rx_ingress
     end else if (body_valid) begin
       first_word <= 1'b0;
       if (word_index != 7'h7F) word_index <= word_index + 7'd1;
-      ecrc <= crc32_word(ecrc, ecrc_word);
+      ecrc <= crc32_step(ecrc, ecrc_word);
 
       // The word after the payload is the ECRC, and a well-formed TLP ends
       // with it. The flag keeps the word count compare out of the verdict.
@@ -318,5 +318,15 @@ module rx_ingress
       end
     end
   end
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge core_clk) begin
+    if (!reset && body_valid)
+      assert (crc32_step(ecrc, ecrc_word) == crc32_word(ecrc, ecrc_word))
+        else $error("rx_ingress: the ECRC step differs from the bit-serial update");
+  end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule
