@@ -123,14 +123,8 @@ module rx_queue
   // oldest posted entry, or all of them when no posted entry waits
   logic       posted_waiting;
   logic [4:0] posted_head;
-  logic [5:0] request_front;
-  logic [5:0] completion_front;
-  assign posted_waiting   = header_read_pointer[KIND_P] != header_write_pointer[KIND_P];
-  assign posted_head      = header_read_pointer[KIND_P][4:0];
-  assign request_front    = posted_waiting ? posted_marks[posted_head][0]
-                                           : header_write_pointer[KIND_NP];
-  assign completion_front = posted_waiting ? posted_marks[posted_head][1]
-                                           : header_write_pointer[KIND_CPL];
+  assign posted_waiting = header_read_pointer[KIND_P] != header_write_pointer[KIND_P];
+  assign posted_head    = header_read_pointer[KIND_P][4:0];
 
   always_ff @(posedge core_clk) begin
     if (commit_valid && commit_kind == KIND_P) begin
@@ -166,8 +160,10 @@ module rx_queue
 
   logic [2:0] eligible;
   assign eligible[KIND_P]   = posted_waiting;
-  assign eligible[KIND_NP]  = header_read_pointer[KIND_NP] != request_front;
-  assign eligible[KIND_CPL] = header_read_pointer[KIND_CPL] != completion_front;
+  assign eligible[KIND_NP]  = posted_waiting ? header_read_pointer[KIND_NP] != posted_marks[posted_head][0]
+                                            : header_read_pointer[KIND_NP] != header_write_pointer[KIND_NP];
+  assign eligible[KIND_CPL] = posted_waiting ? header_read_pointer[KIND_CPL] != posted_marks[posted_head][1]
+                                            : header_read_pointer[KIND_CPL] != header_write_pointer[KIND_CPL];
 
   // ==========================================================================
   // Reader
@@ -184,17 +180,15 @@ module rx_queue
   assign candidates = eligible & xb_ready;
   assign flushing   = flush_pending || lk_link_reset;
 
+  // Round robin from the kind after the last one picked, written out so that
+  // no adder sits in the pick
   always_comb begin
-    pick_found = 1'b0;
-    pick_kind  = KIND_P;
-    for (int step = 2; step >= 0; step--) begin
-      logic [1:0] k;
-      k = 2'((int'(round_robin) + step) % 3);
-      if (candidates[k]) begin
-        pick_found = 1'b1;
-        pick_kind  = k;
-      end
-    end
+    pick_found = |candidates;
+    case (round_robin)
+      2'd1:    pick_kind = candidates[1] ? 2'd1 : candidates[2] ? 2'd2 : 2'd0;
+      2'd2:    pick_kind = candidates[2] ? 2'd2 : candidates[0] ? 2'd0 : candidates[1] ? 2'd1 : 2'd0;
+      default: pick_kind = candidates[0] ? 2'd0 : candidates[1] ? 2'd1 : candidates[2] ? 2'd2 : 2'd0;
+    endcase
   end
 
   // RAM read pipeline: issue, RAM output, raw register. Header reads come
@@ -220,6 +214,9 @@ module rx_queue
   logic [1:0]  header_issued;
   logic [1:0]  header_captured;
   logic [4:0]  current_slot;
+
+  // The read pointer of the current kind stays put until the entry is done
+  assign current_slot = header_read_pointer[current_kind][4:0];
   logic [63:0] header_low;
   logic [63:0] header_high;
   logic        header_fixed;
@@ -367,7 +364,6 @@ module rx_queue
       round_robin        <= '0;
       flush_pending      <= 1'b0;
       current_kind       <= '0;
-      current_slot       <= '0;
       current_beats      <= '0;
       header_issued      <= '0;
       header_captured    <= '0;
@@ -427,7 +423,6 @@ module rx_queue
           // The entry registers follow the pick in every idle cycle, so only
           // the state and the round robin wait for a pick to be found
           current_kind    <= pick_kind;
-          current_slot    <= header_read_pointer[pick_kind][4:0];
           header_issued   <= '0;
           header_captured <= '0;
           header_fixed    <= 1'b0;
