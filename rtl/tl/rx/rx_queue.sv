@@ -434,12 +434,13 @@ module rx_queue
         end
 
         R_PREPARE: begin
-          // The entry's payload size, while its header reads go out
-          if (header_issued == 2'd0) begin
-            current_beats <= entry_beats;
-            read_address  <= data_read_pointer[current_kind == KIND_CPL];
-            read_end      <= data_read_pointer[current_kind == KIND_CPL] + 11'(beat_words(entry_beats));
-            reading       <= entry_beats != 0;
+          // The entry's payload size, then its words, while its header reads
+          // go out. The scan starts with the third cycle.
+          if (header_issued == 2'd0) current_beats <= entry_beats;
+          if (header_issued == 2'd1) begin
+            read_address <= data_read_pointer[current_kind == KIND_CPL];
+            read_end     <= data_read_pointer[current_kind == KIND_CPL] + 11'(beat_words(current_beats));
+            reading      <= current_beats != 0;
           end
 
           if (header_read) header_issued <= header_issued + 2'd1;
