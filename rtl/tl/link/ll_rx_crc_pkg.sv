@@ -36,6 +36,30 @@ package ll_rx_crc_pkg;
     return crc32_bytes(crc, word, 4);
   endfunction
 
+  // A word update equals the update from the state XOR the word, with the
+  // bits of each byte reversed, and zero data. One XOR per state bit over a
+  // constant mask maps to four LUT levels, where the bit-serial form maps to
+  // seven or more.
+  function automatic logic [31:0][31:0] crc32_masks();
+    logic [31:0][31:0] masks;
+    logic [31:0]       column;
+    for (int j = 0; j < 32; j++) begin
+      column = crc32_word(32'(1) << j, 32'h0);
+      for (int i = 0; i < 32; i++) masks[i][j] = column[i];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [31:0][31:0] CRC32_MASK = crc32_masks();
+
+  function automatic logic [31:0] crc32_step(input logic [31:0] crc, input logic [31:0] word);
+    logic [31:0] state;
+    logic [31:0] next;
+    for (int j = 0; j < 32; j++) state[j] = crc[j] ^ word[8 * (j / 8) + 7 - j % 8];
+    for (int i = 0; i < 32; i++) next[i] = ^(state & CRC32_MASK[i]);
+    return next;
+  endfunction
+
   // Six DLLP bytes, byte 0 in bits 47:40
   function automatic logic [15:0] crc16_dllp(input logic [47:0] data);
     logic [15:0] state;

@@ -364,7 +364,7 @@ module ll_rx_frame
       end else begin
         // The sequence field enters the LCRC as the low half of a word
         if (stage_word_valid || stage_start)
-          crc <= crc32_word(stage_start ? CRC32_SEQUENCE_SEED : crc, stage_word);
+          crc <= crc32_step(stage_start ? CRC32_SEQUENCE_SEED : crc, stage_word);
 
         if (stage_word_valid) begin
           held_valid <= 1'b1;

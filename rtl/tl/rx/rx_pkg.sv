@@ -118,33 +118,6 @@ package rx_pkg;
     return result;
   endfunction
 
-  // --------------------------------------------------------------------------
-  // ECRC
-  // --------------------------------------------------------------------------
-  // A word update equals the update from the state XOR the word, with the
-  // bits of each byte reversed, and zero data. One XOR per state bit over a
-  // constant mask maps to four LUT levels, where the bit-serial crc32_word
-  // maps to seven or more.
-  function automatic logic [31:0][31:0] crc32_masks();
-    logic [31:0][31:0] masks;
-    logic [31:0]       column;
-    for (int j = 0; j < 32; j++) begin
-      column = ll_rx_crc_pkg::crc32_word(32'(1) << j, 32'h0);
-      for (int i = 0; i < 32; i++) masks[i][j] = column[i];
-    end
-    return masks;
-  endfunction
-
-  localparam logic [31:0][31:0] CRC32_MASK = crc32_masks();
-
-  function automatic logic [31:0] crc32_step(input logic [31:0] crc, input logic [31:0] word);
-    logic [31:0] state;
-    logic [31:0] next;
-    for (int j = 0; j < 32; j++) state[j] = crc[j] ^ word[8 * (j / 8) + 7 - j % 8];
-    for (int i = 0; i < 32; i++) next[i] = ^(state & CRC32_MASK[i]);
-    return next;
-  endfunction
-
   // Link byte order to crossbar byte order and back
   function automatic logic [31:0] byte_swap(input logic [31:0] word);
     return {word[7:0], word[15:8], word[23:16], word[31:24]};
