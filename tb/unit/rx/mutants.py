@@ -71,8 +71,8 @@ MUTANTS = {
         "vc1", BACK_TO_BACK),
     "request_passes_posted": (
         "rx_queue.sv",
-        "assign request_front    = posted_waiting ? posted_marks[posted_head][0]",
-        "assign request_front    = 1'b0 ? posted_marks[posted_head][0]",
+        "assign eligible[KIND_NP]  = posted_waiting ? header_read_pointer[KIND_NP] != posted_marks",
+        "assign eligible[KIND_NP]  = 1'b0 ? header_read_pointer[KIND_NP] != posted_marks",
         "stream", STALLED),
     "scan_poison_lost": (
         "rx_queue.sv",
