@@ -187,13 +187,13 @@ module rx_ingress
   // refused later leaves nothing behind.
   // Header words and payload words never fall in the same cycle, so they
   // share one write bus into the queue RAM (posted payload at 0, completion
-  // payload at 1024, headers at 1536). Each RAM word is the current body word over the last one, both with
-  // their bytes reversed as the crossbar carries payload, so headers and
-  // payload need no multiplexer. The second header word goes out with the
-  // last header DW, so a 3 DW header holds DW2 over DW1 and its address
-  // sits where a 4 DW header has it. Payload words go out in pairs, and the last
-  // beat of an odd count goes with the ECRC word after it, whose bytes fill
-  // the unused upper half.
+  // payload at 1024, headers at 1536). Each RAM word is the current body
+  // word over the last one, both with their bytes reversed as the crossbar
+  // carries payload, so headers and payload need no multiplexer. The second
+  // header word goes out with the last header DW, so a 3 DW header holds DW2
+  // over DW1 and its address sits where a 4 DW header has it. Payload words
+  // go out in pairs, and the last beat of an odd count goes with the ECRC
+  // word after it, whose bytes fill the unused upper half.
   logic [31:0] last_swapped;
   assign last_swapped = {last_word[7:0], last_word[15:8], last_word[23:16], last_word[31:24]};
 

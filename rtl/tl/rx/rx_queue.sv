@@ -201,9 +201,9 @@ module rx_queue
   read_tag_t   stage1_tag;
   logic        stage2;
   read_tag_t   stage2_tag;
-  logic [71:0] raw;
+  logic [71:0]     raw;
   logic [7:0][3:0] raw_partial;
-  read_tag_t   issue_tag;
+  read_tag_t       issue_tag;
 
   // The first half of the syndrome is taken from the RAM output into its own
   // register beside the raw word, which shortens the path from raw to the
@@ -214,13 +214,13 @@ module rx_queue
   logic [1:0]  header_issued;
   logic [1:0]  header_captured;
   logic [4:0]  current_slot;
-
-  // The read pointer of the current kind stays put until the entry is done
-  assign current_slot = header_read_pointer[current_kind][4:0];
   logic [63:0] header_low;
   logic [63:0] header_high;
   logic        header_fixed;
   logic        poisoned;
+
+  // The read pointer of the current kind stays put until the entry is done
+  assign current_slot = header_read_pointer[current_kind][4:0];
 
   logic        beat_half;
   logic [6:0]  beats_left;
@@ -243,9 +243,9 @@ module rx_queue
   always_comb begin
     header_read = state == R_PREPARE && header_issued != 2'd2;
     data_read   = (state == R_PREPARE && header_issued == 2'd2 && reading) || fetch;
-    if (header_read)                  ram_read_address = {3'b110, current_kind, current_slot, header_issued[0]};
+    if (header_read)                   ram_read_address = {3'b110, current_kind, current_slot, header_issued[0]};
     else if (current_kind == KIND_CPL) ram_read_address = {2'b10, read_address[8:0]};
-    else                              ram_read_address = {1'b0, read_address[9:0]};
+    else                               ram_read_address = {1'b0, read_address[9:0]};
 
     issue_tag = READ_FETCH;
     if (header_read) issue_tag = header_issued[0] ? READ_HEADER_HIGH : READ_HEADER_LOW;
@@ -279,7 +279,7 @@ module rx_queue
   assign xb_desc         = offered;
 
   // Fields that do not apply to the form are cleared on the flip-flops' own
-  // reset input, which saves a gate a bit
+  // reset input, which saves a LUT per bit
   always_ff @(posedge core_clk) begin
     if (reset) begin
       offered.vc        <= 1'b0;
@@ -412,7 +412,7 @@ module rx_queue
       if (advance) begin
         stage2     <= 1'b1;
         stage2_tag <= stage1_tag;
-        raw        <= read_data;
+        raw         <= read_data;
         raw_partial <= secded_partial(read_data[63:0]);
       end else if (raw_taken) begin
         stage2 <= 1'b0;

@@ -85,7 +85,7 @@ module rx_vc1
   // Descriptor
   // ==========================================================================
   // Fields that do not apply to the form are cleared on the flip-flops' own
-  // reset input, which saves a gate a bit
+  // reset input, which saves a LUT per bit
   logic        load;
   logic        message;
   logic        four_dw;
@@ -98,14 +98,14 @@ module rx_vc1
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
-      offered.vc         <= 1'b0;
-      offered.kind       <= '0;
-      offered.requester  <= '0;
-      offered.tag        <= '0;
+      offered.vc           <= 1'b0;
+      offered.kind         <= '0;
+      offered.requester    <= '0;
+      offered.tag          <= '0;
       offered.address[6:2] <= '0;
-      offered.completer  <= '0;
-      offered.status     <= '0;
-      offered.source     <= '0;
+      offered.completer    <= '0;
+      offered.status       <= '0;
+      offered.source       <= '0;
     end else if (load) begin
       offered.vc           <= 1'b1;
       offered.kind         <= offer_posted ? KIND_P : KIND_CPL;
@@ -120,17 +120,17 @@ module rx_vc1
   // Posted fields
   always_ff @(posedge core_clk) begin
     if (reset || (load && !offer_posted)) begin
-      offered.message        <= 1'b0;
-      offered.with_data      <= 1'b0;
-      offered.poisoned       <= 1'b0;
-      offered.length         <= '0;
-      offered.address[31:7]  <= '0;
+      offered.message       <= 1'b0;
+      offered.with_data     <= 1'b0;
+      offered.poisoned      <= 1'b0;
+      offered.length        <= '0;
+      offered.address[31:7] <= '0;
     end else if (load) begin
-      offered.message        <= message;
-      offered.with_data      <= posted_header[0][30];
-      offered.poisoned       <= posted_header[0][14];
-      offered.length         <= posted_header[0][9:0];
-      offered.address[31:7]  <= posted_header[3][31:7];
+      offered.message       <= message;
+      offered.with_data     <= posted_header[0][30];
+      offered.poisoned      <= posted_header[0][14];
+      offered.length        <= posted_header[0][9:0];
+      offered.address[31:7] <= posted_header[3][31:7];
     end
   end
 
@@ -145,8 +145,10 @@ module rx_vc1
   end
 
   always_ff @(posedge core_clk) begin
-    if (reset || (load && !(offer_posted && (message || four_dw)))) offered.address[63:32] <= '0;
-    else if (load)                                                   offered.address[63:32] <= posted_header[2];
+    if (reset || (load && !(offer_posted && (message || four_dw))))
+      offered.address[63:32] <= '0;
+    else if (load)
+      offered.address[63:32] <= posted_header[2];
   end
 
   always_ff @(posedge core_clk) begin
