@@ -76,9 +76,11 @@ every body word in simulation.
 
 ## Result
 The next table compares the unit before and after, out of context on
-nextpnr-ecp5 `--placer static --router router2 --threads 2`.
+nextpnr-ecp5 `--placer static --router router2 --threads 2`. The figures
+after are those of commit 18e40c5, which only reflows comments of b334a5a and
+gives the same counts and frequencies.
 
-| figure | before (5e32f08) | after (b334a5a) |
+| figure | before (5e32f08) | after (18e40c5) |
 |---|---|---|
 | sites, flattened | 2,551 | 2,214 |
 | EBR | 12 | 10 |
@@ -96,8 +98,12 @@ CRC-16 check of ll_rx_dllp to rx_fc_valid, 7 LUT levels in 10.64 ns:
 `make unit-rx` passed its 49 runs (twelve cases on four seeds and the
 line-rate case, 0 cycles waiting for credits, longest posted release 109
 cycles), `make unit-link` passed every run of the pair, real-receiver,
-format and ECC builds, and `python3 tb/unit/rx/mutants.py` caught 22 of 22
-mutants.
+format and ECC builds, `python3 tb/unit/rx/mutants.py` caught 22 of 22
+mutants and `make unit-link-mutants` 24 of 24. The new unit case room, which
+fills the held completion ring and sends one completion beyond the credits,
+fails on a copy whose completion ring is sized at 1024 words, and the
+assertion on the read flags fails on a copy that lowers the last beat one
+early; both copies are in the mutant list.
 
 ## What failed
 The DLLP CRC-16 check in the masked form took the unit to 2,341 sites, so
