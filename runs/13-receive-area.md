@@ -112,9 +112,9 @@ even-weight positions cost 19 sites more than the plain form and was dropped.
 The mutant request_passes_posted lost its anchor when the eligibility was
 rewritten and was anchored again on the new line, with the same fault.
 
-The five receive runs of the short top-level suite passed on the product
-image of the branch head (`tb/top/run_sim.py` with the receive lines of
-tb/top/test_list.txt). Every root InitFC read VC0 Cpl 32/256, and in the fill
+The five receive runs and the six traffic runs of the short top-level suite
+passed on the product image of the branch head (`tb/top/run_sim.py` with the
+product lines of tb/top/test_list.txt, after `make traffic-scripts`). Every root InitFC read VC0 Cpl 32/256, and in the fill
 run the links at 256-byte payloads held 16 completions with 17 waiting for
 credit, those at 128 bytes 32 with one waiting, with no overflow.
 
@@ -123,8 +123,8 @@ credit, those at 128 bytes 32 with one waiting, with no overflow.
 
 ## Not checked
 The unit was not measured in a placed product image. Of the top-level
-testbench only the receive runs were made; the traffic, bring-up and long
-runs were not. The comment of the fill run still says that one TLP of the
+testbench only the product runs of the short suite were made; the bring-up
+and long runs were not. The comment of the fill run still says that one TLP of the
 last kind waits for its credit, which now holds only at 128-byte payloads.
 The behavioural receive
 model of the link unit test still advertises 512 completion credits in its
