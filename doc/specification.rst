@@ -1369,9 +1369,8 @@ Header credits are derived for 256-byte TLPs at full rate. With 32 header
 credits a class keeps full rate for TLPs of 85 bytes or more on the wire.
 With the read-out counted the posted class holds 2.8 times its need. The
 completion class holds 4096 bytes (256 credits of 16 bytes) against the 2635
-bytes sent in the credit round trip of 18.301 us plus one 285-byte TLP, which
-is 1.4 times its need, so a card that completes at full rate never waits for
-completion credits.
+bytes sent in the credit round trip of 18.301 us plus one 285-byte TLP,
+which is 1.4 times its need.
 
 9.5 Receive Sampling Window
 ---------------------------
