@@ -25,8 +25,7 @@ module rx_ingress
   input  logic [1:0][9:0]   data_start,
   input  logic [1:0][10:0]  data_free,
   output logic              write_valid,
-  output logic [1:0]        write_target,
-  output logic [9:0]        write_address,
+  output logic [10:0]       write_address,
   output logic [63:0]       write_data,
   output logic              commit_valid,
   output logic [1:0]        commit_kind,
@@ -95,6 +94,10 @@ module rx_ingress
   logic [31:0]      last_word;
   logic             ecrc_last;
 
+  // Last header word, DW3 or the DW2 of a 3 DW header
+  logic [6:0]       header_end;
+  assign header_end = header[0][29] ? 7'd3 : 7'd2;
+
   // beat_index counts the words from the first payload word, negative over
   // the header, and moves with word_index in its own register to keep a
   // subtraction out of the write paths
@@ -127,7 +130,7 @@ module rx_ingress
     end else if (body_valid) begin
       first_word <= 1'b0;
       if (word_index != 7'h7F) word_index <= word_index + 7'd1;
-      ecrc <= crc32_word(ecrc, ecrc_word);
+      ecrc <= crc32_step(ecrc, ecrc_word);
 
       // The word after the payload is the ECRC, and a well-formed TLP ends
       // with it. The flag keeps the word count compare out of the verdict.
@@ -153,7 +156,8 @@ module rx_ingress
     end else if (body_valid && !lk_link_reset && !verdict_valid) begin
       if (word_index != 7'h7F) beat_index <= beat_index + 8'd1;
       if (first_word) beat_index <= body_word[29] ? 8'hFD : 8'hFE;
-      if (word_index < 7'd4) header[word_index[1:0]] <= body_word;
+      if (word_index < 7'd3) header[word_index[1:0]] <= body_word;
+      if (word_index == header_end) header[3] <= body_word;
 
       if (first_word) begin
         space     <= body_space;
@@ -182,38 +186,39 @@ module rx_ingress
   // Everything lands above the committed write pointers, so a TLP that is
   // refused later leaves nothing behind.
   // Header words and payload words never fall in the same cycle, so they
-  // share one write bus. Targets: 0 header RAM, 1 posted RAM, 2 completion RAM.
-  // Each RAM word is the current body word over the last one, both with
-  // their bytes reversed as the crossbar carries payload, so headers and
-  // payload need no multiplexer. The second header word goes out with word
-  // 3 for both header sizes, so a 3 DW header holds the next word's bytes
-  // in its unused upper half. Payload words go out in pairs, and the last
-  // beat of an odd count goes with the ECRC word after it, whose bytes fill
-  // the unused upper half.
+  // share one write bus into the queue RAM (posted payload at 0, completion
+  // payload at 1024, headers at 1536). Each RAM word is the current body
+  // word over the last one, both with their bytes reversed as the crossbar
+  // carries payload, so headers and payload need no multiplexer. The second
+  // header word goes out with the last header DW, so a 3 DW header holds DW2
+  // over DW1 and its address sits where a 4 DW header has it. Payload words
+  // go out in pairs, and the last beat of an odd count goes with the ECRC
+  // word after it, whose bytes fill the unused upper half.
   logic [31:0] last_swapped;
   assign last_swapped = {last_word[7:0], last_word[15:8], last_word[23:16], last_word[31:24]};
 
   always_ff @(posedge core_clk) write_data <= {swapped, last_swapped};
 
+  // Payload address within the ring of its kind
+  logic [9:0] payload_address;
+  assign payload_address = data_base + 10'(beat_index[6:1]);
+
   always_ff @(posedge core_clk) begin
     if (reset) begin
       write_valid   <= 1'b0;
-      write_target  <= '0;
       write_address <= '0;
     end else begin
       write_valid <= 1'b0;
 
       if (body_valid && !lk_link_reset && !verdict_valid && store_vc0) begin
-        if (word_index == 7'd1 || word_index == 7'd3) begin
+        if (word_index == 7'd1 || word_index == header_end) begin
           write_valid   <= 1'b1;
-          write_target  <= 2'd0;
-          write_address <= {2'b00, kind, slot, word_index[1]};
+          write_address <= {3'b110, kind, slot, word_index != 7'd1};
         end
 
         if (in_payload && beat_index[0] && beat_index[6:0] <= beats) begin
           write_valid   <= 1'b1;
-          write_target  <= kind == KIND_CPL ? 2'd2 : 2'd1;
-          write_address <= data_base + 10'(beat_index[6:1]);
+          write_address <= kind == KIND_CPL ? {2'b10, payload_address[8:0]} : {1'b0, payload_address};
         end
       end
     end
@@ -313,5 +318,15 @@ module rx_ingress
       end
     end
   end
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge core_clk) begin
+    if (!reset && body_valid)
+      assert (crc32_step(ecrc, ecrc_word) == crc32_word(ecrc, ecrc_word))
+        else $error("rx_ingress: the ECRC step differs from the bit-serial update");
+  end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule
