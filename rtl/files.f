@@ -54,6 +54,7 @@ rtl/tl/link/ll_rx_dllp.sv
 rtl/tl/link/ll_rx_seq.sv
 rtl/tl/link/ll_rx.sv
 rtl/tl/link/link_layer.sv
+rtl/tl/top/tl_event_counters.sv
 rtl/tl/top/traffic_port.sv
 rtl/tl/top/tl_link.sv
 rtl/host/reg_arbiter.sv

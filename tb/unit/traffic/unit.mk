@@ -3,7 +3,7 @@
 # ============================================================================
 
 TRAFFIC_UNIT_BUILD := build/unit-traffic
-TRAFFIC_UNIT_RTL   := rtl/tl/top/traffic_port.sv
+TRAFFIC_UNIT_RTL   := rtl/tl/top/tl_event_counters.sv rtl/tl/top/traffic_port.sv
 TRAFFIC_UNIT_FLAGS := --binary --timing --assert -j 2 --timescale 1ns/1ps -Wall -Wno-UNUSEDSIGNAL -Wno-PROCASSINIT
 
 UNIT_TESTS += unit-traffic
