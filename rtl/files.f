@@ -87,4 +87,5 @@ rtl/eth/eth_regs.sv
 rtl/eth/eth_rgmii_io.sv
 rtl/eth/eth_mac_core.sv
 rtl/eth/eth_mac.sv
+rtl/top/crossbar_slice.sv
 rtl/top/rootcard_top.sv

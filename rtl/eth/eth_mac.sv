@@ -27,6 +27,9 @@ module eth_mac #(
   input  logic        eth_mdio_in,
   output logic        eth_reset_n,
 
+  // Station address, core_clk
+  output logic [47:0] mac_address,
+
   // Register slave
   input  logic        reg_sel,
   input  logic        reg_write,

@@ -21,6 +21,9 @@ module eth_mac_core
   output logic [4:0]  tx_rise,
   output logic [4:0]  tx_fall,
 
+  // Station address, core_clk
+  output logic [47:0] mac_address,
+
   // Register slave
   input  logic        reg_sel,
   input  logic        reg_write,
@@ -114,7 +117,6 @@ module eth_mac_core
   // ==========================================================================
   // Settings
   // ==========================================================================
-  logic [47:0] mac_address;
   logic [15:0] pause_quanta;
   logic [10:0] xoff_level;
   logic [10:0] xon_level;

@@ -16,7 +16,7 @@ SIMULATED = re.compile(r"simulated (\d+) us")
 VERDICT = re.compile(r"^\s*\d+ (PASS|FAIL) (.*)$")
 
 
-IMAGES = ("product", "bringup")
+IMAGES = ("product", "bringup", "traffic")
 
 
 def read_list(path, suite):
@@ -78,7 +78,7 @@ def run_one(binaries, folder, coverage, image, name, tests, plusargs):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--binary", action="append", required=True, metavar="IMAGE=PATH",
-                        help="testbench binary of one image, product or bringup")
+                        help="testbench binary of one image, product, bringup or traffic")
     parser.add_argument("--list", required=True)
     parser.add_argument("--suite", required=True)
     parser.add_argument("--out", required=True)

@@ -44,11 +44,14 @@ sim-card-pair: $(TB_BUILD)/pair/Vtb_card_pair
 # ============================================================================
 # Root card testbench
 # ============================================================================
-# One binary of each image: the product image in rtl/ and the bring-up image
-# in bringup/. Each run of the test list names its image.
+# One binary of each image: the product image in rtl/, the bring-up image in
+# bringup/ and the traffic image, the product with a traffic port on each
+# link in place of the crossbar, in traffic/. Each run of the test list names
+# its image.
 TB_PRODUCT    := $(TB_BUILD)/rtl/V$(TB_TOP)
 TB_BRINGUP    := $(TB_BUILD)/bringup/V$(TB_TOP)
-TB_BINARIES    = --binary product=$(TB_PRODUCT) --binary bringup=$(TB_BRINGUP)
+TB_TRAFFIC    := $(TB_BUILD)/traffic/V$(TB_TOP)
+TB_BINARIES    = --binary product=$(TB_PRODUCT) --binary bringup=$(TB_BRINGUP) --binary traffic=$(TB_TRAFFIC)
 
 $(TB_PRODUCT): $(TB_SOURCES) $(TB_INCLUDES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB_DESIGN)
 	@mkdir -p $(TB_BUILD)/rtl
@@ -62,12 +65,18 @@ $(TB_BRINGUP): $(TB_SOURCES) $(TB_INCLUDES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB_DE
 	  $(addprefix -f ,$(TB_LISTS)) $(TB_SOURCES) > $(TB_BUILD)/bringup/build.log 2>&1 \
 	  || { tail -n 40 $(TB_BUILD)/bringup/build.log; exit 1; }
 
-sim-build: $(TB_PRODUCT) $(TB_BRINGUP)
+$(TB_TRAFFIC): $(TB_SOURCES) $(TB_INCLUDES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB_DESIGN)
+	@mkdir -p $(TB_BUILD)/traffic
+	$(TB_VERILATOR) --top-module $(TB_TOP) -DTRAFFIC_PORTS --Mdir $(TB_BUILD)/traffic -o V$(TB_TOP) \
+	  $(addprefix -f ,$(TB_LISTS)) $(TB_SOURCES) > $(TB_BUILD)/traffic/build.log 2>&1 \
+	  || { tail -n 40 $(TB_BUILD)/traffic/build.log; exit 1; }
 
-sim-short: sim-card-pair traffic-scripts $(TB_PRODUCT) $(TB_BRINGUP)
+sim-build: $(TB_PRODUCT) $(TB_BRINGUP) $(TB_TRAFFIC)
+
+sim-short: sim-card-pair traffic-scripts $(TB_PRODUCT) $(TB_BRINGUP) $(TB_TRAFFIC)
 	$(TB_RUN) $(TB_BINARIES) --suite short --out $(TB_BUILD)/short
 
-sim-long: sim-card-pair $(TB_PRODUCT) $(TB_BRINGUP)
+sim-long: sim-card-pair $(TB_PRODUCT) $(TB_BRINGUP) $(TB_TRAFFIC)
 	$(TB_RUN) $(TB_BINARIES) --suite long --out $(TB_BUILD)/long
 
 # Testbench sources with every warning on; the design has its own lint
@@ -82,7 +91,7 @@ sim-lint:
 # ============================================================================
 COVERAGE_SUITE ?= short
 
-# Both images are built with coverage, and the lines of the two are summed
+# Every image is built with coverage, and the lines of all are summed
 $(TB_BUILD)/coverage/product/V$(TB_TOP): $(TB_SOURCES) $(TB_INCLUDES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB_DESIGN)
 	@mkdir -p $(@D)
 	$(TB_VERILATOR) --coverage-line --top-module $(TB_TOP) --Mdir $(@D) -o V$(TB_TOP) \
@@ -95,12 +104,20 @@ $(TB_BUILD)/coverage/bringup/V$(TB_TOP): $(TB_SOURCES) $(TB_INCLUDES) $(TB_DIR)/
 	  $(addprefix -f ,$(TB_LISTS)) $(TB_SOURCES) > $(@D)/build.log 2>&1 \
 	  || { tail -n 40 $(@D)/build.log; exit 1; }
 
+$(TB_BUILD)/coverage/traffic/V$(TB_TOP): $(TB_SOURCES) $(TB_INCLUDES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB_DESIGN)
+	@mkdir -p $(@D)
+	$(TB_VERILATOR) --coverage-line --top-module $(TB_TOP) -DTRAFFIC_PORTS --Mdir $(@D) -o V$(TB_TOP) \
+	  $(addprefix -f ,$(TB_LISTS)) $(TB_SOURCES) > $(@D)/build.log 2>&1 \
+	  || { tail -n 40 $(@D)/build.log; exit 1; }
+
 # The coverage is summed even when a test fails, and the target then fails
-coverage: $(TB_BUILD)/coverage/product/V$(TB_TOP) $(TB_BUILD)/coverage/bringup/V$(TB_TOP) traffic-scripts
+coverage: $(TB_BUILD)/coverage/product/V$(TB_TOP) $(TB_BUILD)/coverage/bringup/V$(TB_TOP) \
+          $(TB_BUILD)/coverage/traffic/V$(TB_TOP) traffic-scripts
 	rm -rf $(TB_BUILD)/coverage/runs
 	status=0; \
 	$(TB_RUN) --binary product=$(TB_BUILD)/coverage/product/V$(TB_TOP) \
 	  --binary bringup=$(TB_BUILD)/coverage/bringup/V$(TB_TOP) \
+	  --binary traffic=$(TB_BUILD)/coverage/traffic/V$(TB_TOP) \
 	  --suite $(COVERAGE_SUITE) --out $(TB_BUILD)/coverage/runs --coverage || status=1; \
 	$(PYTHON) $(TB_DIR)/line_coverage.py $(TB_BUILD)/coverage/runs/*.dat --under rtl/ --minimum 90 \
 	  --report $(TB_BUILD)/coverage/report.txt || status=1; \

@@ -58,7 +58,8 @@ module link_layer #(
   output logic                  ev_nak_received,
   output logic                  ev_nak_sent,
   output logic                  ev_ecc_corrected,
-  output logic                  ev_ecc_poisoned
+  output logic                  ev_ecc_poisoned,
+  output logic                  ev_lcrc_error
 );
 
   // Receive half to transmit half
@@ -198,7 +199,8 @@ module link_layer #(
     .vc1_release,
     .count_clear,
     .count_select,
-    .count_value
+    .count_value,
+    .lcrc_error        (ev_lcrc_error)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -56,7 +56,8 @@ module ll_rx #(
 
   input  logic                   count_clear,
   input  logic [3:0]             count_select,
-  output logic [15:0]            count_value
+  output logic [15:0]            count_value,
+  output logic                   lcrc_error
 );
 
   // The core reset clears the receive half synchronously, like the link
@@ -229,6 +230,21 @@ module ll_rx #(
   // ==========================================================================
   // Counters
   // ==========================================================================
+  // A TLP with intact framing and a bad LCRC, for the link statistics
+  always_ff @(posedge core_clk) begin
+    if (reset) lcrc_error <= 1'b0;
+    else       lcrc_error <= tlp_end && tx_fc_active && !lk_link_reset && !tlp_nullified
+                             && tlp_frame_ok && !tlp_lcrc_ok;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge core_clk) begin
+    if (!reset && lcrc_error) begin
+      assert (bad_tlp) else $error("ll_rx: LCRC error without a bad TLP count");
+    end
+  end
+`endif
+
   rx_counters #(.COUNT(16)) u_counters (
     .core_clk   (core_clk),
     .reset      (reset),

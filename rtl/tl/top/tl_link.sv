@@ -1,10 +1,12 @@
 // ============================================================================
-// tl_link.sv : transaction layer, link layer and traffic port of one link
+// tl_link.sv : transaction and link layer of one link
 // ============================================================================
 
 module tl_link #(
   parameter logic [2:0] PORT          = 3'd0,
-  parameter int         CYCLES_PER_US = 72
+  parameter int         CYCLES_PER_US = 72,
+  // The test configuration ends the crossbar ports in a traffic port
+  parameter bit         TRAFFIC_PORT  = 1'b0
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -25,11 +27,40 @@ module tl_link #(
   // Transmit descriptor store failure
   output logic         tx_link_error,
 
+  // Crossbar output, into the transmit assembler
+  input  logic [1:0]         egress_valid,
+  output logic [1:0][2:0]    egress_ready,
+  input  logic [1:0]         egress_sop,
+  input  logic [1:0]         egress_eop,
+  input  logic [1:0][1:0]    egress_kind,
+  input  logic [1:0][145:0]  egress_desc,
+  input  logic [1:0][31:0]   egress_data,
+  output logic               egress_release,
+  output logic [2:0]         egress_release_port,
+
+  // Crossbar input, from the receive path
+  output logic [1:0]         ingress_valid,
+  input  logic [1:0][2:0]    ingress_ready,
+  output logic [1:0]         ingress_sop,
+  output logic [1:0]         ingress_eop,
+  output logic [1:0][1:0]    ingress_kind,
+  output logic [1:0][145:0]  ingress_desc,
+  output logic [1:0][31:0]   ingress_data,
+  input  logic               ingress_release,
+
+  // Link state and statistics events
+  output logic               link_up,
+  output logic               link_down,
+  output logic [3:0]         stat_events,
+
   // Transaction block
   input  logic         reg_sel,
   input  logic         reg_write,
   input  logic [5:0]   reg_addr,
+  // Only the traffic port's staged words take the upper half
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]  reg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic         reg_ack,
   output logic [31:0]  reg_rdata
 );
@@ -76,7 +107,9 @@ module tl_link #(
   access_t      access;
   logic         start;
   logic         write;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic         staged;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic         storing;
 
   logic         mps_256;
@@ -177,6 +210,9 @@ module tl_link #(
   logic [1:0]        ev_replay;
   logic              ev_nak_received;
   logic              ev_nak_sent;
+  logic              ev_ecc_corrected;
+  logic              ev_ecc_poisoned;
+  logic              ev_lcrc_error;
   logic [1:0][4:0]   source_entries;
   logic [31:0]       sink_signature;
   logic [15:0]       rx_count;
@@ -239,62 +275,150 @@ module tl_link #(
   end
 
   // ==========================================================================
-  // Traffic port
+  // Crossbar ports
   // ==========================================================================
-  logic [1:0]          egress_valid;
-  logic [1:0][2:0]     egress_ready;
-  logic [1:0]          egress_sop;
-  logic [1:0]          egress_eop;
-  logic [1:0][1:0]     egress_kind;
-  logic [1:0][145:0]   egress_desc;
-  logic [1:0][31:0]    egress_data;
-  logic [1:0]          ingress_valid;
-  logic [1:0][2:0]     ingress_ready;
-  logic [1:0]          ingress_sop;
-  logic [1:0]          ingress_eop;
-  // The sink takes every kind alike
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [1:0][1:0]     ingress_kind;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0][145:0]   ingress_desc;
-  logic [1:0][31:0]    ingress_data;
-  logic                ingress_release;
+  logic [1:0]          tx_xb_valid;
+  logic [1:0][2:0]     tx_xb_ready;
+  logic [1:0]          tx_xb_sop;
+  logic [1:0]          tx_xb_eop;
+  logic [1:0][1:0]     tx_xb_kind;
+  logic [1:0][145:0]   tx_xb_desc;
+  logic [1:0][31:0]    tx_xb_data;
+  logic                tx_release;
+  logic [2:0]          tx_release_port;
+  logic [1:0]          rx_xb_valid;
+  logic [1:0][2:0]     rx_xb_ready;
+  logic [1:0]          rx_xb_sop;
+  logic [1:0]          rx_xb_eop;
+  logic [1:0][1:0]     rx_xb_kind;
+  logic [1:0][145:0]   rx_xb_desc;
+  logic [1:0][31:0]    rx_xb_data;
+  logic                rx_release;
+  logic [5:0]          link_events;
 
-  traffic_port u_traffic (
-    .core_clk,
-    .core_rst_n     (link_rst_n),
-    .stage_write    (write && staged),
-    .stage_word     (reg_addr[2:0]),
-    .stage_wdata    (reg_wdata),
-    .stage_blank    (start && (reg_write || !staged)),
-    .stage_rdata    (staged_word),
-    .push           (write && reg_addr == SOURCE_PUSH),
-    .storing,
-    .source_hold,
-    .sink_hold,
-    .counters_clear,
-    .source_entries,
-    .sink_signature,
-    .link_events    ({ev_tlp_nullified, ev_nak_sent, ev_nak_received, ev_replay, ev_tlp_sent}),
-    .access_start   (start),
-    .count_read     (!reg_write && counted),
-    .count_slot     (reg_addr[5] ? {2'b00, reg_addr[1]} : reg_addr[2:0]),
-    .counter_value,
-    .out_valid      (egress_valid),
-    .out_ready      (egress_ready),
-    .out_sop        (egress_sop),
-    .out_eop        (egress_eop),
-    .out_kind       (egress_kind),
-    .out_desc       (egress_desc),
-    .out_data       (egress_data),
-    .in_valid       (ingress_valid),
-    .in_ready       (ingress_ready),
-    .in_sop         (ingress_sop),
-    .in_eop         (ingress_eop),
-    .in_desc        (ingress_desc),
-    .in_data        (ingress_data),
-    .vc1_release    (ingress_release)
-  );
+  assign link_events = {ev_tlp_nullified, ev_nak_sent, ev_nak_received, ev_replay, ev_tlp_sent};
+
+  if (TRAFFIC_PORT) begin : g_traffic
+    traffic_port u_traffic (
+      .core_clk,
+      .core_rst_n     (link_rst_n),
+      .stage_write    (write && staged),
+      .stage_word     (reg_addr[2:0]),
+      .stage_wdata    (reg_wdata),
+      .stage_blank    (start && (reg_write || !staged)),
+      .stage_rdata    (staged_word),
+      .push           (write && reg_addr == SOURCE_PUSH),
+      .storing,
+      .source_hold,
+      .sink_hold,
+      .counters_clear,
+      .source_entries,
+      .sink_signature,
+      .link_events,
+      .access_start   (start),
+      .count_read     (!reg_write && counted),
+      .count_slot     (reg_addr[5] ? {2'b00, reg_addr[1]} : reg_addr[2:0]),
+      .counter_value,
+      .out_valid      (tx_xb_valid),
+      .out_ready      (tx_xb_ready),
+      .out_sop        (tx_xb_sop),
+      .out_eop        (tx_xb_eop),
+      .out_kind       (tx_xb_kind),
+      .out_desc       (tx_xb_desc),
+      .out_data       (tx_xb_data),
+      .in_valid       (rx_xb_valid),
+      .in_ready       (rx_xb_ready),
+      .in_sop         (rx_xb_sop),
+      .in_eop         (rx_xb_eop),
+      .in_desc        (rx_xb_desc),
+      .in_data        (rx_xb_data),
+      .vc1_release    (rx_release)
+    );
+
+    // The crossbar sees the link down and idle
+    assign egress_ready        = '0;
+    assign egress_release      = 1'b0;
+    assign egress_release_port = '0;
+    assign ingress_valid       = '0;
+    assign ingress_sop         = '0;
+    assign ingress_eop         = '0;
+    assign ingress_kind        = '0;
+    assign ingress_desc        = '0;
+    assign ingress_data        = '0;
+  end else begin : g_crossbar
+    tl_event_counters u_counters (
+      .core_clk,
+      .core_rst_n     (link_rst_n),
+      .counters_clear,
+      .events         ({3'b000, link_events}),
+      .access_start   (start),
+      .count_read     (!reg_write && counted),
+      .count_slot     (reg_addr[5] ? {2'b00, reg_addr[1]} : reg_addr[2:0]),
+      .counter_value
+    );
+
+    assign staged_word    = '0;
+    assign storing        = 1'b0;
+    assign source_entries = '0;
+    assign sink_signature = '0;
+
+    assign tx_xb_valid         = egress_valid;
+    assign egress_ready        = tx_xb_ready;
+    assign tx_xb_sop           = egress_sop;
+    assign tx_xb_eop           = egress_eop;
+    assign tx_xb_kind          = egress_kind;
+    assign tx_xb_desc          = egress_desc;
+    assign tx_xb_data          = egress_data;
+    assign egress_release      = tx_release;
+    assign egress_release_port = tx_release_port;
+    assign ingress_valid       = rx_xb_valid;
+    assign rx_xb_ready         = ingress_ready;
+    assign ingress_sop         = rx_xb_sop;
+    assign ingress_eop         = rx_xb_eop;
+    assign ingress_kind        = rx_xb_kind;
+    assign ingress_desc        = rx_xb_desc;
+    assign ingress_data        = rx_xb_data;
+    assign rx_release          = ingress_release;
+  end
+
+  // ==========================================================================
+  // Link state and statistics
+  // ==========================================================================
+  // The crossbar takes the link as up while the assembler accepts, and a
+  // fall of accepting is the link-down event, in the same cycle as link_up
+  // falls. The test configuration keeps its links away from the crossbar.
+  logic [1:0] payload_taken;
+  logic [1:0] payload_backlog;
+  logic [2:0] payload_sum;
+
+  always_ff @(posedge core_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      link_up   <= 1'b0;
+      link_down <= 1'b0;
+    end else begin
+      link_up   <= accepting && !TRAFFIC_PORT;
+      link_down <= link_up && !(accepting && !TRAFFIC_PORT);
+    end
+  end
+
+  // Payload DWs leaving the receive path. Both channels can pass one in a
+  // cycle, so a second waits in a backlog for the next cycle.
+  for (genvar vc = 0; vc < 2; vc++) begin : g_payload
+    assign payload_taken[vc] = rx_xb_valid[vc] && !rx_xb_sop[vc] && rx_xb_kind[vc] != 2'd3
+                               && rx_xb_ready[vc][rx_xb_kind[vc]];
+  end
+
+  assign payload_sum = 3'(payload_backlog) + 3'(payload_taken[0]) + 3'(payload_taken[1]);
+
+  always_ff @(posedge core_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      payload_backlog <= '0;
+      stat_events     <= '0;
+    end else begin
+      payload_backlog <= payload_sum == 3'd0 ? 2'd0 : payload_sum >= 3'd4 ? 2'd3 : 2'(payload_sum - 3'd1);
+      stat_events     <= {ev_ecc_poisoned, ev_lcrc_error, ev_ecc_corrected, payload_sum != 3'd0};
+    end
+  end
 
   // ==========================================================================
   // Transmit assembler
@@ -317,13 +441,13 @@ module tl_link #(
   tx_assembler u_assembler (
     .core_clk,
     .core_rst_n (link_rst_n),
-    .xb_valid            (egress_valid),
-    .xb_ready            (egress_ready),
-    .xb_sop              (egress_sop),
-    .xb_eop              (egress_eop),
-    .xb_kind             (egress_kind),
-    .xb_desc             (egress_desc),
-    .xb_data             (egress_data),
+    .xb_valid            (tx_xb_valid),
+    .xb_ready            (tx_xb_ready),
+    .xb_sop              (tx_xb_sop),
+    .xb_eop              (tx_xb_eop),
+    .xb_kind             (tx_xb_kind),
+    .xb_desc             (tx_xb_desc),
+    .xb_data             (tx_xb_data),
     .accepting,
     .tl_room,
     .tl_grant,
@@ -342,8 +466,8 @@ module tl_link #(
     .fc_data,
     .weight_vc0,
     .weight_vc1,
-    .vc1_release         (),
-    .vc1_release_port    (),
+    .vc1_release         (tx_release),
+    .vc1_release_port    (tx_release_port),
     .counters_clear,
     .count_tlps_vc0,
     .count_tlps_vc1,
@@ -389,14 +513,14 @@ module tl_link #(
     .fc_kind,
     .fc_header,
     .fc_data,
-    .xb_valid           (ingress_valid),
-    .xb_ready           (ingress_ready),
-    .xb_sop             (ingress_sop),
-    .xb_eop             (ingress_eop),
-    .xb_kind            (ingress_kind),
-    .xb_desc            (ingress_desc),
-    .xb_data            (ingress_data),
-    .vc1_release        (ingress_release),
+    .xb_valid           (rx_xb_valid),
+    .xb_ready           (rx_xb_ready),
+    .xb_sop             (rx_xb_sop),
+    .xb_eop             (rx_xb_eop),
+    .xb_kind            (rx_xb_kind),
+    .xb_desc            (rx_xb_desc),
+    .xb_data            (rx_xb_data),
+    .vc1_release        (rx_release),
     .count_clear        (counters_clear),
     .count_select       (reg_addr[3:0]),
     .count_value        (rx_count),
@@ -405,8 +529,9 @@ module tl_link #(
     .ev_replay,
     .ev_nak_received,
     .ev_nak_sent,
-    .ev_ecc_corrected   (),
-    .ev_ecc_poisoned    ()
+    .ev_ecc_corrected,
+    .ev_ecc_poisoned,
+    .ev_lcrc_error
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

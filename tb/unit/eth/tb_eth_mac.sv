@@ -53,6 +53,7 @@ module tb_eth_mac;
   logic        eth_mdio_out;
   logic        eth_mdio_drive;
   logic        eth_reset_n;
+  logic [47:0] mac_address;
   logic        mdio_line;
   logic        phy_mdio_drive = 1'b0;
   logic        phy_mdio_out   = 1'b1;
@@ -103,6 +104,7 @@ module tb_eth_mac;
     .eth_mdio_drive   (eth_mdio_drive),
     .eth_mdio_in      (mdio_line),
     .eth_reset_n      (eth_reset_n),
+    .mac_address      (mac_address),
     .reg_sel          (reg_sel),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),

@@ -300,7 +300,8 @@ module tb_link;
       .vc1_release     (vc1_release[e]),
       .count_clear     (1'b0),
       .count_select    (4'd0),
-      .count_value     (count_value[e])
+      .count_value     (count_value[e]),
+      .lcrc_error      ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 `else

@@ -75,6 +75,7 @@ module tb_ll_rx;
   logic                  count_clear = 1'b0;
   logic [3:0]            count_select = '0;
   logic [15:0]           count_value;
+  logic                  lcrc_error;
 
   ll_rx #(.PORT(PORT)) dut (
     .core_clk       (clk),
@@ -121,7 +122,8 @@ module tb_ll_rx;
     .vc1_release    (vc1_release),
     .count_clear    (count_clear),
     .count_select   (count_select),
-    .count_value    (count_value)
+    .count_value    (count_value),
+    .lcrc_error     (lcrc_error)
   );
 
   task automatic fail(input string message);
