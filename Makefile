@@ -30,7 +30,7 @@ YOSYS_DATA     = $(shell yosys-config --datdir)
 ECP5_CELLS     = $(YOSYS_DATA)/ecp5/cells_bb.v
 TOOL_VERSIONS  = $(shell yosys -V; nextpnr-ecp5 --version 2>&1; verilator --version)
 
-.PHONY: lint elaborate synth synth-product regions pnr pnr-seeds timing-check timing-check-all constraints-check ooc \
+.PHONY: lint elaborate synth synth-product units-check regions pnr pnr-seeds timing-check timing-check-all constraints-check ooc \
         pack path-report placement-check test test-python faults release clean
 
 # ============================================================================
@@ -106,6 +106,11 @@ synth:
 # The product image whatever IMAGE and TL_LINKS hold, for make test
 synth-product:
 	@$(MAKE) --no-print-directory synth IMAGE=product TL_LINKS=
+
+# The product netlist holds the crossbar, MAC, host bridge, flash controller
+# and statistics, and no traffic port
+units-check: synth-product
+	@$(PYTHON) scripts/check_units.py $(BUILD)/synth/rootcard.json --out $(BUILD)/synth/units.txt
 
 # ============================================================================
 # Place and route
@@ -265,12 +270,13 @@ faults: synth
 # The longest chains start first: synthesis before place and route, and the
 # top-level testbench build.
 TEST_CHECKS   := synth synth-product sim-short faults lint test-python model-test $(UNIT_TESTS) constraints-check pnr \
-                 timing-check pack
+                 timing-check pack units-check
 RELEASE_CHECKS := timing-check-all placement-check path-report sim-long coverage gate-smoke sim-4state pack
 TEST_JOBS     ?= 2
 KNOWN_MISSES  := flow/known_misses.txt
 
 check-constraints-check check-pnr check-faults: check-synth
+check-units-check: check-synth-product
 check-timing-check check-pack check-timing-check-all check-path-report check-placement-check: check-pnr
 check-faults: check-pnr
 

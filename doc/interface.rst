@@ -533,11 +533,15 @@ trigger.
 2.7 Traffic Port
 ~~~~~~~~~~~~~~~~
 
-Until the crossbar is built, the crossbar ports of every link end in a
-traffic port, which is driven over the register bus (Root Card
-Specification, section 8.3). Its source presents transfers to the link's
+The traffic port exists only in the test configuration of the top level,
+which a testbench selects with the define TRAFFIC_PORTS. There the crossbar
+ports of every link end in a traffic port instead of the crossbar, which is
+driven over the register bus (Root Card Specification, section 8.3), and the
+crossbar sees every link down. Its source presents transfers to the link's
 transmit assembler, and its sink takes every transfer that the link's
-receive path presents.
+receive path presents. The product image has no traffic port. Its
+transaction blocks keep the event counters at 28h to 3Ch, and the other
+registers of the port read 0.
 
 The source keeps one queue per channel. Each entry is a descriptor as in
 section 2.2 and a 32-bit seed, and payload DW k of the transfer is
@@ -591,10 +595,12 @@ link_up, link_down and the assembler releases are registered before use.
 
 The host bridge (port 5) is always up. A VC1 transfer takes 14 core_clk
 cycles (194 ns) from the cycle its descriptor is taken at an input to the
-cycle its last cycle is taken at a free output, inside the 0.2 us of the
-trigger budget (Root Card Specification, section 9.3). Each VC1 transfer
+cycle its last cycle is taken at a free output. Each VC1 transfer
 ahead of it for the same output adds at most 7 cycles. Both figures come
-from the crossbar unit testbench (test vc1_bypass).
+from the crossbar unit testbench (test vc1_bypass). The port stages of the
+top level (section 2.10) add 4 cycles to a transfer from one link to
+another, 18 cycles (250 ns) in all, the figure that the trigger budget
+(Root Card Specification, section 9.3) takes.
 
 2.9 Crossbar Registers
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -630,6 +636,47 @@ The counters are 16 bits wide, saturate, and clear on a core reset and on
 XB_CONTROL[0]. A window takes effect for requests routed from the cycle after
 the write of each of its words, so a window should be written while no
 request for it is in flight.
+
+2.10 Top-Level Connection
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the product image every port of a link reaches the crossbar through two
+register stages, one placed beside the link and one beside the crossbar, so
+the route across the die runs from register to register. Each stage
+(crossbar_slice) holds the cycle it presents and one spare data cycle, and
+its ready bits are register outputs. It asserts the ready bits of its sink
+for a new descriptor only in a cycle after one in which it was empty and
+took nothing, so the bits it passes on always show the room of every
+earlier transfer. During a transfer it asserts the bit of the transfer's
+kind while its spare word is free, so a transfer whose sink keeps its ready
+bit moves one cycle a clock. The stages keep the rules of section 2.3 at
+both of their sides, and their assertions check that a descriptor is only
+ever taken into an empty stage.
+
+The other signals of a link pass one register at each side. The delays that
+the stages add are given in the next table, in core_clk cycles.
+
+=========================================  ======  ==========================================
+Path                                       Cycles  Notes
+=========================================  ======  ==========================================
+receive path to crossbar input             2       each cycle, when neither stage waits
+crossbar output to transmit assembler      2       each cycle, when neither stage waits
+last cycle to next descriptor on one port  6       at the earliest, 2 without the stages,
+                                                   because each stage empties first
+vc1_release of an assembler to crossbar    2
+in_vc1_release of crossbar to link layer   2       so a VC1 credit returns 4 cycles later
+                                                   than at the crossbar's own port
+link_up and link_down to crossbar          2
+link statistics events to statistics       2
+=========================================  ======  ==========================================
+
+The crossbar's link_up of link n is the assembler's accepting output, and
+link_down is a one-cycle pulse in the cycle in which link_up falls, both
+taken from the link's own registers. Transfers that the crossbar hands to a
+link between the fall of accepting and the arrival of link_down are
+discarded by the assembler, and the reads among them are answered as reads
+of the link's table (section 2.5). The host bridge is wired to port 5
+without stages, because it is placed beside the crossbar.
 
 3 Transmit Assembler
 --------------------
@@ -1324,3 +1371,29 @@ Range          Block
 3300h-33FFh    flash controller
 3400h-35FFh    statistics, 40h a link
 =============  ===================================
+
+Each block sits behind its own register slice, like the global and link
+blocks, so an access reaches the block one cycle after bus_req and its
+acknowledge reaches the bus one cycle after the block gives it. With the
+block latencies of the Root Card Specification, section 8, an access is
+acknowledged 3 cycles after bus_req at the host bridge and flash controller
+and 4 cycles after it at the crossbar, MAC and statistics. The bring-up image
+has none of these units and answers the whole range as an unused address
+(DEADBEEFh).
+
+The statistics block counts, for link n, the events of the next table. The
+payload DWs are counted as they leave the receive path for the crossbar, a
+few cycles after they are written into a receive queue, and a DW that is
+discarded in the queue at a link-down is not counted.
+
+==========================  ===================================================
+Register                    Event of link n
+==========================  ===================================================
+RX_PAYLOAD_DWS              a data cycle taken from the receive path on either
+                            channel; two in one cycle are counted over two
+REPLAY_ECC_CORRECTED        a replay buffer word corrected, in either sequence
+                            space
+LCRC_ERRORS                 a TLP with intact framing and a bad LCRC, taken while
+                            flow control is active and not nullified
+REPLAY_ECC_POISONED         a replay buffer word found uncorrectable
+==========================  ===================================================

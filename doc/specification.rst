@@ -1282,15 +1282,15 @@ Step                                               Slot (us)  Host (us)
 =================================================  =========  =========
 Deserialize, decode, deskew and check a short TLP  0.450      -
 Trigger FIFO and host bridge                       -          0.400
-VC1 crossbar path                                  0.200      0.200
+VC1 crossbar path                                  0.250      0.250
 Grant into the VC1 waiting place (9 cycles)        0.125      0.125
 Item already started on the egress link            1.979      1.979
 VC0 TLP in its own waiting place                   0.000      0.000
 VC1 TLPs ahead (5 queued, 1 waiting)               1.375      1.375
 Assembler and link layer to the lane               0.200      0.200
 Lane transmit FIFO (8 columns), gearbox            0.217      0.217
-Total                                              4.546      4.496
-Margin to the bound                                0.454      0.504
+Total                                              4.596      4.546
+Margin to the bound                                0.404      0.454
 =================================================  =========  =========
 
 The item already started is the largest of a 285-byte VC0 TLP and an extended

@@ -67,7 +67,7 @@ class Inputs:
     trigger_bound_us: float = 5.0
     slot_ingress_us: float = 0.45      # allocation
     host_ingress_us: float = 0.40      # allocation
-    crossbar_us: float = 0.20          # allocation
+    crossbar_us: float = 0.25          # 14 cycles in the crossbar, 4 in the port stages
     assembler_us: float = 0.20         # allocation
     grant_cycles: int = 9
     vc1_queue: int = 6
