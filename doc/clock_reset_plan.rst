@@ -295,6 +295,37 @@ record 05, so one figure can bound several crossings of that pair.
      - asynchronous frame FIFO
      - 8.0 ns
      - product
+   * - eth_rx_clk to core_clk and core_clk to eth_rx_clk, frame FIFO pointers
+     - Gray pointers through two flops each way
+     - 13.9 ns, 8.0 ns
+     - product
+   * - eth_tx_clk to core_clk, transmit crossing pointers
+     - Gray pointers through two flops
+     - 13.9 ns
+     - product
+   * - core_clk to eth_rx_clk and eth_tx_clk, MAC settings
+     - request and acknowledge repeated without pause, word held still in flight
+     - 8.0 ns
+     - product
+   * - eth_rx_clk and eth_tx_clk to core_clk, frame and pause events
+     - toggle handshakes of 4 and 16 bits
+     - 13.9 ns
+     - product
+   * - core_clk to eth_tx_clk and eth_rx_clk, pause level, core reset copies
+     - two-flop synchronizers
+     - 8.0 ns
+     - product
+   * - eth_rx_clk and eth_tx_clk to core_clk, framer running
+     - two-flop synchronizers
+     - 13.9 ns
+     - product
+
+The crossings marked product exist only in the product image, whose MAC
+runs on eth_rx_clk and eth_tx_clk, and they have no routed figure yet,
+because the bring-up image of run record 05 has no MAC. The MAC takes its
+halves' resets from eth_rx_rst_n and eth_tx_rst_n, and every other shared
+unit (crossbar, host bridge, register arbiter, flash controller and
+statistics) runs on core_clk and core_rst_n.
 
 The edge clock and the gearbox clock of a bank meet only inside IDDRX2F and
 ODDRX2F, where their phase is fixed by the start-up sequence, so they form no
