@@ -102,6 +102,18 @@ package register_map_pkg;
   localparam int RX_STRAY_RELEASE  = 15;
   localparam int RX_COUNTS         = 16;
 
+  // Shared units of the product
+  localparam logic [15:0] XB_STATUS          = 16'h3004;
+  localparam logic [15:0] XB_WINDOW_BASE_LOW = 16'h3010;
+  localparam logic [15:0] MAC_STATUS         = 16'h3104;
+  localparam logic [15:0] MAC_ADDRESS_LOW    = 16'h3108;
+  localparam logic [15:0] MAC_ADDRESS_HIGH   = 16'h310C;
+  localparam logic [15:0] HOST_ADDRESS_LOW   = 16'h3214;
+  localparam logic [15:0] HOST_ADDRESS_HIGH  = 16'h3218;
+  localparam logic [15:0] FLASH_GOLDEN_END   = 16'h3318;
+  localparam logic [15:0] STATS_BASE         = 16'h3400;
+  localparam logic [15:0] SHARED_END         = 16'h3600;
+
   function automatic logic [15:0] tl_register(input int link, input logic [7:0] offset);
     return 16'h2000 + 16'(link) * 16'h0100 + {8'h00, offset};
   endfunction

@@ -878,6 +878,44 @@ module tb_rootcard;
   endtask
 
   // ==========================================================================
+  // Shared units of the product, reached through the register arbiter
+  // ==========================================================================
+  // Reset values, a window written and read back, the statistics of a clean
+  // bring-up and the first address past the shared range
+  task automatic test_shared();
+    logic [31:0] value;
+    begin_test("shared units");
+    read_register(XB_STATUS, value);
+    expect_true(value[4:0] == 5'h1F, $sformatf("XB_STATUS %h: not every link up at the crossbar", value));
+    write_register(XB_WINDOW_BASE_LOW, 32'h1234_5678);
+    read_register(XB_WINDOW_BASE_LOW, value);
+    expect_true(value == 32'h1234_5000, $sformatf("WINDOW_BASE_LOW 0 reads %h after 12345678h", value));
+    write_register(XB_WINDOW_BASE_LOW, 32'h0);
+    read_register(MAC_ADDRESS_LOW, value);
+    expect_true(value == 32'h0000_0001, $sformatf("MAC_ADDRESS low %h", value));
+    read_register(MAC_ADDRESS_HIGH, value);
+    expect_true(value == 32'h0000_0200, $sformatf("MAC_ADDRESS high %h", value));
+    read_register(MAC_STATUS, value);
+    expect_true(value[1:0] == 2'b11 && !value[3],
+                $sformatf("MAC_STATUS %h: Ethernet sides not running or PHY out of reset", value));
+    read_register(HOST_ADDRESS_LOW, value);
+    expect_true(value == 32'hFFFF_FFFF, $sformatf("HOST_ADDRESS_LOW %h", value));
+    read_register(HOST_ADDRESS_HIGH, value);
+    expect_true(value == 32'h0000_FFFF, $sformatf("HOST_ADDRESS_HIGH %h", value));
+    read_register(FLASH_GOLDEN_END, value);
+    expect_true(value == 32'h0040_0000, $sformatf("GOLDEN_END %h", value));
+    for (int link = 0; link < 5; link++) begin
+      for (int offset = 4; offset < 16; offset += 4) begin
+        read_register(STATS_BASE + 16'(link * 'h40 + offset), value);
+        expect_true(value == 32'h0, $sformatf("statistics of link %0d at %0h: %0d events", link, offset, value));
+      end
+    end
+    read_register(SHARED_END, value);
+    expect_true(value == UNMAPPED_VALUE, $sformatf("read of %h past the shared units gave %h", SHARED_END, value));
+    end_test();
+  endtask
+
+  // ==========================================================================
   // Clock monitors, one count per 1 ms window of ref_clk
   // ==========================================================================
   // The first window opens at the end of the power-on reset, before the edge
@@ -2069,6 +2107,7 @@ module tb_rootcard;
       if (linked) begin
         if (selected("train"))       test_train();
         if (selected("registers"))   test_registers();
+        if (selected("shared"))      test_shared();
         if (selected("checkers"))    test_checkers();
         if (selected("drift"))       test_drift(long_run ? 5'h1F : 5'b10001);
         if (selected("clocks"))      test_clock_counts();
