@@ -540,8 +540,9 @@ driven over the register bus (Root Card Specification, section 8.3), and the
 crossbar sees every link down. Its source presents transfers to the link's
 transmit assembler, and its sink takes every transfer that the link's
 receive path presents. The product image has no traffic port. Its
-transaction blocks keep the event counters at 28h to 3Ch, and the other
-registers of the port read 0.
+transaction blocks keep the event counters at 28h to 3Ch, SOURCE_CONTROL
+and SINK_CONTROL keep their hold bits without effect, and SOURCE_DESC,
+SOURCE_SEED, SOURCE_STATUS, SINK_TRANSFERS and SINK_SIGNATURE read 0.
 
 The source keeps one queue per channel. Each entry is a descriptor as in
 section 2.2 and a 32-bit seed, and payload DW k of the transfer is
