@@ -833,23 +833,38 @@ module rootcard_top #(
         );
       end
 
+      // Declared here, so that the registers carry the stage's name
+      logic       egress_release;
+      logic [2:0] egress_release_port;
+      logic       ingress_release;
+      logic       up;
+      logic       down;
+      logic [3:0] events;
+
       always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-          hop_egress_release[link]      <= 1'b0;
-          hop_egress_release_port[link] <= '0;
-          tl_ingress_release[link]      <= 1'b0;
-          hop_link_up[link]             <= 1'b0;
-          hop_link_down[link]           <= 1'b0;
-          hop_stat_events[link]         <= '0;
+          egress_release      <= 1'b0;
+          egress_release_port <= '0;
+          ingress_release     <= 1'b0;
+          up                  <= 1'b0;
+          down                <= 1'b0;
+          events              <= '0;
         end else begin
-          hop_egress_release[link]      <= tl_egress_release[link];
-          hop_egress_release_port[link] <= tl_egress_release_port[link];
-          tl_ingress_release[link]      <= hop_ingress_release[link];
-          hop_link_up[link]             <= tl_link_up[link];
-          hop_link_down[link]           <= tl_link_down[link];
-          hop_stat_events[link]         <= tl_stat_events[link];
+          egress_release      <= tl_egress_release[link];
+          egress_release_port <= tl_egress_release_port[link];
+          ingress_release     <= hop_ingress_release[link];
+          up                  <= tl_link_up[link];
+          down                <= tl_link_down[link];
+          events              <= tl_stat_events[link];
         end
       end
+
+      assign hop_egress_release[link]      = egress_release;
+      assign hop_egress_release_port[link] = egress_release_port;
+      assign tl_ingress_release[link]      = ingress_release;
+      assign hop_link_up[link]             = up;
+      assign hop_link_down[link]           = down;
+      assign hop_stat_events[link]         = events;
     end
 
     for (genvar link = 0; link < 5; link++) begin : g_crossbar_side
@@ -893,23 +908,37 @@ module rootcard_top #(
         );
       end
 
+      logic       egress_release;
+      logic [2:0] egress_release_port;
+      logic       ingress_release;
+      logic       up;
+      logic       down;
+      logic [3:0] events;
+
       always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-          xb_out_release[link]      <= 1'b0;
-          xb_out_release_port[link] <= '0;
-          hop_ingress_release[link] <= 1'b0;
-          xb_link_up[link]          <= 1'b0;
-          xb_link_down[link]        <= 1'b0;
-          stat_events[link]         <= '0;
+          egress_release      <= 1'b0;
+          egress_release_port <= '0;
+          ingress_release     <= 1'b0;
+          up                  <= 1'b0;
+          down                <= 1'b0;
+          events              <= '0;
         end else begin
-          xb_out_release[link]      <= hop_egress_release[link];
-          xb_out_release_port[link] <= hop_egress_release_port[link];
-          hop_ingress_release[link] <= xb_in_release[link];
-          xb_link_up[link]          <= hop_link_up[link];
-          xb_link_down[link]        <= hop_link_down[link];
-          stat_events[link]         <= hop_stat_events[link];
+          egress_release      <= hop_egress_release[link];
+          egress_release_port <= hop_egress_release_port[link];
+          ingress_release     <= xb_in_release[link];
+          up                  <= hop_link_up[link];
+          down                <= hop_link_down[link];
+          events              <= hop_stat_events[link];
         end
       end
+
+      assign xb_out_release[link]      = egress_release;
+      assign xb_out_release_port[link] = egress_release_port;
+      assign hop_ingress_release[link] = ingress_release;
+      assign xb_link_up[link]          = up;
+      assign xb_link_down[link]        = down;
+      assign stat_events[link]         = events;
     end
 
     // ------------------------------------------------------------------------
