@@ -662,8 +662,9 @@ Path                                       Cycles  Notes
 =========================================  ======  ==========================================
 receive path to crossbar input             2       each cycle, when neither stage waits
 crossbar output to transmit assembler      2       each cycle, when neither stage waits
-last cycle to next descriptor on one port  6       at the earliest, 2 without the stages,
-                                                   because each stage empties first
+last cycle to next descriptor on one port  8       at the earliest, in the unit testbench
+                                                   (unit-slice), because each stage
+                                                   empties first
 vc1_release of an assembler to crossbar    2
 in_vc1_release of crossbar to link layer   2       so a VC1 credit returns 4 cycles later
                                                    than at the crossbar's own port

@@ -21,6 +21,9 @@ module tb_crossbar_slice;
   bit stop;
   int data_run;
   int data_run_best;
+  int cycle;
+  int last_end;
+  int gap_best;
 
   // ==========================================================================
   // Source, sink and two stages
@@ -276,6 +279,8 @@ module tb_crossbar_slice;
     transfers_sent  = 0;
     transfers_taken = 0;
     data_run_best   = 0;
+    gap_best        = 1_000_000;
+    last_end        = -1_000_000;
     rst_n           = 1'b0;
     repeat (3) @(posedge clk);
     expected.delete();
@@ -289,8 +294,10 @@ module tb_crossbar_slice;
                      transfers_taken, expected.size()));
     if (transfers_taken < length / 100)
       fail($sformatf("%s: only %0d transfers in %0d cycles", name, transfers_taken, length));
-    $display("tb_crossbar_slice: %s, %0d transfers, longest data run %0d cycles, %0d errors", name,
-             transfers_taken, data_run_best, errors - errors_before);
+    $display("tb_crossbar_slice: %s, %0d transfers, longest data run %0d cycles, %0d cycles from a last cycle",
+             name, transfers_taken, data_run_best, gap_best);
+    $display("tb_crossbar_slice: %s, to the next descriptor at the earliest, %0d errors", name,
+             errors - errors_before);
   endtask
 
   initial begin
@@ -316,7 +323,16 @@ module tb_crossbar_slice;
     $finish;
   end
 
-  // Cycles of data back to back while the sink holds ready
+  // Cycles of data back to back while the sink holds ready, and the
+  // shortest time from a transfer's last cycle to the next descriptor at the
+  // source
+  always @(posedge clk) begin
+    cycle++;
+    if (rst_n && src_valid && src_ready[src_kind] && src_sop && cycle - last_end < gap_best)
+      gap_best = cycle - last_end;
+    if (rst_n && src_valid && src_ready[src_kind] && src_eop) last_end = cycle;
+  end
+
   always @(posedge clk) begin
     if (rst_n && snk_valid && snk_ready[snk_kind] && !snk_sop) data_run++;
     else                                                       data_run = 0;
