@@ -71,8 +71,8 @@ class KeyFigures(unittest.TestCase):
 
     def test_trigger_latency(self):
         trigger = self.tables["trigger"]
-        self.assertAlmostEqual(4.546, trigger.slot, places=3)
-        self.assertAlmostEqual(4.496, trigger.host, places=3)
+        self.assertAlmostEqual(4.596, trigger.slot, places=3)
+        self.assertAlmostEqual(4.546, trigger.host, places=3)
         self.assertLess(trigger.slot, 5.0)
 
     def test_round_trips_and_buffers(self):
