@@ -1711,4 +1711,5 @@ the product keeps AOS_INTERVAL at 53 us or more (section 9.2).
 Trigger latency. The earlier estimate of 4.11 us counted one shared waiting
 place, five VC1 TLPs ahead and no transmit FIFO. With a waiting place per
 channel, the waiting VC1 place, the grant window and the lane FIFO, the worst
-case is 4.546 us, inside the bound.
+case is 4.546 us, and 4.596 us with the register stages of the crossbar ports
+(section 9.3), inside the bound.
