@@ -70,7 +70,8 @@ class RegionTable(unittest.TestCase):
     def test_every_link_has_its_units(self):
         regions = gen_regions.read_table(gen_regions.TABLE, gen_regions.read_units(gen_regions.UNITS))
         for link in range(5):
-            self.assertEqual(regions[f"link{link}"]["prefixes"], [f"g_link[{link}]."])
+            self.assertEqual(regions[f"link{link}"]["prefixes"],
+                             [f"g_link[{link}].", f"g_shared.g_link_side[{link}]."])
             self.assertEqual(regions[f"link{link}-gear"]["prefixes"], [f"g_link[{link}].u_lane_gear."])
             self.assertEqual(regions[f"link{link}"]["budget"], 10500)
             self.assertEqual(regions[f"link{link}-gear"]["budget"], 900)
