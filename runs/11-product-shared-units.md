@@ -40,6 +40,10 @@ split is a close estimate rather than an exact one.
 | flash controller | 307 | 72 | 0 |
 | register arbiter | 269 | 179 | 0 |
 
+The RTL of commit 1ac8724, which only moves the link and statistics
+registers of each stage into the stage's scope, was synthesized again by
+`make test` (1,946 s) with the same counts but 58,934 LUT4.
+
 ## Result
 scripts/check_units.py finds 13,938 cells of the crossbar, 3,630 of the
 MAC, 3,188 of the host bridge, 258 of the flash controller and 600 of the
