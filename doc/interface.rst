@@ -824,6 +824,10 @@ are:
   which lk_link_up is seen asserted.
 * lk_link_up, lk_link_reset and lk_recovery are registered and follow the
   LTSSM state a cycle late.
+* Between two periods in L0, lk_link_reset is asserted at both ends of the
+  link or at neither, so the two link layers clear their sequence numbers
+  and credits together. An end that finds the other end coming back the
+  other way goes to Detect before L0 (Root Card Specification, section 2.4).
 
 3.6 Descriptor Store and Link Errors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -997,6 +1001,9 @@ training of a slot link while a VC1         the flow-control initialization wait
 transfer of that slot waits at an egress    the transfer is granted or discarded
 two links going down in one cycle           each is handled as if alone, and completions
                                             between them are discarded
+one end of a slot link back through Detect  both ends go to Detect before L0, so both link
+while the other is in Recovery              layers clear their sequence numbers and credits
+                                            (Root Card Specification, section 2.4)
 Ack or Nak of one space during a replay     the acknowledged TLPs are purged at once, the
 of that space                               TLP on the wire is finished, and a Nak
                                             restarts the replay at the next boundary

@@ -78,8 +78,9 @@ Extended AOS  95       COM, ALX, 93 x COM
 ============  =======  ===================================
 
 LINK is the link number 0 to 4 as a D symbol, or PAD while it is not yet
-assigned. LANE is the lane number 0 to 2, or PAD. CTRL bit 0 is pattern mode,
-bit 1 is set in the TS1 that announce Recovery, and the other bits are zero.
+assigned. LANE is the lane number 0 to 2, or PAD. CTRL bit 0 is pattern mode.
+CTRL bit 1 is the Recovery mark, set in every training set sent in Recovery
+and clear in every set sent in Config (section 2.4). The other bits are zero.
 
 K28.5 flips the running disparity, so a run of COM repeats every 20 bits,
 which is five 4-bit words of the receive gearbox. The body of an AOS is such a
@@ -129,13 +130,15 @@ Polling   COM, for at least T_SCAN_TX from entry, while     Config when every pa
           comma-aligned; a failed scan is started again     after 128 us
 Config    root: TS1, then TS2 once 8 matching TS1 or TS2    L0 after 8 matching TS2 received
           have been received on every lane, deskewed;       and at least 16 TS2 sent, Detect
-          card: COM until a training set from the root      after 100 us or on a COM run once
-          has been received, then as the root               the other end has been heard
+          card: COM until a training set from the root      after 100 us, on a COM run once
+          has been received, then as the root               the other end has been heard, or
+                                                            at the root on a set with the
+                                                            Recovery mark
 L0        data, AOS, extended AOS on request, AOS           Recovery or Detect, see below
           request while a pair wants a wrap
-Recovery  8 TS1 with CTRL bit 1, then COM for at least      L0 as from Config, Detect on a failed
-          T_SCAN_TX while every pair is scanned again,      scan or after 150 us
-          then TS1 and TS2 as in Config
+Recovery  8 TS1, then COM for at least T_SCAN_TX while      L0 or Detect as from Config, with
+          every pair is scanned again, then TS1 and TS2     the marks exchanged, and Detect on
+          as in Config, every set with the Recovery mark    a failed scan or after 150 us
 ========  ================================================  ======================================
 
 The root alone opens an exchange, so the card's training sets never reach the
@@ -156,11 +159,14 @@ it has received the root's numbers and then echoes them, and it takes pattern
 mode from CTRL bit 0 of the root's training sets. The product image has no
 pattern mode and sends CTRL bit 0 as zero (section 4).
 
-A training set matches when every lane carries the root's link number and its
-own lane number (0 to 2). The card takes the link number from the first
-matching set after Detect and accepts no other until it is back in Detect. A
-set that does not match restarts both counts of the exchange, and a TS1
-restarts the count of TS2, so the 8 TS2 that end an exchange are consecutive.
+The numbers of a training set are correct when every lane carries the root's
+link number and its own lane number (0 to 2). The card takes the link number
+from the first set after Detect whose numbers are correct, and accepts no
+other until it is back in Detect. A set matches when its numbers are correct
+and its Recovery mark agrees with the state of the receiving end (set in
+Recovery, clear in Config). A set that does not match restarts both counts of
+the exchange, and a TS1 restarts the count of TS2, so the 8 TS2 that end an
+exchange are consecutive.
 A malformed set is ignored. Once an end has started to send TS2 it keeps
 sending them until it leaves the exchange.
 
@@ -224,6 +230,78 @@ the training sets in Config and checked on every ordered set after that.
 Connector skew is at most two bit times between the pairs of a link, and comma
 alignment can put lanes up to one symbol apart, so the FIFO absorbs one symbol,
 the skew and one symbol of crossing jitter (section 9.5).
+
+2.4 Recovery Mark
+-----------------
+
+The link layer keeps its sequence numbers and credits through Recovery and
+clears them in Detect (section 5), so the two ends of a link must come back
+to L0 both through Recovery or both through Detect. An end learns that the
+other end has restarted from the COM run that the other end sends in Detect
+and Polling. It does not act on a COM run in the announce and scan phases of
+Recovery, or in an exchange before it has heard the other end, and in L0 the
+code errors of a disturbance can take it to Recovery before the run is
+complete. One end can therefore reach the exchange through Recovery while
+the other reaches Config through Detect.
+
+The Recovery mark tells the two apart. An end in Config sends and counts
+sets without the mark, and an end in the exchange of Recovery sends and
+counts sets with it. A set with correct numbers and the other mark comes
+from an end that came back the other way, and it is handled as follows:
+
+* The root goes to Detect at once, from Config or from the exchange of
+  Recovery. In the announce and scan phases it ignores training sets.
+* The card takes the set as heard, so it starts to send its own sets, but
+  the set restarts both counts of the exchange. The card goes to Detect on
+  the COM run that follows the root's move.
+
+The card does not go to Detect on the set itself, because it is silent in
+an exchange until it hears the root, and a root that has not heard the card
+does not act on its COM run. Such a root would send training sets until its
+Config or Recovery limit, into the scan of the card's next training. The
+card's answer takes the root to Detect within a set, and the root's COM run
+takes the card there 2.7 us later. Both ends then train from Detect.
+
+The cases are worked through the states in the next table. Each is a test
+of the link_core unit testbench, named in the last column. The testbench
+fails a run whenever the two ends meet in L0 having come back different
+ways. Without the mark, the runs of rows 1, 2, 4, 6 and 7 (seed 1) end in
+L0 out of step 73 or 74 us after the event. With the mark both ends are back
+in L0 through Detect 146 or 147 us after it, seeds 1 and 15.
+
+===  ====================================  =============================================  =================
+Row  Event                                 Course                                         Test
+===  ====================================  =============================================  =================
+1    gear reset of the root's bank, both   The root goes to Detect, and its data pins     mark_gear_root
+     in L0                                 are held low for the reset (section 7.3), so
+                                           the card enters Recovery on code errors. The
+                                           card's rescan runs on the root's COM, and its
+                                           exchange hears the root's first Config TS1,
+                                           which lack the mark. The card answers with
+                                           marked TS1, the root goes to Detect, and the
+                                           card follows on the COM run.
+2    gear reset of the card's bank, both   The root enters Recovery on code errors, and   mark_gear_card
+     in L0                                 its marked exchange sets reach the card in
+                                           Config. The card answers without the mark,
+                                           the root goes to Detect, and the card
+                                           follows.
+3    hold-in-Detect pulse at the root,     The root sends COM for at least 5 us, and the  mark_hold
+     both in L0                            card goes to Detect on the COM run. The mark
+                                           is not needed.
+4    hold-in-Detect pulse at the root,     The card does not act on the COM run in its    mark_hold
+     both in Recovery                      announce or scan phase, and the course
+                                           continues as in row 1.
+5    card pulled and reinserted, in L0 or  The root sees the present line cleared and     mark_pull
+     in Recovery                           its returned clock lost, and the card starts
+                                           from Detect. The mark is not needed.
+6    core reset of the root as the card    As in row 1.                                   mark_restart_root
+     enters Recovery on code errors
+7    core reset of the card, root in       The root's rescan runs on the card's COM, and  mark_restart_card
+     Recovery                              the course continues as in row 2.
+8    retrain from either end               Both ends send and count marked sets, reach    mark_both
+                                           L0 through Recovery and keep their link
+                                           layers.
+===  ====================================  =============================================  =================
 
 
 3 Receive Pair Controller
