@@ -159,6 +159,7 @@ module link_core
   logic [7:0]       ts_link;
   logic             ts_lanes_ok;
   logic             ts_pattern;
+  logic             ts_recovery;
   logic             request_valid;
   logic             packet_valid;
   logic             com_run;
@@ -178,6 +179,7 @@ module link_core
     .ts_link,
     .ts_lanes_ok,
     .ts_pattern,
+    .ts_recovery,
     .request_valid,
     .com_run,
     .error_burst
@@ -343,6 +345,7 @@ module link_core
     .ts_link,
     .ts_lanes_ok,
     .ts_pattern,
+    .ts_recovery,
     .skew_error,
     .error_burst,
     .com_run,

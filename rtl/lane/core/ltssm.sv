@@ -30,6 +30,7 @@ module ltssm
   input  logic [7:0] ts_link,
   input  logic       ts_lanes_ok,
   input  logic       ts_pattern,
+  input  logic       ts_recovery,
   input  logic       skew_error,
   input  logic       error_burst,
   input  logic       com_run,
@@ -146,12 +147,22 @@ module ltssm
   logic       pattern_from_root;
   logic [3:0] announced;
   logic       exchanging;
+  logic       numbered;
   logic       matching;
+  logic       crossed;
   logic       exchange_done;
 
   assign exchanging = state == STATE_CONFIG || (state == STATE_RECOVERY && phase == EXCHANGE);
-  assign matching   = ts_valid && !ts_link_pad && ts_lanes_ok &&
+  assign numbered   = ts_valid && !ts_link_pad && ts_lanes_ok &&
                       (ROOT ? ts_link == LINK_NUMBER : (!adopted || ts_link == adopted_link));
+  assign matching   = numbered && ts_recovery == (state == STATE_RECOVERY);
+
+  // Recovery mark
+  // A set with the right numbers and the other mark comes from an end whose
+  // link layer was cleared while this one's was kept, or the reverse. The
+  // root leaves at once. The card answers, so that a root which has not yet
+  // heard it leaves too, and then follows the root's COM run to Detect.
+  assign crossed    = ROOT && numbered && !matching;
 
   // A flop, a cycle behind the counts, and clear outside an exchange
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -229,8 +240,8 @@ module ltssm
       // Once the other end's training sets have been heard, a COM run means
       // it has restarted, and it must not receive training sets in its scan
       STATE_CONFIG: begin
-        if (leave || config_over || (heard && com_run)) next_state = STATE_DETECT;
-        else if (exchange_done)                         next_state = STATE_L0;
+        if (leave || config_over || (heard && com_run) || crossed) next_state = STATE_DETECT;
+        else if (exchange_done)                                    next_state = STATE_L0;
       end
 
       STATE_L0: begin
@@ -256,8 +267,8 @@ module ltssm
                 next_phase = EXCHANGE;
             end
             default: begin
-              if (heard && com_run)    next_state = STATE_DETECT;
-              else if (exchange_done)  next_state = STATE_L0;
+              if ((heard && com_run) || crossed) next_state = STATE_DETECT;
+              else if (exchange_done)            next_state = STATE_L0;
             end
           endcase
         end
@@ -396,9 +407,9 @@ module ltssm
         send_second    <= 1'b0;
         heard          <= 1'b0;
       end else if (exchanging) begin
+        if (numbered) heard <= 1'b1;
         if (ts_valid) begin
           if (matching) begin
-            heard <= 1'b1;
             if (matched != 4'd8) matched <= matched + 1'b1;
             if (matched == 4'd7) send_second <= 1'b1;
             if (!ts_second)                  matched_second <= '0;
@@ -416,7 +427,7 @@ module ltssm
         if (state == STATE_DETECT) begin
           adopted           <= 1'b0;
           pattern_from_root <= pattern_request;
-        end else if (exchanging && matching) begin
+        end else if (exchanging && numbered) begin
           adopted           <= 1'b1;
           adopted_link      <= ts_link;
           pattern_from_root <= ts_pattern;
@@ -458,7 +469,7 @@ module ltssm
       tx_second  <= exchanging && send_second;
       tx_numbers <= ROOT ? 1'b1 : adopted;
       tx_link    <= ROOT ? LINK_NUMBER : adopted_link;
-      tx_control <= {6'b0, state == STATE_RECOVERY && phase == ANNOUNCE,
+      tx_control <= {6'b0, state == STATE_RECOVERY,
                      PATTERN && (ROOT ? pattern_request : pattern_from_root)};
     end
   end

@@ -26,6 +26,7 @@ module os_rx
   output logic [7:0]       ts_link,
   output logic             ts_lanes_ok,
   output logic             ts_pattern,
+  output logic             ts_recovery,
 
   // AOS request DLLP
   output logic             request_valid,
@@ -97,6 +98,7 @@ module os_rx
       ts_link       <= '0;
       ts_lanes_ok   <= 1'b0;
       ts_pattern    <= 1'b0;
+      ts_recovery   <= 1'b0;
       ts_ok         <= 1'b0;
       request_valid <= 1'b0;
       request_mask  <= '0;
@@ -156,8 +158,9 @@ module os_rx
                   ts_lanes_ok <= lane_numbers;
                 end
                 3'd3: begin
-                  ts_ok      <= ts_ok && all_data && all_same;
-                  ts_pattern <= lane0.data[0];
+                  ts_ok       <= ts_ok && all_data && all_same;
+                  ts_pattern  <= lane0.data[0];
+                  ts_recovery <= lane0.data[1];
                 end
                 default: begin
                   if (column[2:0] == 3'd4) ts_second <= id_expected == TS2_ID;
