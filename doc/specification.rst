@@ -265,9 +265,11 @@ takes the card there 2.7 us later. Both ends then train from Detect.
 The cases are worked through the states in the next table. Each is a test
 of the link_core unit testbench, named in the last column. The testbench
 fails a run whenever the two ends meet in L0 having come back different
-ways. Without the mark, the runs of rows 1, 2, 4, 6 and 7 (seed 1) end in
-L0 out of step 73 or 74 us after the event. With the mark both ends are back
-in L0 through Detect 146 or 147 us after it, seeds 1 and 15.
+ways. Without the mark, the runs of rows 1, 2, 4, 6, 7 and 9 (seed 1) end
+in L0 out of step 71 to 74 us after the event. With the mark both ends are
+back in L0 through Detect 145 to 147 us after it (seeds 1 and 15). In one
+run of row 9 the other end left L0 on the COM run instead, and both were
+back in 72 us.
 
 ===  ====================================  =============================================  =================
 Row  Event                                 Course                                         Test
@@ -301,6 +303,11 @@ Row  Event                                 Course                               
 8    retrain from either end               Both ends send and count marked sets, reach    mark_both
                                            L0 through Recovery and keep their link
                                            layers.
+9    returned or forwarded clock lost at   The end that loses the clock sees code errors  clock
+     one end, both in L0                   first and sends the TS1 of Recovery before
+                                           its clock detector takes it to Detect. The
+                                           other end follows the TS1 into Recovery, and
+                                           the course continues as in row 1 or 2.
 ===  ====================================  =============================================  =================
 
 

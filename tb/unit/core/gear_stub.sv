@@ -237,7 +237,10 @@ module gear_stub #(
       phase = (phase + 1) % 3;
       wire_strobe <= phase != 0;
       if (phase != 0) begin
-        if (primed && queue.size() > 0) begin
+        // Data pins held low in a gear domain reset
+        if (gear_reset) begin
+          wire_column <= '0;
+        end else if (primed && queue.size() > 0) begin
           wire_column <= queue.pop_front();
         end else begin
           if (primed) underflows <= underflows + 1;

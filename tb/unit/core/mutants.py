@@ -181,6 +181,11 @@ MUTANTS = {
         "pattern_request <= BRINGUP && reg_wdata[0];",
         "pattern_request <= reg_wdata[0];",
         "product:product", "register 00"),
+    "recovery_mark_ignored": (
+        "ltssm.sv",
+        "assign matching   = numbered && ts_recovery == (state == STATE_RECOVERY);",
+        "assign matching   = numbered;",
+        "mark_gear_root", "link layers out of step"),
 }
 
 

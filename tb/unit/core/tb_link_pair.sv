@@ -364,6 +364,31 @@ module tb_link_pair #(
     end
   end
 
+  // Link layers in step
+  // Two ends that meet in L0 must both have passed through Detect since they
+  // last met there, or neither, because the link layer clears its sequence
+  // numbers and credits in Detect and keeps them through Recovery. A core
+  // reset counts as Detect. Not checked against a scripted far end.
+  bit cleared [2];
+
+  function automatic string way_back(input bit through_detect);
+    return through_detect ? "Detect" : "Recovery";
+  endfunction
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 2; s++)
+      if (!own_rst_n[s] || (ltssm_state[s] != STATE_L0 && ltssm_state[s] != STATE_RECOVERY))
+        cleared[s] = 1'b1;
+    if (own_rst_n[ROOT] && own_rst_n[CARD] && ltssm_state[ROOT] == STATE_L0 &&
+        ltssm_state[CARD] == STATE_L0) begin
+      if (cleared[ROOT] != cleared[CARD] && !script_on[ROOT] && !script_on[CARD])
+        fail($sformatf("link layers out of step: root back in L0 through %s, card through %s",
+                       way_back(cleared[ROOT]), way_back(cleared[CARD])));
+      cleared[ROOT] = 1'b0;
+      cleared[CARD] = 1'b0;
+    end
+  end
+
   logic was_up [2];
   // State changes and receive events, printed with +trace
   logic [3:0] last_state [2];
@@ -998,6 +1023,64 @@ module tb_link_pair #(
     end
   end
 
+  // Recovery mark on the wire
+  // CTRL bit 1 of every training set sent in Recovery is set and of every
+  // set sent in Config clear. A set is judged only once its sender has been
+  // in one state for 64 cycles, which covers the transmit pipeline.
+  localparam int MARK_SETTLE = 64;
+
+  int     set_column [2];
+  longint state_since [2];
+  logic [3:0] mark_state [2];
+  int     sets_marked [2];
+  int     sets_unmarked [2];
+  bit     mark_reported [2];
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      logic [9:0] entry;
+      bit         all_com;
+      bit         expected;
+
+      if (ltssm_state[s] != mark_state[s] || !own_rst_n[s]) state_since[s] = now;
+      mark_state[s] = ltssm_state[s];
+
+      if (!own_rst_n[s]) begin
+        set_column[s] = 0;
+      end else if (wire_strobe[s]) begin
+        all_com = 1'b1;
+        for (int l = 0; l < 3; l++) begin
+          entry   = wire_table[wire_column[s][10*l +: 10]];
+          all_com = all_com && entry[9] && entry[8:0] == S_COM;
+        end
+        entry = wire_table[wire_column[s][9:0]];
+        if (all_com) begin
+          set_column[s] = 1;
+        end else if (set_column[s] == 1) begin
+          set_column[s] = (entry[8:0] == S_ALN || entry[8:0] == S_ALX || !entry[9]) ? 0 : 2;
+        end else if (set_column[s] == 2) begin
+          set_column[s] = 3;
+        end else if (set_column[s] == 3) begin
+          set_column[s] = 0;
+          if (entry[9] && !entry[8] &&
+              (ltssm_state[s] == STATE_CONFIG || ltssm_state[s] == STATE_RECOVERY) &&
+              now - state_since[s] >= longint'(MARK_SETTLE)) begin
+            expected = ltssm_state[s] == STATE_RECOVERY;
+            if (entry[1]) sets_marked[s]++;
+            else          sets_unmarked[s]++;
+            if (entry[1] != expected && !mark_reported[s]) begin
+              mark_reported[s] = 1'b1;
+              fail($sformatf("%s sent a training set with CTRL %02h in %s", side_name(s),
+                             entry[7:0], expected ? "Recovery" : "Config"));
+            end
+          end
+        end else begin
+          set_column[s] = 0;
+        end
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Scripted far end
   // --------------------------------------------------------------------------
@@ -1012,6 +1095,7 @@ module tb_link_pair #(
   localparam logic [7:0] SCRIPT_LINK = 8'd2;
 
   int          script_fill [2] = '{default: FILL_COM};
+  logic [7:0]  script_control [2] = '{default: 8'h00};
   logic [26:0] script_queue [2][$];
   logic        script_disparity [2][3];
   longint      script_columns [2];
@@ -1026,7 +1110,7 @@ module tb_link_pair #(
     script_queue[side].push_back(same_column(S_COM));
     script_queue[side].push_back(same_column({1'b0, SCRIPT_LINK}));
     script_queue[side].push_back({9'h002, 9'h001, 9'h000});
-    script_queue[side].push_back(same_column(9'h000));
+    script_queue[side].push_back(same_column({1'b0, script_control[side]}));
     repeat (4) script_queue[side].push_back(same_column({1'b0, id}));
   endfunction
 
@@ -1469,7 +1553,10 @@ module tb_link_pair #(
       clock_running[1 - s] = 1'b1;
       wait_up(2000, took);
       $display("%s clock loss: back up in %0d us", side_name(s), took);
-      expect_reg(s, LINK_DOWNS, downs[s] + 1);
+      // The other end can take the TS1 that this end sends on its way to
+      // Detect into Recovery, and the exchanges then cross, which takes this
+      // end to Detect once more
+      expect_reg_range(s, LINK_DOWNS, downs[s] + 1, downs[s] + 2);
       clear_counters(ROOT);
       clear_counters(CARD);
       hold_up(50);
@@ -2180,6 +2267,260 @@ module tb_link_pair #(
     end
   endtask
 
+
+  // ==========================================================================
+  // Recovery mark
+  // ==========================================================================
+  // Each case brings one end back through Detect while the other is in
+  // Recovery or enters it. The link layer check fails if the two meet in L0
+  // having come back different ways.
+  task automatic settle_pair(input string what);
+    relink(what);
+    clear_counters(ROOT);
+    clear_counters(CARD);
+    hold_up(20);
+    expect_clean(ROOT);
+    expect_clean(CARD);
+  endtask
+
+  // A pulse of the hold-in-Detect bit, two register writes long
+  task automatic hold_pulse(input int side);
+    write_reg(side, CONTROL, 32'h5);
+    write_reg(side, CONTROL, 32'h1);
+  endtask
+
+  // Retrain from one end, and wait until both are past their TS1
+  task automatic both_in_recovery(input int side);
+    write_reg(side, CONTROL, 32'h3);
+    wait_state(side, STATE_RECOVERY, 1);
+    wait_state(1 - side, STATE_RECOVERY, 5);
+    cycles(5 * US);
+    for (int s = 0; s < 2; s++)
+      if (ltssm_state[s] != STATE_RECOVERY)
+        fail($sformatf("%s left Recovery within 5 us (state %0d)", side_name(s), ltssm_state[s]));
+  endtask
+
+  // A gear domain reset holds the end's data pins low, so the other end
+  // sees code errors and enters Recovery before any COM run. The reset
+  // lasts 320 ns, as DOMAIN_RESET sets it.
+  task automatic test_mark_gear(input int side);
+    start(20);
+    relink("first training");
+    for (int i = 0; i < 3; i++) begin
+      cycles($urandom_range(5, 60) * US + $urandom_range(0, US));
+      gear_reset[side] = 1'b1;
+      cycles(23);
+      gear_reset[side] = 1'b0;
+      wait_state(1 - side, STATE_RECOVERY, 2);
+      settle_pair($sformatf("%s gear reset %0d", side_name(side), i));
+    end
+  endtask
+
+  // In L0 the card sees the root's COM run and follows it to Detect. In
+  // Recovery it does not watch for one before its exchange.
+  task automatic test_mark_hold();
+    start(20);
+    relink("first training");
+    hold_pulse(ROOT);
+    settle_pair("hold-in-Detect pulse at the root in L0");
+    for (int s = 0; s < 2; s++) begin
+      both_in_recovery(s);
+      hold_pulse(ROOT);
+      settle_pair($sformatf("hold-in-Detect pulse at the root in a Recovery from the %s",
+                            side_name(s)));
+    end
+  endtask
+
+  // The root sees the slot empty and its returned clock stop, and the card
+  // starts again from power-up
+  task automatic pull_card(input int length_us);
+    present[ROOT]       = 1'b0;
+    clock_running[CARD] = 1'b0;
+    restart[CARD]       = 1'b1;
+    cycles(length_us * US);
+    present[ROOT]       = 1'b1;
+    clock_running[CARD] = 1'b1;
+    restart[CARD]       = 1'b0;
+  endtask
+
+  task automatic test_mark_pull();
+    start(20);
+    relink("first training");
+    pull_card(50);
+    settle_pair("card pulled in L0");
+    both_in_recovery(ROOT);
+    pull_card(50);
+    settle_pair("card pulled in Recovery");
+    pull_card(2);
+    settle_pair("card pulled for 2 us");
+  endtask
+
+  // The card enters Recovery on errors as the root's core restarts
+  task automatic test_mark_restart_root();
+    start(20);
+    relink("first training");
+    for (int i = 0; i < 3; i++) begin
+      cycles($urandom_range(5, 60) * US);
+      inject[CARD] = 3'b111;
+      cycles(1);
+      inject[CARD] = 3'b001;
+      cycles(1);
+      inject[CARD] = 3'b000;
+      wait_state(CARD, STATE_RECOVERY, 2);
+      restart_end(ROOT, 2);
+      settle_pair($sformatf("root restart %0d with the card in Recovery", i));
+    end
+  endtask
+
+  // The card's core restarts while the root is in Recovery
+  task automatic test_mark_restart_card();
+    start(20);
+    relink("first training");
+    for (int s = 0; s < 2; s++) begin
+      both_in_recovery(s);
+      restart_end(CARD, 2);
+      settle_pair($sformatf("card restart in a Recovery from the %s", side_name(s)));
+    end
+  endtask
+
+  // Both ends in Recovery keep their link layers, and their sets carry the
+  // mark
+  task automatic test_mark_both();
+    int marked [2];
+
+    start(20);
+    relink("first training");
+    for (int s = 0; s < 2; s++) marked[s] = sets_marked[s];
+    for (int s = 0; s < 2; s++) begin
+      clear_counters(ROOT);
+      clear_counters(CARD);
+      both_in_recovery(s);
+      relink($sformatf("Recovery from the %s", side_name(s)));
+      for (int t = 0; t < 2; t++) begin
+        expect_reg(t, LINK_DOWNS, 0);
+        expect_reg(t, RECOVERIES, 1);
+      end
+    end
+    for (int s = 0; s < 2; s++)
+      check_range($sformatf("%s training sets with the mark", side_name(s)),
+                  sets_marked[s] - marked[s], 2 * 16, 1000);
+  endtask
+
+  // Scripted far end with the other mark
+  // The script stands for an end that reached the exchange the other way.
+  // The root must go to Detect within a few sets of the first one. The card
+  // must not reach L0 on such sets, must answer with sets of its own mark,
+  // and must go to Detect on the COM run that follows.
+  localparam logic [7:0] MARK = 8'h02;
+  localparam int CROSS_US     = 10;
+
+  function automatic bit in_exchange(input int side);
+    return ltssm_state[side] == STATE_RECOVERY &&
+           (side == ROOT ? u_root.u_ltssm.phase == 2'd2 : u_card.u_ltssm.phase == 2'd2);
+  endfunction
+
+  // Sets of the given mark until the end leaves its exchange state
+  /* verilator lint_off UNUSEDSIGNAL */
+  task automatic script_sets(input int side, input logic [7:0] control, input logic [3:0] state,
+                             output logic [3:0] left_to, output int took);
+    script_control[side] = control;
+    script_fill[side]    = FILL_TS1;
+    for (took = 0; took < CROSS_US * US && ltssm_state[side] == state; took++) begin
+      if (took == 8 * TS_COLUMNS * 3 / 2) script_fill[side] = FILL_TS2;
+      cycles(1);
+    end
+    left_to = ltssm_state[side];
+  endtask
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  task automatic expect_crossed(input int side, input string what, input logic [3:0] left_to,
+                                input int took, input int answered);
+    int waited;
+    if (left_to == STATE_L0) begin
+      fail($sformatf("%s reached L0 on sets with the other mark, %s", side_name(side), what));
+    end else if (side == ROOT) begin
+      if (left_to != STATE_DETECT)
+        fail($sformatf("root in state %0d after %0d cycles of sets with the other mark, %s",
+                       left_to, took, what));
+      else
+        check_range($sformatf("root cycles to Detect, %s", what), took, 0, 2 * US);
+    end else begin
+      if (answered == 0) fail($sformatf("card did not answer the other mark, %s", what));
+      script_fill[side] = FILL_COM;
+      for (waited = 0; waited < 4 * US && ltssm_state[side] != STATE_DETECT; waited++) cycles(1);
+      if (ltssm_state[side] != STATE_DETECT)
+        fail($sformatf("card not in Detect after the COM run, %s", what));
+    end
+    $display("%s, %s: left for state %0d after %0d cycles", side_name(side), what, left_to, took);
+  endtask
+
+  // Train to L0 against the script, then idle
+  task automatic script_train(input int side);
+    script_control[side] = 8'h00;
+    script_fill[side]    = FILL_COM;
+    start(20);
+    wait_state(side, STATE_CONFIG, 200);
+    cycles(4 * US);
+    script_fill[side] = FILL_TS1;
+    script_wait(side, 8 * TS_COLUMNS);
+    script_fill[side] = FILL_TS2;
+    wait_state(side, STATE_L0, 20);
+    script_fill[side] = FILL_IDLE;
+  endtask
+
+  // Eight TS1 with the mark take the end to Recovery, and COM covers its
+  // rescan
+  task automatic script_to_exchange(input int side);
+    int waited;
+    cycles(5 * US);
+    script_control[side] = MARK;
+    repeat (8) script_set(side, TS1_ID);
+    script_fill[side] = FILL_COM;
+    wait_state(side, STATE_RECOVERY, 5);
+    for (waited = 0; waited < 100 * US && !in_exchange(side); waited++) cycles(1);
+    if (!in_exchange(side)) fail($sformatf("%s not in the Recovery exchange", side_name(side)));
+    cycles(2 * US);
+  endtask
+
+  task automatic test_mark_script();
+    logic [3:0] left_to;
+    int         took;
+    int         answered;
+    int         downs;
+
+    script_on[ROOT] = 1'b1;
+    script_on[CARD] = 1'b1;
+    for (int s = 0; s < 2; s++) begin
+      // Config against sets with the mark
+      script_control[s] = MARK;
+      script_fill[s]    = FILL_COM;
+      start(20);
+      wait_state(s, STATE_CONFIG, 200);
+      cycles(4 * US);
+      answered = sets_unmarked[s];
+      script_sets(s, MARK, STATE_CONFIG, left_to, took);
+      expect_crossed(s, "Config", left_to, took, sets_unmarked[s] - answered);
+
+      // Recovery exchange against sets without the mark
+      script_train(s);
+      script_to_exchange(s);
+      answered = sets_marked[s];
+      script_sets(s, 8'h00, STATE_RECOVERY, left_to, took);
+      expect_crossed(s, "Recovery", left_to, took, sets_marked[s] - answered);
+
+      // Recovery exchange against sets with the mark ends in L0
+      script_train(s);
+      read_reg(s, LINK_DOWNS, downs);
+      script_to_exchange(s);
+      script_sets(s, MARK, STATE_RECOVERY, left_to, took);
+      if (left_to != STATE_L0)
+        fail($sformatf("%s in state %0d after a Recovery exchange with the mark", side_name(s),
+                       left_to));
+      expect_reg(s, LINK_DOWNS, downs);
+      script_fill[s] = FILL_IDLE;
+    end
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -2223,6 +2564,14 @@ module tb_link_pair #(
       "aos":      test_aos();
       "deskew":   test_deskew();
       "com_run":  test_com_run();
+      "mark_gear_root":    test_mark_gear(ROOT);
+      "mark_gear_card":    test_mark_gear(CARD);
+      "mark_hold":         test_mark_hold();
+      "mark_pull":         test_mark_pull();
+      "mark_restart_root": test_mark_restart_root();
+      "mark_restart_card": test_mark_restart_card();
+      "mark_both":         test_mark_both();
+      "mark_script":       test_mark_script();
       default:   fail($sformatf("unknown test %s", test_name));
     endcase
 
