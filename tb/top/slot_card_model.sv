@@ -361,7 +361,7 @@ module slot_card_model
     return {1'b0, 8'(lane)};
   endfunction
 
-  task automatic plan_ts(input logic second, input logic announce);
+  task automatic plan_ts(input logic second, input logic recovery);
     column_t fields [3];
     for (int lane = 0; lane < 3; lane++) begin
       if (ROOT_ROLE) begin
@@ -374,7 +374,7 @@ module slot_card_model
         fields[0][lane] = PAD;
         fields[1][lane] = PAD;
       end
-      fields[2][lane] = {1'b0, 6'b0, announce, pattern_mode};
+      fields[2][lane] = {1'b0, 6'b0, recovery, pattern_mode};
     end
     plan.push_back(same_column(COM));
     for (int i = 0; i < 3; i++) plan.push_back(fields[i]);
@@ -457,10 +457,10 @@ module slot_card_model
       enter(CARD_L0);
       plan_next_l0();
     end else if (send_second) begin
-      plan_ts(1'b1, 1'b0);
+      plan_ts(1'b1, state == CARD_RECOVERY);
       ts2_sent++;
     end else begin
-      plan_ts(1'b0, 1'b0);
+      plan_ts(1'b0, state == CARD_RECOVERY);
     end
   endtask
 
@@ -919,6 +919,18 @@ module slot_card_model
       numbers_valid       = 3'b111;
       pattern_mode        = ts_fields[2][0][0];
       counts.pattern_mode = pattern_mode;
+    end
+
+    // A set with the other Recovery mark comes from an end that came back
+    // the other way. The root leaves, and the card answers with its own sets
+    // until the root's COM run takes it to Detect.
+    if (ts_fields[2][0][1] != (state == CARD_RECOVERY)) begin
+      $display("%t %s %0d: training set with the other Recovery mark in %s", $time, SIDE, LINK,
+               state_name(state));
+      matching_ts  = 0;
+      matching_ts2 = 0;
+      if (ROOT_ROLE) enter(CARD_DETECT);
+      return;
     end
 
     // TS2 follow the eighth matching set until the exchange ends

@@ -744,11 +744,17 @@ module tb_rootcard;
       wait_links(hit, 1'b1, 1500, up);
       expect_true(up, $sformatf("links %b did not return to L0 after the %s reset", hit, name));
 
-      // Every link behind the reset retrains, which its card sees
+      // Every link behind the reset retrains, which its card sees. The root
+      // went through Detect, so after a gear reset the card must have too,
+      // or its link layer would keep what the root's has cleared.
       for (int link = 0; link < 5; link++)
-        if (hit[link])
+        if (hit[link]) begin
           expect_true(card[link].l0_exits != card_opened[link].l0_exits,
                       $sformatf("card %0d stayed in L0 through the %s reset", link, name));
+          if (bit_index != RESET_CORE)
+            expect_true(card[link].detect_entries != card_opened[link].detect_entries,
+                        $sformatf("card %0d came back without Detect after the %s reset", link, name));
+        end
       open_window(hit);
     end
     run_for(settle_us);
