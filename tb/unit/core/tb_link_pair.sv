@@ -1029,12 +1029,12 @@ module tb_link_pair #(
   // in one state for 64 cycles, which covers the transmit pipeline.
   localparam int MARK_SETTLE = 64;
 
-  int     set_column [2];
-  longint state_since [2];
+  int         set_column [2];
+  longint     state_since [2];
   logic [3:0] mark_state [2];
-  int     sets_marked [2];
-  int     sets_unmarked [2];
-  bit     mark_reported [2];
+  int         sets_marked [2];
+  int         sets_unmarked [2];
+  bit         mark_reported [2];
 
   always @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
