@@ -136,9 +136,10 @@ Config    root: TS1, then TS2 once 8 matching TS1 or TS2    L0 after 8 matching 
                                                             Recovery mark
 L0        data, AOS, extended AOS on request, AOS           Recovery or Detect, see below
           request while a pair wants a wrap
-Recovery  8 TS1, then COM for at least T_SCAN_TX while      L0 or Detect as from Config, with
-          every pair is scanned again, then TS1 and TS2     the marks exchanged, and Detect on
-          as in Config, every set with the Recovery mark    a failed scan or after 150 us
+Recovery  8 TS1, then COM for at least T_SCAN_TX while      L0 or Detect as from Config, but
+          every pair is scanned again, then TS1 and TS2     the root leaves on a set without
+          as in Config, every set with the Recovery mark    the mark, and Detect on a failed
+                                                            scan or after 150 us
 ========  ================================================  ======================================
 
 The root alone opens an exchange, so the card's training sets never reach the

@@ -240,9 +240,8 @@ module ltssm
       // Once the other end's training sets have been heard, a COM run means
       // it has restarted, and it must not receive training sets in its scan
       STATE_CONFIG: begin
-        if (leave || config_over || (heard && com_run)) next_state = STATE_DETECT;
-        else if (crossed)                               next_state = STATE_DETECT;
-        else if (exchange_done)                         next_state = STATE_L0;
+        if (leave || config_over || (heard && com_run) || crossed) next_state = STATE_DETECT;
+        else if (exchange_done)                                    next_state = STATE_L0;
       end
 
       STATE_L0: begin

@@ -141,11 +141,6 @@ MUTANTS = {
         "retrying <= failed && !retry_over;",
         "retrying <= 1'b0;",
         "scanfail", "not repeated within 3 us"),
-    "config_restart_missed": (
-        "ltssm.sv",
-        "if (leave || config_over || (heard && com_run)) next_state = STATE_DETECT;",
-        "if (leave || config_over) next_state = STATE_DETECT;",
-        "com_run", "stayed in Config after a COM run"),
     "timer_taps_short": (
         "ltssm.sv",
         ": {value[6:0], value[7] ^ value[5] ^ value[4] ^ value[3]};",
@@ -186,6 +181,11 @@ MUTANTS = {
         "assign matching   = numbered && ts_recovery == (state == STATE_RECOVERY);",
         "assign matching   = numbered;",
         "mark_gear_root", "link layers out of step"),
+    "config_restart_missed_marked": (
+        "ltssm.sv",
+        "if (leave || config_over || (heard && com_run) || crossed) next_state = STATE_DETECT;",
+        "if (leave || config_over || crossed) next_state = STATE_DETECT;",
+        "com_run", "stayed in Config after a COM run"),
 }
 
 
