@@ -167,9 +167,8 @@ other until it is back in Detect. A set matches when its numbers are correct
 and its Recovery mark agrees with the state of the receiving end (set in
 Recovery, clear in Config). A set that does not match restarts both counts of
 the exchange, and a TS1 restarts the count of TS2, so the 8 TS2 that end an
-exchange are consecutive.
-A malformed set is ignored. Once an end has started to send TS2 it keeps
-sending them until it leaves the exchange.
+exchange are consecutive. A malformed set is ignored. Once an end has started
+to send TS2 it keeps sending them until it leaves the exchange.
 
 L0 goes to Recovery when a TS1 is received, when COM is not in the same column
 on every lane of an ordered set (deskew error), on 4 code or disparity errors
