@@ -82,12 +82,14 @@ module xbar
   desc_t [SOURCES-1:0]       source_desc;
   logic [PORTS-1:0][31:0]    vc1_word;
   logic [SOURCES-1:0]        issue;
+  logic [SOURCES-1:0]        issue_next;
   logic [SOURCES-1:0]        result;
   outcome_t                  result_outcome;
   logic [2:0]                result_target;
 
   logic [PORTS-1:0]          data_valid;
-  logic [PORTS-1:0][31:0]    data_word;
+  logic [PORTS-1:0][PORTS-1:0][31:0] data_word;
+  logic [PORTS-1:0][PORTS-1:0][31:0] output_word;
   logic [PORTS-1:0]          data_last;
   logic [PORTS-1:0]          data_pull;
   logic [PORTS-1:0]          stream_open;
@@ -100,7 +102,7 @@ module xbar
     logic       unused_behind;
     desc_t      unused_desc;
     logic       unused_valid;
-    logic [31:0] unused_word;
+    logic [PORTS-1:0][31:0] unused_word;
     logic       unused_last;
     logic [31:0] unused_main_word;
     logic       unused_release;
@@ -233,6 +235,7 @@ module xbar
     .sink_ready    (schedule_ready),
     .done          (done | abandon),
     .issue,
+    .issue_next,
     .issue_deliver,
     .issue_target
   );
@@ -270,16 +273,31 @@ module xbar
     end
   end
 
-  // The bus is an AND-OR of the sources under the one-hot issue vector,
-  // which maps to fewer LUTs than an indexed select
-  desc_t       bus_desc;
-  logic [31:0] bus_word;
+  // Each source copies its descriptor into a register of its own in the
+  // grant cycle, and every copy not granted is cleared. The copy maps to the
+  // flip-flop's data and synchronous reset pins without a LUT, so the bus
+  // is a plain OR, about half the LUTs of an AND-OR under the issue vector.
+  desc_t [SOURCES-1:0]    granted_desc;
+  logic [PORTS-1:0][31:0] granted_word;
+  desc_t                  bus_desc;
+  logic [31:0]            bus_word;
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < SOURCES; s++) begin
+      if (!issue_next[s]) granted_desc[s] <= '0;
+      else                granted_desc[s] <= source_desc[s];
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (!issue_next[SOURCE_VC1 + p]) granted_word[p] <= '0;
+      else                             granted_word[p] <= vc1_word[p];
+    end
+  end
 
   always_comb begin
     bus_desc = '0;
     bus_word = '0;
-    for (int s = 0; s < SOURCES; s++) bus_desc |= source_desc[s] & {$bits(desc_t){issue[s]}};
-    for (int p = 0; p < PORTS; p++)   bus_word |= vc1_word[p] & {32{issue[SOURCE_VC1 + p]}};
+    for (int s = 0; s < SOURCES; s++) bus_desc |= granted_desc[s];
+    for (int p = 0; p < PORTS; p++)   bus_word |= granted_word[p];
   end
 
   always_ff @(posedge core_clk) begin
@@ -639,7 +657,7 @@ module xbar
       .out_desc    (out_desc[PORT][CHANNEL]),
       .out_data    (out_data[PORT][CHANNEL]),
       .data_valid  (CHANNEL ? '0 : data_valid),
-      .data_word   (data_word),
+      .data_word   (output_word[PORT]),
       .data_last   (data_last),
       .data_pull   (pulls[t]),
       .stream_open (open[t]),
@@ -647,6 +665,11 @@ module xbar
       .done        (done[t]),
       .done_desc   (done_desc[t])
     );
+  end
+
+  always_comb begin
+    for (int t = 0; t < PORTS; t++)
+      for (int p = 0; p < PORTS; p++) output_word[t][p] = data_word[p][t];
   end
 
   always_comb begin

@@ -43,7 +43,7 @@ module xbar_input
 
   // Payload stream to the connected output
   output logic         data_valid,
-  output logic [31:0]  data_word,
+  output logic [PORTS-1:0][31:0] data_word,
   output logic         data_last,
   input  logic         data_pull,
   input  logic         stream_open,
@@ -190,7 +190,16 @@ module xbar_input
   always_ff @(posedge core_clk) begin
     if (state == IDLE && take_sop && (CHANNEL || in_kind != KIND_NP)) main_stored <= captured;
     if (CHANNEL && state == COLLECT && take_beat && !main_word_taken) main_word <= in_data;
-    if (!CHANNEL && state == CONNECTED && take_beat) data_word <= in_data;
+  end
+
+  // The DW is held in a copy per output, and every copy but that of the
+  // connected output stays cleared, so each output ORs its inputs' copies
+  // instead of selecting one
+  for (genvar o = 0; o < PORTS; o++) begin : g_word
+    always_ff @(posedge core_clk) begin
+      if (CHANNEL || state != CONNECTED || main_target != 3'(o)) data_word[o] <= '0;
+      else if (take_beat)                                         data_word[o] <= in_data;
+    end
   end
 
   // Only the first DW of a VC1 transfer is kept

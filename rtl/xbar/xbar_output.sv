@@ -117,10 +117,17 @@ module xbar_output
     end
   end
 
+  logic [31:0] connected_word;
+
+  always_comb begin
+    connected_word = '0;
+    for (int p = 0; p < PORTS; p++) connected_word |= data_word[p];
+  end
+
   always_ff @(posedge core_clk) begin
     if (capture)                 out_desc <= load_desc;
     if (CHANNEL && capture)      out_data <= load_word;
-    else if (pull)                        out_data <= data_word[port];
+    else if (pull)                        out_data <= connected_word;
   end
 
 endmodule
