@@ -643,13 +643,17 @@ module tb_xbar;
     register_write('h1C + 'h10 * n, 32'(size >> 32));
   endtask
 
+  function automatic int saturated(input int count);
+    return count > 65535 ? 65535 : count;
+  endfunction
+
   task automatic check_counters(input string name);
     for (int i = 0; i < 6; i++) begin
       bit [31:0] value;
       register_read('h60 + 4 * i, value);
       checks++;
-      if (value != 32'(count_expected[i]))
-        fail($sformatf("%s: counter %0d reads %0d, expected %0d", name, i, value, count_expected[i]));
+      if (value != 32'(saturated(count_expected[i])))
+        fail($sformatf("%s: counter %0d reads %0d, expected %0d", name, i, value, saturated(count_expected[i])));
     end
   endtask
 
@@ -940,51 +944,65 @@ module tb_xbar;
   int abort_rank[int];
 
   task automatic take_link_down(input int link);
-    int keys[$];
-    tb_link_up[link] = 1'b0;
+    take_links_down(LINKS'(1) << link);
+  endtask
 
-    // The card forgets what it owes, and each live read of the link is
-    // answered with Completer Abort in commit order
-    card_owes[link].clear();
+  // Every link of the mask is seen down in the same cycle
+  task automatic take_links_down(input bit [LINKS-1:0] mask);
+    int keys[$];
+    for (int n = 0; n < LINKS; n++) begin
+      if (!mask[n]) continue;
+      tb_link_up[n] = 1'b0;
+      card_owes[n].clear();
+    end
+
+    // The cards forget what they owe. A read whose requester is on a link
+    // going down is dead, and each live read of a link going down is
+    // answered with Completer Abort in commit order.
     foreach (reads[key]) keys.push_back(key);
     keys.sort() with (reads[item].rank);
     foreach (keys[i]) begin
+      int requester_port;
+      requester_port = bus_port(keys[i] >> 16);
+      if (requester_port != NOWHERE && requester_port < LINKS && mask[requester_port]) reads[keys[i]].dead = 1'b1;
+    end
+    foreach (keys[i]) begin
       ReadEntry entry = reads[keys[i]];
-      if (entry.link == link) begin
-        if (!entry.dead) begin
-          desc_t request;
-          request           = '0;
-          request.requester = 16'(keys[i] >> 8);
-          request.tag       = 8'(keys[i]);
-          count_expected[COUNT_ABORTED]++;
-          abort_rank[keys[i]] = entry.rank;
-          expect_answer(request, 4, entry.remaining == 4096 ? 0 : entry.remaining, entry.lower);
-        end
-        reads.delete(keys[i]);
-      end else if (bus_port(keys[i] >> 16) == link) begin
-        entry.dead = 1'b1;
+      if (!mask[entry.link]) continue;
+      if (!entry.dead) begin
+        desc_t request;
+        request           = '0;
+        request.requester = 16'(keys[i] >> 8);
+        request.tag       = 8'(keys[i]);
+        count_expected[COUNT_ABORTED]++;
+        abort_rank[keys[i]] = entry.rank;
+        expect_answer(request, 4, entry.remaining == 4096 ? 0 : entry.remaining, entry.lower);
       end
+      reads.delete(keys[i]);
     end
 
     // Reads routed to the link but not yet handed over are answered with
     // Unsupported Request, and transfers still on their way are dropped
-    for (int c = 0; c < 2; c++) begin
-      for (int k = expected[link][c].size() - 1; k >= 0; k--) begin
-        Transfer item = expected[link][c].items[k];
-        if (item.desc.kind == 2'(NP)) begin
-          count_expected[COUNT_DOWN]++;
-          count_expected[COUNT_UNSUPPORTED]++;
-          expect_answer(item.desc, 1, read_bytes(item.desc), read_lower(item.desc));
-          expected[link][c].remove(k);
+    for (int n = 0; n < LINKS; n++) begin
+      if (!mask[n]) continue;
+      for (int c = 0; c < 2; c++) begin
+        for (int k = expected[n][c].size() - 1; k >= 0; k--) begin
+          Transfer item = expected[n][c].items[k];
+          if (item.desc.kind == 2'(NP)) begin
+            count_expected[COUNT_DOWN]++;
+            count_expected[COUNT_UNSUPPORTED]++;
+            expect_answer(item.desc, 1, read_bytes(item.desc), read_lower(item.desc));
+            expected[n][c].remove(k);
+          end
         end
       end
     end
 
     @(negedge core_clk);
-    link_up[link]   = 1'b0;
-    link_down[link] = 1'b1;
+    link_up   = link_up & ~mask;
+    link_down = mask;
     @(negedge core_clk);
-    link_down[link] = 1'b0;
+    link_down = '0;
     repeat (4) @(posedge core_clk);
   endtask
 
@@ -1122,6 +1140,123 @@ module tb_xbar;
     if (arrivals[3][0].size() != 1) fail("dead_hold: the held read never went");
   endtask
 
+  // Links 2 and 3 go down in one cycle while each holds reads of the
+  // other's card, of the host and of other cards. The reads of a requester
+  // on either link are dead everywhere and get no answer, the others of both
+  // links are aborted, and the dead reads that links 0 and 4 hold are
+  // discarded when those cards answer.
+  task automatic test_two_links_down();
+    start_test("two_links_down");
+    card_pieces[2] = 1;
+    card_pieces[3] = 0;
+    card_pieces[0] = 0;
+    card_pieces[4] = 0;
+    source_queue[HOST][0][NP].push(make_read(HOST, window_base[2] + 64'h1000, 32, 4'hF, 4'hF, 1));
+    source_queue[0][0][NP].push(make_read(0, window_base[2] + 64'h2010, 32, 4'hF, 4'hF, 2));
+    source_queue[3][0][NP].push(make_read(3, window_base[2] + 64'h3000, 32, 4'hF, 4'hF, 3));
+    source_queue[HOST][0][NP].push(make_read(HOST, window_base[3] + 64'h4004, 2, 4'hE, 4'h7, 4));
+    source_queue[2][0][NP].push(make_read(2, window_base[3] + 64'h5000, 16, 4'hF, 4'hF, 5));
+    source_queue[4][0][NP].push(make_read(4, window_base[3] + 64'h6040, 1, 4'b0011, 0, 6));
+    source_queue[2][0][NP].push(make_read(2, window_base[4] + 64'h7000, 4, 4'hF, 4'hF, 7));
+    source_queue[3][0][NP].push(make_read(3, window_base[0] + 64'h8000, 4, 4'hF, 4'hF, 8));
+    source_queue[1][0][NP].push(make_read(1, window_base[4] + 64'h9000, 2, 4'hF, 4'hF, 9));
+    settle(20000);
+    take_links_down(5'b01100);
+
+    // The other links carry on, and the cards of links 0 and 4 pay
+    card_pieces[0] = -1;
+    card_pieces[4] = -1;
+    source_queue[0][0][P].push(make_write(0, 0, window_base[4] + 64'h100, 8, 10));
+    source_queue[4][0][P].push(make_write(4, 0, window_base[1] + 64'h200, 4, 11));
+    source_queue[1][0][NP].push(make_read(1, window_base[0] + 64'h300, 2, 4'hF, 4'hF, 12));
+    card_pay(0);
+    card_pay(4);
+    finish_test("two_links_down");
+    check_abort_order();
+    checks++;
+    if (count_expected[COUNT_ABORTED] != 4 || count_expected[COUNT_DEAD] == 0)
+      fail($sformatf("two_links_down: %0d aborts and %0d dead completions in the model, 4 and some expected",
+                     count_expected[COUNT_ABORTED], count_expected[COUNT_DEAD]));
+  endtask
+
+  // With the cards holding every answer, one input's reads fill the table
+  // until five entries are free, posted writes of that input pass the read
+  // that waits, and the rest go once the cards answer
+  localparam int TABLE_ENTRIES = 16;
+  localparam int TABLE_MARGIN  = 5;
+
+  function automatic int reads_delivered();
+    int count = 0;
+    for (int n = 0; n < LINKS; n++)
+      foreach (arrivals[n][0].items[k]) if (arrivals[n][0].items[k].desc.kind == 2'(NP)) count++;
+    return count;
+  endfunction
+
+  task automatic test_full_table();
+    int delivered;
+    start_test("full_table");
+    for (int n = 0; n < LINKS; n++) card_pieces[n] = 0;
+    for (int k = 0; k < 14; k++)
+      source_queue[HOST][0][NP].push(make_read(HOST, window_base[k % LINKS] + 64'h1000 * k, 1, 4'hF, 0, k));
+    repeat (1500) @(posedge core_clk);
+    delivered = reads_delivered();
+    $display("  %0d reads handed over with the cards silent", delivered);
+    checks++;
+    if (delivered != TABLE_ENTRIES - TABLE_MARGIN)
+      fail($sformatf("full_table: %0d reads handed over, %0d expected", delivered, TABLE_ENTRIES - TABLE_MARGIN));
+
+    source_queue[HOST][0][P].push(make_write(HOST, 0, window_base[1] + 64'h40, 4, 100));
+    source_queue[0][0][P].push(make_write(0, 0, window_base[2] + 64'h80, 2, 101));
+    repeat (300) @(posedge core_clk);
+    checks++;
+    if (arrivals[1][0].size() == 0 || arrivals[1][0].items[arrivals[1][0].size() - 1].desc.kind != 2'(P))
+      fail("full_table: a posted write waited behind a read held for table room");
+
+    for (int n = 0; n < LINKS; n++) card_pieces[n] = -1;
+    for (int n = 0; n < LINKS; n++) card_pay(n);
+    finish_test("full_table");
+    checks++;
+    if (reads_delivered() != 14) fail($sformatf("full_table: %0d of 14 reads handed over", reads_delivered()));
+  endtask
+
+  // 250 reads are answered at once, so the next ten, which card 1 keeps,
+  // take stamps on both sides of the wrap. Their aborts must still follow
+  // commit order.
+  task automatic test_stamp_wrap();
+    start_test("stamp_wrap");
+    for (int k = 0; k < 250; k++) begin
+      int requester;
+      requester = k % PORTS;
+      source_queue[requester][0][NP].push(
+        make_read(requester, window_base[(requester + 1 + k % 4) % LINKS] + 64'h1000 * (k % 64), 1, 4'hF, 0, k / PORTS));
+    end
+    settle(100000);
+    card_pieces[1] = 0;
+    for (int k = 0; k < 10; k++)
+      source_queue[HOST][0][NP].push(make_read(HOST, window_base[1] + 64'h1000 * k + 64'h10, 2, 4'hF, 4'hF, 200 + k));
+    repeat (600) @(posedge core_clk);
+    take_link_down(1);
+    finish_test("stamp_wrap");
+    check_abort_order();
+    checks++;
+    if (count_expected[COUNT_ABORTED] != 10)
+      fail($sformatf("stamp_wrap: %0d aborts in the model, 10 expected", count_expected[COUNT_ABORTED]));
+  endtask
+
+  // More than 65,535 posted writes without a route: the counter stops at
+  // 65,535 and reads so until it is cleared
+  task automatic test_saturation();
+    bit [31:0] value;
+    start_test("saturation");
+    for (int k = 0; k < 65540; k++)
+      source_queue[k % PORTS][0][P].push(make_write(k % PORTS, 0, 64'h3000_0000 + 64'(k % 1024) * 4, 1, k));
+    finish_test("saturation");
+    register_write('h00, 32'h1);
+    register_read('h60, value);
+    checks++;
+    if (value != 0) fail($sformatf("saturation: cleared counter reads %0d", value));
+  endtask
+
   task automatic test_registers();
     bit [31:0] value;
     start_test("registers");
@@ -1169,6 +1304,10 @@ module tb_xbar;
     test_late_read();
     test_link_abort();
     test_dead_hold();
+    test_two_links_down();
+    test_full_table();
+    test_stamp_wrap();
+    test_saturation();
     test_registers();
 
     $display("%0d checks, %0d errors", checks, errors);
