@@ -82,7 +82,6 @@ module xbar
   desc_t [SOURCES-1:0]       source_desc;
   logic [PORTS-1:0][31:0]    vc1_word;
   logic [SOURCES-1:0]        issue;
-  logic [SOURCES-1:0]        issue_next;
   logic [SOURCES-1:0]        result;
   outcome_t                  result_outcome;
   logic [2:0]                result_target;
@@ -235,7 +234,6 @@ module xbar
     .sink_ready    (schedule_ready),
     .done          (done | abandon),
     .issue,
-    .issue_next,
     .issue_deliver,
     .issue_target
   );
@@ -274,35 +272,30 @@ module xbar
   end
 
   // Each source copies its descriptor into a register of its own in the
-  // grant cycle, and every copy not granted is cleared. The copy maps to the
+  // issue cycle, and every copy not issued is cleared. The copy maps to the
   // flip-flop's data and synchronous reset pins without a LUT, so the bus
-  // is a plain OR, about half the LUTs of an AND-OR under the issue vector.
+  // is a plain OR of the copies, about half the LUTs of an AND-OR under the
+  // issue vector. The copies stand where the stage 1 register stood, so
+  // stage 1 begins with the OR.
   desc_t [SOURCES-1:0]    granted_desc;
   logic [PORTS-1:0][31:0] granted_word;
-  desc_t                  bus_desc;
-  logic [31:0]            bus_word;
 
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < SOURCES; s++) begin
-      if (!issue_next[s]) granted_desc[s] <= '0;
-      else                granted_desc[s] <= source_desc[s];
+      if (!issue[s]) granted_desc[s] <= '0;
+      else           granted_desc[s] <= source_desc[s];
     end
     for (int p = 0; p < PORTS; p++) begin
-      if (!issue_next[SOURCE_VC1 + p]) granted_word[p] <= '0;
-      else                             granted_word[p] <= vc1_word[p];
+      if (!issue[SOURCE_VC1 + p]) granted_word[p] <= '0;
+      else                        granted_word[p] <= vc1_word[p];
     end
   end
 
   always_comb begin
-    bus_desc = '0;
-    bus_word = '0;
-    for (int s = 0; s < SOURCES; s++) bus_desc |= granted_desc[s];
-    for (int p = 0; p < PORTS; p++)   bus_word |= granted_word[p];
-  end
-
-  always_ff @(posedge core_clk) begin
-    s1_desc <= bus_desc;
-    s1_word <= bus_word;
+    s1_desc = '0;
+    s1_word = '0;
+    for (int s = 0; s < SOURCES; s++) s1_desc |= granted_desc[s];
+    for (int p = 0; p < PORTS; p++)   s1_word |= granted_word[p];
   end
 
   // ==========================================================================
@@ -418,14 +411,9 @@ module xbar
   // table of its link when it is delivered.
   logic        table_found;
   logic        table_found_dead;
-  logic [3:0]  table_found_index;
-  logic [12:0] table_found_outstanding;
-  logic [6:0]  table_found_lower;
   logic        table_held;
+  logic [12:0] completion_bytes;
   logic        table_update;
-  logic        table_retire;
-  logic [12:0] table_outstanding;
-  logic [6:0]  table_lower;
   logic        table_insert;
   logic        abort_valid;
   logic [15:0] abort_requester;
@@ -450,17 +438,12 @@ module xbar
     .look_link          (port_of(s1_source)),
     .found              (table_found),
     .found_dead         (table_found_dead),
-    .found_index        (table_found_index),
-    .found_outstanding  (table_found_outstanding),
-    .found_lower        (table_found_lower),
     .held               (table_held),
     .update             (table_update),
-    .update_index       (table_found_index),
-    .update_retire      (table_retire),
+    .update_error       (s2_desc.status != 3'b000),
+    .update_bytes       (completion_bytes),
     .update_requester   (s2_desc.requester),
     .update_tag         (s2_desc.tag),
-    .update_outstanding (table_outstanding),
-    .update_lower       (table_lower),
     .insert             (table_insert),
     .insert_link        (s2_target[2:0]),
     .insert_requester   (s2_desc.requester),
@@ -501,7 +484,6 @@ module xbar
 
   // Bytes a completion carries: its byte count, or its DWs less the offset
   // of its first byte when more follow
-  logic [12:0] completion_bytes;
   logic [12:0] completion_room;
   logic [12:0] completion_count;
 
@@ -515,13 +497,6 @@ module xbar
   always_ff @(posedge core_clk) begin
     completion_bytes <= !s1_desc.with_data ? 13'd0 :
                         completion_count < completion_room ? completion_count : completion_room;
-  end
-
-  always_comb begin
-    table_outstanding = table_found_outstanding > completion_bytes ?
-                        table_found_outstanding - completion_bytes : 13'd0;
-    table_retire      = s2_desc.status != 3'b000 || table_outstanding == 13'd0;
-    table_lower       = table_found_lower + completion_bytes[6:0];
   end
 
   // ==========================================================================

@@ -17,7 +17,6 @@ module xbar_schedule
   input  logic [TARGETS-1:0]           done,
 
   output logic [SOURCES-1:0]           issue,
-  output logic [SOURCES-1:0]           issue_next,
   output logic                         issue_deliver,
   output logic [3:0]                   issue_target
 );
@@ -284,14 +283,6 @@ module xbar_schedule
   assign grant_offer = !vc1_now && !answer_now && offer_now && (!route_turn || !route_now);
   assign grant_route = !vc1_now && !answer_now && !grant_offer && route_now;
 
-  always_comb begin
-    issue_next = '0;
-    if (vc1_now)     issue_next[SOURCE_VC1 + int'(vc1_index)] = 1'b1;
-    if (answer_now && !vc1_now) issue_next[SOURCE_ANSWER] = 1'b1;
-    if (grant_offer) issue_next[{1'b0, offer_pick_source}] = 1'b1;
-    if (grant_route) issue_next[{1'b0, route_index}] = 1'b1;
-  end
-
   // ==========================================================================
   // Registers
   // ==========================================================================
@@ -320,12 +311,16 @@ module xbar_schedule
       granted_port        <= '0;
       granted_route_index <= '0;
     end else begin
-      issue  <= issue_next;
+      issue  <= '0;
       issued <= 5'd31;
       if (vc1_now)                issued <= 5'(SOURCE_VC1 + int'(vc1_index));
       else if (answer_now)        issued <= 5'(SOURCE_ANSWER);
       else if (grant_offer)       issued <= {1'b0, offer_pick_source};
       else if (grant_route)       issued <= {1'b0, route_index};
+      if (vc1_now)     issue[SOURCE_VC1 + int'(vc1_index)] <= 1'b1;
+      if (answer_now && !vc1_now) issue[SOURCE_ANSWER] <= 1'b1;
+      if (grant_offer) issue[{1'b0, offer_pick_source}] <= 1'b1;
+      if (grant_route) issue[{1'b0, route_index}] <= 1'b1;
 
       issue_deliver <= (vc1_now && vc1_deliver) || (!vc1_now && answer_now) || grant_offer;
       issue_target  <= vc1_now ? vc1_target : answer_now ? answer_target : offer_pick_target;

@@ -17,19 +17,15 @@ module xbar_table
   input  logic [2:0]             look_link,
   output logic                   found,
   output logic                   found_dead,
-  output logic [3:0]             found_index,
-  output logic [12:0]            found_outstanding,
-  output logic [6:0]             found_lower,
   output logic                   held,
 
-  // Completion counted against its entry, at stage 2
+  // Completion counted against its entry, at stage 2, with the bytes it
+  // carries and whether its status ends the read
   input  logic                   update,
-  input  logic [3:0]             update_index,
-  input  logic                   update_retire,
+  input  logic                   update_error,
+  input  logic [12:0]            update_bytes,
   input  logic [15:0]            update_requester,
   input  logic [7:0]             update_tag,
-  input  logic [12:0]            update_outstanding,
-  input  logic [6:0]             update_lower,
 
   // Read delivered to a link, at stage 2
   input  logic                   insert,
@@ -55,6 +51,14 @@ module xbar_table
   input  logic                   abort_taken
 );
 
+  // The link of a requester's bus, one-hot, none for the root or an
+  // unknown bus
+  function automatic logic [LINKS-1:0] link_bit(input logic [7:0] bus);
+    logic [2:0] port;
+    port = bus_port(bus);
+    return port < 3'(LINKS) ? LINKS'(1) << port : '0;
+  endfunction
+
   // ==========================================================================
   // Entries
   // ==========================================================================
@@ -63,7 +67,7 @@ module xbar_table
   logic [ENTRIES-1:0]        valid;
   logic [ENTRIES-1:0]        dead;
   logic [ENTRIES-1:0][2:0]   link;
-  logic [ENTRIES-1:0][2:0]   requester_port;
+  logic [ENTRIES-1:0][LINKS-1:0] requester_link;
   logic [ENTRIES-1:0][15:0]  requester;
   logic [ENTRIES-1:0][7:0]   tag;
   logic [ENTRIES-1:0][7:0]   stamp;
@@ -75,6 +79,7 @@ module xbar_table
   logic                      write_retire;
   logic [3:0]                write_index;
   logic [43:0]               write_data;
+  logic [43:0]               insert_data;
   logic [2:0]                write_link;
   logic                      write_dead;
 
@@ -97,6 +102,8 @@ module xbar_table
   logic [ENTRIES-1:0] same_key_link;
   logic [ENTRIES-1:0] match;
   logic               lookup_active;
+  logic [3:0]         found_index;
+  logic [3:0]         look_index;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -105,28 +112,29 @@ module xbar_table
     end
   end
 
+  // At most one entry matches, so its index is an OR of the match bits. It
+  // is taken before the register to keep the RAM read short at stage 2.
+  always_comb begin
+    look_index = '0;
+    for (int i = 0; i < ENTRIES; i++) if (same_key_link[i]) look_index |= 4'(i);
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       match         <= '0;
+      found_index   <= '0;
       held          <= 1'b0;
       lookup_active <= 1'b0;
     end else begin
       match         <= look_valid ? same_key_link : '0;
+      found_index   <= look_index;
       held          <= look_valid && |(same_key & dead);
       lookup_active <= look_valid;
     end
   end
 
-  // At most one entry matches, so its index is an OR of the match bits
-  always_comb begin
-    found_index = '0;
-    for (int i = 0; i < ENTRIES; i++) if (match[i]) found_index |= 4'(i);
-    found      = |match;
-    found_dead = |(match & dead);
-  end
-
-  assign found_outstanding = ram_read_data[19:7];
-  assign found_lower       = ram_read_data[6:0];
+  assign found      = |match;
+  assign found_dead = |(match & dead);
 
   // ==========================================================================
   // Room
@@ -275,36 +283,52 @@ module xbar_table
   assign abort_tag        = ram_read_data[27:20];
   assign abort_byte_count = ram_read_data[18:7];
   assign abort_lower      = ram_read_data[6:0];
-  assign abort_port       = requester_port[best_index];
+  assign abort_port       = bus_port(abort_requester[15:8]);
 
   // ==========================================================================
   // Entry updates
   // ==========================================================================
-  // Inserts and updates are written a cycle after stage 2, from registers.
-  // The next completion of an entry comes from the same input several
-  // cycles later, so it always sees the write.
+  // Inserts and updates are written a cycle after stage 2. A completion's
+  // entry is read at stage 2 and counted down in the write cycle. The next
+  // completion of an entry comes from the same input several cycles later,
+  // so it always sees the write.
+  logic [12:0] found_outstanding;
+  logic [6:0]  found_lower;
+  logic [12:0] update_bytes_seen;
+  logic        update_error_seen;
+  logic [23:0] update_key;
+  logic [12:0] remaining;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_insert <= 1'b0;
       write_update <= 1'b0;
-      write_retire <= 1'b0;
       write_index  <= '0;
       write_link   <= '0;
       write_dead   <= 1'b0;
     end else begin
       write_insert <= insert;
       write_update <= update;
-      write_retire <= update && update_retire;
-      write_index  <= insert ? free_index : update_index;
+      write_index  <= insert ? free_index : found_index;
       write_link   <= insert_link;
       write_dead   <= insert_dead;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    write_data <= insert ? {insert_requester, insert_tag, insert_outstanding, insert_lower}
-                         : {update_requester, update_tag, update_outstanding, update_lower};
+    insert_data       <= {insert_requester, insert_tag, insert_outstanding, insert_lower};
+    update_key        <= {update_requester, update_tag};
+    update_bytes_seen <= update_bytes;
+    update_error_seen <= update_error;
+    found_outstanding <= ram_read_data[19:7];
+    found_lower       <= ram_read_data[6:0];
+  end
+
+  always_comb begin
+    remaining    = found_outstanding > update_bytes_seen ? found_outstanding - update_bytes_seen : 13'd0;
+    write_retire = write_update && (update_error_seen || remaining == 13'd0);
+    write_data   = write_insert ? insert_data
+                                : {update_key, remaining, found_lower + update_bytes_seen[6:0]};
   end
 
   always_comb begin
@@ -328,21 +352,20 @@ module xbar_table
     end else begin
       valid <= valid_next;
       if (write_insert) begin
-        dead[write_index] <= write_dead || (bus_port(write_data[43:36]) < 3'(LINKS) &&
-                                            down_event[bus_port(write_data[43:36])]);
+        dead[write_index] <= write_dead || |(link_bit(insert_data[43:36]) & down_event);
         stamp_next        <= stamp_next + 8'd1;
       end
       for (int i = 0; i < ENTRIES; i++)
-        if (valid[i] && requester_port[i] < 3'(LINKS) && down_event[requester_port[i]]) dead[i] <= 1'b1;
+        if (valid[i] && |(requester_link[i] & down_event)) dead[i] <= 1'b1;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (write_insert) begin
       link[write_index]           <= write_link;
-      requester_port[write_index] <= bus_port(write_data[43:36]);
-      requester[write_index]      <= write_data[43:28];
-      tag[write_index]            <= write_data[27:20];
+      requester_link[write_index] <= link_bit(insert_data[43:36]);
+      requester[write_index]      <= insert_data[43:28];
+      tag[write_index]            <= insert_data[27:20];
       stamp[write_index]          <= stamp_next;
     end
   end

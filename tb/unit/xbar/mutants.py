@@ -82,6 +82,18 @@ VARIANTS = [
     ("late_read_delivered", "xbar.sv",
      "assign s2_late = s2_valid && s2_deliver && s2_request && s2_target_down;",
      "assign s2_late = 1'b0;"),
+    ("second_down_lost", "xbar_table.sv",
+     "pending <= pending | down_event;",
+     "pending <= pending | (down_event & (~down_event + 1'b1));"),
+    ("table_margin_short", "xbar_table.sv",
+     "room <= free_count > 5'd5;",
+     "room <= free_count > 5'd4;"),
+    ("stamp_no_wrap", "xbar_table.sv",
+     "scan_age = stamp_next - stamp[scan_index];",
+     "scan_age = 8'hFF - stamp[scan_index];"),
+    ("counter_wraps", "xbar_regs.sv",
+     "else if (counted[i] && ~&count[i])   count[i] <= count[i] + 16'd1;",
+     "else if (counted[i])                 count[i] <= count[i] + 16'd1;"),
 ]
 
 
