@@ -103,7 +103,6 @@ module xbar_table
   logic [ENTRIES-1:0] match;
   logic               lookup_active;
   logic [3:0]         found_index;
-  logic [3:0]         look_index;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -112,29 +111,25 @@ module xbar_table
     end
   end
 
-  // At most one entry matches, so its index is an OR of the match bits. It
-  // is taken before the register to keep the RAM read short at stage 2.
-  always_comb begin
-    look_index = '0;
-    for (int i = 0; i < ENTRIES; i++) if (same_key_link[i]) look_index |= 4'(i);
-  end
-
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       match         <= '0;
-      found_index   <= '0;
       held          <= 1'b0;
       lookup_active <= 1'b0;
     end else begin
       match         <= look_valid ? same_key_link : '0;
-      found_index   <= look_index;
       held          <= look_valid && |(same_key & dead);
       lookup_active <= look_valid;
     end
   end
 
-  assign found      = |match;
-  assign found_dead = |(match & dead);
+  // At most one entry matches, so its index is an OR of the match bits
+  always_comb begin
+    found_index = '0;
+    for (int i = 0; i < ENTRIES; i++) if (match[i]) found_index |= 4'(i);
+    found      = |match;
+    found_dead = |(match & dead);
+  end
 
   // ==========================================================================
   // Room
@@ -179,10 +174,15 @@ module xbar_table
   // ==========================================================================
   // Each link seen down is walked alone once its input has been flushed.
   // A scan visits every entry of the link, retires the dead ones, and keeps
-  // the oldest live one, which is then answered and retired.
+  // the oldest live one, which is then answered and retired. An entry read
+  // in one cycle is judged in the next, so the stamp select and the age
+  // compare do not share a cycle. Ages are taken against the stamp count at
+  // the start of the scan, because reads to other links go on being entered
+  // while it runs.
   typedef enum logic [1:0] {
     WALK_IDLE,
     WALK_SCAN,
+    WALK_LAST,
     WALK_ANSWER
   } walk_state_t;
 
@@ -193,8 +193,13 @@ module xbar_table
   logic             best_valid;
   logic [3:0]       best_index;
   logic [7:0]       best_age;
-  logic [7:0]       scan_age;
+  logic [7:0]       scan_base;
   logic             scan_own;
+  logic             judging;
+  logic [3:0]       judged_index;
+  logic [7:0]       judged_stamp;
+  logic [7:0]       judged_age;
+  logic             judged_best;
   logic             walk_retire;
   logic [3:0]       walk_retire_index;
   logic [2:0]       next_link;
@@ -209,8 +214,22 @@ module xbar_table
         next_link  = 3'(n);
       end
     end
-    scan_own = valid[scan_index] && link[scan_index] == walk_link;
-    scan_age = stamp_next - stamp[scan_index];
+    scan_own    = valid[scan_index] && link[scan_index] == walk_link;
+    judged_age  = scan_base - judged_stamp;
+    judged_best = judging && valid[judged_index] && link[judged_index] == walk_link && !dead[judged_index] &&
+                  (!best_valid || judged_age >= best_age);
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      judging      <= 1'b0;
+      judged_index <= '0;
+      judged_stamp <= '0;
+    end else begin
+      judging      <= walk_state == WALK_SCAN;
+      judged_index <= scan_index;
+      judged_stamp <= stamp[scan_index];
+    end
   end
 
   // An abort taken by the answer register is retired a cycle later, from a
@@ -235,38 +254,42 @@ module xbar_table
       best_valid <= 1'b0;
       best_index <= '0;
       best_age   <= '0;
+      scan_base  <= '0;
     end else begin
       pending <= pending | down_event;
+      if (judged_best) begin
+        best_valid <= 1'b1;
+        best_index <= judged_index;
+        best_age   <= judged_age;
+      end
       unique case (walk_state)
         WALK_IDLE: begin
           if (next_found) begin
             walk_state <= WALK_SCAN;
             walk_link  <= next_link;
             scan_index <= '0;
+            scan_base  <= stamp_next;
             best_valid <= 1'b0;
             best_age   <= '0;
           end
         end
         WALK_SCAN: begin
-          if (scan_own && !dead[scan_index] && (!best_valid || scan_age >= best_age)) begin
-            best_valid <= 1'b1;
-            best_index <= scan_index;
-            best_age   <= scan_age;
-          end
           scan_index <= scan_index + 4'd1;
-          if (scan_index == 4'(ENTRIES - 1)) begin
-            if (best_valid || (scan_own && !dead[scan_index])) begin
-              walk_state <= WALK_ANSWER;
-            end else begin
-              walk_state         <= WALK_IDLE;
-              pending[walk_link] <= down_event[walk_link];
-            end
+          if (scan_index == 4'(ENTRIES - 1)) walk_state <= WALK_LAST;
+        end
+        WALK_LAST: begin
+          if (best_valid || judged_best) begin
+            walk_state <= WALK_ANSWER;
+          end else begin
+            walk_state         <= WALK_IDLE;
+            pending[walk_link] <= down_event[walk_link];
           end
         end
         WALK_ANSWER: begin
           if (abort_taken_seen) begin
             walk_state <= WALK_SCAN;
             scan_index <= '0;
+            scan_base  <= stamp_next;
             best_valid <= 1'b0;
             best_age   <= '0;
           end

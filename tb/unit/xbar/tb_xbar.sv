@@ -1243,6 +1243,34 @@ module tb_xbar;
       fail($sformatf("stamp_wrap: %0d aborts in the model, 10 expected", count_expected[COUNT_ABORTED]));
   endtask
 
+  // Card 2 keeps six reads while other cards answer a stream of reads, so
+  // entries are made while the link-down walk of link 2 runs. Its aborts
+  // must still follow commit order.
+  task automatic test_walk_under_load();
+    int ports[4] = '{0, 1, 4, HOST};
+    start_test("walk_under_load");
+    card_pieces[2] = 0;
+    for (int k = 0; k < 6; k++)
+      source_queue[ports[k % 4]][0][NP].push(
+        make_read(ports[k % 4], window_base[2] + 64'h1000 * k + 64'h20, 4, 4'hF, 4'hF, 100 + k));
+    settle(20000);
+    for (int k = 0; k < 160; k++) begin
+      int requester;
+      int target;
+      requester = ports[k % 4];
+      target    = (k / 4) % 2 == 0 ? 3 : (requester == 4 ? 0 : 4);
+      source_queue[requester][0][NP].push(
+        make_read(requester, window_base[target] + 64'h1000 * (k % 32), 1, 4'hF, 0, k / 4));
+    end
+    repeat (60) @(posedge core_clk);
+    take_link_down(2);
+    finish_test("walk_under_load");
+    check_abort_order();
+    checks++;
+    if (count_expected[COUNT_ABORTED] != 6)
+      fail($sformatf("walk_under_load: %0d aborts in the model, 6 expected", count_expected[COUNT_ABORTED]));
+  endtask
+
   // More than 65,535 posted writes without a route: the counter stops at
   // 65,535 and reads so until it is cleared
   task automatic test_saturation();
@@ -1307,6 +1335,7 @@ module tb_xbar;
     test_two_links_down();
     test_full_table();
     test_stamp_wrap();
+    test_walk_under_load();
     test_saturation();
     test_registers();
 
