@@ -490,7 +490,7 @@ against its entry, which is still delivered. The entries of requesters on
 the link are marked dead in the cycle after the pulse. When the flush has
 ended, the entries of the link are answered one at a time through the
 crossbar's answer register, each after a scan of the 16 entries, so the
-answers are at least 17 cycles apart. A read that was routed to the link
+answers are at least 18 cycles apart. A read that was routed to the link
 but not yet handed to it is answered with Unsupported Request, as one that
 arrives later. The answers follow commit order while no entry of the link
 is older than 256 later reads, because the order is kept in 8-bit stamps.

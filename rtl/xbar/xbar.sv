@@ -193,7 +193,6 @@ module xbar
   desc_t      answer_desc;
   logic [2:0] answer_port;
   logic       answer_load;
-  desc_t      answer_next;
   logic       answer_taken;
   logic       answer_lost;
 
@@ -425,6 +424,24 @@ module xbar
   logic        s1_counted;
   logic        s1_read;
 
+  // The key is ORed again over the sources that can look up the table,
+  // the links' main slots and the read slots. Its tree is a level shorter
+  // than the bus's and drives the key compare alone, which is the longest
+  // path of stage 1.
+  logic [15:0] look_requester;
+  logic [7:0]  look_tag;
+
+  always_comb begin
+    look_requester = '0;
+    look_tag       = '0;
+    for (int s = 0; s < SOURCE_VC1; s++) begin
+      if (s != HOST) begin
+        look_requester |= granted_desc[s].requester;
+        look_tag       |= granted_desc[s].tag;
+      end
+    end
+  end
+
   // Completions of the links' own VC0 inputs are counted in the tables
   assign s1_counted = s1_source < 5'(LINKS) && s1_desc.kind == KIND_CPL;
   assign s1_read    = s1_desc.kind == KIND_NP && !s1_desc.vc;
@@ -433,8 +450,8 @@ module xbar
     .core_clk,
     .core_rst_n,
     .look_valid         (s1_valid && !s1_deliver && (s1_counted || s1_read)),
-    .look_requester     (s1_desc.requester),
-    .look_tag           (s1_desc.tag),
+    .look_requester     (look_requester),
+    .look_tag           (look_tag),
     .look_link          (port_of(s1_source)),
     .found              (table_found),
     .found_dead         (table_found_dead),
@@ -557,11 +574,6 @@ module xbar
                             (s2_late || (s2_route && s2_refused && s2_request && !table_held));
   assign abort_taken      = answer_free && !unsupported_load && abort_valid;
   assign answer_load      = unsupported_load || abort_taken;
-  assign answer_next      = unsupported_load ?
-                            error_completion(s2_desc.requester, s2_desc.tag, STATUS_UR,
-                                             read_byte_count(s2_desc.length, s2_desc.first_be, s2_desc.last_be),
-                                             read_lower(s2_desc)) :
-                            error_completion(abort_requester, abort_tag, STATUS_CA, abort_byte_count, abort_lower);
 
   // An answer whose requester is on no port is dropped, in a cycle without a
   // route event so that the counter sees both
@@ -570,14 +582,23 @@ module xbar
                           s2_outcome != OUTCOME_BOUNCED;
   assign answer_lost    = answer_valid && answer_port == 3'd7 && !no_route_event;
 
+  // Both kinds of answer are taken in every cycle in which the register is
+  // free, and a flag of the load picks one. The outcome logic then drives
+  // three flip-flops instead of the enables of the whole answer.
+  desc_t unsupported_desc;
+  desc_t aborted_desc;
+  logic  answer_unsupported;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      answer_valid <= 1'b0;
-      answer_port  <= '0;
+      answer_valid       <= 1'b0;
+      answer_port        <= '0;
+      answer_unsupported <= 1'b0;
     end else begin
       if (answer_load) begin
-        answer_valid <= 1'b1;
-        answer_port  <= unsupported_load ? s2_requester_port : abort_port;
+        answer_valid       <= 1'b1;
+        answer_port        <= unsupported_load ? s2_requester_port : abort_port;
+        answer_unsupported <= unsupported_load;
       end else if (answer_taken || answer_lost) begin
         answer_valid <= 1'b0;
       end
@@ -585,8 +606,15 @@ module xbar
   end
 
   always_ff @(posedge core_clk) begin
-    if (answer_load) answer_desc <= answer_next;
+    if (answer_free) begin
+      unsupported_desc <= error_completion(s2_desc.requester, s2_desc.tag, STATUS_UR,
+                                           read_byte_count(s2_desc.length, s2_desc.first_be, s2_desc.last_be),
+                                           read_lower(s2_desc));
+      aborted_desc     <= error_completion(abort_requester, abort_tag, STATUS_CA, abort_byte_count, abort_lower);
+    end
   end
+
+  assign answer_desc = answer_unsupported ? unsupported_desc : aborted_desc;
 
   // ==========================================================================
   // Outputs
