@@ -424,22 +424,26 @@ module xbar
   logic        s1_counted;
   logic        s1_read;
 
-  // The key is ORed again over the sources that can look up the table,
-  // the links' main slots and the read slots. Its tree is a level shorter
-  // than the bus's and drives the key compare alone, which is the longest
-  // path of stage 1.
+  // The key of the table lookup is selected from the issued slot into a
+  // register of its own in the issue cycle, beside the bus copies, because
+  // the OR of the copies followed by the key compare did not fit in one
+  // cycle. Only the links' main slots and the read slots can look it up.
   logic [15:0] look_requester;
   logic [7:0]  look_tag;
 
-  always_comb begin
-    look_requester = '0;
-    look_tag       = '0;
+  always_ff @(posedge core_clk) begin
+    logic [15:0] requester;
+    logic [7:0]  tag;
+    requester = '0;
+    tag       = '0;
     for (int s = 0; s < SOURCE_VC1; s++) begin
       if (s != HOST) begin
-        look_requester |= granted_desc[s].requester;
-        look_tag       |= granted_desc[s].tag;
+        requester |= source_desc[s].requester & {16{issue[s]}};
+        tag       |= source_desc[s].tag & {8{issue[s]}};
       end
     end
+    look_requester <= requester;
+    look_tag       <= tag;
   end
 
   // Completions of the links' own VC0 inputs are counted in the tables

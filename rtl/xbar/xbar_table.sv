@@ -147,16 +147,21 @@ module xbar_table
   logic [ENTRIES-1:0] valid_next;
 
   // The count leaves out the insert of this cycle, which the margin of
-  // four covers, so that it does not wait on stage 2
+  // four covers, so that it does not wait on stage 2. The entry being
+  // written is still free in valid, so it is taken off the count instead of
+  // off the vector, which keeps the write index out of the adders.
   logic [ENTRIES-1:0] settled_free;
+  logic [3:0][2:0]    quarter_free;
 
   always_comb begin
     settled_free = ~valid;
     if (write_insert) settled_free[write_index] = 1'b0;
     free = settled_free;
     if (insert) free[free_index] = 1'b0;
-    free_count = '0;
-    for (int i = 0; i < ENTRIES; i++) free_count = free_count + 5'(settled_free[i]);
+    for (int q = 0; q < 4; q++)
+      quarter_free[q] = 3'(!valid[4 * q]) + 3'(!valid[4 * q + 1]) + 3'(!valid[4 * q + 2]) + 3'(!valid[4 * q + 3]);
+    free_count = (5'(quarter_free[0]) + 5'(quarter_free[1])) + (5'(quarter_free[2]) + 5'(quarter_free[3])) -
+                 5'(write_insert);
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
