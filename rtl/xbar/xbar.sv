@@ -45,7 +45,7 @@ module xbar
   // ==========================================================================
   // Link state
   // ==========================================================================
-  // A link-down event flushes the link's input for four cycles, long enough
+  // A link-down event flushes the link's input for five cycles, long enough
   // for a slot in flight on the bus to come back and be discarded.
   logic [LINKS-1:0]      up;
   logic [LINKS-1:0]      down_event;
@@ -61,7 +61,7 @@ module xbar
       up         <= link_up;
       down_event <= link_down;
       for (int n = 0; n < LINKS; n++) begin
-        if (down_event[n])          flush_left[n] <= 3'd4;
+        if (down_event[n])          flush_left[n] <= 3'd5;
         else if (flush_left[n] != 0) flush_left[n] <= flush_left[n] - 3'd1;
       end
     end
@@ -106,10 +106,11 @@ module xbar
     logic [31:0] unused_main_word;
     logic       unused_release;
 
-    xbar_input #(.CHANNEL(1'b0)) u_vc0 (
+    xbar_input #(.CHANNEL(1'b0), .PORT(p)) u_vc0 (
       .core_clk,
       .core_rst_n,
       .flush            (flush[p]),
+      .up,
       .in_valid         (in_valid[p][0]),
       .in_ready         (in_ready[p][0]),
       .in_sop           (in_sop[p][0]),
@@ -141,10 +142,11 @@ module xbar
       .release_request  (unused_release)
     );
 
-    xbar_input #(.CHANNEL(1'b1)) u_vc1 (
+    xbar_input #(.CHANNEL(1'b1), .PORT(p)) u_vc1 (
       .core_clk,
       .core_rst_n,
       .flush            (flush[p]),
+      .up,
       .in_valid         (in_valid[p][1]),
       .in_ready         (in_ready[p][1]),
       .in_sop           (in_sop[p][1]),
@@ -240,8 +242,12 @@ module xbar
   assign answer_taken = issue[SOURCE_ANSWER];
 
   // ==========================================================================
-  // Descriptor bus, stage 1
+  // Descriptor bus, copy and stage 1
   // ==========================================================================
+  logic        copy_valid;
+  logic [4:0]  copy_source;
+  logic        copy_deliver;
+  logic [3:0]  copy_target;
   logic        s1_valid;
   logic [4:0]  s1_source;
   logic        s1_deliver;
@@ -258,15 +264,23 @@ module xbar
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      s1_valid   <= 1'b0;
-      s1_source  <= '0;
-      s1_deliver <= 1'b0;
-      s1_target  <= '0;
+      copy_valid   <= 1'b0;
+      copy_source  <= '0;
+      copy_deliver <= 1'b0;
+      copy_target  <= '0;
+      s1_valid     <= 1'b0;
+      s1_source    <= '0;
+      s1_deliver   <= 1'b0;
+      s1_target    <= '0;
     end else begin
-      s1_valid   <= |issue;
-      s1_source  <= issue_source;
-      s1_deliver <= issue_deliver;
-      s1_target  <= issue_target;
+      copy_valid   <= |issue;
+      copy_source  <= issue_source;
+      copy_deliver <= issue_deliver;
+      copy_target  <= issue_target;
+      s1_valid     <= copy_valid;
+      s1_source    <= copy_source;
+      s1_deliver   <= copy_deliver;
+      s1_target    <= copy_target;
     end
   end
 
@@ -274,8 +288,7 @@ module xbar
   // issue cycle, and every copy not issued is cleared. The copy maps to the
   // flip-flop's data and synchronous reset pins without a LUT, so the bus
   // is a plain OR of the copies, about half the LUTs of an AND-OR under the
-  // issue vector. The copies stand where the stage 1 register stood, so
-  // stage 1 begins with the OR.
+  // issue vector. The OR takes a cycle of its own before stage 1.
   desc_t [SOURCES-1:0]    granted_desc;
   logic [PORTS-1:0][31:0] granted_word;
 
@@ -290,11 +303,15 @@ module xbar
     end
   end
 
-  always_comb begin
-    s1_desc = '0;
-    s1_word = '0;
-    for (int s = 0; s < SOURCES; s++) s1_desc |= granted_desc[s];
-    for (int p = 0; p < PORTS; p++)   s1_word |= granted_word[p];
+  always_ff @(posedge core_clk) begin
+    desc_t       bus_desc;
+    logic [31:0] bus_word;
+    bus_desc = '0;
+    bus_word = '0;
+    for (int s = 0; s < SOURCES; s++) bus_desc |= granted_desc[s];
+    for (int p = 0; p < PORTS; p++)   bus_word |= granted_word[p];
+    s1_desc <= bus_desc;
+    s1_word <= bus_word;
   end
 
   // ==========================================================================
@@ -424,28 +441,6 @@ module xbar
   logic        s1_counted;
   logic        s1_read;
 
-  // The key of the table lookup is selected from the issued slot into a
-  // register of its own in the issue cycle, beside the bus copies, because
-  // the OR of the copies followed by the key compare did not fit in one
-  // cycle. Only the links' main slots and the read slots can look it up.
-  logic [15:0] look_requester;
-  logic [7:0]  look_tag;
-
-  always_ff @(posedge core_clk) begin
-    logic [15:0] requester;
-    logic [7:0]  tag;
-    requester = '0;
-    tag       = '0;
-    for (int s = 0; s < SOURCE_VC1; s++) begin
-      if (s != HOST) begin
-        requester |= source_desc[s].requester & {16{issue[s]}};
-        tag       |= source_desc[s].tag & {8{issue[s]}};
-      end
-    end
-    look_requester <= requester;
-    look_tag       <= tag;
-  end
-
   // Completions of the links' own VC0 inputs are counted in the tables
   assign s1_counted = s1_source < 5'(LINKS) && s1_desc.kind == KIND_CPL;
   assign s1_read    = s1_desc.kind == KIND_NP && !s1_desc.vc;
@@ -454,8 +449,8 @@ module xbar
     .core_clk,
     .core_rst_n,
     .look_valid         (s1_valid && !s1_deliver && (s1_counted || s1_read)),
-    .look_requester     (look_requester),
-    .look_tag           (look_tag),
+    .look_requester     (s1_desc.requester),
+    .look_tag           (s1_desc.tag),
     .look_link          (port_of(s1_source)),
     .found              (table_found),
     .found_dead         (table_found_dead),

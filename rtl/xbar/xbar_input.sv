@@ -5,11 +5,13 @@
 module xbar_input
   import xbar_pkg::*;
 #(
-  parameter bit CHANNEL = 1'b0
+  parameter bit CHANNEL = 1'b0,
+  parameter int PORT    = 0
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         flush,
+  input  logic [LINKS-1:0] up,
 
   // Source port
   input  logic         in_valid,
@@ -76,6 +78,22 @@ module xbar_input
   assign take_sop  = take && in_sop;
   assign take_beat = take && !in_sop;
   assign take_last = take && in_eop;
+
+  desc_t captured;
+  desc_t main_stored;
+
+  assign captured = desc_t'(in_desc);
+
+  // A VC1 message is routed here by the bus of its target ID, so it reaches
+  // its output on one pass of the bus. A message to its own port, to an
+  // unknown bus or to a link that is down takes the route pass like every
+  // other transfer, which drops and counts it.
+  logic [2:0] message_port;
+  logic       message_routed;
+
+  assign message_port   = bus_port(captured.address[63:56]);
+  assign message_routed = CHANNEL && captured.message && message_port != 3'd7 && message_port != 3'(PORT) &&
+                          (message_port >= 3'(LINKS) || up[message_port]);
 
   // ==========================================================================
   // Main slot
@@ -148,7 +166,8 @@ module xbar_input
 
       if (state == IDLE && take_sop) begin
         kind        <= in_kind;
-        main_routed <= 1'b0;
+        main_routed <= message_routed;
+        if (CHANNEL) main_target <= message_port;
       end
       if (state == FLIGHT && main_result && result_outcome == OUTCOME_ROUTED) begin
         main_routed <= 1'b1;
@@ -168,10 +187,6 @@ module xbar_input
   // Fields that a slot never carries are held at zero, which keeps them off
   // the descriptor bus. VC1 carries Length 1 with data and 0 without, and
   // neither Last DW BE nor a completer.
-  desc_t captured;
-  desc_t main_stored;
-
-  assign captured = desc_t'(in_desc);
 
   always_comb begin
     main_desc = main_stored;
@@ -187,9 +202,12 @@ module xbar_input
     end
   end
 
+  // The slots follow the port while they are idle and keep what they hold
+  // from the cycle the transfer is taken, so their wide enables come from a
+  // state register alone
   always_ff @(posedge core_clk) begin
-    if (state == IDLE && take_sop && (CHANNEL || in_kind != KIND_NP)) main_stored <= captured;
-    if (CHANNEL && state == COLLECT && take_beat && !main_word_taken) main_word <= in_data;
+    if (state == IDLE) main_stored <= captured;
+    if (CHANNEL && state == COLLECT && !main_word_taken) main_word <= in_data;
   end
 
   // The DW is held in a copy per output, and every copy but that of the
@@ -272,7 +290,7 @@ module xbar_input
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge core_clk) begin
-    if (np_state == NP_IDLE && !CHANNEL && take_sop && in_kind == KIND_NP) np_stored <= captured;
+    if (np_state == NP_IDLE) np_stored <= captured;
   end
 
   // A read carries only the request fields

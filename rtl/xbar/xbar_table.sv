@@ -134,9 +134,9 @@ module xbar_table
   // ==========================================================================
   // Room
   // ==========================================================================
-  // Up to four reads can be granted toward the links before the first of
+  // Up to five reads can be granted toward the links before the first of
   // them is entered, and one more is on its way in, so room means more
-  // than five free entries.
+  // than six free entries.
   logic [ENTRIES-1:0] free;
   logic [3:0]         free_index;
   logic [4:0]         free_count;
@@ -147,7 +147,7 @@ module xbar_table
   logic [ENTRIES-1:0] valid_next;
 
   // The count leaves out the insert of this cycle, which the margin of
-  // four covers, so that it does not wait on stage 2. The entry being
+  // five covers, so that it does not wait on stage 2. The entry being
   // written is still free in valid, so it is taken off the count instead of
   // off the vector, which keeps the write index out of the adders.
   logic [ENTRIES-1:0] settled_free;
@@ -169,7 +169,7 @@ module xbar_table
       room       <= 1'b0;
       free_index <= '0;
     end else begin
-      room <= free_count > 5'd5;
+      room <= free_count > 5'd6;
       for (int i = ENTRIES - 1; i >= 0; i--) if (free[i]) free_index <= 4'(i);
     end
   end

@@ -741,8 +741,11 @@ module tb_xbar;
     check_counters(name);
   endtask
 
-  // Random traffic between all ports
+  // Random traffic between all ports. Each port numbers its reads, so no
+  // two reads of one requester share a tag while both are outstanding.
   task automatic random_traffic(input int transfers);
+    int reads_made[PORTS];
+    for (int p = 0; p < PORTS; p++) reads_made[p] = 0;
     for (int i = 0; i < transfers; i++) begin
       int     port;
       int     choice;
@@ -760,7 +763,7 @@ module tb_xbar;
         dws = $urandom_range(1, 16);
         address = address & ~longint'(64'hFFF) | 64'($urandom_range(0, 1023 - dws) * 4);
         source_queue[port][0][NP].push(make_read(port, address, dws, $urandom_range(1, 15),
-                                                      dws == 1 ? 0 : $urandom_range(1, 15) | 8, i));
+                                                      dws == 1 ? 0 : $urandom_range(1, 15) | 8, reads_made[port]++));
       end else if (choice < 88) begin
         int bus;
         bus = $urandom_range(PORTS);
@@ -916,6 +919,8 @@ module tb_xbar;
     int latency;
     latency = item.arrived_at - item.accepted_at;
     if (latency > trigger_latency_worst && ahead == 0) trigger_latency_worst = latency;
+    $display("  VC1 %s of port %0d, %0d ahead: %0d cycles", item.desc.message ? "message" : "write", item.port, ahead,
+             latency);
     checks++;
     if (item.arrived_at >= bulk_end) fail("vc1_bypass: a trigger waited for the VC0 write");
     if (latency > TRIGGER_CYCLES + OUTPUT_CYCLES * ahead)
@@ -937,6 +942,26 @@ module tb_xbar;
     else for (int k = 0; k < 3; k++)
       check_trigger(arrivals[2][1].items[k], k == 2 ? 1 : 0, arrivals[2][0].items[0].arrived_at);
     $display("  trigger latency alone %0d cycles", trigger_latency_worst);
+  endtask
+
+  // A lone one-DW VC1 write is routed by window on the bus, so it takes a
+  // route pass that a message does not
+  localparam int VC1_WRITE_CYCLES = 16;
+
+  task automatic test_vc1_write_alone();
+    Transfer item;
+    int      latency;
+    start_test("vc1_write_alone");
+    source_queue[4][1][P].push(make_write(4, 1, window_base[2] + 64'h80, 1, 1));
+    finish_test("vc1_write_alone");
+    checks++;
+    if (arrivals[2][1].size() != 1) fail("vc1_write_alone: the write did not arrive");
+    else begin
+      item    = arrivals[2][1].items[0];
+      latency = item.arrived_at - item.accepted_at;
+      $display("  lone VC1 write %0d cycles", latency);
+      if (latency > VC1_WRITE_CYCLES) fail($sformatf("vc1_write_alone: %0d cycles", latency));
+    end
   endtask
 
   // A link seen down: requests to it are answered, the rest dropped, and
@@ -1183,7 +1208,7 @@ module tb_xbar;
   // until five entries are free, posted writes of that input pass the read
   // that waits, and the rest go once the cards answer
   localparam int TABLE_ENTRIES = 16;
-  localparam int TABLE_MARGIN  = 5;
+  localparam int TABLE_MARGIN  = 6;
 
   function automatic int reads_delivered();
     int count = 0;
@@ -1327,6 +1352,7 @@ module tb_xbar;
     test_fairness();
     test_order();
     test_vc1_bypass();
+    test_vc1_write_alone();
     test_link_down();
     test_late_read();
     test_link_abort();
