@@ -43,6 +43,22 @@ module xbar_schedule
     return |later ? lowest(later) : lowest(wanted);
   endfunction
 
+  // The same pick as a one-hot vector, for fields selected by an AND-OR
+  function automatic logic [5:0] next_one_hot(input logic [5:0] wanted, input logic [2:0] last);
+    logic [5:0]  later;
+    logic [5:0]  choice;
+    logic [5:0]  pick;
+    logic        seen;
+    for (int i = 0; i < 6; i++) later[i] = wanted[i] && 3'(i) > last;
+    choice = |later ? later : wanted;
+    seen   = 1'b0;
+    for (int i = 0; i < 6; i++) begin
+      pick[i] = choice[i] && !seen;
+      seen    = seen || choice[i];
+    end
+    return pick;
+  endfunction
+
   // ==========================================================================
   // Outputs taken
   // ==========================================================================
@@ -183,7 +199,7 @@ module xbar_schedule
   logic [5:0]       vc1_wanted;
   logic [2:0]       vc1_pick;
   logic [5:0]       offer_ready;
-  logic [2:0]       target_pick;
+  logic [5:0]       target_pick;
   logic [11:0]      route_wanted;
   logic [3:0]       route_pick;
 
@@ -213,7 +229,7 @@ module xbar_schedule
 
     for (int t = 0; t < PORTS; t++)
       offer_ready[t] = offer_valid[t] && !taken[t] && sink_ready[t][offer_kind[t]];
-    target_pick = 3'(next_after({6'h0, offer_ready}, {1'b0, target_last}));
+    target_pick = next_one_hot(offer_ready, target_last);
 
     for (int s = 0; s < 12; s++) route_wanted[s] = waiting[s] && !routed[s];
     route_pick = next_after(route_wanted, route_last);
@@ -243,10 +259,18 @@ module xbar_schedule
                            sink_ready[{1'b0, target_port[SOURCE_ANSWER]}][KIND_CPL];
       answer_target     <= {1'b0, target_port[SOURCE_ANSWER]};
       offer_pick_valid  <= |offer_ready;
-      offer_pick_source <= offer_source[target_pick];
-      offer_pick_target <= 4'(target_pick);
-      offer_pick_kind   <= offer_kind[target_pick];
-      offer_pick_port   <= offer_port[target_pick];
+      offer_pick_source <= '0;
+      offer_pick_target <= '0;
+      offer_pick_kind   <= '0;
+      offer_pick_port   <= '0;
+      for (int t = 0; t < PORTS; t++) begin
+        if (target_pick[t]) begin
+          offer_pick_source <= offer_source[t];
+          offer_pick_target <= 4'(t);
+          offer_pick_kind   <= offer_kind[t];
+          offer_pick_port   <= offer_port[t];
+        end
+      end
       route_valid       <= |route_wanted;
       route_index       <= route_pick;
     end
