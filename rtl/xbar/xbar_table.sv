@@ -206,7 +206,8 @@ module xbar_table
   logic [7:0]       judged_age;
   logic             judged_best;
   logic             walk_retire;
-  logic [3:0]       walk_retire_index;
+  logic             dead_retire;
+  logic [3:0]       dead_retire_index;
   logic [2:0]       next_link;
   logic             next_found;
 
@@ -246,9 +247,20 @@ module xbar_table
     else             abort_taken_seen <= abort_taken;
   end
 
-  assign walk_retire       = (walk_state == WALK_SCAN && scan_own && dead[scan_index]) ||
-                             (walk_state == WALK_ANSWER && abort_taken_seen);
-  assign walk_retire_index = walk_state == WALK_SCAN ? scan_index : best_index;
+  // A dead entry met by the scan is retired a cycle later, from registers.
+  // It cannot be chosen or reused in between, because it is dead and
+  // still valid.
+  assign walk_retire = walk_state == WALK_ANSWER && abort_taken_seen;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      dead_retire       <= 1'b0;
+      dead_retire_index <= '0;
+    end else begin
+      dead_retire       <= walk_state == WALK_SCAN && scan_own && dead[scan_index];
+      dead_retire_index <= scan_index;
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -369,7 +381,8 @@ module xbar_table
     valid_next = valid;
     if (write_insert) valid_next[write_index]       = 1'b1;
     if (write_retire) valid_next[write_index]       = 1'b0;
-    if (walk_retire)  valid_next[walk_retire_index] = 1'b0;
+    if (dead_retire)  valid_next[dead_retire_index] = 1'b0;
+    if (walk_retire)  valid_next[best_index]        = 1'b0;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
