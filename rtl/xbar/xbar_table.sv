@@ -68,6 +68,7 @@ module xbar_table
   logic [ENTRIES-1:0]        dead;
   logic [ENTRIES-1:0][2:0]   link;
   logic [ENTRIES-1:0][LINKS-1:0] requester_link;
+  logic [ENTRIES-1:0][2:0]   requester_port;
   logic [ENTRIES-1:0][15:0]  requester;
   logic [ENTRIES-1:0][7:0]   tag;
   logic [ENTRIES-1:0][7:0]   stamp;
@@ -323,7 +324,7 @@ module xbar_table
   assign abort_tag        = ram_read_data[27:20];
   assign abort_byte_count = ram_read_data[18:7];
   assign abort_lower      = ram_read_data[6:0];
-  assign abort_port       = bus_port(abort_requester[15:8]);
+  assign abort_port       = requester_port[best_index];
 
   // ==========================================================================
   // Entry updates
@@ -405,6 +406,7 @@ module xbar_table
     if (write_insert) begin
       link[write_index]           <= write_link;
       requester_link[write_index] <= link_bit(insert_data[43:36]);
+      requester_port[write_index] <= bus_port(insert_data[43:36]);
       requester[write_index]      <= insert_data[43:28];
       tag[write_index]            <= insert_data[27:20];
       stamp[write_index]          <= stamp_next;
