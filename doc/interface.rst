@@ -447,7 +447,7 @@ matches no entry is dropped and counted.
 
 The five tables share 16 entries. An entry is made when a read is handed to
 its output, so a read still in the assembler's queue has one, and a read is
-handed to a link only while more than five entries are free. A completion
+handed to a link only while more than six entries are free. A completion
 is counted against its entry when the crossbar routes it, a few cycles
 after it leaves the receive queue, and the bytes it carries are its Byte
 Count, or its DWs less the offset of its first byte when that is smaller.
@@ -484,7 +484,7 @@ non-posted requests of the same input and channel wait behind it, and posted
 requests and completions of that input may pass it.
 
 The crossbar sees a link down by its link_down pulse and carries out the
-steps above as follows. Its own input is flushed for four cycles, which
+steps above as follows. Its own input is flushed for five cycles, which
 discards every transfer waiting there except a completion already counted
 against its entry, which is still delivered. The entries of requesters on
 the link are marked dead in the cycle after the pulse. When the flush has
@@ -589,12 +589,17 @@ source's cycles go into registers in the cycle they transfer, a sink's
 ready bits go through a few gates of the output into its registers, and
 link_up, link_down and the assembler releases are registered before use.
 
-The host bridge (port 5) is always up. A VC1 transfer takes 14 core_clk
-cycles (194 ns) from the cycle its descriptor is taken at an input to the
-cycle its last cycle is taken at a free output, inside the 0.2 us of the
-trigger budget (Root Card Specification, section 9.3). Each VC1 transfer
-ahead of it for the same output adds at most 7 cycles. Both figures come
-from the crossbar unit testbench (test vc1_bypass).
+The host bridge (port 5) is always up. A VC1 message is routed at its input
+by the bus of its target ID and crosses the crossbar in one pass. It takes 9
+core_clk cycles (125 ns) from the cycle its descriptor is taken at an input
+to the cycle its last cycle is taken at a free output, and at most 11 cycles
+(153 ns) when another VC1 transfer is taken beside it, inside the 0.2 us of
+the trigger budget (Root Card Specification, section 9.3). A message to its
+own port, to an unknown bus or to a link that is down takes the route pass
+of other transfers, as does a VC1 write, which is routed by window and takes
+16 cycles (222 ns). Each VC1 transfer ahead of it for the same output adds
+at most 7 cycles. These figures come from the crossbar unit testbench
+(tests vc1_bypass and vc1_write_alone).
 
 2.9 Crossbar Registers
 ~~~~~~~~~~~~~~~~~~~~~~
