@@ -597,7 +597,9 @@ to the cycle its last cycle is taken at a free output, and at most 11 cycles
 the trigger budget (Root Card Specification, section 9.3). A message to its
 own port, to an unknown bus or to a link that is down takes the route pass
 of other transfers, as does a VC1 write, which is routed by window and takes
-16 cycles (222 ns). Each VC1 transfer ahead of it for the same output adds
+16 cycles (222 ns). A message whose link goes down after the message was
+taken reaches that link's output, whose assembler discards it and releases
+its credit, and DOWN_DISCARDED does not count it. Each VC1 transfer ahead of it for the same output adds
 at most 7 cycles. These figures come from the crossbar unit testbench
 (tests vc1_bypass and vc1_write_alone).
 
