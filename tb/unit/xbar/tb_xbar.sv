@@ -1272,19 +1272,19 @@ module tb_xbar;
   // reads, so entries are made while the link-down walk of link 2 runs. The
   // aborts, all to the host, must still follow commit order.
   task automatic test_walk_under_load();
-    int ports[4] = '{0, 1, 3, 4};
+    int ports[5] = '{0, 1, 3, 4, HOST};
     start_test("walk_under_load");
     card_pieces[2] = 0;
     for (int k = 0; k < 6; k++)
       source_queue[HOST][0][NP].push(make_read(HOST, window_base[2] + 64'h1000 * k + 64'h20, 4, 4'hF, 4'hF, 100 + k));
     settle(20000);
-    for (int k = 0; k < 160; k++) begin
+    for (int k = 0; k < 400; k++) begin
       int requester;
       int target;
-      requester = ports[k % 4];
-      target    = (k / 4) % 2 == 0 ? (requester == 3 ? 0 : 3) : (requester == 4 ? 1 : 4);
+      requester = ports[k % 5];
+      target    = (k / 5) % 2 == 0 ? (requester == 3 ? 0 : 3) : (requester == 4 ? 1 : 4);
       source_queue[requester][0][NP].push(
-        make_read(requester, window_base[target] + 64'h1000 * (k % 32), 1, 4'hF, 0, k / 4));
+        make_read(requester, window_base[target] + 64'h1000 * (k % 32), 1, 4'hF, 0, k / 5));
     end
     repeat (60) @(posedge core_clk);
     take_link_down(2);
