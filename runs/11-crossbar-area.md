@@ -144,8 +144,9 @@ older one as unexpected.
 The 26 rows of tb/unit/xbar/mutants.py were run on the RTL of commit
 61a36e2: 24 are caught. Row no_dead_entries first failed because its text
 had moved with the dead marking, and it is caught with its text moved. Row
-walk_age_drifts escapes: it was caught on commit 64643e0, before the bus had
-its own cycle, and escapes on the final RTL, also after walk_under_load was
+walk_age_drifts escapes: it was caught on the RTL of commit 3d98086 with
+the testbench of commit 64643e0, before the bus had its own cycle, and
+escapes on the final RTL, also after walk_under_load was
 given 400 reads from five requesters. With a read handed over only while
 more than six entries are free, the reads entered during the walk are too
 few to fall between the judging of two of the link's entries on both seeds.
