@@ -45,7 +45,7 @@ module xbar
   // ==========================================================================
   // Link state
   // ==========================================================================
-  // A link-down event flushes the link's input for four cycles, long enough
+  // A link-down event flushes the link's input for five cycles, long enough
   // for a slot in flight on the bus to come back and be discarded.
   logic [LINKS-1:0]      up;
   logic [LINKS-1:0]      down_event;
@@ -61,7 +61,7 @@ module xbar
       up         <= link_up;
       down_event <= link_down;
       for (int n = 0; n < LINKS; n++) begin
-        if (down_event[n])          flush_left[n] <= 3'd4;
+        if (down_event[n])          flush_left[n] <= 3'd5;
         else if (flush_left[n] != 0) flush_left[n] <= flush_left[n] - 3'd1;
       end
     end
@@ -87,7 +87,8 @@ module xbar
   logic [2:0]                result_target;
 
   logic [PORTS-1:0]          data_valid;
-  logic [PORTS-1:0][31:0]    data_word;
+  logic [PORTS-1:0][PORTS-1:0][31:0] data_word;
+  logic [PORTS-1:0][PORTS-1:0][31:0] output_word;
   logic [PORTS-1:0]          data_last;
   logic [PORTS-1:0]          data_pull;
   logic [PORTS-1:0]          stream_open;
@@ -100,15 +101,16 @@ module xbar
     logic       unused_behind;
     desc_t      unused_desc;
     logic       unused_valid;
-    logic [31:0] unused_word;
+    logic [PORTS-1:0][31:0] unused_word;
     logic       unused_last;
     logic [31:0] unused_main_word;
     logic       unused_release;
 
-    xbar_input #(.CHANNEL(1'b0)) u_vc0 (
+    xbar_input #(.CHANNEL(1'b0), .PORT(p)) u_vc0 (
       .core_clk,
       .core_rst_n,
       .flush            (flush[p]),
+      .up,
       .in_valid         (in_valid[p][0]),
       .in_ready         (in_ready[p][0]),
       .in_sop           (in_sop[p][0]),
@@ -140,10 +142,11 @@ module xbar
       .release_request  (unused_release)
     );
 
-    xbar_input #(.CHANNEL(1'b1)) u_vc1 (
+    xbar_input #(.CHANNEL(1'b1), .PORT(p)) u_vc1 (
       .core_clk,
       .core_rst_n,
       .flush            (flush[p]),
+      .up,
       .in_valid         (in_valid[p][1]),
       .in_ready         (in_ready[p][1]),
       .in_sop           (in_sop[p][1]),
@@ -192,7 +195,6 @@ module xbar
   desc_t      answer_desc;
   logic [2:0] answer_port;
   logic       answer_load;
-  desc_t      answer_next;
   logic       answer_taken;
   logic       answer_lost;
 
@@ -240,8 +242,12 @@ module xbar
   assign answer_taken = issue[SOURCE_ANSWER];
 
   // ==========================================================================
-  // Descriptor bus, stage 1
+  // Descriptor bus, copy and stage 1
   // ==========================================================================
+  logic        copy_valid;
+  logic [4:0]  copy_source;
+  logic        copy_deliver;
+  logic [3:0]  copy_target;
   logic        s1_valid;
   logic [4:0]  s1_source;
   logic        s1_deliver;
@@ -258,31 +264,52 @@ module xbar
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      s1_valid   <= 1'b0;
-      s1_source  <= '0;
-      s1_deliver <= 1'b0;
-      s1_target  <= '0;
+      copy_valid   <= 1'b0;
+      copy_source  <= '0;
+      copy_deliver <= 1'b0;
+      copy_target  <= '0;
+      s1_valid     <= 1'b0;
+      s1_source    <= '0;
+      s1_deliver   <= 1'b0;
+      s1_target    <= '0;
     end else begin
-      s1_valid   <= |issue;
-      s1_source  <= issue_source;
-      s1_deliver <= issue_deliver;
-      s1_target  <= issue_target;
+      copy_valid   <= |issue;
+      copy_source  <= issue_source;
+      copy_deliver <= issue_deliver;
+      copy_target  <= issue_target;
+      s1_valid     <= copy_valid;
+      s1_source    <= copy_source;
+      s1_deliver   <= copy_deliver;
+      s1_target    <= copy_target;
     end
   end
 
-  // The bus is an AND-OR of the sources under the one-hot issue vector,
-  // which maps to fewer LUTs than an indexed select
-  desc_t       bus_desc;
-  logic [31:0] bus_word;
+  // Each source copies its descriptor into a register of its own in the
+  // issue cycle, and every copy not issued is cleared. The copy maps to the
+  // flip-flop's data and synchronous reset pins without a LUT, so the bus
+  // is a plain OR of the copies, about half the LUTs of an AND-OR under the
+  // issue vector. The OR takes a cycle of its own before stage 1.
+  desc_t [SOURCES-1:0]    granted_desc;
+  logic [PORTS-1:0][31:0] granted_word;
 
-  always_comb begin
-    bus_desc = '0;
-    bus_word = '0;
-    for (int s = 0; s < SOURCES; s++) bus_desc |= source_desc[s] & {$bits(desc_t){issue[s]}};
-    for (int p = 0; p < PORTS; p++)   bus_word |= vc1_word[p] & {32{issue[SOURCE_VC1 + p]}};
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < SOURCES; s++) begin
+      if (!issue[s]) granted_desc[s] <= '0;
+      else           granted_desc[s] <= source_desc[s];
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (!issue[SOURCE_VC1 + p]) granted_word[p] <= '0;
+      else                        granted_word[p] <= vc1_word[p];
+    end
   end
 
   always_ff @(posedge core_clk) begin
+    desc_t       bus_desc;
+    logic [31:0] bus_word;
+    bus_desc = '0;
+    bus_word = '0;
+    for (int s = 0; s < SOURCES; s++) bus_desc |= granted_desc[s];
+    for (int p = 0; p < PORTS; p++)   bus_word |= granted_word[p];
     s1_desc <= bus_desc;
     s1_word <= bus_word;
   end
@@ -400,14 +427,9 @@ module xbar
   // table of its link when it is delivered.
   logic        table_found;
   logic        table_found_dead;
-  logic [3:0]  table_found_index;
-  logic [12:0] table_found_outstanding;
-  logic [6:0]  table_found_lower;
   logic        table_held;
+  logic [12:0] completion_bytes;
   logic        table_update;
-  logic        table_retire;
-  logic [12:0] table_outstanding;
-  logic [6:0]  table_lower;
   logic        table_insert;
   logic        abort_valid;
   logic [15:0] abort_requester;
@@ -432,17 +454,12 @@ module xbar
     .look_link          (port_of(s1_source)),
     .found              (table_found),
     .found_dead         (table_found_dead),
-    .found_index        (table_found_index),
-    .found_outstanding  (table_found_outstanding),
-    .found_lower        (table_found_lower),
     .held               (table_held),
     .update             (table_update),
-    .update_index       (table_found_index),
-    .update_retire      (table_retire),
+    .update_error       (s2_desc.status != 3'b000),
+    .update_bytes       (completion_bytes),
     .update_requester   (s2_desc.requester),
     .update_tag         (s2_desc.tag),
-    .update_outstanding (table_outstanding),
-    .update_lower       (table_lower),
     .insert             (table_insert),
     .insert_link        (s2_target[2:0]),
     .insert_requester   (s2_desc.requester),
@@ -483,7 +500,6 @@ module xbar
 
   // Bytes a completion carries: its byte count, or its DWs less the offset
   // of its first byte when more follow
-  logic [12:0] completion_bytes;
   logic [12:0] completion_room;
   logic [12:0] completion_count;
 
@@ -497,13 +513,6 @@ module xbar
   always_ff @(posedge core_clk) begin
     completion_bytes <= !s1_desc.with_data ? 13'd0 :
                         completion_count < completion_room ? completion_count : completion_room;
-  end
-
-  always_comb begin
-    table_outstanding = table_found_outstanding > completion_bytes ?
-                        table_found_outstanding - completion_bytes : 13'd0;
-    table_retire      = s2_desc.status != 3'b000 || table_outstanding == 13'd0;
-    table_lower       = table_found_lower + completion_bytes[6:0];
   end
 
   // ==========================================================================
@@ -564,11 +573,6 @@ module xbar
                             (s2_late || (s2_route && s2_refused && s2_request && !table_held));
   assign abort_taken      = answer_free && !unsupported_load && abort_valid;
   assign answer_load      = unsupported_load || abort_taken;
-  assign answer_next      = unsupported_load ?
-                            error_completion(s2_desc.requester, s2_desc.tag, STATUS_UR,
-                                             read_byte_count(s2_desc.length, s2_desc.first_be, s2_desc.last_be),
-                                             read_lower(s2_desc)) :
-                            error_completion(abort_requester, abort_tag, STATUS_CA, abort_byte_count, abort_lower);
 
   // An answer whose requester is on no port is dropped, in a cycle without a
   // route event so that the counter sees both
@@ -577,14 +581,23 @@ module xbar
                           s2_outcome != OUTCOME_BOUNCED;
   assign answer_lost    = answer_valid && answer_port == 3'd7 && !no_route_event;
 
+  // Both kinds of answer are taken in every cycle in which the register is
+  // free, and a flag of the load picks one. The outcome logic then drives
+  // three flip-flops instead of the enables of the whole answer.
+  desc_t unsupported_desc;
+  desc_t aborted_desc;
+  logic  answer_unsupported;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      answer_valid <= 1'b0;
-      answer_port  <= '0;
+      answer_valid       <= 1'b0;
+      answer_port        <= '0;
+      answer_unsupported <= 1'b0;
     end else begin
       if (answer_load) begin
-        answer_valid <= 1'b1;
-        answer_port  <= unsupported_load ? s2_requester_port : abort_port;
+        answer_valid       <= 1'b1;
+        answer_port        <= unsupported_load ? s2_requester_port : abort_port;
+        answer_unsupported <= unsupported_load;
       end else if (answer_taken || answer_lost) begin
         answer_valid <= 1'b0;
       end
@@ -592,8 +605,15 @@ module xbar
   end
 
   always_ff @(posedge core_clk) begin
-    if (answer_load) answer_desc <= answer_next;
+    if (answer_free) begin
+      unsupported_desc <= error_completion(s2_desc.requester, s2_desc.tag, STATUS_UR,
+                                           read_byte_count(s2_desc.length, s2_desc.first_be, s2_desc.last_be),
+                                           read_lower(s2_desc));
+      aborted_desc     <= error_completion(abort_requester, abort_tag, STATUS_CA, abort_byte_count, abort_lower);
+    end
   end
+
+  assign answer_desc = answer_unsupported ? unsupported_desc : aborted_desc;
 
   // ==========================================================================
   // Outputs
@@ -639,7 +659,7 @@ module xbar
       .out_desc    (out_desc[PORT][CHANNEL]),
       .out_data    (out_data[PORT][CHANNEL]),
       .data_valid  (CHANNEL ? '0 : data_valid),
-      .data_word   (data_word),
+      .data_word   (output_word[PORT]),
       .data_last   (data_last),
       .data_pull   (pulls[t]),
       .stream_open (open[t]),
@@ -647,6 +667,11 @@ module xbar
       .done        (done[t]),
       .done_desc   (done_desc[t])
     );
+  end
+
+  always_comb begin
+    for (int t = 0; t < PORTS; t++)
+      for (int p = 0; p < PORTS; p++) output_word[t][p] = data_word[p][t];
   end
 
   always_comb begin

@@ -17,19 +17,15 @@ module xbar_table
   input  logic [2:0]             look_link,
   output logic                   found,
   output logic                   found_dead,
-  output logic [3:0]             found_index,
-  output logic [12:0]            found_outstanding,
-  output logic [6:0]             found_lower,
   output logic                   held,
 
-  // Completion counted against its entry, at stage 2
+  // Completion counted against its entry, at stage 2, with the bytes it
+  // carries and whether its status ends the read
   input  logic                   update,
-  input  logic [3:0]             update_index,
-  input  logic                   update_retire,
+  input  logic                   update_error,
+  input  logic [12:0]            update_bytes,
   input  logic [15:0]            update_requester,
   input  logic [7:0]             update_tag,
-  input  logic [12:0]            update_outstanding,
-  input  logic [6:0]             update_lower,
 
   // Read delivered to a link, at stage 2
   input  logic                   insert,
@@ -55,6 +51,14 @@ module xbar_table
   input  logic                   abort_taken
 );
 
+  // The link of a requester's bus, one-hot, none for the root or an
+  // unknown bus
+  function automatic logic [LINKS-1:0] link_bit(input logic [7:0] bus);
+    logic [2:0] port;
+    port = bus_port(bus);
+    return port < 3'(LINKS) ? LINKS'(1) << port : '0;
+  endfunction
+
   // ==========================================================================
   // Entries
   // ==========================================================================
@@ -63,6 +67,7 @@ module xbar_table
   logic [ENTRIES-1:0]        valid;
   logic [ENTRIES-1:0]        dead;
   logic [ENTRIES-1:0][2:0]   link;
+  logic [ENTRIES-1:0][LINKS-1:0] requester_link;
   logic [ENTRIES-1:0][2:0]   requester_port;
   logic [ENTRIES-1:0][15:0]  requester;
   logic [ENTRIES-1:0][7:0]   tag;
@@ -75,6 +80,7 @@ module xbar_table
   logic                      write_retire;
   logic [3:0]                write_index;
   logic [43:0]               write_data;
+  logic [43:0]               insert_data;
   logic [2:0]                write_link;
   logic                      write_dead;
 
@@ -97,6 +103,7 @@ module xbar_table
   logic [ENTRIES-1:0] same_key_link;
   logic [ENTRIES-1:0] match;
   logic               lookup_active;
+  logic [3:0]         found_index;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -125,15 +132,12 @@ module xbar_table
     found_dead = |(match & dead);
   end
 
-  assign found_outstanding = ram_read_data[19:7];
-  assign found_lower       = ram_read_data[6:0];
-
   // ==========================================================================
   // Room
   // ==========================================================================
-  // Up to four reads can be granted toward the links before the first of
+  // Up to five reads can be granted toward the links before the first of
   // them is entered, and one more is on its way in, so room means more
-  // than five free entries.
+  // than six free entries.
   logic [ENTRIES-1:0] free;
   logic [3:0]         free_index;
   logic [4:0]         free_count;
@@ -144,16 +148,21 @@ module xbar_table
   logic [ENTRIES-1:0] valid_next;
 
   // The count leaves out the insert of this cycle, which the margin of
-  // four covers, so that it does not wait on stage 2
+  // five covers, so that it does not wait on stage 2. The entry being
+  // written is still free in valid, so it is taken off the count instead of
+  // off the vector, which keeps the write index out of the adders.
   logic [ENTRIES-1:0] settled_free;
+  logic [3:0][2:0]    quarter_free;
 
   always_comb begin
     settled_free = ~valid;
     if (write_insert) settled_free[write_index] = 1'b0;
     free = settled_free;
     if (insert) free[free_index] = 1'b0;
-    free_count = '0;
-    for (int i = 0; i < ENTRIES; i++) free_count = free_count + 5'(settled_free[i]);
+    for (int q = 0; q < 4; q++)
+      quarter_free[q] = 3'(!valid[4 * q]) + 3'(!valid[4 * q + 1]) + 3'(!valid[4 * q + 2]) + 3'(!valid[4 * q + 3]);
+    free_count = (5'(quarter_free[0]) + 5'(quarter_free[1])) + (5'(quarter_free[2]) + 5'(quarter_free[3])) -
+                 5'(write_insert);
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -161,7 +170,7 @@ module xbar_table
       room       <= 1'b0;
       free_index <= '0;
     end else begin
-      room <= free_count > 5'd5;
+      room <= free_count > 5'd6;
       for (int i = ENTRIES - 1; i >= 0; i--) if (free[i]) free_index <= 4'(i);
     end
   end
@@ -171,10 +180,15 @@ module xbar_table
   // ==========================================================================
   // Each link seen down is walked alone once its input has been flushed.
   // A scan visits every entry of the link, retires the dead ones, and keeps
-  // the oldest live one, which is then answered and retired.
+  // the oldest live one, which is then answered and retired. An entry read
+  // in one cycle is judged in the next, so the stamp select and the age
+  // compare do not share a cycle. Ages are taken against the stamp count at
+  // the start of the scan, because reads to other links go on being entered
+  // while it runs.
   typedef enum logic [1:0] {
     WALK_IDLE,
     WALK_SCAN,
+    WALK_LAST,
     WALK_ANSWER
   } walk_state_t;
 
@@ -185,10 +199,16 @@ module xbar_table
   logic             best_valid;
   logic [3:0]       best_index;
   logic [7:0]       best_age;
-  logic [7:0]       scan_age;
+  logic [7:0]       scan_base;
   logic             scan_own;
+  logic             judging;
+  logic [3:0]       judged_index;
+  logic [7:0]       judged_stamp;
+  logic [7:0]       judged_age;
+  logic             judged_best;
   logic             walk_retire;
-  logic [3:0]       walk_retire_index;
+  logic             dead_retire;
+  logic [3:0]       dead_retire_index;
   logic [2:0]       next_link;
   logic             next_found;
 
@@ -201,8 +221,22 @@ module xbar_table
         next_link  = 3'(n);
       end
     end
-    scan_own = valid[scan_index] && link[scan_index] == walk_link;
-    scan_age = stamp_next - stamp[scan_index];
+    scan_own    = valid[scan_index] && link[scan_index] == walk_link;
+    judged_age  = scan_base - judged_stamp;
+    judged_best = judging && valid[judged_index] && link[judged_index] == walk_link && !dead[judged_index] &&
+                  (!best_valid || judged_age >= best_age);
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      judging      <= 1'b0;
+      judged_index <= '0;
+      judged_stamp <= '0;
+    end else begin
+      judging      <= walk_state == WALK_SCAN;
+      judged_index <= scan_index;
+      judged_stamp <= stamp[scan_index];
+    end
   end
 
   // An abort taken by the answer register is retired a cycle later, from a
@@ -214,9 +248,20 @@ module xbar_table
     else             abort_taken_seen <= abort_taken;
   end
 
-  assign walk_retire       = (walk_state == WALK_SCAN && scan_own && dead[scan_index]) ||
-                             (walk_state == WALK_ANSWER && abort_taken_seen);
-  assign walk_retire_index = walk_state == WALK_SCAN ? scan_index : best_index;
+  // A dead entry met by the scan is retired a cycle later, from registers.
+  // It cannot be chosen or reused in between, because it is dead and
+  // still valid.
+  assign walk_retire = walk_state == WALK_ANSWER && abort_taken_seen;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      dead_retire       <= 1'b0;
+      dead_retire_index <= '0;
+    end else begin
+      dead_retire       <= walk_state == WALK_SCAN && scan_own && dead[scan_index];
+      dead_retire_index <= scan_index;
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -227,38 +272,42 @@ module xbar_table
       best_valid <= 1'b0;
       best_index <= '0;
       best_age   <= '0;
+      scan_base  <= '0;
     end else begin
       pending <= pending | down_event;
+      if (judged_best) begin
+        best_valid <= 1'b1;
+        best_index <= judged_index;
+        best_age   <= judged_age;
+      end
       unique case (walk_state)
         WALK_IDLE: begin
           if (next_found) begin
             walk_state <= WALK_SCAN;
             walk_link  <= next_link;
             scan_index <= '0;
+            scan_base  <= stamp_next;
             best_valid <= 1'b0;
             best_age   <= '0;
           end
         end
         WALK_SCAN: begin
-          if (scan_own && !dead[scan_index] && (!best_valid || scan_age >= best_age)) begin
-            best_valid <= 1'b1;
-            best_index <= scan_index;
-            best_age   <= scan_age;
-          end
           scan_index <= scan_index + 4'd1;
-          if (scan_index == 4'(ENTRIES - 1)) begin
-            if (best_valid || (scan_own && !dead[scan_index])) begin
-              walk_state <= WALK_ANSWER;
-            end else begin
-              walk_state         <= WALK_IDLE;
-              pending[walk_link] <= down_event[walk_link];
-            end
+          if (scan_index == 4'(ENTRIES - 1)) walk_state <= WALK_LAST;
+        end
+        WALK_LAST: begin
+          if (best_valid || judged_best) begin
+            walk_state <= WALK_ANSWER;
+          end else begin
+            walk_state         <= WALK_IDLE;
+            pending[walk_link] <= down_event[walk_link];
           end
         end
         WALK_ANSWER: begin
           if (abort_taken_seen) begin
             walk_state <= WALK_SCAN;
             scan_index <= '0;
+            scan_base  <= stamp_next;
             best_valid <= 1'b0;
             best_age   <= '0;
           end
@@ -280,31 +329,47 @@ module xbar_table
   // ==========================================================================
   // Entry updates
   // ==========================================================================
-  // Inserts and updates are written a cycle after stage 2, from registers.
-  // The next completion of an entry comes from the same input several
-  // cycles later, so it always sees the write.
+  // Inserts and updates are written a cycle after stage 2. A completion's
+  // entry is read at stage 2 and counted down in the write cycle. The next
+  // completion of an entry comes from the same input several cycles later,
+  // so it always sees the write.
+  logic [12:0] found_outstanding;
+  logic [6:0]  found_lower;
+  logic [12:0] update_bytes_seen;
+  logic        update_error_seen;
+  logic [23:0] update_key;
+  logic [12:0] remaining;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_insert <= 1'b0;
       write_update <= 1'b0;
-      write_retire <= 1'b0;
       write_index  <= '0;
       write_link   <= '0;
       write_dead   <= 1'b0;
     end else begin
       write_insert <= insert;
       write_update <= update;
-      write_retire <= update && update_retire;
-      write_index  <= insert ? free_index : update_index;
+      write_index  <= insert ? free_index : found_index;
       write_link   <= insert_link;
       write_dead   <= insert_dead;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    write_data <= insert ? {insert_requester, insert_tag, insert_outstanding, insert_lower}
-                         : {update_requester, update_tag, update_outstanding, update_lower};
+    insert_data       <= {insert_requester, insert_tag, insert_outstanding, insert_lower};
+    update_key        <= {update_requester, update_tag};
+    update_bytes_seen <= update_bytes;
+    update_error_seen <= update_error;
+    found_outstanding <= ram_read_data[19:7];
+    found_lower       <= ram_read_data[6:0];
+  end
+
+  always_comb begin
+    remaining    = found_outstanding > update_bytes_seen ? found_outstanding - update_bytes_seen : 13'd0;
+    write_retire = write_update && (update_error_seen || remaining == 13'd0);
+    write_data   = write_insert ? insert_data
+                                : {update_key, remaining, found_lower + update_bytes_seen[6:0]};
   end
 
   always_comb begin
@@ -317,7 +382,8 @@ module xbar_table
     valid_next = valid;
     if (write_insert) valid_next[write_index]       = 1'b1;
     if (write_retire) valid_next[write_index]       = 1'b0;
-    if (walk_retire)  valid_next[walk_retire_index] = 1'b0;
+    if (dead_retire)  valid_next[dead_retire_index] = 1'b0;
+    if (walk_retire)  valid_next[best_index]        = 1'b0;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -328,21 +394,21 @@ module xbar_table
     end else begin
       valid <= valid_next;
       if (write_insert) begin
-        dead[write_index] <= write_dead || (bus_port(write_data[43:36]) < 3'(LINKS) &&
-                                            down_event[bus_port(write_data[43:36])]);
+        dead[write_index] <= write_dead || |(link_bit(insert_data[43:36]) & down_event);
         stamp_next        <= stamp_next + 8'd1;
       end
       for (int i = 0; i < ENTRIES; i++)
-        if (valid[i] && requester_port[i] < 3'(LINKS) && down_event[requester_port[i]]) dead[i] <= 1'b1;
+        if (valid[i] && |(requester_link[i] & down_event)) dead[i] <= 1'b1;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (write_insert) begin
       link[write_index]           <= write_link;
-      requester_port[write_index] <= bus_port(write_data[43:36]);
-      requester[write_index]      <= write_data[43:28];
-      tag[write_index]            <= write_data[27:20];
+      requester_link[write_index] <= link_bit(insert_data[43:36]);
+      requester_port[write_index] <= bus_port(insert_data[43:36]);
+      requester[write_index]      <= insert_data[43:28];
+      tag[write_index]            <= insert_data[27:20];
       stamp[write_index]          <= stamp_next;
     end
   end
