@@ -137,6 +137,15 @@ class card_link_model;
   // test must catch: sequence, nak, credit, ack, record, count or code
   string   mistake;
 
+  // Peer traffic: TLPs may pass blocked reads and triggers, no gap between
+  // streams, and every first transmission and arrival is kept for the test
+  bit      pass_blocked;
+  longint  stream_gap;
+  bit      keep_traffic;
+  card_tlp inbox  [$];
+  card_tlp outbox [$];
+  longint  packet_start;
+
   // Expected streams and the log
   string   expected_vc0 [$];
   string   expected_vc1 [$];
@@ -162,6 +171,10 @@ class card_link_model;
     updates_received = 0;
     code_errors_sent = 0;
     mistake          = "";
+    pass_blocked     = 1'b0;
+    stream_gap       = STREAM_GAP;
+    keep_traffic     = 1'b0;
+    packet_start     = 0;
     expect_transfers = '{0, 0};
     expect_signature = '0;
     expected_loaded  = 1'b0;
@@ -479,6 +492,16 @@ class card_link_model;
     return vc1_ends.size() > count ? vc1_ends[count] : -1;
   endfunction
 
+  // Header to ECRC of the TLP in body, kept for the peer checks
+  function void keep_arrival(int space, longint now);
+    card_tlp tlp;
+    tlp            = new(space, 0);
+    tlp.start_time = packet_start;
+    tlp.end_time   = now;
+    for (int i = 2; i < body.size() - 4; i++) tlp.bytes.push_back(body[i]);
+    inbox.push_back(tlp);
+  endfunction
+
   function int expected_count(int space);
     return space == 0 ? expected_vc0.size() : expected_vc1.size();
   endfunction
@@ -495,6 +518,7 @@ class card_link_model;
       IDLE: begin
         if (column[0] == STP || column[0] == SDP) begin
           parse         = column[0] == STP ? IN_TLP : IN_DLLP;
+          packet_start  = now;
           packet.delete();
           packet_bad    = 1'b0;
           packet_broken = 1'b0;
@@ -625,6 +649,7 @@ class card_link_model;
       compare_expected(space, line);
       check_tlp(space);
       if (space == 1) vc1_ends.push_back(now);
+      if (keep_traffic) keep_arrival(space, now);
       last_repeat[space] = 1'b0;
     end else if (ahead >= 2048 && 4096 - ahead <= logged[space]) begin
       repeats[space]++;
@@ -1127,6 +1152,19 @@ class card_link_model;
            used_data[space][kind] + first.data_credits + second.data_credits <= root_limit_data[space][kind];
   endfunction
 
+  // The first TLP not yet sent that may go now. With pass_blocked a TLP may
+  // pass VC0 reads and VC1 TLPs that wait for credits, never a VC0 posted
+  // TLP or completion.
+  function int sendable();
+    for (int i = 0; i < pending.size(); i++) begin
+      if (credits_allow(pending[i]) &&
+          (!pending[i].early || (pending.size() > i + 1 && pair_allowed(pending[i], pending[i + 1]))))
+        return i;
+      if (!pass_blocked || !(pending[i].space == 1 || pending[i].kind == 1)) return -1;
+    end
+    return -1;
+  endfunction
+
   // The card has a TLP that its credits hold back
   function bit credit_blocked();
     return pending.size() > 0 && !credits_allow(pending[0]);
@@ -1283,6 +1321,7 @@ class card_link_model;
     card_tlp          tlp;
     card_tlp          partner;
     int               origin;
+    int               pick;
     int               sequence_number;
     bit               nullified;
     card_tlp::fault_e fault;
@@ -1299,15 +1338,15 @@ class card_link_model;
       end
     end
 
+    pick = sendable();
     if (extra.size() > 0) begin
       tlp    = extra[0];
       origin = 0;
     end else if (resend.size() > 0) begin
       tlp    = resend[0];
       origin = 1;
-    end else if (pending.size() > 0 && credits_allow(pending[0]) &&
-                 (!pending[0].early || (pending.size() > 1 && pair_allowed(pending[0], pending[1])))) begin
-      tlp    = pending[0];
+    end else if (pick >= 0) begin
+      tlp    = pending[pick];
       origin = 2;
     end else begin
       return 1'b0;
@@ -1331,7 +1370,7 @@ class card_link_model;
           nullified         = 1'b1;
           sequence_number   = next_transmit[tlp.space];
         end else begin
-          void'(pending.pop_front());
+          pending.delete(pick);
           fault     = tlp.fault;
           tlp.fault = card_tlp::FAULT_NONE;
 
@@ -1366,6 +1405,11 @@ class card_link_model;
     endcase
 
     tlp_columns(tlp, sequence_number, fault, nullified, columns);
+    if (origin == 2 && !nullified && keep_traffic) begin
+      tlp.start_time = now;
+      tlp.end_time   = now + longint'(columns.size()) * COLUMN_PS;
+      outbox.push_back(tlp);
+    end
     if (fault == card_tlp::FAULT_CODE) begin
       code_column = 2;
       if (mistake == "code") mistake = "";
@@ -1375,7 +1419,7 @@ class card_link_model;
     if (!nullified) last_sent = tlp;
     sent_tlps++;
     last_stream    = tlp.stream();
-    stream_free_at = now + longint'(columns.size()) * COLUMN_PS + STREAM_GAP;
+    stream_free_at = now + longint'(columns.size()) * COLUMN_PS + stream_gap;
     return 1'b1;
   endfunction
 

@@ -24,6 +24,11 @@ class card_tlp;
   int          channel;
   logic [31:0] cycles [$];
 
+  // Times at the card in ps: first column and the end of the last one when
+  // sent, STP and END when received
+  longint      start_time;
+  longint      end_time;
+
   function new(int space_number, int kind_number);
     space           = space_number;
     kind            = kind_number;
@@ -34,6 +39,8 @@ class card_tlp;
     early           = 1'b0;
     outcome         = OUTCOME_DELIVER;
     channel         = space_number;
+    start_time      = 0;
+    end_time        = 0;
   endfunction
 
   // A flipped ECRC bit under a good LCRC

@@ -9,8 +9,8 @@ TB_MODEL      := $(TB_DIR)/link_code_pkg.sv $(TB_DIR)/card_tlp.sv $(TB_DIR)/card
                  $(TB_DIR)/slot_card_model.sv
 TB_INCLUDES   := $(TB_DIR)/system_peer.svh $(TB_DIR)/system_host.svh
 TB_SOURCES    := $(TB_DIR)/link_code_pkg.sv $(TB_DIR)/register_map_pkg.sv $(TB_DIR)/card_tlp.sv \
-                 $(TB_DIR)/card_link_model.sv $(TB_DIR)/slot_card_model.sv $(TB_DIR)/tb_jtag_master.sv \
-                 $(TB_DIR)/tb_rootcard.sv
+                 $(TB_DIR)/card_link_model.sv $(TB_DIR)/card_peer.sv $(TB_DIR)/slot_card_model.sv \
+                 $(TB_DIR)/tb_jtag_master.sv $(TB_DIR)/tb_rootcard.sv
 TB_LISTS      := rtl/files.f sim/prims/files.f
 TB_DESIGN      = $(shell sed -e 's@//.*@@' $(TB_LISTS) 2>/dev/null | grep -v '^[-+]')
 TB_RUN        := $(PYTHON) $(TB_DIR)/run_sim.py --list $(TB_DIR)/test_list.txt --jobs 2
@@ -25,8 +25,10 @@ TB_VERILATOR  := verilator --binary $(TB_FLAGS) -j 2 -O2 -MAKEFLAGS "OPT_FAST=-O
 
 .PHONY: sim-build sim-short sim-long sim-lint sim-card-pair sim-gate gate-smoke sim-4state coverage
 
-# The traffic runs of the short suite read the scripts made by traffic-scripts
+# The traffic runs of the short suite read the scripts made by traffic-scripts,
+# the peer runs the send lists made by peer-scripts
 include $(TB_DIR)/traffic.mk
+include $(TB_DIR)/peer.mk
 
 # ============================================================================
 # Slot-card model against itself in the root role
@@ -64,10 +66,10 @@ $(TB_BRINGUP): $(TB_SOURCES) $(TB_INCLUDES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB_DE
 
 sim-build: $(TB_PRODUCT) $(TB_BRINGUP)
 
-sim-short: sim-card-pair traffic-scripts $(TB_PRODUCT) $(TB_BRINGUP)
+sim-short: sim-card-pair traffic-scripts peer-scripts $(TB_PRODUCT) $(TB_BRINGUP)
 	$(TB_RUN) $(TB_BINARIES) --suite short --out $(TB_BUILD)/short
 
-sim-long: sim-card-pair $(TB_PRODUCT) $(TB_BRINGUP)
+sim-long: sim-card-pair peer-scripts $(TB_PRODUCT) $(TB_BRINGUP)
 	$(TB_RUN) $(TB_BINARIES) --suite long --out $(TB_BUILD)/long
 
 # Testbench sources with every warning on; the design has its own lint
@@ -96,7 +98,7 @@ $(TB_BUILD)/coverage/bringup/V$(TB_TOP): $(TB_SOURCES) $(TB_INCLUDES) $(TB_DIR)/
 	  || { tail -n 40 $(@D)/build.log; exit 1; }
 
 # The coverage is summed even when a test fails, and the target then fails
-coverage: $(TB_BUILD)/coverage/product/V$(TB_TOP) $(TB_BUILD)/coverage/bringup/V$(TB_TOP) traffic-scripts
+coverage: $(TB_BUILD)/coverage/product/V$(TB_TOP) $(TB_BUILD)/coverage/bringup/V$(TB_TOP) traffic-scripts peer-scripts
 	rm -rf $(TB_BUILD)/coverage/runs
 	status=0; \
 	$(TB_RUN) --binary product=$(TB_BUILD)/coverage/product/V$(TB_TOP) \
