@@ -142,6 +142,8 @@ class card_link_model;
   bit      pass_blocked;
   longint  stream_gap;
   bit      keep_traffic;
+  int      ack_coalesce;
+  int      ack_bytes;
   card_tlp inbox  [$];
   card_tlp outbox [$];
   longint  packet_start;
@@ -174,6 +176,8 @@ class card_link_model;
     pass_blocked     = 1'b0;
     stream_gap       = STREAM_GAP;
     keep_traffic     = 1'b0;
+    ack_coalesce     = 0;
+    ack_bytes        = 0;
     packet_start     = 0;
     expect_transfers = '{0, 0};
     expect_signature = '0;
@@ -227,6 +231,7 @@ class card_link_model;
     last_sent        = null;
     last_stream      = -1;
     stream_free_at   = 0;
+    ack_bytes        = 0;
     root_second_seen = 1'b0;
     for (int space = 0; space < 2; space++) begin
       next_transmit[space] = 0;
@@ -577,7 +582,16 @@ class card_link_model;
     ack_pending[space] = 1'b0;
   endfunction
 
+  // With ack_coalesce set, VC0 is acknowledged once per that many bytes
+  // received or 10 us after the first unacknowledged one, as the root does
   function void schedule_ack(int space, longint now);
+    if (ack_coalesce > 0 && space == 0) begin
+      if (!ack_pending[space]) ack_due[space] = now + 10 * US;
+      ack_bytes += body.size();
+      if (ack_bytes >= ack_coalesce) ack_due[space] = now;
+      ack_pending[space] = 1'b1;
+      return;
+    end
     if (!ack_pending[space]) ack_due[space] = now + ACK_DELAY;
     ack_pending[space] = 1'b1;
   endfunction
@@ -864,6 +878,7 @@ class card_link_model;
     for (int space = 0; space < 2; space++) begin
       if (ack_pending[space] && now >= ack_due[space]) begin
         ack_pending[space] = 1'b0;
+        if (space == 0) ack_bytes = 0;
         acks_sent++;
         columns = dllp(DLLP_ACK, sequence_content(space, (expected[space] + 4095) % 4096));
         return 1'b1;

@@ -286,7 +286,7 @@ class card_peer;
     string text;
     text = "";
     foreach (bytes[i]) text = {text, $sformatf("%02X", bytes[i])};
-    return text;
+    return text.toupper();
   endfunction
 
   static function int kind_of(logic [7:0] bytes [$]);

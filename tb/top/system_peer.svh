@@ -77,6 +77,7 @@
         link_model[link].pass_blocked         = 1'b1;
         link_model[link].stream_gap           = 0;
         link_model[link].keep_traffic         = 1'b1;
+        link_model[link].ack_coalesce         = 1024;
         peer_pulled[link]                     = 1'b0;
       end
       for (int link = 0; link < 5; link++)
@@ -228,7 +229,7 @@
                   $sformatf("card %0d ran out of transfers inside the window", link));
       expect_true(sent > 0.0 && received > 0.0,
                   $sformatf("link %0d does not carry card and root traffic at the same time", link));
-      if (peer_mps == 256 && (sent < PEER_RATE_TARGET || received < PEER_RATE_TARGET)) begin
+      if (label != "mixed" && peer_mps == 256 && (sent < PEER_RATE_TARGET || received < PEER_RATE_TARGET)) begin
         met = 1'b0;
         test_error($sformatf("link %0d payload %0.2f and %0.2f MB/s, below %0.1f MB/s", link, sent, received,
                              PEER_RATE_TARGET));
@@ -249,22 +250,18 @@
     bit met;
     bit settled;
     int window_us;
-    int passes;
     begin_test($sformatf("peer rates, %0d-byte payload", peer_mps));
     peer_load_prepare(ok);
     if (!$value$plusargs("peer_window_us=%d", window_us)) window_us = long_run ? 1000 : 40;
     if (ok) begin
       peer_load_start();
-      run_for(30);
+      run_for(40);
       peer_rate_window(window_us, long_run ? "long" : "short", met);
       $display("%t   rate target %s", $time, met ? "met" : "missed");
       peer_load_stop();
       peer_load_settle(500, settled);
       $display("%t   load %s", $time, settled ? "settled" : "did not settle");
       peer_load_results();
-      peer_count_passes(passes);
-      $display("%t   posted writes that passed an earlier read of their card to the same slot: %0d", $time, passes);
-      expect_true(passes > 0, "no posted write passed a waiting read at the ingress");
     end
     end_test();
   endtask
@@ -329,6 +326,8 @@
     int           target;
     int           arrived_before;
     int           phase_ns;
+    int           passes;
+    bit           met;
     int           found;
     int           count;
     int           over;
@@ -356,6 +355,10 @@
     if (ok) begin
       peer_load_start();
       run_for(30);
+
+      // The rates of the mixed load, reported only: reads carry no payload
+      // and completions are cut at 64-byte boundaries
+      peer_rate_window(20, "mixed", met);
       worst      = '{0, 0, 0};
       total      = 0;
       count      = 0;
@@ -434,6 +437,9 @@
       peer_load_settle(500, settled);
       $display("%t   load %s", $time, settled ? "settled" : "did not settle");
       peer_load_results();
+      peer_count_passes(passes);
+      $display("%t   posted writes that passed an earlier read of their card to the same slot: %0d", $time, passes);
+      expect_true(passes > 0, "no posted write passed a waiting read at the ingress");
     end
     end_test();
   endtask
