@@ -346,6 +346,7 @@
     time          deadline;
     card_status_t was;
     int           repeats_before;
+    int           naks_before;
     string        names [3];
 
     names = '{"plain", "Nak on the egress link", "extended AOS on the egress link"};
@@ -377,8 +378,13 @@
         arrived_before = peer[target].trigger_number.size();
         was            = card[target];
         repeats_before = repeats_of(target);
+        // The Nak goes first, so its replay is under way when the triggers
+        // reach the root
         if (kind == 1) begin
+          naks_before = link_model[target].naks_sent;
           link_model[target].arm_nak(0, 0);
+          deadline = $time + 20 * US;
+          while (link_model[target].naks_sent == naks_before && $time < deadline) #(10ns);
           nak_rounds++;
         end else if (kind == 2) begin
           deadline = $time + 20 * US;
@@ -470,10 +476,14 @@
     bit          up;
     bit          ready;
     int          exits [5];
+    logic [31:0] downs [5];
     logic [31:0] value;
     string       name;
     name = pull ? "pulled" : "forwarded clock lost";
-    for (int link = 0; link < 5; link++) exits[link] = card[link].l0_exits;
+    for (int link = 0; link < 5; link++) begin
+      exits[link] = card[link].l0_exits;
+      read_register(link_register(link, LINK_LINK_DOWNS), downs[link]);
+    end
     peer_wait_busy(victim, found);
     expect_true(found, $sformatf("card %0d: no moment with TLPs on the wire both ways and reads open to and from it",
                                  victim));
@@ -501,8 +511,11 @@
       expect_true(card[link].l0_exits == exits[link],
                   $sformatf("card %0d left L0 while card %0d was %s", link, victim, name));
       read_register(link_register(link, LINK_LINK_DOWNS), value);
-      expect_true(value == 0, $sformatf("link %0d counts %0d link-downs", link, value));
+      expect_true(value == downs[link], $sformatf("link %0d counted %0d link-downs while card %0d was %s", link,
+                                                  value - downs[link], victim, name));
     end
+    read_register(link_register(victim, LINK_LINK_DOWNS), value);
+    expect_true(value != downs[victim], $sformatf("link %0d did not count its link-down", victim));
     $display("%t   card %0d back in L0", $time, victim);
     run_for(20);
   endtask
