@@ -55,6 +55,7 @@ class card_peer;
   // Sources whose TLPs may be missing here, because one end was pulled
   bit             lenient [8];
   string          mistake;
+  longint         credit_due [$];
   int             arrivals;
 
   // ==========================================================================
@@ -354,6 +355,7 @@ class card_peer;
       trigger_number.push_back(field32(tlp.bytes, 12));
       trigger_source.push_back(source);
       trigger_start.push_back(tlp.start_time);
+      if (mistake == "hold") credit_due.push_back(longint'($time) + 6_000_000);
     end
     if (tlp.space == 0 && kind < 2 && source < 5) order_arrived(source, kind);
     if (kind == 2) answer_arrived(tlp, source);
@@ -669,6 +671,10 @@ class card_peer;
   endfunction
 
   function void service();
+    while (credit_due.size() > 0 && credit_due[0] <= longint'($time)) begin
+      void'(credit_due.pop_front());
+      model.credit(1, 0, 1, 1);
+    end
     while (model.outbox.size() > 0) sent(model.outbox.pop_front());
     while (model.inbox.size() > 0) arrive(model.inbox.pop_front());
     if (model.link_ups != seen_link_ups) begin

@@ -50,6 +50,7 @@
     for (int link = 0; link < 5; link++) wait (link_model[link] != null);
     if (!$value$plusargs("peer_mps=%d", peer_mps)) peer_mps = 256;
     if (!$value$plusargs("peer_aos_us=%d", peer_aos_us)) peer_aos_us = 256;
+    if (!$value$plusargs("peer_mistake=%s", peer_mistake)) peer_mistake = "";
     expect_true(peer_mps == 128 || peer_mps == 256, $sformatf("+peer_mps=%0d is not 128 or 256", peer_mps));
     id_value = '0;
     read_ok  = 1'b0;
@@ -79,6 +80,7 @@
         link_model[link].keep_traffic         = 1'b1;
         link_model[link].ack_coalesce         = 1024;
         peer_pulled[link]                     = 1'b0;
+        if (peer_mistake == "hold") link_model[link].set_initfc(1, 0, 1, 1);
       end
       for (int link = 0; link < 5; link++)
         for (int other = 0; other < 5; other++) peer[link].cards[other] = peer[other];
@@ -103,7 +105,6 @@
 
   task automatic peer_load_prepare(output bit ok);
     if (!$value$plusargs("peer_dir=%s", peer_dir)) peer_dir = "";
-    if (!$value$plusargs("peer_mistake=%s", peer_mistake)) peer_mistake = "";
     expect_true(peer_dir != "", "a peer run needs +peer_dir");
     ok = peer_dir != "";
     for (int link = 0; link < 5 && ok; link++) begin
@@ -121,6 +122,11 @@
       $display("%t   planted: card 2 expects a changed TLP", $time);
     end
     if (ok && peer_mistake == "drop") peer[3].mistake = "drop";
+
+    // A card that sends an AOS every 2 us, and cards that return their VC1
+    // credit only 6 us after each trigger
+    if (ok && peer_mistake == "slow") control[0].aos_interval_us = 2;
+    if (ok && peer_mistake == "hold") for (int link = 0; link < 5; link++) peer[link].mistake = "hold";
   endtask
 
   task automatic peer_load_start();
@@ -360,6 +366,7 @@
       // The rates of the mixed load, reported only: reads carry no payload
       // and completions are cut at 64-byte boundaries
       peer_rate_window(20, "mixed", met);
+      expect_true(met, "the mixed load rates are reported, never judged");
       worst      = '{0, 0, 0};
       total      = 0;
       count      = 0;
