@@ -151,8 +151,10 @@ class card_peer;
     if (errors == REPORTS + 1) $display("%t %s: further errors not shown", $time, name);
   endfunction
 
+  static logic [63:0] window_start = WINDOW_BASE;
+
   static function logic [63:0] window_base(int port);
-    return WINDOW_BASE + 64'(port) * WINDOW_SIZE;
+    return window_start + 64'(port) * WINDOW_SIZE;
   endfunction
 
   // Same rule as peer_script.py
@@ -589,7 +591,7 @@ class card_peer;
     logic [63:0] address;
     int          target;
     address = item_address[next_item];
-    target  = int'((address - WINDOW_BASE) / WINDOW_SIZE);
+    target  = int'((address - window_start) / WINDOW_SIZE);
     if (item_read[next_item]) begin
       tlp = model.read_tlp(0, address, item_bytes[next_item], item_tag[next_item]);
       read_left[int'(item_tag[next_item])]   = item_bytes[next_item];
@@ -639,7 +641,7 @@ class card_peer;
     if (kind_of(bytes) == 2) return bytes[8] == 8'h00 ? HOST : int'(bytes[8]) - 1;
     if (bytes[0][4:0] == 5'b10010) return int'(bytes[8]) - 1;
     address = bytes[0][5] ? {field32(bytes, 8), field32(bytes, 12)} : {32'h0, field32(bytes, 8)};
-    return int'((address - WINDOW_BASE) / WINDOW_SIZE);
+    return int'((address - window_start) / WINDOW_SIZE);
   endfunction
 
   function void sent(card_tlp tlp);

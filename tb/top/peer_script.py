@@ -26,7 +26,8 @@ WINDOW_SIZE = 0x0100_0000
 READ_AREA = 0x0080_0000
 READ_SIZES = (4, 64, 100, 256, 300, 512, 1000, 1024)
 ITEMS_PER_ROUND = 12
-OPTIONS = {"mps": int, "writes": int, "read_every": int, "trigger_rounds": int, "seed": int}
+OPTIONS = {"mps": int, "writes": int, "read_every": int, "trigger_rounds": int, "seed": int,
+           "base": int}
 
 
 class PeerError(ValueError):
@@ -55,8 +56,8 @@ def use_fast_crc():
 # ============================================================================
 # Rules shared with the slot-card model
 # ============================================================================
-def window_base(port):
-    return WINDOW_BASE + port * WINDOW_SIZE
+def window_base(port, base=WINDOW_BASE):
+    return base + port * WINDOW_SIZE
 
 
 def completion_seed(completer, requester, tag, address):
@@ -127,7 +128,7 @@ def send_list(source, options):
             size = READ_SIZES[random.below(len(READ_SIZES))]
             offset = random.below(4096 - size + 1) if random.below(2) else random.below(64) * 64
             offset = min(offset, 4096 - size)
-            address = (window_base(target) + READ_AREA + (source << 16)
+            address = (window_base(target, options["base"]) + READ_AREA + (source << 16)
                        + (read_count % 16) * 4096 + offset)
             items.append(("R", 0, address, size, read_count % 256, 0))
             read_count += 1
@@ -135,7 +136,8 @@ def send_list(source, options):
             target = others[write_count % len(others)]
             slot = offsets.get(target, 0)
             offsets[target] = slot + 1
-            address = window_base(target) + (source << 20) + (slot * mps) % (READ_AREA >> 4)
+            address = (window_base(target, options["base"]) + (source << 20)
+                       + (slot * mps) % (READ_AREA >> 4))
             items.append(("W", 0, address, mps, write_count % 256,
                           write_seed(source, write_count)))
             write_count += 1
@@ -184,7 +186,7 @@ def run_model(options):
     crossbar = Crossbar()
     mps = options["mps"]
     for port in range(LINKS):
-        crossbar.set_window(port, window_base(port), WINDOW_SIZE)
+        crossbar.set_window(port, window_base(port, options["base"]), WINDOW_SIZE)
         crossbar.link_up(port, mps)
         for vc in range(2):
             for kind in KINDS:
@@ -257,7 +259,8 @@ def read_cases(path):
         if not words:
             continue
         name, *settings = words
-        options = {"mps": 256, "writes": 0, "read_every": 0, "trigger_rounds": 0, "seed": 1}
+        options = {"mps": 256, "writes": 0, "read_every": 0, "trigger_rounds": 0, "seed": 1,
+                   "base": WINDOW_BASE}
         for setting in settings:
             key, _, value = setting.partition("=")
             if key not in OPTIONS or not value:
@@ -266,6 +269,8 @@ def read_cases(path):
                 options[key] = OPTIONS[key](value, 0)
             except ValueError:
                 raise PeerError(f"{path} line {number}: '{setting}' is not a number") from None
+        if options["base"] % WINDOW_SIZE or options["base"] >> 64:
+            raise PeerError(f"{path} line {number}: base must be a multiple of {WINDOW_SIZE:#x}")
         if options["mps"] not in (128, 256):
             raise PeerError(f"{path} line {number}: mps must be 128 or 256")
         if options["writes"] < 1:

@@ -51,6 +51,7 @@
     if (!$value$plusargs("peer_mps=%d", peer_mps)) peer_mps = 256;
     if (!$value$plusargs("peer_aos_us=%d", peer_aos_us)) peer_aos_us = 256;
     if (!$value$plusargs("peer_mistake=%s", peer_mistake)) peer_mistake = "";
+    if (!$value$plusargs("peer_base=%h", card_peer::window_start)) card_peer::window_start = card_peer::WINDOW_BASE;
     expect_true(peer_mps == 128 || peer_mps == 256, $sformatf("+peer_mps=%0d is not 128 or 256", peer_mps));
     id_value = '0;
     read_ok  = 1'b0;

@@ -12,7 +12,8 @@ import support
 sys.path.insert(0, str(support.ROOT / "tb" / "top"))
 import peer_script  # noqa: E402
 
-SMALL = {"mps": 256, "writes": 24, "read_every": 4, "trigger_rounds": 3, "seed": 5}
+SMALL = {"mps": 256, "writes": 24, "read_every": 4, "trigger_rounds": 3, "seed": 5,
+         "base": peer_script.WINDOW_BASE}
 
 
 def expected(outdir, port):
@@ -128,6 +129,7 @@ class Cases(unittest.TestCase):
 
     def test_bad_settings_fail(self):
         for text in ("run mps=64 writes=4\n", "run writes=0\n", "run colour=4 writes=4\n",
+                     "run writes=4 base=0x1000\n",
                      "run writes=x\n", "run writes=4\nrun writes=5\n", "# nothing\n"):
             with self.assertRaises(peer_script.PeerError, msg=text):
                 self.parse(text)
