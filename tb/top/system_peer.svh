@@ -118,7 +118,8 @@
     // Slips that the checks must catch: a wrong expected TLP, or a card
     // that loses one TLP it received
     if (ok && peer_mistake == "expect") begin
-      peer[2].expect_text[5] = {peer[2].expect_text[5].substr(0, 39), "0",
+      peer[2].expect_text[5] = {peer[2].expect_text[5].substr(0, 39),
+                                peer[2].expect_text[5].substr(40, 40) == "0" ? "1" : "0",
                                 peer[2].expect_text[5].substr(41, peer[2].expect_text[5].len() - 1)};
       $display("%t   planted: card 2 expects a changed TLP", $time);
     end
