@@ -23,7 +23,7 @@ TB_FLAGS      := -I$(TB_DIR) --timing --no-sched-zero-delay --timescale 1ps/1ps 
 TB_VERILATOR  := verilator --binary $(TB_FLAGS) -j 2 -O2 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
                  $(TB_DIR)/tb.vlt
 
-.PHONY: sim-build sim-short sim-long sim-lint sim-card-pair sim-gate gate-smoke sim-4state coverage
+.PHONY: sim-build sim-short sim-long sim-lint sim-card-pair sim-host-port sim-gate gate-smoke sim-4state coverage
 
 # The traffic runs of the short suite read the scripts made by traffic-scripts
 include $(TB_DIR)/traffic.mk
@@ -40,6 +40,27 @@ $(TB_BUILD)/pair/Vtb_card_pair: $(TB_MODEL) $(TB_DIR)/tb_card_pair.sv $(TB_DIR)/
 sim-card-pair: $(TB_BUILD)/pair/Vtb_card_pair
 	$< > $(TB_BUILD)/pair/run.log 2>&1 || { tail -n 30 $(TB_BUILD)/pair/run.log; exit 1; }
 	@grep -E "PASS|FAIL|passed" $(TB_BUILD)/pair/run.log
+
+# ============================================================================
+# Host model against the MAC and host bridge
+# ============================================================================
+HOST_PORT_SOURCES := $(TB_DIR)/host_frame_pkg.sv $(TB_DIR)/host_model.sv $(TB_DIR)/mdio_phy_model.sv
+HOST_PORT_DESIGN  := rtl/common/sync_bit.sv rtl/common/cdc_reset_side.sv rtl/common/cdc_reset_join.sv \
+                     rtl/common/cdc_handshake.sv rtl/common/async_fifo_body.sv \
+                     $(shell grep -v '^//' rtl/eth/eth.f) sim/prims/DELAYF.sv sim/prims/IDDRX1F.sv \
+                     sim/prims/ODDRX1F.sv rtl/regs/bus_slice.sv rtl/host/reg_arbiter.sv rtl/host/host_reads.sv \
+                     rtl/host/host_rx.sv rtl/host/host_trigger_rx.sv rtl/host/host_tx.sv rtl/host/host_bridge.sv
+
+$(TB_BUILD)/hostport/Vtb_host_port: $(HOST_PORT_SOURCES) $(TB_DIR)/tb_host_port.sv $(HOST_PORT_DESIGN) $(TB_DIR)/tb.vlt
+	@mkdir -p $(TB_BUILD)/hostport
+	$(TB_VERILATOR) --top-module tb_host_port --Mdir $(TB_BUILD)/hostport -o Vtb_host_port \
+	  $(HOST_PORT_DESIGN) $(HOST_PORT_SOURCES) $(TB_DIR)/tb_host_port.sv > $(TB_BUILD)/hostport/build.log 2>&1 \
+	  || { tail -n 40 $(TB_BUILD)/hostport/build.log; exit 1; }
+
+sim-host-port: $(TB_BUILD)/hostport/Vtb_host_port
+	$< > $(TB_BUILD)/hostport/run.log 2>&1 || { tail -n 30 $(TB_BUILD)/hostport/run.log; exit 1; }
+	@grep -q "^PASS tb_host_port$$" $(TB_BUILD)/hostport/run.log || { tail -n 30 $(TB_BUILD)/hostport/run.log; exit 1; }
+	@grep -E "MB/s|paused|PASS" $(TB_BUILD)/hostport/run.log
 
 # ============================================================================
 # Root card testbench
@@ -64,7 +85,7 @@ $(TB_BRINGUP): $(TB_SOURCES) $(TB_INCLUDES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB_DE
 
 sim-build: $(TB_PRODUCT) $(TB_BRINGUP)
 
-sim-short: sim-card-pair traffic-scripts $(TB_PRODUCT) $(TB_BRINGUP)
+sim-short: sim-card-pair sim-host-port traffic-scripts $(TB_PRODUCT) $(TB_BRINGUP)
 	$(TB_RUN) $(TB_BINARIES) --suite short --out $(TB_BUILD)/short
 
 sim-long: sim-card-pair $(TB_PRODUCT) $(TB_BRINGUP)

@@ -110,6 +110,7 @@ def main(argv=None):
         build = subprocess.run(
             ["verilator", *flags, "--top-module", "tb_eth_mac", "-Mdir", str(work / "obj"),
              *[str(ROOT / p) for p in prims + common], *copies,
+             str(ROOT / "tb/top/host_frame_pkg.sv"), str(ROOT / "tb/top/mdio_phy_model.sv"),
              str(HERE / "tb_eth_mac.sv")],
             cwd=ROOT, capture_output=True, text=True)
         if build.returncode != 0:

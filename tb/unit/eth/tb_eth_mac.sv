@@ -5,6 +5,7 @@
 `timescale 1ns / 1ps
 
 module tb_eth_mac;
+  import host_frame_pkg::frame_fcs;
 
   localparam logic [47:0] OWN_ADDRESS  = 48'h0200_0000_0001;
   localparam logic [47:0] HOST_ADDRESS = 48'h0200_0000_00AA;
@@ -54,8 +55,8 @@ module tb_eth_mac;
   logic        eth_mdio_drive;
   logic        eth_reset_n;
   logic        mdio_line;
-  logic        phy_mdio_drive = 1'b0;
-  logic        phy_mdio_out   = 1'b1;
+  logic        phy_mdio_drive;
+  logic        phy_mdio_out;
 
   logic        reg_sel   = 1'b0;
   logic        reg_write = 1'b0;
@@ -127,25 +128,6 @@ module tb_eth_mac;
   );
 
   // ==========================================================================
-  // Frame check sequence
-  // ==========================================================================
-  // Written out bit by bit, apart from the RTL, and checked on the standard
-  // vector before use.
-  function automatic logic [31:0] crc_of(input byte unsigned data[$]);
-    logic [31:0] register;
-    logic        feedback;
-    register = 32'hFFFF_FFFF;
-    foreach (data[i]) begin
-      for (int b = 0; b < 8; b++) begin
-        feedback = register[0] ^ data[i][b];
-        register = register >> 1;
-        if (feedback) register = register ^ 32'hEDB8_8320;
-      end
-    end
-    return ~register;
-  endfunction
-
-  // ==========================================================================
   // Frames
   // ==========================================================================
   byte unsigned frame[$];
@@ -194,7 +176,7 @@ module tb_eth_mac;
   task automatic send_frame(input int gap, input bit bad_fcs = 0, input int error_at = -1,
                             input int preamble = 7);
     logic [31:0] fcs;
-    fcs = crc_of(frame);
+    fcs = frame_fcs(frame);
     if (bad_fcs) fcs = fcs ^ 32'h0000_0100;
     for (int i = 0; i < preamble; i++) rx_wire.push_back((i == 0 ? 32'h400 : 0) | 32'h255);
     rx_wire.push_back(32'h2D5);
@@ -261,7 +243,7 @@ module tb_eth_mac;
     for (int i = 8; i < bytes.size() - 4; i++) body.push_back(bytes[i]);
     fcs = {bytes[bytes.size() - 1], bytes[bytes.size() - 2], bytes[bytes.size() - 3],
            bytes[bytes.size() - 4]};
-    if (bytes.size() < 8 + 64 || crc_of(body) != fcs) begin
+    if (bytes.size() < 8 + 64 || frame_fcs(body) != fcs) begin
       phy_cut_frames++;
       return;
     end
@@ -476,71 +458,14 @@ module tb_eth_mac;
   // ==========================================================================
   // MDIO PHY model
   // ==========================================================================
-  // Clause 22 slave at PHY_ADDRESS. It samples on the rising MDC edge and
-  // drives read data 100 ns after it.
-  logic [15:0] phy_registers [32];
-  int          mdio_frames = 0;
-
-  function automatic bit mdio_sample();
-    return mdio_line;
-  endfunction
-
-  initial begin
-    int          ones;
-    logic [1:0]  operation;
-    logic [4:0]  address;
-    logic [4:0]  register_index;
-    logic [15:0] value;
-    for (int i = 0; i < 32; i++) phy_registers[i] = 16'(16'h1000 + i * 16'h0101);
-    phy_registers[2] = 16'h0022;
-    phy_registers[3] = 16'h1622;
-    forever begin
-      ones = 0;
-      while (ones < 32) begin
-        @(posedge eth_mdc);
-        if (mdio_sample() && eth_reset_n) ones++;
-        else                              ones = 0;
-      end
-      do @(posedge eth_mdc); while (mdio_sample());
-      @(posedge eth_mdc);
-      if (!mdio_sample()) begin
-        fail("MDIO start is not 01");
-        continue;
-      end
-      for (int i = 1; i >= 0; i--)  begin @(posedge eth_mdc); operation[i] = mdio_sample(); end
-      for (int i = 4; i >= 0; i--)  begin @(posedge eth_mdc); address[i] = mdio_sample(); end
-      for (int i = 4; i >= 0; i--)  begin @(posedge eth_mdc); register_index[i] = mdio_sample(); end
-      mdio_frames++;
-      if (operation == 2'b10) begin
-        @(posedge eth_mdc);
-        if (eth_mdio_drive) fail("MDIO master drives the first turnaround bit of a read");
-        if (address == 5'(PHY_ADDRESS)) begin
-          #100;
-          phy_mdio_drive = 1'b1;
-          phy_mdio_out   = 1'b0;
-          value = phy_registers[register_index];
-          for (int i = 15; i >= 0; i--) begin
-            @(posedge eth_mdc);
-            if (eth_mdio_drive) fail("MDIO master drives during read data");
-            #100;
-            phy_mdio_out = value[i];
-          end
-          @(posedge eth_mdc);
-          #100;
-          phy_mdio_drive = 1'b0;
-        end
-      end else if (operation == 2'b01) begin
-        @(posedge eth_mdc);
-        if (!mdio_sample()) fail("MDIO write turnaround is not 10");
-        @(posedge eth_mdc);
-        if (mdio_sample()) fail("MDIO write turnaround is not 10");
-        for (int i = 15; i >= 0; i--) begin @(posedge eth_mdc); value[i] = mdio_sample(); end
-        if (address == 5'(PHY_ADDRESS)) phy_registers[register_index] = value;
-      end else begin
-        fail("MDIO operation is neither read nor write");
-      end
-    end
-  end
+  mdio_phy_model #(.PHY_ADDRESS(PHY_ADDRESS)) u_mdio (
+    .mdc          (eth_mdc),
+    .mdio         (mdio_line),
+    .master_drive (eth_mdio_drive),
+    .phy_reset_n  (eth_reset_n),
+    .drive        (phy_mdio_drive),
+    .value        (phy_mdio_out)
+  );
 
   // ==========================================================================
   // Register access
@@ -646,7 +571,7 @@ module tb_eth_mac;
 
     // CRC of the standard check string
     for (int i = 0; i < 9; i++) check_vector.push_back(8'(8'h31 + i));
-    if (crc_of(check_vector) != 32'hCBF4_3926) fail("testbench CRC-32 is wrong");
+    if (frame_fcs(check_vector) != 32'hCBF4_3926) fail("testbench CRC-32 is wrong");
 
     // ------------------------------------------------------------------------
     // Reset and defaults
@@ -962,20 +887,20 @@ module tb_eth_mac;
       reg_read_word(8'h1C, status);
       if (!status[31]) fail("MDIO not busy after a command");
       do begin reg_read_word(8'h1C, status); end while (status[31]);
-      if (phy_registers[4] != 16'hA5C3) fail("MDIO write did not reach the PHY");
+      if (u_mdio.registers[4] != 16'hA5C3) fail("MDIO write did not reach the PHY");
       for (int k = 0; k < 4; k++) begin
         phy_register = k == 0 ? 2 : k == 1 ? 3 : k == 2 ? 4 : 17;
         reg_write_word(8'h18, {5'h0, 1'b1, 5'(PHY_ADDRESS), 5'(phy_register), 16'h0});
         do begin reg_read_word(8'h1C, status); end while (status[31]);
-        if (status[15:0] != phy_registers[phy_register])
+        if (status[15:0] != u_mdio.registers[phy_register])
           fail($sformatf("MDIO read of register %0d gave %04h, expected %04h", phy_register, status[15:0],
-                         phy_registers[phy_register]));
+                         u_mdio.registers[phy_register]));
       end
       // No PHY answers at address 9, so the pull-up reads all ones
       reg_write_word(8'h18, {5'h0, 1'b1, 5'd9, 5'd2, 16'h0});
       do begin reg_read_word(8'h1C, status); end while (status[31]);
       if (status[15:0] != 16'hFFFF) fail("MDIO read without a PHY is not FFFFh");
-      if (mdio_frames != 6) fail($sformatf("%0d MDIO frames seen, expected 6", mdio_frames));
+      if (u_mdio.frames != 6) fail($sformatf("%0d MDIO frames seen, expected 6", u_mdio.frames));
 
       // Settings written back to back while their handshake runs
       for (int i = 0; i < 16; i++) begin
@@ -997,6 +922,7 @@ module tb_eth_mac;
       check_counters("after clear");
     end
 
+    errors += u_mdio.errors;
     if (errors == 0) $display("PASS tb_eth_mac %s", test_name);
     else             $display("FAIL tb_eth_mac %s: %0d errors", test_name, errors);
     $finish;

@@ -7,6 +7,7 @@ ETH_COMMON     := rtl/common/sync_bit.sv rtl/common/cdc_reset_side.sv rtl/common
                   rtl/common/cdc_handshake.sv rtl/common/async_fifo_body.sv
 ETH_RTL        := $(ETH_COMMON) $(shell grep -v '^//' rtl/eth/eth.f)
 ETH_PRIMS      := sim/prims/DELAYF.sv sim/prims/IDDRX1F.sv sim/prims/ODDRX1F.sv
+ETH_TB_SHARED  := tb/top/host_frame_pkg.sv tb/top/mdio_phy_model.sv
 ETH_UNIT_FLAGS := --binary --timing --assert -j 2 --timescale 1ns/1ps -Wall -Wno-UNUSEDSIGNAL \
                   -Wno-PROCASSINIT -Wno-BLKSEQ -Wno-TIMESCALEMOD -Wno-UNUSEDPARAM -Wno-ZERODLY
 ETH_UNIT_TESTS := sweep errors pause_rx pause_tx trigger rx_reset tx_reset mdio
@@ -19,10 +20,10 @@ UNIT_TESTS += unit-eth
 unit-eth-lint:
 	verilator --lint-only -Wall --top-module eth_mac flow/lint.vlt $(ETH_PRIMS) $(ETH_RTL)
 
-$(ETH_UNIT_BUILD)/obj/Vtb_eth_mac: tb/unit/eth/tb_eth_mac.sv $(ETH_RTL) $(ETH_PRIMS)
+$(ETH_UNIT_BUILD)/obj/Vtb_eth_mac: tb/unit/eth/tb_eth_mac.sv $(ETH_TB_SHARED) $(ETH_RTL) $(ETH_PRIMS)
 	mkdir -p $(ETH_UNIT_BUILD)
 	verilator $(ETH_UNIT_FLAGS) --top-module tb_eth_mac -Mdir $(ETH_UNIT_BUILD)/obj \
-	  $(ETH_PRIMS) $(ETH_RTL) $< > $(ETH_UNIT_BUILD)/build.log 2>&1 \
+	  $(ETH_PRIMS) $(ETH_RTL) $(ETH_TB_SHARED) $< > $(ETH_UNIT_BUILD)/build.log 2>&1 \
 	  || { tail -20 $(ETH_UNIT_BUILD)/build.log; exit 1; }
 
 # Every run must end in its PASS line; an error, a crash or a missing line
