@@ -83,6 +83,8 @@ package host_frame_pkg;
     endcase
   endfunction
 
+  typedef logic [31:0] host_words_t [$];
+
   // ==========================================================================
   // Frames and records at the host
   // ==========================================================================
@@ -124,6 +126,7 @@ package host_frame_pkg;
     logic [31:0]  words [$];
     longint       arrival_ps;
     int           frame_number;
+    bit           used;
 
     function logic [7:0] kind();
       return words[0][31:24];

@@ -10,6 +10,7 @@ TB_MODEL      := $(TB_DIR)/link_code_pkg.sv $(TB_DIR)/card_tlp.sv $(TB_DIR)/card
 TB_INCLUDES   := $(TB_DIR)/system_peer.svh $(TB_DIR)/system_host.svh
 TB_SOURCES    := $(TB_DIR)/link_code_pkg.sv $(TB_DIR)/register_map_pkg.sv $(TB_DIR)/card_tlp.sv \
                  $(TB_DIR)/card_link_model.sv $(TB_DIR)/slot_card_model.sv $(TB_DIR)/tb_jtag_master.sv \
+                 $(TB_DIR)/host_frame_pkg.sv $(TB_DIR)/host_model.sv $(TB_DIR)/mdio_phy_model.sv \
                  $(TB_DIR)/tb_rootcard.sv
 TB_LISTS      := rtl/files.f sim/prims/files.f
 TB_DESIGN      = $(shell sed -e 's@//.*@@' $(TB_LISTS) 2>/dev/null | grep -v '^[-+]')

@@ -2,8 +2,891 @@
 // system_host.svh : host system runs of the root card testbench
 // ============================================================================
 
-  task automatic test_host();
-    begin_test("host");
-    test_error("the host system runs are not built");
+  // ==========================================================================
+  // Host API
+  // ==========================================================================
+  // Tags 00h to 7Fh belong to the host load and C0h to EFh to these tasks.
+  // Every task waits for its answer, up to 2 ms.
+  logic [7:0] host_api_tag = 8'hC0;
+
+  function automatic logic [7:0] host_next_tag();
+    host_api_tag = host_api_tag == 8'hEF ? 8'hC0 : host_api_tag + 8'd1;
+    return host_api_tag;
+  endfunction
+
+  // Register write through the host
+  task automatic host_register_write(input logic [15:0] address, input logic [31:0] data);
+    void'(u_host.send_records(SPACE_BULK, '{record_header(REC_REG_WRITE, host_next_tag(), 4'h0, 4'h0, 8'd1),
+                                            32'(address), data}));
+  endtask
+
+  // Register read through the host
+  task automatic host_register_read(input logic [15:0] address, output logic [31:0] data, output bit ok);
+    host_record answer;
+    logic [7:0] tag;
+    tag = host_next_tag();
+    void'(u_host.send_records(SPACE_BULK, '{record_header(REC_REG_READ, tag, 4'h0, 4'h0, 8'd1), 32'(address)}));
+    host_wait_answer(tag, REC_REG_DATA, 2000, answer);
+    ok   = answer != null;
+    data = ok ? answer.words[2] : 32'h0;
+  endtask
+
+  // Memory write of bytes of the payload pattern from seed to a slot window
+  task automatic host_memory_write(input logic [63:0] address, input int bytes, input logic [31:0] seed);
+    void'(u_host.send_records(SPACE_BULK, host_write_words(host_next_tag(), address, bytes, seed), bytes));
+  endtask
+
+  // Memory read from a slot window, each answer checked against the slot memory
+  task automatic host_memory_read(input logic [63:0] address, input int bytes, output bit ok);
+    logic [7:0] tag;
+    tag = host_next_tag();
+    void'(u_host.send_records(SPACE_BULK, host_read_words(tag, address, bytes)));
+    host_check_read(tag, address, bytes, ok);
+  endtask
+
+  // Trigger record to the slot of link target, with its pin-to-pin latency
+  task automatic host_trigger(input int target, input logic [31:0] number, input logic [31:0] data,
+                              output longint latency_ps);
+    host_frame frame;
+    frame = u_host.send_records(SPACE_TRIGGER, '{record_header(REC_TRIGGER, host_next_tag(), 4'h0, 4'h0, 8'd1),
+                                                 {8'(target + 1), 16'h0000, 8'h7F}, number, data});
+    host_trigger_latency(frame, target, number, latency_ps);
+  endtask
+
+  // Host load at line rate both ways: 1 KB writes to every slot and 1 KB
+  // reads from every slot, each answer checked against the slot memory
+  task automatic host_load_start();
+    host_load_on = 1'b1;
+  endtask
+
+  // Stop the host load and wait until its last read is answered
+  task automatic host_load_stop();
+    host_load_on = 1'b0;
+    wait (!host_load_busy);
+  endtask
+
+  // ==========================================================================
+  // Records
+  // ==========================================================================
+  localparam logic [31:0] SLOT_SEED_BASE = 32'h1357_9BDF;
+  localparam logic [31:0] SLOT_SEED_LINK = 32'h0101_0101;
+  localparam logic [31:0] PATTERN_STEP   = 32'h9E37_79B9;
+
+  function automatic logic [63:0] slot_window(input int link);
+    return 64'h1000_0000 + 64'(link) * 64'h0100_0000;
+  endfunction
+
+  function automatic logic [31:0] slot_word(input int link, input logic [63:0] address);
+    return SLOT_SEED_BASE + SLOT_SEED_LINK * 32'(link) + 32'(address[31:2]) * PATTERN_STEP;
+  endfunction
+
+  function automatic void host_span(input logic [63:0] address, input int bytes, output int length,
+                                    output logic [3:0] first_be, output logic [3:0] last_be);
+    logic [63:0] last;
+    last   = address + 64'(bytes) - 64'd1;
+    length = int'(last[63:2] - address[63:2]) + 1;
+    first_be = 4'(4'hF << address[1:0]);
+    last_be  = 4'hF >> (2'd3 - last[1:0]);
+    if (length == 1) begin
+      first_be = first_be & last_be;
+      last_be  = 4'h0;
+    end
+  endfunction
+
+  function automatic host_words_t host_write_words(input logic [7:0] tag, input logic [63:0] address,
+                                                   input int bytes, input logic [31:0] seed);
+    host_words_t words;
+    int          length;
+    logic [3:0]  first_be;
+    logic [3:0]  last_be;
+    logic [31:0] value;
+    host_span(address, bytes, length, first_be, last_be);
+    words.push_back(record_header(REC_MEM_WRITE, tag, last_be, first_be, 8'(length)));
+    words.push_back(address[63:32]);
+    words.push_back({address[31:2], 2'b00});
+    for (int k = 0; k < length; k++) begin
+      value = seed + 32'(k) * PATTERN_STEP;
+      words.push_back({value[7:0], value[15:8], value[23:16], value[31:24]});
+    end
+    return words;
+  endfunction
+
+  function automatic host_words_t host_read_words(input logic [7:0] tag, input logic [63:0] address,
+                                                  input int bytes);
+    host_words_t words;
+    int          length;
+    logic [3:0]  first_be;
+    logic [3:0]  last_be;
+    host_span(address, bytes, length, first_be, last_be);
+    words.push_back(record_header(REC_MEM_READ, tag, last_be, first_be, 8'(length)));
+    words.push_back(address[63:32]);
+    words.push_back({address[31:2], 2'b00});
+    return words;
+  endfunction
+
+  // Answers are taken in arrival order, each one once
+  int host_answer_scan = 0;
+
+  task automatic host_wait_answer(input logic [7:0] tag, input logic [7:0] kind, input int limit_us,
+                                  output host_record answer);
+    time        deadline;
+    int         index;
+    host_record record;
+    deadline = $time + time'(limit_us) * US;
+    answer   = null;
+    while ($time < deadline) begin
+      while (host_answer_scan < u_host.records.size() && u_host.records[host_answer_scan].used) host_answer_scan++;
+      for (index = host_answer_scan; index < u_host.records.size(); index++) begin
+        record = u_host.records[index];
+        if (!record.used && record.tag() == tag && record.space == SPACE_BULK &&
+            (record.kind() == kind || record.kind() == REC_ERROR)) begin
+          record.used = 1'b1;
+          answer      = record;
+          if (answer.kind() != kind) test_error($sformatf("host tag %h answered with %s", tag, answer.text()));
+          return;
+        end
+      end
+      #(1000ns);
+    end
+    if (!host_load_lossy) test_error($sformatf("no answer to host tag %h within %0d us", tag, limit_us));
+  endtask
+
+  // The answers of one read: MEM_DATA records of the slot memory pattern
+  // until the Byte Count is covered
+  task automatic host_check_read(input logic [7:0] tag, input logic [63:0] address, input int bytes, output bit ok);
+    host_record  answer;
+    int          link;
+    int          carried;
+    logic [31:0] expected;
+    logic [63:0] at;
+    ok   = 1'b1;
+    link = int'(address[31:24]) - 16;
+    at   = address;
+    while (bytes > 0) begin
+      host_wait_answer(tag, REC_MEM_DATA, host_load_lossy ? 300 : 2000, answer);
+      if (answer == null || answer.kind() != REC_MEM_DATA) begin
+        ok = 1'b0;
+        return;
+      end
+      carried = 4 * (answer.words.size() - 2) - int'(answer.words[1][1:0]);
+      if (answer.words[1][27:16] != 12'(bytes) || answer.words[1][6:0] != at[6:0] || answer.words[1][31:29] != 0) begin
+        test_error($sformatf("read %h: completion word %h for %0d bytes at %h", tag, answer.words[1], bytes, at));
+        ok = 1'b0;
+      end
+      for (int k = 2; k < answer.words.size(); k++) begin
+        expected = slot_word(link, {at[63:2], 2'b00} + 64'(4 * k) - 64'd8);
+        if (answer.words[k] != expected) begin
+          test_error($sformatf("read %h: data word %0d is %h, slot %0d holds %h", tag, k - 2, answer.words[k],
+                               link, expected));
+          ok = 1'b0;
+          break;
+        end
+      end
+      if (carried <= 0) return;
+      at    += 64'(carried);
+      bytes -= carried;
+    end
+  endtask
+
+  // Pin-to-pin latency of a host trigger: from the last symbol of its frame
+  // at the RGMII receive pins to the first symbol of its TLP at the slot.
+  // The card model times the END column, so the TLP's columns before it are
+  // taken off, and the board delay is left in.
+  task automatic host_trigger_latency(input host_frame frame, input int target, input logic [31:0] number,
+                                      output longint latency_ps);
+    time    deadline;
+    longint first_ps;
+    int     found;
+    int     columns;
+    string  line;
+    latency_ps = -1;
+    deadline   = $time + 200 * US;
+    while (frame.end_ps < 0 && $time < deadline) #(100ns);
+    found = -1;
+    while (found < 0 && $time < deadline) begin
+      for (int k = link_model[target].vc1_ends.size() - 1; k >= 0 && found < 0; k--) begin
+        line = link_model[target].first_copy[4096 + k % 4096];
+        if (host_line_word(line, 15) == number && link_model[target].vc1_ends[k] > frame.end_ps) found = k;
+      end
+      if (found < 0) #(100ns);
+    end
+    if (found < 0) begin
+      test_error($sformatf("trigger %h: no VC1 TLP at slot %0d within 200 us", number, target));
+      return;
+    end
+    columns  = (host_line_count(line) + 2) / 3;
+    first_ps = link_model[target].vc1_ends[found] - 64'(columns - 1) * 64'd20_833;
+    latency_ps = first_ps - frame.end_ps;
+  endtask
+
+  // ==========================================================================
+  // TLP lines of the card model
+  // ==========================================================================
+  function automatic logic [3:0] host_nibble(input byte character);
+    byte value;
+    if (character >= "a")      value = character - 8'd87;
+    else if (character >= "A") value = character - 8'd55;
+    else                       value = character - 8'd48;
+    return value[3:0];
+  endfunction
+
+  // A line holds the channel, sequence number and symbol count, then the
+  // symbols as three hex digits each
+  function automatic int host_symbols_start(input string line);
+    int spaces;
+    spaces = 0;
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == " ") spaces++;
+      if (spaces == 3) return i + 1;
+    end
+    return line.len();
+  endfunction
+
+  function automatic int host_line_count(input string line);
+    int value;
+    int spaces;
+    value  = 0;
+    spaces = 0;
+    for (int i = 0; i < line.len() && spaces < 3; i++) begin
+      if (line[i] == " ") spaces++;
+      else if (spaces == 2) value = value * 10 + int'(line[i]) - 48;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [7:0] host_line_byte(input string line, input int index);
+    int          at;
+    logic [7:0]  value;
+    byte         character;
+    at    = host_symbols_start(line) + 4 * index + 1;
+    value = 0;
+    for (int i = 0; i < 2; i++) begin
+      if (at + i >= line.len()) return 8'h00;
+      character = line[at + i];
+      value = {value[3:0], host_nibble(character)};
+    end
+    return value;
+  endfunction
+
+  // Symbol index counts from STP, so header DW n starts at symbol 3 + 4n
+  function automatic logic [31:0] host_line_word(input string line, input int index);
+    return {host_line_byte(line, index), host_line_byte(line, index + 1), host_line_byte(line, index + 2),
+            host_line_byte(line, index + 3)};
+  endfunction
+
+  // ==========================================================================
+  // Slot memories
+  // ==========================================================================
+  // Every card answers each read in its window with the pattern of
+  // slot_word, cut at its maximum payload, apart from the last megabyte of
+  // the window, which never answers. The card-side completer of the peer
+  // runs is not used here.
+  int  host_mps [5] = '{256, 256, 256, 256, 256};
+  int  slot_seen [5];
+  int  slot_reads [5];
+  int  slot_silent [5];
+
+  task automatic slot_answer(input int link, input string line);
+    logic [7:0]  format;
+    int          length;
+    logic [3:0]  first_be;
+    logic [3:0]  last_be;
+    logic [15:0] requester;
+    logic [7:0]  tag;
+    logic [63:0] address;
+    int          bytes;
+    int          chunk;
+    int          dws;
+    int          low;
+    int          high;
+
+    format = host_line_byte(line, 3);
+    if (format != 8'h00 && format != 8'h20) return;
+    length    = int'({host_line_byte(line, 5)[1:0], host_line_byte(line, 6)});
+    length    = length == 0 ? 1024 : length;
+    requester = {host_line_byte(line, 7), host_line_byte(line, 8)};
+    tag       = host_line_byte(line, 9);
+    {last_be, first_be} = host_line_byte(line, 10);
+    address = format == 8'h20 ? {host_line_word(line, 11), host_line_word(line, 15)} : {32'h0, host_line_word(line, 11)};
+    address[1:0] = 2'b00;
+    low  = 0;
+    high = 3;
+    while (low < 3 && !first_be[low]) low++;
+    if (length == 1) begin
+      while (high > 0 && !first_be[high]) high--;
+      bytes = high - low + 1;
+    end else begin
+      while (high > 0 && !last_be[high]) high--;
+      bytes = 4 * length - low - (3 - high);
+    end
+    address += 64'(low);
+    slot_reads[link]++;
+    if (address[23:20] == 4'hF) begin
+      slot_silent[link]++;
+      return;
+    end
+    while (bytes > 0) begin
+      chunk = host_mps[link] - int'(address % 64'(host_mps[link]));
+      if (chunk > bytes) chunk = bytes;
+      dws = (int'(address[1:0]) + chunk + 3) / 4;
+      link_model[link].send(link_model[link].completion_tlp(0, requester, tag, address[6:0], bytes, dws,
+                                                            slot_word(link, address)));
+      address += 64'(chunk);
+      bytes   -= chunk;
+    end
+  endtask
+
+  task automatic slot_memories();
+    for (int link = 0; link < 5; link++) slot_seen[link] = 0;
+    forever begin
+      #(50ns);
+      for (int link = 0; link < 5; link++) begin
+        if (link_model[link].logged[0] < slot_seen[link]) slot_seen[link] = 0;
+        while (slot_seen[link] < link_model[link].logged[0]) begin
+          slot_answer(link, link_model[link].first_copy[slot_seen[link] % 4096]);
+          slot_seen[link]++;
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Host load
+  // ==========================================================================
+  bit     host_load_on    = 1'b0;
+  bit     host_load_lossy = 1'b0;
+  bit     host_load_busy = 1'b0;
+  int     host_load_reads;
+  int     host_load_writes;
+  int     host_load_errors;
+
+  task automatic host_load();
+    logic [7:0]  tag;
+    logic [63:0] address;
+    int          link;
+    int          outstanding [$];
+    logic [63:0] read_at [256];
+    bit          ok;
+    tag = 8'h00;
+    forever begin
+      wait (host_load_on);
+      host_load_busy = 1'b1;
+      while (host_load_on) begin
+        // keep two frames queued at the host, so it sends at line rate
+        while (u_host.outgoing.size() >= 2) #(1000ns);
+        link    = int'($urandom_range(0, 4));
+        address = slot_window(link) + 64'($urandom_range(0, 8191)) * 64'd1024;
+        void'(u_host.send_records(SPACE_BULK, host_write_words(tag, address, 1024, $urandom), 1024));
+        host_load_writes++;
+        tag = tag == 8'h7F ? 8'h00 : tag + 8'd1;
+        link    = int'($urandom_range(0, 4));
+        address = slot_window(link) + 64'($urandom_range(0, 2047)) * 64'd4096;
+        void'(u_host.send_records(SPACE_BULK, host_read_words(tag, address, 1024)));
+        read_at[tag] = address;
+        outstanding.push_back(int'(tag));
+        host_load_reads++;
+        tag = tag == 8'h7F ? 8'h00 : tag + 8'd1;
+        if (outstanding.size() > 8) begin
+          host_check_read(8'(outstanding[0]), read_at[outstanding[0]], 1024, ok);
+          if (!ok) host_load_errors++;
+          void'(outstanding.pop_front());
+        end
+      end
+      while (outstanding.size() > 0) begin
+        host_check_read(8'(outstanding[0]), read_at[outstanding[0]], 1024, ok);
+        if (!ok) host_load_errors++;
+        void'(outstanding.pop_front());
+      end
+      host_load_busy = 1'b0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Scripts of host_script.py
+  // ==========================================================================
+  string host_lines [$];
+
+  task automatic host_read_script(input string path, output bit ok);
+    int    file;
+    string line;
+    ok   = 1'b0;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      test_error($sformatf("cannot open the host script %s", path));
+      return;
+    end
+    while (!$feof(file)) begin
+      line = "";
+      if ($fgets(line, file) == 0) break;
+      while (line.len() > 0 && (line[line.len() - 1] == "\n" || line[line.len() - 1] == "\r"))
+        line = line.substr(0, line.len() - 2);
+      if (line.len() == 0 || line[0] == "#") continue;
+      host_lines.push_back(line);
+    end
+    $fclose(file);
+    ok = host_lines.size() > 0;
+    if (!ok) test_error($sformatf("the host script %s holds no command", path));
+  endtask
+
+  function automatic void host_split(input string line, output string words[$]);
+    string word;
+    words.delete();
+    word = "";
+    for (int i = 0; i <= line.len(); i++) begin
+      if (i == line.len() || line[i] == " ") begin
+        if (word.len() > 0) words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, line.substr(i, i)};
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] host_hex(input string word);
+    logic [31:0] value;
+    byte         character;
+    value = 0;
+    for (int i = 0; i < word.len(); i++) begin
+      character = word[i];
+      value = {value[27:0], host_nibble(character)};
+    end
+    return value;
+  endfunction
+
+  // Setup commands before the first step: maximum payload and card InitFC
+  task automatic host_setup(output bit ok);
+    string words[$];
+    ok = 1'b1;
+    foreach (host_lines[i]) begin
+      host_split(host_lines[i], words);
+      if (words[0] == "mps") begin
+        host_mps[words[1].atoi()] = words[2].atoi();
+      end else if (words[0] == "initfc") begin
+        link_model[words[1].atoi()].set_initfc(words[2].atoi(), words[3].atoi(), words[4].atoi(), words[5].atoi());
+      end else if (words[0] == "step" || words[0] == "stream") begin
+        continue;
+      end else if (!(words[0] inside {"frame", "delay_us", "message", "credit"})) begin
+        test_error($sformatf("host script: unknown command %s", host_lines[i]));
+        ok = 1'b0;
+      end
+    end
+  endtask
+
+  host_frame host_trigger_frames [$];
+  int        host_trigger_targets [$];
+  logic [31:0] host_trigger_numbers [$];
+
+  task automatic host_frame_command(input string words[$]);
+    host_words_t records;
+    host_frame   frame;
+    int          space;
+    int          sequence_number;
+    space = words[1] == "bulk" ? SPACE_BULK : words[1] == "trigger" ? SPACE_TRIGGER : SPACE_ACK;
+    sequence_number = words[2].atoi();
+    for (int i = 5; i < words.size(); i++) records.push_back(host_hex(words[i]));
+    if (space != SPACE_ACK && sequence_number == u_host.next_send[space])
+      frame = u_host.send_records(space, records, words[4].atoi());
+    else
+      frame = u_host.send_other(space, sequence_number, records);
+    if (space == SPACE_TRIGGER)
+      for (int i = 0; i + 3 < records.size(); i += 4) begin
+        host_trigger_frames.push_back(frame);
+        host_trigger_targets.push_back(int'(records[i + 1][31:24]) - 1);
+        host_trigger_numbers.push_back(records[i + 2]);
+      end
+  endtask
+
+  // Quiet: the host has sent and seen acknowledged every frame, no card has
+  // a TLP to send or has received one for 10 us, and no root frame for 30 us
+  task automatic host_quiet(input int limit_us);
+    time deadline;
+    bit  quiet;
+    deadline = $time + time'(limit_us) * US;
+    quiet    = 1'b0;
+    while (!quiet && $time < deadline) begin
+      #(2 * US);
+      quiet = u_host.outgoing.size() == 0 && !u_host.sending && u_host.all_acknowledged() &&
+              longint'($time) - u_host.last_root_frame_ps > 30 * US;
+      for (int link = 0; link < 5; link++)
+        quiet &= link_model[link].pending.size() == 0 && link_model[link].quiet_for(longint'($time), 10 * US);
+    end
+    if (!quiet) test_error($sformatf("host run not quiet within %0d us (%0d frames unacknowledged)", limit_us,
+                                     u_host.unacknowledged()));
+  endtask
+
+  task automatic host_play(input bit stream);
+    string words[$];
+    foreach (host_lines[i]) begin
+      host_split(host_lines[i], words);
+      case (words[0])
+        "step":     if (!stream && i > 0) host_quiet(2000);
+        "frame":    host_frame_command(words);
+        "delay_us": run_for(words[1].atoi());
+        "message":  link_model[words[1].atoi()].send(link_model[words[1].atoi()].message_tlp(
+                      1, {8'(words[2].atoi()), 8'h00}, 32'(words[3].atoi()), 8'(words[4].atoi()), host_hex(words[5])));
+        "credit":   begin
+          host_quiet(2000);
+          link_model[words[1].atoi()].credit(words[2].atoi(), words[3].atoi(), words[4].atoi(), words[5].atoi());
+        end
+        default:    ;
+      endcase
+    end
+    host_quiet(3000);
+  endtask
+
+  // ==========================================================================
+  // Checks against the model
+  // ==========================================================================
+  task automatic host_load_records(input string path, output string lines[$]);
+    int    file;
+    string line;
+    lines.delete();
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      test_error($sformatf("cannot open the expected records %s", path));
+      return;
+    end
+    while (!$feof(file)) begin
+      line = "";
+      if ($fgets(line, file) == 0) break;
+      while (line.len() > 0 && (line[line.len() - 1] == "\n" || line[line.len() - 1] == "\r"))
+        line = line.substr(0, line.len() - 2);
+      if (line.len() == 0 || line[0] == "#") continue;
+      lines.push_back(line);
+    end
+    $fclose(file);
+  endtask
+
+  // Records of one space in the model's order, or per tag where reads of
+  // several slots overlap; lost root frames are allowed in the reset run
+  task automatic host_compare(input int space, input string expected[$], input bit by_tag, input int allowed_missing);
+    string queues [256][$];
+    int    missing;
+    int    shown;
+    string got;
+    logic [31:0] header;
+    shown = 0;
+    if (!by_tag) begin
+      for (int i = 0; i < u_host.stream[space].size() || i < expected.size(); i++) begin
+        got = i < u_host.stream[space].size() ? u_host.stream[space][i].text() : "(none)";
+        if (i >= expected.size() || got != expected[i]) begin
+          test_error($sformatf("%s record %0d differs from the model:\n  model %s\n  root  %s",
+                               space == 0 ? "bulk" : "trigger", i, i < expected.size() ? expected[i] : "(none)",
+                               got));
+          if (++shown >= 5) break;
+        end
+      end
+    end else begin
+      foreach (expected[i]) begin
+        header = host_hex(expected[i].substr(0, 7));
+        queues[header[23:16]].push_back(expected[i]);
+      end
+      foreach (u_host.stream[space][i]) begin
+        got = u_host.stream[space][i].text();
+        while (queues[u_host.stream[space][i].tag()].size() > 0 && allowed_missing > 0 &&
+               queues[u_host.stream[space][i].tag()][0] != got) begin
+          void'(queues[u_host.stream[space][i].tag()].pop_front());
+          allowed_missing--;
+        end
+        if (queues[u_host.stream[space][i].tag()].size() == 0 ||
+            queues[u_host.stream[space][i].tag()][0] != got) begin
+          test_error($sformatf("%s record %0d (tag %h) differs from the model:\n  model %s\n  root  %s",
+                               space == 0 ? "bulk" : "trigger", i, u_host.stream[space][i].tag(),
+                               queues[u_host.stream[space][i].tag()].size() > 0 ?
+                               queues[u_host.stream[space][i].tag()][0] : "(none)", got));
+          if (++shown >= 5) break;
+          continue;
+        end
+        void'(queues[u_host.stream[space][i].tag()].pop_front());
+      end
+      missing = 0;
+      for (int t = 0; t < 256; t++) missing += queues[t].size();
+      if (missing > allowed_missing)
+        test_error($sformatf("%0d %s records of the model never reached the host", missing,
+                             space == 0 ? "bulk" : "trigger"));
+    end
+    $display("%t   %s records: %0d received, %0d in the model", $time, space == 0 ? "bulk" : "trigger",
+             u_host.stream[space].size(), expected.size());
+  endtask
+
+  task automatic host_results(input string expect_path, input bit by_tag, input int allowed_missing);
+    string expected[$];
+    host_load_records({expect_path, "/host_bulk.rec"}, expected);
+    host_compare(SPACE_BULK, expected, by_tag, allowed_missing);
+    host_load_records({expect_path, "/host_trigger.rec"}, expected);
+    host_compare(SPACE_TRIGGER, expected, by_tag, allowed_missing);
+    for (int link = 0; link < 5; link++) begin
+      link_model[link].finish_compare();
+      $display("%t   slot %0d: %0d and %0d TLPs on VC0 and VC1, %0d of %0d and %0d of %0d expected lines, %0d reads, %0d mismatches",
+               $time, link, link_model[link].tlps[0], link_model[link].tlps[1], link_model[link].expected_next[0],
+               link_model[link].expected_count(0), link_model[link].expected_next[1],
+               link_model[link].expected_count(1), slot_reads[link], link_model[link].mismatches);
+      expect_true(link_model[link].errors == 0,
+                  $sformatf("card %0d link layer counted %0d errors", link, link_model[link].errors));
+    end
+    $display("%t   host: %0d frames sent, %0d resent, %0d bulk, %0d trigger and %0d acknowledge-only frames received, %0d cut, %0d lost",
+             $time, u_host.frames_to_root, u_host.frames_resent, u_host.root_frames[0], u_host.root_frames[1],
+             u_host.root_frames[2], u_host.frames_cut, u_host.root_lost);
+    expect_true(u_host.errors == 0, $sformatf("host model counted %0d errors", u_host.errors));
+    expect_true(u_mdio.errors == 0, $sformatf("MDIO PHY model counted %0d errors", u_mdio.errors));
+  endtask
+
+  // ==========================================================================
+  // Bring-up of the host runs
+  // ==========================================================================
+  task automatic host_bring_up(output bit up);
+    bit          ok;
+    bit          ready;
+    logic [31:0] id_value;
+
+    begin_test("host bring-up");
+    for (int link = 0; link < 5; link++) wait (link_model[link] != null);
+    id_value = '0;
+    ok       = 1'b0;
+    while (!(ok && id_value == ID_VALUE) && $time < 200 * US) begin
+      #(5 * US);
+      u_jtag.read(GLOBAL_ID, id_value, ok);
+    end
+    expect_true(id_value == ID_VALUE, $sformatf("ID register read %h", id_value));
+    up = 1'b0;
+    if (id_value == ID_VALUE) begin
+      for (int link = 0; link < 5; link++) begin
+        write_register(link_register(link, LINK_CONTROL), 32'h0);
+        write_register(link_register(link, LINK_AOS_INTERVAL), 32'(TRAFFIC_AOS_INTERVAL_US));
+        write_register(tl_register(link, TL_CONTROL), (host_mps[link] == 256 ? TL_CONTROL_MPS_256 : 32'h0) |
+                                                      TL_CONTROL_CLEAR);
+        control[link].aos_interval_us = TRAFFIC_AOS_INTERVAL_US;
+        control[link].inserted        = 1'b1;
+      end
+      wait_links(5'h1F, 1'b1, 1500, up);
+      expect_true(up, "not every link reached L0 within 1500 us");
+    end
+    if (up) begin
+      wait_flow_control(5'h1F, ready);
+      expect_true(ready, "flow control not initialized on every link within 200 us");
+      up = ready;
+    end
+
+    // The PHY leaves reset by itself
+    while (up && eth_reset_n !== 1'b1 && !u_host.ignore_phy_reset) #(10 * US);
     end_test();
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  task automatic host_figures(input string name, input longint start_ps, input longint payload_in,
+                              input longint payload_out, input longint wire_in, input longint wire_out,
+                              input longint paused, input int minimum_percent);
+    real window_us;
+    real in_rate;
+    real out_rate;
+    real in_busy;
+    real out_busy;
+    window_us = real'(longint'($time) - start_ps) / 1.0e6;
+    in_rate   = real'(u_host.payload_to_root - payload_in) / window_us;
+    out_rate  = real'(u_host.payload_from_root - payload_out) / window_us;
+    in_busy   = 100.0 * real'(u_host.wire_to_root_ps - wire_in) /
+                (real'(longint'($time) - start_ps) - real'(u_host.paused_ps - paused));
+    out_busy  = 100.0 * real'(u_host.wire_from_root_ps - wire_out) / real'(longint'($time) - start_ps);
+    $display("%t   %s: window %.1f us, payload to the root %.1f MB/s (wire %.1f%% of unpaused time), from the root %.1f MB/s (wire %.1f%%), host paused %.1f us by %0d pause frames",
+             $time, name, window_us, in_rate, in_busy, out_rate, out_busy,
+             real'(u_host.paused_ps - paused) / 1.0e6, u_host.pause_received);
+    expect_true(in_busy >= real'(minimum_percent) && out_busy >= real'(minimum_percent),
+                $sformatf("%s: the host link was not at line rate (%.1f%% and %.1f%% against %0d%%)", name, in_busy,
+                          out_busy, minimum_percent));
+  endtask
+
+  task automatic host_script_run(input string case_name);
+    string  script_path;
+    string  expect_path;
+    bit     ok;
+    bit     up;
+
+    if (!$value$plusargs("script=%s", script_path)) script_path = "";
+    if (!$value$plusargs("expect=%s", expect_path)) expect_path = "";
+    begin_test("host script");
+    ok = 1'b0;
+    if (script_path == "" || expect_path == "") test_error("a host run needs +script and +expect");
+    else host_read_script(script_path, ok);
+    if (ok) host_setup(ok);
+    for (int link = 0; link < 5 && ok; link++)
+      ok &= link_model[link].load_expected($sformatf("%s/link%0d.tlp", expect_path, link));
+    end_test();
+    up = 1'b0;
+    if (ok) host_bring_up(up);
+    if (up) host_script_body(case_name, expect_path);
+  endtask
+
+  task automatic host_script_body(input string case_name, input string expect_path);
+    bit     stream;
+    longint start_ps;
+    longint payload_in;
+    longint payload_out;
+    longint wire_in;
+    longint wire_out;
+    longint paused;
+    longint latency;
+    longint worst;
+
+    fork
+      slot_memories();
+    join_none
+
+    begin_test({"host ", case_name});
+    stream      = host_lines[0] == "stream";
+    start_ps    = longint'($time);
+    payload_in  = u_host.payload_to_root;
+    payload_out = u_host.payload_from_root;
+    wire_in     = u_host.wire_to_root_ps;
+    wire_out    = u_host.wire_from_root_ps;
+    paused      = u_host.paused_ps;
+    host_play(stream);
+    if (case_name == "rates") begin
+      // the window ends with the last frame from the root
+      host_figures("host rates", start_ps, payload_in, payload_out, wire_in, wire_out, paused, 95);
+    end
+    if (host_trigger_frames.size() > 0) begin
+      worst = 0;
+      foreach (host_trigger_frames[i]) begin
+        host_trigger_latency(host_trigger_frames[i], host_trigger_targets[i], host_trigger_numbers[i], latency);
+        if (latency > worst) worst = latency;
+        if (i == 0 || latency > 5 * US)
+          $display("%t   trigger %h to slot %0d: %0d ns pin to pin%s", $time, host_trigger_numbers[i],
+                   host_trigger_targets[i], latency / 1000, i == 0 ? ", behind a full bulk frame without credit" : "");
+        expect_true(latency >= 0 && latency <= 5 * US,
+                    $sformatf("trigger %h to slot %0d took %0d ns, limit 5000 ns", host_trigger_numbers[i],
+                              host_trigger_targets[i], latency / 1000));
+      end
+      $display("%t   host triggers: %0d, worst %0d ns pin to pin, limit 5000 ns", $time, host_trigger_frames.size(),
+               worst / 1000);
+    end
+    host_results(expect_path, stream, 0);
+    end_test();
+  endtask
+
+  // ==========================================================================
+  // Ethernet domain resets under host load
+  // ==========================================================================
+  // The reset request is a JTAG write, so it meets the host's frames at a
+  // random byte. A parked JTAG read of MAC_STATUS is released in the first
+  // TCK cycle after the reset ends.
+  localparam logic [15:0] MAC_STATUS         = 16'h3104;
+  localparam logic [15:0] MAC_COUNT_BAD_FCS  = 16'h314C;
+  localparam logic [15:0] BRIDGE_DROPPED     = 16'h3228;
+  localparam logic [15:0] BRIDGE_MALFORMED   = 16'h322C;
+
+  task automatic host_domain_reset(input int bit_index, input string name);
+    bit          reset_seen;
+    bit          reset_done;
+    bit          ok;
+    bit          mid_frame;
+    time         reset_end;
+    logic [31:0] value;
+    int          cut_before;
+    int          resent_before;
+
+    cut_before    = u_host.frames_cut;
+    resent_before = u_host.frames_resent;
+    reset_seen    = 1'b0;
+    reset_done    = 1'b0;
+    reset_end     = 0;
+    mid_frame     = 1'b0;
+    fork
+      begin
+        wait_reset_end(bit_index, reset_seen);
+        reset_end  = $time;
+        reset_done = 1'b1;
+      end
+      begin
+        time deadline;
+        deadline = $time + 100 * US;
+        while (reset_net(bit_index) !== 1'b0 && $time < deadline) #1ns;
+        mid_frame = bit_index == RESET_ETH_RX ? u_host.sending : eth_tx_ctl === 1'b1;
+      end
+    join_none
+    u_jtag.write_issue(GLOBAL_DOMAIN_RESET, 32'h1 << bit_index);
+    u_jtag.park_read(MAC_STATUS);
+    wait (reset_done);
+    expect_true(reset_seen, $sformatf("no %s reset pulse within 100 us", name));
+    u_jtag.release_read(value, ok);
+    $display("%t   %s reset %s a frame; read of MAC_STATUS issued %0d ps after the reset ended", $time, name,
+             mid_frame ? "cut" : "fell between", u_jtag.released_at - reset_end);
+    expect_true(ok && value[1:0] == 2'b11,
+                $sformatf("MAC_STATUS at the end of the %s reset: %s %h", name, ok ? "read" : "no answer,", value));
+
+    // Traffic resumes: frames of the host flow and are acknowledged
+    run_for(300);
+    $display("%t   after the %s reset: %0d root frames cut, %0d host frames sent again, %0d root frames lost", $time,
+             name, u_host.frames_cut - cut_before, u_host.frames_resent - resent_before, u_host.root_lost);
+    if (bit_index == RESET_ETH_TX && mid_frame)
+      expect_true(u_host.frames_cut > cut_before, "the eth_tx reset cut a frame that the host did not see cut");
+    if (bit_index == RESET_ETH_RX && mid_frame)
+      expect_true(u_host.frames_resent > resent_before,
+                  "the eth_rx reset cut a host frame, which the root took all the same");
+  endtask
+
+  task automatic host_resets();
+    bit up;
+
+    host_bring_up(up);
+    if (up) host_resets_body();
+  endtask
+
+  task automatic host_resets_body();
+    logic [31:0] value;
+    fork
+      slot_memories();
+      host_load();
+    join_none
+
+    // A cut frame is expected from the eth_tx reset, and the frames lost
+    // with it take the answers of the reads they held
+    begin_test("host resets");
+    u_host.allow_cut  = 1'b1;
+    u_host.allow_loss = 1'b1;
+    host_load_lossy   = 1'b1;
+    u_host.retry_ps   = 60 * US;
+    host_load_start();
+    run_for(100);
+    host_domain_reset(RESET_ETH_RX, "eth_rx");
+    host_domain_reset(RESET_ETH_TX, "eth_tx");
+    host_load_stop();
+    host_quiet(2000);
+
+    $display("%t   host load: %0d writes, %0d reads, %0d reads failed", $time, host_load_writes, host_load_reads,
+             host_load_errors);
+    expect_true(host_load_writes > 50 && host_load_reads > 50, "the host load hardly ran");
+    expect_true(host_load_errors <= 8 * u_host.root_lost + 8,
+                $sformatf("%0d reads failed for %0d root frames lost", host_load_errors, u_host.root_lost));
+    expect_true(u_host.all_acknowledged(), "host frames left unacknowledged after the resets");
+    for (int link = 0; link < 5; link++)
+      expect_true(link_model[link].errors == 0,
+                  $sformatf("card %0d link layer counted %0d errors", link, link_model[link].errors));
+    expect_true(u_host.errors == 0, $sformatf("host model counted %0d errors", u_host.errors));
+
+    // The bridge saw whole frames only: nothing malformed or dropped for its header
+    read_register(BRIDGE_MALFORMED, value);
+    expect_true(value == 0, $sformatf("RECORDS_MALFORMED %0d after the resets", value));
+    read_register(BRIDGE_DROPPED, value);
+    expect_true(value == 0, $sformatf("FRAMES_DROPPED %0d after the resets", value));
+    foreach (u_host.records[i])
+      expect_true(u_host.records[i].kind() != REC_ERROR, $sformatf("error record %s", u_host.records[i].text()));
+    end_test();
+  endtask
+
+  task automatic test_host();
+    string case_name;
+    if (!$value$plusargs("host_case=%s", case_name)) case_name = "";
+    for (int link = 0; link < 5; link++) control[link].inserted = 1'b0;
+    if (!frame_fcs_ok()) case_name = "FCS self-test failed";
+    case (case_name)
+      "records", "rates", "trigger": host_script_run(case_name);
+      "resets":                      host_resets();
+      default: begin
+        begin_test("host");
+        test_error($sformatf("unknown host case '%s'", case_name));
+        end_test();
+      end
+    endcase
   endtask

@@ -5,6 +5,7 @@
 module tb_rootcard;
   import link_code_pkg::*;
   import register_map_pkg::*;
+  import host_frame_pkg::*;
 
   timeunit 1ps;
   timeprecision 1ps;
@@ -41,20 +42,18 @@ module tb_rootcard;
   // Clocks and the design
   // ==========================================================================
   logic ref_clk;
-  logic eth_rxc;
 
-  initial begin
-    ref_clk = 1'b0;
-    eth_rxc = 1'b0;
-  end
+  initial ref_clk = 1'b0;
 
   always #20ns ref_clk = ~ref_clk;
-  always #4ns  eth_rxc = ~eth_rxc;
 
   wire [14:0] link_tx_data;
   wire [4:0]  link_tx_clk;
   wire [14:0] link_rx_data;
   wire [4:0]  link_rx_clk;
+  wire        eth_rxc;
+  wire        eth_rx_ctl;
+  wire [3:0]  eth_rxd;
   wire        eth_txc;
   wire        eth_tx_ctl;
   wire [3:0]  eth_txd;
@@ -73,9 +72,33 @@ module tb_rootcard;
 
   pullup (eth_mdio);
 
-  // The PHY, flash and LED pins have no model in this testbench
-  wire unused_outputs = &{1'b0, eth_txc, eth_tx_ctl, eth_txd, eth_mdc, eth_reset_n, flash_cs_n,
-                          flash_mosi, flash_wp_n, flash_hold_n, led};
+  // The flash and LED pins have no model in this testbench
+  wire unused_outputs = &{1'b0, flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n, led};
+
+  // Host and PHY on the RGMII and MDIO pins
+  wire phy_mdio_drive;
+  wire phy_mdio_value;
+
+  assign eth_mdio = phy_mdio_drive ? phy_mdio_value : 1'bz;
+
+  host_model u_host (
+    .rxc         (eth_rxc),
+    .rx_ctl      (eth_rx_ctl),
+    .rxd         (eth_rxd),
+    .txc         (eth_txc),
+    .tx_ctl      (eth_tx_ctl),
+    .txd         (eth_txd),
+    .phy_reset_n (eth_reset_n)
+  );
+
+  mdio_phy_model u_mdio (
+    .mdc          (eth_mdc),
+    .mdio         (eth_mdio),
+    .master_drive (1'b0),
+    .phy_reset_n  (eth_reset_n),
+    .drive        (phy_mdio_drive),
+    .value        (phy_mdio_value)
+  );
 
   // The design's assertions sit in `ifndef SYNTHESIS blocks, so a build
   // with SYNTHESIS defined would drop them without a word
@@ -97,8 +120,8 @@ module tb_rootcard;
     .link_rx_data    (link_rx_data),
     .link_rx_clk     (link_rx_clk),
     .eth_rxc         (eth_rxc),
-    .eth_rx_ctl      (1'b0),
-    .eth_rxd         (4'h0),
+    .eth_rx_ctl      (eth_rx_ctl),
+    .eth_rxd         (eth_rxd),
     .eth_txc         (eth_txc),
     .eth_tx_ctl      (eth_tx_ctl),
     .eth_txd         (eth_txd),
