@@ -139,8 +139,8 @@ package host_frame_pkg;
     function string text();
       string line;
       line = "";
-      foreach (words[i]) line = {line, i == 0 ? "" : " ", $sformatf("%08X", words[i])};
-      return line;
+      foreach (words[i]) line = {line, i == 0 ? "" : " ", $sformatf("%08x", words[i])};
+      return line.toupper();
     endfunction
   endclass
   /* verilator lint_on DECLFILENAME */

@@ -77,6 +77,15 @@ module host_model
   int     frames_to_root  = 0;
   bit     sending         = 1'b0;
 
+  // Measurement window: frames that start after window_start_ps
+  longint window_start_ps = -1;
+  longint first_to_root_ps = -1;
+  longint last_to_root_ps  = -1;
+  longint first_from_root_ps = -1;
+  longint last_from_root_ps  = -1;
+  longint window_wire_from_root_ps = 0;
+  longint window_wire_at_last_ps   = 0;
+
   // Pause sent by the host, which the root must obey
   longint root_pause_end_ps  = -1;
   longint root_pause_until_ps = -1;
@@ -115,6 +124,10 @@ module host_model
     frame.end_ps = longint'($time) + 2 * PHY_DELAY_PS;
     frame.sends++;
     frames_to_root++;
+    if (window_start_ps >= 0 && frame.start_ps >= window_start_ps) begin
+      if (first_to_root_ps < 0) first_to_root_ps = frame.start_ps;
+      last_to_root_ps = frame.end_ps;
+    end
     payload_to_root += longint'(frame.payload_bytes);
     wire_bytes = 64'(frame.bytes.size()) + 24;
     wire_to_root_ps += BYTE_PS * wire_bytes;
@@ -410,6 +423,13 @@ module host_model
       fail($sformatf("frame to %h", destination));
     root_frames[kind]++;
     last_root_frame_ps = frame.end_ps;
+    if (window_start_ps >= 0 && frame.start_ps >= window_start_ps && (first_from_root_ps >= 0 || kind != SPACE_ACK))
+      window_wire_from_root_ps += BYTE_PS * (64'(frame.bytes.size()) + 24);
+    if (window_start_ps >= 0 && frame.start_ps >= window_start_ps && kind != SPACE_ACK) begin
+      if (first_from_root_ps < 0) first_from_root_ps = frame.start_ps;
+      last_from_root_ps      = frame.end_ps;
+      window_wire_at_last_ps = window_wire_from_root_ps;
+    end
     acknowledge(SPACE_BULK, int'(frame.field16(18)));
     acknowledge(SPACE_TRIGGER, int'(frame.field16(20)));
     count = int'(frame.field16(22));

@@ -214,7 +214,7 @@ def setup_text(mps, credits=None):
         for kind in ("P", "NP", "CPL"):
             header, data = (credits or {}).get((link, kind), (0, 0))
             lines.append(f"0 initfc {link} 0 {kind} {header} {data}")
-        lines.append(f"0 initfc {link} 1 P 1 1")
+        lines.append(f"0 initfc {link} 1 P 0 0")
     return lines
 
 
@@ -233,7 +233,7 @@ def rates_case(duration_us, seed):
     generator = random.Random(seed)
     mps = [256, 128, 256, 256, 128]
     lines = setup_text(mps) + window_frame(10, 0)
-    frames = int(duration_us * 125 / 1086) + 1
+    frames = int(duration_us * 125 / 1170) + 1
     cycle = 20
     sequence = 1
     tag = 0
@@ -246,10 +246,11 @@ def rates_case(duration_us, seed):
         sequence += 1
         tag = (tag + 1) % 0xF0
         cycle += 10
-        if frame % 2 == 0:
-            # a read goes in a frame of its own, so the host can hold it while
-            # four of its reads are outstanding
-            link = (frame // 2 + 2) % LINKS
+        # A read goes in a frame of its own after each write, and one more
+        # after every eighth, which asks a little more than the line can
+        # carry back
+        for _ in range(2 if frame % 8 == 7 else 1):
+            link = generator.randrange(LINKS)
             offset = generator.randrange(0, 0x0080_0000 // 4096) * 4096
             lines.append(f"{cycle} hostframe bulk {sequence} 0 0")
             lines.append(f"{cycle} memread {tag} 0x{window_base(link) + offset:08X} 1024")
@@ -286,7 +287,8 @@ def trigger_case(count, seed):
     tag = 8
     for number in range(count):
         for _ in range(generator.randrange(1, 4)):
-            link = generator.randrange(LINKS)
+            # slot 2 has only the credits returned above
+            link = generator.choice((0, 1, 3, 4))
             lines.append(f"{cycle} hostframe bulk {sequence} 0 0")
             lines.append(f"{cycle} memwrite {tag} 0x{window_base(link) + 1024 * generator.randrange(4096):08X} "
                          f"1024 0x{generator.getrandbits(32):08X}")

@@ -28,6 +28,7 @@ TB_VERILATOR  := verilator --binary $(TB_FLAGS) -j 2 -O2 -MAKEFLAGS "OPT_FAST=-O
 
 # The traffic runs of the short suite read the scripts made by traffic-scripts
 include $(TB_DIR)/traffic.mk
+include $(TB_DIR)/host.mk
 
 # ============================================================================
 # Slot-card model against itself in the root role
@@ -95,10 +96,10 @@ $(TB_TRAFFIC): $(TB_SOURCES) $(TB_INCLUDES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB_DE
 
 sim-build: $(TB_PRODUCT) $(TB_BRINGUP) $(TB_TRAFFIC)
 
-sim-short: sim-card-pair sim-host-port traffic-scripts $(TB_PRODUCT) $(TB_BRINGUP) $(TB_TRAFFIC)
+sim-short: sim-card-pair sim-host-port traffic-scripts host-scripts $(TB_PRODUCT) $(TB_BRINGUP) $(TB_TRAFFIC)
 	$(TB_RUN) $(TB_BINARIES) --suite short --out $(TB_BUILD)/short
 
-sim-long: sim-card-pair $(TB_PRODUCT) $(TB_BRINGUP) $(TB_TRAFFIC)
+sim-long: sim-card-pair host-scripts $(TB_PRODUCT) $(TB_BRINGUP) $(TB_TRAFFIC)
 	$(TB_RUN) $(TB_BINARIES) --suite long --out $(TB_BUILD)/long
 
 # Testbench sources with every warning on; the design has its own lint

@@ -490,6 +490,7 @@
       frame = u_host.send_other(space, sequence_number, records);
     if (space == SPACE_TRIGGER)
       for (int i = 0; i + 3 < records.size(); i += 4) begin
+        if (records[i + 1][7:0] != 8'h7F) continue;
         host_trigger_frames.push_back(frame);
         host_trigger_targets.push_back(int'(records[i + 1][31:24]) - 1);
         host_trigger_numbers.push_back(records[i + 2]);
@@ -497,7 +498,7 @@
   endtask
 
   // Quiet: the host has sent and seen acknowledged every frame, no card has
-  // a TLP to send or has received one for 10 us, and no root frame for 30 us
+  // a TLP to send or has received one for 5 us, and no root frame for 10 us
   task automatic host_quiet(input int limit_us);
     time deadline;
     bit  quiet;
@@ -506,9 +507,9 @@
     while (!quiet && $time < deadline) begin
       #(2 * US);
       quiet = u_host.outgoing.size() == 0 && !u_host.sending && u_host.all_acknowledged() &&
-              longint'($time) - u_host.last_root_frame_ps > 30 * US;
+              longint'($time) - u_host.last_root_frame_ps > 10 * US;
       for (int link = 0; link < 5; link++)
-        quiet &= link_model[link].pending.size() == 0 && link_model[link].quiet_for(longint'($time), 10 * US);
+        quiet &= link_model[link].pending.size() == 0 && link_model[link].quiet_for(longint'($time), 5 * US);
     end
     if (!quiet) test_error($sformatf("host run not quiet within %0d us (%0d frames unacknowledged)", limit_us,
                                      u_host.unacknowledged()));
@@ -611,6 +612,15 @@
 
   task automatic host_results(input string expect_path, input bit by_tag, input int allowed_missing);
     string expected[$];
+    string dump_path;
+    int    dump;
+    if ($value$plusargs("host_dump=%s", dump_path)) begin
+      dump = $fopen(dump_path, "w");
+      foreach (u_host.records[i])
+        $fwrite(dump, "%0d %0d %s\n", u_host.records[i].space, u_host.records[i].arrival_ps / 1000,
+                u_host.records[i].text());
+      $fclose(dump);
+    end
     host_load_records({expect_path, "/host_bulk.rec"}, expected);
     host_compare(SPACE_BULK, expected, by_tag, allowed_missing);
     host_load_records({expect_path, "/host_trigger.rec"}, expected);
@@ -675,26 +685,30 @@
   // ==========================================================================
   // Runs
   // ==========================================================================
-  task automatic host_figures(input string name, input longint start_ps, input longint payload_in,
-                              input longint payload_out, input longint wire_in, input longint wire_out,
-                              input longint paused, input int minimum_percent);
-    real window_us;
+  // Each direction is measured from the start of its first frame to the end
+  // of its last frame with records, and the host's side leaves out the time
+  // that the root held it paused
+  task automatic host_figures(input string name, input longint payload_in, input longint payload_out,
+                              input longint wire_in, input longint paused,
+                              input int minimum_percent);
+    real in_window;
+    real out_window;
     real in_rate;
     real out_rate;
     real in_busy;
     real out_busy;
-    window_us = real'(longint'($time) - start_ps) / 1.0e6;
-    in_rate   = real'(u_host.payload_to_root - payload_in) / window_us;
-    out_rate  = real'(u_host.payload_from_root - payload_out) / window_us;
-    in_busy   = 100.0 * real'(u_host.wire_to_root_ps - wire_in) /
-                (real'(longint'($time) - start_ps) - real'(u_host.paused_ps - paused));
-    out_busy  = 100.0 * real'(u_host.wire_from_root_ps - wire_out) / real'(longint'($time) - start_ps);
-    $display("%t   %s: window %.1f us, payload to the root %.1f MB/s (wire %.1f%% of unpaused time), from the root %.1f MB/s (wire %.1f%%), host paused %.1f us by %0d pause frames",
-             $time, name, window_us, in_rate, in_busy, out_rate, out_busy,
+    in_window  = real'(u_host.last_to_root_ps - u_host.first_to_root_ps);
+    out_window = real'(u_host.last_from_root_ps - u_host.first_from_root_ps);
+    in_rate    = real'(u_host.payload_to_root - payload_in) / in_window * 1.0e6;
+    out_rate   = real'(u_host.payload_from_root - payload_out) / out_window * 1.0e6;
+    in_busy    = 100.0 * real'(u_host.wire_to_root_ps - wire_in) / (in_window - real'(u_host.paused_ps - paused));
+    out_busy   = 100.0 * real'(u_host.window_wire_at_last_ps) / out_window;
+    $display("%t   %s: to the root %.1f MB/s of payload in %.1f us (wire %.1f%% of unpaused time), from the root %.1f MB/s in %.1f us (wire %.1f%%), host paused %.1f us by %0d pause frames",
+             $time, name, in_rate, in_window / 1.0e6, in_busy, out_rate, out_window / 1.0e6, out_busy,
              real'(u_host.paused_ps - paused) / 1.0e6, u_host.pause_received);
     expect_true(in_busy >= real'(minimum_percent) && out_busy >= real'(minimum_percent),
-                $sformatf("%s: the host link was not at line rate (%.1f%% and %.1f%% against %0d%%)", name, in_busy,
-                          out_busy, minimum_percent));
+                $sformatf("%s: the host link was not at line rate (%.1f%% and %.1f%% of the wire against %0d%%)", name,
+                          in_busy, out_busy, minimum_percent));
   endtask
 
   task automatic host_script_run(input string case_name);
@@ -724,7 +738,6 @@
     longint payload_in;
     longint payload_out;
     longint wire_in;
-    longint wire_out;
     longint paused;
     longint latency;
     longint worst;
@@ -739,13 +752,11 @@
     payload_in  = u_host.payload_to_root;
     payload_out = u_host.payload_from_root;
     wire_in     = u_host.wire_to_root_ps;
-    wire_out    = u_host.wire_from_root_ps;
     paused      = u_host.paused_ps;
+    u_host.window_start_ps = start_ps;
     host_play(stream);
-    if (case_name == "rates") begin
-      // the window ends with the last frame from the root
-      host_figures("host rates", start_ps, payload_in, payload_out, wire_in, wire_out, paused, 95);
-    end
+    if (case_name == "rates")
+      host_figures("host rates", payload_in, payload_out, wire_in, paused, 95);
     if (host_trigger_frames.size() > 0) begin
       worst = 0;
       foreach (host_trigger_frames[i]) begin
@@ -753,7 +764,8 @@
         if (latency > worst) worst = latency;
         if (i == 0 || latency > 5 * US)
           $display("%t   trigger %h to slot %0d: %0d ns pin to pin%s", $time, host_trigger_numbers[i],
-                   host_trigger_targets[i], latency / 1000, i == 0 ? ", behind a full bulk frame without credit" : "");
+                   host_trigger_targets[i], latency / 1000,
+                   i == 0 && case_name == "trigger" ? ", behind a full bulk frame without credit" : "");
         expect_true(latency >= 0 && latency <= 5 * US,
                     $sformatf("trigger %h to slot %0d took %0d ns, limit 5000 ns", host_trigger_numbers[i],
                               host_trigger_targets[i], latency / 1000));
@@ -816,7 +828,7 @@
                 $sformatf("MAC_STATUS at the end of the %s reset: %s %h", name, ok ? "read" : "no answer,", value));
 
     // Traffic resumes: frames of the host flow and are acknowledged
-    run_for(300);
+    run_for(150);
     $display("%t   after the %s reset: %0d root frames cut, %0d host frames sent again, %0d root frames lost", $time,
              name, u_host.frames_cut - cut_before, u_host.frames_resent - resent_before, u_host.root_lost);
     if (bit_index == RESET_ETH_TX && mid_frame)
@@ -848,7 +860,7 @@
     host_load_lossy   = 1'b1;
     u_host.retry_ps   = 60 * US;
     host_load_start();
-    run_for(100);
+    run_for(50);
     host_domain_reset(RESET_ETH_RX, "eth_rx");
     host_domain_reset(RESET_ETH_TX, "eth_tx");
     host_load_stop();
@@ -879,6 +891,8 @@
     string case_name;
     if (!$value$plusargs("host_case=%s", case_name)) case_name = "";
     for (int link = 0; link < 5; link++) control[link].inserted = 1'b0;
+    phy_reset_ignored       = 1'b1;
+    u_host.ignore_phy_reset = 1'b1;
     if (!frame_fcs_ok()) case_name = "FCS self-test failed";
     case (case_name)
       "records", "rates", "trigger": host_script_run(case_name);

@@ -74,12 +74,13 @@ module tb_host_port;
   logic              tx_valid, tx_ready, tx_last;
   logic [31:0]       tx_data;
   logic [1:0]        tx_bytes;
+  logic [47:0]       mac_address;
 
   eth_mac #(.MAC_ADDRESS_RESET(ROOT_ADDRESS), .PHY_RESET_CYCLES(200)) u_mac (
     .core_clk, .core_rst_n, .eth_rx_clk (rxc), .eth_rx_rst_n, .eth_tx_clk, .eth_tx_rst_n,
     .eth_rx_ctl (rx_ctl), .eth_rxd (rxd), .eth_txc (txc), .eth_tx_ctl (tx_ctl), .eth_txd (txd),
     .eth_mdc (mdc), .eth_mdio_out (mdio_out), .eth_mdio_drive (mdio_drive), .eth_mdio_in (mdio_line),
-    .eth_reset_n (phy_reset_n),
+    .eth_reset_n (phy_reset_n), .mac_address (mac_address),
     .reg_sel (mac_sel), .reg_write (mac_write), .reg_addr (mac_addr), .reg_wdata (mac_wdata),
     .reg_ack (mac_ack), .reg_rdata (mac_rdata),
     .trigger_rx_valid (trig_valid), .trigger_rx_ready (trig_ready), .trigger_rx_data (trig_data),
@@ -124,7 +125,7 @@ module tb_host_port;
     .bulk_rx_valid (bulk_valid), .bulk_rx_ready (bulk_ready), .bulk_rx_data (bulk_data),
     .bulk_rx_last (bulk_last), .bulk_rx_bytes (bulk_bytes),
     .tx_valid, .tx_ready, .tx_data, .tx_last, .tx_bytes,
-    .mac_address (ROOT_ADDRESS),
+    .mac_address (mac_address),
     .src_valid, .src_ready, .src_sop, .src_eop, .src_kind, .src_desc, .src_data, .src_vc1_release,
     .snk_valid, .snk_ready, .snk_sop, .snk_eop, .snk_desc, .snk_data, .vc1_release, .vc1_release_port,
     .bus_req (host_req), .bus_write (host_write), .bus_addr (host_addr), .bus_wdata (host_wdata),

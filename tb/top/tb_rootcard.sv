@@ -75,9 +75,12 @@ module tb_rootcard;
   // The flash and LED pins have no model in this testbench
   wire unused_outputs = &{1'b0, flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n, led};
 
-  // Host and PHY on the RGMII and MDIO pins
+  // Host and PHY on the RGMII and MDIO pins. The product holds the PHY in
+  // reset for 14.6 ms after a core reset, so the host runs let the PHY
+  // models work through it.
   wire phy_mdio_drive;
   wire phy_mdio_value;
+  bit  phy_reset_ignored = 1'b0;
 
   assign eth_mdio = phy_mdio_drive ? phy_mdio_value : 1'bz;
 
@@ -95,7 +98,7 @@ module tb_rootcard;
     .mdc          (eth_mdc),
     .mdio         (eth_mdio),
     .master_drive (1'b0),
-    .phy_reset_n  (eth_reset_n),
+    .phy_reset_n  (eth_reset_n || phy_reset_ignored),
     .drive        (phy_mdio_drive),
     .value        (phy_mdio_value)
   );
