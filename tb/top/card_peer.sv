@@ -54,6 +54,7 @@ class card_peer;
 
   // Sources whose TLPs may be missing here, because one end was pulled
   bit             lenient [8];
+  bit             completer_on;
   string          mistake;
   longint         credit_due [$];
   int             arrivals;
@@ -118,6 +119,7 @@ class card_peer;
     running        = 1'b0;
     ran_dry        = 1'b0;
     dry_at         = 0;
+    completer_on   = 1'b1;
     mistake        = "";
     arrivals       = 0;
     passed_reads   = 0;
@@ -361,7 +363,7 @@ class card_peer;
     end
     if (tlp.space == 0 && kind < 2 && source < 5) order_arrived(source, kind);
     if (kind == 2) answer_arrived(tlp, source);
-    else if (kind == 1 && tlp.space == 0) read_arrived(tlp);
+    else if (kind == 1 && tlp.space == 0 && completer_on) read_arrived(tlp);
     else if (kind == 0 && tlp.space == 0) write_arrived(tlp);
 
     if (source == CROSSBAR) return;
@@ -692,26 +694,26 @@ class card_peer;
   // ==========================================================================
   // Payload in MB/s over a window, each TLP's payload spread over its time
   // on the wire
-  static function real spread(longint starts [$], longint ends [$], int payloads [$], longint window_start, longint window_end);
+  static function real spread(longint starts [$], longint ends [$], int payloads [$], longint opened, longint closed);
     real    bytes;
     longint low;
     longint high;
     bytes = 0.0;
     foreach (starts[i]) begin
-      if (ends[i] <= window_start || starts[i] >= window_end || ends[i] <= starts[i]) continue;
-      low  = starts[i] < window_start ? window_start : starts[i];
-      high = ends[i] > window_end ? window_end : ends[i];
+      if (ends[i] <= opened || starts[i] >= closed || ends[i] <= starts[i]) continue;
+      low  = starts[i] < opened ? opened : starts[i];
+      high = ends[i] > closed ? closed : ends[i];
       bytes += real'(payloads[i]) * real'(high - low) / real'(ends[i] - starts[i]);
     end
-    return bytes * 1.0e6 / real'(window_end - window_start);
+    return bytes * 1.0e6 / real'(closed - opened);
   endfunction
 
-  function real sent_rate(longint window_start, longint window_end);
-    return spread(sent_start, sent_end, sent_payload, window_start, window_end);
+  function real sent_rate(longint opened, longint closed);
+    return spread(sent_start, sent_end, sent_payload, opened, closed);
   endfunction
 
-  function real received_rate(longint window_start, longint window_end);
-    return spread(arrived_start, arrived_end, arrived_payload, window_start, window_end);
+  function real received_rate(longint opened, longint closed);
+    return spread(arrived_start, arrived_end, arrived_payload, opened, closed);
   endfunction
 
 endclass

@@ -10,7 +10,8 @@ TB_MODEL      := $(TB_DIR)/link_code_pkg.sv $(TB_DIR)/card_tlp.sv $(TB_DIR)/card
 TB_INCLUDES   := $(TB_DIR)/system_peer.svh $(TB_DIR)/system_host.svh
 TB_SOURCES    := $(TB_DIR)/link_code_pkg.sv $(TB_DIR)/register_map_pkg.sv $(TB_DIR)/card_tlp.sv \
                  $(TB_DIR)/card_link_model.sv $(TB_DIR)/card_peer.sv $(TB_DIR)/slot_card_model.sv \
-                 $(TB_DIR)/tb_jtag_master.sv $(TB_DIR)/tb_rootcard.sv
+                 $(TB_DIR)/tb_jtag_master.sv $(TB_DIR)/host_frame_pkg.sv $(TB_DIR)/host_model.sv \
+                 $(TB_DIR)/mdio_phy_model.sv $(TB_DIR)/tb_rootcard.sv
 TB_LISTS      := rtl/files.f sim/prims/files.f
 TB_DESIGN      = $(shell sed -e 's@//.*@@' $(TB_LISTS) 2>/dev/null | grep -v '^[-+]')
 TB_RUN        := $(PYTHON) $(TB_DIR)/run_sim.py --list $(TB_DIR)/test_list.txt --jobs 2
@@ -23,12 +24,13 @@ TB_FLAGS      := -I$(TB_DIR) --timing --no-sched-zero-delay --timescale 1ps/1ps 
 TB_VERILATOR  := verilator --binary $(TB_FLAGS) -j 2 -O2 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
                  $(TB_DIR)/tb.vlt
 
-.PHONY: sim-build sim-short sim-long sim-lint sim-card-pair sim-gate gate-smoke sim-4state coverage
+.PHONY: sim-build sim-short sim-long sim-lint sim-card-pair sim-host-port sim-gate gate-smoke sim-4state coverage
 
 # The traffic runs of the short suite read the scripts made by traffic-scripts,
 # the peer runs the send lists made by peer-scripts
 include $(TB_DIR)/traffic.mk
 include $(TB_DIR)/peer.mk
+include $(TB_DIR)/host.mk
 
 # ============================================================================
 # Slot-card model against itself in the root role
@@ -42,6 +44,27 @@ $(TB_BUILD)/pair/Vtb_card_pair: $(TB_MODEL) $(TB_DIR)/tb_card_pair.sv $(TB_DIR)/
 sim-card-pair: $(TB_BUILD)/pair/Vtb_card_pair
 	$< > $(TB_BUILD)/pair/run.log 2>&1 || { tail -n 30 $(TB_BUILD)/pair/run.log; exit 1; }
 	@grep -E "PASS|FAIL|passed" $(TB_BUILD)/pair/run.log
+
+# ============================================================================
+# Host model against the MAC and host bridge
+# ============================================================================
+HOST_PORT_SOURCES := $(TB_DIR)/host_frame_pkg.sv $(TB_DIR)/host_model.sv $(TB_DIR)/mdio_phy_model.sv
+HOST_PORT_DESIGN  := rtl/common/sync_bit.sv rtl/common/cdc_reset_side.sv rtl/common/cdc_reset_join.sv \
+                     rtl/common/cdc_handshake.sv rtl/common/async_fifo_body.sv \
+                     $(shell grep -v '^//' rtl/eth/eth.f) sim/prims/DELAYF.sv sim/prims/IDDRX1F.sv \
+                     sim/prims/ODDRX1F.sv rtl/regs/bus_slice.sv rtl/host/reg_arbiter.sv rtl/host/host_reads.sv \
+                     rtl/host/host_rx.sv rtl/host/host_trigger_rx.sv rtl/host/host_tx.sv rtl/host/host_bridge.sv
+
+$(TB_BUILD)/hostport/Vtb_host_port: $(HOST_PORT_SOURCES) $(TB_DIR)/tb_host_port.sv $(HOST_PORT_DESIGN) $(TB_DIR)/tb.vlt
+	@mkdir -p $(TB_BUILD)/hostport
+	$(TB_VERILATOR) --top-module tb_host_port --Mdir $(TB_BUILD)/hostport -o Vtb_host_port \
+	  $(HOST_PORT_DESIGN) $(HOST_PORT_SOURCES) $(TB_DIR)/tb_host_port.sv > $(TB_BUILD)/hostport/build.log 2>&1 \
+	  || { tail -n 40 $(TB_BUILD)/hostport/build.log; exit 1; }
+
+sim-host-port: $(TB_BUILD)/hostport/Vtb_host_port
+	$< > $(TB_BUILD)/hostport/run.log 2>&1 || { tail -n 30 $(TB_BUILD)/hostport/run.log; exit 1; }
+	@grep -q "^PASS tb_host_port$$" $(TB_BUILD)/hostport/run.log || { tail -n 30 $(TB_BUILD)/hostport/run.log; exit 1; }
+	@grep -E "MB/s|paused|PASS" $(TB_BUILD)/hostport/run.log
 
 # ============================================================================
 # Root card testbench
@@ -75,10 +98,11 @@ $(TB_TRAFFIC): $(TB_SOURCES) $(TB_INCLUDES) $(TB_DIR)/tb.vlt $(TB_LISTS) $(TB_DE
 
 sim-build: $(TB_PRODUCT) $(TB_BRINGUP) $(TB_TRAFFIC)
 
-sim-short: sim-card-pair traffic-scripts peer-scripts $(TB_PRODUCT) $(TB_BRINGUP) $(TB_TRAFFIC)
+sim-short: sim-card-pair sim-host-port traffic-scripts peer-scripts host-scripts $(TB_PRODUCT) $(TB_BRINGUP) \
+           $(TB_TRAFFIC)
 	$(TB_RUN) $(TB_BINARIES) --suite short --out $(TB_BUILD)/short
 
-sim-long: sim-card-pair peer-scripts $(TB_PRODUCT) $(TB_BRINGUP) $(TB_TRAFFIC)
+sim-long: sim-card-pair peer-scripts host-scripts $(TB_PRODUCT) $(TB_BRINGUP) $(TB_TRAFFIC)
 	$(TB_RUN) $(TB_BINARIES) --suite long --out $(TB_BUILD)/long
 
 # Testbench sources with every warning on; the design has its own lint
@@ -114,7 +138,7 @@ $(TB_BUILD)/coverage/traffic/V$(TB_TOP): $(TB_SOURCES) $(TB_INCLUDES) $(TB_DIR)/
 
 # The coverage is summed even when a test fails, and the target then fails
 coverage: $(TB_BUILD)/coverage/product/V$(TB_TOP) $(TB_BUILD)/coverage/bringup/V$(TB_TOP) \
-          $(TB_BUILD)/coverage/traffic/V$(TB_TOP) traffic-scripts peer-scripts
+          $(TB_BUILD)/coverage/traffic/V$(TB_TOP) traffic-scripts peer-scripts host-scripts
 	rm -rf $(TB_BUILD)/coverage/runs
 	status=0; \
 	$(TB_RUN) --binary product=$(TB_BUILD)/coverage/product/V$(TB_TOP) \

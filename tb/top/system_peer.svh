@@ -562,6 +562,59 @@
   endtask
 
   // ==========================================================================
+  // Peer writes and the host at line rate together
+  // ==========================================================================
+  // The host load writes 1 KB to every slot and reads 1 KB from every slot,
+  // and the host side's slot memories answer its reads, so the peer lists
+  // of this run hold writes only and the card completer stays off. The
+  // payload of each link counts the host's TLPs with the peer ones.
+  task automatic peer_combined();
+    bit     ok;
+    bit     met;
+    bit     settled;
+    int     window_us;
+    longint host_in;
+    longint host_out;
+    longint window_start;
+    begin_test($sformatf("peer rates with the host at line rate, %0d-byte payload", peer_mps));
+    peer_load_prepare(ok);
+    if (!$value$plusargs("peer_window_us=%d", window_us)) window_us = long_run ? 1000 : 40;
+    if (ok) begin
+      for (int link = 0; link < 5; link++) peer[link].completer_on = 1'b0;
+      fork
+        slot_memories();
+        host_load();
+      join_none
+      host_load_start();
+      peer_load_start();
+      run_for(40);
+      host_in      = u_host.payload_to_root;
+      host_out     = u_host.payload_from_root;
+      window_start = longint'($time);
+      peer_rate_window(window_us, long_run ? "combined long" : "combined short", met);
+      host_in  = u_host.payload_to_root - host_in;
+      host_out = u_host.payload_from_root - host_out;
+      $display("%t   host payload in the window: %0.2f MB/s to the root, %0.2f MB/s from the root", $time,
+               real'(host_in) * 1.0e6 / real'(longint'($time) - window_start),
+               real'(host_out) * 1.0e6 / real'(longint'($time) - window_start));
+      $display("%t   rate target %s", $time, met ? "met" : "missed");
+      expect_true(host_in > 0 && host_out > 0, "the host load did not run in the window");
+      peer_load_stop();
+      host_load_stop();
+      peer_load_settle(2000, settled);
+      $display("%t   load %s", $time, settled ? "settled" : "did not settle");
+      peer_load_results();
+      $display("%t   host load: %0d writes, %0d reads, %0d reads failed; %0d host TLPs at the cards", $time,
+               host_load_writes, host_load_reads, host_load_errors,
+               peer[0].host_arrivals + peer[1].host_arrivals + peer[2].host_arrivals + peer[3].host_arrivals +
+               peer[4].host_arrivals);
+      expect_true(host_load_errors == 0, $sformatf("%0d host reads failed", host_load_errors));
+      expect_true(u_host.errors == 0, $sformatf("host model counted %0d errors", u_host.errors));
+    end
+    end_test();
+  endtask
+
+  // ==========================================================================
   // Selection
   // ==========================================================================
   task automatic test_peer();
@@ -569,12 +622,17 @@
     string run;
     for (int link = 0; link < 5; link++) control[link].inserted = 1'b0;
     if (!$value$plusargs("peer_run=%s", run)) run = "";
+
+    // The PHY reset of 14.6 ms after a core reset is left out, as in the host runs
+    phy_reset_ignored       = 1'b1;
+    u_host.ignore_phy_reset = 1'b1;
     peer_bring_up(up);
     if (!up) return;
     case (run)
       "rates":   peer_rates();
       "trigger": peer_trigger();
       "pull":    peer_pull();
+      "combined": peer_combined();
       default: begin
         begin_test("peer");
         test_error($sformatf("no peer run '%s'", run));
