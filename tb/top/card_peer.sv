@@ -52,8 +52,11 @@ class card_peer;
   int             chain_tail [int];
   int             matched_from [int];
 
-  // Sources whose TLPs may be missing here, because one end was pulled
+  // Sources that were pulled, or every source once this card was, and the
+  // streams that may lose one run of TLPs at the present pull
   bit             lenient [8];
+  int             gap_allowed [int];
+  int             skipped_from [int];
   bit             completer_on;
   string          mistake;
   longint         credit_due [$];
@@ -390,13 +393,17 @@ class card_peer;
       return;
     end
 
-    // A card that was pulled may have lost any of its TLPs, but what arrives
-    // keeps its order
-    if (lenient[source]) begin
+    // A stream through a pulled card may lose one run of TLPs at the pull,
+    // but what arrives keeps its order
+    if (gap_allowed.exists(key) && gap_allowed[key] > 0) begin
       for (int next = expect_link[at]; next >= 0; next = expect_link[next]) begin
         if (expect_text[next] == text) begin
-          for (int skip = at; skip != next; skip = expect_link[skip]) skipped++;
-          chain_head[key] = expect_link[next];
+          for (int skip = at; skip != next; skip = expect_link[skip]) begin
+            skipped++;
+            skipped_from[key] = skipped_from.exists(key) ? skipped_from[key] + 1 : 1;
+          end
+          gap_allowed[key]  = 0;
+          chain_head[key]   = expect_link[next];
           matched++;
           matched_from[key] = matched_from.exists(key) ? matched_from[key] + 1 : 1;
           return;
@@ -406,6 +413,23 @@ class card_peer;
     mismatches++;
     error($sformatf("TLP from port %0d channel %0d kind %0d differs from its expected stream:\n  expected %s\n  received %s",
                     source, key / 4 % 2, key % 4, expect_text[at].substr(0, 95), text.substr(0, 95)));
+  endfunction
+
+  // One run of TLPs may go missing from the streams of a source, or of
+  // every source with -1, until the next pull
+  function void allow_gap(int source);
+    foreach (chain_head[key]) if (source < 0 || key / 8 == source) gap_allowed[key] = 1;
+    if (source >= 0) lenient[source] = 1'b1;
+    else for (int port = 0; port < 8; port++) lenient[port] = 1'b1;
+  endfunction
+
+  function void clear_gaps();
+    gap_allowed.delete();
+  endfunction
+
+  // TLPs of a stream accounted for: arrived, or lost at a pull
+  function int delivered(int key);
+    return (matched_from.exists(key) ? matched_from[key] : 0) + (skipped_from.exists(key) ? skipped_from[key] : 0);
   endfunction
 
   // Every line of every stream has arrived, apart from a pulled card's

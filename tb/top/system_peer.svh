@@ -431,6 +431,9 @@
           count++;
           total += latency;
           if (latency > worst[kind]) worst[kind] = latency;
+          if (latency > PEER_TRIGGER_LIMIT * 9 / 10)
+            $display("%t   round %0d (%s): trigger from card %0d to card %0d took %0d ns pin to pin", $time,
+                     round_number, names[kind], source, target, latency / 1000);
           if (latency > PEER_TRIGGER_LIMIT || latency <= 0) begin
             over++;
             test_error($sformatf("round %0d (%s): trigger from card %0d to card %0d took %0d ns pin to pin",
@@ -485,6 +488,7 @@
     bit          up;
     bit          ready;
     int          exits [5];
+    int          earlier;
     logic [31:0] downs [5];
     logic [31:0] value;
     string       name;
@@ -497,11 +501,14 @@
     expect_true(found, $sformatf("card %0d: no moment with TLPs on the wire both ways and reads open to and from it",
                                  victim));
     $display("%t   card %0d %s with %0d reads of its own open", $time, victim, name, peer[victim].read_left.size());
+    // Streams through the victim may lose one run of TLPs now, and nothing
+    // that the other cards sent each other before the pull may go missing
     peer_pulled[victim] = 1'b1;
     for (int link = 0; link < 5; link++) begin
-      peer[link].lenient[victim] = 1'b1;
-      if (link == victim) for (int source = 0; source < 8; source++) peer[link].lenient[source] = 1'b1;
+      peer[link].clear_gaps();
+      peer[link].allow_gap(link == victim ? -1 : victim);
     end
+    peer_count_sent();
     if (pull) control[victim].inserted = 1'b0;
     else      control[victim].clock_enabled = 1'b0;
     wait_links(5'h01 << victim, 1'b0, 100, down);
@@ -527,6 +534,24 @@
     expect_true(value != downs[victim], $sformatf("link %0d did not count its link-down", victim));
     $display("%t   card %0d back in L0", $time, victim);
     run_for(20);
+    earlier = 0;
+    for (int target = 0; target < 5; target++) begin
+      if (target == victim) continue;
+      for (int source = 0; source < 5; source++) begin
+        if (source == victim || source == target) continue;
+        for (int vc = 0; vc < 2; vc++)
+          for (int kind = 0; kind < 3; kind++) begin
+            earlier += peer_sent_to[source][target][vc][kind];
+            expect_true(peer[target].delivered(card_peer::stream_key(source, vc, kind)) >=
+                        peer_sent_to[source][target][vc][kind],
+                        $sformatf("card %0d: %0d of the %0d channel %0d kind %0d TLPs that card %0d sent it before card %0d was %s arrived",
+                                  target, peer[target].delivered(card_peer::stream_key(source, vc, kind)),
+                                  peer_sent_to[source][target][vc][kind], vc, kind, source, victim, name));
+          end
+      end
+    end
+    $display("%t   %0d TLPs that the other cards sent each other before card %0d was %s all arrived", $time, earlier,
+             victim, name);
   endtask
 
   task automatic peer_pull();
