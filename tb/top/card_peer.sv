@@ -56,6 +56,7 @@ class card_peer;
   // streams that may lose one run of TLPs at the present pull
   bit             lenient [8];
   int             gap_allowed [int];
+  longint         gap_closes [int];
   int             skipped_from [int];
   bit             completer_on;
   string          mistake;
@@ -387,6 +388,7 @@ class card_peer;
     end
     at = chain_head[key];
     if (expect_text[at] == text) begin
+      if (gap_allowed.exists(key) && longint'($time) >= gap_closes[key]) gap_allowed[key] = 0;
       chain_head[key] = expect_link[at];
       matched++;
       matched_from[key] = matched_from.exists(key) ? matched_from[key] + 1 : 1;
@@ -402,7 +404,7 @@ class card_peer;
             skipped++;
             skipped_from[key] = skipped_from.exists(key) ? skipped_from[key] + 1 : 1;
           end
-          gap_allowed[key]  = 0;
+          gap_allowed[key]--;
           chain_head[key]   = expect_link[next];
           matched++;
           matched_from[key] = matched_from.exists(key) ? matched_from[key] + 1 : 1;
@@ -415,16 +417,22 @@ class card_peer;
                     source, key / 4 % 2, key % 4, expect_text[at].substr(0, 95), text.substr(0, 95)));
   endfunction
 
-  // One run of TLPs may go missing from the streams of a source, or of
-  // every source with -1, until the next pull
+  // One more run of TLPs may go missing from the streams of a source, or of
+  // every source with -1. The allowance ends at the first TLP of the stream
+  // that arrives in order after close_gap, once the pulled card is back.
   function void allow_gap(int source);
-    foreach (chain_head[key]) if (source < 0 || key / 8 == source) gap_allowed[key] = 1;
+    foreach (chain_head[key]) begin
+      if (!(source < 0 || key / 8 == source)) continue;
+      gap_allowed[key] = gap_allowed.exists(key) ? gap_allowed[key] + 1 : 1;
+      gap_closes[key]  = 64'h3FFF_FFFF_FFFF_FFFF;
+    end
     if (source >= 0) lenient[source] = 1'b1;
     else for (int port = 0; port < 8; port++) lenient[port] = 1'b1;
   endfunction
 
-  function void clear_gaps();
-    gap_allowed.delete();
+  function void close_gap(int source, longint moment);
+    foreach (gap_allowed[key])
+      if ((source < 0 || key / 8 == source) && gap_closes[key] > moment) gap_closes[key] = moment;
   endfunction
 
   // TLPs of a stream accounted for: arrived, or lost at a pull

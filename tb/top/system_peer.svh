@@ -504,10 +504,7 @@
     // Streams through the victim may lose one run of TLPs now, and nothing
     // that the other cards sent each other before the pull may go missing
     peer_pulled[victim] = 1'b1;
-    for (int link = 0; link < 5; link++) begin
-      peer[link].clear_gaps();
-      peer[link].allow_gap(link == victim ? -1 : victim);
-    end
+    for (int link = 0; link < 5; link++) peer[link].allow_gap(link == victim ? -1 : victim);
     peer_count_sent();
     if (pull) control[victim].inserted = 1'b0;
     else      control[victim].clock_enabled = 1'b0;
@@ -533,6 +530,11 @@
     read_register(link_register(victim, LINK_LINK_DOWNS), value);
     expect_true(value != downs[victim], $sformatf("link %0d did not count its link-down", victim));
     $display("%t   card %0d back in L0", $time, victim);
+
+    // What the victim sent before the pull and the others sent to it has
+    // drained 50 us after its return
+    for (int link = 0; link < 5; link++)
+      peer[link].close_gap(link == victim ? -1 : victim, longint'($time) + 50 * longint'(US));
     run_for(20);
     earlier = 0;
     for (int target = 0; target < 5; target++) begin
