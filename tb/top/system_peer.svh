@@ -125,9 +125,7 @@
     end
     if (ok && peer_mistake == "drop") peer[3].mistake = "drop";
 
-    // A card that sends an AOS every 2 us, and cards that return their VC1
-    // credit only 6 us after each trigger
-    if (ok && peer_mistake == "slow") control[0].aos_interval_us = 2;
+    // Cards that return their VC1 credit only 6 us after each trigger
     if (ok && peer_mistake == "hold") for (int link = 0; link < 5; link++) peer[link].mistake = "hold";
   endtask
 
