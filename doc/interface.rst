@@ -540,8 +540,9 @@ driven over the register bus (Root Card Specification, section 8.3), and the
 crossbar sees every link down. Its source presents transfers to the link's
 transmit assembler, and its sink takes every transfer that the link's
 receive path presents. The product image has no traffic port. Its
-transaction blocks keep the event counters at 28h to 3Ch, and the other
-registers of the port read 0.
+transaction blocks keep the event counters at 28h to 3Ch, SOURCE_CONTROL
+and SINK_CONTROL keep their hold bits without effect, and SOURCE_DESC,
+SOURCE_SEED, SOURCE_STATUS, SINK_TRANSFERS and SINK_SIGNATURE read 0.
 
 The source keeps one queue per channel. Each entry is a descriptor as in
 section 2.2 and a 32-bit seed, and payload DW k of the transfer is
@@ -661,8 +662,9 @@ Path                                       Cycles  Notes
 =========================================  ======  ==========================================
 receive path to crossbar input             2       each cycle, when neither stage waits
 crossbar output to transmit assembler      2       each cycle, when neither stage waits
-last cycle to next descriptor on one port  6       at the earliest, 2 without the stages,
-                                                   because each stage empties first
+last cycle to next descriptor on one port  8       at the earliest, in the unit testbench
+                                                   (unit-slice), because each stage
+                                                   empties first
 vc1_release of an assembler to crossbar    2
 in_vc1_release of crossbar to link layer   2       so a VC1 credit returns 4 cycles later
                                                    than at the crossbar's own port
@@ -871,6 +873,10 @@ are:
   which lk_link_up is seen asserted.
 * lk_link_up, lk_link_reset and lk_recovery are registered and follow the
   LTSSM state a cycle late.
+* Between two periods in L0, lk_link_reset is asserted at both ends of the
+  link or at neither, so the two link layers clear their sequence numbers
+  and credits together. An end that finds the other end coming back the
+  other way goes to Detect before L0 (Root Card Specification, section 2.4).
 
 3.6 Descriptor Store and Link Errors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1044,6 +1050,9 @@ training of a slot link while a VC1         the flow-control initialization wait
 transfer of that slot waits at an egress    the transfer is granted or discarded
 two links going down in one cycle           each is handled as if alone, and completions
                                             between them are discarded
+one end of a slot link back through Detect  both ends go to Detect before L0, so both link
+while the other is in Recovery              layers clear their sequence numbers and credits
+                                            (Root Card Specification, section 2.4)
 Ack or Nak of one space during a replay     the acknowledged TLPs are purged at once, the
 of that space                               TLP on the wire is finished, and a Nak
                                             restarts the replay at the next boundary

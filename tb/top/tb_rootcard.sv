@@ -770,11 +770,17 @@ module tb_rootcard;
       wait_links(hit, 1'b1, 1500, up);
       expect_true(up, $sformatf("links %b did not return to L0 after the %s reset", hit, name));
 
-      // Every link behind the reset retrains, which its card sees
+      // Every link behind the reset retrains, which its card sees. The root
+      // went through Detect, so after a gear reset the card must have too,
+      // or its link layer would keep what the root's has cleared.
       for (int link = 0; link < 5; link++)
-        if (hit[link])
+        if (hit[link]) begin
           expect_true(card[link].l0_exits != card_opened[link].l0_exits,
                       $sformatf("card %0d stayed in L0 through the %s reset", link, name));
+          if (bit_index != RESET_CORE)
+            expect_true(card[link].detect_entries != card_opened[link].detect_entries,
+                        $sformatf("card %0d came back without Detect after the %s reset", link, name));
+        end
       open_window(hit);
     end
     run_for(settle_us);
@@ -900,6 +906,44 @@ module tb_rootcard;
     expect_true(value[2:0] == 3'b111, $sformatf("STATUS %h: PLL lock or edge clocks missing", value));
     read_register(GLOBAL_SLOT_STATUS, value);
     expect_true(value[4:0] == 5'h1F && value[12:8] == 5'h1F, $sformatf("SLOT_STATUS %h", value));
+    end_test();
+  endtask
+
+  // ==========================================================================
+  // Shared units of the product, reached through the register arbiter
+  // ==========================================================================
+  // Reset values, a window written and read back, the statistics of a clean
+  // bring-up and the first address past the shared range
+  task automatic test_shared();
+    logic [31:0] value;
+    begin_test("shared units");
+    read_register(XB_STATUS, value);
+    expect_true(value[4:0] == 5'h1F, $sformatf("XB_STATUS %h: not every link up at the crossbar", value));
+    write_register(XB_WINDOW_BASE_LOW, 32'h1234_5678);
+    read_register(XB_WINDOW_BASE_LOW, value);
+    expect_true(value == 32'h1234_5000, $sformatf("WINDOW_BASE_LOW 0 reads %h after 12345678h", value));
+    write_register(XB_WINDOW_BASE_LOW, 32'h0);
+    read_register(MAC_ADDRESS_LOW, value);
+    expect_true(value == 32'h0000_0001, $sformatf("MAC_ADDRESS low %h", value));
+    read_register(MAC_ADDRESS_HIGH, value);
+    expect_true(value == 32'h0000_0200, $sformatf("MAC_ADDRESS high %h", value));
+    read_register(MAC_STATUS, value);
+    expect_true(value[1:0] == 2'b11 && !value[3],
+                $sformatf("MAC_STATUS %h: Ethernet sides not running or PHY out of reset", value));
+    read_register(HOST_ADDRESS_LOW, value);
+    expect_true(value == 32'hFFFF_FFFF, $sformatf("HOST_ADDRESS_LOW %h", value));
+    read_register(HOST_ADDRESS_HIGH, value);
+    expect_true(value == 32'h0000_FFFF, $sformatf("HOST_ADDRESS_HIGH %h", value));
+    read_register(FLASH_GOLDEN_END, value);
+    expect_true(value == 32'h0040_0000, $sformatf("GOLDEN_END %h", value));
+    for (int link = 0; link < 5; link++) begin
+      for (int offset = 4; offset < 16; offset += 4) begin
+        read_register(STATS_BASE + 16'(link * 'h40 + offset), value);
+        expect_true(value == 32'h0, $sformatf("statistics of link %0d at %0h: %0d events", link, offset, value));
+      end
+    end
+    read_register(SHARED_END, value);
+    expect_true(value == UNMAPPED_VALUE, $sformatf("read of %h past the shared units gave %h", SHARED_END, value));
     end_test();
   endtask
 
@@ -1297,7 +1341,7 @@ module tb_rootcard;
   endtask
 
   // The root advertises 32 headers per VC0 class, 8 KB for posted data and
-  // completions, and one VC1 posted TLP of one DW (Root Card
+  // 4 KB for completions, and one VC1 posted TLP of one DW (Root Card
   // Specification, section 6.1)
   task automatic check_root_initfc(input int link);
     card_link_model model;
@@ -1312,7 +1356,7 @@ module tb_rootcard;
     expect_true(model.root_initfc_complete(), $sformatf("card %0d did not receive every InitFC of the root", link));
     expect_true(model.root_init_header[0][0] == 32 && model.root_init_header[0][1] == 32 &&
                 model.root_init_header[0][2] == 32 && model.root_init_data[0][0] == 512 &&
-                model.root_init_data[0][2] == 512 && model.root_init_header[1][0] == 1 &&
+                model.root_init_data[0][2] == 256 && model.root_init_header[1][0] == 1 &&
                 model.root_init_data[1][0] == 1, $sformatf("link %0d root InitFC values differ from the specification", link));
   endtask
 
@@ -2095,6 +2139,7 @@ module tb_rootcard;
       if (linked) begin
         if (selected("train"))       test_train();
         if (selected("registers"))   test_registers();
+        if (selected("shared"))      test_shared();
         if (selected("checkers"))    test_checkers();
         if (selected("drift"))       test_drift(long_run ? 5'h1F : 5'b10001);
         if (selected("clocks"))      test_clock_counts();

@@ -71,8 +71,8 @@ MUTANTS = {
         "vc1", BACK_TO_BACK),
     "request_passes_posted": (
         "rx_queue.sv",
-        "assign request_front    = posted_waiting ? posted_marks[posted_head][0]",
-        "assign request_front    = 1'b0 ? posted_marks[posted_head][0]",
+        "assign eligible[KIND_NP]  = posted_waiting ? header_read_pointer[KIND_NP] != posted_marks",
+        "assign eligible[KIND_NP]  = 1'b0 ? header_read_pointer[KIND_NP] != posted_marks",
         "stream", STALLED),
     "scan_poison_lost": (
         "rx_queue.sv",
@@ -83,6 +83,16 @@ MUTANTS = {
         "rx_queue.sv",
         "5'((current_beats + 7'd3) >> 2)",
         "5'((current_beats + 7'd2) >> 2)",
+        "basic", BACK_TO_BACK),
+    "completion_ring_overrun": (
+        "rx_queue.sv",
+        "data_free[1]  = 11'(10'(data_read_pointer[1] - data_write_pointer[1]) ^ 10'(COMPLETION_WORDS));",
+        "data_free[1]  = (data_read_pointer[1] - data_write_pointer[1]) ^ 11'(POSTED_WORDS);",
+        "room", BACK_TO_BACK),
+    "beat_flag_early": (
+        "rx_queue.sv",
+        "beats_last <= beats_left == 7'd2;",
+        "beats_last <= beats_left == 7'd3;",
         "basic", BACK_TO_BACK),
     "no_flush": (
         "rx_queue.sv",
