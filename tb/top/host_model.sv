@@ -314,11 +314,11 @@ module host_model
 
   initial reset_spaces();
 
-  function automatic host_frame make_frame(input int space, input int sequence_number, input logic [31:0] words[$]);
+  function automatic host_frame make_frame(input int space, input int sequence_number, input logic [31:0] content[$]);
     host_frame frame;
     int        count;
     frame = new();
-    count = 4 * words.size();
+    count = 4 * content.size();
     for (int i = 5; i >= 0; i--) frame.bytes.push_back(ROOT_ADDRESS[8*i +: 8]);
     for (int i = 5; i >= 0; i--) frame.bytes.push_back(HOST_ADDRESS[8*i +: 8]);
     frame.bytes.push_back(ETHERTYPE_HOST[15:8]);
@@ -338,8 +338,8 @@ module host_model
     end
     frame.bytes.push_back(8'h00);
     frame.bytes.push_back(8'h00);
-    foreach (words[i])
-      for (int b = 3; b >= 0; b--) frame.bytes.push_back(words[i][8*b +: 8]);
+    foreach (content[i])
+      for (int b = 3; b >= 0; b--) frame.bytes.push_back(content[i][8*b +: 8]);
     while (frame.bytes.size() < 60) frame.bytes.push_back(8'h00);
     frame.space           = space;
     frame.sequence_number = sequence_number;
@@ -347,10 +347,10 @@ module host_model
   endfunction
 
   // A frame of records in the next sequence number of its space
-  function automatic host_frame send_records(input int space, input logic [31:0] words[$],
+  function automatic host_frame send_records(input int space, input logic [31:0] content[$],
                                              input int payload_bytes = 0);
     host_frame frame;
-    frame = make_frame(space, next_send[space], words);
+    frame = make_frame(space, next_send[space], content);
     frame.payload_bytes = payload_bytes;
     next_send[space] = (next_send[space] + 1) % 65536;
     if (unacked[space].size() == 0) progress_ps[space] = longint'($time);
@@ -361,10 +361,10 @@ module host_model
 
   // A frame outside the sequence rules: an acknowledge-only frame, a wrong
   // SEQ or a damaged frame
-  function automatic host_frame send_other(input int space, input int sequence_number, input logic [31:0] words[$],
+  function automatic host_frame send_other(input int space, input int sequence_number, input logic [31:0] content[$],
                                            input bit corrupt = 1'b0);
     host_frame frame;
-    frame = make_frame(space, sequence_number, words);
+    frame = make_frame(space, sequence_number, content);
     frame.corrupt = corrupt;
     outgoing.push_back(frame);
     return frame;
@@ -401,7 +401,7 @@ module host_model
     host_record  record;
     int          kind;
     int          count;
-    int          words;
+    int          total;
     int          at;
     int          span;
     logic [47:0] destination;
@@ -450,17 +450,17 @@ module host_model
     next_root[kind] = (int'(frame.field16(16)) + 1) % 65536;
 
     // Records, one at a time
-    words = count / 4;
+    total = count / 4;
     at    = 0;
-    while (at < words) begin
+    while (at < total) begin
       record = new();
       record.space        = kind;
       record.arrival_ps   = frame.end_ps;
       record.frame_number = root_frames[kind];
       record.words.push_back(frame.word(26 + 4 * at));
       span = record_words(record.words[0]);
-      if (span < 0 || at + 1 + span > words) begin
-        fail($sformatf("record %08h cut at word %0d of %0d", record.words[0], at, words));
+      if (span < 0 || at + 1 + span > total) begin
+        fail($sformatf("record %08h cut at word %0d of %0d", record.words[0], at, total));
         return;
       end
       for (int k = 1; k <= span; k++) record.words.push_back(frame.word(26 + 4 * (at + k)));

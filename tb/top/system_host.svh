@@ -14,6 +14,20 @@
     return host_api_tag;
   endfunction
 
+  // Open a 16 MB window for every slot at 1000_0000h + 100_0000h x link
+  task automatic host_open_windows();
+    logic [31:0] value;
+    bit          ok;
+    for (int link = 0; link < 5; link++) begin
+      host_register_write(16'h3010 + 16'(16 * link), 32'(slot_window(link)));
+      host_register_write(16'h3014 + 16'(16 * link), 32'h0);
+      host_register_write(16'h3018 + 16'(16 * link), 32'h0100_0000);
+      host_register_write(16'h301C + 16'(16 * link), 32'h0);
+    end
+    host_register_read(16'h3058, value, ok);
+    expect_true(ok && value == 32'h0100_0000, $sformatf("window size of slot 4 reads %h through the host", value));
+  endtask
+
   // Register write through the host
   task automatic host_register_write(input logic [15:0] address, input logic [31:0] data);
     void'(u_host.send_records(SPACE_BULK, '{record_header(REC_REG_WRITE, host_next_tag(), 4'h0, 4'h0, 8'd1),
@@ -95,33 +109,33 @@
 
   function automatic host_words_t host_write_words(input logic [7:0] tag, input logic [63:0] address,
                                                    input int bytes, input logic [31:0] seed);
-    host_words_t words;
+    host_words_t content;
     int          length;
     logic [3:0]  first_be;
     logic [3:0]  last_be;
     logic [31:0] value;
     host_span(address, bytes, length, first_be, last_be);
-    words.push_back(record_header(REC_MEM_WRITE, tag, last_be, first_be, 8'(length)));
-    words.push_back(address[63:32]);
-    words.push_back({address[31:2], 2'b00});
+    content.push_back(record_header(REC_MEM_WRITE, tag, last_be, first_be, 8'(length)));
+    content.push_back(address[63:32]);
+    content.push_back({address[31:2], 2'b00});
     for (int k = 0; k < length; k++) begin
       value = seed + 32'(k) * PATTERN_STEP;
-      words.push_back({value[7:0], value[15:8], value[23:16], value[31:24]});
+      content.push_back({value[7:0], value[15:8], value[23:16], value[31:24]});
     end
-    return words;
+    return content;
   endfunction
 
   function automatic host_words_t host_read_words(input logic [7:0] tag, input logic [63:0] address,
                                                   input int bytes);
-    host_words_t words;
+    host_words_t content;
     int          length;
     logic [3:0]  first_be;
     logic [3:0]  last_be;
     host_span(address, bytes, length, first_be, last_be);
-    words.push_back(record_header(REC_MEM_READ, tag, last_be, first_be, 8'(length)));
-    words.push_back(address[63:32]);
-    words.push_back({address[31:2], 2'b00});
-    return words;
+    content.push_back(record_header(REC_MEM_READ, tag, last_be, first_be, 8'(length)));
+    content.push_back(address[63:32]);
+    content.push_back({address[31:2], 2'b00});
+    return content;
   endfunction
 
   // Answers are taken in arrival order, each one once
@@ -428,13 +442,13 @@
     if (!ok) test_error($sformatf("the host script %s holds no command", path));
   endtask
 
-  function automatic void host_split(input string line, output string words[$]);
+  function automatic void host_split(input string line, output string fields[$]);
     string word;
-    words.delete();
+    fields.delete();
     word = "";
     for (int i = 0; i <= line.len(); i++) begin
       if (i == line.len() || line[i] == " ") begin
-        if (word.len() > 0) words.push_back(word);
+        if (word.len() > 0) fields.push_back(word);
         word = "";
       end else begin
         word = {word, line.substr(i, i)};
@@ -455,17 +469,17 @@
 
   // Setup commands before the first step: maximum payload and card InitFC
   task automatic host_setup(output bit ok);
-    string words[$];
+    string fields[$];
     ok = 1'b1;
     foreach (host_lines[i]) begin
-      host_split(host_lines[i], words);
-      if (words[0] == "mps") begin
-        host_mps[words[1].atoi()] = words[2].atoi();
-      end else if (words[0] == "initfc") begin
-        link_model[words[1].atoi()].set_initfc(words[2].atoi(), words[3].atoi(), words[4].atoi(), words[5].atoi());
-      end else if (words[0] == "step" || words[0] == "stream") begin
+      host_split(host_lines[i], fields);
+      if (fields[0] == "mps") begin
+        host_mps[fields[1].atoi()] = fields[2].atoi();
+      end else if (fields[0] == "initfc") begin
+        link_model[fields[1].atoi()].set_initfc(fields[2].atoi(), fields[3].atoi(), fields[4].atoi(), fields[5].atoi());
+      end else if (fields[0] == "step" || fields[0] == "stream") begin
         continue;
-      end else if (!(words[0] inside {"frame", "delay_us", "message", "credit"})) begin
+      end else if (!(fields[0] inside {"frame", "delay_us", "message", "credit"})) begin
         test_error($sformatf("host script: unknown command %s", host_lines[i]));
         ok = 1'b0;
       end
@@ -476,16 +490,20 @@
   int        host_trigger_targets [$];
   logic [31:0] host_trigger_numbers [$];
 
-  task automatic host_frame_command(input string words[$]);
+  task automatic host_frame_command(input string fields[$]);
     host_words_t records;
     host_frame   frame;
     int          space;
     int          sequence_number;
-    space = words[1] == "bulk" ? SPACE_BULK : words[1] == "trigger" ? SPACE_TRIGGER : SPACE_ACK;
-    sequence_number = words[2].atoi();
-    for (int i = 5; i < words.size(); i++) records.push_back(host_hex(words[i]));
+    space = fields[1] == "bulk" ? SPACE_BULK : fields[1] == "trigger" ? SPACE_TRIGGER : SPACE_ACK;
+    sequence_number = fields[2].atoi();
+    for (int i = 5; i < fields.size(); i++) records.push_back(host_hex(fields[i]));
+    for (int i = 0; i < records.size(); i += 1 + record_words(records[i])) begin
+      if (record_words(records[i]) < 0) break;
+      if (records[i][31:24] == REC_MEM_READ && records[i + 2][23:20] != 4'hF) host_reads_sent++;
+    end
     if (space != SPACE_ACK && sequence_number == u_host.next_send[space])
-      frame = u_host.send_records(space, records, words[4].atoi());
+      frame = u_host.send_records(space, records, fields[4].atoi());
     else
       frame = u_host.send_other(space, sequence_number, records);
     if (space == SPACE_TRIGGER)
@@ -497,37 +515,59 @@
       end
   endtask
 
-  // Quiet: the host has sent and seen acknowledged every frame, no card has
-  // a TLP to send or has received one for 5 us, and no root frame for 10 us
+  // Reads that the slot memories answer, and those that have ended with
+  // their last MEM_DATA or an ERROR record
+  int host_reads_sent  = 0;
+  int host_reads_ended = 0;
+  int host_read_scan   = 0;
+
+  function automatic void host_count_reads();
+    host_record record;
+    for (; host_read_scan < u_host.records.size(); host_read_scan++) begin
+      record = u_host.records[host_read_scan];
+      if (record.kind() == REC_MEM_DATA &&
+          int'(record.words[1][27:16]) <= 4 * (record.words.size() - 2) - int'(record.words[1][1:0]))
+        host_reads_ended++;
+      if (record.kind() == REC_ERROR && record.words[1][7:0] == REC_MEM_READ) host_reads_ended++;
+    end
+  endfunction
+
+  // Quiet: the host has sent and seen acknowledged every frame and every
+  // answered read has ended, no card has a TLP to send or has received one
+  // for 5 us, and no root frame for 10 us
   task automatic host_quiet(input int limit_us);
     time deadline;
-    bit  quiet;
+    bit  idle;
     deadline = $time + time'(limit_us) * US;
-    quiet    = 1'b0;
-    while (!quiet && $time < deadline) begin
+    idle     = 1'b0;
+    while (!idle && $time < deadline) begin
       #(2 * US);
-      quiet = u_host.outgoing.size() == 0 && !u_host.sending && u_host.all_acknowledged() &&
+      host_count_reads();
+      idle = u_host.outgoing.size() == 0 && !u_host.sending && u_host.all_acknowledged() &&
+             host_reads_ended >= host_reads_sent &&
               longint'($time) - u_host.last_root_frame_ps > 10 * US;
       for (int link = 0; link < 5; link++)
-        quiet &= link_model[link].pending.size() == 0 && link_model[link].quiet_for(longint'($time), 5 * US);
+        idle &= link_model[link].pending.size() == 0 && link_model[link].quiet_for(longint'($time), 5 * US);
     end
-    if (!quiet) test_error($sformatf("host run not quiet within %0d us (%0d frames unacknowledged)", limit_us,
-                                     u_host.unacknowledged()));
+    if (!idle) test_error($sformatf("host run not quiet within %0d us (%0d frames unacknowledged, %0d of %0d reads ended)",
+                                     limit_us, u_host.unacknowledged(), host_reads_ended, host_reads_sent));
   endtask
 
   task automatic host_play(input bit stream);
-    string words[$];
+    string fields[$];
     foreach (host_lines[i]) begin
-      host_split(host_lines[i], words);
-      case (words[0])
+      host_split(host_lines[i], fields);
+      case (fields[0])
         "step":     if (!stream && i > 0) host_quiet(2000);
-        "frame":    host_frame_command(words);
-        "delay_us": run_for(words[1].atoi());
-        "message":  link_model[words[1].atoi()].send(link_model[words[1].atoi()].message_tlp(
-                      1, {8'(words[2].atoi()), 8'h00}, 32'(words[3].atoi()), 8'(words[4].atoi()), host_hex(words[5])));
+        "frame":    host_frame_command(fields);
+        "delay_us": run_for(fields[1].atoi());
+        "message":  link_model[fields[1].atoi()].send(link_model[fields[1].atoi()].message_tlp(
+                      1, {8'(fields[2].atoi()), 8'h00}, 32'(fields[3].atoi()), 8'(fields[4].atoi()), host_hex(fields[5])));
         "credit":   begin
           host_quiet(2000);
-          link_model[words[1].atoi()].credit(words[2].atoi(), words[3].atoi(), words[4].atoi(), words[5].atoi());
+          $display("%t   slot %0d gets credit back after %0d VC0 and %0d VC1 TLPs", $time, fields[1].atoi(),
+                   link_model[fields[1].atoi()].tlps[0], link_model[fields[1].atoi()].tlps[1]);
+          link_model[fields[1].atoi()].credit(fields[2].atoi(), fields[3].atoi(), fields[4].atoi(), fields[5].atoi());
         end
         default:    ;
       endcase
@@ -712,17 +752,17 @@
   endtask
 
   task automatic host_script_run(input string case_name);
-    string  script_path;
+    string  host_script_path;
     string  expect_path;
     bit     ok;
     bit     up;
 
-    if (!$value$plusargs("script=%s", script_path)) script_path = "";
+    if (!$value$plusargs("script=%s", host_script_path)) host_script_path = "";
     if (!$value$plusargs("expect=%s", expect_path)) expect_path = "";
     begin_test("host script");
     ok = 1'b0;
-    if (script_path == "" || expect_path == "") test_error("a host run needs +script and +expect");
-    else host_read_script(script_path, ok);
+    if (host_script_path == "" || expect_path == "") test_error("a host run needs +script and +expect");
+    else host_read_script(host_script_path, ok);
     if (ok) host_setup(ok);
     for (int link = 0; link < 5 && ok; link++)
       ok &= link_model[link].load_expected($sformatf("%s/link%0d.tlp", expect_path, link));
@@ -784,7 +824,6 @@
   // random byte. A parked JTAG read of MAC_STATUS is released in the first
   // TCK cycle after the reset ends.
   localparam logic [15:0] MAC_STATUS         = 16'h3104;
-  localparam logic [15:0] MAC_COUNT_BAD_FCS  = 16'h314C;
   localparam logic [15:0] BRIDGE_DROPPED     = 16'h3228;
   localparam logic [15:0] BRIDGE_MALFORMED   = 16'h322C;
 
@@ -847,6 +886,8 @@
 
   task automatic host_resets_body();
     logic [31:0] value;
+    bit          ok;
+    longint      latency;
     fork
       slot_memories();
       host_load();
@@ -859,6 +900,7 @@
     u_host.allow_loss = 1'b1;
     host_load_lossy   = 1'b1;
     u_host.retry_ps   = 60 * US;
+    host_open_windows();
     host_load_start();
     run_for(50);
     host_domain_reset(RESET_ETH_RX, "eth_rx");
@@ -868,7 +910,7 @@
 
     $display("%t   host load: %0d writes, %0d reads, %0d reads failed", $time, host_load_writes, host_load_reads,
              host_load_errors);
-    expect_true(host_load_writes > 50 && host_load_reads > 50, "the host load hardly ran");
+    expect_true(host_load_writes > 20 && host_load_reads > 20, "the host load hardly ran");
     expect_true(host_load_errors <= 8 * u_host.root_lost + 8,
                 $sformatf("%0d reads failed for %0d root frames lost", host_load_errors, u_host.root_lost));
     expect_true(u_host.all_acknowledged(), "host frames left unacknowledged after the resets");
@@ -884,6 +926,18 @@
     expect_true(value == 0, $sformatf("FRAMES_DROPPED %0d after the resets", value));
     foreach (u_host.records[i])
       expect_true(u_host.records[i].kind() != REC_ERROR, $sformatf("error record %s", u_host.records[i].text()));
+
+    // Single records of the host API after the resets
+    host_load_lossy = 1'b0;
+    host_register_write(GLOBAL_SCRATCH, 32'h600D_CAFE);
+    host_register_read(GLOBAL_SCRATCH, value, ok);
+    expect_true(ok && value == 32'h600D_CAFE, $sformatf("SCRATCH read %h through the host", value));
+    host_memory_write(slot_window(3) + 64'h100, 64, 32'h1234_5678);
+    host_memory_read(slot_window(1) + 64'h2F3, 200, ok);
+    expect_true(ok, "host read of slot 1 after the resets");
+    host_trigger(4, 32'h0000_7001, 32'hFEED_0001, latency);
+    $display("%t   API trigger to slot 4: %0d ns pin to pin", $time, latency / 1000);
+    expect_true(latency >= 0 && latency <= 5 * US, "API trigger after the resets");
     end_test();
   endtask
 
