@@ -540,8 +540,9 @@ driven over the register bus (Root Card Specification, section 8.3), and the
 crossbar sees every link down. Its source presents transfers to the link's
 transmit assembler, and its sink takes every transfer that the link's
 receive path presents. The product image has no traffic port. Its
-transaction blocks keep the event counters at 28h to 3Ch, and the other
-registers of the port read 0.
+transaction blocks keep the event counters at 28h to 3Ch, SOURCE_CONTROL
+and SINK_CONTROL keep their hold bits without effect, and SOURCE_DESC,
+SOURCE_SEED, SOURCE_STATUS, SINK_TRANSFERS and SINK_SIGNATURE read 0.
 
 The source keeps one queue per channel. Each entry is a descriptor as in
 section 2.2 and a 32-bit seed, and payload DW k of the transfer is
@@ -661,8 +662,9 @@ Path                                       Cycles  Notes
 =========================================  ======  ==========================================
 receive path to crossbar input             2       each cycle, when neither stage waits
 crossbar output to transmit assembler      2       each cycle, when neither stage waits
-last cycle to next descriptor on one port  6       at the earliest, 2 without the stages,
-                                                   because each stage empties first
+last cycle to next descriptor on one port  8       at the earliest, in the unit testbench
+                                                   (unit-slice), because each stage
+                                                   empties first
 vc1_release of an assembler to crossbar    2
 in_vc1_release of crossbar to link layer   2       so a VC1 credit returns 4 cycles later
                                                    than at the crossbar's own port
