@@ -87,6 +87,7 @@ module host_model
   longint window_wire_at_last_ps   = 0;
 
   // Pause sent by the host, which the root must obey
+  longint root_paused_ps     = 0;
   longint root_pause_end_ps  = -1;
   longint root_pause_until_ps = -1;
   int     pause_frames_sent  = 0;
@@ -131,8 +132,8 @@ module host_model
     payload_to_root += longint'(frame.payload_bytes);
     wire_bytes = 64'(frame.bytes.size()) + 24;
     wire_to_root_ps += BYTE_PS * wire_bytes;
-    for (int i = 0; i < 12; i++) put_byte(1'b0, 1'b0, 8'h00);
     sending = 1'b0;
+    for (int i = 0; i < 12; i++) put_byte(1'b0, 1'b0, 8'h00);
   endtask
 
   initial begin
@@ -168,6 +169,7 @@ module host_model
     urgent.push_back(frame);
     while (frame.end_ps < 0) #(BYTE_PS);
     pause_frames_sent++;
+    root_paused_ps     += longint'(quanta) * QUANTUM_PS;
     root_pause_end_ps   = frame.end_ps;
     root_pause_until_ps = frame.end_ps + longint'(quanta) * QUANTUM_PS;
   endtask

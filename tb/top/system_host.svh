@@ -177,7 +177,7 @@
     link = int'(address[31:24]) - 16;
     at   = address;
     while (bytes > 0) begin
-      host_wait_answer(tag, REC_MEM_DATA, host_load_lossy ? 300 : 2000, answer);
+      host_wait_answer(tag, REC_MEM_DATA, host_load_lossy ? 150 : 2000, answer);
       if (answer == null || answer.kind() != REC_MEM_DATA) begin
         ok = 1'b0;
         return;
@@ -750,10 +750,11 @@
     in_rate    = real'(u_host.payload_to_root - payload_in) / in_window * 1.0e6;
     out_rate   = real'(u_host.payload_from_root - payload_out) / out_window * 1.0e6;
     in_busy    = 100.0 * real'(u_host.wire_to_root_ps - wire_in) / (in_window - real'(u_host.paused_ps - paused));
-    out_busy   = 100.0 * real'(u_host.window_wire_at_last_ps) / out_window;
-    $display("%t   %s: to the root %.1f MB/s of payload in %.1f us (wire %.1f%% of unpaused time), from the root %.1f MB/s in %.1f us (wire %.1f%%), host paused %.1f us by %0d pause frames",
+    out_busy   = 100.0 * real'(u_host.window_wire_at_last_ps) / (out_window - real'(u_host.root_paused_ps));
+    $display("%t   %s: to the root %.1f MB/s of payload in %.1f us (wire %.1f%% of unpaused time), from the root %.1f MB/s in %.1f us (wire %.1f%% of unpaused time), host paused %.1f us by %0d pause frames, root paused %.1f us by %0d",
              $time, name, in_rate, in_window / 1.0e6, in_busy, out_rate, out_window / 1.0e6, out_busy,
-             real'(u_host.paused_ps - paused) / 1.0e6, u_host.pause_received);
+             real'(u_host.paused_ps - paused) / 1.0e6, u_host.pause_received, real'(u_host.root_paused_ps) / 1.0e6,
+             u_host.pause_frames_sent);
     expect_true(in_busy >= real'(minimum_percent) && out_busy >= real'(minimum_percent),
                 $sformatf("%s: the host link was not at line rate (%.1f%% and %.1f%% of the wire against %0d%%)", name,
                           in_busy, out_busy, minimum_percent));
@@ -802,6 +803,17 @@
     wire_in     = u_host.wire_to_root_ps;
     paused      = u_host.paused_ps;
     u_host.window_start_ps = start_ps;
+
+    // The host pauses the root for 100 quanta (51.2 us) 40 us into its
+    // frames, and the root must keep to it
+    if (case_name == "rates")
+      fork
+        begin
+          wait (u_host.first_from_root_ps >= 0);
+          run_for(40);
+          u_host.send_pause(16'd100);
+        end
+      join_none
     host_play(stream);
     if (case_name == "rates")
       host_figures("host rates", payload_in, payload_out, wire_in, paused, 95);
@@ -831,7 +843,6 @@
   // The reset request is a JTAG write, so it meets the host's frames at a
   // random byte. A parked JTAG read of MAC_STATUS is released in the first
   // TCK cycle after the reset ends.
-  localparam logic [15:0] MAC_STATUS         = 16'h3104;
   localparam logic [15:0] BRIDGE_DROPPED     = 16'h3228;
   localparam logic [15:0] BRIDGE_MALFORMED   = 16'h322C;
 
@@ -839,40 +850,49 @@
   // the Ethernet domain behind them has been in reset for three core_clk
   // cycles, by which time the core side sees it. The design's internal
   // ports are read, so the netlist and the bring-up image leave this out.
-  int host_port_starts_in_reset = 0;
-  int host_rx_reset_cycles      = 0;
-  int host_tx_reset_cycles      = 0;
+  int host_port_starts_in_reset;
+  int host_rx_reset_cycles;
+  int host_tx_reset_cycles;
 
 `ifdef GATE_LEVEL
 `elsif BRINGUP_IMAGE
 `else
-  bit host_bulk_inside    = 1'b0;
-  bit host_trigger_inside = 1'b0;
-  bit host_tx_inside      = 1'b0;
-
-  always @(posedge dut.core_clk) begin
-    host_rx_reset_cycles = dut.eth_rx_rst_n ? 0 : host_rx_reset_cycles + 1;
-    host_tx_reset_cycles = dut.eth_tx_rst_n ? 0 : host_tx_reset_cycles + 1;
-    if (dut.g_shared.bulk_rx_valid && dut.g_shared.bulk_rx_ready) begin
-      if (!host_bulk_inside && host_rx_reset_cycles > 3) host_port_starts_in_reset++;
-      host_bulk_inside = !dut.g_shared.bulk_rx_last;
-    end
-    if (dut.g_shared.trigger_rx_valid && dut.g_shared.trigger_rx_ready) begin
-      if (!host_trigger_inside && host_rx_reset_cycles > 3) host_port_starts_in_reset++;
-      host_trigger_inside = !dut.g_shared.trigger_rx_last;
-    end
-    if (dut.g_shared.mac_tx_valid && dut.g_shared.mac_tx_ready) begin
-      if (!host_tx_inside && host_tx_reset_cycles > 3) host_port_starts_in_reset++;
-      host_tx_inside = !dut.g_shared.mac_tx_last;
+  initial begin
+    bit bulk_inside;
+    bit trigger_inside;
+    bit tx_inside;
+    host_port_starts_in_reset = 0;
+    host_rx_reset_cycles      = 0;
+    host_tx_reset_cycles      = 0;
+    bulk_inside               = 1'b0;
+    trigger_inside            = 1'b0;
+    tx_inside                 = 1'b0;
+    forever begin
+      @(posedge dut.core_clk);
+      host_rx_reset_cycles = dut.eth_rx_rst_n ? 0 : host_rx_reset_cycles + 1;
+      host_tx_reset_cycles = dut.eth_tx_rst_n ? 0 : host_tx_reset_cycles + 1;
+      if (dut.g_shared.bulk_rx_valid && dut.g_shared.bulk_rx_ready) begin
+        if (!bulk_inside && host_rx_reset_cycles > 3) host_port_starts_in_reset++;
+        bulk_inside = !dut.g_shared.bulk_rx_last;
+      end
+      if (dut.g_shared.trigger_rx_valid && dut.g_shared.trigger_rx_ready) begin
+        if (!trigger_inside && host_rx_reset_cycles > 3) host_port_starts_in_reset++;
+        trigger_inside = !dut.g_shared.trigger_rx_last;
+      end
+      if (dut.g_shared.mac_tx_valid && dut.g_shared.mac_tx_ready) begin
+        if (!tx_inside && host_tx_reset_cycles > 3) host_port_starts_in_reset++;
+        tx_inside = !dut.g_shared.mac_tx_last;
+      end
     end
   end
 `endif
 
-  task automatic host_domain_reset(input int bit_index, input string name);
+  bit host_reset_cut;
+
+  task automatic host_domain_reset(input int bit_index, input string name, output bit mid_frame);
     bit          reset_seen;
     bit          reset_done;
     bit          ok;
-    bit          mid_frame;
     time         reset_end;
     logic [31:0] value;
     int          cut_before;
@@ -883,7 +903,7 @@
     reset_seen    = 1'b0;
     reset_done    = 1'b0;
     reset_end     = 0;
-    mid_frame     = 1'b0;
+    host_reset_cut = 1'b0;
     fork
       begin
         wait_reset_end(bit_index, reset_seen);
@@ -894,21 +914,22 @@
         time deadline;
         deadline = $time + 100 * US;
         while (reset_net(bit_index) !== 1'b0 && $time < deadline) #1ns;
-        mid_frame = bit_index == RESET_ETH_RX ? u_host.sending : eth_tx_ctl === 1'b1;
+        host_reset_cut = bit_index == RESET_ETH_RX ? u_host.sending : eth_tx_ctl === 1'b1;
       end
     join_none
     u_jtag.write_issue(GLOBAL_DOMAIN_RESET, 32'h1 << bit_index);
     u_jtag.park_read(MAC_STATUS);
     wait (reset_done);
+    mid_frame = host_reset_cut;
     expect_true(reset_seen, $sformatf("no %s reset pulse within 100 us", name));
     u_jtag.release_read(value, ok);
-    $display("%t   %s reset %s a frame; read of MAC_STATUS issued %0d ps after the reset ended", $time, name,
-             mid_frame ? "cut" : "fell between", u_jtag.released_at - reset_end);
+    $display("%t   %s reset %s; read of MAC_STATUS issued %0d ps after the reset ended", $time, name,
+             mid_frame ? "cut a frame" : "fell between frames", u_jtag.released_at - reset_end);
     expect_true(ok && value[1:0] == 2'b11,
                 $sformatf("MAC_STATUS at the end of the %s reset: %s %h", name, ok ? "read" : "no answer,", value));
 
     // Traffic resumes: frames of the host flow and are acknowledged
-    run_for(150);
+    run_for(60);
     $display("%t   after the %s reset: %0d root frames cut, %0d host frames sent again, %0d root frames lost", $time,
              name, u_host.frames_cut - cut_before, u_host.frames_resent - resent_before, u_host.root_lost);
     if (bit_index == RESET_ETH_TX && mid_frame)
@@ -928,6 +949,7 @@
   task automatic host_resets_body();
     logic [31:0] value;
     bit          ok;
+    bit          cut;
     longint      latency;
     fork
       slot_memories();
@@ -944,8 +966,15 @@
     host_open_windows();
     host_load_start();
     run_for(50);
-    host_domain_reset(RESET_ETH_RX, "eth_rx");
-    host_domain_reset(RESET_ETH_TX, "eth_tx");
+
+    // The reset request lands at a random byte of the traffic, so it is
+    // repeated until it has cut a frame, up to four times
+    cut = 1'b0;
+    for (int attempt = 0; attempt < 4 && !cut; attempt++) host_domain_reset(RESET_ETH_RX, "eth_rx", cut);
+    expect_true(cut, "none of four eth_rx resets fell inside a host frame");
+    cut = 1'b0;
+    for (int attempt = 0; attempt < 4 && !cut; attempt++) host_domain_reset(RESET_ETH_TX, "eth_tx", cut);
+    expect_true(cut, "none of four eth_tx resets fell inside a root frame");
     host_load_stop();
     host_quiet(2000);
 
