@@ -82,13 +82,33 @@ package rx_pkg;
     logic        uncorrectable;
   } secded_result_t;
 
-  function automatic secded_result_t secded_decode(input logic [71:0] word);
+  // The syndrome and parity are split in two stages: each check bit and the
+  // parity are first folded over four groups of 16 data bits ([i][g], parity
+  // at i = 7), then the groups and the stored check bits are folded
+  function automatic logic [7:0][3:0] secded_partial(input logic [63:0] data);
+    logic [7:0][3:0] partial;
+    for (int g = 0; g < 4; g++) begin
+      for (int i = 0; i < 7; i++) partial[i][g] = ^(data[16 * g +: 16] & CHECK_MASK[i][16 * g +: 16]);
+      partial[7][g] = ^data[16 * g +: 16];
+    end
+    return partial;
+  endfunction
+
+  // Syndrome in bits 6:0 and the parity error in bit 7
+  function automatic logic [7:0] secded_syndrome(input logic [7:0][3:0] partial, input logic [7:0] stored);
+    logic [7:0] check;
+    for (int i = 0; i < 7; i++) check[i] = ^partial[i] ^ stored[i];
+    check[7] = ^partial[7] ^ ^stored;
+    return check;
+  endfunction
+
+  function automatic secded_result_t secded_correct(input logic [71:0] word, input logic [7:0] check);
     secded_result_t result;
     logic [6:0]     syndrome;
     logic           parity_error;
     logic           single;
-    syndrome     = secded_checks(word[63:0]) ^ word[70:64];
-    parity_error = ^word;
+    syndrome     = check[6:0];
+    parity_error = check[7];
     single       = parity_error && (syndrome < 7'd72);
     result.data  = word[63:0];
     for (int j = 0; j < 64; j++)
@@ -144,59 +164,6 @@ package rx_pkg;
       bytes = bytes - 13'(first_offset(first_be)) - (13'd3 - 13'(last_offset(last_be)));
     end
     return bytes[11:0];
-  endfunction
-
-  function automatic descriptor_t header_descriptor(input logic [3:0][31:0] header, input logic vc,
-                                                    input logic [1:0] kind, input logic [2:0] source);
-    descriptor_t descriptor;
-    logic        four_dw;
-    four_dw = header[0][29];
-    descriptor = '0;
-    descriptor.vc        = vc;
-    descriptor.kind      = kind;
-    descriptor.with_data = header[0][30];
-    descriptor.poisoned  = header[0][14];
-    descriptor.length    = header[0][9:0];
-    descriptor.source    = source;
-    if (kind == KIND_CPL) begin
-      descriptor.completer  = header[1][31:16];
-      descriptor.status     = header[1][15:13];
-      descriptor.byte_count = header[1][11:0];
-      descriptor.requester  = header[2][31:16];
-      descriptor.tag        = header[2][15:8];
-      descriptor.address    = {57'h0, header[2][6:0]};
-    end else if (header[0][28:24] == 5'b10010) begin
-      descriptor.message    = 1'b1;
-      descriptor.requester  = header[1][31:16];
-      descriptor.tag        = header[1][15:8];
-      descriptor.address    = {header[2], header[3]};
-    end else begin
-      descriptor.requester  = header[1][31:16];
-      descriptor.tag        = header[1][15:8];
-      descriptor.last_be    = header[1][7:4];
-      descriptor.first_be   = header[1][3:0];
-      descriptor.address    = four_dw ? {header[2], header[3][31:2], 2'b00}
-                                      : {32'h0, header[2][31:2], 2'b00};
-    end
-    return descriptor;
-  endfunction
-
-  // Unsupported Request completion for a read, made at ingress
-  function automatic descriptor_t unsupported_descriptor(input logic [15:0] requester,
-                                                         input logic [7:0] tag,
-                                                         input logic [11:0] byte_count,
-                                                         input logic [6:0] lower_address);
-    descriptor_t descriptor;
-    descriptor = '0;
-    descriptor.vc         = 1'b1;
-    descriptor.kind       = KIND_CPL;
-    descriptor.requester  = requester;
-    descriptor.tag        = tag;
-    descriptor.address    = {57'h0, lower_address};
-    descriptor.status     = STATUS_UR;
-    descriptor.byte_count = byte_count;
-    descriptor.source     = SOURCE_CROSSBAR;
-    return descriptor;
   endfunction
 
 endpackage

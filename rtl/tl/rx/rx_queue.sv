@@ -13,8 +13,7 @@ module rx_queue
 
   // Writes and commits from ingress
   input  logic             write_valid,
-  input  logic [1:0]       write_target,
-  input  logic [9:0]       write_address,
+  input  logic [10:0]      write_address,
   input  logic [63:0]      write_data,
   input  logic             commit_valid,
   input  logic [1:0]       commit_kind,
@@ -43,45 +42,34 @@ module rx_queue
   output logic             ecc_uncorrectable
 );
 
-  localparam int HEADER_SLOTS = 32;
-  localparam int DATA_WORDS   = 1024;
+  localparam int HEADER_SLOTS     = 32;
+  localparam int POSTED_WORDS     = 1024;
+  localparam int COMPLETION_WORDS = 512;
 
   // ==========================================================================
   // Storage
   // ==========================================================================
+  // One RAM of 2048 words holds posted payload at 0, completion payload at
+  // 1024 and the headers of the three kinds at 1536, two words a slot
   logic [71:0] write_word;
   assign write_word = secded_encode(write_data);
 
   logic        header_read;
-  logic [7:0]  header_read_address;
-  logic [71:0] header_read_data;
+  logic        data_read;
+  logic [10:0] ram_read_address;
+  logic [71:0] read_data;
 
-  rx_ram #(.WIDTH(72), .ADDR_WIDTH(8)) u_header_ram (
+  rx_ram #(.WIDTH(72), .ADDR_WIDTH(11)) u_ram (
     .clk          (core_clk),
-    .write_enable (write_valid && write_target == 2'd0),
-    .write_address(write_address[7:0]),
+    .write_enable (write_valid),
+    .write_address(write_address),
     .write_data   (write_word),
-    .read_enable  (header_read),
-    .read_address (header_read_address),
-    .read_data    (header_read_data)
+    .read_enable  (header_read || data_read),
+    .read_address (ram_read_address),
+    .read_data    (read_data)
   );
 
   logic [1:0]  current_kind;
-
-  // Posted payload in the lower half, completion payload in the upper half
-  logic        data_read;
-  logic [9:0]  data_read_address;
-  logic [71:0] data_read_data;
-
-  rx_ram #(.WIDTH(72), .ADDR_WIDTH(11)) u_data_ram (
-    .clk          (core_clk),
-    .write_enable (write_valid && write_target != 2'd0),
-    .write_address({write_target == 2'd2, write_address}),
-    .write_data   (write_word),
-    .read_enable  (data_read),
-    .read_address ({current_kind == KIND_CPL, data_read_address}),
-    .read_data    (data_read_data)
-  );
 
   // Payload beats of posted and completion entries. Each posted entry also
   // keeps the non-posted and completion write pointers of its commit, which
@@ -93,8 +81,8 @@ module rx_queue
   // ==========================================================================
   // Pointers
   // ==========================================================================
-  // Header pointers carry a wrap bit over 32 slots, data pointers over 1024
-  // words
+  // Header pointers carry a wrap bit over 32 slots. Data pointers count
+  // words modulo 2048, which is a whole number of turns of either ring.
   logic [2:0][5:0]  header_write_pointer;
   logic [2:0][5:0]  header_read_pointer;
   logic [1:0][10:0] data_write_pointer;
@@ -108,12 +96,14 @@ module rx_queue
   // Next payload word to read and the address after the entry's last word,
   // first for the scan while preparing and again for the fetch while
   // sending. The address carries the wrap bit, so it is the new read
-  // pointer when the entry is done.
+  // pointer when the entry is done. reading is read_address != read_end,
+  // kept in its own register to keep the compare out of the read control.
   logic [10:0]      read_address;
+  logic [10:0]      read_next;
   logic [10:0]      read_end;
   logic             reading;
 
-  assign reading = read_address != read_end;
+  assign read_next = read_address + 11'd1;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
@@ -121,26 +111,20 @@ module rx_queue
       header_room[k] = header_write_pointer[k] != (header_read_pointer[k] ^ 6'(HEADER_SLOTS))
                        && !flushing;
     end
-    for (int d = 0; d < 2; d++) begin
-      data_start[d] = data_write_pointer[d][9:0];
-      // DATA_WORDS less the words in use, which is bit 10 of the read
-      // pointer's lead flipped
-      data_free[d]  = (data_read_pointer[d] - data_write_pointer[d]) ^ 11'(DATA_WORDS);
-    end
+    // Ring size less the words in use, which is the read pointer's lead
+    // modulo twice the ring with its top bit flipped
+    data_start[0] = data_write_pointer[0][9:0];
+    data_start[1] = data_write_pointer[1][9:0];
+    data_free[0]  = (data_read_pointer[0] - data_write_pointer[0]) ^ 11'(POSTED_WORDS);
+    data_free[1]  = 11'(10'(data_read_pointer[1] - data_write_pointer[1]) ^ 10'(COMPLETION_WORDS));
   end
 
   // Non-posted and completion entries may leave up to the marks of the
   // oldest posted entry, or all of them when no posted entry waits
   logic       posted_waiting;
   logic [4:0] posted_head;
-  logic [5:0] request_front;
-  logic [5:0] completion_front;
-  assign posted_waiting   = header_read_pointer[KIND_P] != header_write_pointer[KIND_P];
-  assign posted_head      = header_read_pointer[KIND_P][4:0];
-  assign request_front    = posted_waiting ? posted_marks[posted_head][0]
-                                           : header_write_pointer[KIND_NP];
-  assign completion_front = posted_waiting ? posted_marks[posted_head][1]
-                                           : header_write_pointer[KIND_CPL];
+  assign posted_waiting = header_read_pointer[KIND_P] != header_write_pointer[KIND_P];
+  assign posted_head    = header_read_pointer[KIND_P][4:0];
 
   always_ff @(posedge core_clk) begin
     if (commit_valid && commit_kind == KIND_P) begin
@@ -176,8 +160,10 @@ module rx_queue
 
   logic [2:0] eligible;
   assign eligible[KIND_P]   = posted_waiting;
-  assign eligible[KIND_NP]  = header_read_pointer[KIND_NP] != request_front;
-  assign eligible[KIND_CPL] = header_read_pointer[KIND_CPL] != completion_front;
+  assign eligible[KIND_NP]  = posted_waiting ? header_read_pointer[KIND_NP] != posted_marks[posted_head][0]
+                                            : header_read_pointer[KIND_NP] != header_write_pointer[KIND_NP];
+  assign eligible[KIND_CPL] = posted_waiting ? header_read_pointer[KIND_CPL] != posted_marks[posted_head][1]
+                                            : header_read_pointer[KIND_CPL] != header_write_pointer[KIND_CPL];
 
   // ==========================================================================
   // Reader
@@ -194,21 +180,19 @@ module rx_queue
   assign candidates = eligible & xb_ready;
   assign flushing   = flush_pending || lk_link_reset;
 
+  // Round robin from the kind after the last one picked, written out so that
+  // no adder sits in the pick
   always_comb begin
-    pick_found = 1'b0;
-    pick_kind  = KIND_P;
-    for (int step = 2; step >= 0; step--) begin
-      logic [1:0] k;
-      k = 2'((int'(round_robin) + step) % 3);
-      if (candidates[k]) begin
-        pick_found = 1'b1;
-        pick_kind  = k;
-      end
-    end
+    pick_found = |candidates;
+    case (round_robin)
+      2'd1:    pick_kind = candidates[1] ? 2'd1 : candidates[2] ? 2'd2 : 2'd0;
+      2'd2:    pick_kind = candidates[2] ? 2'd2 : candidates[0] ? 2'd0 : candidates[1] ? 2'd1 : 2'd0;
+      default: pick_kind = candidates[0] ? 2'd0 : candidates[1] ? 2'd1 : candidates[2] ? 2'd2 : 2'd0;
+    endcase
   end
 
   // RAM read pipeline: issue, RAM output, raw register. Header reads come
-  // first, then the payload, so one decoder serves both RAMs. Each stage
+  // first, then the payload, so one decoder serves both. Each stage
   // holds its word until the next one takes it, and the RAM output holds
   // while no read is issued, so the payload needs no further buffer.
   typedef enum logic [1:0] {READ_HEADER_LOW, READ_HEADER_HIGH, READ_SCAN, READ_FETCH} read_tag_t;
@@ -217,11 +201,15 @@ module rx_queue
   read_tag_t   stage1_tag;
   logic        stage2;
   read_tag_t   stage2_tag;
-  logic [71:0] raw;
-  read_tag_t   issue_tag;
+  logic [71:0]     raw;
+  logic [7:0][3:0] raw_partial;
+  read_tag_t       issue_tag;
 
+  // The first half of the syndrome is taken from the RAM output into its own
+  // register beside the raw word, which shortens the path from raw to the
+  // port
   secded_result_t decoded;
-  assign decoded = secded_decode(raw);
+  assign decoded = secded_correct(raw, secded_syndrome(raw_partial, raw[71:64]));
 
   logic [1:0]  header_issued;
   logic [1:0]  header_captured;
@@ -231,8 +219,13 @@ module rx_queue
   logic        header_fixed;
   logic        poisoned;
 
+  // The read pointer of the current kind stays put until the entry is done
+  assign current_slot = header_read_pointer[current_kind][4:0];
+
   logic        beat_half;
   logic [6:0]  beats_left;
+  logic        beats_any;
+  logic        beats_last;
   logic        transfer;
   logic        fetch;
   logic        load_beat;
@@ -242,16 +235,17 @@ module rx_queue
   // The raw word is used up in the cycle it arrives while preparing, and
   // after its last beat while sending
   assign transfer  = xb_valid && xb_ready[xb_kind];
-  assign load_beat = state == R_SEND && beats_left != 0 && stage2 && (!xb_valid || transfer);
-  assign raw_taken = state != R_SEND || (load_beat && (beat_half || beats_left == 7'd1));
+  assign load_beat = state == R_SEND && beats_any && stage2 && (!xb_valid || transfer);
+  assign raw_taken = state != R_SEND || (load_beat && (beat_half || beats_last));
   assign advance   = stage1 && (!stage2 || raw_taken);
   assign fetch     = state == R_SEND && reading && (!stage1 || advance);
 
   always_comb begin
-    header_read         = state == R_PREPARE && header_issued != 2'd2;
-    header_read_address = {current_kind, current_slot, header_issued[0]};
-    data_read           = (state == R_PREPARE && header_issued == 2'd2 && reading) || fetch;
-    data_read_address   = read_address[9:0];
+    header_read = state == R_PREPARE && header_issued != 2'd2;
+    data_read   = (state == R_PREPARE && header_issued == 2'd2 && reading) || fetch;
+    if (header_read)                   ram_read_address = {3'b110, current_kind, current_slot, header_issued[0]};
+    else if (current_kind == KIND_CPL) ram_read_address = {2'b10, read_address[8:0]};
+    else                               ram_read_address = {1'b0, read_address[9:0]};
 
     issue_tag = READ_FETCH;
     if (header_read) issue_tag = header_issued[0] ? READ_HEADER_HIGH : READ_HEADER_LOW;
@@ -266,16 +260,94 @@ module rx_queue
   end
 
   // Descriptor from the stored header, with the stored beat count, which a
-  // double-bit error in the header cannot change
-  descriptor_t descriptor;
-  always_comb begin
-    descriptor = header_descriptor({byte_swap(header_high[63:32]), byte_swap(header_high[31:0]),
-                                    byte_swap(header_low[63:32]), byte_swap(header_low[31:0])},
-                                   1'b0, current_kind, PORT);
-    descriptor.poisoned = descriptor.poisoned || poisoned;
-    if (current_kind != KIND_NP) begin
-      descriptor.with_data = current_beats != 0;
-      if (current_beats != 0) descriptor.length = 10'(current_beats);
+  // double-bit error in the header cannot change. Ingress stores DW2 of a
+  // 3 DW header in the place of DW3 too, so an address always ends in the
+  // fourth place.
+  logic [3:0][31:0] stored;
+  logic             completion;
+  logic             four_dw;
+  logic             message;
+  logic             load_descriptor;
+  descriptor_t      offered;
+
+  assign stored          = {byte_swap(header_high[63:32]), byte_swap(header_high[31:0]),
+                            byte_swap(header_low[63:32]), byte_swap(header_low[31:0])};
+  assign completion      = current_kind == KIND_CPL;
+  assign four_dw         = stored[0][29];
+  assign message         = !completion && stored[0][28:24] == 5'b10010;
+  assign load_descriptor = state == R_OFFER && !flush_pending && !lk_link_reset && xb_ready[current_kind];
+  assign xb_desc         = offered;
+
+  // Fields that do not apply to the form are cleared on the flip-flops' own
+  // reset input, which saves a LUT per bit
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      offered.vc        <= 1'b0;
+      offered.kind      <= '0;
+      offered.message   <= 1'b0;
+      offered.with_data <= 1'b0;
+      offered.poisoned  <= 1'b0;
+      offered.length    <= '0;
+      offered.requester <= '0;
+      offered.tag       <= '0;
+      offered.source    <= '0;
+    end else if (load_descriptor) begin
+      offered.vc        <= 1'b0;
+      offered.kind      <= current_kind;
+      offered.message   <= message;
+      offered.with_data <= current_kind == KIND_NP ? stored[0][30] : current_beats != 0;
+      offered.poisoned  <= stored[0][14] || poisoned;
+      offered.length    <= current_kind == KIND_NP || current_beats == 0 ? stored[0][9:0]
+                                                                         : 10'(current_beats);
+      offered.requester <= completion ? stored[3][31:16] : stored[1][31:16];
+      offered.tag       <= completion ? stored[3][15:8] : stored[1][15:8];
+      offered.source    <= PORT;
+    end
+  end
+
+  // Request fields
+  always_ff @(posedge core_clk) begin
+    if (reset || (load_descriptor && (completion || message))) begin
+      offered.first_be <= '0;
+      offered.last_be  <= '0;
+    end else if (load_descriptor) begin
+      offered.first_be <= stored[1][3:0];
+      offered.last_be  <= stored[1][7:4];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset || (load_descriptor && (completion || !(message || four_dw))))
+      offered.address[63:32] <= '0;
+    else if (load_descriptor)
+      offered.address[63:32] <= stored[2];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset || (load_descriptor && completion)) offered.address[31:7] <= '0;
+    else if (load_descriptor)                    offered.address[31:7] <= stored[3][31:7];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset) offered.address[6:2] <= '0;
+    else if (load_descriptor) offered.address[6:2] <= stored[3][6:2];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset || (load_descriptor && !(completion || message))) offered.address[1:0] <= '0;
+    else if (load_descriptor)                                   offered.address[1:0] <= stored[3][1:0];
+  end
+
+  // Completion fields
+  always_ff @(posedge core_clk) begin
+    if (reset || (load_descriptor && !completion)) begin
+      offered.completer  <= '0;
+      offered.status     <= '0;
+      offered.byte_count <= '0;
+    end else if (load_descriptor) begin
+      offered.completer  <= stored[1][31:16];
+      offered.status     <= stored[1][15:13];
+      offered.byte_count <= stored[1][11:0];
     end
   end
 
@@ -292,12 +364,12 @@ module rx_queue
       round_robin        <= '0;
       flush_pending      <= 1'b0;
       current_kind       <= '0;
-      current_slot       <= '0;
       current_beats      <= '0;
       header_issued      <= '0;
       header_captured    <= '0;
       read_address       <= '0;
       read_end           <= '0;
+      reading            <= 1'b0;
       header_low         <= '0;
       header_high        <= '0;
       header_fixed       <= 1'b0;
@@ -307,13 +379,15 @@ module rx_queue
       stage2             <= 1'b0;
       stage2_tag         <= READ_HEADER_LOW;
       raw                <= '0;
+      raw_partial        <= '0;
       beat_half          <= 1'b0;
       beats_left         <= '0;
+      beats_any          <= 1'b0;
+      beats_last         <= 1'b0;
       xb_valid           <= 1'b0;
       xb_sop             <= 1'b0;
       xb_eop             <= 1'b0;
       xb_kind            <= '0;
-      xb_desc            <= '0;
       xb_data            <= '0;
       release_valid      <= 1'b0;
       release_kind       <= '0;
@@ -338,36 +412,42 @@ module rx_queue
       if (advance) begin
         stage2     <= 1'b1;
         stage2_tag <= stage1_tag;
-        if (stage1_tag == READ_HEADER_LOW || stage1_tag == READ_HEADER_HIGH) raw <= header_read_data;
-        else raw <= data_read_data;
+        raw         <= read_data;
+        raw_partial <= secded_partial(read_data[63:0]);
       end else if (raw_taken) begin
         stage2 <= 1'b0;
       end
 
       case (state)
         R_IDLE: begin
+          // The entry registers follow the pick in every idle cycle, so only
+          // the state and the round robin wait for a pick to be found
+          current_kind    <= pick_kind;
+          header_issued   <= '0;
+          header_captured <= '0;
+          header_fixed    <= 1'b0;
+          poisoned        <= 1'b0;
           if (!flush_pending && !lk_link_reset && pick_found) begin
-            state           <= R_PREPARE;
-            current_kind    <= pick_kind;
-            current_slot    <= header_read_pointer[pick_kind][4:0];
-            round_robin     <= pick_kind == 2'd2 ? 2'd0 : pick_kind + 2'd1;
-            header_issued   <= '0;
-            header_captured <= '0;
-            header_fixed    <= 1'b0;
-            poisoned        <= 1'b0;
+            state       <= R_PREPARE;
+            round_robin <= pick_kind == 2'd2 ? 2'd0 : pick_kind + 2'd1;
           end
         end
 
         R_PREPARE: begin
-          // The entry's payload size, while its header reads go out
-          if (header_issued == 2'd0) begin
-            current_beats <= entry_beats;
-            read_address  <= data_read_pointer[current_kind == KIND_CPL];
-            read_end      <= data_read_pointer[current_kind == KIND_CPL] + 11'(beat_words(entry_beats));
+          // The entry's payload size, then its words, while its header reads
+          // go out. The scan starts with the third cycle.
+          if (header_issued == 2'd0) current_beats <= entry_beats;
+          if (header_issued == 2'd1) begin
+            read_address <= data_read_pointer[current_kind == KIND_CPL];
+            read_end     <= data_read_pointer[current_kind == KIND_CPL] + 11'(beat_words(current_beats));
+            reading      <= current_beats != 0;
           end
 
           if (header_read) header_issued <= header_issued + 2'd1;
-          if (data_read) read_address <= read_address + 11'd1;
+          if (data_read) begin
+            read_address <= read_next;
+            reading      <= read_next != read_end;
+          end
 
           if (stage2 && stage2_tag != READ_SCAN) begin
             header_captured <= header_captured + 2'd1;
@@ -397,11 +477,13 @@ module rx_queue
             xb_sop        <= 1'b1;
             xb_eop        <= current_beats == 0;
             xb_kind       <= current_kind;
-            xb_desc       <= descriptor;
             ecc_corrected     <= header_fixed;
             ecc_uncorrectable <= poisoned;
             read_address  <= data_read_pointer[current_kind == KIND_CPL];
+            reading       <= current_beats != 0;
             beats_left    <= current_beats;
+            beats_any     <= current_beats != 0;
+            beats_last    <= current_beats == 7'd1;
             beat_half     <= 1'b0;
           end else if (give_up) begin
             state <= R_IDLE;
@@ -409,7 +491,10 @@ module rx_queue
         end
 
         R_SEND: begin
-          if (fetch) read_address <= read_address + 11'd1;
+          if (fetch) begin
+            read_address <= read_next;
+            reading      <= read_next != read_end;
+          end
 
           // Output register, straight from the decoder. A word counts as
           // corrected once, with its first beat.
@@ -420,9 +505,11 @@ module rx_queue
           if (load_beat) begin
             xb_valid   <= 1'b1;
             xb_sop     <= 1'b0;
-            xb_eop     <= beats_left == 7'd1;
+            xb_eop     <= beats_last;
             xb_data    <= beat_half ? decoded.data[63:32] : decoded.data[31:0];
             beats_left <= beats_left - 7'd1;
+            beats_any  <= !beats_last;
+            beats_last <= beats_left == 7'd2;
             beat_half  <= !beat_half;
             if (!beat_half && decoded.corrected) ecc_corrected <= 1'b1;
           end
@@ -439,5 +526,17 @@ module rx_queue
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // The registered flags follow the values that they stand for
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge core_clk) begin
+    if (!reset)
+      assert (reading == (read_address != read_end) && beats_any == (beats_left != 0)
+              && beats_last == (beats_left == 7'd1))
+        else $error("rx_queue: a read flag differs from its count");
+  end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

@@ -25,7 +25,7 @@ PORT = 2
 CROSSBAR_SOURCE = 7
 KIND_CODE = {POSTED: 0, NONPOSTED: 1, COMPLETION: 2}
 INIT_HEADER = {(0, 0): 32, (0, 1): 32, (0, 2): 32, (1, 0): 1, (1, 1): 1, (1, 2): 1}
-INIT_DATA = {(0, 0): 512, (0, 1): 0, (0, 2): 512, (1, 0): 1, (1, 1): 1, (1, 2): 1}
+INIT_DATA = {(0, 0): 512, (0, 1): 0, (0, 2): 256, (1, 0): 1, (1, 1): 1, (1, 2): 1}
 COUNTERS = ("accepted", "bad", "duplicate", "gap", "nullified", "ecrc", "malformed",
             "overflow", "vc1_dropped", "vc1_unsupported", "dllp_error", "dllp_unknown",
             "framing", "ecc_corrected", "ecc_uncorrectable", "release_unexpected")
@@ -241,6 +241,10 @@ class Case:
         if outcome == "malformed_unknown":
             self.counts["malformed"] += 1
             return
+        if outcome == "overflow":
+            self.counts["overflow"] += 1
+            self._return(vc, kind, header, data)
+            return
 
         if vc == 1:
             if tlp.kind == NONPOSTED:
@@ -284,7 +288,7 @@ class Case:
         return kind * 64 + (self.header_slots[kind] % 32) * 2 + half
 
     def data_address(self, completion, offset=0):
-        return (self.data_words[completion] + offset) % 1024
+        return (self.data_words[completion] + offset) % (512 if completion else 1024)
 
     # -- DLLPs ------------------------------------------------------------------
 
@@ -408,6 +412,8 @@ def case_basic(rng):
         case.dllp(framing.DLLP_ACK, framing.ack_content(tag & 1, 100 + tag))
         case.dllp(framing.DLLP_UPDATEFC[POSTED], framing.fc_content(tag + 1, 16 * tag))
     case.tlp(completion_tlp(0, 8, 33, 0, status=4))
+    case.tlp(read_tlp(0, 0x3_0000_0104, 8, 34))
+    case.tlp(message_tlp(2, 0x66, 35, 8).with_(vc=0))
     case.tlp(message_tlp(4, 0x55, 1, 7))
     case.quiet()
     case.snapshot()
@@ -633,15 +639,37 @@ def case_ecc(rng):
     case.transfers[-1] = case.transfers[-1][:3] \
         + (descriptor(completion.with_(poisoned=True), PORT),) + case.transfers[-1][4:]
     case.wait(60)
-    # Bit 32 holds the unused fourth DW of the 3 DW header, so the fields
-    # reach the crossbar as sent
-    case.command(f"E 0 {header_double:X} 32")
+    # Bits 31:0 hold the copy of DW1 that a 3 DW header leaves in its second
+    # word, which a completion does not read, so the fields reach the
+    # crossbar as sent
+    case.command(f"E 0 {header_double:X} 0")
     case.command(f"E 0 {header_double:X} 71")
     case.counts["ecc_uncorrectable"] += 1
 
     case.hold(0, 7)
     for tlp in (single, double, request, completion):
         case.returned_after_hold(tlp)
+    case.quiet()
+    case.snapshot()
+    return case
+
+
+def case_room(rng):
+    """A completion beyond the credits finds the held completion ring full."""
+    case = Case("room")
+    case.hold(0, 0)
+    held = [completion_tlp(0, 256, tag, rng.getrandbits(32)) for tag in range(16)]
+    for tlp in held:
+        case.tlp(tlp, held=True)
+    case.tlp(completion_tlp(0, 4, 16, 1), gate=False, outcome="overflow")
+    case.hold(0, 7)
+    for tlp in held:
+        case.returned_after_hold(tlp)
+    case.quiet()
+    case.snapshot()
+
+    # The drained ring takes a full one again
+    case.tlp(completion_tlp(0, 256, 17, 2))
     case.quiet()
     case.snapshot()
     return case
@@ -806,6 +834,7 @@ CASES = {
     "checks": case_checks,
     "vc1": case_vc1,
     "ecc": case_ecc,
+    "room": case_room,
     "dllp": case_dllp,
     "reset": case_reset,
     "hunt": case_hunt,
