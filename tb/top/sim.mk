@@ -135,7 +135,7 @@ $(TB_BUILD)/coverage/traffic/V$(TB_TOP): $(TB_SOURCES) $(TB_INCLUDES) $(TB_DIR)/
 
 # The coverage is summed even when a test fails, and the target then fails
 coverage: $(TB_BUILD)/coverage/product/V$(TB_TOP) $(TB_BUILD)/coverage/bringup/V$(TB_TOP) \
-          $(TB_BUILD)/coverage/traffic/V$(TB_TOP) traffic-scripts
+          $(TB_BUILD)/coverage/traffic/V$(TB_TOP) traffic-scripts host-scripts
 	rm -rf $(TB_BUILD)/coverage/runs
 	status=0; \
 	$(TB_RUN) --binary product=$(TB_BUILD)/coverage/product/V$(TB_TOP) \

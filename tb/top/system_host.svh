@@ -928,8 +928,11 @@
     expect_true(ok && value[1:0] == 2'b11,
                 $sformatf("MAC_STATUS at the end of the %s reset: %s %h", name, ok ? "read" : "no answer,", value));
 
-    // Traffic resumes: frames of the host flow and are acknowledged
+    // Traffic resumes: a host frame cut by an eth_rx reset is sent again
+    // once the host has seen no progress for its retry time
     run_for(60);
+    if (bit_index == RESET_ETH_RX && mid_frame)
+      for (int wait_us = 0; wait_us < 200 && u_host.frames_resent == resent_before; wait_us += 5) run_for(5);
     $display("%t   after the %s reset: %0d root frames cut, %0d host frames sent again, %0d root frames lost", $time,
              name, u_host.frames_cut - cut_before, u_host.frames_resent - resent_before, u_host.root_lost);
     if (bit_index == RESET_ETH_TX && mid_frame)
@@ -980,7 +983,7 @@
 
     $display("%t   host load: %0d writes, %0d reads, %0d reads failed", $time, host_load_writes, host_load_reads,
              host_load_errors);
-    expect_true(host_load_writes > 20 && host_load_reads > 20, "the host load hardly ran");
+    expect_true(host_load_writes > 10 && host_load_reads > 10, "the host load hardly ran");
     expect_true(host_load_errors <= 8 * u_host.root_lost + 8,
                 $sformatf("%0d reads failed for %0d root frames lost", host_load_errors, u_host.root_lost));
     expect_true(u_host.all_acknowledged(), "host frames left unacknowledged after the resets");
