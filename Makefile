@@ -112,25 +112,22 @@ synth-product:
 # ============================================================================
 # On images without transaction layers the heap placer met the core and
 # gear clocks better than the static one (run 03). On images with them,
-# router1 takes hours, and the static placer with router2 gave the best
-# figures (runs 06 and 07).
+# router1 takes hours, so router2 routes them (runs 06 and 07). The product
+# image is placed by the heap placer, because the static placer ignores the
+# regions until its final legalisation (run 12).
 PNR_DEVICE     = --85k --package CABGA554 --speed 7
 ifneq ($(IMAGE)$(filter 0,$(TL_LINKS)),product)
-PLACER        ?= heap
 ROUTER        ?= router1
 endif
-PLACER        ?= static
+PLACER        ?= heap
 ROUTER        ?= router2
 PNR_OPTIONS    = --placer $(PLACER) --router $(ROUTER) --threads 2
 PNR_DIR        = $(BUILD)/pnr$(VARIANT)-seed$(SEED)
 REGIONS        = flow/regions.txt
 PRE_PLACE      = $(BUILD)/regions/pre_place.py
 
-# The regions are drawn for the product image. With them, HeAP did not
-# finish its first iteration in 35 minutes on the product image, nor in 3
-# minutes on the image without transaction layers, whose iterations take 5 s
-# without regions (run 09). The bring-up image keeps its unconstrained heap
-# placement.
+# The regions are drawn for the product image. The bring-up image keeps its
+# unconstrained heap placement.
 ifeq ($(IMAGE)$(filter 0,$(TL_LINKS)),product)
 PNR_REGIONS    = --pre-place $(PRE_PLACE)
 endif

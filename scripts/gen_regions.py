@@ -265,18 +265,38 @@ PRE_PLACE = '''\
 REGIONS = {regions!r}
 PREFIXES = {prefixes!r}
 PLACED_TYPES = {types!r}
+EXCLUSIVE = {exclusive!r}
+OUTSIDE = "(outside strips)"
 
-for name, rectangles in REGIONS.items():
-    ctx.createRectangularRegion(name, *rectangles[0])
-
-# Further rectangles of a region are added bel by bel
-extra = [(name, r) for name, rectangles in REGIONS.items() for r in rectangles[1:]]
-if extra:
-    for bel in ctx.getBels():
-        loc = ctx.getBelLocation(bel)
-        for name, (x0, y0, x1, y1) in extra:
-            if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
-                ctx.addBelToRegion(name, bel)
+# Each region is split into its logic cells and its EBR. The placer clamps
+# a cell to the bounding box of its region's bels, so an EBR row segment
+# beyond the logic would widen that box into the neighbouring regions.
+EBR_TYPE = "DP16KD"
+sites = {{}}
+for name in REGIONS:
+    for part in (name, name + "/ebr"):
+        ctx.createRectangularRegion(part, 1, 1, 0, 0)
+        sites[part] = {{}}
+# A gear strip is kept for its own cells. Every cell bound to no region is
+# held outside the strips, because a free LUT and flip-flop pair that takes
+# a strip slice cannot be ripped up for the strip's own cells.
+ctx.createRectangularRegion(OUTSIDE, 1, 1, 0, 0)
+sites[OUTSIDE] = {{}}
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind not in PLACED_TYPES:
+        continue
+    loc = ctx.getBelLocation(bel)
+    held = False
+    for name, rectangles in REGIONS.items():
+        if any(x0 <= loc.x <= x1 and y0 <= loc.y <= y1 for x0, y0, x1, y1 in rectangles):
+            part = name + "/ebr" if kind == EBR_TYPE else name
+            ctx.addBelToRegion(part, bel)
+            sites[part][kind] = sites[part].get(kind, 0) + 1
+            held = held or name in EXCLUSIVE
+    if not held:
+        ctx.addBelToRegion(OUTSIDE, bel)
+        sites[OUTSIDE][kind] = sites[OUTSIDE].get(kind, 0) + 1
 
 # Cells by name prefix
 bound = {{}}
@@ -319,6 +339,42 @@ for _ in range(4):
         break
     bound.update(found)
 
+# A carry chain is placed as one cluster, so every cell of a chain takes
+# the region that most of its bound cells have
+chain_parent = {{}}
+
+def chain_root(name):
+    while chain_parent.get(name, name) != name:
+        name = chain_parent[name]
+    return name
+
+for cell_name, cell in ctx.cells:
+    if cell.type != "TRELLIS_COMB":
+        continue
+    for port_name, port in cell.ports:
+        if port_name != "FCO" or port.net is None:
+            continue
+        for user in port.net.users:
+            if user.cell is not None and user.cell.type == "TRELLIS_COMB":
+                chain_parent.setdefault(cell_name, cell_name)
+                chain_parent.setdefault(user.cell.name, user.cell.name)
+                chain_parent[chain_root(user.cell.name)] = chain_root(cell_name)
+
+chains = {{}}
+for cell_name in chain_parent:
+    chains.setdefault(chain_root(cell_name), []).append(cell_name)
+for members in chains.values():
+    votes = {{}}
+    for cell_name in members:
+        if cell_name in bound:
+            votes[bound[cell_name]] = votes.get(bound[cell_name], 0) + 1
+    region = max(sorted(votes), key=lambda name: votes[name]) if votes else None
+    for cell_name in members:
+        if region is None:
+            bound.pop(cell_name, None)
+        else:
+            bound[cell_name] = region
+
 # A flip-flop fed on DI shares its slice with the LUT that feeds it, and the
 # packer makes the pair one cluster, so both must take one region. A pair
 # split between a region and free placement, or between two regions, has no
@@ -346,15 +402,25 @@ for cell_name, cell in ctx.cells:
     else:
         bound[cell_name] = lut_region
 
-counts = {{name: 0 for name in REGIONS}}
-for cell_name, region in bound.items():
-    ctx.constrainCellToRegion(cell_name, region)
-    counts[region] += 1
+used = {{part: {{}} for part in sites}}
+for cell_name, cell in ctx.cells:
+    if cell.type not in PLACED_TYPES:
+        continue
+    region = bound.get(cell_name)
+    if region is None:
+        part = OUTSIDE
+    else:
+        part = region + "/ebr" if cell.type == EBR_TYPE else region
+    ctx.constrainCellToRegion(cell_name, part)
+    used[part][cell.type] = used[part].get(cell.type, 0) + 1
 
-for name, count in counts.items():
-    print(f"region {{name}}: {{count}} cells")
+# Fill of every region by the cells bound to it
+for part in sites:
+    shown = [f"{{kind}} {{used[part].get(kind, 0)}}/{{sites[part].get(kind, 0)}}" for kind in PLACED_TYPES
+             if sites[part].get(kind, 0)]
+    print(f"region {{part}}: " + ", ".join(shown))
 left = sum(1 for name, _ in packer_cells if name not in bound)
-print(f"regions: {{len(bound)}} cells bound, {{left}} packer-made cells left free, "
+print(f"regions: {{len(bound)}} cells bound, {{left}} packer-made cells in no region, "
       f"{{pairs_joined}} LUT and flip-flop pairs joined")
 '''
 
@@ -362,8 +428,9 @@ print(f"regions: {{len(bound)}} cells bound, {{left}} packer-made cells left fre
 def write_pre_place(regions, path):
     prefixes = sorted(((p, name) for name, r in regions.items() for p in r["prefixes"]),
                       key=lambda item: -len(item[0]))
+    exclusive = [name for name, region in regions.items() if region["pins"] is not None]
     text = PRE_PLACE.format(regions={n: r["rectangles"] for n, r in regions.items()}, prefixes=prefixes,
-                            types=PLACED_TYPES)
+                            types=PLACED_TYPES, exclusive=exclusive)
     # Runs of several seeds regenerate the script side by side, so it is
     # replaced whole rather than rewritten in place.
     target = Path(path)

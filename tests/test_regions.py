@@ -55,7 +55,9 @@ class RegionTable(unittest.TestCase):
     def test_committed_table_passes(self):
         status, output, script = self.generate(self.committed())
         self.assertEqual(status, 0, output)
-        self.assertIn("ctx.constrainCellToRegion", script.read_text())
+        text = script.read_text()
+        self.assertIn("ctx.constrainCellToRegion", text)
+        self.assertIn(f"EXCLUSIVE = {[f'link{link}-gear' for link in range(5)]!r}", text)
         self.assertNotIn("FAIL", output)
 
     def test_device_figures(self):
@@ -70,11 +72,12 @@ class RegionTable(unittest.TestCase):
     def test_every_link_has_its_units(self):
         regions = gen_regions.read_table(gen_regions.TABLE, gen_regions.read_units(gen_regions.UNITS))
         for link in range(5):
-            self.assertEqual(regions[f"link{link}"]["prefixes"], [f"g_link[{link}]."])
+            scope = f"g_link[{link}].g_tl.u_tl_link."
+            self.assertEqual(regions[f"link{link}"]["prefixes"], [scope + "u_assembler.", scope + "u_link_layer."])
             self.assertEqual(regions[f"link{link}-gear"]["prefixes"], [f"g_link[{link}].u_lane_gear."])
-            self.assertEqual(regions[f"link{link}"]["budget"], 10500)
+            self.assertEqual(regions[f"link{link}"]["budget"], 8300)
             self.assertEqual(regions[f"link{link}-gear"]["budget"], 900)
-            self.assertEqual(regions[f"link{link}-gear"]["within"], f"link{link}")
+            self.assertIsNone(regions[f"link{link}-gear"]["within"])
         shared = sum(r["budget"] for name, r in regions.items() if r["within"] is None and not name.startswith("link"))
         self.assertEqual(shared, 8700)
 
@@ -82,35 +85,42 @@ class RegionTable(unittest.TestCase):
     # Bad tables
     # ------------------------------------------------------------------------
     def test_overfilled_region_fails(self):
-        text = re.sub(r"^link2 +20 +71 +65 +93$", "link2          20    71    65    80", self.committed(),
+        text = re.sub(r"^link2 +2 +82 +65 +93$", "link2          2     82    65    84", self.committed(),
                       flags=re.M)
         status, output, script = self.generate(text)
         self.assertEqual(status, 1)
-        self.assertRegex(output, r"FAIL link2: budget 10500 fills \d+% of \d+ logic cells")
+        self.assertRegex(output, r"FAIL link2: budget 8300 fills \d+% of \d+ logic cells")
         self.assertFalse(script.exists())
 
     def test_short_of_ebr_fails(self):
-        text = re.sub(r"^link0 +66 +22 +82 +22\n", "", self.committed(), flags=re.M)
+        text = re.sub(r"^link0 +66 +22 +75 +22\n", "", self.committed(), flags=re.M)
         status, output, _ = self.generate(text)
         self.assertEqual(status, 1)
-        self.assertIn("FAIL link0: 28 EBR for the 35 that its units use", output)
+        self.assertIn("FAIL link0: 28 EBR for the 32 that its units use", output)
 
     def test_too_many_flip_flops_fails(self):
-        text = re.sub(r"^link3-gear +108 +26 +124 +45$", "link3-gear     112   26    124   45", self.committed(),
+        text = re.sub(r"^link3-gear +111 +26 +124 +45$", "link3-gear     117   26    124   45", self.committed(),
                       flags=re.M)
         status, output, _ = self.generate(text)
         self.assertEqual(status, 1)
-        self.assertRegex(output, r"FAIL link3-gear: 2010 flip-flops fill \d+% of \d+ \(limit 80%\)")
+        self.assertRegex(output, r"FAIL link3-gear: 1140 flip-flops fill \d+% of \d+ \(limit 80%\)")
 
     def test_strip_outside_its_link_fails(self):
-        text = re.sub(r"^link4-gear +107 +66 +124 +85$", "link4-gear     70    66    124   85", self.committed(),
-                      flags=re.M)
+        # A region nested in another must lie inside it
+        text = re.sub(r"^(link4-gear +)- ", r"\1link4 ", self.committed(), flags=re.M)
         status, output, _ = self.generate(text)
         self.assertEqual(status, 1)
         self.assertRegex(output, r"FAIL link4-gear: tile X\d+/Y\d+ lies outside link4")
 
+    def test_strip_overlapping_its_link_fails(self):
+        text = re.sub(r"^link4-gear +103 +71 +124 +81$", "link4-gear     98    71    124   81", self.committed(),
+                      flags=re.M)
+        status, output, _ = self.generate(text)
+        self.assertEqual(status, 1)
+        self.assertRegex(output, r"FAIL link4-gear: tile X10\d/Y\d+ is also in link4")
+
     def test_gear_strip_away_from_its_pins_fails(self):
-        text = re.sub(r"^link3-gear +108 +26 +124 +45$", "link3-gear     84    20    100   45", self.committed(),
+        text = re.sub(r"^link3-gear +111 +26 +124 +45$", "link3-gear     84    20    100   45", self.committed(),
                       flags=re.M)
         status, output, _ = self.generate(text)
         self.assertEqual(status, 1)
@@ -131,10 +141,10 @@ class RegionTable(unittest.TestCase):
         self.assertIn("FAIL mac: EBR left of the centre", output)
 
     def test_unknown_unit_fails(self):
-        text = self.committed().replace("tx+ll-tx+rx+core+gear", "tx+ll-tx+rx+cores+gear", 1)
+        text = self.committed().replace("tx+ll-tx+rx ", "tx+ll-tx+rxs ", 1)
         status, output, _ = self.generate(text)
         self.assertEqual(status, 1)
-        self.assertIn("unit 'cores' is not in", output)
+        self.assertIn("unit 'rxs' is not in", output)
 
 
 class Placement(unittest.TestCase):
@@ -146,7 +156,8 @@ class Placement(unittest.TestCase):
     def test_bad_placement_fails(self):
         status, output = run(check_placement.main, [str(CASES / "routed_bad.json")])
         self.assertEqual(status, 1)
-        self.assertIn("FAIL link0: g_link[0].u_link_core.state_TRELLIS_FF_Q at X100/Y80 lies outside its region",
+        self.assertIn("FAIL link0: g_link[0].g_tl.u_tl_link.u_assembler.u_arbiter.grant_TRELLIS_FF_Q at X100/Y80 "
+                      "lies outside its region",
                       output)
         self.assertIn("lies outside the band of its region", output)
 
@@ -163,12 +174,13 @@ class Crossings(unittest.TestCase):
                     "port_directions": {port: direction for port, (direction, _) in ports.items()},
                     "connections": {port: [bit] for port, (_, bit) in ports.items()}}
         cells = {
-            "g_link[0].u_link_core.state_TRELLIS_FF_Q": cell("TRELLIS_FF", {"Q": ("output", 10)}),
-            "g_link[1].u_link_core.copy_TRELLIS_FF_Q": cell("TRELLIS_FF", {"DI": ("input", 10)}),
-            "g_link[0].u_link_core.sum_LUT4_Z": cell("TRELLIS_COMB", {"F": ("output", 11)}),
+            "g_link[0].g_tl.u_tl_link.u_link_layer.state_TRELLIS_FF_Q": cell("TRELLIS_FF", {"Q": ("output", 10)}),
+            "g_link[1].g_tl.u_tl_link.u_link_layer.copy_TRELLIS_FF_Q": cell("TRELLIS_FF", {"DI": ("input", 10)}),
+            "g_link[0].g_tl.u_tl_link.u_link_layer.sum_LUT4_Z": cell("TRELLIS_COMB", {"F": ("output", 11)}),
             "g_link[0].u_lane_gear.held_TRELLIS_FF_Q": cell("TRELLIS_FF", {"M": ("input", 11)}),
         }
-        nets = {"g_link[0].u_link_core.state": {"bits": [10]}, "g_link[0].u_link_core.sum": {"bits": [11]}}
+        nets = {"g_link[0].g_tl.u_tl_link.u_link_layer.state": {"bits": [10]},
+                "g_link[0].g_tl.u_tl_link.u_link_layer.sum": {"bits": [11]}}
         return {"modules": {"rootcard_top": {"cells": cells, "netnames": nets}}}
 
     def test_registered_and_unregistered_crossings(self):
@@ -176,7 +188,7 @@ class Crossings(unittest.TestCase):
         found = check_placement.crossings(self.netlist(), regions)
         self.assertEqual(set(found), {("link0", "link1", "registered"), ("link0", "link0-gear", "logic at source")})
         report = check_placement.crossing_report(found)
-        self.assertIn("g_link[0].u_link_core.sum (1)", report)
+        self.assertIn("g_link[0].g_tl.u_tl_link.u_link_layer.sum (1)", report)
 
 
 class BridgeModeStep(unittest.TestCase):
