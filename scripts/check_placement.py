@@ -64,6 +64,35 @@ def bind(cells, regions):
             break
         bound.update(found)
 
+    # A carry chain takes the region of most of its bound cells
+    parent = {}
+
+    def root(name):
+        while parent.get(name, name) != name:
+            name = parent[name]
+        return name
+
+    for name, cell in cells.items():
+        if cell.get("type") != "TRELLIS_COMB":
+            continue
+        for bit in cell.get("connections", {}).get("FCO", []):
+            for other, port, _ in pins.get(bit, []) if isinstance(bit, int) else []:
+                if port == "FCI" and other != name and cells[other].get("type") == "TRELLIS_COMB":
+                    parent.setdefault(name, name)
+                    parent.setdefault(other, other)
+                    parent[root(other)] = root(name)
+    chains = {}
+    for name in parent:
+        chains.setdefault(root(name), []).append(name)
+    for members in chains.values():
+        votes = Counter(bound[name] for name in members if name in bound)
+        region = max(sorted(votes), key=lambda item: votes[item]) if votes else None
+        for name in members:
+            if region is None:
+                bound.pop(name, None)
+            else:
+                bound[name] = region
+
     # A flip-flop fed on DI takes the region of its LUT
     for name, cell in cells.items():
         if cell.get("type") != "TRELLIS_FF":
@@ -94,12 +123,20 @@ def check(routed, regions):
         raise gen_regions.RegionError("the routed netlist holds no cell")
 
     bound = bind(cells, regions)
+    occupied = {region: regions[region]["rectangles"] for region in set(bound.values())}
     counts = Counter()
     ebr = Counter()
     faults = []
     for name, cell in cells.items():
         region = bound.get(name)
         if region is None:
+            # A cell of no region must keep out of every occupied region
+            match = RE_BEL.match(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
+            if match and cell.get("type") in gen_regions.PLACED_TYPES:
+                x, y = int(match[1]), int(match[2])
+                for other, rectangles in occupied.items():
+                    if inside(x, y, rectangles):
+                        faults.append(f"{other}: {name} of no region lies inside it at X{x}/Y{y}")
             continue
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
         match = RE_BEL.match(bel)
@@ -228,7 +265,7 @@ def main(argv=None):
     if len(faults) > len(shown):
         lines.append(f"FAIL ... and {len(faults) - len(shown)} more cells outside their regions")
     lines.append(f"placement: {'failed' if faults else 'passed'}, {sum(counts.values())} cells in "
-                 f"{len(regions)} regions, {len(faults)} outside")
+                 f"{len(regions)} regions, {len(faults)} misplaced")
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if args.out:

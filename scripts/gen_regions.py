@@ -265,38 +265,8 @@ PRE_PLACE = '''\
 REGIONS = {regions!r}
 PREFIXES = {prefixes!r}
 PLACED_TYPES = {types!r}
-EXCLUSIVE = {exclusive!r}
-OUTSIDE = "(outside strips)"
-
-# Each region is split into its logic cells and its EBR. The placer clamps
-# a cell to the bounding box of its region's bels, so an EBR row segment
-# beyond the logic would widen that box into the neighbouring regions.
+FREE = "(free)"
 EBR_TYPE = "DP16KD"
-sites = {{}}
-for name in REGIONS:
-    for part in (name, name + "/ebr"):
-        ctx.createRectangularRegion(part, 1, 1, 0, 0)
-        sites[part] = {{}}
-# A gear strip is kept for its own cells. Every cell bound to no region is
-# held outside the strips, because a free LUT and flip-flop pair that takes
-# a strip slice cannot be ripped up for the strip's own cells.
-ctx.createRectangularRegion(OUTSIDE, 1, 1, 0, 0)
-sites[OUTSIDE] = {{}}
-for bel in ctx.getBels():
-    kind = ctx.getBelType(bel)
-    if kind not in PLACED_TYPES:
-        continue
-    loc = ctx.getBelLocation(bel)
-    held = False
-    for name, rectangles in REGIONS.items():
-        if any(x0 <= loc.x <= x1 and y0 <= loc.y <= y1 for x0, y0, x1, y1 in rectangles):
-            part = name + "/ebr" if kind == EBR_TYPE else name
-            ctx.addBelToRegion(part, bel)
-            sites[part][kind] = sites[part].get(kind, 0) + 1
-            held = held or name in EXCLUSIVE
-    if not held:
-        ctx.addBelToRegion(OUTSIDE, bel)
-        sites[OUTSIDE][kind] = sites[OUTSIDE].get(kind, 0) + 1
 
 # Cells by name prefix
 bound = {{}}
@@ -402,13 +372,46 @@ for cell_name, cell in ctx.cells:
     else:
         bound[cell_name] = lut_region
 
+# Each region is split into its logic cells and its EBR. The placer clamps
+# a cell to the bounding box of its region's bels, so an EBR row segment
+# beyond the logic would widen that box into the neighbouring regions.
+#
+# Every cell bound to no region is held to the bels of no occupied region,
+# so that no bel belongs to two regions. The annealer swaps a cell with the
+# one on its target bel without checking the displaced cell's region, and
+# then loops for ever looking for a bel of that region near a place outside
+# it. With disjoint regions both cells of a swap always share one region.
+occupied = set(bound.values())
+sites = {{}}
+for name in REGIONS:
+    for part in (name, name + "/ebr"):
+        ctx.createRectangularRegion(part, 1, 1, 0, 0)
+        sites[part] = {{}}
+ctx.createRectangularRegion(FREE, 1, 1, 0, 0)
+sites[FREE] = {{}}
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind not in PLACED_TYPES:
+        continue
+    loc = ctx.getBelLocation(bel)
+    held = False
+    for name, rectangles in REGIONS.items():
+        if any(x0 <= loc.x <= x1 and y0 <= loc.y <= y1 for x0, y0, x1, y1 in rectangles):
+            part = name + "/ebr" if kind == EBR_TYPE else name
+            ctx.addBelToRegion(part, bel)
+            sites[part][kind] = sites[part].get(kind, 0) + 1
+            held = held or name in occupied
+    if not held:
+        ctx.addBelToRegion(FREE, bel)
+        sites[FREE][kind] = sites[FREE].get(kind, 0) + 1
+
 used = {{part: {{}} for part in sites}}
 for cell_name, cell in ctx.cells:
     if cell.type not in PLACED_TYPES:
         continue
     region = bound.get(cell_name)
     if region is None:
-        part = OUTSIDE
+        part = FREE
     else:
         part = region + "/ebr" if cell.type == EBR_TYPE else region
     ctx.constrainCellToRegion(cell_name, part)
@@ -428,9 +431,8 @@ print(f"regions: {{len(bound)}} cells bound, {{left}} packer-made cells in no re
 def write_pre_place(regions, path):
     prefixes = sorted(((p, name) for name, r in regions.items() for p in r["prefixes"]),
                       key=lambda item: -len(item[0]))
-    exclusive = [name for name, region in regions.items() if region["pins"] is not None]
     text = PRE_PLACE.format(regions={n: r["rectangles"] for n, r in regions.items()}, prefixes=prefixes,
-                            types=PLACED_TYPES, exclusive=exclusive)
+                            types=PLACED_TYPES)
     # Runs of several seeds regenerate the script side by side, so it is
     # replaced whole rather than rewritten in place.
     target = Path(path)

@@ -57,7 +57,7 @@ class RegionTable(unittest.TestCase):
         self.assertEqual(status, 0, output)
         text = script.read_text()
         self.assertIn("ctx.constrainCellToRegion", text)
-        self.assertIn(f"EXCLUSIVE = {[f'link{link}-gear' for link in range(5)]!r}", text)
+        self.assertIn("ctx.addBelToRegion(FREE, bel)", text)
         self.assertNotIn("FAIL", output)
 
     def test_device_figures(self):
@@ -73,9 +73,10 @@ class RegionTable(unittest.TestCase):
         regions = gen_regions.read_table(gen_regions.TABLE, gen_regions.read_units(gen_regions.UNITS))
         for link in range(5):
             scope = f"g_link[{link}].g_tl.u_tl_link."
-            self.assertEqual(regions[f"link{link}"]["prefixes"], [scope + "u_assembler.", scope + "u_link_layer."])
+            self.assertEqual(regions[f"link{link}"]["prefixes"],
+                             [scope + "u_assembler.", scope + "u_link_layer.", f"g_link[{link}].u_link_core."])
             self.assertEqual(regions[f"link{link}-gear"]["prefixes"], [f"g_link[{link}].u_lane_gear."])
-            self.assertEqual(regions[f"link{link}"]["budget"], 8300)
+            self.assertEqual(regions[f"link{link}"]["budget"], 9600)
             self.assertEqual(regions[f"link{link}-gear"]["budget"], 900)
             self.assertIsNone(regions[f"link{link}-gear"]["within"])
         shared = sum(r["budget"] for name, r in regions.items() if r["within"] is None and not name.startswith("link"))
@@ -89,7 +90,7 @@ class RegionTable(unittest.TestCase):
                       flags=re.M)
         status, output, script = self.generate(text)
         self.assertEqual(status, 1)
-        self.assertRegex(output, r"FAIL link2: budget 8300 fills \d+% of \d+ logic cells")
+        self.assertRegex(output, r"FAIL link2: budget 9600 fills \d+% of \d+ logic cells")
         self.assertFalse(script.exists())
 
     def test_short_of_ebr_fails(self):
@@ -141,17 +142,17 @@ class RegionTable(unittest.TestCase):
         self.assertIn("FAIL mac: EBR left of the centre", output)
 
     def test_unknown_unit_fails(self):
-        text = self.committed().replace("tx+ll-tx+rx ", "tx+ll-tx+rxs ", 1)
+        text = self.committed().replace("tx+ll-tx+rx+core", "tx+ll-tx+rx+cores", 1)
         status, output, _ = self.generate(text)
         self.assertEqual(status, 1)
-        self.assertIn("unit 'rxs' is not in", output)
+        self.assertIn("unit 'cores' is not in", output)
 
 
 class Placement(unittest.TestCase):
     def test_good_placement_passes(self):
         status, output = run(check_placement.main, [str(CASES / "routed_good.json")])
         self.assertEqual(status, 0, output)
-        self.assertIn("placement: passed, 6 cells in 12 regions, 0 outside", output)
+        self.assertIn("placement: passed, 6 cells in 12 regions, 0 misplaced", output)
 
     def test_bad_placement_fails(self):
         status, output = run(check_placement.main, [str(CASES / "routed_bad.json")])
@@ -160,6 +161,7 @@ class Placement(unittest.TestCase):
                       "lies outside its region",
                       output)
         self.assertIn("lies outside the band of its region", output)
+        self.assertIn("FAIL link0: u_jtag_bridge.shift_TRELLIS_FF_Q of no region lies inside it at X30/Y10", output)
 
     def test_missing_netlist_fails(self):
         status, output = run(check_placement.main, [str(CASES / "no_such_folder")])
