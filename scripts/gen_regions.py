@@ -251,6 +251,11 @@ def check(regions, tiles, pins):
             elif not all(any(r[1] <= y <= r[3] for r in touching) for y in rows):
                 faults.append(f"{name}: the strip along the edge misses pin rows {rows[0]} to {rows[-1]} "
                               f"of link {link}")
+    # Cells of no region take the regions that hold no cell, so a tile left
+    # out of every region would stretch their bounding box across the die
+    left_out = sorted(tile for tile, (logic, ebr) in tiles.items() if (logic or ebr) and tile not in owner)
+    if left_out:
+        faults.append(f"tile X{left_out[0][0]}/Y{left_out[0][1]} and {len(left_out) - 1} more lie in no region")
     free = sum(logic for tile, (logic, _) in tiles.items() if tile not in owner)
     figures["(no region)"] = {"logic": free, "ebr": sum(e for t, (_, e) in tiles.items() if t not in owner),
                               "fill": 0.0, "budget": 0, "need": 0, "flops": 0, "flop_fill": 0.0}

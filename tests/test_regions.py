@@ -93,6 +93,12 @@ class RegionTable(unittest.TestCase):
         self.assertRegex(output, r"FAIL link2: budget 9600 fills \d+% of \d+ logic cells")
         self.assertFalse(script.exists())
 
+    def test_tile_in_no_region_fails(self):
+        text = re.sub(r"^link2 +16 +62 +17 +65\n", "", self.committed(), flags=re.M)
+        status, output, _ = self.generate(text)
+        self.assertEqual(status, 1)
+        self.assertIn("FAIL tile X16/Y62 and 7 more lie in no region", output)
+
     def test_short_of_ebr_fails(self):
         text = re.sub(r"^link0 +66 +22 +75 +22\n", "", self.committed(), flags=re.M)
         status, output, _ = self.generate(text)
