@@ -127,9 +127,11 @@ REGIONS        = flow/regions.txt
 PRE_PLACE      = $(BUILD)/regions/pre_place.py
 
 # The regions are drawn for the product image. The bring-up image keeps its
-# unconstrained heap placement.
+# unconstrained heap placement. The link bands are filled to 80% to 87% of
+# their logic cells, where the legaliser's default of 10,000 tries a cell ran
+# out on every seed (run 12), so the product image lifts that limit.
 ifeq ($(IMAGE)$(filter 0,$(TL_LINKS)),product)
-PNR_REGIONS    = --pre-place $(PRE_PLACE)
+PNR_REGIONS    = --pre-place $(PRE_PLACE) --placer-heap-cell-placement-timeout 0
 endif
 PNR_COMMAND    = nextpnr-ecp5 $(PNR_DEVICE) $(PNR_OPTIONS) --lpf $(LPF) --json $(SYNTH_DIR)/rootcard.json \
                  $(PNR_REGIONS) --textcfg $(PNR_DIR)/rootcard.config --write $(PNR_DIR)/routed.json \

@@ -4,14 +4,18 @@ Floorplan
 
 The die is split by side. Links 0, 1 and 2 are placed on the left, link 0
 beside bank 7 and links 1 and 2 beside bank 6. Links 3 and 4 are placed on
-the right beside banks 2 and 3. The crossbar, the host bridge and the flash,
-monitor and counter logic take a middle column just right of the centre, and
-the Ethernet MAC the top right beside bank 1. Each link region holds a gear
-strip along the device edge beside its pins, where the gear side of its lane
-unit is placed, and every EBR of the link. flow/regions.txt gives every
-region as a union of rectangles of the device grid, and
-scripts/gen_regions.py checks the table and turns it into nextpnr's pre-place
-script.
+the right beside banks 2 and 3. Each link has a band that holds its transmit
+assembler, link layer and the core side of its lane unit with their EBR,
+which keeps the credit-check-to-grant loop, the ECRC and LCRC trees and the
+replay control of a link together. The gear side of each lane unit is placed
+in a strip along the device edge beside its pins. The crossbar, the host
+bridge and the flash, monitor and counter logic take a middle column just
+right of the centre, and the Ethernet MAC the top right beside bank 1. No two
+regions share a tile, and every tile lies in a region. Cells that belong to
+no region are placed in the regions that hold no cell, which today are the
+middle and the MAC regions. flow/regions.txt gives every region as a union of
+rectangles of the device grid, and scripts/gen_regions.py checks the table and
+turns it into nextpnr's pre-place script.
 
 
 1 Device Grid
@@ -39,9 +43,11 @@ edge-clock bridge        x 0, y 46 (ECLKBRIDGECS1 and BRGECLKSYNC1)
 =======================  ===================================================
 
 A logic row holds 984 logic cells across the die, so the 85 logic rows hold
-83,640. The EBR rows and the multiplier rows hold no logic cells. Every logic
-cell has a flip-flop beside it, so the flip-flop count of a region equals its
-logic cell count.
+83,640. The left half (x 2 to 65) holds 43,520 of them and the right half
+40,120. The EBR rows and the multiplier rows hold no logic cells. Every logic
+cell has a flip-flop beside it. A slice holds two logic cells and two
+flip-flops, and its two flip-flops share one clock, one set or reset and one
+clock enable.
 
 
 2 Sizing
@@ -50,47 +56,47 @@ logic cell count.
 A region may be filled to at most 80% of its logic cells by the budget of
 the units that it holds, and to at most 80% by the flip-flops that they use.
 It must hold at least as many EBR as they use. The budgets are those of the
-area budget of the Root Card Architecture (section 12.2): 10,500 sites for a
-link, of which 900 for the gear side of its lane unit, and 8,700 for the
-shared units. The MAC's share of the 8,700 follows its estimate, 2,000 of the
-7,800 LUTs of the shared units, so it gets 2,200 and the middle 6,500.
+area budget of the Root Card Architecture (section 12.2): 4,100 sites for the
+transmit assembler, 1,900 and 2,300 for the two halves of the link layer, 900
+for the gear side of the lane unit and 8,700 for the shared units. The MAC's
+share of the 8,700 follows its estimate, 2,000 of the 7,800 LUTs of the
+shared units, so it gets 2,200 and the middle 6,500.
 
-The flip-flop and EBR figures are those of the packed product image of
-project run 09. A link uses 35 EBR (transmit assembler 14, link layer 18,
-traffic port 3) and 9,343 to 9,803 flip-flops, of which 2,006 to 2,008 are on
-the gear side. The gear side is the one unit whose flip-flops outnumber its
-logic cells (2,008 against 1,225), so its flip-flops size its strip.
+The packed product image of project run 12 holds the cells below for each
+link. A logic cell is a LUT4, one half of a CCU2C or one half of a LUT RAM.
 
-The least logic cells of each region follow from these figures.
+========================================  =============  ============  ===
+Unit                                      Logic cells    Flip-flops    EBR
+========================================  =============  ============  ===
+transmit assembler and link layer         9,076-9,177    5,863-5,894   32
+lane unit, core side                      1,273-1,388    534-812       0
+lane unit, gear side                      1,167-1,182    1,144-1,146   0
+traffic port and transaction registers    600-800        670-690       3
+========================================  =============  ============  ===
 
-=============  ======  ==========  ===  =================  ===============
-Region         Budget  Flip-flops  EBR  Least logic cells  Sized by
-=============  ======  ==========  ===  =================  ===============
-link           10,500  9,900       35   13,125             budget
-gear strip     900     2,010       0    2,513              flip-flops
-middle         6,500   0           6    8,125              budget
-MAC            2,200   0           6    2,750              budget
-=============  ======  ==========  ===  =================  ===============
+A link thus packs to about 12,400 logic cells against its budget of 10,500
+sites. Three left links need 37,300 of the 43,520 logic cells of the left
+half (86%), and the right half holds two links and the shared regions, so
+the regions bind only what must stay beside the link's pins. The band of a
+link holds its transmit assembler, link layer and lane core (10,390 to 10,605
+logic cells with the carry chains), which fill it to 80% to 87%. The traffic
+port, which stands in for the crossbar port, and the transaction-layer
+registers are placed with the other cells of no region in the middle and MAC
+regions (5,918 logic cells in 11,280, 52%). Without the lane core, the bands
+are filled to 70% to 75%, but the cells of no region then need 12,706 logic
+cells, more than the 11,280 of the free regions.
 
-Five links, the middle and the MAC need 76,500 logic cells at this fill,
-which leaves 7,140 of the device to share out. All of it goes to the link
-regions, so the clock ring, reset and register logic (1,500 sites in the
-budget) is placed in the free cells of whichever region lies near its
-connections.
+The gear side has 106 to 107 control sets (clock, reset and enable) among its
+1,146 flip-flops. Two flip-flops share a slice only within one control set, so
+they need at least 602 to 607 slices, which is 1,214 logic cells. Each strip
+holds at least 1,904 logic cells, so that the gear side takes at most 64% of
+its slices.
 
-A gear strip lies within its link region and shares its cells. The link's
-budget covers both, and the core side may use what the gear side leaves of
-the strip. A strip apart from its link would need 2,513 cells of its own for
-the flip-flops, and five such strips with five link cores of 12,000 and the
-shared regions would need 83,675 cells, more than the device holds.
-
-The EBR decide the shape of the left regions. A left link needs 35 EBR, and
-each row has only 28 left of the centre, so no left link can take its EBR
-from one row. Link 0 takes all of row 22 and the seven EBR of row 22 just
-past the centre, link 1 all of row 46 and seven of row 70, and link 2 the
-rest of row 70 and all of row 82. The right side keeps 89 EBR for links 3 and
-4 (35 each) and the shared units (12), and link 3 takes the six EBR of row 46
-in the middle column to reach its 35.
+The EBR decide where the bands reach. A band needs 32 EBR and each row has
+only 28 left of the centre, so link 0 takes all of row 22 and four EBR of row
+22 just past the centre, link 1 all of row 46 and four of row 46 past the
+centre, and link 2 row 82 with part of row 70. The right side keeps the
+other 88 EBR for links 3 and 4 and the shared units (18).
 
 
 3 Regions
@@ -98,57 +104,64 @@ in the middle column to reach its 35.
 
 The regions of flow/regions.txt are given in the next table, with the
 figures that scripts/gen_regions.py prints for them. Fill is the budget over
-the region's logic cells, and flip-flop fill the flip-flops over the same.
+the region's logic cells, flip-flop fill the flip-flops of its units over the
+same, and packed fill the logic cells bound to it in the packed image of
+project run 12 over its logic cells.
 
-==========  =====================  ===========  ====  ========  ====================================
-Region      Extent                 Logic cells  Fill  FF fill   EBR
-==========  =====================  ===========  ====  ========  ====================================
-link0       x 2-65, y 2-45         14,600       72%   68%       35: row 22 x 4-82
-link0-gear  x 2-18, y 26-45        2,584        35%   78%
-link1       x 2-65, y 28-69        14,440       73%   69%       35: row 46 x 4-64, row 70 x 51-64
-link1-gear  x 2-19, y 47-65        2,592        35%   78%
-link2       x 2-65, y 59-93        14,480       73%   68%       49: row 70 x 4-49, row 82 x 4-64
-link2-gear  x 2-19, y 66-85        2,592        35%   78%
-link3       x 81-124, y 2-50       14,760       71%   67%       35: row 22 x 98-120, row 46 x 69-120
-link3-gear  x 108-124, y 26-45     2,584        35%   78%
-link4       x 81-124, y 51-93      14,080       75%   70%       36: rows 70 and 82, x 82-120
-link4-gear  x 107-124, y 66-85     2,592        35%   78%
-middle      x 66-80, y 18-93       8,400        77%             12: rows 70 and 82, x 69-80
-mac         x 66-89, y 2-17        2,880        76%             6: row 22 x 84-96
-==========  =====================  ===========  ====  ========  ====================================
+==========  ======================  ===========  ====  =======  ===========  ===
+Region      Extent                  Logic cells  Fill  FF fill  Packed fill  EBR
+==========  ======================  ===========  ====  =======  ===========  ===
+link0       x 2-65, y 2-27          12,288       78%   54%      85%          32
+link0-gear  x 2-15, y 28-45         1,904        47%   60%      62%          0
+link1       x 16-65, y 28-61        12,400       77%   54%      86%          32
+link1-gear  x 2-15, y 47-65         2,016        45%   57%      58%          0
+link2       x 16-65, y 62-81, and   12,992       74%   51%      80%          49
+            x 2-65, y 82-93
+link2-gear  x 2-17, y 66-81         1,920        47%   59%      61%          7
+link3       x 81-124, y 2-50        12,632       76%   53%      82%          34
+link3-gear  x 111-124, y 26-45      2,128        42%   54%      56%          0
+link4       x 81-124, y 51-93       12,144       79%   55%      87%          36
+link4-gear  x 103-124, y 71-81      1,936        46%   59%      60%          0
+middle      x 66-80, y 18-93        8,400        77%                         12
+mac         x 66-89, y 2-17         2,880        76%                         6
+==========  ======================  ===========  ====  =======  ===========  ===
 
-The extents are bounding boxes. Link 0 holds the upper left and reaches down
-the edge to its pins, link 1 the band below it with its strip and a step at
-x 50 to reach row 70, and link 2 the lower left. The left links together hold
-43,520 logic cells, two columns past the centre line at x 63, and the right
-side 40,120. The left is filled to 72% by its budgets and the right to 74%.
-Apart from the strips within their links, no tile belongs to two regions, and
-no tile is left out.
+The extents of link 3 and link 4 are bounding boxes from which the MAC, the
+strips and EBR row segments are cut. Link 0 holds the top of the left half,
+link 1 the band below it beside both left strips, and link 2 the bottom. Apart
+from the EBR row segments just past the centre, the band of a left link is a
+rectangle or two, because the heap placer clamps every cell of a region to
+the bounding box of the region's bels.
 
 A cell belongs to the region whose name prefix is the longest that matches
-it, so the lane unit's gear side (``g_link[N].u_lane_gear.``) goes to the gear
-strip and the rest of the link's generate scope (``g_link[N].``) to the link
-region. Only logic cells, flip-flops, LUT RAM write ports and EBR are bound.
-I/O cells, DELAYF, edge clocks and PLLs stay where their pins and the clock
+it. Only logic cells, flip-flops, LUT RAM write ports and EBR are bound. I/O
+cells, DELAYF, edge clocks and PLLs stay where their pins and the clock
 network put them. The crossbar, host bridge, flash and MAC prefixes match no
-cell until those units are built, and the traffic port stays in its link's
-region while it stands in for the crossbar port.
+cell until those units are built. The pre-place script applies five further
+rules.
 
-nextpnr's packer names the two halves of every CCU2C afresh
-(``$nextpnr_CCU2C_...``), so a carry chain loses its prefix. The pre-place
-script gives each such cell the region of most of its neighbours, counted over
-nets of at most 32 pins because constants and resets say nothing of place. On
-the product image this binds about 780 logic cells a link, leaves 84
-packer-made cells free, and puts no carry chain in two regions. Cells that
-synthesis names after a top-level net (the JTAG bridge, the clock monitors and
-the slot and global register logic) carry no prefix either and are placed
-freely.
+- nextpnr's packer names the two halves of every CCU2C afresh
+  (``$nextpnr_CCU2C_...``), so a carry chain loses its prefix. Each such cell
+  takes the region of most of its neighbours, counted over nets of at most 32
+  pins because constants and resets say nothing of place.
+- A carry chain is placed as one cluster, so all cells of a chain, found
+  through their carry nets, take the region of most of its bound cells.
+- The packer puts a LUT and the flip-flop that it feeds on DI into one slice
+  as a cluster, so the flip-flop takes its LUT's region.
+- Each region is applied as two nextpnr regions, one of its logic cells and
+  one of its EBR. An EBR row segment past the centre would otherwise widen
+  the band's bounding box into its neighbours.
+- Every cell bound to no region is held to the regions that hold no cell.
+  nextpnr's annealer swaps a cell with the cell on its target bel without
+  checking the displaced cell's region, so where regions overlap, a free cell
+  can push a bound cell out of its region, and the annealer then searches
+  for ever for a bel of that region near the cell (project run 12). With
+  disjoint regions both cells of a swap share one region. The same rule
+  keeps the free cells out of the gear strips, where a free LUT and
+  flip-flop pair could take a slice that the legaliser cannot rip up for the
+  strip's own cells.
 
-The packer also puts a LUT and the flip-flop that it feeds on DI into one
-slice as a cluster. Where the LUT is bound and the flip-flop carries no
-prefix, as at the end of each link's register read path, the pair has no legal
-place, so the flip-flop takes its LUT's region, and a pair with a free LUT
-stays free (414 pairs on the product image).
+The script prints the packed fill of every region in the place-and-route log.
 
 
 4 Checks
@@ -164,38 +177,41 @@ the following holds:
   row of its link;
 - a region marked for one side holds an EBR of the other (every shared region
   is marked right);
-- a tile lies in two regions, other than a strip within its link, or a strip
-  reaches outside its link;
+- a tile lies in two regions, other than a region listed within another, or
+  such a region reaches outside the region that holds it;
+- a logic or EBR tile lies in no region, which would stretch the bounding
+  box of the free regions across the die;
 - a unit is missing from flow/area_units.txt, or the device list cannot be
   read.
 
 scripts/check_placement.py binds the cells of the routed netlist by the same
-rules and fails when a bound cell of a region lies outside it, or when a link's EBR lies outside the EBR
-band of its region. Both checks are seen to fail on bad input in
-tests/test_regions.py. ``make pnr`` runs the generator before every placement,
-and ``make placement-check`` runs the routed check.
+prefix, packer, chain and pair rules and fails when a bound cell of a region
+lies outside it, when a link's EBR lies outside the EBR band of its region,
+or when a cell of no region lies inside a region that holds cells. Both
+checks are seen to fail on bad input in tests/test_regions.py. ``make pnr``
+runs the generator before every placement, and ``make placement-check`` runs
+the routed check.
 
 
 5 Placement
 ===========
 
-Only the product image is placed with the regions. The image without
-transaction layers, which ``make test`` places with HeAP, keeps its
-unconstrained placement, because HeAP with the regions made no first
-iteration within 35 minutes on the product image, nor within 3 minutes on that
-image, where an iteration takes 5 s without regions (project run 09). nextpnr's static placer
-takes no account of regions until its strict legalisation, which moves each
-cell into its region from wherever the unconstrained solution left it. On
-the product image that legalisation ran for close to an hour without
-finishing, so neither placer has completed with the regions. The product image's
-links are larger than their budget today, which fills their regions to about
-91% of their logic cells, and no placement of it with the regions has
-completed yet (project run 09).
+The product image is placed by the heap placer with the regions. The placer
+solves the cell positions, clamps each cell to its region's bounding box,
+spreads the cells and then legalises them, and a cell's search for a free bel
+is clamped to the same box. The bands are filled to 80% to 87% of their logic
+cells, where the legaliser's default of 10,000 tries a cell ran out on every
+seed, so the limit is lifted for the product image. nextpnr's static placer
+takes no account of the regions in its global placement, and its legaliser
+searches outward from the unconstrained position without that clamp, so it
+is not used with regions. The image without transaction layers, which
+``make test`` places, keeps its unconstrained heap placement.
 
-HeAP stops on gear strip flip-flops with the regions. Because a strip lies
-within its link region, the link's core cells may take the strip's slices
-before the gear cells, which may go nowhere else, are legalised. A strip
-that the core side may not enter needs about 2,500 cells of its own for the
-flip-flops, and the core side of a link then about 12,000 cells for its
-budget. Five such links and the shared regions leave 200 cells of the device
-spare, so exclusive strips fit the budgets but not today's links.
+The regions leave the shared units no room. The middle and MAC regions are
+sized for the shared units' budget of 8,700 sites, and the cells of no region
+(5,918 logic cells today, the traffic ports among them) take them while the
+shared units are not built. When the crossbar, MAC, host bridge and flash
+controller are added, the traffic ports go, but the clock ring, reset,
+monitors and register logic (about 2,000 logic cells in the packed image)
+need cells of their own, and the link bands cannot give them up below the
+fill that they have now.

@@ -1,0 +1,125 @@
+# Product image placed with link regions
+
+## Netlist
+The product image was synthesized once (`make synth-product`, 1,222 s at a
+machine load of 11 to 15) from the RTL of commit 5e32f08: five links with
+their transaction layers and traffic ports, the clock ring with one link
+PLL and the bridge, and no crossbar, MAC, host bridge or flash controller.
+Packing gives the following utilization.
+
+| resource | run 12 | run 10 | device |
+|---|---|---|---|
+| logic cells (TRELLIS_COMB) | 64,207 (76%) | 64,186 | 83,640 |
+| flip-flops | 43,466 | 43,616 | 83,640 |
+| LUT RAM write ports | 385 | 385 | 10,455 |
+| EBR | 175 (84%) | 175 | 208 |
+
+Every place-and-route run below is nextpnr-ecp5 0.11.1 with `--85k --package
+CABGA554 --speed 7 --router router2 --threads 2`, the placer named, and the
+pre-place script that scripts/gen_regions.py writes from the table of that
+step. Up to five runs shared the machine with other jobs, at a load of 15 to
+22 on 15 cores.
+
+## Run 12a: no regions, static placer, seed 1
+The reference for this netlist, placed as in run 10. The static placer and
+its annealing took 1,699 s of annealing after global placement. The placer's
+estimate before routing:
+
+    Max frequency for clock '$glbnet$gear_clk[0]': 123.09 MHz (PASS at 120.02 MHz)
+    Max frequency for clock '$glbnet$gear_clk[2]': 111.73 MHz (FAIL at 120.02 MHz)
+    Max frequency for clock    '$glbnet$core_clk':  53.61 MHz (FAIL at 72.00 MHz)
+
+router2 came down to 1,050 overused wires at iteration 31 and rose to 1,650
+by iteration 45, as on three of the four seeds of run 10, and the run was
+stopped.
+
+## Run 12b: bands of the whole transaction layer, strips cut out of them
+The link regions of run 09 less the gear strips, so that a strip is no longer
+shared with its link, and each band bound to `g_link[N].g_tl.` (transmit
+assembler, link layer, traffic port and the transaction-layer registers).
+The heap placer stopped in its first legalisation on seeds 1 and 11:
+
+    ERROR: Unable to find legal placement for cell
+    'g_link[0].g_tl.u_tl_link.read_value_LUT4_Z_21' of type 'TRELLIS_COMB'
+    after 10001 attempts
+
+nextpnr-ecp5 0.11.1 allows 10,000 attempts a cell by default. The heap
+placer clamps each cell to the bounding box of all bels of its region, and
+its legaliser searches only inside that box. Link 0's region held the EBR of
+row 22 out to x 82, so its box took in the middle column and link 1's rows,
+and the register read logic, drawn toward the register bus in the middle, was
+left where link 0 has no logic cell. Fix: each region is applied as one
+nextpnr region of its logic cells and one of its EBR.
+
+## Run 12c: EBR split from logic, transmit assembler and link layer only
+The bands bind only the transmit assembler and the link layer (32 EBR). The
+heap placer stopped in its first legalisation on a gear strip flip-flop on
+seeds 1 and 11, as in run 09:
+
+    ERROR: Unable to find legal placement for cell
+    'g_link[0].u_lane_gear.u_pair_ctrl.u_eye_finder.slot_TRELLIS_FF_Q_16'
+    of type 'TRELLIS_FF' after 10001 attempts
+
+The strip was no longer part of any band, but the lane core, now placed
+freely, is wired to the gear side through the lane FIFOs and was pulled into
+the strip. Its LUT and flip-flop pairs are clusters, which the legaliser never
+rips up for another cell. Fix: every cell of no region is held out of the
+strips, all cells of a carry chain take one region, and the strips were
+widened to 1,904 to 2,128 logic cells.
+
+The static placer with the table of run 12b ran 583 iterations of global
+placement in 18 minutes without regard to the regions and was stopped as it
+began the strict legalisation of 72,182 cells. Its legaliser searches
+outward from each cell's unconstrained position, widening the search by one
+tile every ten tries, without a clamp to the region, so every bound cell far
+from its region costs thousands of tries. It was not run again.
+
+## Run 12d: free cells kept out of the strips
+The heap placer finished on seeds 1, 11, 23 and 37 (1,588 s on seed 1, of
+which 921 s in legalisation). It handed the annealer a wirelength of 590,409
+to 616,325, against 630,105 for the heap placer without regions on seed 1
+(818 s). The annealer then made no progress for 13 to 24 minutes on every
+seed. A
+debugger on all four processes showed one loop, the annealer's search for a
+random bel for a DP16KD cell, with the same arguments each time: a window of
+x 86 to 92, y 19 to 25 around an EBR at x 89, row 22, the MAC's EBR. The
+only region whose box covers that place and two EBR rows is link 3's. The
+annealer swaps a cell with the one on its target bel without checking the
+displaced cell's region: a traffic-port EBR, free to take any EBR outside
+the strips, took a link 3 EBR's bel and pushed it onto the MAC's row, where
+no link 3 EBR lies within the window, so the search never ends. The runs were
+stopped. Fix: no two regions share a bel, the lane core joins its link's
+band, and the cells of no region are held to the regions that hold no cell.
+With the lane core free, those cells would have needed 12,706 logic cells
+in the 11,344 of the free regions, so that variant was stopped at its first
+report.
+
+## Run 12e: disjoint regions
+The heap placer stopped in its first legalisation on all four seeds on one
+carry chain of link 2's traffic port (18 CCU2C, 36 cells), which belongs to
+no region:
+
+    ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_32$CCU2_COMB0'
+    of type 'TRELLIS_COMB' after 10001 attempts
+
+Eight tiles at x 16 to 17, y 62 to 65 lay in no region. They made the free
+cells' region reach from x 16 to x 89, so the chain was not clamped toward
+the middle column. The tiles now belong to link 2, and the generator fails
+on a tile of no region.
+
+## Run 12f: disjoint regions, legaliser limit lifted
+The committed table (bands of the transmit assembler, link layer and lane
+core). With the lane core, the bands are filled to 80% to 87% of their logic
+cells by their packed cells, and the heap placer stopped on seeds 1, 11, 23
+and 37 in its first legalisation, each time on a flip-flop of link 0's
+transmit assembler (85% fill), after the default 10,000 tries:
+
+    ERROR: Unable to find legal placement for cell
+    'g_link[0].g_tl.u_tl_link.u_assembler.u_ingest_vc0.low_dw_TRELLIS_FF_Q_5'
+    of type 'TRELLIS_FF' after 10001 attempts
+
+With `--placer-heap-cell-placement-timeout 0`, which lifts that limit, the
+placer passed its first iterations (172 s and 192 s for the first on seeds 1
+and 11), and the Makefile now gives that option to the product image. A
+variant that left the lane cores of links 0 and 4 free (bands at 68% to 82%)
+was stopped before its first iteration to free the cores for seeds 23 and 37.
