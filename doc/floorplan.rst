@@ -126,8 +126,8 @@ middle      x 66-80, y 18-93        8,400        77%                         12
 mac         x 66-89, y 2-17         2,880        76%                         6
 ==========  ======================  ===========  ====  =======  ===========  ===
 
-The extents of link 3 and link 4 are bounding boxes from which the MAC, the
-strips and EBR row segments are cut. Link 0 holds the top of the left half,
+The extents are bounding boxes, from which the strips, the MAC region and
+the EBR row segments of other regions are cut. Link 0 holds the top of the left half,
 link 1 the band below it beside both left strips, and link 2 the bottom. Apart
 from the EBR row segments just past the centre, the band of a left link is a
 rectangle or two, because the heap placer clamps every cell of a region to

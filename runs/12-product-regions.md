@@ -33,6 +33,30 @@ router2 came down to 1,050 overused wires at iteration 31 and rose to 1,650
 by iteration 45, as on three of the four seeds of run 10, and the run was
 stopped.
 
+## Run 12a': no regions, heap placer, seed 1
+The same netlist with the heap placer and no pre-place script, for
+comparison with the regions under one placer. Heap placement took 818 s,
+annealing 1,639 s and router2 1,086 s, and the route converged.
+scripts/check_timing.py gives core_clk 52.89 MHz, gear_clk 135.78 MHz
+(banks 2 and 3) and 145.29 MHz (banks 6 and 7), a hold margin of at least
+0.108 ns, and every crossing within its period but the reset assertion from
+ref_clk into the right gear clock (9.06 ns against 8.33), as in run 10.
+Without regions the heap placer already lays the links out in bands (link 0
+across the top to x 90, link 2 along the bottom left, links 3 and 4 on the
+right). The worst core_clk path is the one of run 10, with the same cause:
+
+    clk-to-q  0.46  0.46 Source g_link[4].g_tl.u_tl_link.flow_up_TRELLIS_FF_Q.Q
+    routing   2.76  3.22 Net g_link[4].g_tl.u_tl_link.flow_up (99,90) -> (90,67)
+    ...
+    routing   7.84 14.62 Net ...u_assembler.u_ingest_vc0.dropping_..._Z[1] (82,78) -> (80,77)
+    ...
+    setup     0.20 18.91 Source ...u_assembler.u_store.memory.0.3.DIA16
+    2.11 ns logic, 16.79 ns routing
+
+The 7.84 ns net spans two tiles. It is the channel select of the descriptor
+store's write port, which drives the 112-bit descriptor multiplexer ahead of
+the SECDED encoder, so its delay is fanout rather than distance.
+
 ## Run 12b: bands of the whole transaction layer, strips cut out of them
 The link regions of run 09 less the gear strips, so that a strip is no longer
 shared with its link, and each band bound to `g_link[N].g_tl.` (transmit
@@ -119,7 +143,70 @@ transmit assembler (85% fill), after the default 10,000 tries:
     of type 'TRELLIS_FF' after 10001 attempts
 
 With `--placer-heap-cell-placement-timeout 0`, which lifts that limit, the
-placer passed its first iterations (172 s and 192 s for the first on seeds 1
-and 11), and the Makefile now gives that option to the product image. A
-variant that left the lane cores of links 0 and 4 free (bands at 68% to 82%)
-was stopped before its first iteration to free the cores for seeds 23 and 37.
+heap placer finished on all four seeds, and the annealer that follows ran to
+its end without the loop of run 12d. The Makefile now gives that option to
+the product image. A variant that left the lane cores of links 0 and 4 free
+(bands at 68% to 82%) was stopped before its first iteration to free the
+cores for seeds 23 and 37.
+
+| seed | heap placer s | of which legalisation s | annealing s | core_clk est. MHz | gear_clk right est. | gear_clk left est. |
+|---|---|---|---|---|---|---|
+| 1 | 2,097 | 1,529 | 1,357 | 52.33 | 159.29 | 126.41 |
+| 11 | 2,283 | 1,675 | 1,193 | 51.95 | 151.35 | 134.88 |
+| run 12a', no regions | 818 | | 1,639 | | | |
+| run 12a, no regions, static | | | 1,699 | 53.61 | 123.09 | 111.73 |
+
+The estimates are the placer's own, before routing. The annealer ended at a
+timing cost of 1,543 to 1,566 and a wirelength of 512,361 to 518,018 with the
+regions, against 4,035 and 488,339 without them (run 12a'), and the gear clocks reach 126 to 159 MHz against 111.73 and
+123.09 MHz for the unconstrained static placement of run 12a. core_clk does
+not move, because its worst path is the descriptor-store write path of run
+12a', whose delay lies in one net's fanout inside a band, not in distance.
+
+## Routing
+router2 meets far more contention with the regions. Overused wires by
+iteration:
+
+| iteration | 1 | 5 | 9 | 13 |
+|---|---|---|---|---|
+| seed 1, regions | 90,753 | 21,595 | 13,294 | 11,772 |
+| seed 11, regions | 90,018 | 19,363 | 10,141 | 8,251 |
+| run 12a', no regions | 85,659 | 12,782 | 3,842 | 1,550 |
+
+Without regions the route converged after 160 iterations in 1,086 s. With
+them the overuse still fell by only 1% to 3% an iteration after 15 minutes,
+and no routed image with the regions existed when this record was written.
+The bands hold 80% to 87% of their logic cells against 76% for the die, and
+the wires of a band's 10,400 to 10,600 cells must stay inside it, so the
+router finds fewer detours than on the unconstrained placement, where the
+same cells spread into the free middle column.
+
+## What follows
+1. The bands are too full for router2. Their fill comes from the links'
+   size (12,400 logic cells against a budget of 10,500), not from the shape
+   of the regions, and the free middle and MAC regions, kept for the shared
+   units, cannot take a link's cells. A band at 75% needs the transmit
+   assembler, link layer and lane core reduced by about 1,400 logic cells a
+   link, or the middle column given to the links.
+2. core_clk is bound by the descriptor store's write path in the transmit
+   assembler in every run, with or without regions (run 12a'). Its select
+   net drives 118 inputs, 114 of them the store's write multiplexer, and
+   routes in 7.84 ns over two tiles. Registering the store's write port
+   (select, address and descriptor) before the SECDED encoder, with the
+   queues' commit taken one cycle later to match, removes that net from the
+   path from flow_up through the drop decision.
+3. The transmit ECRC misses by up to 2.57 ns without regions. Its word,
+   start and end selects are driven by the link layer's ready
+   (`word_taken = tl_valid & tl_ready`), so the late ready reaches the whole
+   CRC tree. A registered owner of the TLP in progress can drive those
+   selects, with the ready left only on the enable.
+
+## Not checked
+No image was routed with the regions, so no routed clock figure, hold
+margin, path-report group, placement check or placement picture of a region
+run exists. The placement figures above are the placer's estimates. Seeds 23
+and 37 of run 12f were still placing or routing. scripts/path_report.py on
+run 12a' printed its groups but failed, because the critical path of jtck
+ends at an input that its arrival list does not hold. The h-integ top level,
+with the crossbar, MAC, host bridge and flash controller, was not available,
+so the shared regions hold no cell.
