@@ -142,6 +142,14 @@ transmit assembler (85% fill), after the default 10,000 tries:
     'g_link[0].g_tl.u_tl_link.u_assembler.u_ingest_vc0.low_dw_TRELLIS_FF_Q_5'
     of type 'TRELLIS_FF' after 10001 attempts
 
+The command of seed 1, which `make pnr` now gives (the pre-place script of
+the committed table):
+
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer heap --router router2
+      --threads 2 --lpf constraints/rootcard.lpf --json build/synth/rootcard.json
+      --pre-place build/regions/pre_place.py --placer-heap-cell-placement-timeout 0
+      --textcfg ... --write ... --report ... --detailed-timing-report --seed 1
+
 With `--placer-heap-cell-placement-timeout 0`, which lifts that limit, the
 heap placer finished on all four seeds, and the annealer that follows ran to
 its end without the loop of run 12d. The Makefile now gives that option to
@@ -207,6 +215,6 @@ margin, path-report group, placement check or placement picture of a region
 run exists. The placement figures above are the placer's estimates. Seeds 23
 and 37 of run 12f were still placing or routing. scripts/path_report.py on
 run 12a' printed its groups but failed, because the critical path of jtck
-ends at an input that its arrival list does not hold. The h-integ top level,
-with the crossbar, MAC, host bridge and flash controller, was not available,
-so the shared regions hold no cell.
+ends at an input that its arrival list does not hold. The top level with
+the crossbar, MAC, host bridge and flash controller was not yet built, so
+the shared regions hold no cell.
