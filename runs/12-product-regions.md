@@ -161,15 +161,23 @@ cores for seeds 23 and 37.
 |---|---|---|---|---|---|---|
 | 1 | 2,097 | 1,529 | 1,357 | 52.33 | 159.29 | 126.41 |
 | 11 | 2,283 | 1,675 | 1,193 | 51.95 | 151.35 | 134.88 |
-| run 12a', no regions | 818 | | 1,639 | | | |
+| 23 | 2,513 | | 1,202 | 53.55 | 154.06 | 112.30 |
+| 37 | 2,430 | | 1,222 | 49.05 | 148.28 | 125.28 |
+| run 12a', no regions | 818 | | 1,639 | 66.05 | 141.66 | 141.66 |
 | run 12a, no regions, static | | | 1,699 | 53.61 | 123.09 | 111.73 |
 
 The estimates are the placer's own, before routing. The annealer ended at a
 timing cost of 1,543 to 1,566 and a wirelength of 512,361 to 518,018 with the
-regions, against 4,035 and 488,339 without them (run 12a'), and the gear clocks reach 126 to 159 MHz against 111.73 and
-123.09 MHz for the unconstrained static placement of run 12a. core_clk does
-not move, because its worst path is the descriptor-store write path of run
-12a', whose delay lies in one net's fanout inside a band, not in distance.
+regions, against 4,035 and 488,339 without them (run 12a'). The gear clocks reach 112 to 159 MHz, against 111.73 and
+123.09 MHz for the unconstrained static placement of run 12a, and the left
+gear clock misses 120 MHz on seed 23. The core_clk estimate falls from 66.05
+MHz without regions to 49 to 54 MHz with them. Without regions, routing took
+it down to 52.89 MHz on the descriptor-store write path, whose delay lies in
+one net's fanout inside a link and which the placer underrates. With the
+regions the critical path is not known without a route. A likely part is the
+traffic ports, which are placed with the other cells of no region in the
+middle column, up to 60 columns from the bands of links 0 to 2, and whose
+paths into the transmit assembler are not registered at the band's edge.
 
 ## Routing
 router2 meets far more contention with the regions. Overused wires by
@@ -213,7 +221,7 @@ same cells spread into the free middle column.
 No image was routed with the regions, so no routed clock figure, hold
 margin, path-report group, placement check or placement picture of a region
 run exists. The placement figures above are the placer's estimates. Seeds 23
-and 37 of run 12f were still placing or routing. scripts/path_report.py on
+and 37 were placed and then stopped early in routing to free the machine. scripts/path_report.py on
 run 12a' printed its groups but failed, because the critical path of jtck
 ends at an input that its arrival list does not hold. The top level with
 the crossbar, MAC, host bridge and flash controller was not yet built, so
