@@ -176,8 +176,12 @@ it down to 52.89 MHz on the descriptor-store write path, whose delay lies in
 one net's fanout inside a link and which the placer underrates. With the
 regions the critical path is not known without a route. A likely part is the
 traffic ports, which are placed with the other cells of no region in the
-middle column, up to 60 columns from the bands of links 0 to 2, and whose
-paths into the transmit assembler are not registered at the band's edge.
+middle column, up to 60 columns from the bands of links 0 to 2. Bound by the
+committed table, the netlist of run 12a' has 89 nets between link 0's band
+and the cells of no region with logic on both sides and 593 with logic on
+one side (scripts/check_placement.py, crossings list), among them the
+traffic port's queue heads and `egress_desc`, `ingress_desc` and the
+`mps_256` setting of the transaction-layer registers.
 
 ## Routing
 router2 meets far more contention with the regions. Overused wires by
