@@ -207,6 +207,13 @@ searches outward from the unconstrained position without that clamp, so it
 is not used with regions. The image without transaction layers, which
 ``make test`` places, keeps its unconstrained heap placement.
 
+The product image places with the regions on the committed seed and the
+release seeds, in 35 to 42 minutes of heap placement and 20 to 23 minutes of
+annealing on a loaded machine. router2 meets several times the contention
+of the unconstrained placement on it (8,000 to 12,000 overused wires after
+13 iterations, against 1,550), and no product image has been routed with
+the regions yet (project run 12).
+
 The regions leave the shared units no room. The middle and MAC regions are
 sized for the shared units' budget of 8,700 sites, and the cells of no region
 (5,918 logic cells today, the traffic ports among them) take them while the
