@@ -422,6 +422,13 @@ for cell_name, cell in ctx.cells:
     ctx.constrainCellToRegion(cell_name, part)
     used[part][cell.type] = used[part].get(cell.type, 0) + 1
 
+# A region with more cells than bels of a kind cannot be placed, which is
+# certain for the cells of no region once every region holds cells
+short = [f"{{part}} {{kind}} {{count}}/{{sites[part].get(kind, 0)}}" for part in used
+         for kind, count in used[part].items() if count > sites[part].get(kind, 0)]
+if short:
+    raise RuntimeError("regions: more cells than bels in " + ", ".join(short))
+
 # Fill of every region by the cells bound to it
 for part in sites:
     shown = [f"{{kind}} {{used[part].get(kind, 0)}}/{{sites[part].get(kind, 0)}}" for kind in PLACED_TYPES

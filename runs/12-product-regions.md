@@ -230,3 +230,12 @@ run 12a' printed its groups but failed, because the critical path of jtck
 ends at an input that its arrival list does not hold. The top level with
 the crossbar, MAC, host bridge and flash controller was not yet built, so
 the shared regions hold no cell.
+
+## Check of the pre-place script
+The pre-place script now stops when a region is given more cells of a kind
+than it has bels, which is certain for the cells of no region once every
+region holds cells. It was seen to fail on a copy of the table whose middle
+and MAC regions also took the clock ring and the reset controller:
+
+    RuntimeError: regions: more cells than bels in (free) TRELLIS_COMB 5804/0,
+    (free) TRELLIS_FF 5396/0, (free) DP16KD 15/0
