@@ -194,8 +194,10 @@ iteration:
 | run 12a', no regions | 85,659 | 12,782 | 3,842 | 1,550 |
 
 Without regions the route converged after 160 iterations in 1,086 s. With
-them the overuse still fell by only 1% to 3% an iteration after 15 minutes,
-and no routed image with the regions existed when this record was written.
+them the overuse fell by only 1% to 3% an iteration to iteration 14 (11,669
+and 7,868 wires) and then rose again, to 13,101 and 8,340 at iteration 19,
+and both runs were stopped as diverging. No image was routed with the
+regions.
 The bands hold 80% to 87% of their logic cells against 76% for the die, and
 the wires of a band's 10,400 to 10,600 cells must stay inside it, so the
 router finds fewer detours than on the unconstrained placement, where the
