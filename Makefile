@@ -117,27 +117,26 @@ units-check: synth-product
 # ============================================================================
 # On images without transaction layers the heap placer met the core and
 # gear clocks better than the static one (run 03). On images with them,
-# router1 takes hours, and the static placer with router2 gave the best
-# figures (runs 06 and 07).
+# router1 takes hours, so router2 routes them (runs 06 and 07). The product
+# image is placed by the heap placer, because the static placer ignores the
+# regions until its final legalisation (run 12).
 PNR_DEVICE     = --85k --package CABGA554 --speed 7
 ifneq ($(IMAGE)$(filter 0,$(TL_LINKS)),product)
-PLACER        ?= heap
 ROUTER        ?= router1
 endif
-PLACER        ?= static
+PLACER        ?= heap
 ROUTER        ?= router2
 PNR_OPTIONS    = --placer $(PLACER) --router $(ROUTER) --threads 2
 PNR_DIR        = $(BUILD)/pnr$(VARIANT)-seed$(SEED)
 REGIONS        = flow/regions.txt
 PRE_PLACE      = $(BUILD)/regions/pre_place.py
 
-# The regions are drawn for the product image. With them, HeAP did not
-# finish its first iteration in 35 minutes on the product image, nor in 3
-# minutes on the image without transaction layers, whose iterations take 5 s
-# without regions (run 09). The bring-up image keeps its unconstrained heap
-# placement.
+# The regions are drawn for the product image. The bring-up image keeps its
+# unconstrained heap placement. The link bands are filled to 80% to 87% of
+# their logic cells, where the legaliser's default of 10,000 tries a cell ran
+# out on every seed (run 12), so the product image lifts that limit.
 ifeq ($(IMAGE)$(filter 0,$(TL_LINKS)),product)
-PNR_REGIONS    = --pre-place $(PRE_PLACE)
+PNR_REGIONS    = --pre-place $(PRE_PLACE) --placer-heap-cell-placement-timeout 0
 endif
 PNR_COMMAND    = nextpnr-ecp5 $(PNR_DEVICE) $(PNR_OPTIONS) --lpf $(LPF) --json $(SYNTH_DIR)/rootcard.json \
                  $(PNR_REGIONS) --textcfg $(PNR_DIR)/rootcard.config --write $(PNR_DIR)/routed.json \

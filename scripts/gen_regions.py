@@ -251,6 +251,11 @@ def check(regions, tiles, pins):
             elif not all(any(r[1] <= y <= r[3] for r in touching) for y in rows):
                 faults.append(f"{name}: the strip along the edge misses pin rows {rows[0]} to {rows[-1]} "
                               f"of link {link}")
+    # Cells of no region take the regions that hold no cell, so a tile left
+    # out of every region would stretch their bounding box across the die
+    left_out = sorted(tile for tile, (logic, ebr) in tiles.items() if (logic or ebr) and tile not in owner)
+    if left_out:
+        faults.append(f"tile X{left_out[0][0]}/Y{left_out[0][1]} and {len(left_out) - 1} more lie in no region")
     free = sum(logic for tile, (logic, _) in tiles.items() if tile not in owner)
     figures["(no region)"] = {"logic": free, "ebr": sum(e for t, (_, e) in tiles.items() if t not in owner),
                               "fill": 0.0, "budget": 0, "need": 0, "flops": 0, "flop_fill": 0.0}
@@ -265,18 +270,8 @@ PRE_PLACE = '''\
 REGIONS = {regions!r}
 PREFIXES = {prefixes!r}
 PLACED_TYPES = {types!r}
-
-for name, rectangles in REGIONS.items():
-    ctx.createRectangularRegion(name, *rectangles[0])
-
-# Further rectangles of a region are added bel by bel
-extra = [(name, r) for name, rectangles in REGIONS.items() for r in rectangles[1:]]
-if extra:
-    for bel in ctx.getBels():
-        loc = ctx.getBelLocation(bel)
-        for name, (x0, y0, x1, y1) in extra:
-            if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
-                ctx.addBelToRegion(name, bel)
+FREE = "(free)"
+EBR_TYPE = "DP16KD"
 
 # Cells by name prefix
 bound = {{}}
@@ -319,6 +314,42 @@ for _ in range(4):
         break
     bound.update(found)
 
+# A carry chain is placed as one cluster, so every cell of a chain takes
+# the region that most of its bound cells have
+chain_parent = {{}}
+
+def chain_root(name):
+    while chain_parent.get(name, name) != name:
+        name = chain_parent[name]
+    return name
+
+for cell_name, cell in ctx.cells:
+    if cell.type != "TRELLIS_COMB":
+        continue
+    for port_name, port in cell.ports:
+        if port_name != "FCO" or port.net is None:
+            continue
+        for user in port.net.users:
+            if user.cell is not None and user.cell.type == "TRELLIS_COMB":
+                chain_parent.setdefault(cell_name, cell_name)
+                chain_parent.setdefault(user.cell.name, user.cell.name)
+                chain_parent[chain_root(user.cell.name)] = chain_root(cell_name)
+
+chains = {{}}
+for cell_name in chain_parent:
+    chains.setdefault(chain_root(cell_name), []).append(cell_name)
+for members in chains.values():
+    votes = {{}}
+    for cell_name in members:
+        if cell_name in bound:
+            votes[bound[cell_name]] = votes.get(bound[cell_name], 0) + 1
+    region = max(sorted(votes), key=lambda name: votes[name]) if votes else None
+    for cell_name in members:
+        if region is None:
+            bound.pop(cell_name, None)
+        else:
+            bound[cell_name] = region
+
 # A flip-flop fed on DI shares its slice with the LUT that feeds it, and the
 # packer makes the pair one cluster, so both must take one region. A pair
 # split between a region and free placement, or between two regions, has no
@@ -346,15 +377,65 @@ for cell_name, cell in ctx.cells:
     else:
         bound[cell_name] = lut_region
 
-counts = {{name: 0 for name in REGIONS}}
-for cell_name, region in bound.items():
-    ctx.constrainCellToRegion(cell_name, region)
-    counts[region] += 1
+# Each region is split into its logic cells and its EBR. The placer clamps
+# a cell to the bounding box of its region's bels, so an EBR row segment
+# beyond the logic would widen that box into the neighbouring regions.
+#
+# Every cell bound to no region is held to the bels of no occupied region,
+# so that no bel belongs to two regions. The annealer swaps a cell with the
+# one on its target bel without checking the displaced cell's region, and
+# then loops for ever looking for a bel of that region near a place outside
+# it. With disjoint regions both cells of a swap always share one region.
+occupied = set(bound.values())
+sites = {{}}
+for name in REGIONS:
+    for part in (name, name + "/ebr"):
+        ctx.createRectangularRegion(part, 1, 1, 0, 0)
+        sites[part] = {{}}
+ctx.createRectangularRegion(FREE, 1, 1, 0, 0)
+sites[FREE] = {{}}
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind not in PLACED_TYPES:
+        continue
+    loc = ctx.getBelLocation(bel)
+    held = False
+    for name, rectangles in REGIONS.items():
+        if any(x0 <= loc.x <= x1 and y0 <= loc.y <= y1 for x0, y0, x1, y1 in rectangles):
+            part = name + "/ebr" if kind == EBR_TYPE else name
+            ctx.addBelToRegion(part, bel)
+            sites[part][kind] = sites[part].get(kind, 0) + 1
+            held = held or name in occupied
+    if not held:
+        ctx.addBelToRegion(FREE, bel)
+        sites[FREE][kind] = sites[FREE].get(kind, 0) + 1
 
-for name, count in counts.items():
-    print(f"region {{name}}: {{count}} cells")
+used = {{part: {{}} for part in sites}}
+for cell_name, cell in ctx.cells:
+    if cell.type not in PLACED_TYPES:
+        continue
+    region = bound.get(cell_name)
+    if region is None:
+        part = FREE
+    else:
+        part = region + "/ebr" if cell.type == EBR_TYPE else region
+    ctx.constrainCellToRegion(cell_name, part)
+    used[part][cell.type] = used[part].get(cell.type, 0) + 1
+
+# A region with more cells than bels of a kind cannot be placed, which is
+# certain for the cells of no region once every region holds cells
+short = [f"{{part}} {{kind}} {{count}}/{{sites[part].get(kind, 0)}}" for part in used
+         for kind, count in used[part].items() if count > sites[part].get(kind, 0)]
+if short:
+    raise RuntimeError("regions: more cells than bels in " + ", ".join(short))
+
+# Fill of every region by the cells bound to it
+for part in sites:
+    shown = [f"{{kind}} {{used[part].get(kind, 0)}}/{{sites[part].get(kind, 0)}}" for kind in PLACED_TYPES
+             if sites[part].get(kind, 0)]
+    print(f"region {{part}}: " + ", ".join(shown))
 left = sum(1 for name, _ in packer_cells if name not in bound)
-print(f"regions: {{len(bound)}} cells bound, {{left}} packer-made cells left free, "
+print(f"regions: {{len(bound)}} cells bound, {{left}} packer-made cells in no region, "
       f"{{pairs_joined}} LUT and flip-flop pairs joined")
 '''
 
