@@ -355,8 +355,10 @@ revised plan. Its cases are given in the next table.
      - Lane core unit test aos; top-level trigger run under full load.
      - the unit test fails on the RTL before the rule (no AOS in 80 us of
        triggers, an extended AOS 7,333 cycles after its request) and passes
-       after it (every AOS within 1.43 us); the top-level trigger run is
-       not built
+       after it (every AOS within 1.43 us); the long peer trigger run gives
+       at most 4,776 ns over 1,040 triggers, with an extended AOS requested
+       on the egress link, above the 4.596 us of section 9.3 (section 5,
+       case 1)
    * - 4
      - Two slots read each other with their non-posted credits tied up. A
        completion waits behind a non-posted head blocked on credits at the
@@ -372,7 +374,8 @@ revised plan. Its cases are given in the next table.
        with the crossbar.
      - both model runs pass and both broken variants deadlock at four reads
        a slot; the unit runs fail on the two mutants; the top-level run
-       needs the crossbar and is not built
+       with the crossbar in place is not built; the peer runs read between
+       slots with unlimited card credits only
    * - 5
      - Four idle credit types refreshed every 10 us cost 3.6 MB/s, which
        leaves 85.2%, and the third channel's idle types would take the
@@ -385,4 +388,114 @@ revised plan. Its cases are given in the next table.
      - Refresh row of scripts/budget.py for seven idle types; link-layer unit
        test refresh; a full-rate top-level run.
      - budget.py passes at 85.04% and fails at 45 us; the unit test catches
-       a mutant of each part of the rule; the full-rate run is not built
+       a mutant of each part of the rule; the long peer rates run carries
+       128.08 MB/s from every card and 126.45 MB/s to it at an AOS interval
+       of 256 us, writes only (section 5, case 6)
+
+5 Review of the Product Integration
+===================================
+
+The changes made to bring the complete product together were reviewed in
+the same way: one RAM for the receive headers and payload with a 4 KB
+completion class, two register stages on every crossbar port, VC1 messages
+routed at their crossbar input, and the Recovery mark of the training sets.
+The review worked the trigger path, the card's VC1 credits, the crossbar
+table, the host's completions, the active credit types and a late Recovery
+rescan through the revised documents. One case was run in a scratch
+testbench of the lane unit's ordered-set sequencer, and the rest is
+arithmetic. Its cases are given in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - The link layer raises its VC1 pending flag two cycles before the
+       granted VC1 TLP's STP column reaches the lane unit. A set that falls
+       due at a boundary inside that gap closes the VC1 window with an idle
+       column and goes first, so a trigger can wait for a VC0 TLP and an
+       extended AOS. With four triggers ahead that is 6.14 us, and 6.60 us
+       with six. The same gap can open between two VC1 TLPs of one burst.
+     - serious
+     - The window of waiting VC1 TLPs ends only at a boundary where no
+       VC1 TLP is pending.
+     - TRIGFIX_COVER
+     - TRIGFIX_STATUS
+   * - 2
+     - The trigger budget assumes that egress VC1 TLPs never wait for the
+       card's credits, and no document asks a card to advertise enough. A
+       card that advertises one VC1 posted credit, as the root does, holds
+       a second trigger until its UpdateFC returns, 6.08 us in all.
+     - moderate
+     - A card advertises infinite VC1 posted credits, or at least 23 (the
+       VC1 round trip of 5.04 us at 0.229 us a TLP), and the root flags a
+       card that advertises fewer.
+     - None yet; the system runs use cards with unlimited credits.
+     - open
+   * - 3
+     - Each further VC1 transfer issued in the same cycle to another output
+       adds about 2 cycles, so a trigger issued beside VC1 messages from
+       four links and the host takes about 23 cycles (0.319 us) through the
+       crossbar and its stages, against the 0.25 us of section 9.3.
+     - minor
+     - Measure it, then raise the allocation or issue VC1 from a pointer
+       updated with the pick.
+     - None yet.
+     - open, not measured
+   * - 4
+     - The crossbar hands a read to a link only while more than 6 of its 16
+       table entries are free, so 10 reads can be out. A 256-byte peer read
+       holds its entry at least 7.67 us, and a slot reading at 122.4 MB/s
+       needs 4 entries. Five slots reading peers get at most 334 MB/s in
+       all, and with 4 KB reads the host's reads find no entry.
+     - moderate
+     - Size the table for 24 live entries plus the reserve, or keep the
+       reserve per output, and state the read limit in the specification.
+     - None yet; the peer rates runs carry writes only.
+     - open
+   * - 5
+     - A card's completion to the host holds the card's one place for
+       posted transfers and completions at its VC0 crossbar input until the
+       host output takes it. With the host reading 4 KB from four cards, a
+       card's writes to other slots move at about 58 MB/s.
+     - serious
+     - A place of its own for posted transfers at every VC0 crossbar input,
+       so that a posted write passes a completion waiting for its output.
+     - Run peer_combined, which misses 122.4 MB/s on every link with the
+       host load added (109.2 to 122.9 MB/s).
+     - open; the size of the fall is not simulated against this cause
+   * - 6
+     - With writes, reads and completions all active toward a card, four
+       DLLPs go per KB and six types are idle, so the payload share at the
+       AOS interval floor of 53 us is 84.37%. The floor must rise to 77 us.
+       The reset value of 256 us gives 86.01%.
+     - minor
+     - Count the third active type in section 9.2 and raise the floor.
+     - None yet.
+     - open
+   * - 7
+     - When a card's Recovery rescan fails late, its Polling scan runs into
+       the root's marked training sets for up to 11.6 us. Both ends still
+       come back through Detect, within about 250 us, but the rule that a
+       restarting end never scans training sets does not hold here.
+     - minor
+     - State the case in section 2.4 with its time to L0.
+     - None yet.
+     - open
+
+The cases that held: the payload share with peer writes and the host at
+256 bytes (86.69%, 124.8 MB/s) and at 128 bytes (79.19%, 114.0 MB/s, which
+matches the 111.7 to 114.5 MB/s of the long peer run); the 4 KB completion
+class at full rate, 1.39 times the 2,953 bytes of the credit round trip with
+the crossbar's route pass and the stages added; the header credits; the
+port stages' throughput (73 cycles for a 256-byte transfer against 1.979 us
+on the wire); the five-cycle input flush, which drains a started transfer;
+the VC1 queue depth ahead of a trigger (at most 4 queued and 1 waiting);
+and rows 1 and 2 of the Recovery mark's cases in section 2.4, worked in
+time.

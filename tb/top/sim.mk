@@ -14,7 +14,9 @@ TB_SOURCES    := $(TB_DIR)/link_code_pkg.sv $(TB_DIR)/register_map_pkg.sv $(TB_D
                  $(TB_DIR)/mdio_phy_model.sv $(TB_DIR)/tb_rootcard.sv
 TB_LISTS      := rtl/files.f sim/prims/files.f
 TB_DESIGN      = $(shell sed -e 's@//.*@@' $(TB_LISTS) 2>/dev/null | grep -v '^[-+]')
-TB_RUN        := $(PYTHON) $(TB_DIR)/run_sim.py --list $(TB_DIR)/test_list.txt --jobs 2
+# Each run is one single-threaded simulation, so the runs go side by side
+TB_JOBS       ?= 2
+TB_RUN        := $(PYTHON) $(TB_DIR)/run_sim.py --list $(TB_DIR)/test_list.txt --jobs $(TB_JOBS)
 
 # No delay in the testbench or the primitive models is zero at run time.
 # The design's assertions are compiled in on every Verilator version.
