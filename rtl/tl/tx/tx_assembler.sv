@@ -238,12 +238,20 @@ module tx_assembler
   // never waits longer. One entry is read per cycle. A grant reads the
   // granted head for its engine, and the head fetches take the other cycles,
   // VC1 first and posted first within a channel.
+  //
+  // A commit needs accepting, which arrives late from the link layer. The
+  // channel select of the store and the VC0 wait take the VC1 commit
+  // without it, which is the same whenever either channel commits.
   logic [5:0] store_write_address;
   logic [5:0] store_read_address;
+  // Only the VC1 flag is read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0] commit_pending;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic       vc1_commit;
   logic       fetching_any;
 
-  assign vc1_commit = commit[1] != 3'b000;
+  assign vc1_commit = commit_pending[1];
 
   always_comb begin
     store_write_address = '0;
@@ -346,6 +354,7 @@ module tx_assembler
     .alloc            (alloc[0]),
     .alloc_words      (alloc_words[0]),
     .commit           (commit[0]),
+    .commit_pending   (commit_pending[0]),
     .commit_desc      (commit_desc[0]),
     .commit_epoch     (commit_epoch[0]),
     .commit_mark      (commit_mark[0]),
@@ -381,6 +390,7 @@ module tx_assembler
     .alloc            (alloc[1]),
     .alloc_words      (alloc_words[1]),
     .commit           (commit[1]),
+    .commit_pending   (commit_pending[1]),
     .commit_desc      (commit_desc[1]),
     .commit_epoch     (commit_epoch[1]),
     .commit_mark      (commit_mark[1]),
@@ -531,6 +541,10 @@ module tx_assembler
   one_word_taken : assert property (@(posedge core_clk) disable iff (!checking)
                                     word_taken != 2'b11)
     else $error("tx_assembler: words of both channels taken in one cycle");
+
+  store_channel_select : assert property (@(posedge core_clk) disable iff (!checking)
+                                          commit == '0 || vc1_commit == (commit[1] != 3'b000))
+    else $error("tx_assembler: descriptor store select disagrees with the commit");
 
   one_engine_reading : assert property (@(posedge core_clk) disable iff (!checking)
                                         read_enable != 2'b11)

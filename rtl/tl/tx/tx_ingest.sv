@@ -34,6 +34,7 @@ module tx_ingest
   output logic [2:0]           alloc,
   output logic [9:0]           alloc_words,
   output logic [2:0]           commit,
+  output logic                 commit_pending,
   output xb_desc_t             commit_desc,
   output logic [5:0]           commit_epoch,
   output logic [5:0]           commit_mark,
@@ -114,7 +115,8 @@ module tx_ingest
   logic commit_due;
   logic commit_held;
 
-  assign commit_due  = finishing && !finishing_drop && accepting;
+  assign commit_pending = finishing && !finishing_drop;
+  assign commit_due     = commit_pending && accepting;
   assign commit_held = commit_due && commit_wait;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin

@@ -79,7 +79,9 @@ module tx_queue
   // ==========================================================================
   // The descriptors live in the store of the channel. The head entry is
   // fetched into registers once it has been committed, two cycles after its
-  // read is granted, and each kind reads only its own fields of it.
+  // read is granted, and each kind reads only its own fields of it. The
+  // store writes an entry one cycle after its commit, so the fetch compares
+  // the head with the tail of the cycle before.
   function automatic xb_desc_t kind_view(entry_t entry);
     xb_desc_t desc;
     desc = '0;
@@ -121,6 +123,7 @@ module tx_queue
 
   pointer_t head;
   pointer_t tail;
+  pointer_t written;
   pointer_t allocated;
   logic     entry_pop;
   logic     fetched;
@@ -132,7 +135,7 @@ module tx_queue
 
   assign commit_index  = tail[DEPTH_LOG2-1:0];
   assign fetch_index   = head[DEPTH_LOG2-1:0];
-  assign fetch_request = !fetched && !fetching && !capture && tail != head;
+  assign fetch_request = !fetched && !fetching && !capture && written != head;
   assign head_loaded   = fetched;
 
   always_ff @(posedge core_clk) begin
@@ -178,9 +181,11 @@ module tx_queue
     if (!core_rst_n || clear) begin
       head      <= '0;
       tail      <= '0;
+      written   <= '0;
       allocated <= '0;
     end else begin
       allocated <= allocated_next;
+      written   <= tail;
       if (commit) tail <= tail + 1'b1;
       if (entry_pop || drain) head <= head + 1'b1;
     end

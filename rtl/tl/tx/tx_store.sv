@@ -31,8 +31,10 @@ module tx_store
   // Bits 63:56 are zero and are neither stored nor read, so their columns
   // (the eight of weight five) never reach the syndrome, and a syndrome of
   // weight one or three is the only correctable one.
-  stored_t          write_stored;
-  stored_t          read_stored;
+  logic                    write_pending;
+  logic [ADDRESS_BITS-1:0] pending_address;
+  stored_t                 pending_stored;
+  stored_t                 read_stored;
   logic [1:0][55:0] write_half;
   logic [1:0][63:0] write_word;
   logic [1:0][63:0] read_word;
@@ -47,8 +49,20 @@ module tx_store
   // ==========================================================================
   // Write, two code words an entry
   // ==========================================================================
-  assign write_stored = pack_entry(write_desc);
-  assign write_half   = write_stored;
+  // The write port is registered ahead of the encoder and the EBR, so an
+  // entry lands in the memory one cycle after its commit. The queues show a
+  // commit to their head fetch one cycle late to match.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) write_pending <= 1'b0;
+    else             write_pending <= write;
+  end
+
+  always_ff @(posedge core_clk) begin
+    pending_address <= write_address;
+    pending_stored  <= pack_entry(write_desc);
+  end
+
+  assign write_half = pending_stored;
 
   always_comb begin
     for (int half = 0; half < 2; half++)
@@ -59,7 +73,7 @@ module tx_store
   logic [127:0] memory [ENTRIES];
 
   always_ff @(posedge core_clk) begin
-    if (write) memory[write_address] <= write_word;
+    if (write_pending) memory[pending_address] <= write_word;
   end
 
   // ==========================================================================
@@ -98,5 +112,19 @@ module tx_store
   assign read_entry     = unpack_entry(read_stored);
   assign read_failed    = decode_taken && half_failed != 2'b00;
   assign read_corrected = decode_taken && half_fixable != 2'b00 && half_failed == 2'b00;
+
+`ifndef SYNTHESIS
+  logic checking;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) checking <= 1'b0;
+    else             checking <= 1'b1;
+  end
+
+  // The memory reads before it writes, so this read would see the old entry
+  no_read_while_written : assert property (@(posedge core_clk) disable iff (!checking)
+                                           !(read && write_pending && read_address == pending_address))
+    else $error("tx_store: entry %0d read in the cycle it is written", read_address);
+`endif
 
 endmodule

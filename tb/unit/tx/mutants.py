@@ -123,6 +123,9 @@ VARIANTS = [
     ("vc0_read_over_vc1", "tx_assembler.sv",
      ".read_hold            (read_enable[1]),", ".read_hold            (1'b0),",
      ["trigger", "contest"]),
+    ("fetch_before_store_write", "tx_queue.sv",
+     "&& written != head;", "&& tail != head;",
+     ["split_order", "trigger", "mixed_0"]),
 ]
 
 
