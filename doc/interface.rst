@@ -902,8 +902,10 @@ weight one or three are single-bit errors.
 One entry is written per cycle. A VC0 commit that meets a VC1 commit waits
 one cycle, and the crossbar port of each channel takes no descriptor in the
 cycle after the last cycle of a transfer, so the wait never exceeds one
-cycle. One entry is read per cycle, for a grant or else for a head fetch, and
-it is corrected two cycles after its address.
+cycle. The write port is registered ahead of the encoder, so an entry is
+written to the EBR in the cycle after its commit, and its queue fetches it no
+earlier than the cycle after that. One entry is read per cycle, for a grant or
+else for a head fetch, and it is corrected two cycles after its address.
 
 The code is checked on every read. The outcome of a read is given in the
 next table.
