@@ -869,10 +869,15 @@ are:
 * While an AOS or an extended AOS is due, the lane unit takes no VC0 TLP. It
   tells a VC1 TLP by the space bit of its sequence field (bit 7 of lane 1 in
   the STP column, section 1.2). It takes the VC1 TLPs offered under
-  lk_tx_vc1_pending at the boundaries that follow, at most six, and a
-  boundary at which it takes neither a VC1 TLP nor a DLLP of the link layer
-  ends that window. Every AOS or extended AOS that starts opens a new window.
-  A due set thus waits for at most one large item and six VC1 TLPs.
+  lk_tx_vc1_pending at the boundaries that follow, at most six. The link
+  layer asserts lk_tx_vc1_pending before the STP of the granted TLP reaches
+  lk_tx_column (two cycles in its transmit framer), so while
+  lk_tx_vc1_pending is asserted and no TLP is offered the lane unit sends
+  idle columns and keeps the window open. A boundary at which
+  lk_tx_vc1_pending is deasserted or a VC0 TLP is offered ends the window,
+  unless a DLLP of the link layer is taken there. Every AOS or extended AOS
+  that starts opens a new window. A due set thus waits for at most one large
+  item and six VC1 TLPs.
 * lk_tx_ready is asserted only with lk_tx_valid, and depends on lk_tx_valid
   and on the lane 0 symbol of lk_tx_column in the same cycle.
 * Every received column outside an ordered set is passed on in L0, idle

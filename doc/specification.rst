@@ -185,12 +185,14 @@ Every ordered set and the AOS schedule start on lane 0 of a column.
 
 In L0 an AOS falls due every AOS_INTERVAL and an extended AOS on request. A
 set that is due goes at the next packet boundary after the VC1 TLPs that
-wait there, at most six, and no VC0 TLP starts while a set is due. Each set
-that starts lets the VC1 TLPs waiting at its end go first again. A due set
-therefore waits for at most one large item (a 285-byte VC0 TLP or an
-extended AOS, 1.98 us) and six VC1 TLPs (1.38 us), 3.36 us in all, and a
-trigger meets at most one large item (section 9.3). The lane unit's part of
-this rule is given in Root Card Interfaces, section 3.5.
+wait there, at most six, and no VC0 TLP starts while a set is due. A VC1 TLP
+waits from its grant, so a boundary reached before a granted VC1 TLP is
+framed is held with idle columns until its STP arrives, and the set goes
+after it. Each set that starts lets the VC1 TLPs waiting at its end go first
+again. A due set therefore waits for at most one large item (a 285-byte VC0
+TLP or an extended AOS, 1.98 us) and six VC1 TLPs (1.38 us), 3.36 us in all,
+and a trigger meets at most one large item (section 9.3). The lane unit's
+part of this rule is given in Root Card Interfaces, section 3.5.
 
 2.2 Timers
 ----------

@@ -90,9 +90,11 @@ module os_tx
   // A due AOS lets through the VC1 TLPs that wait at its boundary, at most
   // six (the most an egress VC1 queue holds), and never a VC0 TLP. The space
   // bit of the sequence field (bit 7 of lane 1 in the STP column) tells the
-  // two apart. A boundary with no VC1 TLP ready closes the window, and the
+  // two apart. A boundary with no VC1 TLP pending closes the window, and the
   // window opens again as each AOS starts, so an AOS waits for at most one
-  // other AOS and six VC1 TLPs.
+  // other AOS and six VC1 TLPs. The link layer raises packet_vc1_pending a
+  // few cycles before it offers the STP, so a pending TLP that is not yet
+  // offered holds the window open with idle columns.
   logic       aos_waiting;
   logic       tlp_offered;
   logic       vc1_offered;
@@ -238,8 +240,8 @@ module os_tx
   end
 
   // VC1 window of a due AOS
-  // A VC1 TLP taken at a boundary counts against the window, and any other
-  // choice there but a DLLP of the link layer closes it.
+  // A VC1 TLP taken at a boundary counts against the window, and a set or
+  // the request DLLP chosen there closes it.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       vc1_ahead <= 3'd6;
@@ -247,7 +249,7 @@ module os_tx
       vc1_ahead <= 3'd6;
     end else if (starting && in_l0 && !pattern_on && !in_packet) begin
       if (next_kind == KIND_DATA && vc1_offered)    vc1_ahead <= vc1_ahead - 3'd1;
-      else if (!(next_kind == KIND_DATA && head_dllp)) vc1_ahead <= '0;
+      else if (next_kind != KIND_DATA)              vc1_ahead <= '0;
     end
   end
 

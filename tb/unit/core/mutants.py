@@ -186,6 +186,11 @@ MUTANTS = {
         "if (leave || config_over || (heard && com_run) || crossed) next_state = STATE_DETECT;",
         "if (leave || config_over || crossed) next_state = STATE_DETECT;",
         "com_run", "stayed in Config after a COM run"),
+    "aos_window_closed_by_idle": (
+        "os_tx.sv",
+        "      else if (next_kind != KIND_DATA)              vc1_ahead <= '0;",
+        "      else if (!(next_kind == KIND_DATA && head_dllp)) vc1_ahead <= '0;",
+        "aos_late", "ordered set ahead of a pending VC1 TLP"),
 }
 
 

@@ -513,6 +513,7 @@ module tb_link_pair #(
     bit         vc1;
     bit         dllp;
     int         offer;
+    longint     ready_at;
     logic [8:0] symbols [$];
 
     function logic [26:0] column(input int index);
@@ -533,6 +534,14 @@ module tb_link_pair #(
   // of waiting VC1 TLPs, as a link layer does with a TLP already framed
   bit vc1_stream [2] = '{default: 1'b0};
   bit stage_vc0 [2]  = '{default: 1'b0};
+
+  // Late offers: each short write is followed by a burst of triggers, and
+  // each trigger is granted as the packet ahead ends but framed late_delay
+  // cycles after that (later ones of a burst 1 to 3 cycles after)
+  bit late_on [2]         = '{default: 1'b0};
+  int late_delay [2]      = '{default: 0};
+  int late_burst_most [2] = '{default: 1};
+  int late_left [2]       = '{default: 0};
 
   // A broken port rule is reported once per end, not in every cycle
   bit rule_reported [string];
@@ -601,6 +610,18 @@ module tb_link_pair #(
     return made;
   endfunction
 
+  // A short VC0 write of twelve columns
+  function automatic packet make_short_write(input int number);
+    packet made;
+    made        = new;
+    made.number = number;
+    made.symbols.push_back(S_STP);
+    made.symbols.push_back({1'b0, 1'b0, 7'($urandom)});
+    repeat (33) made.symbols.push_back({1'b0, 8'($urandom)});
+    made.symbols.push_back(S_END);
+    return made;
+  endfunction
+
   function automatic int gap_cycles();
     int pick;
     pick = $urandom_range(0, 9);
@@ -666,6 +687,39 @@ module tb_link_pair #(
     end
   end
 
+  // Window of a due set
+  // A set that starts at a boundary with a VC1 TLP pending must have let six
+  // VC1 TLPs through in its window. The start pulses are a cycle behind the
+  // boundary, so the pending flag is compared a cycle late.
+  logic [1:0] set_start;
+  bit         pending_before [2];
+  int         window_taken [2];
+  int         late_boundaries [2][2][4];
+  int         window_most [2];
+
+  assign set_start = aos_start | extension_start;
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (late_on[s] && set_start[s] && pending_before[s] && window_taken[s] < 6)
+        port_fault(s, "ordered set ahead of a pending VC1 TLP",
+                   $sformatf(", %0d VC1 TLPs taken in its window", window_taken[s]));
+      if (!own_rst_n[s] || !aos_waiting[s] || set_start[s]) window_taken[s] = 0;
+      if (aos_waiting[s] && lk_tx_valid[s] && lk_tx_ready[s] && lk_tx_column[s][8:0] == S_STP &&
+          lk_tx_column[s][16]) begin
+        window_taken[s]++;
+        if (late_on[s] && window_taken[s] > window_most[s]) window_most[s] = window_taken[s];
+      end
+      pending_before[s] = lk_tx_vc1_pending[s];
+    end
+
+    // Boundaries with a set due and a VC1 TLP granted but not yet offered
+    if (late_on[ROOT] && u_root.u_os_tx.starting && !u_root.u_os_tx.in_packet &&
+        u_root.u_os_tx.aos_waiting && u_root.u_os_tx.packet_vc1_pending &&
+        !u_root.u_os_tx.tlp_offered)
+      late_boundaries[ROOT][int'(u_root.u_os_tx.extension_pending)][late_delay[ROOT]]++;
+  end
+
   function automatic int offer_of(input logic valid, input logic vc1_pending,
                                   input logic [8:0] lane0);
     if (!valid)          return OFFER_NONE;
@@ -716,6 +770,21 @@ module tb_link_pair #(
           sending[s]        = 1'b0;
           boundary_known[s] = 1'b1;
           boundary_offer[s] = OFFER_VC1;
+          if (late_on[s] && !current[s].dllp) begin
+            if (!current[s].vc1) begin
+              late_left[s] = $urandom_range(1, late_burst_most[s]) - 1;
+              head          = make_trigger(numbered[s]++);
+              head.ready_at = now + longint'(late_delay[s]);
+              vc1_waiting[s].push_back(head);
+            end else if (late_left[s] > 0) begin
+              late_left[s]--;
+              head          = make_trigger(numbered[s]++);
+              head.ready_at = now + longint'($urandom_range(1, 3));
+              vc1_waiting[s].push_back(head);
+            end else begin
+              vc0_waiting[s].push_back(make_short_write(numbered[s]++));
+            end
+          end
         end
       end
 
@@ -748,11 +817,14 @@ module tb_link_pair #(
       end
 
       // Offer for the next cycle: the packet under way, else VC1, DLLP, VC0.
-      // lk_tx_vc1_pending stays up while a VC1 TLP waits behind a packet.
+      // lk_tx_vc1_pending stays up while a VC1 TLP waits behind a packet,
+      // and a granted VC1 TLP that is not yet framed holds back the others.
       head = null;
       if (!sending[s] && lk_link_up[s]) begin
         if (stage_vc0[s] && vc0_waiting[s].size() > 0) head = vc0_waiting[s][0];
-        else if (vc1_waiting[s].size() > 0)  head = vc1_waiting[s][0];
+        else if (vc1_waiting[s].size() > 0) begin
+          if (now >= vc1_waiting[s][0].ready_at) head = vc1_waiting[s][0];
+        end
         else if (dllp_waiting[s].size() > 0) head = dllp_waiting[s][0];
         else if (vc0_waiting[s].size() > 0)  head = vc0_waiting[s][0];
       end
@@ -2033,6 +2105,64 @@ module tb_link_pair #(
     for (int s = 0; s < 2; s++) expect_reg(s, RECOVERIES, 0);
   endtask
 
+  // Due sets behind late VC1 offers
+  // Short writes alternate with triggers whose STP is framed 0 to 3 cycles
+  // after lk_tx_vc1_pending rises, singly and in bursts of up to eight with
+  // gaps, while the root's AOS falls due every 2 us, first alone and then
+  // with the card asking for extended AOS. No set may start ahead of a
+  // pending trigger before six have gone in its window.
+  task automatic test_aos_late();
+    int took;
+
+    rst_n = 1'b0;
+    cycles(5);
+    rst_n = 1'b1;
+    cycles(2);
+    port_checks = 1'b1;
+    for (int s = 0; s < 2; s++) begin
+      write_reg(s, CONTROL, 32'h0);
+      write_reg(s, AOS_INTERVAL, (s == ROOT) ? 2 : 10);
+    end
+    wait_up(300, took);
+    $display("trained in %0d us", took);
+    aos_wait_most[ROOT]       = 0;
+    extension_wait_most[ROOT] = 0;
+
+    late_on[ROOT] = 1'b1;
+    vc0_waiting[ROOT].push_back(make_short_write(numbered[ROOT]++));
+    for (int delay = 0; delay < 4; delay++) begin
+      late_delay[ROOT] = delay;
+      for (int wrap = 0; wrap < 2; wrap++) begin
+        want_wrap[CARD] = wrap ? 3'b001 : 3'b000;
+        late_burst_most[ROOT] = 1;
+        hold_up(30);
+        late_burst_most[ROOT] = 8;
+        hold_up(30);
+      end
+      $display("STP %0d cycles late: %0d AOS and %0d extended AOS boundaries with a trigger pending",
+               delay, late_boundaries[ROOT][0][delay], late_boundaries[ROOT][1][delay]);
+      if (delay > 0) begin
+        check_range($sformatf("AOS boundaries, STP %0d cycles late", delay),
+                    late_boundaries[ROOT][0][delay], 1, 1_000_000);
+        check_range($sformatf("extended AOS boundaries, STP %0d cycles late", delay),
+                    late_boundaries[ROOT][1][delay], 1, 1_000_000);
+      end
+    end
+    want_wrap[CARD] = 3'b000;
+    late_on[ROOT]   = 1'b0;
+    hold_up(20);
+
+    $display("late offers: %0d triggers sent, at most %0d in one window, longest waits %0d ns (AOS) and %0d ns (extended AOS)",
+             vc1_sent[ROOT], window_most[ROOT], int'(aos_wait_most[ROOT]) * 1000 / US,
+             int'(extension_wait_most[ROOT]) * 1000 / US);
+    check_range("most triggers in one window", window_most[ROOT], 6, 6);
+    check_range("AOS wait behind late triggers (cycles)", int'(aos_wait_most[ROOT]), 0,
+                AOS_WAIT_LIMIT);
+    check_range("extended AOS wait behind late triggers (cycles)",
+                int'(extension_wait_most[ROOT]), 0, AOS_WAIT_LIMIT);
+    for (int s = 0; s < 2; s++) expect_reg(s, RECOVERIES, 0);
+  endtask
+
   // Product image registers
   // Pattern mode, the eye maps, the wrap and probe counts and the bring-up
   // counters are absent and read zero. Code errors, recoveries and link-downs
@@ -2562,6 +2692,7 @@ module tb_link_pair #(
       "packets":  test_packets();
       "product":  test_product();
       "aos":      test_aos();
+      "aos_late": test_aos_late();
       "deskew":   test_deskew();
       "com_run":  test_com_run();
       "mark_gear_root":    test_mark_gear(ROOT);
