@@ -2133,7 +2133,7 @@ module tb_link_pair #(
     for (int delay = 0; delay < 4; delay++) begin
       late_delay[ROOT] = delay;
       for (int wrap = 0; wrap < 2; wrap++) begin
-        want_wrap[CARD] = wrap ? 3'b001 : 3'b000;
+        want_wrap[CARD] = (wrap != 0) ? 3'b001 : 3'b000;
         late_burst_most[ROOT] = 1;
         hold_up(30);
         late_burst_most[ROOT] = 8;
