@@ -425,8 +425,12 @@ arithmetic. Its cases are given in the next table.
      - serious
      - The window of waiting VC1 TLPs ends only at a boundary where no
        VC1 TLP is pending.
-     - TRIGFIX_COVER
-     - TRIGFIX_STATUS
+     - Lane core unit test aos_late (both kinds of set due with the STP
+       offered 1 to 3 cycles late, and bursts with gaps) and its mutant
+       aos_window_closed_by_idle; the long peer trigger run.
+     - fixed in the lane unit; aos_late fails before the fix and passes
+       after it on seeds 1 and 15; the long peer trigger run (worst 4,776
+       ns) came before the fix and was not repeated
    * - 2
      - The trigger budget assumes that egress VC1 TLPs never wait for the
        card's credits, and no document asks a card to advertise enough. A
