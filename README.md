@@ -378,3 +378,7 @@ each on its branch's last commit before the merge, unit sizes from
     the host model's testbench repeating frame tasks of the host bridge's
     unit testbench (about 27 lines), and the peer card repeating the card
     model's expectation reader (about 12 lines).
+25. CI took 2,092 s on the last clean clone, above the twenty minutes aimed
+    at, with three place-and-route jobs on the same machine. Synthesis of
+    the product image (1,840 s) and the short testbench suite (1,964 s at
+    six runs side by side) run in parallel and set the time.
