@@ -196,6 +196,7 @@ module tl_link #(
   logic              flow_up;
   logic              accepting;
   logic [7:0]        tx_store_failures;
+  logic              vc1_credit_short;
   logic [31:0]       count_tlps_vc0;
   logic [31:0]       count_tlps_vc1;
   logic [31:0]       count_payload_dws;
@@ -253,7 +254,7 @@ module tl_link #(
     read_value = counter_value | staged_word;
     if (pick[PICK_CONTROL])        read_value |= 32'(mps_256);
     if (pick[PICK_WEIGHTS])        read_value |= {16'h0, weight_vc1, weight_vc0};
-    if (pick[PICK_STATUS])         read_value |= {16'h0, tx_store_failures, 6'h0, accepting, flow_up};
+    if (pick[PICK_STATUS])         read_value |= {16'h0, tx_store_failures, 5'h0, vc1_credit_short, accepting, flow_up};
     if (pick[PICK_TLPS_VC0])       read_value |= count_tlps_vc0;
     if (pick[PICK_TLPS_VC1])       read_value |= count_tlps_vc1;
     if (pick[PICK_PAYLOAD])        read_value |= count_payload_dws;
@@ -476,7 +477,8 @@ module tl_link #(
     .count_ecc_poisoned,
     .count_discarded,
     .count_store_failed  (tx_store_failures),
-    .link_error          (tx_link_error)
+    .link_error          (tx_link_error),
+    .vc1_credit_short
   );
 
   // ==========================================================================

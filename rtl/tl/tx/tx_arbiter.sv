@@ -43,7 +43,10 @@ module tx_arbiter
   output logic [1:0][1:0] channel_kind,
   output logic [1:0]      tl_grant,
   output logic [1:0][5:0] posted_granted,
-  output logic [1:0][5:0] nonposted_granted
+  output logic [1:0][5:0] nonposted_granted,
+
+  // The card's VC1 posted advertisement is below the minimum
+  output logic            vc1_posted_short
 );
 
   // ==========================================================================
@@ -119,6 +122,13 @@ module tx_arbiter
       end
     end
   end
+
+  // Finite VC1 posted pools against the card minimum. Before the first
+  // grant the limits are still the InitFC values.
+  localparam int VC1_POSTED = 3 + QUEUE_POSTED;
+
+  assign vc1_posted_short = (!header_infinite[VC1_POSTED] && header_limit[VC1_POSTED] < 8'(VC1_CREDITS_MIN)) ||
+                            (!data_infinite[VC1_POSTED] && data_limit[VC1_POSTED] < 12'(VC1_CREDITS_MIN));
 
   // ==========================================================================
   // Stage 1, head need against the pools

@@ -59,7 +59,10 @@ module tx_assembler
   output logic [7:0]           count_store_failed,
 
   // Descriptor store failure, held until the link goes down
-  output logic                 link_error
+  output logic                 link_error,
+
+  // The card advertised too few VC1 posted credits, held until cleared
+  output logic                 vc1_credit_short
 );
 
   localparam int VC0_RING_LOG2 = 10;
@@ -88,7 +91,9 @@ module tx_assembler
   logic [5:0] queue_drain;
 
   logic taking;
+  logic link_start;
 
+  assign link_start  = link_up && !flushing && !running;
   assign flush_start = running && !link_up;
   assign taking      = running && link_up;
   assign accepting   = taking;
@@ -99,7 +104,7 @@ module tx_assembler
       mps_latched <= 1'b0;
     end else if (flush_start) begin
       running <= 1'b0;
-    end else if (link_up && !flushing && !running) begin
+    end else if (link_start) begin
       running     <= 1'b1;
       mps_latched <= mps_256;
     end
@@ -468,6 +473,8 @@ module tx_assembler
   // ==========================================================================
   // Arbiter and credit pools
   // ==========================================================================
+  logic vc1_posted_short;
+
   tx_arbiter u_arbiter (
     .core_clk,
     .core_rst_n,
@@ -494,7 +501,8 @@ module tx_assembler
     .channel_kind,
     .tl_grant,
     .posted_granted,
-    .nonposted_granted
+    .nonposted_granted,
+    .vc1_posted_short
   );
 
   always_comb begin
@@ -788,6 +796,12 @@ module tx_assembler
       count_discarded     <= saturate(count_discarded, discard_count);
       if (failed_event && count_store_failed != 8'hFF) count_store_failed <= count_store_failed + 1'b1;
     end
+  end
+
+  // Card advertisement, judged once flow-control initialization has ended
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || counters_clear) vc1_credit_short <= 1'b0;
+    else if (link_start && vc1_posted_short) vc1_credit_short <= 1'b1;
   end
 
 endmodule

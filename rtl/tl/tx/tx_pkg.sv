@@ -15,6 +15,11 @@ package tx_pkg;
   localparam int QUEUE_NONPOSTED  = 1;
   localparam int QUEUE_COMPLETION = 2;
 
+  // Least VC1 posted header and data credits that a card may advertise,
+  // unless infinite: the 22 trigger TLPs sent in one VC1 round trip and
+  // the one granted
+  localparam int VC1_CREDITS_MIN = 23;
+
   // ==========================================================================
   // Crossbar descriptor, bit for bit as on xb_desc
   // ==========================================================================

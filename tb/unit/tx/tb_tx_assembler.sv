@@ -52,6 +52,7 @@ module tb_tx_assembler;
   logic [15:0]       count_discarded;
   logic [7:0]        count_store_failed;
   logic              link_error;
+  logic              vc1_credit_short;
 
   tx_assembler dut (
     .core_clk,
@@ -91,7 +92,8 @@ module tb_tx_assembler;
     .count_ecc_poisoned,
     .count_discarded,
     .count_store_failed,
-    .link_error
+    .link_error,
+    .vc1_credit_short
   );
 
   // ==========================================================================
@@ -397,6 +399,27 @@ module tb_tx_assembler;
   end
 
   // ==========================================================================
+  // VC1 credit flag
+  // ==========================================================================
+  // The flag after each link-up, as the card's InitFC values rule it, is
+  // checked two cycles after the assembler starts accepting
+  int flags_expected [$];
+  int flags_checked = 0;
+
+  task automatic check_vc1_flag();
+    repeat (2) @(negedge core_clk);
+    if (flags_expected.size() == 0) begin
+      fail("link-up without an expected VC1 credit flag");
+      return;
+    end
+    if (vc1_credit_short !== 1'(flags_expected[0]))
+      fail($sformatf("VC1 credit flag %b after link-up %0d, expected %0d", vc1_credit_short,
+                     flags_checked, flags_expected[0]));
+    void'(flags_expected.pop_front());
+    flags_checked++;
+  endtask
+
+  // ==========================================================================
   // Script
   // ==========================================================================
   int idle_cycles;
@@ -478,6 +501,9 @@ module tb_tx_assembler;
           mps_256 = a[0];
           link_up = 1'b1;
           while (!accepting) @(negedge core_clk);
+          fork
+            check_vc1_flag();
+          join_none
         end
         "D": begin
           @(negedge core_clk);
@@ -591,6 +617,13 @@ module tb_tx_assembler;
         end
         "C": code = $fscanf(fd, " %h %h %h", discarded, corrected, poisoned);
         "K": code = $fscanf(fd, " %h", failed);
+        "V": begin
+          code = $fscanf(fd, " %h", a);
+          for (int i = 0; i < a; i++) begin
+            code = $fscanf(fd, " %h", b);
+            flags_expected.push_back(b);
+          end
+        end
         default: begin
           fail($sformatf("unknown expectation '%c'", command));
           break;
@@ -686,6 +719,8 @@ module tb_tx_assembler;
                      count_store_failed, link_errors, failed));
     if (link_error && link_up)
       fail("link error still raised on a link that came up again");
+    if (flags_expected.size() != 0)
+      fail($sformatf("%0d link-ups with an expected VC1 credit flag never came", flags_expected.size()));
     if (count_tlps_vc0 != 32'(tlps_checked[0]) || count_tlps_vc1 != 32'(tlps_checked[1]))
       fail("TLP counters disagree with the TLPs received");
 
@@ -720,6 +755,7 @@ module tb_tx_assembler;
              vc1_latency_worst, first_checks);
     if (first_grant >= 0) fail("the last step's first grant never came");
     $display("tb_tx_assembler: %0d credit updates in the cycle of a grant", updates_with_grant);
+    $display("tb_tx_assembler: VC1 credit flag checked at %0d link-ups", flags_checked);
     $display("tb_tx_assembler: %0d VC0 commits held behind a VC1 commit", commits_held);
     if (commits_held < need_held)
       fail($sformatf("only %0d VC0 commits held, %0d wanted", commits_held, need_held));

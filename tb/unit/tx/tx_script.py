@@ -264,6 +264,42 @@ def store_injections(injections, recorder, link, expected):
 
 
 # ============================================================================
+# VC1 credit flag
+# ============================================================================
+# A card must advertise at least this many VC1 posted header and data
+# credits, or infinite (Root Card Specification, section 6.1)
+VC1_CREDITS_MIN = 23
+
+
+def vc1_credit_flags(recorder):
+    """TL_STATUS bit 2 after every link-up of the link, in order.
+
+    A pool without an InitFC since the last link-down holds no credit, so it
+    counts as short. The flag stays set until a core reset or a counter
+    clear, which the testbench never gives.
+    """
+    flags = []
+    advertised = {}
+    short = False
+    for step in recorder.steps:
+        link_events = [item for item in step if item[0] != "transfer"]
+        ordered = [item for item in link_events if item[0] != "linkup"]
+        ordered += [item for item in link_events if item[0] == "linkup"]
+        for item in ordered:
+            if item[0] == "linkdown":
+                advertised.clear()
+            elif item[0] == "initfc":
+                _, vc, kind, header, data = item
+                advertised[(vc, KIND_CODE[kind])] = (header, data)
+            elif item[0] == "linkup":
+                values = advertised.get((1, 0), (None, None))
+                if any(value is None or 0 < value < VC1_CREDITS_MIN for value in values):
+                    short = True
+                flags.append(int(short))
+    return flags
+
+
+# ============================================================================
 # Script and expectation files
 # ============================================================================
 def first_channels(recorder, link):
@@ -331,7 +367,7 @@ def write_script(path, recorder, injections, link):
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_expected(path, expected, releases, discarded, corrected, poisoned, failed):
+def write_expected(path, expected, releases, discarded, corrected, poisoned, failed, flags):
     lines = []
     for channel, words in expected:
         lines.append(f"T {channel} {len(words):x} " + " ".join(f"{word:08x}" for word in words))
@@ -339,6 +375,7 @@ def write_expected(path, expected, releases, discarded, corrected, poisoned, fai
         lines.append(f"R {port} {releases[port]:x}")
     lines.append(f"C {discarded:x} {corrected:x} {poisoned:x}")
     lines.append(f"K {failed:x}")
+    lines.append(f"V {len(flags):x} " + " ".join(str(flag) for flag in flags))
     lines.append("E")
     path.write_text("\n".join(lines) + "\n")
 
@@ -381,7 +418,7 @@ def main(argv=None):
     write_script(args.out / "script.txt", recorder, args.inject, link)
     write_expected(args.out / "expect.txt", expected, releases,
                    link.discarded + store_discarded, corrected + store_corrected, poisoned,
-                   failed)
+                   failed, vc1_credit_flags(recorder))
     counts = defaultdict(int)
     for channel, _ in expected:
         counts[channel] += 1
