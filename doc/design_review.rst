@@ -440,8 +440,11 @@ arithmetic. Its cases are given in the next table.
      - A card advertises infinite VC1 posted credits, or at least 23 (the
        VC1 round trip of 5.04 us at 0.229 us a TLP), and the root flags a
        card that advertises fewer.
-     - None yet; the system runs use cards with unlimited credits.
-     - open
+     - Transmit assembler unit tests vc1_credits_0 to vc1_credits_4, the
+       vc1_credits test of the product run shared, and the flag check of
+       every peer run's bring-up.
+     - fixed; the flag is TL_STATUS bit 2 (specification sections 6.1 and
+       8.3), and the trigger bound is given for cards that meet the rule
    * - 3
      - Each further VC1 transfer issued in the same cycle to another output
        adds about 2 cycles, so a trigger issued beside VC1 messages from

@@ -511,6 +511,12 @@ therefore never holds more than six transfers. Each transmit assembler
 reports the release on the signals below, and the crossbar passes it to the
 source.
 
+A card's InitFC advertises at least 23 VC1 posted header credits and 23 VC1
+posted data credits, or infinite ones (a field of 0), as Root Card
+Specification, section 6.1 derives. A card that advertises fewer is flagged
+in TL_STATUS bit 2 at the end of flow-control initialization, and its link
+carries its traffic as usual.
+
 ==================  =====  ====  ==============================================
 Signal              Width  Dir   Meaning
 ==================  =====  ====  ==============================================

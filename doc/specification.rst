@@ -572,6 +572,21 @@ place at the same point. An egress VC1 queue therefore holds at most six
 ungranted transfers, one from each of the five links and the host bridge, and
 its waiting place one more.
 
+A card must advertise at least 23 VC1 posted header credits and 23 VC1
+posted data credits, or infinite ones, so that VC1 TLPs toward it never wait
+for an UpdateFC. A VC1 credit comes back within the VC1 round trip of 5.038
+us (section 9.4), in which the root can start 22 VC1 TLPs of 0.229 us, and
+the TLP being granted needs one more. The seven TLPs that the root can
+hold for a card, six in the egress queue and one in its waiting place, are
+not enough, because the credits of the TLPs sent before them can still be on
+their way back.
+
+When flow-control initialization of a link ends, the transmit assembler
+compares the card's VC1 posted header and data advertisements with 23. A
+finite value below 23 sets TL_STATUS bit 2 (section 8.3). The link carries
+its traffic as before, but the trigger bound of section 9.3 is not given for
+it.
+
 A slot link that trains again does not complete its flow-control
 initialization while a VC1 transfer of that slot still waits in an egress
 queue. Its InitFC gives the slot its VC1 credit back, and the old transfer
@@ -998,9 +1013,11 @@ Offset          Name                   Access  Fields
 04h             TL_WEIGHTS             RW      [7:0] VC0 weight in TLPs (reset 1),
                                                [15:8] VC1 weight (reset 8)
 08h             TL_STATUS              RO      [0] flow control initialized, [1]
-                                               assembler accepting, [15:8] descriptor
-                                               reads found uncorrectable (each takes
-                                               the link down)
+                                               assembler accepting, [2] card advertised
+                                               fewer VC1 posted credits than section
+                                               6.1 requires, [15:8] descriptor reads
+                                               found uncorrectable (each takes the
+                                               link down)
 10h             TLPS_VC0               RO      TLPs granted on VC0, 32 bits
 14h             TLPS_VC1               RO      TLPs granted on VC1, 32 bits
 18h             PAYLOAD_DWS            RO      payload DWs granted, 32 bits
@@ -1032,7 +1049,8 @@ ACh             SINK_SIGNATURE         RO      signature of the cycles taken
 ==============  =====================  ======  ========================================
 
 Counters are 16 bits wide and saturate, unless the table gives 32 bits, and
-then they wrap. They clear on a core reset and on TL_CONTROL[1]. The receive
+then they wrap. They clear on a core reset and on TL_CONTROL[1]. TL_STATUS
+bit 2 clears the same way, so it stays set through later trainings. The receive
 counters are those of the receive path, in the order given in the next
 table.
 
@@ -1372,30 +1390,33 @@ next table for a trigger from a slot and from the host.
 
 .. budget: trigger
 
-=================================================  =========  =========
-Step                                               Slot (us)  Host (us)
-=================================================  =========  =========
-Deserialize, decode, deskew and check a short TLP  0.450      -
-Trigger FIFO and host bridge                       -          0.400
-VC1 crossbar path                                  0.250      0.250
-Grant into the VC1 waiting place (9 cycles)        0.125      0.125
-Item already started on the egress link            1.979      1.979
-VC0 TLP in its own waiting place                   0.000      0.000
-VC1 TLPs ahead (5 queued, 1 waiting)               1.375      1.375
-Assembler and link layer to the lane               0.200      0.200
-Lane transmit FIFO (8 columns), gearbox            0.217      0.217
-Total                                              4.596      4.546
-Margin to the bound                                0.404      0.454
-=================================================  =========  =========
+=====================================================  =========  =========
+Step                                                   Slot (us)  Host (us)
+=====================================================  =========  =========
+Deserialize, decode, deskew and check a short TLP      0.450      -
+Trigger FIFO and host bridge                           -          0.400
+VC1 crossbar path                                      0.250      0.250
+Grant into the VC1 waiting place (9 cycles)            0.125      0.125
+Item already started on the egress link                1.979      1.979
+VC0 TLP in its own waiting place                       0.000      0.000
+VC1 TLPs ahead (5 queued, 1 waiting), 23 card credits  1.375      1.375
+Assembler and link layer to the lane                   0.200      0.200
+Lane transmit FIFO (8 columns), gearbox                0.217      0.217
+Total                                                  4.596      4.546
+Margin to the bound                                    0.404      0.454
+=====================================================  =========  =========
 
 The item already started is the largest of a 285-byte VC0 TLP and an extended
 AOS. A trigger that becomes eligible just before a packet boundary can let one
 more item start, so the grant time adds to it and the VC0 TLP in its own
 waiting place never goes first (section 5). Up to six VC1 TLPs can be ahead,
 five in the egress queue and one in the waiting place, whose credit has
-already returned to its source (section 6.1). The lane transmit FIFO is kept
-full by the core, so a column waits 8 column times in it, and the gearbox adds
-up to 6 gear_clk cycles.
+already returned to its source (section 6.1). They leave back to back when
+the card advertises the VC1 credits that section 6.1 requires, and the bound
+is given for such cards only. TL_STATUS bit 2 marks a link whose card
+advertised fewer. The lane transmit FIFO is kept full by the core, so a
+column waits 8 column times in it, and the gearbox adds up to 6 gear_clk
+cycles.
 
 A VC0 replay does not hold a trigger back, because a waiting VC1 TLP goes
 first at every boundary of the replay. The bound does not hold while the
@@ -1432,18 +1453,21 @@ UpdateFC. The next table compares each buffer with its need.
 
 .. budget: buffers
 
-=========================  ==========  ==========  =====
-Buffer                     Needed      Provided    Ratio
-=========================  ==========  ==========  =====
-VC0 replay                 2702 bytes  8192 bytes  3.0
-VC1 replay                 23 TLPs     32 TLPs     1.4
-Posted data class          2920 bytes  8192 bytes  2.8
-Completion data class      2920 bytes  4096 bytes  1.4
-Header credits per class   11          32          2.9
-Smallest TLP at full rate              85 bytes
-=========================  ==========  ==========  =====
+============================  ==========  ==========  =====
+Buffer                        Needed      Provided    Ratio
+============================  ==========  ==========  =====
+VC0 replay                    2702 bytes  8192 bytes  3.0
+VC1 replay                    23 TLPs     32 TLPs     1.4
+VC1 posted credits of a card  23          23          1.0
+Posted data class             2920 bytes  8192 bytes  2.8
+Completion data class         2920 bytes  4096 bytes  1.4
+Header credits per class      11          32          2.9
+Smallest TLP at full rate                 85 bytes
+============================  ==========  ==========  =====
 
-The credit round trip counts the read-out of the entry that the credit
+The VC1 posted credits of a card are the least that section 6.1 lets a card
+advertise, which the VC1 round trip sets as it does for the VC1 replay
+buffer. The credit round trip counts the read-out of the entry that the credit
 belongs to. The receive queue reads a 64-DW posted entry twice, once for the
 ECC scan before its descriptor is offered and once to send it, and its limit
 moves 109 core_clk cycles (1.514 us) after the entry was committed. That is

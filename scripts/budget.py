@@ -78,6 +78,7 @@ class Inputs:
     # Buffers
     vc0_replay: int = 8192
     vc1_replay_entries: int = 32
+    card_vc1_credits: int = 23         # least VC1 posted credits a card may advertise
     posted_class: int = 8192
     completion_class: int = 4096
     header_credits: int = 32
@@ -432,7 +433,7 @@ def trigger_latency(p):
         (f"Grant into the VC1 waiting place ({p.grant_cycles} cycles)", grant, grant),
         ("Item already started on the egress link", item, item),
         ("VC0 TLP in its own waiting place", 0.0, 0.0),
-        (f"VC1 TLPs ahead ({ahead - 1} queued, 1 waiting)", vc1, vc1),
+        (f"VC1 TLPs ahead ({ahead - 1} queued, 1 waiting), {p.card_vc1_credits} card credits", vc1, vc1),
         ("Assembler and link layer to the lane", p.assembler_us, p.assembler_us),
         (f"Lane transmit FIFO ({(1 << p.transmit_fifo_log2)} columns), gearbox", lane_path,
          lane_path),
@@ -513,6 +514,8 @@ def buffers(p):
          f"{p.vc0_replay / ack_need:.1f}"],
         ["VC1 replay", f"{vc1_need} TLPs", f"{p.vc1_replay_entries} TLPs",
          f"{p.vc1_replay_entries / vc1_need:.1f}"],
+        ["VC1 posted credits of a card", f"{vc1_need}", f"{p.card_vc1_credits}",
+         f"{p.card_vc1_credits / vc1_need:.1f}"],
         ["Posted data class", f"{credit_need:.0f} bytes", f"{p.posted_class} bytes",
          f"{p.posted_class / credit_need:.1f}"],
         ["Completion data class", f"{credit_need:.0f} bytes", f"{p.completion_class} bytes",
@@ -524,6 +527,7 @@ def buffers(p):
     checks = [
         Check("VC0 replay bytes", p.vc0_replay, ack_need, ">="),
         Check("VC1 replay entries", p.vc1_replay_entries, vc1_need, ">="),
+        Check("card VC1 credits", p.card_vc1_credits, vc1_need, ">="),
         Check("posted class bytes", p.posted_class, credit_need, ">="),
         Check("completion class bytes", p.completion_class, credit_need, ">="),
         Check("header credits", p.header_credits, header_need, ">="),
