@@ -45,6 +45,7 @@ package register_map_pkg;
   // CONTROL bits
   localparam logic [31:0] CONTROL_PATTERN = 32'h1;
   localparam logic [31:0] CONTROL_RETRAIN = 32'h2;
+  localparam logic [31:0] CONTROL_HOLD    = 32'h4;
   localparam logic [31:0] CONTROL_CLEAR   = 32'h8;
 
   localparam int LTSSM_L0 = 3;
@@ -80,6 +81,10 @@ package register_map_pkg;
   // TL_CONTROL, SOURCE_CONTROL and SINK_CONTROL bits
   localparam logic [31:0] TL_CONTROL_MPS_256 = 32'h1;
   localparam logic [31:0] TL_CONTROL_CLEAR   = 32'h2;
+
+  // TL_STATUS bits
+  localparam int TL_STATUS_FLOW_UP   = 0;
+  localparam int TL_STATUS_VC1_SHORT = 2;
   localparam logic [31:0] SOURCE_HOLD        = 32'h1;
   localparam logic [31:0] SINK_HOLD          = 32'h1;
 

@@ -12,22 +12,24 @@
   // peer_load_settle(us, ok)  everything sent is delivered and every read answered
   // peer_load_results()       streams, reads and counts of every card checked
 
-  localparam logic [15:0] PEER_XB_BASE        = 16'h3000;
-  localparam logic [15:0] PEER_XB_ABORTED     = 16'h3074;
-  localparam logic [15:0] PEER_XB_DEAD        = 16'h3070;
-  localparam real         PEER_RATE_TARGET    = 122.4;
-  localparam longint      PEER_TRIGGER_LIMIT  = 5_000_000;
+  localparam logic [15:0] PEER_XB_BASE         = 16'h3000;
+  localparam logic [15:0] PEER_XB_ABORTED      = 16'h3074;
+  localparam logic [15:0] PEER_XB_DEAD         = 16'h3070;
+  localparam real         PEER_RATE_TARGET     = 122.4;
+  localparam longint      PEER_TRIGGER_LIMIT   = 5_000_000;
+  localparam int          PEER_VC1_CREDITS_MIN = 23;
 
   // Last bit of a column sampled by the card after the first bit left the
   // root's pin: nine bit times and the card's sampling delay
-  localparam longint      PEER_EGRESS_OFFSET  = 9 * 2083 + 1042;
-  localparam longint      PEER_BOARD_DELAY    = 5000;
+  localparam longint      PEER_EGRESS_OFFSET   = 9 * 2083 + 1042;
+  localparam longint      PEER_BOARD_DELAY     = 5000;
 
   card_peer peer [5];
   string    peer_dir;
   string    peer_mistake;
   int       peer_mps;
   int       peer_aos_us;
+  int       peer_vc1_credits;
   bit       peer_pulled [5];
 
   // Sent TLPs per source, destination, channel and kind
@@ -43,6 +45,9 @@
   task automatic peer_bring_up(output bit up);
     bit          ready;
     bit          read_ok;
+    logic [4:0]  flags;
+    logic [4:0]  flow_up;
+    bit          short;
     logic [31:0] id_value;
     logic [63:0] base;
 
@@ -51,6 +56,7 @@
     if (!$value$plusargs("peer_mps=%d", peer_mps)) peer_mps = 256;
     if (!$value$plusargs("peer_aos_us=%d", peer_aos_us)) peer_aos_us = 256;
     if (!$value$plusargs("peer_mistake=%s", peer_mistake)) peer_mistake = "";
+    if (!$value$plusargs("peer_vc1_credits=%d", peer_vc1_credits)) peer_vc1_credits = 0;
     if (!$value$plusargs("peer_base=%h", card_peer::window_start)) card_peer::window_start = card_peer::WINDOW_BASE;
     expect_true(peer_mps == 128 || peer_mps == 256, $sformatf("+peer_mps=%0d is not 128 or 256", peer_mps));
     id_value = '0;
@@ -81,6 +87,7 @@
         link_model[link].keep_traffic         = 1'b1;
         link_model[link].ack_coalesce         = 1024;
         peer_pulled[link]                     = 1'b0;
+        link_model[link].set_initfc(1, 0, peer_vc1_credits, peer_vc1_credits);
         if (peer_mistake == "hold") link_model[link].set_initfc(1, 0, 1, 1);
       end
       for (int link = 0; link < 5; link++)
@@ -95,6 +102,16 @@
       up = ready;
       for (int link = 0; link < 5; link++)
         expect_true(!card[link].pattern_mode, $sformatf("card %0d trained in pattern mode", link));
+    end
+
+    // The trigger bound holds only for cards that advertise enough VC1
+    // credit, and the cards of the hold slip advertise one
+    if (up) begin
+      read_vc1_flags(flags, flow_up);
+      short = peer_mistake == "hold" || (peer_vc1_credits > 0 && peer_vc1_credits < PEER_VC1_CREDITS_MIN);
+      expect_true(flags == (short ? 5'h1F : 5'h00),
+                  $sformatf("VC1 credit flags %b after the bring-up, cards advertising %0d VC1 posted credits", flags,
+                            peer_mistake == "hold" ? 1 : peer_vc1_credits));
     end
     if (up) begin
       fork

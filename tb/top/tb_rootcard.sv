@@ -948,6 +948,61 @@ module tb_rootcard;
   endtask
 
   // ==========================================================================
+  // VC1 credits advertised by a card
+  // ==========================================================================
+  // Card 2 trains again advertising one VC1 posted header and data credit,
+  // below the minimum of Root Card Specification section 6.1, so its link
+  // flags it in TL_STATUS. The other cards advertise infinite credits.
+  task automatic read_vc1_flags(output logic [4:0] flags, output logic [4:0] flow_up);
+    logic [31:0] value;
+    for (int link = 0; link < 5; link++) begin
+      read_register(tl_register(link, TL_STATUS), value);
+      flags[link]   = value[TL_STATUS_VC1_SHORT];
+      flow_up[link] = value[TL_STATUS_FLOW_UP];
+    end
+  endtask
+
+  task automatic test_vc1_credits();
+    localparam int SHORT_CARD = 2;
+    bit          ready;
+    bit          reached;
+    logic [4:0]  flags;
+    logic [4:0]  flow_up;
+    logic [31:0] value;
+    begin_test("VC1 credits advertised by a card");
+    wait_flow_control(5'h1F, ready);
+    expect_true(ready, "flow control not initialized on every link within 200 us");
+    read_vc1_flags(flags, flow_up);
+    $display("%t   VC1 credit flags %b with every card infinite", $time, flags);
+    expect_true(flags == 5'h00, $sformatf("VC1 credit flags %b with every card advertising infinite credits", flags));
+
+    // Through Detect, so that flow control is initialized again
+    link_model[SHORT_CARD].set_initfc(1, 0, 1, 1);
+    write_register(link_register(SHORT_CARD, LINK_CONTROL), CONTROL_HOLD);
+    wait_links(5'h01 << SHORT_CARD, 1'b0, 100, reached);
+    expect_true(reached, $sformatf("link %0d stayed up while held in Detect", SHORT_CARD));
+    write_register(link_register(SHORT_CARD, LINK_CONTROL), 32'h0);
+    wait_links(5'h01 << SHORT_CARD, 1'b1, 1500, reached);
+    expect_true(reached, $sformatf("link %0d did not return to L0", SHORT_CARD));
+    wait_flow_control(5'h01 << SHORT_CARD, ready);
+    expect_true(ready, $sformatf("link %0d flow control not initialized after its return", SHORT_CARD));
+    read_vc1_flags(flags, flow_up);
+    $display("%t   VC1 credit flags %b with card %0d advertising 1/1", $time, flags, SHORT_CARD);
+    expect_true(flags == 5'h01 << SHORT_CARD,
+                $sformatf("VC1 credit flags %b with card %0d advertising 1/1, expected %b", flags, SHORT_CARD,
+                          5'h01 << SHORT_CARD));
+    expect_true(flow_up == 5'h1F, $sformatf("flow control up on links %b only", flow_up));
+
+    // The flag clears with the counters and the link keeps its setting
+    read_register(tl_register(SHORT_CARD, TL_CONTROL), value);
+    write_register(tl_register(SHORT_CARD, TL_CONTROL), value | TL_CONTROL_CLEAR);
+    read_vc1_flags(flags, flow_up);
+    expect_true(flags == 5'h00, $sformatf("VC1 credit flags %b after the clear of link %0d", flags, SHORT_CARD));
+    link_model[SHORT_CARD].set_initfc(1, 0, 0, 0);
+    end_test();
+  endtask
+
+  // ==========================================================================
   // Clock monitors, one count per 1 ms window of ref_clk
   // ==========================================================================
   // The first window opens at the end of the power-on reset, before the edge
@@ -2140,6 +2195,7 @@ module tb_rootcard;
         if (selected("train"))       test_train();
         if (selected("registers"))   test_registers();
         if (selected("shared"))      test_shared();
+        if (selected("vc1_credits")) test_vc1_credits();
         if (selected("checkers"))    test_checkers();
         if (selected("drift"))       test_drift(long_run ? 5'h1F : 5'b10001);
         if (selected("clocks"))      test_clock_counts();
