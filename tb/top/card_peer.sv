@@ -365,6 +365,11 @@ class card_peer;
       trigger_start.push_back(tlp.start_time);
       if (mistake == "hold") credit_due.push_back(longint'($time) + 6_000_000);
     end
+
+    // A card with finite VC1 credit returns each one as it takes the TLP
+    if (tlp.space == 1 && kind == 0 && mistake != "hold" &&
+        (model.initfc_header[1][0] != 0 || model.initfc_data[1][0] != 0))
+      credit_due.push_back(longint'($time));
     if (tlp.space == 0 && kind < 2 && source < 5) order_arrived(source, kind);
     if (kind == 2) answer_arrived(tlp, source);
     else if (kind == 1 && tlp.space == 0 && completer_on) read_arrived(tlp);
