@@ -112,6 +112,7 @@
       expect_true(flags == (short ? 5'h1F : 5'h00),
                   $sformatf("VC1 credit flags %b after the bring-up, cards advertising %0d VC1 posted credits", flags,
                             peer_mistake == "hold" ? 1 : peer_vc1_credits));
+      expect_true(flow_up == 5'h1F, $sformatf("TL_STATUS shows flow control up on links %b only", flow_up));
     end
     if (up) begin
       fork
