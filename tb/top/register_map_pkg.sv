@@ -81,12 +81,12 @@ package register_map_pkg;
   // TL_CONTROL, SOURCE_CONTROL and SINK_CONTROL bits
   localparam logic [31:0] TL_CONTROL_MPS_256 = 32'h1;
   localparam logic [31:0] TL_CONTROL_CLEAR   = 32'h2;
+  localparam logic [31:0] SOURCE_HOLD        = 32'h1;
+  localparam logic [31:0] SINK_HOLD          = 32'h1;
 
   // TL_STATUS bits
   localparam int TL_STATUS_FLOW_UP   = 0;
   localparam int TL_STATUS_VC1_SHORT = 2;
-  localparam logic [31:0] SOURCE_HOLD        = 32'h1;
-  localparam logic [31:0] SINK_HOLD          = 32'h1;
 
   // RX_COUNT indices
   localparam int RX_ACCEPTED       = 0;

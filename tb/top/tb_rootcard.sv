@@ -950,9 +950,7 @@ module tb_rootcard;
   // ==========================================================================
   // VC1 credits advertised by a card
   // ==========================================================================
-  // Card 2 trains again advertising one VC1 posted header and data credit,
-  // below the minimum of Root Card Specification section 6.1, so its link
-  // flags it in TL_STATUS. The other cards advertise infinite credits.
+  // TL_STATUS bits 2 and 0 of every link
   task automatic read_vc1_flags(output logic [4:0] flags, output logic [4:0] flow_up);
     logic [31:0] value;
     for (int link = 0; link < 5; link++) begin
@@ -962,6 +960,9 @@ module tb_rootcard;
     end
   endtask
 
+  // Card 2 trains again advertising one VC1 posted header and data credit,
+  // below the minimum of Root Card Specification section 6.1, so its link
+  // flags it in TL_STATUS. The other cards advertise infinite credits.
   task automatic test_vc1_credits();
     localparam int SHORT_CARD = 2;
     bit          ready;
