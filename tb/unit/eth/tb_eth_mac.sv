@@ -232,6 +232,12 @@ module tb_eth_mac;
   bit           check_gap = 1'b1;
   real          pause_reaction_ns = 1000.0;
 
+  // Numbered frames of the transmit reset runs, checked by number
+  localparam int BURST_LENGTH = 38;
+  bit           phy_by_number = 1'b0;
+  byte unsigned burst_bytes[$];
+  int           phy_numbers[$];
+
   task automatic phy_frame_done(input byte unsigned bytes[$], input int idle_before);
     byte unsigned body[$];
     logic [31:0]  fcs;
@@ -271,6 +277,22 @@ module tb_eth_mac;
     end
 
     phy_frames++;
+    if (phy_by_number) begin
+      int number;
+      number = int'({body[16], body[17]});
+      if (body.size() != 60 || number >= burst_bytes.size() / BURST_LENGTH) begin
+        fail($sformatf("numbered frame %0d of %0d bytes", number, body.size()));
+        return;
+      end
+      for (int i = 0; i < 60; i++) begin
+        if (body[i] != (i < BURST_LENGTH ? burst_bytes[number * BURST_LENGTH + i] : 8'h00)) begin
+          fail($sformatf("numbered frame %0d byte %0d is %02h", number, i, body[i]));
+          break;
+        end
+      end
+      phy_numbers.push_back(number);
+      return;
+    end
     if (expected_phy_length.size() == 0) begin
       fail("transmitted frame with none expected");
       return;
@@ -398,6 +420,27 @@ module tb_eth_mac;
     end
   end
 
+  // Commit watch of the receive reset sweep
+  // A frame that the bulk FIFO commits is expected whole from then on, and
+  // its receive event counted.
+  bit           watch_commit = 1'b0;
+  bit           watch_committed = 1'b0;
+  byte unsigned watch_frame[$];
+
+  initial begin
+    forever begin
+      @(posedge rxc);
+      if (watch_commit) begin
+        if (dut.u_core.fifo_committed[0] && !watch_committed) begin
+          watch_committed = 1'b1;
+          foreach (watch_frame[i]) expected_bulk.push_back(watch_frame[i]);
+          expected_bulk_length.push_back(watch_frame.size());
+        end
+        if (dut.u_core.outcome_valid && dut.u_core.outcome == eth_pkg::RX_BULK) count_expected[C_BULK]++;
+      end
+    end
+  end
+
   // ==========================================================================
   // Bridge model, transmit port
   // ==========================================================================
@@ -412,6 +455,20 @@ module tb_eth_mac;
     while (frame.size() > length) void'(frame.pop_back());
     foreach (frame[i]) host_tx.push_back(frame[i]);
     host_tx_length.push_back(expect_sent ? length : -length);
+  endfunction
+
+  // The number sits in bytes 16 and 17, and the PHY model expects nothing
+  function automatic void queue_numbered_frame();
+    int number;
+    number = burst_bytes.size() / BURST_LENGTH;
+    build_host_frame(BURST_LENGTH, HOST_ADDRESS, 8'h00, number);
+    frame[16] = 8'(number >> 8);
+    frame[17] = 8'(number);
+    foreach (frame[i]) begin
+      burst_bytes.push_back(frame[i]);
+      host_tx.push_back(frame[i]);
+    end
+    host_tx_length.push_back(-BURST_LENGTH);
   endfunction
 
   function automatic void present_tx_word();
@@ -833,6 +890,34 @@ module tb_eth_mac;
     end
 
     // ------------------------------------------------------------------------
+    // Reset of eth_rx alone at each phase around a commit
+    // ------------------------------------------------------------------------
+    // The reset falls in half-cycle steps from 10 byte times before the end
+    // of a bulk frame to 10 after it. The frame arrives whole or not at all,
+    // and the frame sent after the reset always arrives.
+    if (selected("rx_phase")) begin
+      $display("test rx_phase");
+      for (int step = 0; step < 40; step++) begin
+        build_host_frame(100, OWN_ADDRESS, 8'h00, 150 + step);
+        watch_frame     = frame;
+        watch_committed = 1'b0;
+        watch_commit    = 1'b1;
+        send_frame(12);
+        wait (rx_wire.size() <= 22);
+        #(4.0 * step);
+        eth_rx_rst_n = 1'b0;
+        repeat (40) @(posedge rxc);
+        #1.0 eth_rx_rst_n = 1'b1;
+        repeat (4) @(posedge rxc);
+        watch_commit = 1'b0;
+        host_bulk(64, 12, 200 + step);
+        wait_wire_empty();
+      end
+      wait_quiet(1000);
+      check_counters("rx_phase");
+    end
+
+    // ------------------------------------------------------------------------
     // Reset of eth_tx alone in mid-frame
     // ------------------------------------------------------------------------
     if (selected("tx_reset")) begin
@@ -875,6 +960,74 @@ module tb_eth_mac;
       check_gap      = 1'b1;
       tx_gap_percent = 20;
       check_counters("tx_reset");
+    end
+
+    // ------------------------------------------------------------------------
+    // Reset of eth_tx alone in a run of short frames
+    // ------------------------------------------------------------------------
+    // Each run queues 40 numbered frames of 38 bytes back to back, as
+    // REG_DATA answers come, and resets eth_tx for 320 ns, 3 to 10 us after
+    // the first one starts. Only the cut frame, a frame waiting whole in the
+    // crossing FIFO and the frame partly entered may be lost.
+    if (selected("tx_burst")) begin
+      static int worst = 0;
+      $display("test tx_burst");
+      tx_gap_percent = 0;
+      check_gap      = 1'b0;
+      phy_by_number  = 1'b1;
+      for (int run = 0; run < 24; run++) begin
+        int      first;
+        int      cut_before;
+        int      lost;
+        int      places;
+        int      next;
+        realtime delay;
+        realtime limit;
+        first      = burst_bytes.size() / BURST_LENGTH;
+        cut_before = phy_cut_frames;
+        delay      = 3000.0 + 293.0 * run;
+        phy_numbers.delete();
+        for (int i = 0; i < 40; i++) queue_numbered_frame();
+        wait (eth_tx_ctl);
+        #(delay);
+        eth_tx_rst_n = 1'b0;
+        repeat (40) @(posedge eth_tx_clk);
+        #1.0 eth_tx_rst_n = 1'b1;
+
+        limit = $realtime + 60_000.0;
+        while ((host_tx_length.size() > 0 || phy_numbers.size() == 0 || phy_numbers[$] != first + 39)
+               && $realtime < limit)
+          @(posedge eth_tx_clk);
+        repeat (200) @(posedge eth_tx_clk);
+
+        // Frames lost from the numbered run
+        lost   = 0;
+        places = 0;
+        next   = first;
+        foreach (phy_numbers[i]) begin
+          if (phy_numbers[i] < next) begin
+            fail($sformatf("frame %0d sent again or out of order", phy_numbers[i]));
+          end else begin
+            if (phy_numbers[i] > next) places++;
+            lost += phy_numbers[i] - next;
+            next  = phy_numbers[i] + 1;
+          end
+        end
+        if (next < first + 40) places++;
+        lost += first + 40 - next;
+        if (lost > worst) worst = lost;
+        $display("reset %0.0f ns into the run: %0d frames lost, %0d cut", delay, lost,
+                 phy_cut_frames - cut_before);
+        if (lost > 3) fail($sformatf("%0d frames lost at one eth_tx reset", lost));
+        if (places > 1) fail($sformatf("frames lost in %0d places", places));
+        if (phy_cut_frames - cut_before > 1) fail($sformatf("%0d frames cut", phy_cut_frames - cut_before));
+        count_expected[C_TX] += phy_numbers.size();
+      end
+      $display("at most %0d frames lost at a reset", worst);
+      phy_by_number  = 1'b0;
+      check_gap      = 1'b1;
+      tx_gap_percent = 20;
+      check_counters("tx_burst");
     end
 
     // ------------------------------------------------------------------------

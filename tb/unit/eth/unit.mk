@@ -10,7 +10,7 @@ ETH_PRIMS      := sim/prims/DELAYF.sv sim/prims/IDDRX1F.sv sim/prims/ODDRX1F.sv
 ETH_TB_SHARED  := tb/top/host_frame_pkg.sv tb/top/mdio_phy_model.sv
 ETH_UNIT_FLAGS := --binary --timing --assert -j 2 --timescale 1ns/1ps -Wall -Wno-UNUSEDSIGNAL \
                   -Wno-PROCASSINIT -Wno-BLKSEQ -Wno-TIMESCALEMOD -Wno-UNUSEDPARAM -Wno-ZERODLY
-ETH_UNIT_TESTS := sweep errors pause_rx pause_tx trigger rx_reset tx_reset mdio
+ETH_UNIT_TESTS := sweep errors pause_rx pause_tx trigger rx_reset rx_phase tx_reset tx_burst mdio
 ETH_UNIT_SEEDS := 1 7
 
 UNIT_TESTS += unit-eth
