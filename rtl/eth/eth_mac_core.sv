@@ -464,8 +464,11 @@ module eth_mac_core
       skipping <= 1'b0;
     end else begin
       if (store_take) pushing <= !store_word[34];
-      if (!push_run && (pushing || (store_take && !store_word[34]))) skipping <= 1'b1;
-      else if (store_take && store_word[34])                        skipping <= 1'b0;
+
+      // The last word clears first, because pushing still shows the frame
+      // in the cycle that takes it
+      if (store_take && store_word[34])                                   skipping <= 1'b0;
+      else if (!push_run && (pushing || (store_take && !store_word[34]))) skipping <= 1'b1;
     end
   end
 
