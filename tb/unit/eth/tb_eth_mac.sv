@@ -896,6 +896,7 @@ module tb_eth_mac;
     // of a bulk frame to 10 after it. The frame arrives whole or not at all,
     // and the frame sent after the reset always arrives.
     if (selected("rx_phase")) begin
+      static int committed = 0;
       $display("test rx_phase");
       for (int step = 0; step < 40; step++) begin
         build_host_frame(100, OWN_ADDRESS, 8'h00, 150 + step);
@@ -910,9 +911,12 @@ module tb_eth_mac;
         #1.0 eth_rx_rst_n = 1'b1;
         repeat (4) @(posedge rxc);
         watch_commit = 1'b0;
+        if (watch_committed) committed++;
         host_bulk(64, 12, 200 + step);
         wait_wire_empty();
       end
+      $display("%0d of 40 frames committed before the reset", committed);
+      if (committed == 0 || committed == 40) fail("the reset phases do not straddle the commit");
       wait_quiet(1000);
       check_counters("rx_phase");
     end
