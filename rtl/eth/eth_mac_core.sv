@@ -70,16 +70,11 @@ module eth_mac_core
   // ==========================================================================
   // The FIFO pointers, settings and event crossings on the Ethernet side
   // belong to the core reset, so a reset of an Ethernet domain alone stops
-  // only its framer. The framers take their own copies of the domain resets.
+  // only its framer and the transmit crossing's read side.
   logic rx_core_rst_n;
   logic bulk_core_rst_n;
   logic trigger_core_rst_n;
   logic tx_core_rst_n;
-  logic rx_framer_rst_n;
-  logic tx_framer_rst_n;
-  logic rx_framer_reset;
-  logic tx_framer_reset;
-  logic tx_cross_rst_n;
   logic rx_framer_running;
   logic tx_framer_running;
   logic rx_running_core;
@@ -91,27 +86,43 @@ module eth_mac_core
   sync_bit u_trigger_core_reset (.clk(eth_rx_clk), .rst_n(core_rst_n), .d(1'b1), .q(trigger_core_rst_n));
   sync_bit u_tx_core_reset      (.clk(eth_tx_clk), .rst_n(core_rst_n), .d(1'b1), .q(tx_core_rst_n));
 
-  // Domain reset copies
-  sync_bit u_rx_framer_reset    (.clk(eth_rx_clk), .rst_n(eth_rx_rst_n), .d(1'b1), .q(rx_framer_rst_n));
-  sync_bit u_tx_framer_reset    (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .d(1'b1), .q(tx_framer_rst_n));
-  sync_bit u_tx_cross_reset     (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .d(1'b1), .q(tx_cross_rst_n));
+  // Domain reset status
   sync_bit u_rx_running         (.clk(eth_rx_clk), .rst_n(eth_rx_rst_n), .d(1'b1), .q(rx_framer_running));
   sync_bit u_tx_running         (.clk(eth_tx_clk), .rst_n(eth_tx_rst_n), .d(1'b1), .q(tx_framer_running));
   sync_bit u_rx_seen            (.clk(core_clk), .rst_n(core_rst_n), .d(rx_framer_running), .q(rx_running_core));
   sync_bit u_tx_seen            (.clk(core_clk), .rst_n(core_rst_n), .d(tx_framer_running), .q(tx_running_core));
 
-  // The framers take an active-high copy from a flop of its own. Yosys maps
-  // an active-low asynchronous reset through an inverter LUT in front of
-  // every LSR net, and on the framers' large nets that LUT cost the reset
-  // release about 2 ns at 167 MHz.
-  always_ff @(posedge eth_rx_clk or negedge eth_rx_rst_n) begin
-    if (!eth_rx_rst_n) rx_framer_reset <= 1'b1;
-    else               rx_framer_reset <= !rx_framer_rst_n;
+  // Framer resets
+  // The framers are reset synchronously, from two flops without a reset of
+  // their own that sample the domain and core reset copies, because the
+  // frame FIFOs, the event registers and the transmit crossing sample the
+  // framers on the same clock and are not reset with them. The core reset
+  // clears the settings and FIFO state that the framers read, so it holds
+  // the framers too. The transmit crossing's read side stops one cycle
+  // after its framer, which is then held already. All start in reset.
+  logic rx_core_running;
+  logic tx_core_running;
+
+  sync_bit u_rx_core_running    (.clk(eth_rx_clk), .rst_n(core_rst_n), .d(1'b1), .q(rx_core_running));
+  sync_bit u_tx_core_running    (.clk(eth_tx_clk), .rst_n(core_rst_n), .d(1'b1), .q(tx_core_running));
+
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [1:0] rx_reset_chain = 2'b11;
+  (* async_reg = "true" *) logic [1:0] tx_reset_chain = 2'b11;
+  logic rx_framer_reset = 1'b1;
+  logic tx_framer_reset = 1'b1;
+  logic tx_cross_rst_n  = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge eth_rx_clk) begin
+    rx_reset_chain  <= {rx_reset_chain[0], !(rx_framer_running && rx_core_running)};
+    rx_framer_reset <= rx_reset_chain[1];
   end
 
-  always_ff @(posedge eth_tx_clk or negedge eth_tx_rst_n) begin
-    if (!eth_tx_rst_n) tx_framer_reset <= 1'b1;
-    else               tx_framer_reset <= !tx_framer_rst_n;
+  always_ff @(posedge eth_tx_clk) begin
+    tx_reset_chain  <= {tx_reset_chain[0], !(tx_framer_running && tx_core_running)};
+    tx_framer_reset <= tx_reset_chain[1];
+    tx_cross_rst_n  <= !tx_framer_reset;
   end
 
   // ==========================================================================
@@ -166,7 +177,7 @@ module eth_mac_core
   logic        rx_is_preamble;
   logic        rx_is_sfd;
 
-  always_ff @(posedge eth_rx_clk or posedge rx_framer_reset) begin
+  always_ff @(posedge eth_rx_clk) begin
     if (rx_framer_reset) begin
       rx_dv          <= 1'b0;
       rx_er          <= 1'b0;

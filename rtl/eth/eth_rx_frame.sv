@@ -127,7 +127,7 @@ module eth_rx_frame
     state_next[FINISH]    = state[CHECK];
   end
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       state       <= 6'(1 << WAIT_IDLE);
       data_byte   <= 1'b0;
@@ -151,7 +151,7 @@ module eth_rx_frame
   // and a finished word is held back one word to carry the last flag. The
   // header bytes are found by a one-hot position rather than by comparing
   // the count, which keeps the byte path short at 167 MHz.
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       count         <= '0;
       own_byte      <= '0;
@@ -254,7 +254,7 @@ module eth_rx_frame
   // Address check
   // Each address byte is compared in the cycle it arrives and the result is
   // applied in the next, which keeps the compare apart from the flags.
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       own_match     <= 1'b0;
       pause_match   <= 1'b0;
@@ -280,7 +280,7 @@ module eth_rx_frame
   // ==========================================================================
   // crc_good follows the CRC register by one cycle, so the verdict is taken
   // in CHECK, the cycle after the last byte. A count below 64 is a runt.
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       verdict <= RX_NONE;
     end else if (state[CHECK]) begin
@@ -310,7 +310,7 @@ module eth_rx_frame
   assign write_now = (word_done && held_valid) || (frame_end && held_valid && !too_long)
                   || (state[FINISH] && taken && count[1:0] != 2'd0);
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       fifo_start  <= '0;
       fifo_write  <= '0;
@@ -334,7 +334,7 @@ module eth_rx_frame
   // ==========================================================================
   // The FIFO reports a commit two cycles after FINISH, so a taken frame that
   // found its FIFO full is reported then.
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       report        <= '0;
       outcome_valid <= 1'b0;

@@ -85,7 +85,7 @@ module eth_tx_frame
 
   assign pause_start = state[IDLE] && (send_xoff || send_xon);
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       prescale       <= '0;
       quantum_tick   <= 1'b0;
@@ -180,7 +180,7 @@ module eth_tx_frame
   // A pause frame goes at the next frame boundary ahead of data and is
   // never held back by a received pause. The state machine picks each byte
   // and the output stage after it adds the CRC and sends the FCS.
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       state        <= 6'(1 << IDLE);
       step         <= '0;
@@ -281,7 +281,7 @@ module eth_tx_frame
 
   assign crc_step = {8'h00, crc[31:8]} ^ crc32_byte(32'h0, crc_index);
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       out_send  <= SEND_IDLE;
       out_byte  <= '0;
