@@ -194,6 +194,16 @@ that the long net from the one driving flop reaches a few flops per block and
 the release paths inside a block stay short. Synthesis is kept from merging
 these copies, and the synchronizers, by a keep attribute.
 
+The MAC's two framers are reset synchronously instead. Each samples its
+domain's reset copy and a core reset copy through two flops without a reset
+of their own, which start in reset at configuration, and the frame FIFOs, the
+event registers and the transmit crossing, which sample the framers on the
+same clock and are held only by the core reset, then never see a framer
+output change between edges (Root Card Specification, section 9.6). The
+reset path check (scripts/check_resets.py, run by make test) fails on any
+flop that eth_rx_rst_n or eth_tx_rst_n resets asynchronously and that feeds
+a flop or RAM write on the same clock outside that reset.
+
 A DOMAIN_RESET write in core_clk crosses into ref_clk by a handshake and holds
 each requested reset for 8 ref_clk cycles (320 ns). The crossing runs into
 ref_clk, which no request resets, so a request to reset the core domain itself
@@ -307,15 +317,31 @@ record 05, so one figure can bound several crossings of that pair.
      - request and acknowledge repeated without pause, word held still in flight
      - 8.0 ns
      - product
-   * - eth_rx_clk and eth_tx_clk to core_clk, frame and pause events
-     - toggle handshakes of 4 and 16 bits
+   * - eth_rx_clk and eth_tx_clk to core_clk, frame events
+     - toggle handshakes of 4 bits
      - 13.9 ns
      - product
-   * - core_clk to eth_tx_clk and eth_rx_clk, pause level, core reset copies
+   * - eth_rx_clk to eth_tx_clk, received pause quanta
+     - toggle handshake of 16 bits (u_pause_crossing), word held still in flight
+     - 8.0 ns
+     - product
+   * - eth_tx_clk to eth_rx_clk, return of the pause quanta handshake
+     - acknowledge toggle through two flops
+     - 8.0 ns
+     - product
+   * - eth_rx_clk and eth_tx_clk, joint reset of the pause quanta handshake
+     - request and acknowledge, two flops each way
+     - 8.0 ns
+     - product
+   * - eth_rx_clk to eth_tx_clk, pause level
+     - two-flop synchronizer
+     - 8.0 ns
+     - product
+   * - core_clk to eth_tx_clk and eth_rx_clk, core reset copies
      - two-flop synchronizers
      - 8.0 ns
      - product
-   * - eth_rx_clk and eth_tx_clk to core_clk, framer running
+   * - eth_rx_clk and eth_tx_clk to core_clk, framer running and pause level
      - two-flop synchronizers
      - 13.9 ns
      - product

@@ -1651,20 +1651,31 @@ run of the unit testbench, with a host model that reacts 1 us after the pause
 frame and root frames of 1,514 bytes on the wire, the bulk FIFO peaks at 1,516
 words.
 
+Each framer is reset synchronously to its own clock, by its domain reset or
+the core reset, from the fourth edge of that clock after the reset is
+asserted, and a framer whose clock has stopped is reset once it runs again.
+The frame FIFOs, the event registers and the transmit crossing sample the
+framers on the same clock without being reset with them, so they never see a
+framer output change between edges. The transmit crossing's read side is reset
+one edge after its framer.
+
 A reset of eth_rx alone resets the receive framer only. The frame in progress
 is never committed, its words are dropped when the next frame starts, and
-frames already committed stay in their FIFOs. The receive ports present no
-new frame while the eth_rx reset is seen in core_clk, and finish a frame that
-they have started. A reset of eth_tx alone cuts the frame on the wire, which
-the host drops by its FCS, and empties the 16-word FIFO into eth_tx_clk
-through its joint reset. The rest of a frame that had entered that FIFO is
-dropped from the frame store, so the cut frame is not sent again and no tail
-of it is sent as a frame. A whole frame that was waiting in the 16-word FIFO
-is lost too, and the host finds both from the gap in SEQ. tx_ready stays low
+frames already committed stay in their FIFOs, as does a frame committed before
+the framer is held. The receive ports present no new frame while the eth_rx
+reset is seen in core_clk, and finish a frame that they have started. A reset
+of eth_tx alone cuts the frame on the wire, which the host drops by its FCS,
+and empties the 16-word FIFO into eth_tx_clk through its joint reset. The rest
+of a frame that had partly entered that FIFO is dropped from the frame store,
+so no tail of a frame is sent as a frame. At most three frames are lost: the
+cut frame, a frame waiting whole in the 16-word FIFO and the frame that had
+partly entered it. The host finds them from the gap in SEQ, and the frames
+behind them in the store are sent once eth_tx has returned. tx_ready stays low
 for a new frame while the eth_tx reset is seen in core_clk, and a frame
 already started on the port is taken whole. The FIFO pointers, the settings
 and the event crossings on the Ethernet side are reset by the core reset
-through their own synchronizers, so a core reset empties every FIFO.
+through their own synchronizers, so a core reset empties every FIFO and resets
+both framers.
 
 The clock crossings of the MAC are listed in the next table.
 
@@ -1682,7 +1693,8 @@ settings                                     held word loaded again after each
                                              acknowledge
 eth_rx_clk and eth_tx_clk to core_clk,       cdc_handshake of the counter slot
 counter events
-eth_rx_clk to eth_tx_clk, received quanta    cdc_handshake
+eth_rx_clk to eth_tx_clk, received quanta    cdc_handshake, acknowledge back to
+                                             eth_rx_clk
 eth_rx_clk to eth_tx_clk and core_clk,       two-flop synchronizer
 pause level flag
 eth_rx_clk and eth_tx_clk to core_clk,       two-flop synchronizer
