@@ -18,6 +18,7 @@ import check_timing  # noqa: E402
 
 CLEAN = REPO / "tests" / "cases" / "flow_check" / "clean"
 TINY = REPO / "tests" / "cases" / "flow_check" / "tiny"
+ETH_PAUSE = REPO / "tests" / "cases" / "flow_check" / "eth_pause"
 
 
 class BrokenRun:
@@ -266,6 +267,22 @@ class TimingCheckTest(unittest.TestCase):
                      "--clocks", str(self.run_copy.folder / "absent.txt"),
                      "--crossings", str(self.run_copy.folder / "crossings.txt")]
         self.assertEqual(subprocess.run(arguments, capture_output=True).returncode, 1)
+
+
+class CrossingListTest(unittest.TestCase):
+    """The project's clock and crossing lists against routed timing lines."""
+
+    def test_mac_pause_crossings_listed(self):
+        result = check_timing.Result()
+        lines = (ETH_PAUSE / "nextpnr.log").read_text().splitlines()
+        timing = check_timing.parse_timing(lines, result)
+        self.assertIsNotNone(timing)
+        clocks = check_timing.read_clocks(REPO / "flow" / "clocks.txt")
+        crossings = check_timing.read_crossings(REPO / "flow" / "crossings.txt")
+        rows = check_timing.check_crossings(timing, {}, clocks, crossings, result, require_listed=True)
+        self.assertEqual(result.failures, [])
+        self.assertEqual(sorted((row[0], row[1], row[4]) for row in rows),
+                         [("eth_rx_clk", "eth_tx_clk", 8.0), ("eth_tx_clk", "eth_rx_clk", 8.0)])
 
 
 class ToolRunTest(unittest.TestCase):
