@@ -986,6 +986,42 @@
     expect_true(host_load_writes > 10 && host_load_reads > 10, "the host load hardly ran");
     expect_true(host_load_errors <= 8 * u_host.root_lost + 8,
                 $sformatf("%0d reads failed for %0d root frames lost", host_load_errors, u_host.root_lost));
+
+    // A run of short root frames, the REG_DATA answers to one bulk frame of
+    // 100 REG_READ records, with an eth_tx reset issued at the first answer.
+    // Only the cut frame, one waiting whole in the crossing FIFO and one
+    // partly entered may be lost.
+    begin
+      logic [31:0] reads[$];
+      int          lost_before;
+      int          answers_before;
+      time         first_answer;
+      time         reset_start;
+      lost_before    = u_host.root_lost;
+      answers_before = u_host.records.size();
+      reset_start    = 0;
+      for (int i = 0; i < 100; i++) begin
+        reads.push_back(record_header(REC_REG_READ, 8'(8'h80 + i % 64), 4'h0, 4'h0, 8'd1));
+        reads.push_back(32'(GLOBAL_SCRATCH));
+      end
+      void'(u_host.send_records(SPACE_BULK, reads));
+      for (int wait_us = 0; wait_us < 200 && u_host.records.size() <= answers_before; wait_us++) run_for(1);
+      first_answer = $time;
+      fork
+        begin
+          wait (reset_net(RESET_ETH_TX) === 1'b0);
+          reset_start = $time;
+        end
+      join_none
+      host_domain_reset(RESET_ETH_TX, "eth_tx", cut);
+      host_quiet(2000);
+      $display("%t   eth_tx reset %0d ns after the first of 100 answers: %0d root frames lost", $time,
+               (reset_start - first_answer) / 1000, u_host.root_lost - lost_before);
+      expect_true(u_host.records.size() > answers_before && reset_start > first_answer,
+                  "no answer arrived before the eth_tx reset");
+      expect_true(u_host.root_lost - lost_before <= 3,
+                  $sformatf("%0d root frames lost at one eth_tx reset", u_host.root_lost - lost_before));
+    end
     expect_true(u_host.all_acknowledged(), "host frames left unacknowledged after the resets");
     for (int link = 0; link < 5; link++)
       expect_true(link_model[link].errors == 0,
