@@ -57,6 +57,12 @@ VARIANTS = [
     ("tx_tail_not_skipped", "eth_mac_core.sv",
      "else if (!push_run && (pushing || (store_take && !store_word[34]))) skipping <= 1'b1;", "",
      ["tx_reset", "tx_burst"]),
+    ("skip_clear_late", "eth_mac_core.sv",
+     "if (store_take && store_word[34])                                   skipping <= 1'b0;\n"
+     "      else if (!push_run && (pushing || (store_take && !store_word[34]))) skipping <= 1'b1;",
+     "if (!push_run && (pushing || (store_take && !store_word[34]))) skipping <= 1'b1;\n"
+     "      else if (store_take && store_word[34])                        skipping <= 1'b0;",
+     ["tx_burst"]),
     ("tx_port_open_in_reset", "eth_mac_core.sv",
      "tx_rest == 2'd0 && tx_running_core", "tx_rest == 2'd0",
      ["tx_reset"]),
