@@ -154,6 +154,8 @@ module eth_regs #(
   logic                  phy_reset_hold;
   logic [RESET_BITS-1:0] reset_wait;
 
+  // Pause frames are off after reset, because a pause holds the host's
+  // trigger frames as well as its bulk frames
   assign pause_send_enable = mac_enable_send;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -165,7 +167,7 @@ module eth_regs #(
       pause_quanta        <= 16'hFFFF;
       xoff_level          <= 11'd1120;
       xon_level           <= 11'd768;
-      mac_enable_send     <= 1'b1;
+      mac_enable_send     <= 1'b0;
       pause_honour_enable <= 1'b1;
       phy_reset_hold      <= 1'b0;
       clear_request       <= 1'b0;

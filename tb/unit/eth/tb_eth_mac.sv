@@ -592,7 +592,7 @@ module tb_eth_mac;
     expect_reg(8'h10, 32'hFFFF_FFFF, 32'h0000_FFFF, "PAUSE_QUANTA");
     expect_reg(8'h14, 32'hFFFF_FFFF, {16'd768, 16'd1120}, "PAUSE_LEVELS");
     expect_reg(8'h04, 32'h0000_000F, 32'h0000_0003 | 32'h8, "MAC_STATUS");
-    expect_reg(8'h00, 32'hFFFF_FFFF, 32'h0000_0003, "MAC_CONTROL");
+    expect_reg(8'h00, 32'hFFFF_FFFF, 32'h0000_0002, "MAC_CONTROL");
     expect_reg(8'h80, 32'hFFFF_FFFF, 32'h0, "unused offset");
     check_counters("after reset");
 
@@ -715,10 +715,14 @@ module tb_eth_mac;
     // ------------------------------------------------------------------------
     if (selected("pause_tx")) begin
       static int level_peak = 0;
+      logic [31:0] control;
       int frames_before;
       int xoff_before;
       int xon_before;
       $display("test pause_tx");
+      reg_read_word(8'h00, control);
+      reg_write_word(8'h00, control | 32'h1);
+      repeat (100) @(posedge core_clk);
       xoff_before = phy_pause_sent;
       xon_before  = phy_xon_sent;
       bulk_hold = 1'b1;
@@ -750,6 +754,7 @@ module tb_eth_mac;
         fail($sformatf("%0d pause frames sent for one filling", phy_pause_sent - xoff_before));
       count_expected[C_TX_PAUSE] = phy_pause_sent + phy_xon_sent;
       tx_gap_percent = 20;
+      reg_write_word(8'h00, control);
       check_counters("pause_tx");
     end
 
@@ -772,18 +777,24 @@ module tb_eth_mac;
       wait_quiet(200);
       if (order_log.size() != 4 || order_log[0] != 1) fail("trigger frame not served first");
 
-      // With pause off, a full bulk FIFO drops bulk frames but takes triggers
+      // A full bulk FIFO drops bulk frames but takes triggers. The last bulk
+      // frame leaves two words free, fewer than the trigger frame writes
+      // there before its KIND is known.
       reg_read_word(8'h00, control);
-      reg_write_word(8'h00, control & ~32'h1);
+      if (control[0]) fail("pause frames sent by default");
       bulk_hold    = 1'b1;
       trigger_hold = 1'b1;
       for (int i = 0; i < 5; i++) host_bulk(1514, 12, 100 + i);
+      host_bulk(600, 12, 105);
       wait_wire_empty();
       for (int i = 0; i < 4; i++) begin
         build_host_frame(1514, OWN_ADDRESS, 8'h00, 110 + i);
         send_frame(12);
         count_expected[C_FULL]++;
       end
+      repeat (20) @(posedge core_clk);
+      if (int'(dut.u_core.bulk_level) < 2045)
+        fail($sformatf("bulk FIFO holds %0d words, not filled", int'(dut.u_core.bulk_level)));
       host_trigger(120, 12, 120);
       wait_wire_empty();
       repeat (100) @(posedge core_clk);
