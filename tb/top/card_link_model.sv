@@ -51,6 +51,13 @@ class card_link_model;
   int      consumed_data   [2][3];
   bit      update_pending  [2][3];
 
+  // With credit_delay above zero, each finite VC0 posted credit comes back
+  // that long after its TLP arrived, as a slow card returns it
+  longint  credit_delay;
+  longint  credit_due    [$];
+  int      credit_amount [$];
+  longint  credit_returned;
+
   // Flow control of the root
   bit      root_init_seen   [2][3];
   int      root_init_header [2][3];
@@ -173,6 +180,8 @@ class card_link_model;
     updates_received = 0;
     code_errors_sent = 0;
     mistake          = "";
+    credit_delay     = 0;
+    credit_returned  = 0;
     pass_blocked     = 1'b0;
     stream_gap       = STREAM_GAP;
     keep_traffic     = 1'b0;
@@ -224,6 +233,8 @@ class card_link_model;
     packet.delete();
     body.delete();
     first_copy.delete();
+    credit_due.delete();
+    credit_amount.delete();
     pending.delete();
     unacked.delete();
     resend.delete();
@@ -297,6 +308,11 @@ class card_link_model;
   function void set_initfc(int vc, int kind, int header, int data);
     initfc_header[vc][kind] = header;
     initfc_data[vc][kind]   = data;
+  endfunction
+
+  // Every delayed credit returned, the last one more than settle ago
+  function bit credits_settled(longint now, longint settle);
+    return credit_due.size() == 0 && now - credit_returned > settle;
   endfunction
 
   // An infinite field stays infinite, its UpdateFC field 0
@@ -661,7 +677,7 @@ class card_link_model;
       first_copy[key] = line;
       if (log_file != 0) $fwrite(log_file, "%s\n", line);
       compare_expected(space, line);
-      check_tlp(space);
+      check_tlp(space, now);
       if (space == 1) vc1_ends.push_back(now);
       if (keep_traffic) keep_arrival(space, now);
       last_repeat[space] = 1'b0;
@@ -703,7 +719,7 @@ class card_link_model;
   endfunction
 
   // Header, length, ECRC and credits of a first transmission
-  function void check_tlp(int space);
+  function void check_tlp(int space, longint now);
     int         count;
     logic [2:0] format;
     logic [4:0] form;
@@ -753,6 +769,10 @@ class card_link_model;
     if (initfc_data[space][kind] != 0 && consumed_data[space][kind] > limit_data[space][kind])
       error($sformatf("VC%0d %s TLP takes data credits to %0d, %0d advertised", space, kind_name(kind),
                       consumed_data[space][kind], limit_data[space][kind]));
+    if (credit_delay > 0 && space == 0 && kind == 0) begin
+      credit_due.push_back(now + credit_delay);
+      credit_amount.push_back(data_credits);
+    end
   endfunction
 
   // ==========================================================================
@@ -866,6 +886,14 @@ class card_link_model;
     int kind;
     columns = '0;
     if (!up) return 1'b0;
+
+    // Delayed posted credits
+    while (credit_due.size() > 0 && now >= credit_due[0]) begin
+      credit(0, 0, 1, credit_amount[0]);
+      credit_returned = now;
+      void'(credit_due.pop_front());
+      void'(credit_amount.pop_front());
+    end
 
     for (int space = 0; space < 2; space++) begin
       if (nak_pending[space]) begin

@@ -27,3 +27,4 @@ host-scripts:
 	$(call host_script,rates_long,--rates 1500,)
 	$(call host_script,trigger_short,--trigger 6,)
 	$(call host_script,trigger_long,--trigger 60 --seed 2,)
+	$(call host_script,congestion,--congestion 100 150 150 150,)

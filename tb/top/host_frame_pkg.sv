@@ -97,6 +97,7 @@ package host_frame_pkg;
     int           space;
     int           sequence_number;
     int           payload_bytes;
+    longint       queued_ps;
     longint       start_ps;
     longint       end_ps;
     int           sends;
@@ -106,9 +107,15 @@ package host_frame_pkg;
       space           = -1;
       sequence_number = 0;
       payload_bytes   = 0;
+      queued_ps       = -1;
       start_ps        = -1;
       end_ps          = -1;
       sends           = 0;
+    endfunction
+
+    // Length from the destination address to the FCS
+    function int length();
+      return bytes.size() + 4;
     endfunction
 
     function logic [15:0] field16(int at);

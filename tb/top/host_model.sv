@@ -77,6 +77,17 @@ module host_model
   int     frames_to_root  = 0;
   bit     sending         = 1'b0;
 
+  // The host keeps at most bulk_window bytes of bulk frames sent and not yet
+  // acknowledged, each counted from its destination address to its FCS. An
+  // acknowledge-only frame waits until BACK has passed a bulk frame sent
+  // after the previous one, and goes at most once every ack_only_interval_ps.
+  int     bulk_window         = 6_144;
+  int     window_peak         = 0;
+  longint ack_only_interval_ps = 100_000_000;
+  bit     ack_only_held       = 1'b0;
+  int     ack_only_release    = -1;
+  longint ack_only_last_ps    = -1;
+
   // Measurement window: frames that start after window_start_ps
   longint window_start_ps = -1;
   longint first_to_root_ps = -1;
@@ -116,6 +127,13 @@ module host_model
     if (frame.corrupt) fcs ^= 32'h0000_0100;
     sending = 1'b1;
     frame.start_ps = longint'($time) + 2 * PHY_DELAY_PS;
+    if (frame.space == SPACE_ACK) begin
+      ack_only_held    = 1'b1;
+      ack_only_release = -1;
+      ack_only_last_ps = longint'($time);
+    end else if (frame.space == SPACE_BULK && ack_only_held && ack_only_release < 0) begin
+      ack_only_release = frame.sequence_number;
+    end
     for (int i = 0; i < 7; i++) put_byte(1'b1, 1'b0, 8'h55);
     put_byte(1'b1, 1'b0, 8'hD5);
     foreach (frame.bytes[i]) put_byte(1'b1, 1'b0, frame.bytes[i]);
@@ -138,6 +156,8 @@ module host_model
 
   initial begin
     host_frame frame;
+    int        index;
+    if ($value$plusargs("host_window=%d", bulk_window)) $display("host: bulk window %0d bytes", bulk_window);
     rx_ctl = 1'b0;
     rxd    = 4'h0;
     forever begin
@@ -145,8 +165,15 @@ module host_model
       if (phy_up() && urgent.size() > 0) begin
         frame = urgent.pop_front();
       end else if (phy_up() && outgoing.size() > 0) begin
-        if (host_paused()) paused_ps += BYTE_PS;
-        else               frame = outgoing.pop_front();
+        if (host_paused()) begin
+          paused_ps += BYTE_PS;
+        end else begin
+          index = next_frame();
+          if (index >= 0) begin
+            frame = outgoing[index];
+            outgoing.delete(index);
+          end
+        end
       end
       if (frame == null) put_byte(1'b0, 1'b0, 8'h00);
       else               put_frame(frame);
@@ -348,16 +375,19 @@ module host_model
     return frame;
   endfunction
 
-  // A frame of records in the next sequence number of its space
+  // A frame of records in the next sequence number of its space, queued
+  // last or, with ahead set, in front of every queued frame
   function automatic host_frame send_records(input int space, input logic [31:0] content[$],
-                                             input int payload_bytes = 0);
+                                             input int payload_bytes = 0, input bit ahead = 1'b0);
     host_frame frame;
     frame = make_frame(space, next_send[space], content);
     frame.payload_bytes = payload_bytes;
+    frame.queued_ps     = longint'($time);
     next_send[space] = (next_send[space] + 1) % 65536;
     if (unacked[space].size() == 0) progress_ps[space] = longint'($time);
     unacked[space].push_back(frame);
-    outgoing.push_back(frame);
+    if (ahead) outgoing.push_front(frame);
+    else       outgoing.push_back(frame);
     return frame;
   endfunction
 
@@ -367,7 +397,8 @@ module host_model
                                            input bit corrupt = 1'b0);
     host_frame frame;
     frame = make_frame(space, sequence_number, content);
-    frame.corrupt = corrupt;
+    frame.corrupt   = corrupt;
+    frame.queued_ps = longint'($time);
     outgoing.push_back(frame);
     return frame;
   endfunction
@@ -392,6 +423,10 @@ module host_model
     if (ahead == 0) return;
     root_back[space]   = next;
     progress_ps[space] = longint'($time);
+    if (space == SPACE_BULK && ack_only_held && ack_only_release >= 0) begin
+      ahead = (next - ack_only_release + 65536) % 65536;
+      if (ahead > 0 && ahead < 32768) ack_only_held = 1'b0;
+    end
     while (unacked[space].size() > 0) begin
       ahead = (next - unacked[space][0].sequence_number + 65536) % 65536;
       if (ahead == 0 || ahead >= 32768) break;
@@ -482,18 +517,67 @@ module host_model
     end
   end
 
-  // Go-back-N
+  // Go-back-N: the frames of a space that were sent and are not yet
+  // acknowledged go again, oldest first, ahead of the frames not yet sent
   initial begin
+    host_frame again [$];
+    bit        queued;
     forever begin
       #(10_000_000);
       for (int s = 0; s < 2; s++) begin
         if (unacked[s].size() == 0 || longint'($time) - progress_ps[s] < retry_ps) continue;
-        if (outgoing.size() > 0 || sending) continue;
-        foreach (unacked[s][i]) outgoing.push_back(unacked[s][i]);
-        frames_resent += unacked[s].size();
+        again.delete();
+        foreach (unacked[s][i]) begin
+          queued = 1'b0;
+          foreach (outgoing[k]) if (outgoing[k] == unacked[s][i]) queued = 1'b1;
+          if (unacked[s][i].sends > 0 && !queued) again.push_back(unacked[s][i]);
+        end
+        for (int i = again.size() - 1; i >= 0; i--) outgoing.push_front(again[i]);
+        frames_resent += again.size();
         progress_ps[s] = longint'($time);
       end
     end
   end
+
+  // ==========================================================================
+  // Bulk window and acknowledge-only frames
+  // ==========================================================================
+  function automatic int window_bytes();
+    int total;
+    total = 0;
+    foreach (unacked[SPACE_BULK][i])
+      if (unacked[SPACE_BULK][i].sends > 0) total += unacked[SPACE_BULK][i].length();
+    return total;
+  endfunction
+
+  function automatic bit ack_only_allowed();
+    if (ack_only_held) return 1'b0;
+    return ack_only_last_ps < 0 || longint'($time) - ack_only_last_ps >= ack_only_interval_ps;
+  endfunction
+
+  // The first queued frame that may go: bulk frames keep their order and
+  // wait for the window, and trigger frames pass them
+  function automatic int next_frame();
+    bit bulk_waiting;
+    int total;
+    bulk_waiting = 1'b0;
+    foreach (outgoing[i]) begin
+      if (outgoing[i].space == SPACE_BULK) begin
+        if (bulk_waiting) continue;
+        if (outgoing[i].sends > 0) return i;
+        total = window_bytes() + outgoing[i].length();
+        if (total <= bulk_window) begin
+          if (total > window_peak) window_peak = total;
+          return i;
+        end
+        bulk_waiting = 1'b1;
+      end else if (outgoing[i].space == SPACE_ACK) begin
+        if (ack_only_allowed()) return i;
+      end else begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
 
 endmodule

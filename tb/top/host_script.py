@@ -181,13 +181,24 @@ def frame_line(frame):
     return f"frame {space} {frame['sequence']} {frame['reads']} {frame['payload']} {words}".rstrip()
 
 
-def write_case(text, source, outdir, stream):
+def write_case(text, source, outdir, stream, slow=(), trigger_delays=()):
     full, _ = add_completions(text)
     try:
         crossbar, bridge = run_system(full)
     except (HostError, StimulusError) as error:
         raise CaseError(str(error)) from None
     setup, steps = script_lines(full, stream)
+    setup.extend(slow)
+
+    # Each trigger frame waits its delay and then goes ahead of the queue
+    if trigger_delays:
+        timed = []
+        delays = iter(trigger_delays)
+        for line in steps:
+            if line.startswith("frame trigger"):
+                timed.extend((f"delay_us {next(delays)}", "ahead"))
+            timed.append(line)
+        steps = timed
     outdir.mkdir(parents=True, exist_ok=True)
     (outdir / "stimulus.txt").write_text(HEADER.format(source=source) + full)
     body = [HEADER.format(source=source)]
@@ -305,12 +316,41 @@ def trigger_case(count, seed):
     return "\n".join(lines) + "\n"
 
 
+def congestion_case(delays):
+    """27 KB of writes to a slow card D in frames of five 256-byte records,
+    with a trigger to card E after each delay."""
+    target, slow = 4, 3
+    lines = setup_text([256] * LINKS) + window_frame(10, 0)
+    cycle = 20
+    sequence = 1
+    tag = 0
+    address = window_base(slow)
+    records = 27 * 1024 // 256
+    while records:
+        lines.append(f"{cycle} hostframe bulk {sequence} 0 0")
+        for _ in range(min(5, records)):
+            lines.append(f"{cycle} memwrite {tag} 0x{address:08X} 256 0x{memory_seed(slow, address) ^ tag:08X}")
+            address += 256
+            tag = (tag + 1) % 0xF0
+            records -= 1
+        sequence += 1
+        cycle += 10
+    for number in range(len(delays)):
+        lines.append(f"{cycle} hostframe trigger {number} 0 0")
+        lines.append(f"{cycle} trigger {tag} 0x{port_bus(target) << 8:04X} 0x{0x3000 + number:X} 0x{0xC0DE0000 + number:08X}")
+        tag = (tag + 1) % 0xF0
+        cycle += 10
+    return "\n".join(lines) + "\n"
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="host_script.py")
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--case", type=Path, help="system stimulus of host records")
     source.add_argument("--rates", type=int, metavar="US", help="line-rate traffic for US microseconds")
     source.add_argument("--trigger", type=int, metavar="COUNT", help="host triggers under load")
+    source.add_argument("--congestion", type=int, nargs="+", metavar="US",
+                        help="host triggers after these delays while a slow card holds the bulk frames")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args(argv)
@@ -319,9 +359,14 @@ def main(argv=None):
             write_case(args.case.read_text(), args.case.name, args.out, stream=False)
         elif args.rates:
             write_case(rates_case(args.rates, args.seed), f"rates {args.rates} us", args.out, stream=True)
-        else:
+        elif args.trigger:
             write_case(trigger_case(args.trigger, args.seed), f"trigger {args.trigger}", args.out,
                        stream=True)
+        else:
+            # Card D advertises two posted headers and 512 bytes and returns
+            # each credit 20 us after its write
+            write_case(congestion_case(args.congestion), "congestion", args.out, stream=True,
+                       slow=["slow 3 2 32 20"], trigger_delays=args.congestion)
     except (OSError, CaseError, HostError, StimulusError, ValueError) as error:
         print(f"host_script.py: {error}", file=sys.stderr)
         return 1

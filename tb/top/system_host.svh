@@ -214,21 +214,27 @@
   // at the RGMII receive pins to the first symbol of its TLP at the slot.
   // The card model times the END column, so the TLP's columns before it are
   // taken off, and the board delay is left in.
+  // With from_host set, the latency runs from the moment the host had the
+  // trigger instead, which also covers a frame sent again.
   task automatic host_trigger_latency(input host_frame frame, input int target, input logic [31:0] number,
-                                      output longint latency_ps);
+                                      output longint latency_ps, input bit from_host = 1'b0);
     time    deadline;
     longint first_ps;
+    longint start_ps;
     int     found;
     int     columns;
+    int     k;
     string  line;
     latency_ps = -1;
     deadline   = $time + 200 * US;
     while (frame.end_ps < 0 && $time < deadline) #(100ns);
+    start_ps = from_host ? frame.queued_ps : frame.end_ps;
     found = -1;
     while (found < 0 && $time < deadline) begin
-      for (int k = link_model[target].vc1_ends.size() - 1; k >= 0 && found < 0; k--) begin
+      for (int n = 0; n < link_model[target].vc1_ends.size() && found < 0; n++) begin
+        k    = from_host ? n : link_model[target].vc1_ends.size() - 1 - n;
         line = link_model[target].first_copy[4096 + k % 4096];
-        if (host_line_word(line, 15) == number && link_model[target].vc1_ends[k] > frame.end_ps) found = k;
+        if (host_line_word(line, 15) == number && link_model[target].vc1_ends[k] > start_ps) found = k;
       end
       if (found < 0) #(100ns);
     end
@@ -236,9 +242,9 @@
       test_error($sformatf("trigger %h: no VC1 TLP at slot %0d within 200 us", number, target));
       return;
     end
-    columns  = (host_line_count(line) + 2) / 3;
-    first_ps = link_model[target].vc1_ends[found] - 64'(columns - 1) * 64'd20_833;
-    latency_ps = first_ps - frame.end_ps;
+    columns    = (host_line_count(line) + 2) / 3;
+    first_ps   = link_model[target].vc1_ends[found] - 64'(columns - 1) * 64'd20_833;
+    latency_ps = first_ps - start_ps;
   endtask
 
   // ==========================================================================
@@ -485,9 +491,12 @@
         host_mps[fields[1].atoi()] = fields[2].atoi();
       end else if (fields[0] == "initfc") begin
         link_model[fields[1].atoi()].set_initfc(fields[2].atoi(), fields[3].atoi(), fields[4].atoi(), fields[5].atoi());
+      end else if (fields[0] == "slow") begin
+        link_model[fields[1].atoi()].set_initfc(0, 0, fields[2].atoi(), fields[3].atoi());
+        link_model[fields[1].atoi()].credit_delay = longint'(fields[4].atoi()) * US;
       end else if (fields[0] == "step" || fields[0] == "stream") begin
         continue;
-      end else if (!(fields[0] inside {"frame", "delay_us", "message", "credit"})) begin
+      end else if (!(fields[0] inside {"frame", "delay_us", "message", "credit", "ahead"})) begin
         test_error($sformatf("host script: unknown command %s", host_lines[i]));
         ok = 1'b0;
       end
@@ -497,6 +506,10 @@
   host_frame host_trigger_frames [$];
   int        host_trigger_targets [$];
   logic [31:0] host_trigger_numbers [$];
+
+  // The next frame goes ahead of the queued ones, given to the host at the
+  // end of a frame on its line or while the line is idle
+  bit        host_ahead = 1'b0;
 
   task automatic host_frame_command(input string fields[$]);
     host_words_t records;
@@ -510,8 +523,9 @@
       if (record_words(records[i]) < 0) break;
       if (records[i][31:24] == REC_MEM_READ && records[i + 2][23:20] != 4'hF) host_reads_sent++;
     end
+    if (host_ahead) wait (!u_host.sending);
     if (space != SPACE_ACK && sequence_number == u_host.next_send[space])
-      frame = u_host.send_records(space, records, fields[4].atoi());
+      frame = u_host.send_records(space, records, fields[4].atoi(), host_ahead);
     else
       frame = u_host.send_other(space, sequence_number, records);
     if (space == SPACE_TRIGGER)
@@ -521,6 +535,7 @@
         host_trigger_targets.push_back(int'(records[i + 1][31:24]) - 1);
         host_trigger_numbers.push_back(records[i + 2]);
       end
+    host_ahead = 1'b0;
   endtask
 
   // Reads that the slot memories answer, and those that have ended with
@@ -541,8 +556,9 @@
   endfunction
 
   // Quiet: the host has sent and seen acknowledged every frame and every
-  // answered read has ended, no card has a TLP to send or has received one
-  // for 5 us, and no root frame for 10 us
+  // answered read has ended, no card has a TLP to send or a credit still to
+  // return, none has received a TLP or returned a credit for 5 us, and no
+  // root frame has arrived for 10 us
   task automatic host_quiet(input int limit_us);
     time deadline;
     bit  idle;
@@ -555,7 +571,8 @@
              host_reads_ended >= host_reads_sent &&
               longint'($time) - u_host.last_root_frame_ps > 10 * US;
       for (int link = 0; link < 5; link++)
-        idle &= link_model[link].pending.size() == 0 && link_model[link].quiet_for(longint'($time), 5 * US);
+        idle &= link_model[link].pending.size() == 0 && link_model[link].credits_settled(longint'($time), 5 * US) &&
+                link_model[link].quiet_for(longint'($time), 5 * US);
     end
     if (!idle) test_error($sformatf("host run not quiet within %0d us (%0d frames unacknowledged, %0d of %0d reads ended)",
                                      limit_us, u_host.unacknowledged(), host_reads_ended, host_reads_sent));
@@ -569,6 +586,7 @@
         "step":     if (!stream && i > 0) host_quiet(2000);
         "frame":    host_frame_command(fields);
         "delay_us": run_for(fields[1].atoi());
+        "ahead":    host_ahead = 1'b1;
         "message":  link_model[fields[1].atoi()].send(link_model[fields[1].atoi()].message_tlp(
                       1, {8'(fields[2].atoi()), 8'h00}, 32'(fields[3].atoi()), 8'(fields[4].atoi()), host_hex(fields[5])));
         "credit":   begin
@@ -682,9 +700,9 @@
       expect_true(link_model[link].errors == 0,
                   $sformatf("card %0d link layer counted %0d errors", link, link_model[link].errors));
     end
-    $display("%t   host: %0d frames sent, %0d resent, %0d bulk, %0d trigger and %0d acknowledge-only frames received, %0d cut, %0d lost",
+    $display("%t   host: %0d frames sent, %0d resent, %0d bulk, %0d trigger and %0d acknowledge-only frames received, %0d cut, %0d lost, bulk window peak %0d bytes",
              $time, u_host.frames_to_root, u_host.frames_resent, u_host.root_frames[0], u_host.root_frames[1],
-             u_host.root_frames[2], u_host.frames_cut, u_host.root_lost);
+             u_host.root_frames[2], u_host.frames_cut, u_host.root_lost, u_host.window_peak);
     expect_true(u_host.errors == 0, $sformatf("host model counted %0d errors", u_host.errors));
     expect_true(u_mdio.errors == 0, $sformatf("MDIO PHY model counted %0d errors", u_mdio.errors));
   endtask
@@ -790,6 +808,8 @@
     longint paused;
     longint latency;
     longint worst;
+    longint limit;
+    int     added;
 
     fork
       slot_memories();
@@ -820,21 +840,66 @@
     if (host_trigger_frames.size() > 0) begin
       worst = 0;
       foreach (host_trigger_frames[i]) begin
-        host_trigger_latency(host_trigger_frames[i], host_trigger_targets[i], host_trigger_numbers[i], latency);
+        host_trigger_latency(host_trigger_frames[i], host_trigger_targets[i], host_trigger_numbers[i], latency,
+                             case_name == "congestion");
+
+        // From the moment the host had the trigger, the bound adds the gap
+        // after the host's last frame, the trigger frame from preamble to
+        // FCS and one byte of alignment
+        limit = 5 * US;
+        if (case_name == "congestion") begin
+          added = 12 + 8 + host_trigger_frames[i].length() + 1;
+          limit += longint'(added) * 8_000;
+        end
         if (latency > worst) worst = latency;
-        if (i == 0 || latency > 5 * US || latency < 0)
-          $display("%t   trigger %h to slot %0d: %0d ns pin to pin%s", $time, host_trigger_numbers[i],
+        if (i == 0 || latency > limit || latency < 0 || case_name == "congestion")
+          $display("%t   trigger %h to slot %0d: %0d ns %s%s", $time, host_trigger_numbers[i],
                    host_trigger_targets[i], latency / 1000,
+                   case_name == "congestion" ? "from the host" : "pin to pin",
                    i == 0 && case_name == "trigger" ? ", behind a full bulk frame without credit" : "");
         if (latency >= 0)
-          expect_true(latency <= 5 * US, $sformatf("trigger %h to slot %0d took %0d ns, limit 5000 ns",
-                                                   host_trigger_numbers[i], host_trigger_targets[i], latency / 1000));
+          expect_true(latency <= limit, $sformatf("trigger %h to slot %0d took %0d ns, limit %0d ns",
+                                                  host_trigger_numbers[i], host_trigger_targets[i], latency / 1000,
+                                                  limit / 1000));
       end
-      $display("%t   host triggers: %0d, worst %0d ns pin to pin, limit 5000 ns", $time, host_trigger_frames.size(),
-               worst / 1000);
+      $display("%t   host triggers: %0d, worst %0d ns %s, limit %0d ns", $time, host_trigger_frames.size(),
+               worst / 1000, case_name == "congestion" ? "from the host" : "pin to pin", limit / 1000);
     end
+    if (case_name == "congestion") host_congestion_checks();
     host_results(expect_path, stream, 0);
     end_test();
+  endtask
+
+  // The root sent no pause frame and dropped no frame for want of room
+  localparam logic [15:0] MAC_COUNT_FULL       = 16'h315C;
+  localparam logic [15:0] MAC_COUNT_PAUSE_SENT = 16'h3168;
+
+  int host_bulk_peak;
+
+`ifdef GATE_LEVEL
+`elsif BRINGUP_IMAGE
+`else
+  initial begin
+    host_bulk_peak = 0;
+    forever begin
+      @(posedge dut.core_clk);
+      if (int'(dut.g_shared.u_mac.u_core.bulk_level) > host_bulk_peak)
+        host_bulk_peak = int'(dut.g_shared.u_mac.u_core.bulk_level);
+    end
+  end
+`endif
+
+  task automatic host_congestion_checks();
+    logic [31:0] full;
+    logic [31:0] pauses;
+    read_register(MAC_COUNT_FULL, full);
+    read_register(MAC_COUNT_PAUSE_SENT, pauses);
+    $display("%t   bulk FIFO peak %0d of 2047 words, host window peak %0d of %0d bytes, %0d frames dropped without room, %0d pause frames sent, %0d and %0d received",
+             $time, host_bulk_peak, u_host.window_peak, u_host.bulk_window, full, pauses, u_host.pause_received,
+             u_host.resume_received);
+    expect_true(full == 0, $sformatf("%0d host frames dropped for a full FIFO", full));
+    expect_true(pauses == 0 && u_host.pause_received + u_host.resume_received == 0,
+                $sformatf("the root sent %0d pause frames", pauses));
   endtask
 
   // ==========================================================================
@@ -1026,7 +1091,7 @@
     u_host.ignore_phy_reset = 1'b1;
     if (!frame_fcs_ok()) case_name = "FCS self-test failed";
     case (case_name)
-      "records", "rates", "trigger": host_script_run(case_name);
+      "records", "rates", "trigger", "congestion": host_script_run(case_name);
       "resets":                      host_resets();
       default: begin
         begin_test("host");

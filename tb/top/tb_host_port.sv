@@ -457,8 +457,9 @@ module tb_host_port;
                (real'(u_host.last_root_frame_ps - start_ps) / 1.0e6);
     $display("%t host payload from the root %.1f MB/s", $time, rate_out);
 
-    // the root pauses the host while the crossbar stalls, and the host
-    // pauses the root while it reads
+    // the host's window holds its bulk frames while the crossbar stalls and
+    // the root sends no pause frame, and the host pauses the root while it
+    // reads
     stall = 1'b1;
     pause_start = u_host.paused_ps;
     for (int f = 0; f < 20; f++) begin
@@ -467,13 +468,13 @@ module tb_host_port;
       frame = u_host.send_records(SPACE_BULK, words, 1024);
     end
     #(300 * US);
-    if (u_host.pause_received == 0) fail("no pause frame from the root while the bridge stalls");
+    if (u_host.outgoing.size() == 0) fail("the host's window did not hold its bulk frames while the bridge stalls");
     stall = 1'b0;
     while (u_host.outgoing.size() > 0) #(US);
     #(50 * US);
-    if (u_host.resume_received == 0) fail("no pause frame of zero quanta once the bridge drained");
-    $display("%t host paused %0d ns by %0d pause frames", $time, (u_host.paused_ps - pause_start) / 1000,
-             u_host.pause_received);
+    if (u_host.pause_received + u_host.resume_received > 0) fail("pause frame from the root");
+    $display("%t host paused %0d ns by %0d pause frames, bulk window peak %0d bytes", $time,
+             (u_host.paused_ps - pause_start) / 1000, u_host.pause_received, u_host.window_peak);
     base = u_host.records.size();
     for (int f = 0; f < 10; f++) begin
       words.delete();
