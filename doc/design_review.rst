@@ -104,18 +104,21 @@ The findings of the first review are given in the next table.
        bulk frame's target has no credits.
      - serious
      - The MAC steers trigger frames by record type into their own FIFO,
-       which the bridge serves first on VC1. Pause follows the bulk FIFO
-       alone.
+       which the bridge serves first on VC1. Bulk frames are paced by the
+       host's window on BACK, which never holds a trigger frame, and the
+       root sends no pause frame unless MAC_CONTROL[0] is set.
      - Top-level test sending a trigger frame right behind a maximum-size
-       bulk frame to a slot without credits, measured from the RGMII pins.
+       bulk frame to a slot without credits, measured from the RGMII pins;
+       top-level host run with a card that returns its credits late.
      - not built yet
    * - 8
      - A committed 1,518-byte frame, our own frame finishing, the pause frame
        and a host frame already started need 4,625 bytes of receive FIFO
        against 4,096.
      - serious
-     - The bulk receive FIFO is 8 KB in four EBR, and the pause threshold is
-       derived with the PHY figures marked as assumed.
+     - The bulk receive FIFO is 8 KB in four EBR. The host's bulk window is
+       derived from its room, and the pause threshold, used only with
+       MAC_CONTROL[0] set, with the PHY figures marked as assumed.
      - Top-level test of the host writing at line rate into a slot that peer
        traffic saturates, with no frame dropped.
      - not built yet

@@ -527,8 +527,8 @@ two cycles after the assembler reports it. A crossbar-made completion
 (source 7) releases nothing.
 
 Trigger records from the host have their own sequence space and acknowledge,
-apart from the bulk records, so a lost bulk frame never holds back a
-trigger.
+apart from the bulk records, so neither a lost bulk frame nor the pacing of
+bulk frames (section 9.1) holds back a trigger.
 
 2.7 Traffic Port
 ~~~~~~~~~~~~~~~~
@@ -1249,6 +1249,32 @@ acknowledge-only frame from the host starts no timer. A lost bulk frame never
 holds back a trigger frame, because the spaces are separate, the MAC gives
 trigger frames a FIFO of their own, and the bridge reads trigger frames with
 a reader of their own.
+
+The root paces the host's bulk frames through BACK and sends no pause frame
+(MAC_CONTROL[0] resets to 0, Root Card Specification, section 8.5), because a
+pause would hold the host's trigger frames too. The host must keep these
+rules:
+
+1. It has at most 6,144 bytes of bulk frames sent and not yet acknowledged
+   by BACK, each frame counted from its destination address to its FCS. A
+   bulk frame is first sent only when it fits in this window, and bulk
+   frames are sent in SEQ order.
+2. It sends an acknowledge-only frame at most once every 100 us, and only
+   once BACK has passed a bulk frame that it sent after its previous
+   acknowledge-only frame. A bulk frame without records (BYTES 0) is taken
+   like any other, so a host that must acknowledge more often sends one of
+   those inside its window.
+3. The window never holds a trigger frame back. A host that must meet the
+   trigger bound from the moment it has a trigger sends the trigger frame
+   ahead of its queued bulk frames.
+
+Within these rules the bulk FIFO cannot overflow, however long the bridge
+waits to carry out a frame (Root Card Specification, section 9.6). A frame
+that arrives while its FIFO has no room is dropped and counted (MAC counter
+7), and a trigger frame is never lost for a full bulk FIFO. A bulk frame can
+meet a full FIFO only outside the window, or when the host sends it again
+while its first copy still waits in the FIFO, and the host recovers it by
+go-back-N like any lost frame.
 
 A frame is dropped, without a sequence check and without an answer, when its
 EtherType is not 88B5h, its VER is not 01h, its KIND does not belong to its

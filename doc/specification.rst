@@ -655,8 +655,10 @@ already gone. This can only happen when BYTES reaches past the frame's end.
 
 The two readers are independent, so a bulk frame that waits for the
 crossbar, the register bus or a free place in the read table holds back the
-later bulk frames only. The trigger reader holds one VC1 transfer at a time
-and frees its place on the release of Root Card Interfaces section 2.6. A
+later bulk frames only. The host's window (Root Card Interfaces, section
+9.1) keeps those frames within the room of the bulk FIFO (section 9.6). The
+trigger reader holds one VC1 transfer at a time and frees its place on the
+release of Root Card Interfaces section 2.6. A
 trigger frame that arrives whole in its FIFO presents its descriptor 16 to 18
 cycles later (host unit testbench, seeds 1 to 5, with a bulk frame held at
 the same time), which is inside the 0.4 us (28 cycles) that section 9.3
@@ -1106,7 +1108,7 @@ listed in the next table, with offsets from 3100h.
 ==============  ==============  ======  ========================================
 Offset          Name            Access  Fields
 ==============  ==============  ======  ========================================
-00h             MAC_CONTROL     RW      [0] send pause frames (reset 1), [1] act
+00h             MAC_CONTROL     RW      [0] send pause frames (reset 0), [1] act
                                         on received pause frames (reset 1), [2]
                                         clear counters (write 1, self-clearing),
                                         [3] hold the PHY in reset (reset 0)
@@ -1401,6 +1403,12 @@ A VC0 replay does not hold a trigger back, because a waiting VC1 TLP goes
 first at every boundary of the replay. The bound does not hold while the
 egress link replays VC1 or is in Recovery. Recovery lasts up to 150 us.
 
+A host trigger is bounded only while MAC_CONTROL[0] is clear, as it is after
+reset. With that bit set the root's own pause frames hold every frame of the
+host, so a trigger frame can wait at the host for as long as the bulk FIFO
+stays above its lower pause level, and it never reaches the RGMII pins from
+which the bound is counted.
+
 9.4 Round Trips and Buffers
 ---------------------------
 
@@ -1618,12 +1626,68 @@ frame without room. The bridge must read a committed frame at 125 MB/s on
 average to keep up with the line, and a FIFO presents at most one word every
 second cycle in a sustained run (144 MB/s).
 
-The MAC sends a pause frame with PAUSE_QUANTA when the bulk FIFO holds the
-pause level of words, the words of the frame being received included, and
-sends it again when half of those quanta have passed with the level still
-high. When the level falls below the lower level it sends a pause frame with
-zero quanta. A pause frame waits for the end of a frame on the wire and goes
-ahead of the next one, paused or not. After a received pause frame the MAC
+The host's bulk frames are paced by its window on BACK (Root Card
+Interfaces, section 9.1) and not by pause frames, because a pause also holds
+the host's trigger frames. The bridge takes a frame's SEQ, and so
+acknowledges it, when it reads the frame header, so the frame whose records
+it is carrying out stays in the bulk FIFO after its acknowledge. The window of
+6,144 bytes is derived from the room of the bulk FIFO in the next table.
+
+==========================================================  =====
+Occupant of the bulk FIFO                                   Bytes
+==========================================================  =====
+Room, 2,047 words                                           8,188
+Frame being carried out, 1,514 bytes in 379 words           1,516
+One acknowledge-only frame, 60 bytes in 15 words            60
+Last frame received and not committed: a pause frame        60
+Room left for the window                                    6,552
+Window                                                      6,144
+Margin                                                      408
+==========================================================  =====
+
+A frame in the window counts its FCS, and the FIFO holds it without the FCS
+in whole words, so it never takes more of the FIFO than it counts in the
+window. The words of a frame that is not committed stay until the next frame
+starts. Of the host's frames outside the window that is a pause frame, or the
+first four words of a trigger frame, which are dropped once its KIND is
+known. These terms hold however long the bridge waits, so the bulk FIFO
+cannot overflow while the host keeps the rules.
+In the congestion run of the top-level testbench, a card that returns each
+posted credit 20 us after its write held the bulk reader, and the bulk FIFO
+peaked at 1,698 words with no frame dropped.
+
+The host keeps its line busy when the window covers the bytes that it sends
+from the start of a frame until the frame's acknowledge arrives. With the
+root sending little, that round trip is derived in the next table in byte
+times at 1 Gb/s.
+
+==========================================================  ==========
+Term                                                        Byte times
+==========================================================  ==========
+Host frame: preamble and 1,518 bytes                        1,526
+Both PHYs and 100 m of cable, out and back (assumed)        300
+Commit, pointer crossing and frame header read (estimate)   50
+Acknowledge timer, 20 us                                    2,500
+Acknowledge-only frame built and stored (estimate)          70
+Acknowledge-only frame: preamble and 64 bytes               72
+Host reaction to the acknowledge (assumed)                  128
+Round trip                                                  4,646
+Window needed, 1,518 bytes counted of every 1,538 sent      4,586
+==========================================================  ==========
+
+The window holds 1,558 bytes more than that. In the host testbench of the
+MAC and bridge, writing alone, the host carried 117.9 MB/s of payload into
+the root. When the root also sends at line rate, the acknowledge rides on its
+next frame, which waits for up to 645 words of the transmit store and the
+frame on the wire, and the window then limits the host (section 9.9).
+
+With MAC_CONTROL[0] set, the MAC sends a pause frame with PAUSE_QUANTA when
+the bulk FIFO holds the pause level of words, the words of the frame being
+received included, and sends it again when half of those quanta have passed
+with the level still high. When the level falls below the lower level it
+sends a pause frame with zero quanta. A pause frame waits for the end of a
+frame on the wire and goes ahead of the next one, paused or not. Such pauses
+hold host triggers too (section 9.3). After a received pause frame the MAC
 starts no frame for the quanta given, 512 bit times each, within one quantum,
 and a pause frame with zero quanta ends the wait.
 
@@ -1647,9 +1711,9 @@ Margin                                                      135
 ==========================================================  ==========
 
 The plan's estimate of 3.2 KB counted the three frames alone. In the pause_tx
-run of the unit testbench, with a host model that reacts 1 us after the pause
-frame and root frames of 1,514 bytes on the wire, the bulk FIFO peaks at 1,516
-words.
+run of the unit testbench, with pause sending set, a host model that reacts
+1 us after the pause frame and root frames of 1,514 bytes on the wire, the
+bulk FIFO peaks at 1,516 words.
 
 A reset of eth_rx alone resets the receive framer only. The frame in progress
 is never committed, its words are dropped when the next frame starts, and
@@ -1804,6 +1868,16 @@ AOS interval against the payload share. The AOS, the extended AOS at its worst
 rate and the requests take 1.266 us per AOS interval. With the UpdateFC
 refresh of the idle types this takes the share under 85% below 52.1 us, so
 the product keeps AOS_INTERVAL at 53 us or more (section 9.2).
+
+Host window against host line rate both ways. The window cannot exceed the
+6,552 bytes that the bulk FIFO leaves for it (section 9.6). While the root also sends at line rate, an acknowledge waits
+up to about 12 us for the root's next frame to start, then up to 2,628 byte
+times behind the transmit store and 1,538 for its own frame, so the round
+trip reaches about 7,700 byte times and line rate would need a window of
+about 7.6 KB. The trigger bound is kept, so pause frames stay off, and in that
+case the host's bulk frames fall below line rate: the short host rates run
+carries 91.6 MB/s of payload into the root (86.0% of the wire) and 84.9 MB/s
+out of it.
 
 Trigger latency. The earlier estimate of 4.11 us counted one shared waiting
 place, five VC1 TLPs ahead and no transmit FIFO. With a waiting place per
