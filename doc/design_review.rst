@@ -116,7 +116,7 @@ The findings of the first review are given in the next table.
        and a host frame already started need 4,625 bytes of receive FIFO
        against 4,096.
      - serious
-     - The bulk receive FIFO is 8 KB in four EBR. The host's bulk window is
+     - The bulk receive FIFO is 16 KB in eight EBR. The host's bulk window is
        derived from its room, and the pause threshold, used only with
        MAC_CONTROL[0] set, with the PHY figures marked as assumed.
      - Top-level test of the host writing at line rate into a slot that peer

@@ -1261,7 +1261,7 @@ The root paces the host's bulk frames through BACK and sends no pause frame
 pause would hold the host's trigger frames too. The host must keep these
 rules:
 
-1. It has at most 6,144 bytes of bulk frames sent and not yet acknowledged
+1. It has at most 14,336 bytes of bulk frames sent and not yet acknowledged
    by BACK, each frame counted from its destination address to its FCS. A
    bulk frame is first sent only when it fits in this window, and bulk
    frames are sent in SEQ order.

@@ -1635,14 +1635,14 @@ the crossing FIFO at up to one word every second cycle (144 MB/s against the
 125 MB/s sent), because a block RAM output is too slow for the 167 MHz
 out-of-context target.
 
-=================  =====  =====  =========  ============================
-FIFO               Words  Bytes  Storage    Clocks
-=================  =====  =====  =========  ============================
-Bulk receive       2,048  8,192  four EBR   eth_rx_clk to core_clk
-Trigger receive    32     128    LUT RAM    eth_rx_clk to core_clk
-Transmit store     1,024  4,096  two EBR    core_clk
-Transmit crossing  16     64     LUT RAM    core_clk to eth_tx_clk
-=================  =====  =====  =========  ============================
+=================  =====  ======  ==========  ============================
+FIFO               Words  Bytes   Storage     Clocks
+=================  =====  ======  ==========  ============================
+Bulk receive       4,096  16,384  eight EBR   eth_rx_clk to core_clk
+Trigger receive    32     128     LUT RAM     eth_rx_clk to core_clk
+Transmit store     1,024  4,096   two EBR     core_clk
+Transmit crossing  16     64      LUT RAM     core_clk to eth_tx_clk
+=================  =====  ======  ==========  ============================
 
 A trigger frame must fit the trigger FIFO whole, so it carries at most 124
 bytes without its FCS (eight TRIGGER records). A longer one is dropped as a
@@ -1655,19 +1655,19 @@ Interfaces, section 9.1) and not by pause frames, because a pause also holds
 the host's trigger frames. The bridge takes a frame's SEQ, and so
 acknowledges it, when it reads the frame header, so the frame whose records
 it is carrying out stays in the bulk FIFO after its acknowledge. The window of
-6,144 bytes is derived from the room of the bulk FIFO in the next table.
+14,336 bytes is derived from the room of the bulk FIFO in the next table.
 
-==========================================================  =====
+==========================================================  ======
 Occupant of the bulk FIFO                                   Bytes
-==========================================================  =====
-Room, 2,047 words                                           8,188
+==========================================================  ======
+Room, 4,095 words                                           16,380
 Frame being carried out, 1,514 bytes in 379 words           1,516
 One acknowledge-only frame, 60 bytes in 15 words            60
 Last frame received and not committed: a pause frame        60
-Room left for the window                                    6,552
-Window                                                      6,144
+Room left for the window                                    14,744
+Window                                                      14,336
 Margin                                                      408
-==========================================================  =====
+==========================================================  ======
 
 A frame in the window counts its FCS, and the FIFO holds it without the FCS
 in whole words, so it never takes more of the FIFO than it counts in the
@@ -1730,8 +1730,8 @@ Both PHYs and 100 m of cable, out and back (assumed)        300
 Host MAC reaction to the pause frame (assumed)              128
 Host frame already started: preamble and 1,518 bytes        1,526
 Total                                                       3,573
-Room above the level: 8,188 less 4,480 bytes                3,708
-Margin                                                      135
+Room above the level: 16,380 less 4,480 bytes               11,900
+Margin                                                      8,327
 ==========================================================  ==========
 
 The plan's estimate of 3.2 KB counted the three frames alone. In the pause_tx

@@ -61,7 +61,7 @@ module eth_mac_core
   output logic        eth_reset_n
 );
 
-  localparam int BULK_LOG2    = 11;
+  localparam int BULK_LOG2    = 12;
   localparam int TRIGGER_LOG2 = 5;
   localparam int TX_LOG2      = 10;
 
@@ -303,8 +303,8 @@ module eth_mac_core
   always_ff @(posedge eth_rx_clk or negedge rx_core_rst_n) begin
     if (!rx_core_rst_n)      congested <= 1'b0;
     else if (!rx_configured) congested <= 1'b0;
-    else if (bulk_level >= {1'b0, rx_settings[21:11]}) congested <= 1'b1;
-    else if (bulk_level <  {1'b0, rx_settings[10:0]})  congested <= 1'b0;
+    else if (bulk_level >= {2'b0, rx_settings[21:11]}) congested <= 1'b1;
+    else if (bulk_level <  {2'b0, rx_settings[10:0]})  congested <= 1'b0;
   end
 
   sync_bit u_congested_tx   (.clk(eth_tx_clk), .rst_n(tx_core_rst_n), .d(congested), .q(congested_tx));

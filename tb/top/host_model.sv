@@ -81,7 +81,7 @@ module host_model
   // acknowledged, each counted from its destination address to its FCS. An
   // acknowledge-only frame waits until BACK has passed a bulk frame sent
   // after the previous one, and goes at most once every ack_only_interval_ps.
-  int     bulk_window         = 6_144;
+  int     bulk_window         = 14_336;
   int     window_peak         = 0;
   longint ack_only_interval_ps = 100_000_000;
   bit     ack_only_held       = 1'b0;

@@ -894,7 +894,7 @@
     logic [31:0] pauses;
     read_register(MAC_COUNT_FULL, full);
     read_register(MAC_COUNT_PAUSE_SENT, pauses);
-    $display("%t   bulk FIFO peak %0d of 2047 words, host window peak %0d of %0d bytes, %0d frames dropped without room, %0d pause frames sent, %0d and %0d received",
+    $display("%t   bulk FIFO peak %0d of 4095 words, host window peak %0d of %0d bytes, %0d frames dropped without room, %0d pause frames sent, %0d and %0d received",
              $time, host_bulk_peak, u_host.window_peak, u_host.bulk_window, full, pauses, u_host.pause_received,
              u_host.resume_received);
     expect_true(full == 0, $sformatf("%0d host frames dropped for a full FIFO", full));

@@ -801,9 +801,9 @@ module tb_eth_mac;
         @(posedge rxc);
         if (int'(dut.u_core.bulk_level) > level_peak) level_peak = int'(dut.u_core.bulk_level);
       end
-      $display("bulk FIFO peak %0d words of 2048, host held for %0d byte times", level_peak, host_frames_held);
+      $display("bulk FIFO peak %0d words of 4096, host held for %0d byte times", level_peak, host_frames_held);
       if (host_frames_held == 0) fail("the host model never held a frame for pause");
-      if (level_peak >= 2048) fail("bulk FIFO reached full");
+      if (level_peak >= 4096) fail("bulk FIFO reached full");
       bulk_hold = 1'b0;
       wait_quiet(3000);
       if (phy_xon_sent != xon_before + 1) fail("not one zero-quanta pause after the bulk FIFO drained");
@@ -841,16 +841,16 @@ module tb_eth_mac;
       if (control[0]) fail("pause frames sent by default");
       bulk_hold    = 1'b1;
       trigger_hold = 1'b1;
-      for (int i = 0; i < 5; i++) host_bulk(1514, 12, 100 + i);
-      host_bulk(600, 12, 105);
+      for (int i = 0; i < 10; i++) host_bulk(1514, 12, 100 + i);
+      host_bulk(1212, 12, 110);
       wait_wire_empty();
       for (int i = 0; i < 4; i++) begin
-        build_host_frame(1514, OWN_ADDRESS, 8'h00, 110 + i);
+        build_host_frame(1514, OWN_ADDRESS, 8'h00, 111 + i);
         send_frame(12);
         count_expected[C_FULL]++;
       end
       repeat (20) @(posedge core_clk);
-      if (int'(dut.u_core.bulk_level) < 2045)
+      if (int'(dut.u_core.bulk_level) < 4093)
         fail($sformatf("bulk FIFO holds %0d words, not filled", int'(dut.u_core.bulk_level)));
       host_trigger(120, 12, 120);
       wait_wire_empty();
