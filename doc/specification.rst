@@ -1699,11 +1699,14 @@ Round trip                                                  4,646
 Window needed, 1,518 bytes counted of every 1,538 sent      4,586
 ==========================================================  ==========
 
-The window holds 1,558 bytes more than that. In the host testbench of the
-MAC and bridge, writing alone, the host carried 117.9 MB/s of payload into
-the root. When the root also sends at line rate, the acknowledge rides on its
-next frame, which waits for up to 645 words of the transmit store and the
-frame on the wire, and the window then limits the host (section 9.9).
+The window holds 9,750 bytes more than that. When the root also sends at
+line rate, the acknowledge rides on its next frame, which waits for up to 12
+us for the frame on the wire to end, then up to 2,628 byte times behind the
+transmit store and 1,538 for its own frame, so the round trip reaches about
+7,700 byte times and the host needs a window of about 7.6 KB. The bulk FIFO
+is 16 KB so that the window covers it. In the short host rates run the host
+carries 106.5 MB/s of payload into the root (100% of the wire) while the
+root carries 84.9 MB/s out, with a window peak of 9,104 bytes.
 
 With MAC_CONTROL[0] set, the MAC sends a pause frame with PAUSE_QUANTA when
 the bulk FIFO holds the pause level of words, the words of the frame being
@@ -1905,15 +1908,11 @@ rate and the requests take 1.266 us per AOS interval. With the UpdateFC
 refresh of the idle types this takes the share under 85% below 52.1 us, so
 the product keeps AOS_INTERVAL at 53 us or more (section 9.2).
 
-Host window against host line rate both ways. The window cannot exceed the
-6,552 bytes that the bulk FIFO leaves for it (section 9.6). While the root also sends at line rate, an acknowledge waits
-up to about 12 us for the root's next frame to start, then up to 2,628 byte
-times behind the transmit store and 1,538 for its own frame, so the round
-trip reaches about 7,700 byte times and line rate would need a window of
-about 7.6 KB. The trigger bound is kept, so pause frames stay off, and in that
-case the host's bulk frames fall below line rate: the short host rates run
-carries 91.6 MB/s of payload into the root (86.0% of the wire) and 84.9 MB/s
-out of it.
+Host window against host line rate both ways. With the root sending at
+line rate, an acknowledge reaches the host about 7,700 byte times after the
+start of its frame, so line rate needs a window of about 7.6 KB, more than
+the 6,552 bytes that an 8 KB bulk FIFO leaves for it. The bulk FIFO is 16 KB
+(eight EBR) and the window 14,336 bytes (section 9.6).
 
 Trigger latency. The earlier estimate of 4.11 us counted one shared waiting
 place, five VC1 TLPs ahead and no transmit FIFO. With a waiting place per
