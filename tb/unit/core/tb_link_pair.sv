@@ -757,7 +757,7 @@ module tb_link_pair #(
               port_fault(s, "more than six VC1 TLPs taken ahead of a due AOS", "");
           end
           current[s].offer = boundary_known[s] ? boundary_offer[s] : OFFER_NONE;
-          to_far[s].push_back(current[s]);
+          if (!(current[s].dllp && current[s].symbols[1] == S_REQUEST_TYPE)) to_far[s].push_back(current[s]);
           to_wire[s].push_back(current[s]);
           packets_sent[s]++;
           if (current[s].vc1) vc1_sent[s]++;
@@ -2163,6 +2163,60 @@ module tb_link_pair #(
     for (int s = 0; s < 2; s++) expect_reg(s, RECOVERIES, 0);
   endtask
 
+  // AOS requests with a bad mask
+  // The card's link layer sends type 30h DLLPs with a good CRC. Only the one
+  // with a mask in bits 3:0 of byte 1 and every other bit zero may start an
+  // extended AOS at the root, within 8 us of its END.
+  function automatic packet make_request(input logic [7:0] mask_byte, input logic [7:0] byte2,
+                                         input logic [7:0] byte3);
+    packet       made;
+    logic [15:0] crc;
+    made      = new;
+    made.dllp = 1'b1;
+    crc       = dllp_crc({byte3, byte2, mask_byte, AOS_REQUEST_TYPE});
+    made.symbols.push_back(S_SDP);
+    made.symbols.push_back(S_REQUEST_TYPE);
+    made.symbols.push_back({1'b0, mask_byte});
+    made.symbols.push_back({1'b0, byte2});
+    made.symbols.push_back({1'b0, byte3});
+    made.symbols.push_back({1'b0, crc[15:8]});
+    made.symbols.push_back({1'b0, crc[7:0]});
+    made.symbols.push_back(S_END);
+    made.symbols.push_back(S_PAD);
+    return made;
+  endfunction
+
+  task automatic test_request_mask();
+    int          took;
+    int          extended_before;
+    logic [23:0] contents [5];
+    bit          answered [5];
+
+    contents = '{24'h00_00_00, 24'h00_00_11, 24'h00_01_01, 24'h01_00_01, 24'h00_00_01};
+    answered = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b1};
+    rst_n = 1'b0;
+    cycles(5);
+    rst_n = 1'b1;
+    cycles(2);
+    port_checks = 1'b1;
+    for (int s = 0; s < 2; s++) write_reg(s, CONTROL, 32'h0);
+    wait_up(300, took);
+    $display("trained in %0d us", took);
+    hold_up(10);
+    for (int i = 0; i < 5; i++) begin
+      extended_before = wire_extended[ROOT];
+      dllp_waiting[CARD].push_back(make_request(contents[i][7:0], contents[i][15:8],
+                                                contents[i][23:16]));
+      hold_up(12);
+      $display("request %02h %02h %02h: %0d extended AOS", contents[i][7:0], contents[i][15:8],
+               contents[i][23:16], wire_extended[ROOT] - extended_before);
+      check($sformatf("extended AOS after a request of %02h %02h %02h", contents[i][7:0],
+                      contents[i][15:8], contents[i][23:16]),
+            32'(wire_extended[ROOT] - extended_before), 32'(answered[i]));
+    end
+    for (int s = 0; s < 2; s++) expect_reg(s, RECOVERIES, 0);
+  endtask
+
   // Product image registers
   // Pattern mode, the eye maps, the wrap and probe counts and the bring-up
   // counters are absent and read zero. Code errors, recoveries and link-downs
@@ -2693,6 +2747,7 @@ module tb_link_pair #(
       "product":  test_product();
       "aos":      test_aos();
       "aos_late": test_aos_late();
+      "request_mask": test_request_mask();
       "deskew":   test_deskew();
       "com_run":  test_com_run();
       "mark_gear_root":    test_mark_gear(ROOT);

@@ -7,13 +7,13 @@ CORE_UNIT_LIST  := rtl/lane/core/core.f
 CORE_UNIT_RTL   := $(shell grep -v '^//' $(CORE_UNIT_LIST))
 CORE_UNIT_LINT  := -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-SYNCASYNCNET -Wno-UNUSEDPARAM
 CORE_UNIT_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 -Itb/unit/core $(CORE_UNIT_LINT)
-CORE_UNIT_TESTS := train retrain errors clock present regs restart scanfail packets aos aos_late com_run deskew \
+CORE_UNIT_TESTS := train retrain errors clock present regs restart scanfail packets aos aos_late request_mask com_run deskew \
                    mark_gear_root mark_gear_card mark_hold mark_pull mark_restart_root \
                    mark_restart_card mark_both mark_script
 CORE_UNIT_SEEDS := 1 15
 
 # The pair above runs the bring-up image, and the product image runs these
-CORE_PRODUCT_TESTS := product packets aos aos_late
+CORE_PRODUCT_TESTS := product packets aos aos_late request_mask
 
 $(CORE_UNIT_BUILD)/tb_coding/sim: tb/unit/core/tb_coding.sv tb/unit/core/code_tables.svh $(CORE_UNIT_RTL)
 	mkdir -p $(CORE_UNIT_BUILD)
