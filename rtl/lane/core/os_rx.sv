@@ -120,7 +120,7 @@ module os_rx
               column       <= 7'd1;
               dllp_ok      <= is_d(in_symbol[1], AOS_REQUEST_TYPE) &&
                               !in_symbol[2].k && !in_symbol[2].error && !in_symbol[2].blind &&
-                              in_symbol[2].data[7:4] == 4'h0;
+                              in_symbol[2].data[7:4] == 4'h0 && in_symbol[2].data[3:0] != 4'h0;
               request_mask <= in_symbol[2].data[3:0];
             end else begin
               data_valid <= !lane0.k || lane0.error;

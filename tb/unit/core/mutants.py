@@ -191,6 +191,11 @@ MUTANTS = {
         "      else if (next_kind != KIND_DATA)              vc1_ahead <= '0;",
         "      else if (!(next_kind == KIND_DATA && head_dllp)) vc1_ahead <= '0;",
         "aos_late", "ordered set ahead of a pending VC1 TLP"),
+    "request_zero_mask": (
+        "os_rx.sv",
+        "in_symbol[2].data[7:4] == 4'h0 && in_symbol[2].data[3:0] != 4'h0;",
+        "in_symbol[2].data[7:4] == 4'h0;",
+        "request_mask", "extended AOS after a request of 00 00 00"),
 }
 
 
