@@ -767,6 +767,175 @@ module tb_link;
   task automatic lane_ready(input int d);
     phase[d] = (phase[d] + 1) % 3;
     lk_tx_ready[d] = lk_link_up && !lk_recovery && phase[d] != 0 && $urandom_range(0, 9) != 0;
+    if (d == 0 && lane_real) begin
+      lane_advance   = phase[d] != 0;
+      lk_tx_ready[d] = 1'b0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Lane sequencer of end 0
+  // ==========================================================================
+  // With lane_real set, os_tx takes end 0's columns as the lane unit does,
+  // two column times in three, and runs its AOS schedule and the extended
+  // AOS requested through lane_extension.
+  bit              lane_real;
+  logic            lane_advance;
+  logic            lane_tick;
+  logic            lane_extension;
+  logic            lane_take;
+  logic [15:0]     lane_aos_us;
+  lane_pkg::symbol_t [2:0] lane_column;
+  lane_pkg::symbol_t [2:0] lane_out;
+  logic            lane_aos_started;
+  logic            lane_extended_started;
+  int              tick_count;
+
+  for (genvar l = 0; l < 3; l++) begin : g_lane_symbol
+    assign lane_column[l] = '{k: lk_tx_column[0][9*l + 8], data: lk_tx_column[0][9*l +: 8]};
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  os_tx #(.PATTERN(1'b0)) u_lane (
+    .core_clk           (clk),
+    .core_rst_n         (rst_n),
+    .advance            (lane_advance),
+    .tick               (lane_tick),
+    .column_out         (lane_out),
+    .tx_mode            (lane_pkg::TX_DATA),
+    .ts_second          (1'b0),
+    .ts_numbers         (1'b0),
+    .ts_link            (8'h00),
+    .ts_control         (8'h00),
+    .pattern            (1'b0),
+    .aos_interval       (lane_aos_us),
+    .aos_restart        (1'b0),
+    .extension_request  (lane_extension),
+    .wrap_wanted        (4'h0),
+    .packet_valid       (lk_tx_valid[0] && lk_link_up),
+    .packet_column      (lane_column),
+    .packet_vc1_pending (lk_tx_vc1_pending[0]),
+    .packet_take        (lane_take),
+    .ts_started         (),
+    .ts_started_second  (),
+    .aos_started        (lane_aos_started),
+    .extended_started   (lane_extended_started),
+    .request_started    ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Order at the boundaries of end 0
+  // A VC1 TLP granted before a boundary goes before a set that is due there,
+  // until six have gone in the set's window. No VC0 TLP is chosen while a
+  // set is due or under way as the link layer sees it, a cycle after the
+  // lane unit. A trigger meets at most one large item: between its grant and
+  // its STP the lane sends at most TRIGGER_FOREIGN_MOST columns that belong
+  // to neither a VC1 TLP nor a DLLP.
+  localparam int LARGE_ITEM_COLUMNS   = 95;
+  localparam int TRIGGER_FOREIGN_MOST = LARGE_ITEM_COLUMNS + 10;
+  localparam int SET_WAIT_MOST        = 35 * US / 10;
+
+  int  trigger_foreign [$];
+  int  foreign_most;
+  int  granted_total;
+  int  granted_before [2];
+  int  stp_total;
+  int  window_taken;
+  int  set_starts;
+  int  extended_starts;
+  int  vc0_during_sets;
+  bit  set_seen;
+  bit  current_vc0;
+  int  set_due_since;
+  int  extension_due_since;
+  int  set_wait_most;
+  bit  aos_was_due;
+  bit  extension_was_due;
+  int  late_grants;
+  int  vc1_seq_highest;
+  int  vc1_replayed;
+
+  function automatic bit lane_set_due();
+    return u_lane.aos_due || u_lane.extension_pending ||
+           ((u_lane.kind == 3'd2 || u_lane.kind == 3'd3) && !u_lane.last);
+  endfunction
+
+  task automatic lane_check();
+    bit stp;
+    bit vc1;
+    bit foreign;
+
+    if (!lane_real) return;
+    lk_tx_ready[0] = lane_take;
+
+    if (lane_advance && u_lane.in_packet && !(lk_tx_valid[0] && lk_link_up))
+      fail("end 0 gap inside a packet at the lane unit");
+
+    // A set chosen in the cycle before: VC1 TLPs granted before that cycle
+    // must have had their STP taken unless the window is spent
+    if (lane_aos_started || lane_extended_started) begin
+      set_starts++;
+      if (lane_extended_started) extended_starts++;
+      if (granted_before[1] > stp_total && window_taken < 6)
+        fail($sformatf("set ahead of %0d granted VC1 TLPs, %0d taken in its window",
+                       granted_before[1] - stp_total, window_taken));
+      window_taken = 0;
+    end
+    if (!(u_lane.aos_due || u_lane.extension_pending)) window_taken = 0;
+
+    // No VC0 TLP chosen while the link layer sees a set due
+    if ((g_end[0].u_tx.u_framer.choose_new0 || g_end[0].u_tx.u_framer.choose_replay0) && set_seen) begin
+      vc0_during_sets++;
+      fail("VC0 TLP chosen while a set is due or under way");
+    end
+    set_seen = lane_set_due();
+
+    // Time from due to start
+    if (u_lane.aos_due && !aos_was_due) set_due_since = cycle;
+    if (u_lane.extension_pending && !extension_was_due) extension_due_since = cycle;
+    if (lane_aos_started && cycle - set_due_since > set_wait_most) set_wait_most = cycle - set_due_since;
+    if (lane_extended_started && cycle - extension_due_since > set_wait_most)
+      set_wait_most = cycle - extension_due_since;
+    aos_was_due       = u_lane.aos_due;
+    extension_was_due = u_lane.extension_pending;
+
+    // Column of this column time
+    if (lane_advance) begin
+      stp = lane_take && lk_tx_column[0][8:0] == STP;
+      // Bit 7 of lane 1 names the space; a replayed trigger is not counted
+      vc1 = stp && lk_tx_column[0][16];
+      if (vc1 && int'({lk_tx_column[0][12:9], lk_tx_column[0][25:18]}) <= vc1_seq_highest) begin
+        vc1 = 1'b0;
+        vc1_replayed++;
+      end
+      if (vc1) vc1_seq_highest = int'({lk_tx_column[0][12:9], lk_tx_column[0][25:18]});
+      if (lane_take && (lk_tx_column[0][8:0] == STP || lk_tx_column[0][8:0] == SDP))
+        current_vc0 = stp && !vc1;
+      foreign = !lane_take || current_vc0;
+      if (foreign) foreach (trigger_foreign[i]) trigger_foreign[i]++;
+      if (vc1) begin
+        if (u_lane.aos_due || u_lane.extension_pending) window_taken++;
+        stp_total++;
+        if (trigger_foreign.size() == 0) begin
+          fail("VC1 STP without a grant");
+        end else begin
+          if (trigger_foreign[0] > foreign_most) foreign_most = trigger_foreign[0];
+          if (trigger_foreign[0] > TRIGGER_FOREIGN_MOST)
+            fail($sformatf("trigger met %0d columns of other items between its grant and its STP, %0d allowed",
+                           trigger_foreign[0], TRIGGER_FOREIGN_MOST));
+          void'(trigger_foreign.pop_front());
+        end
+      end
+    end
+
+    // Grants of this cycle count from the next column time on
+    granted_before[1] = granted_before[0];
+    granted_before[0] = granted_total;
+    if (tl_grant[0][1]) begin
+      granted_total++;
+      trigger_foreign.push_back(0);
+      if (u_lane.aos_due || u_lane.extension_pending) late_grants++;
+    end
   endtask
 
   // ==========================================================================
@@ -1108,7 +1277,11 @@ module tb_link;
       for (int r = 0; r < 2; r++) receive(r);
       for (int e = 0; e < 2; e++) feeder_drive(e);
       for (int d = 0; d < 2; d++) lane_ready(d);
+      tick_count     = (tick_count + 1) % US;
+      lane_tick      = tick_count == US - 1;
+      lane_extension = lane_real && cycle == extension_at;
       #1;
+      lane_check();
       for (int d = 0; d < 2; d++) begin
         column_taken[d] = lk_tx_valid[d] && lk_tx_ready[d];
         column_value[d] = lk_tx_column[d];
@@ -1484,6 +1657,42 @@ module tb_link;
     if (trigger_start - trigger_grant > 200) fail("trigger waited longer than one TLP on the wire");
   endtask
 
+  // Sets and triggers at the boundaries of end 0
+  // End 0 sends 256-byte writes back to back through os_tx, with its AOS
+  // every 10 us and an extended AOS requested at a random time every 3 to
+  // 10 us. Triggers are granted at random times, so both kinds of set meet
+  // VC1 grants at every phase of a boundary.
+  int extension_at;
+
+  task automatic test_set_order();
+    int trigger_at;
+
+    vc0_forms         = 1;
+    lane_aos_us       = 16'd10;
+    lane_real         = 1'b1;
+    generate_on[0][0] = 1'b1;
+    to_send[0][0]     = tlp_count;
+    generate_on[1][0] = 1'b1;
+    to_send[1][0]     = tlp_count / 8;
+    extension_at      = cycle + $urandom_range(3 * US, 10 * US);
+    trigger_at        = cycle + $urandom_range(0, 3 * US);
+    while (to_send[0][0] > 0) begin
+      step();
+      if (cycle >= extension_at) extension_at = cycle + $urandom_range(3 * US, 10 * US);
+      if (cycle >= trigger_at && !inject_vc1[0]) begin
+        inject_vc1[0] = 1'b1;
+        trigger_at    = cycle + $urandom_range(1, 3 * US);
+      end
+    end
+    drain(400 * tlp_count + 200000);
+    $display("tb_link: set_order: %0d triggers (%0d replayed), %0d granted with a set due, %0d sets (%0d extended AOS), most foreign columns before a trigger %0d (limit %0d), longest set wait %0d cycles (limit %0d)",
+             stp_total, vc1_replayed, late_grants, set_starts, extended_starts, foreign_most, TRIGGER_FOREIGN_MOST,
+             set_wait_most, SET_WAIT_MOST);
+    if (trigger_foreign.size() != 0) fail($sformatf("%0d granted triggers never sent", trigger_foreign.size()));
+    if (set_wait_most > SET_WAIT_MOST) fail("a set waited longer than one large item and six VC1 TLPs");
+    if (extended_starts < tlp_count / 40) fail("too few extended AOS to judge the order");
+  endtask
+
   // A corrupted VC0 TLP is naked in both spaces and a VC1 TLP sent behind
   // it is replayed too
   task automatic test_bad_lcrc_spaces();
@@ -1584,6 +1793,31 @@ module tb_link;
     vc0_forms     = 0;
     recoveries    = 0;
     vc1_present_delay = -1;
+    lane_real      = 1'b0;
+    lane_advance   = 1'b0;
+    lane_tick      = 1'b0;
+    lane_extension = 1'b0;
+    lane_aos_us    = 16'd256;
+    tick_count     = 0;
+    extension_at   = -1;
+    foreign_most   = 0;
+    granted_total  = 0;
+    granted_before = '{0, 0};
+    stp_total      = 0;
+    window_taken   = 0;
+    set_starts     = 0;
+    extended_starts = 0;
+    vc0_during_sets = 0;
+    set_seen       = 1'b0;
+    current_vc0    = 1'b0;
+    set_due_since  = 0;
+    extension_due_since = 0;
+    set_wait_most  = 0;
+    aos_was_due    = 1'b0;
+    extension_was_due = 1'b0;
+    late_grants    = 0;
+    vc1_seq_highest = -1;
+    vc1_replayed   = 0;
     ecc_corrected_count = 0;
     ecc_poisoned_count  = 0;
     reset_mark    = 0;
@@ -1654,6 +1888,7 @@ module tb_link;
       "coalesce":       test_coalesce();
       "ecc":            test_ecc();
       "trigger_wait":   test_trigger_wait();
+      "set_order":      test_set_order();
       "bad_lcrc_spaces": test_bad_lcrc_spaces();
       "reset":          test_reset();
       "refresh":        test_refresh();

@@ -4,9 +4,10 @@
 
 LINK_UNIT_BUILD := build/lltx/unit
 LINK_UNIT_RTL   := $(shell cat rtl/tl/link/ll_tx.f)
-LINK_UNIT_TB    := tb/unit/link/ll_tx_ram_faults.sv tb/unit/link/tb_link.sv
+LINK_UNIT_LANE  := rtl/lane/core/lane_pkg.sv rtl/lane/core/os_tx.sv
+LINK_UNIT_TB    := $(LINK_UNIT_LANE) tb/unit/link/ll_tx_ram_faults.sv tb/unit/link/tb_link.sv
 LINK_UNIT_WAIVE := -Wno-BLKSEQ -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-INITIALDLY -Wno-PROCASSINIT \
-                   -Wno-SYNCASYNCNET
+                   -Wno-SYNCASYNCNET -Wno-UNUSEDPARAM
 LINK_UNIT_FLAGS := --binary --timing --assert -j 2 --timescale 1ns/1ps -Wall $(LINK_UNIT_WAIVE)
 
 # Runs of the back-to-back testbench: test, then plusargs
@@ -18,6 +19,8 @@ LINK_UNIT_RUNS := basic:+tlps=300:+seed=1 \
                   vc1_replay:+seed=1 \
                   vc1_replay:+seed=2 \
                   trigger_wait:+seed=1 \
+                  set_order:+tlps=2000:+seed=1 \
+                  set_order:+tlps=2000:+seed=2 \
                   bad_lcrc_spaces:+seed=1 \
                   coalesce:+tlps=100:+seed=1 \
                   refresh:+tlps=300:+seed=1 \
