@@ -464,7 +464,8 @@ module rootcard_top #(
     logic        lk_tx_valid;
     logic [26:0] lk_tx_column;
     logic        lk_tx_ready;
-    logic        lk_tx_vc1_pending;
+    logic        lk_tx_pending;
+    logic        lk_tx_set_due;
     logic        lk_rx_valid;
     logic [26:0] lk_rx_column;
     logic [2:0]  lk_rx_error;
@@ -589,7 +590,8 @@ module rootcard_top #(
       .lk_tx_valid        (lk_tx_valid),
       .lk_tx_column       (lk_tx_column),
       .lk_tx_ready        (lk_tx_ready),
-      .lk_tx_vc1_pending  (lk_tx_vc1_pending),
+      .lk_tx_pending      (lk_tx_pending),
+      .lk_tx_set_due      (lk_tx_set_due),
       .lk_rx_valid        (lk_rx_valid),
       .lk_rx_column       (lk_rx_column),
       .lk_rx_error        (lk_rx_error),
@@ -609,7 +611,8 @@ module rootcard_top #(
         .lk_tx_valid        (lk_tx_valid),
         .lk_tx_column       (lk_tx_column),
         .lk_tx_ready        (lk_tx_ready),
-        .lk_tx_vc1_pending  (lk_tx_vc1_pending),
+        .lk_tx_pending      (lk_tx_pending),
+        .lk_tx_set_due      (lk_tx_set_due),
         .lk_rx_valid        (lk_rx_valid),
         .lk_rx_column       (lk_rx_column),
         .lk_rx_error        (lk_rx_error),
@@ -648,7 +651,7 @@ module rootcard_top #(
     end else begin : g_no_tl
       assign lk_tx_valid        = 1'b0;
       assign lk_tx_column       = '0;
-      assign lk_tx_vc1_pending  = 1'b0;
+      assign lk_tx_pending      = 1'b0;
       assign lk_retrain_request = 1'b0;
       assign tx_link_error      = 1'b0;
       assign tl_slave_rdata     = '0;

@@ -31,8 +31,9 @@ module os_tx
   // Link layer columns, used in L0 outside pattern mode
   input  logic            packet_valid,
   input  symbol_t [2:0]   packet_column,
-  input  logic            packet_vc1_pending,
+  input  logic            packet_pending,
   output logic            packet_take,
+  output logic            set_due,
 
   // Events, one pulse as each set starts
   output logic            ts_started,
@@ -86,26 +87,26 @@ module os_tx
   // The gap stops at the repeat time, so reaching it is an equality
   assign request_gap_over = request_gap == RW'(REQUEST_REPEAT_US);
 
-  // AOS behind VC1
-  // A due AOS lets through the VC1 TLPs that wait at its boundary, at most
-  // six (the most an egress VC1 queue holds), and never a VC0 TLP. The space
-  // bit of the sequence field (bit 7 of lane 1 in the STP column) tells the
-  // two apart. A boundary with no VC1 TLP pending closes the window, and the
-  // window opens again as each AOS starts, so an AOS waits for at most one
-  // other AOS and six VC1 TLPs. The link layer raises packet_vc1_pending a
-  // few cycles before it offers the STP, so a pending TLP that is not yet
-  // offered holds the window open with idle columns.
+  // Sets behind pending TLPs
+  // The link layer holds packet_pending from a VC1 grant, or from its choice
+  // of a TLP of either channel, until the lane takes the STP column. It
+  // chooses no VC0 TLP while set_due is asserted, and a set starts only
+  // while set_due is asserted, so every VC0 TLP pending at a boundary was
+  // chosen before the set fell due and goes first. A due set lets through
+  // at most six VC1 TLPs (the most an egress VC1 queue holds), told apart by
+  // the space bit of the sequence field (bit 7 of lane 1 in the STP column),
+  // and the window opens again as each set starts. A pending TLP that is not
+  // yet offered holds the boundary with idle columns.
   logic       aos_waiting;
   logic       tlp_offered;
   logic       vc1_offered;
-  logic       vc1_first;
+  logic       packet_first;
   logic [2:0] vc1_ahead;
 
-  assign aos_waiting = aos_due || extension_pending;
-  assign tlp_offered = packet_valid && packet_column[0].k && packet_column[0].data == K_STP;
-  assign vc1_offered = tlp_offered && packet_column[1].data[7];
-  assign vc1_first   = packet_vc1_pending
-                    && (!aos_waiting || (vc1_ahead != '0 && !(tlp_offered && !vc1_offered)));
+  assign aos_waiting  = aos_due || extension_pending;
+  assign tlp_offered  = packet_valid && packet_column[0].k && packet_column[0].data == K_STP;
+  assign vc1_offered  = tlp_offered && packet_column[1].data[7];
+  assign packet_first = packet_pending && (!aos_waiting || vc1_ahead != '0);
 
   // Next column
   // last marks the final column of the set in column_out. It is kept as a
@@ -128,11 +129,11 @@ module os_tx
         TX_DATA: next_kind = pattern_on ? (extension_pending ? KIND_EXTENDED :
                                         aos_due           ? KIND_AOS :
                                         request_due       ? KIND_DLLP : KIND_DATA) :
-                             (in_packet || vc1_first)          ? KIND_DATA :
+                             (in_packet || packet_first)       ? KIND_DATA :
                              request_due                       ? KIND_DLLP :
                              (packet_valid && head_dllp)       ? KIND_DATA :
-                             extension_pending                 ? KIND_EXTENDED :
-                             aos_due                           ? KIND_AOS : KIND_DATA;
+                             (extension_pending && set_due)    ? KIND_EXTENDED :
+                             (aos_due && set_due)              ? KIND_AOS : KIND_DATA;
         default: next_kind = KIND_COM;
       endcase
     end
@@ -315,6 +316,19 @@ module os_tx
     if (!in_l0 || !(|wrap_wanted))            request_gap <= RW'(REQUEST_REPEAT_US);
     else if (request_start)                   request_gap <= '0;
     else if (tick && !request_gap_over)       request_gap <= request_gap + 1'b1;
+  end
+
+  // Set due to the link layer
+  // A cycle behind the due flags, and held until the set's last column is
+  // in column_out, so the link layer chooses no VC0 TLP from the cycle
+  // after a set falls due to the end of the set.
+  logic set_running;
+
+  assign set_running = (kind == KIND_AOS || kind == KIND_EXTENDED) && !last;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) set_due <= 1'b0;
+    else             set_due <= in_l0 && !pattern_on && (aos_waiting || set_running);
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin

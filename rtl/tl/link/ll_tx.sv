@@ -19,7 +19,8 @@ module ll_tx #(
   output logic                  lk_tx_valid,
   output logic [26:0]           lk_tx_column,
   input  logic                  lk_tx_ready,
-  output logic                  lk_tx_vc1_pending,
+  output logic                  lk_tx_pending,
+  input  logic                  lk_tx_set_due,
   input  logic                  lk_link_up,
   input  logic                  lk_link_reset,
   input  logic                  lk_recovery,
@@ -322,7 +323,8 @@ module ll_tx #(
     .lk_tx_valid,
     .lk_tx_column,
     .lk_tx_ready,
-    .lk_tx_vc1_pending,
+    .lk_tx_pending,
+    .lk_tx_set_due,
     .tlp_sent          (ev_tlp_sent),
     .tlp_nullified     (ev_tlp_nullified)
   );

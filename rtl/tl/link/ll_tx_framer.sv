@@ -44,7 +44,8 @@ module ll_tx_framer
   output logic                  lk_tx_valid,
   output logic [26:0]           lk_tx_column,
   input  logic                  lk_tx_ready,
-  output logic                  lk_tx_vc1_pending,
+  output logic                  lk_tx_pending,
+  input  logic                  lk_tx_set_due,
 
   // Events
   output logic                  tlp_sent,
@@ -87,7 +88,9 @@ module ll_tx_framer
   // Packet choice at a boundary
   // ==========================================================================
   // VC1 first, replay before new; then DLLPs; then VC0, replay before new.
-  // A granted VC1 TLP holds the boundary until its first word arrives.
+  // A granted VC1 TLP holds the boundary until its first word arrives. No
+  // VC0 TLP is chosen while the lane unit has a set due or under way, so
+  // the set goes next and a trigger granted during it waits for it alone.
   logic vc1_waiting;
   logic open_for_packets;
   logic choose_replay1;
@@ -109,10 +112,20 @@ module ll_tx_framer
       if (replay_pending[1])                      choose_replay1 = replay_ready[1];
       else if (vc1_waiting && dl_up)              choose_new1    = tl_valid[1] && tl_start[1];
       else if (dllp_valid)                        choose_dllp    = 1'b1;
-      else if (replay_pending[0])                 choose_replay0 = replay_ready[0];
-      else if (tl_valid[0] && tl_start[0] && dl_up) choose_new0  = 1'b1;
+      else if (replay_pending[0])                 choose_replay0 = replay_ready[0] && !lk_tx_set_due;
+      else if (tl_valid[0] && tl_start[0] && dl_up) choose_new0  = !lk_tx_set_due;
     end
   end
+
+  // The column queue holds no STP when a TLP is chosen, because every TLP
+  // is longer than the queue, so the first STP taken after a choice is the
+  // chosen TLP's
+  logic chosen;
+  logic chose_tlp;
+  logic stp_taken;
+
+  assign chose_tlp = choose_replay1 || choose_new1 || choose_replay0 || choose_new0;
+  assign stp_taken = popped && queue[0][8:0] == SYM_STP;
 
   assign write_start  = {choose_new1, choose_new0};
   assign replay_start = {choose_replay1, choose_replay0};
@@ -264,7 +277,8 @@ module ll_tx_framer
       queue[0]          <= {3{SYM_PAD}};
       queue[1]          <= {3{SYM_PAD}};
       queue_count       <= '0;
-      lk_tx_vc1_pending <= 1'b0;
+      lk_tx_pending     <= 1'b0;
+      chosen            <= 1'b0;
       tlp_sent          <= 1'b0;
       tlp_nullified     <= 1'b0;
     end else begin
@@ -300,9 +314,15 @@ module ll_tx_framer
         default: ;
       endcase
 
+      // Pending TLP
+      // A chosen TLP stays pending until the lane unit takes its STP column,
+      // because the lane unit starts a set only at a boundary with nothing
+      // pending
       if (vc1_grant) vc1_granted <= 1'b1;
       if (choose_new1) vc1_granted <= 1'b0;
-      lk_tx_vc1_pending <= vc1_granted || vc1_grant || (tl_valid[1] && tl_start[1]) || replay_pending[1];
+      chosen        <= (chosen || chose_tlp) && !stp_taken;
+      lk_tx_pending <= vc1_granted || vc1_grant || (tl_valid[1] && tl_start[1]) || replay_pending[1]
+                       || ((chosen || chose_tlp) && !stp_taken);
 
       // Staged word
       if (take_word) begin

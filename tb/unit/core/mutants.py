@@ -158,14 +158,9 @@ MUTANTS = {
         "train", "ERROR"),
     "aos_behind_stream": (
         "os_tx.sv",
-        "assign vc1_first   = packet_vc1_pending\n                    && (!aos_waiting || (vc1_ahead != '0 && !(tlp_offered && !vc1_offered)));",
-        "assign vc1_first   = packet_vc1_pending;",
+        "assign packet_first = packet_pending && (!aos_waiting || vc1_ahead != '0);",
+        "assign packet_first = packet_pending;",
         "aos", "AOS in 80 us of triggers"),
-    "aos_lets_write_pass": (
-        "os_tx.sv",
-        "&& (!aos_waiting || (vc1_ahead != '0 && !(tlp_offered && !vc1_offered)));",
-        "&& (!aos_waiting || vc1_ahead != '0);",
-        "aos", "VC0 TLP taken while an AOS is due"),
     "product_recoveries_stuck": (
         "link_regs.sv",
         "else if (recovery_entry && !(&recovery_count)) recovery_count <= recovery_count + 1'b1;",
@@ -190,7 +185,7 @@ MUTANTS = {
         "os_tx.sv",
         "      else if (next_kind != KIND_DATA)              vc1_ahead <= '0;",
         "      else if (!(next_kind == KIND_DATA && head_dllp)) vc1_ahead <= '0;",
-        "aos_late", "ordered set ahead of a pending VC1 TLP"),
+        "aos_late", "ordered set ahead of a pending TLP"),
     "request_zero_mask": (
         "os_rx.sv",
         "in_symbol[2].data[7:4] == 4'h0 && in_symbol[2].data[3:0] != 4'h0;",

@@ -33,6 +33,7 @@ module ooc_link_core (
   logic              lk_link_up;
   logic              lk_link_reset;
   logic              lk_recovery;
+  logic              lk_tx_set_due;
 
   link_core #(.ROOT(1'b1), .LINK_NUMBER(8'd3)) u_core (
     .core_clk,
@@ -68,7 +69,8 @@ module ooc_link_core (
     .lk_tx_valid        (chain[311]),
     .lk_tx_column       (chain[338:312]),
     .lk_tx_ready,
-    .lk_tx_vc1_pending  (chain[339]),
+    .lk_tx_pending      (chain[339]),
+    .lk_tx_set_due,
     .lk_rx_valid,
     .lk_rx_column,
     .lk_rx_error,
@@ -83,7 +85,7 @@ module ooc_link_core (
   always_ff @(posedge core_clk) begin
     serial_out <= ^{tx_valid, tx_column, rx_ready, gear_mode, reg_ack, reg_rdata, link_up,
                     ltssm_state, lk_tx_ready, lk_rx_valid, lk_rx_column, lk_rx_error,
-                    lk_link_up, lk_link_reset, lk_recovery};
+                    lk_link_up, lk_link_reset, lk_recovery, lk_tx_set_due};
   end
 
 endmodule

@@ -197,7 +197,8 @@ module tb_link_pair #(
   logic        lk_tx_valid        [2] = '{default: 1'b0};
   logic [26:0] lk_tx_column       [2] = '{default: '0};
   logic        lk_tx_ready        [2];
-  logic        lk_tx_vc1_pending  [2] = '{default: 1'b0};
+  logic        lk_tx_pending      [2] = '{default: 1'b0};
+  logic        lk_tx_set_due      [2];
   logic        lk_rx_valid        [2];
   logic [26:0] lk_rx_column       [2];
   logic [2:0]  lk_rx_error        [2];
@@ -240,7 +241,8 @@ module tb_link_pair #(
     .lk_tx_valid      (lk_tx_valid[ROOT]),
     .lk_tx_column     (lk_tx_column[ROOT]),
     .lk_tx_ready      (lk_tx_ready[ROOT]),
-    .lk_tx_vc1_pending(lk_tx_vc1_pending[ROOT]),
+    .lk_tx_pending    (lk_tx_pending[ROOT]),
+    .lk_tx_set_due    (lk_tx_set_due[ROOT]),
     .lk_rx_valid      (lk_rx_valid[ROOT]),
     .lk_rx_column     (lk_rx_column[ROOT]),
     .lk_rx_error      (lk_rx_error[ROOT]),
@@ -286,7 +288,8 @@ module tb_link_pair #(
     .lk_tx_valid      (lk_tx_valid[CARD]),
     .lk_tx_column     (lk_tx_column[CARD]),
     .lk_tx_ready      (lk_tx_ready[CARD]),
-    .lk_tx_vc1_pending(lk_tx_vc1_pending[CARD]),
+    .lk_tx_pending    (lk_tx_pending[CARD]),
+    .lk_tx_set_due    (lk_tx_set_due[CARD]),
     .lk_rx_valid      (lk_rx_valid[CARD]),
     .lk_rx_column     (lk_rx_column[CARD]),
     .lk_rx_error      (lk_rx_error[CARD]),
@@ -640,6 +643,7 @@ module tb_link_pair #(
   packet  to_wire [2][$];
   packet  current [2];
   packet  offered [2];
+  packet  chosen [2];
   bit     sending [2];
   int     column_index [2];
   bit     boundary_known [2];
@@ -688,42 +692,54 @@ module tb_link_pair #(
   end
 
   // Window of a due set
-  // A set that starts at a boundary with a VC1 TLP pending must have let six
-  // VC1 TLPs through in its window. The start pulses are a cycle behind the
-  // boundary, so the pending flag is compared a cycle late.
+  // A set that starts at a boundary with a TLP pending must have let six
+  // VC1 TLPs through in its window, unless the lane unit's own AOS request
+  // went at a boundary of the window with nothing pending, which ends it.
+  // The start pulses are a cycle behind the boundary, so the pending flag is
+  // compared a cycle late.
   logic [1:0] set_start;
   bit         pending_before [2];
   int         window_taken [2];
   int         late_boundaries [2][2][4];
   int         window_most [2];
+  bit         window_ended [2];
 
   assign set_start = aos_start | extension_start;
 
+  logic [1:0] request_pulse;
+
+  assign request_pulse = {u_card.u_os_tx.request_started, u_root.u_os_tx.request_started};
+
   always @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      if (late_on[s] && set_start[s] && pending_before[s] && window_taken[s] < 6)
-        port_fault(s, "ordered set ahead of a pending VC1 TLP",
+      if (set_start[s] && pending_before[s] && window_taken[s] < 6 && !window_ended[s])
+        port_fault(s, "ordered set ahead of a pending TLP",
                    $sformatf(", %0d VC1 TLPs taken in its window", window_taken[s]));
-      if (!own_rst_n[s] || !aos_waiting[s] || set_start[s]) window_taken[s] = 0;
+      if (!own_rst_n[s] || !aos_waiting[s] || set_start[s]) begin
+        window_taken[s] = 0;
+        window_ended[s] = 1'b0;
+      end
+      if (request_pulse[s] && aos_waiting[s]) window_ended[s] = 1'b1;
       if (aos_waiting[s] && lk_tx_valid[s] && lk_tx_ready[s] && lk_tx_column[s][8:0] == S_STP &&
           lk_tx_column[s][16]) begin
         window_taken[s]++;
         if (late_on[s] && window_taken[s] > window_most[s]) window_most[s] = window_taken[s];
       end
-      pending_before[s] = lk_tx_vc1_pending[s];
+      pending_before[s] = lk_tx_pending[s];
     end
 
     // Boundaries with a set due and a VC1 TLP granted but not yet offered
     if (late_on[ROOT] && u_root.u_os_tx.starting && !u_root.u_os_tx.in_packet &&
-        u_root.u_os_tx.aos_waiting && u_root.u_os_tx.packet_vc1_pending &&
+        u_root.u_os_tx.aos_waiting && u_root.u_os_tx.packet_pending &&
         !u_root.u_os_tx.tlp_offered)
       late_boundaries[ROOT][int'(u_root.u_os_tx.extension_pending)][late_delay[ROOT]]++;
   end
 
-  function automatic int offer_of(input logic valid, input logic vc1_pending,
+  // A TLP offered under lk_tx_pending goes first whatever its channel
+  function automatic int offer_of(input logic valid, input logic pending,
                                   input logic [8:0] lane0);
     if (!valid)          return OFFER_NONE;
-    if (vc1_pending)     return OFFER_VC1;
+    if (pending)         return OFFER_VC1;
     if (lane0 == S_SDP)  return OFFER_DLLP;
     return OFFER_VC0;
   endfunction
@@ -739,7 +755,7 @@ module tb_link_pair #(
         port_fault(s, "lk_tx_ready outside L0", "");
 
       // Column taken in the cycle that ends
-      offer = offer_of(lk_tx_valid[s], lk_tx_vc1_pending[s], lk_tx_column[s][8:0]);
+      offer = offer_of(lk_tx_valid[s], lk_tx_pending[s], lk_tx_column[s][8:0]);
       if (!sending[s] && offer < boundary_offer[s]) boundary_offer[s] = offer;
       if (lk_tx_valid[s] && lk_tx_ready[s]) begin
         if (!sending[s]) begin
@@ -748,9 +764,7 @@ module tb_link_pair #(
           else                      current[s] = vc0_waiting[s].pop_front();
           if (current[s] != offered[s])
             fail($sformatf("%s source took a packet it did not offer", side_name(s)));
-          if (aos_waiting[s] && !current[s].vc1 && !current[s].dllp)
-            port_fault(s, "VC0 TLP taken while an AOS is due", $sformatf(", packet %0d",
-                                                                         current[s].number));
+          chosen[s] = null;
           if (aos_waiting[s] && current[s].vc1) begin
             vc1_ahead_seen[s]++;
             if (vc1_ahead_seen[s] > 6)
@@ -817,22 +831,29 @@ module tb_link_pair #(
       end
 
       // Offer for the next cycle: the packet under way, else VC1, DLLP, VC0.
-      // lk_tx_vc1_pending stays up while a VC1 TLP waits behind a packet,
-      // and a granted VC1 TLP that is not yet framed holds back the others.
+      // lk_tx_pending stays up while a VC1 TLP waits behind a packet, and a
+      // granted VC1 TLP that is not yet framed holds back the others. A TLP
+      // once offered is chosen and stays pending until it is taken, and no
+      // VC0 TLP is chosen while the lane unit has a set due.
       head = null;
+      if (!own_rst_n[s] || !lk_link_up[s]) chosen[s] = null;
       if (!sending[s] && lk_link_up[s]) begin
-        if (stage_vc0[s] && vc0_waiting[s].size() > 0) head = vc0_waiting[s][0];
+        if (chosen[s] != null) head = chosen[s];
+        else if (stage_vc0[s] && vc0_waiting[s].size() > 0 && !lk_tx_set_due[s]) head = vc0_waiting[s][0];
         else if (vc1_waiting[s].size() > 0) begin
           if (now >= vc1_waiting[s][0].ready_at) head = vc1_waiting[s][0];
         end
         else if (dllp_waiting[s].size() > 0) head = dllp_waiting[s][0];
-        else if (vc0_waiting[s].size() > 0)  head = vc0_waiting[s][0];
+        else if (vc0_waiting[s].size() > 0 && !lk_tx_set_due[s]) head = vc0_waiting[s][0];
+      end
+      if (head != null) begin
+        if (!head.dllp) chosen[s] = head;
       end
       offered[s] = head;
-      lk_tx_valid[s]       <= sending[s] || head != null;
-      lk_tx_column[s]      <= sending[s]     ? current[s].column(column_index[s]) :
-                              (head != null) ? head.column(0) : '0;
-      lk_tx_vc1_pending[s] <= lk_link_up[s] && vc1_waiting[s].size() > 0;
+      lk_tx_valid[s]   <= sending[s] || head != null;
+      lk_tx_column[s]  <= sending[s]     ? current[s].column(column_index[s]) :
+                          (head != null) ? head.column(0) : '0;
+      lk_tx_pending[s] <= lk_link_up[s] && (vc1_waiting[s].size() > 0 || chosen[s] != null);
     end
   end
 
@@ -960,8 +981,8 @@ module tb_link_pair #(
         wire_fault(side, $sformatf("DLLP %0d sent behind %0d ordered-set and %0d idle columns",
                                    expected.number, gap_sets[side], gap_idle[side]));
     end
+    if (!expected.vc1 && !expected.dllp && gap_sets[side] != 0) sets_before_vc0[side]++;
     if (expected.offer == OFFER_VC0) begin
-      if (gap_sets[side] != 0) sets_before_vc0[side]++;
       if (gap_idle[side] != 0 || gap_training[side])
         wire_fault(side, $sformatf("packet %0d sent behind %0d idle columns", expected.number,
                                    gap_idle[side]));
@@ -2107,7 +2128,7 @@ module tb_link_pair #(
 
   // Due sets behind late VC1 offers
   // Short writes alternate with triggers whose STP is framed 0 to 3 cycles
-  // after lk_tx_vc1_pending rises, singly and in bursts of up to eight with
+  // after lk_tx_pending rises, singly and in bursts of up to eight with
   // gaps, while the root's AOS falls due every 2 us, first alone and then
   // with the card asking for extended AOS. No set may start ahead of a
   // pending trigger before six have gone in its window.

@@ -42,7 +42,8 @@ module tb_link;
   logic                  lk_tx_valid [2];
   logic [26:0]           lk_tx_column [2];
   logic                  lk_tx_ready [2];
-  logic                  lk_tx_vc1_pending [2];
+  logic                  lk_tx_pending [2];
+  logic                  lk_tx_set_due [2];
   logic                  lk_link_up;
   logic                  lk_link_reset;
   logic                  lk_recovery;
@@ -171,7 +172,8 @@ module tb_link;
       .lk_tx_valid        (lk_tx_valid[e]),
       .lk_tx_column       (lk_tx_column[e]),
       .lk_tx_ready        (lk_tx_ready[e]),
-      .lk_tx_vc1_pending  (lk_tx_vc1_pending[e]),
+      .lk_tx_pending      (lk_tx_pending[e]),
+      .lk_tx_set_due      (lk_tx_set_due[e]),
       .lk_link_up         (lk_link_up),
       .lk_link_reset      (lk_link_reset),
       .lk_recovery        (lk_recovery),
@@ -784,12 +786,17 @@ module tb_link;
   logic            lane_tick;
   logic            lane_extension;
   logic            lane_take;
+  logic            lane_set_due;
   logic [15:0]     lane_aos_us;
   lane_pkg::symbol_t [2:0] lane_column;
   lane_pkg::symbol_t [2:0] lane_out;
   logic            lane_aos_started;
   logic            lane_extended_started;
   int              tick_count;
+
+  // Only end 0 has a lane sequencer, and only lane_real gives it a say
+  assign lk_tx_set_due[0] = lane_real && lane_set_due;
+  assign lk_tx_set_due[1] = 1'b0;
 
   for (genvar l = 0; l < 3; l++) begin : g_lane_symbol
     assign lane_column[l] = '{k: lk_tx_column[0][9*l + 8], data: lk_tx_column[0][9*l +: 8]};
@@ -814,8 +821,9 @@ module tb_link;
     .wrap_wanted        (4'h0),
     .packet_valid       (lk_tx_valid[0] && lk_link_up),
     .packet_column      (lane_column),
-    .packet_vc1_pending (lk_tx_vc1_pending[0]),
+    .packet_pending     (lk_tx_pending[0]),
     .packet_take        (lane_take),
+    .set_due            (lane_set_due),
     .ts_started         (),
     .ts_started_second  (),
     .aos_started        (lane_aos_started),
@@ -830,10 +838,12 @@ module tb_link;
   // set is due or under way as the link layer sees it, a cycle after the
   // lane unit. A trigger meets at most one large item: between its grant and
   // its STP the lane sends at most TRIGGER_FOREIGN_MOST columns that belong
-  // to neither a VC1 TLP nor a DLLP.
+  // to neither a VC1 TLP nor a DLLP. A set starts within 6 us of falling
+  // due, which covers an AOS behind a TLP and an extended AOS, six VC1 TLPs
+  // and a few DLLPs.
   localparam int LARGE_ITEM_COLUMNS   = 95;
   localparam int TRIGGER_FOREIGN_MOST = LARGE_ITEM_COLUMNS + 10;
-  localparam int SET_WAIT_MOST        = 35 * US / 10;
+  localparam int SET_WAIT_MOST        = 6 * US;
 
   int  trigger_foreign [$];
   int  foreign_most;
@@ -855,7 +865,7 @@ module tb_link;
   int  vc1_seq_highest;
   int  vc1_replayed;
 
-  function automatic bit lane_set_due();
+  function automatic bit set_due_or_running();
     return u_lane.aos_due || u_lane.extension_pending ||
            ((u_lane.kind == 3'd2 || u_lane.kind == 3'd3) && !u_lane.last);
   endfunction
@@ -888,7 +898,7 @@ module tb_link;
       vc0_during_sets++;
       fail("VC0 TLP chosen while a set is due or under way");
     end
-    set_seen = lane_set_due();
+    set_seen = set_due_or_running();
 
     // Time from due to start
     if (u_lane.aos_due && !aos_was_due) set_due_since = cycle;
@@ -1659,8 +1669,8 @@ module tb_link;
 
   // Sets and triggers at the boundaries of end 0
   // End 0 sends 256-byte writes back to back through os_tx, with its AOS
-  // every 10 us and an extended AOS requested at a random time every 3 to
-  // 10 us. Triggers are granted at random times, so both kinds of set meet
+  // every 10 us and an extended AOS requested at a random time every 12 to
+  // 20 us, as often as a card may ask. Triggers are granted at random times, so both kinds of set meet
   // VC1 grants at every phase of a boundary.
   int extension_at;
 
@@ -1674,11 +1684,11 @@ module tb_link;
     to_send[0][0]     = tlp_count;
     generate_on[1][0] = 1'b1;
     to_send[1][0]     = tlp_count / 8;
-    extension_at      = cycle + $urandom_range(3 * US, 10 * US);
+    extension_at      = cycle + $urandom_range(12 * US, 20 * US);
     trigger_at        = cycle + $urandom_range(0, 3 * US);
     while (to_send[0][0] > 0) begin
       step();
-      if (cycle >= extension_at) extension_at = cycle + $urandom_range(3 * US, 10 * US);
+      if (cycle >= extension_at) extension_at = cycle + $urandom_range(12 * US, 20 * US);
       if (cycle >= trigger_at && !inject_vc1[0]) begin
         inject_vc1[0] = 1'b1;
         trigger_at    = cycle + $urandom_range(1, 3 * US);
@@ -1689,7 +1699,7 @@ module tb_link;
              stp_total, vc1_replayed, late_grants, set_starts, extended_starts, foreign_most, TRIGGER_FOREIGN_MOST,
              set_wait_most, SET_WAIT_MOST);
     if (trigger_foreign.size() != 0) fail($sformatf("%0d granted triggers never sent", trigger_foreign.size()));
-    if (set_wait_most > SET_WAIT_MOST) fail("a set waited longer than one large item and six VC1 TLPs");
+    if (set_wait_most > SET_WAIT_MOST) fail("a set waited longer than 6 us");
     if (extended_starts < tlp_count / 40) fail("too few extended AOS to judge the order");
   endtask
 

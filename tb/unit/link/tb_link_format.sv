@@ -17,7 +17,7 @@ module tb_link_format;
   logic                  lk_tx_valid;
   logic [26:0]           lk_tx_column;
   logic                  lk_tx_ready = 1'b0;
-  logic                  lk_tx_vc1_pending;
+  logic                  lk_tx_pending;
   logic                  lk_link_up = 1'b0;
   logic                  lk_retrain_request;
   logic [1:0]            tl_room;
@@ -98,6 +98,7 @@ module tb_link_format;
     .rx_acknak_nak  (1'b0),
     .rx_acknak_space(1'b0),
     .rx_acknak_seq  (12'd0),
+    .lk_tx_set_due  (1'b0),
     .*
   );
 
