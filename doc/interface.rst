@@ -806,7 +806,8 @@ words. The link layer adds everything else. The rules are:
   without gaps once its start word has been taken.
 * At every packet boundary on the wire a waiting VC1 TLP is sent first. That
   includes the boundaries between TLPs of a VC0 replay, because the two
-  channels have their own sequence spaces and replay buffers.
+  channels have their own sequence spaces and replay buffers. No VC0 TLP
+  starts while the lane unit has a set due or under way (section 3.5).
 * The link layer asserts tl_ready for one channel at most in a cycle. Once the
   start word of a TLP is taken, it takes the words up to the end word before it
   takes a word of the other channel. The assembler keeps one ECRC for both
@@ -841,8 +842,11 @@ Signal              Width  Dir   Meaning
 lk_tx_valid         1      out   a column is offered
 lk_tx_column        27     out   the column
 lk_tx_ready         1      in    the lane unit takes the column in this cycle
-lk_tx_vc1_pending   1      out   a VC1 TLP is granted or due for replay and waits
-                                  for the next packet boundary
+lk_tx_pending       1      out   a TLP waits that goes before a due set: a VC1 TLP
+                                  granted or due for replay, or a TLP of either
+                                  channel that the link layer has chosen, until the
+                                  lane unit takes its STP column
+lk_tx_set_due       1      in    an AOS or extended AOS is due or under way
 lk_rx_valid         1      in    a received column outside an ordered set
 lk_rx_column        27     in    the column
 lk_rx_error         3      in    per lane, code or disparity error
@@ -861,23 +865,27 @@ are:
   EDB.
 * Inside a packet the lane unit takes a column in every column time, so the
   link layer must offer the next column of a packet without a gap.
-* At a packet boundary the lane unit sends, in this order, the column offered
-  while lk_tx_vc1_pending is asserted, its own AOS request, a DLLP offered
-  (SDP on lane 0), a requested extended AOS, a due AOS, and any other column
-  offered. When nothing is offered it sends an idle column (PAD on all
-  lanes).
-* While an AOS or an extended AOS is due, the lane unit takes no VC0 TLP. It
-  tells a VC1 TLP by the space bit of its sequence field (bit 7 of lane 1 in
-  the STP column, section 1.2). It takes the VC1 TLPs offered under
-  lk_tx_vc1_pending at the boundaries that follow, at most six. The link
-  layer asserts lk_tx_vc1_pending before the STP of the granted TLP reaches
-  lk_tx_column (two cycles in its transmit framer), so while
-  lk_tx_vc1_pending is asserted and no TLP is offered the lane unit sends
-  idle columns and keeps the window open. A boundary at which
-  lk_tx_vc1_pending is deasserted or a VC0 TLP is offered ends the window,
-  unless a DLLP of the link layer is taken there. Every AOS or extended AOS
-  that starts opens a new window. A due set thus waits for at most one large
-  item and six VC1 TLPs.
+* At a packet boundary the lane unit sends, in this order, the TLP pending
+  under lk_tx_pending, its own AOS request, a DLLP offered (SDP on lane 0),
+  a requested extended AOS, a due AOS, and any other column offered. When
+  nothing is offered it sends an idle column (PAD on all lanes). While
+  lk_tx_pending is asserted and no TLP is offered yet, it sends idle
+  columns and keeps the boundary for that TLP.
+* lk_tx_set_due is a register of the lane unit. It is asserted from the
+  cycle after an AOS or an extended AOS falls due until the cycle after the
+  set's last column is sent. The link layer chooses no VC0 TLP, new
+  or replayed, while lk_tx_set_due is asserted, and the lane unit starts a
+  set only while lk_tx_set_due is asserted. A VC0 TLP chosen in the cycle
+  in which a set falls due is therefore pending before the lane unit can
+  start the set, and goes first. A VC1 TLP granted in the cycle in which a
+  set starts goes after the set.
+* A due set lets through the VC1 TLPs pending at the boundaries that
+  follow, at most six. The lane unit tells a VC1 TLP by the space bit of its
+  sequence field (bit 7 of lane 1 in the STP column, section 1.2). The
+  lane unit's own AOS request, sent at a boundary with nothing pending, ends
+  the window, and every AOS or extended AOS that starts opens a new one. A
+  trigger granted before a boundary thus goes before a set due there, and a
+  trigger granted during a set waits for that set alone.
 * lk_tx_ready is asserted only with lk_tx_valid, and depends on lk_tx_valid
   and on the lane 0 symbol of lk_tx_column in the same cycle.
 * Every received column outside an ordered set is passed on in L0, idle

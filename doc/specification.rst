@@ -185,14 +185,20 @@ Every ordered set and the AOS schedule start on lane 0 of a column.
 
 In L0 an AOS falls due every AOS_INTERVAL and an extended AOS on request. A
 set that is due goes at the next packet boundary after the VC1 TLPs that
-wait there, at most six, and no VC0 TLP starts while a set is due. A VC1 TLP
-waits from its grant, so a boundary reached before a granted VC1 TLP is
-framed is held with idle columns until its STP arrives, and the set goes
-after it. Each set that starts lets the VC1 TLPs waiting at its end go first
-again. A due set therefore waits for at most one large item (a 285-byte VC0
-TLP or an extended AOS, 1.98 us) and six VC1 TLPs (1.38 us), 3.36 us in all,
-and a trigger meets at most one large item (section 9.3). The lane unit's
-part of this rule is given in Root Card Interfaces, section 3.5.
+wait there, at most six. The lane unit reports a due set to the link layer
+a cycle after it falls due and until the set has been sent, and in that time
+the link layer chooses no VC0 TLP. A VC1 TLP waits from its grant, and any
+TLP from the cycle the link layer chooses it, so a boundary reached before
+such a TLP is framed is held with idle columns until its STP arrives, and
+the set goes after it. A VC0 TLP chosen in the cycle in which a set falls
+due is thus the one large item the set waits for. Each set that starts lets
+the VC1 TLPs waiting at its end go first again. A due set therefore waits
+for at most one large item (a 285-byte VC0 TLP or an extended AOS, 1.98 us)
+and six VC1 TLPs (1.38 us), 3.36 us in all, and an AOS that falls due while
+an extended AOS is requested also waits for that set. A trigger granted
+before a boundary goes before a set due there, and one granted during a set
+waits for that set alone, so a trigger meets at most one large item
+(section 9.3). The signals are given in Root Card Interfaces, section 3.5.
 
 2.2 Timers
 ----------
@@ -501,9 +507,12 @@ At every packet boundary on the wire the link layer starts, in this order:
 4. an AOS that is due,
 5. the next VC0 TLP, new or replayed.
 
-An AOS of either kind therefore waits while a VC1 TLP waits. Once the first
-word of a TLP is taken, the link layer sends it to its END before the other
-channel's TLP.
+An AOS of either kind therefore waits while a VC1 TLP waits. The choice at
+a boundary is made once, in the link layer, which chooses no VC0 TLP while
+the lane unit reports a set due or under way, and the lane unit starts a
+set only when no TLP that the link layer has granted or chosen is pending
+(section 2.1). Once the first word of a TLP is taken, the link layer sends
+it to its END before the other channel's TLP.
 
 Acks of VC1 and UpdateFCs of VC1 are sent at the next packet boundary. Every
 other Ack and UpdateFC is coalesced, one of each per active type for every
@@ -1391,7 +1400,10 @@ Margin to the bound                                0.404      0.454
 The item already started is the largest of a 285-byte VC0 TLP and an extended
 AOS. A trigger that becomes eligible just before a packet boundary can let one
 more item start, so the grant time adds to it and the VC0 TLP in its own
-waiting place never goes first (section 5). Up to six VC1 TLPs can be ahead,
+waiting place never goes first (section 5). A set due at the trigger's
+boundary goes after it, and no VC0 TLP is chosen while a set is due or
+under way, so the trigger meets one of the two items, never both (section
+2.1). Up to six VC1 TLPs can be ahead,
 five in the egress queue and one in the waiting place, whose credit has
 already returned to its source (section 6.1). The lane transmit FIFO is kept
 full by the core, so a column waits 8 column times in it, and the gearbox adds

@@ -13,6 +13,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
 RTL = [line.strip() for line in (ROOT / "rtl/tl/link/ll_tx.f").read_text().splitlines() if line.strip()]
+# The lane unit's sequencer that set_order runs behind the transmit side
+LANE = ["rtl/lane/core/lane_pkg.sv", "rtl/lane/core/os_tx.sv"]
 
 # name, file, text, replacement, occurrence (1 = first), build, test and plusargs
 MUTANTS = [
@@ -74,6 +76,17 @@ MUTANTS = [
      "hold_valid <= 1'b0;", 1, "pair", "+test=lossy +tlps=400 +seed=1 +drop=20 +corrupt=30 +slip=3"),
     ("odd_beat_not_padded", "ll_tx_replay.sv", "pad <= ECC && write_valid && write_last && !half_valid;",
      "pad <= 1'b0;", 1, "pair", "+test=lossy +tlps=400 +seed=1 +drop=20 +corrupt=30 +slip=3"),
+    ("vc0_chosen_while_set_due", "ll_tx_framer.sv",
+     "else if (tl_valid[0] && tl_start[0] && dl_up) choose_new0  = !lk_tx_set_due;",
+     "else if (tl_valid[0] && tl_start[0] && dl_up) choose_new0  = 1'b1;", 1, "pair",
+     "+test=set_order +tlps=2000 +seed=1"),
+    ("pending_drops_at_choice", "ll_tx_framer.sv",
+     "|| ((chosen || chose_tlp) && !stp_taken);", "|| chose_tlp;", 1, "pair",
+     "+test=set_order +tlps=2000 +seed=1"),
+    ("set_due_ends_at_start", "os_tx.sv",
+     "(aos_waiting || set_running);", "aos_waiting;", 1, "pair", "+test=set_order +tlps=2000 +seed=1"),
+    ("set_due_without_extension", "os_tx.sv",
+     "(aos_waiting || set_running);", "(aos_due || set_running);", 1, "pair", "+test=set_order +tlps=2000 +seed=1"),
 ]
 
 PASS_LINE = {"format": "tb_link_format: PASS", "pair": "tb_link: PASS", "ecc": "tb_link: PASS"}
@@ -103,10 +116,11 @@ def main():
         shutil.rmtree(folder, ignore_errors=True)
         (folder / "rtl").mkdir(parents=True)
         copies = []
-        for path in RTL:
+        lane = []
+        for path in RTL + LANE:
             target = folder / "rtl" / Path(path).name
             shutil.copy(ROOT / path, target)
-            copies.append(str(target))
+            (lane if path in LANE else copies).append(str(target))
         source = folder / "rtl" / file
         changed = replace_nth(source.read_text(), old, new, occurrence)
         if changed is None:
@@ -116,7 +130,7 @@ def main():
 
         target = f"{folder}/{variant}/sim"
         make = ["make", "-s", "-C", str(ROOT), target, f"LINK_UNIT_BUILD={folder}",
-                f"LINK_UNIT_RTL={' '.join(copies)}"]
+                f"LINK_UNIT_RTL={' '.join(copies)}", f"LINK_UNIT_LANE={' '.join(lane)}"]
         built = subprocess.run(make, capture_output=True, text=True)
         if built.returncode != 0:
             results.append((name, "does not build"))

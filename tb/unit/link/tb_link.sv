@@ -833,8 +833,9 @@ module tb_link;
   /* verilator lint_on PINCONNECTEMPTY */
 
   // Order at the boundaries of end 0
-  // A VC1 TLP granted before a boundary goes before a set that is due there,
-  // until six have gone in the set's window. No VC0 TLP is chosen while a
+  // A VC1 TLP granted before a boundary, and a TLP of either channel that
+  // the link layer chose before it, goes before a set that is due there,
+  // until six VC1 TLPs have gone in the set's window. No VC0 TLP is chosen while a
   // set is due or under way as the link layer sees it, a cycle after the
   // lane unit. A trigger meets at most one large item: between its grant and
   // its STP the lane sends at most TRIGGER_FOREIGN_MOST columns that belong
@@ -864,6 +865,8 @@ module tb_link;
   int  late_grants;
   int  vc1_seq_highest;
   int  vc1_replayed;
+  bit  chosen_open;
+  bit  chosen_vc1;
 
   function automatic bit set_due_or_running();
     return u_lane.aos_due || u_lane.extension_pending ||
@@ -889,6 +892,8 @@ module tb_link;
       if (granted_before[1] > stp_total && window_taken < 6)
         fail($sformatf("set ahead of %0d granted VC1 TLPs, %0d taken in its window",
                        granted_before[1] - stp_total, window_taken));
+      if (chosen_open && !(chosen_vc1 && window_taken >= 6))
+        fail($sformatf("set ahead of a %s TLP the link layer had chosen", chosen_vc1 ? "VC1" : "VC0"));
       window_taken = 0;
     end
     if (!(u_lane.aos_due || u_lane.extension_pending)) window_taken = 0;
@@ -936,6 +941,14 @@ module tb_link;
           void'(trigger_foreign.pop_front());
         end
       end
+    end
+
+    // A TLP chosen in this cycle is pending from the next one on
+    if (lane_take && lk_tx_column[0][8:0] == STP) chosen_open = 1'b0;
+    if (g_end[0].u_tx.u_framer.choose_new0 || g_end[0].u_tx.u_framer.choose_replay0 ||
+        g_end[0].u_tx.u_framer.choose_new1 || g_end[0].u_tx.u_framer.choose_replay1) begin
+      chosen_open = 1'b1;
+      chosen_vc1  = g_end[0].u_tx.u_framer.choose_new1 || g_end[0].u_tx.u_framer.choose_replay1;
     end
 
     // Grants of this cycle count from the next column time on
@@ -1826,6 +1839,8 @@ module tb_link;
     aos_was_due    = 1'b0;
     extension_was_due = 1'b0;
     late_grants    = 0;
+    chosen_open    = 1'b0;
+    chosen_vc1     = 1'b0;
     vc1_seq_highest = -1;
     vc1_replayed   = 0;
     ecc_corrected_count = 0;
