@@ -423,14 +423,20 @@ arithmetic. Its cases are given in the next table.
        extended AOS. With four triggers ahead that is 6.14 us, and 6.60 us
        with six. The same gap can open between two VC1 TLPs of one burst.
      - serious
-     - The window of waiting VC1 TLPs ends only at a boundary where no
-       VC1 TLP is pending.
-     - Lane core unit test aos_late (both kinds of set due with the STP
-       offered 1 to 3 cycles late, and bursts with gaps) and its mutant
-       aos_window_closed_by_idle; the long peer trigger run.
-     - fixed in the lane unit; aos_late fails before the fix and passes
-       after it on seeds 1 and 15; the long peer trigger run (worst 4,776
-       ns) came before the fix and was not repeated
+     - The link layer keeps a TLP pending from its VC1 grant, or from its
+       choice of a TLP of either channel, until the lane unit takes the STP
+       column, and chooses no VC0 TLP while the lane unit reports a set due
+       or under way. The lane unit starts a set only with nothing pending,
+       or once six VC1 TLPs have gone in its window.
+     - Link unit test set_order (os_tx behind the link layer's transmit
+       side) and its mutants; lane core unit tests aos and aos_late and the
+       mutant aos_window_closed_by_idle; the short peer trigger run with 24
+       extended AOS rounds swept over 2.4 us.
+     - fixed in the link layer and the lane unit; set_order fails before
+       the fix and passes after it on seeds 1 and 2; the short trigger run
+       gives at most 5,276 ns before the fix and 2,860 ns after it; the
+       long peer trigger run (worst 4,776 ns) came before the fix and was
+       not repeated
    * - 2
      - The trigger budget assumes that egress VC1 TLPs never wait for the
        card's credits, and no document asks a card to advertise enough. A

@@ -354,8 +354,11 @@
     int           repeats_before;
     int           naks_before;
     string        names [3];
+    int           aos_sweep;
+    int           sweep_index;
 
     names = '{"plain", "Nak on the egress link", "extended AOS on the egress link"};
+    if (!$value$plusargs("peer_aos_sweep=%d", aos_sweep)) aos_sweep = 0;
     begin_test("peer triggers under load");
     peer_load_prepare(ok);
     if (ok) peer_load_rounds(ok);
@@ -379,6 +382,12 @@
         target = peer_round_targets[round_number];
         kind   = round_number % 4 == 1 ? 1 : round_number % 4 == 3 ? 2 : 0;
 
+        // The last aos_sweep rounds request an extended AOS and send the
+        // triggers at phases spread evenly over 2.4 us after the request,
+        // each in the middle of its step
+        sweep_index = round_number - (peer_round_targets.size() - aos_sweep);
+        if (sweep_index >= 0) kind = 2;
+
         // A random phase against the bulk TLPs on the wire
         phase_ns = int'($urandom_range(2000, 8000));
         #(phase_ns * 1ns);
@@ -397,7 +406,7 @@
           deadline = $time + 20 * US;
           while (link_model[target].parse != card_link_model::IN_TLP && $time < deadline) #(10ns);
           peer_force_aos_request(target);
-          phase_ns = int'($urandom_range(0, 1500));
+          phase_ns = sweep_index >= 0 ? (2 * sweep_index + 1) * 1200 / aos_sweep : int'($urandom_range(0, 1500));
           #(phase_ns * 1ns);
           aos_rounds++;
         end
