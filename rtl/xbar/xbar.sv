@@ -4,7 +4,9 @@
 
 module xbar
   import xbar_pkg::*;
-(
+#(
+  parameter int SWEEP_CYCLES = 71800
+) (
   input  logic                         core_clk,
   input  logic                         core_rst_n,
 
@@ -216,12 +218,15 @@ module xbar
   logic [TARGETS-1:0][2:0] schedule_ready;
   logic [TARGETS-1:0]      abandon;
   logic                    table_room;
+  logic [LINKS-1:0]        link_room;
 
-  // A read goes to a link only while its table has room
+  // A read goes to a link only while the shared table and the link's own
+  // share of it have room
   always_comb begin
     for (int s = 0; s < SOURCES; s++) source_kind[s] = source_desc[s].kind;
     schedule_ready = sink_ready;
-    for (int t = 0; t < LINKS; t++) schedule_ready[t][KIND_NP] = sink_ready[t][KIND_NP] && table_room;
+    for (int t = 0; t < LINKS; t++)
+      schedule_ready[t][KIND_NP] = sink_ready[t][KIND_NP] && table_room && link_room[t];
   end
 
   xbar_schedule u_schedule (
@@ -445,7 +450,7 @@ module xbar
   assign s1_counted = s1_source < 5'(LINKS) && s1_desc.kind == KIND_CPL;
   assign s1_read    = s1_desc.kind == KIND_NP && !s1_desc.vc;
 
-  xbar_table u_table (
+  xbar_table #(.SWEEP_CYCLES(SWEEP_CYCLES)) u_table (
     .core_clk,
     .core_rst_n,
     .look_valid         (s1_valid && !s1_deliver && (s1_counted || s1_read)),
@@ -468,6 +473,7 @@ module xbar
     .insert_lower       (read_lower(s2_desc)),
     .insert_dead        (requester_flushed(s2_desc.requester)),
     .room               (table_room),
+    .link_room,
     .down_event,
     .flushing           (flush[LINKS-1:0]),
     .abort_valid,

@@ -5,7 +5,9 @@
 module xbar_table
   import xbar_pkg::*;
 #(
-  parameter int ENTRIES = 16
+  parameter int ENTRIES      = 16,
+  parameter int SWEEP_CYCLES = 71800,
+  parameter int LINK_ENTRIES = 5
 ) (
   input  logic                   core_clk,
   input  logic                   core_rst_n,
@@ -36,12 +38,14 @@ module xbar_table
   input  logic [6:0]             insert_lower,
   input  logic                   insert_dead,
   output logic                   room,
+  output logic [LINKS-1:0]       link_room,
 
   // Link down
   input  logic [LINKS-1:0]       down_event,
   input  logic [LINKS-1:0]       flushing,
 
-  // Completer Abort of a live entry of a link that went down
+  // Completer Abort of a live entry of a link that went down or of a read
+  // that timed out
   output logic                   abort_valid,
   output logic [15:0]            abort_requester,
   output logic [7:0]             abort_tag,
@@ -73,6 +77,8 @@ module xbar_table
   logic [ENTRIES-1:0][7:0]   tag;
   logic [ENTRIES-1:0][7:0]   stamp;
   logic [7:0]                stamp_next;
+  logic [ENTRIES-1:0][1:0]   age;
+  logic [ENTRIES-1:0]        owed;
 
   logic [43:0]               entry_ram [ENTRIES];
   logic                      write_insert;
@@ -104,6 +110,7 @@ module xbar_table
   logic [ENTRIES-1:0] match;
   logic               lookup_active;
   logic [3:0]         found_index;
+  logic               found_owed;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -130,6 +137,7 @@ module xbar_table
     for (int i = 0; i < ENTRIES; i++) if (match[i]) found_index |= 4'(i);
     found      = |match;
     found_dead = |(match & dead);
+    found_owed = |(match & owed);
   end
 
   // ==========================================================================
@@ -175,6 +183,58 @@ module xbar_table
     end
   end
 
+  // Entries per link, live and dead, with the one being written. An output
+  // takes one transfer at a time, so its next read is checked only after
+  // this count holds the last one.
+  logic [LINKS-1:0][4:0] link_count;
+
+  always_comb begin
+    for (int n = 0; n < LINKS; n++) begin
+      link_count[n] = 5'(write_insert && write_link == 3'(n));
+      for (int i = 0; i < ENTRIES; i++) link_count[n] += 5'(valid[i] && link[i] == 3'(n));
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) link_room <= '0;
+    else for (int n = 0; n < LINKS; n++) link_room[n] <= link_count[n] < 5'(LINK_ENTRIES);
+  end
+
+  // ==========================================================================
+  // Sweep
+  // ==========================================================================
+  // Every SWEEP_CYCLES each entry's age goes up by one. The third sweep an
+  // entry meets times out a live entry and retires a dead one. A timed-out
+  // entry is dead at once and owed its answer, and a completion that meets
+  // it before the answer is discarded without being counted, so that the
+  // answer carries every byte still owed.
+  localparam int SWEEP_BITS = $clog2(SWEEP_CYCLES);
+
+  logic [SWEEP_BITS-1:0] sweep_count;
+  logic                  sweep;
+  logic [ENTRIES-1:0]    expire;
+  logic [ENTRIES-1:0]    sweep_retire;
+  logic [3:0]            owed_index;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sweep_count <= '0;
+      sweep       <= 1'b0;
+    end else begin
+      sweep       <= sweep_count == SWEEP_BITS'(SWEEP_CYCLES - 1);
+      sweep_count <= sweep_count == SWEEP_BITS'(SWEEP_CYCLES - 1) ? '0 : sweep_count + 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      expire[i]       = sweep && valid[i] && !dead[i] && age[i] == 2'd2;
+      sweep_retire[i] = sweep && valid[i] && dead[i] && !owed[i] && age[i] == 2'd2;
+    end
+    owed_index = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) if (owed[i]) owed_index = 4'(i);
+  end
+
   // ==========================================================================
   // Aborts
   // ==========================================================================
@@ -211,6 +271,8 @@ module xbar_table
   logic [3:0]       dead_retire_index;
   logic [2:0]       next_link;
   logic             next_found;
+  logic             walk_timeout;
+  logic             timeout_answered;
 
   always_comb begin
     next_found = 1'b0;
@@ -223,8 +285,8 @@ module xbar_table
     end
     scan_own    = valid[scan_index] && link[scan_index] == walk_link;
     judged_age  = scan_base - judged_stamp;
-    judged_best = judging && valid[judged_index] && link[judged_index] == walk_link && !dead[judged_index] &&
-                  (!best_valid || judged_age >= best_age);
+    judged_best = judging && valid[judged_index] && link[judged_index] == walk_link &&
+                  (!dead[judged_index] || owed[judged_index]) && (!best_valid || judged_age >= best_age);
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -251,23 +313,25 @@ module xbar_table
   // A dead entry met by the scan is retired a cycle later, from registers.
   // It cannot be chosen or reused in between, because it is dead and
   // still valid.
-  assign walk_retire = walk_state == WALK_ANSWER && abort_taken_seen;
+  assign walk_retire      = walk_state == WALK_ANSWER && abort_taken_seen && !walk_timeout;
+  assign timeout_answered = walk_state == WALK_ANSWER && abort_taken_seen && walk_timeout;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       dead_retire       <= 1'b0;
       dead_retire_index <= '0;
     end else begin
-      dead_retire       <= walk_state == WALK_SCAN && scan_own && dead[scan_index];
+      dead_retire       <= walk_state == WALK_SCAN && scan_own && dead[scan_index] && !owed[scan_index];
       dead_retire_index <= scan_index;
     end
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      walk_state <= WALK_IDLE;
-      pending    <= '0;
-      walk_link  <= '0;
+      walk_state   <= WALK_IDLE;
+      walk_timeout <= 1'b0;
+      pending      <= '0;
+      walk_link    <= '0;
       scan_index <= '0;
       best_valid <= 1'b0;
       best_index <= '0;
@@ -282,6 +346,7 @@ module xbar_table
       end
       unique case (walk_state)
         WALK_IDLE: begin
+          walk_timeout <= 1'b0;
           if (next_found) begin
             walk_state <= WALK_SCAN;
             walk_link  <= next_link;
@@ -289,6 +354,10 @@ module xbar_table
             scan_base  <= stamp_next;
             best_valid <= 1'b0;
             best_age   <= '0;
+          end else if (|owed) begin
+            walk_state   <= WALK_ANSWER;
+            walk_timeout <= 1'b1;
+            best_index   <= owed_index;
           end
         end
         WALK_SCAN: begin
@@ -304,7 +373,11 @@ module xbar_table
           end
         end
         WALK_ANSWER: begin
-          if (abort_taken_seen) begin
+          // A timed-out entry that retires or loses its requester first is
+          // not answered
+          if (walk_timeout) begin
+            if (abort_taken_seen || !owed[best_index]) walk_state <= WALK_IDLE;
+          end else if (abort_taken_seen) begin
             walk_state <= WALK_SCAN;
             scan_index <= '0;
             scan_base  <= stamp_next;
@@ -319,7 +392,8 @@ module xbar_table
 
   // The RAM read port serves the lookup first and the walk when it is free
   assign ram_read_index   = lookup_active ? found_index : best_index;
-  assign abort_valid      = walk_state == WALK_ANSWER && !lookup_active && !abort_taken_seen;
+  assign abort_valid      = walk_state == WALK_ANSWER && !lookup_active && !abort_taken_seen &&
+                            (!walk_timeout || owed[best_index]);
   assign abort_requester  = ram_read_data[43:28];
   assign abort_tag        = ram_read_data[27:20];
   assign abort_byte_count = ram_read_data[18:7];
@@ -349,7 +423,7 @@ module xbar_table
       write_dead   <= 1'b0;
     end else begin
       write_insert <= insert;
-      write_update <= update;
+      write_update <= update && !found_owed;
       write_index  <= insert ? free_index : found_index;
       write_link   <= insert_link;
       write_dead   <= insert_dead;
@@ -384,6 +458,7 @@ module xbar_table
     if (write_retire) valid_next[write_index]       = 1'b0;
     if (dead_retire)  valid_next[dead_retire_index] = 1'b0;
     if (walk_retire)  valid_next[best_index]        = 1'b0;
+    valid_next &= ~sweep_retire;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -391,14 +466,27 @@ module xbar_table
       valid      <= '0;
       dead       <= '0;
       stamp_next <= '0;
+      age        <= '0;
+      owed       <= '0;
     end else begin
       valid <= valid_next;
       if (write_insert) begin
         dead[write_index] <= write_dead || |(link_bit(insert_data[43:36]) & down_event);
         stamp_next        <= stamp_next + 8'd1;
       end
-      for (int i = 0; i < ENTRIES; i++)
-        if (valid[i] && |(requester_link[i] & down_event)) dead[i] <= 1'b1;
+      for (int i = 0; i < ENTRIES; i++) begin
+        logic requester_down;
+        requester_down = |(requester_link[i] & down_event);
+        if ((valid[i] && requester_down) || expire[i]) dead[i] <= 1'b1;
+
+        // A dead entry answered at its timeout retires two sweeps later
+        if (write_insert && write_index == 4'(i))           age[i] <= '0;
+        else if (timeout_answered && best_index == 4'(i))   age[i] <= 2'd1;
+        else if (sweep && valid[i] && !owed[i] && age[i] != 2'd2) age[i] <= age[i] + 2'd1;
+
+        owed[i] <= (owed[i] || expire[i]) && valid_next[i] && !requester_down &&
+                   !(timeout_answered && best_index == 4'(i));
+      end
     end
   end
 

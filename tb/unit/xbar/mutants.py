@@ -103,6 +103,18 @@ VARIANTS = [
     ("counter_wraps", "xbar_regs.sv",
      "else if (counted[i] && ~&count[i])   count[i] <= count[i] + 16'd1;",
      "else if (counted[i])                 count[i] <= count[i] + 16'd1;"),
+    ("no_link_share", "xbar.sv",
+     "schedule_ready[t][KIND_NP] = sink_ready[t][KIND_NP] && table_room && link_room[t];",
+     "schedule_ready[t][KIND_NP] = sink_ready[t][KIND_NP] && table_room;"),
+    ("no_timeout", "xbar_table.sv",
+     "expire[i]       = sweep && valid[i] && !dead[i] && age[i] == 2'd2;",
+     "expire[i]       = 1'b0;"),
+    ("dead_never_retires", "xbar_table.sv",
+     "sweep_retire[i] = sweep && valid[i] && dead[i] && !owed[i] && age[i] == 2'd2;",
+     "sweep_retire[i] = 1'b0;"),
+    ("timeout_answer_lost", "xbar_table.sv",
+     "(!walk_timeout || owed[best_index]);",
+     "!walk_timeout;"),
 ]
 
 

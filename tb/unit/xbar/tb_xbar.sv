@@ -17,6 +17,11 @@ module tb_xbar;
   // 0.2 us of the trigger budget at 72 MHz
   localparam int TRIGGER_CYCLES = 14;
 
+  // Table sweep shortened from 1 ms, long enough that no other test keeps a
+  // read outstanding over two sweeps
+  localparam int SWEEP_CYCLES = 20000;
+  localparam int LINK_ENTRIES = 5;
+
   localparam int COUNT_NO_ROUTE    = 0;
   localparam int COUNT_UNSUPPORTED = 1;
   localparam int COUNT_DOWN        = 2;
@@ -60,7 +65,7 @@ module tb_xbar;
   logic                         reg_ack;
   logic [31:0]                  reg_rdata;
 
-  xbar u_xbar (.*);
+  xbar #(.SWEEP_CYCLES(SWEEP_CYCLES)) u_xbar (.*);
 
   // ==========================================================================
   // Transfers
@@ -84,6 +89,7 @@ module tb_xbar;
     int lower;
     int rank;
     bit dead;
+    int made;
   endclass
 
   // Arrays of queues are held in objects, because Verilator loses pushes to
@@ -260,10 +266,12 @@ module tb_xbar;
   int      ready_percent[PORTS][2][3];
   int      gap_percent = 0;
   bit      cards_answer = 1'b1;
+  bit      card_lost[PORTS];
   int          card_pieces[PORTS];
   TransferList card_owes[PORTS];
   ReadEntry    reads[int];
   int          read_rank = 0;
+  int          lost_made[int];
   int      trigger_latency_worst = 0;
 
   task automatic fail(input string text);
@@ -527,7 +535,18 @@ module tb_xbar;
     entry.lower     = owed.lower;
     entry.rank      = read_rank++;
     entry.dead      = 1'b0;
+    entry.made      = cycle;
     reads[read_key(request)] = entry;
+
+    // A card whose completions are all lost: the read times out in the
+    // crossbar and is answered with Completer Abort, and its entry is dead
+    if (card_lost[link]) begin
+      lost_made[read_key(request)] = cycle;
+      entry.dead = 1'b1;
+      count_expected[COUNT_ABORTED]++;
+      expect_answer(request, 4, owed.remaining == 4096 ? 0 : owed.remaining, owed.lower);
+      return;
+    end
     card_send(link, owed, card_pieces[link]);
     if (owed.remaining > 0) card_owes[link].push(owed);
   endtask
@@ -672,12 +691,14 @@ module tb_xbar;
     gap_percent  = 0;
     cards_answer = 1'b1;
     reads.delete();
+    lost_made.delete();
     abort_rank.delete();
     read_rank = 0;
     for (int p = 0; p < PORTS; p++) begin
       vc1_credit[p]      = 1;
       vc1_outstanding[p] = 0;
       card_pieces[p]     = -1;
+      card_lost[p]       = 1'b0;
       card_owes[p].clear();
       for (int c = 0; c < 2; c++) begin
         accepted_order[p][c] = 0;
@@ -1244,12 +1265,116 @@ module tb_xbar;
     if (reads_delivered() != 14) fail($sformatf("full_table: %0d of 14 reads handed over", reads_delivered()));
   endtask
 
-  // 250 reads are answered at once, so the next ten, which card 1 keeps,
+  // Card 2 loses every completion it owes card 0 while card 1 reads card 3,
+  // which answers. Card 2's table holds at most five entries, so card 1's
+  // reads go on. Each lost read is answered with Completer Abort two to
+  // three sweeps after its entry was made, a late completion of a timed-out
+  // read is discarded and counted, and the dead entries retire, which lets
+  // card 0's later reads reach card 2.
+  localparam int LOST_READS    = 12;
+  localparam int ANSWER_CYCLES = 200;
+
+  int last_sweep = 0;
+
+  always @(posedge core_clk) if (u_xbar.u_table.sweep) last_sweep <= cycle;
+
+  function automatic int reads_from(input int link, input int requester);
+    int count = 0;
+    foreach (arrivals[link][0].items[k])
+      if (arrivals[link][0].items[k].desc.kind == 2'(NP) && arrivals[link][0].items[k].port == requester) count++;
+    return count;
+  endfunction
+
+  task automatic test_lost_completions();
+    int      start;
+    int      spent;
+    int      aborts;
+    int      answer_worst;
+    Transfer first;
+    start_test("lost_completions");
+    start = cycle;
+    card_lost[2] = 1'b1;
+    for (int k = 0; k < LOST_READS; k++) begin
+      source_queue[0][0][NP].push(make_read(0, window_base[2] + 64'h1000 * k + 64'h24, 4, 4'hE, 4'h3, k));
+      source_queue[1][0][NP].push(make_read(1, window_base[3] + 64'h1000 * k, 16, 4'hF, 4'hF, k));
+      repeat (100) @(posedge core_clk);
+    end
+    repeat (400) @(posedge core_clk);
+
+    // Before any entry can time out
+    $display("  by cycle %0d: %0d reads of card 1 at card 3, %0d of card 0 at card 2", cycle - start,
+             reads_from(3, 1), reads_from(2, 0));
+    checks++;
+    if (cycle - start >= 2 * SWEEP_CYCLES) fail("lost_completions: the reads took too long to check the cap");
+    checks++;
+    if (reads_from(3, 1) != LOST_READS || expected[1][0].size() != 0)
+      fail($sformatf("lost_completions: %0d of %0d reads of card 1 handed to card 3 and answered", reads_from(3, 1),
+                     LOST_READS));
+    checks++;
+    if (reads_from(2, 0) != LINK_ENTRIES)
+      fail($sformatf("lost_completions: %0d reads held by card 2, %0d expected", reads_from(2, 0), LINK_ENTRIES));
+
+    // A late completion of the first read answered, inside its dead time
+    spent = 0;
+    while (arrivals[0][0].size() == 0 && spent < 4 * SWEEP_CYCLES) begin
+      @(posedge core_clk);
+      spent++;
+    end
+    checks++;
+    if (arrivals[0][0].size() == 0) fail("lost_completions: no read of card 0 answered");
+    else begin
+      desc_t request;
+      first             = arrivals[0][0].items[0];
+      request           = '0;
+      request.requester = first.desc.requester;
+      request.tag       = first.desc.tag;
+      source_queue[2][0][CPL].push(make_completion(2, 0, request, 13, 7'h25, 13, 0));
+    end
+
+    settle(20 * SWEEP_CYCLES);
+    finish_test("lost_completions");
+
+    // Every read of card 0 answered at its timeout, with its bytes
+    aborts       = 0;
+    answer_worst = 0;
+    foreach (arrivals[0][0].items[k]) begin
+      Transfer item = arrivals[0][0].items[k];
+      int      key;
+      int      latency;
+      int      since;
+      key = read_key(item.desc);
+      checks++;
+      if (item.desc.status != 3'b100 || !lost_made.exists(key)) begin
+        fail("lost_completions: card 0 received an answer that is not a timeout");
+        continue;
+      end
+      aborts++;
+      latency = item.arrived_at - lost_made[key];
+      since   = ((item.arrived_at - last_sweep) % SWEEP_CYCLES + SWEEP_CYCLES) % SWEEP_CYCLES;
+      if (since > answer_worst) answer_worst = since;
+      if (latency < 2 * SWEEP_CYCLES - 10 || latency > 3 * SWEEP_CYCLES + ANSWER_CYCLES)
+        fail($sformatf("lost_completions: read tag %02h answered %0d cycles after its entry", item.desc.tag, latency));
+    end
+    $display("  %0d reads of card 0 answered with Completer Abort, the last %0d cycles after its sweep", aborts,
+             answer_worst);
+    checks++;
+    if (aborts != LOST_READS || reads_from(2, 0) != LOST_READS)
+      fail($sformatf("lost_completions: %0d answers and %0d reads at card 2, %0d expected", aborts,
+                     reads_from(2, 0), LOST_READS));
+
+    // The dead entries retire two sweeps after their answers
+    repeat (2 * SWEEP_CYCLES + 10) @(posedge core_clk);
+    checks++;
+    if (u_xbar.u_table.valid != '0) fail($sformatf("lost_completions: entries %04h never retired",
+                                                   u_xbar.u_table.valid));
+  endtask
+
+  // 253 reads are answered at once, so the next five, which card 1 keeps,
   // take stamps on both sides of the wrap. Their aborts must still follow
   // commit order.
   task automatic test_stamp_wrap();
     start_test("stamp_wrap");
-    for (int k = 0; k < 250; k++) begin
+    for (int k = 0; k < 253; k++) begin
       int requester;
       requester = k % PORTS;
       source_queue[requester][0][NP].push(
@@ -1264,18 +1389,19 @@ module tb_xbar;
     finish_test("stamp_wrap");
     check_abort_order();
     checks++;
-    if (count_expected[COUNT_ABORTED] != 10)
-      fail($sformatf("stamp_wrap: %0d aborts in the model, 10 expected", count_expected[COUNT_ABORTED]));
+    if (count_expected[COUNT_ABORTED] != LINK_ENTRIES)
+      fail($sformatf("stamp_wrap: %0d aborts in the model, %0d expected", count_expected[COUNT_ABORTED],
+                     LINK_ENTRIES));
   endtask
 
-  // Card 2 keeps six reads of the host while other cards answer a stream of
+  // Card 2 keeps five reads of the host while other cards answer a stream of
   // reads, so entries are made while the link-down walk of link 2 runs. The
   // aborts, all to the host, must still follow commit order.
   task automatic test_walk_under_load();
     int ports[5] = '{0, 1, 3, 4, HOST};
     start_test("walk_under_load");
     card_pieces[2] = 0;
-    for (int k = 0; k < 6; k++)
+    for (int k = 0; k < LINK_ENTRIES; k++)
       source_queue[HOST][0][NP].push(make_read(HOST, window_base[2] + 64'h1000 * k + 64'h20, 4, 4'hF, 4'hF, 100 + k));
     settle(20000);
     for (int k = 0; k < 400; k++) begin
@@ -1291,8 +1417,9 @@ module tb_xbar;
     finish_test("walk_under_load");
     check_abort_order();
     checks++;
-    if (count_expected[COUNT_ABORTED] != 6)
-      fail($sformatf("walk_under_load: %0d aborts in the model, 6 expected", count_expected[COUNT_ABORTED]));
+    if (count_expected[COUNT_ABORTED] != LINK_ENTRIES)
+      fail($sformatf("walk_under_load: %0d aborts in the model, %0d expected", count_expected[COUNT_ABORTED],
+                     LINK_ENTRIES));
   endtask
 
   // More than 65,535 posted writes without a route: the counter stops at
@@ -1359,6 +1486,7 @@ module tb_xbar;
     test_dead_hold();
     test_two_links_down();
     test_full_table();
+    test_lost_completions();
     test_stamp_wrap();
     test_walk_under_load();
     test_saturation();
