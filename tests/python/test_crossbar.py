@@ -221,3 +221,50 @@ class DeadEntryTest(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+class TimeoutTest(unittest.TestCase):
+    """A read whose completions are lost times out at the third sweep."""
+
+    STEPS = """
+10 read 0 0 0x12000024 13 4
+20 completion 2 0 0x0100 4 3 0x7
+30 sweep
+40 sweep
+"""
+
+    def test_live_entry_kept_for_two_sweeps(self):
+        crossbar = model(self.STEPS)
+        self.assertEqual(len(pieces(crossbar, 0)), 1)
+        self.assertFalse(crossbar.links[2].table[(0x0100, 4)].dead)
+
+    def test_third_sweep_answers_bytes_owed(self):
+        crossbar = model(self.STEPS + "50 sweep\n")
+        answer = pieces(crossbar, 0)[-1]
+        self.assertEqual((answer.tag, answer.status, answer.byte_count, answer.lower_address),
+                         (4, STATUS_CA, 10, 0x27))
+        self.assertTrue(crossbar.links[2].table[(0x0100, 4)].dead)
+
+    def test_late_completion_discarded(self):
+        crossbar = model(self.STEPS + "50 sweep\n60 completion 2 0 0x0100 4 10 0x8\n")
+        self.assertEqual(crossbar.counters["dead_completion"], 1)
+        self.assertEqual(len(pieces(crossbar, 0)), 2)
+
+    def test_same_tag_held_until_retired(self):
+        steps = self.STEPS + "50 sweep\n60 read 0 0 0x13000000 4 4\n70 sweep\n"
+        crossbar = model(steps)
+        self.assertEqual(pieces(crossbar, 3), [])
+        crossbar = model(steps + "80 sweep\n")
+        self.assertNotIn((0x0100, 4), crossbar.links[2].table)
+        self.assertEqual(len(pieces(crossbar, 3)), 1)
+
+    def test_dead_entry_retires_at_third_sweep(self):
+        crossbar = model("""
+10 read 1 0 0x14000000 64 9
+20 linkdown 1
+30 sweep
+40 sweep
+50 sweep
+""")
+        self.assertEqual(crossbar.links[4].table, {})
+        self.assertEqual(crossbar.counters["unexpected_completion"], 0)

@@ -67,6 +67,14 @@ class Crossbar:
         self._retry_held()
         self.settle()
 
+    def sweep(self):
+        """One sweep of the tables: timed-out reads answered, dead entries retired."""
+        for link in self.links:
+            for answer in link.sweep():
+                self._deliver(answer)
+        self._retry_held()
+        self.settle()
+
     # transfers from the stimulus
 
     def submit(self, source, transfer):

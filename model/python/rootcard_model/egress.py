@@ -26,6 +26,8 @@ class QueueEntry:
     epoch: int
     order: int
     dead: bool = False
+    age: int = 0
+    tracked: bool = True
 
 
 @dataclass
@@ -36,6 +38,7 @@ class TableEntry:
     outstanding: int
     lower_address: int
     dead: bool = False
+    age: int = 0
 
 
 @dataclass
@@ -129,11 +132,45 @@ class EgressLink:
             if is_dead(entry.transfer.requester):
                 entry.dead = True
 
+    def sweep(self):
+        """Age every entry, queued requests included, by one sweep.
+
+        The third sweep that an entry meets times out a live entry, which is
+        marked dead and answered with Completer Abort for its bytes
+        outstanding, and retires a dead one. A timed-out entry retires at
+        the second sweep after its answer. Returns the answers.
+        """
+        answers = []
+        for key, entry in list(self.table.items()):
+            if entry.age < 2:
+                entry.age += 1
+            elif entry.dead:
+                del self.table[key]
+            else:
+                request = Tlp(vc=entry.vc, kind=NONPOSTED, length=1,
+                              requester=entry.requester, tag=entry.tag, with_data=False)
+                answers.append(error_completion(request, STATUS_CA, entry.outstanding,
+                                                entry.lower_address))
+                entry.dead = True
+                entry.age = 1
+        for entry in self.queues[0][NONPOSTED] + self.queues[1][NONPOSTED]:
+            if not entry.tracked:
+                continue
+            if entry.age < 2:
+                entry.age += 1
+            elif entry.dead:
+                entry.tracked = False
+            else:
+                answers.append(error_completion(entry.transfer, STATUS_CA))
+                entry.dead = True
+                entry.age = 1
+        return answers
+
     def dead_match(self, requester, tag):
         entry = self.table.get((requester, tag))
         if entry is not None and entry.dead:
             return True
-        return any(queued.dead and queued.transfer.requester == requester
+        return any(queued.dead and queued.tracked and queued.transfer.requester == requester
                    and queued.transfer.tag == tag
                    for queued in self.queues[0][NONPOSTED] + self.queues[1][NONPOSTED])
 
@@ -224,7 +261,7 @@ class EgressLink:
 
         self._send(vc, piece)
 
-        if kind == NONPOSTED:
+        if kind == NONPOSTED and entry.tracked:
             key = (piece.requester, piece.tag)
             if key in self.table:
                 raise ModelError(f"link {self.port}: requester {piece.requester:04X} "
@@ -232,7 +269,7 @@ class EgressLink:
             self.table[key] = TableEntry(
                 piece.requester, piece.tag, vc,
                 request_byte_count(piece.length, piece.first_be, piece.last_be),
-                (piece.address + first_byte_offset(piece.first_be)) & 0x7F, entry.dead)
+                (piece.address + first_byte_offset(piece.first_be)) & 0x7F, entry.dead, entry.age)
         if vc == 1:
             self.release(piece.source)
         return True

@@ -18,6 +18,7 @@ EVENTS = {
     "window": ("port", "base", "size"),
     "linkup": ("port", "mps"),
     "linkdown": ("port",),
+    "sweep": (),
     "weights": ("port", "vc0", "vc1"),
     "initfc": ("port", "vc", "kind", "header", "data"),
     "credit": ("port", "vc", "kind", "header", "data"),
@@ -165,6 +166,8 @@ def apply(crossbar, event):
         crossbar.link_up(_port(event), fields["mps"])
     elif name == "linkdown":
         crossbar.link_down(_port(event))
+    elif name == "sweep":
+        crossbar.sweep()
     elif name == "weights":
         crossbar.links[_port(event)].set_weights(fields["vc0"], fields["vc1"])
     elif name == "initfc":
