@@ -446,11 +446,34 @@ outstanding or the completion has an error status. A completion that
 matches no entry is dropped and counted.
 
 The five tables share 16 entries. An entry is made when a read is handed to
-its output, so a read still in the assembler's queue has one, and a read is
-handed to a link only while more than six entries are free. A completion
-is counted against its entry when the crossbar routes it, a few cycles
-after it leaves the receive queue, and the bytes it carries are its Byte
-Count, or its DWs less the offset of its first byte when that is smaller.
+its output, so a read still in the assembler's queue has one. A read is
+handed to a link only while more than six entries are free and the link's
+own table holds fewer than five entries, live or dead. A read that waits
+for room waits at its input as in section 2.3. A completion is counted
+against its entry when the crossbar routes it, a few cycles after it leaves
+the receive queue, and the bytes it carries are its Byte Count, or its DWs
+less the offset of its first byte when that is smaller.
+
+Every entry has an age, which a sweep of the tables raises by one every
+71,800 core_clk cycles. The third sweep that an entry meets comes 143,601
+to 215,400 cycles (1.994 to 2.992 ms) after the entry was made. At that
+sweep a live entry times out. It is marked dead and answered with a
+Completer Abort completion for its bytes outstanding, with their Byte Count
+and Lower Address, through the answer register of section 2.5. A completion
+that meets it between the sweep and the answer is discarded without being
+counted against it, so the answer carries every byte still owed. The
+entries that time out at one sweep are answered one at a time in no set
+order, and every answer leaves the crossbar by cycle 216,000 (3.000 ms)
+while the requesters' outputs take them as they come. ABORTED counts them.
+
+A timed-out entry retires at the second sweep after its timeout, 143,600
+cycles (1.994 ms) later, and any other dead entry at the third sweep that it
+meets. Until then a completion that matches it is counted against it and
+discarded, and a request with its requester ID and tag is held at its
+input (section 2.5). A completion that comes after its entry retired is
+dropped as unexpected, or counted against a newer read of the same
+requester ID and tag to the same link, so a card must send every
+completion well within 2 ms of taking the read.
 
 2.5 Link Down
 ~~~~~~~~~~~~~
@@ -494,6 +517,9 @@ answers are at least 18 cycles apart. A read that was routed to the link
 but not yet handed to it is answered with Unsupported Request, as one that
 arrives later. The answers follow commit order while no entry of the link
 is older than 256 later reads, because the order is kept in 8-bit stamps.
+An entry of the link that has timed out and is still waiting for its answer
+(section 2.4) is answered by this walk like a live one. A timed-out entry
+whose requester's link goes down before the answer gets none.
 
 2.6 VC1 Credits and the Host Bridge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -635,7 +661,8 @@ Offset           Name                 Access  Fields
                                               was down
 6Ch              UNEXPECTED           RO      completions that matched no table entry
 70h              DEAD                 RO      completions discarded against a dead entry
-74h              ABORTED              RO      Completer Abort completions made
+74h              ABORTED              RO      Completer Abort completions made, at a
+                                              link-down or a read timeout
 ===============  ===================  ======  ==============================================
 
 The window registers read back what was written, with bits 11:0 of the low

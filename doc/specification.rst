@@ -747,8 +747,9 @@ A posted transfer or a completion at a crossbar input never waits for a
 non-posted request of the same input and channel, so the input's ready bits
 of those kinds never depend on whether its non-posted request can move. A
 non-posted request waits when its output's non-posted queue is full, when
-its output's table has no room, or when it matches a dead entry (section
-6.2), and the completions and posted transfers of its input pass it.
+the tables have no room for it (section 6.5), or when it matches a dead
+entry (section 6.2), and the completions and posted transfers of its input
+pass it.
 Posted transfers and completions of one input may keep their arrival order
 among themselves, because neither waits for a credit that a read holds. If
 an input moved all its kinds in arrival order instead, two slots that read
@@ -787,6 +788,62 @@ status. A completion that matches
 no entry is dropped and counted. A card discards every completion that it
 owes when its link goes down, because the root cannot tell a completion from
 before the link-down from the answer to a new request with the same tag.
+
+A completion that never arrives would hold its entry for good. The card may
+have lost the read or never answered it, or the root may have dropped the
+completion for a bad ECRC or as malformed, and the header of a dropped
+completion cannot be trusted to name its entry. Every entry therefore times
+out at the third sweep of the tables that it meets, is answered with
+Completer Abort and marked dead, and retires two sweeps later (Root Card
+Interfaces, section 2.4). The sweep period of 71,800 core_clk cycles is set
+by the bounds in the next table.
+
+=====================================  ========  ========  ===========================================
+Bound                                  Cycles    Time      Reason
+=====================================  ========  ========  ===========================================
+Earliest timeout after the entry       143,601   1.994 ms  above the host bridge's own timeout of 1 ms
+                                                           and the time a card takes to answer
+Latest timeout sweep after the entry   215,400   2.992 ms  three sweep periods
+Latest answer after the entry          216,000   3.000 ms  the host bridge may keep a timed-out tag in
+                                                           use until this answer arrives
+Dead time after the timeout            143,600   1.994 ms  a completion still in flight is discarded
+=====================================  ========  ========  ===========================================
+
+The 600 cycles between the latest sweep and 3.000 ms cover the answers of
+all 16 entries at one sweep. An answer takes about 8 cycles when its output
+is free, and five answers took 37 cycles in the crossbar unit testbench
+(test lost_completions).
+
+One output's table holds at most five entries, live or dead, so a faulty
+card holds no more than five of the 16. The reserve of six free entries
+(Root Card Interfaces, section 2.4) then leaves five for reads to the other
+links, which is what one healthy link needs to return 256-byte completions
+at its full rate. The read round trip of a 256-byte read, from its entry to
+its completion at the crossbar, is derived in the next table with the terms
+of section 9.4. The card's own turnaround is taken as none beyond its
+receive path and transmit queue.
+
+=====================================  =====
+Term                                   us
+=====================================  =====
+Transmit pipeline                      0.200
+Read request on the wire (30 bytes)    0.208
+Receive path and check at the card     0.450
+Wait at the card's transmitter         3.646
+Transmit pipeline of the card          0.200
+Completion on the wire                 1.979
+Receive path and check at the root     0.450
+Entry read out to the crossbar         1.514
+Round trip                             8.647
+=====================================  =====
+
+At full rate a link carries a 256-byte completion every 1.979 us, so 4.37
+reads must be outstanding. Five entries carry 5 x 256 bytes in 8.647 us,
+148 MB/s, above the 124.8 MB/s of section 9.2, and four would carry 118 MB/s.
+Longer reads need fewer entries, and shorter ones cannot reach full rate
+within the 16 entries in any case. Two faulty cards at once can hold ten
+entries, which leaves six free, and reads to the other cards then wait until
+those entries retire.
 
 
 7 Clock Domains and Resets
