@@ -71,6 +71,7 @@ module xbar_table
   logic [ENTRIES-1:0]        valid;
   logic [ENTRIES-1:0]        dead;
   logic [ENTRIES-1:0][2:0]   link;
+  logic [ENTRIES-1:0][LINKS-1:0] link_hot;
   logic [ENTRIES-1:0][LINKS-1:0] requester_link;
   logic [ENTRIES-1:0][2:0]   requester_port;
   logic [ENTRIES-1:0][15:0]  requester;
@@ -185,13 +186,18 @@ module xbar_table
 
   // Entries per link, live and dead, with the one being written. An output
   // takes one transfer at a time, so its next read is checked only after
-  // this count holds the last one.
-  logic [LINKS-1:0][4:0] link_count;
+  // this count holds the last one. The sums go by quarters as above.
+  logic [LINKS-1:0][4:0]      link_count;
+  logic [LINKS-1:0][3:0][2:0] link_quarter;
 
   always_comb begin
     for (int n = 0; n < LINKS; n++) begin
-      link_count[n] = 5'(write_insert && write_link == 3'(n));
-      for (int i = 0; i < ENTRIES; i++) link_count[n] += 5'(valid[i] && link[i] == 3'(n));
+      for (int q = 0; q < 4; q++)
+        link_quarter[n][q] = 3'(valid[4 * q] && link_hot[4 * q][n]) + 3'(valid[4 * q + 1] && link_hot[4 * q + 1][n]) +
+                             3'(valid[4 * q + 2] && link_hot[4 * q + 2][n]) +
+                             3'(valid[4 * q + 3] && link_hot[4 * q + 3][n]);
+      link_count[n] = (5'(link_quarter[n][0]) + 5'(link_quarter[n][1])) +
+                      (5'(link_quarter[n][2]) + 5'(link_quarter[n][3])) + 5'(write_insert && write_link == 3'(n));
     end
   end
 
@@ -493,6 +499,7 @@ module xbar_table
   always_ff @(posedge core_clk) begin
     if (write_insert) begin
       link[write_index]           <= write_link;
+      link_hot[write_index]       <= LINKS'(1) << write_link;
       requester_link[write_index] <= link_bit(insert_data[43:36]);
       requester_port[write_index] <= bus_port(insert_data[43:36]);
       requester[write_index]      <= insert_data[43:28];
