@@ -463,8 +463,9 @@ and Lower Address, through the answer register of section 2.5. A completion
 that meets it between the sweep and the answer is discarded without being
 counted against it, so the answer carries every byte still owed. The
 entries that time out at one sweep are answered one at a time in no set
-order, and every answer leaves the crossbar by cycle 216,000 (3.000 ms)
-while the requesters' outputs take them as they come. ABORTED counts them.
+order, and every answer leaves the crossbar within 216,000 cycles (3.000 ms)
+of its entry while the requesters' outputs take the answers as they come.
+ABORTED counts them.
 
 A timed-out entry retires at the second sweep after its timeout, 143,600
 cycles (1.994 ms) later, and any other dead entry at the third sweep that it
