@@ -246,7 +246,9 @@ module xbar_table
   // ==========================================================================
   // Each link seen down is walked alone once its input has been flushed.
   // A scan visits every entry of the link, retires the dead ones, and keeps
-  // the oldest live one, which is then answered and retired. An entry read
+  // the oldest live one, which is then answered and retired. An entry owed
+  // its timeout answer counts as live. Timed-out entries are answered
+  // between walks, lowest index first, and stay dead. An entry read
   // in one cycle is judged in the next, so the stamp select and the age
   // compare do not share a cycle. Ages are taken against the stamp count at
   // the start of the scan, because reads to other links go on being entered

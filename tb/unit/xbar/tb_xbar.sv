@@ -988,6 +988,11 @@ module tb_xbar;
   // A link seen down: requests to it are answered, the rest dropped, and
   // the transfers held at its own input are discarded
   int abort_rank[int];
+  int down_at = 0;
+
+  // Link-down aborts come from the walk, long before any read could time
+  // out: 16 entries at most, each after a scan of 18 cycles or so
+  localparam int ABORT_CYCLES = 2000;
 
   task automatic take_link_down(input int link);
     take_links_down(LINKS'(1) << link);
@@ -1005,6 +1010,7 @@ module tb_xbar;
     // The cards forget what they owe. A read whose requester is on a link
     // going down is dead, and each live read of a link going down is
     // answered with Completer Abort in commit order.
+    down_at = cycle;
     foreach (reads[key]) keys.push_back(key);
     keys.sort() with (reads[item].rank);
     foreach (keys[i]) begin
@@ -1065,6 +1071,8 @@ module tb_xbar;
         if (!abort_rank.exists(key)) fail("abort for a read that was not outstanding");
         else if (abort_rank[key] < last) fail($sformatf("output %0d: aborts out of commit order", p));
         else last = abort_rank[key];
+        if (item.arrived_at - down_at > ABORT_CYCLES)
+          fail($sformatf("output %0d: abort %0d cycles after the link went down", p, item.arrived_at - down_at));
       end
     end
   endtask
@@ -1396,14 +1404,27 @@ module tb_xbar;
 
   // Card 2 keeps five reads of the host while other cards answer a stream of
   // reads, so entries are made while the link-down walk of link 2 runs. The
-  // aborts, all to the host, must still follow commit order.
+  // aborts, all to the host, must still follow commit order. Reads that
+  // cards 3 and 4 keep take the low entries first, and card 3's are then
+  // answered, so the host's reads take entries spread over the table with
+  // consecutive stamps, and the walk judges them several cycles apart.
   task automatic test_walk_under_load();
     int ports[5] = '{0, 1, 3, 4, HOST};
     start_test("walk_under_load");
-    card_pieces[2] = 0;
+    for (int n = 2; n < 5; n++) card_pieces[n] = 0;
+    for (int k = 0; k < 3; k++)
+      source_queue[0][0][NP].push(make_read(0, window_base[3] + 64'h1000 * k, 1, 4'hF, 0, 200 + k));
+    for (int k = 0; k < 2; k++)
+      source_queue[1][0][NP].push(make_read(1, window_base[4] + 64'h1000 * k, 1, 4'hF, 0, 200 + k));
+    settle(20000);
+    card_pieces[3] = -1;
+    card_pay(3);
+    settle(20000);
     for (int k = 0; k < LINK_ENTRIES; k++)
       source_queue[HOST][0][NP].push(make_read(HOST, window_base[2] + 64'h1000 * k + 64'h20, 4, 4'hF, 4'hF, 100 + k));
     settle(20000);
+    card_pieces[4] = -1;
+    card_pay(4);
     for (int k = 0; k < 400; k++) begin
       int requester;
       int target;
