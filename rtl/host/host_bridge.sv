@@ -72,14 +72,19 @@ module host_bridge #(
   logic [7:0]       read_tag;
   logic             read_tag_busy;
   logic             read_table_full;
+  logic [7:0]       read_request_tag;
   logic             read_issue;
   logic [7:0]       lookup_tag;
   logic             lookup_hit;
+  logic             lookup_expired;
+  logic [7:0]       lookup_host_tag;
+  logic             lookup_taken;
   logic             retire;
   logic             timeout_valid;
   logic             timeout_ready;
   logic [7:0]       timeout_tag;
   logic [2:0]       reads_in_use;
+  logic [2:0]       reads_expired;
 
   logic             record_valid;
   logic             record_ready;
@@ -168,6 +173,7 @@ module host_bridge #(
     .read_tag,
     .read_tag_busy,
     .read_table_full,
+    .read_request_tag,
     .read_issue,
     .record_valid,
     .record_ready,
@@ -188,17 +194,24 @@ module host_bridge #(
   host_reads #(.TIMEOUT_CYCLES(TIMEOUT_CYCLES)) u_reads (
     .core_clk,
     .core_rst_n,
-    .issue_tag     (read_tag),
-    .issue         (read_issue),
-    .tag_busy      (read_tag_busy),
-    .full          (read_table_full),
+    .sequence_clear,
+    .issue_tag         (read_tag),
+    .tag_busy          (read_tag_busy),
+    .full              (read_table_full),
+    .request_tag       (read_request_tag),
+    .issue             (read_issue),
+    .issue_request_tag (src_desc[0][105:98]),
     .lookup_tag,
     .lookup_hit,
+    .lookup_expired,
+    .lookup_host_tag,
+    .lookup_taken,
     .retire,
     .timeout_valid,
     .timeout_ready,
     .timeout_tag,
-    .in_use        (reads_in_use)
+    .in_use            (reads_in_use),
+    .expired_in_use    (reads_expired)
   );
 
   host_tx #(.ACK_CYCLES(ACK_CYCLES)) u_tx (
@@ -214,6 +227,9 @@ module host_bridge #(
     .vc1_release_port,
     .lookup_tag,
     .lookup_hit,
+    .lookup_expired,
+    .lookup_host_tag,
+    .lookup_taken,
     .retire,
     .timeout_valid,
     .timeout_ready,
@@ -299,7 +315,7 @@ module host_bridge #(
           endcase
         end else begin
           unique case (reg_addr)
-            6'h01: reg_rdata <= {28'h0, vc1_held, reads_in_use};
+            6'h01: reg_rdata <= {25'h0, reads_expired, vc1_held, reads_in_use};
             6'h02: reg_rdata <= {expect_trigger, expect_bulk};
             6'h03: reg_rdata <= {sequence_trigger, sequence_bulk};
             6'h04: reg_rdata <= {host_acknowledge[15:0], host_acknowledge[31:16]};

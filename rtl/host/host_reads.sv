@@ -1,23 +1,31 @@
 // ============================================================================
-// host_reads.sv : outstanding host reads and their completion timeout
+// host_reads.sv : host reads, their MRd tags and completion timeout
 // ============================================================================
 
 module host_reads #(
   parameter int ENTRIES         = 4,
-  parameter int TIMEOUT_CYCLES  = 72_000
+  parameter int EXPIRED         = 4,
+  parameter int TIMEOUT_CYCLES  = 72_000,
+  parameter int FALLBACK_CYCLES = 360_000
 ) (
   input  logic       core_clk,
   input  logic       core_rst_n,
+  input  logic       sequence_clear,
 
   // issue, from the record executor
   input  logic [7:0] issue_tag,
-  input  logic       issue,
   output logic       tag_busy,
   output logic       full,
+  output logic [7:0] request_tag,
+  input  logic       issue,
+  input  logic [7:0] issue_request_tag,
 
   // completions
   input  logic [7:0] lookup_tag,
   output logic       lookup_hit,
+  output logic       lookup_expired,
+  output logic [7:0] lookup_host_tag,
+  input  logic       lookup_taken,
   input  logic       retire,
 
   // timeout records
@@ -25,88 +33,146 @@ module host_reads #(
   input  logic       timeout_ready,
   output logic [7:0] timeout_tag,
 
-  output logic [$clog2(ENTRIES+1)-1:0] in_use
+  output logic [$clog2(ENTRIES+1)-1:0]           in_use,
+  output logic [$clog2(ENTRIES+EXPIRED)-1:0]     expired_in_use
 );
 
-  localparam int INDEX_BITS = $clog2(ENTRIES);
+  // A timed-out read keeps its place, so reads wait while EXPIRED places hold
+  // timed-out reads and every outstanding read can still time out in place.
+  localparam int PLACES      = ENTRIES + EXPIRED - 1;
+  localparam int INDEX_BITS  = $clog2(PLACES);
+  localparam int COUNT_BITS  = $clog2(ENTRIES + EXPIRED);
 
-  logic [ENTRIES-1:0]       valid;
-  logic [ENTRIES-1:0][7:0]  tag;
-  logic [ENTRIES-1:0][8:0]  start;
-  logic [8:0]               now;
-  logic [7:0]               prescale;
-  logic [INDEX_BITS-1:0]    scan;
+  logic [PLACES-1:0]        held;
+  logic [PLACES-1:0]        expired;
+  logic [PLACES-1:0][7:0]   host_tag;
+  logic [PLACES-1:0][7:0]   read_tag;
   logic [INDEX_BITS-1:0]    free_index;
   logic [INDEX_BITS-1:0]    hit_index;
+  logic [INDEX_BITS-1:0]    taken_index;
+  logic [7:0]               next_tag;
+  logic                     next_tag_held;
+  logic [COUNT_BITS-1:0]    expired_count;
 
   // ==========================================================================
   // Lookups
   // ==========================================================================
   always_comb begin
-    tag_busy   = timeout_valid && timeout_tag == issue_tag;
-    lookup_hit = 1'b0;
-    hit_index  = '0;
-    free_index = '0;
-    full       = &valid;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (valid[entry] && tag[entry] == issue_tag) tag_busy = 1'b1;
-      if (valid[entry] && tag[entry] == lookup_tag) begin
-        lookup_hit = 1'b1;
-        hit_index  = INDEX_BITS'(entry);
+    tag_busy        = timeout_valid && timeout_tag == issue_tag;
+    lookup_hit      = 1'b0;
+    lookup_expired  = 1'b0;
+    lookup_host_tag = '0;
+    hit_index       = '0;
+    free_index      = '0;
+    next_tag_held   = 1'b0;
+    for (int place = PLACES - 1; place >= 0; place--) begin
+      if (held[place] && !expired[place] && host_tag[place] == issue_tag) tag_busy = 1'b1;
+      if (held[place] && read_tag[place] == next_tag) next_tag_held = 1'b1;
+      if (held[place] && read_tag[place] == lookup_tag) begin
+        lookup_hit      = !expired[place];
+        lookup_expired  = expired[place];
+        lookup_host_tag = host_tag[place];
+        hit_index       = INDEX_BITS'(place);
       end
-      if (!valid[entry]) free_index = INDEX_BITS'(entry);
+      if (!held[place]) free_index = INDEX_BITS'(place);
     end
   end
 
   always_comb begin
-    in_use = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) in_use += $bits(in_use)'(valid[entry]);
+    in_use        = '0;
+    expired_count = '0;
+    for (int place = 0; place < PLACES; place++) begin
+      in_use        += $bits(in_use)'(held[place] && !expired[place]);
+      expired_count += COUNT_BITS'(held[place] && expired[place]);
+    end
+  end
+
+  assign expired_in_use = expired_count;
+  assign request_tag    = next_tag;
+  assign full           = in_use == $bits(in_use)'(ENTRIES) || expired_count >= COUNT_BITS'(EXPIRED) ||
+                          next_tag_held;
+
+  // ==========================================================================
+  // MRd tags
+  // ==========================================================================
+  // Each MRd takes the tag after that of the one before, and a tag that a
+  // place still holds is passed over, one a cycle.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      next_tag <= '0;
+    end else if (sequence_clear) begin
+      next_tag <= '0;
+    end else if (issue) begin
+      next_tag <= issue_request_tag + 8'd1;
+    end else if (next_tag_held) begin
+      next_tag <= next_tag + 8'd1;
+    end
   end
 
   // ==========================================================================
   // Table and timeout scan
   // ==========================================================================
-  // Time is kept in ticks of 256 cycles, and a read times out once it has
-  // aged TIMEOUT_TICKS ticks, which is more than TIMEOUT_CYCLES and less than
-  // TIMEOUT_CYCLES + 512 cycles. The entry retires when its timeout is found,
-  // so later completions find no entry.
-  localparam int TIMEOUT_TICKS = (TIMEOUT_CYCLES + 255) / 256 + 1;
+  // Time is kept in ticks of 256 cycles. A read times out once it has aged
+  // TIMEOUT_TICKS ticks, more than TIMEOUT_CYCLES and less than
+  // TIMEOUT_CYCLES + 512 cycles, and a timed-out read is freed by its last
+  // completion or FALLBACK_TICKS ticks after its timeout.
+  localparam int TIMEOUT_TICKS  = (TIMEOUT_CYCLES + 255) / 256 + 1;
+  localparam int FALLBACK_TICKS = (FALLBACK_CYCLES + 255) / 256 + 1;
+  localparam int TIME_BITS      = $clog2(FALLBACK_TICKS + 1);
 
-  logic [8:0] age;
+  logic [PLACES-1:0][TIME_BITS-1:0] start;
+  logic [TIME_BITS-1:0]             now;
+  logic [7:0]                       prescale;
+  logic [INDEX_BITS-1:0]            scan;
+  logic [TIME_BITS-1:0]             age;
+  logic                             scan_shielded;
+
   assign age = now - start[scan];
+
+  // A place whose completion is taken or retired in this cycle is left to
+  // the next pass, so the completion's own outcome comes first.
+  assign scan_shielded = (lookup_taken && (lookup_hit || lookup_expired) && hit_index == scan) ||
+                         (retire && taken_index == scan);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      valid         <= '0;
-      tag           <= '0;
+      held          <= '0;
+      expired       <= '0;
+      host_tag      <= '0;
+      read_tag      <= '0;
       start         <= '0;
       now           <= '0;
       prescale      <= '0;
       scan          <= '0;
+      taken_index   <= '0;
       timeout_valid <= 1'b0;
       timeout_tag   <= '0;
     end else begin
       prescale <= prescale + 8'd1;
-      if (prescale == 8'hFF) now <= now + 9'd1;
+      if (prescale == 8'hFF) now <= now + 1'b1;
 
       if (timeout_valid && timeout_ready) timeout_valid <= 1'b0;
 
-      if (!timeout_valid) begin
-        scan <= (scan == INDEX_BITS'(ENTRIES - 1)) ? '0 : scan + 1'b1;
-        if (valid[scan] && age >= 9'(TIMEOUT_TICKS) &&
-            !(retire && lookup_hit && hit_index == scan)) begin
-          valid[scan]   <= 1'b0;
+      scan <= (scan == INDEX_BITS'(PLACES - 1)) ? '0 : scan + 1'b1;
+      if (held[scan] && !scan_shielded) begin
+        if (!expired[scan] && !timeout_valid && age >= TIME_BITS'(TIMEOUT_TICKS)) begin
+          expired[scan] <= 1'b1;
+          start[scan]   <= now;
           timeout_valid <= 1'b1;
-          timeout_tag   <= tag[scan];
+          timeout_tag   <= host_tag[scan];
         end
+        if (expired[scan] && age >= TIME_BITS'(FALLBACK_TICKS)) held[scan] <= 1'b0;
       end
 
-      if (retire && lookup_hit) valid[hit_index] <= 1'b0;
+      if (lookup_taken) taken_index <= hit_index;
+      if (retire) held[taken_index] <= 1'b0;
 
-      if (issue && !full) begin
-        valid[free_index] <= 1'b1;
-        tag[free_index]   <= issue_tag;
-        start[free_index] <= now;
+      if (issue) begin
+        held[free_index]     <= 1'b1;
+        expired[free_index]  <= 1'b0;
+        host_tag[free_index] <= issue_tag;
+        read_tag[free_index] <= issue_request_tag;
+        start[free_index]    <= now;
       end
     end
   end

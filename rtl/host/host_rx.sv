@@ -34,6 +34,7 @@ module host_rx (
   output logic [7:0]           read_tag,
   input  logic                 read_tag_busy,
   input  logic                 read_table_full,
+  input  logic [7:0]           read_request_tag,
   output logic                 read_issue,
 
   // records to the host
@@ -203,7 +204,7 @@ module host_rx (
     request_desc[139:130] = 10'(record_length);
     request_desc[129:126] = first_be;
     request_desc[125:122] = record_length == 9'd1 ? 4'h0 : last_be;
-    request_desc[105:98]  = record_tag;
+    request_desc[105:98]  = record_type == TYPE_MEM_READ ? read_request_tag : record_tag;
     request_desc[97:34]   = {word[0], word[1][31:2], 2'b00};
     request_desc[2:0]     = BRIDGE_PORT;
   end

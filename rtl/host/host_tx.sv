@@ -22,6 +22,9 @@ module host_tx #(
   // read table
   output logic [7:0]           lookup_tag,
   input  logic                 lookup_hit,
+  input  logic                 lookup_expired,
+  input  logic [7:0]           lookup_host_tag,
+  output logic                 lookup_taken,
   output logic                 retire,
   input  logic                 timeout_valid,
   output logic                 timeout_ready,
@@ -141,12 +144,13 @@ module host_tx #(
   assign cpl_error      = cpl_status != 3'b000;
   assign lookup_tag     = cpl_tag;
 
-  assign sop_taken  = writer == WRITER_IDLE && snk_valid[0] && snk_sop[0] && snk_ready[0][0];
+  assign sop_taken    = writer == WRITER_IDLE && snk_valid[0] && snk_sop[0] && snk_ready[0][0];
+  assign lookup_taken = sop_taken;
   assign cpl_accept = sop_taken && cpl_desc[144:143] == 2'b10 && lookup_hit &&
                       !(cpl_desc[141] && cpl_length > 11'(LARGEST_DATA));
 
-  assign cpl_header = cpl_error ? {TYPE_ERROR, cpl_tag, 8'h00, 8'h01}
-                                : {TYPE_MEM_DATA, cpl_tag, 8'h00, cpl_desc[141] ? cpl_length[7:0] : 8'h00};
+  assign cpl_header = cpl_error ? {TYPE_ERROR, lookup_host_tag, 8'h00, 8'h01}
+                                : {TYPE_MEM_DATA, lookup_host_tag, 8'h00, cpl_desc[141] ? cpl_length[7:0] : 8'h00};
   assign cpl_word   = cpl_error ? {16'h0, cpl_status == 3'b001 ? CAUSE_UNSUPPORTED : CAUSE_ABORT, TYPE_MEM_READ}
                                 : {cpl_status, 1'b0, cpl_desc[14:3], 9'h0, cpl_lower};
 
@@ -240,6 +244,7 @@ module host_tx #(
               event_request_dropped <= 1'b1;
             end else if (!cpl_accept) begin
               event_completion_dropped <= 1'b1;
+              retire                   <= lookup_expired && (cpl_final || cpl_error);
             end else begin
               retire      <= cpl_final || cpl_error;
               dropping    <= cpl_error;

@@ -620,16 +620,16 @@ module tb_host;
       fail("MWr data");
     wait_transfer(0, transfer);
     if (transfer.desc[144:143] !== 2'b01 || transfer.desc[141] !== 1'b0 || transfer.desc[139:130] !== 10'd32 ||
-        transfer.desc[105:98] !== 8'h22 || transfer.desc[97:34] !== 64'h1_0000_0040 || transfer.data.size() != 0)
+        transfer.desc[105:98] !== 8'h00 || transfer.desc[97:34] !== 64'h1_0000_0040 || transfer.data.size() != 0)
       fail($sformatf("MRd descriptor %h", transfer.desc));
 
     // Two completions of 64 bytes each
     payload_words.delete();
     for (int index = 0; index < 16; index++) payload_words.push_back(32'hA000_0000 + index);
-    crossbar_send(0, completion(8'h22, 3'b000, 128, 7'h40, 16), payload_words);
+    crossbar_send(0, completion(transfer.desc[105:98], 3'b000, 128, 7'h40, 16), payload_words);
     payload_words.delete();
     for (int index = 16; index < 32; index++) payload_words.push_back(32'hA000_0000 + index);
-    crossbar_send(0, completion(8'h22, 3'b000, 64, 7'h00, 16), payload_words);
+    crossbar_send(0, completion(transfer.desc[105:98], 3'b000, 64, 7'h00, 16), payload_words);
     wait_records(36);
     for (int piece = 0; piece < 2; piece++) begin
       expect_record(header(8'h83, 8'h22, 8'h00, 8'h10), "MEM_DATA header");
@@ -646,7 +646,7 @@ module tb_host;
     host_frame(0, 8'h00, 16'(bulk_sequence++), '{header(8'h03, 8'h23, 8'h0F, 8'h01), 32'h0, 32'h0000_1000});
     wait_transfer(0, transfer);
     payload_words.delete();
-    crossbar_send(0, completion(8'h23, 3'b001, 4, 7'h00, 0), payload_words);
+    crossbar_send(0, completion(transfer.desc[105:98], 3'b001, 4, 7'h00, 0), payload_words);
     wait_records(2);
     expect_record(header(8'h84, 8'h23, 8'h00, 8'h01), "ERROR header for UR");
     expect_record(32'h0000_0103, "ERROR status for UR");
@@ -814,7 +814,7 @@ module tb_host;
     wait_transfer(0, transfer);
     start_time = $time;
     payload_words = '{32'h1, 32'h2};
-    crossbar_send(0, completion(8'h71, 3'b000, 16, 7'h00, 2), payload_words);
+    crossbar_send(0, completion(transfer.desc[105:98], 3'b000, 16, 7'h00, 2), payload_words);
     wait_records(4);
     repeat (4) void'(host_records.pop_front());
     wait_records(2, TIMEOUT_CYCLES + 2_000);
@@ -824,7 +824,7 @@ module tb_host;
     expect_record(header(8'h84, 8'h71, 8'h00, 8'h01), "ERROR header for a timeout");
     expect_record(32'h0000_0703, "ERROR status for a timeout");
     payload_words = '{32'h3, 32'h4};
-    crossbar_send(0, completion(8'h71, 3'b000, 8, 7'h08, 2), payload_words);
+    crossbar_send(0, completion(transfer.desc[105:98], 3'b000, 8, 7'h08, 2), payload_words);
     cycles(100);
     collect_frames();
     if (host_records.size() != 0) fail("a completion after its timeout reached the host");
@@ -1007,7 +1007,7 @@ module tb_host;
         for (int piece = 0; piece < 16; piece++) begin
           payload_words.delete();
           for (int index = 0; index < 16; index++) payload_words.push_back(32'hD000_0000 + 16 * piece + index);
-          crossbar_send(0, completion(8'hD1, 3'b000, 1024 - 64 * piece, 7'(64 * piece), 16), payload_words);
+          crossbar_send(0, completion(transfer.desc[105:98], 3'b000, 1024 - 64 * piece, 7'(64 * piece), 16), payload_words);
         end
       end
       begin
@@ -1053,16 +1053,136 @@ module tb_host;
     wait_transfer(0, transfer);
     payload_words.delete();
     for (int index = 0; index < 65; index++) payload_words.push_back(32'hE000_0000 + index);
-    crossbar_send(0, completion(8'hD4, 3'b000, 512, 7'h00, 65), payload_words);
+    crossbar_send(0, completion(transfer.desc[105:98], 3'b000, 512, 7'h00, 65), payload_words);
     payload_words.delete();
     for (int index = 0; index < 64; index++) payload_words.push_back(32'hE100_0000 + index);
-    crossbar_send(0, completion(8'hD4, 3'b000, 256, 7'h00, 64), payload_words);
+    crossbar_send(0, completion(transfer.desc[105:98], 3'b000, 256, 7'h00, 64), payload_words);
     wait_records(66);
     expect_record(header(8'h83, 8'hD4, 8'h00, 8'h40), "MEM_DATA of 64 data words");
     expect_record({3'b000, 1'b0, 12'd256, 9'h0, 7'h00}, "completion word of 64 data words");
     for (int index = 0; index < 64; index++) expect_record(32'hE100_0000 + index, "data of 64 data words");
     check_register(8'h34, 32'h3, "COMPLETIONS_DROPPED after one of 65 DWs");
     $display("step frame buffer halves: errors %0d", errors);
+
+    // ------------------------------------------------------------------------
+    // Late completions of timed-out reads, and their TAGs used again
+    // ------------------------------------------------------------------------
+    // Two reads of card A (5000_0000h) and two of card C (7000_0000h) time
+    // out, and the host sends TAG 7Fh to card B (6000_0000h) and 7Eh to card
+    // A again. The late answers carry the tags of the old MRds.
+    begin
+      logic [7:0] late_tag [4];
+      logic [7:0] new_tag [2];
+      logic [7:0] timed_out [$];
+      logic [7:0] previous_tag;
+      int         skipped;
+      longint     timeout_seen;
+
+      host_frame(0, 8'h00, 16'(bulk_sequence++), '{header(8'h03, 8'h7F, 8'h0F, 8'h01), 32'h0, 32'h5000_0000,
+                                                    header(8'h03, 8'h7E, 8'hFF, 8'h02), 32'h0, 32'h5000_0100,
+                                                    header(8'h03, 8'h7D, 8'h0F, 8'h01), 32'h0, 32'h7000_0000,
+                                                    header(8'h03, 8'h7C, 8'h0F, 8'h01), 32'h0, 32'h7000_0100});
+      for (int index = 0; index < 4; index++) begin
+        wait_transfer(0, transfer);
+        late_tag[index] = transfer.desc[105:98];
+      end
+      wait_records(8, TIMEOUT_CYCLES + 2_000);
+      timeout_seen = $time;
+      for (int index = 0; index < 4; index++) begin
+        automatic logic [31:0] head = host_records.pop_front();
+        if (head[31:24] !== 8'h84 || head[15:0] !== 16'h0001) fail($sformatf("record %h for a timeout", head));
+        if (host_records.pop_front() !== 32'h0000_0703) fail("ERROR status of a timeout");
+        timed_out.push_back(head[23:16]);
+      end
+      timed_out.sort();
+      foreach (timed_out[index])
+        if (timed_out[index] !== 8'(8'h7C + index)) fail("timeouts of the four reads");
+      check_register(8'h04, 32'h0000_0040, "STATUS with four timed-out reads held");
+
+      host_frame(0, 8'h00, 16'(bulk_sequence++), '{header(8'h03, 8'h7F, 8'h0F, 8'h01), 32'h0, 32'h6000_0000,
+                                                    header(8'h03, 8'h7E, 8'h0F, 8'h01), 32'h0, 32'h5000_0200});
+      cycles(300);
+      if (xb_taken[0].size() != 0) fail("a read sent while four timed-out reads are held");
+
+      // Card C's last piece frees one place, and both reads leave
+      payload_words = '{32'hCCCC_0001};
+      crossbar_send(0, completion(late_tag[2], 3'b000, 4, 7'h00, 1), payload_words);
+      wait_transfer(0, transfer);
+      new_tag[0] = transfer.desc[105:98];
+      if (transfer.desc[97:34] !== 64'h6000_0000) fail("read of card B after a place was freed");
+      wait_transfer(0, transfer);
+      new_tag[1] = transfer.desc[105:98];
+      if (transfer.desc[97:34] !== 64'h5000_0200) fail("second read of card A after a place was freed");
+      foreach (new_tag[index])
+        if (new_tag[index] == late_tag[0] || new_tag[index] == late_tag[1] || new_tag[index] == late_tag[3])
+          fail($sformatf("MRd tag %h of a timed-out read still held", new_tag[index]));
+
+      // Card C answers its other read with a Completer Abort, and card A
+      // answers its first read, then the first piece of its second
+      payload_words.delete();
+      crossbar_send(0, completion(late_tag[3], 3'b100, 4, 7'h00, 0), payload_words);
+      payload_words = '{32'hAAAA_0001};
+      crossbar_send(0, completion(late_tag[0], 3'b000, 4, 7'h00, 1), payload_words);
+      payload_words = '{32'hAAAA_0002};
+      crossbar_send(0, completion(late_tag[1], 3'b000, 8, 7'h00, 1), payload_words);
+
+      // Card B answers 10 us later, then card A's new read
+      cycles(720);
+      payload_words = '{32'hBBBB_0001};
+      crossbar_send(0, completion(new_tag[0], 3'b000, 4, 7'h00, 1), payload_words);
+      payload_words = '{32'hAAAA_0003};
+      crossbar_send(0, completion(new_tag[1], 3'b000, 4, 7'h00, 1), payload_words);
+      wait_records(6);
+      expect_record(header(8'h83, 8'h7F, 8'h00, 8'h01), "MEM_DATA header of TAG 7Fh used again");
+      expect_record({3'b000, 1'b0, 12'd4, 9'h0, 7'h00}, "completion word of TAG 7Fh used again");
+      expect_record(32'hBBBB_0001, "MEM_DATA of TAG 7Fh holds card B's bytes");
+      expect_record(header(8'h83, 8'h7E, 8'h00, 8'h01), "MEM_DATA header of TAG 7Eh used again");
+      expect_record({3'b000, 1'b0, 12'd4, 9'h0, 7'h00}, "completion word of TAG 7Eh used again");
+      expect_record(32'hAAAA_0003, "MEM_DATA of TAG 7Eh holds the new read's bytes");
+      check_register(8'h30, 32'h5, "READ_TIMEOUTS after four more");
+      check_register(8'h34, 32'h7, "COMPLETIONS_DROPPED after four late answers");
+      check_register(8'h04, 32'h0000_0010, "STATUS with one timed-out read still owed bytes");
+
+      // The MRd tags count on and pass over the tag still held, through a
+      // whole turn of 256
+      previous_tag = new_tag[1];
+      skipped = 0;
+      for (int frame_index = 0; frame_index < 65; frame_index++) begin
+        host_frame(0, 8'h00, 16'(bulk_sequence++), '{header(8'h03, 8'h61, 8'h0F, 8'h01), 32'h0, 32'h5000_1000,
+                                                      header(8'h03, 8'h62, 8'h0F, 8'h01), 32'h0, 32'h5000_1004,
+                                                      header(8'h03, 8'h63, 8'h0F, 8'h01), 32'h0, 32'h5000_1008,
+                                                      header(8'h03, 8'h64, 8'h0F, 8'h01), 32'h0, 32'h5000_100C});
+        for (int index = 0; index < 4; index++) begin
+          wait_transfer(0, transfer);
+          if (transfer.desc[105:98] == late_tag[1]) fail($sformatf("MRd tag %h still held", late_tag[1]));
+          if (transfer.desc[105:98] != previous_tag + 8'd1) begin
+            skipped++;
+            if (transfer.desc[105:98] != previous_tag + 8'd2 || previous_tag + 8'd1 != late_tag[1])
+              fail($sformatf("MRd tag %h after %h", transfer.desc[105:98], previous_tag));
+          end
+          previous_tag = transfer.desc[105:98];
+          payload_words = '{32'h6100_0000 + 32'(index)};
+          crossbar_send(0, completion(transfer.desc[105:98], 3'b000, 4, 7'h00, 1), payload_words);
+        end
+        wait_records(12);
+        for (int index = 0; index < 4; index++) begin
+          expect_record(header(8'h83, 8'(8'h61 + index), 8'h00, 8'h01), "MEM_DATA through a turn of tags");
+          void'(host_records.pop_front());
+          expect_record(32'h6100_0000 + 32'(index), "data through a turn of tags");
+        end
+      end
+      if (skipped != 1) fail($sformatf("%0d tags passed over in a turn", skipped));
+
+      // A timed-out read that is never answered in full is freed 360,192 to
+      // 360,460 cycles after its timeout, which came before its record
+      if (($time - timeout_seen) / 14 > 350_000) fail("turn of tags too long for the 5 ms check");
+      cycles(359_000 - int'(($time - timeout_seen) / 14));
+      check_register(8'h04, 32'h0000_0010, "STATUS before the 5 ms of a timed-out read");
+      cycles(1_700);
+      check_register(8'h04, 32'h0, "STATUS after the 5 ms of a timed-out read");
+      check_register(8'h34, 32'h7, "COMPLETIONS_DROPPED after the turn of tags");
+    end
+    $display("step late completions: errors %0d", errors);
 
     // ------------------------------------------------------------------------
     // HOST_ADDRESS written, and the sequence spaces cleared
@@ -1088,6 +1208,15 @@ module tb_host;
     expect_record(header(8'h81, 8'hE1, 8'h00, 8'h01), "REG_DATA after a clear");
     expect_record(32'h0000_0140, "REG_DATA address after a clear");
     expect_record(32'hCAFE_0001, "REG_DATA data after a clear");
+    host_frame(0, 8'h00, 16'(bulk_sequence++), '{header(8'h03, 8'hE2, 8'h0F, 8'h01), 32'h0, 32'h5000_2000});
+    wait_transfer(0, transfer);
+    if (transfer.desc[105:98] !== 8'h00) fail($sformatf("MRd tag %h after a clear", transfer.desc[105:98]));
+    payload_words = '{32'hE2E2_E2E2};
+    crossbar_send(0, completion(transfer.desc[105:98], 3'b000, 4, 7'h00, 1), payload_words);
+    wait_records(3);
+    expect_record(header(8'h83, 8'hE2, 8'h00, 8'h01), "MEM_DATA header after a clear");
+    void'(host_records.pop_front());
+    expect_record(32'hE2E2_E2E2, "MEM_DATA data after a clear");
     $display("step sequence clear: errors %0d", errors);
 
     // ------------------------------------------------------------------------
@@ -1157,7 +1286,7 @@ module tb_host;
   end
 
   initial begin
-    #(14 * 400_000);
+    #(14 * 1_000_000);
     $display("FAIL host bridge: time-out");
     $finish;
   end
