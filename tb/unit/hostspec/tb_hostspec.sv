@@ -475,7 +475,13 @@ module tb_hostspec;
     bit [31:0]   data[256];
     longint      sop_cycle;
     longint      eop_cycle;
+    int          mrd_number;
   } transfer_t;
+
+  // MRds taken since the last core reset or CONTROL write, and the tag of
+  // each host read's MRd, which its completions carry
+  int         mrds_taken = 0;
+  bit [7:0]   mrd_tag_of [bit [7:0]];
 
   transfer_t  taken[2][$];
   transfer_t  building[2];
@@ -498,6 +504,7 @@ module tb_hostspec;
       if (!core_rst_n) begin
         src_held[v] <= 1'b0;
         src_busy[v] <= 1'b0;
+        mrds_taken = 0;
         continue;
       end
       if (src_held[v] && (!src_valid[v] || src_desc[v] != src_desc_held[v] || src_kind[v] != src_kind_held[v]
@@ -517,6 +524,8 @@ module tb_hostspec;
           building[v].desc = src_desc[v];
           building[v].count = 0;
           building[v].sop_cycle = cycle;
+          building[v].mrd_number = mrds_taken;
+          if (v == 0 && src_kind[v] == 2'b01) mrds_taken++;
           if (src_desc[v][144:143] != src_kind[v]) fail("descriptor kind differs from xb_kind");
         end else begin
           if (!src_busy[v]) fail($sformatf("VC%0d data cycle without a descriptor", v));
@@ -591,7 +600,7 @@ module tb_hostspec;
     desc[141]     = length_dw > 0;
     desc[139:130] = 10'(length_dw);
     desc[121:106] = 16'h0000;
-    desc[105:98]  = tag;
+    desc[105:98]  = mrd_tag_of.exists(tag) ? mrd_tag_of[tag] : tag;
     desc[40:34]   = lower_address;
     desc[33:18]   = 16'h0100;
     desc[17:15]   = status;
@@ -850,6 +859,12 @@ module tb_hostspec;
   // ==========================================================================
   // Descriptor checks
   // ==========================================================================
+  // An MRd carries the bridge's count of MRds, and its completions that tag
+  function automatic void note_read(string what, bit [7:0] host_tag, transfer_t transfer);
+    expect_equal({what, " tag"}, transfer.desc[105:98], 8'(transfer.mrd_number));
+    mrd_tag_of[host_tag] = transfer.desc[105:98];
+  endfunction
+
   function automatic void check_request(string what, transfer_t transfer, bit [1:0] kind, bit with_data,
                                         int length, bit [3:0] first_be, bit [3:0] last_be, bit [7:0] tag,
                                         bit [63:0] address);
@@ -868,7 +883,7 @@ module tb_hostspec;
     expect_equal({what, " status"}, desc[17:15], 0);
     expect_equal({what, " byte_count"}, desc[14:3], 0);
     expect_equal({what, " source"}, desc[2:0], 5);
-    if (kind == 2'b01) expect_equal({what, " tag"}, desc[105:98], tag);
+    if (kind == 2'b01) note_read(what, tag, transfer);
     expect_equal({what, " data cycles"}, transfer.count, with_data ? length : 0);
   endfunction
 
@@ -1240,8 +1255,10 @@ module tb_hostspec;
     host_bulk_seq++;
     wait_transfer(0, 2000, found, transfer);
     if (!found) fail("no first MRd");
+    else note_read("first MRd", 8'h51, transfer);
     wait_transfer(0, 2000, found, transfer);
     if (!found) fail("no second MRd");
+    else note_read("second MRd", 8'h52, transfer);
     present_completion(8'h51, 3'b001, 0, 4, 7'h00, 32'h0);
     present_completion(8'h52, 3'b100, 0, 4, 7'h00, 32'h0);
     wait_record(mark, ERROR, 8'h51, 2000, index);
@@ -1459,7 +1476,7 @@ module tb_hostspec;
     for (int i = 0; i < 4; i++) begin
       wait_transfer(0, 2000, found, transfer);
       if (!found) fail($sformatf("MRd %0d of 4 missing", i));
-      else expect_equal("MRd tag", transfer.desc[105:98], 8'h81 + 8'(i));
+      else note_read("MRd", 8'h81 + 8'(i), transfer);
     end
     wait_transfer(0, 300, found, transfer);
     if (found) fail("fifth read sent while four were outstanding");
@@ -1468,7 +1485,7 @@ module tb_hostspec;
     present_completion(8'h81, 3'b000, 1, 4, 7'h00, 32'h8181_0000);
     wait_transfer(0, 500, found, transfer);
     if (!found) fail("fifth read not sent after one ended");
-    else expect_equal("fifth MRd tag", transfer.desc[105:98], 8'h85);
+    else note_read("fifth MRd", 8'h85, transfer);
     for (int i = 1; i < 5; i++) present_completion(8'h81 + 8'(i), 3'b000, 1, 4, 7'h00, 32'h8181_0000 + 32'(i));
     wait_cycles(400);
     if (records_of(mark, MEM_DATA) != 5)
@@ -1542,6 +1559,7 @@ module tb_hostspec;
     wait_transfer(0, 2000, found, transfer);
     mrd_cycle = found ? transfer.sop_cycle : cycle;
     if (!found) fail("no MRd");
+    else note_read("MRd", 8'h41, transfer);
     wait_record(mark, ERROR, 8'h41, TIMEOUT_MAX + SENDER_SLACK + 2000, index);
     check_error_record("timeout", index, MEM_READ, 8'h07);
     if (index >= 0) begin
@@ -1567,6 +1585,7 @@ module tb_hostspec;
     begin_check("control_clears_sequences");
     wait_cycles(ACK_CYCLES + 200);
     reg_access(1'b1, CONTROL, 32'h1, value);
+    mrds_taken = 0;
     wait_cycles(20);
     expect_register("RX_SEQUENCE", RX_SEQUENCE, 32'hFFFF_FFFF, 32'h0);
     expect_register("TX_SEQUENCE", TX_SEQUENCE, 32'hFFFF_FFFF, 32'h0);
@@ -1605,6 +1624,7 @@ module tb_hostspec;
     send_frame(0, 8'h01, KIND_BULK, 16'(host_bulk_seq + 1), 16'(tx_bulk_seq), 16'(tx_trig_seq));
     wait_transfer(0, 2000, found, transfer);
     if (!found) fail("no MRd before the reset");
+    else note_read("MRd before the reset", 8'hC1, transfer);
     wait_cycles(50);
     mark = bus_log.size();
     @(posedge core_clk);
