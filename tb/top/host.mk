@@ -23,6 +23,7 @@ endef
 host-scripts:
 	$(call host_script,records,--case tests/cases/host_records.stim,tests/cases/host_records.stim)
 	$(call host_script,timeout,--case tests/cases/host_timeout.stim,tests/cases/host_timeout.stim)
+	$(call host_script,late,--case tests/cases/host_late.stim,tests/cases/host_late.stim)
 	$(call host_script,rates_short,--rates 150,)
 	$(call host_script,rates_long,--rates 1500,)
 	$(call host_script,trigger_short,--trigger 6,)

@@ -26,10 +26,13 @@ WINDOW_SIZE = 0x0100_0000
 
 # The slot memory of the testbench answers every read in its window with
 # the pattern below, cut at the link's maximum payload, apart from the last
-# megabyte of the window, which it never answers.
+# megabyte of the window, which it never answers, and the megabyte below it,
+# which it answers after address bits 19:12 times 10 us.
 SEED_BASE = 0x1357_9BDF
 SEED_LINK = 0x0101_0101
 SILENT = 0x00F0_0000
+LATE = 0x00E0_0000
+CYCLES_PER_10_US = 720
 
 
 def memory_seed(link, address):
@@ -68,11 +71,12 @@ def target_of(windows, address):
 
 
 def add_completions(text):
-    """The stimulus with a completion line for every read that a slot answers."""
+    """The stimulus with an answer line for every read that a slot answers."""
     windows = {}
     mps = {}
     lines = []
     owed = []
+    late = []
     frame_cycle = None
     last_cycle = 0
     for number, line in enumerate(text.splitlines(), start=1):
@@ -85,6 +89,11 @@ def add_completions(text):
                                 f"need cycle {frame_cycle + 1} free")
             lines.extend(owed)
             owed = []
+        if cycle is not None:
+            while late and late[0][0] < cycle:
+                lines.append(late.pop(0)[1])
+            if late and late[0][0] == cycle:
+                raise CaseError(f"line {number}: cycle {cycle} is taken by a late answer")
         lines.append(line)
         if cycle is not None:
             last_cycle = cycle
@@ -103,12 +112,22 @@ def add_completions(text):
             continue
         if address // 4096 != (address + count - 1) // 4096:
             continue
+        pieces = slot_completions(link, mps[link], address, count)
+        if address & SILENT == LATE:
+            due = cycle + ((address >> 12) & 0xFF) * CYCLES_PER_10_US
+            late.extend((due, f"{due} answer {link} {fields['tag']} {chunk} 0x{seed:08X}")
+                        for chunk, seed in pieces)
+            late.sort(key=lambda item: item[0])
+            continue
         frame_cycle = cycle
-        for chunk, seed in slot_completions(link, mps[link], address, count):
-            owed.append(f"{cycle + 1} completion {link} 0 0x0000 {fields['tag']} {chunk} 0x{seed:08X}")
+        for chunk, seed in pieces:
+            owed.append(f"{cycle + 1} answer {link} {fields['tag']} {chunk} 0x{seed:08X}")
     if owed:
         lines.extend(owed)
         last_cycle = frame_cycle + 1
+    if late:
+        lines.extend(line for _, line in late)
+        last_cycle = late[-1][0]
     return "\n".join(lines) + "\n", last_cycle
 
 
@@ -130,6 +149,11 @@ def script_lines(text, stream):
             cycle, name, fields = event.cycle, event.name, event.fields
         else:
             cycle, name, fields = host
+        # A frame ends at the first line that is not one of its records, and
+        # is sent ahead of the wait and the step of that line
+        if frame is not None and name not in RECORD_EVENTS:
+            steps.append(frame_line(frame))
+            frame = None
         if last is None or cycle != last:
             if last is not None and cycle - last > TIMEOUT_CYCLES // 2 and not stream:
                 steps.append(f"delay_us {int((cycle - last) * CYCLE_NS / 1000) + 1}")
@@ -147,9 +171,6 @@ def script_lines(text, stream):
             if name == "memwrite":
                 frame["payload"] += fields["bytes"]
             continue
-        if frame is not None:
-            steps.append(frame_line(frame))
-            frame = None
         if name == "hostframe":
             frame = {"space": fields["space"], "sequence": fields["sequence"], "words": [],
                      "reads": 0, "payload": 0}
@@ -166,7 +187,7 @@ def script_lines(text, stream):
                 raise CaseError(f"line {number}: host triggers are trigger records")
             steps.append(f"message {fields['source']} {port_bus(fields['target'])} {fields['number']} "
                          f"{fields['tag']} {fields['seed']:08X}")
-        elif name in ("window", "completion", "register"):
+        elif name in ("window", "completion", "register", "answer"):
             continue
         else:
             raise CaseError(f"line {number}: '{name}' has no testbench command")

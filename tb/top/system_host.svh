@@ -301,8 +301,9 @@
   // ==========================================================================
   // Every card answers each read in its window with the pattern of
   // slot_word, cut at its maximum payload, apart from the last megabyte of
-  // the window, which never answers. The card-side completer of the peer
-  // runs is not used here.
+  // the window, which never answers, and the megabyte below it, which
+  // answers after address bits 19:12 times 10 us. The card-side completer
+  // of the peer runs is not used here.
   int  host_mps [5] = '{256, 256, 256, 256, 256};
   int  slot_seen [5];
   int  slot_reads [5];
@@ -317,8 +318,6 @@
     logic [7:0]  tag;
     logic [63:0] address;
     int          bytes;
-    int          chunk;
-    int          dws;
     int          low;
     int          high;
 
@@ -347,6 +346,27 @@
       slot_silent[link]++;
       return;
     end
+    if (address[23:20] == 4'hE) begin
+      fork
+        begin
+          automatic int          late_link      = link;
+          automatic logic [15:0] late_requester = requester;
+          automatic logic [7:0]  late_tag       = tag;
+          automatic logic [63:0] late_address   = address;
+          automatic int          late_bytes     = bytes;
+          #(time'(late_address[19:12]) * 10 * US);
+          slot_send(late_link, late_requester, late_tag, late_address, late_bytes);
+        end
+      join_none
+      return;
+    end
+    slot_send(link, requester, tag, address, bytes);
+  endtask
+
+  task automatic slot_send(input int link, input logic [15:0] requester, input logic [7:0] tag,
+                           input logic [63:0] address, input int bytes);
+    int chunk;
+    int dws;
     while (bytes > 0) begin
       chunk = host_mps[link] - int'(address % 64'(host_mps[link]));
       if (chunk > bytes) chunk = bytes;

@@ -10,13 +10,15 @@ from pathlib import Path
 
 import support
 from rootcard_model import run_text
+from rootcard_model.data import payload_words
 from rootcard_model.host import (ACK_ONLY, BULK, CAUSE_CA, CAUSE_PARSE, CAUSE_TIMEOUT,
                                  CAUSE_UR, ERROR, MEM_DATA, MEM_READ, MEM_WRITE, REG_DATA,
-                                 REG_READ, REG_WRITE, TIMEOUT_EARLIEST, TIMEOUT_LATEST, TRIGGER,
-                                 TRIGGER_RECORD, HostBridge, HostError, Record, check_root_frames,
+                                 REG_READ, REG_WRITE, RELEASE_EARLIEST, RELEASE_LATEST,
+                                 TIMEOUT_EARLIEST, TIMEOUT_LATEST, TRIGGER, TRIGGER_RECORD,
+                                 HostBridge, HostError, Record, check_root_frames,
                                  completion_word, decode_frame, make_frame, run_system,
                                  write_host_expected)
-from rootcard_model.tlp import NONPOSTED, POSTED, STATUS_SC, Tlp
+from rootcard_model.tlp import NONPOSTED, POSTED, STATUS_CA, STATUS_SC, Tlp
 
 ROOT_MAC = 0x02_00_00_00_00_01
 HOST_MAC = 0x02_00_00_00_00_99
@@ -147,11 +149,12 @@ class RequestTest(unittest.TestCase):
         host.receive(host_frame(BULK, 0, [memory_read(9, 0x13000040, 32)]))
         request = sent(crossbar, 3)[0]
         self.assertEqual((request.kind, request.requester, request.tag, request.length),
-                         (NONPOSTED, 0, 9, 32))
-        crossbar.completion(3, 0, 0x0000, 9, 64, 0x100, STATUS_SC)
-        crossbar.completion(3, 0, 0x0000, 9, 64, 0x200, STATUS_SC)
+                         (NONPOSTED, 0, 0, 32))
+        crossbar.completion(3, 0, 0x0000, 0, 64, 0x100, STATUS_SC)
+        crossbar.completion(3, 0, 0x0000, 0, 64, 0x200, STATUS_SC)
         records = host.records(BULK)
-        self.assertEqual([record.kind for record in records], [MEM_DATA, MEM_DATA])
+        self.assertEqual([(record.kind, record.tag) for record in records],
+                         [(MEM_DATA, 9), (MEM_DATA, 9)])
         self.assertEqual(records[0].words[0], (128 << 16) | 0x40)
         self.assertEqual(records[1].words[0], (64 << 16) | 0x00)
         self.assertEqual(records[0].length, 16)
@@ -183,7 +186,7 @@ class RequestTest(unittest.TestCase):
         host.receive(host_frame(BULK, 0, reads + [Record(REG_READ, 9, (0x40,))]))
         self.assertEqual(len(sent(crossbar, 3)), 4)
         self.assertEqual(host.records(BULK), [])
-        crossbar.completion(3, 0, 0x0000, 2, 4, 0x1, STATUS_SC)
+        crossbar.completion(3, 0, 0x0000, sent(crossbar, 3)[2].tag, 4, 0x1, STATUS_SC)
         crossbar.settle()
         self.assertEqual(len(sent(crossbar, 3)), 5)
         self.assertEqual([record.kind for record in host.records(BULK)], [MEM_DATA, REG_DATA])
@@ -239,9 +242,84 @@ class TimeoutTest(unittest.TestCase):
         host.advance(100 + TIMEOUT_LATEST)
         self.assertEqual(host.records(BULK),
                          [Record(ERROR, 4, ((CAUSE_TIMEOUT << 8) | MEM_READ,))])
-        crossbar.completion(3, 0, 0x0000, 4, 8, 0x1, STATUS_SC)
+        crossbar.completion(3, 0, 0x0000, 0, 8, 0x1, STATUS_SC)
         self.assertEqual(len(host.records(BULK)), 1)
         self.assertEqual(host.counters["unexpected_completion"], 1)
+        self.assertEqual(host.timed_out, {})
+
+    def test_late_completion_does_not_answer_tag_used_again(self):
+        crossbar, host = bridge()
+        host.receive(host_frame(BULK, 0, [memory_read(0x7F, 0x13000000)]), now=100)
+        host.advance(100 + TIMEOUT_LATEST)
+        host.receive(host_frame(BULK, 1, [memory_read(0x7F, 0x14000000)]))
+        first, second = sent(crossbar, 3)[0].tag, sent(crossbar, 4)[0].tag
+        self.assertNotEqual(first, second)
+        crossbar.completion(3, 0, 0x0000, first, 4, 0xA, STATUS_SC)
+        crossbar.completion(4, 0, 0x0000, second, 4, 0xB, STATUS_SC)
+        records = host.records(BULK)
+        self.assertEqual([(record.kind, record.tag) for record in records],
+                         [(ERROR, 0x7F), (MEM_DATA, 0x7F)])
+        self.assertEqual(records[1].words[1:], payload_words(0xB, 1))
+        self.assertEqual(host.counters["unexpected_completion"], 1)
+        self.assertEqual((host.reads, host.timed_out), ({}, {}))
+
+    def test_same_card_and_tag_again(self):
+        crossbar, host = bridge()
+        host.receive(host_frame(BULK, 0, [memory_read(0x7E, 0x13000000, 2)]), now=0)
+        host.advance(TIMEOUT_LATEST)
+        host.receive(host_frame(BULK, 1, [memory_read(0x7E, 0x13000100)]))
+        first, second = (piece.tag for piece in sent(crossbar, 3))
+        crossbar.completion(3, 0, 0x0000, first, 4, 0xA, STATUS_SC)
+        self.assertEqual(list(host.timed_out), [first])
+        crossbar.completion(3, 0, 0x0000, second, 4, 0xB, STATUS_SC)
+        self.assertEqual([(record.kind, record.tag) for record in host.records(BULK)],
+                         [(ERROR, 0x7E), (MEM_DATA, 0x7E)])
+        crossbar.completion(3, 0, 0x0000, first, 4, 0xC, STATUS_SC)
+        self.assertEqual(host.timed_out, {})
+        self.assertEqual(host.counters["unexpected_completion"], 2)
+
+    def test_read_waits_while_four_timed_out_reads_are_held(self):
+        crossbar, host = bridge()
+        host.receive(host_frame(BULK, 0, [memory_read(tag, 0x13000000 + 0x100 * tag)
+                                          for tag in range(4)]), now=0)
+        host.advance(TIMEOUT_LATEST)
+        host.receive(host_frame(BULK, 1, [memory_read(9, 0x13001000)]))
+        self.assertEqual(len(sent(crossbar, 3)), 4)
+        crossbar.completion(3, 0, 0x0000, sent(crossbar, 3)[1].tag, 4, 0, STATUS_CA)
+        crossbar.settle()
+        self.assertEqual(len(sent(crossbar, 3)), 5)
+        self.assertEqual(sent(crossbar, 3)[4].tag, 4)
+
+    def test_timed_out_tag_released_after_fallback(self):
+        crossbar, host = bridge()
+        host.receive(host_frame(BULK, 0, [memory_read(1, 0x13000000)]), now=0)
+        host.advance(TIMEOUT_LATEST)
+        host.advance(RELEASE_EARLIEST - 1)
+        self.assertEqual(list(host.timed_out), [0])
+        with self.assertRaises(HostError):
+            host.advance(RELEASE_EARLIEST)
+        crossbar, host = bridge()
+        host.receive(host_frame(BULK, 0, [memory_read(1, 0x13000000)]), now=0)
+        host.advance(TIMEOUT_LATEST)
+        host.advance(RELEASE_LATEST)
+        self.assertEqual(host.timed_out, {})
+
+
+class TagTest(unittest.TestCase):
+
+    def test_mrd_tags_count_and_pass_held_tags(self):
+        crossbar, host = bridge()
+        host.receive(host_frame(BULK, 0, [memory_read(0x40, 0x13000000)]), now=0)
+        host.advance(TIMEOUT_LATEST)
+        tags = []
+        for number in range(260):
+            host.receive(host_frame(BULK, number + 1, [memory_read(0x41, 0x14000000)]))
+            request = sent(crossbar, 4)[-1]
+            tags.append(request.tag)
+            crossbar.completion(4, 0, 0x0000, request.tag, 4, 0, STATUS_SC)
+        self.assertEqual(tags[:255], list(range(1, 256)))
+        self.assertEqual(tags[255:], [1, 2, 3, 4, 5])
+        self.assertEqual(list(host.timed_out), [0])
 
     def test_answer_inside_window_is_not_defined(self):
         crossbar, host = bridge()
@@ -257,7 +335,7 @@ class CompareTest(unittest.TestCase):
         host.receive(host_frame(BULK, 0, [memory_read(1, 0x13000000, 4),
                                           Record(REG_READ, 2, (0x000,))]))
         host.receive(host_frame(TRIGGER, 0, [trigger(5, 0x0100, 1, 2)]))
-        crossbar.completion(3, 0, 0x0000, 1, 16, 0x5, STATUS_SC)
+        crossbar.completion(3, 0, 0x0000, sent(crossbar, 3)[0].tag, 16, 0x5, STATUS_SC)
         crossbar.submit(1, crossbar_message(1, 7, 8))
         crossbar.settle()
         return host
@@ -323,6 +401,20 @@ class SystemStimulusTest(unittest.TestCase):
         self.assertEqual([(piece.vc, piece.kind) for piece in sent(crossbar, 2)],
                          [(0, POSTED), (0, NONPOSTED), (1, POSTED)])
         self.assertEqual(sent(crossbar, 2)[0].data[0], 0x55)
+
+    def test_answer_goes_to_the_oldest_read_owed(self):
+        text = self.CASE.read_text().split("# a trigger to card 2")[0]
+        text += ("30 hostframe bulk 1 0 0\n30 memread 5 0x12000300 4\n"
+                 "72800 hostframe bulk 2 0 0\n72800 memread 5 0x12000400 4\n"
+                 "72810 answer 2 5 4 0x1\n72820 answer 2 5 4 0x2\n")
+        crossbar, host = run_system(text)
+        records = host.records(BULK)
+        self.assertEqual([(record.kind, record.tag) for record in records],
+                         [(REG_DATA, 2), (MEM_DATA, 4), (ERROR, 5), (MEM_DATA, 5)])
+        self.assertEqual(records[3].words[1:], payload_words(0x2, 1))
+        self.assertEqual(host.counters["unexpected_completion"], 1)
+        with self.assertRaises(HostError):
+            run_system(text + "72830 answer 2 5 4 0x3\n")
 
     def test_record_outside_frame_refused(self):
         with self.assertRaises(HostError):

@@ -41,11 +41,17 @@ MESSAGE_CODE = 0x7F
 HEADER_BYTES = 12
 MAX_RECORD_BYTES = 1488
 MAX_READS = 4
+MAX_TIMED_OUT = 4
 
 # The bridge counts in ticks of 256 cycles and retires a read aged 283
 # ticks, so the timeout falls anywhere in this window after the MRd.
 TIMEOUT_EARLIEST = 72192
 TIMEOUT_LATEST = 72712
+
+# A timed-out read keeps its MRd tag until its last completion, or until
+# 1,408 ticks after its timeout, which falls in this window after the MRd.
+RELEASE_EARLIEST = 72192 + 360192
+RELEASE_LATEST = 72460 + 360460
 
 # Words after the header of each record type that the root takes
 REQUEST_WORDS = {REG_READ: 1, REG_WRITE: 2, MEM_READ: 2, TRIGGER_RECORD: 3}
@@ -170,6 +176,7 @@ class Read:
     tag: int
     outstanding: int
     issued: int
+    request_tag: int = 0
 
 
 @dataclass
@@ -204,6 +211,9 @@ class HostBridge:
         self.host_back = 0
         self.host_tack = 0
         self.reads = {}
+        self.timed_out = {}
+        self.request_tags = {}
+        self.next_tag = 0
         self.pending = []
         self.running = False
         self.again = False
@@ -262,9 +272,11 @@ class HostBridge:
             self.running = False
 
     def _blocked(self, record):
-        # A fifth MEM_READ waits in its frame, and the bulk records behind it
-        # wait too. Trigger records have a reader of their own.
-        return (record.kind == MEM_READ and len(self.reads) >= MAX_READS
+        # A fifth MEM_READ waits in its frame, and so does one while four
+        # timed-out reads hold their tags, with the bulk records behind it.
+        # Trigger records have a reader of their own.
+        return (record.kind == MEM_READ
+                and (len(self.reads) >= MAX_READS or len(self.timed_out) >= MAX_TIMED_OUT)
                 and record.tag not in self.reads)
 
     def _bulk(self, record):
@@ -295,10 +307,23 @@ class HostBridge:
         if crosses or record.tag in self.reads:
             self.out[BULK].append(error_record(MEM_READ, CAUSE_UR, record.tag))
             return
-        self.reads[record.tag] = Read(record.tag, count, self.now)
-        self._submit(Tlp(vc=0, kind=NONPOSTED, length=length, requester=0, tag=record.tag,
+        request_tag = self._request_tag()
+        self.reads[record.tag] = Read(record.tag, count, self.now, request_tag)
+        self.request_tags.pop(request_tag, None)
+        self.request_tags[request_tag] = record.tag
+        self._submit(Tlp(vc=0, kind=NONPOSTED, length=length, requester=0, tag=request_tag,
                          with_data=False, address=address, first_be=record.first_be,
                          last_be=last_be))
+
+    def _request_tag(self):
+        # The MRd takes the tag after the previous one, passing over the
+        # tags of outstanding and timed-out reads.
+        held = {read.request_tag for read in self.reads.values()} | set(self.timed_out)
+        while self.next_tag in held:
+            self.next_tag = (self.next_tag + 1) & 0xFF
+        tag = self.next_tag
+        self.next_tag = (tag + 1) & 0xFF
+        return tag
 
     def _trigger(self, record):
         target, number, data = record.words
@@ -326,25 +351,42 @@ class HostBridge:
             self.counters["requests_dropped"] += 1
 
     def _completion(self, completion):
-        read = self.reads.get(completion.tag)
+        read = next((read for read in self.reads.values()
+                     if read.request_tag == completion.tag), None)
+        carried = completion.length * 4 - (completion.lower_address & 3)
+        ends = completion.status != STATUS_SC or completion.byte_count <= carried
         if read is None or completion.requester != 0:
             self.counters["unexpected_completion"] += 1
+            # The last completion of a timed-out read frees its tag
+            if completion.requester == 0 and completion.tag in self.timed_out and ends:
+                del self.timed_out[completion.tag]
+                self._run_pending()
             return
         if completion.status != STATUS_SC:
             cause = CAUSE_UR if completion.status == STATUS_UR else CAUSE_CA
-            self.out[BULK].append(error_record(MEM_READ, cause, completion.tag))
-            del self.reads[completion.tag]
+            self.out[BULK].append(error_record(MEM_READ, cause, read.tag))
+            del self.reads[read.tag]
         else:
-            carried = completion.length * 4 - (completion.lower_address & 3)
             self.out[BULK].append(Record(
-                MEM_DATA, completion.tag,
+                MEM_DATA, read.tag,
                 (completion_word(completion.status, completion.byte_count,
                                  completion.lower_address),) + tuple(completion.data),
                 length=completion.length & 0xFF))
             read.outstanding = max(0, completion.byte_count - carried)
             if completion.byte_count <= carried:
-                del self.reads[completion.tag]
+                del self.reads[read.tag]
         self._run_pending()
+
+    def answer(self, link, tag, byte_count, seed):
+        """A completion from the slot on link for the oldest read of TAG tag that it still owes."""
+        table = self.crossbar.links[link].table
+        owed = [request_tag for (requester, request_tag) in table
+                if requester == 0 and self.request_tags.get(request_tag) == tag]
+        if not owed:
+            raise HostError(f"slot {link} owes no read of TAG {tag:02X}")
+        issued = {request_tag: index for index, request_tag in enumerate(self.request_tags)}
+        request_tag = min(owed, key=lambda value: issued[value])
+        self.crossbar.completion(link, 0, 0x0000, request_tag, byte_count, seed, STATUS_SC)
 
     # time
 
@@ -358,9 +400,17 @@ class HostBridge:
             if age >= TIMEOUT_LATEST:
                 self.out[BULK].append(error_record(MEM_READ, CAUSE_TIMEOUT, tag))
                 del self.reads[tag]
+                self.timed_out[read.request_tag] = read.issued
             elif age >= TIMEOUT_EARLIEST:
                 raise HostError(f"tag {tag:02X} is {age} cycles old, inside the timeout "
                                 f"window, so the order of its answers is not defined")
+        for request_tag, issued in sorted(self.timed_out.items()):
+            age = now - issued
+            if age >= RELEASE_LATEST:
+                del self.timed_out[request_tag]
+            elif age >= RELEASE_EARLIEST:
+                raise HostError(f"MRd tag {request_tag:02X} is {age} cycles old, inside the "
+                                f"release window of a timed-out read")
         self._run_pending()
         self.crossbar.settle()
 
@@ -439,8 +489,11 @@ def write_host_expected(bridge, outdir):
 # with host lines among its events. The records of a frame follow its
 # hostframe line in the same step, and the frame reaches the bridge at the
 # next line that is not one of its records. Cycles are core_clk cycles for
-# the completion timeout.
+# the completion timeout. An answer line is a successful completion from
+# a slot to the oldest host read of that TAG which the slot still owes,
+# with the tag of its MRd.
 HOST_EVENTS = {
+    "answer": ("link", "tag", "bytes", "seed"),
     "hostframe": ("space", "sequence", "back", "tack"),
     "regread": ("tag", "address"),
     "regwrite": ("tag", "address", "data"),
@@ -543,6 +596,8 @@ def run_system(text, root_address=0, host_address=0):
                              fields["tack"], [])
                 elif name == "register":
                     bridge.registers.values[fields["address"] & 0xFFFC] = fields["value"]
+                elif name == "answer":
+                    bridge.answer(fields["link"], fields["tag"], fields["bytes"], fields["seed"])
                 elif frame is None:
                     raise HostError(f"line {number}: '{name}' outside a hostframe")
                 else:
