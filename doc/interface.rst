@@ -1329,19 +1329,32 @@ completion with a status other than Successful Completion is sent as an
 ERROR record rather than MEM_DATA, with cause 01h for Unsupported Request and
 04h for any other status, and it ends its read.
 
-A MEM_READ becomes one MRd TLP with requester ID 0000h and the record's
-TAG, and never crosses a 4 KB boundary. A MEM_READ that would cross one, or
-whose TAG belongs to a read still outstanding, is not sent and is answered
-with an ERROR record of cause 01h. The host keeps a tag in use until its
-read has been answered in full or with an ERROR record. At most four reads
-are outstanding, and a fifth waits in its frame until one of them ends.
+A MEM_READ becomes one MRd TLP with requester ID 0000h and a tag of the
+bridge's own, and never crosses a 4 KB boundary. The bridge matches the
+completions by that tag and returns the record's TAG in every answer. The
+MRd tag is the count of MRds sent since a reset of the core domain or of the
+bridge, modulo 256, except that a tag still held by an outstanding or
+timed-out read is passed over and the count goes on from the tag taken. A
+MEM_READ that would cross a 4 KB boundary, or whose TAG belongs to a read
+still outstanding, is not sent and is answered with an ERROR record of cause
+01h. The host keeps a tag in use until its read has been answered in full or
+with an ERROR record. At most four reads are outstanding, and a fifth waits
+in its frame until one of them ends.
+
 Every MEM_READ has a completion timeout of 1 ms, after which one ERROR record
-of cause 07h answers the bytes still outstanding and later completions of
-that tag are discarded. The bridge keeps time in ticks of 256 cycles, so the
-timeout comes between 72,192 and 72,460 core_clk cycles (1.003 ms to
-1.007 ms) after the MRd left. A completion of more than 64 DWs, which the
-maximum payload of 256 bytes rules out on the slot links, is dropped and
-counted.
+of cause 07h answers the bytes still outstanding. The read then no longer
+counts as outstanding, and the host may use its TAG again. The bridge keeps
+the timed-out read's MRd tag until the read's last completion arrives (one
+whose Byte Count its payload covers, or one with an error status) or until
+5 ms after the timeout, and discards and counts in COMPLETIONS_DROPPED every
+completion of that tag meanwhile, so a late completion never answers a
+later read. A MEM_READ also waits in its frame while four timed-out reads
+are held. The bridge keeps time in ticks of 256 cycles, so the timeout comes
+between 72,192 and 72,460 core_clk cycles (1.003 ms to 1.007 ms) after the
+MRd left, and a timed-out read is released between 360,192 and 360,460
+cycles (5.003 ms to 5.007 ms) after its timeout. A completion of more than
+64 DWs, which the maximum payload of 256 bytes rules out on the slot links,
+is dropped and counted.
 
 10 MAC Port
 -----------

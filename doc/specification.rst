@@ -633,8 +633,9 @@ bulk reader         reads the bulk FIFO, checks the frame header and SEQ,
                     accesses, MRd and MWr on VC0)
 trigger reader      reads the trigger FIFO, checks the frame header and
                     SEQ, sends each TRIGGER record as a MsgD on VC1
-read table          four outstanding MEM_READs, matched by tag, with the
-                    completion timeout
+read table          seven places for outstanding and timed-out MEM_READs,
+                    matched by the bridge's MRd tag, with the completion
+                    timeout
 record writer       writes REG_DATA, MEM_DATA and ERROR records into one
                     half of a frame buffer (two EBR, two halves of 512
                     words)
@@ -682,18 +683,32 @@ and sent as a trigger frame with one TRIGGER record. The sender holds one
 payload word ahead of the MAC, which gives one word every two cycles
 (144 MB/s), above the 125 MB/s of the host link.
 
-A completion is matched by its tag in the read table. It becomes a MEM_DATA
-record when its status is Successful Completion and an ERROR record
-otherwise. The read retires with an error status or with the completion
-whose Byte Count is covered by its payload. A completion that matches no
-read is dropped and counted. The read table is scanned one entry a cycle.
-Time is kept in ticks of 256 cycles, and a read that has aged 283 ticks is
-retired and answered with an ERROR record of cause 07h, between 72,192 and
-72,460 cycles after its MRd was presented. A completion taken in the cycle in
-which its read times out is still sent, and the ERROR record follows it unless
-that completion ended the read. A posted or non-posted request that reaches
-the bridge is dropped and counted, because bus 0 has no window (Root Card
-Interfaces, section 2.4).
+Each place of the read table holds the host's TAG, the MRd tag, the start
+time and whether the read has timed out. An MRd takes the tag after that of
+the previous MRd (00h after a core reset or a CONTROL write), and the table
+passes over a tag that a place still holds at one tag a cycle before the
+MRd is presented. At most four places hold outstanding reads, and a MEM_READ
+waits while four do or while four or more hold timed-out reads. A read times
+out in its own place, so the seven places always suffice.
+
+A completion is matched by its MRd tag in the read table. For an outstanding
+read it becomes a MEM_DATA record when its status is Successful Completion
+and an ERROR record otherwise, both with the host's TAG. The read retires
+with an error status or with the completion whose Byte Count is covered by
+its payload. A completion of a timed-out read, or one that matches no place,
+is dropped and counted in COMPLETIONS_DROPPED, and the completion that would
+have retired a timed-out read frees its place. The read table is scanned one
+place a cycle. Time is kept in ticks of 256 cycles. An outstanding read that
+has aged 283 ticks times out and is answered with an ERROR record of cause
+07h, between 72,192 and 72,460 cycles after its MRd was presented, and from
+then on its TAG is free for the host. A timed-out read whose last completion
+never arrives is freed 1,408 ticks after its timeout, between 360,192 and
+360,460 cycles later. A completion taken in the cycle in which the scan
+reaches its read is handled first, and the scan acts on that place on its
+next pass, so an ERROR record of cause 07h follows that completion unless it
+ended the read. A posted or non-posted request that reaches the bridge is
+dropped and counted, because bus 0 has no window (Root Card Interfaces,
+section 2.4).
 
 The ports of the bridge are given in the next table, with the direction seen
 from the bridge. The crossbar ports carry the signals of Root Card
@@ -1185,9 +1200,10 @@ Offset  Name                 Access  Fields
 ======  ===================  ======  ===============================================
 00h     CONTROL              WO      [0] write 1 to set both sequence spaces of
                                      both directions to zero, at the next frame
-                                     boundary of each reader and of the sender
+                                     boundary of each reader and of the sender,
+                                     and the MRd tag count at once
 04h     STATUS               RO      [2:0] reads outstanding, [3] VC1 transfer
-                                     held
+                                     held, [6:4] timed-out reads held
 08h     RX_SEQUENCE          RO      [15:0] next bulk SEQ expected, [31:16] next
                                      trigger SEQ expected
 0Ch     TX_SEQUENCE          RO      [15:0] next bulk SEQ to send, [31:16] next
@@ -1203,7 +1219,7 @@ Offset  Name                 Access  Fields
 28h     FRAMES_DROPPED       RO      frames dropped for their header
 2Ch     RECORDS_MALFORMED    RO      records answered with cause 08h
 30h     READ_TIMEOUTS        RO      reads answered with cause 07h
-34h     COMPLETIONS_DROPPED  RO      completions that matched no read
+34h     COMPLETIONS_DROPPED  RO      completions that matched no outstanding read
 38h     REQUESTS_DROPPED     RO      requests taken from the crossbar output
 ======  ===================  ======  ===============================================
 
