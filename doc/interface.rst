@@ -1346,13 +1346,13 @@ of cause 07h answers the bytes still outstanding. The read then no longer
 counts as outstanding, and the host may use its TAG again. The bridge keeps
 the timed-out read's MRd tag until the read's last completion arrives (one
 whose Byte Count its payload covers, or one with an error status) or until
-5 ms after the timeout, and discards and counts in COMPLETIONS_DROPPED every
+6 ms after the MRd, and discards and counts in COMPLETIONS_DROPPED every
 completion of that tag meanwhile, so a late completion never answers a
 later read. A MEM_READ also waits in its frame while four timed-out reads
 are held. The bridge keeps time in ticks of 256 cycles, so the timeout comes
 between 72,192 and 72,460 core_clk cycles (1.003 ms to 1.007 ms) after the
-MRd left, and a timed-out read is released between 360,192 and 360,460
-cycles (5.003 ms to 5.007 ms) after its timeout. A completion of more than
+MRd left, and a timed-out read is released between 432,640 and 432,910
+cycles (6.009 ms to 6.013 ms) after it, at least 5 ms after its timeout. A completion of more than
 64 DWs, which the maximum payload of 256 bytes rules out on the slot links,
 is dropped and counted.
 

@@ -685,9 +685,11 @@ payload word ahead of the MAC, which gives one word every two cycles
 
 Each place of the read table holds the host's TAG, the MRd tag, the start
 time and whether the read has timed out. An MRd takes the tag after that of
-the previous MRd (00h after a core reset or a CONTROL write), and the table
-passes over a tag that a place still holds at one tag a cycle before the
-MRd is presented. At most four places hold outstanding reads, and a MEM_READ
+the previous MRd (00h after a core reset or a CONTROL write). The table scan
+compares that tag with one place a cycle and passes over it when a place
+still holds it, and the tag is offered once a whole pass of seven cycles has
+found it free, so an MRd follows the previous one by at least seven cycles.
+At most four places hold outstanding reads, and a MEM_READ
 waits while four do or while four or more hold timed-out reads. A read times
 out in its own place, so the seven places always suffice.
 
@@ -702,11 +704,11 @@ place a cycle. Time is kept in ticks of 256 cycles. An outstanding read that
 has aged 283 ticks times out and is answered with an ERROR record of cause
 07h, between 72,192 and 72,460 cycles after its MRd was presented, and from
 then on its TAG is free for the host. A timed-out read whose last completion
-never arrives is freed 1,408 ticks after its timeout, between 360,192 and
-360,460 cycles later. A completion taken in the cycle in which the scan
-reaches its read is handled first, and the scan acts on that place on its
-next pass, so an ERROR record of cause 07h follows that completion unless it
-ended the read. A posted or non-posted request that reaches the bridge is
+never arrives is freed once it has aged 1,691 ticks, between 432,640 and
+432,910 cycles after its MRd. A completion taken in the cycle in which its
+read times out is still sent, and the ERROR record of cause 07h follows it
+unless that completion ended the read, in which case the waiting record is
+withdrawn in the next cycle. A posted or non-posted request that reaches the bridge is
 dropped and counted, because bus 0 has no window (Root Card Interfaces,
 section 2.4).
 

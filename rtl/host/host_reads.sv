@@ -6,7 +6,7 @@ module host_reads #(
   parameter int ENTRIES         = 4,
   parameter int EXPIRED         = 4,
   parameter int TIMEOUT_CYCLES  = 72_000,
-  parameter int FALLBACK_CYCLES = 360_000
+  parameter int RELEASE_CYCLES  = 432_460
 ) (
   input  logic       core_clk,
   input  logic       core_rst_n,
@@ -50,8 +50,9 @@ module host_reads #(
   logic [INDEX_BITS-1:0]    free_index;
   logic [INDEX_BITS-1:0]    hit_index;
   logic [INDEX_BITS-1:0]    taken_index;
+  logic                     taken_live;
   logic [7:0]               next_tag;
-  logic                     next_tag_held;
+  logic [INDEX_BITS:0]      next_tag_checked;
   logic [COUNT_BITS-1:0]    expired_count;
 
   // ==========================================================================
@@ -64,15 +65,14 @@ module host_reads #(
     lookup_host_tag = '0;
     hit_index       = '0;
     free_index      = '0;
-    next_tag_held   = 1'b0;
     for (int place = PLACES - 1; place >= 0; place--) begin
       if (held[place] && !expired[place] && host_tag[place] == issue_tag) tag_busy = 1'b1;
-      if (held[place] && read_tag[place] == next_tag) next_tag_held = 1'b1;
+      // At most one place holds a given MRd tag
       if (held[place] && read_tag[place] == lookup_tag) begin
-        lookup_hit      = !expired[place];
-        lookup_expired  = expired[place];
-        lookup_host_tag = host_tag[place];
-        hit_index       = INDEX_BITS'(place);
+        lookup_hit      |= !expired[place];
+        lookup_expired  |= expired[place];
+        lookup_host_tag |= host_tag[place];
+        hit_index       |= INDEX_BITS'(place);
       end
       if (!held[place]) free_index = INDEX_BITS'(place);
     end
@@ -90,22 +90,31 @@ module host_reads #(
   assign expired_in_use = expired_count;
   assign request_tag    = next_tag;
   assign full           = in_use == $bits(in_use)'(ENTRIES) || expired_count >= COUNT_BITS'(EXPIRED) ||
-                          next_tag_held;
+                          next_tag_checked != (INDEX_BITS+1)'(PLACES);
 
   // ==========================================================================
   // MRd tags
   // ==========================================================================
-  // Each MRd takes the tag after that of the one before, and a tag that a
-  // place still holds is passed over, one a cycle.
+  // Each MRd takes the tag after that of the one before. The scan compares
+  // the next tag with one place a cycle, passes over a tag that a place
+  // still holds, and the tag is offered once a whole pass has found it free.
+  logic [INDEX_BITS-1:0] scan;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      next_tag <= '0;
+      next_tag         <= '0;
+      next_tag_checked <= '0;
     end else if (sequence_clear) begin
-      next_tag <= '0;
+      next_tag         <= '0;
+      next_tag_checked <= '0;
     end else if (issue) begin
-      next_tag <= issue_request_tag + 8'd1;
-    end else if (next_tag_held) begin
-      next_tag <= next_tag + 8'd1;
+      next_tag         <= issue_request_tag + 8'd1;
+      next_tag_checked <= '0;
+    end else if (held[scan] && read_tag[scan] == next_tag) begin
+      next_tag         <= next_tag + 8'd1;
+      next_tag_checked <= '0;
+    end else if (next_tag_checked != (INDEX_BITS+1)'(PLACES)) begin
+      next_tag_checked <= next_tag_checked + 1'b1;
     end
   end
 
@@ -115,24 +124,30 @@ module host_reads #(
   // Time is kept in ticks of 256 cycles. A read times out once it has aged
   // TIMEOUT_TICKS ticks, more than TIMEOUT_CYCLES and less than
   // TIMEOUT_CYCLES + 512 cycles, and a timed-out read is freed by its last
-  // completion or FALLBACK_TICKS ticks after its timeout.
-  localparam int TIMEOUT_TICKS  = (TIMEOUT_CYCLES + 255) / 256 + 1;
-  localparam int FALLBACK_TICKS = (FALLBACK_CYCLES + 255) / 256 + 1;
-  localparam int TIME_BITS      = $clog2(FALLBACK_TICKS + 1);
+  // completion or once it has aged RELEASE_TICKS ticks.
+  localparam int TIMEOUT_TICKS = (TIMEOUT_CYCLES + 255) / 256 + 1;
+  localparam int RELEASE_TICKS = (RELEASE_CYCLES + 255) / 256 + 1;
+  localparam int TIME_BITS     = $clog2(RELEASE_TICKS + 1);
 
   logic [PLACES-1:0][TIME_BITS-1:0] start;
   logic [TIME_BITS-1:0]             now;
   logic [7:0]                       prescale;
-  logic [INDEX_BITS-1:0]            scan;
   logic [TIME_BITS-1:0]             age;
-  logic                             scan_shielded;
+  logic [INDEX_BITS-1:0]            timeout_place;
+  logic                             timeout_fresh;
+  logic [INDEX_BITS-1:0]            check_place;
+  logic                             check_held;
+  logic                             check_timeout;
+  logic                             check_release;
+  logic                             check_shielded;
 
+  // The age of the scanned place is compared in one cycle and acted on in
+  // the next, to keep the subtraction off the table's next state.
   assign age = now - start[scan];
 
-  // A place whose completion is taken or retired in this cycle is left to
-  // the next pass, so the completion's own outcome comes first.
-  assign scan_shielded = (lookup_taken && (lookup_hit || lookup_expired) && hit_index == scan) ||
-                         (retire && taken_index == scan);
+  // A place retired in this cycle is left alone, so its read's own end
+  // comes first.
+  assign check_shielded = retire && taken_index == check_place;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -147,24 +162,46 @@ module host_reads #(
       taken_index   <= '0;
       timeout_valid <= 1'b0;
       timeout_tag   <= '0;
+      timeout_place <= '0;
+      timeout_fresh <= 1'b0;
+      taken_live    <= 1'b0;
+      check_place   <= '0;
+      check_held    <= 1'b0;
+      check_timeout <= 1'b0;
+      check_release <= 1'b0;
     end else begin
       prescale <= prescale + 8'd1;
       if (prescale == 8'hFF) now <= now + 1'b1;
 
       if (timeout_valid && timeout_ready) timeout_valid <= 1'b0;
 
-      scan <= (scan == INDEX_BITS'(PLACES - 1)) ? '0 : scan + 1'b1;
-      if (held[scan] && !scan_shielded) begin
-        if (!expired[scan] && !timeout_valid && age >= TIME_BITS'(TIMEOUT_TICKS)) begin
-          expired[scan] <= 1'b1;
-          start[scan]   <= now;
-          timeout_valid <= 1'b1;
-          timeout_tag   <= host_tag[scan];
+      // A completion taken in the cycle in which its read timed out is sent,
+      // and when it ends the read its ERROR record is withdrawn. The record
+      // writer is busy with that completion, so the record has not started.
+      timeout_fresh <= 1'b0;
+      if (retire && taken_live && timeout_fresh && taken_index == timeout_place) timeout_valid <= 1'b0;
+
+      scan          <= (scan == INDEX_BITS'(PLACES - 1)) ? '0 : scan + 1'b1;
+      check_place   <= scan;
+      check_held    <= held[scan];
+      check_timeout <= age >= TIME_BITS'(TIMEOUT_TICKS);
+      check_release <= age >= TIME_BITS'(RELEASE_TICKS);
+      // A place that was free when its age was taken may hold a new read now
+      if (check_held && held[check_place] && !check_shielded) begin
+        if (!expired[check_place] && !timeout_valid && check_timeout) begin
+          expired[check_place] <= 1'b1;
+          timeout_valid        <= 1'b1;
+          timeout_tag          <= host_tag[check_place];
+          timeout_place        <= check_place;
+          timeout_fresh        <= 1'b1;
         end
-        if (expired[scan] && age >= TIME_BITS'(FALLBACK_TICKS)) held[scan] <= 1'b0;
+        if (expired[check_place] && check_release) held[check_place] <= 1'b0;
       end
 
-      if (lookup_taken) taken_index <= hit_index;
+      if (lookup_taken) begin
+        taken_index <= hit_index;
+        taken_live  <= lookup_hit;
+      end
       if (retire) held[taken_index] <= 1'b0;
 
       if (issue) begin

@@ -48,10 +48,10 @@ MAX_TIMED_OUT = 4
 TIMEOUT_EARLIEST = 72192
 TIMEOUT_LATEST = 72712
 
-# A timed-out read keeps its MRd tag until its last completion, or until
-# 1,408 ticks after its timeout, which falls in this window after the MRd.
-RELEASE_EARLIEST = 72192 + 360192
-RELEASE_LATEST = 72460 + 360460
+# A timed-out read keeps its MRd tag until its last completion, or until it
+# has aged 1,691 ticks, which falls in this window after the MRd.
+RELEASE_EARLIEST = 432640
+RELEASE_LATEST = 432910
 
 # Words after the header of each record type that the root takes
 REQUEST_WORDS = {REG_READ: 1, REG_WRITE: 2, MEM_READ: 2, TRIGGER_RECORD: 3}

@@ -1076,7 +1076,7 @@ module tb_host;
       logic [7:0] timed_out [$];
       logic [7:0] previous_tag;
       int         skipped;
-      longint     timeout_seen;
+      longint     read_sent;
 
       host_frame(0, 8'h00, 16'(bulk_sequence++), '{header(8'h03, 8'h7F, 8'h0F, 8'h01), 32'h0, 32'h5000_0000,
                                                     header(8'h03, 8'h7E, 8'hFF, 8'h02), 32'h0, 32'h5000_0100,
@@ -1085,9 +1085,9 @@ module tb_host;
       for (int index = 0; index < 4; index++) begin
         wait_transfer(0, transfer);
         late_tag[index] = transfer.desc[105:98];
+        if (index == 1) read_sent = $time;
       end
       wait_records(8, TIMEOUT_CYCLES + 2_000);
-      timeout_seen = $time;
       for (int index = 0; index < 4; index++) begin
         automatic logic [31:0] head = host_records.pop_front();
         if (head[31:24] !== 8'h84 || head[15:0] !== 16'h0001) fail($sformatf("record %h for a timeout", head));
@@ -1173,13 +1173,13 @@ module tb_host;
       end
       if (skipped != 1) fail($sformatf("%0d tags passed over in a turn", skipped));
 
-      // A timed-out read that is never answered in full is freed 360,192 to
-      // 360,460 cycles after its timeout, which came before its record
-      if (($time - timeout_seen) / 14 > 350_000) fail("turn of tags too long for the 5 ms check");
-      cycles(359_000 - int'(($time - timeout_seen) / 14));
-      check_register(8'h04, 32'h0000_0010, "STATUS before the 5 ms of a timed-out read");
-      cycles(1_700);
-      check_register(8'h04, 32'h0, "STATUS after the 5 ms of a timed-out read");
+      // A timed-out read that is never answered in full is freed 432,640 to
+      // 432,910 cycles after its MRd
+      if (($time - read_sent) / 14 > 420_000) fail("turn of tags too long for the release check");
+      cycles(432_500 - int'(($time - read_sent) / 14));
+      check_register(8'h04, 32'h0000_0010, "STATUS before the release of a timed-out read");
+      cycles(600);
+      check_register(8'h04, 32'h0, "STATUS after the release of a timed-out read");
       check_register(8'h34, 32'h7, "COMPLETIONS_DROPPED after the turn of tags");
     end
     $display("step late completions: errors %0d", errors);
