@@ -59,7 +59,7 @@ VARIANTS = [
      "    end else if (held[scan] && read_tag[scan] == next_tag) begin", "    end else if (1'b0) begin",
      "tb_host"),
     ("no_fallback", "host_reads.sv",
-     "if (expired[scan] && age >= TIME_BITS'(RELEASE_TICKS)) held[scan] <= 1'b0;", ";",
+     "if (expired[check_place] && check_release) held[check_place] <= 1'b0;", ";",
      "tb_host"),
     ("timed_out_places_unlimited", "host_reads.sv",
      " || expired_count >= COUNT_BITS'(EXPIRED) ||", " ||",
