@@ -39,16 +39,31 @@ class CaseTest(unittest.TestCase):
     def test_read_gets_completions_and_records(self):
         script, records, stimulus = self.run_case(
             self.SETUP + "\n10 hostframe bulk 0 0 0\n10 memread 5 0x12000080 512\n")
-        self.assertIn("11 completion 2 0 0x0000 5 128", stimulus)
-        self.assertIn("11 completion 2 0 0x0000 5 256", stimulus)
+        self.assertIn("11 answer 2 5 128", stimulus)
+        self.assertIn("11 answer 2 5 256", stimulus)
         self.assertEqual(len([line for line in records.splitlines() if line.startswith("8305")]), 3)
         self.assertIn("frame bulk 0 1 0 0305FF80 00000000 12000080", script)
 
     def test_silent_read_gets_no_completion(self):
         _, records, stimulus = self.run_case(
             self.SETUP + "\n10 hostframe bulk 0 0 0\n10 memread 5 0x12F00000 8\n")
-        self.assertNotIn("completion", stimulus)
+        self.assertNotIn("answer", stimulus)
         self.assertNotIn("8305", records)
+
+    def test_late_read_answered_after_its_delay(self):
+        script, records, stimulus = self.run_case(
+            self.SETUP + "\n10 hostframe bulk 0 0 0\n10 memread 5 0x12E03000 8\n"
+            "100 hostframe bulk 1 0 0\n100 regread 6 0x0\n")
+        self.assertIn(f"{10 + 3 * host_script.CYCLES_PER_10_US} answer 2 5 8", stimulus)
+        self.assertLess(stimulus.index("100 regread"), stimulus.index("answer"))
+        self.assertEqual([line[:4] for line in records.splitlines()[1:]], ["8106", "8305"])
+
+    def test_frame_sent_ahead_of_the_next_step(self):
+        script, _, _ = self.run_case(self.SETUP + "\n10 hostframe bulk 0 0 0\n10 regread 6 0x0\n"
+                                     "80000 hostframe bulk 1 0 0\n80000 regread 7 0x0\n")
+        lines = [line.split()[0] + (" " + line.split()[1] if line.startswith("frame") else "")
+                 for line in script.splitlines()[1:] if not line.startswith(("mps", "initfc"))]
+        self.assertEqual(lines, ["step", "step", "frame bulk", "delay_us", "step", "frame bulk"])
 
     def test_step_without_room_for_answers_fails(self):
         with self.assertRaises(host_script.CaseError):
