@@ -1352,9 +1352,9 @@ later read. A MEM_READ also waits in its frame while four timed-out reads
 are held. The bridge keeps time in ticks of 256 cycles, so the timeout comes
 between 72,192 and 72,460 core_clk cycles (1.003 ms to 1.007 ms) after the
 MRd left, and a timed-out read is released between 432,640 and 432,910
-cycles (6.009 ms to 6.013 ms) after it, at least 5 ms after its timeout. A completion of more than
-64 DWs, which the maximum payload of 256 bytes rules out on the slot links,
-is dropped and counted.
+cycles (6.009 ms to 6.013 ms) after it, at least 5 ms after its timeout. A
+completion of more than 64 DWs, which the maximum payload of 256 bytes rules
+out on the slot links, is dropped and counted.
 
 10 MAC Port
 -----------

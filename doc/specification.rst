@@ -689,9 +689,9 @@ the previous MRd (00h after a core reset or a CONTROL write). The table scan
 compares that tag with one place a cycle and passes over it when a place
 still holds it, and the tag is offered once a whole pass of seven cycles has
 found it free, so an MRd follows the previous one by at least seven cycles.
-At most four places hold outstanding reads, and a MEM_READ
-waits while four do or while four or more hold timed-out reads. A read times
-out in its own place, so the seven places always suffice.
+At most four places hold outstanding reads, and a MEM_READ waits while four
+do or while four or more hold timed-out reads. A read times out in its own
+place, so the seven places always suffice.
 
 A completion is matched by its MRd tag in the read table. For an outstanding
 read it becomes a MEM_DATA record when its status is Successful Completion
@@ -708,9 +708,9 @@ never arrives is freed once it has aged 1,691 ticks, between 432,640 and
 432,910 cycles after its MRd. A completion taken in the cycle in which its
 read times out is still sent, and the ERROR record of cause 07h follows it
 unless that completion ended the read, in which case the waiting record is
-withdrawn in the next cycle. A posted or non-posted request that reaches the bridge is
-dropped and counted, because bus 0 has no window (Root Card Interfaces,
-section 2.4).
+withdrawn in the next cycle. A posted or non-posted request that reaches the
+bridge is dropped and counted, because bus 0 has no window (Root Card
+Interfaces, section 2.4).
 
 The ports of the bridge are given in the next table, with the direction seen
 from the bridge. The crossbar ports carry the signals of Root Card
