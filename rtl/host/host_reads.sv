@@ -54,19 +54,20 @@ module host_reads #(
   logic [7:0]               next_tag;
   logic [INDEX_BITS:0]      next_tag_checked;
   logic [COUNT_BITS-1:0]    expired_count;
+  logic                     tag_busy_now;
 
   // ==========================================================================
   // Lookups
   // ==========================================================================
   always_comb begin
-    tag_busy        = timeout_valid && timeout_tag == issue_tag;
+    tag_busy_now    = timeout_valid && timeout_tag == issue_tag;
     lookup_hit      = 1'b0;
     lookup_expired  = 1'b0;
     lookup_host_tag = '0;
     hit_index       = '0;
     free_index      = '0;
     for (int place = PLACES - 1; place >= 0; place--) begin
-      if (held[place] && !expired[place] && host_tag[place] == issue_tag) tag_busy = 1'b1;
+      if (held[place] && !expired[place] && host_tag[place] == issue_tag) tag_busy_now = 1'b1;
       // At most one place holds a given MRd tag
       if (held[place] && read_tag[place] == lookup_tag) begin
         lookup_hit      |= !expired[place];
@@ -85,6 +86,13 @@ module host_reads #(
       in_use        += $bits(in_use)'(held[place] && !expired[place]);
       expired_count += COUNT_BITS'(held[place] && expired[place]);
     end
+  end
+
+  // The record's TAG is stable for several cycles before its dispatch, and no
+  // read with that TAG can start meanwhile, so the check is registered.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) tag_busy <= 1'b0;
+    else             tag_busy <= tag_busy_now;
   end
 
   assign expired_in_use = expired_count;
