@@ -122,7 +122,7 @@ each on its branch's last commit before the merge, unit sizes from
 | protocol model-checked before the ordering and replay RTL | partly | both Murphi models pass with 21 broken variants caught; the crossbar's non-posted tables were written after the model run, its input slots before it; the transmit arbiter and replay RTL were written before the first model results; Recovery is not in the models |
 | system runs against the bit-exact model | met in simulation | peer runs: every card's TLPs per source, channel and kind against the crossbar model; host runs: every host record bit for bit and every slot TLP per channel; traffic and receive runs on the traffic configuration as before |
 | 90% line coverage | not rerun | `make coverage` on the RTL of commit 9315f36: 96.5%; not run since the shared units joined the top level |
-| Icarus four-state run shows no unknown control output after reset | not rerun | `make sim-4state` on the RTL of commit 9009be6: 0 of 199,999 samples unknown; on the complete product its compile had not ended after 18 minutes |
+| Icarus four-state run shows no unknown control output after reset | met on the complete product at commit 5892656 | `make sim-4state` on the RTL of commit 5892656 (the MAC reset fixes, before the lane, crossbar and host-tag fixes): 0 of 199,999 samples unknown, 10 minutes to compile and 11 to run; not rerun on the later commits |
 | gate-level smoke test | not rerun | `make gate-smoke` on the bring-up netlist of commit f8439be: trains every link, reads the register map, catches an injected error; not rerun since the Recovery mark and the lane fix changed the lane core; the product image is not run at gate level |
 
 ## Known issues
@@ -195,35 +195,36 @@ each on its branch's last commit before the merge, unit sizes from
    them. None is measured. nextpnr 0.11.1 writes the RGMII inputs' clock-tree
    compensation as a zero delay, so the receive window of specification
    section 9.6 is not met by construction until the delay is set as a value.
-   The MAC's pause threshold leaves 135 bytes of margin with the assumed PHY
-   and host figures.
+   The host's bulk window of 14,336 bytes and the pause level rest on the
+   assumed PHY, cable and host figures of specification section 9.6.
 7. System runs. With the host load at line rate added to full peer traffic
    (run peer_combined, short and long), every link carries less than 122.4
    MB/s: 112.8 to 122.9 MB/s from the cards and 109.2 to 114.9 MB/s to them
    over 1 ms, and the host reaches about 50 MB/s into the root and 45 MB/s
-   out of it. The cause is not found; a card's completions to the host
+   out of it (short run with the host's bulk window: 95.3 and 47.6 MB/s). The cause is not found; a card's completions to the host
    share the crossbar input's one VC0 place with that card's writes, which
    is the suspect. Without the host, every link carries 128.08 MB/s from
    its card and 126.45 MB/s to it. At a 128-byte maximum payload the links
    carry 111.7 to 114.5 MB/s, for which the requirements set no figure.
-8. Trigger budget. The worst trigger of the long peer run, 4,776 ns pin to
-   pin, came with an extended AOS requested on the egress link while a VC0
-   TLP was on the wire and three triggers queued and one waiting. It is
-   inside 5 us but above the 4.596 us worst case of specification section
-   9.3, so that budget does not bound the case it names, and five slot
-   triggers with a host trigger may come closer to 5 us than it states.
-   The integration review (doc/design_review.rst section 5, case 1) traced
-   it to a set let in ahead of a granted VC1 TLP whose STP was not yet
-   offered, which allows 6.14 us. The lane unit now holds a due set behind
-   such a TLP (unit test aos_late fails before the fix and passes after
-   it), and the long trigger run has not been repeated since. The idle
-   columns before a late STP now count inside the 3.36 us that section 2.1
-   derives for a due set, which one arrangement of the unit test exceeded
-   (3,444 ns), so that bound and section 9.3 lack a term for them, and a
-   set would wait without limit if the framer never offered a pending
-   TLP. Review cases 2 (a card that advertises few VC1 credits, 6.08 us)
-   and 3 (a trigger beside four VC1 messages through the crossbar, about
-   0.319 us against 0.25) are open.
+8. Trigger budget. The choice at a packet boundary is one decision (run 17):
+   the lane unit's lk_tx_set_due keeps the link layer from choosing a VC0
+   TLP while a set is due, and a chosen TLP holds a due set until its STP is
+   taken. The short peer trigger run, which now sweeps 24 extended AOS
+   requests over 2.4 us while a write is on the wire, gives a worst 2,860 ns
+   pin to pin, where the RTL before the fix gave 5,276 ns. The long trigger
+   run (1,000 triggers, last worst 4,776 ns) has not been repeated since
+   either lane fix. A mutant that lets a set start in the very cycle it
+   falls due is not caught by unit test set_order, because that cycle meets
+   a framer choice only rarely. The idle columns before a late STP count
+   inside the 3.36 us that specification section 2.1 derives for a due set,
+   and one arrangement of unit test aos_late exceeded it (3,444 ns), so that
+   bound lacks a term for them. A card must advertise at least 23 VC1 posted
+   header and data credits or infinite ones (specification section 6.1), and
+   the root flags one that advertises fewer in TL_STATUS bit 2 and gives no
+   trigger bound for it. The peer runs cannot tell 7 credits from 23, so the
+   figure rests on the arithmetic of the VC1 round trip. Review case 3 (a
+   trigger beside four VC1 messages through the crossbar, about 0.319 us
+   against 0.25) is open.
 9. Gaps of the system runs. The peer runs compare each card's TLPs with
    the model per source, channel and kind; the order between sources is
    free, and the rule that a card's read or completion goes after its
@@ -231,8 +232,8 @@ each on its branch's last commit before the merge, unit sizes from
    models' send and parse times with the board delays added (about 2 ns of
    error), not from pin probes, and the host trigger time from the END
    column at the card less the TLP's columns. The Nak on an egress link
-   while a trigger waits is arranged, not measured. The cards advertise
-   unlimited credits, the rates runs carry writes only (with reads mixed in
+   while a trigger waits is arranged, not measured. The cards advertise unlimited credits (the shared run retrains one card
+   advertising one VC1 credit, to read the flag only), the rates runs carry writes only (with reads mixed in
    the root-to-card figure was 77 to 122 MB/s over 20 us, not judged), and
    the short rates window holds about 20 TLPs a link. In the pull run a
    stream through the pulled card may lose one run of TLPs until 50 us
@@ -240,29 +241,39 @@ each on its branch's last commit before the merge, unit sizes from
    its dead reads, so the crossbar's hold of a new read on a dead tag is
    exercised in the unit test only. The specification gives no host rate,
    and the host runs take 95% wire occupancy each way outside paused time
-   as line rate; the root paused the host only in the long rates run. A
+   as line rate; the root sends no pause frame by default, and no top-level run sets
+   MAC_CONTROL[0]. A
    core reset and gear resets with host and peer traffic are not run; the
    bring-up image's resets run covers every domain without traffic, and the
    host run covers eth_rx_clk and eth_tx_clk in mid-traffic. The host's
    parse-error record (cause 08h) is not run at the top level, and the PHY
    stays in reset for 14.6 ms after a core reset, with no parameter to
    shorten it in simulation.
-10. Crossbar: out of context 80.39, 81.62 and 81.75 MHz on seeds 1 to 3
-    against 96 (75 to 80% of each worst path is routing through the
-    schedule); a VC1 message takes 125 ns alone and 153 ns beside another
-    VC1 transfer, and a VC1 write 222 ns, above the 0.2 us of the crossbar's
-    share of the trigger budget before the port stages; at a VC0 input,
-    posted writes and completions share one place, so rule O1 of the message
-    model (doc/protocol_models.rst) holds for reads only; windows must be
-    powers of two of at least 4 KB; reads are held while 6 or fewer of its
-    16 table entries are free, and the abort order uses 8-bit stamps; a
+10. Crossbar: out of context 87.31, 77.72 and 79.21 MHz on seeds 1 to 3
+    against 96 (79.90, 81.75 and 81.91 MHz before the completion timeout,
+    run 18; most of each worst path is routing through the schedule and the
+    read byte count into the table); a VC1 message takes 125 ns alone and
+    153 ns beside another VC1 transfer, and a VC1 write 222 ns, above the
+    0.2 us of the crossbar's share of the trigger budget before the port
+    stages; at a VC0 input, posted writes and completions share one place,
+    so rule O1 of the message model (doc/protocol_models.rst) holds for
+    reads only; windows must be powers of two of at least 4 KB; reads are
+    held while 6 or fewer of its 16 table entries are free or while the
+    target link's table holds five, and the abort order uses 8-bit stamps; a
     message whose link goes down after it was taken is discarded by the
-    assembler uncounted, which is not tested. Mutant walk_age_drifts of its
-    list of 26 escapes, because with the six-entry room rule too few reads
-    enter the table during a walk; the other 25 are caught. For a few cycles
-    after a link drops the crossbar still sees it up and can hand it
-    transfers, which the assembler discards, and the transfers held in the
-    port stages at a link-down are not exercised apart from the pull runs.
+    assembler uncounted, which is not tested. An entry not ended 2 to 3 ms
+    after it was made is answered with Completer Abort and retires 2 ms
+    later. The defect case of ten completions dropped for a bad ECRC is run
+    in the crossbar unit test only (lost_completions, fails before and
+    passes after the timeout), because with the product's 1 ms sweep it
+    needs about 7 ms of simulated time at the top level; no unit test has a
+    completion that meets an entry between its timeout and its answer, and
+    the five-entry share assumes no card turnaround beyond its receive path
+    and transmit queue. Its mutant list of 30 rows is caught in full. For a
+    few cycles after a link drops the crossbar still sees it up and can hand
+    it transfers, which the assembler discards, and the transfers held in
+    the port stages at a link-down are not exercised apart from the pull
+    runs.
 11. Host bridge: a stalled bulk frame (register bus, crossbar or a full read
     table for up to 1 ms) holds later bulk frames; a MEM_WRITE whose BYTES
     runs past its frame sends zeros for the missing words; frames go to the
@@ -275,10 +286,28 @@ each on its branch's last commit before the merge, unit sizes from
     enables of records and messages that the bridge makes; the
     specification's section 6.3 and the RTL name the trigger receive port
     trig_rx where Root Card Interfaces section 10 has trigger_rx.
+    Each MRd carries the bridge's own tag, and a timed-out read keeps its
+    place until its last completion or a release 6 ms after its MRd. This
+    took the bridge with its arbiter from 2,288 to 2,775 sites against its
+    line of 2,300 (host_reads from 208 to 571), and out of context from
+    97.97 and 103.68 MHz to 89.36 MHz on seed 1 (98.67 MHz on seed 2)
+    against 96, the worst path ending at the bulk reader's descriptor
+    register. Four of the bridge's new mutants are caught by its unit
+    testbench but not by the document testbench; a completion that ends a
+    read in the cycle of its timeout withdraws the queued ERROR, which no
+    test exercises; and a tag freed by the 6 ms release could be used again
+    after 256 more MRds while the crossbar still held it, were the
+    crossbar's 3 ms answer missing.
 12. MAC and flash: received frames keep the sender's padding, so the bridge
-    takes the length from BYTES; an eth_tx_clk reset loses the cut frame and
-    a whole frame in the 16-word crossing FIFO (the host run saw one root
-    frame and two reads lost with it); trigger frames are limited to 124
+    takes the length from BYTES; an eth_tx_clk reset loses up to three root frames (the cut
+    one, one waiting whole in the 16-word crossing FIFO and one partly
+    entered; three in the host resets run), and a core reset now resets
+    both framers, so a received pause in progress is forgotten; the
+    framers' synchronous resets are checked by scripts/check_resets.py,
+    which follows the eth_rx and eth_tx domain resets but not the core
+    reset copies, and no simulation shows the setup-window hazard itself;
+    the root sends pause frames only with MAC_CONTROL[0] set, and then
+    host triggers are held too; trigger frames are limited to 124
     bytes; MDIO is driven as a tri-state while the root owns it, where the
     pin plan has open drain; every card starts with the same MAC address.
     flash_wp_n and flash_hold_n are held high, which the specification does
@@ -314,10 +343,10 @@ each on its branch's last commit before the merge, unit sizes from
     from Detect, and both ends are back in L0 145 to 147 us after the event
     (71 to 74 us before, out of step). The protocol models leave Recovery
     out, so the rule is not model-checked, and no product run checks
-    sequence numbers and credits across a crossed case. The lane core side
-    measures 1,368 sites and closes at 98.26 and 97.42 MHz out of context
-    on seeds 1 and 2 and misses on seed 3 (92.97 MHz), as it did before the
-    mark (95.67 MHz). Its mutant list has 33 rows; after the deskew fix, the
+    sequence numbers and credits across a crossed case. The lane core side measures 1,344 sites
+    after the boundary-order fix and closes at 99.17 MHz out of context on
+    seed 1 (seeds 2 and 3 not rerun; before the fix 97.42 MHz on seed 2 and
+    a miss on seed 3 at 92.97 MHz). Its mutant list has 33 rows; after the deskew fix, the
     mark and the lane fix of item 8 only the deskew, Config and Recovery
     rows and the new AOS row were rerun, not the two older AOS rows. A check that an end stays in
     Config on COM before it has heard the other end could never fail and
@@ -337,15 +366,17 @@ each on its branch's last commit before the merge, unit sizes from
 19. An access in flight when the core domain is reset is lost and must be
     issued again by the host (doc/specification.rst section 8.4).
 20. Release checks not run: `make release` as a whole (its timing checks
-    cannot pass, items 2 and 3), coverage since commit 9315f36, the
-    gate-level smoke test and the four-state run since the shared units
-    joined the top level (the Icarus compile of the product had not ended
-    after 18 minutes and was stopped), and the product image's placement
-    check. The long testbench suite passed on the bring-up image at commit
+    cannot pass, items 2 and 3), coverage since commit 9315f36,
+    the gate-level smoke test since the shared units joined the top level,
+    the four-state run since commit 5892656, and the product image's
+    placement check. The long testbench suite passed on the bring-up image at commit
     5e32f08 (24 passed, 29 minutes), and its peer and host runs on their
-    branches before the last merges (named in items 7 and 8). The mutant
+    branches before the last merges (named in items 7 and 8). The long
+    runs host_congestion (host triggers beside bulk frames held by a slow
+    card) and host_late (a late completion after a host read's timeout)
+    passed on their branches and have not run since the last merges. The mutant
     runs of the units are outside `make test` for time; each passed when
-    last run on its unit's branch, except items 10 and 17. `make lint` does
+    last run on its unit's branch, except item 17. `make lint` does
     not cover the traffic configuration.
 21. Gaps of the traffic-configuration runs: the receive runs keep the sink's
     order predictable by having the card wait 3 us whenever it changes
