@@ -106,7 +106,7 @@ each on its branch's last commit before the merge, unit sizes from
 | every clock met, hold too, on the committed seed | met for the bring-up image | CI, seed 1: core_clk 85.09 MHz (72), gear_clk 130.57 and 135.39 MHz (120), hold margin at least 0.243 ns; 17,720 logic cells |
 | every clock met, hold too, in the product image | open | run 15: the complete product, at 89% of the logic cells, did not finish placement in three runs stopped after 79 to 136 minutes; the product without the shared units, routed without regions (run 12a'): core_clk 52.89 MHz (72), gear_clk 135.78 and 145.29 MHz (120), hold margin at least 0.108 ns, every crossing within its period but the reset assertion from ref_clk into the right gear clock (9.06 ns against 8.33) |
 | complete product within 62,700 logic cells and 177 EBR | not met | run 15: 74,831 logic cells (89%), 61,136 flip-flops and 164 EBR; the crossbar's second reduction (run 14) came after it, −947 sites and +3,595 flip-flops by unit measure |
-| each unit within its budget line | partly | transmit assembler 4,089 (4,100), link layer transmit 1,887 (1,900), receive path 2,214 (2,300), lane core 1,368 (1,300), lane gear 1,189 (900), crossbar 5,575 (3,000), MAC 2,072 (2,200), host bridge with arbiter 2,296 (2,300), flash and statistics 1,162 (1,200); one link 10,747 against 10,500 |
+| each unit within its budget line | partly | `scripts/unit_area.py` on commit 0c8e05c: transmit assembler 4,135 (4,100), link layer transmit 1,913 (1,900), lane core 1,344 (1,300), crossbar 6,083 (3,000), MAC 2,060 (2,200) with 10 EBR; from earlier commits: receive path 2,214 (2,300), lane gear 1,189 (900), flash and statistics 1,162 (1,200); host bridge with arbiter 2,775 (2,300) on its branch; one link 10,795 against 10,500 |
 | regions per link beside its banks | open | run 12: the product without the shared units places with disjoint regions on four seeds, router2 diverges; the complete product does not fit the regions |
 | credit-check-to-grant loop and CRC trees in the routed image | open | run 12a' path report against 13.89 ns: credit loop +0.64 ns, transmit queues −0.02 ns (1 input), transmit ECRC −2.57 ns (63 inputs), transmit LCRC +0.68 ns, receive LCRC +0.35 ns, receive ECRC +0.51 ns, receive framer +0.35 ns, pair controllers +1.45 and +1.56 ns against 8.33 ns |
 | no edge clock through fabric | met | runs 05 to 12, all edge-clock pins on dedicated routing |
@@ -130,20 +130,28 @@ each on its branch's last commit before the merge, unit sizes from
 1. Area. The complete product packs to 74,831 logic cells (89%) and 61,136
    flip-flops with 164 EBR (run 15, RTL of commit 4e91929), against 62,700
    cells and 177 EBR of the area budget (architecture plan, section 12.2).
-   The units of a link take 10,747 sites against 10,500: the lane gear
+   The units of a link take 10,795 sites against 10,500: the lane gear
    side 1,189 against 900 after three reductions (what is left is the pair
    controller's per-pair judges, aligners and tap counters and the bit-length
-   measurement, which section 3 of the specification fixes) and the lane core
-   side 1,368 against 1,300; the transmit assembler (4,089), link layer
-   transmit side (1,887) and receive path (2,214, run 13) meet their lines.
-   The crossbar measures 5,575 sites and 11,077 flip-flops against 3,000
-   after its second reduction (run 14); moving its descriptors and data
+   measurement, which section 3 of the specification fixes), the lane core
+   side 1,344 against 1,300, the transmit assembler 4,135 against 4,100 and
+   the link layer transmit side 1,913 against 1,900; the receive path (2,214,
+   run 13) meets its line. The crossbar measured 5,575 sites and 11,077
+   flip-flops against 3,000 after its second reduction (run 14), 6,083 sites
+   now; moving its descriptors and data
    alone costs about 1,200 LUT4, so its line needs a new schedule and table.
    The 40 crossbar port stages add 2,486 sites and 8,515 flip-flops (run
    11), because each holds a whole descriptor. The seven clock monitors
    (about 630 sites) are counted in no line. A narrower crossbar port, with
    the descriptor over several cycles, would shrink the crossbar, its
    stages and every link's port logic together, and is the reduction in view.
+   The defect fixes after run 15 added area: the crossbar's completion
+   timeout and per-link share 508 sites, the host bridge's own read tags
+   487, the VC1 credit flag 46 in the transmit assembler (now over its line
+   by 35) and the boundary-order fix 26 in the link layer's transmit side
+   (over by 13), while the lane core side lost 24. The bulk receive FIFO,
+   doubled to 16 KB for the host's window, takes four more EBR (168 by
+   count against 177). The complete product has not been packed since.
 2. Timing. The complete product has no timing figure: at 89% of the logic cells
    neither the heap placer (seed 1) nor the static placer (seeds 1 and 23)
    finished its first strict legalisation, and the runs were stopped after
