@@ -354,9 +354,8 @@ each on its branch's last commit before the merge, unit sizes from
     sequence numbers and credits across a crossed case. The lane core side measures 1,344 sites
     after the boundary-order fix and closes at 99.17 MHz out of context on
     seed 1 (seeds 2 and 3 not rerun; before the fix 97.42 MHz on seed 2 and
-    a miss on seed 3 at 92.97 MHz). Its mutant list has 33 rows; after the deskew fix, the
-    mark and the lane fix of item 8 only the deskew, Config and Recovery
-    rows and the new AOS row were rerun, not the two older AOS rows. A check that an end stays in
+    a miss on seed 3 at 92.97 MHz). Its mutant list of 33 rows was
+    caught in full on the RTL of commit b3b774a. A check that an end stays in
     Config on COM before it has heard the other end could never fail and
     was removed, so that condition is not tested. The top-level checker
     sensitivity test counts 3 errors for one corrupted symbol at the
@@ -384,7 +383,7 @@ each on its branch's last commit before the merge, unit sizes from
     card) and host_late (a late completion after a host read's timeout)
     passed on their branches and have not run since the last merges. The mutant
     runs of the units are outside `make test` for time; each passed when
-    last run on its unit's branch, except item 17. `make lint` does
+    last run, on its unit's branch or after the merge. `make lint` does
     not cover the traffic configuration.
 21. Gaps of the traffic-configuration runs: the receive runs keep the sink's
     order predictable by having the card wait 3 us whenever it changes
