@@ -493,8 +493,12 @@ arithmetic. Its cases are given in the next table.
        The reset value of 256 us gives 86.01%.
      - minor
      - Count the third active type in section 9.2 and raise the floor.
-     - None yet.
-     - open
+       Adopted: budget.py counts three active types and six idle ones, and
+       sections 8.2 and 9.2 give a floor of 77 us.
+     - budget.py share table: 86.01% (123.9 MB/s) at 256 us, shortest
+       interval 76.2 us, 85.01% at 77 us; its floor check fails at 76 and
+       53 us.
+     - closed
    * - 7
      - When a card's Recovery rescan fails late, its Polling scan runs into
        the root's marked training sets for up to 11.6 us. Both ends still
@@ -506,7 +510,8 @@ arithmetic. Its cases are given in the next table.
      - open
 
 The cases that held: the payload share with peer writes and the host at
-256 bytes (86.69%, 124.8 MB/s) and at 128 bytes (79.19%, 114.0 MB/s, which
+256 bytes (86.01%, 123.9 MB/s, with the three active types of case 6) and at
+128 bytes (78.57%, 113.1 MB/s, which
 matches the 111.7 to 114.5 MB/s of the long peer run); the 4 KB completion
 class at full rate, 1.39 times the 2,953 bytes of the credit round trip with
 the crossbar's route pass and the stages added; the header credits; the

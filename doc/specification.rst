@@ -882,7 +882,7 @@ Round trip                             8.647
 
 At full rate a link carries a 256-byte completion every 1.979 us, so 4.37
 reads must be outstanding. Five entries carry 5 x 256 bytes in 8.647 us,
-148 MB/s, above the 124.8 MB/s of section 9.2, and four would carry 118 MB/s.
+148 MB/s, above the 123.9 MB/s of section 9.2, and four would carry 118 MB/s.
 Longer reads need fewer entries, and shorter ones cannot reach full rate
 within the 16 entries in any case. Two faulty cards at once can hold ten
 entries, which leaves six free, and reads to the other cards then wait until
@@ -1079,7 +1079,7 @@ reach the EYE_MAP registers within 7 us after scan done (6.5 us in the gear
 unit testbench). After a core reset a word reads 0 until it has arrived. The
 product image holds these ports at zero.
 
-A product image sets AOS_INTERVAL to at least 53 us (section 9.2).
+A product image sets AOS_INTERVAL to at least 77 us (section 9.2).
 
 8.3 Transaction Registers
 -------------------------
@@ -1438,14 +1438,14 @@ Item                                        Cost            Payload share
 ==========================================  ==============  ===================
 256-byte write, 4-DW header, padded         285 bytes       89.82%
 Ack and UpdateFC-P per 1024 bytes received  5.01 bytes      88.27%
-UpdateFC-Cpl, second credit type            2.50 bytes      87.52%
-UpdateFC refresh, 7 idle types every 96 us  0.456% of time  87.12%
-AOS every 256 us                            0.195% of time  86.95%
-Extended AOS every 682.7 us                 0.290% of time  86.70%
-AOS request every 682.7 us                  0.009% of time  86.69%
-Payload rate                                124.8 MB/s      required 122.4 MB/s
-Shortest AOS interval for the share         52.1 us
-Share with an AOS every 53 us                               85.04%
+UpdateFCs of 2 more active types per 1 KB   5.01 bytes      86.77%
+UpdateFC refresh, 6 idle types every 96 us  0.391% of time  86.43%
+AOS every 256 us                            0.195% of time  86.27%
+Extended AOS every 682.7 us                 0.290% of time  86.02%
+AOS request every 682.7 us                  0.009% of time  86.01%
+Payload rate                                123.9 MB/s      required 122.4 MB/s
+Shortest AOS interval for the share         76.2 us
+Share with an AOS every 77 us                               85.01%
 ==========================================  ==============  ===================
 
 Acks and UpdateFCs are counted at 9 bytes each per 1 KB of TLP bytes received.
@@ -1458,13 +1458,16 @@ wrap, because the extended AOS arrives within 8 us, before the 20 us repeat.
 
 The refresh row counts every credit type that carries no traffic under this
 load, refreshed at its shortest interval (section 5). Three kinds on each of
-three channels give nine types, the third channel's included, and the posted
-and completion types of VC0 are the two that are active. An active type sends
-its UpdateFCs with the Acks and is never refreshed.
+three channels give nine types, the third channel's included. Under the load
+of the requirements a link carries writes, reads and completions toward a
+card, so the posted, non-posted and completion types of VC0 are the three
+that are active and six are idle. An active type sends its UpdateFCs with
+the Acks, one per 1 KB received, and is never refreshed.
 
-The share holds with 2.4 MB/s to spare at the reset interval. It falls below
-85% when AOS_INTERVAL is set below 52.1 us, so the product keeps the interval
-at 53 us or more, where the share is 85.04%. The testbench may shorten it.
+The share holds with 1.5 MB/s to spare at the reset interval. It falls below
+85% when AOS_INTERVAL is set below 76.2 us, so the product keeps the interval
+at 77 us or more, where the share is 85.01%. At 53 us it is 84.37%
+(121.5 MB/s). The testbench may shorten it.
 
 9.3 Trigger Latency
 -------------------
@@ -1992,8 +1995,9 @@ which cuts the round trip to 5.04 us and the need to 23 entries.
 
 AOS interval against the payload share. The AOS, the extended AOS at its worst
 rate and the requests take 1.266 us per AOS interval. With the UpdateFC
-refresh of the idle types this takes the share under 85% below 52.1 us, so
-the product keeps AOS_INTERVAL at 53 us or more (section 9.2).
+refresh of the six idle types and the UpdateFCs of three active types this
+takes the share under 85% below 76.2 us, so the product keeps AOS_INTERVAL at
+77 us or more (section 9.2).
 
 Host window against host line rate both ways. With the root sending at
 line rate, an acknowledge reaches the host about 7,700 byte times after the

@@ -51,17 +51,19 @@ class Inputs:
     aos_columns: int = 24
     extended_columns: int = 95
     aos_interval_us: float = 256.0
-    aos_interval_floor_us: float = 53.0   # shortest AOS_INTERVAL of the product
+    aos_interval_floor_us: float = 77.0   # shortest AOS_INTERVAL of the product
     coalesce_bytes: int = 1024
     quiet_timer_us: float = 10.0
 
     # UpdateFC refresh: a type is refreshed REFRESH_TICKS ticks after its
     # last UpdateFC. Three kinds on each of three channels, the third to
-    # come, and two of them active under the load of the share table.
+    # come. Under the load of the requirement a link carries writes, reads
+    # and completions toward a card, so the posted, non-posted and
+    # completion types of VC0 are active, each with its UpdateFC per 1 KB.
     refresh_tick_us: int = 16
     refresh_ticks: int = 7
     credit_types: int = 9
-    active_types: int = 2
+    active_types: int = 3
 
     # Trigger path
     trigger_bound_us: float = 5.0
@@ -325,11 +327,18 @@ def refresh_fraction(p):
     return idle * wire_us(p, p.dllp) / refresh_interval_us(p)
 
 
-def share_before_ordered_sets(p):
+def per_kilobyte_dllps(p):
+    """Bytes of DLLPs per TLP: the Ack and the posted UpdateFC, and the
+    UpdateFCs of the other active types, one of each per 1 KB received."""
     tlp = bulk_tlp(p)
     acks = 2 * p.dllp * tlp / p.coalesce_bytes
-    second_type = p.dllp * tlp / p.coalesce_bytes
-    return p.payload / (tlp + acks + second_type) * (1 - refresh_fraction(p))
+    other_types = (p.active_types - 1) * p.dllp * tlp / p.coalesce_bytes
+    return acks, other_types
+
+
+def share_before_ordered_sets(p):
+    acks, other_types = per_kilobyte_dllps(p)
+    return p.payload / (bulk_tlp(p) + acks + other_types) * (1 - refresh_fraction(p))
 
 
 def share_at_interval(p, interval_us):
@@ -338,8 +347,7 @@ def share_at_interval(p, interval_us):
 
 def payload_share(p):
     tlp = bulk_tlp(p)
-    acks = 2 * p.dllp * tlp / p.coalesce_bytes
-    second_type = p.dllp * tlp / p.coalesce_bytes
+    acks, other_types = per_kilobyte_dllps(p)
     refresh = refresh_fraction(p)
     idle = p.credit_types - p.active_types
     aos_us = p.aos_columns * column_us(p)
@@ -353,7 +361,7 @@ def payload_share(p):
     shares.append(share)
     share = p.payload / (tlp + acks)
     shares.append(share)
-    share = p.payload / (tlp + acks + second_type)
+    share = p.payload / (tlp + acks + other_types)
     shares.append(share)
     share *= 1 - refresh
     shares.append(share)
@@ -376,8 +384,8 @@ def payload_share(p):
         [f"{p.payload}-byte write, 4-DW header, padded", f"{tlp} bytes", f"{100 * shares[0]:.2f}%"],
         [f"Ack and UpdateFC-P per {p.coalesce_bytes} bytes received", f"{acks:.2f} bytes",
          f"{100 * shares[1]:.2f}%"],
-        ["UpdateFC-Cpl, second credit type", f"{second_type:.2f} bytes",
-         f"{100 * shares[2]:.2f}%"],
+        [f"UpdateFCs of {p.active_types - 1} more active types per 1 KB",
+         f"{other_types:.2f} bytes", f"{100 * shares[2]:.2f}%"],
         [f"UpdateFC refresh, {idle} idle types every {refresh_interval_us(p)} us",
          f"{100 * refresh:.3f}% of time", f"{100 * shares[3]:.2f}%"],
         [f"AOS every {p.aos_interval_us:.0f} us", f"{100 * aos_us / p.aos_interval_us:.3f}% of time",

@@ -58,16 +58,26 @@ class KeyFigures(unittest.TestCase):
 
     def test_payload_share(self):
         share = self.tables["share"]
-        self.assertAlmostEqual(0.8669, share.share, places=4)
+        self.assertAlmostEqual(0.8601, share.share, places=4)
         self.assertGreaterEqual(share.rate, 122.4)
-        self.assertAlmostEqual(52.1, share.shortest_interval, places=1)
-        self.assertGreaterEqual(share.floor_share, 0.85)
+        self.assertAlmostEqual(76.2, share.shortest_interval, places=1)
+        self.assertEqual(77.0, self.inputs.aos_interval_floor_us)
+        self.assertAlmostEqual(0.8501, share.floor_share, places=4)
+
+    def test_three_types_active_under_the_required_load(self):
+        # Writes, reads and completions toward a card: the posted,
+        # non-posted and completion types of VC0 each send an UpdateFC per 1 KB
+        self.assertEqual(3, self.inputs.active_types)
+        acks, other_types = budget.per_kilobyte_dllps(self.inputs)
+        self.assertAlmostEqual(acks, other_types)
+        items = [row[0] for row in self.tables["share"].rows]
+        self.assertIn("UpdateFCs of 2 more active types per 1 KB", items)
 
     def test_refresh_row(self):
         self.assertEqual(96, budget.refresh_interval_us(self.inputs))
-        self.assertAlmostEqual(7 * 9 / 96 / 144, budget.refresh_fraction(self.inputs))
+        self.assertAlmostEqual(6 * 9 / 96 / 144, budget.refresh_fraction(self.inputs))
         items = [row[0] for row in self.tables["share"].rows]
-        self.assertIn("UpdateFC refresh, 7 idle types every 96 us", items)
+        self.assertIn("UpdateFC refresh, 6 idle types every 96 us", items)
 
     def test_trigger_latency(self):
         trigger = self.tables["trigger"]
@@ -126,6 +136,17 @@ class BadInputs(unittest.TestCase):
 
     def test_old_aos_floor_fails_with_the_refresh(self):
         inputs = dataclasses.replace(budget.Inputs(), aos_interval_floor_us=45.0)
+        self.assertIn("payload share at the AOS interval floor", failed_names(inputs))
+
+    def test_floor_of_two_active_types_fails_with_three(self):
+        # 53 us kept 85% with two active types; with three it gives 84.37%
+        inputs = dataclasses.replace(budget.Inputs(), aos_interval_floor_us=53.0)
+        failed = failed_names(inputs)
+        self.assertIn("payload share at the AOS interval floor", failed)
+        self.assertIn("AOS interval floor us", failed)
+
+    def test_floor_a_microsecond_short_fails(self):
+        inputs = dataclasses.replace(budget.Inputs(), aos_interval_floor_us=76.0)
         self.assertIn("payload share at the AOS interval floor", failed_names(inputs))
 
     def test_short_refresh_breaks_the_share_at_the_floor(self):

@@ -111,7 +111,7 @@ each on its branch's last commit before the merge, unit sizes from
 | credit-check-to-grant loop and CRC trees in the routed image | open | run 12a' path report against 13.89 ns: credit loop +0.64 ns, transmit queues −0.02 ns (1 input), transmit ECRC −2.57 ns (63 inputs), transmit LCRC +0.68 ns, receive LCRC +0.35 ns, receive ECRC +0.51 ns, receive framer +0.35 ns, pair controllers +1.45 and +1.56 ns against 8.33 ns |
 | no edge clock through fabric | met | runs 05 to 12, all edge-clock pins on dedicated routing |
 | bitstream packs | met for the bring-up image | `make pack`, seed 1 |
-| more than 122.4 MB/s on every link each way at 256-byte payloads with peer traffic and the host at line rate | not met | peer traffic alone (peer_rates, long, 1 ms, AOS interval 256 us): 128.08 MB/s from every card and 126.45 MB/s to it; with the host load added (peer_combined, long): 109.2 to 122.9 MB/s, the host 50 and 45 MB/s (known issue 7) |
+| more than 122.4 MB/s on every link each way at 256-byte payloads with peer traffic and the host at line rate | not met | budget (`scripts/budget.py`, Root Card Specification section 9.2, with the posted, non-posted and completion types of VC0 active): 86.01%, 123.9 MB/s, at the reset AOS interval of 256 us and 85.01% at the floor of 77 us that sections 8.2 and 9.2 give, 84.37% at 53 us; the floor is a rule for the software that writes AOS_INTERVAL, which the register does not enforce; peer traffic alone (peer_rates, long, 1 ms, AOS interval 256 us): 128.08 MB/s from every card and 126.45 MB/s to it; with the host load added (peer_combined, long): 109.2 to 122.9 MB/s, the host 50 and 45 MB/s (known issue 7) |
 | host at Gigabit Ethernet line rate both ways | met in simulation, without peer load | host_rates, long, over 1.6 ms: 103.2 MB/s to the root and 110.8 MB/s from it at full wire occupancy outside pauses; the root paused the host for 74.8 us with 5 pause frames, the host paused the root for 51.2 us |
 | trigger out within 5 us under full load | met in simulation, budget not shown | peer_trigger, long, 1,040 triggers from every other slot to one: worst 4,776 ns (extended AOS requested on the egress link), 3,173 ns with a Nak, 3,338 ns otherwise; host_trigger, long, 61 triggers: worst 3.253 us, and 1.119 us right behind a maximum-size bulk frame to a slot with no credits; the review's case of a set let in ahead of a granted trigger (6.14 us) is fixed after these runs (known issue 8) |
 | card pulled mid-transfer: others lose and reorder nothing, every requester answered, link retrains alone | met in simulation | peer_pull, long: each card pulled in turn and each forwarded clock lost alone, 10 events, up to 2,952 TLPs of the other cards checked per event against the model, every read answered (Unsupported Request or Completer Abort), each card back in L0 in 140 to 155 us |
