@@ -55,6 +55,10 @@ module host_reads #(
   logic [INDEX_BITS:0]      next_tag_checked;
   logic [COUNT_BITS-1:0]    expired_count;
   logic                     tag_busy_now;
+  logic                     full_now;
+  logic                     next_tag_held;
+  logic                     check_live;
+  logic                     expire_now;
 
   // ==========================================================================
   // Lookups
@@ -90,15 +94,23 @@ module host_reads #(
 
   // The record's TAG is stable for several cycles before its dispatch, and no
   // read with that TAG can start meanwhile, so the check is registered.
+  // Full is registered too, and is also set by every event that can fill the
+  // table in the next cycle, so it only ever clears a cycle late.
+  assign full_now = in_use == $bits(in_use)'(ENTRIES) || expired_count >= COUNT_BITS'(EXPIRED) ||
+                    next_tag_checked != (INDEX_BITS+1)'(PLACES);
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) tag_busy <= 1'b0;
-    else             tag_busy <= tag_busy_now;
+    if (!core_rst_n) begin
+      tag_busy <= 1'b0;
+      full     <= 1'b1;
+    end else begin
+      tag_busy <= tag_busy_now;
+      full     <= full_now || issue || sequence_clear || next_tag_held || expire_now;
+    end
   end
 
   assign expired_in_use = expired_count;
   assign request_tag    = next_tag;
-  assign full           = in_use == $bits(in_use)'(ENTRIES) || expired_count >= COUNT_BITS'(EXPIRED) ||
-                          next_tag_checked != (INDEX_BITS+1)'(PLACES);
 
   // ==========================================================================
   // MRd tags
@@ -107,6 +119,8 @@ module host_reads #(
   // the next tag with one place a cycle, passes over a tag that a place
   // still holds, and the tag is offered once a whole pass has found it free.
   logic [INDEX_BITS-1:0] scan;
+
+  assign next_tag_held = held[scan] && read_tag[scan] == next_tag;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -118,7 +132,7 @@ module host_reads #(
     end else if (issue) begin
       next_tag         <= issue_request_tag + 8'd1;
       next_tag_checked <= '0;
-    end else if (held[scan] && read_tag[scan] == next_tag) begin
+    end else if (next_tag_held) begin
       next_tag         <= next_tag + 8'd1;
       next_tag_checked <= '0;
     end else if (next_tag_checked != (INDEX_BITS+1)'(PLACES)) begin
@@ -141,6 +155,8 @@ module host_reads #(
   logic [TIME_BITS-1:0]             now;
   logic [7:0]                       prescale;
   logic [TIME_BITS-1:0]             age;
+  logic [INDEX_BITS-1:0]            scan_next;
+  logic [TIME_BITS-1:0]             scan_start;
   logic [INDEX_BITS-1:0]            timeout_place;
   logic                             timeout_fresh;
   logic [INDEX_BITS-1:0]            check_place;
@@ -150,12 +166,19 @@ module host_reads #(
   logic                             check_shielded;
 
   // The age of the scanned place is compared in one cycle and acted on in
-  // the next, to keep the subtraction off the table's next state.
-  assign age = now - start[scan];
+  // the next, to keep the subtraction off the table's next state. Its start
+  // time is read a cycle ahead, with a read issued into that place passed
+  // straight through, to keep the table read off the subtraction.
+  assign scan_next = (scan == INDEX_BITS'(PLACES - 1)) ? '0 : scan + 1'b1;
+  assign age       = now - scan_start;
 
   // A place retired in this cycle is left alone, so its read's own end
   // comes first.
   assign check_shielded = retire && taken_index == check_place;
+
+  // A place that was free when its age was taken may hold a new read now
+  assign check_live = check_held && held[check_place] && !check_shielded;
+  assign expire_now = check_live && !expired[check_place] && !timeout_valid && check_timeout;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -167,6 +190,7 @@ module host_reads #(
       now           <= '0;
       prescale      <= '0;
       scan          <= '0;
+      scan_start    <= '0;
       taken_index   <= '0;
       timeout_valid <= 1'b0;
       timeout_tag   <= '0;
@@ -189,22 +213,20 @@ module host_reads #(
       timeout_fresh <= 1'b0;
       if (retire && taken_live && timeout_fresh && taken_index == timeout_place) timeout_valid <= 1'b0;
 
-      scan          <= (scan == INDEX_BITS'(PLACES - 1)) ? '0 : scan + 1'b1;
+      scan          <= scan_next;
+      scan_start    <= (issue && free_index == scan_next) ? now : start[scan_next];
       check_place   <= scan;
       check_held    <= held[scan];
       check_timeout <= age >= TIME_BITS'(TIMEOUT_TICKS);
       check_release <= age >= TIME_BITS'(RELEASE_TICKS);
-      // A place that was free when its age was taken may hold a new read now
-      if (check_held && held[check_place] && !check_shielded) begin
-        if (!expired[check_place] && !timeout_valid && check_timeout) begin
-          expired[check_place] <= 1'b1;
-          timeout_valid        <= 1'b1;
-          timeout_tag          <= host_tag[check_place];
-          timeout_place        <= check_place;
-          timeout_fresh        <= 1'b1;
-        end
-        if (expired[check_place] && check_release) held[check_place] <= 1'b0;
+      if (expire_now) begin
+        expired[check_place] <= 1'b1;
+        timeout_valid        <= 1'b1;
+        timeout_tag          <= host_tag[check_place];
+        timeout_place        <= check_place;
+        timeout_fresh        <= 1'b1;
       end
+      if (check_live && expired[check_place] && check_release) held[check_place] <= 1'b0;
 
       if (lookup_taken) begin
         taken_index <= hit_index;

@@ -155,6 +155,10 @@ module host_rx (
   logic [13:0] words_left;
 
   logic [7:0]  record_type;
+  logic        record_register;
+  logic        record_register_write;
+  logic        record_memory_read;
+  logic        record_memory_write;
   logic [7:0]  record_tag;
   logic [3:0]  first_be;
   logic [3:0]  last_be;
@@ -199,12 +203,12 @@ module host_rx (
 
   always_comb begin
     request_desc          = '0;
-    request_desc[144:143] = record_type == TYPE_MEM_WRITE ? 2'b00 : 2'b01;
-    request_desc[141]     = record_type == TYPE_MEM_WRITE;
+    request_desc[144:143] = record_memory_write ? 2'b00 : 2'b01;
+    request_desc[141]     = record_memory_write;
     request_desc[139:130] = 10'(record_length);
     request_desc[129:126] = first_be;
     request_desc[125:122] = record_length == 9'd1 ? 4'h0 : last_be;
-    request_desc[105:98]  = record_type == TYPE_MEM_READ ? read_request_tag : record_tag;
+    request_desc[105:98]  = record_memory_read ? read_request_tag : record_tag;
     request_desc[97:34]   = {word[0], word[1][31:2], 2'b00};
     request_desc[2:0]     = BRIDGE_PORT;
   end
@@ -228,23 +232,50 @@ module host_rx (
   end
 
   // The rest of the frame is discarded after a record that cannot be parsed
-  task automatic malformed(input logic [7:0] bad_type, input logic [7:0] bad_tag);
-    record_word[0]  <= {TYPE_ERROR, bad_tag, 8'h00, 8'h01};
-    record_word[1]  <= {16'h0, CAUSE_PARSE, bad_type};
-    record_long     <= 1'b0;
+  task automatic malformed();
     record_valid    <= 1'b1;
     event_malformed <= 1'b1;
     words_left      <= '0;
     state           <= EMIT;
   endtask
 
-  task automatic refuse(input logic [7:0] bad_type);
-    record_word[0] <= {TYPE_ERROR, record_tag, 8'h00, 8'h01};
-    record_word[1] <= {16'h0, CAUSE_UNSUPPORTED, bad_type};
-    record_long    <= 1'b0;
-    record_valid   <= 1'b1;
-    state          <= EMIT;
+  task automatic refuse();
+    record_valid <= 1'b1;
+    state        <= EMIT;
   endtask
+
+  // ==========================================================================
+  // Record words
+  // ==========================================================================
+  // The words are loaded in every cycle in which no record waits, with the
+  // values that a record made in the present state would carry, so that the
+  // load enable needs none of the parse conditions. A header cut short has
+  // type and TAG zero, and only a MEM_READ is refused at its dispatch.
+  logic [7:0] error_type;
+  logic [7:0] error_tag;
+  logic [7:0] error_cause;
+
+  assign error_type  = state == RECORD_HEADER ? 8'h00 : record_type;
+  assign error_tag   = state == RECORD_HEADER ? 8'h00 : record_tag;
+  assign error_cause = state == DISPATCH && record_memory_read ? CAUSE_UNSUPPORTED : CAUSE_PARSE;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      record_word <= '0;
+      record_long <= 1'b0;
+    end else if (!record_valid) begin
+      if (state == REGISTER) begin
+        record_word[0] <= {TYPE_REG_DATA, record_tag, 8'h00, 8'h01};
+        record_word[1] <= word[0];
+        record_word[2] <= bus_rdata;
+        record_long    <= 1'b1;
+      end else begin
+        record_word[0] <= {TYPE_ERROR, error_tag, 8'h00, 8'h01};
+        record_word[1] <= {16'h0, error_cause, error_type};
+        record_long    <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -258,6 +289,10 @@ module host_rx (
       frame_ok               <= 1'b0;
       words_left             <= '0;
       record_type            <= '0;
+      record_register        <= 1'b0;
+      record_register_write  <= 1'b0;
+      record_memory_read     <= 1'b0;
+      record_memory_write    <= 1'b0;
       record_tag             <= '0;
       first_be               <= '0;
       last_be                <= '0;
@@ -276,8 +311,6 @@ module host_rx (
       crosses_page           <= 1'b0;
       data_too_long          <= 1'b0;
       record_valid           <= 1'b0;
-      record_word            <= '0;
-      record_long            <= 1'b0;
       bus_req                <= 1'b0;
       bus_write              <= 1'b0;
       bus_addr               <= '0;
@@ -404,9 +437,13 @@ module host_rx (
         // ------------------------------------------------------------------
         RECORD_HEADER: begin
           if (frame_ended) begin
-            malformed(8'h00, 8'h00);
+            malformed();
           end else if (consume) begin
             record_type   <= payload[31:24];
+            record_register       <= payload[31:24] == TYPE_REG_READ || payload[31:24] == TYPE_REG_WRITE;
+            record_register_write <= payload[31:24] == TYPE_REG_WRITE;
+            record_memory_read    <= payload[31:24] == TYPE_MEM_READ;
+            record_memory_write   <= payload[31:24] == TYPE_MEM_WRITE;
             record_tag    <= payload[23:16];
             last_be       <= payload[15:12];
             first_be      <= payload[11:8];
@@ -422,10 +459,10 @@ module host_rx (
 
         RECORD_WORDS: begin
           if (frame_ended) begin
-            malformed(record_type, record_tag);
+            malformed();
           end else if (consume) begin
             if (!payload_whole) begin
-              malformed(record_type, record_tag);
+              malformed();
             end else begin
               word[words_taken[0]] <= payload;
               words_taken       <= words_taken + 2'd1;
@@ -435,7 +472,7 @@ module host_rx (
           end
         end
 
-        BAD: malformed(record_type, record_tag);
+        BAD: malformed();
 
         // Length checks are registered ahead of the dispatch
         CHECK: begin
@@ -444,28 +481,27 @@ module host_rx (
           state <= DISPATCH;
         end
 
+        // The record type is decoded as it is taken, to keep the compares
+        // off the paths into the descriptor and record registers.
         DISPATCH: begin
-          unique case (record_type)
-            TYPE_REG_READ, TYPE_REG_WRITE: begin
-              bus_req   <= 1'b1;
-              bus_write <= record_type == TYPE_REG_WRITE;
-              bus_addr  <= word[0][15:2];
-              bus_wdata <= word[1];
-              state     <= REGISTER;
+          if (record_register) begin
+            bus_req   <= 1'b1;
+            bus_write <= record_register_write;
+            bus_addr  <= word[0][15:2];
+            bus_wdata <= word[1];
+            state     <= REGISTER;
+          end else if (record_memory_read) begin
+            if (crosses_page || read_tag_busy) begin
+              refuse();
+            end else begin
+              state <= READ_REQUEST;
             end
-            TYPE_MEM_READ: begin
-              if (crosses_page || read_tag_busy) begin
-                refuse(TYPE_MEM_READ);
-              end else begin
-                state <= READ_REQUEST;
-              end
-            end
-            TYPE_MEM_WRITE: begin
-              if (data_too_long) malformed(record_type, record_tag);
-              else                                 state <= WRITE_REQUEST;
-            end
-            default: malformed(record_type, record_tag);
-          endcase
+          end else if (record_memory_write) begin
+            if (data_too_long) malformed();
+            else               state <= WRITE_REQUEST;
+          end else begin
+            malformed();
+          end
         end
 
         REGISTER: begin
@@ -473,10 +509,6 @@ module host_rx (
             bus_req <= 1'b0;
             state   <= NEXT;
             if (!bus_write) begin
-              record_word[0] <= {TYPE_REG_DATA, record_tag, 8'h00, 8'h01};
-              record_word[1] <= word[0];
-              record_word[2] <= bus_rdata;
-              record_long    <= 1'b1;
               record_valid <= 1'b1;
               state        <= EMIT;
             end

@@ -238,6 +238,7 @@ module host_tx #(
           if (sop_taken) begin
             dropping    <= 1'b1;
             delay_valid <= 1'b0;
+            delay_word  <= cpl_word;
             if (snk_eop[0]) writer <= WRITER_IDLE;
             else            writer <= WRITER_DATA;
             if (cpl_desc[144:143] != 2'b10) begin
@@ -249,7 +250,6 @@ module host_tx #(
               retire      <= cpl_final || cpl_error;
               dropping    <= cpl_error;
               delay_valid <= 1'b1;
-              delay_word  <= cpl_word;
               if (snk_eop[0]) writer <= WRITER_FLUSH;
               else            writer <= WRITER_DATA;
               if (need_switch) begin
@@ -307,20 +307,25 @@ module host_tx #(
   end
 
   // Buffer write port
+  // The write data is chosen by the writer state alone, so the read table
+  // lookup reaches only the write enable and the header's TAG byte.
   always_comb begin
     buffer_we            = 1'b0;
     buffer_write_address = {fill_half, fill_count};
-    buffer_wdata         = cpl_header;
     if (cpl_accept) begin
       buffer_we = 1'b1;
       if (need_switch) buffer_write_address = {!fill_half, 9'd0};
     end else if ((writer == WRITER_DATA || writer == WRITER_FLUSH) && delay_valid) begin
-      buffer_we    = 1'b1;
-      buffer_wdata = delay_word;
+      buffer_we = 1'b1;
     end else if (writer == WRITER_SMALL) begin
-      buffer_we    = 1'b1;
-      buffer_wdata = small_word;
+      buffer_we = 1'b1;
     end
+
+    unique case (writer)
+      WRITER_IDLE:  buffer_wdata = cpl_header;
+      WRITER_SMALL: buffer_wdata = small_word;
+      default:      buffer_wdata = delay_word;
+    endcase
   end
 
   // ==========================================================================
