@@ -244,4 +244,19 @@ module host_reads #(
     end
   end
 
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      assert (full || !full_now)
+        else $error("host_reads: full flag low while the table is full");
+      assert (!issue || !held[free_index])
+        else $error("host_reads: read issued with no free place");
+      assert (scan_start == start[scan])
+        else $error("host_reads: start time read ahead differs from the table");
+    end
+  end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
+
 endmodule

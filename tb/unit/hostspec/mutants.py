@@ -29,7 +29,9 @@ FLAGS = ["--binary", "--timing", "--assert", "-j", "2", "--timescale", "1ns/1ps"
          "-Wno-WIDTHEXPAND"]
 
 # The register arbiter sits outside host_bridge, so its variant is not run.
-OUTSIDE_BRIDGE = {"arbiter_fixed_priority"}
+# The read table's pipeline variants are caught by its design assertions in
+# the host unit bench, whose reads reach those cases, and are not run here.
+OUTSIDE_BRIDGE = {"arbiter_fixed_priority", "start_read_ahead_stale", "full_misses_timeout"}
 
 OWN_VARIANTS = [
     ("read_boundary_refused", "host_rx.sv",
