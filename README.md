@@ -85,11 +85,11 @@ its inputs changes; `build/` holds all results.
 ## Status
 
 The test results and the place-and-route figures of the image that `make
-test` places come from `.ci/run` on a clean clone of commit 0c8e05c with an
+test` places come from `.ci/run` on a clean clone of commit d9f96b1 with an
 empty HOME (24 checks passed, 0 failed, one known miss: the combined peer
-and host run of sim-short; the four planted faults each caught; 1,689 s).
-Later commits change the host bridge's timing (run 20), the payload share
-budget, documents and run records. The figures of the complete product come from run
+and host run of sim-short, whose other 66 tests passed; the four planted
+faults each caught; 980 s). Later commits change documents and run records
+only. The figures of the complete product come from run
 15 (RTL of commit 4e91929, before the crossbar's second reduction and the
 last two fixes), those of the product without the shared units from runs
 10 and 12, the system-run figures from the long runs named in the table,
@@ -101,7 +101,7 @@ each on its branch's last commit before the merge, unit sizes from
 |---|---|---|
 | every port has its pin and I/O standard | met | gen_pins.py checks, constraints-check (both images) |
 | one PLL for the edge clocks of all four link banks | met | run 09: banks 2 and 3 through the left bridge, the bridge's mode bit added before ecppack and checked in the unpacked bitstream (planted fault F004 caught) |
-| every clock met, hold too, on the committed seed | met for the bring-up image | run 19 and CI of commit 0c8e05c, seed 1: core_clk 92.19 MHz (72), gear_clk 133.16 and 136.44 MHz (120), hold margin at least 0.243 ns; 17,812 logic cells |
+| every clock met, hold too, on the committed seed | met for the bring-up image | run 19 and CI of commits 0c8e05c and d9f96b1, seed 1: core_clk 92.19 MHz (72), gear_clk 133.16 and 136.44 MHz (120), hold margin at least 0.243 ns; 17,812 logic cells |
 | every clock met, hold too, in the product image | open | run 15: the complete product, at 89% of the logic cells, did not finish placement in three runs stopped after 79 to 136 minutes; the product without the shared units, routed without regions (run 12a'): core_clk 52.89 MHz (72), gear_clk 135.78 and 145.29 MHz (120), hold margin at least 0.108 ns, every crossing within its period but the reset assertion from ref_clk into the right gear clock (9.06 ns against 8.33) |
 | complete product within 62,700 logic cells and 177 EBR | not met | run 15: 74,831 logic cells (89%), 61,136 flip-flops and 164 EBR; the crossbar's second reduction (run 14) came after it, −947 sites and +3,595 flip-flops by unit measure |
 | each unit within its budget line | partly | `scripts/unit_area.py` on commit 0c8e05c: transmit assembler 4,135 (4,100), link layer transmit 1,913 (1,900), lane core 1,344 (1,300), crossbar 6,083 (3,000), MAC 2,060 (2,200) with 10 EBR; from earlier commits: receive path 2,214 (2,300), lane gear 1,189 (900), flash and statistics 1,162 (1,200); host bridge 2,669 (2,300) on commit ba3b4a7 (run 20); one link 10,795 against 10,500 |
@@ -111,7 +111,7 @@ each on its branch's last commit before the merge, unit sizes from
 | bitstream packs | met for the bring-up image | `make pack`, seed 1 |
 | more than 122.4 MB/s on every link each way at 256-byte payloads with peer traffic and the host at line rate | not met | budget (`scripts/budget.py`, Root Card Specification section 9.2, with the posted, non-posted and completion types of VC0 active): 86.01%, 123.9 MB/s, at the reset AOS interval of 256 us and 85.01% at the floor of 77 us that sections 8.2 and 9.2 give, 84.37% at 53 us; the floor is a rule for the software that writes AOS_INTERVAL, which the register does not enforce; peer traffic alone (peer_rates, long, 1 ms, AOS interval 256 us): 128.08 MB/s from every card and 126.45 MB/s to it; with the host load added (peer_combined, long): 109.2 to 122.9 MB/s, the host 50 and 45 MB/s (known issue 7) |
 | host at Gigabit Ethernet line rate both ways | met in simulation, without peer load | host_rates, short, with the host's bulk window and MAC_CONTROL bit 0 at its reset value 0 (no pause frames): 106.5 MB/s to the root (full wire occupancy) and 84.9 MB/s from it; the long run (103.2 and 110.8 MB/s, with the root pausing the host for 74.8 us) is from before the window and the pause change and has not been repeated |
-| trigger out within 5 us under full load | met in simulation, budget not shown | peer_trigger, long, 1,040 triggers from every other slot to one: worst 4,776 ns (extended AOS requested on the egress link), 3,173 ns with a Nak, 3,338 ns otherwise; host_trigger, long, 61 triggers: worst 3.253 us, and 1.119 us right behind a maximum-size bulk frame to a slot with no credits; after the boundary-order fix, short runs in CI of commit 0c8e05c: peer_trigger_short 2,923 ns plain, 2,735 ns with extended AOS requests, 2,484 ns with a Nak; host_congestion, long, host triggers beside bulk frames held by a slow card: worst 1.757 us, no pause frame; the long peer trigger run is not repeated since (known issue 8) |
+| trigger out within 5 us under full load | met in simulation, budget not shown | peer_trigger, long, 1,040 triggers from every other slot to one: worst 4,776 ns (extended AOS requested on the egress link), 3,173 ns with a Nak, 3,338 ns otherwise; host_trigger, long, 61 triggers: worst 3.253 us, and 1.119 us right behind a maximum-size bulk frame to a slot with no credits; after the boundary-order fix, short runs in CI of commits 0c8e05c and d9f96b1: peer_trigger_short 2,923 ns plain, 2,735 ns with extended AOS requests, 2,484 ns with a Nak; host_congestion, long, host triggers beside bulk frames held by a slow card: worst 1.757 us, no pause frame; the long peer trigger run is not repeated since (known issue 8) |
 | card pulled mid-transfer: others lose and reorder nothing, every requester answered, link retrains alone | met in simulation | peer_pull, long: each card pulled in turn and each forwarded clock lost alone, 10 events, up to 2,952 TLPs of the other cards checked per event against the model, every read answered (Unsupported Request or Completer Abort), each card back in L0 in 140 to 155 us |
 | every link trains through skew, jitter, drift and wraps with no pattern error | met in simulation | sim-short on the bring-up image; sim-long on the RTL of commit 5e32f08: 24 passed |
 | reset of each clock domain alone in mid-traffic, access in the first cycle after it | partly | bring-up resets run (every domain, without traffic; a card behind a reset gear bank comes back through Detect), host_resets (eth_rx_clk and eth_tx_clk in mid-traffic, eth_tx_clk also in a run of REG_DATA answers with at most three frames lost, a parked JTAG read released 10 ns after each reset), unit tests of the CDC cells, registers, MAC and bridge; core and gear resets with product traffic are not run |
@@ -412,6 +412,3 @@ each on its branch's last commit before the merge, unit sizes from
     the host model's testbench repeating frame tasks of the host bridge's
     unit testbench (about 27 lines), and the peer card repeating the card
     model's expectation reader (about 12 lines).
-25. CI took 1,689 s on the last clean clone (commit 0c8e05c), above the
-    twenty minutes aimed at. Synthesis of the product image and the short
-    testbench suite run in parallel and set the time.
