@@ -219,6 +219,10 @@ one domain does at the ports is given in the Root Card Specification, section
 7. The four symbol FIFOs of a link sit between the same two resets and share
 one joint reset.
 
+async_fifo shows its oldest word on rd_data while rd_empty is low, and rd_en
+removes it. wr_level and rd_level are the words held as that side sees them,
+its own changes up to two of its cycles late and the other side's up to five.
+
 
 6 Clock Crossings
 =================
@@ -333,15 +337,15 @@ record 05, so one figure can bound several crossings of that pair.
      - request and acknowledge, two flops each way
      - 8.0 ns
      - product
-   * - eth_rx_clk to eth_tx_clk, pause level
-     - two-flop synchronizer
-     - 8.0 ns
+   * - eth_rx_clk to eth_tx_clk and core_clk, bulk FIFO pause level
+     - two-flop synchronizers
+     - 8.0 ns and 13.9 ns
      - product
    * - core_clk to eth_tx_clk and eth_rx_clk, core reset copies
      - two-flop synchronizers
      - 8.0 ns
      - product
-   * - eth_rx_clk and eth_tx_clk to core_clk, framer running and pause level
+   * - eth_rx_clk and eth_tx_clk to core_clk, framer running
      - two-flop synchronizers
      - 13.9 ns
      - product

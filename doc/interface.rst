@@ -428,13 +428,15 @@ A window is given by a base and a size in the crossbar registers, section
 it. A request hits the window when its address bits 63:12 equal those of
 the base at every bit of value at least the size. Windows are checked from
 link 0 to link 4 and the first hit wins. A window of size zero is off,
-which is its reset state.
+which is its reset state. A request is routed by the first window that it
+hits, and finds no route when that window is its own ingress link's.
 
 A request that hits no window or the window of its own ingress link, and a
 message to its own port, find no route. Such a transfer is answered with an
 Unsupported Request completion when it is non-posted, and dropped and
 counted when it is posted. A completion to an unknown bus is
-dropped and counted. Completions made by the crossbar carry completer ID
+dropped and counted, in NO_ROUTE when it matches a table entry and in
+UNEXPECTED when it matches none. Completions made by the crossbar carry completer ID
 0000h, source 7, no data, and the Byte Count and Lower Address of the bytes
 still owed. A completion may go back to the port it came from.
 
@@ -449,7 +451,10 @@ The five tables share 16 entries. An entry is made when a read is handed to
 its output, so a read still in the assembler's queue has one. A read is
 handed to a link only while more than six entries are free and the link's
 own table holds fewer than five entries, live or dead. A read that waits
-for room waits at its input as in section 2.3. A completion is counted
+for room waits at its input as in section 2.3. The room is checked once a
+cycle for the reads of all outputs together, the six entries covering reads
+already granted toward the links, so more than ten entries can be in use,
+never more than 16. A completion is counted
 against its entry when the crossbar routes it, a few cycles after it leaves
 the receive queue, and the bytes it carries are its Byte Count, or its DWs
 less the offset of its first byte when that is smaller.
@@ -597,7 +602,9 @@ cycle's content, which is the descriptor folded to 32 bits (bits 31:0 XOR
 63:32 XOR 95:64 XOR 127:96 XOR 145:128) on a descriptor cycle and the data
 DW otherwise. A VC1 transfer taken by the sink releases its source's VC1
 credit at once, as a discard at an egress queue would. A completion made by
-the crossbar (source 7) holds no credit and releases nothing.
+the crossbar (source 7) holds no credit and releases nothing. The
+Unsupported Request answer to a VC1 request leaves on the link's own
+crossbar port, so here the sink takes it and the card gets no answer.
 
 2.8 Crossbar Signals
 ~~~~~~~~~~~~~~~~~~~~
@@ -661,8 +668,9 @@ Offset           Name                 Access  Fields
 18h + 10h x n    WINDOW_SIZE_LOW n    RW      [31:12] size bits 31:12
 1Ch + 10h x n    WINDOW_SIZE_HIGH n   RW      size bits 63:32
 60h              NO_ROUTE             RO      transfers without a route: requests and
-                                              messages, completions to an unknown bus, and
-                                              answers to a requester on an unknown bus
+                                              messages, completions to an unknown bus that
+                                              match a table entry, and answers to a
+                                              requester on an unknown bus
 64h              UNSUPPORTED          RO      Unsupported Request completions made
 68h              DOWN_DISCARDED       RO      transfers dropped because their output link
                                               was down
@@ -728,7 +736,7 @@ without stages, because it is placed beside the crossbar.
 ~~~~~~~~~~~~~
 
 The maximum payload (128 or 256 bytes) is latched when the link enters L0
-and holds until the next training. A write is cut at every address that is
+from Config, and kept through Recovery. A write is cut at every address that is
 a multiple of the maximum payload, which includes every 4 KB boundary, so
 no piece carries more than the maximum payload in whole DWs. The pieces of
 a write keep its requester ID, tag and order. The first piece takes the
@@ -1102,8 +1110,10 @@ one channel that can both be granted        granted
 a link going down with non-posted TLPs      each is answered with a Completer Abort for
 unacknowledged, lost or awaiting replay     its bytes outstanding, and the card discards
                                             the completions it owes
-training of a slot link while a VC1         the flow-control initialization waits until
-transfer of that slot waits at an egress    the transfer is granted or discarded
+training of a slot link while a VC1         the link initializes flow control; the old
+transfer of that slot waits at an egress    transfer's release returns no credit and the
+                                            slot's next VC1 transfer waits at its ingress
+                                            until then
 two links going down in one cycle           each is handled as if alone, and completions
                                             between them are discarded
 one end of a slot link back through Detect  both ends go to Detect before L0, so both link
@@ -1392,7 +1402,8 @@ that reaches the bridge's output port all the same is dropped and counted.
 The ERROR record answers a request that failed. Its status word holds the
 TYPE of the failed request in bits 7:0 and the cause in bits 15:8: 01h
 Unsupported Request, 04h Completer Abort, 07h completion timeout, 08h a
-record that cannot be parsed (the rest of its frame is discarded). A
+record that cannot be parsed (the rest of its frame is discarded). A record
+in the wrong kind of frame cannot be parsed (cause 08h). A
 completion with a status other than Successful Completion is sent as an
 ERROR record rather than MEM_DATA, with cause 01h for Unsupported Request and
 04h for any other status, and it ends its read.

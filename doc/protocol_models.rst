@@ -423,8 +423,12 @@ seven. The root cannot advertise the credit as already used, because a VC1
 header credit of zero in an InitFC means infinite. A slot link therefore does
 not complete flow-control initialization while a VC1 transfer of that slot
 waits in an egress queue. Discarding such a transfer at link down would also
-keep the count, but would lose a trigger that was already acknowledged (Root
-Card Specification, section 6.1). Case proto_vc1_initfc.
+keep the count, but would lose a trigger that was already acknowledged. Case
+proto_vc1_initfc. The model checks this rule of held initialization. The RTL
+keeps the count another way: the link initializes flow control, the old
+transfer's release returns no credit, and the slot's next VC1 transfer is
+held at ingress until that release (Root Card Specification, section 6.1).
+The model does not check that rule.
 
 5.9 One Stall Cycle
 -------------------

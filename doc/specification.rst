@@ -475,6 +475,12 @@ TLP at or beyond the next one to replay, starts the replay again from the
 oldest unacknowledged TLP within two cycles. A TLP started in between goes out
 once more, and the far end drops it as a duplicate.
 
+A TLP with a bad LCRC or broken framing is naked in both sequence spaces,
+each with its last good sequence number, and a TLP out of sequence in its own
+space only. A space with a Nak pending sends no other until its expected TLP
+arrives, so after a corrupted VC0 TLP a corrupted VC1 TLP can be left to the
+sender's replay timer.
+
 The replay timer of a space runs while it has unacknowledged TLPs and no
 replay is under way, and it counts whole microseconds. It fires 39 to 40 us
 after its last restart for VC0 and 11 to 12 us for VC1, which is more than
@@ -564,7 +570,8 @@ Protocol Cases for the RTL Testbench.
 
 The receive path of each link holds a TLP until its LCRC and sequence number
 are checked, then checks its ECRC and writes it to the receive class of its
-channel and type. A VC0 credit returns when the entry leaves for the crossbar.
+channel and type. A TLP whose ECRC fails is dropped, counted in RX_COUNT 5
+and its credits returned. A VC0 credit returns when the entry leaves for the crossbar.
 One adder moves every credit limit of a link, one return a cycle, with
 returns of the VC0 queues first, then those of TLPs dropped at ingress, then
 those of VC1. The limit of a VC0 entry moves four core_clk cycles (56 ns)
@@ -596,12 +603,11 @@ finite value below 23 sets TL_STATUS bit 2 (section 8.3). The link carries
 its traffic as before, but the trigger bound of section 9.3 is not given for
 it.
 
-A slot link that trains again does not complete its flow-control
-initialization while a VC1 transfer of that slot still waits in an egress
-queue. Its InitFC gives the slot its VC1 credit back, and the old transfer
-would return it a second time when it is granted. The root cannot advertise
-the credit as used instead, because a VC1 header credit of zero in an InitFC
-means infinite.
+When a slot link trains again while a VC1 transfer of that slot waits in an
+egress queue, its InitFC gives the slot its VC1 credit back. The release of
+the old transfer returns no credit, and the slot's next VC1 transfer waits in
+the link's receive place until that release, so the slot never has two VC1
+transfers in the crossbar.
 
 The VC0 receive classes share one queue RAM of 2048 words in eight EBR. A
 word holds 8 bytes under SECDED, and a header takes two words. The classes
@@ -927,8 +933,9 @@ Domain          Effect
 ==============  ===========================================================
 ref             whole device, only after configuration
 core            whole product reset, every link to Detect, every register
-                and counter to its reset value, every slot switched off and
-                held in reset until the registers release it again
+                and counter to its reset value, every slot held in reset
+                until the registers release it again; slot power is not
+                cut, and SLOT_CONTROL returns to its reset value
 gear, one bank  the links of that bank go to Detect and count a link-down,
                 every other link is untouched, and the bank's ECLKSYNCB and
                 CLKDIVF are never touched
@@ -955,10 +962,13 @@ Domain          Port                        In reset                       First
 ==============  ==========================  =============================  ================================
 core            register bus                no acknowledge                 a request is acknowledged in
                                                                            the next cycle
-core            slot_power_en               low                            low, rises 3 cycles later for
-                                                                           a present slot that is enabled
-core            slot_reset_n                low                            low, released 1 ms after
-                                                                           power good
+core            slot_power_en               unchanged for an enabled       as SLOT_CONTROL gives
+                                            slot, and a slot switched off
+                                            by SLOT_CONTROL is powered
+                                            again (reset value 1Fh)
+core            slot_reset_n                low                            low, released once power good
+                                                                           has held 1 ms after the reset
+                                                                           ends
 core            link_tx_data                COM                            COM until the transmit FIFO
                                                                            holds 6 columns
 core            lane_gear core side         tx_ready and rx_valid low      low until the joint reset of
@@ -1006,8 +1016,9 @@ Offset     Name           Access  Fields
                                   bank 7, [5] eth_rx, [6] eth_tx
 010h       SLOT_CONTROL   RW      [4:0] power enable (reset 1Fh, a slot is
                                   powered only while present), [12:8] release
-                                  reset (reset 1Fh, released 1 ms after power
-                                  good)
+                                  reset (reset 1Fh); the reset is released once
+                                  power good has held 1 ms, so a bit set later
+                                  releases it at once
 014h       SLOT_STATUS    RO      [4:0] present, [12:8] power good
 020h + 4k  CLOCK_COUNT k  RO      [23:0] cycles of clock k in 25,000 ref_clk
                                   cycles: 0 core, 1 to 4 gear of banks 2, 3, 6
@@ -1017,7 +1028,9 @@ Offset     Name           Access  Fields
 
 In a 1 ms window CLOCK_COUNT reads 72,000 for core_clk, 120,000 for a gear
 clock and 125,000 for the Ethernet clocks. A count holds its last value while
-its clock stops.
+its clock stops. The first count after a reset covers only the part of its
+window after the clock's domain left reset, so whole counts are read from
+about 2 ms after it.
 
 8.2 Link Registers
 ------------------
@@ -1109,7 +1122,8 @@ Offset          Name                   Access  Fields
 1Ch             ECC_CORRECTED          RO      payload words and descriptor reads
                                                corrected
 20h             ECC_POISONED           RO      TLPs poisoned for an uncorrectable word
-24h             DISCARDED              RO      transfers discarded at link down
+24h             DISCARDED              RO      posted transfers and completions discarded
+                                               at link down
 28h             TLPS_SENT              RO      TLPs sent, replays included
 2Ch             REPLAYS_VC0            RO      replays started in sequence space 0
 30h             REPLAYS_VC1            RO      replays started in sequence space 1
@@ -1160,10 +1174,16 @@ Index  Receive counter
 15     VC1 releases without a VC1 TLP held
 =====  ==========================================================
 
+A TLP is malformed when its Fmt and Type are not one of the forms of Root
+Card Interfaces section 1.3, TD is clear, its TC is not 0 on VC0 or 7 on VC1,
+a TLP with data has a Length of 0 or above 64 DW, or its words do not end
+where its Length puts them.
+
 A register access is acknowledged two cycles after its select, and the next
 access starts five cycles after that select at the earliest. The maximum
-payload is latched by the assembler when the link enters L0, so a write to
-TL_CONTROL[0] takes effect at the next training.
+payload is latched by the assembler when the link enters L0 from Config, and
+kept through Recovery, so a write to TL_CONTROL[0] takes effect at the next
+training from Detect.
 
 Each source queue holds 16 transfers in block RAM. A push is stored within
 17 cycles of its write, and an access that arrives in the meantime waits
@@ -1314,7 +1334,9 @@ Offset  Name                 Access  Fields
 The counters are 16 bits wide, wrap, and clear on a core reset. The frames
 taken and sent are counted by RX_SEQUENCE and TX_SEQUENCE. HOST_ADDRESS is
 loaded with the source address of every bulk frame taken, and a register
-write in the same cycle wins. A register access is acknowledged one cycle
+write in the same cycle wins. A frame takes HOST_ADDRESS when the sender
+starts it, so a frame started before the first bulk frame is taken goes to
+the broadcast address. A register access is acknowledged one cycle
 after its select.
 
 8.7 Flash Controller Registers
@@ -1336,8 +1358,8 @@ Offset  Name        Access  Fields
 10h     POINTER     RW      [4:0] word of the buffer for DATA
 14h     DATA        RW      buffer word at POINTER, bits 31:24 the byte at the
                             lowest flash address; every access moves POINTER on
-                            by one, and while busy a write is ignored and a read
-                            returns 0
+                            by one, except while busy, when a write is ignored,
+                            a read returns 0 and POINTER stays
 18h     GOLDEN_END  RO      [23:0] end of the golden image region, 40_0000h
 ======  ==========  ======  =======================================================
 
@@ -1735,7 +1757,7 @@ Transmit crossing  16     64      LUT RAM     core_clk to eth_tx_clk
 =================  =====  ======  ==========  ============================
 
 A trigger frame must fit the trigger FIFO whole, so it carries at most 124
-bytes without its FCS (eight TRIGGER records). A longer one is dropped as a
+bytes without its FCS (six TRIGGER records). A longer one is dropped as a
 frame without room. The bridge must read a committed frame at 125 MB/s on
 average to keep up with the line, and a FIFO presents at most one word every
 second cycle in a sustained run (144 MB/s).
@@ -1848,9 +1870,9 @@ reset is seen in core_clk, and finish a frame that they have started. A reset
 of eth_tx alone cuts the frame on the wire, which the host drops by its FCS,
 and empties the 16-word FIFO into eth_tx_clk through its joint reset. The rest
 of a frame that had partly entered that FIFO is dropped from the frame store,
-so no tail of a frame is sent as a frame. At most three frames are lost: the
-cut frame, a frame waiting whole in the 16-word FIFO and the frame that had
-partly entered it. The host finds them from the gap in SEQ, and the frames
+so no tail of a frame is sent as a frame. With short frames, up to three
+frames are lost: the cut frame, the frames waiting whole in the 16-word FIFO
+and the frame that had partly entered it. The host finds them from the gap in SEQ, and the frames
 behind them in the store are sent once eth_tx has returned. tx_ready stays low
 for a new frame while the eth_tx reset is seen in core_clk, and a frame
 already started on the port is taken whole. The FIFO pointers, the settings
@@ -1935,8 +1957,10 @@ The flash controller sends the commands of a 3-byte-address SPI flash in mode
 0: read (03h), sector erase of 4 KB (20h), page program (02h), status read
 (05h), and a write enable (06h) ahead of every erase and program. After an
 erase or a program it reads the status register until its busy bit (bit 0)
-clears, and only then reports itself idle. Chip select is raised for 8 cycles
-between commands. A read or a program moves 1 to 128 bytes between the flash
+clears, and only then reports itself idle. Chip select is raised for 9
+core_clk cycles (125 ns) between commands. The flash clock rises two core_clk
+cycles after chip select falls, and chip select rises with the last falling
+clock edge. A read or a program moves 1 to 128 bytes between the flash
 and a buffer of 32 words in LUT RAM, so a 256-byte page takes two programs. A
 program that runs past the end of its page wraps within the page, as the
 flash does.
