@@ -220,7 +220,8 @@ one domain does at the ports is given in the Root Card Specification, section
 one joint reset.
 
 async_fifo shows its oldest word on rd_data while rd_empty is low, and rd_en
-removes it. wr_level and rd_level are the words held as that side sees them,
+removes it. async_fifo_body, which takes its joint reset from outside, behaves
+the same. wr_level and rd_level are the words held as that side sees them,
 its own changes up to two of its cycles late and the other side's up to five.
 
 
@@ -339,7 +340,7 @@ record 05, so one figure can bound several crossings of that pair.
      - product
    * - eth_rx_clk to eth_tx_clk and core_clk, bulk FIFO pause level
      - two-flop synchronizers
-     - 8.0 ns and 13.9 ns
+     - 8.0 ns, 13.9 ns
      - product
    * - core_clk to eth_tx_clk and eth_rx_clk, core reset copies
      - two-flop synchronizers

@@ -426,17 +426,15 @@ completions by the bus number of their requester ID.
 A window is given by a base and a size in the crossbar registers, section
 2.9. The size is a power of two of at least 4 KB and the base a multiple of
 it. A request hits the window when its address bits 63:12 equal those of
-the base at every bit of value at least the size. Windows are checked from
-link 0 to link 4 and the first hit wins. A window of size zero is off,
-which is its reset state. A request is routed by the first window that it
-hits, and finds no route when that window is its own ingress link's.
+the base at every bit of value at least the size. A window of size zero is
+off, which is its reset state. Windows are checked from link 0 to link 4. A
+request is routed by the first window that it hits, and finds no route when
+that window is its own ingress link's.
 
-A request that hits no window or the window of its own ingress link, and a
-message to its own port, find no route. Such a transfer is answered with an
-Unsupported Request completion when it is non-posted, and dropped and
-counted when it is posted. A completion to an unknown bus is
-dropped and counted, in NO_ROUTE when it matches a table entry and in
-UNEXPECTED when it matches none. Completions made by the crossbar carry completer ID
+A request that hits no window, and a message to its own port, find no route
+either. Such a transfer is answered with an Unsupported Request completion
+when it is non-posted, and dropped and counted when it is posted. A
+completion to an unknown bus is dropped and counted (section 2.9). Completions made by the crossbar carry completer ID
 0000h, source 7, no data, and the Byte Count and Lower Address of the bytes
 still owed. A completion may go back to the port it came from.
 
@@ -450,11 +448,11 @@ matches no entry is dropped and counted.
 The five tables share 16 entries. An entry is made when a read is handed to
 its output, so a read still in the assembler's queue has one. A read is
 handed to a link only while more than six entries are free and the link's
-own table holds fewer than five entries, live or dead. A read that waits
-for room waits at its input as in section 2.3. The room is checked once a
-cycle for the reads of all outputs together, the six entries covering reads
-already granted toward the links, so more than ten entries can be in use,
-never more than 16. A completion is counted
+own table holds fewer than five entries, live or dead. The room is checked
+once a cycle for the reads of all outputs together, the six entries covering
+reads already granted toward the links, so more than ten entries can be in
+use, never more than 16. A read that waits for room waits at its input as in
+section 2.3. A completion is counted
 against its entry when the crossbar routes it, a few cycles after it leaves
 the receive queue, and the bytes it carries are its Byte Count, or its DWs
 less the offset of its first byte when that is smaller.
@@ -536,7 +534,8 @@ one VC1 data credit of each type. A VC1 write with more than one DW of
 payload is dropped at ingress and counted, a VC1 non-posted request is
 answered at ingress with an Unsupported Request completion on VC1, and a VC1
 completion is dropped and counted. A card thus has at most one VC1 posted
-TLP inside the root. Its credit returns only when that TLP is granted from
+TLP in the crossbar and the egress queues (section 7 gives the case of a
+link that trains again). Its credit returns only when that TLP is granted from
 an egress queue, or discarded there. The host bridge holds one VC1 transfer
 at a time, and its place is freed at the same point. An egress VC1 queue
 therefore never holds more than six transfers. Each transmit assembler
@@ -602,9 +601,9 @@ cycle's content, which is the descriptor folded to 32 bits (bits 31:0 XOR
 63:32 XOR 95:64 XOR 127:96 XOR 145:128) on a descriptor cycle and the data
 DW otherwise. A VC1 transfer taken by the sink releases its source's VC1
 credit at once, as a discard at an egress queue would. A completion made by
-the crossbar (source 7) holds no credit and releases nothing. The
-Unsupported Request answer to a VC1 request leaves on the link's own
-crossbar port, so here the sink takes it and the card gets no answer.
+the crossbar (source 7) holds no credit and releases nothing. The Unsupported
+Request answer to a VC1 request leaves on the link's own crossbar port, so
+here the sink takes it and the card gets no answer.
 
 2.8 Crossbar Signals
 ~~~~~~~~~~~~~~~~~~~~
@@ -669,12 +668,13 @@ Offset           Name                 Access  Fields
 1Ch + 10h x n    WINDOW_SIZE_HIGH n   RW      size bits 63:32
 60h              NO_ROUTE             RO      transfers without a route: requests and
                                               messages, completions to an unknown bus that
-                                              match a table entry, and answers to a
+                                              match a live table entry, and answers to a
                                               requester on an unknown bus
 64h              UNSUPPORTED          RO      Unsupported Request completions made
 68h              DOWN_DISCARDED       RO      transfers dropped because their output link
                                               was down
-6Ch              UNEXPECTED           RO      completions that matched no table entry
+6Ch              UNEXPECTED           RO      completions that matched no table entry,
+                                              to a known or an unknown bus
 70h              DEAD                 RO      completions discarded against a dead entry
 74h              ABORTED              RO      Completer Abort completions made, at a
                                               link-down or a read timeout
@@ -736,7 +736,8 @@ without stages, because it is placed beside the crossbar.
 ~~~~~~~~~~~~~
 
 The maximum payload (128 or 256 bytes) is latched when the link enters L0
-from Config, and kept through Recovery. A write is cut at every address that is
+from Config, as its flow-control initialization ends, and kept through
+Recovery. A write is cut at every address that is
 a multiple of the maximum payload, which includes every 4 KB boundary, so
 no piece carries more than the maximum payload in whole DWs. The pieces of
 a write keep its requester ID, tag and order. The first piece takes the
@@ -1110,8 +1111,8 @@ one channel that can both be granted        granted
 a link going down with non-posted TLPs      each is answered with a Completer Abort for
 unacknowledged, lost or awaiting replay     its bytes outstanding, and the card discards
                                             the completions it owes
-training of a slot link while a VC1         the link initializes flow control; the old
-transfer of that slot waits at an egress    transfer's release returns no credit and the
+training of a slot link while a VC1         the link initializes flow control, the old
+transfer of that slot waits at an egress    transfer's release returns no credit, and the
                                             slot's next VC1 transfer waits at its ingress
                                             until then
 two links going down in one cycle           each is handled as if alone, and completions
@@ -1392,7 +1393,8 @@ covers them. MEM_READ is answered with one MEM_DATA record for each
 completion that returns, in the order of the completions. The completion
 word holds the completion status in bits 31:29, the Byte Count in bits 27:16
 and the Lower Address in bits 6:0. TRIGGER records travel only in trigger
-frames, and every other record only in bulk frames. A TRIGGER record to the
+frames, and every other record only in bulk frames. A record in the wrong
+kind of frame cannot be parsed (cause 08h). A TRIGGER record to the
 root becomes a MsgD trigger message on VC1 with requester ID 0000h, and a
 trigger message that a slot sends to bus 0 reaches the host as a TRIGGER
 record. A memory request that a slot sends to bus 0 hits no window and is
@@ -1402,8 +1404,7 @@ that reaches the bridge's output port all the same is dropped and counted.
 The ERROR record answers a request that failed. Its status word holds the
 TYPE of the failed request in bits 7:0 and the cause in bits 15:8: 01h
 Unsupported Request, 04h Completer Abort, 07h completion timeout, 08h a
-record that cannot be parsed (the rest of its frame is discarded). A record
-in the wrong kind of frame cannot be parsed (cause 08h). A
+record that cannot be parsed (the rest of its frame is discarded). A
 completion with a status other than Successful Completion is sent as an
 ERROR record rather than MEM_DATA, with cause 01h for Unsupported Request and
 04h for any other status, and it ends its read.

@@ -14,8 +14,8 @@ that their checks fail on broken variants. The sources are
 ``model/murphi/run_model.sh`` builds and checks one configuration.
 
 Most rules found or confirmed here are stated in the Root Card Specification
-and in Root Card Interfaces. Sections 2.1, 5.11 and 5.12 and the first point
-of section 6 hold the ones that those documents do not yet state.
+and in Root Card Interfaces. Sections 2.1, 5.11 and 5.12 hold the ones that
+those documents do not yet state.
 
 
 1 Message Model
@@ -420,15 +420,14 @@ down and trains again, and its InitFC gives slot A its VC1 credit back. When
 the old trigger is granted, its credit is returned a second time, so slot A
 can have two VC1 transfers inside the root and an egress VC1 queue can hold
 seven. The root cannot advertise the credit as already used, because a VC1
-header credit of zero in an InitFC means infinite. A slot link therefore does
-not complete flow-control initialization while a VC1 transfer of that slot
-waits in an egress queue. Discarding such a transfer at link down would also
-keep the count, but would lose a trigger that was already acknowledged. Case
-proto_vc1_initfc. The model checks this rule of held initialization. The RTL
-keeps the count another way: the link initializes flow control, the old
-transfer's release returns no credit, and the slot's next VC1 transfer is
-held at ingress until that release (Root Card Specification, section 6.1).
-The model does not check that rule.
+header credit of zero in an InitFC means infinite. Discarding such a
+transfer at link down would also keep the count, but would lose a trigger
+that was already acknowledged. The model checks the rule that link A holds
+its flow-control initialization while a VC1 transfer of slot A waits in an
+egress queue. The RTL completes the initialization and instead holds slot
+A's next VC1 transfer at its ingress until the old transfer's release, which
+returns no credit (Root Card Specification, section 6.1). The model does not
+check that rule. Case proto_vc1_initfc.
 
 5.9 One Stall Cycle
 -------------------
@@ -552,29 +551,27 @@ proto_read_trigger_replay repeat these collisions on the RTL.
 6 Decisions
 ===========
 
+The models send Naks by the rules of Root Card Specification, section 5.
 The points below are not fixed by the specification. The models take them
 as follows.
 
-1. A corrupted TLP is naked in both sequence spaces, each with its last good
-   sequence number, because its space bit cannot be trusted.
-2. A duplicate TLP is acknowledged unless a Nak is pending, and a sequence gap
-   is naked once until the expected TLP arrives, as in PCIe.
-3. The replay timer may expire at any time while TLPs are unacknowledged,
+1. A duplicate TLP is acknowledged unless a Nak is pending, as in PCIe.
+2. The replay timer may expire at any time while TLPs are unacknowledged,
    including while their Ack is on its way, so spurious replays are covered.
-4. Both ends see a link down before either trains again, because training
+3. Both ends see a link down before either trains again, because training
    needs both.
-5. A completion that matches no forwarded request is an error of the model.
+4. A completion that matches no forwarded request is an error of the model.
    The RTL drops and counts it, and section 5.5 shows that this alone does
    not protect a new request.
-6. The crossbar commits at most one VC0 entry per output per cycle, so a
+5. The crossbar commits at most one VC0 entry per output per cycle, so a
    non-posted entry never commits in the cycle of a posted one that it must
    count.
-7. At most one UpdateFC reaches the assembler per cycle, and an UpdateFC-P
+6. At most one UpdateFC reaches the assembler per cycle, and an UpdateFC-P
    may return header and data credit together.
-8. In the two-slot runs a card advertises infinite completion credit, as a
+7. In the two-slot runs a card advertises infinite completion credit, as a
    PCIe endpoint must, so a completion at an egress is blocked only by the
    order rules.
-9. A request queued at an egress and a forwarded one are treated alike for
+8. A request queued at an egress and a forwarded one are treated alike for
    link-down answers, dead marking and tag matching, so the crossbar may
    enter a request in its output's table when it commits there.
 

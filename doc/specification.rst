@@ -475,16 +475,16 @@ TLP at or beyond the next one to replay, starts the replay again from the
 oldest unacknowledged TLP within two cycles. A TLP started in between goes out
 once more, and the far end drops it as a duplicate.
 
+The replay timer of a space runs while it has unacknowledged TLPs and no
+replay is under way, and it counts whole microseconds. It fires 39 to 40 us
+after its last restart for VC0 and 11 to 12 us for VC1, which is more than
+twice the Ack round trip of its space (section 9.4).
+
 A TLP with a bad LCRC or broken framing is naked in both sequence spaces,
 each with its last good sequence number, and a TLP out of sequence in its own
 space only. A space with a Nak pending sends no other until its expected TLP
 arrives, so after a corrupted VC0 TLP a corrupted VC1 TLP can be left to the
 sender's replay timer.
-
-The replay timer of a space runs while it has unacknowledged TLPs and no
-replay is under way, and it counts whole microseconds. It fires 39 to 40 us
-after its last restart for VC0 and 11 to 12 us for VC1, which is more than
-twice the Ack round trip of its space (section 9.4).
 
 The transmit assembler hands granted TLPs to the link layer through one
 waiting place per channel (Root Card Interfaces, section 3.4). Each place holds
@@ -605,9 +605,9 @@ it.
 
 When a slot link trains again while a VC1 transfer of that slot waits in an
 egress queue, its InitFC gives the slot its VC1 credit back. The release of
-the old transfer returns no credit, and the slot's next VC1 transfer waits in
-the link's receive place until that release, so the slot never has two VC1
-transfers in the crossbar.
+the old transfer returns no credit, and the slot's next VC1 transfer waits
+in the link's receive place until that release, so the slot never has two
+VC1 transfers in the crossbar.
 
 The VC0 receive classes share one queue RAM of 2048 words in eight EBR. A
 word holds 8 bytes under SECDED, and a header takes two words. The classes
@@ -933,16 +933,17 @@ Domain          Effect
 ==============  ===========================================================
 ref             whole device, only after configuration
 core            whole product reset, every link to Detect, every register
-                and counter to its reset value, every slot held in reset
-                until the registers release it again; slot power is not
-                cut, and SLOT_CONTROL returns to its reset value
+                and counter to its reset value, and every slot held in reset
+                until the registers release it again. Slot power is not cut,
+                and SLOT_CONTROL returns to its reset value.
 gear, one bank  the links of that bank go to Detect and count a link-down,
                 every other link is untouched, and the bank's ECLKSYNCB and
                 CLKDIVF are never touched
 eth_rx          in the product, the frame in progress is discarded, and the
                 host bridge sees whole frames only
 eth_tx          in the product, the frame in progress is cut short, and the
-                host discards it by its FCS
+                host discards it by its FCS. The frames in the transmit
+                crossing are lost too, up to three in all (section 9.6).
 jtag            the ER1 data register and the access status clear
 ==============  ===========================================================
 
@@ -963,9 +964,10 @@ Domain          Port                        In reset                       First
 core            register bus                no acknowledge                 a request is acknowledged in
                                                                            the next cycle
 core            slot_power_en               unchanged for an enabled       as SLOT_CONTROL gives
-                                            slot, and a slot switched off
-                                            by SLOT_CONTROL is powered
-                                            again (reset value 1Fh)
+                                            slot, and a present slot
+                                            switched off by SLOT_CONTROL
+                                            is powered again (reset value
+                                            1Fh)
 core            slot_reset_n                low                            low, released once power good
                                                                            has held 1 ms after the reset
                                                                            ends
@@ -1016,9 +1018,9 @@ Offset     Name           Access  Fields
                                   bank 7, [5] eth_rx, [6] eth_tx
 010h       SLOT_CONTROL   RW      [4:0] power enable (reset 1Fh, a slot is
                                   powered only while present), [12:8] release
-                                  reset (reset 1Fh); the reset is released once
-                                  power good has held 1 ms, so a bit set later
-                                  releases it at once
+                                  reset (reset 1Fh). The reset is released
+                                  once power good has held 1 ms, so a bit set
+                                  later releases it at once.
 014h       SLOT_STATUS    RO      [4:0] present, [12:8] power good
 020h + 4k  CLOCK_COUNT k  RO      [23:0] cycles of clock k in 25,000 ref_clk
                                   cycles: 0 core, 1 to 4 gear of banks 2, 3, 6
@@ -1027,10 +1029,10 @@ Offset     Name           Access  Fields
 =========  =============  ======  ===============================================
 
 In a 1 ms window CLOCK_COUNT reads 72,000 for core_clk, 120,000 for a gear
-clock and 125,000 for the Ethernet clocks. A count holds its last value while
-its clock stops. The first count after a reset covers only the part of its
-window after the clock's domain left reset, so whole counts are read from
-about 2 ms after it.
+clock and 125,000 for the Ethernet clocks. The first count after a reset
+covers only the part of its window after the clock's domain left reset, so
+whole counts are read from about 2 ms after it. A count holds its last value
+while its clock stops.
 
 8.2 Link Registers
 ------------------
@@ -1122,8 +1124,11 @@ Offset          Name                   Access  Fields
 1Ch             ECC_CORRECTED          RO      payload words and descriptor reads
                                                corrected
 20h             ECC_POISONED           RO      TLPs poisoned for an uncorrectable word
-24h             DISCARDED              RO      posted transfers and completions discarded
-                                               at link down
+24h             DISCARDED              RO      posted transfers and completions
+                                               discarded from the queues at link
+                                               down, every transfer handed to the
+                                               assembler while it is not accepting,
+                                               and VC1 transfers of more than one DW
 28h             TLPS_SENT              RO      TLPs sent, replays included
 2Ch             REPLAYS_VC0            RO      replays started in sequence space 0
 30h             REPLAYS_VC1            RO      replays started in sequence space 1
@@ -1181,9 +1186,9 @@ where its Length puts them.
 
 A register access is acknowledged two cycles after its select, and the next
 access starts five cycles after that select at the earliest. The maximum
-payload is latched by the assembler when the link enters L0 from Config, and
-kept through Recovery, so a write to TL_CONTROL[0] takes effect at the next
-training from Detect.
+payload is latched when the link enters L0 from Config, and kept through
+Recovery (Root Card Interfaces, section 3.1), so a write to TL_CONTROL[0]
+takes effect once the link has trained again through Detect.
 
 Each source queue holds 16 transfers in block RAM. A push is stored within
 17 cycles of its write, and an access that arrives in the meantime waits
@@ -1336,7 +1341,7 @@ taken and sent are counted by RX_SEQUENCE and TX_SEQUENCE. HOST_ADDRESS is
 loaded with the source address of every bulk frame taken, and a register
 write in the same cycle wins. A frame takes HOST_ADDRESS when the sender
 starts it, so a frame started before the first bulk frame is taken goes to
-the broadcast address. A register access is acknowledged one cycle
+the broadcast address unless HOST_ADDRESS has been written. A register access is acknowledged one cycle
 after its select.
 
 8.7 Flash Controller Registers
@@ -1357,9 +1362,9 @@ Offset  Name        Access  Fields
                             [15:8] flash status register of the last status read
 10h     POINTER     RW      [4:0] word of the buffer for DATA
 14h     DATA        RW      buffer word at POINTER, bits 31:24 the byte at the
-                            lowest flash address; every access moves POINTER on
+                            lowest flash address. Every access moves POINTER on
                             by one, except while busy, when a write is ignored,
-                            a read returns 0 and POINTER stays
+                            a read returns 0 and POINTER stays.
 18h     GOLDEN_END  RO      [23:0] end of the golden image region, 40_0000h
 ======  ==========  ======  =======================================================
 
@@ -1868,11 +1873,12 @@ frames already committed stay in their FIFOs, as does a frame committed before
 the framer is held. The receive ports present no new frame while the eth_rx
 reset is seen in core_clk, and finish a frame that they have started. A reset
 of eth_tx alone cuts the frame on the wire, which the host drops by its FCS,
-and empties the 16-word FIFO into eth_tx_clk through its joint reset. The rest
-of a frame that had partly entered that FIFO is dropped from the frame store,
-so no tail of a frame is sent as a frame. With short frames, up to three
-frames are lost: the cut frame, the frames waiting whole in the 16-word FIFO
-and the frame that had partly entered it. The host finds them from the gap in SEQ, and the frames
+and empties the 16-word FIFO into eth_tx_clk through its joint reset, so the
+frames waiting whole in it are lost. The rest of a frame that had partly
+entered that FIFO is dropped from the frame store, so no tail of it is sent
+as a frame. With short frames the cut frame can have left the FIFO while the
+next waits whole in it and a third has partly entered it, so up to three
+frames are lost. The host finds them from the gap in SEQ, and the frames
 behind them in the store are sent once eth_tx has returned. tx_ready stays low
 for a new frame while the eth_tx reset is seen in core_clk, and a frame
 already started on the port is taken whole. The FIFO pointers, the settings

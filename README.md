@@ -412,3 +412,11 @@ each on its branch's last commit before the merge, unit sizes from
     the host model's testbench repeating frame tasks of the host bridge's
     unit testbench (about 27 lines), and the peer card repeating the card
     model's expectation reader (about 12 lines).
+25. Documents: the test case list (tests/cases/protocol_cases.md, case
+    proto_vc1_initfc) still says that a retrained slot link holds back its
+    flow-control initialization, which the RTL does not do (Root Card
+    Specification, section 6.1); the Clock and Reset Plan's crossing table
+    does not list the slot power crossings (core_clk to ref_clk for the power
+    enable, ref_clk to core_clk for the powered flag); Protocol Models has a
+    malformed table in its pipeline register list (docutils error at its
+    vc1_run row).
